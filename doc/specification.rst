@@ -361,7 +361,9 @@ Wrapper library (``rtl/lib``)
                     ``read_address``, ``read_data``. Read data appears
                     ``LATENCY`` (1 or 2) cycles after ``read_enable`` and
                     holds until the next read. A read of the row being
-                    written in the same cycle returns the old data.
+                    written in the same cycle returns undefined data (the
+                    behavioral version returns X and reports it), so users
+                    forward around it.
    clock_gate       ``clk``, ``enable``, ``test_enable``; outputs
                     ``gated_clk`` and ``clk_enable``. Logic behind the gate is
                     written ``always @(posedge gated_clk) if (clk_enable)``.

@@ -1,0 +1,25 @@
+// Level synchronizer, FPGA flops
+module sync_cell #(
+  parameter WIDTH = 1
+) (
+  input  wire             clk,
+  input  wire             reset_n,
+  input  wire [WIDTH-1:0] d,
+  output wire [WIDTH-1:0] q
+);
+
+  (* async_reg = "true" *) reg [WIDTH-1:0] first;
+  (* async_reg = "true" *) reg [WIDTH-1:0] second;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      first <= {WIDTH{1'b0}};
+      second <= {WIDTH{1'b0}};
+    end else begin
+      first <= d;
+      second <= first;
+    end
+
+  assign q = second;
+
+endmodule
