@@ -496,3 +496,49 @@ The fabric side (``fab_tx`` clock) reads cell beats from the fabric cell FIFO
 and fills every slot with no cell as an idle slot. The credit receiver
 (``crd_rx`` clock) passes each message with a good CRC through an
 asynchronous FIFO to the core.
+
+FPGA units (``rtl/fpga``)
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each unit instantiates its own I/O registers (IDDRX1F, ODDRX1F, ODDRX2F,
+IDDRX2F). The clock primitives (EHXPLLL, ECLKSYNCB, CLKDIVF) and the reset
+controller are in ``clocks`` and ``reset_control``, and ``fic_top`` connects
+every unit to the device pins.
+
+.. table:: FPGA units
+
+   ==============  ===========================================================
+   Module          Ports
+   ==============  ===========================================================
+   async_fifo      ``#(WIDTH, ADDR_BITS)``; ``write_clk``, ``write_reset_n``,
+                   ``write_valid``, ``write_data``, ``write_ready``,
+                   ``write_level``; ``read_clk``, ``read_reset_n``,
+                   ``read_valid``, ``read_data``, ``read_ready``,
+                   ``read_level``. Gray pointers. A reset of either side
+                   resets both sides, and neither side leaves reset until
+                   both have entered and left it. ``write_ready`` and
+                   ``read_valid`` are low while either side is in reset.
+   eth_port        ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]`` (pads);
+                   ``rx_clk`` (out, the buffered receive clock);
+                   ``rx_reset_n``; ``core_clk``, ``core_reset_n``,
+                   ``port_valid``, ``port_data[35:0]``, ``port_ready``;
+                   ``frames_good``, ``frames_bad`` (counters, core clock)
+   clock_monitor  ``core_clk``, ``core_reset_n``, ``monitored_clk``;
+                   ``clock_lost`` (level, core clock), which rises within
+                   2 us of the monitored clock stopping and falls after the
+                   clock has run for ``CLOCK_GOOD_TIME``
+   rgmii_tx       ``tx_clk`` (125 MHz), ``tx_clk90``, ``tx_reset_n``; pads
+                   ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``;
+                   sends idle
+   fabric_tx      ``core_clk``, ``core_reset_n``, ``cell_valid``,
+                   ``cell_ready``, ``cell_data[287:0]``, ``cell_last``;
+                   ``fab_sclk`` (150 MHz), ``fab_eclk`` (300 MHz),
+                   ``fab_reset_n``; pads ``lane_out[15:0]``, ``clock_out``;
+                   ``cells_discarded`` (core clock)
+   credit_rx       ``crd_sclk`` (150 MHz), ``crd_eclk`` (300 MHz),
+                   ``crd_reset_n``; pads ``lane_in[1:0]``; ``core_clk``,
+                   ``core_reset_n``, ``credit_valid``, ``credit_data[55:0]``,
+                   ``credit_link_up``; ``messages_bad`` (core clock)
+   mdio_master    register-bus slave at 0x7000; pads ``mdc``,
+                   ``mdio_out``, ``mdio_oe``, ``mdio_in``
+   ==============  ===========================================================
