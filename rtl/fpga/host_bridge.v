@@ -1,0 +1,319 @@
+// USB FIFO host bridge
+module host_bridge #(
+  parameter TIMEOUT_CYCLES = 4096
+) (
+  input  wire        host_clk,
+  input  wire        host_reset_n,
+
+  // USB FIFO pins
+  input  wire [7:0]  usb_data_in,
+  output reg  [7:0]  usb_data_out,
+  output reg         usb_data_oe,
+  input  wire        usb_rxf_n,
+  input  wire        usb_txe_n,
+  output reg         usb_rd_n,
+  output reg         usb_wr_n,
+  output reg         usb_oe_n,
+  output wire        usb_siwu_n,
+
+  // Host-domain register block 0x0000
+  output reg         local_select,
+  output reg         local_write,
+  output reg  [11:0] local_addr,
+  output reg  [31:0] local_wdata,
+  input  wire        local_ack,
+  input  wire [31:0] local_rdata,
+  input  wire        local_error,
+
+  // Core-domain request, four-phase handshake
+  output reg         core_request,
+  output reg         core_write,
+  output reg  [15:0] core_addr,
+  output reg  [31:0] core_wdata,
+  input  wire        core_acknowledge,
+  input  wire [31:0] core_rdata,
+  input  wire [1:0]  core_status,
+
+  output reg  [15:0] timeouts
+);
+
+  localparam STATUS_OK      = 8'd0;
+  localparam STATUS_TIMEOUT = 8'd1;
+  localparam STATUS_UNMAPPED = 8'd3;
+
+  // Receive byte FIFO
+  reg  [7:0] receive_fifo [0:15];
+  reg  [4:0] receive_write;
+  reg  [4:0] receive_read;
+  wire [4:0] receive_count = receive_write - receive_read;
+  wire       receive_empty = (receive_count == 5'd0);
+  wire [7:0] receive_byte = receive_fifo[receive_read[3:0]];
+  reg        receive_take;
+
+  // Transmit byte FIFO
+  reg  [7:0] transmit_fifo [0:15];
+  reg  [4:0] transmit_write;
+  reg  [4:0] transmit_read;
+  wire [4:0] transmit_count = transmit_write - transmit_read;
+  wire       transmit_empty = (transmit_count == 5'd0);
+  reg        transmit_push;
+  reg  [7:0] transmit_byte;
+
+  assign usb_siwu_n = 1'b1;
+
+  // Drive the USB FIFO bus
+  localparam BUS_IDLE = 2'd0;
+  localparam BUS_TURN = 2'd1;
+  localparam BUS_READ = 2'd2;
+  localparam BUS_WRITE = 2'd3;
+
+  reg [1:0] bus_state;
+
+  // Keep four free places because the chip can hand over bytes until RD# is seen high
+  wire receive_room = (receive_count <= 5'd11);
+
+  always @(posedge host_clk or negedge host_reset_n)
+    if (!host_reset_n) begin
+      bus_state <= BUS_IDLE;
+      usb_rd_n <= 1'b1;
+      usb_oe_n <= 1'b1;
+      usb_wr_n <= 1'b1;
+      usb_data_oe <= 1'b0;
+      usb_data_out <= 8'd0;
+      receive_write <= 5'd0;
+      transmit_read <= 5'd0;
+    end else begin
+      case (bus_state)
+        BUS_IDLE: begin
+          usb_wr_n <= 1'b1;
+          if (!usb_rxf_n && receive_room) begin
+            usb_data_oe <= 1'b0;
+            usb_oe_n <= 1'b0;
+            bus_state <= BUS_TURN;
+          end else if (!usb_txe_n && !transmit_empty) begin
+            usb_data_oe <= 1'b1;
+            usb_data_out <= transmit_fifo[transmit_read[3:0]];
+            usb_wr_n <= 1'b0;
+            transmit_read <= transmit_read + 5'd1;
+            bus_state <= BUS_WRITE;
+          end
+        end
+
+        BUS_TURN: begin
+          usb_rd_n <= 1'b0;
+          bus_state <= BUS_READ;
+        end
+
+        BUS_READ: begin
+          if (!usb_rxf_n && !usb_rd_n) begin
+            receive_fifo[receive_write[3:0]] <= usb_data_in;
+            receive_write <= receive_write + 5'd1;
+          end
+          if (usb_rxf_n || !receive_room) begin
+            usb_rd_n <= 1'b1;
+            usb_oe_n <= 1'b1;
+            bus_state <= BUS_IDLE;
+          end
+        end
+
+        BUS_WRITE: begin
+          // Take back a byte that the chip refused
+          if (usb_txe_n) begin
+            transmit_read <= transmit_read - 5'd1;
+            usb_wr_n <= 1'b1;
+            usb_data_oe <= 1'b0;
+            bus_state <= BUS_IDLE;
+          end else if (!transmit_empty && usb_rxf_n) begin
+            usb_data_out <= transmit_fifo[transmit_read[3:0]];
+            transmit_read <= transmit_read + 5'd1;
+          end else begin
+            usb_wr_n <= 1'b1;
+            usb_data_oe <= 1'b0;
+            bus_state <= BUS_IDLE;
+          end
+        end
+      endcase
+    end
+
+  // Consume received bytes
+  always @(posedge host_clk or negedge host_reset_n)
+    if (!host_reset_n)
+      receive_read <= 5'd0;
+    else if (receive_take)
+      receive_read <= receive_read + 5'd1;
+
+  // Queue response bytes
+  always @(posedge host_clk or negedge host_reset_n)
+    if (!host_reset_n)
+      transmit_write <= 5'd0;
+    else if (transmit_push) begin
+      transmit_fifo[transmit_write[3:0]] <= transmit_byte;
+      transmit_write <= transmit_write + 5'd1;
+    end
+
+  // Decode command frames
+  localparam COMMAND   = 4'd0;
+  localparam ADDRESS_H = 4'd1;
+  localparam ADDRESS_L = 4'd2;
+  localparam DATA      = 4'd3;
+  localparam ACCESS    = 4'd4;
+  localparam WAIT_LOCAL = 4'd5;
+  localparam WAIT_CORE = 4'd6;
+  localparam RELEASE   = 4'd7;
+  localparam RESPOND   = 4'd8;
+  localparam COUNT     = 4'd9;
+
+  reg [3:0]  state;
+  reg [7:0]  command;
+  reg [1:0]  data_index;
+  reg [2:0]  respond_index;
+  reg [7:0]  status;
+  reg [31:0] result;
+  reg [15:0] wait_count;
+  reg        trace_command;
+
+  wire [2:0] respond_length = (command == 8'h02 && status == STATUS_OK) ? 3'd6 : 3'd2;
+
+  // Bring the core acknowledge into the host clock
+  wire core_acknowledge_sync;
+
+  sync_cell #(.WIDTH(1)) acknowledge_sync (
+    .clk(host_clk), .reset_n(host_reset_n),
+    .d(core_acknowledge), .q(core_acknowledge_sync));
+
+  always @(posedge host_clk or negedge host_reset_n)
+    if (!host_reset_n) begin
+      state <= COMMAND;
+      command <= 8'd0;
+      data_index <= 2'd0;
+      respond_index <= 3'd0;
+      status <= STATUS_OK;
+      result <= 32'd0;
+      wait_count <= 16'd0;
+      trace_command <= 1'b0;
+      local_select <= 1'b0;
+      local_write <= 1'b0;
+      local_addr <= 12'd0;
+      local_wdata <= 32'd0;
+      core_request <= 1'b0;
+      core_write <= 1'b0;
+      core_addr <= 16'd0;
+      core_wdata <= 32'd0;
+      timeouts <= 16'd0;
+    end else begin
+      case (state)
+        COMMAND:
+          if (!receive_empty) begin
+            command <= receive_byte;
+            trace_command <= (receive_byte == 8'h03);
+            state <= (receive_byte == 8'h01 || receive_byte == 8'h02 || receive_byte == 8'h03)
+                     ? ADDRESS_H : COMMAND;
+          end
+
+        ADDRESS_H:
+          if (!receive_empty) begin
+            core_addr[15:8] <= receive_byte;
+            state <= ADDRESS_L;
+          end
+
+        ADDRESS_L:
+          if (!receive_empty) begin
+            core_addr[7:0] <= receive_byte;
+            data_index <= 2'd0;
+            state <= (command == 8'h01) ? DATA : ACCESS;
+          end
+
+        DATA:
+          if (!receive_empty) begin
+            core_wdata <= {core_wdata[23:0], receive_byte};
+            data_index <= data_index + 2'd1;
+            if (data_index == 2'd3)
+              state <= ACCESS;
+          end
+
+        ACCESS: begin
+          core_write <= (command == 8'h01);
+          wait_count <= 16'd0;
+          if (trace_command) begin
+            // Trace readout has no unit behind it yet
+            status <= STATUS_UNMAPPED;
+            result <= 32'd0;
+            state <= RESPOND;
+          end else if (core_addr[15:12] == 4'h0) begin
+            local_select <= 1'b1;
+            local_write <= (command == 8'h01);
+            local_addr <= core_addr[11:0];
+            local_wdata <= core_wdata;
+            state <= WAIT_LOCAL;
+          end else if (!core_acknowledge_sync) begin
+            core_request <= 1'b1;
+            state <= WAIT_CORE;
+          end else begin
+            // The previous handshake never finished, so the core clock is stopped
+            status <= STATUS_TIMEOUT;
+            timeouts <= timeouts + 16'd1;
+            state <= RESPOND;
+          end
+        end
+
+        WAIT_LOCAL:
+          if (local_ack) begin
+            local_select <= 1'b0;
+            status <= local_error ? STATUS_UNMAPPED : STATUS_OK;
+            result <= local_rdata;
+            state <= RESPOND;
+          end
+
+        WAIT_CORE: begin
+          wait_count <= wait_count + 16'd1;
+          if (core_acknowledge_sync) begin
+            core_request <= 1'b0;
+            status <= {6'd0, core_status};
+            result <= core_rdata;
+            state <= RESPOND;
+          end else if (wait_count == TIMEOUT_CYCLES - 1) begin
+            core_request <= 1'b0;
+            status <= STATUS_TIMEOUT;
+            result <= 32'd0;
+            timeouts <= timeouts + 16'd1;
+            state <= RESPOND;
+          end
+        end
+
+        RESPOND: begin
+          respond_index <= 3'd0;
+          state <= COUNT;
+        end
+
+        COUNT:
+          if (transmit_count < 5'd15) begin
+            respond_index <= respond_index + 3'd1;
+            if (respond_index == respond_length - 3'd1)
+              state <= RELEASE;
+          end
+
+        RELEASE:
+          state <= COMMAND;
+
+        default:
+          state <= COMMAND;
+      endcase
+    end
+
+  // Build response bytes
+  always @(*) begin
+    receive_take = !receive_empty &&
+                   (state == COMMAND || state == ADDRESS_H || state == ADDRESS_L ||
+                    state == DATA);
+    transmit_push = (state == COUNT) && (transmit_count < 5'd15);
+    case (respond_index)
+      3'd0:    transmit_byte = command | 8'h80;
+      3'd1:    transmit_byte = status;
+      3'd2:    transmit_byte = result[31:24];
+      3'd3:    transmit_byte = result[23:16];
+      3'd4:    transmit_byte = result[15:8];
+      default: transmit_byte = result[7:0];
+    endcase
+  end
+
+endmodule

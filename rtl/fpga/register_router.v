@@ -1,0 +1,110 @@
+// Core-clock register router
+module register_router (
+  input  wire        clk,
+  input  wire        reset_n,
+
+  // Host request, four-phase handshake
+  input  wire        host_request,
+  input  wire        host_write,
+  input  wire [15:0] host_addr,
+  input  wire [31:0] host_wdata,
+  output reg         host_acknowledge,
+  output reg  [31:0] host_rdata,
+  output reg  [1:0]  host_status,
+
+  // Core register bus
+  output reg         core_req,
+  output reg         core_write,
+  output reg  [15:0] core_addr,
+  output reg  [31:0] core_wdata,
+  input  wire        core_ack,
+  input  wire [31:0] core_rdata,
+  input  wire        core_error,
+
+  // FPGA-side blocks 0x5000 and 0x7000
+  output reg         fabric_select,
+  input  wire        fabric_ack,
+  input  wire [31:0] fabric_rdata,
+  input  wire        fabric_error,
+  output reg         mdio_select,
+  input  wire        mdio_ack,
+  input  wire [31:0] mdio_rdata,
+  input  wire        mdio_error
+);
+
+  localparam IDLE = 2'd0;
+  localparam BUSY = 2'd1;
+  localparam DONE = 2'd2;
+
+  reg [1:0] state;
+  wire      request_sync;
+
+  // Bring the host request into the core clock
+  sync_cell #(.WIDTH(1)) request_synchronizer (
+    .clk(clk), .reset_n(reset_n), .d(host_request), .q(request_sync));
+
+  wire [3:0] block = host_addr[15:12];
+  wire       core_block = (block >= 4'h1) && (block <= 4'h4);
+
+  // Address, data and write are stable while the synchronized request is high
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      state <= IDLE;
+      host_acknowledge <= 1'b0;
+      host_rdata <= 32'd0;
+      host_status <= 2'd0;
+      core_req <= 1'b0;
+      core_write <= 1'b0;
+      core_addr <= 16'd0;
+      core_wdata <= 32'd0;
+      fabric_select <= 1'b0;
+      mdio_select <= 1'b0;
+    end else begin
+      case (state)
+        IDLE:
+          if (request_sync) begin
+            core_write <= host_write;
+            core_addr <= host_addr;
+            core_wdata <= host_wdata;
+            if (core_block) begin
+              core_req <= 1'b1;
+              state <= BUSY;
+            end else if (block == 4'h5) begin
+              fabric_select <= 1'b1;
+              state <= BUSY;
+            end else if (block == 4'h7) begin
+              mdio_select <= 1'b1;
+              state <= BUSY;
+            end else begin
+              host_rdata <= 32'd0;
+              host_status <= 2'd3;
+              host_acknowledge <= 1'b1;
+              state <= DONE;
+            end
+          end
+
+        BUSY:
+          if ((core_req && core_ack) || (fabric_select && fabric_ack) ||
+              (mdio_select && mdio_ack)) begin
+            core_req <= 1'b0;
+            fabric_select <= 1'b0;
+            mdio_select <= 1'b0;
+            host_rdata <= core_req ? core_rdata : fabric_select ? fabric_rdata : mdio_rdata;
+            host_status <= (core_req ? core_error : fabric_select ? fabric_error : mdio_error)
+                           ? 2'd2 : 2'd0;
+            host_acknowledge <= 1'b1;
+            state <= DONE;
+          end
+
+        DONE:
+          if (!request_sync) begin
+            host_acknowledge <= 1'b0;
+            state <= IDLE;
+          end
+
+        default:
+          state <= IDLE;
+      endcase
+    end
+
+endmodule
