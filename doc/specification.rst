@@ -55,8 +55,10 @@ so two unicast queues of one card have independent sequences.
 
 Control cells carry no payload data (the 64 bytes are zero). Their queue
 field holds an opcode in bits 59:56 and a card in bits 55:50, and the
-sequence field holds an epoch in bits 49:42. Class, first, pad and fill are
-zero.
+sequence field holds an epoch in bits 49:42 and a restart flag in bit 41.
+Bits 40:34, class, first, pad and fill are zero. A SYNC with restart set
+is sent after a core reset and tells the far end that every queue's
+sequence starts again at 0.
 
 .. table:: Control cell opcodes
 
@@ -69,6 +71,9 @@ zero.
    1       CARD_DOWN  stop storing multicast copies for ``card`` and discard
                       the unicast cells queued for it
    ======  =========  ========================================================
+
+The scheduler discards a down card's queued unicast cells, so the far end
+sees a gap in those queues' sequences after a CARD_DOWN and must accept it.
 
 Packet descriptor
 -----------------
