@@ -1,0 +1,71 @@
+# Segmenter prototype build and test
+
+BUILD ?= build
+PYTHON ?= python3
+VERILATOR ?= verilator
+export PYTHONPATH := $(CURDIR)
+
+CORE_SOURCES = $(sort $(wildcard rtl/core/*.v))
+FPGA_SOURCES = $(sort $(wildcard rtl/fpga/*.v))
+BEHAV_LIBRARY = $(sort $(wildcard rtl/lib/behav/*.v))
+FPGA_LIBRARY = $(sort $(wildcard rtl/lib/fpga/*.v))
+ECP5_MODELS = $(sort $(wildcard sim/ecp5/*.v))
+UNIT_TESTS = $(sort $(dir $(wildcard tb/*/Makefile)))
+
+.PHONY: ci lint lint-core lint-top check-core pytest cases unit model mutants \
+        mutants-self-test full release
+
+# Continuous integration
+ci: lint check-core pytest cases unit synth pack-check lpf-check flow-check mutants
+	@echo "ci: every stage passed"
+
+# Lint
+lint: lint-core lint-top
+
+lint-core:
+	@echo "lint: core with behavioral wrappers"
+	$(VERILATOR) --lint-only -Wall --top-module fic_core $(BEHAV_LIBRARY) $(CORE_SOURCES)
+
+lint-top:
+	@echo "lint: FPGA top with primitive models"
+	$(VERILATOR) --lint-only -Wall -Wno-MULTITOP --timing --top-module fic_top \
+	  $(ECP5_MODELS) $(BEHAV_LIBRARY) $(CORE_SOURCES) $(FPGA_SOURCES)
+
+check-core:
+	$(PYTHON) scripts/check_core_primitives.py
+	$(PYTHON) scripts/check_core_primitives.py --self-test
+
+# Python models
+pytest:
+	$(PYTHON) -m pytest -q tests/python
+
+cases:
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/*.case; do \
+	  name=$$(basename $$case .case); \
+	  echo "cases: $$name through the ideal segmenter and the checks"; \
+	  $(PYTHON) -m model.segmenter --case $$case --out $(BUILD)/cases/$$name.cells || exit 1; \
+	  $(PYTHON) -m model.check --case $$case --cells $(BUILD)/cases/$$name.cells || exit 1; \
+	done
+
+# Unit testbenches, each folder with a Makefile and a test target
+unit:
+	@test -n "$(UNIT_TESTS)" || { echo "unit: no testbench found"; exit 1; }
+	@for dir in $(UNIT_TESTS); do \
+	  echo "unit: $$dir"; \
+	  $(MAKE) --no-print-directory -C $$dir test || exit 1; \
+	done
+
+tb-%:
+	$(MAKE) --no-print-directory -C tb/$* test
+
+# Model checking, outside CI
+model:
+	$(MAKE) --no-print-directory -C model/murphi all
+
+# Planted faults
+mutants:
+	$(PYTHON) scripts/mutants.py self-test
+	$(PYTHON) scripts/mutants.py run
+
+-include flow/fpga.mk
