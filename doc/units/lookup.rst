@@ -1,0 +1,208 @@
+Destination and group lookup
+----------------------------
+
+The lookup (``rtl/core/lookup.v``) turns a frame's destination address into
+a destination and a class, and holds the group table that the scheduler reads
+for multicast credit. It answers one lookup in every cycle, two cycles after
+the request, and one bitmap read in every cycle with the same latency. It runs
+on the 50 MHz core clock and uses only the ``rtl/lib`` wrappers and the
+generated ``secded_72_64`` modules.
+
+Tables
+^^^^^^
+
+.. table:: Lookup tables
+
+   ===============  =================  ========================  ===============
+   Table            Rows               Storage                   Block RAM
+   ===============  =================  ========================  ===============
+   Address table    512 sets x 2 ways  ``sram_1r1w`` 512 x 144   4 DP16KD
+   Group table      1,024 groups       ``sram_1r1w`` 1024 x 72   4 DP16KD
+   Group classes    1,024 groups       1024 x 2 array            none (LUT RAM)
+   ===============  =================  ========================  ===============
+
+Each address set holds two 72-bit entries, way 0 in bits 71:0 and way 1 in
+bits 143:72. An entry is laid out as follows.
+
+.. table:: Address entry (72 bits)
+
+   =======  ============  ======================================================
+   Bits     Field         Meaning
+   =======  ============  ======================================================
+   71:60    spare         written as zero
+   59       valid         the entry is in use
+   58       multicast     1 for a group, 0 for a card
+   57:48    destination   group 0 to 1023, or card 0 to 63 with bits 57:54 zero
+   47:0     address       destination MAC address
+   =======  ============  ======================================================
+
+A group row holds the 64-bit bitmap (bit ``c`` is card ``c``) as one Hsiao
+(72,64) SECDED word, ``{check, bitmap}``, with the check bits of
+``secded_72_64_encode``. The group's class is kept beside the row in a
+separate 1024 x 2 array, because the 72 bits of the row are taken by the
+code. The class array has no ECC.
+
+Hash
+^^^^
+
+An address ``a`` (bit 47 is the first bit of byte 0) goes to set
+``h(a)``, the XOR of its 9-bit slices taken from bit 0 upward:
+
+.. code-block:: text
+
+   h(a) = a[8:0] ^ a[17:9] ^ a[26:18] ^ a[35:27] ^ a[44:36] ^ {6'b0, a[47:45]}
+
+Equivalently, bit ``j`` of the set index is the XOR of every address bit
+``i`` with ``i mod 9 = j``. The ADDRESS_HASH register shows the set of the
+address in the staging registers, which you can use to check your own hash.
+
+.. table:: Hash examples
+
+   =================  ===========
+   Address            Set
+   =================  ===========
+   02:00:00:00:00:05  0x025 (37)
+   01:00:5E:00:00:03  0x198 (408)
+   01:23:45:67:89:AB  0x14C (332)
+   =================  ===========
+
+Each set has two ways, and you choose the way when you write an entry.
+Two addresses with the same set fit, and a third one in that set cannot be
+stored. The hardware does not search for a free way, so your host software
+keeps track of which ways it has used.
+
+Lookups
+^^^^^^^
+
+A request in cycle ``t`` reads the set of ``lookup_dmac`` at the end of
+cycle ``t``, compares both ways in cycle ``t + 1`` and shows the answer, with
+``lookup_done``, in cycle ``t + 2``. Every output other than ``lookup_done``
+is zero when ``lookup_done`` is low. A way matches when it is valid and its
+address equals ``lookup_dmac``. If both ways match, way 0 wins.
+
+.. table:: Lookup answers
+
+   ====================  ===  ====  =========  ===============  =====================
+   Case                  hit  drop  multicast  destination      class
+   ====================  ===  ====  =========  ===============  =====================
+   hit, card             1    0     0          card             CLASS_MAP of the PCP
+   hit, group            1    0     1          group            the group's class
+   miss, drop            0    1     0          0                0
+   miss, default group   0    0     1          default group    the group's class
+   ====================  ===  ====  =========  ===============  =====================
+
+A lookup requested before ``sweep_done`` answers as a miss.
+
+Bitmap reads
+^^^^^^^^^^^^
+
+A ``bitmap_read`` in cycle ``t`` shows the bitmap of ``bitmap_group`` on
+``bitmap`` in cycle ``t + 2``, and the value holds until the next read
+completes. The row is decoded on the way out. A single-bit error is corrected
+and counted in ECC_CORRECTED. A double-bit error is counted in
+ECC_UNCORRECTABLE and the stored bitmap is passed on unchanged, because no
+better value exists. The row in the table is not rewritten in either case.
+ECC_LAST_GROUP names the group of the last error. The host can plant errors
+with ECC_INJECT to test this path.
+
+Host commands
+^^^^^^^^^^^^^
+
+You program the tables through staging registers and a command register
+(see the lookup registers). A command is acknowledged when it has finished,
+so the bus is held until then.
+
+To write an address entry, you write ADDRESS_MAC_HIGH, ADDRESS_MAC_LOW and
+ADDRESS_RESULT, then ADDRESS_COMMAND with the way. The entry is written in
+the first cycle without a lookup request for the same set, and the command
+is acknowledged in the next cycle. To delete an entry, you write it with the
+valid bit clear. A read command waits for a cycle with no lookup request at
+all, and loads the stored entry into the three staging registers.
+
+To write a group, you write GROUP_BITMAP_LOW, GROUP_BITMAP_HIGH and
+GROUP_CLASS, then GROUP_COMMAND with the group number. The lookup then raises
+``group_write_request`` with ``group_write_group`` and holds it until the
+segmenter answers with ``group_write_ack``. In that cycle the segmenter holds
+its arbiter and tells with ``group_write_busy`` whether the group is in use.
+
+- If the group is not busy, the bitmap row and the class are written at the
+  end of the acknowledge cycle, and the command is acknowledged without
+  error in the next cycle.
+- If the group is busy, nothing is written, the command is acknowledged
+  with ``error`` in the next cycle, and GROUP_WRITES_REFUSED is incremented.
+  The staging registers keep their values, so you can retry with a single
+  GROUP_COMMAND write.
+
+A group read command waits for a cycle with no ``bitmap_read``, and loads the
+corrected bitmap and the class into the staging registers.
+
+The lookup never drops a command. A command that keeps meeting a lookup of its
+set, or a read that keeps meeting lookups or bitmap reads, waits until a free
+cycle comes, so the bus time-out of the host bridge bounds it. At the packet
+rates of six gigabit ports, lookups use fewer than one cycle in five.
+
+Reads that meet a write
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The order of a lookup and a table write that meet is fixed as follows.
+
+- An address entry is written in the cycle before the command's acknowledge.
+  A lookup requested in the acknowledge cycle or later sees the new entry,
+  and one requested before the write cycle sees the old one. No lookup of
+  the same set is requested in the write cycle, because the write waits for
+  a cycle without one. An entry is written as one 72-bit lane, so a lookup
+  never sees half of it.
+- A lookup requested before the acknowledge cycle of a group write sees the
+  old class of the group, and one requested in that cycle or later sees the
+  new class. The segmenter holds its arbiter in the acknowledge cycle, so in
+  normal use no lookup is requested in it.
+- A bitmap read requested before the acknowledge cycle sees the old bitmap.
+  A bitmap read of the same group in the acknowledge cycle is given the new
+  row directly, because the block RAM would return undefined data, and
+  later reads see the new bitmap from the table.
+- A write to MISS_ACTION applies to lookups requested in the cycle of its
+  acknowledge or later. The default group's class is taken from the class
+  array when MISS_ACTION is written, and is updated by every later group
+  write of the default group.
+
+Sweep
+^^^^^
+
+After reset the lookup clears both tables, one group row a cycle, with the
+first 512 cycles also clearing one address set each. ``sweep_done`` rises
+1,024 cycles after reset is released. During the sweep every command is
+refused with ``error``, and plain registers can be read and written. After
+the sweep every entry is invalid, every bitmap is zero and every group has
+class 0.
+
+Testbench
+^^^^^^^^^
+
+``tb/lookup`` runs the unit under Verilator with a register host, a
+segmenter model for the group-write handshake and a reference copy of the
+tables. Every lookup answer and every bitmap is checked two cycles after its
+request. Run it with ``make -C tb/lookup``.
+
+.. table:: Lookup testbench cases
+
+   ==================================  ==============================================
+   Case                                Checks
+   ==================================  ==============================================
+   sweep after reset                   access in the first cycle, commands refused
+                                       during the sweep, ``sweep_done`` time
+   hash                                the examples above and 40 random addresses
+   hits in both ways                   three addresses of one set, classes of cards
+                                       and groups, entry read back
+   misses                              drop, default group and its class, deleted
+                                       entry
+   refused register writes             card above 63, class above ``CLASSES - 1``,
+                                       writes to read-only registers
+   one lookup a cycle                  1,000 lookups back to back, counters
+   bitmap reads                        600 reads back to back
+   group writes to a busy group        refusal, error, counter, table unchanged
+   reads around a group write          lookups and bitmap reads in the cycle before
+                                       and in the acknowledge cycle
+   address write against lookups       write held off by lookups of its set
+   bitmap ECC                          single error corrected, double error counted
+   reset mid-traffic                   tables cleared, sweep repeated
+   ==================================  ==============================================

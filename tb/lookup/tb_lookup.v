@@ -1,0 +1,756 @@
+// Lookup testbench
+
+`timescale 1ns / 1ps
+
+module tb_lookup;
+
+  localparam CLASSES = 2;
+
+  reg         clk = 1'b0;
+  reg         reset_n = 1'b0;
+  wire        sweep_done;
+  reg         lookup_request = 1'b0;
+  reg  [47:0] lookup_dmac = 48'd0;
+  reg  [2:0]  lookup_pcp = 3'd0;
+  wire        lookup_done;
+  wire        lookup_hit;
+  wire        lookup_drop;
+  wire        lookup_multicast;
+  wire [9:0]  lookup_destination;
+  wire [1:0]  lookup_class;
+  wire        group_write_request;
+  wire [9:0]  group_write_group;
+  reg         group_write_ack = 1'b0;
+  reg         group_write_busy = 1'b0;
+  reg         bitmap_read = 1'b0;
+  reg  [9:0]  bitmap_group = 10'd0;
+  wire [63:0] bitmap;
+  reg         reg_select = 1'b0;
+  reg         reg_write = 1'b0;
+  reg  [11:0] reg_addr = 12'd0;
+  reg  [31:0] reg_wdata = 32'd0;
+  wire        reg_ack;
+  wire [31:0] reg_rdata;
+  wire        reg_error;
+
+  lookup #(
+    .CLASSES (CLASSES)
+  ) dut (
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .test_enable         (1'b0),
+    .sweep_done          (sweep_done),
+    .lookup_request      (lookup_request),
+    .lookup_dmac         (lookup_dmac),
+    .lookup_pcp          (lookup_pcp),
+    .lookup_done         (lookup_done),
+    .lookup_hit          (lookup_hit),
+    .lookup_drop         (lookup_drop),
+    .lookup_multicast    (lookup_multicast),
+    .lookup_destination  (lookup_destination),
+    .lookup_class        (lookup_class),
+    .group_write_request (group_write_request),
+    .group_write_group   (group_write_group),
+    .group_write_ack     (group_write_ack),
+    .group_write_busy    (group_write_busy),
+    .bitmap_read         (bitmap_read),
+    .bitmap_group        (bitmap_group),
+    .bitmap              (bitmap),
+    .reg_select          (reg_select),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_rdata           (reg_rdata),
+    .reg_error           (reg_error)
+  );
+
+  always #10 clk = !clk;
+
+  // Name the register addresses
+  localparam ADDRESS_MAC_HIGH = 12'h000;
+  localparam ADDRESS_MAC_LOW = 12'h001;
+  localparam ADDRESS_RESULT = 12'h002;
+  localparam ADDRESS_COMMAND = 12'h003;
+  localparam ADDRESS_HASH = 12'h004;
+  localparam GROUP_BITMAP_LOW = 12'h010;
+  localparam GROUP_BITMAP_HIGH = 12'h011;
+  localparam GROUP_CLASS = 12'h012;
+  localparam GROUP_COMMAND = 12'h013;
+  localparam CLASS_MAP = 12'h020;
+  localparam MISS_ACTION = 12'h021;
+  localparam ECC_INJECT = 12'h022;
+  localparam LOOKUPS = 12'h030;
+  localparam HITS = 12'h031;
+  localparam MISSES = 12'h032;
+  localparam GROUP_WRITES_REFUSED = 12'h033;
+  localparam ECC_CORRECTED = 12'h034;
+  localparam ECC_UNCORRECTABLE = 12'h035;
+  localparam ECC_LAST_GROUP = 12'h036;
+  localparam STATUS = 12'h037;
+
+  integer passed = 0;
+  integer failed = 0;
+  integer errors = 0;
+
+  // Keep a reference copy of the tables
+  reg         model_valid [0:1023];
+  reg  [47:0] model_mac [0:1023];
+  reg         model_multicast [0:1023];
+  reg  [9:0]  model_destination [0:1023];
+  reg  [63:0] model_bitmap [0:1023];
+  reg  [1:0]  model_class [0:1023];
+  reg  [15:0] model_class_map = 16'd0;
+  reg         model_miss_forward = 1'b0;
+  reg  [9:0]  model_default_group = 10'd0;
+  reg         busy [0:1023];
+
+  // Compute the set index as documented for the host
+  function [8:0] hash(input [47:0] mac);
+    integer bit_index;
+    begin
+      hash = 9'd0;
+      for (bit_index = 0; bit_index < 48; bit_index = bit_index + 1)
+        hash[bit_index % 9] = hash[bit_index % 9] ^ mac[bit_index];
+    end
+  endfunction
+
+  task clear_model;
+    integer i;
+    begin
+      for (i = 0; i < 1024; i = i + 1) begin
+        model_valid[i] = 1'b0;
+        model_mac[i] = 48'd0;
+        model_multicast[i] = 1'b0;
+        model_destination[i] = 10'd0;
+        model_bitmap[i] = 64'd0;
+        model_class[i] = 2'd0;
+        busy[i] = 1'b0;
+      end
+      model_class_map = 16'd0;
+      model_miss_forward = 1'b0;
+      model_default_group = 10'd0;
+    end
+  endtask
+
+  // Access a register on the falling edge
+  reg [31:0] read_value;
+  reg        read_error;
+
+  task register_access(input write, input [11:0] address, input [31:0] data);
+    integer wait_cycles;
+    begin
+      reg_select = 1'b1;
+      reg_write = write;
+      reg_addr = address;
+      reg_wdata = data;
+      wait_cycles = 0;
+      @(negedge clk);
+      while (!reg_ack && wait_cycles < 200) begin
+        @(negedge clk);
+        wait_cycles = wait_cycles + 1;
+      end
+      read_value = reg_rdata;
+      read_error = reg_error;
+      if (!reg_ack) begin
+        $display("  register 0x%03h: no answer", address);
+        errors = errors + 1;
+      end
+      reg_select = 1'b0;
+      @(negedge clk);
+      if (reg_ack) begin
+        $display("  register 0x%03h: answer longer than one cycle", address);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  task write_register(input [11:0] address, input [31:0] data, input expect_error);
+    begin
+      register_access(1'b1, address, data);
+      if (read_error !== expect_error) begin
+        $display("  write 0x%08h to 0x%03h: error %0d, expected %0d",
+                 data, address, read_error, expect_error);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  task expect_register(input [11:0] address, input [31:0] value);
+    begin
+      register_access(1'b0, address, 32'd0);
+      if (read_error || read_value !== value) begin
+        $display("  register 0x%03h: read 0x%08h error %0d, expected 0x%08h",
+                 address, read_value, read_error, value);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  // Program one address entry through the indirect registers
+  task program_address(input [47:0] mac, input way, input valid, input multicast,
+                       input [9:0] destination);
+    begin
+      write_register(ADDRESS_MAC_HIGH, {16'd0, mac[47:32]}, 1'b0);
+      write_register(ADDRESS_MAC_LOW, mac[31:0], 1'b0);
+      write_register(ADDRESS_RESULT, {valid, 14'd0, multicast, 6'd0, destination}, 1'b0);
+      write_register(ADDRESS_COMMAND, {31'd0, way}, 1'b0);
+      model_valid[{hash(mac), way}] = valid;
+      model_mac[{hash(mac), way}] = mac;
+      model_multicast[{hash(mac), way}] = multicast;
+      model_destination[{hash(mac), way}] = destination;
+    end
+  endtask
+
+  // Program one group through the handshake
+  task program_group(input [9:0] group, input [63:0] group_bitmap, input [1:0] group_class,
+                     input expect_refused);
+    begin
+      write_register(GROUP_BITMAP_LOW, group_bitmap[31:0], 1'b0);
+      write_register(GROUP_BITMAP_HIGH, group_bitmap[63:32], 1'b0);
+      write_register(GROUP_CLASS, {30'd0, group_class}, 1'b0);
+      write_register(GROUP_COMMAND, {22'd0, group}, expect_refused);
+      if (!expect_refused) begin
+        model_bitmap[group] = group_bitmap;
+        model_class[group] = group_class;
+      end
+    end
+  endtask
+
+  // Acknowledge group writes after a delay, as the segmenter does
+  reg     segmenter_auto = 1'b1;
+  integer ack_delay = 2;
+  integer ack_wait = 0;
+  integer group_acks = 0;
+
+  always @(negedge clk) begin
+    if (segmenter_auto) begin
+      group_write_ack = 1'b0;
+      group_write_busy = 1'b0;
+      if (group_write_request && ack_wait == ack_delay) begin
+        group_write_ack = 1'b1;
+        group_write_busy = busy[group_write_group];
+        group_acks = group_acks + 1;
+        ack_wait = 0;
+      end else if (group_write_request) begin
+        ack_wait = ack_wait + 1;
+      end
+    end
+  end
+
+  // Predict lookup answers from the reference tables
+  reg         expect_done [0:1];
+  reg         expect_hit [0:1];
+  reg         expect_drop [0:1];
+  reg         expect_multicast [0:1];
+  reg  [9:0]  expect_destination [0:1];
+  reg  [1:0]  expect_class [0:1];
+  reg  [47:0] expect_dmac [0:1];
+  integer     lookups_checked = 0;
+  integer     model_lookups = 0;
+  integer     model_hits = 0;
+
+  task model_lookup(input [47:0] mac, input [2:0] pcp);
+    integer way;
+    integer entry;
+    reg     found;
+    begin
+      found = 1'b0;
+      expect_done[0] = 1'b1;
+      expect_dmac[0] = mac;
+      expect_hit[0] = 1'b0;
+      expect_drop[0] = !model_miss_forward;
+      expect_multicast[0] = model_miss_forward;
+      expect_destination[0] = model_miss_forward ? model_default_group : 10'd0;
+      expect_class[0] = model_miss_forward ? model_class[model_default_group] : 2'd0;
+      for (way = 1; way >= 0; way = way - 1) begin
+        entry = {hash(mac), way[0]};
+        if (model_valid[entry] && model_mac[entry] == mac) begin
+          found = 1'b1;
+          expect_hit[0] = 1'b1;
+          expect_drop[0] = 1'b0;
+          expect_multicast[0] = model_multicast[entry];
+          expect_destination[0] = model_destination[entry];
+          expect_class[0] = model_multicast[entry] ? model_class[model_destination[entry]]
+                                                   : model_class_map[2*pcp +: 2];
+        end
+      end
+      model_lookups = model_lookups + 1;
+      if (found)
+        model_hits = model_hits + 1;
+    end
+  endtask
+
+  // Hold the expected bitmaps
+  reg         expect_bitmap_valid [0:1];
+  reg  [63:0] expect_bitmap [0:1];
+  reg  [9:0]  expect_bitmap_group [0:1];
+  integer     bitmaps_checked = 0;
+
+  // Check answers two cycles after the request and shift the expectations
+  always @(negedge clk) begin
+    if (reset_n) begin
+      if (lookup_done !== expect_done[1]) begin
+        $display("  lookup_done %0d, expected %0d", lookup_done, expect_done[1]);
+        errors = errors + 1;
+      end else if (expect_done[1]) begin
+        lookups_checked = lookups_checked + 1;
+        if (lookup_hit !== expect_hit[1] || lookup_drop !== expect_drop[1]
+            || lookup_multicast !== expect_multicast[1]
+            || lookup_destination !== expect_destination[1] || lookup_class !== expect_class[1]) begin
+          if (errors < 20)
+            $display("  lookup %012h: hit %0d drop %0d multicast %0d destination %0d class %0d, expected %0d %0d %0d %0d %0d",
+                     expect_dmac[1], lookup_hit, lookup_drop, lookup_multicast, lookup_destination,
+                     lookup_class, expect_hit[1], expect_drop[1], expect_multicast[1],
+                     expect_destination[1], expect_class[1]);
+          errors = errors + 1;
+        end
+      end
+      if (expect_bitmap_valid[1]) begin
+        bitmaps_checked = bitmaps_checked + 1;
+        if (bitmap !== expect_bitmap[1]) begin
+          if (errors < 20)
+            $display("  bitmap of group %0d: 0x%016h, expected 0x%016h",
+                     expect_bitmap_group[1], bitmap, expect_bitmap[1]);
+          errors = errors + 1;
+        end
+      end
+    end
+    expect_done[1] = expect_done[0];
+    expect_hit[1] = expect_hit[0];
+    expect_drop[1] = expect_drop[0];
+    expect_multicast[1] = expect_multicast[0];
+    expect_destination[1] = expect_destination[0];
+    expect_class[1] = expect_class[0];
+    expect_dmac[1] = expect_dmac[0];
+    expect_done[0] = 1'b0;
+    expect_bitmap_valid[1] = expect_bitmap_valid[0];
+    expect_bitmap[1] = expect_bitmap[0];
+    expect_bitmap_group[1] = expect_bitmap_group[0];
+    expect_bitmap_valid[0] = 1'b0;
+  end
+
+  // Issue one lookup for the next rising edge
+  task issue_lookup(input [47:0] mac, input [2:0] pcp);
+    begin
+      lookup_request = 1'b1;
+      lookup_dmac = mac;
+      lookup_pcp = pcp;
+      #1;
+      model_lookup(mac, pcp);
+    end
+  endtask
+
+  task issue_bitmap_read(input [9:0] group, input [63:0] expected);
+    begin
+      bitmap_read = 1'b1;
+      bitmap_group = group;
+      #1;
+      expect_bitmap_valid[0] = 1'b1;
+      expect_bitmap[0] = expected;
+      expect_bitmap_group[0] = group;
+    end
+  endtask
+
+  task idle_ports;
+    begin
+      lookup_request = 1'b0;
+      bitmap_read = 1'b0;
+    end
+  endtask
+
+  task single_lookup(input [47:0] mac, input [2:0] pcp);
+    begin
+      issue_lookup(mac, pcp);
+      @(negedge clk);
+      idle_ports;
+      repeat (3) @(negedge clk);
+    end
+  endtask
+
+  task finish_test(input [8*48-1:0] name);
+    begin
+      if (errors == 0) begin
+        passed = passed + 1;
+        $display("PASS %0s", name);
+      end else begin
+        failed = failed + 1;
+        $display("FAIL %0s (%0d errors)", name, errors);
+      end
+      errors = 0;
+    end
+  endtask
+
+  task wait_sweep;
+    integer cycles;
+    begin
+      cycles = 0;
+      while (!sweep_done && cycles < 5000) begin
+        @(negedge clk);
+        cycles = cycles + 1;
+      end
+      $display("  sweep_done after %0d cycles", cycles);
+      if (!sweep_done) begin
+        $display("  sweep never ended");
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  integer     i;
+  integer     way;
+  reg  [47:0] mac;
+  reg  [47:0] colliding [0:3];
+  reg  [63:0] value;
+  reg  [63:0] old_bitmap;
+  integer     hits_before;
+  integer     lookups_before;
+  integer     seed = 7;
+  reg  [31:0] random_word;
+
+  initial begin
+    $display("lookup testbench, %0d classes", CLASSES);
+    clear_model;
+    for (i = 0; i < 2; i = i + 1) begin
+      expect_done[i] = 1'b0;
+      expect_bitmap_valid[i] = 1'b0;
+    end
+
+    // Sweep after reset, with an access in the first cycle after it
+    $display("test: sweep after reset");
+    repeat (3) @(negedge clk);
+    if (reg_ack) begin
+      $display("  reg_ack high in reset");
+      errors = errors + 1;
+    end
+    reset_n = 1'b1;
+    expect_register(STATUS, 32'd0);
+    write_register(ADDRESS_COMMAND, 32'd0, 1'b1);
+    write_register(GROUP_COMMAND, 32'd5, 1'b1);
+    if (group_write_request) begin
+      $display("  group write raised during the sweep");
+      errors = errors + 1;
+    end
+    wait_sweep;
+    expect_register(STATUS, 32'd1);
+    single_lookup(48'h020000000001, 3'd0);
+    issue_bitmap_read(10'd1023, 64'd0);
+    @(negedge clk);
+    idle_ports;
+    repeat (3) @(negedge clk);
+    finish_test("sweep after reset");
+
+    // Check the hash against the documented fold and its examples
+    $display("test: hash");
+    write_register(ADDRESS_MAC_HIGH, 32'h0000_0200, 1'b0);
+    write_register(ADDRESS_MAC_LOW, 32'h0000_0005, 1'b0);
+    expect_register(ADDRESS_HASH, 32'h025);
+    write_register(ADDRESS_MAC_HIGH, 32'h0000_0123, 1'b0);
+    write_register(ADDRESS_MAC_LOW, 32'h4567_89ab, 1'b0);
+    expect_register(ADDRESS_HASH, 32'h14c);
+    write_register(ADDRESS_MAC_HIGH, 32'h0000_0100, 1'b0);
+    write_register(ADDRESS_MAC_LOW, 32'h5e00_0003, 1'b0);
+    expect_register(ADDRESS_HASH, 32'h198);
+    for (i = 0; i < 40; i = i + 1) begin
+      random_word = $random(seed);
+      mac = {random_word[15:0], 32'd0} ^ {16'd0, $random(seed)};
+      write_register(ADDRESS_MAC_HIGH, {16'd0, mac[47:32]}, 1'b0);
+      write_register(ADDRESS_MAC_LOW, mac[31:0], 1'b0);
+      expect_register(ADDRESS_HASH, {23'd0, hash(mac)});
+    end
+    finish_test("hash");
+
+    // Hit in both ways of one set
+    $display("test: hits in both ways");
+    write_register(CLASS_MAP, 32'h0000_0055, 1'b0);
+    model_class_map = 16'h0055;
+    program_group(10'd12, 64'h8000_0000_0000_0003, 2'd1, 1'b0);
+    program_group(10'd900, 64'h0000_0001_0000_0000, 2'd0, 1'b0);
+    colliding[0] = 48'h020000000005;
+    colliding[1] = colliding[0] ^ 48'h000000000200 ^ 48'h000000000001;
+    colliding[2] = colliding[0] ^ 48'h000000040000 ^ 48'h000000000200;
+    if (hash(colliding[1]) != hash(colliding[0]) || hash(colliding[2]) != hash(colliding[0])) begin
+      $display("  colliding addresses do not collide");
+      errors = errors + 1;
+    end
+    program_address(colliding[0], 1'b0, 1'b1, 1'b0, 10'd5);
+    program_address(colliding[1], 1'b1, 1'b1, 1'b1, 10'd12);
+    program_address(48'h01005e000384, 1'b1, 1'b1, 1'b1, 10'd900);
+    program_address(48'h020000000021, 1'b0, 1'b1, 1'b0, 10'd33);
+    for (i = 0; i < 8; i = i + 1)
+      single_lookup(colliding[0], i[2:0]);
+    single_lookup(colliding[1], 3'd7);
+    single_lookup(colliding[2], 3'd1);
+    single_lookup(48'h01005e000384, 3'd2);
+    single_lookup(48'h020000000021, 3'd6);
+    register_access(1'b0, ADDRESS_RESULT, 32'd0);
+    write_register(ADDRESS_MAC_HIGH, {16'd0, colliding[1][47:32]}, 1'b0);
+    write_register(ADDRESS_MAC_LOW, colliding[1][31:0], 1'b0);
+    write_register(ADDRESS_RESULT, 32'd0, 1'b0);
+    write_register(ADDRESS_COMMAND, 32'h0000_0011, 1'b0);
+    expect_register(ADDRESS_RESULT, 32'h8001_000c);
+    write_register(ADDRESS_COMMAND, 32'h0000_0010, 1'b0);
+    expect_register(ADDRESS_RESULT, 32'h8000_0005);
+    expect_register(ADDRESS_MAC_LOW, colliding[0][31:0]);
+    finish_test("hits in both ways");
+
+    // Miss under either action, and after a delete
+    $display("test: misses");
+    single_lookup(48'h02ffffffffff, 3'd0);
+    program_group(10'd77, 64'h0000_0000_0000_0f00, 2'd1, 1'b0);
+    write_register(MISS_ACTION, 32'h0001_004d, 1'b0);
+    model_miss_forward = 1'b1;
+    model_default_group = 10'd77;
+    single_lookup(48'h02ffffffffff, 3'd0);
+    program_group(10'd77, 64'h0000_0000_0000_0f00, 2'd0, 1'b0);
+    single_lookup(48'h02fffffffffe, 3'd3);
+    program_address(48'h020000000021, 1'b0, 1'b0, 1'b0, 10'd33);
+    single_lookup(48'h020000000021, 3'd6);
+    write_register(MISS_ACTION, 32'h0000_0000, 1'b0);
+    model_miss_forward = 1'b0;
+    model_default_group = 10'd0;
+    single_lookup(48'h020000000021, 3'd6);
+    finish_test("misses");
+
+    // Refuse illegal writes
+    $display("test: refused register writes");
+    write_register(ADDRESS_MAC_HIGH, 32'h0000_0200, 1'b0);
+    write_register(ADDRESS_MAC_LOW, 32'h0000_0099, 1'b0);
+    write_register(ADDRESS_RESULT, 32'h8000_0040, 1'b0);
+    write_register(ADDRESS_COMMAND, 32'd0, 1'b1);
+    write_register(CLASS_MAP, 32'h0000_0200, 1'b1);
+    write_register(GROUP_CLASS, 32'd2, 1'b1);
+    write_register(LOOKUPS, 32'd0, 1'b1);
+    write_register(ADDRESS_HASH, 32'd0, 1'b1);
+    register_access(1'b0, 12'h0ff, 32'd0);
+    if (!read_error) begin
+      $display("  unmapped read not refused");
+      errors = errors + 1;
+    end
+    expect_register(CLASS_MAP, 32'h0000_0055);
+    finish_test("refused register writes");
+
+    // Look up once a cycle in a populated table
+    $display("test: one lookup a cycle");
+    for (i = 0; i < 200; i = i + 1) begin
+      mac = 48'h020000001000 + i * 48'h0000_0001_0203;
+      if (!model_valid[{hash(mac), 1'b0}])
+        program_address(mac, 1'b0, 1'b1, i[0], i[0] ? {2'd0, i[7:0]} : {4'd0, i[5:0]});
+      else if (!model_valid[{hash(mac), 1'b1}])
+        program_address(mac, 1'b1, 1'b1, i[0], i[0] ? {2'd0, i[7:0]} : {4'd0, i[5:0]});
+    end
+    for (i = 0; i < 256; i = i + 1)
+      if (i % 5 == 0)
+        program_group(i[9:0], {32'd0, i[31:0]} ^ 64'hdead_beef_0000_0000, i[1:1], 1'b0);
+    register_access(1'b0, LOOKUPS, 32'd0);
+    lookups_before = read_value;
+    register_access(1'b0, HITS, 32'd0);
+    hits_before = read_value;
+    model_lookups = 0;
+    model_hits = 0;
+    for (i = 0; i < 1000; i = i + 1) begin
+      random_word = $random(seed);
+      if (random_word[1:0] == 2'd0)
+        mac = {16'h02ab, $random(seed)};
+      else
+        mac = 48'h020000001000 + random_word[15:8] % 200 * 48'h0000_0001_0203;
+      issue_lookup(mac, random_word[30:28]);
+      @(negedge clk);
+    end
+    idle_ports;
+    repeat (3) @(negedge clk);
+    expect_register(LOOKUPS, lookups_before + model_lookups);
+    expect_register(HITS, hits_before + model_hits);
+    $display("  %0d lookups back to back, %0d hits", model_lookups, model_hits);
+    finish_test("one lookup a cycle");
+
+    // Read bitmaps once a cycle
+    $display("test: bitmap reads");
+    for (i = 0; i < 600; i = i + 1) begin
+      random_word = $random(seed);
+      issue_bitmap_read(random_word[9:0], model_bitmap[random_word[9:0]]);
+      @(negedge clk);
+    end
+    idle_ports;
+    repeat (3) @(negedge clk);
+    finish_test("bitmap reads");
+
+    // Refuse group writes while the group is busy
+    $display("test: group writes to a busy group");
+    busy[12] = 1'b1;
+    expect_register(GROUP_WRITES_REFUSED, 32'd0);
+    program_group(10'd12, 64'hffff_ffff_ffff_ffff, 2'd0, 1'b1);
+    issue_bitmap_read(10'd12, model_bitmap[12]);
+    @(negedge clk);
+    idle_ports;
+    repeat (3) @(negedge clk);
+    single_lookup(colliding[1], 3'd0);
+    expect_register(GROUP_WRITES_REFUSED, 32'd1);
+    busy[12] = 1'b0;
+    ack_delay = 0;
+    program_group(10'd12, 64'h0123_4567_89ab_cdef, 2'd0, 1'b0);
+    ack_delay = 5;
+    busy[13] = 1'b1;
+    program_group(10'd13, 64'h1, 2'd1, 1'b1);
+    ack_delay = 2;
+    issue_bitmap_read(10'd12, model_bitmap[12]);
+    @(negedge clk);
+    idle_ports;
+    repeat (3) @(negedge clk);
+    single_lookup(colliding[1], 3'd0);
+    expect_register(GROUP_WRITES_REFUSED, 32'd2);
+    finish_test("group writes to a busy group");
+
+    // Read in the cycles around a group write
+    $display("test: reads around a group write");
+    segmenter_auto = 1'b0;
+    group_write_ack = 1'b0;
+    old_bitmap = model_bitmap[12];
+    fork
+      program_group(10'd12, 64'h5555_0000_aaaa_0001, 2'd1, 1'b0);
+      begin
+        while (!group_write_request)
+          @(negedge clk);
+        if (group_write_group !== 10'd12) begin
+          $display("  group_write_group %0d", group_write_group);
+          errors = errors + 1;
+        end
+        repeat (3) @(negedge clk);
+        if (!group_write_request) begin
+          $display("  group_write_request dropped before the acknowledge");
+          errors = errors + 1;
+        end
+
+        // Expect the old contents in the cycle before the acknowledge
+        lookup_request = 1'b1;
+        lookup_dmac = colliding[1];
+        lookup_pcp = 3'd0;
+        bitmap_read = 1'b1;
+        bitmap_group = 10'd12;
+        #1;
+        model_lookup(colliding[1], 3'd0);
+        expect_bitmap_valid[0] = 1'b1;
+        expect_bitmap[0] = old_bitmap;
+        expect_bitmap_group[0] = 10'd12;
+        @(negedge clk);
+
+        // Expect the new contents in the acknowledge cycle
+        group_write_ack = 1'b1;
+        group_write_busy = 1'b0;
+        lookup_request = 1'b0;
+        #1;
+        expect_bitmap_valid[0] = 1'b1;
+        expect_bitmap[0] = 64'h5555_0000_aaaa_0001;
+        expect_bitmap_group[0] = 10'd12;
+        @(negedge clk);
+        group_write_ack = 1'b0;
+        idle_ports;
+        model_class[12] = 2'd1;
+        single_lookup(colliding[1], 3'd0);
+      end
+    join
+    segmenter_auto = 1'b1;
+    repeat (3) @(negedge clk);
+    if (group_write_request) begin
+      $display("  group_write_request still high");
+      errors = errors + 1;
+    end
+    finish_test("reads around a group write");
+
+    // Hold off an address write with lookups of its set
+    $display("test: address write against lookups of its set");
+    write_register(ADDRESS_MAC_HIGH, {16'd0, colliding[2][47:32]}, 1'b0);
+    write_register(ADDRESS_MAC_LOW, colliding[2][31:0], 1'b0);
+    write_register(ADDRESS_RESULT, 32'h8000_0007, 1'b0);
+    fork
+      register_access(1'b1, ADDRESS_COMMAND, 32'd0);
+      begin
+        for (i = 0; i < 6; i = i + 1) begin
+          issue_lookup(colliding[2], 3'd0);
+          @(negedge clk);
+          if (reg_ack) begin
+            $display("  address write applied during a lookup of its set");
+            errors = errors + 1;
+          end
+        end
+        idle_ports;
+      end
+    join
+    model_valid[{hash(colliding[2]), 1'b0}] = 1'b1;
+    model_mac[{hash(colliding[2]), 1'b0}] = colliding[2];
+    model_multicast[{hash(colliding[2]), 1'b0}] = 1'b0;
+    model_destination[{hash(colliding[2]), 1'b0}] = 10'd7;
+    single_lookup(colliding[2], 3'd4);
+    single_lookup(colliding[0], 3'd4);
+    finish_test("address write against lookups of its set");
+
+    // Inject single and double errors in a group word
+    $display("test: bitmap ECC");
+    write_register(ECC_INJECT, 32'd1, 1'b0);
+    program_group(10'd600, 64'h0f0f_0f0f_0f0f_0f0f, 2'd1, 1'b0);
+    expect_register(ECC_INJECT, 32'd0);
+    issue_bitmap_read(10'd600, 64'h0f0f_0f0f_0f0f_0f0f);
+    @(negedge clk);
+    idle_ports;
+    repeat (3) @(negedge clk);
+    expect_register(ECC_CORRECTED, 32'd1);
+    expect_register(ECC_LAST_GROUP, 32'd600);
+    write_register(GROUP_BITMAP_LOW, 32'd0, 1'b0);
+    write_register(GROUP_CLASS, 32'd0, 1'b0);
+    write_register(GROUP_COMMAND, 32'h0001_0258, 1'b0);
+    expect_register(GROUP_BITMAP_LOW, 32'h0f0f_0f0f);
+    expect_register(GROUP_CLASS, 32'd1);
+    expect_register(ECC_CORRECTED, 32'd2);
+    write_register(ECC_INJECT, 32'd3, 1'b0);
+    program_group(10'd601, 64'h0000_0000_0000_00f0, 2'd0, 1'b0);
+    issue_bitmap_read(10'd601, 64'h0000_0000_0000_00f3);
+    @(negedge clk);
+    idle_ports;
+    repeat (3) @(negedge clk);
+    expect_register(ECC_UNCORRECTABLE, 32'd1);
+    expect_register(ECC_LAST_GROUP, 32'd601);
+    finish_test("bitmap ECC");
+
+    // Reset in mid-traffic and expect cleared tables
+    $display("test: reset mid-traffic");
+    for (i = 0; i < 5; i = i + 1) begin
+      issue_lookup(colliding[0], 3'd0);
+      @(negedge clk);
+    end
+    reset_n = 1'b0;
+    idle_ports;
+    for (i = 0; i < 2; i = i + 1) begin
+      expect_done[i] = 1'b0;
+      expect_bitmap_valid[i] = 1'b0;
+    end
+    @(negedge clk);
+    if (lookup_done || sweep_done || reg_ack) begin
+      $display("  outputs active in reset");
+      errors = errors + 1;
+    end
+    reset_n = 1'b1;
+    expect_register(CLASS_MAP, 32'd0);
+    clear_model;
+    wait_sweep;
+    single_lookup(colliding[0], 3'd0);
+    issue_bitmap_read(10'd12, 64'd0);
+    @(negedge clk);
+    idle_ports;
+    repeat (3) @(negedge clk);
+    expect_register(LOOKUPS, 32'd1);
+    finish_test("reset mid-traffic");
+
+    $display("%0d lookups and %0d bitmap reads checked", lookups_checked, bitmaps_checked);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #50000000;
+    $display("time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
