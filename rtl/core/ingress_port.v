@@ -36,9 +36,9 @@ module ingress_port #(
   localparam MIN_LENGTH = 64;
   localparam MAX_LENGTH = 2000;
   localparam MAX_WORDS = MAX_LENGTH / 4;
-  localparam DESCRIPTOR_BITS = 6;
+  localparam DESCRIPTOR_BITS = 8;
   localparam DESCRIPTORS = 1 << DESCRIPTOR_BITS;
-  localparam DESCRIPTOR_WIDTH = 9 + 11 + 12 + 48 + 3;
+  localparam DESCRIPTOR_WIDTH = 72;
   localparam [3:0] PORT_BLOCK = PORT;
 
   // Split the bridge word
@@ -61,7 +61,6 @@ module ingress_port #(
   reg         frame_oversize;
   reg  [8:0]  tail_row;
   reg  [9:0]  rows_used;
-  reg  [11:0] frame_sequence;
 
   wire        isolate_cut = isolate && in_frame;
   wire        parse_word = word_taken && !isolate;
@@ -181,39 +180,67 @@ module ingress_port #(
   );
 
   // Queue committed frames for the head
-  reg  [DESCRIPTOR_WIDTH-1:0] descriptors [0:DESCRIPTORS-1];
+  // The queue holds one descriptor for each possible frame in the buffer (512 rows, two rows
+  // at least a frame), so it never fills before the rows do. The sequence is not stored
+  // because frames leave in commit order.
   reg  [DESCRIPTOR_BITS:0]    descriptor_write;
   reg  [DESCRIPTOR_BITS:0]    descriptor_read;
-  wire [DESCRIPTOR_BITS:0]    descriptor_count = descriptor_write - descriptor_read;
-  wire [DESCRIPTOR_WIDTH-1:0] head = descriptors[descriptor_read[DESCRIPTOR_BITS-1:0]];
+  reg                         head_loaded;
+  reg  [11:0]                 pop_sequence;
+  wire [DESCRIPTOR_BITS:0]    descriptor_stored = descriptor_write - descriptor_read;
+  wire [DESCRIPTOR_BITS+1:0]  descriptor_count = {1'b0, descriptor_stored} + {9'd0, head_loaded};
+  // Bit 71 is spare
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [DESCRIPTOR_WIDTH-1:0] head;
+  /* verilator lint_on UNUSEDSIGNAL */
   wire                        pop = head_pop && head_valid;
+  wire                        fetch = (descriptor_stored != 0) && (!head_loaded || pop);
   wire [6:0]                  head_rows = {1'b0, head_length[10:5]} + {6'd0, |head_length[4:0]};
 
-  assign descriptor_full = descriptor_count[DESCRIPTOR_BITS];
+  assign descriptor_full = descriptor_stored[DESCRIPTOR_BITS];
 
-  assign head_valid = descriptor_count != 0;
-  assign {head_row, head_length, head_sequence, head_dmac, head_pcp} = head;
+  assign head_valid = head_loaded;
+  assign head_sequence = pop_sequence;
+  assign {head_row, head_length, head_dmac, head_pcp} = head[70:0];
 
-  always @(posedge gated_clk)
-    if (gate_enable && commit)
-      descriptors[descriptor_write[DESCRIPTOR_BITS-1:0]] <=
-        {tail_row, frame_length, frame_sequence, frame_dmac, frame_pcp};
+  // A fetch never reads the row being written, because it needs a stored descriptor
+  sram_1r1w #(
+    .DEPTH   (DESCRIPTORS),
+    .WIDTH   (DESCRIPTOR_WIDTH),
+    .LANE    (DESCRIPTOR_WIDTH),
+    .LATENCY (1)
+  ) descriptor_memory (
+    .clk           (clk),
+    .write_enable  (commit),
+    .write_address (descriptor_write[DESCRIPTOR_BITS-1:0]),
+    .write_data    ({1'b0, tail_row, frame_length, frame_dmac, frame_pcp}),
+    .write_mask    (1'b1),
+    .read_enable   (fetch),
+    .read_address  (descriptor_read[DESCRIPTOR_BITS-1:0]),
+    .read_data     (head)
+  );
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       descriptor_write <= 0;
       descriptor_read <= 0;
+      head_loaded <= 1'b0;
+      pop_sequence <= 12'd0;
       tail_row <= 9'd0;
       rows_used <= 10'd0;
-      frame_sequence <= 12'd0;
     end else begin
       if (commit) begin
         descriptor_write <= descriptor_write + 1'b1;
         tail_row <= tail_row + {2'd0, frame_rows};
-        frame_sequence <= frame_sequence + 12'd1;
       end
-      if (pop)
+      if (fetch)
         descriptor_read <= descriptor_read + 1'b1;
+      if (fetch)
+        head_loaded <= 1'b1;
+      else if (pop)
+        head_loaded <= 1'b0;
+      if (pop)
+        pop_sequence <= pop_sequence + 12'd1;
       rows_used <= rows_used + (commit ? {3'd0, frame_rows} : 10'd0)
                              - (pop ? {3'd0, head_rows} : 10'd0);
     end
@@ -280,7 +307,7 @@ module ingress_port #(
       8'h05: read_value = frames_isolated;
       8'h06: read_value = frames_disabled;
       8'h07: read_value = words_isolated;
-      8'h08: read_value = {9'd0, descriptor_count, 6'd0, rows_used};
+      8'h08: read_value = {6'd0, descriptor_count, 6'd0, rows_used};
       8'h09: begin
         read_value = {31'd0, port_enabled};
         writable = 1'b1;

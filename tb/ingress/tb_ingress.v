@@ -424,25 +424,25 @@ module tb_ingress;
     expect_register(FRAMES_OVERSIZE, 32'd3);
     finish_test("bad, runt and oversize frames");
 
-    // Fill the buffer by rows, then by descriptors
+    // Fill the buffer by rows with large frames, then with minimum frames
     $display("test: buffer full");
     consumer_on = 1'b0;
     for (i = 0; i < 10; i = i + 1)
       send_frame(1500, 1'b0, 48'h020000000100 + i, 1'b0, 3'd0, 8'd20 + i[7:0], 1'b1, 0);
-    expect_register(BUFFER_LEVEL, {9'd0, 7'd10, 6'd0, 10'd470});
+    expect_register(BUFFER_LEVEL, {6'd0, 10'd10, 6'd0, 10'd470});
     send_frame(1500, 1'b0, 48'h020000000200, 1'b0, 3'd0, 8'd40, 1'b0, 0);
     send_frame(1345, 1'b0, 48'h020000000201, 1'b0, 3'd0, 8'd41, 1'b0, 0);
     send_frame(1344, 1'b0, 48'h020000000202, 1'b0, 3'd0, 8'd42, 1'b1, 0);
     expect_register(FRAMES_FULL, 32'd2);
-    expect_register(BUFFER_LEVEL, {9'd0, 7'd11, 6'd0, 10'd512});
+    expect_register(BUFFER_LEVEL, {6'd0, 10'd11, 6'd0, 10'd512});
     consumer_on = 1'b1;
     drain;
     consumer_on = 1'b0;
-    for (i = 0; i < 64; i = i + 1)
+    for (i = 0; i < 256; i = i + 1)
       send_frame(64, 1'b0, 48'h020000000300 + i, 1'b0, 3'd0, 8'd50 + i[7:0], 1'b1, 0);
     send_frame(64, 1'b0, 48'h020000000400, 1'b0, 3'd0, 8'd43, 1'b0, 0);
     expect_register(FRAMES_FULL, 32'd3);
-    expect_register(BUFFER_LEVEL, {9'd0, 7'd64, 6'd0, 10'd128});
+    expect_register(BUFFER_LEVEL, {6'd0, 10'd256, 6'd0, 10'd512});
     consumer_on = 1'b1;
     drain;
     send_frame(300, 1'b0, 48'h020000000401, 1'b1, 3'd1, 8'd44, 1'b1, 0);
@@ -490,7 +490,7 @@ module tb_ingress;
     expect_register(FRAMES_ISOLATED, 32'd2);
     expect_register(WORDS_ISOLATED, words_isolated_seen);
     $display("  %0d words discarded while isolated", words_isolated_seen);
-    expect_register(FRAMES_GOOD, 32'd92);
+    expect_register(FRAMES_GOOD, 32'd284);
     finish_test("isolate mid-frame");
 
     // Send minimum frames back to back at one word a cycle
