@@ -1,0 +1,220 @@
+Ethernet ports
+--------------
+
+Each of the six gigabit ports has an ``eth_port`` for receive, a
+``clock_monitor`` on its receive clock and an ``rgmii_tx`` that sends idle.
+One ``mdio_master`` serves all six PHYs (see the MDIO registers page).
+
+``eth_port`` contains three parts. ``rgmii_rx`` captures the RGMII pins in
+I/O registers, ``mac_rx`` turns the byte stream into 36-bit bridge words in
+the receive clock, and an ``async_fifo`` of 1,024 words carries the words to
+the core clock. The word format is the specification's Bridge FIFO word.
+
+.. table:: eth_port ports
+
+   ======================  =====  ================================================
+   Port                    Dir    Meaning
+   ======================  =====  ================================================
+   rgmii_rxc               in     receive clock pin, on a PCLK input
+   rgmii_rx_ctl            in     RX_CTL pin
+   rgmii_rxd[3:0]          in     RXD pins
+   rx_clk                  out    the receive clock after its DCCA buffer
+   rx_reset_n              in     receive domain reset, released on ``rx_clk``
+   core_clk, core_reset_n  in     core clock and its reset
+   port_valid              out    a bridge word is offered
+   port_data[35:0]         out    the word
+   port_ready              in     the word is taken
+   frames_good[31:0]       out    frames taken by the core whose last word has
+                                  ``error`` clear (core clock, wraps)
+   frames_bad[31:0]        out    frames taken by the core whose last word has
+                                  ``error`` set (core clock, wraps)
+   ======================  =====  ================================================
+
+Receive pins
+^^^^^^^^^^^^
+
+The receive clock enters on a PCLK pin and is buffered onto a primary clock
+by a DCCA whose enable is tied high. Its output is ``rx_clk``, which clocks
+every receive register and the write side of the bridge. The four RXD pins
+and RX_CTL each go to an IDDRX1F, and a register in the fabric decodes the
+pair of samples taken in each clock period:
+
+.. table:: RGMII receive decode
+
+   =========  ====================  ============================================
+   Pin        Rising edge sample    Falling edge sample
+   =========  ====================  ============================================
+   RXD[3:0]   data bits 3:0         data bits 7:4
+   RX_CTL     RX_DV                 RX_DV xor RX_ER
+   =========  ====================  ============================================
+
+The PHY is assumed to run in RGMII-ID mode, so it delays RXC by 2 ns inside
+(an assumed figure) and the clock edge arrives near the middle of each 4 ns
+data half period. The design adds no delay of its own on clock or data.
+
+.. table:: Receive input budget (figures marked * are assumed)
+
+   =====================================================  ==========  =========
+   Item                                                   Setup (ns)  Hold (ns)
+   =====================================================  ==========  =========
+   data valid around RXC at the PHY pins in delayed-      1.2         1.2
+   clock mode (RGMII specification version 2.0, timing
+   table, TsetupT and TholdT) (*)
+   trace mismatch of RXD and RX_CTL against RXC (*)       -0.1        -0.1
+   window left at the FPGA pins                           1.1         1.1
+   =====================================================  ==========  =========
+
+The IDDRX1F must capture inside that window with the clock taken through a
+PCLK pin and the primary clock tree. Its own setup and hold for this case
+come from the ECP5 family data sheet, section External Switching
+Characteristics. They have not been entered here, so this budget is open.
+If the clock tree delay leaves too little hold, a DELAYG on each data input
+can move the data later.
+
+Frame receive
+^^^^^^^^^^^^^
+
+After reset, ``mac_rx`` first waits for RX_DV to fall, so it never starts in
+the middle of a frame. A frame starts with RX_DV and any number of 0x55
+bytes, including none, followed by the SFD (0xD5). Every byte after the SFD
+up to the fall of RX_DV is a frame byte, from the destination address
+through the FCS. Four bytes make a word, the first in bits 31:24, and each
+word is written to the bridge when the next byte arrives. The last word is
+written in the cycle where RX_DV falls, with ``last`` set, ``count`` from the
+number of bytes in it, and the unused low bytes zero.
+
+The FCS is checked with CRC-32 over every frame byte, FCS included. A frame
+is good when the remainder is the standard residue (0xDEBB20E3 in the
+bit-reversed register), no RX_ER was seen with RX_DV and its length is 64 to
+2,000 bytes.
+
+.. table:: Frame outcomes
+
+   ==========================================  ================================================
+   Frame                                       Bridge words
+   ==========================================  ================================================
+   good, 64 to 2,000 bytes                     every byte, ``error`` clear
+   bad FCS                                     every byte, ``error`` set
+   RX_ER with RX_DV on any frame byte          every byte, ``error`` set
+   runt, 1 to 63 bytes                         every byte, ``error`` set
+   longer than 2,000 bytes                     the first 2,000 bytes, ``error`` set on the
+                                               last word, and the rest is ignored
+   SFD followed by no byte                     none
+   byte other than 0x55 or 0xD5, or RX_ER,     none, and the receiver waits for RX_DV to
+   before the SFD                              fall
+   ==========================================  ================================================
+
+Bridge FIFO
+^^^^^^^^^^^
+
+The bridge is an ``async_fifo`` with ``WIDTH`` 36 and ``ADDR_BITS`` 10,
+which maps to two DP16KD (1,024 x 18 each). It holds 1,025 words (4,100
+bytes), a little more than two 2,000-byte frames. The core reads one word
+per cycle, 50 M words/s, against at most 31.25 M words/s from the line, so
+the bridge only fills when the core stops reading it. A full bridge then
+absorbs 4,100 byte times, 32.8 us of line rate.
+
+If the bridge has no space for a word, the word is dropped, the rest of the
+frame is ignored, and an error word (``last`` and ``error`` set, ``count``
+3, data zero) is written as soon as space allows. The core therefore sees
+every frame that the bridge cut end with ``error``. A frame whose SFD
+arrives while that error word is still waiting is dropped along with it and
+is not counted separately. This happens only when the core has stopped
+reading for longer than a frame.
+
+Resets
+^^^^^^
+
+A reset of either the receive domain or the core resets the bridge as a
+whole (see the clock crossings page). Each case still ends a frame that the
+core has partly taken with ``error``, so the core never joins a frame's head
+to the next frame's tail:
+
+- A core reset alone closes the bridge under ``mac_rx``, which then drops
+  the rest of its frame and writes an error word once the bridge reopens.
+  The core sees that lone error word first.
+- A receive reset alone empties the bridge and restarts ``mac_rx``. The core
+  side of ``eth_port`` notes the reset through a ``sync_cell`` released by
+  ``rx_reset_n``, and if the core has taken part of a frame it offers an
+  error word in place of bridge data until the core takes it.
+
+A frame that had not reached the core when a receive reset came disappears
+without a word. The counters restart from zero at a core reset.
+
+Clock monitor
+^^^^^^^^^^^^^
+
+``clock_monitor`` divides the monitored clock by eight in a 3-bit counter,
+whose top bit changes every four monitored cycles (32 ns at 125 MHz). The
+bit passes through a ``sync_cell`` into the core clock, where each change
+restarts a quiet timer. The counter is reset by the core reset through its
+own release synchronizer, never by the receive reset, so it keeps running
+while its domain is held in reset.
+
+.. table:: clock_monitor parameters
+
+   ===============  =======  ==========================================================
+   Parameter        Default  Meaning
+   ===============  =======  ==========================================================
+   CORE_CLOCK_MHZ   50       core clock, to turn times into cycles
+   LOST_TIME        1        microseconds without a change before ``clock_lost`` rises
+   CLOCK_GOOD_TIME  100      microseconds of continuous running before it falls
+   ===============  =======  ==========================================================
+
+``clock_lost`` is high out of reset. It rises when no change has been seen
+for ``LOST_TIME``, which with the sync flops and the last 32 ns half period
+is at most 1.1 us after the clock stops, inside the 2 us that the
+specification allows. It falls after ``CLOCK_GOOD_TIME`` in which no quiet
+interval reached ``LOST_TIME``, counted from the first change after a
+loss. A clock slower than about 4 MHz is reported lost, so the monitor suits
+the 125 MHz gigabit clock only.
+
+RGMII transmit
+^^^^^^^^^^^^^^
+
+``rgmii_tx`` drives TX_CTL low and TXD to zero through ODDRX1F registers on
+``tx_clk``, which hold them low while ``tx_reset_n`` is asserted. TXC comes
+from an ODDRX1F on ``tx_clk90`` with constant 1 and 0 inputs, so it rises
+2 ns after each data change and the PHY sees the clock centered on the data.
+The PHY's own transmit clock delay must therefore be turned off.
+
+Testbenches
+^^^^^^^^^^^
+
+``tb/ethernet/run.sh`` lints every unit with ``verilator --lint-only -Wall``
+and runs each testbench in Icarus. It takes the ECP5 primitive models from
+``sim/ecp5``, or from the folder named by ``ECP5_MODELS``, and counts a
+missing model as a failure. It ends with a line ``N passed, N failed``.
+
+``tb/models/rgmii_source.v`` acts as an RGMII-ID PHY. You fill its buffer
+with frame bytes, call ``append_fcs`` to add a good FCS, and call
+``send_frame`` with the length and the index of a byte that carries RX_ER
+(-1 for none, -2 for the preamble). It adds the preamble, SFD and gap, and
+its ``period``, ``gap``, ``preamble`` and ``clock_on`` settings can be
+changed while it runs.
+
+.. table:: Testbench results
+
+   ======================  ============================================================  ======
+   Testbench               Cases                                                         Result
+   ======================  ============================================================  ======
+   async_fifo_tb           random stalls, full and empty, each side reset alone in       19/19
+                           mid-traffic with a transfer in the first open cycle, short    each
+                           reset pulses, each clock stopped during its side's reset, a
+                           read reset while the write clock is stopped, the opening
+                           times of the reset table, known outputs in reset
+   eth_port_tb             64 to 67, 2,000, 2,001 and 2,100-byte frames, bad FCS, runts  13/13
+                           of 3, 60 and 63 bytes, RX_ER in a frame and in a preamble,
+                           back-to-back frames at +100 and -100 ppm, bridge overflow,
+                           receive reset, receive clock stop and core reset in
+                           mid-frame, both counters, known outputs after reset
+   clock_monitor_tb        release after reset, drift, stop, brief restart, restart,     7/7
+                           core reset while stopped, at 10 and 100 us good time
+   mdio_master_tb          see the MDIO registers page                                   15/15
+   rgmii_tx_tb             idle levels, TXC rate and its 2 ns offset                     3/3
+   ======================  ============================================================  ======
+
+The five FIFO configurations are 16 words in block RAM, 16 in distributed
+RAM, a 20 ns write clock against a 6.6 ns read clock, the 1,024 x 36 bridge,
+and 288-bit words from a 20 ns to a 6.667 ns clock. The I/O primitives are
+simulated by behavioral models, so the testbenches do not check pin timing.

@@ -1,0 +1,189 @@
+// Clock-crossing FIFO
+module async_fifo #(
+  parameter WIDTH = 36,
+  parameter ADDR_BITS = 10,
+  parameter BLOCK_RAM = 1
+) (
+  input  wire                 write_clk,
+  input  wire                 write_reset_n,
+  input  wire                 write_valid,
+  input  wire [WIDTH-1:0]     write_data,
+  output wire                 write_ready,
+  output reg  [ADDR_BITS:0]   write_level,
+  input  wire                 read_clk,
+  input  wire                 read_reset_n,
+  output wire                 read_valid,
+  output wire [WIDTH-1:0]     read_data,
+  input  wire                 read_ready,
+  output reg  [ADDR_BITS:0]   read_level
+);
+
+  function [ADDR_BITS:0] gray_to_binary(input [ADDR_BITS:0] gray);
+    integer i;
+    begin
+      gray_to_binary[ADDR_BITS] = gray[ADDR_BITS];
+      for (i = ADDR_BITS - 1; i >= 0; i = i - 1)
+        gray_to_binary[i] = gray_to_binary[i + 1] ^ gray[i];
+    end
+  endfunction
+
+  // Reset both sides from either reset, so that neither side ever compares
+  // its pointer with a stale pointer from the other
+  wire either_reset_n = write_reset_n & read_reset_n;
+  wire write_side_reset_n;
+  wire read_side_reset_n;
+  wire write_active;
+  wire read_active;
+
+  sync_cell write_release (
+    .clk(write_clk), .reset_n(either_reset_n), .d(1'b1), .q(write_side_reset_n)
+  );
+
+  sync_cell read_release (
+    .clk(read_clk), .reset_n(either_reset_n), .d(1'b1), .q(read_side_reset_n)
+  );
+
+  // Flag each release in its own clock
+  reg write_released;
+  reg read_released;
+
+  always @(posedge write_clk or negedge write_side_reset_n)
+    if (!write_side_reset_n)
+      write_released <= 1'b0;
+    else
+      write_released <= 1'b1;
+
+  always @(posedge read_clk or negedge read_side_reset_n)
+    if (!read_side_reset_n)
+      read_released <= 1'b0;
+    else
+      read_released <= 1'b1;
+
+  // Let a side transfer only once the other side has been released too
+  sync_cell read_released_sync (
+    .clk(write_clk), .reset_n(write_side_reset_n), .d(read_released), .q(write_active)
+  );
+
+  sync_cell write_released_sync (
+    .clk(read_clk), .reset_n(read_side_reset_n), .d(write_released), .q(read_active)
+  );
+
+  // Pointers
+  reg  [ADDR_BITS:0] write_binary;
+  reg  [ADDR_BITS:0] write_gray;
+  reg  [ADDR_BITS:0] shown_gray;
+  reg  [ADDR_BITS:0] read_binary;
+  reg  [ADDR_BITS:0] read_gray;
+  wire [ADDR_BITS:0] read_gray_synced;
+  wire [ADDR_BITS:0] write_gray_synced;
+
+  sync_cell #(.WIDTH(ADDR_BITS + 1)) read_pointer_sync (
+    .clk(write_clk), .reset_n(write_side_reset_n), .d(read_gray), .q(read_gray_synced)
+  );
+
+  sync_cell #(.WIDTH(ADDR_BITS + 1)) write_pointer_sync (
+    .clk(read_clk), .reset_n(read_side_reset_n), .d(shown_gray), .q(write_gray_synced)
+  );
+
+  // Write side
+  wire full = write_gray == {~read_gray_synced[ADDR_BITS:ADDR_BITS-1],
+                             read_gray_synced[ADDR_BITS-2:0]};
+  wire write_push = write_valid & write_ready;
+  wire [ADDR_BITS:0] write_binary_next = write_binary + 1'b1;
+
+  assign write_ready = write_active & ~full;
+
+  always @(posedge write_clk or negedge write_side_reset_n)
+    if (!write_side_reset_n) begin
+      write_binary <= 0;
+      write_gray <= 0;
+      write_level <= 0;
+    end else begin
+      if (write_push) begin
+        write_binary <= write_binary_next;
+        write_gray <= write_binary_next ^ (write_binary_next >> 1);
+      end
+      write_level <= write_binary - gray_to_binary(read_gray_synced);
+    end
+
+  // Stage the RAM write to keep the RAM off the write_valid path, and show
+  // the pointer to the read side only in step with the staged write
+  reg                 stage_enable;
+  reg [ADDR_BITS-1:0] stage_address;
+  reg [WIDTH-1:0]     stage_data;
+
+  always @(posedge write_clk or negedge write_side_reset_n)
+    if (!write_side_reset_n) begin
+      stage_enable <= 1'b0;
+      shown_gray <= 0;
+    end else begin
+      stage_enable <= write_push;
+      shown_gray <= write_gray;
+    end
+
+  always @(posedge write_clk) begin
+    stage_address <= write_binary[ADDR_BITS-1:0];
+    stage_data <= write_data;
+  end
+
+  // Read side, first word fall through
+  reg  output_valid;
+  wire ram_empty = read_gray == write_gray_synced;
+  wire fetch = read_active & ~ram_empty & (~output_valid | read_ready);
+  wire [ADDR_BITS:0] read_binary_next = read_binary + 1'b1;
+
+  assign read_valid = output_valid;
+
+  always @(posedge read_clk or negedge read_side_reset_n)
+    if (!read_side_reset_n) begin
+      read_binary <= 0;
+      read_gray <= 0;
+      output_valid <= 1'b0;
+      read_level <= 0;
+    end else begin
+      if (fetch) begin
+        read_binary <= read_binary_next;
+        read_gray <= read_binary_next ^ (read_binary_next >> 1);
+      end
+      if (fetch)
+        output_valid <= 1'b1;
+      else if (read_ready)
+        output_valid <= 1'b0;
+      read_level <= gray_to_binary(write_gray_synced) - read_binary
+                    + {{ADDR_BITS{1'b0}}, output_valid};
+    end
+
+  // Storage
+  wire [ADDR_BITS-1:0] read_address = read_binary[ADDR_BITS-1:0];
+
+  generate
+    if (BLOCK_RAM == 0) begin : distributed_ram
+      (* ram_style = "distributed" *) reg [WIDTH-1:0] memory [0:(1 << ADDR_BITS)-1];
+      reg [WIDTH-1:0] read_word;
+
+      always @(posedge write_clk)
+        if (stage_enable)
+          memory[stage_address] <= stage_data;
+
+      always @(posedge read_clk)
+        if (fetch)
+          read_word <= memory[read_address];
+
+      assign read_data = read_word;
+    end else begin : block_ram
+      (* ram_style = "block" *) reg [WIDTH-1:0] memory [0:(1 << ADDR_BITS)-1];
+      reg [WIDTH-1:0] read_word;
+
+      always @(posedge write_clk)
+        if (stage_enable)
+          memory[stage_address] <= stage_data;
+
+      always @(posedge read_clk)
+        if (fetch)
+          read_word <= memory[read_address];
+
+      assign read_data = read_word;
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,92 @@
+// Ethernet receive port
+module eth_port (
+  input  wire        rgmii_rxc,
+  input  wire        rgmii_rx_ctl,
+  input  wire [3:0]  rgmii_rxd,
+  output wire        rx_clk,
+  input  wire        rx_reset_n,
+  input  wire        core_clk,
+  input  wire        core_reset_n,
+  output wire        port_valid,
+  output wire [35:0] port_data,
+  input  wire        port_ready,
+  output reg  [31:0] frames_good,
+  output reg  [31:0] frames_bad
+);
+
+  localparam [35:0] CUT_WORD = {2'b11, 2'd3, 32'd0};
+
+  wire        rx_dv;
+  wire        rx_er;
+  wire [7:0]  rx_data;
+  wire        word_valid;
+  wire [35:0] word_data;
+  wire        word_ready;
+  wire        fifo_valid;
+  wire [35:0] fifo_data;
+  wire        fifo_ready;
+
+  rgmii_rx pins (
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
+    .rx_clk(rx_clk), .rx_reset_n(rx_reset_n),
+    .rx_dv(rx_dv), .rx_er(rx_er), .rx_data(rx_data)
+  );
+
+  mac_rx mac (
+    .clk(rx_clk), .reset_n(rx_reset_n),
+    .rx_dv(rx_dv), .rx_er(rx_er), .rx_data(rx_data),
+    .word_valid(word_valid), .word_data(word_data), .word_ready(word_ready)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo #(.WIDTH(36), .ADDR_BITS(10), .BLOCK_RAM(1)) bridge (
+    .write_clk(rx_clk), .write_reset_n(rx_reset_n),
+    .write_valid(word_valid), .write_data(word_data), .write_ready(word_ready),
+    .write_level(),
+    .read_clk(core_clk), .read_reset_n(core_reset_n),
+    .read_valid(fifo_valid), .read_data(fifo_data), .read_ready(fifo_ready),
+    .read_level()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Track receive resets in the core clock
+  wire rx_running;
+
+  sync_cell rx_reset_seen (
+    .clk(core_clk), .reset_n(rx_reset_n), .d(1'b1), .q(rx_running)
+  );
+
+  // End a frame that a receive reset cut under the core with an error word,
+  // so that the core never joins its head to the next frame
+  reg  mid_frame;
+  reg  cut_held;
+  wire cut = mid_frame & (cut_held | ~rx_running);
+
+  assign port_valid = cut | fifo_valid;
+  assign port_data = cut ? CUT_WORD : fifo_data;
+  assign fifo_ready = port_ready & ~cut;
+
+  always @(posedge core_clk or negedge core_reset_n)
+    if (!core_reset_n) begin
+      mid_frame <= 1'b0;
+      cut_held <= 1'b0;
+    end else if (cut) begin
+      cut_held <= ~port_ready;
+      if (port_ready)
+        mid_frame <= 1'b0;
+    end else if (port_valid && port_ready)
+      mid_frame <= ~port_data[35];
+
+  // Count frames as the core takes them
+  always @(posedge core_clk or negedge core_reset_n)
+    if (!core_reset_n) begin
+      frames_good <= 32'd0;
+      frames_bad <= 32'd0;
+    end else if (port_valid && port_ready && port_data[35]) begin
+      if (port_data[34])
+        frames_bad <= frames_bad + 1'b1;
+      else
+        frames_good <= frames_good + 1'b1;
+    end
+
+endmodule

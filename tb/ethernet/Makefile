@@ -1,0 +1,6 @@
+# Ethernet unit tests
+
+.PHONY: test
+
+test:
+	./run.sh

@@ -1,0 +1,316 @@
+// Ethernet receive port testbench
+`timescale 1ns/1ps
+module eth_port_tb;
+
+  parameter SEED = 7;
+
+  localparam [35:0] CUT_WORD = {2'b11, 2'd3, 32'd0};
+
+  wire        rgmii_rxc;
+  wire        rgmii_rx_ctl;
+  wire [3:0]  rgmii_rxd;
+  wire        rx_clk;
+  reg         rx_reset_n = 1'b0;
+  reg         core_clk = 1'b0;
+  reg         core_reset_n = 1'b0;
+  wire        port_valid;
+  wire [35:0] port_data;
+  reg         port_ready = 1'b0;
+  wire [31:0] frames_good;
+  wire [31:0] frames_bad;
+
+  rgmii_source source (
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd)
+  );
+
+  eth_port dut (
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
+    .rx_clk(rx_clk), .rx_reset_n(rx_reset_n),
+    .core_clk(core_clk), .core_reset_n(core_reset_n),
+    .port_valid(port_valid), .port_data(port_data), .port_ready(port_ready),
+    .frames_good(frames_good), .frames_bad(frames_bad)
+  );
+
+  always #10 core_clk = ~core_clk;
+
+  // Expected words, in order
+  reg [35:0] expected_word [0:65535];
+  reg        expected_cut [0:65535];
+  integer    expected_count = 0;
+  integer    checked = 0;
+  integer    errors = 0;
+  integer    good_expected = 0;
+  integer    bad_expected = 0;
+  integer    cuts_seen = 0;
+
+  // Queue the words of the first length bytes in the source buffer
+  task expect_frame(input integer length, input error, input cut);
+    integer i;
+    reg [31:0] data;
+    reg [1:0]  count;
+    begin
+      for (i = 0; i < length; i = i + 4) begin
+        data = {source.buffer[i], source.buffer[i + 1], source.buffer[i + 2], source.buffer[i + 3]};
+        if (i + 4 >= length) begin
+          case (length - i)
+            1: data = {data[31:24], 24'd0};
+            2: data = {data[31:16], 16'd0};
+            3: data = {data[31:8], 8'd0};
+            default: data = data;
+          endcase
+          count = length - i - 1;
+          expected_word[expected_count] = {1'b1, error, count, data};
+        end else
+          expected_word[expected_count] = {2'b00, 2'd3, data};
+        expected_cut[expected_count] = cut;
+        expected_count = expected_count + 1;
+      end
+      if (cut || error)
+        bad_expected = bad_expected + 1;
+      else
+        good_expected = good_expected + 1;
+    end
+  endtask
+
+  // Core side with random stalls
+  integer seed = SEED;
+  integer stall = 20;
+  reg     hold = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (port_valid && port_ready) begin
+      if (checked >= expected_count) begin
+        errors = errors + 1;
+        $display("  unexpected word %h at %0t", port_data, $time);
+      end else if (expected_cut[checked] && port_data == CUT_WORD) begin
+        cuts_seen = cuts_seen + 1;
+        while (checked < expected_count && expected_cut[checked] && !expected_word[checked][35])
+          checked = checked + 1;
+        checked = checked + 1;
+      end else if (port_data !== expected_word[checked]) begin
+        errors = errors + 1;
+        $display("  word %0d is %h, expected %h at %0t", checked, port_data,
+                 expected_word[checked], $time);
+        checked = checked + 1;
+      end else begin
+        if (expected_cut[checked] && port_data[35]) begin
+          errors = errors + 1;
+          $display("  frame ended whole where a cut was expected at %0t", $time);
+        end
+        checked = checked + 1;
+      end
+    end
+    port_ready <= !hold && (($random(seed) % 100 + 100) % 100 >= stall);
+  end
+
+  integer passed = 0;
+  integer failed = 0;
+
+  task check(input condition, input [8*64-1:0] name);
+    begin
+      if (condition) begin
+        passed = passed + 1;
+        $display("  pass  %0s", name);
+      end else begin
+        failed = failed + 1;
+        $display("  FAIL  %0s", name);
+      end
+    end
+  endtask
+
+  // Fill the buffer with a frame of random payload
+  integer frame_number = 0;
+
+  task make_frame(input integer length, input good_fcs);
+    integer i;
+    begin
+      frame_number = frame_number + 1;
+      for (i = 0; i < 6; i = i + 1)
+        source.buffer[i] = 8'h02 + i;
+      for (i = 6; i < 12; i = i + 1)
+        source.buffer[i] = 8'h10 + i;
+      source.buffer[12] = 8'h08;
+      source.buffer[13] = frame_number[7:0];
+      for (i = 14; i < length - 4; i = i + 1)
+        source.buffer[i] = $random(seed);
+      source.append_fcs(length - 4);
+      if (!good_fcs)
+        source.buffer[length - 2] = source.buffer[length - 2] ^ 8'h40;
+    end
+  endtask
+
+  // Send a frame and queue the words the core should see
+  task frame(input integer length, input good_fcs, input integer error_at);
+    begin
+      make_frame(length, good_fcs);
+      expect_frame(length > 2000 ? 2000 : length,
+                   !good_fcs || error_at >= 0 || length < 64 || length > 2000, 1'b0);
+      source.send_frame(length, error_at);
+    end
+  endtask
+
+  task wait_done;
+    integer idle;
+    begin
+      source.drain;
+      idle = 0;
+      while (idle < 200) begin
+        @(posedge core_clk);
+        idle = (checked == expected_count && !port_valid) ? idle + 1 : 0;
+      end
+    end
+  endtask
+
+  integer errors_before;
+  integer i;
+
+  initial begin
+    $display("eth_port_tb: RGMII source into eth_port, core at 50 MHz");
+    repeat (5) @(posedge core_clk);
+    core_reset_n <= 1'b1;
+    @(posedge rx_clk);
+    rx_reset_n <= 1'b1;
+    repeat (20) @(posedge core_clk);
+    check(port_valid === 1'b0 && frames_good === 32'd0 && frames_bad === 32'd0,
+          "outputs known after reset");
+
+    $display("good frames of 64 to 67 bytes");
+    errors_before = errors;
+    for (i = 64; i < 68; i = i + 1)
+      frame(i, 1'b1, -1);
+    wait_done;
+    check(errors == errors_before && checked == expected_count, "64, 65, 66, 67-byte frames");
+
+    $display("largest and oversize frames");
+    errors_before = errors;
+    frame(2000, 1'b1, -1);
+    frame(2001, 1'b1, -1);
+    frame(2100, 1'b1, -1);
+    frame(64, 1'b1, -1);
+    wait_done;
+    check(errors == errors_before && checked == expected_count, "2000 kept, 2001 and 2100 cut at 2000 with error");
+
+    $display("bad FCS, runts and RX_ER");
+    errors_before = errors;
+    frame(100, 1'b0, -1);
+    frame(60, 1'b1, -1);
+    frame(63, 1'b1, -1);
+    frame(3, 1'b1, -1);
+    frame(200, 1'b1, 50);
+    frame(64, 1'b1, 63);
+    frame(64, 1'b1, -1);
+    wait_done;
+    check(errors == errors_before && checked == expected_count, "bad FCS, runt and RX_ER frames marked with error");
+
+    $display("RX_ER in the preamble");
+    errors_before = errors;
+    make_frame(64, 1'b1);
+    source.send_frame(64, -2);
+    frame(64, 1'b1, -1);
+    wait_done;
+    check(errors == errors_before && checked == expected_count, "frame with RX_ER in its preamble dropped without a word");
+
+    $display("line rate at +100 ppm and -100 ppm with short preamble");
+    errors_before = errors;
+    stall = 40;
+    source.period = 8.0 * (1.0 + 100e-6);
+    for (i = 0; i < 30; i = i + 1)
+      frame(64 + (i % 5) * 301, 1'b1, -1);
+    source.period = 8.0 * (1.0 - 100e-6);
+    source.preamble = 2;
+    for (i = 0; i < 30; i = i + 1)
+      frame(64 + (i % 3), 1'b1, -1);
+    wait_done;
+    source.preamble = 7;
+    source.period = 8.0;
+    stall = 20;
+    check(errors == errors_before && checked == expected_count, "back-to-back frames with drifting clock");
+
+    $display("bridge full in mid-frame");
+    errors_before = errors;
+    hold = 1'b1;
+    frame(2000, 1'b1, -1);
+    frame(2000, 1'b1, -1);
+    make_frame(2000, 1'b1);
+    expect_frame(2000, 1'b0, 1'b1);
+    source.send_frame(2000, -1);
+    source.drain;
+    repeat (50) @(posedge core_clk);
+    hold = 1'b0;
+    frame(500, 1'b1, -1);
+    wait_done;
+    check(errors == errors_before && checked == expected_count && cuts_seen == 1,
+          "overflowed frame ends with an error word");
+
+    $display("receive reset in mid-frame");
+    errors_before = errors;
+    make_frame(2000, 1'b1);
+    expect_frame(2000, 1'b0, 1'b1);
+    source.send_frame(2000, -1);
+    repeat (300) @(posedge rx_clk);
+    #3;
+    rx_reset_n = 1'b0;
+    repeat (4) @(posedge rx_clk);
+    rx_reset_n <= 1'b1;
+    frame(64, 1'b1, -1);
+    wait_done;
+    check(errors == errors_before && checked == expected_count && cuts_seen == 2,
+          "partly taken frame ends with an error word");
+    check(frames_good == good_expected && frames_bad == bad_expected, "frames_good and frames_bad");
+    $display("  frames_good %0d (expected %0d), frames_bad %0d (expected %0d)",
+             frames_good, good_expected, frames_bad, bad_expected);
+
+    $display("receive clock stopped in mid-frame");
+    errors_before = errors;
+    make_frame(2000, 1'b1);
+    expect_frame(2000, 1'b0, 1'b1);
+    source.send_frame(2000, -1);
+    repeat (300) @(posedge rx_clk);
+    source.clock_on = 1'b0;
+    #100;
+    rx_reset_n = 1'b0;
+    #2000;
+    check(cuts_seen == 3 && !port_valid, "cut frame ended and the bridge closed while the clock is stopped");
+    source.clock_on = 1'b1;
+    repeat (10) @(posedge rx_clk);
+    rx_reset_n <= 1'b1;
+    frame(64, 1'b1, -1);
+    wait_done;
+    check(errors == errors_before && checked == expected_count && cuts_seen == 3,
+          "frames resume after the clock returns");
+
+    $display("core reset in mid-frame");
+    errors_before = errors;
+    make_frame(2000, 1'b1);
+    expect_frame(2000, 1'b0, 1'b1);
+    source.send_frame(2000, -1);
+    repeat (300) @(posedge rx_clk);
+    #3;
+    core_reset_n = 1'b0;
+    good_expected = 0;
+    bad_expected = 1;
+    repeat (3) @(posedge core_clk);
+    core_reset_n <= 1'b1;
+    frame(64, 1'b1, -1);
+    wait_done;
+    check(errors == errors_before && checked == expected_count && cuts_seen == 4,
+          "frame under a core reset ends with an error word");
+
+    check(frames_good == good_expected && frames_bad == bad_expected, "counters restart after a core reset");
+    $display("  frames_good %0d (expected %0d), frames_bad %0d (expected %0d)",
+             frames_good, good_expected, frames_bad, bad_expected);
+
+    $display("%0d words checked, %0d frames sent", checked, source.frames_sent);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #3000000;
+    $display("  FAIL  time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

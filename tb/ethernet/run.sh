@@ -1,0 +1,93 @@
+#!/bin/sh
+# Ethernet unit testbenches
+cd "$(dirname "$0")/../.." || exit 1
+
+build=${BUILD_DIR:-build/ethernet}
+models=${ECP5_MODELS:-sim/ecp5}
+mkdir -p "$build"
+passed=0
+failed=0
+
+# Compile and run one testbench, counting its result line
+run() {
+  name=$1
+  shift
+  echo "== $name"
+  if ! iverilog -g2005 -o "$build/$name.vvp" "$@" > "$build/$name.compile.log" 2>&1; then
+    cat "$build/$name.compile.log"
+    echo "  FAIL  $name does not compile"
+    failed=$((failed + 1))
+    return
+  fi
+  timeout 600 vvp -n "$build/$name.vvp" 2>&1 | tee "$build/$name.log" \
+    | grep --line-buffered -v -e '^  pass' -e 'finish called'
+  result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$name.log" | tail -1)
+  if [ -n "$result" ] && [ "${result#* passed, }" = "0 failed" ]; then
+    passed=$((passed + 1))
+  else
+    echo "  FAIL  $name"
+    failed=$((failed + 1))
+  fi
+}
+
+# Lint every unit
+lint() {
+  unit=$1
+  shift
+  echo "== lint $unit"
+  if verilator --lint-only -Wall -Irtl/lib/fpga -Irtl/fpga "$@" > "$build/lint_$unit.log" 2>&1; then
+    passed=$((passed + 1))
+  else
+    grep -v '^ ' "$build/lint_$unit.log" | head -20
+    echo "  FAIL  lint $unit"
+    failed=$((failed + 1))
+  fi
+}
+
+for unit in async_fifo mac_rx clock_monitor mdio_master; do
+  lint $unit rtl/fpga/$unit.v --top-module $unit
+done
+
+fifo="-s async_fifo_tb tb/ethernet/async_fifo_tb.v rtl/fpga/async_fifo.v rtl/lib/fpga/sync_cell.v"
+run fifo_16_block -Pasync_fifo_tb.SEED=1 $fifo
+run fifo_16_distributed -Pasync_fifo_tb.BLOCK_RAM=0 -Pasync_fifo_tb.SEED=2 $fifo
+run fifo_16_slow_write -Pasync_fifo_tb.WRITE_PERIOD=20.0 -Pasync_fifo_tb.READ_PERIOD=6.6 \
+  -Pasync_fifo_tb.SEED=3 $fifo
+run fifo_1024_bridge -Pasync_fifo_tb.ADDR_BITS=10 -Pasync_fifo_tb.SEED=4 $fifo
+run fifo_16_cell -Pasync_fifo_tb.WIDTH=288 -Pasync_fifo_tb.WRITE_PERIOD=20.0 \
+  -Pasync_fifo_tb.READ_PERIOD=6.667 -Pasync_fifo_tb.SEED=5 $fifo
+
+run clock_monitor -s clock_monitor_tb tb/ethernet/clock_monitor_tb.v \
+  rtl/fpga/clock_monitor.v rtl/lib/fpga/sync_cell.v
+run clock_monitor_100us -Pclock_monitor_tb.GOOD_TIME=100 -s clock_monitor_tb \
+  tb/ethernet/clock_monitor_tb.v rtl/fpga/clock_monitor.v rtl/lib/fpga/sync_cell.v
+
+run mdio_master -s mdio_master_tb tb/ethernet/mdio_master_tb.v \
+  rtl/fpga/mdio_master.v rtl/lib/fpga/sync_cell.v
+
+# Check the I/O primitive models before the port testbenches
+primitives=""
+missing=0
+for cell in IDDRX1F ODDRX1F DCCA; do
+  file=$(grep -l "^module $cell\b" "$models"/*.v 2>/dev/null | head -1)
+  if [ -z "$file" ]; then
+    echo "  FAIL  no simulation model of $cell in $models"
+    failed=$((failed + 1))
+    missing=1
+  else
+    case " $primitives " in *" $file "*) ;; *) primitives="$primitives $file" ;; esac
+  fi
+done
+
+if [ "$missing" -eq 0 ]; then
+  for unit in eth_port rgmii_rx rgmii_tx; do
+    lint $unit $primitives rtl/fpga/$unit.v --top-module $unit
+  done
+  run eth_port -s eth_port_tb tb/ethernet/eth_port_tb.v tb/models/rgmii_source.v \
+    rtl/fpga/eth_port.v rtl/fpga/rgmii_rx.v rtl/fpga/mac_rx.v rtl/fpga/async_fifo.v \
+    rtl/lib/fpga/sync_cell.v $primitives
+  run rgmii_tx -s rgmii_tx_tb tb/ethernet/rgmii_tx_tb.v rtl/fpga/rgmii_tx.v $primitives
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
