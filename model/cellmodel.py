@@ -123,11 +123,12 @@ def parse_header(header: bytes) -> dict:
 
 # Control cells
 
-def make_control(opcode, card, epoch) -> bytes:
+def make_control(opcode, card, epoch, restart=False) -> bytes:
     _check_range('opcode', opcode, 16)
     _check_range('card', card, CARDS)
     _check_range('epoch', epoch, 256)
-    header = make_header(TYPE_CONTROL, 0, (opcode << 6) | card, epoch << 8, False, 0, False, 0)
+    sequence = (epoch << 8) | (int(bool(restart)) << 7)
+    header = make_header(TYPE_CONTROL, 0, (opcode << 6) | card, sequence, False, 0, False, 0)
     return header + bytes(PAYLOAD_BYTES)
 
 
@@ -137,6 +138,7 @@ def parse_control(cell: bytes) -> dict:
         'opcode': fields['queue'] >> 6,
         'card': fields['queue'] & 0x3F,
         'epoch': fields['sequence'] >> 8,
+        'restart': bool(fields['sequence'] & 0x80),
     }
 
 

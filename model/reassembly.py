@@ -293,7 +293,8 @@ class FarEnd:
             self._error('header check failed on a control cell, cell dropped')
             return
         control = parse_control(cell)
-        if cell != make_control(control['opcode'], control['card'], control['epoch']):
+        if cell != make_control(control['opcode'], control['card'], control['epoch'],
+                               control['restart']):
             self._error('control cell has nonzero class, flags, sequence bits or payload')
 
         if control['opcode'] == SYNC:
@@ -583,7 +584,8 @@ def check_cells_bit_exact(cells) -> list:
         header = parse_header(cell[:HEADER_BYTES])
         if header['type'] == TYPE_CONTROL:
             control = parse_control(cell)
-            if cell != make_control(control['opcode'], control['card'], control['epoch']):
+            if cell != make_control(control['opcode'], control['card'], control['epoch'],
+                               control['restart']):
                 errors.append(f'cell {index}: control cell differs from opcode {control["opcode"]} '
                               f'card {control["card"]} epoch {control["epoch"]}')
             continue

@@ -264,7 +264,8 @@ def generate_multicast_class(rng, frames, mix):
         if number % 5 == 4:
             frame = make_frame(rng, unicast_address(2), source, length, 7)
         else:
-            frame = make_frame(rng, group_address(group), source, length, (port + number) % 8)
+            frame = make_frame(rng, group_address(group), source, length,
+                               (number // PORTS + port) % 8)
         case.frames.append(Frame(port, MIN_GAP_NS, frame))
     return case
 
