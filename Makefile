@@ -1,6 +1,6 @@
 # Segmenter prototype build and test
 
-BUILD ?= build
+BUILD := build
 PYTHON ?= python3
 VERILATOR ?= verilator
 export PYTHONPATH := $(CURDIR)

@@ -188,9 +188,8 @@ def run_one(row):
         return row, "error", error
     log = tree / "check.log"
     with log.open("w") as handle:
-        result = subprocess.run(["make", "--no-print-directory", "BUILD=" + str(tree / "build"),
-                                 row["check"]], cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
-                                timeout=1800)
+        result = subprocess.run(["make", "--no-print-directory", row["check"]], cwd=tree,
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
     if result.returncode == 0:
         return row, "survived", f"check {row['check']} passed on the fault (log {log})"
     return row, "caught", f"check {row['check']} failed as it must (exit {result.returncode})"

@@ -1,0 +1,46 @@
+# Residue store stress testbench
+
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/residue_stress
+RTL ?= $(ROOT)/rtl
+PYTHON ?= python3
+SEED ?= 1
+SCALE ?= 1
+SOURCES := $(sort $(wildcard $(RTL)/core/*.v)) $(sort $(wildcard $(RTL)/lib/behav/*.v))
+VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+                   -CFLAGS -O1
+
+.PHONY: test test3 clean
+
+test: $(BUILD)/store/Vresidue_store $(BUILD)/two/Vsegmenter $(BUILD)/registers.txt
+	$(BUILD)/store/Vresidue_store | tee $(BUILD)/store.log
+	$(BUILD)/two/Vsegmenter --classes 2 --seed $(SEED) --scale $(SCALE) --build $(BUILD) --root $(ROOT) \
+	  --python $(PYTHON) | tee $(BUILD)/segmenter.log
+	@awk '/^[0-9]+ passed, [0-9]+ failed$$/ {runs += 1; passed += $$1; failed += $$3} \
+	  END {if (runs != 2) {print "a testbench ended without its summary"; failed += 1} \
+	  print passed " passed, " failed " failed"; exit failed != 0}' $(BUILD)/store.log $(BUILD)/segmenter.log
+
+test3: $(BUILD)/three/Vsegmenter $(BUILD)/registers.txt
+	$(BUILD)/three/Vsegmenter --classes 3 --seed $(SEED) --scale $(SCALE) --build $(BUILD) --root $(ROOT) --python $(PYTHON)
+
+$(BUILD)/registers.txt: $(ROOT)/tb/residue_stress/register_map.py $(wildcard $(ROOT)/doc/units/segmenter_registers.rst)
+	@mkdir -p $(BUILD)
+	$(PYTHON) $(ROOT)/tb/residue_stress/register_map.py $(ROOT)/doc/units/segmenter_registers.rst $@
+
+$(BUILD)/store/Vresidue_store: $(SOURCES) store_stress.cpp
+	@mkdir -p $(BUILD)/store
+	verilator $(VERILATOR_FLAGS) --top-module residue_store -Mdir $(BUILD)/store -o Vresidue_store $(SOURCES) \
+	  $(CURDIR)/store_stress.cpp
+
+$(BUILD)/two/Vsegmenter: $(SOURCES) residue_stress.cpp
+	@mkdir -p $(BUILD)/two
+	verilator $(VERILATOR_FLAGS) --top-module segmenter -GCLASSES=2 -Mdir $(BUILD)/two -o Vsegmenter $(SOURCES) \
+	  $(CURDIR)/residue_stress.cpp
+
+$(BUILD)/three/Vsegmenter: $(SOURCES) residue_stress.cpp
+	@mkdir -p $(BUILD)/three
+	verilator $(VERILATOR_FLAGS) --top-module segmenter -GCLASSES=3 -Mdir $(BUILD)/three -o Vsegmenter $(SOURCES) \
+	  $(CURDIR)/residue_stress.cpp
+
+clean:
+	rm -rf $(BUILD)
