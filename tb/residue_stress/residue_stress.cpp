@@ -920,13 +920,41 @@ std::vector<Scenario> make_scenarios(int classes, int scale) {
 }
 
 // Counterexample replay
+// The cases name packer requests cycle by cycle. Through the segmenter's ports a request can
+// only be offered as a packet at a port, so unicast requests go to port 0 and multicast
+// requests to port 1 with the case's spacing as the gap, and a flush request turns on the
+// fastest flush settings so that the scanner issues flushes on the same entries.
 
 struct Counterexample {
     std::string name;
+    bool flushes = false;
     std::vector<std::pair<int, PacketSpec>> packets;
+    std::vector<int> flushed_entries;
+    std::set<int> packet_entries;
 };
 
 std::string counterexample_problem;
+
+bool parse_request(const std::string& text, int classes, bool is_multicast, PacketSpec& spec, bool& flush,
+                   int& entry_out) {
+    flush = false;
+    if (text == "-") return false;
+    size_t colon = text.find(':');
+    if (colon == std::string::npos) throw std::runtime_error("bad request '" + text + "'");
+    int entry = std::stoi(text.substr(0, colon));
+    std::string size = text.substr(colon + 1);
+    if (entry < 0 || entry >= 1024 + 64 * classes || (entry < 1024) != is_multicast)
+        throw std::runtime_error("entry out of range or on the wrong packer in '" + text + "'");
+    entry_out = entry;
+    if (size == "flush") {
+        flush = true;
+        return false;
+    }
+    int length = std::stoi(size);
+    if (is_multicast) spec = multicast(entry, group_class(entry, classes), length);
+    else spec = unicast((entry - 1024) % 64, (entry - 1024) / 64, length);
+    return true;
+}
 
 std::vector<Scenario> load_counterexamples(const std::string& path, int classes) {
     std::vector<Scenario> scenarios;
@@ -938,47 +966,77 @@ std::vector<Scenario> load_counterexamples(const std::string& path, int classes)
     std::vector<Counterexample> examples;
     std::string line;
     int number = 0;
-    while (std::getline(file, line)) {
-        ++number;
-        size_t hash = line.find('#');
-        if (hash != std::string::npos) line.resize(hash);
-        std::istringstream fields(line);
-        std::string keyword;
-        if (!(fields >> keyword)) continue;
-        if (keyword == "counterexample") {
-            Counterexample example;
-            fields >> example.name;
-            examples.push_back(example);
-            continue;
+    bool open = false;
+    int last_cycle[2] = {0, 0};
+    try {
+        while (std::getline(file, line)) {
+            ++number;
+            size_t hash = line.find('#');
+            if (hash != std::string::npos) line.resize(hash);
+            std::istringstream fields(line);
+            std::string first;
+            if (!(fields >> first)) continue;
+            if (first == "case") {
+                Counterexample example;
+                fields >> example.name;
+                examples.push_back(example);
+                open = true;
+                last_cycle[0] = last_cycle[1] = 0;
+                continue;
+            }
+            if (first == "end") {
+                open = false;
+                continue;
+            }
+            if (!open) throw std::runtime_error("request outside a case");
+            int cycle = std::stoi(first);
+            std::string requests[2];
+            if (!(fields >> requests[0] >> requests[1])) throw std::runtime_error("expected two requests");
+            for (int side = 0; side < 2; ++side) {
+                PacketSpec spec;
+                bool flush = false;
+                int entry = -1;
+                if (parse_request(requests[side], classes, side == 1, spec, flush, entry)) {
+                    spec.gap = std::max(0, cycle - last_cycle[side]);
+                    last_cycle[side] = cycle;
+                    examples.back().packets.push_back({side, spec});
+                    examples.back().packet_entries.insert(entry);
+                }
+                if (flush && !examples.back().packet_entries.count(entry))
+                    examples.back().flushed_entries.push_back(entry);
+                examples.back().flushes |= flush;
+            }
         }
-        if (keyword != "request" || examples.empty()) {
-            counterexample_problem = path + ":" + std::to_string(number) + ": cannot parse '" + line + "'";
-            return {};
-        }
-        int port = 0, entry = 0, length = 0, gap = 0;
-        if (!(fields >> port >> entry >> length >> gap) || port < 0 || port > 5 || entry < 0 ||
-            entry >= 1024 + 64 * classes) {
-            counterexample_problem = path + ":" + std::to_string(number) + ": bad request '" + line + "'";
-            return {};
-        }
-        PacketSpec spec;
-        spec.length = length;
-        spec.gap = gap;
-        if (entry < 1024) {
-            spec = multicast(entry, group_class(entry, classes), length);
-        } else {
-            spec = unicast((entry - 1024) % 64, (entry - 1024) / 64, length);
-        }
-        spec.gap = gap;
-        examples.back().packets.push_back({port, spec});
+    } catch (const std::exception& problem) {
+        counterexample_problem = path + ":" + std::to_string(number) + ": " + problem.what();
+        return {};
+    }
+    if (open) {
+        counterexample_problem = path + ": last case has no end";
+        return {};
     }
     for (const Counterexample& example : examples) {
         Scenario scenario;
         scenario.name = "counterexample_" + example.name;
-        scenario.description = "replay of " + example.name;
+        scenario.description = "replay of " + example.name + (example.flushes ? " with scanner flushes" : "");
         scenario.settings.ready_rate = 1.0;
         scenario.settings.grant_rate = 1.0;
+        if (example.flushes) {
+            scenario.settings.flush_settings = true;
+            scenario.settings.flush_age = 1;
+            scenario.settings.flush_level = 511;
+            scenario.settings.flush_gap = 1;
+        }
+        // Give a flushed entry residue first, because a flush of an empty entry emits nothing
         auto packets = example.packets;
+        std::set<int> seeded;
+        for (int entry : example.flushed_entries) {
+            if (!seeded.insert(entry).second) continue;
+            bool is_multicast = entry < 1024;
+            PacketSpec spec = is_multicast ? multicast(entry, group_class(entry, classes), 65)
+                                           : unicast((entry - 1024) % 64, (entry - 1024) / 64, 65);
+            packets.insert(packets.begin(), {is_multicast ? 1 : 0, spec});
+        }
         scenario.build = [packets](std::mt19937_64&, std::vector<std::vector<PacketSpec>>& traffic) {
             for (const auto& item : packets) traffic[item.first].push_back(item.second);
         };
