@@ -11,7 +11,8 @@ them to the member cards of the group's bitmap.
 The ASIC core runs at 50 MHz and is written for chip synthesis. Every SRAM,
 clock gate, clock divider and synchronizer in it is an instance of a wrapper
 from ``rtl/lib``. The MACs, the fabric link, the credit receiver, the trace
-and the host bridge are FPGA units in ``rtl/fpga``.
+and the host bridge are FPGA units in ``rtl/fpga``. What you see at the pins
+and registers is described in the interface document.
 
 This document fixes every format bit by bit. Byte 0 of any multi-byte field is
 the most significant byte, and a byte is sent and stored most significant bit
@@ -115,6 +116,16 @@ packet has ``first_valid`` 0.
 The reference model in ``model/cellmodel.py`` is the definition of the cells
 that a given packing order produces.
 
+Order at the far end
+^^^^^^^^^^^^^^^^^^^^
+
+Cells of one queue leave in sequence order. Packets are delivered in order
+for each source port, destination card and queue, where the queue is the
+group for a multicast copy and the card and class for a unicast packet.
+Packets of one port in different classes, and a port's unicast and
+multicast packets to one card, are scheduled independently and may pass each
+other. The far-end model checks order by this rule and nothing stricter.
+
 Queues and residue entries
 --------------------------
 
@@ -184,32 +195,40 @@ length 0). It passes these stages:
 
 Each bank has one read port and one write port. When both packers read one
 bank in the same cycle, the unicast read goes first and the multicast read
-waits one cycle. When both write one bank in the same cycle, the unicast
-write goes to the block RAM and the multicast write waits in the bank's
-two-entry write buffer. The buffer drains, oldest first, in any cycle in which
-the unicast packer does not write that bank. A multicast write that finds the
-buffer full stalls the multicast packer in stage W.
+retries in every following cycle until the port is free. A packer issues a
+read at most every second cycle, so the multicast read waits one cycle. A
+multicast write goes into the bank's two-entry write buffer whenever the
+unicast packer writes that bank in the same cycle or the buffer is not
+empty, so it never overtakes an older buffered copy. The buffer drains its
+oldest entry in every cycle in which the unicast packer does not write that
+bank. A multicast write that finds the buffer full stalls the multicast
+packer in stage W.
 
 A read takes the newest copy of its row among, from newest to oldest: the
 other stages of its own packer (the in-flight compare), the bank's write
-buffer (newest entry first), and the write being applied to the block RAM in
-the same cycle. Only then does it use the block RAM's data. The Murphi models
-in ``model/murphi`` check this order.
+buffer (newest entry first, including an entry that drains in that cycle),
+and the write being applied to the block RAM in the same cycle. Only then
+does it use the block RAM's data. The in-flight compare covers every stage
+from the read latency through W, and a request in W counts as not written
+back in the cycle of its write. The Murphi models in ``model/murphi`` check
+this order with the further rules listed in Residue store models. The
+segmenter section gives the cycle timing and the store's own ports.
 
 Flush requests and age
 ----------------------
 
 Each packer keeps a queue-state table beside the residue, with one entry per
 queue it owns: the cell sequence, a copy of the fill count and the time the
-entry was last written. The multicast table also holds the group's emit tag
-(see Group table writes). The owning packer writes these at stage W, so every
-table has one writer.
+entry was last written. The multicast table also holds the group's class and
+emit tag (see Group writes in the segmenter section). The owning packer writes these when the
+store accepts its residue, so every table has one writer.
 
-An age scanner walks the tables through an arbitrated read port, one entry
+An age scanner walks each table through an arbitrated read port, one entry
 per idle cycle of that port. A non-empty entry whose age exceeds
-``FLUSH_AGE`` becomes a flush request to the owning packer. Flush requests
-are issued only while the cell buffer holds fewer than ``FLUSH_LEVEL`` cells,
-and at most one per ``FLUSH_GAP`` cycles.
+``FLUSH_AGE`` microseconds becomes a flush request to the owning packer.
+Flush requests are issued only while the cell buffer holds fewer than
+``FLUSH_LEVEL`` cells, and at most one per ``FLUSH_GAP + 1`` cycles,
+alternating between the two tables when both have one.
 
 Admission and arbitration
 -------------------------
@@ -225,7 +244,8 @@ scheduler answers grant, wait or drop:
   whose head packet must wait never blocks the others;
 - drop: the card is down, and the packet is dropped whole and counted.
 
-A packer that finishes a packet returns its unused reservation.
+A packer that finishes a packet returns its unused reservation. A port has
+at most one packet in the segmenter at a time.
 
 Scheduler and credits
 ---------------------
@@ -238,15 +258,17 @@ member card that is up, read from the group table when the cell reaches the
 head of its list.
 
 Credit messages carry a cumulative limit per card and class, modulo 2^16.
-The available credit is ``limit - sent``. Every message carries the far
+The available credit is ``limit - sent``, read as a signed 16-bit number, so
+a stale limit never turns into a large credit. Every message carries the far
 end's epoch and a synced flag.
 
-A card goes down when cells have waited for its credit for ``DOWN_TIME``
-without any of its limits advancing. The scheduler then sends a CARD_DOWN
-control cell, discards the card's queued unicast cells and residue-free
-reservations (counted), answers drop to its admission requests, and leaves
-it out of multicast credit checks. A card comes back up when one of its
-limits advances, which starts a resynchronization.
+A card goes down when its cells have waited for its credit, without any of
+its limits advancing, for between 7/8 of ``DOWN_TIME`` and ``DOWN_TIME``. The
+scheduler then sends a CARD_DOWN control cell, discards the card's queued
+unicast cells (counted), refuses its arriving unicast cells, answers drop to
+its admission requests and leaves it out of multicast credit checks. A card
+comes back up when one of its limits advances, which starts a
+resynchronization.
 
 Resynchronization stops every data cell. The scheduler takes the far end's
 current epoch ``E`` from any message, sends a SYNC control cell with epoch
@@ -254,7 +276,9 @@ current epoch ``E`` from any message, sends a SYNC control cell with epoch
 limits only from messages that carry epoch ``E + 1`` with the synced flag
 set. Data cells resume once every counter has been refreshed in the new
 epoch. A resynchronization starts after a core reset, after an epoch change
-seen in a message, and when a down card comes back.
+seen in a message, and when a down card comes back. Note that a SYNC lost on
+the fabric link is not sent again. The far end sees the loss, starts a new
+epoch, and that starts a new resynchronization.
 
 When the credit link loses its clock or alignment, the scheduler stops
 sending data cells. After realignment it resumes once every counter has been
@@ -342,14 +366,16 @@ The host bridge speaks to an 8-bit synchronous USB FIFO. Command frames:
    =========  =============================  ================================
 
 Status is 0 for success, 1 for a time-out, 2 for a refused write and 3 for
-an unmapped address.
+an unmapped address. The interface document gives the byte timing, the
+register map and the outcome wherever two requests meet.
 
 Internal interfaces
 -------------------
 
 Every interface below is in the clock named with it. ``valid`` and ``ready``
 follow the usual rule: a transfer happens in a cycle where both are high, and
-``valid`` with its data holds until then.
+``valid`` with its data holds until then. No port accepts a transfer while
+the logic behind it is in reset.
 
 Wrapper library (``rtl/lib``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -408,31 +434,31 @@ Core top (``fic_core``, core clock)
 
 .. table:: fic_core ports
 
-   =========================  =====  =========================================
-   Port                       Dir    Meaning
-   =========================  =====  =========================================
-   clk, reset_n               in     core clock and its reset
-   test_enable                in     clock-gate test enable, tied low here
-   port_valid[5:0]            in     bridge FIFO word available, per port
-   port_data[6*36-1:0]        in     bridge FIFO words, port ``p`` at
-                                     ``[36p+35:36p]``
-   port_ready[5:0]            out    word taken
-   port_isolate[5:0]          in     the port's receive clock is lost
-   cell_valid, cell_ready     out/in fabric cell beats
-   cell_data[287:0]           out    beat 0 or 1 of a cell
-   cell_last                  out    beat 1
-   credit_valid               in     one credit message, CRC good
-   credit_data[55:0]          in     message bytes 0 to 6, byte 0 in 55:48
-   credit_link_up             in     credit link aligned (synchronized)
-   reg_req, reg_write         in     register bus
+   =========================  ======  ========================================
+   Port                       Dir     Meaning
+   =========================  ======  ========================================
+   clk, reset_n               in      core clock and its reset
+   test_enable                in      clock-gate test enable, tied low here
+   port_valid[5:0]            in      bridge FIFO word available, per port
+   port_data[6*36-1:0]        in      bridge FIFO words, port ``p`` at
+                                      ``[36p+35:36p]``
+   port_ready[5:0]            out     word taken
+   port_isolate[5:0]          in      the port's receive clock is lost
+   cell_valid, cell_ready     out/in  fabric cell beats
+   cell_data[287:0]           out     beat 0 or 1 of a cell
+   cell_last                  out     beat 1
+   credit_valid               in      one credit message, CRC good
+   credit_data[55:0]          in      message bytes 0 to 6, byte 0 in 55:48
+   credit_link_up             in      credit link aligned (synchronized)
+   reg_req, reg_write         in      register bus
    reg_addr[15:0]             in
    reg_wdata[31:0]            in
    reg_ack, reg_error         out
    reg_rdata[31:0]            out
-   trace_valid                out    one cell header dequeued
+   trace_valid                out     one cell header dequeued
    trace_header[63:0]         out
-   core_ready                 out    the post-reset sweep has ended
-   =========================  =====  =========================================
+   core_ready                 out     the post-reset sweep has ended
+   =========================  ======  ========================================
 
 Core units
 ^^^^^^^^^^
@@ -441,8 +467,16 @@ Core units
 rows of 256 bits. A frame starts at a new row, and frame byte ``b`` is in row
 ``start + b div 32`` at bits ``[255-8(b mod 32) -: 8]``. A frame becomes
 visible at the head only after its last word arrives with ``error`` clear.
-A frame that finds the buffer full, or that is cut by ``isolate``, is
-dropped whole.
+Committed frames wait in a descriptor queue of 256 entries in block RAM (two
+DP16KD a port). A 64-byte frame takes two rows, so minimum frames fill the
+512 rows no later than the queue, and longer frames fill the rows first. A
+frame that finds no free row or no free entry, or that is cut by
+``isolate``, is dropped whole.
+
+While ``isolate`` is high the port takes and discards every word. It relies
+on the bridge FIFO being flushed and the MAC being held in reset while
+``isolate`` is high, so that the MAC restarts at a frame boundary and the
+first word after ``isolate`` falls starts a frame.
 
 .. table:: ingress_port to segmenter
 
@@ -462,40 +496,47 @@ dropped whole.
    ======================  =====  =============================================
 
 ``lookup`` answers one request per cycle, two cycles after it. It returns
-``hit``, ``multicast``, ``destination[9:0]`` (group or card) and
+``hit``, ``drop``, ``multicast``, ``destination[9:0]`` (group or card) and
 ``class[1:0]``. A miss takes the action in ``MISS_ACTION`` (drop, or a
 default group). It gives the scheduler a bitmap read port with the same
-latency: ``bitmap_read``, ``bitmap_group[9:0]``, ``bitmap[63:0]``.
+latency: ``bitmap_read``, ``bitmap_group[9:0]``, ``bitmap[63:0]``. The group
+table holds each bitmap as one SECDED word of 72 bits. The group's class is
+kept beside it in a separate 1,024 x 2 array without ECC, because the code
+takes all 72 bits of the row. Table commands from the host are acknowledged
+on the register bus when they have finished, so the bus is held until then.
 
 Group table writes are serialized with lookups. On a host write of group
-``g`` the lookup raises ``group_write_request`` with ``group_write_group``.
-The segmenter holds its arbiter, answers ``group_write_ack`` with
-``group_write_busy``, and keeps the arbiter held in that cycle, in which the
-lookup applies the write if the group is not busy. A group is busy when its
-residue is not empty, a packet naming it is past lookup and before write-back,
-or its last emitted cell is still in the cell buffer (its emit tag).
+``g`` the lookup raises ``group_write_request`` with ``group_write_group``
+and holds it until ``group_write_ack``. The segmenter stops issuing lookups
+and admissions, lets those in flight finish, and then raises
+``group_write_ack`` with ``group_write_busy`` for exactly one cycle, four or
+more cycles after the request. Its arbiter stays held in that cycle, in which
+the lookup applies the write if the group is not busy. The lookup drops its
+request after the acknowledge, and a request still seen in the next cycle is
+ignored. A group is busy when its residue is not empty, a packet naming it
+is past lookup and before write-back, or its last emitted cell is still in
+the cell buffer (its emit tag).
 
 .. table:: segmenter to scheduler
 
-   =======================  =====  ============================================
-   Signal                   Dir    Meaning
-   =======================  =====  ============================================
-   admit_request            out    ask to admit one packet
-   admit_multicast          out
-   admit_card[5:0]          out    unicast card
-   admit_class[1:0]         out
-   admit_cells[5:0]         out    worst-case cell count
-   admit_answer[1:0]        in     next cycle: 1 grant, 2 wait, 3 drop
-   release_valid            out    return unused reserved cells
-   release_multicast        out
-   release_card[5:0]        out
-   release_cells[5:0]       out
-   cell_valid, cell_ready   out/in one cell
-   cell_data[575:0]         out    header and payload
-   buffer_level[8:0]        in     cells in the cell buffer
-   mcast_dequeued[3*10-1:0] in     multicast cells dequeued per class,
-                                   modulo 2^10
-   =======================  =====  ============================================
+   ========================  ======  ================================================
+   Signal                    Dir     Meaning
+   ========================  ======  ================================================
+   admit_request             out     ask to admit one packet
+   admit_multicast           out
+   admit_card[5:0]           out     unicast card
+   admit_class[1:0]          out
+   admit_cells[5:0]          out     worst-case cell count
+   admit_answer[1:0]         in      next cycle: 1 grant, 2 wait, 3 drop
+   release_valid             out     return unused reserved cells
+   release_multicast         out
+   release_card[5:0]         out
+   release_cells[5:0]        out
+   cell_valid, cell_ready    out/in  one cell
+   cell_data[575:0]          out     header and payload
+   buffer_level[8:0]         in      cells in the cell buffer
+   mcast_dequeued[3*10-1:0]  in      multicast cells dequeued per class, modulo 2^10
+   ========================  ======  ================================================
 
 The fabric side (``fab_tx`` clock) reads cell beats from the fabric cell FIFO
 and fills every slot with no cell as an idle slot. The credit receiver
@@ -515,35 +556,488 @@ every unit to the device pins.
    ==============  ===========================================================
    Module          Ports
    ==============  ===========================================================
-   async_fifo      ``#(WIDTH, ADDR_BITS)``; ``write_clk``, ``write_reset_n``,
-                   ``write_valid``, ``write_data``, ``write_ready``,
-                   ``write_level``; ``read_clk``, ``read_reset_n``,
-                   ``read_valid``, ``read_data``, ``read_ready``,
-                   ``read_level``. Gray pointers. A reset of either side
-                   resets both sides, and neither side leaves reset until
-                   both have entered and left it. ``write_ready`` and
-                   ``read_valid`` are low while either side is in reset.
+   async_fifo      ``#(WIDTH, ADDR_BITS, BLOCK_RAM)``; ``write_clk``,
+                   ``write_reset_n``, ``write_valid``, ``write_data``,
+                   ``write_ready``, ``write_level[ADDR_BITS:0]``;
+                   ``read_clk``, ``read_reset_n``, ``read_valid``,
+                   ``read_data``, ``read_ready``,
+                   ``read_level[ADDR_BITS:0]``. Gray pointers.
+                   ``BLOCK_RAM`` 1 maps the RAM to DP16KD and 0 to
+                   distributed RAM. A reset of either side resets both
+                   sides, and neither side leaves reset until both have
+                   entered and left it. ``write_ready`` and ``read_valid``
+                   are low while either side is in reset.
    eth_port        ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]`` (pads);
                    ``rx_clk`` (out, the buffered receive clock);
                    ``rx_reset_n``; ``core_clk``, ``core_reset_n``,
                    ``port_valid``, ``port_data[35:0]``, ``port_ready``;
                    ``frames_good``, ``frames_bad`` (counters, core clock)
-   clock_monitor  ``core_clk``, ``core_reset_n``, ``monitored_clk``;
+   clock_monitor   ``core_clk``, ``core_reset_n``, ``monitored_clk``;
                    ``clock_lost`` (level, core clock), which rises within
                    2 us of the monitored clock stopping and falls after the
                    clock has run for ``CLOCK_GOOD_TIME``
-   rgmii_tx       ``tx_clk`` (125 MHz), ``tx_clk90``, ``tx_reset_n``; pads
+   rgmii_tx        ``tx_clk`` (125 MHz), ``tx_clk90``, ``tx_reset_n``; pads
                    ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``;
                    sends idle
-   fabric_tx      ``core_clk``, ``core_reset_n``, ``cell_valid``,
+   fabric_tx       ``core_clk``, ``core_reset_n``, ``cell_valid``,
                    ``cell_ready``, ``cell_data[287:0]``, ``cell_last``;
-                   ``fab_sclk`` (150 MHz), ``fab_eclk`` (300 MHz),
+                   ``fab_sclk`` (150 MHz), ``fab_eclk[1:0]`` (300 MHz, one
+                   edge clock per bank, bit 0 for bank 2),
                    ``fab_reset_n``; pads ``lane_out[15:0]``, ``clock_out``;
                    ``cells_discarded`` (core clock)
    credit_rx       ``crd_sclk`` (150 MHz), ``crd_eclk`` (300 MHz),
                    ``crd_reset_n``; pads ``lane_in[1:0]``; ``core_clk``,
                    ``core_reset_n``, ``credit_valid``, ``credit_data[55:0]``,
                    ``credit_link_up``; ``messages_bad`` (core clock)
-   mdio_master    register-bus slave at 0x7000; pads ``mdc``,
-                   ``mdio_out``, ``mdio_oe``, ``mdio_in``
+   mdio_master     ``clk``, ``reset_n`` (core clock); register-bus slave at
+                   0x7000; pads ``mdc``, ``mdio_out``, ``mdio_oe``,
+                   ``mdio_in`` and ``phy_reset_n``, the shared PHY reset
    ==============  ===========================================================
+
+Rates and sizes
+---------------
+
+This section derives the main sizes and margins. The script
+``doc/derivations/budgets.py`` repeats every calculation and prints the
+figures, section by section, when you run it with ``python3``. Figures marked
+as assumed are board or far-end values that no part of the project measures.
+
+Throughput along the data path
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A frame of ``L`` bytes takes ``L + 20`` byte times on the wire (preamble,
+start delimiter and the minimum gap), so a port at line rate delivers
+``125 M / (L + 20)`` frames per second. The table gives the load of each
+step with all six ports at line rate, against the capacities below.
+
+.. table:: Capacity of each step
+
+   ==============================  ===================================  ==========================
+   Step                            Capacity                             Demand per frame
+   ==============================  ===================================  ==========================
+   bridge read and ingress write   one 32-bit word a cycle per port,    ``ceil(L / 4)`` words
+                                   50 M words/s (1.6 Gb/s)
+   lookup                          one a cycle for all ports, 50 M/s    one lookup
+   admission                       one every two cycles, 25 M/s         one request
+   packer                          one 32-byte beat a cycle, 50 M/s,    ``ceil((L + 4) / 32)``
+                                   every packet in one packer           beats
+   scheduler                       one cell every four cycles,          ``(L + 4) / 64`` cells
+                                   12.5 M cells/s
+   fabric                          16 x 60 M characters/s over 80,      ``(L + 4) / 64`` cells
+                                   12.0 M cells/s
+   ==============================  ===================================  ==========================
+
+The cells per second are ``6 x 125 M / (L + 20) x (L + 4) / 64``, because
+packing leaves no gap between packets of a queue.
+
+.. table:: Load at six ports of line rate (percent of each step's capacity)
+
+   =====  =========  =======  ======  =====  ======  =======  =====  ======
+   L      Mframe/s   Ingress  Lookup  Admit  Packer  Mcell/s  Sched  Fabric
+          per port
+   =====  =========  =======  ======  =====  ======  =======  =====  ======
+   60     1.563      46.9     runt    runt   runt    runt     runt   runt
+   64     1.488      47.6     17.9    35.7   53.6    9.49     75.9   79.1
+   65     1.471      50.0     17.6    35.3   52.9    9.51     76.1   79.3
+   92     1.116      51.3     13.4    26.8   40.2    10.04    80.4   83.7
+   93     1.106      53.1     13.3    26.5   53.1    10.06    80.5   83.8
+   124    0.868      53.8     10.4    20.8   41.7    10.42    83.3   86.8
+   125    0.862      55.2     10.3    20.7   51.7    10.43    83.4   86.9
+   2,000  0.062      61.9     0.7     1.5    46.8    11.63    93.0   96.9
+   =====  =========  =======  ======  =====  ======  =======  =====  ======
+
+A 60-byte frame is a runt. It loads the bridge and the ingress write and is
+dropped there. At 92 and 124 bytes the descriptor and frame fill exactly 3
+and 4 beats, and one byte more (93, 125) costs a whole beat, which is the
+packer's worst case after 64-byte frames. The highest load on every step
+stays below 62 percent except the scheduler and the fabric, which carry
+2,000-byte frames at 93.0 and 96.9 percent.
+
+The packer reads ``ceil(L / 32)`` rows of the port buffer, one a cycle, which
+is never more than its beats, so the row reads need no column of their own.
+
+The mixes that concentrate traffic do not change the table. All packets to
+one queue go through one packer, which the table already assumes, and find
+their entry in flight in the packer so they read no residue. Their cells
+draw on one credit counter, which passes up to 31 cells per 64 cycles, more
+than the 16 of the full dequeue rate. All multicast packets also go through
+one packer, and each cell costs one slot whatever the size of its group,
+because the fabric replicates it. The bitmap read at the head of a multicast
+list needs at most one read per dequeue, one per four cycles.
+
+Flush padding
+^^^^^^^^^^^^^
+
+A flush costs a whole slot. The scanner issues at most one flush per
+``FLUSH_GAP + 1`` cycles, 65 at the reset value, which is 769 k flushes/s.
+In the worst mix the packets are spread over so many queues that no queue
+gets a second packet within ``FLUSH_AGE``, so every packet leaves a residue
+that is flushed on its own. Taken over every frame length, the sum of data and flush cells peaks
+at 955 bytes:
+
+.. table:: Data and flush cells at six ports of line rate (M cells/s)
+
+   =======  ======  ======  ======  ==============
+   L        Data    Flush   Sum     Fabric
+   =======  ======  ======  ======  ==============
+   64       9.487   0.769   10.256  85.5 percent
+   955      11.526  0.769   12.296  102.5 percent
+   2,000    11.626  0.371   11.997  100.0 percent
+   =======  ======  ======  ======  ==============
+
+At 955 bytes the flush policy asks for 2.5 percent more than the fabric
+carries. ``FLUSH_LEVEL`` prevents the loss. Once the cell buffer holds
+128 cells no flush is issued, and data alone (11.53 M cells/s) drains the
+buffer again, so flushes take only the spare 0.47 M slots/s. Data keeps its
+line rate, and the residue waits longer, as the age figures below show.
+
+Packet buffer
+^^^^^^^^^^^^^
+
+Each port has 512 rows of 32 bytes and a 256-entry descriptor queue, and a
+frame starts at a new row, so a frame of ``L`` bytes takes ``ceil(L / 32)``
+rows. When the segmenter reads nothing (the fabric is stopped, or the head
+packet waits for its card), a port holds the frames below before it drops.
+
+.. table:: Frames a port holds with nothing read
+
+   =====  ====  ======  =========  ==========
+   L      Rows  Frames  Limit      Line time
+   =====  ====  ======  =========  ==========
+   64     2     256     both       172.0 us
+   65     3     170     rows       115.6 us
+   97     4     128     rows       119.8 us
+   1,000  32    16      rows       130.6 us
+   2,000  63    8       rows       129.3 us
+   =====  ====  ======  =========  ==========
+
+The buffer absorbs at least 115.6 us of line rate (65-byte frames, which
+waste 31 of every 96 bytes). ``DOWN_TIME`` (100 us) is below that, so a dead
+card is cut out before a port that waits for it overflows.
+
+When six ports send 2,000-byte frames in phase to one card, the last port in
+the round-robin waits for five frames, 5 x 2,004 bytes at 768 MB/s (12.0 M
+cells/s of 64 bytes), which is 13.05 us, and its own frame is then read in
+2.61 us. Meanwhile 1,957 bytes arrive. The port then holds 3,957 bytes,
+1.98 times the largest frame, in at most 63 + 24 x 3 = 135 rows if the new
+bytes come as 65-byte frames. That leaves 377 of 512 rows.
+
+Cell buffer and caps
+^^^^^^^^^^^^^^^^^^^^
+
+A 2,000-byte packet and its descriptor make 31.3 cells, and with a residue
+already in the queue a packet can complete
+``floor((2,000 + 4 + 63) / 64) + 1 = 33`` cells. The caps (``UCAST_CAP`` per
+card, summed over its classes, and ``MCAST_CAP`` for the multicast queues)
+are two such packets, 66 cells. Packing a maximum packet takes
+3 + 9 + 63 cycles (1.50 us) from admission, less than the 2.75 us in which
+the 33 cells before it are sent at full rate, so a card at full rate never
+waits at its cap. Three stalled cards hold 198 cells of 256 and leave 58,
+more than one maximum packet, and the card-down rule removes further ones.
+
+The caps do not cover the credit round trip. That is covered by the far
+end's buffer share for each counter, which must hold the cells that one
+queue sends at full rate during a round trip.
+
+.. table:: Credit round trip for one counter
+
+   ===============================================  =========
+   Step                                             Time
+   ===============================================  =========
+   cells committed past the scheduler (13 slots)    1.083 us
+   board, cable and far-end deskew (assumed)        0.200 us
+   far end frees the cell and answers (assumed)     1.000 us
+   one credit message, six columns                  0.100 us
+   credit receive, crossing to the core             0.133 us
+   refill engine visit, 64 cycles                   1.280 us
+   total                                            3.80 us
+   ===============================================  =========
+
+That is 46 cells at 12.0 M cells/s. A far end that refreshes its 128
+counters strictly in turn adds up to 12.8 us, and then needs a share of 199
+cells for one queue at full rate.
+
+Fabric cell FIFO
+^^^^^^^^^^^^^^^^
+
+The fabric cell FIFO holds 16 beats of 288 bits (8 cells) in distributed
+RAM. The scheduler can dequeue 12.5 M cells/s and the fabric takes 12.0 M,
+so under load every stage between them is full. When the scheduler stops
+(credit exhausted, credit link lost or a resynchronization), these cells are
+already committed and still leave:
+
+.. table:: Cells committed past the scheduler
+
+   ==========================================  =====
+   Stage                                       Cells
+   ==========================================  =====
+   scheduler output FIFO, four beats           2
+   fabric_tx gather register                   1
+   cell FIFO                                   8
+   fabric side pending cell                    1
+   slot being sent                             1
+   total                                       13
+   ==========================================  =====
+
+A stop therefore takes effect within 13 slots, 1.08 us. The fabric link
+section counts the 11 slots behind ``fabric_tx`` alone.
+
+Residue age
+^^^^^^^^^^^
+
+The age is kept in microseconds and compared with ``FLUSH_AGE`` (100 us at
+reset). A single stale entry is seen within one scanner lap (1,024 entries at
+about 0.64 of the core cycles under full load, 32 us) and flushed at the next
+flush slot, so it is at most about 134 us old when flushed. The worst case is
+every one of the 1,152 entries going stale at once. Each waits its turn
+behind the others at the flush rate, which at full load is the lower of
+769 k/s and the fabric's spare slots.
+
+.. table:: Worst residue age, every entry stale
+
+   ======================  ===========  ==========
+   Load                    Flush rate   Last flush
+   ======================  ===========  ==========
+   64-byte frames          769 k/s      1.60 ms
+   2,000-byte frames       374 k/s      3.18 ms
+   ======================  ===========  ==========
+
+The age counter wraps at 65.5 ms, far above these figures.
+
+Lane-to-lane skew
+^^^^^^^^^^^^^^^^^
+
+The far end deskews lanes within 2 UI (3.33 ns). The budget is kept in the
+fabric link section (Lane-to-lane skew), where every analog term is marked
+as assumed. It adds up to 0.78 ns, 0.47 UI, and leaves 2.55 ns. The word
+alignment term is zero only because the edge clock start sequence (Clocks
+and resets, Edge clocks) releases both ECLKSYNCB from one flop and every lane
+shares one phase counter. A start one edge clock edge apart would alone cost
+2 UI, so you must check the STOP routes in every routed design. The budget
+also holds with the assumed board terms five times larger (a 25 mm trace
+mismatch, 0.17 ns, and 0.25 ns of connector skew), at 1.12 ns.
+
+Trace bandwidth
+^^^^^^^^^^^^^^^
+
+A record is the 64-bit header of each cell at scheduler dequeue, which is
+744 Mb/s at the 11.63 M data cells/s of 2,000-byte frames and 768 Mb/s if
+every slot carries a cell. The trace section derives the SDRAM share and
+the ring duration from the controller's burst timing, and the script
+repeats them.
+
+.. table:: SDRAM use at 12.0 M records/s
+
+   ==========================================  ==================
+   Item                                        Value
+   ==========================================  ==================
+   raw rate, 16 bits at 100 MHz                1.6 Gb/s
+   bursts, 128 beats in 134 cycles             0.955
+   refresh, 1 - 8 / 750                        0.989
+   write efficiency                            0.945, 1.51 Gb/s
+   trace writes                                50.25 percent
+   refresh                                     1.07 percent
+   left for readout                            48.68 percent
+   ==========================================  ==================
+
+The ring of 32 MB holds 4,194,304 records, 0.350 s at 12.0 M cells/s and
+0.361 s at 11.63 M. The trace capture and the SDRAM controller are not yet
+connected in the top level, so none of this has run on the whole design.
+
+Block RAM
+^^^^^^^^^
+
+.. table:: DP16KD use
+
+   =========================================  ========  =====
+   Unit                                       Each      Total
+   =========================================  ========  =====
+   bridge FIFOs, 1,024 x 36                   2 x 6     12
+   packet buffers, 512 x 256                  8 x 6     48
+   ingress descriptor queues, 256 x 72        2 x 6     12
+   lookup address and group tables            4 + 4     8
+   residue banks, 3 x 512 x 576               16 x 3    48
+   multicast queue state, 1,024 x 51          3         3
+   cell buffer, 512 x 288                     8         8
+   fabric cell FIFO, 16 x 288                 0         0
+   trace record and readout FIFOs, 512 deep   2 + 2     4
+   host bridge, register byte buffers         0         0
+   total of 208                                         143
+   =========================================  ========  =====
+
+The multicast queue state takes three blocks rather than the planned two,
+because its 51 bits do not fit two 36-bit blocks, and the descriptor queues
+add 12 blocks. The fabric cell FIFO and the host bridge use distributed RAM
+and registers in place of the planned 12 blocks, and the trace FIFOs take 4
+of the planned 8. The first synthesis of the top level reports fewer (see FPGA
+top level, First results), because the register bus is still tied idle and
+synthesis removes what only the bus reaches.
+
+Requirement figures checked
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Where two figures disagree, the requirement stands as the target and the
+arithmetic is recorded here.
+
+.. table:: Figures of the requirements against the design
+
+   ======================================  ================================  ===========================================
+   Requirement                             Design                            Arithmetic
+   ======================================  ================================  ===========================================
+   at most about 6.75 Gb/s of cells with   6.70 Gb/s (11.63 M cells/s x      6.75 Gb/s is the limit for unbounded
+   headers                                 576 bits)                         frames, 6 Gb/s x 72 / 64. The 2,000-byte
+                                                                             limit gives 6 x 2,004 / 2,020 Gb/s x 72 / 64.
+   7.68 Gb/s of lane payload               6.91 Gb/s of cells                16 x 600 Mb/s x 8 / 10 is 7.68 Gb/s, and
+                                                                             the slot framing takes 8 of every 80
+                                                                             characters. The margin over 6.75 Gb/s is
+                                                                             2.4 percent.
+   about 175 of the 205 pins               171 pins                          72 RGMII + 40 LVDS + 39 SDRAM + 15 USB
+                                                                             + 3 MDIO and PHY reset + 2 oscillator
+                                                                             and board reset.
+   about 750 Mb/s of trace, 1.12 Gb/s at   744 to 768 Mb/s, 1.51 Gb/s at     64 bits x 11.63 M and x 12.0 M cells/s.
+   70 percent efficiency                   94.5 percent                      See Trace bandwidth.
+   roughly a third of a second in 32 MB    0.350 to 0.361 s                  4,194,304 records over 12.0 M and
+                                                                             11.63 M records/s.
+   132 block RAMs                          143 of 208                        See Block RAM.
+   ======================================  ================================  ===========================================
+
+The derivations above also correct some figures of the architecture
+(Ingress Segmenter Prototype Architecture, sections Fabric link, Trace and
+host bridge, Resources, and Scheduler and fabric credits).
+
+.. table:: Architecture figures corrected
+
+   ===========================================  ============  ==============
+   Figure                                       Architecture  Derived
+   ===========================================  ============  ==============
+   line time that a packet buffer absorbs       about 130 us  115.6 us
+                                                              (65-byte frames)
+   buffer needed behind five maximum frames     1.81 frames   1.98 frames,
+                                                              counting the
+                                                              port's own read
+   trace ring at full load                      0.34 s        0.350 s
+   multicast queue state                        2 DP16KD      3 DP16KD
+   block RAM in use                             146           143
+   cells committed when the scheduler stops     a few         13 (1.08 us)
+   ===========================================  ============  ==============
+
+.. include:: units/top.rst
+
+.. include:: units/pins.rst
+
+.. include:: units/clocks.rst
+
+Domain resets
+-------------
+
+Each domain reset can be asserted alone from the host's RESET register. The
+table gives what you see when one domain is reset while the others run. In
+every case no port accepts a transfer while the logic behind it is in reset.
+A crossing FIFO is reset as a whole from either side, so the other domain
+sees its side of the FIFO empty and closed for the same time.
+
+.. table:: Reset of one domain alone
+
+   =======  ======================================================================
+   Domain   Outcome
+   =======  ======================================================================
+   rx port  The port's bridge FIFO is emptied and its MAC restarts at the next
+            frame. If the core had taken part of a frame, the core side offers
+            an error word and the ingress port drops that frame as bad. The other
+            ports, the packet buffer and every queue are untouched.
+   eth_tx   TX_CTL and TXD of all six ports are held low and TXC keeps running.
+            Nothing else changes, because the transmit side only sends idle.
+   core     Every queue is discarded: packet buffers, lookup tables, residue,
+            queue state and cell buffer. Every crossing FIFO to the core is
+            reset as a whole, so each MAC drops the rest of its frame and the
+            fabric side restarts at a cell boundary. The units sweep their tables
+            (1,025 cycles) while the ports hold ``port_ready`` low, and the
+            bridge FIFOs absorb the 20.5 us of the sweep (each holds 32.8 us of
+            line rate). The scheduler then learns the far end's epoch and sends
+            a SYNC with the restart flag before any data cell. The host must
+            program the lookup tables again.
+   fab_tx   The fabric cell FIFO is emptied and its cells are counted in
+            ``cells_discarded`` (see Fabric link, Resets). The lanes stop for the reset and then restart
+            with the next whole cell. The far end sees the lost cells
+            as sequence gaps, starts a new epoch, and the scheduler
+            resynchronizes. The core holds its cells while ``cell_ready`` is
+            low.
+   crd_rx   The credit message FIFO is emptied and ``credit_link_up`` falls. The
+            scheduler stops data cells and resumes as after a lost credit link.
+   sdram    No effect on the traffic. The SDRAM controller repeats its power-up
+            sequence, the ring positions are cleared and the records in the
+            record FIFO are lost and counted (see Trace, Resets). The trace
+            and the controller are not yet connected in the top level.
+   host     Only a board reset resets the host domain. The bridge loses any
+            command in progress and answers nothing for it.
+   =======  ======================================================================
+
+Lost clocks and lost links
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A receive clock that stops is reported lost by its clock monitor within
+1.1 us. The port's receive domain is then held in reset, which empties its
+bridge FIFO, and ``port_isolate`` drops the partial frame and discards every
+word. Committed frames, the residue and the other ports carry on. After the
+clock has run for ``CLOCK_GOOD_TIME`` (100 us) the domain leaves reset and the
+MAC starts at the next frame.
+
+A credit link that loses its clock unlocks the lower left PLL, which resets
+the credit receive domain. The core also sees the divided credit clock stop
+within 64 core cycles. Either way ``credit_link_up`` falls, the scheduler
+stops data cells and the lanes carry idle slots. Nothing in the core is
+reset. When the clock and alignment return, transmission resumes as
+described in Scheduler and credits.
+
+A stopped core clock (upper right PLL unlocked) resets the core, fab_tx and
+sdram domains. The host block still answers, and any access to the core ends
+with the time-out status.
+
+.. include:: units/crossings.rst
+
+Other clock crossings
+---------------------
+
+The register bus crossing below completes the lists of the clock and reset
+logic (domain resets, clock lost, PLL lock, edge clock start), of the
+Ethernet units (bridge FIFOs, clock monitors), of the trace (records, ring
+status, readout) and of the fabric link (cell FIFO, credit messages, slot
+counters, link status). Its address, data and answer are held stable while
+a level that crosses through a ``sync_cell`` announces them.
+
+.. table:: Crossings of the register bus
+
+   ==============================  ==========  ==========  ==========================================
+   Signal                          From        To          Method
+   ==============================  ==========  ==========  ==========================================
+   register request                host        core        level through ``sync_cell``, four-phase
+   register address, data, write   host        core        held stable while the request is high
+   register acknowledge            core        host        level through ``sync_cell``
+   read data and status            core        host        held stable while the acknowledge is high
+   ==============================  ==========  ==========  ==========================================
+
+The credit message FIFO never fills, because a message takes at least six
+columns (100 ns) and the core takes one every cycle, so its ``write_ready``
+is not used.
+
+.. include:: units/reference_models.rst
+
+.. include:: units/ingress.rst
+
+.. include:: units/lookup.rst
+
+.. include:: units/segmenter.rst
+
+.. include:: units/residue_models.rst
+
+.. include:: units/scheduler.rst
+
+.. include:: units/ethernet.rst
+
+.. include:: units/trace.rst
+
+.. include:: units/sdram.rst
+
+.. include:: units/testbench.rst
+
+.. include:: units/fabric.rst

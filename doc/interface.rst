@@ -1,0 +1,381 @@
+Ingress Segmenter Interface
+===========================
+
+The prototype is seen from outside through its pins and through the
+registers that the host reaches over the USB FIFO bridge. Frames come in on
+six RGMII ports, cells leave on sixteen LVDS lanes, and credit messages come
+back on two. The host reads and writes 32-bit registers with short command
+frames, and every register access ends in a status byte. This document gives
+what you need to drive and check those ports. The cell, descriptor and
+message formats are in the specification.
+
+Note that the present ``fic_top`` does not yet connect the host bridge, the
+fabric status block, the MDIO slave, the trace capture or the SDRAM
+controller. Until it does, the USB FIFO
+pins and the SDRAM pins are held idle (every strobe high, the data pins
+released, the SDRAM clock enable low and its masks high). The bus rules and
+registers below are those of the units themselves.
+
+Pins
+----
+
+Every pin has one row in ``constr/pinplan.csv``, from which
+``constr/fic_top.lpf`` is generated. The direction of each signal group is
+given first, then the plan itself.
+
+.. table:: Pin directions and levels
+
+   ======================================  ======  =========  ===============================================
+   Signals                                 Dir     Standard   Level while the logic behind it is in reset
+   ======================================  ======  =========  ===============================================
+   ``rgmii<n>_rxc``, ``rgmii<n>_rx_ctl``,  in      LVCMOS25   ignored
+   ``rgmii<n>_rxd[3:0]``
+   ``rgmii<n>_txc``                        out     LVCMOS25   125 MHz, running whenever its PLL runs
+   ``rgmii<n>_tx_ctl``,                    out     LVCMOS25   low (eth_tx reset), and low in operation
+   ``rgmii<n>_txd[3:0]``
+   ``fab_lane[15:0]``, ``fab_clk``         out     LVDS       low, no transitions (fab_tx reset)
+   ``crd_clk``, ``crd_lane[1:0]``          in      LVDS       ignored
+   ``mdc``                                 out     LVCMOS25   low (core reset)
+   ``mdio``                                inout   LVCMOS25   released, needs a board pull-up
+   ``phy_reset_n``                         out     LVCMOS25   high (core reset clears PHY_RESET)
+   ``osc_25m``, ``board_reset_n``          in      LVCMOS33
+   ``usb_clk``, ``usb_rxf_n``,             in      LVCMOS33
+   ``usb_txe_n``
+   ``usb_data[7:0]``                       inout   LVCMOS33   released (host reset)
+   ``usb_rd_n``, ``usb_wr_n``,             out     LVCMOS33   high (host reset)
+   ``usb_oe_n``, ``usb_siwu_n``
+   ``sdram_clk``, ``sdram_cke``,           out     LVCMOS33   idle, as above
+   ``sdram_cs_n``, ``sdram_ras_n``,
+   ``sdram_cas_n``, ``sdram_we_n``,
+   ``sdram_ba[1:0]``, ``sdram_a[12:0]``,
+   ``sdram_dqm[1:0]``
+   ``sdram_dq[15:0]``                      inout   LVCMOS33   released
+   ======================================  ======  =========  ===============================================
+
+For an LVDS signal the site is the true pin and ``pair`` gives the
+complement.
+
+.. csv-table:: Pin plan (``constr/pinplan.csv``)
+   :file: ../constr/pinplan.csv
+   :header-rows: 1
+
+Line timing
+-----------
+
+.. table:: Line interfaces at the pins
+
+   ===============  ==========================================================
+   Interface        Timing
+   ===============  ==========================================================
+   RGMII receive    125 MHz double data rate, RXD[3:0] on the rising edge and
+                    bits 7:4 on the falling edge. The PHY must delay RXC by
+                    2 ns (RGMII-ID mode), because the FPGA adds no delay. The
+                    window at the pins is 1.1 ns of setup and hold (assumed,
+                    see Ethernet ports, Receive pins).
+   RGMII transmit   TXC at 125 MHz rises 2 ns after TX_CTL and TXD change, so
+                    the PHY's own transmit delay must be off. TX_CTL and TXD
+                    stay low, because the ports only send idle.
+   fabric lanes     600 Mb/s 8b/10b on each lane, bit ``a`` of each code
+                    first, in the slot layout of the specification.
+                    ``fab_clk`` is a 300 MHz clock whose edges line up with
+                    the bit boundaries of every lane.
+   credit lanes     600 Mb/s 8b/10b on each lane, sent by the far end edge
+                    aligned with its 300 MHz ``crd_clk``.
+   MDIO             MDC at 2.5 MHz. MDIO changes on the falling edge of MDC
+                    and is sampled about 40 ns before the rising edge (see
+                    MDIO registers, Line timing).
+   USB FIFO         ``usb_clk`` at 60 MHz from the chip, rules below.
+   SDRAM            held idle until the controller is connected.
+   ===============  ==========================================================
+
+USB FIFO bus
+------------
+
+The bridge (``rtl/fpga/host_bridge.v``) runs on ``usb_clk`` (60 MHz) from the
+FIFO chip in its synchronous mode. It samples every input and changes every
+output on the rising edge of ``usb_clk``. It holds 16 received bytes and 16
+bytes to send.
+
+Reading from the chip
+^^^^^^^^^^^^^^^^^^^^^
+
+Reads go first. When ``usb_rxf_n`` is low and the bridge holds no more than
+11 received bytes, it turns its data drivers off and drives ``usb_oe_n`` low,
+and in the next cycle drives ``usb_rd_n`` low. It takes ``usb_data`` at every
+rising edge at which ``usb_rxf_n`` and ``usb_rd_n`` are both low. At the first
+edge at which ``usb_rxf_n`` is high, or the bridge holds 12 bytes or more, it
+raises ``usb_rd_n`` and ``usb_oe_n`` together. A byte offered at that edge
+with ``usb_rxf_n`` low is still taken, because ``usb_rd_n`` was low there.
+
+Writing to the chip
+^^^^^^^^^^^^^^^^^^^
+
+When no read is due, ``usb_txe_n`` is low and an answer byte is waiting, the
+bridge drives the byte and ``usb_wr_n`` low on the same edge. The chip takes
+a byte at every rising edge at which ``usb_wr_n`` and ``usb_txe_n`` are both
+low. After each such edge the bridge presents the next byte, as long as bytes
+remain and ``usb_rxf_n`` is high.
+
+- At an edge where ``usb_txe_n`` is high, the bridge takes the byte on the
+  bus to be refused. It raises ``usb_wr_n``, releases the bus and sends that
+  byte again later.
+- When it has no byte left, or ``usb_rxf_n`` has fallen, it raises
+  ``usb_wr_n`` and releases the bus at that edge, so a read interrupts a
+  write burst.
+
+The bridge releases ``usb_data`` at least one cycle before it lowers
+``usb_oe_n``, and drives it again no earlier than one cycle after it raises
+``usb_oe_n``. ``usb_siwu_n`` stays high.
+
+Host commands
+-------------
+
+The host sends command frames and the bridge answers each one before it
+takes the next. Addresses are 16-bit register word addresses and data words
+are 32 bits, both sent most significant byte first. A byte that is not a
+command code, where a command code is expected, is skipped without an answer.
+
+.. table:: Command frames as the bridge handles them
+
+   =======  ==============================  =========================================
+   Command  Host sends                      Bridge answers
+   =======  ==============================  =========================================
+   write    0x01, address (2), data (4)     0x81, status
+   read     0x02, address (2)               0x82, status, then data (4) only when
+                                            status is 0
+   trace    0x03, count (2)                 0x83, status, then count x 8 record
+                                            bytes only when status is 0
+   =======  ==============================  =========================================
+
+Note that the specification's frame table gives four data bytes after every
+read status. The bridge sends none after a failed read.
+
+A trace command with a count of 0 is answered with status 0 and no record.
+Otherwise the bridge asks the SDRAM side for ``count`` records under a new
+4-bit tag. A refusal (fewer records unread) is answered with status 2, and
+no grant within 4,096 ``usb_clk`` cycles with status 1. After a grant the
+records follow the status byte, 8 bytes each, most significant byte first.
+A record that does not arrive within 4,096 cycles of the previous one is
+sent, with every later one of the command, as the readout gap marker
+0xC200000000000000. The record format, the ring and the read position are
+described in the specification (Trace, Readout). The SDRAM side is not yet
+connected in the top level.
+
+.. table:: Status byte
+
+   ======  ==================================================================
+   Status  Cause
+   ======  ==================================================================
+   0       the access was done
+   1       time-out: no answer within 4,096 ``usb_clk`` cycles (68.3 us), or
+           an earlier core access still had not finished when this one began
+   2       the addressed unit answered with an error (unmapped offset,
+           write to a read-only register, refused write or command), or
+           the trace readout was refused
+   3       no unit answers at this block (0x8000 to 0xF000, and 0x6000 in
+           the present router), or any error from the host block 0x0000
+   ======  ==================================================================
+
+Block 0x0000 lives in the host clock and answers one host cycle after the
+access. Every other block is reached through a four-phase handshake into the
+core clock. The request passes a ``sync_cell``, the router forwards it to the
+unit, and the acknowledge passes a ``sync_cell`` back, so a plain register
+answers about five core cycles and four host cycles after the last command
+byte.
+
+An access that times out may still be carried out later, when the core
+answers it. The next core access can then get the answer of the timed-out
+access in place of its own, and is not carried out. After a time-out you
+should therefore read a register with a known value (PORT_ID of port 0 at
+0x100F) until it answers with status 0 and its own value.
+
+Register map
+------------
+
+Every register is 32 bits wide at a word address. The top four address bits
+select the block. Unless a block says otherwise, an access is answered one
+cycle after the request, an offset that is not listed answers with an
+error, a write to a read-only register answers with an error and changes
+nothing, bits that are not described read as zero and are ignored on a
+write, and counters are 32 bits wide and wrap.
+
+.. table:: Register blocks
+
+   =======  =================  ======  ===============================================
+   Block    Unit               Clock   Described in
+   =======  =================  ======  ===============================================
+   0x0000   reset controller   host    the specification, Register block 0x0000
+   0x1000   ingress ports      core    Ingress port registers
+   0x2000   lookup             core    Lookup registers
+   0x3000   segmenter          core    Segmenter registers
+   0x4000   scheduler          core    Scheduler registers
+   0x5000   fabric status      core    Fabric status registers
+   0x6000   trace              core    Trace registers
+   0x7000   MDIO               core    MDIO registers
+   =======  =================  ======  ===============================================
+
+Block 0x0000 is described with the reset controller, because it is part of
+the clock and reset plan and runs while the core clock is stopped.
+
+.. include:: units/ingress_registers.rst
+
+.. include:: units/lookup_registers.rst
+
+.. include:: units/segmenter_registers.rst
+
+.. include:: units/scheduler_registers.rst
+
+Fabric status registers
+-----------------------
+
+.. include:: units/fabric_registers.rst
+   :start-line: 3
+
+.. include:: units/trace_registers.rst
+
+.. include:: units/mdio_registers.rst
+
+Resets seen from the host
+-------------------------
+
+You reset a domain by writing its bit in RESET (address 0x0002 of block
+0x0000), and the host domain only by ``board_reset_n``. The write is answered
+before the reset is applied. What each domain's reset does to the traffic is
+given in the specification, Domain resets.
+
+After a core reset every core register reads its reset value and answers
+from the first cycle. The units then sweep their tables for 1,025 core
+cycles, during which the ports hold ``port_ready`` low, lookup commands are
+refused with an error, and STATUS bit 0 of the lookup and the segmenter
+reads 0. The scheduler's own sweep ends after 256 cycles, and no data cell
+leaves before the SYNC handshake that follows. The host must then program
+the lookup tables again, because the sweep clears them.
+
+Where requests meet
+-------------------
+
+The table lists every case in which two requests can meet on one address or
+resource, and what you see. Where a unit's section of the specification
+gives more detail, the section is named.
+
+.. list-table:: Outcome where requests meet
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Both packers read one residue bank in one cycle
+     - The unicast read is granted and the multicast read retries until the
+       read port is free (READ_WAIT). A packer reads at most every second
+       cycle, so the multicast read waits one cycle.
+   * - Both packers write one residue bank in one cycle
+     - The unicast write goes to the block RAM and the multicast write to the
+       bank's two-entry buffer (WRITES_BUFFERED). A multicast write joins the
+       buffer behind older entries. A full buffer stalls the multicast packer
+       (WRITE_STALL). The buffer drains oldest first in every cycle without a
+       unicast write to that bank.
+   * - A residue read of a row that is being written
+     - The read takes the newest copy from its own packer's stages, the write
+       accepted in the same cycle, the write stage and the buffer, in that
+       order, and the block RAM is not read (Segmenter, Residue store).
+   * - A flush and a packet for one entry
+     - The packer takes packets first. The flush reads the real fill, so a
+       flush of an entry that was just packed or flushed emits nothing or
+       only what is left.
+   * - Both packers release reservations, or both have a cell, in one cycle
+     - The unicast release goes first. Cells take turns through the one
+       output register.
+   * - A host write to a busy group
+     - Refused with status 2. The bitmap, the class and ECC_INJECT are
+       unchanged, GROUP_WRITES_REFUSED counts it, and the staging registers
+       keep the values, so you can retry with one GROUP_COMMAND write. A group
+       is busy while it holds residue, while a looked-up packet names it, and
+       while its last cell is still queued.
+   * - Head packets of several ports ready at once
+     - The arbiter looks them up one a cycle and asks admission for one every
+       two cycles, both in round-robin order. A port answered wait is passed
+       over until its turn comes again, so it never blocks the others.
+   * - A group write and a lookup or bitmap read of that group
+     - Requests before the acknowledge cycle see the old bitmap and class,
+       requests in it or later see the new ones (Destination and group
+       lookup, Reads that meet a write). The segmenter holds its arbiter in
+       that cycle.
+   * - A lookup in the same cycle as an address-table write
+     - The write waits for a cycle without a lookup of the same set. A lookup
+       requested in the acknowledge cycle or later sees the new entry, and
+       one before the write cycle sees the old one. No lookup sees half an
+       entry.
+   * - A MISS_ACTION write and a lookup
+     - The new action applies to lookups requested in the acknowledge cycle
+       or later.
+   * - A counter read in the cycle of an update
+     - The read returns the value before the update, and no increment is
+       lost. A segmenter counter that both packers step in one cycle moves
+       by two.
+   * - A status or level read in the cycle of a change
+     - BUFFER_LEVEL, CREDIT_LIMIT, CREDIT_SENT and CARD_USAGE return the
+       value before the change. Host block status bits pass two host flops
+       and show the state two cycles earlier.
+   * - A setting written while it is in use
+     - ENABLE applies to frames whose first word is taken in the acknowledge
+       cycle or later. Caps apply from the cycle after the acknowledge and
+       keep reservations already granted. FLUSH_AGE, FLUSH_LEVEL and
+       FLUSH_GAP apply from the acknowledge, and a flush already issued is
+       carried out. DOWN_TIME applies to the period being counted.
+   * - An ECC_INJECT write in the cycle of the write that carries the
+       previous injection
+     - The host write wins, so the new injection is armed and hits the next
+       write of its bank. A residue write in the acknowledge cycle already
+       carries the error.
+   * - A lock or clock loss in the cycle of the write that clears its flag
+     - The flag stays set.
+   * - A RESET write while a reset is being held
+     - Its domains are added and the 64 cycles start again.
+   * - An access during a core reset
+     - The router is reset with the core. A request still held by the bridge
+       is carried out once the reset ends, so a write takes effect after the
+       reset, or the bridge reports a time-out first.
+   * - An access in the first cycle after a reset
+     - Answered normally with the reset values. Lookup commands are refused
+       until the sweep ends (Resets seen from the host).
+   * - An access to a block whose clock has stopped
+     - The bridge answers status 1 after 68.3 us. Block 0x0000 still answers.
+   * - A COMMAND write to the MDIO block while a frame is under way
+     - Refused with an error, also in the cycle in which ``busy`` clears.
+       PHY_RESET writes take effect at once and do not stop the frame.
+   * - Two cells for one card at the same time
+     - The scheduler sends one cell per four cycles. A card's unicast queues
+       of different classes and the multicast queue of its class are
+       separate queues, so their order is set by strict priority between
+       classes and round-robin within a class. The far end must accept any
+       order between them and keeps order only per source port, card and
+       queue.
+   * - A unicast cell arriving for a card that is going down
+     - The cell is refused and counted in CELLS_DISCARDED, and its
+       reservation is returned.
+   * - A credit message during a resynchronization
+     - In the wait state a message of epoch ``E + 1`` with synced set is
+       taken, one of epoch ``E`` is ignored, and any other epoch restarts the
+       resynchronization. In the learn state a message sets ``E`` and starts
+       the flush, and in the flush state it only sets ``E``. Messages not taken
+       are counted in MESSAGES_IGNORED (Cell scheduler and fabric credits,
+       Epochs and resynchronization).
+   * - A credit message while the credit receive domain is reset
+     - The message FIFO is emptied and the message is lost. The limit is
+       cumulative, so the next message for that counter heals it.
+   * - A reset of the fabric cell FIFO with cells in it
+     - The fabric side takes a cell only when both beats are in the FIFO, so
+       no half cell reaches the lanes, and it restarts at a cell boundary.
+       The lost cells are counted in CELLS_DISCARDED of the fabric block,
+       which can be short by up to three cells at a fab_tx reset.
+   * - Trace readout while the trace is writing
+     - The SDRAM controller serves refresh first, then trace writes, then
+       readout bursts (SDRAM controller, Bursts and priority), so readout
+       slows down and records are never lost to it.
+   * - Records of an earlier trace command still arriving
+     - They carry the earlier tag and the bridge drops them.
+   * - The USB chip has bytes to deliver while the bridge is sending
+     - The bridge ends the write burst at that edge and reads first.
+   * - A command sent while the previous one is being answered
+     - The bytes wait in the chip and in the bridge's 16-byte buffer. Commands
+       are carried out one at a time in arrival order.
