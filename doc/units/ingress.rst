@@ -58,8 +58,8 @@ longer than 2,000 bytes cannot run past its rows.
 
 A frame is dropped as full when one of its rows would go beyond the 512 rows
 of the buffer, counting the rows of every committed frame not yet popped.
-It is also dropped as full when 64 committed frames are already waiting,
-because the descriptor queue holds 64 entries. A dropped frame leaves nothing
+The descriptor queue holds 256 entries, one for every frame that the rows can
+hold, so it never fills before the rows. A dropped frame leaves nothing
 behind, since its rows are reused by the next frame.
 
 A committed frame gets the next value of the port's 12-bit sequence, which
@@ -69,10 +69,13 @@ packet descriptor carries it as ``port_seq``.
 Head of the queue
 ^^^^^^^^^^^^^^^^^
 
-Committed frames wait in a 64-entry descriptor queue (row, length, sequence,
-destination address, priority). The oldest one is shown on the ``head_*``
-outputs while ``head_valid`` is high. A frame is at the head, if the queue
-was empty, in the cycle after its last word is taken.
+Committed frames wait in a 256-entry descriptor queue in block RAM (row,
+length, destination address, priority, two DP16KD). The sequence is not
+stored, because frames leave in commit order and a pop counter gives it. The
+oldest frame is shown on the ``head_*`` outputs while ``head_valid`` is high.
+If the queue was empty, a frame reaches the head two cycles after its last
+word is taken, and a pop brings the next frame to the head in the following
+cycle.
 
 You read a frame with ``read_enable`` and ``read_row``, one row a cycle, and
 the row appears on ``read_data`` two cycles later. Raising ``head_pop`` for
@@ -120,14 +123,13 @@ Rates and sizes
    Buffer                          512 rows of 256 bits (16 KB), 8 DP16KD
    Write                           one 32-bit word a cycle (1.6 Gb/s)
    Read                            one 256-bit row a cycle, latency 2
-   Descriptor queue                64 frames
+   Descriptor queue                256 frames, 2 DP16KD
    Largest frame                   2,000 bytes, 63 rows
    ==============================  =========================================
 
-The descriptor queue, not the rows, limits how many small frames can wait. At
-64 bytes a port fills its 64 entries (128 rows) in about 43 us of line rate
-when nothing is popped. Frames longer than 256 bytes take more than 8 rows
-each and are limited by the rows first.
+The rows limit how many frames can wait, for minimum frames too. At 64 bytes
+a port fills its 512 rows with 256 frames in about 172 us of line rate when
+nothing is popped.
 
 Testbench
 ^^^^^^^^^
@@ -146,8 +148,8 @@ the frame it sent, and a register host. Run it with ``make -C tb/ingress``.
    good frames                     lengths 64 to 2,000, tagged and untagged, head
                                    fields, sequence and every byte read back
    bad, runt and oversize frames   each dropped whole and counted once
-   buffer full                     row limit (exact fit and one row over) and the
-                                   64-frame descriptor limit, BUFFER_LEVEL
+   buffer full                     row limit with large frames (exact fit and one
+                                   row over) and with 256 minimum frames, BUFFER_LEVEL
    isolate mid-frame               cut frame with its tail discarded, cut frame with
                                    the bridge FIFO flushed, whole frames while isolated
    64-byte frames back to back     300 frames, one word a cycle, no drop

@@ -24,7 +24,7 @@ a write.
                                            ENABLE was 0
    0x07    WORDS_ISOLATED   RO      0      bridge words discarded while ``isolate`` was high
    0x08    BUFFER_LEVEL     RO      0      [9:0] rows held by committed frames (0 to 512),
-                                           [22:16] committed frames waiting (0 to 64)
+                                           [25:16] committed frames waiting (0 to 256)
    0x09    ENABLE           RW      1      [0] take frames. A frame that starts while this
                                            bit is 0 is discarded whole.
    0x0F    PORT_ID          RO      p      [3:0] the port number
