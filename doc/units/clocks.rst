@@ -1,0 +1,179 @@
+Clocks and resets
+-----------------
+
+The prototype has twelve clock domains. Three EHXPLLL make the transmit,
+core, SDRAM and edge clocks, the six RGMII receive clocks and the USB FIFO
+clock come straight from their pins, and ``rtl/fpga/clocks.v`` holds every
+clock primitive. ``rtl/fpga/reset_control.v`` gives each domain its own reset
+and holds the host's register block 0x0000.
+
+Clock plan
+^^^^^^^^^^
+
+The 25 MHz oscillator drives the upper left and upper right PLLs. The lower
+left PLL runs from the 300 MHz clock that the far end forwards with the
+credit lanes, so it locks only while the credit link is connected.
+
+.. table:: Clock plan
+
+   ============  ========  =================  ==================  =======  ==================================  ==============
+   Domain        MHz       Source             PLL and output      VCO MHz  Dividers                            Phase
+   ============  ========  =================  ==================  =======  ==================================  ==============
+   rx0..rx5      125       RGMII RXC pins     none                         none
+   eth_tx        125       osc_25m            upper left CLKOP    625      CLKI 1, CLKFB 5, CLKOP 5            0
+   eth_tx 90     125       osc_25m            upper left CLKOS    625      CLKOS 5, CPHASE 5, FPHASE 2         90 degrees
+   core          50        osc_25m            upper right CLKOS   600      CLKI 1, CLKFB 12, CLKOS 12          0
+   sdram         100       osc_25m            upper right CLKOS2  600      CLKOS2 6                            0
+   fab_tx edge   300       osc_25m            upper right CLKOP   600      CLKOP 2, two ECLKSYNCB              0
+   fab_tx        150       fab_tx edge        CLKDIVF             600      DIV 2.0                             0
+   crd_rx edge   300       crd_clk pins       lower left CLKOS    600      CLKI 1, CLKFB 1, CLKOS 2, FPHASE 4  90 degrees
+   crd_rx        150       crd_rx edge        CLKDIVF             600      DIV 2.0                             0
+   host          60        usb_clk pin        none                         none
+   ============  ========  =================  ==================  =======  ==================================  ==============
+
+The VCO runs at ``f_CLKI x CLKFB_DIV x D / CLKI_DIV``, where ``D`` is the
+divider of the output that closes the feedback loop (CLKOP in all three
+PLLs), and each output runs at the VCO frequency over its own divider:
+
+- upper left: 25 x 5 x 5 / 1 = 625 MHz, and 625 / 5 = 125 MHz on CLKOP and CLKOS
+- upper right: 25 x 12 x 2 / 1 = 600 MHz, and 600 / 2, 600 / 12 and 600 / 6
+  give 300, 50 and 100 MHz
+- lower left: 300 x 1 x 2 / 1 = 600 MHz, and 600 / 2 = 300 MHz on CLKOP and CLKOS.
+
+Each VCO lies inside the 400 to 800 MHz range. The upper left PLL closes
+its loop through CLKOP on the global network, because CLKOP is the
+``eth_tx`` clock anyway. The other two use the internal CLKOP feedback
+(``INT_OP``), so their loops take no global clock. The design promotes 11
+of the 16 global clocks.
+
+A static phase is set in eighths of a VCO period. An output is at zero phase
+when ``CPHASE = DIV - 1`` and ``FPHASE = 0``, and each step of CPHASE adds
+one VCO period and each step of FPHASE one eighth. The 90 degree transmit
+clock is a quarter of 8 ns, 2.0 ns, which is 1.25 periods of the 1.6 ns VCO
+(CPHASE 4 + 1, FPHASE 2). The credit edge clock is a quarter of 3.33 ns,
+0.83 ns, which is half a period of the 1.67 ns VCO (FPHASE 4). It places the
+sampling edges of the IDDRX2F in the middle of the 1.67 ns bits, which the
+far end sends edge-aligned with its clock. Note that this centring is
+nominal, because the internal feedback does not cancel the delay of the
+input buffer and of the edge clock tree. The credit receiver aligns its
+words in logic, so a fixed offset costs margin only.
+
+Edge clocks
+^^^^^^^^^^^
+
+The sixteen fabric lanes and the forwarded clock span banks 2 and 3, and
+each bank has its own ECLKSYNCB driven by the upper right CLKOP. One CLKDIVF,
+fed by the bank 2 edge clock, gives the 150 MHz ``fab_sclk`` to every lane.
+All ODDRX2F start their 4-bit words on the same edge only if both edge
+clocks start on the same edge and the divider starts with them. A small
+sequencer in the core clock does this after the PLL locks:
+
+.. table:: Edge clock start, in core clock cycles after lock is seen
+
+   =====  ==========================================================
+   Cycle  Step
+   =====  ==========================================================
+   0      STOP high on both ECLKSYNCB, CLKDIVF in reset
+   8      CLKDIVF reset released, edge clocks still stopped
+   16     STOP released on both ECLKSYNCB from one flop
+   24     edge clocks reported running to the reset controller
+   =====  ==========================================================
+
+The core clock and the edge clock come from one VCO, and every core clock
+edge falls on an edge clock edge. STOP therefore changes just after an edge
+clock edge and has almost a full 3.33 ns period to reach both ECLKSYNCB
+before the next one. nextpnr does not time the STOP pins, so you must check
+in the routed design that both STOP routes are shorter than about 2.5 ns and
+within 0.8 ns of each other. The credit edge clock has the same sequence,
+started by the lower left lock, with a single ECLKSYNCB in bank 6.
+
+Resets
+^^^^^^
+
+Every domain reset is active low, asserted asynchronously as soon as one
+of its sources asks for it, and released by a two-flop ``sync_cell`` in the
+domain's own clock. A domain whose clock has stopped stays in reset until
+its clock runs again.
+
+.. table:: Reset sources
+
+   =============  ==================  =========================================================
+   Domain         Reset               Asserted by
+   =============  ==================  =========================================================
+   rx0..rx5       ``rx_reset_n``      board reset, host request, the port's clock monitor
+   eth_tx         ``eth_tx_reset_n``  board reset, host request, upper left PLL unlocked
+   core           ``core_reset_n``    board reset, host request, upper right PLL unlocked
+   fab_tx         ``fab_tx_reset_n``  board reset, host request, upper right PLL unlocked,
+                                      edge clocks not yet running
+   crd_rx         ``crd_rx_reset_n``  board reset, host request, lower left PLL unlocked,
+                                      edge clock not yet running
+   sdram          ``sdram_reset_n``   board reset, host request, upper right PLL unlocked
+   host           ``host_reset_n``    board reset only
+   =============  ==================  =========================================================
+
+A receive domain is held in reset while its port's ``clock_monitor`` reports
+the clock lost, and leaves reset two receive clock edges after the monitor
+reports it good again. A lost credit clock unlocks the lower left PLL, which
+resets the credit receive domain and restarts its edge clock when the clock
+returns. Neither case touches the core.
+
+Register block 0x0000
+^^^^^^^^^^^^^^^^^^^^^
+
+The block runs in the host clock, so you can read it and reset any domain
+while the core clock is stopped. It answers one cycle after ``reg_select``
+with ``reg_ack``, and with ``reg_error`` for an unmapped address or a write
+to a read-only register.
+
+.. table:: Host block registers
+
+   =======  =========  ======  ===========  =======================================================
+   Address  Name       Access  Reset        Meaning
+   =======  =========  ======  ===========  =======================================================
+   0x000    IDENTITY   RO      0x46494353   design identity
+   0x001    VERSION    RO      0x00010000   register map version
+   0x002    RESET      RW      0            write 1 to reset a domain, read 1 while in reset
+   0x003    PLL        RO/W1C  0            bits 2:0 lock now, bits 10:8 lock lost since cleared
+   0x004    CLOCKS     RO/W1C  0            bits 5:0 receive clock lost now, bits 13:8 lost since
+                                            cleared
+   =======  =========  ======  ===========  =======================================================
+
+Bits 10:0 of RESET are, in order, rx0 to rx5, eth_tx, core, fab_tx, crd_rx
+and sdram. The PLL bits are upper left, upper right and lower left. A
+write to RESET is acknowledged first, and the requested resets are applied
+from the cycle after the acknowledge for 64 host cycles (1.07 us), so the
+write that asked for a reset always gets its answer. The outcome where
+accesses meet is as follows:
+
+- a RESET write during a hold adds its domains and restarts the 64 cycles
+- a RESET read shows a domain in reset at most four host cycles after the
+  acknowledge, and shows it out of reset two host cycles after it leaves
+- a lock or clock loss in the same cycle as a write that clears its flag
+  leaves the flag set
+- the status bits pass through two host clock flops, so a read reflects
+  the state two cycles earlier, and every flag reads 0 in the first cycle
+  after a board reset.
+
+Clock crossings
+^^^^^^^^^^^^^^^
+
+.. table:: Crossings in the clock and reset logic
+
+   ==========================  ============  ==============  ======================================
+   Signal                      From          To              Method
+   ==========================  ============  ==============  ======================================
+   domain reset request        host          every domain    asynchronous assert, sync_cell release
+   clock lost                  core          rx, host        asynchronous assert, sync_cell
+   PLL lock                    PLL           every domain    asynchronous assert, sync_cell release
+   domain in reset             every domain  host            sync_cell
+   edge clocks running         core          fab_tx, crd_rx  asynchronous assert, sync_cell release
+   STOP and CLKDIVF reset      core          edge clocks     ECLKSYNCB resynchronizes STOP
+   ==========================  ============  ==============  ======================================
+
+The simulation models of EHXPLLL, ECLKSYNCB and CLKDIVF in ``sim/ecp5``
+follow this plan. The PLL model measures its reference, locks after 32
+steady reference periods, drops lock within 1.5 reference periods of the
+reference stopping, and starts every output on the reference edge where it
+locks, offset by its static phase. Its LOCK falls from unknown to low at
+time zero, so the edge clock sequencers, which are reset by lock alone, leave
+no unknown value in a four-state run.

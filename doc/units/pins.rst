@@ -1,0 +1,83 @@
+Pins and banks
+--------------
+
+The design uses 171 of the 205 user pins of the LFE5U-85F in CABGA381. The
+2.5 V interfaces sit on the left and right sides, where the board's fabric
+connector and PHYs are, and the 3.3 V SDRAM and USB FIFO chip sit on top.
+The hand-written plan ``constr/pinplan.csv`` gives every signal its site,
+bank, I/O standard and, for a differential pair, its complement pin.
+``scripts/gen_lpf.py`` checks the plan against the Trellis device database
+(``iodb.json``) and writes ``constr/fic_top.lpf`` from it. Do not edit the LPF
+by hand. Change the plan and run ``make lpf``.
+
+Banks
+^^^^^
+
+.. table:: Bank plan, pins counted against the package
+
+   ====  ======  =====  ====  =========  ====================================================
+   Bank  Side    VCCIO  Used  Available  Interfaces
+   ====  ======  =====  ====  =========  ====================================================
+   0     top     3.3 V  23    27         oscillator, board reset, USB FIFO, SDRAM commands
+   1     top     3.3 V  33    33         SDRAM address, bank, data and masks
+   2     right   2.5 V  30    34         fabric lanes 0 to 7 and ``fab_clk``, RGMII port 4
+   3     right   2.5 V  28    33         fabric lanes 8 to 15, RGMII port 5
+   6     left    2.5 V  30    33         credit lanes and ``crd_clk``, RGMII ports 0 and 1
+   7     left    2.5 V  27    32         RGMII ports 2 and 3, MDC, MDIO, PHY reset
+   ====  ======  =====  ====  =========  ====================================================
+
+That is 58 of 67 pins on the right, 57 of 65 on the left and 56 of 60 on
+top. Bank 8 holds the configuration pins and is not used.
+
+Rules
+^^^^^
+
+``gen_lpf.py`` refuses a plan that breaks any of these rules, and
+``make lpf-check`` also shows it refusing ten broken copies of the plan:
+
+- every site is a pin of CABGA381 and lies in the bank that the plan names
+- every top-level port bit of ``fic_top`` has exactly one row, and no site
+  or complement pin is used twice
+- an LVDS output is on an A pio of bank 2, 3, 6 or 7, and its B pio is left
+  free for the complement, because only those pairs have true LVDS drivers
+- an LVDS input is on an A or C pio with its B or D complement free
+- a clock input is on a PCLKT pin or on the true pin of a PLL input pair
+- each bank has a single VCCIO (LVCMOS33 at 3.3 V, LVCMOS25 and LVDS at 2.5 V)
+- the plan uses 171 pins in all.
+
+The right side has exactly 17 A/B pairs, 9 in bank 2 and 8 in bank 3, so all
+of them carry the 16 lanes and the forwarded clock. Lanes 0 to 7 are in bank
+2 and lanes 8 to 15 in bank 3, so each bank's ECLKSYNCB serves one half of
+the slot layout, and ``fab_clk`` takes the bank 2 pair nearest bank 3, in the
+middle of the lanes. The RGMII ports of the right side use C/D pios only.
+
+Clock pins
+^^^^^^^^^^
+
+.. table:: Clock inputs
+
+   ==============  ======  =======  ==================  ===========================
+   Signal          Site    MHz      Pin function        Feeds
+   ==============  ======  =======  ==================  ===========================
+   osc_25m         A6      25       ULC_GPLL1T_IN       upper left and right PLLs
+   crd_clk         P3, P4  300      LLC_GPLL0 pair      lower left PLL
+   rgmii0_rxc      H2      125      PCLKT6_0            port 0 receive
+   rgmii1_rxc      G2      125      PCLKT6_1            port 1 receive
+   rgmii2_rxc      F2      125      PCLKT7_0            port 2 receive
+   rgmii3_rxc      G3      125      PCLKT7_1            port 3 receive
+   rgmii4_rxc      J20     125      PCLKT2_0            port 4 receive
+   rgmii5_rxc      L19     125      PCLKT3_0            port 5 receive
+   usb_clk         B11     60       PCLKT0_0            host domain
+   ==============  ======  =======  ==================  ===========================
+
+The LPF gives each of these a FREQUENCY constraint. nextpnr derives the
+frequency of every PLL output and of both CLKDIVF outputs from the PLL and
+divider settings, and its log of the pack step lists all of them, so the LPF
+needs no constraint on a generated clock.
+
+Pin table
+^^^^^^^^^
+
+.. csv-table:: Pin plan (``constr/pinplan.csv``)
+   :file: ../../constr/pinplan.csv
+   :header-rows: 1

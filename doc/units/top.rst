@@ -1,0 +1,128 @@
+FPGA top level
+--------------
+
+``rtl/fpga/fic_top.v`` connects every device pin to the unit that owns it
+and wires the units to the ASIC core. It contains no logic of its own apart
+from the MDIO pad and the idle levels of the interfaces that are not built
+yet. The pins are placed by ``constr/fic_top.lpf`` (see the pin and bank plan),
+and the clocks and resets come from ``clocks`` and ``reset_control`` (see the
+clock and reset plan).
+
+Units
+^^^^^
+
+.. table:: Instances in fic_top
+
+   ===================  =====  =================  ==============================================
+   Unit                 Count  Clocks             Pins
+   ===================  =====  =================  ==============================================
+   ``clocks``           1      all                osc_25m, crd_clk
+   ``reset_control``    1      all                board_reset_n
+   ``eth_port``         6      rx, core           rgmiiN_rxc, rgmiiN_rx_ctl, rgmiiN_rxd
+   ``clock_monitor``    6      core               none
+   ``rgmii_tx``         6      eth_tx             rgmiiN_txc, rgmiiN_tx_ctl, rgmiiN_txd
+   ``fic_core``         1      core               none
+   ``fabric_tx``        1      core, fab_tx       fab_lane, fab_clk
+   ``credit_rx``        1      crd_rx, core       crd_lane
+   ``mdio_master``      1      core               mdc, mdio, phy_reset_n
+   ===================  =====  =================  ==============================================
+
+Each port's ``clock_monitor`` watches the buffered receive clock that its
+``eth_port`` returns. Its ``clock_lost`` goes to the core as
+``port_isolate`` and to the reset controller, which holds the port's
+receive domain in reset while the clock is lost. ``fabric_tx`` takes one
+edge clock per bank (``fab_eclk[0]`` for bank 2, ``fab_eclk[1]`` for bank 3)
+and the shared 150 MHz ``fab_sclk``.
+
+Not built yet
+^^^^^^^^^^^^^
+
+The top level holds these interfaces idle until their units are connected.
+Note that the register bus is idle too, so no register of the core, of
+block 0x0000 or of the MDIO master can be reached from the pins yet, and
+synthesis removes register logic that only the bus can reach.
+
+.. table:: Idle interfaces
+
+   =======================  ========================================================  ============================
+   Interface                Pins and levels                                           Waits for
+   =======================  ========================================================  ============================
+   SDRAM                    sdram_clk low, cke low, cs_n, ras_n, cas_n, we_n high,    SDRAM controller
+                            ba and a low, dqm high, dq high impedance
+   USB FIFO                 rd_n, wr_n, oe_n, siwu_n high, data high impedance,       host bridge connection
+                            rxf_n and txe_n unused
+   register block 0x0000    ``reg_select`` low, answer unused                         host bridge connection
+   core register bus        ``reg_req`` low, answer unused                            register router connection
+   MDIO register port       ``reg_select`` low, answer unused                         register router connection
+   trace                    ``trace_valid`` and ``trace_header`` unused               trace unit
+   unit counters            frames, cells discarded, slots, bad messages unused       register router connection
+   =======================  ========================================================  ============================
+
+Flow
+^^^^
+
+You run the flow from the top of the checkout. Each stage keeps a stamp
+with the sha256 of its inputs and of the tool version in ``build/fpga``, and
+runs again only when that hash changes, so touching a file without changing
+it costs nothing.
+
+.. table:: Make targets
+
+   ================  ===============================================================================
+   Target            Action
+   ================  ===============================================================================
+   ``synth``         ``flow/synth.ys``: yosys ``synth_ecp5 -nowidelut`` into ``build/fpga/fic_top.json``
+   ``pack-check``    ``flow/pack_check.sh``: nextpnr ``--pack-only`` with the LPF, fails on any error
+   ``pnr``           ``flow/pnr.sh`` for each seed in ``SEEDS`` (default the committed seed 1)
+   ``bit``           ``ecppack`` on the committed seed's routed design
+   ``lpf``           regenerate ``constr/fic_top.lpf`` from the pin plan
+   ``lpf-check``     check the plan, compare the committed LPF, refuse ten broken plans
+   ``flow-check``    refuse flow scripts that relax timing or constraints
+   ================  ===============================================================================
+
+For example, ``make pnr SEEDS="1 2 3 4"`` runs four seeds one after the
+other. Each run writes ``report-seedN.json``, ``pnr-seedN.log``, the routed
+``fic_top-seedN.config`` and a placement picture ``placed-seedN.png``, and
+``scripts/pnr_summary.py`` prints the achieved and target frequency of every
+clock, the routed delay of every clock crossing and the utilisation. It
+fails on a missed clock, on a global clock without a frequency constraint,
+and on a missing report section. nextpnr-ecp5 reports no hold analysis, and
+the summary says so instead of passing hold.
+
+The heap placer is used. On the first full run the static placer left
+89,546 overused routing resources after 30,000 router iterations, where the
+heap placer had 46,339 after 108,000 in the same time, and the static run
+was stopped.
+
+Results
+^^^^^^^
+
+The figures below come from ``make synth`` and ``make pack-check`` on the
+sources as they stood, with the register bus tied idle. ``fabric_tx`` still
+took a single edge clock, so yosys removed the bank 3 ECLKSYNCB, whose output
+had no load, and nextpnr fed bank 3 from the bank 2 edge clock through the
+neighbouring edge clock path. The pack check passed, and nextpnr derived a
+frequency for every PLL and CLKDIVF output from the 25 MHz and 300 MHz input
+constraints.
+
+.. table:: Synthesis and pack
+
+   ==========================  =======  =========
+   Resource                    Used     Available
+   ==========================  =======  =========
+   LUT4 (yosys)                53,261
+   TRELLIS_COMB (LUT4 slots)   63,416   83,640
+   TRELLIS_FF                  34,554   83,640
+   DP16KD                      140      208
+   TRELLIS_IO                  151      365
+   ==========================  =======  =========
+
+A full place and route of an earlier netlist (stand-ins for the segmenter
+and the credit receiver, 23,785 LUT4 slots) met every clock on seed 1
+except ``fab_sclk``, which reached 108.3 MHz of 150 MHz. Its critical path
+runs through the 8b/10b encoder of one lane. A run on a later netlist with
+every real unit (44,520 LUT4 slots) was stopped after about 50 minutes of
+routing, still with 142,147 overused routing resources. After placement it
+estimated ``core_clk`` at 41.9 MHz of 50 MHz, and ``fab_sclk``, ``crd_sclk``,
+``eth_tx_clk`` and ``rx_clk[5]`` below their targets too. Hold was not
+checked, because nextpnr-ecp5 gives no hold analysis.

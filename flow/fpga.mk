@@ -1,0 +1,86 @@
+# FPGA flow targets
+
+# synth.ys writes its netlist here, so the folder is fixed
+FPGA_BUILD := build/fpga
+FPGA_SEED ?= 1
+SEEDS ?= $(FPGA_SEED)
+FPGA_RTL := $(sort $(wildcard rtl/lib/fpga/*.v rtl/core/*.v rtl/fpga/*.v))
+FPGA_NETLIST := $(FPGA_BUILD)/fic_top.json
+FPGA_LPF := constr/fic_top.lpf
+
+.PHONY: synth pack-check pnr bit lpf lpf-check flow-check
+
+# Run a stage only when the sha256 of its inputs differs from its stamp.
+# Arguments: stamp, input files, output, stage name, command.
+define content_stage
+	@mkdir -p $(FPGA_BUILD)
+	@hash=$$( { sha256sum $(2); $(6) } | sha256sum | cut -d' ' -f1 ); \
+	if [ -s $(3) ] && [ "$$(cat $(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(4): inputs unchanged, keeping $(3)"; \
+	else \
+	  rm -f $(1); \
+	  $(5) && echo "$$hash" > $(1); \
+	fi
+endef
+
+# Synthesize the top
+synth:
+	$(call content_stage,$(FPGA_BUILD)/synth.sha256,flow/synth.ys $(FPGA_RTL),$(FPGA_NETLIST),synth,\
+	  echo "synth: yosys on $(words $(FPGA_RTL)) files" && \
+	  TMPDIR=/tmp yosys -q -l $(FPGA_BUILD)/synth.log -s flow/synth.ys && \
+	  awk '/=== design hierarchy ===/ {found = 1} found' $(FPGA_BUILD)/synth.log | \
+	    grep -E 'LUT4|TRELLIS_FF|DP16KD|CCU2C|EHXPLLL|DDRX' | sort -u,\
+	  yosys -V;)
+
+# Pack with the constraints
+pack-check: synth
+	$(call content_stage,$(FPGA_BUILD)/pack.sha256,$(FPGA_NETLIST) $(FPGA_LPF) flow/pack_check.sh,$(FPGA_BUILD)/pack.log,\
+	  pack-check,flow/pack_check.sh $(FPGA_NETLIST) $(FPGA_BUILD)/pack.log,nextpnr-ecp5 --version 2>&1;)
+
+# Place and route each seed in SEEDS
+pnr: synth
+	@for seed in $(SEEDS); do \
+	  $(MAKE) --no-print-directory pnr-seed-$$seed || exit 1; \
+	done
+
+pnr-seed-%:
+	$(call content_stage,$(FPGA_BUILD)/pnr-seed$*.sha256,$(FPGA_NETLIST) $(FPGA_LPF) flow/pnr.sh,\
+	  $(FPGA_BUILD)/fic_top-seed$*.config,pnr seed $*,\
+	  ( flow/pnr.sh $*; status=$$?; \
+	    python3 scripts/pnr_summary.py --self-test $(FPGA_BUILD)/report-seed$*.json $(FPGA_BUILD)/pnr-seed$*.log \
+	      || status=1; \
+	    python3 flow/render_placement.py $(FPGA_BUILD)/placed-seed$*.svg $(FPGA_BUILD)/placed-seed$*.png; \
+	    exit $$status ),\
+	  nextpnr-ecp5 --version 2>&1; echo seed $*;)
+
+# Pack the bitstream of the committed seed
+bit:
+	@$(MAKE) --no-print-directory pnr SEEDS=$(FPGA_SEED)
+	$(call content_stage,$(FPGA_BUILD)/bit.sha256,$(FPGA_BUILD)/fic_top-seed$(FPGA_SEED).config,$(FPGA_BUILD)/fic_top.bit,\
+	  bit,echo "bit: ecppack seed $(FPGA_SEED)" && \
+	  ecppack --compress --input $(FPGA_BUILD)/fic_top-seed$(FPGA_SEED).config --bit $(FPGA_BUILD)/fic_top.bit,\
+	  ecppack --help 2>&1 | head -1;)
+
+# Regenerate the committed LPF from the pin plan
+lpf:
+	python3 scripts/gen_lpf.py
+
+# Compare the committed LPF with the plan and show the checker refusing bad plans
+lpf-check:
+	@mkdir -p $(FPGA_BUILD)
+	python3 scripts/gen_lpf.py --output $(FPGA_BUILD)/fic_top.lpf
+	@cmp -s $(FPGA_BUILD)/fic_top.lpf $(FPGA_LPF) || \
+	  { echo "lpf-check: $(FPGA_LPF) is stale, run make lpf"; exit 1; }
+	python3 scripts/gen_lpf.py --self-test
+
+# Refuse flow scripts that relax timing or constraints
+FORBIDDEN_OPTIONS := --timing-allow-fail|--lpf-allow-unconstrained|--ignore-loops
+flow-check:
+	@echo "flow-check: looking for relaxing options in flow/"
+	@! grep -nE -- '$(FORBIDDEN_OPTIONS)' flow/*.sh flow/*.ys || \
+	  { echo "flow-check: a flow script relaxes timing or constraints"; exit 1; }
+	@echo 'nextpnr-ecp5 --timing-allow-fail' | grep -qE -- '$(FORBIDDEN_OPTIONS)' || \
+	  { echo "flow-check: the option pattern misses a planted option"; exit 1; }
+	@grep -q -- '--lpf constr/fic_top.lpf' flow/pnr.sh && grep -q -- 'LPF:-constr/fic_top.lpf' flow/pack_check.sh || \
+	  { echo "flow-check: a flow script does not use the committed LPF"; exit 1; }
+	@echo "flow-check: passed"

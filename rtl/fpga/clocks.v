@@ -1,0 +1,179 @@
+// Clock generation
+module clocks (
+  input  wire       osc_25m,
+  input  wire       crd_clk,
+
+  output wire       eth_tx_clk,
+  output wire       eth_tx_clk90,
+  output wire       core_clk,
+  output wire       sdram_clk,
+  output wire       fab_sclk,
+  output wire [1:0] fab_eclk,
+  output wire       crd_sclk,
+  output wire       crd_eclk,
+
+  output wire [2:0] pll_lock,
+  output wire       fab_clocks_running,
+  output wire       crd_clocks_running
+);
+
+  wire upper_left_lock;
+  wire upper_right_lock;
+  wire lower_left_lock;
+  wire fab_edge;
+  wire crd_edge;
+  wire upper_right_feedback;
+  wire lower_left_feedback;
+  wire lower_left_zero;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  // Make the RGMII transmit clocks
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(5),
+    .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(5),
+    .CLKOP_CPHASE(4),
+    .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_DIV(5),
+    .CLKOS_CPHASE(5),
+    .CLKOS_FPHASE(2)
+  ) upper_left_pll (
+    .CLKI(osc_25m), .CLKFB(eth_tx_clk),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(eth_tx_clk), .CLKOS(eth_tx_clk90), .CLKOS2(), .CLKOS3(),
+    .LOCK(upper_left_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // Make the core, SDRAM and fabric edge clocks
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(12),
+    .FEEDBK_PATH("INT_OP"),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(2),
+    .CLKOP_CPHASE(1),
+    .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_DIV(12),
+    .CLKOS_CPHASE(11),
+    .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"),
+    .CLKOS2_DIV(6),
+    .CLKOS2_CPHASE(5),
+    .CLKOS2_FPHASE(0)
+  ) upper_right_pll (
+    .CLKI(osc_25m), .CLKFB(upper_right_feedback),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(fab_edge), .CLKOS(core_clk), .CLKOS2(sdram_clk), .CLKOS3(),
+    .LOCK(upper_right_lock), .INTLOCK(), .REFCLK(), .CLKINTFB(upper_right_feedback)
+  );
+
+  // Regenerate the credit edge clock
+  // CLKOS is a quarter of the 300 MHz period late, so its edges fall in the middle of each
+  // 600 Mb/s bit of the edge-aligned credit lanes. The offset is nominal because the internal
+  // feedback does not cancel the input buffer and edge clock tree delays.
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(1),
+    .FEEDBK_PATH("INT_OP"),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(2),
+    .CLKOP_CPHASE(1),
+    .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_DIV(2),
+    .CLKOS_CPHASE(1),
+    .CLKOS_FPHASE(4)
+  ) lower_left_pll (
+    .CLKI(crd_clk), .CLKFB(lower_left_feedback),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(lower_left_zero), .CLKOS(crd_edge), .CLKOS2(), .CLKOS3(),
+    .LOCK(lower_left_lock), .INTLOCK(), .REFCLK(), .CLKINTFB(lower_left_feedback)
+  );
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign pll_lock = {lower_left_lock, upper_right_lock, upper_left_lock};
+
+  // Start the edge clocks, fabric transmit first and credit receive second
+  // Both banks take STOP from one flop in the core clock. The core clock comes from the same
+  // VCO as the edge clock, so STOP changes just after an edge clock edge and both ECLKSYNCB
+  // see the change on the same following edge. The credit PLL runs from the far end's clock,
+  // so its start waits for its own lock.
+  wire [1:0] start_reset_n = {lower_left_lock, upper_right_lock};
+  wire [1:0] stop;
+  wire [1:0] divider_reset;
+  wire [1:0] running;
+
+  genvar clock;
+  generate
+    for (clock = 0; clock < 2; clock = clock + 1) begin : start
+      reg [1:0] lock_sync;
+      reg [4:0] count;
+      reg       stop_flop;
+      reg       divider_reset_flop;
+      reg       running_flop;
+
+      // Synchronize lock
+      always @(posedge core_clk or negedge start_reset_n[clock])
+        if (!start_reset_n[clock])
+          lock_sync <= 2'b00;
+        else
+          lock_sync <= {lock_sync[0], 1'b1};
+
+      // Release the divider with the edge clock stopped, then release STOP
+      always @(posedge core_clk or negedge start_reset_n[clock])
+        if (!start_reset_n[clock]) begin
+          count <= 5'd0;
+          stop_flop <= 1'b1;
+          divider_reset_flop <= 1'b1;
+          running_flop <= 1'b0;
+        end else if (lock_sync[1]) begin
+          if (count != 5'd31)
+            count <= count + 5'd1;
+          divider_reset_flop <= count < 5'd8;
+          stop_flop <= count < 5'd16;
+          running_flop <= count >= 5'd24;
+        end
+
+      assign stop[clock] = stop_flop;
+      assign divider_reset[clock] = divider_reset_flop;
+      assign running[clock] = running_flop;
+    end
+  endgenerate
+
+  assign fab_clocks_running = running[0];
+  assign crd_clocks_running = running[1];
+
+  ECLKSYNCB fab_bank2_sync (.ECLKI(fab_edge), .STOP(stop[0]), .ECLKO(fab_eclk[0]));
+  ECLKSYNCB fab_bank3_sync (.ECLKI(fab_edge), .STOP(stop[0]), .ECLKO(fab_eclk[1]));
+
+  CLKDIVF #(
+    .DIV("2.0")
+  ) fab_divider (
+    .CLKI(fab_eclk[0]), .RST(divider_reset[0]), .ALIGNWD(1'b0), .CDIVX(fab_sclk)
+  );
+
+  ECLKSYNCB crd_bank6_sync (.ECLKI(crd_edge), .STOP(stop[1]), .ECLKO(crd_eclk));
+
+  CLKDIVF #(
+    .DIV("2.0")
+  ) crd_divider (
+    .CLKI(crd_eclk), .RST(divider_reset[1]), .ALIGNWD(1'b0), .CDIVX(crd_sclk)
+  );
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire unused = lower_left_zero;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
+

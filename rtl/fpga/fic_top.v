@@ -1,0 +1,357 @@
+// FPGA top level
+module fic_top (
+  // Oscillator and board reset
+  input  wire        osc_25m,
+  input  wire        board_reset_n,
+
+  // RGMII port 0
+  input  wire        rgmii0_rxc,
+  input  wire        rgmii0_rx_ctl,
+  input  wire [3:0]  rgmii0_rxd,
+  output wire        rgmii0_txc,
+  output wire        rgmii0_tx_ctl,
+  output wire [3:0]  rgmii0_txd,
+
+  // RGMII port 1
+  input  wire        rgmii1_rxc,
+  input  wire        rgmii1_rx_ctl,
+  input  wire [3:0]  rgmii1_rxd,
+  output wire        rgmii1_txc,
+  output wire        rgmii1_tx_ctl,
+  output wire [3:0]  rgmii1_txd,
+
+  // RGMII port 2
+  input  wire        rgmii2_rxc,
+  input  wire        rgmii2_rx_ctl,
+  input  wire [3:0]  rgmii2_rxd,
+  output wire        rgmii2_txc,
+  output wire        rgmii2_tx_ctl,
+  output wire [3:0]  rgmii2_txd,
+
+  // RGMII port 3
+  input  wire        rgmii3_rxc,
+  input  wire        rgmii3_rx_ctl,
+  input  wire [3:0]  rgmii3_rxd,
+  output wire        rgmii3_txc,
+  output wire        rgmii3_tx_ctl,
+  output wire [3:0]  rgmii3_txd,
+
+  // RGMII port 4
+  input  wire        rgmii4_rxc,
+  input  wire        rgmii4_rx_ctl,
+  input  wire [3:0]  rgmii4_rxd,
+  output wire        rgmii4_txc,
+  output wire        rgmii4_tx_ctl,
+  output wire [3:0]  rgmii4_txd,
+
+  // RGMII port 5
+  input  wire        rgmii5_rxc,
+  input  wire        rgmii5_rx_ctl,
+  input  wire [3:0]  rgmii5_rxd,
+  output wire        rgmii5_txc,
+  output wire        rgmii5_tx_ctl,
+  output wire [3:0]  rgmii5_txd,
+
+  // Fabric transmit
+  output wire [15:0] fab_lane,
+  output wire        fab_clk,
+
+  // Credit receive
+  input  wire        crd_clk,
+  input  wire [1:0]  crd_lane,
+
+  // PHY management
+  output wire        mdc,
+  inout  wire        mdio,
+  output wire        phy_reset_n,
+
+  // SDRAM
+  output wire        sdram_clk,
+  output wire        sdram_cke,
+  output wire        sdram_cs_n,
+  output wire        sdram_ras_n,
+  output wire        sdram_cas_n,
+  output wire        sdram_we_n,
+  output wire [1:0]  sdram_ba,
+  output wire [12:0] sdram_a,
+  output wire [1:0]  sdram_dqm,
+  inout  wire [15:0] sdram_dq,
+
+  // USB FIFO
+  input  wire        usb_clk,
+  inout  wire [7:0]  usb_data,
+  input  wire        usb_rxf_n,
+  input  wire        usb_txe_n,
+  output wire        usb_rd_n,
+  output wire        usb_wr_n,
+  output wire        usb_oe_n,
+  output wire        usb_siwu_n
+);
+
+  // Generate the clocks
+  wire       eth_tx_clk;
+  wire       eth_tx_clk90;
+  wire       core_clk;
+  wire       sdram_clock;
+  wire       fab_sclk;
+  wire [1:0] fab_eclk;
+  wire       crd_sclk;
+  wire       crd_eclk;
+  wire [2:0] pll_lock;
+  wire       fab_clocks_running;
+  wire       crd_clocks_running;
+
+  clocks clock_generation (
+    .osc_25m(osc_25m),
+    .crd_clk(crd_clk),
+    .eth_tx_clk(eth_tx_clk),
+    .eth_tx_clk90(eth_tx_clk90),
+    .core_clk(core_clk),
+    .sdram_clk(sdram_clock),
+    .fab_sclk(fab_sclk),
+    .fab_eclk(fab_eclk),
+    .crd_sclk(crd_sclk),
+    .crd_eclk(crd_eclk),
+    .pll_lock(pll_lock),
+    .fab_clocks_running(fab_clocks_running),
+    .crd_clocks_running(crd_clocks_running)
+  );
+
+  // Reset each domain
+  wire [5:0] rx_clk;
+  wire [5:0] rx_reset_n;
+  wire [5:0] clock_lost;
+  wire       eth_tx_reset_n;
+  wire       core_reset_n;
+  wire       fab_tx_reset_n;
+  wire       crd_rx_reset_n;
+  wire       sdram_reset_n;
+  wire       host_reset_n;
+
+  // The host bridge is not connected yet, so block 0x0000 sees no access
+  wire        host_ack;
+  wire [31:0] host_rdata;
+  wire        host_error;
+
+  reset_control resets (
+    .board_reset_n(board_reset_n),
+    .pll_lock(pll_lock),
+    .fab_clocks_running(fab_clocks_running),
+    .crd_clocks_running(crd_clocks_running),
+    .clock_lost(clock_lost),
+    .rx_clk(rx_clk),
+    .eth_tx_clk(eth_tx_clk),
+    .core_clk(core_clk),
+    .fab_sclk(fab_sclk),
+    .crd_sclk(crd_sclk),
+    .sdram_clk(sdram_clock),
+    .host_clk(usb_clk),
+    .rx_reset_n(rx_reset_n),
+    .eth_tx_reset_n(eth_tx_reset_n),
+    .core_reset_n(core_reset_n),
+    .fab_tx_reset_n(fab_tx_reset_n),
+    .crd_rx_reset_n(crd_rx_reset_n),
+    .sdram_reset_n(sdram_reset_n),
+    .host_reset_n(host_reset_n),
+    .reg_select(1'b0),
+    .reg_write(1'b0),
+    .reg_addr(12'd0),
+    .reg_wdata(32'd0),
+    .reg_ack(host_ack),
+    .reg_rdata(host_rdata),
+    .reg_error(host_error)
+  );
+
+  // Gather the RGMII pins
+  wire [5:0]   rgmii_rxc = {rgmii5_rxc, rgmii4_rxc, rgmii3_rxc, rgmii2_rxc, rgmii1_rxc, rgmii0_rxc};
+  wire [5:0]   rgmii_rx_ctl = {rgmii5_rx_ctl, rgmii4_rx_ctl, rgmii3_rx_ctl,
+                               rgmii2_rx_ctl, rgmii1_rx_ctl, rgmii0_rx_ctl};
+  wire [23:0]  rgmii_rxd = {rgmii5_rxd, rgmii4_rxd, rgmii3_rxd, rgmii2_rxd, rgmii1_rxd, rgmii0_rxd};
+  wire [5:0]   rgmii_txc;
+  wire [5:0]   rgmii_tx_ctl;
+  wire [23:0]  rgmii_txd;
+
+  assign {rgmii5_txc, rgmii4_txc, rgmii3_txc, rgmii2_txc, rgmii1_txc, rgmii0_txc} = rgmii_txc;
+  assign {rgmii5_tx_ctl, rgmii4_tx_ctl, rgmii3_tx_ctl, rgmii2_tx_ctl, rgmii1_tx_ctl, rgmii0_tx_ctl} = rgmii_tx_ctl;
+  assign {rgmii5_txd, rgmii4_txd, rgmii3_txd, rgmii2_txd, rgmii1_txd, rgmii0_txd} = rgmii_txd;
+
+  // Connect the Ethernet ports
+  wire [5:0]      port_valid;
+  wire [6*36-1:0] port_data;
+  wire [5:0]      port_ready;
+  wire [6*32-1:0] frames_good;
+  wire [6*32-1:0] frames_bad;
+
+  genvar port;
+  generate
+    for (port = 0; port < 6; port = port + 1) begin : ethernet
+      eth_port receive (
+        .rgmii_rxc(rgmii_rxc[port]),
+        .rgmii_rx_ctl(rgmii_rx_ctl[port]),
+        .rgmii_rxd(rgmii_rxd[4*port +: 4]),
+        .rx_clk(rx_clk[port]),
+        .rx_reset_n(rx_reset_n[port]),
+        .core_clk(core_clk),
+        .core_reset_n(core_reset_n),
+        .port_valid(port_valid[port]),
+        .port_data(port_data[36*port +: 36]),
+        .port_ready(port_ready[port]),
+        .frames_good(frames_good[32*port +: 32]),
+        .frames_bad(frames_bad[32*port +: 32])
+      );
+
+      clock_monitor #(
+        .CORE_CLOCK_MHZ(50)
+      ) monitor (
+        .core_clk(core_clk),
+        .core_reset_n(core_reset_n),
+        .monitored_clk(rx_clk[port]),
+        .clock_lost(clock_lost[port])
+      );
+
+      rgmii_tx transmit (
+        .tx_clk(eth_tx_clk),
+        .tx_clk90(eth_tx_clk90),
+        .tx_reset_n(eth_tx_reset_n),
+        .rgmii_txc(rgmii_txc[port]),
+        .rgmii_tx_ctl(rgmii_tx_ctl[port]),
+        .rgmii_txd(rgmii_txd[4*port +: 4])
+      );
+    end
+  endgenerate
+
+  // Connect the core
+  wire         cell_valid;
+  wire         cell_ready;
+  wire [287:0] cell_data;
+  wire         cell_last;
+  wire         credit_valid;
+  wire [55:0]  credit_data;
+  wire         credit_link_up;
+  wire         core_ack;
+  wire         core_error;
+  wire [31:0]  core_rdata;
+  wire         trace_valid;
+  wire [63:0]  trace_header;
+  wire         core_ready;
+
+  fic_core #(
+    .CLASSES(2)
+  ) core (
+    .clk(core_clk),
+    .reset_n(core_reset_n),
+    .test_enable(1'b0),
+    .port_valid(port_valid),
+    .port_data(port_data),
+    .port_ready(port_ready),
+    .port_isolate(clock_lost),
+    .cell_valid(cell_valid),
+    .cell_ready(cell_ready),
+    .cell_data(cell_data),
+    .cell_last(cell_last),
+    .credit_valid(credit_valid),
+    .credit_data(credit_data),
+    .credit_link_up(credit_link_up),
+    .reg_req(1'b0),
+    .reg_write(1'b0),
+    .reg_addr(16'd0),
+    .reg_wdata(32'd0),
+    .reg_ack(core_ack),
+    .reg_error(core_error),
+    .reg_rdata(core_rdata),
+    .trace_valid(trace_valid),
+    .trace_header(trace_header),
+    .core_ready(core_ready)
+  );
+
+  // Connect the fabric link
+  wire [31:0] cells_discarded;
+  wire [31:0] slots_sent;
+  wire [31:0] idle_slots;
+  wire [31:0] messages_bad;
+
+  fabric_tx fabric (
+    .core_clk(core_clk),
+    .core_reset_n(core_reset_n),
+    .cell_valid(cell_valid),
+    .cell_ready(cell_ready),
+    .cell_data(cell_data),
+    .cell_last(cell_last),
+    .fab_sclk(fab_sclk),
+    .fab_eclk(fab_eclk),
+    .fab_reset_n(fab_tx_reset_n),
+    .lane_out(fab_lane),
+    .clock_out(fab_clk),
+    .cells_discarded(cells_discarded),
+    .slots_sent(slots_sent),
+    .idle_slots(idle_slots)
+  );
+
+  credit_rx credits (
+    .crd_sclk(crd_sclk),
+    .crd_eclk(crd_eclk),
+    .crd_reset_n(crd_rx_reset_n),
+    .lane_in(crd_lane),
+    .core_clk(core_clk),
+    .core_reset_n(core_reset_n),
+    .credit_valid(credit_valid),
+    .credit_data(credit_data),
+    .credit_link_up(credit_link_up),
+    .messages_bad(messages_bad)
+  );
+
+  // Drive the PHY management pins
+  wire        mdio_out;
+  wire        mdio_oe;
+  wire        mdio_ack;
+  wire [31:0] mdio_rdata;
+  wire        mdio_error;
+
+  mdio_master management (
+    .clk(core_clk),
+    .reset_n(core_reset_n),
+    .reg_select(1'b0),
+    .reg_write(1'b0),
+    .reg_addr(12'd0),
+    .reg_wdata(32'd0),
+    .reg_ack(mdio_ack),
+    .reg_rdata(mdio_rdata),
+    .reg_error(mdio_error),
+    .mdc(mdc),
+    .mdio_out(mdio_out),
+    .mdio_oe(mdio_oe),
+    .mdio_in(mdio),
+    .phy_reset_n(phy_reset_n)
+  );
+
+  assign mdio = mdio_oe ? mdio_out : 1'bz;
+
+  // Hold the SDRAM idle, clock enable low and NOP on the command pins
+  assign sdram_clk = 1'b0;
+  assign sdram_cke = 1'b0;
+  assign sdram_cs_n = 1'b1;
+  assign sdram_ras_n = 1'b1;
+  assign sdram_cas_n = 1'b1;
+  assign sdram_we_n = 1'b1;
+  assign sdram_ba = 2'b00;
+  assign sdram_a = 13'd0;
+  assign sdram_dqm = 2'b11;
+  assign sdram_dq = 16'bz;
+
+  // Hold the USB FIFO idle, no read, write, output enable or wake-up
+  assign usb_data = 8'bz;
+  assign usb_rd_n = 1'b1;
+  assign usb_wr_n = 1'b1;
+  assign usb_oe_n = 1'b1;
+  assign usb_siwu_n = 1'b1;
+
+  // Collect the outputs that wait for the host bridge, trace and SDRAM controller
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire unused = &{1'b0, host_ack, host_rdata, host_error, host_reset_n, sdram_reset_n, sdram_clock,
+                  core_ack, core_error, core_rdata, trace_valid, trace_header, core_ready,
+                  mdio_ack, mdio_rdata, mdio_error, frames_good, frames_bad,
+                  cells_discarded, slots_sent, idle_slots, messages_bad,
+                  usb_data, usb_rxf_n, usb_txe_n, sdram_dq};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
