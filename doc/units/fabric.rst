@@ -1,0 +1,250 @@
+Fabric Link and Credit Receiver
+===============================
+
+The fabric link carries cells from the core to the far end over 16 lanes of
+8b/10b at 600 Mb/s, with a forwarded clock on a 17th pair. The credit link
+brings credit messages back over 2 lanes and a forwarded clock. You will find
+the transmitter in ``fabric_tx``, the receiver in ``credit_rx`` and
+``credit_rx_lane``, the code in ``enc_8b10b`` and ``dec_8b10b``, and the status
+registers in ``fabric_status``, all under ``rtl/fpga``. The slot and message
+formats are those of the specification's Fabric link and Credit link sections.
+
+Transmitter
+-----------
+
+The core writes each cell as two 288-bit beats. ``fabric_tx`` gathers both
+beats in the core clock and then writes them into the cell FIFO on two
+consecutive cycles, and only when the FIFO has room for both. The fab_tx side
+takes a head beat only when the FIFO level shows both beats, and it takes the
+tail in the next cycle. A whole cell is therefore in hand before its slot
+starts, and a FIFO reset can never put half a cell on the lanes. The FIFO holds
+8 cells (16 beats) in distributed RAM. It is built from eight 36-bit
+``async_fifo`` slices that are written and read in step, because a single
+288-bit FIFO drives its read enable to 288 flops and cannot run at 200 MHz.
+Block RAM is not used, because the DP16KD output without its register has a
+clock-to-out of 4.3 ns. With the cell being gathered, the cell
+waiting for its slot and the cell being sent, a stop by the scheduler takes
+effect within 11 slots (about 0.92 us).
+
+The framer runs on a 5-cycle pattern of ``fab_sclk``. It starts a column in
+cycles 0 and 2, so each lane gets one character every 2.5 cycles (2 and 3
+cycles alternately) and a slot of 5 columns lasts 12.5 cycles. At the last
+column of a slot the framer takes the waiting cell, or sends an idle slot if
+there is none. The framing half alternates with the slot parity, and the
+first slot after a reset has the framing characters on lanes 8 to 15.
+
+Each lane copies its character once, so that the encoder can be placed away
+from the framer. It then looks up the disparity-free half of the code
+(``enc_8b10b_lookup``) in one cycle and picks the form for the running
+disparity (``enc_8b10b_select``) in the next, so the disparity loop is only a
+few LUTs long. Two characters (20 bits) are geared into five
+4-bit words, and every lane drives its own ODDRX2F with ``fab_sclk`` and
+``fab_eclk``. All lanes share one phase counter and one reset, so every lane
+starts its words on the same SCLK edge. The testbench checks this at zero skew.
+
+Each 10-bit code is sent bit a first, as in IEEE Std 802.3, Clause 36.
+``code[0]`` of ``enc_8b10b`` is bit a and goes to ``D0`` of the ODDRX2F, which
+is the first bit out. The byte order rule of the specification does not apply
+on a coded lane, because the code fixes the order of the bits.
+
+The forwarded clock comes from a 17th ODDRX2F fed with the constant word 1,
+0, 1, 0. It is a 300 MHz clock whose edges are aligned with the data edges
+(edge-aligned). The far end must delay its sampling clock by a quarter period
+(0.83 ns) or sample with a shifted PLL output.
+
+.. table:: fabric_tx ports
+
+   ==================  =====  ==================================================
+   Port                Dir    Meaning
+   ==================  =====  ==================================================
+   core_clk            in     core clock, 50 MHz
+   core_reset_n        in     core reset
+   cell_valid          in     a beat is offered
+   cell_ready          out    the beat is taken, low while the FIFO is in reset
+   cell_data[287:0]    in     beat 0 or 1 of a cell
+   cell_last           in     beat 1
+   fab_sclk            in     150 MHz gear clock from CLKDIVF
+   fab_eclk            in     300 MHz edge clock from ECLKSYNCB
+   fab_reset_n         in     fab_tx reset
+   lane_out[15:0]      out    lane pads
+   clock_out           out    forwarded clock pad
+   cells_discarded     out    32-bit count of cells lost to a FIFO reset
+   slots_sent          out    32-bit count of slots, core clock
+   idle_slots          out    32-bit count of idle slots, core clock
+   ==================  =====  ==================================================
+
+Credit receiver
+---------------
+
+Each credit lane has an IDDRX2F on ``crd_eclk`` that gives 4 bits per
+``crd_sclk`` cycle, oldest in ``Q0``. The lane keeps a 17-bit window of
+received bits and looks for the K28.5 comma at the four offsets where a whole
+character can start. It decides which character to take in one cycle and
+takes it, four bits further down the window, in the next. A comma at any other offset than the current character
+boundary moves the boundary there (bit slip). A lane is aligned from its
+first comma and loses alignment after 16 characters without one. Decoding
+takes three pipeline stages: character lookup, encoder table lookup and
+re-encoding at both disparities. A code is a code error when neither
+disparity gives it back, and a disparity error when only the other one does.
+
+The two lanes are deskewed in 4-character queues. When one queue head is a
+K27.7 and the other is not, the other lane is a character behind, so only its
+head is dropped. This holds for skew of less than two characters, and the far
+end guarantees less than one. The message parser then takes a K27.7 column
+and four data columns, lane 0 carrying the even bytes and lane 1 the odd
+bytes. The CRC-8 is updated as each column arrives. A message with a bad CRC,
+or with a control or errored character in its data columns, is dropped and
+counted in ``messages_bad``. A good message is written to a 16-entry
+asynchronous FIFO and appears in the core clock as a one-cycle
+``credit_valid``. While the core is in reset the FIFO refuses writes, so
+messages received then are lost without being counted.
+
+``credit_link_up`` is high when both lanes are aligned, ``crd_sclk`` is
+running and the crd_rx domain is out of reset. The core watches ``crd_sclk``
+through a divided toggle, and declares the clock lost after 64 core cycles
+(1.28 us) without an edge. The clock counts as running again after seven
+edges in a row (about 0.37 us).
+
+.. table:: Link-up timing measured in ``tb_credit_rx`` (Verilator)
+
+   ===================================  =========
+   Event                                Time
+   ===================================  =========
+   link up after reset                  0.44 us
+   link down after the clock stops      1.34 us
+   link up after the clock restarts     0.42 us
+   link down after commas stop          0.36 us
+   ===================================  =========
+
+.. table:: credit_rx ports
+
+   ==================  =====  ==================================================
+   Port                Dir    Meaning
+   ==================  =====  ==================================================
+   crd_sclk            in     150 MHz clock from the shell PLL
+   crd_eclk            in     300 MHz edge clock from the shell PLL
+   crd_reset_n         in     crd_rx reset
+   lane_in[1:0]        in     lane pads
+   core_clk            in     core clock
+   core_reset_n        in     core reset
+   credit_valid        out    one good message, one cycle
+   credit_data[55:0]   out    message bytes 0 to 6, byte 0 in bits 55:48
+   credit_link_up      out    link aligned and clocked, core clock
+   messages_bad        out    32-bit count of dropped messages, core clock
+   ==================  =====  ==================================================
+
+Clock crossings
+---------------
+
+.. table:: Crossings
+
+   =====================================  ===========================  ==============================
+   Signal                                 From, to                     Method
+   =====================================  ===========================  ==============================
+   cell beats                             core to fab_tx               async_fifo, 8 x 36 x 16
+   slot and idle toggles                  fab_tx to core               two flops, slots 80 ns apart
+   fab_tx out of reset                    fab_tx to core               two flops
+   credit messages                        crd_rx to core               async_fifo, 56 x 16
+   bad message count (4-bit Gray)         crd_rx to core               two flops per bit
+   link status, divided clock, reset      crd_rx to core               two flops
+   =====================================  ===========================  ==============================
+
+A slot toggle changes at most once per 12 ``fab_sclk`` cycles (80 ns), which
+is four core cycles, so no toggle is missed. The Gray count changes at most
+once per two columns, and a sample always reads a value that the count held.
+Each count in the core clock waits two cycles after the other domain leaves
+reset, so a count that the other domain clears is followed and never added.
+
+Resets
+------
+
+A reset of either domain resets the whole cell FIFO. Cells in the FIFO are
+counted in ``cells_discarded`` from the level seen four core cycles before
+the reset was seen. At a fab_tx reset the count can be short by up to four
+cells, because the transmitter may hold a cell whose last characters are
+still in the encoder, the cell of the current slot, the next cell and a cell
+that it is taking from the FIFO. A core reset clears the counters. After
+either reset the transmitter restarts at a cell boundary, and the testbench
+checks that no split, stale or repeated cell reaches the far end.
+
+Timing
+------
+
+You can time both units alone with ``flow/ooc_fabric.sh``. It asks for
+200 MHz on ``fab_sclk`` and ``crd_sclk`` and 66.7 MHz on the core clock, a
+third above their rates, and fails if any clock misses. Every path inside a
+clock is a single-cycle path, and no multicycle or false path is declared.
+The lookup halves of the encoder and decoder are kept as their own
+hierarchy, because the flattened mapping gave them paths about twice as deep.
+The results, the seeds and the steps that reached them are recorded in
+``runs/fabric-ooc/README.md``.
+
+Lane-to-lane skew
+-----------------
+
+The far end can deskew 2 UI (3.33 ns at 600 Mb/s). The budget below adds the
+lane-to-lane contributions from the ODDRX2F to the far-end sampler. Figures
+marked as assumed are not yet backed by a datasheet table or a board
+measurement, and you must replace them when those exist.
+
+.. table:: Skew budget, lane to lane
+
+   ==============================================  =========  ==========
+   Contribution                                    Skew (ns)  Source
+   ==============================================  =========  ==========
+   ODDRX2F and LVDS output, within one bank        0.10       assumed
+   ECLK distribution, banks 2 and 3                0.30       assumed
+   Word alignment of the two banks' SCLK           0          by design
+   Board trace mismatch, 5 mm at 6.7 ps/mm         0.03       assumed
+   Connector, pair to pair                         0.05       assumed
+   Far-end input buffer and sampler                0.30       assumed
+   Total                                           0.78
+   Margin against 3.33                             2.55
+   ==============================================  =========  ==========
+
+The word alignment term is zero only because both banks' ECLKSYNCB and the
+common CLKDIVF are released together. If the two banks started their words on
+different SCLK edges, the skew would be a whole 4-bit word, which exceeds the
+budget. This is why every lane shares one reset and one phase counter.
+
+Verification
+------------
+
+``tb/fabric/run_tests.sh`` lints the units and runs every testbench, the line
+models in both Verilator and Icarus. It ends with a line that counts the
+passed and failed testbenches.
+
+.. table:: Testbenches
+
+   ======================  ====================================================
+   Testbench               Checks
+   ======================  ====================================================
+   ``tb_8b10b``            every character at both disparities against balance
+                           and disparity rules, 24 code words typed from the
+                           Clause 36 tables, run length and comma position
+                           over every pair of characters, round trip, and all
+                           1024 codes at both disparities for code and
+                           disparity errors
+   ``tb_fabric_tx``        800 cells bit for bit through ``fabric_rx_model``,
+                           straight and with 0.33, 1, 1.33 and 2 UI of skew on chosen
+                           lanes, back to back and with random gaps, slot
+                           counters, a fab_tx reset and a core reset in
+                           mid-traffic, the cell file read back
+   ``tb_credit_rx``        200 messages with lane 1 late by 7 bits and with
+                           lane 0 late by a character, a bad CRC, a clock stop,
+                           commas lost, a bit slip, a crd_rx reset and a core
+                           reset in mid-traffic
+   ``tb_fabric_status``    every register, one-cycle ack, refused write,
+                           unmapped address, access right after reset
+   ======================  ====================================================
+
+The line models in ``tb/models`` serve the top-level testbench too.
+``fabric_rx_model`` samples each lane in the middle of the bit after every
+edge of the forwarded clock, aligns characters on commas, pairs characters
+into columns by arrival time, finds slots by their framing characters, and
+writes every cell as 144 hex digits on one line, byte 0 first. A slot with a
+code error is dropped. ``credit_tx_model`` sends idle columns and messages
+queued by ``send_message(epoch, synced, traffic_class, card, limit)``, and can
+send a bad CRC, stop its clock, send columns with no comma, or slip one bit.
+The class argument is named ``traffic_class`` because ``class`` is a keyword
+in SystemVerilog.

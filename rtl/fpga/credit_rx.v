@@ -1,0 +1,263 @@
+// Credit link receiver
+
+module credit_rx #(
+  parameter COMMA_TIMEOUT = 16,
+  parameter CLOCK_TIMEOUT = 64
+) (
+  input  wire        crd_sclk,
+  input  wire        crd_eclk,
+  input  wire        crd_reset_n,
+  input  wire [1:0]  lane_in,
+
+  input  wire        core_clk,
+  input  wire        core_reset_n,
+  output wire        credit_valid,
+  output wire [55:0] credit_data,
+  output wire        credit_link_up,
+  output reg  [31:0] messages_bad
+);
+
+  localparam K27_7 = 9'h1fb;
+
+  // Lanes
+  wire [1:0] character_valid;
+  wire [7:0] character_data [0:1];
+  wire [1:0] character_k;
+  wire [1:0] character_error;
+  wire [1:0] lane_aligned;
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 2; lane = lane + 1) begin : lanes
+      credit_rx_lane #(.COMMA_TIMEOUT(COMMA_TIMEOUT)) receiver (
+        .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(crd_reset_n),
+        .lane_in(lane_in[lane]),
+        .character_valid(character_valid[lane]), .character_data(character_data[lane]),
+        .character_k(character_k[lane]), .character_error(character_error[lane]),
+        .aligned(lane_aligned[lane]));
+    end
+  endgenerate
+
+  // Deskew queues, four characters each: {error, k, data}
+  reg  [9:0] queue [0:1][0:3];
+  reg  [2:0] queue_count [0:1];
+  wire [9:0] head [0:1];
+  wire       both_aligned = &lane_aligned;
+  wire       both_waiting = queue_count[0] != 3'd0 && queue_count[1] != 3'd0;
+
+  assign head[0] = queue[0][0];
+  assign head[1] = queue[1][0];
+
+  // A start on one lane only means the other lane is a character behind,
+  // because the skew is less than two characters, so its head is dropped
+  wire drop_lane0 = both_waiting && head[0][8:0] != K27_7 && head[1][8:0] == K27_7;
+  wire drop_lane1 = both_waiting && head[1][8:0] != K27_7 && head[0][8:0] == K27_7;
+  wire take_column = both_waiting && !drop_lane0 && !drop_lane1;
+  wire [1:0] pop = {take_column || drop_lane1, take_column || drop_lane0};
+
+  wire [1:0] queue_tail [0:1];
+  integer slot;
+  integer queue_lane;
+
+  assign queue_tail[0] = queue_count[0][1:0] - {1'b0, pop[0]};
+  assign queue_tail[1] = queue_count[1][1:0] - {1'b0, pop[1]};
+
+  always @(posedge crd_sclk or negedge crd_reset_n)
+    if (!crd_reset_n) begin
+      for (queue_lane = 0; queue_lane < 2; queue_lane = queue_lane + 1) begin
+        queue_count[queue_lane] <= 3'd0;
+        for (slot = 0; slot < 4; slot = slot + 1)
+          queue[queue_lane][slot] <= 10'd0;
+      end
+    end else begin
+      for (queue_lane = 0; queue_lane < 2; queue_lane = queue_lane + 1) begin
+        // Shift out the head, then append behind what is left
+        if (pop[queue_lane])
+          for (slot = 0; slot < 3; slot = slot + 1)
+            queue[queue_lane][slot] <= queue[queue_lane][slot + 1];
+        if (character_valid[queue_lane] && queue_count[queue_lane] != 3'd4)
+          queue[queue_lane][queue_tail[queue_lane]] <=
+              {character_error[queue_lane], character_k[queue_lane],
+               character_data[queue_lane]};
+
+        // Empty both queues while either lane is out of alignment or a
+        // queue overflows, which happens only if the lanes drift apart
+        if (!both_aligned || queue_count[queue_lane] == 3'd4)
+          queue_count[queue_lane] <= 3'd0;
+        else
+          queue_count[queue_lane] <= queue_count[queue_lane] + {2'b00, character_valid[queue_lane]}
+                                     - {2'b00, pop[queue_lane]};
+      end
+    end
+
+  // CRC-8 (x^8 + x^2 + x + 1) of one more byte
+  function [7:0] crc8_byte(input [7:0] remainder_in, input [7:0] byte_in);
+    integer bit_index;
+    reg [7:0] remainder;
+    begin
+      remainder = remainder_in;
+      for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1)
+        remainder = {remainder[6:0], 1'b0} ^
+                    ((remainder[7] ^ byte_in[bit_index]) ? 8'h07 : 8'h00);
+      crc8_byte = remainder;
+    end
+  endfunction
+
+  // Message parse: a K27.7 column, then four data columns. The CRC runs
+  // over the columns as they come, because a 56-bit check in one cycle
+  // would not meet the clock.
+  reg  [2:0]  message_column;
+  reg  [63:0] message;
+  reg  [7:0]  message_crc;
+  reg         message_done;
+  reg         message_bad;
+  wire [9:0]  column_lane0 = head[0];
+  wire [9:0]  column_lane1 = head[1];
+  wire        column_start = column_lane0[8:0] == K27_7 && column_lane1[8:0] == K27_7;
+  wire        column_data = !column_lane0[9] && !column_lane0[8] &&
+                            !column_lane1[9] && !column_lane1[8];
+  wire [7:0]  crc_even = crc8_byte(message_crc, column_lane0[7:0]);
+  wire [7:0]  crc_both = crc8_byte(crc_even, column_lane1[7:0]);
+
+  always @(posedge crd_sclk or negedge crd_reset_n)
+    if (!crd_reset_n) begin
+      message_column <= 3'd0;
+      message <= 64'd0;
+      message_crc <= 8'd0;
+      message_done <= 1'b0;
+      message_bad <= 1'b0;
+    end else begin
+      message_done <= 1'b0;
+      message_bad <= 1'b0;
+      if (!both_aligned) begin
+        message_column <= 3'd0;
+      end else if (take_column) begin
+        if (message_column == 3'd0) begin
+          message_crc <= 8'd0;
+          if (column_start)
+            message_column <= 3'd1;
+        end else if (!column_data) begin
+          message_bad <= 1'b1;
+          message_crc <= 8'd0;
+          message_column <= column_start ? 3'd1 : 3'd0;
+        end else begin
+          message <= {message[47:0], column_lane0[7:0], column_lane1[7:0]};
+          message_crc <= (message_column == 3'd4) ? crc_even : crc_both;
+          message_column <= (message_column == 3'd4) ? 3'd0 : message_column + 3'd1;
+          message_done <= message_column == 3'd4;
+        end
+      end
+    end
+
+  wire message_good = message_done && message_crc == message[7:0];
+
+  // Count bad messages in Gray code for the core clock
+  reg [3:0] bad_count;
+  reg [3:0] bad_gray;
+  wire      bad_event = message_bad || (message_done && !message_good);
+
+  always @(posedge crd_sclk or negedge crd_reset_n)
+    if (!crd_reset_n) begin
+      bad_count <= 4'd0;
+      bad_gray <= 4'd0;
+    end else if (bad_event) begin
+      bad_count <= bad_count + 4'd1;
+      bad_gray <= (bad_count + 4'd1) ^ ((bad_count + 4'd1) >> 1);
+    end
+
+  // Divide SCLK for the clock watchdog in the core clock
+  reg [3:0] heartbeat;
+  reg       link_ok;
+  reg       crd_out_of_reset;
+
+  always @(posedge crd_sclk or negedge crd_reset_n)
+    if (!crd_reset_n) begin
+      heartbeat <= 4'd0;
+      link_ok <= 1'b0;
+      crd_out_of_reset <= 1'b0;
+    end else begin
+      heartbeat <= heartbeat + 4'd1;
+      link_ok <= both_aligned;
+      crd_out_of_reset <= 1'b1;
+    end
+
+  // Messages to the core clock
+  wire unused_write_ready;
+  wire [4:0] unused_write_level;
+  wire [4:0] unused_read_level;
+
+  async_fifo #(.WIDTH(56), .ADDR_BITS(4), .BLOCK_RAM(0)) message_fifo (
+    .write_clk(crd_sclk), .write_reset_n(crd_reset_n),
+    .write_valid(message_good), .write_data(message[63:8]),
+    .write_ready(unused_write_ready), .write_level(unused_write_level),
+    .read_clk(core_clk), .read_reset_n(core_reset_n),
+    .read_valid(credit_valid), .read_data(credit_data),
+    .read_ready(1'b1), .read_level(unused_read_level));
+
+  // Status in the core clock
+  wire [3:0] bad_gray_core;
+  wire [2:0] status_core;
+  reg  [3:0] bad_gray_delayed;
+  reg  [3:0] bad_seen;
+  reg        heartbeat_previous;
+  reg  [7:0] clock_silent;
+  reg  [2:0] clock_edges;
+  reg  [1:0] crd_running_history;
+
+  sync_cell #(.WIDTH(4)) bad_synchronizer (
+    .clk(core_clk), .reset_n(core_reset_n), .d(bad_gray), .q(bad_gray_core));
+
+  sync_cell #(.WIDTH(3)) status_synchronizer (
+    .clk(core_clk), .reset_n(core_reset_n),
+    .d({crd_out_of_reset, heartbeat[3], link_ok}), .q(status_core));
+
+  wire crd_running = status_core[2];
+  wire clock_alive = clock_edges == 3'd7 && clock_silent < CLOCK_TIMEOUT;
+
+  function [3:0] gray_to_binary(input [3:0] gray);
+    begin
+      gray_to_binary = {gray[3], gray[3] ^ gray[2], gray[3] ^ gray[2] ^ gray[1],
+                        gray[3] ^ gray[2] ^ gray[1] ^ gray[0]};
+    end
+  endfunction
+
+  wire [3:0] bad_new = gray_to_binary(bad_gray_delayed) - bad_seen;
+
+  wire crd_settled = crd_running && (&crd_running_history);
+
+  assign credit_link_up = crd_settled && clock_alive && status_core[0];
+
+  always @(posedge core_clk or negedge core_reset_n)
+    if (!core_reset_n) begin
+      bad_gray_delayed <= 4'd0;
+      bad_seen <= 4'd0;
+      messages_bad <= 32'd0;
+      heartbeat_previous <= 1'b0;
+      clock_silent <= 8'd0;
+      clock_edges <= 3'd0;
+      crd_running_history <= 2'b00;
+    end else begin
+      crd_running_history <= {crd_running_history[0], crd_running};
+
+      // Add bad messages. The Gray count takes one cycle more than the
+      // reset, and counting waits two more, so a count cleared or first
+      // seen after a reset is followed, not added.
+      bad_gray_delayed <= bad_gray_core;
+      bad_seen <= gray_to_binary(bad_gray_delayed);
+      if (crd_settled)
+        messages_bad <= messages_bad + {28'd0, bad_new};
+
+      // Watch the divided clock. Seven edges in a row bring it back.
+      heartbeat_previous <= status_core[1];
+      if (status_core[1] != heartbeat_previous) begin
+        clock_silent <= 8'd0;
+        if (clock_edges != 3'd7)
+          clock_edges <= clock_edges + 3'd1;
+      end else if (clock_silent < CLOCK_TIMEOUT) begin
+        clock_silent <= clock_silent + 8'd1;
+      end else begin
+        clock_edges <= 3'd0;
+      end
+    end
+
+endmodule

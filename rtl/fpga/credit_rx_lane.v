@@ -1,0 +1,246 @@
+// Credit link lane receiver
+
+module credit_rx_lane #(
+  parameter COMMA_TIMEOUT = 16
+) (
+  input  wire       crd_sclk,
+  input  wire       crd_eclk,
+  input  wire       crd_reset_n,
+  input  wire       lane_in,
+
+  output reg        character_valid,
+  output reg  [7:0] character_data,
+  output reg        character_k,
+  output reg        character_error,
+  output reg        aligned
+);
+
+  // Four bits per SCLK cycle, Q0 received first
+  wire [3:0] word;
+
+  IDDRX2F deserializer (
+    .D(lane_in), .SCLK(crd_sclk), .ECLK(crd_eclk), .RST(!crd_reset_n), .ALIGNWD(1'b0),
+    .Q0(word[0]), .Q1(word[1]), .Q2(word[2]), .Q3(word[3]));
+
+  // Bit history, oldest in the lowest bit, numbered as in a 24-bit window
+  // of which only the top 17 bits are needed. The top `unused` bits are not
+  // yet taken.
+  reg [23:7] history;
+  reg [3:0]  unused;
+  reg [9:0]  code;
+  reg        code_valid;
+  reg        code_comma;
+  reg        code_slipped;
+
+  // Look for a comma at each offset (11 to 14) where a whole character can
+  // start. The flags are found from the incoming word a cycle early, to
+  // keep the slip decision short.
+  wire [23:7] history_next = {word, history[23:11]};
+  wire [3:0]  comma_next;
+  wire [9:0]  candidate [0:3];
+  reg         take_valid;
+  reg         take_comma;
+  reg         take_slipped;
+
+  // Yosys 0.69 fails an assertion when it extracts this as a state machine
+  (* fsm_encoding = "none" *) reg [1:0] take_index;
+  reg  [3:0]  comma_at;
+
+  genvar index;
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : offsets
+      assign comma_next[index] = history_next[11 + index +: 7] == 7'b1111100 ||
+                                 history_next[11 + index +: 7] == 7'b0000011;
+      assign candidate[index] = history[7 + index +: 10];
+    end
+  endgenerate
+
+  // Find the offset of the next character, when it is whole
+  reg       whole;
+  reg [1:0] whole_index;
+  always @(*)
+    case (unused)
+      4'd13:   {whole, whole_index} = 3'b1_00;
+      4'd12:   {whole, whole_index} = 3'b1_01;
+      4'd11:   {whole, whole_index} = 3'b1_10;
+      4'd10:   {whole, whole_index} = 3'b1_11;
+      default: {whole, whole_index} = 3'b0_00;
+    endcase
+
+  // Slip to a comma that is not where the current boundary puts a character
+  wire [3:0] expected = (aligned && whole) ? (4'b0001 << whole_index) : 4'b0000;
+  wire [3:0] slip_at = comma_at & ~expected;
+  wire       slip = |slip_at;
+  wire [1:0] slip_index = slip_at[3] ? 2'd3 : slip_at[2] ? 2'd2 : slip_at[1] ? 2'd1 : 2'd0;
+
+  // Decide which character to take, then take it a cycle later, four bits
+  // further down the history, to keep the decision off the data path
+  always @(posedge crd_sclk or negedge crd_reset_n)
+    if (!crd_reset_n) begin
+      history <= 17'd0;
+      comma_at <= 4'd0;
+      unused <= 4'd4;
+      take_valid <= 1'b0;
+      take_comma <= 1'b0;
+      take_slipped <= 1'b0;
+      take_index <= 2'd0;
+      code <= 10'd0;
+      code_valid <= 1'b0;
+      code_comma <= 1'b0;
+      code_slipped <= 1'b0;
+    end else begin
+      history <= history_next;
+      comma_at <= comma_next;
+      take_valid <= 1'b0;
+      take_comma <= 1'b0;
+      take_slipped <= 1'b0;
+      if (slip) begin
+        take_valid <= 1'b1;
+        take_comma <= 1'b1;
+        take_slipped <= 1'b1;
+        take_index <= slip_index;
+        unused <= 4'd7 - {2'b00, slip_index};
+      end else if (whole) begin
+        take_valid <= aligned;
+        take_comma <= |(expected & comma_at);
+        take_index <= whole_index;
+        unused <= unused - 4'd6;
+      end else begin
+        unused <= unused + 4'd4;
+      end
+
+      code <= candidate[take_index];
+      code_valid <= take_valid;
+      code_comma <= take_comma;
+      code_slipped <= take_slipped;
+    end
+
+  // Running disparity, taken from the comma after a slip
+  reg        disparity;
+  wire       disparity_before = code_slipped ? code[0] : disparity;
+  wire       disparity_after;
+  wire [7:0] lookup_data;
+  wire       lookup_k;
+
+  dec_8b10b_disparity running (
+    .code(code), .disparity_in(disparity_before), .disparity_out(disparity_after));
+
+  (* keep_hierarchy *) dec_8b10b_lookup lookup (.code(code), .data(lookup_data), .k(lookup_k));
+
+  // Check the code over three stages: decode, encoder tables, both codes.
+  // A code is valid at a disparity exactly when the encoder gives it back.
+  reg        decoded_valid;
+  reg [9:0]  decoded_code;
+  reg [7:0]  decoded_data;
+  reg        decoded_k;
+  reg        decoded_disparity;
+  reg        parts_valid;
+  reg [9:0]  parts_code;
+  reg [7:0]  parts_data;
+  reg        parts_k;
+  reg        parts_disparity;
+  reg [19:0] parts;
+  reg        encoded_valid;
+  reg [9:0]  encoded_code;
+  reg [7:0]  encoded_data;
+  reg        encoded_k;
+  reg        encoded_disparity;
+  reg [9:0]  encoded_negative;
+  reg [9:0]  encoded_positive;
+  wire [19:0] lookup_parts;
+  wire [9:0] select_negative;
+  wire [9:0] select_positive;
+  wire       unused_negative;
+  wire       unused_positive;
+
+  (* keep_hierarchy *) enc_8b10b_lookup encoder_lookup (
+    .data(decoded_data), .k(decoded_k), .parts(lookup_parts));
+
+  enc_8b10b_select encoder_negative (
+    .parts(parts), .disparity_in(1'b0),
+    .code(select_negative), .disparity_out(unused_negative));
+
+  enc_8b10b_select encoder_positive (
+    .parts(parts), .disparity_in(1'b1),
+    .code(select_positive), .disparity_out(unused_positive));
+
+  wire valid_negative = encoded_code == encoded_negative;
+  wire valid_positive = encoded_code == encoded_positive;
+  wire code_error = !valid_negative && !valid_positive;
+  wire disparity_error = encoded_disparity ? !valid_positive : !valid_negative;
+
+  always @(posedge crd_sclk or negedge crd_reset_n)
+    if (!crd_reset_n) begin
+      disparity <= 1'b0;
+      decoded_valid <= 1'b0;
+      decoded_code <= 10'd0;
+      decoded_data <= 8'd0;
+      decoded_k <= 1'b0;
+      decoded_disparity <= 1'b0;
+      parts_valid <= 1'b0;
+      parts_code <= 10'd0;
+      parts_data <= 8'd0;
+      parts_k <= 1'b0;
+      parts_disparity <= 1'b0;
+      parts <= 20'd0;
+      encoded_valid <= 1'b0;
+      encoded_code <= 10'd0;
+      encoded_data <= 8'd0;
+      encoded_k <= 1'b0;
+      encoded_disparity <= 1'b0;
+      encoded_negative <= 10'd0;
+      encoded_positive <= 10'd0;
+      character_valid <= 1'b0;
+      character_data <= 8'd0;
+      character_k <= 1'b0;
+      character_error <= 1'b0;
+    end else begin
+      if (code_valid)
+        disparity <= disparity_after;
+
+      decoded_valid <= code_valid;
+      decoded_code <= code;
+      decoded_data <= lookup_data;
+      decoded_k <= lookup_k;
+      decoded_disparity <= disparity_before;
+
+      parts_valid <= decoded_valid;
+      parts_code <= decoded_code;
+      parts_data <= decoded_data;
+      parts_k <= decoded_k;
+      parts_disparity <= decoded_disparity;
+      parts <= lookup_parts;
+
+      encoded_valid <= parts_valid;
+      encoded_code <= parts_code;
+      encoded_data <= parts_data;
+      encoded_k <= parts_k;
+      encoded_disparity <= parts_disparity;
+      encoded_negative <= select_negative;
+      encoded_positive <= select_positive;
+
+      character_valid <= encoded_valid;
+      character_data <= encoded_data;
+      character_k <= encoded_k;
+      character_error <= code_error || disparity_error;
+    end
+
+  // Alignment holds while commas keep coming
+  reg [4:0] since_comma;
+
+  always @(posedge crd_sclk or negedge crd_reset_n)
+    if (!crd_reset_n) begin
+      aligned <= 1'b0;
+      since_comma <= 5'd0;
+    end else if (code_valid) begin
+      if (code_comma) begin
+        aligned <= 1'b1;
+        since_comma <= 5'd0;
+      end else if (since_comma == COMMA_TIMEOUT - 1) begin
+        aligned <= 1'b0;
+      end else begin
+        since_comma <= since_comma + 5'd1;
+      end
+    end
+
+endmodule

@@ -1,0 +1,398 @@
+// Fabric link transmitter
+
+module fabric_tx #(
+  parameter FIFO_ADDR_BITS = 4
+) (
+  input  wire         core_clk,
+  input  wire         core_reset_n,
+  input  wire         cell_valid,
+  output wire         cell_ready,
+  input  wire [287:0] cell_data,
+  input  wire         cell_last,
+
+  input  wire         fab_sclk,
+  input  wire [1:0]   fab_eclk,
+  input  wire         fab_reset_n,
+  output wire [15:0]  lane_out,
+  output wire         clock_out,
+
+  output reg  [31:0]  cells_discarded,
+  output reg  [31:0]  slots_sent,
+  output reg  [31:0]  idle_slots
+);
+
+  localparam FIFO_DEPTH = 1 << FIFO_ADDR_BITS;
+
+  // Core side: gather a whole cell, then write its two beats back to back
+  localparam GATHER_EMPTY = 2'd0;
+  localparam GATHER_HEAD = 2'd1;
+  localparam GATHER_FULL = 2'd2;
+  localparam GATHER_SECOND = 2'd3;
+
+  reg  [1:0]                gather_state;
+  reg  [287:0]              head_beat;
+  reg  [287:0]              tail_beat;
+  wire                      fifo_write_ready;
+  wire [FIFO_ADDR_BITS:0]   fifo_write_level;
+  wire                      fifo_write_valid;
+  wire [287:0]              fifo_write_data;
+  reg                       fab_out_of_reset;
+  wire                      fab_running_core;
+  reg  [FIFO_ADDR_BITS:0]   level_history [0:3];
+  reg                       fab_running_previous;
+  reg                       fab_running_earlier;
+
+  // Wait for room for both beats, so the read side never sees half a cell
+  wire room_for_cell;
+
+  assign cell_ready = fifo_write_ready &&
+                      (gather_state == GATHER_EMPTY || gather_state == GATHER_HEAD ||
+                       gather_state == GATHER_SECOND);
+  assign fifo_write_valid = (gather_state == GATHER_FULL && room_for_cell) ||
+                            gather_state == GATHER_SECOND;
+  assign fifo_write_data = (gather_state == GATHER_SECOND) ? tail_beat : head_beat;
+
+  wire take_beat = cell_valid && cell_ready;
+
+  // Count a FIFO reset from the fab_tx side by the level seen before it
+  sync_cell #(.WIDTH(1)) fab_reset_synchronizer (
+    .clk(core_clk), .reset_n(core_reset_n), .d(fab_out_of_reset), .q(fab_running_core));
+
+  wire fab_reset_seen = fab_running_previous && !fab_running_core;
+  wire lost_second = (gather_state == GATHER_SECOND) && !fifo_write_ready;
+  wire orphan_beat = take_beat && (cell_last ? gather_state != GATHER_HEAD
+                                             : gather_state == GATHER_HEAD);
+
+  always @(posedge core_clk or negedge core_reset_n)
+    if (!core_reset_n) begin
+      gather_state <= GATHER_EMPTY;
+      head_beat <= 288'd0;
+      tail_beat <= 288'd0;
+      cells_discarded <= 32'd0;
+      fab_running_previous <= 1'b0;
+      fab_running_earlier <= 1'b0;
+      level_history[0] <= {(FIFO_ADDR_BITS + 1){1'b0}};
+      level_history[1] <= {(FIFO_ADDR_BITS + 1){1'b0}};
+      level_history[2] <= {(FIFO_ADDR_BITS + 1){1'b0}};
+      level_history[3] <= {(FIFO_ADDR_BITS + 1){1'b0}};
+    end else begin
+      fab_running_previous <= fab_running_core;
+      fab_running_earlier <= fab_running_previous;
+      level_history[0] <= fifo_write_level;
+      level_history[1] <= level_history[0];
+      level_history[2] <= level_history[1];
+      level_history[3] <= level_history[2];
+
+      // Count discards. The level four cycles back predates the reset,
+      // because the FIFO clears at once and the synchronizer takes two or
+      // three cycles to show it.
+      cells_discarded <= cells_discarded +
+                         (fab_reset_seen ? {{(32 - FIFO_ADDR_BITS){1'b0}},
+                                            level_history[3][FIFO_ADDR_BITS:1]} : 32'd0) +
+                         {31'd0, lost_second} + {31'd0, orphan_beat};
+
+      // Gather and write
+      case (gather_state)
+        GATHER_EMPTY:
+          if (take_beat && !cell_last) begin
+            head_beat <= cell_data;
+            gather_state <= GATHER_HEAD;
+          end
+        GATHER_HEAD:
+          if (take_beat) begin
+            if (cell_last) begin
+              tail_beat <= cell_data;
+              gather_state <= GATHER_FULL;
+            end else begin
+              head_beat <= cell_data;
+            end
+          end
+        GATHER_FULL:
+          if (fifo_write_ready && room_for_cell)
+            gather_state <= GATHER_SECOND;
+        default:
+          if (take_beat && !cell_last) begin
+            head_beat <= cell_data;
+            gather_state <= GATHER_HEAD;
+          end else begin
+            gather_state <= GATHER_EMPTY;
+          end
+      endcase
+    end
+
+  // Cell FIFO to fab_tx, as eight 36-bit FIFOs that move in step. One
+  // 288-bit FIFO puts its read enable on 288 flops and misses 200 MHz.
+  // Every slice is asked only when all of them hold both beats, and a reset
+  // clears all of them, so they cannot drift apart.
+  localparam SLICES = 8;
+  localparam SLICE_WIDTH = 288 / SLICES;
+
+  wire [SLICES-1:0]       slice_write_ready;
+  wire [SLICES-1:0]       slice_read_valid;
+  wire [SLICES-1:0]       slice_room;
+  wire [SLICES-1:0]       slice_two;
+  wire [FIFO_ADDR_BITS:0] slice_write_level [0:SLICES-1];
+  wire [FIFO_ADDR_BITS:0] slice_read_level [0:SLICES-1];
+  wire [287:0]            fifo_read_data;
+  wire                    fifo_read_valid = &slice_read_valid;
+  wire                    fifo_two_beats = &slice_two;
+  reg                     taking_tail;
+  reg                     pending_full;
+  reg                     head_ready;
+  reg                     tail_taken;
+  reg  [287:0]            read_stage;
+  reg                     stage_head;
+  reg                     stage_tail;
+  wire                    fifo_read_ready = taking_tail || head_ready;
+
+  assign fifo_write_ready = &slice_write_ready;
+  assign fifo_write_level = slice_write_level[0];
+  assign room_for_cell = &slice_room;
+
+  genvar slice;
+  generate
+    for (slice = 0; slice < SLICES; slice = slice + 1) begin : cell_fifo
+      assign slice_room[slice] = slice_write_level[slice] <= FIFO_DEPTH - 2;
+      assign slice_two[slice] = slice_read_level[slice] >= 2;
+
+      async_fifo #(.WIDTH(SLICE_WIDTH), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_RAM(0)) slice_fifo (
+        .write_clk(core_clk), .write_reset_n(core_reset_n),
+        .write_valid(fifo_write_valid && fifo_write_ready),
+        .write_data(fifo_write_data[SLICE_WIDTH * slice +: SLICE_WIDTH]),
+        .write_ready(slice_write_ready[slice]), .write_level(slice_write_level[slice]),
+        .read_clk(fab_sclk), .read_reset_n(fab_reset_n),
+        .read_valid(slice_read_valid[slice]),
+        .read_data(fifo_read_data[SLICE_WIDTH * slice +: SLICE_WIDTH]),
+        .read_ready(fifo_read_ready), .read_level(slice_read_level[slice]));
+    end
+  endgenerate
+
+  // Slot timing: two characters every five cycles, in steps of 2 and 3
+  reg [2:0] phase;
+  reg [2:0] column;
+  reg       slot_odd;
+  reg       slot_cell;
+  reg [575:0] pending_cell;
+  reg [575:0] slot_data;
+  reg       slot_toggle;
+  reg       idle_toggle;
+  reg       column_strobe;
+  reg       last_column;
+  reg       finish_first;
+  reg       finish_second;
+  reg       gear_load;
+
+  always @(posedge fab_sclk or negedge fab_reset_n)
+    if (!fab_reset_n) begin
+      phase <= 3'd0;
+      column_strobe <= 1'b1;
+      last_column <= 1'b0;
+      finish_first <= 1'b0;
+      finish_second <= 1'b0;
+      gear_load <= 1'b0;
+      column <= 3'd0;
+      slot_odd <= 1'b1;
+      slot_cell <= 1'b0;
+      slot_data <= 576'd0;
+      pending_cell <= 576'd0;
+      pending_full <= 1'b0;
+      taking_tail <= 1'b0;
+      head_ready <= 1'b0;
+      tail_taken <= 1'b0;
+      read_stage <= 288'd0;
+      stage_head <= 1'b0;
+      stage_tail <= 1'b0;
+      slot_toggle <= 1'b0;
+      idle_toggle <= 1'b0;
+      fab_out_of_reset <= 1'b0;
+    end else begin
+      fab_out_of_reset <= 1'b1;
+      phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+
+      // Decode the strobes a cycle early, because they enable wide registers
+      column_strobe <= phase == 3'd4 || phase == 3'd1;
+      last_column <= (phase == 3'd4 || phase == 3'd1) && column == 3'd4;
+      finish_first <= phase == 3'd2;
+      finish_second <= phase == 3'd4;
+      gear_load <= phase == 3'd0;
+
+      // Take both beats of the next cell. The head is asked for a cycle
+      // after the level shows both beats, and only while nothing else is
+      // taken, so the level cannot have fallen since. A head beat without
+      // its tail means the FIFO was reset in between, so the head is dropped.
+      head_ready <= !pending_full && !taking_tail && !tail_taken && !head_ready &&
+                    fifo_two_beats;
+
+      // Stage every read word in flops with no enable, so the FIFO's read
+      // word can sit next to its control. The beats are loaded from the
+      // stage whether or not they are valid, which keeps the 288-bit enables
+      // on registers. Only the flags look at read_valid.
+      read_stage <= fifo_read_data;
+      stage_head <= head_ready;
+      stage_tail <= taking_tail;
+      if (stage_head)
+        pending_cell[575:288] <= read_stage;
+      if (stage_tail)
+        pending_cell[287:0] <= read_stage;
+      taking_tail <= head_ready && fifo_read_valid;
+      tail_taken <= taking_tail && fifo_read_valid;
+      if (tail_taken)
+        pending_full <= 1'b1;
+
+      // Advance the column and start the next slot
+      if (column_strobe)
+        column <= (column == 3'd4) ? 3'd0 : column + 3'd1;
+      if (last_column) begin
+        slot_odd <= !slot_odd;
+        slot_cell <= pending_full;
+        slot_toggle <= !slot_toggle;
+        if (pending_full) begin
+          slot_data <= pending_cell;
+          pending_full <= 1'b0;
+        end else begin
+          idle_toggle <= !idle_toggle;
+        end
+      end
+    end
+
+  // Lane characters, encoding and gearing. Each character is copied once,
+  // so the lookup can sit away from the framer, and the table half of the
+  // encoder is registered, which leaves the disparity loop a few LUTs.
+  reg [8:0]  column_character [0:15];
+  reg [8:0]  character_copy [0:15];
+  reg [19:0] character_parts [0:15];
+  reg [9:0]  first_code [0:15];
+  reg [9:0]  second_code [0:15];
+  reg [15:0] disparity;
+  reg [19:0] gear [0:15];
+  reg [3:0]  lane_word [0:15];
+  wire [19:0] lane_parts [0:15];
+  wire [9:0] lane_code [0:15];
+  wire [15:0] next_disparity;
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 16; lane = lane + 1) begin : lanes
+      wire framing = slot_odd ? (lane >= 8) : (lane < 8);
+      wire [7:0] head_byte = slot_data[575 - 8 * (lane % 8) -: 8];
+      reg        pick_framing;
+      reg        pick_idle;
+      reg        pick_head;
+      reg  [4:1] pick_body;
+
+      // Decode the character choice a cycle ahead in every lane's own
+      // flops. The column and slot only change at a strobe, so the choice
+      // is ready when the next strobe comes.
+      always @(posedge fab_sclk or negedge fab_reset_n)
+        if (!fab_reset_n) begin
+          pick_framing <= 1'b0;
+          pick_idle <= 1'b1;
+          pick_head <= 1'b0;
+          pick_body <= 4'd0;
+        end else begin
+          pick_framing <= column == 3'd0 && framing;
+          pick_idle <= !slot_cell;
+          pick_head <= column == 3'd0;
+          pick_body <= {column == 3'd4, column == 3'd3, column == 3'd2, column == 3'd1};
+        end
+
+      wire [7:0] cell_byte = ({8{pick_head}} & head_byte) |
+                             ({8{pick_body[1]}} & slot_data[575 - 8 * (8 + lane) -: 8]) |
+                             ({8{pick_body[2]}} & slot_data[575 - 8 * (24 + lane) -: 8]) |
+                             ({8{pick_body[3]}} & slot_data[575 - 8 * (40 + lane) -: 8]) |
+                             ({8{pick_body[4]}} & slot_data[575 - 8 * (56 + lane) -: 8]);
+
+      // Choose the character: K28.5 framing, K28.0 idle, else a cell byte
+      always @(posedge fab_sclk or negedge fab_reset_n)
+        if (!fab_reset_n)
+          column_character[lane] <= {1'b1, 8'h1c};
+        else if (column_strobe) begin
+          if (pick_framing)
+            column_character[lane] <= {1'b1, 8'hbc};
+          else if (pick_idle)
+            column_character[lane] <= {1'b1, 8'h1c};
+          else
+            column_character[lane] <= {1'b0, cell_byte};
+        end
+
+      (* keep_hierarchy *) enc_8b10b_lookup lookup (
+        .data(character_copy[lane][7:0]), .k(character_copy[lane][8]),
+        .parts(lane_parts[lane]));
+
+      enc_8b10b_select select (
+        .parts(character_parts[lane]), .disparity_in(disparity[lane]),
+        .code(lane_code[lane]), .disparity_out(next_disparity[lane]));
+
+      // Finish each character three cycles after its strobe, then gear 20
+      // bits into 4-bit words
+      always @(posedge fab_sclk or negedge fab_reset_n)
+        if (!fab_reset_n) begin
+          character_copy[lane] <= {1'b1, 8'h1c};
+          character_parts[lane] <= 20'd0;
+          first_code[lane] <= 10'd0;
+          second_code[lane] <= 10'd0;
+          disparity[lane] <= 1'b0;
+          gear[lane] <= 20'd0;
+          lane_word[lane] <= 4'd0;
+        end else begin
+          character_copy[lane] <= column_character[lane];
+          character_parts[lane] <= lane_parts[lane];
+          if (finish_first || finish_second)
+            disparity[lane] <= next_disparity[lane];
+          if (finish_first)
+            first_code[lane] <= lane_code[lane];
+          if (finish_second)
+            second_code[lane] <= lane_code[lane];
+          if (gear_load)
+            gear[lane] <= {second_code[lane], first_code[lane]};
+          else
+            gear[lane] <= {4'd0, gear[lane][19:4]};
+          lane_word[lane] <= gear[lane][3:0];
+        end
+
+      // Send bit 0 of each word first, lanes 8 to 15 on the bank 3 edge clock
+      ODDRX2F serializer (
+        .SCLK(fab_sclk), .ECLK(fab_eclk[lane / 8]), .RST(!fab_reset_n),
+        .D0(lane_word[lane][0]), .D1(lane_word[lane][1]),
+        .D2(lane_word[lane][2]), .D3(lane_word[lane][3]),
+        .Q(lane_out[lane]));
+    end
+  endgenerate
+
+  // Forwarded clock, edge-aligned with the data
+  ODDRX2F clock_serializer (
+    .SCLK(fab_sclk), .ECLK(fab_eclk[0]), .RST(!fab_reset_n),
+    .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0),
+    .Q(clock_out));
+
+  // Slot counters in the core clock. Slots are 12 or 13 fab_sclk cycles
+  // apart, over three core cycles, so a toggle synchronizer keeps up.
+  wire [1:0] toggles_core;
+  reg  [1:0] toggles_delayed;
+  reg  [1:0] toggles_previous;
+
+  sync_cell #(.WIDTH(2)) toggle_synchronizer (
+    .clk(core_clk), .reset_n(core_reset_n),
+    .d({idle_toggle, slot_toggle}), .q(toggles_core));
+
+  // Delay the toggles one cycle more than the reset, and count only after
+  // two settled cycles, so toggles cleared by a reset or first seen after
+  // one are never counted as slots
+  always @(posedge core_clk or negedge core_reset_n)
+    if (!core_reset_n) begin
+      toggles_delayed <= 2'b00;
+      toggles_previous <= 2'b00;
+      slots_sent <= 32'd0;
+      idle_slots <= 32'd0;
+    end else begin
+      toggles_delayed <= toggles_core;
+      toggles_previous <= toggles_delayed;
+      if (fab_running_core && fab_running_previous && fab_running_earlier) begin
+        if (toggles_delayed[0] != toggles_previous[0])
+          slots_sent <= slots_sent + 32'd1;
+        if (toggles_delayed[1] != toggles_previous[1])
+          idle_slots <= idle_slots + 32'd1;
+      end
+    end
+
+endmodule

@@ -1,0 +1,6 @@
+# Fabric link unit tests
+
+.PHONY: test
+
+test:
+	./run_tests.sh

@@ -1,0 +1,101 @@
+#!/bin/sh
+# Fabric link unit tests
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD:-$root/build/fabric}
+mkdir -p "$build/vl" "$build/ivl"
+cd "$build" || exit 1
+
+common="$root/rtl/fpga/enc_8b10b.v $root/rtl/fpga/dec_8b10b.v $root/rtl/lib/behav/sync_cell.v"
+fifo="$root/rtl/fpga/async_fifo.v"
+fabric="$root/tb/fabric/tb_fabric_tx.v $root/tb/models/fabric_rx_model.v $root/rtl/fpga/fabric_tx.v $fifo $root/sim/ecp5/ODDRX2F.v $common"
+credit="$root/tb/fabric/tb_credit_rx.v $root/tb/models/credit_tx_model.v $root/rtl/fpga/credit_rx.v $root/rtl/fpga/credit_rx_lane.v $fifo $root/sim/ecp5/IDDRX2F.v $common"
+coding="$root/tb/fabric/tb_8b10b.v $common"
+status="$root/tb/fabric/tb_fabric_status.v $root/rtl/fpga/fabric_status.v"
+
+passed=0
+failed=0
+
+# Record one testbench run from its closing line
+record() {
+  name=$1
+  log=$2
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  if [ -n "$summary" ] && [ "$(echo "$summary" | cut -d' ' -f3)" = "0" ]; then
+    echo "PASS $name ($summary)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (${summary:-no summary line}, see $log)"
+    failed=$((failed + 1))
+  fi
+}
+
+run_verilator() {
+  name=$1
+  shift
+  echo "Building $name with Verilator"
+  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+       -O1 -j 2 -Mdir "vl/$name" --top-module "$name" "$@" >"vl/$name.build.log" 2>&1; then
+    echo "Running $name with Verilator"
+    timeout 600 "vl/$name/V$name" >"vl/$name.log" 2>&1
+    grep -E '^(PASS|FAIL)' "vl/$name.log" | sed 's/^/  /'
+  else
+    echo "  build failed" >"vl/$name.log"
+  fi
+  record "$name (Verilator)" "vl/$name.log"
+}
+
+run_icarus() {
+  name=$1
+  shift
+  echo "Building $name with Icarus"
+  if iverilog -g2012 -s "$name" -o "ivl/$name" "$@" >"ivl/$name.build.log" 2>&1; then
+    echo "Running $name with Icarus"
+    timeout 900 vvp -n "ivl/$name" >"ivl/$name.log" 2>&1
+    grep -E '^(PASS|FAIL)' "ivl/$name.log" | sed 's/^/  /'
+  else
+    echo "  build failed" >"ivl/$name.log"
+  fi
+  record "$name (Icarus)" "ivl/$name.log"
+}
+
+# Lint the units
+sources=""
+for unit in enc_8b10b dec_8b10b fabric_tx credit_rx credit_rx_lane fabric_status async_fifo; do
+  sources="$sources $root/rtl/fpga/$unit.v"
+done
+sources="$sources $root/rtl/lib/fpga/sync_cell.v $root/sim/ecp5/ODDRX2F.v $root/sim/ecp5/IDDRX2F.v"
+for unit in enc_8b10b dec_8b10b fabric_tx credit_rx fabric_status; do
+  echo "Linting $unit"
+  if verilator --lint-only -Wall --top-module "$unit" $sources >"vl/lint_$unit.log" 2>&1; then
+    echo "PASS lint $unit"
+    passed=$((passed + 1))
+  else
+    echo "FAIL lint $unit (see $build/vl/lint_$unit.log)"
+    failed=$((failed + 1))
+  fi
+done
+
+run_icarus tb_8b10b $coding
+run_verilator tb_fabric_status $status
+run_verilator tb_fabric_tx $fabric
+run_verilator tb_credit_rx $credit
+run_icarus tb_fabric_tx $fabric
+run_icarus tb_credit_rx $credit
+
+# Read the receiver's cell file with the reference model's reader
+echo "Reading the receiver's cell file with model/segmenter.py"
+if PYTHONPATH=$root python3 -c "
+from model.segmenter import read_cells
+cells = read_cells('fabric_cells_straight.txt')
+print('  %d cells read' % len(cells))
+raise SystemExit(0 if cells else 1)"; then
+  echo "PASS cell file format"
+  passed=$((passed + 1))
+else
+  echo "FAIL cell file format"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,124 @@
+// Fabric status register testbench
+
+`timescale 1ns / 1ps
+
+module tb_fabric_status;
+
+  reg         clk = 1'b0;
+  reg         reset_n = 1'b0;
+  reg         reg_select = 1'b0;
+  reg         reg_write = 1'b0;
+  reg  [11:0] reg_addr = 12'd0;
+  reg  [31:0] reg_wdata = 32'd0;
+  wire        reg_ack;
+  wire [31:0] reg_rdata;
+  wire        reg_error;
+  reg         credit_link_up = 1'b0;
+  reg         credit_valid = 1'b0;
+  reg  [31:0] slots_sent = 32'h1234_5678;
+  reg  [31:0] idle_slots = 32'h0000_0abc;
+  reg  [31:0] cells_discarded = 32'd7;
+  reg  [31:0] messages_bad = 32'd3;
+
+  always #10 clk = !clk;
+
+  fabric_status registers (
+    .clk(clk), .reset_n(reset_n),
+    .reg_select(reg_select), .reg_write(reg_write), .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
+    .credit_link_up(credit_link_up), .credit_valid(credit_valid),
+    .slots_sent(slots_sent), .idle_slots(idle_slots), .cells_discarded(cells_discarded),
+    .messages_bad(messages_bad));
+
+  integer passed = 0;
+  integer failed = 0;
+  integer ack_cycles;
+  reg [31:0] data;
+  reg        error;
+
+  task check(input condition, input [8*64-1:0] name);
+    if (condition) begin
+      passed = passed + 1;
+      $display("PASS %0s", name);
+    end else begin
+      failed = failed + 1;
+      $display("FAIL %0s", name);
+    end
+  endtask
+
+  // One bus access, driven at the falling edge; counts the ack cycles
+  task access(input write, input [11:0] address);
+    integer waited;
+    begin
+      @(negedge clk);
+      reg_select = 1'b1;
+      reg_write = write;
+      reg_addr = address;
+      reg_wdata = 32'hdead_beef;
+      waited = 0;
+      @(negedge clk);
+      while (!reg_ack && waited < 10) begin
+        waited = waited + 1;
+        @(negedge clk);
+      end
+      data = reg_rdata;
+      error = reg_error;
+      ack_cycles = reg_ack;
+
+      // Drop the select on the edge that takes the ack, as the router does
+      @(posedge clk);
+      #1;
+      reg_select = 1'b0;
+      @(negedge clk);
+      ack_cycles = ack_cycles + reg_ack;
+    end
+  endtask
+
+  initial begin
+    $display("Access in the first cycle after reset");
+    repeat (3) @(negedge clk);
+    reset_n = 1'b1;
+    access(1'b0, 12'h001);
+    check(data == 32'h1234_5678 && !error && ack_cycles == 1, "slots sent, one-cycle ack");
+
+    $display("Reading every register");
+    access(1'b0, 12'h002);
+    check(data == 32'h0000_0abc && !error, "idle slots");
+    access(1'b0, 12'h003);
+    check(data == 32'd7 && !error, "cells discarded");
+    access(1'b0, 12'h005);
+    check(data == 32'd3 && !error, "messages bad");
+    access(1'b0, 12'h000);
+    check(data == 32'd0 && !error, "link down");
+
+    // Raise the link, pass three messages, then drop the link once
+    @(negedge clk);
+    credit_link_up = 1'b1;
+    repeat (3) begin
+      @(negedge clk);
+      credit_valid = 1'b1;
+      @(negedge clk);
+      credit_valid = 1'b0;
+    end
+    access(1'b0, 12'h000);
+    check(data == 32'd1, "link up");
+    access(1'b0, 12'h004);
+    check(data == 32'd3, "messages good");
+    @(negedge clk);
+    credit_link_up = 1'b0;
+    access(1'b0, 12'h006);
+    check(data == 32'd1, "link drops");
+
+    $display("Refused and unmapped accesses");
+    access(1'b1, 12'h001);
+    check(error && ack_cycles == 1, "write refused");
+    access(1'b0, 12'h007);
+    check(error && data == 32'd0, "unmapped address");
+    access(1'b0, 12'h801);
+    check(error, "unmapped high address");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule

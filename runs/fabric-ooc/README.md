@@ -1,0 +1,99 @@
+# Fabric link out-of-context timing
+
+`flow/ooc_fabric.sh` synthesizes `fabric_tx` and `credit_rx` alone with
+`synth_ecp5 -nowidelut` and places and routes each with
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context`. The
+150 MHz gear clocks are constrained to 200 MHz and the core clock to 66.7 MHz,
+a third above their own rates. No allow-fail option is used, so a missed
+clock fails the script. `SEED` picks the placer seed and `BUILD` the output
+folder.
+
+An out-of-context run has no pads, so the ODDRX2F and IDDRX2F are replaced
+by stand-ins that keep their SCLK-side capture flops. The fabric paths into
+and out of the gearing are timed. The ECLK side of the gearing and the pad
+timing are not, and they wait for the full-chip run.
+
+## Result
+
+Every clock met on all four seeds, but the gear clocks have little margin.
+The worst is 200.6 MHz against 200 MHz.
+
+| Seed | fabric_tx fab_sclk (MHz) | fabric_tx core_clk (MHz) | credit_rx crd_sclk (MHz) | credit_rx core_clk (MHz) |
+|---|---|---|---|---|
+| 1 | 204.37 | 117.80 | 200.60 | 230.89 |
+| 2 | 208.51 | 125.55 | 201.45 | 222.22 |
+| 3 | 205.51 | 124.10 | 201.86 | 226.96 |
+| 4 | 202.68 | 133.26 | 203.83 | 235.46 |
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|
+| fabric_tx | 3,771 | 4,588 | 72 | 0 |
+| credit_rx | 974 | 749 | 14 | 0 |
+
+The two units use about 4,750 LUTs of the 7,000 that the fabric link row of
+the estimate allows. The cell FIFO takes no block RAM, which leaves the 8
+DP16KD of its row in the resource table unused.
+
+## What decided the design
+
+The first build reached 137 MHz on `fab_sclk` and 103 MHz on `crd_sclk`.
+Every step below was a cause found in the critical path report and a change
+to the RTL. Figures are seed 1 unless marked.
+
+| Step | fab_sclk (MHz) | Critical path after the step |
+|---|---|---|
+| Encoder in the disparity loop, one character per strobe | 137.2 | disparity, 8b/10b encoder, code register (9 LUTs) |
+| Codes for both disparities found a cycle ahead | 136.4 | the encoder alone is 8 LUTs deep |
+| Encoder written as tables with balance columns | 150.7 | encoder, 7 LUTs |
+| Encoder split into a registered lookup half and a select half, FIFO in distributed RAM | 153.3 | column strobe fanout to the 576-bit slot register |
+| Strobes decoded a cycle early into flops | 162.8 | lookup, 7 LUTs once flattened into the design |
+| Lookup kept as its own hierarchy | 182.3 | lookup, 5 LUTs |
+| No lookup part wider than six inputs | 169.2 | gear word select fanout |
+| Gear as a shift register, phase decodes in flops | 184.9 | FIFO read enable from the pending flag |
+| Head request on a register | 166.6 | FIFO read enable to 288 read-word flops |
+| Cell FIFO as four 72-bit slices in step | 180.6 | column choice logic shared by all lanes |
+| Character choice decoded a cycle early in each lane | 187.2 | pending cell load enable from read_valid |
+| Pending cell loaded on register enables only | 190.7 | read request gated by the valid of every slice |
+| Read request on registers only | 200.4 | seeds 2 and 3 gave 163.9 and 197.0, inside the FIFO |
+| Read words staged in flops with no enable | 198.5 | FIFO read enable to its read word, 2.2 ns of routing |
+| Cell FIFO as eight 36-bit slices | 194.5 | character register to lookup, 1.3 ns of routing first |
+| Character copied once before the lookup | 204.4 | lookup to its register, 4.9 ns |
+
+The cell FIFO was first put in DP16KD. The block RAM output without its
+register has a clock-to-out of 4.26 ns, which with 1.9 ns of routing to the
+pending cell left no room at 5 ns, so the FIFO moved to distributed RAM.
+
+| Step | crd_sclk (MHz) | Critical path after the step |
+|---|---|---|
+| CRC-8 over 56 bits in one cycle | 103.2 | message register, CRC, FIFO write |
+| CRC updated per column, code checked over three stages | 176.0 | character lookup to the k flag |
+| Decoder lookup in its own hierarchy, k taken from the 6b forms | 177.0 | comma search, slip decision, code register |
+| Comma flags found a cycle early, gearbox written with cases | 183.4 | slip decision to the code register (199.1 at seed 2) |
+| Character taken a cycle after the decision | 200.6 | deskew queue to the message register |
+
+Yosys 0.69 failed an assertion in its state machine extraction on the
+register that holds the chosen offset. The register carries
+`fsm_encoding = "none"`, and the run went through.
+
+Lines from the seed 1 reports:
+
+```
+Info: Max frequency for clock 'core_clk': 117.80 MHz (PASS at 66.70 MHz)
+Info: Max frequency for clock 'fab_sclk': 204.37 MHz (PASS at 200.00 MHz)
+Info: 1.29 ns logic, 3.60 ns routing
+Info: Max frequency for clock 'core_clk': 230.89 MHz (PASS at 66.70 MHz)
+Info: Max frequency for clock 'crd_sclk': 200.60 MHz (PASS at 200.00 MHz)
+Info: 1.29 ns logic, 3.69 ns routing
+```
+
+The lines come from `pnr_fabric_tx.log` and `pnr_credit_rx.log` of seed 1.
+The third line of each unit is the split of its worst gear-clock path.
+
+## Not checked
+
+The ECLK side of the ODDRX2F and IDDRX2F, the pads and the clock network are
+not timed here. The resource figures are those of nextpnr for the unit alone.
+The margin on the gear clocks is under 5% on every seed, so placement in the
+full design can take it away. The paths that limited the runs lie in the
+encoder lookup, the credit gearbox decision and the read enable inside
+`async_fifo`.
