@@ -128,7 +128,11 @@ module fic_top (
   wire       sdram_reset_n;
   wire       host_reset_n;
 
-  // The host bridge is not connected yet, so block 0x0000 sees no access
+  // Host-domain register block
+  wire        host_select;
+  wire        host_write;
+  wire [11:0] host_addr;
+  wire [31:0] host_wdata;
   wire        host_ack;
   wire [31:0] host_rdata;
   wire        host_error;
@@ -153,10 +157,10 @@ module fic_top (
     .crd_rx_reset_n(crd_rx_reset_n),
     .sdram_reset_n(sdram_reset_n),
     .host_reset_n(host_reset_n),
-    .reg_select(1'b0),
-    .reg_write(1'b0),
-    .reg_addr(12'd0),
-    .reg_wdata(32'd0),
+    .reg_select(host_select),
+    .reg_write(host_write),
+    .reg_addr(host_addr),
+    .reg_wdata(host_wdata),
     .reg_ack(host_ack),
     .reg_rdata(host_rdata),
     .reg_error(host_error)
@@ -221,6 +225,10 @@ module fic_top (
   endgenerate
 
   // Connect the core
+  wire         core_req;
+  wire         core_write;
+  wire [15:0]  core_addr;
+  wire [31:0]  core_wdata;
   wire         cell_valid;
   wire         cell_ready;
   wire [287:0] cell_data;
@@ -252,10 +260,10 @@ module fic_top (
     .credit_valid(credit_valid),
     .credit_data(credit_data),
     .credit_link_up(credit_link_up),
-    .reg_req(1'b0),
-    .reg_write(1'b0),
-    .reg_addr(16'd0),
-    .reg_wdata(32'd0),
+    .reg_req(core_req),
+    .reg_write(core_write),
+    .reg_addr(core_addr),
+    .reg_wdata(core_wdata),
     .reg_ack(core_ack),
     .reg_error(core_error),
     .reg_rdata(core_rdata),
@@ -310,10 +318,10 @@ module fic_top (
   mdio_master management (
     .clk(core_clk),
     .reset_n(core_reset_n),
-    .reg_select(1'b0),
-    .reg_write(1'b0),
-    .reg_addr(12'd0),
-    .reg_wdata(32'd0),
+    .reg_select(mdio_select),
+    .reg_write(core_write),
+    .reg_addr(core_addr[11:0]),
+    .reg_wdata(core_wdata),
     .reg_ack(mdio_ack),
     .reg_rdata(mdio_rdata),
     .reg_error(mdio_error),
@@ -326,32 +334,190 @@ module fic_top (
 
   assign mdio = mdio_oe ? mdio_out : 1'bz;
 
-  // Hold the SDRAM idle, clock enable low and NOP on the command pins
-  assign sdram_clk = 1'b0;
-  assign sdram_cke = 1'b0;
-  assign sdram_cs_n = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n = 1'b1;
-  assign sdram_ba = 2'b00;
-  assign sdram_a = 13'd0;
-  assign sdram_dqm = 2'b11;
-  assign sdram_dq = 16'bz;
+  // Capture cell headers for trace
+  wire         trace_select;
+  wire         trace_ack;
+  wire [31:0]  trace_rdata;
+  wire         trace_error;
+  wire         record_valid;
+  wire [63:0]  record_data;
+  wire         record_ready;
+  wire [9:0]   record_level;
+  wire [96:0]  ring_status;
 
-  // Hold the USB FIFO idle, no read, write, output enable or wake-up
-  assign usb_data = 8'bz;
-  assign usb_rd_n = 1'b1;
-  assign usb_wr_n = 1'b1;
-  assign usb_oe_n = 1'b1;
-  assign usb_siwu_n = 1'b1;
+  trace_capture trace (
+    .clk(core_clk),
+    .reset_n(core_reset_n),
+    .trace_valid(trace_valid),
+    .trace_header(trace_header),
+    .reg_select(trace_select),
+    .reg_write(core_write),
+    .reg_addr(core_addr[11:0]),
+    .reg_wdata(core_wdata),
+    .reg_ack(trace_ack),
+    .reg_rdata(trace_rdata),
+    .reg_error(trace_error),
+    .sdram_clk(sdram_clock),
+    .sdram_reset_n(sdram_reset_n),
+    .record_valid(record_valid),
+    .record_data(record_data),
+    .record_ready(record_ready),
+    .record_level(record_level),
+    .ring_status(ring_status)
+  );
 
-  // Collect the outputs that wait for the host bridge, trace and SDRAM controller
+  // Write trace records to the SDRAM ring
+  wire         trace_request;
+  wire [15:0]  trace_count;
+  wire [3:0]   trace_tag;
+  wire         trace_word_valid;
+  wire [68:0]  trace_word;
+  wire         trace_word_ready;
+  wire [15:0]  sdram_dq_out;
+  wire         sdram_dq_oe;
+
+  sdram_controller sdram (
+    .clk(sdram_clock),
+    .reset_n(sdram_reset_n),
+    .record_valid(record_valid),
+    .record_data(record_data),
+    .record_ready(record_ready),
+    .record_level(record_level),
+    .ring_status(ring_status),
+    .host_clk(usb_clk),
+    .host_reset_n(host_reset_n),
+    .readout_request(trace_request),
+    .readout_count(trace_count),
+    .readout_tag(trace_tag),
+    .readout_valid(trace_word_valid),
+    .readout_data(trace_word),
+    .readout_ready(trace_word_ready),
+    .sdram_clk(sdram_clk),
+    .sdram_cke(sdram_cke),
+    .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n),
+    .sdram_cas_n(sdram_cas_n),
+    .sdram_we_n(sdram_we_n),
+    .sdram_ba(sdram_ba),
+    .sdram_a(sdram_a),
+    .sdram_dqm(sdram_dqm),
+    .sdram_dq_out(sdram_dq_out),
+    .sdram_dq_oe(sdram_dq_oe),
+    .sdram_dq_in(sdram_dq)
+  );
+
+  assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 16'bz;
+
+  // Report the fabric link
+  wire        fabric_select;
+  wire        fabric_ack;
+  wire [31:0] fabric_rdata;
+  wire        fabric_error;
+
+  fabric_status fabric_registers (
+    .clk(core_clk),
+    .reset_n(core_reset_n),
+    .reg_select(fabric_select),
+    .reg_write(core_write),
+    .reg_addr(core_addr[11:0]),
+    .reg_wdata(core_wdata),
+    .reg_ack(fabric_ack),
+    .reg_rdata(fabric_rdata),
+    .reg_error(fabric_error),
+    .credit_link_up(credit_link_up),
+    .credit_valid(credit_valid),
+    .slots_sent(slots_sent),
+    .idle_slots(idle_slots),
+    .cells_discarded(cells_discarded),
+    .messages_bad(messages_bad)
+  );
+
+  // Route host accesses in the core clock
+  wire        mdio_select;
+  wire        bridge_request;
+  wire        bridge_write;
+  wire [15:0] bridge_addr;
+  wire [31:0] bridge_wdata;
+  wire        bridge_acknowledge;
+  wire [31:0] bridge_rdata;
+  wire [1:0]  bridge_status;
+
+  register_router router (
+    .clk(core_clk),
+    .reset_n(core_reset_n),
+    .host_request(bridge_request),
+    .host_write(bridge_write),
+    .host_addr(bridge_addr),
+    .host_wdata(bridge_wdata),
+    .host_acknowledge(bridge_acknowledge),
+    .host_rdata(bridge_rdata),
+    .host_status(bridge_status),
+    .core_req(core_req),
+    .core_write(core_write),
+    .core_addr(core_addr),
+    .core_wdata(core_wdata),
+    .core_ack(core_ack),
+    .core_rdata(core_rdata),
+    .core_error(core_error),
+    .fabric_select(fabric_select),
+    .fabric_ack(fabric_ack),
+    .fabric_rdata(fabric_rdata),
+    .fabric_error(fabric_error),
+    .trace_select(trace_select),
+    .trace_ack(trace_ack),
+    .trace_rdata(trace_rdata),
+    .trace_error(trace_error),
+    .mdio_select(mdio_select),
+    .mdio_ack(mdio_ack),
+    .mdio_rdata(mdio_rdata),
+    .mdio_error(mdio_error)
+  );
+
+  // Bridge the USB FIFO in the host clock
+  wire [7:0]  usb_data_out;
+  wire        usb_data_oe;
+  wire [15:0] host_timeouts;
+
+  host_bridge bridge (
+    .host_clk(usb_clk),
+    .host_reset_n(host_reset_n),
+    .usb_data_in(usb_data),
+    .usb_data_out(usb_data_out),
+    .usb_data_oe(usb_data_oe),
+    .usb_rxf_n(usb_rxf_n),
+    .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n),
+    .usb_wr_n(usb_wr_n),
+    .usb_oe_n(usb_oe_n),
+    .usb_siwu_n(usb_siwu_n),
+    .local_select(host_select),
+    .local_write(host_write),
+    .local_addr(host_addr),
+    .local_wdata(host_wdata),
+    .local_ack(host_ack),
+    .local_rdata(host_rdata),
+    .local_error(host_error),
+    .core_request(bridge_request),
+    .core_write(bridge_write),
+    .core_addr(bridge_addr),
+    .core_wdata(bridge_wdata),
+    .core_acknowledge(bridge_acknowledge),
+    .core_rdata(bridge_rdata),
+    .core_status(bridge_status),
+    .trace_request(trace_request),
+    .trace_count(trace_count),
+    .trace_tag(trace_tag),
+    .trace_word_valid(trace_word_valid),
+    .trace_word(trace_word),
+    .trace_word_ready(trace_word_ready),
+    .timeouts(host_timeouts)
+  );
+
+  assign usb_data = usb_data_oe ? usb_data_out : 8'bz;
+
+  // Leave the duplicate frame counters and status that no register reads yet
   /* verilator lint_off UNUSEDSIGNAL */
-  wire unused = &{1'b0, host_ack, host_rdata, host_error, host_reset_n, sdram_reset_n, sdram_clock,
-                  core_ack, core_error, core_rdata, trace_valid, trace_header, core_ready,
-                  mdio_ack, mdio_rdata, mdio_error, frames_good, frames_bad,
-                  cells_discarded, slots_sent, idle_slots, messages_bad,
-                  usb_data, usb_rxf_n, usb_txe_n, sdram_dq};
+  wire unused = &{1'b0, core_ready, frames_good, frames_bad, host_timeouts};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -34,11 +34,20 @@ module host_bridge #(
   input  wire [31:0] core_rdata,
   input  wire [1:0]  core_status,
 
+  // Trace readout, four-phase request and records from the SDRAM clock
+  output reg         trace_request,
+  output reg  [15:0] trace_count,
+  output reg  [3:0]  trace_tag,
+  input  wire        trace_word_valid,
+  input  wire [68:0] trace_word,
+  output wire        trace_word_ready,
+
   output reg  [15:0] timeouts
 );
 
   localparam STATUS_OK      = 8'd0;
   localparam STATUS_TIMEOUT = 8'd1;
+  localparam STATUS_REFUSED = 8'd2;
   localparam STATUS_UNMAPPED = 8'd3;
 
   // Receive byte FIFO
@@ -162,6 +171,12 @@ module host_bridge #(
   localparam RELEASE   = 4'd7;
   localparam RESPOND   = 4'd8;
   localparam COUNT     = 4'd9;
+  localparam TRACE_WAIT = 4'd10;
+  localparam TRACE_RECORD = 4'd11;
+  localparam TRACE_BYTES = 4'd12;
+
+  // Stands in for a record that never arrived
+  localparam [63:0] GAP_MARKER = 64'hc200_0000_0000_0000;
 
   reg [3:0]  state;
   reg [7:0]  command;
@@ -171,6 +186,18 @@ module host_bridge #(
   reg [31:0] result;
   reg [15:0] wait_count;
   reg        trace_command;
+  reg        trace_streaming;
+  reg        trace_gap;
+  reg [15:0] trace_left;
+  reg [63:0] trace_record;
+  reg [2:0]  trace_byte;
+
+  // Take the words of this command, and drop any left by an earlier one
+  wire trace_ours = trace_streaming && !trace_word[68] && trace_word[67:64] == trace_tag;
+  wire trace_grant = trace_word_valid && trace_word[68] && trace_word[67:64] == trace_tag;
+
+  assign trace_word_ready = trace_word_valid &&
+                            (state == TRACE_WAIT || state == TRACE_RECORD || !trace_ours);
 
   wire [2:0] respond_length = (command == 8'h02 && status == STATUS_OK) ? 3'd6 : 3'd2;
 
@@ -191,6 +218,14 @@ module host_bridge #(
       result <= 32'd0;
       wait_count <= 16'd0;
       trace_command <= 1'b0;
+      trace_streaming <= 1'b0;
+      trace_gap <= 1'b0;
+      trace_left <= 16'd0;
+      trace_record <= 64'd0;
+      trace_byte <= 3'd0;
+      trace_request <= 1'b0;
+      trace_count <= 16'd0;
+      trace_tag <= 4'd0;
       local_select <= 1'b0;
       local_write <= 1'b0;
       local_addr <= 12'd0;
@@ -235,10 +270,17 @@ module host_bridge #(
           core_write <= (command == 8'h01);
           wait_count <= 16'd0;
           if (trace_command) begin
-            // Trace readout has no unit behind it yet
-            status <= STATUS_UNMAPPED;
+            status <= STATUS_OK;
             result <= 32'd0;
-            state <= RESPOND;
+            if (core_addr == 16'd0)
+              state <= RESPOND;
+            else begin
+              trace_tag <= trace_tag + 4'd1;
+              trace_count <= core_addr;
+              trace_left <= core_addr;
+              trace_request <= 1'b1;
+              state <= TRACE_WAIT;
+            end
           end else if (core_addr[15:12] == 4'h0) begin
             local_select <= 1'b1;
             local_write <= (command == 8'h01);
@@ -280,6 +322,57 @@ module host_bridge #(
           end
         end
 
+        // Wait for the SDRAM side to grant or refuse the records
+        TRACE_WAIT: begin
+          wait_count <= wait_count + 16'd1;
+          if (trace_grant) begin
+            status <= trace_word[0] ? STATUS_OK : STATUS_REFUSED;
+            trace_streaming <= trace_word[0];
+            trace_request <= trace_word[0];
+            state <= RESPOND;
+          end else if (wait_count == TIMEOUT_CYCLES - 1) begin
+            status <= STATUS_TIMEOUT;
+            trace_request <= 1'b0;
+            timeouts <= timeouts + 16'd1;
+            state <= RESPOND;
+          end
+        end
+
+        // Fill the rest of the answer with gap markers once a record is late
+        TRACE_RECORD: begin
+          wait_count <= wait_count + 16'd1;
+          trace_byte <= 3'd0;
+          if (trace_gap) begin
+            trace_record <= GAP_MARKER;
+            state <= TRACE_BYTES;
+          end else if (trace_word_valid && trace_ours) begin
+            trace_record <= trace_word[63:0];
+            state <= TRACE_BYTES;
+          end else if (wait_count == TIMEOUT_CYCLES - 1) begin
+            trace_gap <= 1'b1;
+            trace_record <= GAP_MARKER;
+            timeouts <= timeouts + 16'd1;
+            state <= TRACE_BYTES;
+          end
+        end
+
+        TRACE_BYTES:
+          if (transmit_count < 5'd15) begin
+            trace_record <= {trace_record[55:0], 8'd0};
+            trace_byte <= trace_byte + 3'd1;
+            if (trace_byte == 3'd7) begin
+              wait_count <= 16'd0;
+              trace_left <= trace_left - 16'd1;
+              state <= TRACE_RECORD;
+              if (trace_left == 16'd1) begin
+                trace_request <= 1'b0;
+                trace_streaming <= 1'b0;
+                trace_gap <= 1'b0;
+                state <= RELEASE;
+              end
+            end
+          end
+
         RESPOND: begin
           respond_index <= 3'd0;
           state <= COUNT;
@@ -288,8 +381,10 @@ module host_bridge #(
         COUNT:
           if (transmit_count < 5'd15) begin
             respond_index <= respond_index + 3'd1;
-            if (respond_index == respond_length - 3'd1)
-              state <= RELEASE;
+            if (respond_index == respond_length - 3'd1) begin
+              wait_count <= 16'd0;
+              state <= trace_streaming ? TRACE_RECORD : RELEASE;
+            end
           end
 
         RELEASE:
@@ -305,15 +400,18 @@ module host_bridge #(
     receive_take = !receive_empty &&
                    (state == COMMAND || state == ADDRESS_H || state == ADDRESS_L ||
                     state == DATA);
-    transmit_push = (state == COUNT) && (transmit_count < 5'd15);
-    case (respond_index)
-      3'd0:    transmit_byte = command | 8'h80;
-      3'd1:    transmit_byte = status;
-      3'd2:    transmit_byte = result[31:24];
-      3'd3:    transmit_byte = result[23:16];
-      3'd4:    transmit_byte = result[15:8];
-      default: transmit_byte = result[7:0];
-    endcase
+    transmit_push = (state == COUNT || state == TRACE_BYTES) && (transmit_count < 5'd15);
+    if (state == TRACE_BYTES)
+      transmit_byte = trace_record[63:56];
+    else
+      case (respond_index)
+        3'd0:    transmit_byte = command | 8'h80;
+        3'd1:    transmit_byte = status;
+        3'd2:    transmit_byte = result[31:24];
+        3'd3:    transmit_byte = result[23:16];
+        3'd4:    transmit_byte = result[15:8];
+        default: transmit_byte = result[7:0];
+      endcase
   end
 
 endmodule

@@ -21,11 +21,15 @@ module register_router (
   input  wire [31:0] core_rdata,
   input  wire        core_error,
 
-  // FPGA-side blocks 0x5000 and 0x7000
+  // FPGA-side blocks 0x5000, 0x6000 and 0x7000
   output reg         fabric_select,
   input  wire        fabric_ack,
   input  wire [31:0] fabric_rdata,
   input  wire        fabric_error,
+  output reg         trace_select,
+  input  wire        trace_ack,
+  input  wire [31:0] trace_rdata,
+  input  wire        trace_error,
   output reg         mdio_select,
   input  wire        mdio_ack,
   input  wire [31:0] mdio_rdata,
@@ -58,6 +62,7 @@ module register_router (
       core_addr <= 16'd0;
       core_wdata <= 32'd0;
       fabric_select <= 1'b0;
+      trace_select <= 1'b0;
       mdio_select <= 1'b0;
     end else begin
       case (state)
@@ -72,6 +77,9 @@ module register_router (
             end else if (block == 4'h5) begin
               fabric_select <= 1'b1;
               state <= BUSY;
+            end else if (block == 4'h6) begin
+              trace_select <= 1'b1;
+              state <= BUSY;
             end else if (block == 4'h7) begin
               mdio_select <= 1'b1;
               state <= BUSY;
@@ -85,13 +93,15 @@ module register_router (
 
         BUSY:
           if ((core_req && core_ack) || (fabric_select && fabric_ack) ||
-              (mdio_select && mdio_ack)) begin
+              (trace_select && trace_ack) || (mdio_select && mdio_ack)) begin
             core_req <= 1'b0;
             fabric_select <= 1'b0;
+            trace_select <= 1'b0;
             mdio_select <= 1'b0;
-            host_rdata <= core_req ? core_rdata : fabric_select ? fabric_rdata : mdio_rdata;
-            host_status <= (core_req ? core_error : fabric_select ? fabric_error : mdio_error)
-                           ? 2'd2 : 2'd0;
+            host_rdata <= core_req ? core_rdata : fabric_select ? fabric_rdata :
+                          trace_select ? trace_rdata : mdio_rdata;
+            host_status <= (core_req ? core_error : fabric_select ? fabric_error :
+                            trace_select ? trace_error : mdio_error) ? 2'd2 : 2'd0;
             host_acknowledge <= 1'b1;
             state <= DONE;
           end

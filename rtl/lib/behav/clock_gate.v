@@ -10,9 +10,11 @@ module clock_gate (
   reg enable_latch;
 
   // Open the latch while the clock is low to avoid a glitch
+  /* verilator lint_off LATCH */
   always @(*)
     if (!clk)
       enable_latch = enable | test_enable;
+  /* verilator lint_on LATCH */
 
   assign gated_clk = clk & enable_latch;
   assign clk_enable = 1'b1;

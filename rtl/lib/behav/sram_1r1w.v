@@ -17,7 +17,7 @@ module sram_1r1w #(
 
   localparam LANES = WIDTH / LANE;
 
-  reg [WIDTH-1:0] memory [0:DEPTH-1];
+  reg [WIDTH-1:0] rows [0:DEPTH-1];
   reg [WIDTH-1:0] read_stage;
   integer lane;
 
@@ -26,7 +26,7 @@ module sram_1r1w #(
     if (write_enable) begin
       for (lane = 0; lane < LANES; lane = lane + 1)
         if (write_mask[lane])
-          memory[write_address][lane*LANE +: LANE] <= write_data[lane*LANE +: LANE];
+          rows[write_address][lane*LANE +: LANE] <= write_data[lane*LANE +: LANE];
     end
   end
 
@@ -36,7 +36,7 @@ module sram_1r1w #(
       read_stage <= {WIDTH{1'bx}};
       $display("%m: read-write collision at row %0d", read_address);
     end else if (read_enable) begin
-      read_stage <= memory[read_address];
+      read_stage <= rows[read_address];
     end
   end
 

@@ -1,0 +1,246 @@
+SDRAM controller
+----------------
+
+``sdram_controller`` keeps the trace ring in a 16-bit SDR SDRAM of 32 MB
+(4 banks of 8,192 rows of 512 columns) in the 100 MHz ``sdram`` clock. It
+takes 64-bit records from the record FIFO of ``trace_capture``, writes them
+in bursts into the ring, and reads them back for the host into a readout
+FIFO toward the host clock. Trace writes always go before readout. The ring
+format, the readout protocol and the register view are on the trace page.
+
+.. table:: sdram_controller ports
+
+   =========================  =====  ======================================================
+   Port                       Dir    Meaning
+   =========================  =====  ======================================================
+   clk, reset_n               in     ``sdram`` clock (100 MHz) and its reset
+   record_valid               in     a record is at the head of the record FIFO
+   record_data[63:0]          in     the record
+   record_ready               out    the record is taken
+   record_level[9:0]          in     records in the record FIFO, read side
+   ring_status[96:0]          out    ready, skipped, read count and write count, to
+                                     ``trace_capture``
+   host_clk, host_reset_n     in     host clock and its reset (readout FIFO read side)
+   readout_request            in     host clock, four-phase readout request
+   readout_count[15:0]        in     records asked for, held with the request
+   readout_tag[3:0]           in     tag of the request, held with the request
+   readout_valid              out    host clock, a readout word is offered
+   readout_data[68:0]         out    the readout word
+   readout_ready              in     the word is taken
+   sdram_clk                  out    pad, forwarded clock from an ODDRX1F
+   sdram_cke, sdram_cs_n      out    pads
+   sdram_ras_n, sdram_cas_n   out    pads
+   sdram_we_n                 out    pad
+   sdram_ba[1:0]              out    pads
+   sdram_a[12:0]              out    pads
+   sdram_dqm[1:0]             out    pads
+   sdram_dq_out[15:0]         out    DQ output registers, to the pad buffers
+   sdram_dq_oe                out    DQ output enable, to the pad buffers
+   sdram_dq_in[15:0]          in     DQ pads, to the input registers
+   =========================  =====  ======================================================
+
+Every output goes through an ODDRX1F with both data inputs equal, so all
+command, address and write data pins leave from I/O registers on the same
+clock edge. Each DQ input goes to an IDDRX1F. The top level joins
+``sdram_dq_out``, ``sdram_dq_oe`` and ``sdram_dq_in`` in its bidirectional
+pads.
+
+Device setup
+^^^^^^^^^^^^
+
+The controller runs the usual power-up sequence after every release of
+``reset_n``. It drives COMMAND INHIBIT for 20,000 cycles (200 us) and raises
+CKE half way through, then issues PRECHARGE ALL, two AUTO REFRESH and LOAD
+MODE REGISTER. The mode register value is 0x037:
+
+- burst length full page, sequential
+- CAS latency 3
+- write bursts as programmed.
+
+Full-page bursts are used because a record is four beats and the records to
+write or read rarely start or end on an 8-beat boundary. One WRITE or READ
+command then moves any whole number of records from any record boundary,
+and the burst is ended by BURST TERMINATE (writes) or PRECHARGE (reads). A
+burst length of 8 would need DQM masking for an odd record at either end.
+
+CAS latency 3 is chosen over 2 because it widens the read data window.
+Every -7 and -6 part runs at 100 MHz with either latency. Their access time
+is 5.4 to 5.5 ns at CAS latency 3, but some of them take 7.5 to 8 ns at
+CAS latency 2 (Micron SDR SDRAM data sheets, Electrical Characteristics and
+Recommended AC Operating Conditions). With a 2.5 ns output hold, a 10 ns
+clock then leaves a data window of 7.0 ns instead of 5.0 ns. The extra
+cycle costs under 1% of readout bandwidth.
+
+Command timing
+^^^^^^^^^^^^^^
+
+The timing counts are fixed in the RTL for 100 MHz and the slower of the -7
+and -6 parts. The SDRAM model checks the same limits in time, not in
+cycles.
+
+.. table:: Command timing at 100 MHz
+
+   ===========  ============  ==========  ==================================================
+   Parameter    Limit (ns)    Controller  How it is met
+   ===========  ============  ==========  ==================================================
+   tRCD         20            2 cycles    one NOP between ACTIVE and READ or WRITE
+   tRP          20            3 cycles    two idle cycles after PRECHARGE
+   tRAS         42            6 cycles    a burst of one record keeps its row open 6 cycles
+   tRC          70            10 cycles   tRAS and tRP together
+   tWR          15            2 cycles    BURST TERMINATE, then PRECHARGE
+   tRFC         70            8 cycles    seven idle cycles after AUTO REFRESH
+   tMRD         2 cycles      3 cycles    two idle cycles after the mode register
+   refresh      64 ms / 8192  7.5 us      one AUTO REFRESH owed every 750 cycles
+   ===========  ============  ==========  ==================================================
+
+Only one bank is open at a time, and every burst opens and closes its own
+row. A refresh that falls due while a burst runs is issued as soon as the
+controller is idle again, at most 135 cycles later. Refresh is owed every
+7.5 us rather than 7.8125 us, so it is never more than one interval behind
+the 8,192-in-64-ms schedule.
+
+Ring address map
+^^^^^^^^^^^^^^^^
+
+A record sits at a ring position ``p`` from 0 to 4,194,303. Its four beats
+are columns ``4 (p mod 128)`` to ``4 (p mod 128) + 3``, most significant
+16 bits first, in bank ``(p div 128) mod 4`` and row ``p div 512``. Each row
+holds 128 records, and consecutive rows of records rotate through the four
+banks. A burst never crosses a row.
+
+Bursts and priority
+^^^^^^^^^^^^^^^^^^^
+
+The controller decides in its idle state, in this order:
+
+1. an AUTO REFRESH, when one is owed
+2. a write burst, when the record FIFO holds 32 records or its oldest record
+   has waited 1,024 cycles (10.24 us)
+3. a read burst, when a readout is granted and the readout FIFO has room.
+
+A burst moves at most 32 records and stops at the end of a row. A write
+burst of 32 records takes 134 cycles from ACTIVE to the next ACTIVE, a read
+burst 135. The DQ drivers are turned on one cycle before the first write
+beat and off after BURST TERMINATE. After a read burst the controller waits
+four cycles before its next command, so the SDRAM has released DQ before the
+controller can drive it again.
+
+.. table:: Bandwidth at full trace load (12.0 M records/s)
+
+   ====================================  =========  ===================================
+   Item                                  Share      Derivation
+   ====================================  =========  ===================================
+   write bursts                          50.3%      12.0 M / 32 x 134 cycles
+   refresh                               1.1%       8 cycles every 750
+   left for readout                      48.6%      11.5 M records/s in read bursts
+   ====================================  =========  ===================================
+
+Writes alone can take 23.6 M records/s (1.51 Gb/s of record data, 94% of
+the 1.6 Gb/s peak), about twice the 768 Mb/s that 12.0 M records/s of 64
+bits need. The FIFO depths, the readout slack and the ring duration are
+derived on the trace page.
+
+Forwarded clock and output budget
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The SDRAM clock pin is driven by an ODDRX1F with D0 low and D1 high, so it
+rises on the falling edge of the internal clock. Commands, address and
+write data leave from ODDRX1F registers on the rising edge, and the SDRAM
+samples them half a period (5 ns) later. Because the clock and the data
+leave through the same kind of I/O register in the same banks, their
+clock-to-pad delays largely cancel, and only the skew between pins and
+traces counts. Figures marked * are assumed.
+
+.. table:: Output budget at the SDRAM pins (ns)
+
+   ===========================================================  =====  =====
+   Item                                                         Setup  Hold
+   ===========================================================  =====  =====
+   half period between launch and SDRAM clock edge              5.0    5.0
+   skew between two ODDRX1F outputs of banks 0 and 1 *          -0.5   -0.5
+   trace length mismatch, clock to command or data *            -0.2   -0.2
+   clock duty cycle error *                                     -0.3   -0.3
+   available                                                    4.0    4.0
+   required, tIS and tIH of a -7 part                           2.0    1.0
+   margin                                                       2.0    3.0
+   ===========================================================  =====  =====
+
+The -6 parts need 1.5 ns setup and 1.0 ns hold, so their margin is larger.
+The clock high and low times (5.0 ns less the duty error) meet the 2.5 to
+3.0 ns minimum of both grades.
+
+The DQ output enable comes from a fabric flop, not from the I/O register,
+and it is raised one full cycle before the first write beat. Its fabric
+route and the pad's turn-on delay therefore have 10 ns, not 5 ns, before
+the first beat must be on the pin.
+
+Read capture
+^^^^^^^^^^^^
+
+Read data is sampled by the IDDRX1F on the rising edge of the internal
+clock, four cycles after the READ command leaves its output register. The
+capture logic takes the rising-edge output (Q0) seven cycles after it
+registers the READ command. ``CAPTURE_STAGES`` (7) and ``CAPTURE_FALLING``
+(0, the rising-edge sample) are parameters, so the sample point can be moved
+by whole cycles or by half a cycle if the board delays turn out different.
+
+A beat that the SDRAM clocks out on its edge ``n`` is driven from ``tAC``
+after edge ``n - 1`` to ``tOH`` after edge ``n``. Taking the READ command at
+the pin as time zero, the SDRAM clock edge that registers it is
+``5 + tCO + tBoardClock`` later, and the first beat is valid at the FPGA pin
+from ``25 + tCO + tBoardClock + tAC + tBoardData`` to
+``35 + tCO + tBoardClock + tOH + tBoardData``. Figures marked * are assumed.
+
+.. table:: Read window at the FPGA pin, first beat (ns)
+
+   ================================================  ==========  ==========
+   Item                                              -7 part     -6 part
+   ================================================  ==========  ==========
+   tCO of the clock ODDRX1F, LVCMOS33 *              3.5 to 5.5  3.5 to 5.5
+   clock trace to the SDRAM *                        0.4 to 0.6  0.4 to 0.6
+   DQ trace back to the FPGA *                       0.3 to 0.6  0.3 to 0.6
+   tAC at CAS latency 3, maximum                     5.5         5.5
+   tOH, minimum                                      2.5         2.0
+   window opens at most                              37.2        37.2
+   window closes at least                            41.7        41.2
+   IDDRX1F setup and hold at the pad *               0.5, 1.0    0.5, 1.0
+   sample point                                      40.0        40.0
+   setup margin                                      2.3         2.3
+   hold margin                                       0.7         0.2
+   ================================================  ==========  ==========
+
+The window is 4.5 ns (-7) or 4.0 ns (-6) wide at the pin once the assumed
+2.2 ns spread of the clock path is taken out, and the sample point falls
+2.8 ns into it. The hold margin of a -6 part is small under these
+assumptions. Note that the other half-cycle sample point (35.0 ns) fails
+setup by 2.7 ns, so a board whose delays differ must be re-budgeted with
+measured figures before ``CAPTURE_STAGES`` or ``CAPTURE_FALLING`` is
+changed.
+
+After a read burst the SDRAM drives DQ until ``tHZ`` (5.5 ns) after the
+edge that follows its last beat, about 4.7 cycles after the PRECHARGE that
+ended the burst. The earliest the controller drives DQ again is 7 cycles
+after that PRECHARGE, so the bus is turned around with more than 20 ns to
+spare.
+
+Testbench and model
+^^^^^^^^^^^^^^^^^^^
+
+``tb/models/sdram_model.v`` is a behavioral SDR SDRAM. It stores the data,
+drives read beats between ``tOH`` and ``tAC`` with X in the invalid part of
+every bit time, and reports as violations:
+
+- a command before 200 us, a first command other than PRECHARGE ALL, a mode
+  register set before two AUTO REFRESH, and any ACTIVE before the mode
+  register is set
+- tRCD, tRP, tRAS, tRC, tRRD, tWR, tRFC and tMRD, measured in time
+- a bank opened twice, a READ or WRITE to a closed bank, a REFRESH with a
+  bank open
+- refresh more than eight intervals of 7.8125 us behind
+- setup and hold of the command, address and write data pins, the clock
+  period, unknown write data, and DQ driven by another device during a read
+  beat.
+
+The trace testbench connects it with an output delay of 4.5 ns on every
+controller output and 0.5 ns on the way back, the middle of the assumed
+ranges above.
