@@ -435,6 +435,8 @@ module fic_top (
   // Route host accesses in the core clock
   wire        mdio_select;
   wire        bridge_request;
+  wire        bridge_tag;
+  wire        bridge_acknowledge_tag;
   wire        bridge_write;
   wire [15:0] bridge_addr;
   wire [31:0] bridge_wdata;
@@ -446,10 +448,12 @@ module fic_top (
     .clk(core_clk),
     .reset_n(core_reset_n),
     .host_request(bridge_request),
+    .host_tag(bridge_tag),
     .host_write(bridge_write),
     .host_addr(bridge_addr),
     .host_wdata(bridge_wdata),
     .host_acknowledge(bridge_acknowledge),
+    .host_acknowledge_tag(bridge_acknowledge_tag),
     .host_rdata(bridge_rdata),
     .host_status(bridge_status),
     .core_req(core_req),
@@ -498,10 +502,12 @@ module fic_top (
     .local_rdata(host_rdata),
     .local_error(host_error),
     .core_request(bridge_request),
+    .core_tag(bridge_tag),
     .core_write(bridge_write),
     .core_addr(bridge_addr),
     .core_wdata(bridge_wdata),
     .core_acknowledge(bridge_acknowledge),
+    .core_acknowledge_tag(bridge_acknowledge_tag),
     .core_rdata(bridge_rdata),
     .core_status(bridge_status),
     .trace_request(trace_request),

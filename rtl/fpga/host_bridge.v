@@ -27,10 +27,12 @@ module host_bridge #(
 
   // Core-domain request, four-phase handshake
   output reg         core_request,
+  output reg         core_tag,
   output reg         core_write,
   output reg  [15:0] core_addr,
   output reg  [31:0] core_wdata,
   input  wire        core_acknowledge,
+  input  wire        core_acknowledge_tag,
   input  wire [31:0] core_rdata,
   input  wire [1:0]  core_status,
 
@@ -48,7 +50,6 @@ module host_bridge #(
   localparam STATUS_OK      = 8'd0;
   localparam STATUS_TIMEOUT = 8'd1;
   localparam STATUS_REFUSED = 8'd2;
-  localparam STATUS_UNMAPPED = 8'd3;
 
   // Receive byte FIFO
   reg  [7:0] receive_fifo [0:15];
@@ -174,6 +175,7 @@ module host_bridge #(
   localparam TRACE_WAIT = 4'd10;
   localparam TRACE_RECORD = 4'd11;
   localparam TRACE_BYTES = 4'd12;
+  localparam RAISE     = 4'd13;
 
   // Stands in for a record that never arrived
   localparam [63:0] GAP_MARKER = 64'hc200_0000_0000_0000;
@@ -199,14 +201,20 @@ module host_bridge #(
   assign trace_word_ready = trace_word_valid &&
                             (state == TRACE_WAIT || state == TRACE_RECORD || !trace_ours);
 
-  wire [2:0] respond_length = (command == 8'h02 && status == STATUS_OK) ? 3'd6 : 3'd2;
+  wire [2:0] respond_length = (command == 8'h02) ? 3'd6 : 3'd2;
 
-  // Bring the core acknowledge into the host clock
+  // Bring the core acknowledge and its tag into the host clock
   wire core_acknowledge_sync;
+  wire core_acknowledge_tag_sync;
 
-  sync_cell #(.WIDTH(1)) acknowledge_sync (
+  sync_cell #(.WIDTH(2)) acknowledge_sync (
     .clk(host_clk), .reset_n(host_reset_n),
-    .d(core_acknowledge), .q(core_acknowledge_sync));
+    .d({core_acknowledge_tag, core_acknowledge}),
+    .q({core_acknowledge_tag_sync, core_acknowledge_sync}));
+
+  // Take only the answer that carries this request's tag, so a late answer to a timed-out
+  // request is never taken for the next one
+  wire core_answered = core_acknowledge_sync && (core_acknowledge_tag_sync == core_tag);
 
   always @(posedge host_clk or negedge host_reset_n)
     if (!host_reset_n) begin
@@ -231,6 +239,7 @@ module host_bridge #(
       local_addr <= 12'd0;
       local_wdata <= 32'd0;
       core_request <= 1'b0;
+      core_tag <= 1'b0;
       core_write <= 1'b0;
       core_addr <= 16'd0;
       core_wdata <= 32'd0;
@@ -287,28 +296,30 @@ module host_bridge #(
             local_addr <= core_addr[11:0];
             local_wdata <= core_wdata;
             state <= WAIT_LOCAL;
-          end else if (!core_acknowledge_sync) begin
-            core_request <= 1'b1;
-            state <= WAIT_CORE;
           end else begin
-            // The previous handshake never finished, so the core clock is stopped
-            status <= STATUS_TIMEOUT;
-            timeouts <= timeouts + 16'd1;
-            state <= RESPOND;
+            core_tag <= !core_tag;
+            state <= RAISE;
           end
+        end
+
+        // Raise the request a cycle after the tag, so the router never sees the new request
+        // with the old tag
+        RAISE: begin
+          core_request <= 1'b1;
+          state <= WAIT_CORE;
         end
 
         WAIT_LOCAL:
           if (local_ack) begin
             local_select <= 1'b0;
-            status <= local_error ? STATUS_UNMAPPED : STATUS_OK;
+            status <= local_error ? STATUS_REFUSED : STATUS_OK;
             result <= local_rdata;
             state <= RESPOND;
           end
 
         WAIT_CORE: begin
           wait_count <= wait_count + 16'd1;
-          if (core_acknowledge_sync) begin
+          if (core_answered) begin
             core_request <= 1'b0;
             status <= {6'd0, core_status};
             result <= core_rdata;

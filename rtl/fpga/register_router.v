@@ -5,10 +5,12 @@ module register_router (
 
   // Host request, four-phase handshake
   input  wire        host_request,
+  input  wire        host_tag,
   input  wire        host_write,
   input  wire [15:0] host_addr,
   input  wire [31:0] host_wdata,
   output reg         host_acknowledge,
+  output reg         host_acknowledge_tag,
   output reg  [31:0] host_rdata,
   output reg  [1:0]  host_status,
 
@@ -42,10 +44,12 @@ module register_router (
 
   reg [1:0] state;
   wire      request_sync;
+  wire      tag_sync;
 
-  // Bring the host request into the core clock
-  sync_cell #(.WIDTH(1)) request_synchronizer (
-    .clk(clk), .reset_n(reset_n), .d(host_request), .q(request_sync));
+  // Bring the host request and its tag into the core clock. The bridge sets the tag a cycle
+  // before the request, so the tag is never newer than the request seen here.
+  sync_cell #(.WIDTH(2)) request_synchronizer (
+    .clk(clk), .reset_n(reset_n), .d({host_tag, host_request}), .q({tag_sync, request_sync}));
 
   wire [3:0] block = host_addr[15:12];
   wire       core_block = (block >= 4'h1) && (block <= 4'h4);
@@ -55,6 +59,7 @@ module register_router (
     if (!reset_n) begin
       state <= IDLE;
       host_acknowledge <= 1'b0;
+      host_acknowledge_tag <= 1'b0;
       host_rdata <= 32'd0;
       host_status <= 2'd0;
       core_req <= 1'b0;
@@ -68,6 +73,7 @@ module register_router (
       case (state)
         IDLE:
           if (request_sync) begin
+            host_acknowledge_tag <= tag_sync;
             core_write <= host_write;
             core_addr <= host_addr;
             core_wdata <= host_wdata;
@@ -106,8 +112,9 @@ module register_router (
             state <= DONE;
           end
 
+        // Serve a new request at once if the bridge gave up on this one
         DONE:
-          if (!request_sync) begin
+          if (!request_sync || tag_sync != host_acknowledge_tag) begin
             host_acknowledge <= 1'b0;
             state <= IDLE;
           end
