@@ -83,4 +83,11 @@ flow-check:
 	  { echo "flow-check: the option pattern misses a planted option"; exit 1; }
 	@grep -q -- '--lpf constr/fic_top.lpf' flow/pnr.sh && grep -q -- 'LPF:-constr/fic_top.lpf' flow/pack_check.sh || \
 	  { echo "flow-check: a flow script does not use the committed LPF"; exit 1; }
+	@for script in flow/pnr.sh flow/pack_check.sh; do \
+	  for option in '--85k' '--package CABGA381' '--speed 8'; do \
+	    grep -q -- "$$option" $$script || { echo "flow-check: $$script lacks $$option"; exit 1; }; \
+	  done; \
+	done
+	@grep -q -- 'synth_ecp5 -nowidelut -top fic_top' flow/synth.ys || \
+	  { echo "flow-check: flow/synth.ys does not synthesize fic_top with -nowidelut"; exit 1; }
 	@echo "flow-check: passed"

@@ -41,9 +41,9 @@ OPERATORS = {
 
 # Check that must catch a fault in each file, first match wins
 CHECKS = [
-    ("rtl/core/segmenter*.v", "tb-segmenter"),
-    ("rtl/core/packer*.v", "tb-segmenter"),
-    ("rtl/core/residue_store*.v", "tb-residue"),
+    ("rtl/core/segmenter*.v", "tb-residue_stress"),
+    ("rtl/core/packer*.v", "tb-residue_stress"),
+    ("rtl/core/residue_store*.v", "tb-residue_stress"),
     ("rtl/core/scheduler*.v", "tb-scheduler"),
     ("rtl/core/ingress_port*.v", "tb-ingress"),
     ("rtl/core/lookup*.v", "tb-lookup"),
@@ -53,6 +53,10 @@ CHECKS = [
     ("rtl/fpga/fabric_tx*.v", "tb-fabric"),
     ("rtl/fpga/credit_rx*.v", "tb-fabric"),
     ("rtl/fpga/enc_8b10b.v", "tb-fabric"),
+    ("rtl/fpga/trace_capture.v", "tb-trace"),
+    ("rtl/fpga/sdram_controller.v", "tb-trace"),
+    ("rtl/fpga/host_bridge.v", "tb-host"),
+    ("rtl/fpga/register_router.v", "tb-host"),
     ("constr/*.lpf", "lpf-check"),
     ("flow/*", "flow-check"),
 ]
