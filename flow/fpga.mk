@@ -90,4 +90,6 @@ flow-check:
 	done
 	@grep -q -- 'synth_ecp5 -nowidelut -top fic_top' flow/synth.ys || \
 	  { echo "flow-check: flow/synth.ys does not synthesize fic_top with -nowidelut"; exit 1; }
+	@! grep -n 'synth_ecp5' flow/* | grep -v -- '-nowidelut' || \
+	  { echo "flow-check: an out-of-context synthesis differs from the full flow's -nowidelut"; exit 1; }
 	@echo "flow-check: passed"
