@@ -177,8 +177,7 @@ def apply(row, tree):
     return f"line not found: {row['line']}"
 
 
-def run_one(row):
-    tree = WORK / row["id"]
+def copy_tree(tree):
     if tree.exists():
         shutil.rmtree(tree)
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
@@ -187,6 +186,21 @@ def run_one(row):
         target = tree / path
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(ROOT / path, target)
+
+
+def run_baseline(check):
+    tree = WORK / ("baseline-" + check)
+    copy_tree(tree)
+    log = tree / "check.log"
+    with log.open("w") as handle:
+        result = subprocess.run(["make", "--no-print-directory", check], cwd=tree,
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+    return check, result.returncode == 0, log
+
+
+def run_one(row):
+    tree = WORK / row["id"]
+    copy_tree(tree)
     error = apply(row, tree)
     if error:
         return row, "error", error
@@ -211,7 +225,13 @@ def run(args):
         print("no planted fault in the constraints or flow settings")
         return 1
     caught = failed = 0
+    checks = sorted({row["check"] for row in rows})
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for check, passed, log in pool.map(run_baseline, checks):
+            print(f"baseline {check}: {'passes' if passed else 'FAILS'} on the unchanged tree")
+            if not passed:
+                print(f"  a fault cannot be judged by a check that already fails, see {log}")
+                failed += 1
         for row, verdict, message in pool.map(run_one, rows):
             print(f"fault {row['id']} ({row['operator']} in {row['file']}): {verdict}, {message}")
             if verdict == "caught" or (verdict == "survived" and row["status"] == "equivalent"):
