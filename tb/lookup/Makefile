@@ -13,6 +13,7 @@ test: $(BUILD)/Vtb_lookup
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/test.log
 
 $(BUILD)/Vtb_lookup: $(SOURCES)
+	@mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_lookup -Mdir $(BUILD) -o Vtb_lookup $(SOURCES)
 
