@@ -41,12 +41,14 @@ module clock_monitor #(
   reg [$clog2(LOST_CYCLES + 1)-1:0] quiet_count;
   reg [$clog2(GOOD_CYCLES + 1)-1:0] good_count;
 
+  // Start from a good clock, so a core reset does not isolate running ports. A clock that
+  // is not running is found lost within LOST_TIME.
   always @(posedge core_clk or negedge core_reset_n)
     if (!core_reset_n) begin
       toggle_last <= 1'b0;
       quiet_count <= 0;
       good_count <= 0;
-      clock_lost <= 1'b1;
+      clock_lost <= 1'b0;
     end else begin
       toggle_last <= toggle_synced;
 

@@ -309,6 +309,7 @@ module fic_top (
   );
 
   // Drive the PHY management pins
+  wire        mdio_select;
   wire        mdio_out;
   wire        mdio_oe;
   wire        mdio_ack;
@@ -433,7 +434,6 @@ module fic_top (
   );
 
   // Route host accesses in the core clock
-  wire        mdio_select;
   wire        bridge_request;
   wire        bridge_tag;
   wire        bridge_acknowledge_tag;

@@ -56,14 +56,12 @@ module clock_monitor_tb;
     core_reset_n <= 1'b1;
     started = $realtime;
 
-    $display("release after reset");
+    $display("release after reset with the clock running");
+    changes_before = changes;
     #1;
-    check(clock_lost === 1'b1, "clock_lost asserted out of reset");
-    wait (clock_lost === 1'b0);
-    changed_at = $realtime;
-    $display("  released after %0.2f us", (changed_at - started) / 1000.0);
-    check(changed_at - started >= GOOD_TIME * 1000.0 && changed_at - started <= GOOD_TIME * 1000.0 + 2000.0,
-          "released after the good time");
+    check(clock_lost === 1'b0, "clock_lost low out of reset");
+    #(GOOD_TIME * 1500.0);
+    check(changes == changes_before && clock_lost === 1'b0, "no isolation after a reset while the clock runs");
 
     $display("running clock with drift");
     changes_before = changes;

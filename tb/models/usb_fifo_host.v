@@ -4,7 +4,7 @@ module usb_fifo_host #(
   parameter integer PERIOD = 16667,
   parameter integer OUTPUT_DELAY = 2000,
   parameter integer ANSWER_TIMEOUT_NS = 100000,
-  parameter integer DATA_AFTER_ERROR = 0,
+  parameter integer DATA_AFTER_ERROR = 1,
   parameter         NAME = "usb_host"
 ) (
   output reg        usb_clk,

@@ -1,0 +1,299 @@
+Top-level testbench
+-------------------
+
+The top-level testbench (``tb/top/top_tb.sv``) runs ``fic_top`` in Verilator
+with the behavioral wrappers of ``rtl/lib/behav`` and the ECP5 models of
+``sim/ecp5``, and drives every input pin from a model of the device that sits
+on it. It reads a case file, programs the lookup tables over the USB FIFO,
+sends the frames of every port, captures every cell on the fabric lanes and
+hands the cells to the reference check (``python3 -m model.check``). A run
+passes when every check of the testbench and of the reference model passes.
+
+Models at the pins
+^^^^^^^^^^^^^^^^^^
+
+.. table:: Pin models
+
+   ========================  =========================  ====================================================
+   Pins                      Model                      Behaviour
+   ========================  =========================  ====================================================
+   osc_25m, board_reset_n    testbench                  25 MHz, board reset held for 1 us
+   rgmiiN_rxc, rx_ctl, rxd   ``rgmii_source`` (six)     RGMII-ID PHY, 8-byte preamble, each receive clock
+                                                        offset from -90 to +90 ppm in steps of 36 ppm and
+                                                        drifting by 0.5 ppm/us between -99 and +99 ppm
+   fab_lane, fab_clk         ``fabric_rx_model``        far-end lane receiver, lanes delayed by 0, 1 or
+                                                        2 bits plus 0, 400 or 1,250 ps, at most 2 UI
+   crd_clk, crd_lane         ``far_end_credit``         far-end credit policy around ``credit_tx_model``
+   usb_clk, usb_data, ...    ``usb_fifo_host``          245 synchronous FIFO chip and the host software
+   mdio                      pull-up                    no PHY answers
+   sdram_*                   none                       the outputs are only checked for known levels
+   ========================  =========================  ====================================================
+
+The skew is applied from the bits that the receiver model sees at each edge
+of the forwarded clock, because a delay process per lane costs more
+simulation time than the core. No fraction falls within 400 ps of the
+receiver's sampling point, half a bit after each clock edge.
+
+USB FIFO host
+^^^^^^^^^^^^^
+
+``tb/models/usb_fifo_host.v`` drives ``usb_clk`` at 60 MHz and changes
+``usb_rxf_n``, ``usb_txe_n`` and the byte it offers 2 ns after each rising
+edge. A byte passes to the FPGA at every rising edge where ``usb_rd_n`` and
+``usb_rxf_n`` are both low, and to the host where ``usb_wr_n`` and
+``usb_txe_n`` are both low. ``txe_busy_percent`` and ``rxf_gap_percent`` make
+the chip refuse or withhold bytes at random. The tasks
+``reg_write(address, data, status)`` and ``reg_read(address, data, status)``
+send one command frame, check the answer header (0x81 or 0x82) and return
+the status, or 255 when no answer comes within 100 us. A read answer carries
+four data bytes whatever its status, as the specification's frame table
+shows, and a missing one is counted in ``short_answers``. Set
+``DATA_AFTER_ERROR`` to 0 for the form in which a failed read ends after its
+status, and the model then counts any data byte that follows in
+``error_data``.
+
+The host unit testbench (``tb/host/host_tb.v``) runs the model against
+``host_bridge``, ``register_router``, ``reset_control`` and a register slave
+whose latency goes from 1 to 9 core cycles. It checks every block, status 2
+for an error that a unit answers (block 0x0000 included), status 3 for a
+block with no unit, reads through a busy chip, a time-out with status 1 when
+the core clock stops before or during an access, block 0x0000 and a core
+reset while the core clock is stopped, and 15 core resets with a read queued
+at every offset around the end of the reset hold.
+
+Far-end credit policy
+^^^^^^^^^^^^^^^^^^^^^
+
+``tb/models/far_end_credit.v`` keeps, for every card and class, the cells it
+holds, the cells it has freed in the current epoch and a base. The limit it
+sends is ``base + freed`` modulo 2^16. The rules are these:
+
+- Before the first SYNC the epoch is 0x40, the synced flag is clear and the
+  base is the share (64 cells).
+- A SYNC sets the epoch from the cell, sets the synced flag, marks every card
+  up and sets each base to the share minus the cells actually held, with
+  freed at zero. Limits of a new epoch therefore exist only after its SYNC.
+- Each card drains its cells at its own rate (20 cells/us by default), class
+  0 first. A dead card has rate 0 and a slow card a small one.
+- A CARD_DOWN discards the card's unicast cells. Their credit is returned
+  only once the card drains again, so a dead card's limits never advance and
+  it stays down until the next SYNC.
+- A multicast cell is stored once for every member card that is up.
+- Messages go out whenever fewer than two wait in the transmitter, taking in
+  turn the next counter of a sweep over all 128 counters and the next counter
+  whose limit has changed.
+
+The model fails the run on a credit overrun (a counter holding more than the
+share), on a data cell of a class of 2 or more, and on a data cell after a
+core reset and before its SYNC, allowing 2 us for cells already on the lanes.
+
+Running it
+^^^^^^^^^^
+
+You run everything from ``tb/top``. The model builds into ``build/top/obj``
+with four Verilator jobs, and each case runs in ``build/top/runs/<case>``
+with its log, its cells and any case file derived for the check.
+
+.. table:: Make targets in ``tb/top``
+
+   =====================  ==================================================================
+   Target                 Runs
+   =====================  ==================================================================
+   ``test``               the CI set: ``short_mix``, ``alternating``, ``multicast_class``,
+                          ``core_reset``
+   ``review``             the design-review cases of the next table
+   ``full``               ``full_64``, ``full_mix`` and ``full_max`` at line rate, outside CI
+   ``full_max_no_flush``  ``full_max`` with no flush during the traffic
+   ``<case>``             one case by name
+   ``x-check``            the four-state run in Icarus
+   ``cases``              write the ``top_*`` cases again with ``make_cases.py``
+   =====================  ==================================================================
+
+Every target prints each check as it runs and ends with ``N passed, N
+failed`` over the cases. ``PLUSARGS`` passes extra plusargs to every run, for
+example ``make full_max PLUSARGS=+flush_age_us=0``. The host bridge has its
+own unit testbench, run with ``make -C tb/host test``.
+
+.. table:: Plusargs
+
+   ==========================  ==================================================================
+   Plusarg                     Effect
+   ==========================  ==================================================================
+   ``+case=``, ``+cells=``     case file to run and cell file to write
+   ``+scenario=``              ``startup``, ``lost_rx_clock``, ``lost_credit_link``,
+                               ``epoch_change``, ``core_reset`` or ``domain_reset``
+   ``+reset_domain=``          bit of the RESET register for ``domain_reset``
+   ``+dead_card=``             card whose far-end drain rate is 0
+   ``+slow_card=``             card that drains slowly, at ``+slow_rate=`` cells/us
+   ``+flush_age_us=``          FLUSH_AGE during the traffic, 0 for no flush (default: reset
+                               value)
+   ``+measure``                report the rates
+   ``+limit_us=``              simulated time after which the run fails
+   ``+backdoor``               reach the register bus through forced internal signals instead of
+                               the USB FIFO. The run then fails its check that the bus was
+                               reached from the pins.
+   ``+plant_overrun``          check the far end against a share of 16, to see the overrun check
+                               fail
+   ==========================  ==================================================================
+
+The line-rate cases are generated into ``build/top/cases`` by
+``python3 tb/top/make_cases.py --full``, because they are too large to
+commit. A run with ``+measure`` reports the rate of every port and of the
+fabric over a window from 30 us after the start until the first port runs
+out of frames. A port's rate counts the frames it committed in the window
+with their preamble and gap, so 1.000 Gb/s is line rate.
+
+Cases
+^^^^^
+
+Every case reads the counters at the end and checks that each port
+committed its good frames and counted its bad, runt and oversize frames,
+that no port dropped a frame for want of buffer, that DROP_LOOKUP equals the
+misses of the case, that the scheduler buffer and every card usage are back
+to zero, that CREDIT_LIMIT minus CREDIT_SENT equals the far end's free space
+on every counter of every card the case names, that the lanes carried no
+code or framing error, that the far end saw no credit overrun, and that the
+captured cells pass the reference check. The design review cases are named
+as in the design review table.
+
+.. table:: Cases
+
+   ====================  =============================  =============================================
+   Case                  Case file                      Checks in addition
+   ====================  =============================  =============================================
+   short_mix             short_mix.case                 errored frames of every kind, misses, card 17
+                                                        draining at only 2 cells/us
+   alternating           alternating.case               queues 5, 6, 5, 6 from three ports (R2)
+   multicast_class       multicast_class.case           one group fed at every priority (R1)
+   startup               short_mix.case                 the far end holds its first message until
+                                                        20 us into traffic, so the cells wait for the
+                                                        SYNC handshake and the initial limits
+                                                        (R4)
+   stalled_card          top_stalled_card.case          card 9 dead, fed maximum frames in two
+                                                        classes, goes down, other cards keep flowing,
+                                                        its own losses allowed (R9)
+   in_phase              top_in_phase.case              six ports send maximum frames in phase to
+                                                        card 7 (R9, R10)
+   slow_card             top_slow_card.case             card 5 drains at 100 Mb/s while five ports
+                                                        run at line rate to other cards (C2)
+   lost_rx_clock         top_lost_clock.case            port 2 clock stopped for 5 us in a maximum
+                                                        frame: CLOCKS shows the loss, the frame is
+                                                        counted in FRAMES_ISOLATED, every other frame
+                                                        is delivered
+   lost_credit_link      top_lost_link.case             credit clock stopped for 20 us in traffic:
+                                                        no data cell while it is down, cells resume,
+                                                        RESYNCS unchanged, no core reset
+   epoch_change          top_lost_link.case             twice, 5 data cells are lost before the far
+                                                        end and it starts a new epoch: two more
+                                                        resynchronizations, no credit left behind,
+                                                        gaps and the packets they cut allowed
+                                                        (R5)
+   core_reset            top_core_reset.case            core reset from the host 40 us into traffic,
+                                                        a read queued behind it answers with the
+                                                        reset value, one reset per write, cells before
+                                                        the reset checked with losses allowed, the
+                                                        whole case sent again and checked exactly
+   reset_rx0,            top_lost_link.case             one domain reset from the host 30 us into
+   reset_eth_tx,                                        traffic (port 0 pauses between frames for
+   reset_fab_tx,                                        its own reset): RESET shows it, no core
+   reset_crd_rx,                                        reset, no resynchronization and every copy
+   reset_sdram                                          exact, except that after the fab_tx reset
+                                                        the far end starts a new epoch, one
+                                                        resynchronization follows and the cells
+                                                        lost on the lanes are allowed (R7)
+   full_64, full_mix,    generated                      six ports at line rate, rates measured
+   full_max
+   ====================  =============================  =============================================
+
+Note that a core reset also restarts the receive clock monitors, whose
+``clock_lost`` is high out of reset, so every port is isolated for 100 us
+after it. The ``core_reset`` case waits for CLOCKS to show every clock good
+before it sends again.
+
+Four-state run
+^^^^^^^^^^^^^^
+
+``make x-check`` builds ``tb/top/x_check_tb.v`` with Icarus and the same
+``sim/ecp5`` models. Idle PHYs and the credit model run, and from 20 us to
+40 us after the board reset the testbench samples every control output each
+5 ns: the RGMII transmit pins, ``fab_lane``, ``fab_clk``, ``mdc``,
+``phy_reset_n``, the SDRAM command, address and mask pins and the USB FIFO
+strobes. Any X or Z fails the run. It also checks that ``usb_data`` and
+``sdram_dq`` are released. ``make x-check XFLAGS=+plant_unknown`` forces
+``usb_oe_n`` to X to show the check failing.
+
+Results
+^^^^^^^
+
+These runs were made on the sources of the day, with ``fic_top`` driving the
+register bus from the host bridge, so every register access went over the
+USB FIFO pins. Every case except ``full_max`` failed only its usage check,
+as the known issues explain, and ``core_reset`` also its restart check.
+``full_max_no_flush`` runs the ``full_max`` case with flushes turned off
+during the traffic (``+flush_age_us=0``), to show the rate that the design
+reaches without the usage fault.
+
+.. table:: Results
+
+   ==================  ======  ==================================================================
+   Case                Result  Figures and failing checks
+   ==================  ======  ==================================================================
+   host unit test      pass    28 of 28
+   x-check             fail    ``fic_top`` does not elaborate in Icarus (``mdio_select`` used
+                               before its declaration). With that declaration moved, 2 of 2
+                               and 4,000 clean samples
+   short_mix           fail    45 of 46, usage. 108 of 108 copies exact, card 17 held 25 cells
+   alternating         fail    43 of 44, usage. 24 of 24 copies exact
+   multicast_class     fail    44 of 45, usage. 78 of 78 copies exact
+   core_reset          fail    54 of 56, usage, SYNC without restart. The queued read reached
+                               the bus 80 ns after the reset ended, 1,017 of 1,017 copies exact
+                               after it
+   startup             fail    45 of 46, usage. Scheduler still learning 20 us into traffic, no
+                               cell before the first message, 108 of 108 copies exact
+   stalled_card        fail    46 of 47, usage. Card 9 held 58 cells (cap 66) and went down
+                               once, no port drop, 644 of 644 copies to other cards exact
+   in_phase            fail    43 of 44, usage. No port drop, 30 of 30 copies exact
+   slow_card           fail    44 of 45, usage. Card 5 never down, no port drop, 603 of 603
+                               copies exact
+   lost_rx_clock       fail    47 of 48, usage. Port 2 isolated, one frame in FRAMES_ISOLATED,
+                               1,354 of 1,354 other copies exact
+   lost_credit_link    fail    51 of 52, usage. No data cell in the 20 us outage while cells
+                               waited, RESYNCS unchanged, 996 of 996 copies exact
+   epoch_change        fail    46 of 47, usage. Two resynchronizations, no credit left behind,
+                               965 of 996 copies exact, the rest cut by the 10 lost cells
+   reset_rx0           fail    49 of 50, usage. No resynchronization, 996 of 996 copies exact
+   reset_eth_tx        fail    49 of 50, usage. 996 of 996 copies exact
+   reset_fab_tx        fail    48 of 49, usage. One resynchronization, 994 of 996 copies exact,
+                               2 cut by cells lost on the lanes, 2 UI spread after the restart
+   reset_crd_rx        fail    49 of 50, usage. No resynchronization, 996 of 996 copies exact
+   reset_sdram         fail    49 of 50, usage. 996 of 996 copies exact
+   full_64             fail    44 of 45, usage. 0.993 to 1.002 Gb/s per port, 9.50 M cells/s,
+                               4,122 of 4,122 copies exact
+   full_mix            fail    44 of 45, usage. 0.990 to 1.032 Gb/s per port, 11.05 M cells/s,
+                               1,137 of 1,137 copies exact
+   full_max            fail    36 of 45. Cells stop near 300 us on a wrapped card usage, every
+                               port drops frames, 4.93 M cells/s
+   full_max_no_flush   fail    44 of 45, usage. 1.039 Gb/s per port, 11.61 M cells/s (6.69 Gb/s
+                               of cells), no port drop, exact
+   ==================  ======  ==================================================================
+
+The per-port rates count whole frames committed in the window, so a port
+with 2,000-byte frames reads a few percent above or below line rate.
+
+Known issues
+^^^^^^^^^^^^
+
+- A flush cell is counted as freed against its card's usage (or
+  MCAST_USAGE), although a flush has no reservation, because each packet
+  returns its unused cells when it leaves the packer. Each flush takes the
+  10-bit usage one below zero, it wraps to 1,023, and every later admission
+  for that card waits forever. The usage check fails in every case, and in
+  ``full_max`` a flush after 100 us of quiet on one queue stops its card and
+  then every port behind it.
+- SYNC cells never carry the restart flag, also after a core reset.
+- ``fic_top`` uses ``mdio_select`` before declaring it, which Icarus refuses,
+  so ``make x-check`` cannot build.
+- The cells of the run before a core reset are checked with every loss
+  allowed, because the frames in flight at the reset are lost by design.
+- A core reset restarts the clock monitors, which isolate every port for
+  their 100 us good time, so frames that arrive in that time are lost.

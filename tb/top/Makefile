@@ -1,0 +1,68 @@
+# Top-level testbench
+
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/top
+VERILATOR ?= verilator
+IVERILOG ?= iverilog
+PYTHON ?= python3
+JOBS ?= 4
+export PYTHONPATH := $(ROOT)
+export PLUSARGS
+
+MODELS = $(ROOT)/tb/models/rgmii_source.v $(ROOT)/tb/models/fabric_rx_model.v \
+         $(ROOT)/tb/models/credit_tx_model.v $(ROOT)/tb/models/far_end_credit.v \
+         $(ROOT)/tb/models/usb_fifo_host.v
+DESIGN = $(sort $(wildcard $(ROOT)/sim/ecp5/*.v)) $(sort $(wildcard $(ROOT)/rtl/lib/behav/*.v)) \
+         $(sort $(wildcard $(ROOT)/rtl/core/*.v)) $(ROOT)/rtl/fpga/fic_top.v \
+         $(ROOT)/rtl/fpga/enc_8b10b.v $(ROOT)/rtl/fpga/dec_8b10b.v
+FPGA_UNITS = $(sort $(wildcard $(ROOT)/rtl/fpga/*.v))
+SIMULATOR = $(BUILD)/obj/Vtop_tb
+RUN = $(ROOT)/tb/top/run_case.sh
+
+# Short cases of the CI run, then the design-review cases
+CI_CASES = short_mix alternating multicast_class core_reset
+REVIEW_CASES = startup stalled_card in_phase slow_card lost_rx_clock lost_credit_link epoch_change \
+               reset_rx0 reset_eth_tx reset_fab_tx reset_crd_rx reset_sdram
+
+.PHONY: test full review build clean x-check cases $(CI_CASES) $(REVIEW_CASES) full_64 full_mix full_max \
+        full_max_no_flush
+
+test: build
+	@$(RUN) summary $(CI_CASES)
+
+review: build
+	@$(RUN) summary $(REVIEW_CASES)
+
+full: build
+	@$(RUN) summary full_64 full_mix full_max
+
+$(CI_CASES) $(REVIEW_CASES) full_64 full_mix full_max full_max_no_flush: build
+	@$(RUN) summary $@
+
+build: $(SIMULATOR)
+
+# FPGA units are found by module name, so a unit file that fic_top does not use stays out
+$(SIMULATOR): top_tb.sv $(MODELS) $(DESIGN) $(FPGA_UNITS)
+	@mkdir -p $(BUILD)
+	@echo "top: building the Verilator model"
+	@$(VERILATOR) --binary --timing -O2 -j $(JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-MULTITOP -Mdir $(BUILD)/obj --top-module top_tb -y $(ROOT)/rtl/fpga top_tb.sv $(MODELS) $(DESIGN) \
+	  > $(BUILD)/build.log 2>&1 || { tail -30 $(BUILD)/build.log; exit 1; }
+	@echo "top: model built"
+
+# Cases written by the generator
+cases:
+	cd $(ROOT) && $(PYTHON) tb/top/make_cases.py
+
+# Four-state run after reset
+x-check:
+	@mkdir -p $(BUILD)/x
+	@echo "x-check: building with Icarus"
+	@$(IVERILOG) -g2012 -Wno-timescale -s x_check_tb -o $(BUILD)/x/x_check_tb -y $(ROOT)/rtl/fpga \
+	  x_check_tb.v $(ROOT)/tb/models/usb_fifo_host.v $(ROOT)/tb/models/credit_tx_model.v $(DESIGN)
+	@echo "x-check: running"
+	@cd $(BUILD)/x && timeout 900 vvp -n x_check_tb $(XFLAGS) | tee x_check.log
+	@grep '^[0-9]* passed, [0-9]* failed$$' $(BUILD)/x/x_check.log | tail -1 | grep -q ' 0 failed$$'
+
+clean:
+	rm -rf $(BUILD)/obj $(BUILD)/runs $(BUILD)/x

@@ -1,0 +1,150 @@
+# Top-level case generator
+
+import argparse
+import random
+import sys
+
+from model.stimulus import (ERROR_KINDS, MIN_GAP_NS, Case, Frame, group_address, make_errored,
+                            make_frame, read_case, unicast_address, write_case)
+
+MAX_FRAME = 2000
+SHORT = (64, 65, 96, 97, 127, 128)
+MIXED = SHORT + (MAX_FRAME,)
+
+
+def base_case():
+    case = Case()
+    case.class_map = {pcp: 0 if pcp >= 4 else 1 for pcp in range(8)}
+    return case
+
+
+def add_unicast(case, cards):
+    for card in cards:
+        case.addresses[unicast_address(card)] = ('unicast', card)
+
+
+def source_of(port):
+    return 0x020000000100 | port
+
+
+def stalled_card(rng):
+    case = base_case()
+    add_unicast(case, (3, 9, 12, 20, 33, 41))
+
+    # Maximum frames to dead card 9 in both classes, then frames that must get past it
+    for port, pcp in ((0, 5), (1, 1)):
+        for _ in range(6):
+            case.frames.append(Frame(port, MIN_GAP_NS, make_frame(rng, unicast_address(9),
+                                                                  source_of(port), MAX_FRAME, pcp)))
+        for _ in range(20):
+            case.frames.append(Frame(port, MIN_GAP_NS, make_frame(rng, unicast_address(3),
+                                                                  source_of(port), rng.choice(SHORT))))
+
+    # Healthy cards from the other ports all along
+    for port, card in ((2, 12), (3, 20), (4, 33), (5, 41)):
+        for _ in range(150):
+            case.frames.append(Frame(port, MIN_GAP_NS, make_frame(rng, unicast_address(card),
+                                                                  source_of(port), rng.choice(SHORT))))
+    return case
+
+
+def in_phase(rng):
+    case = base_case()
+    add_unicast(case, (7,))
+
+    # Six ports send maximum frames to card 7 at the same moment
+    for port in range(6):
+        for _ in range(5):
+            case.frames.append(Frame(port, MIN_GAP_NS, make_frame(rng, unicast_address(7),
+                                                                  source_of(port), MAX_FRAME)))
+    return case
+
+
+def slow_card(rng):
+    case = base_case()
+    add_unicast(case, (5, 10, 11, 12, 13, 14))
+
+    # Port 0 feeds slow card 5 while ports 1 to 5 run at line rate to other cards
+    for _ in range(3):
+        case.frames.append(Frame(0, MIN_GAP_NS, make_frame(rng, unicast_address(5), source_of(0),
+                                                           MAX_FRAME)))
+    for port in range(1, 6):
+        for _ in range(120):
+            case.frames.append(Frame(port, MIN_GAP_NS, make_frame(rng, unicast_address(9 + port),
+                                                                  source_of(port), rng.choice(SHORT))))
+    return case
+
+
+def mixed_traffic(rng, frames_per_port, sizes, errors=True, gap=None):
+    case = base_case()
+    cards = (2, 17, 30, 44, 58, 63)
+    add_unicast(case, cards)
+    for group, cls in ((6, 0), (300, 1)):
+        case.groups[group] = sum(1 << card for card in rng.sample(range(64), 4))
+        case.group_class[group] = cls
+        case.addresses[group_address(group)] = ('multicast', group)
+    for port in range(6):
+        for number in range(frames_per_port):
+            destination = (group_address(rng.choice((6, 300))) if rng.random() < 0.25
+                           else unicast_address(rng.choice(cards)))
+            frame_gap = gap if gap is not None else rng.choice((MIN_GAP_NS, MIN_GAP_NS, 200, 480))
+            if errors and number % 25 == 24:
+                kind = ERROR_KINDS[(number // 25 + port) % len(ERROR_KINDS)]
+                case.frames.append(Frame(port, frame_gap, make_errored(rng, kind, destination,
+                                                                       source_of(port)), kind))
+                continue
+            pcp = rng.choice((None, 0, 3, 5, 7))
+            case.frames.append(Frame(port, frame_gap, make_frame(rng, destination, source_of(port),
+                                                                 rng.choice(sizes), pcp)))
+    return case
+
+
+def lost_clock(rng):
+    case = mixed_traffic(rng, 150, SHORT, errors=False)
+
+    # Port 2 gets a maximum frame second in line, which the testbench cuts
+    case.frames = [frame for frame in case.frames if frame.port != 2]
+    cards = sorted(dest for kind, dest in case.addresses.values() if kind == 'unicast')
+    lengths = [96, MAX_FRAME] + [rng.choice(SHORT) for _ in range(12)]
+    for length in lengths:
+        case.frames.append(Frame(2, MIN_GAP_NS, make_frame(rng, unicast_address(rng.choice(cards)),
+                                                           source_of(2), length)))
+    return case
+
+
+CASES = {
+    'top_stalled_card': (stalled_card, 21),
+    'top_in_phase': (in_phase, 22),
+    'top_slow_card': (slow_card, 23),
+    'top_lost_clock': (lost_clock, 24),
+    'top_lost_link': (lambda rng: mixed_traffic(rng, 100, SHORT), 25),
+    'top_core_reset': (lambda rng: mixed_traffic(rng, 100, SHORT), 26),
+}
+
+FULL = {
+    'top_full_64': (lambda rng: mixed_traffic(rng, 400, (64,), errors=False, gap=MIN_GAP_NS), 31),
+    'top_full_mix': (lambda rng: mixed_traffic(rng, 110, MIXED, errors=False, gap=MIN_GAP_NS), 32),
+    'top_full_max': (lambda rng: mixed_traffic(rng, 24, (MAX_FRAME,), errors=False, gap=MIN_GAP_NS), 33),
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description='Write the top-level testbench cases.')
+    parser.add_argument('--out', default='tests/cases')
+    parser.add_argument('--full', action='store_true', help='write the line-rate cases instead')
+    arguments = parser.parse_args(argv)
+
+    for name, (generator, seed) in (FULL if arguments.full else CASES).items():
+        path = f'{arguments.out}/{name}.case'
+        print(f'writing {path} (seed {seed})')
+        case = generator(random.Random(seed))
+        command = 'python3 tb/top/make_cases.py' + (' --full' if arguments.full else '')
+        case.comments = [f'Generated by {command} --out {arguments.out}',
+                         'Do not edit, run the command again.', '']
+        write_case(path, case)
+        read_case(path)
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

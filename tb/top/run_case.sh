@@ -1,0 +1,90 @@
+#!/bin/sh
+# Top-level case runner
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD:-$root/build/top}
+simulator=$build/obj/Vtop_tb
+export PYTHONPATH=$root
+
+# Give the case file and plusargs of one named case
+settings() {
+  case $1 in
+    short_mix)        echo "tests/cases/short_mix.case +slow_card=17 +slow_rate=2.0 +limit_us=1500" ;;
+    alternating)      echo "tests/cases/alternating.case +limit_us=1500" ;;
+    multicast_class)  echo "tests/cases/multicast_class.case +limit_us=1500" ;;
+    startup)          echo "tests/cases/short_mix.case +scenario=startup +limit_us=1500" ;;
+    stalled_card)     echo "tests/cases/top_stalled_card.case +dead_card=9 +limit_us=3000" ;;
+    in_phase)         echo "tests/cases/top_in_phase.case +limit_us=3000" ;;
+    slow_card)        echo "tests/cases/top_slow_card.case +slow_card=5 +slow_rate=0.174 +limit_us=4000" ;;
+    lost_rx_clock)    echo "tests/cases/top_lost_clock.case +scenario=lost_rx_clock +cut_port=2 +cut_frame=1 +limit_us=3000" ;;
+    lost_credit_link) echo "tests/cases/top_lost_link.case +scenario=lost_credit_link +reset_after_us=40 +limit_us=3000" ;;
+    core_reset)       echo "tests/cases/top_core_reset.case +scenario=core_reset +reset_after_us=40 +limit_us=3000" ;;
+    reset_rx0)        echo "tests/cases/top_lost_link.case +scenario=domain_reset +reset_domain=0 +reset_after_us=30 +limit_us=3000" ;;
+    reset_eth_tx)     echo "tests/cases/top_lost_link.case +scenario=domain_reset +reset_domain=6 +reset_after_us=30 +limit_us=3000" ;;
+    reset_fab_tx)     echo "tests/cases/top_lost_link.case +scenario=domain_reset +reset_domain=8 +reset_after_us=30 +limit_us=3000" ;;
+    reset_crd_rx)     echo "tests/cases/top_lost_link.case +scenario=domain_reset +reset_domain=9 +reset_after_us=30 +limit_us=3000" ;;
+    reset_sdram)      echo "tests/cases/top_lost_link.case +scenario=domain_reset +reset_domain=10 +reset_after_us=30 +limit_us=3000" ;;
+    epoch_change)     echo "tests/cases/top_lost_link.case +scenario=epoch_change +reset_after_us=25 +limit_us=3000" ;;
+    full_64)          echo "$build/cases/top_full_64.case +measure +limit_us=6000" ;;
+    full_mix)         echo "$build/cases/top_full_mix.case +measure +limit_us=6000" ;;
+    full_max)         echo "$build/cases/top_full_max.case +measure +limit_us=6000" ;;
+    full_max_no_flush) echo "$build/cases/top_full_max.case +measure +flush_age_us=0 +limit_us=6000" ;;
+    *)                echo "" ;;
+  esac
+}
+
+# Run one case in its own folder and report its result
+run_one() {
+  name=$1
+  line=$(settings "$name")
+  if [ -z "$line" ]; then
+    echo "FAIL $name (no such case)"
+    return 1
+  fi
+  case_file=${line%% *}
+  options=${line#* }
+  work=$build/runs/$name
+  rm -rf "$work"
+  mkdir -p "$work"
+  if [ ! -f "$case_file" ] && [ ! -f "$root/$case_file" ]; then
+    echo "FAIL $name (case file $case_file missing)"
+    return 1
+  fi
+  echo "=== $name: $case_file $options"
+  start=$(date +%s)
+  # Run from the checkout so that the check finds the model package
+  (cd "$root" && "$simulator" +case="$case_file" +cells="$work/$name.cells" $options $PLUSARGS) > "$work/$name.log" 2>&1
+  grep -E '^(PASS|FAIL|RATE|\[)|passed, .* failed$' "$work/$name.log" | sed 's/^/  /'
+  seconds=$(( $(date +%s) - start ))
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/$name.log" | tail -1)
+  if [ -n "$summary" ] && [ "$(echo "$summary" | cut -d' ' -f3)" = "0" ]; then
+    echo "PASS $name ($summary, ${seconds} s)"
+    return 0
+  fi
+  echo "FAIL $name (${summary:-no summary line}, ${seconds} s, see $work/$name.log)"
+  return 1
+}
+
+mode=$1
+shift
+passed=0
+failed=0
+if [ ! -x "$simulator" ]; then
+  echo "FAIL simulator $simulator not built"
+  echo "0 passed, $# failed"
+  exit 1
+fi
+for name in "$@"; do
+  case $name in
+    full_*)
+      mkdir -p "$build/cases"
+      [ -f "$build/cases/top_full_max.case" ] || (cd "$root" && python3 tb/top/make_cases.py --full --out "$build/cases") ;;
+  esac
+  if run_one "$name"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,1385 @@
+// Top-level testbench
+`timescale 1ps / 1ps
+module top_tb;
+
+  // Take run settings from plusargs
+  string case_path;
+  string cells_path;
+  string scenario = "normal";
+  string work_path = ".";
+  integer limit_us = 4000;
+  integer dead_card = -1;
+  integer slow_card = -1;
+  real    slow_rate = 0.174;
+  integer cut_port = 2;
+  integer cut_frame = 1;
+  integer reset_after_us = 40;
+  integer link_down_us = 20;
+  integer quiet_us = 40;
+  integer flush_age_us = -1;
+  integer reset_domain = -1;
+  reg     backdoor = 1'b0;
+  reg     measure = 1'b0;
+
+  integer passed = 0;
+  integer failed = 0;
+
+  task check(input condition, input string what);
+    begin
+      if (condition) begin
+        passed = passed + 1;
+        $display("PASS %0s", what);
+      end else begin
+        failed = failed + 1;
+        $display("FAIL %0s (at %0t ps)", what, $time);
+      end
+    end
+  endtask
+
+  function real now_us;
+    now_us = $realtime / 1.0e6;
+  endfunction
+
+  // Drive the board clock and reset
+  reg osc_25m = 1'b0;
+  reg board_reset_n = 1'b0;
+
+  always #20000 osc_25m = !osc_25m;
+
+  // Connect every pin
+  wire [5:0]  rgmii_rxc;
+  wire [5:0]  rgmii_rx_ctl;
+  wire [23:0] rgmii_rxd;
+  wire [5:0]  rgmii_txc;
+  wire [5:0]  rgmii_tx_ctl;
+  wire [23:0] rgmii_txd;
+  wire [15:0] fab_lane;
+  wire        fab_clk;
+  wire        crd_clk;
+  wire [1:0]  crd_lane;
+  wire        mdc;
+  wire        mdio;
+  wire        phy_reset_n;
+  wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire [1:0]  sdram_ba;
+  wire [12:0] sdram_a;
+  wire [1:0]  sdram_dqm;
+  wire [15:0] sdram_dq;
+  wire        usb_clk;
+  wire [7:0]  usb_data;
+  wire        usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+
+  pullup (mdio);
+
+  fic_top dut (
+    .osc_25m(osc_25m), .board_reset_n(board_reset_n),
+    .rgmii0_rxc(rgmii_rxc[0]), .rgmii0_rx_ctl(rgmii_rx_ctl[0]), .rgmii0_rxd(rgmii_rxd[3:0]),
+    .rgmii0_txc(rgmii_txc[0]), .rgmii0_tx_ctl(rgmii_tx_ctl[0]), .rgmii0_txd(rgmii_txd[3:0]),
+    .rgmii1_rxc(rgmii_rxc[1]), .rgmii1_rx_ctl(rgmii_rx_ctl[1]), .rgmii1_rxd(rgmii_rxd[7:4]),
+    .rgmii1_txc(rgmii_txc[1]), .rgmii1_tx_ctl(rgmii_tx_ctl[1]), .rgmii1_txd(rgmii_txd[7:4]),
+    .rgmii2_rxc(rgmii_rxc[2]), .rgmii2_rx_ctl(rgmii_rx_ctl[2]), .rgmii2_rxd(rgmii_rxd[11:8]),
+    .rgmii2_txc(rgmii_txc[2]), .rgmii2_tx_ctl(rgmii_tx_ctl[2]), .rgmii2_txd(rgmii_txd[11:8]),
+    .rgmii3_rxc(rgmii_rxc[3]), .rgmii3_rx_ctl(rgmii_rx_ctl[3]), .rgmii3_rxd(rgmii_rxd[15:12]),
+    .rgmii3_txc(rgmii_txc[3]), .rgmii3_tx_ctl(rgmii_tx_ctl[3]), .rgmii3_txd(rgmii_txd[15:12]),
+    .rgmii4_rxc(rgmii_rxc[4]), .rgmii4_rx_ctl(rgmii_rx_ctl[4]), .rgmii4_rxd(rgmii_rxd[19:16]),
+    .rgmii4_txc(rgmii_txc[4]), .rgmii4_tx_ctl(rgmii_tx_ctl[4]), .rgmii4_txd(rgmii_txd[19:16]),
+    .rgmii5_rxc(rgmii_rxc[5]), .rgmii5_rx_ctl(rgmii_rx_ctl[5]), .rgmii5_rxd(rgmii_rxd[23:20]),
+    .rgmii5_txc(rgmii_txc[5]), .rgmii5_tx_ctl(rgmii_tx_ctl[5]), .rgmii5_txd(rgmii_txd[23:20]),
+    .fab_lane(fab_lane), .fab_clk(fab_clk), .crd_clk(crd_clk), .crd_lane(crd_lane),
+    .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
+    .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+    .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
+    .usb_clk(usb_clk), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n));
+
+  // Place the USB FIFO chip and host
+  usb_fifo_host host (
+    .usb_clk(usb_clk), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n));
+
+  // Receive the lanes at the far end, with up to 2 UI of skew
+  localparam integer UNIT_INTERVAL = 1667;
+  reg  [15:0] lane_skewed = 16'd0;
+  wire [31:0] fabric_cells;
+  wire [575:0] fabric_cell_data;
+  wire [31:0] code_errors;
+  wire [31:0] framing_errors;
+  wire [31:0] realignments;
+  wire [31:0] largest_spread;
+  wire [31:0] idle_slots;
+  wire        fabric_locked;
+
+  // Each lane is late by whole bits (0 to 2) plus a fraction of 0, 400 or 1250 ps, so the
+  // largest skew is 2 UI. One process replays the lanes from the bits seen at each clock edge,
+  // because a delay process per lane costs more simulation time than the whole core.
+  integer lane_bits [0:15] = '{0, 2, 0, 1, 0, 1, 1, 0, 1, 0, 1, 2, 1, 0, 1, 0};
+  integer lane_step [0:15] = '{0, 0, 2, 1, 1, 2, 0, 2, 2, 1, 1, 0, 2, 0, 1, 2};
+  reg [15:0] lane_history [0:2] = '{16'd0, 16'd0, 16'd0};
+  integer    skew_lane;
+
+  task show_lanes(input integer step);
+    for (skew_lane = 0; skew_lane < 16; skew_lane = skew_lane + 1)
+      if (lane_step[skew_lane] == step)
+        lane_skewed[skew_lane] = lane_history[lane_bits[skew_lane]][skew_lane];
+  endtask
+
+  always @(fab_clk) begin
+    #(1);
+    lane_history[2] = lane_history[1];
+    lane_history[1] = lane_history[0];
+    lane_history[0] = fab_lane;
+    show_lanes(0);
+    #(399);
+    show_lanes(1);
+    #(850);
+    show_lanes(2);
+  end
+
+  fabric_rx_model #(.CELL_FILE("fabric_rx_all.cells"), .NAME("fabric_rx")) far_receiver (
+    .lane_in(lane_skewed), .clock_in(fab_clk), .locked(fabric_locked), .cells(fabric_cells),
+    .idle_slots(idle_slots), .code_errors(code_errors), .framing_errors(framing_errors),
+    .realignments(realignments), .largest_spread(largest_spread), .cell_data(fabric_cell_data));
+
+  // Send credit from the far end, which sees only the cells that are not lost on the way
+  reg [31:0]  kept_cells = 32'd0;
+  reg [575:0] kept_data = 576'd0;
+  integer     lose_cells = 0;
+  integer     lost_cells = 0;
+
+  far_end_credit #(.NAME("far_end")) far_end (
+    .cell_count(kept_cells), .cell_data(kept_data),
+    .lane_out(crd_lane), .clock_out(crd_clk));
+
+  // Hold the case contents
+  reg [63:0]    group_bitmap [0:1023];
+  reg [1:0]     group_class [0:1023];
+  integer       group_list [$];
+  longint       address_list [$];
+  integer       address_multicast [$];
+  integer       address_destination [$];
+  integer       class_of_pcp [0:7];
+  byte unsigned frame_bytes [$];
+  integer       frame_offset [$];
+  integer       frame_length [$];
+  integer       frame_port [$];
+  integer       frame_gap [$];
+  string        frame_kind [$];
+  integer       frame_line [$];
+  reg           frame_started [0:65535];
+  integer       expected_good [0:5];
+  integer       expected_bad [0:5];
+  integer       expected_runt [0:5];
+  integer       expected_oversize [0:5];
+  integer       expected_misses;
+
+  function integer hex_value(input byte unsigned character);
+    if (character >= "0" && character <= "9")
+      hex_value = character - "0";
+    else if (character >= "a" && character <= "f")
+      hex_value = character - "a" + 10;
+    else if (character >= "A" && character <= "F")
+      hex_value = character - "A" + 10;
+    else
+      hex_value = -1;
+  endfunction
+
+  function longint hex_number(input string text);
+    integer position;
+    hex_number = 0;
+    for (position = 0; position < text.len(); position = position + 1)
+      hex_number = (hex_number << 4) | hex_value(text.getc(position));
+  endfunction
+
+  // Split a line into words at spaces
+  string words [$];
+
+  task split_words(input string line);
+    integer position;
+    integer start;
+    byte    character;
+    begin
+      words.delete();
+      start = -1;
+      for (position = 0; position <= line.len(); position = position + 1) begin
+        character = (position < line.len()) ? line.getc(position) : 8'd32;
+        if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+          if (start >= 0)
+            words.push_back(line.substr(start, position - 1));
+          start = -1;
+        end else if (start < 0)
+          start = position;
+      end
+    end
+  endtask
+
+  // Read the case file
+  task read_case(output integer ok);
+    integer file;
+    integer line_number;
+    integer fields;
+    integer position;
+    integer group;
+    integer port;
+    integer gap;
+    integer value;
+    string  line;
+    string  tag;
+    string  first;
+    string  second;
+    string  third;
+    string  fourth;
+    begin
+      ok = 1;
+      expected_misses = 0;
+      for (port = 0; port < 6; port = port + 1) begin
+        expected_good[port] = 0;
+        expected_bad[port] = 0;
+        expected_runt[port] = 0;
+        expected_oversize[port] = 0;
+      end
+      for (value = 0; value < 8; value = value + 1)
+        class_of_pcp[value] = 0;
+      file = $fopen(case_path, "r");
+      if (file == 0) begin
+        $display("cannot open case %0s", case_path);
+        ok = 0;
+      end
+      line_number = 0;
+      while (ok && $fgets(line, file)) begin
+        line_number = line_number + 1;
+        split_words(line);
+        fields = words.size();
+        if (fields == 0 || words[0].getc(0) == "#")
+          continue;
+        tag = words[0];
+        first = (fields > 1) ? words[1] : "";
+        second = (fields > 2) ? words[2] : "";
+        third = (fields > 3) ? words[3] : "";
+        fourth = (fields > 4) ? words[4] : "";
+        if (tag == "G" && fields == 4) begin
+          group = first.atoi();
+          group_list.push_back(group);
+          group_class[group] = second.atoi();
+          group_bitmap[group] = hex_number(third);
+        end else if (tag == "A" && fields == 4) begin
+          address_list.push_back(hex_number(first));
+          address_multicast.push_back(second == "m");
+          address_destination.push_back(third.atoi());
+        end else if (tag == "M" && fields == 3) begin
+          class_of_pcp[first.atoi()] = second.atoi();
+        end else if ((tag == "F" && fields == 4) || (tag == "E" && fields == 5)) begin
+          port = first.atoi();
+          gap = second.atoi();
+          if (tag == "F") begin
+            frame_kind.push_back("good");
+            line = third;
+          end else begin
+            frame_kind.push_back(third);
+            line = fourth;
+          end
+          frame_port.push_back(port);
+          frame_gap.push_back(gap);
+          frame_offset.push_back(frame_bytes.size());
+          frame_length.push_back(line.len() / 2);
+          frame_line.push_back(line_number);
+          for (position = 0; position < line.len() / 2; position = position + 1)
+            frame_bytes.push_back(8'(hex_value(line.getc(2 * position)) * 16 +
+                                     hex_value(line.getc(2 * position + 1))));
+          if (tag == "F")
+            expected_good[port] = expected_good[port] + 1;
+          else if (third == "runt")
+            expected_runt[port] = expected_runt[port] + 1;
+          else if (third == "long")
+            expected_oversize[port] = expected_oversize[port] + 1;
+          else
+            expected_bad[port] = expected_bad[port] + 1;
+        end else begin
+          $display("case %0s:%0d: cannot parse", case_path, line_number);
+          ok = 0;
+        end
+      end
+      if (file != 0)
+        $fclose(file);
+    end
+  endtask
+
+  // Count frames whose address misses the table
+  task count_misses;
+    integer frame;
+    integer entry;
+    integer found;
+    longint address;
+    begin
+      expected_misses = 0;
+      for (frame = 0; frame < frame_port.size(); frame = frame + 1)
+        if (frame_kind[frame] == "good") begin
+          address = 0;
+          for (entry = 0; entry < 6; entry = entry + 1)
+            address = (address << 8) | frame_bytes[frame_offset[frame] + entry];
+          found = 0;
+          for (entry = 0; entry < address_list.size(); entry = entry + 1)
+            if (address_list[entry] == address)
+              found = 1;
+          if (!found)
+            expected_misses = expected_misses + 1;
+        end
+    end
+  endtask
+
+  // Reach registers over the USB FIFO, or through the backdoor while the bridge is missing
+  reg        backdoor_core_req = 1'b0;
+  reg        backdoor_local_select = 1'b0;
+  reg        backdoor_write = 1'b0;
+  reg [15:0] backdoor_addr = 16'd0;
+  reg [31:0] backdoor_wdata = 32'd0;
+  reg        backdoor_busy = 1'b0;
+  integer    register_faults = 0;
+
+  task backdoor_access(input write, input [15:0] address, input [31:0] wdata,
+                       output [31:0] rdata, output [7:0] status);
+    integer waited;
+    begin
+      while (backdoor_busy)
+        @(posedge dut.core_clk);
+      backdoor_busy = 1'b1;
+      rdata = 32'd0;
+      status = 8'd1;
+      backdoor_write = write;
+      backdoor_addr = address;
+      backdoor_wdata = wdata;
+      if (address[15:12] == 4'h0) begin
+        @(negedge usb_clk);
+        backdoor_local_select = 1'b1;
+        for (waited = 0; waited < 4096 && status == 8'd1; waited = waited + 1) begin
+          @(posedge usb_clk);
+          if (dut.resets.reg_ack) begin
+            rdata = dut.resets.reg_rdata;
+            status = dut.resets.reg_error ? (write ? 8'd2 : 8'd3) : 8'd0;
+          end
+        end
+        @(negedge usb_clk);
+        backdoor_local_select = 1'b0;
+      end else if (address[15:12] >= 4'h1 && address[15:12] <= 4'h4) begin
+        @(negedge dut.core_clk);
+        backdoor_core_req = 1'b1;
+        for (waited = 0; waited < 4096 && status == 8'd1; waited = waited + 1) begin
+          @(posedge dut.core_clk);
+          if (dut.core.reg_ack) begin
+            rdata = dut.core.reg_rdata;
+            status = dut.core.reg_error ? (write ? 8'd2 : 8'd3) : 8'd0;
+          end
+        end
+        @(negedge dut.core_clk);
+        backdoor_core_req = 1'b0;
+      end else
+        status = 8'd3;
+      backdoor_busy = 1'b0;
+    end
+  endtask
+
+  task reg_write(input [15:0] address, input [31:0] data, output [7:0] status);
+    reg [31:0] unused;
+    begin
+      if (backdoor)
+        backdoor_access(1'b1, address, data, unused, status);
+      else
+        host.reg_write(address, data, status);
+    end
+  endtask
+
+  task reg_read(input [15:0] address, output [31:0] data, output [7:0] status);
+    begin
+      if (backdoor)
+        backdoor_access(1'b0, address, 32'd0, data, status);
+      else
+        host.reg_read(address, data, status);
+    end
+  endtask
+
+  // Write a register that must be taken
+  task write_register(input [15:0] address, input [31:0] data);
+    reg [7:0] status;
+    begin
+      reg_write(address, data, status);
+      if (status != 8'd0) begin
+        register_faults = register_faults + 1;
+        $display("register write %h = %h answered status %0d at %0t", address, data, status, $time);
+      end
+    end
+  endtask
+
+  // Read a register that must answer
+  task read_value(input [15:0] address, output [31:0] data);
+    reg [7:0] status;
+    begin
+      reg_read(address, data, status);
+      if (status != 8'd0) begin
+        register_faults = register_faults + 1;
+        $display("register read %h answered status %0d at %0t", address, status, $time);
+      end
+    end
+  endtask
+
+  // Program the lookup tables from the case
+  reg [1:0] way_used [0:511];
+
+  function [8:0] address_hash(input [47:0] address);
+    address_hash = address[8:0] ^ address[17:9] ^ address[26:18] ^ address[35:27] ^
+                   address[44:36] ^ {6'd0, address[47:45]};
+  endfunction
+
+  task program_tables;
+    integer entry;
+    integer group;
+    integer way;
+    integer map;
+    reg [47:0] address;
+    reg [8:0]  set;
+    reg [31:0] data;
+    begin
+      for (entry = 0; entry < 512; entry = entry + 1)
+        way_used[entry] = 2'b00;
+
+      // Write the class map
+      map = 0;
+      for (entry = 0; entry < 8; entry = entry + 1)
+        map = map | (class_of_pcp[entry] << (2 * entry));
+      write_register(16'h2020, map);
+
+      // Write the groups
+      for (entry = 0; entry < group_list.size(); entry = entry + 1) begin
+        group = group_list[entry];
+        write_register(16'h2010, group_bitmap[group][31:0]);
+        write_register(16'h2011, group_bitmap[group][63:32]);
+        write_register(16'h2012, group_class[group]);
+        write_register(16'h2013, group);
+        far_end.set_group(group, group_bitmap[group]);
+      end
+
+      // Write each address in a free way of its set
+      for (entry = 0; entry < address_list.size(); entry = entry + 1) begin
+        address = address_list[entry];
+        set = address_hash(address);
+        way = way_used[set][0] ? 1 : 0;
+        if (way_used[set] == 2'b11) begin
+          register_faults = register_faults + 1;
+          $display("address %h finds set %0d full", address, set);
+        end
+        way_used[set][way] = 1'b1;
+        write_register(16'h2000, address[47:32]);
+        write_register(16'h2001, address[31:0]);
+        write_register(16'h2002, 32'h8000_0000 | (address_multicast[entry] << 16) | address_destination[entry]);
+        write_register(16'h2003, way);
+      end
+
+      // Read back the first address and group
+      if (address_list.size() > 0) begin
+        address = address_list[0];
+        write_register(16'h2000, address[47:32]);
+        write_register(16'h2001, address[31:0]);
+        write_register(16'h2003, 32'h10);
+        read_value(16'h2002, data);
+        check(data == (32'h8000_0000 | (address_multicast[0] << 16) | address_destination[0]),
+              "address entry reads back from the table");
+      end
+      if (group_list.size() > 0) begin
+        write_register(16'h2013, 32'h1_0000 | group_list[0]);
+        read_value(16'h2010, data);
+        check(data == group_bitmap[group_list[0]][31:0], "group bitmap reads back from the table");
+      end
+    end
+  endtask
+
+  // Wait for the sweep of every core unit, read from their status registers
+  task wait_core_ready(input integer limit, output integer ready);
+    reg [31:0] lookup_status;
+    reg [31:0] segmenter_status;
+    reg [31:0] scheduler_status;
+    integer    tries;
+    begin
+      ready = 0;
+      for (tries = 0; tries < limit && !ready; tries = tries + 1) begin
+        read_value(16'h2037, lookup_status);
+        read_value(16'h3000, segmenter_status);
+        read_value(16'h4004, scheduler_status);
+        ready = lookup_status[0] && segmenter_status[0] && scheduler_status[0];
+        if (!ready)
+          #(2000000);
+      end
+    end
+  endtask
+
+  // Wait for every receive clock monitor to report its clock good, then clear the flags
+  task wait_clocks_good;
+    reg [31:0] clocks;
+    integer    tries;
+    integer    port_number;
+    begin
+      for (tries = 0; tries < 100; tries = tries + 1) begin
+        read_value(16'h0004, clocks);
+        if (clocks[5:0] == 6'd0)
+          break;
+        #(5000000);
+      end
+      check(clocks[5:0] == 6'd0, $sformatf("every receive clock reported good at %0.1f us (CLOCKS %h)",
+                                           now_us(), clocks));
+      for (port_number = 0; port_number < 6; port_number = port_number + 1)
+        port_clock_good[port_number] = (clocks[port_number] == 1'b0);
+      write_register(16'h0004, 32'h3f00);
+    end
+  endtask
+
+  // Wait for the scheduler's run state
+  task wait_run_state(input integer limit, output integer running);
+    reg [31:0] status;
+    integer    tries;
+    begin
+      running = 0;
+      for (tries = 0; tries < limit && !running; tries = tries + 1) begin
+        read_value(16'h4004, status);
+        running = (status[10:8] == 3'd4);
+        if (!running)
+          #(2000000);
+      end
+    end
+  endtask
+
+  // Capture cells, split at the first SYNC after a core reset
+  integer cells_file = 0;
+  integer captured = 0;
+  integer data_cells_seen = 0;
+  time    first_data_time = 0;
+  time    last_data_time = 0;
+  time    last_cell_time = 0;
+  reg     split_pending = 1'b0;
+  string  phase_cells [1:2];
+
+  always @(fabric_cells) if (fabric_cells != 0) begin
+    if (split_pending && fabric_cell_data[575:574] == 2'd2 && fabric_cell_data[569:566] == 4'd0) begin
+      split_pending = 1'b0;
+      $fclose(cells_file);
+      cells_file = $fopen(phase_cells[2], "w");
+      $display("[%0.1f us] SYNC after the core reset, capture continues in %0s", now_us(), phase_cells[2]);
+    end
+    if (lose_cells > 0 && fabric_cell_data[575:574] != 2'd2) begin
+      lose_cells = lose_cells - 1;
+      lost_cells = lost_cells + 1;
+    end else begin
+      if (cells_file != 0)
+        $fwrite(cells_file, "%h\n", fabric_cell_data);
+      kept_data = fabric_cell_data;
+      kept_cells = kept_cells + 1;
+    end
+    captured = captured + 1;
+    last_cell_time = $time;
+    if (fabric_cell_data[575:574] != 2'd2) begin
+      data_cells_seen = data_cells_seen + 1;
+      if (first_data_time == 0)
+        first_data_time = $time;
+      last_data_time = $time;
+    end
+  end
+
+  // Run the RGMII sources with drifting clocks
+  reg     traffic_go = 1'b0;
+  reg     traffic_stop = 1'b0;
+  reg     traffic_again = 1'b0;
+  reg     port_hold [0:5] = '{6{1'b0}};
+  reg     port_idle [0:5] = '{6{1'b0}};
+  reg     port_done [0:5];
+  integer frames_sent [0:5];
+  integer cut_global = -1;
+  reg     rx_clock_stopped = 1'b0;
+  reg     port_clock_good [0:5] = '{6{1'b0}};
+  time    first_request_after_reset = 0;
+  time    reset_release = 0;
+  integer core_resets_seen = 0;
+  reg     reset_watch = 1'b0;
+  real    port_ppm [0:5];
+
+  genvar port;
+  generate
+    for (port = 0; port < 6; port = port + 1) begin : ethernet
+      rgmii_source source (
+        .rgmii_rxc(rgmii_rxc[port]), .rgmii_rx_ctl(rgmii_rx_ctl[port]),
+        .rgmii_rxd(rgmii_rxd[4*port +: 4]));
+
+      // Offset each port within 100 ppm and let it wander back and forth
+      initial begin : drift
+        real direction;
+        port_ppm[port] = -90.0 + 36.0 * port;
+        direction = (port % 2) ? -1.0 : 1.0;
+        source.gap = 0;
+        source.preamble = 8;
+        forever begin
+          source.period = 8.0 * (1.0 + port_ppm[port] * 1.0e-6);
+          #(1000000);
+          port_ppm[port] = port_ppm[port] + 0.5 * direction;
+          if (port_ppm[port] >= 99.0 || port_ppm[port] <= -99.0)
+            direction = -direction;
+        end
+      end
+
+      // Send this port's frames in file order
+      initial begin : sender
+        integer frame;
+        integer position;
+        integer symbols;
+        integer error_at;
+        integer start_index;
+        integer count;
+        port_done[port] = 1'b0;
+        frames_sent[port] = 0;
+        wait (traffic_go);
+        count = 0;
+        for (frame = 0; frame < frame_port.size() && !traffic_stop; frame = frame + 1)
+          if (frame_port[frame] == port) begin
+            // Queue at most about one maximum frame ahead of the wire
+            wait (source.tail - source.head < 2100);
+
+            // Pause between frames while the port's receive domain is reset
+            if (port_hold[port]) begin
+              source.drain;
+              port_idle[port] = 1'b1;
+              wait (!port_hold[port]);
+              port_idle[port] = 1'b0;
+            end
+            symbols = (frame_gap[frame] + 7) / 8;
+            for (position = 0; position < symbols; position = position + 1)
+              source.push(1'b0, 1'b0, 8'h00);
+            for (position = 0; position < frame_length[frame]; position = position + 1)
+              source.buffer[position] = frame_bytes[frame_offset[frame] + position];
+            error_at = (frame_kind[frame] == "rxer") ? frame_length[frame] / 2 : -1;
+            start_index = source.tail;
+            frame_started[frame] = 1'b1;
+            source.send_frame(frame_length[frame], error_at);
+            frames_sent[port] = frames_sent[port] + 1;
+
+            // Stop the receive clock in the middle of the chosen frame
+            if (scenario == "lost_rx_clock" && port == cut_port && count == cut_frame) begin
+              cut_global = frame;
+              wait (source.head >= start_index + 8 + frame_length[frame] / 2);
+              source.clock_on = 1'b0;
+              rx_clock_stopped = 1'b1;
+              $display("[%0.1f us] port %0d receive clock stopped in frame %0d", now_us(), port, frame);
+              #(5000000);
+              source.tail = source.head;
+              source.clock_on = 1'b1;
+              rx_clock_stopped = 1'b0;
+              $display("[%0.1f us] port %0d receive clock running again", now_us(), port);
+              wait (port_clock_good[port]);
+            end
+            count = count + 1;
+          end
+        source.drain;
+        port_done[port] = 1'b1;
+      end
+    end
+  endgenerate
+
+
+  // Report progress
+  initial begin
+    #(1000);
+    forever begin
+      #(50000000);
+      $display("[%0.1f us] frames sent %0d %0d %0d %0d %0d %0d, cells %0d (data %0d), far end holds %0d",
+               now_us(), frames_sent[0], frames_sent[1], frames_sent[2], frames_sent[3],
+               frames_sent[4], frames_sent[5], captured, data_cells_seen, far_end.total_held(0));
+    end
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #(1000);
+    #(longint'(limit_us) * 1000000);
+    $display("FAIL time limit of %0d us reached", limit_us);
+    failed = failed + 1;
+    finish_run(0);
+  end
+
+  // Copy the case with changes for the check
+  task write_check_case(input string path, input integer mode);
+    integer source_file;
+    integer target_file;
+    integer line_number;
+    integer frame;
+    string  line;
+    string  tag;
+    string  first;
+    string  second;
+    string  third;
+    integer fields;
+    begin
+      source_file = $fopen(case_path, "r");
+      target_file = $fopen(path, "w");
+      line_number = 0;
+      frame = 0;
+      while ($fgets(line, source_file)) begin
+        line_number = line_number + 1;
+        if (frame < frame_line.size() && frame_line[frame] == line_number) begin
+          split_words(line);
+          if (mode == 1 && frame == cut_global)
+            $fwrite(target_file, "E %0s %0s rxer %0s\n", words[1], words[2], words[3]);
+          else if (mode == 2 && !frame_started[frame])
+            ;
+          else
+            $fwrite(target_file, "%0s", line);
+          frame = frame + 1;
+        end else
+          $fwrite(target_file, "%0s", line);
+      end
+      $fclose(source_file);
+      $fclose(target_file);
+    end
+  endtask
+
+  // Run the reference check on a cell file
+  task run_check(input string check_case, input string cells, input string options);
+    string  command;
+    integer result;
+    begin
+      if (options.len() == 0)
+        command = $sformatf("python3 -m model.check --case %0s --cells %0s", check_case, cells);
+      else
+        command = $sformatf("python3 tb/top/check_top.py --case %0s --cells %0s %0s", check_case,
+                            cells, options);
+      $display("[%0.1f us] running %0s", now_us(), command);
+      $fflush();
+      result = $system(command);
+      check(result == 0, $sformatf("reference check of %0s", cells));
+    end
+  endtask
+
+  // Read the unit counters and compare them with the case
+  task check_counters(input integer isolated_port);
+    reg [31:0] value;
+    reg [31:0] good;
+    integer    port_number;
+    integer    full_drops;
+    begin
+      full_drops = 0;
+      for (port_number = 0; port_number < 6; port_number = port_number + 1) begin
+        read_value(16'h1000 + 16'h100 * port_number, good);
+        read_value(16'h1004 + 16'h100 * port_number, value);
+        full_drops = full_drops + value;
+        if (value != 0)
+          $display("  port %0d dropped %0d frames for want of buffer", port_number, value);
+        if (port_number == isolated_port) begin
+          check(good == expected_good[port_number] - 1,
+                $sformatf("port %0d committed %0d of %0d good frames, the cut one dropped",
+                          port_number, good, expected_good[port_number]));
+          read_value(16'h1005 + 16'h100 * port_number, value);
+          check(value == 1, $sformatf("port %0d counted %0d isolated frames", port_number, value));
+        end else
+          check(good == expected_good[port_number],
+                $sformatf("port %0d committed %0d of %0d good frames", port_number, good,
+                          expected_good[port_number]));
+        read_value(16'h1001 + 16'h100 * port_number, value);
+        check(value == expected_bad[port_number],
+              $sformatf("port %0d FRAMES_BAD %0d, expected %0d", port_number, value,
+                        expected_bad[port_number]));
+        read_value(16'h1002 + 16'h100 * port_number, value);
+        check(value == expected_runt[port_number],
+              $sformatf("port %0d FRAMES_RUNT %0d, expected %0d", port_number, value,
+                        expected_runt[port_number]));
+        read_value(16'h1003 + 16'h100 * port_number, value);
+        check(value == expected_oversize[port_number],
+              $sformatf("port %0d FRAMES_OVERSIZE %0d, expected %0d", port_number, value,
+                        expected_oversize[port_number]));
+      end
+      check(full_drops == 0, "no frame dropped for want of buffer at any port");
+      read_value(16'h300A, value);
+      check(value == expected_misses, $sformatf("DROP_LOOKUP %0d, expected %0d misses", value,
+                                                expected_misses));
+    end
+  endtask
+
+  // Show the scheduler figures
+  task show_scheduler;
+    reg [31:0] value;
+    reg [31:0] usage;
+    reg [31:0] limit_0;
+    reg [31:0] sent_0;
+    reg [31:0] limit_1;
+    reg [31:0] sent_1;
+    integer    entry;
+    integer    usage_faults;
+    integer    credit_faults;
+    begin
+      usage_faults = 0;
+      credit_faults = 0;
+      read_value(16'h4004, value);
+      $display("  scheduler state %0d, link %0d, epoch %0d, far-end epoch %0d", value[10:8], value[12],
+               value[23:16], value[31:24]);
+      read_value(16'h4011, value);
+      $display("  CELLS_OUT %0d", value);
+      read_value(16'h4012, value);
+      $display("  CELLS_DISCARDED %0d", value);
+      read_value(16'h4013, value);
+      $display("  PACKETS_DROPPED %0d", value);
+      read_value(16'h4017, value);
+      $display("  RESYNCS %0d", value);
+      read_value(16'h4018, value);
+      $display("  CARDS_WENT_DOWN %0d", value);
+      read_value(16'h300C, value);
+      $display("  FLUSH_CELLS %0d", value);
+      read_value(16'h300B, value);
+      $display("  DROP_ADMIT %0d", value);
+      read_value(16'h400A, value);
+      $display("  MCAST_USAGE %0d", value);
+
+      // Stop the far end draining so every limit it sends is final, then show credit and usage
+      far_end.drain_on = 1'b0;
+      #(20000000);
+      for (entry = 0; entry < 64; entry = entry + 1)
+        if (card_named(entry)) begin
+          write_register(16'h4003, entry);
+          read_value(16'h4009, usage);
+          read_value(16'h4007, limit_0);
+          read_value(16'h4008, sent_0);
+          write_register(16'h4003, 32'h100 | entry);
+          read_value(16'h4007, limit_1);
+          read_value(16'h4008, sent_1);
+          $display("  card %0d: usage %0d, class 0 limit %0d sent %0d, class 1 limit %0d sent %0d",
+                   entry, usage, limit_0[15:0], sent_0[15:0], limit_1[15:0], sent_1[15:0]);
+          if (usage != 0)
+            usage_faults = usage_faults + 1;
+          if (entry != dead_card) begin
+            if (limit_0[15:0] - sent_0[15:0] != 16'(far_end.share - far_end.held(2 * entry) - far_end.held_back[2 * entry]))
+              credit_faults = credit_faults + 1;
+            if (limit_1[15:0] - sent_1[15:0] != 16'(far_end.share - far_end.held(2 * entry + 1) - far_end.held_back[2 * entry + 1]))
+              credit_faults = credit_faults + 1;
+          end
+        end
+      check(credit_faults == 0, $sformatf("limit minus sent equals the far end's free space on every counter (%0d off)",
+                                          credit_faults));
+      check(usage_faults == 0 && value == 0,
+            $sformatf("every card usage and MCAST_USAGE back to zero (%0d cards off, multicast %0d)",
+                      usage_faults, value));
+    end
+  endtask
+
+  function integer card_named(input integer card);
+    integer entry;
+    integer group;
+    card_named = 0;
+    for (entry = 0; entry < address_list.size(); entry = entry + 1)
+      if (!address_multicast[entry] && address_destination[entry] == card)
+        card_named = 1;
+    for (entry = 0; entry < group_list.size(); entry = entry + 1)
+      if (group_bitmap[group_list[entry]][card])
+        card_named = 1;
+  endfunction
+
+  // Close the capture and end the run
+  task finish_run(input integer run_checks);
+    begin
+      if (cells_file != 0) begin
+        $fclose(cells_file);
+        cells_file = 0;
+      end
+      $display("far end: %0d cells (%0d data), %0d SYNC (%0d restart), %0d CARD_DOWN, %0d messages",
+               captured, data_cells_seen, far_end.syncs, far_end.restarts, far_end.card_downs,
+               far_end.messages);
+      $display("fabric receiver: %0d code errors, %0d framing errors, %0d realignments, spread %0d UI",
+               code_errors, framing_errors, realignments, largest_spread);
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+      wait (1'b0);
+    end
+  endtask
+
+  // Run the case
+  integer    ok;
+  integer    ready;
+  integer    running;
+  integer    port_number;
+  reg [31:0] value;
+  reg [7:0]  status;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_path)) case_path = "tests/cases/short_mix.case";
+    if (!$value$plusargs("cells=%s", cells_path)) cells_path = "top.cells";
+    void'($value$plusargs("scenario=%s", scenario));
+    void'($value$plusargs("limit_us=%d", limit_us));
+    void'($value$plusargs("dead_card=%d", dead_card));
+    void'($value$plusargs("slow_card=%d", slow_card));
+    void'($value$plusargs("slow_rate=%f", slow_rate));
+    void'($value$plusargs("cut_port=%d", cut_port));
+    void'($value$plusargs("cut_frame=%d", cut_frame));
+    void'($value$plusargs("reset_after_us=%d", reset_after_us));
+    void'($value$plusargs("quiet_us=%d", quiet_us));
+    void'($value$plusargs("flush_age_us=%d", flush_age_us));
+    void'($value$plusargs("reset_domain=%d", reset_domain));
+    backdoor = $test$plusargs("backdoor");
+    measure = $test$plusargs("measure");
+    $display("top_tb: case %0s, scenario %0s, cells %0s", case_path, scenario, cells_path);
+
+    // Read the case file
+    read_case(ok);
+    if (!ok) begin
+      check(0, "case file read");
+      finish_run(0);
+    end
+    count_misses;
+    $display("case: %0d groups, %0d addresses, %0d frames, %0d misses", group_list.size(),
+             address_list.size(), frame_port.size(), expected_misses);
+
+    // Set the far-end drain rates
+    if (dead_card >= 0) begin
+      far_end.drain_rate[dead_card] = 0.0;
+      $display("far end: card %0d is dead", dead_card);
+    end
+    if (slow_card >= 0) begin
+      far_end.drain_rate[slow_card] = slow_rate;
+      $display("far end: card %0d drains %0.3f cells/us", slow_card, slow_rate);
+    end
+
+    // Hold back every credit message in the start-up case until traffic waits
+    if (scenario == "startup")
+      far_end.link_on = 1'b0;
+
+    // Force the register bus in backdoor runs
+    if (backdoor) begin
+      force dut.core.reg_req = backdoor_core_req;
+      force dut.core.reg_write = backdoor_write;
+      force dut.core.reg_addr = backdoor_addr;
+      force dut.core.reg_wdata = backdoor_wdata;
+      force dut.resets.reg_select = backdoor_local_select;
+      force dut.resets.reg_write = backdoor_write;
+      force dut.resets.reg_addr = backdoor_addr[11:0];
+      force dut.resets.reg_wdata = backdoor_wdata;
+    end
+    // Open the capture and release the board reset
+    cells_file = $fopen(cells_path, "w");
+    phase_cells[1] = cells_path;
+    phase_cells[2] = {cells_path, ".after_reset"};
+    #(1000000);
+    board_reset_n = 1'b1;
+    $display("[%0.1f us] board reset released", now_us());
+
+    // Read the identity, then wait for the PLL locks
+    #(2000000);
+    reg_read(16'h0000, value, status);
+    check(status == 0 && value == 32'h4649_4353,
+          $sformatf("IDENTITY read over %0s (%h, status %0d)", backdoor ? "the backdoor" : "the USB FIFO",
+                    value, status));
+    if (status != 0) begin
+      $display("the register bus cannot be reached from the pins, stopping");
+      finish_run(0);
+    end
+    check(!backdoor, "register bus reached from the USB FIFO pins");
+    for (ok = 0; ok < 50; ok = ok + 1) begin
+      read_value(16'h0003, value);
+      if (value[2:0] == 3'b111)
+        break;
+      #(2000000);
+    end
+    check(value[2:0] == 3'b111, $sformatf("every PLL locked (PLL %h)", value));
+
+    // Wait for the core sweep
+    wait_core_ready(100, ready);
+    check(ready, "core_ready read from the lookup, segmenter and scheduler status");
+    $display("[%0.1f us] core ready", now_us());
+    if (!ready)
+      finish_run(0);
+
+    program_tables;
+    check(register_faults == 0, "tables programmed with every write taken");
+    $display("[%0.1f us] tables programmed", now_us());
+
+    wait_clocks_good;
+
+    // Wait for credits, except in the start-up case, where the far end is still silent
+    if (scenario != "startup") begin
+      wait_run_state(200, running);
+      check(running, "scheduler reached the run state with the far end's limits");
+      $display("[%0.1f us] credits running", now_us());
+    end
+
+    // Set the flush age for the traffic when a run asks, 0 turning flushes off
+    if (flush_age_us >= 0)
+      write_register(16'h3001, flush_age_us);
+
+    // Lower the share the far end checks against, to see the overrun check fire
+    if ($test$plusargs("plant_overrun"))
+      far_end.share = 16;
+
+    // Start the traffic
+    traffic_go = 1'b1;
+    $display("[%0.1f us] traffic started", now_us());
+    wait (scenario_done);
+    for (port_number = 0; port_number < 6; port_number = port_number + 1)
+      wait (port_done[port_number]);
+    $display("[%0.1f us] every port has sent its frames", now_us());
+
+    // Drain with short flushes so the residue leaves
+    write_register(16'h3001, 5);
+    write_register(16'h3003, 16);
+    wait_quiet;
+    $display("[%0.1f us] no cell for %0d us, reading counters", now_us(), quiet_us);
+    if (cells_file != 0) begin
+      $fclose(cells_file);
+      cells_file = 0;
+    end
+    show_scheduler;
+    check_counters(scenario == "lost_rx_clock" ? cut_port : -1);
+    read_value(16'h400B, value);
+    check(value == 0, $sformatf("scheduler buffer empty at the end (BUFFER_LEVEL %0d)", value));
+    check(far_end.overruns == 0, $sformatf("far end saw %0d credit overruns (largest %0d of %0d)",
+                                           far_end.overruns, far_end.largest_held, far_end.share));
+    check(far_end.early_cells == 0, "no data cell before the SYNC of an epoch");
+    if (reset_domain == 8)
+      $display("  fabric lanes after the fab_tx reset: %0d code, %0d framing errors, %0d realignments",
+               code_errors, framing_errors, realignments);
+    else
+      check(code_errors == 0 && framing_errors == 0,
+            $sformatf("fabric lanes clean (%0d code, %0d framing errors)", code_errors, framing_errors));
+    check(largest_spread <= 3, $sformatf("lane skew seen at the far end %0d UI", largest_spread));
+    check(host.protocol_errors == 0 && host.bus_faults == 0, "USB FIFO framing and bus clean");
+    check(register_faults == 0, $sformatf("%0d register accesses refused or timed out", register_faults));
+    scenario_checks;
+    finish_run(1);
+  end
+
+  // Wait until no cell has arrived for a while and the buffer is empty
+  task wait_quiet;
+    reg [31:0] level;
+    begin
+      forever begin
+        #(5000000);
+        if ($time - last_cell_time > longint'(quiet_us) * 1000000) begin
+          read_value(16'h400B, level);
+          if (level == 0)
+            break;
+        end
+      end
+    end
+  endtask
+
+  // Measure delivered rates in a window of steady traffic, from 30 us after the start until
+  // the first port runs out of frames
+  integer window_cells [0:1];
+  time    window_time [0:1];
+  reg [31:0] window_good [0:1][0:5];
+
+  task snapshot(input integer which);
+    integer port_number;
+    begin
+      window_time[which] = $time;
+      window_cells[which] = data_cells_seen;
+      for (port_number = 0; port_number < 6; port_number = port_number + 1)
+        read_value(16'h1000 + 16'h100 * port_number, window_good[which][port_number]);
+    end
+  endtask
+
+  // Count wire bytes of a port's first good frames, preamble and gap included
+  function longint committed_bytes(input integer port_number, input integer count);
+    integer frame;
+    integer seen;
+    committed_bytes = 0;
+    seen = 0;
+    for (frame = 0; frame < frame_port.size() && seen < count; frame = frame + 1)
+      if (frame_port[frame] == port_number && frame_kind[frame] == "good") begin
+        committed_bytes = committed_bytes + frame_length[frame] + 8 + (frame_gap[frame] + 7) / 8;
+        seen = seen + 1;
+      end
+  endfunction
+
+  initial begin : measurement
+    real    seconds;
+    real    rate;
+    real    total;
+    integer port_number;
+    wait (traffic_go);
+    if (measure) begin
+      #(30000000);
+      snapshot(0);
+      wait (port_done[0] || port_done[1] || port_done[2] || port_done[3] || port_done[4] ||
+            port_done[5]);
+      snapshot(1);
+      seconds = (window_time[1] - window_time[0]) * 1.0e-12;
+      total = 0.0;
+      for (port_number = 0; port_number < 6; port_number = port_number + 1) begin
+        rate = (committed_bytes(port_number, window_good[1][port_number]) -
+                committed_bytes(port_number, window_good[0][port_number])) * 8.0 / seconds / 1.0e9;
+        total = total + rate;
+        $display("RATE port %0d: %0d frames committed in %0.1f us, %0.3f Gb/s with preamble and gap",
+                 port_number, window_good[1][port_number] - window_good[0][port_number],
+                 seconds * 1.0e6, rate);
+      end
+      $display("RATE fabric: %0d data cells in %0.1f us, %0.3f M cells/s (%0.3f Gb/s of cells), ports %0.3f Gb/s",
+               window_cells[1] - window_cells[0], seconds * 1.0e6,
+               (window_cells[1] - window_cells[0]) / seconds / 1.0e6,
+               (window_cells[1] - window_cells[0]) * 576.0 / seconds / 1.0e9, total);
+    end
+  end
+
+  // Run the events of the special cases beside the traffic
+  reg scenario_done = 1'b0;
+
+  initial begin
+    wait (traffic_go);
+    scenario_events;
+    scenario_done = 1'b1;
+  end
+
+  reg [31:0] resyncs_at_start;
+  integer    cells_in_outage;
+
+  task scenario_events;
+    integer count_before;
+    reg [31:0] data;
+    reg [7:0]  answer;
+    begin
+      if (scenario == "startup") begin
+        #(20000000);
+        read_value(16'h4004, value);
+        check(value[10:8] == 3'd1, $sformatf("scheduler still learning 20 us into traffic (state %0d)",
+                                             value[10:8]));
+        check(data_cells_seen == 0, "no data cell before the far end's first message");
+        far_end.link_on = 1'b1;
+        $display("[%0.1f us] far end starts sending its initial limits", now_us());
+      end else if (dead_card >= 0) begin
+        // Sample the dead card's usage while its cells wait, before it goes down
+        #(60000000);
+        write_register(16'h4003, dead_card);
+        read_value(16'h4009, value);
+        read_value(16'h4000, data);
+        check(value <= data, $sformatf("dead card %0d holds %0d cells, within its cap of %0d", dead_card,
+                                       value, data));
+        read_value(16'h4018, data);
+        check(data == 0, "dead card not yet down 60 us into traffic");
+      end else if (scenario == "lost_rx_clock") begin
+        wait (cut_global >= 0);
+        wait (rx_clock_stopped);
+        #(3000000);
+        read_value(16'h0004, value);
+        check(value[cut_port] && value[8 + cut_port],
+              $sformatf("CLOCKS shows port %0d lost (CLOCKS %h)", cut_port, value));
+        port_clock_good[cut_port] = 1'b0;
+        wait (!rx_clock_stopped);
+        for (ok = 0; ok < 100; ok = ok + 1) begin
+          #(5000000);
+          read_value(16'h0004, value);
+          if (!value[cut_port])
+            break;
+        end
+        check(!value[cut_port], $sformatf("port %0d clock good again after %0.1f us", cut_port, now_us()));
+        port_clock_good[cut_port] = 1'b1;
+      end else if (scenario == "domain_reset") begin
+        #(longint'(reset_after_us) * 1000000);
+        if (reset_domain < 6) begin
+          port_hold[reset_domain] = 1'b1;
+          wait (port_idle[reset_domain] || port_done[reset_domain]);
+        end
+        read_value(16'h4017, resyncs_at_start);
+        reg_write(16'h0002, 32'd1 << reset_domain, answer);
+        check(answer == 0, $sformatf("reset of domain %0d written from the host in mid-traffic", reset_domain));
+        reg_read(16'h0002, data, answer);
+        check(answer == 0 && data[reset_domain], $sformatf("RESET shows domain %0d in reset (%h)",
+                                                           reset_domain, data));
+
+        // The far end loses the cells on the lanes when the fabric side restarts
+        if (reset_domain == 8)
+          far_end.new_epoch();
+        for (ok = 0; ok < 50 && data[reset_domain]; ok = ok + 1)
+          reg_read(16'h0002, data, answer);
+        check(!data[reset_domain], $sformatf("domain %0d out of reset at %0.1f us", reset_domain, now_us()));
+        if (reset_domain < 6)
+          port_hold[reset_domain] = 1'b0;
+
+        // Measure the skew again once the lanes have settled after a fab_tx reset
+        if (reset_domain == 8) begin
+          #(20000000);
+          $display("  lane spread %0d UI while the lanes restarted, measured again from %0.1f us",
+                   largest_spread, now_us());
+          far_receiver.largest_spread = 0;
+        end
+      end else if (scenario == "epoch_change") begin
+        read_value(16'h4017, resyncs_at_start);
+        repeat (2) begin
+          #(longint'(reset_after_us) * 1000000);
+          count_before = far_end.syncs;
+          lose_cells = 5;
+          wait (lose_cells == 0);
+          far_end.new_epoch();
+          $display("[%0.1f us] far end lost 5 cells and starts epoch %0d", now_us(), far_end.epoch);
+          wait (far_end.syncs > count_before);
+          $display("[%0.1f us] SYNC received for epoch %0d", now_us(), far_end.epoch);
+        end
+      end else if (scenario == "lost_credit_link") begin
+        read_value(16'h4017, resyncs_at_start);
+        #(longint'(reset_after_us) * 1000000);
+        far_end.link_on = 1'b0;
+        far_end.transmitter.stop_clock();
+        $display("[%0.1f us] credit link clock stopped", now_us());
+        #(3000000);
+        count_before = data_cells_seen;
+        #(longint'(link_down_us) * 1000000 - 3000000);
+        cells_in_outage = data_cells_seen - count_before;
+        check(cells_in_outage == 0, $sformatf("%0d data cells sent while the credit link was down",
+                                              cells_in_outage));
+        read_value(16'h4004, value);
+        check(value[12] == 1'b0, "scheduler shows the credit link down");
+        read_value(16'h400B, value);
+        $display("  %0d cells wait in the scheduler buffer during the outage", value);
+        check(value > 0, "cells were waiting while the link was down");
+        far_end.transmitter.start_clock();
+        far_end.link_on = 1'b1;
+        $display("[%0.1f us] credit link clock running again", now_us());
+        count_before = data_cells_seen;
+        #(30000000);
+        check(data_cells_seen > count_before, "data cells flow again after the credit link returns");
+        read_value(16'h0003, value);
+        check(value[10], $sformatf("PLL shows the lower left lock lost (PLL %h)", value));
+      end else if (scenario == "core_reset") begin
+        #(longint'(reset_after_us) * 1000000);
+        split_pending = 1'b1;
+        reg_write(16'h0002, 32'h80, answer);
+        check(answer == 0, "core reset written from the host in mid-traffic");
+
+        // Queue an access at once, so it reaches the bus when the reset ends
+        reg_read(16'h3001, data, answer);
+        check(answer == 0 && data == 100,
+              $sformatf("first access after the core reset answered with the reset value (%0d, status %0d)",
+                        data, answer));
+        $display("  access reached the core bus %0.1f ns after the core reset ended",
+                 (first_request_after_reset - reset_release) / 1000.0);
+        check(first_request_after_reset > reset_release &&
+              first_request_after_reset - reset_release <= 80000,
+              "access reached the bus within four core cycles of the reset ending");
+        traffic_stop = 1'b1;
+        cut_sources;
+        check(core_resets_seen == 1, $sformatf("one core reset for one write (%0d seen)", core_resets_seen));
+        for (port_number = 0; port_number < 6; port_number = port_number + 1)
+          wait (port_done[port_number]);
+        write_check_case({cells_path, ".before_reset.case"}, 2);
+
+        // Start again on clean tables
+        wait_core_ready(100, ready);
+        check(ready, "core ready again after the reset");
+        program_tables;
+
+        // A core reset restarts the clock monitors, which isolate every port for their good time
+        wait_clocks_good;
+        wait_run_state(200, running);
+        check(running, "scheduler back in the run state after the reset");
+        for (port_number = 0; port_number < 6; port_number = port_number + 1)
+          port_done[port_number] = 1'b0;
+        traffic_stop = 1'b0;
+        traffic_again = 1'b1;
+        for (port_number = 0; port_number < 6; port_number = port_number + 1)
+          wait (port_done[port_number]);
+      end
+    end
+  endtask
+
+  // Watch the core reset
+
+  always @(negedge dut.core_reset_n)
+    if (board_reset_n && dut.resets.host_reset_n) begin
+      core_resets_seen = core_resets_seen + 1;
+      far_end.expect_sync(2000000);
+    end
+
+  always @(posedge dut.core_reset_n) begin
+    reset_release = $time;
+    reset_watch = 1'b1;
+  end
+
+  always @(posedge dut.core_clk)
+    if (reset_watch && dut.core.reg_req) begin
+      first_request_after_reset = $time;
+      reset_watch = 1'b0;
+    end
+
+  task cut_sources;
+    begin
+      ethernet[0].source.tail = ethernet[0].source.head;
+      ethernet[1].source.tail = ethernet[1].source.head;
+      ethernet[2].source.tail = ethernet[2].source.head;
+      ethernet[3].source.tail = ethernet[3].source.head;
+      ethernet[4].source.tail = ethernet[4].source.head;
+      ethernet[5].source.tail = ethernet[5].source.head;
+    end
+  endtask
+
+  // Send the case again after a core reset
+  generate
+    for (port = 0; port < 6; port = port + 1) begin : again
+      initial begin : resend
+        integer frame;
+        integer position;
+        integer symbols;
+        integer error_at;
+        wait (traffic_again);
+        for (frame = 0; frame < frame_port.size(); frame = frame + 1)
+          if (frame_port[frame] == port) begin
+            symbols = (frame_gap[frame] + 7) / 8;
+            for (position = 0; position < symbols; position = position + 1)
+              ethernet[port].source.push(1'b0, 1'b0, 8'h00);
+            for (position = 0; position < frame_length[frame]; position = position + 1)
+              ethernet[port].source.buffer[position] = frame_bytes[frame_offset[frame] + position];
+            error_at = (frame_kind[frame] == "rxer") ? frame_length[frame] / 2 : -1;
+            ethernet[port].source.send_frame(frame_length[frame], error_at);
+          end
+        ethernet[port].source.drain;
+        port_done[port] = 1'b1;
+      end
+    end
+  endgenerate
+
+
+  // Check the captured cells
+  task scenario_checks;
+    reg [31:0] value;
+    begin
+      if (scenario == "lost_rx_clock") begin
+        write_check_case({cells_path, ".case"}, 1);
+        run_check({cells_path, ".case"}, cells_path, "");
+      end else if (scenario == "core_reset") begin
+        run_check({cells_path, ".before_reset.case"}, cells_path, "--allow-lost");
+        run_check(case_path, phase_cells[2], "");
+        check(far_end.restarts >= 2, $sformatf("SYNC with restart after each core reset (%0d)",
+                                                far_end.restarts));
+      end else if (scenario == "domain_reset") begin
+        read_value(16'h4017, value);
+        check(core_resets_seen == 0, "no core reset for another domain's reset");
+        if (reset_domain == 8) begin
+          check(value == resyncs_at_start + 1, $sformatf("one resynchronization after the fab_tx reset (RESYNCS %0d to %0d)",
+                                                         resyncs_at_start, value));
+          run_check(case_path, cells_path, "--allow-lost --allow-gaps");
+        end else begin
+          check(value == resyncs_at_start, $sformatf("no resynchronization (RESYNCS %0d to %0d)",
+                                                     resyncs_at_start, value));
+          run_check(case_path, cells_path, "");
+        end
+      end else if (scenario == "epoch_change") begin
+        read_value(16'h4017, value);
+        check(value == resyncs_at_start + 2, $sformatf("two resynchronizations for two new epochs (RESYNCS %0d to %0d)",
+                                                       resyncs_at_start, value));
+        check(lost_cells == 10, $sformatf("%0d cells lost on the way", lost_cells));
+        run_check(case_path, cells_path, "--allow-lost --allow-gaps");
+      end else if (scenario == "lost_credit_link") begin
+        read_value(16'h4017, value);
+        check(value == resyncs_at_start, $sformatf("no resynchronization for a lost link (RESYNCS %0d to %0d)",
+                                                   resyncs_at_start, value));
+        check(core_resets_seen == 0, "no core reset during the lost link");
+        run_check(case_path, cells_path, "");
+      end else if (slow_card >= 0) begin
+        read_value(16'h4018, value);
+        check(value == 0, $sformatf("slow card %0d never went down (CARDS_WENT_DOWN %0d)", slow_card, value));
+        run_check(case_path, cells_path, "");
+      end else if (dead_card >= 0) begin
+        read_value(16'h4018, value);
+        check(value >= 1, $sformatf("dead card %0d went down (CARDS_WENT_DOWN %0d)", dead_card, value));
+        run_check(case_path, cells_path, $sformatf("--allow-lost-card %0d", dead_card));
+      end else
+        run_check(case_path, cells_path, "");
+    end
+  endtask
+
+endmodule
