@@ -1,0 +1,366 @@
+Cell scheduler and fabric credits
+---------------------------------
+
+The scheduler (``rtl/core/scheduler.v``) holds the cells that the segmenter
+emits in a shared buffer of 256 cells, sends them to the fabric cell FIFO as
+the fabric grants credit, and answers the segmenter's admission requests
+against per-card and multicast caps. It also keeps the credit epochs in step
+with the far end, and cuts out a card that stops returning credit. It runs on
+the 50 MHz core clock and uses only the ``rtl/lib`` wrappers. Two files sit
+under it: ``cell_buffer.v`` (buffer RAM, free list, queue lists) and
+``credit_class.v`` (the credit counters of one class, one instance per class).
+
+Every table and count follows the ``CLASSES`` parameter (2 now, 3 later).
+With ``CLASSES`` = 3 the unit has 192 unicast queues, 3 multicast queues and
+192 credit counters, and nothing else changes.
+
+Ports
+^^^^^
+
+The port list is the core's common scheduler list. The table gives the
+behaviour that you see at each group of ports.
+
+.. table:: Scheduler ports
+
+   ==================================  =====  ===================================================
+   Port                                Dir    Behaviour
+   ==================================  =====  ===================================================
+   ``sweep_done``                      out    high from 256 cycles after reset
+   ``admit_*``, ``admit_answer``       in/out answer in the next cycle: 1 grant, 2 wait, 3 drop
+   ``release_*``                       in     return unused reserved cells of one packet
+   ``cell_in_valid/ready/data``        in/out one 576-bit cell, ``ready`` at most every second cycle
+   ``buffer_level``                    out    cells held in the buffer, 0 to 256
+   ``mcast_dequeued``                  out    multicast cells dequeued per class, modulo 2^10
+   ``bitmap_read/group``, ``bitmap``   out/in group bitmap, two cycles after the read
+   ``credit_valid/data``               in     one credit message (bytes 0 to 6)
+   ``credit_link_up``                  in     credit link aligned, already synchronized
+   ``cell_valid/ready/data/last``      out/in two 288-bit beats a cell, beat 0 first
+   ``trace_valid``, ``trace_header``   out    one pulse per cell sent, data or control
+   ``reg_*``                           --     register block 0x4000
+   ==================================  =====  ===================================================
+
+Buffer and queues
+^^^^^^^^^^^^^^^^^
+
+The buffer is one ``sram_1r1w`` of 512 rows of 288 bits (8 DP16KD). Cell
+``x`` is stored in rows ``2x`` (cell bytes 0 to 35) and ``2x + 1`` (bytes 36
+to 71), so a row is exactly one output beat. Free cells wait in a 256-entry
+FIFO, and queued cells are linked through a 256-entry next-pointer table with
+a head and a tail per queue.
+
+.. table:: Queue numbering
+
+   ==============================  =======================  ==================
+   Queue                           Number                   Count
+   ==============================  =======================  ==================
+   unicast, card ``c``, class      64 x class + c           64 x ``CLASSES``
+   multicast, class                64 x ``CLASSES`` + class ``CLASSES``
+   ==============================  =======================  ==================
+
+The unit works in frames of four core cycles, numbered 0 to 3. A cell arrives in two cycles:
+the first row is written in an even cycle, and the second row is written in
+the odd cycle that follows, in which ``cell_in_ready`` is high. The cell joins
+its queue in the next even cycle. A dequeue takes the head in cycle 1 of the
+frame, reads the two rows in cycles 2 and 3, and returns the cell to the free
+FIFO in cycle 3. Because list writes from arrivals happen only in even cycles
+and those from dequeues only in odd cycles, every list table has one writer
+in any cycle, and no cell is read and written in one cycle.
+
+The header of an arriving cell selects its queue (type 0 unicast by card and
+class, type 1 multicast by class). A cell is accepted and then discarded,
+counted in ``CELLS_DISCARDED``, when its type is 2 or 3, when its class is
+not below ``CLASSES``, or when it is unicast for a card that is down.
+
+Dequeue order
+^^^^^^^^^^^^^
+
+One cell can leave per frame, which gives a ceiling of 12.5 M cells/s against
+the fabric's 12.0 M cells/s. Control cells (SYNC, then CARD_DOWN) go first.
+Data cells are sent only in the run state. Among the data cells, classes are
+served by strict priority (class 0 first), and the 65 queues of a class (64
+cards and the class's multicast queue) are served round-robin, starting after
+the queue served last in that class.
+
+A unicast queue is eligible when it holds a cell, its card is up and its
+counter holds a token (see Credits). A multicast queue is eligible when it
+holds a cell, the bitmap of the cell at its head has been read, and every
+member card that is up holds a token in the class. Sending a multicast cell
+takes one token from each of those cards. A multicast queue that waits for
+one card does not hold up the unicast queues of its class.
+
+The decision for a frame is built from registered state in three cycles
+(eligibility, round-robin pick, class and control choice), and a decision is
+used only in cycle 1 of the next frame. Tokens and queue flags change
+against a decision only in cycle 1, and a multicast head that changes group
+cancels the decision (see Multicast heads), so a decision never sends a cell
+without credit. A card that goes down after a decision was built can still
+send that one cell.
+
+Sent cells pass a four-beat output FIFO. A decision is used only when the
+FIFO and the reads in flight leave room for two beats, so at most two cells
+(the one leaving and one behind it) are committed when the fabric stops.
+``trace_valid`` pulses in the cycle after beat 0 of each cell leaves, with
+the cell's header.
+
+Multicast heads
+^^^^^^^^^^^^^^^
+
+When a cell reaches the head of a multicast queue, the scheduler reads its
+group's bitmap from the lookup (``bitmap_read``, two cycles of latency, one
+read in flight). If the new head is of the same group as the cell before it
+and the queue did not empty between them, the bitmap already held is used
+without a read. A group cannot be rewritten while one of its cells is in the
+buffer, so the held copy is current.
+
+The bitmap is kept when a multicast cell leaves, so that the next cell of
+the queue can be chosen for the next frame before the list has named it. The
+notice of the new head arrives in cycle 0 of that frame. If the new head is
+of another group, the notice withdraws the bitmap and the choice is dropped
+in cycle 1, so no cell is ever charged against another group's members. A
+queue of one group can therefore send a cell every frame, and a change of
+group costs about two frames.
+
+Credits
+^^^^^^^
+
+Each card and class has a counter with a cumulative 16-bit limit, taken from
+the far end's messages, and a sent count. Both are kept modulo 2^16. The
+available credit is ``limit - sent`` read as a signed 16-bit number. Zero or
+a negative value means no credit, so a limit that is stale or behind the sent
+count never turns into a huge credit. A counter that is more than 32,767
+ahead also reads as negative, which cannot happen while the far end's buffer
+share is below that.
+
+Credit is drawn from a counter into a small token count (0 to 31), one per
+card and class, so that a multicast cell can take a credit from up to 64
+cards in one cycle. A refill engine per class visits one card per cycle and
+moves ``min(available, 31 - tokens)`` into the tokens, adding the same amount
+to the sent count. The sent count therefore includes the tokens held, and
+``CREDIT_SENT`` subtracts them again, so it reads the cells actually sent in
+the epoch.
+
+A counter is visited every 64 cycles, so one counter can pass up to 31 cells
+per 64 cycles, more than the 16 per 64 cycles of a full frame rate. To keep a
+single counter at full rate, the far end's share for it must cover about 100
+cycles of traffic (the visit period plus the message turnaround), which is
+about 24 cells.
+
+Epochs and resynchronization
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The scheduler keeps its own epoch (the far end's epoch after the last SYNC)
+and a learned far-end epoch ``E``. ``STATUS`` shows both and the state.
+
+.. table:: Credit states
+
+   =====  =======  ============================================================
+   Code   State    What the scheduler does
+   =====  =======  ============================================================
+   0      sweep    clears every table (256 cycles)
+   1      learn    waits for any message, takes its epoch as ``E``
+   2      flush    holds the tokens at zero, clears every limit and sent count
+                   (64 cycles), then sends SYNC with epoch ``E + 1``
+   3      wait     takes limits of epoch ``E + 1`` with synced set
+   4      run      sends data cells, watches for dead cards
+   5      link     credit link lost, or refreshing after its return
+   =====  =======  ============================================================
+
+Data cells leave only in the run state, and the state leaves run at once on a
+trigger, so the SYNC cell of a resynchronization is always behind the last
+data cell. At the SYNC the scheduler's epoch becomes ``E + 1``, every card is
+marked up and pending CARD_DOWN notices are dropped, because the far end
+marks every card up on a SYNC as well.
+
+A message is judged by its epoch, its synced flag and the state. A message
+whose class is not below ``CLASSES`` is ignored in every state.
+
+.. table:: Message rules
+
+   ==============  =======================================  ===========================================
+   State           Message                                  Action
+   ==============  =======================================  ===========================================
+   learn           any                                      ``E`` = its epoch, go to flush
+   flush           any                                      ``E`` = its epoch
+   wait            epoch ``E + 1``, synced                  take the limit, mark the counter refreshed
+   wait            epoch ``E``                              ignore
+   wait            any other                                ``E`` = its epoch, go to flush
+   run, link       own epoch, synced                        take the limit, mark the counter refreshed
+   run, link       own epoch, synced, limit advanced,       take the limit, ``E`` = its epoch,
+                   card down                                go to flush
+   run, link       any other                                ``E`` = its epoch, go to flush
+   ==============  =======================================  ===========================================
+
+A limit has advanced when the new limit minus the stored one, read as a
+signed 16-bit number, is above zero.
+
+The state moves from wait to run, and from link to run, when the credit link
+is up and every counter has been refreshed since the state was entered. While
+the link is down in the run or link state, the refreshed marks are cleared,
+and tokens already drawn are kept, because they belong to the same epoch.
+If the far end has moved to a new epoch while the link was down, its first
+message after realignment starts a resynchronization.
+
+A core reset puts the unit in the sweep state, then learn, so no data cell
+leaves after a reset before the SYNC handshake has given a new epoch and
+fresh limits. Cells that were in flight when the far end changed its epoch
+cannot leave credit behind, because the scheduler takes limits only from
+messages that the far end sends after it has received the SYNC.
+
+Note that a SYNC lost on the fabric link is not sent again by the scheduler.
+The far end, which sees the loss, starts a new epoch, and that starts a new
+resynchronization.
+
+Admission and caps
+^^^^^^^^^^^^^^^^^^
+
+The segmenter asks to admit a packet with its worst-case cell count. The
+scheduler keeps, per card, the cells granted, the cells released and the
+cells freed (sent, discarded or refused at arrival), and the usage is granted
+minus released minus freed. The multicast queues share one such usage.
+
+.. table:: Admission answers
+
+   =======  ===================================================================
+   Answer   Condition
+   =======  ===================================================================
+   3 drop   unicast for a card that is down, or a class not below ``CLASSES``
+            (counted in ``PACKETS_DROPPED``)
+   1 grant  usage plus the cells requested is at most the cap, and the cells
+            are added to the usage
+   2 wait   otherwise, and before ``sweep_done``
+   =======  ===================================================================
+
+A grant reserves the whole worst case. The reservation turns into held cells
+as the cells arrive, and the packer returns what it did not use with
+``release_valid``, so the usage returns to zero once a card's cells are gone.
+Updates from dequeues can reach the usage a cycle late. That errs toward wait,
+never toward an excess grant. The wait answer depends only on the card's own
+usage, so a slow card never holds up another card's request.
+
+The caps are derived from the largest frame. A 2,000-byte frame with its
+4-byte descriptor fills ``floor((2000 + 4 + 63) / 64) + 1 = 33`` cells in the
+worst case, 32 cells plus one for the residue that the queue may already
+hold. The default cap is two such packets, 66 cells, for each card
+(``UCAST_CAP``, summed over its classes) and for the multicast queues
+(``MCAST_CAP``). One packet can then be dequeued while the next is packed, so
+a card that is sent at full rate never waits at its cap. The cap does not need
+to cover the credit round trip, which the far end's share covers. A stalled
+card holds at most 66 cells, a quarter of the buffer, so three stalled cards
+still leave 58 cells for the others, and more are cut out by the card-down
+rule below.
+
+Card down
+^^^^^^^^^
+
+The scheduler counts periods of ``DOWN_TIME / 8`` cycles in the run state. A
+card gets a strike at the end of a period in which one of its cells waited
+for a token (a unicast head, or a multicast head of which it is an up member)
+and none of its limits advanced. A period without waiting, or with an
+advance, clears its strikes. At the eighth strike in a row the card is marked
+down, between 7/8 of ``DOWN_TIME`` and ``DOWN_TIME`` after its cells began to
+wait. Outside the run state the strikes are cleared, so a lost link or a
+resynchronization never marks a card down.
+
+When a card goes down, the scheduler:
+
+- sends a CARD_DOWN control cell for it with its own epoch;
+- leaves it out of every multicast credit check and charge;
+- discards its queued unicast cells, one per frame and alternating with data
+  cells, counted in ``CELLS_DISCARDED``, and returns their space and usage;
+- refuses its arriving unicast cells (counted) and answers drop to its
+  admission requests.
+
+Reservations already granted to the card are returned as its cells arrive and
+are refused, and by its releases.
+
+A card comes back up when one of its limits advances, which starts a
+resynchronization. Note that a resynchronization for any reason marks every
+card up, so a card that is still dead goes down again after ``DOWN_TIME``.
+
+The default ``DOWN_TIME`` is 5,000 cycles (100 us). It must be longer than the
+time that a live but congested card can go without freeing a cell, and
+shorter than the 130 us of line rate that the packet buffers absorb, so a
+dead card is cut out before the ingress ports overflow behind it.
+
+Reset
+^^^^^
+
+A core reset discards every cell. For 256 cycles after it, the unit clears
+every table (lists, free FIFO, credit counters, admission counts) and holds
+``cell_in_ready`` low and answers wait. ``sweep_done`` then rises, and the
+unit starts in the learn state.
+
+Verification
+^^^^^^^^^^^^
+
+The unit testbench is ``tb/scheduler/scheduler_tb.v``. It drives the unit
+with a segmenter model (admission, cells, releases) and a far-end model. The
+far end counts the cells it holds per card and class, frees them at a set
+rate, acts on SYNC and CARD_DOWN as the specification describes, and sends a
+limit message every six cycles, alternating a refresh in turn with a counter
+that has changed. It checks every cell for credit overrun, for order within
+its queue, for its payload and for its trace header, and it flags a data cell
+that arrives before every counter has been refreshed after a SYNC or a link
+loss. You run it with:
+
+.. code-block:: sh
+
+   tb/scheduler/run.sh
+   CLASSES=3 tb/scheduler/run.sh
+   tb/scheduler/run_icarus.sh
+
+The first two build with Verilator into ``build/scheduler/tb`` and run every
+case, with two or three classes. Set ``LIBRARY=fpga`` to run on the FPGA
+wrappers. The third runs the first two cases in Icarus with four-state
+values and checks that no control output is unknown in reset or after it.
+Each ends with ``N passed, N failed`` and exits nonzero on a failure.
+
+.. table:: Testbench cases
+
+   ====================  ======================================================
+   Case                  What it shows
+   ====================  ======================================================
+   registers             reset values, refused writes and addresses, an access
+                         and an admission in the first cycle after a reset
+   startup               first SYNC after reset against the far end's initial
+                         limits, no data before it, every cell delivered, two
+                         groups of one class interleaved
+   stalled_card          a dead card fed maximum frames in two classes stays
+                         under its cap of 66, goes down, its space returns and
+                         another card keeps flowing
+   eight_stalled_cards   eight dead cards go down and a healthy card keeps
+                         flowing
+   dead_group_member     a group waits while a dead member is up, then flows
+                         without it
+   core_reset            reset in mid-traffic against a far end that applies
+                         the SYNC 3,000 cycles late, no data before the new
+                         epoch's limits
+   epoch_change          five cells lost at the far end, SYNC with the new
+                         epoch, limit minus sent equals the share once drained
+   credit_link_loss      no data while the link is down, resume in the same
+                         epoch, then a resynchronization after an epoch change
+   stale_limit           a limit 1,000 behind the sent count gives no credit
+   throughput            14 queues in two classes with a multicast group
+   multicast_throughput  one group of eight cards alone
+   admission_cap         wait at the cap, one answer per request
+   ====================  ======================================================
+
+Both throughput cases measure 5,000 cells in 20,000 cycles, which is the
+frame ceiling of 12.5 M cells/s, above the 11.63 M cells/s that maximum frames
+on all six ports need. Each of these faults, planted in a copy of the
+RTL, made at least one case fail: data sent in the wait state, limits taken
+from any epoch in the wait state, an unsigned available credit, multicast
+cells charged to no card, discarded cells not returned to the usage, and a
+flop left without reset.
+
+The RTL lints clean with the behavioral wrappers (the waiver file only
+covers the latch inside the behavioral clock gate):
+
+.. code-block:: sh
+
+   verilator --lint-only -Wall tb/scheduler/lint.vlt -y rtl/lib/behav \
+     rtl/core/cell_buffer.v rtl/core/credit_class.v rtl/core/scheduler.v \
+     --top-module scheduler
+
+The out-of-context timing run is ``flow/ooc_scheduler.sh``, recorded in
+``runs/scheduler-ooc/README.md``.

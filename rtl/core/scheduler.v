@@ -1,0 +1,1040 @@
+// Cell scheduler and fabric credits
+module scheduler #(
+  parameter CLASSES = 2
+) (
+  input  wire            clk,
+  input  wire            reset_n,
+  input  wire            test_enable,
+  output wire            sweep_done,
+
+  input  wire            admit_request,
+  input  wire            admit_multicast,
+  input  wire [5:0]      admit_card,
+  input  wire [1:0]      admit_class,
+  input  wire [5:0]      admit_cells,
+  output wire [1:0]      admit_answer,
+  input  wire            release_valid,
+  input  wire            release_multicast,
+  input  wire [5:0]      release_card,
+  input  wire [1:0]      release_class,
+  input  wire [5:0]      release_cells,
+
+  input  wire            cell_in_valid,
+  output wire            cell_in_ready,
+  input  wire [575:0]    cell_in_data,
+  output wire [8:0]      buffer_level,
+  output wire [3*10-1:0] mcast_dequeued,
+
+  output wire            bitmap_read,
+  output wire [9:0]      bitmap_group,
+  input  wire [63:0]     bitmap,
+
+  input  wire            credit_valid,
+  input  wire [55:0]     credit_data,
+  input  wire            credit_link_up,
+
+  output wire            cell_valid,
+  input  wire            cell_ready,
+  output wire [287:0]    cell_data,
+  output wire            cell_last,
+  output wire            trace_valid,
+  output wire [63:0]     trace_header,
+
+  input  wire            reg_select,
+  input  wire            reg_write,
+  input  wire [11:0]     reg_addr,
+  input  wire [31:0]     reg_wdata,
+  output reg             reg_ack,
+  output reg  [31:0]     reg_rdata,
+  output reg             reg_error
+);
+
+  localparam QUEUES = 65 * CLASSES;
+  localparam UNICAST = 64 * CLASSES;
+  localparam MCAST_FIRST = 64 * CLASSES;
+  localparam [7:0] MCAST_BASE = MCAST_FIRST[7:0];
+  localparam TOKEN_BITS = 5;
+
+  localparam [2:0] S_SWEEP = 3'd0;
+  localparam [2:0] S_LEARN = 3'd1;
+  localparam [2:0] S_FLUSH = 3'd2;
+  localparam [2:0] S_WAIT = 3'd3;
+  localparam [2:0] S_RUN = 3'd4;
+  localparam [2:0] S_LINK = 3'd5;
+
+  // Two worst-case packets of 2,000 bytes, 33 cells each
+  localparam [9:0] UCAST_CAP_RESET = 10'd66;
+  localparam [9:0] MCAST_CAP_RESET = 10'd66;
+  // 100 us at 50 MHz
+  localparam [23:0] DOWN_TIME_RESET = 24'd5000;
+
+  // Ignore the release class, because the card cap is summed over classes.
+  // The zero bytes of a message and the top byte of a write are not checked.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire unused_inputs = ^{release_class, credit_data[46:42], credit_data[39:38],
+                         credit_data[15:0], reg_wdata[31:24]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  integer part;
+  integer down_card;
+  integer strike_card;
+  integer fetch_scan;
+  integer fetch_index;
+  integer class_index;
+  integer pick_class;
+  integer any_class;
+  integer discard_scan;
+  integer discard_bit;
+  integer notify_bit;
+  integer select_scan;
+  integer slot;
+  integer served_class;
+  integer known_class;
+  integer next_class;
+
+  // Control registers
+  reg  [9:0]  ucast_cap;
+  reg  [9:0]  mcast_cap;
+  reg  [23:0] down_time;
+  reg  [5:0]  select_card;
+  reg  [1:0]  select_class;
+
+  // Credit state
+  reg  [2:0]  state;
+  reg  [7:0]  epoch;
+  reg  [7:0]  far_epoch;
+  reg         clear_active;
+  reg  [5:0]  clear_index;
+  reg  [63:0] card_down;
+  reg  [63:0] notify;
+  reg  [CLASSES-1:0] head_valid;
+
+  // Count the sweep and the frame phase
+  reg  [8:0]  sweep_count;
+  reg  [1:0]  phase;
+  wire        sweep_active = ~sweep_count[8];
+
+  assign sweep_done = sweep_count[8];
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      sweep_count <= 9'd0;
+      phase <= 2'd0;
+    end else begin
+      if (sweep_active)
+        sweep_count <= sweep_count + 9'd1;
+      phase <= phase + 2'd1;
+    end
+
+  // Store and list the cells
+  wire [QUEUES-1:0] nonempty;
+  wire              arrival_valid;
+  wire              arrival_stored;
+  wire              arrival_bad;
+  wire [5:0]        arrival_card;
+  wire              arrival_multicast;
+  wire              arrival_pad;
+  wire              pop_valid;
+  wire [7:0]        pop_queue;
+  wire              pop_read;
+  wire [287:0]      read_data;
+  wire              head_event;
+  wire [1:0]        head_class;
+  wire [9:0]        head_group;
+  wire              head_fresh;
+
+  cell_buffer #(
+    .CLASSES(CLASSES),
+    .QUEUES(QUEUES)
+  ) buffer (
+    .clk(clk),
+    .reset_n(reset_n),
+    .test_enable(test_enable),
+    .sweep_active(sweep_active),
+    .sweep_index(sweep_count[7:0]),
+    .running(sweep_done),
+    .phase(phase),
+    .card_down(card_down),
+    .cell_in_valid(cell_in_valid),
+    .cell_in_ready(cell_in_ready),
+    .cell_in_data(cell_in_data),
+    .arrival_valid(arrival_valid),
+    .arrival_stored(arrival_stored),
+    .arrival_bad(arrival_bad),
+    .arrival_card(arrival_card),
+    .arrival_multicast(arrival_multicast),
+    .arrival_pad(arrival_pad),
+    .nonempty(nonempty),
+    .pop_valid(pop_valid),
+    .pop_queue(pop_queue),
+    .pop_read(pop_read),
+    .read_data(read_data),
+    .head_event(head_event),
+    .head_class(head_class),
+    .head_group(head_group),
+    .head_fresh(head_fresh),
+    .buffer_level(buffer_level)
+  );
+
+  // Register each credit message
+  reg        msg_arrived;
+  reg  [7:0] msg_epoch_in;
+  reg        msg_synced_in;
+  reg  [1:0] msg_class_in;
+  reg  [5:0] msg_card_in;
+  reg [15:0] msg_limit_in;
+  reg        msg_valid;
+  reg  [7:0] msg_epoch;
+  reg        msg_synced;
+  reg  [1:0] msg_class;
+  reg  [5:0] msg_card;
+  reg [15:0] msg_limit;
+  reg        msg_advance;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      msg_arrived <= 1'b0;
+      msg_epoch_in <= 8'd0;
+      msg_synced_in <= 1'b0;
+      msg_class_in <= 2'd0;
+      msg_card_in <= 6'd0;
+      msg_limit_in <= 16'd0;
+    end else begin
+      msg_arrived <= credit_valid & sweep_done;
+      msg_epoch_in <= credit_data[55:48];
+      msg_synced_in <= credit_data[47];
+      msg_class_in <= credit_data[41:40];
+      msg_card_in <= credit_data[37:32];
+      msg_limit_in <= credit_data[31:16];
+    end
+
+  // Keep the credits of each class
+  wire [64*CLASSES-1:0] has_token;
+  wire [16*CLASSES-1:0] limit_old;
+  wire [16*CLASSES-1:0] select_limit;
+  wire [16*CLASSES-1:0] select_sent;
+  wire [64*CLASSES-1:0] charge_cards;
+  wire [CLASSES-1:0]    charge;
+  wire                  msg_take;
+  wire                  tokens_clear = sweep_active | (state == S_LEARN) | (state == S_FLUSH);
+  wire                  refill_enable = (state == S_WAIT) | (state == S_RUN) | (state == S_LINK);
+  wire                  table_clear = sweep_active | clear_active;
+  wire [5:0]            table_index = sweep_active ? sweep_count[5:0] : clear_index;
+
+  genvar cls;
+  generate
+    for (cls = 0; cls < CLASSES; cls = cls + 1) begin : bank
+      credit_class #(
+        .TOKEN_BITS(TOKEN_BITS)
+      ) credits (
+        .clk(clk),
+        .reset_n(reset_n),
+        .test_enable(test_enable),
+        .clear_active(table_clear),
+        .clear_index(table_index),
+        .tokens_clear(tokens_clear),
+        .refill_enable(refill_enable),
+        .limit_write(msg_take & (msg_class == cls)),
+        .limit_card(msg_card),
+        .limit_value(msg_limit),
+        .old_card(msg_card_in),
+        .limit_old(limit_old[16*cls +: 16]),
+        .charge(charge[cls]),
+        .charge_cards(charge_cards[64*cls +: 64]),
+        .has_token(has_token[64*cls +: 64]),
+        .select_card(select_card),
+        .select_limit(select_limit[16*cls +: 16]),
+        .select_sent(select_sent[16*cls +: 16])
+      );
+    end
+  endgenerate
+
+  // Compare with the stored limit a cycle ahead, forwarding a limit being written
+  wire [15:0] stored_limit = limit_old[16*msg_class_in +: 16];
+  wire        forward_limit = msg_take & (msg_class == msg_class_in) & (msg_card == msg_card_in);
+  wire [15:0] previous_limit = forward_limit ? msg_limit : stored_limit;
+  wire [15:0] limit_delta = msg_limit_in - previous_limit;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      msg_valid <= 1'b0;
+      msg_epoch <= 8'd0;
+      msg_synced <= 1'b0;
+      msg_class <= 2'd0;
+      msg_card <= 6'd0;
+      msg_limit <= 16'd0;
+      msg_advance <= 1'b0;
+    end else begin
+      msg_valid <= msg_arrived;
+      msg_epoch <= msg_epoch_in;
+      msg_synced <= msg_synced_in;
+      msg_class <= msg_class_in;
+      msg_card <= msg_card_in;
+      msg_limit <= msg_limit_in;
+      msg_advance <= ~limit_delta[15] & (limit_delta != 16'd0);
+    end
+
+  // Classify a message
+  wire        msg_class_ok = {30'd0, msg_class} < CLASSES;
+  wire        msg_match = msg_class_ok & msg_synced & (msg_epoch == epoch);
+  wire        msg_stale = msg_epoch == epoch - 8'd1;
+  wire        accepting = (state == S_WAIT) | (state == S_RUN) | (state == S_LINK);
+  wire        learning = (state == S_LEARN) | (state == S_FLUSH);
+  wire        checking = (state == S_RUN) | (state == S_LINK);
+  wire        msg_learn = msg_valid & learning;
+  wire        msg_restart = msg_valid & msg_class_ok &
+                            (((state == S_WAIT) & ~msg_match & ~msg_stale) |
+                             (checking & (~msg_match | (msg_advance & card_down[msg_card]))));
+
+  assign msg_take = msg_valid & accepting & msg_match;
+
+  // Track refreshed counters
+  reg  [UNICAST-1:0]    refreshed;
+  reg  [UNICAST/16-1:0] refreshed_part;
+  reg                   all_refreshed;
+  wire                  refresh_clear = msg_restart | (state == S_LEARN) |
+                                        (checking & ~credit_link_up);
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      refreshed <= {UNICAST{1'b0}};
+      refreshed_part <= {(UNICAST/16){1'b0}};
+      all_refreshed <= 1'b0;
+    end else if (refresh_clear) begin
+      refreshed <= {UNICAST{1'b0}};
+      refreshed_part <= {(UNICAST/16){1'b0}};
+      all_refreshed <= 1'b0;
+    end else begin
+      for (part = 0; part < UNICAST; part = part + 1)
+        if (msg_take && {msg_class, msg_card} == part[7:0])
+          refreshed[part] <= 1'b1;
+      for (part = 0; part < UNICAST / 16; part = part + 1)
+        refreshed_part[part] <= &refreshed[16*part +: 16];
+      all_refreshed <= &refreshed_part;
+    end
+
+  // Use a decision in cycle 1 of the frame
+  reg         dec_valid;
+  reg         dec_control;
+  reg         dec_sync;
+  reg  [63:0] dec_header;
+  reg  [1:0]  dec_class;
+  reg  [64:0] dec_onehot;
+  reg         dec_multicast;
+  reg  [63:0] dec_notify;
+  reg         discard_valid;
+  reg         discard_turn;
+  reg  [2:0]  reserved;
+
+  wire        at_consume = phase == 2'd1;
+  wire        out_room = reserved <= 3'd2;
+  wire        control_go = at_consume & dec_valid & dec_control & out_room;
+  reg         dec_pop_data;
+  reg  [7:0]  dec_pop_queue;
+  wire        data_go = at_consume & dec_pop_data & (state == S_RUN);
+  wire        discard_go = at_consume & discard_valid;
+  wire        sync_go = control_go & dec_sync;
+
+  // Owe the far end a restart flag from reset until the first SYNC leaves
+  reg         restart_owed;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      restart_owed <= 1'b1;
+    else if (sync_go)
+      restart_owed <= 1'b0;
+
+  assign pop_valid = data_go | discard_go;
+  assign pop_queue = dec_pop_queue;
+  assign pop_read = data_go;
+
+  // Step the credit state
+  wire sync_wanted = (state == S_FLUSH) & ~clear_active;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      state <= S_SWEEP;
+      epoch <= 8'd0;
+      far_epoch <= 8'd0;
+      clear_active <= 1'b0;
+      clear_index <= 6'd0;
+    end else begin
+      if (clear_active) begin
+        clear_index <= clear_index + 6'd1;
+        if (clear_index == 6'd63)
+          clear_active <= 1'b0;
+      end
+
+      case (state)
+        S_SWEEP:
+          if (sweep_done)
+            state <= S_LEARN;
+        S_LEARN:
+          if (msg_learn) begin
+            far_epoch <= msg_epoch;
+            state <= S_FLUSH;
+            clear_active <= 1'b1;
+            clear_index <= 6'd0;
+          end
+        S_FLUSH:
+          if (sync_go) begin
+            epoch <= dec_header[49:42];
+            state <= S_WAIT;
+          end else if (msg_learn) begin
+            far_epoch <= msg_epoch;
+          end
+        S_WAIT, S_RUN, S_LINK:
+          if (msg_restart) begin
+            far_epoch <= msg_epoch;
+            state <= S_FLUSH;
+            clear_active <= 1'b1;
+            clear_index <= 6'd0;
+          end else if (state == S_RUN && !credit_link_up) begin
+            state <= S_LINK;
+          end else if (state != S_RUN && credit_link_up && all_refreshed) begin
+            state <= S_RUN;
+          end
+        default:
+          state <= S_LEARN;
+      endcase
+    end
+
+  // Count strikes per DOWN_TIME/8 period
+  reg  [20:0]   tick_count;
+  reg  [63:0]   blocked_seen;
+  reg  [63:0]   blocked_now;
+  reg  [63:0]   advanced;
+  reg  [3*64-1:0] strikes;
+  reg  [63:0]   going_down;
+  wire          in_run = state == S_RUN;
+  wire [20:0]   down_period = (down_time[23:3] == 21'd0) ? 21'd1 : down_time[23:3];
+  wire          tick = in_run & (tick_count + 21'd1 >= down_period);
+  wire [63:0]   advance_now = (msg_take & msg_advance) ? (64'd1 << msg_card) : 64'd0;
+  wire [63:0]   advanced_period = advanced | advance_now;
+
+  always @(*) begin
+    going_down = 64'd0;
+    for (down_card = 0; down_card < 64; down_card = down_card + 1)
+      going_down[down_card] = tick & blocked_seen[down_card] & ~advanced_period[down_card] &
+                              ~card_down[down_card] & (strikes[3*down_card +: 3] == 3'd7);
+  end
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      tick_count <= 21'd0;
+      blocked_seen <= 64'd0;
+      advanced <= 64'd0;
+      strikes <= {(3*64){1'b0}};
+    end else if (!in_run) begin
+      tick_count <= 21'd0;
+      blocked_seen <= 64'd0;
+      advanced <= 64'd0;
+      strikes <= {(3*64){1'b0}};
+    end else if (tick) begin
+      tick_count <= 21'd0;
+      blocked_seen <= blocked_now;
+      advanced <= advance_now;
+      for (strike_card = 0; strike_card < 64; strike_card = strike_card + 1)
+        if (advanced_period[strike_card] || !blocked_seen[strike_card] || card_down[strike_card] ||
+            strikes[3*strike_card +: 3] == 3'd7)
+          strikes[3*strike_card +: 3] <= 3'd0;
+        else
+          strikes[3*strike_card +: 3] <= strikes[3*strike_card +: 3] + 3'd1;
+    end else begin
+      tick_count <= tick_count + 21'd1;
+      blocked_seen <= blocked_seen | blocked_now;
+      advanced <= advanced_period;
+    end
+
+  // Mark cards down and queue notices
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      card_down <= 64'd0;
+      notify <= 64'd0;
+    end else if (sync_go) begin
+      card_down <= 64'd0;
+      notify <= 64'd0;
+    end else begin
+      card_down <= card_down | going_down;
+      notify <= (notify | going_down) & ~((control_go & ~dec_sync) ? dec_notify : 64'd0);
+    end
+
+  // Fetch multicast head bitmaps
+  reg  [64*CLASSES-1:0] head_bitmap;
+  reg  [CLASSES-1:0]    cache_valid;
+  reg  [10*CLASSES-1:0] cache_group;
+  reg  [CLASSES-1:0]    fetch_pending;
+  reg                   fetch_issue;
+  reg                   fetch_wait;
+  reg                   fetch_capture;
+  reg  [1:0]            fetch_class;
+  reg  [9:0]            fetch_group;
+  reg  [1:0]            fetch_next;
+  wire                  fetch_busy = fetch_issue | fetch_wait | fetch_capture;
+
+  assign bitmap_read = fetch_issue;
+  assign bitmap_group = fetch_group;
+
+  // Keep the bitmap after a dequeue, so that the next cell of the same group
+  // can leave in the next frame. The notice of the new head comes before that
+  // frame's cycle 1 and withdraws the bitmap for another group.
+  reg  [CLASSES-1:0] head_valid_next;
+
+  always @(*)
+    for (next_class = 0; next_class < CLASSES; next_class = next_class + 1) begin
+      head_valid_next[next_class] = head_valid[next_class] & nonempty[MCAST_FIRST + next_class];
+      if (head_event && head_class == next_class[1:0])
+        head_valid_next[next_class] = !head_fresh && cache_valid[next_class] &&
+                                      cache_group[10*next_class +: 10] == head_group;
+      if (fetch_capture && fetch_class == next_class[1:0])
+        head_valid_next[next_class] = 1'b1;
+    end
+
+  always @(*) begin
+    fetch_next = 2'd0;
+    for (fetch_scan = CLASSES - 1; fetch_scan >= 0; fetch_scan = fetch_scan - 1)
+      if (fetch_pending[fetch_scan])
+        fetch_next = fetch_scan[1:0];
+  end
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      head_bitmap <= {(64*CLASSES){1'b0}};
+      head_valid <= {CLASSES{1'b0}};
+      cache_valid <= {CLASSES{1'b0}};
+      cache_group <= {(10*CLASSES){1'b0}};
+      fetch_pending <= {CLASSES{1'b0}};
+      fetch_issue <= 1'b0;
+      fetch_wait <= 1'b0;
+      fetch_capture <= 1'b0;
+      fetch_class <= 2'd0;
+      fetch_group <= 10'd0;
+    end else begin
+      head_valid <= head_valid_next;
+      fetch_wait <= fetch_issue;
+      fetch_capture <= fetch_wait;
+      fetch_issue <= 1'b0;
+
+      for (fetch_index = 0; fetch_index < CLASSES; fetch_index = fetch_index + 1) begin
+        // Read the bitmap of a new head of another group
+        if (head_event && head_class == fetch_index[1:0] &&
+            (head_fresh || !cache_valid[fetch_index] || cache_group[10*fetch_index +: 10] != head_group)) begin
+          cache_valid[fetch_index] <= 1'b0;
+          cache_group[10*fetch_index +: 10] <= head_group;
+          fetch_pending[fetch_index] <= 1'b1;
+        end
+
+        if (!fetch_busy && fetch_pending != {CLASSES{1'b0}} && fetch_next == fetch_index[1:0]) begin
+          fetch_issue <= 1'b1;
+          fetch_class <= fetch_next;
+          fetch_group <= cache_group[10*fetch_index +: 10];
+          fetch_pending[fetch_index] <= 1'b0;
+        end
+
+        if (fetch_capture && fetch_class == fetch_index[1:0]) begin
+          head_bitmap[64*fetch_index +: 64] <= bitmap;
+          cache_valid[fetch_index] <= 1'b1;
+        end
+      end
+    end
+
+  // Find the eligible queues
+  reg  [64*CLASSES-1:0] member;
+  reg  [CLASSES-1:0]    multicast_ready;
+  reg  [CLASSES-1:0]    multicast_credit;
+  reg  [65*CLASSES-1:0] eligible;
+  reg  [63:0]           blocked;
+
+  always @(*) begin
+    blocked = 64'd0;
+    for (class_index = 0; class_index < CLASSES; class_index = class_index + 1) begin
+      member[64*class_index +: 64] = head_bitmap[64*class_index +: 64] & ~card_down;
+      multicast_ready[class_index] = nonempty[MCAST_FIRST + class_index] & head_valid[class_index];
+      multicast_credit[class_index] = &(~member[64*class_index +: 64] | has_token[64*class_index +: 64]);
+      eligible[65*class_index +: 64] = nonempty[64*class_index +: 64] & has_token[64*class_index +: 64] & ~card_down;
+      eligible[65*class_index + 64] = multicast_ready[class_index] & multicast_credit[class_index];
+      blocked = blocked | (nonempty[64*class_index +: 64] & ~has_token[64*class_index +: 64]) |
+                ({64{multicast_ready[class_index]}} & member[64*class_index +: 64] & ~has_token[64*class_index +: 64]);
+    end
+    blocked = blocked & ~card_down;
+  end
+
+  // Pick round-robin within classes
+  reg  [65*CLASSES-1:0] eligible_reg;
+  reg  [65*CLASSES-1:0] rr_mask;
+  reg  [65*CLASSES-1:0] pick_onehot;
+  reg  [CLASSES-1:0]    pick_any;
+  reg  [64:0]           pick_vector;
+  reg  [64:0]           pick_masked;
+  reg  [65*CLASSES-1:0] pick_lowest;
+
+  always @(*)
+    for (pick_class = 0; pick_class < CLASSES; pick_class = pick_class + 1) begin
+      pick_masked = eligible_reg[65*pick_class +: 65] & rr_mask[65*pick_class +: 65];
+      pick_vector = (pick_masked != 65'd0) ? pick_masked : eligible_reg[65*pick_class +: 65];
+      pick_lowest[65*pick_class +: 65] = pick_vector & (~pick_vector + 65'd1);
+    end
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      eligible_reg <= {(65*CLASSES){1'b0}};
+      blocked_now <= 64'd0;
+      pick_onehot <= {(65*CLASSES){1'b0}};
+      pick_any <= {CLASSES{1'b0}};
+    end else begin
+      eligible_reg <= eligible;
+      blocked_now <= blocked;
+      pick_onehot <= pick_lowest;
+      for (any_class = 0; any_class < CLASSES; any_class = any_class + 1)
+        pick_any[any_class] <= eligible_reg[65*any_class +: 65] != 65'd0;
+    end
+
+  // Choose a down card to empty
+  reg  [63:0] discard_cards;
+  reg  [63:0] discard_lowest;
+  reg  [5:0]  discard_card;
+  reg  [1:0]  discard_class;
+
+  always @(*) begin
+    discard_cards = 64'd0;
+    for (discard_scan = 0; discard_scan < CLASSES; discard_scan = discard_scan + 1)
+      discard_cards = discard_cards | nonempty[64*discard_scan +: 64];
+    discard_cards = discard_cards & card_down;
+    discard_lowest = discard_cards & (~discard_cards + 64'd1);
+    discard_card = 6'd0;
+    for (discard_bit = 0; discard_bit < 64; discard_bit = discard_bit + 1)
+      if (discard_lowest[discard_bit])
+        discard_card = discard_card | discard_bit[5:0];
+    discard_class = 2'd0;
+    for (discard_scan = CLASSES - 1; discard_scan >= 0; discard_scan = discard_scan - 1)
+      if ((nonempty[64*discard_scan +: 64] & discard_lowest) != 64'd0)
+        discard_class = discard_scan[1:0];
+  end
+
+  // Pick the lowest pending card notice a cycle ahead of the decision
+  reg         notify_any;
+  reg  [63:0] notify_onehot;
+  reg  [5:0]  notify_card;
+  reg  [63:0] notify_lowest;
+  reg  [5:0]  notify_index;
+
+  always @(*) begin
+    notify_lowest = notify & (~notify + 64'd1);
+    notify_index = 6'd0;
+    for (notify_bit = 0; notify_bit < 64; notify_bit = notify_bit + 1)
+      if (notify_lowest[notify_bit])
+        notify_index = notify_index | notify_bit[5:0];
+  end
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      notify_any <= 1'b0;
+      notify_onehot <= 64'd0;
+      notify_card <= 6'd0;
+    end else begin
+      notify_any <= notify != 64'd0;
+      notify_onehot <= notify_lowest;
+      notify_card <= notify_index;
+    end
+
+  // Build the next decision, control cells first
+  reg  [1:0]  select_pick;
+  reg         head_known;
+  reg  [64:0] chosen;
+  reg  [6:0]  chosen_slot;
+
+  always @(*) begin
+    select_pick = 2'd0;
+    chosen = 65'd0;
+    for (select_scan = CLASSES - 1; select_scan >= 0; select_scan = select_scan - 1)
+      if (pick_any[select_scan]) begin
+        select_pick = select_scan[1:0];
+        chosen = pick_onehot[65*select_scan +: 65];
+      end
+    head_known = 1'b0;
+    for (known_class = 0; known_class < CLASSES; known_class = known_class + 1)
+      if (select_pick == known_class[1:0])
+        head_known = head_valid_next[known_class];
+    chosen_slot = 7'd0;
+    for (slot = 0; slot < 65; slot = slot + 1)
+      if (chosen[slot])
+        chosen_slot = chosen_slot | slot[6:0];
+  end
+
+  // Settle the list pop in the decision, so that cycle 1 starts the list reads
+  // from a register. A data cell and a discard take turns for the one pop.
+  wire data_candidate = ~sync_wanted & ~notify_any & (pick_any != {CLASSES{1'b0}}) &
+                        (~chosen_slot[6] | head_known) & (state == S_RUN) & out_room;
+  wire pop_data = data_candidate & ~((discard_cards != 64'd0) & discard_turn);
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      dec_valid <= 1'b0;
+      dec_control <= 1'b0;
+      dec_sync <= 1'b0;
+      dec_header <= 64'd0;
+      dec_class <= 2'd0;
+      dec_onehot <= 65'd0;
+      dec_multicast <= 1'b0;
+      dec_notify <= 64'd0;
+      dec_pop_data <= 1'b0;
+      dec_pop_queue <= 8'd0;
+      discard_valid <= 1'b0;
+    end else begin
+      dec_valid <= sync_wanted | notify_any | (pick_any != {CLASSES{1'b0}});
+      dec_control <= sync_wanted | notify_any;
+      dec_sync <= sync_wanted;
+      dec_header <= sync_wanted ? control_header(4'd0, 6'd0, far_epoch + 8'd1, restart_owed) :
+                                  control_header(4'd1, notify_card, epoch, 1'b0);
+      dec_notify <= notify_onehot;
+      dec_class <= select_pick;
+      dec_onehot <= chosen;
+      dec_multicast <= chosen_slot[6];
+      dec_pop_data <= pop_data;
+      dec_pop_queue <= !pop_data ? {discard_class, discard_card} :
+                       chosen_slot[6] ? MCAST_BASE + {6'd0, select_pick} : {select_pick, chosen_slot[5:0]};
+      discard_valid <= (discard_cards != 64'd0) & ~pop_data;
+    end
+
+  // Consume the decision
+  wire [63:0] multicast_members = member[64*dec_class +: 64];
+
+  generate
+    for (cls = 0; cls < CLASSES; cls = cls + 1) begin : charging
+      assign charge[cls] = data_go & (dec_class == cls);
+      assign charge_cards[64*cls +: 64] = dec_multicast ? multicast_members : dec_onehot[63:0];
+    end
+  endgenerate
+
+  reg [10*3-1:0] multicast_count;
+
+  assign mcast_dequeued = multicast_count;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      rr_mask <= {(65*CLASSES){1'b0}};
+      discard_turn <= 1'b0;
+      multicast_count <= 30'd0;
+    end else begin
+      for (served_class = 0; served_class < CLASSES; served_class = served_class + 1)
+        if (data_go && dec_class == served_class[1:0]) begin
+          rr_mask[65*served_class +: 65] <= ~(dec_onehot | (dec_onehot - 65'd1));
+          if (dec_multicast)
+            multicast_count[10*served_class +: 10] <= multicast_count[10*served_class +: 10] + 10'd1;
+        end
+      if (data_go)
+        discard_turn <= 1'b1;
+      else if (discard_go)
+        discard_turn <= 1'b0;
+    end
+
+  // Answer admissions against the caps
+  reg  [9:0] granted_table [0:63];
+  reg  [9:0] released_table [0:63];
+  reg  [9:0] freed_table [0:63];
+  reg  [9:0] mcast_granted;
+  reg  [9:0] mcast_released;
+  reg  [9:0] padded_table [0:63];
+  reg  [9:0] mcast_freed;
+  reg  [9:0] mcast_padded;
+  reg  [1:0] answer;
+
+  // Count flush cells as usage on arrival, because a flush has no reservation but its cell
+  // is freed like any other
+  wire [9:0]  card_usage = granted_table[admit_card] + padded_table[admit_card] -
+                           released_table[admit_card] - freed_table[admit_card];
+  wire [9:0]  mcast_usage = mcast_granted + mcast_padded - mcast_released - mcast_freed;
+  wire [10:0] card_need = {1'b0, card_usage} + {5'd0, admit_cells};
+  wire [10:0] mcast_need = {1'b0, mcast_usage} + {5'd0, admit_cells};
+  wire        admit_class_ok = {30'd0, admit_class} < CLASSES;
+  wire        admit_drop = admit_request & sweep_done &
+                           (~admit_class_ok | (~admit_multicast & card_down[admit_card]));
+  wire        admit_grant = admit_request & sweep_done & ~admit_drop &
+                            (admit_multicast ? (mcast_need <= {1'b0, mcast_cap}) :
+                                               (card_need <= {1'b0, ucast_cap}));
+
+  assign admit_answer = answer;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      answer <= 2'd0;
+    else if (!admit_request)
+      answer <= 2'd0;
+    else
+      answer <= admit_grant ? 2'd1 : admit_drop ? 2'd3 : 2'd2;
+
+  // Count granted cells per card
+  wire granted_write = sweep_active | (admit_grant & ~admit_multicast);
+  wire granted_clk;
+  wire granted_clk_enable;
+
+  clock_gate granted_gate (
+    .clk(clk), .enable(granted_write), .test_enable(test_enable),
+    .gated_clk(granted_clk), .clk_enable(granted_clk_enable));
+
+  always @(posedge granted_clk)
+    if (granted_clk_enable)
+      granted_table[sweep_active ? sweep_count[5:0] : admit_card] <=
+        sweep_active ? 10'd0 : granted_table[admit_card] + {4'd0, admit_cells};
+
+  // Count released cells per card
+  wire release_unicast = release_valid & ~release_multicast & sweep_done;
+  wire released_write = sweep_active | release_unicast;
+  wire released_clk;
+  wire released_clk_enable;
+
+  clock_gate released_gate (
+    .clk(clk), .enable(released_write), .test_enable(test_enable),
+    .gated_clk(released_clk), .clk_enable(released_clk_enable));
+
+  always @(posedge released_clk)
+    if (released_clk_enable)
+      released_table[sweep_active ? sweep_count[5:0] : release_card] <=
+        sweep_active ? 10'd0 : released_table[release_card] + {4'd0, release_cells};
+
+  // Count flush cells per card
+  wire padded_write = sweep_active | (arrival_valid & arrival_pad & ~arrival_multicast & ~arrival_bad);
+  wire padded_clk;
+  wire padded_clk_enable;
+
+  clock_gate padded_gate (
+    .clk(clk), .enable(padded_write), .test_enable(test_enable),
+    .gated_clk(padded_clk), .clk_enable(padded_clk_enable));
+
+  always @(posedge padded_clk)
+    if (padded_clk_enable)
+      padded_table[sweep_active ? sweep_count[5:0] : arrival_card] <=
+        sweep_active ? 10'd0 : padded_table[arrival_card] + 10'd1;
+
+  // Count freed cells per card a cycle late, to keep the table's
+  // read-modify-write out of the decision path. Pops come in cycle 1 and
+  // refusals in even cycles, so one register holds either.
+  wire       arrival_refused = arrival_valid & ~arrival_stored & ~arrival_bad;
+  wire       free_unicast_pop = (data_go & ~dec_multicast) | discard_go;
+  reg        free_pending;
+  reg  [5:0] free_card;
+  wire       freed_write = sweep_active | free_pending;
+  wire       freed_clk;
+  wire       freed_clk_enable;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      free_pending <= 1'b0;
+      free_card <= 6'd0;
+    end else begin
+      free_pending <= free_unicast_pop | arrival_refused;
+      free_card <= free_unicast_pop ? dec_pop_queue[5:0] : arrival_card;
+    end
+
+  clock_gate freed_gate (
+    .clk(clk), .enable(freed_write), .test_enable(test_enable),
+    .gated_clk(freed_clk), .clk_enable(freed_clk_enable));
+
+  always @(posedge freed_clk)
+    if (freed_clk_enable)
+      freed_table[sweep_active ? sweep_count[5:0] : free_card] <=
+        sweep_active ? 10'd0 : freed_table[free_card] + 10'd1;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      mcast_granted <= 10'd0;
+      mcast_released <= 10'd0;
+      mcast_freed <= 10'd0;
+      mcast_padded <= 10'd0;
+    end else begin
+      if (admit_grant && admit_multicast)
+        mcast_granted <= mcast_granted + {4'd0, admit_cells};
+      if (release_valid && release_multicast && sweep_done)
+        mcast_released <= mcast_released + {4'd0, release_cells};
+      if (data_go && dec_multicast)
+        mcast_freed <= mcast_freed + 10'd1;
+      if (arrival_valid && arrival_pad && arrival_multicast && !arrival_bad)
+        mcast_padded <= mcast_padded + 10'd1;
+    end
+
+  // Queue the output beats
+  reg          tag_valid;
+  reg          tag_control;
+  reg  [63:0]  tag_header;
+  reg  [288:0] out_fifo [0:3];
+  reg  [2:0]   out_write;
+  reg  [2:0]   out_read;
+  reg          trace_pulse;
+  reg  [63:0]  trace_word;
+  wire         beat_push = tag_valid & ~phase[1];
+  wire         beat_pop = cell_valid & cell_ready;
+  wire [287:0] beat_data = !tag_control ? read_data :
+                           phase[0] ? 288'd0 : {tag_header, 224'd0};
+
+  assign cell_valid = out_write != out_read;
+  assign cell_data = out_fifo[out_read[1:0]][287:0];
+  assign cell_last = out_fifo[out_read[1:0]][288];
+  assign trace_valid = trace_pulse;
+  assign trace_header = trace_word;
+
+  wire out_clk;
+  wire out_clk_enable;
+
+  clock_gate out_gate (
+    .clk(clk), .enable(beat_push), .test_enable(test_enable),
+    .gated_clk(out_clk), .clk_enable(out_clk_enable));
+
+  always @(posedge out_clk)
+    if (out_clk_enable)
+      out_fifo[out_write[1:0]] <= {phase[0], beat_data};
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      tag_valid <= 1'b0;
+      tag_control <= 1'b0;
+      tag_header <= 64'd0;
+      out_write <= 3'd0;
+      out_read <= 3'd0;
+      reserved <= 3'd0;
+      trace_pulse <= 1'b0;
+      trace_word <= 64'd0;
+    end else begin
+      if (at_consume) begin
+        tag_valid <= control_go | data_go;
+        tag_control <= control_go;
+        tag_header <= dec_header;
+      end
+      if (beat_push)
+        out_write <= out_write + 3'd1;
+      if (beat_pop)
+        out_read <= out_read + 3'd1;
+      reserved <= reserved + ((control_go | data_go) ? 3'd2 : 3'd0) - (beat_pop ? 3'd1 : 3'd0);
+      trace_pulse <= beat_pop & ~cell_last;
+      if (beat_pop && !cell_last)
+        trace_word <= cell_data[287:224];
+    end
+
+  // Count events
+  reg [31:0] cells_in;
+  reg [31:0] cells_out;
+  reg [31:0] cells_discarded;
+  reg [31:0] packets_dropped;
+  reg [31:0] control_cells;
+  reg [31:0] messages_taken;
+  reg [31:0] messages_ignored;
+  reg [31:0] resyncs;
+  reg [31:0] cards_went_down;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      cells_in <= 32'd0;
+      cells_out <= 32'd0;
+      cells_discarded <= 32'd0;
+      packets_dropped <= 32'd0;
+      control_cells <= 32'd0;
+      messages_taken <= 32'd0;
+      messages_ignored <= 32'd0;
+      resyncs <= 32'd0;
+      cards_went_down <= 32'd0;
+    end else begin
+      if (arrival_valid)
+        cells_in <= cells_in + 32'd1;
+      if (data_go)
+        cells_out <= cells_out + 32'd1;
+      if ((arrival_valid && !arrival_stored) || discard_go)
+        cells_discarded <= cells_discarded + 32'd1;
+      if (admit_drop)
+        packets_dropped <= packets_dropped + 32'd1;
+      if (control_go)
+        control_cells <= control_cells + 32'd1;
+      if (msg_take)
+        messages_taken <= messages_taken + 32'd1;
+      if (msg_valid && !msg_take)
+        messages_ignored <= messages_ignored + 32'd1;
+      if (msg_restart || (state == S_LEARN && msg_learn))
+        resyncs <= resyncs + 32'd1;
+      if (control_go && !dec_sync)
+        cards_went_down <= cards_went_down + 32'd1;
+    end
+
+  // Decode the register block
+  wire [9:0] select_usage = granted_table[select_card] + padded_table[select_card] -
+                            released_table[select_card] - freed_table[select_card];
+  wire       select_class_ok = {30'd0, select_class} < CLASSES;
+  reg [31:0] read_value;
+  reg        read_mapped;
+  reg        write_allowed;
+
+  always @(*) begin
+    read_value = 32'd0;
+    read_mapped = 1'b1;
+    write_allowed = 1'b0;
+    case (reg_addr)
+      12'h000: begin read_value = {22'd0, ucast_cap}; write_allowed = 1'b1; end
+      12'h001: begin read_value = {22'd0, mcast_cap}; write_allowed = 1'b1; end
+      12'h002: begin read_value = {8'd0, down_time}; write_allowed = 1'b1; end
+      12'h003: begin read_value = {22'd0, select_class, 2'd0, select_card}; write_allowed = 1'b1; end
+      12'h004: read_value = {far_epoch, epoch, 3'd0, credit_link_up, 1'd0, state, 7'd0, sweep_done};
+      12'h005: read_value = card_down[31:0];
+      12'h006: read_value = card_down[63:32];
+      12'h007: read_value = (sweep_done && select_class_ok) ? {16'd0, select_limit[16*select_class +: 16]} : 32'd0;
+      12'h008: read_value = (sweep_done && select_class_ok) ? {16'd0, select_sent[16*select_class +: 16]} : 32'd0;
+      12'h009: read_value = sweep_done ? {22'd0, select_usage} : 32'd0;
+      12'h00a: read_value = {22'd0, mcast_usage};
+      12'h00b: read_value = {23'd0, buffer_level};
+      12'h010: read_value = cells_in;
+      12'h011: read_value = cells_out;
+      12'h012: read_value = cells_discarded;
+      12'h013: read_value = packets_dropped;
+      12'h014: read_value = control_cells;
+      12'h015: read_value = messages_taken;
+      12'h016: read_value = messages_ignored;
+      12'h017: read_value = resyncs;
+      12'h018: read_value = cards_went_down;
+      default: read_mapped = 1'b0;
+    endcase
+  end
+
+  wire reg_request = reg_select & ~reg_ack;
+  wire reg_accept_write = reg_request & reg_write & write_allowed;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+      reg_error <= 1'b0;
+      ucast_cap <= UCAST_CAP_RESET;
+      mcast_cap <= MCAST_CAP_RESET;
+      down_time <= DOWN_TIME_RESET;
+      select_card <= 6'd0;
+      select_class <= 2'd0;
+    end else begin
+      reg_ack <= reg_request;
+      reg_error <= reg_request & (~read_mapped | (reg_write & ~write_allowed));
+      reg_rdata <= (reg_request && !reg_write) ? read_value : 32'd0;
+      if (reg_accept_write)
+        case (reg_addr[1:0])
+          2'd0: ucast_cap <= reg_wdata[9:0];
+          2'd1: mcast_cap <= reg_wdata[9:0];
+          2'd2: down_time <= reg_wdata[23:0];
+          default: begin
+            select_card <= reg_wdata[5:0];
+            select_class <= reg_wdata[9:8];
+          end
+        endcase
+    end
+
+  // Build a control cell header
+  function [63:0] control_header;
+    input [3:0] opcode;
+    input [5:0] card;
+    input [7:0] cell_epoch;
+    input       restart;
+    reg   [55:0] fields;
+    reg   [7:0]  crc;
+    integer      bit_index;
+    begin
+      fields = {2'b10, 2'b00, opcode, card, cell_epoch, restart, 7'd0, 1'b0, 6'd0, 1'b0, 6'd0, 12'd0};
+      crc = 8'd0;
+      for (bit_index = 55; bit_index >= 0; bit_index = bit_index - 1)
+        crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ fields[bit_index]) ? 8'h07 : 8'h00);
+      control_header = {fields, crc};
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,6 @@
+# Scheduler unit tests
+
+.PHONY: test
+
+test:
+	./run.sh

@@ -1,0 +1,1036 @@
+// Scheduler unit testbench
+`timescale 1ns / 1ps
+
+module scheduler_tb #(
+  parameter CLASSES = 2
+);
+
+  localparam COUNTERS = 64 * CLASSES;
+  localparam FIFO_DEPTH = 4096;
+
+  reg clk = 1'b0;
+  reg reset_n = 1'b0;
+
+  always #10 clk = ~clk;
+
+  // Device under test
+  reg          admit_request = 1'b0;
+  reg          admit_multicast = 1'b0;
+  reg  [5:0]   admit_card = 6'd0;
+  reg  [1:0]   admit_class = 2'd0;
+  reg  [5:0]   admit_cells = 6'd0;
+  wire [1:0]   admit_answer;
+  reg          release_valid = 1'b0;
+  reg          release_multicast = 1'b0;
+  reg  [5:0]   release_card = 6'd0;
+  reg  [1:0]   release_class = 2'd0;
+  reg  [5:0]   release_cells = 6'd0;
+  wire         cell_in_valid;
+  wire         cell_in_ready;
+  wire [575:0] cell_in_data;
+  wire [8:0]   buffer_level;
+  wire [29:0]  mcast_dequeued;
+  wire         bitmap_read;
+  wire [9:0]   bitmap_group;
+  reg  [63:0]  bitmap = 64'd0;
+  reg          credit_valid = 1'b0;
+  reg  [55:0]  credit_data = 56'd0;
+  wire         credit_link_up;
+  wire         cell_valid;
+  reg          cell_ready = 1'b1;
+  wire [287:0] cell_data;
+  wire         cell_last;
+  wire         trace_valid;
+  wire [63:0]  trace_header;
+  wire         sweep_done;
+  reg          reg_select = 1'b0;
+  reg          reg_write = 1'b0;
+  reg  [11:0]  reg_addr = 12'd0;
+  reg  [31:0]  reg_wdata = 32'd0;
+  wire         reg_ack;
+  wire [31:0]  reg_rdata;
+  wire         reg_error;
+
+  scheduler #(.CLASSES(CLASSES)) dut (
+    .clk(clk), .reset_n(reset_n), .test_enable(1'b0), .sweep_done(sweep_done),
+    .admit_request(admit_request), .admit_multicast(admit_multicast), .admit_card(admit_card),
+    .admit_class(admit_class), .admit_cells(admit_cells), .admit_answer(admit_answer),
+    .release_valid(release_valid), .release_multicast(release_multicast),
+    .release_card(release_card), .release_class(release_class), .release_cells(release_cells),
+    .cell_in_valid(cell_in_valid), .cell_in_ready(cell_in_ready), .cell_in_data(cell_in_data),
+    .buffer_level(buffer_level), .mcast_dequeued(mcast_dequeued),
+    .bitmap_read(bitmap_read), .bitmap_group(bitmap_group), .bitmap(bitmap),
+    .credit_valid(credit_valid), .credit_data(credit_data), .credit_link_up(credit_link_up),
+    .cell_valid(cell_valid), .cell_ready(cell_ready), .cell_data(cell_data), .cell_last(cell_last),
+    .trace_valid(trace_valid), .trace_header(trace_header),
+    .reg_select(reg_select), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error));
+
+  // Settings written by the test sequence only
+  reg          segment_on = 1'b0;
+  reg          stream_on [0:15];
+  reg          stream_multicast [0:15];
+  reg  [9:0]   stream_destination [0:15];
+  reg  [1:0]   stream_class [0:15];
+  reg  [5:0]   stream_cells [0:15];
+  reg  [63:0]  group_bitmap [0:1023];
+  integer      share = 16;
+  integer      drain_gap = 2;
+  integer      message_gap = 6;
+  integer      ready_gap = 0;
+  reg          link_on = 1'b1;
+  reg          card_dead [0:63];
+  reg          card_lossy [0:63];
+  reg          model_init = 1'b0;
+  reg  [7:0]   init_epoch = 8'd0;
+  reg          init_synced = 1'b0;
+  integer      lose_request = 0;
+  reg          lose_arm = 1'b0;
+  integer      sync_delay = 0;
+  reg          stale_arm = 1'b0;
+  integer      stale_counter = 0;
+  integer      stale_offset = 0;
+
+  assign credit_link_up = link_on;
+
+  // Payload pattern derived from the header
+  function [575:0] make_cell;
+    input [63:0] header;
+    begin
+      make_cell = {header, {8{header ^ 64'ha5a5_0f0f_3c3c_5a5a}}};
+    end
+  endfunction
+
+  // Segmenter model: admission, cells, releases
+  reg  [63:0]  fifo_header [0:FIFO_DEPTH-1];
+  reg  [6:0]   fifo_release [0:FIFO_DEPTH-1];
+  integer      fifo_read = 0;
+  integer      fifo_write = 0;
+  reg  [15:0]  send_sequence [0:1279];
+  integer      admit_stream = 0;
+  reg          admit_waiting = 1'b0;
+  integer      answered_grant = 0;
+  integer      answered_wait = 0;
+  integer      answered_drop = 0;
+  integer      answered_none = 0;
+  integer      stream_granted [0:15];
+  integer      stream_dropped [0:15];
+  integer      scan;
+  integer      index;
+  integer      flow;
+  reg          found;
+
+  assign cell_in_valid = fifo_read != fifo_write;
+  assign cell_in_data = make_cell(fifo_header[fifo_read % FIFO_DEPTH]);
+
+  always @(posedge clk) begin
+    release_valid <= 1'b0;
+    if (!reset_n && !model_init) begin
+      // Core reset also resets the segmenter, which loses its cells
+      fifo_read <= fifo_write;
+      admit_request <= 1'b0;
+      admit_waiting <= 1'b0;
+    end else if (model_init) begin
+      fifo_read <= 0;
+      fifo_write <= 0;
+      admit_request <= 1'b0;
+      admit_waiting <= 1'b0;
+      answered_grant <= 0;
+      answered_wait <= 0;
+      answered_drop <= 0;
+      answered_none <= 0;
+      for (index = 0; index < 1280; index = index + 1)
+        send_sequence[index] = 16'd0;
+      for (index = 0; index < 16; index = index + 1) begin
+        stream_granted[index] = 0;
+        stream_dropped[index] = 0;
+      end
+    end else begin
+      // Take the answer and queue the granted cells
+      if (admit_waiting) begin
+        admit_waiting <= 1'b0;
+        case (admit_answer)
+          2'd1: begin
+            answered_grant <= answered_grant + 1;
+            stream_granted[admit_stream] = stream_granted[admit_stream] + 1;
+            flow = admit_multicast ? 256 + stream_destination[admit_stream] :
+                                     64 * admit_class + admit_card;
+            for (index = 0; index < stream_cells[admit_stream]; index = index + 1) begin
+              fifo_header[(fifo_write + index) % FIFO_DEPTH] =
+                {1'b0, admit_multicast, admit_class, stream_destination[admit_stream],
+                 send_sequence[flow], 34'd0};
+              fifo_release[(fifo_write + index) % FIFO_DEPTH] =
+                (index == stream_cells[admit_stream] - 1) ? {1'b1, 6'd1} : 7'd0;
+              send_sequence[flow] = send_sequence[flow] + 16'd1;
+            end
+            fifo_write <= fifo_write + stream_cells[admit_stream];
+          end
+          2'd2: answered_wait <= answered_wait + 1;
+          2'd3: begin
+            answered_drop <= answered_drop + 1;
+            stream_dropped[admit_stream] = stream_dropped[admit_stream] + 1;
+          end
+          default: answered_none <= answered_none + 1;
+        endcase
+      end
+
+      // Ask for the next stream's packet, one request every other cycle
+      admit_request <= 1'b0;
+      if (segment_on && !admit_request && !admit_waiting &&
+          (fifo_write - fifo_read) < FIFO_DEPTH - 64) begin
+        found = 1'b0;
+        for (scan = 1; scan <= 16; scan = scan + 1)
+          if (!found && stream_on[(admit_stream + scan) % 16]) begin
+            found = 1'b1;
+            index = (admit_stream + scan) % 16;
+          end
+        if (found) begin
+          admit_stream <= index;
+          admit_request <= 1'b1;
+          admit_multicast <= stream_multicast[index];
+          admit_card <= stream_destination[index][5:0];
+          admit_class <= stream_class[index];
+          admit_cells <= stream_cells[index] + 6'd1;
+        end
+      end
+      if (admit_request)
+        admit_waiting <= 1'b1;
+
+      // Send cells and return the unused reservation after a packet's last cell
+      if (cell_in_valid && cell_in_ready) begin
+        if (fifo_release[fifo_read % FIFO_DEPTH][6]) begin
+          release_valid <= 1'b1;
+          release_multicast <= fifo_header[fifo_read % FIFO_DEPTH][62];
+          release_card <= fifo_header[fifo_read % FIFO_DEPTH][55:50];
+          release_class <= fifo_header[fifo_read % FIFO_DEPTH][61:60];
+          release_cells <= fifo_release[fifo_read % FIFO_DEPTH][5:0];
+        end
+        fifo_read <= fifo_read + 1;
+      end
+    end
+  end
+
+  // Group bitmap port, two cycles of latency
+  reg [63:0] bitmap_stage = 64'd0;
+
+  always @(posedge clk) begin
+    bitmap_stage <= bitmap_read ? group_bitmap[bitmap_group] : 64'hdead_beef_dead_beef;
+    bitmap <= bitmap_stage;
+  end
+
+  // Fabric ready pacing
+  integer ready_count = 0;
+
+  always @(posedge clk) begin
+    if (ready_gap == 0) begin
+      cell_ready <= 1'b1;
+    end else if (ready_count >= ready_gap) begin
+      cell_ready <= 1'b1;
+      ready_count <= 0;
+    end else begin
+      cell_ready <= 1'b0;
+      ready_count <= ready_count + 1;
+    end
+  end
+
+  // Far end: receive cells, count occupancy, free cells and send limits
+  reg  [7:0]   far_epoch = 8'd0;
+  reg          far_synced = 1'b0;
+  integer      occupancy [0:COUNTERS-1];
+  reg  [15:0]  freed [0:COUNTERS-1];
+  reg  [15:0]  base [0:COUNTERS-1];
+  reg          dirty [0:COUNTERS-1];
+  reg          far_down [0:63];
+  reg  [15:0]  expect_sequence [0:1279];
+  reg          expect_valid [0:1279];
+  reg  [287:0] first_beat = 288'd0;
+  reg          await_sync = 1'b0;
+  integer      lose_left = 0;
+  reg          sync_pending = 1'b0;
+  reg  [7:0]   sync_pending_epoch = 8'd0;
+  integer      sync_timer = 0;
+  reg          stale_pending = 1'b0;
+  reg          announced [0:COUNTERS-1];
+  integer      unannounced = 0;
+  integer      link_grace = 0;
+  reg          link_before = 1'b1;
+  integer      early_resume = 0;
+  integer      message_timer = 0;
+  integer      message_turn = 0;
+  integer      refresh_pointer = 0;
+  integer      dirty_pointer = 0;
+  integer      drain_timer = 0;
+  integer      drain_pointer = 0;
+  integer      received_data = 0;
+  integer      received_unicast [0:63];
+  integer      received_group = 0;
+  integer      received_sync = 0;
+  integer      received_down = 0;
+  integer      down_card_seen [0:63];
+  integer      sync_epoch = -1;
+  integer      epoch_before_sync = -1;
+  integer      overruns = 0;
+  integer      order_errors = 0;
+  integer      data_errors = 0;
+  integer      early_data = 0;
+  integer      lost_cells = 0;
+  integer      traces = 0;
+  integer      trace_errors = 0;
+  integer      member;
+  integer      counter;
+  reg  [63:0]  header;
+  reg  [575:0] expected;
+  reg  [1:0]   cell_class;
+  reg  [5:0]   cell_card;
+  reg  [63:0]  members;
+  integer      cell_flow;
+
+  task count_copy;
+    input integer card;
+    input integer cls;
+    begin
+      counter = 64 * cls + card;
+      occupancy[counter] = occupancy[counter] + 1;
+      if (occupancy[counter] > share) begin
+        overruns = overruns + 1;
+        if (overruns <= 5)
+          $display("  far end: credit overrun, card %0d class %0d holds %0d", card, cls, occupancy[counter]);
+      end
+    end
+  endtask
+
+  // Start the epoch of a SYNC with limits from the actual free space
+  task apply_sync;
+    input [7:0] epoch;
+    begin
+      await_sync <= 1'b0;
+      far_epoch <= epoch;
+      far_synced <= 1'b1;
+      for (index = 0; index < COUNTERS; index = index + 1) begin
+        base[index] = share[15:0] - occupancy[index][15:0];
+        freed[index] = 16'd0;
+        dirty[index] = 1'b1;
+        announced[index] = 1'b0;
+      end
+      unannounced = COUNTERS;
+      for (index = 0; index < 64; index = index + 1)
+        far_down[index] = 1'b0;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    credit_valid <= 1'b0;
+    if (!reset_n && !model_init) begin
+      await_sync <= 1'b1;
+      for (index = 0; index < 1280; index = index + 1)
+        expect_valid[index] = 1'b0;
+    end
+    if (model_init) begin
+      far_epoch <= init_epoch;
+      far_synced <= init_synced;
+      for (index = 0; index < COUNTERS; index = index + 1) begin
+        occupancy[index] = 0;
+        freed[index] = 16'd0;
+        base[index] = share[15:0];
+        dirty[index] = 1'b0;
+      end
+      for (index = 0; index < 64; index = index + 1) begin
+        far_down[index] = 1'b0;
+        received_unicast[index] = 0;
+        down_card_seen[index] = 0;
+      end
+      for (index = 0; index < 1280; index = index + 1)
+        expect_valid[index] = 1'b0;
+      await_sync <= 1'b1;
+      lose_left <= 0;
+      sync_pending <= 1'b0;
+      stale_pending <= 1'b0;
+      for (index = 0; index < COUNTERS; index = index + 1)
+        announced[index] = 1'b0;
+      unannounced = COUNTERS;
+      link_grace <= 0;
+      early_resume <= 0;
+      received_data <= 0;
+      received_group <= 0;
+      received_sync <= 0;
+      received_down <= 0;
+      sync_epoch <= -1;
+      epoch_before_sync <= -1;
+      overruns = 0;
+      order_errors <= 0;
+      data_errors <= 0;
+      early_data <= 0;
+      lost_cells <= 0;
+      traces <= 0;
+      trace_errors <= 0;
+    end else begin
+      if (lose_arm && lose_request == 0) begin
+        far_epoch <= far_epoch + 8'd1;
+        far_synced <= 1'b0;
+      end else if (lose_arm) begin
+        lose_left <= lose_request;
+      end
+      if (stale_arm)
+        stale_pending <= 1'b1;
+
+      // Forget the refreshes when the link drops, after the cells in flight
+      link_before <= link_on;
+      if (link_before && !link_on) begin
+        link_grace <= 40;
+        for (index = 0; index < COUNTERS; index = index + 1)
+          announced[index] = 1'b0;
+        unannounced = COUNTERS;
+      end else if (link_grace > 0) begin
+        link_grace <= link_grace - 1;
+      end
+
+      // Apply a SYNC late, as a far end with cells still in its queues would
+      if (sync_pending) begin
+        if (sync_timer <= 1) begin
+          sync_pending <= 1'b0;
+          apply_sync(sync_pending_epoch);
+        end else begin
+          sync_timer <= sync_timer - 1;
+        end
+      end
+
+      // Cells
+      if (cell_valid && cell_ready && !cell_last)
+        first_beat <= cell_data;
+      if (cell_valid && cell_ready && cell_last) begin
+        header = first_beat[287:224];
+        expected = make_cell(header);
+        cell_class = header[61:60];
+        cell_card = header[55:50];
+        if (lose_left > 0) begin
+          lost_cells <= lost_cells + 1;
+          if (lose_left == 1) begin
+            far_epoch <= far_epoch + 8'd1;
+            far_synced <= 1'b0;
+          end
+          lose_left <= lose_left - 1;
+          for (index = 0; index < 1280; index = index + 1)
+            expect_valid[index] = 1'b0;
+        end else if (header[63:62] == 2'd2) begin
+          if ({first_beat[223:0], cell_data} != 512'd0)
+            data_errors <= data_errors + 1;
+          if (header[59:56] == 4'd0) begin
+            received_sync <= received_sync + 1;
+            sync_epoch <= header[49:42];
+            epoch_before_sync <= far_epoch;
+            if (sync_delay == 0) begin
+              apply_sync(header[49:42]);
+            end else begin
+              sync_pending <= 1'b1;
+              sync_pending_epoch <= header[49:42];
+              sync_timer <= sync_delay;
+            end
+          end else begin
+            received_down <= received_down + 1;
+            down_card_seen[cell_card] = down_card_seen[cell_card] + 1;
+            far_down[cell_card] = 1'b1;
+            for (index = 0; index < CLASSES; index = index + 1)
+              occupancy[64 * index + cell_card] = 0;
+          end
+        end else begin
+          if (await_sync)
+            early_data <= early_data + 1;
+          else if (unannounced > 0 && link_grace == 0 && !sync_pending) begin
+            early_resume <= early_resume + 1;
+            if (early_resume < 3)
+              $display("  far end: data cell before every counter was refreshed (%0d left)", unannounced);
+          end
+          received_data <= received_data + 1;
+          if ({first_beat, cell_data} != expected)
+            data_errors <= data_errors + 1;
+          cell_flow = header[62] ? 256 + header[59:50] : 64 * cell_class + cell_card;
+          if (expect_valid[cell_flow] && header[49:34] != expect_sequence[cell_flow] &&
+              !(header[62] == 1'b0 && card_lossy[cell_card])) begin
+            order_errors <= order_errors + 1;
+            $display("  far end: flow %0d sequence %0d, expected %0d", cell_flow, header[49:34], expect_sequence[cell_flow]);
+          end
+          expect_valid[cell_flow] = 1'b1;
+          expect_sequence[cell_flow] = header[49:34] + 16'd1;
+          if (header[62]) begin
+            received_group <= received_group + 1;
+            members = group_bitmap[header[59:50]];
+            for (member = 0; member < 64; member = member + 1)
+              if (members[member] && !far_down[member])
+                count_copy(member, cell_class);
+          end else if (!far_down[cell_card]) begin
+            received_unicast[cell_card] = received_unicast[cell_card] + 1;
+            count_copy(cell_card, cell_class);
+          end
+        end
+      end
+
+      // Free one cell of every counter at once for a fast far end, else one
+      // cell of the next counter that holds any
+      if (drain_gap == 0) begin
+        for (counter = 0; counter < COUNTERS; counter = counter + 1)
+          if (occupancy[counter] > 0 && !card_dead[counter % 64]) begin
+            occupancy[counter] = occupancy[counter] - 1;
+            freed[counter] = freed[counter] + 16'd1;
+            dirty[counter] = 1'b1;
+          end
+      end else if (drain_timer >= drain_gap) begin
+        drain_timer <= 0;
+        found = 1'b0;
+        for (scan = 0; scan < COUNTERS; scan = scan + 1) begin
+          counter = (drain_pointer + scan) % COUNTERS;
+          if (!found && occupancy[counter] > 0 && !card_dead[counter % 64]) begin
+            found = 1'b1;
+            occupancy[counter] = occupancy[counter] - 1;
+            freed[counter] = freed[counter] + 16'd1;
+            dirty[counter] = 1'b1;
+            drain_pointer <= (counter + 1) % COUNTERS;
+          end
+        end
+      end else begin
+        drain_timer <= drain_timer + 1;
+      end
+
+      // Alternate a refresh in turn with a changed counter
+      if (link_on && message_timer >= message_gap) begin
+        message_timer <= 0;
+        message_turn <= message_turn + 1;
+        found = 1'b0;
+        if (message_turn % 2 == 1)
+          for (scan = 0; scan < COUNTERS; scan = scan + 1) begin
+            counter = (dirty_pointer + scan) % COUNTERS;
+            if (!found && dirty[counter]) begin
+              found = 1'b1;
+              index = counter;
+              dirty_pointer <= (counter + 1) % COUNTERS;
+            end
+          end
+        if (!found) begin
+          index = refresh_pointer;
+          refresh_pointer <= (refresh_pointer + 1) % COUNTERS;
+        end
+        if (stale_pending) begin
+          // Send a limit that lags the counter, as a stale message would
+          stale_pending <= 1'b0;
+          credit_data <= {far_epoch, far_synced, 5'd0, stale_counter[7:6], 2'd0, stale_counter[5:0],
+                          base[stale_counter] + freed[stale_counter] - stale_offset[15:0], 16'd0};
+        end else begin
+          dirty[index] = 1'b0;
+          if (!announced[index] && far_synced) begin
+            announced[index] = 1'b1;
+            unannounced = unannounced - 1;
+          end
+          credit_data <= {far_epoch, far_synced, 5'd0, index[7:6], 2'd0, index[5:0],
+                          base[index] + freed[index], 16'd0};
+        end
+        credit_valid <= 1'b1;
+      end else begin
+        message_timer <= message_timer + 1;
+      end
+
+      // Trace taps match the cells
+      if (trace_valid) begin
+        traces <= traces + 1;
+        if (trace_header != first_beat[287:224])
+          trace_errors <= trace_errors + 1;
+      end
+    end
+  end
+
+  // Register access
+  reg [31:0] read_word;
+  reg        read_error;
+
+  task register_access;
+    input        write;
+    input [11:0] address;
+    input [31:0] data;
+    begin
+      @(negedge clk);
+      reg_select = 1'b1;
+      reg_write = write;
+      reg_addr = address;
+      reg_wdata = data;
+      @(negedge clk);
+      while (!reg_ack)
+        @(negedge clk);
+      read_word = reg_rdata;
+      read_error = reg_error;
+      reg_select = 1'b0;
+      reg_write = 1'b0;
+    end
+  endtask
+
+  task register_read;
+    input [11:0] address;
+    begin
+      register_access(1'b0, address, 32'd0);
+    end
+  endtask
+
+  task register_write;
+    input [11:0] address;
+    input [31:0] data;
+    begin
+      register_access(1'b1, address, data);
+    end
+  endtask
+
+  // Test bookkeeping
+  integer passed = 0;
+  integer failed = 0;
+  integer test_failures = 0;
+
+  task check;
+    input        condition;
+    input [8*72-1:0] message;
+    begin
+      if (condition) begin
+        $display("  ok     %0s", message);
+      end else begin
+        $display("  FAIL   %0s", message);
+        test_failures = test_failures + 1;
+      end
+    end
+  endtask
+
+  task begin_test;
+    input [8*48-1:0] name;
+    begin
+      $display("test %0s", name);
+      test_failures = 0;
+    end
+  endtask
+
+  task end_test;
+    begin
+      check(overruns == 0, "far end never received more cells than its limits allowed");
+      check(order_errors == 0, "every flow arrived in sequence");
+      check(data_errors == 0, "every cell arrived intact");
+      check(trace_errors == 0, "every trace header matched its cell");
+      check(early_resume == 0, "data resumed only after every counter was refreshed");
+      if (test_failures == 0)
+        passed = passed + 1;
+      else
+        failed = failed + 1;
+    end
+  endtask
+
+  task wait_cycles;
+    input integer cycles;
+    begin
+      repeat (cycles) @(posedge clk);
+    end
+  endtask
+
+  // Start from a core reset with the far end already in an epoch
+  task start;
+    input [7:0] epoch;
+    input       synced;
+    input       link;
+    begin
+      segment_on = 1'b0;
+      link_on = link;
+      ready_gap = 0;
+      share = 16;
+      sync_delay = 0;
+      drain_gap = 2;
+      message_gap = 6;
+      for (index = 0; index < 16; index = index + 1)
+        stream_on[index] = 1'b0;
+      for (index = 0; index < 64; index = index + 1) begin
+        card_dead[index] = 1'b0;
+        card_lossy[index] = 1'b0;
+      end
+      init_epoch = epoch;
+      init_synced = synced;
+      reset_n = 1'b0;
+      model_init = 1'b1;
+      wait_cycles(4);
+      @(negedge clk);
+      model_init = 1'b0;
+      reset_n = 1'b1;
+      wait (sweep_done);
+      @(negedge clk);
+    end
+  endtask
+
+  task add_stream;
+    input integer number;
+    input         multicast;
+    input integer destination;
+    input integer cls;
+    input integer cells;
+    begin
+      stream_multicast[number] = multicast;
+      stream_destination[number] = destination[9:0];
+      stream_class[number] = cls[1:0];
+      stream_cells[number] = cells[5:0];
+      stream_on[number] = 1'b1;
+    end
+  endtask
+
+  task wait_state;
+    input [2:0] wanted;
+    input integer limit;
+    integer waited;
+    begin
+      waited = 0;
+      register_read(12'h004);
+      while (read_word[10:8] != wanted && waited < limit) begin
+        wait_cycles(100);
+        waited = waited + 100;
+        register_read(12'h004);
+      end
+    end
+  endtask
+
+  integer mark;
+  integer later;
+  integer cycles;
+  integer value;
+  integer usage_peak;
+
+  initial begin
+    $display("scheduler testbench, %0d classes", CLASSES);
+    for (index = 0; index < 1024; index = index + 1)
+      group_bitmap[index] = 64'd0;
+    group_bitmap[5] = 64'h0000_0000_0000_0212;
+    group_bitmap[9] = 64'h0000_0100_0000_0024;
+    group_bitmap[12] = 64'h0000_0000_00ff_0000;
+
+    // Registers after reset
+    begin_test("registers");
+    wait_cycles(3);
+    @(negedge clk);
+    check(^{sweep_done, cell_in_ready, cell_valid, admit_answer, bitmap_read, trace_valid,
+            reg_ack, reg_error, buffer_level, mcast_dequeued} !== 1'bx,
+          "no unknown control output in the power-up reset");
+    start(8'd3, 1'b1, 1'b0);
+    // Access in the first cycle after a reset ends
+    @(negedge clk);
+    reset_n = 1'b0;
+    wait_cycles(3);
+    @(negedge clk);
+    check(^{sweep_done, cell_in_ready, cell_valid, admit_answer, bitmap_read, trace_valid,
+            reg_ack, reg_error, buffer_level, mcast_dequeued} !== 1'bx,
+          "no unknown control output in reset");
+    reset_n = 1'b1;
+    reg_select = 1'b1;
+    reg_addr = 12'h000;
+    admit_request = 1'b1;
+    admit_multicast = 1'b0;
+    admit_card = 6'd3;
+    admit_class = 2'd0;
+    admit_cells = 6'd4;
+    @(negedge clk);
+    check(admit_answer == 2'd2, "an admission in the first cycle after reset answers wait");
+    check(^{sweep_done, cell_in_ready, cell_valid, admit_answer, bitmap_read, trace_valid,
+            reg_ack, reg_error, buffer_level, mcast_dequeued} !== 1'bx,
+          "no unknown control output in the first cycle after reset");
+    check(!cell_in_ready && !cell_valid, "no cell moves in the first cycle after reset");
+    admit_request = 1'b0;
+    while (!reg_ack)
+      @(negedge clk);
+    check(reg_rdata == 32'd66 && !reg_error, "a read in the first cycle after reset answers");
+    reg_select = 1'b0;
+    wait (sweep_done);
+    register_read(12'h000);
+    check(read_word == 32'd66 && !read_error, "UCAST_CAP resets to 66");
+    register_read(12'h002);
+    check(read_word == 32'd5000, "DOWN_TIME resets to 5000");
+    register_write(12'h001, 32'd40);
+    register_read(12'h001);
+    check(read_word == 32'd40, "MCAST_CAP takes a write");
+    register_write(12'h010, 32'd1);
+    check(read_error, "a write to a counter is refused");
+    register_read(12'h0ff);
+    check(read_error, "an unmapped read is refused");
+    register_read(12'h004);
+    check(read_word[10:8] == 3'd1, "state waits to learn the far end's epoch");
+    end_test;
+
+    // Finding 4: start-up from reset against the far end's initial limits
+    begin_test("startup");
+    start(8'd7, 1'b1, 1'b1);
+    add_stream(0, 0, 1, 0, 2);
+    add_stream(1, 0, 2, 0, 32);
+    add_stream(2, 0, 3, CLASSES - 1, 5);
+    add_stream(3, 1, 5, 0, 4);
+    add_stream(4, 1, 12, 0, 3);
+    segment_on = 1'b1;
+    wait_cycles(20000);
+    check(received_sync == 1 && sync_epoch == 8, "one SYNC with epoch 8 after reset");
+    check(early_data == 0, "no data cell before the SYNC");
+    check(received_data > 2000, "data cells flow once the limits are fresh");
+    register_read(12'h004);
+    check(read_word[10:8] == 3'd4 && read_word[23:16] == 8'd8, "state is run in epoch 8");
+    segment_on = 1'b0;
+    wait_cycles(3000);
+    $display("  %0d cells granted, %0d received", fifo_write, received_data);
+    check(received_data == fifo_write, "every granted cell reached the far end");
+    check(mcast_dequeued[9:0] == received_group[9:0], "mcast_dequeued counts the group cells");
+    check(traces == received_data + received_sync + received_down, "one trace record per cell");
+    check(^{cell_in_ready, cell_valid, cell_last, admit_answer, bitmap_read, bitmap_group,
+            trace_valid, reg_ack, reg_error, buffer_level, mcast_dequeued} !== 1'bx,
+          "no unknown control output after traffic");
+    end_test;
+
+    // Stop here for a short four-state run
+    if ($test$plusargs("short")) begin
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+
+    // Finding 9: a stalled card fed maximum frames in two classes
+    begin_test("stalled_card");
+    start(8'd0, 1'b0, 1'b1);
+    register_write(12'h002, 32'd4000);
+    card_dead[7] = 1'b1;
+    card_lossy[7] = 1'b1;
+    add_stream(0, 0, 7, 0, 32);
+    add_stream(1, 0, 7, 1, 32);
+    add_stream(2, 0, 8, 0, 32);
+    segment_on = 1'b1;
+    usage_peak = 0;
+    register_write(12'h003, 32'd7);
+    for (index = 0; index < 40; index = index + 1) begin
+      wait_cycles(100);
+      register_read(12'h009);
+      if (read_word > usage_peak)
+        usage_peak = read_word;
+    end
+    check(usage_peak <= 66 && usage_peak >= 33, "card 7 holds no more than its cap of 66");
+    mark = received_unicast[8];
+    wait_cycles(8000);
+    check(down_card_seen[7] == 1, "CARD_DOWN for card 7 after DOWN_TIME");
+    check(received_unicast[8] - mark > 1000, "card 8 keeps flowing");
+    register_read(12'h005);
+    check(read_word[7], "card 7 reads as down");
+    check(stream_dropped[0] > 0 && stream_dropped[1] > 0, "admissions for card 7 answer drop");
+    register_read(12'h012);
+    check(read_word > 0, "discarded cells are counted");
+    register_read(12'h009);
+    check(read_word == 0, "card 7's buffer space is returned");
+    end_test;
+
+    // Case 5: eight stalled cards while a healthy card keeps flowing
+    begin_test("eight_stalled_cards");
+    start(8'd20, 1'b1, 1'b1);
+    register_write(12'h002, 32'd4000);
+    for (index = 0; index < 8; index = index + 1) begin
+      card_dead[10 + index] = 1'b1;
+      card_lossy[10 + index] = 1'b1;
+      add_stream(index, 0, 10 + index, index % 2, 32);
+    end
+    add_stream(8, 0, 20, 0, 32);
+    segment_on = 1'b1;
+    wait_cycles(16000);
+    register_read(12'h005);
+    check(read_word[17:10] == 8'hff, "all eight stalled cards are down");
+    check(received_down == 8, "one CARD_DOWN each");
+    mark = received_unicast[20];
+    wait_cycles(4000);
+    check(received_unicast[20] - mark > 500, "card 20 keeps flowing after the discards");
+    check(buffer_level < 9'd100, "the buffer does not stay full of stalled cells");
+    end_test;
+
+    // Case 1: a dead member card does not stop its group
+    begin_test("dead_group_member");
+    start(8'd40, 1'b1, 1'b1);
+    register_write(12'h002, 32'd4000);
+    card_dead[40] = 1'b1;
+    card_lossy[40] = 1'b1;
+    add_stream(0, 1, 9, 0, 8);
+    add_stream(1, 0, 2, 1, 4);
+    segment_on = 1'b1;
+    wait_cycles(2500);
+    mark = received_group;
+    wait_cycles(500);
+    check(received_group == mark && down_card_seen[40] == 0, "group 9 waits while card 40 is still up");
+    wait_cycles(9000);
+    check(down_card_seen[40] == 1, "CARD_DOWN for member card 40");
+    mark = received_group;
+    wait_cycles(4000);
+    $display("  %0d group cells in 4000 cycles after card 40 went down", received_group - mark);
+    check(received_group - mark > 300, "group 9 keeps flowing without card 40");
+    check(occupancy[40] == 0, "no copy is charged to card 40 once it is down");
+    end_test;
+
+    // Case 3: core reset in mid-traffic, then the SYNC handshake
+    begin_test("core_reset");
+    start(8'd90, 1'b1, 1'b1);
+    sync_delay = 3000;
+    add_stream(0, 0, 1, 0, 32);
+    add_stream(1, 0, 2, 1, 3);
+    add_stream(2, 1, 12, 1, 6);
+    segment_on = 1'b1;
+    wait_cycles(6000);
+    check(received_sync == 1, "first SYNC");
+    // Reset the core and the segmenter, the far end keeps its buffers
+    @(negedge clk);
+    reset_n = 1'b0;
+    segment_on = 1'b0;
+    wait_cycles(5);
+    @(negedge clk);
+    reset_n = 1'b1;
+    mark = received_sync;
+    wait (sweep_done);
+    segment_on = 1'b1;
+    value = received_data;
+    wait_cycles(11000);
+    check(received_sync == mark + 1 && sync_epoch == 92, "second SYNC carries epoch 92");
+    check(early_data == 0, "no data cell left before the SYNC handshake");
+    $display("  %0d data cells in 11000 cycles after the reset", received_data - value);
+    check(received_data > value + 300, "traffic resumes");
+    end_test;
+
+    // Case 4: epoch change at the far end with cells in flight
+    begin_test("epoch_change");
+    start(8'd200, 1'b1, 1'b1);
+    add_stream(0, 0, 4, 0, 32);
+    add_stream(1, 0, 5, 1, 2);
+    add_stream(2, 1, 5, 0, 4);
+    segment_on = 1'b1;
+    wait_cycles(6000);
+    lose_request = 5;
+    @(negedge clk);
+    lose_arm = 1'b1;
+    @(negedge clk);
+    lose_arm = 1'b0;
+    wait_cycles(6000);
+    check(lost_cells == 5, "the far end lost five cells");
+    check(received_sync == 2 && sync_epoch == 203, "SYNC with epoch 203 after the far end moved to 202");
+    mark = received_data;
+    wait_cycles(4000);
+    check(received_data > mark, "traffic resumes in the new epoch");
+    segment_on = 1'b0;
+    wait_cycles(4000);
+    value = 0;
+    for (index = 0; index < 3; index = index + 1) begin
+      register_write(12'h003, index == 0 ? 32'd4 : index == 1 ? 32'h105 : 32'd1);
+      register_read(12'h007);
+      later = read_word;
+      register_read(12'h008);
+      if (((later - read_word) & 32'hffff) != share)
+        value = value + 1;
+    end
+    check(value == 0, "limit minus sent equals the far end's share once drained");
+    end_test;
+
+    // Credit link loss and recovery, same epoch then a new one
+    begin_test("credit_link_loss");
+    start(8'd60, 1'b1, 1'b1);
+    add_stream(0, 0, 6, 0, 32);
+    add_stream(1, 1, 5, 1, 3);
+    segment_on = 1'b1;
+    wait_cycles(6000);
+    @(negedge clk);
+    link_on = 1'b0;
+    wait_cycles(40);
+    mark = received_data;
+    wait_cycles(2000);
+    check(received_data == mark, "no data cell while the link is down");
+    @(negedge clk);
+    link_on = 1'b1;
+    wait_cycles(3000);
+    check(received_data > mark && received_sync == 1, "traffic resumes in the same epoch without a SYNC");
+    @(negedge clk);
+    link_on = 1'b0;
+    wait_cycles(40);
+    mark = received_data;
+    lose_request = 0;
+    @(negedge clk);
+    lose_arm = 1'b1;
+    @(negedge clk);
+    lose_arm = 1'b0;
+    wait_cycles(2000);
+    check(received_data == mark, "no data cell during the second loss");
+    @(negedge clk);
+    link_on = 1'b1;
+    wait_cycles(6000);
+    check(received_sync == 2, "a SYNC follows the far end's epoch change");
+    check(received_data > mark, "traffic resumes after the resynchronization");
+    end_test;
+
+    // A stale limit behind the sent count gives no credit
+    begin_test("stale_limit");
+    start(8'd70, 1'b1, 1'b1);
+    register_write(12'h002, 32'hff_ffff);
+    card_dead[33] = 1'b1;
+    add_stream(0, 0, 33, 0, 4);
+    add_stream(1, 0, 34, 0, 4);
+    segment_on = 1'b1;
+    wait_cycles(4000);
+    check(occupancy[33] == share, "card 33 has used its whole limit");
+    stale_counter = 33;
+    stale_offset = 1000;
+    @(negedge clk);
+    stale_arm = 1'b1;
+    @(negedge clk);
+    stale_arm = 1'b0;
+    wait_cycles(2000);
+    register_read(12'h004);
+    check(read_word[10:8] == 3'd4, "a stale limit in the same epoch starts no resynchronization");
+    end_test;
+
+    // Many queues at once, measured rate
+    begin_test("throughput");
+    start(8'd1, 1'b1, 1'b1);
+    share = 48;
+    drain_gap = 0;
+    message_gap = 5;
+    for (index = 0; index < 12; index = index + 1)
+      add_stream(index, 0, 3 * index + 1, index % 2, 32);
+    add_stream(12, 1, 12, 0, 8);
+    add_stream(13, 0, 50, 1, 2);
+    segment_on = 1'b1;
+    wait_cycles(6000);
+    mark = received_data;
+    cycles = 20000;
+    wait_cycles(cycles);
+    value = received_data - mark;
+    $display("  %0d cells in %0d cycles, %0d.%02d M cells/s at 50 MHz", value, cycles,
+             value * 50 / cycles, (value * 5000 / cycles) % 100);
+    check(value * 50 * 10 >= cycles * 120, "at least 12.0 M cells/s");
+    end_test;
+
+    // One group alone, as when every port sends maximum multicast frames
+    begin_test("multicast_throughput");
+    start(8'd2, 1'b1, 1'b1);
+    share = 48;
+    drain_gap = 0;
+    message_gap = 5;
+    add_stream(0, 1, 12, 0, 32);
+    segment_on = 1'b1;
+    wait_cycles(6000);
+    mark = received_group;
+    cycles = 20000;
+    wait_cycles(cycles);
+    value = received_group - mark;
+    $display("  %0d group cells in %0d cycles, %0d.%02d M cells/s at 50 MHz", value, cycles,
+             value * 50 / cycles, (value * 5000 / cycles) % 100);
+    check(value * 5000 >= cycles * 1163, "at least the 11.63 M cells/s of maximum frames");
+    end_test;
+
+    // Admission waits at the cap and answers in the next cycle
+    begin_test("admission_cap");
+    start(8'd9, 1'b1, 1'b0);
+    register_write(12'h000, 32'd10);
+    card_dead[30] = 1'b1;
+    add_stream(0, 0, 30, 0, 4);
+    segment_on = 1'b1;
+    wait_cycles(2000);
+    segment_on = 1'b0;
+    wait_cycles(100);
+    check(stream_granted[0] == 2 && answered_wait > 0, "two packets of five cells fill a cap of 10");
+    check(answered_none == 0, "every request was answered in the next cycle");
+    register_write(12'h003, 32'd30);
+    register_read(12'h009);
+    check(read_word == 32'd8, "usage is the eight cells held");
+    end_test;
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
