@@ -205,10 +205,11 @@ as in the design review table.
    full_max
    ====================  =============================  =============================================
 
-Note that a core reset also restarts the receive clock monitors, whose
-``clock_lost`` is high out of reset, so every port is isolated for 100 us
-after it. The ``core_reset`` case waits for CLOCKS to show every clock good
-before it sends again.
+A core reset clears the lookup tables, so frames that reach a port between
+the reset and the host's new tables are committed and dropped as misses. The
+``core_reset`` case reads the port counters and DROP_LOOKUP after it has
+programmed the tables, counts those frames as lost by design, and shifts the
+expected per-port sequences by the frames each port committed meanwhile.
 
 Four-state run
 ^^^^^^^^^^^^^^

@@ -32,8 +32,15 @@ module eth_port (
     .rx_dv(rx_dv), .rx_er(rx_er), .rx_data(rx_data)
   );
 
+  // Flush the frame under way when the core side resets the bridge
+  wire core_running;
+
+  sync_cell core_reset_seen (
+    .clk(rx_clk), .reset_n(core_reset_n), .d(1'b1), .q(core_running)
+  );
+
   mac_rx mac (
-    .clk(rx_clk), .reset_n(rx_reset_n),
+    .clk(rx_clk), .reset_n(rx_reset_n), .flush(~core_running),
     .rx_dv(rx_dv), .rx_er(rx_er), .rx_data(rx_data),
     .word_valid(word_valid), .word_data(word_data), .word_ready(word_ready)
   );

@@ -5,6 +5,7 @@ module mac_rx #(
 ) (
   input  wire        clk,
   input  wire        reset_n,
+  input  wire        flush,
   input  wire        rx_dv,
   input  wire        rx_er,
   input  wire [7:0]  rx_data,
@@ -119,8 +120,13 @@ module mac_rx #(
             state <= IDLE;
       endcase
 
-      // Drop the rest of a frame that finds no space and owe its error word
-      if (emit && !word_ready) begin
+      // Drop the rest of a frame whose head a core-side reset has flushed, with no error
+      // word, because the core holds nothing of it
+      if (flush) begin
+        state <= SKIP;
+        error_owed <= 1'b0;
+      end else if (emit && !word_ready) begin
+        // Drop the rest of a frame that finds no space and owe its error word
         error_owed <= 1'b1;
         if (word_done)
           state <= SKIP;

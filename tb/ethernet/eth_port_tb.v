@@ -287,14 +287,20 @@ module eth_port_tb;
     repeat (300) @(posedge rx_clk);
     #3;
     core_reset_n = 1'b0;
+
+    // Skip what is left of the frame, because the reset ends it in the core
+    while (checked < expected_count && expected_cut[checked] && !expected_word[checked][35])
+      checked = checked + 1;
+    if (checked < expected_count && expected_cut[checked])
+      checked = checked + 1;
     good_expected = 0;
-    bad_expected = 1;
+    bad_expected = 0;
     repeat (3) @(posedge core_clk);
     core_reset_n <= 1'b1;
     frame(64, 1'b1, -1);
     wait_done;
-    check(errors == errors_before && checked == expected_count && cuts_seen == 4,
-          "frame under a core reset ends with an error word");
+    check(errors == errors_before && checked == expected_count && cuts_seen == 3,
+          "frame under a core reset leaves no word after the reset");
 
     check(frames_good == good_expected && frames_bad == bad_expected, "counters restart after a core reset");
     $display("  frames_good %0d (expected %0d), frames_bad %0d (expected %0d)",

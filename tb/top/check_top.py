@@ -21,6 +21,9 @@ def main(argv=None):
     parser.add_argument('--allow-lost-card', type=int, action='append', default=[])
     parser.add_argument('--allow-gaps', action='store_true',
                         help='accept sequence gaps where cells were lost on the way')
+    parser.add_argument('--port-seq-offset', action='append', default=[], metavar='PORT:COUNT',
+                        help='frames a port committed before the case began, which took the '
+                             'first sequence numbers')
     arguments = parser.parse_args(argv)
 
     # Read the inputs
@@ -32,6 +35,13 @@ def main(argv=None):
         print('0 passed, 2 failed')
         return 1
     sent = expected_packets(case)
+    for item in arguments.port_seq_offset:
+        port, count = (int(field) for field in item.split(':'))
+        shifted = set()
+        for copy in sent:
+            if copy.packet.port == port and id(copy.packet) not in shifted:
+                shifted.add(id(copy.packet))
+                copy.packet.port_seq = (copy.packet.port_seq + count) % 4096
     print(f'case {arguments.case}: {len(sent)} packets expected, {len(cells)} cells captured')
     if not cells:
         print('error: no cells captured')
