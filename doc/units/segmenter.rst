@@ -1,0 +1,448 @@
+Segmenter
+---------
+
+The segmenter (``rtl/core/segmenter.v``) takes the head packet of each of the
+six ingress ports, looks it up, asks the scheduler to admit it and cuts it
+into cells. A unicast packer and a multicast packer each handle one packet at
+a time. They read the packet's rows from its port's buffer, prefix the 4-byte
+descriptor, merge the bytes into the residue of the packet's queue and emit
+every full cell. The residue of all 1,024 groups and ``64 x CLASSES`` unicast
+queues lives in a banked residue store under SECDED. The unit runs on the
+50 MHz core clock and uses only the ``rtl/lib`` wrappers.
+
+.. table:: Modules
+
+   ======================  =====================================================
+   Module                  Contents
+   ======================  =====================================================
+   segmenter               top, flush issue, cell and release merge
+   segmenter_arbiter       lookups, admission, dispatch, group-write check
+   segmenter_registers     register block 0x3000 and counters
+   packer                  one packer, ``MULTICAST`` 0 or 1
+   packer_fifo             small queue with a registered head
+   residue_store           three banks, write stages, read arbitration
+   residue_store_bank      one bank, its write buffer and clock gate
+   residue_store_read      forwarding and SECDED decode of one read port
+   residue_store_encode    SECDED encode of a 512-bit entry
+   queue_state             one queue-state table with its sweep
+   age_scanner             walks one queue-state table for stale residue
+   secded_72_64_*          Hsiao (72,64) encoder, syndrome and correction,
+                           written by ``scripts/gen_secded.py``
+   ======================  =====================================================
+
+Arbitration and admission
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The arbiter looks up a port's head packet once it is at the head, one lookup
+a cycle in round-robin order over the ports, and never looks ahead of the
+head. The result comes back two cycles later. A result with ``lookup_drop``
+set pops the packet unread and counts it in DROP_LOOKUP. Otherwise the port
+is ready for admission, and ``lookup_hit`` is not used because the lookup has
+already applied its miss action.
+
+Admission takes one ready port at a time, again round-robin, and only when
+the packet's packer has room for it. The request carries the worst-case cell
+count ``floor((length + 67) / 64) + 1`` (4 to 33). The answer comes the next
+cycle, so you see at most one request every two cycles.
+
+.. table:: Admission answers
+
+   ======  ========================================================================
+   Answer  Action
+   ======  ========================================================================
+   grant   the packet goes to its packer's dispatch register and the port waits
+           for the packer to pop it
+   wait    the port stays ready and the arbiter moves on to the next port
+   drop    the packet is popped unread and counted in DROP_ADMIT
+   none    taken as wait
+   ======  ========================================================================
+
+A port has at most one packet in the segmenter. A packer pops it when the
+last row has been read, and the port's next head can be looked up in the
+next cycle. An arbiter drop is popped one cycle after the decision, so the
+port is skipped for that cycle.
+
+Packer stages
+^^^^^^^^^^^^^
+
+Each packer takes packets from its dispatch register and flush requests from
+the age scanner, packets first. A request passes the stages below. The
+packer keeps up to three requests between R and S, each in a slot with room
+for its residue.
+
+.. table:: Packer stages
+
+   =====  ==========================================================================
+   Stage  Action
+   =====  ==========================================================================
+   R      compare the entry with the slots, the packet in S and the packets in
+          E and W. A match in E or W is final and is copied at once, a match in
+          S or a slot is waited for, and otherwise a read of the residue store
+          and of the queue-state table is queued for the next cycle.
+   D      the store reads the bank, takes a newer copy if one is pending and
+          decodes the row (five cycles from grant to data)
+   S      merge one 32-byte beat a cycle into the working residue and emit each
+          full cell. A flush takes one cycle.
+   E      present the final residue to the store write port
+   W      the store encodes the entry and writes the bank or the bank's write
+          buffer. The packer keeps a copy of W for its compare and writes the
+          queue-state entry as W leaves.
+   =====  ==========================================================================
+
+Only the youngest match counts, and the order from young to old is the
+slots, S, E and W. A slot that waits on a match gets its residue, sequence
+and emit tag in one of two ways. When it follows the matching packet
+directly through S it takes the working residue as it stands after that
+packet's last beat. Otherwise it copies them from E in the cycle the match
+sits there, and every packet spends at least one cycle in E. The alternating
+pattern of entries 5, 6, 5, 6 therefore never reads a copy that an earlier
+packet is still changing. W stays in the compare in the cycle of its bank
+write and for as long as a multicast write is stalled there.
+
+The read is issued from a register in the cycle after R, so the store sees
+only flops on its request ports, and the store selects the newest copy in the
+cycle the read is granted. Nothing is lost by that cycle. A packet that
+matched nothing at R has no older packet of its entry between R and W, and
+packets that arrive later are younger and cannot write the entry first.
+
+A packet of ``L`` bytes is streamed as ``ceil((L + 4) / 32)`` beats. Beat
+``k`` holds stream bytes ``32 k`` to ``32 k + 31``, where the stream is the
+descriptor followed by the frame. The fetch unit reads one row a cycle from
+the port's buffer, up to four beats ahead of S, and builds each beat from the
+last four bytes of the previous row and the first 28 bytes of the new one.
+The descriptor takes the place of the previous row for beat 0.
+
+In S the beat is rotated by the fill modulo 32 and split over two 32-byte
+chunks of a 95-byte window after the residue, so the merge needs only the
+working fill and the beat, both from flops. When the window holds 64 bytes or
+more, the first 64 form a cell and the rest (at most 31 bytes) stay. Because
+every beat adds at most 32 bytes, a packet emits at most one cell per beat
+and never two in consecutive beats.
+
+.. table:: Timing of one packet on an idle packer
+
+   ===========================  ============================================
+   Event                        Cycle
+   ===========================  ============================================
+   request in R                 0
+   store read granted           1 (2 when a unicast read wins the bank)
+   residue in the slot          7
+   first beat in S              8, or right after the previous packet's
+                                last beat when the slot is ready by then
+   last beat of ``b`` beats     ``7 + b``
+   entry written to the bank    ``9 + b``
+   ===========================  ============================================
+
+A 64-byte frame is three beats, so a packer spends three cycles on it in
+steady state, against the 5.6 cycles that six ports at line rate leave. The
+unit testbench measures 3.00 cycles per 64-byte frame over 600 frames with
+one packer doing all the work.
+
+S stalls in these cases, and nothing else holds it:
+
+- the beat of the packet has not yet arrived from the port buffer;
+- both entries of the packer's cell queue are full;
+- on the last beat, E still holds the previous packet, or the previous
+  packet's reservation release has not yet been sent.
+
+Cells, headers and releases
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A packet's first emitted cell carries ``first_valid`` with the descriptor's
+offset. A frame is at least 64 bytes, so that cell always comes out while the
+packet is in S and no residue ever holds a descriptor start. The sequence
+counts every cell of the queue, flush cells included. A flush cell has pad
+set, fill equal to the residue length and zero bytes after the residue, and a
+flush of an empty entry emits nothing.
+
+When a packet leaves S, its packer returns ``admit_cells`` minus the cells
+that the packet emitted on the release port. The unicast release goes first
+when both packers release in one cycle. Flushes have no reservation and
+release nothing.
+
+The two packers' cells are merged into ``cell_data`` through one output
+register. When both have a cell waiting they take turns. ``cell_valid`` and
+``cell_data`` hold until ``cell_ready``.
+
+Residue store
+^^^^^^^^^^^^^
+
+Entry ``e`` (``g`` for group ``g``, ``1024 + 64 c + k`` for card ``k`` and
+class ``c``) is row ``e div 3`` of bank ``e mod 3``. Each bank is one
+``sram_1r1w`` of 512 rows of 576 bits with a latency of two cycles, and a row
+holds the 512-bit entry as eight (72,64) SECDED words. A bank has one read
+port and one write port, and one ``clock_gate`` that runs the block RAM only
+in cycles with a read, the cycle after a read, or a write. The write buffer
+of the bank runs on the core clock with its own enables, because a gate
+enable that includes the read grant would reach every buffer flop in the
+same cycle.
+
+Reads are pipelined so that no cycle holds both the block RAM output and the
+decode. The row is captured in the cycle its data appears, the syndromes
+are computed in the next cycle and the correction in the one after. Writes
+are encoded on their way into a write stage register and written from
+there.
+
+.. table:: What two packers on one bank do
+
+   ============================  ==================================================
+   Case                          Outcome
+   ============================  ==================================================
+   both read one bank            the unicast read is granted and the multicast
+                                 read retries in every following cycle until the
+                                 bank's read port is free (READ_WAIT). A packer
+                                 issues a read at most every second cycle, so
+                                 the multicast read waits one cycle.
+   both write one bank           the unicast write goes to the block RAM and the
+                                 multicast write goes to the bank's write buffer
+                                 (WRITES_BUFFERED)
+   multicast write, buffer not   the write joins the buffer behind the older
+   empty                         entries, so it never overtakes them
+   multicast write, buffer full  the multicast packer stalls in W until an entry
+                                 drains (WRITE_STALL)
+   buffer drain                  oldest entry first, in every cycle without a
+                                 unicast write to the bank
+   ============================  ==================================================
+
+A read of row ``r`` issued in cycle ``t`` takes the newest copy among these
+sources, newest first: a write of ``r`` accepted by the same side's write
+port in cycle ``t``, that side's write stage (the write being applied to the
+block RAM in cycle ``t``, or a stalled one), then the bank's buffer from its
+newer to its older entry, and only then the block RAM. When any of the
+pending sources holds the row, the block RAM is not read at all. A read of a
+row written in the same cycle would return undefined data, and this way it
+never happens. Together with the packer's own compare, which covers R to W,
+every copy that has not reached the block RAM is seen.
+
+An entry has one writer, so only the multicast side ever uses a buffer, and a
+unicast read searches only the unicast write stage.
+
+A corrected single-bit error is counted in ECC_SINGLE, and the corrected
+entry goes back with the packet that read it. A double-bit error is counted in
+ECC_DOUBLE, the entry is taken as empty, and the queue's next cell therefore
+starts with a descriptor and carries ``first_valid``. The bytes that were in
+the entry are lost, and the far end sees the packet that owned them cut
+short.
+
+The store and the packers keep the rules that the residue store models add
+(Residue store models, Rules the models add), as the table shows.
+
+.. table:: Model rules in the RTL
+
+   ====  ========================================================================
+   Rule  In the RTL
+   ====  ========================================================================
+   1     the slots stand for L1, L2 and D, and the compare also covers S, E and
+         the packer's copy of W
+   2     youngest match, E or W copied at once, S through the working residue
+         or from E in the cycle after it leaves S
+   3     the buffer as it stands at the start of the grant cycle, newer entry
+         first and including the entry that drains, then the write applied to
+         the block RAM, then the block RAM
+   4     returned data goes into the request's slot in the cycle it appears
+   5     a stalled W keeps the write port not ready, so E, S, the slots and R
+         hold in turn
+   6     a multicast read retries until the bank is free, and a request that
+         matches issues no read
+   7     the queue-state entry is read with the residue, travels with it and is
+         written as W leaves
+   8     a multicast write joins the buffer while the unicast packer writes the
+         bank or the buffer holds an entry, and stalls when the buffer is full
+   ====  ========================================================================
+
+For rule 3 the store also looks, before the buffer, at a write accepted in
+the grant cycle and at its write stage. With the packers attached, rule 1
+already covers both, and the extra check only matters when the store is
+driven on its own.
+
+Queue state, age and flushes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each packer owns a queue-state table and is its only writer. It writes the
+entry in the cycle its write leaves W.
+
+.. table:: Queue-state tables
+
+   ===========  ========  =====  ===============================================
+   Table        Entries   Bits   Fields, from bit 0
+   ===========  ========  =====  ===============================================
+   unicast      64 x      38     sequence (16), fill (6), time (16)
+                CLASSES
+   multicast    1,024     51     sequence (16), fill (6), time (16), emit tag
+                                 (10), class (2), tag valid (1)
+   ===========  ========  =====  ===============================================
+
+The unicast table is a register file (distributed RAM on the FPGA) and the
+multicast table an ``sram_1r1w`` of 1,024 x 51 bits, three DP16KD. Each table
+has one read port. The packer reads it together with its residue read and
+always goes first. The group-write check and the age scanner use the cycles
+in which the packer neither reads nor writes the table.
+
+The time is a 16-bit count of microseconds. An age scanner per table reads
+one entry in each free cycle of the port. An entry with a non-zero fill that
+was last written more than FLUSH_AGE microseconds ago becomes a flush
+candidate, and the scanner waits until it is issued. A flush is issued only
+while ``buffer_level`` is below FLUSH_LEVEL, and at most one in FLUSH_GAP
+cycles, alternating between the two scanners. It waits in a register for its
+packer and enters it like a packet. The packer reads the real fill, so a
+flush of an entry that has just been packed or flushed is harmless.
+
+Note that the age is taken modulo 2^16 microseconds (65.5 ms). An entry that
+cannot be flushed for that long, because the cell buffer stays above
+FLUSH_LEVEL, looks young again and is flushed one wrap later.
+
+Group writes
+^^^^^^^^^^^^
+
+When the lookup raises ``group_write_request``, the arbiter stops issuing
+lookups and admissions, lets the lookups and the admission in flight finish,
+and reads the group's multicast queue-state entry. The group is busy when any
+of these holds:
+
+- its residue fill is not zero;
+- its emit tag is valid and lies after ``mcast_dequeued`` of its class but
+  not after the count of multicast cells of that class emitted so far, so its
+  last cell is still queued in the segmenter or the cell buffer;
+- a port holds a looked-up packet for it, the multicast dispatch register or
+  flush register names it, or a multicast packer stage from R to W holds it,
+  in any cycle from the table read to the answer.
+
+``group_write_ack`` and ``group_write_busy`` are raised for one cycle, five or
+more cycles after the request, and the arbiter stays held in that cycle. The
+lookup must drop its request after the acknowledge, and a request seen again
+in the next cycle is ignored. An emit tag that is more than 1,024 cells old
+can fall inside the window again and make an idle group look busy until the
+count moves past it, so a refused write can be retried.
+
+Reset and sweep
+^^^^^^^^^^^^^^^
+
+A core reset discards every residue. After it the store writes zeros to
+every row of the three banks (512 cycles) and each queue-state table clears
+its entries (1,024 cycles for the multicast table). ``sweep_done`` rises when
+all three have finished. Until then no lookup is issued, the store grants no
+read and accepts no write, and the packers take nothing. The register slave
+answers normally from the first cycle after reset.
+
+Residue store ports
+^^^^^^^^^^^^^^^^^^^
+
+The store can be driven on its own, for example by a directed stress
+testbench. Every signal is in the core clock, and the ports of the two sides
+are the same apart from their prefix (``unicast_`` or ``multicast_``).
+
+.. table:: residue_store ports
+
+   =============================  ======  =====  ===========================================
+   Port                           Dir     Bits   Meaning
+   =============================  ======  =====  ===========================================
+   clk, reset_n, test_enable      in      1      core clock, reset, clock-gate test enable
+   sweep_done                     out     1      every row has been cleared after reset
+   <side>_read_request            in      1      read one row, held until granted
+   <side>_read_bank               in      2      bank 0 to 2
+   <side>_read_row                in      9      row 0 to 511
+   <side>_read_grant              out     1      the read is taken in this cycle
+   <side>_read_valid              out     1      read data, five cycles after the grant
+   <side>_read_data               out     512    the entry, corrected
+   <side>_read_single             out     1      with valid: a single-bit error was corrected
+   <side>_read_double             out     1      with valid: an uncorrectable error was found
+   <side>_write_request           in      1      write one row, held until ready
+   <side>_write_bank              in      2      bank 0 to 2
+   <side>_write_row               in      9      row 0 to 511
+   <side>_write_data              in      512    the entry
+   <side>_write_ready             out     1      the write is taken in this cycle
+   inject_armed                   in      1      flip bits in the next write of the bank
+   inject_bank                    in      2
+   inject_word                    in      3      word 0 to 7 of the row
+   inject_double                  in      1      flip bit 1 of the word as well as bit 0
+   inject_applied                 out     1      this cycle's bank write carries the error
+   unicast_read_wait              out     1      a unicast read was held this cycle,
+                                                 which happens only during the sweep
+   multicast_read_wait            out     1      a multicast read was held this cycle
+   multicast_write_stall          out     1      the multicast write stage is held this cycle
+   multicast_write_buffered       out     1      a multicast write entered a buffer
+   =============================  ======  =====  ===========================================
+
+The store keeps these rules:
+
+- ``read_grant`` and ``write_ready`` depend only on registered state and on
+  the two sides' requests in the same cycle. Both are low until
+  ``sweep_done``, and after it every row reads as zero.
+- A granted read returns the newest value that its own side wrote to the row,
+  including a write accepted in the grant cycle. A row must be written by one
+  side only. The store does not search the other side's pending writes.
+- ``unicast_write_ready`` is high whenever ``sweep_done`` is. The multicast
+  side is ready unless its write stage holds a write for a bank whose buffer
+  is full.
+- A write reaches the block RAM in the cycle after it is accepted, or later
+  when it is buffered, but reads see it from the cycle it is accepted.
+- The store does not clear ``inject_armed``. The driver should drop it when
+  ``inject_applied`` rises. Sweep writes never carry an injected error.
+
+Sizes and resources
+^^^^^^^^^^^^^^^^^^^
+
+.. table:: Sizes
+
+   ================================  ===============================================
+   Item                              Value
+   ================================  ===============================================
+   Residue banks                     3 x 512 x 576 bits, 48 DP16KD
+   Multicast queue state             1,024 x 51 bits, 3 DP16KD
+   Unicast queue state               128 x 38 bits (192 with three classes),
+                                     distributed RAM
+   Slots per packer                  3
+   Beats fetched ahead               4 per packer
+   Cells waiting per packer          2, then one output register
+   Store read latency                5 cycles from grant
+   Sweep                             1,025 cycles from reset to ``sweep_done``
+   Logic after synthesis             about 39,600 LUT4 and 23,600 flip-flops, of
+                                     which the store takes 19,200 and 12,100
+   ================================  ===============================================
+
+The multicast table takes three DP16KD where the architecture counted two,
+because its 51 bits (with the emit tag, the group's class and a 16-bit time)
+do not fit the 36 bits of two blocks. The segmenter therefore uses 51 block
+RAMs.
+
+Running the unit test
+^^^^^^^^^^^^^^^^^^^^^
+
+You run the unit test with ``sh tb/segmenter/run.sh``. It lints the RTL with
+two and three classes, builds the Verilator model, runs it, compares the
+captured cells with ``model/cellmodel.py`` through ``model/reassembly.py`` and
+runs two small Icarus checks. The testbench stands in for the six ports, the
+lookup and the scheduler and checks, among other things:
+
+.. table:: Unit test cases
+
+   ===========================================  ====================================
+   Case                                         Checked
+   ===========================================  ====================================
+   registers after reset, refused accesses      reset values, ``error``
+   600 back-to-back 64-byte frames              cycles per frame, every frame read
+   alternating entries 5, 6, 5, 6               stream rebuilt exactly
+   900 mixed frames with waits, drops and       every packet rebuilt once, in port
+   random ``cell_ready``                        order, in its own queue
+   one group and unicast queues on one bank     buffered multicast writes, streams
+                                                rebuilt exactly
+   group writes                                 not busy when unused, busy with
+                                                residue, not busy after the flush
+   flush of every residue                       pad cells, FLUSH_CELLS, zero padding
+   reservations                                 admitted minus released equals the
+                                                data cells of each queue
+   single-bit injection                         counted once, data intact
+   double-bit injection                         counted once, one packet lost
+   every cell before the injections             bit-exact against the model
+   SECDED modules alone (Icarus)                clean words, all 72 single and all
+                                                2,556 double errors of six words
+   four-state reset (Icarus)                    no unknown control output in 1,200
+                                                cycles after reset, sweep ends
+   ===========================================  ====================================
+
+Each part prints its checks as it goes, and the script ends with the line
+``N passed, N failed`` over all of them. You time the unit out of context
+with ``sh flow/ooc_segmenter.sh``, which also takes ``residue_store`` or
+``packer`` as the top. The unit test does not drive the store into a full
+write buffer, because a real unicast packer writes a bank at most once in
+three cycles. The directed stress of the store covers that case.

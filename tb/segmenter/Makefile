@@ -1,0 +1,6 @@
+# Segmenter unit tests
+
+.PHONY: test
+
+test:
+	sh ./run.sh

@@ -1,0 +1,72 @@
+#!/bin/sh
+# Segmenter unit test
+cd "$(dirname "$0")/../.." || exit 1
+
+build=build/segmenter/tb
+sources="rtl/lib/behav/clock_gate.v rtl/lib/behav/sram_1r1w.v rtl/core/secded_72_64.v
+  rtl/core/residue_store.v rtl/core/residue_store_bank.v rtl/core/residue_store_read.v
+  rtl/core/residue_store_encode.v rtl/core/queue_state.v rtl/core/age_scanner.v
+  rtl/core/packer.v rtl/core/packer_fifo.v rtl/core/segmenter_arbiter.v
+  rtl/core/segmenter_registers.v rtl/core/segmenter.v"
+mkdir -p $build
+passed=0
+failed=0
+
+# Add up the closing line of one step, a missing line counts as a failure
+tally() {
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -1)
+  if [ -z "$line" ]; then
+    echo "$2: no result line"
+    failed=$((failed + 1))
+    return
+  fi
+  passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+  failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+}
+
+echo "lint, two and three classes"
+if verilator --lint-only -Wall --top-module segmenter tb/segmenter/lint.vlt $sources &&
+   verilator --lint-only -Wall -GCLASSES=3 --top-module segmenter tb/segmenter/lint.vlt $sources; then
+  echo "lint clean"
+  passed=$((passed + 1))
+else
+  echo "lint FAILED"
+  failed=$((failed + 1))
+fi
+
+echo "build the Verilator model"
+if verilator --cc --exe --build -j 1 -Wno-fatal --top-module segmenter -CFLAGS -O1 \
+     --Mdir $build/obj tb/segmenter/lint.vlt $sources tb/segmenter/segmenter_tb.cpp \
+     > $build/build.log 2>&1; then
+  echo "simulate"
+  $build/obj/Vsegmenter $build/cells.txt | tee $build/sim.log
+  tally $build/sim.log simulation
+  echo "model check"
+  python3 tb/segmenter/check_cells.py $build/cells.txt | tee $build/model.log
+  tally $build/model.log "model check"
+else
+  tail -20 $build/build.log
+  echo "build FAILED"
+  failed=$((failed + 1))
+fi
+
+echo "SECDED code check"
+if iverilog -g2012 -o $build/secded.vvp -s secded_check tb/segmenter/secded_check.v rtl/core/secded_72_64.v; then
+  vvp -n $build/secded.vvp | tee $build/secded.log
+  tally $build/secded.log "SECDED check"
+else
+  echo "Icarus build FAILED"
+  failed=$((failed + 1))
+fi
+
+echo "four-state reset check"
+if iverilog -g2012 -o $build/xcheck.vvp -s segmenter_xcheck tb/segmenter/segmenter_xcheck.v $sources; then
+  vvp -n $build/xcheck.vvp | tee $build/xcheck.log
+  tally $build/xcheck.log "four-state check"
+else
+  echo "Icarus build FAILED"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

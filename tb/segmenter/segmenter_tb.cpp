@@ -1,0 +1,813 @@
+// Segmenter unit testbench
+#include "Vsegmenter.h"
+#include "verilated.h"
+
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+
+namespace {
+
+const int PORTS = 6;
+const int ROWS = 512;
+const int CLASSES = 2;
+const int DROP_CARD = 62;
+
+// Registers of block 0x3000
+const int STATUS = 0x000;
+const int FLUSH_AGE = 0x001;
+const int FLUSH_LEVEL = 0x002;
+const int FLUSH_GAP = 0x003;
+const int ECC_INJECT = 0x004;
+const int ECC_SINGLE = 0x008;
+const int ECC_DOUBLE = 0x009;
+const int DROP_LOOKUP = 0x00a;
+const int DROP_ADMIT = 0x00b;
+const int FLUSH_CELLS = 0x00c;
+const int READ_WAIT = 0x010;
+const int WRITE_STALL = 0x012;
+const int WRITES_BUFFERED = 0x013;
+
+// Bit access for narrow and wide Verilator ports
+template <typename T> void put_bits(T &value, int lsb, int width, uint64_t field) {
+  uint64_t mask = (width == 64) ? ~0ull : ((1ull << width) - 1);
+  value = (value & ~(T)(mask << lsb)) | (T)((field & mask) << lsb);
+}
+template <size_t N> void put_bits(VlWide<N> &value, int lsb, int width, uint64_t field) {
+  for (int bit = 0; bit < width; bit++) {
+    int index = lsb + bit;
+    uint32_t mask = 1u << (index % 32);
+    if ((field >> bit) & 1)
+      value[index / 32] |= mask;
+    else
+      value[index / 32] &= ~mask;
+  }
+}
+template <typename T> uint64_t get_bits(const T &value, int lsb, int width) {
+  uint64_t mask = (width == 64) ? ~0ull : ((1ull << width) - 1);
+  return ((uint64_t)value >> lsb) & mask;
+}
+template <size_t N> uint64_t get_bits(const VlWide<N> &value, int lsb, int width) {
+  uint64_t field = 0;
+  for (int bit = 0; bit < width; bit++) {
+    int index = lsb + bit;
+    field |= (uint64_t)((value[index / 32] >> (index % 32)) & 1) << bit;
+  }
+  return field;
+}
+
+uint8_t crc8(const uint8_t *data, int length) {
+  uint8_t crc = 0;
+  for (int index = 0; index < length; index++) {
+    crc ^= data[index];
+    for (int bit = 0; bit < 8; bit++)
+      crc = (crc & 0x80) ? (uint8_t)((crc << 1) ^ 0x07) : (uint8_t)(crc << 1);
+  }
+  return crc;
+}
+
+struct Frame {
+  int port = 0;
+  int sequence = 0;
+  int pcp = 0;
+  bool multicast = false;
+  bool lookup_drop = false;
+  int destination = 0;
+  std::vector<uint8_t> bytes;
+  int start_row = 0;
+  bool read = false;
+};
+
+struct Cell {
+  uint8_t bytes[72];
+  long cycle;
+};
+
+struct QueueKey {
+  bool multicast;
+  int queue;
+  int cls;
+  bool operator<(const QueueKey &other) const {
+    if (multicast != other.multicast) return multicast < other.multicast;
+    if (queue != other.queue) return queue < other.queue;
+    return cls < other.cls;
+  }
+};
+
+class Bench {
+ public:
+  explicit Bench(VerilatedContext *context) : top(new Vsegmenter(context)), random(12345) {}
+
+  std::unique_ptr<Vsegmenter> top;
+  std::mt19937 random;
+  long cycle = 0;
+  int passed = 0;
+  int failed = 0;
+
+  // Port buffers
+  std::deque<Frame> pending[PORTS];
+  std::deque<Frame> committed[PORTS];
+  uint8_t buffer[PORTS][ROWS][32];
+  int write_row[PORTS] = {0};
+  int used_rows[PORTS] = {0};
+  int port_sequence[PORTS] = {0};
+  bool read_stage_valid[PORTS] = {false};
+  uint8_t read_stage[PORTS][32];
+  uint8_t read_output[PORTS][32];
+
+  // Lookup, admission and group tables
+  int group_class[1024];
+  bool lookup_stage1 = false, lookup_stage2 = false;
+  uint64_t lookup_dmac1 = 0, lookup_dmac2 = 0;
+  int lookup_pcp1 = 0, lookup_pcp2 = 0;
+  bool admit_pending = false;
+  int admit_reply = 0;
+  int wait_percent = 8;
+  std::map<QueueKey, long> reserved;
+  int admission_drops = 0;
+  int lookup_drops = 0;
+
+  // Cells
+  int ready_percent = 100;
+  std::vector<Cell> cells;
+  int multicast_dequeued[3] = {0, 0, 0};
+  std::vector<Frame> delivered;
+  std::vector<Frame> dropped;
+
+  // Group write handshake
+  bool group_request = false;
+  int group_number = 0;
+  bool group_answered = false;
+  bool group_busy = false;
+
+  void check(bool condition, const char *name, const std::string &detail = "") {
+    if (condition) {
+      passed++;
+      printf("  pass: %s\n", name);
+    } else {
+      failed++;
+      printf("  FAIL: %s %s\n", name, detail.c_str());
+    }
+    fflush(stdout);
+  }
+
+  static uint64_t unicast_address(int card) { return 0x020000000000ull | (uint64_t)card; }
+  static uint64_t group_address(int group) { return 0x01005e000000ull | (uint64_t)group; }
+  static uint64_t drop_address() { return 0xfffffffffffeull; }
+
+  int unicast_class(int pcp) const { return pcp >= 4 ? 0 : 1; }
+
+  // Queue a frame at a port
+  void send(int port, uint64_t dmac, int length, int pcp) {
+    Frame frame;
+    frame.port = port;
+    frame.pcp = pcp;
+    frame.bytes.resize(length);
+    for (int index = 0; index < 6; index++)
+      frame.bytes[index] = (uint8_t)(dmac >> (40 - 8 * index));
+    for (int index = 6; index < length; index++)
+      frame.bytes[index] = (uint8_t)random();
+    if (dmac == drop_address()) {
+      frame.lookup_drop = true;
+    } else if ((dmac >> 40) & 1) {
+      frame.multicast = true;
+      frame.destination = (int)(dmac & 0x3ff);
+    } else {
+      frame.destination = (int)(dmac & 0x3f);
+    }
+    pending[port].push_back(frame);
+  }
+
+  uint64_t frame_dmac(const Frame &frame) const {
+    uint64_t dmac = 0;
+    for (int index = 0; index < 6; index++) dmac = (dmac << 8) | frame.bytes[index];
+    return dmac;
+  }
+
+  // Commit queued frames while the port buffer has room
+  void commit_frames() {
+    for (int port = 0; port < PORTS; port++) {
+      while (!pending[port].empty()) {
+        Frame &frame = pending[port].front();
+        int rows = ((int)frame.bytes.size() + 31) / 32;
+        if (used_rows[port] + rows > ROWS) break;
+        frame.start_row = write_row[port];
+        frame.sequence = port_sequence[port];
+        port_sequence[port] = (port_sequence[port] + 1) % 4096;
+        for (int row = 0; row < rows; row++) {
+          uint8_t *line = buffer[port][(frame.start_row + row) % ROWS];
+          for (int index = 0; index < 32; index++) {
+            int offset = row * 32 + index;
+            line[index] = offset < (int)frame.bytes.size() ? frame.bytes[offset] : 0xa5;
+          }
+        }
+        write_row[port] = (write_row[port] + rows) % ROWS;
+        used_rows[port] += rows;
+        committed[port].push_back(frame);
+        pending[port].pop_front();
+      }
+    }
+  }
+
+  void drive_inputs() {
+    Vsegmenter &dut = *top;
+    commit_frames();
+
+    // Heads and packet buffer reads
+    dut.head_valid = 0;
+    for (int port = 0; port < PORTS; port++) {
+      if (!committed[port].empty()) {
+        const Frame &frame = committed[port].front();
+        dut.head_valid |= 1 << port;
+        put_bits(dut.head_row, 9 * port, 9, frame.start_row);
+        put_bits(dut.head_length, 11 * port, 11, frame.bytes.size());
+        put_bits(dut.head_sequence, 12 * port, 12, frame.sequence);
+        put_bits(dut.head_dmac, 48 * port, 48, frame_dmac(frame));
+        put_bits(dut.head_pcp, 3 * port, 3, frame.pcp);
+      }
+      for (int index = 0; index < 32; index++)
+        put_bits(dut.read_data, 256 * port + 255 - 8 * index - 7, 8, read_output[port][index]);
+    }
+
+    // Lookup answers two cycles after the request
+    dut.lookup_done = lookup_stage2;
+    dut.lookup_hit = 0;
+    dut.lookup_drop = 0;
+    dut.lookup_multicast = 0;
+    dut.lookup_destination = 0;
+    dut.lookup_class = 0;
+    if (lookup_stage2) {
+      uint64_t dmac = lookup_dmac2;
+      if (dmac == drop_address()) {
+        dut.lookup_drop = 1;
+      } else if ((dmac >> 40) & 1) {
+        int group = (int)(dmac & 0x3ff);
+        dut.lookup_hit = 1;
+        dut.lookup_multicast = 1;
+        dut.lookup_destination = group;
+        dut.lookup_class = group_class[group];
+      } else {
+        dut.lookup_hit = 1;
+        dut.lookup_destination = (int)(dmac & 0x3f);
+        dut.lookup_class = unicast_class(lookup_pcp2);
+      }
+    }
+
+    dut.admit_answer = admit_pending ? admit_reply : 0;
+    dut.cell_ready = (int)(random() % 100) < ready_percent;
+    dut.buffer_level = 0;
+    uint32_t dequeued = 0;
+    for (int cls = 0; cls < 3; cls++) dequeued |= (uint32_t)(multicast_dequeued[cls] & 0x3ff) << (10 * cls);
+    dut.mcast_dequeued = dequeued;
+    dut.group_write_request = group_request;
+    dut.group_write_group = group_number;
+  }
+
+  void sample_and_clock() {
+    Vsegmenter &dut = *top;
+    dut.eval();
+
+    // Sample what the DUT drives during this cycle
+    uint8_t head_pop = dut.head_pop;
+    uint8_t read_enable = dut.read_enable;
+    uint64_t read_row = dut.read_row;
+    bool lookup_request = dut.lookup_request;
+    uint64_t lookup_dmac = dut.lookup_dmac;
+    int lookup_pcp = dut.lookup_pcp;
+    bool admit_request = dut.admit_request;
+    bool admit_multicast = dut.admit_multicast;
+    int admit_card = dut.admit_card;
+    int admit_class = dut.admit_class;
+    int admit_cells = dut.admit_cells;
+    bool release_valid = dut.release_valid;
+    QueueKey release_key{(bool)dut.release_multicast, dut.release_multicast ? 0 : (int)dut.release_card,
+                         (int)dut.release_class};
+    int release_cells = dut.release_cells;
+    bool cell_taken = dut.cell_valid && dut.cell_ready;
+    Cell cell;
+    if (cell_taken) {
+      for (int index = 0; index < 72; index++)
+        cell.bytes[index] = (uint8_t)get_bits(dut.cell_data, 575 - 8 * index - 7, 8);
+      cell.cycle = cycle;
+    }
+    bool group_ack = dut.group_write_ack;
+    bool group_busy_now = dut.group_write_busy;
+
+    dut.clk = 1;
+    dut.eval();
+    dut.clk = 0;
+    dut.eval();
+    cycle++;
+
+    // Packet buffer reads land two cycles later
+    for (int port = 0; port < PORTS; port++) {
+      if (read_stage_valid[port]) memcpy(read_output[port], read_stage[port], 32);
+      read_stage_valid[port] = false;
+      if ((read_enable >> port) & 1) {
+        int row = (int)get_bits(read_row, 9 * port, 9);
+        memcpy(read_stage[port], buffer[port][row], 32);
+        read_stage_valid[port] = true;
+        if (!committed[port].empty()) committed[port].front().read = true;
+      }
+      if ((head_pop >> port) & 1) {
+        if (committed[port].empty()) {
+          check(false, "pop of an empty port");
+          continue;
+        }
+        Frame frame = committed[port].front();
+        committed[port].pop_front();
+        used_rows[port] -= ((int)frame.bytes.size() + 31) / 32;
+        if (frame.read)
+          delivered.push_back(frame);
+        else
+          dropped.push_back(frame);
+      }
+    }
+
+    lookup_stage2 = lookup_stage1;
+    lookup_dmac2 = lookup_dmac1;
+    lookup_pcp2 = lookup_pcp1;
+    lookup_stage1 = lookup_request;
+    lookup_dmac1 = lookup_dmac;
+    lookup_pcp1 = lookup_pcp;
+    if (lookup_request && lookup_dmac == drop_address()) lookup_drops++;
+
+    // Answer admission the next cycle
+    admit_pending = admit_request;
+    if (admit_request) {
+      QueueKey key{admit_multicast, admit_multicast ? 0 : admit_card, admit_class};
+      if (!admit_multicast && admit_card == DROP_CARD) {
+        admit_reply = 3;
+        admission_drops++;
+      } else if ((int)(random() % 100) < wait_percent) {
+        admit_reply = 2;
+      } else {
+        admit_reply = 1;
+        reserved[key] += admit_cells;
+      }
+    }
+    if (release_valid) reserved[release_key] -= release_cells;
+
+    if (cell_taken) {
+      cells.push_back(cell);
+      int type = cell.bytes[0] >> 6;
+      int cls = (cell.bytes[0] >> 4) & 3;
+      bool pad = (cell.bytes[4] >> 2) & 1;
+      if (type == 1 && cls < 3) multicast_dequeued[cls]++;
+      if (!pad) {
+        int queue = ((cell.bytes[0] & 0xf) << 6) | (cell.bytes[1] >> 2);
+        QueueKey key{type == 1, type == 1 ? 0 : (queue & 0x3f), cls};
+        reserved[key] -= 1;
+      }
+    }
+
+    if (group_ack) {
+      group_answered = true;
+      group_busy = group_busy_now;
+      group_request = false;
+    }
+  }
+
+  void step() {
+    drive_inputs();
+    sample_and_clock();
+  }
+
+  void run(int count) {
+    for (int index = 0; index < count; index++) step();
+  }
+
+  // Register access with traffic still running
+  uint32_t access(bool write, int address, uint32_t data, bool *error = nullptr) {
+    Vsegmenter &dut = *top;
+    dut.reg_select = 1;
+    dut.reg_write = write;
+    dut.reg_addr = address;
+    dut.reg_wdata = data;
+    for (int limit = 0; limit < 20; limit++) {
+      drive_inputs();
+      dut.eval();
+      bool ack = dut.reg_ack;
+      uint32_t rdata = dut.reg_rdata;
+      bool reg_error = dut.reg_error;
+      sample_and_clock();
+      if (ack) {
+        dut.reg_select = 0;
+        if (error) *error = reg_error;
+        return rdata;
+      }
+    }
+    dut.reg_select = 0;
+    check(false, "register access answered", "no reg_ack");
+    return 0;
+  }
+  uint32_t read_register(int address) { return access(false, address, 0); }
+  void write_register(int address, uint32_t data) { access(true, address, data); }
+
+  bool idle() const {
+    for (int port = 0; port < PORTS; port++)
+      if (!pending[port].empty() || !committed[port].empty()) return false;
+    return true;
+  }
+
+  // Run until every port is empty and no cell has come out for a while
+  bool drain(long limit) {
+    long quiet = 0;
+    size_t seen = cells.size();
+    for (long index = 0; index < limit; index++) {
+      step();
+      if (cells.size() != seen) {
+        seen = cells.size();
+        quiet = 0;
+      } else if (idle()) {
+        quiet++;
+      }
+      if (quiet > 3000) return true;
+    }
+    return false;
+  }
+
+  int group_write(int group) {
+    group_number = group;
+    group_request = true;
+    group_answered = false;
+    for (int limit = 0; limit < 200 && !group_answered; limit++) step();
+    step();
+    if (!group_answered) return -1;
+    return group_busy ? 1 : 0;
+  }
+
+  void reset() {
+    Vsegmenter &dut = *top;
+    dut.clk = 0;
+    dut.reset_n = 0;
+    dut.test_enable = 0;
+    dut.reg_select = 0;
+    for (int index = 0; index < 1024; index++) group_class[index] = index % CLASSES;
+    memset(read_output, 0, sizeof(read_output));
+    memset(buffer, 0, sizeof(buffer));
+    dut.eval();
+    for (int index = 0; index < 4; index++) {
+      dut.clk = 1;
+      dut.eval();
+      dut.clk = 0;
+      dut.eval();
+    }
+    dut.reset_n = 1;
+    dut.eval();
+  }
+
+  // Check the captured cells queue by queue
+  int check_streams(const std::set<QueueKey> &damaged, int *lost_packets, std::string *problem);
+};
+
+int Bench::check_streams(const std::set<QueueKey> &damaged, int *lost_packets, std::string *problem) {
+  std::map<QueueKey, std::vector<const Cell *>> queues;
+  char text[256];
+  int errors = 0;
+  auto note = [&](const std::string &message) {
+    if (errors < 10) printf("    %s\n", message.c_str());
+    if (errors == 0) *problem = message;
+    errors++;
+  };
+
+  for (const Cell &cell : cells) {
+    const uint8_t *header = cell.bytes;
+    if (crc8(header, 7) != header[7]) note("header check wrong");
+    int type = header[0] >> 6;
+    int cls = (header[0] >> 4) & 3;
+    int queue = ((header[0] & 0xf) << 6) | (header[1] >> 2);
+    uint64_t value = 0;
+    for (int index = 0; index < 8; index++) value = (value << 8) | header[index];
+    if ((value >> 8) & 0xfff) note("reserved header bits set");
+    if (type > 1) {
+      note("cell type not data");
+      continue;
+    }
+    if (type == 0 && (queue >> 6)) note("unicast queue with group bits");
+    queues[QueueKey{type == 1, queue, type == 1 ? 0 : cls}].push_back(&cell);
+  }
+
+  // Expected frames by port and sequence
+  std::map<std::pair<int, int>, const Frame *> expected;
+  for (const Frame &frame : delivered) expected[{frame.port, frame.sequence}] = &frame;
+  std::set<std::pair<int, int>> found;
+  *lost_packets = 0;
+
+  for (auto &entry : queues) {
+    const QueueKey &key = entry.first;
+    bool allow_loss = damaged.count(key) != 0;
+    std::vector<uint8_t> stream;
+    std::vector<int> starts;
+    long next_start = 0;
+    int expected_sequence = 0;
+    for (const Cell *cell : entry.second) {
+      const uint8_t *header = cell->bytes;
+      uint64_t value = 0;
+      for (int index = 0; index < 8; index++) value = (value << 8) | header[index];
+      int sequence = (int)((value >> 34) & 0xffff);
+      bool first_valid = (value >> 33) & 1;
+      int first = (int)((value >> 27) & 0x3f);
+      bool pad = (value >> 26) & 1;
+      int fill = (int)((value >> 20) & 0x3f);
+      if (key.multicast && ((value >> 60) & 3) != (uint64_t)group_class[key.queue]) note("multicast class wrong");
+      if (sequence != expected_sequence) {
+        snprintf(text, sizeof text, "queue %d/%d: sequence %d, expected %d", key.queue, key.cls, sequence,
+                 expected_sequence);
+        note(text);
+      }
+      expected_sequence = (sequence + 1) & 0xffff;
+      if (!pad && fill) note("fill set without pad");
+      if (pad && fill == 0) note("pad cell with fill 0");
+      if (!first_valid && first) note("first set without first_valid");
+      long base = (long)stream.size();
+      int length = pad ? fill : 64;
+      if (pad)
+        for (int index = fill; index < 64; index++)
+          if (cell->bytes[8 + index]) note("flush cell padding not zero");
+
+      // Follow the descriptor chain and compare it with first_valid
+      bool starts_here = next_start >= base && next_start < base + length;
+      if (first_valid) {
+        long position = base + first;
+        if (position != next_start) {
+          if (allow_loss) {
+            next_start = position;
+          } else {
+            snprintf(text, sizeof text, "queue %d/%d: descriptor flagged at %ld, expected at %ld", key.queue,
+                     key.cls, position, next_start);
+            note(text);
+            next_start = position;
+          }
+        }
+      } else if (starts_here) {
+        snprintf(text, sizeof text, "queue %d/%d: descriptor at %ld not flagged", key.queue, key.cls, next_start);
+        note(text);
+      }
+      stream.insert(stream.end(), cell->bytes + 8, cell->bytes + 8 + length);
+      while (next_start + 4 <= (long)stream.size()) {
+        uint32_t descriptor = 0;
+        for (int index = 0; index < 4; index++) descriptor = (descriptor << 8) | stream[next_start + index];
+        int frame_length = descriptor >> 21;
+        if (frame_length < 64 || frame_length > 2000) {
+          note("descriptor length out of range");
+          next_start = 1L << 40;
+          break;
+        }
+        starts.push_back((int)next_start);
+        next_start += 4 + frame_length;
+      }
+    }
+
+    // Rebuild each packet of the queue
+    std::map<int, int> last_sequence;
+    for (size_t index = 0; index < starts.size(); index++) {
+      long start = starts[index];
+      uint32_t descriptor = 0;
+      for (int offset = 0; offset < 4; offset++) descriptor = (descriptor << 8) | stream[start + offset];
+      int frame_length = descriptor >> 21;
+      int port = (descriptor >> 18) & 7;
+      int sequence = (descriptor >> 6) & 0xfff;
+      bool multicast = (descriptor >> 5) & 1;
+      if (descriptor & 0x1f) note("descriptor reserved bits set");
+      if (multicast != key.multicast) note("descriptor multicast flag wrong");
+      long end = start + 4 + frame_length;
+      bool cut = (index + 1 < starts.size() && starts[index + 1] < end) || end > (long)stream.size();
+      if (cut) {
+        if (allow_loss || end > (long)stream.size()) {
+          if (end > (long)stream.size()) note("packet tail never flushed");
+          continue;
+        }
+        note("packet cut short");
+        continue;
+      }
+      auto match = expected.find({port, sequence});
+      if (match == expected.end()) {
+        note("packet not expected");
+        continue;
+      }
+      const Frame &frame = *match->second;
+      if (found.count({port, sequence})) note("packet delivered twice");
+      found.insert({port, sequence});
+      if ((int)frame.bytes.size() != frame_length ||
+          memcmp(frame.bytes.data(), stream.data() + start + 4, frame_length) != 0) {
+        snprintf(text, sizeof text, "queue %d/%d: packet port %d seq %d bytes differ", key.queue, key.cls, port,
+                 sequence);
+        note(text);
+      }
+      bool right_queue = frame.multicast == key.multicast &&
+                         frame.destination == key.queue &&
+                         (frame.multicast || unicast_class(frame.pcp) == key.cls);
+      if (!right_queue) note("packet in the wrong queue");
+      if (last_sequence.count(port) && ((sequence - last_sequence[port]) & 0xfff) > 2048)
+        note("packets of one port reordered");
+      last_sequence[port] = sequence;
+    }
+  }
+
+  for (const Frame &frame : delivered)
+    if (!found.count({frame.port, frame.sequence})) {
+      bool damaged_queue = damaged.count(QueueKey{frame.multicast, frame.destination,
+                                                  frame.multicast ? 0 : unicast_class(frame.pcp)}) != 0;
+      if (!damaged_queue) {
+        snprintf(text, sizeof text, "packet port %d seq %d never delivered", frame.port, frame.sequence);
+        note(text);
+      } else {
+        (*lost_packets)++;
+      }
+    }
+  return errors;
+}
+
+}  // namespace
+
+int main(int argc, char **argv) {
+  auto context = std::make_unique<VerilatedContext>();
+  context->commandArgs(argc, argv);
+  const char *cell_file = argc > 1 ? argv[argc - 1] : "cells.txt";
+  Bench bench(context.get());
+  Bench &tb = bench;
+  std::set<QueueKey> none;
+  std::string problem;
+  int lost = 0;
+
+  printf("reset and sweep\n");
+  tb.reset();
+  long sweep_cycles = 0;
+  while (!tb.top->sweep_done && sweep_cycles < 5000) {
+    tb.step();
+    sweep_cycles++;
+  }
+  tb.check(tb.top->sweep_done, "sweep_done after reset", std::to_string(sweep_cycles));
+  printf("  sweep took %ld cycles\n", sweep_cycles);
+
+  printf("registers\n");
+  tb.check(tb.read_register(FLUSH_AGE) == 100 && tb.read_register(FLUSH_LEVEL) == 128 &&
+               tb.read_register(FLUSH_GAP) == 64,
+           "flush settings reset values");
+  bool error = false;
+  tb.access(true, ECC_SINGLE, 5, &error);
+  bool refused = error;
+  tb.access(false, 0x7ff, 0, &error);
+  tb.check(refused && error, "write to a counter and unmapped read refused");
+  tb.access(true, ECC_INJECT, 0x7, &error);
+  tb.check(error, "injection into bank 3 refused");
+
+  // Keep residue until the flush phase
+  tb.write_register(FLUSH_AGE, 0);
+
+  printf("back-to-back 64-byte unicast frames\n");
+  tb.ready_percent = 100;
+  tb.wait_percent = 0;
+  for (int frame = 0; frame < 100; frame++)
+    for (int port = 0; port < PORTS; port++)
+      tb.send(port, Bench::unicast_address((frame * PORTS + port) % 7), 64, 5);
+  long start = tb.cycle;
+  size_t start_delivered = tb.delivered.size();
+  tb.drain(200000);
+  long first_cell = 0, last_cell = 0;
+  for (const Cell &cell : tb.cells) {
+    if (cell.cycle >= start && !first_cell) first_cell = cell.cycle;
+    last_cell = cell.cycle;
+  }
+  double per_packet = (double)(last_cell - first_cell) / (double)(tb.delivered.size() - start_delivered);
+  printf("  600 frames, %.2f cycles per frame from first to last cell\n", per_packet);
+  tb.check(tb.delivered.size() - start_delivered == 600, "all 64-byte frames read");
+  tb.check(per_packet <= 5.6, "faster than six ports at line rate (5.6 cycles)");
+
+  printf("alternating queues on one packer\n");
+  for (int frame = 0; frame < 60; frame++) {
+    int card = (frame % 2) ? 6 : 5;
+    tb.send(frame % PORTS, Bench::unicast_address(card), 64 + (frame * 37) % 200, 7);
+  }
+  tb.drain(200000);
+
+  printf("mixed unicast and multicast traffic with waits, drops and cell stalls\n");
+  tb.ready_percent = 60;
+  tb.wait_percent = 10;
+  for (int frame = 0; frame < 900; frame++) {
+    int port = (int)(tb.random() % PORTS);
+    int choice = (int)(tb.random() % 100);
+    int length = (tb.random() % 4 == 0) ? 64 + (int)(tb.random() % 1937) : 64 + (int)(tb.random() % 100);
+    uint64_t dmac;
+    if (choice < 3)
+      dmac = Bench::drop_address();
+    else if (choice < 5)
+      dmac = Bench::unicast_address(DROP_CARD);
+    else if (choice < 45)
+      dmac = Bench::group_address((int)(tb.random() % 12) * 3);
+    else
+      dmac = Bench::unicast_address((int)(tb.random() % 12));
+    tb.send(port, dmac, length, (int)(tb.random() % 8));
+  }
+  tb.check(tb.drain(2000000), "mixed traffic drains");
+
+  printf("one group and unicast queues on one bank\n");
+  tb.ready_percent = 90;
+  tb.wait_percent = 0;
+  uint32_t buffered_before = tb.read_register(WRITES_BUFFERED);
+  for (int frame = 0; frame < 400; frame++) {
+    tb.send(0, Bench::group_address(3), 64 + (int)(tb.random() % 160), 0);
+    for (int port = 1; port < PORTS; port++)
+      tb.send(port, Bench::unicast_address(2 + 3 * (int)(tb.random() % 4)), 64 + (int)(tb.random() % 96), 5);
+  }
+  tb.check(tb.drain(2000000), "same-bank traffic drains");
+  printf("  %u multicast writes buffered\n", tb.read_register(WRITES_BUFFERED) - buffered_before);
+
+  printf("group writes\n");
+  int busy_unused = tb.group_write(700);
+  tb.check(busy_unused == 0, "unused group answered not busy", std::to_string(busy_unused));
+  tb.send(0, Bench::group_address(701), 100, 0);
+  tb.drain(100000);
+  int busy_residue = tb.group_write(701);
+  tb.check(busy_residue == 1, "group with residue answered busy", std::to_string(busy_residue));
+
+  printf("flush every residue\n");
+  uint32_t flushes_before = tb.read_register(FLUSH_CELLS);
+  tb.write_register(FLUSH_GAP, 4);
+  tb.write_register(FLUSH_AGE, 2);
+  tb.check(tb.drain(400000), "flushes drain");
+  uint32_t flushes = tb.read_register(FLUSH_CELLS) - flushes_before;
+  int pad_cells = 0;
+  for (const Cell &cell : tb.cells) pad_cells += (cell.bytes[4] >> 2) & 1;
+  printf("  %u flush cells\n", flushes);
+  tb.check(flushes > 0 && (int)flushes == pad_cells, "flush cells counted", std::to_string(pad_cells));
+  int busy_flushed = tb.group_write(701);
+  tb.check(busy_flushed == 0, "flushed and dequeued group answered not busy", std::to_string(busy_flushed));
+
+  printf("stream check after flush\n");
+  int errors = tb.check_streams(none, &lost, &problem);
+  printf("  %zu cells, %zu packets delivered, %zu dropped\n", tb.cells.size(), tb.delivered.size(),
+         tb.dropped.size());
+  tb.check(errors == 0 && lost == 0, "every packet rebuilt from the cells", problem);
+
+  long leftover = 0;
+  for (auto &entry : tb.reserved) leftover += entry.second;
+  tb.check(leftover == 0, "reservations minus releases equal the data cells", std::to_string(leftover));
+  uint32_t lookup_drops = tb.read_register(DROP_LOOKUP);
+  uint32_t admit_drops = tb.read_register(DROP_ADMIT);
+  tb.check((int)lookup_drops == tb.lookup_drops && (int)admit_drops == tb.admission_drops &&
+               (int)tb.dropped.size() == tb.lookup_drops + tb.admission_drops,
+           "drop counters match the dropped frames");
+  printf("  store: %u multicast read waits, %u write stalls, %u buffered writes\n", tb.read_register(READ_WAIT),
+         tb.read_register(WRITE_STALL), tb.read_register(WRITES_BUFFERED));
+
+  // Write the cells for the model check before any error is injected
+  FILE *output = fopen(cell_file, "w");
+  if (output) {
+    fprintf(output, "# Cells from tb/segmenter before error injection\n");
+    for (const Cell &cell : tb.cells) {
+      for (int index = 0; index < 72; index++) fprintf(output, "%02x", cell.bytes[index]);
+      fprintf(output, "\n");
+    }
+    fclose(output);
+    printf("  wrote %zu cells to %s\n", tb.cells.size(), cell_file);
+  }
+  tb.check(output != nullptr, "cell file written", cell_file);
+
+  printf("single-bit error injection\n");
+  tb.write_register(FLUSH_AGE, 0);
+  int card = 20;  // entry 1024 + 64 + 20 sits in bank 0
+  int bank = (1024 + 64 + card) % 3;
+  tb.send(1, Bench::unicast_address(card), 100, 0);
+  tb.drain(100000);
+  tb.write_register(ECC_INJECT, 1 | (bank << 1) | (2 << 3));
+  tb.send(1, Bench::unicast_address(card), 120, 0);
+  tb.drain(100000);
+  tb.send(1, Bench::unicast_address(card), 90, 0);
+  tb.drain(100000);
+  uint32_t singles = tb.read_register(ECC_SINGLE);
+  tb.check(singles == 1, "single error counted once", std::to_string(singles));
+  tb.check((tb.read_register(STATUS) & 2) == 0, "injection disarmed after use");
+
+  printf("double-bit error injection\n");
+  card = 21;
+  bank = (1024 + 64 + card) % 3;
+  tb.send(2, Bench::unicast_address(card), 100, 0);
+  tb.drain(100000);
+  tb.write_register(ECC_INJECT, 1 | (bank << 1) | (5 << 3) | (1 << 6));
+  tb.send(2, Bench::unicast_address(card), 120, 0);
+  tb.drain(100000);
+  tb.send(2, Bench::unicast_address(card), 90, 0);
+  tb.drain(100000);
+  tb.write_register(FLUSH_AGE, 2);
+  tb.drain(200000);
+  uint32_t doubles = tb.read_register(ECC_DOUBLE);
+  tb.check(doubles == 1, "double error counted once", std::to_string(doubles));
+  std::set<QueueKey> damaged{QueueKey{false, card, 1}};
+  errors = tb.check_streams(damaged, &lost, &problem);
+  printf("  %d packet lost on the damaged queue\n", lost);
+  tb.check(errors == 0 && lost == 1, "only the packet in the bad entry is lost", problem);
+
+  tb.top->final();
+  printf("%d passed, %d failed\n", tb.passed, tb.failed);
+  return tb.failed ? 1 : 0;
+}
