@@ -15,7 +15,7 @@ module top_tb;
   integer cut_frame = 1;
   integer reset_after_us = 40;
   integer link_down_us = 20;
-  integer quiet_us = 40;
+  integer quiet_us = 150;
   integer flush_age_us = -1;
   integer reset_domain = -1;
   reg     backdoor = 1'b0;
