@@ -9,12 +9,6 @@ frames, and every register access ends in a status byte. This document gives
 what you need to drive and check those ports. The cell, descriptor and
 message formats are in the specification.
 
-Note that the present ``fic_top`` does not yet connect the host bridge, the
-fabric status block, the MDIO slave, the trace capture or the SDRAM
-controller. Until it does, the USB FIFO
-pins and the SDRAM pins are held idle (every strobe high, the data pins
-released, the SDRAM clock enable low and its masks high). The bus rules and
-registers below are those of the units themselves.
 
 Pins
 ----
@@ -141,14 +135,11 @@ command code, where a command code is expected, is skipped without an answer.
    Command  Host sends                      Bridge answers
    =======  ==============================  =========================================
    write    0x01, address (2), data (4)     0x81, status
-   read     0x02, address (2)               0x82, status, then data (4) only when
+   read     0x02, address (2)               0x82, status, data (4), zero unless
                                             status is 0
    trace    0x03, count (2)                 0x83, status, then count x 8 record
                                             bytes only when status is 0
    =======  ==============================  =========================================
-
-Note that the specification's frame table gives four data bytes after every
-read status. The bridge sends none after a failed read.
 
 A trace command with a count of 0 is answered with status 0 and no record.
 Otherwise the bridge asks the SDRAM side for ``count`` records under a new
@@ -158,8 +149,7 @@ records follow the status byte, 8 bytes each, most significant byte first.
 A record that does not arrive within 4,096 cycles of the previous one is
 sent, with every later one of the command, as the readout gap marker
 0xC200000000000000. The record format, the ring and the read position are
-described in the specification (Trace, Readout). The SDRAM side is not yet
-connected in the top level.
+described in the specification (Trace, Readout).
 
 .. table:: Status byte
 
@@ -167,13 +157,11 @@ connected in the top level.
    Status  Cause
    ======  ==================================================================
    0       the access was done
-   1       time-out: no answer within 4,096 ``usb_clk`` cycles (68.3 us), or
-           an earlier core access still had not finished when this one began
+   1       time-out: no answer within 4,096 ``usb_clk`` cycles (68.3 us)
    2       the addressed unit answered with an error (unmapped offset,
-           write to a read-only register, refused write or command), or
-           the trace readout was refused
-   3       no unit answers at this block (0x8000 to 0xF000, and 0x6000 in
-           the present router), or any error from the host block 0x0000
+           write to a read-only register, refused write or command), the
+           host block 0x0000 included, or the trace readout was refused
+   3       no unit answers at this block (0x8000 to 0xF000)
    ======  ==================================================================
 
 Block 0x0000 lives in the host clock and answers one host cycle after the
@@ -183,11 +171,13 @@ unit, and the acknowledge passes a ``sync_cell`` back, so a plain register
 answers about five core cycles and four host cycles after the last command
 byte.
 
-An access that times out may still be carried out later, when the core
-answers it. The next core access can then get the answer of the timed-out
-access in place of its own, and is not carried out. After a time-out you
-should therefore read a register with a known value (PORT_ID of port 0 at
-0x100F) until it answers with status 0 and its own value.
+Each core access carries a one-bit tag, set a cycle before the request, and
+the router returns it with the acknowledge. The bridge takes only an answer
+whose tag matches, and the router serves a new request at once when the tag
+changes. An access that times out may still be carried out later, when the
+core clock returns, but its answer is never taken for the next access, and
+the next access is carried out. You should read back a register after a
+time-out to learn whether the timed-out write was applied.
 
 Register map
 ------------

@@ -841,8 +841,9 @@ repeats them.
    ==========================================  ==================
 
 The ring of 32 MB holds 4,194,304 records, 0.350 s at 12.0 M cells/s and
-0.361 s at 11.63 M. The trace capture and the SDRAM controller are not yet
-connected in the top level, so none of this has run on the whole design.
+0.361 s at 11.63 M. The trace path has run at full rate in its unit
+testbench only, and trace read back over the host bridge has not yet been
+compared with the cells of a top-level run.
 
 Block RAM
 ^^^^^^^^^
@@ -966,8 +967,7 @@ sees its side of the FIFO empty and closed for the same time.
             scheduler stops data cells and resumes as after a lost credit link.
    sdram    No effect on the traffic. The SDRAM controller repeats its power-up
             sequence, the ring positions are cleared and the records in the
-            record FIFO are lost and counted (see Trace, Resets). The trace
-            and the controller are not yet connected in the top level.
+            record FIFO are lost without being counted (see Trace, Resets).
    host     Only a board reset resets the host domain. The bridge loses any
             command in progress and answers nothing for it.
    =======  ======================================================================
