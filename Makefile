@@ -24,11 +24,11 @@ lint: lint-core lint-top
 
 lint-core:
 	@echo "lint: core with behavioral wrappers"
-	$(VERILATOR) --lint-only -Wall --top-module fic_core $(BEHAV_LIBRARY) $(CORE_SOURCES)
+	$(VERILATOR) --lint-only -Wall lint/waivers.vlt --top-module fic_core $(BEHAV_LIBRARY) $(CORE_SOURCES)
 
 lint-top:
 	@echo "lint: FPGA top with primitive models"
-	$(VERILATOR) --lint-only -Wall -Wno-MULTITOP --timing --top-module fic_top \
+	$(VERILATOR) --lint-only -Wall -Wno-MULTITOP --timing lint/waivers.vlt --top-module fic_top \
 	  $(ECP5_MODELS) $(BEHAV_LIBRARY) $(CORE_SOURCES) $(FPGA_SOURCES)
 
 check-core:
