@@ -6,7 +6,7 @@ in it and who worked concrete cases through it. A second set of cases was
 raised later against the same plan. Every case that held is listed below
 with its fix and the test or run that covers it. A test marked *open* is
 named but not yet run on the design, and the known-issues list in the README
-carries it.
+carries it. A third table holds what the models found.
 
 Severity is high where the case loses, reorders or misdelivers traffic or
 hangs the device, and medium where it leaks credit or refuses traffic that
@@ -32,8 +32,8 @@ First review
      - high
      - A group has one class, held beside its bitmap in the group table.
        VLAN priority is ignored for multicast.
-     - Top-level case ``multicast_class`` (one group fed by ports with
-       different priorities, sequence and reassembly checked), *open*.
+     - Top-level case ``multicast_class`` (one group fed by ports at every
+       priority, sequence and reassembly checked), passes.
    * - R2
      - Unicast packets for entries 1029, 1030, 1029 on consecutive cycles.
        The third reads entry 1029 before the first writes it back and
@@ -42,15 +42,16 @@ First review
      - Each request is compared with every request of its packer that has
        not written back, and a match takes the last match's residue
        instead of reading.
-     - Pipeline model ``packer_pipeline``, directed residue stress
-       (alternating 5, 6, 5, 6), top-level case ``alternating``, *open*.
+     - Pipeline model ``packer_pipeline``, residue stress tests
+       ``alternating`` (5, 6, 5, 6 and 1029, 1030, 1029) and the replayed
+       Murphi cases, top-level case ``alternating``, all pass.
    * - R3
      - Both packers finish packets in one cycle and update one queue-state
        table through its single write port, so one sequence update is lost.
      - medium
      - Each packer has its own queue-state table and is its only writer.
-     - Directed residue stress with both packers finishing in the same
-       cycle, *open*.
+     - Residue stress test ``same_finish`` (both packers finishing in the
+       same cycle, sequences checked contiguous), passes.
    * - R4
      - Credit computed as freed minus sent is zero after reset, so no cell
        is ever sent.
@@ -58,15 +59,17 @@ First review
      - A credit message carries a cumulative limit (cells freed plus the
        far end's buffer share), and the available credit is the limit
        minus the cells sent, modulo 2^16.
-     - Scheduler unit test ``startup`` and the top-level start-up, *open*.
+     - Scheduler unit test of start-up from reset and top-level case
+       ``startup``, both pass.
    * - R5
      - The connector is pulled with 20 cells for card 12 in flight. They are
        never freed, so card 12 loses 20 credits for good.
      - high
      - The far end starts a new epoch when it has lost cells, and the
        scheduler resynchronizes on the change (see C4 for the order).
-     - Top-level lost-link case with cells in flight, repeated twice, then
-       full rate to the affected card, *open*.
+     - Top-level case ``epoch_change`` (two new epochs with ten cells lost
+       on the way, no credit left behind), passes. The connector pull
+       repeated twice and followed by full rate to the card is *open*.
    * - R6
      - A host-written core reset clears the core side of the register
        handshake before the host sees the acknowledge, so it repeats. A
@@ -75,8 +78,9 @@ First review
      - The reset controller lives in the host domain, a reset write is
        acknowledged before it is applied, and a core access times out with
        an error status.
-     - Top-level cases that reset each domain from the host and access the
-       core with its clock stopped, *open* (host bridge not built).
+     - Host bridge unit test (accesses with the core clock stopped time out
+       with status 1, 15 core resets each applied once), top-level
+       ``core_reset`` and ``reset_*`` cases, all pass.
    * - R7
      - The host resets ``fab_tx`` alone with the fabric FIFO's write pointer
        at 300 and read pointer at 281. The read side then replays stale
@@ -86,7 +90,8 @@ First review
        leaves reset until both have, the fabric side restarts at a cell
        boundary and discarded cells are counted.
      - ``async_fifo`` unit test (each side reset alone in mid-traffic, a
-       transfer in the first cycle after), ``fabric_tx`` unit test, *open*.
+       transfer in the first cycle after), ``fabric_tx`` unit test and
+       top-level ``reset_fab_tx``, all pass.
    * - R8
      - Group 7's bitmap is rewritten from {1, 2} to {1, 2, 40} under
        traffic. Five cells dequeued in between take credit from card 40
@@ -94,8 +99,8 @@ First review
      - medium
      - A busy group is read-only and a write to it is refused with an
        error. Membership changes make-before-break through a free group.
-     - Lookup unit test (write to a busy group refused), top-level group
-       move under traffic, *open*.
+     - Lookup unit test (write to a busy group refused) passes. The
+       top-level group move under traffic is *open*.
    * - R9
      - A 9,216-byte frame needs 145 cells, so two such frames to a stalled
        card in two classes need 290 of 256 cells and every port
@@ -104,16 +109,16 @@ First review
      - The largest frame is 2,000 bytes (32 cells). Per-card caps summed
        over classes and a multicast cap admit whole packets. A port whose
        head must wait is passed over (see C2).
-     - Scheduler unit test ``stalled_card_two_classes``, top-level case with
-       six ports sending maximum frames in phase to one card, *open*.
+     - Scheduler unit test of a stalled card fed maximum frames in two
+       classes, top-level cases ``stalled_card`` and ``in_phase``, all
+       pass.
    * - R10
      - Port 5 waits 60 us behind five 9,216-byte frames and receives 7,480
        bytes meanwhile, which overflows its 16 KB buffer.
      - medium
      - The 2,000-byte frame limit of R9. The depth needed is about 1.81
        times the largest frame, and the specification derives the margin.
-     - The in-phase maximum-frame case of R9 shows no drop at any port,
-       *open*.
+     - Top-level case ``in_phase`` shows no drop at any port, passes.
 
 Second review
 -------------
@@ -137,7 +142,8 @@ Second review
        wait, the card is marked down. A CARD_DOWN control cell tells the far
        end, multicast credit checks leave the card out, and a later advance
        of its limits brings it back through a resynchronization.
-     - Scheduler unit test ``dead_member``, *open*.
+     - Scheduler unit test of a dead member card of a multicast group,
+       passes.
    * - C2
      - Port 0 sends 2,000-byte frames to card 5, which returns credit at
        100 Mb/s. The only unicast packer waits 160 us for each, and ports 1
@@ -146,8 +152,8 @@ Second review
      - Admission is asked before the packer takes a packet, and a port
        whose head packet must wait is passed over so the other ports are
        served.
-     - Top-level case with one slow card and five ports at line rate,
-       *open*.
+     - Top-level case ``slow_card`` (five ports at line rate to other
+       cards), passes.
    * - C3
      - A core reset clears the sent counts while the far end keeps its
        cumulative limits, so card 5 sees 5,064 credits for 64 places.
@@ -155,7 +161,9 @@ Second review
      - After a core reset the scheduler sends no data cell until a SYNC
        control cell has given a new epoch and the far end has answered
        with limits taken from its actual free space.
-     - Scheduler unit test ``core_reset_resync``, *open*.
+     - Scheduler unit test of a core reset in mid-traffic and the SYNC
+       handshake, top-level ``core_reset`` (SYNC with restart after each
+       core reset), both pass.
    * - C4
      - The far end starts a new epoch while ten cells for card 5 are in
        flight. They arrive in the new epoch and leave a permanent excess of
@@ -164,14 +172,16 @@ Second review
      - The scheduler sends SYNC behind its last data cell, and the far end
        issues new-epoch limits only after it receives SYNC, from its actual
        free space.
-     - Scheduler unit test ``epoch_in_flight``, *open*.
+     - Scheduler unit test of an epoch change with cells in flight,
+       top-level ``epoch_change``, both pass.
    * - C5
      - Eight cards stop granting credit with 32 cells each queued, which
        fills the 256-cell buffer, and traffic to healthy cards stops.
      - high
      - A down card's queued unicast cells are discarded and counted, their
        space is returned, and its new packets are dropped at admission.
-     - Scheduler unit test ``eight_stalled_cards``, *open*.
+     - Scheduler unit test of eight stalled cards while a healthy card
+       keeps flowing, passes.
    * - C6
      - A packet is looked up to group 7 and waits. The host repoints the
        address and rewrites group 7, which is not busy, and the waiting
@@ -181,5 +191,31 @@ Second review
        is taken by the arbiter at once. Group writes are serialized with
        lookups, and a group named by a packet between lookup and write-back
        is busy.
-     - Segmenter unit test of a group write against a packet in flight,
-       *open*.
+     - Segmenter unit test (a group with residue answered busy, a flushed
+       and dequeued group not busy) passes. A write against a packet
+       between lookup and write-back is *open*.
+
+Model checking
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Unicast request 1029, then multicast requests 6 and 6, all in bank 0.
+       The first multicast write is buffered behind the unicast write, and
+       the second reaches the write port in the cycle the buffer drains, so
+       two writes meet on one port. Had the direct write won, the older
+       buffered copy would later overwrite it and lose the residue.
+     - high
+     - A multicast write goes into the write buffer whenever the unicast
+       packer writes that bank or the buffer is not empty.
+     - Both Murphi models (``make model``, the plan as written kept as a
+       counterexample target), residue stress replay ``protocol_plan`` and
+       ``pipeline_plan``, all pass.
