@@ -10,13 +10,13 @@ FPGA_SOURCES = $(sort $(wildcard rtl/fpga/*.v))
 BEHAV_LIBRARY = $(sort $(wildcard rtl/lib/behav/*.v))
 FPGA_LIBRARY = $(sort $(wildcard rtl/lib/fpga/*.v))
 ECP5_MODELS = $(sort $(wildcard sim/ecp5/*.v))
-UNIT_TESTS = $(sort $(dir $(wildcard tb/*/Makefile)))
+UNIT_TESTS = $(sort $(patsubst tb/%/Makefile,%,$(wildcard tb/*/Makefile)))
 
-.PHONY: ci lint lint-core lint-top check-core pytest cases unit model mutants \
-        mutants-self-test full release
+.PHONY: ci lint lint-core lint-top check-core pytest cases unit model mutants
 
 # Continuous integration
-ci: lint check-core pytest cases unit synth pack-check lpf-check flow-check mutants
+ci: lint check-core pytest cases unit synth pack-check lpf-check flow-check
+	$(MAKE) --no-print-directory mutants
 	@echo "ci: every stage passed"
 
 # Lint
@@ -49,14 +49,12 @@ cases:
 	done
 
 # Unit testbenches, each folder with a Makefile and a test target
-unit:
+unit: $(addprefix tb-,$(UNIT_TESTS))
 	@test -n "$(UNIT_TESTS)" || { echo "unit: no testbench found"; exit 1; }
-	@for dir in $(UNIT_TESTS); do \
-	  echo "unit: $$dir"; \
-	  $(MAKE) --no-print-directory -C $$dir test || exit 1; \
-	done
+	@echo "unit: $(words $(UNIT_TESTS)) testbenches passed"
 
 tb-%:
+	@echo "unit: tb/$*"
 	$(MAKE) --no-print-directory -C tb/$* test
 
 # Model checking, outside CI
