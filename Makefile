@@ -12,10 +12,10 @@ FPGA_LIBRARY = $(sort $(wildcard rtl/lib/fpga/*.v))
 ECP5_MODELS = $(sort $(wildcard sim/ecp5/*.v))
 UNIT_TESTS = $(sort $(patsubst tb/%/Makefile,%,$(wildcard tb/*/Makefile)))
 
-.PHONY: ci lint lint-core lint-top check-core pytest cases unit model mutants
+.PHONY: ci lint lint-core lint-top check-core docs pytest cases unit model mutants
 
 # Continuous integration
-ci: lint check-core pytest cases unit synth pack-check lpf-check flow-check
+ci: lint check-core docs pytest cases unit synth pack-check lpf-check flow-check
 	$(MAKE) --no-print-directory mutants
 	@echo "ci: every stage passed"
 
@@ -34,6 +34,13 @@ lint-top:
 check-core:
 	$(PYTHON) scripts/check_core_primitives.py
 	$(PYTHON) scripts/check_core_primitives.py --self-test
+
+# Documents parse with no warning
+docs:
+	@for document in doc/specification.rst doc/interface.rst doc/design_review.rst; do \
+	  echo "docs: $$document"; \
+	  $(PYTHON) -m docutils --halt=warning --report=warning $$document /dev/null || exit 1; \
+	done
 
 # Python models
 pytest:

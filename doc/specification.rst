@@ -531,6 +531,7 @@ the cell buffer (its emit tag).
    release_valid             out     return unused reserved cells
    release_multicast         out
    release_card[5:0]         out
+   release_class[1:0]        out
    release_cells[5:0]        out
    cell_valid, cell_ready    out/in  one cell
    cell_data[575:0]          out     header and payload

@@ -22,22 +22,22 @@ behaviour that you see at each group of ports.
 
 .. table:: Scheduler ports
 
-   ==================================  =====  ===================================================
-   Port                                Dir    Behaviour
-   ==================================  =====  ===================================================
-   ``sweep_done``                      out    high from 256 cycles after reset
-   ``admit_*``, ``admit_answer``       in/out answer in the next cycle: 1 grant, 2 wait, 3 drop
-   ``release_*``                       in     return unused reserved cells of one packet
-   ``cell_in_valid/ready/data``        in/out one 576-bit cell, ``ready`` at most every second cycle
-   ``buffer_level``                    out    cells held in the buffer, 0 to 256
-   ``mcast_dequeued``                  out    multicast cells dequeued per class, modulo 2^10
-   ``bitmap_read/group``, ``bitmap``   out/in group bitmap, two cycles after the read
-   ``credit_valid/data``               in     one credit message (bytes 0 to 6)
-   ``credit_link_up``                  in     credit link aligned, already synchronized
-   ``cell_valid/ready/data/last``      out/in two 288-bit beats a cell, beat 0 first
-   ``trace_valid``, ``trace_header``   out    one pulse per cell sent, data or control
-   ``reg_*``                           --     register block 0x4000
-   ==================================  =====  ===================================================
+   ==================================  ======  ===================================================
+   Port                                Dir     Behaviour
+   ==================================  ======  ===================================================
+   ``sweep_done``                      out     high from 256 cycles after reset
+   ``admit_*``, ``admit_answer``       in/out  answer in the next cycle: 1 grant, 2 wait, 3 drop
+   ``release_*``                       in      return unused reserved cells of one packet
+   ``cell_in_valid/ready/data``        in/out  one 576-bit cell, ``ready`` at most every second cycle
+   ``buffer_level``                    out     cells held in the buffer, 0 to 256
+   ``mcast_dequeued``                  out     multicast cells dequeued per class, modulo 2^10
+   ``bitmap_read/group``, ``bitmap``   out/in  group bitmap, two cycles after the read
+   ``credit_valid/data``               in      one credit message (bytes 0 to 6)
+   ``credit_link_up``                  in      credit link aligned, already synchronized
+   ``cell_valid/ready/data/last``      out/in  two 288-bit beats a cell, beat 0 first
+   ``trace_valid``, ``trace_header``   out     one pulse per cell sent, data or control
+   ``reg_*``                           --      register block 0x4000
+   ==================================  ======  ===================================================
 
 Buffer and queues
 ^^^^^^^^^^^^^^^^^
@@ -50,12 +50,12 @@ a head and a tail per queue.
 
 .. table:: Queue numbering
 
-   ==============================  =======================  ==================
-   Queue                           Number                   Count
-   ==============================  =======================  ==================
-   unicast, card ``c``, class      64 x class + c           64 x ``CLASSES``
-   multicast, class                64 x ``CLASSES`` + class ``CLASSES``
-   ==============================  =======================  ==================
+   ==============================  =========================  ==================
+   Queue                           Number                     Count
+   ==============================  =========================  ==================
+   unicast, card ``c``, class      64 x class + c             64 x ``CLASSES``
+   multicast, class                64 x ``CLASSES`` + class   ``CLASSES``
+   ==============================  =========================  ==================
 
 The unit works in frames of four core cycles, numbered 0 to 3. A cell arrives in two cycles:
 the first row is written in an even cycle, and the second row is written in
