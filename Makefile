@@ -12,7 +12,7 @@ FPGA_LIBRARY = $(sort $(wildcard rtl/lib/fpga/*.v))
 ECP5_MODELS = $(sort $(wildcard sim/ecp5/*.v))
 UNIT_TESTS = $(sort $(patsubst tb/%/Makefile,%,$(wildcard tb/*/Makefile)))
 
-.PHONY: ci lint lint-core lint-top check-core docs pytest cases unit model mutants
+.PHONY: ci lint lint-core lint-top check-core docs pytest cases unit model mutants release
 
 # Continuous integration
 ci: lint check-core docs pytest cases unit synth pack-check lpf-check flow-check
@@ -67,6 +67,14 @@ tb-%:
 # Model checking, outside CI
 model:
 	$(MAKE) --no-print-directory -C model/murphi all
+
+# Every result, from committed files, outside CI
+release: ci model
+	$(MAKE) --no-print-directory -C tb/top full
+	$(MAKE) --no-print-directory -C tb/top review
+	$(MAKE) --no-print-directory -C tb/top x-check
+	$(MAKE) --no-print-directory pnr SEEDS="1 2 3 4"
+	$(MAKE) --no-print-directory bit
 
 # Planted faults
 mutants:

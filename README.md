@@ -63,6 +63,7 @@ Other targets, outside CI:
 | `make model` | runs both Murphi models of the residue store (rumur) |
 | `make pnr SEEDS="1 2 3 4"` | places and routes the full design, one seed per run |
 | `make bit` | packs the bitstream of the committed seed |
+| `make release` | rebuilds every result from committed files: CI, both models, the full-length and review runs, the four-state run, four seeds and the bitstream |
 | `make -C tb/top full` | full-length top-level run at line rate |
 
 Stages of the FPGA flow are redone when the content of their inputs changes.
