@@ -38,10 +38,9 @@ pack-check: synth
 	  pack-check,flow/pack_check.sh $(FPGA_NETLIST) $(FPGA_BUILD)/pack.log,nextpnr-ecp5 --version 2>&1;)
 
 # Place and route each seed in SEEDS
+# nextpnr routes on one core, so the seeds run side by side and each is reported
 pnr: synth
-	@for seed in $(SEEDS); do \
-	  $(MAKE) --no-print-directory pnr-seed-$$seed || exit 1; \
-	done
+	@$(MAKE) --no-print-directory -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))
 
 pnr-seed-%:
 	$(call content_stage,$(FPGA_BUILD)/pnr-seed$*.sha256,$(FPGA_NETLIST) $(FPGA_LPF) flow/pnr.sh,\
