@@ -20,9 +20,10 @@ queues lives in a banked residue store under SECDED. The unit runs on the
    segmenter_registers     register block 0x3000 and counters
    packer                  one packer, ``MULTICAST`` 0 or 1
    packer_fifo             small queue with a registered head
-   residue_store           three banks, write stages, read arbitration
-   residue_store_bank      one bank, its write buffer and clock gate
-   residue_store_read      forwarding and SECDED decode of one read port
+   residue_store           three banks, write stages, shared write buffer,
+                           read arbitration and the search for pending copies
+   residue_store_bank      one bank, its write choice and clock gate
+   residue_store_read      copy, capture and SECDED decode of one read port
    residue_store_encode    SECDED encode of a 512-bit entry
    queue_state             one queue-state table with its sweep
    age_scanner             walks one queue-state table for stale residue
@@ -100,8 +101,8 @@ packet is still changing. W stays in the compare in the cycle of its bank
 write and for as long as a multicast write is stalled there.
 
 The read is issued from a register in the cycle after R, so the store sees
-only flops on its request ports, and the store selects the newest copy in the
-cycle the read is granted. Nothing is lost by that cycle. A packet that
+only flops on its request ports, and the store returns the newest copy as it
+stands in the cycle the read is granted. Nothing is lost by that cycle. A packet that
 matched nothing at R has no older packet of its entry between R and W, and
 packets that arrive later are younger and cannot write the entry first.
 
@@ -173,15 +174,30 @@ class ``c``) is row ``e div 3`` of bank ``e mod 3``. Each bank is one
 holds the 512-bit entry as eight (72,64) SECDED words. A bank has one read
 port and one write port, and one ``clock_gate`` that runs the block RAM only
 in cycles with a read, the cycle after a read, or a write. The write buffer
-of the bank runs on the core clock with its own enables, because a gate
-enable that includes the read grant would reach every buffer flop in the
-same cycle.
+runs on the core clock with its own enables, because a gate enable that
+includes the read grant would reach every buffer flop in the same cycle.
 
-Reads are pipelined so that no cycle holds both the block RAM output and the
-decode. The row is captured in the cycle its data appears, the syndromes
-are computed in the next cycle and the correction in the one after. Writes
-are encoded on their way into a write stage register and written from
-there.
+Writes are encoded on their way into a write stage register and written
+from there. The unicast stage keeps its row in a register of the target bank
+and zeros in the registers of the other two banks, so each bank ORs it into
+its write data without a select. These three registers have no reset. They
+load zeros on every clock edge while reset is held, and the sweep writes
+those zeros, so the reset must see at least one clock edge before its
+release. A synchronously released reset always does.
+
+Every bank counts its own buffered multicast writes, up to two, but their
+rows and data are kept in two slots that the three banks share. Two slots
+are enough. A bank drains in every cycle without a unicast write, and the
+unicast side writes only one bank a cycle. When two banks hold an entry each,
+one of them drains in any cycle, and a bank that holds two entries stalls the
+multicast stage. The slots therefore never hold more than two entries in all
+banks together. Each slot records its bank and row, and one bit records which
+slot was filled last, so a bank that holds both slots drains the older one.
+
+A granted read is registered, and the store reads the block RAM one cycle
+after the grant. The row is captured in the cycle its data appears, and the
+syndromes and the correction follow in the next cycle. Read data is valid
+five cycles after the grant.
 
 .. table:: What two packers on one bank do
 
@@ -204,15 +220,30 @@ there.
                                  unicast write to the bank
    ============================  ==================================================
 
-A read of row ``r`` issued in cycle ``t`` takes the newest copy among these
-sources, newest first: a write of ``r`` accepted by the same side's write
-port in cycle ``t``, that side's write stage (the write being applied to the
-block RAM in cycle ``t``, or a stalled one), then the bank's buffer from its
-newer to its older entry, and only then the block RAM. When any of the
-pending sources holds the row, the block RAM is not read at all. A read of a
-row written in the same cycle would return undefined data, and this way it
-never happens. Together with the packer's own compare, which covers R to W,
+A read of row ``r`` granted in cycle ``t`` is searched for in cycle
+``t + 1``, among these sources, newest first: the same side's write stage,
+then the slots of the bank from the newer to the older entry, and only then
+the block RAM. In cycle ``t + 1`` the stage and the slots hold only the
+writes that were still pending in cycle ``t``, including a write accepted in
+cycle ``t``, and the block RAM already holds every write applied up to cycle
+``t``. A later write cannot enter the search, because it reaches the stage
+only in cycle ``t + 2``. The search compares only flops, and the result is
+the copy that the read would have found in cycle ``t``.
+
+When a stage or a slot holds the row, the block RAM is not read at all,
+because every write applied in cycle ``t + 1`` comes from one of them and a
+read of a row written in the same cycle returns undefined data. The copy is
+held for two cycles and ORed into the capture, which takes the block RAM
+output of the bank otherwise. The copy register is loaded with zeros when
+nothing matches. Together with the packer's own compare, which covers R to W,
 every copy that has not reached the block RAM is seen.
+
+An error injected into a write applied in cycle ``t`` is in the block RAM
+when the read of cycle ``t + 1`` sees it, while the buffered copy that the
+rules name is clean. The store therefore remembers the bank, row, word and
+kind of the last injection for one cycle, and a read that meets it flips the
+same bits back on capture. ECC_SINGLE and ECC_DOUBLE count exactly as they
+would if the copy had been taken in cycle ``t``.
 
 An entry has one writer, so only the multicast side ever uses a buffer, and a
 unicast read searches only the unicast write stage.
@@ -236,9 +267,10 @@ The store and the packers keep the rules that the residue store models add
          the packer's copy of W
    2     youngest match, E or W copied at once, S through the working residue
          or from E in the cycle after it leaves S
-   3     the buffer as it stands at the start of the grant cycle, newer entry
-         first and including the entry that drains, then the write applied to
-         the block RAM, then the block RAM
+   3     the stage and the slots one cycle after the grant, newer entry first,
+         then the block RAM read in that cycle, which already holds the entry
+         that drained and the write applied in the grant cycle (with any
+         injected error flipped back)
    4     returned data goes into the request's slot in the cycle it appears
    5     a stalled W keeps the write port not ready, so E, S, the slots and R
          hold in turn
@@ -250,10 +282,10 @@ The store and the packers keep the rules that the residue store models add
          bank or the buffer holds an entry, and stalls when the buffer is full
    ====  ========================================================================
 
-For rule 3 the store also looks, before the buffer, at a write accepted in
-the grant cycle and at its write stage. With the packers attached, rule 1
-already covers both, and the extra check only matters when the store is
-driven on its own.
+For rule 3 the store also finds a write accepted in the grant cycle, because
+it sits in the write stage when the search runs. With the packers attached,
+rule 1 already covers it, and the check only matters when the store is driven
+on its own.
 
 Queue state, age and flushes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -396,8 +428,8 @@ Sizes and resources
    Cells waiting per packer          2, then one output register
    Store read latency                5 cycles from grant
    Sweep                             1,025 cycles from reset to ``sweep_done``
-   Logic after synthesis             about 39,600 LUT4 and 23,600 flip-flops, of
-                                     which the store takes 19,200 and 12,100
+   Logic after synthesis             about 33,500 LUT4 and 20,900 flip-flops, of
+                                     which the store takes 13,200 and 9,800
    ================================  ===============================================
 
 The multicast table takes three DP16KD where the architecture counted two,

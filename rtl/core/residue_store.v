@@ -75,7 +75,6 @@ module residue_store (
   reg         unicast_stage_valid;
   reg [1:0]   unicast_stage_bank;
   reg [8:0]   unicast_stage_row;
-  reg [575:0] unicast_stage_data;
   reg         multicast_stage_valid;
   reg [1:0]   multicast_stage_bank;
   reg [8:0]   multicast_stage_row;
@@ -96,27 +95,98 @@ module residue_store (
       unicast_stage_valid <= 1'b0;
       unicast_stage_bank <= 2'd0;
       unicast_stage_row <= 9'd0;
-      unicast_stage_data <= 576'd0;
       multicast_stage_valid <= 1'b0;
       multicast_stage_bank <= 2'd0;
       multicast_stage_row <= 9'd0;
-      multicast_stage_data <= 576'd0;
     end else begin
       unicast_stage_valid <= unicast_write_accept;
       if (unicast_write_accept) begin
         unicast_stage_bank <= unicast_write_bank;
         unicast_stage_row <= unicast_write_row;
-        unicast_stage_data <= unicast_encoded;
       end
       if (multicast_write_accept) begin
         multicast_stage_valid <= 1'b1;
         multicast_stage_bank <= multicast_write_bank;
         multicast_stage_row <= multicast_write_row;
-        multicast_stage_data <= multicast_encoded;
       end else if (!multicast_stage_blocked) begin
         multicast_stage_valid <= 1'b0;
       end
     end
+
+  always @(posedge clk)
+    if (multicast_write_accept)
+      multicast_stage_data <= multicast_encoded;
+
+  // Hold buffered multicast writes in two slots shared by the banks. Each bank
+  // still counts up to two entries, but a bank drains in every cycle without a
+  // unicast write and only one bank can be blocked, so no more than two entries
+  // are ever buffered in all three banks together.
+  reg [1:0]   slot_valid;
+  reg [3:0]   slot_bank;
+  reg [17:0]  slot_row;
+  reg [575:0] slot_data0;
+  reg [575:0] slot_data1;
+  reg         slot_newest;
+
+  wire [BANKS-1:0] unicast_here;
+  wire [BANKS-1:0] buffer_empty;
+  wire [1:0]       slot_drain;
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < BANKS; bank = bank + 1) begin : occupancy
+      wire [1:0] held = {slot_valid[1] && slot_bank[3:2] == bank, slot_valid[0] && slot_bank[1:0] == bank};
+
+      assign unicast_here[bank] = unicast_stage_valid && unicast_stage_bank == bank;
+      assign buffer_full[bank] = &held;
+      assign buffer_empty[bank] = !(|held);
+    end
+  endgenerate
+
+  // Drain the oldest slot of every bank that the unicast side leaves free
+  wire shared_bank = slot_bank[1:0] == slot_bank[3:2];
+
+  assign slot_drain[0] = slot_valid[0] && !unicast_here[slot_bank[1:0]] &&
+                         !(slot_valid[1] && shared_bank && slot_newest == 1'b0);
+  assign slot_drain[1] = slot_valid[1] && !unicast_here[slot_bank[3:2]] &&
+                         !(slot_valid[0] && shared_bank && slot_newest == 1'b1);
+
+  // Send the staged multicast write to its bank or to a slot
+  wire multicast_go = multicast_stage_valid && !multicast_stage_blocked;
+  wire multicast_push = multicast_go && (unicast_here[multicast_stage_bank] ||
+                                         !buffer_empty[multicast_stage_bank]);
+  wire multicast_direct = multicast_go && !multicast_push;
+  wire push_slot0 = multicast_push && (!slot_valid[0] || slot_drain[0]);
+  wire push_slot1 = multicast_push && !push_slot0;
+
+  assign multicast_write_buffered = multicast_push;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      slot_valid <= 2'b00;
+      slot_bank <= 4'd0;
+      slot_row <= 18'd0;
+      slot_newest <= 1'b0;
+    end else begin
+      slot_valid <= (slot_valid & ~slot_drain) | {push_slot1, push_slot0};
+      if (push_slot0) begin
+        slot_bank[1:0] <= multicast_stage_bank;
+        slot_row[8:0] <= multicast_stage_row;
+        slot_newest <= 1'b0;
+      end
+      if (push_slot1) begin
+        slot_bank[3:2] <= multicast_stage_bank;
+        slot_row[17:9] <= multicast_stage_row;
+        slot_newest <= 1'b1;
+      end
+    end
+
+  always @(posedge clk) begin
+    if (push_slot0)
+      slot_data0 <= multicast_stage_data;
+    if (push_slot1)
+      slot_data1 <= multicast_stage_data;
+  end
 
   // Arbitrate reads, unicast first. A multicast read retries until its bank is free.
   wire read_conflict = unicast_read_request && multicast_read_request &&
@@ -127,28 +197,84 @@ module residue_store (
   assign unicast_read_wait = unicast_read_request && !unicast_read_grant;
   assign multicast_read_wait = multicast_read_request && !sweeping && !multicast_read_grant;
 
-  // Skip the block RAM read when a newer copy is pending, because that row may
-  // be written in this cycle and would read as undefined
-  wire unicast_forwarding;
-  wire multicast_forwarding;
-  wire unicast_bank_read = unicast_read_grant && !unicast_forwarding;
-  wire multicast_bank_read = multicast_read_grant && !multicast_forwarding;
+  // Register granted reads
+  reg       unicast_issue_valid;
+  reg [1:0] unicast_issue_bank;
+  reg [8:0] unicast_issue_row;
+  reg       multicast_issue_valid;
+  reg [1:0] multicast_issue_bank;
+  reg [8:0] multicast_issue_row;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      unicast_issue_valid <= 1'b0;
+      unicast_issue_bank <= 2'd0;
+      unicast_issue_row <= 9'd0;
+      multicast_issue_valid <= 1'b0;
+      multicast_issue_bank <= 2'd0;
+      multicast_issue_row <= 9'd0;
+    end else begin
+      unicast_issue_valid <= unicast_read_grant;
+      if (unicast_read_grant) begin
+        unicast_issue_bank <= unicast_read_bank;
+        unicast_issue_row <= unicast_read_row;
+      end
+      multicast_issue_valid <= multicast_read_grant;
+      if (multicast_read_grant) begin
+        multicast_issue_bank <= multicast_read_bank;
+        multicast_issue_row <= multicast_read_row;
+      end
+    end
+
+  // Search the pending writes one cycle after the grant. By then the block RAM
+  // holds every write applied up to the grant cycle, and the stages and slots
+  // hold exactly the writes still pending from it, so only these need a compare.
+  wire unicast_stage_hit = unicast_issue_valid && unicast_stage_valid &&
+                           unicast_stage_bank == unicast_issue_bank && unicast_stage_row == unicast_issue_row;
+  wire multicast_stage_hit = multicast_issue_valid && multicast_stage_valid &&
+                             multicast_stage_bank == multicast_issue_bank &&
+                             multicast_stage_row == multicast_issue_row;
+  wire [1:0] slot_hit = {multicast_issue_valid && slot_valid[1] && slot_bank[3:2] == multicast_issue_bank &&
+                         slot_row[17:9] == multicast_issue_row,
+                         multicast_issue_valid && slot_valid[0] && slot_bank[1:0] == multicast_issue_bank &&
+                         slot_row[8:0] == multicast_issue_row};
+
+  // Take the newest match: stage, then the newer slot
+  wire [2:0] unicast_forward = {3{unicast_stage_hit}};
+  wire [2:0] multicast_forward;
+
+  assign multicast_forward[0] = multicast_stage_hit;
+  assign multicast_forward[1] = !multicast_stage_hit && slot_hit[0] && (!slot_hit[1] || slot_newest == 1'b0);
+  assign multicast_forward[2] = !multicast_stage_hit && slot_hit[1] && (!slot_hit[0] || slot_newest == 1'b1);
+
+  // Skip the block RAM read of a forwarded row, because that row may be written
+  // in this cycle and would read as undefined
+  wire unicast_bank_read = unicast_issue_valid && !unicast_stage_hit;
+  wire multicast_bank_read = multicast_issue_valid && !(multicast_stage_hit || |slot_hit);
 
   // Banks
+  wire [BANKS*576-1:0] unicast_stage_data;
   wire [BANKS*576-1:0] bank_read_data;
-  wire [BANKS*1152-1:0] bank_buffer_data;
-  wire [BANKS*18-1:0]  bank_buffer_row;
-  wire [BANKS*2-1:0]   bank_buffer_count;
+  wire [BANKS*9-1:0]   bank_write_row;
   wire [BANKS-1:0]     bank_injected;
-  wire [BANKS-1:0]     bank_buffered;
 
-  genvar bank;
   generate
     for (bank = 0; bank < BANKS; bank = bank + 1) begin : banks
-      wire unicast_here = unicast_stage_valid && unicast_stage_bank == bank;
-      wire multicast_here = multicast_stage_valid && multicast_stage_bank == bank;
-      wire unicast_read_here = unicast_bank_read && unicast_read_bank == bank;
-      wire multicast_read_here = multicast_bank_read && multicast_read_bank == bank;
+      wire       direct_here = multicast_direct && multicast_stage_bank == bank;
+      wire [1:0] drain_here = {slot_drain[1] && slot_bank[3:2] == bank, slot_drain[0] && slot_bank[1:0] == bank};
+      wire       unicast_read_here = unicast_bank_read && unicast_issue_bank == bank;
+      wire       multicast_read_here = multicast_bank_read && multicast_issue_bank == bank;
+
+      // Stage the unicast row in its own bank and zeros in the others, so the
+      // bank can OR it into the write data without a select. The register has
+      // no reset. The clock edges while reset is held load zeros, and the sweep
+      // writes those.
+      reg [575:0] unicast_row_data;
+
+      always @(posedge clk)
+        unicast_row_data <= unicast_write_accept && unicast_write_bank == bank ? unicast_encoded : 576'd0;
+
+      assign unicast_stage_data[576*bank +: 576] = unicast_row_data;
 
       residue_store_bank bank_store (
         .clk(clk),
@@ -156,20 +282,19 @@ module residue_store (
         .test_enable(test_enable),
         .sweeping(sweeping),
         .sweep_row(sweep_row),
-        .unicast_valid(unicast_here),
+        .unicast_select(unicast_here[bank]),
         .unicast_row(unicast_stage_row),
-        .unicast_data(unicast_stage_data),
-        .multicast_valid(multicast_here),
-        .multicast_row(multicast_stage_row),
-        .multicast_data(multicast_stage_data),
-        .buffer_full(buffer_full[bank]),
-        .buffer_count(bank_buffer_count[2*bank +: 2]),
-        .buffer_rows(bank_buffer_row[18*bank +: 18]),
-        .buffer_data(bank_buffer_data[1152*bank +: 1152]),
-        .buffered(bank_buffered[bank]),
+        .unicast_data(unicast_row_data),
+        .direct_select(direct_here),
+        .direct_row(multicast_stage_row),
+        .direct_data(multicast_stage_data),
+        .slot_select(drain_here),
+        .slot_rows(slot_row),
+        .slot_data({slot_data1, slot_data0}),
         .read_enable(unicast_read_here || multicast_read_here),
-        .read_row(unicast_read_here ? unicast_read_row : multicast_read_row),
+        .read_row(unicast_read_here ? unicast_issue_row : multicast_issue_row),
         .read_data(bank_read_data[576*bank +: 576]),
+        .write_row(bank_write_row[9*bank +: 9]),
         .inject_armed(inject_armed && inject_bank == bank),
         .inject_word(inject_word),
         .inject_double(inject_double),
@@ -179,30 +304,48 @@ module residue_store (
   endgenerate
 
   assign inject_applied = |bank_injected;
-  assign multicast_write_buffered = |bank_buffered;
 
-  // Read the bank, take a newer copy if one is pending
-  wire [1:0]   multicast_read_count = bank_buffer_count[2*multicast_read_bank +: 2];
-  wire [17:0]  multicast_read_rows = bank_buffer_row[18*multicast_read_bank +: 18];
+  // Remember the error injected in this cycle. A read granted in the same cycle
+  // takes the clean pending copy, but here it reads the block RAM one cycle
+  // later, so the injected bits are flipped back on capture.
+  reg       injected_valid;
+  reg [1:0] injected_bank;
+  reg [8:0] injected_row;
+  reg [2:0] injected_word;
+  reg       injected_double;
 
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      injected_valid <= 1'b0;
+      injected_bank <= 2'd0;
+      injected_row <= 9'd0;
+      injected_word <= 3'd0;
+      injected_double <= 1'b0;
+    end else begin
+      injected_valid <= inject_applied;
+      injected_bank <= inject_bank;
+      injected_row <= bank_write_row[9*inject_bank +: 9];
+      injected_word <= inject_word;
+      injected_double <= inject_double;
+    end
+
+  wire unicast_restore = unicast_bank_read && injected_valid && injected_bank == unicast_issue_bank &&
+                         injected_row == unicast_issue_row;
+  wire multicast_restore = multicast_bank_read && injected_valid && injected_bank == multicast_issue_bank &&
+                           injected_row == multicast_issue_row;
+
+  // Capture the forwarded copy or the bank row, then decode
   residue_store_read unicast_reader (
     .clk(clk),
     .reset_n(reset_n),
-    .read_grant(unicast_read_grant),
-    .read_bank(unicast_read_bank),
-    .read_row(unicast_read_row),
-    .incoming_valid(unicast_write_accept),
-    .incoming_bank(unicast_write_bank),
-    .incoming_row(unicast_write_row),
-    .stage_valid(unicast_stage_valid),
-    .stage_bank(unicast_stage_bank),
-    .stage_row(unicast_stage_row),
-    .stage_data(unicast_stage_data),
-    .buffer_count(2'd0),
-    .buffer_rows(18'd0),
-    .buffer_data(1152'd0),
+    .issue_valid(unicast_issue_valid),
+    .issue_bank(unicast_issue_bank),
+    .forward_select(unicast_forward),
+    .restore(unicast_restore),
+    .restore_word(injected_word),
+    .restore_double(injected_double),
+    .forward_data(unicast_stage_data),
     .bank_read_data(bank_read_data),
-    .forwarding(unicast_forwarding),
     .read_valid(unicast_read_valid),
     .read_data(unicast_read_data),
     .read_single(unicast_read_single),
@@ -212,21 +355,14 @@ module residue_store (
   residue_store_read multicast_reader (
     .clk(clk),
     .reset_n(reset_n),
-    .read_grant(multicast_read_grant),
-    .read_bank(multicast_read_bank),
-    .read_row(multicast_read_row),
-    .incoming_valid(multicast_write_accept),
-    .incoming_bank(multicast_write_bank),
-    .incoming_row(multicast_write_row),
-    .stage_valid(multicast_stage_valid),
-    .stage_bank(multicast_stage_bank),
-    .stage_row(multicast_stage_row),
-    .stage_data(multicast_stage_data),
-    .buffer_count(multicast_read_count),
-    .buffer_rows(multicast_read_rows),
-    .buffer_data(bank_buffer_data[1152*multicast_read_bank +: 1152]),
+    .issue_valid(multicast_issue_valid),
+    .issue_bank(multicast_issue_bank),
+    .forward_select(multicast_forward),
+    .restore(multicast_restore),
+    .restore_word(injected_word),
+    .restore_double(injected_double),
+    .forward_data({slot_data1, slot_data0, multicast_stage_data}),
     .bank_read_data(bank_read_data),
-    .forwarding(multicast_forwarding),
     .read_valid(multicast_read_valid),
     .read_data(multicast_read_data),
     .read_single(multicast_read_single),

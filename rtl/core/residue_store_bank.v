@@ -1,4 +1,4 @@
-// Residue bank with multicast write buffer
+// Residue bank
 module residue_store_bank (
   input  wire          clk,
   input  wire          reset_n,
@@ -6,22 +6,20 @@ module residue_store_bank (
   input  wire          sweeping,
   input  wire [8:0]    sweep_row,
 
-  input  wire          unicast_valid,
+  input  wire          unicast_select,
   input  wire [8:0]    unicast_row,
   input  wire [575:0]  unicast_data,
-  input  wire          multicast_valid,
-  input  wire [8:0]    multicast_row,
-  input  wire [575:0]  multicast_data,
-
-  output wire          buffer_full,
-  output wire [1:0]    buffer_count,
-  output wire [17:0]   buffer_rows,
-  output wire [1151:0] buffer_data,
-  output wire          buffered,
+  input  wire          direct_select,
+  input  wire [8:0]    direct_row,
+  input  wire [575:0]  direct_data,
+  input  wire [1:0]    slot_select,
+  input  wire [17:0]   slot_rows,
+  input  wire [1151:0] slot_data,
 
   input  wire          read_enable,
   input  wire [8:0]    read_row,
   output wire [575:0]  read_data,
+  output wire [8:0]    write_row,
 
   input  wire          inject_armed,
   input  wire [2:0]    inject_word,
@@ -29,33 +27,35 @@ module residue_store_bank (
   output wire          injected
 );
 
-  reg [1:0]   count;
-  reg [8:0]   row0;
-  reg [8:0]   row1;
-  reg [575:0] data0;
-  reg [575:0] data1;
+  // Choose the one write of this cycle. The unicast row is zero unless it is
+  // selected, the selects are one-hot and all are low during the sweep.
+  wire write_enable = sweeping || unicast_select || direct_select || |slot_select;
 
-  // Choose the one write of this cycle
-  wire multicast_go = multicast_valid && !buffer_full;
-  wire drain = count != 2'd0 && !unicast_valid;
-  wire push = multicast_go && (unicast_valid || count != 2'd0);
-  wire direct = multicast_go && !push;
+  assign write_row = sweeping ? sweep_row :
+                         unicast_select ? unicast_row :
+                         slot_select[0] ? slot_rows[8:0] :
+                         slot_select[1] ? slot_rows[17:9] : direct_row;
 
-  wire         write_enable = sweeping || unicast_valid || drain || direct;
-  wire [8:0]   write_row = sweeping ? sweep_row :
-                           unicast_valid ? unicast_row :
-                           drain ? row0 : multicast_row;
-  wire [575:0] write_choice = (sweeping || unicast_valid) ? unicast_data :
-                              drain ? data0 : multicast_data;
+  wire [575:0] write_choice = unicast_data |
+                              ({576{direct_select}} & direct_data) |
+                              ({576{slot_select[0]}} & slot_data[575:0]) |
+                              ({576{slot_select[1]}} & slot_data[1151:576]);
 
-  // Flip one or two bits of the chosen word for a test
-  wire [575:0] inject_mask = {{574{1'b0}}, inject_double, 1'b1} << (72 * inject_word);
+  // Flip bit 0, and bit 1 for a double error, of the chosen word for a test
   assign injected = inject_armed && write_enable && !sweeping;
+
+  wire [575:0] inject_mask;
+
+  genvar word;
+  generate
+    for (word = 0; word < 8; word = word + 1) begin : inject_words
+      assign inject_mask[72*word +: 72] = {70'd0, inject_double && inject_word == word, inject_word == word};
+    end
+  endgenerate
+
   wire [575:0] write_data = injected ? write_choice ^ inject_mask : write_choice;
 
-  // Gate the block RAM while it has nothing to do. The write buffer stays on
-  // the core clock because a gate enable that includes the read grant would
-  // reach every buffer flop in the same cycle.
+  // Gate the block RAM while it has nothing to do
   reg read_pending;
 
   always @(posedge clk or negedge reset_n)
@@ -89,39 +89,5 @@ module residue_store_bank (
     .read_address(read_row),
     .read_data(read_data)
   );
-
-  // Shift the buffer on a drain, then append
-  wire [1:0] append_index = count - {1'b0, drain};
-
-  always @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
-      count <= 2'd0;
-      row0 <= 9'd0;
-      row1 <= 9'd0;
-    end else begin
-      count <= count + {1'b0, push} - {1'b0, drain};
-      if (drain)
-        row0 <= row1;
-      if (push && append_index == 2'd0)
-        row0 <= multicast_row;
-      if (push && append_index == 2'd1)
-        row1 <= multicast_row;
-    end
-
-  always @(posedge clk)
-    begin
-      if (drain)
-        data0 <= data1;
-      if (push && append_index == 2'd0)
-        data0 <= multicast_data;
-      if (push && append_index == 2'd1)
-        data1 <= multicast_data;
-    end
-
-  assign buffer_full = count == 2'd2;
-  assign buffer_count = count;
-  assign buffer_rows = {row1, row0};
-  assign buffer_data = {data1, data0};
-  assign buffered = push;
 
 endmodule

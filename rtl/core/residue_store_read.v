@@ -1,25 +1,17 @@
-// Residue read path with forwarding and SECDED decode
+// Residue read capture and SECDED decode
 module residue_store_read (
   input  wire          clk,
   input  wire          reset_n,
 
-  input  wire          read_grant,
-  input  wire [1:0]    read_bank,
-  input  wire [8:0]    read_row,
-
-  input  wire          incoming_valid,
-  input  wire [1:0]    incoming_bank,
-  input  wire [8:0]    incoming_row,
-  input  wire          stage_valid,
-  input  wire [1:0]    stage_bank,
-  input  wire [8:0]    stage_row,
-  input  wire [575:0]  stage_data,
-  input  wire [1:0]    buffer_count,
-  input  wire [17:0]   buffer_rows,
-  input  wire [1151:0] buffer_data,
+  input  wire          issue_valid,
+  input  wire [1:0]    issue_bank,
+  input  wire [2:0]    forward_select,
+  input  wire [1727:0] forward_data,
+  input  wire          restore,
+  input  wire [2:0]    restore_word,
+  input  wire          restore_double,
 
   input  wire [3*576-1:0] bank_read_data,
-  output wire          forwarding,
 
   output reg           read_valid,
   output reg  [511:0]  read_data,
@@ -27,94 +19,81 @@ module residue_store_read (
   output reg           read_double
 );
 
-  // Find the newest pending copy of the row
-  wire incoming_hit = incoming_valid && incoming_bank == read_bank && incoming_row == read_row;
-  wire stage_hit = stage_valid && stage_bank == read_bank && stage_row == read_row;
-  wire newer_hit = buffer_count == 2'd2 && buffer_rows[17:9] == read_row;
-  wire older_hit = buffer_count != 2'd0 && buffer_rows[8:0] == read_row;
+  // Copy the forwarded row and hold it until the bank data would arrive
+  reg         copy_valid;
+  reg [1:0]   copy_bank;
+  reg         copy_forward;
+  reg [575:0] copy_data;
+  reg [4:0]   copy_restore;
+  reg         hold_valid;
+  reg [1:0]   hold_bank;
+  reg         hold_forward;
+  reg [575:0] hold_data;
+  reg [4:0]   hold_restore;
 
-  assign forwarding = incoming_hit || stage_hit || newer_hit || older_hit;
-
-  reg         issue_valid;
-  reg [1:0]   issue_bank;
-  reg         issue_forward;
-  reg         issue_late;
-  reg [575:0] issue_data;
-  reg         wait_valid;
-  reg [1:0]   wait_bank;
-  reg         wait_forward;
-  reg [575:0] wait_data;
+  wire forwarding = |forward_select;
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      issue_valid <= 1'b0;
-      issue_bank <= 2'd0;
-      issue_forward <= 1'b0;
-      issue_late <= 1'b0;
-      wait_valid <= 1'b0;
-      wait_bank <= 2'd0;
-      wait_forward <= 1'b0;
+      copy_valid <= 1'b0;
+      copy_bank <= 2'd0;
+      copy_forward <= 1'b0;
+      copy_restore <= 5'd0;
+      hold_valid <= 1'b0;
+      hold_bank <= 2'd0;
+      hold_forward <= 1'b0;
+      hold_restore <= 5'd0;
     end else begin
-      issue_valid <= read_grant;
-      issue_bank <= read_bank;
-      issue_forward <= read_grant && forwarding;
-      issue_late <= read_grant && incoming_hit;
-      wait_valid <= issue_valid;
-      wait_bank <= issue_bank;
-      wait_forward <= issue_forward;
+      copy_valid <= issue_valid;
+      copy_bank <= issue_bank;
+      copy_forward <= forwarding;
+      copy_restore <= {restore && restore_double, restore, restore_word};
+      hold_valid <= copy_valid;
+      hold_bank <= copy_bank;
+      hold_forward <= copy_forward;
+      hold_restore <= copy_restore;
     end
 
-  // A write accepted with the read reaches the stage one cycle later, so take it from there
+  // Load zeros when nothing is forwarded, so the capture can OR the copy in
   always @(posedge clk) begin
-    if (read_grant)
-      issue_data <= stage_hit ? stage_data :
-                    newer_hit ? buffer_data[1151:576] : buffer_data[575:0];
-    wait_data <= issue_late ? stage_data : issue_data;
+    if (issue_valid)
+      copy_data <= ({576{forward_select[0]}} & forward_data[575:0]) |
+                   ({576{forward_select[1]}} & forward_data[1151:576]) |
+                   ({576{forward_select[2]}} & forward_data[1727:1152]);
+    if (copy_valid)
+      hold_data <= copy_data;
   end
 
   // Capture the block RAM or the forwarded row
   reg         capture_valid;
   reg [575:0] capture_row;
 
+  wire [575:0] restore_mask;
+
+  genvar word;
+  generate
+    for (word = 0; word < 8; word = word + 1) begin : restore_words
+      assign restore_mask[72*word +: 72] = {70'd0, hold_restore[4] && hold_restore[2:0] == word,
+                                            hold_restore[3] && hold_restore[2:0] == word};
+    end
+  endgenerate
+
+  wire [2:0] capture_select = {!hold_forward && hold_bank == 2'd2,
+                               !hold_forward && hold_bank == 2'd1,
+                               !hold_forward && hold_bank == 2'd0};
+
   always @(posedge clk or negedge reset_n)
     if (!reset_n)
       capture_valid <= 1'b0;
     else
-      capture_valid <= wait_valid;
+      capture_valid <= hold_valid;
 
   always @(posedge clk)
-    if (wait_valid)
-      capture_row <= wait_forward ? wait_data : bank_read_data[576*wait_bank +: 576];
-
-  // Compute syndromes
-  reg         syndrome_valid;
-  reg [511:0] syndrome_data;
-  reg [63:0]  syndrome;
-  wire [63:0] syndrome_next;
-
-  genvar word;
-  generate
-    for (word = 0; word < 8; word = word + 1) begin : syndromes
-      secded_72_64_syndrome word_syndrome (
-        .codeword(capture_row[72*word +: 72]),
-        .syndrome(syndrome_next[8*word +: 8])
-      );
-    end
-  endgenerate
-
-  always @(posedge clk or negedge reset_n)
-    if (!reset_n)
-      syndrome_valid <= 1'b0;
-    else
-      syndrome_valid <= capture_valid;
-
-  integer index;
-  always @(posedge clk)
-    if (capture_valid) begin
-      syndrome <= syndrome_next;
-      for (index = 0; index < 8; index = index + 1)
-        syndrome_data[64*index +: 64] <= capture_row[72*index +: 64];
-    end
+    if (hold_valid)
+      capture_row <= (({576{capture_select[0]}} & bank_read_data[575:0]) |
+                      ({576{capture_select[1]}} & bank_read_data[1151:576]) |
+                      ({576{capture_select[2]}} & bank_read_data[1727:1152]) |
+                      hold_data) ^ restore_mask;
 
   // Correct and flag
   wire [511:0] corrected;
@@ -122,10 +101,17 @@ module residue_store_read (
   wire [7:0]   double;
 
   generate
-    for (word = 0; word < 8; word = word + 1) begin : corrections
+    for (word = 0; word < 8; word = word + 1) begin : words
+      wire [7:0] syndrome;
+
+      secded_72_64_syndrome word_syndrome (
+        .codeword(capture_row[72*word +: 72]),
+        .syndrome(syndrome)
+      );
+
       secded_72_64_correct word_correct (
-        .data(syndrome_data[64*word +: 64]),
-        .syndrome(syndrome[8*word +: 8]),
+        .data(capture_row[72*word +: 64]),
+        .syndrome(syndrome),
         .corrected(corrected[64*word +: 64]),
         .single(single[word]),
         .double(double[word])
@@ -139,13 +125,13 @@ module residue_store_read (
       read_single <= 1'b0;
       read_double <= 1'b0;
     end else begin
-      read_valid <= syndrome_valid;
-      read_single <= syndrome_valid && |single;
-      read_double <= syndrome_valid && |double;
+      read_valid <= capture_valid;
+      read_single <= capture_valid && |single;
+      read_double <= capture_valid && |double;
     end
 
   always @(posedge clk)
-    if (syndrome_valid)
+    if (capture_valid)
       read_data <= corrected;
 
 endmodule

@@ -12,7 +12,8 @@ the script that took only the segmenter.
 ## Result
 
 The target is not met for the segmenter as a whole. The residue store alone
-and one packer alone both meet it with room to spare.
+and one packer alone both meet it with room to spare. Run 7 takes 6,000 LUT4
+out of the residue store without changing what it does.
 
 | Run | Top | LUT4 | FF | DP16KD | Fmax | Status |
 |---|---|---|---|---|---|---|
@@ -22,6 +23,7 @@ and one packer alone both meet it with room to spare.
 | 4 | segmenter, shared copy bus | 39,625 | 23,639 | 51 | 50.7 MHz routed | FAIL, 37.0 MHz placed |
 | 5 | residue_store alone | 19,187 | 12,090 | 48 | 86.0 MHz routed | PASS |
 | 6 | multicast packer alone | 9,133 | 5,178 | 0 | 85.3 MHz routed | PASS |
+| 7 | residue_store alone, smaller store | 13,168 | 9,801 | 48 | 77.2 MHz routed | PASS |
 
 "Placed" is the estimate that nextpnr prints after placement. Runs 3 and 4
 differ mostly in their placement, so the estimate moves by about 10 MHz from
@@ -84,6 +86,80 @@ Info:    routing  3.12  11.46 Net banks[2].bank_store.read_row[6] (33,23) -> (64
 Info: 1.47 ns logic, 10.16 ns routing
 ```
 
+## Smaller residue store (run 7)
+
+The store took 19,187 LUT4 against a segmenter estimate of 9,000. Synthesized
+without flattening, the LUTs went to 576-bit multiplexers and to SECDED. Each
+read port chose its forward copy from the write stage or a buffer entry when
+the read was granted, chose again in the next cycle for a write accepted with
+the read, and chose a third time between that copy and the three banks on
+capture. The multicast port also needed the buffer of the read bank, a
+1,152-bit choice over three banks. Each bank chose among the unicast stage,
+its buffer head and the multicast stage, shifted its buffer, and built the
+injection mask with a variable shift that mapped to a MULT18X18D.
+
+| Item, before (not flattened, 20,932 LUT4 in all) | LUT4 |
+|---|---|
+| read ports, forward and capture (2) | 7,058 |
+| read ports, SECDED decode (2) | 3,728 |
+| banks, write choice, buffer shift and injection (3) | 6,465 |
+| store top level, mostly the buffer choice by bank | 2,411 |
+| write encoders (2) | 1,264 |
+
+These changes take it down:
+
+- The block RAM is read one cycle after the grant, from registered requests.
+  By then the stages and buffers hold only writes that were pending in the
+  grant cycle, so the newest copy is found by comparing flops, in one place.
+  The unicast side compares only its own write stage.
+- A bank drains in every cycle without a unicast write, so no more than two
+  multicast writes are ever buffered in all banks together. Their data is kept
+  once, in two slots shared by the banks, and nothing shifts.
+- Copies, bank write data and capture are one-hot AND-OR selects. A copy that
+  is not used is zero, so the capture ORs it in. The unicast stage keeps its
+  row in a register of the target bank and zeros in the others, so a bank ORs
+  it into its write data. A bank write now costs two LUT4 a bit instead of
+  three, and a capture two instead of three.
+- The injection mask touches only bits 0 and 1 of a word. An error injected in
+  the grant cycle would be read from the block RAM one cycle later, where the
+  old design took the clean buffered copy, so those bits are flipped back on
+  capture and ECC_SINGLE and ECC_DOUBLE count as before.
+- The syndromes and the correction share the cycle after the capture, which
+  takes out the 576-bit syndrome register of each read port.
+
+| Store alone | LUT4 | FF | DP16KD | Fmax routed |
+|---|---|---|---|---|
+| before (run 5) | 19,187 | 12,090 | 48 | 85.98 MHz |
+| after (run 7) | 13,168 | 9,801 | 48 | 77.24 MHz |
+
+The flip-flops go down as well, although the unicast stage now has three
+registers. The write buffers lose 2,304 and each read port loses 576. Fmax
+drops from 85.98 to 77.24 MHz and stays above the target. The worst path of run 7 runs from the unicast write stage through the drain
+decision and the bank write address to the register that remembers the row
+of an injected write.
+
+```
+Info: Max frequency for clock 'clk': 77.24 MHz (PASS at 66.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source unicast_write_bank_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+Info:    routing  2.78  9.67 Net banks[0].bank_store.memory.write_address_LUT4_Z_4_D[2] (40,3) -> (31,45)
+Info:    routing  2.31  12.16 Net bank_write_row[0] (31,45) -> (38,12)
+Info: 2.19 ns logic, 10.75 ns routing
+```
+
+Router1 needed 998 s for the store alone, and placement estimated
+61.08 MHz, so the 576-bit buses between the banks and the read ports still
+crowd the routing. The segmenter with the new store synthesizes to 33,527
+LUT4 and 20,948 flip-flops (39,625 and 23,639 in run 4), but it has not been
+placed, so run 4 remains the latest timing figure for the whole unit.
+
+The new store passes the store stress, the segmenter stress with the model
+counterexamples, the unit test and the four top-level cases. It was also run
+beside the old store in one Verilator model for 24 random traffic patterns
+(288,000 cycles, about 400,000 reads and 1,600 injected writes per seed, four
+seeds), and every output matched in every cycle. That comparison is not part
+of the repository. It caught a difference in ECC_SINGLE on injected writes in
+its first run, which led to the flip-back above.
+
 ## Multicast packer alone
 
 One packer routes at 85.30 MHz with `sh flow/ooc_segmenter.sh packer`. An
@@ -118,5 +194,6 @@ The likely next steps, none of them tried yet:
   576-bit paths between the two placements get a full cycle.
 - Take LUTs out. The count is about four times the 9,000 of the estimate,
   mostly because 576-bit rows are multiplexed in many places (slot loads,
-  forwarding, bank write data, read capture). Fewer LUTs also means less
-  spread and less congestion.
+  forwarding, bank write data, read capture). Run 7 has done this for the
+  store. The packers' slot loads remain. Fewer LUTs also means less spread
+  and less congestion.
