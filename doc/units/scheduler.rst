@@ -46,7 +46,12 @@ The buffer is one ``sram_1r1w`` of 512 rows of 288 bits (8 DP16KD). Cell
 ``x`` is stored in rows ``2x`` (cell bytes 0 to 35) and ``2x + 1`` (bytes 36
 to 71), so a row is exactly one output beat. Free cells wait in a 256-entry
 FIFO, and queued cells are linked through a 256-entry next-pointer table with
-a head and a tail per queue.
+a head and a tail per queue. A link entry also holds the group of the cell
+that it points to, so the group of a new multicast head comes with the
+successor read and no separate group table is kept. The next-pointer table
+and the free FIFO are block RAMs (one DP16KD each). The FIFO head is read a
+cycle ahead, and a cell returned to the slot being read is taken from the
+write, because the block RAM read in that cycle still returns the old entry.
 
 .. table:: Queue numbering
 
@@ -96,6 +101,10 @@ cancels the decision (see Multicast heads), so a decision never sends a cell
 without credit. A card that goes down after a decision was built can still
 send that one cell.
 
+One picker serves every class. It takes the first class that has an eligible
+queue and picks round-robin within that class, which gives the same choice as
+a picker per class followed by the strict priority.
+
 Sent cells pass a four-beat output FIFO. A decision is used only when the
 FIFO and the reads in flight leave room for two beats, so at most two cells
 (the one leaving and one behind it) are committed when the fabric stops.
@@ -138,6 +147,20 @@ moves ``min(available, 31 - tokens)`` into the tokens, adding the same amount
 to the sent count. The sent count therefore includes the tokens held, and
 ``CREDIT_SENT`` subtracts them again, so it reads the cells actually sent in
 the epoch.
+
+Each token count is a 5-bit down counter written bit by bit, so it maps to
+plain LUTs rather than a carry chain per card. The refill stage that writes
+the tokens carries the count read one stage earlier, less a charge in that
+cycle, because nothing else can change the count of a card between the two
+stages.
+
+The registers read a copy of the selected counter (limit, sent count and
+tokens) in each class, so the tables need no read port for them. The copy
+follows every write to that counter. In the cycle after a write to
+``CREDIT_SELECT``, the refill read ports and the token read of every class
+load the copy instead, and the refill engine steps back to the card whose
+read it dropped. A write to ``CREDIT_SELECT`` therefore delays the refill by
+two cycles.
 
 A counter is visited every 64 cycles, so one counter can pass up to 31 cells
 per 64 cycles, more than the 16 per 64 cycles of a full frame rate. To keep a
@@ -233,8 +256,12 @@ minus released minus freed. The multicast queues share one such usage.
 A grant reserves the whole worst case. The reservation turns into held cells
 as the cells arrive, and the packer returns what it did not use with
 ``release_valid``, so the usage returns to zero once a card's cells are gone.
-Updates from dequeues can reach the usage a cycle late. That errs toward wait,
-never toward an excess grant. The wait answer depends only on the card's own
+A flush cell has no reservation, so it is added to the usage when it arrives.
+The flush cells and the freed cells of a card are kept as one count in one
+table. Arrivals update it in even cycles and dequeues in cycle 3 of the
+frame, so the table has one writer in any cycle. Updates from dequeues
+therefore reach the usage two cycles late. That errs toward wait, never
+toward an excess grant. The wait answer depends only on the card's own
 usage, so a slow card never holds up another card's request.
 
 The caps are derived from the largest frame. A 2,000-byte frame with its
@@ -289,6 +316,17 @@ A core reset discards every cell. For 256 cycles after it, the unit clears
 every table (lists, free FIFO, credit counters, admission counts) and holds
 ``cell_in_ready`` low and answers wait. ``sweep_done`` then rises, and the
 unit starts in the learn state.
+
+Event counters
+^^^^^^^^^^^^^^
+
+Each of the nine counters at 0x010 to 0x018 keeps its four low bits in
+registers and its 28 high bits in a 16-entry table. A low count that wraps
+leaves a carry, and one carry per cycle is added to the table, lowest counter
+first. A counter wraps at most once in 16 cycles, so a carry is added within
+nine cycles and never meets the next one. A read adds a carry that is still
+owed, so it returns the same value as a full 32-bit register. The sweep
+clears the table, and the counters read zero until it ends.
 
 Verification
 ^^^^^^^^^^^^

@@ -43,8 +43,11 @@ module cell_buffer #(
   reg  [7:0] free_table [0:255];
   reg  [8:0] free_read;
   reg  [8:0] free_write;
+  reg  [7:0] free_entry;
+  reg        free_bypass;
+  reg  [7:0] free_returned;
   wire [8:0] free_count = free_write - free_read;
-  wire [7:0] free_cell = free_table[free_read[7:0]];
+  wire [7:0] free_cell = free_bypass ? free_returned : free_entry;
 
   // Write the first row before ready is raised, which is safe because valid
   // and data hold until the transfer
@@ -121,11 +124,11 @@ module cell_buffer #(
   reg  [7:0] deq_queue;
   reg  [7:0] deq_cell;
   reg  [7:0] deq_next;
+  reg  [9:0] deq_next_group;
 
   reg  [7:0] head_table [0:QUEUES-1];
   reg  [7:0] tail_table [0:QUEUES-1];
-  reg  [7:0] next_table [0:255];
-  reg  [9:0] group_table [0:255];
+  reg [17:0] next_table [0:255];
 
   wire [7:0] pop_head = head_table[pop_queue];
   wire [7:0] pop_tail = tail_table[pop_queue];
@@ -144,6 +147,7 @@ module cell_buffer #(
       deq_queue <= 8'd0;
       deq_cell <= 8'd0;
       deq_next <= 8'd0;
+      deq_next_group <= 10'd0;
     end else begin
       if (pop_valid && phase == 2'd1) begin
         deq_valid <= 1'b1;
@@ -158,7 +162,7 @@ module cell_buffer #(
       end
       // Read the successor in cycle 2, because only the tail entry can change then
       if (phase == 2'd2)
-        deq_next <= next_table[deq_cell];
+        {deq_next_group, deq_next} <= next_table[deq_cell];
     end
 
   // Flag nonempty queues
@@ -199,7 +203,8 @@ module cell_buffer #(
     if (tail_clk_enable && tail_address < QUEUES[7:0])
       tail_table[tail_address] <= sweep_active ? 8'd0 : enq_cell;
 
-  // Link the arriving cell
+  // Link the arriving cell, keeping its group with the link so that no
+  // separate group table is needed for the next multicast head
   wire link_write = sweep_active | enq_now;
   wire link_clk;
   wire link_clk_enable;
@@ -212,11 +217,7 @@ module cell_buffer #(
 
   always @(posedge link_clk)
     if (link_clk_enable && next_enable)
-      next_table[next_address] <= sweep_active ? 8'd0 : enq_cell;
-
-  always @(posedge link_clk)
-    if (link_clk_enable)
-      group_table[sweep_active ? sweep_index : enq_cell] <= sweep_active ? 10'd0 : enq_group;
+      next_table[next_address] <= sweep_active ? 18'd0 : {enq_group, enq_cell};
 
   // Return dequeued cells to the free FIFO, every cell during the sweep
   wire free_write_enable = sweep_active | deq_finish;
@@ -237,6 +238,23 @@ module cell_buffer #(
     else if (deq_finish)
       free_write <= free_write + 9'd1;
 
+  // Read the head of the free FIFO a cycle ahead, so that the table can sit in
+  // block RAM. A cell returned to the slot being read is taken from the write,
+  // because the read in that cycle still sees the old entry.
+  wire [7:0] free_head = free_read[7:0] + {7'd0, transfer & in_keep};
+
+  always @(posedge clk)
+    free_entry <= free_table[free_head];
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      free_bypass <= 1'b0;
+      free_returned <= 8'd0;
+    end else begin
+      free_bypass <= deq_finish & (free_write[7:0] == free_head);
+      free_returned <= deq_cell;
+    end
+
   // Report new multicast heads
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -252,7 +270,7 @@ module cell_buffer #(
     end else if (deq_finish && deq_multicast && !deq_last) begin
       head_event <= 1'b1;
       head_class <= deq_class;
-      head_group <= group_table[deq_next];
+      head_group <= deq_next_group;
       head_fresh <= 1'b0;
     end else begin
       head_event <= 1'b0;

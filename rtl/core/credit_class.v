@@ -22,6 +22,7 @@ module credit_class #(
   output wire [63:0] has_token,
 
   input  wire [5:0]  select_card,
+  input  wire        select_load,
   output wire [15:0] select_limit,
   output wire [15:0] select_sent
 );
@@ -30,7 +31,7 @@ module credit_class #(
 
   reg  [15:0]            limit_table [0:63];
   reg  [15:0]            sent_table [0:63];
-  reg  [64*TOKEN_BITS-1:0] tokens;
+  wire [64*TOKEN_BITS-1:0] tokens;
 
   // Refill pipeline state
   reg  [5:0]             refill_card;
@@ -41,10 +42,10 @@ module credit_class #(
   reg                    stage2_valid;
   reg  [5:0]             stage2_card;
   reg  [TOKEN_BITS-1:0]  stage2_take;
+  reg  [TOKEN_BITS-1:0]  stage2_tokens;
   reg  [15:0]            stage2_sent;
 
   assign limit_old = limit_table[old_card];
-  assign select_limit = limit_table[select_card];
 
   genvar card;
   generate
@@ -52,8 +53,6 @@ module credit_class #(
       assign has_token[card] = |tokens[card*TOKEN_BITS +: TOKEN_BITS];
     end
   endgenerate
-
-  assign select_sent = sent_table[select_card] - {{(16-TOKEN_BITS){1'b0}}, tokens[select_card*TOKEN_BITS +: TOKEN_BITS]};
 
   // Write the limit table
   wire limit_clk;
@@ -67,17 +66,25 @@ module credit_class #(
     if (limit_clk_enable)
       limit_table[clear_active ? clear_index : limit_card] <= clear_active ? 16'd0 : limit_value;
 
-  // Read one counter, as a signed difference
-  wire [15:0] read_limit = limit_table[refill_card];
-  wire [15:0] read_sent = sent_table[refill_card];
+  // Read one counter, as a signed difference. The cycle after a new select
+  // card is written, the read ports serve the select copy instead and the
+  // refill steps back one card.
+  wire [5:0]  read_card = select_load ? select_card : refill_card;
+  wire [15:0] read_limit = limit_table[read_card];
+  wire [15:0] read_sent = sent_table[read_card];
 
   // Bound the take by the room left in the token count
-  wire [TOKEN_BITS-1:0] stage1_tokens = tokens[stage1_card*TOKEN_BITS +: TOKEN_BITS];
+  wire [5:0]            token_card = select_load ? select_card : stage1_card;
+  wire [TOKEN_BITS-1:0] stage1_tokens = tokens[token_card*TOKEN_BITS +: TOKEN_BITS];
   wire [TOKEN_BITS-1:0] room = TOKEN_MAX - stage1_tokens;
   wire                  avail_positive = ~stage1_avail[15] & (stage1_avail != 16'd0);
   wire                  avail_large = (stage1_avail[15:TOKEN_BITS] != 0) | (stage1_avail[TOKEN_BITS-1:0] > room);
   wire [TOKEN_BITS-1:0] take = !avail_positive ? {TOKEN_BITS{1'b0}} :
                                avail_large ? room : stage1_avail[TOKEN_BITS-1:0];
+
+  // Carry the token count to the next stage, less a charge in this cycle. Only
+  // a charge can change it in between, because the two stages never hold one card.
+  wire                  stage1_charge = charge & charge_cards[stage1_card] & (stage1_tokens != {TOKEN_BITS{1'b0}});
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -89,8 +96,13 @@ module credit_class #(
       stage2_valid <= 1'b0;
       stage2_card <= 6'd0;
       stage2_take <= {TOKEN_BITS{1'b0}};
+      stage2_tokens <= {TOKEN_BITS{1'b0}};
       stage2_sent <= 16'd0;
     end else if (!refill_enable) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else if (select_load) begin
+      refill_card <= stage1_card;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
@@ -102,6 +114,7 @@ module credit_class #(
       stage2_valid <= stage1_valid & (take != {TOKEN_BITS{1'b0}});
       stage2_card <= stage1_card;
       stage2_take <= take;
+      stage2_tokens <= stage1_tokens - {{(TOKEN_BITS-1){1'b0}}, stage1_charge};
       stage2_sent <= stage1_sent + {{(16-TOKEN_BITS){1'b0}}, take};
     end
 
@@ -119,25 +132,85 @@ module credit_class #(
       sent_table[clear_active ? clear_index : stage2_card] <= clear_active ? 16'd0 : stage2_sent;
 
   // Charge and refill the tokens
-  wire [TOKEN_BITS-1:0] refill_tokens = tokens[stage2_card*TOKEN_BITS +: TOKEN_BITS];
-  wire                  refill_charge = charge & charge_cards[stage2_card] & has_token[stage2_card];
-  wire [TOKEN_BITS-1:0] refill_value = refill_tokens + stage2_take - {{(TOKEN_BITS-1){1'b0}}, refill_charge};
+  wire                  refill_charge = charge & charge_cards[stage2_card] & (stage2_tokens != {TOKEN_BITS{1'b0}});
+  wire [TOKEN_BITS-1:0] refill_value = stage2_tokens + stage2_take - {{(TOKEN_BITS-1){1'b0}}, refill_charge};
   wire                  token_clk;
   wire                  token_clk_enable;
-  integer               index;
 
   clock_gate token_gate (
     .clk(clk), .enable(tokens_clear | charge | refill_write), .test_enable(test_enable),
     .gated_clk(token_clk), .clk_enable(token_clk_enable));
 
-  always @(posedge token_clk)
-    if (token_clk_enable)
-      for (index = 0; index < 64; index = index + 1)
-        if (tokens_clear)
-          tokens[index*TOKEN_BITS +: TOKEN_BITS] <= {TOKEN_BITS{1'b0}};
-        else if (refill_write && stage2_card == index[5:0])
-          tokens[index*TOKEN_BITS +: TOKEN_BITS] <= refill_value;
-        else if (charge && charge_cards[index] && has_token[index])
-          tokens[index*TOKEN_BITS +: TOKEN_BITS] <= tokens[index*TOKEN_BITS +: TOKEN_BITS] - 1'b1;
+  // Copy the selected counter for the registers, following every write to it
+  reg  [15:0]           select_limit_copy;
+  reg  [15:0]           select_sent_copy;
+  reg  [TOKEN_BITS-1:0] select_tokens;
+  wire                  select_clear = clear_active & (clear_index == select_card);
+  wire                  select_refill = refill_write & (stage2_card == select_card);
+  wire [TOKEN_BITS-1:0] select_count = select_load ? stage1_tokens : select_tokens;
+  wire                  select_spend = charge & charge_cards[select_card] & (select_count != {TOKEN_BITS{1'b0}});
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      select_limit_copy <= 16'd0;
+      select_sent_copy <= 16'd0;
+      select_tokens <= {TOKEN_BITS{1'b0}};
+    end else begin
+      if (select_clear)
+        select_limit_copy <= 16'd0;
+      else if (limit_write && limit_card == select_card)
+        select_limit_copy <= limit_value;
+      else if (select_load)
+        select_limit_copy <= read_limit;
+
+      if (select_clear)
+        select_sent_copy <= 16'd0;
+      else if (select_refill)
+        select_sent_copy <= stage2_sent;
+      else if (select_load)
+        select_sent_copy <= read_sent;
+
+      if (tokens_clear)
+        select_tokens <= {TOKEN_BITS{1'b0}};
+      else if (select_refill)
+        select_tokens <= refill_value;
+      else
+        select_tokens <= select_count - {{(TOKEN_BITS-1){1'b0}}, select_spend};
+    end
+
+  assign select_limit = select_limit_copy;
+  assign select_sent = select_sent_copy - {{(16-TOKEN_BITS){1'b0}}, select_tokens};
+
+  // Count each card's tokens down bit by bit, which maps to fewer cells than a
+  // carry chain per card
+  genvar bit_index;
+  generate
+    for (card = 0; card < 64; card = card + 1) begin : token_count
+      reg  [TOKEN_BITS-1:0] count;
+      wire [TOKEN_BITS-1:0] count_less;
+      wire                  load = refill_write & (stage2_card == card);
+      wire                  spend = charge & charge_cards[card] & has_token[card];
+
+      for (bit_index = 0; bit_index < TOKEN_BITS; bit_index = bit_index + 1) begin : borrow
+        if (bit_index == 0) begin : low
+          assign count_less[0] = ~count[0];
+        end else begin : high
+          assign count_less[bit_index] = count[bit_index] ^ ~|count[bit_index-1:0];
+        end
+      end
+
+      always @(posedge token_clk)
+        if (token_clk_enable) begin
+          if (tokens_clear)
+            count <= {TOKEN_BITS{1'b0}};
+          else if (load)
+            count <= refill_value;
+          else if (spend)
+            count <= count_less;
+        end
+
+      assign tokens[card*TOKEN_BITS +: TOKEN_BITS] = count;
+    end
+  endgenerate
 
 endmodule

@@ -82,15 +82,15 @@ module scheduler #(
   integer fetch_index;
   integer class_index;
   integer pick_class;
-  integer any_class;
   integer discard_scan;
   integer discard_bit;
   integer notify_bit;
-  integer select_scan;
   integer slot;
   integer served_class;
   integer known_class;
   integer next_class;
+  integer counter;
+  integer counted;
 
   // Control registers
   reg  [9:0]  ucast_cap;
@@ -98,6 +98,7 @@ module scheduler #(
   reg  [23:0] down_time;
   reg  [5:0]  select_card;
   reg  [1:0]  select_class;
+  reg         select_load;
 
   // Credit state
   reg  [2:0]  state;
@@ -243,6 +244,7 @@ module scheduler #(
         .charge_cards(charge_cards[64*cls +: 64]),
         .has_token(has_token[64*cls +: 64]),
         .select_card(select_card),
+        .select_load(select_load),
         .select_limit(select_limit[16*cls +: 16]),
         .select_sent(select_sent[16*cls +: 16])
       );
@@ -559,34 +561,55 @@ module scheduler #(
     blocked = blocked & ~card_down;
   end
 
-  // Pick round-robin within classes
+  // Pick round-robin in the first class that has an eligible queue, which
+  // needs one picker for all classes. The class flags are registered with
+  // the eligible queues to keep their reduction out of the picker path.
   reg  [65*CLASSES-1:0] eligible_reg;
+  reg  [CLASSES-1:0]    eligible_any;
   reg  [65*CLASSES-1:0] rr_mask;
-  reg  [65*CLASSES-1:0] pick_onehot;
+  reg  [64:0]           pick_onehot;
+  reg  [1:0]            picked_class;
   reg  [CLASSES-1:0]    pick_any;
+  reg  [CLASSES-1:0]    class_any;
+  reg  [1:0]            class_first;
+  reg  [64:0]           pick_eligible;
+  reg  [64:0]           pick_mask;
   reg  [64:0]           pick_vector;
   reg  [64:0]           pick_masked;
-  reg  [65*CLASSES-1:0] pick_lowest;
+  reg  [64:0]           pick_lowest;
 
-  always @(*)
-    for (pick_class = 0; pick_class < CLASSES; pick_class = pick_class + 1) begin
-      pick_masked = eligible_reg[65*pick_class +: 65] & rr_mask[65*pick_class +: 65];
-      pick_vector = (pick_masked != 65'd0) ? pick_masked : eligible_reg[65*pick_class +: 65];
-      pick_lowest[65*pick_class +: 65] = pick_vector & (~pick_vector + 65'd1);
+  always @(*) begin
+    class_first = 2'd0;
+    pick_eligible = eligible_reg[64:0];
+    pick_mask = rr_mask[64:0];
+    for (pick_class = CLASSES - 1; pick_class >= 0; pick_class = pick_class - 1) begin
+      class_any[pick_class] = eligible[65*pick_class +: 65] != 65'd0;
+      if (eligible_any[pick_class]) begin
+        class_first = pick_class[1:0];
+        pick_eligible = eligible_reg[65*pick_class +: 65];
+        pick_mask = rr_mask[65*pick_class +: 65];
+      end
     end
+    pick_masked = pick_eligible & pick_mask;
+    pick_vector = (pick_masked != 65'd0) ? pick_masked : pick_eligible;
+    pick_lowest = pick_vector & (~pick_vector + 65'd1);
+  end
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       eligible_reg <= {(65*CLASSES){1'b0}};
       blocked_now <= 64'd0;
-      pick_onehot <= {(65*CLASSES){1'b0}};
+      eligible_any <= {CLASSES{1'b0}};
+      pick_onehot <= 65'd0;
+      picked_class <= 2'd0;
       pick_any <= {CLASSES{1'b0}};
     end else begin
       eligible_reg <= eligible;
+      eligible_any <= class_any;
       blocked_now <= blocked;
       pick_onehot <= pick_lowest;
-      for (any_class = 0; any_class < CLASSES; any_class = any_class + 1)
-        pick_any[any_class] <= eligible_reg[65*any_class +: 65] != 65'd0;
+      picked_class <= class_first;
+      pick_any <= eligible_any;
     end
 
   // Choose a down card to empty
@@ -644,13 +667,8 @@ module scheduler #(
   reg  [6:0]  chosen_slot;
 
   always @(*) begin
-    select_pick = 2'd0;
-    chosen = 65'd0;
-    for (select_scan = CLASSES - 1; select_scan >= 0; select_scan = select_scan - 1)
-      if (pick_any[select_scan]) begin
-        select_pick = select_scan[1:0];
-        chosen = pick_onehot[65*select_scan +: 65];
-      end
+    select_pick = picked_class;
+    chosen = pick_onehot;
     head_known = 1'b0;
     for (known_class = 0; known_class < CLASSES; known_class = known_class + 1)
       if (select_pick == known_class[1:0])
@@ -731,18 +749,17 @@ module scheduler #(
   // Answer admissions against the caps
   reg  [9:0] granted_table [0:63];
   reg  [9:0] released_table [0:63];
-  reg  [9:0] freed_table [0:63];
+  reg  [9:0] flushed_table [0:63];
   reg  [9:0] mcast_granted;
   reg  [9:0] mcast_released;
-  reg  [9:0] padded_table [0:63];
   reg  [9:0] mcast_freed;
   reg  [9:0] mcast_padded;
   reg  [1:0] answer;
 
   // Count flush cells as usage on arrival, because a flush has no reservation but its cell
   // is freed like any other
-  wire [9:0]  card_usage = granted_table[admit_card] + padded_table[admit_card] -
-                           released_table[admit_card] - freed_table[admit_card];
+  wire [9:0]  card_usage = granted_table[admit_card] - released_table[admit_card] +
+                           flushed_table[admit_card];
   wire [9:0]  mcast_usage = mcast_granted + mcast_padded - mcast_released - mcast_freed;
   wire [10:0] card_need = {1'b0, card_usage} + {5'd0, admit_cells};
   wire [10:0] mcast_need = {1'b0, mcast_usage} + {5'd0, admit_cells};
@@ -792,48 +809,45 @@ module scheduler #(
       released_table[sweep_active ? sweep_count[5:0] : release_card] <=
         sweep_active ? 10'd0 : released_table[release_card] + {4'd0, release_cells};
 
-  // Count flush cells per card
-  wire padded_write = sweep_active | (arrival_valid & arrival_pad & ~arrival_multicast & ~arrival_bad);
-  wire padded_clk;
-  wire padded_clk_enable;
-
-  clock_gate padded_gate (
-    .clk(clk), .enable(padded_write), .test_enable(test_enable),
-    .gated_clk(padded_clk), .clk_enable(padded_clk_enable));
-
-  always @(posedge padded_clk)
-    if (padded_clk_enable)
-      padded_table[sweep_active ? sweep_count[5:0] : arrival_card] <=
-        sweep_active ? 10'd0 : padded_table[arrival_card] + 10'd1;
-
-  // Count freed cells per card a cycle late, to keep the table's
-  // read-modify-write out of the decision path. Pops come in cycle 1 and
-  // refusals in even cycles, so one register holds either.
+  // Count flush cells less freed cells per card in one table. Arrivals update
+  // it in even cycles and pops in cycle 3, two cycles after the pop, so the
+  // table has one writer and a pop reaches the usage late, toward wait.
+  wire       arrival_flush = arrival_valid & arrival_pad & ~arrival_multicast & ~arrival_bad;
   wire       arrival_refused = arrival_valid & ~arrival_stored & ~arrival_bad;
   wire       free_unicast_pop = (data_go & ~dec_multicast) | discard_go;
-  reg        free_pending;
+  reg        pop_pending;
+  reg        pop_free;
+  reg  [5:0] pop_card;
   reg  [5:0] free_card;
-  wire       freed_write = sweep_active | free_pending;
-  wire       freed_clk;
-  wire       freed_clk_enable;
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      free_pending <= 1'b0;
+      pop_pending <= 1'b0;
+      pop_free <= 1'b0;
+      pop_card <= 6'd0;
       free_card <= 6'd0;
     end else begin
-      free_pending <= free_unicast_pop | arrival_refused;
-      free_card <= free_unicast_pop ? dec_pop_queue[5:0] : arrival_card;
+      pop_pending <= free_unicast_pop;
+      pop_free <= pop_pending;
+      if (free_unicast_pop)
+        pop_card <= dec_pop_queue[5:0];
+      free_card <= pop_card;
     end
 
-  clock_gate freed_gate (
-    .clk(clk), .enable(freed_write), .test_enable(test_enable),
-    .gated_clk(freed_clk), .clk_enable(freed_clk_enable));
+  wire       flushed_write = sweep_active | pop_free | arrival_flush | arrival_refused;
+  wire [5:0] flushed_card = sweep_active ? sweep_count[5:0] : pop_free ? free_card : arrival_card;
+  wire [9:0] flushed_step = pop_free ? 10'h3ff :
+                            {{9{arrival_refused & ~arrival_flush}}, arrival_refused ^ arrival_flush};
+  wire       flushed_clk;
+  wire       flushed_clk_enable;
 
-  always @(posedge freed_clk)
-    if (freed_clk_enable)
-      freed_table[sweep_active ? sweep_count[5:0] : free_card] <=
-        sweep_active ? 10'd0 : freed_table[free_card] + 10'd1;
+  clock_gate flushed_gate (
+    .clk(clk), .enable(flushed_write), .test_enable(test_enable),
+    .gated_clk(flushed_clk), .clk_enable(flushed_clk_enable));
+
+  always @(posedge flushed_clk)
+    if (flushed_clk_enable)
+      flushed_table[flushed_card] <= sweep_active ? 10'd0 : flushed_table[flushed_card] + flushed_step;
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -909,52 +923,72 @@ module scheduler #(
         trace_word <= cell_data[287:224];
     end
 
-  // Count events
-  reg [31:0] cells_in;
-  reg [31:0] cells_out;
-  reg [31:0] cells_discarded;
-  reg [31:0] packets_dropped;
-  reg [31:0] control_cells;
-  reg [31:0] messages_taken;
-  reg [31:0] messages_ignored;
-  reg [31:0] resyncs;
-  reg [31:0] cards_went_down;
+  // Count events in four low bits each, with the high bits in a small table.
+  // A low count that wraps leaves a carry, and one carry a cycle is added to
+  // the table. A counter wraps at most once in 16 cycles, so the nine carries
+  // never back up.
+  localparam COUNTERS = 9;
+
+  reg  [COUNTERS-1:0]   count_event;
+  reg  [4*COUNTERS-1:0] count_low;
+  reg  [COUNTERS-1:0]   carry;
+  reg  [3:0]            carry_index;
+  reg  [27:0]           count_high [0:15];
+
+  always @(*) begin
+    count_event = {control_go & ~dec_sync,
+                   msg_restart | ((state == S_LEARN) & msg_learn),
+                   msg_valid & ~msg_take,
+                   msg_take,
+                   control_go,
+                   admit_drop,
+                   (arrival_valid & ~arrival_stored) | discard_go,
+                   data_go,
+                   arrival_valid};
+    carry_index = 4'd0;
+    for (counter = COUNTERS - 1; counter >= 0; counter = counter - 1)
+      if (carry[counter])
+        carry_index = counter[3:0];
+  end
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      cells_in <= 32'd0;
-      cells_out <= 32'd0;
-      cells_discarded <= 32'd0;
-      packets_dropped <= 32'd0;
-      control_cells <= 32'd0;
-      messages_taken <= 32'd0;
-      messages_ignored <= 32'd0;
-      resyncs <= 32'd0;
-      cards_went_down <= 32'd0;
+      count_low <= {(4*COUNTERS){1'b0}};
+      carry <= {COUNTERS{1'b0}};
     end else begin
-      if (arrival_valid)
-        cells_in <= cells_in + 32'd1;
-      if (data_go)
-        cells_out <= cells_out + 32'd1;
-      if ((arrival_valid && !arrival_stored) || discard_go)
-        cells_discarded <= cells_discarded + 32'd1;
-      if (admit_drop)
-        packets_dropped <= packets_dropped + 32'd1;
-      if (control_go)
-        control_cells <= control_cells + 32'd1;
-      if (msg_take)
-        messages_taken <= messages_taken + 32'd1;
-      if (msg_valid && !msg_take)
-        messages_ignored <= messages_ignored + 32'd1;
-      if (msg_restart || (state == S_LEARN && msg_learn))
-        resyncs <= resyncs + 32'd1;
-      if (control_go && !dec_sync)
-        cards_went_down <= cards_went_down + 32'd1;
+      for (counted = 0; counted < COUNTERS; counted = counted + 1) begin
+        if (count_event[counted])
+          count_low[4*counted +: 4] <= count_low[4*counted +: 4] + 4'd1;
+        if (count_event[counted] && count_low[4*counted +: 4] == 4'hf)
+          carry[counted] <= 1'b1;
+        else if (carry_index == counted[3:0])
+          carry[counted] <= 1'b0;
+      end
     end
 
+  // Add a carry to the high bits, clearing the table in the sweep
+  wire high_write = sweep_active | (carry != {COUNTERS{1'b0}});
+  wire high_clk;
+  wire high_clk_enable;
+
+  clock_gate high_gate (
+    .clk(clk), .enable(high_write), .test_enable(test_enable),
+    .gated_clk(high_clk), .clk_enable(high_clk_enable));
+
+  always @(posedge high_clk)
+    if (high_clk_enable)
+      count_high[sweep_active ? sweep_count[3:0] : carry_index] <=
+        sweep_active ? 28'd0 : count_high[carry_index] + 28'd1;
+
+  // Read a counter with its carry still owed to the table
+  wire [63:0] low_all = {{(4*(16-COUNTERS)){1'b0}}, count_low};
+  wire [15:0] carry_all = {{(16-COUNTERS){1'b0}}, carry};
+  wire [27:0] count_high_read = count_high[reg_addr[3:0]] + {27'd0, carry_all[reg_addr[3:0]]};
+  wire [31:0] count_value = sweep_active ? 32'd0 : {count_high_read, low_all[4*reg_addr[3:0] +: 4]};
+
   // Decode the register block
-  wire [9:0] select_usage = granted_table[select_card] + padded_table[select_card] -
-                            released_table[select_card] - freed_table[select_card];
+  wire [9:0] select_usage = granted_table[select_card] - released_table[select_card] +
+                            flushed_table[select_card];
   wire       select_class_ok = {30'd0, select_class} < CLASSES;
   reg [31:0] read_value;
   reg        read_mapped;
@@ -977,15 +1011,8 @@ module scheduler #(
       12'h009: read_value = sweep_done ? {22'd0, select_usage} : 32'd0;
       12'h00a: read_value = {22'd0, mcast_usage};
       12'h00b: read_value = {23'd0, buffer_level};
-      12'h010: read_value = cells_in;
-      12'h011: read_value = cells_out;
-      12'h012: read_value = cells_discarded;
-      12'h013: read_value = packets_dropped;
-      12'h014: read_value = control_cells;
-      12'h015: read_value = messages_taken;
-      12'h016: read_value = messages_ignored;
-      12'h017: read_value = resyncs;
-      12'h018: read_value = cards_went_down;
+      12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015, 12'h016, 12'h017, 12'h018:
+        read_value = count_value;
       default: read_mapped = 1'b0;
     endcase
   end
@@ -1003,7 +1030,9 @@ module scheduler #(
       down_time <= DOWN_TIME_RESET;
       select_card <= 6'd0;
       select_class <= 2'd0;
+      select_load <= 1'b0;
     end else begin
+      select_load <= reg_accept_write & (reg_addr[1:0] == 2'd3);
       reg_ack <= reg_request;
       reg_error <= reg_request & (~read_mapped | (reg_write & ~write_allowed));
       reg_rdata <= (reg_request && !reg_write) ? read_value : 32'd0;

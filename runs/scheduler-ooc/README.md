@@ -14,26 +14,81 @@ CLASSES=3 SEED=1 flow/ooc_scheduler.sh
 
 ## Result
 
+The figures are for the reduced unit described under Size reduction.
+
 | Classes | Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
 |---|---|---|---|---|---|---|
-| 2 | 1 | 77.21 | 15,210 | 3,447 | 463 | 9 |
-| 2 | 2 | 83.88 | 15,210 | 3,447 | 463 | 9 |
-| 2 | 3 | 79.69 | 15,210 | 3,447 | 463 | 9 |
-| 3 | 1 | 75.57 | 19,905 | 4,257 | 567 | 9 |
-| 3 | 2 | 79.30 | 19,905 | 4,257 | 567 | 9 |
+| 2 | 1 | 81.55 | 11,689 | 3,304 | 333 | 10 |
+| 2 | 2 | 83.30 | 11,689 | 3,304 | 333 | 10 |
+| 3 | 1 | 71.99 | 14,939 | 4,093 | 405 | 10 |
 
 ```
-Info: Max frequency for clock 'clk': 77.21 MHz (PASS at 66.70 MHz)
-Info:               DP16KD:       9/    208     4%
-Info:           TRELLIS_FF:    3447/  83640     4%
-Info:         TRELLIS_COMB:   15210/  83640    18%
-Info:         TRELLIS_RAMW:     463/  10455     4%
+Info: Max frequency for clock 'clk': 81.55 MHz (PASS at 66.70 MHz)
+Info:               DP16KD:      10/    208     4%
+Info:           TRELLIS_FF:    3304/  83640     3%
+Info:         TRELLIS_COMB:   11689/  83640    13%
+Info:         TRELLIS_RAMW:     333/  10455     3%
 ```
 
-On seed 1 both builds end at a token count of a credit bank. The path starts
-at the registered decision, goes through the multicast member mask and the
-refill adder, and takes 12.95 ns (two classes) and 13.23 ns (three classes)
-of the 15.0 ns period.
+## Size reduction
+
+The full image did not fit and route, and the unit was more than four times
+the 3,500 LUTs of the requirements' estimate. Its size was cut without a
+change at its ports or registers. The committed RTL was run again as the
+baseline, and it came out larger than the older figures in the history table
+below, because of the last changes before the commit.
+
+| Build | Classes | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | Fmax seed 1 / 2 (MHz) |
+|---|---|---|---|---|---|---|
+| Before | 2 | 15,588 | 3,462 | 499 | 9 | 72.82 / 81.53 |
+| After | 2 | 11,689 | 3,304 | 333 | 10 | 81.55 / 83.30 |
+| Before | 3 | 20,302 | 4,272 | 603 | 9 | 74.58 / not run |
+| After | 3 | 14,939 | 4,093 | 405 | 10 | 71.99 / not run |
+
+A synthesis that keeps the hierarchy showed where the cells went. The token
+counts of the credit banks were the largest item. Each 5-bit count had its
+own carry chain for the multicast charge, and three 64-way multiplexers read
+the counts (two refill stages and the register readback). Every LUT RAM table
+was copied once per read port, and the register readback alone held a copy
+of the limit and sent tables and a token multiplexer in every class.
+
+These changes were made, each checked with the unit testbench. The savings
+are yosys cells of the two-class build (LUT4, plus two per CCU2C and four per
+DPR16X4), measured one change at a time:
+
+| Change | Cells saved (about) |
+|---|---|
+| Token counts counted down bit by bit instead of by carry chain | 500 |
+| Second refill stage carries the count instead of reading it again | 500 |
+| Register copy of the selected counter, loaded by borrowing the refill read for one cycle | 600 |
+| Group of the next cell kept in the next-pointer entry, group table removed | 310 |
+| Free FIFO read a cycle ahead from block RAM (the tenth DP16KD) | 300 |
+| One round-robin picker for all classes | 200 |
+| Flush and freed counts of a card kept as one admission table | 220 |
+| Event counters with 4 low bits in flops and 28 high bits in LUT RAM | 260 |
+
+The shared picker first cost timing. With the class flags reduced in the
+picker stage, both seeds dropped to 68.81 and 69.88 MHz on a path from the
+eligible flags through the class choice into the lowest-bit carry chain. The
+class flags are now registered with the eligible queues, which gave 82.33
+and 77.15 MHz.
+
+The register copy and the flush-and-freed table change the timing of two
+internal updates. A write to `CREDIT_SELECT` delays the refill engines by two
+cycles, and a dequeue reaches the admission usage two cycles late instead of
+one, which errs toward a wait answer. The copy, the free FIFO bypass, the
+merged admission table and the split counters were each compared in
+simulation against the old form on every cycle of the twelve cases, with a
+temporary monitor in a copy of the RTL. For the copy, the monitor also moved
+the selected card every eight cycles. No difference was seen, and each
+monitor reported a planted fault. The unit testbench alone did not catch a
+counter read that dropped its owed carry, because no case reads a counter
+in the cycle in which a carry is owed.
+
+One intermediate run showed a new yosys warning (drivers conflicting with a
+constant) because one loop variable was shared by a combinational and a
+clocked block of the counters. The variable was split, and the final runs
+have no warning.
 
 ## What changed on the way
 
@@ -83,27 +138,29 @@ cycle 1 start from a register.
 
 ## Size against the estimate
 
-The unit is far above the 3,500 LUTs of the requirements' estimate, at about
-15,200 LUT-sized cells with two classes and 19,900 with three. A synthesis
-that keeps the hierarchy gives this split (LUT4 and CCU2C cells, LUT RAM
-blocks):
+The unit is still well above the 3,500 LUTs of the requirements' estimate.
+A synthesis that keeps the hierarchy now gives this split, against the
+committed RTL (LUT4 and CCU2C cells, LUT RAM blocks):
 
-| Part | LUT4 | CCU2C | DPR16X4 |
-|---|---|---|---|
-| Scheduler control, admission, output, registers | 4,272 | 429 | 169 |
-| Cell buffer lists and free FIFO | 1,795 | 36 | 134 |
-| Credit bank, each of 2 | 1,911 | 224 | 80 |
+| Part | LUT4 before | LUT4 after | CCU2C before | CCU2C after | DPR16X4 before | DPR16X4 after |
+|---|---|---|---|---|---|---|
+| Scheduler control, admission, output, registers | 4,448 | 4,145 | 439 | 285 | 205 | 183 |
+| Cell buffer lists and free FIFO | 1,769 | 1,429 | 36 | 40 | 134 | 54 |
+| Credit bank, each of 2 | 1,911 | 1,616 | 224 | 38 | 80 | 48 |
 
-The largest share is the per-card token counts, 64 per class, each with its
-own charge and refill logic, which a multicast cell needs to take a credit
-from up to 64 cards in one cycle. LUT RAM tables are copied once for each
-read port. The ninth DP16KD is the next-pointer table, which yosys placed in
-block RAM because its read address is registered.
-
-The split was taken before the last two changes, which moved the total by
-less than one percent.
+The largest remaining share is the 64 token counts of each class, about 13
+LUTs each with their charge, refill and flag logic, which a multicast cell
+needs to take a credit from up to 64 cards in one cycle. The admission tables
+keep a read port for the admission card, one for each update and one for
+`CARD_USAGE`, because those reads can all fall in one cycle. The 288-bit
+write multiplexer of the cell buffer and the zeroing of control cell payload
+cost about 280 LUTs each.
 
 ## Not checked
 
 Hold time, and paths to and from the unit's ports, are not covered by an
-out-of-context run. The three-class build was run on two seeds.
+out-of-context run. The reduced three-class build was run on one seed only,
+and so was its baseline. The whole image was not placed and routed again
+after the reduction, so whether it now fits is still open. The monitors that
+compared the reduced forms with the old ones are not kept in the
+repository.
