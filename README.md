@@ -72,7 +72,7 @@ checkouts.
 
 ## Status
 
-The figures below come from commit efbd71a, whose clean-clone CI run passed in 26 minutes unless a row names a run.
+The figures below come from commit 072728a, whose clean-clone CI run passed in 13 minutes, unless a row names a run or another commit.
 Each unit run is recorded in `runs/`.
 
 | Item | Target | Result | Where |
@@ -84,11 +84,11 @@ Each unit run is recorded in `runs/`.
 | Residue store stress | no loss or reordering with both packers on one bank | 30 passed, Murphi cases replayed | `tb/residue_stress` |
 | Top-level testbench | self-checking at the pins | CI cases 4 of 4 pass, review cases 12 of 12 pass | `tb/top`, `doc/units/testbench.rst` |
 | Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.50 M cells/s, mix 11.04 M cells/s, 2,000-byte frames 11.62 M cells/s, no loss | `make -C tb/top full` at 629bc86, same RTL |
-| Logic | about 49,300 LUTs (estimate) | 61,861 LUT4, 3,746 CCU2C, 939 DPR16X4 and 41,654 FF, which pack into 77,636 of 83,640 logic cells (92 percent) | CI synthesis |
-| Block RAM | 132 (estimate), 208 on the device | 144 DP16KD | CI synthesis |
+| Logic | about 49,300 LUTs (estimate) | 54,827 LUT4, 3,214 CCU2C, 773 DPR16X4 and 38,721 FF, which pack into 68,006 of 83,640 logic cells (81 percent) | CI synthesis |
+| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD | CI synthesis |
 | Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in CI | `flow/pack_check.sh` |
-| Segmenter alone | 66.7 MHz out of context | 50.7 MHz routed (store alone 86.0, packer alone 85.3) | `runs/segmenter-ooc` |
-| Scheduler alone | 66.7 MHz out of context | 77.2 to 83.9 MHz on seeds 1 to 3 | `runs/scheduler-ooc` |
+| Segmenter alone | 66.7 MHz out of context | 50.7 MHz routed before the store was reduced (store alone now 77.2, packer alone 85.3) | `runs/segmenter-ooc` |
+| Scheduler alone | 66.7 MHz out of context | 81.6 and 83.3 MHz on seeds 1 and 2 | `runs/scheduler-ooc` |
 | Lookup alone | 66.7 MHz out of context | 65.8 to 66.8 MHz on seeds 1 to 3 | `doc/units/lookup.rst` |
 | Ethernet port alone | 167 MHz receive clock | 196.1 to 216.3 MHz on seeds 1 to 4 | `runs/ethernet-ooc` |
 | Fabric transmit and credit receive alone | 200 MHz | 202.7 to 208.5 and 200.6 to 203.8 MHz on seeds 1 to 4 | `runs/fabric-ooc` |
@@ -101,21 +101,24 @@ Each unit run is recorded in `runs/`.
 Each item is open. Missed targets, failing tests and parts not yet built are
 all listed here.
 
-1. The full design does not close timing and did not finish routing. Seed 1
-   of `runs/fpga-pnr-1` placed the design and its router did not converge.
+1. The full design does not close timing and has not finished routing. Seed
+   1 of `runs/fpga-pnr-1` placed the design and its router did not converge.
    The placement estimates miss the core clock (39.8 of 50 MHz), `fab_sclk`
    (76.1 of 150 MHz), `eth_tx_clk` (67.0 of 125 MHz), four receive clocks
    (93.8 to 120.1 of 125 MHz) and the SDRAM clock (99.7 of 100 MHz). Seeds 2
    to 4 have not been run. The cause is the size of the segmenter and the
-   scheduler, which fill 85 percent of the device.
-2. The segmenter takes about 39,600 LUT4 against the 9,000 of the estimate,
-   mostly in the 576-bit row paths of the residue store (19,200 LUT4 alone),
-   and 51 DP16KD against the plan's 50. Out of context it routes at 50.7 MHz
-   against the 66.7 MHz target.
-3. The scheduler takes about 15,200 LUT-sized cells with two classes and
-   19,900 with three, against the 3,500 of the estimate. The per-card token
+   scheduler. After their reduction the logic packs into 81 percent of the
+   device, and the place and route of that netlist is recorded in
+   `runs/fpga-pnr-2`.
+2. The segmenter synthesizes to about 33,500 LUT4 against the 9,000 of the
+   estimate, mostly in the 576-bit row paths of the packers and the residue
+   store (13,200 LUT4 alone), and uses 51 DP16KD against the plan's 50. Out
+   of context it routed at 50.7 MHz against the 66.7 MHz target before the
+   store was reduced, and has not been placed since.
+3. The scheduler takes about 11,700 LUT-sized cells with two classes and
+   14,900 with three, against the 3,500 of the estimate. The per-card token
    counts that charge one multicast cell to 64 cards in one cycle are most of
-   it. It also uses 9 DP16KD against the plan's 8.
+   it. It uses 10 DP16KD against the plan's 8.
 4. The lookup times at 65.8 to 66.8 MHz out of context, short of 66.7 MHz on
    two of three seeds.
 5. Hold time is not checked anywhere, because nextpnr-ecp5 prints no hold
