@@ -12,8 +12,8 @@ same morning, before their last timing changes.
 The design placed but did not route. Combinational cells fill 92 percent of
 the device, and after 66,000 router1 iterations (about 75 minutes) 320,000
 wires were still overused with no downward trend, so the run was stopped.
-Router2 (`--router router2`) was then run on the netlist of the same
-evening's CI commit, to see whether the congestion is a router limit. It did
+Router2 (`--router router2`) was then run on the netlist of commit
+efbd71a, to see whether the congestion is a router limit. It did
 no better: the overused wires fell to 63,220 in five iterations, then rose
 again (65,503 at iteration 7), and the run was stopped.
 
