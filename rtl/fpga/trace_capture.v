@@ -103,8 +103,8 @@ module trace_capture #(
   // Decide on the header
   wire recording = (state == ARMED) || (state == TRIGGERED);
   wire offered = match_valid & filter_hit & recording;
-  wire trigger_seen = match_valid & trigger_hit & (state == ARMED) & (trigger_count != 32'd0);
-  wire fire = trigger_seen & (trigger_matches == trigger_count - 32'd1);
+  wire trigger_seen = match_valid & trigger_hit & (state == ARMED);
+  wire fire = trigger_seen & (trigger_count != 32'd0) & (trigger_matches == trigger_count - 32'd1);
 
   // Order records, lost marker and start marker into the FIFO
   wire        fifo_ready;

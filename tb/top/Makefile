@@ -11,18 +11,18 @@ export PLUSARGS
 
 MODELS = $(ROOT)/tb/models/rgmii_source.v $(ROOT)/tb/models/fabric_rx_model.v \
          $(ROOT)/tb/models/credit_tx_model.v $(ROOT)/tb/models/far_end_credit.v \
-         $(ROOT)/tb/models/usb_fifo_host.v
+         $(ROOT)/tb/models/usb_fifo_host.v $(ROOT)/tb/models/sdram_model.v
 DESIGN = $(sort $(wildcard $(ROOT)/sim/ecp5/*.v)) $(sort $(wildcard $(ROOT)/rtl/lib/behav/*.v)) \
          $(sort $(wildcard $(ROOT)/rtl/core/*.v)) $(ROOT)/rtl/fpga/fic_top.v \
          $(ROOT)/rtl/fpga/enc_8b10b.v $(ROOT)/rtl/fpga/dec_8b10b.v
 FPGA_UNITS = $(sort $(wildcard $(ROOT)/rtl/fpga/*.v))
 SIMULATOR = $(BUILD)/obj/Vtop_tb
-RUN = $(ROOT)/tb/top/run_case.sh
+RUN = $(CURDIR)/run_case.sh
 
 # Short cases of the CI run, then the design-review cases
 CI_CASES = short_mix alternating multicast_class core_reset
 REVIEW_CASES = startup stalled_card in_phase slow_card lost_rx_clock lost_credit_link epoch_change \
-               reset_rx0 reset_eth_tx reset_fab_tx reset_crd_rx reset_sdram
+               reset_rx0 reset_eth_tx reset_fab_tx reset_crd_rx reset_sdram trace
 
 .PHONY: test full review build clean x-check cases $(CI_CASES) $(REVIEW_CASES) full_64 full_mix full_max \
         full_max_no_flush

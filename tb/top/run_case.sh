@@ -1,7 +1,7 @@
 #!/bin/sh
 # Top-level case runner
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
+root=${ROOT:-$(cd "$(dirname "$0")/../.." && pwd)}
 build=${BUILD:-$root/build/top}
 simulator=$build/obj/Vtop_tb
 export PYTHONPATH=$root
@@ -24,6 +24,7 @@ settings() {
     reset_fab_tx)     echo "tests/cases/top_lost_link.case +scenario=domain_reset +reset_domain=8 +reset_after_us=30 +limit_us=3000" ;;
     reset_crd_rx)     echo "tests/cases/top_lost_link.case +scenario=domain_reset +reset_domain=9 +reset_after_us=30 +limit_us=3000" ;;
     reset_sdram)      echo "tests/cases/top_lost_link.case +scenario=domain_reset +reset_domain=10 +reset_after_us=30 +limit_us=3000" ;;
+    trace)            echo "tests/cases/short_mix.case +scenario=trace +limit_us=1500" ;;
     epoch_change)     echo "tests/cases/top_lost_link.case +scenario=epoch_change +reset_after_us=25 +limit_us=3000" ;;
     full_64)          echo "$build/cases/top_full_64.case +measure +limit_us=6000" ;;
     full_mix)         echo "$build/cases/top_full_mix.case +measure +limit_us=6000" ;;

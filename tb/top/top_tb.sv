@@ -98,6 +98,45 @@ module top_tb;
     .usb_clk(usb_clk), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n));
 
+  // Delay the SDRAM pins by the middle of the assumed board ranges, because the controller's read
+  // capture point is placed for them
+  localparam integer SDRAM_OUT_DELAY = 4500;
+  localparam integer SDRAM_IN_DELAY = 500;
+  wire        board_clk, board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;
+  wire [1:0]  board_ba;
+  wire [12:0] board_a;
+  wire [1:0]  board_dqm;
+  wire [15:0] board_dq;
+
+  assign #(SDRAM_OUT_DELAY) {board_clk, board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n,
+                             board_ba, board_a, board_dqm} =
+                            {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                             sdram_ba, sdram_a, sdram_dqm};
+
+  // Delay DQ by its driver in processes, because Verilator takes no delay on a tristate net
+  reg        fpga_dq_on = 1'b0;
+  reg [15:0] fpga_dq = 16'd0;
+  reg        memory_dq_on = 1'b0;
+  reg [15:0] memory_dq = 16'd0;
+
+  always @(dut.sdram_dq_oe or sdram_dq) begin
+    fpga_dq_on <= #(SDRAM_OUT_DELAY) dut.sdram_dq_oe;
+    fpga_dq <= #(SDRAM_OUT_DELAY) sdram_dq;
+  end
+
+  always @(memory.drive or memory.drive_value) begin
+    memory_dq_on <= #(SDRAM_IN_DELAY) memory.drive;
+    memory_dq <= #(SDRAM_IN_DELAY) memory.drive_value;
+  end
+
+  assign board_dq = fpga_dq_on ? fpga_dq : 16'bz;
+  assign sdram_dq = memory_dq_on ? memory_dq : 16'bz;
+
+  sdram_model #(.NAME("sdram")) memory (
+    .clk(board_clk), .cke(board_cke), .cs_n(board_cs_n), .ras_n(board_ras_n),
+    .cas_n(board_cas_n), .we_n(board_we_n), .ba(board_ba), .a(board_a), .dqm(board_dqm),
+    .dq(board_dq));
+
   // Receive the lanes at the far end, with up to 2 UI of skew
   localparam integer UNIT_INTERVAL = 1667;
   reg  [15:0] lane_skewed = 16'd0;
@@ -554,8 +593,10 @@ module top_tb;
   time    last_cell_time = 0;
   reg     split_pending = 1'b0;
   string  phase_cells [1:2];
+  reg [63:0] fabric_headers [$];
 
   always @(fabric_cells) if (fabric_cells != 0) begin
+    fabric_headers.push_back(fabric_cell_data[575:512]);
     if (split_pending && fabric_cell_data[575:574] == 2'd2 && fabric_cell_data[569:566] == 4'd0) begin
       split_pending = 1'b0;
       $fclose(cells_file);
@@ -885,6 +926,8 @@ module top_tb;
                far_end.messages);
       $display("fabric receiver: %0d code errors, %0d framing errors, %0d realignments, spread %0d UI",
                code_errors, framing_errors, realignments, largest_spread);
+      $display("sdram: %0d violations, %0d writes, %0d reads, %0d refreshes", memory.violations,
+               memory.writes, memory.reads, memory.refreshes);
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
       wait (1'b0);
@@ -1006,6 +1049,9 @@ module top_tb;
     // Lower the share the far end checks against, to see the overrun check fire
     if ($test$plusargs("plant_overrun"))
       far_end.share = 16;
+
+    if (scenario == "trace")
+      trace_start;
 
     // Start the traffic
     traffic_go = 1'b1;
@@ -1210,6 +1256,14 @@ module top_tb;
           wait (far_end.syncs > count_before);
           $display("[%0.1f us] SYNC received for epoch %0d", now_us(), far_end.epoch);
         end
+      end else if (scenario == "trace") begin
+        // Start a new far-end epoch in mid-traffic, so a SYNC lies among the traced data cells
+        #(10000000);
+        count_before = far_end.syncs;
+        far_end.new_epoch();
+        $display("[%0.1f us] far end starts epoch %0d", now_us(), far_end.epoch);
+        wait (far_end.syncs > count_before);
+        $display("[%0.1f us] SYNC received for epoch %0d", now_us(), far_end.epoch);
       end else if (scenario == "lost_credit_link") begin
         read_value(16'h4017, resyncs_at_start);
         #(longint'(reset_after_us) * 1000000);
@@ -1350,6 +1404,214 @@ module top_tb;
   endgenerate
 
 
+  // Trace registers and records
+  localparam [15:0] TRACE_CONTROL      = 16'h6000;
+  localparam [15:0] TRACE_STATUS       = 16'h6001;
+  localparam [15:0] TRACE_MATCHES      = 16'h600C;
+  localparam [15:0] TRACE_RECORDS      = 16'h600D;
+  localparam [15:0] TRACE_LOST         = 16'h600E;
+  localparam [15:0] TRACE_RING_WRITTEN = 16'h6010;
+  localparam [15:0] TRACE_RING_READ    = 16'h6011;
+  localparam [15:0] TRACE_RING_SKIPPED = 16'h6012;
+  localparam [63:0] START_MARKER = 64'hc100_0000_0000_0000;
+  localparam integer TRACE_CHUNK = 64;
+
+  integer    trace_first_cell = 0;
+  reg [63:0] trace_records [$];
+
+  // Arm a capture of every header once the SDRAM is set up
+  task trace_start;
+    reg [31:0] trace_status;
+    integer    tries;
+    integer    offset;
+    begin
+      // Wait for the SDRAM power-up sequence
+      for (tries = 0; tries < 60; tries = tries + 1) begin
+        read_value(TRACE_STATUS, trace_status);
+        if (trace_status[8])
+          break;
+        #(10000000);
+      end
+      check(trace_status[8], $sformatf("SDRAM set up at %0.1f us (trace STATUS %h)", now_us(), trace_status));
+
+      // Clear filter and trigger masks, and leave TRIGGER_COUNT at 0 so the capture never fires
+      for (offset = 2; offset <= 11; offset = offset + 1)
+        write_register(TRACE_CONTROL + offset, 32'd0);
+
+      // Arm and wait for the start marker
+      write_register(TRACE_CONTROL, 32'd1);
+      for (tries = 0; tries < 10; tries = tries + 1) begin
+        read_value(TRACE_STATUS, trace_status);
+        if (trace_status[2:0] == 3'd2)
+          break;
+      end
+      trace_first_cell = fabric_headers.size();
+      check(trace_status[2:0] == 3'd2, $sformatf("trace armed with filter and trigger open (state %0d)",
+                                                 trace_status[2:0]));
+      check($time - last_cell_time > 5000000, $sformatf("no cell on the way when the capture starts (last %0.1f us)",
+                                                        last_cell_time / 1.0e6));
+      $display("[%0.1f us] trace armed after %0d cells", now_us(), trace_first_cell);
+    end
+  endtask
+
+  // Send one trace command: 0x03 and a count, answered by 0x83, a status and the records
+  integer trace_faults = 0;
+
+  task trace_read(input integer count, output [7:0] answer);
+    reg [7:0]  header;
+    reg [7:0]  value;
+    reg [63:0] record;
+    reg        received;
+    integer    number;
+    integer    index;
+    begin
+      host.claim;
+      host.discard_pending;
+      host.put_byte(8'h03);
+      host.put_byte(count[15:8]);
+      host.put_byte(count[7:0]);
+      host.get_byte(header, received);
+      answer = 8'hff;
+      if (received && header == 8'h83)
+        host.get_byte(answer, received);
+      if (!received)
+        answer = 8'hff;
+      for (number = 0; number < count && answer == 8'd0; number = number + 1) begin
+        record = 64'd0;
+        for (index = 0; index < 8 && received; index = index + 1) begin
+          host.get_byte(value, received);
+          record = {record[55:0], value};
+        end
+        if (!received) begin
+          trace_faults = trace_faults + 1;
+          $display("trace command of %0d records ended after %0d at %0t", count, number, $time);
+          answer = 8'hfe;
+        end else
+          trace_records.push_back(record);
+      end
+      host.busy = 1'b0;
+    end
+  endtask
+
+  // Stop the capture, read the ring back and compare it with the cells of the far end
+  task trace_check;
+    reg [31:0] records;
+    reg [31:0] written;
+    reg [31:0] read_position;
+    reg [31:0] skipped;
+    reg [31:0] trigger_matches;
+    reg [31:0] lost;
+    reg [31:0] trace_status;
+    reg [7:0]  answer;
+    reg [63:0] record;
+    integer    tries;
+    integer    left;
+    integer    count;
+    integer    commands;
+    integer    index;
+    integer    position;
+    integer    markers;
+    integer    data_cells;
+    integer    control_cells;
+    integer    mismatches;
+    integer    expected_cells;
+    begin
+      // Stop the capture
+      write_register(TRACE_CONTROL, 32'd2);
+      read_value(TRACE_RECORDS, records);
+
+      // Wait for the last records to leave the record FIFO, at most 10.24 us
+      for (tries = 0; tries < 20; tries = tries + 1) begin
+        read_value(TRACE_RING_WRITTEN, written);
+        if (written == records)
+          break;
+        #(2000000);
+      end
+      read_value(TRACE_RING_READ, read_position);
+      read_value(TRACE_RING_SKIPPED, skipped);
+      read_value(TRACE_MATCHES, trigger_matches);
+      read_value(TRACE_LOST, lost);
+      read_value(TRACE_STATUS, trace_status);
+      $display("[%0.1f us] trace stopped: RECORDS %0d, RING_WRITTEN %0d, RING_READ %0d, MATCHES %0d, LOST %0d",
+               now_us(), records, written, read_position, trigger_matches, lost);
+      check(trace_status[2:0] == 3'd0 && written == records,
+            $sformatf("trace idle after the stop with every record in the ring (state %0d, %0d of %0d)",
+                      trace_status[2:0], written, records));
+      check(lost == 0 && !trace_status[4], $sformatf("no header lost (LOST %0d)", lost));
+
+      // Fetch the unread records in commands of TRACE_CHUNK
+      left = written - read_position;
+      commands = 0;
+      while (left > 0) begin
+        count = (left > TRACE_CHUNK) ? TRACE_CHUNK : left;
+        trace_read(count, answer);
+        commands = commands + 1;
+        if (answer != 8'd0) begin
+          trace_faults = trace_faults + 1;
+          $display("trace command of %0d records answered status %0d", count, answer);
+        end
+        left = left - count;
+      end
+      $display("[%0.1f us] read %0d records in %0d trace commands", now_us(), trace_records.size(), commands);
+      check(trace_faults == 0 && trace_records.size() == written,
+            $sformatf("every record read back over the USB FIFO (%0d of %0d)", trace_records.size(), written));
+      trace_read(1, answer);
+      check(answer == 8'd2, $sformatf("a read past the write position is refused (status %0d)", answer));
+      read_value(TRACE_RING_READ, read_position);
+      check(read_position == written && skipped == 0,
+            $sformatf("RING_READ %0d after the readout, RING_SKIPPED %0d", read_position, skipped));
+
+      // Drop one record to see the comparison fail
+      if ($test$plusargs("plant_trace_drop") && trace_records.size() > 2) begin
+        $display("  record %0d dropped before the comparison", trace_records.size() / 2);
+        trace_records.delete(trace_records.size() / 2);
+      end
+
+      // Compare the headers after the start marker with the cells captured since the arm
+      check(trace_records.size() > 0 && trace_records[0] == START_MARKER,
+            "record 0 is the capture start marker");
+      expected_cells = fabric_headers.size() - trace_first_cell;
+      markers = 0;
+      data_cells = 0;
+      control_cells = 0;
+      mismatches = 0;
+      position = trace_first_cell;
+      for (index = 1; index < trace_records.size(); index = index + 1) begin
+        record = trace_records[index];
+        if (record[63:62] == 2'd3) begin
+          markers = markers + 1;
+          if (markers <= 5)
+            $display("  record %0d is marker %h", index, record);
+        end else begin
+          if (position >= fabric_headers.size() || record != fabric_headers[position]) begin
+            if (mismatches < 5)
+              $display("  record %0d is %h, cell %0d at the far end %h", index, record,
+                       position - trace_first_cell,
+                       (position < fabric_headers.size()) ? fabric_headers[position] : 64'd0);
+            mismatches = mismatches + 1;
+          end else if (record[63:62] == 2'd2)
+            control_cells = control_cells + 1;
+          else
+            data_cells = data_cells + 1;
+          position = position + 1;
+        end
+      end
+      check(markers == 0, $sformatf("no marker after the start marker (%0d)", markers));
+      check(mismatches == 0 && position == fabric_headers.size(),
+            $sformatf("trace equals the %0d cells at the far end in order (%0d data, %0d control equal, %0d off, %0d read)",
+                      expected_cells, data_cells, control_cells, mismatches, position - trace_first_cell));
+      check(control_cells > 0, $sformatf("the SYNC of the new epoch is among the records (%0d control)",
+                                         control_cells));
+      check(trigger_matches == expected_cells, $sformatf("MATCHES %0d counts every header", trigger_matches));
+
+      // Close the refresh account of the SDRAM
+      memory.finish_check;
+      check(memory.violations == 0,
+            $sformatf("SDRAM model saw no timing violation (%0d; %0d writes, %0d reads, %0d refreshes)",
+                      memory.violations, memory.writes, memory.reads, memory.refreshes));
+    end
+  endtask
+
   // Check the captured cells
   integer committed_after_reset [0:5];
 
@@ -1394,6 +1656,9 @@ module top_tb;
         check(value == resyncs_at_start, $sformatf("no resynchronization for a lost link (RESYNCS %0d to %0d)",
                                                    resyncs_at_start, value));
         check(core_resets_seen == 0, "no core reset during the lost link");
+        run_check(case_path, cells_path, "");
+      end else if (scenario == "trace") begin
+        trace_check;
         run_check(case_path, cells_path, "");
       end else if (slow_card >= 0) begin
         read_value(16'h4018, value);
