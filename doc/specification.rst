@@ -843,8 +843,8 @@ repeats them.
 
 The ring of 32 MB holds 4,194,304 records, 0.350 s at 12.0 M cells/s and
 0.361 s at 11.63 M. The trace path has run at full rate in its unit
-testbench only, and trace read back over the host bridge has not yet been
-compared with the cells of a top-level run.
+testbench. In the top-level ``trace`` case the trace read back over the host
+bridge equals the headers of the cells at the far end.
 
 Block RAM
 ^^^^^^^^^

@@ -26,13 +26,24 @@ Models at the pins
    crd_clk, crd_lane         ``far_end_credit``         far-end credit policy around ``credit_tx_model``
    usb_clk, usb_data, ...    ``usb_fifo_host``          245 synchronous FIFO chip and the host software
    mdio                      pull-up                    no PHY answers
-   sdram_*                   none                       the outputs are only checked for known levels
+   sdram_*                   ``sdram_model``            SDR SDRAM with timing checks, pins delayed on
+                                                        the board side
    ========================  =========================  ====================================================
 
 The skew is applied from the bits that the receiver model sees at each edge
 of the forwarded clock, because a delay process per lane costs more
 simulation time than the core. No fraction falls within 400 ps of the
 receiver's sampling point, half a bit after each clock edge.
+
+Every SDRAM pin reaches the model 4.5 ns after it leaves the FPGA, and DQ
+comes back 0.5 ns late. These are the middle of the assumed board ranges on
+the SDRAM controller page, and the controller's read capture point is placed
+for them. Every Verilator run carries the model, and the end of each log
+gives its count of violations, write bursts, read bursts and refreshes, but
+only the ``trace`` case checks them, because the other cases leave the trace
+idle. Verilator has no unknown values, so the model's checks of unknown
+write data and of the invalid part of each read beat never act here. The
+trace unit testbench in Icarus covers them.
 
 USB FIFO host
 ^^^^^^^^^^^^^
@@ -101,7 +112,7 @@ with its log, its cells and any case file derived for the check.
    =====================  ==================================================================
    ``test``               the CI set: ``short_mix``, ``alternating``, ``multicast_class``,
                           ``core_reset``
-   ``review``             the design-review cases of the next table
+   ``review``             the design-review cases of the next table and ``trace``
    ``full``               ``full_64``, ``full_mix`` and ``full_max`` at line rate, outside CI
    ``full_max_no_flush``  ``full_max`` with no flush during the traffic
    ``<case>``             one case by name
@@ -121,7 +132,7 @@ own unit testbench, run with ``make -C tb/host test``.
    ==========================  ==================================================================
    ``+case=``, ``+cells=``     case file to run and cell file to write
    ``+scenario=``              ``startup``, ``lost_rx_clock``, ``lost_credit_link``,
-                               ``epoch_change``, ``core_reset`` or ``domain_reset``
+                               ``epoch_change``, ``core_reset``, ``domain_reset`` or ``trace``
    ``+reset_domain=``          bit of the RESET register for ``domain_reset``
    ``+dead_card=``             card whose far-end drain rate is 0
    ``+slow_card=``             card that drains slowly, at ``+slow_rate=`` cells/us
@@ -133,6 +144,8 @@ own unit testbench, run with ``make -C tb/host test``.
                                the USB FIFO. The run then fails its check that the bus was
                                reached from the pins.
    ``+plant_overrun``          check the far end against a share of 16, to see the overrun check
+                               fail
+   ``+plant_trace_drop``       drop one record read back before the trace comparison, to see it
                                fail
    ==========================  ==================================================================
 
@@ -201,6 +214,9 @@ as in the design review table.
                                                         the far end starts a new epoch, one
                                                         resynchronization follows and the cells
                                                         lost on the lanes are allowed (R7)
+   trace                 short_mix.case                 the trace read back over the USB FIFO equals
+                                                        the cells at the far end (see Trace
+                                                        readback)
    full_64, full_mix,    generated                      six ports at line rate, rates measured
    full_max
    ====================  =============================  =============================================
@@ -210,6 +226,27 @@ the reset and the host's new tables are committed and dropped as misses. The
 ``core_reset`` case reads the port counters and DROP_LOOKUP after it has
 programmed the tables, counts those frames as lost by design, and shifts the
 expected per-port sequences by the frames each port committed meanwhile.
+
+Trace readback
+^^^^^^^^^^^^^^
+
+The ``trace`` case checks the trace path from scheduler dequeue to the host.
+Once the trace STATUS shows the SDRAM set up, the testbench clears the
+filter and trigger masks, leaves TRIGGER_COUNT at 0 and arms the capture
+while no cell is on the lanes. Ten microseconds into the traffic the far end
+starts a new epoch, so a SYNC falls among the data cells. After the counters
+have been read, the testbench stops the capture, waits until RING_WRITTEN
+equals RECORDS and fetches every unread record with trace commands of 64
+records.
+
+Record 0 must be the capture start marker. Every later record must equal,
+in order, the header of the next cell that the far-end receiver captured
+after the arm, control cells included, and no other marker may appear. The
+case also checks that nothing was lost, that MATCHES equals the number of
+headers, that a further command of one record is refused with status 2,
+that RING_READ then equals RING_WRITTEN, and that the SDRAM model saw no
+timing violation over the whole run. ``+plant_trace_drop`` removes one
+record before the comparison, which must then fail.
 
 Four-state run
 ^^^^^^^^^^^^^^
@@ -226,56 +263,40 @@ strobes. Any X or Z fails the run. It also checks that ``usb_data`` and
 Results
 ^^^^^^^
 
-These runs were made on the sources of the day, with ``fic_top`` driving the
-register bus from the host bridge, so every register access went over the
-USB FIFO pins. Every case except ``full_max`` failed only its usage check,
-as the known issues explain, and ``core_reset`` also its restart check.
-``full_max_no_flush`` runs the ``full_max`` case with flushes turned off
-during the traffic (``+flush_age_us=0``), to show the rate that the design
-reaches without the usage fault.
+These runs were made on commit ecf5d5e, with
+``fic_top`` driving the register bus from the host bridge, so every register
+access went over the USB FIFO pins. The full-length runs were made on
+commit 629bc86, before the residue store and the scheduler were reduced.
 
 .. table:: Results
 
    ==================  ======  ==================================================================
-   Case                Result  Figures and failing checks
+   Case                Result  Figures
    ==================  ======  ==================================================================
    host unit test      pass    28 of 28
-   x-check             fail    ``fic_top`` does not elaborate in Icarus (``mdio_select`` used
-                               before its declaration). With that declaration moved, 2 of 2
-                               and 4,000 clean samples
-   short_mix           fail    45 of 46, usage. 108 of 108 copies exact, card 17 held 25 cells
-   alternating         fail    43 of 44, usage. 24 of 24 copies exact
-   multicast_class     fail    44 of 45, usage. 78 of 78 copies exact
-   core_reset          fail    54 of 56, usage, SYNC without restart. The queued read reached
-                               the bus 80 ns after the reset ended, 1,017 of 1,017 copies exact
-                               after it
-   startup             fail    45 of 46, usage. Scheduler still learning 20 us into traffic, no
-                               cell before the first message, 108 of 108 copies exact
-   stalled_card        fail    46 of 47, usage. Card 9 held 58 cells (cap 66) and went down
-                               once, no port drop, 644 of 644 copies to other cards exact
-   in_phase            fail    43 of 44, usage. No port drop, 30 of 30 copies exact
-   slow_card           fail    44 of 45, usage. Card 5 never down, no port drop, 603 of 603
-                               copies exact
-   lost_rx_clock       fail    47 of 48, usage. Port 2 isolated, one frame in FRAMES_ISOLATED,
-                               1,354 of 1,354 other copies exact
-   lost_credit_link    fail    51 of 52, usage. No data cell in the 20 us outage while cells
-                               waited, RESYNCS unchanged, 996 of 996 copies exact
-   epoch_change        fail    46 of 47, usage. Two resynchronizations, no credit left behind,
-                               965 of 996 copies exact, the rest cut by the 10 lost cells
-   reset_rx0           fail    49 of 50, usage. No resynchronization, 996 of 996 copies exact
-   reset_eth_tx        fail    49 of 50, usage. 996 of 996 copies exact
-   reset_fab_tx        fail    48 of 49, usage. One resynchronization, 994 of 996 copies exact,
-                               2 cut by cells lost on the lanes, 2 UI spread after the restart
-   reset_crd_rx        fail    49 of 50, usage. No resynchronization, 996 of 996 copies exact
-   reset_sdram         fail    49 of 50, usage. 996 of 996 copies exact
-   full_64             fail    44 of 45, usage. 0.993 to 1.002 Gb/s per port, 9.50 M cells/s,
-                               4,122 of 4,122 copies exact
-   full_mix            fail    44 of 45, usage. 0.990 to 1.032 Gb/s per port, 11.05 M cells/s,
-                               1,137 of 1,137 copies exact
-   full_max            fail    36 of 45. Cells stop near 300 us on a wrapped card usage, every
-                               port drops frames, 4.93 M cells/s
-   full_max_no_flush   fail    44 of 45, usage. 1.039 Gb/s per port, 11.61 M cells/s (6.69 Gb/s
-                               of cells), no port drop, exact
+   x-check             pass    2 of 2, 4,000 samples with every control output known
+   short_mix           pass    46 of 46, 108 of 108 copies exact
+   alternating         pass    44 of 44, 24 of 24 copies exact
+   multicast_class     pass    45 of 45, 78 of 78 copies exact
+   core_reset          pass    56 of 56, SYNC with restart after each core reset
+   startup             pass    46 of 46, no cell before the first credit message
+   stalled_card        pass    47 of 47, card 9 went down once, no port drop
+   in_phase            pass    44 of 44, no port drop
+   slow_card           pass    45 of 45, card 5 never down, no port drop
+   lost_rx_clock       pass    48 of 48, one port isolated, other ports exact
+   lost_credit_link    pass    52 of 52, no data cell in the 20 us outage, no resynchronization
+   epoch_change        pass    47 of 47, two resynchronizations, no credit left behind
+   reset_rx0           pass    50 of 50
+   reset_eth_tx        pass    50 of 50
+   reset_fab_tx        pass    49 of 49, one resynchronization
+   reset_crd_rx        pass    50 of 50
+   reset_sdram         pass    50 of 50
+   trace               pass    59 of 59, the 154 headers read back (153 data cells and one SYNC)
+                               equal the far end's cells in order, no SDRAM timing violation.
+                               With ``+plant_trace_drop``, 57 of 59 and 77 records off
+   full_64             pass    0.993 to 1.002 Gb/s per port, 9.50 M cells/s
+   full_mix            pass    0.990 to 1.032 Gb/s per port, 11.04 M cells/s
+   full_max            pass    1.039 Gb/s per port, 11.62 M cells/s (6.70 Gb/s of cells)
    ==================  ======  ==================================================================
 
 The per-port rates count whole frames committed in the window, so a port
@@ -284,17 +305,8 @@ with 2,000-byte frames reads a few percent above or below line rate.
 Known issues
 ^^^^^^^^^^^^
 
-- A flush cell is counted as freed against its card's usage (or
-  MCAST_USAGE), although a flush has no reservation, because each packet
-  returns its unused cells when it leaves the packer. Each flush takes the
-  10-bit usage one below zero, it wraps to 1,023, and every later admission
-  for that card waits forever. The usage check fails in every case, and in
-  ``full_max`` a flush after 100 us of quiet on one queue stops its card and
-  then every port behind it.
-- SYNC cells never carry the restart flag, also after a core reset.
-- ``fic_top`` uses ``mdio_select`` before declaring it, which Icarus refuses,
-  so ``make x-check`` cannot build.
 - The cells of the run before a core reset are checked with every loss
   allowed, because the frames in flight at the reset are lost by design.
-- A core reset restarts the clock monitors, which isolate every port for
-  their 100 us good time, so frames that arrive in that time are lost.
+- The ``trace`` case does not cover readout while the trace is still
+  writing, lost-record markers, a ring wrap, or a reset of the SDRAM or host
+  domain with the trace running.

@@ -82,7 +82,7 @@ Each unit run is recorded in `runs/`.
 | Reference models | bit-exact cells, far-end reassembly | 98 pytest tests pass | `tests/python` |
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
 | Residue store stress | no loss or reordering with both packers on one bank | 30 passed, Murphi cases replayed | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | CI cases 4 of 4 pass, review cases 12 of 12 pass | `tb/top`, `doc/units/testbench.rst` |
+| Top-level testbench | self-checking at the pins | CI cases 4 of 4 pass, review and trace cases 13 of 13 pass at ecf5d5e | `tb/top`, `doc/units/testbench.rst` |
 | Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.50 M cells/s, mix 11.04 M cells/s, 2,000-byte frames 11.62 M cells/s, no loss | `make -C tb/top full` at 629bc86, same RTL |
 | Logic | about 49,300 LUTs (estimate) | 54,827 LUT4, 3,214 CCU2C, 773 DPR16X4 and 38,721 FF, which pack into 68,006 of 83,640 logic cells (81 percent) | CI synthesis |
 | Block RAM | 132 (estimate), 208 on the device | 145 DP16KD | CI synthesis |
@@ -128,9 +128,10 @@ all listed here.
    capture (0.2 ns of hold margin on a -6 part), the lane-to-lane skew
    (0.78 ns of 3.33 ns, every term assumed) and the credit receive clock
    phase (nominal 90 degrees).
-7. Trace read back over the host bridge has not been compared with the
-   cells of a top-level run, so that part of the acceptance is open. The
-   trace path has run at full rate in its own testbench.
+7. Trace read back over the host bridge equals the cells of a top-level run
+   (`make -C tb/top trace`, 154 of 154 headers), but only at the rate of a
+   short case. Readout while the trace writes, a ring wrap and lost-record
+   markers are tested in the trace unit testbench only.
 8. Line coverage of the testbench, the smoke test on the synthesized
    netlist and the release runs of four seeds have not been run. The
    four-state run in Icarus (`make -C tb/top x-check`) passes: no control
