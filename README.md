@@ -93,7 +93,7 @@ Each unit run is recorded in `runs/`.
 | Ethernet port alone | 167 MHz receive clock | 196.1 to 216.3 MHz on seeds 1 to 4 | `runs/ethernet-ooc` |
 | Fabric transmit and credit receive alone | 200 MHz | 202.7 to 208.5 and 200.6 to 203.8 MHz on seeds 1 to 4 | `runs/fabric-ooc` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 138.1 to 141.2 MHz on seeds 1 to 4 | `runs/trace-ooc` |
-| Full place and route | every clock met, hold too, four seeds | not met: seed 1 placed, routing did not converge | `runs/fpga-pnr-1` |
+| Full place and route | every clock met, hold too, four seeds | not met: seed 1 placed twice, router1 and router2 did not converge | `runs/fpga-pnr-1`, `runs/fpga-pnr-2` |
 
 
 ## Known issues
