@@ -38,7 +38,7 @@ module dec_8b10b (
 
 endmodule
 
-// The helpers stay in this file with the decoder, so lint is told not to
+// The lookup modules stay in this file with the decoder, so lint is told not to
 // expect one module per file
 /* verilator lint_off DECLFILENAME */
 
