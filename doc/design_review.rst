@@ -1,9 +1,9 @@
 Design Review
 =============
 
-The architecture was reviewed before design work by reviewers who had no part
-in it and who worked concrete cases through it. A second set of cases was
-raised later against the same plan. Every case that held is listed below
+The architecture was reviewed before design work by working concrete cases
+through it, independently of its design. A second set of cases was raised
+later against the same plan. Every case that held is listed below
 with its fix and the test or run that covers it. A test marked *open* is
 named but not yet run on the design, and the known-issues list in the README
 carries it. A third table holds what the models found.
