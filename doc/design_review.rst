@@ -232,9 +232,11 @@ Model checking
 Changes after the review
 ------------------------
 
-The two residue read paths were later merged into one, with one SECDED
-decode, to reduce the store's logic. The case below was worked through
-the changed store in the same way.
+Two changes were made later to reduce the core's logic and wiring: the two
+residue read paths were merged into one, with one SECDED decode (A1), and the
+two packers were given one shared row bus from the port buffers instead of a
+six-way row select each (A2). The cases below were worked through the changed
+design in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +260,14 @@ the changed store in the same way.
        residue stress (30 cases), segmenter unit test and top-level CI
        cases, all pass. The full-length runs after the change are in the
        README status.
+   * - A2
+     - Both packers stream long packets from different ports at once. With
+       one row bus, one packer could hold the bus and starve the other, or
+       the two together could fall below line rate.
+     - medium
+     - The fetch units take turns when both ask, and only a beat that reads
+       a row waits. The bus carries 1.6 GB/s against the 750 MB/s of six
+       ports.
+     - Segmenter unit test (25 cases), residue stress (30 cases), top-level
+       CI cases (4) and the full-length runs (64-byte frames 9.498 M cells/s,
+       mix 11.043 M cells/s, 2,000-byte frames, no loss), all pass.

@@ -113,6 +113,14 @@ the port's buffer, up to four beats ahead of S, and builds each beat from the
 last four bytes of the previous row and the first 28 bytes of the new one.
 The descriptor takes the place of the previous row for beat 0.
 
+The two packers share one row bus from the port buffers. In each cycle at
+most one of them reads a row, the two fetch units taking turns when both
+ask, and the bus carries the row of the port read two cycles earlier. A beat
+that reads no row (the last beat, when its bytes are all in the carried four)
+does not wait for the bus. One row a cycle is 1.6 GB/s, more than twice the 750 MB/s
+that six ports bring, so a packer waits for the bus only while the other one
+streams too.
+
 In S the beat is rotated by the fill modulo 32 and split over two 32-byte
 chunks of a 95-byte window after the residue, so the merge needs only the
 working fill and the beat, both from flops. When the window holds 64 bytes or

@@ -19,9 +19,11 @@ module packer #(
   input  wire [11:0]                 request_sequence,
   input  wire [5:0]                  request_cells,
 
+  output wire                        fetch_request,
+  input  wire                        fetch_grant,
   output wire [5:0]                  read_enable,
   output wire [8:0]                  read_row,
-  input  wire [6*256-1:0]            read_data,
+  input  wire [255:0]                row_data,
   output reg  [5:0]                  head_pop,
 
   output wire                        store_read_request,
@@ -742,10 +744,11 @@ module packer #(
   reg [31:0] arrive_descriptor;
   reg [31:0] carry;
 
-  wire [255:0] row_data = read_data[256*arrive_port +: 256];
-
+  // A beat that reads a row waits for the shared row bus
   wire credit = {1'b0, beat_count} + {2'b00, fetch_valid} + {2'b00, arrive_valid} < BEATS;
-  wire issue = job_valid && credit;
+  wire issue = job_valid && credit && (fetch_grant || !token_read);
+
+  assign fetch_request = job_valid && credit && token_read;
 
   packer_fifo #(.WIDTH(35), .DEPTH(BEATS)) job_fifo (
     .clk(clk),

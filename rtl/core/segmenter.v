@@ -458,6 +458,18 @@ module segmenter #(
   assign unicast_flush_taken = unicast_request_ready && !dispatch_valid[0] && unicast_flush_valid;
   assign multicast_flush_taken = multicast_request_ready && !dispatch_valid[1] && multicast_flush_valid;
 
+  // Share one row bus between the packers, one port read in a cycle, taking
+  // turns when both ask
+  wire         unicast_fetch_request;
+  wire         multicast_fetch_request;
+  reg          fetch_last_multicast;
+  reg  [2:0]   fetch_port;
+  reg  [2:0]   arrive_port;
+  wire [255:0] row_data = read_data[256*arrive_port +: 256];
+
+  wire multicast_fetch_grant = multicast_fetch_request && (!unicast_fetch_request || !fetch_last_multicast);
+  wire unicast_fetch_grant = unicast_fetch_request && !multicast_fetch_grant;
+
   // Packers
   wire [5:0]   unicast_read_enable;
   wire [8:0]   unicast_read_row_out;
@@ -489,9 +501,11 @@ module segmenter #(
     .request_length(dispatch_length[10:0]),
     .request_sequence(dispatch_sequence[11:0]),
     .request_cells(dispatch_cells[5:0]),
+    .fetch_request(unicast_fetch_request),
+    .fetch_grant(unicast_fetch_grant),
     .read_enable(unicast_read_enable),
     .read_row(unicast_read_row_out),
-    .read_data(read_data),
+    .row_data(row_data),
     .head_pop(unicast_head_pop),
     .store_read_request(unicast_read_request),
     .store_read_bank(unicast_read_bank),
@@ -556,9 +570,11 @@ module segmenter #(
     .request_length(dispatch_length[21:11]),
     .request_sequence(dispatch_sequence[23:12]),
     .request_cells(dispatch_cells[11:6]),
+    .fetch_request(multicast_fetch_request),
+    .fetch_grant(multicast_fetch_grant),
     .read_enable(multicast_read_enable),
     .read_row(multicast_read_row_out),
-    .read_data(read_data),
+    .row_data(row_data),
     .head_pop(multicast_head_pop),
     .store_read_request(multicast_read_request),
     .store_read_bank(multicast_read_bank),
@@ -593,16 +609,33 @@ module segmenter #(
     .emitted(multicast_emitted)
   );
 
-  // Share the packet buffer ports, one packer reads a port at a time
-  genvar port;
-  generate
-    for (port = 0; port < 6; port = port + 1) begin : port_reads
-      assign read_row[9*port +: 9] = unicast_read_enable[port] ? unicast_read_row_out :
-                                                                  multicast_read_row_out;
-    end
-  endgenerate
+  // Drive the granted read to every port, and follow its port to the row bus
+  wire [8:0] granted_row = multicast_fetch_grant ? multicast_read_row_out : unicast_read_row_out;
+  wire [5:0] granted_read = unicast_read_enable | multicast_read_enable;
+  reg  [2:0] granted_port;
+  integer    port;
 
-  assign read_enable = unicast_read_enable | multicast_read_enable;
+  always @(*) begin
+    granted_port = 3'd0;
+    for (port = 0; port < 6; port = port + 1)
+      if (granted_read[port])
+        granted_port = port[2:0];
+  end
+
+  assign read_row = {6{granted_row}};
+  assign read_enable = granted_read;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      fetch_last_multicast <= 1'b0;
+      fetch_port <= 3'd0;
+      arrive_port <= 3'd0;
+    end else begin
+      if (unicast_fetch_request || multicast_fetch_request)
+        fetch_last_multicast <= multicast_fetch_grant;
+      fetch_port <= granted_port;
+      arrive_port <= fetch_port;
+    end
   assign head_pop = drop_pop | unicast_head_pop | multicast_head_pop;
 
   // Merge cells, taking turns when both packers have one
