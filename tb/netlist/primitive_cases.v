@@ -13,12 +13,14 @@ module primitive_cases (
   output wire [71:0] wide_data,
   output wire [35:0] deep_data,
   output wire [8:0]  narrow_data,
+  output wire [63:0] registered_data,
   output reg  [8:0]  reset_data,
   output wire [35:0] product,
   output wire [35:0] scaled
 );
 
-  // Use the SRAM wrapper in the shapes the core uses: 36-bit lanes, 1,024 rows, nine bits
+  // Use the SRAM wrapper in the shapes the core uses: 36-bit lanes, 1,024 rows, nine bits,
+  // and 32-bit lanes with the block RAM's output register
   sram_1r1w #(.DEPTH(512), .WIDTH(72), .LANE(36), .LATENCY(1)) wide (
     .clk(clk), .write_enable(write_enable), .write_address(write_address[8:0]),
     .write_data(write_data), .write_mask(write_mask), .read_enable(read_enable),
@@ -33,6 +35,11 @@ module primitive_cases (
     .clk(clk), .write_enable(write_enable), .write_address(write_address),
     .write_data(write_data[8:0]), .write_mask(1'b1), .read_enable(read_enable),
     .read_address(read_address), .read_data(narrow_data));
+
+  sram_1r1w #(.DEPTH(512), .WIDTH(64), .LANE(32), .LATENCY(2)) registered (
+    .clk(clk), .write_enable(write_enable), .write_address(write_address[8:0]),
+    .write_data(write_data[63:0]), .write_mask(write_mask), .read_enable(read_enable),
+    .read_address(read_address[8:0]), .read_data(registered_data));
 
   // Give one table a read register with an asynchronous reset, as the cell buffer's free list has
   reg [8:0] table_rows [0:2047];

@@ -18,6 +18,7 @@ module primitives_tb;
   wire [71:0] wide_data [0:1];
   wire [35:0] deep_data [0:1];
   wire [8:0]  narrow_data [0:1];
+  wire [63:0] registered_data [0:1];
   wire [8:0]  reset_data [0:1];
   wire [35:0] product [0:1];
   wire [35:0] scaled [0:1];
@@ -30,6 +31,7 @@ module primitives_tb;
     .write_data(write_data), .write_mask(write_mask), .read_enable(read_enable),
     .read_address(read_address), .factor_a(factor_a), .factor_b(factor_b),
     .wide_data(wide_data[0]), .deep_data(deep_data[0]), .narrow_data(narrow_data[0]),
+    .registered_data(registered_data[0]),
     .reset_data(reset_data[0]), .product(product[0]), .scaled(scaled[0]));
 
   primitive_cases_netlist netlist (
@@ -37,12 +39,14 @@ module primitives_tb;
     .write_data(write_data), .write_mask(write_mask), .read_enable(read_enable),
     .read_address(read_address), .factor_a(factor_a), .factor_b(factor_b),
     .wide_data(wide_data[1]), .deep_data(deep_data[1]), .narrow_data(narrow_data[1]),
+    .registered_data(registered_data[1]),
     .reset_data(reset_data[1]), .product(product[1]), .scaled(scaled[1]));
 
   // Count the cycles in which each output differs
   integer wide_off = 0;
   integer deep_off = 0;
   integer narrow_off = 0;
+  integer registered_off = 0;
   integer reset_off = 0;
   integer product_off = 0;
   integer compared = 0;
@@ -55,6 +59,7 @@ module primitives_tb;
       if (wide_data[0] !== wide_data[1]) wide_off = wide_off + 1;
       if (deep_data[0] !== deep_data[1]) deep_off = deep_off + 1;
       if (narrow_data[0] !== narrow_data[1]) narrow_off = narrow_off + 1;
+      if (registered_data[0] !== registered_data[1]) registered_off = registered_off + 1;
       if (reset_data[0] !== reset_data[1]) reset_off = reset_off + 1;
       if (product[0] !== product[1] || scaled[0] !== scaled[1]) product_off = product_off + 1;
     end
@@ -100,6 +105,8 @@ module primitives_tb;
     check(wide_off == 0, $sformatf("512 x 72 in 36-bit lanes matches in %0d of %0d cycles", compared - wide_off, compared));
     check(deep_off == 0, $sformatf("1,024 x 36 with latency 2 matches in %0d of %0d cycles", compared - deep_off, compared));
     check(narrow_off == 0, $sformatf("2,048 x 9 matches in %0d of %0d cycles", compared - narrow_off, compared));
+    check(registered_off == 0, $sformatf("512 x 64 in 32-bit lanes with the output register matches in %0d of %0d cycles",
+                                          compared - registered_off, compared));
     check(reset_off == 0, $sformatf("read register with asynchronous reset matches in %0d of %0d cycles",
                                      compared - reset_off, compared));
     check(product_off == 0, $sformatf("products match in %0d of %0d cycles", compared - product_off, compared));
