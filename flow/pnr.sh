@@ -25,6 +25,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" \
   --placer static \
   --router router2 \
+  --pre-place flow/floorplan.py \
   --post-route flow/hold_check.py \
   --seed "$seed" \
   --textcfg "$out/fic_top-seed$seed.config" \

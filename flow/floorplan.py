@@ -1,0 +1,35 @@
+# Residue store floorplan
+#
+# Runs in nextpnr before placement. Each 576-bit row of the store is cut into
+# sixteen 36-bit columns, one DP16KD per bank and column. The three banks'
+# blocks of one column are placed side by side, so the write data of a column
+# and the read capture that selects between the banks stay local. Columns 0 to
+# 7 go to block RAM row 46 and columns 8 to 15 to row 70, centred on the die.
+# The static placer fixes every cell that carries a BEL attribute.
+
+BANKS = 3
+COLUMNS = 16
+NAME = "core.packer.store.banks[%d].bank_store.memory.registered.lane_memory[0].block[%d].memory"
+
+# Collect the block RAM sites by row
+rows = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        loc = ctx.getBelLocation(bel)
+        rows.setdefault(loc.y, []).append((loc.x, bel))
+for sites in rows.values():
+    sites.sort()
+
+# Place the store column by column
+placed = 0
+for column in range(COLUMNS):
+    row = 46 if column < COLUMNS // 2 else 70
+    for bank in range(BANKS):
+        name = NAME % (bank, column)
+        if name not in ctx.cells:
+            raise SystemExit("floorplan: no block RAM named %s" % name)
+        x, bel = rows[row][14 + BANKS * (column % (COLUMNS // 2)) + bank]
+        ctx.cells[name].setAttr("BEL", str(bel))
+        placed += 1
+
+print("floorplan: %d residue store block RAMs placed in rows 46 and 70" % placed)
