@@ -410,6 +410,11 @@ Wrapper library (``rtl/lib``)
                     flops per bit, reset low.
    ===============  ==========================================================
 
+The FPGA version of ``sram_1r1w`` builds an SRAM of up to 512 rows with
+``LATENCY`` 2 from DP16KD blocks in 512 x 36 mode and uses the block's own
+output register for the second read stage, so no fabric flop sits beside
+the block. Every other shape is left to the block RAM inference of yosys.
+
 Ingress (``rx`` clock to core clock)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -1,11 +1,4 @@
 # Residue store floorplan
-#
-# Runs in nextpnr before placement. Each 576-bit row of the store is cut into
-# sixteen 36-bit columns, one DP16KD per bank and column. The three banks'
-# blocks of one column are placed side by side, so the write data of a column
-# and the read capture that selects between the banks stay local. Columns 0 to
-# 7 go to block RAM row 46 and columns 8 to 15 to row 70, centred on the die.
-# The static placer fixes every cell that carries a BEL attribute.
 
 BANKS = 3
 COLUMNS = 16
@@ -20,7 +13,9 @@ for bel in ctx.getBels():
 for sites in rows.values():
     sites.sort()
 
-# Place the store column by column
+# Place the three banks' blocks of each 36-bit column side by side, so the
+# column's write data and read capture stay local. The static placer fixes
+# every cell that carries a BEL attribute.
 placed = 0
 for column in range(COLUMNS):
     row = 46 if column < COLUMNS // 2 else 70

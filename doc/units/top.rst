@@ -101,6 +101,30 @@ which the check must refuse.
 The static placer leaves a fifth less wire than the heap placer on this
 design, and router2 gets a third further with it (``runs/fpga-pnr-3``).
 
+Floorplan
+^^^^^^^^^
+
+``flow/floorplan.py`` runs in nextpnr before placement and fixes the 48
+block RAMs of the residue store. The other cells, the other block RAMs
+included, are placed by the static placer. A store row of 576 bits is
+sixteen 36-bit columns with one DP16KD per bank. The three blocks of one
+column sit side by side, so the write data of a column and the read capture
+that picks a bank stay within a few tiles of each other. The script stops
+nextpnr when a block RAM name is missing.
+
+.. table:: Residue store block RAM sites
+
+   ===========  =============  ========================  =======
+   Columns      Row (y)        Sites in the row           x
+   ===========  =============  ========================  =======
+   0 to 7       46             14 to 37 (24 of 52)        35 to 89
+   8 to 15      70             14 to 37 (24 of 52)        35 to 89
+   ===========  =============  ========================  =======
+
+Column ``c`` of bank ``b`` takes site ``14 + 3 (c mod 8) + b`` of its row,
+counted from the left. The store holds bits ``36 c`` to ``36 c + 35`` of a row
+in column ``c``, so one SECDED word spans two neighbouring columns.
+
 Results
 ^^^^^^^
 
