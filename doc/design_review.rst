@@ -232,11 +232,16 @@ Model checking
 Changes after the review
 ------------------------
 
-Two changes were made later to reduce the core's logic and wiring: the two
-residue read paths were merged into one, with one SECDED decode (A1), and the
-two packers were given one shared row bus from the port buffers instead of a
-six-way row select each (A2). The cases below were worked through the changed
-design in the same way.
+Later changes reduced the core's logic and wiring so that the image could be
+routed. The two residue read paths were merged into one, with one SECDED
+decode (A1). The packers share one row bus from the port buffers instead of
+a six-way row select each (A2). The packer keeps no residue in W and holds
+its three slot residues in a register file with one write port, and the
+returned residue is no longer masked byte by byte (A3 to A5). The store
+refuses a read that would meet a pending write instead of forwarding the
+pending row, and its multicast writes pass in order through one buffer that
+the three banks share (A6 and A7). The cases below were worked through the
+changed design in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +276,57 @@ design in the same way.
      - Segmenter unit test (25 cases), residue stress (30 cases), top-level
        CI cases (4) and the full-length runs (64-byte frames 9.498 M cells/s,
        mix 11.043 M cells/s, 2,000-byte frames, no loss), all pass.
+   * - A3
+     - A group's write is stalled in W behind a full write buffer when the
+       group's next packet reaches R. With no residue in W the read gets the
+       write from the store but the old sequence from the queue-state table,
+       so two cells would carry one sequence number.
+     - high
+     - A youngest match in W holds the request in R until W has left, and
+       the request then reads residue and queue state together.
+     - Pipeline model clean with the hold and failing without it
+       (``pipeline_read_beside_write``), residue stress (30), segmenter unit
+       test (25), group write (15), top-level CI (4) and review (15) cases.
+   * - A4
+     - A store answer arrives in the cycle in which a waiting slot must copy
+       the residue of E, and the three slot residues have one write port.
+     - medium
+     - The answer is written first and the copy a cycle later. Reads come at
+       most every second cycle, and E cannot change while a copy waits,
+       because nothing leaves S while E is valid.
+     - Alternating-queue cases of the unit and top-level testbenches,
+       residue stress (30), full-length runs.
+   * - A5
+     - Without the byte mask on returned residue, bytes past the fill would
+       leak into the queue's next cell.
+     - medium
+     - Every residue write leaves the bytes past the fill zero (beats are
+       masked past their length, the merge writes up to the new fill, a
+       flush writes zeros), and a double error clears the entry.
+     - ``tb/models/residue_tail_check.v`` in the unit, stress and top-level
+       testbenches stops a run on a non-zero byte past the fill, and stops
+       it on a planted flush of ones.
+   * - A6
+     - A group's last write waits in the write buffer behind a unicast write
+       to its bank when the group's next read is granted. Without forwarding
+       the read would take a stale row, or read the row in the cycle it is
+       written and get undefined data.
+     - high
+     - The store refuses a read while its own side has a write of the row
+       requested, staged or buffered. The packer retries, and the buffer
+       drains in every cycle in which the unicast stage leaves the bank free.
+       A read granted after a bank write sees its injected error, as before.
+     - Protocol model (``protocol_skip_buffer`` caught), pipeline model
+       (``pipeline_skip_buffer`` and ``pipeline_compare_skips_write`` read
+       undefined data), store stress (5), residue stress (30), segmenter
+       unit test (25), group write (15), top-level CI (4) and review (15).
+   * - A7
+     - With one multicast row per cycle, a group's write to bank 0 is blocked
+       by a unicast write while another group's write to bank 1 follows.
+     - medium
+     - Every multicast write passes in order through the two-entry buffer
+       that the banks share, and only its head is written. A write is not
+       taken while the buffer is full and its head is blocked.
+     - Protocol model (the plan as written is still a counterexample), store
+       stress (``store_buffer_full``, ``store_random``), residue stress with
+       no write stall in any case, top-level cases.

@@ -260,15 +260,16 @@ gives more detail, the section is named.
        packer reads at most every second cycle, so the multicast read waits
        one cycle.
    * - Both packers write one residue bank in one cycle
-     - The unicast write goes to the block RAM and the multicast write to the
-       bank's two-entry buffer (WRITES_BUFFERED). A multicast write joins the
-       buffer behind older entries. A full buffer stalls the multicast packer
-       (WRITE_STALL). The buffer drains oldest first in every cycle without a
-       unicast write to that bank.
+     - The unicast write goes to the block RAM and the multicast write waits in
+       the two-entry write buffer that the banks share (WRITES_BUFFERED). Every
+       multicast write joins the buffer behind older entries. A full buffer
+       holds the multicast packer (WRITE_STALL). The buffer writes its oldest
+       entry in every cycle without a unicast write to that entry's bank.
    * - A residue read of a row that is being written
-     - The read takes the newest copy from its own packer's stages, the write
-       accepted in the same cycle, the write stage and the buffer, in that
-       order, and the block RAM is not read (Segmenter, Residue store).
+     - The read takes the newest copy from its own packer's stages. Otherwise
+       the store refuses it while its own side has a write of the row
+       requested, staged or buffered, and the packer retries until the write
+       has reached the block RAM (Segmenter, Residue store).
    * - A flush and a packet for one entry
      - The packer takes packets first. The flush reads the real fill, so a
        flush of an entry that was just packed or flushed emits nothing or

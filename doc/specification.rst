@@ -183,7 +183,8 @@ length 0). It passes these stages:
    R      read          compare the entry with every request of the same
                         packer that is past R and has not written back; on a
                         match take the residue that the last match writes
-                        back, else issue a read to the bank
+                        back, read from the store once it has left W when
+                        that match is in W; else issue a read to the bank
    D      decode        SECDED decode of the read row (the read latency of
                         the block RAM comes before it)
    S      stream        merge 256-bit packet beats into the working residue,
@@ -197,23 +198,28 @@ Each bank has one read port and one write port, and the two packers share
 one read path with its SECDED decode. When both packers read in the same
 cycle, the unicast read goes first and the multicast read retries in every
 following cycle until the path is free. A packer issues a read at most every
-second cycle, so the multicast read waits one cycle. A
-multicast write goes into the bank's two-entry write buffer whenever the
-unicast packer writes that bank in the same cycle or the buffer is not
-empty, so it never overtakes an older buffered copy. The buffer drains its
-oldest entry in every cycle in which the unicast packer does not write that
-bank. A multicast write that finds the buffer full stalls the multicast
-packer in stage W.
+second cycle, so the multicast read waits one cycle. Every multicast write
+passes through a two-entry write buffer that the three banks share, in the
+order the writes are taken, so it never overtakes an older copy. The buffer
+writes its oldest entry in every cycle in which the unicast packer does not
+write that entry's bank. A multicast write that finds the buffer full is not
+taken until the oldest entry drains, and the multicast packer waits.
 
-A read takes the newest copy of its row among, from newest to oldest: the
-other stages of its own packer (the in-flight compare), the bank's write
-buffer (newest entry first, including an entry that drains in that cycle),
-and the write being applied to the block RAM in the same cycle. Only then
-does it use the block RAM's data. The in-flight compare covers every stage
-from the read latency through W, and a request in W counts as not written
-back in the cycle of its write. The Murphi models in ``model/murphi`` check
-this order with the further rules listed in Residue store models. The
-segmenter section gives the cycle timing and the store's own ports.
+A read takes the newest copy of its row from the other stages of its own
+packer (the in-flight compare) when one of them holds the entry, and from
+the block RAM otherwise. The store grants a read only while the reading
+packer has no write of the row requested, staged or buffered. Such a write
+could still reach the block RAM in the cycle of the read, where the block
+RAM returns undefined data. A refused read is retried in every following
+cycle, and it waits only for writes that are already on their way to the
+block RAM. The in-flight compare covers every stage from the read latency
+through W, and a request in W counts as not written back in the cycle of its
+write. A request whose last match is in W does not copy it. The store has
+already taken that write, but the queue-state table is written only as W
+leaves, so the request waits in R until W has left and then reads both. The
+Murphi models in ``model/murphi`` check this order with the further rules
+listed in Residue store models. The segmenter section gives the cycle timing
+and the store's own ports.
 
 Flush requests and age
 ----------------------

@@ -18,6 +18,7 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/core/segmenter.v"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/core/residue_store_bank.v"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/segmenter.v" -match "*'multicast_candidate_state'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'w_class'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'w_tag*'*"
 
 // Fields a reader does not need: reserved entry bits, ages, high register data bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'store_read_data'*"

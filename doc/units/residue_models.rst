@@ -10,15 +10,16 @@ and 9 are multicast.
 ``residue_protocol.m`` treats the packers and the bank as agents that
 exchange messages: requests from the arbiter and the scanner, reads and
 their data, writes and their completions. Reads are served unicast first,
-and the bank applies writes with the write buffer rules. Every message that
-arrives where its receiver does not expect it is an error.
+and only while no write of their entry is pending on the reading packer's
+side. The bank applies writes with the write buffer rules. Every message
+that arrives where its receiver does not expect it is an error.
 
 ``packer_pipeline.m`` steps both packers one clock cycle at a time through
 stages R, L1, L2 (the block RAM read latency of 2), D, S, E and W, with the
-in-flight compare, the bank arbitration, the two-entry write buffer and the
-newest-copy selection of every read. A block RAM read of a row that is
-written in the same cycle returns undefined data, which fails the check if
-it reaches S.
+in-flight compare, the bank arbitration, the refusal of a read whose entry
+is buffered, and the two-entry write buffer. A block RAM read of a row that
+is written in the same cycle returns undefined data, which fails the check
+if it reaches S.
 
 Running the models
 ^^^^^^^^^^^^^^^^^^
@@ -83,31 +84,35 @@ only with them.
 
 #. The in-flight compare at R covers stages L1, L2, D, S, E and W. A request
    in W counts as not written back in the cycle of its write, and so does a
-   multicast request stalled in W.
+   multicast request held in W.
 #. A request that matches takes the residue of the youngest match. If that
-   match is in E or W, its residue is final and is taken at once. Otherwise
-   it is forwarded when the match leaves S.
-#. A request that matches nothing selects its copy in the cycle it leaves R.
-   The write buffer is searched as it stands at the start of that cycle,
-   newest entry first, including the entry that drains in that cycle. The
-   writes applied to the block RAM in that cycle come next, then the block
-   RAM.
+   match is in E, its residue is final and is taken at once. If it is in W,
+   the request stays in R until W has left and then reads, because the store
+   has taken the write but the queue-state table gets it only as W leaves.
+   Otherwise it is forwarded when the match leaves S.
+#. A request that matches nothing reads the block RAM in the cycle it leaves
+   R, and it leaves R only if the write buffer holds no write of its entry at
+   the start of that cycle, including an entry that drains in that cycle.
+   Otherwise it stays in R. A read never takes a copy from the buffer or from
+   a write applied in the same cycle.
 #. Read data is held in the request's own pipeline register from the cycle
    it returns. The bank's read output is shared with the other packer and
    holds only until the next read of the bank, so it must not be sampled
    later.
-#. A stall in W holds E, S, D, L2, L1 and R. A packet holds S for three
-   beats (a 64-byte frame with its descriptor), and a flush for one.
+#. A multicast write that the buffer cannot take holds E and W, and S, D, L2,
+   L1 and R hold behind them. A packet holds S for three beats (a 64-byte
+   frame with its descriptor), and a flush for one.
 #. A multicast read that meets a unicast read retries in every following
    cycle until the read path is free. The models hold one bank, so their
-   bank read port stands for the read path that the two packers share. A request that matches in
-   flight issues no read and is not held.
+   bank read port stands for the read path that the two packers share. A
+   read refused by rule 3 waits in R in the same way. A request that matches
+   in flight issues no read and is not held.
 #. The queue-state entry (sequence, fill copy, age) is read, compared and
-   forwarded with the residue, and is written at W.
-#. A multicast write goes into the write buffer whenever the unicast packer
-   writes the bank or the buffer is not empty. The buffer drains its oldest
-   entry in every cycle in which the unicast packer does not write the bank.
-   A multicast write that finds the buffer full stalls in W.
+   forwarded with the residue, and is written as W leaves.
+#. Every multicast write enters the write buffer as it leaves E, in order.
+   The buffer writes its oldest entry to the block RAM in every cycle in
+   which the unicast packer does not write the bank. A multicast write stays
+   in E while the buffer is full after the drain of that cycle.
 
 Findings
 ^^^^^^^^
@@ -125,16 +130,24 @@ An in-flight compare that leaves out L1 and L2 reads an entry behind a
 request of the same entry that is still waiting for its own read data
 (``pipeline_compare_skips_latency``). A compare that looks only at L1
 reads an entry whose last request is in L2 (``pipeline_compare_nearest``). A
-compare that leaves out W misses a multicast write that enters the write
-buffer in the cycle its entry is read (``pipeline_compare_skips_write``).
+compare that leaves out W reads a unicast entry in the cycle its write
+reaches the block RAM and gets undefined data
+(``pipeline_compare_skips_write``).
 
-With rules 1 and 3 the third source of a read, the write applied to the
-block RAM in the same cycle, never decides a read. A run of the
-``unicast_pair`` configuration without it finds no error in 1,042,483
-states. It is still needed if the RTL searches the write buffer after the
-drain of that cycle. A first version of each model forwarded
-residue only from S, and a request that matched an entry already in E or W
-waited forever. Rule 2 came from that.
+Rule 3 replaces a search of the write buffer and of the writes applied in
+the same cycle, from which an earlier store forwarded the newest copy over a
+2,304-bit path. With the refusal a read never meets a write of its row, and
+after the in-flight compare the block RAM is its only source. A multicast
+read served while its entry is buffered merges a stale residue
+(``protocol_skip_buffer``) or reads undefined data
+(``pipeline_skip_buffer``). A first version of each model forwarded residue
+only from S, and a request that matched an entry already in E or W waited
+forever. Rule 2 came from that.
+
+The packer keeps no residue in W. Without the hold of rule 2 a request
+whose youngest match is in W reads the entry in the cycle of its write and
+gets undefined data (``pipeline_read_beside_write``). In the RTL the same
+read would also take the queue state before W writes it.
 
 Every counterexample and two witness traces (both packers writing the bank
 in one cycle, and a full write buffer) are kept as directed cases for the
@@ -168,4 +181,5 @@ following:
 - The age table, ``FLUSH_AGE``, ``FLUSH_LEVEL`` and ``FLUSH_GAP``, the reset
   sweep and group table writes.
 - Starvation. The models check that the store can always drain, not that a
-  multicast read or a buffered write gets the port within a bound.
+  multicast read, a refused read or a buffered write gets its port within a
+  bound.

@@ -77,28 +77,47 @@ for its residue.
    Stage  Action
    =====  ==========================================================================
    R      compare the entry with the slots, the packet in S and the packets in
-          E and W. A match in E or W is final and is copied at once, a match in
-          S or a slot is waited for, and otherwise a read of the residue store
-          and of the queue-state table is queued for the next cycle.
-   D      the store reads the bank, takes a newer copy if one is pending and
+          E and W. A match in E is final and is copied, a match in S or a slot
+          is waited for, a match in W alone holds the request until W has
+          left, and otherwise a read of the residue store and of the
+          queue-state table is queued for the next cycle.
+   D      the store reads the bank once no write of the row is pending and
           decodes the row (five cycles from grant to data)
    S      merge one 32-byte beat a cycle into the working residue and emit each
           full cell. A flush takes one cycle.
    E      present the final residue to the store write port
    W      the store encodes the entry and writes the bank or the bank's write
-          buffer. The packer keeps a copy of W for its compare and writes the
-          queue-state entry as W leaves.
+          buffer. The packer keeps W's entry and queue-state fields, but not
+          its residue, and writes the queue-state entry as W leaves.
    =====  ==========================================================================
 
 Only the youngest match counts, and the order from young to old is the
 slots, S, E and W. A slot that waits on a match gets its residue, sequence
-and emit tag in one of two ways. When it follows the matching packet
-directly through S it takes the working residue as it stands after that
-packet's last beat. Otherwise it copies them from E in the cycle the match
-sits there, and every packet spends at least one cycle in E. The alternating
-pattern of entries 5, 6, 5, 6 therefore never reads a copy that an earlier
-packet is still changing. W stays in the compare in the cycle of its bank
-write and for as long as a multicast write is stalled there.
+and emit tag in one of two ways. When it follows the matching packet directly
+through S it takes the working residue as it stands after that packet's last
+beat. Otherwise it copies them from E once the match has left S, and every
+packet spends at least one cycle in E. The alternating pattern of entries 5,
+6, 5, 6 therefore never reads a copy that an earlier packet is still
+changing.
+
+The slot residues are a register file of three entries with one write port,
+which S reads at the head. The port takes the store's answers and the copies
+from E, and an answer goes first. A copy that meets an answer is taken in the
+next cycle. That cycle carries no answer, because a packer issues a read at
+most every second cycle, and E's residue register still holds the copy,
+because it changes only when a packet leaves S and no packet leaves S while E
+is valid. Only one request can take a given copy from E, because any later
+request of the same entry matches that request first, so two copies never
+meet on the port.
+
+A match in W is not copied. E handed that write to the store when it moved to
+W, and the store returns it to every read granted later. The queue-state
+table gets the write only as W leaves, so a request whose youngest match is in
+W stays in R until W has left and then reads the store and the table. W stays
+in the compare in the cycle of its bank write and for as long as the store's
+write port is not ready. Such a request costs a store read instead of a copy,
+which matters only when a packet of the same queue arrives just as the
+previous one is written back.
 
 The read is issued from a register in the cycle after R, so the store sees
 only flops on its request ports, and the store returns the newest copy as it
@@ -109,9 +128,12 @@ packets that arrive later are younger and cannot write the entry first.
 A packet of ``L`` bytes is streamed as ``ceil((L + 4) / 32)`` beats. Beat
 ``k`` holds stream bytes ``32 k`` to ``32 k + 31``, where the stream is the
 descriptor followed by the frame. The fetch unit reads one row a cycle from
-the port's buffer, up to four beats ahead of S, and builds each beat from the
+the port's buffer, up to five beats ahead of S, and builds each beat from the
 last four bytes of the previous row and the first 28 bytes of the new one.
-The descriptor takes the place of the previous row for beat 0.
+The descriptor takes the place of the previous row for beat 0. Every beat
+passes through all the entries of the beat queue, which takes a cycle more
+than a queue whose head could load a beat directly, and the fifth beat covers
+that cycle so that S still gets one beat a cycle.
 
 The two packers share one row bus from the port buffers. In each cycle at
 most one of them reads a row, the two fetch units taking turns when both
@@ -127,6 +149,13 @@ working fill and the beat, both from flops. When the window holds 64 bytes or
 more, the first 64 form a cell and the rest (at most 31 bytes) stay. Because
 every beat adds at most 32 bytes, a packet emits at most one cell per beat
 and never two in consecutive beats.
+
+Every residue that a packer writes has zero bytes past its fill, because the
+beats are masked past their length, the merge places bytes only up to the new
+fill and a flush writes zeros. A packer therefore takes an entry back from
+the store without a byte mask, and clears it whole only after a double error.
+The unit, stress and top-level testbenches stop with an error on any store
+write with a non-zero byte past the fill (``tb/models/residue_tail_check.v``).
 
 .. table:: Timing of one packet on an idle packer
 
@@ -144,8 +173,9 @@ and never two in consecutive beats.
 
 A 64-byte frame is three beats, so a packer spends three cycles on it in
 steady state, against the 5.6 cycles that six ports at line rate leave. The
-unit testbench measures 3.00 cycles per 64-byte frame over 600 frames with
-one packer doing all the work.
+unit testbench measures 3.04 cycles per 64-byte frame over 600 frames with
+one packer doing all the work. The cycles above three are those in which S
+waits for room in its cell queue.
 
 S stalls in these cases, and nothing else holds it:
 
@@ -169,9 +199,11 @@ that the packet emitted on the release port. The unicast release goes first
 when both packers release in one cycle. Flushes have no reservation and
 release nothing.
 
-The two packers' cells are merged into ``cell_data`` through one output
-register. When both have a cell waiting they take turns. ``cell_valid`` and
-``cell_data`` hold until ``cell_ready``.
+Each packer queues up to two cells. A cell passes through both entries of
+the queue, so it reaches the head of the queue one cycle after it is emitted
+and the head register has a single source. The two packers' cells are merged
+into ``cell_data`` through one output register. When both have a cell waiting
+they take turns. ``cell_valid`` and ``cell_data`` hold until ``cell_ready``.
 
 Residue store
 ^^^^^^^^^^^^^
@@ -185,27 +217,28 @@ in cycles with a read, the cycle after a read, or a write. The write buffer
 runs on the core clock with its own enables, because a gate enable that
 includes the read grant would reach every buffer flop in the same cycle.
 
-Writes are encoded on their way into a write stage register and written
-from there. The unicast stage keeps its row in a register of the target bank
-and zeros in the registers of the other two banks, so each bank ORs it into
-its write data without a select. These three registers have no reset. They
-load zeros on every clock edge while reset is held, and the sweep writes
-those zeros, so the reset must see at least one clock edge before its
-release. A synchronously released reset always does.
+Writes are encoded on their way in. A unicast write is held for one cycle in
+the unicast write stage and goes to its bank from there. The stage's row
+register has no reset and loads zeros in every cycle without a write, so it
+holds zeros while reset is held, and the sweep writes those zeros. The reset
+must therefore see at least one clock edge before its release, which a
+synchronously released reset always does.
 
-Every bank counts its own buffered multicast writes, up to two, but their
-rows and data are kept in two slots that the three banks share. Two slots
-are enough. A bank drains in every cycle without a unicast write, and the
-unicast side writes only one bank a cycle. When two banks hold an entry each,
-one of them drains in any cycle, and a bank that holds two entries stalls the
-multicast stage. The slots therefore never hold more than two entries in all
-banks together. Each slot records its bank and row, and one bit records which
-slot was filled last, so a bank that holds both slots drains the older one.
+Every multicast write goes through a two-entry write buffer that the three
+banks share, in the order the writes are taken. Only the oldest entry (the
+head) is written. It drains in every cycle in which the unicast stage does
+not write its bank, so each bank chooses between just two rows, the unicast
+stage and the head. A multicast write is taken unless the buffer holds two
+entries and the head cannot drain in that cycle, and the buffer never holds
+more than two. A write to a free bank waits behind a head whose bank is
+busy, and the multicast packer is held only while both entries are occupied
+and the head is blocked. With both packers attached, no case of the residue
+stress holds the multicast packer (WRITE_STALL stays 0).
 
 A granted read is registered, and the store reads the block RAM one cycle
-after the grant. The row is captured in the cycle its data appears, and the
-syndromes and the correction follow in the next cycle. Read data is valid
-five cycles after the grant.
+after the grant. The row of that bank is captured in the cycle its data
+appears, and the syndromes and the correction follow in the next cycle. Read
+data is valid five cycles after the grant.
 
 .. table:: What two packers on one bank or one read path do
 
@@ -218,44 +251,48 @@ five cycles after the grant.
                                  banks they read. A packer issues a read at
                                  most every second cycle, so the multicast read
                                  waits one cycle.
+   read of a row with a pending  the read is refused and retried in every
+   write                         following cycle until the write has reached the
+                                 block RAM (READ_WAIT for the multicast side)
    both write one bank           the unicast write goes to the block RAM and the
-                                 multicast write goes to the bank's write buffer
+                                 multicast write waits in the write buffer
                                  (WRITES_BUFFERED)
    multicast write, buffer not   the write joins the buffer behind the older
    empty                         entries, so it never overtakes them
-   multicast write, buffer full  the multicast packer stalls in W until an entry
-                                 drains (WRITE_STALL)
-   buffer drain                  oldest entry first, in every cycle without a
-                                 unicast write to the bank
+   multicast write, buffer full  the write is not taken and the multicast packer
+                                 holds it until the head drains (WRITE_STALL)
+   buffer drain                  the head, in every cycle without a unicast write
+                                 to its bank
    ============================  ==================================================
 
-A read of row ``r`` granted in cycle ``t`` is searched for in cycle
-``t + 1``, among these sources, newest first: the same side's write stage,
-then the slots of the bank from the newer to the older entry, and only then
-the block RAM. In cycle ``t + 1`` the stage and the slots hold only the
-writes that were still pending in cycle ``t``, including a write accepted in
-cycle ``t``, and the block RAM already holds every write applied up to cycle
-``t``. A later write cannot enter the search, because it reaches the stage
-only in cycle ``t + 2``. The search compares only flops, and the result is
-the copy that the read would have found in cycle ``t``.
+A read of row ``r`` granted in cycle ``t`` reads the block RAM in cycle
+``t + 1``. The store grants it only if no write of ``r`` by the same side is
+requested in cycle ``t``, held in the unicast write stage in cycle ``t`` or
+held in the write buffer in cycle ``t``. These are all the writes that can
+still reach the block RAM in or after cycle ``t``. A write requested later
+reaches the block RAM in cycle ``t + 2`` at the earliest, after the read. A
+granted read therefore never meets a write of its row, and it returns the
+row as it stands after every write of its side that was taken up to cycle
+``t``. A refused read stays requested in the packer's read register. The
+unicast stage writes in cycle ``t`` itself, so its compare is not needed to
+avoid a collision. It is kept, so that no read granted in the cycle of a
+bank write sees the error injected into that write.
 
-When a stage or a slot holds the row, the block RAM is not read at all,
-because every write applied in cycle ``t + 1`` comes from one of them and a
-read of a row written in the same cycle returns undefined data. The copy is
-held for two cycles and ORed into the capture, which takes the block RAM
-output of the bank otherwise. The copy register is loaded with zeros when
-nothing matches. Together with the packer's own compare, which covers R to W,
-every copy that has not reached the block RAM is seen.
+A refused read waits only for writes that are already on their way. A
+unicast write reaches the block RAM one cycle after it is taken, and the
+head of the buffer drains in every cycle in which the unicast stage leaves
+its bank free. With the packers attached, the in-flight compare keeps a read
+away from the packer's own stages E and W, so a unicast read is never
+refused, and a multicast read is refused only while an older write of its
+entry is still in the buffer.
 
-An error injected into a write applied in cycle ``t`` is in the block RAM
-when the read of cycle ``t + 1`` sees it, while the buffered copy that the
-rules name is clean. The store therefore remembers the bank, row, word and
-kind of the last injection for one cycle, and a read that meets it flips the
-same bits back on capture. ECC_SINGLE and ECC_DOUBLE count exactly as they
-would if the copy had been taken in cycle ``t``.
+An error injected into a write that reaches the block RAM in cycle ``w`` is
+seen by every read of the row granted after cycle ``w``. A read of the row
+granted in cycle ``w`` or earlier is either refused or reads the block RAM
+before the write.
 
-An entry has one writer, so only the multicast side ever uses a buffer, and a
-unicast read searches only the unicast write stage.
+An entry has one writer, so each side's read is compared with its own
+side's writes only.
 
 A corrected single-bit error is counted in ECC_SINGLE, and the corrected
 entry goes back with the packet that read it. A double-bit error is counted in
@@ -273,28 +310,27 @@ The store and the packers keep the rules that the residue store models add
    Rule  In the RTL
    ====  ========================================================================
    1     the slots stand for L1, L2 and D, and the compare also covers S, E and
-         the packer's copy of W
-   2     youngest match, E or W copied at once, S through the working residue
-         or from E in the cycle after it leaves S
-   3     the stage and the slots one cycle after the grant, newer entry first,
-         then the block RAM read in that cycle, which already holds the entry
-         that drained and the write applied in the grant cycle (with any
-         injected error flipped back)
+         the entry of W
+   2     youngest match, E copied (a cycle later when a store answer takes the
+         slots' write port), S through the working residue or from E after it
+         leaves S, and a match in W held in R until W has left
+   3     the store refuses a read while the same side requests, stages or
+         buffers a write of the row, and a granted read takes the block RAM
    4     returned data goes into the request's slot in the cycle it appears
-   5     a stalled W keeps the write port not ready, so E, S, the slots and R
-         hold in turn
-   6     a multicast read retries until the bank is free, and a request that
-         matches issues no read
+   5     while the multicast write port is not ready, E and W hold, and S, the
+         slots and R hold in turn
+   6     a multicast read retries until the read path is free and no write of
+         its row is pending, and a request that matches issues no read
    7     the queue-state entry is read with the residue, travels with it and is
-         written as W leaves
-   8     a multicast write joins the buffer while the unicast packer writes the
-         bank or the buffer holds an entry, and stalls when the buffer is full
+         written as W leaves, and no request reads it while W holds its entry
+   8     every multicast write passes through the buffer, the head drains while
+         the unicast stage leaves its bank free, and a write is not taken while
+         the buffer is full
    ====  ========================================================================
 
-For rule 3 the store also finds a write accepted in the grant cycle, because
-it sits in the write stage when the search runs. With the packers attached,
-rule 1 already covers it, and the check only matters when the store is driven
-on its own.
+For rule 3 the store also compares a write requested in the grant cycle.
+With the packers attached, rule 1 already keeps such a read from being
+issued, and the compare only matters when the store is driven on its own.
 
 Queue state, age and flushes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -397,11 +433,13 @@ are the same apart from their prefix (``unicast_`` or ``multicast_``).
    inject_word                    in      3      word 0 to 7 of the row
    inject_double                  in      1      flip bit 1 of the word as well as bit 0
    inject_applied                 out     1      this cycle's bank write carries the error
-   unicast_read_wait              out     1      a unicast read was held this cycle,
-                                                 which happens only during the sweep
+   unicast_read_wait              out     1      a unicast read was held this cycle, during
+                                                 the sweep or behind a write of its row
    multicast_read_wait            out     1      a multicast read was held this cycle
-   multicast_write_stall          out     1      the multicast write stage is held this cycle
-   multicast_write_buffered       out     1      a multicast write entered a buffer
+   multicast_write_stall          out     1      a multicast write was not taken this cycle
+                                                 because the buffer was full
+   multicast_write_buffered       out     1      a multicast write taken in the previous
+                                                 cycle missed the block RAM
    =============================  ======  =====  ===========================================
 
 The store keeps these rules:
@@ -409,14 +447,16 @@ The store keeps these rules:
 - ``read_grant`` and ``write_ready`` depend only on registered state and on
   the two sides' requests in the same cycle. Both are low until
   ``sweep_done``, and after it every row reads as zero.
-- A granted read returns the newest value that its own side wrote to the row,
-  including a write accepted in the grant cycle. A row must be written by one
-  side only. The store does not search the other side's pending writes.
+- A read is granted only while its own side has no write of the row
+  requested in the same cycle, staged or buffered. A granted read returns
+  the newest value that its own side wrote to the row. A row must be written
+  by one side only, because the store does not compare with the other side's
+  writes.
 - ``unicast_write_ready`` is high whenever ``sweep_done`` is. The multicast
-  side is ready unless its write stage holds a write for a bank whose buffer
-  is full.
-- A write reaches the block RAM in the cycle after it is accepted, or later
-  when it is buffered, but reads see it from the cycle it is accepted.
+  side is ready unless the buffer holds two writes and its head cannot drain
+  in that cycle.
+- A write reaches the block RAM in the cycle after it is taken, or later
+  when it waits in the buffer. A read of its row is refused until then.
 - The store does not clear ``inject_armed``. The driver should drop it when
   ``inject_applied`` rises. Sweep writes never carry an injected error.
 
@@ -433,7 +473,7 @@ Sizes and resources
    Unicast queue state               128 x 38 bits (192 with three classes),
                                      distributed RAM
    Slots per packer                  3
-   Beats fetched ahead               4 per packer
+   Beats fetched ahead               5 per packer
    Cells waiting per packer          2, then one output register
    Store read latency                5 cycles from grant
    Sweep                             1,025 cycles from reset to ``sweep_done``

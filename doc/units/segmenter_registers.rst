@@ -29,10 +29,11 @@ nothing. Bits that are not described read as zero and are ignored on a write.
    0x00B   DROP_ADMIT         RO      0      head packets popped unread on a drop answer
    0x00C   FLUSH_CELLS        RO      0      flush cells emitted by both packers
    0x010   READ_WAIT          RO      0      cycles a multicast residue read waited for a
-                                             unicast read
-   0x012   WRITE_STALL        RO      0      cycles the multicast packer stalled in W on a
-                                             full write buffer
-   0x013   WRITES_BUFFERED    RO      0      multicast writes placed in a bank write buffer
+                                             unicast read or a pending write of its row
+   0x012   WRITE_STALL        RO      0      cycles a multicast write was not taken because
+                                             the write buffer was full
+   0x013   WRITES_BUFFERED    RO      0      multicast writes that missed the block RAM in
+                                             the cycle after they were taken
    ======  =================  ======  =====  ==================================================
 
 The counters are 32 bits wide and wrap. A residue read that finds errors in

@@ -72,6 +72,15 @@ the core clock stops before or during an access, block 0x0000 and a core
 reset while the core clock is stopped, and 15 core resets with a read queued
 at every offset around the end of the reset hold.
 
+Residue tail check
+^^^^^^^^^^^^^^^^^^
+
+``tb/models/residue_tail_check.v`` is bound into every packer in the unit,
+residue stress and top-level testbenches. It stops the run when a packer
+writes an entry with a non-zero byte past the fill or a non-zero reserved
+bit, because the packer takes the entry back without a byte mask. It is kept
+out of the netlist and coverage builds.
+
 Far-end credit policy
 ^^^^^^^^^^^^^^^^^^^^^
 

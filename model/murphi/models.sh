@@ -103,10 +103,12 @@ suite_mutant() {
     's/COMPARE_LAST: STAGE_W/COMPARE_LAST: STAGE_L1/'
   check pipeline_compare_nearest_multicast "$multicast_pair" "stale residue reached S" \
     's/COMPARE_LAST: STAGE_W/COMPARE_LAST: STAGE_L1/' 's/^  UNICAST_REQUESTS: 2;/  UNICAST_REQUESTS: 0;/'
-  check pipeline_compare_skips_write packer_pipeline.m "stale residue reached S" \
+  check pipeline_compare_skips_write packer_pipeline.m "undefined read data reached S" \
     's/COMPARE_LAST: STAGE_W/COMPARE_LAST: STAGE_E/'
-  check pipeline_skip_buffer packer_pipeline.m "stale residue reached S" \
+  check pipeline_skip_buffer packer_pipeline.m "undefined read data reached S" \
     's/MULTICAST_READS_BUFFER: true/MULTICAST_READS_BUFFER: false/'
+  check pipeline_read_beside_write packer_pipeline.m "undefined read data reached S" \
+    's/  return last_match(packer, pipe\[packer\]\[STAGE_R\].entry) = STAGE_W;/  return false;/'
 }
 
 # Witness traces for cases that are legal but must be replayed

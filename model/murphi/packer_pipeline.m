@@ -23,13 +23,13 @@ const
   COMPARE_FIRST: STAGE_L1;
   COMPARE_LAST: STAGE_W;
 
-  -- read-side sources
+  -- Refuse a multicast read while the write buffer holds its entry
   MULTICAST_READS_BUFFER: true;
-  SAME_CYCLE_FORWARD: true;
 
-  -- Send a multicast write into the buffer while it holds older writes. The
-  -- plan as written lets that write go straight to the block RAM in the cycle
-  -- the buffer drains, which puts two writes on one port.
+  -- Send every multicast write through the buffer as it leaves E. The plan as
+  -- written lets a write in W go straight to the block RAM whenever the
+  -- unicast packer leaves the bank free, which puts two writes on one port in
+  -- the cycle the buffer drains.
   BUFFER_WHILE_PENDING: true;
 
 type
@@ -110,6 +110,29 @@ begin
   return last_match(packer, entry) != STAGE_R;
 end;
 
+-- Hold a request whose youngest match is in W until that write has left, so
+-- that it reads the store after the queue-state table has been written
+function after_write(packer: packer_t): boolean;
+begin
+  return last_match(packer, pipe[packer][STAGE_R].entry) = STAGE_W;
+end;
+
+-- A buffered write of the entry, which refuses the read
+function refused(packer: packer_t; entry: entry_t): boolean;
+begin
+  if packer = MULTICAST & !MULTICAST_READS_BUFFER then
+    return false;
+  end;
+  for index := 0 to BUFFER_DEPTH - 1 do
+    if index < buffer_count then
+      if buffer[index].entry = entry then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- Decide writes, stalls and moves for this cycle
 procedure decide(var decision: decision_t);
 var
@@ -119,15 +142,19 @@ var
 begin
   -- Write port and buffer
   decision.unicast_write := pipe[UNICAST][STAGE_W].valid;
-  decision.multicast_write := pipe[MULTICAST][STAGE_W].valid;
   decision.drain := buffer_count > 0 & !decision.unicast_write;
-  decision.multicast_stall := decision.multicast_write
-    & buffer_count = BUFFER_DEPTH
-    & (BUFFER_WHILE_PENDING | decision.unicast_write);
-  decision.multicast_push := decision.multicast_write & !decision.multicast_stall
-    & (decision.unicast_write | (BUFFER_WHILE_PENDING & buffer_count > 0));
-  decision.multicast_direct := decision.multicast_write & !decision.multicast_stall
-    & !decision.multicast_push;
+  if BUFFER_WHILE_PENDING then
+    -- The store takes the write in E while the buffer has room after the drain
+    decision.multicast_write := false;
+    decision.multicast_stall := buffer_count = BUFFER_DEPTH & !decision.drain;
+    decision.multicast_direct := false;
+  else
+    decision.multicast_write := pipe[MULTICAST][STAGE_W].valid;
+    decision.multicast_stall := decision.multicast_write
+      & buffer_count = BUFFER_DEPTH & decision.unicast_write;
+    decision.multicast_direct := decision.multicast_write & !decision.multicast_stall
+      & !decision.unicast_write;
+  end;
 
   -- Stages W back to L1
   for packer: packer_t do
@@ -135,7 +162,8 @@ begin
       & !(packer = MULTICAST & decision.multicast_stall);
     next_free := !pipe[packer][STAGE_W].valid | decision.advance[packer][STAGE_W];
 
-    decision.advance[packer][STAGE_E] := pipe[packer][STAGE_E].valid & next_free;
+    decision.advance[packer][STAGE_E] := pipe[packer][STAGE_E].valid & next_free
+      & !(packer = MULTICAST & decision.multicast_stall);
     next_free := !pipe[packer][STAGE_E].valid | decision.advance[packer][STAGE_E];
 
     decision.advance[packer][STAGE_S] := pipe[packer][STAGE_S].valid & next_free;
@@ -156,19 +184,29 @@ begin
     l1_free[packer] := !pipe[packer][STAGE_L1].valid | decision.advance[packer][STAGE_L1];
   end;
 
-  -- Read port, unicast first
+  if BUFFER_WHILE_PENDING then
+    decision.multicast_push := decision.advance[MULTICAST][STAGE_E];
+  else
+    decision.multicast_push := decision.multicast_write & !decision.multicast_stall
+      & !decision.multicast_direct;
+  end;
+
+  -- Read port, unicast first, refused while a write of the entry is buffered
   decision.reads[UNICAST] := false;
   decision.advance[UNICAST][STAGE_R] := false;
-  if pipe[UNICAST][STAGE_R].valid & l1_free[UNICAST] then
-    decision.advance[UNICAST][STAGE_R] := true;
-    decision.reads[UNICAST] := !in_flight(UNICAST, pipe[UNICAST][STAGE_R].entry);
+  if pipe[UNICAST][STAGE_R].valid & l1_free[UNICAST] & !after_write(UNICAST) then
+    needs_read := !in_flight(UNICAST, pipe[UNICAST][STAGE_R].entry);
+    if !(needs_read & refused(UNICAST, pipe[UNICAST][STAGE_R].entry)) then
+      decision.advance[UNICAST][STAGE_R] := true;
+      decision.reads[UNICAST] := needs_read;
+    end;
   end;
 
   decision.reads[MULTICAST] := false;
   decision.advance[MULTICAST][STAGE_R] := false;
-  if pipe[MULTICAST][STAGE_R].valid & l1_free[MULTICAST] then
+  if pipe[MULTICAST][STAGE_R].valid & l1_free[MULTICAST] & !after_write(MULTICAST) then
     needs_read := !in_flight(MULTICAST, pipe[MULTICAST][STAGE_R].entry);
-    if !(needs_read & decision.reads[UNICAST]) then
+    if !(needs_read & (decision.reads[UNICAST] | refused(MULTICAST, pipe[MULTICAST][STAGE_R].entry))) then
       decision.advance[MULTICAST][STAGE_R] := true;
       decision.reads[MULTICAST] := needs_read;
     end;
@@ -186,7 +224,6 @@ end;
 -- Pick the newest copy for a read leaving R
 procedure capture(packer: packer_t; decision: decision_t; var slot: slot_t);
 var
-  found: boolean;
   row_written: boolean;
   entry: entry_t;
   match: stage_t;
@@ -195,68 +232,41 @@ begin
   slot.undefined_data := false;
   slot.waiting := false;
 
-  -- Take the final residue of the last match, now from E or W, else when it leaves S
+  -- Take the final residue of the last match, now from E, else when it leaves
+  -- S. A match in W reads, and after_write holds it until W has left.
   match := last_match(packer, entry);
-  if match >= STAGE_E then
+  if match = STAGE_E then
     slot.value := pipe[packer][match].value;
     return;
-  elsif match != STAGE_R then
+  elsif match != STAGE_R & match != STAGE_W then
     slot.waiting := true;
     undefine slot.value;
     return;
   end;
-  found := false;
-
-  -- Search the write buffer, newest entry last
-  if packer = UNICAST | MULTICAST_READS_BUFFER then
-    for index := 0 to BUFFER_DEPTH - 1 do
-      if index < buffer_count then
-        if buffer[index].entry = entry then
-          slot.value := buffer[index].value;
-          found := true;
-        end;
-      end;
-    end;
-  end;
-
-  -- Forward the row being written this cycle
+  -- Note the writes applied to the row in this cycle
   row_written := false;
   if decision.unicast_write then
     if pipe[UNICAST][STAGE_W].entry = entry then
       row_written := true;
-      if SAME_CYCLE_FORWARD & !found then
-        slot.value := pipe[UNICAST][STAGE_W].value;
-        found := true;
-      end;
     end;
   end;
   if decision.drain then
     if buffer[0].entry = entry then
       row_written := true;
-      if SAME_CYCLE_FORWARD & !found then
-        slot.value := buffer[0].value;
-        found := true;
-      end;
     end;
   end;
   if decision.multicast_direct then
     if pipe[MULTICAST][STAGE_W].entry = entry then
       row_written := true;
-      if SAME_CYCLE_FORWARD & !found then
-        slot.value := pipe[MULTICAST][STAGE_W].value;
-        found := true;
-      end;
     end;
   end;
 
   -- Read the block RAM, which returns undefined data on a same-row write
-  if !found then
-    if row_written then
-      slot.undefined_data := true;
-      undefine slot.value;
-    else
-      slot.value := ram[entry];
-    end;
+  if row_written then
+    slot.undefined_data := true;
+    undefine slot.value;
+  else
+    slot.value := ram[entry];
   end;
 end;
 
@@ -358,6 +368,7 @@ procedure cycle(unicast_request: unicast_request_t; multicast_request: multicast
 var
   decision: decision_t;
   entering: array[packer_t] of slot_t;
+  pushed: slot_t;
   writes: 0..3;
 begin
   decide(decision);
@@ -391,10 +402,15 @@ begin
     writes := writes + 1;
   end;
   if decision.multicast_push then
-    assert owner(pipe[MULTICAST][STAGE_W].entry) = MULTICAST "unicast entry in the write buffer";
+    if BUFFER_WHILE_PENDING then
+      pushed := pipe[MULTICAST][STAGE_E];
+    else
+      pushed := pipe[MULTICAST][STAGE_W];
+    end;
+    assert owner(pushed.entry) = MULTICAST "unicast entry in the write buffer";
     assert buffer_count < BUFFER_DEPTH "write buffer overflow";
-    buffer[buffer_count].entry := pipe[MULTICAST][STAGE_W].entry;
-    buffer[buffer_count].value := pipe[MULTICAST][STAGE_W].value;
+    buffer[buffer_count].entry := pushed.entry;
+    buffer[buffer_count].value := pushed.value;
     buffer_count := buffer_count + 1;
   end;
   assert writes <= 1 "two writes on one bank write port";
@@ -420,7 +436,10 @@ begin
       undefine pipe[packer][STAGE_E].flush;
       clear_slot(pipe[packer][STAGE_S]);
     elsif pipe[packer][STAGE_S].valid then
-      pipe[packer][STAGE_S].beats := pipe[packer][STAGE_S].beats - 1;
+      -- The last beat waits in S while E is held
+      if pipe[packer][STAGE_S].beats > 1 then
+        pipe[packer][STAGE_S].beats := pipe[packer][STAGE_S].beats - 1;
+      end;
     end;
 
     -- Move D to S and merge

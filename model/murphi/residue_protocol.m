@@ -8,12 +8,13 @@ const
   IN_FLIGHT: 3;
   BUFFER_DEPTH: 2;
 
-  -- read-side sources
+  -- Refuse a multicast read while the write buffer holds its entry
   MULTICAST_READS_BUFFER: true;
 
-  -- Send a multicast write into the buffer while it holds older writes. The
-  -- plan as written lets that write go straight to the block RAM in the cycle
-  -- the buffer drains, which puts two writes on one port.
+  -- Send every multicast write through the buffer. The plan as written lets a
+  -- multicast write go straight to the block RAM whenever the unicast packer
+  -- leaves the bank free, which puts two writes on one port in the cycle the
+  -- buffer drains.
   BUFFER_WHILE_PENDING: true;
 
 type
@@ -90,22 +91,27 @@ begin
   state.count := state.count - 1;
 end;
 
--- Newest copy held by the bank
-function bank_copy(reader: packer_t; entry: entry_t): version_t;
-var
-  value: version_t;
+-- A write of the entry that can still reach the block RAM. The store refuses
+-- a read while one is pending, so a granted read takes the block RAM alone.
+function write_pending(reader: packer_t; entry: entry_t): boolean;
 begin
-  value := ram[entry];
+  for index := 0 to IN_FLIGHT - 1 do
+    if index < packer[reader].write_channel.count then
+      if packer[reader].write_channel.slots[index].entry = entry then
+        return true;
+      end;
+    end;
+  end;
   if reader = UNICAST | MULTICAST_READS_BUFFER then
     for index := 0 to BUFFER_DEPTH - 1 do
       if index < buffer_count then
         if buffer[index].entry = entry then
-          value := buffer[index].value;
+          return true;
         end;
       end;
     end;
   end;
-  return value;
+  return false;
 end;
 
 function quiescent(): boolean;
@@ -280,15 +286,16 @@ ruleset p: packer_t do
 
 end;
 
--- Serve one read, unicast first
+-- Serve one read, unicast first, once no write of its entry is pending
 ruleset p: packer_t do
   rule "bank read"
     packer[p].read_channel.count > 0
     & (p = UNICAST | packer[UNICAST].read_channel.count = 0)
+    & !write_pending(p, packer[p].read_channel.slots[0].entry)
   ==>
   begin
     alias request: packer[p].read_channel.slots[0] do
-      send(packer[p].data_channel, request.entry, bank_copy(p, request.entry));
+      send(packer[p].data_channel, request.entry, ram[request.entry]);
     end;
     receive(packer[p].read_channel);
   end;
@@ -303,12 +310,8 @@ ruleset take_unicast: boolean; take_multicast: boolean do
   ==>
   var
     writes: 0..3;
-    stall: boolean;
-    push: boolean;
-    pending: 0..BUFFER_DEPTH;
   begin
     writes := 0;
-    pending := buffer_count;
 
     -- Unicast write
     if take_unicast then
@@ -334,22 +337,21 @@ ruleset take_unicast: boolean; take_multicast: boolean do
       writes := writes + 1;
     end;
 
-    -- Multicast write, buffered when it collides
+    -- Multicast write, taken into the buffer while it has room after the
+    -- drain and refused otherwise
     if take_multicast then
       alias message: packer[MULTICAST].write_channel.slots[0] do
         if owner(message.entry) != MULTICAST then
           error "WRITE from a packer that does not own the entry";
         end;
-        stall := pending = BUFFER_DEPTH & (BUFFER_WHILE_PENDING | take_unicast);
-        push := !stall & (take_unicast | (BUFFER_WHILE_PENDING & pending > 0));
-        if push then
-          buffer[buffer_count] := message;
-          buffer_count := buffer_count + 1;
-        elsif !stall then
+        if !BUFFER_WHILE_PENDING & !take_unicast then
           ram[message.entry] := message.value;
           writes := writes + 1;
-        end;
-        if !stall then
+          send(packer[MULTICAST].done_channel, message.entry, 0);
+          receive(packer[MULTICAST].write_channel);
+        elsif buffer_count < BUFFER_DEPTH then
+          buffer[buffer_count] := message;
+          buffer_count := buffer_count + 1;
           send(packer[MULTICAST].done_channel, message.entry, 0);
           receive(packer[MULTICAST].write_channel);
         end;

@@ -65,6 +65,7 @@ module packer #(
 
   localparam SLOTS = 3;
   localparam BEATS = 4;
+  localparam BEAT_ENTRIES = BEATS + 1;
   localparam STORE_LATENCY = 5;
 
   function [1:0] slot_after(input [1:0] slot, input [1:0] step);
@@ -159,6 +160,7 @@ module packer #(
   integer older;
   integer flag_slot;
   integer data_slot;
+  integer write_slot;
   integer check_slot;
 
   always @(*)
@@ -202,7 +204,6 @@ module packer #(
   reg         w_valid;
   reg [10:0]  w_entry;
   reg [1:0]   w_class;
-  reg [503:0] w_residue;
   reg [5:0]   w_fill;
   reg [15:0]  w_sequence;
   reg [9:0]   w_tag;
@@ -230,30 +231,29 @@ module packer #(
 
   wire slot_match = |slot_hit;
 
+  // A copy from E gives way to a store answer and is taken in the next cycle,
+  // which has none because reads are issued at most every second cycle. E's
+  // residue is still there then, because it changes only as a packet leaves S
+  // and none leaves while E is valid.
+  wire read_returned;
+
   always @(*)
     for (older = 0; older < SLOTS; older = older + 1)
-      slot_takes_e[older] = slot_live[older] && slot_wait[older] && e_valid &&
-                            slot_wait_id[older] == e_id;
+      slot_takes_e[older] = slot_live[older] && slot_wait[older] && exit_valid &&
+                            slot_wait_id[older] == e_id && !read_returned;
   wire       s_match = s_valid && s_entry == r_entry;
   wire       e_match = e_valid && e_entry == r_entry;
   wire       w_match = w_valid && w_entry == r_entry;
-  wire       r_wait = slot_match || s_match;
-  wire [2:0] r_wait_id = slot_match ? slot_match_id : s_id;
-  wire       r_final = !r_wait && (e_match || w_match);
-  wire       r_from_w = r_final && !e_match;
-  wire       r_read_needed = !r_wait && !e_match && !w_match;
+  wire       r_copy_later = !slot_match && !s_match && e_match && read_returned;
+  wire       r_wait = slot_match || s_match || r_copy_later;
+  wire [2:0] r_wait_id = slot_match ? slot_match_id : s_match ? s_id : e_id;
+  wire       r_final = !r_wait && e_match;
+  wire       r_read_needed = !slot_match && !s_match && !e_match;
 
-  // A match in E or W is final and is taken at once, E being the younger.
-  // Slots share one copy bus, so a copy from W waits for a cycle in which no
-  // slot copies from E. W is then still there or written back, and R compares
-  // again. The bus leaves out the wait, because a waiting slot loads again
-  // later, so its select stays off the slot compare.
-  wire         copy_from_w = w_match && !e_match;
-  wire [503:0] copy_residue = copy_from_w ? w_residue : e_residue;
-  wire [5:0]   copy_fill = copy_from_w ? w_fill : e_fill;
-  wire [15:0]  copy_sequence = copy_from_w ? w_sequence : e_sequence;
-  wire [9:0]   copy_tag = copy_from_w ? w_tag : e_tag;
-  wire         copy_tag_valid = copy_from_w ? w_tag_valid : e_tag_valid;
+  // A match in E is final. A match in W alone waits until W has left and then
+  // reads the store, which has taken that write. The wait is for the
+  // queue-state table, which is written as W leaves.
+  wire       r_after_w = r_read_needed && w_match;
 
   // The read waits in its own register, so the store sees only flops
   reg        read_request;
@@ -263,7 +263,7 @@ module packer #(
   reg [8:0]  read_row_number;
 
   assign r_done = r_valid && slot_count != SLOTS && (!r_read_needed || !read_request) &&
-                  !(r_from_w && |slot_takes_e);
+                  !r_after_w;
 
   assign store_read_request = read_request;
   assign store_read_bank = read_bank;
@@ -324,20 +324,16 @@ module packer #(
       state_pending_id <= read_id;
     end
 
-  wire       read_returned = store_read_valid && read_pending[STORE_LATENCY-1];
+  assign     read_returned = store_read_valid && read_pending[STORE_LATENCY-1];
   wire [2:0] read_returned_id = read_pending_id[3*STORE_LATENCY-1 -: 3];
 
-  // Clear residue bytes past the fill, or all of them after a double error
+  // Clear the residue after a double error. Every write leaves the bytes past
+  // the fill at zero, so a good entry needs no mask.
   wire [5:0]   returned_fill = store_read_double ? 6'd0 : store_read_data[5:0];
-  reg  [503:0] returned_mask;
-  integer residue_byte;
+  wire [503:0] returned_residue = store_read_double ? 504'd0 : store_read_data[511:8];
+  wire [503:0] slot_input = read_returned ? returned_residue : e_residue;
+  wire [5:0]   slot_input_fill = read_returned ? returned_fill : e_fill;
   integer beat_byte;
-
-  always @(*)
-    for (residue_byte = 0; residue_byte < 63; residue_byte = residue_byte + 1)
-      returned_mask[503 - 8*residue_byte -: 8] = (residue_byte < returned_fill) ? 8'hff : 8'h00;
-
-  wire [503:0] returned_residue = store_read_data[511:8] & returned_mask;
 
   // Stage S control
   wire         beat_valid;
@@ -362,7 +358,6 @@ module packer #(
   wire       load_after = leaving && head_live && (slot_ready[head] || head_follows_current);
   wire       load_idle = !s_valid && head_live && (slot_ready[head] || head_follows_last);
   wire       load = load_after || load_idle;
-  wire       load_from_slot = load_after ? !head_follows_current : !head_follows_last;
 
   // Stage S merge
   // Rotate the beat by the fill modulo 32, then split it over two 32-byte chunks
@@ -464,6 +459,28 @@ module packer #(
       end
     end
 
+  // Write one slot residue a cycle: the store's answer, the copy a waiting
+  // slot takes from E, or the copy for a request pushed with a final match.
+  // Only one request can take a given copy from E, because a later request of
+  // the same entry matches that one first, so the three never meet.
+  reg       slot_write;
+  reg [1:0] slot_write_index;
+
+  always @(*) begin
+    slot_write = push_slot && r_final;
+    slot_write_index = tail;
+    for (write_slot = 0; write_slot < SLOTS; write_slot = write_slot + 1)
+      if (slot_takes_e[write_slot] ||
+          (slot_live[write_slot] && read_returned && slot_id[write_slot] == read_returned_id)) begin
+        slot_write = 1'b1;
+        slot_write_index = write_slot[1:0];
+      end
+  end
+
+  always @(posedge clk)
+    if (slot_write)
+      slot_residue[slot_write_index] <= slot_input;
+
   always @(posedge clk)
     for (data_slot = 0; data_slot < SLOTS; data_slot = data_slot + 1) begin
       if (push_slot && tail == data_slot[1:0]) begin
@@ -478,27 +495,22 @@ module packer #(
         slot_wait_id[data_slot] <= r_wait_id;
       end
 
-      // Take the residue from E or W, from the store, or the state from its
-      // table. A free slot loads the copy bus in every cycle, so a final match
-      // is held as the slot is pushed. Any other push loads a copy that the
+      // Take the fill from the store or from E, and the state from its table
+      // or from E. A free slot loads them in every cycle, so a final match is
+      // held as the slot is pushed. Any other push loads a copy that the
       // store's answer or E replaces before the slot is ready, and the enable
       // stays off the in-flight compare.
+      if (!slot_live[data_slot] || slot_takes_e[data_slot] ||
+          (read_returned && slot_id[data_slot] == read_returned_id))
+        slot_fill[data_slot] <= slot_input_fill;
       if (!slot_live[data_slot] || slot_takes_e[data_slot]) begin
-        slot_residue[data_slot] <= copy_residue;
-        slot_fill[data_slot] <= copy_fill;
-        slot_sequence[data_slot] <= copy_sequence;
-        slot_tag[data_slot] <= copy_tag;
-        slot_tag_valid[data_slot] <= copy_tag_valid;
-      end else begin
-        if (read_returned && slot_id[data_slot] == read_returned_id) begin
-          slot_residue[data_slot] <= returned_residue;
-          slot_fill[data_slot] <= returned_fill;
-        end
-        if (state_pending && slot_id[data_slot] == state_pending_id) begin
-          slot_sequence[data_slot] <= state_read_data[15:0];
-          slot_tag[data_slot] <= state_tag;
-          slot_tag_valid[data_slot] <= state_tag_valid;
-        end
+        slot_sequence[data_slot] <= e_sequence;
+        slot_tag[data_slot] <= e_tag;
+        slot_tag_valid[data_slot] <= e_tag_valid;
+      end else if (state_pending && slot_id[data_slot] == state_pending_id) begin
+        slot_sequence[data_slot] <= state_read_data[15:0];
+        slot_tag[data_slot] <= state_tag;
+        slot_tag_valid[data_slot] <= state_tag_valid;
       end
     end
 
@@ -548,7 +560,12 @@ module packer #(
       end
     end
 
-  // Keep the working residue, or replace it with the next packet's own
+  // Keep the working residue, or replace it with the next packet's own. The
+  // select is kept apart from the enable, so the enable waits only for go.
+  wire slot_after_leaving = head_live && slot_ready[head] && !head_follows_current;
+  wire slot_while_idle = !s_valid && head_live && slot_ready[head] && !head_follows_last;
+  wire take_slot = (leaving && slot_after_leaving) || slot_while_idle;
+
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       working_residue <= 504'd0;
@@ -556,18 +573,20 @@ module packer #(
       working_sequence <= 16'd0;
       working_tag <= 10'd0;
       working_tag_valid <= 1'b0;
-    end else if (load && load_from_slot) begin
-      working_residue <= slot_residue[head];
-      working_fill <= slot_fill[head];
-      working_sequence <= slot_sequence[head];
-      working_tag <= slot_tag[head];
-      working_tag_valid <= slot_tag_valid[head];
-    end else if (go) begin
-      working_residue <= residue_out;
-      working_fill <= fill_out;
-      working_sequence <= sequence_out;
-      working_tag <= tag_out;
-      working_tag_valid <= tag_valid_out;
+    end else if (go || slot_while_idle) begin
+      if (take_slot) begin
+        working_residue <= slot_residue[head];
+        working_fill <= slot_fill[head];
+        working_sequence <= slot_sequence[head];
+        working_tag <= slot_tag[head];
+        working_tag_valid <= slot_tag_valid[head];
+      end else begin
+        working_residue <= residue_out;
+        working_fill <= fill_out;
+        working_sequence <= sequence_out;
+        working_tag <= tag_out;
+        working_tag_valid <= tag_valid_out;
+      end
     end
 
   integer class_index;
@@ -614,9 +633,8 @@ module packer #(
       e_residue <= residue_out;
 
   // Stage W
-  // Mirror the store's write stage, which holds a multicast write while the
-  // bank's buffer is full and the store's write port is not ready. W loads in
-  // every ready cycle, empty or not, so its enable is the ready alone.
+  // Keep W's control fields only, because the store holds the residue. W loads
+  // in every ready cycle and holds while the store's write port is not ready.
   wire w_leaving = w_valid && store_write_ready;
 
   assign store_write_request = e_valid;
@@ -642,10 +660,6 @@ module packer #(
       w_tag <= e_tag;
       w_tag_valid <= e_tag_valid;
     end
-
-  always @(posedge clk)
-    if (store_write_ready)
-      w_residue <= e_residue;
 
   // Write the queue state as W leaves
   assign state_write_enable = w_leaving;
@@ -676,7 +690,7 @@ module packer #(
 
   wire [1:0] cell_fifo_count;
 
-  packer_fifo #(.WIDTH(576), .DEPTH(2)) cell_fifo (
+  packer_fifo #(.WIDTH(576), .DEPTH(2), .BYPASS(0)) cell_fifo (
     .clk(clk),
     .reset_n(reset_n),
     .push(go && emit),
@@ -732,7 +746,7 @@ module packer #(
   reg        fetch_last;
   reg        fetch_pop;
   reg [5:0]  fetch_bytes;
-  reg [2:0]  fetch_port;
+  reg [5:0]  fetch_port;
   reg [31:0] fetch_descriptor;
   reg        arrive_valid;
   reg        arrive_read;
@@ -740,12 +754,14 @@ module packer #(
   reg        arrive_last;
   reg        arrive_pop;
   reg [5:0]  arrive_bytes;
-  reg [2:0]  arrive_port;
+  reg [5:0]  arrive_port;
   reg [31:0] arrive_descriptor;
   reg [31:0] carry;
 
-  // A beat that reads a row waits for the shared row bus
-  wire credit = {1'b0, beat_count} + {2'b00, fetch_valid} + {2'b00, arrive_valid} < BEATS;
+  // Every beat passes through the ring of the beat queue, so a beat holds its
+  // credit for a cycle longer and the queue has one entry more than BEATS.
+  // A beat that reads a row waits for the shared row bus.
+  wire credit = {1'b0, beat_count} + {3'b000, fetch_valid} + {3'b000, arrive_valid} < BEAT_ENTRIES;
   wire issue = job_valid && credit && (fetch_grant || !token_read);
 
   assign fetch_request = job_valid && credit && token_read;
@@ -773,7 +789,7 @@ module packer #(
       fetch_last <= 1'b0;
       fetch_pop <= 1'b0;
       fetch_bytes <= 6'd0;
-      fetch_port <= 3'd0;
+      fetch_port <= 6'd0;
       fetch_descriptor <= 32'd0;
       arrive_valid <= 1'b0;
       arrive_read <= 1'b0;
@@ -781,7 +797,7 @@ module packer #(
       arrive_last <= 1'b0;
       arrive_pop <= 1'b0;
       arrive_bytes <= 6'd0;
-      arrive_port <= 3'd0;
+      arrive_port <= 6'd0;
       arrive_descriptor <= 32'd0;
       carry <= 32'd0;
       head_pop <= 6'd0;
@@ -795,7 +811,7 @@ module packer #(
       fetch_last <= token_last;
       fetch_pop <= issue && beat_number == job_rows - 1'b1;
       fetch_bytes <= token_bytes;
-      fetch_port <= job_port;
+      fetch_port <= 6'd1 << job_port;
       fetch_descriptor <= {job_length, job_port, job_sequence, MULTICAST ? 1'b1 : 1'b0, 5'd0};
 
       arrive_valid <= fetch_valid;
@@ -809,7 +825,7 @@ module packer #(
 
       if (arrive_valid)
         carry <= row_data[31:0];
-      head_pop <= arrive_pop ? (6'd1 << arrive_port) : 6'd0;
+      head_pop <= arrive_pop ? arrive_port : 6'd0;
     end
 
   // Build the beat from the carried bytes and the new row
@@ -821,7 +837,7 @@ module packer #(
     for (beat_byte = 0; beat_byte < 32; beat_byte = beat_byte + 1)
       beat_mask[255 - 8*beat_byte -: 8] = (beat_byte < arrive_bytes) ? 8'hff : 8'h00;
 
-  packer_fifo #(.WIDTH(263), .DEPTH(BEATS)) beat_fifo (
+  packer_fifo #(.WIDTH(263), .DEPTH(BEAT_ENTRIES), .BYPASS(0)) beat_fifo (
     .clk(clk),
     .reset_n(reset_n),
     .push(arrive_valid),

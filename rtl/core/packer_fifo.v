@@ -1,7 +1,8 @@
 // Packer queue with registered head
 module packer_fifo #(
   parameter WIDTH = 8,
-  parameter DEPTH = 4
+  parameter DEPTH = 4,
+  parameter BYPASS = 1
 ) (
   input  wire             clk,
   input  wire             reset_n,
@@ -22,9 +23,12 @@ module packer_fifo #(
   reg [POINTER_BITS-1:0]    write_pointer;
   reg [$clog2(DEPTH+1)-1:0] spare_count;
 
+  // Without the bypass every entry passes through the ring, a cycle later, so
+  // the head has a single source and no wide select
   wire head_free = !head_valid || pop;
   wire from_spare = head_free && spare_count != 0;
-  wire push_spare = push && !(head_free && spare_count == 0);
+  wire push_head = BYPASS && push && head_free && spare_count == 0;
+  wire push_spare = push && !push_head;
 
   assign count = spare_count + {{($clog2(DEPTH+1)-1){1'b0}}, head_valid};
 
@@ -37,15 +41,13 @@ module packer_fifo #(
     if (!reset_n)
       head_valid <= 1'b0;
     else if (head_free)
-      head_valid <= from_spare || push;
+      head_valid <= from_spare || push_head;
 
   always @(posedge clk)
-    if (head_free) begin
-      if (from_spare)
-        head_data <= storage[read_pointer];
-      else if (push)
-        head_data <= push_data;
-    end
+    if (from_spare)
+      head_data <= storage[read_pointer];
+    else if (push_head)
+      head_data <= push_data;
 
   // Keep the rest in a ring
   always @(posedge clk)

@@ -65,27 +65,22 @@ module residue_store (
 
   assign sweep_done = !sweeping;
 
-  // Encode writes into the write stage
+  // Encode writes on their way in
   wire [575:0] unicast_encoded;
   wire [575:0] multicast_encoded;
 
   residue_store_encode unicast_encoder (.data(unicast_write_data), .row(unicast_encoded));
   residue_store_encode multicast_encoder (.data(multicast_write_data), .row(multicast_encoded));
 
+  // Stage the unicast write. The row register has no reset and loads zeros in
+  // every cycle without a write, so it holds zeros while reset is held and
+  // the sweep writes those.
   reg         unicast_stage_valid;
   reg [1:0]   unicast_stage_bank;
   reg [8:0]   unicast_stage_row;
-  reg         multicast_stage_valid;
-  reg [1:0]   multicast_stage_bank;
-  reg [8:0]   multicast_stage_row;
-  reg [575:0] multicast_stage_data;
-
-  wire [BANKS-1:0] buffer_full;
-  wire             multicast_stage_blocked = multicast_stage_valid && buffer_full[multicast_stage_bank];
+  reg [575:0] unicast_stage_data;
 
   assign unicast_write_ready = !sweeping;
-  assign multicast_write_ready = !sweeping && !multicast_stage_blocked;
-  assign multicast_write_stall = multicast_stage_blocked;
 
   wire unicast_write_accept = unicast_write_request && unicast_write_ready;
 
@@ -94,104 +89,103 @@ module residue_store (
       unicast_stage_valid <= 1'b0;
       unicast_stage_bank <= 2'd0;
       unicast_stage_row <= 9'd0;
-      multicast_stage_valid <= 1'b0;
-      multicast_stage_bank <= 2'd0;
-      multicast_stage_row <= 9'd0;
     end else begin
       unicast_stage_valid <= unicast_write_accept;
       if (unicast_write_accept) begin
         unicast_stage_bank <= unicast_write_bank;
         unicast_stage_row <= unicast_write_row;
       end
-      if (multicast_write_ready) begin
-        multicast_stage_valid <= multicast_write_request;
-        multicast_stage_bank <= multicast_write_bank;
-        multicast_stage_row <= multicast_write_row;
-      end else if (!multicast_stage_blocked) begin
-        multicast_stage_valid <= 1'b0;
-      end
     end
 
-  // Load the stage in every ready cycle, so its enable is the ready alone
   always @(posedge clk)
-    if (multicast_write_ready)
-      multicast_stage_data <= multicast_encoded;
+    unicast_stage_data <= unicast_write_accept ? unicast_encoded : 576'd0;
 
-  // Hold buffered multicast writes in two slots shared by the banks. Each bank
-  // still counts up to two entries, but a bank drains in every cycle without a
-  // unicast write and only one bank can be blocked, so no more than two entries
-  // are ever buffered in all three banks together.
-  reg [1:0]   slot_valid;
-  reg [3:0]   slot_bank;
-  reg [17:0]  slot_row;
-  reg [575:0] slot_data0;
-  reg [575:0] slot_data1;
-  reg         slot_newest;
+  // Queue multicast writes in a two-entry buffer shared by the banks. Every
+  // multicast write passes through it in order, and only the head is written,
+  // so the banks see one multicast row a cycle and no write overtakes another.
+  // The head drains in every cycle in which the unicast stage leaves its bank
+  // free.
+  reg         head_valid;
+  reg [1:0]   head_bank;
+  reg [8:0]   head_row;
+  reg [575:0] head_data;
+  reg         head_fresh;
+  reg         tail_valid;
+  reg [1:0]   tail_bank;
+  reg [8:0]   tail_row;
+  reg [575:0] tail_data;
+  reg         tail_fresh;
 
-  wire [BANKS-1:0] unicast_here;
-  wire [BANKS-1:0] buffer_empty;
-  wire [1:0]       slot_drain;
+  wire head_drain = head_valid && !(unicast_stage_valid && unicast_stage_bank == head_bank);
+  wire buffer_stuck = tail_valid && !head_drain;
 
-  genvar bank;
-  generate
-    for (bank = 0; bank < BANKS; bank = bank + 1) begin : occupancy
-      wire [1:0] held = {slot_valid[1] && slot_bank[3:2] == bank, slot_valid[0] && slot_bank[1:0] == bank};
+  assign multicast_write_ready = !sweeping && !buffer_stuck;
+  assign multicast_write_stall = multicast_write_request && buffer_stuck;
 
-      assign unicast_here[bank] = unicast_stage_valid && unicast_stage_bank == bank;
-      assign buffer_full[bank] = &held;
-      assign buffer_empty[bank] = !(|held);
-    end
-  endgenerate
-
-  // Drain the oldest slot of every bank that the unicast side leaves free
-  wire shared_bank = slot_bank[1:0] == slot_bank[3:2];
-
-  assign slot_drain[0] = slot_valid[0] && !unicast_here[slot_bank[1:0]] &&
-                         !(slot_valid[1] && shared_bank && slot_newest == 1'b0);
-  assign slot_drain[1] = slot_valid[1] && !unicast_here[slot_bank[3:2]] &&
-                         !(slot_valid[0] && shared_bank && slot_newest == 1'b1);
-
-  // Send the staged multicast write to its bank or to a slot
-  wire multicast_go = multicast_stage_valid && !multicast_stage_blocked;
-  wire multicast_push = multicast_go && (unicast_here[multicast_stage_bank] ||
-                                         !buffer_empty[multicast_stage_bank]);
-  wire multicast_direct = multicast_go && !multicast_push;
-  wire push_slot0 = multicast_push && (!slot_valid[0] || slot_drain[0]);
-  wire push_slot1 = multicast_push && !push_slot0;
-
-  assign multicast_write_buffered = multicast_push;
+  wire multicast_write_accept = multicast_write_request && multicast_write_ready;
+  wire head_from_tail = head_drain && tail_valid;
+  wire head_from_input = multicast_write_accept && (!head_valid || (head_drain && !tail_valid));
+  wire tail_from_input = multicast_write_accept && !head_from_input;
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      slot_valid <= 2'b00;
-      slot_bank <= 4'd0;
-      slot_row <= 18'd0;
-      slot_newest <= 1'b0;
+      head_valid <= 1'b0;
+      head_bank <= 2'd0;
+      head_row <= 9'd0;
+      head_fresh <= 1'b0;
+      tail_valid <= 1'b0;
+      tail_bank <= 2'd0;
+      tail_row <= 9'd0;
+      tail_fresh <= 1'b0;
     end else begin
-      slot_valid <= (slot_valid & ~slot_drain) | {push_slot1, push_slot0};
-      if (push_slot0) begin
-        slot_bank[1:0] <= multicast_stage_bank;
-        slot_row[8:0] <= multicast_stage_row;
-        slot_newest <= 1'b0;
+      head_valid <= (head_valid && !head_drain) || tail_valid || multicast_write_accept;
+      tail_valid <= (tail_valid && !head_drain) || tail_from_input;
+      head_fresh <= head_from_input;
+      tail_fresh <= tail_from_input;
+      if (head_from_tail) begin
+        head_bank <= tail_bank;
+        head_row <= tail_row;
+      end else if (head_from_input) begin
+        head_bank <= multicast_write_bank;
+        head_row <= multicast_write_row;
       end
-      if (push_slot1) begin
-        slot_bank[3:2] <= multicast_stage_bank;
-        slot_row[17:9] <= multicast_stage_row;
-        slot_newest <= 1'b1;
+      if (tail_from_input) begin
+        tail_bank <= multicast_write_bank;
+        tail_row <= multicast_write_row;
       end
     end
 
   always @(posedge clk) begin
-    if (push_slot0)
-      slot_data0 <= multicast_stage_data;
-    if (push_slot1)
-      slot_data1 <= multicast_stage_data;
+    if (head_from_tail || head_from_input)
+      head_data <= head_from_tail ? tail_data : multicast_encoded;
+    if (tail_from_input)
+      tail_data <= multicast_encoded;
   end
+
+  // Count a write that misses the block RAM in the cycle after it was taken
+  assign multicast_write_buffered = tail_fresh || (head_fresh && !head_drain);
+
+  // Refuse a read while a write of its row is pending on its own side. A read
+  // granted in cycle t reads the block RAM in t + 1, where a write requested
+  // or buffered in t can land on the same row and make the read undefined.
+  // The unicast stage of cycle t writes before the read, but it is compared
+  // as well, so that no read granted in the cycle of a bank write sees the
+  // error injected into it. The packer keeps the request and asks again.
+  // Each side compares only its own writes, because no entry has two writers.
+  wire unicast_pending = (unicast_write_request && unicast_write_bank == unicast_read_bank &&
+                          unicast_write_row == unicast_read_row) ||
+                         (unicast_stage_valid && unicast_stage_bank == unicast_read_bank &&
+                          unicast_stage_row == unicast_read_row);
+  wire multicast_pending = (multicast_write_request && multicast_write_bank == multicast_read_bank &&
+                            multicast_write_row == multicast_read_row) ||
+                           (head_valid && head_bank == multicast_read_bank && head_row == multicast_read_row) ||
+                           (tail_valid && tail_bank == multicast_read_bank && tail_row == multicast_read_row);
 
   // Arbitrate reads, unicast first. Both packers share one read path, so a
   // multicast read retries while the unicast packer reads.
-  assign unicast_read_grant = unicast_read_request && !sweeping;
-  assign multicast_read_grant = multicast_read_request && !sweeping && !unicast_read_request;
+  assign unicast_read_grant = unicast_read_request && !sweeping && !unicast_pending;
+  assign multicast_read_grant = multicast_read_request && !sweeping && !unicast_read_request &&
+                                !multicast_pending;
   assign unicast_read_wait = unicast_read_request && !unicast_read_grant;
   assign multicast_read_wait = multicast_read_request && !sweeping && !multicast_read_grant;
 
@@ -216,75 +210,28 @@ module residue_store (
       end
     end
 
-  wire unicast_issue_valid = issue_valid && !issue_multicast;
-  wire multicast_issue_valid = issue_valid && issue_multicast;
-
-  // Search the pending writes one cycle after the grant. By then the block RAM
-  // holds every write applied up to the grant cycle, and the stages and slots
-  // hold exactly the writes still pending from it, so only these need a compare.
-  // A packer's read searches only its own writes, because no entry has two writers.
-  wire unicast_stage_hit = unicast_issue_valid && unicast_stage_valid &&
-                           unicast_stage_bank == issue_bank && unicast_stage_row == issue_row;
-  wire multicast_stage_hit = multicast_issue_valid && multicast_stage_valid &&
-                             multicast_stage_bank == issue_bank && multicast_stage_row == issue_row;
-  wire [1:0] slot_hit = {multicast_issue_valid && slot_valid[1] && slot_bank[3:2] == issue_bank &&
-                         slot_row[17:9] == issue_row,
-                         multicast_issue_valid && slot_valid[0] && slot_bank[1:0] == issue_bank &&
-                         slot_row[8:0] == issue_row};
-
-  // Take the newest match: stage, then the newer slot
-  wire [3:0] forward_select;
-
-  assign forward_select[0] = unicast_stage_hit;
-  assign forward_select[1] = multicast_stage_hit;
-  assign forward_select[2] = !multicast_stage_hit && slot_hit[0] && (!slot_hit[1] || slot_newest == 1'b0);
-  assign forward_select[3] = !multicast_stage_hit && slot_hit[1] && (!slot_hit[0] || slot_newest == 1'b1);
-
-  // Skip the block RAM read of a forwarded row, because that row may be written
-  // in this cycle and would read as undefined
-  wire bank_read = issue_valid && !(unicast_stage_hit || multicast_stage_hit || |slot_hit);
-
   // Banks
-  wire [BANKS*576-1:0] unicast_stage_data;
   wire [BANKS*576-1:0] bank_read_data;
-  wire [BANKS*9-1:0]   bank_write_row;
   wire [BANKS-1:0]     bank_injected;
 
+  genvar bank;
   generate
     for (bank = 0; bank < BANKS; bank = bank + 1) begin : banks
-      wire       direct_here = multicast_direct && multicast_stage_bank == bank;
-      wire [1:0] drain_here = {slot_drain[1] && slot_bank[3:2] == bank, slot_drain[0] && slot_bank[1:0] == bank};
-
-      // Stage the unicast row in its own bank and zeros in the others, so the
-      // bank can OR it into the write data without a select. The register has
-      // no reset. The clock edges while reset is held load zeros, and the sweep
-      // writes those.
-      reg [575:0] unicast_row_data;
-
-      always @(posedge clk)
-        unicast_row_data <= unicast_write_accept && unicast_write_bank == bank ? unicast_encoded : 576'd0;
-
-      assign unicast_stage_data[576*bank +: 576] = unicast_row_data;
-
       residue_store_bank bank_store (
         .clk(clk),
         .reset_n(reset_n),
         .test_enable(test_enable),
         .sweeping(sweeping),
         .sweep_row(sweep_row),
-        .unicast_select(unicast_here[bank]),
+        .unicast_select(unicast_stage_valid && unicast_stage_bank == bank),
         .unicast_row(unicast_stage_row),
-        .unicast_data(unicast_row_data),
-        .direct_select(direct_here),
-        .direct_row(multicast_stage_row),
-        .direct_data(multicast_stage_data),
-        .slot_select(drain_here),
-        .slot_rows(slot_row),
-        .slot_data({slot_data1, slot_data0}),
-        .read_enable(bank_read && issue_bank == bank),
+        .unicast_data(unicast_stage_data),
+        .multicast_select(head_drain && head_bank == bank),
+        .multicast_row(head_row),
+        .multicast_data(head_data),
+        .read_enable(issue_valid && issue_bank == bank),
         .read_row(issue_row),
         .read_data(bank_read_data[576*bank +: 576]),
-        .write_row(bank_write_row[9*bank +: 9]),
         .inject_armed(inject_armed && inject_bank == bank),
         .inject_word(inject_word),
         .inject_double(inject_double),
@@ -295,36 +242,7 @@ module residue_store (
 
   assign inject_applied = |bank_injected;
 
-  // Remember the error injected in this cycle. A read granted in the same cycle
-  // takes the clean pending copy, but here it reads the block RAM one cycle
-  // later, so the injected bits are flipped back on capture.
-  reg       injected_valid;
-  reg [1:0] injected_bank;
-  reg [8:0] injected_row;
-  reg [2:0] injected_word;
-  reg       injected_double;
-
-  always @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
-      injected_valid <= 1'b0;
-      injected_bank <= 2'd0;
-      injected_row <= 9'd0;
-      injected_word <= 3'd0;
-      injected_double <= 1'b0;
-    end else begin
-      injected_valid <= inject_applied;
-      injected_bank <= inject_bank;
-      injected_row <= bank_write_row[9*inject_bank +: 9];
-      injected_word <= inject_word;
-      injected_double <= inject_double;
-    end
-
-  wire restore = bank_read && injected_valid && injected_bank == issue_bank && injected_row == issue_row;
-
-  // Capture the forwarded copy or the bank row, then decode. The unicast rows
-  // of the three banks are zero but for the staged one, so they are ORed.
-  wire [575:0] unicast_forward_row = unicast_stage_data[575:0] | unicast_stage_data[1151:576] |
-                                     unicast_stage_data[1727:1152];
+  // Capture the bank row, then decode
   wire         read_valid;
   wire [511:0] read_data;
   wire         read_single;
@@ -335,11 +253,6 @@ module residue_store (
     .reset_n(reset_n),
     .issue_valid(issue_valid),
     .issue_bank(issue_bank),
-    .forward_select(forward_select),
-    .restore(restore),
-    .restore_word(injected_word),
-    .restore_double(injected_double),
-    .forward_data({slot_data1, slot_data0, multicast_stage_data, unicast_forward_row}),
     .bank_read_data(bank_read_data),
     .read_valid(read_valid),
     .read_data(read_data),

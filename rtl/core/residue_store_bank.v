@@ -9,17 +9,13 @@ module residue_store_bank (
   input  wire          unicast_select,
   input  wire [8:0]    unicast_row,
   input  wire [575:0]  unicast_data,
-  input  wire          direct_select,
-  input  wire [8:0]    direct_row,
-  input  wire [575:0]  direct_data,
-  input  wire [1:0]    slot_select,
-  input  wire [17:0]   slot_rows,
-  input  wire [1151:0] slot_data,
+  input  wire          multicast_select,
+  input  wire [8:0]    multicast_row,
+  input  wire [575:0]  multicast_data,
 
   input  wire          read_enable,
   input  wire [8:0]    read_row,
   output wire [575:0]  read_data,
-  output wire [8:0]    write_row,
 
   input  wire          inject_armed,
   input  wire [2:0]    inject_word,
@@ -27,19 +23,13 @@ module residue_store_bank (
   output wire          injected
 );
 
-  // Choose the one write of this cycle. The unicast row is zero unless it is
-  // selected, the selects are one-hot and all are low during the sweep.
-  wire write_enable = sweeping || unicast_select || direct_select || |slot_select;
+  // Choose the one write of this cycle. The unicast row holds zeros during the
+  // sweep, so the sweep takes the unicast side.
+  wire write_enable = sweeping || unicast_select || multicast_select;
+  wire take_unicast = sweeping || unicast_select;
 
-  assign write_row = sweeping ? sweep_row :
-                         unicast_select ? unicast_row :
-                         slot_select[0] ? slot_rows[8:0] :
-                         slot_select[1] ? slot_rows[17:9] : direct_row;
-
-  wire [575:0] write_choice = unicast_data |
-                              ({576{direct_select}} & direct_data) |
-                              ({576{slot_select[0]}} & slot_data[575:0]) |
-                              ({576{slot_select[1]}} & slot_data[1151:576]);
+  wire [8:0]   write_row = sweeping ? sweep_row : unicast_select ? unicast_row : multicast_row;
+  wire [575:0] write_choice = take_unicast ? unicast_data : multicast_data;
 
   // Flip bit 0, and bit 1 for a double error, of the chosen word for a test
   assign injected = inject_armed && write_enable && !sweeping;

@@ -5,11 +5,6 @@ module residue_store_read (
 
   input  wire          issue_valid,
   input  wire [1:0]    issue_bank,
-  input  wire [3:0]    forward_select,
-  input  wire [2303:0] forward_data,
-  input  wire          restore,
-  input  wire [2:0]    restore_word,
-  input  wire          restore_double,
 
   input  wire [3*576-1:0] bank_read_data,
 
@@ -19,86 +14,45 @@ module residue_store_read (
   output reg           read_double
 );
 
-  // Copy the forwarded row and hold it until the bank data would arrive
-  reg         copy_valid;
-  reg [1:0]   copy_bank;
-  reg         copy_forward;
-  reg [575:0] copy_data;
-  reg [4:0]   copy_restore;
-  reg         hold_valid;
-  reg [1:0]   hold_bank;
-  reg         hold_forward;
-  reg [575:0] hold_data;
-  reg [4:0]   hold_restore;
-
-  wire forwarding = |forward_select;
+  // Follow the read through the block RAM latency
+  reg       latch_valid;
+  reg [1:0] latch_bank;
+  reg       output_valid;
+  reg [1:0] output_bank;
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      copy_valid <= 1'b0;
-      copy_bank <= 2'd0;
-      copy_forward <= 1'b0;
-      copy_restore <= 5'd0;
-      hold_valid <= 1'b0;
-      hold_bank <= 2'd0;
-      hold_forward <= 1'b0;
-      hold_restore <= 5'd0;
+      latch_valid <= 1'b0;
+      latch_bank <= 2'd0;
+      output_valid <= 1'b0;
+      output_bank <= 2'd0;
     end else begin
-      copy_valid <= issue_valid;
-      copy_bank <= issue_bank;
-      copy_forward <= forwarding;
-      copy_restore <= {restore && restore_double, restore, restore_word};
-      hold_valid <= copy_valid;
-      hold_bank <= copy_bank;
-      hold_forward <= copy_forward;
-      hold_restore <= copy_restore;
+      latch_valid <= issue_valid;
+      latch_bank <= issue_bank;
+      output_valid <= latch_valid;
+      output_bank <= latch_bank;
     end
 
-  // Load zeros when nothing is forwarded, so the capture can OR the copy in.
-  // The selects are low without an issue, so these registers need no enable.
-  always @(posedge clk) begin
-    copy_data <= ({576{forward_select[0]}} & forward_data[575:0]) |
-                 ({576{forward_select[1]}} & forward_data[1151:576]) |
-                 ({576{forward_select[2]}} & forward_data[1727:1152]) |
-                 ({576{forward_select[3]}} & forward_data[2303:1728]);
-    hold_data <= copy_data;
-  end
-
-  // Capture the block RAM or the forwarded row
+  // Capture the row of the bank that was read
   reg         capture_valid;
   reg [575:0] capture_row;
-
-  wire [575:0] restore_mask;
-
-  genvar word;
-  generate
-    for (word = 0; word < 8; word = word + 1) begin : restore_words
-      assign restore_mask[72*word +: 72] = {70'd0, hold_restore[4] && hold_restore[2:0] == word,
-                                            hold_restore[3] && hold_restore[2:0] == word};
-    end
-  endgenerate
-
-  wire [2:0] capture_select = {!hold_forward && hold_bank == 2'd2,
-                               !hold_forward && hold_bank == 2'd1,
-                               !hold_forward && hold_bank == 2'd0};
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n)
       capture_valid <= 1'b0;
     else
-      capture_valid <= hold_valid;
+      capture_valid <= output_valid;
 
   always @(posedge clk)
-    capture_row <= (({576{capture_select[0]}} & bank_read_data[575:0]) |
-                      ({576{capture_select[1]}} & bank_read_data[1151:576]) |
-                      ({576{capture_select[2]}} & bank_read_data[1727:1152]) |
-                      hold_data) ^ restore_mask;
+    capture_row <= output_bank == 2'd2 ? bank_read_data[1727:1152] :
+                   output_bank == 2'd1 ? bank_read_data[1151:576] : bank_read_data[575:0];
 
   // Correct and flag
   wire [511:0] corrected;
   wire [7:0]   single;
   wire [7:0]   double;
 
+  genvar word;
   generate
     for (word = 0; word < 8; word = word + 1) begin : words
       wire [7:0] syndrome;

@@ -6,14 +6,35 @@ module secded_72_64_encode (
   output wire [7:0]  check
 );
 
-  assign check[0] = data[0] ^ data[1] ^ data[2] ^ data[3] ^ data[4] ^ data[5] ^ data[6] ^ data[7] ^ data[8] ^ data[9] ^ data[10] ^ data[11] ^ data[12] ^ data[13] ^ data[14] ^ data[15] ^ data[16] ^ data[17] ^ data[18] ^ data[19] ^ data[20] ^ data[56] ^ data[60] ^ data[61] ^ data[62] ^ data[63];
-  assign check[1] = data[0] ^ data[1] ^ data[2] ^ data[3] ^ data[4] ^ data[5] ^ data[21] ^ data[22] ^ data[23] ^ data[24] ^ data[25] ^ data[26] ^ data[27] ^ data[28] ^ data[29] ^ data[30] ^ data[31] ^ data[32] ^ data[33] ^ data[34] ^ data[35] ^ data[56] ^ data[57] ^ data[61] ^ data[62] ^ data[63];
-  assign check[2] = data[0] ^ data[6] ^ data[7] ^ data[8] ^ data[9] ^ data[10] ^ data[21] ^ data[22] ^ data[23] ^ data[24] ^ data[25] ^ data[36] ^ data[37] ^ data[38] ^ data[39] ^ data[40] ^ data[41] ^ data[42] ^ data[43] ^ data[44] ^ data[45] ^ data[56] ^ data[57] ^ data[58] ^ data[62] ^ data[63];
-  assign check[3] = data[1] ^ data[6] ^ data[11] ^ data[12] ^ data[13] ^ data[14] ^ data[21] ^ data[26] ^ data[27] ^ data[28] ^ data[29] ^ data[36] ^ data[37] ^ data[38] ^ data[39] ^ data[46] ^ data[47] ^ data[48] ^ data[49] ^ data[50] ^ data[51] ^ data[56] ^ data[57] ^ data[58] ^ data[59] ^ data[63];
-  assign check[4] = data[2] ^ data[7] ^ data[11] ^ data[15] ^ data[16] ^ data[17] ^ data[22] ^ data[26] ^ data[30] ^ data[31] ^ data[32] ^ data[36] ^ data[40] ^ data[41] ^ data[42] ^ data[46] ^ data[47] ^ data[48] ^ data[52] ^ data[53] ^ data[54] ^ data[56] ^ data[57] ^ data[58] ^ data[59] ^ data[60];
-  assign check[5] = data[3] ^ data[8] ^ data[12] ^ data[15] ^ data[18] ^ data[19] ^ data[23] ^ data[27] ^ data[30] ^ data[33] ^ data[34] ^ data[37] ^ data[40] ^ data[43] ^ data[44] ^ data[46] ^ data[49] ^ data[50] ^ data[52] ^ data[53] ^ data[55] ^ data[57] ^ data[58] ^ data[59] ^ data[60] ^ data[61];
-  assign check[6] = data[4] ^ data[9] ^ data[13] ^ data[16] ^ data[18] ^ data[20] ^ data[24] ^ data[28] ^ data[31] ^ data[33] ^ data[35] ^ data[38] ^ data[41] ^ data[43] ^ data[45] ^ data[47] ^ data[49] ^ data[51] ^ data[52] ^ data[54] ^ data[55] ^ data[58] ^ data[59] ^ data[60] ^ data[61] ^ data[62];
-  assign check[7] = data[5] ^ data[10] ^ data[14] ^ data[17] ^ data[19] ^ data[20] ^ data[25] ^ data[29] ^ data[32] ^ data[34] ^ data[35] ^ data[39] ^ data[42] ^ data[44] ^ data[45] ^ data[48] ^ data[50] ^ data[51] ^ data[53] ^ data[54] ^ data[55] ^ data[59] ^ data[60] ^ data[61] ^ data[62] ^ data[63];
+  // Partial sums shared by several rows
+  wire [16:0] shared;
+
+  assign shared[0] = data[0] ^ data[56] ^ data[62] ^ data[63];
+  assign shared[1] = data[46] ^ data[57] ^ data[58] ^ data[59];
+  assign shared[2] = data[18] ^ data[60] ^ data[61];
+  assign shared[3] = data[1] ^ data[2] ^ data[3] ^ data[4];
+  assign shared[4] = data[6] ^ data[7] ^ data[8] ^ data[9];
+  assign shared[5] = data[11] ^ data[12] ^ data[13] ^ data[14];
+  assign shared[6] = data[5] ^ data[10] ^ data[17] ^ data[19];
+  assign shared[7] = data[21] ^ data[22] ^ data[23] ^ data[24];
+  assign shared[8] = data[26] ^ data[27] ^ data[28] ^ data[29];
+  assign shared[9] = data[25] ^ data[32] ^ data[34] ^ data[35];
+  assign shared[10] = data[36] ^ data[37] ^ data[38] ^ data[39];
+  assign shared[11] = data[41] ^ data[43] ^ data[45] ^ data[58];
+  assign shared[12] = data[48] ^ data[50] ^ data[51] ^ data[63];
+  assign shared[13] = data[15] ^ data[30] ^ data[40] ^ data[52];
+  assign shared[14] = data[16] ^ data[31] ^ data[47] ^ data[54];
+  assign shared[15] = data[20] ^ data[55] ^ data[59] ^ data[62];
+  assign shared[16] = data[42] ^ data[53] ^ data[60];
+
+  assign check[0] = data[15] ^ data[16] ^ data[20] ^ shared[0] ^ shared[2] ^ shared[3] ^ shared[4] ^ shared[5] ^ shared[6];
+  assign check[1] = data[5] ^ data[30] ^ data[31] ^ data[33] ^ data[57] ^ data[61] ^ shared[0] ^ shared[3] ^ shared[7] ^ shared[8] ^ shared[9];
+  assign check[2] = data[10] ^ data[25] ^ data[40] ^ data[42] ^ data[44] ^ data[57] ^ shared[0] ^ shared[4] ^ shared[7] ^ shared[10] ^ shared[11];
+  assign check[3] = data[1] ^ data[6] ^ data[21] ^ data[47] ^ data[49] ^ data[56] ^ shared[1] ^ shared[5] ^ shared[8] ^ shared[10] ^ shared[12];
+  assign check[4] = data[2] ^ data[7] ^ data[11] ^ data[17] ^ data[22] ^ data[26] ^ data[32] ^ data[36] ^ data[41] ^ data[48] ^ data[56] ^ shared[1] ^ shared[13] ^ shared[14] ^ shared[16];
+  assign check[5] = data[3] ^ data[8] ^ data[12] ^ data[19] ^ data[23] ^ data[27] ^ data[33] ^ data[34] ^ data[37] ^ data[43] ^ data[44] ^ data[49] ^ data[50] ^ data[53] ^ data[55] ^ shared[1] ^ shared[2] ^ shared[13];
+  assign check[6] = data[4] ^ data[9] ^ data[13] ^ data[24] ^ data[28] ^ data[33] ^ data[35] ^ data[38] ^ data[49] ^ data[51] ^ data[52] ^ shared[2] ^ shared[11] ^ shared[14] ^ shared[15];
+  assign check[7] = data[14] ^ data[29] ^ data[39] ^ data[44] ^ data[45] ^ data[54] ^ data[61] ^ shared[6] ^ shared[9] ^ shared[12] ^ shared[15] ^ shared[16];
 
 endmodule
 
@@ -22,14 +43,35 @@ module secded_72_64_syndrome (
   output wire [7:0]  syndrome
 );
 
-  assign syndrome[0] = codeword[0] ^ codeword[1] ^ codeword[2] ^ codeword[3] ^ codeword[4] ^ codeword[5] ^ codeword[6] ^ codeword[7] ^ codeword[8] ^ codeword[9] ^ codeword[10] ^ codeword[11] ^ codeword[12] ^ codeword[13] ^ codeword[14] ^ codeword[15] ^ codeword[16] ^ codeword[17] ^ codeword[18] ^ codeword[19] ^ codeword[20] ^ codeword[56] ^ codeword[60] ^ codeword[61] ^ codeword[62] ^ codeword[63] ^ codeword[64];
-  assign syndrome[1] = codeword[0] ^ codeword[1] ^ codeword[2] ^ codeword[3] ^ codeword[4] ^ codeword[5] ^ codeword[21] ^ codeword[22] ^ codeword[23] ^ codeword[24] ^ codeword[25] ^ codeword[26] ^ codeword[27] ^ codeword[28] ^ codeword[29] ^ codeword[30] ^ codeword[31] ^ codeword[32] ^ codeword[33] ^ codeword[34] ^ codeword[35] ^ codeword[56] ^ codeword[57] ^ codeword[61] ^ codeword[62] ^ codeword[63] ^ codeword[65];
-  assign syndrome[2] = codeword[0] ^ codeword[6] ^ codeword[7] ^ codeword[8] ^ codeword[9] ^ codeword[10] ^ codeword[21] ^ codeword[22] ^ codeword[23] ^ codeword[24] ^ codeword[25] ^ codeword[36] ^ codeword[37] ^ codeword[38] ^ codeword[39] ^ codeword[40] ^ codeword[41] ^ codeword[42] ^ codeword[43] ^ codeword[44] ^ codeword[45] ^ codeword[56] ^ codeword[57] ^ codeword[58] ^ codeword[62] ^ codeword[63] ^ codeword[66];
-  assign syndrome[3] = codeword[1] ^ codeword[6] ^ codeword[11] ^ codeword[12] ^ codeword[13] ^ codeword[14] ^ codeword[21] ^ codeword[26] ^ codeword[27] ^ codeword[28] ^ codeword[29] ^ codeword[36] ^ codeword[37] ^ codeword[38] ^ codeword[39] ^ codeword[46] ^ codeword[47] ^ codeword[48] ^ codeword[49] ^ codeword[50] ^ codeword[51] ^ codeword[56] ^ codeword[57] ^ codeword[58] ^ codeword[59] ^ codeword[63] ^ codeword[67];
-  assign syndrome[4] = codeword[2] ^ codeword[7] ^ codeword[11] ^ codeword[15] ^ codeword[16] ^ codeword[17] ^ codeword[22] ^ codeword[26] ^ codeword[30] ^ codeword[31] ^ codeword[32] ^ codeword[36] ^ codeword[40] ^ codeword[41] ^ codeword[42] ^ codeword[46] ^ codeword[47] ^ codeword[48] ^ codeword[52] ^ codeword[53] ^ codeword[54] ^ codeword[56] ^ codeword[57] ^ codeword[58] ^ codeword[59] ^ codeword[60] ^ codeword[68];
-  assign syndrome[5] = codeword[3] ^ codeword[8] ^ codeword[12] ^ codeword[15] ^ codeword[18] ^ codeword[19] ^ codeword[23] ^ codeword[27] ^ codeword[30] ^ codeword[33] ^ codeword[34] ^ codeword[37] ^ codeword[40] ^ codeword[43] ^ codeword[44] ^ codeword[46] ^ codeword[49] ^ codeword[50] ^ codeword[52] ^ codeword[53] ^ codeword[55] ^ codeword[57] ^ codeword[58] ^ codeword[59] ^ codeword[60] ^ codeword[61] ^ codeword[69];
-  assign syndrome[6] = codeword[4] ^ codeword[9] ^ codeword[13] ^ codeword[16] ^ codeword[18] ^ codeword[20] ^ codeword[24] ^ codeword[28] ^ codeword[31] ^ codeword[33] ^ codeword[35] ^ codeword[38] ^ codeword[41] ^ codeword[43] ^ codeword[45] ^ codeword[47] ^ codeword[49] ^ codeword[51] ^ codeword[52] ^ codeword[54] ^ codeword[55] ^ codeword[58] ^ codeword[59] ^ codeword[60] ^ codeword[61] ^ codeword[62] ^ codeword[70];
-  assign syndrome[7] = codeword[5] ^ codeword[10] ^ codeword[14] ^ codeword[17] ^ codeword[19] ^ codeword[20] ^ codeword[25] ^ codeword[29] ^ codeword[32] ^ codeword[34] ^ codeword[35] ^ codeword[39] ^ codeword[42] ^ codeword[44] ^ codeword[45] ^ codeword[48] ^ codeword[50] ^ codeword[51] ^ codeword[53] ^ codeword[54] ^ codeword[55] ^ codeword[59] ^ codeword[60] ^ codeword[61] ^ codeword[62] ^ codeword[63] ^ codeword[71];
+  // Partial sums shared by several rows
+  wire [16:0] shared;
+
+  assign shared[0] = codeword[0] ^ codeword[56] ^ codeword[62] ^ codeword[63];
+  assign shared[1] = codeword[46] ^ codeword[57] ^ codeword[58] ^ codeword[59];
+  assign shared[2] = codeword[18] ^ codeword[60] ^ codeword[61];
+  assign shared[3] = codeword[1] ^ codeword[2] ^ codeword[3] ^ codeword[4];
+  assign shared[4] = codeword[6] ^ codeword[7] ^ codeword[8] ^ codeword[9];
+  assign shared[5] = codeword[11] ^ codeword[12] ^ codeword[13] ^ codeword[14];
+  assign shared[6] = codeword[5] ^ codeword[10] ^ codeword[17] ^ codeword[19];
+  assign shared[7] = codeword[21] ^ codeword[22] ^ codeword[23] ^ codeword[24];
+  assign shared[8] = codeword[26] ^ codeword[27] ^ codeword[28] ^ codeword[29];
+  assign shared[9] = codeword[25] ^ codeword[32] ^ codeword[34] ^ codeword[35];
+  assign shared[10] = codeword[36] ^ codeword[37] ^ codeword[38] ^ codeword[39];
+  assign shared[11] = codeword[41] ^ codeword[43] ^ codeword[45] ^ codeword[58];
+  assign shared[12] = codeword[48] ^ codeword[50] ^ codeword[51] ^ codeword[63];
+  assign shared[13] = codeword[15] ^ codeword[30] ^ codeword[40] ^ codeword[52];
+  assign shared[14] = codeword[16] ^ codeword[31] ^ codeword[47] ^ codeword[54];
+  assign shared[15] = codeword[20] ^ codeword[55] ^ codeword[59] ^ codeword[62];
+  assign shared[16] = codeword[42] ^ codeword[53] ^ codeword[60];
+
+  assign syndrome[0] = codeword[15] ^ codeword[16] ^ codeword[20] ^ shared[0] ^ shared[2] ^ shared[3] ^ shared[4] ^ shared[5] ^ shared[6] ^ codeword[64];
+  assign syndrome[1] = codeword[5] ^ codeword[30] ^ codeword[31] ^ codeword[33] ^ codeword[57] ^ codeword[61] ^ shared[0] ^ shared[3] ^ shared[7] ^ shared[8] ^ shared[9] ^ codeword[65];
+  assign syndrome[2] = codeword[10] ^ codeword[25] ^ codeword[40] ^ codeword[42] ^ codeword[44] ^ codeword[57] ^ shared[0] ^ shared[4] ^ shared[7] ^ shared[10] ^ shared[11] ^ codeword[66];
+  assign syndrome[3] = codeword[1] ^ codeword[6] ^ codeword[21] ^ codeword[47] ^ codeword[49] ^ codeword[56] ^ shared[1] ^ shared[5] ^ shared[8] ^ shared[10] ^ shared[12] ^ codeword[67];
+  assign syndrome[4] = codeword[2] ^ codeword[7] ^ codeword[11] ^ codeword[17] ^ codeword[22] ^ codeword[26] ^ codeword[32] ^ codeword[36] ^ codeword[41] ^ codeword[48] ^ codeword[56] ^ shared[1] ^ shared[13] ^ shared[14] ^ shared[16] ^ codeword[68];
+  assign syndrome[5] = codeword[3] ^ codeword[8] ^ codeword[12] ^ codeword[19] ^ codeword[23] ^ codeword[27] ^ codeword[33] ^ codeword[34] ^ codeword[37] ^ codeword[43] ^ codeword[44] ^ codeword[49] ^ codeword[50] ^ codeword[53] ^ codeword[55] ^ shared[1] ^ shared[2] ^ shared[13] ^ codeword[69];
+  assign syndrome[6] = codeword[4] ^ codeword[9] ^ codeword[13] ^ codeword[24] ^ codeword[28] ^ codeword[33] ^ codeword[35] ^ codeword[38] ^ codeword[49] ^ codeword[51] ^ codeword[52] ^ shared[2] ^ shared[11] ^ shared[14] ^ shared[15] ^ codeword[70];
+  assign syndrome[7] = codeword[14] ^ codeword[29] ^ codeword[39] ^ codeword[44] ^ codeword[45] ^ codeword[54] ^ codeword[61] ^ shared[6] ^ shared[9] ^ shared[12] ^ shared[15] ^ shared[16] ^ codeword[71];
 
 endmodule
 
@@ -113,10 +155,20 @@ module secded_72_64_correct (
 
   assign corrected = data ^ flip;
 
-  wire check_bit = (high[0] && (low[1] || low[2] || low[4] || low[8])) ||
-                   (low[0] && (high[1] || high[2] || high[4] || high[8]));
+  // Match the syndrome with a column by its weight where every pattern of
+  // that weight is a column, so the flag does not need the flips
+  wire [3:0] weight = {3'd0, syndrome[0]} + {3'd0, syndrome[1]} + {3'd0, syndrome[2]} + {3'd0, syndrome[3]} + {3'd0, syndrome[4]} + {3'd0, syndrome[5]} + {3'd0, syndrome[6]} + {3'd0, syndrome[7]};
 
-  assign single = |flip || check_bit;
+  assign single = weight == 4'd1 ||
+                  weight == 4'd3 ||
+                  syndrome == 8'h1f ||
+                  syndrome == 8'h3e ||
+                  syndrome == 8'h7c ||
+                  syndrome == 8'h8f ||
+                  syndrome == 8'hc7 ||
+                  syndrome == 8'he3 ||
+                  syndrome == 8'hf1 ||
+                  syndrome == 8'hf8;
   assign double = syndrome != 8'h00 && !single;
 
 endmodule

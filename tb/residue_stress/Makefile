@@ -7,6 +7,7 @@ PYTHON ?= python3
 SEED ?= 1
 SCALE ?= 1
 SOURCES := $(sort $(wildcard $(RTL)/core/*.v)) $(sort $(wildcard $(RTL)/lib/behav/*.v))
+CHECKS := $(ROOT)/tb/models/residue_tail_check.v
 VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
                    -CFLAGS -O1
 
@@ -32,14 +33,14 @@ $(BUILD)/store/Vresidue_store: $(SOURCES) store_stress.cpp
 	verilator $(VERILATOR_FLAGS) --top-module residue_store -Mdir $(BUILD)/store -o Vresidue_store $(SOURCES) \
 	  $(CURDIR)/store_stress.cpp
 
-$(BUILD)/two/Vsegmenter: $(SOURCES) residue_stress.cpp
+$(BUILD)/two/Vsegmenter: $(SOURCES) $(CHECKS) residue_stress.cpp
 	@mkdir -p $(BUILD)/two
-	verilator $(VERILATOR_FLAGS) --top-module segmenter -GCLASSES=2 -Mdir $(BUILD)/two -o Vsegmenter $(SOURCES) \
+	verilator $(VERILATOR_FLAGS) --top-module segmenter -GCLASSES=2 -Mdir $(BUILD)/two -o Vsegmenter $(SOURCES) $(CHECKS) \
 	  $(CURDIR)/residue_stress.cpp
 
-$(BUILD)/three/Vsegmenter: $(SOURCES) residue_stress.cpp
+$(BUILD)/three/Vsegmenter: $(SOURCES) $(CHECKS) residue_stress.cpp
 	@mkdir -p $(BUILD)/three
-	verilator $(VERILATOR_FLAGS) --top-module segmenter -GCLASSES=3 -Mdir $(BUILD)/three -o Vsegmenter $(SOURCES) \
+	verilator $(VERILATOR_FLAGS) --top-module segmenter -GCLASSES=3 -Mdir $(BUILD)/three -o Vsegmenter $(SOURCES) $(CHECKS) \
 	  $(CURDIR)/residue_stress.cpp
 
 clean:

@@ -36,7 +36,7 @@ fi
 
 echo "build the Verilator model"
 if verilator --cc --exe --build -j 1 -Wno-fatal --top-module segmenter -CFLAGS -O1 \
-     --Mdir $build/obj tb/segmenter/lint.vlt $sources tb/segmenter/segmenter_tb.cpp \
+     --Mdir $build/obj tb/segmenter/lint.vlt $sources tb/models/residue_tail_check.v tb/segmenter/segmenter_tb.cpp \
      > $build/build.log 2>&1; then
   echo "simulate"
   $build/obj/Vsegmenter $build/cells.txt | tee $build/sim.log

@@ -16,6 +16,7 @@ DESIGN = $(sort $(wildcard $(ROOT)/sim/ecp5/*.v)) $(sort $(wildcard $(ROOT)/rtl/
          $(sort $(wildcard $(ROOT)/rtl/core/*.v)) $(ROOT)/rtl/fpga/fic_top.v \
          $(ROOT)/rtl/fpga/enc_8b10b.v $(ROOT)/rtl/fpga/dec_8b10b.v
 FPGA_UNITS = $(sort $(wildcard $(ROOT)/rtl/fpga/*.v))
+CHECKS = $(ROOT)/tb/models/residue_tail_check.v
 SIMULATOR = $(BUILD)/obj/Vtop_tb
 RUN = $(CURDIR)/run_case.sh
 
@@ -42,11 +43,11 @@ $(CI_CASES) $(REVIEW_CASES) full_64 full_mix full_max full_max_no_flush: build
 build: $(SIMULATOR)
 
 # FPGA units are found by module name, so a unit file that fic_top does not use stays out
-$(SIMULATOR): top_tb.sv $(MODELS) $(DESIGN) $(FPGA_UNITS)
+$(SIMULATOR): top_tb.sv $(MODELS) $(DESIGN) $(FPGA_UNITS) $(CHECKS)
 	@mkdir -p $(BUILD)
 	@echo "top: building the Verilator model"
 	@$(VERILATOR) --binary --timing -O2 -j $(JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-MULTITOP -Mdir $(BUILD)/obj --top-module top_tb -y $(ROOT)/rtl/fpga top_tb.sv $(MODELS) $(DESIGN) \
+	  -Wno-MULTITOP -Mdir $(BUILD)/obj --top-module top_tb -y $(ROOT)/rtl/fpga top_tb.sv $(MODELS) $(DESIGN) $(CHECKS) \
 	  > $(BUILD)/build.log 2>&1 || { tail -30 $(BUILD)/build.log; exit 1; }
 	@echo "top: model built"
 
