@@ -298,7 +298,10 @@ These runs were made on commit ecf5d5e, with
 access went over the USB FIFO pins. The full-length runs were made on
 commit 629bc86, before the residue store and the scheduler were reduced, and
 again with the RTL of commit 80cefb5 (one residue read path), with the same
-rates to the last digit. Every review case and ``trace`` passed again on
+rates to the last digit, and on commit 1e01eb5 (the smaller packers and
+store), where the 64-byte run gives 9.494 M cells/s against 9.498 before
+and the other two the same rates. On commit 1e01eb5 the four CI cases and
+the 15 review and trace cases passed again. Every review case and ``trace`` passed again on
 commit 68c972a, ``connector_pull`` with 61 of 61 checks and ``group_move``
 with 54 of 54.
 
@@ -354,7 +357,7 @@ continuous assignments only (``secded_72_64.v``, ``residue_store_encode.v``
 and ``rgmii_tx.v``) carry no line point, and ``clock_divider.v`` has no
 instance. ``tb/coverage/exclusions.txt`` lists them with their reasons.
 
-On commit d92d655 the 19 cases cover 3,190 of 3,360 lines (94.9 percent).
+On commit 1e01eb5 the 19 cases cover 3,170 of 3,342 lines (94.9 percent).
 The lowest files are ``mdio_master.v`` (37.5 percent, no case uses MDIO),
 ``sram_1r1w.v`` (76.9, the collision report), ``register_router.v`` (82.8,
 unmapped blocks) and ``lookup.v`` (86.0, counter reads and the miss action
@@ -374,7 +377,7 @@ backdoor, ``+plant_ignore_busy`` and the first-request check of
 ``core_reset`` reach nets that synthesis removes, so only cases without them
 can run on the netlist.
 
-On commit d92d655, ``short_mix`` passed 46 of 46 checks on the netlist (154
+On commit 1e01eb5, ``short_mix`` passed 46 of 46 checks on the netlist (154
 cells, 108 of 108 copies delivered). The Verilator build takes about 15
 minutes with four jobs and 3.9 GB, and the case 88 s.
 

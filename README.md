@@ -80,25 +80,25 @@ checkouts.
 
 Each row names the commit of its figures or the run record in `runs/` that
 holds them. Rows that name neither come from commit 072728a. The clean-clone
-CI run passed on commit d232731 in 891 s.
+CI run passed on commit 1e01eb5 in 784 s.
 
 | Item | Target | Result | Where |
 |---|---|---|---|
 | RTL of every unit | complete image | every unit of the plan is built and connected in `fic_top` | `rtl/` |
 | Pins | 171 with site and I/O standard | 171, checked against the Trellis database | `constr/pinplan.csv`, `doc/units/pins.rst` |
-| Reference models | bit-exact cells, far-end reassembly | 98 pytest tests pass in CI at 577c0e7 | `tests/python` |
+| Reference models | bit-exact cells, far-end reassembly | 98 pytest tests pass in CI at 1e01eb5 | `tests/python` |
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
-| Residue store stress | no loss or reordering with both packers on one bank | 30 passed, Murphi cases replayed, at 6a1188d | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | CI cases 4 of 4 pass at 6a1188d; review and trace cases 15 of 15 pass at 68c972a (same RTL) | `tb/top`, `doc/units/testbench.rst` |
+| Residue store stress | no loss or reordering with both packers on one bank | 30 passed, Murphi cases replayed, at 1e01eb5 | `tb/residue_stress` |
+| Top-level testbench | self-checking at the pins | CI cases 4 of 4 and review and trace cases 15 of 15 pass at 1e01eb5 | `tb/top`, `doc/units/testbench.rst` |
 | Design review tests | a test or run for every case | every case of the review table has a passing test | `doc/design_review.rst` |
-| Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.50 M cells/s, mix 11.04 M cells/s, 2,000-byte frames 11.62 M cells/s, no loss, with the RTL of 80cefb5 | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes with the RTL of 80cefb5 | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 94.9 percent (3,190 of 3,360 lines) at d92d655 | `make -C tb/coverage coverage` |
-| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 at d92d655 | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 52,072 LUT4, 3,214 CCU2C, 837 DPR16X4 and 36,464 FF at 80cefb5, which pack into 65,635 of 83,640 logic cells (78 percent) | `runs/fpga-pnr-4` |
-| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 80cefb5 | CI synthesis |
-| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in CI at 577c0e7 | `flow/pack_check.sh` |
-| Segmenter alone | 66.7 MHz out of context | not met: 47.86 MHz routed at 6a1188d (store alone 65.99 MHz) | `runs/segmenter-ooc` |
+| Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.494 M cells/s, mix 11.043 M cells/s, 2,000-byte frames 11.623 M cells/s, no loss, at 1e01eb5 | `make -C tb/top full` |
+| Four-state run | no unknown control output after reset | passes at 1e01eb5 | `make -C tb/top x-check` |
+| Line coverage | 90 percent of the RTL's lines | 94.9 percent (3,170 of 3,342 lines) at 1e01eb5 | `make -C tb/coverage coverage` |
+| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 at 1e01eb5 | `make -C tb/netlist netlist` |
+| Logic | about 49,300 LUTs (estimate) | 39,094 LUT4, 2,991 CCU2C, 1,089 DPR16X4 and 26,506 FF at 1e01eb5, which pack into 53,403 of 83,640 logic cells (64 percent) | `runs/fpga-pnr-5` |
+| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 1e01eb5 | CI synthesis |
+| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in CI at 1e01eb5 | `flow/pack_check.sh` |
+| Segmenter alone | 66.7 MHz out of context | not met: 59.42 and 65.30 MHz routed on seeds 1 and 2 at 1e01eb5 (store alone 94.50 MHz) | `runs/segmenter-ooc` |
 | Scheduler alone | 66.7 MHz out of context | 81.6 and 83.3 MHz on seeds 1 and 2 | `runs/scheduler-ooc` |
 | Lookup alone | 66.7 MHz out of context | 69.72 to 73.16 MHz on seeds 1 to 3 at 0c4663e | `runs/lookup-ooc` |
 | Ethernet port alone | 167 MHz receive clock | 196.1 to 216.3 MHz on seeds 1 to 4 | `runs/ethernet-ooc` |
@@ -130,12 +130,13 @@ all listed here.
    (`runs/fpga-pnr-3`), and the heap placer had not finished its analytical
    placement with them after 50 minutes (`runs/fpga-pnr-4`), so the flow
    places without regions. The cause is not known.
-3. The segmenter synthesizes to 30,879 LUT4 against the 9,000 of the
+3. The segmenter synthesizes to 18,260 LUT4 against the 9,000 of the
    estimate, mostly in the 576-bit row paths of the packers and the residue
-   store (10,480 LUT4 alone), and uses 51 DP16KD against the plan's 50. Out
-   of context it routes at 47.86 MHz against the 66.7 MHz target, the store
-   alone at 65.99 MHz. The worst path ends on the enables of the packer's
-   working residue.
+   store (6,025 LUT4 alone), and uses 51 DP16KD against the plan's 50. Out
+   of context it routes at 59.42 and 65.30 MHz on seeds 1 and 2 against the
+   66.7 MHz target (`runs/segmenter-ooc`, runs 11 and 12), the store alone at
+   94.50 MHz. The worst paths end on the enables of the packers' slot
+   registers and merge registers, with 13 to 15 ns of routing.
 4. The scheduler takes about 11,700 LUT-sized cells with two classes and
    14,900 with three, against the 3,500 of the estimate. The per-card token
    counts that charge one multicast cell to 64 cards in one cycle are most of
@@ -165,7 +166,7 @@ all listed here.
 10. Line coverage counts procedural lines only. MDIO (37.5 percent of
     `mdio_master.v`) is exercised by no top-level case, nor are the lookup's
     counter reads, the trace trigger, the host bridge's refusal and time-out
-    paths and the second slot of the multicast write buffer (reached by the
+    paths and the second entry of the multicast write buffer (reached by the
     residue stress only). Top-level cases run side by side all write
     `fabric_rx_all.cells` in the checkout root, so that debug file is
     overwritten.

@@ -27,6 +27,8 @@ out of the residue store without changing what it does.
 | 8 | residue_store alone, one read path | 10,480 | 7,538 | 48 | 66.0 MHz routed | FAIL |
 | 9 | segmenter, one read path | 30,819 | 18,691 | 51 | 44.9 MHz routed | FAIL |
 | 10 | segmenter, slot loads off the compare | 30,879 | 18,691 | 51 | 47.9 MHz routed | FAIL |
+| 11 | residue_store alone at 1e01eb5 | 6,025 | 2,891 | 48 | 94.5 MHz routed | PASS |
+| 12 | segmenter at 1e01eb5, seeds 1 and 2 | 18,260 | 10,557 | 51 | 59.4 and 65.3 MHz routed | FAIL |
 
 "Placed" is the estimate that nextpnr prints after placement. Runs 3 and 4
 differ mostly in their placement, so the estimate moves by about 10 MHz from
@@ -238,3 +240,25 @@ Info: 2.02 ns logic, 18.88 ns routing
 The target of 66.7 MHz stays open. The next step is the one named above for
 the working residue: register the stream stage's decisions in copies, each
 placed with its share of the working, E and cell registers.
+
+## Runs 11 and 12
+
+Commit 1e01eb5 takes the extra residue copies, bypasses and forwarding out
+of the packers and the store: the packers no longer keep a residue in W, the
+slot register file has one write port, the cell and beat queues have no
+bypass, and the store refuses a read beside a pending write instead of
+forwarding it. The store alone goes from 10,480 to 6,025 LUT4 and from
+66.0 to 94.5 MHz, and the segmenter from 30,879 to 18,260 LUT4 and from
+47.9 to 59.4 MHz on seed 1 and 65.3 MHz on seed 2, 1.4 MHz short of the
+target. The worst path of seed 2 runs from the unicast packer's request at
+R through the slot choice to the write enable of the slot register file.
+
+```
+Info: Max frequency for clock 'clk': 65.30 MHz (FAIL at 66.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source unicast_packer.r_entry_TRELLIS_FF_Q_8.Q
+Info:      setup  0.27  15.31 Source unicast_packer.slot_residue.0.56$DPRAM_COMB3.WRE
+Info: 2.28 ns logic, 13.03 ns routing
+```
+
+Seed 1 ends on the multicast packer's merge register enables, from the slot
+head (1.48 ns logic, 15.35 ns routing).
