@@ -16,15 +16,24 @@ export HOLD_GLOBAL_SKEW_NS=0.3
 export HOLD_RELATED_SKEW_NS=0.3
 rm -f "$HOLD_REPORT"
 
+# The router settings that have no command-line option go into a copy of
+# the netlist
+routed_netlist=$out/netlist-seed$seed.json
+python3 flow/router_settings.py "$netlist" "$routed_netlist"
+
 # The static placer leaves a fifth less wire than the heap placer on this
-# design and a third less overuse for router2
-echo "pnr: seed $seed, static placer, router2, $netlist"
+# design and a third less overuse for router2. With the default weights
+# router2 comes down to a few hundred overused wires and then loses ground;
+# with the alternate weights its present-congestion cost stays fixed and it
+# keeps coming down (runs/fpga-pnr-5).
+echo "pnr: seed $seed, static placer, router2 with alternate weights, $netlist"
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --lpf constr/fic_top.lpf \
-  --json "$netlist" \
+  --json "$routed_netlist" \
   --placer static \
   --router router2 \
+  --router2-alt-weights \
   --pre-place flow/floorplan.py \
   --post-route flow/hold_check.py \
   --seed "$seed" \
@@ -32,6 +41,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --report "$out/report-seed$seed.json" \
   --placed-svg "$out/placed-seed$seed.svg" \
   --log "$out/pnr-seed$seed.log" > /dev/null 2>&1 || status=$?
+rm -f "$routed_netlist"
 
 # Summarize whenever a report exists, a failing clock included
 if [ -s "$out/report-seed$seed.json" ]; then

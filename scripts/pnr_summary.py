@@ -61,10 +61,12 @@ def summarize(report_path, log_path, port_clocks):
         print(f"{clock_name(net):40} {timing['constraint']:10.2f} {timing['achieved']:12.2f}  "
               f"{'PASS' if passed else 'FAIL'}")
 
-    # Require a frequency constraint on every global clock
+    # Require a frequency constraint on every global clock. A clock from a
+    # port reaches the global network as the port's input buffer net, named
+    # after the port with a suffix such as $TRELLIS_IO_IN.
     constrained = set(derived) | set(port_clocks)
     for net in promoted:
-        if net not in constrained:
+        if net not in constrained and not any(net.startswith(port + "$") for port in port_clocks):
             failures += 1
             print(f"{net:40} {'none':>10} {'':>12}  FAIL (no frequency constraint)")
 
@@ -132,6 +134,8 @@ def self_test(report_path, log_path, port_clocks):
         ("log without timing", good, re.sub(r"Max frequency for clock.*\n", "", good_log), False),
         ("unconstrained global clock", good, good_log + "Info:     promoting clock net stray_clk to global network\n",
          False),
+        ("unconstrained clock from a port", good,
+         good_log + "Info:     promoting clock net stray_clk$TRELLIS_IO_IN to global network\n", False),
     ]
     passed = failed = 0
     with tempfile.TemporaryDirectory() as scratch:

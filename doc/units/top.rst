@@ -101,6 +101,17 @@ which the check must refuse.
 The static placer leaves a fifth less wire than the heap placer on this
 design, and router2 gets a third further with it (``runs/fpga-pnr-3``).
 
+Router2 runs with ``--router2-alt-weights``, which keeps its
+present-congestion cost fixed instead of raising it in every iteration.
+With the default weights it came down to between 11 and 518 overused wires
+on the current netlist and then lost ground on every seed; with the
+alternate weights it keeps coming down (``runs/fpga-pnr-5``). An arc may
+also leave the bounding box of its pins by 6 tiles instead of 3, so that two
+nets of a dense spot can take different wires. nextpnr has no command-line
+option for that margin, so ``flow/router_settings.py`` writes it into the
+``settings`` of the netlist's top module, in a copy that ``flow/pnr.sh``
+routes and then deletes.
+
 Floorplan
 ^^^^^^^^^
 
@@ -128,8 +139,8 @@ in column ``c``, so one SECDED word spans two neighbouring columns.
 Results
 ^^^^^^^
 
-The figures below come from ``make synth`` on commit 80cefb5 and the
-placement of that netlist (``runs/fpga-pnr-4``). Every PLL and CLKDIVF output
+The figures below come from ``make synth`` on commit 1e01eb5 and the
+placement of that netlist (``runs/fpga-pnr-5``). Every PLL and CLKDIVF output
 has a frequency that nextpnr derives from the 25 MHz and 300 MHz input
 constraints, and both banks of the fabric transmit side have their own
 ECLKSYNCB.
@@ -139,10 +150,10 @@ ECLKSYNCB.
    ==========================  =======  =========
    Resource                    Used     Available
    ==========================  =======  =========
-   LUT4 (yosys)                52,072
-   CCU2C (yosys)               3,214
-   TRELLIS_COMB (LUT4 slots)   65,635   83,640
-   TRELLIS_FF                  36,464   83,640
+   LUT4 (yosys)                39,094
+   CCU2C (yosys)               2,991
+   TRELLIS_COMB (LUT4 slots)   53,403   83,640
+   TRELLIS_FF                  26,506   83,640
    DP16KD                      145      208
    TRELLIS_IO                  151      365
    ==========================  =======  =========
@@ -150,6 +161,10 @@ ECLKSYNCB.
 A full place and route of an earlier netlist (stand-ins for the segmenter
 and the credit receiver, 23,785 LUT4 slots) met every clock on seed 1
 except ``fab_sclk``, which reached 108.3 MHz of 150 MHz. Its critical path
-runs through the 8b/10b encoder of one lane. No netlist with every real unit
-has finished routing since. The runs, their overuse and their estimates
-after placement are recorded in ``runs/fpga-pnr-1`` to ``runs/fpga-pnr-4``.
+runs through the 8b/10b encoder of one lane. The first netlist with every
+real unit to finish routing is that of commit 1e01eb5, on seeds 1, 4 and 5
+(``runs/fpga-pnr-5``). It misses the core clock (36.17 to 37.76 of 50 MHz),
+``fab_sclk`` and ``crd_sclk`` (91.69 to 110.18 of 150 MHz) and, on some
+seeds, ``eth_tx_clk`` and ``sdram_clock``, and the hold check fails. The
+earlier runs, their overuse and their estimates after placement are
+recorded in ``runs/fpga-pnr-1`` to ``runs/fpga-pnr-4``.

@@ -104,27 +104,28 @@ CI run passed on commit 1e01eb5 in 784 s.
 | Ethernet port alone | 167 MHz receive clock | 196.1 to 216.3 MHz on seeds 1 to 4 | `runs/ethernet-ooc` |
 | Fabric transmit and credit receive alone | 200 MHz | 202.7 to 208.5 and 200.6 to 203.8 MHz on seeds 1 to 4 | `runs/fabric-ooc` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 138.1 to 141.2 MHz on seeds 1 to 4 | `runs/trace-ooc` |
-| Hold check | every clock, after routing | passes on four routed units (worst +0.358 ns); the full image has not routed | `flow/hold_check.py`, `tests/hold` |
-| Full place and route | every clock met, hold too, four seeds | not met: no run has finished routing; the best (v8 of `runs/fpga-pnr-4`) reached 16,999 overused wires | `runs/fpga-pnr-1` to `runs/fpga-pnr-4` |
+| Hold check | every clock, after routing | passes on four routed units (worst +0.358 ns); fails on the full image: 380 to 406 violations of up to -0.21 ns on crossings between clocks of one PLL, and five receive clocks not traced | `flow/hold_check.py`, `runs/fpga-pnr-5` |
+| Full place and route | every clock met, hold too, four seeds | not met: seeds 1, 4 and 5 route at 1e01eb5 with the flow of this commit; core clock 36.17 to 37.76 of 50 MHz, `fab_sclk` 91.69 to 104.53 and `crd_sclk` 98.49 to 110.18 of 150 MHz, `eth_tx_clk` and `sdram_clock` met on one seed each, USB and receive clocks met | `runs/fpga-pnr-5` |
 
 ## Known issues
 
 Each item is open. Missed targets, failing tests and parts not yet built are
 all listed here.
 
-1. The full design has not finished routing, so no clock, no hold figure and
-   no seed of the release is met. Four attempts have been made: the first
-   netlist at 92 percent of the logic cells (`runs/fpga-pnr-1`), a reduced
-   netlist at 81 percent (`runs/fpga-pnr-2`), the static placer instead of
-   the heap placer (`runs/fpga-pnr-3`), and a further reduced netlist at 78
-   percent placed without timing weights (`runs/fpga-pnr-4`). Router2's best
-   is 16,999 overused wires, after which it loses ground. The limit is the
-   wiring density of the segmenter's 512-bit buses: with the store held in
-   the upper block RAM rows the congestion moved up with it and its total
-   stayed the same. The post-placement estimates miss the core clock (36.0 to
-   38.2 of 50 MHz), `fab_sclk` (82 to 89 of 150 MHz), `crd_sclk`,
-   `eth_tx_clk`, some receive clocks, and in some runs the SDRAM and USB
-   clocks.
+1. The full design routes (`runs/fpga-pnr-5`, seeds 1, 4 and 5 of the
+   netlist of 1e01eb5) but misses timing, so no seed of the release is met
+   and `make bit` stops. The core clock reaches 36.17 to 37.76 of 50 MHz. Its
+   worst path runs from the segmenter arbiter's port choice across the die
+   into the scheduler's admission, which reads, sums and writes a card's
+   usage in distributed RAM in the same cycle (5.6 ns of logic, 21 ns of
+   routing). `fab_sclk` (91.69 to 104.53 of 150 MHz) and `eth_tx_clk`
+   (118.37 to 125.58 of 125 MHz) end on the reset release of their domain
+   reaching registers across the die, `crd_sclk` (98.49 to 110.18 of
+   150 MHz) on the credit message register, and `sdram_clock` (97.52 to
+   100.07 of 100 MHz) on the trace record FIFO. Routing needs router2's
+   alternate weights; with the default weights every seed came down to
+   between 11 and 518 overused wires and then lost ground. Routing takes 52
+   to 61 minutes a seed. Seeds 2 and 3 were not run with this flow.
 2. The floorplan regions that would keep the fabric, Ethernet, credit and
    SDRAM logic at their banks stop the static placer's final legalisation
    (`runs/fpga-pnr-3`), and the heap placer had not finished its analytical
@@ -141,10 +142,16 @@ all listed here.
    14,900 with three, against the 3,500 of the estimate. The per-card token
    counts that charge one multicast cell to 64 cards in one cycle are most of
    it. It uses 10 DP16KD against the plan's 8.
-5. The hold check assumes 0.3 ns of skew on the primary clock network and
-   between clocks of one PLL, because neither nextpnr nor the Trellis
-   database has delays for the clock networks, and it has not been run on
-   the full image. PLL output phases, ECLKSYNCB and CLKDIVF delays, the
+5. The hold check fails on the full image (`runs/fpga-pnr-5`): 380 to 406
+   endpoints miss by up to 0.21 ns in `core_clk`, `fab_sclk` and
+   `sdram_clock`, whose worst endpoints are crossings between clocks of one
+   PLL, which it treats as related and allows 0.6 ns of skew; the report
+   gives only the worst endpoint of each clock, so violations within one
+   clock are not ruled out. It cannot follow `rx_clk[0]` to `rx_clk[4]` to
+   their IOLOGIC clock inputs, so those domains are unchecked, and it has no
+   MULT18X18D model. It assumes 0.3 ns of skew on the primary clock network
+   and between clocks of one PLL, because neither nextpnr nor the Trellis
+   database has delays for the clock networks. PLL output phases, ECLKSYNCB and CLKDIVF delays, the
    ECLKSYNCB stop and pad-to-register paths are not modelled.
 6. In the hold check's own runs, the fabric transmit unit alone routed at
    198.65 MHz on seed 1, against its 200 MHz out-of-context target
