@@ -914,6 +914,7 @@ class HoldCheck:
     def refine(self):
         self.worst = {}
         self.violations = {}
+        self.pair_violations = {}
         self.checked = {}
         self.capped = {}
         for capture_root, items in self.candidates.items():
@@ -924,7 +925,7 @@ class HoldCheck:
             violations = 0
             exact_count = 0
             seen = set()
-            for slack, node, hold, capture, _ in items:
+            for slack, node, hold, capture, bound_launch in items:
                 # A bound at or above the worst exact slack cannot change the result
                 if worst is not None and slack >= max(worst[0], 0):
                     break
@@ -942,6 +943,10 @@ class HoldCheck:
                     result = (slack, None, None, None, None, 0, None)
                 if result[0] < 0:
                     violations += 1
+                    # Count it under the launch clock of its worst path
+                    launch = result[4].root if result[4] is not None else bound_launch
+                    key = (launch, capture_root)
+                    self.pair_violations[key] = self.pair_violations.get(key, 0) + 1
                 if worst is None or result[0] < worst[0]:
                     worst = result + (node, hold, capture)
             self.worst[capture_root] = worst
@@ -1044,10 +1049,16 @@ class HoldCheck:
             out += self.path_lines(self.worst[name])
         out.append("")
         out.append("clock pairs")
-        out.append("  %-40s %-40s %-14s %9s  %s" % ("launch", "capture", "relation", "endpoints", "hold check"))
+        out.append("  %-40s %-40s %-14s %9s  %-10s %s" % ("launch", "capture", "relation", "endpoints", "hold check",
+                                                          "violations"))
         for (launch, capture), (relation, count) in sorted(self.pairs.items()):
-            checked = "checked" if relation in ("same clock", "related") else "skipped"
-            out.append("  %-40s %-40s %-14s %9d  %s" % (launch, capture, relation, count, checked))
+            if relation in ("same clock", "related"):
+                checked = "checked"
+                violated = str(self.pair_violations.get((launch, capture), 0))
+            else:
+                checked = "skipped"
+                violated = "-"
+            out.append("  %-40s %-40s %-14s %9d  %-10s %s" % (launch, capture, relation, count, checked, violated))
         out.append("")
         out.append("coverage")
         out.append("  checked endpoint pins: %s" % self.by_type(self.checked_pins))

@@ -89,7 +89,9 @@ prints the achieved and target frequency of every clock, the routed delay of
 every clock crossing and the utilisation. It fails on a missed clock, on a
 global clock without a frequency constraint, and on a missing report
 section. After routing, ``flow/hold_check.py`` runs inside nextpnr and writes
-``hold-seedN.txt`` with the worst hold slack of every clock, and
+``hold-seedN.txt`` with the worst hold slack of every clock and, for each
+pair of launch and capture clocks, the violations whose worst path starts
+in that launch clock, and
 ``flow/hold_gate.sh`` fails the seed on a violation, an unknown cell or arc,
 an untraced clock or a missing report. The check takes its cell and routing
 delays from the Trellis grade-8 timing data, because nextpnr-ecp5 reports no
