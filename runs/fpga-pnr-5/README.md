@@ -149,27 +149,29 @@ it, and x, on the placement of w, needs 90 fewer iterations with it. The
 flow now uses both changes (`flow/pnr.sh` with `--router2-alt-weights`,
 `flow/router_settings.py` for the margin), and the runs below come from it.
 
-## Full flow, seeds 1, 4 and 5
+## Full flow, seeds 1, 3, 4 and 5
 
-`make pnr SEEDS="1 4 5"` with the committed flow (placement, routing with
-the LPF's constraints, hold check, summary) on the netlist of 1e01eb5. All
-three seeds route. None meets every clock, and the hold check fails on each.
+`make pnr SEEDS="1 4 5"` and then `make pnr SEEDS="2 3"` with the committed
+flow (placement, routing with the LPF's constraints, hold check, summary)
+on the netlist of 1e01eb5. Seeds 1, 3, 4 and 5 route; seed 2 is described
+below. None meets every clock, and the hold check fails on each.
 
 | Seed | Router iterations | Router time |
 |---|---|---|
 | 1 | 1,076 | 61 min |
+| 3 | 784 | 51 min |
 | 4 | 1,046 | 58 min |
 | 5 | 841 | 52 min |
 
-| Clock | Target (MHz) | Seed 1 | Seed 4 | Seed 5 |
-|---|---|---|---|---|
-| core_clk | 50.00 | 37.06 FAIL | 37.76 FAIL | 36.17 FAIL |
-| fab_sclk | 150.01 | 104.53 FAIL | 98.09 FAIL | 91.69 FAIL |
-| crd_sclk | 150.01 | 101.46 FAIL | 98.49 FAIL | 110.18 FAIL |
-| eth_tx_clk | 125.00 | 124.38 FAIL | 125.58 | 118.37 FAIL |
-| sdram_clock | 100.00 | 97.52 FAIL | 99.36 FAIL | 100.07 |
-| usb_clk | 60.00 | 90.64 | 96.17 | 88.75 |
-| rx_clk[0..5], lowest | 125.00 | 125.93 | 136.20 | 131.39 |
+| Clock | Target (MHz) | Seed 1 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|
+| core_clk | 50.00 | 37.06 FAIL | 35.46 FAIL | 37.76 FAIL | 36.17 FAIL |
+| fab_sclk | 150.01 | 104.53 FAIL | 87.88 FAIL | 98.09 FAIL | 91.69 FAIL |
+| crd_sclk | 150.01 | 101.46 FAIL | 100.70 FAIL | 98.49 FAIL | 110.18 FAIL |
+| eth_tx_clk | 125.00 | 124.38 FAIL | 123.92 FAIL | 125.58 | 118.37 FAIL |
+| sdram_clock | 100.00 | 97.52 FAIL | 97.42 FAIL | 99.36 FAIL | 100.07 |
+| usb_clk | 60.00 | 90.64 | 89.58 | 96.17 | 88.75 |
+| rx_clk[0..5], lowest | 125.00 | 125.93 | 132.36 | 136.20 | 131.39 |
 
 ```
 resource                     used  available   share
@@ -181,6 +183,10 @@ IO (TRELLIS_IO)               151        365   41.4%
 
 ![placement density, seed 4](placement-seed4.png)
 
+Seed 2, whose placement had come down only to 518 overused wires with the
+default weights (run g), routes more slowly: 1,400 overused wires at
+iteration 223 and 174 at 272, 44 minutes into routing.
+
 ### Worst paths
 
 The core clock's worst path on seed 4 (26.5 ns, 5.6 ns of logic and 20.9 ns
@@ -189,7 +195,8 @@ runs through the segmenter arbiter's port choice (x 18 to 22), crosses the
 die to the scheduler's admission (x 84), reads the card's granted, released
 and flushed counts from distributed RAM, adds and compares them on carry
 chains and ends on the write enable of the granted table. Seeds 1 and 5 end
-on the same kind of path (27.0 and 27.6 ns). The arbiter's choice and the
+on the same kind of path (27.0 and 27.6 ns), and seed 3 (28.2 ns) starts
+one step earlier, at the unicast packer's request accept. The arbiter's choice and the
 scheduler's read-modify-write of the card's usage are in one cycle, and the
 two units sit 60 tiles apart.
 
@@ -213,6 +220,7 @@ Info: 5.59 ns logic, 20.89 ns routing
 | Seed | Violations | Worst slack (ns), core_clk, fab_sclk, sdram_clock |
 |---|---|---|
 | 1 | 406 | -0.209, -0.205, -0.207 |
+| 3 | 398 | -0.209, -0.202, -0.207 |
 | 4 | 380 | -0.209, -0.094, -0.207 |
 | 5 | 385 | -0.207, -0.202, -0.209 |
 
@@ -223,9 +231,25 @@ another clock of the PLL: the first flop of a synchronizer behind a
 Gray-coded FIFO pointer (fabric cell FIFOs, trace record FIFO) or a
 handshake toggle (trace ring), or on seed 1 the data of the trace ring's
 handshake crossing, which the protocol holds still while the toggle is
-synchronized. The report gives the worst endpoint
-of each clock only, so the number of violations on paths within one clock
-is not known. The check also reports six problems on every seed, each of
+synchronized. The report of seeds 1, 4 and 5 gave
+the worst endpoint of each clock only. The check now also counts the
+violations of each pair of launch and capture clocks, and on seed 3, the
+first run with that count, every violation is on such a crossing and none
+within one clock:
+
+```
+  launch                                   capture                                  relation       endpoints  hold check violations
+  core_clk                                 fab_sclk                                 related              333  checked    307
+  core_clk                                 sdram_clock                              related               14  checked    9
+  fab_sclk                                 core_clk                                 related               46  checked    17
+  sdram_clock                              core_clk                                 related              111  checked    65
+```
+
+Every stream between clocks goes through a crossing FIFO and every level
+through a synchronizer (see the clock crossings of the FPGA units in the
+specification), so these endpoints take their data from a Gray pointer, a
+toggle, or data that the protocol holds still while a toggle crosses. The
+check does not know that and times them as synchronous paths. The check also reports six problems on every seed, each of
 which fails it: it cannot follow rx_clk[0] to rx_clk[4] from their pins to
 the clock inputs of their IOLOGIC cells, so those five domains are not
 checked (rx_clk[5] is), and it has no timing model for the two MULT18X18D.
@@ -247,8 +271,10 @@ which it refuses.
 - Replicate the reset release of the fabric, Ethernet transmit and SDRAM
   domains by region, or release them through the clock enables, so that no
   reset net spans the die.
-- Declare the crossings between clocks of one PLL that pass through
-  synchronizers to the hold check, or retime them, and teach the check the
-  receive clocks' path to the IOLOGIC and the MULT18X18D.
+- Declare the pairs of core_clk with fab_sclk and sdram_clock
+  asynchronous to the hold check, together with a structural check that
+  every path between them ends in a synchronizer or a crossing FIFO, and
+  teach the check the receive clocks' path to the IOLOGIC and the
+  MULT18X18D.
 - Bring the segmenter alone to 66.7 MHz (65.30 MHz on seed 2), whose worst
   paths end on the packers' slot and merge register enables.
