@@ -164,10 +164,9 @@ A full place and route of an earlier netlist (stand-ins for the segmenter
 and the credit receiver, 23,785 LUT4 slots) met every clock on seed 1
 except ``fab_sclk``, which reached 108.3 MHz of 150 MHz. Its critical path
 runs through the 8b/10b encoder of one lane. The first netlist with every
-real unit to finish routing is that of commit 1e01eb5, on seeds 1, 3, 4 and
-5 (``runs/fpga-pnr-5``). It misses the core clock (35.46 to
-37.76 of 50 MHz), ``fab_sclk`` and ``crd_sclk`` (87.88 to 110.18 of
-150 MHz) and, on some seeds, ``eth_tx_clk`` and ``sdram_clock``, and the
+real unit to finish routing is that of commit 1e01eb5, on seeds 1 to 5
+(``runs/fpga-pnr-5``). It misses the core clock (34.34 to 37.76 of
+50 MHz), ``fab_sclk`` and ``crd_sclk`` (87.88 to 110.18 of 150 MHz) and, on some seeds, ``eth_tx_clk`` and ``sdram_clock``, and the
 hold check fails on crossings between clocks of one PLL. The
 earlier runs, their overuse and their estimates after placement are
 recorded in ``runs/fpga-pnr-1`` to ``runs/fpga-pnr-4``.

@@ -63,7 +63,7 @@ Other targets, outside CI:
 | Target | What it does |
 |---|---|
 | `make model` | runs both Murphi models of the residue store (rumur) |
-| `make pnr SEEDS="1 2 3 4"` | places and routes the full design, one seed per run side by side, each with the hold check after routing (72 to 77 minutes a seed on 1e01eb5) |
+| `make pnr SEEDS="1 2 3 4"` | places and routes the full design, one seed per run side by side, each with the hold check after routing (72 to 90 minutes a seed on 1e01eb5) |
 | `make bit` | packs the bitstream of the committed seed |
 | `make release` | rebuilds every result from committed files: CI, both models, the full-length and review runs, the four-state run, line coverage, the netlist run, four seeds and the bitstream |
 | `make -C tb/top full` | full-length top-level run at line rate |
@@ -80,7 +80,7 @@ checkouts.
 
 Each row names the commit of its figures or the run record in `runs/` that
 holds them. Rows that name neither come from commit 072728a. The clean-clone
-CI run passed on commit 1e01eb5 in 784 s.
+CI run passed on commit fd989c7 in 736 s; later commits change only documents and run records.
 
 | Item | Target | Result | Where |
 |---|---|---|---|
@@ -104,28 +104,29 @@ CI run passed on commit 1e01eb5 in 784 s.
 | Ethernet port alone | 167 MHz receive clock | 196.1 to 216.3 MHz on seeds 1 to 4 | `runs/ethernet-ooc` |
 | Fabric transmit and credit receive alone | 200 MHz | 202.7 to 208.5 and 200.6 to 203.8 MHz on seeds 1 to 4 | `runs/fabric-ooc` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 138.1 to 141.2 MHz on seeds 1 to 4 | `runs/trace-ooc` |
-| Hold check | every clock, after routing | passes on four routed units (worst +0.358 ns); fails on the full image: 380 to 406 violations of up to -0.21 ns, on seed 3 all on crossings between clocks of one PLL and none within one clock, and five receive clocks not traced | `flow/hold_check.py`, `runs/fpga-pnr-5` |
-| Full place and route | every clock met, hold too, four seeds | not met: seeds 1, 3, 4 and 5 route at 1e01eb5 with the committed flow; core clock 35.46 to 37.76 of 50 MHz, `fab_sclk` 87.88 to 104.53 and `crd_sclk` 98.49 to 110.18 of 150 MHz, `eth_tx_clk` and `sdram_clock` met on one seed each, USB and receive clocks met | `runs/fpga-pnr-5` |
+| Hold check | every clock, after routing | passes on four routed units (worst +0.358 ns); fails on the full image: 380 to 406 violations of up to -0.21 ns, on seeds 2 and 3 all on crossings between clocks of one PLL and none within one clock, and five receive clocks not traced | `flow/hold_check.py`, `runs/fpga-pnr-5` |
+| Full place and route | every clock met, hold too, four seeds | not met: seeds 1 to 5 route at 1e01eb5 with the committed flow; core clock 34.34 to 37.76 of 50 MHz, `fab_sclk` 87.88 to 104.53 and `crd_sclk` 93.90 to 110.18 of 150 MHz, `eth_tx_clk` and `sdram_clock` met on one seed each, USB clock met, receive clocks met except `rx_clk[0]` on seed 2 | `runs/fpga-pnr-5` |
 
 ## Known issues
 
 Each item is open. Missed targets, failing tests and parts not yet built are
 all listed here.
 
-1. The full design routes (`runs/fpga-pnr-5`, seeds 1, 3, 4 and 5 of the
-   netlist of 1e01eb5) but misses timing, so no seed of the release is met
-   and `make bit` stops. The core clock reaches 35.46 to 37.76 of 50 MHz. Its
+1. The full design routes (`runs/fpga-pnr-5`, seeds 1 to 5 of the netlist
+   of 1e01eb5) but misses timing, so no seed of the release is met and
+   `make bit` stops. The core clock reaches 34.34 to 37.76 of 50 MHz. Its
    worst path runs from the segmenter arbiter's port choice across the die
    into the scheduler's admission, which reads, sums and writes a card's
    usage in distributed RAM in the same cycle (5.6 ns of logic, 21 ns of
    routing). `fab_sclk` (87.88 to 104.53 of 150 MHz) and `eth_tx_clk`
    (118.37 to 125.58 of 125 MHz) end on the reset release of their domain
-   reaching registers across the die, `crd_sclk` (98.49 to 110.18 of
+   reaching registers across the die, `crd_sclk` (93.90 to 110.18 of
    150 MHz) on the credit message register, and `sdram_clock` (97.42 to
-   100.07 of 100 MHz) on the trace record FIFO. Routing needs router2's
+   100.07 of 100 MHz) on the trace record FIFO, and `rx_clk[0]` misses on
+   seed 2 (121.74 of 125 MHz). Routing needs router2's
    alternate weights; with the default weights every seed came down to
    between 11 and 518 overused wires and then lost ground. Routing takes 51
-   to 61 minutes a seed.
+   to 71 minutes a seed.
 2. The floorplan regions that would keep the fabric, Ethernet, credit and
    SDRAM logic at their banks stop the static placer's final legalisation
    (`runs/fpga-pnr-3`), and the heap placer had not finished its analytical
@@ -143,8 +144,8 @@ all listed here.
    counts that charge one multicast cell to 64 cards in one cycle are most of
    it. It uses 10 DP16KD against the plan's 8.
 5. The hold check fails on the full image (`runs/fpga-pnr-5`): 380 to 406
-   endpoints miss by up to 0.21 ns. On seed 3, whose report counts them by
-   clock pair, all 398 are on crossings of `core_clk` with `fab_sclk` and
+   endpoints miss by up to 0.21 ns. On seeds 2 and 3, whose reports count
+   them by clock pair, all of them are on crossings of `core_clk` with `fab_sclk` and
    `sdram_clock`, none within one clock. These crossings are designed
    asynchronous (crossing FIFOs and synchronizers), but the check times
    clocks of one PLL as related, with 0.6 ns of skew; declaring them

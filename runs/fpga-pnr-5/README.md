@@ -149,29 +149,29 @@ it, and x, on the placement of w, needs 90 fewer iterations with it. The
 flow now uses both changes (`flow/pnr.sh` with `--router2-alt-weights`,
 `flow/router_settings.py` for the margin), and the runs below come from it.
 
-## Full flow, seeds 1, 3, 4 and 5
+## Full flow, seeds 1 to 5
 
 `make pnr SEEDS="1 4 5"` and then `make pnr SEEDS="2 3"` with the committed
 flow (placement, routing with the LPF's constraints, hold check, summary)
-on the netlist of 1e01eb5. Seeds 1, 3, 4 and 5 route; seed 2 is described
-below. None meets every clock, and the hold check fails on each.
+on the netlist of 1e01eb5. All five seeds route. None meets every clock, and the hold check fails on each.
 
 | Seed | Router iterations | Router time |
 |---|---|---|
 | 1 | 1,076 | 61 min |
+| 2 | 677 | 71 min |
 | 3 | 784 | 51 min |
 | 4 | 1,046 | 58 min |
 | 5 | 841 | 52 min |
 
-| Clock | Target (MHz) | Seed 1 | Seed 3 | Seed 4 | Seed 5 |
-|---|---|---|---|---|---|
-| core_clk | 50.00 | 37.06 FAIL | 35.46 FAIL | 37.76 FAIL | 36.17 FAIL |
-| fab_sclk | 150.01 | 104.53 FAIL | 87.88 FAIL | 98.09 FAIL | 91.69 FAIL |
-| crd_sclk | 150.01 | 101.46 FAIL | 100.70 FAIL | 98.49 FAIL | 110.18 FAIL |
-| eth_tx_clk | 125.00 | 124.38 FAIL | 123.92 FAIL | 125.58 | 118.37 FAIL |
-| sdram_clock | 100.00 | 97.52 FAIL | 97.42 FAIL | 99.36 FAIL | 100.07 |
-| usb_clk | 60.00 | 90.64 | 89.58 | 96.17 | 88.75 |
-| rx_clk[0..5], lowest | 125.00 | 125.93 | 132.36 | 136.20 | 131.39 |
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|---|
+| core_clk | 50.00 | 37.06 FAIL | 34.34 FAIL | 35.46 FAIL | 37.76 FAIL | 36.17 FAIL |
+| fab_sclk | 150.01 | 104.53 FAIL | 103.77 FAIL | 87.88 FAIL | 98.09 FAIL | 91.69 FAIL |
+| crd_sclk | 150.01 | 101.46 FAIL | 93.90 FAIL | 100.70 FAIL | 98.49 FAIL | 110.18 FAIL |
+| eth_tx_clk | 125.00 | 124.38 FAIL | 123.90 FAIL | 123.92 FAIL | 125.58 | 118.37 FAIL |
+| sdram_clock | 100.00 | 97.52 FAIL | 99.68 FAIL | 97.42 FAIL | 99.36 FAIL | 100.07 |
+| usb_clk | 60.00 | 90.64 | 85.25 | 89.58 | 96.17 | 88.75 |
+| rx_clk[0..5], lowest | 125.00 | 125.93 | 121.74 FAIL (rx_clk[0]) | 132.36 | 136.20 | 131.39 |
 
 ```
 resource                     used  available   share
@@ -184,8 +184,9 @@ IO (TRELLIS_IO)               151        365   41.4%
 ![placement density, seed 4](placement-seed4.png)
 
 Seed 2, whose placement had come down only to 518 overused wires with the
-default weights (run g), routes more slowly: 1,400 overused wires at
-iteration 223 and 174 at 272, 44 minutes into routing.
+default weights (run g), routes in 677 iterations but takes the longest, 71
+minutes, and is the only seed on which a receive clock misses (rx_clk[0],
+121.74 MHz).
 
 ### Worst paths
 
@@ -195,8 +196,8 @@ runs through the segmenter arbiter's port choice (x 18 to 22), crosses the
 die to the scheduler's admission (x 84), reads the card's granted, released
 and flushed counts from distributed RAM, adds and compares them on carry
 chains and ends on the write enable of the granted table. Seeds 1 and 5 end
-on the same kind of path (27.0 and 27.6 ns), and seed 3 (28.2 ns) starts
-one step earlier, at the unicast packer's request accept. The arbiter's choice and the
+on the same kind of path (27.0 and 27.6 ns), and seeds 2 and 3 (29.1 and
+28.2 ns) start one step earlier, at the unicast packer's request accept. The arbiter's choice and the
 scheduler's read-modify-write of the card's usage are in one cycle, and the
 two units sit 60 tiles apart.
 
@@ -220,6 +221,7 @@ Info: 5.59 ns logic, 20.89 ns routing
 | Seed | Violations | Worst slack (ns), core_clk, fab_sclk, sdram_clock |
 |---|---|---|
 | 1 | 406 | -0.209, -0.205, -0.207 |
+| 2 | 401 | -0.209, -0.205, -0.073 |
 | 3 | 398 | -0.209, -0.202, -0.207 |
 | 4 | 380 | -0.209, -0.094, -0.207 |
 | 5 | 385 | -0.207, -0.202, -0.209 |
@@ -235,7 +237,7 @@ synchronized. The report of seeds 1, 4 and 5 gave
 the worst endpoint of each clock only. The check now also counts the
 violations of each pair of launch and capture clocks, and on seed 3, the
 first run with that count, every violation is on such a crossing and none
-within one clock:
+within one clock (seed 2 gives the same split, 320, 10, 17 and 54):
 
 ```
   launch                                   capture                                  relation       endpoints  hold check violations
