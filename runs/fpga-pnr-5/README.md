@@ -78,10 +78,11 @@ RAM read data, the SECDED decode of word 4 and the unicast write data.
 ## Seeds, a wider floorplan and the router's weights
 
 The next runs all take the netlist of 1e01eb5 with timing-driven
-placement. Runs i to n place and route in one pass with `flow/pnr.sh`'s
-options. Runs p to t load the placement of runs i, k, l and h (the same
-placements, checked cell by cell for seed 5) from a placed netlist written
-with `--no-route`, and route it again with other router settings.
+placement. Runs i to o place and route in one pass with `flow/pnr.sh`'s
+options. Runs p to s load the placements of seeds 5, 1, 3 and 4 from a
+placed netlist written with `--no-route` (the same placements as runs k, i,
+h and j; checked cell by cell for seed 5) and route them again with other
+router settings.
 
 | Run | Seed | Change | Lowest overused wires (iteration) | Last |
 |---|---|---|---|---|
@@ -153,7 +154,8 @@ flow now uses both changes (`flow/pnr.sh` with `--router2-alt-weights`,
 
 `make pnr SEEDS="1 4 5"` and then `make pnr SEEDS="2 3"` with the committed
 flow (placement, routing with the LPF's constraints, hold check, summary)
-on the netlist of 1e01eb5. All five seeds route. None meets every clock, and the hold check fails on each.
+on the netlist of 1e01eb5. All five seeds route. None meets every clock,
+and the hold check fails on each.
 
 | Seed | Router iterations | Router time |
 |---|---|---|
@@ -191,15 +193,15 @@ minutes, and is the only seed on which a receive clock misses (rx_clk[0],
 ### Worst paths
 
 The core clock's worst path on seed 4 (26.5 ns, 5.6 ns of logic and 20.9 ns
-of routing) starts at the scheduler's table output that the admission uses,
-runs through the segmenter arbiter's port choice (x 18 to 22), crosses the
-die to the scheduler's admission (x 84), reads the card's granted, released
+of routing) starts at a register beside the arbiter (x 19), runs through the
+packers' request state and the segmenter arbiter's port choice (x 18 to
+22), crosses the die to the scheduler's admission (x 84), reads the card's granted, released
 and flushed counts from distributed RAM, adds and compares them on carry
 chains and ends on the write enable of the granted table. Seeds 1 and 5 end
 on the same kind of path (27.0 and 27.6 ns), and seeds 2 and 3 (29.1 and
-28.2 ns) start one step earlier, at the unicast packer's request accept. The arbiter's choice and the
-scheduler's read-modify-write of the card's usage are in one cycle, and the
-two units sit 60 tiles apart.
+28.2 ns) start at the unicast packer's request accept. The arbiter's choice
+and the scheduler's read-modify-write of the card's usage are in one cycle,
+and the two units sit 60 tiles apart.
 
 ```
 Info:    routing  3.30 12.05 Net core.cell_scheduler.admit_card_LUT4_Z_C[0] (22,44) -> (84,41)
@@ -226,18 +228,17 @@ Info: 5.59 ns logic, 20.89 ns routing
 | 4 | 380 | -0.209, -0.094, -0.207 |
 | 5 | 385 | -0.207, -0.202, -0.209 |
 
-Every violation is in a capture clock whose launch clocks include a clock of
-the same PLL, which the check treats as related and allows 0.6 ns of skew
-(0.3 ns each). The worst endpoint of each clock is on a crossing from
-another clock of the PLL: the first flop of a synchronizer behind a
+The check times two clocks of one PLL as related, with 0.6 ns of skew
+(0.3 ns each). The worst endpoint of each failing clock is on a crossing
+from another clock of the PLL: the first flop of a synchronizer behind a
 Gray-coded FIFO pointer (fabric cell FIFOs, trace record FIFO) or a
 handshake toggle (trace ring), or on seed 1 the data of the trace ring's
 handshake crossing, which the protocol holds still while the toggle is
-synchronized. The report of seeds 1, 4 and 5 gave
-the worst endpoint of each clock only. The check now also counts the
-violations of each pair of launch and capture clocks, and on seed 3, the
-first run with that count, every violation is on such a crossing and none
-within one clock (seed 2 gives the same split, 320, 10, 17 and 54):
+synchronized. The reports of seeds 1, 4 and 5 gave the worst endpoint of
+each clock only. The check now also counts the violations of each pair of
+launch and capture clocks, and on seeds 2 and 3, the runs with that count,
+every violation is on such a crossing and none within one clock (seed 3
+below; seed 2 gives 320, 10, 17 and 54):
 
 ```
   launch                                   capture                                  relation       endpoints  hold check violations
@@ -251,8 +252,9 @@ Every stream between clocks goes through a crossing FIFO and every level
 through a synchronizer (see the clock crossings of the FPGA units in the
 specification), so these endpoints take their data from a Gray pointer, a
 toggle, or data that the protocol holds still while a toggle crosses. The
-check does not know that and times them as synchronous paths. The check also reports six problems on every seed, each of
-which fails it: it cannot follow rx_clk[0] to rx_clk[4] from their pins to
+check does not know that and times them as synchronous paths.
+
+The check also reports six problems on every seed, each of which fails it: it cannot follow rx_clk[0] to rx_clk[4] from their pins to
 the clock inputs of their IOLOGIC cells, so those five domains are not
 checked (rx_clk[5] is), and it has no timing model for the two MULT18X18D.
 
