@@ -529,11 +529,11 @@ first word after ``isolate`` falls starts a frame.
    read_data[255:0]        out    two cycles after read_enable
    ======================  =====  =============================================
 
-``lookup`` answers one request per cycle, two cycles after it. It returns
+``lookup`` answers one request per cycle, three cycles after it. It returns
 ``hit``, ``drop``, ``multicast``, ``destination[9:0]`` (group or card) and
 ``class[1:0]``. A miss takes the action in ``MISS_ACTION`` (drop, or a
-default group). It gives the scheduler a bitmap read port with the same
-latency: ``bitmap_read``, ``bitmap_group[9:0]``, ``bitmap[63:0]``. The group
+default group). It gives the scheduler a bitmap read port that answers two
+cycles after the read: ``bitmap_read``, ``bitmap_group[9:0]``, ``bitmap[63:0]``. The group
 table holds each bitmap as one SECDED word of 72 bits. The group's class is
 kept beside it in a separate 1,024 x 6 array as a SECDED word of its own,
 because the bitmap's code takes all 72 bits of the row. Table commands from the host are acknowledged

@@ -99,6 +99,11 @@ per cycle, 50 M words/s, against at most 31.25 M words/s from the line, so
 the bridge only fills when the core stops reading it. A full bridge then
 absorbs 4,100 byte times, 32.8 us of line rate.
 
+The core side of the port reads the bridge's block RAM without the DP16KD
+output register, so the words pass a two-entry register stage in the core
+clock before they reach the ingress port. The stage keeps one word a cycle
+and adds one cycle of latency.
+
 If the bridge has no space for a word, the word is dropped, the rest of the
 frame is ignored, and an error word (``last`` and ``error`` set, ``count``
 3, data zero) is written as soon as space allows. The core therefore sees

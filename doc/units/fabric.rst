@@ -33,11 +33,15 @@ column of a slot the framer takes the waiting cell, or sends an idle slot if
 there is none. The framing half alternates with the slot parity, and the
 first slot after a reset has the framing characters on lanes 8 to 15.
 
-Each lane copies its character once, so that the encoder can be placed away
-from the framer. It then looks up the disparity-free half of the code
-(``enc_8b10b_lookup``) in one cycle and picks the form for the running
-disparity (``enc_8b10b_select``) in the next, so the disparity loop is only a
-few LUTs long. Two characters (20 bits) are geared into five
+Each lane copies its five bytes of the slot and the framer's strobes into
+its own registers every cycle, so that only register-to-register paths cross
+from the framer to the lanes along the edge. The slot register changes only
+at the last column, and the next column that reads it starts two or three
+cycles later, so the copy is always current when it is read. The lane then
+chooses its character, looks up the disparity-free half of the code
+(``enc_8b10b_lookup``) in the next cycle, copies the result once more and
+picks the form for the running disparity (``enc_8b10b_select``), so the
+disparity loop is only a few LUTs long. Two characters (20 bits) are geared into five
 4-bit words, and every lane drives its own ODDRX2F with ``fab_sclk`` and
 ``fab_eclk``. All lanes share one phase counter, and the reset copies of the
 four lane groups and of the framer leave reset on the same edge, so every

@@ -3,8 +3,10 @@ Destination and group lookup
 
 The lookup (``rtl/core/lookup.v``) turns a frame's destination address into
 a destination and a class, and holds the group table that the scheduler reads
-for multicast credit. It answers one lookup in every cycle, two cycles after
-the request, and one bitmap read in every cycle with the same latency. It runs
+for multicast credit. It answers one lookup in every cycle, three cycles after
+the request, and one bitmap read in every cycle, two cycles after the read.
+The address table is read through the DP16KD output register, because the
+compare and the class decode behind it need the whole next cycle. It runs
 on the 50 MHz core clock and uses only the ``rtl/lib`` wrappers and the
 generated ``secded_72_64`` modules.
 
@@ -240,8 +242,8 @@ Testbench
 
 ``tb/lookup`` runs the unit under Verilator with a register host, a
 segmenter model for the group-write handshake and a reference copy of the
-tables. Every lookup answer and every bitmap is checked two cycles after its
-request. Run it with ``make -C tb/lookup``.
+tables. Every lookup answer is checked three cycles after its request, and
+every bitmap two cycles after its read. Run it with ``make -C tb/lookup``.
 
 .. table:: Lookup testbench cases
 

@@ -36,7 +36,7 @@ Arbitration and admission
 
 The arbiter looks up a port's head packet once it is at the head, one lookup
 a cycle in round-robin order over the ports, and never looks ahead of the
-head. The result comes back two cycles later. A result with ``lookup_drop``
+head. The result comes back three cycles later. A result with ``lookup_drop``
 set pops the packet unread and counts it in DROP_LOOKUP. Otherwise the port
 is ready for admission, and ``lookup_hit`` is not used because the lookup has
 already applied its miss action.

@@ -78,6 +78,7 @@ module lookup #(
   localparam ADDRESS_CAPTURE = 3'd3;
   localparam GROUP_READ = 3'd4;
   localparam GROUP_CAPTURE = 3'd5;
+  localparam ADDRESS_WAIT = 3'd6;
 
   reg  [2:0]  host_state;
   reg         group_request;
@@ -104,7 +105,7 @@ module lookup #(
     .DEPTH   (SETS),
     .WIDTH   (144),
     .LANE    (72),
-    .LATENCY (1)
+    .LATENCY (2)
   ) address_table (
     .clk           (clk),
     .write_enable  (sweep_address || address_write_go),
@@ -217,18 +218,45 @@ module lookup #(
     else
       stage_lookup <= lookup_request;
 
+  // Hold the request while the table row passes its output register
+  reg         compare_lookup;
+  reg  [47:0] compare_dmac;
+  reg  [2:0]  compare_pcp;
+  wire        compare_clk;
+  wire        compare_enable;
+
+  clock_gate compare_gate (
+    .clk         (clk),
+    .enable      (stage_lookup),
+    .test_enable (test_enable),
+    .gated_clk   (compare_clk),
+    .clk_enable  (compare_enable)
+  );
+
+  always @(posedge compare_clk)
+    if (compare_enable && stage_lookup) begin
+      compare_dmac <= stage_dmac;
+      compare_pcp <= stage_pcp;
+    end
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      compare_lookup <= 1'b0;
+    else
+      compare_lookup <= stage_lookup;
+
   // Compare both ways
   wire [59:0] way0 = address_rows[59:0];
   wire [59:0] way1 = address_rows[131:72];
-  wire        way0_hit = way0[59] && way0[47:0] == stage_dmac;
-  wire        way1_hit = way1[59] && way1[47:0] == stage_dmac;
+  wire        way0_hit = way0[59] && way0[47:0] == compare_dmac;
+  wire        way1_hit = way1[59] && way1[47:0] == compare_dmac;
   wire [3:0]  way0_class = class_decode(group_class[way0[57:48]]);
   wire [3:0]  way1_class = class_decode(group_class_copy[way1[57:48]]);
-  wire [1:0]  pcp_class = class_map[{stage_pcp, 1'b0} +: 2];
+  wire [1:0]  pcp_class = class_map[{compare_pcp, 1'b0} +: 2];
   wire [10:0] hit_result = way0_hit ? way0[58:48] : way1[58:48];
   wire [3:0]  hit_group_class = way0_hit ? way0_class : way1_class;
   wire        hit = (way0_hit || way1_hit) && !sweeping;
-  wire        class_checked = stage_lookup && hit && hit_result[10];
+  wire        class_checked = compare_lookup && hit && hit_result[10];
 
   // Drop a packet whose group class word has a double error, because its
   // majority can be another valid class and reorder the group's cells
@@ -252,14 +280,14 @@ module lookup #(
       result_destination <= 10'd0;
       result_class <= 2'd0;
     end else begin
-      result_done <= stage_lookup;
-      result_hit <= stage_lookup && hit;
-      result_drop <= stage_lookup && (hit ? class_unusable : miss_drop);
-      result_multicast <= stage_lookup && (hit ? hit_result[10] : !miss_drop);
-      if (stage_lookup && hit) begin
+      result_done <= compare_lookup;
+      result_hit <= compare_lookup && hit;
+      result_drop <= compare_lookup && (hit ? class_unusable : miss_drop);
+      result_multicast <= compare_lookup && (hit ? hit_result[10] : !miss_drop);
+      if (compare_lookup && hit) begin
         result_destination <= hit_result[9:0];
         result_class <= !hit_result[10] ? pcp_class : class_unusable ? 2'd0 : hit_group_class[3:2];
-      end else if (stage_lookup && !miss_drop) begin
+      end else if (compare_lookup && !miss_drop) begin
         result_destination <= default_group;
         result_class <= default_class;
       end else begin
@@ -390,11 +418,11 @@ module lookup #(
       class_uncorrectable_count <= 32'd0;
       ecc_last_group <= 10'd0;
     end else begin
-      if (stage_lookup)
+      if (compare_lookup)
         lookups <= lookups + 32'd1;
-      if (stage_lookup && hit)
+      if (compare_lookup && hit)
         hits <= hits + 32'd1;
-      if (stage_lookup && !hit)
+      if (compare_lookup && !hit)
         misses <= misses + 32'd1;
       if (group_refuse)
         group_writes_refused <= group_writes_refused + 32'd1;
@@ -598,6 +626,8 @@ module lookup #(
         reg_ack <= 1'b1;
       end
       if (address_read_go)
+        host_state <= ADDRESS_WAIT;
+      if (host_state == ADDRESS_WAIT)
         host_state <= ADDRESS_CAPTURE;
       if (host_state == ADDRESS_CAPTURE) begin
         {host_valid, host_multicast, host_destination, host_mac} <=

@@ -116,6 +116,8 @@ module segmenter_arbiter (
   reg [2:0] look1_port;
   reg       look2_valid;
   reg [2:0] look2_port;
+  reg       look3_valid;
+  reg [2:0] look3_port;
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -124,6 +126,8 @@ module segmenter_arbiter (
       look1_port <= 3'd0;
       look2_valid <= 1'b0;
       look2_port <= 3'd0;
+      look3_valid <= 1'b0;
+      look3_port <= 3'd0;
     end else begin
       if (lookup_request)
         lookup_pointer <= next_port(lookup_port);
@@ -131,6 +135,8 @@ module segmenter_arbiter (
       look1_port <= lookup_port;
       look2_valid <= look1_valid;
       look2_port <= look1_port;
+      look3_valid <= look2_valid;
+      look3_port <= look2_port;
     end
 
   // Ask admission for one ready port at a time
@@ -220,7 +226,7 @@ module segmenter_arbiter (
     end
 
   // Track each port's head
-  wire lookup_back = look2_valid && lookup_done;
+  wire lookup_back = look3_valid && lookup_done;
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -247,20 +253,20 @@ module segmenter_arbiter (
         port_state[lookup_port] <= LOOKING;
 
       // A lookup that did not come back is asked again
-      if (look2_valid && !lookup_done)
-        port_state[look2_port] <= IDLE;
+      if (look3_valid && !lookup_done)
+        port_state[look3_port] <= IDLE;
       if (lookup_back && lookup_drop) begin
-        port_state[look2_port] <= IDLE;
-        port_holdoff[look2_port] <= 2'd1;
-        drop_pop[look2_port] <= 1'b1;
+        port_state[look3_port] <= IDLE;
+        port_holdoff[look3_port] <= 2'd1;
+        drop_pop[look3_port] <= 1'b1;
         lookup_drop_event <= 1'b1;
       end
       if (lookup_back && !lookup_drop) begin
-        port_state[look2_port] <= READY;
-        port_multicast[look2_port] <= lookup_multicast;
-        port_destination[look2_port] <= lookup_multicast ? lookup_destination :
+        port_state[look3_port] <= READY;
+        port_multicast[look3_port] <= lookup_multicast;
+        port_destination[look3_port] <= lookup_multicast ? lookup_destination :
                                         {4'd0, lookup_destination[5:0]};
-        port_class[look2_port] <= lookup_class;
+        port_class[look3_port] <= lookup_class;
       end
 
       if (granted)
@@ -339,7 +345,7 @@ module segmenter_arbiter (
             seen_busy <= 1'b0;
           end
         CHECK_DRAIN:
-          if (!look1_valid && !look2_valid && !admit_request && !admit_pending)
+          if (!look1_valid && !look2_valid && !look3_valid && !admit_request && !admit_pending)
             check_state <= CHECK_READ;
         CHECK_READ: begin
           seen_busy <= seen_busy || check_match || port_names_group;

@@ -195,9 +195,10 @@ module fabric_tx #(
   reg       idle_toggle;
   reg       column_strobe;
   reg       last_column;
-  reg       finish_first;
-  reg       finish_second;
-  reg       gear_load;
+  reg       lane_column_early;
+  reg       lane_first_early;
+  reg       lane_second_early;
+  reg       lane_gear_early;
 
   // Copy the release once for the framer and once per group of four lanes.
   // Every copy leaves reset on the same edge, one cycle after fab_reset_n, so
@@ -232,9 +233,10 @@ module fabric_tx #(
       phase <= 3'd0;
       column_strobe <= 1'b1;
       last_column <= 1'b0;
-      finish_first <= 1'b0;
-      finish_second <= 1'b0;
-      gear_load <= 1'b0;
+      lane_column_early <= 1'b0;
+      lane_first_early <= 1'b0;
+      lane_second_early <= 1'b0;
+      lane_gear_early <= 1'b1;
       column <= 3'd0;
       slot_odd <= 1'b1;
       slot_cell <= 1'b0;
@@ -254,9 +256,12 @@ module fabric_tx #(
       // Decode the strobes a cycle early, because they enable wide registers
       column_strobe <= phase == 3'd4 || phase == 3'd1;
       last_column <= (phase == 3'd4 || phase == 3'd1) && column == 3'd4;
-      finish_first <= phase == 3'd2;
-      finish_second <= phase == 3'd4;
-      gear_load <= phase == 3'd0;
+
+      // Decode the lanes' strobes two cycles early, for a copy in each lane
+      lane_column_early <= phase == 3'd3 || phase == 3'd0;
+      lane_first_early <= phase == 3'd1;
+      lane_second_early <= phase == 3'd3;
+      lane_gear_early <= phase == 3'd4;
 
       // Take both beats of the next cell. The head is asked for a cycle
       // after the level shows both beats, and only while nothing else is
@@ -348,31 +353,60 @@ module fabric_tx #(
     serializer_reset <= serializer_hold;
   end
 
-  // Lane characters, encoding and gearing. Each character is copied once,
-  // so the lookup can sit away from the framer, and the table half of the
-  // encoder is registered, which leaves the disparity loop a few LUTs.
-  reg [8:0]  column_character [0:15];
-  reg [8:0]  character_copy [0:15];
-  reg [19:0] character_parts [0:15];
-  wire [19:0] lane_parts [0:15];
-
+  // Lane characters, encoding and gearing. Each lane copies its five bytes
+  // of the slot and its strobes into its own flops, so that only plain
+  // register paths cross from the framer to the lanes along the edge. The
+  // table half of the encoder is registered, and its parts are copied once
+  // more, which leaves the disparity loop a few LUTs beside the pins.
   genvar lane;
   generate
     for (lane = 0; lane < 16; lane = lane + 1) begin : lanes
       wire framing = slot_odd ? (lane >= 8) : (lane < 8);
-      wire [7:0] head_byte = slot_data[575 - 8 * (lane % 8) -: 8];
-      wire       lane_reset_n = group_reset_n[lane / (16 / GROUPS)];
-      reg        pick_framing;
-      reg        pick_idle;
-      reg        pick_head;
-      reg  [4:1] pick_body;
-      reg  [9:0] first_code;
-      reg  [9:0] second_code;
-      reg        disparity;
+      wire lane_reset_n = group_reset_n[lane / (16 / GROUPS)];
+      reg  [39:0] lane_bytes;
+      reg         column_strobe_copy;
+      reg         finish_first_copy;
+      reg         finish_second_copy;
+      reg         gear_load_copy;
+      reg         pick_framing;
+      reg         pick_idle;
+      reg         pick_head;
+      reg  [4:1]  pick_body;
+      reg  [8:0]  column_character;
+      wire [19:0] lane_parts;
+      reg  [19:0] character_parts;
+      reg  [19:0] parts_copy;
+      reg  [9:0]  first_code;
+      reg  [9:0]  second_code;
+      reg         disparity;
       reg  [19:0] gear;
-      reg  [3:0] lane_word;
-      wire [9:0] lane_code;
-      wire       next_disparity;
+      reg  [3:0]  lane_word;
+      wire [9:0]  lane_code;
+      wire        next_disparity;
+
+      // Copy the lane's bytes of the slot every cycle. The slot register
+      // changes only at the last column, and the next strobe that reads it
+      // comes two or three cycles later.
+      always @(posedge fab_sclk)
+        lane_bytes <= {slot_data[575 - 8 * (lane % 8) -: 8],
+                       slot_data[575 - 8 * (8 + lane) -: 8],
+                       slot_data[575 - 8 * (24 + lane) -: 8],
+                       slot_data[575 - 8 * (40 + lane) -: 8],
+                       slot_data[575 - 8 * (56 + lane) -: 8]};
+
+      // Copy the strobes, which leave reset as the framer's own do
+      always @(posedge fab_sclk or negedge lane_reset_n)
+        if (!lane_reset_n) begin
+          column_strobe_copy <= 1'b1;
+          finish_first_copy <= 1'b0;
+          finish_second_copy <= 1'b0;
+          gear_load_copy <= 1'b0;
+        end else begin
+          column_strobe_copy <= lane_column_early;
+          finish_first_copy <= lane_first_early;
+          finish_second_copy <= lane_second_early;
+          gear_load_copy <= lane_gear_early;
+        end
 
       // Decode the character choice a cycle ahead in every lane's own
       // flops. The column and slot only change at a strobe, so the choice
@@ -390,36 +424,36 @@ module fabric_tx #(
           pick_body <= {column == 3'd4, column == 3'd3, column == 3'd2, column == 3'd1};
         end
 
-      wire [7:0] cell_byte = ({8{pick_head}} & head_byte) |
-                             ({8{pick_body[1]}} & slot_data[575 - 8 * (8 + lane) -: 8]) |
-                             ({8{pick_body[2]}} & slot_data[575 - 8 * (24 + lane) -: 8]) |
-                             ({8{pick_body[3]}} & slot_data[575 - 8 * (40 + lane) -: 8]) |
-                             ({8{pick_body[4]}} & slot_data[575 - 8 * (56 + lane) -: 8]);
+      wire [7:0] cell_byte = ({8{pick_head}} & lane_bytes[39:32]) |
+                             ({8{pick_body[1]}} & lane_bytes[31:24]) |
+                             ({8{pick_body[2]}} & lane_bytes[23:16]) |
+                             ({8{pick_body[3]}} & lane_bytes[15:8]) |
+                             ({8{pick_body[4]}} & lane_bytes[7:0]);
 
       // Choose the character: K28.5 framing, K28.0 idle, else a cell byte.
       // The first strobe after reset loads it from the reset picks.
       always @(posedge fab_sclk)
-        if (column_strobe) begin
+        if (column_strobe_copy) begin
           if (pick_framing)
-            column_character[lane] <= {1'b1, 8'hbc};
+            column_character <= {1'b1, 8'hbc};
           else if (pick_idle)
-            column_character[lane] <= {1'b1, 8'h1c};
+            column_character <= {1'b1, 8'h1c};
           else
-            column_character[lane] <= {1'b0, cell_byte};
+            column_character <= {1'b0, cell_byte};
         end
 
       (* keep_hierarchy *) enc_8b10b_lookup lookup (
-        .data(character_copy[lane][7:0]), .k(character_copy[lane][8]),
-        .parts(lane_parts[lane]));
+        .data(column_character[7:0]), .k(column_character[8]),
+        .parts(lane_parts));
 
       enc_8b10b_select select (
-        .parts(character_parts[lane]), .disparity_in(disparity),
+        .parts(parts_copy), .disparity_in(disparity),
         .code(lane_code), .disparity_out(next_disparity));
 
-      // Copy the character and look up its code parts
+      // Look up the code parts and copy them
       always @(posedge fab_sclk) begin
-        character_copy[lane] <= column_character[lane];
-        character_parts[lane] <= lane_parts[lane];
+        character_parts <= lane_parts;
+        parts_copy <= character_parts;
       end
 
       // Finish each character three cycles after its strobe, then gear 20
@@ -433,13 +467,13 @@ module fabric_tx #(
           gear <= 20'd0;
           lane_word <= 4'd0;
         end else begin
-          if (finish_first || finish_second)
+          if (finish_first_copy || finish_second_copy)
             disparity <= next_disparity;
-          if (finish_first)
+          if (finish_first_copy)
             first_code <= lane_code;
-          if (finish_second)
+          if (finish_second_copy)
             second_code <= lane_code;
-          if (gear_load)
+          if (gear_load_copy)
             gear <= {second_code, first_code};
           else
             gear <= {4'd0, gear[19:4]};
