@@ -246,7 +246,11 @@ changed design in the same way.
 A later change registered the admission request, kept each group's class in
 a protected word beside each way, sent a lost SYNC again, read the slot
 counts as a pair and released most clock domains through reset copies.
-Cases A8 to A14 were worked through that change.
+Cases A8 to A14 were worked through that change. A still later change read
+the lookup's address table through the DP16KD output register, so a lookup
+is answered three cycles after its request, passed the receive bridge words
+through a two-entry register stage, and gave each fabric lane its own copy of
+its slot bytes and strobes. Cases A15 to A18 were worked through it.
 
 .. list-table::
    :header-rows: 1
@@ -413,3 +417,40 @@ Cases A8 to A14 were worked through that change.
      - The old table and the separator are removed, and the section points
        to the specification's Fabric lanes budget.
      - Document corrected.
+   * - A15
+     - The arbiter's drain before a group write waited for the two lookup
+       stages of the old latency. A lookup of an address in group 7 that is
+       in its third cycle when the check reads the group's state is not yet
+       a ready port, so the check finds the group idle, the write changes
+       the class, and the packet is admitted with the new class behind cells
+       of the old one.
+     - high
+     - The drain waits for all three lookup stages.
+     - ``tb/group_write`` and ``tb/segmenter``. No directed case places a
+       lookup in its third cycle at the check.
+   * - A16
+     - A host read of the address table captured the row one cycle after the
+       read, which is now the cycle before the row leaves the output
+       register, so the host would read the row of an earlier lookup.
+     - medium
+     - The read waits one more cycle before the capture.
+     - Lookup case ``hits in both ways`` (entry read back).
+   * - A17
+     - The lookup answer arrives a cycle later, so a port spends one more
+       cycle between its head and admission. A 64-byte frame arrives every
+       33.6 core cycles at line rate, and the six ports need 8.9 M lookups/s
+       of the 50 M/s, so the rates hold.
+     - low
+     - None needed.
+     - Full-length runs of ``make -C tb/top full``.
+   * - A18
+     - A fabric lane now reads its bytes from a copy made one cycle after the
+       slot register. The first column of a new slot reads the copy two
+       cycles after the slot is loaded at the earliest, and the last column
+       of the old slot reads it in the cycle of the load, so both see the
+       right slot. A copy made with an enable at the slot load would have
+       cost a second wide enable net.
+     - low
+     - None needed.
+     - ``tb/fabric`` and the top-level cases, which compare every cell at the
+       far end.

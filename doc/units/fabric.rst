@@ -38,10 +38,14 @@ its own registers every cycle, so that only register-to-register paths cross
 from the framer to the lanes along the edge. The slot register changes only
 at the last column, and the next column that reads it starts two or three
 cycles later, so the copy is always current when it is read. The lane then
-chooses its character, looks up the disparity-free half of the code
-(``enc_8b10b_lookup``) in the next cycle, copies the result once more and
+chooses its character, looks up the disparity-free half of the code in the
+next cycle, copies the result once more and
 picks the form for the running disparity (``enc_8b10b_select``), so the
-disparity loop is only a few LUTs long. Two characters (20 bits) are geared into five
+disparity loop is only a few LUTs long. The lane sends only two control
+characters (K28.5 and K28.0), so it looks up data bytes alone
+(``enc_8b10b_data_lookup``, the table with the K flag tied low) and takes the
+parts of the two control characters as constants. This halves the depth of
+the table, which was the worst ``fab_sclk`` path. Two characters (20 bits) are geared into five
 4-bit words, and every lane drives its own ODDRX2F with ``fab_sclk`` and
 ``fab_eclk``. All lanes share one phase counter, and the reset copies of the
 four lane groups and of the framer leave reset on the same edge, so every

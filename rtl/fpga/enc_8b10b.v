@@ -104,6 +104,17 @@ module enc_8b10b_lookup (
 
 endmodule
 
+// Table half for data characters only, which leaves the K flag out of every
+// path and the table about half as deep
+module enc_8b10b_data_lookup (
+  input  wire [7:0]  data,
+  output wire [19:0] parts
+);
+
+  enc_8b10b_lookup lookup (.data(data), .k(1'b0), .parts(parts));
+
+endmodule
+
 // Disparity half of the encoder
 module enc_8b10b_select (
   input  wire [19:0] parts,

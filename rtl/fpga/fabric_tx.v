@@ -353,6 +353,13 @@ module fabric_tx #(
     serializer_reset <= serializer_hold;
   end
 
+  // Code parts of the framing and idle characters
+  wire [19:0] framing_parts;
+  wire [19:0] idle_parts;
+
+  enc_8b10b_lookup framing_lookup (.data(8'hbc), .k(1'b1), .parts(framing_parts));
+  enc_8b10b_lookup idle_lookup (.data(8'h1c), .k(1'b1), .parts(idle_parts));
+
   // Lane characters, encoding and gearing. Each lane copies its five bytes
   // of the slot and its strobes into its own flops, so that only plain
   // register paths cross from the framer to the lanes along the edge. The
@@ -372,8 +379,10 @@ module fabric_tx #(
       reg         pick_idle;
       reg         pick_head;
       reg  [4:1]  pick_body;
-      reg  [8:0]  column_character;
-      wire [19:0] lane_parts;
+      reg  [7:0]  column_byte;
+      reg         column_framing;
+      reg         column_idle;
+      wire [19:0] data_parts;
       reg  [19:0] character_parts;
       reg  [19:0] parts_copy;
       reg  [9:0]  first_code;
@@ -434,17 +443,15 @@ module fabric_tx #(
       // The first strobe after reset loads it from the reset picks.
       always @(posedge fab_sclk)
         if (column_strobe_copy) begin
-          if (pick_framing)
-            column_character <= {1'b1, 8'hbc};
-          else if (pick_idle)
-            column_character <= {1'b1, 8'h1c};
-          else
-            column_character <= {1'b0, cell_byte};
+          column_byte <= cell_byte;
+          column_framing <= pick_framing;
+          column_idle <= pick_idle;
         end
 
-      (* keep_hierarchy *) enc_8b10b_lookup lookup (
-        .data(column_character[7:0]), .k(column_character[8]),
-        .parts(lane_parts));
+      // Look up data bytes only, and take the two control characters'
+      // parts as constants
+      (* keep_hierarchy *) enc_8b10b_data_lookup lookup (
+        .data(column_byte), .parts(data_parts));
 
       enc_8b10b_select select (
         .parts(parts_copy), .disparity_in(disparity),
@@ -452,7 +459,8 @@ module fabric_tx #(
 
       // Look up the code parts and copy them
       always @(posedge fab_sclk) begin
-        character_parts <= lane_parts;
+        character_parts <= column_framing ? framing_parts :
+                           column_idle ? idle_parts : data_parts;
         parts_copy <= character_parts;
       end
 
