@@ -97,3 +97,30 @@ The margin on the gear clocks is under 5% on every seed, so placement in the
 full design can take it away. The paths that limited the runs lie in the
 encoder lookup, the credit gearbox decision and the read enable inside
 `async_fifo`.
+
+## Lane copies and a data-only encoder table
+
+At 6a05e86 each lane copies its five slot bytes and its strobes from the
+framer into its own flops, and looks up data bytes only, taking the parts of
+K28.5 and K28.0 as constants. The table had been five LUT levels deep on the
+K flag alone (`runs/fpga-pnr-7`). `flow/ooc_fabric.sh` on seeds 1 and 2:
+
+| Clock (MHz) | Target | a3d765f, seed 1 | 6a05e86, seed 1 | 6a05e86, seed 2 |
+|---|---|---|---|---|
+| fab_sclk | 200 | 198.77 FAIL | 204.33 | 203.09 |
+| core_clk (fabric_tx) | 66.7 | 119.77 | 113.43 | 108.23 |
+| crd_sclk | 200 | 201.49 | 201.49 | 211.86 |
+
+At a3d765f (lane copies, full table) the worst path was still the table,
+`lanes[14].column_character` to `character_parts` in five LUT levels (1.29 ns
+logic, 3.74 ns routing). At 6a05e86 the table has left the worst paths, and
+seed 1's worst `fab_sclk` path is a cell FIFO slice's read enable:
+
+```
+Info:   clk-to-q  0.40  0.40 Source cell_fifo[6].slice_fifo.read_gray_TRELLIS_FF_Q.Q
+Info:      setup  0.00  4.89 Source cell_fifo[6].slice_fifo.distributed_ram.read_word_TRELLIS_FF_Q_9.CE
+Info: 1.12 ns logic, 3.78 ns routing
+```
+
+The credit receiver is unchanged, and its figures differ from the earlier
+ones only by seed. Seeds 3 and 4 were not run.

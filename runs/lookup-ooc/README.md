@@ -111,3 +111,22 @@ Info: 5.90 ns logic, 7.94 ns routing
 
 Seed 2 lost 2.9 MHz and keeps 5.6 MHz over the target. Seeds 3 and 4 and
 the three-class lookup were not run.
+
+## Address table read through the output register
+
+At a3d765f the address table is read through the DP16KD output register,
+and a lookup is answered three cycles after its request (specification,
+Lookup). The block RAM's 4.1 ns clock-to-output without the register had
+started every worst path above. `flow/ooc_lookup.sh`, seed 1: 79.08 MHz
+(was 73.14 at f295e2a), 2,462 LUT4, 134 CCU2C, 384 TRELLIS_DPR16X4 and 795
+TRELLIS_FF. The worst path now starts on the group table, which the
+scheduler's bitmap reads still take in two cycles, and runs through the
+SECDED correction into the error flag:
+
+```
+Info:   clk-to-q  4.26  4.26 Source group_table.inferred.lane_memory[0].memory.0.1.DOB10
+Info:      setup  0.00  12.65 Source ecc_corrected_seen_TRELLIS_FF_Q.DI
+Info: 5.88 ns logic, 6.76 ns routing
+```
+
+Seeds 2 to 4 were not run.
