@@ -2,9 +2,15 @@
 
 `timescale 1ns / 1ps
 
-module tb_lookup;
+module tb_lookup #(
+  parameter LOOKUP_LATENCY = 3,
+  parameter BITMAP_LATENCY = 2
+);
 
   localparam CLASSES = 2;
+
+  // Wait this long after the last request for every answer to be checked
+  localparam ANSWER_WAIT = LOOKUP_LATENCY > BITMAP_LATENCY ? LOOKUP_LATENCY : BITMAP_LATENCY;
 
   reg         clk = 1'b0;
   reg         reset_n = 1'b0;
@@ -250,13 +256,13 @@ module tb_lookup;
   end
 
   // Predict lookup answers from the reference tables
-  reg         expect_done [0:1];
-  reg         expect_hit [0:1];
-  reg         expect_drop [0:1];
-  reg         expect_multicast [0:1];
-  reg  [9:0]  expect_destination [0:1];
-  reg  [1:0]  expect_class [0:1];
-  reg  [47:0] expect_dmac [0:1];
+  reg         expect_done [0:LOOKUP_LATENCY-1];
+  reg         expect_hit [0:LOOKUP_LATENCY-1];
+  reg         expect_drop [0:LOOKUP_LATENCY-1];
+  reg         expect_multicast [0:LOOKUP_LATENCY-1];
+  reg  [9:0]  expect_destination [0:LOOKUP_LATENCY-1];
+  reg  [1:0]  expect_class [0:LOOKUP_LATENCY-1];
+  reg  [47:0] expect_dmac [0:LOOKUP_LATENCY-1];
   integer     lookups_checked = 0;
   integer     model_lookups = 0;
   integer     model_hits = 0;
@@ -299,53 +305,73 @@ module tb_lookup;
   endtask
 
   // Hold the expected bitmaps
-  reg         expect_bitmap_valid [0:1];
-  reg  [63:0] expect_bitmap [0:1];
-  reg  [9:0]  expect_bitmap_group [0:1];
+  reg         expect_bitmap_valid [0:BITMAP_LATENCY-1];
+  reg  [63:0] expect_bitmap [0:BITMAP_LATENCY-1];
+  reg  [9:0]  expect_bitmap_group [0:BITMAP_LATENCY-1];
   integer     bitmaps_checked = 0;
 
-  // Check answers two cycles after the request and shift the expectations
+  // Check each answer its latency after the request and shift the expectations
+  integer stage;
+
   always @(negedge clk) begin
     if (reset_n) begin
-      if (lookup_done !== expect_done[1]) begin
-        $display("  lookup_done %0d, expected %0d", lookup_done, expect_done[1]);
+      if (lookup_done !== expect_done[LOOKUP_LATENCY-1]) begin
+        $display("  lookup_done %0d, expected %0d", lookup_done, expect_done[LOOKUP_LATENCY-1]);
         errors = errors + 1;
-      end else if (expect_done[1]) begin
+      end else if (expect_done[LOOKUP_LATENCY-1]) begin
         lookups_checked = lookups_checked + 1;
-        if (lookup_hit !== expect_hit[1] || lookup_drop !== expect_drop[1]
-            || lookup_multicast !== expect_multicast[1]
-            || lookup_destination !== expect_destination[1] || lookup_class !== expect_class[1]) begin
+        if (lookup_hit !== expect_hit[LOOKUP_LATENCY-1]
+            || lookup_drop !== expect_drop[LOOKUP_LATENCY-1]
+            || lookup_multicast !== expect_multicast[LOOKUP_LATENCY-1]
+            || lookup_destination !== expect_destination[LOOKUP_LATENCY-1]
+            || lookup_class !== expect_class[LOOKUP_LATENCY-1]) begin
           if (errors < 20)
             $display("  lookup %012h: hit %0d drop %0d multicast %0d destination %0d class %0d, expected %0d %0d %0d %0d %0d",
-                     expect_dmac[1], lookup_hit, lookup_drop, lookup_multicast, lookup_destination,
-                     lookup_class, expect_hit[1], expect_drop[1], expect_multicast[1],
-                     expect_destination[1], expect_class[1]);
+                     expect_dmac[LOOKUP_LATENCY-1], lookup_hit, lookup_drop, lookup_multicast,
+                     lookup_destination, lookup_class, expect_hit[LOOKUP_LATENCY-1],
+                     expect_drop[LOOKUP_LATENCY-1], expect_multicast[LOOKUP_LATENCY-1],
+                     expect_destination[LOOKUP_LATENCY-1], expect_class[LOOKUP_LATENCY-1]);
           errors = errors + 1;
         end
       end
-      if (expect_bitmap_valid[1]) begin
+      if (expect_bitmap_valid[BITMAP_LATENCY-1]) begin
         bitmaps_checked = bitmaps_checked + 1;
-        if (bitmap !== expect_bitmap[1]) begin
+        if (bitmap !== expect_bitmap[BITMAP_LATENCY-1]) begin
           if (errors < 20)
             $display("  bitmap of group %0d: 0x%016h, expected 0x%016h",
-                     expect_bitmap_group[1], bitmap, expect_bitmap[1]);
+                     expect_bitmap_group[BITMAP_LATENCY-1], bitmap, expect_bitmap[BITMAP_LATENCY-1]);
           errors = errors + 1;
         end
       end
     end
-    expect_done[1] = expect_done[0];
-    expect_hit[1] = expect_hit[0];
-    expect_drop[1] = expect_drop[0];
-    expect_multicast[1] = expect_multicast[0];
-    expect_destination[1] = expect_destination[0];
-    expect_class[1] = expect_class[0];
-    expect_dmac[1] = expect_dmac[0];
+    for (stage = LOOKUP_LATENCY - 1; stage > 0; stage = stage - 1) begin
+      expect_done[stage] = expect_done[stage-1];
+      expect_hit[stage] = expect_hit[stage-1];
+      expect_drop[stage] = expect_drop[stage-1];
+      expect_multicast[stage] = expect_multicast[stage-1];
+      expect_destination[stage] = expect_destination[stage-1];
+      expect_class[stage] = expect_class[stage-1];
+      expect_dmac[stage] = expect_dmac[stage-1];
+    end
     expect_done[0] = 1'b0;
-    expect_bitmap_valid[1] = expect_bitmap_valid[0];
-    expect_bitmap[1] = expect_bitmap[0];
-    expect_bitmap_group[1] = expect_bitmap_group[0];
+    for (stage = BITMAP_LATENCY - 1; stage > 0; stage = stage - 1) begin
+      expect_bitmap_valid[stage] = expect_bitmap_valid[stage-1];
+      expect_bitmap[stage] = expect_bitmap[stage-1];
+      expect_bitmap_group[stage] = expect_bitmap_group[stage-1];
+    end
     expect_bitmap_valid[0] = 1'b0;
   end
+
+  // Forget every answer in flight
+  task clear_expectations;
+    integer index;
+    begin
+      for (index = 0; index < LOOKUP_LATENCY; index = index + 1)
+        expect_done[index] = 1'b0;
+      for (index = 0; index < BITMAP_LATENCY; index = index + 1)
+        expect_bitmap_valid[index] = 1'b0;
+    end
+  endtask
 
   // Issue one lookup for the next rising edge
   task issue_lookup(input [47:0] mac, input [2:0] pcp);
@@ -381,7 +407,7 @@ module tb_lookup;
       issue_lookup(mac, pcp);
       @(negedge clk);
       idle_ports;
-      repeat (3) @(negedge clk);
+      repeat (ANSWER_WAIT) @(negedge clk);
     end
   endtask
 
@@ -456,12 +482,10 @@ module tb_lookup;
   reg  [31:0] random_word;
 
   initial begin
-    $display("lookup testbench, %0d classes", CLASSES);
+    $display("lookup testbench, %0d classes, lookups answered after %0d cycles, bitmaps after %0d",
+             CLASSES, LOOKUP_LATENCY, BITMAP_LATENCY);
     clear_model;
-    for (i = 0; i < 2; i = i + 1) begin
-      expect_done[i] = 1'b0;
-      expect_bitmap_valid[i] = 1'b0;
-    end
+    clear_expectations;
 
     // Sweep after reset, with an access in the first cycle after it
     $display("test: sweep after reset");
@@ -484,7 +508,7 @@ module tb_lookup;
     issue_bitmap_read(10'd1023, 64'd0);
     @(negedge clk);
     idle_ports;
-    repeat (3) @(negedge clk);
+    repeat (ANSWER_WAIT) @(negedge clk);
     finish_test("sweep after reset");
 
     // Check the hash against the documented fold and its examples
@@ -605,7 +629,7 @@ module tb_lookup;
       @(negedge clk);
     end
     idle_ports;
-    repeat (3) @(negedge clk);
+    repeat (ANSWER_WAIT) @(negedge clk);
     expect_register(LOOKUPS, lookups_before + model_lookups);
     expect_register(HITS, hits_before + model_hits);
     $display("  %0d lookups back to back, %0d hits", model_lookups, model_hits);
@@ -619,7 +643,7 @@ module tb_lookup;
       @(negedge clk);
     end
     idle_ports;
-    repeat (3) @(negedge clk);
+    repeat (ANSWER_WAIT) @(negedge clk);
     finish_test("bitmap reads");
 
     // Refuse group writes while the group is busy
@@ -630,7 +654,7 @@ module tb_lookup;
     issue_bitmap_read(10'd12, model_bitmap[12]);
     @(negedge clk);
     idle_ports;
-    repeat (3) @(negedge clk);
+    repeat (ANSWER_WAIT) @(negedge clk);
     single_lookup(colliding[1], 3'd0);
     expect_register(GROUP_WRITES_REFUSED, 32'd1);
     busy[12] = 1'b0;
@@ -643,7 +667,7 @@ module tb_lookup;
     issue_bitmap_read(10'd12, model_bitmap[12]);
     @(negedge clk);
     idle_ports;
-    repeat (3) @(negedge clk);
+    repeat (ANSWER_WAIT) @(negedge clk);
     single_lookup(colliding[1], 3'd0);
     expect_register(GROUP_WRITES_REFUSED, 32'd2);
     finish_test("group writes to a busy group");
@@ -684,15 +708,15 @@ module tb_lookup;
         // Expect the new contents in the acknowledge cycle
         group_write_ack = 1'b1;
         group_write_busy = 1'b0;
-        lookup_request = 1'b0;
         #1;
+        model_class[12] = 2'd1;
+        model_lookup(colliding[1], 3'd0);
         expect_bitmap_valid[0] = 1'b1;
         expect_bitmap[0] = 64'h5555_0000_aaaa_0001;
         expect_bitmap_group[0] = 10'd12;
         @(negedge clk);
         group_write_ack = 1'b0;
         idle_ports;
-        model_class[12] = 2'd1;
         single_lookup(colliding[1], 3'd0);
       end
     join
@@ -739,7 +763,7 @@ module tb_lookup;
     issue_bitmap_read(10'd600, 64'h0f0f_0f0f_0f0f_0f0f);
     @(negedge clk);
     idle_ports;
-    repeat (3) @(negedge clk);
+    repeat (ANSWER_WAIT) @(negedge clk);
     expect_register(ECC_CORRECTED, 32'd1);
     expect_register(ECC_LAST_GROUP, 32'd600);
     write_register(GROUP_BITMAP_LOW, 32'd0, 1'b0);
@@ -753,7 +777,7 @@ module tb_lookup;
     issue_bitmap_read(10'd601, 64'h0000_0000_0000_00f3);
     @(negedge clk);
     idle_ports;
-    repeat (3) @(negedge clk);
+    repeat (ANSWER_WAIT) @(negedge clk);
     expect_register(ECC_UNCORRECTABLE, 32'd1);
     expect_register(ECC_LAST_GROUP, 32'd601);
     finish_test("bitmap ECC");
@@ -806,16 +830,21 @@ module tb_lookup;
     expect_register(CLASS_CORRECTED, 32'd3);
     expect_register(ECC_LAST_GROUP, 32'd610);
 
-    // A lookup and a MISS_ACTION write counting in one cycle move the counter by two
-    issue_lookup(class_way0, 3'd0);
-    @(negedge clk);
-    idle_ports;
-    write_register(MISS_ACTION, 32'h0001_0264, 1'b0);
-    model_miss_forward = 1'b1;
-    model_default_group = 10'd612;
-    model_default_broken = 1'b1;
-    repeat (2) @(negedge clk);
-    expect_register(CLASS_UNCORRECTABLE, 32'd3);
+    // A lookup and a MISS_ACTION write counting in one cycle move the counter
+    // by two. The write follows the lookup by one to four cycles, so that one
+    // of them meets the lookup's class read at any latency up to five.
+    for (i = 0; i < 4; i = i + 1) begin
+      issue_lookup(class_way0, 3'd0);
+      @(negedge clk);
+      idle_ports;
+      repeat (i) @(negedge clk);
+      write_register(MISS_ACTION, 32'h0001_0264, 1'b0);
+      model_miss_forward = 1'b1;
+      model_default_group = 10'd612;
+      model_default_broken = 1'b1;
+      repeat (ANSWER_WAIT) @(negedge clk);
+    end
+    expect_register(CLASS_UNCORRECTABLE, 32'd9);
 
     // A miss to a default group read with a double error answers drop
     single_lookup(48'h02000000bbbb, 3'd0);
@@ -894,10 +923,7 @@ module tb_lookup;
     end
     reset_n = 1'b0;
     idle_ports;
-    for (i = 0; i < 2; i = i + 1) begin
-      expect_done[i] = 1'b0;
-      expect_bitmap_valid[i] = 1'b0;
-    end
+    clear_expectations;
     @(negedge clk);
     if (lookup_done || sweep_done || reg_ack) begin
       $display("  outputs active in reset");
@@ -911,7 +937,7 @@ module tb_lookup;
     issue_bitmap_read(10'd12, 64'd0);
     @(negedge clk);
     idle_ports;
-    repeat (3) @(negedge clk);
+    repeat (ANSWER_WAIT) @(negedge clk);
     expect_register(LOOKUPS, 32'd1);
     finish_test("reset mid-traffic");
 
