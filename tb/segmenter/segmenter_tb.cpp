@@ -2,6 +2,7 @@
 #include "Vsegmenter.h"
 #include "verilated.h"
 
+#include <array>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -20,6 +21,7 @@ const int PORTS = 6;
 const int ROWS = 512;
 const int CLASSES = 2;
 const int DROP_CARD = 62;
+const int LOOKUP_LATENCY = 3;
 
 // Registers of block 0x3000
 const int STATUS = 0x000;
@@ -124,10 +126,13 @@ class Bench {
   uint8_t read_output[PORTS][32];
 
   // Lookup, admission and group tables
+  struct LookupRequest {
+    bool valid = false;
+    uint64_t dmac = 0;
+    int pcp = 0;
+  };
   int group_class[1024];
-  bool lookup_stage1 = false, lookup_stage2 = false;
-  uint64_t lookup_dmac1 = 0, lookup_dmac2 = 0;
-  int lookup_pcp1 = 0, lookup_pcp2 = 0;
+  std::array<LookupRequest, LOOKUP_LATENCY> lookup_pipe{};
   bool admit_pending = false;
   int admit_reply = 0;
   int wait_percent = 8;
@@ -147,6 +152,10 @@ class Bench {
   int group_number = 0;
   bool group_answered = false;
   bool group_busy = false;
+  long group_request_cycle = 0;
+  long group_ack_delay = 0;
+  bool group_ack_overlap = false;
+  bool group_request_overlap = false;
 
   void check(bool condition, const char *name, const std::string &detail = "") {
     if (condition) {
@@ -237,15 +246,16 @@ class Bench {
         put_bits(dut.read_data, 256 * port + 255 - 8 * index - 7, 8, read_output[port][index]);
     }
 
-    // Lookup answers two cycles after the request
-    dut.lookup_done = lookup_stage2;
+    // Answer each lookup its latency after the request
+    const LookupRequest &answer = lookup_pipe[LOOKUP_LATENCY - 1];
+    dut.lookup_done = answer.valid;
     dut.lookup_hit = 0;
     dut.lookup_drop = 0;
     dut.lookup_multicast = 0;
     dut.lookup_destination = 0;
     dut.lookup_class = 0;
-    if (lookup_stage2) {
-      uint64_t dmac = lookup_dmac2;
+    if (answer.valid) {
+      uint64_t dmac = answer.dmac;
       if (dmac == drop_address()) {
         dut.lookup_drop = 1;
       } else if ((dmac >> 40) & 1) {
@@ -257,7 +267,7 @@ class Bench {
       } else {
         dut.lookup_hit = 1;
         dut.lookup_destination = (int)(dmac & 0x3f);
-        dut.lookup_class = unicast_class(lookup_pcp2);
+        dut.lookup_class = unicast_class(answer.pcp);
       }
     }
 
@@ -301,6 +311,15 @@ class Bench {
     bool group_ack = dut.group_write_ack;
     bool group_busy_now = dut.group_write_busy;
 
+    // Note lookups still owed an answer when the request rises and at the acknowledge
+    bool owed = false;
+    for (int stage = 0; stage < LOOKUP_LATENCY - 1; stage++) owed = owed || lookup_pipe[stage].valid;
+    if (group_request && cycle == group_request_cycle) group_request_overlap = owed || lookup_request;
+    if (group_ack) {
+      group_ack_delay = cycle - group_request_cycle;
+      group_ack_overlap = owed || lookup_request;
+    }
+
     dut.clk = 1;
     dut.eval();
     dut.clk = 0;
@@ -332,12 +351,8 @@ class Bench {
       }
     }
 
-    lookup_stage2 = lookup_stage1;
-    lookup_dmac2 = lookup_dmac1;
-    lookup_pcp2 = lookup_pcp1;
-    lookup_stage1 = lookup_request;
-    lookup_dmac1 = lookup_dmac;
-    lookup_pcp1 = lookup_pcp;
+    for (int stage = LOOKUP_LATENCY - 1; stage > 0; stage--) lookup_pipe[stage] = lookup_pipe[stage - 1];
+    lookup_pipe[0] = LookupRequest{lookup_request, lookup_dmac, lookup_pcp};
     if (lookup_request && lookup_dmac == drop_address()) lookup_drops++;
 
     // Answer admission the next cycle
@@ -439,6 +454,7 @@ class Bench {
     group_number = group;
     group_request = true;
     group_answered = false;
+    group_request_cycle = cycle;
     for (int limit = 0; limit < 200 && !group_answered; limit++) step();
     step();
     if (!group_answered) return -1;
@@ -729,6 +745,28 @@ int main(int argc, char **argv) {
   tb.drain(100000);
   int busy_residue = tb.group_write(701);
   tb.check(busy_residue == 1, "group with residue answered busy", std::to_string(busy_residue));
+
+  // Write unused groups while lookups run, each at another offset into the traffic
+  int overlapped_requests = 0;
+  int early_acks = 0;
+  int acks_with_lookups = 0;
+  int writes_refused = 0;
+  for (int write = 0; write < 24; write++) {
+    for (int port = 0; port < PORTS; port++)
+      tb.send(port, Bench::unicast_address(1 + port), 64 + (int)(tb.random() % 64), port);
+    tb.run(5 + write % 7);
+    int busy = tb.group_write(710 + write);
+    writes_refused += busy != 0;
+    overlapped_requests += tb.group_request_overlap;
+    early_acks += tb.group_ack_delay < 4;
+    acks_with_lookups += tb.group_ack_overlap;
+  }
+  tb.drain(200000);
+  printf("  24 group writes in traffic, %d raised with a lookup in flight\n", overlapped_requests);
+  tb.check(overlapped_requests > 0 && writes_refused == 0, "group writes met lookups in flight",
+           std::to_string(writes_refused) + " refused");
+  tb.check(early_acks == 0 && acks_with_lookups == 0, "lookups finished before the acknowledge",
+           std::to_string(early_acks) + " early, " + std::to_string(acks_with_lookups) + " with lookups owed");
 
   printf("flush every residue\n");
   uint32_t flushes_before = tb.read_register(FLUSH_CELLS);
