@@ -72,10 +72,52 @@ module eth_port_tb;
     end
   endtask
 
-  // Core side with random stalls
+  // Core side with random stalls, or with set patterns of stalls
   integer seed = SEED;
   integer stall = 20;
   reg     hold = 1'b0;
+  reg     patterned = 1'b0;
+  integer pattern_cycle = 0;
+  integer bubbles = 0;
+  integer stall_length = 0;
+  integer single_stalls = 0;
+  integer long_stalls = 0;
+  integer run_length = 0;
+  integer longest_run = 0;
+
+  // Read each pattern from bit 0 up, 1 for ready. The fourth has stalls of
+  // one, two and three cycles between runs of one, two and three words.
+  reg [15:0] ready_pattern [0:4];
+
+  initial begin
+    ready_pattern[0] = 16'b0111_1111_1111_1111;
+    ready_pattern[1] = 16'b1010_1010_1010_1010;
+    ready_pattern[2] = 16'b1100_1100_1100_1100;
+    ready_pattern[3] = 16'b0111_0001_1001_0101;
+    ready_pattern[4] = 16'b0000_0000_0000_0001;
+  end
+
+  // Count stalls and bubbles while a pattern drives port_ready
+  always @(posedge core_clk)
+    if (patterned) begin
+      if (port_ready && !port_valid && expected_count - checked > 4) begin
+        bubbles = bubbles + 1;
+        if (bubbles <= 5)
+          $display("  no word offered in a ready cycle at %0t", $time);
+      end
+      if (port_valid && !port_ready)
+        stall_length = stall_length + 1;
+      else if (port_valid && port_ready) begin
+        if (stall_length == 1)
+          single_stalls = single_stalls + 1;
+        else if (stall_length > 1)
+          long_stalls = long_stalls + 1;
+        stall_length = 0;
+      end
+      run_length = port_valid && port_ready ? run_length + 1 : 0;
+      if (run_length > longest_run)
+        longest_run = run_length;
+    end
 
   always @(posedge core_clk) begin
     if (port_valid && port_ready) begin
@@ -100,7 +142,11 @@ module eth_port_tb;
         checked = checked + 1;
       end
     end
-    port_ready <= !hold && (($random(seed) % 100 + 100) % 100 >= stall);
+    if (patterned) begin
+      port_ready <= ready_pattern[(pattern_cycle / 160) % 5][pattern_cycle % 16];
+      pattern_cycle = pattern_cycle + 1;
+    end else
+      port_ready <= !hold && (($random(seed) % 100 + 100) % 100 >= stall);
   end
 
   integer passed = 0;
@@ -149,14 +195,28 @@ module eth_port_tb;
     end
   endtask
 
+  // Wait for every expected word, and give up after 5,000 cycles without
+  // one. Words still owed are then written off, so a lost word fails its own
+  // case and the next case starts in step.
   task wait_done;
     integer idle;
+    integer quiet;
+    integer last_checked;
     begin
       source.drain;
       idle = 0;
-      while (idle < 200) begin
+      quiet = 0;
+      last_checked = checked;
+      while (idle < 200 && quiet < 5000) begin
         @(posedge core_clk);
         idle = (checked == expected_count && !port_valid) ? idle + 1 : 0;
+        quiet = (checked == last_checked && !port_valid) ? quiet + 1 : 0;
+        last_checked = checked;
+      end
+      if (checked != expected_count) begin
+        $display("  %0d words never arrived", expected_count - checked);
+        errors = errors + 1;
+        checked = expected_count;
       end
     end
   endtask
@@ -241,6 +301,26 @@ module eth_port_tb;
     wait_done;
     check(errors == errors_before && checked == expected_count && cuts_seen == 1,
           "overflowed frame ends with an error word");
+
+    // Fill the bridge, then read it back to back under the patterns, so the
+    // register stage always has a word behind the one offered
+    $display("back-to-back words under set stall patterns");
+    errors_before = errors;
+    hold = 1'b1;
+    frame(2000, 1'b1, -1);
+    frame(2000, 1'b1, -1);
+    source.drain;
+    repeat (20) @(posedge core_clk);
+    patterned = 1'b1;
+    hold = 1'b0;
+    wait_done;
+    patterned = 1'b0;
+    $display("  %0d single-cycle and %0d longer stalls, longest run %0d words, %0d bubbles",
+             single_stalls, long_stalls, longest_run, bubbles);
+    check(errors == errors_before && checked == expected_count,
+          "no word lost, repeated or reordered under stalls");
+    check(bubbles == 0 && single_stalls >= 50 && long_stalls >= 50 && longest_run >= 15,
+          "a word offered in every ready cycle after a stall");
 
     $display("receive reset in mid-frame");
     errors_before = errors;
