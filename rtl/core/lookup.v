@@ -174,21 +174,40 @@ module lookup #(
   reg  [5:0]  group_class [0:GROUPS-1];
   reg  [5:0]  group_class_copy [0:GROUPS-1];
   wire [5:0]  class_stored = sweeping ? 6'd0 : class_word(host_class) ^ {4'd0, inject[3:2]};
+
+  // Write the class arrays a cycle after the group table, because a lookup
+  // reads them two cycles after its request and must see the old class when
+  // it was requested before the acknowledge cycle
+  reg         class_write;
+  reg  [9:0]  class_row;
+  reg  [5:0]  class_word_written;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      class_write <= 1'b0;
+    else
+      class_write <= group_table_write;
+
+  always @(posedge clk) begin
+    class_row <= group_table_row;
+    class_word_written <= class_stored;
+  end
+
   wire        class_clk;
   wire        class_enable;
 
   clock_gate class_gate (
     .clk         (clk),
-    .enable      (group_table_write),
+    .enable      (class_write),
     .test_enable (test_enable),
     .gated_clk   (class_clk),
     .clk_enable  (class_enable)
   );
 
   always @(posedge class_clk)
-    if (class_enable && group_table_write) begin
-      group_class[group_table_row] <= class_stored;
-      group_class_copy[group_table_row] <= class_stored;
+    if (class_enable && class_write) begin
+      group_class[class_row] <= class_word_written;
+      group_class_copy[class_row] <= class_word_written;
     end
 
   // Register the request
