@@ -250,7 +250,7 @@ Cases A8 to A14 were worked through that change. A still later change read
 the lookup's address table through the DP16KD output register, so a lookup
 is answered three cycles after its request, passed the receive bridge words
 through a two-entry register stage, and gave each fabric lane its own copy of
-its slot bytes and strobes. Cases A15 to A18 were worked through it.
+its slot bytes and strobes. Cases A15 to A19 were worked through it.
 
 .. list-table::
    :header-rows: 1
@@ -454,3 +454,14 @@ its slot bytes and strobes. Cases A15 to A18 were worked through it.
      - None needed.
      - ``tb/fabric`` and the top-level cases, which compare every cell at the
        far end.
+   * - A19
+     - With the three-cycle answer the class arrays are read two cycles after
+       the request. A group write is applied in its acknowledge cycle, so a
+       lookup requested in the cycle before the acknowledge read the new
+       class, where the lookup's rule for reads that meet a write gives it
+       the old one.
+     - medium
+     - The class arrays are written a cycle after the group table.
+     - Lookup case ``reads around a group write``, with a lookup in each
+       cycle around the acknowledge (fails on the RTL of 62033cf, passes at
+       1a65395).
