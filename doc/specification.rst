@@ -1265,7 +1265,8 @@ sees its side of the FIFO empty and closed for the same time.
             are cleared and the records in the record FIFO are discarded and
             counted in RECORDS_DISCARDED.
    host     Only a board reset resets the host domain. The bridge loses any
-            command in progress and answers nothing for it.
+            command in progress and answers nothing for it. The trace readout
+            FIFO is reset as a whole, and the trace writes to the SDRAM go on.
    =======  ======================================================================
 
 Reset counts
@@ -1317,6 +1318,11 @@ controller issues BURST TERMINATE in the first cycle after the reset and
 PRECHARGE ALL two cycles later. No row stays open longer than the reset and
 the burst before it, well inside the largest tRAS of 120 us of the -7 and
 -6 parts (SDRAM controller, Device setup).
+
+The controller's set-up flag and the SDRAM DQ output enable are cleared by
+the board reset alone, released in the ``sdram`` clock. A reset of the
+``sdram`` domain reaches the DQ output enable only through the burst logic,
+in step with DQM, and a reset of the host domain does not reach it.
 
 Lost clocks and lost links
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

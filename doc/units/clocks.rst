@@ -174,6 +174,11 @@ after a reset is complete.
    host           ``host_reset_n``    board reset only
    =============  ==================  =========================================================
 
+``reset_control`` also releases the board reset alone in the ``sdram``
+clock (``sdram_board_reset_n``). It clears the SDRAM controller's set-up
+flag and DQ output enable, which a host request, a PLL unlock and the host
+domain's reset leave as they are.
+
 A receive domain is held in reset while its port's ``clock_monitor`` reports
 the clock lost, and leaves reset two receive clock edges after the monitor
 reports it good again. A lost credit clock unlocks the lower left PLL, which

@@ -14,6 +14,8 @@ format, the readout protocol and the register view are on the trace page.
    Port                       Dir    Meaning
    =========================  =====  ======================================================
    clk, reset_n               in     ``sdram`` clock (100 MHz) and its reset
+   board_reset_n              in     board reset alone, released in the ``sdram`` clock
+                                     (set-up flag and DQ output enable)
    record_valid               in     a record is at the head of the record FIFO
    record_data[63:0]          in     the record
    record_ready               out    the record is taken
@@ -62,7 +64,10 @@ row must not stay open longer than the largest tRAS, 120 us for the -7 and
 -6 parts (Micron SDR SDRAM data sheets, Electrical Characteristics and
 Recommended AC Operating Conditions), which the 200 us wait alone would
 exceed. The controller therefore remembers, in a flag that only the board
-reset clears, that the device has been set up. Once it has, CKE stays high
+reset clears, that the device has been set up. The flag and the DQ output
+enable take ``board_reset_n``, which ``reset_control`` releases in the
+``sdram`` clock, so a reset of the host domain never drops the DQ drivers
+in the middle of a write burst. Once it has, CKE stays high
 through a reset and DQM masks the rest of a cut write burst, and the
 re-initialization starts with BURST TERMINATE in the first cycle after the
 reset and PRECHARGE ALL two cycles later, before the 200 us wait. A row is

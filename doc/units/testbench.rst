@@ -699,7 +699,10 @@ Four-state run
 5 ns: the RGMII transmit pins, ``fab_lane``, ``fab_clk``, ``mdc``,
 ``phy_reset_n``, the SDRAM command, address and mask pins and the USB FIFO
 strobes. Any X or Z fails the run. It also checks that ``usb_data`` and
-``sdram_dq`` are released. ``make x-check XFLAGS=+plant_unknown`` forces
+``sdram_dq`` are released. The board reset falls from X to low 1 ps into
+the run, as a reset pin does at power-up. The SDRAM set-up flag is held by
+the board reset alone and its clock starts only after the reset ends, so
+without that edge it would stay X in simulation until the device is set up. ``make x-check XFLAGS=+plant_unknown`` forces
 ``usb_oe_n`` to X to show the check failing.
 
 Results
@@ -819,10 +822,6 @@ minutes with four jobs and 3.9 GB, and the case 88 s.
 Known issues
 ^^^^^^^^^^^^
 
-- ``alone_host`` fails, because the SDRAM controller takes ``host_reset_n``
-  as the board reset, so a reset of the host domain alone drops the DQ
-  drivers in the middle of a write burst. Nothing but the board reset
-  asserts that reset in the design, and the case forces it.
 - A SLOTS_SENT and IDLE_SLOTS pair under traffic is checked against the far
   end's cells only within the 1 us window of its reads. Only the pair on a
   quiet link is checked exactly.

@@ -215,7 +215,7 @@ clock's period.
    readout count and tag    host   sdram  held stable while the request is high               1.12 ns
    records taken, 4 bits    sdram  core   Gray count, two flops per bit                       1.45 ns
    FIFO, snapshot resets    all    all    asynchronous assert, ``sync_cell`` release          not timed
-   SDRAM set-up flag reset  host   sdram  asynchronous assert, ``sync_cell`` release          not timed
+   SDRAM set-up flag reset  board  sdram  asynchronous assert, ``sync_cell`` release          not timed
    =======================  =====  =====  ==================================================  =========
 
 ``trace_status_sync`` loads a snapshot of the ring status in the ``sdram``

@@ -10,6 +10,7 @@ module sdram_controller #(
 ) (
   input  wire        clk,
   input  wire        reset_n,
+  input  wire        board_reset_n,
 
   // Records from the capture FIFO
   input  wire        record_valid,
@@ -140,15 +141,12 @@ module sdram_controller #(
 
   // Remember across resets of this domain that the device is set up. The
   // flag takes the board reset only, released in this clock, because after
-  // a board reset the SDRAM may have been powered up again.
-  wire set_up_reset_n;
+  // a board reset the SDRAM may have been powered up again. A host reset
+  // must not clear it, or the DQ drivers drop in the middle of a burst.
   reg  device_set_up;
 
-  sync_cell set_up_release (
-    .clk(clk), .reset_n(host_reset_n), .d(1'b1), .q(set_up_reset_n));
-
-  always @(posedge clk or negedge set_up_reset_n)
-    if (!set_up_reset_n)
+  always @(posedge clk or negedge board_reset_n)
+    if (!board_reset_n)
       device_set_up <= 1'b0;
     else if (ready)
       device_set_up <= 1'b1;
@@ -579,8 +577,8 @@ module sdram_controller #(
   // Turn the bus around in step with the output registers. A domain reset
   // reaches the enable through data_oe a cycle later, in step with DQM, so
   // no unmasked beat of a cut write burst finds the bus released.
-  always @(posedge clk or negedge set_up_reset_n)
-    if (!set_up_reset_n)
+  always @(posedge clk or negedge board_reset_n)
+    if (!board_reset_n)
       sdram_dq_oe <= 1'b0;
     else
       sdram_dq_oe <= data_oe;

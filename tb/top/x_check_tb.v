@@ -6,8 +6,12 @@ module x_check_tb;
   integer failed = 0;
 
   reg osc_25m = 1'b0;
-  reg board_reset_n = 1'b0;
+  reg board_reset_n;
   reg rx_clock = 1'b0;
+
+  // Assert the board reset from unknown, so that a flop that it holds before
+  // its clock starts (the SDRAM set-up flag) sees the falling edge
+  initial #1 board_reset_n = 1'b0;
 
   always #20000 osc_25m = !osc_25m;
   always #4000 rx_clock = !rx_clock;

@@ -236,15 +236,12 @@ all listed here.
     200 us, beyond the largest tRAS of 120 us. A reset of the SDRAM domain
     alone closes the row at once, which `alone_sdram` sees at the pins
     (BURST TERMINATE and PRECHARGE ALL, longest row open 1.31 us at ad23349).
-    The `alone_host` case fails at 8e2df04: a reset of the host domain alone,
-    which the testbench forces because only the board reset asserts it, cuts
-    a trace write burst, and 24 records of the ring (168 to 191) read back
-    as zeros. The SDRAM controller takes `host_reset_n` as the board reset for
-    its set-up flag and for the DQ output enable, so the host reset drops the
-    DQ drivers in the middle of the burst. This holds no harm while the host
-    domain has no reset source of its own, but either the specification must
-    say that a host reset is a board reset for the SDRAM domain, or the
-    controller must take the board reset itself.
+    The SDRAM controller's set-up flag and DQ output enable now take the
+    board reset alone, released in the SDRAM clock, where they took
+    `host_reset_n`. The credit receiver still takes `host_reset_n` for the
+    MESSAGES_LOST counts, which the specification puts on the board reset
+    alone. The two agree while only the board reset asserts the host reset,
+    and no case resets the host domain alone beside lost credit messages.
 12. The exact `cells_discarded` relies on the ODDRX2F taking a word on the
     SCLK edge as its simulation model does, and on every core reset lasting
     longer than the three slots that the transmitter needs to send what it
