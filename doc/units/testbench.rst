@@ -783,10 +783,12 @@ Line coverage
 ^^^^^^^^^^^^^
 
 ``make -C tb/coverage coverage`` builds the same testbench with Verilator's
-line coverage, runs the CI and review cases, merges their coverage and
-reports it per RTL file of ``rtl/core``, ``rtl/fpga`` and ``rtl/lib/behav``.
-It fails below 90 percent, on a missing or empty coverage file, on an RTL
-file without coverage data and on a failing case. ``make -C tb/coverage
+line coverage, runs the CI, review and host cases (the ``CI_CASES``,
+``REVIEW_CASES`` and ``HOST_CASES`` lists of ``tb/top/Makefile``), merges
+their coverage and reports it per RTL file of ``rtl/core``, ``rtl/fpga`` and
+``rtl/lib/behav``. It fails below 90 percent, on a missing or empty coverage
+file, on an RTL file without coverage data, on a failing case and on a case
+list that is empty or missing. ``make -C tb/coverage
 test`` runs the report's checks on bad inputs and is part of CI. Files with
 continuous assignments only (``secded_72_64.v``, ``residue_store_encode.v``
 and ``rgmii_tx.v``) carry no line point, and ``clock_divider.v`` has no

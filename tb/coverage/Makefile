@@ -11,19 +11,26 @@ TARGET ?= 90
 # Take the sources and the case names from the top-level Makefile, so both builds run the same set
 top_value = $(shell $(MAKE) -s --no-print-directory -C $(TOP) --eval 'show-value: ; @echo $(1)' show-value)
 SOURCES := $(call top_value,$$(MODELS) $$(DESIGN))
-CASES ?= $(call top_value,$$(CI_CASES) $$(REVIEW_CASES))
+CASE_LISTS = CI_CASES REVIEW_CASES HOST_CASES
+CASES ?= $(call top_value,$(foreach list,$(CASE_LISTS),$$($(list))))
+EMPTY_LISTS = $(foreach list,$(CASE_LISTS),$(if $(call top_value,$$($(list))),,$(list)))
 FPGA_UNITS := $(sort $(wildcard $(ROOT)/rtl/fpga/*.v))
 SIMULATOR := $(BUILD)/obj/Vtop_tb
 
-.PHONY: coverage build cases report test clean
+.PHONY: coverage case-lists build cases report test clean
 
-coverage: build
+coverage: case-lists build
 	@test -n "$(CASES)" || { echo "coverage: no case names found in $(TOP)/Makefile"; exit 1; }
 	@mkdir -p $(BUILD)/status
 	@rm -f $(BUILD)/status/*
 	@echo "coverage: running $(words $(CASES)) cases, $(JOBS) at a time"
 	@$(MAKE) --no-print-directory -O -j$(JOBS) cases
 	@$(MAKE) --no-print-directory report
+
+# Refuse a case list that the top-level Makefile no longer defines, so no set drops out unseen
+case-lists:
+	@test -z "$(strip $(EMPTY_LISTS))" || { echo "coverage: $(strip $(EMPTY_LISTS)) empty or missing in $(TOP)/Makefile"; exit 1; }
+	@echo "coverage: case lists $(CASE_LISTS) found"
 
 build: $(SIMULATOR)
 

@@ -73,7 +73,7 @@ Other targets, outside CI:
 | `make -C tb/top trace-full` | trace readout beside 1.21 ms of line-rate traffic (about 5 minutes) |
 | `make -C tb/top host` | MDIO, host refusals and time-outs, every domain reset alone, resent SYNC, slot pair and class word cases |
 | `make -C tb/top planted` | the planted versions of the host cases, each of which must fail |
-| `make -C tb/coverage coverage` | line coverage of the CI and review cases, against 90 percent |
+| `make -C tb/coverage coverage` | line coverage of the CI, review and host cases, against 90 percent |
 | `make -C tb/netlist netlist` | `short_mix` on the synthesized netlist |
 | `make synth-classes3` | synthesizes and packs the three-class image |
 
@@ -222,14 +222,14 @@ all listed here.
    nets that synthesis removes. Its DP16KD and MULT18X18D models are the
    project's own and are checked against the behavioral wrappers only in the
    modes the netlist uses.
-10. Line coverage counts procedural lines only, and it is measured over the
-    21 CI and review cases (95.3 percent at 89f56ab), which still leave out
-    MDIO (`mdio_master.v` 111 to 117 among others), the lookup's counter
-    reads, the host bridge's refusal and time-out paths and the second entry
-    of the multicast write buffer (reached by the residue stress only). MDIO
-    and the host bridge's refusals and time-outs are exercised by the `mdio`
-    and `host_paths` cases of `make -C tb/top host`, which the coverage run
-    does not include.
+10. Line coverage counts procedural lines only, so continuous assignments
+    (the SECDED encoder and decoder among them) are not measured. The run
+    covers the 21 CI and review cases and the 17 host cases. It still leaves
+    out the lookup's counter reads (0x030 to 0x035) and default-group write,
+    the segmenter's ECC_INJECT write, the scheduler's cap writes, the second
+    entry of the multicast write buffer (reached by the residue stress
+    only), the MAC's drop of a frame that finds no space and the block RAM
+    collision report.
 11. After a board reset the SDRAM controller runs the plain power-up
     sequence, because it cannot tell whether the SDRAM was powered up again,
     so a board reset in the middle of a trace burst leaves that row open for
