@@ -673,12 +673,17 @@ an idle machine.
    alone_sdram      pass    60      RECORDS_DISCARDED 28, 128 records taken before the reset,
                                     BURST TERMINATE in the fourth SDRAM clock after the release,
                                     longest row open 1.31 us, 232 s
-   alone_host *     fail    56/57   24 records of the ring (168 to 191) read back as zeros after
-                                    the forced host reset (see Known issues), 171 s
+   alone_host       pass    57      records 128 to 930 read after the forced host reset equal the
+                                    far end's cells, 76 s (commit 3ad3756)
    sync_lost *      pass    52      the copy reached the far end 5.52 us after the lost SYNC, 105 s
    slot_pair        pass    49      quiet link 5,516 slots, 5,362 idle, 154 cells, 150 s
    class_upset      pass    50      74 lookups of group 6 corrected, 66 of group 300 dropped, 127 s
    ===============  ======  ======  ===============================================================
+
+On commit 3ad3756, where the SDRAM controller's set-up flag and DQ output
+enable take the board reset instead of ``host_reset_n``, all 17 cases passed
+again. Before that commit ``alone_host`` failed 1 of 57 checks, with 23
+records read back as zeros after the host reset.
 
 On the RTL before the rules of those branches (commit 085f89e without the
 merges), ``alone_fab_tx`` counted 5 of 9 lost cells, ``slot_pair`` failed 4
@@ -801,7 +806,11 @@ unmapped blocks) and ``lookup.v`` (86.0, counter reads and the miss action
 writes). On commit 4cdfe17, with ``trace_load`` and ``trace_trigger`` added,
 the 21 cases cover 3,180 lines (95.2 percent), ``trace_capture.v`` 97.0
 percent and ``sdram_controller.v`` 99.2 percent. ``trace_ring`` runs on its
-own model and is not part of the coverage run.
+own model and is not part of the coverage run. On commit b9bb8cb (the RTL
+of 3ad3756), with the 17 host cases added, the 38 cases cover 3,539 of 3,615
+lines (97.9 percent), against 3,444 (95.3 percent) for the 21 CI and review
+cases of the same run. ``mdio_master.v`` rises from 37.5 to 100 percent,
+``host_bridge.v`` from 91.4 to 98.7 and ``lookup.v`` from 84.2 to 88.8.
 
 Netlist smoke test
 ^^^^^^^^^^^^^^^^^^
