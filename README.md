@@ -73,7 +73,7 @@ Other targets, outside CI:
 | `make -C tb/top trace-full` | trace readout beside 1.21 ms of line-rate traffic (about 5 minutes) |
 | `make -C tb/top host` | MDIO, host refusals and time-outs, every domain reset alone, resent SYNC, slot pair and class word cases |
 | `make -C tb/top planted` | the planted versions of the host cases, each of which must fail |
-| `make -C tb/coverage coverage` | line coverage of the CI and review cases, against 90 percent |
+| `make -C tb/coverage coverage` | line coverage of the CI, review and host cases, against 90 percent |
 | `make -C tb/netlist netlist` | `short_mix` on the synthesized netlist |
 | `make synth-classes3` | synthesizes and packs the three-class image |
 
@@ -98,16 +98,16 @@ Later commits change only documents.
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean with the sweep ending while the old core's SYNC is on the link and answers carrying the restarted flag (2,100,890 states); without the flag the answer to a SYNC from before a core reset is taken, and without copies a lost SYNC after a core reset stops data for good | `runs/murphi` |
 | Residue store stress | no loss or reordering with both packers on one bank | 30 passed, Murphi cases replayed, at 9e49c9d | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | CI cases 4 of 4 in the clean-clone CI at 4216f19; review and trace cases 18 of 18 at 14ab66e (the RTL of f71a210, `trace_ring` on the RTL of 50be470) | `tb/top`, `doc/units/testbench.rst` |
+| Top-level testbench | self-checking at the pins | CI cases 4 of 4 in the clean-clone CI at 4216f19; review and trace cases 18 of 18 at 14ab66e (the RTL of f71a210, `trace_ring` on the RTL of 50be470); CI cases 4 of 4 and review and trace cases 18 of 18 again at 3ad3756 | `tb/top`, `doc/units/testbench.rst` |
 | Trace readback | trace read over the host bridge matches the cells | 11,484 of 11,484 records equal the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost; lapped readout, lost-record markers, trigger and filter as specified, at 4cdfe17 | `make -C tb/top trace-full review` |
-| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 16 of 17 pass at 14ab66e (the RTL of f71a210), `class_upset` after its expectation was brought to the lookup's class rule at 2fd151c, `alone_host` fails (known issue 11); the 14 planted runs all fail as they must at 6925f7b | `make -C tb/top host planted` |
+| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 3ad3756, where `alone_host` passes with the SDRAM set-up flag on the board reset (it failed 1 of 57 checks before); the 14 planted runs all fail as they must at 6925f7b | `make -C tb/top host planted` |
 | Design review tests | a test or run for every case | every case of the review table has a passing test | `doc/design_review.rst` |
 | Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.494 M cells/s, mix 11.043 M cells/s, 2,000-byte frames 11.620 M cells/s, no loss, at 14ab66e (the RTL of f71a210, with the admission request registered) | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes at 89f56ab | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 95.3 percent of 3,615 lines over the 21 CI and review cases at 89f56ab | `make -C tb/coverage coverage` |
+| Four-state run | no unknown control output after reset | passes at 3ad3756, with the board reset asserted from X | `make -C tb/top x-check` |
+| Line coverage | 90 percent of the RTL's lines | 97.9 percent (3,539 of 3,615 lines) over the 38 CI, review and host cases at b9bb8cb (the RTL of 3ad3756) | `make -C tb/coverage coverage` |
 | Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 at 89f56ab, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 39,970 LUT4, 3,102 CCU2C, 1,285 DPR16X4 and 27,282 FF at 89f56ab, which pack into 55,723 of 83,640 logic cells (67 percent) | CI synthesis, `runs/fpga-pnr-6` |
-| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 89f56ab | CI synthesis |
+| Logic | about 49,300 LUTs (estimate) | 39,863 LUT4, 3,107 CCU2C, 1,285 DPR16X4 and 27,282 FF at 3ad3756, which pack into 55,630 of 83,640 logic cells (67 percent) | CI synthesis, `runs/host-reset` |
+| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 3ad3756 | CI synthesis |
 | Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in the clean-clone CI at 4216f19 | `flow/pack_check.sh` |
 | Segmenter alone | 66.7 MHz out of context | met: 74.72, 72.16 and 75.89 MHz routed on seeds 1 to 3 at 9e49c9d (store alone 88.71 MHz) | `runs/segmenter-ooc` |
 | Scheduler alone | 66.7 MHz out of context | 80.29 MHz on seed 1 at a32aa36 (80.60 at cda98fd) | `runs/scheduler-ooc` |
@@ -222,29 +222,26 @@ all listed here.
    nets that synthesis removes. Its DP16KD and MULT18X18D models are the
    project's own and are checked against the behavioral wrappers only in the
    modes the netlist uses.
-10. Line coverage counts procedural lines only, and it is measured over the
-    21 CI and review cases (95.3 percent at 89f56ab), which still leave out
-    MDIO (`mdio_master.v` 111 to 117 among others), the lookup's counter
-    reads, the host bridge's refusal and time-out paths and the second entry
-    of the multicast write buffer (reached by the residue stress only). MDIO
-    and the host bridge's refusals and time-outs are exercised by the `mdio`
-    and `host_paths` cases of `make -C tb/top host`, which the coverage run
-    does not include.
+10. Line coverage counts procedural lines only, so continuous assignments
+    (the SECDED encoder and decoder among them) are not measured. The run
+    covers the 21 CI and review cases and the 17 host cases. It still leaves
+    out the lookup's counter reads (0x030 to 0x035) and default-group write,
+    the segmenter's ECC_INJECT write, the scheduler's cap writes, the second
+    entry of the multicast write buffer (reached by the residue stress
+    only), the MAC's drop of a frame that finds no space and the block RAM
+    collision report.
 11. After a board reset the SDRAM controller runs the plain power-up
     sequence, because it cannot tell whether the SDRAM was powered up again,
     so a board reset in the middle of a trace burst leaves that row open for
     200 us, beyond the largest tRAS of 120 us. A reset of the SDRAM domain
     alone closes the row at once, which `alone_sdram` sees at the pins
     (BURST TERMINATE and PRECHARGE ALL, longest row open 1.31 us at ad23349).
-    The `alone_host` case fails at 8e2df04: a reset of the host domain alone,
-    which the testbench forces because only the board reset asserts it, cuts
-    a trace write burst, and 24 records of the ring (168 to 191) read back
-    as zeros. The SDRAM controller takes `host_reset_n` as the board reset for
-    its set-up flag and for the DQ output enable, so the host reset drops the
-    DQ drivers in the middle of the burst. This holds no harm while the host
-    domain has no reset source of its own, but either the specification must
-    say that a host reset is a board reset for the SDRAM domain, or the
-    controller must take the board reset itself.
+    The SDRAM controller's set-up flag and DQ output enable now take the
+    board reset alone, released in the SDRAM clock, where they took
+    `host_reset_n`. The credit receiver still takes `host_reset_n` for the
+    MESSAGES_LOST counts, which the specification puts on the board reset
+    alone. The two agree while only the board reset asserts the host reset,
+    and no case resets the host domain alone beside lost credit messages.
 12. The exact `cells_discarded` relies on the ODDRX2F taking a word on the
     SCLK edge as its simulation model does, and on every core reset lasting
     longer than the three slots that the transmitter needs to send what it
