@@ -102,7 +102,8 @@ absorbs 4,100 byte times, 32.8 us of line rate.
 The core side of the port reads the bridge's block RAM without the DP16KD
 output register, so the words pass a two-entry register stage in the core
 clock before they reach the ingress port. The stage keeps one word a cycle
-and adds one cycle of latency.
+and adds one cycle of latency. It counts as part of the bridge, so a
+receive reset empties it as it empties the bridge.
 
 If the bridge has no space for a word, the word is dropped, the rest of the
 frame is ignored, and an error word (``last`` and ``error`` set, ``count``

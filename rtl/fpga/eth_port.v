@@ -63,57 +63,59 @@ module eth_port (
     .clk(core_clk), .reset_n(rx_reset_n), .d(1'b1), .q(rx_running)
   );
 
+  // Register the bridge words, two deep so that the stream keeps its rate.
+  // The bridge's block RAM is read without its output register, and its
+  // read is too slow to reach the ingress port's counters in one cycle. The
+  // stage counts as part of the bridge, so a receive reset empties it too.
+  reg         stage_valid;
+  reg  [35:0] stage_data;
+  reg         spare_valid;
+  reg  [35:0] spare_data;
+  wire        stage_ready;
+  wire        stage_free = stage_ready | ~stage_valid;
+
+  assign fifo_ready = ~spare_valid & rx_running;
+
+  always @(posedge core_clk or negedge core_reset_n)
+    if (!core_reset_n) begin
+      stage_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!rx_running) begin
+      stage_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (stage_free) begin
+      stage_valid <= spare_valid | fifo_valid;
+      spare_valid <= 1'b0;
+    end else if (fifo_valid && !spare_valid)
+      spare_valid <= 1'b1;
+
+  always @(posedge core_clk) begin
+    if (stage_free)
+      stage_data <= spare_valid ? spare_data : fifo_data;
+    if (!stage_free && !spare_valid)
+      spare_data <= fifo_data;
+  end
+
   // End a frame that a receive reset cut under the core with an error word,
   // so that the core never joins its head to the next frame
-  reg         mid_frame;
-  reg         cut_held;
-  wire        cut = mid_frame & (cut_held | ~rx_running);
-  wire        bridge_valid = cut | fifo_valid;
-  wire [35:0] bridge_data = cut ? CUT_WORD : fifo_data;
-  wire        bridge_ready;
+  reg  mid_frame;
+  reg  cut_held;
+  wire cut = mid_frame & (cut_held | ~rx_running);
 
-  assign fifo_ready = bridge_ready & ~cut;
+  assign port_valid = cut | (stage_valid & rx_running);
+  assign port_data = cut ? CUT_WORD : stage_data;
+  assign stage_ready = port_ready & ~cut;
 
   always @(posedge core_clk or negedge core_reset_n)
     if (!core_reset_n) begin
       mid_frame <= 1'b0;
       cut_held <= 1'b0;
     end else if (cut) begin
-      cut_held <= ~bridge_ready;
-      if (bridge_ready)
+      cut_held <= ~port_ready;
+      if (port_ready)
         mid_frame <= 1'b0;
-    end else if (bridge_valid && bridge_ready)
-      mid_frame <= ~bridge_data[35];
-
-  // Register the words for the core, two deep so that the stream keeps its
-  // rate. The bridge's block RAM is read without its output register, and
-  // its read is too slow to reach the ingress port's counters in one cycle.
-  reg         output_valid;
-  reg  [35:0] output_data;
-  reg         spare_valid;
-  reg  [35:0] spare_data;
-  wire        output_free = port_ready | ~output_valid;
-
-  assign bridge_ready = ~spare_valid;
-  assign port_valid = output_valid;
-  assign port_data = output_data;
-
-  always @(posedge core_clk or negedge core_reset_n)
-    if (!core_reset_n) begin
-      output_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (output_free) begin
-      output_valid <= spare_valid | bridge_valid;
-      spare_valid <= 1'b0;
-    end else if (bridge_valid && bridge_ready)
-      spare_valid <= 1'b1;
-
-  always @(posedge core_clk) begin
-    if (output_free)
-      output_data <= spare_valid ? spare_data : bridge_data;
-    if (!output_free && bridge_ready)
-      spare_data <= bridge_data;
-  end
+    end else if (port_valid && port_ready)
+      mid_frame <= ~port_data[35];
 
   // Count frames as the core takes them
   always @(posedge core_clk or negedge core_reset_n)
