@@ -426,8 +426,9 @@ its slot bytes and strobes. Cases A15 to A19 were worked through it.
        of the old one.
      - high
      - The drain waits for all three lookup stages.
-     - ``tb/group_write`` and ``tb/segmenter``. No directed case places a
-       lookup in its third cycle at the check.
+     - ``tb/group_write`` and ``tb/segmenter`` pass, but no directed case
+       places a lookup in its third cycle at the check, and a copy of the
+       arbiter whose drain leaves out the third stage also passes them.
    * - A16
      - A host read of the address table captured the row one cycle after the
        read, which is now the cycle before the row leaves the output

@@ -96,8 +96,9 @@ Lookups
 ^^^^^^^
 
 A request in cycle ``t`` reads the set of ``lookup_dmac`` at the end of
-cycle ``t``, compares both ways in cycle ``t + 1`` and shows the answer, with
-``lookup_done``, in cycle ``t + 2``. Every output other than ``lookup_done``
+cycle ``t``, takes the row through the block RAM's output register at the end
+of cycle ``t + 1``, compares both ways and reads the group's class in cycle
+``t + 2``, and shows the answer, with ``lookup_done``, in cycle ``t + 3``. Every output other than ``lookup_done``
 is zero when ``lookup_done`` is low. A way matches when it is valid and its
 address equals ``lookup_dmac``. If both ways match, way 0 wins.
 
