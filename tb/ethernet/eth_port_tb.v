@@ -42,6 +42,8 @@ module eth_port_tb;
   integer    good_expected = 0;
   integer    bad_expected = 0;
   integer    cuts_seen = 0;
+  integer    cut_at = 0;
+  integer    words_taken = 0;
 
   // Queue the words of the first length bytes in the source buffer
   task expect_frame(input integer length, input error, input cut);
@@ -121,11 +123,13 @@ module eth_port_tb;
 
   always @(posedge core_clk) begin
     if (port_valid && port_ready) begin
+      words_taken = words_taken + 1;
       if (checked >= expected_count) begin
         errors = errors + 1;
         $display("  unexpected word %h at %0t", port_data, $time);
       end else if (expected_cut[checked] && port_data == CUT_WORD) begin
         cuts_seen = cuts_seen + 1;
+        cut_at = checked;
         while (checked < expected_count && expected_cut[checked] && !expected_word[checked][35])
           checked = checked + 1;
         checked = checked + 1;
@@ -221,8 +225,35 @@ module eth_port_tb;
     end
   endtask
 
+  // Assert the receive reset between edges and release it four cycles later
+  integer taken_at_reset;
+  integer checked_at_reset;
+  reg     valid_at_reset;
+
+  task receive_reset;
+    begin
+      @(posedge rx_clk);
+      #3;
+      valid_at_reset = port_valid;
+      taken_at_reset = words_taken;
+      checked_at_reset = checked;
+      rx_reset_n = 1'b0;
+      repeat (4) @(posedge rx_clk);
+      rx_reset_n <= 1'b1;
+    end
+  endtask
+
   integer errors_before;
   integer i;
+  integer cuts_before;
+  integer first_word;
+  integer clean;
+  integer whole;
+  integer good_offset;
+  integer bad_offset;
+  integer held_cycles;
+  integer byte_index;
+  reg     other_offered;
 
   initial begin
     $display("eth_port_tb: RGMII source into eth_port, core at 50 MHz");
@@ -385,6 +416,165 @@ module eth_port_tb;
     check(frames_good == good_expected && frames_bad == bad_expected, "counters restart after a core reset");
     $display("  frames_good %0d (expected %0d), frames_bad %0d (expected %0d)",
              frames_good, good_expected, frames_bad, bad_expected);
+
+    // Stall the core so that words of the frame wait in the bridge and the
+    // register stage, then reset. The last two rounds hold a whole frame and
+    // the head of the next one.
+    $display("receive reset with the core stalled before a frame's first word");
+    good_offset = frames_good - good_expected;
+    bad_offset = frames_bad - bad_expected;
+    clean = 0;
+    whole = 0;
+    for (i = 0; i < 4; i = i + 1) begin
+      errors_before = errors;
+      hold = 1'b1;
+      @(posedge core_clk);
+      make_frame(300, 1'b1);
+      source.send_frame(300, -1);
+      if (i >= 2) begin
+        make_frame(200, 1'b1);
+        source.send_frame(200, -1);
+      end
+      repeat (i < 2 ? 100 + 37 * i : 430 + 37 * (i - 2)) @(posedge rx_clk);
+      receive_reset;
+      repeat (3 + 4 * i) @(posedge core_clk);
+      hold = 1'b0;
+      source.drain;
+      repeat (100) @(posedge core_clk);
+      if (valid_at_reset === 1'b1 && words_taken == taken_at_reset && errors == errors_before)
+        clean = clean + 1;
+      else
+        $display("  round %0d: word waiting at the reset %b, %0d words after it", i,
+                 valid_at_reset, words_taken - taken_at_reset);
+      errors_before = errors;
+      frame(64, 1'b1, -1);
+      frame(100, 1'b1, -1);
+      wait_done;
+      if (errors == errors_before)
+        whole = whole + 1;
+    end
+    check(clean == 4, "frame not yet taken disappears without a word");
+    check(whole == 4 && checked == expected_count, "frames after the reset arrive whole");
+    check(frames_good - good_expected == good_offset && frames_bad - bad_expected == bad_offset,
+          "vanished frames not counted");
+
+    // Reset with the core reading, at several points in the frame
+    $display("receive reset after the core takes part of a frame");
+    good_offset = frames_good - good_expected;
+    bad_offset = frames_bad - bad_expected;
+    cuts_before = cuts_seen;
+    clean = 0;
+    whole = 0;
+    for (i = 0; i < 6; i = i + 1) begin
+      errors_before = errors;
+      stall = (i % 2) ? 50 : 0;
+      first_word = expected_count;
+      make_frame(400, 1'b1);
+      expect_frame(400, 1'b0, 1'b1);
+      source.send_frame(400, -1);
+      repeat (150 + 29 * i) @(posedge rx_clk);
+      receive_reset;
+      source.drain;
+      repeat (100) @(posedge core_clk);
+      if (checked_at_reset > first_word && cuts_seen == cuts_before + i + 1 &&
+          cut_at == checked_at_reset && words_taken == taken_at_reset + 1 && errors == errors_before)
+        clean = clean + 1;
+      else
+        $display("  round %0d: %0d words before the reset, cut after %0d, %0d words after it", i,
+                 checked_at_reset - first_word, cut_at - first_word, words_taken - taken_at_reset);
+      errors_before = errors;
+      frame(64, 1'b1, -1);
+      wait_done;
+      if (errors == errors_before)
+        whole = whole + 1;
+    end
+    stall = 20;
+    check(clean == 6, "cut frame ends with one error word and nothing after it");
+    check(whole == 6 && checked == expected_count, "frames after the cut frame arrive whole");
+
+    // Stall the core before the reset and hold it stalled for a few cycles
+    // after the release, checking what is offered meanwhile
+    $display("receive reset in mid-frame with the core stalled across it");
+    cuts_before = cuts_seen;
+    clean = 0;
+    whole = 0;
+    stall = 0;
+    for (i = 0; i < 6; i = i + 1) begin
+      errors_before = errors;
+      first_word = expected_count;
+      make_frame(400, 1'b1);
+      expect_frame(400, 1'b0, 1'b1);
+      source.send_frame(400, -1);
+      repeat (120 + 31 * i) @(posedge rx_clk);
+      hold = 1'b1;
+      repeat (8) @(posedge core_clk);
+      receive_reset;
+      other_offered = 1'b0;
+      for (held_cycles = 0; held_cycles < (i == 5 ? 15 : 2 * i); held_cycles = held_cycles + 1) begin
+        @(posedge core_clk);
+        if (port_valid && port_data !== CUT_WORD)
+          other_offered = 1'b1;
+      end
+      hold = 1'b0;
+      source.drain;
+      repeat (100) @(posedge core_clk);
+      if (valid_at_reset === 1'b1 && checked_at_reset > first_word && !other_offered &&
+          cuts_seen == cuts_before + i + 1 && cut_at == checked_at_reset &&
+          words_taken == taken_at_reset + 1 && errors == errors_before)
+        clean = clean + 1;
+      else
+        $display("  round %0d: %0d words before the reset, cut after %0d, %0d words after it%0s", i,
+                 checked_at_reset - first_word, cut_at - first_word, words_taken - taken_at_reset,
+                 other_offered ? ", bridge word offered after the reset" : "");
+      errors_before = errors;
+      frame(64, 1'b1, -1);
+      wait_done;
+      if (errors == errors_before)
+        whole = whole + 1;
+    end
+    stall = 20;
+    check(clean == 6, "stalled cut frame ends with one error word and nothing after it");
+    check(whole == 6 && checked == expected_count, "frames after the stalled cut arrive whole");
+    check(frames_good - good_expected == good_offset && frames_bad - bad_expected == bad_offset,
+          "cut frames counted as bad");
+    $display("  frames_good %0d (expected %0d), frames_bad %0d (expected %0d)",
+             frames_good, good_expected, frames_bad, bad_expected);
+
+    // Fill the payload with SFD bytes, so that a receiver which leaves reset
+    // inside the frame and takes it for a new one shows up at the core. The
+    // second round holds the core stalled across the reset.
+    $display("receive reset in mid-frame on a payload of SFD bytes");
+    cuts_before = cuts_seen;
+    clean = 0;
+    stall = 0;
+    for (i = 0; i < 2; i = i + 1) begin
+      errors_before = errors;
+      first_word = expected_count;
+      make_frame(400, 1'b1);
+      for (byte_index = 14; byte_index < 396; byte_index = byte_index + 1)
+        source.buffer[byte_index] = 8'hd5;
+      source.append_fcs(396);
+      expect_frame(400, 1'b0, 1'b1);
+      source.send_frame(400, -1);
+      repeat (160) @(posedge rx_clk);
+      hold = i;
+      repeat (8) @(posedge core_clk);
+      receive_reset;
+      repeat (5) @(posedge core_clk);
+      hold = 1'b0;
+      source.drain;
+      repeat (100) @(posedge core_clk);
+      if (checked_at_reset > first_word && cuts_seen == cuts_before + i + 1 &&
+          cut_at == checked_at_reset && words_taken == taken_at_reset + 1 && errors == errors_before)
+        clean = clean + 1;
+      else
+        $display("  round %0d: %0d words before the reset, cut after %0d, %0d words after it", i,
+                 checked_at_reset - first_word, cut_at - first_word, words_taken - taken_at_reset);
+      frame(64, 1'b1, -1);
+      wait_done;
+    end
+    stall = 20;
+    check(clean == 2, "no frame taken up from the middle of the cut frame");
 
     $display("%0d words checked, %0d frames sent", checked, source.frames_sent);
     $display("%0d passed, %0d failed", passed, failed);
