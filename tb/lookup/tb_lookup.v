@@ -4,7 +4,8 @@
 
 module tb_lookup #(
   parameter LOOKUP_LATENCY = 3,
-  parameter BITMAP_LATENCY = 2
+  parameter BITMAP_LATENCY = 2,
+  parameter SWEEP_CYCLES = 1024
 );
 
   localparam CLASSES = 2;
@@ -424,6 +425,18 @@ module tb_lookup #(
     end
   endtask
 
+  // Count rising edges since the reset was released
+  integer edges_since_release = 0;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      edges_since_release <= 0;
+    else
+      edges_since_release <= edges_since_release + 1;
+
+  // Wait for sweep_done and check that it rose on the expected edge. The
+  // loop samples between edges, so its first sight of sweep_done high gives
+  // the edge it rose on, and a rise before the call shows up as a late one.
   task wait_sweep;
     integer cycles;
     begin
@@ -432,11 +445,15 @@ module tb_lookup #(
         @(negedge clk);
         cycles = cycles + 1;
       end
-      $display("  sweep_done after %0d cycles", cycles);
       if (!sweep_done) begin
         $display("  sweep never ended");
         errors = errors + 1;
-      end
+      end else if (edges_since_release != SWEEP_CYCLES) begin
+        $display("  sweep_done rose %0d cycles after the reset release, expected %0d",
+                 edges_since_release, SWEEP_CYCLES);
+        errors = errors + 1;
+      end else
+        $display("  sweep_done rose %0d cycles after the reset release", edges_since_release);
     end
   endtask
 
@@ -478,6 +495,8 @@ module tb_lookup #(
   reg  [63:0] old_bitmap;
   integer     hits_before;
   integer     lookups_before;
+  integer     bitmaps_before;
+  integer     errors_before;
   integer     seed = 7;
   reg  [31:0] random_word;
 
@@ -635,15 +654,32 @@ module tb_lookup #(
     $display("  %0d lookups back to back, %0d hits", model_lookups, model_hits);
     finish_test("one lookup a cycle");
 
-    // Read bitmaps once a cycle
+    // Give groups 400 to 463 distinct bitmaps, with the index in the top six
+    // bits, then read them once a cycle with a stride of 7. No two reads
+    // within 64 cycles of each other return the same bitmap, so a wrong
+    // latency fails every read.
     $display("test: bitmap reads");
+    for (i = 0; i < 64; i = i + 1) begin
+      value = {$random(seed), $random(seed)};
+      value[63:58] = i[5:0];
+      program_group(10'd400 + i[9:0], value, model_class[400 + i], 1'b0);
+    end
+    bitmaps_before = bitmaps_checked;
+    errors_before = errors;
     for (i = 0; i < 600; i = i + 1) begin
-      random_word = $random(seed);
-      issue_bitmap_read(random_word[9:0], model_bitmap[random_word[9:0]]);
+      issue_bitmap_read(10'd400 + (i * 7) % 64, model_bitmap[400 + (i * 7) % 64]);
       @(negedge clk);
     end
+
+    // Read group 1000 (all zero) without a check, so that a late check of
+    // the last read does not find that read's bitmap still held
+    bitmap_read = 1'b1;
+    bitmap_group = 10'd1000;
+    @(negedge clk);
     idle_ports;
     repeat (ANSWER_WAIT) @(negedge clk);
+    $display("  %0d reads of 64 distinct bitmaps, %0d wrong", bitmaps_checked - bitmaps_before,
+             errors - errors_before);
     finish_test("bitmap reads");
 
     // Refuse group writes while the group is busy
