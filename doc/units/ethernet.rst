@@ -60,7 +60,8 @@ Frame receive
 ^^^^^^^^^^^^^
 
 After reset, ``mac_rx`` first waits for RX_DV to fall, so it never starts in
-the middle of a frame. A frame starts with RX_DV and any number of 0x55
+the middle of a frame. The decoded RX_DV is held high in reset, so the first
+fall it sees is one sampled at the pins. A frame starts with RX_DV and any number of 0x55
 bytes, including none, followed by the SFD (0xD5). Every byte after the SFD
 up to the fall of RX_DV is a frame byte, from the destination address
 through the FCS. Four bytes make a word, the first in bits 31:24, and each

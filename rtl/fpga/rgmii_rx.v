@@ -55,10 +55,12 @@ module rgmii_rx (
     .Q0(control_rise), .Q1(control_fall)
   );
 
-  // Decode the byte and its control pair
+  // Decode the byte and its control pair. RX_DV is held high in reset, so
+  // the MAC, which leaves reset waiting for RX_DV to fall, sees a fall only
+  // in a sample from the pins and never takes a payload 0xD5 for an SFD.
   always @(posedge rx_clk or negedge rx_reset_n)
     if (!rx_reset_n) begin
-      rx_dv <= 1'b0;
+      rx_dv <= 1'b1;
       rx_er <= 1'b0;
     end else begin
       rx_dv <= control_rise;
