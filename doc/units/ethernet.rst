@@ -198,11 +198,15 @@ changed while it runs.
                            reset pulses, each clock stopped during its side's reset, a
                            read reset while the write clock is stopped, the opening
                            times of the reset table, known outputs in reset
-   eth_port_tb             64 to 67, 2,000, 2,001 and 2,100-byte frames, bad FCS, runts  13/13
+   eth_port_tb             64 to 67, 2,000, 2,001 and 2,100-byte frames, bad FCS, runts  24/24
                            of 3, 60 and 63 bytes, RX_ER in a frame and in a preamble,
                            back-to-back frames at +100 and -100 ppm, bridge overflow,
                            receive reset, receive clock stop and core reset in
-                           mid-frame, both counters, known outputs after reset
+                           mid-frame, both counters, known outputs after reset, a
+                           full bridge read under fixed stall patterns, a receive
+                           reset before the core takes a frame, in mid-frame and
+                           with the core stalled across it, a payload of 0xD5
+                           bytes cut by a receive reset
    clock_monitor_tb        release after reset, drift, stop, brief restart, restart,     7/7
                            core reset while stopped, at 10 and 100 us good time
    mdio_master_tb          see the MDIO registers page                                   15/15

@@ -314,3 +314,15 @@ all listed here.
     long, lets the writer run on at up to 12.0 M records/s, and once the
     answer outlasts what the slack covers, the writer reaches granted records
     that the readout has not yet read. No test reads an answer slowly.
+22. Cases that the unit testbenches do not reach. In `tb/ethernet`, a
+    receive reset in the cycle in which the core takes a frame's last word,
+    a frame that starts before the bridge has opened again after a reset (the
+    specification does not say what it gets), a receive reset while an
+    overflow error word is still owed, and a receive reset together with a
+    core reset. In `tb/segmenter`, a group write whose group has a packet
+    still in the lookup when the drain ends, so a copy of the arbiter whose
+    drain leaves out the third lookup stage passes (design review case A15),
+    and the sweep time, which is printed but has no specified figure to check.
+    In `tb/lookup`, a MISS_ACTION write in a lookup's own request cycle,
+    for which the specification gives no outcome, and the acknowledge time
+    of an address table read, for which it gives no cycle count.
