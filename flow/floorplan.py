@@ -13,12 +13,14 @@ NAME = "core.packer.store.banks[%d].bank_store.memory.registered.lane_memory[0].
 # Regions as name, x0, y0, x1, y1 (tiles, inclusive) and instance path prefixes.
 # Logic tiles span x 2 to 124 and y 2 to 93.
 REGIONS = [
-    # Fabric lanes along the right edge (banks 2 and 3)
-    ("fabric", 112, 2, 124, 93, ["fabric", "fabric_registers"]),
+    # Fabric lanes along the right edge (banks 2 and 3). The strip is 19
+    # tiles wide, because the 576-bit slot path and the lanes' copies of it
+    # overfilled the routing of a 13-tile strip (runs/fpga-pnr-8).
+    ("fabric", 106, 2, 124, 93, ["fabric", "fabric_registers"]),
 
     # RGMII ports 4 and 5 on the right edge, beside the fabric strip
-    ("ethernet_right_upper", 100, 14, 111, 45, ["ethernet[4]"]),
-    ("ethernet_right_lower", 100, 47, 111, 88, ["ethernet[5]"]),
+    ("ethernet_right_upper", 100, 14, 105, 45, ["ethernet[4]"]),
+    ("ethernet_right_lower", 100, 47, 105, 88, ["ethernet[5]"]),
 
     # Credit lanes at the lower left corner (bank 6)
     ("credits", 2, 74, 16, 93, ["credits"]),
