@@ -29,6 +29,9 @@ std::string build_dir = ".";
 std::string root_dir = ".";
 std::string python = "python3";
 
+// Cycles from a lookup request to its answer, as the lookup unit specifies
+constexpr int lookup_latency = 3;
+
 void say(const char* format, ...) {
     va_list args;
     va_start(args, format);
@@ -220,7 +223,7 @@ class Bench {
     Port ports_[6];
     std::map<int, Frame> frames_;
     std::vector<int> start_order_;
-    Lookup lookup_stage_[2];
+    Lookup lookup_stage_[lookup_latency];
     bool admit_pending_ = false;
     int admit_answer_ = 0;
     bool cell_ready_ = false;
@@ -321,8 +324,8 @@ void Bench::drive() {
             put_bits(top.read_data.data(), 256 * port + 248 - 8 * byte, 8, model.read_out[byte]);
     }
 
-    // Lookup answer two cycles after the request
-    const Lookup& answer = lookup_stage_[1];
+    // Answer the lookup requested lookup_latency cycles ago
+    const Lookup& answer = lookup_stage_[lookup_latency - 1];
     top.lookup_done = answer.valid;
     top.lookup_hit = 0;
     top.lookup_drop = 0;
@@ -437,8 +440,8 @@ void Bench::observe() {
         last_progress_ = cycle_;
     }
 
-    // Lookup pipeline
-    lookup_stage_[1] = lookup_stage_[0];
+    // Shift the lookup pipeline
+    for (int stage = lookup_latency - 1; stage > 0; --stage) lookup_stage_[stage] = lookup_stage_[stage - 1];
     lookup_stage_[0] = Lookup{bool(top.lookup_request), top.lookup_dmac};
 
     // Admission, answered next cycle
