@@ -88,7 +88,9 @@ and a placement picture ``placed-seedN.png``. Before routing,
 ``flow/place_dump.py`` writes the name, type and site (x, y, z) of every
 placed cell to ``placement-seedN.tsv``, and ``flow/render_units.py`` draws
 it as ``units-seedN.png``, each tile in the colour of the unit with most
-cells there. ``scripts/pnr_summary.py``
+cells there. When a seed does not route, you can run nextpnr with
+``--router2-heatmap`` and draw its congestion-by-coordinate file with
+``flow/render_congestion.py``. ``scripts/pnr_summary.py``
 prints the achieved and target frequency of every clock, the routed delay of
 every clock crossing and the utilisation. It fails on a missed clock, on a
 global clock without a frequency constraint, and on a missing report

@@ -97,7 +97,7 @@ Later commits change only documents.
 | Reference models | bit-exact cells, far-end reassembly | 112 pytest tests pass at a7d208c, with the far end's rules for a resent SYNC and its restarted flag | `tests/python` |
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean with the sweep ending while the old core's SYNC is on the link and answers carrying the restarted flag (2,100,890 states); without the flag the answer to a SYNC from before a core reset is taken, and without copies a lost SYNC after a core reset stops data for good | `runs/murphi` |
-| Residue store stress | no loss or reordering with both packers on one bank | 30 passed, Murphi cases replayed, at 9e49c9d | `tb/residue_stress` |
+| Residue store stress | no loss or reordering with both packers on one bank | 30 passed, Murphi cases replayed, at 8a06f0a (the RTL of 3825ea6, lookups answered in three cycles) | `tb/residue_stress` |
 | Top-level testbench | self-checking at the pins | CI cases 4 of 4 and review and trace cases 18 of 18 at 3825ea6 | `tb/top`, `doc/units/testbench.rst` |
 | Trace readback | trace read over the host bridge matches the cells | 11,484 of 11,484 records equal the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.337 M records/s beside the traffic); lapped readout, lost-record markers, trigger and filter as specified, at 3825ea6 | `make -C tb/top trace-full review` |
 | Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 3825ea6, `alone_host` with the SDRAM set-up flag on the board reset (it failed 1 of 57 checks before 3ad3756); the 14 planted runs all fail as they must at 3825ea6 | `make -C tb/top host planted` |
@@ -117,7 +117,7 @@ Later commits change only documents.
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 138.91 to 143.66 MHz on seeds 1 to 4 at f05b718 | `runs/reset-release` |
 | Hold check | every clock, after routing | passes on the full image of e64845a on seeds 1 to 3 (0 violations, every clock including the five receive clocks routed by `flow/global_clocks.py`); passes on four routed units at 8421fe6 | `flow/hold_check.py`, `runs/fpga-pnr-7`, `runs/hold-checks` |
 | Clock crossings | every crossing listed, synchronized and bounded in the routed delays | passes on the routed full image of e64845a on seeds 1 to 3; all 180 crossing groups of the packed image end in a synchronizer, handshake or crossing FIFO (CI) | `flow/crossing_check.py`, `runs/fpga-pnr-7`, `runs/hold-checks` |
-| Full place and route | every clock met, hold too, four seeds | not met. Seeds 1 to 3 of e64845a routed on an idle machine: every clock met except `core_clk` (48.84, 48.69, 46.64 of 50 MHz) and `fab_sclk` (140.33, 130.86, 127.11 of 150 MHz); `crd_sclk` 150.53 to 160.90, `eth_tx_clk` 196.77 to 226.71, `sdram_clock` 106.07 to 107.67, `usb_clk` 81.39 to 85.40, receive clocks at least 128.27; seed 4 had not finished routing | `runs/fpga-pnr-7` |
+| Full place and route | every clock met, hold too, four seeds | not met. Seeds 1 to 3 of e64845a routed and met every clock except `core_clk` (48.84, 48.69, 46.64 of 50 MHz) and `fab_sclk` (140.33, 130.86, 127.11 of 150 MHz). The netlist of 3825ea6, with those paths fixed, did not finish routing on seeds 1 to 6 (lowest overuse 20 to 1,922 wires) | `runs/fpga-pnr-7`, `runs/fpga-pnr-8` |
 
 ## Known issues
 
@@ -125,23 +125,24 @@ Each item is open. Missed targets, failing tests and parts not yet built are
 all listed here.
 
 1. Timing closure of the full image is not reached, so `make bit` stops.
-   Seeds 1 to 3 of commit e64845a, routed on an idle machine
-   (`runs/fpga-pnr-7`), meet every clock except two: `core_clk` reaches
-   48.84, 48.69 and 46.64 of 50 MHz and `fab_sclk` 140.33, 130.86 and 127.11
-   of 150 MHz. Seed 4 had not finished routing when the run was recorded.
-   The core clock's worst paths start on block RAM outputs read without the
-   DP16KD output register: the lookup's address table read through its
-   compare into the class result (seeds 1 and 3, 6.6 to 6.8 ns of logic and
-   13.9 to 14.6 ns of routing in 14 or 15 levels) and the ingress port's
-   read of its receive bridge into the frame counters (seed 2). The fabric
-   clock's worst paths are the 8b/10b encode of one lane, from the character
-   copy through the table to the 5b/6b select, with 6.0 to 6.8 ns of routing
-   across the fabric region. Registering those block RAM reads and keeping
-   each lane's encode within its own part of the fabric region are the next
-   steps; neither is built yet. Earlier routes: seed 1 of a28c630 with the
-   core clock at 46.62 MHz (`runs/fpga-pnr-6`), seeds 1 to 5 of 1e01eb5 at
-   34.34 to 37.76 MHz (`runs/fpga-pnr-5`). Router2 needs its alternate
-   weights, and each seed took about 70 to 130 minutes of routing.
+   Seeds 1 to 3 of e64845a routed and met every clock except `core_clk`
+   (48.84, 48.69 and 46.64 of 50 MHz) and `fab_sclk` (140.33, 130.86 and
+   127.11 of 150 MHz) (`runs/fpga-pnr-7`). Their worst paths are fixed in
+   the RTL at 3825ea6: the lookup reads its address table through the
+   DP16KD output register and answers in three cycles, the receive bridge
+   words pass a register stage, and each fabric lane copies its slot bytes
+   and strobes and looks up data bytes only. Out of context the lookup
+   reaches 79.08 MHz and the fabric transmitter 204.33 and 203.09 MHz. The
+   full image of that netlist, about 2,000 logic cells larger, has not
+   routed (`runs/fpga-pnr-8`). With the 13-tile fabric region router2 still
+   had 10,926 to 30,212 overused wires after up to 25 iterations, and its
+   congestion map put the densest overuse in the fabric strip. With the
+   region widened to 19 tiles (2e4cbf6) the overuse left the strip and
+   router2 came down to 20 to 1,922 overused wires on seeds 1 to 6, then
+   lost ground, and no seed had finished after about 90 minutes of routing
+   on a shared machine, when the run was recorded. The overuse left lies on
+   the segmenter's packer and the ingress row buses at x 64 to 88, y 16 to
+   40.
 2. The floorplan regions are now used for the fabric, credit, Ethernet and
    SDRAM logic. They stopped the static placer in `runs/fpga-pnr-3` because
    its strict legaliser searches outward from where the analytical stage left
@@ -178,12 +179,12 @@ all listed here.
    by 683 that divides the entry by three, where the requirements count no
    multipliers. The DELAYG input of an I/O cell is taken as a pad-side pin, so
    the RGMII input delay is not timed by the check.
-6. The fabric transmit unit alone misses its 200 MHz out-of-context target
-   on `fab_sclk` on seeds 1 and 3, at 195.54 and 198.37 MHz at f05b718 and at
-   198.65 and 189.04 MHz with the RTL of 1e01eb5 (`runs/reset-release`). The
-   worst path is the 8b/10b table lookup of one lane, with 3.8 ns of
-   routing. The same encode path is the worst `fab_sclk` path of the full
-   image (known issue 1, `runs/fpga-pnr-7`).
+6. The fabric transmit unit alone meets its 200 MHz out-of-context target on
+   `fab_sclk` on seeds 1 and 2 at 6a05e86 (204.33 and 203.09 MHz,
+   `runs/fabric-ooc`), where it missed on seeds 1 and 3 before (195.54 and
+   198.37 MHz at f05b718). Seeds 3 and 4 were not run, and the margin of 1.5
+   to 2 percent can be lost in the full image. Its worst path is now a cell
+   FIFO slice's read enable.
 7. Two external interface budgets do not close (specification, Interface
    timing budgets). The USB FIFO inputs are sampled in I/O registers on the
    falling edge of `usb_clk` (commit 8f37762). Hold closes, but setup misses
