@@ -144,8 +144,12 @@ edges in a row (about 0.37 us).
    credit_data[55:0]   out    message bytes 0 to 6, byte 0 in bits 55:48
    credit_link_up      out    link aligned and clocked, core clock
    messages_bad        out    32-bit count of dropped messages, core clock
+   board_reset_n       in     board reset pin, clears the MESSAGES_LOST counts,
+                              released in ``crd_sclk`` and ``core_clk`` by their
+                              own synchronizers
    host_clk            in     host clock
-   host_reset_n        in     host reset, asserted by the board reset only
+   host_reset_n        in     host reset, asserted by the board reset only, for
+                              the count's host clock copy
    messages_lost       out    32-bit count of good messages lost to a reset of
                               the message FIFO, host clock
    ==================  =====  ==================================================

@@ -56,6 +56,16 @@ Then exactly POST_DEPTH further headers that pass the filter are recorded,
 whether or not they are lost to an overflow, and the capture is done. With
 a POST_DEPTH of 0 it is done with the trigger header.
 
+With MODE bit 0 set, the capture starts on the trigger instead: while it is
+armed it counts trigger matches but records no header, so the start marker
+is followed directly by the trigger header's record (record 1), if the
+trigger header passes the filter, and then by the POST_DEPTH headers after
+it that pass the filter. TRIGGER_INDEX is then 1: the trigger header's
+record, or the lost-records marker that stands in its place when the record
+FIFO had no room for it. A header that neither fires nor comes after the trigger is neither
+recorded nor counted in LOST. With a TRIGGER_COUNT of 0 such a capture
+records nothing but its start marker until you stop it.
+
 .. table:: Capture states (STATUS bits 2:0)
 
    =====  ==========  =================================================================
@@ -63,7 +73,7 @@ a POST_DEPTH of 0 it is done with the trigger header.
    =====  ==========  =================================================================
    0      idle        after reset or a stop, nothing is recorded
    1      arming      the start marker waits for room in the record FIFO
-   2      armed       recording and counting trigger matches
+   2      armed       counting trigger matches, and recording unless MODE bit 0 is set
    3      triggered   recording the post-trigger headers
    4      done        the post-trigger depth is reached, nothing is recorded
    =====  ==========  =================================================================

@@ -6,7 +6,7 @@ clock, and the offsets below are word offsets inside that block. Every
 access is answered one cycle after ``reg_select`` with a one-cycle
 ``reg_ack``. An offset that is not listed and a write to a read-only
 register answer with ``reg_error`` and change nothing. A write to one of the
-settings (0x002 to 0x00B) while the capture is arming, armed or triggered
+settings (0x002 to 0x00B and 0x014) while the capture is arming, armed or triggered
 also answers with ``reg_error`` and changes nothing, so the settings of a
 running capture never change under it. Bits that are not described read as
 zero and are ignored on a write.
@@ -40,6 +40,8 @@ zero and are ignored on a write.
    0x012   RING_SKIPPED        RO      0      records jumped over by lapped readouts
    0x013   RECORDS_DISCARDED   RO      0      records discarded from the record FIFO by an
                                               ``sdram`` reset, since the core reset
+   0x014   MODE                RW      0      [0] 1 starts the recording on the trigger
+                                              header, 0 records from the start
    ======  ==================  ======  =====  =====================================================
 
 The capture states and the record numbering are described on the trace

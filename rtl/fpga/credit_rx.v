@@ -16,6 +16,7 @@ module credit_rx #(
   output wire        credit_link_up,
   output reg  [31:0] messages_bad,
 
+  input  wire        board_reset_n,
   input  wire        host_clk,
   input  wire        host_reset_n,
   output wire [31:0] messages_lost
@@ -261,10 +262,10 @@ module credit_rx #(
   wire core_count_reset_n;
 
   sync_cell crd_count_release (
-    .clk(crd_sclk), .reset_n(host_reset_n), .d(1'b1), .q(crd_count_reset_n));
+    .clk(crd_sclk), .reset_n(board_reset_n), .d(1'b1), .q(crd_count_reset_n));
 
   sync_cell core_count_release (
-    .clk(core_clk), .reset_n(host_reset_n), .d(1'b1), .q(core_count_reset_n));
+    .clk(core_clk), .reset_n(board_reset_n), .d(1'b1), .q(core_count_reset_n));
 
   // Count the messages the core takes, in Gray code for the crd_rx clock
   reg [3:0] delivered_count;

@@ -316,6 +316,7 @@ module fic_top #(
     .credit_data(credit_data),
     .credit_link_up(credit_link_up),
     .messages_bad(messages_bad),
+    .board_reset_n(board_reset_n),
     .host_clk(usb_clk),
     .host_reset_n(host_reset_n),
     .messages_lost(messages_lost)

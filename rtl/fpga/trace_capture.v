@@ -44,6 +44,7 @@ module trace_capture #(
   localparam [11:0] RING_READ     = 12'h011;
   localparam [11:0] RING_SKIPPED  = 12'h012;
   localparam [11:0] DISCARDED     = 12'h013;
+  localparam [11:0] MODE          = 12'h014;
 
   localparam [2:0] IDLE      = 3'd0;
   localparam [2:0] ARMING    = 3'd1;
@@ -62,6 +63,7 @@ module trace_capture #(
   reg [63:0] trigger_mask;
   reg [31:0] trigger_count;
   reg [31:0] post_depth;
+  reg        start_on_trigger;
   reg [31:0] trigger_matches;
   reg [31:0] records;
   reg [31:0] lost_total;
@@ -102,11 +104,12 @@ module trace_capture #(
   always @(posedge clk)
     match_header <= tap_header;
 
-  // Decide on the header
-  wire recording = (state == ARMED) || (state == TRIGGERED);
-  wire offered = match_valid & filter_hit & recording;
+  // Decide on the header. A capture that starts on the trigger records
+  // nothing while armed but the trigger header itself.
   wire trigger_seen = match_valid & trigger_hit & (state == ARMED);
   wire fire = trigger_seen & (trigger_count != 32'd0) & (trigger_matches == trigger_count - 32'd1);
+  wire recording = ((state == ARMED) && (!start_on_trigger || fire)) || (state == TRIGGERED);
+  wire offered = match_valid & filter_hit & recording;
 
   // Order records, lost marker and start marker into the FIFO
   wire        fifo_ready;
@@ -156,8 +159,8 @@ module trace_capture #(
 
   // Register access
   wire access = reg_select & ~reg_ack;
-  wire running = recording | (state == ARMING);
-  wire setting = (reg_addr >= FILTER_VALUE) && (reg_addr <= POST_DEPTH);
+  wire running = (state == ARMING) || (state == ARMED) || (state == TRIGGERED);
+  wire setting = ((reg_addr >= FILTER_VALUE) && (reg_addr <= POST_DEPTH)) || (reg_addr == MODE);
   wire arm = access & reg_write & (reg_addr == CONTROL) & reg_wdata[0];
   wire stop = access & reg_write & (reg_addr == CONTROL) & reg_wdata[1] & ~reg_wdata[0];
   wire set = access & reg_write & setting & ~running;
@@ -199,6 +202,7 @@ module trace_capture #(
       RING_READ:             read_value = ring_snapshot[63:32];
       RING_SKIPPED:          read_value = ring_snapshot[95:64];
       DISCARDED:             read_value = records_discarded;
+      MODE:                  read_value = {31'd0, start_on_trigger};
       default:               mapped = 1'b0;
     endcase
   end
@@ -224,6 +228,7 @@ module trace_capture #(
       trigger_mask <= 64'd0;
       trigger_count <= 32'd0;
       post_depth <= 32'd0;
+      start_on_trigger <= 1'b0;
     end else if (set)
       case (reg_addr)
         FILTER_VALUE:          filter_value[63:32] <= reg_wdata;
@@ -235,6 +240,7 @@ module trace_capture #(
         TRIGGER_MASK:          trigger_mask[63:32] <= reg_wdata;
         TRIGGER_MASK + 12'd1:  trigger_mask[31:0] <= reg_wdata;
         TRIGGER_COUNT:         trigger_count <= reg_wdata;
+        MODE:                  start_on_trigger <= reg_wdata[0];
         default:               post_depth <= reg_wdata;
       endcase
 

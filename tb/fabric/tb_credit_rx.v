@@ -88,6 +88,7 @@ module tb_credit_rx;
     .core_clk(core_clk), .core_reset_n(core_reset_n),
     .credit_valid(credit_valid[0]), .credit_data(credit_data[0]),
     .credit_link_up(credit_link_up[0]), .messages_bad(messages_bad[0]),
+    .board_reset_n(host_reset_n),
     .host_clk(host_clk), .host_reset_n(host_reset_n), .messages_lost(messages_lost[0]));
 
   credit_rx receiver1 (
@@ -96,6 +97,7 @@ module tb_credit_rx;
     .core_clk(core_clk), .core_reset_n(core_reset_n),
     .credit_valid(credit_valid[1]), .credit_data(credit_data[1]),
     .credit_link_up(credit_link_up[1]), .messages_bad(messages_bad[1]),
+    .board_reset_n(host_reset_n),
     .host_clk(host_clk), .host_reset_n(host_reset_n), .messages_lost(messages_lost[1]));
 
   // Good messages sent, in order

@@ -453,7 +453,7 @@ module trace_tb;
 
     // Register access outcomes
     $display("trace: register access");
-    reg_access(1'b1, 12'h014, 32'd1, value, error);
+    reg_access(1'b1, 12'h015, 32'd1, value, error);
     check(error, "write to an unmapped offset answers reg_error");
     reg_access(1'b1, DISCARDED, 32'd1, value, error);
     check(error, "write to read-only RECORDS_DISCARDED answers reg_error");
