@@ -63,36 +63,6 @@ for column in range(COLUMNS):
 
 print("floorplan: %d residue store block RAMs placed in rows 46 and 70" % placed)
 
-# Place the ingress packet buffers bit-sliced as well: the six ports' blocks of
-# each 32-bit lane side by side, so each lane's part of the packers' row-bus
-# multiplexer sits beside its six block RAMs and only the selected 256-bit row
-# travels on. Placed freely, the 48 blocks spread over all four block RAM
-# rows, and router2's congestion map put the most overuse of any net group on
-# the 1,536 read data wires that met at the multiplexer beside the packers
-# (runs/fpga-pnr-8). Lanes 0 to 6 take row 82 from x 4 to 98, below the
-# packers, and lane 7 the free sites of row 70 left of the store; the credit
-# region's corner of row 82 holds no block RAM of its own.
-INGRESS = os.environ.get("INGRESS_FLOORPLAN", "sliced")
-INGRESS_NAME = "core.ingress[%d].port.packet_buffer.registered.lane_memory[%d].block[0].memory"
-PORTS = 6
-LANES = 8
-if INGRESS == "sliced":
-    row82 = [site for site in rows[82] if 4 <= site[0] <= 98]
-    row70 = [site for site in rows[70] if 15 <= site[0] <= 26]
-    sites = row82[:PORTS * (LANES - 1)] + row70[:PORTS]
-    if len(sites) != PORTS * LANES:
-        raise SystemExit("floorplan: %d block RAM sites for %d ingress blocks" % (len(sites), PORTS * LANES))
-    for lane in range(LANES):
-        for port in range(PORTS):
-            name = INGRESS_NAME % (port, lane)
-            if name not in ctx.cells:
-                raise SystemExit("floorplan: no block RAM named %s" % name)
-            x, bel = sites[PORTS * lane + port]
-            ctx.cells[name].setAttr("BEL", str(bel))
-    print("floorplan: %d ingress packet buffer block RAMs placed by lane in rows 82 and 70" % (PORTS * LANES))
-elif INGRESS != "free":
-    raise SystemExit("floorplan: INGRESS_FLOORPLAN is %s, not sliced or free" % INGRESS)
-
 # Constrain the units to their regions
 members = apply_regions(ctx, REGIONS, FILL_LIMIT)
 if os.environ.get("REGION_MEMBERS"):
