@@ -426,9 +426,16 @@ its slot bytes and strobes. Cases A15 to A19 were worked through it.
        of the old one.
      - high
      - The drain waits for all three lookup stages.
-     - ``tb/group_write`` and ``tb/segmenter`` pass, but no directed case
-       places a lookup in its third cycle at the check, and a copy of the
-       arbiter whose drain leaves out the third stage also passes them.
+     - ``tb/group_write`` and ``tb/segmenter`` pass. The segmenter case
+       ``group writes against a lookup of the group`` places the group's
+       lookup in each of its three cycles at the request and expects busy.
+       A copy of the arbiter whose drain leaves out the third stage passes
+       it, and so does one whose drain waits for no lookup stage, because
+       the check also counts ready ports in every cycle from the table read
+       to the answer. The latest lookup, requested in the cycle of the
+       request, makes its port ready by the answer cycle, so the case as
+       written cannot occur in this RTL. A copy whose check counts sent
+       ports only fails it.
    * - A16
      - A host read of the address table captured the row one cycle after the
        read, which is now the cycle before the row leaves the output

@@ -561,6 +561,14 @@ lookup and the scheduler and checks, among other things:
                                                 rebuilt exactly
    group writes                                 not busy when unused, busy with
                                                 residue, not busy after the flush
+   group writes against a lookup of the group   14 writes from 3 cycles before the
+                                                frame reaches its port to 10 after
+                                                it: busy exactly when the group's
+                                                lookup was requested before the
+                                                acknowledge (in each of its three
+                                                cycles at the request included), no
+                                                lookup between the request and the
+                                                acknowledge
    flush of every residue                       pad cells, FLUSH_CELLS, zero padding
    reservations                                 admitted minus released equals the
                                                 data cells of each queue
@@ -574,7 +582,11 @@ lookup and the scheduler and checks, among other things:
    ===========================================  ====================================
 
 Each part prints its checks as it goes, and the script ends with the line
-``N passed, N failed`` over all of them.
+``N passed, N failed`` over all of them. Set ``CORE_RTL`` to another folder
+of core RTL and ``BUILD_DIR`` to a folder under ``build/`` to run the same
+checks on a planted copy. Keep the copy in a folder that ends in
+``rtl/core``, because the lint waivers match that path. The top-level testbench page lists the planted
+copies that the group-write case was run on and what each gave.
 
 ``tb/group_write`` runs the whole core in its own clock, with the host's
 register accesses and the far end's credit messages driven directly. It

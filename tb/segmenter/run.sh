@@ -2,12 +2,21 @@
 # Segmenter unit test
 cd "$(dirname "$0")/../.." || exit 1
 
-build=build/segmenter/tb
-sources="rtl/lib/behav/clock_gate.v rtl/lib/behav/sram_1r1w.v rtl/core/secded_72_64.v
-  rtl/core/residue_store.v rtl/core/residue_store_bank.v rtl/core/residue_store_read.v
-  rtl/core/residue_store_encode.v rtl/core/queue_state.v rtl/core/age_scanner.v
-  rtl/core/packer.v rtl/core/packer_fifo.v rtl/core/segmenter_arbiter.v
-  rtl/core/segmenter_registers.v rtl/core/segmenter.v"
+# Take the core RTL from CORE_RTL and build in BUILD_DIR when they are set,
+# which lets a planted copy of the RTL run without touching rtl/
+build=${BUILD_DIR:-build/segmenter/tb}
+core=${CORE_RTL:-rtl/core}
+if [ ! -f "$core/segmenter.v" ]; then
+  echo "no segmenter RTL in $core"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "core RTL from $core"
+sources="rtl/lib/behav/clock_gate.v rtl/lib/behav/sram_1r1w.v $core/secded_72_64.v
+  $core/residue_store.v $core/residue_store_bank.v $core/residue_store_read.v
+  $core/residue_store_encode.v $core/queue_state.v $core/age_scanner.v
+  $core/packer.v $core/packer_fifo.v $core/segmenter_arbiter.v
+  $core/segmenter_registers.v $core/segmenter.v"
 mkdir -p $build
 passed=0
 failed=0
@@ -51,7 +60,7 @@ else
 fi
 
 echo "SECDED code check"
-if iverilog -g2012 -o $build/secded.vvp -s secded_check tb/segmenter/secded_check.v rtl/core/secded_72_64.v; then
+if iverilog -g2012 -o $build/secded.vvp -s secded_check tb/segmenter/secded_check.v $core/secded_72_64.v; then
   vvp -n $build/secded.vvp | tee $build/secded.log
   tally $build/secded.log "SECDED check"
 else

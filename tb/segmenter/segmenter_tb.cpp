@@ -156,6 +156,9 @@ class Bench {
   long group_ack_delay = 0;
   bool group_ack_overlap = false;
   bool group_request_overlap = false;
+  uint64_t watched_dmac = 0;
+  long watched_lookup_cycle = -1;
+  int lookups_in_hold = 0;
 
   void check(bool condition, const char *name, const std::string &detail = "") {
     if (condition) {
@@ -319,6 +322,8 @@ class Bench {
       group_ack_delay = cycle - group_request_cycle;
       group_ack_overlap = owed || lookup_request;
     }
+    if (lookup_request && lookup_dmac == watched_dmac && watched_lookup_cycle < 0) watched_lookup_cycle = cycle;
+    if (lookup_request && group_request && !group_answered && cycle > group_request_cycle) lookups_in_hold++;
 
     dut.clk = 1;
     dut.eval();
@@ -450,11 +455,19 @@ class Bench {
     return false;
   }
 
-  int group_write(int group) {
+  void raise_group_write(int group) {
     group_number = group;
     group_request = true;
     group_answered = false;
     group_request_cycle = cycle;
+  }
+
+  int group_write(int group) {
+    raise_group_write(group);
+    return finish_group_write();
+  }
+
+  int finish_group_write() {
     for (int limit = 0; limit < 200 && !group_answered; limit++) step();
     step();
     if (!group_answered) return -1;
@@ -767,6 +780,56 @@ int main(int argc, char **argv) {
            std::to_string(writes_refused) + " refused");
   tb.check(early_acks == 0 && acks_with_lookups == 0, "lookups finished before the acknowledge",
            std::to_string(early_acks) + " early, " + std::to_string(acks_with_lookups) + " with lookups owed");
+
+  // Raise a write to an unused group a set number of cycles after a frame of
+  // the group reaches its port (negative: before it), so that the group's
+  // lookup is in each of its three cycles, or not yet issued, at the request
+  // and as the drain ends. The group is busy exactly when its lookup was
+  // requested before the acknowledge, because its packet then stays in the
+  // port, the packer or the residue (100 bytes leave 40 of residue).
+  printf("group writes with a packet of the group in the lookup\n");
+  int wrong_answers = 0;
+  int in_flight_writes = 0;
+  std::set<long> offsets;
+  tb.lookups_in_hold = 0;
+  tb.drain(100000);
+  for (int delay = -3; delay <= 10; delay++) {
+    int group = 750 + delay;
+    tb.watched_dmac = Bench::group_address(group);
+    tb.watched_lookup_cycle = -1;
+    if (delay < 0) {
+      tb.raise_group_write(group);
+      tb.run(-delay);
+      tb.send(delay & 1 ? 2 : 3, Bench::group_address(group), 100, 0);
+    } else {
+      tb.send(delay % PORTS, Bench::group_address(group), 100, 0);
+      tb.run(delay);
+      tb.raise_group_write(group);
+    }
+    int busy = tb.finish_group_write();
+    long ack_cycle = tb.group_request_cycle + tb.group_ack_delay;
+    bool looked_up = tb.watched_lookup_cycle >= 0 && tb.watched_lookup_cycle < ack_cycle;
+    long offset = looked_up ? tb.watched_lookup_cycle - tb.group_request_cycle : 999;
+    if (looked_up) offsets.insert(offset);
+    in_flight_writes += looked_up && offset > -LOOKUP_LATENCY && offset <= 0;
+    bool right = busy == (looked_up ? 1 : 0);
+    wrong_answers += !right;
+    if (looked_up)
+      printf("  group %d: lookup %ld cycles after the request, acknowledge after %ld, busy %d%s\n", group, offset,
+             tb.group_ack_delay, busy, right ? "" : ", expected 1");
+    else
+      printf("  group %d: no lookup before the acknowledge (after %ld), busy %d%s\n", group, tb.group_ack_delay,
+             busy, right ? "" : ", expected 0");
+    tb.drain(100000);
+  }
+  tb.watched_dmac = 0;
+  bool every_stage = offsets.count(0) && offsets.count(-1) && offsets.count(-2) && offsets.count(-3);
+  tb.check(every_stage, "a lookup of the group in each cycle from its request to its answer at a request",
+           std::to_string(in_flight_writes) + " writes with a lookup in flight");
+  tb.check(wrong_answers == 0, "group with a packet in the lookup answered busy, unused group not busy",
+           std::to_string(wrong_answers) + " wrong");
+  tb.check(tb.lookups_in_hold == 0, "no lookup issued between the request and the acknowledge",
+           std::to_string(tb.lookups_in_hold));
 
   printf("flush every residue\n");
   uint32_t flushes_before = tb.read_register(FLUSH_CELLS);
