@@ -198,7 +198,7 @@ changed while it runs.
                            reset pulses, each clock stopped during its side's reset, a
                            read reset while the write clock is stopped, the opening
                            times of the reset table, known outputs in reset
-   eth_port_tb             64 to 67, 2,000, 2,001 and 2,100-byte frames, bad FCS, runts  24/24
+   eth_port_tb             64 to 67, 2,000, 2,001 and 2,100-byte frames, bad FCS, runts  32/32
                            of 3, 60 and 63 bytes, RX_ER in a frame and in a preamble,
                            back-to-back frames at +100 and -100 ppm, bridge overflow,
                            receive reset, receive clock stop and core reset in
@@ -206,12 +206,38 @@ changed while it runs.
                            full bridge read under fixed stall patterns, a receive
                            reset before the core takes a frame, in mid-frame and
                            with the core stalled across it, a payload of 0xD5
-                           bytes cut by a receive reset
+                           bytes cut by a receive reset, a receive reset 3 to 15
+                           ns before and 1 to 13 ns after the core edge that
+                           takes a frame's last word, a receive reset while an overflow
+                           error word is owed, with and without part of the
+                           frame taken, a receive reset together with a core
+                           reset in four orders
    clock_monitor_tb        release after reset, drift, stop, brief restart, restart,     7/7
                            core reset while stopped, at 10 and 100 us good time
    mdio_master_tb          see the MDIO registers page                                   15/15
    rgmii_tx_tb             idle levels, TXC rate and its 2 ns offset                     3/3
    ======================  ============================================================  ======
+
+The expected outcomes of the last three reset cases follow from the rules
+above. A receive reset asserted before the edge at which the core would
+take a frame's last word closes the port, so that word is not taken and one
+error word stands in its place. One asserted after that edge finds the
+frame whole, and nothing follows it. A receive reset restarts ``mac_rx``, so
+an overflow error word that it still owes is never written, and the core
+gets one error word only if it has taken part of the frame. With a core
+reset as well, the core has taken nothing once it is reset, so it sees no
+word of the cut frame, no error word either, and both counters stay at
+zero until the next frame. The testbench asserts both resets at once with
+the core reading and with it stalled, the core reset two cycles first, and
+the receive reset two cycles first with its error word not yet taken.
+
+The documents do not say what a frame gets when it starts after a reset
+but before the bridge has opened again, so no case sends one.
+
+Each of these cases was run on a copy of ``rtl/fpga`` with one fault
+planted (set ``FPGA_RTL`` and ``BUILD_DIR`` for ``run.sh``), and fails on it
+while the other 24 cases pass. The top-level testbench page lists the
+faults.
 
 The five FIFO configurations are 16 words in block RAM, 16 in distributed
 RAM, a 20 ns write clock against a 6.6 ns read clock, the 1,024 x 36 bridge,

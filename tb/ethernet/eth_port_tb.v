@@ -243,6 +243,20 @@ module eth_port_tb;
     end
   endtask
 
+  // Assert the receive reset at a set time and release it four receive
+  // cycles later
+  task receive_reset_at(input real when);
+    begin
+      #(when - $realtime);
+      valid_at_reset = port_valid;
+      taken_at_reset = words_taken;
+      checked_at_reset = checked;
+      rx_reset_n = 1'b0;
+      repeat (4) @(posedge rx_clk);
+      rx_reset_n <= 1'b1;
+    end
+  endtask
+
   integer errors_before;
   integer i;
   integer cuts_before;
@@ -254,6 +268,11 @@ module eth_port_tb;
   integer held_cycles;
   integer byte_index;
   reg     other_offered;
+  integer last_word;
+  integer offset;
+  integer owed_rounds;
+  integer joint;
+  real    take_edge;
 
   initial begin
     $display("eth_port_tb: RGMII source into eth_port, core at 50 MHz");
@@ -575,6 +594,193 @@ module eth_port_tb;
     end
     stall = 20;
     check(clean == 2, "no frame taken up from the middle of the cut frame");
+
+    // Find the core edge that takes a frame's last word and assert the
+    // receive reset a few ns before or after it. Before the edge the port is
+    // in reset and must not take the word, so one error word stands in its
+    // place. After the edge the frame is whole and nothing may follow it.
+    $display("receive reset in the cycle in which the core takes a frame's last word");
+    good_offset = frames_good - good_expected;
+    bad_offset = frames_bad - bad_expected;
+    cuts_before = cuts_seen;
+    clean = 0;
+    whole = 0;
+    stall = 0;
+    for (i = 0; i < 8; i = i + 1) begin
+      offset = i < 4 ? -15 + 4 * i : 1 + 4 * (i - 4);
+      errors_before = errors;
+      source.drain;
+      repeat (50) @(posedge core_clk);
+      first_word = expected_count;
+      make_frame(200, 1'b1);
+      expect_frame(200, 1'b0, offset < 0);
+      last_word = expected_count - 1;
+      source.send_frame(200, -1);
+      @(posedge core_clk);
+      #1;
+      while (!(port_valid && port_ready && checked == last_word)) begin
+        @(posedge core_clk);
+        #1;
+      end
+      take_edge = $realtime - 1.0 + 20.0;
+      receive_reset_at(take_edge + offset);
+      repeat (100) @(posedge core_clk);
+      if (offset < 0 ? (cuts_seen == cuts_before + 1 && cut_at == last_word &&
+                        words_taken == taken_at_reset + 1)
+                     : (cuts_seen == cuts_before && checked == expected_count &&
+                        words_taken == taken_at_reset)) begin
+        if (errors == errors_before)
+          clean = clean + 1;
+      end else
+        $display("  reset %0d ns from the edge: %0d words before it, %0d after, %0d error words",
+                 offset, checked_at_reset - first_word, words_taken - taken_at_reset,
+                 cuts_seen - cuts_before);
+      cuts_before = cuts_seen;
+      errors_before = errors;
+      frame(64, 1'b1, -1);
+      wait_done;
+      if (errors == errors_before)
+        whole = whole + 1;
+    end
+    stall = 20;
+    check(clean == 8, "reset at the last word: frame whole, or one error word for it");
+    check(whole == 8 && checked == expected_count, "frames after a reset at the last word arrive whole");
+    check(frames_good - good_expected == good_offset && frames_bad - bad_expected == bad_offset,
+          "frames at the last word counted by how they ended");
+
+    // Stall the core so that the bridge overflows in the third of three
+    // 2,000-byte frames (1,500 words against 1,025 and the two-word stage),
+    // and reset while the overflow error word still waits for space. In the
+    // first round the core has taken part of the first frame, in the second
+    // none of it.
+    $display("receive reset while an overflow error word is owed");
+    good_offset = frames_good - good_expected;
+    bad_offset = frames_bad - bad_expected;
+    owed_rounds = 0;
+    whole = 0;
+    stall = 0;
+    for (i = 0; i < 2; i = i + 1) begin
+      errors_before = errors;
+      cuts_before = cuts_seen;
+      source.drain;
+      repeat (50) @(posedge core_clk);
+      first_word = expected_count;
+      hold = i;
+      make_frame(2000, 1'b1);
+      if (i == 0)
+        expect_frame(2000, 1'b0, 1'b1);
+      source.send_frame(2000, -1);
+      if (i == 0) begin
+        while (checked < first_word + 40)
+          @(posedge core_clk);
+        hold = 1'b1;
+      end
+      make_frame(2000, 1'b1);
+      source.send_frame(2000, -1);
+      make_frame(2000, 1'b1);
+      source.send_frame(2000, -1);
+      source.drain;
+      repeat (20) @(posedge rx_clk);
+      receive_reset;
+      repeat (10) @(posedge core_clk);
+      hold = 1'b0;
+      repeat (200) @(posedge core_clk);
+      if (i == 0 ? (cuts_seen == cuts_before + 1 && cut_at == checked_at_reset &&
+                    checked_at_reset > first_word && words_taken == taken_at_reset + 1)
+                 : (words_taken == taken_at_reset && checked_at_reset == first_word)) begin
+        if (errors == errors_before)
+          owed_rounds = owed_rounds + 1;
+      end else
+        $display("  round %0d: %0d words before the reset, %0d words and %0d error words after it", i,
+                 checked_at_reset - first_word, words_taken - taken_at_reset, cuts_seen - cuts_before);
+      errors_before = errors;
+      frame(64, 1'b1, -1);
+      frame(300, 1'b1, -1);
+      wait_done;
+      if (errors == errors_before)
+        whole = whole + 1;
+    end
+    stall = 20;
+    check(owed_rounds == 2, "owed error word dropped, one error word for a partly taken frame");
+    check(whole == 2 && checked == expected_count, "frames after a reset with an owed error word arrive whole");
+    check(frames_good - good_expected == good_offset && frames_bad - bad_expected == bad_offset,
+          "only the partly taken frame counted, as bad");
+
+    // Reset both domains in mid-frame. The core reset clears what the core
+    // had taken and the receive reset restarts the MAC, so from the core
+    // reset on nothing of the cut frame reaches the core, not even an error
+    // word, and the next frame arrives whole. Rounds: both at once with the
+    // core reading, both at once with the core stalled, the core reset two
+    // cycles first, and the receive reset first with its error word not yet
+    // taken.
+    $display("receive reset together with a core reset");
+    joint = 0;
+    whole = 0;
+    stall = 0;
+    for (i = 0; i < 4; i = i + 1) begin
+      errors_before = errors;
+      cuts_before = cuts_seen;
+      source.drain;
+      repeat (50) @(posedge core_clk);
+      first_word = expected_count;
+      make_frame(2000, 1'b1);
+      expect_frame(2000, 1'b0, 1'b1);
+      source.send_frame(2000, -1);
+      repeat (300) @(posedge rx_clk);
+      if (i == 1 || i == 3)
+        hold = 1'b1;
+      repeat (3) @(posedge core_clk);
+      #3;
+      taken_at_reset = words_taken;
+      if (i == 3) begin
+        rx_reset_n = 1'b0;
+        repeat (2) @(posedge core_clk);
+        #3;
+        taken_at_reset = words_taken;
+      end
+      core_reset_n = 1'b0;
+      if (i == 0 || i == 1)
+        rx_reset_n = 1'b0;
+      if (i == 2) begin
+        repeat (2) @(posedge core_clk);
+        #3;
+        rx_reset_n = 1'b0;
+      end
+      while (checked < expected_count && expected_cut[checked] && !expected_word[checked][35])
+        checked = checked + 1;
+      if (checked < expected_count && expected_cut[checked])
+        checked = checked + 1;
+      good_expected = 0;
+      bad_expected = 0;
+      fork
+        begin
+          repeat (3) @(posedge core_clk);
+          core_reset_n <= 1'b1;
+        end
+        begin
+          repeat (4) @(posedge rx_clk);
+          rx_reset_n <= 1'b1;
+        end
+      join
+      repeat (10) @(posedge core_clk);
+      hold = 1'b0;
+      repeat (200) @(posedge core_clk);
+      if (words_taken == taken_at_reset && cuts_seen == cuts_before && frames_good == 0 &&
+          frames_bad == 0 && errors == errors_before)
+        joint = joint + 1;
+      else
+        $display("  round %0d: %0d words and %0d error words after the core reset, frames_good %0d, frames_bad %0d",
+                 i, words_taken - taken_at_reset, cuts_seen - cuts_before, frames_good, frames_bad);
+      errors_before = errors;
+      frame(64, 1'b1, -1);
+      frame(300, 1'b1, -1);
+      wait_done;
+      if (errors == errors_before && frames_good == 2 && frames_bad == 0)
+        whole = whole + 1;
+    end
+    stall = 20;
+    check(joint == 4, "no word of the cut frame after a receive and a core reset");
+    check(whole == 4 && checked == expected_count, "frames after a receive and a core reset whole and counted");
 
     $display("%0d words checked, %0d frames sent", checked, source.frames_sent);
     $display("%0d passed, %0d failed", passed, failed);

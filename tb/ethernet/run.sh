@@ -4,6 +4,10 @@ cd "$(dirname "$0")/../.." || exit 1
 
 build=${BUILD_DIR:-build/ethernet}
 models=${ECP5_MODELS:-sim/ecp5}
+
+# Take the FPGA RTL from FPGA_RTL when it is set, for planted copies
+fpga=${FPGA_RTL:-rtl/fpga}
+echo "FPGA RTL from $fpga"
 mkdir -p "$build"
 passed=0
 failed=0
@@ -35,7 +39,7 @@ lint() {
   unit=$1
   shift
   echo "== lint $unit"
-  if verilator --lint-only -Wall -Irtl/lib/fpga -Irtl/fpga "$@" > "$build/lint_$unit.log" 2>&1; then
+  if verilator --lint-only -Wall -Irtl/lib/fpga -I$fpga "$@" > "$build/lint_$unit.log" 2>&1; then
     passed=$((passed + 1))
   else
     grep -v '^ ' "$build/lint_$unit.log" | head -20
@@ -45,10 +49,10 @@ lint() {
 }
 
 for unit in async_fifo mac_rx clock_monitor mdio_master; do
-  lint $unit rtl/fpga/$unit.v --top-module $unit
+  lint $unit $fpga/$unit.v --top-module $unit
 done
 
-fifo="-s async_fifo_tb tb/ethernet/async_fifo_tb.v rtl/fpga/async_fifo.v rtl/lib/fpga/sync_cell.v"
+fifo="-s async_fifo_tb tb/ethernet/async_fifo_tb.v $fpga/async_fifo.v rtl/lib/fpga/sync_cell.v"
 run fifo_16_block -Pasync_fifo_tb.SEED=1 $fifo
 run fifo_16_distributed -Pasync_fifo_tb.BLOCK_RAM=0 -Pasync_fifo_tb.SEED=2 $fifo
 run fifo_16_slow_write -Pasync_fifo_tb.WRITE_PERIOD=20.0 -Pasync_fifo_tb.READ_PERIOD=6.6 \
@@ -58,12 +62,12 @@ run fifo_16_cell -Pasync_fifo_tb.WIDTH=288 -Pasync_fifo_tb.WRITE_PERIOD=20.0 \
   -Pasync_fifo_tb.READ_PERIOD=6.667 -Pasync_fifo_tb.SEED=5 $fifo
 
 run clock_monitor -s clock_monitor_tb tb/ethernet/clock_monitor_tb.v \
-  rtl/fpga/clock_monitor.v rtl/lib/fpga/sync_cell.v
+  $fpga/clock_monitor.v rtl/lib/fpga/sync_cell.v
 run clock_monitor_100us -Pclock_monitor_tb.GOOD_TIME=100 -s clock_monitor_tb \
-  tb/ethernet/clock_monitor_tb.v rtl/fpga/clock_monitor.v rtl/lib/fpga/sync_cell.v
+  tb/ethernet/clock_monitor_tb.v $fpga/clock_monitor.v rtl/lib/fpga/sync_cell.v
 
 run mdio_master -s mdio_master_tb tb/ethernet/mdio_master_tb.v \
-  rtl/fpga/mdio_master.v rtl/lib/fpga/sync_cell.v
+  $fpga/mdio_master.v rtl/lib/fpga/sync_cell.v
 
 # Check the I/O primitive models before the port testbenches
 primitives=""
@@ -81,12 +85,12 @@ done
 
 if [ "$missing" -eq 0 ]; then
   for unit in eth_port rgmii_rx rgmii_tx; do
-    lint $unit $primitives rtl/fpga/$unit.v --top-module $unit
+    lint $unit $primitives $fpga/$unit.v --top-module $unit
   done
   run eth_port -s eth_port_tb tb/ethernet/eth_port_tb.v tb/models/rgmii_source.v \
-    rtl/fpga/eth_port.v rtl/fpga/rgmii_rx.v rtl/fpga/mac_rx.v rtl/fpga/async_fifo.v \
+    $fpga/eth_port.v $fpga/rgmii_rx.v $fpga/mac_rx.v $fpga/async_fifo.v \
     rtl/lib/fpga/sync_cell.v $primitives
-  run rgmii_tx -s rgmii_tx_tb tb/ethernet/rgmii_tx_tb.v rtl/fpga/rgmii_tx.v $primitives
+  run rgmii_tx -s rgmii_tx_tb tb/ethernet/rgmii_tx_tb.v $fpga/rgmii_tx.v $primitives
 fi
 
 echo "$passed passed, $failed failed"
