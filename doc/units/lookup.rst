@@ -258,6 +258,11 @@ every bitmap two cycles after its read. Run it with ``make -C tb/lookup``.
                                        and groups, entry read back
    misses                              drop, default group and its class, deleted
                                        entry
+   MISS_ACTION write against lookups   a miss looked up in every cycle from three
+                                       before the write's request to three after
+                                       it, three writes: lookups requested before
+                                       the acknowledge get the old action, the
+                                       rest the new one. Fails, see below
    refused register writes             card above 63, class above ``CLASSES - 1``,
                                        writes to read-only registers
    one lookup a cycle                  1,000 lookups back to back, counters
@@ -282,3 +287,18 @@ every bitmap two cycles after its read. Run it with ``make -C tb/lookup``.
                                        the drops
    reset mid-traffic                   tables cleared, sweep repeated
    ==================================  ==============================================
+
+The case ``MISS_ACTION write against lookups`` fails on the RTL (14 of 15
+pass). The new action already reaches the misses requested in the cycle
+before the write's request and in its request cycle, two and one cycles
+before the acknowledge, because the compare stage reads the action register
+two cycles after the request. For example the miss of 02:AA:00:00:01:02,
+requested the cycle before the write of 0x0001_0058, answers forward to
+group 88 with class 1 where drop is expected. All six such answers of the
+three writes are wrong, and every answer from the acknowledge cycle on is
+right. A copy of ``lookup.v`` that delays the action by two cycles for the
+compare passes the case. ``CORE_RTL`` and ``BUILD`` point ``make`` at such
+a copy.
+
+The documents give no cycle count for the acknowledge of an address table
+read, so the testbench does not check it.

@@ -830,6 +830,51 @@ On commit 1e01eb5, ``short_mix`` passed 46 of 46 checks on the netlist (154
 cells, 108 of 108 copies delivered). The Verilator build takes about 15
 minutes with four jobs and 3.9 GB, and the case 88 s.
 
+Planted faults in the unit testbenches
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The newer reset and group-write cases of the unit testbenches were each run
+on a copy of the RTL with one fault planted, made outside the checkout and
+reached through ``CORE_RTL`` (``tb/segmenter/run.sh``, ``make -C
+tb/lookup``) or ``FPGA_RTL`` (``tb/ethernet/run.sh``). A case that is not
+caught by any copy is listed with the reason.
+
+.. table:: Planted copies
+
+   ===============================  ====================================  ==============================================
+   Case                             Planted copy                          Result
+   ===============================  ====================================  ==============================================
+   segmenter, group writes          ``segmenter_arbiter.v``: the drain    passes, 30 of 30. The acknowledge comes one
+   against a lookup of the group    waits for look1 and look2 only        cycle earlier (5 instead of 6 cycles with the
+                                    (review case A15)                     lookup two cycles before the request), which
+                                                                          the documents allow, and the busy answers do
+                                                                          not change (see A15)
+   same                             the drain waits for no lookup stage   passes, 30 of 30, every acknowledge 5 cycles
+                                                                          after its request
+   same                             the busy check counts sent ports,     fails, 29 of 30: the 4 writes whose lookup was
+                                    not ready ones                        requested 0 to 3 cycles before the request
+                                                                          are answered not busy
+   same                             lookups not held while the check      fails, 27 of 30: 3 lookups of the group
+                                    runs                                  issued 1 to 3 cycles after the request, each
+                                                                          write answered not busy, and the older check
+                                                                          of lookups owed at the acknowledge
+   eth_port, receive reset at the   ``eth_port.v`` clears its mid-frame   fails, 30 of 32: each reset 1 to 13 ns after
+   last word                        flag a cycle after the last word      the edge gives an error word after the whole
+                                                                          frame
+   eth_port, receive reset while    ``mac_rx.v`` leaves the owed error    fails, 30 of 32: in both rounds the owed
+   an overflow error word is owed   word out of its reset                 error word reaches the core after the reset
+   eth_port, receive reset          ``eth_port.v`` leaves the mid-frame   fails, 31 of 32: the two rounds with the core
+   together with a core reset       flag out of the core reset            reading take 3 words after the core reset
+   lookup, MISS_ACTION write        none, the RTL fails it (see the       fails on the RTL, 14 of 15. A copy that
+   against lookups                  lookup page)                          delays the action two cycles for the compare
+                                                                          passes, 15 of 15
+   ===============================  ====================================  ==============================================
+
+In every eth_port row the 24 older cases pass on the copy, so each new case
+is the only one that catches its fault. The copies of ``mac_rx.v`` and
+``eth_port.v`` give the flag an initial value in place of its reset, so
+their lint steps fail as well.
+
 Known issues
 ^^^^^^^^^^^^
 
@@ -853,3 +898,7 @@ Known issues
   headers forced into ``trace_capture``. A lap of the 32 MB ring takes
   0.35 s of traffic, which is not simulated.
 - No trace case resets the SDRAM or host domain with the trace running.
+- The segmenter's drain before a group write is not shown to matter by any
+  test. Copies whose drain leaves out one or all lookup stages pass every
+  case, because the group-write check already counts ready ports until its
+  answer.

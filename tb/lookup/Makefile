@@ -1,8 +1,10 @@
 # Lookup unit test
 
 ROOT := $(abspath ../..)
-BUILD := $(ROOT)/build/core/tb_lookup
-SOURCES := $(ROOT)/tb/lookup/tb_lookup.v $(ROOT)/rtl/core/lookup.v $(ROOT)/rtl/core/secded_72_64.v \
+# CORE_RTL and BUILD can point a run at a planted copy of the RTL
+CORE_RTL ?= $(ROOT)/rtl/core
+BUILD ?= $(ROOT)/build/core/tb_lookup
+SOURCES := $(ROOT)/tb/lookup/tb_lookup.v $(CORE_RTL)/lookup.v $(CORE_RTL)/secded_72_64.v \
            $(ROOT)/rtl/lib/behav/sram_1r1w.v $(ROOT)/rtl/lib/behav/clock_gate.v
 
 .PHONY: test icarus clean

@@ -602,6 +602,40 @@ module tb_lookup #(
     single_lookup(48'h020000000021, 3'd6);
     finish_test("misses");
 
+    // Write MISS_ACTION with a miss looked up in every cycle from three before
+    // the write's request to three after it. A plain write is answered one
+    // cycle after its request, and the new action applies from lookups
+    // requested in the acknowledge cycle on.
+    $display("test: MISS_ACTION write against lookups");
+    program_group(10'd88, 64'h0000_0000_0000_00c0, 2'd1, 1'b0);
+    program_group(10'd89, 64'h0000_0000_0000_3000, 2'd0, 1'b0);
+    for (way = 0; way < 3; way = way + 1) begin
+      for (i = 0; i < 7; i = i + 1) begin
+        if (i == 4) begin
+          model_miss_forward = way < 2;
+          model_default_group = way == 0 ? 10'd88 : way == 1 ? 10'd89 : 10'd0;
+        end
+        issue_lookup(48'h02aa_0000_0100 + way * 16 + i, 3'd0);
+        if (i == 3) begin
+          reg_select = 1'b1;
+          reg_write = 1'b1;
+          reg_addr = MISS_ACTION;
+          reg_wdata = way == 0 ? 32'h0001_0058 : way == 1 ? 32'h0001_0059 : 32'd0;
+        end
+        @(negedge clk);
+        if (i == 3) begin
+          if (reg_ack !== 1'b1 || reg_error !== 1'b0) begin
+            $display("  MISS_ACTION write: ack %b error %b one cycle after the request", reg_ack, reg_error);
+            errors = errors + 1;
+          end
+          reg_select = 1'b0;
+        end
+      end
+      idle_ports;
+      repeat (ANSWER_WAIT) @(negedge clk);
+    end
+    finish_test("MISS_ACTION write against lookups");
+
     // Refuse illegal writes
     $display("test: refused register writes");
     write_register(ADDRESS_MAC_HIGH, 32'h0000_0200, 1'b0);

@@ -315,15 +315,30 @@ all listed here.
     long, lets the writer run on at up to 12.0 M records/s, and once the
     answer outlasts what the slack covers, the writer reaches granted records
     that the readout has not yet read. No test reads an answer slowly.
-22. Cases that the unit testbenches do not reach. In `tb/ethernet`, a
-    receive reset in the cycle in which the core takes a frame's last word,
-    a frame that starts before the bridge has opened again after a reset (the
-    specification does not say what it gets), a receive reset while an
-    overflow error word is still owed, and a receive reset together with a
-    core reset. In `tb/segmenter`, a group write whose group has a packet
-    still in the lookup when the drain ends, so a copy of the arbiter whose
-    drain leaves out the third lookup stage passes (design review case A15),
-    and the sweep time, which is printed but has no specified figure to check.
-    In `tb/lookup`, a MISS_ACTION write in a lookup's own request cycle,
-    for which the specification gives no outcome, and the acknowledge time
-    of an address table read, for which it gives no cycle count.
+22. Cases that the unit testbenches do not reach. In `tb/ethernet`, a frame
+    that starts before the bridge has opened again after a reset, because
+    the specification does not say what it gets. In `tb/segmenter`, the
+    sweep time, which is printed but has no specified figure to check. In
+    `tb/lookup`, the acknowledge time of an address table read, for which
+    the documents give no cycle count. The segmenter case with the group's
+    lookup in each of its three cycles at a group write passes on a copy of
+    the arbiter whose drain leaves out the third lookup stage (design review
+    case A15), and on one whose drain waits for no lookup stage. The
+    group-write check counts ready ports until its answer, so the drain does
+    not change any documented outcome and no test shows it to matter
+    (`doc/units/testbench.rst`, Planted faults in the unit testbenches).
+23. The lookup case `MISS_ACTION write against lookups` fails (`make -C
+    tb/lookup test`, 14 of 15). A MISS_ACTION write applies to misses
+    requested in the cycle before its request and in its request cycle,
+    where the lookup page gives the new action only from the acknowledge
+    cycle on. The compare stage reads the action two cycles after the
+    request, and the register changes at the end of the write's request
+    cycle. CLASS_MAP is read in the same stage, and the documents give no
+    rule for a CLASS_MAP write that meets a lookup.
+24. Two figures of the unit pages disagree with what the testbenches see.
+    The Ethernet page says that a core reset alone makes `mac_rx` write a
+    lone error word once the bridge reopens, but the eth_port case `core
+    reset in mid-frame` expects no word after the reset and passes, and the
+    specification's reset table says only that each MAC drops the rest of
+    its frame. The segmenter page gives 3.04 cycles per 64-byte frame, and
+    `tb/segmenter` now prints 3.99, within its limit of 5.6.
