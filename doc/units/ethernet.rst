@@ -123,8 +123,8 @@ core has partly taken with ``error``, so the core never joins a frame's head
 to the next frame's tail:
 
 - A core reset alone closes the bridge under ``mac_rx``, which then drops
-  the rest of its frame and writes an error word once the bridge reopens.
-  The core sees that lone error word first.
+  the rest of its frame. The core has taken nothing of that frame once it
+  is reset, and it sees no word of it.
 - A receive reset alone empties the bridge and restarts ``mac_rx``. The core
   side of ``eth_port`` notes the reset through a ``sync_cell`` released by
   ``rx_reset_n``, and if the core has taken part of a frame it offers an

@@ -223,8 +223,10 @@ The order of a lookup and a table write that meet is fixed as follows.
   A bitmap read of the same group in the acknowledge cycle is given the new
   row directly, because the block RAM would return undefined data, and
   later reads see the new bitmap from the table.
-- A write to MISS_ACTION applies to lookups requested in the cycle of its
-  acknowledge or later. The default group's class is taken from the class
+- A write to MISS_ACTION or CLASS_MAP applies to lookups requested in the
+  cycle of its acknowledge or later, and a lookup requested before that
+  cycle is answered with the old setting. The compare stage takes both
+  settings as they stood when the lookup was requested. The default group's class is taken from the class
   array when MISS_ACTION is written, and is updated by every later group
   write of the default group.
 
@@ -288,17 +290,13 @@ every bitmap two cycles after its read. Run it with ``make -C tb/lookup``.
    reset mid-traffic                   tables cleared, sweep repeated
    ==================================  ==============================================
 
-The case ``MISS_ACTION write against lookups`` fails on the RTL (14 of 15
-pass). The new action already reaches the misses requested in the cycle
-before the write's request and in its request cycle, two and one cycles
-before the acknowledge, because the compare stage reads the action register
-two cycles after the request. For example the miss of 02:AA:00:00:01:02,
-requested the cycle before the write of 0x0001_0058, answers forward to
-group 88 with class 1 where drop is expected. All six such answers of the
-three writes are wrong, and every answer from the acknowledge cycle on is
-right. A copy of ``lookup.v`` that delays the action by two cycles for the
-compare passes the case. ``CORE_RTL`` and ``BUILD`` point ``make`` at such
-a copy.
+The case ``MISS_ACTION write against lookups`` found that the new action
+reached the misses requested in the cycle before the write's request and in
+its request cycle, because the compare stage read the action register two
+cycles after the request (14 of 15 on the RTL before the fix). The compare
+stage now takes the miss action and the class map as they stood when the
+lookup was requested, and the case passes (15 of 15). ``CORE_RTL`` and
+``BUILD`` point ``make`` at another copy of the RTL, such as a planted one.
 
 The documents give no cycle count for the acknowledge of an address table
 read, so the testbench does not check it.

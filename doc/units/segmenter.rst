@@ -182,9 +182,10 @@ write with a non-zero byte past the fill (``tb/models/residue_tail_check.v``).
 
 A 64-byte frame is three beats, so a packer spends three cycles on it in
 steady state, against the 5.6 cycles that six ports at line rate leave. The
-unit testbench measures 3.04 cycles per 64-byte frame over 600 frames with
-one packer doing all the work. The cycles above three are those in which S
-waits for room in its cell queue.
+unit testbench measures 3.99 cycles per 64-byte frame over 600 frames with
+one packer doing all the work, where it measured 3.04 while the lookup
+answered in two cycles. The cycles above three are those in which S stalls
+for one of the reasons below.
 
 S stalls in these cases, and nothing else holds it:
 

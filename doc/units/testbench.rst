@@ -865,9 +865,9 @@ caught by any copy is listed with the reason.
    an overflow error word is owed   word out of its reset                 error word reaches the core after the reset
    eth_port, receive reset          ``eth_port.v`` leaves the mid-frame   fails, 31 of 32: the two rounds with the core
    together with a core reset       flag out of the core reset            reading take 3 words after the core reset
-   lookup, MISS_ACTION write        none, the RTL fails it (see the       fails on the RTL, 14 of 15. A copy that
-   against lookups                  lookup page)                          delays the action two cycles for the compare
-                                                                          passes, 15 of 15
+   lookup, MISS_ACTION write        the RTL before the fix, whose         fails, 14 of 15: the six misses requested
+   against lookups                  compare stage read the action         one and two cycles before the acknowledge get
+                                    register two cycles late              the new action. The RTL now passes, 15 of 15
    ===============================  ====================================  ==============================================
 
 In every eth_port row the 24 older cases pass on the copy, so each new case

@@ -264,6 +264,27 @@ module lookup #(
     else
       compare_lookup <= stage_lookup;
 
+  // Take the class map and miss action as they stood when the lookup was
+  // requested, two cycles before its compare, so that a register write
+  // applies from the lookups requested in its acknowledge cycle on
+  reg  [29:0] settings_stage;
+  reg  [29:0] settings_compare;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      settings_stage <= 30'd0;
+      settings_compare <= 30'd0;
+    end else begin
+      settings_stage <= {class_map, miss_forward, default_unusable, default_group, default_class};
+      settings_compare <= settings_stage;
+    end
+
+  wire [15:0] compare_class_map = settings_compare[29:14];
+  wire        compare_miss_forward = settings_compare[13];
+  wire        compare_default_unusable = settings_compare[12];
+  wire [9:0]  compare_default_group = settings_compare[11:2];
+  wire [1:0]  compare_default_class = settings_compare[1:0];
+
   // Compare both ways
   wire [59:0] way0 = address_rows[59:0];
   wire [59:0] way1 = address_rows[131:72];
@@ -271,7 +292,7 @@ module lookup #(
   wire        way1_hit = way1[59] && way1[47:0] == compare_dmac;
   wire [3:0]  way0_class = class_decode(group_class[way0[57:48]]);
   wire [3:0]  way1_class = class_decode(group_class_copy[way1[57:48]]);
-  wire [1:0]  pcp_class = class_map[{compare_pcp, 1'b0} +: 2];
+  wire [1:0]  pcp_class = compare_class_map[{compare_pcp, 1'b0} +: 2];
   wire [10:0] hit_result = way0_hit ? way0[58:48] : way1[58:48];
   wire [3:0]  hit_group_class = way0_hit ? way0_class : way1_class;
   wire        hit = (way0_hit || way1_hit) && !sweeping;
@@ -280,7 +301,7 @@ module lookup #(
   // Drop a packet whose group class word has a double error, because its
   // majority can be another valid class and reorder the group's cells
   wire        class_unusable = hit_result[10] && hit_group_class[0];
-  wire        miss_drop = !miss_forward || default_unusable;
+  wire        miss_drop = !compare_miss_forward || compare_default_unusable;
 
   // Register the answer
   reg         result_done;
@@ -307,8 +328,8 @@ module lookup #(
         result_destination <= hit_result[9:0];
         result_class <= !hit_result[10] ? pcp_class : class_unusable ? 2'd0 : hit_group_class[3:2];
       end else if (compare_lookup && !miss_drop) begin
-        result_destination <= default_group;
-        result_class <= default_class;
+        result_destination <= compare_default_group;
+        result_class <= compare_default_class;
       end else begin
         result_destination <= 10'd0;
         result_class <= 2'd0;

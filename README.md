@@ -327,18 +327,3 @@ all listed here.
     group-write check counts ready ports until its answer, so the drain does
     not change any documented outcome and no test shows it to matter
     (`doc/units/testbench.rst`, Planted faults in the unit testbenches).
-23. The lookup case `MISS_ACTION write against lookups` fails (`make -C
-    tb/lookup test`, 14 of 15). A MISS_ACTION write applies to misses
-    requested in the cycle before its request and in its request cycle,
-    where the lookup page gives the new action only from the acknowledge
-    cycle on. The compare stage reads the action two cycles after the
-    request, and the register changes at the end of the write's request
-    cycle. CLASS_MAP is read in the same stage, and the documents give no
-    rule for a CLASS_MAP write that meets a lookup.
-24. Two figures of the unit pages disagree with what the testbenches see.
-    The Ethernet page says that a core reset alone makes `mac_rx` write a
-    lone error word once the bridge reopens, but the eth_port case `core
-    reset in mid-frame` expects no word after the reset and passes, and the
-    specification's reset table says only that each MAC drops the rest of
-    its frame. The segmenter page gives 3.04 cycles per 64-byte frame, and
-    `tb/segmenter` now prints 3.99, within its limit of 5.6.
