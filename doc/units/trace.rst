@@ -294,6 +294,15 @@ real 200 us power-up wait and refresh interval.
                                              ring wrap, no read burst while a write is due
    filter, trigger count 3, depth 20         state done, TRIGGER_INDEX, MATCHES, record count,
                                              records in order
+   MODE register                             reset value 0, bit 0 only, write refused while
+                                             armed, cleared by a core reset
+   MODE 1, trigger count 3, depth 20,        state done, TRIGGER_INDEX 1, MATCHES 3, RECORDS 22,
+   headers in consecutive cycles             LOST 0, the ring holds exactly the start marker,
+                                             the trigger header and the next 20 class 1 headers
+   MODE 1, class 0 trigger, depth 5          MATCHES 4, LOST 0, the ring holds exactly the start
+                                             marker and the next 5 class 1 headers
+   MODE 1, trigger count 0, filter open,     state still armed, MATCHES 32, RECORDS 1, LOST 0,
+   2,000 headers in consecutive cycles       only the start marker in the ring
    3,000 headers in consecutive cycles       markers present, marker counts equal LOST, every
                                              gap preceded by a marker of its size
    readout protocol                          count 0, refusal past the write position
@@ -303,15 +312,20 @@ real 200 us power-up wait and refresh interval.
                                              new capture read back whole
    ========================================  ===================================================
 
-``make -C tb/trace faults`` plants 15 faults, one at a time, in copies of the
+``make -C tb/trace faults`` plants 20 faults, one at a time, in copies of the
 RTL (beat order, filter, trigger count, post-trigger depth, marker count,
 settings while armed, refresh interval, tRCD, tWR, power-up wait, read
-priority, record FIFO depth, refusal status, lap skip and reset state) and
-fails unless the check named for each fault fails. It takes about 10
+priority, record FIFO depth, refusal status, lap skip, reset state, and for
+MODE: recording while armed, the trigger header left out, a MODE write taken
+while armed, all 32 bits reading bit 0, and a reset value of 1) and fails unless the check named for each
+fault fails. ``./faults.sh`` with fault names runs only those. It takes about 10
 minutes on two cores and is not part of ``make unit``.
 
 The testbench does not reset the ``sdram`` or host domain alone, and it
-does not reach the bridge's time-out and gap marker paths.
+does not reach the bridge's time-out and gap marker paths. In the MODE 1
+capture whose trigger header fails the filter, TRIGGER_INDEX is printed
+(it read 1) but not checked, because this page does not give its value for
+that case.
 
 Resources
 ^^^^^^^^^

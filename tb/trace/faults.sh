@@ -23,6 +23,11 @@ record-fifo-small|trace_capture.v|parameter FIFO_ADDR_BITS = 9|parameter FIFO_AD
 refused-status|host_bridge.v|status <= trace_word[0] ? STATUS_OK : STATUS_REFUSED;|status <= trace_word[0] ? STATUS_OK : STATUS_UNMAPPED;|reading past the write position is refused with status 2
 no-lap-skip|sdram_controller.v|  wire        lapped = unread > READ_WINDOW;|  wire        lapped = 1'b0;|lapped reader skips to the oldest record outside the slack
 reset-state|trace_capture.v|      state <= IDLE;\n      start_pending <= 1'b0;|      state <= ARMED;\n      start_pending <= 1'b0;|STATUS read in the first cycle after a core reset answers idle
+mode-records-armed|trace_capture.v|((state == ARMED) && (!start_on_trigger|((state == ARMED) && (1'b1|MODE 1 done, ring holds the start marker, trigger, 20 class 1 headers
+mode-trigger-dropped|trace_capture.v| fire)) |  1'b0)) |MODE 1 RECORDS 22 and LOST 0
+mode-while-armed|trace_capture.v|wire set = access & reg_write & setting & ~running;|wire set = access & reg_write & setting & ((reg_addr == MODE) ? 1'b1 : ~running);|MODE written while armed is refused and keeps its value
+mode-read-width|trace_capture.v|read_value = {31'd0, start_on_trigger};|read_value = {32{start_on_trigger}};|MODE takes bit 0 alone, written to 1 and back to 0
+mode-reset|trace_capture.v|      start_on_trigger <= 1'b0;|      start_on_trigger <= 1'b1;|MODE 1 written while idle, cleared by a core reset
 TABLE
 
 run_fault() {

@@ -176,6 +176,7 @@ module trace_tb;
   localparam [11:0] RING_READ     = 12'h011;
   localparam [11:0] RING_SKIPPED  = 12'h012;
   localparam [11:0] DISCARDED     = 12'h013;
+  localparam [11:0] MODE          = 12'h014;
 
   localparam [63:0] START_MARKER = 64'hc100_0000_0000_0000;
 
@@ -360,6 +361,51 @@ module trace_tb;
     end
   endtask
 
+  // Expected records of a capture that starts on the trigger, with the class 1 filter and queue 14 trigger
+  reg     trigger_passes;
+  integer passing_before;
+  integer matches_failing;
+
+  task mode_expected(input integer trigger_count, input integer post_depth);
+    integer index;
+    integer match_count;
+    integer taken_after;
+    reg     fired;
+    reg [63:0] header;
+    begin
+      expected[0] = START_MARKER;
+      expected_total = 1;
+      match_count = 0;
+      taken_after = 0;
+      fired = 1'b0;
+      trigger_passes = 1'b0;
+      passing_before = 0;
+      matches_failing = 0;
+      for (index = 0; index < 3000 && !(fired && taken_after == post_depth); index = index + 1) begin
+        header = make_header(index);
+        if (fired) begin
+          if (header[61:60] == 2'd1) begin
+            expected[expected_total] = header;
+            expected_total = expected_total + 1;
+            taken_after = taken_after + 1;
+          end
+        end else if (header[59:50] == 10'd14) begin
+          match_count = match_count + 1;
+          if (match_count == trigger_count) begin
+            fired = 1'b1;
+            trigger_passes = header[61:60] == 2'd1;
+            if (trigger_passes) begin
+              expected[expected_total] = header;
+              expected_total = expected_total + 1;
+            end
+          end else if (header[61:60] != 2'd1)
+            matches_failing = matches_failing + 1;
+        end else if (header[61:60] == 2'd1)
+          passing_before = passing_before + 1;
+      end
+    end
+  endtask
+
   // Let the last records reach the ring
   task settle;
     begin
@@ -433,6 +479,9 @@ module trace_tb;
   integer    stream_index;
   reg [63:0] header;
   integer    reader_errors;
+  reg [31:0] mode_value;
+  reg        mode_error;
+  reg [31:0] trigger_index;
   integer    reads_live;
 
   initial begin
@@ -461,6 +510,14 @@ module trace_tb;
     check(value == 0, "RECORDS_DISCARDED reads 0 after reset");
     reg_access(1'b1, STATUS, 32'd1, value, error);
     check(error, "write to read-only STATUS answers reg_error");
+    get_register(MODE, value);
+    check(value == 32'd0, "MODE reads 0 after reset");
+    reg_access(1'b1, MODE, 32'hffff_ffff, value, error);
+    get_register(MODE, mode_value);
+    reg_access(1'b1, MODE, 32'd0, value, mode_error);
+    get_register(MODE, value);
+    check(!error && mode_value == 32'd1 && !mode_error && value == 32'd0,
+          "MODE takes bit 0 alone, written to 1 and back to 0");
     set_pair(FILTER_MASK, 64'h0);
     set_register(TRIGGER_COUNT, 32'd0);
     arm;
@@ -468,6 +525,9 @@ module trace_tb;
     check(error, "setting written while armed is refused");
     get_register(FILTER_MASK, value);
     check(value == 32'd0, "refused setting keeps its value");
+    reg_access(1'b1, MODE, 32'd1, value, error);
+    get_register(MODE, value);
+    check(error && value == 32'd0, "MODE written while armed is refused and keeps its value");
     set_register(CONTROL, 32'd2);
     get_register(STATUS, value);
     check(value[2:0] == 3'd0, "stop returns the capture to idle");
@@ -578,6 +638,90 @@ module trace_tb;
     set_pair(TRIGGER_MASK, 64'h0);
     set_register(TRIGGER_COUNT, 32'd0);
     set_register(POST_DEPTH, 32'd0);
+
+    // Start on the trigger, with headers in consecutive cycles
+    $display("trace: MODE 1, filter on traffic_class 1, trigger on the third queue 14, 20 after");
+    set_pair(FILTER_VALUE, 64'h1000_0000_0000_0000);
+    set_pair(FILTER_MASK, 64'h3000_0000_0000_0000);
+    set_pair(TRIGGER_VALUE, 64'h0038_0000_0000_0000);
+    set_pair(TRIGGER_MASK, 64'h0ffc_0000_0000_0000);
+    set_register(TRIGGER_COUNT, 32'd3);
+    set_register(POST_DEPTH, 32'd20);
+    set_register(MODE, 32'd1);
+    arm;
+    send_headers(3000, 1'b1);
+    settle;
+    mode_expected(3, 20);
+    $display("trace: %0d class 1 headers and %0d class 0 trigger matches before the trigger",
+             passing_before, matches_failing);
+    get_register(STATUS, value);
+    get_register(TRIGGER_INDEX, trigger_index);
+    get_register(MATCHES, trigger_matches);
+    check(trigger_index == 1 && trigger_matches == 3, "MODE 1 TRIGGER_INDEX 1 and MATCHES 3");
+    get_register(RECORDS, recorded);
+    get_register(LOST, lost);
+    check(recorded == 22 && recorded == expected_total && lost == 0, "MODE 1 RECORDS 22 and LOST 0");
+    get_register(RING_WRITTEN, written);
+    read_total = 0;
+    drain_ring(500);
+    errors = compare(0, expected_total);
+    check(value[2:0] == 3'd4 && trigger_passes && passing_before > 0 && matches_failing > 0 &&
+          errors == 0 && read_total == expected_total && written == expected_total,
+          "MODE 1 done, ring holds the start marker, trigger, 20 class 1 headers");
+
+    // Trigger header that fails the filter
+    $display("trace: MODE 1, trigger on the fourth queue 14, which is class 0, 5 after");
+    set_register(TRIGGER_COUNT, 32'd4);
+    set_register(POST_DEPTH, 32'd5);
+    arm;
+    send_headers(1000, 1'b1);
+    settle;
+    mode_expected(4, 5);
+    get_register(STATUS, value);
+    get_register(TRIGGER_INDEX, trigger_index);
+    $display("trace: TRIGGER_INDEX %0d when the trigger header fails the filter", trigger_index);
+    get_register(MATCHES, trigger_matches);
+    get_register(LOST, lost);
+    get_register(RING_WRITTEN, written);
+    read_total = 0;
+    drain_ring(500);
+    errors = compare(0, expected_total);
+    check(value[2:0] == 3'd4 && !trigger_passes && trigger_matches == 4 && lost == 0 && errors == 0 &&
+          read_total == expected_total && written == 6,
+          "MODE 1 class 0 trigger: start marker and the next 5 class 1 headers");
+
+    // Start on the trigger with TRIGGER_COUNT 0, every header passing the filter at 50 M/s
+    $display("trace: MODE 1 with TRIGGER_COUNT 0, 2,000 headers in consecutive cycles, filter open");
+    set_pair(FILTER_MASK, 64'h0);
+    set_register(TRIGGER_COUNT, 32'd0);
+    arm;
+    send_headers(2000, 1'b1);
+    settle;
+    get_register(STATUS, value);
+    get_register(MATCHES, trigger_matches);
+    get_register(RECORDS, recorded);
+    get_register(LOST, lost);
+    check(value[2:0] == 3'd2 && trigger_matches == 32 && recorded == 1,
+          "MODE 1, TRIGGER_COUNT 0: armed, 32 matches, RECORDS 1");
+    check(lost == 0, "MODE 1, TRIGGER_COUNT 0: LOST 0 with headers at 50 M/s");
+    set_register(CONTROL, 32'd2);
+    settle;
+    get_register(RING_WRITTEN, written);
+    read_total = 0;
+    drain_ring(500);
+    check(written == 1 && read_total == 1 && readback[0] === START_MARKER,
+          "MODE 1, TRIGGER_COUNT 0: only the start marker in the ring");
+
+    // Clear MODE by a core reset
+    $display("trace: core reset with MODE 1");
+    reg_access(1'b1, MODE, 32'd1, value, error);
+    get_register(MODE, mode_value);
+    @(posedge core_clk) #1000 core_reset_n = 1'b0;
+    #1000000;
+    @(posedge core_clk) #1000 core_reset_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+    get_register(MODE, value);
+    check(!error && mode_value == 32'd1 && value == 32'd0, "MODE 1 written while idle, cleared by a core reset");
 
     // Overflow of the record FIFO
     $display("trace: 3,000 headers in consecutive core cycles");
