@@ -230,7 +230,10 @@ taken. When the FIFO opens again, every message still outstanding is added
 to the count, which reaches the host clock through a toggle handshake
 (``trace_status_sync``) and is at most about 0.2 us old. While ``crd_sclk``
 is stopped the host reads the last value. ``tb_credit_rx`` checks the count
-against the messages missing after a 1 us core reset.
+against the messages missing after a 1 us core reset. It drives the board
+reset pin and the host reset from separate signals, and checks that a
+pulse of ``host_reset_n`` alone leaves a non-zero count as it was and that a
+pulse of ``board_reset_n`` alone clears it.
 
 Timing
 ------
@@ -282,7 +285,8 @@ passed and failed testbenches.
    ``tb_credit_rx``        200 messages with lane 1 late by 7 bits and with
                            lane 0 late by a character, a bad CRC, a clock stop,
                            commas lost, a bit slip, a crd_rx reset and a core
-                           reset in mid-traffic
+                           reset in mid-traffic, MESSAGES_LOST kept by a host
+                           reset and cleared by a board reset pulse
    ``tb_fabric_status``    every register, one-cycle ack, refused write,
                            unmapped address, access right after reset, 400
                            pair reads of SLOTS_SENT and IDLE_SLOTS while the

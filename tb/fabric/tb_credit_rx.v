@@ -18,9 +18,10 @@ module tb_credit_rx;
 
   always #CORE_HALF core_clk = !core_clk;
 
-  // Host clock and its board reset, for the lost message count
+  // Host clock, its reset and the board reset pin, for the lost message count
   reg host_clk = 1'b0;
   reg host_reset_n = 1'b0;
+  reg board_reset_n = 1'b0;
 
   always #8333 host_clk = !host_clk;
 
@@ -88,7 +89,7 @@ module tb_credit_rx;
     .core_clk(core_clk), .core_reset_n(core_reset_n),
     .credit_valid(credit_valid[0]), .credit_data(credit_data[0]),
     .credit_link_up(credit_link_up[0]), .messages_bad(messages_bad[0]),
-    .board_reset_n(host_reset_n),
+    .board_reset_n(board_reset_n),
     .host_clk(host_clk), .host_reset_n(host_reset_n), .messages_lost(messages_lost[0]));
 
   credit_rx receiver1 (
@@ -97,7 +98,7 @@ module tb_credit_rx;
     .core_clk(core_clk), .core_reset_n(core_reset_n),
     .credit_valid(credit_valid[1]), .credit_data(credit_data[1]),
     .credit_link_up(credit_link_up[1]), .messages_bad(messages_bad[1]),
-    .board_reset_n(host_reset_n),
+    .board_reset_n(board_reset_n),
     .host_clk(host_clk), .host_reset_n(host_reset_n), .messages_lost(messages_lost[1]));
 
   // Good messages sent, in order
@@ -210,6 +211,55 @@ module tb_credit_rx;
     end
   endtask
 
+  // Hold the core in reset for 1 us, 60 cycles after the request. This runs in
+  // its own process because Verilator 5.046 fails to compile the generated C++
+  // for one more fork in the initial block.
+  reg hold_core_reset = 1'b0;
+
+  always @(posedge hold_core_reset) begin
+    repeat (60) @(posedge core_clk);
+    @(negedge core_clk);
+    core_reset_n = 1'b0;
+    repeat (50) @(negedge core_clk);
+    core_reset_n = 1'b1;
+    hold_core_reset = 1'b0;
+  end
+
+  // The lost message count through a host reset alone and a board reset pulse
+  task count_reset_checks;
+    begin
+      $display("Resetting the host domain alone");
+      mark;
+      $display("  MESSAGES_LOST %0d and %0d before the host reset", start_lost[0], start_lost[1]);
+      @(negedge host_clk);
+      host_reset_n = 1'b0;
+      repeat (8) @(negedge host_clk);
+      host_reset_n = 1'b1;
+      repeat (40) @(posedge host_clk);
+      $display("  MESSAGES_LOST %0d and %0d after it", messages_lost[0], messages_lost[1]);
+      check(start_lost[0] != 0 && start_lost[1] != 0 &&
+            messages_lost[0] == start_lost[0] && messages_lost[1] == start_lost[1],
+            "host reset alone: non-zero MESSAGES_LOST kept");
+
+      $display("Pulsing the board reset pin alone, after losing messages to a 1 us core reset");
+      hold_core_reset = 1'b1;
+      send_random(50);
+      far_end.wait_idle;
+      wait (!hold_core_reset);
+      repeat (40) @(posedge host_clk);
+      mark;
+      $display("  MESSAGES_LOST %0d and %0d before the board reset", start_lost[0], start_lost[1]);
+      @(negedge host_clk);
+      board_reset_n = 1'b0;
+      repeat (8) @(negedge host_clk);
+      board_reset_n = 1'b1;
+      repeat (40) @(posedge host_clk);
+      $display("  MESSAGES_LOST %0d and %0d after it", messages_lost[0], messages_lost[1]);
+      check(start_lost[0] != 0 && start_lost[1] != 0 && messages_lost[0] == 0 && messages_lost[1] == 0,
+            "board reset: non-zero MESSAGES_LOST cleared");
+    end
+  endtask
+
   initial begin
     passed = 0;
     failed = 0;
@@ -227,6 +277,7 @@ module tb_credit_rx;
 
     $display("Reset");
     repeat (4) @(posedge core_clk);
+    board_reset_n = 1'b1;
     host_reset_n = 1'b1;
     crd_reset_n = 1'b1;
     core_reset_n = 1'b1;
@@ -403,6 +454,8 @@ module tb_credit_rx;
     check(mismatches[0] == 0 && mismatches[1] == 0 &&
           messages_lost[0] - start_lost[0] <= skipped[0] && messages_lost[1] - start_lost[1] <= skipped[1],
           "both resets: none repeated, lost count within missing");
+
+    count_reset_checks;
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
