@@ -155,7 +155,8 @@ with its log, its cells and any case file derived for the check.
    ``test``               the CI set: ``short_mix``, ``alternating``, ``multicast_class``,
                           ``core_reset``, and the self-test of ``check_trace.py``
    ``review``             the design-review cases of the next table and the trace cases
-                          ``trace``, ``trace_load``, ``trace_trigger`` and ``trace_ring``
+                          ``trace``, ``trace_load``, ``trace_trigger``, ``trace_start`` and
+                          ``trace_ring``
    ``full``               ``full_64``, ``full_mix`` and ``full_max`` at line rate, outside CI
    ``trace-full``         ``trace_full``, the trace readout at line rate for 1.21 ms, outside
                           CI
@@ -203,6 +204,8 @@ own unit testbench, run with ``make -C tb/host test``.
    ``+trigger_mask=``,
    ``+trigger_count=``,
    ``+post_depth=``
+   ``+trace_mode=``            the trace MODE register, written and read back before the arm
+                               (default: not written)
    ``+trace_window=``          records the host can read back before the readout is lapped
                                (default 4,063,232)
    ``+trace_chunk_max=``       the largest trace command (default 2,048)
@@ -329,6 +332,11 @@ as in the design review table.
    trace_trigger         top_trace_trigger.case         class 1 filter, trigger on the sixth unicast
                                                         cell of card 30, 40 headers after it (see
                                                         Trace trigger and filter)
+   trace_start           top_trace_trigger.case         as ``trace_trigger`` with MODE bit 0 set and
+                                                        30 headers after the trigger: the ring holds
+                                                        the start marker, the trigger header and the
+                                                        next 30 class 1 headers only (see Trace start
+                                                        on the trigger)
    full_64, full_mix,    generated                      six ports at line rate, rates measured
    full_max
    ====================  =============================  =============================================
@@ -429,6 +437,19 @@ makes TRIGGER_INDEX its record number. The specification does not say which
 number TRIGGER_INDEX takes when the trigger header fails the filter, so the
 check fails if the case ever fires on such a header.
 
+Trace start on the trigger
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``trace_start`` runs the traffic and settings of ``trace_trigger`` with
+``+trace_mode=1`` and POST_DEPTH 30, so the capture records nothing while it
+is armed and starts on the sixth card 30 match. The records read back must
+be the start marker, then the far end's cells from the trigger cell on that
+are class 1, 31 of them, and nothing else. The check also needs TRIGGER_INDEX
+1, MATCHES 6, RECORDS 32, LOST 0 and the state done, at least one class 1
+header before the trigger that is not recorded, and at least one earlier
+match of class 0. The trigger cell is class 1 in this case, so the record
+number of a trigger header that fails the filter is not reached here.
+
 Trace check
 ^^^^^^^^^^^
 
@@ -451,13 +472,21 @@ answers in order. It checks that:
   the trigger header and the capture state is the expected one
 - the case drops headers at the filter and has trigger matches that fail it,
   when it sets them.
+- with MODE bit 0 (the ``mode`` line of the log), no header before the
+  trigger is expected, at least one such header passes the filter, the
+  stream is the start marker, the trigger header and POST_DEPTH headers, and
+  TRIGGER_INDEX is 1.
 
-``make trace-check`` runs it on 22 logs built from random headers, four of
-them good and 18 with a planted fault: a record dropped, swapped, doubled or
+``make trace-check`` runs it on 28 logs built from random headers, five of
+them good and 23 with a planted fault: a record dropped, swapped, doubled or
 of the wrong class, a readout gap marker, a wrong LOST, MATCHES,
 TRIGGER_INDEX, state or marker count, a missing marker, markers where none
 may be, a skip missing or one short, no lap where one is needed, an extra
-record after the post-trigger depth, and a line it cannot parse. It fails
+record after the post-trigger depth, a line it cannot parse, and for MODE 1
+the headers before the trigger recorded, the trigger header missing,
+TRIGGER_INDEX 0, an extra record after the depth and an input in which no
+header passes the filter before the trigger. For the MODE 1 logs the check
+that must fail is named, and the self-test fails if that check passes. It fails
 unless every good log passes and every bad one fails, and ``make test`` runs
 it first.
 
@@ -576,12 +605,18 @@ reference model. The core domain runs the ``core_reset`` scenario with
                                                               high through the reset, the bridge turns to the
                                                               waiting command within three host cycles and
                                                               answers it alone, the records after the lost
-                                                              answer equal the far end's cells
+                                                              answer equal the far end's cells; MESSAGES_LOST
+                                                              made non-zero by crd_rx resets beforehand and
+                                                              read unchanged after the host reset
    ================  =======================================  ================================================
 
 Nothing but a board reset resets the host domain, so ``alone_host`` forces
 ``host_reset_n`` inside ``reset_control`` low for 2 us and releases it just
-after a rising edge of ``usb_clk``, in place of its synchronizer. The
+after a rising edge of ``usb_clk``, in place of its synchronizer. The board
+reset pin stays high, so MESSAGES_LOST, which only the board reset clears,
+must keep its value. Ten microseconds into the traffic the case resets the
+crd_rx domain from the host, up to four times, until MESSAGES_LOST reads
+non-zero, and it reads the count again after the host reset. The
 testbench reads the words that the core takes from each bridge FIFO, the
 cell beats at the fabric side, the record handshake of the SDRAM controller
 and the credit messages taken by the core at the ports between the units,
@@ -694,6 +729,57 @@ the host and reset cases failed in at least one of them, and
 ``mdio_late_phy`` failed the five register reads with each value one bit
 late and STATUS bit 16 set. ``sync_lost_no_resend`` never reached the run
 state.
+
+Results of the MODE and MESSAGES_LOST checks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The checks for the trace MODE register and for the board reset of
+MESSAGES_LOST were run on the RTL of commit 5114459. Each was also run once
+on a bad input, and failed there. A bad RTL file was placed in a copy of the
+checkout outside the repository, and the top-level model of that copy was
+built into a folder of its own with ``BUILD`` set. The unit run of the old
+credit receiver takes ``credit_rx.v`` of commit 5114459~1 with an unused
+``board_reset_n`` input added, because the testbench connects that port.
+
+.. table:: MODE and MESSAGES_LOST runs
+
+   ================================  ==========================================  ================================================
+   Run                               RTL or input                                Result
+   ================================  ==========================================  ================================================
+   ``make -C tb/trace test``         5114459                                     57 of 57
+   trace fault mode-records-armed    recording while armed, whatever MODE says   50 of 57, all seven MODE 1 capture checks fail,
+                                                                                 LOST among them with the filter open
+   trace fault mode-trigger-dropped  trigger header not recorded with MODE 1     55 of 57, RECORDS 22 and the ring contents fail
+   trace fault mode-while-armed      MODE written while armed                    45 of 57, the refused write takes effect and
+                                                                                 the captures after it run with MODE 1
+   trace fault mode-read-width       MODE reads bit 0 in all 32 bits             55 of 57, both MODE read checks fail
+   trace fault mode-reset            MODE resets to 1                            49 of 57, the reset value and the core reset
+                                                                                 checks fail
+   ``make -C tb/fabric test``        5114459                                     12 of 12, ``tb_credit_rx`` 24 of 24 in
+                                                                                 Verilator and Icarus
+   ``tb_credit_rx`` (Icarus)         ``credit_rx.v`` of 5114459~1                22 of 24: a host reset alone takes
+                                                                                 MESSAGES_LOST from 15 to 0, and a board reset
+                                                                                 pulse leaves 11
+   ``trace_start``                   5114459                                     54 of 54, 32 records, TRIGGER_INDEX 1, MATCHES
+                                                                                 6, 21 class 1 headers before the trigger not
+                                                                                 recorded, 48 s
+   ``trace_start``                   ``trace_capture.v`` recording while armed   53 of 54: ``check_trace.py`` finds 53 records
+                                                                                 (the 21 headers before the trigger among them)
+                                                                                 and TRIGGER_INDEX 22
+   ``alone_host``                    5114459                                     61 of 61, MESSAGES_LOST 1 after one crd_rx
+                                                                                 reset and 1 after the host reset, 55 s
+   ``alone_host``                    ``credit_rx.v`` and ``fic_top.v`` of        60 of 61: MESSAGES_LOST 1 before the host reset
+                                     5114459~1                                   and 0 after it
+   ``alone_host_expect``             ``+plant_expect``                           48 of 61, the three crd_rx reset checks and
+                                                                                 the MESSAGES_LOST check among the failures
+   ``make trace-check``              planted logs                                28 of 28
+   ================================  ==========================================  ================================================
+
+On the same commit ``make -C tb/top test`` passed its four cases (short_mix
+46 of 46, alternating 44, multicast_class 45, core_reset 56), and
+``trace_trigger`` (54 of 54) and ``trace_load`` (56 of 56) passed again with
+the changed ``check_trace.py``. The other review, host and planted cases and
+``trace_ring`` were not run again.
 
 Four-state run
 ^^^^^^^^^^^^^^
@@ -878,6 +964,12 @@ their lint steps fail as well.
 Known issues
 ^^^^^^^^^^^^
 
+- With MODE bit 0 set and a trigger header that fails the filter, the trace
+  unit testbench reads TRIGGER_INDEX 1 but does not check it, because the
+  trace page does not give its value for that case. ``trace_start`` fires on
+  a class 1 header only.
+- ``alone_host`` shows MESSAGES_LOST kept at a count of 1, the count that one
+  crd_rx reset left in that run.
 - A SLOTS_SENT and IDLE_SLOTS pair under traffic is checked against the far
   end's cells only within the 1 us window of its reads. Only the pair on a
   quiet link is checked exactly.

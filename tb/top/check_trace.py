@@ -14,13 +14,18 @@ class LogError(Exception):
 
 class Settings:
     def __init__(self, filter_value=0, filter_mask=0, trigger_value=0, trigger_mask=0,
-                 trigger_count=0, post_depth=0):
+                 trigger_count=0, post_depth=0, mode=0):
         self.filter_value = filter_value
         self.filter_mask = filter_mask
         self.trigger_value = trigger_value
         self.trigger_mask = trigger_mask
         self.trigger_count = trigger_count
         self.post_depth = post_depth
+        self.mode = mode
+
+    @property
+    def start_on_trigger(self):
+        return bool(self.mode & 1)
 
     def passes(self, header):
         return ((header ^ self.filter_value) & self.filter_mask) == 0
@@ -77,6 +82,8 @@ def read_log(lines):
                 log.settings.trigger_mask = int(fields[2], 16)
                 log.settings.trigger_count = number(fields[3])
                 log.settings.post_depth = number(fields[4])
+            elif tag == 'mode' and len(fields) == 2:
+                log.settings.mode = number(fields[1])
             elif tag == 'command' and len(fields) == 6:
                 log.commands.append(Command(*(number(field) for field in fields[1:])))
             elif tag == 'record' and len(fields) == 2 and len(fields[1]) == 16:
@@ -110,13 +117,15 @@ def read_headers(lines):
 
 
 def expected_stream(headers, settings):
-    # Record 0 is the start marker, then every header that passes the filter until the capture is done
+    # Record 0 is the start marker, then every header that passes the filter until the capture is done.
+    # With MODE bit 0 the headers before the trigger header are not recorded.
     stream = [START_MARKER]
     matches = 0
     trigger_index = None
     trigger_passes = None
     matches_dropped = 0
     dropped = 0
+    passing_unrecorded = 0
     remaining = None
     for header in headers:
         if not settings.passes(header):
@@ -136,7 +145,10 @@ def expected_stream(headers, settings):
                 if not settings.passes(header):
                     matches_dropped += 1
             if settings.passes(header):
-                stream.append(header)
+                if settings.start_on_trigger:
+                    passing_unrecorded += 1
+                else:
+                    stream.append(header)
         elif settings.passes(header):
             stream.append(header)
             remaining -= 1
@@ -144,13 +156,14 @@ def expected_stream(headers, settings):
                 break
     return {'stream': stream, 'matches': matches, 'trigger_index': trigger_index,
             'trigger_passes': trigger_passes, 'matches_failing_filter': matches_dropped,
-            'dropped': dropped, 'done': remaining == 0}
+            'dropped': dropped, 'passing_unrecorded': passing_unrecorded, 'done': remaining == 0}
 
 
 class Report:
     def __init__(self, quiet=False):
         self.passed = 0
         self.failed = 0
+        self.failures = []
         self.quiet = quiet
 
     def check(self, condition, text):
@@ -158,6 +171,7 @@ class Report:
             self.passed += 1
         else:
             self.failed += 1
+            self.failures.append(text)
         if not self.quiet:
             print(f"trace check: {'pass' if condition else 'FAIL'} {text}")
 
@@ -286,6 +300,11 @@ def check_log(log, headers, report, markers='none', state=None, lapped=False):
                      f'TRIGGER_INDEX {final.trigger_index} names the trigger header, record {trigger_position}')
         report.check(expected['matches_failing_filter'] > 0,
                      f"{expected['matches_failing_filter']} earlier trigger matches fail the filter and still count")
+    if log.settings.start_on_trigger:
+        report.check(expected['passing_unrecorded'] > 0,
+                     f"{expected['passing_unrecorded']} headers pass the filter before the trigger and are not recorded")
+        if log.settings.trigger_count:
+            report.check(final.trigger_index == 1, f'TRIGGER_INDEX {final.trigger_index} is 1 with MODE 1')
     if state is not None:
         report.check(final.state == state, f'capture state {final.state}, expected {state}')
     return report.failed == 0
@@ -311,7 +330,7 @@ def make_log(headers, settings, window=1 << 20, losses=(), laps=None, chunk=50, 
     ring = ring_stream(stream['stream'], set(losses))
     lines = [f'window {window}', f'filter {settings.filter_value:016x} {settings.filter_mask:016x}',
              f'trigger {settings.trigger_value:016x} {settings.trigger_mask:016x} '
-             f'{settings.trigger_count} {settings.post_depth}']
+             f'{settings.trigger_count} {settings.post_depth}', f'mode {settings.mode}']
     laps = laps or {}
     read = 0
     skipped = 0
@@ -352,6 +371,14 @@ def self_test():
     lapped = make_log(headers, everything, window=200, laps={100: 37})
     lossy = make_log(headers, everything, losses=(40, 41, 42, 300))
     trigger = make_log(headers, class_one, state=4)
+    start_one = Settings(**{**vars(class_one), 'mode': 1})
+    start = make_log(headers, start_one, state=4)
+
+    # Input that begins at the trigger header, so nothing before it passes the filter
+    trigger_at = next(number for number, header in enumerate(headers) if start_one.matches(header)
+                      and sum(map(start_one.matches, headers[:number + 1])) == start_one.trigger_count)
+    from_trigger = headers[trigger_at:]
+    start_late = make_log(from_trigger, Settings(**{**vars(start_one), 'trigger_count': 1}), state=4)
 
     def edit(lines, old, new, count=1):
         changed = list(lines)
@@ -424,18 +451,34 @@ def self_test():
         ('TRIGGER_INDEX one late', final_field(trigger, 'trigger_index', 1), {'state': 4}, False),
         ('MATCHES past the trigger', final_field(trigger, 'matches', 1), {'state': 4}, False),
         ('a header of the other class', leak_filter(trigger), {'state': 4}, False),
+        ('MODE 1: start marker, trigger and post-trigger depth', start, {'state': 4}, True),
+        ('MODE 1: headers before the trigger recorded', edit(trigger, 'mode', 'mode 1'), {'state': 4}, False,
+         'every record equals'),
+        ('MODE 1: trigger header missing', drop_record(start, 1), {'state': 4}, False, 'every record equals'),
+        ('MODE 1: TRIGGER_INDEX 0', final_field(start, 'trigger_index', -1), {'state': 4}, False,
+         'is 1 with MODE 1'),
+        ('MODE 1: a record past the post-trigger depth', start[:-2] + [f'record {headers[-1]:016x}'] + start[-2:],
+         {'state': 4}, False, 'every record equals'),
+        ('MODE 1: no header passes the filter before the trigger', start_late, {'state': 4}, False,
+         'not recorded', from_trigger),
     ]
     faults = 0
-    for title, lines, options, good in cases:
+    for title, lines, options, good, *named in cases:
+        # A case may name the check that must fail and give its own input headers
+        failing = named[0] if named else None
+        case_headers = named[1] if len(named) > 1 else headers
         report = Report(quiet=True)
         try:
-            result = check_log(read_log(lines), headers, report, **options)
+            result = check_log(read_log(lines), case_headers, report, **options)
         except LogError as error:
             result = False
             title = f'{title} ({error})'
         verdict = 'passes' if result else 'fails'
         expected = 'passes' if good else 'fails'
         ok = verdict == expected
+        if ok and failing:
+            ok = any(failing in text for text in report.failures)
+            verdict += f", '{failing}' {'among' if ok else 'not among'} the failed checks"
         faults += not ok
         print(f"{'PASS' if ok else 'FAIL'} check_trace self-test: {title} {verdict}")
     print(f'{len(cases) - faults} passed, {faults} failed')

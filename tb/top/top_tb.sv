@@ -1164,7 +1164,7 @@ module top_tb;
 
     if (scenario == "trace" || scenario == "host_paths" || scenario == "reset_alone" || core_reset_extras)
       trace_start;
-    if (scenario == "trace_load" || scenario == "trace_ring" || scenario == "trace_trigger")
+    if (scenario == "trace_load" || scenario == "trace_ring" || scenario == "trace_trigger" || scenario == "trace_start")
       trace_arm_case;
 
     // Start the traffic
@@ -2401,7 +2401,10 @@ module top_tb;
   endtask
 
   // Reset the host domain in the middle of a readout answer, with a command waiting at the release
+  localparam integer CRD_RX_DOMAIN = 9;
+
   reg [31:0] host_read_after_reset = 32'd0;
+  reg [31:0] lost_before_host_reset = 32'd0;
   integer    interrupted_records = 0;
 
   task host_reset_events;
@@ -2418,7 +2421,18 @@ module top_tb;
     integer    tail_at_reset;
     integer    edges;
     integer    mismatches;
+    integer    tries;
+    reg [31:0] lost_after;
     begin
+      // Lose credit messages to crd_rx resets first, so MESSAGES_LOST holds a count through the host reset
+      #(10000000);
+      for (tries = 0; tries < 4 && lost_before_host_reset == 0; tries = tries + 1) begin
+        domain_reset_pulse(CRD_RX_DOMAIN, 0);
+        #(5000000);
+        read_value(MESSAGES_LOST, lost_before_host_reset);
+      end
+      $display("[%0.1f us] MESSAGES_LOST %0d after %0d crd_rx resets", now_us(), lost_before_host_reset, tries);
+
       #(longint'(reset_after_us) * 1000000);
       read_value(TRACE_RING_WRITTEN, written);
       read_value(TRACE_RING_READ, read_position);
@@ -2484,6 +2498,12 @@ module top_tb;
             $sformatf("command waiting at the release answered alone (%h, status %0d, IDENTITY %h), the lost answer ended after %0d more bytes",
                       header, answer, host_read_after_reset, stale));
       host.busy = 1'b0;
+
+      // Only the board reset clears MESSAGES_LOST
+      read_value(MESSAGES_LOST, lost_after);
+      check(lost_before_host_reset != 0 && lost_after == lost_before_host_reset + expect_shift,
+            $sformatf("non-zero MESSAGES_LOST kept through the host reset (%0d before, %0d after)",
+                      lost_before_host_reset, lost_after));
     end
   endtask
 
@@ -3370,8 +3390,9 @@ module top_tb;
     end
   endtask
 
-  // Trace settings of the trace_load, trace_ring and trace_trigger cases
+  // Trace settings of the trace_load, trace_ring, trace_trigger and trace_start cases
   localparam [15:0] TRACE_TRIGGER_INDEX = 16'h600F;
+  localparam [15:0] TRACE_MODE          = 16'h6014;
   localparam [63:0] BURST_BASE = 64'h00fc_0000_0000_0000;
 
   reg [63:0] filter_value = 64'd0;
@@ -3380,6 +3401,7 @@ module top_tb;
   reg [63:0] trigger_mask = 64'd0;
   integer    trigger_count = 0;
   integer    post_depth = 0;
+  integer    trace_mode = -1;
   integer    trace_window = 4063232;
   integer    trace_chunk_max = 2048;
   integer    trace_behind = 0;
@@ -3416,6 +3438,7 @@ module top_tb;
       void'($value$plusargs("trigger_mask=%h", trigger_mask));
       void'($value$plusargs("trigger_count=%d", trigger_count));
       void'($value$plusargs("post_depth=%d", post_depth));
+      void'($value$plusargs("trace_mode=%d", trace_mode));
       void'($value$plusargs("trace_window=%d", trace_window));
       void'($value$plusargs("trace_chunk_max=%d", trace_chunk_max));
       void'($value$plusargs("trace_behind=%d", trace_behind));
@@ -3451,9 +3474,17 @@ module top_tb;
         if (value != words[offset])
           faults = faults + 1;
       end
-      check(faults == 0, $sformatf("filter %h/%h, trigger %h/%h, count %0d, depth %0d read back as written",
+
+      // Set MODE only in the cases that ask for it
+      if (trace_mode >= 0) begin
+        write_register(TRACE_MODE, trace_mode);
+        read_value(TRACE_MODE, value);
+        if (value != trace_mode)
+          faults = faults + 1;
+      end
+      check(faults == 0, $sformatf("filter %h/%h, trigger %h/%h, count %0d, depth %0d%0s read back as written",
                                    filter_value, filter_mask, trigger_value, trigger_mask, trigger_count,
-                                   post_depth));
+                                   post_depth, (trace_mode >= 0) ? $sformatf(", MODE %0d", trace_mode) : ""));
 
       // Arm while no cell is on the way, so the records line up with the far end's cells
       write_register(TRACE_CONTROL, 32'd1);
@@ -3687,6 +3718,8 @@ module top_tb;
       $fwrite(file, "window %0d\n", trace_window);
       $fwrite(file, "filter %h %h\n", filter_value, filter_mask);
       $fwrite(file, "trigger %h %h %0d %0d\n", trigger_value, trigger_mask, trigger_count, post_depth);
+      if (trace_mode >= 0)
+        $fwrite(file, "mode %0d\n", trace_mode);
       for (command = 0; command < command_count.size(); command = command + 1) begin
         $fwrite(file, "command %0d %0d %0d %0d %0d\n", command_count[command], command_status[command],
                 command_written[command], command_read[command], command_skipped[command]);
@@ -3726,7 +3759,7 @@ module top_tb;
     integer    result;
     string     options;
     begin
-      if (scenario != "trace_trigger")
+      if (scenario != "trace_trigger" && scenario != "trace_start")
         trace_follow_checks;
 
 `ifdef TRACE_RING
@@ -3787,7 +3820,7 @@ module top_tb;
       // Compare in the reference script
       trace_write_log({cells_path, ".trace_log"}, {cells_path, ".trace_headers"});
       options = (scenario == "trace_ring") ? "--markers some --lapped" : "--markers none";
-      options = {options, (scenario == "trace_trigger") ? " --state 4" : " --state 0"};
+      options = {options, (scenario == "trace_trigger" || scenario == "trace_start") ? " --state 4" : " --state 0"};
       $display("[%0.1f us] running python3 tb/top/check_trace.py --log %0s.trace_log --headers %0s.trace_headers %0s",
                now_us(), cells_path, cells_path, options);
       $fflush();
@@ -3959,7 +3992,8 @@ module top_tb;
       end else if (scenario == "trace") begin
         trace_check;
         run_check(case_path, cells_path, "");
-      end else if (scenario == "trace_load" || scenario == "trace_ring" || scenario == "trace_trigger") begin
+      end else if (scenario == "trace_load" || scenario == "trace_ring" || scenario == "trace_trigger" ||
+                   scenario == "trace_start") begin
         trace_finish_case;
         run_check(case_path, cells_path, "");
       end else if (slow_card >= 0) begin

@@ -213,9 +213,11 @@ all listed here.
    32 MB ring is not simulated. The specification does not say which record
    number TRIGGER_INDEX takes when the trigger header fails the filter. The
    bridge returned 6.43 M records/s beside the traffic, against the 7.5 M/s
-   of its byte bus. The trace records from the arm and a trigger ends the
-   capture after POST_DEPTH headers. A capture that starts on a trigger
-   match is not built.
+   of its byte bus. By default the trace records from the arm and a
+   trigger ends the capture after POST_DEPTH headers. With MODE bit 0 the
+   capture starts on the trigger (`trace_start` and the trace unit
+   testbench), and the value of TRIGGER_INDEX when that trigger header
+   fails the filter is not checked.
 9. The netlist smoke test runs `short_mix` only, with 37 core nets that
    only the scenario monitors and backdoors of other cases read tied low in
    its wrapper, and the class word upset left out of the netlist build. The register backdoor,
