@@ -52,6 +52,8 @@ records of the ring.
 
 When the capture fires, TRIGGER_INDEX takes the stream index of the trigger
 header's record. The trigger header is recorded if it passes the filter.
+If it fails the filter, TRIGGER_INDEX takes the number of the next record,
+the first one after the trigger.
 Then exactly POST_DEPTH further headers that pass the filter are recorded,
 whether or not they are lost to an overflow, and the capture is done. With
 a POST_DEPTH of 0 it is done with the trigger header.

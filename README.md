@@ -210,14 +210,14 @@ all listed here.
    holds 4,096 records (`trace_ring`), because the register map has no ring
    size. The markers need headers forced into the trace at 50 M/s, because
    the core's 12.0 M headers/s never fill the record FIFO. A lap of the
-   32 MB ring is not simulated. The specification does not say which record
-   number TRIGGER_INDEX takes when the trigger header fails the filter. The
+   32 MB ring is not simulated. The trace page now gives the record number
+   that TRIGGER_INDEX takes when the trigger header fails the filter, the
+   next record's, and no case checks it. The
    bridge returned 6.43 M records/s beside the traffic, against the 7.5 M/s
    of its byte bus. By default the trace records from the arm and a
    trigger ends the capture after POST_DEPTH headers. With MODE bit 0 the
    capture starts on the trigger (`trace_start` and the trace unit
-   testbench), and the value of TRIGGER_INDEX when that trigger header
-   fails the filter is not checked.
+   testbench).
 9. The netlist smoke test runs `short_mix` only, with 37 core nets that
    only the scenario monitors and backdoors of other cases read tied low in
    its wrapper, and the class word upset left out of the netlist build. The register backdoor,
