@@ -31,6 +31,12 @@ REGIONS = [
 
     # SDRAM data and address pins along the top edge (bank 1)
     ("sdram", 70, 2, 124, 9, ["sdram"]),
+
+    # USB FIFO bridge beside its pins at x 54 to 65 on the top edge, next to
+    # the SDRAM region that holds the trace readout FIFO. Placed freely, the
+    # bridge sat at x 10 to 29, and the placement estimate of usb_clk fell
+    # to 50.53 to 66.05 MHz (runs/fpga-pnr-9).
+    ("host", 40, 2, 69, 12, ["bridge"]),
 ]
 
 # A region holds at most this share of the sites of each cell type, so the
