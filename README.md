@@ -239,12 +239,11 @@ all listed here.
     200 us, beyond the largest tRAS of 120 us. A reset of the SDRAM domain
     alone closes the row at once, which `alone_sdram` sees at the pins
     (BURST TERMINATE and PRECHARGE ALL, longest row open 1.31 us at ad23349).
-    The SDRAM controller's set-up flag and DQ output enable now take the
-    board reset alone, released in the SDRAM clock, where they took
-    `host_reset_n`. The credit receiver still takes `host_reset_n` for the
-    MESSAGES_LOST counts, which the specification puts on the board reset
-    alone. The two agree while only the board reset asserts the host reset,
-    and no case resets the host domain alone beside lost credit messages.
+    The SDRAM controller's set-up flag and DQ output enable, and the credit
+    receiver's MESSAGES_LOST counts, take the board reset alone, each
+    released in its own clock. `alone_host` shows a non-zero MESSAGES_LOST
+    kept through a host-only reset, but only a count of 1, because whether
+    a crd_rx reset loses a message depends on its timing.
 12. The exact `cells_discarded` relies on the ODDRX2F taking a word on the
     SCLK edge as its simulation model does, and on every core reset lasting
     longer than the three slots that the transmitter needs to send what it
