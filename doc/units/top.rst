@@ -164,10 +164,14 @@ them. Tiles are counted as nextpnr counts them, x from the left and y from
 the top. Logic tiles span x 2 to 124 and y 2 to 93, with block RAM and DSP
 rows in between. The fill is the share of the region's LUT sites that its
 own cells take on the netlist of commit 1e01eb5 (``runs/fpga-place-6``), and
-for the fabric and right Ethernet regions on that of 3825ea6. The fabric
+for the fabric and right Ethernet regions on that of 3825ea6, and for the
+host region on that of ed37ab0. The fabric
 region was widened from 13 to 19 tiles, because on that netlist the 576-bit
 slot path and the lanes' copies of it overfilled the routing of the narrow
-strip (``runs/fpga-pnr-8``).
+strip (``runs/fpga-pnr-8``). The host region keeps the USB FIFO bridge
+beside its pins and beside the trace readout FIFO in the SDRAM region, which
+the bridge reads in ``usb_clk``. Placed freely, the bridge sat 30 to 45 tiles
+from its pins (``runs/fpga-pnr-9``).
 
 .. table:: Floorplan regions
 
@@ -181,6 +185,7 @@ strip (``runs/fpga-pnr-8``).
    ``ethernet_left_lower``   ``ethernet[0]``, ``ethernet[1]``    2 to 14      46 to 72  rgmii0, rgmii1 (bank 6)          28 %
    ``ethernet_left_upper``   ``ethernet[2]``, ``ethernet[3]``    2 to 17      14 to 45  rgmii2, rgmii3 (bank 7)          18 %
    ``sdram``                 ``sdram``                           70 to 124    2 to 9    SDRAM data and address (bank 1)  38 %
+   ``host``                  ``bridge``                          40 to 69     2 to 12   USB FIFO (bank 0)                24 %
    ========================  ==================================  ===========  ========  ===============================  =====
 
 On the routed seeds 1 to 3 these regions meet the SDRAM clock and bring the
