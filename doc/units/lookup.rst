@@ -264,7 +264,7 @@ every bitmap two cycles after its read. Run it with ``make -C tb/lookup``.
                                        before the write's request to three after
                                        it, three writes: lookups requested before
                                        the acknowledge get the old action, the
-                                       rest the new one. Fails, see below
+                                       rest the new one
    refused register writes             card above 63, class above ``CLASSES - 1``,
                                        writes to read-only registers
    one lookup a cycle                  1,000 lookups back to back, counters
@@ -272,6 +272,15 @@ every bitmap two cycles after its read. Run it with ``make -C tb/lookup``.
    group writes to a busy group        refusal, error, counter, table unchanged
    reads around a group write          lookups and bitmap reads in the cycle before
                                        and in the acknowledge cycle
+   CLASS_MAP write against lookups     a card entry looked up in every cycle from
+                                       three before the write's request to three
+                                       after it, two writes, every PCP value: the
+                                       old map before the acknowledge, the new one
+                                       from it on
+   default group write against misses  misses to the default group requested two
+                                       cycles and one cycle before a write of that
+                                       group's class, in its acknowledge cycle and
+                                       after it, two writes. Fails, see below
    address write against lookups       write held off by lookups of its set
    bitmap ECC                          single error corrected, double error counted
    class ECC                           corrected errors in both ways, a double error
@@ -295,8 +304,22 @@ reached the misses requested in the cycle before the write's request and in
 its request cycle, because the compare stage read the action register two
 cycles after the request (14 of 15 on the RTL before the fix). The compare
 stage now takes the miss action and the class map as they stood when the
-lookup was requested, and the case passes (15 of 15). ``CORE_RTL`` and
+lookup was requested, and the case passes. ``CORE_RTL`` and
 ``BUILD`` point ``make`` at another copy of the RTL, such as a planted one.
+
+The case ``default group write against misses`` fails on the RTL (16 of 17
+pass). A miss requested in the acknowledge cycle of a write of the default
+group takes the group's old class, where the rule above gives it the new
+one. The compare stage takes the default class as it stood at the end of
+the request cycle, and the group write changes it at the end of the
+acknowledge cycle, one edge too late for a miss requested in that cycle. A
+hit of the same group in that cycle takes the new class from the class
+array. The segmenter holds its arbiter in the acknowledge cycle, so through
+the segmenter no lookup meets the write there.
+
+A copy of ``lookup.v`` whose compare stage reads CLASS_MAP directly, as
+before the fix, fails ``CLASS_MAP write against lookups`` with four wrong
+classes, the lookups requested one and two cycles before each acknowledge.
 
 The documents give no cycle count for the acknowledge of an address table
 read, so the testbench does not check it.

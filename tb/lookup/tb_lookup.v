@@ -798,6 +798,74 @@ module tb_lookup #(
     end
     finish_test("reads around a group write");
 
+    // Write CLASS_MAP with a card entry looked up in every cycle from three
+    // before the write's request to three after it, at every PCP
+    $display("test: CLASS_MAP write against lookups");
+    for (way = 0; way < 2; way = way + 1) begin
+      for (i = 0; i < 7; i = i + 1) begin
+        if (i == 4)
+          model_class_map = way == 0 ? 16'h5500 : 16'h0055;
+        issue_lookup(colliding[0], i[2:0] + way[2:0]);
+        if (i == 3) begin
+          reg_select = 1'b1;
+          reg_write = 1'b1;
+          reg_addr = CLASS_MAP;
+          reg_wdata = way == 0 ? 32'h0000_5500 : 32'h0000_0055;
+        end
+        @(negedge clk);
+        if (i == 3) begin
+          if (reg_ack !== 1'b1 || reg_error !== 1'b0) begin
+            $display("  CLASS_MAP write: ack %b error %b one cycle after the request", reg_ack, reg_error);
+            errors = errors + 1;
+          end
+          reg_select = 1'b0;
+        end
+      end
+      idle_ports;
+      repeat (ANSWER_WAIT) @(negedge clk);
+    end
+    finish_test("CLASS_MAP write against lookups");
+
+    // Rewrite the class of the default group with a miss requested in each
+    // of the two cycles before the acknowledge, in it and after it
+    $display("test: default group write against misses");
+    write_register(MISS_ACTION, 32'h0001_0058, 1'b0);
+    model_miss_forward = 1'b1;
+    model_default_group = 10'd88;
+    segmenter_auto = 1'b0;
+    group_write_ack = 1'b0;
+    for (way = 0; way < 2; way = way + 1) begin
+      fork
+        program_group(10'd88, 64'h0000_0000_0000_00c0, way[1:0], 1'b0);
+        begin
+          while (!group_write_request)
+            @(negedge clk);
+          repeat (2) @(negedge clk);
+          issue_lookup(48'h02bb_0000_0000 + way * 16, 3'd0);
+          @(negedge clk);
+          issue_lookup(48'h02bb_0000_0001 + way * 16, 3'd0);
+          @(negedge clk);
+          group_write_ack = 1'b1;
+          group_write_busy = 1'b0;
+          model_class[88] = way[1:0];
+          $display("  group 88 class %0d acknowledged at %0t, miss %012h requested then",
+                   way, $time, 48'h02bb_0000_0002 + way * 16);
+          issue_lookup(48'h02bb_0000_0002 + way * 16, 3'd0);
+          @(negedge clk);
+          group_write_ack = 1'b0;
+          issue_lookup(48'h02bb_0000_0003 + way * 16, 3'd0);
+          @(negedge clk);
+          idle_ports;
+        end
+      join
+      repeat (ANSWER_WAIT) @(negedge clk);
+    end
+    segmenter_auto = 1'b1;
+    write_register(MISS_ACTION, 32'd0, 1'b0);
+    model_miss_forward = 1'b0;
+    model_default_group = 10'd0;
+    finish_test("default group write against misses");
+
     // Hold off an address write with lookups of its set
     $display("test: address write against lookups of its set");
     write_register(ADDRESS_MAC_HIGH, {16'd0, colliding[2][47:32]}, 1'b0);
