@@ -301,33 +301,49 @@ real 200 us power-up wait and refresh interval.
    MODE 1, trigger count 3, depth 20,        state done, TRIGGER_INDEX 1, MATCHES 3, RECORDS 22,
    headers in consecutive cycles             LOST 0, the ring holds exactly the start marker,
                                              the trigger header and the next 20 class 1 headers
-   MODE 1, class 0 trigger, depth 5          MATCHES 4, LOST 0, the ring holds exactly the start
-                                             marker and the next 5 class 1 headers
+   MODE 1, class 0 trigger, depth 5          MATCHES 4, LOST 0, TRIGGER_INDEX 1, the ring holds
+                                             exactly the start marker and the next 5 class 1
+                                             headers
    MODE 1, trigger count 0, filter open,     state still armed, MATCHES 32, RECORDS 1, LOST 0,
    2,000 headers in consecutive cycles       only the start marker in the ring
    3,000 headers in consecutive cycles       markers present, marker counts equal LOST, every
                                              gap preceded by a marker of its size
+   trigger header lost in an overflow,       TRIGGER_INDEX is the record that holds the trigger
+   four captures of 2,000 headers in         header or the lost-records marker that counts it,
+   consecutive cycles, triggers at headers   and at least one trigger header joins a marker
+   1400 to 1559                              already waiting. Fails, see below
    readout protocol                          count 0, refusal past the write position
    5,000 headers into 4,096 records          skip on a lapped read, records after the skip
    core reset after 1,000 of 3,000 headers   STATUS read in the first cycle after the reset,
                                              counters and settings cleared, SDRAM timing, a
                                              new capture read back whole
+   ``sdram`` reset after 1,000 of 3,000      RECORDS_DISCARDED equals the records pushed and not
+   headers in consecutive cycles             taken, the open row closed within tRAS, SDRAM timing
    ========================================  ===================================================
 
-``make -C tb/trace faults`` plants 20 faults, one at a time, in copies of the
+``make -C tb/trace faults`` plants 21 faults, one at a time, in copies of the
 RTL (beat order, filter, trigger count, post-trigger depth, marker count,
 settings while armed, refresh interval, tRCD, tWR, power-up wait, read
 priority, record FIFO depth, refusal status, lap skip, reset state, and for
 MODE: recording while armed, the trigger header left out, a MODE write taken
-while armed, all 32 bits reading bit 0, and a reset value of 1) and fails unless the check named for each
-fault fails. ``./faults.sh`` with fault names runs only those. It takes about 10
+while armed, all 32 bits reading bit 0, a reset value of 1, and a
+TRIGGER_INDEX that counts a trigger header failing the filter) and fails
+unless the check named for each fault fails. ``./faults.sh`` with fault names runs only those. It takes about 10
 minutes on two cores and is not part of ``make unit``.
 
-The testbench does not reset the ``sdram`` or host domain alone, and it
-does not reach the bridge's time-out and gap marker paths. In the MODE 1
-capture whose trigger header fails the filter, TRIGGER_INDEX is printed
-(it read 1) but not checked, because this page does not give its value for
-that case.
+The testbench resets the ``sdram`` domain alone once but never the host
+domain, and it does not reach the bridge's time-out and gap marker paths.
+
+The case of the trigger header lost in an overflow fails on the RTL. When
+the trigger header passes the filter while a lost-records marker is already
+waiting for room, the header is counted in that marker, but TRIGGER_INDEX
+takes the number of the record after the marker. With the trigger at header
+1400, whose gap began at header 1398, TRIGGER_INDEX reads 1157 and the
+marker is record 1156. The three captures whose trigger header opens its gap
+or is recorded read right. This page gives the marker as the trigger's
+record only for MODE 1, where the case cannot arise, because nothing is
+recorded before the trigger header, so it always finds the FIFO's input
+register free.
 
 Resources
 ^^^^^^^^^

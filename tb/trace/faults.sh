@@ -28,6 +28,7 @@ mode-trigger-dropped|trace_capture.v| fire)) |  1'b0)) |MODE 1 RECORDS 22 and LO
 mode-while-armed|trace_capture.v|wire set = access & reg_write & setting & ~running;|wire set = access & reg_write & setting & ((reg_addr == MODE) ? 1'b1 : ~running);|MODE written while armed is refused and keeps its value
 mode-read-width|trace_capture.v|read_value = {31'd0, start_on_trigger};|read_value = {32{start_on_trigger}};|MODE takes bit 0 alone, written to 1 and back to 0
 mode-reset|trace_capture.v|      start_on_trigger <= 1'b0;|      start_on_trigger <= 1'b1;|MODE 1 written while idle, cleared by a core reset
+mode-index-filtered|trace_capture.v|trigger_index <= next_index;|trigger_index <= next_index + {31'd0, ~filter_hit};|MODE 1 class 0 trigger: TRIGGER_INDEX 1, the next record
 TABLE
 
 run_fault() {

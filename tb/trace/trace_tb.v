@@ -483,6 +483,10 @@ module trace_tb;
   reg        mode_error;
   reg [31:0] trigger_index;
   integer    reads_live;
+  integer    joined;
+  integer    index_errors;
+  integer    capture_number;
+  integer    gap_start;
 
   initial begin
     $display("trace: reset");
@@ -680,6 +684,7 @@ module trace_tb;
     get_register(STATUS, value);
     get_register(TRIGGER_INDEX, trigger_index);
     $display("trace: TRIGGER_INDEX %0d when the trigger header fails the filter", trigger_index);
+    check(trigger_index == 1, "MODE 1 class 0 trigger: TRIGGER_INDEX 1, the next record");
     get_register(MATCHES, trigger_matches);
     get_register(LOST, lost);
     get_register(RING_WRITTEN, written);
@@ -757,6 +762,61 @@ module trace_tb;
     check(gap_errors == 0 && readback[0] === START_MARKER,
           "every gap in the stream follows a marker of its size");
     check(recorded + lost == 3000 && next_index == 3000, "recorded and lost headers add up");
+
+    // Lose the trigger header in an overflow and expect TRIGGER_INDEX to
+    // name the lost-records marker that counts it, whether that marker opens
+    // the gap or was already waiting when the trigger header came
+    $display("trace: trigger on a header lost in an overflow, four captures");
+    joined = 0;
+    index_errors = 0;
+    set_pair(TRIGGER_MASK, 64'h0000_0000_ffff_ffff);
+    set_register(TRIGGER_COUNT, 32'd1);
+    set_register(POST_DEPTH, 32'd40);
+    for (capture_number = 0; capture_number < 4; capture_number = capture_number + 1) begin
+      trigger_at = 1400 + 53 * capture_number;
+      set_pair(TRIGGER_VALUE, {32'd0, trigger_at[31:0]});
+      arm;
+      send_headers(2000, 1'b1);
+      settle;
+      get_register(STATUS, value);
+      get_register(TRIGGER_INDEX, trigger_index);
+      read_total = 0;
+      drain_ring(1000);
+
+      // Find the record that holds the trigger header or the marker that counts it
+      stream_index = -1;
+      gap_start = -1;
+      next_index = 0;
+      for (index = 1; index < read_total; index = index + 1) begin
+        header = readback[index];
+        if (header[63:56] == 8'hc0) begin
+          if (trigger_at >= next_index && trigger_at < next_index + header[31:0]) begin
+            stream_index = index;
+            gap_start = next_index;
+          end
+          next_index = next_index + header[31:0];
+        end else begin
+          if (header === make_header(trigger_at))
+            stream_index = index;
+          next_index = next_index + 1;
+        end
+      end
+      if (gap_start >= 0 && gap_start < trigger_at)
+        joined = joined + 1;
+      if (value[2:0] != 3'd4 || stream_index < 0 || trigger_index != stream_index) begin
+        index_errors = index_errors + 1;
+        $display("trace: trigger header %0d at %0t: state %0d, TRIGGER_INDEX %0d, record %0d, gap from %0d",
+                 trigger_at, $time, value[2:0], trigger_index, stream_index, gap_start);
+      end else
+        $display("trace: trigger header %0d: TRIGGER_INDEX %0d, record %0d, gap from %0d",
+                 trigger_at, trigger_index, stream_index, gap_start);
+    end
+    check(joined > 0, "a trigger header was lost into a marker already waiting");
+    check(index_errors == 0, "TRIGGER_INDEX names the marker that counts a lost trigger header");
+    set_pair(TRIGGER_MASK, 64'h0);
+    set_pair(TRIGGER_VALUE, 64'h0);
+    set_register(TRIGGER_COUNT, 32'd0);
+    set_register(POST_DEPTH, 32'd0);
 
     // Readout protocol corner cases
     $display("trace: readout protocol");
