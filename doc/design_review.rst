@@ -252,6 +252,14 @@ is answered three cycles after its request, passed the receive bridge words
 through a two-entry register stage, and gave each fabric lane its own copy of
 its slot bytes and strobes. Cases A15 to A19 were worked through it.
 
+Cases A20 to A26 were worked through three changes after that: the trace
+MODE register, whose bit 0 starts a capture on its trigger header, the
+board reset of the credit receiver's MESSAGES_LOST counts, and a lookup
+compare stage that takes CLASS_MAP and MISS_ACTION as they stood at the
+request. Arm and stop writes against MODE, a core reset with MODE 1 and a
+TRIGGER_COUNT of 0 in MODE 1 were worked through the RTL by reading and
+gave the outcomes that the trace pages state, so they are not listed.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -473,3 +481,96 @@ its slot bytes and strobes. Cases A15 to A19 were worked through it.
      - Lookup case ``reads around a group write``, with a lookup in each
        cycle around the acknowledge (fails on the RTL of 62033cf, passes at
        1a65395).
+   * - A20
+     - MISS_ACTION sends misses to group 88, of class 1, and the host
+       writes group 88 with class 0. A miss requested in the acknowledge
+       cycle of that write is answered with class 1, because the compare
+       stage takes the default class as it stood at the end of the request
+       cycle, and the write changes it at the end of that same cycle. A hit
+       of group 88 requested in that cycle takes class 0 from the class
+       array. The lookup page gives the new class to every lookup requested
+       in the acknowledge cycle or later. The default group's double-error
+       flag takes the same path.
+     - medium
+     - Open. When a write of the default group is applied in a lookup's
+       request cycle, the settings stage should take the class and flag
+       that the write gives. The segmenter holds its arbiter in the
+       acknowledge cycle, so no lookup meets the write through it.
+     - Lookup case ``default group write against misses`` fails on the RTL
+       of 6b2d645, 16 of 17: the misses requested in the acknowledge cycles
+       at 126.52 us (class 0 written) and 126.84 us (class 1 written) are
+       answered with class 1 and class 0.
+   * - A21
+     - The lookup change applies a CLASS_MAP write from the lookups
+       requested in its acknowledge cycle on, but only the MISS_ACTION
+       write was tested. A compare stage that read CLASS_MAP directly would
+       give the new map to card lookups requested one and two cycles before
+       the acknowledge.
+     - low
+     - None needed in the RTL. The case is added.
+     - Lookup case ``CLASS_MAP write against lookups`` passes. A copy of
+       ``lookup.v`` whose compare reads CLASS_MAP directly fails it with
+       four wrong classes (15 of 17).
+   * - A22
+     - MODE 0, headers in consecutive cycles and the record FIFO full.
+       Headers 1398 and 1399 are lost, and their marker waits for room when
+       the trigger header 1400 arrives. It passes the filter, is lost and is
+       counted in that marker, record 1156, but TRIGGER_INDEX reads 1157, a
+       post-trigger header. A trigger header that opens its own gap gets the
+       marker's number. The trace page names the marker as the trigger's
+       record for MODE 1 only.
+     - low
+     - Open. A lost trigger header should give TRIGGER_INDEX the number of
+       the marker that counts it (RECORDS plus a record still held), and
+       the trace page should say so for both modes.
+     - Trace case of a trigger header lost in an overflow fails on the RTL
+       of 6b2d645, 59 of 60. The check ``TRIGGER_INDEX names the marker
+       that counts a lost trigger header`` sees 1157 against 1156 for the
+       trigger at header 1400 (reported 2.77 ms into the run). The triggers
+       at headers 1453 and 1506, which open their gaps, and 1559, which is
+       recorded, read right.
+   * - A23
+     - A MODE 1 trigger header that fails the filter. The trace page gives
+       TRIGGER_INDEX the next record's number (1), but the unit testbench
+       only printed it. The MODE 1 text also allows a lost-records marker as
+       record 1, which cannot arise, because nothing is offered before the
+       trigger, so the trigger header always finds the FIFO's input
+       register free.
+     - low
+     - The value is checked. The text is left as it is.
+     - Trace check ``MODE 1 class 0 trigger: TRIGGER_INDEX 1, the next
+       record`` passes, and the planted fault ``mode-index-filtered`` of
+       ``tb/trace/faults.sh`` is caught by it.
+   * - A24
+     - The MESSAGES_LOST count flops in ``crd_sclk`` and the core clock are
+       now released from the board reset pin. Before, their releases took
+       ``host_reset_n``, a host clock flop, so the crossing check judged them
+       as reset releases. Paths from pads are counted but not judged, so a
+       copy of ``credit_rx.v`` that resets its ``crd_sclk`` count flops
+       straight from the pin passes the hold and crossing checks (69 pad
+       endpoints in ``crd_sclk`` instead of 11).
+     - medium
+     - Open. The crossing check should require that every asynchronous
+       reset pin reached from the board reset pad belongs to a release
+       synchronizer, as it does for a reset launched in another clock.
+     - ``flow/hold_ooc.sh credit_rx``, seed 1: the RTL passes, the copy
+       released from the pin passes, and a copy released from the core
+       clock's count release fails with 24 unsynchronized crossings.
+       ``make crossing-structure`` was not run on the image.
+   * - A25
+     - The fabric page's crossing table did not list the board reset pin
+       released in ``crd_sclk`` and the core clock for the MESSAGES_LOST
+       counts.
+     - low
+     - Row added.
+     - Document corrected.
+   * - A26
+     - After the lookup change the lookup test table still called the
+       MISS_ACTION case failing. The trace page said that TRIGGER_INDEX was
+       not checked for a MODE 1 trigger that fails the filter, and that the
+       testbench never resets the ``sdram`` domain alone, which its last
+       case does.
+     - low
+     - Text corrected, and the ``sdram`` reset case added to the trace test
+       table.
+     - Documents corrected.

@@ -172,6 +172,8 @@ Clock crossings
    link status, divided clock, reset      crd_rx to core               two flops
    messages taken (4-bit Gray)            core to crd_rx               two flops per bit
    lost message count                     crd_rx to host               toggle handshake, 32 bits
+   lost message count reset               board pin to crd_rx, core    asynchronous assert,
+                                                                       ``sync_cell`` release in each
    =====================================  ===========================  ==============================
 
 A slot toggle changes at most once per 12 ``fab_sclk`` cycles (80 ns), which

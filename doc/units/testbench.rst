@@ -954,6 +954,11 @@ caught by any copy is listed with the reason.
    lookup, MISS_ACTION write        the RTL before the fix, whose         fails, 14 of 15: the six misses requested
    against lookups                  compare stage read the action         one and two cycles before the acknowledge get
                                     register two cycles late              the new action. The RTL now passes, 15 of 15
+   lookup, CLASS_MAP write          ``lookup.v`` whose compare stage      fails, 15 of 17: the four card lookups
+   against lookups                  reads CLASS_MAP directly              requested one and two cycles before the two
+                                                                          acknowledges take the new map. ``default
+                                                                          group write against misses`` fails on the
+                                                                          RTL as well (see the lookup page)
    ===============================  ====================================  ==============================================
 
 In every eth_port row the 24 older cases pass on the copy, so each new case
@@ -964,10 +969,11 @@ their lint steps fail as well.
 Known issues
 ^^^^^^^^^^^^
 
-- With MODE bit 0 set and a trigger header that fails the filter, the trace
-  unit testbench reads TRIGGER_INDEX 1 but does not check it, because the
-  trace page does not give its value for that case. ``trace_start`` fires on
-  a class 1 header only.
+- ``trace_start`` fires on a class 1 header only. The trace unit testbench
+  checks TRIGGER_INDEX 1 for a MODE 1 trigger header that fails the filter.
+- The lookup case ``default group write against misses`` and the trace case
+  of a trigger header lost in an overflow fail on the RTL (lookup and trace
+  pages).
 - ``alone_host`` shows MESSAGES_LOST kept at a count of 1, the count that one
   crd_rx reset left in that run.
 - A SLOTS_SENT and IDLE_SLOTS pair under traffic is checked against the far
