@@ -190,7 +190,7 @@ module fabric_tx #(
   reg       slot_odd;
   reg       slot_cell;
   reg [575:0] pending_cell;
-  reg [575:0] slot_data;
+  wire [575:0] slot_data;
   reg       slot_toggle;
   reg       idle_toggle;
   reg       column_strobe;
@@ -198,6 +198,12 @@ module fabric_tx #(
   reg       lane_column_early;
   reg       lane_first_early;
   reg       lane_second_early;
+
+  // Next state of the slot load, so that its enable can be registered in
+  // copies beside the slot bytes
+  wire last_column_next = (phase == 3'd4 || phase == 3'd1) && column == 3'd4;
+  wire pending_full_next = (last_column && pending_full) ? 1'b0 :
+                           tail_taken ? 1'b1 : pending_full;
   reg       lane_gear_early;
 
   // Copy the release once for the framer and once per group of four lanes.
@@ -255,7 +261,7 @@ module fabric_tx #(
 
       // Decode the strobes a cycle early, because they enable wide registers
       column_strobe <= phase == 3'd4 || phase == 3'd1;
-      last_column <= (phase == 3'd4 || phase == 3'd1) && column == 3'd4;
+      last_column <= last_column_next;
 
       // Decode the lanes' strobes two cycles early, for a copy in each lane
       lane_column_early <= phase == 3'd3 || phase == 3'd0;
@@ -278,8 +284,7 @@ module fabric_tx #(
       stage_tail <= taking_tail;
       taking_tail <= head_ready && fifo_read_valid;
       tail_taken <= taking_tail && fifo_read_valid;
-      if (tail_taken)
-        pending_full <= 1'b1;
+      pending_full <= pending_full_next;
 
       // Advance the column and start the next slot
       if (column_strobe)
@@ -288,9 +293,7 @@ module fabric_tx #(
         slot_odd <= !slot_odd;
         slot_cell <= pending_full;
         slot_toggle <= !slot_toggle;
-        if (pending_full)
-          pending_full <= 1'b0;
-        else
+        if (!pending_full)
           idle_toggle <= !idle_toggle;
       end
     end
@@ -336,9 +339,48 @@ module fabric_tx #(
       pending_cell[575:288] <= read_stage;
     if (stage_tail)
       pending_cell[287:0] <= read_stage;
-    if (last_column && pending_full)
-      slot_data <= pending_cell;
   end
+
+  // Load the slot register in one part for each lane's bytes, each through
+  // its own copy of the load enable, which equals last_column && pending_full
+  // in every cycle. A single enable net across the 576 flops of the fabric
+  // region took 6.8 ns of routing (runs/fpga-pnr-9).
+  genvar part;
+  generate
+    for (part = 0; part < 16; part = part + 1) begin : slot_part
+      (* keep *) reg load_copy;
+      reg [31:0] lane_part;
+
+      always @(posedge fab_sclk or negedge framer_reset_n)
+        if (!framer_reset_n)
+          load_copy <= 1'b0;
+        else
+          load_copy <= last_column_next && pending_full_next;
+
+      always @(posedge fab_sclk)
+        if (load_copy)
+          lane_part <= {pending_cell[575 - 8 * (8 + part) -: 8],
+                        pending_cell[575 - 8 * (24 + part) -: 8],
+                        pending_cell[575 - 8 * (40 + part) -: 8],
+                        pending_cell[575 - 8 * (56 + part) -: 8]};
+
+      assign slot_data[575 - 8 * (8 + part) -: 8] = lane_part[31:24];
+      assign slot_data[575 - 8 * (24 + part) -: 8] = lane_part[23:16];
+      assign slot_data[575 - 8 * (40 + part) -: 8] = lane_part[15:8];
+      assign slot_data[575 - 8 * (56 + part) -: 8] = lane_part[7:0];
+
+      // The first eight bytes go to lanes 0 to 7 and 8 to 15 alike
+      if (part < 8) begin : first_byte
+        reg [7:0] byte_value;
+
+        always @(posedge fab_sclk)
+          if (load_copy)
+            byte_value <= pending_cell[575 - 8 * part -: 8];
+
+        assign slot_data[575 - 8 * part -: 8] = byte_value;
+      end
+    end
+  endgenerate
 
   // Reset the serializers two cycles after their lanes, through flops with
   // no asynchronous reset. The words that an ODDRX2F already holds when a
