@@ -53,7 +53,9 @@ records of the ring.
 When the capture fires, TRIGGER_INDEX takes the stream index of the trigger
 header's record. The trigger header is recorded if it passes the filter.
 If it fails the filter, TRIGGER_INDEX takes the number of the next record,
-the first one after the trigger.
+the first one after the trigger. If it passes the filter but is lost to an
+overflow, TRIGGER_INDEX takes the number of the lost-records marker that
+counts it, whether that marker was already waiting or opens a new gap.
 Then exactly POST_DEPTH further headers that pass the filter are recorded,
 whether or not they are lost to an overflow, and the capture is done. With
 a POST_DEPTH of 0 it is done with the trigger header.

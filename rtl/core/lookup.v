@@ -270,12 +270,19 @@ module lookup #(
   reg  [29:0] settings_stage;
   reg  [29:0] settings_compare;
 
+  // A group write of the default group applies to misses requested in the
+  // segmenter's acknowledge cycle, as it does to hits, although the default
+  // class register changes at the end of that cycle
+  wire        default_written = group_apply && host_group == default_group;
+  wire [1:0]  default_class_now = default_written ? host_class : default_class;
+  wire        default_unusable_now = default_written ? (inject[3] && inject[2]) : default_unusable;
+
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       settings_stage <= 30'd0;
       settings_compare <= 30'd0;
     end else begin
-      settings_stage <= {class_map, miss_forward, default_unusable, default_group, default_class};
+      settings_stage <= {class_map, miss_forward, default_unusable_now, default_group, default_class_now};
       settings_compare <= settings_stage;
     end
 

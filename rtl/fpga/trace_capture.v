@@ -133,8 +133,9 @@ module trace_capture #(
   wire enter = offered & hold_free_after & ~lost_after & ~start_pending;
   wire drop = offered & ~enter;
 
-  // Stream index that the offered header takes, or the record after it
-  wire [31:0] next_index = records + {31'd0, hold_valid} + {31'd0, lost_pending};
+  // Stream index that the offered header takes, or that of the lost-records
+  // marker that counts it. A marker still waiting counts a dropped header.
+  wire [31:0] next_index = records + {31'd0, hold_valid} + {31'd0, push_lost};
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
