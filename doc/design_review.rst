@@ -492,14 +492,16 @@ gave the outcomes that the trace pages state, so they are not listed.
        in the acknowledge cycle or later. The default group's double-error
        flag takes the same path.
      - medium
-     - Open. When a write of the default group is applied in a lookup's
-       request cycle, the settings stage should take the class and flag
-       that the write gives. The segmenter holds its arbiter in the
-       acknowledge cycle, so no lookup meets the write through it.
-     - Lookup case ``default group write against misses`` fails on the RTL
-       of 6b2d645, 16 of 17: the misses requested in the acknowledge cycles
-       at 126.52 us (class 0 written) and 126.84 us (class 1 written) are
-       answered with class 1 and class 0.
+     - Fixed in aac7e0a. When a write of the default group is applied in
+       a lookup's request cycle, the settings stage takes the class and
+       flag that the write gives. The segmenter holds its arbiter in the
+       acknowledge cycle, so no lookup met the write through it in normal
+       use.
+     - Lookup case ``default group write against misses`` passes at
+       aac7e0a, 17 of 17. It failed on the RTL of 6b2d645, 16 of 17: the
+       misses requested in the acknowledge cycles at 126.52 us (class 0
+       written) and 126.84 us (class 1 written) were answered with class 1
+       and class 0.
    * - A21
      - The lookup change applies a CLASS_MAP write from the lookups
        requested in its acknowledge cycle on, but only the MISS_ACTION
@@ -520,11 +522,11 @@ gave the outcomes that the trace pages state, so they are not listed.
        marker's number. The trace page names the marker as the trigger's
        record for MODE 1 only.
      - low
-     - Open. A lost trigger header should give TRIGGER_INDEX the number of
-       the marker that counts it (RECORDS plus a record still held), and
-       the trace page should say so for both modes.
-     - Trace case of a trigger header lost in an overflow fails on the RTL
-       of 6b2d645, 59 of 60. The check ``TRIGGER_INDEX names the marker
+     - Fixed in aac7e0a. A lost trigger header gives TRIGGER_INDEX the
+       number of the marker that counts it (RECORDS plus a record still
+       held), and the trace page says so for both modes.
+     - Trace case of a trigger header lost in an overflow passes at
+       aac7e0a, 60 of 60. It failed on the RTL of 6b2d645, 59 of 60. The check ``TRIGGER_INDEX names the marker
        that counts a lost trigger header`` sees 1157 against 1156 for the
        trigger at header 1400 (reported 2.77 ms into the run). The triggers
        at headers 1453 and 1506, which open their gaps, and 1559, which is

@@ -307,15 +307,12 @@ stage now takes the miss action and the class map as they stood when the
 lookup was requested, and the case passes. ``CORE_RTL`` and
 ``BUILD`` point ``make`` at another copy of the RTL, such as a planted one.
 
-The case ``default group write against misses`` fails on the RTL (16 of 17
-pass). A miss requested in the acknowledge cycle of a write of the default
-group takes the group's old class, where the rule above gives it the new
-one. The compare stage takes the default class as it stood at the end of
-the request cycle, and the group write changes it at the end of the
-acknowledge cycle, one edge too late for a miss requested in that cycle. A
-hit of the same group in that cycle takes the new class from the class
-array. The segmenter holds its arbiter in the acknowledge cycle, so through
-the segmenter no lookup meets the write there.
+The case ``default group write against misses`` found that a miss requested
+in the acknowledge cycle of a write of the default group took the group's
+old class, where a hit of the group in that cycle takes the new one (16 of 17
+on the RTL of 6b2d645). The settings stage now takes the class that a group
+write of the default group gives in the same cycle, and the case passes (17
+of 17).
 
 A copy of ``lookup.v`` whose compare stage reads CLASS_MAP directly, as
 before the fix, fails ``CLASS_MAP write against lookups`` with four wrong

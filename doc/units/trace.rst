@@ -336,16 +336,12 @@ minutes on two cores and is not part of ``make unit``.
 The testbench resets the ``sdram`` domain alone once but never the host
 domain, and it does not reach the bridge's time-out and gap marker paths.
 
-The case of the trigger header lost in an overflow fails on the RTL. When
-the trigger header passes the filter while a lost-records marker is already
-waiting for room, the header is counted in that marker, but TRIGGER_INDEX
-takes the number of the record after the marker. With the trigger at header
-1400, whose gap began at header 1398, TRIGGER_INDEX reads 1157 and the
-marker is record 1156. The three captures whose trigger header opens its gap
-or is recorded read right. This page gives the marker as the trigger's
-record only for MODE 1, where the case cannot arise, because nothing is
-recorded before the trigger header, so it always finds the FIFO's input
-register free.
+The case of the trigger header lost in an overflow found that a trigger
+header counted in a lost-records marker that was already waiting gave
+TRIGGER_INDEX the number of the record after that marker (1157 against the
+marker's 1156, with the trigger at header 1400, on the RTL of 6b2d645). The
+index now names the marker, as the capture rules above say, and the case
+passes (60 of 60).
 
 Resources
 ^^^^^^^^^

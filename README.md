@@ -328,20 +328,7 @@ all listed here.
     group-write check counts ready ports until its answer, so the drain does
     not change any documented outcome and no test shows it to matter
     (`doc/units/testbench.rst`, Planted faults in the unit testbenches).
-23. The lookup case `default group write against misses` fails (`make -C
-    tb/lookup test`, 16 of 17). A miss requested in the acknowledge cycle
-    of a write of the default group is answered with the group's old class,
-    where the lookup page gives the new one from that cycle on, and a hit of
-    the group in the same cycle already takes the new class. The segmenter
-    holds its arbiter in that cycle, so no lookup meets the write through
-    it (design review case A20).
-24. The trace case of a trigger header lost in an overflow fails (`make -C
-    tb/trace test`, 59 of 60). A trigger header that passes the filter while
-    a lost-records marker is already waiting is counted in that marker, but
-    TRIGGER_INDEX names the record after it (1157 against the marker's 1156
-    for the trigger at header 1400). The trace page gives no value for this
-    case outside MODE 1 (design review case A22).
-25. The crossing and hold checks count paths from pads without judging them,
+23. The crossing and hold checks count paths from pads without judging them,
     so the MESSAGES_LOST count releases driven by `board_reset_n` are not
     checked to be synchronizers. A copy of `credit_rx.v` that resets its
     crd_sclk count flops straight from the pin passes `flow/hold_ooc.sh
