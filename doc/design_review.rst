@@ -552,13 +552,15 @@ gave the outcomes that the trace pages state, so they are not listed.
        straight from the pin passes the hold and crossing checks (69 pad
        endpoints in ``crd_sclk`` instead of 11).
      - medium
-     - Open. The crossing check should require that every asynchronous
-       reset pin reached from the board reset pad belongs to a release
-       synchronizer, as it does for a reset launched in another clock.
+     - Fixed in the crossing check: every asynchronous reset pin reached
+       from a pad or a PLL lock output must belong to a release
+       synchronizer, as it must for a reset launched in another clock.
      - ``flow/hold_ooc.sh credit_rx``, seed 1: the RTL passes, the copy
        released from the pin passes, and a copy released from the core
-       clock's count release fails with 24 unsynchronized crossings.
-       ``make crossing-structure`` was not run on the image.
+       clock's count release fails with 24 unsynchronized crossings. With
+       the check extended, ``make hold-test`` refuses a planted register
+       reset straight from the board reset pin (``pads -> core_clk,
+       unsynchronized, pad into an asynchronous reset``).
    * - A25
      - The fabric page's crossing table did not list the board reset pin
        released in ``crd_sclk`` and the core clock for the MESSAGES_LOST

@@ -197,7 +197,12 @@ class CrossingCheck:
                     if launch == capture.root:
                         continue
                     if launch == "unclocked inputs":
-                        self.unclocked[capture.root] += 1
+                        flop = self.flops.get(cell)
+                        if (pin == "LSR" and flop is not None and flop["async"]
+                                and cell not in self.release_stages):
+                            self.pad_reset(node, cell, capture)
+                        else:
+                            self.unclocked[capture.root] += 1
                         continue
                     structure, instance, latency = self.structure(cell, pin, capture.root)
                     key = (launch, capture.root, structure, instance, latency)
@@ -215,6 +220,17 @@ class CrossingCheck:
                     group.structure = "Gray pointer synchronizer"
                 else:
                     group.structure = "multi-bit synchronizer"
+
+    # An asynchronous reset reached from a pad or a PLL lock output must be the
+    # reset of a release synchronizer, or its release is not timed in any clock
+
+    def pad_reset(self, node, cell, capture):
+        instance = register(self.flops[cell]["nets"]["Q"].name) if "Q" in self.flops[cell]["nets"] else cell
+        key = ("pads", capture.root, "unsynchronized, pad into an asynchronous reset", instance, None)
+        group = self.groups.get(key)
+        if group is None:
+            group = self.groups[key] = Group("pads", capture.root, key[2], instance)
+        group.endpoints.append((node, 0, capture))
 
     def structure(self, cell, pin, capture):
         flop = self.flops.get(cell)

@@ -33,3 +33,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'remaining'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'*_rounded'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/segmenter_arbiter.v" -match "*'worst_bytes'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/segmenter_arbiter.v" -match "*'answered_worst'*"
+
+// The PLL locks reset the edge clock start synchronizers and are read as
+// status through sync_cell in the host block
+lint_off -rule SYNCASYNCNET -file "*rtl/fpga/clocks.v" -match "*_lock'*"

@@ -186,7 +186,11 @@ edges after that, so the data must arrive within two capture periods.
 Only a pair of clocks whose every path passes is taken out of the related
 hold timing of ``flow/hold_check.py``, which otherwise times two outputs of
 one PLL as synchronous with 0.3 ns of skew. Paths from pads and from the
-PLL lock outputs are counted but not judged.
+PLL lock outputs are counted but not judged, except at an asynchronous
+reset pin. Such a reset must belong to a release synchronizer, because the
+release of any other register would not be timed in its clock, so the
+check fails a register that the board reset pin or a lock output resets
+directly (``make hold-test`` plants one).
 
 The check cannot tell how the synchronizer's output and the crossing data
 are combined. A register that mixes crossing data with a synchronizer

@@ -114,27 +114,25 @@ module clocks (
   genvar clock;
   generate
     for (clock = 0; clock < 2; clock = clock + 1) begin : start
-      reg [1:0] lock_sync;
+      wire      lock_released;
       reg [4:0] count;
       reg       stop_flop;
       reg       divider_reset_flop;
       reg       running_flop;
 
       // Synchronize lock
-      always @(posedge core_clk or negedge start_reset_n[clock])
-        if (!start_reset_n[clock])
-          lock_sync <= 2'b00;
-        else
-          lock_sync <= {lock_sync[0], 1'b1};
+      sync_cell lock_release (
+        .clk(core_clk), .reset_n(start_reset_n[clock]), .d(1'b1), .q(lock_released)
+      );
 
       // Release the divider with the edge clock stopped, then release STOP
-      always @(posedge core_clk or negedge start_reset_n[clock])
-        if (!start_reset_n[clock]) begin
+      always @(posedge core_clk or negedge lock_released)
+        if (!lock_released) begin
           count <= 5'd0;
           stop_flop <= 1'b1;
           divider_reset_flop <= 1'b1;
           running_flop <= 1'b0;
-        end else if (lock_sync[1]) begin
+        end else begin
           if (count != 5'd31)
             count <= count + 5'd1;
           divider_reset_flop <= count < 5'd8;

@@ -92,8 +92,21 @@ module crossing (
   // Reduce each side to a pin
   reg core_sum;
   reg sdram_sum;
+`ifdef PLANTED_PAD_RESET
+  // Reset a core register straight from the board reset pin
+  reg pad_reset_flag;
+  always @(posedge core_clk or negedge board_reset_n)
+    if (!board_reset_n)
+      pad_reset_flag <= 1'b0;
+    else
+      pad_reset_flag <= data_in;
+
+  always @(posedge core_clk)
+    core_sum <= ^{back_valid, back_data, snapshot, core_ready, pad_reset_flag};
+`else
   always @(posedge core_clk)
     core_sum <= ^{back_valid, back_data, snapshot, core_ready};
+`endif
 
 `ifdef PLANTED
   // Sample a core bit in the SDRAM clock with no synchronizer

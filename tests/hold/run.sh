@@ -74,6 +74,8 @@ synthesize crossing crossing rtl/fpga/clocks.v rtl/fpga/async_fifo.v rtl/fpga/tr
   rtl/lib/fpga/sync_cell.v tests/hold/crossing.v
 synthesize planted crossing "-DPLANTED" rtl/fpga/clocks.v rtl/fpga/async_fifo.v rtl/fpga/trace_status_sync.v \
   rtl/lib/fpga/sync_cell.v tests/hold/crossing.v
+synthesize planted_pad crossing "-DPLANTED_PAD_RESET" rtl/fpga/clocks.v rtl/fpga/async_fifo.v \
+  rtl/fpga/trace_status_sync.v rtl/lib/fpga/sync_cell.v tests/hold/crossing.v
 synthesize receive receive_clocks rtl/fpga/rgmii_rx.v rtl/lib/fpga/sync_cell.v tests/hold/receive_clocks.v
 synthesize receive_crowded receive_clocks "-DOTHER_CLOCKS" rtl/fpga/clocks.v rtl/fpga/rgmii_rx.v \
   rtl/lib/fpga/sync_cell.v tests/hold/receive_clocks.v
@@ -136,8 +138,9 @@ HOLD_GLOBAL_SKEW_NS=0.3 HOLD_RELATED_SKEW_NS=0.3 route planted planted --lpf tes
 expect planted crossing fail "core_clk -> sdram_clk, unsynchronized"
 expect planted hold any "core_clk +sdram_clk +related"
 
-# The same designs packed only, as make crossing-structure checks the image
-for name in crossing planted; do
+# The same designs packed only, as make crossing-structure checks the image,
+# and one whose core register is reset straight from the board reset pin
+for name in crossing planted planted_pad; do
   echo "clock crossing structure, $name"
   rm -f "$out/${name}_structure.crossing.txt"
   CROSSING_REPORT=$out/${name}_structure.crossing.txt nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
@@ -146,6 +149,7 @@ for name in crossing planted; do
 done
 expect crossing_structure crossing pass "structure only"
 expect planted_structure crossing fail "core_clk -> sdram_clk, unsynchronized"
+expect planted_pad_structure crossing fail "pads -> core_clk, unsynchronized, pad into an asynchronous reset"
 
 # Six receive clocks from their pins through a DCCA each, alone and with the
 # other clocks of the top, when nextpnr's global router leaves three unrouted

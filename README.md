@@ -328,8 +328,3 @@ all listed here.
     group-write check counts ready ports until its answer, so the drain does
     not change any documented outcome and no test shows it to matter
     (`doc/units/testbench.rst`, Planted faults in the unit testbenches).
-23. The crossing and hold checks count paths from pads without judging them,
-    so the MESSAGES_LOST count releases driven by `board_reset_n` are not
-    checked to be synchronizers. A copy of `credit_rx.v` that resets its
-    crd_sclk count flops straight from the pin passes `flow/hold_ooc.sh
-    credit_rx` (design review case A24).
