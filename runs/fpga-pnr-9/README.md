@@ -17,8 +17,9 @@ committed LPF, the static placer and router2 with the alternate weights.
 | D | 127f621 | packet buffers bit-sliced by lane in rows 82 and 70 | 1 to 6 | stopped at iteration 11 to 17 |
 | F2 | b46e687 | store in rows 70 and 82, packet buffers bit-sliced in rows 46 and 22 (a trial of an uncommitted `flow/floorplan.py`) | 1 to 3 | stopped at iteration 13 to 31 |
 | V1 | b46e687 | committed, packet buffers free | 1 to 4 | stopped at iteration 108 to 133 |
-| V2 | 1d8531d | committed, packet buffers free | 1 to 4 | see below |
-| V3 | ed37ab0 | V2 and the USB bridge region | 1 to 4 | see below |
+| V2 | 1d8531d | committed, packet buffers free | 1 to 4 | stopped at iteration 417 to 917 |
+| V3 | ed37ab0 | V2 and the USB bridge region | 1 to 4 | seeds 1 to 3 routed |
+| V4 | 7c4b35e | as V3 | 1 to 4 | see below |
 
 Overused wires at router iterations 8 and 12, and the placement estimates
 that nextpnr prints before routing (not routed figures):
@@ -29,6 +30,8 @@ that nextpnr prints before routing (not routed figures):
 | D | 13,142 to 13,982 | 10,085 to 10,352 (seeds 2, 3, 4, 6) | 35.77 to 40.63 | 66.88 to 83.49 |
 | F2 | 12,842 to 13,839 | 9,317 to 10,423 | 44.71 to 45.96 | 65.25 to 74.27 |
 | V1 | 11,666 to 12,856 | 7,849 to 9,078 | 42.80 to 46.89 | 50.53 to 66.05 |
+| V2 | not kept | 8,098 to 9,449 | 45.06 to 51.41 | 55.56 to 69.17 |
+| V3 | 11,008 to 11,673 | 7,884 to 8,963 | 44.24 to 46.92 | 84.37 to 89.90 |
 
 ## Block RAM floorplans
 
@@ -55,10 +58,67 @@ placement estimate of `usb_clk` fell below its 60 MHz on seeds 1 and 3 of
 V1 (56.16 and 50.53 MHz). Commit ed37ab0 holds the bridge in a region at
 x 40 to 69, y 2 to 12, beside its pins and the SDRAM region (run V3).
 
+## Run V3: the netlist of 1d8531d routed
+
+With the bridge region, seeds 1 to 3 routed in 1,119, 643 and 1,179 router
+iterations (59, 34 and 64 minutes of routing, three seeds side by side with
+the V2 seeds beside them for the first half hour). Seed 4 was still routing
+when V4 was started. Every figure below is nextpnr's routed figure and the
+project's checks after routing (`flow/pnr.sh`).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core_clk | 50.00 | 55.51 | 52.46 | 51.84 |
+| fab_sclk | 150.01 | 147.60 FAIL | 136.46 FAIL | 172.92 |
+| crd_sclk | 150.01 | 155.91 | 161.71 | 144.80 FAIL |
+| eth_tx_clk | 125.00 | 213.68 | 206.57 | 221.68 |
+| sdram_clock | 100.00 | 101.01 | 100.96 | 96.25 FAIL |
+| usb_clk | 60.00 | 90.23 | 91.57 | 86.93 |
+| rx_clk[0..5], lowest | 125.00 | 136.07 | 128.60 | 129.82 |
+| hold check | 0 violations | PASS | PASS | PASS |
+| crossing check | every path bounded | PASS | PASS | PASS |
+| routed I/O report | within the budgets | PASS | PASS | PASS |
+
+The core clock meets its 50 MHz on every routed seed for the first time
+(48.84 at best in `runs/fpga-pnr-7`), with the lookup and receive bridge
+reads through their block RAM output registers. Utilization: 54,185 of
+83,640 LUT4s, 28,644 flip-flops, 145 of 208 DP16KD.
+
+Worst path of each failing clock (from `setup-seed<n>.txt`):
+
+| Seed | Clock | Slack (ns) | Logic, routing (ns) | Levels | Path |
+|---|---|---|---|---|---|
+| 2 | fab_sclk | -0.675 | 0.575, 6.756 | 1 | `pending_full` through the slot load enable to the CE of 576 slot flops |
+| 1 | fab_sclk | -0.127 | 0.575, 6.208 | 1 | a cell FIFO slice's write-released synchronizer to the read word enable of another slice |
+| 3 | sdram_clock | -0.406 | 2.837, 7.559 | 16 | `write_count` through the ring arithmetic to `accept_read` |
+| 3 | crd_sclk | -0.253 | 1.655, 5.254 | 7 | lane alignment to the credit queue's shift enable |
+
+The worst core path on seed 2 is an ingress port's frame counter, 0.923 ns
+of slack over 17 levels. Hold slack is 0.048 ns or more in every clock on
+seed 1, against the 0.3 ns skew allowance.
+
+![placement by unit, V3 seed 1](units-ed37ab0-seed1.png)
+
+## Fixes in V4
+
+- The slot register is loaded in sixteen parts, one for each lane's bytes,
+  each through its own registered copy of the load enable, computed a cycle
+  early (64525f9).
+- Each cell FIFO slice keeps its own pointers and read enables (7c4b35e).
+  Synthesis had merged the eight identical slices' control into one copy.
+- Two review cases found by a review of the trace and lookup changes are
+  fixed in the RTL (aac7e0a), and the edge clock start sequencers are
+  released through a `sync_cell` (023abac), which the crossing check,
+  extended to asynchronous resets from pads, now requires.
+
+The SDRAM clock's ring arithmetic (16 to 22 levels, 0.08 ns of slack on
+seeds 1 and 2) and the credit queue enable are not changed in V4.
+
 ## What failed or went unchecked
 
 - Runs D, F2 and V1 were stopped once their first iterations had decided
   the floorplan question, or once the netlist had been superseded by the
-  lookup fix of 1d8531d (V1). None of them routed.
+  lookup fix of 1d8531d (V1). None of them routed. V2 was stopped when V3
+  had shown the bridge region's effect, and seed 4 of V3 when V4 started.
 - F2 ran from an uncommitted change to `flow/floorplan.py`, recorded here
   only.
