@@ -119,6 +119,6 @@ seeds 1 and 2) and the credit queue enable are not changed in V4.
 - Runs D, F2 and V1 were stopped once their first iterations had decided
   the floorplan question, or once the netlist had been superseded by the
   lookup fix of 1d8531d (V1). None of them routed. V2 was stopped when V3
-  had shown the bridge region's effect, and seed 4 of V3 when V4 started.
+  had shown the bridge region's effect.
 - F2 ran from an uncommitted change to `flow/floorplan.py`, recorded here
   only.
