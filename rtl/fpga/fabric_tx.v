@@ -171,10 +171,6 @@ module fabric_tx #(
       assign slice_room[slice] = slice_write_level[slice] <= FIFO_DEPTH - 2;
       assign slice_two[slice] = slice_read_level[slice] >= 2;
 
-      // Keep each slice's pointers and read enables of its own. Merged, one
-      // copy drove the read words of all eight slices across the fabric
-      // region (runs/fpga-pnr-9).
-      (* keep_hierarchy *)
       async_fifo #(.WIDTH(SLICE_WIDTH), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_RAM(0)) slice_fifo (
         .write_clk(core_clk), .write_reset_n(core_reset_n),
         .write_valid(fifo_write_valid && fifo_write_ready),
