@@ -225,21 +225,30 @@ module sdram_controller #(
     end
 
   // Decide on a readout request
-  wire [31:0] unread = write_count - read_count;
+  reg  [31:0] unread;
+  reg  [31:0] window_start;
+  reg  [31:0] read_position;
   wire        lapped = unread > READ_WINDOW;
   reg  [31:0] accept_read;
   reg  [31:0] accept_unread;
   reg  [31:0] accept_skip;
 
-  // Register the ring arithmetic, and accept no request while the counts move
+  // Register the ring arithmetic in two steps, and accept no request while
+  // the counts move or for the two cycles after. The counts change only in
+  // WRITE_DATA and at an accept, and the grant takes longer than that to
+  // return to idle.
   always @(posedge clk) begin
-    accept_read <= lapped ? write_count - READ_WINDOW : read_count;
+    unread <= write_count - read_count;
+    window_start <= write_count - READ_WINDOW;
+    read_position <= read_count;
+    accept_read <= lapped ? window_start : read_position;
     accept_unread <= lapped ? READ_WINDOW : unread;
     accept_skip <= lapped ? unread - READ_WINDOW : 32'd0;
   end
 
   wire        accept = grant_state == GRANT_IDLE && request_seen && in_flight == 10'd0 &&
-                       push_ready && !push_valid && state != WRITE_DATA && state != WRITE_STOP;
+                       push_ready && !push_valid && state != WRITE_DATA && state != WRITE_STOP &&
+                       state != WRITE_CLOSE;
   wire        granted = {16'd0, readout_count} <= accept_unread;
 
   // Split ring positions into bank, row and column
