@@ -18,8 +18,9 @@ committed LPF, the static placer and router2 with the alternate weights.
 | F2 | b46e687 | store in rows 70 and 82, packet buffers bit-sliced in rows 46 and 22 (a trial of an uncommitted `flow/floorplan.py`) | 1 to 3 | stopped at iteration 13 to 31 |
 | V1 | b46e687 | committed, packet buffers free | 1 to 4 | stopped at iteration 108 to 133 |
 | V2 | 1d8531d | committed, packet buffers free | 1 to 4 | stopped at iteration 417 to 917 |
-| V3 | ed37ab0 | V2 and the USB bridge region | 1 to 4 | seeds 1 to 3 routed |
-| V4 | 7c4b35e | as V3 | 1 to 4 | see below |
+| V3 | ed37ab0 | V2 and the USB bridge region | 1 to 4 | all four routed |
+| V4 | 7c4b35e | as V3 | 1 to 4 | stopped at iteration 103 to 259 |
+| V5 | 68e5a61 | as V3 | 1 to 4 | see below |
 
 Overused wires at router iterations 8 and 12, and the placement estimates
 that nextpnr prints before routing (not routed figures):
@@ -60,24 +61,23 @@ x 40 to 69, y 2 to 12, beside its pins and the SDRAM region (run V3).
 
 ## Run V3: the netlist of 1d8531d routed
 
-With the bridge region, seeds 1 to 3 routed in 1,119, 643 and 1,179 router
-iterations (59, 34 and 64 minutes of routing, three seeds side by side with
-the V2 seeds beside them for the first half hour). Seed 4 was still routing
-when V4 was started. Every figure below is nextpnr's routed figure and the
+With the bridge region, seeds 1 to 4 routed in 1,119, 643, 1,179 and 1,770
+router iterations (59, 34, 64 and 98 minutes of routing, the seeds side by
+side with other runs beside them). Every figure below is nextpnr's routed figure and the
 project's checks after routing (`flow/pnr.sh`).
 
-| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 |
-|---|---|---|---|---|
-| core_clk | 50.00 | 55.51 | 52.46 | 51.84 |
-| fab_sclk | 150.01 | 147.60 FAIL | 136.46 FAIL | 172.92 |
-| crd_sclk | 150.01 | 155.91 | 161.71 | 144.80 FAIL |
-| eth_tx_clk | 125.00 | 213.68 | 206.57 | 221.68 |
-| sdram_clock | 100.00 | 101.01 | 100.96 | 96.25 FAIL |
-| usb_clk | 60.00 | 90.23 | 91.57 | 86.93 |
-| rx_clk[0..5], lowest | 125.00 | 136.07 | 128.60 | 129.82 |
-| hold check | 0 violations | PASS | PASS | PASS |
-| crossing check | every path bounded | PASS | PASS | PASS |
-| routed I/O report | within the budgets | PASS | PASS | PASS |
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50.00 | 55.51 | 52.46 | 51.84 | 55.43 |
+| fab_sclk | 150.01 | 147.60 FAIL | 136.46 FAIL | 172.92 | 150.58 |
+| crd_sclk | 150.01 | 155.91 | 161.71 | 144.80 FAIL | 159.72 |
+| eth_tx_clk | 125.00 | 213.68 | 206.57 | 221.68 | 225.02 |
+| sdram_clock | 100.00 | 101.01 | 100.96 | 96.25 FAIL | 95.04 FAIL |
+| usb_clk | 60.00 | 90.23 | 91.57 | 86.93 | 86.32 |
+| rx_clk[0..5], lowest | 125.00 | 136.07 | 128.60 | 129.82 | 115.46 FAIL (rx_clk[3]) |
+| hold check | 0 violations | PASS | PASS | PASS | PASS |
+| crossing check | every path bounded | PASS | PASS | PASS | PASS |
+| routed I/O report | within the budgets | PASS | PASS | PASS | PASS |
 
 The core clock meets its 50 MHz on every routed seed for the first time
 (48.84 at best in `runs/fpga-pnr-7`), with the lookup and receive bridge
@@ -92,6 +92,8 @@ Worst path of each failing clock (from `setup-seed<n>.txt`):
 | 1 | fab_sclk | -0.127 | 0.575, 6.208 | 1 | a cell FIFO slice's write-released synchronizer to the read word enable of another slice |
 | 3 | sdram_clock | -0.406 | 2.837, 7.559 | 16 | `write_count` through the ring arithmetic to `accept_read` |
 | 3 | crd_sclk | -0.253 | 1.655, 5.254 | 7 | lane alignment to the credit queue's shift enable |
+| 4 | sdram_clock | -0.567 | 3.000, 7.557 | 18 | `read_count` through the ring arithmetic to `accept_unread` |
+| 4 | rx_clk[3] | -0.679 | 1.655, 7.014 | 7 | the MAC's frame length to the receive bridge's write pointer enable |
 
 The worst core path on seed 2 is an ingress port's frame counter, 0.923 ns
 of slack over 17 levels. Hold slack is 0.048 ns or more in every clock on
