@@ -116,6 +116,24 @@ seed 1, against the 0.3 ns skew allowance.
 The SDRAM clock's ring arithmetic (16 to 22 levels, 0.08 ns of slack on
 seeds 1 and 2) and the credit queue enable are not changed in V4.
 
+## Run V4 and the fixes in V5
+
+V4's placement estimates of `fab_sclk` fell to 68.37 to 96.64 MHz on seeds
+1 to 4, against 116.96 to 158.00 MHz on V3. The fabric transmitter alone,
+with the slices kept in their own hierarchy, reached 212.22 MHz
+(`flow/ooc_fabric.sh`, seed 1), so the loss came from the full image. The
+same netlist without the slices' hierarchy, placed alone on seed 1 with
+`--no-route`, gave back 124.16 MHz. V4 was stopped, and commit 84273b1
+flattens the slices again. The merged control of the slices stays, and on
+V3 seed 4 it was the worst `fab_sclk` path, with 0.012 ns of slack (a
+slice's read release synchronizer to another slice's read pointer reset).
+
+V5 (68e5a61) keeps the slot load copies and the review fixes, and registers
+the SDRAM controller's readout ring arithmetic in two steps, the difference
+of the counts first and the window's choice second. No readout request is
+accepted in `WRITE_CLOSE`, the one cycle in which the second step still
+holds the counts from before the last write (`tb/trace` 60 of 60).
+
 ## What failed or went unchecked
 
 - Runs D, F2 and V1 were stopped once their first iterations had decided
