@@ -97,23 +97,23 @@ Later commits change only documents.
 | Reference models | bit-exact cells, far-end reassembly | 112 pytest tests pass at a7d208c, with the far end's rules for a resent SYNC and its restarted flag | `tests/python` |
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean with the sweep ending while the old core's SYNC is on the link and answers carrying the restarted flag (2,100,890 states); without the flag the answer to a SYNC from before a core reset is taken, and without copies a lost SYNC after a core reset stops data for good | `runs/murphi` |
-| Residue store stress | no loss or reordering with both packers on one bank | 30 passed, Murphi cases replayed, at 8a06f0a (the RTL of 3825ea6, lookups answered in three cycles) | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | CI cases 4 of 4 and review and trace cases 18 of 18 at 3825ea6 | `tb/top`, `doc/units/testbench.rst` |
-| Trace readback | trace read over the host bridge matches the cells | 11,484 of 11,484 records equal the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.337 M records/s beside the traffic); lapped readout, lost-record markers, trigger and filter as specified, at 3825ea6 | `make -C tb/top trace-full review` |
-| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 3825ea6, `alone_host` with the SDRAM set-up flag on the board reset (it failed 1 of 57 checks before 3ad3756); the 14 planted runs all fail as they must at 3825ea6 | `make -C tb/top host planted` |
+| Residue store stress | no loss or reordering with both packers on one bank | 30 passed and the lookup-latency set 25 of 25, Murphi cases replayed, at 68e5a61 | `tb/residue_stress` |
+| Top-level testbench | self-checking at the pins | CI cases 4 of 4 at 023abac, review and trace cases 19 of 19 at 68e5a61 (with `trace_start`, a capture that starts on a trigger match and keeps one class); the 14 unit testbenches pass at 68e5a61 | `tb/top`, `doc/units/testbench.rst` |
+| Trace readback | trace read over the host bridge matches the cells | 11,484 of 11,484 records equal the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.337 M records/s beside the traffic); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at 68e5a61 | `make -C tb/top trace-full review` |
+| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 68e5a61, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must at 68e5a61 | `make -C tb/top host planted` |
 | Design review tests | a test or run for every case | every case of the review table has a passing test | `doc/design_review.rst` |
-| Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.498 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.626 M cells/s, no loss, at 3825ea6 (lookups answered in three cycles) | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes at 3825ea6, with the board reset asserted from X | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,671 lines over the 38 CI, review and host cases at 3825ea6 | `make -C tb/coverage coverage` |
+| Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.498 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.626 M cells/s, no loss, at 68e5a61 | `make -C tb/top full` |
+| Four-state run | no unknown control output after reset | passes at 68e5a61, with the board reset asserted from X | `make -C tb/top x-check` |
+| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,692 lines over the 39 CI, review and host cases at 68e5a61 | `make -C tb/coverage coverage` |
 | Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 at 3825ea6, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 40,277 LUT4, 3,090 CCU2C, 1,285 DPR16X4 and 28,583 FF at 3825ea6, which pack into 55,998 of 83,640 logic cells (67 percent) | CI synthesis, `runs/fpga-pnr-8` |
-| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 3825ea6 | CI synthesis |
-| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes at 3825ea6 | `flow/pack_check.sh` |
+| Logic | about 49,300 LUTs (estimate) | 40,224 LUT4, 3,102 CCU2C, 1,285 DPR16X4 and 28,741 FF at 68e5a61, which pack into 55,977 of 83,640 logic cells (67 percent) | CI synthesis, `runs/fpga-pnr-9` |
+| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 68e5a61 | CI synthesis |
+| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes at 68e5a61 | `flow/pack_check.sh` |
 | Segmenter alone | 66.7 MHz out of context | met: 74.72, 72.16 and 75.89 MHz routed on seeds 1 to 3 at 9e49c9d (store alone 88.71 MHz) | `runs/segmenter-ooc` |
 | Scheduler alone | 66.7 MHz out of context | 80.29 MHz on seed 1 at a32aa36 (80.60 at cda98fd) | `runs/scheduler-ooc` |
 | Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f, with the address table read through the block RAM's output register (73.14 and 72.28 MHz on seeds 1 and 2 at f295e2a) | `runs/lookup-ooc` |
 | Ethernet port alone | 167 MHz receive clock | 185.19 to 202.51 MHz on seeds 1 to 4 at f05b718 | `runs/reset-release` |
-| Fabric transmit and credit receive alone | 200 MHz | met on seeds 1 and 2 at 6a05e86: `fab_sclk` 204.33 and 203.09 MHz with each lane's copies and a data-only encoder table, `crd_sclk` 201.49 and 211.86 MHz; seed 3 not run (195.54 to 204.88 MHz on seeds 1 to 3 at f05b718) | `runs/fabric-ooc`, `runs/reset-release` |
+| Fabric transmit and credit receive alone | 200 MHz | at 68e5a61 on seed 1, `crd_sclk` 205.85 MHz met and `fab_sclk` 189.57 MHz missed, its worst path a lane's encoder table with 2.03 ns from the character byte to the table; 212.22 MHz with the cell FIFO slices in their own hierarchy (7c4b35e, since undone) and 204.33 and 203.09 MHz on seeds 1 and 2 at 6a05e86 | `runs/fabric-ooc`, `runs/reset-release` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 138.91 to 143.66 MHz on seeds 1 to 4 at f05b718 | `runs/reset-release` |
 | Hold check | every clock, after routing | passes on the full image of e64845a on seeds 1 to 3 (0 violations, every clock including the five receive clocks routed by `flow/global_clocks.py`); passes on four routed units at 8421fe6 | `flow/hold_check.py`, `runs/fpga-pnr-7`, `runs/hold-checks` |
 | Clock crossings | every crossing listed, synchronized and bounded in the routed delays | passes on the routed full image of e64845a on seeds 1 to 3; all 180 crossing groups of the packed image end in a synchronizer, handshake or crossing FIFO (CI) | `flow/crossing_check.py`, `runs/fpga-pnr-7`, `runs/hold-checks` |
