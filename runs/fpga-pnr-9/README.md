@@ -1,4 +1,4 @@
-# Block RAM floorplans, the USB bridge region and four seeds of the final netlist
+# Block RAM floorplans, the USB bridge region and four routed seeds of two netlists
 
 The congestion map of `runs/fpga-pnr-8` left most of the overuse at the
 segmenter's packers and residue store, with the ingress row read data
@@ -20,7 +20,7 @@ committed LPF, the static placer and router2 with the alternate weights.
 | V2 | 1d8531d | committed, packet buffers free | 1 to 4 | stopped at iteration 417 to 917 |
 | V3 | ed37ab0 | V2 and the USB bridge region | 1 to 4 | all four routed |
 | V4 | 7c4b35e | as V3 | 1 to 4 | stopped at iteration 103 to 259 |
-| V5 | 68e5a61 | as V3 | 1 to 4 | see below |
+| V5 | 68e5a61 | as V3 | 1 to 4 | all four routed |
 
 Overused wires at router iterations 8 and 12, and the placement estimates
 that nextpnr prints before routing (not routed figures):
@@ -134,6 +134,50 @@ of the counts first and the window's choice second. No readout request is
 accepted in `WRITE_CLOSE`, the one cycle in which the second step still
 holds the counts from before the last write (`tb/trace` 60 of 60).
 
+## Run V5: the netlist of 68e5a61
+
+All four seeds routed, in 1,276, 1,433, 1,528 and 779 router iterations (35,
+65, 69 and 32 minutes of routing, side by side with the regression runs of
+the same commit). Utilization: 54,138 of 83,640 LUT4s, 28,741 flip-flops,
+145 of 208 DP16KD.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50.00 | 52.92 | 49.99 FAIL | 51.24 | 55.51 |
+| fab_sclk | 150.01 | 157.43 | 163.64 | 154.37 | 142.23 FAIL |
+| crd_sclk | 150.01 | 148.02 FAIL | 122.59 FAIL | 138.91 FAIL | 142.45 FAIL |
+| eth_tx_clk | 125.00 | 179.92 | 181.36 | 194.89 | 181.36 |
+| sdram_clock | 100.00 | 112.55 | 113.58 | 119.69 | 101.35 |
+| usb_clk | 60.00 | 91.63 | 80.75 | 97.62 | 90.37 |
+| rx_clk[0..5], lowest | 125.00 | 132.33 | 130.86 | 131.29 | 132.52 |
+| hold check | 0 violations | PASS | PASS | PASS | PASS |
+| crossing check | every path bounded | PASS | PASS | PASS | PASS |
+| routed I/O report | within the budgets | PASS | PASS | PASS | PASS |
+
+The SDRAM clock now meets on every seed (95.04 to 101.01 MHz on V3, 101.35
+to 119.69 MHz here), and the slot load copies moved the fabric clock's
+worst path elsewhere. Seed 1 meets every clock but `crd_sclk`, which misses
+by 1.3 percent, and `crd_sclk` misses on all four seeds. No seed closes, so
+`make bit` stops.
+
+| Seed | Clock | Slack (ns) | Logic, routing (ns) | Levels | Path |
+|---|---|---|---|---|---|
+| 1 | crd_sclk | -0.100 | 2.015, 4.741 | 9 | the head of lane 1's deskew queue through the start compare and pop to the queue's shift enable |
+| 2 | crd_sclk | -1.509 | 1.835, 6.330 | 8 | the same, from lane 0's head |
+| 3 | crd_sclk | -0.551 | 2.015, 5.192 | 9 | the same |
+| 4 | crd_sclk | -0.375 | 2.015, 5.016 | 9 | the same |
+| 2 | core_clk | -0.015 | 0.862, 19.143 | 1 | the core reset release to a credit receiver flop in the credit region at the lower left |
+| 4 | fab_sclk | -0.410 | 0.862, 6.204 | 1 | slice 0's read release synchronizer to the reset of another slice's pointer, the merged slice control |
+
+The credit receiver's deskew queue decides its pop from the two heads'
+comparison with the start character and shifts 80 flops with it, inside a
+region that its cells fill to 55 percent. The next step is to store the
+start flag with each queue entry when it is appended, so the pop needs two
+levels, and to release the core reset of the credit receiver's core clock
+side through a copy of its own beside it.
+
+![placement by unit, V5 seed 1](units-68e5a61-seed1.png)
+
 ## What failed or went unchecked
 
 - Runs D, F2 and V1 were stopped once their first iterations had decided
@@ -141,4 +185,10 @@ holds the counts from before the last write (`tb/trace` 60 of 60).
   lookup fix of 1d8531d (V1). None of them routed. V2 was stopped when V3
   had shown the bridge region's effect.
 - F2 ran from an uncommitted change to `flow/floorplan.py`, recorded here
-  only.
+  only, and the seed 1 placement without the slices' hierarchy (V4) from an
+  uncommitted change to `rtl/fpga/fabric_tx.v`, committed afterwards as
+  84273b1.
+- No seed of V3 or V5 meets every clock, so there is no bitstream.
+- The routed figures are nextpnr's. The receive clocks' figures are written
+  before `flow/global_clocks.py` routes the five receive clocks that nextpnr
+  skips (README known issue 20).
