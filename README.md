@@ -93,7 +93,7 @@ Later commits change only documents.
 | RTL of every unit | complete image | every unit of the plan is built and connected in `fic_top` | `rtl/` |
 | Pins | 171 with site and I/O standard | 171, checked against the Trellis database | `constr/pinplan.csv`, `doc/units/pins.rst` |
 | Interface timing budgets | a budget for each external interface, assumed figures marked | 11 budgets at f78c076: 9 close, 2 do not (USB FIFO input setup, credit receive phase), checked against the committed tables in CI | `doc/derivations/budgets.py`, specification, Interface timing budgets |
-| Routed I/O report | routed I/O delays within the budgets' limits | passes on the full image of e64845a on seeds 1 to 3 (one ECLKSYNCB for both lane banks, every USB FIFO pin in I/O registers, every RGMII data input with its 39-tap delay) | `flow/io_timing.py`, `runs/fpga-pnr-7`, `runs/io-timing` |
+| Routed I/O report | routed I/O delays within the budgets' limits | passes on the full image of 68e5a61 on seeds 1 to 4 (one ECLKSYNCB for both lane banks, every USB FIFO pin in I/O registers, every RGMII data input with its 39-tap delay) | `flow/io_timing.py`, `runs/fpga-pnr-9`, `runs/io-timing` |
 | Reference models | bit-exact cells, far-end reassembly | 112 pytest tests pass at a7d208c, with the far end's rules for a resent SYNC and its restarted flag | `tests/python` |
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean with the sweep ending while the old core's SYNC is on the link and answers carrying the restarted flag (2,100,890 states); without the flag the answer to a SYNC from before a core reset is taken, and without copies a lost SYNC after a core reset stops data for good | `runs/murphi` |
@@ -105,7 +105,7 @@ Later commits change only documents.
 | Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.498 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.626 M cells/s, no loss, at 68e5a61 | `make -C tb/top full` |
 | Four-state run | no unknown control output after reset | passes at 68e5a61, with the board reset asserted from X | `make -C tb/top x-check` |
 | Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,692 lines over the 39 CI, review and host cases at 68e5a61 | `make -C tb/coverage coverage` |
-| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 at 3825ea6, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
+| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 at 68e5a61, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
 | Logic | about 49,300 LUTs (estimate) | 40,224 LUT4, 3,102 CCU2C, 1,285 DPR16X4 and 28,741 FF at 68e5a61, which pack into 55,977 of 83,640 logic cells (67 percent) | CI synthesis, `runs/fpga-pnr-9` |
 | Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 68e5a61 | CI synthesis |
 | Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes at 68e5a61 | `flow/pack_check.sh` |
@@ -115,9 +115,9 @@ Later commits change only documents.
 | Ethernet port alone | 167 MHz receive clock | 185.19 to 202.51 MHz on seeds 1 to 4 at f05b718 | `runs/reset-release` |
 | Fabric transmit and credit receive alone | 200 MHz | at 68e5a61 on seed 1, `crd_sclk` 205.85 MHz met and `fab_sclk` 189.57 MHz missed, its worst path a lane's encoder table with 2.03 ns from the character byte to the table; 212.22 MHz with the cell FIFO slices in their own hierarchy (7c4b35e, since undone) and 204.33 and 203.09 MHz on seeds 1 and 2 at 6a05e86 | `runs/fabric-ooc`, `runs/reset-release` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 138.91 to 143.66 MHz on seeds 1 to 4 at f05b718 | `runs/reset-release` |
-| Hold check | every clock, after routing | passes on the full image of e64845a on seeds 1 to 3 (0 violations, every clock including the five receive clocks routed by `flow/global_clocks.py`); passes on four routed units at 8421fe6 | `flow/hold_check.py`, `runs/fpga-pnr-7`, `runs/hold-checks` |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | passes on the routed full image of e64845a on seeds 1 to 3; all 180 crossing groups of the packed image end in a synchronizer, handshake or crossing FIFO (CI) | `flow/crossing_check.py`, `runs/fpga-pnr-7`, `runs/hold-checks` |
-| Full place and route | every clock met, hold too, four seeds | not met. Seeds 1 to 3 of e64845a routed and met every clock except `core_clk` (48.84, 48.69, 46.64 of 50 MHz) and `fab_sclk` (140.33, 130.86, 127.11 of 150 MHz). The netlist of 3825ea6, with those paths fixed, did not finish routing on seeds 1 to 6 (lowest overuse 20 to 1,922 wires) | `runs/fpga-pnr-7`, `runs/fpga-pnr-8` |
+| Hold check | every clock, after routing | passes on the full image of 68e5a61 on seeds 1 to 4 (0 violations, every clock including the five receive clocks routed by `flow/global_clocks.py`), and on ed37ab0 on seeds 1 to 4 | `flow/hold_check.py`, `runs/fpga-pnr-9`, `runs/hold-checks` |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | passes on the routed full image of 68e5a61 on seeds 1 to 4; every crossing group of the packed image ends in a synchronizer, handshake or crossing FIFO, and every asynchronous reset reached from a pad or PLL lock belongs to a release synchronizer (CI) | `flow/crossing_check.py`, `runs/fpga-pnr-9`, `runs/hold-checks` |
+| Full place and route | every clock met, hold too, four seeds | not met. The netlist of 68e5a61 routed on seeds 1 to 4: `crd_sclk` 148.02, 122.59, 138.91 and 142.45 of 150 MHz on seeds 1 to 4, `core_clk` 49.99 of 50 on seed 2 and `fab_sclk` 142.23 of 150 on seed 4; every other clock met on every seed, seed 1 meeting all but `crd_sclk` (`core_clk` 52.92, `fab_sclk` 157.43, `sdram_clock` 112.55, `usb_clk` 91.63 MHz) | `runs/fpga-pnr-9` |
 
 ## Known issues
 
@@ -125,26 +125,29 @@ Each item is open. Missed targets, failing tests and parts not yet built are
 all listed here.
 
 1. Timing closure of the full image is not reached, so `make bit` stops.
-   Seeds 1 to 3 of e64845a routed and met every clock except `core_clk`
-   (48.84, 48.69 and 46.64 of 50 MHz) and `fab_sclk` (140.33, 130.86 and
-   127.11 of 150 MHz) (`runs/fpga-pnr-7`). Their worst paths are fixed in
-   the RTL at 3825ea6: the lookup reads its address table through the
-   DP16KD output register and answers in three cycles, the receive bridge
-   words pass a register stage, and each fabric lane copies its slot bytes
-   and strobes and looks up data bytes only. Out of context the lookup
-   reaches 79.08 MHz and the fabric transmitter 204.33 and 203.09 MHz. The
-   full image of that netlist, about 2,000 logic cells larger, has not
-   routed (`runs/fpga-pnr-8`). With the 13-tile fabric region router2 still
-   had 10,926 to 30,212 overused wires after up to 25 iterations, and its
-   congestion map put the densest overuse in the fabric strip. With the
-   region widened to 19 tiles (2e4cbf6) the overuse left the strip and
-   router2 came down to 20 to 1,922 overused wires on seeds 1 to 6, then
-   lost ground, and no seed had finished after about 90 minutes of routing
-   on a shared machine, when the run was recorded. The overuse left lies on
-   the segmenter's packer and the ingress row buses at x 64 to 88, y 16 to
-   40.
-2. The floorplan regions are now used for the fabric, credit, Ethernet and
-   SDRAM logic. They stopped the static placer in `runs/fpga-pnr-3` because
+   The netlist of 68e5a61 routed on seeds 1 to 4 (`runs/fpga-pnr-9`, run
+   V5). `crd_sclk` misses on every seed (148.02, 122.59, 138.91 and 142.45
+   of 150 MHz), `core_clk` on seed 2 by 0.015 ns (49.99 MHz) and `fab_sclk`
+   on seed 4 (142.23 MHz); every other clock meets on every seed, and seed 1
+   meets all but `crd_sclk`. The credit clock's worst path on every seed
+   runs from the heads of the credit receiver's deskew queues through the
+   start-character compare and the pop to the shift enable of the queues'
+   80 flops, 8 or 9 levels with 4.7 to 6.3 ns of routing inside the credit
+   region. The core clock's miss is the core reset release reaching a
+   credit receiver flop at the lower left, and the fabric clock's the
+   control of the eight cell FIFO slices, which synthesis merges into one
+   copy (keeping the slices in their own hierarchy lowered the whole
+   image's fabric estimate to 68 to 97 MHz and was undone). No fix of the
+   credit path has been tried yet. The next are to store the start flag
+   with each queue entry when it is appended, so the pop needs two levels,
+   and to release the credit receiver's core clock side through a reset
+   copy of its own.
+   The fixes of this round that held are the USB bridge region
+   (`usb_clk` 50.53 to 66.05 MHz estimated before, 80.75 to 97.62 routed
+   after), the slot load copies, and the two-step SDRAM ring arithmetic
+   (`sdram_clock` 95.04 to 101.01 MHz before, 101.35 to 119.69 after).
+2. The floorplan regions are now used for the fabric, credit, Ethernet,
+   SDRAM and USB bridge logic. They stopped the static placer in `runs/fpga-pnr-3` because
    its strict legaliser searches outward from where the analytical stage left
    a cell and never ends for a cluster split between regions, a cell type
    without a site in the region or an overfull region. `flow/regions.py`
@@ -165,7 +168,7 @@ all listed here.
    counts that charge one multicast cell to 64 cards in one cycle are most of
    it. It uses 10 DP16KD against the plan's 8.
 5. The hold check and the routed crossing check pass on the full image of
-   e64845a on seeds 1 to 3 (`runs/fpga-pnr-7`), where seeds 1 to 5 of
+   68e5a61 on seeds 1 to 4 (`runs/fpga-pnr-9`), where seeds 1 to 5 of
    `runs/fpga-pnr-5` had 380 to 406 hold violations on crossings between
    clocks of one PLL. The crossing check and the hold figures rest on the
    limits below.
@@ -179,12 +182,13 @@ all listed here.
    by 683 that divides the entry by three, where the requirements count no
    multipliers. The DELAYG input of an I/O cell is taken as a pad-side pin, so
    the RGMII input delay is not timed by the check.
-6. The fabric transmit unit alone meets its 200 MHz out-of-context target on
-   `fab_sclk` on seeds 1 and 2 at 6a05e86 (204.33 and 203.09 MHz,
-   `runs/fabric-ooc`), where it missed on seeds 1 and 3 before (195.54 and
-   198.37 MHz at f05b718). Seeds 3 and 4 were not run, and the margin of 1.5
-   to 2 percent can be lost in the full image. Its worst path is now a cell
-   FIFO slice's read enable.
+6. The fabric transmit unit alone misses its 200 MHz out-of-context target
+   on `fab_sclk` at 68e5a61 on seed 1 (189.57 MHz), its worst path a lane's
+   encoder table from the character byte, with 2.03 ns of routing to the
+   table. It reached 212.22 MHz with the cell FIFO slices in their own
+   hierarchy (7c4b35e), which was undone for the full image, and 204.33 and
+   203.09 MHz on seeds 1 and 2 at 6a05e86. Seeds 2 to 4 were not run at
+   68e5a61. In the full image `fab_sclk` meets on seeds 1 to 3.
 7. Two external interface budgets do not close (specification, Interface
    timing budgets). The USB FIFO inputs are sampled in I/O registers on the
    falling edge of `usb_clk` (commit 8f37762). Hold closes, but setup misses
