@@ -69,7 +69,7 @@ synthesize clean gated_clock tests/hold/gated_clock.v
 synthesize gated gated_clock "-DGATED tests/hold/gated_clock.v"
 synthesize multiplier multiplier tests/hold/multiplier.v
 synthesize multiplier_registered multiplier "-DREGISTERED tests/hold/multiplier.v"
-synthesize clock_tree clock_tree rtl/fpga/clocks.v tests/hold/clock_tree.v
+synthesize clock_tree clock_tree rtl/fpga/clocks.v rtl/lib/fpga/sync_cell.v tests/hold/clock_tree.v
 synthesize crossing crossing rtl/fpga/clocks.v rtl/fpga/async_fifo.v rtl/fpga/trace_status_sync.v \
   rtl/lib/fpga/sync_cell.v tests/hold/crossing.v
 synthesize planted crossing "-DPLANTED" rtl/fpga/clocks.v rtl/fpga/async_fifo.v rtl/fpga/trace_status_sync.v \

@@ -189,6 +189,9 @@ side through a copy of its own beside it.
   uncommitted change to `rtl/fpga/fabric_tx.v`, committed afterwards as
   84273b1.
 - No seed of V3 or V5 meets every clock, so there is no bitstream.
+- The two-step ring arithmetic of the SDRAM controller (68e5a61) was not
+  reviewed by a second engineer. `tb/trace` (60 of 60) and the top-level
+  trace, host and full-length cases pass on it.
 - The routed figures are nextpnr's. The receive clocks' figures are written
   before `flow/global_clocks.py` routes the five receive clocks that nextpnr
   skips (README known issue 20).
