@@ -85,8 +85,8 @@ checkouts.
 
 Each row names the commit of its figures or the run record in `runs/` that
 holds them. Rows that name neither come from commit 072728a. The clean-clone
-CI run passed on commit 44a3767 in 533 s, beside six place-and-route seeds.
-Later commits change only documents.
+CI run passed on commit 368dc43 in 524 s. Later commits change only
+documents.
 
 | Item | Target | Result | Where |
 |---|---|---|---|
