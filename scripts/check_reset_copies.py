@@ -10,7 +10,7 @@ import argparse
 import json
 import sys
 
-EXPECTED = 16
+EXPECTED = 18
 COPY_NAME = "release_copy"
 
 

@@ -144,10 +144,18 @@ synthesis would otherwise merge them into one flop.
    crd_rx      3       lane 0, lane 1, deskew queues and message parser
    sdram       1       SDRAM controller
    host        1       USB FIFO bridge
+   core        2       the credit receiver's core clock side, in a chain of two (below)
    ==========  ======  ====================================================================
 
 A receive domain serves one port, so its synchronizer already drives that
-port's logic alone and has no copy. The core domain is not copied either.
+port's logic alone and has no copy. The core domain has no copy for its own
+units. The credit receiver's core clock side (the message FIFO's read side,
+the bad message count and the link watch) sits in the credit region at the
+lower left corner, far from the core's synchronizer, so its reset passes
+through two copies in a chain outside that region. That side therefore
+leaves reset two core cycles after the rest of the core domain, never
+before it: the core is out of reset when the first credit message is
+offered, and the credit link reads down for those two cycles.
 Every crossing FIFO and status crossing keeps its own ``sync_cell`` pair on
 each side, fed by the domain reset.
 

@@ -68,58 +68,74 @@ module credit_rx #(
     end
   endgenerate
 
-  // Deskew queues, four characters each: {error, k, data}
-  reg  [9:0] queue [0:1][0:3];
-  reg  [2:0] queue_count [0:1];
-  wire [9:0] head [0:1];
-  wire       both_aligned = &lane_aligned;
-  wire       both_waiting = queue_count[0] != 3'd0 && queue_count[1] != 3'd0;
+  // Deskew queues, four characters each: {start, error, k, data}. The start
+  // flag (a K27.7 character) is set when the character is appended, so that
+  // the pop below is one level of logic from flops.
+  reg  [10:0] queue [0:1][0:3];
+  reg  [2:0]  queue_count [0:1];
+  reg  [1:0]  queue_filled;
+  wire [10:0] head [0:1];
+  wire        both_aligned = &lane_aligned;
+  wire        both_waiting = &queue_filled;
+  wire [1:0]  head_start;
 
   assign head[0] = queue[0][0];
   assign head[1] = queue[1][0];
+  assign head_start = {head[1][10], head[0][10]};
 
   // A start on one lane only means the other lane is a character behind,
   // because the skew is less than two characters, so its head is dropped
-  wire drop_lane0 = both_waiting && head[0][8:0] != K27_7 && head[1][8:0] == K27_7;
-  wire drop_lane1 = both_waiting && head[1][8:0] != K27_7 && head[0][8:0] == K27_7;
+  wire drop_lane0 = both_waiting && !head_start[0] && head_start[1];
+  wire drop_lane1 = both_waiting && !head_start[1] && head_start[0];
   wire take_column = both_waiting && !drop_lane0 && !drop_lane1;
   wire [1:0] pop = {take_column || drop_lane1, take_column || drop_lane0};
 
-  wire [1:0] queue_tail [0:1];
+  // Append at the tail, which is one entry lower when the head pops. Both
+  // choices are decoded from flops, and the pop picks one.
+  reg [3:0] append_slot [0:1];
+  reg [2:0] count_next [0:1];
   integer slot;
   integer entry_lane;
   integer queue_lane;
 
-  assign queue_tail[0] = queue_count[0][1:0] - {1'b0, pop[0]};
-  assign queue_tail[1] = queue_count[1][1:0] - {1'b0, pop[1]};
+  always @(*)
+    for (queue_lane = 0; queue_lane < 2; queue_lane = queue_lane + 1) begin
+      for (slot = 0; slot < 4; slot = slot + 1)
+        append_slot[queue_lane][slot] =
+            character_valid[queue_lane] && !queue_count[queue_lane][2] &&
+            (pop[queue_lane] ? {1'b0, queue_count[queue_lane][1:0]} == slot[2:0] + 3'd1
+                             : {1'b0, queue_count[queue_lane][1:0]} == slot[2:0]);
+      // Empty both queues while either lane is out of alignment or a queue
+      // overflows, which happens only if the lanes drift apart
+      if (!both_aligned || queue_count[queue_lane][2])
+        count_next[queue_lane] = 3'd0;
+      else
+        count_next[queue_lane] = queue_count[queue_lane] + {2'b00, character_valid[queue_lane]}
+                                 - {2'b00, pop[queue_lane]};
+    end
 
   // Shift out the head, then append behind what is left. The entries carry
   // no reset, because queue_count says which of them hold a character.
   always @(posedge crd_sclk)
-    for (entry_lane = 0; entry_lane < 2; entry_lane = entry_lane + 1) begin
-      if (pop[entry_lane])
-        for (slot = 0; slot < 3; slot = slot + 1)
-          queue[entry_lane][slot] <= queue[entry_lane][slot + 1];
-      if (character_valid[entry_lane] && queue_count[entry_lane] != 3'd4)
-        queue[entry_lane][queue_tail[entry_lane]] <=
-            {character_error[entry_lane], character_k[entry_lane],
-             character_data[entry_lane]};
-    end
+    for (entry_lane = 0; entry_lane < 2; entry_lane = entry_lane + 1)
+      for (slot = 0; slot < 4; slot = slot + 1)
+        if (append_slot[entry_lane][slot])
+          queue[entry_lane][slot] <=
+              {{character_k[entry_lane], character_data[entry_lane]} == K27_7,
+               character_error[entry_lane], character_k[entry_lane],
+               character_data[entry_lane]};
+        else if (pop[entry_lane] && slot < 3)
+          queue[entry_lane][slot] <= queue[entry_lane][(slot + 1) % 4];
 
   always @(posedge crd_sclk or negedge parser_reset_n)
     if (!parser_reset_n) begin
       queue_count[0] <= 3'd0;
       queue_count[1] <= 3'd0;
+      queue_filled <= 2'b00;
     end else begin
-      for (queue_lane = 0; queue_lane < 2; queue_lane = queue_lane + 1) begin
-        // Empty both queues while either lane is out of alignment or a
-        // queue overflows, which happens only if the lanes drift apart
-        if (!both_aligned || queue_count[queue_lane] == 3'd4)
-          queue_count[queue_lane] <= 3'd0;
-        else
-          queue_count[queue_lane] <= queue_count[queue_lane] + {2'b00, character_valid[queue_lane]}
-                                     - {2'b00, pop[queue_lane]};
-      end
+      queue_count[0] <= count_next[0];
+      queue_count[1] <= count_next[1];
+      queue_filled <= {count_next[1] != 3'd0, count_next[0] != 3'd0};
     end
 
   // CRC-8 (x^8 + x^2 + x + 1) of one more byte
@@ -155,7 +171,7 @@ module credit_rx #(
     end
 
   always @(posedge crd_sclk) begin
-    column_start <= head[0][8:0] == K27_7 && head[1][8:0] == K27_7;
+    column_start <= &head_start;
     column_data <= !head[0][9] && !head[0][8] && !head[1][9] && !head[1][8];
     column_byte0 <= head[0][7:0];
     column_byte1 <= head[1][7:0];

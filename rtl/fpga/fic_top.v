@@ -305,13 +305,43 @@ module fic_top #(
     .idle_slots(idle_slots)
   );
 
+  // Release the core reset of the credit receiver's core clock side through
+  // two copies outside its region, so that no single net runs from the core
+  // release to the credit pins at the lower left corner (runs/fpga-pnr-9,
+  // core_clk seed 2). The side leaves reset two core cycles after the core,
+  // so the core is out of reset before it is offered a credit message.
+  wire credit_core_reset_n;
+
+  genvar credit_stage;
+  generate
+    for (credit_stage = 0; credit_stage < 2; credit_stage = credit_stage + 1) begin : credit_core_release
+      (* keep *) reg release_copy;
+      wire       release_in;
+
+      if (credit_stage == 0) begin : first
+        assign release_in = 1'b1;
+      end else begin : next
+        assign release_in = credit_core_release[credit_stage - 1].release_copy;
+      end
+
+      (* keep *)
+      always @(posedge core_clk or negedge core_reset_n)
+        if (!core_reset_n)
+          release_copy <= 1'b0;
+        else
+          release_copy <= release_in;
+    end
+  endgenerate
+
+  assign credit_core_reset_n = credit_core_release[1].release_copy;
+
   credit_rx credits (
     .crd_sclk(crd_sclk),
     .crd_eclk(crd_eclk),
     .crd_reset_n(crd_rx_reset_n),
     .lane_in(crd_lane),
     .core_clk(core_clk),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(credit_core_reset_n),
     .credit_valid(credit_valid),
     .credit_data(credit_data),
     .credit_link_up(credit_link_up),
