@@ -94,24 +94,25 @@ module credit_rx #(
   // choices are decoded from flops, and the pop picks one.
   reg [3:0] append_slot [0:1];
   reg [2:0] count_next [0:1];
-  integer slot;
+  integer decode_lane;
+  integer decode_slot;
   integer entry_lane;
-  integer queue_lane;
+  integer slot;
 
   always @(*)
-    for (queue_lane = 0; queue_lane < 2; queue_lane = queue_lane + 1) begin
-      for (slot = 0; slot < 4; slot = slot + 1)
-        append_slot[queue_lane][slot] =
-            character_valid[queue_lane] && !queue_count[queue_lane][2] &&
-            (pop[queue_lane] ? {1'b0, queue_count[queue_lane][1:0]} == slot[2:0] + 3'd1
-                             : {1'b0, queue_count[queue_lane][1:0]} == slot[2:0]);
+    for (decode_lane = 0; decode_lane < 2; decode_lane = decode_lane + 1) begin
+      for (decode_slot = 0; decode_slot < 4; decode_slot = decode_slot + 1)
+        append_slot[decode_lane][decode_slot] =
+            character_valid[decode_lane] && !queue_count[decode_lane][2] &&
+            (pop[decode_lane] ? {1'b0, queue_count[decode_lane][1:0]} == decode_slot[2:0] + 3'd1
+                             : {1'b0, queue_count[decode_lane][1:0]} == decode_slot[2:0]);
       // Empty both queues while either lane is out of alignment or a queue
       // overflows, which happens only if the lanes drift apart
-      if (!both_aligned || queue_count[queue_lane][2])
-        count_next[queue_lane] = 3'd0;
+      if (!both_aligned || queue_count[decode_lane][2])
+        count_next[decode_lane] = 3'd0;
       else
-        count_next[queue_lane] = queue_count[queue_lane] + {2'b00, character_valid[queue_lane]}
-                                 - {2'b00, pop[queue_lane]};
+        count_next[decode_lane] = queue_count[decode_lane] + {2'b00, character_valid[decode_lane]}
+                                 - {2'b00, pop[decode_lane]};
     end
 
   // Shift out the head, then append behind what is left. The entries carry
