@@ -100,7 +100,9 @@ disparity gives it back, and a disparity error when only the other one does.
 The two lanes are deskewed in 4-character queues. When one queue head is a
 K27.7 and the other is not, the other lane is a character behind, so only its
 head is dropped. This holds for skew of less than two characters, and the far
-end guarantees less than one. The message parser then takes a K27.7 column
+end guarantees less than one. Each entry carries a start flag, set when the
+character is appended, and each queue a filled flag, so the drop and pop
+decision is one level of logic from flops. The message parser then takes a K27.7 column
 and four data columns, lane 0 carrying the even bytes and lane 1 the odd
 bytes. The CRC-8 is updated as each column arrives. A message with a bad CRC,
 or with a control or errored character in its data columns, is dropped and
