@@ -260,6 +260,13 @@ request. Arm and stop writes against MODE, a core reset with MODE 1 and a
 TRIGGER_COUNT of 0 in MODE 1 were worked through the RTL by reading and
 gave the outcomes that the trace pages state, so they are not listed.
 
+Cases A27 to A34 were worked through two later changes. The SDRAM
+controller registers its readout ring arithmetic in two steps and takes no
+readout request in WRITE_CLOSE (68e5a61). The credit receiver keeps a start
+flag in each deskew queue entry with registered filled flags, and its core
+clock side leaves reset through two copies in a chain (9996852). Cases A27,
+A30 and A32 found no fault in the RTL and say what was checked.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -578,3 +585,155 @@ gave the outcomes that the trace pages state, so they are not listed.
      - Text corrected, and the ``sdram`` reset case added to the trace test
        table.
      - Documents corrected.
+   * - A27
+     - The readout decision now reads the ring counts two cycles late, so a
+       request decided within two cycles of a change of the counts would take
+       the old ones. The counts move only at a record's last write beat and at
+       a decision, and no request is taken in WRITE_DATA, WRITE_STOP or
+       WRITE_CLOSE, so the first cycle that can decide after a write burst, the
+       first GAP cycle three cycles after the last beat, already sees its last
+       record. An ``sdram`` reset holds the counts at zero for at least two
+       cycles, and the synchronized request rises two cycles after the release
+       at the earliest. The command sequencer and its tRAS, tRCD, tRP and
+       refresh counts are not changed.
+     - low
+     - None needed. The cases are added.
+     - Trace cases ``readout requests placed around the end of write bursts``
+       (359 requests seen 0 to 7 cycles after a burst's last beat, and 3 at
+       ring wraps, seen in the beat that wraps and one and two cycles after it,
+       249 decisions lapped) and ``sdram reset in WRITE_CLOSE with a readout
+       request waiting`` pass at 9996852, with SDRAM timing kept. A monitor
+       checks every decision of the run (409 by the end of the first case)
+       against the counts of its own cycle. A copy of the controller that takes
+       requests in WRITE_CLOSE fails the monitor, and a copy whose write count
+       has no reset fails the reset case.
+   * - A28
+     - A lapped request (count 65,535, 97 records to jump) is refused, and the
+       request falls for one ``sdram`` cycle and rises again. The refusal
+       returns the grant to idle two cycles after the decision, so the next
+       request is decided on the counts from before the refusal and
+       RING_SKIPPED takes the jump twice (194). The one-step arithmetic before
+       68e5a61 saw the moved read position. The trace page calls the request
+       four-phase but gives no least time for its low phase. The bridge holds
+       the request low for at least five host cycles (83 ns) between two
+       commands, so it never meets this case.
+     - low
+     - Open. Either the trace page should require the request to stay low for
+       at least two host cycles, or the controller should decide a request only
+       after its grant state has been idle for two cycles.
+     - Trace case ``a lapped refusal dropped for one sdram cycle and raised
+       again`` fails on the RTL of 68e5a61 and later, 66 of 67 at 9996852. Its
+       check ``RING_SKIPPED counts a jump once when the request is low for one
+       cycle`` sees 194 against 97, and the monitor reports the second decision
+       at 6,134.79 us (skipped 0x1f5b against 0x1efa). The case passes with the
+       controller of the parent of 68e5a61.
+   * - A29
+     - The second ``sdram`` reset of the trace run (in WRITE_CLOSE) made the
+       SDRAM model report refresh more than eight intervals behind, 17 times.
+       After an ``sdram`` reset of a device already set up, the controller
+       repeats the 200 us power-up wait and issues no AUTO REFRESH in it (26
+       intervals). The SDRAM page said that refresh is never more than one
+       interval behind, and the model counted from its first mode register set,
+       so the first reset of a run passed only because refresh every 7.5 us had
+       gained enough on the schedule before it. The reset discards the ring, so
+       no stored record needs those refreshes.
+     - low
+     - The SDRAM page counts the schedule from the last LOAD MODE REGISTER and
+       says why the repeated wait loses nothing. The SDRAM model pauses the
+       schedule from a COMMAND INHIBIT after the setup to the next mode
+       register set.
+     - Trace run 66 of 67 with no SDRAM violation. Before the model change the
+       same run also failed the timing checks after the second reset and at the
+       end of the run. The planted faults ``refresh-slow`` and ``init-short``
+       of ``tb/trace/faults.sh`` are still caught (2 passed, 0 failed).
+   * - A30
+     - The deskew queue entry now carries its start flag, set from ``{k,
+       data}`` equal to K27.7 as it is appended, and the filled flags are
+       registered from the next counts. The k-induction proof against the old
+       section saw no reset in mid-traffic, no unknown value and none of the
+       entries that no reset clears. The filled flags take the same reset and
+       the same next value as the counts, an entry is read only while its
+       queue's flag is set, the error bit stays out of the start compare as
+       before, and no append selects slot 3 while the head pops. Verilator lint
+       of the unit is clean.
+     - low
+     - None needed.
+     - A four-state Icarus run of the old and new ``credit_rx`` on the same
+       lanes, kept outside the repository. With 21 random events, each a
+       crd_rx, core or board reset 0.1 ns to 2 us long at a random phase or a
+       new lane 1 skew of up to 12 UI, and with bad CRCs, garbage and bit
+       slips, it gave 43,564 columns, 261 lane drops and 6,511 messages with no
+       column or output mismatch and no unknown control value. A copy whose
+       filled flags follow the counts a cycle late fails it at the first
+       column. ``tb/fabric`` passes (the credit receiver 24 of 24 in Verilator
+       and in Icarus), and so does ``make -C tb/top x-check`` (2 of 2).
+   * - A31
+     - The combinational block that decodes the deskew append slots and the
+       clocked block that moves the entries both use the integer ``slot`` as
+       loop index, so two processes drive it. Yosys reports drivers conflicting
+       with a constant on a flop that it made for ``slot`` in ``credit_rx`` (31
+       bits against 0, bit 2 against 1), in ``make synth`` at 9996852 and in
+       ``proc`` and ``check`` of the unit alone, and neither at the parent of
+       9996852. The flop has no load and is removed, and simulation is not
+       affected, but the warning is new in a log that CI does not read.
+     - low
+     - Open. The combinational loop should have its own index. A copy with one
+       gives no such warning.
+     - The synthesis log of ``make synth``. A check that fails synthesis on a
+       conflicting driver is still to be written.
+   * - A32
+     - The credit receiver's core clock side leaves reset through two copies in
+       a chain. ``core_reset_n`` is the second flop of the core domain's
+       ``sync_cell`` in ``reset_control``, and both copies and every flop they
+       reset are in the core clock, so the release is a same-clock path that
+       nextpnr times, and the side cannot leave reset before the core. A
+       message reaches ``credit_valid`` only some cycles after the message
+       FIFO's read side leaves reset, so no message is offered to a scheduler
+       in reset. The reset copy check only counts the copies, which is enough,
+       because any chain fed from ``core_reset_n`` releases no earlier. The
+       clocks page still said that every region of a copied domain leaves reset
+       one cycle after its synchronizer, and its release order left out the
+       credit side.
+     - low
+     - Text corrected.
+     - ``make reset-copies`` (18 named, 18 distinct flops) and ``make
+       crossing-structure`` (PASS, the copy's release into the message FIFO's
+       ``crd_sclk`` release synchronizer listed as a reset release, no group
+       for the copies) at 9996852. Documents corrected.
+   * - A33
+     - A core reset is asserted while a good message is at the message FIFO's
+       output. The assertion is not timed, and it reaches the credit receiver
+       at the lower left through the copies, on a route that took 19.14 ns from
+       the core's synchronizer on seed 2 of run V5, plus the copies' reset to
+       output delay. If it reaches the scheduler first, then at a core clock
+       edge between the two arrivals the FIFO still offers the message, so the
+       receiver's delivered count steps while the scheduler, already in reset,
+       drops it. MESSAGES_LOST then reads one short of the exact count that the
+       specification gives. Had the credit side been reset first, the message
+       would have been counted when the FIFO opened again. The window was there
+       before the copies, and they keep it on the credit side.
+     - low
+     - Open. A message should count as delivered where the scheduler takes it,
+       on the core's own reset, or the specification should allow one message
+       at a core reset.
+     - To be written: a credit receiver case that resets a stand-in for the
+       scheduler from the core reset directly and ``credit_rx`` 2 ns later,
+       asserts that reset in the 2 ns before a core clock edge at which
+       ``credit_valid`` is high, and expects MESSAGES_LOST to grow by every
+       message that the stand-in did not take.
+   * - A34
+     - After a core reset the scheduler sweeps its tables for 256 cycles and
+       ignores ``credit_valid`` until ``sweep_done``, while the message FIFO
+       opens a few cycles after the reset. A good message that arrives in those
+       5.1 us counts as delivered, in MESSAGES_GOOD and in the receiver's
+       delivered count, but the scheduler neither takes it nor counts it in
+       MESSAGES_IGNORED, and MESSAGES_LOST does not count it either. The
+       scheduler's message rules have no row for the sweep state, and the
+       interface counts only messages met during the reset. The two-cycle
+       release does not change this.
+     - low
+     - Open. The documents should say what a message in the sweep gets, for
+       example ignored and counted in MESSAGES_IGNORED.
+     - To be written once the rule is set: a scheduler case that offers a
+       credit message in the first, a middle and the last cycle of the sweep
+       after a core reset and reads the counter that the rule names.

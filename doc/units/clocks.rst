@@ -129,9 +129,11 @@ drive its registers from that synchronizer. The synchronizer feeds one
 release flop per region instead, which the placer puts beside the logic it
 drives, so that no loaded reset net crosses the die. Each copy is cleared
 together with the synchronizer and leaves reset on the next edge of the
-domain clock, so every region of a domain leaves reset on the same edge, one
-cycle after the synchronizer. The copies are marked ``(* keep *)``, because
-synthesis would otherwise merge them into one flop.
+domain clock, so every region of such a domain leaves reset on the same
+edge, one cycle after the synchronizer. The core domain's chain of two
+copies, described below the table, is the one exception. The copies are
+marked ``(* keep *)``, because synthesis would otherwise merge them into one
+flop.
 
 .. table:: Release copies
 
@@ -211,7 +213,8 @@ and after each ``board_reset_n`` you see this order:
                           RXC runs, because each clock monitor reports its clock good while the core
                           is in reset
    3     eth_tx           three ``eth_tx_clk`` edges after the upper left PLL locks
-   4     core, sdram      two core clock edges and three SDRAM clock edges after the upper right PLL locks
+   4     core, sdram      two core clock edges and three SDRAM clock edges after the upper right PLL locks,
+                          and the credit receiver's core clock side two core clock edges later
    5     fab_tx           24 core cycles after the core clock sees that lock (the edge clock start
                           above), then three ``fab_sclk`` edges
    6     crd_rx           when the far end's ``crd_clk`` runs: the lower left PLL locks, its edge

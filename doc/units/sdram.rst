@@ -118,7 +118,10 @@ Only one bank is open at a time, and every burst opens and closes its own
 row. A refresh that falls due while a burst runs is issued as soon as the
 controller is idle again, at most 135 cycles later. Refresh is owed every
 7.5 us rather than 7.8125 us, so it is never more than one interval behind
-the 8,192-in-64-ms schedule.
+the 8,192-in-64-ms schedule counted from the last LOAD MODE REGISTER. The
+power-up wait that an ``sdram`` reset repeats issues no AUTO REFRESH for
+200 us (26 intervals), which loses nothing, because that reset discards the
+ring.
 
 Ring address map
 ^^^^^^^^^^^^^^^^
@@ -202,7 +205,9 @@ every bit time, and reports as violations:
 - tRCD, tRP, tRAS, tRC, tRRD, tWR, tRFC and tMRD, measured in time
 - a bank opened twice, a READ or WRITE to a closed bank, a REFRESH with a
   bank open
-- refresh more than eight intervals of 7.8125 us behind
+- refresh more than eight intervals of 7.8125 us behind, counted from the
+  last mode register set and paused from a COMMAND INHIBIT after the setup,
+  which starts a repeated setup
 - setup and hold of the command, address and write data pins, the clock
   period, unknown write data, and DQ driven by another device during a read
   beat.

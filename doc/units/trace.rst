@@ -321,7 +321,21 @@ real 200 us power-up wait and refresh interval.
                                              new capture read back whole
    ``sdram`` reset after 1,000 of 3,000      RECORDS_DISCARDED equals the records pushed and not
    headers in consecutive cycles             taken, the open row closed within tRAS, SDRAM timing
+   readout requests placed at the            requests seen 0 to 7 cycles after the last beat of
+   controller around the end of write        a burst and 0 to 2 cycles after the beat that wraps
+   bursts, three ring wraps                  the ring, granted and refused, lapped and not, every
+                                             decision on the counts of its cycle, SDRAM timing
+   a lapped refusal dropped for one          RING_SKIPPED counts the jump once. Fails, see below
+   ``sdram`` cycle and raised again
+   ``sdram`` reset in WRITE_CLOSE with a     the request is decided after the reset on the
+   request waiting                           cleared counts and refused, SDRAM timing
    ========================================  ===================================================
+
+A monitor in the testbench checks every readout decision of the run, those
+of the bridge's commands included. It works out the read position, the
+skip, the grant address and the answer word from RING_WRITTEN, RING_READ and
+RING_SKIPPED as they stand in the cycle of the decision and compares them
+with what the controller registers.
 
 ``make -C tb/trace faults`` plants 21 faults, one at a time, in copies of the
 RTL (beat order, filter, trigger count, post-trigger depth, marker count,
@@ -333,7 +347,7 @@ TRIGGER_INDEX that counts a trigger header failing the filter) and fails
 unless the check named for each fault fails. ``./faults.sh`` with fault names runs only those. It takes about 10
 minutes on two cores and is not part of ``make unit``.
 
-The testbench resets the ``sdram`` domain alone once but never the host
+The testbench resets the ``sdram`` domain alone twice but never the host
 domain, and it does not reach the bridge's time-out and gap marker paths.
 
 The case of the trigger header lost in an overflow found that a trigger
@@ -342,6 +356,14 @@ TRIGGER_INDEX the number of the record after that marker (1157 against the
 marker's 1156, with the trigger at header 1400, on the RTL of 6b2d645). The
 index now names the marker, as the capture rules above say, and the case
 passes (60 of 60).
+
+The case of a lapped refusal dropped for one cycle found that a request
+decided two cycles after a refusal takes the counts from before the
+refusal, because the controller registers its ring arithmetic in two
+steps (RTL of 68e5a61 and later). With 97 records to jump, RING_SKIPPED
+grows by 194. The bridge holds the request low for at least five host
+cycles between two commands, so only a driver of the controller's own
+ports meets this (66 of 67).
 
 Resources
 ^^^^^^^^^

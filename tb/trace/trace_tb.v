@@ -460,6 +460,67 @@ module trace_tb;
       refresh_while_writing = refresh_while_writing + 1;
   end
 
+  // Check every readout decision against RING_WRITTEN, RING_READ and
+  // RING_SKIPPED as they stand in the cycle of the decision
+  localparam [31:0] READ_WINDOW = (1 << RING_BITS) - READ_SLACK;
+
+  integer    sdram_cycle = 0;
+  integer    decisions = 0;
+  integer    decision_errors = 0;
+  integer    lapped_decisions = 0;
+  integer    decision_cycle = 0;
+  integer    decision_gap = 0;
+  reg        decision_pending = 1'b0;
+  reg [3:0]  decision_state = 4'd0;
+  reg [31:0] decision_unread;
+  reg [31:0] decision_start;
+  reg [31:0] decision_available;
+  reg [31:0] decision_written;
+  reg        expected_granted;
+  reg [31:0] expected_read;
+  reg [31:0] expected_skipped;
+  reg [RING_BITS-1:0] expected_address;
+
+  always @(posedge sdram_clock) begin
+    if (controller.accept === 1'b1) begin
+      decision_written = controller.write_count;
+      decision_unread = controller.write_count - controller.read_count;
+      if (decision_unread > READ_WINDOW) begin
+        lapped_decisions = lapped_decisions + 1;
+        decision_start = controller.write_count - READ_WINDOW;
+        decision_available = READ_WINDOW;
+      end else begin
+        decision_start = controller.read_count;
+        decision_available = decision_unread;
+      end
+      expected_granted = {16'd0, controller.readout_count} <= decision_available;
+      expected_read = decision_start + (expected_granted ? {16'd0, controller.readout_count} : 32'd0);
+      expected_skipped = controller.skipped + (decision_start - controller.read_count);
+      expected_address = controller.base + decision_start[RING_BITS-1:0];
+      decision_state = controller.state;
+      decision_gap = sdram_cycle - decision_cycle;
+      decision_cycle = sdram_cycle;
+      decision_pending = 1'b1;
+    end
+    sdram_cycle = sdram_cycle + 1;
+
+    // Compare once the decision has been registered
+    if (decision_pending) begin
+      decision_pending = 1'b0;
+      #1;
+      decisions = decisions + 1;
+      if (controller.read_count !== expected_read || controller.skipped !== expected_skipped ||
+          controller.push_word !== {1'b1, controller.grant_tag, 63'd0, expected_granted} ||
+          (expected_granted && controller.grant_address !== expected_address)) begin
+        decision_errors = decision_errors + 1;
+        if (decision_errors <= 10)
+          $display("trace: readout decision in state %0d at %0t: written %0d, read %0h skipped %0h granted %0b, expected read %0h skipped %0h granted %0b",
+                   decision_state, $time, decision_written, controller.read_count, controller.skipped,
+                   controller.push_word[0], expected_read, expected_skipped, expected_granted);
+      end
+    end
+  end
+
   integer    index;
   integer    errors;
   integer    lost_sum;
@@ -487,6 +548,69 @@ module trace_tb;
   integer    index_errors;
   integer    capture_number;
   integer    gap_start;
+  integer    placed;
+  integer    wraps_placed;
+  integer    anchor_cycle;
+  integer    late_decisions;
+  integer    offset_decisions [0:7];
+  integer    offsets_missing;
+  integer    errors_before;
+  integer    decisions_before;
+  integer    lapped_before;
+  integer    lap_skip;
+  integer    second_gap;
+  reg        wrap_burst;
+  reg        anchor_seen;
+  reg        close_at_reset;
+  reg [3:0]  reset_decision_state;
+  reg        reset_decision_granted;
+  reg [31:0] reset_decision_read;
+  reg [31:0] skipped_before;
+
+  // Wait for the cycle two before the final beat of a write burst's last
+  // record, so that a request raised now is seen in the cycle of that beat
+  task wait_burst_end(output wrap);
+    begin
+      anchor_seen = 1'b0;
+      while (!anchor_seen) begin
+        @(posedge sdram_clock);
+        #1000;
+        anchor_seen = controller.state == 4'd6 && controller.beat == 2'd1 &&
+                      controller.burst_records == 6'd1;
+      end
+      wrap = controller.write_position == {RING_BITS{1'b1}};
+      anchor_cycle = sdram_cycle;
+    end
+  endtask
+
+  // Raise a request at the controller so that it is seen a given number of
+  // cycles after that beat, then finish it like the bridge
+  task place_request(input integer offset, input [15:0] count);
+    begin
+      repeat (offset) @(posedge sdram_clock);
+      if (offset > 0)
+        #1000;
+      force controller.readout_count = count;
+      force controller.readout_request = 1'b1;
+      while (controller.grant_state == 2'd0)
+        @(posedge sdram_clock);
+      #1000;
+      if (decision_state == 4'd6 || decision_state == 4'd7 || decision_state == 4'd8)
+        late_decisions = late_decisions + 1;
+      offset_decisions[offset] = offset_decisions[offset] + 1;
+      if (offset_decisions[offset] == 1)
+        $display("trace: request seen %0d cycles after the last write beat is decided %0d cycles after it, in state %0d",
+                 offset, decision_cycle - anchor_cycle - 2, decision_state);
+      while (controller.grant_state == 2'd1 &&
+             (controller.grant_remaining != 16'd0 || controller.in_flight != 10'd0))
+        @(posedge sdram_clock);
+      #1000;
+      force controller.readout_request = 1'b0;
+      while (controller.grant_state != 2'd0)
+        @(posedge sdram_clock);
+      #1000;
+    end
+  endtask
 
   initial begin
     $display("trace: reset");
@@ -916,6 +1040,125 @@ module trace_tb;
     check(longest_open > 0 && longest_open < 64'd120000000,
           "the row open at the sdram reset is closed within the largest tRAS");
     check(memory.violations == 0, "SDRAM timing kept through an sdram reset in a write burst");
+
+    // Readout requests seen in each cycle from the final beat of a write
+    // burst to seven cycles after it, and at three wraps of the ring
+    $display("trace: readout requests placed around the end of write bursts, three ring wraps");
+    late_decisions = 0;
+    placed = 0;
+    wraps_placed = 0;
+    lapped_before = lapped_decisions;
+    for (index = 0; index < 8; index = index + 1)
+      offset_decisions[index] = 0;
+    force controller.readout_tag = 4'ha;
+    arm;
+    fork
+      send_headers(30000, 1'b0);
+      begin
+        while (wraps_placed < 3) begin
+          wait_burst_end(wrap_burst);
+          if (wrap_burst) begin
+            $display("trace: ring wrap %0d, request seen %0d cycles after the beat that wraps",
+                     wraps_placed + 1, wraps_placed);
+            place_request(wraps_placed, 16'd2);
+            wraps_placed = wraps_placed + 1;
+          end else if (controller.write_position < (1 << RING_BITS) - 96) begin
+            place_request(placed % 8, ((placed / 8) % 2) ? 16'd2 : 16'hffff);
+            placed = placed + 1;
+          end
+        end
+        while (controller.write_count - controller.read_count <= READ_WINDOW + 64)
+          @(posedge sdram_clock);
+        send_count = sent;
+      end
+    join
+    set_register(CONTROL, 32'd2);
+    settle;
+    offsets_missing = 0;
+    for (index = 0; index < 8; index = index + 1)
+      if (offset_decisions[index] == 0)
+        offsets_missing = offsets_missing + 1;
+    $display("trace: %0d requests placed, %0d at ring wraps, %0d lapped decisions, %0d decisions in the run",
+             placed, wraps_placed, lapped_decisions - lapped_before, decisions);
+    check(offsets_missing == 0 && wraps_placed == 3 && lapped_decisions - lapped_before > 10,
+          "requests seen 0 to 7 cycles after a burst's last beat, at wraps, lapped");
+    $display("trace: %0d placed requests decided in WRITE_DATA, WRITE_STOP or WRITE_CLOSE", late_decisions);
+    check(decision_errors == 0 && decisions > placed,
+          "every readout decision so far follows the ring counts of its cycle");
+    check(memory.violations == 0, "SDRAM timing kept with requests around every write burst end");
+
+    // Drop a lapped refused request for one cycle and raise it again, which
+    // the trace page allows, as it gives no least time for the low phase
+    $display("trace: a lapped refusal dropped for one sdram cycle and raised again");
+    get_register(RING_SKIPPED, skipped_before);
+    lap_skip = controller.write_count - controller.read_count - READ_WINDOW;
+    errors_before = decision_errors;
+    decisions_before = decisions;
+    force controller.readout_count = 16'hffff;
+    @(posedge sdram_clock) #1000 force controller.readout_request = 1'b1;
+    @(posedge sdram_clock) #1000 force controller.readout_request = 1'b0;
+    @(posedge sdram_clock) #1000 force controller.readout_request = 1'b1;
+    repeat (20) @(posedge sdram_clock);
+    second_gap = decision_gap;
+    #1000;
+    force controller.readout_request = 1'b0;
+    while (controller.grant_state != 2'd0)
+      @(posedge sdram_clock);
+    release controller.readout_request;
+    release controller.readout_count;
+    release controller.readout_tag;
+    repeat (50) @(posedge core_clk);
+    get_register(RING_SKIPPED, skipped);
+    $display("trace: %0d records to jump, RING_SKIPPED grew by %0d, decisions %0d cycles apart",
+             lap_skip, skipped - skipped_before, second_gap);
+    check(lap_skip > 0 && decisions - decisions_before == 2 && second_gap == 2,
+          "lapped refusal and a new request decided two cycles apart");
+    check(skipped - skipped_before == lap_skip && decision_errors == errors_before,
+          "RING_SKIPPED counts a jump once when the request is low for one cycle");
+
+    // Reset the sdram domain in WRITE_CLOSE while a request waits, so that
+    // the ring arithmetic holds the old counts when the reset comes
+    $display("trace: sdram reset in WRITE_CLOSE with a readout request waiting");
+    errors_before = decision_errors;
+    close_at_reset = 1'b0;
+    force controller.readout_tag = 4'h5;
+    arm;
+    fork
+      send_headers(1500, 1'b0);
+      begin
+        wait_burst_end(wrap_burst);
+        force controller.readout_count = 16'd2;
+        force controller.readout_request = 1'b1;
+        repeat (4) @(posedge sdram_clock);
+        #1000;
+        close_at_reset = controller.state == 4'd8 && controller.grant_state == 2'd0 &&
+                         controller.unread >= 32'd2;
+        sdram_reset_n = 1'b0;
+        #1000000;
+        @(posedge sdram_clock) #1000 sdram_reset_n = 1'b1;
+        while (controller.grant_state == 2'd0)
+          @(posedge sdram_clock);
+        #1000;
+        reset_decision_state = decision_state;
+        reset_decision_granted = controller.push_word[0];
+        reset_decision_read = controller.read_count;
+        force controller.readout_request = 1'b0;
+        while (controller.grant_state != 2'd0)
+          @(posedge sdram_clock);
+        release controller.readout_request;
+        release controller.readout_count;
+        release controller.readout_tag;
+      end
+    join
+    wait (controller.ready);
+    settle;
+    set_register(CONTROL, 32'd2);
+    $display("trace: after the reset the waiting request is decided in state %0d, granted %0b",
+             reset_decision_state, reset_decision_granted);
+    check(close_at_reset && reset_decision_state == 4'd0 && !reset_decision_granted &&
+          reset_decision_read == 0 && decision_errors == errors_before,
+          "request held over an sdram reset in WRITE_CLOSE refused on zero counts");
+    check(memory.violations == 0, "SDRAM timing kept through an sdram reset in WRITE_CLOSE");
 
     memory.finish_check;
     check(memory.violations == 0, "no SDRAM timing violation in the whole run");
