@@ -15,7 +15,7 @@ UNIT_TESTS = $(sort $(patsubst tb/%/Makefile,%,$(wildcard tb/*/Makefile)))
 .PHONY: ci lint lint-core lint-top check-core docs pytest cases unit hold-test floorplan-test model mutants release
 
 # Continuous integration
-ci: lint check-core docs pytest cases unit hold-test floorplan-test synth reset-copies pack-check crossing-structure lpf-check flow-check
+ci: lint check-core docs pytest cases unit hold-test floorplan-test synth synth-log-check reset-copies pack-check crossing-structure lpf-check flow-check
 	$(MAKE) --no-print-directory mutants
 	@echo "ci: every stage passed"
 

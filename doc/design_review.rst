@@ -618,15 +618,13 @@ A30 and A32 found no fault in the RTL and say what was checked.
        the request low for at least five host cycles (83 ns) between two
        commands, so it never meets this case.
      - low
-     - Open. Either the trace page should require the request to stay low for
-       at least two host cycles, or the controller should decide a request only
-       after its grant state has been idle for two cycles.
+     - The controller accepts no request in the two cycles after an accept
+       (``accept_history``), so a request raised again at once is decided on
+       the new read count, three cycles after the refusal.
      - Trace case ``a lapped refusal dropped for one sdram cycle and raised
-       again`` fails on the RTL of 68e5a61 and later, 66 of 67 at 9996852. Its
-       check ``RING_SKIPPED counts a jump once when the request is low for one
-       cycle`` sees 194 against 97, and the monitor reports the second decision
-       at 6,134.79 us (skipped 0x1f5b against 0x1efa). The case passes with the
-       controller of the parent of 68e5a61.
+       again``: its check ``RING_SKIPPED counts a jump once when the request is
+       low for one cycle`` saw 194 against 97 on the RTL of 68e5a61 to
+       9996852 (66 of 67), and passes with the fix (67 of 67).
    * - A29
      - The second ``sdram`` reset of the trace run (in WRITE_CLOSE) made the
        SDRAM model report refresh more than eight intervals behind, 17 times.
@@ -677,10 +675,11 @@ A30 and A32 found no fault in the RTL and say what was checked.
        9996852. The flop has no load and is removed, and simulation is not
        affected, but the warning is new in a log that CI does not read.
      - low
-     - Open. The combinational loop should have its own index. A copy with one
-       gives no such warning.
-     - The synthesis log of ``make synth``. A check that fails synthesis on a
-       conflicting driver is still to be written.
+     - The combinational loop has its own indices (bb37158), and the warning
+       is gone from ``make synth``.
+     - ``make synth-log-check`` in CI refuses a synthesis log with a
+       conflicting driver. It fails on the log of 9996852 (two warnings) and
+       passes on the log of the fixed RTL.
    * - A32
      - The credit receiver's core clock side leaves reset through two copies in
        a chain. ``core_reset_n`` is the second flop of the core domain's

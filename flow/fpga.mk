@@ -8,7 +8,7 @@ FPGA_RTL := $(sort $(wildcard rtl/lib/fpga/*.v rtl/core/*.v rtl/fpga/*.v))
 FPGA_NETLIST := $(FPGA_BUILD)/fic_top.json
 FPGA_LPF := constr/fic_top.lpf
 
-.PHONY: synth synth-classes3 pack-check reset-copies crossing-structure pnr bit lpf lpf-check flow-check
+.PHONY: synth synth-log-check synth-classes3 pack-check reset-copies crossing-structure pnr bit lpf lpf-check flow-check
 
 # Run a stage only when the sha256 of its inputs differs from its stamp.
 # Arguments: stamp, input files, output, stage name, command.
@@ -31,6 +31,11 @@ synth:
 	  awk '/=== design hierarchy ===/ {found = 1} found' $(FPGA_BUILD)/synth.log | \
 	    grep -E 'LUT4|TRELLIS_FF|DP16KD|CCU2C|EHXPLLL|DDRX' | sort -u,\
 	  yosys -V;)
+
+# Refuse a synthesis log that reports conflicting drivers
+synth-log-check: synth
+	python3 scripts/check_synth_log.py --self-test
+	python3 scripts/check_synth_log.py $(FPGA_BUILD)/synth.log
 
 # Count the reset release copies that synthesis kept
 reset-copies: synth

@@ -235,8 +235,12 @@ module sdram_controller #(
 
   // Register the ring arithmetic in two steps, and accept no request while
   // the counts move or for the two cycles after. The counts change only in
-  // WRITE_DATA and at an accept, and the grant takes longer than that to
-  // return to idle.
+  // WRITE_DATA and at an accept. A refused request lets the grant return to
+  // idle two cycles after its accept, so the accept history holds off a
+  // request raised again at once until the arithmetic has seen the new
+  // read count.
+  reg  [1:0]  accept_history;
+
   always @(posedge clk) begin
     unread <= write_count - read_count;
     window_start <= write_count - READ_WINDOW;
@@ -248,7 +252,13 @@ module sdram_controller #(
 
   wire        accept = grant_state == GRANT_IDLE && request_seen && in_flight == 10'd0 &&
                        push_ready && !push_valid && state != WRITE_DATA && state != WRITE_STOP &&
-                       state != WRITE_CLOSE;
+                       state != WRITE_CLOSE && accept_history == 2'b00;
+
+  always @(posedge clk or negedge controller_reset_n)
+    if (!controller_reset_n)
+      accept_history <= 2'b00;
+    else
+      accept_history <= {accept_history[0], accept};
   wire        granted = {16'd0, readout_count} <= accept_unread;
 
   // Split ring positions into bank, row and column

@@ -54,7 +54,8 @@ segmenter and the checkers, runs every unit testbench (each folder under
 `tb/` with a Makefile, which includes the checks of the coverage report and
 of the netlist run's primitive models), runs the hold and clock crossing
 checks on small routed designs that they must pass or refuse, synthesizes the whole design for the LFE5U-85F,
-packs it with the LPF (`nextpnr-ecp5 --pack-only`), checks that every path
+refuses a synthesis log with conflicting drivers, counts the reset release
+copies that synthesis kept, packs it with the LPF (`nextpnr-ecp5 --pack-only`), checks that every path
 between clocks of the packed image ends in a synchronizer, handshake or
 crossing FIFO (`make crossing-structure`), checks the LPF against
 the pin plan and the flow scripts for relaxing options, and runs the planted
@@ -101,7 +102,7 @@ documents.
 | Top-level testbench | self-checking at the pins | CI cases 4 of 4 at 023abac, review and trace cases 19 of 19 at 68e5a61 (with `trace_start`, a capture that starts on a trigger match and keeps one class); the 14 unit testbenches pass at 68e5a61 | `tb/top`, `doc/units/testbench.rst` |
 | Trace readback | trace read over the host bridge matches the cells | 11,484 of 11,484 records equal the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.337 M records/s beside the traffic); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at 68e5a61 | `make -C tb/top trace-full review` |
 | Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 68e5a61, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must at 68e5a61 | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run but A33 and A34, whose tests are still to be written, and all pass but A28, whose trace check fails (known issues 23 and 24) | `doc/design_review.rst` |
+| Design review tests | a test or run for every case | every case has a test or run but A33 and A34, whose tests are still to be written (known issue 23), and every test passes | `doc/design_review.rst` |
 | Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.498 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.626 M cells/s, no loss, at 68e5a61 | `make -C tb/top full` |
 | Four-state run | no unknown control output after reset | passes at 68e5a61, with the board reset asserted from X | `make -C tb/top x-check` |
 | Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,692 lines over the 39 CI, review and host cases at 68e5a61 | `make -C tb/coverage coverage` |
@@ -332,17 +333,9 @@ all listed here.
     group-write check counts ready ports until its answer, so the drain does
     not change any documented outcome and no test shows it to matter
     (`doc/units/testbench.rst`, Planted faults in the unit testbenches).
-23. `make -C tb/trace test` fails 1 of 67 checks at 9996852 (design review
-    case A28). A lapped readout request that is refused, dropped for one
-    `sdram` cycle and raised again is decided on the counts from before the
-    refusal, because the ring arithmetic is registered in two steps
-    (68e5a61), so RING_SKIPPED takes the jump twice (194 for 97). The bridge
-    never drops its request for so short a time, and the trace page gives
-    no least time for the low phase.
-24. Open review cases without a test yet. The credit receiver's loop index
-    `slot` has two driving processes, which yosys reports as conflicting
-    drivers (A31). A core reset that reaches the credit receiver after the
-    scheduler can leave MESSAGES_LOST one short (A33). A credit message that
+23. Open review cases without a test yet. A core reset that reaches the
+    credit receiver after the scheduler can leave MESSAGES_LOST one short
+    (A33). A credit message that
     arrives during the scheduler's sweep after a core reset is counted in
     no count of lost or ignored messages, and the documents give it no rule
     (A34).
