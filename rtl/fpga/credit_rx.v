@@ -161,6 +161,8 @@ module credit_rx #(
   reg       column_data;
   reg [7:0] column_byte0;
   reg [7:0] column_byte1;
+  reg [7:0] column_crc_even;
+  reg [7:0] column_crc_both;
 
   always @(posedge crd_sclk or negedge parser_reset_n)
     if (!parser_reset_n) begin
@@ -176,18 +178,23 @@ module credit_rx #(
     column_data <= !head[0][9] && !head[0][8] && !head[1][9] && !head[1][8];
     column_byte0 <= head[0][7:0];
     column_byte1 <= head[1][7:0];
+    column_crc_even <= crc8_byte(8'd0, head[0][7:0]);
+    column_crc_both <= crc8_byte(crc8_byte(8'd0, head[0][7:0]), head[1][7:0]);
   end
 
   // Message parse: a K27.7 column, then four data columns. The CRC runs
   // over the columns as they come, because a 56-bit check in one cycle
-  // would not meet the clock.
+  // would not meet the clock. The CRC is linear, so each column's share of
+  // it is taken with the column, and the running CRC adds only its own
+  // shifted remainder.
   reg  [2:0]  message_column;
   reg  [63:0] message;
   reg  [7:0]  message_crc;
   reg         message_done;
   reg         message_bad;
-  wire [7:0]  crc_even = crc8_byte(message_crc, column_byte0);
-  wire [7:0]  crc_both = crc8_byte(crc_even, column_byte1);
+  wire [7:0]  crc_shifted = crc8_byte(message_crc, 8'd0);
+  wire [7:0]  crc_even = crc_shifted ^ column_crc_even;
+  wire [7:0]  crc_both = crc8_byte(crc_shifted, 8'd0) ^ column_crc_both;
 
   always @(posedge crd_sclk or negedge parser_reset_n)
     if (!parser_reset_n) begin

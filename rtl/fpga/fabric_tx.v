@@ -157,8 +157,8 @@ module fabric_tx #(
   reg                     head_ready;
   reg                     tail_taken;
   reg  [287:0]            read_stage;
-  reg                     stage_head;
-  reg                     stage_tail;
+  wire [SLICES-1:0]       stage_head;
+  wire [SLICES-1:0]       stage_tail;
   wire                    fifo_read_ready = taking_tail || head_ready;
 
   assign fifo_write_ready = &slice_write_ready;
@@ -250,8 +250,6 @@ module fabric_tx #(
       taking_tail <= 1'b0;
       head_ready <= 1'b0;
       tail_taken <= 1'b0;
-      stage_head <= 1'b0;
-      stage_tail <= 1'b0;
       slot_toggle <= 1'b0;
       idle_toggle <= 1'b0;
       fab_out_of_reset <= 1'b0;
@@ -280,8 +278,6 @@ module fabric_tx #(
       // word can sit next to its control. The beats are loaded from the
       // stage whether or not they are valid, which keeps the 288-bit enables
       // on registers. Only the flags look at read_valid.
-      stage_head <= head_ready;
-      stage_tail <= taking_tail;
       taking_tail <= head_ready && fifo_read_valid;
       tail_taken <= taking_tail && fifo_read_valid;
       pending_full <= pending_full_next;
@@ -331,14 +327,44 @@ module fabric_tx #(
 
   assign sent_gray = sent_gray_fab;
 
+  // Copy the beat load enables once per slice. One enable net across the
+  // 288 flops of a beat took 6.35 ns of routing (runs/fpga-pnr-10), and
+  // synthesis would merge the copies without the keep.
+  genvar stage_part;
+  generate
+    for (stage_part = 0; stage_part < SLICES; stage_part = stage_part + 1) begin : stage_copy
+      (* keep *) reg head_copy;
+      (* keep *) reg tail_copy;
+
+      (* keep *)
+      always @(posedge fab_sclk or negedge framer_reset_n)
+        if (!framer_reset_n) begin
+          head_copy <= 1'b0;
+          tail_copy <= 1'b0;
+        end else begin
+          head_copy <= head_ready;
+          tail_copy <= taking_tail;
+        end
+
+      assign stage_head[stage_part] = head_copy;
+      assign stage_tail[stage_part] = tail_copy;
+    end
+  endgenerate
+
   // Move cell data without reset, qualified by stage_head, stage_tail,
   // pending_full and slot_cell
+  integer stage_slice;
+
   always @(posedge fab_sclk) begin
     read_stage <= fifo_read_data;
-    if (stage_head)
-      pending_cell[575:288] <= read_stage;
-    if (stage_tail)
-      pending_cell[287:0] <= read_stage;
+    for (stage_slice = 0; stage_slice < SLICES; stage_slice = stage_slice + 1) begin
+      if (stage_head[stage_slice])
+        pending_cell[288 + SLICE_WIDTH * stage_slice +: SLICE_WIDTH] <=
+            read_stage[SLICE_WIDTH * stage_slice +: SLICE_WIDTH];
+      if (stage_tail[stage_slice])
+        pending_cell[SLICE_WIDTH * stage_slice +: SLICE_WIDTH] <=
+            read_stage[SLICE_WIDTH * stage_slice +: SLICE_WIDTH];
+    end
   end
 
   // Load the slot register in one part for each lane's bytes, each through
