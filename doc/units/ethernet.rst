@@ -133,6 +133,42 @@ to the next frame's tail:
 A frame that had not reached the core when a receive reset came disappears
 without a word. The counters restart from zero at a core reset.
 
+After either reset ``mac_rx`` runs before the bridge opens, because the
+bridge opens only when both of its sides have left reset, at most 104 ns
+(13 receive cycles) after the later release. ``mac_rx`` leaves a receive
+reset at its release and a core reset when its ``sync_cell`` passes the
+release on, 2 or 3 receive cycles later. A frame that starts around this
+time gets one of three outcomes:
+
+.. table:: Frames starting around a reset
+
+   ===============================================  ==============================================
+   Frame                                            What the core gets
+   ===============================================  ==============================================
+   its first preamble symbol is sampled before a    nothing, and neither counter moves
+   receive reset's release, or no later than the
+   first receive cycle after a core reset's
+   release
+   its first word is offered before the bridge      one error word (``last`` and ``error`` set,
+   opens                                            ``count`` 3, data zero), written in the
+                                                    opening cycle, and ``frames_bad`` counts it.
+                                                    No word of the frame reaches the core.
+   its first word is offered in the opening cycle   the whole frame
+   or later
+   ===============================================  ==============================================
+
+A frame that is dropped before the opening is handled as a frame that finds
+the bridge full, so the rest of it is ignored and the frame after it
+arrives whole. The ingress port counts the single error word in
+FRAMES_RUNT, since it is 4 bytes long.
+
+The first word is offered when the fifth frame byte arrives, ``P + 7``
+receive cycles after the frame's first preamble symbol is sampled, where
+``P`` counts the preamble bytes and the SFD. A frame sampled at the release
+or later therefore meets an open bridge whenever ``P + 7 >= 13``. Only a frame with fewer than five 0x55 bytes before its SFD
+can be dropped at the opening. With the full preamble every frame that
+starts after the reset arrives whole.
+
 Clock monitor
 ^^^^^^^^^^^^^
 
@@ -198,7 +234,7 @@ changed while it runs.
                            reset pulses, each clock stopped during its side's reset, a
                            read reset while the write clock is stopped, the opening
                            times of the reset table, known outputs in reset
-   eth_port_tb             64 to 67, 2,000, 2,001 and 2,100-byte frames, bad FCS, runts  32/32
+   eth_port_tb             64 to 67, 2,000, 2,001 and 2,100-byte frames, bad FCS, runts  37/37
                            of 3, 60 and 63 bytes, RX_ER in a frame and in a preamble,
                            back-to-back frames at +100 and -100 ppm, bridge overflow,
                            receive reset, receive clock stop and core reset in
@@ -211,7 +247,12 @@ changed while it runs.
                            takes a frame's last word, a receive reset while an overflow
                            error word is owed, with and without part of the
                            frame taken, a receive reset together with a core
-                           reset in four orders
+                           reset in four orders, a frame and a second one after
+                           it started 3 receive cycles before to 7 after a
+                           receive or core reset's release at five clock phases,
+                           with 1, 2 and 7 preamble symbols, so that its first
+                           word meets the bridge before, in and after its
+                           opening cycle
    clock_monitor_tb        release after reset, drift, stop, brief restart, restart,     7/7
                            core reset while stopped, at 10 and 100 us good time
    mdio_master_tb          see the MDIO registers page                                   15/15
@@ -231,13 +272,18 @@ zero until the next frame. The testbench asserts both resets at once with
 the core reading and with it stalled, the core reset two cycles first, and
 the receive reset two cycles first with its error word not yet taken.
 
-The documents do not say what a frame gets when it starts after a reset
-but before the bridge has opened again, so no case sends one.
+The last case checks every round against the table of frames starting
+around a reset. It takes the opening cycle from the bridge's ``write_open``
+and the cycle of the first word from ``mac_rx``, and it fails unless the
+rounds reach each of the four places (skipped, before, in and after the
+opening cycle) at least four times. On the committed RTL, 6 frames met the
+bridge before it opened, 6 in its opening cycle and 48 after it, and 20 were
+skipped.
 
-Each of these cases was run on a copy of ``rtl/fpga`` with one fault
-planted (set ``FPGA_RTL`` and ``BUILD_DIR`` for ``run.sh``), and fails on it
-while the other 24 cases pass. The top-level testbench page lists the
-faults.
+Each of these reset cases was run on a copy of ``rtl/fpga`` with one fault
+planted (set ``FPGA_RTL`` and ``BUILD_DIR`` for ``run.sh``), and fails on
+it. The top-level testbench page lists the faults and what else each one
+fails.
 
 The five FIFO configurations are 16 words in block RAM, 16 in distributed
 RAM, a 20 ns write clock against a 6.6 ns read clock, the 1,024 x 36 bridge,

@@ -951,6 +951,23 @@ caught by any copy is listed with the reason.
    an overflow error word is owed   word out of its reset                 error word reaches the core after the reset
    eth_port, receive reset          ``eth_port.v`` leaves the mid-frame   fails, 31 of 32: the two rounds with the core
    together with a core reset       flag out of the core reset            reading take 3 words after the core reset
+   eth_port, frames around the      ``async_fifo.v``: ``write_ready``     fails, 36 of 37: the 6 frames whose first word
+   bridge's opening after a reset   without the opening handshake         came before the opening arrive whole. Each
+                                                                          FIFO testbench fails 10 of 20
+   same                             ``mac_rx.v``: a word that finds no    fails, 36 of 37: those 6 frames reach the core
+                                    space is dropped, the rest of its     without their first word, counted good, and an
+                                    frame written                         error word follows each
+   same                             ``mac_rx.v``: no error word owed for  fails, 30 of 37: those 6 frames leave no word
+                                    a word that finds no space            and no count. Six older cases fail too
+   same                             ``async_fifo.v``: ``write_ready`` a   fails, 36 of 37: the 6 frames whose first word
+                                    cycle after the side opens            came in the opening cycle get an error word
+   same                             ``eth_port.v``: the core reset's      fails, 35 of 37: frames sampled 2 cycles after
+                                    release reaches ``mac_rx`` through    the release are skipped, and only 2 rounds
+                                    two more flops                        meet the bridge before it opens
+   same                             the testbench sends each second       fails, 32 of 37, the check of the second
+                                    frame with a bad FCS                  frame among them
+   same                             the testbench sends the full          fails, 36 of 37: no round meets the bridge
+                                    preamble in every round               before or in its opening cycle
    lookup, MISS_ACTION write        the RTL before the fix, whose         fails, 14 of 15: the six misses requested
    against lookups                  compare stage read the action         one and two cycles before the acknowledge get
                                     register two cycles late              the new action. The RTL now passes, 15 of 15
@@ -961,8 +978,11 @@ caught by any copy is listed with the reason.
                                                                           RTL as well (see the lookup page)
    ===============================  ====================================  ==============================================
 
-In every eth_port row the 24 older cases pass on the copy, so each new case
-is the only one that catches its fault. The copies of ``mac_rx.v`` and
+In the first three eth_port rows the 24 older cases pass on the copy, so
+each of those cases is the only one that catches its fault. Of the copies
+for the frames around the bridge's opening, the one without the owed error
+word fails six older cases and the one without the handshake fails the FIFO
+testbenches. The other three fail the new case alone. The copies of ``mac_rx.v`` and
 ``eth_port.v`` give the flag an initial value in place of its reset, so
 their lint steps fail as well.
 

@@ -74,6 +74,11 @@ module eth_port_tb;
     end
   endtask
 
+  // Words taken while a case collects them instead of checking in order
+  reg        collecting = 1'b0;
+  reg [35:0] collected [0:63];
+  integer    collected_count = 0;
+
   // Core side with random stalls, or with set patterns of stalls
   integer seed = SEED;
   integer stall = 20;
@@ -124,7 +129,11 @@ module eth_port_tb;
   always @(posedge core_clk) begin
     if (port_valid && port_ready) begin
       words_taken = words_taken + 1;
-      if (checked >= expected_count) begin
+      if (collecting) begin
+        if (collected_count < 64)
+          collected[collected_count] = port_data;
+        collected_count = collected_count + 1;
+      end else if (checked >= expected_count) begin
         errors = errors + 1;
         $display("  unexpected word %h at %0t", port_data, $time);
       end else if (expected_cut[checked] && port_data == CUT_WORD) begin
@@ -257,6 +266,29 @@ module eth_port_tb;
     end
   endtask
 
+  // Note the receive clock edges at which a frame's first symbol is on the
+  // pins, the bridge opens and the MAC offers the frame's first word
+  integer rx_edges = 0;
+  integer open_edge = -1;
+  integer word_edge = -1;
+  integer start_edge = -1;
+  integer start_symbol = 0;
+  integer second_symbol = 0;
+  reg     watching = 1'b0;
+  reg     closed_seen = 1'b0;
+
+  always @(posedge rx_clk) begin
+    rx_edges = rx_edges + 1;
+    if (watching && !dut.bridge.write_open)
+      closed_seen = 1'b1;
+    if (watching && closed_seen && open_edge < 0 && dut.bridge.write_open)
+      open_edge = rx_edges;
+    if (watching && word_edge < 0 && dut.mac.word_done && source.head <= second_symbol)
+      word_edge = rx_edges;
+    if (watching && start_edge < 0 && source.head > start_symbol)
+      start_edge = rx_edges;
+  end
+
   integer errors_before;
   integer i;
   integer cuts_before;
@@ -272,6 +304,17 @@ module eth_port_tb;
   integer offset;
   integer owed_rounds;
   integer joint;
+  integer release_edge;
+  integer dropped;
+  integer skipped;
+  integer followed;
+  integer wrong_skips;
+  integer before_open;
+  integer at_open;
+  integer after_open;
+  integer preamble_sent;
+  reg     mismatch;
+  reg [8*8-1:0] place;
   real    take_edge;
 
   initial begin
@@ -781,6 +824,132 @@ module eth_port_tb;
     stall = 20;
     check(joint == 4, "no word of the cut frame after a receive and a core reset");
     check(whole == 4 && checked == expected_count, "frames after a receive and a core reset whole and counted");
+
+    // Reset one domain and start a 64-byte frame a few receive cycles
+    // before or after the release, so that its first word meets the bridge
+    // before it opens, in its opening cycle or after it. A second frame
+    // follows at the usual gap. Rounds 0 to 39 reset the receive domain and
+    // 40 to 79 the core, each at five phases of the two clocks, and the
+    // fifth phase sends the usual preamble where the others send the SFD
+    // alone or one 0x55 before it.
+    $display("frames around the bridge's opening after a reset");
+    stall = 0;
+    dropped = 0;
+    whole = 0;
+    skipped = 0;
+    followed = 0;
+    wrong_skips = 0;
+    before_open = 0;
+    at_open = 0;
+    after_open = 0;
+    for (i = 0; i < 80; i = i + 1) begin
+      source.drain;
+      repeat (50) @(posedge core_clk);
+      repeat (i / 8 % 5) @(posedge rx_clk);
+      source.preamble = i / 8 % 5 == 4 ? 7 : i / 8 % 5 == 3 ? 2 : 1;
+      first_word = expected_count;
+      open_edge = -1;
+      word_edge = -1;
+      start_edge = -1;
+      closed_seen = 1'b0;
+      start_symbol = source.tail;
+      second_symbol = 1 << 30;
+      preamble_sent = source.preamble;
+      collecting = 1'b1;
+      collected_count = 0;
+      watching = 1'b1;
+      fork
+        if (i < 40) begin
+          @(posedge rx_clk);
+          #3;
+          rx_reset_n = 1'b0;
+          repeat (4) @(posedge rx_clk);
+          rx_reset_n <= 1'b1;
+          release_edge = rx_edges;
+          good_offset = frames_good;
+          bad_offset = frames_bad;
+        end else begin
+          @(posedge core_clk);
+          #3;
+          core_reset_n = 1'b0;
+          repeat (3) @(posedge core_clk);
+          core_reset_n <= 1'b1;
+          release_edge = rx_edges;
+          good_offset = 0;
+          bad_offset = 0;
+        end
+        begin
+          repeat ((i < 40 ? 3 : 6) + i % 8) @(posedge rx_clk);
+          make_frame(64, 1'b1);
+          expect_frame(64, 1'b0, 1'b0);
+          source.send_frame(64, -1);
+          second_symbol = source.tail;
+          source.preamble = 7;
+          make_frame(64, 1'b1);
+          expect_frame(64, 1'b0, 1'b0);
+          source.send_frame(64, -1);
+        end
+      join
+      source.drain;
+      repeat (100) @(posedge core_clk);
+      watching = 1'b0;
+      collecting = 1'b0;
+      checked = expected_count;
+      start_edge = start_edge - release_edge;
+      offset = word_edge - open_edge;
+
+      // Check the second frame, which ends what the core took
+      mismatch = 0;
+      if (collected_count < 16)
+        mismatch = 1;
+      else
+        for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1)
+          if (collected[collected_count - 16 + byte_index] !== expected_word[first_word + 16 + byte_index])
+            mismatch = 1;
+      if (mismatch == 0)
+        followed = followed + 1;
+
+      // Check the first frame by where its first word met the bridge
+      if (word_edge < 0) begin
+        place = "none";
+        if (collected_count == 16 && frames_good - good_offset == 1 && frames_bad - bad_offset == 0 &&
+            start_edge <= (i < 40 ? -1 : 1))
+          skipped = skipped + 1;
+        else
+          wrong_skips = wrong_skips + 1;
+      end else if (offset < 0) begin
+        place = "before";
+        before_open = before_open + 1;
+        if (collected_count == 17 && collected[0] === CUT_WORD &&
+            frames_good - good_offset == 1 && frames_bad - bad_offset == 1)
+          dropped = dropped + 1;
+      end else begin
+        place = offset == 0 ? "opening" : "after";
+        if (offset == 0)
+          at_open = at_open + 1;
+        else
+          after_open = after_open + 1;
+        mismatch = collected_count != 32 || frames_good - good_offset != 2 ||
+                   frames_bad - bad_offset != 0;
+        for (byte_index = 0; byte_index < 16 && collected_count == 32; byte_index = byte_index + 1)
+          if (collected[byte_index] !== expected_word[first_word + byte_index])
+            mismatch = 1;
+        if (mismatch == 0)
+          whole = whole + 1;
+      end
+      $display("  round %0d, %0s reset, preamble %0d: frame at edge %0d, open at %0d, first word %0s, %0d words, good +%0d, bad +%0d",
+               i, i < 40 ? "receive" : "core", preamble_sent, start_edge, open_edge - release_edge,
+               place, collected_count, frames_good - good_offset, frames_bad - bad_offset);
+    end
+    stall = 20;
+    $display("  first word before the opening %0d, in its cycle %0d, after it %0d, frame skipped %0d",
+             before_open, at_open, after_open, skipped);
+    check(dropped == before_open, "first word before the opening: one error word, bad");
+    check(whole == at_open + after_open, "first word at or after the opening: whole, good");
+    check(wrong_skips == 0, "frame skipped only if begun before the MAC ran");
+    check(followed == 80, "next frame after each arrives whole");
+    check(before_open >= 4 && at_open >= 4 && after_open >= 4 && skipped >= 4,
+          "first word before, in and after the opening cycle");
 
     $display("%0d words checked, %0d frames sent", checked, source.frames_sent);
     $display("%0d passed, %0d failed", passed, failed);

@@ -320,10 +320,17 @@ all listed here.
     long, lets the writer run on at up to 12.0 M records/s, and once the
     answer outlasts what the slack covers, the writer reaches granted records
     that the readout has not yet read. No test reads an answer slowly.
-22. Cases that the unit testbenches do not reach. In `tb/ethernet`, a frame
-    that starts before the bridge has opened again after a reset, because
-    the specification does not say what it gets. In `tb/segmenter`, the
-    sweep time, which is printed but has no specified figure to check. In
+22. Cases that the unit testbenches do not reach. A frame that starts
+    before an Ethernet port's bridge has opened again after a reset now has
+    its outcome specified (specification, Ethernet ports, Resets) and
+    checked by `tb/ethernet` in 80 rounds. The core gets the whole frame,
+    one error word for it, or nothing when it began before the MAC left
+    reset. Three things stay weak there. The ingress port counts that error
+    word in FRAMES_RUNT, not FRAMES_BAD. The case places each round by the
+    bridge's and the MAC's internal signals. In simulation the core reset's
+    release always reaches the MAC in 2 receive cycles, never the 3 allowed.
+    Still unchecked: in `tb/segmenter`, the sweep time, which is printed but
+    has no specified figure to check, and in
     `tb/lookup`, the acknowledge time of an address table read, for which
     the documents give no cycle count. The segmenter case with the group's
     lookup in each of its three cycles at a group write passes on a copy of
