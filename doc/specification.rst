@@ -853,12 +853,33 @@ Residue age
 ^^^^^^^^^^^
 
 The age is kept in microseconds and compared with ``FLUSH_AGE`` (100 us at
-reset). A single stale entry is seen within one scanner lap (1,024 entries at
-about 0.64 of the core cycles under full load, 32 us) and flushed at the next
-flush slot, so it is at most about 134 us old when flushed. The worst case is
-every one of the 1,152 entries going stale at once. Each waits its turn
-behind the others at the flush rate, which at full load is the lower of
-769 k/s and the fabric's spare slots.
+reset). Each scanner reads one entry in every cycle in which its packer
+leaves the table port free. The packer takes the port twice for each packet,
+to read the entry and to write it back. Six ports of 64-byte frames at line
+rate bring 6 x 125 M / 84 = 8.93 M packets/s, 0.179 a core cycle, so one
+packer that takes them all leaves the port free in 1 - 2 x 0.179 = 0.643 of
+the cycles. A lap of a table, not counting the cycles in which the scanner
+waits for the flush of a stale entry, therefore takes at most:
+
+.. table:: Scanner lap
+
+   =========  =======  ======================  ======================================
+   Table      Entries  No traffic              64-byte frames at line rate
+   =========  =======  ======================  ======================================
+   multicast  1,024    1,024 cycles (20.5 us)  1,024 / 0.643 = 1,593 cycles (31.9 us)
+   unicast    128      128 cycles (2.6 us)     128 / 0.643 = 199 cycles (4.0 us)
+   =========  =======  ======================  ======================================
+
+With three classes the unicast table has 192 entries and a lap of 192 and
+299 cycles. An entry turns stale at most ``FLUSH_AGE`` + 1 us after its last
+write, because the age counts whole microseconds. A single stale entry is
+seen within one lap and flushed at the next flush slot, at most
+``FLUSH_GAP + 1`` = 65 cycles (1.3 us) later, so at the reset values it is
+at most 101 + 31.9 + 1.3 = 134.2 us old when flushed.
+
+The worst case is every one of the 1,152 entries going stale at once. Each
+waits its turn behind the others at the flush rate, which at full load is
+the lower of 769 k/s and the fabric's spare slots.
 
 .. table:: Worst residue age, every entry stale
 

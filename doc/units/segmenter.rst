@@ -553,6 +553,7 @@ lookup and the scheduler and checks, among other things:
    ===========================================  ====================================
    Case                                         Checked
    ===========================================  ====================================
+   reset                                        ``sweep_done`` within 1,025 cycles
    registers after reset, refused accesses      reset values, ``error``
    600 back-to-back 64-byte frames              cycles per frame, every frame read
    alternating entries 5, 6, 5, 6               stream rebuilt exactly
@@ -580,7 +581,24 @@ lookup and the scheduler and checks, among other things:
                                                 2,556 double errors of six words
    four-state reset (Icarus)                    no unknown control output in 1,200
                                                 cycles after reset, sweep ends
+   age scanner laps, unicast and multicast      each lap within the specification's
+   table with no traffic, multicast table       bound (Residue age): three stale
+   under 64-byte frames at line rate to         entries per lap, the cycles an
+   eight groups in turn                         entry from the difference of the
+                                                two gaps between their flushes
    ===========================================  ====================================
+
+The three lap checks fail on the RTL. Its scanner issues the next read only
+after it has judged the entry before, so it reads at most one entry in three
+cycles even on an idle port: 384 cycles a lap of the unicast table and 3,072
+of the multicast table with no traffic, and 3,792 (75.8 us, 3.70 cycles an
+entry) under 64-byte frames at line rate. A single stale entry can then be
+up to 101 + 75.8 + 1.3 = 178.1 us old when it is flushed, where the
+specification gives 134.2 us. A copy of ``age_scanner.v`` that reads in
+every free cycle and goes back to the entry after a stale one passed all
+three checks, with laps of 128, 1,024 and 1,589 cycles. The last of these
+(1.55 cycles an entry) agrees with the free share of 0.643 on which the
+specification's bound rests.
 
 Each part prints its checks as it goes, and the script ends with the line
 ``N passed, N failed`` over all of them. Set ``CORE_RTL`` to another folder

@@ -919,11 +919,13 @@ minutes with four jobs and 3.9 GB, and the case 88 s.
 Planted faults in the unit testbenches
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The newer reset and group-write cases of the unit testbenches were each run
-on a copy of the RTL with one fault planted, made outside the checkout and
-reached through ``CORE_RTL`` (``tb/segmenter/run.sh``, ``make -C
-tb/lookup``) or ``FPGA_RTL`` (``tb/ethernet/run.sh``). A case that is not
-caught by any copy is listed with the reason.
+The newer reset, group-write and timing cases of the unit testbenches were
+each run on a copy of the RTL with one fault planted, made outside the
+checkout and reached through ``CORE_RTL`` (``tb/segmenter/run.sh``, ``make
+-C tb/lookup``) or ``FPGA_RTL`` (``tb/ethernet/run.sh``). Some were also run
+from a copy of the checkout whose testbench has a wrong input or a bound one
+cycle too tight. A case that is not caught by any copy is listed with the
+reason.
 
 .. table:: Planted copies
 
@@ -976,6 +978,8 @@ caught by any copy is listed with the reason.
                                                                           acknowledges take the new map. ``default
                                                                           group write against misses`` fails on the
                                                                           RTL as well (see the lookup page)
+   segmenter, reset sweep           the testbench's bound one cycle       fails, 25 of 29 in the simulation (the three
+                                    tighter (1,024)                       lap checks fail on the RTL as well)
    ===============================  ====================================  ==============================================
 
 In the first three eth_port rows the 24 older cases pass on the copy, so
@@ -1016,6 +1020,9 @@ Known issues
   headers forced into ``trace_capture``. A lap of the 32 MB ring takes
   0.35 s of traffic, which is not simulated.
 - No trace case resets the SDRAM or host domain with the trace running.
+- The segmenter's three age scanner lap checks fail on the RTL, whose
+  scanner reads one entry in three cycles (segmenter page, Running the unit
+  test).
 - The segmenter's drain before a group write is not shown to matter by any
   test. Copies whose drain leaves out one or all lookup stages pass every
   case, because the group-write check already counts ready ports until its

@@ -2,7 +2,9 @@
 #include "Vsegmenter.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <array>
+#include <cmath>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -22,6 +24,12 @@ const int ROWS = 512;
 const int CLASSES = 2;
 const int DROP_CARD = 62;
 const int LOOKUP_LATENCY = 3;
+
+// Specified bounds, in core cycles
+const long SWEEP_CYCLES = 1025;
+const long MULTICAST_LAP_IDLE = 1024;
+const long MULTICAST_LAP_LOADED = 1593;
+const long UNICAST_LAP_IDLE = 128;
 
 // Registers of block 0x3000
 const int STATUS = 0x000;
@@ -494,6 +502,73 @@ class Bench {
     dut.eval();
   }
 
+  // Cycle of the first pad cell of a queue from cell index first on, or -1
+  long flush_cycle(size_t first, bool multicast, int queue, int cls) const {
+    for (size_t index = first; index < cells.size(); index++) {
+      const uint8_t *header = cells[index].bytes;
+      int type = header[0] >> 6;
+      int cell_queue = ((header[0] & 0xf) << 6) | (header[1] >> 2);
+      bool pad = (header[4] >> 2) & 1;
+      if (pad && type == (multicast ? 1 : 0) && cell_queue == queue && (multicast || ((header[0] >> 4) & 3) == cls))
+        return cells[index].cycle;
+    }
+    return -1;
+  }
+
+  // Leave a residue in three entries of a table with the scanner stopped,
+  // start it and time the flushes. The entries lie 1/8, 3/8 and 1/2 of the
+  // table apart in scan order, so the two gaps between the three flushes
+  // differ in length whichever entry the scanner meets first, and their
+  // difference leaves out the cycles that each flush holds the scanner.
+  // Six ports of 64-byte multicast frames at line rate (one frame a port
+  // every 33.6 cycles) run meanwhile when loaded is set. They go to eight
+  // groups in turn, so that few of them find their entry still in the
+  // packer, and each group gets a frame every 1.8 us, so none turns stale.
+  double scanner_lap(bool multicast, bool loaded) {
+    int entries = multicast ? 1024 : 64 * CLASSES;
+    int index[3];
+    write_register(FLUSH_AGE, 0);
+    for (int entry = 0; entry < 3; entry++) {
+      index[entry] = (100 + (entry == 1 ? entries / 8 : entry == 2 ? entries / 2 : 0)) % entries;
+      if (multicast)
+        send(entry, group_address(index[entry]), 100, 0);
+      else
+        send(entry, unicast_address(index[entry] % 64), 100, index[entry] / 64 ? 0 : 5);
+    }
+    drain(100000);
+    size_t mark = cells.size();
+    double next_frame = (double)cycle;
+    int loaded_frames = 0;
+    write_register(FLUSH_AGE, 2);
+    long flushed[3] = {-1, -1, -1};
+    for (long limit = 0; limit < 40000 && (flushed[0] < 0 || flushed[1] < 0 || flushed[2] < 0); limit++) {
+      if (loaded && cycle >= next_frame) {
+        for (int port = 0; port < PORTS; port++)
+          send(port, group_address(300 + 16 * (loaded_frames++ % 8)), 64, 0);
+        next_frame += 33.6;
+      }
+      step();
+      for (int entry = 0; entry < 3; entry++)
+        if (flushed[entry] < 0)
+          flushed[entry] = flush_cycle(mark, multicast, multicast ? index[entry] : index[entry] % 64,
+                                       index[entry] / 64 && !multicast ? 1 : 0);
+    }
+    drain(100000);
+    if (flushed[0] < 0 || flushed[1] < 0 || flushed[2] < 0) return -1;
+
+    // Order the flushes and take the entries' distances in scan order
+    int order[3] = {0, 1, 2};
+    std::sort(order, order + 3, [&](int left, int right) { return flushed[left] < flushed[right]; });
+    long first_gap = flushed[order[1]] - flushed[order[0]];
+    long second_gap = flushed[order[2]] - flushed[order[1]];
+    int first_distance = (index[order[1]] - index[order[0]] + entries) % entries;
+    int second_distance = (index[order[2]] - index[order[1]] + entries) % entries;
+    double per_entry = (double)(second_gap - first_gap) / (double)(second_distance - first_distance);
+    printf("    flushes %ld and %ld cycles apart over %d and %d entries, %.3f cycles an entry\n", first_gap,
+           second_gap, first_distance, second_distance, per_entry);
+    return per_entry * entries;
+  }
+
   // Check the captured cells queue by queue
   int check_streams(const std::set<QueueKey> &damaged, int *lost_packets, std::string *problem);
 };
@@ -675,8 +750,9 @@ int main(int argc, char **argv) {
     tb.step();
     sweep_cycles++;
   }
-  tb.check(tb.top->sweep_done, "sweep_done after reset", std::to_string(sweep_cycles));
   printf("  sweep took %ld cycles\n", sweep_cycles);
+  tb.check(tb.top->sweep_done && sweep_cycles <= SWEEP_CYCLES, "sweep_done within 1,025 cycles of reset",
+           std::to_string(sweep_cycles));
 
   printf("registers\n");
   tb.check(tb.read_register(FLUSH_AGE) == 100 && tb.read_register(FLUSH_LEVEL) == 128 &&
@@ -907,6 +983,26 @@ int main(int argc, char **argv) {
   errors = tb.check_streams(damaged, &lost, &problem);
   printf("  %d packet lost on the damaged queue\n", lost);
   tb.check(errors == 0 && lost == 1, "only the packet in the bad entry is lost", problem);
+
+  // Time the age scanners' laps against the specified bounds, with a flush
+  // slot in every cycle so that no flush waits for the one before it
+  printf("age scanner laps\n");
+  tb.wait_percent = 0;
+  tb.ready_percent = 100;
+  tb.write_register(FLUSH_GAP, 0);
+  double unicast_lap = tb.scanner_lap(false, false);
+  printf("  unicast table, no traffic: %.0f cycles a lap, bound %ld\n", unicast_lap, UNICAST_LAP_IDLE);
+  tb.check(unicast_lap > 0 && unicast_lap <= UNICAST_LAP_IDLE, "unicast scanner lap within its bound",
+           std::to_string(std::lround(unicast_lap)) + " cycles");
+  double multicast_lap = tb.scanner_lap(true, false);
+  printf("  multicast table, no traffic: %.0f cycles a lap, bound %ld\n", multicast_lap, MULTICAST_LAP_IDLE);
+  tb.check(multicast_lap > 0 && multicast_lap <= MULTICAST_LAP_IDLE, "multicast scanner lap within its bound",
+           std::to_string(std::lround(multicast_lap)) + " cycles");
+  double loaded_lap = tb.scanner_lap(true, true);
+  printf("  multicast table, 64-byte frames at line rate: %.0f cycles a lap, bound %ld\n", loaded_lap,
+         MULTICAST_LAP_LOADED);
+  tb.check(loaded_lap > 0 && loaded_lap <= MULTICAST_LAP_LOADED, "loaded multicast scanner lap within its bound",
+           std::to_string(std::lround(loaded_lap)) + " cycles");
 
   tb.top->final();
   printf("%d passed, %d failed\n", tb.passed, tb.failed);

@@ -98,7 +98,7 @@ documents.
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean with the sweep ending while the old core's SYNC is on the link and answers carrying the restarted flag (2,100,890 states); without the flag the answer to a SYNC from before a core reset is taken, and without copies a lost SYNC after a core reset stops data for good | `runs/murphi` |
 | Residue store stress | no loss or reordering with both packers on one bank | 30 passed and the lookup-latency set 25 of 25, Murphi cases replayed, at 68e5a61 | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | CI cases 4 of 4 at 023abac, review and trace cases 19 of 19 at 68e5a61 (with `trace_start`, a capture that starts on a trigger match and keeps one class); the 14 unit testbenches pass at 68e5a61 | `tb/top`, `doc/units/testbench.rst` |
+| Top-level testbench | self-checking at the pins | CI cases 4 of 4 at 023abac, review and trace cases 19 of 19 at 68e5a61 (with `trace_start`, a capture that starts on a trigger match and keeps one class); the 14 unit testbenches pass at 68e5a61, and `tb/segmenter` has since failed its three age scanner lap checks (known issue 22) | `tb/top`, `doc/units/testbench.rst` |
 | Trace readback | trace read over the host bridge matches the cells | 11,484 of 11,484 records equal the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.337 M records/s beside the traffic); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at 68e5a61 | `make -C tb/top trace-full review` |
 | Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 68e5a61, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must at 68e5a61 | `make -C tb/top host planted` |
 | Design review tests | a test or run for every case | every case of the review table has a passing test | `doc/design_review.rst` |
@@ -329,10 +329,18 @@ all listed here.
     word in FRAMES_RUNT, not FRAMES_BAD. The case places each round by the
     bridge's and the MAC's internal signals. In simulation the core reset's
     release always reaches the MAC in 2 receive cycles, never the 3 allowed.
-    Still unchecked: in `tb/segmenter`, the sweep time, which is printed but
-    has no specified figure to check, and in
-    `tb/lookup`, the acknowledge time of an address table read, for which
-    the documents give no cycle count. The segmenter case with the group's
+    The segmenter's sweep times are now checked in `tb/segmenter`: the reset
+    sweep against its 1,025 cycles, which it meets, and each age scanner's
+    lap against the bound that the specification now derives (Residue age),
+    which all three laps miss. The scanner reads one entry in three cycles
+    where the specification counts one in every free cycle, so a lap of the
+    multicast table takes 3,072 cycles with no traffic (bound 1,024) and
+    3,792 under 64-byte frames at line rate (bound 1,593), the unicast
+    table 384 (bound 128), and a single stale entry can be 178.1 us old when
+    flushed against the specified 134.2 us. The three checks stay in and
+    fail, so `make -C tb/segmenter test` ends 30 passed, 3 failed. Still
+    unchecked: in `tb/lookup`, the acknowledge time of an address table
+    read, for which the documents give no cycle count. The segmenter case with the group's
     lookup in each of its three cycles at a group write passes on a copy of
     the arbiter whose drain leaves out the third lookup stage (design review
     case A15), and on one whose drain waits for no lookup stage. The
