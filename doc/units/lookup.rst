@@ -201,8 +201,30 @@ corrected bitmap and the class into the staging registers.
 
 The lookup never drops a command. A command that keeps meeting a lookup of its
 set, or a read that keeps meeting lookups or bitmap reads, waits until a free
-cycle comes, so the bus time-out of the host bridge bounds it. At the packet
-rates of six gigabit ports, lookups use fewer than one cycle in five.
+cycle comes. At the packet rates of six gigabit ports, lookups use fewer
+than one cycle in five, but they can come in long runs.
+
+The segmenter requests at most one lookup a cycle, each of a different frame
+at the head of a port, so a run of lookups in consecutive cycles is bounded
+by the frames that the six ports hold when it starts or receive during it.
+With 64-byte frames, the shortest that a port stores, the frames that a
+port can show at its head during a run of ``L`` cycles are at most:
+
+- 256 frames already committed to its packet buffer, one per descriptor
+  entry;
+- 66 frames of which it has part or all when the run starts: the frame that
+  it is writing into the buffer, 64 whole frames in its bridge FIFO and
+  register stage (1,027 words, 16 a frame) and the frame arriving at the
+  pins;
+- ``L / 33.6`` frames that arrive whole during the run, one per 672 ns at
+  line rate.
+
+The run therefore satisfies ``L <= 6 x 322 + 6 L / 33.6``, so
+``L <= 1,932 / 0.8214 = 2,352`` cycles (47.0 us). The bound holds whatever the frames are. Runs close to it need
+frames that their lookup drops, such as frames to an address that you have
+just deleted while MISS_ACTION drops misses, because a frame that goes on to
+admission holds its port until the packer has read it. The lookup registers
+give what this means for the answer to an address read.
 
 Reads that meet a write
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -282,6 +304,14 @@ every bitmap two cycles after its read. Run it with ``make -C tb/lookup``.
                                        group's class, in its acknowledge cycle and
                                        after it, two writes. Fails, see below
    address write against lookups       write held off by lookups of its set
+   address read against lookups        36 reads with runs of 0 to 7 lookups
+                                       starting 2 cycles before to 3 cycles after
+                                       the request: each answer after 4 cycles
+                                       plus the run's cycles from the cycle after
+                                       the request on, entry read back; one read
+                                       against a run of 2,352 lookups from the
+                                       cycle after the request, answered within
+                                       2,356 cycles
    bitmap ECC                          single error corrected, double error counted
    class ECC                           corrected errors in both ways, a double error
                                        answered drop, only the hit way of a group
@@ -318,5 +348,8 @@ A copy of ``lookup.v`` whose compare stage reads CLASS_MAP directly, as
 before the fix, fails ``CLASS_MAP write against lookups`` with four wrong
 classes, the lookups requested one and two cycles before each acknowledge.
 
-The documents give no cycle count for the acknowledge of an address table
-read, so the testbench does not check it.
+A copy of ``lookup.v`` whose address read also waits for a cycle without a
+lookup in the stage behind the request fails ``address read against
+lookups`` (17 of 18), with 17 of the 36 short reads and the long one
+answered a cycle late. The testbench with the bound one cycle tighter fails
+the case as well (17 of 18).

@@ -53,6 +53,18 @@ one cycle. A core reset
 clears every register. ECC_INJECT clears itself when a group write is
 applied, and stays set across a refused write.
 
+Command answers
+^^^^^^^^^^^^^^^
+
+An ADDRESS_COMMAND read is answered 4 cycles after its request when no lookup
+is requested in the cycle after it. The read waits for the first cycle
+without a lookup request, so each cycle with a lookup request from the cycle
+after the request on delays the answer by one cycle. Lookups in the request
+cycle and after the wait do not delay it. The segmenter requests at most
+2,352 lookups in a row (specification, Destination and group lookup, Host commands), so the answer comes
+within 2,356 core cycles (47.1 us) of the request. That is within the host
+bridge's time-out of 68.3 us.
+
 Refused writes
 ^^^^^^^^^^^^^^
 

@@ -978,6 +978,11 @@ reason.
                                                                           acknowledges take the new map. ``default
                                                                           group write against misses`` fails on the
                                                                           RTL as well (see the lookup page)
+   lookup, address read against     ``lookup.v``: the read also waits     fails, 17 of 18: 17 of the 36 short reads and
+   lookups                          for a cycle without a lookup in the   the read against 2,352 lookups answered a
+                                    stage behind the request              cycle late
+   same                             the testbench's bound one cycle       fails, 17 of 18: the answer after 2,356
+                                    tighter                               cycles exceeds it
    segmenter, reset sweep           the testbench's bound one cycle       fails, 25 of 29 in the simulation (the three
                                     tighter (1,024)                       lap checks fail on the RTL as well)
    ===============================  ====================================  ==============================================

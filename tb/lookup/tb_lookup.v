@@ -499,6 +499,53 @@ module tb_lookup #(
   integer     errors_before;
   integer     seed = 7;
   reg  [31:0] random_word;
+  integer     run_index;
+  integer     run_length;
+  integer     expected_delay;
+  integer     reads_timed = 0;
+
+  // Address table read acknowledge, in core cycles from the request cycle
+  localparam ADDRESS_READ_CYCLES = 4;
+  localparam LONGEST_LOOKUP_RUN = 2352;
+  localparam ADDRESS_READ_BOUND = ADDRESS_READ_CYCLES + LONGEST_LOOKUP_RUN;
+
+  // Read an address entry with a lookup of lookup_mac requested in every
+  // cycle from run_start to run_start + count - 1, counted from the
+  // request cycle, and give the cycle of the acknowledge in read_delay
+  integer read_delay;
+  integer run_cycle;
+
+  task timed_address_read(input way_bit, input [47:0] lookup_mac, input integer run_start,
+                          input integer count);
+    begin
+      read_delay = -1;
+      run_cycle = run_start < 0 ? run_start : 0;
+      while (read_delay < 0 && run_cycle <= run_start + count + 2 * ADDRESS_READ_BOUND) begin
+        if (run_cycle >= run_start && run_cycle < run_start + count)
+          issue_lookup(lookup_mac, 3'd0);
+        else
+          lookup_request = 1'b0;
+        if (run_cycle == 0) begin
+          reg_select = 1'b1;
+          reg_write = 1'b1;
+          reg_addr = ADDRESS_COMMAND;
+          reg_wdata = {27'd0, 1'b1, 3'd0, way_bit};
+        end else if (reg_ack) begin
+          read_delay = run_cycle;
+          reg_select = 1'b0;
+          if (reg_error) begin
+            $display("  address read answered with error");
+            errors = errors + 1;
+          end
+        end
+        @(negedge clk);
+        run_cycle = run_cycle + 1;
+      end
+      reg_select = 1'b0;
+      idle_ports;
+      repeat (ANSWER_WAIT) @(negedge clk);
+    end
+  endtask
 
   initial begin
     $display("lookup testbench, %0d classes, lookups answered after %0d cycles, bitmaps after %0d",
@@ -892,6 +939,43 @@ module tb_lookup #(
     single_lookup(colliding[2], 3'd4);
     single_lookup(colliding[0], 3'd4);
     finish_test("address write against lookups of its set");
+
+    // Read an address entry with runs of lookups around the request. The
+    // read waits for the first cycle after the request without a lookup,
+    // so a run that covers the cycle after the request delays the answer by
+    // its cycles from there on. The last read meets the longest run that the
+    // segmenter can request.
+    $display("test: address read against lookups");
+    for (i = -2; i <= 3; i = i + 1)
+      for (run_index = 0; run_index < 6; run_index = run_index + 1) begin
+        run_length = run_index == 5 ? 7 : run_index;
+        write_register(ADDRESS_MAC_HIGH, {16'd0, colliding[0][47:32]}, 1'b0);
+        write_register(ADDRESS_MAC_LOW, colliding[0][31:0], 1'b0);
+        timed_address_read(1'b0, colliding[0], i, run_length);
+
+        // Count the run's cycles from the cycle after the request on
+        expected_delay = ADDRESS_READ_CYCLES + (i <= 1 && i + run_length > 1 ? i + run_length - 1 : 0);
+        if (read_delay != expected_delay) begin
+          $display("  lookups from cycle %0d for %0d cycles: answer after %0d cycles, expected %0d",
+                   i, run_length, read_delay, expected_delay);
+          errors = errors + 1;
+        end
+        expect_register(ADDRESS_RESULT, 32'h8000_0007);
+        expect_register(ADDRESS_MAC_LOW, colliding[2][31:0]);
+        reads_timed = reads_timed + 1;
+      end
+    $display("  %0d reads with runs of 0 to 7 lookups from 2 cycles before to 3 after the request, %0d errors",
+             reads_timed, errors);
+    timed_address_read(1'b1, colliding[0], 1, LONGEST_LOOKUP_RUN);
+    $display("  after %0d lookups in a row from the cycle after the request: answer after %0d cycles, bound %0d",
+             LONGEST_LOOKUP_RUN, read_delay, ADDRESS_READ_BOUND);
+    if (read_delay < 0 || read_delay > ADDRESS_READ_BOUND) begin
+      $display("  answer later than the bound");
+      errors = errors + 1;
+    end
+    expect_register(ADDRESS_RESULT, 32'h8001_000c);
+    expect_register(ADDRESS_MAC_LOW, colliding[1][31:0]);
+    finish_test("address read against lookups");
 
     // Inject single and double errors in a group word
     $display("test: bitmap ECC");

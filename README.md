@@ -320,30 +320,37 @@ all listed here.
     long, lets the writer run on at up to 12.0 M records/s, and once the
     answer outlasts what the slack covers, the writer reaches granted records
     that the readout has not yet read. No test reads an answer slowly.
-22. Cases that the unit testbenches do not reach. A frame that starts
-    before an Ethernet port's bridge has opened again after a reset now has
-    its outcome specified (specification, Ethernet ports, Resets) and
-    checked by `tb/ethernet` in 80 rounds. The core gets the whole frame,
-    one error word for it, or nothing when it began before the MAC left
-    reset. Three things stay weak there. The ingress port counts that error
-    word in FRAMES_RUNT, not FRAMES_BAD. The case places each round by the
-    bridge's and the MAC's internal signals. In simulation the core reset's
-    release always reaches the MAC in 2 receive cycles, never the 3 allowed.
-    The segmenter's sweep times are now checked in `tb/segmenter`: the reset
-    sweep against its 1,025 cycles, which it meets, and each age scanner's
-    lap against the bound that the specification now derives (Residue age),
-    which all three laps miss. The scanner reads one entry in three cycles
-    where the specification counts one in every free cycle, so a lap of the
-    multicast table takes 3,072 cycles with no traffic (bound 1,024) and
-    3,792 under 64-byte frames at line rate (bound 1,593), the unicast
-    table 384 (bound 128), and a single stale entry can be 178.1 us old when
-    flushed against the specified 134.2 us. The three checks stay in and
-    fail, so `make -C tb/segmenter test` ends 30 passed, 3 failed. Still
-    unchecked: in `tb/lookup`, the acknowledge time of an address table
-    read, for which the documents give no cycle count. The segmenter case with the group's
-    lookup in each of its three cycles at a group write passes on a copy of
-    the arbiter whose drain leaves out the third lookup stage (design review
-    case A15), and on one whose drain waits for no lookup stage. The
-    group-write check counts ready ports until its answer, so the drain does
-    not change any documented outcome and no test shows it to matter
+22. Three cases that the unit testbenches did not reach are now specified
+    and checked, and what they found or left open is listed here. The
+    outcome of a frame that starts before an Ethernet port's bridge has
+    opened again after a reset is given (specification, Ethernet ports,
+    Resets) and checked by `tb/ethernet` in 80 rounds. The core gets the
+    whole frame, one error word for it, or nothing when it began before the
+    MAC left reset. Three things stay weak there. The ingress port counts
+    that error word in FRAMES_RUNT, not FRAMES_BAD. The case places each
+    round by the bridge's and the MAC's internal signals. In simulation the
+    core reset's release always reaches the MAC in 2 receive cycles, never
+    the 3 allowed. The segmenter's sweep times are now checked in
+    `tb/segmenter`: the reset sweep against its 1,025 cycles, which it
+    meets, and each age scanner's lap against the bound that the
+    specification now derives (Residue age), which all three laps miss. The
+    scanner reads one entry in three cycles where the specification counts
+    one in every free cycle, so a lap of the multicast table takes 3,072
+    cycles with no traffic (bound 1,024) and 3,792 under 64-byte frames at
+    line rate (bound 1,593), the unicast table 384 (bound 128), and a single
+    stale entry can be 178.1 us old when flushed against the specified 134.2
+    us. The three checks stay in and fail, so `make -C tb/segmenter test`
+    ends 30 passed, 3 failed. An address table read over the register bus is
+    now specified to answer 4 cycles after its request plus one for each
+    cycle of a lookup run from the cycle after it, within 2,356 core cycles
+    against the longest run of 2,352 lookups that the segmenter can request
+    (interface, Lookup registers, Command answers), and `tb/lookup` checks
+    both (18 of 18). That run is derived from buffer sizes and line rate,
+    not measured on the segmenter, and the unit testbench drives it
+    directly. The segmenter case with the group's lookup in each of its
+    three cycles at a group write passes on a copy of the arbiter whose
+    drain leaves out the third lookup stage (design review case A15), and on
+    one whose drain waits for no lookup stage. The group-write check counts
+    ready ports until its answer, so the drain does not change any
+    documented outcome and no test shows it to matter
     (`doc/units/testbench.rst`, Planted faults in the unit testbenches).
