@@ -919,11 +919,13 @@ minutes with four jobs and 3.9 GB, and the case 88 s.
 Planted faults in the unit testbenches
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The newer reset and group-write cases of the unit testbenches were each run
-on a copy of the RTL with one fault planted, made outside the checkout and
-reached through ``CORE_RTL`` (``tb/segmenter/run.sh``, ``make -C
-tb/lookup``) or ``FPGA_RTL`` (``tb/ethernet/run.sh``). A case that is not
-caught by any copy is listed with the reason.
+The newer reset, group-write and timing cases of the unit testbenches were
+each run on a copy of the RTL with one fault planted, made outside the
+checkout and reached through ``CORE_RTL`` (``tb/segmenter/run.sh``, ``make
+-C tb/lookup``) or ``FPGA_RTL`` (``tb/ethernet/run.sh``). Some were also run
+from a copy of the checkout whose testbench has a wrong input or a bound one
+cycle too tight. A case that is not caught by any copy is listed with the
+reason.
 
 .. table:: Planted copies
 
@@ -951,6 +953,23 @@ caught by any copy is listed with the reason.
    an overflow error word is owed   word out of its reset                 error word reaches the core after the reset
    eth_port, receive reset          ``eth_port.v`` leaves the mid-frame   fails, 31 of 32: the two rounds with the core
    together with a core reset       flag out of the core reset            reading take 3 words after the core reset
+   eth_port, frames around the      ``async_fifo.v``: ``write_ready``     fails, 36 of 37: the 6 frames whose first word
+   bridge's opening after a reset   without the opening handshake         came before the opening arrive whole. Each
+                                                                          FIFO testbench fails 10 of 20
+   same                             ``mac_rx.v``: a word that finds no    fails, 36 of 37: those 6 frames reach the core
+                                    space is dropped, the rest of its     without their first word, counted good, and an
+                                    frame written                         error word follows each
+   same                             ``mac_rx.v``: no error word owed for  fails, 30 of 37: those 6 frames leave no word
+                                    a word that finds no space            and no count. Six older cases fail too
+   same                             ``async_fifo.v``: ``write_ready`` a   fails, 36 of 37: the 6 frames whose first word
+                                    cycle after the side opens            came in the opening cycle get an error word
+   same                             ``eth_port.v``: the core reset's      fails, 35 of 37: frames sampled 2 cycles after
+                                    release reaches ``mac_rx`` through    the release are skipped, and only 2 rounds
+                                    two more flops                        meet the bridge before it opens
+   same                             the testbench sends each second       fails, 32 of 37, the check of the second
+                                    frame with a bad FCS                  frame among them
+   same                             the testbench sends the full          fails, 36 of 37: no round meets the bridge
+                                    preamble in every round               before or in its opening cycle
    lookup, MISS_ACTION write        the RTL before the fix, whose         fails, 14 of 15: the six misses requested
    against lookups                  compare stage read the action         one and two cycles before the acknowledge get
                                     register two cycles late              the new action. The RTL now passes, 15 of 15
@@ -959,10 +978,20 @@ caught by any copy is listed with the reason.
                                                                           acknowledges take the new map. ``default
                                                                           group write against misses`` fails on the
                                                                           RTL as well (see the lookup page)
+   lookup, address read against     ``lookup.v``: the read also waits     fails, 17 of 18: 17 of the 36 short reads and
+   lookups                          for a cycle without a lookup in the   the read against 2,352 lookups answered a
+                                    stage behind the request              cycle late
+   same                             the testbench's bound one cycle       fails, 17 of 18: the answer after 2,356
+                                    tighter                               cycles exceeds it
+   segmenter, reset sweep           the testbench's bound one cycle       fails, 25 of 29 in the simulation (the three
+                                    tighter (1,024)                       lap checks fail on the RTL as well)
    ===============================  ====================================  ==============================================
 
-In every eth_port row the 24 older cases pass on the copy, so each new case
-is the only one that catches its fault. The copies of ``mac_rx.v`` and
+In the first three eth_port rows the 24 older cases pass on the copy, so
+each of those cases is the only one that catches its fault. Of the copies
+for the frames around the bridge's opening, the one without the owed error
+word fails six older cases and the one without the handshake fails the FIFO
+testbenches. The other three fail the new case alone. The copies of ``mac_rx.v`` and
 ``eth_port.v`` give the flag an initial value in place of its reset, so
 their lint steps fail as well.
 
@@ -996,6 +1025,9 @@ Known issues
   headers forced into ``trace_capture``. A lap of the 32 MB ring takes
   0.35 s of traffic, which is not simulated.
 - No trace case resets the SDRAM or host domain with the trace running.
+- The segmenter's three age scanner lap checks fail on the RTL, whose
+  scanner reads one entry in three cycles (segmenter page, Running the unit
+  test).
 - The segmenter's drain before a group write is not shown to matter by any
   test. Copies whose drain leaves out one or all lookup stages pass every
   case, because the group-write check already counts ready ports until its
