@@ -31,12 +31,15 @@ module age_scanner #(
   reg [WIDTH-1:0]      judged_state;
 
   // Read one entry per free cycle of the table port
-  assign read_request = enable && !candidate_valid && !looking && !judging && flush_age != 16'd0;
+  assign read_request = enable && !candidate_valid && flush_age != 16'd0;
   assign read_index = pointer;
 
   // Register the entry before judging its age, the table output is unregistered
   wire [15:0] age = now - judged_state[37:22];
   wire        stale = judged_state[21:16] != 6'd0 && age > flush_age;
+  wire        found = judging && stale;
+  wire [INDEX_BITS-1:0] after_found =
+      (judged_index == LAST[INDEX_BITS-1:0]) ? {INDEX_BITS{1'b0}} : judged_index + 1'b1;
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -50,19 +53,23 @@ module age_scanner #(
       judged_index <= {INDEX_BITS{1'b0}};
       judged_state <= {WIDTH{1'b0}};
     end else begin
-      looking <= read_request && read_grant;
-      judging <= looking;
+      // A stale entry drops the two reads behind it, and the scan goes on
+      // from the entry after it once the flush is issued
+      looking <= read_request && read_grant && !found;
+      judging <= looking && !found;
       if (looking) begin
         judged_index <= looked_index;
         judged_state <= read_data;
       end
-      if (read_request && read_grant) begin
+      if (read_request && read_grant)
         looked_index <= pointer;
+      if (found)
+        pointer <= after_found;
+      else if (read_request && read_grant)
         pointer <= (pointer == LAST[INDEX_BITS-1:0]) ? {INDEX_BITS{1'b0}} : pointer + 1'b1;
-      end
 
       // Hold a stale entry until the flush is issued
-      if (judging && stale) begin
+      if (found) begin
         candidate_valid <= 1'b1;
         candidate_index <= judged_index;
         candidate_state <= judged_state;
