@@ -736,3 +736,17 @@ A30 and A32 found no fault in the RTL and say what was checked.
      - To be written once the rule is set: a scheduler case that offers a
        credit message in the first, a middle and the last cycle of the sweep
        after a core reset and reads the counter that the rule names.
+   * - A35
+     - With no traffic, a lap of the multicast queue-state table took 3,072
+       cycles where the segmenter page says the scanner reads one entry in
+       every free cycle of the table port. The scanner issued its next read
+       only after it had judged the entry before, so it read one entry in three
+       cycles, and a single stale entry could be 178.1 us old when flushed
+       against the 134.2 us that the specification derives (Residue age).
+     - low
+     - The scanner reads in every free cycle. A stale entry drops the two
+       reads behind it, and the scan goes on from the entry after it once the
+       flush is issued.
+     - ``tb/segmenter`` lap checks: 384, 3,072 and 3,792 cycles against 128,
+       1,024 and 1,593 on the first scanner (30 of 33), 128, 1,024 and 1,589
+       with the fix (33 of 33).

@@ -588,17 +588,16 @@ lookup and the scheduler and checks, among other things:
                                                 two gaps between their flushes
    ===========================================  ====================================
 
-The three lap checks fail on the RTL. Its scanner issues the next read only
-after it has judged the entry before, so it reads at most one entry in three
-cycles even on an idle port: 384 cycles a lap of the unicast table and 3,072
-of the multicast table with no traffic, and 3,792 (75.8 us, 3.70 cycles an
-entry) under 64-byte frames at line rate. A single stale entry can then be
-up to 101 + 75.8 + 1.3 = 178.1 us old when it is flushed, where the
-specification gives 134.2 us. A copy of ``age_scanner.v`` that reads in
-every free cycle and goes back to the entry after a stale one passed all
-three checks, with laps of 128, 1,024 and 1,589 cycles. The last of these
-(1.55 cycles an entry) agrees with the free share of 0.643 on which the
-specification's bound rests.
+The three lap checks failed on the first scanner, which issued the next read
+only after it had judged the entry before, so it read at most one entry in
+three cycles even on an idle port: 384 cycles a lap of the unicast table and
+3,072 of the multicast table with no traffic, and 3,792 (75.8 us) under
+64-byte frames at line rate. A single stale entry could then be 178.1 us old
+when flushed. The scanner now reads in every free cycle. A stale entry drops
+the two reads behind it, and the scan goes on from the entry after it once
+the flush is issued. The laps are 128, 1,024 and 1,589 cycles (1.55 cycles
+an entry under load, in line with the free share of 0.643 on which the
+specification's bound rests).
 
 Each part prints its checks as it goes, and the script ends with the line
 ``N passed, N failed`` over all of them. Set ``CORE_RTL`` to another folder

@@ -984,7 +984,10 @@ reason.
    same                             the testbench's bound one cycle       fails, 17 of 18: the answer after 2,356
                                     tighter                               cycles exceeds it
    segmenter, reset sweep           the testbench's bound one cycle       fails, 25 of 29 in the simulation (the three
-                                    tighter (1,024)                       lap checks fail on the RTL as well)
+                                    tighter (1,024)                       lap checks failed on the scanner as well)
+   segmenter, age scanner laps      ``age_scanner.v`` before the fix      fails, 30 of 33: laps of 384, 3,072 and
+                                    that reads in every free cycle (one   3,792 cycles against 128, 1,024 and 1,593
+                                    read in three cycles)
    ===============================  ====================================  ==============================================
 
 In the first three eth_port rows the 24 older cases pass on the copy, so
@@ -1025,9 +1028,6 @@ Known issues
   headers forced into ``trace_capture``. A lap of the 32 MB ring takes
   0.35 s of traffic, which is not simulated.
 - No trace case resets the SDRAM or host domain with the trace running.
-- The segmenter's three age scanner lap checks fail on the RTL, whose
-  scanner reads one entry in three cycles (segmenter page, Running the unit
-  test).
 - The segmenter's drain before a group write is not shown to matter by any
   test. Copies whose drain leaves out one or all lookup stages pass every
   case, because the group-write check already counts ready ports until its

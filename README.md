@@ -334,14 +334,12 @@ all listed here.
     the 3 allowed. The segmenter's sweep times are now checked in
     `tb/segmenter`: the reset sweep against its 1,025 cycles, which it
     meets, and each age scanner's lap against the bound that the
-    specification now derives (Residue age), which all three laps miss. The
-    scanner reads one entry in three cycles where the specification counts
-    one in every free cycle, so a lap of the multicast table takes 3,072
-    cycles with no traffic (bound 1,024) and 3,792 under 64-byte frames at
-    line rate (bound 1,593), the unicast table 384 (bound 128), and a single
-    stale entry can be 178.1 us old when flushed against the specified 134.2
-    us. The three checks stay in and fail, so `make -C tb/segmenter test`
-    ends 30 passed, 3 failed. An address table read over the register bus is
+    specification now derives (Residue age). The laps first missed all
+    three bounds, because the scanner read one entry in three cycles
+    (3,072 cycles a lap of the multicast table against 1,024, and a stale
+    entry up to 178.1 us old against 134.2 us). The scanner now reads in
+    every free cycle, and the laps are 128, 1,024 and 1,589 cycles against
+    128, 1,024 and 1,593 (33 of 33). An address table read over the register bus is
     now specified to answer 4 cycles after its request plus one for each
     cycle of a lookup run from the cycle after it, within 2,356 core cycles
     against the longest run of 2,352 lookups that the segmenter can request
