@@ -190,6 +190,7 @@ module credit_rx #(
   reg  [2:0]  message_column;
   reg  [63:0] message;
   reg  [7:0]  message_crc;
+  reg         message_crc_match;
   reg         message_done;
   reg         message_bad;
   wire [7:0]  crc_shifted = crc8_byte(message_crc, 8'd0);
@@ -229,10 +230,13 @@ module credit_rx #(
       end else begin
         message <= {message[47:0], column_byte0, column_byte1};
         message_crc <= (message_column == 3'd4) ? crc_even : crc_both;
+        message_crc_match <= crc_even == column_byte1;
       end
     end
 
-  wire message_good = message_done && message_crc == message[7:0];
+  // Compare the CRC byte as the last column arrives, so that the good flag
+  // is one level from flops
+  wire message_good = message_done && message_crc_match;
 
   // Count bad messages in Gray code for the core clock
   reg [3:0] bad_count;
