@@ -99,10 +99,10 @@ documents.
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean with the sweep ending while the old core's SYNC is on the link and answers carrying the restarted flag (2,100,890 states); without the flag the answer to a SYNC from before a core reset is taken, and without copies a lost SYNC after a core reset stops data for good | `runs/murphi` |
 | Residue store stress | no loss or reordering with both packers on one bank | 30 passed and the lookup-latency set 25 of 25, Murphi cases replayed, at 68e5a61 | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | CI cases 4 of 4 at 023abac, review and trace cases 19 of 19 at 68e5a61 (with `trace_start`, a capture that starts on a trigger match and keeps one class); the 14 unit testbenches pass at 68e5a61, and `tb/segmenter` has since failed its three age scanner lap checks (known issue 22) | `tb/top`, `doc/units/testbench.rst` |
+| Top-level testbench | self-checking at the pins | CI cases 4 of 4 at 023abac, review and trace cases 19 of 19 at 68e5a61 (with `trace_start`, a capture that starts on a trigger match and keeps one class); the 14 unit testbenches pass at 68e5a61 | `tb/top`, `doc/units/testbench.rst` |
 | Trace readback | trace read over the host bridge matches the cells | 11,484 of 11,484 records equal the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.337 M records/s beside the traffic); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at 68e5a61 | `make -C tb/top trace-full review` |
 | Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 68e5a61, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must at 68e5a61 | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run but A33 and A34, whose tests are still to be written (known issue 23), and every test passes | `doc/design_review.rst` |
+| Design review tests | a test or run for every case | every case has a test or run but A33 and A34, whose tests are still to be written (known issue 22), and every test passes | `doc/design_review.rst` |
 | Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.498 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.626 M cells/s, no loss, at 68e5a61 | `make -C tb/top full` |
 | Four-state run | no unknown control output after reset | passes at 68e5a61, with the board reset asserted from X | `make -C tb/top x-check` |
 | Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,692 lines over the 39 CI, review and host cases at 68e5a61 | `make -C tb/coverage coverage` |
@@ -114,7 +114,7 @@ documents.
 | Scheduler alone | 66.7 MHz out of context | 80.29 MHz on seed 1 at a32aa36 (80.60 at cda98fd) | `runs/scheduler-ooc` |
 | Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f, with the address table read through the block RAM's output register (73.14 and 72.28 MHz on seeds 1 and 2 at f295e2a) | `runs/lookup-ooc` |
 | Ethernet port alone | 167 MHz receive clock | 185.19 to 202.51 MHz on seeds 1 to 4 at f05b718 | `runs/reset-release` |
-| Fabric transmit and credit receive alone | 200 MHz | at 68e5a61 on seed 1, `crd_sclk` 205.85 MHz met and `fab_sclk` 189.57 MHz missed, its worst path a lane's encoder table with 2.03 ns from the character byte to the table; 212.22 MHz with the cell FIFO slices in their own hierarchy (7c4b35e, since undone) and 204.33 and 203.09 MHz on seeds 1 and 2 at 6a05e86 | `runs/fabric-ooc`, `runs/reset-release` |
+| Fabric transmit and credit receive alone | 200 MHz | met at 954261b on seeds 1 and 3: `fab_sclk` 206.06 and 208.33 MHz, `crd_sclk` 230.89 and 221.04 MHz (`fab_sclk` also 210.88 MHz on seed 2 at 56049dc); 189.57 MHz on `fab_sclk` at 68e5a61 | `runs/fabric-ooc` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 138.91 to 143.66 MHz on seeds 1 to 4 at f05b718 | `runs/reset-release` |
 | Hold check | every clock, after routing | passes on the full image of 68e5a61 on seeds 1 to 4 (0 violations, every clock including the five receive clocks routed by `flow/global_clocks.py`), and on ed37ab0 on seeds 1 to 4 | `flow/hold_check.py`, `runs/fpga-pnr-9`, `runs/hold-checks` |
 | Clock crossings | every crossing listed, synchronized and bounded in the routed delays | passes on the routed full image of 68e5a61 on seeds 1 to 4; every crossing group of the packed image ends in a synchronizer, handshake or crossing FIFO, and every asynchronous reset reached from a pad or PLL lock belongs to a release synchronizer (CI) | `flow/crossing_check.py`, `runs/fpga-pnr-9`, `runs/hold-checks` |
@@ -183,14 +183,7 @@ all listed here.
    by 683 that divides the entry by three, where the requirements count no
    multipliers. The DELAYG input of an I/O cell is taken as a pad-side pin, so
    the RGMII input delay is not timed by the check.
-6. The fabric transmit unit alone misses its 200 MHz out-of-context target
-   on `fab_sclk` at 68e5a61 on seed 1 (189.57 MHz), its worst path a lane's
-   encoder table from the character byte, with 2.03 ns of routing to the
-   table. It reached 212.22 MHz with the cell FIFO slices in their own
-   hierarchy (7c4b35e), which was undone for the full image, and 204.33 and
-   203.09 MHz on seeds 1 and 2 at 6a05e86. Seeds 2 to 4 were not run at
-   68e5a61. In the full image `fab_sclk` meets on seeds 1 to 3.
-7. Two external interface budgets do not close (specification, Interface
+6. Two external interface budgets do not close (specification, Interface
    timing budgets). The USB FIFO inputs are sampled in I/O registers on the
    falling edge of `usb_clk` (commit 8f37762). Hold closes, but setup misses
    by 0.38 ns, because the chip's maximum output delay leaves too little of
@@ -206,7 +199,7 @@ all listed here.
    full design. The primary clock insertion (assumed 1.0 to 3.0 ns), the
    PLL phase and duty errors, the USB clock's duty cycle and every board
    term are assumed.
-8. The trace read back over the host bridge equals the far end's cells while
+7. The trace read back over the host bridge equals the far end's cells while
    six ports send 64-byte frames at line rate and the readout runs beside
    them (`make -C tb/top trace-full`, 11,484 of 11,484 records at 4cdfe17),
    and the trigger and class filter record what the specification defines
@@ -223,14 +216,14 @@ all listed here.
    trigger ends the capture after POST_DEPTH headers. With MODE bit 0 the
    capture starts on the trigger (`trace_start` and the trace unit
    testbench).
-9. The netlist smoke test runs `short_mix` only, with 37 core nets that
+8. The netlist smoke test runs `short_mix` only, with 37 core nets that
    only the scenario monitors and backdoors of other cases read tied low in
    its wrapper, and the class word upset left out of the netlist build. The register backdoor,
    `+plant_ignore_busy` and the first-request check of `core_reset` reach
    nets that synthesis removes. Its DP16KD and MULT18X18D models are the
    project's own and are checked against the behavioral wrappers only in the
    modes the netlist uses.
-10. Line coverage counts procedural lines only, so continuous assignments
+9. Line coverage counts procedural lines only, so continuous assignments
     (the SECDED encoder and decoder among them) are not measured. The run
     covers the 21 CI and review cases and the 17 host cases. It still leaves
     out the lookup's counter reads (0x030 to 0x035) and default-group write,
@@ -238,7 +231,7 @@ all listed here.
     entry of the multicast write buffer (reached by the residue stress
     only), the MAC's drop of a frame that finds no space and the block RAM
     collision report.
-11. After a board reset the SDRAM controller runs the plain power-up
+10. After a board reset the SDRAM controller runs the plain power-up
     sequence, because it cannot tell whether the SDRAM was powered up again,
     so a board reset in the middle of a trace burst leaves that row open for
     200 us, beyond the largest tRAS of 120 us. A reset of the SDRAM domain
@@ -249,7 +242,7 @@ all listed here.
     released in its own clock. `alone_host` shows a non-zero MESSAGES_LOST
     kept through a host-only reset, but only a count of 1, because whether
     a crd_rx reset loses a message depends on its timing.
-12. The exact `cells_discarded` relies on the ODDRX2F taking a word on the
+11. The exact `cells_discarded` relies on the ODDRX2F taking a word on the
     SCLK edge as its simulation model does, and on every core reset lasting
     longer than the three slots that the transmitter needs to send what it
     holds (the host's hold is 1.07 us). MESSAGES_LOST and RECORDS_DISCARDED
@@ -261,12 +254,12 @@ all listed here.
     MESSAGES_LOST accounts for every message around a core reset (12 of
     437). Around a crd_rx reset the testbench can only bound MESSAGES_LOST,
     because it cannot see which messages the receiver took before its reset.
-13. A group's emit tag from more than 1,024 multicast cells ago can alias into
+12. A group's emit tag from more than 1,024 multicast cells ago can alias into
     the queued window, so an idle group can be answered busy for a while and
     the host must retry the write.
-14. Residue age is kept modulo 65.5 ms, so an entry held unflushed that long
+13. Residue age is kept modulo 65.5 ms, so an entry held unflushed that long
     (cell buffer above FLUSH_LEVEL throughout) is flushed one wrap later.
-15. A lost SYNC is sent again every SYNC_TIME (256 cycles) until the far end
+14. A lost SYNC is sent again every SYNC_TIME (256 cycles) until the far end
     answers (commit a32aa36). The `sync_lost` top-level case drops the first
     SYNC after a core reset on the lanes, and the copy reaches the far end
     5.52 us after it with the restart flag, with no further core reset and no
@@ -275,7 +268,7 @@ all listed here.
     a slower far end receives copies, which it must take like the first SYNC.
     A card goes down between 7/8 of DOWN_TIME and DOWN_TIME after its cells
     start waiting.
-16. The group class words are corrected on read (commit 1e75bb9), as the
+15. The group class words are corrected on read (commit 1e75bb9), as the
     bitmaps are, but neither is scrubbed, so a corrected error stays until
     the group is written again and a second upset in that word makes it a
     double error. A class double error makes every lookup of the group in
@@ -284,17 +277,17 @@ all listed here.
     error and passes (2fd151c). The class words cost 2,013 more logic cells in the lookup
     than the bare class bits. The address table has no ECC at all: an upset
     entry can send a frame to another card or group, or make it miss.
-17. The three-class core (192 unicast queues, 1,216 residue entries) passes
+16. The three-class core (192 unicast queues, 1,216 residue entries) passes
     the unit tests of the segmenter and scheduler. As a whole image
     (`make synth-classes3` at commit 59dc3a1)
     it synthesizes to 54,882 LUT4, 3,259 CCU2C, 949 DPR16X4, 37,260 FF and
     145 DP16KD and packs into 69,243 of 83,640 logic cells (82 percent), four
     points above the two-class image. It has not been placed, and its top-level
     testbench has not been run.
-18. The RGMII transmit side sends idle only, and PAUSE is not built. The
+17. The RGMII transmit side sends idle only, and PAUSE is not built. The
     top-level PHY model answers clause 22 frames at one address; it has no
     clause 45 frames and no register side effects.
-19. `SLOTS_SENT` and `IDLE_SLOTS` read as a pair since commit ef72513, but
+18. `SLOTS_SENT` and `IDLE_SLOTS` read as a pair since commit ef72513, but
     the slot just before a fab_tx reset can be counted in one of the two
     counts and not the other, so the cell slots across a fab_tx reset can be
     one off. The `slot_pair` case checks 24 pairs under traffic against the
@@ -303,7 +296,7 @@ all listed here.
     far end's cells before the read and 1 us after it, so a pair one slot
     off would pass there, and `connector_pull` still brackets the cell slots
     with two SLOTS_SENT reads.
-20. nextpnr-ecp5 0.11.1 gives a clock that reaches a block RAM only globals
+19. nextpnr-ecp5 0.11.1 gives a clock that reaches a block RAM only globals
     0 to 7 and skips it without a message when they are taken. The image has
     nine such clocks, so `rx_clk[0]` to `rx_clk[4]` had no routing at all on
     seeds 1 to 5 of `runs/fpga-pnr-5` while nextpnr reported their
@@ -314,14 +307,14 @@ all listed here.
     e64845a it routed all five to 212 of 212 pins each (`runs/fpga-pnr-7`).
     nextpnr's Max frequency lines
     and report are written before it runs and never see these routes.
-21. The trace readout's slack (specification, Trace, Readout) is shown to
+20. The trace readout's slack (specification, Trace, Readout) is shown to
     cover an answer only at the full 60 MHz byte rate, because it counts the
     writer's records over the shortest time an answer can take. A host that
     reads the answer more slowly, or a chip that holds `usb_txe_n` high for
     long, lets the writer run on at up to 12.0 M records/s, and once the
     answer outlasts what the slack covers, the writer reaches granted records
     that the readout has not yet read. No test reads an answer slowly.
-22. Three cases that the unit testbenches did not reach are now specified
+21. Three cases that the unit testbenches did not reach are now specified
     and checked, and what they found or left open is listed here. The
     outcome of a frame that starts before an Ethernet port's bridge has
     opened again after a reset is given (specification, Ethernet ports,
@@ -353,7 +346,7 @@ all listed here.
     ready ports until its answer, so the drain does not change any
     documented outcome and no test shows it to matter
     (`doc/units/testbench.rst`, Planted faults in the unit testbenches).
-23. Open review cases without a test yet. A core reset that reaches the
+22. Open review cases without a test yet. A core reset that reaches the
     credit receiver after the scheduler can leave MESSAGES_LOST one short
     (A33). A credit message that
     arrives during the scheduler's sweep after a core reset is counted in

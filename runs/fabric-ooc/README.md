@@ -124,3 +124,27 @@ Info: 1.12 ns logic, 3.78 ns routing
 
 The credit receiver is unchanged, and its figures differ from the earlier
 ones only by seed. Seeds 3 and 4 were not run.
+
+## Beat enable copies and the credit receiver's pop, CRC share and CRC compare
+
+`flow/ooc_fabric.sh` after the changes of `runs/fpga-pnr-10`. At 9996852 the
+credit receiver's deskew queue pops from flops. At 56049dc each cell FIFO
+slice of the fabric transmitter has its own copy of the beat load enables,
+and each credit column carries its share of the CRC. At 954261b the CRC byte
+is compared as the last column arrives. The fabric transmitter is the same
+at 56049dc and 954261b.
+
+| Clock (MHz) | Target | 9996852, seed 1 | 9996852, seed 2 | 56049dc, seed 1 | 56049dc, seed 2 | 56049dc, seed 3 | 954261b, seed 1 | 954261b, seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| fab_sclk | 200 | 189.57 FAIL | 214.09 | 206.06 | 210.88 | 208.33 | 206.06 | 208.33 |
+| core_clk (fabric_tx) | 66.7 | 113.05 | 118.79 | 117.00 | 114.81 | 109.46 | 117.00 | 109.46 |
+| crd_sclk | 200 | 217.16 | 203.05 | 198.77 FAIL | 204.37 | 189.43 FAIL | 230.89 | 221.04 |
+| core_clk (credit_rx) | 66.7 | 216.03 | 205.21 | 235.46 | 208.38 | 207.08 | 223.02 | 209.78 |
+
+At 56049dc the fabric transmitter meets 200 MHz on seeds 1 to 3, its worst
+path again a lane's encoder table (`lanes[15].column_byte` to
+`character_parts`, 1.12 ns logic, 3.74 ns routing, seed 1). The credit
+receiver's worst path on seed 3 ran from `message_crc` through the compare
+with the CRC byte into the lost-message count `unanswered` (1.85 ns logic,
+3.42 ns routing), which the compare at the last column removed. Seed 2 of
+954261b was not run.

@@ -194,4 +194,4 @@ side through a copy of its own beside it.
   trace, host and full-length cases pass on it.
 - The routed figures are nextpnr's. The receive clocks' figures are written
   before `flow/global_clocks.py` routes the five receive clocks that nextpnr
-  skips (README known issue 20).
+  skips (README, known issue on the skipped global clocks).

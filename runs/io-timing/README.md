@@ -11,7 +11,7 @@ The run decided two things. The STOP routes of the fabric edge clocks come
 out longer than the limit of the clock plan when nothing holds the start flop
 near the banks, and the USB bridge's output and enable routes are longer than
 the USB budget leaves for them, even in a nearly empty device. Both stay open
-(README, known issue 7).
+(README, known issue on the interface budgets).
 
 ## Result
 
