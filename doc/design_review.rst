@@ -731,11 +731,25 @@ A30 and A32 found no fault in the RTL and say what was checked.
        interface counts only messages met during the reset. The two-cycle
        release does not change this.
      - low
-     - Open. The documents should say what a message in the sweep gets, for
-       example ignored and counted in MESSAGES_IGNORED.
-     - To be written once the rule is set: a scheduler case that offers a
-       credit message in the first, a middle and the last cycle of the sweep
-       after a core reset and reads the counter that the rule names.
+     - The RTL is kept. A message offered while ``sweep_done`` is low is
+       dropped and sets no epoch or limit, which loses nothing that the
+       resynchronization needs, because the learn state takes ``E`` from the
+       next message and limits come only from answers to the SYNC after it.
+       The message rules now have a row for the sweep, and the paragraph below
+       them says that MESSAGES_GOOD counts such a message and MESSAGES_LOST,
+       MESSAGES_TAKEN and MESSAGES_IGNORED do not (specification, Cell
+       scheduler and fabric credits, Epochs and resynchronization). The
+       interface's row for a message during a resynchronization and the
+       MESSAGES_IGNORED entry point to it.
+     - ``tb/scheduler`` case ``sweep_messages`` on the RTL of 5f37db8.
+       Messages in sweep cycles 0, 128 and 255 and in cycle 256 give
+       MESSAGES_TAKEN 0, MESSAGES_IGNORED 1, RESYNCS 1, ``E`` from the cycle
+       256 message and no limit before the answer, 21 of 21 with two and
+       three classes and with the FPGA wrappers. A copy of the scheduler that
+       judges messages in the whole sweep (MESSAGES_IGNORED 4) and one that
+       judges its last cycle only (2) each fail the case, 20 of 21.
+       MESSAGES_GOOD and MESSAGES_LOST are outside the unit, and this case
+       does not read them.
    * - A35
      - With no traffic, a lap of the multicast queue-state table took 3,072
        cycles where the segmenter page says the scanner reads one entry in

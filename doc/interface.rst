@@ -360,13 +360,15 @@ gives more detail, the section is named.
      - The cell is refused and counted in CELLS_DISCARDED, and its
        reservation is returned.
    * - A credit message during a resynchronization
-     - In the wait state a message of epoch ``E + 1`` with synced set is
-       taken, one of epoch ``E`` is ignored, and any other epoch restarts the
-       resynchronization. In the learn state a message sets ``E`` and starts
-       the flush, and in the flush state it only sets ``E``. Messages not taken
-       are counted in MESSAGES_IGNORED (Cell scheduler and fabric credits,
-       Epochs and resynchronization). The first message taken in the wait
-       state ends the SYNC copies.
+     - In the sweep after a core reset, until ``sweep_done`` is high, a
+       message is dropped and no scheduler counter counts it. In the learn
+       state a message sets ``E`` and starts the flush, and in the flush
+       state it only sets ``E``. In the wait state a message of epoch
+       ``E + 1`` with synced set is taken, one of epoch ``E`` is ignored, and
+       any other epoch restarts the resynchronization. Messages not taken
+       after the sweep are counted in MESSAGES_IGNORED (Cell scheduler and
+       fabric credits, Epochs and resynchronization). The first message taken
+       in the wait state ends the SYNC copies.
    * - The far end's answer and a SYNC copy
      - A copy is sent when ``SYNC_TIME`` cycles with the credit link up pass
        without an answer. A copy decided before the answer is taken still

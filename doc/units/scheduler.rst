@@ -205,6 +205,7 @@ state.
    ==============  =======================================  ===========================================
    State           Message                                  Action
    ==============  =======================================  ===========================================
+   sweep           any, while ``sweep_done`` is low         drop, count in no scheduler counter
    learn           any                                      ``E`` = its epoch, go to flush
    flush           any                                      ``E`` = its epoch
    wait            epoch ``E + 1``, synced, restarted or    take the limit, mark the counter refreshed
@@ -221,6 +222,17 @@ state.
 
 A limit has advanced when the new limit minus the stored one, read as a
 signed 16-bit number, is above zero.
+
+The scheduler does not look at ``credit_valid`` until ``sweep_done`` is high,
+so a message offered in any of the 256 cycles of the sweep is dropped,
+whatever it carries. It sets no epoch and no limit, and neither
+MESSAGES_TAKEN nor MESSAGES_IGNORED counts it. The credit receiver has
+delivered it, so it is counted in MESSAGES_GOOD and never in MESSAGES_LOST.
+STATUS still shows the sweep state in the first cycle with ``sweep_done``
+high, but a message offered in that cycle is judged in the learn state.
+Nothing that the resynchronization needs is lost, because the learn state
+takes ``E`` from the next message, and limits are taken only from messages
+that answer the SYNC that follows.
 
 The state moves from wait to run, and from link to run, when the credit link
 is up and every counter has been refreshed since the state was entered. While
@@ -444,8 +456,9 @@ loss. You run it with:
 
 The first two build with Verilator into ``build/scheduler/tb`` and run every
 case, with two or three classes. Set ``LIBRARY=fpga`` to run on the FPGA
-wrappers. The third runs the first two cases in Icarus with four-state
-values and checks that no control output is unknown in reset or after it.
+wrappers, and ``CORE_RTL`` and ``BUILD_DIR`` to run a copy of the RTL. The
+third runs the first two cases in Icarus with four-state values and checks
+that no control output is unknown in reset or after it.
 Each ends with ``N passed, N failed`` and exits nonzero on a failure.
 
 .. table:: Testbench cases
@@ -495,6 +508,13 @@ Each ends with ``N passed, N failed`` and exits nonzero on a failure.
                            far end, a core reset, the new SYNC lost: the old
                            SYNC's answer is ignored and no data cell leaves
                            before the far end has taken a SYNC with restart
+   sweep_messages          messages that look like answers in sweep cycles 0, 128
+                           and 255 after a core reset and one of the far end's
+                           epoch in cycle 256: MESSAGES_TAKEN 0, MESSAGES_IGNORED
+                           and RESYNCS 1 in the wait state, ``E`` learned from
+                           the message in cycle 256 and never from the sweep, no
+                           limit written before the answer, and the far end's
+                           own limits in run
    ======================  ======================================================
 
 In every case the far end checks that each SYNC copy carries the epoch of
@@ -517,6 +537,9 @@ no copy at all, the restart flag cleared as the first SYNC leaves, a copy not
 dropped when the state leaves wait, copies not ended by the answer, and a
 timer that runs while the credit link is down. The answer taken without the
 restarted flag (the RTL before commit f295e2a) fails ``old_sync_answer``.
+A copy that judges messages in every cycle of the sweep, and one that judges a
+message in its last cycle only, fail ``sweep_messages`` and no other case
+(Top-level testbench, Planted faults in the unit testbenches).
 
 The RTL lints clean with the behavioral wrappers (the waiver file only
 covers the latch inside the behavioral clock gate):

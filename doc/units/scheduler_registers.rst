@@ -42,8 +42,8 @@ a write.
    0x013    PACKETS_DROPPED   RO      0          admission requests answered drop
    0x014    CONTROL_CELLS     RO      0          SYNC and CARD_DOWN cells sent
    0x015    MESSAGES_TAKEN    RO      0          credit messages whose limit was taken
-   0x016    MESSAGES_IGNORED  RO      0          credit messages not taken (learning, stale,
-                                                 wrong epoch or bad class)
+   0x016    MESSAGES_IGNORED  RO      0          credit messages not taken after the sweep
+                                                 (learning, stale, wrong epoch or bad class)
    0x017    RESYNCS           RO      0          resynchronizations started, the first one
                                                  after reset included
    0x018    CARDS_WENT_DOWN   RO      0          CARD_DOWN cells sent

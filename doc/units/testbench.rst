@@ -921,11 +921,11 @@ Planted faults in the unit testbenches
 
 The newer reset, group-write and timing cases of the unit testbenches were
 each run on a copy of the RTL with one fault planted, made outside the
-checkout and reached through ``CORE_RTL`` (``tb/segmenter/run.sh``, ``make
--C tb/lookup``) or ``FPGA_RTL`` (``tb/ethernet/run.sh``). Some were also run
-from a copy of the checkout whose testbench has a wrong input or a bound one
-cycle too tight. A case that is not caught by any copy is listed with the
-reason.
+checkout and reached through ``CORE_RTL`` (``tb/segmenter/run.sh``,
+``tb/scheduler/run.sh``, ``make -C tb/lookup``) or ``FPGA_RTL``
+(``tb/ethernet/run.sh``). Some were also run from a copy of the checkout
+whose testbench has a wrong input or a bound one cycle too tight. A case that
+is not caught by any copy is listed with the reason.
 
 .. table:: Planted copies
 
@@ -988,6 +988,11 @@ reason.
    segmenter, age scanner laps      ``age_scanner.v`` before the fix      fails, 30 of 33: laps of 384, 3,072 and
                                     that reads in every free cycle (one   3,792 cycles against 128, 1,024 and 1,593
                                     read in three cycles)
+   scheduler, credit messages in    ``scheduler.v`` judges a message in   fails, 20 of 21: MESSAGES_IGNORED reads 4
+   the sweep after a core reset     every cycle of the sweep              against 1 in the wait state, and ``E`` is the
+                                                                          sweep messages' epoch 81 for one cycle
+   same                             ``scheduler.v`` judges a message in   fails, 20 of 21: MESSAGES_IGNORED reads 2, and
+                                    the last cycle of the sweep only      ``E`` is 81 for one cycle
    ===============================  ====================================  ==============================================
 
 In the first three eth_port rows the 24 older cases pass on the copy, so

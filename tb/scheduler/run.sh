@@ -3,10 +3,21 @@
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-BUILD=$ROOT/build/scheduler/tb
 LIBRARY=${LIBRARY:-behav}
 CLASSES=${CLASSES:-2}
 NAME=${LIBRARY}_$CLASSES
+
+# Take the core RTL from CORE_RTL and build in BUILD_DIR when they are set,
+# which lets a planted copy of the RTL run without touching rtl/
+BUILD=${BUILD_DIR:-$ROOT/build/scheduler/tb}
+CORE=${CORE_RTL:-$ROOT/rtl/core}
+for file in cell_buffer.v credit_class.v scheduler.v; do
+  if [ ! -f "$CORE/$file" ]; then
+    echo "run: FAIL, no $file in $CORE"
+    exit 1
+  fi
+done
+echo "run: core RTL from $CORE"
 mkdir -p "$BUILD"
 
 # Take the block RAM model of the netlist run for the FPGA wrappers
@@ -19,7 +30,7 @@ echo "run: building with Verilator, $LIBRARY wrappers, $CLASSES classes"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
   --Mdir "$BUILD/obj_$NAME" --top-module scheduler_tb -GCLASSES="$CLASSES" \
   "$ROOT/tb/scheduler/lint.vlt" -y "$ROOT/rtl/lib/$LIBRARY" $PRIMITIVES \
-  "$ROOT/rtl/core/cell_buffer.v" "$ROOT/rtl/core/credit_class.v" "$ROOT/rtl/core/scheduler.v" \
+  "$CORE/cell_buffer.v" "$CORE/credit_class.v" "$CORE/scheduler.v" \
   "$ROOT/tb/scheduler/scheduler_tb.v" > "$BUILD/build_$NAME.log" 2>&1 || {
     tail -n 30 "$BUILD/build_$NAME.log"
     echo "run: FAIL, the testbench did not build"

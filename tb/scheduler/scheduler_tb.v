@@ -33,8 +33,8 @@ module scheduler_tb #(
   wire         bitmap_read;
   wire [9:0]   bitmap_group;
   reg  [63:0]  bitmap = 64'd0;
-  reg          credit_valid = 1'b0;
-  reg  [55:0]  credit_data = 56'd0;
+  wire         credit_valid;
+  wire [55:0]  credit_data;
   wire         credit_link_up;
   wire         cell_valid;
   reg          cell_ready = 1'b1;
@@ -91,6 +91,9 @@ module scheduler_tb #(
   reg          stale_arm = 1'b0;
   integer      stale_counter = 0;
   integer      stale_offset = 0;
+  reg          far_quiet = 1'b0;
+  reg          offer_valid = 1'b0;
+  reg  [55:0]  offer_data = 56'd0;
 
   assign credit_link_up = link_on;
 
@@ -237,6 +240,8 @@ module scheduler_tb #(
   end
 
   // Far end: receive cells, count occupancy, free cells and send limits
+  reg          message_valid = 1'b0;
+  reg  [55:0]  message_data = 56'd0;
   reg  [7:0]   far_epoch = 8'd0;
   reg          far_synced = 1'b0;
   reg          far_restarted = 1'b0;
@@ -302,6 +307,10 @@ module scheduler_tb #(
   reg  [63:0]  members;
   integer      cell_flow;
 
+  // Pass a message offered by the test sequence in place of the far end's
+  assign credit_valid = message_valid | offer_valid;
+  assign credit_data = offer_valid ? offer_data : message_data;
+
   task count_copy;
     input integer card;
     input integer cls;
@@ -363,7 +372,7 @@ module scheduler_tb #(
   endtask
 
   always @(posedge clk) begin
-    credit_valid <= 1'b0;
+    message_valid <= 1'b0;
     // Expect a SYNC after a core reset, and sequences from 0 only after one with restart
     if (!reset_n && !model_init) begin
       await_sync <= 1'b1;
@@ -584,7 +593,7 @@ module scheduler_tb #(
       end
 
       // Alternate a refresh in turn with a changed counter
-      if (link_on && message_timer >= message_gap) begin
+      if (link_on && !far_quiet && message_timer >= message_gap) begin
         message_timer <= 0;
         message_turn <= message_turn + 1;
         found = 1'b0;
@@ -604,18 +613,18 @@ module scheduler_tb #(
         if (stale_pending) begin
           // Send a limit that lags the counter, as a stale message would
           stale_pending <= 1'b0;
-          credit_data <= {far_epoch, far_synced, far_restarted, 4'd0, stale_counter[7:6], 2'd0, stale_counter[5:0],
-                          base[stale_counter] + freed[stale_counter] - stale_offset[15:0], 16'd0};
+          message_data <= {far_epoch, far_synced, far_restarted, 4'd0, stale_counter[7:6], 2'd0, stale_counter[5:0],
+                           base[stale_counter] + freed[stale_counter] - stale_offset[15:0], 16'd0};
         end else begin
           dirty[index] = 1'b0;
           if (!announced[index] && far_synced) begin
             announced[index] = 1'b1;
             unannounced = unannounced - 1;
           end
-          credit_data <= {far_epoch, far_synced, far_restarted, 4'd0, index[7:6], 2'd0, index[5:0],
-                          base[index] + freed[index], 16'd0};
+          message_data <= {far_epoch, far_synced, far_restarted, 4'd0, index[7:6], 2'd0, index[5:0],
+                           base[index] + freed[index], 16'd0};
         end
-        credit_valid <= 1'b1;
+        message_valid <= 1'b1;
       end else begin
         message_timer <= message_timer + 1;
       end
@@ -638,6 +647,15 @@ module scheduler_tb #(
       copies_outside_wait <= 0;
     else if (dut.control_go && dut.dec_resend && dut.state != 3'd3)
       copies_outside_wait <= copies_outside_wait + 1;
+
+  // Count cycles in which the learned epoch is that of the sweep messages
+  reg          watch_epoch = 1'b0;
+  reg  [7:0]   sweep_epoch = 8'd0;
+  integer      sweep_epoch_cycles = 0;
+
+  always @(posedge clk)
+    if (watch_epoch && dut.far_epoch == sweep_epoch)
+      sweep_epoch_cycles <= sweep_epoch_cycles + 1;
 
   // Register access
   reg [31:0] read_word;
@@ -728,8 +746,8 @@ module scheduler_tb #(
     end
   endtask
 
-  // Start from a core reset with the far end already in an epoch
-  task start;
+  // Hold a core reset with the far end already in an epoch
+  task hold_reset;
     input [7:0] epoch;
     input       synced;
     input       link;
@@ -755,9 +773,46 @@ module scheduler_tb #(
       wait_cycles(4);
       @(negedge clk);
       model_init = 1'b0;
+    end
+  endtask
+
+  // Start from a core reset with the far end already in an epoch
+  task start;
+    input [7:0] epoch;
+    input       synced;
+    input       link;
+    begin
+      far_quiet = 1'b0;
+      hold_reset(epoch, synced, link);
       reset_n = 1'b1;
       wait (sweep_done);
       @(negedge clk);
+    end
+  endtask
+
+  // Offer one message in the cycle that ends at the next rising edge
+  task offer;
+    input [7:0]  epoch;
+    input        synced;
+    input        restarted;
+    input [1:0]  cls;
+    input [5:0]  card;
+    input [15:0] limit;
+    begin
+      offer_data = {epoch, synced, restarted, 4'd0, cls, 2'd0, card, limit, 16'd0};
+      offer_valid = 1'b1;
+      @(negedge clk);
+      offer_valid = 1'b0;
+    end
+  endtask
+
+  // Read the limit of one counter
+  task read_limit;
+    input [1:0] cls;
+    input [5:0] card;
+    begin
+      register_write(12'h003, {22'd0, cls, 2'd0, card});
+      register_read(12'h007);
     end
   endtask
 
@@ -1215,6 +1270,75 @@ module scheduler_tb #(
     check(read_word[10:8] == 3'd4 && read_word[23:16] == 8'd143, "state is run in epoch 143");
     check(early_data == 0, "no data cell before the far end took a SYNC");
     check(received_data > value + 300, "traffic resumes");
+    end_test;
+
+    // Messages in the first, a middle and the last cycle of the sweep after a
+    // core reset and in the first cycle after it. The sweep messages look like
+    // answers to the coming SYNC, and each names its own counter and limit.
+    begin_test("sweep_messages");
+    far_quiet = 1'b1;
+    hold_reset(8'd80, 1'b1, 1'b1);
+    sweep_epoch = 8'd81;
+    sweep_epoch_cycles = 0;
+    watch_epoch = 1'b1;
+    reset_n = 1'b1;
+    check(!sweep_done, "sweep_done is low in sweep cycle 0, the first after the reset");
+    offer(8'd81, 1'b1, 1'b1, 2'd0, 6'd5, 16'h1234);
+    wait_cycles(127);
+    @(negedge clk);
+    check(!sweep_done, "sweep_done is low in sweep cycle 128");
+    offer(8'd81, 1'b1, 1'b1, 2'd1, 6'd9, 16'h2345);
+    wait_cycles(126);
+    @(negedge clk);
+    check(!sweep_done, "sweep_done is low in sweep cycle 255");
+    offer(8'd81, 1'b1, 1'b1, 2'd0, 6'd33, 16'h3456);
+    check(sweep_done, "sweep_done is high in cycle 256");
+    offer(8'd80, 1'b1, 1'b0, 2'd0, 6'd2, 16'h0777);
+
+    // Read the counters once the SYNC has left, with the far end still quiet
+    mark = 0;
+    while (received_sync == 0 && mark < 2000) begin
+      wait_cycles(1);
+      mark = mark + 1;
+    end
+    wait_cycles(20);
+    register_read(12'h004);
+    $display("  STATUS 0x%08h", read_word);
+    check(read_word[10:8] == 3'd3 && read_word[31:24] == 8'd80 && read_word[23:16] == 8'd81,
+          "state wait, epoch 80 learned after the sweep, own epoch 81");
+    check(received_sync == 1 && sync_epoch == 81 && sync_restart, "one SYNC, with epoch 81 and restart");
+    register_read(12'h015);
+    check(read_word == 32'd0, "MESSAGES_TAKEN reads 0");
+    register_read(12'h016);
+    $display("  MESSAGES_IGNORED %0d", read_word);
+    check(read_word == 32'd1, "MESSAGES_IGNORED counts only the message after the sweep");
+    register_read(12'h017);
+    check(read_word == 32'd1, "RESYNCS counts the one resynchronization");
+    read_limit(2'd0, 6'd5);
+    value = read_word;
+    read_limit(2'd1, 6'd9);
+    value = value | read_word;
+    read_limit(2'd0, 6'd33);
+    value = value | read_word;
+    check(value == 0, "no limit of a sweep message was written");
+
+    // Let the far end answer and check the limits of the new epoch
+    far_quiet = 1'b0;
+    wait_state(3'd4, 6000);
+    check(read_word[10:8] == 3'd4 && read_word[23:16] == 8'd81, "state is run in epoch 81");
+    value = 0;
+    read_limit(2'd0, 6'd5);
+    if (read_word != share)
+      value = value + 1;
+    read_limit(2'd1, 6'd9);
+    if (read_word != share)
+      value = value + 1;
+    read_limit(2'd0, 6'd33);
+    if (read_word != share)
+      value = value + 1;
+    check(value == 0, "the three counters hold the far end's limit of 16");
+    watch_epoch = 1'b0;
+    check(sweep_epoch_cycles == 0, "the learned epoch was never that of the sweep messages");
     end_test;
 
     // Case 4: epoch change at the far end with cells in flight

@@ -102,7 +102,7 @@ documents.
 | Top-level testbench | self-checking at the pins | CI cases 4 of 4 at 023abac, review and trace cases 19 of 19 at 68e5a61 (with `trace_start`, a capture that starts on a trigger match and keeps one class); the 14 unit testbenches pass at 68e5a61, and `tb/segmenter` has since failed its three age scanner lap checks (known issue 22) | `tb/top`, `doc/units/testbench.rst` |
 | Trace readback | trace read over the host bridge matches the cells | 11,484 of 11,484 records equal the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.337 M records/s beside the traffic); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at 68e5a61 | `make -C tb/top trace-full review` |
 | Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 68e5a61, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must at 68e5a61 | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run but A33 and A34, whose tests are still to be written (known issue 23), and every test passes | `doc/design_review.rst` |
+| Design review tests | a test or run for every case | every case has a test or run but A33, whose test is still to be written (known issue 23), and every test passes | `doc/design_review.rst` |
 | Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.498 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.626 M cells/s, no loss, at 68e5a61 | `make -C tb/top full` |
 | Four-state run | no unknown control output after reset | passes at 68e5a61, with the board reset asserted from X | `make -C tb/top x-check` |
 | Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,692 lines over the 39 CI, review and host cases at 68e5a61 | `make -C tb/coverage coverage` |
@@ -353,9 +353,6 @@ all listed here.
     ready ports until its answer, so the drain does not change any
     documented outcome and no test shows it to matter
     (`doc/units/testbench.rst`, Planted faults in the unit testbenches).
-23. Open review cases without a test yet. A core reset that reaches the
+23. Open review case without a test yet. A core reset that reaches the
     credit receiver after the scheduler can leave MESSAGES_LOST one short
-    (A33). A credit message that
-    arrives during the scheduler's sweep after a core reset is counted in
-    no count of lost or ignored messages, and the documents give it no rule
-    (A34).
+    (A33).
