@@ -288,7 +288,17 @@ passed and failed testbenches.
                            lane 0 late by a character, a bad CRC, a clock stop,
                            commas lost, a bit slip, a crd_rx reset and a core
                            reset in mid-traffic, MESSAGES_LOST kept by a host
-                           reset and cleared by a board reset pulse
+                           reset and cleared by a board reset pulse, 250
+                           messages back to back with lane 1 late by a
+                           character and with either lane late by 16 to 19
+                           bits, one lane a character late from each column
+                           of a message and back in step, the cut messages
+                           counted bad, lanes 2 to 5 characters apart for a
+                           while and from reset with no message changed and
+                           the link kept up, then exact again in step, commas
+                           withheld on one lane until its alignment times out
+                           at six places in a message, and one lane a bit late
+                           from a start or data column
    ``tb_fabric_status``    every register, one-cycle ack, refused write,
                            unmapped address, access right after reset, 400
                            pair reads of SLOTS_SENT and IDLE_SLOTS while the
@@ -296,6 +306,26 @@ passed and failed testbenches.
                            on time or late, the copy kept across other
                            accesses and cleared by a core reset
    ======================  ====================================================
+
+On the RTL, ``tb_credit_rx`` passes 109 of its 119 checks. The 10 that fail
+show three faults, the first two in the timing of the lane's ``aligned``
+output against its characters:
+
+- A lane that finds its first comma takes it through a slip, but is aligned
+  only two cycles later, when the comma reaches the code stage. Until then it
+  takes no whole character, so in some bit phases the character after the
+  comma is lost, which is the start of the next message. The message right
+  after the comma that ends a loss of alignment is lost in six of the eight
+  comma cases.
+- ``aligned`` falls at the code stage, four ``crd_sclk`` cycles before the
+  decoded character leaves the lane, and the deskew empties its queues at
+  once. The last two characters before the time-out are lost, so a message
+  that ends on either of them is lost too (three comma cases).
+- With lane 1 40 bits late, beyond the deskew, the queues settle with lane 1
+  holding two or three characters, and every lane 0 start meets the lane 1
+  start of the message before. Each message is then a mix of two, which the
+  CRC-8 drops and counts bad, except about one in 256 that is delivered
+  changed (4 of about 950 in Icarus, 5 in Verilator).
 
 The line models in ``tb/models`` serve the top-level testbench too.
 ``fabric_rx_model`` samples each lane in the middle of the bit after every
@@ -305,5 +335,8 @@ writes every cell as 144 hex digits on one line, byte 0 first. A slot with a
 code error is dropped. ``credit_tx_model`` sends idle columns and messages
 queued by ``send_message(epoch, synced, traffic_class, card, limit)``, and can
 send a bad CRC, stop its clock, send columns with no comma, or slip one bit.
+On one lane alone it can also send extra K28.5 characters, repeat one bit, or
+send K28.0 in place of K28.5, each from a chosen column of a message, and it
+can send extra idle columns before the next message.
 The class argument is named ``traffic_class`` because ``class`` is a keyword
 in SystemVerilog.

@@ -959,10 +959,70 @@ caught by any copy is listed with the reason.
                                                                           acknowledges take the new map. ``default
                                                                           group write against misses`` fails on the
                                                                           RTL as well (see the lookup page)
+   credit_rx, deskew cases          ``credit_rx.v`` that empties a        fails, 106 of 119: the four receivers with a
+   (``tb_credit_rx``, Icarus)       deskew queue at 3 entries, not 4      lane 18 or 19 bits late, the only ones whose
+                                                                          queues reach 3 entries
+   same                             drops the head of the lane that       fails, 56 of 119: all eight 16 to 19 bit
+                                    shows a lone start (lane 1's          receivers, every character slip, and comma,
+                                    instead of lane 0's)                  bit slip and wide skew cases. Lane 1 a
+                                                                          character late passes, because its queues had
+                                                                          paired the lanes in step before the batch
+   same                             never drops a head                    fails, 52 of 119, in every group of new cases
+   same                             drops lane 0's head only              fails, 88 of 119: every character slip case,
+                                                                          the lane 1 16 and 17 bit receivers, two comma
+                                                                          cases and a bit slip
+   same                             drops both heads on a lone start      fails, 52 of 119, in every group of new cases
+   same                             sets the filled flags from the count  fails, 47 of 119, in every group of new cases
+                                    before the cycle's pop and append
+   same                             appends at the count when the head    fails, 50 of 119, in every group but lane 1 a
+                                    pops                                  character late
+   same                             sets the start flag for a data byte   fails, 72 of 119, in every group of new cases
+                                    0xFB as well
+   same                             counts no bad message for a control   fails, 99 of 119: the eight character slips
+                                    character in a data column            into a data column and the lane 1 bit slips
+                                                                          into data columns 1 and 2
+   same                             takes a control character in a data   fails, 108 of 119: lane 1 30 bits late
+                                    column as data                        delivers a changed message. The other cut
+                                                                          messages still fail their CRC
+   same                             ignores the CRC                       fails, 93 of 119: lanes 3 to 5 characters
+                                                                          apart deliver changed messages, and the
+                                                                          bad CRC message reaches the 20 and 25 bit
+                                                                          receivers
+   same                             flips a bit of every message          fails, 38 of 119, in every group, every "no
+                                                                          message changed" check among them
+   same                             lowers the link status while a queue  fails, 94 of 119: every link check beyond the
+                                    holds 3 or more                       deskew and of the bit slips, and the 18 and 19
+                                                                          bit receivers
+   same                             lowers the link status in a cycle     fails, 99 of 119: the link checks of the
+                                    that drops a head                     character slips, the bit slips and 8 beyond
+                                                                          the deskew
+   same                             keeps the link status up without      fails, 99 of 119: the link check of every
+                                    alignment                             comma case
+   same                             ``COMMA_TIMEOUT`` 10                  fails, 104 of 119: the messages before the
+                                                                          time-out in five comma cases
+   same                             ``COMMA_TIMEOUT`` 24                  fails, 107 of 119: the cut message of the five
+                                                                          comma cases that have one is delivered
+   same                             ``COMMA_TIMEOUT`` 18                  not caught, 111 of 119. The alignment flag then
+                                                                          falls as the 16th character without a comma
+                                                                          reaches the deskew, so the two cases whose
+                                                                          time-out follows a whole message pass
+   same                             fills the queues while a lane is      not caught, 109 of 119 as the RTL. The lane
+                                    unaligned                             takes no character then, so the other queue
+                                                                          overflows and empties itself
+   same                             keeps the parser's place when         not caught, 109 of 119. The cut message ends on
+                                    alignment is lost                     the next comma column and is counted bad, for
+                                                                          which the documents give no rule
    ===============================  ====================================  ==============================================
 
 In every eth_port row the 24 older cases pass on the copy, so each new case
-is the only one that catches its fault. The copies of ``mac_rx.v`` and
+is the only one that catches its fault. The credit_rx rows are runs of
+``tb_credit_rx`` on a copy of ``credit_rx.v`` with one fault, which
+``FPGA_RTL`` brings into ``tb/fabric/run_tests.sh``. The RTL itself passes
+109 of the 119 checks (the fabric page and the README list the 10 that
+fail), so each result counts those 10 among its failures. The copies that
+empty a queue at 3 entries, count no bad message for a control character,
+take a control character as data, lower the link status or change
+``COMMA_TIMEOUT`` are missed by every older case. The copies of ``mac_rx.v`` and
 ``eth_port.v`` give the flag an initial value in place of its reset, so
 their lint steps fail as well.
 

@@ -6,7 +6,14 @@ module tb_credit_rx;
 
   localparam integer UNIT_INTERVAL = 1667;
   localparam integer CORE_HALF = 10000;
-  localparam integer MAX_MESSAGES = 1024;
+  localparam integer MAX_MESSAGES = 2048;
+  localparam integer RECEIVERS = 17;
+  localparam integer FIRST_WIDE = 11;
+  localparam integer FIRST_SLIPPING = 15;
+
+  // Roles of a character in credit_tx_model
+  localparam [2:0] ROLE_START = 3'd1;
+  localparam [2:0] ROLE_AFTER = 3'd6;
 
   reg         core_clk = 1'b0;
   reg         core_reset_n = 1'b0;
@@ -35,113 +42,173 @@ module tb_credit_rx;
   always @(posedge crd_eclk)
     crd_sclk <= !crd_sclk;
 
-  // Lane skew: receiver 0 sees lane 1 seven bits late, receiver 1 sees
-  // lane 0 a whole character late
-  reg [1:0] late_lane1;
-  reg [1:0] late_lane0;
-  integer   skew [0:1];
+  // A second far end with the same bit timing, whose lanes slip against
+  // each other while messages flow. Its own forwarded clock is not used.
+  wire [1:0] slipping_lanes;
+  wire       unused_slipping_clock;
 
+  credit_tx_model #(.UNIT_INTERVAL(UNIT_INTERVAL), .NAME("slipping")) slipping_end (
+    .lane_out(slipping_lanes), .clock_out(unused_slipping_clock));
+
+  // Receivers and the skew of their lanes in bits at the start:
+  //   0      lane 1 late by 7
+  //   1      lane 0 late by 10
+  //   2      lane 1 late by 10
+  //   3-6    lane 1 late by 16 to 19
+  //   7-10   lane 0 late by 16 to 19
+  //   11-14  lane 1 late by 20, 30 and 40 and lane 0 by 25, beyond the deskew
+  //   15, 16 on the slipping far end, straight and with lane 1 late by 5
+  function integer start_skew(input integer receiver_number, input integer lane_number);
+    begin
+      start_skew = 0;
+      case (receiver_number)
+        0:  if (lane_number == 1) start_skew = 7;
+        1:  if (lane_number == 0) start_skew = 10;
+        2:  if (lane_number == 1) start_skew = 10;
+        3, 4, 5, 6:
+            if (lane_number == 1) start_skew = receiver_number + 13;
+        7, 8, 9, 10:
+            if (lane_number == 0) start_skew = receiver_number + 9;
+        11: if (lane_number == 1) start_skew = 20;
+        12: if (lane_number == 1) start_skew = 30;
+        13: if (lane_number == 0) start_skew = 25;
+        14: if (lane_number == 1) start_skew = 40;
+        16: if (lane_number == 1) start_skew = 5;
+        default: start_skew = 0;
+      endcase
+    end
+  endfunction
+
+  function integer source_of(input integer receiver_number);
+    source_of = receiver_number >= FIRST_SLIPPING ? 1 : 0;
+  endfunction
+
+  integer skew [0:RECEIVERS-1][0:1];
+
+  wire [RECEIVERS-1:0] credit_valid;
+  wire [55:0]          credit_data [0:RECEIVERS-1];
+  wire [RECEIVERS-1:0] credit_link_up;
+  wire [31:0]          messages_bad [0:RECEIVERS-1];
+  wire [31:0]          messages_lost [0:RECEIVERS-1];
+  integer              deepest_queue [0:RECEIVERS-1];
+
+  genvar receiver_number;
   genvar lane_number;
   generate
-    for (lane_number = 0; lane_number < 2; lane_number = lane_number + 1) begin : skews
-      time    change_time [0:63];
-      reg     change_value [0:63];
-      integer change_head;
-      integer change_count;
+    for (receiver_number = 0; receiver_number < RECEIVERS; receiver_number = receiver_number + 1) begin : links
+      wire [1:0] sent = source_of(receiver_number) == 0 ? model_lanes : slipping_lanes;
+      reg  [1:0] late = 2'b00;
 
-      initial begin
-        change_head = 0;
-        change_count = 0;
+      // Delay each lane by its skew, which the cases may change
+      for (lane_number = 0; lane_number < 2; lane_number = lane_number + 1) begin : skews
+        time    change_time [0:63];
+        reg     change_value [0:63];
+        integer change_head;
+        integer change_count;
+
+        initial begin
+          change_head = 0;
+          change_count = 0;
+        end
+
+        always @(sent[lane_number]) begin
+          change_time[(change_head + change_count) % 64] = $time;
+          change_value[(change_head + change_count) % 64] = sent[lane_number];
+          change_count = change_count + 1;
+        end
+
+        initial forever begin
+          wait (change_count != 0);
+          if ($time < change_time[change_head] + skew[receiver_number][lane_number] * UNIT_INTERVAL)
+            #(change_time[change_head] + skew[receiver_number][lane_number] * UNIT_INTERVAL - $time);
+          late[lane_number] = change_value[change_head];
+          change_head = (change_head + 1) % 64;
+          change_count = change_count - 1;
+        end
       end
 
-      always @(model_lanes[lane_number]) begin
-        change_time[(change_head + change_count) % 64] = $time;
-        change_value[(change_head + change_count) % 64] = model_lanes[lane_number];
-        change_count = change_count + 1;
-      end
+      credit_rx receiver (
+        .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(crd_reset_n),
+        .lane_in(late),
+        .core_clk(core_clk), .core_reset_n(core_reset_n),
+        .credit_valid(credit_valid[receiver_number]), .credit_data(credit_data[receiver_number]),
+        .credit_link_up(credit_link_up[receiver_number]),
+        .messages_bad(messages_bad[receiver_number]),
+        .board_reset_n(board_reset_n),
+        .host_clk(host_clk), .host_reset_n(host_reset_n),
+        .messages_lost(messages_lost[receiver_number]));
 
-      initial forever begin
-        wait (change_count != 0);
-        if ($time < change_time[change_head] + skew[lane_number])
-          #(change_time[change_head] + skew[lane_number] - $time);
-        if (lane_number == 0)
-          late_lane0[0] = change_value[change_head];
-        else
-          late_lane1[1] = change_value[change_head];
-        change_head = (change_head + 1) % 64;
-        change_count = change_count - 1;
+      // Note the fullest deskew queue, from the receiver's own count, for
+      // the log only
+      always @(posedge crd_sclk) begin
+        if (receiver.queue_count[0] > deepest_queue[receiver_number])
+          deepest_queue[receiver_number] = receiver.queue_count[0];
+        if (receiver.queue_count[1] > deepest_queue[receiver_number])
+          deepest_queue[receiver_number] = receiver.queue_count[1];
       end
     end
   endgenerate
 
-  always @(model_lanes[0]) late_lane1[0] = model_lanes[0];
-  always @(model_lanes[1]) late_lane0[1] = model_lanes[1];
+  // Good messages sent by each far end, in order
+  reg [55:0]            expected [0:1][0:MAX_MESSAGES-1];
+  integer               expected_count [0:1];
+  integer               next_message [0:RECEIVERS-1];
+  integer               received [0:RECEIVERS-1];
+  integer               mismatches [0:RECEIVERS-1];
+  integer               skipped [0:RECEIVERS-1];
+  reg [MAX_MESSAGES-1:0] delivered [0:RECEIVERS-1];
+  reg [RECEIVERS-1:0]   lossy;
+  reg [RECEIVERS-1:0]   link_fell;
+  reg                   in_order;
+  integer               receiver;
+  integer               matching;
+  integer               search;
+  integer               source;
 
-  wire [1:0]  credit_valid;
-  wire [55:0] credit_data [0:1];
-  wire [1:0]  credit_link_up;
-  wire [31:0] messages_bad [0:1];
-  wire [31:0] messages_lost [0:1];
-
-  credit_rx receiver0 (
-    .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(crd_reset_n),
-    .lane_in(late_lane1),
-    .core_clk(core_clk), .core_reset_n(core_reset_n),
-    .credit_valid(credit_valid[0]), .credit_data(credit_data[0]),
-    .credit_link_up(credit_link_up[0]), .messages_bad(messages_bad[0]),
-    .board_reset_n(board_reset_n),
-    .host_clk(host_clk), .host_reset_n(host_reset_n), .messages_lost(messages_lost[0]));
-
-  credit_rx receiver1 (
-    .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(crd_reset_n),
-    .lane_in(late_lane0),
-    .core_clk(core_clk), .core_reset_n(core_reset_n),
-    .credit_valid(credit_valid[1]), .credit_data(credit_data[1]),
-    .credit_link_up(credit_link_up[1]), .messages_bad(messages_bad[1]),
-    .board_reset_n(board_reset_n),
-    .host_clk(host_clk), .host_reset_n(host_reset_n), .messages_lost(messages_lost[1]));
-
-  // Good messages sent, in order
-  reg [55:0] expected [0:MAX_MESSAGES-1];
-  integer    expected_count;
-  integer    next_message [0:1];
-  integer    received [0:1];
-  integer    mismatches [0:1];
-  integer    skipped [0:1];
-  reg        in_order;
-  integer    receiver;
-
-  // Match messages; while in_order is low, messages may be lost, never repeated
+  // Match messages and note link falls. While in_order is low, or for a
+  // lossy receiver, messages may be lost, never repeated, reordered or
+  // changed.
   always @(posedge core_clk)
-    for (receiver = 0; receiver < 2; receiver = receiver + 1)
-      if (credit_valid[receiver]) begin
-        while (!in_order && next_message[receiver] < expected_count &&
-               expected[next_message[receiver]] != credit_data[receiver]) begin
-          next_message[receiver] = next_message[receiver] + 1;
-          skipped[receiver] = skipped[receiver] + 1;
+    for (matching = 0; matching < RECEIVERS; matching = matching + 1) begin
+      if (!credit_link_up[matching])
+        link_fell[matching] = 1'b1;
+      if (credit_valid[matching]) begin
+        source = source_of(matching);
+        search = next_message[matching];
+        if (!in_order || lossy[matching])
+          while (search < expected_count[source] && expected[source][search] != credit_data[matching])
+            search = search + 1;
+        if (search >= expected_count[source] || expected[source][search] != credit_data[matching]) begin
+          mismatches[matching] = mismatches[matching] + 1;
+          $display("  receiver %0d: message %0d differs, got %h", matching,
+                   next_message[matching], credit_data[matching]);
+          if (in_order && !lossy[matching])
+            next_message[matching] = next_message[matching] + 1;
+        end else begin
+          skipped[matching] = skipped[matching] + search - next_message[matching];
+          delivered[matching][search] = 1'b1;
+          next_message[matching] = search + 1;
         end
-        if (next_message[receiver] >= expected_count ||
-            expected[next_message[receiver]] != credit_data[receiver]) begin
-          mismatches[receiver] = mismatches[receiver] + 1;
-          $display("  receiver %0d: message %0d differs, got %h", receiver,
-                   next_message[receiver], credit_data[receiver]);
-        end
-        next_message[receiver] = next_message[receiver] + 1;
-        received[receiver] = received[receiver] + 1;
+        received[matching] = received[matching] + 1;
       end
+    end
 
   integer passed;
   integer failed;
   integer seed;
   integer index;
-  integer start_received [0:1];
-  integer start_bad [0:1];
-  integer start_lost [0:1];
+  integer start_received [0:RECEIVERS-1];
+  integer start_bad [0:RECEIVERS-1];
+  integer start_lost [0:RECEIVERS-1];
+  integer start_mismatches [0:RECEIVERS-1];
   time    change_start;
   time    fall_time [0:1];
   time    rise_time [0:1];
+  reg     stalled;
+  reg [8*120-1:0] label;
+  integer gap_columns;
 
-  task check(input condition, input [8*64-1:0] name);
+  task check(input condition, input [8*120-1:0] name);
     if (condition) begin
       passed = passed + 1;
       $display("PASS %0s", name);
@@ -151,7 +218,8 @@ module tb_credit_rx;
     end
   endtask
 
-  task send_random(input integer count);
+  // Queue random good messages on one far end
+  task send_to(input integer far_end_number, input integer count);
     integer number;
     reg [7:0]  epoch;
     reg        synced;
@@ -165,21 +233,33 @@ module tb_credit_rx;
         traffic_class = $random(seed);
         card = $random(seed);
         limit = $random(seed);
-        expected[expected_count] = {epoch, synced, 5'd0, traffic_class, 2'd0, card, limit, 16'd0};
-        expected_count = expected_count + 1;
-        far_end.send_message(epoch, synced, traffic_class, card, limit);
+        expected[far_end_number][expected_count[far_end_number]] =
+            {epoch, synced, 5'd0, traffic_class, 2'd0, card, limit, 16'd0};
+        expected_count[far_end_number] = expected_count[far_end_number] + 1;
+        if (far_end_number == 0)
+          far_end.send_message(epoch, synced, traffic_class, card, limit);
+        else
+          slipping_end.send_message(epoch, synced, traffic_class, card, limit);
       end
     end
   endtask
 
+  task send_random(input integer count);
+    send_to(0, count);
+  endtask
+
   task mark;
     begin
-      for (receiver = 0; receiver < 2; receiver = receiver + 1) begin
+      for (receiver = 0; receiver < RECEIVERS; receiver = receiver + 1) begin
         start_received[receiver] = received[receiver];
         start_bad[receiver] = messages_bad[receiver];
         start_lost[receiver] = messages_lost[receiver];
+        start_mismatches[receiver] = mismatches[receiver];
         skipped[receiver] = 0;
+        link_fell[receiver] = 1'b0;
+        deepest_queue[receiver] = 0;
       end
+      stalled = 1'b0;
     end
   endtask
 
@@ -204,7 +284,7 @@ module tb_credit_rx;
     integer waited;
     begin
       change_start = $time;
-      for (waited = 0; waited < limit_ns * 1000 && credit_link_up != 2'b11;
+      for (waited = 0; waited < limit_ns * 1000 && credit_link_up[1:0] != 2'b11;
            waited = waited + 2 * CORE_HALF)
         @(posedge core_clk);
       rise_time[0] = $time - change_start;
@@ -260,20 +340,305 @@ module tb_credit_rx;
     end
   endtask
 
+  // Start counting every receiver from the next message of its far end
+  task start_batch;
+    begin
+      for (receiver = 0; receiver < RECEIVERS; receiver = receiver + 1)
+        next_message[receiver] = expected_count[source_of(receiver)];
+      mark;
+    end
+  endtask
+
+  task wait_all_up(input integer limit_ns);
+    integer waited;
+    begin
+      for (waited = 0; waited < limit_ns * 1000 && !(&credit_link_up);
+           waited = waited + 2 * CORE_HALF)
+        @(posedge core_clk);
+    end
+  endtask
+
+  // Messages of one far end between two numbers that a receiver took
+  function integer delivered_count(input integer receiver_number, input integer first,
+                                   input integer last);
+    integer message;
+    begin
+      delivered_count = 0;
+      for (message = first; message <= last; message = message + 1)
+        if (message >= 0 && message < MAX_MESSAGES && delivered[receiver_number][message])
+          delivered_count = delivered_count + 1;
+    end
+  endfunction
+
+  // Wait until the slipping far end has started a number of messages
+  task wait_started(input integer count);
+    integer waited;
+    begin
+      for (waited = 0; waited < 20000 && slipping_end.messages_started < count; waited = waited + 1)
+        @(posedge core_clk);
+      if (slipping_end.messages_started < count) begin
+        stalled = 1'b1;
+        $display("  the slipping far end has not started message %0d", count);
+      end
+    end
+  endtask
+
+  task settle_slipping;
+    begin
+      slipping_end.wait_idle;
+      repeat (20) @(posedge core_clk);
+    end
+  endtask
+
+  // Slip one lane by a character at one place in a message, then the other
+  // lane at the same place, which brings them back in step. After each slip
+  // the late lane's head is dropped once, at the next start. A K28.5 in a
+  // data column makes that message bad, and every other message must arrive.
+  integer slip_link_falls;
+
+  task character_slip(input integer lane_number, input [2:0] role, input [8*32-1:0] place);
+    integer         base;
+    integer         first_cut;
+    integer         second_cut;
+    integer         cut_count;
+    integer         wrong;
+    reg [8*120-1:0] label;
+    begin
+      $display("Slipping lane %0d by a character %0s, then lane %0d", lane_number, place,
+               1 - lane_number);
+      start_batch;
+      base = expected_count[1];
+      send_to(1, 16);
+      wait_started(base + 3);
+      slipping_end.slip_lane(lane_number, role, 1);
+      wait_started(base + 9);
+      slipping_end.slip_lane(1 - lane_number, role, 1);
+      settle_slipping;
+      first_cut = slipping_end.inserted_message[lane_number];
+      second_cut = slipping_end.inserted_message[1 - lane_number];
+      cut_count = (role > ROLE_START && role < ROLE_AFTER) ? 2 : 0;
+
+      // Check each message of the batch on both receivers
+      wrong = 0;
+      for (receiver = FIRST_SLIPPING; receiver < RECEIVERS; receiver = receiver + 1) begin
+        for (index = base; index < base + 16; index = index + 1)
+          if (delivered[receiver][index] == (cut_count != 0 && (index == first_cut || index == second_cut)))
+            wrong = wrong + 1;
+        if (messages_bad[receiver] - start_bad[receiver] != cut_count ||
+            mismatches[receiver] != start_mismatches[receiver])
+          wrong = wrong + 1;
+        if (link_fell[receiver])
+          slip_link_falls = slip_link_falls + 1;
+        $display("  receiver %0d: %0d of 16 delivered, %0d bad, slips in messages %0d and %0d", receiver,
+                 received[receiver] - start_received[receiver], messages_bad[receiver] - start_bad[receiver],
+                 first_cut - base, second_cut - base);
+      end
+      if (cut_count != 0)
+        $sformat(label, "lane %0d slips a character %0s and back: the 2 cut messages bad, the rest exact",
+                 lane_number, place);
+      else
+        $sformat(label, "lane %0d slips a character %0s and back: every message exact", lane_number, place);
+      check(!stalled && first_cut > base && second_cut > first_cut && second_cut < base + 16 && wrong == 0,
+            label);
+    end
+  endtask
+
+  // Slip one lane by two or more characters, beyond the deskew, for about
+  // 17 messages, then the other lane by as many. The documents define only
+  // that what is delivered is exact and in order and that the link stays up.
+  task wide_slip(input integer lane_number, input integer characters);
+    integer         base;
+    integer         apart;
+    integer         together;
+    integer         changed;
+    integer         falls;
+    integer         missing;
+    reg [8*120-1:0] label;
+    begin
+      $display("Slipping lane %0d by %0d characters for 17 messages, then lane %0d", lane_number,
+               characters, 1 - lane_number);
+      start_batch;
+      base = expected_count[1];
+      send_to(1, 30);
+      wait_started(base + 3);
+      slipping_end.slip_lane(lane_number, ROLE_AFTER, characters);
+      wait_started(base + 20);
+      slipping_end.slip_lane(1 - lane_number, ROLE_AFTER, characters);
+      settle_slipping;
+      apart = slipping_end.inserted_message[lane_number] + 1;
+      together = slipping_end.inserted_message[1 - lane_number] + 1;
+      changed = 0;
+      falls = 0;
+      for (receiver = FIRST_SLIPPING; receiver < RECEIVERS; receiver = receiver + 1) begin
+        changed = changed + mismatches[receiver] - start_mismatches[receiver];
+        falls = falls + link_fell[receiver];
+        $display("  receiver %0d: %0d of %0d delivered while apart, %0d of %0d after, %0d bad (not defined)",
+                 receiver, delivered_count(receiver, apart, together - 1), together - apart,
+                 delivered_count(receiver, together, base + 29), base + 30 - together,
+                 messages_bad[receiver] - start_bad[receiver]);
+      end
+      $sformat(label, "lane %0d %0d characters late: no message changed, repeated or reordered",
+               lane_number, characters);
+      check(!stalled && apart > base && together > apart + 10 && together < base + 30 && changed == 0, label);
+      $sformat(label, "lane %0d %0d characters late: link stays up", lane_number, characters);
+      check(falls == 0, label);
+
+      // Back in step, every message must arrive
+      start_batch;
+      base = expected_count[1];
+      send_to(1, 50);
+      settle_slipping;
+      missing = 0;
+      for (receiver = FIRST_SLIPPING; receiver < RECEIVERS; receiver = receiver + 1)
+        if (delivered_count(receiver, base, base + 49) != 50 ||
+            received[receiver] - start_received[receiver] != 50 ||
+            messages_bad[receiver] != start_bad[receiver])
+          missing = missing + 1;
+      $sformat(label, "lane %0d %0d characters late, then in step: 50 messages exact", lane_number,
+               characters);
+      check(!stalled && missing == 0, label);
+    end
+  endtask
+
+  // Withhold commas on one lane from the idle column after a message X,
+  // with extra idle columns before message X + 1. Counted from the comma
+  // before X, the 16th character without a comma is the last that the lane
+  // takes aligned. With no extra idle it is in data column 3 of X + 2,
+  // which is cut, and with 5 it is the last data column of X + 1, which
+  // must arrive.
+  task withheld_commas(input integer lane_number, input integer gap);
+    integer         base;
+    integer         first_withheld;
+    integer         last_whole;
+    integer         cut;
+    integer         resumed;
+    integer         wrong_before;
+    integer         wrong_cut;
+    integer         wrong_first;
+    integer         wrong_after;
+    integer         wrong_link;
+    integer         changed;
+    reg             applied;
+    reg [8*32-1:0]  place;
+    reg [8*120-1:0] label;
+    begin
+      case (gap)
+        0: place = "in data column 3";
+        1: place = "in data column 2";
+        2: place = "in data column 1";
+        3: place = "at the start column";
+        4: place = "in the idle column";
+        default: place = "in the last data column";
+      endcase
+      $display("Withholding commas on lane %0d for 40 columns, the time-out %0s", lane_number, place);
+      start_batch;
+      base = expected_count[1];
+      send_to(1, 24);
+      wait_started(base + 3);
+      slipping_end.withhold_commas(lane_number, 40);
+      slipping_end.delay_next_message(gap);
+      settle_slipping;
+      first_withheld = slipping_end.withheld_message[lane_number];
+      last_whole = first_withheld + 1;
+      cut = gap <= 3 ? first_withheld + 2 : -1;
+      resumed = slipping_end.resumed_message[lane_number];
+      applied = !stalled && first_withheld >= base && resumed > last_whole + 1 && resumed < base + 23;
+      wrong_before = 0;
+      wrong_cut = 0;
+      wrong_first = 0;
+      wrong_after = 0;
+      wrong_link = 0;
+      changed = 0;
+      for (receiver = FIRST_SLIPPING; receiver < RECEIVERS; receiver = receiver + 1) begin
+        wrong_before = wrong_before + (last_whole + 1 - base) - delivered_count(receiver, base, last_whole);
+        if (cut >= 0)
+          wrong_cut = wrong_cut + delivered[receiver][cut];
+        wrong_first = wrong_first + !delivered[receiver][resumed];
+        wrong_after = wrong_after + (base + 23 - resumed) - delivered_count(receiver, resumed + 1, base + 23);
+        changed = changed + mismatches[receiver] - start_mismatches[receiver];
+        if (!link_fell[receiver] || !credit_link_up[receiver])
+          wrong_link = wrong_link + 1;
+        $display("  receiver %0d: commas withheld after message %0d, %0d of %0d after message %0d delivered while unaligned, %0d bad (not defined)",
+                 receiver, first_withheld - base, delivered_count(receiver, last_whole + 1, resumed - 1),
+                 resumed - last_whole - 1, last_whole - base, messages_bad[receiver] - start_bad[receiver]);
+        $display("  receiver %0d: message %0d, right after the next comma, %0s", receiver, resumed - base,
+                 delivered[receiver][resumed] ? "delivered" : "lost");
+      end
+      $sformat(label, "commas withheld on lane %0d, time-out %0s: the messages before it exact", lane_number, place);
+      check(applied && wrong_before == 0, label);
+      if (cut >= 0) begin
+        $sformat(label, "commas withheld on lane %0d, time-out %0s: the cut message not delivered", lane_number,
+                 place);
+        check(applied && wrong_cut == 0, label);
+      end
+      $sformat(label, "commas withheld on lane %0d, time-out %0s: link down, then up again", lane_number, place);
+      check(applied && wrong_link == 0, label);
+      $sformat(label, "commas withheld on lane %0d, time-out %0s: the message right after the next comma exact",
+               lane_number, place);
+      check(applied && wrong_first == 0, label);
+      $sformat(label, "commas withheld on lane %0d, time-out %0s: every later message exact, none changed",
+               lane_number, place);
+      check(applied && wrong_after == 0 && changed == 0, label);
+    end
+  endtask
+
+  // Repeat one bit on one lane before a character of a message. That lane
+  // is misframed until the comma after the message moves its boundary.
+  integer bit_slip_link_falls;
+
+  task lane_bit_slip(input integer lane_number, input [2:0] role, input [8*32-1:0] place);
+    integer         base;
+    integer         hit;
+    integer         wrong;
+    reg             counted;
+    reg [8*120-1:0] label;
+    begin
+      $display("Slipping lane %0d by a bit %0s", lane_number, place);
+      start_batch;
+      base = expected_count[1];
+      send_to(1, 12);
+      wait_started(base + 3);
+      slipping_end.slip_lane_bit(lane_number, role);
+      settle_slipping;
+      hit = slipping_end.bit_slipped_message[lane_number];
+      counted = role > ROLE_START && role < ROLE_AFTER;
+      wrong = 0;
+      for (receiver = FIRST_SLIPPING; receiver < RECEIVERS; receiver = receiver + 1) begin
+        if (delivered[receiver][hit] || delivered_count(receiver, base, base + 11) != 11 ||
+            mismatches[receiver] != start_mismatches[receiver] ||
+            (counted && messages_bad[receiver] - start_bad[receiver] != 1))
+          wrong = wrong + 1;
+        if (link_fell[receiver])
+          bit_slip_link_falls = bit_slip_link_falls + 1;
+        $display("  receiver %0d: message %0d slipped, %0d of 12 delivered, %0d bad", receiver, hit - base,
+                 delivered_count(receiver, base, base + 11), messages_bad[receiver] - start_bad[receiver]);
+      end
+      if (counted)
+        $sformat(label, "lane %0d slips a bit %0s: that message counted bad, the rest exact", lane_number, place);
+      else
+        $sformat(label, "lane %0d slips a bit %0s: that message lost, the rest exact", lane_number, place);
+      check(!stalled && hit > base && hit < base + 11 && wrong == 0, label);
+    end
+  endtask
+
   initial begin
     passed = 0;
     failed = 0;
     seed = 11;
-    expected_count = 0;
+    expected_count[0] = 0;
+    expected_count[1] = 0;
     in_order = 1'b1;
-    skew[0] = 10 * UNIT_INTERVAL;
-    skew[1] = 7 * UNIT_INTERVAL;
-    for (receiver = 0; receiver < 2; receiver = receiver + 1) begin
+    for (receiver = 0; receiver < RECEIVERS; receiver = receiver + 1) begin
+      skew[receiver][0] = start_skew(receiver, 0);
+      skew[receiver][1] = start_skew(receiver, 1);
+      lossy[receiver] = receiver >= FIRST_WIDE;
       next_message[receiver] = 0;
       received[receiver] = 0;
       mismatches[receiver] = 0;
       skipped[receiver] = 0;
+      delivered[receiver] = 0;
     end
+    mark;
 
     $display("Reset");
     repeat (4) @(posedge core_clk);
@@ -283,7 +648,7 @@ module tb_credit_rx;
     core_reset_n = 1'b1;
     wait_link_up(5000);
     $display("  link up %0d ns after reset", rise_time[0] / 1000);
-    check(credit_link_up == 2'b11, "link up after reset, either lane late");
+    check(credit_link_up[1:0] == 2'b11, "link up after reset, either lane late");
 
     $display("Sending 200 messages");
     mark;
@@ -315,7 +680,7 @@ module tb_credit_rx;
     far_end.start_clock;
     wait_link_up(5000);
     $display("  link up %0d ns after the clock restarts", rise_time[0] / 1000);
-    check(credit_link_up == 2'b11, "clock stop: link up again");
+    check(credit_link_up[1:0] == 2'b11, "clock stop: link up again");
     mark;
     send_random(50);
     far_end.wait_idle;
@@ -330,7 +695,7 @@ module tb_credit_rx;
     check(fall_time[0] != 0 && fall_time[0] <= 2000000 && fall_time[1] != 0 &&
           fall_time[1] <= 2000000, "lost alignment: link down within 2 us");
     wait_link_up(10000);
-    check(credit_link_up == 2'b11, "lost alignment: link up again");
+    check(credit_link_up[1:0] == 2'b11, "lost alignment: link up again");
     mark;
     send_random(50);
     far_end.wait_idle;
@@ -456,6 +821,100 @@ module tb_credit_rx;
           "both resets: none repeated, lost count within missing");
 
     count_reset_checks;
+
+    // Deskew cases
+    $display("Sending 250 messages back to back, lanes up to 19 bits apart and beyond the deskew");
+    wait_all_up(5000);
+    in_order = 1'b1;
+    start_batch;
+    send_random(250);
+    far_end.wait_idle;
+    repeat (20) @(posedge core_clk);
+    for (receiver = 0; receiver < FIRST_SLIPPING; receiver = receiver + 1)
+      $display("  receiver %0d: lane 0 late by %0d bits, lane 1 by %0d, %0d delivered, %0d bad, deepest queue %0d",
+               receiver, skew[receiver][0], skew[receiver][1], received[receiver] - start_received[receiver],
+               messages_bad[receiver] - start_bad[receiver], deepest_queue[receiver]);
+    for (receiver = 2; receiver < FIRST_WIDE; receiver = receiver + 1) begin
+      if (receiver == 2)
+        label = "lane 1 late by a character: 250 messages back to back exact, none bad";
+      else
+        $sformat(label, "lane %0d late by %0d bits: 250 messages back to back exact, none bad",
+                 skew[receiver][0] != 0 ? 0 : 1, skew[receiver][0] + skew[receiver][1]);
+      check(received[receiver] - start_received[receiver] == 250 && skipped[receiver] == 0 &&
+            mismatches[receiver] == start_mismatches[receiver] && messages_bad[receiver] == start_bad[receiver] &&
+            !link_fell[receiver], label);
+    end
+    for (receiver = FIRST_WIDE; receiver < FIRST_SLIPPING; receiver = receiver + 1) begin
+      $sformat(label, "lane %0d late by %0d bits: link stays up", skew[receiver][0] != 0 ? 0 : 1,
+               skew[receiver][0] + skew[receiver][1]);
+      check(!link_fell[receiver], label);
+    end
+
+    $display("Slipping the lanes of the second far end by a character");
+    slip_link_falls = 0;
+    character_slip(0, ROLE_START, "at the start column");
+    character_slip(0, 3'd2, "in data column 1");
+    character_slip(0, 3'd3, "in data column 2");
+    character_slip(0, 3'd4, "in data column 3");
+    character_slip(0, 3'd5, "in data column 4");
+    character_slip(0, ROLE_AFTER, "in the idle after a message");
+    character_slip(1, ROLE_START, "at the start column");
+    character_slip(1, 3'd2, "in data column 1");
+    character_slip(1, 3'd3, "in data column 2");
+    character_slip(1, 3'd4, "in data column 3");
+    character_slip(1, 3'd5, "in data column 4");
+    character_slip(1, ROLE_AFTER, "in the idle after a message");
+    check(slip_link_falls == 0, "character slips: link stays up");
+
+    wide_slip(1, 2);
+    wide_slip(1, 3);
+    wide_slip(1, 4);
+    wide_slip(0, 2);
+    wide_slip(0, 3);
+    wide_slip(0, 5);
+
+    for (gap_columns = 0; gap_columns < 6; gap_columns = gap_columns + 1)
+      withheld_commas(1, gap_columns);
+    withheld_commas(0, 0);
+    withheld_commas(0, 5);
+
+    bit_slip_link_falls = 0;
+    lane_bit_slip(1, 3'd3, "in data column 2");
+    lane_bit_slip(0, 3'd5, "in data column 4");
+    lane_bit_slip(1, 3'd2, "in data column 1");
+    lane_bit_slip(0, ROLE_START, "at the start column");
+    lane_bit_slip(1, ROLE_START, "at the start column");
+    check(bit_slip_link_falls == 0, "bit slips on one lane: link stays up");
+
+    $display("Bringing the lanes beyond the deskew back in step");
+    for (receiver = FIRST_WIDE; receiver < FIRST_SLIPPING; receiver = receiver + 1) begin
+      $sformat(label, "lane %0d late by %0d bits: no message changed, repeated or reordered in the whole run",
+               skew[receiver][0] != 0 ? 0 : 1, skew[receiver][0] + skew[receiver][1]);
+      check(mismatches[receiver] == 0, label);
+      skew[receiver][0] = 0;
+      skew[receiver][1] = 0;
+    end
+    repeat (100) @(posedge core_clk);
+    start_batch;
+    send_random(5);
+    far_end.wait_idle;
+    repeat (20) @(posedge core_clk);
+    for (receiver = FIRST_WIDE; receiver < FIRST_SLIPPING; receiver = receiver + 1)
+      $display("  receiver %0d: %0d of 5 delivered right after (not defined)", receiver,
+               received[receiver] - start_received[receiver]);
+    start_batch;
+    index = expected_count[0];
+    send_random(50);
+    far_end.wait_idle;
+    repeat (20) @(posedge core_clk);
+    for (receiver = FIRST_WIDE; receiver < FIRST_SLIPPING; receiver = receiver + 1) begin
+      $sformat(label, "lane %0d late by %0d bits, then in step: 50 messages exact",
+               start_skew(receiver, 0) != 0 ? 0 : 1, start_skew(receiver, 0) + start_skew(receiver, 1));
+      check(delivered_count(receiver, index, index + 49) == 50 &&
+            received[receiver] - start_received[receiver] == 50 &&
+            messages_bad[receiver] == start_bad[receiver] &&
+            mismatches[receiver] == start_mismatches[receiver], label);
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

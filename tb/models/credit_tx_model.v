@@ -12,6 +12,13 @@ module credit_tx_model #(
 
   localparam K28_5 = 9'h1bc;
   localparam K27_7 = 9'h1fb;
+  localparam K28_0 = 9'h11c;
+
+  // Roles of a lane character, for the lane slip tasks
+  localparam ROLE_IDLE = 0;
+  localparam ROLE_START = 1;
+  localparam ROLE_AFTER = 6;
+  localparam ROLE_INSERTED = 7;
 
   // Messages waiting: bytes 0 to 7, byte 0 in bits 63:56
   reg [63:0] waiting [0:63];
@@ -27,6 +34,39 @@ module credit_tx_model #(
   integer    bit_index;
   reg [63:0] current;
   reg [9:0]  outgoing [0:1];
+
+  // Characters made but not yet sent on each lane, oldest first, with
+  // their role (data column n is role n + 1) and message number. A lane
+  // that holds more than the other runs that many characters late.
+  reg [8:0]  held_character [0:1][0:15];
+  reg [2:0]  held_role [0:1][0:15];
+  integer    held_message [0:1][0:15];
+  integer    held_count [0:1];
+  integer    held_message_characters;
+  integer    messages_started;
+  reg [8:0]  new_character [0:1];
+  reg [2:0]  new_role;
+  integer    entry;
+
+  // What each lane sends in this column
+  reg [2:0]  sent_role [0:1];
+  integer    sent_message [0:1];
+
+  // Lane slips armed by the testbench, and the messages they hit
+  integer    insert_left [0:1];
+  reg [2:0]  insert_role [0:1];
+  integer    inserted_message [0:1];
+  reg        bit_slip_armed [0:1];
+  reg [2:0]  bit_slip_role [0:1];
+  integer    bit_slipped_message [0:1];
+  integer    bit_lag [0:1];
+  reg [31:0] bit_history [0:1];
+  integer    withhold_columns [0:1];
+  integer    withhold_left [0:1];
+  integer    withheld_message [0:1];
+  integer    resume_state [0:1];
+  integer    resumed_message [0:1];
+  integer    pause_columns;
 
   // Encoders, one per lane
   reg  [8:0] character [0:1];
@@ -92,7 +132,7 @@ module credit_tx_model #(
 
   task wait_idle;
     begin
-      wait (waiting_count == 0 && column == 0);
+      wait (waiting_count == 0 && column == 0 && held_message_characters == 0);
       #(20 * UNIT_INTERVAL);
     end
   endtask
@@ -115,6 +155,41 @@ module credit_tx_model #(
     slip_request = 1'b1;
   endtask
 
+  // Send extra K28.5 characters on one lane in front of its next character
+  // of the given role, so that the lane runs that many characters later
+  task slip_lane(input integer lane_number, input [2:0] role, input integer characters);
+    begin
+      inserted_message[lane_number] = -1;
+      insert_role[lane_number] = role;
+      insert_left[lane_number] = characters;
+    end
+  endtask
+
+  // Repeat the last bit before the next character of the given role on one
+  // lane, so that the lane runs one bit later from there on
+  task slip_lane_bit(input integer lane_number, input [2:0] role);
+    begin
+      bit_slipped_message[lane_number] = -1;
+      bit_slip_role[lane_number] = role;
+      bit_slip_armed[lane_number] = 1'b1;
+    end
+  endtask
+
+  // Send extra idle columns in front of the next message
+  task delay_next_message(input integer columns);
+    pause_columns = columns;
+  endtask
+
+  // Send K28.0 for every K28.5 on one lane for a number of columns, from
+  // the idle column after the next message
+  task withhold_commas(input integer lane_number, input integer columns);
+    begin
+      withheld_message[lane_number] = -1;
+      resumed_message[lane_number] = -1;
+      withhold_columns[lane_number] = columns;
+    end
+  endtask
+
   initial begin
     lane_out = 2'b00;
     clock_out = 1'b0;
@@ -130,32 +205,123 @@ module credit_tx_model #(
     current = 64'd0;
     column = 0;
     just_sent = 1'b0;
+    held_message_characters = 0;
+    messages_started = 0;
+    pause_columns = 0;
+    for (lane = 0; lane < 2; lane = lane + 1) begin
+      held_count[lane] = 0;
+      sent_role[lane] = ROLE_IDLE;
+      sent_message[lane] = -1;
+      insert_left[lane] = 0;
+      insert_role[lane] = ROLE_IDLE;
+      inserted_message[lane] = -1;
+      bit_slip_armed[lane] = 1'b0;
+      bit_slip_role[lane] = ROLE_IDLE;
+      bit_slipped_message[lane] = -1;
+      bit_lag[lane] = 0;
+      bit_history[lane] = 32'd0;
+      withhold_columns[lane] = 0;
+      withhold_left[lane] = 0;
+      withheld_message[lane] = -1;
+      resume_state[lane] = 0;
+      resumed_message[lane] = -1;
+    end
   end
 
   // Columns: idle, or a start column and four data columns, with at least
-  // one idle column after each message
+  // one idle column after each message. A column is made only when a lane
+  // has sent everything it holds.
   always begin
-    if (column == 0 && waiting_count != 0 && !just_sent) begin
-      current = waiting[waiting_head];
-      waiting_head = (waiting_head + 1) % 64;
-      waiting_count = waiting_count - 1;
-      character[0] = K27_7;
-      character[1] = K27_7;
-      column = 1;
-    end else if (column != 0) begin
-      character[0] = {1'b0, current[63:56]};
-      character[1] = {1'b0, current[55:48]};
-      current = {current[47:0], 16'd0};
-      column = (column == 4) ? 0 : column + 1;
-      if (column == 0) begin
-        messages_sent = messages_sent + 1;
-        just_sent = 1'b1;
+    if (held_count[0] == 0 || held_count[1] == 0) begin
+      if (column == 0 && waiting_count != 0 && !just_sent && pause_columns == 0) begin
+        current = waiting[waiting_head];
+        waiting_head = (waiting_head + 1) % 64;
+        waiting_count = waiting_count - 1;
+        messages_started = messages_started + 1;
+        new_character[0] = K27_7;
+        new_character[1] = K27_7;
+        new_role = ROLE_START;
+        column = 1;
+      end else if (column != 0) begin
+        new_character[0] = {1'b0, current[63:56]};
+        new_character[1] = {1'b0, current[55:48]};
+        new_role = column + 1;
+        current = {current[47:0], 16'd0};
+        column = (column == 4) ? 0 : column + 1;
+        if (column == 0) begin
+          messages_sent = messages_sent + 1;
+          just_sent = 1'b1;
+        end
+      end else begin
+        new_character[0] = K28_5;
+        new_character[1] = K28_5;
+        new_role = just_sent ? ROLE_AFTER : ROLE_IDLE;
+        if (!just_sent && waiting_count != 0 && pause_columns != 0)
+          pause_columns = pause_columns - 1;
+        just_sent = 1'b0;
       end
-    end else begin
-      character[0] = K28_5;
-      character[1] = K28_5;
-      just_sent = 1'b0;
+
+      // Hold the column on both lanes
+      for (lane = 0; lane < 2; lane = lane + 1) begin
+        held_character[lane][held_count[lane]] = new_character[lane];
+        held_role[lane][held_count[lane]] = new_role;
+        held_message[lane][held_count[lane]] = messages_started - 1;
+        held_count[lane] = held_count[lane] + 1;
+        if (new_role >= ROLE_START && new_role < ROLE_AFTER)
+          held_message_characters = held_message_characters + 1;
+      end
     end
+
+    // Send an inserted K28.5 or the oldest character held on each lane
+    for (lane = 0; lane < 2; lane = lane + 1) begin
+      if (insert_left[lane] != 0 && held_role[lane][0] == insert_role[lane]) begin
+        character[lane] = K28_5;
+        sent_role[lane] = ROLE_INSERTED;
+        sent_message[lane] = held_message[lane][0];
+        inserted_message[lane] = held_message[lane][0];
+        insert_left[lane] = insert_left[lane] - 1;
+      end else begin
+        character[lane] = held_character[lane][0];
+        sent_role[lane] = held_role[lane][0];
+        sent_message[lane] = held_message[lane][0];
+        if (held_role[lane][0] >= ROLE_START && held_role[lane][0] < ROLE_AFTER)
+          held_message_characters = held_message_characters - 1;
+        for (entry = 0; entry < 15; entry = entry + 1) begin
+          held_character[lane][entry] = held_character[lane][entry + 1];
+          held_role[lane][entry] = held_role[lane][entry + 1];
+          held_message[lane][entry] = held_message[lane][entry + 1];
+        end
+        held_count[lane] = held_count[lane] - 1;
+      end
+
+      // Move the lane one bit later from this character on
+      if (bit_slip_armed[lane] && sent_role[lane] == bit_slip_role[lane]) begin
+        bit_lag[lane] = bit_lag[lane] + 1;
+        bit_slipped_message[lane] = sent_message[lane];
+        bit_slip_armed[lane] = 1'b0;
+      end
+
+      // Withhold commas from the idle column after a message, then note
+      // the first message that starts after a comma again
+      if (withhold_columns[lane] != 0 && sent_role[lane] == ROLE_AFTER) begin
+        withhold_left[lane] = withhold_columns[lane];
+        withheld_message[lane] = sent_message[lane];
+        withhold_columns[lane] = 0;
+      end
+      if (withhold_left[lane] != 0) begin
+        if (character[lane] == K28_5)
+          character[lane] = K28_0;
+        withhold_left[lane] = withhold_left[lane] - 1;
+        if (withhold_left[lane] == 0)
+          resume_state[lane] = 1;
+      end else if (resume_state[lane] == 1 && character[lane] == K28_5) begin
+        resume_state[lane] = 2;
+      end else if (resume_state[lane] == 2 && sent_role[lane] == ROLE_START) begin
+        resumed_message[lane] = sent_message[lane];
+        resume_state[lane] = 0;
+      end
+    end
+
     #1;
     for (lane = 0; lane < 2; lane = lane + 1) begin
       outgoing[lane] = (garbage_columns != 0) ? 10'b1100110011 : code[lane];
@@ -167,8 +333,10 @@ module credit_tx_model #(
 
     // Send bit a first, edge-aligned with the forwarded clock
     for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin
-      for (lane = 0; lane < 2; lane = lane + 1)
-        lane_out[lane] = outgoing[lane][bit_index];
+      for (lane = 0; lane < 2; lane = lane + 1) begin
+        bit_history[lane] = {bit_history[lane][30:0], outgoing[lane][bit_index]};
+        lane_out[lane] = bit_history[lane][bit_lag[lane]];
+      end
       if (clock_running)
         clock_out = !clock_out;
       if (bit_index == 9 && slip_request) begin

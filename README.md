@@ -332,3 +332,13 @@ all listed here.
     group-write check counts ready ports until its answer, so the drain does
     not change any documented outcome and no test shows it to matter
     (`doc/units/testbench.rst`, Planted faults in the unit testbenches).
+23. `tb_credit_rx` fails 10 of its 119 checks on the RTL, so `make -C
+    tb/fabric test` ends 10 passed, 2 failed, and the planted-fault run
+    cannot judge its `tb-fabric` row while they stand. A lane that ends a
+    loss of alignment loses the character after its first comma in some bit
+    phases, and with it the next message (six cases). The deskew drops the
+    last two characters before the alignment time-out, because `aligned`
+    falls four cycles ahead of the decoded characters (three cases). With
+    lane 1 40 bits late, beyond the deskew's two characters, the lanes pair
+    one message apart, and the CRC-8 passes about one mixed message in 256
+    (one case). The fabric page (Verification) gives the cause of each.
