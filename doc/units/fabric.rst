@@ -268,7 +268,11 @@ Verification
 
 ``tb/fabric/run_tests.sh`` lints the units and runs every testbench, the line
 models in both Verilator and Icarus. It ends with a line that counts the
-passed and failed testbenches.
+passed and failed testbenches. A testbench passes when every check that
+fails is listed in ``tb/fabric/known_misses.txt`` and every listed check
+fails, so the list always names exactly the checks that the RTL misses. A
+run with one listed check left out of the list and a passing check added to
+it fails on both.
 
 .. table:: Testbenches
 

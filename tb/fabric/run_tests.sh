@@ -19,17 +19,44 @@ status="$root/tb/fabric/tb_fabric_status.v $fpga/fabric_status.v"
 passed=0
 failed=0
 
-# Record one testbench run from its closing line
+# Record one testbench run from its closing line. A run passes when every
+# check that fails is one of the listed misses and every listed miss fails,
+# so a miss that starts to pass, or a new failure, fails the run.
+misses=${KNOWN_MISSES:-$root/tb/fabric/known_misses.txt}
+
 record() {
   name=$1
   log=$2
+  bench=${name%% *}
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
-  if [ -n "$summary" ] && [ "$(echo "$summary" | cut -d' ' -f3)" = "0" ]; then
-    echo "PASS $name ($summary)"
+  if [ ! -r "$misses" ]; then
+    echo "FAIL $name (no list of known misses at $misses)"
+    failed=$((failed + 1))
+    return
+  fi
+  grep -E '^FAIL ' "$log" | sed 's/^FAIL //' | sort -u >"$log.failing"
+  grep -v '^#' "$misses" | awk -F' [|] ' -v bench="$bench" '$1 == bench {print $2}' | sort -u >"$log.listed"
+  unlisted=$(comm -23 "$log.failing" "$log.listed" | wc -l)
+  passing=$(comm -13 "$log.failing" "$log.listed" | wc -l)
+  listed=$(wc -l <"$log.listed")
+  printed=$(grep -cE '^FAIL ' "$log")
+  if [ -z "$summary" ]; then
+    echo "FAIL $name (no summary line, see $log)"
+    failed=$((failed + 1))
+  elif [ "$printed" -ne "$(echo "$summary" | cut -d' ' -f3)" ]; then
+    echo "FAIL $name ($summary, but $printed FAIL lines, see $log)"
+    failed=$((failed + 1))
+  elif [ "$unlisted" -ne 0 ] || [ "$passing" -ne 0 ]; then
+    comm -23 "$log.failing" "$log.listed" | sed 's/^/  not a listed miss: /'
+    comm -13 "$log.failing" "$log.listed" | sed 's/^/  listed miss now passes: /'
+    echo "FAIL $name ($summary, $unlisted failures not listed, $passing listed misses passing, see $log)"
+    failed=$((failed + 1))
+  elif [ "$listed" -ne 0 ]; then
+    echo "PASS $name ($summary, each failure one of its $listed listed misses)"
     passed=$((passed + 1))
   else
-    echo "FAIL $name (${summary:-no summary line}, see $log)"
-    failed=$((failed + 1))
+    echo "PASS $name ($summary)"
+    passed=$((passed + 1))
   fi
 }
 

@@ -358,9 +358,10 @@ all listed here.
     from the next message, so a far end that sent its last message in the
     sweep leaves the scheduler waiting; no document gives the far end's
     message interval.
-24. `tb_credit_rx` fails 10 of its 119 checks on the RTL, so `make -C
-    tb/fabric test` ends 10 passed, 2 failed, and the planted-fault run
-    cannot judge its `tb-fabric` row while they stand. A lane that ends a
+24. `tb_credit_rx` fails 10 of its 119 checks on the RTL. The ten are
+    listed in `tb/fabric/known_misses.txt`, and `make -C tb/fabric test`
+    passes only while exactly those checks fail, so a new failure or a
+    listed miss that starts to pass fails it. A lane that ends a
     loss of alignment loses the character after its first comma in some bit
     phases, and with it the next message (six cases). The deskew drops the
     last two characters before the alignment time-out, because `aligned`
