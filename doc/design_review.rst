@@ -712,14 +712,27 @@ A30 and A32 found no fault in the RTL and say what was checked.
        would have been counted when the FIFO opened again. The window was there
        before the copies, and they keep it on the credit side.
      - low
-     - Open. A message should count as delivered where the scheduler takes it,
-       on the core's own reset, or the specification should allow one message
-       at a core reset.
-     - To be written: a credit receiver case that resets a stand-in for the
-       scheduler from the core reset directly and ``credit_rx`` 2 ns later,
-       asserts that reset in the 2 ns before a core clock edge at which
-       ``credit_valid`` is high, and expects MESSAGES_LOST to grow by every
-       message that the stand-in did not take.
+     - Open, and the RTL is unchanged. The test shows the count one short at
+       each of five offsets inside the gap before an edge that offers a
+       message. Messages leave the far end at least six columns (100 ns) apart
+       and reach ``credit_valid`` at least three core cycles apart, so while
+       the gap is under 60 ns the count is at most one short for each core
+       reset. A message should count as delivered where the scheduler takes
+       it, on the core's own reset, or the specification should allow one
+       message at a core reset.
+     - ``tb_credit_rx`` on the RTL of 514832c, with a receiver whose core reset
+       follows that of a stand-in for the scheduler's message flop by 2 ns.
+       Each of nine runs of 30 messages asserts the reset at an offset from a
+       core edge at which ``credit_valid`` is high and holds it for 1 us. At
+       1.9, 1.5, 1.0, 0.5 and 0.1 ns before the edge the receiver offers 19
+       messages and the stand-in takes 18, and MESSAGES_LOST grows by 11
+       against 12. These five checks fail in Verilator and in Icarus and are
+       listed misses. At 8.0 and 2.5 ns before the edge (12 lost of 12 not
+       taken) and 0.5 and 8.0 ns after it (11 of 11) the rule holds. With the
+       stand-in on the receiver's delayed reset all nine pass, 118 of 128. A
+       copy of ``credit_rx`` whose delivered count takes the core reset fails
+       all nine, and a copy of ``async_fifo`` that clears ``read_valid`` at
+       the first edge in reset fails the two runs before the window.
    * - A34
      - After a core reset the scheduler sweeps its tables for 256 cycles and
        ignores ``credit_valid`` until ``sweep_done``, while the message FIFO

@@ -303,8 +303,13 @@ it fails on both.
                            while and from reset with no message changed and
                            the link kept up, then exact again in step, commas
                            withheld on one lane until its alignment times out
-                           at six places in a message, and one lane a bit late
-                           from a start or data column
+                           at six places in a message, one lane a bit late
+                           from a start or data column, and a core reset that
+                           reaches the receiver 2 ns after a stand-in for the
+                           scheduler's message flop, asserted at nine offsets
+                           from an edge at which ``credit_valid`` is high, with
+                           MESSAGES_LOST checked against the messages that the
+                           stand-in did not take
    ``tb_fabric_status``    every register, one-cycle ack, refused write,
                            unmapped address, access right after reset, 400
                            pair reads of SLOTS_SENT and IDLE_SLOTS while the
@@ -313,8 +318,8 @@ it fails on both.
                            accesses and cleared by a core reset
    ======================  ====================================================
 
-On the RTL, ``tb_credit_rx`` passes 109 of its 119 checks. The 10 that fail
-show three faults, the first two in the timing of the lane's ``aligned``
+On the RTL, ``tb_credit_rx`` passes 113 of its 128 checks. The 15 that fail
+show four faults, the first two in the timing of the lane's ``aligned``
 output against its characters:
 
 - A lane that finds its first comma takes it through a slip, but is aligned
@@ -332,6 +337,12 @@ output against its characters:
   start of the message before. Each message is then a mix of two, which the
   CRC-8 drops and counts bad, except about one in 256 that is delivered
   changed (4 of about 950 in Icarus, 5 in Verilator).
+- A core reset that reaches the stand-in for the scheduler 0.1 to 1.9 ns
+  before an edge at which ``credit_valid`` is high reaches the receiver after
+  that edge. The receiver counts the message delivered, the stand-in does not
+  take it, and MESSAGES_LOST grows by 11 where 12 messages were not taken
+  (five cases, design review case A33). A reset that reaches both sides
+  before the edge, or both after it, is counted exactly.
 
 The line models in ``tb/models`` serve the top-level testbench too.
 ``fabric_rx_model`` samples each lane in the middle of the bit after every

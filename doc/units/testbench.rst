@@ -1046,6 +1046,16 @@ is not caught by any copy is listed with the reason.
    same                             keeps the parser's place when         not caught, 109 of 119. The cut message ends on
                                     alignment is lost                     the next comma column and is counted bad, for
                                                                           which the documents give no rule
+   credit_rx, core reset 2 ns       ``credit_rx.v`` whose delivered       fails, 107 of 128 in Verilator and Icarus:
+   later than the scheduler's       count takes the core reset in place   all nine runs (MESSAGES_LOST grows by 18 or
+   (review case A33)                of the board reset                    30 against 11 or 12), and the long core reset
+                                                                          and both-resets cases
+   same                             ``async_fifo.v`` that clears          fails, 111 of 128 in Verilator and Icarus: the
+                                    ``read_valid`` at the first edge in   runs 8.0 and 2.5 ns before the edge, where the
+                                    reset, not at once                    receiver offers the message in reset and
+                                                                          MESSAGES_LOST grows by 11 against 12
+   same                             the testbench's stand-in on the       passes, 118 of 128: all nine runs, with the
+                                    receiver's delayed reset              10 older misses only
    ===============================  ====================================  ==============================================
 
 
@@ -1055,14 +1065,18 @@ for the frames around the bridge's opening, the one without the owed error
 word fails six older cases and the one without the handshake fails the FIFO
 testbenches. The other three fail the new case alone. The credit_rx rows are runs of
 ``tb_credit_rx`` on a copy of ``credit_rx.v`` with one fault, which
-``FPGA_RTL`` brings into ``tb/fabric/run_tests.sh``. The RTL itself passes
-109 of the 119 checks (the fabric page and the README list the 10 that
-fail), so each result counts those 10 among its failures. The copies that
+``FPGA_RTL`` brings into ``tb/fabric/run_tests.sh``. The RTL itself passed
+109 of the 119 checks before the core reset runs were added (the fabric page
+and the README list the 10 that fail), so each result counts those 10 among
+its failures. With the nine core reset runs the RTL passes 113 of 128, and
+the A33 rows count the five runs inside the gap among their failures, except
+the stand-in row, in which those five pass. The copies that
 empty a queue at 3 entries, count no bad message for a control character,
 take a control character as data, lower the link status or change
 ``COMMA_TIMEOUT`` are missed by every older case. The copies of ``mac_rx.v`` and
 ``eth_port.v`` give the flag an initial value in place of its reset, so
-their lint steps fail as well.
+their lint steps fail as well, and so do those of the two A33 copies (an
+unused board reset release, and a flop reset both at once and at an edge).
 
 Known issues
 ^^^^^^^^^^^^

@@ -149,6 +149,49 @@ module tb_credit_rx;
     end
   endgenerate
 
+  // One more receiver on the straight far end, whose core reset arrives
+  // RESET_SKEW after that of a stand-in for the scheduler's message input
+  // flop, as the routed reset of the credit side's copies can in fic_top.
+  // Both also follow core_reset_n.
+  localparam integer RESET_SKEW = 2000;
+
+  reg        skew_reset_n = 1'b1;
+  wire       scheduler_reset_n = core_reset_n && skew_reset_n;
+  reg        late_reset_n = 1'b0;
+  wire       late_valid;
+  wire [55:0] late_data;
+  wire       late_link_up;
+  wire [31:0] late_bad;
+  wire [31:0] late_lost;
+
+  always @(scheduler_reset_n)
+    late_reset_n <= #RESET_SKEW scheduler_reset_n;
+
+  credit_rx late_receiver (
+    .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(crd_reset_n),
+    .lane_in(model_lanes),
+    .core_clk(core_clk), .core_reset_n(late_reset_n),
+    .credit_valid(late_valid), .credit_data(late_data),
+    .credit_link_up(late_link_up), .messages_bad(late_bad),
+    .board_reset_n(board_reset_n),
+    .host_clk(host_clk), .host_reset_n(host_reset_n),
+    .messages_lost(late_lost));
+
+  // Take messages as the scheduler's input flop does, on the undelayed
+  // reset. The count holds through the reset, so that a run can be
+  // balanced after it.
+  integer scheduler_taken = 0;
+  integer late_offered = 0;
+
+  always @(posedge core_clk or negedge scheduler_reset_n)
+    if (scheduler_reset_n && late_valid)
+      scheduler_taken <= scheduler_taken + 1;
+
+  // Count the edges at which the receiver counts a message delivered
+  always @(posedge core_clk)
+    if (late_valid)
+      late_offered = late_offered + 1;
+
   // Good messages sent by each far end, in order
   reg [55:0]            expected [0:1][0:MAX_MESSAGES-1];
   integer               expected_count [0:1];
@@ -337,6 +380,81 @@ module tb_credit_rx;
       $display("  MESSAGES_LOST %0d and %0d after it", messages_lost[0], messages_lost[1]);
       check(start_lost[0] != 0 && start_lost[1] != 0 && messages_lost[0] == 0 && messages_lost[1] == 0,
             "board reset: non-zero MESSAGES_LOST cleared");
+    end
+  endtask
+
+  // Assert the stand-in's core reset at an offset in ps from a core edge at
+  // which credit_valid is high, negative before the edge, and hold it for
+  // 1 us in mid-traffic. Every good message of the run is either taken by
+  // the stand-in or counted in MESSAGES_LOST.
+  task skewed_core_reset(input integer offset);
+    integer         magnitude;
+    integer         start_taken;
+    integer         start_offered;
+    integer         start_late_lost;
+    integer         taken;
+    integer         lost;
+    integer         waited;
+    reg             found;
+    reg             placed;
+    reg [8*16-1:0]  place;
+    reg [8*120-1:0] label;
+    begin
+      magnitude = offset < 0 ? -offset : offset;
+      $sformat(place, "%0d.%0d ns %0s", magnitude / 1000, (magnitude % 1000) / 100,
+               offset < 0 ? "before" : "after");
+      $display("Asserting the core reset %0s an edge with credit_valid high, at credit_rx %0d ps later",
+               place, RESET_SKEW);
+      far_end.wait_idle;
+      repeat (20) @(posedge core_clk);
+      start_taken = scheduler_taken;
+      start_offered = late_offered;
+      start_late_lost = late_lost;
+      found = 1'b0;
+      placed = 1'b0;
+
+      // Queue the run, which fits the far end's queue of 64 and so does
+      // not block
+      send_random(30);
+
+      // Find the sixth message that rises on credit_valid
+      for (waited = 0; waited < 2000 && !found; waited = waited + 1) begin
+        @(posedge core_clk);
+        #1;
+        found = late_valid && late_offered - start_offered >= 5;
+      end
+
+      // Aim at the next edge, at which that message is offered. Just
+      // before it, each side must be in reset exactly when the offset
+      // puts its reset ahead of the edge, and credit_valid high unless
+      // credit_rx is in reset.
+      if (offset < 0) begin
+        #(2 * CORE_HALF - 1 + offset);
+        skew_reset_n = 1'b0;
+        #(-offset - 1);
+      end else begin
+        #(2 * CORE_HALF - 2);
+      end
+      placed = scheduler_reset_n == (offset > 0) && late_reset_n == (offset > -RESET_SKEW) &&
+               late_valid == late_reset_n;
+      if (offset > 0) begin
+        #(offset + 1);
+        skew_reset_n = 1'b0;
+      end
+      repeat (50) @(negedge core_clk);
+      skew_reset_n = 1'b1;
+
+      // Balance the run once MESSAGES_LOST has reached the host clock
+      far_end.wait_idle;
+      repeat (20) @(posedge core_clk);
+      repeat (40) @(posedge host_clk);
+      taken = scheduler_taken - start_taken;
+      lost = late_lost - start_late_lost;
+      $display("  30 sent, %0d offered at a core edge, %0d taken by the stand-in, MESSAGES_LOST grew by %0d",
+               late_offered - start_offered, taken, lost);
+      $sformat(label, "core reset %0s an edge with credit_valid high, credit_rx %0d ns later: MESSAGES_LOST adds each message not taken",
+               place, RESET_SKEW / 1000);
+      check(found && placed && taken < 30 && lost == 30 - taken, label);
     end
   endtask
 
@@ -915,6 +1033,17 @@ module tb_credit_rx;
             messages_bad[receiver] == start_bad[receiver] &&
             mismatches[receiver] == start_mismatches[receiver], label);
     end
+
+    $display("Resetting the stand-in scheduler %0d ps before credit_rx, around an offered message", RESET_SKEW);
+    skewed_core_reset(-1900);
+    skewed_core_reset(-1500);
+    skewed_core_reset(-1000);
+    skewed_core_reset(-500);
+    skewed_core_reset(-100);
+    skewed_core_reset(-8000);
+    skewed_core_reset(-2500);
+    skewed_core_reset(500);
+    skewed_core_reset(8000);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

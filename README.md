@@ -102,7 +102,7 @@ documents.
 | Top-level testbench | self-checking at the pins | CI cases 4 of 4 at 023abac, review and trace cases 19 of 19 at 68e5a61 (with `trace_start`, a capture that starts on a trigger match and keeps one class); the 14 unit testbenches pass at 68e5a61 | `tb/top`, `doc/units/testbench.rst` |
 | Trace readback | trace read over the host bridge matches the cells | 11,484 of 11,484 records equal the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.337 M records/s beside the traffic); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at 68e5a61 | `make -C tb/top trace-full review` |
 | Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 68e5a61, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must at 68e5a61 | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run but A33, whose test is still to be written (known issue 22), and every test passes | `doc/design_review.rst` |
+| Design review tests | a test or run for every case | every case has a test or run, and every test passes but that of A33, which fails as the review expects (known issue 22) | `doc/design_review.rst` |
 | Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.498 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.626 M cells/s, no loss, at 68e5a61 | `make -C tb/top full` |
 | Four-state run | no unknown control output after reset | passes at 68e5a61, with the board reset asserted from X | `make -C tb/top x-check` |
 | Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,692 lines over the 39 CI, review and host cases at 68e5a61 | `make -C tb/coverage coverage` |
@@ -346,9 +346,18 @@ all listed here.
     ready ports until its answer, so the drain does not change any
     documented outcome and no test shows it to matter
     (`doc/units/testbench.rst`, Planted faults in the unit testbenches).
-22. Open review case without a test yet. A core reset that reaches the
-    credit receiver after the scheduler can leave MESSAGES_LOST one short
-    (A33).
+22. A core reset that reaches the credit receiver after the scheduler
+    leaves MESSAGES_LOST one short when a core edge between the two
+    arrivals offers a message, which the receiver counts delivered and the
+    scheduler drops (design review case A33). `tb_credit_rx` shows it with
+    the receiver's reset 2 ns after a stand-in for the scheduler: at five
+    offsets inside the gap MESSAGES_LOST grows by 11 where 12 messages were
+    not taken, in Verilator and in Icarus, and those five checks are listed
+    misses. Resets that reach both sides before the edge or both after it
+    are counted exactly. On the routed design the route of the credit
+    side's reset took 19.14 ns on one seed, and while the gap is under 60 ns
+    the count is at most one short for each core reset. The RTL is unchanged and no fix or rule
+    change has been chosen.
 23. The documents say that a credit message whose class is not below
     CLASSES is ignored in every scheduler state, but the scheduler's learn
     and flush states take its epoch, because the epoch learning has no class
@@ -358,11 +367,12 @@ all listed here.
     from the next message, so a far end that sent its last message in the
     sweep leaves the scheduler waiting; no document gives the far end's
     message interval.
-24. `tb_credit_rx` fails 10 of its 119 checks on the RTL. The ten are
-    listed in `tb/fabric/known_misses.txt`, and `make -C tb/fabric test`
-    passes only while exactly those checks fail, so a new failure or a
-    listed miss that starts to pass fails it. A lane that ends a
-    loss of alignment loses the character after its first comma in some bit
+24. `tb_credit_rx` fails 15 of its 128 checks on the RTL, five of them
+    those of known issue 22. The fifteen are listed in
+    `tb/fabric/known_misses.txt`, and `make -C tb/fabric test` passes only
+    while exactly those checks fail, so a new failure or a listed miss that
+    starts to pass fails it. Of the other ten, a lane that ends a loss of
+    alignment loses the character after its first comma in some bit
     phases, and with it the next message (six cases). The deskew drops the
     last two characters before the alignment time-out, because `aligned`
     falls four cycles ahead of the decoded characters (three cases). With
