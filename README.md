@@ -85,9 +85,11 @@ checkouts.
 ## Status
 
 Each row names the commit of its figures or the run record in `runs/` that
-holds them. Rows that name neither come from commit 072728a. The clean-clone
-CI run passed on commit 368dc43 in 524 s. Later commits change only
-documents.
+holds them. Rows that name neither come from commit 072728a. The
+release steps other than place and route (`make ci model`, the full-length,
+trace readout, review, host and planted runs, the four-state run, line
+coverage and the netlist run) all passed from clean checkouts of 514832c
+(`runs/release-1.0`). A clean-clone CI run passed on 514832c in 981 s.
 
 | Item | Target | Result | Where |
 |---|---|---|---|
@@ -98,18 +100,18 @@ documents.
 | Reference models | bit-exact cells, far-end reassembly | 112 pytest tests pass at a7d208c, with the far end's rules for a resent SYNC and its restarted flag | `tests/python` |
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean with the sweep ending while the old core's SYNC is on the link and answers carrying the restarted flag (2,100,890 states); without the flag the answer to a SYNC from before a core reset is taken, and without copies a lost SYNC after a core reset stops data for good | `runs/murphi` |
-| Residue store stress | no loss or reordering with both packers on one bank | 30 passed and the lookup-latency set 25 of 25, Murphi cases replayed, at 68e5a61 | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | CI cases 4 of 4 at 023abac, review and trace cases 19 of 19 at 68e5a61 (with `trace_start`, a capture that starts on a trigger match and keeps one class); the 14 unit testbenches pass at 68e5a61 | `tb/top`, `doc/units/testbench.rst` |
-| Trace readback | trace read over the host bridge matches the cells | 11,484 of 11,484 records equal the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.337 M records/s beside the traffic); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at 68e5a61 | `make -C tb/top trace-full review` |
-| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 68e5a61, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must at 68e5a61 | `make -C tb/top host planted` |
+| Residue store stress | no loss or reordering with both packers on one bank | 30 passed and the lookup-latency set 25 of 25, Murphi cases replayed, at 514832c | `tb/residue_stress` |
+| Top-level testbench | self-checking at the pins | CI cases 4 of 4, review and trace cases 19 of 19 (with `trace_start`, a capture that starts on a trigger match and keeps one class) and the 14 unit testbenches at 514832c, `tb_credit_rx` with its listed misses (known issue 24) | `tb/top`, `doc/units/testbench.rst` |
+| Trace readback | trace read over the host bridge matches the cells | 11,484 of 11,484 records equal the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.337 M records/s beside the traffic); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at 514832c | `make -C tb/top trace-full review` |
+| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 514832c, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must at 514832c | `make -C tb/top host planted` |
 | Design review tests | a test or run for every case | every case has a test or run, and every test passes but that of A33, which fails as the review expects (known issue 22) | `doc/design_review.rst` |
-| Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.498 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.626 M cells/s, no loss, at 68e5a61 | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes at 68e5a61, with the board reset asserted from X | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,692 lines over the 39 CI, review and host cases at 68e5a61 | `make -C tb/coverage coverage` |
-| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 at 68e5a61, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 40,224 LUT4, 3,102 CCU2C, 1,285 DPR16X4 and 28,741 FF at 68e5a61, which pack into 55,977 of 83,640 logic cells (67 percent) | CI synthesis, `runs/fpga-pnr-9` |
-| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 68e5a61 | CI synthesis |
-| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes at 68e5a61 | `flow/pack_check.sh` |
+| Full-length runs | six ports at line rate, no loss | 64-byte frames 0.993 to 1.002 Gb/s a port and 9.498 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.626 M cells/s, no loss, at 514832c | `make -C tb/top full` |
+| Four-state run | no unknown control output after reset | passes at 514832c, with the board reset asserted from X | `make -C tb/top x-check` |
+| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,722 lines over the 39 CI, review and host cases at 514832c | `make -C tb/coverage coverage` |
+| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 at 514832c, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
+| Logic | about 49,300 LUTs (estimate) | 40,258 LUT4, 3,111 CCU2C, 1,285 DPR16X4 and 28,784 FF at 514832c, which pack into 56,037 of 83,640 logic cells (67 percent) | CI synthesis and pack |
+| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 514832c | CI synthesis |
+| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes at 514832c | `flow/pack_check.sh` |
 | Segmenter alone | 66.7 MHz out of context | met: 74.72, 72.16 and 75.89 MHz routed on seeds 1 to 3 at 9e49c9d (store alone 88.71 MHz) | `runs/segmenter-ooc` |
 | Scheduler alone | 66.7 MHz out of context | 80.29 MHz on seed 1 at a32aa36 (80.60 at cda98fd) | `runs/scheduler-ooc` |
 | Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f, with the address table read through the block RAM's output register (73.14 and 72.28 MHz on seeds 1 and 2 at f295e2a) | `runs/lookup-ooc` |
