@@ -76,3 +76,63 @@ column's share of the CRC is taken with the column, so the running CRC adds
 only its own shifted remainder. The CRC change was proved equal to the
 parser of bb37158 by k-induction in the same way, and a copy that takes the
 even share from the wrong lane failed it.
+
+## Run W2: stopped
+
+The netlist of 350f7a5 (W1's fixes, the SDRAM accept hold-off of design
+review case A28, the age scanner's read in every free cycle, the beat
+enable copies and the CRC share) was started on seeds 1 to 4 and stopped at
+router iterations 40 to 79, to free the machine for W3 once the CRC compare
+at the last column had been added. It decided nothing.
+
+## Run W3: the netlist of 954261b
+
+954261b adds to W2 the CRC byte compare at the last column. Seed 1 was
+still routing when the machine was shut down, and its log was lost with the
+build folder, so it has no figures. Seeds 2, 3 and 4 routed, in 615, 1,022 and 1,054 router iterations, side by side with the
+release simulations. Utilization: 56,037 of 83,640 logic cells, 28,755
+flip-flops, 145 of 208 DP16KD.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50.00 | not finished | 50.04 | 51.61 | 51.69 |
+| fab_sclk | 150.01 | not finished | 148.06 FAIL | 133.08 FAIL | 144.51 FAIL |
+| crd_sclk | 150.01 | not finished | 176.83 | 185.01 | 189.86 |
+| eth_tx_clk | 125.00 | not finished | 176.15 | 175.28 | 182.55 |
+| sdram_clock | 100.00 | not finished | 104.99 | 106.53 | 105.89 |
+| usb_clk | 60.00 | not finished | 86.75 | 83.84 | 89.70 |
+| rx_clk[0..5], lowest | 125.00 | not finished | 107.18 FAIL (rx_clk[3]) | 124.80 FAIL (rx_clk[3]) | 127.28 |
+| hold check | 0 violations | not run | PASS | PASS | PASS |
+| crossing check | every path bounded | not run | PASS | PASS | PASS |
+| routed I/O report | within the budgets | not run | PASS | PASS | PASS |
+
+The credit clock now meets on every routed seed with 18 to 27 percent to
+spare, and the SDRAM clock keeps 5 to 7 percent. The fabric clock misses on
+seeds 2 to 4, which W1 met on three seeds.
+
+| Seed | Clock | Slack (ns) | Logic, routing (ns) | Path |
+|---|---|---|---|---|
+| 2 | fab_sclk | -0.088 | 0.94, 5.82 | slice 0's write pointer synchronizer through the fetch decision to the enable of its read word, 3.61 ns on the last net |
+| 3 | fab_sclk | -0.848 | 0.86, 6.65 | slice 0's read release synchronizer to the reset of slice 5's fetch flop, 5.21 ns from y 44 to y 90 |
+| 4 | fab_sclk | -0.254 | 0.75, 6.16 | a copy of the column strobe to lane 13's byte choice, 4.80 ns |
+| 2 | rx_clk[3] | -1.330 | 1.84, 7.49 | the MAC's fill through the bridge's push and the line error to the receive pins' control capture |
+| 3 | rx_clk[3] | -0.013 | 2.02, 6.00 | the MAC's frame length to the receive pins' control capture, 8 levels |
+
+```
+Info: Max frequency for clock              '$glbnet$fab_sclk': 133.08 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock              '$glbnet$crd_sclk': 185.01 MHz (PASS at 150.01 MHz)
+Info: 0.86 ns logic, 6.65 ns routing
+```
+
+(seed 3)
+
+![placement by unit, W3 seed 3](units-954261b-seed3.png)
+
+The read release path of seed 3 is the one of V5 seed 4: synthesis merges
+the release synchronizers of the eight identical cell FIFO slices into
+slice 0's, so one reset net runs the height of the fabric strip. The pointers
+and their Gray synchronizers stay apart, because each pointer feeds back its
+own state, which structural merging does not see as equal. The release
+synchronizers have a constant input and a shared reset, so they merge. The next netlist keeps every FPGA synchronizer apart
+(`(* keep *)` in `rtl/lib/fpga/sync_cell.v`), which gives each slice its own
+release synchronizers.
