@@ -516,10 +516,10 @@ module packer #(
   generate
     for (part = 0; part < COPIES; part = part + 1) begin : slot_part
       reg [RESIDUE_PART-1:0] residue [0:SLOTS-1];
-      reg                    take;
-      reg [1:0]              take_index;
-      reg                    answer_due;
-      reg [1:0]              answer_index;
+      (* keep *) reg         take;
+      (* keep *) reg [1:0]   take_index;
+      (* keep *) reg         answer_due;
+      (* keep *) reg [1:0]   answer_index;
 
       (* keep *)
       always @(posedge clk or negedge reset_n)
@@ -636,8 +636,8 @@ module packer #(
 
   generate
     for (part = 0; part < COPIES; part = part + 1) begin : working_part
-      reg head_ready;
-      reg idle_take;
+      (* keep *) reg head_ready;
+      (* keep *) reg idle_take;
 
       (* keep *)
       always @(posedge clk or negedge reset_n)
@@ -725,7 +725,7 @@ module packer #(
   // the enable of a part waits only for go and a flop beside it
   generate
     for (part = 0; part < COPIES; part = part + 1) begin : exit_part
-      reg flush;
+      (* keep *) reg flush;
 
       (* keep *)
       always @(posedge clk or negedge reset_n)

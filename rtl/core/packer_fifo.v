@@ -88,8 +88,8 @@ module packer_fifo #(
           localparam LOW = PART * part;
           localparam BITS = (part == COPIES - 1) ? WIDTH - LOW : PART;
 
-          reg            valid;
-          reg            spare_valid;
+          (* keep *) reg valid;
+          (* keep *) reg spare_valid;
           reg [BITS-1:0] head;
 
           (* keep *)
@@ -118,8 +118,8 @@ module packer_fifo #(
         localparam LOW = PART * part;
         localparam BITS = (part == COPIES - 1) ? WIDTH - LOW : PART;
 
-        reg            valid;
-        reg            spare_valid;
+        (* keep *) reg valid;
+        (* keep *) reg spare_valid;
         reg [BITS-1:0] spare;
         reg [BITS-1:0] head;
 

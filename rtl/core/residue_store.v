@@ -106,7 +106,7 @@ module residue_store (
   genvar part;
   generate
     for (part = 0; part < COPIES; part = part + 1) begin : stage_part
-      reg clear;
+      (* keep *) reg clear;
 
       (* keep *)
       always @(posedge clk or negedge reset_n)
@@ -189,9 +189,9 @@ module residue_store (
 
   generate
     for (part = 0; part < COPIES; part = part + 1) begin : buffer_part
-      reg head_open;
-      reg tail_open;
-      reg tail_full;
+      (* keep *) reg head_open;
+      (* keep *) reg tail_open;
+      (* keep *) reg tail_full;
 
       (* keep *)
       always @(posedge clk or negedge reset_n)

@@ -377,6 +377,7 @@ module fabric_tx #(
       (* keep *) reg load_copy;
       reg [31:0] lane_part;
 
+      (* keep *)
       always @(posedge fab_sclk or negedge framer_reset_n)
         if (!framer_reset_n)
           load_copy <= 1'b0;
@@ -439,14 +440,16 @@ module fabric_tx #(
       wire framing = slot_odd ? (lane >= 8) : (lane < 8);
       wire lane_reset_n = group_reset_n[lane / (16 / GROUPS)];
       reg  [39:0] lane_bytes;
-      reg         column_strobe_copy;
-      reg         finish_first_copy;
-      reg         finish_second_copy;
-      reg         gear_load_copy;
-      reg         pick_framing;
-      reg         pick_idle;
-      reg         pick_head;
-      reg  [4:1]  pick_body;
+      // The strobe and pick copies of the lanes of one reset group are equal,
+      // and synthesis would merge them into one per group without the keep
+      (* keep *) reg         column_strobe_copy;
+      (* keep *) reg         finish_first_copy;
+      (* keep *) reg         finish_second_copy;
+      (* keep *) reg         gear_load_copy;
+      (* keep *) reg         pick_framing;
+      (* keep *) reg         pick_idle;
+      (* keep *) reg         pick_head;
+      (* keep *) reg  [4:1]  pick_body;
       reg  [7:0]  column_byte;
       reg         column_framing;
       reg         column_idle;
@@ -472,6 +475,7 @@ module fabric_tx #(
                        slot_data[575 - 8 * (56 + lane) -: 8]};
 
       // Copy the strobes, which leave reset as the framer's own do
+      (* keep *)
       always @(posedge fab_sclk or negedge lane_reset_n)
         if (!lane_reset_n) begin
           column_strobe_copy <= 1'b1;
@@ -488,6 +492,7 @@ module fabric_tx #(
       // Decode the character choice a cycle ahead in every lane's own
       // flops. The column and slot only change at a strobe, so the choice
       // is ready when the next strobe comes.
+      (* keep *)
       always @(posedge fab_sclk or negedge lane_reset_n)
         if (!lane_reset_n) begin
           pick_framing <= 1'b0;
