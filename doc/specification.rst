@@ -591,14 +591,17 @@ every unit to the device pins.
    ==============  ===========================================================
    Module          Ports
    ==============  ===========================================================
-   async_fifo      ``#(WIDTH, ADDR_BITS, BLOCK_RAM)``; ``write_clk``,
+   async_fifo      ``#(WIDTH, ADDR_BITS, BLOCK_RAM, REGISTERED_EMPTY)``;
+                   ``write_clk``,
                    ``write_reset_n``, ``write_valid``, ``write_data``,
                    ``write_ready``, ``write_level[ADDR_BITS:0]``, ``write_open``;
                    ``read_clk``, ``read_reset_n``, ``read_valid``,
                    ``read_data``, ``read_ready``,
                    ``read_level[ADDR_BITS:0]``. Gray pointers.
                    ``BLOCK_RAM`` 1 maps the RAM to DP16KD and 0 to
-                   distributed RAM. A reset of either side resets both
+                   distributed RAM. ``REGISTERED_EMPTY`` 1 takes the read
+                   side's empty flag from a flop, which delays a word by one
+                   read cycle. A reset of either side resets both
                    sides, and neither side leaves reset until both have
                    entered and left it. ``write_ready`` and ``read_valid``
                    are low while either side is in reset.

@@ -5,8 +5,8 @@ out=build/ethernet/ooc
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-# Replace the input DDR register and the clock buffer with fabric
-# equivalents, because nextpnr cannot place either without a pad out of
+# Replace the input DDR register, the input delays and the clock buffer with
+# fabric equivalents, because nextpnr cannot place any of them without a pad out of
 # context. The pad timing is budgeted in the unit document instead.
 cat > "$out/standin.v" <<'VERILOG'
 module iddr_standin (input D, input SCLK, input RST, output reg Q0, output reg Q1);
@@ -23,6 +23,10 @@ endmodule
 module dcca_standin (input CLKI, input CE, output CLKO);
   assign CLKO = CLKI;
 endmodule
+
+module delay_standin #(parameter DEL_MODE = "USER_DEFINED") (input A, output Z);
+  assign Z = A;
+endmodule
 VERILOG
 
 echo "synthesis"
@@ -31,6 +35,7 @@ yosys -q -l "$out/yosys.log" -p "
   read_verilog rtl/fpga/rgmii_rx.v rtl/fpga/eth_port.v $out/standin.v
   chtype -map IDDRX1F iddr_standin
   chtype -map DCCA dcca_standin
+  chtype -map DELAYG delay_standin
   synth_ecp5 -nowidelut -top eth_port -json $out/eth_port.json
   tee -o $out/cells.txt stat
 " || exit 1

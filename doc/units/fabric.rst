@@ -21,6 +21,12 @@ starts, and a FIFO reset can never put half a cell on the lanes. The FIFO holds
 8 cells (16 beats) in distributed RAM. It is built from eight 36-bit
 ``async_fifo`` slices that are written and read in step, because a single
 288-bit FIFO drives its read enable to 288 flops and cannot run at 200 MHz.
+Each slice takes its empty flag from a flop (``REGISTERED_EMPTY``), so that the
+read enable of its 36-bit word comes from flops and not from the Gray
+pointer compare. A beat written into an empty slice reaches the read side one
+``fab_sclk`` cycle later than with the compare, which the transmitter's
+level check already allows for, since the level flop is a cycle behind the
+pointer too.
 Block RAM is not used, because the DP16KD output without its register has a
 clock-to-out of 4.3 ns. With the cell being gathered, the cell
 waiting for its slot and the cell being sent, a stop by the scheduler takes

@@ -2,7 +2,8 @@
 module async_fifo #(
   parameter WIDTH = 36,
   parameter ADDR_BITS = 10,
-  parameter BLOCK_RAM = 1
+  parameter BLOCK_RAM = 1,
+  parameter REGISTERED_EMPTY = 0
 ) (
   input  wire                 write_clk,
   input  wire                 write_reset_n,
@@ -130,9 +131,29 @@ module async_fifo #(
 
   // Read side, first word fall through
   reg  output_valid;
-  wire ram_empty = read_gray == write_gray_synced;
+  wire ram_empty;
   wire fetch = read_active & ~ram_empty & (~output_valid | read_ready);
   wire [ADDR_BITS:0] read_binary_next = read_binary + 1'b1;
+  wire [ADDR_BITS:0] read_gray_next = read_binary_next ^ (read_binary_next >> 1);
+
+  // Compare the pointers a cycle ahead where the read word is wide, so that
+  // fetch, which enables all of it, comes from flops. The flag then sees a
+  // write one read cycle later, which only delays the word.
+  generate
+    if (REGISTERED_EMPTY) begin : empty_flag
+      reg empty;
+
+      always @(posedge read_clk or negedge read_side_reset_n)
+        if (!read_side_reset_n)
+          empty <= 1'b1;
+        else
+          empty <= fetch ? read_gray_next == write_gray_synced : read_gray == write_gray_synced;
+
+      assign ram_empty = empty;
+    end else begin : empty_compare
+      assign ram_empty = read_gray == write_gray_synced;
+    end
+  endgenerate
 
   assign read_valid = output_valid;
 
@@ -145,7 +166,7 @@ module async_fifo #(
     end else begin
       if (fetch) begin
         read_binary <= read_binary_next;
-        read_gray <= read_binary_next ^ (read_binary_next >> 1);
+        read_gray <= read_gray_next;
       end
       if (fetch)
         output_valid <= 1'b1;

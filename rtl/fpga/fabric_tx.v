@@ -171,7 +171,8 @@ module fabric_tx #(
       assign slice_room[slice] = slice_write_level[slice] <= FIFO_DEPTH - 2;
       assign slice_two[slice] = slice_read_level[slice] >= 2;
 
-      async_fifo #(.WIDTH(SLICE_WIDTH), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_RAM(0)) slice_fifo (
+      async_fifo #(.WIDTH(SLICE_WIDTH), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_RAM(0),
+                 .REGISTERED_EMPTY(1)) slice_fifo (
         .write_clk(core_clk), .write_reset_n(core_reset_n),
         .write_valid(fifo_write_valid && fifo_write_ready),
         .write_data(fifo_write_data[SLICE_WIDTH * slice +: SLICE_WIDTH]),

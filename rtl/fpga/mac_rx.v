@@ -41,11 +41,20 @@ module mac_rx #(
   reg         line_error;
   reg         error_owed;
 
+  // Flags of the fields, each loaded with its field, so that the word and
+  // frame decisions start from flops instead of the compares
+  reg         length_full;
+  reg         length_short;
+  reg         fill_started;
+  reg         fill_full;
+  reg         crc_good;
+
   wire byte_in = rx_dv & (state == DATA);
-  wire frame_end = ~rx_dv & (state == DATA) & (fill != 3'd0);
-  wire oversize = byte_in & (length == MAX_LENGTH);
-  wire word_done = byte_in & (fill == 3'd4) & ~oversize;
-  wire frame_bad = line_error | (crc != CRC_RESIDUE) | (length < MIN_LENGTH);
+  wire frame_end = ~rx_dv & (state == DATA) & fill_started;
+  wire oversize = byte_in & length_full;
+  wire word_done = byte_in & fill_full & ~oversize;
+  wire frame_bad = line_error | ~crc_good | length_short;
+  wire [31:0] crc_updated = crc_next(crc, rx_data);
   wire owed_after = error_owed & ~word_ready;
 
   // Pick the word to send
@@ -126,12 +135,22 @@ module mac_rx #(
       length <= 11'd0;
       fill <= 3'd0;
       line_error <= 1'b0;
+      crc_good <= 1'b0;
+      length_full <= MAX_LENGTH == 0;
+      length_short <= MIN_LENGTH > 0;
+      fill_started <= 1'b0;
+      fill_full <= 1'b0;
     end else if (state == DATA && rx_dv && !oversize) begin
-      crc <= crc_next(crc, rx_data);
+      crc <= crc_updated;
       length <= length + 1'b1;
       word <= {word[23:0], rx_data};
       fill <= word_done ? 3'd1 : fill + 1'b1;
       line_error <= line_error | rx_er;
+      crc_good <= crc_updated == CRC_RESIDUE;
+      length_full <= length == MAX_LENGTH - 1;
+      length_short <= length < MIN_LENGTH - 1;
+      fill_started <= 1'b1;
+      fill_full <= !word_done && fill == 3'd3;
     end
 
 endmodule

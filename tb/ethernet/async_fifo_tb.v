@@ -7,6 +7,7 @@ module async_fifo_tb;
   parameter WIDTH = 36;
   parameter ADDR_BITS = 4;
   parameter BLOCK_RAM = 1;
+  parameter REGISTERED_EMPTY = 0;
   parameter SEED = 1;
 
   localparam DEPTH = 1 << ADDR_BITS;
@@ -27,7 +28,8 @@ module async_fifo_tb;
   reg              read_ready = 1'b0;
   wire [ADDR_BITS:0] read_level;
 
-  async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS), .BLOCK_RAM(BLOCK_RAM)) dut (
+  async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS), .BLOCK_RAM(BLOCK_RAM),
+              .REGISTERED_EMPTY(REGISTERED_EMPTY)) dut (
     .write_clk(write_clk), .write_reset_n(write_reset_n),
     .write_valid(write_valid), .write_data(write_data), .write_ready(write_ready),
     .write_level(write_level), .write_open(write_open),

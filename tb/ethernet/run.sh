@@ -51,6 +51,7 @@ lint() {
 for unit in async_fifo mac_rx clock_monitor mdio_master; do
   lint $unit $fpga/$unit.v --top-module $unit
 done
+lint async_fifo_registered_empty $fpga/async_fifo.v --top-module async_fifo -GREGISTERED_EMPTY=1
 
 fifo="-s async_fifo_tb tb/ethernet/async_fifo_tb.v $fpga/async_fifo.v rtl/lib/fpga/sync_cell.v"
 run fifo_16_block -Pasync_fifo_tb.SEED=1 $fifo
@@ -60,6 +61,9 @@ run fifo_16_slow_write -Pasync_fifo_tb.WRITE_PERIOD=20.0 -Pasync_fifo_tb.READ_PE
 run fifo_1024_bridge -Pasync_fifo_tb.ADDR_BITS=10 -Pasync_fifo_tb.SEED=4 $fifo
 run fifo_16_cell -Pasync_fifo_tb.WIDTH=288 -Pasync_fifo_tb.WRITE_PERIOD=20.0 \
   -Pasync_fifo_tb.READ_PERIOD=6.667 -Pasync_fifo_tb.SEED=5 $fifo
+run fifo_16_slice -Pasync_fifo_tb.WIDTH=36 -Pasync_fifo_tb.BLOCK_RAM=0 \
+  -Pasync_fifo_tb.REGISTERED_EMPTY=1 -Pasync_fifo_tb.WRITE_PERIOD=20.0 \
+  -Pasync_fifo_tb.READ_PERIOD=6.667 -Pasync_fifo_tb.SEED=6 $fifo
 
 run clock_monitor -s clock_monitor_tb tb/ethernet/clock_monitor_tb.v \
   $fpga/clock_monitor.v rtl/lib/fpga/sync_cell.v
