@@ -37,6 +37,35 @@ The last two columns are nextpnr's largest cross-domain delays, which bound the 
 
 The script was seen to fail once on purpose, with the receive clock raised to 300 MHz (`208.68 MHz (FAIL at 300.03 MHz)`, exit status 1).
 
+## Receive MAC flags
+
+The `rx_clk[3]` paths of the full image (`runs/fpga-pnr-10`, W3) start at the
+MAC's frame length or fill count and end at the bridge's write pointer enable.
+By then the script no longer packed, because the receive pins had gained
+DELAYG input delays, which have no pad out of context either
+(`ERROR: DELAYG 'pins.data_input[3].data_delay' must be connected directly to
+top level input or output`). It now maps DELAYG to a wire as well.
+
+On the netlist of 4de70ec the worst receive path of seed 1 has the same shape
+as in the full image: `mac.length[6]` through five LUTs to the write pointer
+enable, 1.48 ns of logic and 4.24 ns of routing. Synthesis names the first
+LUTs after the control capture's output net
+(`pins.control_register.Q0_TRELLIS_FF_DI_Q_LUT4_Z`), which is where the run
+record's "control capture" came from. 6fdff58 loads flags for the length at
+its limit, the short frame, the started and full word and the good CRC with
+their fields, so the word and frame decisions start from flops. The worst
+path is then the CRC update into its good-CRC flag.
+
+| Netlist | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 4de70ec, rx_clk (MHz) | 174.95 | 197.43 | 196.62 | 190.26 |
+| 6fdff58, rx_clk (MHz) | 198.22 | 207.73 | 199.72 | 193.61 |
+| 4de70ec, core_clk (MHz) | 159.57 | 160.85 | 159.72 | 163.13 |
+| 6fdff58, core_clk (MHz) | 163.93 | 161.86 | 164.64 | 164.10 |
+
+The unit grows by 7 LUT4, 3 CCU2C and 5 flops (309 LUT4, 55 CCU2C, 416
+flops, 2 DP16KD).
+
 ## Not checked
 
 - Hold between clocks. nextpnr-ecp5 times hold within each clock, fails the run on a violation and prints its `Hold/min time violations` line only then, so these passing runs had no violation within a clock. It does not time hold between clocks, and its port clocks are unrouted out of context. `flow/hold_ooc.sh` now checks this unit after routing (`runs/hold-checks`).

@@ -53,7 +53,7 @@ three seeds, 122.59 to 148.02 MHz on V5.
 | 1 | crd_sclk | -0.147 | 1.65, 5.16 | `credits.column_byte0` through both bytes of the message CRC to `message_crc` |
 | 1 | fab_sclk | -0.080 | 0.40, 6.35 | `fabric.stage_head` to the enable of a `pending_cell` flop 37 tiles away |
 | 2 | core_clk | -0.016 | 3.13, 16.88 | an Ethernet receive bridge's stage flag on the left edge to `core.ingress[0]` |
-| 2 | rx_clk[3] | -0.014 | 2.02, 6.00 | the MAC's frame length to the receive pins' control capture |
+| 2 | rx_clk[3] | -0.014 | 2.02, 6.00 | the MAC's frame length through LUTs named after the receive pins' control capture |
 
 ```
 Info: Max frequency for clock              '$glbnet$crd_sclk': 167.20 MHz (PASS at 150.01 MHz)
@@ -115,8 +115,8 @@ seeds 2 to 4, which W1 met on three seeds.
 | 2 | fab_sclk | -0.088 | 0.94, 5.82 | slice 0's write pointer synchronizer through the fetch decision to the enable of its read word, 3.61 ns on the last net |
 | 3 | fab_sclk | -0.848 | 0.86, 6.65 | slice 0's read release synchronizer to the reset of slice 5's fetch flop, 5.21 ns from y 44 to y 90 |
 | 4 | fab_sclk | -0.254 | 0.75, 6.16 | a copy of the column strobe to lane 13's byte choice, 4.80 ns |
-| 2 | rx_clk[3] | -1.330 | 1.84, 7.49 | the MAC's fill through the bridge's push and the line error to the receive pins' control capture |
-| 3 | rx_clk[3] | -0.013 | 2.02, 6.00 | the MAC's frame length to the receive pins' control capture, 8 levels |
+| 2 | rx_clk[3] | -1.330 | 1.84, 7.49 | the MAC's fill through the bridge's push and the line error, in LUTs that synthesis named after the receive pins' control capture |
+| 3 | rx_clk[3] | -0.013 | 2.02, 6.00 | the MAC's frame length through LUTs named after the receive pins' control capture, 8 levels |
 
 ```
 Info: Max frequency for clock              '$glbnet$fab_sclk': 133.08 MHz (FAIL at 150.01 MHz)
@@ -136,3 +136,11 @@ own state, which structural merging does not see as equal. The release
 synchronizers have a constant input and a shared reset, so they merge. The next netlist keeps every FPGA synchronizer apart
 (`(* keep *)` in `rtl/lib/fpga/sync_cell.v`), which gives each slice its own
 release synchronizers.
+
+## Run W4: stopped
+
+The netlist of e53d4ba was started on seeds 1 to 4 and stopped in the
+router's first iterations, once `make reset-copies` had been taught to count
+every kept copy group and had found that synthesis merged the sixteen slot
+load copies of the fabric transmitter into one flop, and the sixteen lanes'
+strobe and pick copies into four (one per reset group). It decided nothing.
