@@ -55,7 +55,7 @@ segmenter and the checkers, runs every unit testbench (each folder under
 of the netlist run's primitive models), runs the hold and clock crossing
 checks on small routed designs that they must pass or refuse, synthesizes the whole design for the LFE5U-85F,
 refuses a synthesis log with conflicting drivers, counts the reset release
-copies that synthesis kept, packs it with the LPF (`nextpnr-ecp5 --pack-only`), checks that every path
+copies and the replicated enable and strobe flops that synthesis kept, packs it with the LPF (`nextpnr-ecp5 --pack-only`), checks that every path
 between clocks of the packed image ends in a synchronizer, handshake or
 crossing FIFO (`make crossing-structure`), checks the LPF against
 the pin plan and the flow scripts for relaxing options, and runs the planted
