@@ -54,6 +54,16 @@ module fic_core #(
 
   assign core_ready = lookup_sweep_done && segmenter_sweep_done && scheduler_sweep_done;
 
+  // Copy the end of the sweeps once for each ingress port, in a flop beside
+  // it, because the three units sit apart
+  (* keep *) reg [PORTS-1:0] port_enable;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      port_enable <= {PORTS{1'b0}};
+    else
+      port_enable <= {PORTS{core_ready}};
+
   // Connect the ingress ports
   wire [PORTS-1:0]     head_valid;
   wire [PORTS*9-1:0]   head_row;
@@ -77,7 +87,7 @@ module fic_core #(
         .clk           (clk),
         .reset_n       (reset_n),
         .test_enable   (test_enable),
-        .enable        (core_ready),
+        .enable        (port_enable[p]),
         .port_valid    (port_valid[p]),
         .port_data     (port_data[36*p +: 36]),
         .port_ready    (port_ready[p]),

@@ -190,6 +190,9 @@ module fic_top #(
   assign {rgmii5_txd, rgmii4_txd, rgmii3_txd, rgmii2_txd, rgmii1_txd, rgmii0_txd} = rgmii_txd;
 
   // Connect the Ethernet ports
+  wire [5:0]      receive_valid;
+  wire [6*36-1:0] receive_data;
+  wire [5:0]      receive_ready;
   wire [5:0]      port_valid;
   wire [6*36-1:0] port_data;
   wire [5:0]      port_ready;
@@ -207,9 +210,9 @@ module fic_top #(
         .rx_reset_n(rx_reset_n[port]),
         .core_clk(core_clk),
         .core_reset_n(core_reset_n),
-        .port_valid(port_valid[port]),
-        .port_data(port_data[36*port +: 36]),
-        .port_ready(port_ready[port]),
+        .port_valid(receive_valid[port]),
+        .port_data(receive_data[36*port +: 36]),
+        .port_ready(receive_ready[port]),
         .frames_good(frames_good[32*port +: 32]),
         .frames_bad(frames_bad[32*port +: 32])
       );
@@ -231,6 +234,21 @@ module fic_top #(
         .rgmii_tx_ctl(rgmii_tx_ctl[port]),
         .rgmii_txd(rgmii_txd[4*port +: 4])
       );
+    end
+  endgenerate
+
+  // Register the words and the ready between each port at the edge and its
+  // ingress port in the core. The placer puts the two far apart, and the
+  // ingress ready, an AND of the three units' sweep flags, went to the edge
+  // and back within one core cycle (runs/fpga-pnr-10).
+  generate
+    for (port = 0; port < 6; port = port + 1) begin : ingress_slice
+      register_slice #(.WIDTH(36)) slice (
+        .clk(core_clk), .reset_n(core_reset_n),
+        .in_valid(receive_valid[port]), .in_data(receive_data[36*port +: 36]),
+        .in_ready(receive_ready[port]),
+        .out_valid(port_valid[port]), .out_data(port_data[36*port +: 36]),
+        .out_ready(port_ready[port]));
     end
   endgenerate
 
