@@ -144,3 +144,11 @@ router's first iterations, once `make reset-copies` had been taught to count
 every kept copy group and had found that synthesis merged the sixteen slot
 load copies of the fabric transmitter into one flop, and the sixteen lanes'
 strobe and pick copies into four (one per reset group). It decided nothing.
+
+## Run W5: stopped
+
+The netlist of 4de70ec (every replicated enable and strobe register kept
+apart) was started on seeds 1 to 4 and stopped at router iterations 142 to
+239, with 1,625 to 3,177 wires still overused, once W6 had shown a core and
+a fabric path that neither netlist fixes. Its placement estimates were
+`core_clk` 34.79 to 38.63 MHz and `fab_sclk` 117.81 to 150.88 MHz.
