@@ -48,7 +48,7 @@ lint() {
   fi
 }
 
-for unit in async_fifo mac_rx clock_monitor mdio_master; do
+for unit in async_fifo mac_rx clock_monitor mdio_master register_slice; do
   lint $unit $fpga/$unit.v --top-module $unit
 done
 lint async_fifo_registered_empty $fpga/async_fifo.v --top-module async_fifo -GREGISTERED_EMPTY=1
@@ -72,6 +72,9 @@ run clock_monitor_100us -Pclock_monitor_tb.GOOD_TIME=100 -s clock_monitor_tb \
 
 run mdio_master -s mdio_master_tb tb/ethernet/mdio_master_tb.v \
   $fpga/mdio_master.v rtl/lib/fpga/sync_cell.v
+
+run register_slice -Pregister_slice_tb.SEED=7 -s register_slice_tb tb/ethernet/register_slice_tb.v \
+  $fpga/register_slice.v
 
 # Check the I/O primitive models before the port testbenches
 primitives=""
