@@ -13,15 +13,7 @@ NAME = "core.packer.store.banks[%d].bank_store.memory.registered.lane_memory[0].
 # Regions as name, x0, y0, x1, y1 (tiles, inclusive) and instance path prefixes.
 # Logic tiles span x 2 to 124 and y 2 to 93.
 REGIONS = [
-    # Each group of four fabric lanes beside its pads at x 126, y 11 to 20,
-    # 29 to 41, 47 to 56 and 83 to 92. Inside the fabric strip alone, the
-    # encoder of lane 12 spread from y 27 to 89 (runs/fpga-pnr-10, W6).
-    ("lanes_0", 110, 6, 124, 25, ["fabric.lanes[%d]" % lane for lane in range(0, 4)]),
-    ("lanes_1", 110, 26, 124, 45, ["fabric.lanes[%d]" % lane for lane in range(4, 8)]),
-    ("lanes_2", 110, 46, 124, 62, ["fabric.lanes[%d]" % lane for lane in range(8, 12)]),
-    ("lanes_3", 110, 76, 124, 93, ["fabric.lanes[%d]" % lane for lane in range(12, 16)]),
-
-    # The rest of the fabric transmitter along the right edge (banks 2 and 3). The strip is 19
+    # Fabric lanes along the right edge (banks 2 and 3). The strip is 19
     # tiles wide, because the 576-bit slot path and the lanes' copies of it
     # overfilled the routing of a 13-tile strip (runs/fpga-pnr-8).
     ("fabric", 106, 2, 124, 93, ["fabric", "fabric_registers"]),
