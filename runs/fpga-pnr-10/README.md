@@ -152,3 +152,67 @@ apart) was started on seeds 1 to 4 and stopped at router iterations 142 to
 239, with 1,625 to 3,177 wires still overused, once W6 had shown a core and
 a fabric path that neither netlist fixes. Its placement estimates were
 `core_clk` 34.79 to 38.63 MHz and `fab_sclk` 117.81 to 150.88 MHz.
+
+## Run W6: the netlist of 6fdff58
+
+6fdff58 adds to W5 the registered empty flag of the cell FIFO slices and the
+receive MAC's flag flops. Utilization: 56,187 of 83,640 logic cells, 29,050
+flip-flops, 145 of 208 DP16KD.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 |
+|---|---|---|---|
+| core_clk | 50.00 | 47.86 FAIL | 48.31 FAIL |
+| fab_sclk | 150.01 | 130.46 FAIL | 112.71 FAIL |
+| crd_sclk | 150.01 | 198.37 | 195.85 |
+| eth_tx_clk | 125.00 | 188.68 | 182.18 |
+| sdram_clock | 100.00 | 128.78 | 117.56 |
+| usb_clk | 60.00 | 88.77 | 85.79 |
+| rx_clk[0..5], lowest | 125.00 | 148.39 (rx_clk[5]) | 135.10 (rx_clk[2]) |
+| hold check | 0 violations | PASS | PASS |
+| crossing check | every path bounded | PASS | PASS |
+| routed I/O report | within the budgets | PASS | PASS |
+
+Every receive clock now meets with 8 to 39 percent to spare (`rx_clk[3]`
+167.70 and 174.13 MHz, against 107.18 to 124.80 MHz in W3), and the credit
+clock with 30 percent. The core and fabric clocks miss on both seeds.
+
+| Seed | Clock | Slack (ns) | Logic, routing (ns) | Path |
+|---|---|---|---|---|
+| 1 | core_clk | -0.894 | 3.08, 17.82 | a core release copy at (93,71) through the ingress enable, an AND of the three units' sweep flags at (14,50), to port 5's bridge stage at the right edge (100,49) and back to ingress port 5 at (17,47) |
+| 2 | core_clk | -0.700 | 3.19, 17.51 | the scheduler's sweep flag at (94,50) through the same AND at (14,50) to port 4's bridge stage at (100,39) and back to ingress port 4 at (27,39) |
+| 1 | fab_sclk | -1.000 | 0.86, 6.80 | lane group 1's reset copy at y 43 to the reset of lane 6's pick flop at y 72, 5.90 ns on one net; lane 6's pads are at y 38 |
+| 2 | fab_sclk | -2.205 | 0.94, 7.94 | lane 12's encoder: its part copy at y 36, its select LUTs at y 75 to 85 and its code flop at y 29, 3.52 ns on the last net |
+
+```
+Info: Max frequency for clock              '$glbnet$fab_sclk': 130.46 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock              '$glbnet$core_clk': 47.86 MHz (FAIL at 50.00 MHz)
+Info:    routing  4.96  9.96 Net credit_core_release[0].release_copy_LUT4_A_Z[2] (14,50) -> (100,49)
+Info:    routing  3.66  14.32 Net ethernet[5].receive.stage_free_LUT4_Z_B_LUT4_A_Z_LUT4_D_Z[1] (100,49) -> (17,47)
+```
+
+(seed 1)
+
+![placement by unit, W6 seed 1](units-6fdff58-seed1.png)
+
+The picture shows the cause of the core path. Ingress ports 4 and 5 sit at
+the left beside ports 0 to 3, while their Ethernet ports are held at the
+right edge, and the ingress ready, an AND of the sweep flags of the lookup,
+the segmenter and the scheduler, took the bridge stage's enable to the right
+edge and its word back to the left within one core cycle. In the fabric
+strip the lanes' logic is not held near its pads, and single lanes spread
+over 50 to 60 rows.
+
+Fixes (fddbaba): a register slice between each Ethernet port and its ingress
+port registers the words and the ready (`register_slice`, with its own
+testbench); each ingress port takes its enable from a kept copy of the
+sweeps' end; four floorplan regions hold the lane groups beside their pads.
+
+## Run W7: stopped in placement
+
+The netlist of fddbaba stopped in the static placer's strict legaliser on
+all four seeds (`ERROR: Unable to find legal placement for all cells, design
+is probably at utilisation limit.`), with the lane regions 25 to 31 percent
+full. The legaliser searches from the position that the analytical stage
+gave a cell, and the analytical stage does not see regions. The lane
+regions were 15 tiles wide inside the 19-tile fabric region, with gaps of
+up to 13 rows between them. The regions were taken out (99d89a0) for W8.
