@@ -27,7 +27,7 @@ REGIONS = [
     # The rest of the fabric transmitter in the strip beside the lanes. The
     # transmitter spans 19 tiles, because the 576-bit slot path and the lanes'
     # copies of it overfilled the routing of a 13-tile strip (runs/fpga-pnr-8).
-    ("fabric", 106, 2, 113, 93, ["fabric", "fabric_registers"]),
+    ("fabric", 106, 2, 113, 93, ["fabric", "fabric_registers", "fabric_release"]),
 
     # RGMII ports 4 and 5 on the right edge, beside the fabric strip
     ("ethernet_right_upper", 100, 14, 105, 45, ["ethernet[4]"]),
