@@ -13,21 +13,10 @@ NAME = "core.packer.store.banks[%d].bank_store.memory.registered.lane_memory[0].
 # Regions as name, x0, y0, x1, y1 (tiles, inclusive) and instance path prefixes.
 # Logic tiles span x 2 to 124 and y 2 to 93.
 REGIONS = [
-    # Each group of four fabric lanes in its own band beside its pads at x
-    # 126, y 11 to 20, 29 to 41, 47 to 56 and 83 to 92. Placed with the rest
-    # of the transmitter in one strip, the lanes' logic spread over up to 60
-    # rows (runs/fpga-pnr-10, W6). The bands share no tile with another
-    # region, because lane bands that overlapped the fabric strip stopped
-    # the static placer's strict legaliser (W7, W8b).
-    ("lanes_0", 114, 10, 124, 24, ["fabric.lanes[%d]" % lane for lane in range(0, 4)]),
-    ("lanes_1", 114, 25, 124, 44, ["fabric.lanes[%d]" % lane for lane in range(4, 8)]),
-    ("lanes_2", 114, 45, 124, 69, ["fabric.lanes[%d]" % lane for lane in range(8, 12)]),
-    ("lanes_3", 114, 70, 124, 93, ["fabric.lanes[%d]" % lane for lane in range(12, 16)]),
-
-    # The rest of the fabric transmitter in the strip beside the lanes. The
-    # transmitter spans 19 tiles, because the 576-bit slot path and the lanes'
-    # copies of it overfilled the routing of a 13-tile strip (runs/fpga-pnr-8).
-    ("fabric", 106, 2, 113, 93, ["fabric", "fabric_registers", "fabric_release"]),
+    # Fabric lanes along the right edge (banks 2 and 3). The strip is 19
+    # tiles wide, because the 576-bit slot path and the lanes' copies of it
+    # overfilled the routing of a 13-tile strip (runs/fpga-pnr-8).
+    ("fabric", 106, 2, 124, 93, ["fabric", "fabric_registers"]),
 
     # RGMII ports 4 and 5 on the right edge, beside the fabric strip
     ("ethernet_right_upper", 100, 14, 105, 45, ["ethernet[4]"]),

@@ -140,23 +140,14 @@ flop.
    ==========  ======  ====================================================================
    Domain      Copies  Regions
    ==========  ======  ====================================================================
-   fab_tx      13      framer, each of the eight cell FIFO slices' read side, lanes 0 to 3,
-                       lanes 4 to 7 with the forwarded clock, lanes 8 to 11, lanes 12 to 15
+   fab_tx      5       framer and cell FIFO read side, lanes 0 to 3, lanes 4 to 7 with the
+                       forwarded clock, lanes 8 to 11, lanes 12 to 15
    eth_tx      6       the output registers of each port
    crd_rx      3       lane 0, lane 1, deskew queues and message parser
    sdram       1       SDRAM controller
    host        1       USB FIFO bridge
    core        2       the credit receiver's core clock side, in a chain of two (below)
    ==========  ======  ====================================================================
-
-The fab_tx domain's synchronizer is not in ``reset_control``. It is
-``fabric_release`` in ``fic_top``, which the floorplan holds in the fabric
-strip, and it takes the domain's asynchronous reset request
-(``fab_tx_enter_n``) from ``reset_control``. Released by the controller's
-own synchronizer, which the placer puts beside the host status registers,
-the release crossed the die to the cell FIFO. ``reset_control`` keeps its
-synchronizer for the domain's status bit, so that bit and the domain can
-leave reset one ``fab_sclk`` edge apart.
 
 A receive domain serves one port, so its synchronizer already drives that
 port's logic alone and has no copy. The core domain has no copy for its own

@@ -54,8 +54,7 @@ parts of the two control characters as constants. This halves the depth of
 the table, which was the worst ``fab_sclk`` path. Two characters (20 bits) are geared into five
 4-bit words, and every lane drives its own ODDRX2F with ``fab_sclk`` and
 ``fab_eclk``. All lanes share one phase counter, and the reset copies of the
-four lane groups, of the framer and of the eight cell FIFO slices leave
-reset on the same edge, so every
+four lane groups and of the framer leave reset on the same edge, so every
 lane starts its words on the same SCLK edge. The testbench checks this at
 zero skew.
 

@@ -168,17 +168,6 @@ module fabric_tx #(
   genvar slice;
   generate
     for (slice = 0; slice < SLICES; slice = slice + 1) begin : cell_fifo
-      // Copy the release once per slice, on the edge of the framer's and the
-      // lanes' copies, so that each slice's read side leaves reset beside it
-      (* keep *) reg release_copy;
-
-      (* keep *)
-      always @(posedge fab_sclk or negedge fab_reset_n)
-        if (!fab_reset_n)
-          release_copy <= 1'b0;
-        else
-          release_copy <= 1'b1;
-
       assign slice_room[slice] = slice_write_level[slice] <= FIFO_DEPTH - 2;
       assign slice_two[slice] = slice_read_level[slice] >= 2;
 
@@ -189,7 +178,7 @@ module fabric_tx #(
         .write_data(fifo_write_data[SLICE_WIDTH * slice +: SLICE_WIDTH]),
         .write_ready(slice_write_ready[slice]), .write_level(slice_write_level[slice]),
         .write_open(slice_open[slice]),
-        .read_clk(fab_sclk), .read_reset_n(release_copy),
+        .read_clk(fab_sclk), .read_reset_n(fab_reset_n),
         .read_valid(slice_read_valid[slice]),
         .read_data(fifo_read_data[SLICE_WIDTH * slice +: SLICE_WIDTH]),
         .read_ready(fifo_read_ready), .read_level(slice_read_level[slice]));
