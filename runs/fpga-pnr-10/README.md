@@ -216,3 +216,85 @@ full. The legaliser searches from the position that the analytical stage
 gave a cell, and the analytical stage does not see regions. The lane
 regions were 15 tiles wide inside the 19-tile fabric region, with gaps of
 up to 13 rows between them. The regions were taken out (99d89a0) for W8.
+
+## Run W8: the netlist of 99d89a0
+
+99d89a0 has the register slices and enable copies of fddbaba without the lane
+regions. Utilization: 56,373 of 83,640 logic cells, 145 of 208 DP16KD. Every
+figure below is nextpnr's routed figure and the project's checks after
+routing.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50.00 | 54.72 | 55.12 | 54.08 | 55.53 |
+| fab_sclk | 150.01 | 146.31 FAIL | 129.52 FAIL | 133.82 FAIL | 153.75 |
+| crd_sclk | 150.01 | 178.22 | 191.68 | 170.62 | 190.99 |
+| eth_tx_clk | 125.00 | 183.82 | 176.21 | 192.79 | 187.06 |
+| sdram_clock | 100.00 | 106.89 | 118.57 | 113.46 | 102.42 |
+| usb_clk | 60.00 | 92.52 | 89.92 | 93.28 | 88.12 |
+| rx_clk[0..5], lowest | 125.00 | 148.59 | 142.09 | 144.05 | 149.03 |
+| hold check | 0 violations | PASS | PASS | PASS | PASS |
+| crossing check | every path bounded | PASS | PASS | PASS | PASS |
+| routed I/O report | within the budgets | PASS | PASS | PASS | PASS |
+
+The core clock now meets on every seed with 8 to 11 percent to spare (W6:
+47.86 and 48.31 MHz), and seed 4 meets every clock. `make bit FPGA_SEED=4`
+packed its bitstream. The fabric clock misses on seeds 1 to 3. Its worst
+paths are all lanes whose logic the placer left far from the lane's other
+flops and its pads:
+
+| Seed | Clock | Slack (ns) | Logic, routing (ns) | Path |
+|---|---|---|---|---|
+| 1 | fab_sclk | -0.169 | 0.86, 5.97 | slice 7's read release synchronizer at y 37 to its read pointer's reset at y 81 |
+| 2 | fab_sclk | -1.054 | 1.12, 6.61 | lane 13's column byte at y 59 to its code parts at y 91, 4.12 ns on one net |
+| 3 | fab_sclk | -0.806 | 0.86, 6.61 | lane group 2's reset copy at y 45 to lane 10's pick flop at y 89; lane 10's pads are at y 53 |
+| 4 | core_clk | 1.992 | 3.12, 14.89 | the multicast packer's request queue through the arbiter's lookup choice to the address table's read address |
+
+```
+Info: Max frequency for clock              '$glbnet$fab_sclk': 153.75 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock              '$glbnet$core_clk': 55.53 MHz (PASS at 50.00 MHz)
+crossing_check: result: PASS, report in build/fpga/crossing-seed4.txt
+hold_check: result: PASS, report in build/fpga/hold-seed4.txt
+io_timing: wrote build/fpga/io-timing-seed4.txt, verdict: PASS
+```
+
+(seed 4)
+
+![placement by unit, W8 seed 4](units-99d89a0-seed4.png)
+
+## Runs W8b, W9 and W10: lane regions and the fabric-strip release
+
+Three runs tried to hold the lanes together, each side by side with W8.
+
+- W8b: the netlist of 99d89a0 with four lane regions that tile the whole
+  fabric strip in bands. Seed 2 legalised and routed: `core_clk` 53.98 MHz,
+  `fab_sclk` 123.14 MHz, worst path the fab_tx domain's release
+  synchronizer in `reset_control` at (41,25), beside the host status,
+  through 7.26 ns of routing to slice 7's read release synchronizer at y 83.
+  Seeds 1, 3 and 4 stayed in the strict legaliser for more than 12 minutes
+  and were stopped.
+- W9 (641a949): lane bands at x 114 to 124 that share no tile with the rest
+  of the transmitter (x 106 to 113). All four seeds legalised. `fab_sclk`
+  144.09, 127.88, 137.32 and 137.61 MHz, `core_clk` 52.25, 51.44, 43.70 FAIL
+  and 47.28 FAIL. The bands did not bring the fabric clock up, and the
+  narrower strip pushed other logic toward the core.
+- W10 (31b3203): W9 with the fab_tx domain released by a synchronizer of its
+  own in the fabric strip (from the domain's asynchronous request) and a
+  release copy for each cell FIFO slice. Seed 2 routed: `core_clk` 48.73
+  FAIL, `fab_sclk` 138.70 FAIL. The other seeds were stopped unfinished when
+  the session's time for runs ran out.
+
+The main line returned to the floorplan and netlist of 99d89a0 (9ab21ac),
+which is the only one with a seed that meets every clock.
+
+## Not checked and open
+
+- Closure on two seeds, as the release asks, is not reached: W8 meets every
+  clock on seed 4 only. The fabric clock's misses all come from single
+  lanes whose flops the static placer spreads over 30 to 60 rows of the
+  fabric strip, and from reset nets that follow them. Neither the lane
+  regions (W7 to W10) nor the copies kept apart (W5, W6) held the lanes
+  together. A floorplan that pins each lane's registers by location, or
+  resets taken off the lanes' pick and strobe flops, are the next steps.
+- The fabric-strip release of 31b3203 was routed on one seed only, together
+  with the lane bands, so its own effect is not known.
