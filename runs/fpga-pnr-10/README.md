@@ -220,7 +220,7 @@ up to 13 rows between them. The regions were taken out (99d89a0) for W8.
 ## Run W8: the netlist of 99d89a0
 
 99d89a0 has the register slices and enable copies of fddbaba without the lane
-regions. Utilization: 56,373 of 83,640 logic cells, 145 of 208 DP16KD. Every
+regions. Utilization: 56,459 of 83,640 logic cells, 29,495 flip-flops, 145 of 208 DP16KD. Every
 figure below is nextpnr's routed figure and the project's checks after
 routing.
 
