@@ -66,7 +66,7 @@ Other targets, outside CI:
 | Target | What it does |
 |---|---|
 | `make model` | runs the Murphi models of the residue store and of the SYNC handshake (rumur) |
-| `make pnr SEEDS="1 2 3 4"` | places and routes the full design, one seed per run side by side, each with the hold, crossing and I/O checks after routing (72 to 90 minutes a seed on 1e01eb5) |
+| `make pnr SEEDS="1 2 3 4"` | places and routes the full design, one seed per run side by side, each with the hold, crossing and I/O checks after routing (40 to 130 minutes a seed in run W8, with up to twelve runs side by side) |
 | `make bit` | packs the bitstream of the committed seed |
 | `make release` | rebuilds every result from committed files: CI, both models, the full-length, trace readout, review, host and planted runs, the four-state run, line coverage, the netlist run, four seeds and the bitstream; every step runs and the target fails at the end if any step failed |
 | `make -C tb/top full` | full-length top-level run at line rate |
@@ -96,7 +96,7 @@ coverage and the netlist run) all passed from clean checkouts of 514832c
 | RTL of every unit | complete image | every unit of the plan is built and connected in `fic_top` | `rtl/` |
 | Pins | 171 with site and I/O standard | 171, checked against the Trellis database | `constr/pinplan.csv`, `doc/units/pins.rst` |
 | Interface timing budgets | a budget for each external interface, assumed figures marked | 11 budgets at f78c076: 9 close, 2 do not (USB FIFO input setup, credit receive phase), checked against the committed tables in CI | `doc/derivations/budgets.py`, specification, Interface timing budgets |
-| Routed I/O report | routed I/O delays within the budgets' limits | passes on the full image of 68e5a61 on seeds 1 to 4 (one ECLKSYNCB for both lane banks, every USB FIFO pin in I/O registers, every RGMII data input with its 39-tap delay) | `flow/io_timing.py`, `runs/fpga-pnr-9`, `runs/io-timing` |
+| Routed I/O report | routed I/O delays within the budgets' limits | passes on the full image of 99d89a0 on seeds 1 to 4 (run W8; one ECLKSYNCB for both lane banks, every USB FIFO pin in I/O registers, every RGMII data input with its 39-tap delay) | `flow/io_timing.py`, `runs/fpga-pnr-10`, `runs/io-timing` |
 | Reference models | bit-exact cells, far-end reassembly | 112 pytest tests pass at a7d208c, with the far end's rules for a resent SYNC and its restarted flag | `tests/python` |
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean with the sweep ending while the old core's SYNC is on the link and answers carrying the restarted flag (2,100,890 states); without the flag the answer to a SYNC from before a core reset is taken, and without copies a lost SYNC after a core reset stops data for good | `runs/murphi` |
@@ -109,46 +109,48 @@ coverage and the netlist run) all passed from clean checkouts of 514832c
 | Four-state run | no unknown control output after reset | passes at 514832c, with the board reset asserted from X | `make -C tb/top x-check` |
 | Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,722 lines over the 39 CI, review and host cases at 514832c | `make -C tb/coverage coverage` |
 | Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 at 514832c, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 40,258 LUT4, 3,111 CCU2C, 1,285 DPR16X4 and 28,784 FF at 514832c, which pack into 56,037 of 83,640 logic cells (67 percent) | CI synthesis and pack |
-| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 514832c | CI synthesis |
-| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes at 514832c | `flow/pack_check.sh` |
+| Logic | about 49,300 LUTs (estimate) | 40,644 LUT4, 3,129 CCU2C, 1,285 DPR16X4 and 29,524 FF at 99d89a0, which pack into 56,459 of 83,640 logic cells (67 percent) | CI synthesis and pack, `runs/fpga-pnr-10` |
+| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 99d89a0 | CI synthesis |
+| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes at 99d89a0, and the bitstream of seed 4 packs (`make bit`) | `flow/pack_check.sh`, `runs/fpga-pnr-10` |
 | Segmenter alone | 66.7 MHz out of context | met: 74.72, 72.16 and 75.89 MHz routed on seeds 1 to 3 at 9e49c9d (store alone 88.71 MHz) | `runs/segmenter-ooc` |
 | Scheduler alone | 66.7 MHz out of context | 80.29 MHz on seed 1 at a32aa36 (80.60 at cda98fd) | `runs/scheduler-ooc` |
 | Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f, with the address table read through the block RAM's output register (73.14 and 72.28 MHz on seeds 1 and 2 at f295e2a) | `runs/lookup-ooc` |
-| Ethernet port alone | 167 MHz receive clock | 185.19 to 202.51 MHz on seeds 1 to 4 at f05b718 | `runs/reset-release` |
+| Ethernet port alone | 167 MHz receive clock | 193.61 to 207.73 MHz on seeds 1 to 4 at 6fdff58, with the receive MAC's flag flops (174.95 to 197.43 before) | `runs/ethernet-ooc` |
 | Fabric transmit and credit receive alone | 200 MHz | met at 954261b on seeds 1 and 3: `fab_sclk` 206.06 and 208.33 MHz, `crd_sclk` 230.89 and 221.04 MHz (`fab_sclk` also 210.88 MHz on seed 2 at 56049dc); 189.57 MHz on `fab_sclk` at 68e5a61 | `runs/fabric-ooc` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 138.91 to 143.66 MHz on seeds 1 to 4 at f05b718 | `runs/reset-release` |
-| Hold check | every clock, after routing | passes on the full image of 68e5a61 on seeds 1 to 4 (0 violations, every clock including the five receive clocks routed by `flow/global_clocks.py`), and on ed37ab0 on seeds 1 to 4 | `flow/hold_check.py`, `runs/fpga-pnr-9`, `runs/hold-checks` |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | passes on the routed full image of 68e5a61 on seeds 1 to 4; every crossing group of the packed image ends in a synchronizer, handshake or crossing FIFO, and every asynchronous reset reached from a pad or PLL lock belongs to a release synchronizer (CI) | `flow/crossing_check.py`, `runs/fpga-pnr-9`, `runs/hold-checks` |
-| Full place and route | every clock met, hold too, four seeds | not met. The netlist of 68e5a61 routed on seeds 1 to 4: `crd_sclk` 148.02, 122.59, 138.91 and 142.45 of 150 MHz on seeds 1 to 4, `core_clk` 49.99 of 50 on seed 2 and `fab_sclk` 142.23 of 150 on seed 4; every other clock met on every seed, seed 1 meeting all but `crd_sclk` (`core_clk` 52.92, `fab_sclk` 157.43, `sdram_clock` 112.55, `usb_clk` 91.63 MHz) | `runs/fpga-pnr-9` |
+| Hold check | every clock, after routing | passes on the full image of 99d89a0 on seeds 1 to 4 (run W8; 0 violations, worst slack 0.048 ns against the 0.3 ns skew allowance), and nextpnr reported no hold violation | `flow/hold_check.py`, `runs/fpga-pnr-10`, `runs/hold-checks` |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | passes on the routed full image of 99d89a0 on seeds 1 to 4 (run W8); every crossing group of the packed image ends in a synchronizer, handshake or crossing FIFO, and every asynchronous reset reached from a pad or PLL lock belongs to a release synchronizer (CI) | `flow/crossing_check.py`, `runs/fpga-pnr-10`, `runs/hold-checks` |
+| Full place and route | every clock met, hold too, on the committed seed and one other | not met. The netlist of 99d89a0 (run W8) meets every clock on seed 4, the committed seed (`core_clk` 55.53, `fab_sclk` 153.75, `crd_sclk` 190.99, `sdram_clock` 102.42, `usb_clk` 88.12, lowest receive clock 149.03 MHz), and `core_clk` on all four seeds (54.08 to 55.53 MHz). `fab_sclk` misses on seeds 1 to 3 (146.31, 129.52 and 133.82 of 150 MHz); every other clock meets on every seed (known issue 1) | `runs/fpga-pnr-10` |
 
 ## Known issues
 
 Each item is open. Missed targets, failing tests and parts not yet built are
 all listed here.
 
-1. Timing closure of the full image is not reached, so `make bit` stops.
-   The netlist of 68e5a61 routed on seeds 1 to 4 (`runs/fpga-pnr-9`, run
-   V5). `crd_sclk` misses on every seed (148.02, 122.59, 138.91 and 142.45
-   of 150 MHz), `core_clk` on seed 2 by 0.015 ns (49.99 MHz) and `fab_sclk`
-   on seed 4 (142.23 MHz); every other clock meets on every seed, and seed 1
-   meets all but `crd_sclk`. The credit clock's worst path on every seed
-   runs from the heads of the credit receiver's deskew queues through the
-   start-character compare and the pop to the shift enable of the queues'
-   80 flops, 8 or 9 levels with 4.7 to 6.3 ns of routing inside the credit
-   region. The core clock's miss is the core reset release reaching a
-   credit receiver flop at the lower left, and the fabric clock's the
-   control of the eight cell FIFO slices, which synthesis merges into one
-   copy (keeping the slices in their own hierarchy lowered the whole
-   image's fabric estimate to 68 to 97 MHz and was undone). No fix of the
-   credit path has been tried yet. The next are to store the start flag
-   with each queue entry when it is appended, so the pop needs two levels,
-   and to release the credit receiver's core clock side through a reset
-   copy of its own.
-   The fixes of this round that held are the USB bridge region
-   (`usb_clk` 50.53 to 66.05 MHz estimated before, 80.75 to 97.62 routed
-   after), the slot load copies, and the two-step SDRAM ring arithmetic
-   (`sdram_clock` 95.04 to 101.01 MHz before, 101.35 to 119.69 after).
+1. Timing closure on two seeds is not reached. The netlist of 99d89a0
+   (`runs/fpga-pnr-10`, run W8) meets every clock, hold and the crossing
+   and I/O checks on seed 4, which is the committed seed, and `make bit`
+   packs its bitstream. On seeds 1 to 3 `fab_sclk` misses (146.31, 129.52
+   and 133.82 of 150 MHz) and every other clock meets; `core_clk` meets on
+   all four seeds (54.08 to 55.53 MHz), `crd_sclk` with 14 to 28 percent
+   to spare and every receive clock with 14 to 19 percent. Each fabric
+   miss is a single lane whose flops the static placer spread over 30 to
+   60 rows of the fabric strip, away from the lane's pads: a lane group's
+   reset copy to a far pick flop, a lane's column byte to its code parts,
+   or a cell FIFO slice's read release to its read pointer. Three attempts
+   at the lanes did not close it: keeping the lanes' strobe and pick copies
+   apart in synthesis (W5, W6), floorplan regions for the lane groups
+   (W7 and W8b stopped in the strict legaliser, W9 routed at 127.88 to
+   144.09 MHz and lost `core_clk` on two seeds), and a release synchronizer
+   of the domain's own in the fabric strip with a copy per slice (W10, one
+   seed, 138.70 MHz). The fixes of this issue that held are the register
+   slices between the Ethernet ports and the ingress ports with per-port
+   enable copies (`core_clk` 47.86 and 48.31 MHz in W6, 54.08 to 55.53 in
+   W8), the receive MAC's flag flops (`rx_clk[3]` 107.18 to 124.80 MHz in
+   W3, 156.08 to 166.33 in W8), and the credit deskew and CRC changes
+   (`crd_sclk` 122.59 to 148.02 MHz in V5, 170.62 to 191.68 in W8). The next
+   steps are a floorplan that places each lane's registers by location,
+   and taking the reset off the lanes' pick and strobe flops.
 2. The floorplan regions are now used for the fabric, credit, Ethernet,
    SDRAM and USB bridge logic. They stopped the static placer in `runs/fpga-pnr-3` because
    its strict legaliser searches outward from where the analytical stage left
