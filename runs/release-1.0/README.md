@@ -1,4 +1,44 @@
-# Release runs of 514832c
+# Release runs
+
+Release 1.0 is not made. The release steps of 9ab21ac, below, pass but for
+one review case, and place and route meets every clock on one seed of four.
+
+## Release steps of 9ab21ac
+
+The RTL, flow, scripts and constraints of 9ab21ac are those of 99d89a0, whose
+netlist run W8 placed and routed (`runs/fpga-pnr-10`). Each step ran from a
+clean checkout of 9ab21ac with an empty build folder, four checkouts side by
+side with place and route running beside them. rumur was installed from its
+Debian package.
+
+| Step | Result | Time (s) |
+|---|---|---|
+| `make ci` (clean clone of 489efa6, empty HOME) | every stage passed | 920 |
+| `make model` | 4 of 4 | 134 |
+| `make -C tb/top full` | 9.494, 11.048 and 11.623 M cells/s, no loss, 3 of 3 | 259 |
+| `make -C tb/top trace-full` | 57 of 57 checks, readout 6.325 M records/s beside the traffic | 184 |
+| `make -C tb/top review` | 18 of 19: `connector_pull` fails 3 of 61 checks | 1,070 |
+| `make -C tb/top host` | 17 of 17 | 927 |
+| `make -C tb/top planted` | 14 of 14 planted runs fail as they must | 716 |
+| `make -C tb/top x-check` | 2 of 2, every control output known | 6 |
+| `make -C tb/coverage coverage` | fails: 98.0 percent of 3,754 lines, but `connector_pull` fails (38 of 39 cases) | 577 |
+| `make -C tb/netlist netlist` | `short_mix` 46 of 46 on the synthesized netlist | 754 |
+| `make pnr SEEDS="1 2 3 4"` | run W8: every clock met on seed 4; `fab_sclk` short on seeds 1 to 3 | |
+| `make bit` (seed 4) | bitstream packed from the routed seed 4 of W8 | |
+
+Synthesis: 40,644 LUT4, 3,129 CCU2C, 1,285 DPR16X4, 29,524 FF, 145 DP16KD and
+2 MULT18X18D, packed into 56,459 of 83,640 logic cells.
+
+`connector_pull` passed at 5fd732f (below) and fails since the register
+slices of fddbaba. The same build with the slices replaced by wires passes
+it (61 of 61). The cause is open (README, known issue 25).
+
+The steps at 5fd732f, before the register slices, all passed: model 4 of 4,
+full 9.498, 11.048 and 11.626 M cells/s, trace-full, review 19 of 19, host
+17 of 17, planted 14 of 14, x-check, coverage 97.9 percent of 3,736 lines
+over 39 cases, netlist 46 of 46.
+
+## Release steps of 514832c
 
 Every step of `make release` was run from clean checkouts of 514832c, each
 with an empty build folder. The steps ran in four checkouts side by side
