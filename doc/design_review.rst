@@ -72,7 +72,11 @@ First review
        each counted at the far end, one resynchronization per pull, then
        six ports of maximum frames to card 12 at 11.63 M cells/s with every
        cell checked, and limit minus sent back at the share of 64 in both
-       classes), both pass.
+       classes). ``epoch_change`` passes. ``connector_pull`` passed up to
+       5fd732f and fails since the register slices between the Ethernet
+       ports and the ingress ports (fddbaba): port 2 drops 4 frames for
+       want of ingress buffer while the link is down (README, known issue
+       25).
    * - R6
      - A host-written core reset clears the core side of the register
        handshake before the host sees the acknowledge, so it repeats. A
