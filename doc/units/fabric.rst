@@ -18,11 +18,16 @@ consecutive cycles, and only when the FIFO has room for both. The fab_tx side
 takes a head beat only when the FIFO level shows both beats, and it takes the
 tail in the next cycle. A whole cell is therefore in hand before its slot
 starts, and a FIFO reset can never put half a cell on the lanes. The FIFO holds
-8 cells (16 beats) in distributed RAM. It is built from eight 36-bit
-``async_fifo`` slices that are written and read in step, because a single
-288-bit FIFO drives its read enable to 288 flops and cannot run at 200 MHz.
+8 cells (16 beats) in distributed RAM. It is built from eight 48-bit
+``async_fifo`` slices that are written and read in step, one for each lane
+pair, because a single 288-bit FIFO drives its read enable to 288 flops and
+cannot run at 200 MHz. Slice s holds only the bytes that lanes 2s and 2s+1
+send, laid out as in the table below, so that a lane pair's FIFO, slot bytes
+and lane logic can be placed together beside the pair's pins. The header
+bytes 0 to 7 are stored twice, once for lanes 0 to 7 and once for lanes 8 to
+15, and the unused byte positions are written as zero.
 Each slice takes its empty flag from a flop (``REGISTERED_EMPTY``), so that the
-read enable of its 36-bit word comes from flops and not from the Gray
+read enable of its word comes from flops and not from the Gray
 pointer compare. A beat written into an empty slice reaches the read side one
 ``fab_sclk`` cycle later than with the compare, which the transmitter's
 level check already allows for, since the level flop is a cycle behind the
@@ -32,6 +37,16 @@ clock-to-out of 4.3 ns. With the cell being gathered, the cell
 waiting for its slot and the cell being sent, a stop by the scheduler takes
 effect within 11 slots (about 0.92 us).
 
+.. table:: Cell bytes in slice s, for lanes a = 2s and b = 2s+1
+
+   ========  ===========================  ===========================
+   Position  Head beat                    Tail beat
+   ========  ===========================  ===========================
+   0, 1      bytes a mod 8, b mod 8       bytes 40+a, 40+b
+   2, 3      bytes 8+a, 8+b               bytes 56+a, 56+b
+   4, 5      bytes 24+a, 24+b (s < 6)     bytes 24+a, 24+b (s = 6, 7)
+   ========  ===========================  ===========================
+
 The framer runs on a 5-cycle pattern of ``fab_sclk``. It starts a column in
 cycles 0 and 2, so each lane gets one character every 2.5 cycles (2 and 3
 cycles alternately) and a slot of 5 columns lasts 12.5 cycles. At the last
@@ -39,9 +54,12 @@ column of a slot the framer takes the waiting cell, or sends an idle slot if
 there is none. The framing half alternates with the slot parity, and the
 first slot after a reset has the framing characters on lanes 8 to 15.
 
-Each lane copies its five bytes of the slot and the framer's strobes into
-its own registers every cycle, so that only register-to-register paths cross
-from the framer to the lanes along the edge. The slot register changes only
+Each lane copies its five bytes of the slot, the framer's strobes and the
+framer's decoded character picks into its own registers every cycle, so that
+only register-to-register paths cross from the framer to the lanes along the
+edge. The framer decodes the picks from the next state of its column and
+slot, so the lane copies change in the same cycle as a decode in the lane
+would. The slot register changes only
 at the last column, and the next column that reads it starts two or three
 cycles later, so the copy is always current when it is read. The lane then
 chooses its character, looks up the disparity-free half of the code in the
@@ -54,7 +72,7 @@ parts of the two control characters as constants. This halves the depth of
 the table, which was the worst ``fab_sclk`` path. Two characters (20 bits) are geared into five
 4-bit words, and every lane drives its own ODDRX2F with ``fab_sclk`` and
 ``fab_eclk``. All lanes share one phase counter, and the reset copies of the
-four lane groups and of the framer leave reset on the same edge, so every
+eight lane pairs and of the framer leave reset on the same edge, so every
 lane starts its words on the same SCLK edge. The testbench checks this at
 zero skew.
 
@@ -170,7 +188,7 @@ Clock crossings
    =====================================  ===========================  ==============================
    Signal                                 From, to                     Method
    =====================================  ===========================  ==============================
-   cell beats                             core to fab_tx               async_fifo, 8 x 36 x 16
+   cell beats                             core to fab_tx               async_fifo, 8 x 48 x 16
    slot and idle toggles                  fab_tx to core               two flops, slots 80 ns apart,
                                                                        pair taken in a quiet cycle
    fab_tx out of reset                    fab_tx to core               two flops

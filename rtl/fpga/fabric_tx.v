@@ -35,7 +35,9 @@ module fabric_tx #(
   wire                      fifo_write_ready;
   wire                      fifo_open;
   wire                      fifo_write_valid;
-  wire [287:0]              fifo_write_data;
+  wire [383:0]              fifo_write_data;
+  wire [383:0]              head_words;
+  wire [383:0]              tail_words;
   reg                       fab_out_of_reset;
   wire                      fab_running_core;
   reg                       fab_running_previous;
@@ -50,7 +52,7 @@ module fabric_tx #(
                        gather_state == GATHER_SECOND);
   assign fifo_write_valid = (gather_state == GATHER_FULL && room_for_cell) ||
                             gather_state == GATHER_SECOND;
-  assign fifo_write_data = (gather_state == GATHER_SECOND) ? tail_beat : head_beat;
+  assign fifo_write_data = (gather_state == GATHER_SECOND) ? tail_words : head_words;
 
   wire take_beat = cell_valid && cell_ready;
 
@@ -135,12 +137,46 @@ module fabric_tx #(
         head_beat <= cell_data;
     end
 
-  // Cell FIFO to fab_tx, as eight 36-bit FIFOs that move in step. One
-  // 288-bit FIFO puts its read enable on 288 flops and misses 200 MHz.
-  // Every slice is asked only when all of them hold both beats, and a reset
-  // clears all of them, so they cannot drift apart.
+  // Cell FIFO to fab_tx, as eight 48-bit FIFOs that move in step. Every
+  // slice is asked only when all of them hold both beats, and a reset clears
+  // all of them, so they cannot drift apart.
   localparam SLICES = 8;
-  localparam SLICE_WIDTH = 288 / SLICES;
+  localparam SLICE_WIDTH = 48;
+
+  // Give each slice the bytes of one lane pair, so that the FIFO, the slot
+  // bytes and the two lanes can sit together beside the lanes' pins. Slice s
+  // holds the header bytes of lanes 2s and 2s+1 and their body bytes 8+l,
+  // 24+l, 40+l and 56+l, in six byte positions. Bytes 24+l are in the head
+  // beat for lanes 0 to 11 and in the tail beat for lanes 12 to 15.
+  function [7:0] beat_byte(input [287:0] beat, input integer index);
+    beat_byte = beat[287 - 8 * index -: 8];
+  endfunction
+
+  genvar pair;
+  generate
+    for (pair = 0; pair < SLICES; pair = pair + 1) begin : slice_layout
+      localparam EVEN = 2 * pair;
+      localparam ODD = 2 * pair + 1;
+
+      if (pair < 6) begin : late_in_head
+        assign head_words[SLICE_WIDTH * pair +: SLICE_WIDTH] =
+            {beat_byte(head_beat, EVEN % 8), beat_byte(head_beat, ODD % 8),
+             beat_byte(head_beat, 8 + EVEN), beat_byte(head_beat, 8 + ODD),
+             beat_byte(head_beat, 24 + EVEN), beat_byte(head_beat, 24 + ODD)};
+        assign tail_words[SLICE_WIDTH * pair +: SLICE_WIDTH] =
+            {beat_byte(tail_beat, 4 + EVEN), beat_byte(tail_beat, 4 + ODD),
+             beat_byte(tail_beat, 20 + EVEN), beat_byte(tail_beat, 20 + ODD), 16'd0};
+      end else begin : late_in_tail
+        assign head_words[SLICE_WIDTH * pair +: SLICE_WIDTH] =
+            {beat_byte(head_beat, EVEN % 8), beat_byte(head_beat, ODD % 8),
+             beat_byte(head_beat, 8 + EVEN), beat_byte(head_beat, 8 + ODD), 16'd0};
+        assign tail_words[SLICE_WIDTH * pair +: SLICE_WIDTH] =
+            {beat_byte(tail_beat, 4 + EVEN), beat_byte(tail_beat, 4 + ODD),
+             beat_byte(tail_beat, 20 + EVEN), beat_byte(tail_beat, 20 + ODD),
+             beat_byte(tail_beat, EVEN - 12), beat_byte(tail_beat, ODD - 12)};
+      end
+    end
+  endgenerate
 
   wire [SLICES-1:0]       slice_write_ready;
   wire [SLICES-1:0]       slice_open;
@@ -149,14 +185,14 @@ module fabric_tx #(
   wire [SLICES-1:0]       slice_two;
   wire [FIFO_ADDR_BITS:0] slice_write_level [0:SLICES-1];
   wire [FIFO_ADDR_BITS:0] slice_read_level [0:SLICES-1];
-  wire [287:0]            fifo_read_data;
+  wire [383:0]            fifo_read_data;
   wire                    fifo_read_valid = &slice_read_valid;
   wire                    fifo_two_beats = &slice_two;
   reg                     taking_tail;
   reg                     pending_full;
   reg                     head_ready;
   reg                     tail_taken;
-  reg  [287:0]            read_stage;
+  reg  [383:0]            read_stage;
   wire [SLICES-1:0]       stage_head;
   wire [SLICES-1:0]       stage_tail;
   wire                    fifo_read_ready = taking_tail || head_ready;
@@ -190,8 +226,9 @@ module fabric_tx #(
   reg [2:0] column;
   reg       slot_odd;
   reg       slot_cell;
-  reg [575:0] pending_cell;
-  wire [575:0] slot_data;
+  reg [383:0] pending_head;
+  reg [383:0] pending_tail;
+  wire [639:0] slot_bytes;
   reg       slot_toggle;
   reg       idle_toggle;
   reg       column_strobe;
@@ -207,10 +244,22 @@ module fabric_tx #(
                            tail_taken ? 1'b1 : pending_full;
   reg       lane_gear_early;
 
-  // Copy the release once for the framer and once per group of four lanes.
-  // Every copy leaves reset on the same edge, one cycle after fab_reset_n, so
-  // the lanes still start their words together.
-  localparam GROUPS = 4;
+  // Next state of the slot, so that the lanes' character picks can be
+  // registered here and copied in every lane
+  wire [2:0] column_next = !column_strobe ? column :
+                           (column == 3'd4) ? 3'd0 : column + 3'd1;
+  wire       slot_odd_next = last_column ? !slot_odd : slot_odd;
+  wire       slot_cell_next = last_column ? pending_full : slot_cell;
+  reg        pick_head_early;
+  reg  [4:1] pick_body_early;
+  reg        pick_idle_early;
+  reg        framing_low_early;
+  reg        framing_high_early;
+
+  // Copy the release once for the framer and once per lane pair, with its
+  // cell FIFO slice. Every copy leaves reset on the same edge, one cycle
+  // after fab_reset_n, so the lanes still start their words together.
+  localparam GROUPS = 8;
 
   wire                framer_reset_n;
   wire [GROUPS-1:0]   group_reset_n;
@@ -244,6 +293,11 @@ module fabric_tx #(
       lane_first_early <= 1'b0;
       lane_second_early <= 1'b0;
       lane_gear_early <= 1'b1;
+      pick_head_early <= 1'b1;
+      pick_body_early <= 4'd0;
+      pick_idle_early <= 1'b1;
+      framing_low_early <= 1'b0;
+      framing_high_early <= 1'b1;
       column <= 3'd0;
       slot_odd <= 1'b1;
       slot_cell <= 1'b0;
@@ -267,6 +321,15 @@ module fabric_tx #(
       lane_first_early <= phase == 3'd1;
       lane_second_early <= phase == 3'd3;
       lane_gear_early <= phase == 3'd4;
+
+      // Decode the character picks of the slot's next state, which the
+      // lanes copy a cycle later
+      pick_head_early <= column_next == 3'd0;
+      pick_body_early <= {column_next == 3'd4, column_next == 3'd3,
+                          column_next == 3'd2, column_next == 3'd1};
+      pick_idle_early <= !slot_cell_next;
+      framing_low_early <= column_next == 3'd0 && !slot_odd_next;
+      framing_high_early <= column_next == 3'd0 && slot_odd_next;
 
       // Take both beats of the next cell. The head is asked for a cycle
       // after the level shows both beats, and only while nothing else is
@@ -337,9 +400,11 @@ module fabric_tx #(
       (* keep *) reg head_copy;
       (* keep *) reg tail_copy;
 
+      wire pair_reset_n = group_reset_n[stage_part];
+
       (* keep *)
-      always @(posedge fab_sclk or negedge framer_reset_n)
-        if (!framer_reset_n) begin
+      always @(posedge fab_sclk or negedge pair_reset_n)
+        if (!pair_reset_n) begin
           head_copy <= 1'b0;
           tail_copy <= 1'b0;
         end else begin
@@ -360,53 +425,42 @@ module fabric_tx #(
     read_stage <= fifo_read_data;
     for (stage_slice = 0; stage_slice < SLICES; stage_slice = stage_slice + 1) begin
       if (stage_head[stage_slice])
-        pending_cell[288 + SLICE_WIDTH * stage_slice +: SLICE_WIDTH] <=
+        pending_head[SLICE_WIDTH * stage_slice +: SLICE_WIDTH] <=
             read_stage[SLICE_WIDTH * stage_slice +: SLICE_WIDTH];
       if (stage_tail[stage_slice])
-        pending_cell[SLICE_WIDTH * stage_slice +: SLICE_WIDTH] <=
+        pending_tail[SLICE_WIDTH * stage_slice +: SLICE_WIDTH] <=
             read_stage[SLICE_WIDTH * stage_slice +: SLICE_WIDTH];
     end
   end
 
-  // Load the slot register in one part for each lane's bytes, each through
-  // its own copy of the load enable, which equals last_column && pending_full
-  // in every cycle. A single enable net across the 576 flops of the fabric
-  // region took 6.8 ns of routing (runs/fpga-pnr-9).
+  // Load the slot register in one part for each lane's five bytes, each
+  // through its own copy of the load enable, which equals last_column &&
+  // pending_full in every cycle. A single enable net across the 576 flops of
+  // the fabric region took 6.8 ns of routing (runs/fpga-pnr-9).
   genvar part;
   generate
     for (part = 0; part < 16; part = part + 1) begin : slot_part
+      localparam TOP = SLICE_WIDTH * (part / 2) + 47 - 8 * (part % 2);
+
       (* keep *) reg load_copy;
-      reg [31:0] lane_part;
+      reg  [39:0] lane_part;
+      wire [7:0]  late_byte = (part < 12) ? pending_head[TOP - 32 -: 8] : pending_tail[TOP - 32 -: 8];
+      wire        pair_reset_n = group_reset_n[part / 2];
 
       (* keep *)
-      always @(posedge fab_sclk or negedge framer_reset_n)
-        if (!framer_reset_n)
+      always @(posedge fab_sclk or negedge pair_reset_n)
+        if (!pair_reset_n)
           load_copy <= 1'b0;
         else
           load_copy <= last_column_next && pending_full_next;
 
+      // Header byte, then body bytes 8+l, 24+l, 40+l and 56+l
       always @(posedge fab_sclk)
         if (load_copy)
-          lane_part <= {pending_cell[575 - 8 * (8 + part) -: 8],
-                        pending_cell[575 - 8 * (24 + part) -: 8],
-                        pending_cell[575 - 8 * (40 + part) -: 8],
-                        pending_cell[575 - 8 * (56 + part) -: 8]};
+          lane_part <= {pending_head[TOP -: 8], pending_head[TOP - 16 -: 8], late_byte,
+                        pending_tail[TOP -: 8], pending_tail[TOP - 16 -: 8]};
 
-      assign slot_data[575 - 8 * (8 + part) -: 8] = lane_part[31:24];
-      assign slot_data[575 - 8 * (24 + part) -: 8] = lane_part[23:16];
-      assign slot_data[575 - 8 * (40 + part) -: 8] = lane_part[15:8];
-      assign slot_data[575 - 8 * (56 + part) -: 8] = lane_part[7:0];
-
-      // The first eight bytes go to lanes 0 to 7 and 8 to 15 alike
-      if (part < 8) begin : first_byte
-        reg [7:0] byte_value;
-
-        always @(posedge fab_sclk)
-          if (load_copy)
-            byte_value <= pending_cell[575 - 8 * part -: 8];
-
-        assign slot_data[575 - 8 * part -: 8] = byte_value;
-      end
+      assign slot_bytes[40 * part +: 40] = lane_part;
     end
   endgenerate
 
@@ -438,8 +492,7 @@ module fabric_tx #(
   genvar lane;
   generate
     for (lane = 0; lane < 16; lane = lane + 1) begin : lanes
-      wire framing = slot_odd ? (lane >= 8) : (lane < 8);
-      wire lane_reset_n = group_reset_n[lane / (16 / GROUPS)];
+      wire lane_reset_n = group_reset_n[lane / 2];
       reg  [39:0] lane_bytes;
       // The strobe and pick copies of the lanes of one reset group are equal,
       // and synthesis would merge them into one per group without the keep
@@ -469,11 +522,7 @@ module fabric_tx #(
       // changes only at the last column, and the next strobe that reads it
       // comes two or three cycles later.
       always @(posedge fab_sclk)
-        lane_bytes <= {slot_data[575 - 8 * (lane % 8) -: 8],
-                       slot_data[575 - 8 * (8 + lane) -: 8],
-                       slot_data[575 - 8 * (24 + lane) -: 8],
-                       slot_data[575 - 8 * (40 + lane) -: 8],
-                       slot_data[575 - 8 * (56 + lane) -: 8]};
+        lane_bytes <= slot_bytes[40 * lane +: 40];
 
       // Copy the strobes, which leave reset as the framer's own do
       (* keep *)
@@ -490,7 +539,7 @@ module fabric_tx #(
           gear_load_copy <= lane_gear_early;
         end
 
-      // Decode the character choice a cycle ahead in every lane's own
+      // Copy the character choice a cycle ahead into every lane's own
       // flops. The column and slot only change at a strobe, so the choice
       // is ready when the next strobe comes.
       (* keep *)
@@ -501,10 +550,10 @@ module fabric_tx #(
           pick_head <= 1'b0;
           pick_body <= 4'd0;
         end else begin
-          pick_framing <= column == 3'd0 && framing;
-          pick_idle <= !slot_cell;
-          pick_head <= column == 3'd0;
-          pick_body <= {column == 3'd4, column == 3'd3, column == 3'd2, column == 3'd1};
+          pick_framing <= (lane >= 8) ? framing_high_early : framing_low_early;
+          pick_idle <= pick_idle_early;
+          pick_head <= pick_head_early;
+          pick_body <= pick_body_early;
         end
 
       wire [7:0] cell_byte = ({8{pick_head}} & lane_bytes[39:32]) |
@@ -564,15 +613,16 @@ module fabric_tx #(
 
       // Send bit 0 of each word first, lanes 8 to 15 on the bank 3 edge clock
       ODDRX2F serializer (
-        .SCLK(fab_sclk), .ECLK(fab_eclk[lane / 8]), .RST(serializer_reset[lane / (16 / GROUPS)]),
+        .SCLK(fab_sclk), .ECLK(fab_eclk[lane / 8]), .RST(serializer_reset[lane / 2]),
         .D0(lane_word[0]), .D1(lane_word[1]), .D2(lane_word[2]), .D3(lane_word[3]),
         .Q(lane_out[lane]));
     end
   endgenerate
 
-  // Forwarded clock, edge-aligned with the data
+  // Forwarded clock, edge-aligned with the data, reset with lanes 6 and 7
+  // beside its pins
   ODDRX2F clock_serializer (
-    .SCLK(fab_sclk), .ECLK(fab_eclk[0]), .RST(serializer_reset[1]),
+    .SCLK(fab_sclk), .ECLK(fab_eclk[0]), .RST(serializer_reset[3]),
     .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0),
     .Q(clock_out));
 
