@@ -12,7 +12,7 @@ import json
 import re
 import sys
 
-EXPECTED = 22
+EXPECTED = 24
 COPY_NAME = "release_copy"
 
 # Copies of one enable or strobe that synthesis would merge without their

@@ -214,7 +214,7 @@ module fabric_tx #(
         .write_data(fifo_write_data[SLICE_WIDTH * slice +: SLICE_WIDTH]),
         .write_ready(slice_write_ready[slice]), .write_level(slice_write_level[slice]),
         .write_open(slice_open[slice]),
-        .read_clk(fab_sclk), .read_reset_n(fab_reset_n),
+        .read_clk(fab_sclk), .read_reset_n(group_reset_n[slice]),
         .read_valid(slice_read_valid[slice]),
         .read_data(fifo_read_data[SLICE_WIDTH * slice +: SLICE_WIDTH]),
         .read_ready(fifo_read_ready), .read_level(slice_read_level[slice]));
@@ -244,6 +244,12 @@ module fabric_tx #(
                            tail_taken ? 1'b1 : pending_full;
   reg       lane_gear_early;
 
+  // Decode last_column_next a cycle early, so that the slot load copies take
+  // one LUT from flops. last_column_next is never high in two cycles in a
+  // row, so the load is last_column_next && (tail_taken || pending_full).
+  wire [2:0] phase_next = (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+  reg        slot_end_early;
+
   // Next state of the slot, so that the lanes' character picks can be
   // registered here and copied in every lane
   wire [2:0] column_next = !column_strobe ? column :
@@ -256,22 +262,42 @@ module fabric_tx #(
   reg        framing_low_early;
   reg        framing_high_early;
 
-  // Copy the release once for the framer and once per lane pair, with its
-  // cell FIFO slice. Every copy leaves reset on the same edge, one cycle
-  // after fab_reset_n, so the lanes still start their words together.
+  // Release the domain through a tree of copies, one for each half of the
+  // strip, then one for the framer and one for each lane pair with its cell
+  // FIFO slice. Every copy of a level leaves reset on the same edge, so the
+  // lanes still start their words together, and no release net spans the
+  // whole strip.
   localparam GROUPS = 8;
 
+  wire [1:0]          half_reset_n;
   wire                framer_reset_n;
   wire [GROUPS-1:0]   group_reset_n;
 
-  genvar group;
+  genvar half;
   generate
-    for (group = 0; group <= GROUPS; group = group + 1) begin : reset_region
+    for (half = 0; half < 2; half = half + 1) begin : reset_half
       (* keep *) reg release_copy;
 
       (* keep *)
       always @(posedge fab_sclk or negedge fab_reset_n)
         if (!fab_reset_n)
+          release_copy <= 1'b0;
+        else
+          release_copy <= 1'b1;
+
+      assign half_reset_n[half] = release_copy;
+    end
+  endgenerate
+
+  genvar group;
+  generate
+    for (group = 0; group <= GROUPS; group = group + 1) begin : reset_region
+      wire half_released_n = half_reset_n[(group % GROUPS) / (GROUPS / 2)];
+      (* keep *) reg release_copy;
+
+      (* keep *)
+      always @(posedge fab_sclk or negedge half_released_n)
+        if (!half_released_n)
           release_copy <= 1'b0;
         else
           release_copy <= 1'b1;
@@ -293,6 +319,7 @@ module fabric_tx #(
       lane_first_early <= 1'b0;
       lane_second_early <= 1'b0;
       lane_gear_early <= 1'b1;
+      slot_end_early <= 1'b0;
       pick_head_early <= 1'b1;
       pick_body_early <= 4'd0;
       pick_idle_early <= 1'b1;
@@ -310,7 +337,8 @@ module fabric_tx #(
       fab_out_of_reset <= 1'b0;
     end else begin
       fab_out_of_reset <= 1'b1;
-      phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+      phase <= phase_next;
+      slot_end_early <= (phase_next == 3'd4 || phase_next == 3'd1) && column_next == 3'd4;
 
       // Decode the strobes a cycle early, because they enable wide registers
       column_strobe <= phase == 3'd4 || phase == 3'd1;
@@ -452,7 +480,7 @@ module fabric_tx #(
         if (!pair_reset_n)
           load_copy <= 1'b0;
         else
-          load_copy <= last_column_next && pending_full_next;
+          load_copy <= slot_end_early && (tail_taken || pending_full);
 
       // Header byte, then body bytes 8+l, 24+l, 40+l and 56+l
       always @(posedge fab_sclk)

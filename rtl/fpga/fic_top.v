@@ -130,6 +130,8 @@ module fic_top #(
   wire       eth_tx_reset_n;
   wire       core_reset_n;
   wire       fab_tx_reset_n;
+  wire       fab_tx_enter_n;
+  wire       fab_tx_released_n;
   wire       crd_rx_reset_n;
   wire       sdram_reset_n;
   wire       host_reset_n;
@@ -162,7 +164,8 @@ module fic_top #(
     .rx_reset_n(rx_reset_n),
     .eth_tx_reset_n(eth_tx_reset_n),
     .core_reset_n(core_reset_n),
-    .fab_tx_reset_n(fab_tx_reset_n),
+    .fab_tx_reset_n(fab_tx_released_n),
+    .fab_tx_enter_n(fab_tx_enter_n),
     .crd_rx_reset_n(crd_rx_reset_n),
     .sdram_reset_n(sdram_reset_n),
     .host_reset_n(host_reset_n),
@@ -305,6 +308,13 @@ module fic_top #(
   wire [31:0] slots_sent;
   wire [31:0] idle_slots;
   wire [31:0] messages_bad;
+
+  // Release the fab_tx domain with a synchronizer of its own in the fabric
+  // strip, from the domain's asynchronous reset request. Released by the
+  // controller's synchronizer, which the placer puts beside the host status,
+  // the release took 7.3 ns to reach the cell FIFO (runs/fpga-pnr-10).
+  sync_cell fabric_release (
+    .clk(fab_sclk), .reset_n(fab_tx_enter_n), .d(1'b1), .q(fab_tx_reset_n));
 
   fabric_tx fabric (
     .core_clk(core_clk),
@@ -601,7 +611,7 @@ module fic_top #(
 
   // Leave the duplicate frame counters and status that no register reads yet
   /* verilator lint_off UNUSEDSIGNAL */
-  wire unused = &{1'b0, core_ready, frames_good, frames_bad, host_timeouts};
+  wire unused = &{1'b0, core_ready, frames_good, frames_bad, host_timeouts, fab_tx_released_n};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

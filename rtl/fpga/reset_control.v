@@ -25,6 +25,7 @@ module reset_control #(
   output wire        eth_tx_reset_n,
   output wire        core_reset_n,
   output wire        fab_tx_reset_n,
+  output wire        fab_tx_enter_n,
   output wire        crd_rx_reset_n,
   output wire        sdram_reset_n,
   output wire        host_reset_n,
@@ -92,6 +93,7 @@ module reset_control #(
   assign eth_tx_reset_n = domain_reset_n[6];
   assign core_reset_n = domain_reset_n[7];
   assign fab_tx_reset_n = domain_reset_n[8];
+  assign fab_tx_enter_n = domain_enter_n[8];
   assign crd_rx_reset_n = domain_reset_n[9];
   assign sdram_reset_n = domain_reset_n[10];
 
