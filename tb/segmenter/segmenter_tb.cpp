@@ -144,7 +144,13 @@ class Bench {
   bool admit_pending = false;
   int admit_reply = 0;
   int wait_percent = 8;
+  int unicast_cap = 0;
+  int card_drain_percent = 100;
+  std::deque<QueueKey> card_queue;
   std::map<QueueKey, long> reserved;
+  long large_first_ask = -1;
+  long large_longest_wait = 0;
+  int large_granted = 0;
   int admission_drops = 0;
   int lookup_drops = 0;
 
@@ -177,6 +183,13 @@ class Bench {
       printf("  FAIL: %s %s\n", name, detail.c_str());
     }
     fflush(stdout);
+  }
+
+  // Cells reserved and not yet sent for one card, over its classes
+  long card_usage(int card) {
+    long usage = 0;
+    for (int cls = 0; cls < CLASSES; cls++) usage += reserved[QueueKey{false, card, cls}];
+    return usage;
   }
 
   static uint64_t unicast_address(int card) { return 0x020000000000ull | (uint64_t)card; }
@@ -375,11 +388,23 @@ class Bench {
       if (!admit_multicast && admit_card == DROP_CARD) {
         admit_reply = 3;
         admission_drops++;
+      } else if (unicast_cap && !admit_multicast && card_usage(admit_card) + admit_cells > unicast_cap) {
+        admit_reply = 2;
       } else if ((int)(random() % 100) < wait_percent) {
         admit_reply = 2;
       } else {
         admit_reply = 1;
         reserved[key] += admit_cells;
+      }
+
+      // Time the admission of the largest packets from their first request
+      if (unicast_cap && admit_cells == 33) {
+        if (large_first_ask < 0) large_first_ask = cycle;
+        if (admit_reply == 1) {
+          large_longest_wait = std::max(large_longest_wait, cycle - large_first_ask);
+          large_first_ask = -1;
+          large_granted++;
+        }
       }
     }
     if (release_valid) reserved[release_key] -= release_cells;
@@ -393,8 +418,17 @@ class Bench {
       if (!pad) {
         int queue = ((cell.bytes[0] & 0xf) << 6) | (cell.bytes[1] >> 2);
         QueueKey key{type == 1, type == 1 ? 0 : (queue & 0x3f), cls};
-        reserved[key] -= 1;
+        if (unicast_cap)
+          card_queue.push_back(key);
+        else
+          reserved[key] -= 1;
       }
+    }
+
+    // Free the cap as the cells leave the card's queue
+    if (!card_queue.empty() && (int)(random() % 100) < card_drain_percent) {
+      reserved[card_queue.front()] -= 1;
+      card_queue.pop_front();
     }
 
     if (group_ack) {
@@ -1003,6 +1037,49 @@ int main(int argc, char **argv) {
          MULTICAST_LAP_LOADED);
   tb.check(loaded_lap > 0 && loaded_lap <= MULTICAST_LAP_LOADED, "loaded multicast scanner lap within its bound",
            std::to_string(std::lround(loaded_lap)) + " cycles");
+
+  // Send 2,000-byte frames from port 0 against 64-byte frames from the other
+  // five ports, all to one card whose queue sends a cell in one cycle of four
+  // and whose cap admits two of the large packets
+  printf("large packets against small ones at one card's cap\n");
+  const int CAP = 66;
+  const int LARGE_FRAMES = 8;
+  const int SMALL_FRAMES = 300;
+  const double DRAIN_SHARE = 0.25;
+  tb.unicast_cap = CAP;
+  tb.card_drain_percent = (int)(100 * DRAIN_SHARE);
+  tb.write_register(FLUSH_AGE, 0);
+  for (int frame = 0; frame < LARGE_FRAMES; frame++) tb.send(0, Bench::unicast_address(9), 2000, 0);
+  for (int frame = 0; frame < SMALL_FRAMES; frame++)
+    for (int port = 1; port < PORTS; port++) tb.send(port, Bench::unicast_address(9), 64, port % 2 ? 5 : 0);
+
+  // Stop counting once the small frames are gone, when nothing else competes
+  int small_left = 1;
+  while (small_left && tb.cycle < 2000000) {
+    tb.step();
+    small_left = 0;
+    for (int port = 1; port < PORTS; port++)
+      small_left += (int)(tb.pending[port].size() + tb.committed[port].size());
+  }
+  int large_before_small_end = tb.large_granted;
+  long large_wait = tb.large_longest_wait;
+  tb.write_register(FLUSH_AGE, 2);
+  tb.check(tb.drain(400000), "large and small frames drain");
+  tb.run(4 * (CAP + 5 * 3) * 100 / tb.card_drain_percent);
+  tb.check(tb.card_queue.empty(), "the card's queue sent every cell");
+  tb.unicast_cap = 0;
+
+  // A waiting large packet lets at most the five other ports' 3-cell packets
+  // pass, then needs the card's usage down to CAP - 33, so it waits for at most
+  // CAP + 5 x 3 cells to leave, doubled for the random drain
+  long wait_bound = std::lround(2 * (CAP + 5 * 3) / DRAIN_SHARE);
+  printf("  %d of %d large packets admitted while the small ones ran, longest wait %ld cycles, bound %ld\n",
+         large_before_small_end, LARGE_FRAMES, large_wait, wait_bound);
+  tb.check(large_before_small_end == LARGE_FRAMES && large_wait <= wait_bound,
+           "a large packet at a busy card's cap is admitted within its bound",
+           std::to_string(large_before_small_end) + " admitted, longest wait " + std::to_string(large_wait));
+  errors = tb.check_streams(damaged, &lost, &problem);
+  tb.check(errors == 0 && lost == 1, "every packet rebuilt after the cap case", problem);
 
   tb.top->final();
   printf("%d passed, %d failed\n", tb.passed, tb.failed);
