@@ -142,6 +142,12 @@ module fabric_tx #(
   // all of them, so they cannot drift apart.
   localparam SLICES = 8;
   localparam SLICE_WIDTH = 48;
+  localparam GROUPS = 8;
+
+  // Release copies, below
+  wire [1:0]          half_reset_n;
+  wire                framer_reset_n;
+  wire [GROUPS-1:0]   group_reset_n;
 
   // Give each slice the bytes of one lane pair, so that the FIFO, the slot
   // bytes and the two lanes can sit together beside the lanes' pins. Slice s
@@ -267,12 +273,6 @@ module fabric_tx #(
   // FIFO slice. Every copy of a level leaves reset on the same edge, so the
   // lanes still start their words together, and no release net spans the
   // whole strip.
-  localparam GROUPS = 8;
-
-  wire [1:0]          half_reset_n;
-  wire                framer_reset_n;
-  wire [GROUPS-1:0]   group_reset_n;
-
   genvar half;
   generate
     for (half = 0; half < 2; half = half + 1) begin : reset_half
