@@ -1065,6 +1065,8 @@ int main(int argc, char **argv) {
   long large_wait = tb.large_longest_wait;
   tb.write_register(FLUSH_AGE, 2);
   tb.check(tb.drain(400000), "large and small frames drain");
+
+  // Let the card's queue empty
   tb.run(4 * (CAP + 5 * 3) * 100 / tb.card_drain_percent);
   tb.check(tb.card_queue.empty(), "the card's queue sent every cell");
   tb.unicast_cap = 0;
