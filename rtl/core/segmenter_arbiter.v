@@ -149,11 +149,10 @@ module segmenter_arbiter (
   reg        admit_target;
   reg [2:0]  admit_pointer;
   reg [5:0]  admit_candidates;
-  reg [5:0]  port_held;
 
   always @(*)
     for (admit_index = 0; admit_index < 6; admit_index = admit_index + 1)
-      admit_candidates[admit_index] = port_state[admit_index] == READY && !port_held[admit_index] &&
+      admit_candidates[admit_index] = port_state[admit_index] == READY &&
                                !dispatch_valid[port_multicast[admit_index]];
 
   wire [3:0]  admit_pick = pick(admit_candidates, admit_pointer);
@@ -228,52 +227,6 @@ module segmenter_arbiter (
 
   // Track each port's head
   wire lookup_back = look3_valid && lookup_done;
-
-  // Hold back later packets for a cap that a port waits for
-  // A port answered wait keeps its place until it is granted, and every other
-  // ready port bound for the same card, or for the multicast cap, is not asked
-  // meanwhile. Otherwise smaller packets take each freed cell first and a
-  // 33-cell packet can wait as long as the card stays busy.
-  reg [5:0] port_waiting;
-  reg [5:0] waiting_next;
-  reg [5:0] held_next;
-  reg [5:0] multicast_next;
-  reg [5:0] card_next [0:5];
-  integer   hold_index;
-  integer   waiter_index;
-
-  // Judge the hold on next-cycle fields, so that it is exact when registered
-  always @(*) begin
-    for (hold_index = 0; hold_index < 6; hold_index = hold_index + 1) begin
-      waiting_next[hold_index] = port_waiting[hold_index];
-      multicast_next[hold_index] = port_multicast[hold_index];
-      card_next[hold_index] = port_destination[hold_index][5:0];
-    end
-    if (admit_pending)
-      waiting_next[answered] = !granted && !refused;
-    if (lookup_back && !lookup_drop) begin
-      multicast_next[look3_port] = lookup_multicast;
-      card_next[look3_port] = lookup_destination[5:0];
-    end
-
-    for (hold_index = 0; hold_index < 6; hold_index = hold_index + 1) begin
-      held_next[hold_index] = 1'b0;
-      for (waiter_index = 0; waiter_index < 6; waiter_index = waiter_index + 1)
-        if (waiter_index != hold_index && waiting_next[waiter_index] && !waiting_next[hold_index] &&
-            multicast_next[waiter_index] == multicast_next[hold_index] &&
-            (multicast_next[hold_index] || card_next[waiter_index] == card_next[hold_index]))
-          held_next[hold_index] = 1'b1;
-    end
-  end
-
-  always @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
-      port_waiting <= 6'd0;
-      port_held <= 6'd0;
-    end else begin
-      port_waiting <= waiting_next;
-      port_held <= held_next;
-    end
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin

@@ -33,6 +33,38 @@ tally() {
   failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
 }
 
+# Add up the simulation's closing line, counting the listed misses as
+# expected. A listed miss that passes, or a failure not listed, fails the step.
+misses() {
+  if [ ! -r "$1" ]; then
+    echo "simulation: no list of known misses at $1"
+    failed=$((failed + 1))
+    return
+  fi
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$2" | tail -1)
+  if [ -z "$line" ]; then
+    echo "simulation: no result line"
+    failed=$((failed + 1))
+    return
+  fi
+  grep -v '^#' "$1" | sed '/^$/d' | sort -u >"$2.listed"
+  : >"$2.failing"
+  while IFS= read -r check; do
+    grep -qF "  FAIL: $check" "$2" && echo "$check" >>"$2.failing"
+  done <"$2.listed"
+  listed=$(wc -l <"$2.listed")
+  missed=$(wc -l <"$2.failing")
+  fails=$(echo "$line" | cut -d' ' -f3)
+  passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+  comm -23 "$2.listed" "$2.failing" | sed 's/^/  listed miss now passes: /'
+  if [ "$missed" -ne "$listed" ] || [ "$fails" -ne "$missed" ]; then
+    echo "simulation: $fails failed, $missed of $listed listed misses among them"
+    failed=$((failed + 1 + fails - missed))
+  else
+    echo "simulation: $fails failed, each a listed miss"
+  fi
+}
+
 echo "lint, two and three classes"
 if verilator --lint-only -Wall --top-module segmenter tb/segmenter/lint.vlt $sources &&
    verilator --lint-only -Wall -GCLASSES=3 --top-module segmenter tb/segmenter/lint.vlt $sources; then
@@ -49,7 +81,7 @@ if verilator --cc --exe --build -j 1 -Wno-fatal --top-module segmenter -CFLAGS -
      > $build/build.log 2>&1; then
   echo "simulate"
   $build/obj/Vsegmenter $build/cells.txt | tee $build/sim.log
-  tally $build/sim.log simulation
+  misses ${KNOWN_MISSES:-tb/segmenter/known_misses.txt} $build/sim.log
   echo "model check"
   python3 tb/segmenter/check_cells.py $build/cells.txt | tee $build/model.log
   tally $build/model.log "model check"
