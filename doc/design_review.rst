@@ -72,9 +72,11 @@ First review
        each counted at the far end, one resynchronization per pull, then
        six ports of maximum frames to card 12 at 11.63 M cells/s with every
        cell checked, and limit minus sent back at the share of 64 in both
-       classes). ``epoch_change`` passes. ``connector_pull`` failed from
-       fddbaba, where port 2 dropped 4 frames for want of ingress buffer
-       after the pulls, and passes again with the admission hold (A36).
+       classes). ``epoch_change`` passes. ``connector_pull`` passed up to
+       5fd732f and fails since the register slices between the Ethernet
+       ports and the ingress ports (fddbaba): port 2 drops 4 frames for
+       want of ingress buffer after the pulls (README, known issue 25).
+       The cause is admission starvation, case A36.
    * - R6
      - A host-written core reset clears the core side of the register
        handshake before the host sees the acknowledge, so it repeats. A
@@ -269,9 +271,10 @@ flag in each deskew queue entry with registered filled flags, and its core
 clock side leaves reset through two copies in a chain (9996852). Cases A27,
 A30 and A32 found no fault in the RTL and say what was checked.
 
-Case A36 came from the review case ``connector_pull``, whose timing moved
-when the register slices went in between the Ethernet ports and the ingress
-ports (fddbaba). It was worked through the admission hold that fixes it.
+Case A36 came from ``connector_pull``, whose timing moved when the register
+slices went in between the Ethernet ports and the ingress ports (fddbaba).
+A separate review of its fix found a fault in it, and the fix was taken
+out again.
 
 .. list-table::
    :header-rows: 1
@@ -784,31 +787,23 @@ ports (fddbaba). It was worked through the admission hold that fixes it.
        1,024 and 1,593 on the first scanner (30 of 33), 128, 1,024 and 1,589
        with the fix (33 of 33).
    * - A36
-     - Six ports send at 93 percent of the fabric rate, mostly to card 12,
-       and its connector is pulled twice, which stops data for 37 and 27 us
-       with the resynchronizations. Card 12's unicast usage then stays
-       between 33 and 66 cells for over 80 us. Port 2's head is a 2,000-byte
-       packet that needs 33 free cells, and the cells that the card frees go
-       mostly to 3-cell and 4-cell packets of other ports, so between 142 and
-       224 us port 2 was answered wait 428 times and granted twice. Its
-       buffer was not read from 61 to 180 us, and from 210.8 us it dropped
-       four frames for want of rows (FRAMES_FULL). Card 12's limits kept
-       advancing, so ``DOWN_TIME`` never took the card down. Before fddbaba
-       the same case peaked at 507 of 512 rows and passed, and with the
-       pulls 2 us later it dropped there too. The frames
-       delivered after the drop carry port sequences four lower, which the
-       delivery check reported as frames on the wrong queue or card.
+     - Six ports send mostly to card 12, and its connector is pulled twice.
+       Card 12's unicast usage then stays between 33 and 66 cells for over
+       80 us. Port 2's head is a 2,000-byte packet that needs 33 free cells,
+       and the cells that the card frees go to 3-cell and 4-cell packets of
+       other ports, so port 2 was answered wait 428 times and granted twice
+       in 82 us, and dropped four frames for want of rows (FRAMES_FULL).
+       Card 12's limits kept advancing, so ``DOWN_TIME`` never applied.
      - high
-     - A port answered wait holds its place until it is granted or dropped,
-       and no other port bound for the same card (or, for multicast, for
-       the multicast cap) is asked meanwhile unless it waits too. The hold is
-       registered in the arbiter and judged on the next cycle's fields
-       (specification, Admission and arbitration).
-     - ``connector_pull`` 61 of 61 with the hold, its ports peaking at 234 to
-       311 rows, and 61 of 61 at every pull timing of a sweep of
-       ``+reset_after_us=`` 13 to 17 and ``+link_down_us=`` 10 and 12, with
-       and without the slices (peak 366 rows). Without the hold 3 of those 10
-       timings fail with the slices and 1 without (``runs/admission-hold``).
-       ``tb/segmenter`` case of 2,000-byte frames against 64-byte frames at
-       one card's cap: longest wait 105 cycles against a bound of 648, and
-       1,598 on the RTL before the hold (36 of 37).
+     - Open. A hold that left other ports bound for a waiting port's card
+       out of admission (c642fae) fixed the case, but a review found that
+       it breaks C2: a port whose head is for a slow card waits behind
+       other ports' maximum packets for it, and the case ``slow_share``
+       dropped 136 of port 1's 520 frames. The hold was taken out
+       (b1ccabc). A rule that bounds both waits is not yet chosen.
+     - ``connector_pull`` fails 3 of 61 checks without the hold, at 3 of
+       10 pull timings with the slices and 1 of 10 without (all pass with
+       the hold). ``slow_share`` passes 45 of 45 without the hold and fails
+       with it. ``tb/segmenter`` case of large packets at a busy card's cap
+       fails without the hold (longest wait 1,598 cycles against 648) and
+       is a listed miss (``runs/admission-hold``).

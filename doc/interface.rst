@@ -300,10 +300,7 @@ gives more detail, the section is named.
    * - Head packets of several ports ready at once
      - The arbiter looks them up one a cycle and asks admission for one every
        three cycles, both in round-robin order. A port answered wait is passed
-       over until its turn comes again, and it never blocks ports bound for
-       another card. Until it is granted or dropped, ports that do not wait
-       are not asked for the same card, or for the multicast cap if it waits
-       for that (specification, Admission and arbitration).
+       over until its turn comes again, so it never blocks the others.
    * - A group write and a lookup or bitmap read of that group
      - Requests before the acknowledge cycle see the old bitmap and class,
        requests in it or later see the new ones (Destination and group

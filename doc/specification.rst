@@ -252,18 +252,8 @@ scheduler answers grant, wait or drop:
 - grant: the cells are reserved against the card's cap (unicast) or the
   multicast cap, and the packet goes to its packer;
 - wait: the arbiter passes over this port and tries the next one, so a port
-  whose head packet must wait never blocks ports bound for another card;
+  whose head packet must wait never blocks the others;
 - drop: the card is down, and the packet is dropped whole and counted.
-
-A port that has been answered wait holds its place until it is granted or
-dropped. Meanwhile no other port whose head packet is bound for the same
-card (unicast, either class) or for the multicast cap is asked, unless it
-is waiting too. Without this hold, smaller packets take each cell that the
-card frees, and a packet that needs more free cells than any of them waits
-for as long as the card stays busy. With it, a waiting packet lets at most
-the five other ports' waiting packets pass, and then waits only for the
-card's usage to fall to the cap less its own cells. The card keeps sending
-meanwhile, because the cap holds two maximum packets (Cell buffer and caps).
 
 A packer that finishes a packet returns its unused reservation. A port has
 at most one packet in the segmenter at a time.
@@ -763,9 +753,7 @@ packet waits for its card), a port holds the frames below before it drops.
 
 The buffer absorbs at least 115.6 us of line rate (65-byte frames, which
 waste 31 of every 96 bytes). ``DOWN_TIME`` (100 us) is below that, so a dead
-card is cut out before a port that waits for it overflows. A port whose card
-is sending waits only for the cells that the admission hold lets ahead of it
-(Admission and arbitration).
+card is cut out before a port that waits for it overflows.
 
 When six ports send 2,000-byte frames in phase to one card, the last port in
 the round-robin waits for five frames, 5 x 2,004 bytes at 768 MB/s (12.0 M

@@ -57,23 +57,10 @@ again only after its answer.
    ======  ========================================================================
    grant   the packet goes to its packer's dispatch register and the port waits
            for the packer to pop it
-   wait    the port stays ready, holds its place at its cap and the arbiter
-           moves on to the next port
+   wait    the port stays ready and the arbiter moves on to the next port
    drop    the packet is popped unread and counted in DROP_ADMIT
    none    taken as wait
    ======  ========================================================================
-
-A port answered wait is marked waiting until it is granted or dropped. A
-ready port that is not waiting is held back, and not asked, while another
-port waits for the same target: the same card for unicast, whatever the
-class, or the multicast cap. The hold is registered. It is judged on the
-fields that the ports will have in the next cycle, with the answer and a
-lookup result of the current cycle, so it never lets a request through in
-the cycle after a wait answer or a port's first ready cycle. A 2,000-byte
-packet at a busy card therefore waits for at most the five other ports'
-waiting packets and for its card's usage to fall to the cap less 33.
-Without the hold it could wait for as long as the other ports kept the card
-busy with smaller packets.
 
 A port has at most one packet in the segmenter. A packer pops it when the
 last row has been read, and the port's next head can be looked up in the
@@ -594,11 +581,6 @@ lookup and the scheduler and checks, among other things:
                                                 2,556 double errors of six words
    four-state reset (Icarus)                    no unknown control output in 1,200
                                                 cycles after reset, sweep ends
-   2,000-byte frames at one port against        every large packet admitted while
-   64-byte frames at five, one card, a cap of   the small ones run, each within
-   66 cells and a card queue that sends a cell  2 x (66 + 5 x 3) / 0.25 = 648
-   in one cycle of four                         cycles of its first request, every
-                                                packet rebuilt
    age scanner laps, unicast and multicast      each lap within the specification's
    table with no traffic, multicast table       bound (Residue age): three stale
    under 64-byte frames at line rate to         entries per lap, the cycles an

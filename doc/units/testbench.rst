@@ -946,13 +946,10 @@ is not caught by any copy is listed with the reason.
                                     runs                                  issued 1 to 3 cycles after the request, each
                                                                           write answered not busy, and the older check
                                                                           of lookups owed at the acknowledge
-   segmenter, large packets         ``segmenter_arbiter.v`` without the   fails, 36 of 37: the longest wait of a
-   against small ones at one        admission hold (the RTL before        2,000-byte packet is 1,598 cycles against a
-   card's cap                       review case A36)                      bound of 648 (105 with the hold)
-   same                             the hold judged on the current        passes, 37 of 37, longest wait 85 cycles. The
-                                    fields and a registered waiting       hold is then a cycle late, so one more small
-                                    flag, a cycle late                    packet can pass a waiting one, which the
-                                                                          bound allows
+   segmenter, large packets         ``segmenter_arbiter.v`` with the      the run fails, because the listed miss passes
+   against small ones at one        admission hold of c642fae             (longest wait 105 cycles against 648). On the
+   card's cap (a listed miss,                                             RTL the case fails as listed, 1,598 cycles
+   review case A36)
    eth_port, receive reset at the   ``eth_port.v`` clears its mid-frame   fails, 30 of 32: each reset 1 to 13 ns after
    last word                        flag a cycle after the last word      the edge gives an error word after the whole
                                                                           frame

@@ -75,6 +75,26 @@ def slow_card(rng):
     return case
 
 
+def slow_share(rng):
+    case = base_case()
+    add_unicast(case, (5, 10, 11, 12, 13, 14))
+
+    # Port 0 feeds slow card 5 maximum frames, and port 1 sends it five short
+    # frames among 520 at line rate to card 11
+    for _ in range(8):
+        case.frames.append(Frame(0, MIN_GAP_NS, make_frame(rng, unicast_address(5), source_of(0),
+                                                           MAX_FRAME)))
+    for number in range(520):
+        card = 5 if number in (150, 190, 230, 270, 310) else 11
+        length = 64 if card == 5 else rng.choice(SHORT)
+        case.frames.append(Frame(1, MIN_GAP_NS, make_frame(rng, unicast_address(card), source_of(1), length)))
+    for port in range(2, 6):
+        for _ in range(120):
+            case.frames.append(Frame(port, MIN_GAP_NS, make_frame(rng, unicast_address(9 + port),
+                                                                  source_of(port), rng.choice(SHORT))))
+    return case
+
+
 def mixed_traffic(rng, frames_per_port, sizes, errors=True, gap=None):
     case = base_case()
     cards = (2, 17, 30, 44, 58, 63)
@@ -206,6 +226,7 @@ CASES = {
     'top_stalled_card': (stalled_card, 21),
     'top_in_phase': (in_phase, 22),
     'top_slow_card': (slow_card, 23),
+    'top_slow_share': (slow_share, 41),
     'top_lost_clock': (lost_clock, 24),
     'top_lost_link': (lambda rng: mixed_traffic(rng, 100, SHORT), 25),
     'top_core_reset': (lambda rng: mixed_traffic(rng, 100, SHORT), 26),
@@ -224,6 +245,9 @@ FULL = {
 }
 
 DESCRIPTIONS = {
+    'top_slow_share': ['Slow card 5 fed maximum frames by port 0, while port 1 sends it five',
+                       '64-byte frames among 520 at line rate to card 11. No port may wait behind',
+                       'another port\'s packet for the slow card.', ''],
     'top_trace_trigger': ['Class 0 and 1 frames to cards 3, 30 and 45 and groups 6 and 300, for a',
                           'trace that keeps class 1 and fires on a unicast cell of card 30.', ''],
     'top_trace_full': ['Six ports of 64-byte frames at line rate for 1.21 ms, 9.49 M cells/s. The',

@@ -88,12 +88,10 @@ Each row names the commit of its figures or the run record in `runs/` that
 holds them. Rows that name neither come from commit 072728a. The release
 steps other than place and route were run from clean checkouts of 9ab21ac,
 whose RTL, flow and scripts are those of 99d89a0 (`runs/release-1.0`). All
-passed but the review set, where `connector_pull` failed, and line
-coverage, which failed on that case. The admission hold in the segmenter's
-arbiter fixed `connector_pull` after that (design review case A36,
-`runs/admission-hold`), and the rows that name that record were run with it.
-A clean-clone CI run passed on 489efa6 in 920 s, and `make ci` as a whole has
-not been run since the hold.
+passed but the review set, where `connector_pull` fails (known issue 25),
+and line coverage, which fails on that case. A clean-clone CI run passed on
+489efa6 in 920 s; the commits after it change only documents and run
+records.
 
 | Item | Target | Result | Where |
 |---|---|---|---|
@@ -105,18 +103,18 @@ not been run since the hold.
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean with the sweep ending while the old core's SYNC is on the link and answers carrying the restarted flag (2,100,890 states); without the flag the answer to a SYNC from before a core reset is taken, and without copies a lost SYNC after a core reset stops data for good | `runs/murphi` |
 | Residue store stress | no loss or reordering with both packers on one bank | 30 passed and the lookup-latency set 25 of 25, Murphi cases replayed, at 514832c | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | CI cases 4 of 4 and review and trace cases 19 of 19 with the admission hold (`runs/admission-hold`; 18 of 19 at 9ab21ac, where `connector_pull` failed), and the 14 unit testbenches at 9ab21ac, `tb_credit_rx` with its listed misses (known issue 24); `tb/segmenter` 37 of 37, `tb/ethernet` 21 of 21, `tb/residue_stress` 30 of 30, `tb/group_write`, `tb/ingress` and `tb/scheduler` with the hold | `tb/top`, `doc/units/testbench.rst` |
+| Top-level testbench | self-checking at the pins | CI cases 4 of 4, review and trace cases 18 of 19 at 9ab21ac (`connector_pull` fails, known issue 25; 19 of 19 at 5fd732f, before the register slices), and the 14 unit testbenches, `tb_credit_rx` with its listed misses (known issue 24) | `tb/top`, `doc/units/testbench.rst` |
 | Trace readback | trace read over the host bridge matches the cells | every record equals the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.325 M records/s beside the traffic, 57 of 57 checks); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at 9ab21ac | `make -C tb/top trace-full review` |
-| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 9ab21ac and with the admission hold, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must at both | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run, and every test passes but that of A33, which fails as the review expects (known issue 22). `connector_pull` passes again with the admission hold (A36, `runs/admission-hold`) | `doc/design_review.rst` |
-| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.494 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.623 M cells/s, no loss, at 9ab21ac and with the same rates with the admission hold | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes at 9ab21ac and with the admission hold, with the board reset asserted from X | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,776 lines over all 39 cases with the admission hold (`runs/admission-hold`); at 9ab21ac the run failed on `connector_pull` (38 of 39 cases) | `make -C tb/coverage coverage` |
+| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 9ab21ac, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must at 9ab21ac | `make -C tb/top host planted` |
+| Design review tests | a test or run for every case | every case has a test or run, and every test passes but that of A33, which fails as the review expects (known issue 22), and `connector_pull`, which fails since the register slices (known issue 25) | `doc/design_review.rst` |
+| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.494 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.623 M cells/s, no loss, at 9ab21ac | `make -C tb/top full` |
+| Four-state run | no unknown control output after reset | passes at 9ab21ac, with the board reset asserted from X | `make -C tb/top x-check` |
+| Line coverage | 90 percent of the RTL's lines | 98.0 percent of 3,754 lines at 9ab21ac, but the run fails, because `connector_pull` fails (38 of 39 cases); 97.9 percent of 3,736 lines over all 39 cases at 5fd732f | `make -C tb/coverage coverage` |
 | Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 on the netlist of 9ab21ac, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
 | Logic | about 49,300 LUTs (estimate) | 40,644 LUT4, 3,129 CCU2C, 1,285 DPR16X4 and 29,524 FF at 99d89a0, which pack into 56,459 of 83,640 logic cells (67 percent) | CI synthesis and pack, `runs/fpga-pnr-10` |
 | Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 99d89a0 | CI synthesis |
 | Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes at 99d89a0, and the bitstream of seed 4 packs (`make bit`) | `flow/pack_check.sh`, `runs/fpga-pnr-10` |
-| Segmenter alone | 66.7 MHz out of context | met: 69.46, 70.93 and 67.39 MHz routed on seeds 1 to 3 with the admission hold, where the RTL of 1c50ab0 gave 72.82, 61.91 and 71.56 MHz (a packer path on seed 2); 74.72, 72.16 and 75.89 MHz at 9e49c9d (store alone 88.71 MHz) | `runs/segmenter-ooc`, `runs/admission-hold` |
+| Segmenter alone | 66.7 MHz out of context | met: 74.72, 72.16 and 75.89 MHz routed on seeds 1 to 3 at 9e49c9d (store alone 88.71 MHz) | `runs/segmenter-ooc` |
 | Scheduler alone | 66.7 MHz out of context | 80.29 MHz on seed 1 at a32aa36 (80.60 at cda98fd) | `runs/scheduler-ooc` |
 | Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f, with the address table read through the block RAM's output register (73.14 and 72.28 MHz on seeds 1 and 2 at f295e2a) | `runs/lookup-ooc` |
 | Ethernet port alone | 167 MHz receive clock | 193.61 to 207.73 MHz on seeds 1 to 4 at 6fdff58, with the receive MAC's flag flops (174.95 to 197.43 before) | `runs/ethernet-ooc` |
@@ -387,3 +385,18 @@ all listed here.
     lane 1 40 bits late, beyond the deskew's two characters, the lanes pair
     one message apart, and the CRC-8 passes about one mixed message in 256
     (one case). The fabric page (Verification) gives the cause of each.
+25. The review case `connector_pull` fails (58 of 61 checks), and with it
+    the line coverage run. Port 2's head packets are 2,000-byte frames to
+    card 12, which need 33 free cells under the card's cap of 66. After
+    the two pulls the cells that card 12 frees go to 3-cell and 4-cell
+    packets of other ports, so port 2 is answered wait 428 times in 82 us
+    and drops four frames for want of rows. The frames after them carry
+    port sequences four lower, which the delivery check reports as frames
+    on the wrong queue or card. The register slices of fddbaba only moved
+    the pull timing: without them the case fails at 1 of 10 pull timings,
+    with them at 3 (design review case A36, `runs/admission-hold`). An
+    admission hold fixed it but broke the rule that a waiting port never
+    blocks the others (review case `slow_share` dropped 136 of port 1's
+    frames with it), so it was taken out. The unit case of large packets
+    at a busy card's cap is a listed miss of `tb/segmenter`. A rule that
+    bounds both waits is not yet chosen.

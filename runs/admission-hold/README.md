@@ -1,4 +1,4 @@
-# Admission hold and connector_pull
+# Admission starvation in connector_pull, and a hold that was taken out
 
 The review case `connector_pull` failed at 9ab21ac with 58 of 61 checks:
 
@@ -44,15 +44,15 @@ allowed). No frame was corrupted or sent to a wrong queue.
 Without the slices the case had passed with port 2 at 507 of 512 rows. Moving
 the pulls shows that both builds drop frames at some timings.
 
-## Fix
+## A hold, tried
 
-The arbiter keeps a waiting flag for each port answered wait, until the port
-is granted or dropped. A ready port that does not wait is not asked while
-another port waits for the same card (or, for multicast, for the multicast
-cap). The hold is registered and judged on the next cycle's fields
-(specification, Admission and arbitration; design review case A36).
+Commit c642fae gave the arbiter a waiting flag for each port answered wait,
+kept until the port is granted or dropped. A ready port that does not wait
+was not asked while another port waited for the same card (or, for
+multicast, for the multicast cap). The hold was registered and judged on the
+next cycle's fields.
 
-## Results
+## Results with the hold
 
 A peak is the largest row count (the rows that BUFFER_LEVEL reads) of any
 port in the run, from the same monitor. The sweep changes `+reset_after_us=`
@@ -115,3 +115,36 @@ planted-fault stages), the three-class top level and place and route of the
 full image. The hold adds a path from the scheduler's admission answer
 through the hold compare to the hold flops, which only a full place and route
 times, because the scheduler is outside the segmenter's out-of-context run.
+
+## Review of the hold, and its removal
+
+A separate review of c642fae found that the hold
+gives up the rule of design review case C2, that a port whose head must wait
+never blocks the others. A port whose head is for a slow card now waits
+behind another port's maximum packets for that card, each of which needs 33
+cells of the card's drain. The review built a variant of `slow_card`: card 5
+frees 0.174 cells/us, port 0 sends it eight 2,000-byte frames, and port 1
+sends five 64-byte frames to it among 520 frames at line rate to card 11.
+
+| Run | With the hold (c642fae) | Without it (d453022) |
+|---|---|---|
+| top-level variant, port 1 | 136 of 520 frames dropped for want of buffer, 42 of 45 checks | no drop, 45 of 45 |
+| unit case, slow card, port 1's longest time between pops | 7,673 cycles (153.5 us) | 80 cycles |
+| unit case, cap 32 below one maximum packet | 100 of 100 small frames stuck | none stuck |
+
+Without the hold a port's head waits only for its own cells, three for a
+64-byte packet (17 us at 0.174 cells/us). With it, a held port waits for up
+to five maximum packets ahead of it, almost 1 ms at that rate, against the
+115.6 us of line rate that a port buffer holds. No deadlock was found, and the
+registered hold was exact.
+
+Both failures are losses that a card's slow drain brings to a port that
+sends it little, and a choice between them is a change of the admission
+rules that needs its own review. The hold was therefore taken out again
+(b1ccabc), and the arbiter keeps the specified rule. The variant is the
+review case `slow_share` (45 of 45 without the hold), `connector_pull`
+fails again as before (README known issue 25), and the unit case of large
+packets at a busy card's cap stays in `tb/segmenter` as a listed miss
+(longest wait 1,598 cycles against 648). `tb/segmenter/run.sh` fails if that
+miss passes, which it does on the RTL with the hold.
+

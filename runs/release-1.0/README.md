@@ -31,7 +31,7 @@ Synthesis: 40,644 LUT4, 3,129 CCU2C, 1,285 DPR16X4, 29,524 FF, 145 DP16KD and
 
 `connector_pull` passed at 5fd732f (below) and fails since the register
 slices of fddbaba. The same build with the slices replaced by wires passes
-it (61 of 61). The cause was found later (design review case A36, `runs/admission-hold`).
+it (61 of 61). The cause is open (README, known issue 25).
 
 The steps at 5fd732f, before the register slices, all passed: model 4 of 4,
 full 9.498, 11.048 and 11.626 M cells/s, trace-full, review 19 of 19, host
