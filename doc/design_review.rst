@@ -73,10 +73,11 @@ First review
        six ports of maximum frames to card 12 at 11.63 M cells/s with every
        cell checked, and limit minus sent back at the share of 64 in both
        classes). ``epoch_change`` passes. ``connector_pull`` passed up to
-       5fd732f and fails since the register slices between the Ethernet
-       ports and the ingress ports (fddbaba): port 2 drops 4 frames for
-       want of ingress buffer after the pulls (README, known issue 25).
-       The cause is admission starvation, case A36.
+       5fd732f, failed from fddbaba to 13bcaaf (port 2 dropped 4 frames
+       for want of ingress buffer after the pulls) and passes again at
+       b1ccabc, where the fabric transmitter's reset moved the cells. 5 of
+       10 pull settings around the committed ones still fail, from the
+       admission starvation of case A36 (README, known issue 25).
    * - R6
      - A host-written core reset clears the core side of the register
        handshake before the host sees the acknowledge, so it repeats. A
@@ -802,8 +803,9 @@ out again.
        dropped 136 of port 1's 520 frames. The hold was taken out
        (b1ccabc). A rule that bounds both waits is not yet chosen.
      - ``connector_pull`` fails 3 of 61 checks without the hold, at 3 of
-       10 pull timings with the slices and 1 of 10 without (all pass with
-       the hold). ``slow_share`` passes 45 of 45 without the hold and fails
+       10 pull timings with the slices and 1 of 10 without on the RTL of
+       1c50ab0 (all pass with the hold), and at 5 of 10 at b1ccabc, whose
+       committed timing passes. ``slow_share`` passes 45 of 45 without the hold and fails
        with it. ``tb/segmenter`` case of large packets at a busy card's cap
        fails without the hold (longest wait 1,598 cycles against 648) and
        is a listed miss (``runs/admission-hold``).

@@ -385,18 +385,17 @@ all listed here.
     lane 1 40 bits late, beyond the deskew's two characters, the lanes pair
     one message apart, and the CRC-8 passes about one mixed message in 256
     (one case). The fabric page (Verification) gives the cause of each.
-25. The review case `connector_pull` fails (58 of 61 checks), and with it
-    the line coverage run. Port 2's head packets are 2,000-byte frames to
-    card 12, which need 33 free cells under the card's cap of 66. After
-    the two pulls the cells that card 12 frees go to 3-cell and 4-cell
-    packets of other ports, so port 2 is answered wait 428 times in 82 us
-    and drops four frames for want of rows. The frames after them carry
-    port sequences four lower, which the delivery check reports as frames
-    on the wrong queue or card. The register slices of fddbaba only moved
-    the pull timing: without them the case fails at 1 of 10 pull timings,
-    with them at 3 (design review case A36, `runs/admission-hold`). An
+25. A port whose head is a maximum packet can be starved at a busy card's
+    cap, because the cells that the card frees go to smaller packets of
+    other ports (design review case A36, `runs/admission-hold`). In the
+    review case `connector_pull`, after the two pulls, port 2 was answered
+    wait 428 times in 82 us and dropped four frames for want of rows. The
+    case passes at b1ccabc with its committed pull settings, only because
+    the fabric transmitter's reset changes moved the cells, and 5 of 10
+    pull settings around them fail (ports 1 or 2 drop 1 to 5 frames). An
     admission hold fixed it but broke the rule that a waiting port never
     blocks the others (review case `slow_share` dropped 136 of port 1's
     frames with it), so it was taken out. The unit case of large packets
-    at a busy card's cap is a listed miss of `tb/segmenter`. A rule that
-    bounds both waits is not yet chosen.
+    at a busy card's cap is a listed miss of `tb/segmenter` (longest wait
+    1,598 cycles against 648). A rule that bounds both waits is not yet
+    chosen.

@@ -148,3 +148,29 @@ packets at a busy card's cap stays in `tb/segmenter` as a listed miss
 (longest wait 1,598 cycles against 648). `tb/segmenter/run.sh` fails if that
 miss passes, which it does on the RTL with the hold.
 
+## connector_pull at b1ccabc
+
+The fabric transmitter of b1ccabc leaves reset one `fab_sclk` cycle later
+and releases its cell FIFO slices through the lane pairs' copies, which
+moves the cells again. At the committed pull settings `connector_pull` now
+passes, 61 of 61, in `make -C tb/top review` from a clean checkout of
+b1ccabc. The same sweep of pull settings on that build shows that the
+starvation is still there:
+
+| Pull settings | Result |
+|---|---|
+| 13 and 10 | pass |
+| 13 and 12 | fail, port 2 drops 1 frame |
+| 14 and 10 | pass |
+| 14 and 12 | pass |
+| 15 and 10 (committed) | pass |
+| 15 and 12 | fail, port 1 drops 1 frame |
+| 16 and 10 | fail, port 2 drops 5 frames |
+| 16 and 12 | fail, port 1 drops 3 frames |
+| 17 and 10 | pass |
+| 17 and 12 | fail, port 1 drops 3 frames |
+
+Each failing run fails the same three checks (58 of 61). The sweep was run
+with the review build's model and the plusargs of `connector_pull` changed
+by hand, and is not a target of the repository.
+
