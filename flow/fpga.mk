@@ -2,7 +2,7 @@
 
 # synth.ys writes its netlist here, so the folder is fixed
 FPGA_BUILD := build/fpga
-FPGA_SEED ?= 4
+FPGA_SEED ?= 1
 SEEDS ?= $(FPGA_SEED)
 FPGA_RTL := $(sort $(wildcard rtl/lib/fpga/*.v rtl/core/*.v rtl/fpga/*.v))
 FPGA_NETLIST := $(FPGA_BUILD)/fic_top.json
