@@ -136,7 +136,7 @@ committed seed is now 1, and `make bit` packed its bitstream.
 |---|---|---|---|---|
 | core_clk | 1 | 2.020 | 4.77, 13.15 | the arbiter's admission card through the scheduler's grant to a write enable of its granted table, 21 levels |
 | core_clk | 4 | -0.691 | 2.20, 18.49 | the unicast packer's slot fill through the merge to the working residue, 6.82 ns from x 27 to x 53 and 4.97 ns on to x 92 |
-| fab_sclk | 1 | 0.526 | 1.85, 4.28 | slice 6's read level through the head decision and the slot pipeline, 9 levels |
+| fab_sclk | 1 | 0.526 | 1.85, 4.28 | a flop of cell FIFO slice 6 through 9 levels, with a carry chain, into a framer flop that synthesis named after `taking_tail` |
 | fab_sclk | 3 | 0.058 | 0.76, 5.84 | `head_ready` to the read word enable of slice 1 |
 | crd_sclk | 1 | 1.412 | 1.66, 3.59 | the message CRC to its match flag |
 | eth_tx_clk | 1 | 2.584 | 0.86, 4.54 | the domain release to port 5's release copy |
