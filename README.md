@@ -84,75 +84,64 @@ checkouts.
 
 ## Status
 
-Each row names the commit of its figures or the run record in `runs/` that
-holds them. Rows that name neither come from commit 072728a. The release
-steps other than place and route were run from clean checkouts of 9ab21ac,
-whose RTL, flow and scripts are those of 99d89a0 (`runs/release-1.0`). All
-passed but the review set, where `connector_pull` fails (known issue 25),
-and line coverage, which fails on that case. A clean-clone CI run passed on
-489efa6 in 920 s; the commits after it change only documents and run
-records.
+This is release 1.0. Its steps ran from clean checkouts with empty build
+folders, of b1ccabc for the simulations, models, netlist run and place and
+route (run W14), and of 2a262f0 for the review set and line coverage, which
+take in the review case `slow_share` (`runs/release-1.0`). The two commits
+have the same RTL, flow, scripts and constraints. Every step passed, and
+place and route meets every clock on the committed seed 1 and on seeds 2
+and 3. What stays open is in the known issues below, the admission
+starvation of known issue 25 among them. Each row names the commit of its
+figures or the run record in `runs/` that holds them. Rows that name
+neither come from commit 072728a.
 
 | Item | Target | Result | Where |
 |---|---|---|---|
 | RTL of every unit | complete image | every unit of the plan is built and connected in `fic_top` | `rtl/` |
 | Pins | 171 with site and I/O standard | 171, checked against the Trellis database | `constr/pinplan.csv`, `doc/units/pins.rst` |
 | Interface timing budgets | a budget for each external interface, assumed figures marked | 11 budgets at f78c076: 9 close, 2 do not (USB FIFO input setup, credit receive phase), checked against the committed tables in CI | `doc/derivations/budgets.py`, specification, Interface timing budgets |
-| Routed I/O report | routed I/O delays within the budgets' limits | passes on the full image of 99d89a0 on seeds 1 to 4 (run W8; one ECLKSYNCB for both lane banks, every USB FIFO pin in I/O registers, every RGMII data input with its 39-tap delay) | `flow/io_timing.py`, `runs/fpga-pnr-10`, `runs/io-timing` |
+| Routed I/O report | routed I/O delays within the budgets' limits | passes on the full image of b1ccabc on seeds 1 to 4 (run W14; one ECLKSYNCB for both lane banks, every USB FIFO pin in I/O registers, every RGMII data input with its 39-tap delay) | `flow/io_timing.py`, `runs/fpga-pnr-11`, `runs/io-timing` |
 | Reference models | bit-exact cells, far-end reassembly | 112 pytest tests pass at a7d208c, with the far end's rules for a resent SYNC and its restarted flag | `tests/python` |
 | Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean with the sweep ending while the old core's SYNC is on the link and answers carrying the restarted flag (2,100,890 states); without the flag the answer to a SYNC from before a core reset is taken, and without copies a lost SYNC after a core reset stops data for good | `runs/murphi` |
 | Residue store stress | no loss or reordering with both packers on one bank | 30 passed and the lookup-latency set 25 of 25, Murphi cases replayed, at 514832c | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | CI cases 4 of 4, review and trace cases 18 of 19 at 9ab21ac (`connector_pull` fails, known issue 25; 19 of 19 at 5fd732f, before the register slices), and the 14 unit testbenches, `tb_credit_rx` with its listed misses (known issue 24) | `tb/top`, `doc/units/testbench.rst` |
-| Trace readback | trace read over the host bridge matches the cells | every record equals the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.325 M records/s beside the traffic, 57 of 57 checks); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at 9ab21ac | `make -C tb/top trace-full review` |
-| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at 9ab21ac, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must at 9ab21ac | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run, and every test passes but that of A33, which fails as the review expects (known issue 22), and `connector_pull`, which fails since the register slices (known issue 25) | `doc/design_review.rst` |
-| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.494 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.623 M cells/s, no loss, at 9ab21ac | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes at 9ab21ac, with the board reset asserted from X | `make -C tb/top x-check` |
+| Top-level testbench | self-checking at the pins | CI cases 4 of 4, review and trace cases 20 of 20 at 2a262f0 (19 of 19 at b1ccabc, before `slow_share`), and the 14 unit testbenches, `tb_credit_rx` and `tb_segmenter` with their listed misses (known issues 24 and 25) | `tb/top`, `doc/units/testbench.rst` |
+| Trace readback | trace read over the host bridge matches the cells | every record equals the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.325 M records/s beside the traffic, 57 of 57 checks); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at b1ccabc | `make -C tb/top trace-full review` |
+| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at b1ccabc, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must | `make -C tb/top host planted` |
+| Design review tests | a test or run for every case | every case has a test or run, and every test passes but that of A33, which fails as the review expects (known issue 22). `connector_pull` passes at its committed settings, but the starvation of case A36 is open (known issue 25) | `doc/design_review.rst` |
+| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.494 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.623 M cells/s, no loss, at b1ccabc | `make -C tb/top full` |
+| Four-state run | no unknown control output after reset | passes at b1ccabc, with the board reset asserted from X | `make -C tb/top x-check` |
 | Line coverage | 90 percent of the RTL's lines | 98.0 percent of 3,754 lines at 9ab21ac, but the run fails, because `connector_pull` fails (38 of 39 cases); 97.9 percent of 3,736 lines over all 39 cases at 5fd732f | `make -C tb/coverage coverage` |
-| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 on the netlist of 9ab21ac, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 40,644 LUT4, 3,129 CCU2C, 1,285 DPR16X4 and 29,524 FF at 99d89a0, which pack into 56,459 of 83,640 logic cells (67 percent) | CI synthesis and pack, `runs/fpga-pnr-10` |
-| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 99d89a0 | CI synthesis |
-| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes at 99d89a0, and the bitstream of seed 4 packs (`make bit`) | `flow/pack_check.sh`, `runs/fpga-pnr-10` |
-| Segmenter alone | 66.7 MHz out of context | met: 74.72, 72.16 and 75.89 MHz routed on seeds 1 to 3 at 9e49c9d (store alone 88.71 MHz) | `runs/segmenter-ooc` |
+| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 on the netlist of b1ccabc, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
+| Logic | about 49,300 LUTs (estimate) | 40,496 LUT4, 3,123 CCU2C, 1,309 DPR16X4 and 30,029 FF at b1ccabc, which pack into 56,439 of 83,640 logic cells (67 percent) | CI synthesis and pack, `runs/fpga-pnr-11` |
+| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at b1ccabc | CI synthesis |
+| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes at b1ccabc, and the bitstream of seed 1 packs (`make bit`) | `flow/pack_check.sh`, `runs/fpga-pnr-11` |
+| Segmenter alone | 66.7 MHz out of context | not met on every seed: 72.82, 61.91 and 71.56 MHz routed on seeds 1 to 3 at 1c50ab0, seed 2 on a unicast packer path with 15.04 ns of routing (74.72, 72.16 and 75.89 MHz at 9e49c9d; store alone 88.71 MHz) | `runs/segmenter-ooc`, `runs/admission-hold` |
 | Scheduler alone | 66.7 MHz out of context | 80.29 MHz on seed 1 at a32aa36 (80.60 at cda98fd) | `runs/scheduler-ooc` |
 | Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f, with the address table read through the block RAM's output register (73.14 and 72.28 MHz on seeds 1 and 2 at f295e2a) | `runs/lookup-ooc` |
 | Ethernet port alone | 167 MHz receive clock | 193.61 to 207.73 MHz on seeds 1 to 4 at 6fdff58, with the receive MAC's flag flops (174.95 to 197.43 before) | `runs/ethernet-ooc` |
-| Fabric transmit and credit receive alone | 200 MHz | met at 954261b on seeds 1 and 3: `fab_sclk` 206.06 and 208.33 MHz, `crd_sclk` 230.89 and 221.04 MHz (`fab_sclk` also 210.88 MHz on seed 2 at 56049dc); 189.57 MHz on `fab_sclk` at 68e5a61 | `runs/fabric-ooc` |
+| Fabric transmit and credit receive alone | 200 MHz | met at 954261b on seeds 1 and 3: `fab_sclk` 206.06 and 208.33 MHz, `crd_sclk` 230.89 and 221.04 MHz (`fab_sclk` also 210.88 MHz on seed 2 at 56049dc); 189.57 MHz on `fab_sclk` at 68e5a61. Not run again since the lane-pair slices of 391f038 | `runs/fabric-ooc` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 138.91 to 143.66 MHz on seeds 1 to 4 at f05b718 | `runs/reset-release` |
-| Hold check | every clock, after routing | passes on the full image of 99d89a0 on seeds 1 to 4 (run W8; 0 violations, worst slack 0.048 ns against the 0.3 ns skew allowance), and nextpnr reported no hold violation | `flow/hold_check.py`, `runs/fpga-pnr-10`, `runs/hold-checks` |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | passes on the routed full image of 99d89a0 on seeds 1 to 4 (run W8); every crossing group of the packed image ends in a synchronizer, handshake or crossing FIFO, and every asynchronous reset reached from a pad or PLL lock belongs to a release synchronizer (CI) | `flow/crossing_check.py`, `runs/fpga-pnr-10`, `runs/hold-checks` |
-| Full place and route | every clock met, hold too, on the committed seed and one other | not met. The netlist of 99d89a0 (run W8) meets every clock on seed 4, the committed seed (`core_clk` 55.53, `fab_sclk` 153.75, `crd_sclk` 190.99, `sdram_clock` 102.42, `usb_clk` 88.12, lowest receive clock 149.03 MHz), and `core_clk` on all four seeds (54.08 to 55.53 MHz). `fab_sclk` misses on seeds 1 to 3 (146.31, 129.52 and 133.82 of 150 MHz); every other clock meets on every seed (known issue 1) | `runs/fpga-pnr-10` |
+| Hold check | every clock, after routing | passes on the full image of b1ccabc on seeds 1 to 4 (run W14), and nextpnr reported no hold violation | `flow/hold_check.py`, `runs/fpga-pnr-11`, `runs/hold-checks` |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | passes on the routed full image of b1ccabc on seeds 1 to 4 (run W14); every crossing group of the packed image ends in a synchronizer, handshake or crossing FIFO, and every asynchronous reset reached from a pad or PLL lock belongs to a release synchronizer (CI) | `flow/crossing_check.py`, `runs/fpga-pnr-11`, `runs/hold-checks` |
+| Full place and route | every clock met, hold too, on the committed seed and one other | met. The netlist of b1ccabc (run W14) meets every clock on seeds 1, 2 and 3; seed 1 is committed (`core_clk` 55.84, `fab_sclk` 163.13, `crd_sclk` 190.69, `eth_tx_clk` 185.98, `sdram_clock` 110.00, `usb_clk` 93.48, lowest receive clock 149.32 MHz). Seed 4 misses `core_clk` (48.35 MHz, known issue 1) and meets every other clock | `runs/fpga-pnr-11` |
 
 ## Known issues
 
 Each item is open. Missed targets, failing tests and parts not yet built are
 all listed here.
 
-1. Timing closure on two seeds is not reached. The netlist of 99d89a0
-   (`runs/fpga-pnr-10`, run W8) meets every clock, hold and the crossing
-   and I/O checks on seed 4, which is the committed seed, and `make bit`
-   packs its bitstream. On seeds 1 to 3 `fab_sclk` misses (146.31, 129.52
-   and 133.82 of 150 MHz) and every other clock meets; `core_clk` meets on
-   all four seeds (54.08 to 55.53 MHz), `crd_sclk` with 14 to 28 percent
-   to spare and every receive clock with 14 to 19 percent. Each fabric
-   miss is a single lane whose flops the static placer spread over 30 to
-   60 rows of the fabric strip, away from the lane's pads: a lane group's
-   reset copy to a far pick flop, a lane's column byte to its code parts,
-   or a cell FIFO slice's read release to its read pointer. Three attempts
-   at the lanes did not close it: keeping the lanes' strobe and pick copies
-   apart in synthesis (W5, W6), floorplan regions for the lane groups
-   (W7 and W8b stopped in the strict legaliser, W9 routed at 127.88 to
-   144.09 MHz and lost `core_clk` on two seeds), and a release synchronizer
-   of the domain's own in the fabric strip with a copy per slice (W10, one
-   seed, 138.70 MHz). The fixes of this issue that held are the register
-   slices between the Ethernet ports and the ingress ports with per-port
-   enable copies (`core_clk` 47.86 and 48.31 MHz in W6, 54.08 to 55.53 in
-   W8), the receive MAC's flag flops (`rx_clk[3]` 107.18 to 124.80 MHz in
-   W3, 156.08 to 166.33 in W8), and the credit deskew and CRC changes
-   (`crd_sclk` 122.59 to 148.02 MHz in V5, 170.62 to 191.68 in W8). The next
-   steps are a floorplan that places each lane's registers by location,
-   and taking the reset off the lanes' pick and strobe flops.
+1. `core_clk` misses on one seed of four. The netlist of b1ccabc
+   (`runs/fpga-pnr-11`, run W14) meets every clock, hold and the crossing
+   and I/O checks on seeds 1, 2 and 3, and seed 1 is committed. Seed 4
+   misses `core_clk` at 48.35 MHz on the unicast packer's merge path (slot
+   fill to the working residue, 18.49 ns of routing across the core), and
+   seed 3 meets it with 1.3 percent to spare. The fabric clock, short on
+   three seeds of W8, now meets on all four (151.75 to 164.88 MHz): each
+   cell FIFO slice carries the bytes of one lane pair only, the lanes copy
+   the framer's decoded picks, and the fab_tx domain is released by a
+   synchronizer of its own through a tree of copies (W11 to W14). The
+   core units are still placed without regions (known issue 2).
 2. The floorplan regions are now used for the fabric, credit, Ethernet,
    SDRAM and USB bridge logic. They stopped the static placer in `runs/fpga-pnr-3` because
    its strict legaliser searches outward from where the analytical stage left
@@ -165,8 +154,10 @@ all listed here.
 3. The segmenter synthesizes to 18,442 LUT4 at 9e49c9d against the 9,000 of
    the estimate, mostly in the 576-bit row paths of the packers and the
    residue store (6,037 LUT4 alone), and uses 51 DP16KD against the plan's
-   50. Out of context it now meets the 66.7 MHz target on seeds 1 to 3
-   (`runs/segmenter-ooc`, run 16), with 8 to 14 percent to spare. Its worst
+   50. Out of context it met the 66.7 MHz target on seeds 1 to 3 at
+   9e49c9d (`runs/segmenter-ooc`, run 16), but at 1c50ab0 seed 2 gives
+   61.91 MHz on a unicast packer path with 15.04 ns of routing
+   (`runs/admission-hold`). Its worst
    paths are the packers' merge data path, from the working fill through the
    byte enables into the working residue, with 11 to 12 ns of routing. The
    full image has not been placed with this netlist.
@@ -175,7 +166,7 @@ all listed here.
    counts that charge one multicast cell to 64 cards in one cycle are most of
    it. It uses 10 DP16KD against the plan's 8.
 5. The hold check and the routed crossing check pass on the full image of
-   68e5a61 on seeds 1 to 4 (`runs/fpga-pnr-9`), where seeds 1 to 5 of
+   b1ccabc on seeds 1 to 4 (`runs/fpga-pnr-11`), where seeds 1 to 5 of
    `runs/fpga-pnr-5` had 380 to 406 hold violations on crossings between
    clocks of one PLL. The crossing check and the hold figures rest on the
    limits below.

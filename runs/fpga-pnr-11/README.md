@@ -141,6 +141,8 @@ committed seed is now 1, and `make bit` packed its bitstream.
 | crd_sclk | 1 | 1.412 | 1.66, 3.59 | the message CRC to its match flag |
 | eth_tx_clk | 1 | 2.584 | 0.86, 4.54 | the domain release to port 5's release copy |
 | sdram_clock | 1 | 0.899 | 1.66, 7.44 | the readout request synchronizer through the read count |
+| usb_clk | 1 | 5.968 | 5.42, 5.28 | the SDRAM readout FIFO's block RAM output to the enable of its next block (the readout side runs in the USB clock) |
+| rx_clk[5] | 1 | 1.293 | 1.84, 4.86 | port 5's captured receive data through the CRC to `crc_good`, 8 levels |
 
 The seed 4 miss is the packers' merge path of the README's known issue 3,
 not a fabric path. The fabric clock's worst paths are now the framer's
