@@ -111,7 +111,7 @@ neither come from commit 072728a.
 | Design review tests | a test or run for every case | every case has a test or run, and every test passes but that of A33, which fails as the review expects (known issue 22). `connector_pull` passes at its committed settings, but the starvation of case A36 is open (known issue 25) | `doc/design_review.rst` |
 | Full-length runs | six ports at line rate, no loss | 64-byte frames 9.494 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.623 M cells/s, no loss, at b1ccabc | `make -C tb/top full` |
 | Four-state run | no unknown control output after reset | passes at b1ccabc, with the board reset asserted from X | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 98.0 percent of 3,754 lines at 9ab21ac, but the run fails, because `connector_pull` fails (38 of 39 cases); 97.9 percent of 3,736 lines over all 39 cases at 5fd732f | `make -C tb/coverage coverage` |
+| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,768 lines over all 40 CI, review and host cases at 2a262f0 (39 of 39 at b1ccabc, the same figure) | `make -C tb/coverage coverage` |
 | Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 on the netlist of b1ccabc, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
 | Logic | about 49,300 LUTs (estimate) | 40,496 LUT4, 3,123 CCU2C, 1,309 DPR16X4 and 30,029 FF at b1ccabc, which pack into 56,439 of 83,640 logic cells (67 percent) | CI synthesis and pack, `runs/fpga-pnr-11` |
 | Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at b1ccabc | CI synthesis |

@@ -1,7 +1,42 @@
 # Release runs
 
-Release 1.0 is not made. The release steps of 9ab21ac, below, pass but for
-one review case, and place and route meets every clock on one seed of four.
+Release 1.0 is made from the steps of b1ccabc below. Every step passed, and
+place and route meets every clock on the committed seed 1 and on seeds 2
+and 3 (run W14). The open items are the README's known issues, among them
+the admission starvation that `connector_pull` showed (known issue 25),
+which that case no longer shows at its committed pull settings.
+
+## Release steps of b1ccabc
+
+Each step ran from a clean checkout with an empty build folder, six
+checkouts side by side with place and route running beside them, instead of
+one after another in a single `make release`, so that they would end in
+time. The simulations, models, netlist run and place and route ran at
+b1ccabc. The review set and line coverage ran again at 2a262f0, which adds
+the review case `slow_share` and changes only documents, testbench cases
+and the committed seed. `make ci` ran on a clean clone with an empty HOME.
+
+| Step | Result | Time (s) |
+|---|---|---|
+| `make ci` (clean clone of 0d13332, empty HOME) | every stage passed | 1,167 |
+| `make model` | 4 of 4 | 223 |
+| `make -C tb/top full` | 9.494, 11.048 and 11.623 M cells/s, no loss, 3 of 3 | 438 |
+| `make -C tb/top trace-full` | 57 of 57 checks, readout 6.325 M records/s beside the traffic | 535 |
+| `make -C tb/top review` | 19 of 19 at b1ccabc, `connector_pull` 61 of 61; 20 of 20 at 2a262f0, `slow_share` 45 of 45 | 1,509, 1,123 |
+| `make -C tb/top host` | 17 of 17 | 1,362 |
+| `make -C tb/top planted` | 14 of 14 planted runs fail as they must | 803 |
+| `make -C tb/top x-check` | 2 of 2, every control output known | 14 |
+| `make -C tb/coverage coverage` | 97.9 percent of 3,768 lines over 39 of 39 cases at b1ccabc; 97.9 percent of 3,768 lines over 40 of 40 cases at 2a262f0 | 987, 584 |
+| `make -C tb/netlist netlist` | `short_mix` 46 of 46 on the synthesized netlist | 1,249 |
+| `make pnr SEEDS="1 2 3 4"` | run W14: every clock met on seeds 1 to 3, `core_clk` 48.35 MHz on seed 4 | |
+| `make bit` (seed 1) | bitstream packed from the routed seed 1 of W14 | 2 |
+
+Synthesis: 40,496 LUT4, 3,123 CCU2C, 1,309 DPR16X4, 30,029 FF, 145 DP16KD and
+2 MULT18X18D, packed into 56,439 of 83,640 logic cells.
+
+The times are wall-clock times on a machine shared with four place and
+route runs. `connector_pull` passes at its committed settings, but a sweep
+of ten pull settings on the same build fails five (`runs/admission-hold`).
 
 ## Release steps of 9ab21ac
 
