@@ -140,14 +140,23 @@ flop.
    ==========  ======  ====================================================================
    Domain      Copies  Regions
    ==========  ======  ====================================================================
-   fab_tx      5       framer and cell FIFO read side, lanes 0 to 3, lanes 4 to 7 with the
-                       forwarded clock, lanes 8 to 11, lanes 12 to 15
+   fab_tx      11      two halves of the fabric strip, then the framer and one copy for each
+                       lane pair with its cell FIFO slice's read side (lanes 6 and 7 with
+                       the forwarded clock)
    eth_tx      6       the output registers of each port
    crd_rx      3       lane 0, lane 1, deskew queues and message parser
    sdram       1       SDRAM controller
    host        1       USB FIFO bridge
    core        2       the credit receiver's core clock side, in a chain of two (below)
    ==========  ======  ====================================================================
+
+The fab_tx domain is released by a synchronizer of its own in the fabric
+strip (``fabric_release``), fed by the domain's asynchronous reset request.
+The controller's synchronizer for the domain only feeds the RESET register.
+Its copies form a tree of two levels, so the framer and the lanes leave
+reset on the fourth ``fab_sclk`` edge, all on the same edge, and each cell
+FIFO slice's read side two edges later through its own release
+synchronizer.
 
 A receive domain serves one port, so its synchronizer already drives that
 port's logic alone and has no copy. The core domain has no copy for its own
@@ -221,8 +230,9 @@ and after each ``board_reset_n`` you see this order:
                           clock starts 24 core cycles later, then three ``crd_sclk`` edges
    ====  ===============  ===========================================================================
 
-The host, eth_tx, sdram, fab_tx and crd_rx domains leave reset through their
-region copies, one edge after their synchronizer, so on the third edge.
+The host, eth_tx, sdram and crd_rx domains leave reset through their
+region copies, one edge after their synchronizer, so on the third edge, and
+fab_tx through its tree on the fourth.
 
 After step 4 the core units sweep their tables for 1,025 cycles, during
 which the ports hold ``port_ready`` low, and ``core_ready`` rises when the

@@ -217,7 +217,7 @@ before place and route. The list below comes from that run on commit
    core          rx0..rx5      bridge released flag                                 none
    core          rx0..rx5      domain, bridge and clock monitor reset releases      none
    core          fab_tx        8 cell FIFO write pointers, Gray, 5 bits each        6.67 ns
-   core          fab_tx        8 cell FIFO words, 36 bits each, handshake           13.33 ns
+   core          fab_tx        8 cell FIFO words, 48 bits each, handshake           13.33 ns
    core          fab_tx        cell FIFO released flag, reset releases              none
    fab_tx        core          8 cell FIFO read pointers, Gray, 5 bits each         20 ns
    fab_tx        core          slot and idle toggles, 2 bits                        20 ns
