@@ -66,7 +66,7 @@ Other targets, outside CI:
 | Target | What it does |
 |---|---|
 | `make model` | runs the Murphi models of the residue store and of the SYNC handshake (rumur) |
-| `make pnr SEEDS="1 2 3 4"` | places and routes the full design, one seed per run side by side, each with the hold, crossing and I/O checks after routing (40 to 130 minutes a seed in run W8, with up to twelve runs side by side) |
+| `make pnr SEEDS="1 2 3 4"` | places and routes the full design, one seed per run side by side, each with the hold, crossing and I/O checks after routing (50 to 65 minutes a seed in run W14, four seeds side by side with simulations running beside them) |
 | `make bit` | packs the bitstream of the committed seed |
 | `make release` | rebuilds every result from committed files: CI, both models, the full-length, trace readout, review, host and planted runs, the four-state run, line coverage, the netlist run, four seeds and the bitstream; every step runs and the target fails at the end if any step failed |
 | `make -C tb/top full` | full-length top-level run at line rate |
