@@ -18,7 +18,7 @@ and the committed seed. `make ci` ran on a clean clone with an empty HOME.
 
 | Step | Result | Time (s) |
 |---|---|---|
-| `make ci` (clean clone of 0d13332, empty HOME) | every stage passed | 1,167 |
+| `make ci` (clean clones of 0d13332 and 35d170f, empty HOME) | every stage passed | 1,167, 1,081 |
 | `make model` | 4 of 4 | 223 |
 | `make -C tb/top full` | 9.494, 11.048 and 11.623 M cells/s, no loss, 3 of 3 | 438 |
 | `make -C tb/top trace-full` | 57 of 57 checks, readout 6.325 M records/s beside the traffic | 535 |
