@@ -75,7 +75,9 @@ Line timing
                     ``fab_clk`` is a 300 MHz clock whose edges line up with
                     the bit boundaries of every lane.
    credit lanes     600 Mb/s 8b/10b on each lane, sent by the far end edge
-                    aligned with its 300 MHz ``crd_clk``.
+                    aligned with its 300 MHz ``crd_clk``. The far end sends
+                    messages unprompted, at least at the message interval
+                    and refresh period of the specification (Credit link).
    MDIO             MDC at 2.5 MHz. MDIO changes on the falling edge of MDC
                     and is sampled about 40 ns before the rising edge (see
                     MDIO registers, Line timing).
@@ -362,13 +364,26 @@ gives more detail, the section is named.
    * - A credit message during a resynchronization
      - In the sweep after a core reset, until ``sweep_done`` is high, a
        message is dropped and no scheduler counter counts it. In the learn
-       state a message sets ``E`` and starts the flush, and in the flush
-       state it only sets ``E``. In the wait state a message of epoch
+       state a message of a valid class sets ``E`` and starts the flush, and
+       in the flush state it only sets ``E``. In the wait state a message of epoch
        ``E + 1`` with synced set is taken, one of epoch ``E`` is ignored, and
        any other epoch restarts the resynchronization. Messages not taken
        after the sweep are counted in MESSAGES_IGNORED (Cell scheduler and
        fabric credits, Epochs and resynchronization). The first message taken
        in the wait state ends the SYNC copies.
+   * - A credit message of a class not below ``CLASSES``
+     - Ignored in every state (class 2 or 3 with two classes, class 3 with
+       three). It sets no ``E`` and no limit, does not end the learn state
+       and does not start a resynchronization, and after the sweep it is
+       counted in MESSAGES_IGNORED.
+   * - The far end's last message before ``sweep_done`` rises
+     - The message is dropped, and the scheduler takes ``E`` from the next
+       one, which a far end that keeps the message interval starts within
+       that interval. The first SYNC then reaches the far end within the
+       time that the specification gives from the end of the core reset
+       (SYNC time-out). If no message
+       of a valid class follows, the scheduler stays in the learn state
+       (STATUS credit state 1), and no SYNC and no data cell leave.
    * - The far end's answer and a SYNC copy
      - A copy is sent when ``SYNC_TIME`` cycles with the credit link up pass
        without an answer. A copy decided before the answer is taken still

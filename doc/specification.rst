@@ -276,6 +276,21 @@ once a SYNC of its current epoch has carried the restart flag, and clears it
 when it starts an epoch of its own or takes a SYNC of another epoch without
 restart. The flag tells the scheduler which SYNC a message answers.
 
+A message whose class is not below ``CLASSES`` (class 2 or 3 with two
+classes, class 3 with three) is ignored in every state. It sets no epoch and
+no limit, starts or restarts no resynchronization and refreshes no counter.
+
+The far end sends its messages unprompted, also when no limit has changed,
+and keeps the message interval and refresh period of the credit link (see
+Credit link). The scheduler depends on that in three places. After a core
+reset it drops every message offered during its 256-cycle sweep and learns
+the far end's epoch from the first message of a valid class after it. After
+a SYNC or a lost credit link it waits until every counter has been sent
+again. A message lost on the credit link is healed only by the next message
+of its counter. A far end that stops sending holds the scheduler in the learn
+state, or in a wait for a refresh, with no data cell sent, until it sends
+again.
+
 A card goes down when its cells have waited for its credit, without any of
 its limits advancing, for between 7/8 of ``DOWN_TIME`` and ``DOWN_TIME``. The
 scheduler then sends a CARD_DOWN control cell, discards the card's queued
@@ -285,8 +300,8 @@ comes back up when one of its limits advances, which starts a
 resynchronization.
 
 Resynchronization stops every data cell. The scheduler takes the far end's
-current epoch ``E`` from any message, sends a SYNC control cell with epoch
-``E + 1`` behind the last data cell, clears every sent count, and takes
+current epoch ``E`` from any message of a valid class, sends a SYNC control
+cell with epoch ``E + 1`` behind the last data cell, clears every sent count, and takes
 limits only from messages that carry epoch ``E + 1`` with the synced flag
 set. Data cells resume once every counter has been refreshed in the new
 epoch. A resynchronization starts after a core reset, after an epoch change
@@ -311,7 +326,8 @@ copy that reaches it.
 
 When the credit link loses its clock or alignment, the scheduler stops
 sending data cells. After realignment it resumes once every counter has been
-refreshed in the same epoch, or resynchronizes if the epoch has changed.
+refreshed in the same epoch, which takes at most one refresh period, or
+resynchronizes if the epoch has changed.
 
 Fabric link
 -----------
@@ -358,6 +374,36 @@ idle column separates messages.
    ====  =================================================================
 
 A message with a bad CRC or a non-data character is dropped and counted.
+
+The scheduler never asks for a message, so the far end must keep two figures
+while the credit link runs, whether or not any limit has changed:
+
+.. table:: Credit message rate at the far end
+
+   =================  ==========================================================
+   Figure             Rule
+   =================  ==========================================================
+   message interval   a message starts at most 1.0 us (60 columns) after the
+                      start of the message before it
+   refresh period     every counter (card and class) is sent at least once in
+                      every 64 us
+   =================  ==========================================================
+
+A message and its idle column take 0.1 us, so the message interval uses at
+most a tenth of the link when nothing changes. The refresh period sends 128
+counters with two classes and 192 with three in 64 us, 2.0 M and 3.0 M
+messages/s of the link's 10 M, and messages of changed counters count toward
+it. The interval bounds the learn state after a core reset (SYNC time-out).
+The refresh period bounds the wait for every counter after a SYNC or after
+the credit link returns, and 64 us keeps a whole resynchronization after a
+core reset (sweep, learn, flush, SYNC round trip and refresh, 74.2 us) below
+the 130 us of line rate that the packet buffers absorb.
+
+The rules replace a prompt from the scheduler. A prompt would need a new
+control cell, its own copies when the fabric link loses it, and a far end
+that answers it, and the far end would still have to send every counter
+unprompted, because a lost message and a returning credit link are healed
+only by later messages.
 
 Register bus and host bridge
 ----------------------------
@@ -826,6 +872,35 @@ never receives a copy. A lost SYNC delays the resynchronization by at most
 5.12 us plus one round trip, 7.70 us, against the 100 us of ``DOWN_TIME``.
 A far end that answers later than 5.12 us receives copies, which it handles
 like the first SYNC.
+
+After a core reset, the first SYNC also waits for the sweep and for a message
+that gives ``E``. Arrivals keep the far end's spacing within the jitter of
+the crossing, so the first message after the sweep reaches the scheduler at
+most one message interval and that jitter after ``sweep_done`` rises.
+
+.. table:: First SYNC after a core reset, from the end of the reset
+
+   ===============================================  =========
+   Step                                             Time
+   ===============================================  =========
+   sweep, 256 cycles                                5.120 us
+   next message, one message interval               1.000 us
+   crossing jitter, two core cycles                 0.040 us
+   message registers and rules, three cycles        0.060 us
+   flush, 64 cycles, and the SYNC's decision,       1.380 us
+   one frame and one cycle (69 cycles)
+   SYNC behind the cells committed past the         1.083 us
+   scheduler (13 slots)
+   board, cable and far-end deskew (assumed)        0.200 us
+   total                                            8.88 us
+   ===============================================  =========
+
+A far end that keeps the message interval therefore takes the first SYNC
+within 8.88 us of the end of a core reset, or one ``SYNC_TIME`` and one
+SYNC round trip later when the fabric link loses it. The scheduler leaves the
+learn state in the third core cycle after the first message of a valid class
+that is offered with ``sweep_done`` high. A message of a class not below
+``CLASSES`` is ignored and does not end the learn state.
 
 Fabric cell FIFO
 ^^^^^^^^^^^^^^^^

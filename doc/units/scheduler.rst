@@ -180,7 +180,8 @@ and a learned far-end epoch ``E``. ``STATUS`` shows both and the state.
    Code   State    What the scheduler does
    =====  =======  ============================================================
    0      sweep    clears every table (256 cycles)
-   1      learn    waits for any message, takes its epoch as ``E``
+   1      learn    waits for a message of a valid class, takes its epoch
+                   as ``E``
    2      flush    holds the tokens at zero, clears every limit and sent count
                    (64 cycles), then sends SYNC with epoch ``E + 1``
    3      wait     takes limits of epoch ``E + 1`` with synced set (and
@@ -206,8 +207,9 @@ state.
    State           Message                                  Action
    ==============  =======================================  ===========================================
    sweep           any, while ``sweep_done`` is low         drop, count in no scheduler counter
-   learn           any                                      ``E`` = its epoch, go to flush
-   flush           any                                      ``E`` = its epoch
+   any             class not below ``CLASSES``              ignore
+   learn           any other                                ``E`` = its epoch, go to flush
+   flush           any other                                ``E`` = its epoch
    wait            epoch ``E + 1``, synced, restarted or    take the limit, mark the counter refreshed
                    no restart owed
    wait            epoch ``E + 1``, synced, not restarted,  ignore
@@ -232,7 +234,18 @@ STATUS still shows the sweep state in the first cycle with ``sweep_done``
 high, but a message offered in that cycle is judged in the learn state.
 Nothing that the resynchronization needs is lost, because the learn state
 takes ``E`` from the next message, and limits are taken only from messages
-that answer the SYNC that follows.
+that answer the SYNC that follows. The far end must start its next message
+within one message interval (specification, Credit link), so the learn state
+ends at most that long after ``sweep_done`` rises, in the third cycle after
+the first message of a valid class is offered. If the far end sends nothing
+more, or only messages of a class not below ``CLASSES``, the state stays
+learn (``STATUS`` credit state 1) and no SYNC or data cell leaves. Each such
+message is counted in MESSAGES_IGNORED, and the learned ``E`` keeps its
+value.
+
+In the flush state a message of a class not below ``CLASSES`` leaves ``E``
+unchanged, so the SYNC carries the epoch after that of the last message of a
+valid class.
 
 The state moves from wait to run, and from link to run, when the credit link
 is up and every counter has been refreshed since the state was entered. While
