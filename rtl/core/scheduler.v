@@ -299,7 +299,7 @@ module scheduler #(
   wire        accepting = (state == S_WAIT) | (state == S_RUN) | (state == S_LINK);
   wire        learning = (state == S_LEARN) | (state == S_FLUSH);
   wire        checking = (state == S_RUN) | (state == S_LINK);
-  wire        msg_learn = msg_valid & learning;
+  wire        msg_learn = msg_valid & msg_class_ok & learning;
   wire        msg_restart = msg_valid & msg_class_ok &
                             (((state == S_WAIT) & ~msg_own & ~msg_stale) |
                              (checking & (~msg_match | (msg_advance & card_down[msg_card]))));
