@@ -345,8 +345,12 @@ It checks that the far end never holds more than its share, that its limit
 less the sent count equals its free space less the cells on the link once it
 has the scheduler's epoch, that no data cell of a reset core arrives before a
 SYNC with restart set, and that from every state data can flow again. It
-leaves out the timer's length, the tokens, card down and a lost credit link.
-Without copies, the last check fails after a core reset whose SYNC is lost.
+leaves out the timer's length, the tokens, card down, a lost credit link and
+the message class. Its far end can send a limit at any moment, as the message
+interval and refresh period require. Without copies, the last check fails
+after a core reset whose SYNC is lost. With a far end that sends only a
+limit that has changed, the model deadlocks after a core reset whose sweep
+drops the far end's last message.
 
 The timer is 16 bits wide and restarts whenever a SYNC leaves. A write to
 ``SYNC_TIME`` applies to the count in progress. With a value below the SYNC

@@ -123,6 +123,8 @@ suite_mutant() {
     's/COPIES_END_AT_ANSWER: true/COPIES_END_AT_ANSWER: false/'
   check sync_old_answer sync_resend.m "data of a reset core before its restart SYNC" \
     's/ANSWER_NAMES_SYNC: true/ANSWER_NAMES_SYNC: false/'
+  check sync_no_refresh sync_resend.m deadlock \
+    's/FAR_END_REFRESH: true/FAR_END_REFRESH: false/' 's/MESSAGE_LOSSES: 1;/MESSAGE_LOSSES: 0;/'
 }
 
 # Witness traces for cases that are legal but must be replayed

@@ -26,6 +26,11 @@ const
   -- flag. The plan as written takes any synced message of the SYNC's epoch.
   ANSWER_NAMES_SYNC: true;
 
+  -- Let the far end send a limit at any time, as its message interval and
+  -- refresh period require. Otherwise it sends only a limit that has changed
+  -- since its last message.
+  FAR_END_REFRESH: true;
+
 type
   epoch_t: 0..EPOCHS-1;
   limit_t: 0..LIMIT_MODULO-1;
@@ -75,6 +80,7 @@ var
   far_life: life_t;
   far_restarted: boolean;
   far_answer_restarted: boolean;
+  far_changed: boolean;
 
   -- Budgets of faults
   sync_losses: 0..SYNC_LOSSES;
@@ -158,6 +164,14 @@ begin
     end;
   end;
   return false;
+end;
+
+-- Track a change only for a far end without refresh, to keep the state count
+procedure note_change();
+begin
+  if !FAR_END_REFRESH then
+    far_changed := true;
+  end;
 end;
 
 procedure start_flush(epoch: epoch_t);
@@ -288,6 +302,7 @@ begin
     far_synced := true;
     base := wrap(SHARE - held);
     freed := 0;
+    note_change();
     if cell.restart then
       far_life := cell.life;
       far_restarted := true;
@@ -309,12 +324,14 @@ rule "far end frees a cell"
 begin
   held := held - 1;
   freed := wrap(freed + 1);
+  note_change();
 end;
 
 rule "far end sends a limit"
-  credit_count < CREDIT_DEPTH
+  credit_count < CREDIT_DEPTH & (FAR_END_REFRESH | far_changed)
 ==>
 begin
+  far_changed := false;
   credit[credit_count].epoch := far_epoch;
   credit[credit_count].synced := far_synced;
   credit[credit_count].restarted := far_answer_restarted;
@@ -330,6 +347,7 @@ begin
   far_epoch := next_epoch(far_epoch);
   far_synced := false;
   far_answer_restarted := false;
+  note_change();
 end;
 
 -- Faults
@@ -377,6 +395,7 @@ begin
   far_life := 0;
   far_restarted := false;
   far_answer_restarted := false;
+  far_changed := !FAR_END_REFRESH;
   sync_losses := SYNC_LOSSES;
   message_losses := MESSAGE_LOSSES;
   core_resets := CORE_RESETS;

@@ -107,3 +107,26 @@ Assertion failed: ...sync_old_answer.m:298.5-94: data of a reset core before its
 | sync_old_answer | answer taken without the restarted flag | data of a reset core before its restart SYNC | 108,533 | 1 s |
 
 These are the runs of `make -C model/murphi all` and `make -C model/murphi mutant` with the model as committed beside this section and the RTL of f295e2a, with Rumur and cc as above. Both suites passed, 4 of 4 and 15 of 15, and the residue models gave the same verdicts as before (protocol 54,916 states, unicast_pair 1,035,321, multicast_pair 1,119,665, all clean). The times were taken with two place-and-route runs on the same machine. The scheduler unit case `old_sync_answer` replays the counterexample with the RTL's timing. The model still leaves out the timer's length, the tokens, more than one counter, card down and a lost credit link.
+
+### Far end's message interval
+
+The SYNC model always let its far end send a limit, so it assumed a far end that keeps sending without being asked, which no document required. The specification now gives the far end a message interval and a refresh period (Credit link), and the model carries the assumption as `FAR_END_REFRESH`. Set to false, the far end sends a message only when its limit or epoch has changed since its last one. With `MESSAGE_LOSSES` at 0, so that no lost message is to blame, the search finds the fault of a far end whose last message falls in the sweep:
+
+```
+Startstate "core reset with the far end in epoch 0" fired.
+Rule "core reset" fired.
+Rule "far end starts an epoch of its own" fired.
+Rule "far end sends a limit" fired.
+Rule "take a message" fired.
+Rule "sweep ends" fired.
+	deadlock
+```
+
+The sweep drops the message, the learn state waits for another, and the far end has nothing new to send. The flag adds a state variable that stays constant while it is true, so the committed model explores the same states as before.
+
+| Run | Change | Verdict | States | Time |
+|---|---|---|---|---|
+| sync | none | no error | 2,100,890 | 26 s |
+| sync_no_refresh | far end sends only changed limits, no lost message | deadlock | 61 | 0 s |
+
+These are the runs of `make -C model/murphi all` (4 of 4 passed) and `make -C model/murphi mutant` (16 of 16) at the commit that adds this section, with the RTL of 84445cf, Rumur v2025.02.02-1 and cc as above, beside place-and-route runs on the same machine. The other mutant runs gave the verdicts and state counts of the table before. The model still sends no message of a class not below `CLASSES`, so the class check of the learn and flush states is left to the scheduler unit testbench.

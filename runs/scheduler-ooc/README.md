@@ -186,3 +186,22 @@ Info: Max frequency for clock 'clk': 80.29 MHz (PASS at 66.70 MHz)
 ```
 
 Seed 2 and the three-class build were not run after the change.
+
+## Class check in the learn state
+
+The learn and flush states now take an epoch only from a message of a class below `CLASSES` (commit 84445cf), one more input to the learn condition. The unit was run on seed 1 with `flow/ooc_scheduler.sh`, and the RTL of release 1.0 (df05014) on the same seed beside it.
+
+| Build | Fmax seed 1 (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|---|
+| Before, df05014 | 80.16 | 11,864 | 3,057 | 333 |
+| After, 84445cf | 77.29 | 11,833 | 3,057 | 333 |
+
+Both worst paths run from `select_card` through the refill of class 0 into an eligibility flop, and the message logic is on neither. The loss is in routing (9.38 ns against 8.86 ns):
+
+```
+Info:   clk-to-q  0.40  0.40 Source select_card_TRELLIS_FF_Q_3.Q
+Info: 3.56 ns logic, 9.38 ns routing
+Info: Max frequency for clock 'clk': 77.29 MHz (PASS at 66.70 MHz)
+```
+
+Seed 2 and the three-class build were not run after the change.
