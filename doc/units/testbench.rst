@@ -100,8 +100,13 @@ sends is ``base + freed`` modulo 2^16. The rules are these:
   it stays down until the next SYNC.
 - A multicast cell is stored once for every member card that is up.
 - Messages go out whenever fewer than two wait in the transmitter, taking in
-  turn the next counter of a sweep over all 128 counters and the next counter
-  whose limit has changed.
+  turn the next counter of a sweep over all 128 counters (192 with three
+  classes) and the next counter whose limit has changed. A message then
+  starts every 0.1 us, and each counter is sent within 25.6 us (38.4 us with
+  three classes), inside the message interval and refresh period of the
+  specification (Credit link). Only a case that holds the messages on
+  purpose leaves them, ``startup`` for its first 20 us and the core reset
+  cases for about 2 us at each count of the messages.
 
 The model fails the run on a credit overrun (a counter holding more than the
 share), on a data cell of a class of 2 or more, and on a data cell after a
