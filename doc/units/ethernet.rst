@@ -168,7 +168,8 @@ time gets one of three outcomes:
 A frame that is dropped before the opening is handled as a frame that finds
 the bridge full, so the rest of it is ignored and the frame after it
 arrives whole. The ingress port counts the single error word in
-FRAMES_RUNT, since it is 4 bytes long.
+FRAMES_BAD, as it counts every frame that ends in this word (Ingress port,
+Committing and dropping).
 
 The first word is offered when the fifth frame byte arrives, ``P + 7``
 receive cycles after the frame's first preamble symbol is sampled, where

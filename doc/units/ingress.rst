@@ -42,7 +42,8 @@ to the frame, and exactly one counter is incremented.
    Order  Condition                                               Outcome
    =====  ======================================================  ===============
    1      the frame started while the ENABLE register was 0       FRAMES_DISABLED
-   2      length below 64 bytes                                   FRAMES_RUNT
+   2      length below 64 bytes, and the last word is not the     FRAMES_RUNT
+          cut word
    3      more than 500 words, or ``error`` with length 2,000     FRAMES_OVERSIZE
    4      ``error`` set on the last word                          FRAMES_BAD
    5      a row or a descriptor entry was not free                FRAMES_FULL
@@ -55,6 +56,15 @@ A bridge FIFO cuts a frame longer than 2,000 bytes at 2,000 bytes and sets
 Note that a 2,000-byte frame with a bad FCS is therefore counted as oversize
 too. The port also stops writing at word 500 on its own, so an uncut frame
 longer than 2,000 bytes cannot run past its rows.
+
+The cut word (``last`` and ``error`` set, ``count`` 3, data zero) is the
+word with which an Ethernet port ends a frame that its bridge cut, at a
+receive reset, at the opening after a reset or when the bridge was full
+(Ethernet ports, Bridge FIFO and Resets). Such a frame is counted in
+FRAMES_BAD at every length from 4 bytes (the cut word alone) to 1,996 bytes,
+and in FRAMES_OVERSIZE at 2,000 bytes. A runt from the line ends in the same
+word only when its length is a multiple of 4 and its last four bytes are
+zero, so such a runt is counted in FRAMES_BAD too.
 
 A frame is dropped as full when one of its rows would go beyond the 512 rows
 of the buffer, counting the rows of every committed frame not yet popped.
@@ -148,6 +158,9 @@ the frame it sent, and a register host. Run it with ``make -C tb/ingress``.
    good frames                     lengths 64 to 2,000, tagged and untagged, head
                                    fields, sequence and every byte read back
    bad, runt and oversize frames   each dropped whole and counted once
+   frames ended by the cut word    the cut word alone and after 3, 14, 15 and 40
+                                   words counted bad, after 499 words oversize,
+                                   runts of 63 and 8 bytes counted as runts
    buffer full                     row limit with large frames (exact fit and one
                                    row over) and with 256 minimum frames, BUFFER_LEVEL
    isolate mid-frame               cut frame with its tail discarded, cut frame with

@@ -15,7 +15,8 @@ a write.
    ======  ===============  ======  =====  ===================================================
    0x00    FRAMES_GOOD      RO      0      frames committed to the buffer
    0x01    FRAMES_BAD       RO      0      frames dropped for ``error`` on the last word
-   0x02    FRAMES_RUNT      RO      0      frames dropped as shorter than 64 bytes
+   0x02    FRAMES_RUNT      RO      0      frames dropped as shorter than 64 bytes,
+                                           other than those ending in the cut word
    0x03    FRAMES_OVERSIZE  RO      0      frames dropped as longer than 2,000 bytes
    0x04    FRAMES_FULL      RO      0      frames dropped for want of rows or of a
                                            descriptor entry

@@ -79,7 +79,12 @@ module ingress_port #(
   wire        end_of_frame = parse_word && word_last;
   wire        oversize_end = frame_oversize || word_overflow
                              || (word_error && frame_length == MAX_LENGTH[10:0]);
-  wire        runt_end = !frame_oversize && !word_overflow && frame_length < MIN_LENGTH[10:0];
+  // Count a frame that ends in the bridge's cut word as bad, whatever its length. A
+  // runt matches that word only when its length is a multiple of 4 and its last four
+  // bytes are zero, and such a runt is counted as bad too.
+  wire        cut_end = word_error && word_count == 2'd3 && word_data == 32'd0;
+  wire        runt_end = !frame_oversize && !word_overflow && !cut_end
+                         && frame_length < MIN_LENGTH[10:0];
   wire        descriptor_full;
   wire        count_disabled = end_of_frame && disabled;
   wire        count_runt = end_of_frame && !disabled && runt_end;

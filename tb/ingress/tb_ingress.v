@@ -181,6 +181,23 @@ module tb_ingress;
     end
   endtask
 
+  // Send the first words of a frame and end it with the bridge's cut word
+  task send_cut(input integer taken, input [7:0] seed);
+    integer word;
+    integer b;
+    reg [31:0] data;
+    begin
+      flush_bridge = 1'b0;
+      for (word = 0; word < taken; word = word + 1) begin
+        for (b = 0; b < 4; b = b + 1)
+          data[31 - 8*b -: 8] = frame_byte(48'h020000000c00 + {40'd0, seed}, 1'b0, 3'd0, seed,
+                                           4*word + b);
+        put_word({2'b00, 2'd3, data});
+      end
+      put_word({2'b11, 2'd3, 32'd0});
+    end
+  endtask
+
   // Access a register on the falling edge
   reg [31:0] read_value;
   reg        read_error;
@@ -423,6 +440,23 @@ module tb_ingress;
     expect_register(FRAMES_RUNT, 32'd2);
     expect_register(FRAMES_OVERSIZE, 32'd3);
     finish_test("bad, runt and oversize frames");
+
+    // Count frames cut by the bridge as bad at every length below 2,000 bytes
+    $display("test: frames ended by the bridge's cut word");
+    send_cut(0, 8'd20);
+    send_cut(3, 8'd21);
+    send_cut(14, 8'd22);
+    send_cut(15, 8'd23);
+    send_cut(40, 8'd24);
+    send_cut(499, 8'd25);
+    send_frame(63, 1'b1, 48'h020000000c1a, 1'b0, 3'd0, 8'd26, 1'b0, 0);
+    send_frame(8, 1'b1, 48'h020000000c1b, 1'b0, 3'd0, 8'd27, 1'b0, 0);
+    drain;
+    expect_register(FRAMES_GOOD, 32'd12);
+    expect_register(FRAMES_BAD, 32'd7);
+    expect_register(FRAMES_RUNT, 32'd4);
+    expect_register(FRAMES_OVERSIZE, 32'd4);
+    finish_test("frames ended by the bridge's cut word");
 
     // Fill the buffer by rows with large frames, then with minimum frames
     $display("test: buffer full");
