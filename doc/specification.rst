@@ -1161,11 +1161,20 @@ On the falling edge hold closes with a wide margin, but setup misses, because
 the chip's maximum output delay leaves little of the half period. Setup closes
 if the clock insertion is at least the first figure below the margin, or if
 the chip's output delay or the duty cycle error is smaller than the budget
-assumes. No edge of ``usb_clk`` closes both columns on these figures. Only a
-sampling clock between the two edges, which needs a PLL, or a data delay of at
-least the rising-edge hold shortfall could close both, and the design has
-neither. This budget does not close until the insertion or the chip's output
-delay is measured on the board.
+assumes. No edge of ``usb_clk`` closes both columns on these figures.
+
+A rising edge sample would close both columns behind a fixed data delay
+between its hold shortfall and its setup margin, the last two figures of the
+table. A DELAYG has at most 127 taps, which reach the shortfall only if a
+tap is at least 28 ps. The Trellis database has no delay for a tap and no
+source of this budget gives one, so a DELAYG is not shown to close it. A
+sampling clock
+between the two edges needs a PLL. The PLL that the image leaves free, in the
+lower right corner, takes its reference from bank 3 pins, which are at 2.5 V,
+or from general routing, and the two PLL inputs on 3.3 V pins of bank 0 and
+bank 1 (A6 and A19) belong to PLLs that the image uses. This budget does not
+close until the insertion or the chip's output delay is measured on the board,
+or the pin plan gives ``usb_clk`` a PLL input.
 
 Fabric lanes
 ^^^^^^^^^^^^

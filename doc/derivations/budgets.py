@@ -442,9 +442,11 @@ def usb_fifo():
         "margin", "open")
     setup, hold = inputs.totals()
     rising = sum(row[3] for row in sample)
+    rising_setup = period + sum(row[2] for row in sample)
     inputs.notes = [
         ("smallest clock insertion at which setup closes", INSERTION[0] - setup),
         ("hold margin of a rising edge sample", rising),
+        ("setup margin of a rising edge sample", rising_setup),
     ]
     return [output, enable, inputs]
 
