@@ -1165,16 +1165,19 @@ assumes. No edge of ``usb_clk`` closes both columns on these figures.
 
 A rising edge sample would close both columns behind a fixed data delay
 between its hold shortfall and its setup margin, the last two figures of the
-table. A DELAYG has at most 127 taps, which reach the shortfall only if a
-tap is at least 28 ps. The Trellis database has no delay for a tap and no
-source of this budget gives one, so a DELAYG is not shown to close it. A
-sampling clock
-between the two edges needs a PLL. The PLL that the image leaves free, in the
-lower right corner, takes its reference from bank 3 pins, which are at 2.5 V,
-or from general routing, and the two PLL inputs on 3.3 V pins of bank 0 and
-bank 1 (A6 and A19) belong to PLLs that the image uses. This budget does not
-close until the insertion or the chip's output delay is measured on the board,
-or the pin plan gives ``usb_clk`` a PLL input.
+table. A DELAYG has at most 127 taps, which reach the shortfall only if a tap
+is at least 28 ps. The Trellis database has no delay for a tap and no source
+of this budget gives one, so a DELAYG is not shown to close it.
+
+A sampling clock between the two edges needs a PLL. Each data pin has its
+input, output and tristate registers in one I/O logic block, which takes a
+single clock, so the PLL output would have to clock the whole bridge and not
+the input registers alone. The PLL that the image leaves free, in the lower
+right corner, takes its reference from bank 3 pins, which are at 2.5 V, or
+from general routing. The PLL inputs on 3.3 V pins (A6 in bank 0 and A19 in
+bank 1) belong to PLLs that the image uses. This budget does not close until
+the insertion or the chip's output delay is measured on the board, or the pin
+plan gives ``usb_clk`` a PLL input.
 
 Fabric lanes
 ^^^^^^^^^^^^

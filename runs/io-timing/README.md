@@ -130,3 +130,36 @@ delays, the CLKOUT duty cycle and whether the 39 taps that nextpnr-ecp5 writes
 for `SCLK_CENTERED` are the factory setting behind the data sheet figures.
 The USB input budget stays open until the clock insertion or the chip's output
 delay is measured on the board.
+
+## USB input capture options
+
+Two ways of closing the USB FIFO input budget were weighed against its
+figures at commit b62cdde (specification, Interface timing budgets, USB FIFO).
+A rising edge sample has 7.95 ns of setup margin and misses hold by 3.56 ns,
+so a fixed data delay between the two would close it. A DELAYG gives at most
+127 taps, and no source of the budget gives the delay of a tap, so that delay
+is not shown. The other way is a sampling clock from a PLL.
+
+`flow/io_timing_probe.sh`, seed 1, ran on a copy of b62cdde whose USB input
+registers took the rising edge of an EHXPLLL output fed from `usb_clk` (90
+degrees past the falling edge), with the output and tristate registers left
+on `usb_clk`. The copy was not committed. nextpnr refused it while packing:
+
+    ERROR: IOLOGIC 'usb_data_pin[2].buffer$IOL' has conflicting clocks 'usb_clk$TRELLIS_IO_IN' and 'usb_sample_clk'
+
+Each data pin keeps its input, output and tristate registers in one I/O
+logic block with one clock, so a PLL sampling clock has to clock the whole
+bridge. The free PLL, in the lower right corner, takes its reference only
+from bank 3 pins at 2.5 V or from general routing, and the PLL inputs on
+3.3 V pins (A6, A19) belong to PLLs in use.
+
+The same probe on b62cdde itself passed (verdict PASS, nextpnr status 0,
+every USB pin in I/O registers with the connections of the f78c076 run,
+inputs sampled on the falling edge, `usb_clk` 105.08 MHz and `fab_sclk`
+193.24 MHz in the stand-in design). The budget stays open. The full design
+was not routed for this record, since its USB logic is unchanged.
+
+| Figure | Falling edge (design) | Rising edge, no delay |
+|---|---|---|
+| setup margin (ns) | -0.38 | 7.95 |
+| hold margin (ns) | 4.78 | -3.56 |
