@@ -141,8 +141,8 @@ so a fixed data delay between the two would close it. A DELAYG gives at most
 is not shown. The other way is a sampling clock from a PLL.
 
 `flow/io_timing_probe.sh`, seed 1, ran on a copy of b62cdde whose USB input
-registers took the rising edge of an EHXPLLL output fed from `usb_clk` (90
-degrees past the falling edge), with the output and tristate registers left
+registers took the rising edge of an EHXPLLL output fed from `usb_clk` (about
+2.3 ns after its falling edge), with the output and tristate registers left
 on `usb_clk`. The copy was not committed. nextpnr refused it while packing:
 
     ERROR: IOLOGIC 'usb_data_pin[2].buffer$IOL' has conflicting clocks 'usb_clk$TRELLIS_IO_IN' and 'usb_sample_clk'
