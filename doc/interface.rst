@@ -159,8 +159,12 @@ no grant within 4,096 ``usb_clk`` cycles with status 1. After a grant the
 records follow the status byte, 8 bytes each, most significant byte first.
 A record that does not arrive within 4,096 cycles of the previous one is
 sent, with every later one of the command, as the readout gap marker
-0xC200000000000000. The record format, the ring and the read position are
-described in the specification (Trace, Readout).
+0xC200000000000000. A host that takes the answer slowly, or a chip that
+holds ``usb_txe_n`` high, never receives an overwritten record. The trace
+writer waits for the granted records instead, and headers that find the
+record FIFO full meanwhile are lost and marked. The record format, the ring,
+the read position and this rule are described in the specification (Trace,
+Readout).
 
 .. table:: Status byte
 

@@ -1337,16 +1337,16 @@ The rules that decide each count are these:
   at most about 0.2 us old, and reads the last value while ``crd_sclk`` is
   stopped.
 
-Once the SDRAM has been set up, an ``sdram`` reset keeps CKE high, and the
-controller issues BURST TERMINATE in the first cycle after the reset and
-PRECHARGE ALL two cycles later. No row stays open longer than the reset and
-the burst before it, well inside the largest tRAS of 120 us of the -7 and
--6 parts (SDRAM controller, Device setup).
-
-The controller's set-up flag and the SDRAM DQ output enable are cleared by
-the board reset alone, released in the ``sdram`` clock. A reset of the
-``sdram`` domain reaches the DQ output enable only through the burst logic,
-in step with DQM, and a reset of the host domain does not reach it.
+Once the SDRAM has been set up, every ``sdram`` reset, the board reset
+included, keeps CKE high, and the controller issues BURST TERMINATE in the
+first cycle after the reset and PRECHARGE ALL two cycles later. No row
+stays open longer than the burst before the reset, the reset and 0.08 us,
+well inside the largest tRAS of 120 us of the -7 and -6 parts while the
+reset is shorter than 118 us (SDRAM controller, Device setup). The flag
+that records the set-up is cleared only by configuring the FPGA, which must
+follow every power-up of the SDRAM, because the power-up rules allow no
+PRECHARGE ALL in the initial pause. The DQ output enable follows the burst
+logic one cycle later, in step with DQM, in every reset.
 
 Lost clocks and lost links
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -193,10 +193,9 @@ after a reset is complete.
    host           ``host_reset_n``    board reset only
    =============  ==================  =========================================================
 
-``reset_control`` also releases the board reset alone in the ``sdram``
-clock (``sdram_board_reset_n``). It clears the SDRAM controller's set-up
-flag and DQ output enable, which a host request, a PLL unlock and the host
-domain's reset leave as they are.
+The SDRAM controller's set-up flag takes no reset. Configuration clears it,
+so the controller closes an open row after a board reset as after any other
+``sdram`` reset (SDRAM controller, Device setup).
 
 A receive domain is held in reset while its port's ``clock_monitor`` reports
 the clock lost, and leaves reset two receive clock edges after the monitor

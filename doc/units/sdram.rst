@@ -14,8 +14,6 @@ format, the readout protocol and the register view are on the trace page.
    Port                       Dir    Meaning
    =========================  =====  ======================================================
    clk, reset_n               in     ``sdram`` clock (100 MHz) and its reset
-   board_reset_n              in     board reset alone, released in the ``sdram`` clock
-                                     (set-up flag and DQ output enable)
    record_valid               in     a record is at the head of the record FIFO
    record_data[63:0]          in     the record
    record_ready               out    the record is taken
@@ -59,24 +57,37 @@ MODE REGISTER. The mode register value is 0x037:
 - CAS latency 3
 - write bursts as programmed.
 
-A reset of the ``sdram`` domain alone can cut a burst with its row open. A
-row must not stay open longer than the largest tRAS, 120 us for the -7 and
--6 parts (Micron SDR SDRAM data sheets, Electrical Characteristics and
-Recommended AC Operating Conditions), which the 200 us wait alone would
-exceed. The controller therefore remembers, in a flag that only the board
-reset clears, that the device has been set up. The flag and the DQ output
-enable take ``board_reset_n``, which ``reset_control`` releases in the
-``sdram`` clock, so a reset of the host domain never drops the DQ drivers
-in the middle of a write burst. Once it has, CKE stays high
-through a reset and DQM masks the rest of a cut write burst, and the
-re-initialization starts with BURST TERMINATE in the first cycle after the
-reset and PRECHARGE ALL two cycles later, before the 200 us wait. A row is
-then open for at most the burst so far, the reset and three cycles. The
+A reset of the ``sdram`` domain, alone or as part of a board reset, can cut
+a burst with its row open. A row must not stay open longer than the largest
+tRAS, 120 us for the -7 and -6 parts (Micron SDR SDRAM data sheets,
+Electrical Characteristics and Recommended AC Operating Conditions), which
+the 200 us wait alone would exceed. The controller therefore keeps a flag
+that records that the device has been set up. Configuration of the FPGA
+clears it, and no reset does. Once the flag is set, CKE stays high through
+every reset and DQM masks the rest of a cut write burst. The sequence then
+starts with BURST TERMINATE in the first cycle after the reset and PRECHARGE
+ALL two cycles later, before the 200 us wait. The DQ output enable follows
+the burst logic one cycle later, so in every reset it drops in step with
+DQM and no unmasked beat finds the bus released.
+
+A row is then open for at most the burst so far (1.31 us for a full burst of
+32 records), the reset, and eight ``sdram`` cycles (0.08 us) from the rise
+of the reset to PRECHARGE ALL at the pins: three clock edges to release
+``sdram_reset_n``, one to the controller's release copy and four to the
+pins. This holds for a board reset as for a reset of the domain alone. The
 trace testbench cuts a write burst with a 1 us reset and measures 2.2 us.
 While the ``sdram`` clock is stopped (upper right PLL unlocked) no command
-can be issued, and after a board reset the controller runs the plain
-power-up sequence, because it cannot tell whether the SDRAM was powered up
-again.
+can be issued, so a row cut by a PLL unlock stays open until the clock
+returns.
+
+The power-up rules allow only COMMAND INHIBIT or NOP during the initial
+pause (JEDEC Standard No. 21-C, SDRAM power-up sequence), so the early BURST
+TERMINATE and PRECHARGE ALL are only legal on a device that kept its power.
+The controller cannot tell from the SDRAM whether it was powered up again,
+and it takes a configuration of the FPGA to be the only power-up. The board
+must therefore reconfigure the FPGA whenever it powers the SDRAM up again.
+A board reset on its own, with the SDRAM powered throughout, closes the row
+at once.
 
 Full-page bursts are used because a record is four beats and the records to
 write or read rarely start or end on an 8-beat boundary. One WRITE or READ

@@ -122,7 +122,8 @@ arrives while that marker is still waiting is lost too and counted in it.
 Every gap in the stream is therefore announced by a marker whose count is
 the size of the gap, and the counts of all markers add up to LOST.
 
-At 12.0 M records/s the FIFO never fills. The writer takes a record at most
+At 12.0 M records/s the FIFO never fills unless an answer holds the writer
+(see Readout). The writer takes a record at most
 143 cycles of the ``sdram`` clock after it would normally start a write
 burst (one read burst and one refresh), which is 18 records at 12.0 M/s on
 top of the 32 that start a burst. The other 463 places absorb bursts of
@@ -175,16 +176,45 @@ read position first jumps to RING_WRITTEN - 4,063,232. RING_SKIPPED adds up
 the records jumped over, so the first record of the answer is record
 RING_READ (before the request) plus the skip.
 
-The slack of 131,072 records covers the longest answer. An answer of
-65,535 records is 524,280 bytes, at least 8.74 ms on the 60 MHz byte bus.
-The writer adds at most 104,858 records in that time, and the readout FIFO
-reads at most 512 records ahead of the bridge, 105,370 records in all. A
-granted record is therefore read from the SDRAM before the writer reaches
-it. Stopping the capture before you read it back gives a fixed picture.
+The writer never overwrites a granted record before the readout has read
+it from the SDRAM. While a grant has records left to read, the controller
+starts a write burst only when at least 32 ring positions lie between its
+write position and the oldest of those records. Otherwise the writer is
+held. It leaves the records in the record FIFO until read bursts have moved
+the oldest unread granted record on, or the grant has ended because all of
+its records were read or its request fell.
+
+A held writer discards nothing itself. The record FIFO fills behind it, and
+once the FIFO is full the capture loses headers exactly as in an overflow
+(see Overflow). Each lost header is counted in LOST, and a lost-records
+marker with the size of the gap goes ahead of the next record.
+RECORDS_DISCARDED does not change. You can therefore check a readout as
+follows:
+
+- every record of an answer with status 0 is the record stored under its
+  record number, however slowly the host takes the answer and however long
+  the USB FIFO chip holds ``usb_txe_n`` high
+- the records of consecutive answers follow each other without a repeat,
+  except for the jump that RING_SKIPPED counts
+- every gap in the stream of headers that pass the filter is announced by
+  a lost-records marker of its size, and the marker counts add up to LOST.
+
+The slack of 131,072 records makes a hold rare. When a request is granted,
+its oldest record is at least the slack ahead of the writer. An answer of
+65,535 records is 524,280 bytes, at least 8.74 ms on the 60 MHz byte bus,
+in which the writer adds at most 104,858 records, so an answer taken at the
+full byte rate never holds the writer. A granted request that starts at the
+oldest readable record holds the writer once the answer stalls for more
+than 10.9 ms at 12.0 M records/s, or once the host takes an answer of
+65,535 records at less than about 4.0 M records/s (53% of the byte rate).
+The record FIFO then absorbs 513 records (43 us) before headers are lost.
+Stopping the capture before you read it back gives a fixed picture and
+loses nothing.
 
 When you arm, the read and write counts start again at the start marker of
 the new capture, as soon as that marker is written to the SDRAM. This can
-take up to 10.24 us after the arm while few records arrive, and until then
+take up to 10.24 us after the arm while few records arrive, or longer while
+an answer holds the writer, and until then
 RING_WRITTEN and RING_READ still describe the previous capture. An answer
 that is still running when the marker is written finishes from its old ring
 positions.
@@ -229,7 +259,6 @@ clock's period.
    readout count and tag    host   sdram  held stable while the request is high               1.12 ns
    records taken, 4 bits    sdram  core   Gray count, two flops per bit                       1.45 ns
    FIFO, snapshot resets    all    all    asynchronous assert, ``sync_cell`` release          not timed
-   SDRAM set-up flag reset  board  sdram  asynchronous assert, ``sync_cell`` release          not timed
    =======================  =====  =====  ==================================================  =========
 
 ``trace_status_sync`` loads a snapshot of the ring status in the ``sdram``
@@ -248,9 +277,9 @@ Resets
 ^^^^^^
 
 A core reset returns the capture to idle and clears its settings and
-counters. An ``sdram`` reset closes any open SDRAM row and starts the
-power-up sequence again (SDRAM controller, Device setup), and it clears the
-ring positions. Either reset also resets the record FIFO as a whole, so the
+counters. An ``sdram`` reset, the board reset included, closes any open
+SDRAM row and starts the power-up sequence again (SDRAM controller, Device
+setup), and it clears the ring positions. Either reset also resets the record FIFO as a whole, so the
 records in it (up to 513) are discarded. The records that an ``sdram`` reset
 discards are counted in RECORDS_DISCARDED, and a core reset clears that
 count with the others. While the FIFO is in reset the core side counts every

@@ -74,6 +74,12 @@ follows:
   nothing, and a write with both bits set arms.
 - A header that passes the filter while a lost-records marker waits for
   room is lost too, and it is counted in that marker.
+- A trace answer and the writer meet at the ring positions of the granted
+  records. The answer always wins: the writer is held short of every
+  granted record that is not yet read from the SDRAM, and a header that
+  passes the filter while the held writer leaves the record FIFO full is
+  lost and counted in LOST and in a lost-records marker, as in an overflow
+  (trace page, Readout). RECORDS_DISCARDED does not count it.
 - A read returns the value from before any update in the cycle of the
   acknowledge.
 - RING_WRITTEN, RING_READ, RING_SKIPPED and STATUS bit 8 come through a
