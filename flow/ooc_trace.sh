@@ -33,7 +33,6 @@ module trace_ooc (
   input  wire        core_reset_n,
   input  wire        sdram_clk,
   input  wire        sdram_reset_n,
-  input  wire        sdram_board_reset_n,
   input  wire        host_clk,
   input  wire        host_reset_n,
   input  wire        trace_valid,
@@ -69,7 +68,7 @@ module trace_ooc (
     .record_level(record_level), .ring_status(ring_status));
 
   sdram_controller controller (
-    .clk(sdram_clk), .reset_n(sdram_reset_n), .board_reset_n(sdram_board_reset_n),
+    .clk(sdram_clk), .reset_n(sdram_reset_n),
     .record_valid(record_valid),
     .record_data(record_data), .record_ready(record_ready), .record_level(record_level),
     .ring_status(ring_status), .host_clk(host_clk), .host_reset_n(host_reset_n),

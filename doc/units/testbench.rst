@@ -791,9 +791,8 @@ Four-state run
 ``phy_reset_n``, the SDRAM command, address and mask pins and the USB FIFO
 strobes. Any X or Z fails the run. It also checks that ``usb_data`` and
 ``sdram_dq`` are released. The board reset falls from X to low 1 ps into
-the run, as a reset pin does at power-up. The SDRAM set-up flag is held by
-the board reset alone and its clock starts only after the reset ends, so
-without that edge it would stay X in simulation until the device is set up. ``make x-check XFLAGS=+plant_unknown`` forces
+the run, as a reset pin does at power-up. The SDRAM set-up flag and DQ
+output enable take no reset and start from their configuration value of 0. ``make x-check XFLAGS=+plant_unknown`` forces
 ``usb_oe_n`` to X to show the check failing.
 
 Results

@@ -135,7 +135,6 @@ module fic_top #(
   wire       crd_rx_reset_n;
   wire       sdram_reset_n;
   wire       host_reset_n;
-  wire       sdram_board_reset_n;
   wire [31:0] messages_lost;
 
   // Host-domain register block
@@ -169,7 +168,6 @@ module fic_top #(
     .crd_rx_reset_n(crd_rx_reset_n),
     .sdram_reset_n(sdram_reset_n),
     .host_reset_n(host_reset_n),
-    .sdram_board_reset_n(sdram_board_reset_n),
     .reg_select(host_select),
     .reg_write(host_write),
     .reg_addr(host_addr),
@@ -452,7 +450,6 @@ module fic_top #(
   sdram_controller sdram (
     .clk(sdram_clock),
     .reset_n(sdram_reset_n),
-    .board_reset_n(sdram_board_reset_n),
     .record_valid(record_valid),
     .record_data(record_data),
     .record_ready(record_ready),

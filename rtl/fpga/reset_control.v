@@ -29,7 +29,6 @@ module reset_control #(
   output wire        crd_rx_reset_n,
   output wire        sdram_reset_n,
   output wire        host_reset_n,
-  output wire        sdram_board_reset_n,
 
   // Register block 0x0000, host clock
   input  wire        reg_select,
@@ -63,11 +62,6 @@ module reset_control #(
   // Release the host domain on board reset only
   sync_cell #(.WIDTH(1)) host_release (
     .clk(host_clk), .reset_n(board_reset_n), .d(1'b1), .q(host_reset_n)
-  );
-
-  // Release the board reset alone in the SDRAM clock, for the SDRAM set-up flag
-  sync_cell #(.WIDTH(1)) sdram_board_release (
-    .clk(sdram_clk), .reset_n(board_reset_n), .d(1'b1), .q(sdram_board_reset_n)
   );
 
   // Collect the reset sources of rx0..rx5, eth_tx, core, fab_tx, crd_rx and sdram

@@ -10,7 +10,6 @@ module sdram_controller #(
 ) (
   input  wire        clk,
   input  wire        reset_n,
-  input  wire        board_reset_n,
 
   // Records from the capture FIFO
   input  wire        record_valid,
@@ -139,16 +138,16 @@ module sdram_controller #(
     else
       release_copy <= 1'b1;
 
-  // Remember across resets of this domain that the device is set up. The
-  // flag takes the board reset only, released in this clock, because after
-  // a board reset the SDRAM may have been powered up again. A host reset
-  // must not clear it, or the DQ drivers drop in the middle of a burst.
+  // Remember through every reset, the board reset included, that the device
+  // is set up. Only configuration clears the flag, because a row cut by a
+  // board reset must be closed long before the 200 us wait ends. The board
+  // reconfigures the FPGA whenever it powers the SDRAM up again.
   reg  device_set_up;
 
-  always @(posedge clk or negedge board_reset_n)
-    if (!board_reset_n)
-      device_set_up <= 1'b0;
-    else if (ready)
+  initial device_set_up = 1'b0;
+
+  always @(posedge clk)
+    if (ready)
       device_set_up <= 1'b1;
 
   // Bring the readout request into this clock
@@ -194,6 +193,26 @@ module sdram_controller #(
   wire [7:0] read_fit = (read_room_limit < read_grant_limit) ? read_room_limit
                                                              : read_grant_limit;
 
+  // Hold the writer short of the oldest granted record not yet read. The
+  // distance is registered twice ahead of the burst choice, and it is
+  // settled at the idle state, because the write position stops moving four
+  // cycles before it. A grant accepted in those cycles starts at least
+  // READ_SLACK records ahead of the writer, more than one burst.
+  reg  [RING_BITS-1:0] grant_distance;
+  reg                  grant_unread;
+  reg                  write_held;
+
+  always @(posedge clk or negedge controller_reset_n)
+    if (!controller_reset_n) begin
+      grant_distance <= {RING_BITS{1'b0}};
+      grant_unread <= 1'b0;
+      write_held <= 1'b0;
+    end else begin
+      grant_distance <= grant_address - write_position;
+      grant_unread <= grant_state == GRANT_ACTIVE && grant_remaining != 16'd0;
+      write_held <= grant_unread && grant_distance < CHUNK;
+    end
+
   // Register the burst choice ahead of the idle state, which alone reads it.
   // Nothing that it depends on changes in the three cycles before an idle
   // state except a read of the record FIFO, which only makes it smaller.
@@ -213,7 +232,7 @@ module sdram_controller #(
       read_wanted <= 1'b0;
       read_size <= 6'd0;
     end else begin
-      write_wanted <= write_due;
+      write_wanted <= write_due && !write_held;
       write_size <= write_fit;
       room <= (committed >= FIFO_DEPTH) ? 11'd0 : FIFO_DEPTH - committed;
       read_room_limit <= (room < CHUNK) ? room[7:0] : CHUNK;
@@ -593,14 +612,13 @@ module sdram_controller #(
   assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a,
           sdram_dqm, sdram_dq_out} = pin_outputs;
 
-  // Turn the bus around in step with the output registers. A domain reset
+  // Turn the bus around in step with the output registers. Every reset
   // reaches the enable through data_oe a cycle later, in step with DQM, so
   // no unmasked beat of a cut write burst finds the bus released.
-  always @(posedge clk or negedge board_reset_n)
-    if (!board_reset_n)
-      sdram_dq_oe <= 1'b0;
-    else
-      sdram_dq_oe <= data_oe;
+  initial sdram_dq_oe = 1'b0;
+
+  always @(posedge clk)
+    sdram_dq_oe <= data_oe;
 
   wire unused = &{1'b0, host_level, readout_open};
 

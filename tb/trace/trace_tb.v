@@ -28,7 +28,6 @@ module trace_tb;
   reg sdram_clock = 1'b0;
   reg core_reset_n = 1'b0;
   reg sdram_reset_n = 1'b0;
-  reg sdram_board_reset_n = 1'b0;
   reg host_reset_n = 1'b0;
 
   always #10000 core_clk = !core_clk;
@@ -125,7 +124,7 @@ module trace_tb;
   wire [15:0] dq_bus;
 
   sdram_controller #(.RING_BITS(RING_BITS), .READ_SLACK(READ_SLACK)) controller (
-    .clk(sdram_clock), .reset_n(sdram_reset_n), .board_reset_n(sdram_board_reset_n),
+    .clk(sdram_clock), .reset_n(sdram_reset_n),
     .record_valid(record_valid), .record_data(record_data), .record_ready(record_ready),
     .record_level(record_level), .ring_status(ring_status),
     .host_clk(usb_clk), .host_reset_n(host_reset_n),
@@ -616,7 +615,6 @@ module trace_tb;
     $display("trace: reset");
     #200000;
     @(posedge core_clk) #1000 core_reset_n = 1'b1;
-    @(posedge sdram_clock) #1000 sdram_board_reset_n = 1'b1;
     @(posedge sdram_clock) #1000 sdram_reset_n = 1'b1;
     @(posedge usb_clk) #1000 host_reset_n = 1'b1;
 
