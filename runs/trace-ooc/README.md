@@ -43,3 +43,14 @@ The largest routed delays between clocks on the final runs were 1.13 ns from cor
 - The DQ output enable, which the wrapper leaves unconnected, so its flop is not in these runs.
 - The host bridge, whose trace command logic runs in the host clock and is timed with the bridge.
 - The asynchronous reset crossings, which nextpnr does not time.
+
+## Writer hold
+
+The writer now stops 32 records short of the oldest granted record that the readout has not read. The distance from the write position to that record is a 22-bit subtraction in its own register, and the compare with 32 is a second register that only gates the registered write choice. Seed 1 was run with the script reduced to that seed, on the RTL of 84fbed7 and on that of df05014 for comparison, with the same tools.
+
+| RTL | Seed | sdram_clk (MHz) | core_clk (MHz) | host_clk (MHz) | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|---|---|
+| df05014 | 1 | 144.36 | 116.51 | 226.60 | 1,849 | 406 | 2,134 |
+| 84fbed7 | 1 | 144.38 | 120.32 | 221.09 | 1,862 | 425 | 2,153 |
+
+The critical path of `sdram_clk` on 84fbed7 is still the readout accept, from the controller's state register through `accept` to the read count (6.93 ns, 1.84 ns of it logic). No path through the hold is near it. Seeds 2 to 4 were not run, and the DQ output enable, which now takes no reset, is still left out of the wrapper.
