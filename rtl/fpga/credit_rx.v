@@ -54,6 +54,7 @@ module credit_rx #(
   wire [7:0] character_data [0:1];
   wire [1:0] character_k;
   wire [1:0] character_error;
+  wire [1:0] character_offset [0:1];
   wire [1:0] lane_aligned;
 
   genvar lane;
@@ -64,17 +65,29 @@ module credit_rx #(
         .lane_in(lane_in[lane]),
         .character_valid(character_valid[lane]), .character_data(character_data[lane]),
         .character_k(character_k[lane]), .character_error(character_error[lane]),
-        .aligned(lane_aligned[lane]));
+        .character_offset(character_offset[lane]), .aligned(lane_aligned[lane]));
     end
   endgenerate
 
-  // Deskew queues, four characters each: {start, error, k, data}. The start
-  // flag (a K27.7 character) is set when the character is appended, so that
-  // the pop below is one level of logic from flops.
-  reg  [10:0] queue [0:1][0:3];
+  // Stamp each character with the bit time of its boundary, modulo 128
+  // bits. Both lanes have the same pipeline, so the difference of two
+  // stamps is the skew of the two characters in bits.
+  reg [4:0] stamp_cycle;
+
+  always @(posedge crd_sclk or negedge parser_reset_n)
+    if (!parser_reset_n)
+      stamp_cycle <= 5'd0;
+    else
+      stamp_cycle <= stamp_cycle + 5'd1;
+
+  // Deskew queues, four characters each: {stamp, start, error, k, data}.
+  // The start flag (a K27.7 character) is set when the character is
+  // appended, so that the pop below is one level of logic from flops.
+  reg  [17:0] queue [0:1][0:3];
   reg  [2:0]  queue_count [0:1];
   reg  [1:0]  queue_filled;
-  wire [10:0] head [0:1];
+  reg  [1:0]  queue_held;
+  wire [17:0] head [0:1];
   wire        both_aligned = &lane_aligned;
   wire        both_waiting = &queue_filled;
   wire [1:0]  head_start;
@@ -83,12 +96,39 @@ module credit_rx #(
   assign head[1] = queue[1][0];
   assign head_start = {head[1][10], head[0][10]};
 
+  // Drop a lane's queue once the lane has been out of alignment for eight
+  // cycles, which is longer than the other lane can lag inside the window
+  reg [2:0] unaligned_time [0:1];
+  reg [1:0] lane_stale;
+  integer   stale_lane;
+
+  always @(posedge crd_sclk or negedge parser_reset_n)
+    if (!parser_reset_n) begin
+      unaligned_time[0] <= 3'd0;
+      unaligned_time[1] <= 3'd0;
+      lane_stale <= 2'b00;
+    end else begin
+      for (stale_lane = 0; stale_lane < 2; stale_lane = stale_lane + 1) begin
+        if (lane_aligned[stale_lane])
+          unaligned_time[stale_lane] <= 3'd0;
+        else if (unaligned_time[stale_lane] != 3'd7)
+          unaligned_time[stale_lane] <= unaligned_time[stale_lane] + 3'd1;
+        lane_stale[stale_lane] <= !lane_aligned[stale_lane] && unaligned_time[stale_lane] >= 3'd6;
+      end
+    end
+
   // A start on one lane only means the other lane is a character behind,
-  // because the skew is less than two characters, so its head is dropped
+  // because the skew is less than two characters, so its head is dropped.
+  // While the other lane is out of alignment and empty, a lane keeps only
+  // its last two characters, which the other lane can need when it aligns
+  // again.
   wire drop_lane0 = both_waiting && !head_start[0] && head_start[1];
   wire drop_lane1 = both_waiting && !head_start[1] && head_start[0];
   wire take_column = both_waiting && !drop_lane0 && !drop_lane1;
-  wire [1:0] pop = {take_column || drop_lane1, take_column || drop_lane0};
+  wire trim_lane0 = !lane_aligned[1] && !queue_filled[1] && queue_held[0];
+  wire trim_lane1 = !lane_aligned[0] && !queue_filled[0] && queue_held[1];
+  wire [1:0] pop = {take_column || drop_lane1 || trim_lane1, take_column || drop_lane0 || trim_lane0};
+  wire [1:0] overflow = {queue_count[1][2], queue_count[0][2]};
 
   // Append at the tail, which is one entry lower when the head pops. Both
   // choices are decoded from flops, and the pop picks one.
@@ -106,9 +146,9 @@ module credit_rx #(
             character_valid[decode_lane] && !queue_count[decode_lane][2] &&
             (pop[decode_lane] ? {1'b0, queue_count[decode_lane][1:0]} == decode_slot[2:0] + 3'd1
                              : {1'b0, queue_count[decode_lane][1:0]} == decode_slot[2:0]);
-      // Empty both queues while either lane is out of alignment or a queue
-      // overflows, which happens only if the lanes drift apart
-      if (!both_aligned || queue_count[decode_lane][2])
+      // Empty a queue that overflows, which happens only if the lanes drift
+      // apart, or whose lane has lost alignment
+      if (queue_count[decode_lane][2] || (lane_stale[decode_lane] && !lane_aligned[decode_lane]))
         count_next[decode_lane] = 3'd0;
       else
         count_next[decode_lane] = queue_count[decode_lane] + {2'b00, character_valid[decode_lane]}
@@ -122,7 +162,8 @@ module credit_rx #(
       for (slot = 0; slot < 4; slot = slot + 1)
         if (append_slot[entry_lane][slot])
           queue[entry_lane][slot] <=
-              {{character_k[entry_lane], character_data[entry_lane]} == K27_7,
+              {stamp_cycle, character_offset[entry_lane],
+               {character_k[entry_lane], character_data[entry_lane]} == K27_7,
                character_error[entry_lane], character_k[entry_lane],
                character_data[entry_lane]};
         else if (pop[entry_lane] && slot < 3)
@@ -133,10 +174,12 @@ module credit_rx #(
       queue_count[0] <= 3'd0;
       queue_count[1] <= 3'd0;
       queue_filled <= 2'b00;
+      queue_held <= 2'b00;
     end else begin
       queue_count[0] <= count_next[0];
       queue_count[1] <= count_next[1];
       queue_filled <= {count_next[1] != 3'd0, count_next[0] != 3'd0};
+      queue_held <= {count_next[1] >= 3'd2, count_next[0] >= 3'd2};
     end
 
   // CRC-8 (x^8 + x^2 + x + 1) of one more byte
@@ -158,6 +201,7 @@ module credit_rx #(
   reg       column_valid;
   reg       column_aligned;
   reg       column_start;
+  reg       column_refused;
   reg       column_data;
   reg [7:0] column_byte0;
   reg [7:0] column_byte1;
@@ -169,12 +213,19 @@ module credit_rx #(
       column_valid <= 1'b0;
       column_aligned <= 1'b0;
     end else begin
-      column_valid <= both_aligned && take_column;
-      column_aligned <= both_aligned;
+      column_valid <= take_column;
+      column_aligned <= !(|lane_stale) && !(|overflow);
     end
+
+  // Refuse a start column whose two starts arrived two characters (20
+  // bits) or more apart. With messages six columns apart, lanes 20 to 40
+  // bits apart pair starts at least that far apart and are always refused.
+  wire [6:0] start_skew = head[0][17:11] - head[1][17:11];
+  wire       skew_inside = start_skew <= 7'd19 || start_skew >= 7'd109;
 
   always @(posedge crd_sclk) begin
     column_start <= &head_start;
+    column_refused <= &head_start && !skew_inside;
     column_data <= !head[0][9] && !head[0][8] && !head[1][9] && !head[1][8];
     column_byte0 <= head[0][7:0];
     column_byte1 <= head[1][7:0];
@@ -209,11 +260,11 @@ module credit_rx #(
         message_column <= 3'd0;
       end else if (column_valid) begin
         if (message_column == 3'd0) begin
-          if (column_start)
+          if (column_start && !column_refused)
             message_column <= 3'd1;
         end else if (!column_data) begin
           message_bad <= 1'b1;
-          message_column <= column_start ? 3'd1 : 3'd0;
+          message_column <= (column_start && !column_refused) ? 3'd1 : 3'd0;
         end else begin
           message_column <= (message_column == 3'd4) ? 3'd0 : message_column + 3'd1;
           message_done <= message_column == 3'd4;
@@ -252,6 +303,18 @@ module credit_rx #(
       bad_gray <= (bad_count + 4'd1) ^ ((bad_count + 4'd1) >> 1);
     end
 
+  // Hold the link down from a refused start column until a start column is
+  // taken inside the window
+  reg skew_fault;
+
+  always @(posedge crd_sclk or negedge parser_reset_n)
+    if (!parser_reset_n)
+      skew_fault <= 1'b0;
+    else if (column_valid && column_refused)
+      skew_fault <= 1'b1;
+    else if (column_valid && column_start)
+      skew_fault <= 1'b0;
+
   // Divide SCLK for the clock watchdog in the core clock
   reg [3:0] heartbeat;
   reg       link_ok;
@@ -264,7 +327,7 @@ module credit_rx #(
       crd_out_of_reset <= 1'b0;
     end else begin
       heartbeat <= heartbeat + 4'd1;
-      link_ok <= both_aligned;
+      link_ok <= both_aligned && !skew_fault;
       crd_out_of_reset <= 1'b1;
     end
 

@@ -12,6 +12,7 @@ module credit_rx_lane #(
   output reg  [7:0] character_data,
   output reg        character_k,
   output reg        character_error,
+  output reg  [1:0] character_offset,
   output reg        aligned
 );
 
@@ -29,7 +30,6 @@ module credit_rx_lane #(
   reg [3:0]  unused;
   reg [9:0]  code;
   reg        code_valid;
-  reg        code_comma;
   reg        code_slipped;
 
   // Look for a comma at each offset (11 to 14) where a whole character can
@@ -39,7 +39,6 @@ module credit_rx_lane #(
   wire [3:0]  comma_next;
   wire [9:0]  candidate [0:3];
   reg         take_valid;
-  reg         take_comma;
   reg         take_slipped;
 
   // Yosys 0.69 fails an assertion when it extracts this as a state machine
@@ -68,48 +67,62 @@ module credit_rx_lane #(
     endcase
 
   // Slip to a comma that is not where the current boundary puts a character
-  wire [3:0] expected = (aligned && whole) ? (4'b0001 << whole_index) : 4'b0000;
+  reg        framed;
+  reg [4:0]  since_comma;
+  reg        take_aligned;
+  wire [3:0] expected = (framed && whole) ? (4'b0001 << whole_index) : 4'b0000;
+  wire       take_is_comma = |(expected & comma_at);
   wire [3:0] slip_at = comma_at & ~expected;
   wire       slip = |slip_at;
   wire [1:0] slip_index = slip_at[3] ? 2'd3 : slip_at[2] ? 2'd2 : slip_at[1] ? 2'd1 : 2'd0;
 
   // Decide which character to take, then take it a cycle later, four bits
-  // further down the history, to keep the decision off the data path
+  // further down the history, to keep the decision off the data path. The
+  // lane is framed from the comma that it slips to, and it still takes the
+  // 16th character after its last comma before the framing is dropped.
   always @(posedge crd_sclk or negedge crd_reset_n)
     if (!crd_reset_n) begin
       history <= 17'd0;
       comma_at <= 4'd0;
       unused <= 4'd4;
+      framed <= 1'b0;
+      since_comma <= 5'd0;
       take_valid <= 1'b0;
-      take_comma <= 1'b0;
       take_slipped <= 1'b0;
+      take_aligned <= 1'b0;
       take_index <= 2'd0;
       code_valid <= 1'b0;
-      code_comma <= 1'b0;
       code_slipped <= 1'b0;
     end else begin
       history <= history_next;
       comma_at <= comma_next;
       take_valid <= 1'b0;
-      take_comma <= 1'b0;
       take_slipped <= 1'b0;
+      take_aligned <= slip || framed;
       if (slip) begin
         take_valid <= 1'b1;
-        take_comma <= 1'b1;
         take_slipped <= 1'b1;
         take_index <= slip_index;
         unused <= 4'd7 - {2'b00, slip_index};
+        framed <= 1'b1;
+        since_comma <= 5'd0;
       end else if (whole) begin
-        take_valid <= aligned;
-        take_comma <= |(expected & comma_at);
+        take_valid <= framed;
         take_index <= whole_index;
         unused <= unused - 4'd6;
+        if (framed) begin
+          if (take_is_comma)
+            since_comma <= 5'd0;
+          else if (since_comma == COMMA_TIMEOUT - 1)
+            framed <= 1'b0;
+          else
+            since_comma <= since_comma + 5'd1;
+        end
       end else begin
         unused <= unused + 4'd4;
       end
 
       code_valid <= take_valid;
-      code_comma <= take_comma;
       code_slipped <= take_slipped;
     end
 
@@ -171,7 +184,18 @@ module credit_rx_lane #(
   wire code_error = !valid_negative && !valid_positive;
   wire disparity_error = encoded_disparity ? !valid_positive : !valid_negative;
 
-  // Reset only the disparity and the valid flags
+  // Carry the framing and the bit offset along with each character, so
+  // that aligned rises with the first character and falls after the last
+  reg       code_aligned;
+  reg       decoded_aligned;
+  reg       parts_aligned;
+  reg       encoded_aligned;
+  reg [1:0] code_offset;
+  reg [1:0] decoded_offset;
+  reg [1:0] parts_offset;
+  reg [1:0] encoded_offset;
+
+  // Reset only the disparity, the valid and the framing flags
   always @(posedge crd_sclk or negedge crd_reset_n)
     if (!crd_reset_n) begin
       disparity <= 1'b0;
@@ -179,6 +203,11 @@ module credit_rx_lane #(
       parts_valid <= 1'b0;
       encoded_valid <= 1'b0;
       character_valid <= 1'b0;
+      code_aligned <= 1'b0;
+      decoded_aligned <= 1'b0;
+      parts_aligned <= 1'b0;
+      encoded_aligned <= 1'b0;
+      aligned <= 1'b0;
     end else begin
       if (code_valid)
         disparity <= disparity_after;
@@ -186,7 +215,20 @@ module credit_rx_lane #(
       parts_valid <= decoded_valid;
       encoded_valid <= parts_valid;
       character_valid <= encoded_valid;
+      code_aligned <= take_aligned;
+      decoded_aligned <= code_aligned;
+      parts_aligned <= decoded_aligned;
+      encoded_aligned <= parts_aligned;
+      aligned <= encoded_aligned;
     end
+
+  always @(posedge crd_sclk) begin
+    code_offset <= take_index;
+    decoded_offset <= code_offset;
+    parts_offset <= decoded_offset;
+    encoded_offset <= parts_offset;
+    character_offset <= encoded_offset;
+  end
 
   always @(posedge crd_sclk) begin
     decoded_code <= code;
@@ -211,23 +253,5 @@ module credit_rx_lane #(
     character_k <= encoded_k;
     character_error <= code_error || disparity_error;
   end
-
-  // Alignment holds while commas keep coming
-  reg [4:0] since_comma;
-
-  always @(posedge crd_sclk or negedge crd_reset_n)
-    if (!crd_reset_n) begin
-      aligned <= 1'b0;
-      since_comma <= 5'd0;
-    end else if (code_valid) begin
-      if (code_comma) begin
-        aligned <= 1'b1;
-        since_comma <= 5'd0;
-      end else if (since_comma == COMMA_TIMEOUT - 1) begin
-        aligned <= 1'b0;
-      end else begin
-        since_comma <= since_comma + 5'd1;
-      end
-    end
 
 endmodule

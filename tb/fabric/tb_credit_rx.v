@@ -385,14 +385,17 @@ module tb_credit_rx;
 
   // Assert the stand-in's core reset at an offset in ps from a core edge at
   // which credit_valid is high, negative before the edge, and hold it for
-  // 1 us in mid-traffic. Every good message of the run is either taken by
-  // the stand-in or counted in MESSAGES_LOST.
+  // 1 us in mid-traffic. Every good message of the run is either offered on
+  // credit_valid or counted in MESSAGES_LOST. The stand-in takes every
+  // offered message but the one offered at the edge that falls between the
+  // two resets, where it is in reset and the receiver is not.
   task skewed_core_reset(input integer offset);
     integer         magnitude;
     integer         start_taken;
     integer         start_offered;
     integer         start_late_lost;
     integer         taken;
+    integer         offered;
     integer         lost;
     integer         waited;
     reg             found;
@@ -449,12 +452,17 @@ module tb_credit_rx;
       repeat (20) @(posedge core_clk);
       repeat (40) @(posedge host_clk);
       taken = scheduler_taken - start_taken;
+      offered = late_offered - start_offered;
       lost = late_lost - start_late_lost;
       $display("  30 sent, %0d offered at a core edge, %0d taken by the stand-in, MESSAGES_LOST grew by %0d",
-               late_offered - start_offered, taken, lost);
-      $sformat(label, "core reset %0s an edge with credit_valid high, credit_rx %0d ns later: MESSAGES_LOST adds each message not taken",
+               offered, taken, lost);
+      $sformat(label, "core reset %0s an edge with credit_valid high, credit_rx %0d ns later: MESSAGES_LOST adds each one not offered",
                place, RESET_SKEW / 1000);
-      check(found && placed && taken < 30 && lost == 30 - taken, label);
+      check(found && placed && taken < 30 && lost == 30 - offered, label);
+      $sformat(label, "core reset %0s an edge with credit_valid high, credit_rx %0d ns later: %0s",
+               place, RESET_SKEW / 1000,
+               (offset < 0 && offset > -RESET_SKEW) ? "one offered message missed in the gap" : "no offered message missed");
+      check(found && placed && offered - taken == ((offset < 0 && offset > -RESET_SKEW) ? 1 : 0), label);
     end
   endtask
 
@@ -561,16 +569,22 @@ module tb_credit_rx;
     end
   endtask
 
-  // Slip one lane by two or more characters, beyond the deskew, for about
-  // 17 messages, then the other lane by as many. The documents define only
-  // that what is delivered is exact and in order and that the link stays up.
+  // Slip one lane by two or more characters for about 17 messages, then the
+  // other lane by as many. What is delivered must be exact and in order. A
+  // receiver whose lanes are then 20 to 40 bits apart must drop its link and
+  // take no message until they are back in step, and one whose lanes stay
+  // under 20 bits apart must keep its link and take every message. Beyond 40
+  // bits a start can pair with that of another message inside the window,
+  // and only the CRC guards the link.
   task wide_slip(input integer lane_number, input integer characters);
     integer         base;
     integer         apart;
     integer         together;
     integer         changed;
-    integer         falls;
+    integer         refused_wrong;
+    integer         inside_wrong;
     integer         missing;
+    integer         lane_skew;
     reg [8*120-1:0] label;
     begin
       $display("Slipping lane %0d by %0d characters for 17 messages, then lane %0d", lane_number,
@@ -586,20 +600,30 @@ module tb_credit_rx;
       apart = slipping_end.inserted_message[lane_number] + 1;
       together = slipping_end.inserted_message[1 - lane_number] + 1;
       changed = 0;
-      falls = 0;
+      refused_wrong = 0;
+      inside_wrong = 0;
       for (receiver = FIRST_SLIPPING; receiver < RECEIVERS; receiver = receiver + 1) begin
         changed = changed + mismatches[receiver] - start_mismatches[receiver];
-        falls = falls + link_fell[receiver];
-        $display("  receiver %0d: %0d of %0d delivered while apart, %0d of %0d after, %0d bad (not defined)",
-                 receiver, delivered_count(receiver, apart, together - 1), together - apart,
+        lane_skew = skew[receiver][1] - skew[receiver][0] + (lane_number == 1 ? 10 : -10) * characters;
+        if (lane_skew < 0)
+          lane_skew = -lane_skew;
+        if (lane_skew >= 20 && lane_skew <= 40 &&
+            (!link_fell[receiver] || delivered_count(receiver, apart, together - 1) != 0))
+          refused_wrong = refused_wrong + 1;
+        if (lane_skew < 20 &&
+            (link_fell[receiver] || delivered_count(receiver, apart, together - 1) != together - apart))
+          inside_wrong = inside_wrong + 1;
+        $display("  receiver %0d: lanes %0d bits apart, %0d of %0d delivered while apart, %0d of %0d after, %0d bad (not defined), link %0s",
+                 receiver, lane_skew, delivered_count(receiver, apart, together - 1), together - apart,
                  delivered_count(receiver, together, base + 29), base + 30 - together,
-                 messages_bad[receiver] - start_bad[receiver]);
+                 messages_bad[receiver] - start_bad[receiver], link_fell[receiver] ? "fell" : "stayed up");
       end
       $sformat(label, "lane %0d %0d characters late: no message changed, repeated or reordered",
                lane_number, characters);
       check(!stalled && apart > base && together > apart + 10 && together < base + 30 && changed == 0, label);
-      $sformat(label, "lane %0d %0d characters late: link stays up", lane_number, characters);
-      check(falls == 0, label);
+      $sformat(label, "lane %0d %0d characters late: link down and nothing taken 20 to 40 bits apart, up and all taken under 20",
+               lane_number, characters);
+      check(refused_wrong == 0 && inside_wrong == 0, label);
 
       // Back in step, every message must arrive
       start_batch;
@@ -610,9 +634,9 @@ module tb_credit_rx;
       for (receiver = FIRST_SLIPPING; receiver < RECEIVERS; receiver = receiver + 1)
         if (delivered_count(receiver, base, base + 49) != 50 ||
             received[receiver] - start_received[receiver] != 50 ||
-            messages_bad[receiver] != start_bad[receiver])
+            messages_bad[receiver] != start_bad[receiver] || !credit_link_up[receiver])
           missing = missing + 1;
-      $sformat(label, "lane %0d %0d characters late, then in step: 50 messages exact", lane_number,
+      $sformat(label, "lane %0d %0d characters late, then in step: 50 messages exact, link up", lane_number,
                characters);
       check(!stalled && missing == 0, label);
     end
@@ -963,9 +987,9 @@ module tb_credit_rx;
             !link_fell[receiver], label);
     end
     for (receiver = FIRST_WIDE; receiver < FIRST_SLIPPING; receiver = receiver + 1) begin
-      $sformat(label, "lane %0d late by %0d bits: link stays up", skew[receiver][0] != 0 ? 0 : 1,
+      $sformat(label, "lane %0d late by %0d bits: link down and no message taken", skew[receiver][0] != 0 ? 0 : 1,
                skew[receiver][0] + skew[receiver][1]);
-      check(!link_fell[receiver], label);
+      check(link_fell[receiver] && received[receiver] == start_received[receiver], label);
     end
 
     $display("Slipping the lanes of the second far end by a character");
