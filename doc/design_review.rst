@@ -722,27 +722,27 @@ out again.
        would have been counted when the FIFO opened again. The window was there
        before the copies, and they keep it on the credit side.
      - low
-     - Open, and the RTL is unchanged. The test shows the count one short at
-       each of five offsets inside the gap before an edge that offers a
-       message. Messages leave the far end at least six columns (100 ns) apart
-       and reach ``credit_valid`` at least three core cycles apart, so while
-       the gap is under 60 ns the count is at most one short for each core
-       reset. A message should count as delivered where the scheduler takes
-       it, on the core's own reset, or the specification should allow one
-       message at a core reset.
-     - ``tb_credit_rx`` on the RTL of 514832c, with a receiver whose core reset
-       follows that of a stand-in for the scheduler's message flop by 2 ns.
-       Each of nine runs of 30 messages asserts the reset at an offset from a
-       core edge at which ``credit_valid`` is high and holds it for 1 us. At
-       1.9, 1.5, 1.0, 0.5 and 0.1 ns before the edge the receiver offers 19
-       messages and the stand-in takes 18, and MESSAGES_LOST grows by 11
-       against 12. These five checks fail in Verilator and in Icarus and are
-       listed misses. At 8.0 and 2.5 ns before the edge (12 lost of 12 not
-       taken) and 0.5 and 8.0 ns after it (11 of 11) the rule holds. With the
-       stand-in on the receiver's delayed reset all nine pass, 118 of 128. A
-       copy of ``credit_rx`` whose delivered count takes the core reset fails
-       all nine, and a copy of ``async_fifo`` that clears ``read_valid`` at
-       the first edge in reset fails the two runs before the window.
+     - Closed by a rule of the specification (Reset counts), with the RTL
+       unchanged. A message counts as delivered at the core edge at which
+       ``credit_valid`` is high, so MESSAGES_LOST counts exactly the good
+       messages never offered. The scheduler can drop the message offered at
+       an edge between the two arrivals of the reset, at most one for each
+       core reset while the gap is under 60 ns, because messages reach
+       ``credit_valid`` at least three core cycles apart. An exact count of
+       the messages that the scheduler takes would need a count kept on the
+       scheduler's own reset, inside the core.
+     - ``tb_credit_rx`` at 1f56e1c, with a receiver whose core reset follows
+       that of a stand-in for the scheduler's message flop by 2 ns. Each of
+       nine runs of 30 messages asserts the reset at an offset from a core
+       edge at which ``credit_valid`` is high and holds it for 1 us.
+       MESSAGES_LOST grows by the messages never offered in all nine, and
+       the stand-in misses the one message offered inside the gap at 1.9,
+       1.5, 1.0, 0.5 and 0.1 ns before the edge and none at 8.0 and 2.5 ns
+       before it or 0.5 and 8.0 ns after it (18 checks, Verilator and
+       Icarus). With the stand-in on the receiver's delayed reset, the five
+       runs inside the gap fail their miss check, and a copy of
+       ``credit_rx`` whose delivered count takes the core reset fails the
+       count check of all nine.
    * - A34
      - After a core reset the scheduler sweeps its tables for 256 cycles and
        ignores ``credit_valid`` until ``sweep_done``, while the message FIFO

@@ -359,6 +359,26 @@ idle column separates messages.
 
 A message with a bad CRC or a non-data character is dropped and counted.
 
+Each lane is aligned from its first K28.5 and loses alignment after 16
+characters without one. The 16th character is still delivered, and the
+first message that starts after the comma that ends a loss of alignment is
+delivered, in every bit phase.
+
+Lane skew
+^^^^^^^^^
+
+The far end keeps its two lanes less than one character apart. The receiver
+pairs the lanes by their K27.7 start characters and deskews up to 19 bits,
+in either direction. It measures the skew of every start column in bits and
+refuses a column whose two starts arrived 20 bits or more apart. A refused
+column is never taken as data, and it counts as a loss of alignment:
+``credit_link_up`` falls and stays low until a start column is taken inside
+the window. Because a message takes at least six columns (60 bits), lanes
+20 to 40 bits apart never pair two starts inside the window, and their link
+stays down. Lanes more than 40 bits apart can pair the start of one message
+with that of the next inside the window, and then only the CRC-8 guards the
+link, which passes about one mixed message in 256.
+
 Register bus and host bridge
 ----------------------------
 
@@ -1329,9 +1349,17 @@ The rules that decide each count are these:
   counted in LOST instead. RECORDS minus RECORDS_DISCARDED is then the number
   of records taken since the start, and the ring holds those taken since the
   ``sdram`` reset.
-- A credit message counts as delivered when the core takes it
-  (``credit_valid``). Messages that are cut by a crd_rx reset or fail their
-  CRC are not good and are not counted here. MESSAGES_LOST lives in the
+- A credit message counts as delivered at the core edge at which
+  ``credit_valid`` is high, which happens only while the receiver's core
+  side is out of reset. Messages that are cut by a crd_rx reset or fail their
+  CRC are not good and are not counted here. The assertion of a core reset
+  is not timed, and it reaches the scheduler and the receiver's core side at
+  different times. When it reaches the scheduler first, a message offered at
+  a core edge between the two arrivals counts as delivered, but the
+  scheduler drops it. Messages reach ``credit_valid`` at least three core
+  cycles apart, so while the two arrivals are less than 60 ns apart this
+  happens to at most one message at each core reset. Such a message carries
+  a cumulative limit that the resynchronization after the reset replaces. MESSAGES_LOST lives in the
   ``crd_rx`` clock on the board reset alone, so it runs through both of the
   resets that it counts. The host block reads it through a toggle handshake,
   at most about 0.2 us old, and reads the last value while ``crd_sclk`` is

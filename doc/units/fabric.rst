@@ -114,23 +114,42 @@ Each credit lane has an IDDRX2F on ``crd_eclk`` that gives 4 bits per
 ``crd_sclk`` cycle, oldest in ``Q0``. The lane keeps a 17-bit window of
 received bits and looks for the K28.5 comma at the four offsets where a whole
 character can start. It decides which character to take in one cycle and
-takes it, four bits further down the window, in the next. A comma at any other offset than the current character
-boundary moves the boundary there (bit slip). A lane is aligned from its
-first comma and loses alignment after 16 characters without one. Decoding
-takes three pipeline stages: character lookup, encoder table lookup and
-re-encoding at both disparities. A code is a code error when neither
-disparity gives it back, and a disparity error when only the other one does.
+takes it, four bits further down the window, in the next. A comma at any
+other offset than the current character boundary moves the boundary there
+(bit slip). The lane is aligned from the comma that it slips to, and that
+comma is its first character. It stays aligned while commas keep coming and
+loses alignment after the 16th character without a comma, which is still
+delivered. Decoding takes three pipeline stages: character lookup, encoder
+table lookup and re-encoding at both disparities. A code is a code error
+when neither disparity gives it back, and a disparity error when only the
+other one does. The lane's ``aligned`` output travels down the pipeline with
+the characters, so it rises with the first character and falls in the cycle
+after the last one.
 
 The two lanes are deskewed in 4-character queues. When one queue head is a
 K27.7 and the other is not, the other lane is a character behind, so only its
-head is dropped. This holds for skew of less than two characters, and the far
-end guarantees less than one. Each entry carries a start flag, set when the
-character is appended, and each queue a filled flag, so the drop and pop
-decision is one level of logic from flops. The message parser then takes a K27.7 column
+head is dropped. Each entry carries a start flag, set when the character is
+appended, and each queue a filled flag, so the drop and pop decision is one
+level of logic from flops. Each entry also carries the bit time of its
+character boundary, modulo 128 bits, taken from a cycle count and the lane's
+offset in its window. When two starts meet at the heads, their skew in bits
+is the difference of the two times, and a start column whose starts arrived
+20 bits or more apart is refused (Credit link, Lane skew). A refused column
+starts no message, and the link is reported down until a start column is
+taken inside the window. A lane that loses alignment keeps its queue for
+eight cycles, long enough for the other lane to deliver the characters that
+pair with it inside the window, and then empties it. While a lane is out of
+alignment with an empty queue, the other lane keeps only its last two
+characters, so that the column after the first comma pairs when the lane
+aligns again. A queue that overflows is emptied, which happens only if the
+lanes drift apart.
+
+The message parser then takes a K27.7 column
 and four data columns, lane 0 carrying the even bytes and lane 1 the odd
 bytes. The CRC-8 is updated as each column arrives. A message with a bad CRC,
 or with a control or errored character in its data columns, is dropped and
-counted in ``messages_bad``. The deskewed column and its start and data
+counted in ``messages_bad``. A message cut by a lost lane or an overflow is
+dropped without a count. The deskewed column and its start and data
 flags are registered before the parser, so that the enables of the message
 and CRC registers come from flops, which adds one ``crd_sclk`` cycle
 (6.7 ns) to every message. A good message is written to a 16-entry
@@ -138,21 +157,22 @@ asynchronous FIFO and appears in the core clock as a one-cycle
 ``credit_valid``. While the core is in reset the FIFO refuses writes, and the
 messages lost then are counted (Resets).
 
-``credit_link_up`` is high when both lanes are aligned, ``crd_sclk`` is
-running and the crd_rx domain is out of reset. The core watches ``crd_sclk``
+``credit_link_up`` is high when both lanes are aligned, no refused start
+column is outstanding, ``crd_sclk`` is running and the crd_rx domain is out
+of reset. The core watches ``crd_sclk``
 through a divided toggle, and declares the clock lost after 64 core cycles
 (1.28 us) without an edge. The clock counts as running again after seven
 edges in a row (about 0.37 us).
 
-.. table:: Link-up timing measured in ``tb_credit_rx`` (Verilator)
+.. table:: Link-up timing measured in ``tb_credit_rx`` (Verilator, RTL of 1f56e1c)
 
    ===================================  =========
    Event                                Time
    ===================================  =========
    link up after reset                  0.44 us
-   link down after the clock stops      1.34 us
-   link up after the clock restarts     0.42 us
-   link down after commas stop          0.36 us
+   link down after the clock stops      1.32 us
+   link up after the clock restarts     0.40 us
+   link down after commas stop          0.38 us
    ===================================  =========
 
 .. table:: credit_rx ports
@@ -325,15 +345,16 @@ it fails on both.
                            of a message and back in step, the cut messages
                            counted bad, lanes 2 to 5 characters apart for a
                            while and from reset with no message changed and
-                           the link kept up, then exact again in step, commas
+                           the link dropped 20 to 40 bits apart, then exact
+                           again in step, commas
                            withheld on one lane until its alignment times out
                            at six places in a message, one lane a bit late
                            from a start or data column, and a core reset that
                            reaches the receiver 2 ns after a stand-in for the
                            scheduler's message flop, asserted at nine offsets
                            from an edge at which ``credit_valid`` is high, with
-                           MESSAGES_LOST checked against the messages that the
-                           stand-in did not take
+                           MESSAGES_LOST checked against the messages not
+                           offered and the stand-in's misses against the gap
    ``tb_fabric_status``    every register, one-cycle ack, refused write,
                            unmapped address, access right after reset, 400
                            pair reads of SLOTS_SENT and IDLE_SLOTS while the
@@ -342,31 +363,25 @@ it fails on both.
                            accesses and cleared by a core reset
    ======================  ====================================================
 
-On the RTL, ``tb_credit_rx`` passes 113 of its 128 checks. The 15 that fail
-show four faults, the first two in the timing of the lane's ``aligned``
-output against its characters:
+``tb_credit_rx`` passes all 137 of its checks on the RTL of commit
+1f56e1c, in Verilator and in Icarus, and ``tb/fabric/known_misses.txt``
+lists no check. The checks that the rules of Credit link (Lane skew) and
+Reset counts decide are these:
 
-- A lane that finds its first comma takes it through a slip, but is aligned
-  only two cycles later, when the comma reaches the code stage. Until then it
-  takes no whole character, so in some bit phases the character after the
-  comma is lost, which is the start of the next message. The message right
-  after the comma that ends a loss of alignment is lost in six of the eight
-  comma cases.
-- ``aligned`` falls at the code stage, four ``crd_sclk`` cycles before the
-  decoded character leaves the lane, and the deskew empties its queues at
-  once. The last two characters before the time-out are lost, so a message
-  that ends on either of them is lost too (three comma cases).
-- With lane 1 40 bits late, beyond the deskew, the queues settle with lane 1
-  holding two or three characters, and every lane 0 start meets the lane 1
-  start of the message before. Each message is then a mix of two, which the
-  CRC-8 drops and counts bad, except about one in 256 that is delivered
-  changed (4 of about 950 in Icarus, 5 in Verilator).
-- A core reset that reaches the stand-in for the scheduler 0.1 to 1.9 ns
-  before an edge at which ``credit_valid`` is high reaches the receiver after
-  that edge. The receiver counts the message delivered, the stand-in does not
-  take it, and MESSAGES_LOST grows by 11 where 12 messages were not taken
-  (five cases, design review case A33). A reset that reaches both sides
-  before the edge, or both after it, is counted exactly.
+- Receivers whose lanes are 20, 25, 30 and 40 bits apart drop their link
+  and take no message from 250 messages back to back. Messages six columns
+  apart put lanes 40 bits apart exactly 20 bits off on the neighbouring
+  message, which the release 1.0 RTL paired and the CRC-8 passed about once
+  in 256.
+- A lane slipped by two or more characters must drop the link and take no
+  message where the lanes are then 20 to 40 bits apart, and keep it and take
+  every message where they are under 20 bits apart. The slips to 45 and
+  50 bits are held only to the rule that no message is changed.
+- For the core reset that reaches the receiver 2 ns after a stand-in for the
+  scheduler's message flop, MESSAGES_LOST must grow by the messages of the
+  run that were never offered on ``credit_valid``, and the stand-in must
+  miss exactly the message offered at the edge between the two resets when
+  the reset falls in that gap, and no message otherwise.
 
 The line models in ``tb/models`` serve the top-level testbench too.
 ``fabric_rx_model`` samples each lane in the middle of the bit after every

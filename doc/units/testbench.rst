@@ -1060,6 +1060,18 @@ is not caught by any copy is listed with the reason.
                                                                           MESSAGES_LOST grows by 11 against 12
    same                             the testbench's stand-in on the       passes, 118 of 128: all nine runs, with the
                                     receiver's delayed reset              10 older misses only
+   credit_rx, deskew window         ``credit_rx.v`` that takes every      fails, 127 of 137 in Verilator: the four
+   (``tb_credit_rx`` at 1f56e1c)    start column                          receivers 20 to 40 bits apart, five wide
+                                                                          slips, and lane 1 40 bits late delivers
+                                                                          changed messages
+   same                             ``credit_rx.v`` that never clears     fails, 121 of 137 in Verilator: every wide
+                                    the refusal                           slip in step again, the comma and bit slip
+                                                                          link checks
+   credit_rx, review case A33       ``credit_rx.v`` whose delivered       fails, 126 of 137 in Verilator: the count
+   rule (at 1f56e1c)                count takes the core reset in place   check of all nine runs, the long core reset
+                                    of the board reset                    and both-resets cases
+   same                             the testbench's stand-in on the       fails, 132 of 137 in Verilator: the miss
+                                    receiver's delayed reset              check of the five runs inside the gap
    ===============================  ====================================  ==============================================
 
 
@@ -1074,7 +1086,8 @@ testbenches. The other three fail the new case alone. The credit_rx rows are run
 and the README list the 10 that fail), so each result counts those 10 among
 its failures. With the nine core reset runs the RTL passes 113 of 128, and
 the A33 rows count the five runs inside the gap among their failures, except
-the stand-in row, in which those five pass. The copies that
+the stand-in row, in which those five pass. The rows marked 1f56e1c are runs
+of that commit's testbench, on whose RTL all 137 checks pass. The copies that
 empty a queue at 3 entries, count no bad message for a control character,
 take a control character as data, lower the link status or change
 ``COMMA_TIMEOUT`` are missed by every older case. The copies of ``mac_rx.v`` and
