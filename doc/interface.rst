@@ -87,7 +87,9 @@ Line timing
 
 The timing at the pins that each interface needs, and whether it is met, is
 in the specification's Interface timing budgets. The setup of the USB FIFO
-inputs and the sampling phase of the credit lanes are not shown to meet it.
+inputs is not shown to meet it. The credit receiver finds the sampling
+phase of each credit lane by itself (specification, Credit link, Sampling
+phase training).
 
 USB FIFO bus
 ------------

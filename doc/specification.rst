@@ -379,6 +379,59 @@ stays down. Lanes more than 40 bits apart can pair the start of one message
 with that of the next inside the window, and then only the CRC-8 guards the
 link, which passes about one mixed message in 256.
 
+Sampling phase training
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each credit lane passes through a DELAYF input delay on its way to the
+IDDRX2F. The delay has 128 taps, which are assumed to be 25 ps each, so it
+spans 3.2 ns, nearly two bits. The receiver sets the delay of each lane by
+itself, so the sampling phase needs no measurement on the board.
+
+Training starts when the crd_rx domain leaves reset, which includes the
+restart after a lost credit clock, because the lower left PLL holds the
+domain in reset until it locks. It starts again when a lane, after
+training, stays out of alignment for 1,024 ``crd_sclk`` cycles in a row
+(6.83 us). A shorter loss of alignment is recovered at the next comma with
+the delays kept. While training runs, ``credit_link_up`` is low, no message
+is delivered and no message is counted bad, and a core reset is not needed.
+
+A training sweep follows these rules:
+
+1. Both delays are loaded with tap 0, and then stepped together through 32
+   positions at taps 0, 4, 8 to 124.
+2. At each position the lanes are given 24 cycles to find a comma, and then
+   watched for 48 cycles (19 characters). A lane passes the position when
+   it is aligned in every one of those cycles, makes no bit slip and takes
+   no character with a code or disparity error.
+3. For each lane, the receiver takes the longest run of consecutive passing
+   positions that does not start at position 0 and does not reach position
+   31, the first of equal runs. Its tap is the middle of the run,
+   4 x first + 2 x (length - 1). A lane that passes every position takes
+   tap 64.
+4. If either lane has no such run, the sweep is repeated for both lanes.
+5. Otherwise both delays are loaded with tap 0 again and moved up to their
+   own taps, and after 24 more cycles the lanes are trained.
+
+A training whose first sweep succeeds ends 2,874 ``crd_sclk`` cycles
+(19.16 us at 150 MHz) after the domain leaves reset, and
+``credit_link_up`` follows as soon as both lanes are aligned and the core
+has seen it, within about 0.1 us. Each repeated sweep adds 2,589 cycles
+(17.26 us). The run must lie inside the sweep, so the sweep of 124 taps
+(3.1 ns) must hold one bit and one whole passing window. The window that the
+training needs and the margin it leaves are derived in Interface timing
+budgets (Credit receive).
+
+The two lanes can settle on different taps, which adds up to 124 taps
+(3.1 ns, under two bits) to the skew between them. Together with the far
+end's skew of less than one character it stays well inside the deskew
+window of 19 bits.
+
+The chosen taps, the width of each lane's run and whether the lanes are
+trained are shown in CREDIT_TRAINING (Fabric status registers). The
+receiver's ``TRAINING`` parameter, 1 in ``fic_top``, can be set to 0 to keep
+both delays at tap 0 with no sweep, which the unit testbench uses for its
+cases of alignment, deskew and resets.
+
 Register bus and host bridge
 ----------------------------
 
@@ -1039,9 +1092,8 @@ grade-8 timing data that nextpnr times with. In every table a figure that
 helps the margin is positive, and a column adds up to its margin, which must
 not be negative.
 
-Two budgets do not close on the figures available: the setup of the USB FIFO
-inputs and the sampling phase of the credit receiver. Each is explained with
-its table.
+One budget does not close on the figures available: the setup of the USB
+FIFO inputs, which is explained with its table.
 
 .. include:: derivations/interface_budgets.rst
    :start-after: .. begin sources
@@ -1219,27 +1271,30 @@ Credit receive
 
 The far end sends both credit lanes edge-aligned with its 300 MHz
 ``crd_clk``. The lower left PLL makes a copy of that clock 90 degrees late,
-and its ECLKSYNCB drives the IDDRX2F of both lanes, so that each sampling
-edge falls in the middle of a 1.67 ns bit.
+and its ECLKSYNCB drives the IDDRX2F of both lanes. The sampling instant
+then carries the delays that the PLL's internal feedback does not
+compensate: the route from the ``crd_clk`` pad to the PLL, the PLL's static
+phase offset, the ECLKSYNCB and the bank 6 edge tree, less the route from
+each lane pad to its IDDRX2F. The data sheet gives none of them, so the
+receiver trains the delay of each lane until it samples the middle of the
+window that the lane shows (Credit link, Sampling phase training). Every
+static term, the lane's own trace mismatch included, is then measured and
+taken out, and the budget needs only the window that the training needs.
 
 .. include:: derivations/interface_budgets.rst
    :start-after: .. begin credit_phase
    :end-before: .. end credit_phase
 
-The window leaves the margin of the last row on each side for the error of
-the sampling instant. That error is the sum of the delays that the PLL's
-internal feedback does not compensate: the route from the ``crd_clk`` pad to
-the PLL input, the PLL's static phase offset, the route to the ECLKSYNCB,
-the ECLKSYNCB and the bank 6 edge tree, less the route from each lane pad
-to its IDDRX2F. The routed report gives the three routes. The data sheet
-gives no insertion delay for the PLL with internal feedback nor for the
-edge clock tree, and in Lattice's GDDRX2_RX.ECLK.Aligned interface the 90
-degrees come from a DLL that tracks the tree, which this design does not
-use. Only whole bits of error are harmless, because the receiver aligns
-characters in logic. This budget does not close. The sampling phase must be
-measured on the board, for example by stepping CLKOS through its eight
-FPHASE settings of 0.21 ns and keeping the middle of the settings at which
-``MESSAGES_BAD`` stays at zero.
+The training finds the middle of the passing run to within half a position
+of 4 taps, and the phase can drift after training by the assumed 0.10 ns of
+the PLL, edge tree and delay line over temperature and voltage. What is
+left on each side is the margin. The window that the training sees is the
+sum of both margins, the step and the drift on both sides, and it must hold
+at least one position. The sweep must hold one bit and that window. The tap
+is assumed, because the data sheet gives the delay range but no step. The
+budget closes for any tap from 18 ps, below which the 124 taps swept no
+longer hold one bit and the window, to 114 ps, above which half a position
+takes the whole margin.
 
 MDIO
 ^^^^

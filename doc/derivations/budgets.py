@@ -477,23 +477,44 @@ def lane_skew():
     return [budget]
 
 
+# Credit lane input delay: DELAYF tap (assumed, the data sheet gives no
+# step) and the training's sweep of 32 positions of 4 taps (design)
+DELAY_TAP = 0.025
+POSITION_TAPS = 4
+SWEEP_TAPS = 124
+
+
 def credit_phase():
     unit = 1e3 / 600.0
+    step = POSITION_TAPS * DELAY_TAP
     window = Budget(
-        "credit_phase", "Credit receive sampling window around the 90-degree clock (ns)",
+        "credit_phase", "Credit receive sampling window with the phase trained on each lane (ns)",
         ["Early", "Late"],
         [
             ("half a bit on each side of the nominal sampling instant", "design", unit / 2, unit / 2),
             ("far-end data invalid around its clock edge", "assumed", -0.16, -0.16),
-            ("trace mismatch of the lanes against crd_clk", "assumed", -0.05, -0.05),
             ("jitter between clock and data", "assumed", -0.05, -0.05),
             ("IDDRX2F with a 90-degree clock, GDDRX2_RX.ECLK.Aligned, half of 2 x 0.344", "ECP5",
              -0.344, -0.344),
+            ("middle of the passing run, half of one position of %d taps of %.0f ps"
+             % (POSITION_TAPS, DELAY_TAP * 1e3), "assumed", -step / 2, -step / 2),
+            ("drift of the sampling phase after training (PLL, edge clock tree, delay taps)", "assumed",
+             -0.10, -0.10),
         ],
-        "left for the sampling phase error", "open")
-    # The phase error includes PLL and edge clock tree delays that neither the
-    # data sheet nor nextpnr gives, so no total bounds it
-    window.verdict = lambda: "open"
+        "margin", "closes")
+
+    # The sweep must hold one bit and a whole passing window, and the window
+    # must hold at least one position
+    early, late = window.totals()
+    seen = early + late + step + 2 * 0.10
+    swept = SWEEP_TAPS * DELAY_TAP
+    window.verdict = lambda: ("closes" if min(window.totals()) >= -1e-9 and seen >= step
+                              and swept >= unit + seen else "open")
+    window.notes = [
+        ("window that the training sees, both margins, the step and the drift", seen),
+        ("delay swept, %d taps" % SWEEP_TAPS, swept),
+        ("sweep needed, one bit and that window", unit + seen),
+    ]
     return [window]
 
 

@@ -110,8 +110,13 @@ The forwarded clock comes from a 17th ODDRX2F fed with the constant word 1,
 Credit receiver
 ---------------
 
-Each credit lane has an IDDRX2F on ``crd_eclk`` that gives 4 bits per
-``crd_sclk`` cycle, oldest in ``Q0``. The lane keeps a 17-bit window of
+Each credit lane passes through a DELAYF and then an IDDRX2F on ``crd_eclk``
+that gives 4 bits per ``crd_sclk`` cycle, oldest in ``Q0``. The delay is set
+by the phase training (specification, Credit link, Sampling phase
+training), whose state machine sits in ``credit_rx`` in ``crd_sclk`` beside
+the deskew. It drives LOADN and MOVE of both lanes' DELAYF from flops and
+only ever moves up, so DIRECTION is tied low and CFLAG is not used. It
+judges each lane from the lane's ``aligned``, bit slip and error outputs. The lane keeps a 17-bit window of
 received bits and looks for the K28.5 comma at the four offsets where a whole
 character can start. It decides which character to take in one cycle and
 takes it, four bits further down the window, in the next. A comma at any
@@ -157,9 +162,9 @@ asynchronous FIFO and appears in the core clock as a one-cycle
 ``credit_valid``. While the core is in reset the FIFO refuses writes, and the
 messages lost then are counted (Resets).
 
-``credit_link_up`` is high when both lanes are aligned, no refused start
-column is outstanding, ``crd_sclk`` is running and the crd_rx domain is out
-of reset. The core watches ``crd_sclk``
+``credit_link_up`` is high when both lanes are trained and aligned, no
+refused start column is outstanding, ``crd_sclk`` is running and the crd_rx
+domain is out of reset. The core watches ``crd_sclk``
 through a divided toggle, and declares the clock lost after 64 core cycles
 (1.28 us) without an edge. The clock counts as running again after seven
 edges in a row (about 0.37 us).
@@ -190,6 +195,7 @@ edges in a row (about 0.37 us).
    credit_data[55:0]   out    message bytes 0 to 6, byte 0 in bits 55:48
    credit_link_up      out    link aligned and clocked, core clock
    messages_bad        out    32-bit count of dropped messages, core clock
+   credit_training     out    CREDIT_TRAINING word, core clock
    board_reset_n       in     board reset pin, clears the MESSAGES_LOST counts,
                               released in ``crd_sclk`` and ``core_clk`` by their
                               own synchronizers
@@ -215,6 +221,7 @@ Clock crossings
    cells sent (4-bit Gray)                fab_tx to core               two flops per bit
    credit messages                        crd_rx to core               async_fifo, 56 x 16
    bad message count (4-bit Gray)         crd_rx to core               two flops per bit
+   training word, 32 bits                 crd_rx to core               toggle handshake
    link status, divided clock, reset      crd_rx to core               two flops
    messages taken (4-bit Gray)            core to crd_rx               two flops per bit
    lost message count                     crd_rx to host               toggle handshake, 32 bits
@@ -393,6 +400,9 @@ queued by ``send_message(epoch, synced, traffic_class, card, limit)``, and can
 send a bad CRC, stop its clock, send columns with no comma, or slip one bit.
 On one lane alone it can also send extra K28.5 characters, repeat one bit, or
 send K28.0 in place of K28.5, each from a chosen column of a message, and it
-can send extra idle columns before the next message.
+can send extra idle columns before the next message. ``set_timing(offset,
+invalid)`` makes every clock edge follow its data edge by ``offset`` ps and
+fills the first ``invalid`` ps after each change of a lane with a random
+bit (parameters ``CLOCK_OFFSET`` and ``DATA_INVALID``, both 0 by default).
 The class argument is named ``traffic_class`` because ``class`` is a keyword
 in SystemVerilog.

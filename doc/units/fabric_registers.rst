@@ -22,9 +22,35 @@ a refused write.
    0x004   MESSAGES_GOOD     credit messages passed to the core
    0x005   MESSAGES_BAD      credit messages dropped for a bad CRC or character
    0x006   LINK_DROPS        falls of the credit link-up status
+   0x007   CREDIT_TRAINING   taps and passing runs of the credit lanes' phase training
    ======  ================  ===========================================================
 
 Every count is 32 bits wide, wraps, and is cleared by a core reset.
+
+CREDIT_TRAINING shows the result of the last completed training of the
+credit receiver (specification, Credit link, Sampling phase training).
+
+.. table:: CREDIT_TRAINING fields
+
+   =======  ===========================================================
+   Bits     Contents
+   =======  ===========================================================
+   6:0      lane 0 tap, 0 to 124
+   14:8     lane 1 tap
+   21:16    lane 0 run, the passing positions of 4 taps around the tap,
+            32 when every position passed
+   29:24    lane 1 run
+   31       lanes trained, low while a training runs
+   others   zero
+   =======  ===========================================================
+
+The word crosses from ``crd_sclk`` through a handshake and is at most about
+0.2 us old. After a crd_rx reset it reads zero until the first training
+chooses its taps, and bit 31 rises 285 ``crd_sclk`` cycles later, when the
+lanes are trained. When a training starts again, bit 31 falls and the taps
+and runs of the last training stay until the new ones are chosen. A core
+reset does not start a training, and the word reads zero only while the
+core is in reset and for up to 0.2 us after it.
 
 To read the slot counts as a pair, you read SLOTS_SENT and then IDLE_SLOTS.
 The SLOTS_SENT read returns the slot count and copies the idle count of the
@@ -65,4 +91,5 @@ slots across a fab_tx reset can be one off.
    idle_slots          in     from ``fabric_tx``
    cells_discarded     in     from ``fabric_tx``
    messages_bad        in     from ``credit_rx``
+   credit_training     in     from ``credit_rx``, core clock
    ==================  =====  ==================================================

@@ -233,6 +233,10 @@ own unit testbench, run with ``make -C tb/host test``.
                                (default 300)
    ``+plant_expect``           shift every expectation of the host and reset cases by one, to see
                                each of their checks fail
+   ``+crd_offset_ps=``         delay of every ``crd_clk`` edge after the data edge of the credit
+                               lanes, 0 to 1,666 (default 0, edge-aligned)
+   ``+crd_invalid_ps=``        time after each change of a credit lane in which it carries a
+                               random bit, below 1,667 (default 0)
    ``+plant_no_resend``        for ``sync_lost``: set SYNC_TIME to 65,535 cycles after the core
                                reset, so the lost SYNC is not sent again in time
    ``+plant_ignore_busy``      take a refused group write as applied, to see the member and

@@ -3,7 +3,7 @@
 ROOT := $(abspath ../..)
 OUT ?= $(ROOT)/build/fpga/ecp5
 MODELS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
-TESTS := ehxplll eclksyncb clkdivf dcca iddrx1f oddrx1f iddrx2f oddrx2f delayg trellis_io
+TESTS := ehxplll eclksyncb clkdivf dcca iddrx1f oddrx1f iddrx2f oddrx2f delayg delayf trellis_io
 IVERILOG ?= iverilog
 VVP ?= vvp
 VERILATOR ?= verilator

@@ -4,6 +4,8 @@
 
 module credit_tx_model #(
   parameter integer UNIT_INTERVAL = 1667,
+  parameter integer CLOCK_OFFSET = 0,
+  parameter integer DATA_INVALID = 0,
   parameter         NAME = "credit_tx"
 ) (
   output reg [1:0] lane_out,
@@ -34,6 +36,10 @@ module credit_tx_model #(
   integer    bit_index;
   reg [63:0] current;
   reg [9:0]  outgoing [0:1];
+  reg [1:0]  next_bit;
+  reg        clock_level;
+  integer    clock_offset;
+  integer    data_invalid;
 
   // Characters made but not yet sent on each lane, oldest first, with
   // their role (data column n is role n + 1) and message number. A lane
@@ -120,6 +126,26 @@ module credit_tx_model #(
     send_message_restarted(epoch, synced, 1'b0, traffic_class, card, limit);
   endtask
 
+  // Set the clock-to-data offset and the invalid time after each data
+  // edge, both in ps and below one unit interval
+  task set_timing(input integer offset, input integer invalid);
+    begin
+      clock_offset = offset;
+      data_invalid = invalid;
+    end
+  endtask
+
+  // Toggle the forwarded clock, clock_offset ps after the data edge
+  task toggle_clock;
+    if (clock_running) begin
+      clock_level = !clock_level;
+      if (clock_offset == 0)
+        clock_out = clock_level;
+      else
+        clock_out <= #(clock_offset) clock_level;
+    end
+  endtask
+
   // Send a message whose CRC is wrong in one bit
   task send_message_bad_crc(input [7:0] epoch, input synced, input [1:0] traffic_class,
                             input [5:0] card, input [15:0] limit);
@@ -193,6 +219,9 @@ module credit_tx_model #(
   initial begin
     lane_out = 2'b00;
     clock_out = 1'b0;
+    clock_level = 1'b0;
+    clock_offset = CLOCK_OFFSET;
+    data_invalid = DATA_INVALID;
     waiting_head = 0;
     waiting_count = 0;
     clock_running = 1'b1;
@@ -331,22 +360,29 @@ module credit_tx_model #(
     if (garbage_columns != 0)
       garbage_columns = garbage_columns - 1;
 
-    // Send bit a first, edge-aligned with the forwarded clock
+    // Send bit a first. A lane that changes carries random bits for
+    // data_invalid ps first, and the clock edge follows the data edge by
+    // clock_offset ps.
     for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin
       for (lane = 0; lane < 2; lane = lane + 1) begin
         bit_history[lane] = {bit_history[lane][30:0], outgoing[lane][bit_index]};
-        lane_out[lane] = bit_history[lane][bit_lag[lane]];
+        next_bit[lane] = bit_history[lane][bit_lag[lane]];
       end
-      if (clock_running)
-        clock_out = !clock_out;
+      toggle_clock;
+      if (data_invalid != 0) begin
+        for (lane = 0; lane < 2; lane = lane + 1)
+          if (next_bit[lane] != lane_out[lane])
+            lane_out[lane] = $random;
+        #(data_invalid);
+      end
+      lane_out = next_bit;
       if (bit_index == 9 && slip_request) begin
-        #(UNIT_INTERVAL);
-        if (clock_running)
-          clock_out = !clock_out;
+        #(UNIT_INTERVAL - data_invalid);
+        toggle_clock;
         slip_request = 1'b0;
         #(UNIT_INTERVAL - 1);
       end else begin
-        #(bit_index == 9 ? UNIT_INTERVAL - 1 : UNIT_INTERVAL);
+        #((bit_index == 9 ? UNIT_INTERVAL - 1 : UNIT_INTERVAL) - data_invalid);
       end
     end
   end

@@ -199,6 +199,16 @@ module top_tb;
     .cell_count(kept_cells), .cell_data(kept_data),
     .lane_out(crd_lane), .clock_out(crd_clk));
 
+  // Offset the credit clock from its data and blur each data edge, in ps
+  integer credit_clock_offset = 0;
+  integer credit_data_invalid = 0;
+
+  initial begin
+    void'($value$plusargs("crd_offset_ps=%d", credit_clock_offset));
+    void'($value$plusargs("crd_invalid_ps=%d", credit_data_invalid));
+    far_end.transmitter.set_timing(credit_clock_offset, credit_data_invalid);
+  end
+
   // Hold the case contents
   reg [63:0]    group_bitmap [0:1023];
   reg [1:0]     group_class [0:1023];
