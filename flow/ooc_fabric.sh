@@ -8,9 +8,11 @@ mkdir -p "$build"
 cd "$build" || exit 1
 export TMPDIR=/tmp
 
-# Stand in for the gearing registers, which need pads that an
-# out-of-context run does not have. They keep the SCLK-side capture, so the
-# fabric paths into the I/O registers are still timed.
+# Stand in for the gearing registers and the credit input delay, which need
+# pads that an out-of-context run does not have. The gearing keeps its
+# SCLK-side capture, so the fabric paths into the I/O registers are still
+# timed. The delay passes its input through, so the flops that drive its
+# controls are trimmed and not timed here.
 cat >io_standin.v <<'EOF'
 module ODDRX2F (input SCLK, input ECLK, input RST, input D3, input D2, input D1,
                 input D0, output Q);
@@ -24,6 +26,12 @@ module IDDRX2F (input D, input SCLK, input ECLK, input RST, input ALIGNWD,
   reg [3:0] word;
   always @(posedge SCLK) word <= {word[2:0], D};
   assign {Q3, Q2, Q1, Q0} = word;
+endmodule
+
+module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0)
+              (input A, input LOADN, input MOVE, input DIRECTION, output Z, output CFLAG);
+  assign Z = A;
+  assign CFLAG = LOADN ^ MOVE ^ DIRECTION;
 endmodule
 EOF
 

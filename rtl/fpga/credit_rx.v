@@ -2,7 +2,8 @@
 
 module credit_rx #(
   parameter COMMA_TIMEOUT = 16,
-  parameter CLOCK_TIMEOUT = 64
+  parameter CLOCK_TIMEOUT = 64,
+  parameter TRAINING = 1
 ) (
   input  wire        crd_sclk,
   input  wire        crd_eclk,
@@ -15,6 +16,7 @@ module credit_rx #(
   output wire [55:0] credit_data,
   output wire        credit_link_up,
   output reg  [31:0] messages_bad,
+  output wire [31:0] credit_training,
 
   input  wire        board_reset_n,
   input  wire        host_clk,
@@ -55,7 +57,10 @@ module credit_rx #(
   wire [1:0] character_k;
   wire [1:0] character_error;
   wire [1:0] character_offset [0:1];
+  wire [1:0] lane_slipped;
   wire [1:0] lane_aligned;
+  reg        delay_load_n;
+  reg  [1:0] delay_move;
 
   genvar lane;
   generate
@@ -63,11 +68,215 @@ module credit_rx #(
       credit_rx_lane #(.COMMA_TIMEOUT(COMMA_TIMEOUT)) receiver (
         .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(lane_reset_n[lane]),
         .lane_in(lane_in[lane]),
+        .delay_load_n(delay_load_n), .delay_move(delay_move[lane]), .delay_direction(1'b0),
         .character_valid(character_valid[lane]), .character_data(character_data[lane]),
         .character_k(character_k[lane]), .character_error(character_error[lane]),
-        .character_offset(character_offset[lane]), .aligned(lane_aligned[lane]));
+        .character_offset(character_offset[lane]), .slipped(lane_slipped[lane]),
+        .aligned(lane_aligned[lane]));
     end
   endgenerate
+
+  // Sampling phase training. Sweep both lanes' delays together over 32
+  // positions of 4 taps, judge each lane at each position, and then load
+  // each lane's delay with the middle of its longest passing run that
+  // touches neither end of the sweep.
+  localparam POSITION_TAPS = 4;
+  localparam SETTLE_CYCLES = 24;
+  localparam OBSERVE_CYCLES = 48;
+  localparam [9:0] RETRAIN_LAST = 10'd1023;
+
+  localparam [2:0] TRAIN_LOAD = 3'd0;
+  localparam [2:0] TRAIN_SETTLE = 3'd1;
+  localparam [2:0] TRAIN_OBSERVE = 3'd2;
+  localparam [2:0] TRAIN_RECORD = 3'd3;
+  localparam [2:0] TRAIN_STEP = 3'd4;
+  localparam [2:0] TRAIN_CHOOSE = 3'd5;
+  localparam [2:0] TRAIN_CENTER = 3'd6;
+  localparam [2:0] TRAIN_DONE = 3'd7;
+
+  reg [2:0] train_state;
+  reg [8:0] train_timer;
+  reg [4:0] position;
+  reg       trained;
+  reg       final_settle;
+  reg [1:0] position_pass;
+  reg [1:0] every_pass;
+  reg [1:0] in_run;
+  reg [4:0] run_first [0:1];
+  reg [5:0] run_length [0:1];
+  reg [1:0] run_longer;
+  reg [6:0] moves_left [0:1];
+  reg [4:0] best_first [0:1];
+  reg [5:0] best_length [0:1];
+  reg [6:0] chosen_tap [0:1];
+  reg [5:0] chosen_window [0:1];
+  reg [9:0] unaligned_cycles [0:1];
+  integer   train_lane;
+
+  // Note a lane that has a run to take its tap from
+  wire [1:0] choice_found = {every_pass[1] || best_length[1] != 6'd0,
+                             every_pass[0] || best_length[0] != 6'd0};
+
+  always @(posedge crd_sclk or negedge parser_reset_n)
+    if (!parser_reset_n) begin
+      train_state <= TRAINING ? TRAIN_LOAD : TRAIN_DONE;
+      train_timer <= 9'd0;
+      position <= 5'd0;
+      trained <= !TRAINING;
+      final_settle <= 1'b0;
+      delay_load_n <= 1'b1;
+      delay_move <= 2'b00;
+      position_pass <= 2'b00;
+      every_pass <= 2'b00;
+      in_run <= 2'b00;
+      for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1) begin
+        run_first[train_lane] <= 5'd0;
+        run_length[train_lane] <= 6'd0;
+        moves_left[train_lane] <= 7'd0;
+        best_first[train_lane] <= 5'd0;
+        best_length[train_lane] <= 6'd0;
+        chosen_tap[train_lane] <= 7'd0;
+        chosen_window[train_lane] <= 6'd0;
+        unaligned_cycles[train_lane] <= 10'd0;
+      end
+    end else begin
+      train_timer <= train_timer + 9'd1;
+      delay_move <= 2'b00;
+
+      // Compare each open run with the best one a cycle ahead, from flops
+      for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
+        run_longer[train_lane] <= in_run[train_lane] && run_first[train_lane] != 5'd0 &&
+                                  run_length[train_lane] > best_length[train_lane];
+
+      case (train_state)
+        // Load tap 0 into both delays
+        TRAIN_LOAD: begin
+          trained <= 1'b0;
+          delay_load_n <= train_timer >= 9'd3;
+          position <= 5'd0;
+          every_pass <= 2'b11;
+          in_run <= 2'b00;
+          best_length[0] <= 6'd0;
+          best_length[1] <= 6'd0;
+          if (train_timer == 9'd3) begin
+            train_state <= TRAIN_SETTLE;
+            train_timer <= 9'd0;
+          end
+        end
+
+        // Let each lane find a comma at the new position
+        TRAIN_SETTLE: begin
+          position_pass <= 2'b11;
+          if (train_timer == SETTLE_CYCLES - 1) begin
+            train_state <= final_settle ? TRAIN_DONE : TRAIN_OBSERVE;
+            trained <= final_settle;
+            final_settle <= 1'b0;
+            train_timer <= 9'd0;
+          end
+        end
+
+        // Fail a lane that leaves alignment, slips or takes a bad code
+        TRAIN_OBSERVE: begin
+          for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
+            if (!lane_aligned[train_lane] || lane_slipped[train_lane] ||
+                (character_valid[train_lane] && character_error[train_lane]))
+              position_pass[train_lane] <= 1'b0;
+          if (train_timer == OBSERVE_CYCLES - 1)
+            train_state <= TRAIN_RECORD;
+        end
+
+        // Open or close each lane's run of passing positions
+        TRAIN_RECORD: begin
+          for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
+            if (position_pass[train_lane]) begin
+              in_run[train_lane] <= 1'b1;
+              run_length[train_lane] <= in_run[train_lane] ? run_length[train_lane] + 6'd1 : 6'd1;
+              if (!in_run[train_lane])
+                run_first[train_lane] <= position;
+            end else begin
+              every_pass[train_lane] <= 1'b0;
+              in_run[train_lane] <= 1'b0;
+              if (run_longer[train_lane]) begin
+                best_first[train_lane] <= run_first[train_lane];
+                best_length[train_lane] <= run_length[train_lane];
+              end
+            end
+          train_state <= position == 5'd31 ? TRAIN_CHOOSE : TRAIN_STEP;
+          position <= position + 5'd1;
+          train_timer <= 9'd0;
+        end
+
+        // Move both delays up by four taps, one pulse every other cycle
+        TRAIN_STEP: begin
+          delay_move <= {2{train_timer[0] == 1'b0 && train_timer < 2 * POSITION_TAPS}};
+          if (train_timer == 2 * POSITION_TAPS - 1) begin
+            train_state <= TRAIN_SETTLE;
+            train_timer <= 9'd0;
+          end
+        end
+
+        // Take the middle of the best run, or the middle of the range when
+        // every position passed, and sweep again if a lane has neither
+        TRAIN_CHOOSE: begin
+          for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
+            if (every_pass[train_lane]) begin
+              chosen_tap[train_lane] <= 7'd64;
+              chosen_window[train_lane] <= 6'd32;
+            end else begin
+              chosen_tap[train_lane] <= {best_first[train_lane], 2'b00} +
+                                        {best_length[train_lane] - 6'd1, 1'b0};
+              chosen_window[train_lane] <= best_length[train_lane];
+            end
+          train_state <= &choice_found ? TRAIN_CENTER : TRAIN_LOAD;
+          train_timer <= 9'd0;
+        end
+
+        // Load tap 0 again, then move each lane up to its chosen tap
+        TRAIN_CENTER: begin
+          delay_load_n <= train_timer >= 9'd2;
+          for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
+            if (train_timer == 9'd0) begin
+              moves_left[train_lane] <= chosen_tap[train_lane];
+            end else if (train_timer >= 9'd4 && train_timer[0] == 1'b0 && moves_left[train_lane] != 7'd0) begin
+              delay_move[train_lane] <= 1'b1;
+              moves_left[train_lane] <= moves_left[train_lane] - 7'd1;
+            end
+          if (train_timer == 9'd260) begin
+            train_state <= TRAIN_SETTLE;
+            final_settle <= 1'b1;
+            train_timer <= 9'd0;
+          end
+        end
+
+        // Train again after a lane stays out of alignment
+        default: begin
+          for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
+            if (lane_aligned[train_lane])
+              unaligned_cycles[train_lane] <= 10'd0;
+            else if (unaligned_cycles[train_lane] != RETRAIN_LAST)
+              unaligned_cycles[train_lane] <= unaligned_cycles[train_lane] + 10'd1;
+          if (TRAINING && (unaligned_cycles[0] == RETRAIN_LAST ||
+                           unaligned_cycles[1] == RETRAIN_LAST)) begin
+            train_state <= TRAIN_LOAD;
+            trained <= 1'b0;
+            unaligned_cycles[0] <= 10'd0;
+            unaligned_cycles[1] <= 10'd0;
+            train_timer <= 9'd0;
+          end
+        end
+      endcase
+    end
+
+  // Show the chosen taps and windows to the core clock
+  wire [31:0] training_status = {trained, 1'b0, chosen_window[1], 2'b00, chosen_window[0],
+                                 1'b0, chosen_tap[1], 1'b0, chosen_tap[0]};
+
+  trace_status_sync #(.WIDTH(32)) training_crossing (
+    .source_clk(crd_sclk), .source_reset_n(parser_reset_n), .source_data(training_status),
+    .target_clk(core_clk), .target_reset_n(core_reset_n), .target_data(credit_training));
+
+  // Deskew and parse only what trained lanes deliver
+  wire [1:0] lane_ready = lane_aligned & {2{trained}};
 
   // Stamp each character with the bit time of its boundary, modulo 128
   // bits. Both lanes have the same pipeline, so the difference of two
@@ -88,7 +297,7 @@ module credit_rx #(
   reg  [1:0]  queue_filled;
   reg  [1:0]  queue_held;
   wire [17:0] head [0:1];
-  wire        both_aligned = &lane_aligned;
+  wire        both_aligned = &lane_ready;
   wire        both_waiting = &queue_filled;
   wire [1:0]  head_start;
 
@@ -109,11 +318,11 @@ module credit_rx #(
       lane_stale <= 2'b00;
     end else begin
       for (stale_lane = 0; stale_lane < 2; stale_lane = stale_lane + 1) begin
-        if (lane_aligned[stale_lane])
+        if (lane_ready[stale_lane])
           unaligned_time[stale_lane] <= 3'd0;
         else if (unaligned_time[stale_lane] != 3'd7)
           unaligned_time[stale_lane] <= unaligned_time[stale_lane] + 3'd1;
-        lane_stale[stale_lane] <= !lane_aligned[stale_lane] && unaligned_time[stale_lane] >= 3'd6;
+        lane_stale[stale_lane] <= !lane_ready[stale_lane] && unaligned_time[stale_lane] >= 3'd6;
       end
     end
 
@@ -125,8 +334,8 @@ module credit_rx #(
   wire drop_lane0 = both_waiting && !head_start[0] && head_start[1];
   wire drop_lane1 = both_waiting && !head_start[1] && head_start[0];
   wire take_column = both_waiting && !drop_lane0 && !drop_lane1;
-  wire trim_lane0 = !lane_aligned[1] && !queue_filled[1] && queue_held[0];
-  wire trim_lane1 = !lane_aligned[0] && !queue_filled[0] && queue_held[1];
+  wire trim_lane0 = !lane_ready[1] && !queue_filled[1] && queue_held[0];
+  wire trim_lane1 = !lane_ready[0] && !queue_filled[0] && queue_held[1];
   wire [1:0] pop = {take_column || drop_lane1 || trim_lane1, take_column || drop_lane0 || trim_lane0};
   wire [1:0] overflow = {queue_count[1][2], queue_count[0][2]};
 
@@ -148,7 +357,7 @@ module credit_rx #(
                              : {1'b0, queue_count[decode_lane][1:0]} == decode_slot[2:0]);
       // Empty a queue that overflows, which happens only if the lanes drift
       // apart, or whose lane has lost alignment
-      if (queue_count[decode_lane][2] || (lane_stale[decode_lane] && !lane_aligned[decode_lane]))
+      if (queue_count[decode_lane][2] || (lane_stale[decode_lane] && !lane_ready[decode_lane]))
         count_next[decode_lane] = 3'd0;
       else
         count_next[decode_lane] = queue_count[decode_lane] + {2'b00, character_valid[decode_lane]}

@@ -7,20 +7,34 @@ module credit_rx_lane #(
   input  wire       crd_eclk,
   input  wire       crd_reset_n,
   input  wire       lane_in,
+  input  wire       delay_load_n,
+  input  wire       delay_move,
+  input  wire       delay_direction,
 
   output reg        character_valid,
   output reg  [7:0] character_data,
   output reg        character_k,
   output reg        character_error,
   output reg  [1:0] character_offset,
+  output wire       slipped,
   output reg        aligned
 );
+
+  // Delay the lane by the taps that the training sets. CFLAG stays
+  // unconnected, because the timing database has no arc for it.
+  wire delayed;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) input_delay (
+    .A(lane_in), .LOADN(delay_load_n), .MOVE(delay_move), .DIRECTION(delay_direction),
+    .Z(delayed), .CFLAG());
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Four bits per SCLK cycle, Q0 received first
   wire [3:0] word;
 
   IDDRX2F deserializer (
-    .D(lane_in), .SCLK(crd_sclk), .ECLK(crd_eclk), .RST(!crd_reset_n), .ALIGNWD(1'b0),
+    .D(delayed), .SCLK(crd_sclk), .ECLK(crd_eclk), .RST(!crd_reset_n), .ALIGNWD(1'b0),
     .Q0(word[0]), .Q1(word[1]), .Q2(word[2]), .Q3(word[3]));
 
   // Bit history, oldest in the lowest bit, numbered as in a 24-bit window
@@ -125,6 +139,8 @@ module credit_rx_lane #(
       code_valid <= take_valid;
       code_slipped <= take_slipped;
     end
+
+  assign slipped = code_slipped;
 
   // Take the code, qualified by code_valid
   always @(posedge crd_sclk)

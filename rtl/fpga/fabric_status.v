@@ -17,7 +17,8 @@ module fabric_status (
   input  wire [31:0] slots_sent,
   input  wire [31:0] idle_slots,
   input  wire [31:0] cells_discarded,
-  input  wire [31:0] messages_bad
+  input  wire [31:0] messages_bad,
+  input  wire [31:0] credit_training
 );
 
   localparam STATUS = 12'h000;
@@ -27,6 +28,7 @@ module fabric_status (
   localparam MESSAGES_GOOD = 12'h004;
   localparam MESSAGES_BAD = 12'h005;
   localparam LINK_DROPS = 12'h006;
+  localparam CREDIT_TRAINING = 12'h007;
 
   // Count good messages and falls of the link
   reg [31:0] messages_good;
@@ -89,6 +91,7 @@ module fabric_status (
       MESSAGES_GOOD:   read_value = messages_good;
       MESSAGES_BAD:    read_value = messages_bad;
       LINK_DROPS:      read_value = link_drops;
+      CREDIT_TRAINING: read_value = credit_training;
       default: begin
         read_value = 32'd0;
         read_mapped = 1'b0;

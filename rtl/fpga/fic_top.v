@@ -363,6 +363,8 @@ module fic_top #(
 
   assign credit_core_reset_n = credit_core_release[1].release_copy;
 
+  wire [31:0] credit_training;
+
   credit_rx credits (
     .crd_sclk(crd_sclk),
     .crd_eclk(crd_eclk),
@@ -374,6 +376,7 @@ module fic_top #(
     .credit_data(credit_data),
     .credit_link_up(credit_link_up),
     .messages_bad(messages_bad),
+    .credit_training(credit_training),
     .board_reset_n(board_reset_n),
     .host_clk(usb_clk),
     .host_reset_n(host_reset_n),
@@ -503,7 +506,8 @@ module fic_top #(
     .slots_sent(slots_sent),
     .idle_slots(idle_slots),
     .cells_discarded(cells_discarded),
-    .messages_bad(messages_bad)
+    .messages_bad(messages_bad),
+    .credit_training(credit_training)
   );
 
   // Route host accesses in the core clock

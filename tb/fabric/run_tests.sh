@@ -12,7 +12,7 @@ fpga=${FPGA_RTL:-$root/rtl/fpga}
 common="$fpga/enc_8b10b.v $fpga/dec_8b10b.v $root/rtl/lib/behav/sync_cell.v"
 fifo="$fpga/async_fifo.v"
 fabric="$root/tb/fabric/tb_fabric_tx.v $root/tb/models/fabric_rx_model.v $fpga/fabric_tx.v $fifo $root/sim/ecp5/ODDRX2F.v $common"
-credit="$root/tb/fabric/tb_credit_rx.v $root/tb/models/credit_tx_model.v $fpga/credit_rx.v $fpga/credit_rx_lane.v $fpga/trace_status_sync.v $fifo $root/sim/ecp5/IDDRX2F.v $common"
+credit="$root/tb/fabric/tb_credit_rx.v $root/tb/models/credit_tx_model.v $fpga/credit_rx.v $fpga/credit_rx_lane.v $fpga/trace_status_sync.v $fifo $root/sim/ecp5/IDDRX2F.v $root/sim/ecp5/DELAYF.v $common"
 coding="$root/tb/fabric/tb_8b10b.v $common"
 status="$root/tb/fabric/tb_fabric_status.v $fpga/fabric_status.v"
 
@@ -94,7 +94,7 @@ sources=""
 for unit in enc_8b10b dec_8b10b fabric_tx credit_rx credit_rx_lane fabric_status async_fifo trace_status_sync; do
   sources="$sources $fpga/$unit.v"
 done
-sources="$sources $root/rtl/lib/fpga/sync_cell.v $root/sim/ecp5/ODDRX2F.v $root/sim/ecp5/IDDRX2F.v"
+sources="$sources $root/rtl/lib/fpga/sync_cell.v $root/sim/ecp5/ODDRX2F.v $root/sim/ecp5/IDDRX2F.v $root/sim/ecp5/DELAYF.v"
 for unit in enc_8b10b dec_8b10b fabric_tx credit_rx fabric_status; do
   echo "Linting $unit"
   if verilator --lint-only -Wall --top-module "$unit" $sources >"vl/lint_$unit.log" 2>&1; then

@@ -127,13 +127,13 @@ module tb_credit_rx;
         end
       end
 
-      credit_rx receiver (
+      credit_rx #(.TRAINING(0)) receiver (
         .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(crd_reset_n),
         .lane_in(late),
         .core_clk(core_clk), .core_reset_n(core_reset_n),
         .credit_valid(credit_valid[receiver_number]), .credit_data(credit_data[receiver_number]),
         .credit_link_up(credit_link_up[receiver_number]),
-        .messages_bad(messages_bad[receiver_number]),
+        .messages_bad(messages_bad[receiver_number]), .credit_training(),
         .board_reset_n(board_reset_n),
         .host_clk(host_clk), .host_reset_n(host_reset_n),
         .messages_lost(messages_lost[receiver_number]));
@@ -167,12 +167,12 @@ module tb_credit_rx;
   always @(scheduler_reset_n)
     late_reset_n <= #RESET_SKEW scheduler_reset_n;
 
-  credit_rx late_receiver (
+  credit_rx #(.TRAINING(0)) late_receiver (
     .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(crd_reset_n),
     .lane_in(model_lanes),
     .core_clk(core_clk), .core_reset_n(late_reset_n),
     .credit_valid(late_valid), .credit_data(late_data),
-    .credit_link_up(late_link_up), .messages_bad(late_bad),
+    .credit_link_up(late_link_up), .messages_bad(late_bad), .credit_training(),
     .board_reset_n(board_reset_n),
     .host_clk(host_clk), .host_reset_n(host_reset_n),
     .messages_lost(late_lost));

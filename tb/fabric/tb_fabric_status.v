@@ -19,6 +19,7 @@ module tb_fabric_status;
   reg  [31:0] idle_slots = 32'h0000_0abc;
   reg  [31:0] cells_discarded = 32'd7;
   reg  [31:0] messages_bad = 32'd3;
+  reg  [31:0] credit_training = 32'h8a1c_3e22;
 
   always #10 clk = !clk;
 
@@ -28,7 +29,7 @@ module tb_fabric_status;
     .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
     .credit_link_up(credit_link_up), .credit_valid(credit_valid),
     .slots_sent(slots_sent), .idle_slots(idle_slots), .cells_discarded(cells_discarded),
-    .messages_bad(messages_bad));
+    .messages_bad(messages_bad), .credit_training(credit_training));
 
   // Count slots as fabric_tx does, with the idle count of a slot moving a
   // cycle before, with or a cycle after the slot count, and slots three or
@@ -164,6 +165,8 @@ module tb_fabric_status;
     access(1'b1, 12'h001);
     check(error && ack_cycles == 1, "write refused");
     access(1'b0, 12'h007);
+    check(!error && data == credit_training, "CREDIT_TRAINING reads the receiver's training word");
+    access(1'b0, 12'h008);
     check(error && data == 32'd0, "unmapped address");
     access(1'b0, 12'h801);
     check(error, "unmapped high address");

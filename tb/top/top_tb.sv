@@ -1624,6 +1624,7 @@ module top_tb;
       end else if (scenario == "trace_load" || scenario == "trace_ring") begin
         trace_follow_traffic;
       end else if (scenario == "lost_credit_link") begin
+        integer resume_us;
         read_value(16'h4017, resyncs_at_start);
         #(longint'(reset_after_us) * 1000000);
         far_end.link_on = 1'b0;
@@ -1644,8 +1645,12 @@ module top_tb;
         far_end.link_on = 1'b1;
         $display("[%0.1f us] credit link clock running again", now_us());
         count_before = data_cells_seen;
-        #(30000000);
-        check(data_cells_seen > count_before, "data cells flow again after the credit link returns");
+
+        // Allow the PLL's lock, the phase training and the refresh of every counter
+        for (resume_us = 0; resume_us < 50 && data_cells_seen == count_before; resume_us = resume_us + 1)
+          #(1000000);
+        $display("  data cells again after %0d us", resume_us);
+        check(data_cells_seen > count_before, "data cells flow again within 50 us of the credit link returning");
         read_value(16'h0003, value);
         check(value[10], $sformatf("PLL shows the lower left lock lost (PLL %h)", value));
       end else if (scenario == "core_reset") begin
