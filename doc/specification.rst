@@ -696,10 +696,11 @@ every unit to the device pins.
                    edge clock per bank, bit 0 for bank 2),
                    ``fab_reset_n``; pads ``lane_out[15:0]``, ``clock_out``;
                    ``cells_discarded`` (core clock)
-   credit_rx       ``crd_sclk`` (150 MHz), ``crd_eclk`` (300 MHz),
+   credit_rx       ``#(TRAINING)``; ``crd_sclk`` (150 MHz), ``crd_eclk`` (300 MHz),
                    ``crd_reset_n``; pads ``lane_in[1:0]``; ``core_clk``,
                    ``core_reset_n``, ``credit_valid``, ``credit_data[55:0]``,
-                   ``credit_link_up``; ``messages_bad`` (core clock);
+                   ``credit_link_up``; ``messages_bad``, ``credit_training``
+                   (core clock);
                    ``host_clk``, ``host_reset_n``, ``messages_lost`` (host clock)
    mdio_master     ``clk``, ``reset_n`` (core clock); register-bus slave at
                    0x7000; pads ``mdc``, ``mdio_out``, ``mdio_oe``,

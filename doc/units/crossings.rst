@@ -201,7 +201,7 @@ protocols above guarantee and the unit testbenches check.
 ``make crossing-structure``, which CI runs, packs the synthesized image and
 lists the same paths without routing, so an unsynchronized crossing fails
 before place and route. The list below comes from that run on commit
-8421fe6. Its bounds take the periods of the clock plan, and each seed's
+8421fe6, and its training word row from the run on commit 84ac242. Its bounds take the periods of the clock plan, and each seed's
 ``crossing-seedN.txt`` gives the routed figures.
 
 .. table:: Clock crossings of the image
@@ -228,6 +228,7 @@ before place and route. The list below comes from that run on commit
    crd_rx        core          credit message words, handshake                      40 ns
    crd_rx        core          bad character count, Gray, 4 bits                    20 ns
    crd_rx        core          link status, 3 bits                                  20 ns
+   crd_rx        core          training word, 25 bits that can change, handshake    40 ns
    crd_rx        core          released flag, reset release                         none
    core          sdram         record FIFO write pointer, Gray, 10 bits             10 ns
    core          sdram         record FIFO block RAM                                none

@@ -180,6 +180,11 @@ edges in a row (about 0.37 us).
    link down after commas stop          0.38 us
    ===================================  =========
 
+The unit testbench runs its receivers with ``TRAINING`` 0, so these times
+leave out the training. In ``fic_top`` the link first comes up once the
+training has ended, 19.16 us after the domain leaves reset
+(specification, Credit link, Sampling phase training).
+
 .. table:: credit_rx ports
 
    ==================  =====  ==================================================
@@ -372,7 +377,8 @@ it fails on both.
 
 ``tb_credit_rx`` passes all 137 of its checks on the RTL of commit
 1f56e1c, in Verilator and in Icarus, and ``tb/fabric/known_misses.txt``
-lists no check. The checks that the rules of Credit link (Lane skew) and
+lists no check. Its receivers are built with ``TRAINING`` 0 and sample at
+tap 0, so it does not test the phase training. The checks that the rules of Credit link (Lane skew) and
 Reset counts decide are these:
 
 - Receivers whose lanes are 20, 25, 30 and 40 bits apart drop their link

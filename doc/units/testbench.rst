@@ -288,8 +288,10 @@ as in the design review table.
                                                         counted in FRAMES_ISOLATED, every other frame
                                                         is delivered
    lost_credit_link      top_lost_link.case             credit clock stopped for 20 us in traffic:
-                                                        no data cell while it is down, cells resume,
-                                                        RESYNCS unchanged, no core reset
+                                                        no data cell while it is down, cells resume
+                                                        within 50 us of the clock's return (PLL lock,
+                                                        phase training, refresh), RESYNCS unchanged,
+                                                        no core reset
    epoch_change          top_lost_link.case             twice, 5 data cells are lost before the far
                                                         end and it starts a new epoch: two more
                                                         resynchronizations, no credit left behind,

@@ -148,3 +148,46 @@ receiver's worst path on seed 3 ran from `message_crc` through the compare
 with the CRC byte into the lost-message count `unanswered` (1.85 ns logic,
 3.42 ns routing), which the compare at the last column removed. Seed 2 of
 954261b was not run.
+
+## Credit receiver alignment, deskew window and phase training
+
+`flow/ooc_fabric.sh` on seed 1 only. At 1f56e1c the credit lane is framed at
+the take stage and carries `aligned` and its bit offset along its pipeline,
+and each deskew entry carries a 7-bit stamp whose difference refuses start
+columns 20 bits or more apart. The phase training adds the sweep state
+machine and the training word's handshake to the core clock at 84ac242, where
+the script also stands a pass-through in for the DELAYF, so
+the flops that drive LOADN and MOVE are trimmed and not timed here. The
+fabric transmitter is unchanged since 391f038.
+
+| Clock (MHz) | Target | 1f56e1c, seed 1 | 84ac242, seed 1 |
+|---|---|---|---|
+| crd_sclk | 200 | 218.87 | 212.99 |
+| core_clk (credit_rx) | 66.7 | 215.56 | 238.27 |
+| host_clk (credit_rx) | 80 | 514.14 | 443.07 |
+| fab_sclk | 200 | 199.32 FAIL | 194.93 FAIL |
+| core_clk (fabric_tx) | 66.7 | 111.52 | 106.92 |
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|
+| credit_rx at 1f56e1c | 1,146 | 1,045 | 14 |
+| credit_rx at 84ac242 | 1,452 | 1,225 | 14 |
+
+The first build of the training reached 191.86 MHz on `crd_sclk`, its worst
+path the run length subtraction and compare into the best run's enables
+(1.48 ns logic, 3.74 ns routing). The run length is now counted, and the
+compare with the best run is registered a cycle ahead. The worst path is
+then the start skew compare, from a deskew queue stamp through the 7-bit
+subtraction into `column_refused`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source queue[0]_TRELLIS_FF_Q_12.Q
+Info:      setup  0.00  4.70 Source column_refused_TRELLIS_FF_Q.DI
+Info: 2.18 ns logic, 2.52 ns routing
+```
+
+The script fails on both runs, because `fab_sclk` of the unchanged fabric
+transmitter misses 200 MHz on seed 1. The earlier record met it at 954261b,
+before the lane-pair slices of 391f038, and the two runs differ only in
+the stand-in file that the script writes. Seeds 2 to 4 were not run, and the
+full image has not been placed with either credit receiver.
