@@ -1446,8 +1446,9 @@ A credit link that loses its clock unlocks the lower left PLL, which resets
 the credit receive domain. The core also sees the divided credit clock stop
 within 64 core cycles. Either way ``credit_link_up`` falls, the scheduler
 stops data cells and the lanes carry idle slots. Nothing in the core is
-reset. When the clock and alignment return, transmission resumes as
-described in Scheduler and credits.
+reset. When the clock returns, the receiver trains its sampling phase again
+(Credit link, Sampling phase training), and once the lanes are aligned
+transmission resumes as described in Scheduler and credits.
 
 A stopped core clock (upper right PLL unlocked) resets the core, fab_tx and
 sdram domains. The host block still answers, and any access to the core ends

@@ -1078,6 +1078,11 @@ is not caught by any copy is listed with the reason.
                                     of the board reset                    and both-resets cases
    same                             the testbench's stand-in on the       fails, 132 of 137 in Verilator: the miss
                                     receiver's delayed reset              check of the five runs inside the gap
+   DELAYF model (``tb_delayf``,     ``DELAYF.v`` that moves down while    fails, 2 of 8: every move, limit and delay
+   Icarus, at 84ac242)              DIRECTION is low                      check but the load
+   fabric_status, CREDIT_TRAINING   ``fabric_status.v`` that reads zero   fails, 17 of 18: the CREDIT_TRAINING read
+   (``tb_fabric_status``, Icarus,   at 0x007
+   at 84ac242)
    ===============================  ====================================  ==============================================
 
 
