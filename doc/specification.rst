@@ -371,7 +371,7 @@ The far end keeps its two lanes less than one character apart. The receiver
 pairs the lanes by their K27.7 start characters and deskews up to 19 bits,
 in either direction. It measures the skew of every start column in bits and
 refuses a column whose two starts arrived 20 bits or more apart. A refused
-column is never taken as data, and it counts as a loss of alignment:
+column is never taken as data. It counts as a loss of alignment, and
 ``credit_link_up`` falls and stays low until a start column is taken inside
 the window. Because a message takes at least six columns (60 bits), lanes
 20 to 40 bits apart never pair two starts inside the window, and their link

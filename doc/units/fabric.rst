@@ -111,13 +111,8 @@ Credit receiver
 ---------------
 
 Each credit lane passes through a DELAYF and then an IDDRX2F on ``crd_eclk``
-that gives 4 bits per ``crd_sclk`` cycle, oldest in ``Q0``. The delay is set
-by the phase training (specification, Credit link, Sampling phase
-training), whose state machine sits in ``credit_rx`` in ``crd_sclk`` beside
-the deskew. It drives LOADN and MOVE of both lanes' DELAYF from flops and
-only ever moves up, so DIRECTION is tied low and CFLAG is not used. It
-judges each lane from the lane's ``aligned``, bit slip and error outputs. The lane keeps a 17-bit window of
-received bits and looks for the K28.5 comma at the four offsets where a whole
+that gives 4 bits per ``crd_sclk`` cycle, oldest in ``Q0``. The lane keeps a
+17-bit window of received bits and looks for the K28.5 comma at the four offsets where a whole
 character can start. It decides which character to take in one cycle and
 takes it, four bits further down the window, in the next. A comma at any
 other offset than the current character boundary moves the boundary there
@@ -148,6 +143,17 @@ alignment with an empty queue, the other lane keeps only its last two
 characters, so that the column after the first comma pairs when the lane
 aligns again. A queue that overflows is emptied, which happens only if the
 lanes drift apart.
+
+The phase training sets the DELAYF of each lane (specification, Credit link,
+Sampling phase training). Its state machine sits in ``credit_rx`` in
+``crd_sclk`` beside the deskew, judges each lane from the lane's
+``aligned``, bit slip and error outputs, and drives LOADN and MOVE of both
+delays from flops. It only ever moves a delay up, so DIRECTION is tied low,
+and CFLAG is left open because the timing database has no arc for it. Until
+the lanes are trained the deskew treats both as out of alignment. The
+run length is counted and compared with the best run a cycle ahead, so the
+choice of a run is one level of logic from flops. ``TRAINING`` 0 keeps both
+delays at tap 0 and the lanes trained from reset.
 
 The message parser then takes a K27.7 column
 and four data columns, lane 0 carrying the even bytes and lane 1 the odd
