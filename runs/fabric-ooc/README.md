@@ -151,7 +151,7 @@ with the CRC byte into the lost-message count `unanswered` (1.85 ns logic,
 
 ## Credit receiver alignment, deskew window and phase training
 
-`flow/ooc_fabric.sh` on seed 1 only. At 1f56e1c the credit lane is framed at
+`flow/ooc_fabric.sh` on seed 1, and on seed 2 for 84ac242. At 1f56e1c the credit lane is framed at
 the take stage and carries `aligned` and its bit offset along its pipeline,
 and each deskew entry carries a 7-bit stamp whose difference refuses start
 columns 20 bits or more apart. The phase training adds the sweep state
@@ -160,13 +160,13 @@ the script also stands a pass-through in for the DELAYF, so
 the flops that drive LOADN and MOVE are trimmed and not timed here. The
 fabric transmitter is unchanged since 391f038.
 
-| Clock (MHz) | Target | 1f56e1c, seed 1 | 84ac242, seed 1 |
-|---|---|---|---|
-| crd_sclk | 200 | 218.87 | 212.99 |
-| core_clk (credit_rx) | 66.7 | 215.56 | 238.27 |
-| host_clk (credit_rx) | 80 | 514.14 | 443.07 |
-| fab_sclk | 200 | 199.32 FAIL | 194.93 FAIL |
-| core_clk (fabric_tx) | 66.7 | 111.52 | 106.92 |
+| Clock (MHz) | Target | 1f56e1c, seed 1 | 84ac242, seed 1 | 84ac242, seed 2 |
+|---|---|---|---|---|
+| crd_sclk | 200 | 218.87 | 212.99 | 205.72 |
+| core_clk (credit_rx) | 66.7 | 215.56 | 238.27 | 223.31 |
+| host_clk (credit_rx) | 80 | 514.14 | 443.07 | 544.66 |
+| fab_sclk | 200 | 199.32 FAIL | 194.93 FAIL | 185.53 FAIL |
+| core_clk (fabric_tx) | 66.7 | 111.52 | 106.92 | 115.55 |
 
 | Unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
 |---|---|---|---|
@@ -186,8 +186,8 @@ Info:      setup  0.00  4.70 Source column_refused_TRELLIS_FF_Q.DI
 Info: 2.18 ns logic, 2.52 ns routing
 ```
 
-The script fails on both runs, because `fab_sclk` of the unchanged fabric
+The script fails on every run, because `fab_sclk` of the unchanged fabric
 transmitter misses 200 MHz on seed 1. The earlier record met it at 954261b,
 before the lane-pair slices of 391f038, and the two runs differ only in
-the stand-in file that the script writes. Seeds 2 to 4 were not run, and the
+the stand-in file that the script writes. Seeds 3 and 4 were not run, and the
 full image has not been placed with either credit receiver.
