@@ -808,4 +808,6 @@ out again.
        committed timing passes. ``slow_share`` passes 45 of 45 without the hold and fails
        with it. ``tb/segmenter`` case of large packets at a busy card's cap
        fails without the hold (longest wait 1,598 cycles against 648) and
-       is a listed miss (``runs/admission-hold``).
+       is a listed miss (``runs/admission-hold``). At 84ac242, whose credit
+       receiver trains its phase for 19.16 us after each pull, the committed
+       timing fails 3 of 61, port 2 dropping 4 frames.

@@ -1114,6 +1114,11 @@ Known issues
 - The lookup case ``default group write against misses`` and the trace case
   of a trigger header lost in an overflow fail on the RTL (lookup and trace
   pages).
+- ``connector_pull`` fails 3 of its 61 checks at 84ac242, where each pull
+  now also costs the credit receiver a phase training of 19.16 us after its
+  PLL locks again. Port 2 commits 68 of its 72 good frames and drops the
+  other 4 for want of buffer, the starvation of design review case A36. At
+  1f56e1c, without the training, it passes 61 of 61.
 - ``alone_host`` shows MESSAGES_LOST kept at a count of 1, the count that one
   crd_rx reset left in that run.
 - A SLOTS_SENT and IDLE_SLOTS pair under traffic is checked against the far
