@@ -238,6 +238,10 @@ own unit testbench, run with ``make -C tb/host test``.
                                (default 300)
    ``+plant_expect``           shift every expectation of the host and reset cases by one, to see
                                each of their checks fail
+   ``+crd_offset_ps=``         delay of every ``crd_clk`` edge after the data edge of the credit
+                               lanes, 0 to 1,666 (default 0, edge-aligned)
+   ``+crd_invalid_ps=``        time after each change of a credit lane in which it carries a
+                               random bit, below 1,667 (default 0)
    ``+plant_no_resend``        for ``sync_lost``: set SYNC_TIME to 65,535 cycles after the core
                                reset, so the lost SYNC is not sent again in time
    ``+plant_ignore_busy``      take a refused group write as applied, to see the member and
@@ -289,8 +293,10 @@ as in the design review table.
                                                         counted in FRAMES_ISOLATED, every other frame
                                                         is delivered
    lost_credit_link      top_lost_link.case             credit clock stopped for 20 us in traffic:
-                                                        no data cell while it is down, cells resume,
-                                                        RESYNCS unchanged, no core reset
+                                                        no data cell while it is down, cells resume
+                                                        within 50 us of the clock's return (PLL lock,
+                                                        phase training, refresh), RESYNCS unchanged,
+                                                        no core reset
    epoch_change          top_lost_link.case             twice, 5 data cells are lost before the far
                                                         end and it starts a new epoch: two more
                                                         resynchronizations, no credit left behind,
@@ -1064,6 +1070,23 @@ is not caught by any copy is listed with the reason.
                                                                           MESSAGES_LOST grows by 11 against 12
    same                             the testbench's stand-in on the       passes, 118 of 128: all nine runs, with the
                                     receiver's delayed reset              10 older misses only
+   credit_rx, deskew window         ``credit_rx.v`` that takes every      fails, 127 of 137 in Verilator: the four
+   (``tb_credit_rx`` at 1f56e1c)    start column                          receivers 20 to 40 bits apart, five wide
+                                                                          slips, and lane 1 40 bits late delivers
+                                                                          changed messages
+   same                             ``credit_rx.v`` that never clears     fails, 121 of 137 in Verilator: every wide
+                                    the refusal                           slip in step again, the comma and bit slip
+                                                                          link checks
+   credit_rx, review case A33       ``credit_rx.v`` whose delivered       fails, 126 of 137 in Verilator: the count
+   rule (at 1f56e1c)                count takes the core reset in place   check of all nine runs, the long core reset
+                                    of the board reset                    and both-resets cases
+   same                             the testbench's stand-in on the       fails, 132 of 137 in Verilator: the miss
+                                    receiver's delayed reset              check of the five runs inside the gap
+   DELAYF model (``tb_delayf``,     ``DELAYF.v`` that moves down while    fails, 2 of 8: every move, limit and delay
+   Icarus, at 84ac242)              DIRECTION is low                      check but the load
+   fabric_status, CREDIT_TRAINING   ``fabric_status.v`` that reads zero   fails, 17 of 18: the CREDIT_TRAINING read
+   (``tb_fabric_status``, Icarus,   at 0x007
+   at 84ac242)
    ===============================  ====================================  ==============================================
 
 
@@ -1078,7 +1101,8 @@ testbenches. The other three fail the new case alone. The credit_rx rows are run
 and the README list the 10 that fail), so each result counts those 10 among
 its failures. With the nine core reset runs the RTL passes 113 of 128, and
 the A33 rows count the five runs inside the gap among their failures, except
-the stand-in row, in which those five pass. The copies that
+the stand-in row, in which those five pass. The rows marked 1f56e1c are runs
+of that commit's testbench, on whose RTL all 137 checks pass. The copies that
 empty a queue at 3 entries, count no bad message for a control character,
 take a control character as data, lower the link status or change
 ``COMMA_TIMEOUT`` are missed by every older case. The copies of ``mac_rx.v`` and
@@ -1094,6 +1118,11 @@ Known issues
 - The lookup case ``default group write against misses`` and the trace case
   of a trigger header lost in an overflow fail on the RTL (lookup and trace
   pages).
+- ``connector_pull`` fails 3 of its 61 checks at 84ac242, where each pull
+  now also costs the credit receiver a phase training of 19.16 us after its
+  PLL locks again. Port 2 commits 68 of its 72 good frames and drops the
+  other 4 for want of buffer, the starvation of design review case A36. At
+  1f56e1c, without the training, it passes 61 of 61.
 - ``alone_host`` shows MESSAGES_LOST kept at a count of 1, the count that one
   crd_rx reset left in that run.
 - A SLOTS_SENT and IDLE_SLOTS pair under traffic is checked against the far
