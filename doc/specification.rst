@@ -380,7 +380,7 @@ while the credit link runs, whether or not any limit has changed:
 
 .. table:: Credit message rate at the far end
 
-   =================  ===================================================
+   =================  ==========================================================
    Figure             Rule
    =================  ==========================================================
    message interval   a message starts at most 1.0 us (60 columns) after the
@@ -404,7 +404,7 @@ control cell, its own copies when the fabric link loses it, and a far end
 that answers it, and the far end would still have to send every counter
 unprompted, because a lost message and a returning credit link are healed
 only by later messages.
-=======
+
 Each lane is aligned from its first K28.5 and loses alignment after 16
 characters without one. The 16th character is still delivered, and the
 first message that starts after the comma that ends a loss of alignment is
