@@ -79,7 +79,7 @@ model:
 # Every result, from committed files, outside CI
 release: ci model
 	@status=0; \
-	for step in "-C tb/top full" "-C tb/top trace-full" "-C tb/top review" "-C tb/top host" \
+	for step in "-C tb/top full" "-C tb/top trace-full" "-C tb/top review" "-C tb/top connector-sweep" "-C tb/top host" \
 	            "-C tb/top planted" "-C tb/top x-check" "-C tb/coverage coverage" "-C tb/netlist netlist" \
 	            "pnr SEEDS=1 2 3 4" bit; do \
 	  echo "release: make $$step"; \

@@ -158,6 +158,8 @@ with its log, its cells and any case file derived for the check.
                           ``trace``, ``trace_load``, ``trace_trigger``, ``trace_start`` and
                           ``trace_ring``
    ``full``               ``full_64``, ``full_mix`` and ``full_max`` at line rate, outside CI
+   ``connector-sweep``    ``connector_pull`` at ten pull settings, a release step outside CI
+                          (see Connector pull sweep)
    ``trace-full``         ``trace_full``, the trace readout at line rate for 1.21 ms, outside
                           CI
    ``trace-ring``         ``trace_ring`` on the model with the small trace ring
@@ -340,6 +342,33 @@ as in the design review table.
    full_64, full_mix,    generated                      six ports at line rate, rates measured
    full_max
    ====================  =============================  =============================================
+
+Connector pull sweep
+^^^^^^^^^^^^^^^^^^^^
+
+``connector_pull`` pulls the connector when card 12 first receives 6 cells
+in a microsecond after a wait, so a cycle more or less anywhere in the
+design moves the pulls and the cells around them. ``make connector-sweep``
+runs the case at every pair of ``+reset_after_us=`` 13, 14, 15, 16 and 17
+and ``+link_down_us=`` 10 and 12, as the cases ``connector_pull_13_10`` to
+``connector_pull_17_12``, each with the checks of ``connector_pull``. The
+target passes only if all ten pass, and each run takes about 90 s. On the RTL of
+release 1.0 (df05014) five of the ten fail 3 of their 61 checks, because a port drops
+frames for want of buffer (design review case A36):
+
+.. table:: Sweep on the RTL of release 1.0
+
+   ===============  =====================================
+   Pull settings    Result
+   ===============  =====================================
+   13 and 12        port 2 drops 1 frame
+   15 and 12        port 1 drops 1 frame
+   16 and 10        port 2 drops 5 frames
+   16 and 12        port 1 drops 3 frames
+   17 and 12        port 1 drops 3 frames
+   ===============  =====================================
+
+The other five settings pass 61 of 61.
 
 A core reset clears the lookup tables, so frames that reach a port between
 the reset and the host's new tables are committed and dropped as misses. The

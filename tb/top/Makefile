@@ -32,12 +32,16 @@ PLANTED_CASES = mdio_late_phy mdio_expect host_paths_expect alone_rx0_expect alo
                 alone_fab_tx_expect alone_crd_rx_expect alone_sdram_expect alone_host_expect sync_lost_expect \
                 sync_lost_no_resend slot_pair_expect class_upset_expect
 
+# connector_pull at ten pull settings around the committed 15 and 10, a release step
+SWEEP_CASES = $(foreach after,13 14 15 16 17,$(foreach down,10 12,connector_pull_$(after)_$(down)))
+
 # Cases on the build with a trace ring of 4,096 records, outside the coverage run
 RING_CASES = trace_ring
 RING_BUILD = $(BUILD)/ring
 RING_SIMULATOR = $(RING_BUILD)/obj/Vtop_tb
 
 .PHONY: test full review build clean x-check cases $(CI_CASES) $(REVIEW_CASES) full_64 full_mix full_max \
+        connector-sweep $(SWEEP_CASES) \
         full_max_no_flush trace-full trace-ring ring-build trace_full $(RING_CASES) trace-check \
         host planted $(HOST_CASES) $(PLANTED_CASES)
 
@@ -60,6 +64,12 @@ trace-check:
 
 full: build
 	@$(RUN) summary full_64 full_mix full_max
+
+connector-sweep: build
+	@$(RUN) summary $(SWEEP_CASES)
+
+$(SWEEP_CASES): build
+	@$(RUN) summary $@
 
 # MDIO, host bridge refusals and domain resets, then the same cases with planted faults
 host: build

@@ -69,6 +69,10 @@ settings() {
     slot_pair_expect) line=$(settings slot_pair); echo "$line +plant_expect" ;;
     class_upset_expect) line=$(settings class_upset); echo "$line +plant_expect" ;;
     sync_lost_no_resend) line=$(settings sync_lost); echo "$line +plant_no_resend" ;;
+    connector_pull_1[3-7]_1[02])
+      pull=${1#connector_pull_}
+      line=$(settings connector_pull | sed -e 's/ +reset_after_us=[0-9]*//' -e 's/ +link_down_us=[0-9]*//')
+      echo "$line +reset_after_us=${pull%_*} +link_down_us=${pull#*_}" ;;
     *)                echo "" ;;
   esac
 }
