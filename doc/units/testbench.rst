@@ -229,6 +229,9 @@ own unit testbench, run with ``make -C tb/host test``.
                                fail
    ``+reset_domain=``          for ``reset_alone``: 0 to 10 as for ``domain_reset``, 11 for the
                                host domain
+   ``+rx_cut_words=``          for ``reset_alone`` of a receive domain: cut frames 4 and 12 once
+                               the core has taken this many words of them (default: at a quarter
+                               of the frame on the line)
    ``+core_reset_extras``      for ``core_reset``: an MDIO read under way, the PHY held in reset
                                and the trace running at the reset
    ``+phy_delay_ns=``          answer time of the PHY model after each rising edge of MDC
@@ -524,8 +527,8 @@ Host protocol and MDIO
 
 You run the cases of this and the next two sections with ``make -C tb/top
 host`` and their planted versions with ``make -C tb/top planted``. Neither
-target is part of CI, because the 17 cases take about 15 minutes on three
-cores.
+target is part of CI, because the 17 cases of release 1.0 take about 15
+minutes on three cores.
 
 The ``mdio`` case runs ``short_mix`` and reaches the PHY model over the
 USB FIFO beside the traffic. It reads the identifier, writes register 17 and
@@ -651,6 +654,23 @@ cell beats at the fabric side, the record handshake of the SDRAM controller
 and the credit messages taken by the core at the ports between the units,
 and the SDRAM commands at the board side of the pins.
 
+Frames cut short by a receive reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``alone_rx0_cut_short`` runs ``alone_rx0`` with ``+rx_cut_words=2``, so
+that the receive resets cut frames 4 and 12 of port 0 before the core has
+taken 64 bytes of them. A whole RESET write takes longer than a 64-byte
+frame lasts, so the testbench sends the first six bytes of the write when
+the frame starts and the last byte once the core has taken two words of it.
+The core has taken 5 words when the reset arrives and gets each frame as 28
+bytes ending in the bridge's error word. That error word is counted in
+FRAMES_BAD (specification, Ethernet ports, Resets), so the case expects
+FRAMES_BAD 2 and FRAMES_RUNT 0 at port 0 besides the checks of
+``alone_rx0``. It also fails unless both cut frames reached the core with
+fewer than 64 bytes and the error flag, because it would test nothing
+otherwise. On the RTL of release 1.0 (df05014) the port counts both frames
+in FRAMES_RUNT, and the case fails 2 of its 58 checks.
+
 Resent SYNC, slot pair and class word
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -699,6 +719,9 @@ wrong expectation. Two runs plant a fault in the stimulus instead.
                            master's sampling point
    sync_lost_no_resend     SYNC_TIME 65,535 after the   the run state is not reached, no traffic
                            core reset
+   alone_rx0_cut_late      ``+rx_cut_words=20``, so     the check that both cut frames reached the
+                           each cut frame reaches the   core with fewer than 64 bytes
+                           core as 100 bytes
    <case>_expect           ``+plant_expect``            every check of the case's own section
    ======================  ===========================  =============================================
 

@@ -41,6 +41,7 @@ settings() {
     alone_crd_rx)     echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=9 +reset_after_us=30 +limit_us=3000" ;;
     alone_sdram)      echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=10 +reset_after_us=30 +limit_us=3000" ;;
     alone_host)       echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=11 +reset_after_us=30 +limit_us=3000" ;;
+    alone_rx0_cut_short) echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=0 +reset_after_us=30 +rx_cut_words=2 +limit_us=3000" ;;
     alone_core)       echo "tests/cases/top_reset_alone.case +scenario=core_reset +core_reset_extras +reset_after_us=30 +limit_us=3000" ;;
     sync_lost)        echo "tests/cases/short_mix.case +scenario=sync_lost +limit_us=1500" ;;
     slot_pair)        echo "tests/cases/short_mix.case +scenario=slot_pair +limit_us=1500" ;;
@@ -68,6 +69,7 @@ settings() {
     sync_lost_expect) line=$(settings sync_lost); echo "$line +plant_expect" ;;
     slot_pair_expect) line=$(settings slot_pair); echo "$line +plant_expect" ;;
     class_upset_expect) line=$(settings class_upset); echo "$line +plant_expect" ;;
+    alone_rx0_cut_late) settings alone_rx0_cut_short | sed "s/+rx_cut_words=2 /+rx_cut_words=20 /" ;;
     sync_lost_no_resend) line=$(settings sync_lost); echo "$line +plant_no_resend" ;;
     connector_pull_1[3-7]_1[02])
       pull=${1#connector_pull_}

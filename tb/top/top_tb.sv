@@ -783,7 +783,7 @@ module top_tb;
             // Reset the port's receive domain in the middle of frames 4 and 12. The line is silent
             // through the first reset, and the next frame starts on the first edge after it.
             if (scenario == "reset_alone" && port == reset_domain && (count == 4 || count == 12)) begin
-              wait (source.head >= start_index + 8 + frame_length[frame] / 4);
+              wait (source.head >= start_index + 8 + ((rx_cut_words > 0) ? 0 : frame_length[frame] / 4));
               rx_cut_frames.push_back(frame);
               rx_reset_asked = 1'b1;
               wait (!dut.rx_reset_n[port]);
@@ -2516,7 +2516,10 @@ module top_tb;
       if (reset_domain < 6) begin
         for (cut = 0; cut < 2; cut = cut + 1) begin
           wait (rx_reset_asked);
-          domain_reset_pulse(reset_domain, 0);
+          if (rx_cut_words > 0)
+            rx_reset_in_frame(reset_domain);
+          else
+            domain_reset_pulse(reset_domain, 0);
           rx_reset_asked = 1'b0;
         end
         taken = 0;
@@ -2526,6 +2529,8 @@ module top_tb;
         expected_bad[reset_domain] = expected_bad[reset_domain] + taken;
         $display("  port %0d: %0d cut frames, %0d of them partly taken by the core and counted bad", reset_domain,
                  rx_cut_frames.size(), taken);
+        if (rx_cut_words > 0)
+          rx_cut_short_checks(reset_domain);
       end else if (reset_domain == HOST_DOMAIN) begin
         host_reset_events;
       end else begin
@@ -2548,6 +2553,90 @@ module top_tb;
           far_receiver.largest_spread = 0;
         end
       end
+    end
+  endtask
+
+  // Cut a frame under a receive domain reset before the core has 64 bytes of it
+  integer rx_cut_words = 0;
+  integer rx_cut_lengths [$];
+  integer rx_cut_errors [$];
+  integer rx_cut_count [0:5] = '{6{0}};
+  reg     rx_cut_open [0:5] = '{6{1'b0}};
+  integer rx_cut_port;
+
+  initial
+    void'($value$plusargs("rx_cut_words=%d", rx_cut_words));
+
+  // Take the length of each cut frame from its words as the core takes them
+  always @(posedge dut.core_clk)
+    for (rx_cut_port = 0; rx_cut_port < 6; rx_cut_port = rx_cut_port + 1)
+      if (dut.port_valid[rx_cut_port] && dut.port_ready[rx_cut_port]) begin
+        rx_cut_count[rx_cut_port] = rx_cut_count[rx_cut_port] + 1;
+        if (dut.port_data[36 * rx_cut_port + 35]) begin
+          if (rx_cut_open[rx_cut_port]) begin
+            rx_cut_lengths.push_back(4 * (rx_cut_count[rx_cut_port] - 1) +
+                                     dut.port_data[36 * rx_cut_port + 32 +: 2] + 1);
+            rx_cut_errors.push_back(dut.port_data[36 * rx_cut_port + 34]);
+          end
+          rx_cut_open[rx_cut_port] = 1'b0;
+          rx_cut_count[rx_cut_port] = 0;
+        end
+      end
+
+  // Queue the RESET write without its last byte, then send that byte once the core has taken the chosen
+  // words of the frame. A whole write takes longer than a 64-byte frame lasts.
+  task rx_reset_in_frame(input integer domain);
+    reg [31:0] data;
+    reg [7:0]  header;
+    reg [7:0]  answer;
+    reg        received;
+    integer    tries;
+    integer    words;
+    begin
+      data = 32'd1 << domain;
+      host.claim;
+      host.discard_pending;
+      host.put_byte(8'h01);
+      host.put_byte(HOST_RESET[15:8]);
+      host.put_byte(HOST_RESET[7:0]);
+      host.put_byte(data[31:24]);
+      host.put_byte(data[23:16]);
+      host.put_byte(data[15:8]);
+      wait (port_words_in_frame[domain] >= rx_cut_words);
+      host.put_byte(data[7:0]);
+      wait (!dut.rx_reset_n[domain]);
+      words = port_words_in_frame[domain];
+      rx_cut_open[domain] = words > 0;
+      host.get_byte(header, received);
+      answer = 8'hff;
+      if (received && header == 8'h81)
+        host.get_byte(answer, received);
+      host.busy = 1'b0;
+      check(received && answer == expect_shift,
+            $sformatf("reset of domain %0d written from the host after the core took %0d words of the frame at %0.1f us",
+                      domain, words, now_us()));
+      data = 32'hffff_ffff;
+      for (tries = 0; tries < 50 && data[domain]; tries = tries + 1)
+        reg_read(HOST_RESET, data, answer);
+      check(data[domain] == expect_shift, $sformatf("domain %0d out of reset at %0.1f us", domain, now_us()));
+    end
+  endtask
+
+  // Every cut must reach the core as a frame of 4 to 60 bytes ending in error, or the case tests nothing
+  task rx_cut_short_checks(input integer domain);
+    integer index;
+    integer short_cuts;
+    begin
+      short_cuts = 0;
+      for (index = 0; index < rx_cut_lengths.size(); index = index + 1) begin
+        $display("  cut frame %0d reached the core as %0d bytes %0s", index, rx_cut_lengths[index],
+                 rx_cut_errors[index] ? "ending in the error word" : "without error");
+        if (rx_cut_errors[index] && rx_cut_lengths[index] >= 4 && rx_cut_lengths[index] < 64)
+          short_cuts = short_cuts + 1;
+      end
+      check(short_cuts == 2 && rx_cut_lengths.size() == 2,
+            $sformatf("both cuts of port %0d ended a frame of fewer than 64 bytes with the error word (%0d of %0d)",
+                      domain, short_cuts, rx_cut_lengths.size()));
     end
   endtask
 
