@@ -671,6 +671,37 @@ fewer than 64 bytes and the error flag, because it would test nothing
 otherwise. On the RTL of release 1.0 (df05014) the port counts both frames
 in FRAMES_RUNT, and the case fails 2 of its 58 checks.
 
+Credit messages of an invalid class
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A credit message whose class is not below CLASSES is ignored in every
+scheduler state (specification, Scheduler and credits). Both tests take
+CLASSES from the design, so with two classes they offer classes 2 and 3,
+and with three classes class 3 only. Each invalid message carries an epoch
+that the scheduler would learn, or that would start a resynchronization, if
+its class were valid.
+
+The scheduler unit case ``invalid_class`` keeps its far end quiet after a
+core reset. It offers the invalid messages in the learn state, where the
+state must stay learn with no SYNC sent, then a valid message of epoch 90,
+and the invalid messages again in the flush state. The one SYNC must carry
+epoch 91, MESSAGES_IGNORED must count every message offered so far, and
+invalid messages in the wait state (one shaped as the answer) and in the run
+state must leave the state and RESYNCS alone. On the RTL of release 1.0 the
+case fails with two and with three classes: the first invalid message in
+learn is taken as the far end's epoch, and the SYNC carries 34.
+
+The top-level case ``invalid_class`` runs ``short_mix``. Before the tables
+are written, the far end falls silent and the core is reset from the host.
+Once STATUS shows the learn state, the far end sends one message of each
+invalid class, and 3 us later the state must still be learn with no SYNC
+sent. The far end then sends its normal messages again, and the SYNC that
+follows must carry the far end's epoch before the reset plus one. RESYNCS
+must read 1 at the end, and the traffic must pass the usual checks. On the
+RTL of release 1.0 the case fails 2 of its 51 checks, because the scheduler
+learns epoch 73 from the class 3 message and the SYNC carries 74 against
+the far end's 65.
+
 Resent SYNC, slot pair and class word
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

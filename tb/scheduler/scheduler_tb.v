@@ -1486,6 +1486,75 @@ module scheduler_tb #(
     check(read_word == 32'd8, "usage is the eight cells held");
     end_test;
 
+    // Messages of every class not below CLASSES in learn, flush, wait and run. Each carries an epoch
+    // that would start a resynchronization or be learned if its class were valid.
+    begin_test("invalid_class");
+    far_quiet = 1'b1;
+    hold_reset(8'd90, 1'b1, 1'b1);
+    reset_n = 1'b1;
+    wait (sweep_done);
+    @(negedge clk);
+    for (value = CLASSES; value < 4; value = value + 1) begin
+      offer(8'd30 + value, 1'b1, 1'b0, value, 6'd4, 16'h0100);
+      wait_cycles(3);
+      @(negedge clk);
+    end
+    wait_cycles(100);
+    register_read(12'h004);
+    $display("  STATUS 0x%08h after %0d invalid messages in learn", read_word, 4 - CLASSES);
+    check(read_word[10:8] == 3'd1 && received_sync == 0, "state stays learn and no SYNC leaves");
+
+    // Learn the far end's epoch, then offer the invalid classes in flush
+    offer(8'd90, 1'b1, 1'b0, 2'd0, 6'd4, 16'h0010);
+    wait_cycles(2);
+    @(negedge clk);
+    register_read(12'h004);
+    check(read_word[10:8] == 3'd2 && read_word[31:24] == 8'd90, "state flush with epoch 90 learned");
+    for (value = CLASSES; value < 4; value = value + 1) begin
+      offer(8'd60 + value, 1'b1, 1'b0, value, 6'd5, 16'h0200);
+      wait_cycles(3);
+      @(negedge clk);
+    end
+    mark = 0;
+    while (received_sync == 0 && mark < 2000) begin
+      wait_cycles(1);
+      mark = mark + 1;
+    end
+    wait_cycles(20);
+    register_read(12'h004);
+    $display("  STATUS 0x%08h, SYNC epoch %0d", read_word, sync_epoch);
+    check(received_sync == 1 && sync_epoch == 91 && read_word[10:8] == 3'd3 && read_word[31:24] == 8'd90,
+          "one SYNC with epoch 91, state wait with epoch 90 learned");
+    register_read(12'h016);
+    $display("  MESSAGES_IGNORED %0d", read_word);
+    check(read_word == 2 * (4 - CLASSES) + 1, "MESSAGES_IGNORED counts the invalid and the learned messages");
+
+    // In wait an answer of an invalid class is not taken and another epoch starts nothing
+    offer(8'd91, 1'b1, 1'b1, CLASSES, 6'd4, 16'h0300);
+    wait_cycles(3);
+    @(negedge clk);
+    offer(8'd17, 1'b1, 1'b0, 2'd3, 6'd4, 16'h0300);
+    wait_cycles(50);
+    register_read(12'h004);
+    value = read_word;
+    register_read(12'h017);
+    check(value[10:8] == 3'd3 && read_word == 32'd1, "state stays wait after invalid messages, RESYNCS 1");
+    register_read(12'h015);
+    check(read_word == 32'd0, "MESSAGES_TAKEN reads 0 in wait");
+
+    // In run another epoch of an invalid class starts no resynchronization
+    far_quiet = 1'b0;
+    wait_state(3'd4, 6000);
+    check(read_word[10:8] == 3'd4 && read_word[23:16] == 8'd91, "state is run in epoch 91");
+    @(negedge clk);
+    offer(8'd45, 1'b1, 1'b0, 2'd3, 6'd6, 16'h0400);
+    wait_cycles(200);
+    register_read(12'h004);
+    value = read_word;
+    register_read(12'h017);
+    check(value[10:8] == 3'd4 && read_word == 32'd1, "state stays run after an invalid message, RESYNCS 1");
+    end_test;
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -44,6 +44,7 @@ settings() {
     alone_rx0_cut_short) echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=0 +reset_after_us=30 +rx_cut_words=2 +limit_us=3000" ;;
     alone_core)       echo "tests/cases/top_reset_alone.case +scenario=core_reset +core_reset_extras +reset_after_us=30 +limit_us=3000" ;;
     sync_lost)        echo "tests/cases/short_mix.case +scenario=sync_lost +limit_us=1500" ;;
+    invalid_class)    echo "tests/cases/short_mix.case +scenario=invalid_class +limit_us=1500" ;;
     slot_pair)        echo "tests/cases/short_mix.case +scenario=slot_pair +limit_us=1500" ;;
     class_upset)      echo "tests/cases/top_lost_link.case +scenario=class_upset +limit_us=3000" ;;
     mdio_late_phy)    echo "tests/cases/short_mix.case +scenario=mdio +phy_delay_ns=380 +limit_us=1500" ;;

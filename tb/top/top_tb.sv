@@ -1134,6 +1134,8 @@ module top_tb;
       host_path_events;
     if (scenario == "sync_lost")
       sync_lost_events;
+    if (scenario == "invalid_class")
+      invalid_class_events;
 
     program_tables;
     if (scenario == "class_upset")
@@ -3215,6 +3217,77 @@ module top_tb;
     end
   endtask
 
+  // Offer a credit message of every class not below CLASSES in the scheduler's learn state after a core
+  // reset, with the far end otherwise silent. Each carries an epoch that the scheduler must not learn.
+  integer    design_classes = 2;
+  integer    invalid_offered = 0;
+  reg [7:0]  epoch_before_reset = 8'd0;
+  reg [31:0] status_after_invalid = 32'd0;
+  integer    syncs_before_invalid = 0;
+  integer    syncs_after_invalid = 0;
+
+`ifndef NETLIST
+  initial
+    design_classes = dut.core.CLASSES;
+`endif
+
+  task invalid_class_events;
+    reg [31:0] status;
+    reg [7:0]  answer;
+    integer    tries;
+    integer    traffic_class;
+    integer    ready;
+    begin
+      epoch_before_reset = far_end.epoch;
+      $display("[%0.1f us] far end in epoch %0d, design with %0d classes", now_us(), far_end.epoch, design_classes);
+
+      // Silence the far end, then reset the core
+      far_end.link_on = 1'b0;
+      far_end.transmitter.wait_idle;
+      reg_write(HOST_RESET, 32'h80, answer);
+      check(answer == 0, "core reset written from the host with the far end silent");
+      wait_core_ready(100, ready);
+      status = 32'd0;
+      for (tries = 0; tries < 20 && status[10:8] != 3'd1; tries = tries + 1)
+        read_value(16'h4004, status);
+      check(ready && status[10:8] == 3'd1, $sformatf("scheduler in the learn state after the sweep (STATUS %h)", status));
+
+      // Send one message of each invalid class, two idle columns apart
+      syncs_before_invalid = far_end.syncs;
+      for (traffic_class = design_classes; traffic_class < 4; traffic_class = traffic_class + 1) begin
+        far_end.transmitter.send_message(epoch_before_reset + 8'd5 + traffic_class, 1'b1, traffic_class, 6'd2, 16'h1234);
+        invalid_offered = invalid_offered + 1;
+      end
+      far_end.transmitter.wait_idle;
+      #(3000000);
+      read_value(16'h4004, status_after_invalid);
+      syncs_after_invalid = far_end.syncs;
+      $display("[%0.1f us] %0d messages of classes %0d to 3 sent, STATUS %h, %0d SYNC since", now_us(), invalid_offered,
+               design_classes, status_after_invalid, syncs_after_invalid - syncs_before_invalid);
+      check(invalid_offered > 0 && status_after_invalid[10:8] == 3'd1 && syncs_after_invalid == syncs_before_invalid,
+            "scheduler still in learn 3 us after the invalid messages, no SYNC sent");
+
+      // Let the far end speak again, and wait for its answer to the new SYNC
+      far_end.link_on = 1'b1;
+      for (tries = 0; tries < 100 && far_end.syncs == syncs_after_invalid; tries = tries + 1)
+        #(1000000);
+      $display("[%0.1f us] SYNC after the core reset carries epoch %0d", now_us(), far_end.epoch);
+      check(far_end.syncs == syncs_after_invalid + 1 && far_end.epoch == epoch_before_reset + 8'd1,
+            $sformatf("the SYNC after the core reset has epoch %0d, the far end's %0d plus one", far_end.epoch,
+                      epoch_before_reset));
+    end
+  endtask
+
+  task invalid_class_checks;
+    reg [31:0] value;
+    begin
+      read_value(16'h4017, value);
+      check(value == 1, $sformatf("one resynchronization since the core reset (RESYNCS %0d)", value));
+      check(core_resets_seen == 1, $sformatf("no core reset besides the one written (%0d)", core_resets_seen));
+      run_check(case_path, cells_path, "");
+    end
+  endtask
+
   // Watch the core reset
 
   always @(negedge dut.core_reset_n)
@@ -4078,6 +4151,8 @@ module top_tb;
         slot_pair_checks;
       end else if (scenario == "class_upset") begin
         class_upset_checks;
+      end else if (scenario == "invalid_class") begin
+        invalid_class_checks;
       end else if (scenario == "trace") begin
         trace_check;
         run_check(case_path, cells_path, "");
