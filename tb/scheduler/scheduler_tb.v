@@ -657,6 +657,27 @@ module scheduler_tb #(
     if (watch_epoch && dut.far_epoch == sweep_epoch)
       sweep_epoch_cycles <= sweep_epoch_cycles + 1;
 
+  // Count cycles, and note the cycle in which a SYNC's first beat leaves
+  integer cycle_count = 0;
+  integer release_cycle = 0;
+  integer offer_cycle = 0;
+  integer learn_cycles = 0;
+  integer sync_leave_cycle = -1;
+  integer far_interval = 50;
+
+  initial
+    if ($value$plusargs("far_interval=%d", far_interval))
+      $display("far end message interval %0d cycles", far_interval);
+
+  always @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+    if (!reset_n)
+      sync_leave_cycle <= -1;
+    else if (sync_leave_cycle < 0 && cell_valid && cell_ready && !cell_last &&
+             cell_data[287:286] == 2'd2 && cell_data[283:280] == 4'd0)
+      sync_leave_cycle <= cycle_count;
+  end
+
   // Register access
   reg [31:0] read_word;
   reg        read_error;
@@ -1553,6 +1574,70 @@ module scheduler_tb #(
     value = read_word;
     register_read(12'h017);
     check(value[10:8] == 3'd4 && read_word == 32'd1, "state stays run after an invalid message, RESYNCS 1");
+    end_test;
+
+    // The far end at its longest message interval, 50 cycles, with its last message before a
+    // pause in the last cycle of the sweep after a core reset
+    begin_test("sweep_last_message");
+    far_quiet = 1'b1;
+    hold_reset(8'd90, 1'b1, 1'b1);
+    add_stream(0, 0, 7, 0, 4);
+    segment_on = 1'b1;
+    reset_n = 1'b1;
+    release_cycle = cycle_count;
+    wait_cycles(255);
+    @(negedge clk);
+    check(!sweep_done, "sweep_done is low in sweep cycle 255");
+    offer_cycle = cycle_count;
+    offer(8'd90, 1'b1, 1'b0, 2'd0, 6'd5, 16'h0010);
+    check(sweep_done, "sweep_done is high in cycle 256");
+    wait_cycles(40);
+    register_read(12'h004);
+    check(read_word[10:8] == 3'd1 && received_sync == 0, "state learn after the sweep message");
+
+    // Offer the next message one interval after the last, and time the learn state and the SYNC
+    while (cycle_count < offer_cycle + far_interval)
+      @(negedge clk);
+    offer_cycle = cycle_count;
+    offer(8'd90, 1'b1, 1'b0, 2'd1, 6'd6, 16'h0010);
+    wait (dut.state != 3'd1 || cycle_count > offer_cycle + 20);
+    learn_cycles = cycle_count - offer_cycle;
+    wait (sync_leave_cycle > release_cycle || cycle_count > release_cycle + 2000);
+    $display("  learn ended %0d cycles after the message offered in cycle %0d of the reset, SYNC left in cycle %0d",
+             learn_cycles, offer_cycle - release_cycle, sync_leave_cycle - release_cycle);
+    check(learn_cycles <= 3, "learn ends in the third cycle after the first message after the sweep");
+    check(sync_leave_cycle > release_cycle && sync_leave_cycle - release_cycle <= 380,
+          "first SYNC leaves within 380 cycles of the reset");
+
+    // Let the far end answer and send at its usual rate
+    far_quiet = 1'b0;
+    wait_state(3'd4, 6000);
+    check(read_word[10:8] == 3'd4 && read_word[23:16] == 8'd91, "state is run in epoch 91");
+    mark = received_data;
+    wait_cycles(2000);
+    check(received_data > mark + 100, "data cells flow after the SYNC");
+    end_test;
+
+    // A far end that falls silent after its last message in the sweep holds the scheduler in learn
+    begin_test("sweep_then_silent");
+    far_quiet = 1'b1;
+    hold_reset(8'd90, 1'b1, 1'b1);
+    add_stream(0, 0, 7, 0, 4);
+    segment_on = 1'b1;
+    reset_n = 1'b1;
+    wait_cycles(240);
+    @(negedge clk);
+    offer(8'd90, 1'b1, 1'b0, 2'd0, 6'd5, 16'h0010);
+    wait (sweep_done);
+    wait_cycles(5000);
+    register_read(12'h004);
+    value = read_word;
+    register_read(12'h016);
+    check(value[10:8] == 3'd1 && received_sync == 0 && received_data == 0 && read_word == 0,
+          "state stays learn for 5,000 cycles, no SYNC, no data, nothing ignored");
+    far_quiet = 1'b0;
+    wait_state(3'd4, 6000);
+    check(read_word[10:8] == 3'd4 && read_word[23:16] == 8'd91, "state is run in epoch 91 once the far end sends");
     end_test;
 
     $display("%0d passed, %0d failed", passed, failed);
