@@ -232,6 +232,15 @@ own unit testbench, run with ``make -C tb/host test``.
    ``+rx_cut_words=``          for ``reset_alone`` of a receive domain: cut frames 4 and 12 once
                                the core has taken this many words of them (default: at a quarter
                                of the frame on the line)
+   ``+far_interval_ns=``       for ``sweep_last_message``: time between the far end's messages
+                               after the core reset (default 60 columns)
+   ``+trace_size=``            every trace command asks for this many records, in place of the
+                               list of sizes
+   ``+trace_record_ns=``       the host takes one record of a trace answer in this time while the
+                               ports send
+   ``+txe_hold_at_us=``,       hold ``usb_txe_n`` high this long after the traffic starts, for
+   ``+txe_hold_us=``           this long, in the middle of a trace answer
+   ``+board_reset_us=``        for ``board_reset_trace``: length of the board reset (default 2)
    ``+core_reset_extras``      for ``core_reset``: an MDIO read under way, the PHY held in reset
                                and the trace running at the reset
    ``+phy_delay_ns=``          answer time of the PHY model after each rising edge of MDC
@@ -702,6 +711,76 @@ RTL of release 1.0 the case fails 2 of its 51 checks, because the scheduler
 learns epoch 73 from the class 3 message and the SYNC carries 74 against
 the far end's 65.
 
+The far end's last message in the sweep
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After a core reset the scheduler drops every message of its 256-cycle sweep
+and learns the far end's epoch from the next message of a valid class. The
+far end must start a message at most 1.0 us (60 columns) after the start of
+the one before (specification, Credit link), and the first SYNC must then
+reach it within 8.88 us of the end of the reset (specification, SYNC
+time-out). These cases put the far end's last message before a pause of a
+whole interval into the sweep.
+
+The scheduler unit case ``sweep_last_message`` offers that message in sweep
+cycle 255 and the next one 50 cycles (1.0 us) later, in cycle 305. The state
+must still be learn between them, it must leave learn within three cycles of
+the second message, and the SYNC must leave within 380 cycles of the reset
+(256 of sweep, 50 of interval, 2 of crossing jitter, 3 for the message rules
+and 69 for the flush and the SYNC's decision). The far end then answers and
+data cells must flow. ``sweep_then_silent`` offers one message in sweep cycle
+240 and nothing more for 5,000 cycles, in which the state must stay learn
+with no SYNC, no data cell and nothing counted in MESSAGES_IGNORED, and the
+scheduler must reach the run state once the far end sends again.
+``+far_interval=`` sets the interval in cycles.
+
+The top-level case ``sweep_last_message`` runs ``short_mix``. Before the
+tables are written, the far end falls silent and the core is reset from the
+host. From 4.7 us after the reset ends, the testbench sends one message
+every 60 columns of the credit link (1.0002 us with the model's 1.667 ns
+bit) until the far end has taken the SYNC, and then lets the far end send
+as usual. The first message must reach the core in the last 56 cycles of
+the sweep and the second after it, the first SYNC must reach the far end
+within 8.88 us of the end of the reset, with restart set and the far end's
+epoch plus one, RESYNCS must read 1 and the traffic must pass the usual
+checks. The planted run ``sweep_message_late`` sends a message every 2.0
+us, which a far end must not do, and must fail the 8.88 us check.
+
+The RTL of release 1.0 already behaves like this, because the rule that
+keeps the learn state short is the far end's message interval. The unit
+cases pass on it, and the checks were seen to fail on the planted run and
+on two planted copies of the scheduler, one that leaves learn a cycle later
+(learn ends 4 cycles after the message and the SYNC leaves in cycle 381) and
+one that takes a message of the sweep when the sweep ends (it leaves learn
+at once in ``sweep_then_silent``).
+
+Board reset in a trace write burst
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``board_reset_trace`` runs ``short_mix`` with the trace armed. From 20 us
+into the traffic it waits for the next WRITE command at the SDRAM pins and
+pulls ``board_reset_n`` low 160 ns later, in the middle of the write burst,
+for 2 us. It then follows the SDRAM commands for up to 260 us, long enough
+for a plain power-up sequence, and ends the run there, because the chip has
+lost its tables. Every SDRAM reset, the board reset included, must keep CKE
+high, issue BURST TERMINATE in the first cycle after it and PRECHARGE ALL two
+cycles later, and close the row no later than eight ``sdram`` cycles (0.08
+us) after the reset ends (specification, Resets, and SDRAM controller,
+Device setup). The case checks that the reset fell in a write burst with its
+row open, that CKE stayed high and the two commands came in that order, that
+PRECHARGE ALL reached the pins within 0.08 us of the rise of
+``board_reset_n``, that the cut row was open no longer than the burst before
+the reset, the reset and 0.08 us, that no row was open longer than the
+largest tRAS of 120 us, and that the SDRAM model saw no timing violation. The
+times are taken at the SDRAM side of the board and less the 4.5 ns of board
+delay.
+
+On the RTL of release 1.0 (df05014) the case fails 5 of its 18 checks: CKE
+falls for the 201 clock edges of the reset, and the row cut at 233.20 us
+stays open for 202.24 us, until the PRECHARGE ALL of the power-up sequence
+200.05 us after the reset. The SDRAM model counts 10,206 violations (CKE low
+after initialization).
+
 Resent SYNC, slot pair and class word
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -753,6 +832,9 @@ wrong expectation. Two runs plant a fault in the stimulus instead.
    alone_rx0_cut_late      ``+rx_cut_words=20``, so     the check that both cut frames reached the
                            each cut frame reaches the   core with fewer than 64 bytes
                            core as 100 bytes
+   sweep_message_late      the far end sends a message  the 8.88 us check of the first SYNC
+                           every 2.0 us after the core
+                           reset
    <case>_expect           ``+plant_expect``            every check of the case's own section
    ======================  ===========================  =============================================
 

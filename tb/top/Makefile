@@ -28,23 +28,26 @@ REVIEW_CASES = startup stalled_card in_phase slow_card slow_share lost_rx_clock 
                trace_load trace_trigger trace_start
 HOST_CASES = mdio host_paths alone_rx0 alone_rx1 alone_rx2 alone_rx3 alone_rx4 alone_rx5 alone_eth_tx alone_core \
              alone_fab_tx alone_crd_rx alone_sdram alone_host sync_lost slot_pair class_upset alone_rx0_cut_short \
-             invalid_class
+             invalid_class sweep_last_message board_reset_trace
 PLANTED_CASES = mdio_late_phy mdio_expect host_paths_expect alone_rx0_expect alone_eth_tx_expect alone_core_expect \
                 alone_fab_tx_expect alone_crd_rx_expect alone_sdram_expect alone_host_expect sync_lost_expect \
-                sync_lost_no_resend slot_pair_expect class_upset_expect alone_rx0_cut_late
+                sync_lost_no_resend slot_pair_expect class_upset_expect alone_rx0_cut_late \
+                alone_rx0_cut_short_expect invalid_class_expect sweep_last_message_expect sweep_message_late \
+                board_reset_trace_expect
 
 # connector_pull at ten pull settings around the committed 15 and 10, a release step
 SWEEP_CASES = $(foreach after,13 14 15 16 17,$(foreach down,10 12,connector_pull_$(after)_$(down)))
 
 # Cases on the build with a trace ring of 4,096 records, outside the coverage run
-RING_CASES = trace_ring
+RING_CASES = trace_ring trace_slow_host trace_txe_hold
+PLANTED_RING_CASES = trace_slow_host_expect trace_txe_hold_expect
 RING_BUILD = $(BUILD)/ring
 RING_SIMULATOR = $(RING_BUILD)/obj/Vtop_tb
 
 .PHONY: test full review build clean x-check cases $(CI_CASES) $(REVIEW_CASES) full_64 full_mix full_max \
         connector-sweep $(SWEEP_CASES) \
         full_max_no_flush trace-full trace-ring ring-build trace_full $(RING_CASES) trace-check \
-        host planted $(HOST_CASES) $(PLANTED_CASES)
+        host planted $(HOST_CASES) $(PLANTED_CASES) $(PLANTED_RING_CASES)
 
 test: build trace-check
 	@$(RUN) summary $(CI_CASES)
@@ -56,8 +59,11 @@ review: build ring-build
 trace-full trace_full: build
 	@$(RUN) summary trace_full
 
-trace-ring $(RING_CASES): build ring-build
+trace-ring: build ring-build
 	@$(RUN) summary $(RING_CASES)
+
+$(RING_CASES): build ring-build
+	@$(RUN) summary $@
 
 # Show the trace check failing on planted logs
 trace-check:
@@ -76,13 +82,16 @@ $(SWEEP_CASES): build
 host: build
 	@$(RUN) summary $(HOST_CASES)
 
-planted: build
-	@$(RUN) planted $(PLANTED_CASES)
+planted: build ring-build
+	@$(RUN) planted $(PLANTED_CASES) $(PLANTED_RING_CASES)
 
 $(HOST_CASES): build
 	@$(RUN) summary $@
 
 $(PLANTED_CASES): build
+	@$(RUN) planted $@
+
+$(PLANTED_RING_CASES): build ring-build
 	@$(RUN) planted $@
 
 $(CI_CASES) $(REVIEW_CASES) full_64 full_mix full_max full_max_no_flush: build

@@ -45,6 +45,7 @@ settings() {
     alone_core)       echo "tests/cases/top_reset_alone.case +scenario=core_reset +core_reset_extras +reset_after_us=30 +limit_us=3000" ;;
     sync_lost)        echo "tests/cases/short_mix.case +scenario=sync_lost +limit_us=1500" ;;
     invalid_class)    echo "tests/cases/short_mix.case +scenario=invalid_class +limit_us=1500" ;;
+    sweep_last_message) echo "tests/cases/short_mix.case +scenario=sweep_last_message +limit_us=1500" ;;
     slot_pair)        echo "tests/cases/short_mix.case +scenario=slot_pair +limit_us=1500" ;;
     class_upset)      echo "tests/cases/top_lost_link.case +scenario=class_upset +limit_us=3000" ;;
     mdio_late_phy)    echo "tests/cases/short_mix.case +scenario=mdio +phy_delay_ns=380 +limit_us=1500" ;;
@@ -58,6 +59,9 @@ settings() {
     trace_load)       echo "$build/cases/top_full_64.case +scenario=trace_load +limit_us=4000" ;;
     trace_full)       echo "$build/cases/top_trace_full.case +scenario=trace_load +trace_behind=2048 +limit_us=12000" ;;
     trace_ring)       echo "$build/cases/top_trace_ring.case +scenario=trace_ring +trace_window=3072 +trace_chunk_max=320 +trace_pause_at_us=100 +trace_pause_us=400 +trace_burst=2000 +limit_us=8000" ;;
+    trace_slow_host)  echo "$build/cases/top_trace_ring.case +scenario=trace_ring +trace_window=3072 +trace_size=900 +trace_pause_at_us=0 +trace_pause_us=300 +trace_record_ns=1333 +limit_us=8000" ;;
+    trace_txe_hold)   echo "$build/cases/top_trace_full.case +scenario=trace_ring +trace_window=3072 +trace_size=900 +trace_pause_at_us=0 +trace_pause_us=300 +txe_hold_at_us=300 +txe_hold_us=1000 +limit_us=12000" ;;
+    board_reset_trace) echo "tests/cases/short_mix.case +scenario=board_reset_trace +reset_after_us=20 +limit_us=1500" ;;
     trace_trigger)    echo "tests/cases/top_trace_trigger.case +scenario=trace_trigger +filter_value=1000000000000000 +filter_mask=3000000000000000 +trigger_value=0078000000000000 +trigger_mask=cffc000000000000 +trigger_count=6 +post_depth=40 +limit_us=3000" ;;
     trace_start)      echo "tests/cases/top_trace_trigger.case +scenario=trace_start +trace_mode=1 +filter_value=1000000000000000 +filter_mask=3000000000000000 +trigger_value=0078000000000000 +trigger_mask=cffc000000000000 +trigger_count=6 +post_depth=30 +limit_us=3000" ;;
     alone_rx0_expect) line=$(settings alone_rx0); echo "$line +plant_expect" ;;
@@ -70,6 +74,13 @@ settings() {
     sync_lost_expect) line=$(settings sync_lost); echo "$line +plant_expect" ;;
     slot_pair_expect) line=$(settings slot_pair); echo "$line +plant_expect" ;;
     class_upset_expect) line=$(settings class_upset); echo "$line +plant_expect" ;;
+    sweep_message_late) settings sweep_last_message | sed "s/+scenario=sweep_last_message /&+far_interval_ns=2000 /" ;;
+    alone_rx0_cut_short_expect) line=$(settings alone_rx0_cut_short); echo "$line +plant_expect" ;;
+    invalid_class_expect) line=$(settings invalid_class); echo "$line +plant_expect" ;;
+    sweep_last_message_expect) line=$(settings sweep_last_message); echo "$line +plant_expect" ;;
+    board_reset_trace_expect) line=$(settings board_reset_trace); echo "$line +plant_expect" ;;
+    trace_slow_host_expect) line=$(settings trace_slow_host); echo "$line +plant_expect" ;;
+    trace_txe_hold_expect) line=$(settings trace_txe_hold); echo "$line +plant_expect" ;;
     alone_rx0_cut_late) settings alone_rx0_cut_short | sed "s/+rx_cut_words=2 /+rx_cut_words=20 /" ;;
     sync_lost_no_resend) line=$(settings sync_lost); echo "$line +plant_no_resend" ;;
     connector_pull_1[3-7]_1[02])
@@ -83,7 +94,7 @@ settings() {
 # Give the model of one named case, the ring cases on their own build
 model_of() {
   case $1 in
-    trace_ring) echo "$build/ring/obj/Vtop_tb" ;;
+    trace_ring|trace_slow_host*|trace_txe_hold*) echo "$build/ring/obj/Vtop_tb" ;;
     *)          echo "$simulator" ;;
   esac
 }
@@ -140,7 +151,7 @@ for name in "$@"; do
     full_*)
       mkdir -p "$build/cases"
       [ -f "$build/cases/top_full_max.case" ] || (cd "$root" && python3 tb/top/make_cases.py --full --out "$build/cases") ;;
-    trace_load|trace_full|trace_ring)
+    trace_load|trace_full|trace_ring|trace_slow_host*|trace_txe_hold*)
       mkdir -p "$build/cases"
       for generated in top_full_64 top_trace_full top_trace_ring; do
         [ -f "$build/cases/$generated.case" ] || (cd "$root" && python3 tb/top/make_cases.py --full --out "$build/cases")

@@ -1136,6 +1136,8 @@ module top_tb;
       sync_lost_events;
     if (scenario == "invalid_class")
       invalid_class_events;
+    if (scenario == "sweep_last_message")
+      sweep_message_events;
 
     program_tables;
     if (scenario == "class_upset")
@@ -1164,7 +1166,8 @@ module top_tb;
     if ($test$plusargs("plant_overrun"))
       far_end.share = 16;
 
-    if (scenario == "trace" || scenario == "host_paths" || scenario == "reset_alone" || core_reset_extras)
+    if (scenario == "trace" || scenario == "host_paths" || scenario == "reset_alone" || core_reset_extras ||
+        scenario == "board_reset_trace")
       trace_start;
     if (scenario == "trace_load" || scenario == "trace_ring" || scenario == "trace_trigger" || scenario == "trace_start")
       trace_arm_case;
@@ -1537,6 +1540,8 @@ module top_tb;
         reset_alone_events;
       end else if (scenario == "slot_pair") begin
         slot_pair_events;
+      end else if (scenario == "board_reset_trace") begin
+        board_reset_events;
       end else if (dead_card >= 0) begin
         // Sample the dead card's usage while its cells wait, before it goes down
         #(60000000);
@@ -2636,7 +2641,7 @@ module top_tb;
         if (rx_cut_errors[index] && rx_cut_lengths[index] >= 4 && rx_cut_lengths[index] < 64)
           short_cuts = short_cuts + 1;
       end
-      check(short_cuts == 2 && rx_cut_lengths.size() == 2,
+      check(short_cuts == 2 + expect_shift && rx_cut_lengths.size() == 2,
             $sformatf("both cuts of port %0d ended a frame of fewer than 64 bytes with the error word (%0d of %0d)",
                       domain, short_cuts, rx_cut_lengths.size()));
     end
@@ -3245,12 +3250,12 @@ module top_tb;
       far_end.link_on = 1'b0;
       far_end.transmitter.wait_idle;
       reg_write(HOST_RESET, 32'h80, answer);
-      check(answer == 0, "core reset written from the host with the far end silent");
+      check(answer == expect_shift, "core reset written from the host with the far end silent");
       wait_core_ready(100, ready);
       status = 32'd0;
       for (tries = 0; tries < 20 && status[10:8] != 3'd1; tries = tries + 1)
         read_value(16'h4004, status);
-      check(ready && status[10:8] == 3'd1, $sformatf("scheduler in the learn state after the sweep (STATUS %h)", status));
+      check(ready && status[10:8] == 3'(1 + expect_shift), $sformatf("scheduler in the learn state after the sweep (STATUS %h)", status));
 
       // Send one message of each invalid class, two idle columns apart
       syncs_before_invalid = far_end.syncs;
@@ -3264,7 +3269,7 @@ module top_tb;
       syncs_after_invalid = far_end.syncs;
       $display("[%0.1f us] %0d messages of classes %0d to 3 sent, STATUS %h, %0d SYNC since", now_us(), invalid_offered,
                design_classes, status_after_invalid, syncs_after_invalid - syncs_before_invalid);
-      check(invalid_offered > 0 && status_after_invalid[10:8] == 3'd1 && syncs_after_invalid == syncs_before_invalid,
+      check(invalid_offered > 0 && status_after_invalid[10:8] == 3'd1 && syncs_after_invalid == syncs_before_invalid + expect_shift,
             "scheduler still in learn 3 us after the invalid messages, no SYNC sent");
 
       // Let the far end speak again, and wait for its answer to the new SYNC
@@ -3272,7 +3277,7 @@ module top_tb;
       for (tries = 0; tries < 100 && far_end.syncs == syncs_after_invalid; tries = tries + 1)
         #(1000000);
       $display("[%0.1f us] SYNC after the core reset carries epoch %0d", now_us(), far_end.epoch);
-      check(far_end.syncs == syncs_after_invalid + 1 && far_end.epoch == epoch_before_reset + 8'd1,
+      check(far_end.syncs == syncs_after_invalid + 1 + expect_shift && far_end.epoch == epoch_before_reset + 8'd1,
             $sformatf("the SYNC after the core reset has epoch %0d, the far end's %0d plus one", far_end.epoch,
                       epoch_before_reset));
     end
@@ -3282,8 +3287,88 @@ module top_tb;
     reg [31:0] value;
     begin
       read_value(16'h4017, value);
-      check(value == 1, $sformatf("one resynchronization since the core reset (RESYNCS %0d)", value));
-      check(core_resets_seen == 1, $sformatf("no core reset besides the one written (%0d)", core_resets_seen));
+      check(value == 1 + expect_shift, $sformatf("one resynchronization since the core reset (RESYNCS %0d)", value));
+      check(core_resets_seen == 1 + expect_shift, $sformatf("no core reset besides the one written (%0d)", core_resets_seen));
+      run_check(case_path, cells_path, "");
+    end
+  endtask
+
+  // Send the far end's messages at its longest interval of 60 columns (1.0 us) after a core reset,
+  // the last one before a full interval reaching the scheduler near the end of its 256-cycle sweep
+  localparam integer MESSAGE_INTERVAL = 60 * 10 * 1667;
+  localparam time    FIRST_SYNC_LIMIT = 8880000;
+
+  integer    far_interval = MESSAGE_INTERVAL;
+  integer    sweep_message_cycles [$];
+  reg        sweep_watch = 1'b0;
+  time       sweep_sync_time = 0;
+  reg [7:0]  sweep_epoch_before = 8'd0;
+  integer    sweep_syncs_before = 0;
+  integer    sweep_messages_sent = 0;
+  integer    sweep_restarts_before = 0;
+
+  always @(posedge dut.core_clk)
+    if (sweep_watch && dut.credit_valid)
+      sweep_message_cycles.push_back(cycles_since_core_release);
+
+  always @(far_end.syncs)
+    if (sweep_watch && sweep_sync_time == 0 && far_end.syncs > sweep_syncs_before)
+      sweep_sync_time = $time;
+
+  task sweep_message_events;
+    reg [7:0] answer;
+    integer   delay_ns;
+    integer   ready;
+    begin
+      if ($value$plusargs("far_interval_ns=%d", delay_ns))
+        far_interval = delay_ns * 1000;
+      sweep_epoch_before = far_end.epoch;
+      sweep_syncs_before = far_end.syncs;
+      sweep_restarts_before = far_end.restarts;
+      far_end.link_on = 1'b0;
+      far_end.transmitter.wait_idle;
+      reg_write(HOST_RESET, 32'h80, answer);
+      check(answer == expect_shift, "core reset written from the host with the far end silent");
+      wait (!dut.core_reset_n);
+      @(posedge dut.core_reset_n);
+      sweep_watch = 1'b1;
+
+      // Time the last message of the sweep by the credit path's latency, then keep the interval
+      #(4700000);
+      while (sweep_sync_time == 0 && $time - reset_release < 40000000) begin
+        far_end.transmitter.send_message(far_end.epoch, far_end.synced, 2'd0, 6'd2, far_end.base[4] + far_end.freed[4]);
+        sweep_messages_sent = sweep_messages_sent + 1;
+        #(far_interval);
+      end
+      far_end.link_on = 1'b1;
+      $display("[%0.1f us] %0d messages sent %0.3f us apart after the core reset, taken in core cycles %0d, %0d and %0d",
+               now_us(), sweep_messages_sent, far_interval / 1.0e6,
+               (sweep_message_cycles.size() > 0) ? sweep_message_cycles[0] : -1,
+               (sweep_message_cycles.size() > 1) ? sweep_message_cycles[1] : -1,
+               (sweep_message_cycles.size() > 2) ? sweep_message_cycles[2] : -1);
+      $display("[%0.1f us] first SYNC at the far end %0.3f us after the core reset ended, epoch %0d", now_us(),
+               (sweep_sync_time - reset_release) / 1.0e6, far_end.epoch);
+      sweep_watch = 1'b0;
+      wait_core_ready(100, ready);
+      check(ready ^ expect_shift, "core ready again after the reset");
+    end
+  endtask
+
+  task sweep_message_checks;
+    reg [31:0] value;
+    begin
+      check(sweep_message_cycles.size() >= 2 && sweep_message_cycles[0] >= 200 + 56 * expect_shift && sweep_message_cycles[0] < 256 &&
+            sweep_message_cycles[1] >= 256,
+            "the far end's first message after the reset reached the scheduler in the last 56 cycles of the sweep");
+      check(sweep_sync_time != 0 && sweep_sync_time - reset_release <= FIRST_SYNC_LIMIT / (1 + 100 * expect_shift),
+            $sformatf("first SYNC reached the far end %0.3f us after the core reset ended, within 8.88 us",
+                      (sweep_sync_time - reset_release) / 1.0e6));
+      check(far_end.syncs == sweep_syncs_before + 1 + expect_shift && far_end.epoch == sweep_epoch_before + 8'd1 &&
+            far_end.restarts == sweep_restarts_before + 1,
+            $sformatf("one SYNC with restart, epoch %0d after the far end's %0d", far_end.epoch, sweep_epoch_before));
+      read_value(16'h4017, value);
+      check(value == 1 + expect_shift, $sformatf("one resynchronization since the core reset (RESYNCS %0d)", value));
+      check(core_resets_seen == 1 + expect_shift, $sformatf("no core reset besides the one written (%0d)", core_resets_seen));
       run_check(case_path, cells_path, "");
     end
   endtask
@@ -3417,6 +3502,7 @@ module top_tb;
       if (!received)
         answer = 8'hff;
       for (number = 0; number < count && answer == 8'd0; number = number + 1) begin
+        trace_pace_record(count - number);
         record = 64'd0;
         for (index = 0; index < 8 && received; index = index + 1) begin
           host.get_byte(value, received);
@@ -3678,7 +3764,7 @@ module top_tb;
       seen_time = $time;
       written_seen = written;
       unread_seen = written - read_position;
-      count = trace_sizes[trace_size_index % 6];
+      count = (trace_size > 0) ? trace_size : trace_sizes[trace_size_index % 6];
       if (count > trace_chunk_max)
         count = trace_chunk_max;
       if (count > unread_seen)
@@ -3982,6 +4068,8 @@ module top_tb;
       // Compare in the reference script
       trace_write_log({cells_path, ".trace_log"}, {cells_path, ".trace_headers"});
       options = (scenario == "trace_ring") ? "--markers some --lapped" : "--markers none";
+      if (trace_record_ns > 0 || txe_hold_at_us >= 0)
+        options = "--markers some";
       options = {options, (scenario == "trace_trigger" || scenario == "trace_start") ? " --state 4" : " --state 0"};
       $display("[%0.1f us] running python3 tb/top/check_trace.py --log %0s.trace_log --headers %0s.trace_headers %0s",
                now_us(), cells_path, cells_path, options);
@@ -3997,6 +4085,163 @@ module top_tb;
     end
   endtask
 
+
+  // Take trace answers at a set pace while the ports send, or hold usb_txe_n high in the middle of an
+  // answer. The host stops reading while the chip holds usb_txe_n, so the host model never times out.
+  localparam [15:0] TRACE_RECORDS_DISCARDED = 16'h6013;
+
+  integer trace_record_ns = 0;
+  integer trace_size = 0;
+  integer txe_hold_at_us = -1;
+  integer txe_hold_us = 0;
+  reg     reader_held = 1'b0;
+  reg     reader_parked = 1'b0;
+  time    txe_high_since = 0;
+  time    longest_txe_high = 0;
+
+  task trace_pace_record(input integer left);
+    begin
+      if (reader_held && left > 200) begin
+        reader_parked = 1'b1;
+        wait (!reader_held);
+        reader_parked = 1'b0;
+      end
+      if (trace_record_ns > 0 && ports_sending())
+        #(trace_record_ns * 1000);
+    end
+  endtask
+
+  always @(posedge usb_clk)
+    if (usb_txe_n && txe_high_since == 0)
+      txe_high_since = $time;
+    else if (!usb_txe_n && txe_high_since != 0) begin
+      if (reader_held && $time - txe_high_since > longest_txe_high)
+        longest_txe_high = $time - txe_high_since;
+      txe_high_since = 0;
+    end
+
+  initial begin
+    void'($value$plusargs("trace_record_ns=%d", trace_record_ns));
+    void'($value$plusargs("trace_size=%d", trace_size));
+    void'($value$plusargs("txe_hold_at_us=%d", txe_hold_at_us));
+    void'($value$plusargs("txe_hold_us=%d", txe_hold_us));
+    if (txe_hold_at_us >= 0) begin
+      wait (traffic_go);
+      #(longint'(txe_hold_at_us) * 1000000);
+      reader_held = 1'b1;
+      wait (reader_parked);
+      host.txe_busy_percent = 100;
+      $display("[%0.1f us] usb_txe_n held high for %0d us in the middle of a trace answer", now_us(), txe_hold_us);
+      #(longint'(txe_hold_us) * 1000000);
+      host.txe_busy_percent = 0;
+      @(posedge usb_clk);
+      @(posedge usb_clk);
+      reader_held = 1'b0;
+      $display("[%0.1f us] usb_txe_n released", now_us());
+    end
+  end
+
+  task trace_slow_checks;
+    reg [31:0] value;
+    real       seconds;
+    real       readout_rate;
+    begin
+      read_value(TRACE_RECORDS_DISCARDED, value);
+      check(value == expect_shift, $sformatf("RECORDS_DISCARDED %0d, nothing discarded by a held writer", value));
+      if (trace_record_ns > 0) begin
+        seconds = (follow_last_time - follow_first_time) * 1.0e-12;
+        readout_rate = (follow_last_records - follow_first_records) / seconds / 1.0e6;
+        check(seconds > 0.0 && readout_rate <= 1.0e3 / trace_record_ns + 0.01 - expect_shift,
+              $sformatf("host took the answers at %0.3f M records/s beside the traffic, a record every %0d ns",
+                        readout_rate, trace_record_ns));
+      end
+      if (txe_hold_at_us >= 0)
+        check(longest_txe_high >= longint'(txe_hold_us + 1000 * expect_shift) * 1000000,
+              $sformatf("usb_txe_n high for %0.1f us without a break in the middle of an answer",
+                        longest_txe_high / 1.0e6));
+    end
+  endtask
+
+  // Reset the board in the middle of a trace write burst and follow the open row at the SDRAM pins
+  localparam time PRECHARGE_LIMIT = 80000;
+
+  integer board_reset_us = 2;
+  time    write_seen = 0;
+  time    precharge_all_seen = 0;
+  time    board_reset_fall = 0;
+  time    board_reset_rise = 0;
+  time    cut_row_opened = 0;
+  reg     cut_row_was_open = 1'b0;
+
+  always @(posedge board_clk) begin
+    if ({board_cs_n, board_ras_n, board_cas_n, board_we_n} == 4'b0100)
+      write_seen = $time;
+    if ({board_cs_n, board_ras_n, board_cas_n, board_we_n} == 4'b0010 && board_a[10])
+      precharge_all_seen = $time;
+  end
+
+  task board_reset_events;
+    integer bank;
+    integer waited;
+    begin
+      void'($value$plusargs("board_reset_us=%d", board_reset_us));
+      #(longint'(reset_after_us) * 1000000);
+
+      // Cut a write burst 16 SDRAM cycles after its WRITE command
+      write_seen = 0;
+      for (waited = 0; write_seen == 0 && waited < 20000; waited = waited + 1)
+        @(posedge board_clk);
+      #(160000);
+      for (bank = 0; bank < 4; bank = bank + 1)
+        if (row_open[bank]) begin
+          cut_row_was_open = 1'b1;
+          cut_row_opened = row_opened[bank];
+        end
+      board_reset_fall = $time;
+      board_reset_n = 1'b0;
+      $display("[%0.1f us] board reset %0.2f us after a WRITE command, row open since %0.2f us", now_us(),
+               (board_reset_fall - write_seen - SDRAM_OUT_DELAY) / 1.0e6, cut_row_opened / 1.0e6);
+      #(longint'(board_reset_us) * 1000000);
+      board_reset_rise = $time;
+      board_reset_n = 1'b1;
+      $display("[%0.1f us] board reset released after %0d us", now_us(), board_reset_us);
+
+      // Wait for the first PRECHARGE ALL, at most past the 200 us of a power-up sequence
+      precharge_all_seen = 0;
+      waited = 0;
+      while (precharge_all_seen == 0 && waited < 260) begin
+        #(1000000);
+        waited = waited + 1;
+      end
+      $display("[%0.1f us] first PRECHARGE ALL %0.3f us after the board reset ended, longest row open %0.3f us",
+               now_us(), precharge_all_seen == 0 ? -1.0 : (precharge_all_seen - SDRAM_OUT_DELAY - board_reset_rise) / 1.0e6,
+               longest_row_open / 1.0e6);
+      board_reset_checks;
+      finish_run(1);
+    end
+  endtask
+
+  task board_reset_checks;
+    time open_time;
+    begin
+      check(write_seen != 0 && cut_row_was_open && board_reset_fall - write_seen - SDRAM_OUT_DELAY < 1280000 / (1 + 100 * expect_shift),
+            "the board reset fell inside a write burst with its row open");
+      $display("  %0d SDRAM clock edges with CKE low in the reset, BURST TERMINATE and PRECHARGE ALL at edges %0d and %0d after it",
+               cke_low_in_reset, terminate_cycle, precharge_cycle);
+      check(terminate_cycle >= 1 && terminate_cycle <= 4 && precharge_cycle == terminate_cycle + 2 + expect_shift && cke_low_in_reset == 0,
+            "CKE high through the board reset, then BURST TERMINATE as the first command and PRECHARGE ALL two cycles later");
+      check(precharge_all_seen != 0 && precharge_all_seen - SDRAM_OUT_DELAY - board_reset_rise <= PRECHARGE_LIMIT / (1 + 100 * expect_shift),
+            "PRECHARGE ALL at the pins within eight SDRAM cycles (0.08 us) of the end of the board reset");
+      open_time = (precharge_all_seen != 0) ? precharge_all_seen - cut_row_opened : $time - cut_row_opened;
+      check(open_time + 3000000 * expect_shift <= board_reset_rise - cut_row_opened + PRECHARGE_LIMIT + SDRAM_OUT_DELAY,
+            $sformatf("cut row open %0.3f us, within the burst before the reset, the reset and 0.08 us",
+                      open_time / 1.0e6));
+      check(longest_row_open <= ROW_OPEN_LIMIT && open_time <= ROW_OPEN_LIMIT / (1 + 100 * expect_shift),
+            $sformatf("no SDRAM row open longer than the largest tRAS of 120 us (longest %0.3f us)",
+                      (open_time > longest_row_open ? open_time : longest_row_open) / 1.0e6));
+      check(memory.violations == expect_shift, $sformatf("SDRAM model saw no timing violation (%0d)", memory.violations));
+    end
+  endtask
 
   // Check the pulls: cells lost only in the connector, each of them counted, credit whole
   task connector_pull_checks;
@@ -4153,12 +4398,16 @@ module top_tb;
         class_upset_checks;
       end else if (scenario == "invalid_class") begin
         invalid_class_checks;
+      end else if (scenario == "sweep_last_message") begin
+        sweep_message_checks;
       end else if (scenario == "trace") begin
         trace_check;
         run_check(case_path, cells_path, "");
       end else if (scenario == "trace_load" || scenario == "trace_ring" || scenario == "trace_trigger" ||
                    scenario == "trace_start") begin
         trace_finish_case;
+        if (trace_record_ns > 0 || txe_hold_at_us >= 0)
+          trace_slow_checks;
         run_check(case_path, cells_path, "");
       end else if (slow_card >= 0) begin
         read_value(16'h4018, value);
