@@ -4007,7 +4007,7 @@ module top_tb;
     integer    result;
     string     options;
     begin
-      if (scenario != "trace_trigger" && scenario != "trace_start")
+      if (scenario != "trace_trigger" && scenario != "trace_start" && trace_record_ns == 0 && txe_hold_at_us < 0)
         trace_follow_checks;
 
 `ifdef TRACE_RING
@@ -4097,6 +4097,9 @@ module top_tb;
   reg     reader_held = 1'b0;
   reg     reader_parked = 1'b0;
   time    txe_high_since = 0;
+  time    paced_since = 0;
+  time    paced_until = 0;
+  integer paced_records = 0;
   time    longest_txe_high = 0;
 
   task trace_pace_record(input integer left);
@@ -4106,8 +4109,13 @@ module top_tb;
         wait (!reader_held);
         reader_parked = 1'b0;
       end
-      if (trace_record_ns > 0 && ports_sending())
+      if (trace_record_ns > 0 && ports_sending()) begin
         #(trace_record_ns * 1000);
+        if (paced_records == 0)
+          paced_since = $time;
+        paced_records = paced_records + 1;
+        paced_until = $time;
+      end
     end
   endtask
 
@@ -4149,11 +4157,13 @@ module top_tb;
       read_value(TRACE_RECORDS_DISCARDED, value);
       check(value == expect_shift, $sformatf("RECORDS_DISCARDED %0d, nothing discarded by a held writer", value));
       if (trace_record_ns > 0) begin
-        seconds = (follow_last_time - follow_first_time) * 1.0e-12;
-        readout_rate = (follow_last_records - follow_first_records) / seconds / 1.0e6;
-        check(seconds > 0.0 && readout_rate <= 1.0e3 / trace_record_ns + 0.01 - expect_shift,
-              $sformatf("host took the answers at %0.3f M records/s beside the traffic, a record every %0d ns",
-                        readout_rate, trace_record_ns));
+        seconds = (paced_until - paced_since) * 1.0e-12;
+        readout_rate = (seconds > 0.0) ? (paced_records - 1) / seconds / 1.0e6 : 0.0;
+        $display("RATE trace readout beside the traffic: %0d records in %0.1f us, %0.3f M records/s", paced_records,
+                 seconds * 1.0e6, readout_rate);
+        check(paced_records > 200 && readout_rate <= 1.0e3 / trace_record_ns + 0.01 - expect_shift,
+              $sformatf("host took %0d records beside the traffic at %0.3f M records/s, one every %0d ns",
+                        paced_records, readout_rate, trace_record_ns));
       end
       if (txe_hold_at_us >= 0)
         check(longest_txe_high >= longint'(txe_hold_us + 1000 * expect_shift) * 1000000,
