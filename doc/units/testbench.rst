@@ -155,14 +155,15 @@ with its log, its cells and any case file derived for the check.
    ``test``               the CI set: ``short_mix``, ``alternating``, ``multicast_class``,
                           ``core_reset``, and the self-test of ``check_trace.py``
    ``review``             the design-review cases of the next table and the trace cases
-                          ``trace``, ``trace_load``, ``trace_trigger``, ``trace_start`` and
-                          ``trace_ring``
+                          ``trace``, ``trace_load``, ``trace_trigger``, ``trace_start``,
+                          ``trace_ring``, ``trace_slow_host`` and ``trace_txe_hold``
    ``full``               ``full_64``, ``full_mix`` and ``full_max`` at line rate, outside CI
    ``connector-sweep``    ``connector_pull`` at ten pull settings, a release step outside CI
                           (see Connector pull sweep)
    ``trace-full``         ``trace_full``, the trace readout at line rate for 1.21 ms, outside
                           CI
-   ``trace-ring``         ``trace_ring`` on the model with the small trace ring
+   ``trace-ring``         ``trace_ring``, ``trace_slow_host`` and ``trace_txe_hold`` on the model
+                          with the small trace ring
    ``trace-check``        the self-test of ``check_trace.py`` alone
    ``full_max_no_flush``  ``full_max`` with no flush during the traffic
    ``<case>``             one case by name
@@ -753,6 +754,46 @@ on two planted copies of the scheduler, one that leaves learn a cycle later
 (learn ends 4 cycles after the message and the SYNC leaves in cycle 381) and
 one that takes a message of the sweep when the sweep ends (it leaves learn
 at once in ``sweep_then_silent``).
+
+Trace answers taken slowly
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A trace answer never returns an overwritten record, however slowly the host
+takes it and however long the USB FIFO chip holds ``usb_txe_n`` high. The
+writer is held instead, and the headers that then find the record FIFO full
+are lost, counted in LOST and announced by lost-records markers
+(specification, Trace, Readout). With the 32 MB ring the writer reaches a
+granted record only after about 10.9 ms of stalled answer, so the two cases
+run on the model with the ring of 4,096 records and a read slack of 1,024
+(see Trace ring lap and markers). Each asks for answers of 900 records
+(``+trace_size=900``), more than the 512 places of the readout FIFO, and
+pauses its readout for the first 300 us of traffic, so that its first answer
+starts about 2,800 records behind the writer.
+
+``trace_slow_host`` sends the 1,000 frames a port of ``top_trace_ring``.
+While the ports send, the host takes one record every 1,333 ns, a tenth of
+the bridge's 7.5 M records/s, and the USB FIFO model holds ``usb_txe_n``
+high whenever its 1,000 bytes are full. ``trace_txe_hold`` sends the 1,800
+frames a port of ``top_trace_full`` (1.21 ms at line rate). Once the readout
+resumes at 300 us, and while the answer has more than 200 records left, the
+USB FIFO model holds ``usb_txe_n`` high for 1 ms and the host reads nothing.
+Both cases then read the rest at the byte rate and check the log with
+``check_trace.py --markers some``: every record of every answer must equal
+the header stored under its record number, the answers must follow each
+other except for the jumps that RING_SKIPPED counts, the markers must give
+the size of every gap and add up to LOST, and at least one marker must
+appear, because the held writer must lose headers at these rates. They also
+check RECORDS_DISCARDED 0, and that the host took its records at no more
+than one every 1,333 ns or that ``usb_txe_n`` stayed high for 1 ms without a
+break.
+
+On the RTL of release 1.0 (df05014) both cases fail. In ``trace_slow_host``
+records 802 to 899 of the first answer, 98 records, were overwritten before
+the readout read them, and no marker appeared (56 of 58 checks). The same
+case with the host at the byte rate returns every record exactly, so the
+slow host alone causes the loss. In ``trace_txe_hold`` the hold lasted from
+514.0 to 1,514.0 us and 386 records from record 514 on came back
+overwritten (55 of 58 checks).
 
 Board reset in a trace write burst
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

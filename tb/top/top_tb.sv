@@ -4123,7 +4123,7 @@ module top_tb;
     if (usb_txe_n && txe_high_since == 0)
       txe_high_since = $time;
     else if (!usb_txe_n && txe_high_since != 0) begin
-      if (reader_held && $time - txe_high_since > longest_txe_high)
+      if ($time - txe_high_since > longest_txe_high)
         longest_txe_high = $time - txe_high_since;
       txe_high_since = 0;
     end
