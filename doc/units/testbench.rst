@@ -679,7 +679,9 @@ FRAMES_BAD 2 and FRAMES_RUNT 0 at port 0 besides the checks of
 ``alone_rx0``. It also fails unless both cut frames reached the core with
 fewer than 64 bytes and the error flag, because it would test nothing
 otherwise. On the RTL of release 1.0 (df05014) the port counts both frames
-in FRAMES_RUNT, and the case fails 2 of its 58 checks.
+in FRAMES_RUNT, and the case fails 2 of its 58 checks. With the ingress port
+of commit 0ed5f62 it passes 58 of 58, and ``alone_rx0`` still passes 59 of
+59.
 
 Credit messages of an invalid class
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -699,7 +701,9 @@ epoch 91, MESSAGES_IGNORED must count every message offered so far, and
 invalid messages in the wait state (one shaped as the answer) and in the run
 state must leave the state and RESYNCS alone. On the RTL of release 1.0 the
 case fails with two and with three classes: the first invalid message in
-learn is taken as the far end's epoch, and the SYNC carries 34.
+learn is taken as the far end's epoch, and the SYNC carries 34. With the
+scheduler of commit 84445cf every case of the unit testbench passes, with
+two and with three classes.
 
 The top-level case ``invalid_class`` runs ``short_mix``. Before the tables
 are written, the far end falls silent and the core is reset from the host.
@@ -710,7 +714,8 @@ follows must carry the far end's epoch before the reset plus one. RESYNCS
 must read 1 at the end, and the traffic must pass the usual checks. On the
 RTL of release 1.0 the case fails 2 of its 51 checks, because the scheduler
 learns epoch 73 from the class 3 message and the SYNC carries 74 against
-the far end's 65.
+the far end's 65. With commit 84445cf it passes 51 of 51, and the SYNC
+carries 66.
 
 The far end's last message in the sweep
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -749,7 +754,9 @@ us, which a far end must not do, and must fail the 8.88 us check.
 
 The RTL of release 1.0 already behaves like this, because the rule that
 keeps the learn state short is the far end's message interval. The unit
-cases pass on it, and the checks were seen to fail on the planted run and
+cases pass on it, and so does the top-level case (52 of 52, messages taken
+in core cycles 246 and 296 of the reset, the first SYNC at the far end
+7.753 us after it), as they do with commit 84445cf. The checks were seen to fail on the planted run and
 on two planted copies of the scheduler, one that leaves learn a cycle later
 (learn ends 4 cycles after the message and the SYNC leaves in cycle 381) and
 one that takes a message of the sweep when the sweep ends (it leaves learn
@@ -788,12 +795,19 @@ than one every 1,333 ns or that ``usb_txe_n`` stayed high for 1 ms without a
 break.
 
 On the RTL of release 1.0 (df05014) both cases fail. In ``trace_slow_host``
-records 802 to 899 of the first answer, 98 records, were overwritten before
-the readout read them, and no marker appeared (56 of 58 checks). The same
-case with the host at the byte rate returns every record exactly, so the
-slow host alone causes the loss. In ``trace_txe_hold`` the hold lasted from
-514.0 to 1,514.0 us and 386 records from record 514 on came back
-overwritten (55 of 58 checks).
+the host took 278 records in 369.2 us beside the traffic (0.750 M
+records/s), and records 802 to 899 of its first answer, 98 records, were
+overwritten before the readout read them, with no marker (55 of 56 checks).
+The same case with the host at the byte rate returns every record exactly,
+so the slow host alone causes the loss. In ``trace_txe_hold`` the hold
+lasted from 514.0 to 1,514.0 us and 386 records from record 514 on came
+back overwritten.
+
+With the writer hold of commit 84fbed7, ``trace_slow_host`` passes 56 of 56:
+no record is overwritten, and three markers count the 643 headers lost
+while the writer was held, equal to LOST. In ``trace_txe_hold`` no record is
+overwritten, and one marker counts the 6,350 headers lost during the hold,
+equal to LOST.
 
 Board reset in a trace write burst
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -806,8 +820,8 @@ for a plain power-up sequence, and ends the run there, because the chip has
 lost its tables. Every SDRAM reset, the board reset included, must keep CKE
 high, issue BURST TERMINATE in the first cycle after it and PRECHARGE ALL two
 cycles later, and close the row no later than eight ``sdram`` cycles (0.08
-us) after the reset ends (specification, Resets, and SDRAM controller,
-Device setup). The case checks that the reset fell in a write burst with its
+us) after the reset ends (specification, Reset counts, and SDRAM
+controller, Device setup). The case checks that the reset fell in a write burst with its
 row open, that CKE stayed high and the two commands came in that order, that
 PRECHARGE ALL reached the pins within 0.08 us of the rise of
 ``board_reset_n``, that the cut row was open no longer than the burst before
@@ -820,7 +834,9 @@ On the RTL of release 1.0 (df05014) the case fails 5 of its 18 checks: CKE
 falls for the 201 clock edges of the reset, and the row cut at 233.20 us
 stays open for 202.24 us, until the PRECHARGE ALL of the power-up sequence
 200.05 us after the reset. The SDRAM model counts 10,206 violations (CKE low
-after initialization).
+after initialization). With commit 84fbed7 the case passes 18 of 18: CKE
+stays high, PRECHARGE ALL reaches the pins 0.066 us after the reset ends,
+and the cut row is open for 2.26 us.
 
 Resent SYNC, slot pair and class word
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
