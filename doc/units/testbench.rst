@@ -749,8 +749,12 @@ as usual. The first message must reach the core in the last 56 cycles of
 the sweep and the second after it, the first SYNC must reach the far end
 within 8.88 us of the end of the reset, with restart set and the far end's
 epoch plus one, RESYNCS must read 1 and the traffic must pass the usual
-checks. The planted run ``sweep_message_late`` sends a message every 2.0
-us, which a far end must not do, and must fail the 8.88 us check.
+checks. The planted run ``sweep_message_late`` sends a message every 3.0
+us, which a far end must not do, and must fail the 8.88 us check. Note that
+this case runs before any traffic, so no cell is committed past the
+scheduler when the SYNC is decided, and the first SYNC still arrives within
+8.88 us at an interval of 2.0 us (8.753 us with commit 84445cf). The unit
+case's bound of 380 cycles is the one that tells the 1.0 us interval apart.
 
 The RTL of release 1.0 already behaves like this, because the rule that
 keeps the learn state short is the far end's message interval. The unit
@@ -890,7 +894,7 @@ wrong expectation. Two runs plant a fault in the stimulus instead.
                            each cut frame reaches the   core with fewer than 64 bytes
                            core as 100 bytes
    sweep_message_late      the far end sends a message  the 8.88 us check of the first SYNC
-                           every 2.0 us after the core
+                           every 3.0 us after the core
                            reset
    <case>_expect           ``+plant_expect``            every check of the case's own section
    ======================  ===========================  =============================================

@@ -74,7 +74,7 @@ settings() {
     sync_lost_expect) line=$(settings sync_lost); echo "$line +plant_expect" ;;
     slot_pair_expect) line=$(settings slot_pair); echo "$line +plant_expect" ;;
     class_upset_expect) line=$(settings class_upset); echo "$line +plant_expect" ;;
-    sweep_message_late) settings sweep_last_message | sed "s/+scenario=sweep_last_message /&+far_interval_ns=2000 /" ;;
+    sweep_message_late) settings sweep_last_message | sed "s/+scenario=sweep_last_message /&+far_interval_ns=3000 /" ;;
     alone_rx0_cut_short_expect) line=$(settings alone_rx0_cut_short); echo "$line +plant_expect" ;;
     invalid_class_expect) line=$(settings invalid_class); echo "$line +plant_expect" ;;
     sweep_last_message_expect) line=$(settings sweep_last_message); echo "$line +plant_expect" ;;
