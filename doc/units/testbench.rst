@@ -805,13 +805,13 @@ overwritten before the readout read them, with no marker (55 of 56 checks).
 The same case with the host at the byte rate returns every record exactly,
 so the slow host alone causes the loss. In ``trace_txe_hold`` the hold
 lasted from 514.0 to 1,514.0 us and 386 records from record 514 on came
-back overwritten.
+back overwritten (55 of 56 checks).
 
 With the writer hold of commit 84fbed7, ``trace_slow_host`` passes 56 of 56:
 no record is overwritten, and three markers count the 643 headers lost
-while the writer was held, equal to LOST. In ``trace_txe_hold`` no record is
-overwritten, and one marker counts the 6,350 headers lost during the hold,
-equal to LOST.
+while the writer was held, equal to LOST. ``trace_txe_hold`` passes 56 of
+56: no record is overwritten, and one marker counts the 6,350 headers lost
+during the hold, equal to LOST.
 
 Board reset in a trace write burst
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
