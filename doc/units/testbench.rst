@@ -840,7 +840,10 @@ stays open for 202.24 us, until the PRECHARGE ALL of the power-up sequence
 200.05 us after the reset. The SDRAM model counts 10,206 violations (CKE low
 after initialization). With commit 84fbed7 the case passes 18 of 18: CKE
 stays high, PRECHARGE ALL reaches the pins 0.066 us after the reset ends,
-and the cut row is open for 2.26 us.
+and the cut row is open for 2.26 us. No command can reach the SDRAM while the board reset
+is held, so the row stays open as long as the reset. With
+``+board_reset_us=150`` the cut row is open for 150.26 us, and the case
+fails its tRAS check with commit 84fbed7 too (17 of 18).
 
 Resent SYNC, slot pair and class word
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
