@@ -381,7 +381,10 @@ frames for want of buffer (design review case A36):
    17 and 12        port 1 drops 3 frames
    ===============  =====================================
 
-The other five settings pass 61 of 61.
+The other five settings pass 61 of 61. With the scheduler's set-aside of
+commits 5c0fa3a and fa68040 merged, ``make connector-sweep`` passes 10 of 10,
+each setting 61 of 61, in 14.5 minutes, and ``slow_share`` still passes 45
+of 45.
 
 A core reset clears the lookup tables, so frames that reach a port between
 the reset and the host's new tables are committed and dropped as misses. The
