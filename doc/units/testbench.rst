@@ -160,12 +160,15 @@ with its log, its cells and any case file derived for the check.
    ``test``               the CI set: ``short_mix``, ``alternating``, ``multicast_class``,
                           ``core_reset``, and the self-test of ``check_trace.py``
    ``review``             the design-review cases of the next table and the trace cases
-                          ``trace``, ``trace_load``, ``trace_trigger``, ``trace_start`` and
-                          ``trace_ring``
+                          ``trace``, ``trace_load``, ``trace_trigger``, ``trace_start``,
+                          ``trace_ring``, ``trace_slow_host`` and ``trace_txe_hold``
    ``full``               ``full_64``, ``full_mix`` and ``full_max`` at line rate, outside CI
+   ``connector-sweep``    ``connector_pull`` at ten pull settings, a release step outside CI
+                          (see Connector pull sweep)
    ``trace-full``         ``trace_full``, the trace readout at line rate for 1.21 ms, outside
                           CI
-   ``trace-ring``         ``trace_ring`` on the model with the small trace ring
+   ``trace-ring``         ``trace_ring``, ``trace_slow_host`` and ``trace_txe_hold`` on the model
+                          with the small trace ring
    ``trace-check``        the self-test of ``check_trace.py`` alone
    ``full_max_no_flush``  ``full_max`` with no flush during the traffic
    ``<case>``             one case by name
@@ -232,6 +235,18 @@ own unit testbench, run with ``make -C tb/host test``.
                                fail
    ``+reset_domain=``          for ``reset_alone``: 0 to 10 as for ``domain_reset``, 11 for the
                                host domain
+   ``+rx_cut_words=``          for ``reset_alone`` of a receive domain: cut frames 4 and 12 once
+                               the core has taken this many words of them (default: at a quarter
+                               of the frame on the line)
+   ``+far_interval_ns=``       for ``sweep_last_message``: time between the far end's messages
+                               after the core reset (default 60 columns)
+   ``+trace_size=``            every trace command asks for this many records, in place of the
+                               list of sizes
+   ``+trace_record_ns=``       the host takes one record of a trace answer in this time while the
+                               ports send
+   ``+txe_hold_at_us=``,       hold ``usb_txe_n`` high this long after the traffic starts, for
+   ``+txe_hold_us=``           this long, in the middle of a trace answer
+   ``+board_reset_us=``        for ``board_reset_trace``: length of the board reset (default 2)
    ``+core_reset_extras``      for ``core_reset``: an MDIO read under way, the PHY held in reset
                                and the trace running at the reset
    ``+phy_delay_ns=``          answer time of the PHY model after each rising edge of MDC
@@ -351,6 +366,36 @@ as in the design review table.
    full_64, full_mix,    generated                      six ports at line rate, rates measured
    full_max
    ====================  =============================  =============================================
+
+Connector pull sweep
+^^^^^^^^^^^^^^^^^^^^
+
+``connector_pull`` pulls the connector when card 12 first receives 6 cells
+in a microsecond after a wait, so a cycle more or less anywhere in the
+design moves the pulls and the cells around them. ``make connector-sweep``
+runs the case at every pair of ``+reset_after_us=`` 13, 14, 15, 16 and 17
+and ``+link_down_us=`` 10 and 12, as the cases ``connector_pull_13_10`` to
+``connector_pull_17_12``, each with the checks of ``connector_pull``. The
+target passes only if all ten pass, and each run takes about 90 s. On the RTL of
+release 1.0 (df05014) five of the ten fail 3 of their 61 checks, because a port drops
+frames for want of buffer (design review case A36):
+
+.. table:: Sweep on the RTL of release 1.0
+
+   ===============  =====================================
+   Pull settings    Result
+   ===============  =====================================
+   13 and 12        port 2 drops 1 frame
+   15 and 12        port 1 drops 1 frame
+   16 and 10        port 2 drops 5 frames
+   16 and 12        port 1 drops 3 frames
+   17 and 12        port 1 drops 3 frames
+   ===============  =====================================
+
+The other five settings pass 61 of 61. With the scheduler's set-aside of
+commits 5c0fa3a and fa68040 merged, ``make connector-sweep`` passes 10 of 10,
+each setting 61 of 61, in 14.5 minutes, and ``slow_share`` still passes 45
+of 45.
 
 A core reset clears the lookup tables, so frames that reach a port between
 the reset and the host's new tables are committed and dropped as misses. The
@@ -506,8 +551,8 @@ Host protocol and MDIO
 
 You run the cases of this and the next two sections with ``make -C tb/top
 host`` and their planted versions with ``make -C tb/top planted``. Neither
-target is part of CI, because the 17 cases take about 15 minutes on three
-cores.
+target is part of CI, because the 17 cases of release 1.0 take about 15
+minutes on three cores.
 
 The ``mdio`` case runs ``short_mix`` and reaches the PHY model over the
 USB FIFO beside the traffic. It reads the identifier, writes register 17 and
@@ -633,6 +678,187 @@ cell beats at the fabric side, the record handshake of the SDRAM controller
 and the credit messages taken by the core at the ports between the units,
 and the SDRAM commands at the board side of the pins.
 
+Frames cut short by a receive reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``alone_rx0_cut_short`` runs ``alone_rx0`` with ``+rx_cut_words=2``, so
+that the receive resets cut frames 4 and 12 of port 0 before the core has
+taken 64 bytes of them. A whole RESET write takes longer than a 64-byte
+frame lasts, so the testbench sends the first six bytes of the write when
+the frame starts and the last byte once the core has taken two words of it.
+The core has taken 5 words when the reset arrives and gets each frame as 28
+bytes ending in the bridge's error word. That error word is counted in
+FRAMES_BAD (specification, Ethernet ports, Resets), so the case expects
+FRAMES_BAD 2 and FRAMES_RUNT 0 at port 0 besides the checks of
+``alone_rx0``. It also fails unless both cut frames reached the core with
+fewer than 64 bytes and the error flag, because it would test nothing
+otherwise. On the RTL of release 1.0 (df05014) the port counts both frames
+in FRAMES_RUNT, and the case fails 2 of its 58 checks. With the ingress port
+of commit 0ed5f62 it passes 58 of 58, and ``alone_rx0`` still passes 59 of
+59.
+
+Credit messages of an invalid class
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A credit message whose class is not below CLASSES is ignored in every
+scheduler state (specification, Scheduler and credits). Both tests take
+CLASSES from the design, so with two classes they offer classes 2 and 3,
+and with three classes class 3 only. Each invalid message carries an epoch
+that the scheduler would learn, or that would start a resynchronization, if
+its class were valid.
+
+The scheduler unit case ``invalid_class`` keeps its far end quiet after a
+core reset. It offers the invalid messages in the learn state, where the
+state must stay learn with no SYNC sent, then a valid message of epoch 90,
+and the invalid messages again in the flush state. The one SYNC must carry
+epoch 91, MESSAGES_IGNORED must count every message offered so far, and
+invalid messages in the wait state (one shaped as the answer) and in the run
+state must leave the state and RESYNCS alone. On the RTL of release 1.0 the
+case fails with two and with three classes: the first invalid message in
+learn is taken as the far end's epoch, and the SYNC carries 34. With the
+scheduler of commit 84445cf every case of the unit testbench passes, with
+two and with three classes.
+
+The top-level case ``invalid_class`` runs ``short_mix``. Before the tables
+are written, the far end falls silent and the core is reset from the host.
+Once STATUS shows the learn state, the far end sends one message of each
+invalid class, and 3 us later the state must still be learn with no SYNC
+sent. The far end then sends its normal messages again, and the SYNC that
+follows must carry the far end's epoch before the reset plus one. RESYNCS
+must read 1 at the end, and the traffic must pass the usual checks. On the
+RTL of release 1.0 the case fails 2 of its 51 checks, because the scheduler
+learns epoch 73 from the class 3 message and the SYNC carries 74 against
+the far end's 65. With commit 84445cf it passes 51 of 51, and the SYNC
+carries 66.
+
+The far end's last message in the sweep
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After a core reset the scheduler drops every message of its 256-cycle sweep
+and learns the far end's epoch from the next message of a valid class. The
+far end must start a message at most 1.0 us (60 columns) after the start of
+the one before (specification, Credit link), and the first SYNC must then
+reach it within 8.88 us of the end of the reset (specification, SYNC
+time-out). These cases put the far end's last message before a pause of a
+whole interval into the sweep.
+
+The scheduler unit case ``sweep_last_message`` offers that message in sweep
+cycle 255 and the next one 50 cycles (1.0 us) later, in cycle 305. The state
+must still be learn between them, it must leave learn within three cycles of
+the second message, and the SYNC must leave within 380 cycles of the reset
+(256 of sweep, 50 of interval, 2 of crossing jitter, 3 for the message rules
+and 69 for the flush and the SYNC's decision). The far end then answers and
+data cells must flow. ``sweep_then_silent`` offers one message in sweep cycle
+240 and nothing more for 5,000 cycles, in which the state must stay learn
+with no SYNC, no data cell and nothing counted in MESSAGES_IGNORED, and the
+scheduler must reach the run state once the far end sends again.
+``+far_interval=`` sets the interval in cycles.
+
+The top-level case ``sweep_last_message`` runs ``short_mix``. Before the
+tables are written, the far end falls silent and the core is reset from the
+host. From 4.7 us after the reset ends, the testbench sends one message
+every 60 columns of the credit link (1.0002 us with the model's 1.667 ns
+bit) until the far end has taken the SYNC, and then lets the far end send
+as usual. The first message must reach the core in the last 56 cycles of
+the sweep and the second after it, the first SYNC must reach the far end
+within 8.88 us of the end of the reset, with restart set and the far end's
+epoch plus one, RESYNCS must read 1 and the traffic must pass the usual
+checks. The planted run ``sweep_message_late`` sends a message every 3.0
+us, which a far end must not do, and must fail the 8.88 us check. Note that
+this case runs before any traffic, so no cell is committed past the
+scheduler when the SYNC is decided, and the first SYNC still arrives within
+8.88 us at an interval of 2.0 us (8.753 us with commit 84445cf). The unit
+case's bound of 380 cycles is the one that tells the 1.0 us interval apart.
+
+The RTL of release 1.0 already behaves like this, because the rule that
+keeps the learn state short is the far end's message interval. The unit
+cases pass on it, and so does the top-level case (52 of 52, messages taken
+in core cycles 246 and 296 of the reset, the first SYNC at the far end
+7.753 us after it), as they do with commit 84445cf. The checks were seen to fail on the planted run and
+on two planted copies of the scheduler, one that leaves learn a cycle later
+(learn ends 4 cycles after the message and the SYNC leaves in cycle 381) and
+one that takes a message of the sweep when the sweep ends (it leaves learn
+at once in ``sweep_then_silent``).
+
+Trace answers taken slowly
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A trace answer never returns an overwritten record, however slowly the host
+takes it and however long the USB FIFO chip holds ``usb_txe_n`` high. The
+writer is held instead, and the headers that then find the record FIFO full
+are lost, counted in LOST and announced by lost-records markers
+(specification, Trace, Readout). With the 32 MB ring the writer reaches a
+granted record only after about 10.9 ms of stalled answer, so the two cases
+run on the model with the ring of 4,096 records and a read slack of 1,024
+(see Trace ring lap and markers). Each asks for answers of 900 records
+(``+trace_size=900``), more than the 512 places of the readout FIFO, and
+pauses its readout for the first 300 us of traffic, so that its first answer
+starts about 2,800 records behind the writer.
+
+``trace_slow_host`` sends the 1,000 frames a port of ``top_trace_ring``.
+While the ports send, the host takes one record every 1,333 ns, a tenth of
+the bridge's 7.5 M records/s, and the USB FIFO model holds ``usb_txe_n``
+high whenever its 1,000 bytes are full. ``trace_txe_hold`` sends the 1,800
+frames a port of ``top_trace_full`` (1.21 ms at line rate). Once the readout
+resumes at 300 us, and while the answer has more than 200 records left, the
+USB FIFO model holds ``usb_txe_n`` high for 1 ms and the host reads nothing.
+Both cases then read the rest at the byte rate and check the log with
+``check_trace.py --markers some``: every record of every answer must equal
+the header stored under its record number, the answers must follow each
+other except for the jumps that RING_SKIPPED counts, the markers must give
+the size of every gap and add up to LOST, and at least one marker must
+appear, because the held writer must lose headers at these rates. They also
+check RECORDS_DISCARDED 0, and that the host took its records at no more
+than one every 1,333 ns or that ``usb_txe_n`` stayed high for 1 ms without a
+break.
+
+On the RTL of release 1.0 (df05014) both cases fail. In ``trace_slow_host``
+the host took 278 records in 369.2 us beside the traffic (0.750 M
+records/s), and records 802 to 899 of its first answer, 98 records, were
+overwritten before the readout read them, with no marker (55 of 56 checks).
+The same case with the host at the byte rate returns every record exactly,
+so the slow host alone causes the loss. In ``trace_txe_hold`` the hold
+lasted from 514.0 to 1,514.0 us and 386 records from record 514 on came
+back overwritten (55 of 56 checks).
+
+With the writer hold of commit 84fbed7, ``trace_slow_host`` passes 56 of 56:
+no record is overwritten, and three markers count the 643 headers lost
+while the writer was held, equal to LOST. ``trace_txe_hold`` passes 56 of
+56: no record is overwritten, and one marker counts the 6,350 headers lost
+during the hold, equal to LOST.
+
+Board reset in a trace write burst
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``board_reset_trace`` runs ``short_mix`` with the trace armed. From 20 us
+into the traffic it waits for the next WRITE command at the SDRAM pins and
+pulls ``board_reset_n`` low 160 ns later, in the middle of the write burst,
+for 2 us. It then follows the SDRAM commands for up to 260 us, long enough
+for a plain power-up sequence, and ends the run there, because the chip has
+lost its tables. Every SDRAM reset, the board reset included, must keep CKE
+high, issue BURST TERMINATE in the first cycle after it and PRECHARGE ALL two
+cycles later, and close the row no later than eight ``sdram`` cycles (0.08
+us) after the reset ends (specification, Reset counts, and SDRAM
+controller, Device setup). The case checks that the reset fell in a write burst with its
+row open, that CKE stayed high and the two commands came in that order, that
+PRECHARGE ALL reached the pins within 0.08 us of the rise of
+``board_reset_n``, that the cut row was open no longer than the burst before
+the reset, the reset and 0.08 us, that no row was open longer than the
+largest tRAS of 120 us, and that the SDRAM model saw no timing violation. The
+times are taken at the SDRAM side of the board and less the 4.5 ns of board
+delay.
+
+On the RTL of release 1.0 (df05014) the case fails 5 of its 18 checks: CKE
+falls for the 201 clock edges of the reset, and the row cut at 233.20 us
+stays open for 202.24 us, until the PRECHARGE ALL of the power-up sequence
+200.05 us after the reset. The SDRAM model counts 10,206 violations (CKE low
+after initialization). With commit 84fbed7 the case passes 18 of 18: CKE
+stays high, PRECHARGE ALL reaches the pins 0.066 us after the reset ends,
+and the cut row is open for 2.26 us. No command can reach the SDRAM while the board reset
+is held, so the row stays open as long as the reset. With
+``+board_reset_us=150`` the cut row is open for 150.26 us, and the case
+fails its tRAS check with commit 84fbed7 too (17 of 18).
+
 Resent SYNC, slot pair and class word
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -681,6 +907,12 @@ wrong expectation. Two runs plant a fault in the stimulus instead.
                            master's sampling point
    sync_lost_no_resend     SYNC_TIME 65,535 after the   the run state is not reached, no traffic
                            core reset
+   alone_rx0_cut_late      ``+rx_cut_words=20``, so     the check that both cut frames reached the
+                           each cut frame reaches the   core with fewer than 64 bytes
+                           core as 100 bytes
+   sweep_message_late      the far end sends a message  the 8.88 us check of the first SYNC
+                           every 3.0 us after the core
+                           reset
    <case>_expect           ``+plant_expect``            every check of the case's own section
    ======================  ===========================  =============================================
 
