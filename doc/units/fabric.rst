@@ -373,6 +373,15 @@ it fails on both.
                            from an edge at which ``credit_valid`` is high, with
                            MESSAGES_LOST checked against the messages not
                            offered and the stand-in's misses against the gap
+   ``tb_credit_training``  five training receivers, each with its own far end
+                           at a chosen clock offset and data-invalid time
+                           (clean edges, invalid 300 ps, invalid 200 and 150
+                           ps with failing positions 15 and 16 only, and
+                           invalid 300 ps with no valid code on the lanes
+                           until position 29 of the first sweep), the link
+                           up and trained, CREDIT_TRAINING before any taps
+                           are chosen, and every message delivered after a
+                           drift of 0.10 ns
    ``tb_fabric_status``    every register, one-cycle ack, refused write,
                            unmapped address, access right after reset, 400
                            pair reads of SLOTS_SENT and IDLE_SLOTS while the
@@ -380,6 +389,15 @@ it fails on both.
                            on time or late, the copy kept across other
                            accesses and cleared by a core reset
    ======================  ====================================================
+
+``tb_credit_training`` fails four of its seven checks on the RTL of commit
+27910b8, in Verilator and in Icarus, and each of the four is listed in
+``tb/fabric/known_misses.txt``. Links 2 and 3 fail only positions 15 and
+16, so no passing run lies inside the sweep and they sweep again for good,
+with CREDIT_TRAINING showing taps of 126 and runs of 0. Link 4 takes the two
+positions after its lanes began to carry valid code as its run, and after
+the drift it delivers one message of 69 while its link stays up and
+MESSAGES_BAD does not move.
 
 ``tb_credit_rx`` passes all 137 of its checks on the RTL of commit
 1f56e1c, in Verilator and in Icarus, and ``tb/fabric/known_misses.txt``

@@ -13,6 +13,7 @@ common="$fpga/enc_8b10b.v $fpga/dec_8b10b.v $root/rtl/lib/behav/sync_cell.v"
 fifo="$fpga/async_fifo.v"
 fabric="$root/tb/fabric/tb_fabric_tx.v $root/tb/models/fabric_rx_model.v $fpga/fabric_tx.v $fifo $root/sim/ecp5/ODDRX2F.v $common"
 credit="$root/tb/fabric/tb_credit_rx.v $root/tb/models/credit_tx_model.v $fpga/credit_rx.v $fpga/credit_rx_lane.v $fpga/trace_status_sync.v $fifo $root/sim/ecp5/IDDRX2F.v $root/sim/ecp5/DELAYF.v $common"
+training="$root/tb/fabric/tb_credit_training.v $root/tb/models/credit_tx_model.v $fpga/credit_rx.v $fpga/credit_rx_lane.v $fpga/trace_status_sync.v $fifo $root/sim/ecp5/IDDRX2F.v $root/sim/ecp5/DELAYF.v $common"
 coding="$root/tb/fabric/tb_8b10b.v $common"
 status="$root/tb/fabric/tb_fabric_status.v $fpga/fabric_status.v"
 
@@ -112,6 +113,8 @@ run_verilator tb_fabric_tx $fabric
 run_verilator tb_credit_rx $credit
 run_icarus tb_fabric_tx $fabric
 run_icarus tb_credit_rx $credit
+run_verilator tb_credit_training $training
+run_icarus tb_credit_training $training
 
 # Read the receiver's cell file with the reference model's reader
 echo "Reading the receiver's cell file with model/segmenter.py"

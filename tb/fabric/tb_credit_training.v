@@ -1,0 +1,200 @@
+// Credit receiver phase training testbench
+
+`timescale 1ps / 1ps
+
+// One far end and one training receiver, with the far end's clock offset
+// and data-invalid time given in ps
+module training_link #(
+  parameter integer CLOCK_OFFSET = 0,
+  parameter integer DATA_INVALID = 0,
+  parameter integer GARBAGE_COLUMNS = 0
+) (
+  input  wire        core_clk,
+  input  wire        reset_n,
+  output wire        link_up,
+  output wire [31:0] training,
+  output wire [31:0] messages_bad,
+  output reg  [31:0] delivered
+);
+
+  localparam integer UNIT_INTERVAL = 1667;
+
+  wire [1:0] lanes;
+  wire       far_clock;
+  reg        crd_eclk = 1'b0;
+  reg        crd_sclk = 1'b0;
+
+  credit_tx_model #(.UNIT_INTERVAL(UNIT_INTERVAL), .CLOCK_OFFSET(CLOCK_OFFSET),
+                    .DATA_INVALID(DATA_INVALID)) far_end (
+    .lane_out(lanes), .clock_out(far_clock));
+
+  // Stand in for the PLL: the edge clock a quarter period late, and SCLK
+  // divided from it
+  always @(far_clock)
+    crd_eclk <= #(UNIT_INTERVAL / 2) far_clock;
+  always @(posedge crd_eclk)
+    crd_sclk <= !crd_sclk;
+
+  wire        credit_valid;
+  wire [55:0] unused_data;
+  wire [31:0] unused_lost;
+
+  credit_rx #(.TRAINING(1)) receiver (
+    .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(reset_n),
+    .lane_in(lanes),
+    .core_clk(core_clk), .core_reset_n(reset_n),
+    .credit_valid(credit_valid), .credit_data(unused_data),
+    .credit_link_up(link_up), .messages_bad(messages_bad), .credit_training(training),
+    .board_reset_n(reset_n), .host_clk(core_clk), .host_reset_n(reset_n),
+    .messages_lost(unused_lost));
+
+  // Count the messages delivered to the core
+  initial delivered = 0;
+
+  always @(posedge core_clk)
+    if (credit_valid)
+      delivered <= delivered + 1;
+
+  // Count the sweeps that found no run and started again
+  integer repeated_sweeps = 0;
+
+  always @(posedge crd_sclk)
+    if (receiver.train_state == 3'd5 && !(&receiver.choice_found))
+      repeated_sweeps = repeated_sweeps + 1;
+
+  // Send columns with no comma and no valid code first, for a far end
+  // whose lanes start after its clock
+  initial
+    if (GARBAGE_COLUMNS != 0) begin
+      #(1000);
+      far_end.send_garbage(GARBAGE_COLUMNS);
+    end
+
+  // Send a message every 0.6 us, inside the far end's message interval
+  initial begin
+    #(2000000);
+    forever begin
+      far_end.send_message(8'd1, 1'b1, 2'd0, 6'd3, 16'd100);
+      #(600000);
+    end
+  end
+
+endmodule
+
+module tb_credit_training;
+
+  localparam integer LINKS = 5;
+
+  reg core_clk = 1'b0;
+  reg reset_n = 1'b0;
+
+  always #10000 core_clk = !core_clk;
+
+  // Links and their far-end timing. The sampling instant falls at
+  // CLOCK_OFFSET + 833 ps after each data edge, and the data is invalid for
+  // DATA_INVALID ps after it.
+  //   0  clean edges, every position passes
+  //   1  invalid 300 ps, failing positions 14 to 16 and 31
+  //   2  invalid 200 ps, failing positions 15 and 16 only
+  //   3  invalid 150 ps, failing positions 15 and 16 only
+  //   4  as link 1, but the lanes carry no valid code until position 29 of
+  //      the first sweep, so that its only run is positions 29 and 30
+  // Links 2 and 3 pass more positions than link 1, but one bit and their
+  // passing window do not fit in the 124 taps swept, so no run lies inside.
+  wire [LINKS-1:0] link_up;
+  wire [31:0]      training [0:LINKS-1];
+  wire [31:0]      bad [0:LINKS-1];
+  wire [31:0]      delivered [0:LINKS-1];
+
+  training_link #(.CLOCK_OFFSET(0), .DATA_INVALID(0)) link0 (
+    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[0]), .training(training[0]),
+    .messages_bad(bad[0]), .delivered(delivered[0]));
+  training_link #(.CLOCK_OFFSET(817), .DATA_INVALID(300)) link1 (
+    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[1]), .training(training[1]),
+    .messages_bad(bad[1]), .delivered(delivered[1]));
+  training_link #(.CLOCK_OFFSET(817), .DATA_INVALID(200)) link2 (
+    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[2]), .training(training[2]),
+    .messages_bad(bad[2]), .delivered(delivered[2]));
+  training_link #(.CLOCK_OFFSET(767), .DATA_INVALID(150)) link3 (
+    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[3]), .training(training[3]),
+    .messages_bad(bad[3]), .delivered(delivered[3]));
+  training_link #(.CLOCK_OFFSET(817), .DATA_INVALID(300), .GARBAGE_COLUMNS(995)) link4 (
+    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[4]), .training(training[4]),
+    .messages_bad(bad[4]), .delivered(delivered[4]));
+
+  wire [31:0] repeats [0:LINKS-1];
+
+  assign repeats[0] = link0.repeated_sweeps;
+  assign repeats[1] = link1.repeated_sweeps;
+  assign repeats[2] = link2.repeated_sweeps;
+  assign repeats[3] = link3.repeated_sweeps;
+  assign repeats[4] = link4.repeated_sweeps;
+
+  integer passed = 0;
+  integer failed = 0;
+  integer link;
+  reg [31:0] bad_before [0:LINKS-1];
+  reg [31:0] delivered_before [0:LINKS-1];
+  reg [LINKS-1:0] dropped;
+
+  // Note a link that falls after it came up
+  always @(negedge link_up[1]) dropped[1] = 1'b1;
+  always @(negedge link_up[4]) dropped[4] = 1'b1;
+
+  task check(input condition, input [8*96-1:0] text);
+    if (condition) begin
+      $display("PASS %0s", text);
+      passed = passed + 1;
+    end else begin
+      $display("FAIL %0s", text);
+      failed = failed + 1;
+    end
+  endtask
+
+  initial begin
+    #(1000000);
+    @(posedge core_clk);
+    reset_n = 1'b1;
+    $display("[%0t ps] reset released, training runs", $time);
+
+    // Allow the first sweep and the link to come up
+    dropped = {LINKS{1'b0}};
+    #(39000000);
+    for (link = 0; link < LINKS; link = link + 1)
+    begin
+      bad_before[link] = bad[link];
+      delivered_before[link] = delivered[link];
+    end
+    dropped = {LINKS{1'b0}};
+
+    // Move the sampling instant 0.10 ns early on links 1 and 4, the drift
+    // after training that the budget allows
+    link1.far_end.set_timing(717, 300);
+    link4.far_end.set_timing(717, 300);
+    $display("[%0t ps] links 1 and 4 drift by 0.10 ns", $time);
+    #(41000000);
+
+    for (link = 0; link < LINKS; link = link + 1)
+      $display("  link %0d: link up %0d, trained %0d, taps %0d and %0d, windows %0d and %0d, %0d sweeps repeated",
+               link, link_up[link], training[link][31], training[link][6:0], training[link][14:8],
+               training[link][21:16], training[link][29:24], repeats[link]);
+
+    check(link_up[0] && training[0][31], "link 0 (clean edges) trained and up");
+    check(link_up[1] && training[1][31], "link 1 (invalid 300 ps) trained and up");
+    check(link_up[2] && training[2][31], "link 2 (invalid 200 ps) trained and up");
+    check(link_up[3] && training[3][31], "link 3 (invalid 150 ps) trained and up");
+    check(training[2] == 32'd0, "link 2 CREDIT_TRAINING reads zero while no training has chosen taps");
+    for (link = 1; link < LINKS; link = link + 3)
+      $display("  link %0d after the drift: %0d messages delivered, %0d bad, link %0s", link,
+               delivered[link] - delivered_before[link], bad[link] - bad_before[link],
+               dropped[link] ? "fell" : "stayed up");
+    check(delivered[1] - delivered_before[1] >= 65 && bad[1] == bad_before[1] && !dropped[1],
+          "link 1 delivers every message through the drift");
+    check(delivered[4] - delivered_before[4] >= 65 && bad[4] == bad_before[4] && !dropped[4],
+          "link 4 (late lanes) delivers every message through the drift");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
