@@ -48,6 +48,7 @@ settings() {
     mdio_late_phy)    echo "tests/cases/short_mix.case +scenario=mdio +phy_delay_ns=380 +limit_us=1500" ;;
     mdio_expect)      echo "tests/cases/short_mix.case +scenario=mdio +plant_expect +limit_us=1500" ;;
     host_paths_expect) echo "tests/cases/short_mix.case +scenario=host_paths +plant_expect +limit_us=3000" ;;
+    credit_wide_eye)  echo "tests/cases/short_mix.case +slow_card=17 +slow_rate=2.0 +crd_offset_ps=817 +crd_invalid_ps=200 +limit_us=1500" ;;
     group_move)       echo "tests/cases/top_group_move.case +scenario=group_move +old_group=7 +new_group=8 +reset_after_us=15 +limit_us=3000" ;;
     full_64)          echo "$build/cases/top_full_64.case +measure +limit_us=6000" ;;
     full_mix)         echo "$build/cases/top_full_mix.case +measure +limit_us=6000" ;;

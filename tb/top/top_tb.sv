@@ -206,6 +206,10 @@ module top_tb;
   initial begin
     void'($value$plusargs("crd_offset_ps=%d", credit_clock_offset));
     void'($value$plusargs("crd_invalid_ps=%d", credit_data_invalid));
+
+    // Set the timing a picosecond late, because Verilator runs the model's own
+    // initial block, which loads the defaults, after this one
+    #1;
     far_end.transmitter.set_timing(credit_clock_offset, credit_data_invalid);
   end
 
