@@ -6,7 +6,16 @@ fabric link on one LFE5U-85F (grade 8, CABGA381). Frames are stored whole per
 port, looked up when they reach the head of their port's buffer, prefixed by a
 4-byte packet descriptor and packed per queue into 72-byte cells. Multicast
 packets are cut once and carry a group number, and the fabric replicates
-them to the member cards of the group's bitmap.
+them to the member cards of the group's bitmap. Unicast packets queue per
+destination card and traffic class.
+
+The image has three traffic classes. The core takes the count as the
+``CLASSES`` parameter of ``fic_core``, which ``fic_top`` sets from the
+``FIC_CLASSES`` macro (3 unless defined otherwise), so the image has 192
+unicast queues and 1,216 residue entries. A two-class build
+(``make synth-classes2``) has 128 unicast queues and 1,152 entries and
+differs in nothing else. Where a figure depends on the class count, this
+document gives the three-class figure and the two-class one beside it.
 
 The ASIC core runs at 50 MHz and is written for chip synthesis. Every SRAM,
 clock gate, clock divider and synchronizer in it is an instance of a wrapper
@@ -33,7 +42,8 @@ carries bytes 36 to 71.
    Bits      Field        Meaning
    ========  ===========  ====================================================
    63:62     type         0 unicast, 1 multicast, 2 control, 3 reserved
-   61:60     class        traffic class, 0 is the highest priority
+   61:60     class        traffic class, 0 to ``CLASSES - 1`` (0 to 2), 0 is
+                          the highest priority
    59:50     queue        group 0-1023 (multicast), card 0-63 in bits 55:50
                           with bits 59:56 zero (unicast)
    49:34     sequence     per-queue cell sequence, modulo 2^16
@@ -139,12 +149,28 @@ Queues and residue entries
    Queue         Entry                        Count
    ============  ===========================  ================================
    group g       g                            1,024
-   card c, cls   1024 + 64 x cls + c          128 (two classes), 192 (three)
+   card c, cls   1024 + 64 x cls + c          192 (128 with two classes)
    ============  ===========================  ================================
 
 An entry lives in bank ``entry mod 3`` at row ``entry div 3``. Each bank is
-one ``sram_1r1w`` of 512 rows of 576 bits. The highest row used is 383 with
-two unicast classes and 405 with three.
+one ``sram_1r1w`` of 512 rows of 576 bits. Every group and every unicast
+queue can therefore share a bank with any other queue, and each class's 64
+queues are spread over all three banks.
+
+.. table:: Bank and row map of the 1,216 entries
+
+   ============  ================  ==========  ==========  ==========
+   Entries       Queues            Bank 0      Bank 1      Bank 2
+   ============  ================  ==========  ==========  ==========
+   0-1,023       groups            rows 0-341  rows 0-340  rows 0-340
+   1,024-1,087   class 0 cards     342-362     341-362     341-361
+   1,088-1,151   class 1 cards     363-383     363-383     362-383
+   1,152-1,215   class 2 cards     384-405     384-404     384-404
+   ============  ================  ==========  ==========  ==========
+
+Bank 0 holds 406 entries and banks 1 and 2 hold 405 each, so the highest
+row used is 405 (383 with two classes). The rows above it are never read
+or written after the reset sweep, which clears all 512 rows of every bank.
 
 .. table:: Residue entry, 512 data bits
 
@@ -258,17 +284,52 @@ scheduler answers grant, wait or drop:
 A packer that finishes a packet returns its unused reservation. A port has
 at most one packet in the segmenter at a time.
 
+Traffic classes
+---------------
+
+A unicast packet takes the class that ``CLASS_MAP`` gives its VLAN priority
+(priority 0 when the frame is untagged). A multicast packet takes the class
+of its group from the group table, whatever its priority, because a group
+has one residue entry and one sequence. ``CLASS_MAP`` and ``GROUP_CLASS``
+refuse a class of ``CLASSES`` or more, so class 3 is never sent.
+
+``CLASS_MAP`` resets to 0, which puts every unicast packet in class 0 until
+you write it. The testbenches and the cases of the project use the mapping
+below. It is the mapping for three traffic classes in the table
+Recommended priority to traffic class mappings of IEEE Std 802.1Q, numbered
+the other way round because class 0 is the highest here.
+
+.. table:: Class of each VLAN priority
+
+   ======================  =====  ======================
+   Priority                Class  With two classes
+   ======================  =====  ======================
+   6, 7                    0      0
+   4, 5                    1      0
+   0 to 3, and untagged    2      1
+   ======================  =====  ======================
+
+That is ``CLASS_MAP`` = 0x0000_05AA (0x0000_0055 with two classes). Classes
+are served by strict priority in the scheduler, so class 2 gets what
+classes 0 and 1 leave. At six ports of line rate the fabric carries every
+class (Throughput along the data path), and a class waits only for its own
+credit. A class 2 queue whose card receives no credit goes down with the
+card like any other queue.
+
 Scheduler and credits
 ---------------------
 
-Cells wait in a 256-cell buffer on per-queue lists: 64 x 2 unicast lists
-(card and class) and one multicast list per class. Classes are served by
-strict priority and queues within a class round-robin. A unicast cell needs
-one credit of its card and class. A multicast cell needs one credit of every
+Cells wait in a 256-cell buffer on per-queue lists: 64 x 3 unicast lists
+(card and class) and one multicast list per class, 195 lists in all (130
+with two classes). Classes are served by strict priority and queues within a
+class round-robin. A unicast cell needs one credit of its card and class,
+from one of 192 credit counters (128 with two classes). A multicast cell needs one credit of every
 member card that is up, read from the group table when the cell reaches the
 head of its list.
 
 Credit messages carry a cumulative limit per card and class, modulo 2^16.
+The scheduler refreshes each class's 64 counters with a refill engine of
+its own, so a visit to every card takes 64 cycles whatever the class count.
 The available credit is ``limit - sent``, read as a signed 16-bit number, so
 a stale limit never turns into a large credit. Every message carries the far
 end's epoch, a synced flag and a restarted flag. The far end sets restarted
@@ -350,7 +411,7 @@ idle column separates messages.
    Byte  Contents
    ====  =================================================================
    0     epoch
-   1     bit 7 synced, bit 6 restarted, bits 5:2 zero, bits 1:0 class
+   1     bit 7 synced, bit 6 restarted, bits 5:2 zero, bits 1:0 class (0 to 2)
    2     bits 5:0 card
    3-4   cumulative limit, modulo 2^16
    5-6   zero
@@ -358,6 +419,10 @@ idle column separates messages.
    ====  =================================================================
 
 A message with a bad CRC or a non-data character is dropped and counted.
+The scheduler takes no limit from a message of class 3 (2 or 3 with two
+classes) and counts it in MESSAGES_IGNORED. In the learn and flush states
+of a resynchronization it still takes the message's epoch, as it does from
+any message, because the epoch learning has no class check.
 
 Register bus and host bridge
 ----------------------------
@@ -793,9 +858,11 @@ queue sends at full rate during a round trip.
    total                                            3.80 us
    ===============================================  =========
 
-That is 46 cells at 12.0 M cells/s. A far end that refreshes its 128
-counters strictly in turn adds up to 12.8 us, and then needs a share of 199
-cells for one queue at full rate.
+That is 46 cells at 12.0 M cells/s. A far end that refreshes its 192
+counters strictly in turn, one message each 0.1 us, adds up to 19.2 us, and
+then needs a share of 276 cells for one queue at full rate (128 counters,
+12.8 us and 199 cells with two classes). The class count changes nothing
+else in the round trip, because each class has its own refill engine.
 
 SYNC time-out
 ^^^^^^^^^^^^^
@@ -870,28 +937,30 @@ waits for the flush of a stale entry, therefore takes at most:
    Table      Entries  No traffic              64-byte frames at line rate
    =========  =======  ======================  ======================================
    multicast  1,024    1,024 cycles (20.5 us)  1,024 / 0.643 = 1,593 cycles (31.9 us)
-   unicast    128      128 cycles (2.6 us)     128 / 0.643 = 199 cycles (4.0 us)
+   unicast    192      192 cycles (3.8 us)     192 / 0.643 = 299 cycles (6.0 us)
    =========  =======  ======================  ======================================
 
-With three classes the unicast table has 192 entries and a lap of 192 and
-299 cycles. An entry turns stale at most ``FLUSH_AGE`` + 1 us after its last
+With two classes the unicast table has 128 entries and a lap of 128 and 200
+cycles. A lap is rounded up to whole cycles, and the unicast lap is shorter
+than the multicast one in both builds, so the multicast lap sets the bound
+on the age below. An entry turns stale at most ``FLUSH_AGE`` + 1 us after its last
 write, because the age counts whole microseconds. A single stale entry is
 seen within one lap and flushed at the next flush slot, at most
 ``FLUSH_GAP + 1`` = 65 cycles (1.3 us) later, so at the reset values it is
 at most 101 + 31.9 + 1.3 = 134.2 us old when flushed.
 
-The worst case is every one of the 1,152 entries going stale at once. Each
+The worst case is every one of the 1,216 entries going stale at once. Each
 waits its turn behind the others at the flush rate, which at full load is
 the lower of 769 k/s and the fabric's spare slots.
 
 .. table:: Worst residue age, every entry stale
 
-   ======================  ===========  ==========
-   Load                    Flush rate   Last flush
-   ======================  ===========  ==========
-   64-byte frames          769 k/s      1.60 ms
-   2,000-byte frames       374 k/s      3.18 ms
-   ======================  ===========  ==========
+   ======================  ===========  ==========  =================
+   Load                    Flush rate   Last flush  With two classes
+   ======================  ===========  ==========  =================
+   64-byte frames          769 k/s      1.68 ms     1.60 ms
+   2,000-byte frames       374 k/s      3.35 ms     3.18 ms
+   ======================  ===========  ==========  =================
 
 The age counter wraps at 65.5 ms, far above these figures.
 
@@ -919,7 +988,15 @@ repeats them.
    ==========================================  ==================
 
 The ring of 32 MB holds 4,194,304 records, 0.350 s at 12.0 M cells/s and
-0.361 s at 11.63 M. The trace path has run at full rate in its unit
+0.361 s at 11.63 M. None of these figures depends on the class count,
+because every cell header becomes one record whatever its class.
+
+You keep a class with the filter's mask on header bits 61:60. One filter
+keeps one class (mask both bits), classes 0 and 1 (mask bit 61, value 0)
+or classes 0 and 2 (mask bit 60, value 0). Classes 1 and 2 together cannot
+be kept without class 0, because no value and mask select 01 and 10 without
+00 or 11. A trace of class 2 alone keeps at most what the fabric carries of
+class 2, so it never needs more than the rates above. The trace path has run at full rate in its unit
 testbench. In the top-level ``trace`` case the trace read back over the host
 bridge equals the headers of the cells at the far end.
 
@@ -937,6 +1014,7 @@ Block RAM
    lookup address and group tables            4 + 4     8
    residue banks, 3 x 512 x 576               16 x 3    48
    multicast queue state, 1,024 x 51          3         3
+   unicast queue state, 192 x 38              0         0
    cell buffer, 512 x 288                     8         8
    fabric cell FIFO, 16 x 288                 0         0
    trace record and readout FIFOs, 512 deep   2 + 2     4
@@ -944,7 +1022,10 @@ Block RAM
    total of 208                                         143
    =========================================  ========  =====
 
-The multicast queue state takes three blocks rather than the planned two,
+The unicast queue state (128 x 38 with two classes) is in distributed RAM
+and the scheduler's credit counters and queue lists are in logic, so the
+class count changes no block RAM figure. The multicast queue state takes three blocks
+rather than the planned two,
 because its 51 bits do not fit two 36-bit blocks, and the descriptor queues
 add 12 blocks. The fabric cell FIFO and the host bridge use distributed RAM
 and registers in place of the planned 12 blocks, and the trace FIFOs take 4
@@ -978,6 +1059,8 @@ arithmetic is recorded here.
    roughly a third of a second in 32 MB    0.350 to 0.361 s                  4,194,304 records over 12.0 M and
                                                                              11.63 M records/s.
    132 block RAMs                          143 of 208                        See Block RAM.
+   a third class, 192 queues and 1,216     192 unicast queues, 1,216         64 cards x 3 classes, and 1,024 groups
+   entries                                 entries in rows 0 to 405          + 192. See Queues and residue entries.
    ======================================  ================================  ===========================================
 
 The derivations above also correct some figures of the architecture

@@ -28,7 +28,9 @@ FLUSH_GAP = 64
 FLUSH_PERIOD = FLUSH_GAP + 1
 FLUSH_RATE = CORE_HZ / FLUSH_PERIOD
 GROUPS = 1024
-UNICAST_QUEUES = 128
+CARDS = 64
+CLASSES = 3
+UNICAST_QUEUES = CARDS * CLASSES
 SYNC_TIME = 256
 DOWN_TIME = 5000
 
@@ -168,9 +170,10 @@ def cell_buffer():
         total += seconds
         print(f"    {name}: {seconds * 1e6:.3f} us")
     print(f"  round trip {total * 1e6:.2f} us, {total * FABRIC_CELLS:.0f} cells at full rate")
-    rotation = UNICAST_QUEUES * 6 * 10 / 600e6
-    print(f"  strict rotation over {UNICAST_QUEUES} counters adds {rotation * 1e6:.1f} us, "
-          f"{(total + rotation) * FABRIC_CELLS:.0f} cells")
+    for classes in (CLASSES, 2):
+        rotation = CARDS * classes * 6 * 10 / 600e6
+        print(f"  strict rotation over {CARDS * classes} counters ({classes} classes) adds {rotation * 1e6:.1f} us, "
+              f"{(total + rotation) * FABRIC_CELLS:.0f} cells")
     packing = (4 + 9 + beats(LARGEST)) / CORE_HZ
     sending = worst_cells / FABRIC_CELLS
     print(f"  packing one maximum packet {packing * 1e6:.2f} us, "
@@ -204,6 +207,13 @@ def sync_time():
 def residue_age():
     print("\nbudgets: residue age")
     entries = GROUPS + UNICAST_QUEUES
+    print(f"  {entries} entries, {UNICAST_QUEUES} of them unicast ({CLASSES} classes)")
+
+    # Lap of each table, idle and with 64-byte frames on one packer
+    free = 1 - 2 * PORTS * frames_per_second(64) / CORE_HZ
+    for name, size in (("multicast", GROUPS), ("unicast", UNICAST_QUEUES), ("unicast, two classes", CARDS * 2)):
+        print(f"  {name} lap: {size} cycles idle, {math.ceil(size / free)} cycles "
+              f"({size / free / CORE_HZ * 1e6:.1f} us) at line rate, port free {free:.3f}")
     lap = GROUPS / CORE_HZ
     single = FLUSH_AGE_US * 1e-6 + 1e-6 + lap / 0.64 + FLUSH_PERIOD / CORE_HZ
     print(f"  one stale entry: {single * 1e6:.0f} us")

@@ -236,7 +236,9 @@ fab_tx through its tree on the fourth.
 
 After step 4 the core units sweep their tables for 1,025 cycles, during
 which the ports hold ``port_ready`` low, and ``core_ready`` rises when the
-sweep ends. The SDRAM controller spends its first 200 us in the power-up
+sweep ends. The class count does not change the sweep, because the longest
+tables are the 1,024 multicast queue-state entries and the 512 rows of each
+residue bank, and the scheduler's 195 queue lists fit its 256-cycle sweep. The SDRAM controller spends its first 200 us in the power-up
 sequence. A receive port whose clock does not run is reported lost within
 1.1 us of the core leaving reset, and its domain stays in reset until the
 clock has run for ``CLOCK_GOOD_TIME``.

@@ -269,6 +269,10 @@ Testbench
 segmenter model for the group-write handshake and a reference copy of the
 tables. Every lookup answer is checked three cycles after its request, and
 every bitmap two cycles after its read. Run it with ``make -C tb/lookup``.
+The testbench builds the unit with two classes, so its refusals are those of
+the two-class build (class 2 and 3 refused). The image's lookup differs only
+in the class limit, which ``host_paths`` checks at the top level with class
+3.
 
 .. table:: Lookup testbench cases
 

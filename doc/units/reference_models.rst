@@ -90,7 +90,10 @@ or has a bad FCS, and an address that names a group with no ``G`` record.
 
 ``expected_packets`` applies the lookup to the committed frames. A unicast
 packet takes its class from the class map at its VLAN priority (0 when the
-frame is untagged), and a multicast packet takes its group's class. An
+frame is untagged), and a multicast packet takes its group's class. The
+models take classes 0 to 2. The generator writes the class map of the
+specification (Traffic classes), and its random pattern gives groups 3, 200
+and 1023 the classes 0, 1 and 2. An
 address that is not in the table is a miss and the frame is dropped.
 ``port_seq`` counts the committed frames of each port modulo 4096, misses
 included, and errored frames are not counted.

@@ -7,6 +7,13 @@ every read and write of the two packers meets on one read port, one write
 port and one write buffer. Entries 1029 and 1032 are unicast and entries 6
 and 9 are multicast.
 
+The models hold no class. A unicast entry of class 2 (1,152 to 1,215) lies
+in the same three banks and follows the same rules as one of class 0, so
+entries 1029 and 1032 stand for any two unicast entries of one bank, and
+the third class changes neither model. Run again for the three-class image
+(``runs/three-classes``), they gave the state counts of release 1.0 (54,916,
+1,035,321 and 1,119,665 states).
+
 ``residue_protocol.m`` treats the packers and the bank as agents that
 exchange messages: requests from the arbiter and the scanner, reads and
 their data, writes and their completions. Reads are served unicast first,

@@ -10,9 +10,10 @@ the 50 MHz core clock and uses only the ``rtl/lib`` wrappers. Two files sit
 under it: ``cell_buffer.v`` (buffer RAM, free list, queue lists) and
 ``credit_class.v`` (the credit counters of one class, one instance per class).
 
-Every table and count follows the ``CLASSES`` parameter (2 now, 3 later).
-With ``CLASSES`` = 3 the unit has 192 unicast queues, 3 multicast queues and
-192 credit counters, and nothing else changes.
+Every table and count follows the ``CLASSES`` parameter, 3 in the image.
+The unit then has 192 unicast queues, 3 multicast queues, 192 credit
+counters and three ``credit_class`` instances. The two-class build has 128,
+2, 128 and two, and nothing else changes.
 
 Ports
 ^^^^^
@@ -451,11 +452,12 @@ loss. You run it with:
 .. code-block:: sh
 
    tb/scheduler/run.sh
-   CLASSES=3 tb/scheduler/run.sh
+   CLASSES=2 tb/scheduler/run.sh
    tb/scheduler/run_icarus.sh
 
 The first two build with Verilator into ``build/scheduler/tb`` and run every
-case, with two or three classes. Set ``LIBRARY=fpga`` to run on the FPGA
+case, with the image's three classes or with two. ``make -C tb/scheduler
+test``, which CI runs, is the first. Set ``LIBRARY=fpga`` to run on the FPGA
 wrappers, and ``CORE_RTL`` and ``BUILD_DIR`` to run a copy of the RTL. The
 third runs the first two cases in Icarus with four-state values and checks
 that no control output is unknown in reset or after it.

@@ -522,7 +522,7 @@ Sizes and resources
    ================================  ===============================================
    Residue banks                     3 x 512 x 576 bits, 48 DP16KD
    Multicast queue state             1,024 x 51 bits, 3 DP16KD
-   Unicast queue state               128 x 38 bits (192 with three classes),
+   Unicast queue state               192 x 38 bits (128 with two classes),
                                      distributed RAM
    Slots per packer                  3
    Beats fetched ahead               5 per packer
@@ -543,7 +543,8 @@ Running the unit test
 ^^^^^^^^^^^^^^^^^^^^^
 
 You run the unit test with ``sh tb/segmenter/run.sh``. It lints the RTL with
-two and three classes, builds the Verilator model, runs it, compares the
+two and three classes, builds the Verilator model with three classes (two
+with ``CLASSES=2``), runs it, compares the
 captured cells with ``model/cellmodel.py`` through ``model/reassembly.py`` and
 runs two small Icarus checks. The testbench stands in for the six ports, the
 lookup and the scheduler and checks, among other things:
@@ -595,9 +596,12 @@ three cycles even on an idle port: 384 cycles a lap of the unicast table and
 64-byte frames at line rate. A single stale entry could then be 178.1 us old
 when flushed. The scanner now reads in every free cycle. A stale entry drops
 the two reads behind it, and the scan goes on from the entry after it once
-the flush is issued. The laps are 128, 1,024 and 1,589 cycles (1.55 cycles
-an entry under load, in line with the free share of 0.643 on which the
-specification's bound rests).
+the flush is issued. With three classes the laps are 192, 1,024 and 1,584
+cycles against bounds of 192, 1,024 and 1,593, and with two classes 128,
+1,024 and 1,589 against 128, 1,024 and 1,593 (1.55 cycles an entry under
+load, in line with the free share of 0.643 on which the specification's
+bound rests). The testbench maps priorities to classes as the specification
+(Traffic classes) gives, so the mixed traffic reaches class 2 queues.
 
 Each part prints its checks as it goes, and the script ends with the line
 ``N passed, N failed`` over all of them. Set ``CORE_RTL`` to another folder

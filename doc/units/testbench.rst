@@ -85,7 +85,10 @@ Far-end credit policy
 ^^^^^^^^^^^^^^^^^^^^^
 
 ``tb/models/far_end_credit.v`` keeps, for every card and class, the cells it
-holds, the cells it has freed in the current epoch and a base. The limit it
+holds, the cells it has freed in the current epoch and a base. The
+testbench builds it with the image's class count (``CLASSES``, taken from
+``FIC_CLASSES`` as ``fic_top`` takes it, 3 unless defined), so it keeps 192
+counters. The limit it
 sends is ``base + freed`` modulo 2^16. The rules are these:
 
 - Before the first SYNC the epoch is 0x40, the synced flag is clear and the
@@ -100,11 +103,11 @@ sends is ``base + freed`` modulo 2^16. The rules are these:
   it stays down until the next SYNC.
 - A multicast cell is stored once for every member card that is up.
 - Messages go out whenever fewer than two wait in the transmitter, taking in
-  turn the next counter of a sweep over all 128 counters and the next counter
+  turn the next counter of a sweep over all 192 counters and the next counter
   whose limit has changed.
 
 The model fails the run on a credit overrun (a counter holding more than the
-share), on a data cell of a class of 2 or more, and on a data cell after a
+share), on a data cell of a class of ``CLASSES`` or more, and on a data cell after a
 core reset and before its SYNC, allowing 2 us for cells already on the lanes.
 
 PHY model
@@ -254,10 +257,19 @@ committed its good frames and counted its bad, runt and oversize frames,
 that no port dropped a frame for want of buffer, that DROP_LOOKUP equals the
 misses of the case, that the scheduler buffer and every card usage are back
 to zero, that CREDIT_LIMIT minus CREDIT_SENT equals the far end's free space
-on every counter of every card the case names, that the lanes carried no
+on every class of every card the case names, that the lanes carried no
 code or framing error, that the far end saw no credit overrun, and that the
 captured cells pass the reference check. The design review cases are named
 as in the design review table.
+
+Every case maps VLAN priorities to classes as the specification gives
+(Traffic classes), so untagged frames and priorities 0 to 3 go to class 2.
+The mixed cases add group 700 of class 2 to groups 6 and 300, and
+``short_mix`` has group 1023 of class 2. The reference check rebuilds every
+packet in its own queue, so each class of each card and each group is
+checked for loss, order and content on its own. The credit checks of
+``connector_pull`` and ``group_move`` cover every class of the cards they
+name.
 
 .. table:: Cases
 
@@ -272,7 +284,7 @@ as in the design review table.
                                                         20 us into traffic, so the cells wait for the
                                                         SYNC handshake and the initial limits
                                                         (R4)
-   stalled_card          top_stalled_card.case          card 9 dead, fed maximum frames in two
+   stalled_card          top_stalled_card.case          card 9 dead, fed maximum frames in all three
                                                         classes, goes down, other cards keep flowing,
                                                         its own losses allowed (R9)
    in_phase              top_in_phase.case              six ports send maximum frames in phase to
@@ -526,7 +538,7 @@ protocol before its traffic, and then ``short_mix`` with the trace armed.
    (port 6 and port 15 of block 0x1000 too)
    write to a read-only register of each       status 2, value unchanged
    block
-   class 2 in CLASS_MAP, ADDRESS_COMMAND for   status 2, nothing changed
+   class 3 in CLASS_MAP, ADDRESS_COMMAND for   status 2, nothing changed
    card 64, ECC_INJECT of bank 3
    trace setting written while armed           status 2
    trace command of 0 records                  status 0 and nothing after it

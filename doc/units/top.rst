@@ -75,7 +75,7 @@ it costs nothing.
    ``pack-check``        ``flow/pack_check.sh``: nextpnr ``--pack-only`` with the LPF, fails on any error
    ``pnr``               ``flow/pnr.sh`` for each seed in ``SEEDS`` (default the committed seed 1)
    ``bit``               ``ecppack`` on the committed seed's routed design
-   ``synth-classes3``    ``flow/synth_classes3.ys`` and the pack check of the three-class image
+   ``synth-classes2``    ``flow/synth_classes2.ys`` and the pack check of the two-class image
    ``lpf``               regenerate ``constr/fic_top.lpf`` from the pin plan
    ``lpf-check``         check the plan, compare the committed LPF, refuse ten broken plans
    ``flow-check``        refuse flow scripts that relax timing or constraints
