@@ -255,6 +255,31 @@ reads 0. The scheduler's own sweep ends after 256 cycles, and no data cell
 leaves before the SYNC handshake that follows. The host must then program
 the lookup tables again, because the sweep clears them.
 
+Traffic classes
+---------------
+
+The image carries three traffic classes, 0 the highest. Class 3 is never
+sent or taken. The two-class build (``make synth-classes2``) treats class 2
+as it treats class 3 here.
+
+.. table:: Where the class appears
+
+   ===========================  ===========================  ====================================================
+   Place                        Field                        Range and rule
+   ===========================  ===========================  ====================================================
+   cell header                  bits 61:60                   0 to 2. A group's cells carry the group's class.
+   credit message               byte 1, bits 1:0             0 to 2. A message of class 3 gives no limit and is
+                                                             counted in MESSAGES_IGNORED.
+   GROUP_CLASS (0x2012)         [1:0]                        0 to 2. A group write of class 3 is refused.
+   CLASS_MAP (0x2020)           [2p+1:2p] per priority       0 to 2. A write with any field of 3 is refused.
+   CREDIT_SELECT (0x4003)       [9:8]                        0 to 2 select a counter. Class 3 reads zero.
+   trace filter and trigger     header bits 61:60            any value and mask
+   ===========================  ===========================  ====================================================
+
+CLASS_MAP resets to 0, so every unicast packet is class 0 until you write
+it. The specification (Traffic classes) gives the mapping of priorities to
+classes that the testbenches use, 0x0000_05AA.
+
 Where requests meet
 -------------------
 
@@ -356,6 +381,20 @@ gives more detail, the section is named.
        classes and round-robin within a class. The far end must accept any
        order between them and keeps order only per source port, card and
        queue.
+   * - Cells of all three classes for one card, each with credit
+     - Class 0 cells leave first, then class 1, then class 2. A class waits
+       only while a higher class has a cell with credit, so a class 2 queue
+       moves whenever classes 0 and 1 of every card are empty or out of
+       credit. Each class keeps its own sequence.
+   * - A CLASS_MAP write while packets of that priority are queued
+     - Packets looked up before the acknowledge cycle keep their class and
+       queue, and later ones take the new class. The two queues are
+       independent, so a later packet of the port can reach the card before
+       an earlier one of the old class.
+   * - A credit message of class 3
+     - No limit is taken, the message is counted in MESSAGES_IGNORED, and
+       every counter keeps its limit. In the learn and flush states of a
+       resynchronization its epoch is still taken, as from any message.
    * - A unicast cell arriving for a card that is going down
      - The cell is refused and counted in CELLS_DISCARDED, and its
        reservation is returned.

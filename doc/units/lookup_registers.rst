@@ -23,11 +23,11 @@ that are not described read as zero and are ignored on a write.
    0x004    ADDRESS_HASH          RO      0      [8:0] set of the staged address
    0x010    GROUP_BITMAP_LOW      RW      0      bitmap bits 31:0 (cards 0 to 31)
    0x011    GROUP_BITMAP_HIGH     RW      0      bitmap bits 63:32 (cards 32 to 63)
-   0x012    GROUP_CLASS           RW      0      [1:0] class of the group
+   0x012    GROUP_CLASS           RW      0      [1:0] class of the group, 0 to 2
    0x013    GROUP_COMMAND         W       \-     [9:0] group, [16] 1 to read the group into the
                                                  staging registers, 0 to write it. Reads as 0.
-   0x020    CLASS_MAP             RW      0      bits [2p+1:2p] are the class of a unicast
-                                                 frame with VLAN priority ``p``
+   0x020    CLASS_MAP             RW      0      bits [2p+1:2p] are the class (0 to 2) of a
+                                                 unicast frame with VLAN priority ``p``
    0x021    MISS_ACTION           RW      0      [16] 1 to send a miss to the default group,
                                                  0 to drop it, [9:0] default group
    0x022    ECC_INJECT            RW      0      [0] flip bitmap bit 0, [1] flip bitmap bit 1,

@@ -18,8 +18,8 @@ a write.
    0x001    MCAST_CAP         RW      66         [9:0] the same for all multicast queues together
    0x002    DOWN_TIME         RW      5,000      [23:0] core cycles of waiting without a limit
                                                  advance before a card goes down
-   0x003    CREDIT_SELECT     RW      0          [5:0] card and [9:8] class shown by
-                                                 CREDIT_LIMIT, CREDIT_SENT and CARD_USAGE
+   0x003    CREDIT_SELECT     RW      0          [5:0] card and [9:8] class (0 to 2) shown
+                                                 by CREDIT_LIMIT, CREDIT_SENT and CARD_USAGE
    0x004    STATUS            RO      0          [0] sweep done, [10:8] credit state (see the
                                                  scheduler's states table), [12] credit link up,
                                                  [23:16] own epoch, [31:24] learned far-end epoch
@@ -52,7 +52,9 @@ a write.
    =======  ================  ======  =========  ================================================
 
 The counters at 0x010 to 0x019 are 32 bits wide and wrap. A core reset clears
-every register.
+every register. CREDIT_SELECT takes class 3 (and class 2 in the two-class
+build), and CREDIT_LIMIT and CREDIT_SENT then read zero, because no counter
+has that class.
 
 Access outcomes
 ^^^^^^^^^^^^^^^
