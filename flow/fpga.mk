@@ -8,7 +8,7 @@ FPGA_RTL := $(sort $(wildcard rtl/lib/fpga/*.v rtl/core/*.v rtl/fpga/*.v))
 FPGA_NETLIST := $(FPGA_BUILD)/fic_top.json
 FPGA_LPF := constr/fic_top.lpf
 
-.PHONY: synth synth-log-check synth-classes3 pack-check reset-copies crossing-structure pnr bit lpf lpf-check flow-check
+.PHONY: synth synth-log-check synth-classes2 pack-check reset-copies crossing-structure pnr bit lpf lpf-check flow-check
 
 # Run a stage only when the sha256 of its inputs differs from its stamp.
 # Arguments: stamp, input files, output, stage name, command.
@@ -60,13 +60,13 @@ crossing-structure: synth
 	    status=$$?; tail -n 2 $(FPGA_BUILD)/crossing-structure.gate; test $$status -eq 0; },\
 	  nextpnr-ecp5 --version 2>&1;)
 
-# Synthesize and pack the three-class image
-synth-classes3:
-	$(call content_stage,$(FPGA_BUILD)/synth_classes3.sha256,flow/synth_classes3.ys $(FPGA_RTL),\
-	  $(FPGA_BUILD)/pack_classes3.log,synth-classes3,\
-	  echo "synth-classes3: yosys with CLASSES 3" && \
-	  TMPDIR=/tmp yosys -q -l $(FPGA_BUILD)/synth_classes3.log -s flow/synth_classes3.ys && \
-	  flow/pack_check.sh $(FPGA_BUILD)/fic_top_classes3.json $(FPGA_BUILD)/pack_classes3.log,\
+# Synthesize and pack the two-class image
+synth-classes2:
+	$(call content_stage,$(FPGA_BUILD)/synth_classes2.sha256,flow/synth_classes2.ys $(FPGA_RTL),\
+	  $(FPGA_BUILD)/pack_classes2.log,synth-classes2,\
+	  echo "synth-classes2: yosys with CLASSES 2" && \
+	  TMPDIR=/tmp yosys -q -l $(FPGA_BUILD)/synth_classes2.log -s flow/synth_classes2.ys && \
+	  flow/pack_check.sh $(FPGA_BUILD)/fic_top_classes2.json $(FPGA_BUILD)/pack_classes2.log,\
 	  yosys -V; nextpnr-ecp5 --version 2>&1;)
 
 # Place and route each seed in SEEDS

@@ -1,6 +1,6 @@
 // FPGA top level
 `ifndef FIC_CLASSES
-`define FIC_CLASSES 2
+`define FIC_CLASSES 3
 `endif
 
 module fic_top #(
