@@ -192,8 +192,13 @@ def _gap(rng):
     return MIN_GAP_NS if rng.random() < 0.7 else rng.randrange(MIN_GAP_NS, 2000, 8)
 
 
+# Map priorities 6 and 7 to class 0, 4 and 5 to class 1 and the rest to class 2
+def class_of_priority(pcp):
+    return 0 if pcp >= 6 else 1 if pcp >= 4 else 2
+
+
 def _base_tables(case):
-    case.class_map = {pcp: 0 if pcp >= 4 else 1 for pcp in range(8)}
+    case.class_map = {pcp: class_of_priority(pcp) for pcp in range(8)}
 
 
 def generate_random(rng, frames, mix):
@@ -202,7 +207,7 @@ def generate_random(rng, frames, mix):
     cards = rng.sample(range(64), 6)
     for card in cards:
         case.addresses[unicast_address(card)] = ('unicast', card)
-    for group, cls in ((3, 0), (200, 1), (1023, 1)):
+    for group, cls in ((3, 0), (200, 1), (1023, 2)):
         case.groups[group] = sum(1 << card for card in rng.sample(range(64), rng.randrange(2, 9)))
         case.group_class[group] = cls
         case.addresses[group_address(group)] = ('multicast', group)

@@ -286,6 +286,40 @@ def test_two_classes_of_one_card_are_independent():
     assert check_cells_bit_exact(shared)
 
 
+def test_three_classes_of_one_card_are_independent():
+    print('interleaving classes 0, 1 and 2 of card 5')
+    packers = [QueuePacker('unicast', 5, cls) for cls in range(3)]
+    cells = []
+    for index in range(9):
+        cells += packers[index % 3].add_packet(Packet(make_frame(100 + index, index), 0, index, False))
+    for packer in packers:
+        cells += packer.flush()
+
+    sequences = {0: [], 1: [], 2: []}
+    for cell in cells:
+        header = fields(cell)
+        assert header['queue'] == 5
+        sequences[header['cls']].append(header['sequence'])
+    assert all(sequences[cls] == list(range(len(sequences[cls]))) for cls in range(3))
+    assert sequences[2]
+    assert check_cells_bit_exact(cells) == []
+
+    # Move class 2 cells into class 1, which breaks the class 1 sequence
+    moved = [rewrite(cell, cls=1) if fields(cell)['cls'] == 2 else cell for cell in cells]
+    assert check_cells_bit_exact(moved)
+
+
+def test_class_2_residue_entries():
+    print('placing the class 2 queues of cards 0, 1, 2 and 63')
+    assert [entry_of('unicast', card, 2) for card in (0, 1, 2, 63)] == [1152, 1153, 1154, 1215]
+    assert [(bank_of(entry), row_of(entry)) for entry in (1152, 1153, 1154, 1215)] == \
+        [(0, 384), (1, 384), (2, 384), (0, 405)]
+    with pytest.raises(ValueError):
+        entry_of('unicast', 5, 3)
+    with pytest.raises(ValueError):
+        bank_of(1216)
+
+
 # Bit-exact check negatives
 
 def bit_exact_stream():

@@ -208,6 +208,23 @@ def test_wrong_class():
     assert report.corrupted or report.lost
 
 
+def test_unicast_class_2_rebuilt_per_queue():
+    print('rebuilding card 5 in classes 0, 1 and 2')
+    traffic = Traffic()
+    for index, length in enumerate([64, 1998, 97, 130, 65, 500]):
+        for cls in range(3):
+            traffic.send('unicast', 5, cls, length + cls, index % 6)
+    cells = traffic.interleaved()
+    report = check_delivery(traffic.sent, cells, GROUPS)
+    assert report.ok, report
+    assert report.delivered == 18
+
+    # Carry class 2 cells as class 1, so both queues break
+    moved = [rewrite(cell, cls=1) if parse_header(cell[:8])['cls'] == 2 else cell for cell in cells]
+    report = check_delivery(traffic.sent, moved, GROUPS)
+    assert not report.ok
+
+
 def test_packet_never_sent():
     traffic = Traffic()
     traffic.send('unicast', 5, 0, 100, 0)

@@ -194,6 +194,13 @@ def test_class_follows_class_map_or_group():
             assert sent.cls == case.class_map[pcp]
 
 
+def test_generated_class_map_is_three_way():
+    case = generate(9, 200, 'short', 'random')
+    assert case.class_map == {0: 2, 1: 2, 2: 2, 3: 2, 4: 1, 5: 1, 6: 0, 7: 0}
+    classes = {(sent.kind, sent.cls) for sent in expected_packets(case)}
+    assert ('unicast', 2) in classes and ('multicast', 2) in classes
+
+
 def test_alternating_pattern():
     case = generate(2, 24, 'short', 'alternating')
     expected = expected_packets(case)
