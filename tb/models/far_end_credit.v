@@ -2,7 +2,7 @@
 `timescale 1ps / 1ps
 module far_end_credit #(
   parameter integer CARDS = 64,
-  parameter integer CLASSES = 2,
+  parameter integer CLASSES = 3,
   parameter integer SHARE = 64,
   parameter [7:0]   FIRST_EPOCH = 8'h40,
   parameter         NAME = "far_end"

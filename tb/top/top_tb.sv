@@ -1,6 +1,13 @@
 // Top-level testbench
 `timescale 1ps / 1ps
+`ifndef FIC_CLASSES
+`define FIC_CLASSES 3
+`endif
+
 module top_tb;
+
+  // Build the far end for the image's class count
+  localparam integer CLASSES = `FIC_CLASSES;
 
   // Take run settings from plusargs
   string case_path;
@@ -195,7 +202,7 @@ module top_tb;
   integer     lose_cells = 0;
   integer     lost_cells = 0;
 
-  far_end_credit #(.NAME("far_end")) far_end (
+  far_end_credit #(.CLASSES(CLASSES), .NAME("far_end")) far_end (
     .cell_count(kept_cells), .cell_data(kept_data),
     .lane_out(crd_lane), .clock_out(crd_clk));
 
@@ -936,11 +943,11 @@ module top_tb;
   task show_scheduler;
     reg [31:0] value;
     reg [31:0] usage;
-    reg [31:0] limit_0;
-    reg [31:0] sent_0;
-    reg [31:0] limit_1;
-    reg [31:0] sent_1;
+    reg [31:0] limit;
+    reg [31:0] sent;
     integer    entry;
+    integer    traffic_class;
+    string     line;
     integer    usage_faults;
     integer    credit_faults;
     begin
@@ -973,21 +980,20 @@ module top_tb;
         if (card_named(entry)) begin
           write_register(16'h4003, entry);
           read_value(16'h4009, usage);
-          read_value(16'h4007, limit_0);
-          read_value(16'h4008, sent_0);
-          write_register(16'h4003, 32'h100 | entry);
-          read_value(16'h4007, limit_1);
-          read_value(16'h4008, sent_1);
-          $display("  card %0d: usage %0d, class 0 limit %0d sent %0d, class 1 limit %0d sent %0d",
-                   entry, usage, limit_0[15:0], sent_0[15:0], limit_1[15:0], sent_1[15:0]);
-          if (usage != 0)
-            usage_faults = usage_faults + 1;
-          if (entry != dead_card) begin
-            if (limit_0[15:0] - sent_0[15:0] != 16'(far_end.share - far_end.held(2 * entry) - far_end.held_back[2 * entry]))
-              credit_faults = credit_faults + 1;
-            if (limit_1[15:0] - sent_1[15:0] != 16'(far_end.share - far_end.held(2 * entry + 1) - far_end.held_back[2 * entry + 1]))
+          line = $sformatf("  card %0d: usage %0d", entry, usage);
+          for (traffic_class = 0; traffic_class < CLASSES; traffic_class = traffic_class + 1) begin
+            write_register(16'h4003, (traffic_class << 8) | entry);
+            read_value(16'h4007, limit);
+            read_value(16'h4008, sent);
+            line = {line, $sformatf(", class %0d limit %0d sent %0d", traffic_class, limit[15:0], sent[15:0])};
+            if (entry != dead_card &&
+                limit[15:0] - sent[15:0] != 16'(far_end.share - far_end.held(CLASSES * entry + traffic_class) -
+                                                far_end.held_back[CLASSES * entry + traffic_class]))
               credit_faults = credit_faults + 1;
           end
+          $display("%0s", line);
+          if (usage != 0)
+            usage_faults = usage_faults + 1;
         end
       check(credit_faults == 0, $sformatf("limit minus sent equals the far end's free space on every counter (%0d off)",
                                           credit_faults));
@@ -1301,11 +1307,28 @@ module top_tb;
     end
   endtask
 
+  // Read limit minus sent of every class of one card and count the classes short of the share
+  task classes_short(input integer card, output integer short_count, output string figures);
+    integer traffic_class;
+    integer available;
+    begin
+      short_count = 0;
+      figures = "";
+      for (traffic_class = 0; traffic_class < CLASSES; traffic_class = traffic_class + 1) begin
+        credit_of(card, traffic_class, available);
+        figures = {figures, (traffic_class == 0) ? "" : ", ", $sformatf("%0d", available)};
+        if (available != far_end.share)
+          short_count = short_count + 1;
+      end
+    end
+  endtask
+
   // Pull the connector with cells in flight and put it back, then send the full-rate part
   integer    pull_lost [1:8];
   integer    pull_lost_card [1:8];
   integer    committed_first_part [0:5];
-  integer    whole_after_pulls [0:1];
+  integer    short_after_pulls;
+  string     whole_after_pulls;
   reg [31:0] resyncs_before_pulls;
   real       card_rate = 0.0;
   real       card_demand = 0.0;
@@ -1377,12 +1400,11 @@ module top_tb;
       write_register(16'h3003, 64);
       far_end.drain_on = 1'b0;
       #(20000000);
-      credit_of(pull_card, 0, whole_after_pulls[0]);
-      credit_of(pull_card, 1, whole_after_pulls[1]);
+      classes_short(pull_card, short_after_pulls, whole_after_pulls);
       far_end.drain_on = 1'b1;
-      check(whole_after_pulls[0] == far_end.share && whole_after_pulls[1] == far_end.share,
-            $sformatf("card %0d credit whole after %0d pulls: limit minus sent %0d and %0d of %0d",
-                      pull_card, pulls, whole_after_pulls[0], whole_after_pulls[1], far_end.share));
+      check(short_after_pulls == 0,
+            $sformatf("card %0d credit whole after %0d pulls: limit minus sent %0s of %0d",
+                      pull_card, pulls, whole_after_pulls, far_end.share));
       for (port_number = 0; port_number < 6; port_number = port_number + 1)
         read_value(16'h1000 + 16'h100 * port_number, committed_first_part[port_number]);
       $fclose(cells_file);
@@ -1998,10 +2020,10 @@ module top_tb;
 
       // Refuse the writes that a unit turns down
       reg_read(16'h2020, previous, answer);
-      reg_write(16'h2020, 32'haaaa_aaaa, answer);
+      reg_write(16'h2020, {16{2'(CLASSES)}}, answer);
       reg_read(16'h2020, data, second_answer);
       check(answer == 8'd2 + expect_shift && data == previous,
-            $sformatf("CLASS_MAP write of class 2 refused with status 2 (%0d, %h)", answer, data));
+            $sformatf("CLASS_MAP write of class %0d refused with status 2 (%0d, %h)", CLASSES, answer, data));
       write_register(16'h2002, 32'h8000_0040);
       reg_write(16'h2003, 32'd0, answer);
       write_register(16'h2002, 32'd0);
@@ -3843,7 +3865,8 @@ module top_tb;
     reg [31:0] idle;
     reg [31:0] data_out;
     reg [31:0] control_out;
-    integer    available [0:1];
+    integer    short_classes;
+    string     figures;
     integer    pull;
     integer    lost_total;
     string     offsets;
@@ -3879,11 +3902,10 @@ module top_tb;
       check(value == 0, "no cell discarded inside the device, every lost cell left on the lanes");
 
       // Check the card's credit once more at the end
-      credit_of(pull_card, 0, available[0]);
-      credit_of(pull_card, 1, available[1]);
-      check(available[0] == far_end.share && available[1] == far_end.share,
-            $sformatf("card %0d credit whole after the full-rate traffic (%0d and %0d of %0d)", pull_card,
-                      available[0], available[1], far_end.share));
+      classes_short(pull_card, short_classes, figures);
+      check(short_classes == 0,
+            $sformatf("card %0d credit whole after the full-rate traffic (%0s of %0d)", pull_card,
+                      figures, far_end.share));
 
       // Allow losses only where the connector took cells, then check the full-rate part exactly
       run_check({cells_path, ".pulls.case"}, cells_path,
@@ -3900,7 +3922,8 @@ module top_tb;
   task group_move_checks;
     reg [31:0] value;
     integer    card;
-    integer    available [0:1];
+    integer    short_classes;
+    string     figures;
     integer    faults;
     begin
       read_value(16'h2033, value);
@@ -3916,11 +3939,10 @@ module top_tb;
       faults = 0;
       for (card = 0; card < 64; card = card + 1)
         if (group_bitmap[old_group][card] != group_bitmap[new_group][card]) begin
-          credit_of(card, 0, available[0]);
-          credit_of(card, 1, available[1]);
-          $display("  card %0d (%0s): limit minus sent %0d and %0d", card,
-                   group_bitmap[old_group][card] ? "left" : "joined", available[0], available[1]);
-          if (available[0] != far_end.share || available[1] != far_end.share)
+          classes_short(card, short_classes, figures);
+          $display("  card %0d (%0s): limit minus sent %0s", card,
+                   group_bitmap[old_group][card] ? "left" : "joined", figures);
+          if (short_classes != 0)
             faults = faults + 1;
         end
       check(faults == 0, $sformatf("cards that left or joined the group keep whole credit (%0d off)", faults));
