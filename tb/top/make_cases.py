@@ -4,8 +4,8 @@ import argparse
 import random
 import sys
 
-from model.stimulus import (ERROR_KINDS, MIN_GAP_NS, Case, Frame, group_address, make_errored,
-                            make_frame, read_case, unicast_address, write_case)
+from model.stimulus import (ERROR_KINDS, MIN_GAP_NS, Case, Frame, class_of_priority, group_address,
+                            make_errored, make_frame, read_case, unicast_address, write_case)
 
 MAX_FRAME = 2000
 SHORT = (64, 65, 96, 97, 127, 128)
@@ -14,7 +14,7 @@ MIXED = SHORT + (MAX_FRAME,)
 
 def base_case():
     case = Case()
-    case.class_map = {pcp: 0 if pcp >= 4 else 1 for pcp in range(8)}
+    case.class_map = {pcp: class_of_priority(pcp) for pcp in range(8)}
     return case
 
 
@@ -31,9 +31,10 @@ def stalled_card(rng):
     case = base_case()
     add_unicast(case, (3, 9, 12, 20, 33, 41))
 
-    # Maximum frames to dead card 9 in both classes, then frames that must get past it
-    for port, pcp in ((0, 5), (1, 1)):
-        for _ in range(6):
+    # Maximum frames to dead card 9 in every class, then frames that must get past it
+    for port in (0, 1):
+        for number in range(6):
+            pcp = (7, 5, 1)[(number + port) % 3]
             case.frames.append(Frame(port, MIN_GAP_NS, make_frame(rng, unicast_address(9),
                                                                   source_of(port), MAX_FRAME, pcp)))
         for _ in range(20):
@@ -99,13 +100,13 @@ def mixed_traffic(rng, frames_per_port, sizes, errors=True, gap=None):
     case = base_case()
     cards = (2, 17, 30, 44, 58, 63)
     add_unicast(case, cards)
-    for group, cls in ((6, 0), (300, 1)):
+    for group, cls in ((6, 0), (300, 1), (700, 2)):
         case.groups[group] = sum(1 << card for card in rng.sample(range(64), 4))
         case.group_class[group] = cls
         case.addresses[group_address(group)] = ('multicast', group)
     for port in range(6):
         for number in range(frames_per_port):
-            destination = (group_address(rng.choice((6, 300))) if rng.random() < 0.25
+            destination = (group_address(rng.choice((6, 300, 700))) if rng.random() < 0.25
                            else unicast_address(rng.choice(cards)))
             frame_gap = gap if gap is not None else rng.choice((MIN_GAP_NS, MIN_GAP_NS, 200, 480))
             if errors and number % 25 == 24:
@@ -198,14 +199,14 @@ def trace_trigger(rng):
         case.group_class[group] = cls
         case.addresses[group_address(group)] = ('multicast', group)
 
-    # Both classes to every card, so a trigger on card 30 also meets headers that a class filter drops
+    # Every class to every card, so a trigger on card 30 also meets headers that a class filter drops
     for port in range(6):
         for _ in range(60):
             destination = (group_address(rng.choice((6, 300))) if rng.random() < 0.25
                            else unicast_address(rng.choice(cards)))
             case.frames.append(Frame(port, rng.choice((MIN_GAP_NS, 200, 480)),
                                      make_frame(rng, destination, source_of(port), rng.choice(SHORT),
-                                                rng.choice((1, 5)))))
+                                                rng.choice((1, 5, 7)))))
     return case
 
 
@@ -248,7 +249,7 @@ DESCRIPTIONS = {
     'top_slow_share': ['Slow card 5 fed maximum frames by port 0, while port 1 sends it five',
                        '64-byte frames among 520 at line rate to card 11. No port may wait behind',
                        'another port\'s packet for the slow card.', ''],
-    'top_trace_trigger': ['Class 0 and 1 frames to cards 3, 30 and 45 and groups 6 and 300, for a',
+    'top_trace_trigger': ['Frames of every class to cards 3, 30 and 45 and groups 6 and 300, for a',
                           'trace that keeps class 1 and fires on a unicast cell of card 30.', ''],
     'top_trace_full': ['Six ports of 64-byte frames at line rate for 1.21 ms, 9.49 M cells/s. The',
                        'trace readout over the USB FIFO returns at most 7.5 M records/s, so its',
