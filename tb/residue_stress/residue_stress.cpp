@@ -743,6 +743,36 @@ std::vector<Scenario> make_scenarios(int classes, int scale) {
         scenarios.push_back(scenario);
     }
 
+    // One bank, both packers, every cycle, the unicast side on the last class only
+    for (int bank = 0; classes > 2 && bank < 3; ++bank) {
+        Scenario scenario;
+        scenario.name = "last_class_bank_" + std::to_string(bank);
+        scenario.description = "multicast entries and class " + std::to_string(classes - 1) +
+                               " unicast queues all in bank " + std::to_string(bank);
+        scenario.settings.flush_settings = true;
+        scenario.settings.flush_age = 2;
+        scenario.settings.flush_level = 128;
+        scenario.settings.flush_gap = 4;
+        scenario.build = [bank, classes, scale](std::mt19937_64& random, std::vector<std::vector<PacketSpec>>& traffic) {
+            std::vector<int> groups = groups_in_bank(bank, 12, 0);
+            std::vector<int> cards;
+            for (int card = 0; card < 64; ++card)
+                if ((1024 + 64 * (classes - 1) + card) % 3 == bank) cards.push_back(card);
+            for (int port = 0; port < 6; ++port) {
+                for (int index = 0; index < 350 * scale; ++index) {
+                    int length = random() % 40 == 0 ? 64 + int(random() % 1937) : short_length(random);
+                    if ((port + index) % 2 == 0) {
+                        int group = groups[random() % groups.size()];
+                        traffic[port].push_back(multicast(group, group_class(group, classes), length));
+                    } else {
+                        traffic[port].push_back(unicast(cards[random() % cards.size()], classes - 1, length));
+                    }
+                }
+            }
+        };
+        scenarios.push_back(scenario);
+    }
+
     // Alternating entries
     Scenario alternating_groups;
     alternating_groups.name = "alternating_groups";
