@@ -4,7 +4,7 @@ set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 LIBRARY=${LIBRARY:-behav}
-CLASSES=${CLASSES:-2}
+CLASSES=${CLASSES:-3}
 NAME=${LIBRARY}_$CLASSES
 
 # Take the core RTL from CORE_RTL and build in BUILD_DIR when they are set,

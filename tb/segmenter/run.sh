@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.." || exit 1
 # which lets a planted copy of the RTL run without touching rtl/
 build=${BUILD_DIR:-build/segmenter/tb}
 core=${CORE_RTL:-rtl/core}
+classes=${CLASSES:-3}
 if [ ! -f "$core/segmenter.v" ]; then
   echo "no segmenter RTL in $core"
   echo "0 passed, 1 failed"
@@ -75,12 +76,12 @@ else
   failed=$((failed + 1))
 fi
 
-echo "build the Verilator model"
-if verilator --cc --exe --build -j 1 -Wno-fatal --top-module segmenter -CFLAGS -O1 \
-     --Mdir $build/obj tb/segmenter/lint.vlt $sources tb/models/residue_tail_check.v tb/segmenter/segmenter_tb.cpp \
+echo "build the Verilator model, $classes classes"
+if verilator --cc --exe --build -j 1 -Wno-fatal --top-module segmenter -GCLASSES=$classes \
+     -CFLAGS "-O1 -DTB_CLASSES=$classes" --Mdir $build/obj_$classes tb/segmenter/lint.vlt $sources tb/models/residue_tail_check.v tb/segmenter/segmenter_tb.cpp \
      > $build/build.log 2>&1; then
   echo "simulate"
-  $build/obj/Vsegmenter $build/cells.txt | tee $build/sim.log
+  $build/obj_$classes/Vsegmenter $build/cells.txt | tee $build/sim.log
   misses ${KNOWN_MISSES:-tb/segmenter/known_misses.txt} $build/sim.log
   echo "model check"
   python3 tb/segmenter/check_cells.py $build/cells.txt | tee $build/model.log

@@ -21,7 +21,10 @@ namespace {
 
 const int PORTS = 6;
 const int ROWS = 512;
-const int CLASSES = 2;
+#ifndef TB_CLASSES
+#define TB_CLASSES 3
+#endif
+const int CLASSES = TB_CLASSES;
 const int DROP_CARD = 62;
 const int LOOKUP_LATENCY = 3;
 
@@ -29,7 +32,7 @@ const int LOOKUP_LATENCY = 3;
 const long SWEEP_CYCLES = 1025;
 const long MULTICAST_LAP_IDLE = 1024;
 const long MULTICAST_LAP_LOADED = 1593;
-const long UNICAST_LAP_IDLE = 128;
+const long UNICAST_LAP_IDLE = 64 * CLASSES;
 
 // Registers of block 0x3000
 const int STATUS = 0x000;
@@ -196,7 +199,16 @@ class Bench {
   static uint64_t group_address(int group) { return 0x01005e000000ull | (uint64_t)group; }
   static uint64_t drop_address() { return 0xfffffffffffeull; }
 
-  int unicast_class(int pcp) const { return pcp >= 4 ? 0 : 1; }
+  int unicast_class(int pcp) const {
+    if (CLASSES == 2) return pcp >= 4 ? 0 : 1;
+    return pcp >= 6 ? 0 : pcp >= 4 ? 1 : 2;
+  }
+
+  // Give a priority that maps to a class
+  int priority_of(int cls) const {
+    if (CLASSES == 2) return cls == 0 ? 5 : 0;
+    return cls == 0 ? 7 : cls == 1 ? 5 : 0;
+  }
 
   // Queue a frame at a port
   void send(int port, uint64_t dmac, int length, int pcp) {
@@ -567,7 +579,7 @@ class Bench {
       if (multicast)
         send(entry, group_address(index[entry]), 100, 0);
       else
-        send(entry, unicast_address(index[entry] % 64), 100, index[entry] / 64 ? 0 : 5);
+        send(entry, unicast_address(index[entry] % 64), 100, priority_of(index[entry] / 64));
     }
     drain(100000);
     size_t mark = cells.size();
@@ -585,7 +597,7 @@ class Bench {
       for (int entry = 0; entry < 3; entry++)
         if (flushed[entry] < 0)
           flushed[entry] = flush_cycle(mark, multicast, multicast ? index[entry] : index[entry] % 64,
-                                       index[entry] / 64 && !multicast ? 1 : 0);
+                                       multicast ? 0 : index[entry] / 64);
     }
     drain(100000);
     if (flushed[0] < 0 || flushed[1] < 0 || flushed[2] < 0) return -1;
@@ -986,8 +998,9 @@ int main(int argc, char **argv) {
 
   printf("single-bit error injection\n");
   tb.write_register(FLUSH_AGE, 0);
-  int card = 20;  // entry 1024 + 64 + 20 sits in bank 0
-  int bank = (1024 + 64 + card) % 3;
+  int card = 20;
+  int damaged_class = tb.unicast_class(0);
+  int bank = (1024 + 64 * damaged_class + card) % 3;
   tb.send(1, Bench::unicast_address(card), 100, 0);
   tb.drain(100000);
   tb.write_register(ECC_INJECT, 1 | (bank << 1) | (2 << 3));
@@ -1001,7 +1014,7 @@ int main(int argc, char **argv) {
 
   printf("double-bit error injection\n");
   card = 21;
-  bank = (1024 + 64 + card) % 3;
+  bank = (1024 + 64 * damaged_class + card) % 3;
   tb.send(2, Bench::unicast_address(card), 100, 0);
   tb.drain(100000);
   tb.write_register(ECC_INJECT, 1 | (bank << 1) | (5 << 3) | (1 << 6));
@@ -1013,7 +1026,7 @@ int main(int argc, char **argv) {
   tb.drain(200000);
   uint32_t doubles = tb.read_register(ECC_DOUBLE);
   tb.check(doubles == 1, "double error counted once", std::to_string(doubles));
-  std::set<QueueKey> damaged{QueueKey{false, card, 1}};
+  std::set<QueueKey> damaged{QueueKey{false, card, damaged_class}};
   errors = tb.check_streams(damaged, &lost, &problem);
   printf("  %d packet lost on the damaged queue\n", lost);
   tb.check(errors == 0 && lost == 1, "only the packet in the bad entry is lost", problem);
