@@ -199,8 +199,8 @@ def trace_trigger(rng):
         case.group_class[group] = cls
         case.addresses[group_address(group)] = ('multicast', group)
 
-    # Classes 1 and 2 to every card, so a trigger on card 30 also meets headers that a class filter
-    # drops. The sixth card 30 frame is class 1, so the trigger header passes the filter.
+    # Send classes 1 and 2 to every card, so a trigger on card 30 also meets headers that a class
+    # filter drops. The sixth card 30 frame is class 2, which the trace keeps.
     for port in range(6):
         for _ in range(60):
             destination = (group_address(rng.choice((6, 300))) if rng.random() < 0.25
@@ -251,7 +251,7 @@ DESCRIPTIONS = {
                        '64-byte frames among 520 at line rate to card 11. No port may wait behind',
                        'another port\'s packet for the slow card.', ''],
     'top_trace_trigger': ['Class 1 and 2 frames to cards 3, 30 and 45 and groups 6 (class 0) and 300,',
-                          'for a trace that keeps class 1 and fires on a unicast cell of card 30.', ''],
+                          'for a trace that keeps class 2 and fires on a unicast cell of card 30.', ''],
     'top_trace_full': ['Six ports of 64-byte frames at line rate for 1.21 ms, 9.49 M cells/s. The',
                        'trace readout over the USB FIFO returns at most 7.5 M records/s, so its',
                        'backlog grows by at least 2.0 M records/s and passes the largest trace',

@@ -56,8 +56,8 @@ settings() {
     trace_load)       echo "$build/cases/top_full_64.case +scenario=trace_load +limit_us=4000" ;;
     trace_full)       echo "$build/cases/top_trace_full.case +scenario=trace_load +trace_behind=2048 +limit_us=12000" ;;
     trace_ring)       echo "$build/cases/top_trace_ring.case +scenario=trace_ring +trace_window=3072 +trace_chunk_max=320 +trace_pause_at_us=100 +trace_pause_us=400 +trace_burst=2000 +limit_us=8000" ;;
-    trace_trigger)    echo "tests/cases/top_trace_trigger.case +scenario=trace_trigger +filter_value=1000000000000000 +filter_mask=3000000000000000 +trigger_value=0078000000000000 +trigger_mask=cffc000000000000 +trigger_count=6 +post_depth=40 +limit_us=3000" ;;
-    trace_start)      echo "tests/cases/top_trace_trigger.case +scenario=trace_start +trace_mode=1 +filter_value=1000000000000000 +filter_mask=3000000000000000 +trigger_value=0078000000000000 +trigger_mask=cffc000000000000 +trigger_count=6 +post_depth=30 +limit_us=3000" ;;
+    trace_trigger)    echo "tests/cases/top_trace_trigger.case +scenario=trace_trigger +filter_value=2000000000000000 +filter_mask=3000000000000000 +trigger_value=0078000000000000 +trigger_mask=cffc000000000000 +trigger_count=6 +post_depth=40 +limit_us=3000" ;;
+    trace_start)      echo "tests/cases/top_trace_trigger.case +scenario=trace_start +trace_mode=1 +filter_value=2000000000000000 +filter_mask=3000000000000000 +trigger_value=0078000000000000 +trigger_mask=cffc000000000000 +trigger_count=6 +post_depth=30 +limit_us=3000" ;;
     alone_rx0_expect) line=$(settings alone_rx0); echo "$line +plant_expect" ;;
     alone_eth_tx_expect) line=$(settings alone_eth_tx); echo "$line +plant_expect" ;;
     alone_fab_tx_expect) line=$(settings alone_fab_tx); echo "$line +plant_expect" ;;
