@@ -839,6 +839,9 @@ are two such packets, 66 cells. Packing a maximum packet takes
 the 33 cells before it are sent at full rate, so a card at full rate never
 waits at its cap. Three stalled cards hold 198 cells of 256 and leave 58,
 more than one maximum packet, and the card-down rule removes further ones.
+The cap is summed over a card's classes, so the class count changes none of
+these figures. A card fed maximum packets in all three classes holds two of
+them, and the third waits at the cap until one has left.
 
 The caps do not cover the credit round trip. That is covered by the far
 end's buffer share for each counter, which must hold the cells that one

@@ -341,13 +341,13 @@ name.
                          generated                      and skips by the rule, then a burst of headers
                                                         overflows the record FIFO and every gap has
                                                         its marker (see Trace ring lap and markers)
-   trace_trigger         top_trace_trigger.case         class 1 filter, trigger on the sixth unicast
+   trace_trigger         top_trace_trigger.case         class 2 filter, trigger on the sixth unicast
                                                         cell of card 30, 40 headers after it (see
                                                         Trace trigger and filter)
    trace_start           top_trace_trigger.case         as ``trace_trigger`` with MODE bit 0 set and
                                                         30 headers after the trigger: the ring holds
                                                         the start marker, the trigger header and the
-                                                        next 30 class 1 headers only (see Trace start
+                                                        next 30 class 2 headers only (see Trace start
                                                         on the trigger)
    full_64, full_mix,    generated                      six ports at line rate, rates measured
    full_max
@@ -435,17 +435,17 @@ record FIFO never fills. A lapped readout gives a skip and never a marker.
 Trace trigger and filter
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``trace_trigger`` keeps class 1 (FILTER_MASK 0x3000000000000000,
-FILTER_VALUE 0x1000000000000000) and triggers on unicast cells of card 30 in
-either class (TRIGGER_MASK 0xCFFC000000000000, TRIGGER_VALUE
+``trace_trigger`` keeps class 2 (FILTER_MASK 0x3000000000000000,
+FILTER_VALUE 0x2000000000000000) and triggers on unicast cells of card 30 in
+any class (TRIGGER_MASK 0xCFFC000000000000, TRIGGER_VALUE
 0x0078000000000000), with TRIGGER_COUNT 6 and POST_DEPTH 40. Its six ports
-send short frames of both classes to cards 3, 30 and 45 and to groups 6
-(class 0) and 300 (class 1). The capture records from the arm, and the
-trigger ends it, so the ring must hold the start marker, every class 1 header
-up to the sixth card 30 match, and the 40 class 1 headers after it, and the
-capture must be done. Three of the first five matches are class 0, so they
-count toward the trigger but are not recorded. The sixth is class 1, which
-makes TRIGGER_INDEX its record number. The specification does not say which
+send short frames of priorities 1 and 5 (classes 2 and 1) to cards 3, 30
+and 45 and to groups 6 (class 0) and 300 (class 1). The capture records from
+the arm, and the trigger ends it, so the ring must hold the start marker,
+every class 2 header up to the sixth card 30 match, and the 40 class 2
+headers after it, and the capture must be done. Three of the first five
+matches are class 1, so they count toward the trigger but are not recorded.
+The sixth is class 2, which makes TRIGGER_INDEX its record number. The specification does not say which
 number TRIGGER_INDEX takes when the trigger header fails the filter, so the
 check fails if the case ever fires on such a header.
 
@@ -456,10 +456,10 @@ Trace start on the trigger
 ``+trace_mode=1`` and POST_DEPTH 30, so the capture records nothing while it
 is armed and starts on the sixth card 30 match. The records read back must
 be the start marker, then the far end's cells from the trigger cell on that
-are class 1, 31 of them, and nothing else. The check also needs TRIGGER_INDEX
-1, MATCHES 6, RECORDS 32, LOST 0 and the state done, at least one class 1
+are class 2, 31 of them, and nothing else. The check also needs TRIGGER_INDEX
+1, MATCHES 6, RECORDS 32, LOST 0 and the state done, at least one class 2
 header before the trigger that is not recorded, and at least one earlier
-match of class 0. The trigger cell is class 1 in this case, so the record
+match of class 1. The trigger cell is class 2 in this case, so the record
 number of a trigger header that fails the filter is not reached here.
 
 Trace check
@@ -881,6 +881,20 @@ cases and ``trace_full`` passed, with the figures of the trace rows below.
 
 The per-port rates count whole frames committed in the window, so a port
 with 2,000-byte frames reads a few percent above or below line rate.
+
+Results with three classes
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cases were run again on the three-class image (RTL of f64ec30,
+``runs/three-classes``), with the class map and the class 2 groups described
+under Cases. Every case passed with the check counts of the two-class runs
+above, ``trace_trigger`` and ``trace_start`` after their filter was moved to
+class 2 (54 of 54 each, TRIGGER_INDEX 17 in ``trace_trigger``). The
+line-rate runs gave 9.473 M cells/s with 64-byte frames, 11.336 M cells/s
+with the mix and 11.623 M cells/s with 2,000-byte frames, with no loss, and
+class 2 carried more cells than either other class in each of them.
+``trace_full`` read back 11,487 of 11,487 records at 6.332 M records/s
+beside the traffic. ``short_mix`` passed 46 of 46 on the three-class netlist.
 
 Line coverage
 ^^^^^^^^^^^^^
