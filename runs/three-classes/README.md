@@ -32,7 +32,24 @@ shared with other work. The times are wall-clock times on that machine.
 | `make synth-classes2` | pass | 40,496 LUT4, 3,123 CCU2C, 1,309 DPR16X4, 30,029 FF, 145 DP16KD, 56,439 logic cells, the figures of release 1.0 | 336 |
 
 The test, review, host, planted and x-check targets ran as one
-`make -C tb/top JOBS=2 -j3` in 2,368 s.
+`make -C tb/top JOBS=2 -j3` in 2,368 s. Line coverage ran with `JOBS=2` in
+1,342 s after a build of 317 s: 97.9 percent (3,690 of 3,768 lines) over
+40 of 40 cases.
+
+## make ci
+
+`.ci/run` on a clean clone of 3b61540 with an empty build folder and an
+empty HOME passed every stage in 1,456 s, against 1,081 and 1,167 s for
+release 1.0. The machine's load average was 14 to 20 on its 15 cores
+throughout. The lint, pytest, case, unit, hold, floorplan, synthesis, pack
+and crossing stages ended 739 s after the start (synthesis of the
+three-class image ended at 620 s, and the last unit testbench,
+`tb_credit_rx` under Icarus, at 738 s). The planted faults then took 717 s,
+most of it in `tb/fabric` run twice under Icarus. Neither the faults nor
+`tb/fabric` depend on the class count, so the planted stage's share of the
+time comes from the load, not from the third class. CI now runs the
+residue stress with two and with three classes, and the segmenter and
+scheduler unit tests with three.
 
 Class 2 is the largest class in the line-rate runs, because untagged frames
 take it:
