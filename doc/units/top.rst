@@ -157,7 +157,10 @@ other. The script stops nextpnr when a block RAM name is missing.
 
 Column ``c`` of bank ``b`` takes site ``14 + 3 (c mod 8) + b`` of its row,
 counted from the left. The store holds bits ``36 c`` to ``36 c + 35`` of a row
-in column ``c``, so one SECDED word spans two neighbouring columns.
+in column ``c``, so one SECDED word spans two neighbouring columns. The
+class count changes none of these sites, because each bank keeps its 512
+rows whether it holds 384 or 406 entries. The three-class image has been
+packed but not yet placed with them.
 
 The regions below hold the logic that runs in the clocks of the pins beside
 them. Tiles are counted as nextpnr counts them, x from the left and y from
