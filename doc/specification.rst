@@ -323,9 +323,9 @@ Cells wait in a 256-cell buffer on per-queue lists: 64 x 3 unicast lists
 (card and class) and one multicast list per class, 195 lists in all (130
 with two classes). Classes are served by strict priority and queues within a
 class round-robin. A unicast cell needs one credit of its card and class,
-from one of 192 credit counters (128 with two classes). A multicast cell needs one credit of every
-member card that is up, read from the group table when the cell reaches the
-head of its list.
+from one of 192 credit counters (128 with two classes). A multicast cell
+needs one credit of every member card that is up, read from the group table
+when the cell reaches the head of its list.
 
 Credit messages carry a cumulative limit per card and class, modulo 2^16.
 The scheduler refreshes each class's 64 counters with a refill engine of
@@ -999,8 +999,9 @@ keeps one class (mask both bits), classes 0 and 1 (mask bit 61, value 0)
 or classes 0 and 2 (mask bit 60, value 0). Classes 1 and 2 together cannot
 be kept without class 0, because no value and mask select 01 and 10 without
 00 or 11. A trace of class 2 alone keeps at most what the fabric carries of
-class 2, so it never needs more than the rates above. The trace path has run at full rate in its unit
-testbench. In the top-level ``trace`` case the trace read back over the host
+class 2, so it never needs more than the rates above.
+
+The trace path has run at full rate in its unit testbench. In the top-level ``trace`` case the trace read back over the host
 bridge equals the headers of the cells at the far end.
 
 Block RAM
@@ -1025,10 +1026,10 @@ Block RAM
    total of 208                                         143
    =========================================  ========  =====
 
-The unicast queue state (128 x 38 with two classes) is in distributed RAM
-and the scheduler's credit counters and queue lists are in logic, so the
-class count changes no block RAM figure. The multicast queue state takes three blocks
-rather than the planned two,
+The unicast queue state (128 x 38 with two classes) is in distributed RAM,
+and the scheduler's credit counters and queue lists are in flip-flops and
+distributed RAM, so the class count changes no block RAM figure. The
+multicast queue state takes three blocks rather than the planned two,
 because its 51 bits do not fit two 36-bit blocks, and the descriptor queues
 add 12 blocks. The fabric cell FIFO and the host bridge use distributed RAM
 and registers in place of the planned 12 blocks, and the trace FIFOs take 4
