@@ -38,18 +38,23 @@ The test, review, host, planted and x-check targets ran as one
 
 ## make ci
 
-`.ci/run` on a clean clone of 3b61540 with an empty build folder and an
-empty HOME passed every stage in 1,456 s, against 1,081 and 1,167 s for
-release 1.0. The machine's load average was 14 to 20 on its 15 cores
-throughout. The lint, pytest, case, unit, hold, floorplan, synthesis, pack
-and crossing stages ended 739 s after the start (synthesis of the
-three-class image ended at 620 s, and the last unit testbench,
-`tb_credit_rx` under Icarus, at 738 s). The planted faults then took 717 s,
-most of it in `tb/fabric` run twice under Icarus. Neither the faults nor
-`tb/fabric` depend on the class count, so the planted stage's share of the
-time comes from the load, not from the third class. CI now runs the
-residue stress with two and with three classes, and the segmenter and
-scheduler unit tests with three.
+`.ci/run` ran twice on a clean clone with an empty build folder and an
+empty HOME, and passed every stage both times, against 1,081 and 1,167 s for
+release 1.0.
+
+| Commit | Load average | Synthesis ended | Stages before the planted faults | Planted faults | Total (s) |
+|---|---|---|---|---|---|
+| 3b61540 | 14 to 20 | 620 s | 739 s | 717 s | 1,456 |
+| 8aa14fb | 10 to 15 | 465 s | 522 s | 723 s | 1,245 |
+
+The two commits have the same `rtl/`, `flow/`, `tb/` and Makefiles. The
+planted faults take about 720 s in both runs, most of it in `tb/fabric`,
+which they run twice under Icarus (baseline and fault 3, about six minutes
+each). Neither the faults nor `tb/fabric` depend on the class count. The
+stages before them end 522 to 739 s after the start, with the three-class
+synthesis on or near the critical path. CI now runs the residue stress with
+two and with three classes, and the segmenter and scheduler unit tests with
+three.
 
 Class 2 is the largest class in the line-rate runs, because untagged frames
 take it:
