@@ -85,7 +85,10 @@ Far-end credit policy
 ^^^^^^^^^^^^^^^^^^^^^
 
 ``tb/models/far_end_credit.v`` keeps, for every card and class, the cells it
-holds, the cells it has freed in the current epoch and a base. The limit it
+holds, the cells it has freed in the current epoch and a base. The
+testbench builds it with the image's class count (``CLASSES``, taken from
+``FIC_CLASSES`` as ``fic_top`` takes it, 3 unless defined), so it keeps 192
+counters. The limit it
 sends is ``base + freed`` modulo 2^16. The rules are these:
 
 - Before the first SYNC the epoch is 0x40, the synced flag is clear and the
@@ -100,16 +103,15 @@ sends is ``base + freed`` modulo 2^16. The rules are these:
   it stays down until the next SYNC.
 - A multicast cell is stored once for every member card that is up.
 - Messages go out whenever fewer than two wait in the transmitter, taking in
-  turn the next counter of a sweep over all 128 counters (192 with three
-  classes) and the next counter whose limit has changed. A message then
-  starts every 0.1 us, and each counter is sent within 25.6 us (38.4 us with
-  three classes), inside the message interval and refresh period of the
-  specification (Credit link). Only a case that holds the messages on
-  purpose leaves them, ``startup`` for its first 20 us and the core reset
-  cases for about 2 us at each count of the messages.
+  turn the next counter of a sweep over all 192 counters and the next counter
+  whose limit has changed. A message then starts every 0.1 us, and each
+  counter is sent within 38.4 us, inside the message interval and refresh
+  period of the specification (Credit link). Only a case that holds the
+  messages on purpose leaves them, ``startup`` for its first 20 us and the
+  core reset cases for about 2 us at each count of the messages.
 
 The model fails the run on a credit overrun (a counter holding more than the
-share), on a data cell of a class of 2 or more, and on a data cell after a
+share), on a data cell of a class of ``CLASSES`` or more, and on a data cell after a
 core reset and before its SYNC, allowing 2 us for cells already on the lanes.
 
 PHY model
@@ -278,10 +280,19 @@ committed its good frames and counted its bad, runt and oversize frames,
 that no port dropped a frame for want of buffer, that DROP_LOOKUP equals the
 misses of the case, that the scheduler buffer and every card usage are back
 to zero, that CREDIT_LIMIT minus CREDIT_SENT equals the far end's free space
-on every counter of every card the case names, that the lanes carried no
+on every class of every card the case names, that the lanes carried no
 code or framing error, that the far end saw no credit overrun, and that the
 captured cells pass the reference check. The design review cases are named
 as in the design review table.
+
+Every case maps VLAN priorities to classes as the specification gives
+(Traffic classes), so untagged frames and priorities 0 to 3 go to class 2.
+The mixed cases add group 700 of class 2 to groups 6 and 300, and
+``short_mix`` has group 1023 of class 2. The reference check rebuilds every
+packet in its own queue, so each class of each card and each group is
+checked for loss, order and content on its own. The credit checks of
+``connector_pull`` and ``group_move`` cover every class of the cards they
+name.
 
 .. table:: Cases
 
@@ -296,7 +307,7 @@ as in the design review table.
                                                         20 us into traffic, so the cells wait for the
                                                         SYNC handshake and the initial limits
                                                         (R4)
-   stalled_card          top_stalled_card.case          card 9 dead, fed maximum frames in two
+   stalled_card          top_stalled_card.case          card 9 dead, fed maximum frames in all three
                                                         classes, goes down, other cards keep flowing,
                                                         its own losses allowed (R9)
    in_phase              top_in_phase.case              six ports send maximum frames in phase to
@@ -355,13 +366,13 @@ as in the design review table.
                          generated                      and skips by the rule, then a burst of headers
                                                         overflows the record FIFO and every gap has
                                                         its marker (see Trace ring lap and markers)
-   trace_trigger         top_trace_trigger.case         class 1 filter, trigger on the sixth unicast
+   trace_trigger         top_trace_trigger.case         class 2 filter, trigger on the sixth unicast
                                                         cell of card 30, 40 headers after it (see
                                                         Trace trigger and filter)
    trace_start           top_trace_trigger.case         as ``trace_trigger`` with MODE bit 0 set and
                                                         30 headers after the trigger: the ring holds
                                                         the start marker, the trigger header and the
-                                                        next 30 class 1 headers only (see Trace start
+                                                        next 30 class 2 headers only (see Trace start
                                                         on the trigger)
    full_64, full_mix,    generated                      six ports at line rate, rates measured
    full_max
@@ -479,17 +490,17 @@ record FIFO never fills. A lapped readout gives a skip and never a marker.
 Trace trigger and filter
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``trace_trigger`` keeps class 1 (FILTER_MASK 0x3000000000000000,
-FILTER_VALUE 0x1000000000000000) and triggers on unicast cells of card 30 in
-either class (TRIGGER_MASK 0xCFFC000000000000, TRIGGER_VALUE
+``trace_trigger`` keeps class 2 (FILTER_MASK 0x3000000000000000,
+FILTER_VALUE 0x2000000000000000) and triggers on unicast cells of card 30 in
+any class (TRIGGER_MASK 0xCFFC000000000000, TRIGGER_VALUE
 0x0078000000000000), with TRIGGER_COUNT 6 and POST_DEPTH 40. Its six ports
-send short frames of both classes to cards 3, 30 and 45 and to groups 6
-(class 0) and 300 (class 1). The capture records from the arm, and the
-trigger ends it, so the ring must hold the start marker, every class 1 header
-up to the sixth card 30 match, and the 40 class 1 headers after it, and the
-capture must be done. Three of the first five matches are class 0, so they
-count toward the trigger but are not recorded. The sixth is class 1, which
-makes TRIGGER_INDEX its record number. The specification does not say which
+send short frames of priorities 1 and 5 (classes 2 and 1) to cards 3, 30
+and 45 and to groups 6 (class 0) and 300 (class 1). The capture records from
+the arm, and the trigger ends it, so the ring must hold the start marker,
+every class 2 header up to the sixth card 30 match, and the 40 class 2
+headers after it, and the capture must be done. Three of the first five
+matches are class 1, so they count toward the trigger but are not recorded.
+The sixth is class 2, which makes TRIGGER_INDEX its record number. The specification does not say which
 number TRIGGER_INDEX takes when the trigger header fails the filter, so the
 check fails if the case ever fires on such a header.
 
@@ -500,10 +511,10 @@ Trace start on the trigger
 ``+trace_mode=1`` and POST_DEPTH 30, so the capture records nothing while it
 is armed and starts on the sixth card 30 match. The records read back must
 be the start marker, then the far end's cells from the trigger cell on that
-are class 1, 31 of them, and nothing else. The check also needs TRIGGER_INDEX
-1, MATCHES 6, RECORDS 32, LOST 0 and the state done, at least one class 1
+are class 2, 31 of them, and nothing else. The check also needs TRIGGER_INDEX
+1, MATCHES 6, RECORDS 32, LOST 0 and the state done, at least one class 2
 header before the trigger that is not recorded, and at least one earlier
-match of class 0. The trigger cell is class 1 in this case, so the record
+match of class 1. The trigger cell is class 2 in this case, so the record
 number of a trigger header that fails the filter is not reached here.
 
 Trace check
@@ -582,7 +593,7 @@ protocol before its traffic, and then ``short_mix`` with the trace armed.
    (port 6 and port 15 of block 0x1000 too)
    write to a read-only register of each       status 2, value unchanged
    block
-   class 2 in CLASS_MAP, ADDRESS_COMMAND for   status 2, nothing changed
+   class 3 in CLASS_MAP, ADDRESS_COMMAND for   status 2, nothing changed
    card 64, ECC_INJECT of bank 3
    trace setting written while armed           status 2
    trace command of 0 records                  status 0 and nothing after it
@@ -1111,6 +1122,20 @@ cases and ``trace_full`` passed, with the figures of the trace rows below.
 
 The per-port rates count whole frames committed in the window, so a port
 with 2,000-byte frames reads a few percent above or below line rate.
+
+Results with three classes
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cases were run again on the three-class image (RTL of f64ec30,
+``runs/three-classes``), with the class map and the class 2 groups described
+under Cases. Every case passed with the check counts of the two-class runs
+above, ``trace_trigger`` and ``trace_start`` after their filter was moved to
+class 2 (54 of 54 each, TRIGGER_INDEX 17 in ``trace_trigger``). The
+line-rate runs gave 9.473 M cells/s with 64-byte frames, 11.336 M cells/s
+with the mix and 11.623 M cells/s with 2,000-byte frames, with no loss, and
+class 2 carried more cells than either other class in each of them.
+``trace_full`` read back 11,487 of 11,487 records at 6.332 M records/s
+beside the traffic. ``short_mix`` passed 46 of 46 on the three-class netlist.
 
 Line coverage
 ^^^^^^^^^^^^^
