@@ -222,6 +222,20 @@ def reset_alone(rng):
     return case
 
 
+def class_priority(rng):
+    case = base_case()
+    case.class_map = {pcp: 0 if pcp >= 6 else 1 if pcp >= 4 else 2 for pcp in range(8)}
+    add_unicast(case, (5,))
+
+    # Ports 0 and 1 send slow card 5 classes 2 and 1 at line rate, and port 2
+    # sends it class 0 at 78 percent of its drain rate, a frame every 40 us
+    for port, pcp, count, gap in ((0, 0, 12, MIN_GAP_NS), (1, 4, 12, MIN_GAP_NS), (2, 6, 14, 23840)):
+        for _ in range(count):
+            case.frames.append(Frame(port, gap, make_frame(rng, unicast_address(5), source_of(port),
+                                                           MAX_FRAME, pcp)))
+    return case
+
+
 CASES = {
     'top_stalled_card': (stalled_card, 21),
     'top_in_phase': (in_phase, 22),
@@ -234,6 +248,7 @@ CASES = {
     'top_group_move': (group_move, 28),
     'top_trace_trigger': (trace_trigger, 29),
     'top_reset_alone': (reset_alone, 29),
+    'top_class_priority': (class_priority, 42),
 }
 
 FULL = {
@@ -245,6 +260,9 @@ FULL = {
 }
 
 DESCRIPTIONS = {
+    'top_class_priority': ['Slow card 5, draining 1.0 cells/us, fed maximum frames in class 2 by port 0',
+                           'and in class 1 by port 1 at line rate, and in class 0 by port 2 every 40 us,',
+                           '0.78 cells/us. Strict priority must deliver every class 0 frame.', ''],
     'top_slow_share': ['Slow card 5 fed maximum frames by port 0, while port 1 sends it five',
                        '64-byte frames among 520 at line rate to card 11. No port may wait behind',
                        'another port\'s packet for the slow card.', ''],
