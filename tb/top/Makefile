@@ -33,7 +33,7 @@ PLANTED_CASES = mdio_late_phy mdio_expect host_paths_expect alone_rx0_expect alo
                 sync_lost_no_resend slot_pair_expect class_upset_expect
 
 # Three-class cases, outside the review set while they fail
-CLASS_CASES = class_priority
+CLASS_CASES = class_priority multicast_cap
 
 # Cases on the build with a trace ring of 4,096 records, outside the coverage run
 RING_CASES = trace_ring

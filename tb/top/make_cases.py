@@ -236,6 +236,23 @@ def class_priority(rng):
     return case
 
 
+def multicast_cap(rng):
+    case = base_case()
+    case.class_map = {pcp: 0 if pcp >= 6 else 1 if pcp >= 4 else 2 for pcp in range(8)}
+    for group, cls, cards in ((40, 2, (5,)), (41, 0, (10, 11))):
+        case.groups[group] = sum(1 << card for card in cards)
+        case.group_class[group] = cls
+        case.addresses[group_address(group)] = ('multicast', group)
+
+    # Port 0 sends class 2 group 40, whose one member is slow card 5, and
+    # port 1 sends class 0 group 41 of cards 10 and 11, both at line rate
+    for port, group, count in ((0, 40, 8), (1, 41, 14)):
+        for _ in range(count):
+            case.frames.append(Frame(port, MIN_GAP_NS, make_frame(rng, group_address(group), source_of(port),
+                                                                  MAX_FRAME)))
+    return case
+
+
 CASES = {
     'top_stalled_card': (stalled_card, 21),
     'top_in_phase': (in_phase, 22),
@@ -249,6 +266,7 @@ CASES = {
     'top_trace_trigger': (trace_trigger, 29),
     'top_reset_alone': (reset_alone, 29),
     'top_class_priority': (class_priority, 42),
+    'top_multicast_cap': (multicast_cap, 43),
 }
 
 FULL = {
@@ -260,6 +278,9 @@ FULL = {
 }
 
 DESCRIPTIONS = {
+    'top_multicast_cap': ['Class 2 group 40, whose one member is slow card 5 at 0.174 cells/us, and',
+                          'class 0 group 41 of cards 10 and 11 that drain at full rate, both fed',
+                          'maximum frames at line rate. Every group 41 frame must be delivered.', ''],
     'top_class_priority': ['Slow card 5, draining 1.0 cells/us, fed maximum frames in class 2 by port 0',
                            'and in class 1 by port 1 at line rate, and in class 0 by port 2 every 40 us,',
                            '0.78 cells/us. Strict priority must deliver every class 0 frame.', ''],
