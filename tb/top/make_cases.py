@@ -227,8 +227,8 @@ def class_priority(rng):
     case.class_map = {pcp: 0 if pcp >= 6 else 1 if pcp >= 4 else 2 for pcp in range(8)}
     add_unicast(case, (5,))
 
-    # Ports 0 and 1 send slow card 5 classes 2 and 1 at line rate, and port 2
-    # sends it class 0 at 78 percent of its drain rate, a frame every 40 us
+    # Feed slow card 5 classes 2 and 1 at line rate from ports 0 and 1, and
+    # class 0 at 78 percent of its drain rate from port 2, a frame every 40 us
     for port, pcp, count, gap in ((0, 0, 12, MIN_GAP_NS), (1, 4, 12, MIN_GAP_NS), (2, 6, 14, 23840)):
         for _ in range(count):
             case.frames.append(Frame(port, gap, make_frame(rng, unicast_address(5), source_of(port),
@@ -244,8 +244,8 @@ def multicast_cap(rng):
         case.group_class[group] = cls
         case.addresses[group_address(group)] = ('multicast', group)
 
-    # Port 0 sends class 2 group 40, whose one member is slow card 5, and
-    # port 1 sends class 0 group 41 of cards 10 and 11, both at line rate
+    # Send class 2 group 40, whose one member is slow card 5, from port 0 and
+    # class 0 group 41 of cards 10 and 11 from port 1, both at line rate
     for port, group, count in ((0, 40, 8), (1, 41, 14)):
         for _ in range(count):
             case.frames.append(Frame(port, MIN_GAP_NS, make_frame(rng, group_address(group), source_of(port),
