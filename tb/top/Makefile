@@ -38,6 +38,9 @@ PLANTED_CASES = mdio_late_phy mdio_expect host_paths_expect alone_rx0_expect alo
 # connector_pull at ten pull settings around the committed 15 and 10, a release step
 SWEEP_CASES = $(foreach after,13 14 15 16 17,$(foreach down,10 12,connector_pull_$(after)_$(down)))
 
+# Three-class cases, outside the review set while they fail
+CLASS_CASES = class_priority multicast_cap
+
 # Cases on the build with a trace ring of 4,096 records, outside the coverage run
 RING_CASES = trace_ring trace_slow_host trace_txe_hold
 PLANTED_RING_CASES = trace_slow_host_expect trace_txe_hold_expect
@@ -47,7 +50,7 @@ RING_SIMULATOR = $(RING_BUILD)/obj/Vtop_tb
 .PHONY: test full review build clean x-check cases $(CI_CASES) $(REVIEW_CASES) full_64 full_mix full_max \
         connector-sweep $(SWEEP_CASES) \
         full_max_no_flush trace-full trace-ring ring-build trace_full $(RING_CASES) trace-check \
-        host planted $(HOST_CASES) $(PLANTED_CASES) $(PLANTED_RING_CASES)
+        host planted $(HOST_CASES) $(PLANTED_CASES) $(PLANTED_RING_CASES) $(CLASS_CASES)
 
 test: build trace-check
 	@$(RUN) summary $(CI_CASES)
@@ -94,7 +97,7 @@ $(PLANTED_CASES): build
 $(PLANTED_RING_CASES): build ring-build
 	@$(RUN) planted $@
 
-$(CI_CASES) $(REVIEW_CASES) full_64 full_mix full_max full_max_no_flush: build
+$(CI_CASES) $(REVIEW_CASES) $(CLASS_CASES) full_64 full_mix full_max full_max_no_flush: build
 	@$(RUN) summary $@
 
 build: $(SIMULATOR)
