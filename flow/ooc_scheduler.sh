@@ -4,7 +4,7 @@ set -eu
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 SEED=${SEED:-1}
-CLASSES=${CLASSES:-2}
+CLASSES=${CLASSES:-3}
 BUILD=$ROOT/build/scheduler/ooc_c${CLASSES}_s$SEED
 mkdir -p "$BUILD"
 export TMPDIR=/tmp

@@ -1,18 +1,20 @@
 #!/bin/sh
 # Out-of-context timing of the segmenter
-# Usage: sh flow/ooc_segmenter.sh [segmenter|residue_store|packer] [seed]
+# Usage: [CLASSES=n] sh flow/ooc_segmenter.sh [segmenter|residue_store|packer] [seed]
 set -e
 cd "$(dirname "$0")/.."
 
 top=${1:-segmenter}
 seed=${2:-1}
-build=build/segmenter/ooc-$top
+classes=${CLASSES:-3}
+build=build/segmenter/ooc-$top-c$classes-s$seed
 mkdir -p $build
 export TMPDIR=/tmp
 
-echo "synthesis of $top"
+echo "synthesis of $top, $classes classes"
 case $top in
   packer) parameters="chparam -set MULTICAST 1 -set STATE_INDEX_BITS 10 -set STATE_BITS 51 packer" ;;
+  segmenter) parameters="chparam -set CLASSES $classes segmenter" ;;
   *) parameters="" ;;
 esac
 yosys -q -l $build/yosys.log -p "
