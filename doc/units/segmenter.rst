@@ -402,10 +402,14 @@ entry in the cycle its write leaves W.
    ===========  ========  =====  ===============================================
 
 The unicast table is a register file (distributed RAM on the FPGA) and the
-multicast table an ``sram_1r1w`` of 1,024 x 51 bits, three DP16KD. Each table
-has one read port. The packer reads it together with its residue read and
-always goes first. The group-write check and the age scanner use the cycles
-in which the packer neither reads nor writes the table.
+multicast table an ``sram_1r1w`` of 1,024 x 51 bits, three DP16KD. The
+packer reads its table together with its residue read and always goes first.
+The group-write check and the age scanner use the cycles in which the packer
+neither reads nor writes the table. The multicast table has one read port.
+The unicast register file has a read port for the packer and one for the
+age scanner, each addressed by its own index register, so the packer's read
+grant from the residue store never reaches the table address. The scanner
+still reads only in the cycles left free by the packer.
 
 The time is a 16-bit count of microseconds. An age scanner per table reads
 one entry in each free cycle of the port. An entry with a non-zero fill that

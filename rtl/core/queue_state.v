@@ -15,6 +15,7 @@ module queue_state #(
   input  wire [$clog2(ENTRIES)-1:0] other_index,
   output wire                       other_grant,
   output wire [WIDTH-1:0]           read_data,
+  output wire [WIDTH-1:0]           other_data,
 
   input  wire                       write_enable,
   input  wire [$clog2(ENTRIES)-1:0] write_index,
@@ -44,7 +45,6 @@ module queue_state #(
   assign other_grant = other_read && !packer_read && !write_enable && !sweeping;
 
   wire                  read_enable = (packer_read && !sweeping) || other_grant;
-  wire [INDEX_BITS-1:0] read_index = packer_read ? packer_index : other_index;
   wire                  table_write = sweeping || write_enable;
   wire [INDEX_BITS-1:0] table_index = sweeping ? sweep_index : write_index;
   wire [WIDTH-1:0]      table_data = sweeping ? {WIDTH{1'b0}} : write_data;
@@ -62,6 +62,8 @@ module queue_state #(
 
   generate
     if (BLOCK) begin : block_table
+      wire [INDEX_BITS-1:0] read_index = packer_read ? packer_index : other_index;
+
       sram_1r1w #(
         .DEPTH(ENTRIES),
         .WIDTH(WIDTH),
@@ -77,19 +79,30 @@ module queue_state #(
         .read_address(read_index),
         .read_data(read_data)
       );
+
+      assign other_data = read_data;
     end else begin : flop_table
       (* ram_style = "distributed" *) reg [WIDTH-1:0] memory [0:ENTRIES-1];
-      reg [WIDTH-1:0] read_stage;
+      reg [WIDTH-1:0] packer_stage;
+      reg [WIDTH-1:0] other_stage;
 
       always @(posedge gated_clk)
         if (clk_enable && table_write)
           memory[table_index] <= table_data;
 
+      // Read each side on its own port from its own index register, so the
+      // packer's late grant only enables a stage and never reaches the table
+      // address. Each reader takes its data in the cycle after its own grant.
       always @(posedge gated_clk)
-        if (clk_enable && read_enable)
-          read_stage <= memory[read_index];
+        if (clk_enable && packer_read && !sweeping)
+          packer_stage <= memory[packer_index];
 
-      assign read_data = read_stage;
+      always @(posedge gated_clk)
+        if (clk_enable && other_grant)
+          other_stage <= memory[other_index];
+
+      assign read_data = packer_stage;
+      assign other_data = other_stage;
     end
   endgenerate
 

@@ -209,6 +209,7 @@ module segmenter #(
   wire [UNICAST_INDEX_BITS-1:0]   unicast_scan_index;
   wire                            unicast_scan_grant;
   wire [UNICAST_STATE_BITS-1:0]   unicast_state_data;
+  wire [UNICAST_STATE_BITS-1:0]   unicast_scan_data;
   wire                            unicast_state_write;
   wire [UNICAST_INDEX_BITS-1:0]   unicast_state_write_index;
   wire [UNICAST_STATE_BITS-1:0]   unicast_state_write_data;
@@ -228,6 +229,7 @@ module segmenter #(
     .other_index(unicast_scan_index),
     .other_grant(unicast_scan_grant),
     .read_data(unicast_state_data),
+    .other_data(unicast_scan_data),
     .write_enable(unicast_state_write),
     .write_index(unicast_state_write_index),
     .write_data(unicast_state_write_data)
@@ -259,6 +261,7 @@ module segmenter #(
     .other_index(multicast_other_index),
     .other_grant(multicast_other_grant),
     .read_data(multicast_state_data),
+    .other_data(),
     .write_enable(multicast_state_write),
     .write_index(multicast_state_write_index),
     .write_data(multicast_state_write_data)
@@ -370,7 +373,7 @@ module segmenter #(
     .read_request(unicast_scan_request),
     .read_index(unicast_scan_index),
     .read_grant(unicast_scan_grant),
-    .read_data(unicast_state_data),
+    .read_data(unicast_scan_data),
     .candidate_valid(unicast_candidate_valid),
     .candidate_index(unicast_candidate_index),
     .candidate_state(),
