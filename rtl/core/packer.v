@@ -630,7 +630,9 @@ module packer #(
   // ready slot never waits, so the slot is taken whenever the head is ready as
   // the current packet leaves or while S is idle. Both decisions are made a
   // cycle ahead, in one register copy per part of the working residue, so the
-  // enable of each part waits only for go and a flop beside it.
+  // enable of each part waits only for go and a flop beside it. The choice
+  // leaves go out, because an idle take never meets go and a part that is
+  // enabled without an idle take moves exactly when go is set.
   wire [COPIES-1:0] working_enable;
   wire [COPIES-1:0] working_take;
 
@@ -638,19 +640,23 @@ module packer #(
     for (part = 0; part < COPIES; part = part + 1) begin : working_part
       (* keep *) reg head_ready;
       (* keep *) reg idle_take;
+      (* keep *) reg flush;
 
       (* keep *)
       always @(posedge clk or negedge reset_n)
         if (!reset_n) begin
           head_ready <= 1'b0;
           idle_take <= 1'b0;
+          flush <= 1'b0;
         end else begin
           head_ready <= head_ready_next;
           idle_take <= !s_valid_next && head_ready_next;
+          if (load)
+            flush <= slot_flush[head];
         end
 
       assign working_enable[part] = go || idle_take;
-      assign working_take[part] = (leaving && head_ready) || idle_take;
+      assign working_take[part] = ((flush || beat_last) && head_ready) || idle_take;
 
       always @(posedge clk or negedge reset_n)
         if (!reset_n)
