@@ -28,6 +28,11 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/segmenter_registers.v" -match "*'re
 
 // Wide intermediate sums of which only a slice is kept
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'entry_scaled'*"
+
+// Each merge part builds the whole row from its own copies and keeps its slice
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'part_chunk1'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'part_residue'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'part_merged'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'entry_base'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'remaining'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'*_rounded'*"

@@ -235,8 +235,8 @@ would otherwise merge them.
    ============================  =========  ====================================  ========================
    slot residues                 3 x 504    write port: answer, copy from E or    port write and slot,
                                             free tail                             answer due and slot
-   working residue               504        load on ``go`` or an idle take, take  head ready, idle take
-                                            the head slot
+   working residue               504        load on ``go`` or an idle take, take  head ready, idle take,
+                                            the head slot, merge                  flush flag, fill
    E residue                     504        load as the packet leaves S           flush flag
    cell queue, entry and head    2 x 576    head free, entry valid                head valid, entry valid
    beat queue head               263        head free, entry valid                head valid, entry valid
@@ -249,7 +249,12 @@ would otherwise merge them.
 The working residue takes the head slot whenever the head is ready as the
 current packet leaves S or while S is idle. A ready slot never waits for
 another request, because a slot becomes ready only as it stops waiting, so
-the working residue needs no compare with S or E for that choice. The cell
+the working residue needs no compare with S or E for that choice. The choice
+does not wait for ``go``, because an idle take never meets ``go`` and a part
+that loads without an idle take loads exactly when ``go`` is set. Each part
+of the working residue also merges its own bytes, from its own copies of the
+working fill and of S's flush flag, into both its working and its E residue.
+Only the rotation of the beat is shared. The cell
 queue's entry loads in every cycle in which it is empty or moves to the
 head, because nothing is pushed while it is full. Each bank's write enable
 and row are registered a cycle ahead as well.

@@ -379,37 +379,17 @@ module packer #(
   wire [255:0] rotate8 = offset[3] ? {rotate4[63:0], rotate4[255:64]} : rotate4;
   wire [255:0] rotated = offset[4] ? {rotate8[127:0], rotate8[255:128]} : rotate8;
 
-  // A flush merges no beat, so its byte enables are all off
-  reg [31:0] after_offset;
-
-  always @(*)
-    for (beat_byte = 0; beat_byte < 32; beat_byte = beat_byte + 1)
-      after_offset[31 - beat_byte] = beat_byte >= offset;
-
-  wire [31:0] enable0 = (upper_half || s_flush) ? 32'd0 : after_offset;
-  wire [31:0] enable1 = s_flush ? 32'd0 : upper_half ? after_offset : ~after_offset;
-  wire [30:0] enable2 = (upper_half && !s_flush) ? ~after_offset[31:1] : 31'd0;
-
-  reg [255:0] chunk0;
-  reg [255:0] chunk1;
-  reg [247:0] chunk2;
-
-  always @(*) begin
-    for (beat_byte = 0; beat_byte < 32; beat_byte = beat_byte + 1) begin
-      chunk0[255 - 8*beat_byte -: 8] = rotated[255 - 8*beat_byte -: 8] & {8{enable0[31 - beat_byte]}};
-      chunk1[255 - 8*beat_byte -: 8] = rotated[255 - 8*beat_byte -: 8] & {8{enable1[31 - beat_byte]}};
-    end
-    for (beat_byte = 0; beat_byte < 31; beat_byte = beat_byte + 1)
-      chunk2[247 - 8*beat_byte -: 8] = rotated[255 - 8*beat_byte -: 8] & {8{enable2[30 - beat_byte]}};
-  end
-
-  wire [511:0] merged = {chunk0, chunk1} | {working_residue, 8'h00};
+  // Merge the residue in the parts of the working residue below, each from
+  // its own copy of the fill and flush flag. Only the cell's last byte is
+  // merged here, and it takes a beat byte only when the fill is 32 or more.
+  wire [7:0]   low_byte = rotated[7:0] & {8{upper_half && !s_flush}};
+  wire [503:0] merged_parts;
+  wire [503:0] residue_parts;
+  wire [511:0] merged = {merged_parts, low_byte};
   wire [6:0]   total = {1'b0, working_fill} + {1'b0, s_flush ? 6'd0 : beat_bytes};
   wire         emit = s_flush ? working_fill != 6'd0 : total[6];
 
-  // Keep the bytes past the cell, or none after a flush
   wire [511:0] payload = merged;
-  wire [503:0] residue_out = s_flush ? 504'd0 : total[6] ? {chunk2, 256'd0} : merged[511:8];
   wire [5:0]   fill_out = s_flush ? 6'd0 : total[5:0];
 
   wire       first_valid = !s_flush && (s_first || s_descriptor_pending);
@@ -635,12 +615,47 @@ module packer #(
   // enabled without an idle take moves exactly when go is set.
   wire [COPIES-1:0] working_enable;
   wire [COPIES-1:0] working_take;
+  genvar merge_byte;
 
   generate
     for (part = 0; part < COPIES; part = part + 1) begin : working_part
-      (* keep *) reg head_ready;
-      (* keep *) reg idle_take;
-      (* keep *) reg flush;
+      (* keep *) reg       head_ready;
+      (* keep *) reg       idle_take;
+      (* keep *) reg       flush;
+      (* keep *) reg [5:0] fill;
+
+      // Enable the bytes after the fill, none for a flush
+      wire [6:0]   part_total = {1'b0, fill} + {1'b0, flush ? 6'd0 : beat_bytes};
+      wire [31:0]  part_after;
+      wire [255:0] part_chunk0;
+      wire [255:0] part_chunk1;
+      wire [247:0] part_chunk2;
+
+      for (merge_byte = 0; merge_byte < 32; merge_byte = merge_byte + 1) begin : after
+        assign part_after[31 - merge_byte] = merge_byte >= fill[4:0];
+      end
+
+      wire [31:0] part_enable0 = (fill[5] || flush) ? 32'd0 : part_after;
+      wire [31:0] part_enable1 = flush ? 32'd0 : fill[5] ? part_after : ~part_after;
+      wire [30:0] part_enable2 = (fill[5] && !flush) ? ~part_after[31:1] : 31'd0;
+
+      for (merge_byte = 0; merge_byte < 32; merge_byte = merge_byte + 1) begin : chunk
+        assign part_chunk0[255 - 8*merge_byte -: 8] = rotated[255 - 8*merge_byte -: 8] &
+                                                      {8{part_enable0[31 - merge_byte]}};
+        assign part_chunk1[255 - 8*merge_byte -: 8] = rotated[255 - 8*merge_byte -: 8] &
+                                                      {8{part_enable1[31 - merge_byte]}};
+        if (merge_byte < 31) begin : upper
+          assign part_chunk2[247 - 8*merge_byte -: 8] = rotated[255 - 8*merge_byte -: 8] &
+                                                        {8{part_enable2[30 - merge_byte]}};
+        end
+      end
+
+      // Keep the bytes past the cell, or none after a flush
+      wire [503:0] part_merged = {part_chunk0, part_chunk1[255:8]} | working_residue;
+      wire [503:0] part_residue = flush ? 504'd0 : part_total[6] ? {part_chunk2, 256'd0} : part_merged;
+
+      assign merged_parts[RESIDUE_PART*part +: RESIDUE_PART] = part_merged[RESIDUE_PART*part +: RESIDUE_PART];
+      assign residue_parts[RESIDUE_PART*part +: RESIDUE_PART] = part_residue[RESIDUE_PART*part +: RESIDUE_PART];
 
       (* keep *)
       always @(posedge clk or negedge reset_n)
@@ -648,11 +663,14 @@ module packer #(
           head_ready <= 1'b0;
           idle_take <= 1'b0;
           flush <= 1'b0;
+          fill <= 6'd0;
         end else begin
           head_ready <= head_ready_next;
           idle_take <= !s_valid_next && head_ready_next;
           if (load)
             flush <= slot_flush[head];
+          if (working_enable[part])
+            fill <= working_take[part] ? slot_fill[head] : flush ? 6'd0 : part_total[5:0];
         end
 
       assign working_enable[part] = go || idle_take;
@@ -664,7 +682,7 @@ module packer #(
         else if (working_enable[part])
           working_residue[RESIDUE_PART*part +: RESIDUE_PART] <=
             working_take[part] ? head_residue[RESIDUE_PART*part +: RESIDUE_PART] :
-                                 residue_out[RESIDUE_PART*part +: RESIDUE_PART];
+                                 residue_parts[RESIDUE_PART*part +: RESIDUE_PART];
     end
   endgenerate
 
@@ -742,7 +760,7 @@ module packer #(
 
       always @(posedge clk)
         if (go && (flush || beat_last))
-          e_residue[RESIDUE_PART*part +: RESIDUE_PART] <= residue_out[RESIDUE_PART*part +: RESIDUE_PART];
+          e_residue[RESIDUE_PART*part +: RESIDUE_PART] <= residue_parts[RESIDUE_PART*part +: RESIDUE_PART];
     end
   endgenerate
 

@@ -31,3 +31,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'remaining'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'*_rounded'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/segmenter_arbiter.v" -match "*'worst_bytes'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/segmenter_arbiter.v" -match "*'answered_worst'*"
+
+// Each merge part builds the whole row from its own copies and keeps its slice
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'part_chunk1'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'part_residue'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/packer.v" -match "*'part_merged'*"

@@ -9,8 +9,10 @@ and when an ABC step in yosys has crashed.
 
 ```sh
 SEED=1 flow/ooc_scheduler.sh
-CLASSES=3 SEED=1 flow/ooc_scheduler.sh
+CLASSES=2 SEED=1 flow/ooc_scheduler.sh
 ```
+
+The script builds three classes unless `CLASSES` says otherwise.
 
 ## Result
 
@@ -205,3 +207,50 @@ Info: Max frequency for clock 'clk': 77.29 MHz (PASS at 66.70 MHz)
 ```
 
 Seed 2 and the three-class build were not run after the change.
+
+## Three classes on seeds 1 to 3
+
+The three-class unit was placed on seeds 1 to 3 side by side, at a8eac2b
+(the RTL of release 1.0 with the class check of 84445cf) and after 748f144.
+It met the target on every seed before the change. All three worst paths ran
+from `select_card`, the register that `CREDIT_SELECT` writes, through the
+token read of a class into the take of its refill stage and the 16-bit add
+of the sent count.
+
+```
+Info: Max frequency for clock 'clk': 69.73 MHz (PASS at 66.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source select_card_TRELLIS_FF_Q_3.Q
+Info:    routing  1.83  2.23 Net count_event_..._Z[0] (41,18) -> (8,18)
+Info:    routing  1.31 13.18 Net bank[2].credits.take[1] (32,5) -> (46,4)
+Info: 3.79 ns logic, 10.55 ns routing
+```
+
+The token read chose its card with `select_load`, so the select card reached
+the take, although a select load holds both refill stages and the take is
+never used in that cycle. The refill now reads the count of its own card
+only, and the select copy has a 64-way token read of its own. The change is
+equivalent: every register takes the same next value in every cycle. It was
+proved with yosys (`equiv_make` of the old and new `credit_class`,
+`equiv_simple`, `equiv_induct`, 3,434 equivalence cells proven), and the
+same proof fails on a copy whose select copy reads the refill's card. The
+proof script is not part of the repository.
+
+| Build | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|---|---|---|
+| a8eac2b | 72.76 MHz | 69.73 MHz | 72.55 MHz | 15,102 | 3,846 | 405 |
+| 748f144, own token read | 76.86 MHz | 74.04 MHz | 76.99 MHz | 15,912 | 3,846 | 405 |
+
+The second token read costs 810 logic cells, 270 per class. The worst path
+of seed 1 is now the round-robin picker, from the class flags through the
+65-bit lowest-bit carry into `pick_onehot` (4.34 ns logic, 8.67 ns routing).
+Seeds 2 and 3 end on a token count, from the eligibility of a multicast
+head through its charge (3.06 and 3.11 ns logic, 10.45 and 9.87 ns
+routing). Neither was changed, because both are the picking and charging
+that the credit rules define. The admission answer is on none of these
+paths. Its inputs are ports of the unit here, so its 21-level path from the
+arbiter's card through the granted table (run W14, seed 1) is seen only on
+the full image.
+
+The unit testbench passes 21 of 21 with two classes and 21 of 21 with three
+after the change. Not run: hold (as above), two classes on these seeds, and
+the full image.

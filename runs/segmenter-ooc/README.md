@@ -6,8 +6,10 @@ wrappers and places and routes with `nextpnr-ecp5 --out-of-context --85k
 --package CABGA381 --speed 8`. You repeat a run with
 `sh flow/ooc_segmenter.sh [top] [seed]`, where the top is `segmenter` (the
 default), `residue_store` or `packer`, and the run writes to
-`build/segmenter/ooc-<top>/`. Runs 1 to 4 were made with an earlier form of
-the script that took only the segmenter.
+`build/segmenter/ooc-<top>-c<classes>-s<seed>/`. `CLASSES` sets the class
+count of the segmenter (3 unless given). Runs 1 to 4 were made with an
+earlier form of the script that took only the segmenter, and runs 1 to 17
+with two classes, before the script took the class count.
 
 ## Result
 
@@ -375,3 +377,107 @@ changes leave alone, so the difference is placement.
 
 Not checked: a packer alone was not placed again, the three-class segmenter
 was not placed, and the full image was not placed with these commits.
+
+## Three classes (runs 18 to 21)
+
+Run 18 places the three-class segmenter (192 unicast queues, 1,216 residue
+entries) at a8eac2b, whose RTL is that of release 1.0, on seeds 1 to 3 side
+by side. It meets the target on every seed. The worst paths of seeds 1 and
+2 run from the unicast packer's E stage through the store's read grant (the
+compare of E's row with the read row), the queue-state table's choice
+between the packer's and the age scanner's index, and the 192-entry
+distributed RAM read into the table's read register. Seed 3 ends in the
+store's read path, the SECDED correction of the captured row.
+
+```
+Info: Max frequency for clock 'clk': 71.45 MHz (PASS at 66.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source unicast_packer.e_valid_..._TRELLIS_FF_Q.Q
+Info:    routing  1.63  6.58 Net sweep_done_LUT4_C_Z[3] (76,45) -> (78,20)
+Info:    routing  4.21 10.97 Net unicast_state.read_index[1] (78,20) -> (83,24)
+Info:      setup  0.00 14.00 Source unicast_state.flop_table.read_stage_TRELLIS_FF_Q_33.DI
+Info: 2.02 ns logic, 11.98 ns routing
+```
+
+Each change below keeps every register's value in every cycle, or, for the
+queue-state table, the data each reader takes, and none changes the packer
+or store pipeline.
+
+- Run 19 (db42819). The unicast table reads the packer and the scanner on
+  two ports, each from its own index register, so the grant only enables
+  the packer's read register and never reaches the table address. The packer
+  uses bits 15 to 0 of an entry and the scanner bits 37 to 16, so the two
+  ports take no more distributed RAM (526 DPR16X4 before and after). A
+  bounded check in yosys (`sat -seq 30` over a miter of the old and new
+  table, 8 entries of 4 bits, free reset) showed that each reader takes the
+  same data in the cycle after its grant, and it fails on a copy whose
+  scanner port reads the packer's index. Seed 1 now ends in the unicast
+  packer's emit decision through `flush_emitted` into the FLUSH_CELLS
+  counter (3.40 ns logic, 10.10 ns routing), seed 2 in the store's SECDED
+  correction through the double-error clear into a multicast packer slot,
+  and seed 3 in the multicast packer's merge.
+- Run 20. That merge path ran from the beat and cell queues' head flags
+  through `go` and `leaving` into the choice of each working residue part
+  between the head slot and the merged row, with 6.16 ns on one net. The
+  choice no longer waits for `go`: an idle take never meets `go`, and a part
+  that loads without an idle take loads exactly when `go` is set. Each part
+  keeps a copy of S's flush flag for the choice.
+- Run 21. Each working residue part merges its own bytes (byte enables,
+  emit choice, flush) from its own copies of the working fill and the flush
+  flag, and feeds both its working and its E residue part. The beat rotation
+  stays shared. A yosys SAT proof shows that the merged rows, the cell
+  payload and the new fill equal the old ones for every beat, fill, flush
+  flag and residue, and it fails on a planted wrong byte enable. The copies
+  equal the working fill and S's flush flag in every cycle, because each
+  loads from the same next value with the same enable copy and reset.
+
+| Run | RTL | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| 18 | a8eac2b, release 1.0 RTL | 18,571 | 503 | 10,773 | 76.25 MHz | 71.45 MHz | 71.30 MHz |
+| 19 | db42819, table read ports | 18,551 | 503 | 10,773 | 74.09 MHz | 73.21 MHz | 72.48 MHz |
+| 20 | ab25faa, take without `go` | 18,590 | 503 | 10,781 | 71.75 MHz | 72.56 MHz | 69.84 MHz |
+| 21 | merge per part | 18,995 | 535 | 10,829 | 71.25 MHz | 73.73 MHz | 69.71 MHz |
+
+Every run meets the target on seeds 1 to 3, and every run keeps 51 DP16KD
+and 526 DPR16X4. Each change took the path it aimed at off the top of its
+seed, but the lowest of the three seeds stays between 69.7 and 72.5 MHz,
+because the next paths have about as much routing. In run 21 seeds 1 and 2
+end in the store's SECDED decode, from the captured row through a word's
+syndrome and correction and the OR of the eight words' error flags into
+`read_single` or `read_double` (2.38 and 2.56 ns logic, 11.66 and 11.01 ns
+routing). Seed 3 ends in the multicast packer's slot control, from the slot
+head through the ready flags into an idle-take copy (2.56 ns logic,
+11.79 ns routing). No merge path is among the worst paths of run 21.
+
+```
+Info: Max frequency for clock 'clk': 69.71 MHz (PASS at 66.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source multicast_packer.slot_head_TRELLIS_FF_Q_1.Q
+Info:    routing  3.24 10.98 Net multicast_packer.ready_next_LUT4_Z_2_B[2] (59,38) -> (57,39)
+Info:    routing  1.33 13.85 Net multicast_packer.head_ready_next (58,40) -> (61,48)
+Info:      setup  0.00 14.35 Source multicast_packer.working_part[2].idle_take_TRELLIS_FF_Q.M
+Info: 2.56 ns logic, 11.79 ns routing
+```
+
+Runs 20 and 21 aim at the merge path that misses on seed 4 of the full image
+(run W14 in `runs/fpga-pnr-11`, 18.49 ns of routing), where the working
+fill's decisions had to reach all four parts of the working residue. They
+cost 405 LUT4, 32 CCU2C and 56 flip-flops, and whether they help the full
+image is not known, because it has not been placed with them. The SECDED
+path cannot be cut by copies. The flags of all eight words meet in one
+register, so the next step there is a pipeline change (the double-error
+clear a cycle after the data), which the residue store models would have to
+describe first.
+
+The proofs named above ran in a scratch folder and are not part of the
+repository. A yosys `equiv_induct` of the whole packer before and after run
+20 did not finish in 10 minutes and was stopped, so run 20 rests on the
+argument given there and on the tests. After each change the segmenter unit
+test passed (36 passed, 0 failed, the one failing simulation check being its
+listed miss), the residue stress 30 of 30 with two classes (the store's 5
+cases and the segmenter's 25) and 25 of 25 with three (`make -C
+tb/residue_stress test test3`), the group write test 15 of 15, lint and the core primitive check,
+and the four CI cases of the top-level testbench with two classes. Both
+Murphi models and the SYNC model passed after run 21 (`make model`, 4 of
+4), and so did the synthesis log check and the register copy count of the
+two-class image, which now counts the flush and fill copies of both packers
+(`make synth-log-check reset-copies`). Not run: the three-class top level, `make ci` as a whole, and place and
+route of the full image.
