@@ -15,7 +15,8 @@ with two classes, before the script took the class count.
 
 The segmenter as a whole meets the target on seeds 1 to 3 since run 16,
 where the wide registers of the packers and the store load from register
-copies of their decisions. The residue store alone and one packer alone
+copies of their decisions. With three classes it meets it on seeds 1 to 3 in
+runs 18 to 21. The residue store alone and one packer alone
 meet it with room to spare. Run 7 takes 6,000 LUT4 out of the residue store
 without changing what it does.
 
@@ -38,6 +39,10 @@ without changing what it does.
 | 15 | segmenter at c9414e4, seeds 1 to 3 | 18,381 | 10,689 | 51 | 73.2, 77.1 and 64.1 MHz routed | FAIL on seed 3 |
 | 16 | segmenter at 9e49c9d, seeds 1 to 3 | 18,442 | 10,746 | 51 | 74.7, 72.2 and 75.9 MHz routed | PASS |
 | 17 | residue_store alone at 9e49c9d | 6,037 | 2,948 | 48 | 88.7 MHz routed | PASS |
+| 18 | segmenter, three classes, RTL of b1ccabc, seeds 1 to 3 | 18,571 | 10,773 | 51 | 76.3, 71.5 and 71.3 MHz routed | PASS |
+| 19 | segmenter, three classes, at db42819 | 18,551 | 10,773 | 51 | 74.1, 73.2 and 72.5 MHz routed | PASS |
+| 20 | segmenter, three classes, at ab25faa | 18,590 | 10,781 | 51 | 71.8, 72.6 and 69.8 MHz routed | PASS |
+| 21 | segmenter, three classes, at 77e6b04 | 18,995 | 10,829 | 51 | 71.3, 73.7 and 69.7 MHz routed | PASS |
 
 "Placed" is the estimate that nextpnr prints after placement. Runs 3 and 4
 differ mostly in their placement, so the estimate moves by about 10 MHz from
@@ -381,11 +386,11 @@ was not placed, and the full image was not placed with these commits.
 ## Three classes (runs 18 to 21)
 
 Run 18 places the three-class segmenter (192 unicast queues, 1,216 residue
-entries) at a8eac2b, whose RTL is that of release 1.0, on seeds 1 to 3 side
-by side. It meets the target on every seed. The worst paths of seeds 1 and
-2 run from the unicast packer's E stage through the store's read grant (the
-compare of E's row with the read row), the queue-state table's choice
-between the packer's and the age scanner's index, and the 192-entry
+entries) at a8eac2b, whose segmenter RTL is that of release 1.0 (b1ccabc), on
+seeds 1 to 3 side by side. It meets the target on every seed. The worst paths
+of seeds 1 and 2 run from the unicast packer's E stage through the store's
+read grant (the compare of E's row with the read row), the queue-state table's
+choice between the packer's and the age scanner's index, and the 192-entry
 distributed RAM read into the table's read register. Seed 3 ends in the
 store's read path, the SECDED correction of the captured row.
 
@@ -404,9 +409,10 @@ or store pipeline.
 
 - Run 19 (db42819). The unicast table reads the packer and the scanner on
   two ports, each from its own index register, so the grant only enables
-  the packer's read register and never reaches the table address. The packer
-  uses bits 15 to 0 of an entry and the scanner bits 37 to 16, so the two
-  ports take no more distributed RAM (526 DPR16X4 before and after). A
+  the packer's read register and never reaches the table address. The
+  unicast packer uses only the sequence of an entry and the scanner only its
+  fill and time, so synthesis kept no more distributed RAM (526 DPR16X4
+  before and after). A
   bounded check in yosys (`sat -seq 30` over a miter of the old and new
   table, 8 entries of 4 bits, free reset) showed that each reader takes the
   same data in the cycle after its grant, and it fails on a copy whose
@@ -415,15 +421,15 @@ or store pipeline.
   counter (3.40 ns logic, 10.10 ns routing), seed 2 in the store's SECDED
   correction through the double-error clear into a multicast packer slot,
   and seed 3 in the multicast packer's merge.
-- Run 20. That merge path ran from the beat and cell queues' head flags
-  through `go` and `leaving` into the choice of each working residue part
-  between the head slot and the merged row, with 6.16 ns on one net. The
+- Run 20 (ab25faa). That merge path ran from the beat and cell queues' head
+  flags through `go` and `leaving` into the choice of each working residue
+  part between the head slot and the merged row, with 6.16 ns on one net. The
   choice no longer waits for `go`: an idle take never meets `go`, and a part
   that loads without an idle take loads exactly when `go` is set. Each part
   keeps a copy of S's flush flag for the choice.
-- Run 21. Each working residue part merges its own bytes (byte enables,
-  emit choice, flush) from its own copies of the working fill and the flush
-  flag, and feeds both its working and its E residue part. The beat rotation
+- Run 21 (77e6b04). Each working residue part merges its own bytes (byte
+  enables, emit choice, flush) from its own copies of the working fill and
+  the flush flag, and feeds both its working and its E residue part. The beat rotation
   stays shared. A yosys SAT proof shows that the merged rows, the cell
   payload and the new fill equal the old ones for every beat, fill, flush
   flag and residue, and it fails on a planted wrong byte enable. The copies
@@ -432,10 +438,10 @@ or store pipeline.
 
 | Run | RTL | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|---|---|
-| 18 | a8eac2b, release 1.0 RTL | 18,571 | 503 | 10,773 | 76.25 MHz | 71.45 MHz | 71.30 MHz |
+| 18 | a8eac2b, RTL of b1ccabc | 18,571 | 503 | 10,773 | 76.25 MHz | 71.45 MHz | 71.30 MHz |
 | 19 | db42819, table read ports | 18,551 | 503 | 10,773 | 74.09 MHz | 73.21 MHz | 72.48 MHz |
 | 20 | ab25faa, take without `go` | 18,590 | 503 | 10,781 | 71.75 MHz | 72.56 MHz | 69.84 MHz |
-| 21 | merge per part | 18,995 | 535 | 10,829 | 71.25 MHz | 73.73 MHz | 69.71 MHz |
+| 21 | 77e6b04, merge per part | 18,995 | 535 | 10,829 | 71.25 MHz | 73.73 MHz | 69.71 MHz |
 
 Every run meets the target on seeds 1 to 3, and every run keeps 51 DP16KD
 and 526 DPR16X4. Each change took the path it aimed at off the top of its
@@ -458,14 +464,14 @@ Info: 2.56 ns logic, 11.79 ns routing
 ```
 
 Runs 20 and 21 aim at the merge path that misses on seed 4 of the full image
-(run W14 in `runs/fpga-pnr-11`, 18.49 ns of routing), where the working
-fill's decisions had to reach all four parts of the working residue. They
-cost 405 LUT4, 32 CCU2C and 56 flip-flops, and whether they help the full
-image is not known, because it has not been placed with them. The SECDED
+(run W14 in `runs/fpga-pnr-11`, 18.49 ns of routing), where the working fill's
+decisions had to reach all four parts of the working residue. They cost 444
+LUT4, 32 CCU2C and 56 flip-flops against run 19, and whether they help the
+full image is not known, because it has not been placed with them. The SECDED
 path cannot be cut by copies. The flags of all eight words meet in one
-register, so the next step there is a pipeline change (the double-error
-clear a cycle after the data), which the residue store models would have to
-describe first.
+register, so the next step there is a pipeline change (the double-error clear
+a cycle after the data), which the residue store models would have to describe
+first.
 
 The proofs named above ran in a scratch folder and are not part of the
 repository. A yosys `equiv_induct` of the whole packer before and after run
