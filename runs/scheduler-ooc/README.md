@@ -212,10 +212,11 @@ Seed 2 and the three-class build were not run after the change.
 
 The three-class unit was placed on seeds 1 to 3 side by side, at a8eac2b
 (the RTL of release 1.0 with the class check of 84445cf) and after 748f144.
-It met the target on every seed before the change. All three worst paths ran
-from `select_card`, the register that `CREDIT_SELECT` writes, through the
-token read of a class into the take of its refill stage and the 16-bit add
-of the sent count.
+It met the target on every seed before the change. The worst paths of
+seeds 1 and 2 ran from `select_card`, the register that `CREDIT_SELECT`
+writes, through the token read of a class into the take of its refill stage
+and the 16-bit add of the sent count. Seed 3 ended on a token count, through
+the charge of a multicast cell (2.84 ns logic, 10.94 ns routing).
 
 ```
 Info: Max frequency for clock 'clk': 69.73 MHz (PASS at 66.70 MHz)
