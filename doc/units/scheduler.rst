@@ -158,12 +158,10 @@ stages.
 The registers read a copy of the selected counter (limit, sent count and
 tokens) in each class, so the tables need no read port for them. The copy
 follows every write to that counter. In the cycle after a write to
-``CREDIT_SELECT``, the refill read ports of every class load the copy
-instead, and the refill engine steps back to the card whose read it dropped.
-A write to ``CREDIT_SELECT`` therefore delays the refill by two cycles. The
-copy takes its token count through a token read of its own, because the
-refill stages hold in that cycle and the selected card then never reaches
-the refill's take.
+``CREDIT_SELECT``, the refill read ports and the token read of every class
+load the copy instead, and the refill engine steps back to the card whose
+read it dropped. A write to ``CREDIT_SELECT`` therefore delays the refill by
+two cycles.
 
 A counter is visited every 64 cycles, so one counter can pass up to 31 cells
 per 64 cycles, more than the 16 per 64 cycles of a full frame rate. To keep a

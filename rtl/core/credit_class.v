@@ -73,11 +73,9 @@ module credit_class #(
   wire [15:0] read_limit = limit_table[read_card];
   wire [15:0] read_sent = sent_table[read_card];
 
-  // Bound the take by the room left in the token count. The refill reads the
-  // count of its own card only, because a select load holds both stages, so
-  // the register select never reaches the take.
-  wire [TOKEN_BITS-1:0] stage1_tokens = tokens[stage1_card*TOKEN_BITS +: TOKEN_BITS];
-  wire [TOKEN_BITS-1:0] select_card_tokens = tokens[select_card*TOKEN_BITS +: TOKEN_BITS];
+  // Bound the take by the room left in the token count
+  wire [5:0]            token_card = select_load ? select_card : stage1_card;
+  wire [TOKEN_BITS-1:0] stage1_tokens = tokens[token_card*TOKEN_BITS +: TOKEN_BITS];
   wire [TOKEN_BITS-1:0] room = TOKEN_MAX - stage1_tokens;
   wire                  avail_positive = ~stage1_avail[15] & (stage1_avail != 16'd0);
   wire                  avail_large = (stage1_avail[15:TOKEN_BITS] != 0) | (stage1_avail[TOKEN_BITS-1:0] > room);
@@ -149,7 +147,7 @@ module credit_class #(
   reg  [TOKEN_BITS-1:0] select_tokens;
   wire                  select_clear = clear_active & (clear_index == select_card);
   wire                  select_refill = refill_write & (stage2_card == select_card);
-  wire [TOKEN_BITS-1:0] select_count = select_load ? select_card_tokens : select_tokens;
+  wire [TOKEN_BITS-1:0] select_count = select_load ? stage1_tokens : select_tokens;
   wire                  select_spend = charge & charge_cards[select_card] & (select_count != {TOKEN_BITS{1'b0}});
 
   always @(posedge clk or negedge reset_n)
