@@ -63,9 +63,9 @@ module training_link #(
       repeated_sweeps = repeated_sweeps + 1;
 
   // Send columns with no comma and no valid code first, for a far end
-  // whose lanes start after its clock. The call waits 1 ns, because
-  // Verilator runs the model's own initial block, which clears the count,
-  // after this one.
+  // whose lanes start after its clock. The call waits 1 ns, because the
+  // model's own initial block, which clears the count, can run after this
+  // one in Verilator.
   initial
     if (GARBAGE_COLUMNS != 0) begin
       #(1000);
