@@ -172,6 +172,7 @@ module fic_core #(
   wire [5:0]   admit_card;
   wire [1:0]   admit_class;
   wire [5:0]   admit_cells;
+  wire [2:0]   admit_port;
   wire [1:0]   admit_answer;
   wire         release_valid;
   wire         release_multicast;
@@ -222,6 +223,7 @@ module fic_core #(
     .admit_card          (admit_card),
     .admit_class         (admit_class),
     .admit_cells         (admit_cells),
+    .admit_port          (admit_port),
     .admit_answer        (admit_answer),
     .release_valid       (release_valid),
     .release_multicast   (release_multicast),
@@ -259,6 +261,7 @@ module fic_core #(
     .admit_card        (admit_card),
     .admit_class       (admit_class),
     .admit_cells       (admit_cells),
+    .admit_port        (admit_port),
     .admit_answer      (admit_answer),
     .release_valid     (release_valid),
     .release_multicast (release_multicast),

@@ -12,6 +12,7 @@ module scheduler #(
   input  wire [5:0]      admit_card,
   input  wire [1:0]      admit_class,
   input  wire [5:0]      admit_cells,
+  input  wire [2:0]      admit_port,
   output wire [1:0]      admit_answer,
   input  wire            release_valid,
   input  wire            release_multicast,
@@ -65,6 +66,8 @@ module scheduler #(
   // Two worst-case packets of 2,000 bytes, 33 cells each
   localparam [9:0] UCAST_CAP_RESET = 10'd66;
   localparam [9:0] MCAST_CAP_RESET = 10'd66;
+  // Frames of 64 to 124 bytes
+  localparam [5:0] SHORTEST_NEED = 6'd3;
   // 100 us at 50 MHz
   localparam [23:0] DOWN_TIME_RESET = 24'd5000;
   // About twice the 129-cycle round trip of a SYNC and its answer
@@ -810,9 +813,36 @@ module scheduler #(
   wire        admit_class_ok = {30'd0, admit_class} < CLASSES;
   wire        admit_drop = admit_request & sweep_done &
                            (~admit_class_ok | (~admit_multicast & card_down[admit_card]));
-  wire        admit_grant = admit_request & sweep_done & ~admit_drop &
-                            (admit_multicast ? (mcast_need <= {1'b0, mcast_cap}) :
-                                               (card_need <= {1'b0, ucast_cap}));
+
+  // Set aside every second freed cell of a card for the first port that waits for it
+  // with more than the 3 cells of the shortest frames, so that smaller packets of other
+  // ports pass it only on the other half. One entry per port, and at most one open entry
+  // per card (or for the multicast cap).
+  reg  [5:0]  aside_valid;
+  reg  [5:0]  aside_multicast;
+  reg  [35:0] aside_card;
+  reg  [35:0] aside_need;
+  reg  [35:0] aside_cells;
+  reg  [5:0]  aside_phase;
+  reg  [5:0]  aside_match;
+  reg  [5:0]  other_aside;
+  integer     entry;
+
+  always @(*) begin
+    other_aside = 6'd0;
+    for (entry = 0; entry < 6; entry = entry + 1) begin
+      aside_match[entry] = aside_valid[entry] & (aside_multicast[entry] == admit_multicast) &
+                           (admit_multicast | (aside_card[6*entry +: 6] == admit_card));
+      if (aside_match[entry] && admit_port != entry[2:0])
+        other_aside = other_aside | aside_cells[6*entry +: 6];
+    end
+  end
+
+  wire [10:0] admit_cap = admit_multicast ? {1'b0, mcast_cap} : {1'b0, ucast_cap};
+  wire [11:0] admit_room = {1'b0, admit_cap} - {6'd0, other_aside};
+  wire        admit_grant = admit_request & sweep_done & ~admit_drop & ~admit_room[11] &
+                            ((admit_multicast ? mcast_need : card_need) <= admit_room[10:0]);
+  wire        admit_wait = admit_request & sweep_done & ~admit_grant & ~admit_drop;
 
   assign admit_answer = answer;
 
@@ -892,6 +922,46 @@ module scheduler #(
   always @(posedge flushed_clk)
     if (flushed_clk_enable)
       flushed_table[flushed_card] <= sweep_active ? 10'd0 : flushed_table[flushed_card] + flushed_step;
+
+  // Open an entry on a wait answer, grow it on freed cells and close it on any other answer
+  wire    open_aside = admit_wait & ~|aside_match & (admit_cells > SHORTEST_NEED) &
+                       ({5'd0, admit_cells} <= admit_cap);
+  wire    mcast_pop = data_go & dec_multicast;
+  integer grow;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      aside_valid <= 6'd0;
+      aside_multicast <= 6'd0;
+      aside_card <= 36'd0;
+      aside_need <= 36'd0;
+      aside_cells <= 36'd0;
+      aside_phase <= 6'd0;
+    end else begin
+      for (grow = 0; grow < 6; grow = grow + 1)
+        if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop :
+                                  pop_free && aside_card[6*grow +: 6] == free_card)) begin
+          aside_phase[grow] <= ~aside_phase[grow];
+          if (!aside_phase[grow] && aside_cells[6*grow +: 6] < aside_need[6*grow +: 6])
+            aside_cells[6*grow +: 6] <= aside_cells[6*grow +: 6] + 6'd1;
+        end
+
+      // Close an entry whose need no longer fits under a cap that the host lowered
+      for (grow = 0; grow < 6; grow = grow + 1)
+        if ({4'd0, aside_need[6*grow +: 6]} > (aside_multicast[grow] ? mcast_cap : ucast_cap))
+          aside_valid[grow] <= 1'b0;
+
+      if (admit_request && sweep_done && !admit_wait)
+        aside_valid[admit_port] <= 1'b0;
+      if (open_aside) begin
+        aside_valid[admit_port] <= 1'b1;
+        aside_multicast[admit_port] <= admit_multicast;
+        aside_card[6*admit_port +: 6] <= admit_card;
+        aside_need[6*admit_port +: 6] <= admit_cells;
+        aside_cells[6*admit_port +: 6] <= 6'd0;
+        aside_phase[admit_port] <= 1'b0;
+      end
+    end
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin

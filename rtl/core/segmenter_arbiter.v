@@ -32,6 +32,7 @@ module segmenter_arbiter (
   output reg  [5:0]      admit_card,
   output reg  [1:0]      admit_class,
   output reg  [5:0]      admit_cells,
+  output reg  [2:0]      admit_port,
   input  wire [1:0]      admit_answer,
 
   output reg  [1:0]      dispatch_valid,
@@ -145,7 +146,6 @@ module segmenter_arbiter (
   // usage read-modify-write needs the whole cycle. A port is asked again only
   // after its answer, so the two cycles in flight never see a stale state.
   reg        admit_pending;
-  reg [2:0]  admit_port;
   reg        admit_target;
   reg [2:0]  admit_pointer;
   reg [5:0]  admit_candidates;

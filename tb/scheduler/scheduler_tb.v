@@ -19,6 +19,7 @@ module scheduler_tb #(
   reg  [5:0]   admit_card = 6'd0;
   reg  [1:0]   admit_class = 2'd0;
   reg  [5:0]   admit_cells = 6'd0;
+  reg  [2:0]   admit_port = 3'd0;
   wire [1:0]   admit_answer;
   reg          release_valid = 1'b0;
   reg          release_multicast = 1'b0;
@@ -54,7 +55,8 @@ module scheduler_tb #(
   scheduler #(.CLASSES(CLASSES)) dut (
     .clk(clk), .reset_n(reset_n), .test_enable(1'b0), .sweep_done(sweep_done),
     .admit_request(admit_request), .admit_multicast(admit_multicast), .admit_card(admit_card),
-    .admit_class(admit_class), .admit_cells(admit_cells), .admit_answer(admit_answer),
+    .admit_class(admit_class), .admit_cells(admit_cells), .admit_port(admit_port),
+    .admit_answer(admit_answer),
     .release_valid(release_valid), .release_multicast(release_multicast),
     .release_card(release_card), .release_class(release_class), .release_cells(release_cells),
     .cell_in_valid(cell_in_valid), .cell_in_ready(cell_in_ready), .cell_in_data(cell_in_data),
@@ -197,6 +199,7 @@ module scheduler_tb #(
           admit_card <= stream_destination[index][5:0];
           admit_class <= stream_class[index];
           admit_cells <= stream_cells[index] + 6'd1;
+          admit_port <= index % 6;
         end
       end
       if (admit_request)
@@ -306,6 +309,30 @@ module scheduler_tb #(
   reg  [5:0]   cell_card;
   reg  [63:0]  members;
   integer      cell_flow;
+
+  // Time each stream's wait from its first wait answer, in cells that left for the watched card
+  integer watch_card = 0;
+  integer wait_mark [0:15];
+  integer longest_wait [0:15];
+  integer watch_sent;
+  integer watch_index;
+
+  always @(posedge clk)
+    if (model_init) begin
+      for (watch_index = 0; watch_index < 16; watch_index = watch_index + 1) begin
+        wait_mark[watch_index] = -1;
+        longest_wait[watch_index] = 0;
+      end
+    end else if (admit_waiting) begin
+      watch_sent = watch_card < 0 ? received_group : received_unicast[watch_card];
+      if (admit_answer == 2'd2 && wait_mark[admit_stream] < 0)
+        wait_mark[admit_stream] = watch_sent;
+      if (admit_answer != 2'd2 && wait_mark[admit_stream] >= 0) begin
+        if (watch_sent - wait_mark[admit_stream] > longest_wait[admit_stream])
+          longest_wait[admit_stream] = watch_sent - wait_mark[admit_stream];
+        wait_mark[admit_stream] = -1;
+      end
+    end
 
   // Pass a message offered by the test sequence in place of the far end's
   assign credit_valid = message_valid | offer_valid;
@@ -843,6 +870,43 @@ module scheduler_tb #(
         waited = waited + 100;
         register_read(12'h004);
       end
+    end
+  endtask
+
+  // Run six streams against one cap and check both waits and the cap. A waiting port
+  // takes every second cell that its card frees, so it waits for at most twice its 33
+  // cells, and a small packet that waits alone behind it for at most four times its 3.
+  task admission_share_run;
+    input [11:0] usage_address;
+    integer sample;
+    integer small_longest;
+    begin
+      register_write(12'h003, {26'd0, watch_card[5:0]});
+      segment_on = 1'b1;
+      usage_peak = 0;
+      for (sample = 0; sample < 120; sample = sample + 1) begin
+        wait_cycles(250);
+        register_read(usage_address);
+        if (read_word > usage_peak)
+          usage_peak = read_word;
+      end
+      segment_on = 1'b0;
+      if (wait_mark[0] >= 0 && watch_sent - wait_mark[0] > longest_wait[0])
+        longest_wait[0] = watch_sent - wait_mark[0];
+      small_longest = 0;
+      for (sample = 1; sample < 6; sample = sample + 1)
+        if (longest_wait[sample] > small_longest)
+          small_longest = longest_wait[sample];
+      $display("  %0d large and %0d, %0d, %0d, %0d, %0d small packets granted, usage peak %0d",
+               stream_granted[0], stream_granted[1], stream_granted[2], stream_granted[3],
+               stream_granted[4], stream_granted[5], usage_peak);
+      $display("  longest wait in cells sent: large %0d (bound 70), small %0d", longest_wait[0], small_longest);
+      check(stream_granted[0] >= 10, "the large packets keep being granted");
+      check(longest_wait[0] <= 70, "a large packet waits for at most 2 x 33 cells, with 4 in flight");
+      check(stream_granted[1] >= 10 && stream_granted[2] >= 10 && stream_granted[3] >= 10 &&
+            stream_granted[4] >= 10 && stream_granted[5] >= 10, "every small stream keeps being granted");
+      check(usage_peak <= 66, "usage stays within the cap of 66");
+      wait_cycles(3000);
     end
   endtask
 
@@ -1484,6 +1548,28 @@ module scheduler_tb #(
     register_write(12'h003, 32'd30);
     register_read(12'h009);
     check(read_word == 32'd8, "usage is the eight cells held");
+    end_test;
+
+    // A maximum packet at a busy card's cap against small packets of the five other ports
+    begin_test("admission_share");
+    start(8'd11, 1'b1, 1'b1);
+    drain_gap = 8;
+    watch_card = 20;
+    add_stream(0, 0, 20, 0, 32);
+    for (index = 1; index < 6; index = index + 1)
+      add_stream(index, 0, 20, index % CLASSES, 2);
+    admission_share_run(12'h009);
+    end_test;
+
+    // The same at the multicast cap, with one group for every port
+    begin_test("admission_share_multicast");
+    start(8'd12, 1'b1, 1'b1);
+    drain_gap = 8;
+    watch_card = -1;
+    add_stream(0, 1, 5, 0, 32);
+    for (index = 1; index < 6; index = index + 1)
+      add_stream(index, 1, 5, 0, 2);
+    admission_share_run(12'h00a);
     end_test;
 
     $display("%0d passed, %0d failed", passed, failed);
