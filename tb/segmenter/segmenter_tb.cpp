@@ -185,6 +185,37 @@ class Bench {
     fflush(stdout);
   }
 
+  // Model the scheduler's set-aside: the first port that waits for a card with more than
+  // 3 cells takes every second cell that the card frees, up to its need
+  struct Aside {
+    bool valid = false;
+    int card = 0;
+    int need = 0;
+    int cells = 0;
+    bool phase = false;
+  };
+  Aside aside[PORTS];
+
+  int aside_of_others(int port, int card) const {
+    for (int other = 0; other < PORTS; other++)
+      if (other != port && aside[other].valid && aside[other].card == card) return aside[other].cells;
+    return 0;
+  }
+
+  void open_aside(int port, int card, int cells) {
+    for (int other = 0; other < PORTS; other++)
+      if (aside[other].valid && aside[other].card == card) return;
+    if (cells > 3 && cells <= unicast_cap) aside[port] = Aside{true, card, cells, 0, false};
+  }
+
+  void freed(int card) {
+    for (Aside &entry : aside)
+      if (entry.valid && entry.card == card) {
+        if (!entry.phase && entry.cells < entry.need) entry.cells++;
+        entry.phase = !entry.phase;
+      }
+  }
+
   // Cells reserved and not yet sent for one card, over its classes
   long card_usage(int card) {
     long usage = 0;
@@ -321,6 +352,7 @@ class Bench {
     int admit_card = dut.admit_card;
     int admit_class = dut.admit_class;
     int admit_cells = dut.admit_cells;
+    int admit_port = dut.admit_port;
     bool release_valid = dut.release_valid;
     QueueKey release_key{(bool)dut.release_multicast, dut.release_multicast ? 0 : (int)dut.release_card,
                          (int)dut.release_class};
@@ -388,14 +420,18 @@ class Bench {
       if (!admit_multicast && admit_card == DROP_CARD) {
         admit_reply = 3;
         admission_drops++;
-      } else if (unicast_cap && !admit_multicast && card_usage(admit_card) + admit_cells > unicast_cap) {
+      } else if (unicast_cap && !admit_multicast &&
+                 card_usage(admit_card) + admit_cells > unicast_cap - aside_of_others(admit_port, admit_card)) {
         admit_reply = 2;
+        open_aside(admit_port, admit_card, admit_cells);
       } else if ((int)(random() % 100) < wait_percent) {
         admit_reply = 2;
       } else {
         admit_reply = 1;
         reserved[key] += admit_cells;
       }
+
+      if (admit_reply != 2) aside[admit_port].valid = false;
 
       // Time the admission of the largest packets from their first request
       if (unicast_cap && admit_cells == 33) {
@@ -427,6 +463,7 @@ class Bench {
 
     // Free the cap as the cells leave the card's queue
     if (!card_queue.empty() && (int)(random() % 100) < card_drain_percent) {
+      freed(card_queue.front().queue);
       reserved[card_queue.front()] -= 1;
       card_queue.pop_front();
     }
