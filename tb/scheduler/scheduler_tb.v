@@ -1562,7 +1562,7 @@ module scheduler_tb #(
     end_test;
 
     // The same at the multicast cap, with one group for every port
-    begin_test("admission_share_multicast");
+    begin_test("admission_multicast");
     start(8'd12, 1'b1, 1'b1);
     drain_gap = 8;
     watch_card = -1;
@@ -1570,6 +1570,30 @@ module scheduler_tb #(
     for (index = 1; index < 6; index = index + 1)
       add_stream(index, 1, 5, 0, 2);
     admission_share_run(12'h00a);
+    end_test;
+
+    // A cap written below the large stream's 33 cells while it owns the set-aside
+    begin_test("admission_low_cap");
+    start(8'd13, 1'b1, 1'b1);
+    drain_gap = 8;
+    watch_card = 21;
+    add_stream(0, 0, 21, 0, 32);
+    for (index = 1; index < 6; index = index + 1)
+      add_stream(index, 0, 21, index % CLASSES, 2);
+    segment_on = 1'b1;
+    wait_cycles(3000);
+    register_write(12'h000, 32'd32);
+    wait_cycles(1000);
+    mark = stream_granted[1] + stream_granted[2] + stream_granted[3] + stream_granted[4] + stream_granted[5];
+    later = stream_granted[0];
+    wait_cycles(6000);
+    value = stream_granted[1] + stream_granted[2] + stream_granted[3] + stream_granted[4] + stream_granted[5];
+    segment_on = 1'b0;
+    $display("  after the cap of 32: %0d small packets and %0d large ones granted", value - mark,
+             stream_granted[0] - later);
+    check(value - mark >= 50, "small packets keep being granted under a cap below 33");
+    check(stream_granted[0] == later, "no 33-cell packet is granted under a cap of 32");
+    wait_cycles(3000);
     end_test;
 
     $display("%0d passed, %0d failed", passed, failed);
