@@ -258,6 +258,18 @@ scheduler answers grant, wait or drop:
 A packer that finishes a packet returns its unused reservation. A port has
 at most one packet in the segmenter at a time.
 
+A packet is granted when the card's usage plus its cells fits under the cap,
+less any cells set aside for another port. The first port that is answered
+wait for a card (or for the multicast cap) with more than 3 cells owns that
+card's set-aside. From then on, every second cell that the card frees is
+set aside for it, up to its own cell count, until it is granted or dropped.
+The other ports are granted on the remaining half of the freed cells, so a
+small packet passes a waiting maximum packet, but only by a bounded amount.
+Requests of 3 cells (frames of 64 to 124 bytes) open no set-aside. A
+set-aside whose cell count no longer fits under a cap that the host has
+lowered is closed. Usage never exceeds the cap. Rates and sizes, Admission
+waits, derives the bounds of both waits.
+
 Scheduler and credits
 ---------------------
 
@@ -774,6 +786,8 @@ are two such packets, 66 cells. Packing a maximum packet takes
 the 33 cells before it are sent at full rate, so a card at full rate never
 waits at its cap. Three stalled cards hold 198 cells of 256 and leave 58,
 more than one maximum packet, and the card-down rule removes further ones.
+The set-aside of Admission and arbitration only refuses grants, so usage
+never exceeds the cap, and these figures hold with it.
 
 The caps do not cover the credit round trip. That is covered by the far
 end's buffer share for each counter, which must hold the cells that one
@@ -796,6 +810,72 @@ queue sends at full rate during a round trip.
 That is 46 cells at 12.0 M cells/s. A far end that refreshes its 128
 counters strictly in turn adds up to 12.8 us, and then needs a share of 199
 cells for one queue at full rate.
+
+Admission waits
+^^^^^^^^^^^^^^^
+
+The waits below are counted in cells that the card frees, so they hold at
+any drain rate. Each one ends once the request fits, and the port is granted
+at its next turn in the admission round robin. A flush cell that arrives for
+the card meanwhile has no reservation and adds to the count.
+
+The owner of a card's set-aside, with ``n`` cells (at most 33), is granted
+within ``2n`` freed cells plus one for each flush cell. After ``2n`` freed
+cells the set-aside holds ``n``. Every grant to another port keeps the usage
+plus the set-aside within the cap, so the usage is then at most the cap
+less ``n``, and the owner fits. A maximum packet therefore waits for at most
+66 freed cells, 5.5 us at the fabric's full rate of 12.0 M cells/s.
+
+A port with ``m`` cells that waits behind the owner, with no third port
+competing, is granted within ``4m`` freed cells plus two for each flush cell.
+The usage plus the set-aside falls by one for every second freed cell, so it
+fits within ``2m``, unless the owner is granted first. The owner's grant
+leaves the usage within the cap, and the port then needs at most ``2m`` more,
+on the other half again if a new owner waits. For a 64-byte frame (``m`` = 3)
+that is 12 freed cells. At the slow card of review case C2 (0.174 cells/us)
+this is 69 us, plus 11.5 us for each flush cell, within the 115.6 us that a
+port buffer holds with up to four flush cells. A hold of every other port
+until the owner is granted would cost up to 33 freed cells, 190 us at that
+card.
+
+Neither bound covers ports that compete with each other for the other half,
+or several ports that wait with more than 3 cells for one card. The
+set-aside goes to the first of them that is answered wait after the owner's
+grant, in the order of the round robin at that moment, and the races between
+them are those of the plain rule.
+
+Four rules were worked through the review cases with
+``doc/derivations/admission.py`` (commit f7e996a). It models the round robin
+of one request every three cycles, the packer's beats, the usage and drain
+of each card with the far end's share, and the port buffers at line rate,
+but it is not cycle-exact. The present rule waited 429 cycles in the unit
+case against the RTL's 1,598, and it does not reproduce the RTL's drops in
+``connector_pull``. The table compares the rules, and the RTL runs decide.
+
+.. table:: Admission rules worked through the model
+
+   ======================================  =======  ======  =========  ==========
+   Figure                                  Present  Hold    Overshoot  Set-aside
+   ======================================  =======  ======  =========  ==========
+   unit case, longest large wait (cycles,  429      66      146        256
+   bound 648)
+   ``slow_share``, port 1 frames dropped   0        53      0          0
+   ``slow_share``, port 1 longest wait     7.2      11.5    7.2        18.7
+   (us)
+   ``slow_card``, frames dropped           0        0       0          0
+   ``in_phase``, longest wait (us)         11.8     2.7     11.6       11.6
+   ``connector_pull``, ten pull settings,  85.7     18.5    51.3       46.2
+   longest wait (us)
+   largest usage above a cap (cells)       0        0       33         0
+   ======================================  =======  ======  =========  ==========
+
+The overshoot rule grants a waiting maximum packet once its card has freed
+33 cells since its first wait answer. It keeps small packets moving, but a
+card can then hold 99 cells, so only two stalled cards would leave room for
+a maximum packet, and a small packet can wait for 36 freed cells behind the
+overshoot. The hold breaks C2. The set-aside meets both bars with the caps
+unchanged, at the cost of doubling the wait of a small packet behind a
+waiting maximum packet.
 
 SYNC time-out
 ^^^^^^^^^^^^^

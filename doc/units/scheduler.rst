@@ -355,8 +355,9 @@ minus released minus freed. The multicast queues share one such usage.
    =======  ===================================================================
    3 drop   unicast for a card that is down, or a class not below ``CLASSES``
             (counted in ``PACKETS_DROPPED``)
-   1 grant  usage plus the cells requested is at most the cap, and the cells
-            are added to the usage
+   1 grant  usage plus the cells requested is at most the cap, less the
+            cells set aside for another port, and the cells are added to
+            the usage
    2 wait   otherwise, and before ``sweep_done``
    =======  ===================================================================
 
@@ -369,7 +370,22 @@ table. Arrivals update it in even cycles and dequeues in cycle 3 of the
 frame, so the table has one writer in any cycle. Updates from dequeues
 therefore reach the usage two cycles late. That errs toward wait, never
 toward an excess grant. The wait answer depends only on the card's own
-usage, so a slow card never holds up another card's request.
+usage and set-aside, so a slow card never holds up another card's request.
+
+The set-aside keeps a large packet from waiting without bound while smaller
+packets of other ports take every cell that its card frees. The unit keeps
+one entry for each port (``admit_port``, 0 to 5), with the card or the
+multicast cap, the port's cell count and the cells set aside so far, and at
+most one open entry for each card. A wait answer opens the asking port's
+entry when the request has more than 3 cells, fits under the cap and finds
+no open entry for its card. Every second cell that the card frees after that
+(a unicast dequeue or discard of the card, or a multicast dequeue) adds one
+to the entry, up to its cell count. Requests from other ports must leave the
+entry's cells free, and the owner's own request does not count them. A
+grant or a drop to the port closes its entry, and so does a cap written
+below its cell count. The set-aside reads the dequeues two cycles late, in
+the same cycle as the usage, so the two never disagree. The specification
+derives both waits (Rates and sizes, Admission waits).
 
 The caps are derived from the largest frame. A 2,000-byte frame with its
 4-byte descriptor fills ``floor((2000 + 4 + 63) / 64) + 1 = 33`` cells in the
@@ -489,6 +505,13 @@ Each ends with ``N passed, N failed`` and exits nonzero on a failure.
    throughput              14 queues in two classes with a multicast group
    multicast_throughput    one group of eight cards alone
    admission_cap           wait at the cap, one answer per request
+   admission_share         a 33-cell stream against five 3-cell streams at one
+                           card's cap, the far end freeing a cell every 9 cycles:
+                           the large stream waits at most 70 cells sent, every
+                           stream keeps being granted, usage stays within 66
+   admission_multicast     the same at the multicast cap
+   admission_low_cap       a cap of 32 written while the 33-cell stream owns the
+                           set-aside: the 3-cell streams keep being granted
    lost_sync               the first SYNC after a core reset lost on the link,
                            its copy 256 to 264 cycles later with restart set,
                            SYNCS_RESENT, traffic resumes

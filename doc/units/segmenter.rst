@@ -48,7 +48,8 @@ request, because the scheduler sits across the die and its card usage
 read-modify-write takes the whole next cycle. The port is chosen in one cycle,
 the request is seen by the scheduler in the next and its answer in the one
 after, so you see at most one request every three cycles. A port is asked
-again only after its answer.
+again only after its answer. The request also carries the port number
+(``admit_port``), which the scheduler needs for its set-aside.
 
 .. table:: Admission answers
 
