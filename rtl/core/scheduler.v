@@ -842,7 +842,6 @@ module scheduler #(
   wire [11:0] admit_room = {1'b0, admit_cap} - {6'd0, other_aside};
   wire        admit_grant = admit_request & sweep_done & ~admit_drop & ~admit_room[11] &
                             ((admit_multicast ? mcast_need : card_need) <= admit_room[10:0]);
-  wire        admit_wait = admit_request & sweep_done & ~admit_grant & ~admit_drop;
 
   assign admit_answer = answer;
 
@@ -923,8 +922,12 @@ module scheduler #(
     if (flushed_clk_enable)
       flushed_table[flushed_card] <= sweep_active ? 10'd0 : flushed_table[flushed_card] + flushed_step;
 
-  // Open an entry on a wait answer, grow it on freed cells and close it on any other answer
-  wire    open_aside = admit_wait & ~|aside_match & (admit_cells > SHORTEST_NEED) &
+  // Open an entry on a wait answer, grow it on freed cells and close it on any other answer.
+  // Act in the cycle after the answer, from the request fields that the arbiter holds until
+  // then, to keep the entries off the admission path.
+  wire    answered_wait = (answer == 2'd2) & sweep_done;
+  wire    answered_other = (answer == 2'd1) | (answer == 2'd3);
+  wire    open_aside = answered_wait & ~|aside_match & (admit_cells > SHORTEST_NEED) &
                        ({5'd0, admit_cells} <= admit_cap);
   wire    mcast_pop = data_go & dec_multicast;
   integer grow;
@@ -951,7 +954,7 @@ module scheduler #(
         if ({4'd0, aside_need[6*grow +: 6]} > (aside_multicast[grow] ? mcast_cap : ucast_cap))
           aside_valid[grow] <= 1'b0;
 
-      if (admit_request && sweep_done && !admit_wait)
+      if (answered_other)
         aside_valid[admit_port] <= 1'b0;
       if (open_aside) begin
         aside_valid[admit_port] <= 1'b1;
