@@ -164,7 +164,11 @@ Second review
        whose head packet must wait is passed over so the other ports are
        served.
      - Top-level case ``slow_card`` (five ports at line rate to other
-       cards), passes.
+       cards), passes. Top-level case ``slow_share`` (port 1's 64-byte
+       frames to the slow card behind port 0's maximum frames to it) passes
+       with the admission set-aside of case A36, which bounds that wait at
+       12 freed cells plus two for each flush cell (specification, Rates and
+       sizes, Admission waits).
    * - C3
      - A core reset clears the sent counts while the far end keeps its
        cumulative limits, so card 5 sees 5,064 credits for 64 places.
@@ -275,7 +279,8 @@ A30 and A32 found no fault in the RTL and say what was checked.
 Case A36 came from ``connector_pull``, whose timing moved when the register
 slices went in between the Ethernet ports and the ingress ports (fddbaba).
 A separate review of its fix found a fault in it, and the fix was taken
-out again.
+out again. Cases A37 to A39 were worked through the admission set-aside
+that replaced it (5c0fa3a).
 
 .. list-table::
    :header-rows: 1
@@ -796,16 +801,50 @@ out again.
        in 82 us, and dropped four frames for want of rows (FRAMES_FULL).
        Card 12's limits kept advancing, so ``DOWN_TIME`` never applied.
      - high
-     - Open. A hold that left other ports bound for a waiting port's card
-       out of admission (c642fae) fixed the case, but a review found that
-       it breaks C2: a port whose head is for a slow card waits behind
-       other ports' maximum packets for it, and the case ``slow_share``
-       dropped 136 of port 1's 520 frames. The hold was taken out
-       (b1ccabc). A rule that bounds both waits is not yet chosen.
-     - ``connector_pull`` fails 3 of 61 checks without the hold, at 3 of
-       10 pull timings with the slices and 1 of 10 without on the RTL of
-       1c50ab0 (all pass with the hold), and at 5 of 10 at b1ccabc, whose
-       committed timing passes. ``slow_share`` passes 45 of 45 without the hold and fails
-       with it. ``tb/segmenter`` case of large packets at a busy card's cap
-       fails without the hold (longest wait 1,598 cycles against 648) and
-       is a listed miss (``runs/admission-hold``).
+     - A set-aside. The first port answered wait for a card with more than
+       3 cells takes every second cell that the card frees, up to its own
+       count, and the other ports are granted on the other half. It waits
+       for at most 66 freed cells, and a 64-byte frame behind it for at most
+       12, each plus the flush cells that arrive meanwhile (specification,
+       Rates and sizes, Admission waits). The caps are
+       unchanged. A hold that left the other ports for the card out of
+       admission (c642fae) broke C2 and was taken out (b1ccabc).
+     - ``connector_pull`` passes 61 of 61 at all ten pull timings (13 to 17
+       us with 10 and 12 us down), where five of ten fail on release 1.0
+       (df05014). ``tb/segmenter`` case of large packets at a busy card's
+       cap passes, longest wait 293 cycles against 648 (1,598 on release
+       1.0). ``tb/scheduler`` cases ``admission_share`` and
+       ``admission_multicast`` pass, longest large wait 65 and 64 cells sent
+       against 70, where the scheduler of release 1.0 starves it (3,216 and
+       1,071). ``slow_share`` passes.
+   * - A37
+     - With every wait answer opening a set-aside, the 3-cell requests of
+       five ports took it in turn ahead of a sixth port's 33-cell request,
+       which waited for 91 cells sent in ``admission_share`` against 70.
+     - medium
+     - Only a request of more than 3 cells opens a set-aside. Requests of 3
+       cells are the smallest, so no size difference can starve them.
+     - ``tb/scheduler`` case ``admission_share``, longest large wait 65 cells
+       sent with two classes and 66 with three, passes.
+   * - A38
+     - The host writes ``UCAST_CAP`` 32, below a maximum packet's 33 cells,
+       while such a packet owns a card's set-aside. The set-aside grows to
+       33, above the cap, and every other port's request for the card waits
+       for good.
+     - high
+     - A set-aside opens only for a request that fits under the cap, and
+       closes when a cap is written below its count.
+     - ``tb/scheduler`` case ``admission_low_cap``, 338 small packets granted
+       after the write, passes. On a copy that keeps the set-aside open it
+       grants none and fails.
+   * - A39
+     - Five ports of 3-cell packets compete for the half of the freed cells
+       that the set-aside leaves, and the port visited first after room
+       appears wins. With the far end's drain in step with the round robin,
+       one port waited 384 cells sent in ``admission_share`` (95 on the
+       scheduler of release 1.0).
+     - medium
+     - Open. As with the plain rule, no bound is derived for ports that
+       compete with each other for the same cells.
+     - ``tb/scheduler`` case ``admission_share`` prints the figure, and no
+       check applies to it.

@@ -26,7 +26,8 @@ behaviour that you see at each group of ports.
    Port                                Dir     Behaviour
    ==================================  ======  ===================================================
    ``sweep_done``                      out     high from 256 cycles after reset
-   ``admit_*``, ``admit_answer``       in/out  answer in the next cycle: 1 grant, 2 wait, 3 drop
+   ``admit_*``, ``admit_answer``       in/out  answer in the next cycle: 1 grant, 2 wait, 3 drop,
+                                               fields held until the answer cycle
    ``release_*``                       in      return unused reserved cells of one packet
    ``cell_in_valid/ready/data``        in/out  one 576-bit cell, ``ready`` at most every second cycle
    ``buffer_level``                    out     cells held in the buffer, 0 to 256
@@ -383,8 +384,10 @@ no open entry for its card. Every second cell that the card frees after that
 to the entry, up to its cell count. Requests from other ports must leave the
 entry's cells free, and the owner's own request does not count them. A
 grant or a drop to the port closes its entry, and so does a cap written
-below its cell count. The set-aside reads the dequeues two cycles late, in
-the same cycle as the usage, so the two never disagree. The specification
+below its cell count. Entries open and close in the cycle after the answer,
+from the request fields, which the segmenter holds until then, so they add
+nothing behind the grant decision. The set-aside reads the dequeues two
+cycles late, in the same cycle as the usage, so the two never disagree. The specification
 derives both waits (Rates and sizes, Admission waits).
 
 The caps are derived from the largest frame. A 2,000-byte frame with its

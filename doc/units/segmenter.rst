@@ -49,7 +49,8 @@ read-modify-write takes the whole next cycle. The port is chosen in one cycle,
 the request is seen by the scheduler in the next and its answer in the one
 after, so you see at most one request every three cycles. A port is asked
 again only after its answer. The request also carries the port number
-(``admit_port``), which the scheduler needs for its set-aside.
+(``admit_port``), which the scheduler needs for its set-aside, and every
+field holds until the cycle of the answer.
 
 .. table:: Admission answers
 
