@@ -946,10 +946,10 @@ is not caught by any copy is listed with the reason.
                                     runs                                  issued 1 to 3 cycles after the request, each
                                                                           write answered not busy, and the older check
                                                                           of lookups owed at the acknowledge
-   segmenter, large packets         ``segmenter_arbiter.v`` with the      the run fails, because the listed miss passes
-   against small ones at one        admission hold of c642fae             (longest wait 105 cycles against 648). On the
-   card's cap (a listed miss,                                             RTL the case fails as listed, 1,598 cycles
-   review case A36)
+   segmenter, large packets         ``segmenter.v`` reports every         fails, longest wait 1,598 cycles against 648,
+   against small ones at one        request as port 0, so the             as on release 1.0. The testbench's admission
+   card's cap (review case A36)     testbench's set-aside never holds     model takes the scheduler's set-aside, and on
+                                    cells for the waiting port            the RTL the case passes, 293 cycles
    eth_port, receive reset at the   ``eth_port.v`` clears its mid-frame   fails, 30 of 32: each reset 1 to 13 ns after
    last word                        flag a cycle after the last word      the edge gives an error word after the whole
                                                                           frame
