@@ -873,9 +873,15 @@ module scheduler_tb #(
     end
   endtask
 
-  // Run six streams against one cap and check both waits and the cap. A waiting port
+  integer mark;
+  integer later;
+  integer cycles;
+  integer value;
+  integer usage_peak;
+
+  // Run six streams against one cap and check the large wait and the cap. A waiting port
   // takes every second cell that its card frees, so it waits for at most twice its 33
-  // cells, and a small packet that waits alone behind it for at most four times its 3.
+  // cells. The small streams race each other, so their longest wait is only reported.
   task admission_share_run;
     input [11:0] usage_address;
     integer sample;
@@ -909,12 +915,6 @@ module scheduler_tb #(
       wait_cycles(3000);
     end
   endtask
-
-  integer mark;
-  integer later;
-  integer cycles;
-  integer value;
-  integer usage_peak;
 
   initial begin
     $display("scheduler testbench, %0d classes", CLASSES);
