@@ -67,7 +67,8 @@ the 33-cell one, which then waited 91 cells sent (case A37).
 | Run | Result |
 |---|---|
 | `make lint check-core docs` | clean |
-| `tb/scheduler/run.sh`, `CLASSES=3 tb/scheduler/run.sh` | 24 of 24, 24 of 24 |
+| `tb/scheduler/run.sh`, `CLASSES=3`, `LIBRARY=fpga` | 24 of 24 each |
+| `tb/scheduler/run_icarus.sh` | 2 of 2, after the admission task was moved below the integers it uses (Icarus refused it at ecbe482) |
 | `sh tb/segmenter/run.sh` | 37 of 37 |
 | `make -C tb/residue_stress test`, `tb/group_write` | 30 of 30, 15 of 15 |
 | `make -C tb/top test` | 4 of 4 |
