@@ -267,8 +267,9 @@ The other ports are granted on the remaining half of the freed cells, so a
 small packet passes a waiting maximum packet, but only by a bounded amount.
 Requests of 3 cells (frames of 64 to 124 bytes) open no set-aside. A
 set-aside whose cell count no longer fits under a cap that the host has
-lowered is closed. Usage never exceeds the cap. Rates and sizes, Admission
-waits, derives the bounds of both waits.
+lowered is closed. The set-aside only refuses grants, so a card never holds
+more than it could under the plain rule. Rates and sizes, Admission waits,
+derives the bounds of both waits.
 
 Scheduler and credits
 ---------------------
@@ -786,8 +787,8 @@ are two such packets, 66 cells. Packing a maximum packet takes
 the 33 cells before it are sent at full rate, so a card at full rate never
 waits at its cap. Three stalled cards hold 198 cells of 256 and leave 58,
 more than one maximum packet, and the card-down rule removes further ones.
-The set-aside of Admission and arbitration only refuses grants, so usage
-never exceeds the cap, and these figures hold with it.
+The set-aside of Admission and arbitration only refuses grants, so no
+grant takes a card's usage above its cap, and these figures hold with it.
 
 The caps do not cover the credit round trip. That is covered by the far
 end's buffer share for each counter, which must hold the cells that one

@@ -14,8 +14,8 @@ wait for a card (or for the multicast cap) with more than 3 cells opens an
 entry, and every second cell that the card frees adds one to it, up to the
 port's count. Other ports are granted only if the usage plus their cells
 fits under the cap less that entry. A grant or drop to the port, or a cap
-written below its count, closes it. Usage never exceeds the cap, so the cap
-arguments of the specification stand. The owner waits for at most 66 freed
+written below its count, closes it. No grant takes the usage above the cap,
+as before, so the cap arguments of the specification stand. The owner waits for at most 66 freed
 cells, and a 64-byte frame behind it, with no third port competing, for at
 most 12, each plus the flush cells that arrive meanwhile (specification,
 Rates and sizes, Admission waits). The arbiter now passes the asking port
