@@ -109,8 +109,23 @@ from the cap, in parallel with the usage table read, ahead of the same final
 compare. Only place and route of the full image times that path, and it was
 not run.
 
+## Full image, seed 1
+
+`make pnr SEEDS=1` synthesized the whole image to 40,986 LUT4, 3,205 CCU2C,
+30,156 FF and 145 DP16KD (40,496, 3,123, 30,029 and 145 at b1ccabc). The run
+was terminated by a signal from outside it during routing, after 65 minutes
+on a loaded machine, at router2 iteration 737 with 241 wires still
+overused, so it gives no routed figure. The placement estimate of `core_clk`
+was 51.46 MHz, which is not a timing result.
+
+```
+Info:     iter=737 wires=1143517 overused=241 overuse=241 archfail=NA
+Terminated
+error: build/fpga/report-seed1.json not found
+```
+
 ## Not run
 
-Place and route of the full image, `make ci` as a whole, the planted,
+A completed place and route of the full image, `make ci` as a whole, the planted,
 coverage and netlist runs, the three-class top level and seeds
 other than 1. Hold was not checked in the out-of-context runs.
