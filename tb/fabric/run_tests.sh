@@ -6,13 +6,17 @@ build=${BUILD:-$root/build/fabric}
 mkdir -p "$build/vl" "$build/ivl"
 cd "$build" || exit 1
 
-# Take the FPGA RTL from FPGA_RTL when it is set, for planted copies
+# Take the FPGA RTL from FPGA_RTL and the primitive models from ECP5_SIM
+# when they are set, for planted copies
 fpga=${FPGA_RTL:-$root/rtl/fpga}
+ecp5=${ECP5_SIM:-$root/sim/ecp5}
 
 common="$fpga/enc_8b10b.v $fpga/dec_8b10b.v $root/rtl/lib/behav/sync_cell.v"
 fifo="$fpga/async_fifo.v"
 fabric="$root/tb/fabric/tb_fabric_tx.v $root/tb/models/fabric_rx_model.v $fpga/fabric_tx.v $fifo $root/sim/ecp5/ODDRX2F.v $common"
-credit="$root/tb/fabric/tb_credit_rx.v $root/tb/models/credit_tx_model.v $fpga/credit_rx.v $fpga/credit_rx_lane.v $fpga/trace_status_sync.v $fifo $root/sim/ecp5/IDDRX2F.v $root/sim/ecp5/DELAYF.v $common"
+receiver="$root/tb/models/credit_tx_model.v $fpga/credit_rx.v $fpga/credit_rx_lane.v $fpga/trace_status_sync.v $fifo $ecp5/IDDRX2F.v $ecp5/DELAYF.v $common"
+credit="$root/tb/fabric/tb_credit_rx.v $receiver"
+training="$root/tb/fabric/tb_credit_training.v $receiver"
 coding="$root/tb/fabric/tb_8b10b.v $common"
 status="$root/tb/fabric/tb_fabric_status.v $fpga/fabric_status.v"
 
@@ -67,7 +71,7 @@ run_verilator() {
   if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
        -O1 -j 2 -Mdir "vl/$name" --top-module "$name" "$@" >"vl/$name.build.log" 2>&1; then
     echo "Running $name with Verilator"
-    timeout 600 "vl/$name/V$name" >"vl/$name.log" 2>&1
+    timeout 600 "vl/$name/V$name" $RUN_ARGS >"vl/$name.log" 2>&1
     grep -E '^(PASS|FAIL)' "vl/$name.log" | sed 's/^/  /'
   else
     echo "  build failed" >"vl/$name.log"
@@ -88,6 +92,22 @@ run_icarus() {
   fi
   record "$name (Icarus)" "ivl/$name.log"
 }
+
+# Run only the fine sweep of the phase training when asked, outside CI:
+# every tap of clock-to-data offset with the budget's closed eye, then with
+# a far end whose data alone is invalid
+if [ "${1:-}" = sweep ]; then
+  RUN_ARGS="+step_ps=25 +invalid_ps=1100"
+  run_verilator tb_credit_training $training
+  echo "Running tb_credit_training with Verilator, 400 ps invalid"
+  timeout 600 vl/tb_credit_training/Vtb_credit_training +step_ps=25 +invalid_ps=400 \
+    >vl/tb_credit_training_400.log 2>&1
+  grep -E '^(PASS|FAIL)' vl/tb_credit_training_400.log | sed 's/^/  /'
+  record "tb_credit_training 400 ps (Verilator)" vl/tb_credit_training_400.log
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+fi
 
 # Lint the units
 sources=""
@@ -110,6 +130,7 @@ run_icarus tb_8b10b $coding
 run_verilator tb_fabric_status $status
 run_verilator tb_fabric_tx $fabric
 run_verilator tb_credit_rx $credit
+run_verilator tb_credit_training $training
 run_icarus tb_fabric_tx $fabric
 run_icarus tb_credit_rx $credit
 
