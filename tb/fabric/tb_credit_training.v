@@ -31,6 +31,7 @@ module tb_credit_training;
   localparam integer SHORT_WITHHOLD = 380;
   localparam integer LONG_WITHHOLD = 440;
   localparam integer COLUMNS_TO_LOSS = 11;
+  localparam integer REPEAT_WITHHOLD = 1100;
 
   reg core_clk = 1'b0;
   reg core_reset_n = 1'b0;
@@ -305,12 +306,13 @@ module tb_credit_training;
   endtask
 
   // Check one lane's tap and run against every way its uncertain positions
-  // can go, position 0 among them when it may have failed for a withheld
-  // comma, and report the passing window around the tap in taps
+  // can go, the first loose positions among them when they may have failed
+  // for withheld commas, and report the passing window around the tap in
+  // taps
   reg [8*200-1:0] choices;
 
   task check_lane(input integer receiver_number, input integer lane_number, input integer tap,
-                  input integer run, input loose_first, input [8*40-1:0] when);
+                  input integer run, input integer loose, input [8*40-1:0] when);
     integer phase0;
     integer position;
     integer uncertain [0:31];
@@ -326,13 +328,15 @@ module tb_credit_training;
     integer middle_x2;
     integer state;
     integer tap_phase;
+    integer results [0:15];
+    integer result_count;
     begin
       phase0 = phase_at_zero(receiver_number, lane_number);
       uncertain_count = 0;
       passing = 32'd0;
       for (position = 0; position < 32; position = position + 1) begin
         state = position_state(phase0, position);
-        if (state == 2 || (position == 0 && loose_first)) begin
+        if (state == 2 || position < loose) begin
           uncertain[uncertain_count] = position;
           uncertain_count = uncertain_count + 1;
         end else
@@ -342,13 +346,21 @@ module tb_credit_training;
       // Try each way the uncertain positions can go
       found = 1'b0;
       choices = "";
+      result_count = 0;
       for (combination = 0; combination < (1 << uncertain_count); combination = combination + 1) begin
         for (bit_index = 0; bit_index < uncertain_count; bit_index = bit_index + 1)
           passing[uncertain[bit_index]] = combination[bit_index];
         rule_result(passing, rule_tap, rule_run);
         if (rule_tap == tap && rule_run == run)
           found = 1'b1;
-        $sformat(choices, "%0s %0d/%0d", choices, rule_tap, rule_run);
+        for (bit_index = 0; bit_index < result_count && results[bit_index] != 1000 * rule_tap + rule_run;
+             bit_index = bit_index + 1)
+          ;
+        if (bit_index == result_count && result_count < 16) begin
+          results[result_count] = 1000 * rule_tap + rule_run;
+          result_count = result_count + 1;
+          $sformat(choices, "%0s %0d/%0d", choices, rule_tap, rule_run);
+        end
       end
 
       // Find the passing window around the chosen tap, in whole taps
@@ -378,13 +390,13 @@ module tb_credit_training;
   endtask
 
   task check_word(input integer receiver_number, input [31:0] word, input integer loose_lane,
-                  input [8*40-1:0] when);
+                  input integer loose, input [8*40-1:0] when);
     begin
       $sformat(label, "receiver %0d %0s: CREDIT_TRAINING %h shows the lanes trained, other bits zero",
                receiver_number, when, word);
       check(word[31] && !word[30] && word[23:22] == 2'b00 && !word[15] && !word[7], label);
-      check_lane(receiver_number, 0, word[6:0], word[21:16], loose_lane == 0, when);
-      check_lane(receiver_number, 1, word[14:8], word[29:24], loose_lane == 1, when);
+      check_lane(receiver_number, 0, word[6:0], word[21:16], loose_lane == 0 ? loose : 0, when);
+      check_lane(receiver_number, 1, word[14:8], word[29:24], loose_lane == 1 ? loose : 0, when);
     end
   endtask
 
@@ -444,6 +456,7 @@ module tb_credit_training;
   integer batches;
   integer first_case;
   integer shift;
+  integer repeating;
   integer index;
   integer waited;
   integer longest_lock;
@@ -515,6 +528,16 @@ module tb_credit_training;
       $display("Batch %0d: offsets %0d to %0d ps", batch, first_case * step,
                (first_case + RECEIVERS < cases ? first_case + RECEIVERS - 1 : cases - 1) * step);
       stream_on;
+
+      // Withhold lane 1's commas on the first receiver of the first batch
+      // until just after the first sweep, which then finds no run on that
+      // lane and sweeps again. Its first three positions may fail.
+      repeating = batch == 0 && !$test$plusargs("no_repeat") ? 0 : -1;
+      if (repeating == 0) begin
+        withhold_columns = REPEAT_WITHHOLD;
+        withhold_lane[0] = 1;
+        withhold_request[0] = 1'b1;
+      end
       #(500000);
       crd_reset_n = 1'b1;
       release_time = $time;
@@ -525,7 +548,18 @@ module tb_credit_training;
 
       // Link up at the end of the first sweep, nothing taken or counted bad before
       for (receiver = 0; receiver < RECEIVERS; receiver = receiver + 1)
-        if (active[receiver]) begin
+        if (active[receiver] && receiver == repeating) begin
+          lock_time = link_rise[receiver] - release_time;
+          $sformat(label, "receiver %0d at offset %0d ps, lane 1 without commas for the first sweep: link up %0.3f us after crd_rx reset, within %0.3f to %0.3f us",
+                   receiver, offset[receiver], link_rise[receiver] == 0 ? -1.0 : lock_time / 1.0e6,
+                   (TRAINING_CYCLES + SWEEP_CYCLES) * SLOW_PERIOD / 1.0e6,
+                   ((TRAINING_CYCLES + SWEEP_CYCLES + 1) * SLOW_PERIOD + LINK_FOLLOWS) / 1.0e6);
+          check(link_rise[receiver] != 0 && lock_time >= (TRAINING_CYCLES + SWEEP_CYCLES) * SLOW_PERIOD &&
+                lock_time <= (TRAINING_CYCLES + SWEEP_CYCLES + 1) * SLOW_PERIOD + LINK_FOLLOWS, label);
+          $sformat(label, "receiver %0d: no message taken (%0d) or counted bad (%0d) while training",
+                   receiver, received_down[receiver], messages_bad[receiver] - start_bad[receiver]);
+          check(received_down[receiver] == 0 && messages_bad[receiver] == start_bad[receiver], label);
+        end else if (active[receiver]) begin
           lock_time = link_rise[receiver] - release_time;
           if (link_rise[receiver] != 0 && lock_time > longest_lock)
             longest_lock = lock_time;
@@ -546,7 +580,7 @@ module tb_credit_training;
       #(WORD_AGE);
       for (receiver = 0; receiver < RECEIVERS; receiver = receiver + 1)
         if (active[receiver])
-          check_word(receiver, training_word[receiver], -1, "after reset");
+          check_word(receiver, training_word[receiver], receiver == repeating ? 1 : -1, 3, "after reset");
       exact_batch("after training");
 
       if (retrain_rounds) begin
@@ -606,7 +640,7 @@ module tb_credit_training;
             $sformat(label, "receiver %0d: no message taken (%0d) or counted bad (%0d) while training again",
                      receiver, received_down[receiver], messages_bad[receiver] - start_bad[receiver]);
             check(received_down[receiver] == 0 && messages_bad[receiver] == start_bad[receiver], label);
-            check_word(receiver, training_word[receiver], 1 - receiver % 2, "after retraining");
+            check_word(receiver, training_word[receiver], 1 - receiver % 2, 1, "after retraining");
           end
         exact_batch("after retraining");
       end
