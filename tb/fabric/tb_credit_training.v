@@ -200,6 +200,7 @@ module tb_credit_training;
   time    trained_fall [0:RECEIVERS-1];
   integer received_down [0:RECEIVERS-1];
   reg [31:0] word_at_mark [0:RECEIVERS-1];
+  reg [31:0] word_at_fall [0:RECEIVERS-1];
   reg [RECEIVERS-1:0] word_changed;
   integer watching;
 
@@ -211,8 +212,10 @@ module tb_credit_training;
         link_fall[watching] = $time;
       if (!credit_link_up[watching] && credit_valid[watching])
         received_down[watching] = received_down[watching] + 1;
-      if (!training_word[watching][31] && trained_fall[watching] == 0)
+      if (!training_word[watching][31] && trained_fall[watching] == 0) begin
         trained_fall[watching] = $time;
+        word_at_fall[watching] = training_word[watching];
+      end
       if (training_word[watching] != word_at_mark[watching])
         word_changed[watching] = 1'b1;
     end
@@ -628,6 +631,9 @@ module tb_credit_training;
                      RETRAIN_CYCLES * SLOW_PERIOD / 1.0e6, (RETRAIN_CYCLES * SLOW_PERIOD + 50000 + WORD_AGE) / 1.0e6);
             check(withhold_start[receiver][1 - receiver % 2] != 0 && trained_fall[receiver] >= due &&
                   trained_fall[receiver] <= due + 50000 + WORD_AGE, label);
+            $sformat(label, "receiver %0d: CREDIT_TRAINING keeps the last taps and runs when the training starts again (%h, %h before)",
+                     receiver, word_at_fall[receiver], word_at_mark[receiver]);
+            check(trained_fall[receiver] != 0 && word_at_fall[receiver][30:0] == word_at_mark[receiver][30:0], label);
             if (link_rise[receiver] > trained_fall[receiver] && link_rise[receiver] - trained_fall[receiver] > longest_retrain)
               longest_retrain = link_rise[receiver] - trained_fall[receiver];
             $sformat(label, "receiver %0d: link back %0.3f us after the training starts again, within %0.3f us, no core reset",
