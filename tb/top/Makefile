@@ -23,7 +23,7 @@ RUN = $(CURDIR)/run_case.sh
 
 # Short cases of the CI run, then the design-review cases
 CI_CASES = short_mix alternating multicast_class core_reset
-REVIEW_CASES = startup stalled_card in_phase slow_card slow_share lost_rx_clock lost_credit_link epoch_change \
+REVIEW_CASES = startup stalled_card in_phase slow_card slow_share lost_rx_clock lost_credit_link lost_credit_link_trained epoch_change \
                reset_rx0 reset_eth_tx reset_fab_tx reset_crd_rx reset_sdram trace connector_pull group_move \
                trace_load trace_trigger trace_start
 HOST_CASES = mdio host_paths alone_rx0 alone_rx1 alone_rx2 alone_rx3 alone_rx4 alone_rx5 alone_eth_tx alone_core \

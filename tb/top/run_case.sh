@@ -19,6 +19,7 @@ settings() {
     slow_share)       echo "tests/cases/top_slow_share.case +slow_card=5 +slow_rate=0.174 +limit_us=4000" ;;
     lost_rx_clock)    echo "tests/cases/top_lost_clock.case +scenario=lost_rx_clock +cut_port=2 +cut_frame=1 +limit_us=3000" ;;
     lost_credit_link) echo "tests/cases/top_lost_link.case +scenario=lost_credit_link +reset_after_us=40 +limit_us=3000" ;;
+    lost_credit_link_trained) echo "tests/cases/top_lost_link.case +scenario=lost_credit_link +reset_after_us=40 +crd_offset_ps=900 +crd_invalid_ps=1100 +training_checks +limit_us=3000" ;;
     core_reset)       echo "tests/cases/top_core_reset.case +scenario=core_reset +reset_after_us=40 +limit_us=3000" ;;
     reset_rx0)        echo "tests/cases/top_lost_link.case +scenario=domain_reset +reset_domain=0 +reset_after_us=30 +limit_us=3000" ;;
     reset_eth_tx)     echo "tests/cases/top_lost_link.case +scenario=domain_reset +reset_domain=6 +reset_after_us=30 +limit_us=3000" ;;

@@ -202,12 +202,73 @@ module top_tb;
   // Offset the credit clock from its data and blur each data edge, in ps
   integer credit_clock_offset = 0;
   integer credit_data_invalid = 0;
+  reg     training_checks = 1'b0;
 
   initial begin
     void'($value$plusargs("crd_offset_ps=%d", credit_clock_offset));
     void'($value$plusargs("crd_invalid_ps=%d", credit_data_invalid));
+    training_checks = $test$plusargs("training_checks");
+
+    // Set the timing a step after time 0, because the model's own initial block sets it from
+    // its parameters and may run after this one
+    #1;
     far_end.transmitter.set_timing(credit_clock_offset, credit_data_invalid);
   end
+
+  // Time from each release of crd_rx to the credit link rising in the core
+  time    credit_release_at = 0;
+  time    credit_lock = 0;
+  integer credit_locks = 0;
+
+  always @(posedge dut.crd_rx_reset_n)
+    credit_release_at = $time;
+
+  always @(posedge dut.credit_link_up)
+    if (credit_release_at != 0) begin
+      credit_lock = $time - credit_release_at;
+      credit_locks = credit_locks + 1;
+      $display("[%0.1f us] credit link up %0.3f us after crd_rx left reset", $time / 1.0e6, credit_lock / 1.0e6);
+      credit_release_at = 0;
+    end
+
+  // Phase of the sample within a credit bit at one tap. The lower left PLL's copy of crd_clk is
+  // 90 degrees late, so at tap 0 it samples half a bit after the clock edge.
+  function integer credit_phase(input integer tap);
+    credit_phase = ((credit_clock_offset + 833 - 25 * tap) % 1667 + 1667) % 1667;
+  endfunction
+
+  // Check the last lock time and that each lane's tap lies inside its passing window, within
+  // half a position of its middle, with taps 3 ps from an edge of the invalid time counted out
+  task check_credit_training(input string when);
+    reg [31:0] word;
+    integer    lane;
+    integer    tap;
+    integer    low;
+    integer    high;
+    begin
+      check(credit_lock >= 2874 * 6668 && credit_lock <= 2875 * 6668 + 100000,
+            $sformatf("credit link up %0.3f us after crd_rx left reset %s, within 19.164 to 19.271 us",
+                      credit_lock / 1.0e6, when));
+      read_value(16'h5007, word);
+      check(word[31], $sformatf("CREDIT_TRAINING %h shows the lanes trained %s", word, when));
+      for (lane = 0; lane < 2; lane = lane + 1) begin
+        tap = lane ? word[14:8] : word[6:0];
+        low = tap;
+        high = tap;
+        while (low > -200 && credit_phase(low - 1) >= credit_data_invalid + 3)
+          low = low - 1;
+        while (high < 300 && credit_phase(high + 1) >= credit_data_invalid + 3)
+          high = high + 1;
+        check(credit_phase(tap) >= credit_data_invalid + 3 && credit_phase(tap) <= 1664 &&
+              2 * tap - (low + high) <= 5 && (low + high) - 2 * tap <= 5,
+              $sformatf("lane %0d tap %0d %s samples %0d ps into the bit, inside taps %0d to %0d and near their middle",
+                        lane, tap, when, credit_phase(tap), low, high));
+      end
+      check(credit_phase(0) < credit_data_invalid - 3,
+            $sformatf("tap 0 samples %0d ps into the bit, inside the %0d ps invalid time", credit_phase(0),
+                      credit_data_invalid));
+    end
+  endtask
 
   // Hold the case contents
   reg [63:0]    group_bitmap [0:1023];
@@ -1627,6 +1688,8 @@ module top_tb;
         integer resume_us;
         read_value(16'h4017, resyncs_at_start);
         #(longint'(reset_after_us) * 1000000);
+        if (training_checks)
+          check_credit_training("from reset");
         far_end.link_on = 1'b0;
         far_end.transmitter.stop_clock();
         $display("[%0.1f us] credit link clock stopped", now_us());
@@ -1653,6 +1716,11 @@ module top_tb;
         check(data_cells_seen > count_before, "data cells flow again within 50 us of the credit link returning");
         read_value(16'h0003, value);
         check(value[10], $sformatf("PLL shows the lower left lock lost (PLL %h)", value));
+        if (training_checks) begin
+          check(credit_locks == 2, $sformatf("credit link up twice, at reset and after the outage (%0d)",
+                                             credit_locks));
+          check_credit_training("after the outage");
+        end
       end else if (scenario == "core_reset") begin
         #(longint'(reset_after_us) * 1000000);
         if (core_reset_extras)
