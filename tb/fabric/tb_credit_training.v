@@ -475,7 +475,7 @@ module tb_credit_training;
 
   initial begin
     if (!$value$plusargs("step_ps=%d", step))
-      step = 125;
+      step = 75;
     if (!$value$plusargs("invalid_ps=%d", invalid_time))
       invalid_time = 1100;
     if (!$value$plusargs("lane_shift_ps=%d", shift))
@@ -544,6 +544,24 @@ module tb_credit_training;
       #(500000);
       crd_reset_n = 1'b1;
       release_time = $time;
+
+      // No taps shown after the reset before a sweep chooses them
+      #(1000 * SLOW_PERIOD);
+      for (receiver = 0; receiver < RECEIVERS; receiver = receiver + 1)
+        if (active[receiver]) begin
+          if (training_word[receiver] != 32'd0)
+            $display("  receiver %0d: CREDIT_TRAINING %h in the first sweep", receiver, training_word[receiver]);
+          $sformat(label, "receiver %0d: CREDIT_TRAINING reads zero in the first sweep after the crd_rx reset",
+                   receiver);
+          check(training_word[receiver] == 32'd0, label);
+        end
+      if (repeating >= 0) begin
+        #((SWEEP_CYCLES - 400) * SLOW_PERIOD);
+        $display("  receiver %0d: CREDIT_TRAINING %h in the second sweep", repeating, training_word[repeating]);
+        $sformat(label, "receiver %0d: CREDIT_TRAINING reads zero in the second sweep, which the first left without taps",
+                 repeating);
+        check(training_word[repeating] == 32'd0, label);
+      end
       for (waited = 0; waited < (TRAINING_CYCLES + SWEEP_CYCLES) * SLOW_PERIOD / 1000 + 2000 &&
                        (credit_link_up & active) != active; waited = waited + 20)
         @(posedge core_clk);
@@ -636,11 +654,13 @@ module tb_credit_training;
             check(trained_fall[receiver] != 0 && word_at_fall[receiver][30:0] == word_at_mark[receiver][30:0], label);
             if (link_rise[receiver] > trained_fall[receiver] && link_rise[receiver] - trained_fall[receiver] > longest_retrain)
               longest_retrain = link_rise[receiver] - trained_fall[receiver];
-            $sformat(label, "receiver %0d: link back %0.3f us after the training starts again, within %0.3f us, no core reset",
+            $sformat(label, "receiver %0d: link back %0.3f us after the training starts again, within %0.3f to %0.3f us, no core reset",
                      receiver, link_rise[receiver] > trained_fall[receiver] ?
                                (link_rise[receiver] - trained_fall[receiver]) / 1.0e6 : -1.0,
+                     (TRAINING_CYCLES * SLOW_PERIOD - WORD_AGE) / 1.0e6,
                      (TRAINING_CYCLES * SLOW_PERIOD + LINK_FOLLOWS) / 1.0e6);
             check(trained_fall[receiver] != 0 && link_rise[receiver] > trained_fall[receiver] &&
+                  link_rise[receiver] - trained_fall[receiver] >= TRAINING_CYCLES * SLOW_PERIOD - WORD_AGE &&
                   link_rise[receiver] - trained_fall[receiver] <= TRAINING_CYCLES * SLOW_PERIOD + LINK_FOLLOWS &&
                   core_reset_n, label);
             $sformat(label, "receiver %0d: no message taken (%0d) or counted bad (%0d) while training again",
