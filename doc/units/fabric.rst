@@ -379,12 +379,32 @@ it fails on both.
                            counts move with the idle count a cycle early,
                            on time or late, the copy kept across other
                            accesses and cleared by a core reset
+   ``tb_credit_training``  23 receivers with ``TRAINING`` 1, in two batches,
+                           on far ends with a 1,100 ps invalid time and
+                           clock-to-data offsets from 0 to 1,650 ps in steps
+                           of 75 ps, lane 1 a further 733 ps late on odd
+                           steps. For each: CREDIT_TRAINING zero in the first
+                           sweep, link up 2,874 cycles after the crd_rx reset
+                           and at most 0.1 us and a cycle later, nothing
+                           taken or counted bad before it, each lane's tap
+                           and run as the training rules give, the tap inside
+                           its passing window and near its middle, 40
+                           messages exact. Lane 1 of one receiver without
+                           commas through the first sweep, which sweeps again
+                           with CREDIT_TRAINING still zero and locks 2,589
+                           cycles later. One lane out of alignment for 922
+                           cycles, which keeps the taps, and the other for
+                           1,072 cycles, which trains again with the last
+                           taps shown meanwhile and brings the link back
+                           without a core reset, each followed by 40 messages
+                           exact
    ======================  ====================================================
 
 ``tb_credit_rx`` passes all 137 of its checks on the RTL of commit
 1f56e1c, in Verilator and in Icarus, and ``tb/fabric/known_misses.txt``
 lists no check. Its receivers are built with ``TRAINING`` 0 and sample at
-tap 0, so it does not test the phase training. The checks that the rules of Credit link (Lane skew) and
+tap 0, so it does not test the phase training, which ``tb_credit_training``
+covers (below). The checks that the rules of Credit link (Lane skew) and
 Reset counts decide are these:
 
 - Receivers whose lanes are 20, 25, 30 and 40 bits apart drop their link
@@ -401,6 +421,79 @@ Reset counts decide are these:
   run that were never offered on ``credit_valid``, and the stand-in must
   miss exactly the message offered at the edge between the two resets when
   the reset falls in that gap, and no message otherwise.
+
+``tb_credit_training`` gives each receiver its own ``credit_tx_model``,
+set with ``set_timing(offset, 1100)``, and its own stand-in for the PLL, an
+edge clock that follows the far end's clock by 833 ps. At tap ``t`` a lane
+therefore samples ``(offset + 833 - 25 t)`` modulo 1,667 ps into its bit,
+where the offset of lane 1 is less its extra delay, and a position fails
+when that falls in the invalid time. The testbench applies the rules of
+Credit link (Sampling phase training) to the positions that this gives. A
+sample within 3 ps of an edge of the invalid time can go either way in the
+simulator, so every way such positions can go is tried, and so are the
+positions that a lane without commas may have failed. The tap and run in
+CREDIT_TRAINING must be one of the results. The tap must also pass and lie
+within 2.5 taps of the middle of its passing window in whole taps, which is
+the half position of the Credit receive budget and half a tap for the
+window's edges. The 1,100 ps invalid time leaves the 0.56 ns window that the
+budget says the training sees.
+
+The receivers share one crd_rx reset and one core clock. Messages flow on
+every far end from before the reset, so the training is judged with traffic
+on the lanes. The loss of alignment comes from ``withhold_commas``. A lane
+loses alignment 11 columns after the first withheld comma (the 16th
+character without one), so 380 withheld columns keep it out for 922 cycles
+and 440 for 1,072. Training must start again 1,024 cycles after the loss,
+which CREDIT_TRAINING shows within 0.2 us and 50 ns of lane pipeline, and
+the link must be back within 2,874 cycles and 0.1 us of that. The case that
+sweeps twice withholds 1,100 columns of lane 1 from just before the reset
+on the first receiver, so lane 1 fails every position of the first sweep
+and its first three positions of the second may fail as well.
+
+CI runs the sweep in steps of 75 ps. A sweep in steps of 125 ps took a
+minute less but missed a planted copy that lets a run start at position 0
+(Planted faults in the unit testbenches), because none of its offsets puts
+the longest run there. The target ``make -C tb/fabric sweep`` runs the
+sweep in steps of 25 ps, one tap, over 67 offsets in four batches, once with
+the 1,100 ps invalid time and once with 400 ps, the far end's invalid time
+and jitter alone. It then runs the CI sweep with lane 1 late by a further
+9 bits on odd steps (15,736 ps), most of the far end's character of skew,
+to which the taps add their own. It is kept out of CI for its run time. A run that does not
+end in 20 ms of simulated time fails.
+
+The receiver that sweeps twice fails one check on the RTL, and
+``tb/fabric/known_misses.txt`` lists it. While it sweeps again,
+CREDIT_TRAINING reads 00067e2e (lane 0 tap 46 run 6, lane 1 tap 126 run 0)
+where the register map says that the word reads zero until the first
+training chooses its taps. The first sweep found no run on lane 1, and the
+word shows the tap that the middle formula gives for an empty run.
+
+.. table:: Phase training results (RTL of 84ac242, testbench of 544e337, Verilator)
+
+   ==========================  =========  ========================================================
+   Run                         Checks     Figures
+   ==========================  =========  ========================================================
+   CI sweep, 75 ps steps       506 of     link up 19.220 to 19.230 us after the crd_rx reset
+                               507, the   (19.164 to 19.271 us allowed), 36.490 us on the
+                               listed     receiver that sweeps twice (36.427 to 36.534 us),
+                               miss       training again 6.96 to 7.00 us after a loss of 1,072
+                               failing    cycles (6.828 to 7.078 us), link back 19.10 to 19.14
+                                          us after that (18.964 to 19.264 us), and 0.189 us
+                                          after the commas return from a loss of 922 cycles.
+                                          184 us simulated in 91 s beside other runs
+   ``make -C tb/fabric         1,474 of   the same lock, retraining and short-loss figures at
+   sweep``, 1,100 ps invalid   1,475, as  every offset, 33 different taps from 14 to 110, runs of
+                               above      5 or 6 positions, each tap at most 1.5 taps from the
+                                          middle of its window, 2.5 taps once where a withheld
+                                          comma failed position 0 of a retraining. 352 us
+                                          simulated in 212 s
+   same, 400 ps invalid        1,474 of   the same lock and retraining figures, runs of 12 or
+                               1,475, as  13 positions
+                               above
+   same, lane 1 9 bits later   506 of     the same lock and retraining figures, no message
+                               507, as    changed or lost after lock, 83 s
+                               above
+   ==========================  =========  ========================================================
 
 The line models in ``tb/models`` serve the top-level testbench too.
 ``fabric_rx_model`` samples each lane in the middle of the bit after every

@@ -242,6 +242,9 @@ own unit testbench, run with ``make -C tb/host test``.
                                lanes, 0 to 1,666 (default 0, edge-aligned)
    ``+crd_invalid_ps=``        time after each change of a credit lane in which it carries a
                                random bit, below 1,667 (default 0)
+   ``+training_checks``        for ``lost_credit_link``: check the credit lock time and the
+                               CREDIT_TRAINING taps against the two settings above, and that
+                               they make tap 0 fail
    ``+plant_no_resend``        for ``sync_lost``: set SYNC_TIME to 65,535 cycles after the core
                                reset, so the lost SYNC is not sent again in time
    ``+plant_ignore_busy``      take a refused group write as applied, to see the member and
@@ -297,6 +300,15 @@ as in the design review table.
                                                         within 50 us of the clock's return (PLL lock,
                                                         phase training, refresh), RESYNCS unchanged,
                                                         no core reset
+   lost_credit_link_     top_lost_link.case             lost_credit_link with the credit clock 900 ps
+   trained                                              after its data edge and 1,100 ps of each bit
+                                                        invalid, so tap 0 fails: after reset and
+                                                        after the outage the link comes up 2,874
+                                                        cycles after crd_rx leaves reset and at
+                                                        most 0.1 us and a cycle later, each lane's
+                                                        tap passes and lies within 2.5 taps of the
+                                                        middle of its passing window, every copy
+                                                        exact
    epoch_change          top_lost_link.case             twice, 5 data cells are lost before the far
                                                         end and it starts a new epoch: two more
                                                         resynchronizations, no credit left behind,
@@ -357,6 +369,29 @@ the reset and the host's new tables are committed and dropped as misses. The
 ``core_reset`` case reads the port counters and DROP_LOOKUP after it has
 programmed the tables, counts those frames as lost by design, and shifts the
 expected per-port sequences by the frames each port committed meanwhile.
+
+Credit phase training at the top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``lost_credit_link_trained`` runs ``lost_credit_link`` with the far end's
+credit clock 900 ps after its data edge and 1,100 ps of invalid time after
+each data change, the closed eye of the Credit receive budget. The lower
+left PLL samples half a bit after the clock edge, so tap 0 samples 66 ps
+into the bit, inside the invalid time, and the passing window lies at taps
+3 to 25. The testbench notes when crd_rx leaves reset and when
+``credit_link_up`` rises, and it checks the lock time and CREDIT_TRAINING
+once the traffic runs and again after the credit clock returns. The
+cell checks of ``lost_credit_link`` then show that no copy was lost or
+repeated across the outage.
+
+On commit c88fd55 (RTL of 84ac242) the case passed 63 of 63 in 49 s. The
+link came up 19.208 us after crd_rx left reset and 19.207 us after the
+outage, both lanes took tap 14 (run 6) both times, data cells resumed 34 us
+after the credit clock returned, and all 996 copies were delivered exactly.
+Before c88fd55 the testbench set the far end's timing at time 0, where the
+model's own initial block can set it back from its parameters. In Verilator
+``+crd_offset_ps`` and ``+crd_invalid_ps`` then had no effect, and the case
+failed with tap 64 and run 32 on both lanes.
 
 Trace readback
 ^^^^^^^^^^^^^^
@@ -1087,6 +1122,46 @@ is not caught by any copy is listed with the reason.
    fabric_status, CREDIT_TRAINING   ``fabric_status.v`` that reads zero   fails, 17 of 18: the CREDIT_TRAINING read
    (``tb_fabric_status``, Icarus,   at 0x007
    at 84ac242)
+   credit_rx phase training         ``credit_rx.v`` whose tap is the      fails, 322 of 507: the tap and run check and
+   (``tb_credit_training``,         first position of the run             the window check of 46 lanes, after reset and
+   Verilator, 75 ps sweep,                                                after retraining
+   testbench of 544e337)
+   same                             the middle plus 2 taps                fails, 396 of 507: the tap and run check of
+                                    (``4 x first + 2 x length``)          all 46 lanes, and 9 taps past the window's
+                                                                          middle by more than 2.5 taps
+   same                             the last of equal runs                fails, 485 of 507: the 11 lanes that see two
+                                                                          runs of equal length
+   same                             a run may start at position 0         fails, 502 of 507: lanes at 675, 692 and
+                                                                          825 ps take the run from position 0. The
+                                                                          sweep in 125 ps steps passed this copy
+   same                             ``SETTLE_CYCLES`` 16                  fails, 441 of 507: every lock 17.47 us
+                                                                          after reset, every retraining 17.34 us
+                                                                          against at least 18.964 us, and 18 tap
+                                                                          and run checks
+   same                             a sweep without a run on a lane is    fails, 494 of 507: the receiver that sweeps
+                                    not repeated                          twice locks on the first sweep with lane 1
+                                                                          at tap 126 and loses messages
+   same                             no retraining                         fails, 437 of 507: no training starts after
+                                                                          1,072 cycles out of alignment on any of the
+                                                                          23 receivers
+   same                             retraining after 768 cycles           fails, 408 of 507: the loss of 922 cycles
+                                                                          retrains on every receiver
+   same                             the position judged without the       not caught, 506 of 507 as the RTL. A sample
+                                    code and disparity errors             in the invalid time gives random bits that
+                                                                          also move the commas, so the lane slips or
+                                                                          loses alignment there anyway
+   same                             ``DELAYF.v`` that moves down while    fails, 141 of 507: the delay never leaves tap
+                                    DIRECTION is low                      0, so the lanes pass every position or none,
+                                                                          and 18 receivers never lock
+   same                             ``DELAYF.v`` with a 50 ps tap         fails, 322 of 507: the tap and run check and
+                                                                          the window check of 46 lanes
+   lost_credit_link_trained         ``credit_rx.v`` whose tap is the      fails, 57 of 63: both lock times 17.45 us,
+   (at c88fd55)                     first position of the run, with       and tap 4 on both lanes after reset and after
+                                    ``SETTLE_CYCLES`` 16                  the outage (window taps 3 to 25)
+   same                             the testbench with the far end's      fails, 59 of 63: tap 64 with run 32 on both
+                                    timing set at time 0, as before       lanes after reset and after the outage, because
+                                    c88fd55                               the far end ran edge-aligned with no invalid
+                                                                          time
    ===============================  ====================================  ==============================================
 
 
@@ -1105,7 +1180,12 @@ the stand-in row, in which those five pass. The rows marked 1f56e1c are runs
 of that commit's testbench, on whose RTL all 137 checks pass. The copies that
 empty a queue at 3 entries, count no bad message for a control character,
 take a control character as data, lower the link status or change
-``COMMA_TIMEOUT`` are missed by every older case. The copies of ``mac_rx.v`` and
+``COMMA_TIMEOUT`` are missed by every older case. The phase training rows
+are runs of ``tb_credit_training`` alone on copies of ``credit_rx.v`` or
+``DELAYF.v`` reached through ``FPGA_RTL`` and ``ECP5_SIM``. The RTL fails
+one of its 507 checks, the listed CREDIT_TRAINING read in the second sweep,
+so each result counts it among its failures. The top-level rows are runs of
+a copy of the checkout built into a folder of its own. The copies of ``mac_rx.v`` and
 ``eth_port.v`` give the flag an initial value in place of its reset, so
 their lint steps fail as well, and so do those of the two A33 copies (an
 unused board reset release, and a flop reset both at once and at an edge).

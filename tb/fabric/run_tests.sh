@@ -95,7 +95,8 @@ run_icarus() {
 
 # Run only the fine sweep of the phase training when asked, outside CI:
 # every tap of clock-to-data offset with the budget's closed eye, then with
-# a far end whose data alone is invalid
+# a far end whose data alone is invalid, then the CI sweep with lane 1 late
+# by most of the far end's character of skew
 if [ "${1:-}" = sweep ]; then
   RUN_ARGS="+step_ps=25 +invalid_ps=1100"
   run_verilator tb_credit_training $training
@@ -104,6 +105,11 @@ if [ "${1:-}" = sweep ]; then
     >vl/tb_credit_training_400.log 2>&1
   grep -E '^(PASS|FAIL)' vl/tb_credit_training_400.log | sed 's/^/  /'
   record "tb_credit_training 400 ps (Verilator)" vl/tb_credit_training_400.log
+  echo "Running tb_credit_training with Verilator, lane 1 late by 9 bits and 733 ps on odd steps"
+  timeout 600 vl/tb_credit_training/Vtb_credit_training +lane_shift_ps=15736 \
+    >vl/tb_credit_training_skew.log 2>&1
+  grep -E '^(PASS|FAIL)' vl/tb_credit_training_skew.log | sed 's/^/  /'
+  record "tb_credit_training skew (Verilator)" vl/tb_credit_training_skew.log
   echo "$passed passed, $failed failed"
   [ "$failed" -eq 0 ]
   exit
