@@ -481,16 +481,16 @@ word shows the tap that the middle formula gives for an empty run.
                                           us after that (18.964 to 19.264 us), and 0.189 us
                                           after the commas return from a loss of 922 cycles.
                                           184 us simulated in 91 s beside other runs
-   ``make -C tb/fabric         1,474 of   the same lock, retraining and short-loss figures at
-   sweep``, 1,100 ps invalid   1,475, as  every offset, 33 different taps from 14 to 110, runs of
+   25 ps steps, 1,100 ps       1,474 of   the same lock, retraining and short-loss figures at
+                               1,475, as  every offset, 33 different taps from 14 to 110, runs of
                                above      5 or 6 positions, each tap at most 1.5 taps from the
                                           middle of its window, 2.5 taps once where a withheld
                                           comma failed position 0 of a retraining. 352 us
                                           simulated in 212 s
-   same, 400 ps invalid        1,474 of   the same lock and retraining figures, runs of 12 or
+   25 ps steps, 400 ps         1,474 of   the same lock and retraining figures, runs of 12 or
                                1,475, as  13 positions
                                above
-   same, lane 1 9 bits later   506 of     the same lock and retraining figures, no message
+   75 ps, lane 1 9 bits late   506 of     the same lock and retraining figures, no message
                                507, as    changed or lost after lock, 83 s
                                above
    ==========================  =========  ========================================================

@@ -300,7 +300,7 @@ as in the design review table.
                                                         within 50 us of the clock's return (PLL lock,
                                                         phase training, refresh), RESYNCS unchanged,
                                                         no core reset
-   lost_credit_link_     top_lost_link.case             lost_credit_link with the credit clock 900 ps
+   lost_credit_link\_    top_lost_link.case             lost_credit_link with the credit clock 900 ps
    trained                                              after its data edge and 1,100 ps of each bit
                                                         invalid, so tap 0 fails: after reset and
                                                         after the outage the link comes up 2,874
