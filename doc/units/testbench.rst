@@ -1155,9 +1155,22 @@ is not caught by any copy is listed with the reason.
                                                                           and 18 receivers never lock
    same                             ``DELAYF.v`` with a 50 ps tap         fails, 322 of 507: the tap and run check and
                                                                           the window check of 46 lanes
+   same                             ``credit_rx.v`` whose crd_rx reset    fails, 500 of 507: the six receivers of the
+                                    leaves the chosen taps                second batch show the first batch's taps in
+                                                                          their first sweep
+   same                             ``credit_rx.v`` that flips bit 0 of   fails, 414 of 507: every exact batch and every
+                                    every message                         changed-message check
+   same                             ``credit_rx.v`` whose deskew takes    fails, 372 of 507: messages taken or counted
+                                    lanes before they are trained         bad while training on 42 checks, links up
+                                                                          early, and wrong taps on 9 receivers
    lost_credit_link_trained         ``credit_rx.v`` whose tap is the      fails, 57 of 63: both lock times 17.45 us,
    (at c88fd55)                     first position of the run, with       and tap 4 on both lanes after reset and after
                                     ``SETTLE_CYCLES`` 16                  the outage (window taps 3 to 25)
+   same                             ``credit_rx.v`` that keeps bit 31     fails, 61 of 63: both CREDIT_TRAINING reads
+                                    of CREDIT_TRAINING low                (06060e0e)
+   same                             the case run with                     fails, 57 of 63: tap 0 samples 833 ps into
+                                    ``+training_checks`` alone (no        the bit, outside a 0 ps invalid time, and
+                                    offset, no invalid time)              the window checks find no window (tap 64)
    same                             the testbench with the far end's      fails, 59 of 63: tap 64 with run 32 on both
                                     timing set at time 0, as before       lanes after reset and after the outage, because
                                     c88fd55                               the far end ran edge-aligned with no invalid
@@ -1185,7 +1198,9 @@ are runs of ``tb_credit_training`` alone on copies of ``credit_rx.v`` or
 ``DELAYF.v`` reached through ``FPGA_RTL`` and ``ECP5_SIM``. The RTL fails
 one of its 507 checks, the listed CREDIT_TRAINING read in the second sweep,
 so each result counts it among its failures. The top-level rows are runs of
-a copy of the checkout built into a folder of its own. The copies of ``mac_rx.v`` and
+a copy of the checkout built into a folder of its own. The check that the
+credit link comes up twice in ``lost_credit_link_trained`` has not been
+seen to fail on any copy. The copies of ``mac_rx.v`` and
 ``eth_port.v`` give the flag an initial value in place of its reset, so
 their lint steps fail as well, and so do those of the two A33 copies (an
 unused board reset release, and a flop reset both at once and at an edge).

@@ -5,6 +5,6 @@
 test:
 	./run_tests.sh
 
-# Phase training at every tap of offset, about 10 minutes, outside CI
+# Phase training at every tap of offset, about 8 minutes, outside CI
 sweep:
 	./run_tests.sh sweep
