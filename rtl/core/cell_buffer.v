@@ -165,14 +165,30 @@ module cell_buffer #(
         {deq_next_group, deq_next} <= next_table[deq_cell];
     end
 
-  // Flag nonempty queues
+  // Flag nonempty queues. Each flag decodes its queue from a card part and a
+  // class part, and every flag loads one shared value, because enqueues (even
+  // cycles) and pops (cycle 1) never meet.
+  wire [3:0]        enq_high = enq_now ? 4'd1 << enq_queue[7:6] : 4'd0;
+  wire [63:0]       enq_low = 64'd1 << enq_queue[5:0];
+  wire              pop_now = pop_valid & (phase == 2'd1);
+  wire [3:0]        pop_high = pop_now ? 4'd1 << pop_queue[7:6] : 4'd0;
+  wire [63:0]       pop_low = 64'd1 << pop_queue[5:0];
+  wire              flag_value = enq_now | (pop_head != pop_tail);
+  reg  [QUEUES-1:0] flag_load;
+  integer           flag;
+  integer           flag_bit;
+
+  always @(*)
+    for (flag = 0; flag < QUEUES; flag = flag + 1)
+      flag_load[flag] = (enq_high[flag / 64] & enq_low[flag % 64]) | (pop_high[flag / 64] & pop_low[flag % 64]);
+
   always @(posedge clk or negedge reset_n)
     if (!reset_n)
       nonempty <= {QUEUES{1'b0}};
-    else if (enq_now)
-      nonempty[enq_queue] <= 1'b1;
-    else if (pop_valid && phase == 2'd1)
-      nonempty[pop_queue] <= pop_head != pop_tail;
+    else
+      for (flag_bit = 0; flag_bit < QUEUES; flag_bit = flag_bit + 1)
+        if (flag_load[flag_bit])
+          nonempty[flag_bit] <= flag_value;
 
   // Write the head table
   wire       head_write = sweep_active | (enq_now & enq_empty) | (deq_finish & ~deq_last);

@@ -21,8 +21,19 @@ module credit_class #(
   input  wire [63:0] charge_cards,
   output wire [63:0] has_token,
 
+  input  wire [5:0]  refill_card,
+  input  wire        stage1_valid,
+  input  wire [5:0]  stage1_card,
+  input  wire        stage1_charged,
+  input  wire [5:0]  stage2_card,
+  input  wire [63:0] stage2_onehot,
+  input  wire        stage2_charged,
+  input  wire        stage2_selected,
+
   input  wire [5:0]  select_card,
   input  wire        select_load,
+  input  wire        select_cleared,
+  input  wire        select_charged,
   output wire [15:0] select_limit,
   output wire [15:0] select_sent
 );
@@ -33,14 +44,11 @@ module credit_class #(
   reg  [15:0]            sent_table [0:63];
   wire [64*TOKEN_BITS-1:0] tokens;
 
-  // Refill pipeline state
-  reg  [5:0]             refill_card;
-  reg                    stage1_valid;
-  reg  [5:0]             stage1_card;
+  // Refill pipeline state. The card of each stage comes from the scheduler,
+  // because the engines of every class step together.
   reg  [15:0]            stage1_avail;
   reg  [15:0]            stage1_sent;
   reg                    stage2_valid;
-  reg  [5:0]             stage2_card;
   reg  [TOKEN_BITS-1:0]  stage2_take;
   reg  [TOKEN_BITS-1:0]  stage2_tokens;
   reg  [15:0]            stage2_sent;
@@ -84,35 +92,22 @@ module credit_class #(
 
   // Carry the token count to the next stage, less a charge in this cycle. Only
   // a charge can change it in between, because the two stages never hold one card.
-  wire                  stage1_charge = charge & charge_cards[stage1_card] & (stage1_tokens != {TOKEN_BITS{1'b0}});
+  wire                  stage1_charge = charge & stage1_charged & (stage1_tokens != {TOKEN_BITS{1'b0}});
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      refill_card <= 6'd0;
-      stage1_valid <= 1'b0;
-      stage1_card <= 6'd0;
       stage1_avail <= 16'd0;
       stage1_sent <= 16'd0;
       stage2_valid <= 1'b0;
-      stage2_card <= 6'd0;
       stage2_take <= {TOKEN_BITS{1'b0}};
       stage2_tokens <= {TOKEN_BITS{1'b0}};
       stage2_sent <= 16'd0;
-    end else if (!refill_enable) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-    end else if (select_load) begin
-      refill_card <= stage1_card;
-      stage1_valid <= 1'b0;
+    end else if (!refill_enable || select_load) begin
       stage2_valid <= 1'b0;
     end else begin
-      refill_card <= refill_card + 6'd1;
-      stage1_valid <= 1'b1;
-      stage1_card <= refill_card;
       stage1_avail <= read_limit - read_sent;
       stage1_sent <= read_sent;
       stage2_valid <= stage1_valid & (take != {TOKEN_BITS{1'b0}});
-      stage2_card <= stage1_card;
       stage2_take <= take;
       stage2_tokens <= stage1_tokens - {{(TOKEN_BITS-1){1'b0}}, stage1_charge};
       stage2_sent <= stage1_sent + {{(16-TOKEN_BITS){1'b0}}, take};
@@ -132,7 +127,7 @@ module credit_class #(
       sent_table[clear_active ? clear_index : stage2_card] <= clear_active ? 16'd0 : stage2_sent;
 
   // Charge and refill the tokens
-  wire                  refill_charge = charge & charge_cards[stage2_card] & (stage2_tokens != {TOKEN_BITS{1'b0}});
+  wire                  refill_charge = charge & stage2_charged & (stage2_tokens != {TOKEN_BITS{1'b0}});
   wire [TOKEN_BITS-1:0] refill_value = stage2_tokens + stage2_take - {{(TOKEN_BITS-1){1'b0}}, refill_charge};
   wire                  token_clk;
   wire                  token_clk_enable;
@@ -145,10 +140,9 @@ module credit_class #(
   reg  [15:0]           select_limit_copy;
   reg  [15:0]           select_sent_copy;
   reg  [TOKEN_BITS-1:0] select_tokens;
-  wire                  select_clear = clear_active & (clear_index == select_card);
-  wire                  select_refill = refill_write & (stage2_card == select_card);
+  wire                  select_refill = refill_write & stage2_selected;
   wire [TOKEN_BITS-1:0] select_count = select_load ? stage1_tokens : select_tokens;
-  wire                  select_spend = charge & charge_cards[select_card] & (select_count != {TOKEN_BITS{1'b0}});
+  wire                  select_spend = charge & select_charged & (select_count != {TOKEN_BITS{1'b0}});
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -156,14 +150,14 @@ module credit_class #(
       select_sent_copy <= 16'd0;
       select_tokens <= {TOKEN_BITS{1'b0}};
     end else begin
-      if (select_clear)
+      if (select_cleared)
         select_limit_copy <= 16'd0;
       else if (limit_write && limit_card == select_card)
         select_limit_copy <= limit_value;
       else if (select_load)
         select_limit_copy <= read_limit;
 
-      if (select_clear)
+      if (select_cleared)
         select_sent_copy <= 16'd0;
       else if (select_refill)
         select_sent_copy <= stage2_sent;
@@ -188,7 +182,7 @@ module credit_class #(
     for (card = 0; card < 64; card = card + 1) begin : token_count
       reg  [TOKEN_BITS-1:0] count;
       wire [TOKEN_BITS-1:0] count_less;
-      wire                  load = refill_write & (stage2_card == card);
+      wire                  load = refill_write & stage2_onehot[card];
       wire                  spend = charge & charge_cards[card] & has_token[card];
 
       for (bit_index = 0; bit_index < TOKEN_BITS; bit_index = bit_index + 1) begin : borrow

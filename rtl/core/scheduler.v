@@ -224,13 +224,42 @@ module scheduler #(
   wire [16*CLASSES-1:0] limit_old;
   wire [16*CLASSES-1:0] select_limit;
   wire [16*CLASSES-1:0] select_sent;
-  wire [64*CLASSES-1:0] charge_cards;
+  wire [63:0]           charge_cards;
   wire [CLASSES-1:0]    charge;
   wire                  msg_take;
   wire                  tokens_clear = sweep_active | (state == S_LEARN) | (state == S_FLUSH);
   wire                  refill_enable = (state == S_WAIT) | (state == S_RUN) | (state == S_LINK);
   wire                  table_clear = sweep_active | clear_active;
   wire [5:0]            table_index = sweep_active ? sweep_count[5:0] : clear_index;
+
+  // Step the refill engines of every class together, so that the card of
+  // each stage and its charge and select lookups are made once. A select load
+  // borrows the read ports, and the engines step back to the card it dropped.
+  reg  [5:0]            refill_card;
+  reg                   refill_stage1_valid;
+  reg  [5:0]            refill_stage1_card;
+  reg  [5:0]            refill_stage2_card;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      refill_card <= 6'd0;
+      refill_stage1_valid <= 1'b0;
+      refill_stage1_card <= 6'd0;
+      refill_stage2_card <= 6'd0;
+    end else if (!refill_enable) begin
+      refill_stage1_valid <= 1'b0;
+    end else if (select_load) begin
+      refill_card <= refill_stage1_card;
+      refill_stage1_valid <= 1'b0;
+    end else begin
+      refill_card <= refill_card + 6'd1;
+      refill_stage1_valid <= 1'b1;
+      refill_stage1_card <= refill_card;
+      refill_stage2_card <= refill_stage1_card;
+    end
+
+  wire [63:0] refill_stage2_onehot = 64'd1 << refill_stage2_card;
+  wire        select_cleared = table_clear & (table_index == select_card);
 
   genvar cls;
   generate
@@ -251,10 +280,20 @@ module scheduler #(
         .old_card(msg_card_in),
         .limit_old(limit_old[16*cls +: 16]),
         .charge(charge[cls]),
-        .charge_cards(charge_cards[64*cls +: 64]),
+        .charge_cards(charge_cards),
         .has_token(has_token[64*cls +: 64]),
+        .refill_card(refill_card),
+        .stage1_valid(refill_stage1_valid),
+        .stage1_card(refill_stage1_card),
+        .stage1_charged(charge_cards[refill_stage1_card]),
+        .stage2_card(refill_stage2_card),
+        .stage2_onehot(refill_stage2_onehot),
+        .stage2_charged(charge_cards[refill_stage2_card]),
+        .stage2_selected(refill_stage2_card == select_card),
         .select_card(select_card),
         .select_load(select_load),
+        .select_cleared(select_cleared),
+        .select_charged(charge_cards[select_card]),
         .select_limit(select_limit[16*cls +: 16]),
         .select_sent(select_sent[16*cls +: 16])
       );
@@ -761,10 +800,11 @@ module scheduler #(
   // Consume the decision
   wire [63:0] multicast_members = member[64*dec_class +: 64];
 
+  assign charge_cards = dec_multicast ? multicast_members : dec_onehot[63:0];
+
   generate
     for (cls = 0; cls < CLASSES; cls = cls + 1) begin : charging
       assign charge[cls] = data_go & (dec_class == cls);
-      assign charge_cards[64*cls +: 64] = dec_multicast ? multicast_members : dec_onehot[63:0];
     end
   endgenerate
 
