@@ -134,7 +134,7 @@ module cell_buffer #(
   wire [7:0] pop_tail = tail_table[pop_queue];
   wire       pop_multicast = pop_queue >= MCAST_BASE[7:0];
   wire       enq_now = enq_valid & ~phase[0];
-  wire       enq_empty = ~nonempty[enq_queue];
+  wire       enq_empty;
   wire       deq_finish = deq_valid & (phase == 2'd3);
 
   always @(posedge clk or negedge reset_n)
@@ -189,6 +189,24 @@ module cell_buffer #(
       for (flag_bit = 0; flag_bit < QUEUES; flag_bit = flag_bit + 1)
         if (flag_load[flag_bit])
           nonempty[flag_bit] <= flag_value;
+
+  // Copy the flags into a table for the enqueue's own read, which is far
+  // smaller than a multiplexer over every flag
+  reg        occupied_table [0:QUEUES-1];
+  wire       occupied_write = sweep_active | enq_now | pop_now;
+  wire       occupied_clk;
+  wire       occupied_clk_enable;
+  wire [7:0] occupied_address = sweep_active ? sweep_index : enq_now ? enq_queue : pop_queue;
+
+  clock_gate occupied_gate (
+    .clk(clk), .enable(occupied_write), .test_enable(test_enable),
+    .gated_clk(occupied_clk), .clk_enable(occupied_clk_enable));
+
+  always @(posedge occupied_clk)
+    if (occupied_clk_enable && occupied_address < QUEUES[7:0])
+      occupied_table[occupied_address] <= flag_value & ~sweep_active;
+
+  assign enq_empty = ~occupied_table[enq_queue];
 
   // Write the head table
   wire       head_write = sweep_active | (enq_now & enq_empty) | (deq_finish & ~deq_last);
