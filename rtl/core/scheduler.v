@@ -378,6 +378,7 @@ module scheduler #(
   reg  [63:0] dec_header;
   reg  [1:0]  dec_class;
   reg  [64:0] dec_onehot;
+  reg  [63:0] dec_charge_cards;
   reg         dec_multicast;
   reg  [63:0] dec_notify;
   reg         discard_valid;
@@ -745,6 +746,7 @@ module scheduler #(
   reg         head_known;
   reg  [64:0] chosen;
   reg  [6:0]  chosen_slot;
+  reg  [63:0] chosen_bitmap;
 
   always @(*) begin
     select_pick = picked_class;
@@ -757,7 +759,16 @@ module scheduler #(
     for (slot = 0; slot < 65; slot = slot + 1)
       if (chosen[slot])
         chosen_slot = chosen_slot | slot[6:0];
+    chosen_bitmap = 64'd0;
+    for (known_class = 0; known_class < CLASSES; known_class = known_class + 1)
+      if (select_pick == known_class[1:0])
+        chosen_bitmap = (fetch_capture && fetch_class == known_class[1:0]) ? bitmap :
+                        head_bitmap[64*known_class +: 64];
   end
+
+  // Register the cards that the decision charges, as the members would read
+  // in cycle 1, so that the charge leaves a register and not the class choice
+  wire [63:0] card_down_next = sync_go ? 64'd0 : card_down | going_down;
 
   // Settle the list pop in the decision, so that cycle 1 starts the list reads
   // from a register. A data cell and a discard take turns for the one pop.
@@ -775,6 +786,7 @@ module scheduler #(
       dec_class <= 2'd0;
       dec_onehot <= 65'd0;
       dec_multicast <= 1'b0;
+      dec_charge_cards <= 64'd0;
       dec_notify <= 64'd0;
       dec_pop_data <= 1'b0;
       dec_pop_queue <= 8'd0;
@@ -791,6 +803,7 @@ module scheduler #(
       dec_class <= select_pick;
       dec_onehot <= chosen;
       dec_multicast <= chosen_slot[6];
+      dec_charge_cards <= chosen_slot[6] ? chosen_bitmap & ~card_down_next : chosen[63:0];
       dec_pop_data <= pop_data;
       dec_pop_queue <= !pop_data ? {discard_class, discard_card} :
                        chosen_slot[6] ? MCAST_BASE + {6'd0, select_pick} : {select_pick, chosen_slot[5:0]};
@@ -798,9 +811,7 @@ module scheduler #(
     end
 
   // Consume the decision
-  wire [63:0] multicast_members = member[64*dec_class +: 64];
-
-  assign charge_cards = dec_multicast ? multicast_members : dec_onehot[63:0];
+  assign charge_cards = dec_charge_cards;
 
   generate
     for (cls = 0; cls < CLASSES; cls = cls + 1) begin : charging
