@@ -53,6 +53,15 @@ and the free FIFO are block RAMs (one DP16KD each). The FIFO head is read a
 cycle ahead, and a cell returned to the slot being read is taken from the
 write, because the block RAM read in that cycle still returns the old entry.
 
+Each queue has a nonempty flag in a register, which the picker reads in
+parallel. A flag changes only on an enqueue or a pop of its own queue.
+Enqueues fall in even cycles and pops in cycle 1, so every flag loads one
+shared value (set on an enqueue, and on a pop whether another cell is left)
+under its own write enable, decoded from the card and class parts of the
+queue number. A copy of the flags in a table of one bit per queue (LUT RAM)
+serves the enqueue, which reads the flag of its own queue to decide whether
+the cell becomes the head.
+
 .. table:: Queue numbering
 
    ==============================  =========================  ==================
@@ -101,6 +110,12 @@ cancels the decision (see Multicast heads), so a decision never sends a cell
 without credit. A card that goes down after a decision was built can still
 send that one cell.
 
+The decision register also holds the cards that the cell takes a token
+from. For a multicast cell these are the members as they will read in cycle
+1, that is the head bitmap and the down cards after the updates of the cycle
+in which the decision is registered, so the charge starts from a register
+and gives the same cards as the members of cycle 1.
+
 One picker serves every class. It takes the first class that has an eligible
 queue and picks round-robin within that class, which gives the same choice as
 a picker per class followed by the strict priority.
@@ -147,6 +162,12 @@ moves ``min(available, 31 - tokens)`` into the tokens, adding the same amount
 to the sent count. The sent count therefore includes the tokens held, and
 ``CREDIT_SENT`` subtracts them again, so it reads the cells actually sent in
 the epoch.
+
+The refill engines of every class are enabled and stepped back alike, so
+they visit the same card in every cycle and step together. The card of each
+stage, the decode of the card being written and the lookups of whether that
+card or the selected card is charged in the cycle are made once for all
+classes.
 
 Each token count is a 5-bit down counter written bit by bit, so it maps to
 plain LUTs rather than a carry chain per card. The refill stage that writes

@@ -205,3 +205,99 @@ Info: Max frequency for clock 'clk': 77.29 MHz (PASS at 66.70 MHz)
 ```
 
 Seed 2 and the three-class build were not run after the change.
+
+## Three classes: shared refill steps, flag decoding and the charge register
+
+The full three-class image did not route, and the scheduler was its largest
+unit. Its parts were synthesized alone with the hierarchy kept (yosys
+`synth_ecp5 -nowidelut -noflatten`, `CLASSES` 3, `rtl/lib/fpga` wrappers) at
+27910b8, and then again with one structure at a time tied off, to see what
+each one costs.
+
+| Part at 27910b8 | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---|---|---|---|
+| Scheduler control, selection, admission, output, registers | 5,046 | 306 | 183 | 2,156 |
+| Credit bank, each of 3 | 1,616 | 38 | 48 | 435 |
+| Cell buffer lists, flags and free FIFO | 1,909 | 42 | 78 | 315 |
+| Total | 11,822 | 462 | 405 | 3,776 |
+
+| Structure at 27910b8 (three classes) | LUT4 it took |
+|---|---|
+| 195 nonempty flags of the cell buffer, each decoding both queue numbers | about 1,100 |
+| Token counts, each bit of the 64 counts of a bank | about 200 a bank |
+| Token read of the refill and register copy, 64 to 1 for 5 bits | 357 a bank |
+| Charge lookups of the two refill stages and the register copy | 193 a bank |
+| Register read multiplexer | 532 |
+| Admission tables and answer | 478 |
+| Zeroed payload of control cells at the output FIFO | 441 |
+| Discard choice of a down card | 332 |
+| Strike counters of the card-down rule | 290 |
+| Refreshed marks | 270 |
+
+Every one of these 64 to 1 lookups costs about 63 LUT4 a bit, because the
+flow maps without wide LUTs and a LUT4 holds only a 2 to 1 multiplexer.
+
+Three changes were made, each in its own commit and each checked with the
+unit testbench in two and three classes. None changes what the unit does in
+any cycle.
+
+| Change | Commit | LUT4 saved, three classes |
+|---|---|---|
+| The refill engines of every class step together, so the stage cards, the decode of the card written and the charge and select lookups are made once | 8d5fec0 | 344 (206 a bank, 274 added once) |
+| Nonempty flags decoded from card and class parts, every flag loading one shared value, since enqueues and pops never meet | 8d5fec0 | 545 |
+| The enqueue reads its own flag from a one-bit table copy of the flags (13 more DPR16X4) | c2ee017 | 174 |
+| The cards that a decision charges registered with the decision (64 more FF) | a38ff31 | 137 added |
+
+The last change fixed timing. With the first two, seed 1 failed at
+65.57 MHz on a path from the decision's class through the choice of that
+class's members and the shared charge lookup of the second refill stage into
+a token count, a path that each bank had held locally before. The decision
+now registers the charged cards as the members will read in cycle 1 (the head
+bitmap and the down cards after the updates of the decision's own cycle). A
+monitor in a copy of the RTL compared them with the members of cycle 1 on
+every charge of the unit testbench (34,573 with two classes, 37,561 with
+three, 12,082 and 12,972 of them multicast) and found no difference. The
+monitor is not kept.
+
+| Build, three classes | LUT4 | CCU2C | DPR16X4 | FF | TRELLIS_COMB | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|
+| Before, 27910b8 | 11,486 | 462 | 405 | 3,846 | 15,102 | 72.76 MHz | 69.73 MHz |
+| c2ee017 | 10,529 | 450 | 418 | 3,810 | 14,187 | 65.57 MHz (fail) | 69.04 MHz |
+| After, a38ff31 | 10,718 | 450 | 418 | 3,874 | 14,376 | 72.21 MHz | 69.27 MHz |
+
+The LUT4 to FF columns are the flattened synthesis of `flow/ooc_scheduler.sh`,
+TRELLIS_COMB is nextpnr's count after packing. With the hierarchy kept, the
+total went from 11,822 to 10,897 LUT4 with three classes (scheduler 5,457,
+each bank 1,410, cell buffer 1,190) and from 8,917 to 8,508 with two.
+
+```
+Info: Max frequency for clock 'clk': 72.21 MHz (PASS at 66.70 MHz)
+Info: 3.74 ns logic, 10.11 ns routing
+Info:           TRELLIS_COMB:   14376/  83640    17%
+```
+
+The worst paths of both seeds start at `select_card`, as before the change.
+
+### Structures worked through and not built
+
+The token counts stay in registers. A cell of one group can leave in every
+frame, so each of up to 64 members is charged every four cycles, and a refill
+that visits one card a cycle must leave about 17 tokens a card to keep that
+rate. Counts in LUT RAM would therefore need all 64 written in each frame:
+16 banks of four cards with a write port each, two flags a card (one token,
+two tokens) so that a charge is exact before the bank writes it back, a
+second read port for the refill and for `CREDIT_SENT`, which must read the
+selected card in the cycle after a write to `CREDIT_SELECT`. That was
+estimated at about 1,250 LUT-sized cells a bank against 1,672 now, and was
+not built. Fewer token bits with a refill of the card just charged keep a
+unicast card at full rate, but a group of eight cards needs eight refills a
+frame, so multicast fails. One refill engine across classes visits each card
+every 192 cycles and needs six token bits.
+
+### Not checked
+
+The hold line of nextpnr was not looked for (see above). The two-class build
+was not placed. The register read, admission tables, output zeroing, discard
+choice and strike counters were left as they are, because they are outside
+the credit banks, the selection and the cell buffer or change a documented
+order.
