@@ -256,8 +256,12 @@ now registers the charged cards as the members will read in cycle 1 (the head
 bitmap and the down cards after the updates of the decision's own cycle). A
 monitor in a copy of the RTL compared them with the members of cycle 1 on
 every charge of the unit testbench (34,573 with two classes, 37,561 with
-three, 12,082 and 12,972 of them multicast) and found no difference. The
-monitor is not kept.
+three, 12,082 and 12,972 of them multicast) and found no difference. Two
+terms of that register, a bitmap captured and a card going down in the
+decision's own cycle, never met a multicast decision in those runs: copies
+without either term pass with the same monitor silent. Those two terms rest
+on reading the RTL, where they repeat the next-state logic of the head bitmap
+and of the down cards. The monitor is not kept.
 
 | Build, three classes | LUT4 | CCU2C | DPR16X4 | FF | TRELLIS_COMB | Fmax seed 1 | Fmax seed 2 |
 |---|---|---|---|---|---|---|---|
@@ -277,6 +281,11 @@ Info:           TRELLIS_COMB:   14376/  83640    17%
 ```
 
 The worst paths of both seeds start at `select_card`, as before the change.
+
+The whole three-class image (`make synth-classes3`) went from 43,858 LUT4,
+3,266 CCU2C and 1,421 DPR16X4 at 27910b8 to 42,962, 3,249 and 1,434 at
+a38ff31, and packs into 60,023 of 83,640 logic cells against 60,891. It was
+not placed.
 
 ### Structures worked through and not built
 
