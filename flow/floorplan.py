@@ -22,8 +22,9 @@ REGIONS = [
     ("ethernet_right_upper", 100, 14, 105, 45, ["ethernet[4]"]),
     ("ethernet_right_lower", 100, 47, 105, 88, ["ethernet[5]"]),
 
-    # Credit lanes at the lower left corner (bank 6)
-    ("credits", 2, 74, 16, 93, ["credits"]),
+    # Credit lanes at the lower left corner (bank 6). The phase training
+    # took the receiver past the fill limit of a 15-tile region.
+    ("credits", 2, 74, 26, 93, ["credits"]),
 
     # RGMII ports 0 to 3 on the left edge (banks 6 and 7)
     ("ethernet_left_lower", 2, 46, 14, 72, ["ethernet[0]", "ethernet[1]"]),
