@@ -374,6 +374,12 @@ idle column separates messages.
    ====  =================================================================
 
 A message with a bad CRC or a non-data character is dropped and counted.
+A message whose K27.7 is corrupted never starts, so the receiver also counts
+every character with a code or disparity error that leaves the deskew while
+no message is open, whether it is taken in a column or dropped while the
+lanes are paired on a start. A column with errors on both lanes counts once.
+Between messages the count therefore includes corrupted idle characters, and
+it is an upper bound of the messages lost there.
 
 The scheduler never asks for a message, so the far end must keep two figures
 while the credit link runs, whether or not any limit has changed:
@@ -437,9 +443,11 @@ Training starts when the crd_rx domain leaves reset, which includes the
 restart after a lost credit clock, because the lower left PLL holds the
 domain in reset until it locks. It starts again when a lane, after
 training, stays out of alignment for 1,024 ``crd_sclk`` cycles in a row
-(6.83 us). A shorter loss of alignment is recovered at the next comma with
-the delays kept. While training runs, ``credit_link_up`` is low, no message
-is delivered and no message is counted bad, and a core reset is not needed.
+(6.83 us), or takes four characters with a code or disparity error inside
+one window of 1,024 cycles. A shorter loss of alignment is recovered at the
+next comma with the delays kept. While training runs, ``credit_link_up`` is
+low, no message is delivered and no message is counted bad, and a core reset
+is not needed.
 
 A training sweep follows these rules:
 
@@ -450,22 +458,45 @@ A training sweep follows these rules:
    it is aligned in every one of those cycles, makes no bit slip and takes
    no character with a code or disparity error.
 3. For each lane, the receiver takes the longest run of consecutive passing
-   positions that does not start at position 0 and does not reach position
-   31, the first of equal runs. Its tap is the middle of the run,
-   4 x first + 2 x (length - 1). A lane that passes every position takes
-   tap 64.
-4. If either lane has no such run, the sweep is repeated for both lanes.
-5. Otherwise both delays are loaded with tap 0 again and moved up to their
-   own taps, and after 24 more cycles the lanes are trained.
+   positions, the first of equal runs. A run that starts at position 0 or
+   reaches position 31 is taken like any other. Its tap is the middle of
+   the run, 4 x first + 2 x (length - 1). A lane that passes every position
+   takes tap 64.
+4. A run shorter than four positions is refused. If either lane has no run
+   of four positions or more and does not pass every position, the sweep is
+   repeated for both lanes, and CREDIT_TRAINING keeps what it showed.
+5. Otherwise the taps and runs of both lanes are written to CREDIT_TRAINING,
+   both delays are loaded with tap 0 again and moved up to their own taps,
+   and after 24 more cycles the lanes are trained.
+
+The middle of a run that touches an end of the sweep is not the middle of
+the lane's window, because the window goes on past the end. Every position
+of the run passed, though, so the tap lies at least half the run from each
+failing position that the sweep saw, and further than that from the window's
+edge beyond the end. The same holds for a run that one edge of the window
+does not bound, such as a run that starts when the far end first sends
+valid code, which is why a run must be long enough on its own. Four
+positions put the tap 1.5 positions (0.15 ns) from any failing position,
+more than the drift after training, and a window of 0.40 ns always shows
+them, less than the narrowest window that the budget allows. Interface
+timing budgets (Credit receive) derives both figures.
 
 A training whose first sweep succeeds ends 2,874 ``crd_sclk`` cycles
 (19.16 us at 150 MHz) after the domain leaves reset, and
 ``credit_link_up`` follows as soon as both lanes are aligned and the core
 has seen it, within about 0.1 us. Each repeated sweep adds 2,589 cycles
-(17.26 us). The run must lie inside the sweep, so the sweep of 124 taps
-(3.1 ns) must hold one bit and one whole passing window. The window that the
-training needs and the margin it leaves are derived in Interface timing
-budgets (Credit receive).
+(17.26 us).
+
+A sampling phase that drifts into the failing region after training does not
+always cost alignment. Commas can still be found while other characters are
+corrupted, and a message whose K27.7 is corrupted never starts. The error
+rule above retrains such a lane. It counts a character error in the cycle
+that the lane delivers it, and clears both lanes' counts at the end of each
+window. One bit error makes at most two character errors, the errored
+character and a disparity error in a later one, so four errors need at least
+two bit errors inside 4,096 bits. At an assumed bit error rate of 1e-12 that
+happens about 8.4e-18 times in a window, 146,484 windows a second, or once
+in about 26,000 years.
 
 The two lanes can settle on different taps, which adds up to 124 taps
 (3.1 ns, under two bits) to the skew between them. Together with the far
@@ -475,8 +506,9 @@ window of 19 bits.
 The chosen taps, the width of each lane's run and whether the lanes are
 trained are shown in CREDIT_TRAINING (Fabric status registers). The
 receiver's ``TRAINING`` parameter, 1 in ``fic_top``, can be set to 0 to keep
-both delays at tap 0 with no sweep, which the unit testbench uses for its
-cases of alignment, deskew and resets.
+both delays at tap 0 with no sweep and no retraining, which the unit
+testbench uses for its cases of alignment, deskew and resets. Its
+``MIN_RUN`` parameter, the shortest run taken, is 4 in ``fic_top``.
 
 Register bus and host bridge
 ----------------------------
@@ -742,7 +774,7 @@ every unit to the device pins.
                    edge clock per bank, bit 0 for bank 2),
                    ``fab_reset_n``; pads ``lane_out[15:0]``, ``clock_out``;
                    ``cells_discarded`` (core clock)
-   credit_rx       ``#(TRAINING)``; ``crd_sclk`` (150 MHz), ``crd_eclk`` (300 MHz),
+   credit_rx       ``#(TRAINING, MIN_RUN)``; ``crd_sclk`` (150 MHz), ``crd_eclk`` (300 MHz),
                    ``crd_reset_n``; pads ``lane_in[1:0]``; ``core_clk``,
                    ``core_reset_n``, ``credit_valid``, ``credit_data[55:0]``,
                    ``credit_link_up``; ``messages_bad``, ``credit_training``
@@ -1365,7 +1397,7 @@ compensate: the route from the ``crd_clk`` pad to the PLL, the PLL's static
 phase offset, the ECLKSYNCB and the bank 6 edge tree, less the route from
 each lane pad to its IDDRX2F. The data sheet gives none of them, so the
 receiver trains the delay of each lane until it samples the middle of the
-window that the lane shows (Credit link, Sampling phase training). Every
+passing run that the lane shows (Credit link, Sampling phase training). Every
 static term, the lane's own trace mismatch included, is then measured and
 taken out, and the budget needs only the window that the training needs.
 
@@ -1373,16 +1405,31 @@ taken out, and the budget needs only the window that the training needs.
    :start-after: .. begin credit_phase
    :end-before: .. end credit_phase
 
-The training finds the middle of the passing run to within half a position
-of 4 taps, and the phase can drift after training by the assumed 0.10 ns of
-the PLL, edge tree and delay line over temperature and voltage. What is
-left on each side is the margin. The window that the training sees is the
-sum of both margins, the step and the drift on both sides, and it must hold
-at least one position. The sweep must hold one bit and that window. The tap
-is assumed, because the data sheet gives the delay range but no step. The
-budget closes for any tap from 18 ps, below which the 124 taps swept no
-longer hold one bit and the window, to 114 ps, above which half a position
-takes the whole margin.
+The training finds the middle of a passing run inside the sweep to within
+half a position of 4 taps, and the phase can drift after training by the
+assumed 0.10 ns of the PLL, edge tree and delay line over temperature and
+voltage. What is left on each side is the margin. The window that the
+training sees is the sum of both margins, the step and the drift on both
+sides, and the narrowest window must show the shortest run taken, four
+positions. A tap in the middle of four passing positions lies 1.5 positions
+from any failing one, which must exceed the drift, and this covers a run
+that touches an end of the sweep or that valid code alone starts.
+
+The widest window that still fails a position is one bit less one position.
+A run inside the sweep would need one bit and that window, 3.23 ns, more
+than the 3.1 ns swept, which is why a run at an end of the sweep is taken.
+Where the sweep holds one bit and three positions, every board phase leaves
+either a whole window inside the sweep or a run of at least four positions
+from position 0. The budget also scans every board phase in steps of 5 ps
+and every window from the narrowest to the widest in steps of 20 ps through
+the rules of the training, and gives the smallest margin that it finds.
+
+The tap is assumed, because the data sheet gives the delay range but no
+step. With the shortest run of four positions, the budget closes for a tap
+from 17 ps, below which the middle of four positions lies closer to a
+failing one than the drift, to 34 ps, above which the narrowest window can
+show only three positions (taps scanned in steps of 1 ps by the
+``credit_taps`` section of the budget script).
 
 MDIO
 ^^^^

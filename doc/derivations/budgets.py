@@ -480,15 +480,61 @@ def lane_skew():
 
 
 # Credit lane input delay: DELAYF tap (assumed, the data sheet gives no
-# step) and the training's sweep of 32 positions of 4 taps (design)
+# step), the training's sweep of 32 positions of 4 taps and its shortest
+# run taken (design)
 DELAY_TAP = 0.025
 POSITION_TAPS = 4
-SWEEP_TAPS = 124
+POSITIONS = 32
+SHORTEST_RUN = 4
+CREDIT_DRIFT = 0.10
 
 
-def credit_phase():
+def training_tap(passing):
+    # Pick the tap position by the rules of Sampling phase training
+    if all(passing):
+        return POSITIONS // 2
+    first = length = 0
+    position = 0
+    while position < POSITIONS:
+        end = position
+        while end < POSITIONS and passing[end]:
+            end += 1
+        if end - position > length:
+            first, length = position, end - position
+        position = end + 1
+    if length < SHORTEST_RUN:
+        return None
+    return first + (length - 1) / 2
+
+
+def training_scan(tap, narrowest, phase_step=0.005, window_step=0.02):
+    # Smallest margin after the drift over board phases and windows, None
+    # when some case finds no run
     unit = 1e3 / 600.0
-    step = POSITION_TAPS * DELAY_TAP
+    step = POSITION_TAPS * tap
+    smallest = None
+    window = narrowest
+    while window <= unit - step + 1e-9:
+        failing = max(unit - window, step)
+        phase = 0.0
+        while phase < unit:
+            passing = [(position * step - phase) % unit >= failing for position in range(POSITIONS)]
+            chosen = training_tap(passing)
+            if chosen is None:
+                return None
+            at = chosen * step
+            distance = min((at - phase - failing) % unit, (phase - at) % unit)
+            margin = distance - CREDIT_DRIFT
+            smallest = margin if smallest is None else min(smallest, margin)
+            phase += phase_step
+        window += window_step
+    return smallest
+
+
+def credit_phase(tap=DELAY_TAP, scan=True):
+    unit = 1e3 / 600.0
+    step = POSITION_TAPS * tap
+    swept = (POSITIONS - 1) * POSITION_TAPS * tap
     window = Budget(
         "credit_phase", "Credit receive sampling window with the phase trained on each lane (ns)",
         ["Early", "Late"],
@@ -498,26 +544,55 @@ def credit_phase():
             ("jitter between clock and data", "assumed", -0.05, -0.05),
             ("IDDRX2F with a 90-degree clock, GDDRX2_RX.ECLK.Aligned, half of 2 x 0.344", "ECP5",
              -0.344, -0.344),
-            ("middle of the passing run, half of one position of %d taps of %.0f ps"
-             % (POSITION_TAPS, DELAY_TAP * 1e3), "assumed", -step / 2, -step / 2),
+            ("middle of a passing run inside the sweep, half of one position of %d taps of %.0f ps"
+             % (POSITION_TAPS, tap * 1e3), "assumed", -step / 2, -step / 2),
             ("drift of the sampling phase after training (PLL, edge clock tree, delay taps)", "assumed",
-             -0.10, -0.10),
+             -CREDIT_DRIFT, -CREDIT_DRIFT),
         ],
         "margin", "closes")
 
-    # The sweep must hold one bit and a whole passing window, and the window
-    # must hold at least one position
+    # The narrowest window must show the shortest run, whose middle must
+    # outlast the drift, and every phase and window must give a run
     early, late = window.totals()
-    seen = early + late + step + 2 * 0.10
-    swept = SWEEP_TAPS * DELAY_TAP
-    window.verdict = lambda: ("closes" if min(window.totals()) >= -1e-9 and seen >= step
-                              and swept >= unit + seen else "open")
+    seen = early + late + step + 2 * CREDIT_DRIFT
+    shortest = SHORTEST_RUN * step
+    shortest_margin = (SHORTEST_RUN - 1) / 2 * step - CREDIT_DRIFT
+    widest = unit - step
+    needed = unit + (SHORTEST_RUN - 1) * step
+    scanned = training_scan(tap, seen) if scan else 0.0
+    window.verdict = lambda: ("closes" if min(window.totals()) >= -1e-9 and seen >= shortest
+                              and shortest_margin >= -1e-9 and swept >= needed
+                              and scanned is not None and scanned >= -1e-9 else "open")
     window.notes = [
-        ("window that the training sees, both margins, the step and the drift", seen),
-        ("delay swept, %d taps" % SWEEP_TAPS, swept),
-        ("sweep needed, one bit and that window", unit + seen),
+        ("narrowest window that the training sees, both margins, the step and the drift", seen),
+        ("window that always shows the shortest run taken, %d positions" % SHORTEST_RUN, shortest),
+        ("margin after the drift of a tap in the middle of the shortest run", shortest_margin),
+        ("widest window that fails a position, one bit less one position", widest),
+        ("delay swept, %d taps" % (swept / tap + 0.5), swept),
+        ("sweep needed, one bit and %d positions" % (SHORTEST_RUN - 1), needed),
+        ("smallest margin over board phases and windows from the narrowest to the widest",
+         -1.0 if scanned is None else scanned),
     ]
     return [window]
+
+
+def credit_taps():
+    # Find the taps for which the credit receive budget closes
+    print("\nbudgets: DELAYF taps for which the credit receive budget closes")
+    closing = []
+    for picoseconds in range(10, 61):
+        budget = credit_phase(picoseconds / 1e3)[0]
+        verdict = budget.verdict()
+        notes = dict(budget.notes)
+        print(f"  {picoseconds} ps: {verdict}, shortest run margin "
+              f"{number(notes['margin after the drift of a tap in the middle of the shortest run'])}, "
+              f"scan {number(notes['smallest margin over board phases and windows from the narrowest to the widest'])}")
+        if verdict == "closes":
+            closing.append(picoseconds)
+    if closing:
+        print(f"  closes from {closing[0]} to {closing[-1]} ps")
+    else:
+        print("  closes for no tap")
 
 
 def mdio():
@@ -692,6 +767,7 @@ def main():
         "residue_age": residue_age,
         "interfaces": interfaces,
         "trace": trace,
+        "credit_taps": credit_taps,
     }
     arguments = sys.argv[1:]
     here = os.path.dirname(os.path.abspath(__file__))

@@ -152,15 +152,26 @@ delays from flops. It only ever moves a delay up, so DIRECTION is tied low,
 and CFLAG is left open because the timing database has no arc for it. Until
 the lanes are trained the deskew treats both as out of alignment. The
 run length is counted and compared with the best run a cycle ahead, so the
-choice of a run is one level of logic from flops. ``TRAINING`` 0 keeps both
-delays at tap 0 and the lanes trained from reset.
+choice of a run is one level of logic from flops. A run still open at
+position 31 is compared in the same way, as one position longer, when that
+position is recorded. The taps and runs are written only when both lanes
+have a run of ``MIN_RUN`` positions (4) or pass every position, so a
+repeated sweep leaves CREDIT_TRAINING alone. After training, a counter per
+lane takes the character errors of a window of 1,024 cycles, and the fourth
+error in one window starts a new training. ``TRAINING`` 0 keeps both delays
+at tap 0 and the lanes trained from reset, with neither retraining rule.
+The unit testbench also builds a receiver with ``MIN_RUN`` 2, which takes
+the short run of a late far end, to show the error rule.
 
 The message parser then takes a K27.7 column
 and four data columns, lane 0 carrying the even bytes and lane 1 the odd
 bytes. The CRC-8 is updated as each column arrives. A message with a bad CRC,
 or with a control or errored character in its data columns, is dropped and
-counted in ``messages_bad``. A message cut by a lost lane or an overflow is
-dropped without a count. The deskewed column and its start and data
+counted in ``messages_bad``. A character with a code or disparity error
+that leaves the deskew while no message is open, in a column or dropped while
+the lanes pair on a start, is counted there as well, once per column,
+because it may be a corrupted K27.7. A message cut by a lost lane or an
+overflow is dropped without a count. The deskewed column and its start and data
 flags are registered before the parser, so that the enables of the message
 and CRC registers come from flops, which adds one ``crd_sclk`` cycle
 (6.7 ns) to every message. A good message is written to a 16-entry

@@ -20,7 +20,8 @@ a refused write.
                              SLOTS_SENT read, zero before the first one
    0x003   CELLS_DISCARDED   cells lost to a reset of the cell FIFO or of fab_tx, exact
    0x004   MESSAGES_GOOD     credit messages passed to the core
-   0x005   MESSAGES_BAD      credit messages dropped for a bad CRC or character
+   0x005   MESSAGES_BAD      credit messages dropped for a bad CRC or character, and columns
+                             with a character error between messages
    0x006   LINK_DROPS        falls of the credit link-up status
    0x007   CREDIT_TRAINING   taps and passing runs of the credit lanes' phase training
    ======  ================  ===========================================================
@@ -37,8 +38,8 @@ credit receiver (specification, Credit link, Sampling phase training).
    =======  ===========================================================
    6:0      lane 0 tap, 0 to 124
    14:8     lane 1 tap
-   21:16    lane 0 run, the passing positions of 4 taps around the tap,
-            32 when every position passed
+   21:16    lane 0 run, 4 to 31 passing positions of 4 taps around the
+            tap, 32 when every position passed
    29:24    lane 1 run
    31       lanes trained, low while a training runs
    others   zero
@@ -47,7 +48,8 @@ credit receiver (specification, Credit link, Sampling phase training).
 The word crosses from ``crd_sclk`` through a handshake and is at most about
 0.2 us old. After a crd_rx reset it reads zero until the first training
 chooses its taps, and bit 31 rises 285 ``crd_sclk`` cycles later, when the
-lanes are trained. When a training starts again, bit 31 falls and the taps
+lanes are trained. A sweep that finds no run of four positions on a lane
+changes no field. When a training starts again, bit 31 falls and the taps
 and runs of the last training stay until the new ones are chosen. A core
 reset does not start a training, and the word reads zero only while the
 core is in reset and for up to 0.2 us after it.
