@@ -3,7 +3,8 @@
 module credit_rx #(
   parameter COMMA_TIMEOUT = 16,
   parameter CLOCK_TIMEOUT = 64,
-  parameter TRAINING = 1
+  parameter TRAINING = 1,
+  parameter MIN_RUN = 4
 ) (
   input  wire        crd_sclk,
   input  wire        crd_eclk,
@@ -78,12 +79,14 @@ module credit_rx #(
 
   // Sampling phase training. Sweep both lanes' delays together over 32
   // positions of 4 taps, judge each lane at each position, and then load
-  // each lane's delay with the middle of its longest passing run that
-  // touches neither end of the sweep.
+  // each lane's delay with the middle of its longest passing run, which
+  // must hold MIN_RUN positions.
   localparam POSITION_TAPS = 4;
   localparam SETTLE_CYCLES = 24;
   localparam OBSERVE_CYCLES = 48;
   localparam [9:0] RETRAIN_LAST = 10'd1023;
+  localparam [9:0] ERROR_WINDOW_LAST = 10'd1023;
+  localparam [2:0] ERROR_LIMIT = 3'd4;
 
   localparam [2:0] TRAIN_LOAD = 3'd0;
   localparam [2:0] TRAIN_SETTLE = 3'd1;
@@ -105,17 +108,21 @@ module credit_rx #(
   reg [4:0] run_first [0:1];
   reg [5:0] run_length [0:1];
   reg [1:0] run_longer;
+  reg [1:0] run_at_least;
   reg [6:0] moves_left [0:1];
   reg [4:0] best_first [0:1];
   reg [5:0] best_length [0:1];
   reg [6:0] chosen_tap [0:1];
   reg [5:0] chosen_window [0:1];
   reg [9:0] unaligned_cycles [0:1];
+  reg [9:0] error_window;
+  reg [2:0] error_count [0:1];
   integer   train_lane;
 
   // Note a lane that has a run to take its tap from
-  wire [1:0] choice_found = {every_pass[1] || best_length[1] != 6'd0,
-                             every_pass[0] || best_length[0] != 6'd0};
+  wire [1:0] choice_found = {every_pass[1] || best_length[1] >= MIN_RUN,
+                             every_pass[0] || best_length[0] >= MIN_RUN};
+  wire [1:0] new_error = character_valid & character_error;
 
   always @(posedge crd_sclk or negedge parser_reset_n)
     if (!parser_reset_n) begin
@@ -138,15 +145,20 @@ module credit_rx #(
         chosen_tap[train_lane] <= 7'd0;
         chosen_window[train_lane] <= 6'd0;
         unaligned_cycles[train_lane] <= 10'd0;
+        error_count[train_lane] <= 3'd0;
       end
+      error_window <= 10'd0;
     end else begin
       train_timer <= train_timer + 9'd1;
       delay_move <= 2'b00;
 
-      // Compare each open run with the best one a cycle ahead, from flops
-      for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
-        run_longer[train_lane] <= in_run[train_lane] && run_first[train_lane] != 5'd0 &&
-                                  run_length[train_lane] > best_length[train_lane];
+      // Compare each open run with the best one a cycle ahead, from flops,
+      // both as it stands and one position longer
+      for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1) begin
+        run_longer[train_lane] <= in_run[train_lane] && run_length[train_lane] > best_length[train_lane];
+        run_at_least[train_lane] <= in_run[train_lane] ? run_length[train_lane] >= best_length[train_lane]
+                                                       : best_length[train_lane] == 6'd0;
+      end
 
       case (train_state)
         // Load tap 0 into both delays
@@ -158,6 +170,8 @@ module credit_rx #(
           in_run <= 2'b00;
           best_length[0] <= 6'd0;
           best_length[1] <= 6'd0;
+          error_count[0] <= 3'd0;
+          error_count[1] <= 3'd0;
           if (train_timer == 9'd3) begin
             train_state <= TRAIN_SETTLE;
             train_timer <= 9'd0;
@@ -185,7 +199,8 @@ module credit_rx #(
             train_state <= TRAIN_RECORD;
         end
 
-        // Open or close each lane's run of passing positions
+        // Open or close each lane's run of passing positions, and close a
+        // run that reaches the last position
         TRAIN_RECORD: begin
           for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
             if (position_pass[train_lane]) begin
@@ -193,6 +208,10 @@ module credit_rx #(
               run_length[train_lane] <= in_run[train_lane] ? run_length[train_lane] + 6'd1 : 6'd1;
               if (!in_run[train_lane])
                 run_first[train_lane] <= position;
+              if (position == 5'd31 && run_at_least[train_lane]) begin
+                best_first[train_lane] <= in_run[train_lane] ? run_first[train_lane] : position;
+                best_length[train_lane] <= in_run[train_lane] ? run_length[train_lane] + 6'd1 : 6'd1;
+              end
             end else begin
               every_pass[train_lane] <= 1'b0;
               in_run[train_lane] <= 1'b0;
@@ -216,13 +235,14 @@ module credit_rx #(
         end
 
         // Take the middle of the best run, or the middle of the range when
-        // every position passed, and sweep again if a lane has neither
+        // every position passed, and sweep again with the last taps kept
+        // if a lane has neither
         TRAIN_CHOOSE: begin
           for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
-            if (every_pass[train_lane]) begin
+            if (&choice_found && every_pass[train_lane]) begin
               chosen_tap[train_lane] <= 7'd64;
               chosen_window[train_lane] <= 6'd32;
-            end else begin
+            end else if (&choice_found) begin
               chosen_tap[train_lane] <= {best_first[train_lane], 2'b00} +
                                         {best_length[train_lane] - 6'd1, 1'b0};
               chosen_window[train_lane] <= best_length[train_lane];
@@ -248,15 +268,22 @@ module credit_rx #(
           end
         end
 
-        // Train again after a lane stays out of alignment
+        // Train again after a lane stays out of alignment, or takes four
+        // character errors inside one window
         default: begin
-          for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
+          error_window <= error_window + 10'd1;
+          for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1) begin
             if (lane_aligned[train_lane])
               unaligned_cycles[train_lane] <= 10'd0;
             else if (unaligned_cycles[train_lane] != RETRAIN_LAST)
               unaligned_cycles[train_lane] <= unaligned_cycles[train_lane] + 10'd1;
-          if (TRAINING && (unaligned_cycles[0] == RETRAIN_LAST ||
-                           unaligned_cycles[1] == RETRAIN_LAST)) begin
+            if (error_window == ERROR_WINDOW_LAST)
+              error_count[train_lane] <= {2'b00, new_error[train_lane]};
+            else if (error_count[train_lane] != ERROR_LIMIT)
+              error_count[train_lane] <= error_count[train_lane] + {2'b00, new_error[train_lane]};
+          end
+          if (TRAINING && (unaligned_cycles[0] == RETRAIN_LAST || unaligned_cycles[1] == RETRAIN_LAST ||
+                           error_count[0] == ERROR_LIMIT || error_count[1] == ERROR_LIMIT)) begin
             train_state <= TRAIN_LOAD;
             trained <= 1'b0;
             unaligned_cycles[0] <= 10'd0;
@@ -409,6 +436,9 @@ module credit_rx #(
   // cycle per message.
   reg       column_valid;
   reg       column_aligned;
+  reg       column_dropped_error;
+  reg       column_error;
+  reg       column_control;
   reg       column_start;
   reg       column_refused;
   reg       column_data;
@@ -421,9 +451,11 @@ module credit_rx #(
     if (!parser_reset_n) begin
       column_valid <= 1'b0;
       column_aligned <= 1'b0;
+      column_dropped_error <= 1'b0;
     end else begin
       column_valid <= take_column;
       column_aligned <= !(|lane_stale) && !(|overflow);
+      column_dropped_error <= (drop_lane0 && head[0][9]) || (drop_lane1 && head[1][9]);
     end
 
   // Refuse a start column whose two starts arrived two characters (20
@@ -434,6 +466,8 @@ module credit_rx #(
 
   always @(posedge crd_sclk) begin
     column_start <= &head_start;
+    column_error <= head[0][9] || head[1][9];
+    column_control <= !head[0][9] && head[0][8] && !head[1][9] && head[1][8];
     column_refused <= &head_start && !skew_inside;
     column_data <= !head[0][9] && !head[0][8] && !head[1][9] && !head[1][8];
     column_byte0 <= head[0][7:0];
@@ -453,18 +487,36 @@ module credit_rx #(
   reg         message_crc_match;
   reg         message_done;
   reg         message_bad;
+  reg         start_bad;
+  reg         after_drop;
   wire [7:0]  crc_shifted = crc8_byte(message_crc, 8'd0);
   wire [7:0]  crc_even = crc_shifted ^ column_crc_even;
   wire [7:0]  crc_both = crc8_byte(crc_shifted, 8'd0) ^ column_crc_both;
+  wire        crc_failed = message_done && !message_crc_match;
 
   always @(posedge crd_sclk or negedge parser_reset_n)
     if (!parser_reset_n) begin
       message_column <= 3'd0;
       message_done <= 1'b0;
       message_bad <= 1'b0;
+      start_bad <= 1'b0;
+      after_drop <= 1'b0;
     end else begin
       message_done <= 1'b0;
       message_bad <= 1'b0;
+
+      // Count an errored character between messages, which may have been
+      // a K27.7, so that a message that never starts is seen. What follows
+      // a dropped message is not counted again, up to the next column of
+      // two control characters.
+      start_bad <= column_aligned && message_column == 3'd0 && !after_drop && !crc_failed &&
+                   ((column_valid && column_error) || column_dropped_error);
+      if ((column_aligned && column_valid && message_column != 3'd0 && !column_data && !column_start) ||
+          crc_failed)
+        after_drop <= 1'b1;
+      else if (column_valid && column_control)
+        after_drop <= 1'b0;
+
       if (!column_aligned) begin
         message_column <= 3'd0;
       end else if (column_valid) begin
@@ -501,7 +553,7 @@ module credit_rx #(
   // Count bad messages in Gray code for the core clock
   reg [3:0] bad_count;
   reg [3:0] bad_gray;
-  wire      bad_event = message_bad || (message_done && !message_good);
+  wire      bad_event = message_bad || start_bad || (message_done && !message_good);
 
   always @(posedge crd_sclk or negedge parser_reset_n)
     if (!parser_reset_n) begin

@@ -7,7 +7,8 @@
 module training_link #(
   parameter integer CLOCK_OFFSET = 0,
   parameter integer DATA_INVALID = 0,
-  parameter integer GARBAGE_COLUMNS = 0
+  parameter integer GARBAGE_COLUMNS = 0,
+  parameter integer MIN_RUN = 4
 ) (
   input  wire        core_clk,
   input  wire        reset_n,
@@ -39,7 +40,7 @@ module training_link #(
   wire [55:0] unused_data;
   wire [31:0] unused_lost;
 
-  credit_rx #(.TRAINING(1)) receiver (
+  credit_rx #(.TRAINING(1), .MIN_RUN(MIN_RUN)) receiver (
     .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(reset_n),
     .lane_in(lanes),
     .core_clk(core_clk), .core_reset_n(reset_n),
@@ -62,10 +63,18 @@ module training_link #(
     if (receiver.train_state == 3'd5 && !(&receiver.choice_found))
       repeated_sweeps = repeated_sweeps + 1;
 
+  // Count the trainings started again by character errors
+  integer error_retrains = 0;
+
+  always @(posedge crd_sclk)
+    if (receiver.train_state == 3'd7 && (receiver.error_count[0] == 3'd4 || receiver.error_count[1] == 3'd4))
+      error_retrains = error_retrains + 1;
+
   // Send columns with no comma and no valid code first, for a far end
-  // whose lanes start after its clock. The call waits 1 ns, because
-  // Verilator runs the model's own initial block, which clears the count,
-  // after this one.
+  // whose lanes start after its clock. The call waits 1 ns, because the
+  // model's own initial block, which clears the count, runs after this one
+  // in Verilator. A comment line must not begin with that tool's name,
+  // which it reads as a directive.
   initial
     if (GARBAGE_COLUMNS != 0) begin
       #(1000);
@@ -85,7 +94,7 @@ endmodule
 
 module tb_credit_training;
 
-  localparam integer LINKS = 5;
+  localparam integer LINKS = 6;
 
   reg core_clk = 1'b0;
   reg reset_n = 1'b0;
@@ -101,6 +110,8 @@ module tb_credit_training;
   //   3  invalid 150 ps, failing positions 15 and 16 only
   //   4  as link 1, but the lanes carry no valid code until position 29 of
   //      the first sweep, so that its only run is positions 29 and 30
+  //   5  as link 4, with a receiver that takes a run of two positions, to
+  //      show that character errors start a new training
   // Links 2 and 3 pass more positions than link 1, but one bit and their
   // passing window do not fit in the 124 taps swept, so no run lies inside.
   wire [LINKS-1:0] link_up;
@@ -123,6 +134,9 @@ module tb_credit_training;
   training_link #(.CLOCK_OFFSET(817), .DATA_INVALID(300), .GARBAGE_COLUMNS(995)) link4 (
     .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[4]), .training(training[4]),
     .messages_bad(bad[4]), .delivered(delivered[4]));
+  training_link #(.CLOCK_OFFSET(817), .DATA_INVALID(300), .GARBAGE_COLUMNS(995), .MIN_RUN(2)) link5 (
+    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[5]), .training(training[5]),
+    .messages_bad(bad[5]), .delivered(delivered[5]));
 
   wire [31:0] repeats [0:LINKS-1];
 
@@ -131,6 +145,7 @@ module tb_credit_training;
   assign repeats[2] = link2.repeated_sweeps;
   assign repeats[3] = link3.repeated_sweeps;
   assign repeats[4] = link4.repeated_sweeps;
+  assign repeats[5] = link5.repeated_sweeps;
 
   integer passed = 0;
   integer failed = 0;
@@ -138,10 +153,14 @@ module tb_credit_training;
   reg [31:0] bad_before [0:LINKS-1];
   reg [31:0] delivered_before [0:LINKS-1];
   reg [LINKS-1:0] dropped;
+  reg [31:0] early_training [0:LINKS-1];
+  reg [31:0] training_before [0:LINKS-1];
+  integer    error_retrains_before;
 
   // Note a link that falls after it came up
   always @(negedge link_up[1]) dropped[1] = 1'b1;
   always @(negedge link_up[4]) dropped[4] = 1'b1;
+  always @(negedge link_up[5]) dropped[5] = 1'b1;
 
   task check(input condition, input [8*96-1:0] text);
     if (condition) begin
@@ -159,21 +178,39 @@ module tb_credit_training;
     reset_n = 1'b1;
     $display("[%0t ps] reset released, training runs", $time);
 
-    // Allow the first sweep and the link to come up
+    // Read CREDIT_TRAINING in the first sweep, and for links 4 and 5 in the
+    // second sweep that follows a first one with no run of four positions
     dropped = {LINKS{1'b0}};
-    #(39000000);
+    #(15000000);
+    for (link = 0; link < LINKS; link = link + 1)
+      early_training[link] = training[link];
+    $display("[%0t ps] first sweep: CREDIT_TRAINING of links 0 to 5 %h %h %h %h %h %h", $time,
+             training[0], training[1], training[2], training[3], training[4], training[5]);
+    #(15000000);
+    $display("[%0t ps] second sweep of link 4: CREDIT_TRAINING %h, link 5 %h", $time, training[4], training[5]);
+    check(early_training[0] == 32'd0 && early_training[1] == 32'd0 && early_training[2] == 32'd0 &&
+          early_training[3] == 32'd0 && early_training[4] == 32'd0 && early_training[5] == 32'd0,
+          "CREDIT_TRAINING reads zero in the first sweep");
+    check(training[4] == 32'd0 && repeats[4] == 1,
+          "link 4 refuses its two-position run and reads zero in its second sweep");
+
+    // Allow the link to come up
+    #(9000000);
     for (link = 0; link < LINKS; link = link + 1)
     begin
       bad_before[link] = bad[link];
       delivered_before[link] = delivered[link];
+      training_before[link] = training[link];
     end
+    error_retrains_before = link5.error_retrains;
     dropped = {LINKS{1'b0}};
 
     // Move the sampling instant 0.10 ns early on links 1 and 4, the drift
     // after training that the budget allows
     link1.far_end.set_timing(717, 300);
     link4.far_end.set_timing(717, 300);
-    $display("[%0t ps] links 1 and 4 drift by 0.10 ns", $time);
+    link5.far_end.set_timing(717, 300);
+    $display("[%0t ps] links 1, 4 and 5 drift by 0.10 ns", $time);
     #(41000000);
 
     for (link = 0; link < LINKS; link = link + 1)
@@ -194,6 +231,19 @@ module tb_credit_training;
           "link 1 delivers every message through the drift");
     check(delivered[4] - delivered_before[4] >= 65 && bad[4] == bad_before[4] && !dropped[4],
           "link 4 (late lanes) delivers every message through the drift");
+
+    // Link 5 trains on two positions and must train again from the errors
+    $display("  link 5 before the drift: CREDIT_TRAINING %h; after it: %h, %0d messages delivered, %0d bad, %0d trainings started by errors",
+             training_before[5], training[5], delivered[5] - delivered_before[5], bad[5] - bad_before[5],
+             link5.error_retrains - error_retrains_before);
+    check(training_before[5][6:0] == 7'd118 && training_before[5][14:8] == 7'd118 && training_before[5][31],
+          "link 5 (shortest run 2) trains on positions 29 and 30");
+    check(link5.error_retrains > error_retrains_before,
+          "link 5 trains again after character errors");
+    check(link_up[5] && training[5][31] && training[5][6:0] != 7'd118 && training[5][14:8] != 7'd118,
+          "link 5 trained again on other taps and up");
+    check(bad[5] != bad_before[5], "link 5 counts the corrupted messages in MESSAGES_BAD");
+    check(delivered[5] - delivered_before[5] >= 20, "link 5 delivers messages again after training");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
