@@ -378,8 +378,11 @@ A message whose K27.7 is corrupted never starts, so the receiver also counts
 every character with a code or disparity error that leaves the deskew while
 no message is open, whether it is taken in a column or dropped while the
 lanes are paired on a start. A column with errors on both lanes counts once.
-Between messages the count therefore includes corrupted idle characters, and
-it is an upper bound of the messages lost there.
+After a message is dropped, no such character is counted until a column of
+two control characters without error arrives, so that the rest of a message
+that broke off, or the idle characters behind it, add nothing. Between
+messages the count includes corrupted idle characters, and it is an upper
+bound of the messages lost there.
 
 The scheduler never asks for a message, so the far end must keep two figures
 while the credit link runs, whether or not any limit has changed:

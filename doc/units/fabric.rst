@@ -170,7 +170,9 @@ or with a control or errored character in its data columns, is dropped and
 counted in ``messages_bad``. A character with a code or disparity error
 that leaves the deskew while no message is open, in a column or dropped while
 the lanes pair on a start, is counted there as well, once per column,
-because it may be a corrupted K27.7. A message cut by a lost lane or an
+because it may be a corrupted K27.7. A flag set by a dropped message and
+cleared by the next column of two clean control characters keeps the rest of
+that message from being counted again. A message cut by a lost lane or an
 overflow is dropped without a count. The deskewed column and its start and data
 flags are registered before the parser, so that the enables of the message
 and CRC registers come from flops, which adds one ``crd_sclk`` cycle
