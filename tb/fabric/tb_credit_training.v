@@ -63,12 +63,17 @@ module training_link #(
     if (receiver.train_state == 3'd5 && !(&receiver.choice_found))
       repeated_sweeps = repeated_sweeps + 1;
 
-  // Count the trainings started again by character errors
+  // Count the trainings started again by character errors, from a lane
+  // at its error limit that leaves the trained state
   integer error_retrains = 0;
+  reg     error_limit = 1'b0;
 
-  always @(posedge crd_sclk)
-    if (receiver.train_state == 3'd7 && (receiver.error_count[0] == 3'd4 || receiver.error_count[1] == 3'd4))
+  always @(posedge crd_sclk) begin
+    if (error_limit && receiver.train_state == 3'd0)
       error_retrains = error_retrains + 1;
+    error_limit <= receiver.train_state == 3'd7 &&
+                   (receiver.error_count[0] == 3'd4 || receiver.error_count[1] == 3'd4);
+  end
 
   // Send columns with no comma and no valid code first, for a far end
   // whose lanes start after its clock. The call waits 1 ns, because the
