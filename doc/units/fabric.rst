@@ -386,15 +386,18 @@ it fails on both.
                            from an edge at which ``credit_valid`` is high, with
                            MESSAGES_LOST checked against the messages not
                            offered and the stand-in's misses against the gap
-   ``tb_credit_training``  five training receivers, each with its own far end
+   ``tb_credit_training``  six training receivers, each with its own far end
                            at a chosen clock offset and data-invalid time
                            (clean edges, invalid 300 ps, invalid 200 and 150
                            ps with failing positions 15 and 16 only, and
                            invalid 300 ps with no valid code on the lanes
-                           until position 29 of the first sweep), the link
-                           up and trained, CREDIT_TRAINING before any taps
-                           are chosen, and every message delivered after a
-                           drift of 0.10 ns
+                           until position 29 of the first sweep, once with
+                           ``MIN_RUN`` 4 and once with 2), the link up and
+                           trained, CREDIT_TRAINING in the first sweep and
+                           after a refused one, every message delivered after
+                           a drift of 0.10 ns, and the receiver with
+                           ``MIN_RUN`` 2 training again from character errors
+                           after the drift with MESSAGES_BAD counting them
    ``tb_fabric_status``    every register, one-cycle ack, refused write,
                            unmapped address, access right after reset, 400
                            pair reads of SLOTS_SENT and IDLE_SLOTS while the
@@ -403,14 +406,38 @@ it fails on both.
                            accesses and cleared by a core reset
    ======================  ====================================================
 
-``tb_credit_training`` fails four of its seven checks on the RTL of commit
-27910b8, in Verilator and in Icarus, and each of the four is listed in
-``tb/fabric/known_misses.txt``. Links 2 and 3 fail only positions 15 and
-16, so no passing run lies inside the sweep and they sweep again for good,
-with CREDIT_TRAINING showing taps of 126 and runs of 0. Link 4 takes the two
-positions after its lanes began to carry valid code as its run, and after
-the drift it delivers one message of 69 while its link stays up and
-MESSAGES_BAD does not move.
+``tb_credit_training`` failed four of its seven checks on the RTL of commit
+27910b8, in Verilator and in Icarus. Links 2 and 3 failed only positions 15
+and 16, so no passing run lay inside the sweep and they swept again for good,
+with CREDIT_TRAINING showing taps of 126 and runs of 0. Link 4 took the two
+positions after its lanes began to carry valid code as its run, and after the
+drift it delivered one message of 69 while its link stayed up and
+MESSAGES_BAD did not move.
+
+.. table:: ``tb_credit_training`` results (Verilator)
+
+   ===================================  =======  ========  ==========================================
+   RTL                                  Bench    Checks    Failing checks
+   ===================================  =======  ========  ==========================================
+   27910b8                              b4ebec9  3 of 7    links 2 and 3 never trained, link 2 read
+                                                           0x7e7e with no taps chosen, link 4
+                                                           delivered 1 of 69 after the drift
+   ebc003c                              f8ab2bf  13 of 14  link 2 read after training
+   ebc003c without the error rule       f8ab2bf  10 of 14  link 5 delivers 1 message, 2,333 counted
+                                                           bad, no retraining
+   ebc003c without the count between    f8ab2bf  12 of 14  link 5 leaves MESSAGES_BAD unchanged
+   messages
+   ebc003c writing taps after a         f8ab2bf  12 of 14  link 4 reads 0x02027676 in its second
+   refused sweep                                           sweep
+   ===================================  =======  ========  ==========================================
+
+The check that link 2 reads zero while no training has chosen taps is taken
+at the end of the run, after link 2 has trained, so it cannot pass together
+with the check that link 2 is trained and up, and it stays listed in
+``tb/fabric/known_misses.txt``. The checks that CREDIT_TRAINING reads zero in
+the first sweep and in link 4's second sweep cover the rule. The copies
+without a rule are planted copies of ``credit_rx.v`` of commit ebc003c and
+are not committed.
 
 ``tb_credit_rx`` passes all 137 of its checks on the RTL of commit
 1f56e1c, in Verilator and in Icarus, and ``tb/fabric/known_misses.txt``
