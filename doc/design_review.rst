@@ -811,3 +811,38 @@ out again.
        is a listed miss (``runs/admission-hold``). At 84ac242, whose credit
        receiver trains its phase for 19.16 us after each pull, the committed
        timing fails 3 of 61, port 2 dropping 4 frames.
+   * - A37
+     - A credit lane whose passing window is wide. With 25 ps taps, a
+       sampling instant 1,650 ps after the data edge and 200 ps of invalid
+       data, only positions 15 and 16 fail, so every passing run starts at
+       position 0 or reaches position 31, and the training repeated its sweep
+       for good with CREDIT_TRAINING reading taps 126 and runs 0. A run
+       inside the sweep needs one bit and the widest window, more than the
+       3.1 ns swept, while the budget checked the narrowest. At 20 and 18 ps
+       taps a 0.5 ns failing region failed at 21 and 36 percent of board
+       phases.
+     - high
+     - A run that touches an end of the sweep is taken, its tap in the
+       middle of the run. The budget scans every board phase and window from
+       the narrowest to one bit less one position through the rules, and
+       closes for taps of 17 to 34 ps. CREDIT_TRAINING is written only when
+       both lanes have a run.
+     - ``tb_credit_training`` links 2 and 3 (failed on 27910b8, pass at
+       ebc003c), its checks of CREDIT_TRAINING in the first sweep and after
+       a refused one, and the top-level case ``credit_wide_eye``.
+   * - A38
+     - Credit lanes that carry no valid code until position 29 of the first
+       sweep. The training took positions 29 and 30 (tap 118), 67 ps from
+       the invalid time, and after the budget's 0.10 ns drift the link stayed
+       up and delivered 1 of 69 messages with MESSAGES_BAD unchanged,
+       because alignment was kept and a message whose K27.7 is corrupted
+       never starts.
+     - medium
+     - A run under four positions is refused and the sweep repeated. Four
+       character errors on a lane inside 1,024 cycles start a new training.
+       An errored character between messages counts in MESSAGES_BAD, except
+       after a dropped message until the next clean control column.
+     - ``tb_credit_training`` link 4 (failed on 27910b8, passes at ebc003c),
+       and link 5, whose receiver takes a run of two positions and must
+       train again from the errors and count them (fails without either
+       rule).
