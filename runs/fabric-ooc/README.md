@@ -160,18 +160,31 @@ the script also stands a pass-through in for the DELAYF, so
 the flops that drive LOADN and MOVE are trimmed and not timed here. The
 fabric transmitter is unchanged since 391f038.
 
-| Clock (MHz) | Target | 1f56e1c, seed 1 | 84ac242, seed 1 | 84ac242, seed 2 |
-|---|---|---|---|---|
-| crd_sclk | 200 | 218.87 | 212.99 | 205.72 |
-| core_clk (credit_rx) | 66.7 | 215.56 | 238.27 | 223.31 |
-| host_clk (credit_rx) | 80 | 514.14 | 443.07 | 544.66 |
-| fab_sclk | 200 | 199.32 FAIL | 194.93 FAIL | 185.53 FAIL |
-| core_clk (fabric_tx) | 66.7 | 111.52 | 106.92 | 115.55 |
+| Clock (MHz) | Target | 1f56e1c, seed 1 | 84ac242, seed 1 | 84ac242, seed 2 | ebc003c, seed 1 |
+|---|---|---|---|---|---|
+| crd_sclk | 200 | 218.87 | 212.99 | 205.72 | 207.81 |
+| core_clk (credit_rx) | 66.7 | 215.56 | 238.27 | 223.31 | 223.16 |
+| host_clk (credit_rx) | 80 | 514.14 | 443.07 | 544.66 | 456.41 |
+| fab_sclk | 200 | 199.32 FAIL | 194.93 FAIL | 185.53 FAIL | 194.93 FAIL |
+| core_clk (fabric_tx) | 66.7 | 111.52 | 106.92 | 115.55 | 106.92 |
 
 | Unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
 |---|---|---|---|
 | credit_rx at 1f56e1c | 1,146 | 1,045 | 14 |
 | credit_rx at 84ac242 | 1,452 | 1,225 | 14 |
+| credit_rx at ebc003c | 1,511 | 1,248 | 14 |
+
+At ebc003c the training takes a run at either end of the sweep, refuses a
+run under four positions and retrains after four character errors in 1,024
+cycles, and the parser counts errored columns between messages. The open run
+at position 31 is compared with the best run through a flop set a cycle
+ahead, as the other runs are. Seed 1 of c8d454f, whose credit receiver is
+that of 84ac242, was run again beside it and gave the same 212.99 MHz. The
+worst `crd_sclk` path at ebc003c is still the start skew compare into
+`column_refused` (2.18 ns logic, 2.63 ns routing), so the 5.18 MHz lost is
+placement, not a new path. An earlier build of the same change, before the
+count was kept off the rest of a dropped message, reached 200.72 MHz on
+seed 1 with the same worst path. Seeds 2 to 4 were not run at ebc003c.
 
 The first build of the training reached 191.86 MHz on `crd_sclk`, its worst
 path the run length subtraction and compare into the best run's enables
