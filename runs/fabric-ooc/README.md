@@ -181,8 +181,8 @@ at position 31 is compared with the best run through a flop set a cycle
 ahead, as the other runs are. Seed 1 of c8d454f, whose credit receiver is
 that of 84ac242, was run again beside it and gave the same 212.99 MHz. The
 worst `crd_sclk` path at ebc003c is still the start skew compare into
-`column_refused` (2.18 ns logic, 2.63 ns routing), so the 5.18 MHz lost is
-placement, not a new path. An earlier build of the same change, before the
+`column_refused` (2.18 ns logic, 2.63 ns routing against 2.52 ns at
+84ac242), so the 5.18 MHz lost comes from its routing. An earlier build of the same change, before the
 count was kept off the rest of a dropped message, reached 200.72 MHz on
 seed 1 with the same worst path. Seeds 2 to 4 were not run at ebc003c.
 
