@@ -312,6 +312,11 @@ as in the design review table.
                                                         within 50 us of the clock's return (PLL lock,
                                                         phase training, refresh), RESYNCS unchanged,
                                                         no core reset
+   credit_wide_eye       short_mix.case                 the far end's credit clock 817 ps after each
+                                                        data edge with 200 ps of invalid data, so
+                                                        only positions 15 and 16 of the phase
+                                                        training fail and the run taken touches an
+                                                        end of the sweep (A37)
    epoch_change          top_lost_link.case             twice, 5 data cells are lost before the far
                                                         end and it starts a new epoch: two more
                                                         resynchronizations, no credit left behind,
