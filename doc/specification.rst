@@ -6,7 +6,16 @@ fabric link on one LFE5U-85F (grade 8, CABGA381). Frames are stored whole per
 port, looked up when they reach the head of their port's buffer, prefixed by a
 4-byte packet descriptor and packed per queue into 72-byte cells. Multicast
 packets are cut once and carry a group number, and the fabric replicates
-them to the member cards of the group's bitmap.
+them to the member cards of the group's bitmap. Unicast packets queue per
+destination card and traffic class.
+
+The image has three traffic classes. The core takes the count as the
+``CLASSES`` parameter of ``fic_core``, which ``fic_top`` sets from the
+``FIC_CLASSES`` macro (3 unless defined otherwise), so the image has 192
+unicast queues and 1,216 residue entries. A two-class build
+(``make synth-classes2``) has 128 unicast queues and 1,152 entries and
+differs in nothing else. Where a figure depends on the class count, this
+document gives the three-class figure and the two-class one beside it.
 
 The ASIC core runs at 50 MHz and is written for chip synthesis. Every SRAM,
 clock gate, clock divider and synchronizer in it is an instance of a wrapper
@@ -33,7 +42,8 @@ carries bytes 36 to 71.
    Bits      Field        Meaning
    ========  ===========  ====================================================
    63:62     type         0 unicast, 1 multicast, 2 control, 3 reserved
-   61:60     class        traffic class, 0 is the highest priority
+   61:60     class        traffic class, 0 to ``CLASSES - 1`` (0 to 2), 0 is
+                          the highest priority
    59:50     queue        group 0-1023 (multicast), card 0-63 in bits 55:50
                           with bits 59:56 zero (unicast)
    49:34     sequence     per-queue cell sequence, modulo 2^16
@@ -139,12 +149,28 @@ Queues and residue entries
    Queue         Entry                        Count
    ============  ===========================  ================================
    group g       g                            1,024
-   card c, cls   1024 + 64 x cls + c          128 (two classes), 192 (three)
+   card c, cls   1024 + 64 x cls + c          192 (128 with two classes)
    ============  ===========================  ================================
 
 An entry lives in bank ``entry mod 3`` at row ``entry div 3``. Each bank is
-one ``sram_1r1w`` of 512 rows of 576 bits. The highest row used is 383 with
-two unicast classes and 405 with three.
+one ``sram_1r1w`` of 512 rows of 576 bits. Every group and every unicast
+queue can therefore share a bank with any other queue, and each class's 64
+queues are spread over all three banks.
+
+.. table:: Bank and row map of the 1,216 entries
+
+   ============  ================  ==========  ==========  ==========
+   Entries       Queues            Bank 0      Bank 1      Bank 2
+   ============  ================  ==========  ==========  ==========
+   0-1,023       groups            rows 0-341  rows 0-340  rows 0-340
+   1,024-1,087   class 0 cards     342-362     341-362     341-361
+   1,088-1,151   class 1 cards     363-383     363-383     362-383
+   1,152-1,215   class 2 cards     384-405     384-404     384-404
+   ============  ================  ==========  ==========  ==========
+
+Bank 0 holds 406 entries and banks 1 and 2 hold 405 each, so the highest
+row used is 405 (383 with two classes). The rows above it are never read
+or written after the reset sweep, which clears all 512 rows of every bank.
 
 .. table:: Residue entry, 512 data bits
 
@@ -258,17 +284,65 @@ scheduler answers grant, wait or drop:
 A packer that finishes a packet returns its unused reservation. A port has
 at most one packet in the segmenter at a time.
 
+A packet is granted when the card's usage plus its cells fits under the cap,
+less any cells set aside for another port. The first port that is answered
+wait for a card (or for the multicast cap) with more than 3 cells owns that
+card's set-aside. From then on, every second cell that the card frees is
+set aside for it, up to its own cell count, until it is granted or dropped.
+The other ports are granted on the remaining half of the freed cells, so a
+small packet passes a waiting maximum packet, but only by a bounded amount.
+Requests of 3 cells (frames of 64 to 124 bytes) open no set-aside. A
+set-aside whose cell count no longer fits under a cap that the host has
+lowered is closed. The set-aside only refuses grants, so a card never holds
+more than it could under the plain rule. Rates and sizes, Admission waits,
+derives the bounds of both waits.
+
+Traffic classes
+---------------
+
+A unicast packet takes the class that ``CLASS_MAP`` gives its VLAN priority
+(priority 0 when the frame is untagged). A multicast packet takes the class
+of its group from the group table, whatever its priority, because a group
+has one residue entry and one sequence. ``CLASS_MAP`` and ``GROUP_CLASS``
+refuse a class of ``CLASSES`` or more, so class 3 is never sent.
+
+``CLASS_MAP`` resets to 0, which puts every unicast packet in class 0 until
+you write it. The testbenches and the cases of the project use the mapping
+below. It is the mapping for three traffic classes in the table
+Recommended priority to traffic class mappings of IEEE Std 802.1Q, numbered
+the other way round because class 0 is the highest here.
+
+.. table:: Class of each VLAN priority
+
+   ======================  =====  ======================
+   Priority                Class  With two classes
+   ======================  =====  ======================
+   6, 7                    0      0
+   4, 5                    1      0
+   0 to 3, and untagged    2      1
+   ======================  =====  ======================
+
+That is ``CLASS_MAP`` = 0x0000_05AA (0x0000_0055 with two classes). Classes
+are served by strict priority in the scheduler, so class 2 gets what
+classes 0 and 1 leave. At six ports of line rate the fabric carries every
+class (Throughput along the data path), and a class waits only for its own
+credit. A class 2 queue whose card receives no credit goes down with the
+card like any other queue.
+
 Scheduler and credits
 ---------------------
 
-Cells wait in a 256-cell buffer on per-queue lists: 64 x 2 unicast lists
-(card and class) and one multicast list per class. Classes are served by
-strict priority and queues within a class round-robin. A unicast cell needs
-one credit of its card and class. A multicast cell needs one credit of every
-member card that is up, read from the group table when the cell reaches the
-head of its list.
+Cells wait in a 256-cell buffer on per-queue lists: 64 x 3 unicast lists
+(card and class) and one multicast list per class, 195 lists in all (130
+with two classes). Classes are served by strict priority and queues within a
+class round-robin. A unicast cell needs one credit of its card and class,
+from one of 192 credit counters (128 with two classes). A multicast cell
+needs one credit of every member card that is up, read from the group table
+when the cell reaches the head of its list.
 
 Credit messages carry a cumulative limit per card and class, modulo 2^16.
+The scheduler refreshes each class's 64 counters with a refill engine of
+its own, so a visit to every card takes 64 cycles whatever the class count.
 The available credit is ``limit - sent``, read as a signed 16-bit number, so
 a stale limit never turns into a large credit. Every message carries the far
 end's epoch, a synced flag and a restarted flag. The far end sets restarted
@@ -366,7 +440,7 @@ idle column separates messages.
    Byte  Contents
    ====  =================================================================
    0     epoch
-   1     bit 7 synced, bit 6 restarted, bits 5:2 zero, bits 1:0 class
+   1     bit 7 synced, bit 6 restarted, bits 5:2 zero, bits 1:0 class (0 to 2)
    2     bits 5:0 card
    3-4   cumulative limit, modulo 2^16
    5-6   zero
@@ -383,6 +457,10 @@ two control characters without error arrives, so that the rest of a message
 that broke off, or the idle characters behind it, add nothing. Between
 messages the count includes corrupted idle characters, and it is an upper
 bound of the messages lost there.
+The scheduler takes no limit from a message of class 3 (2 or 3 with two
+classes) and counts it in MESSAGES_IGNORED. In the learn and flush states
+of a resynchronization it still takes the message's epoch, as it does from
+any message, because the epoch learning has no class check.
 
 The scheduler never asks for a message, so the far end must keep two figures
 while the credit link runs, whether or not any limit has changed:
@@ -930,6 +1008,12 @@ are two such packets, 66 cells. Packing a maximum packet takes
 the 33 cells before it are sent at full rate, so a card at full rate never
 waits at its cap. Three stalled cards hold 198 cells of 256 and leave 58,
 more than one maximum packet, and the card-down rule removes further ones.
+The set-aside of Admission and arbitration only refuses grants, so no
+grant takes a card's usage above its cap, and these figures hold with it.
+
+The cap is summed over a card's classes, so the class count changes none of
+these figures. A card fed maximum packets in all three classes holds two of
+them, and the third waits at the cap until one has left.
 
 The caps do not cover the credit round trip. That is covered by the far
 end's buffer share for each counter, which must hold the cells that one
@@ -949,9 +1033,77 @@ queue sends at full rate during a round trip.
    total                                            3.80 us
    ===============================================  =========
 
-That is 46 cells at 12.0 M cells/s. A far end that refreshes its 128
-counters strictly in turn adds up to 12.8 us, and then needs a share of 199
-cells for one queue at full rate.
+That is 46 cells at 12.0 M cells/s. A far end that refreshes its 192
+counters strictly in turn, one message each 0.1 us, adds up to 19.2 us, and
+then needs a share of 276 cells for one queue at full rate (128 counters,
+12.8 us and 199 cells with two classes). The class count changes nothing
+else in the round trip, because each class has its own refill engine.
+
+Admission waits
+^^^^^^^^^^^^^^^
+
+The waits below are counted in cells that the card frees, so they hold at
+any drain rate. Each one ends once the request fits, and the port is granted
+at its next turn in the admission round robin. A flush cell that arrives for
+the card meanwhile has no reservation and adds to the count.
+
+The owner of a card's set-aside, with ``n`` cells (at most 33), is granted
+within ``2n`` freed cells plus one for each flush cell. After ``2n`` freed
+cells the set-aside holds ``n``. Every grant to another port keeps the usage
+plus the set-aside within the cap, so the usage is then at most the cap
+less ``n``, and the owner fits. A maximum packet therefore waits for at most
+66 freed cells, 5.5 us at the fabric's full rate of 12.0 M cells/s.
+
+A port with ``m`` cells that waits behind the owner, with no third port
+competing, is granted within ``4m`` freed cells plus two for each flush cell.
+The usage plus the set-aside falls by one for every second freed cell, so it
+fits within ``2m``, unless the owner is granted first. The owner's grant
+leaves the usage within the cap, and the port then needs at most ``2m`` more,
+on the other half again if a new owner waits. For a 64-byte frame (``m`` = 3)
+that is 12 freed cells. At the slow card of review case C2 (0.174 cells/us)
+this is 69 us, plus 11.5 us for each flush cell, within the 115.6 us that a
+port buffer holds with up to four flush cells. A hold of every other port
+until the owner is granted would cost up to 33 freed cells, 190 us at that
+card.
+
+Neither bound covers ports that compete with each other for the other half,
+or several ports that wait with more than 3 cells for one card. The
+set-aside goes to the first of them that is answered wait after the owner's
+grant, in the order of the round robin at that moment, and the races between
+them are those of the plain rule.
+
+Four rules were worked through the review cases with
+``doc/derivations/admission.py`` (commit f7e996a). It models the round robin
+of one request every three cycles, the packer's beats, the usage and drain
+of each card with the far end's share, and the port buffers at line rate,
+but it is not cycle-exact. The present rule waited 429 cycles in the unit
+case against the RTL's 1,598, and it does not reproduce the RTL's drops in
+``connector_pull``. The table compares the rules, and the RTL runs decide.
+
+.. table:: Admission rules worked through the model
+
+   ======================================  =======  ======  =========  ==========
+   Figure                                  Present  Hold    Overshoot  Set-aside
+   ======================================  =======  ======  =========  ==========
+   unit case, longest large wait (cycles,  429      66      146        256
+   bound 648)
+   ``slow_share``, port 1 frames dropped   0        53      0          0
+   ``slow_share``, port 1 longest wait     7.2      11.5    7.2        18.7
+   (us)
+   ``slow_card``, frames dropped           0        0       0          0
+   ``in_phase``, longest wait (us)         11.8     2.7     11.6       11.6
+   ``connector_pull``, ten pull settings,  85.7     18.5    51.3       46.2
+   longest wait (us)
+   largest usage above a cap (cells)       0        0       33         0
+   ======================================  =======  ======  =========  ==========
+
+The overshoot rule grants a waiting maximum packet once its card has freed
+33 cells since its first wait answer. It keeps small packets moving, but a
+card can then hold 99 cells, so only two stalled cards would leave room for
+a maximum packet, and a small packet can wait for 36 freed cells behind the
+overshoot. The hold breaks C2. The set-aside meets both bars with the caps
+unchanged, at the cost of doubling the wait of a small packet behind a
+waiting maximum packet.
 
 SYNC time-out
 ^^^^^^^^^^^^^
@@ -1055,28 +1207,30 @@ waits for the flush of a stale entry, therefore takes at most:
    Table      Entries  No traffic              64-byte frames at line rate
    =========  =======  ======================  ======================================
    multicast  1,024    1,024 cycles (20.5 us)  1,024 / 0.643 = 1,593 cycles (31.9 us)
-   unicast    128      128 cycles (2.6 us)     128 / 0.643 = 199 cycles (4.0 us)
+   unicast    192      192 cycles (3.8 us)     192 / 0.643 = 299 cycles (6.0 us)
    =========  =======  ======================  ======================================
 
-With three classes the unicast table has 192 entries and a lap of 192 and
-299 cycles. An entry turns stale at most ``FLUSH_AGE`` + 1 us after its last
+With two classes the unicast table has 128 entries and a lap of 128 and 200
+cycles. A lap is rounded up to whole cycles, and the unicast lap is shorter
+than the multicast one in both builds, so the multicast lap sets the bound
+on the age below. An entry turns stale at most ``FLUSH_AGE`` + 1 us after its last
 write, because the age counts whole microseconds. A single stale entry is
 seen within one lap and flushed at the next flush slot, at most
 ``FLUSH_GAP + 1`` = 65 cycles (1.3 us) later, so at the reset values it is
 at most 101 + 31.9 + 1.3 = 134.2 us old when flushed.
 
-The worst case is every one of the 1,152 entries going stale at once. Each
+The worst case is every one of the 1,216 entries going stale at once. Each
 waits its turn behind the others at the flush rate, which at full load is
 the lower of 769 k/s and the fabric's spare slots.
 
 .. table:: Worst residue age, every entry stale
 
-   ======================  ===========  ==========
-   Load                    Flush rate   Last flush
-   ======================  ===========  ==========
-   64-byte frames          769 k/s      1.60 ms
-   2,000-byte frames       374 k/s      3.18 ms
-   ======================  ===========  ==========
+   ======================  ===========  ==========  =================
+   Load                    Flush rate   Last flush  With two classes
+   ======================  ===========  ==========  =================
+   64-byte frames          769 k/s      1.68 ms     1.60 ms
+   2,000-byte frames       374 k/s      3.35 ms     3.18 ms
+   ======================  ===========  ==========  =================
 
 The age counter wraps at 65.5 ms, far above these figures.
 
@@ -1104,8 +1258,17 @@ repeats them.
    ==========================================  ==================
 
 The ring of 32 MB holds 4,194,304 records, 0.350 s at 12.0 M cells/s and
-0.361 s at 11.63 M. The trace path has run at full rate in its unit
-testbench. In the top-level ``trace`` case the trace read back over the host
+0.361 s at 11.63 M. None of these figures depends on the class count,
+because every cell header becomes one record whatever its class.
+
+You keep a class with the filter's mask on header bits 61:60. One filter
+keeps one class (mask both bits), classes 0 and 1 (mask bit 61, value 0)
+or classes 0 and 2 (mask bit 60, value 0). Classes 1 and 2 together cannot
+be kept without class 0, because no value and mask select 01 and 10 without
+00 or 11. A trace of class 2 alone keeps at most what the fabric carries of
+class 2, so it never needs more than the rates above.
+
+The trace path has run at full rate in its unit testbench. In the top-level ``trace`` case the trace read back over the host
 bridge equals the headers of the cells at the far end.
 
 Block RAM
@@ -1122,6 +1285,7 @@ Block RAM
    lookup address and group tables            4 + 4     8
    residue banks, 3 x 512 x 576               16 x 3    48
    multicast queue state, 1,024 x 51          3         3
+   unicast queue state, 192 x 38              0         0
    cell buffer, 512 x 288                     8         8
    fabric cell FIFO, 16 x 288                 0         0
    trace record and readout FIFOs, 512 deep   2 + 2     4
@@ -1129,7 +1293,10 @@ Block RAM
    total of 208                                         143
    =========================================  ========  =====
 
-The multicast queue state takes three blocks rather than the planned two,
+The unicast queue state (128 x 38 with two classes) is in distributed RAM,
+and the scheduler's credit counters and queue lists are in flip-flops and
+distributed RAM, so the class count changes no block RAM figure. The
+multicast queue state takes three blocks rather than the planned two,
 because its 51 bits do not fit two 36-bit blocks, and the descriptor queues
 add 12 blocks. The fabric cell FIFO and the host bridge use distributed RAM
 and registers in place of the planned 12 blocks, and the trace FIFOs take 4
@@ -1163,6 +1330,8 @@ arithmetic is recorded here.
    roughly a third of a second in 32 MB    0.350 to 0.361 s                  4,194,304 records over 12.0 M and
                                                                              11.63 M records/s.
    132 block RAMs                          143 of 208                        See Block RAM.
+   a third class, 192 queues and 1,216     192 unicast queues, 1,216         64 cards x 3 classes, and 1,024 groups
+   entries                                 entries in rows 0 to 405          + 192. See Queues and residue entries.
    ======================================  ================================  ===========================================
 
 The derivations above also correct some figures of the architecture

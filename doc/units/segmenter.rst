@@ -48,7 +48,9 @@ request, because the scheduler sits across the die and its card usage
 read-modify-write takes the whole next cycle. The port is chosen in one cycle,
 the request is seen by the scheduler in the next and its answer in the one
 after, so you see at most one request every three cycles. A port is asked
-again only after its answer.
+again only after its answer. The request also carries the port number
+(``admit_port``), which the scheduler needs for its set-aside, and every
+field holds until the cycle of the answer.
 
 .. table:: Admission answers
 
@@ -235,8 +237,8 @@ would otherwise merge them.
    ============================  =========  ====================================  ========================
    slot residues                 3 x 504    write port: answer, copy from E or    port write and slot,
                                             free tail                             answer due and slot
-   working residue               504        load on ``go`` or an idle take, take  head ready, idle take
-                                            the head slot
+   working residue               504        load on ``go`` or an idle take, take  head ready, idle take,
+                                            the head slot, merge                  flush flag, fill
    E residue                     504        load as the packet leaves S           flush flag
    cell queue, entry and head    2 x 576    head free, entry valid                head valid, entry valid
    beat queue head               263        head free, entry valid                head valid, entry valid
@@ -249,7 +251,12 @@ would otherwise merge them.
 The working residue takes the head slot whenever the head is ready as the
 current packet leaves S or while S is idle. A ready slot never waits for
 another request, because a slot becomes ready only as it stops waiting, so
-the working residue needs no compare with S or E for that choice. The cell
+the working residue needs no compare with S or E for that choice. The choice
+does not wait for ``go``, because an idle take never meets ``go`` and a part
+that loads without an idle take loads exactly when ``go`` is set. Each part
+of the working residue also merges its own bytes, from its own copies of the
+working fill and of S's flush flag, into both its working and its E residue.
+Only the rotation of the beat is shared. The cell
 queue's entry loads in every cycle in which it is empty or moves to the
 head, because nothing is pushed while it is full. Each bank's write enable
 and row are registered a cycle ahead as well.
@@ -402,10 +409,14 @@ entry in the cycle its write leaves W.
    ===========  ========  =====  ===============================================
 
 The unicast table is a register file (distributed RAM on the FPGA) and the
-multicast table an ``sram_1r1w`` of 1,024 x 51 bits, three DP16KD. Each table
-has one read port. The packer reads it together with its residue read and
-always goes first. The group-write check and the age scanner use the cycles
-in which the packer neither reads nor writes the table.
+multicast table an ``sram_1r1w`` of 1,024 x 51 bits, three DP16KD. The
+packer reads its table together with its residue read and always goes first.
+The group-write check and the age scanner use the cycles in which the packer
+neither reads nor writes the table. The multicast table has one read port.
+The unicast register file has a read port for the packer and one for the
+age scanner, each addressed by its own index register, so the packer's read
+grant from the residue store never reaches the table address. The scanner
+still reads only in the cycles left free by the packer.
 
 The time is a 16-bit count of microseconds. An age scanner per table reads
 one entry in each free cycle of the port. An entry with a non-zero fill that
@@ -522,7 +533,7 @@ Sizes and resources
    ================================  ===============================================
    Residue banks                     3 x 512 x 576 bits, 48 DP16KD
    Multicast queue state             1,024 x 51 bits, 3 DP16KD
-   Unicast queue state               128 x 38 bits (192 with three classes),
+   Unicast queue state               192 x 38 bits (128 with two classes),
                                      distributed RAM
    Slots per packer                  3
    Beats fetched ahead               5 per packer
@@ -543,7 +554,8 @@ Running the unit test
 ^^^^^^^^^^^^^^^^^^^^^
 
 You run the unit test with ``sh tb/segmenter/run.sh``. It lints the RTL with
-two and three classes, builds the Verilator model, runs it, compares the
+two and three classes, builds the Verilator model with three classes (two
+with ``CLASSES=2``), runs it, compares the
 captured cells with ``model/cellmodel.py`` through ``model/reassembly.py`` and
 runs two small Icarus checks. The testbench stands in for the six ports, the
 lookup and the scheduler and checks, among other things:
@@ -595,9 +607,12 @@ three cycles even on an idle port: 384 cycles a lap of the unicast table and
 64-byte frames at line rate. A single stale entry could then be 178.1 us old
 when flushed. The scanner now reads in every free cycle. A stale entry drops
 the two reads behind it, and the scan goes on from the entry after it once
-the flush is issued. The laps are 128, 1,024 and 1,589 cycles (1.55 cycles
-an entry under load, in line with the free share of 0.643 on which the
-specification's bound rests).
+the flush is issued. With three classes the laps are 192, 1,024 and 1,584
+cycles against bounds of 192, 1,024 and 1,593, and with two classes 128,
+1,024 and 1,589 against 128, 1,024 and 1,593 (1.55 cycles an entry under
+load, in line with the free share of 0.643 on which the specification's
+bound rests). The testbench maps priorities to classes as the specification
+(Traffic classes) gives, so the mixed traffic reaches class 2 queues.
 
 Each part prints its checks as it goes, and the script ends with the line
 ``N passed, N failed`` over all of them. Set ``CORE_RTL`` to another folder

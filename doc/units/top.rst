@@ -75,7 +75,7 @@ it costs nothing.
    ``pack-check``        ``flow/pack_check.sh``: nextpnr ``--pack-only`` with the LPF, fails on any error
    ``pnr``               ``flow/pnr.sh`` for each seed in ``SEEDS`` (default the committed seed 1)
    ``bit``               ``ecppack`` on the committed seed's routed design
-   ``synth-classes3``    ``flow/synth_classes3.ys`` and the pack check of the three-class image
+   ``synth-classes2``    ``flow/synth_classes2.ys`` and the pack check of the two-class image
    ``lpf``               regenerate ``constr/fic_top.lpf`` from the pin plan
    ``lpf-check``         check the plan, compare the committed LPF, refuse ten broken plans
    ``flow-check``        refuse flow scripts that relax timing or constraints
@@ -157,7 +157,10 @@ other. The script stops nextpnr when a block RAM name is missing.
 
 Column ``c`` of bank ``b`` takes site ``14 + 3 (c mod 8) + b`` of its row,
 counted from the left. The store holds bits ``36 c`` to ``36 c + 35`` of a row
-in column ``c``, so one SECDED word spans two neighbouring columns.
+in column ``c``, so one SECDED word spans two neighbouring columns. The
+class count changes none of these sites, because each bank keeps its 512
+rows whether it holds 384 or 406 entries. The three-class image has been
+packed but not yet placed with them.
 
 The regions below hold the logic that runs in the clocks of the pins beside
 them. Tiles are counted as nextpnr counts them, x from the left and y from

@@ -77,9 +77,8 @@ module training_link #(
 
   // Send columns with no comma and no valid code first, for a far end
   // whose lanes start after its clock. The call waits 1 ns, because the
-  // model's own initial block, which clears the count, runs after this one
-  // in Verilator. A comment line must not begin with that tool's name,
-  // which it reads as a directive.
+  // model's own initial block, which clears the count, can run after this
+  // one in Verilator.
   initial
     if (GARBAGE_COLUMNS != 0) begin
       #(1000);

@@ -21,7 +21,10 @@ namespace {
 
 const int PORTS = 6;
 const int ROWS = 512;
-const int CLASSES = 2;
+#ifndef TB_CLASSES
+#define TB_CLASSES 3
+#endif
+const int CLASSES = TB_CLASSES;
 const int DROP_CARD = 62;
 const int LOOKUP_LATENCY = 3;
 
@@ -29,7 +32,7 @@ const int LOOKUP_LATENCY = 3;
 const long SWEEP_CYCLES = 1025;
 const long MULTICAST_LAP_IDLE = 1024;
 const long MULTICAST_LAP_LOADED = 1593;
-const long UNICAST_LAP_IDLE = 128;
+const long UNICAST_LAP_IDLE = 64 * CLASSES;
 
 // Registers of block 0x3000
 const int STATUS = 0x000;
@@ -185,6 +188,37 @@ class Bench {
     fflush(stdout);
   }
 
+  // Model the scheduler's set-aside: the first port that waits for a card with more than
+  // 3 cells takes every second cell that the card frees, up to its need
+  struct Aside {
+    bool valid = false;
+    int card = 0;
+    int need = 0;
+    int cells = 0;
+    bool phase = false;
+  };
+  Aside aside[PORTS];
+
+  int aside_of_others(int port, int card) const {
+    for (int other = 0; other < PORTS; other++)
+      if (other != port && aside[other].valid && aside[other].card == card) return aside[other].cells;
+    return 0;
+  }
+
+  void open_aside(int port, int card, int cells) {
+    for (int other = 0; other < PORTS; other++)
+      if (aside[other].valid && aside[other].card == card) return;
+    if (cells > 3 && cells <= unicast_cap) aside[port] = Aside{true, card, cells, 0, false};
+  }
+
+  void freed(int card) {
+    for (Aside &entry : aside)
+      if (entry.valid && entry.card == card) {
+        if (!entry.phase && entry.cells < entry.need) entry.cells++;
+        entry.phase = !entry.phase;
+      }
+  }
+
   // Cells reserved and not yet sent for one card, over its classes
   long card_usage(int card) {
     long usage = 0;
@@ -196,7 +230,16 @@ class Bench {
   static uint64_t group_address(int group) { return 0x01005e000000ull | (uint64_t)group; }
   static uint64_t drop_address() { return 0xfffffffffffeull; }
 
-  int unicast_class(int pcp) const { return pcp >= 4 ? 0 : 1; }
+  int unicast_class(int pcp) const {
+    if (CLASSES == 2) return pcp >= 4 ? 0 : 1;
+    return pcp >= 6 ? 0 : pcp >= 4 ? 1 : 2;
+  }
+
+  // Give a priority that maps to a class
+  int priority_of(int cls) const {
+    if (CLASSES == 2) return cls == 0 ? 5 : 0;
+    return cls == 0 ? 7 : cls == 1 ? 5 : 0;
+  }
 
   // Queue a frame at a port
   void send(int port, uint64_t dmac, int length, int pcp) {
@@ -321,6 +364,7 @@ class Bench {
     int admit_card = dut.admit_card;
     int admit_class = dut.admit_class;
     int admit_cells = dut.admit_cells;
+    int admit_port = dut.admit_port;
     bool release_valid = dut.release_valid;
     QueueKey release_key{(bool)dut.release_multicast, dut.release_multicast ? 0 : (int)dut.release_card,
                          (int)dut.release_class};
@@ -388,14 +432,18 @@ class Bench {
       if (!admit_multicast && admit_card == DROP_CARD) {
         admit_reply = 3;
         admission_drops++;
-      } else if (unicast_cap && !admit_multicast && card_usage(admit_card) + admit_cells > unicast_cap) {
+      } else if (unicast_cap && !admit_multicast &&
+                 card_usage(admit_card) + admit_cells > unicast_cap - aside_of_others(admit_port, admit_card)) {
         admit_reply = 2;
+        open_aside(admit_port, admit_card, admit_cells);
       } else if ((int)(random() % 100) < wait_percent) {
         admit_reply = 2;
       } else {
         admit_reply = 1;
         reserved[key] += admit_cells;
       }
+
+      if (admit_reply != 2) aside[admit_port].valid = false;
 
       // Time the admission of the largest packets from their first request
       if (unicast_cap && admit_cells == 33) {
@@ -427,6 +475,7 @@ class Bench {
 
     // Free the cap as the cells leave the card's queue
     if (!card_queue.empty() && (int)(random() % 100) < card_drain_percent) {
+      freed(card_queue.front().queue);
       reserved[card_queue.front()] -= 1;
       card_queue.pop_front();
     }
@@ -567,7 +616,7 @@ class Bench {
       if (multicast)
         send(entry, group_address(index[entry]), 100, 0);
       else
-        send(entry, unicast_address(index[entry] % 64), 100, index[entry] / 64 ? 0 : 5);
+        send(entry, unicast_address(index[entry] % 64), 100, priority_of(index[entry] / 64));
     }
     drain(100000);
     size_t mark = cells.size();
@@ -585,7 +634,7 @@ class Bench {
       for (int entry = 0; entry < 3; entry++)
         if (flushed[entry] < 0)
           flushed[entry] = flush_cycle(mark, multicast, multicast ? index[entry] : index[entry] % 64,
-                                       index[entry] / 64 && !multicast ? 1 : 0);
+                                       multicast ? 0 : index[entry] / 64);
     }
     drain(100000);
     if (flushed[0] < 0 || flushed[1] < 0 || flushed[2] < 0) return -1;
@@ -986,8 +1035,9 @@ int main(int argc, char **argv) {
 
   printf("single-bit error injection\n");
   tb.write_register(FLUSH_AGE, 0);
-  int card = 20;  // entry 1024 + 64 + 20 sits in bank 0
-  int bank = (1024 + 64 + card) % 3;
+  int card = 20;
+  int damaged_class = tb.unicast_class(0);
+  int bank = (1024 + 64 * damaged_class + card) % 3;
   tb.send(1, Bench::unicast_address(card), 100, 0);
   tb.drain(100000);
   tb.write_register(ECC_INJECT, 1 | (bank << 1) | (2 << 3));
@@ -1001,7 +1051,7 @@ int main(int argc, char **argv) {
 
   printf("double-bit error injection\n");
   card = 21;
-  bank = (1024 + 64 + card) % 3;
+  bank = (1024 + 64 * damaged_class + card) % 3;
   tb.send(2, Bench::unicast_address(card), 100, 0);
   tb.drain(100000);
   tb.write_register(ECC_INJECT, 1 | (bank << 1) | (5 << 3) | (1 << 6));
@@ -1013,7 +1063,7 @@ int main(int argc, char **argv) {
   tb.drain(200000);
   uint32_t doubles = tb.read_register(ECC_DOUBLE);
   tb.check(doubles == 1, "double error counted once", std::to_string(doubles));
-  std::set<QueueKey> damaged{QueueKey{false, card, 1}};
+  std::set<QueueKey> damaged{QueueKey{false, card, damaged_class}};
   errors = tb.check_streams(damaged, &lost, &problem);
   printf("  %d packet lost on the damaged queue\n", lost);
   tb.check(errors == 0 && lost == 1, "only the packet in the bad entry is lost", problem);

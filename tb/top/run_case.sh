@@ -17,6 +17,8 @@ settings() {
     in_phase)         echo "tests/cases/top_in_phase.case +limit_us=3000" ;;
     slow_card)        echo "tests/cases/top_slow_card.case +slow_card=5 +slow_rate=0.174 +limit_us=4000" ;;
     slow_share)       echo "tests/cases/top_slow_share.case +slow_card=5 +slow_rate=0.174 +limit_us=4000" ;;
+    class_priority)   echo "tests/cases/top_class_priority.case +slow_card=5 +slow_rate=1.0 +limit_us=2500" ;;
+    multicast_cap)    echo "tests/cases/top_multicast_cap.case +slow_card=5 +slow_rate=0.174 +limit_us=3000" ;;
     lost_rx_clock)    echo "tests/cases/top_lost_clock.case +scenario=lost_rx_clock +cut_port=2 +cut_frame=1 +limit_us=3000" ;;
     lost_credit_link) echo "tests/cases/top_lost_link.case +scenario=lost_credit_link +reset_after_us=40 +limit_us=3000" ;;
     core_reset)       echo "tests/cases/top_core_reset.case +scenario=core_reset +reset_after_us=40 +limit_us=3000" ;;
@@ -63,8 +65,8 @@ settings() {
     trace_slow_host)  echo "$build/cases/top_trace_ring.case +scenario=trace_ring +trace_window=3072 +trace_size=900 +trace_pause_at_us=0 +trace_pause_us=300 +trace_record_ns=1333 +limit_us=8000" ;;
     trace_txe_hold)   echo "$build/cases/top_trace_full.case +scenario=trace_ring +trace_window=3072 +trace_size=900 +trace_pause_at_us=0 +trace_pause_us=300 +txe_hold_at_us=300 +txe_hold_us=1000 +limit_us=12000" ;;
     board_reset_trace) echo "tests/cases/short_mix.case +scenario=board_reset_trace +reset_after_us=20 +limit_us=1500" ;;
-    trace_trigger)    echo "tests/cases/top_trace_trigger.case +scenario=trace_trigger +filter_value=1000000000000000 +filter_mask=3000000000000000 +trigger_value=0078000000000000 +trigger_mask=cffc000000000000 +trigger_count=6 +post_depth=40 +limit_us=3000" ;;
-    trace_start)      echo "tests/cases/top_trace_trigger.case +scenario=trace_start +trace_mode=1 +filter_value=1000000000000000 +filter_mask=3000000000000000 +trigger_value=0078000000000000 +trigger_mask=cffc000000000000 +trigger_count=6 +post_depth=30 +limit_us=3000" ;;
+    trace_trigger)    echo "tests/cases/top_trace_trigger.case +scenario=trace_trigger +filter_value=2000000000000000 +filter_mask=3000000000000000 +trigger_value=0078000000000000 +trigger_mask=cffc000000000000 +trigger_count=6 +post_depth=40 +limit_us=3000" ;;
+    trace_start)      echo "tests/cases/top_trace_trigger.case +scenario=trace_start +trace_mode=1 +filter_value=2000000000000000 +filter_mask=3000000000000000 +trigger_value=0078000000000000 +trigger_mask=cffc000000000000 +trigger_count=6 +post_depth=30 +limit_us=3000" ;;
     alone_rx0_expect) line=$(settings alone_rx0); echo "$line +plant_expect" ;;
     alone_eth_tx_expect) line=$(settings alone_eth_tx); echo "$line +plant_expect" ;;
     alone_fab_tx_expect) line=$(settings alone_fab_tx); echo "$line +plant_expect" ;;
