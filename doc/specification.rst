@@ -539,11 +539,10 @@ A training sweep follows these rules:
    it is aligned in every one of those cycles, makes no bit slip and takes
    no character with a code or disparity error.
 3. For each lane, the receiver takes the longest run of consecutive passing
-   positions. A run that starts at position 0 or reaches position 31 is
-   taken like any other, but of equal runs the first that touches neither
-   end is taken, and the first of all when every one touches an end. Its
-   tap is the middle of the run, 4 x first + 2 x (length - 1). A lane that
-   passes every position takes tap 64.
+   positions, the first of equal runs. A run that starts at position 0 or
+   reaches position 31 is taken like any other. Its tap is the middle of
+   the run, 4 x first + 2 x (length - 1). A lane that passes every position
+   takes tap 64.
 4. A run shorter than four positions is refused. If either lane has no run
    of four positions or more and does not pass every position, the sweep is
    repeated for both lanes, and CREDIT_TRAINING keeps what it showed.

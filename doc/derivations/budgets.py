@@ -509,8 +509,7 @@ def training_tap(passing):
         end = position
         while end < POSITIONS and passing[end]:
             end += 1
-        inside = 0 < position and end < POSITIONS
-        if end - position > length or (end - position == length > 0 and first == 0 and inside):
+        if end - position > length:
             first, length = position, end - position
         position = end + 1
     if length < SHORTEST_RUN:

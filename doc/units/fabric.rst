@@ -152,11 +152,9 @@ delays from flops. It only ever moves a delay up, so DIRECTION is tied low,
 and CFLAG is left open because the timing database has no arc for it. Until
 the lanes are trained the deskew treats both as out of alignment. The
 run length is counted and compared with the best run a cycle ahead, so the
-choice of a run is one level of logic from flops. A run that closes inside
-the sweep also replaces a best run of the same length that starts at
-position 0. A run still open at position 31 is compared in the same way, as
-one position longer, when that position is recorded, and replaces only a
-shorter best run. The taps and runs are written only when both lanes
+choice of a run is one level of logic from flops. A run still open at
+position 31 is compared in the same way, as one position longer, when that
+position is recorded. The taps and runs are written only when both lanes
 have a run of ``MIN_RUN`` positions (4) or pass every position, so a
 repeated sweep leaves CREDIT_TRAINING alone. After training, a counter per
 lane takes the character errors of a window of 1,024 cycles, and the fourth

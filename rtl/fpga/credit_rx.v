@@ -153,13 +153,9 @@ module credit_rx #(
       delay_move <= 2'b00;
 
       // Compare each open run with the best one a cycle ahead, from flops,
-      // both as it stands and one position longer. A run that closes inside
-      // the sweep also wins a tie with a best run from position 0.
+      // both as it stands and one position longer
       for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1) begin
-        run_longer[train_lane] <= in_run[train_lane] &&
-                                  (run_length[train_lane] > best_length[train_lane] ||
-                                   (run_length[train_lane] == best_length[train_lane] &&
-                                    best_first[train_lane] == 5'd0 && run_first[train_lane] != 5'd0));
+        run_longer[train_lane] <= in_run[train_lane] && run_length[train_lane] > best_length[train_lane];
         run_at_least[train_lane] <= in_run[train_lane] ? run_length[train_lane] >= best_length[train_lane]
                                                        : best_length[train_lane] == 6'd0;
       end
