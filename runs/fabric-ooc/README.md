@@ -186,6 +186,14 @@ worst `crd_sclk` path at ebc003c is still the start skew compare into
 count was kept off the rest of a dropped message, reached 200.72 MHz on
 seed 1 with the same worst path. Seeds 2 to 4 were not run at ebc003c.
 
+A later rule that let a run inside the sweep win a tie with a run from
+position 0 (c2da0f7) added two compares to the flop that is set a cycle
+ahead. On seed 1 it gave 190.37 MHz, FAIL, with the same start skew path
+and 3.06 ns of routing, and 1,520 TRELLIS_COMB. The rule was reverted, so
+the committed receiver is that of ebc003c. The start skew compare decides
+`crd_sclk` on every run of this record, between 190.37 and 218.87 MHz with
+the routing alone.
+
 The first build of the training reached 191.86 MHz on `crd_sclk`, its worst
 path the run length subtraction and compare into the best run's enables
 (1.48 ns logic, 3.74 ns routing). The run length is now counted, and the
