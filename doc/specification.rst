@@ -552,15 +552,15 @@ A training sweep follows these rules:
 
 The middle of a run that touches an end of the sweep is not the middle of
 the lane's window, because the window goes on past the end. Every position
-of the run passed, though, so the tap lies at least half the run from each
-failing position that the sweep saw, and further than that from the window's
-edge beyond the end. The same holds for a run that one edge of the window
+of the run passed, though, so the tap lies half the run's span inside the
+passing positions on each side, and at least that far from the failing
+region on either side. The same holds for a run that one edge of the window
 does not bound, such as a run that starts when the far end first sends
 valid code, which is why a run must be long enough on its own. Four
-positions put the tap 1.5 positions (0.15 ns) from any failing position,
-more than the drift after training, and a window of 0.40 ns always shows
-them, less than the narrowest window that the budget allows. Interface
-timing budgets (Credit receive) derives both figures.
+positions put the tap 1.5 positions (0.15 ns) inside them, more than the
+drift after training, and a window of 0.40 ns always shows them, less than
+the narrowest window that the budget allows. Interface timing budgets
+(Credit receive) derives both figures.
 
 A training whose first sweep succeeds ends 2,874 ``crd_sclk`` cycles
 (19.16 us at 150 MHz) after the domain leaves reset, and
@@ -1584,8 +1584,8 @@ voltage. What is left on each side is the margin. The window that the
 training sees is the sum of both margins, the step and the drift on both
 sides, and the narrowest window must show the shortest run taken, four
 positions. A tap in the middle of four passing positions lies 1.5 positions
-from any failing one, which must exceed the drift, and this covers a run
-that touches an end of the sweep or that valid code alone starts.
+inside them, which must exceed the drift, and this covers a run that
+touches an end of the sweep or that valid code alone starts.
 
 The widest window that still fails a position is one bit less one position.
 A run inside the sweep would need one bit and that window, 3.23 ns, more
