@@ -439,6 +439,12 @@ the first sweep and in link 4's second sweep cover the rule. The copies
 without a rule are planted copies of ``credit_rx.v`` of commit ebc003c and
 are not committed.
 
+The top-level case ``credit_wide_eye`` puts the same wide window on the
+credit link of ``fic_top``. It passes 46 of 46 checks at b04aa61, whose
+receiver is that of ebc003c. On the same tree with ``credit_rx.v`` of
+c8d454f it passes 8 of 10, the scheduler never reaching its run state within
+1,500 us.
+
 ``tb_credit_rx`` passes all 137 of its checks on the RTL of commit
 1f56e1c, in Verilator and in Icarus, and ``tb/fabric/known_misses.txt``
 lists no check. Its receivers are built with ``TRAINING`` 0 and sample at
