@@ -282,7 +282,7 @@ module tb_credit_phase;
   endfunction
 
   // Tap and run that the rules give for one set of passing positions, tap
-  // -1 when no run qualifies
+  // -1 when no run of four positions qualifies
   task rule_result(input [31:0] passing, output integer tap, output integer run);
     integer position;
     integer first;
@@ -293,18 +293,23 @@ module tb_credit_phase;
       if (&passing) begin
         tap = 64;
         run = 32;
-      end else
-        for (position = 1; position < 31; position = position + 1)
-          if (passing[position] && !passing[position - 1]) begin
+      end else begin
+        for (position = 0; position < 32; position = position + 1)
+          if (passing[position] && (position == 0 || !passing[position - 1])) begin
             first = position;
             length = 0;
             while (first + length < 32 && passing[first + length])
               length = length + 1;
-            if (first + length - 1 < 31 && length > run) begin
+            if (length > run) begin
               run = length;
               tap = 4 * first + 2 * (length - 1);
             end
           end
+        if (run < 4) begin
+          tap = -1;
+          run = 0;
+        end
+      end
     end
   endtask
 
@@ -383,7 +388,14 @@ module tb_credit_phase;
                receiver_number, lane_number, when,
                offset[receiver_number] - (lane_number == 1 ? lane_delay[receiver_number] : 0), tap, run);
       check(found, label);
-      if (run != 32) begin
+      // A run that touches an end of the sweep does not span its window, so
+      // its tap is only held half the run's span inside the window
+      if (run != 32 && (tap - 2 * (run - 1) == 0 || tap + 2 * (run - 1) == 124)) begin
+        $sformat(label, "receiver %0d lane %0d %0s: tap %0d passes, at least %0d taps inside taps %0d to %0d",
+                 receiver_number, lane_number, when, tap, 2 * (run - 1) - 1, low, high);
+        check(tap_phase >= invalid_time + EDGE_MARGIN && tap_phase <= UNIT_INTERVAL - EDGE_MARGIN &&
+              tap - low >= 2 * (run - 1) - 1 && high - tap >= 2 * (run - 1) - 1, label);
+      end else if (run != 32) begin
         $sformat(label, "receiver %0d lane %0d %0s: tap %0d passes, within 2.5 taps of the middle %0d.%0d of taps %0d to %0d",
                  receiver_number, lane_number, when, tap, middle_x2 / 2, middle_x2 % 2 ? 5 : 0, low, high);
         check(tap_phase >= invalid_time + EDGE_MARGIN && tap_phase <= UNIT_INTERVAL - EDGE_MARGIN &&
