@@ -160,15 +160,18 @@ counted from the left. The store holds bits ``36 c`` to ``36 c + 35`` of a row
 in column ``c``, so one SECDED word spans two neighbouring columns. The
 class count changes none of these sites, because each bank keeps its 512
 rows whether it holds 384 or 406 entries. The three-class image has been
-packed but not yet placed with them.
+placed with them but has not routed (``runs/fpga-pnr-12``).
 
 The regions below hold the logic that runs in the clocks of the pins beside
 them. Tiles are counted as nextpnr counts them, x from the left and y from
 the top. Logic tiles span x 2 to 124 and y 2 to 93, with block RAM and DSP
 rows in between. The fill is the share of the region's LUT sites that its
 own cells take on the netlist of commit 1e01eb5 (``runs/fpga-place-6``), and
-for the fabric and right Ethernet regions on that of 3825ea6, and for the
-host region on that of ed37ab0. The fabric
+for the fabric and right Ethernet regions on that of 3825ea6, for the
+host region on that of ed37ab0, and for the credit region on that of
+5c6b1c2. The credit region was widened from 15 to 25 tiles, because the
+phase training took the receiver past the 75 percent fill limit of the
+narrow one. The fabric
 region was widened from 13 to 19 tiles, because on that netlist the 576-bit
 slot path and the lanes' copies of it overfilled the routing of the narrow
 strip (``runs/fpga-pnr-8``). The host region keeps the USB FIFO bridge
@@ -184,7 +187,7 @@ from its pins (``runs/fpga-pnr-9``).
    ``fabric``                ``fabric``, ``fabric_registers``    106 to 124   2 to 93   fab_lane, fab_clk (banks 2, 3)   31 %
    ``ethernet_right_upper``  ``ethernet[4]``                     100 to 105   14 to 45  rgmii4 (bank 2)                  26 %
    ``ethernet_right_lower``  ``ethernet[5]``                     100 to 105   47 to 88  rgmii5 (bank 3)                  20 %
-   ``credits``               ``credits``                         2 to 16      74 to 93  crd_lane, crd_clk (bank 6)       55 %
+   ``credits``               ``credits``                         2 to 26      74 to 93  crd_lane, crd_clk (bank 6)       47 %
    ``ethernet_left_lower``   ``ethernet[0]``, ``ethernet[1]``    2 to 14      46 to 72  rgmii0, rgmii1 (bank 6)          28 %
    ``ethernet_left_upper``   ``ethernet[2]``, ``ethernet[3]``    2 to 17      14 to 45  rgmii2, rgmii3 (bank 7)          18 %
    ``sdram``                 ``sdram``                           70 to 124    2 to 9    SDRAM data and address (bank 1)  38 %
