@@ -2545,10 +2545,16 @@ module top_tb;
       end
       $display("[%0.1f us] MESSAGES_LOST %0d after %0d crd_rx resets", now_us(), lost_before_host_reset, tries);
 
+      // Wait for the records, which come later when a crd_rx reset retrains the credit lanes
       #(longint'(reset_after_us) * 1000000);
-      read_value(TRACE_RING_WRITTEN, written);
-      read_value(TRACE_RING_READ, read_position);
-      count = written - read_position;
+      count = 0;
+      for (tries = 0; tries < 10 && count <= 40 + 1000 * expect_shift; tries = tries + 1) begin
+        if (tries != 0)
+          #(10000000);
+        read_value(TRACE_RING_WRITTEN, written);
+        read_value(TRACE_RING_READ, read_position);
+        count = written - read_position;
+      end
       check(count > 40 + 1000 * expect_shift, $sformatf("%0d records wait in the ring before the host reset", count));
 
       // Take ten records of a longer answer, then reset the host domain
