@@ -937,6 +937,43 @@ module scheduler_tb #(
     end
   endtask
 
+  // Run a stream of larger packets and one stream of 3-cell packets against one card's cap
+  task admission_pair_run;
+    input [7:0]   epoch_start;
+    input integer gap;
+    input integer owner_cells;
+    input integer card;
+    integer sample;
+    begin
+      begin_test("admission_pair");
+      start(epoch_start, 1'b1, 1'b1);
+      drain_gap = gap;
+      watch_card = card;
+      add_stream(0, 0, card, 0, owner_cells);
+      add_stream(1, 0, card, 0, 2);
+      register_write(12'h003, card);
+      segment_on = 1'b1;
+      usage_peak = 0;
+      for (sample = 0; sample < 120; sample = sample + 1) begin
+        wait_cycles(250 * (gap / 8 + 1));
+        register_read(12'h009);
+        if (read_word > usage_peak)
+          usage_peak = read_word;
+      end
+      segment_on = 1'b0;
+      if (wait_mark[1] >= 0 && watch_sent - wait_mark[1] > longest_wait[1])
+        longest_wait[1] = watch_sent - wait_mark[1];
+      $display("  drain gap %0d: %0d packets of %0d cells and %0d of 3 cells granted, usage peak %0d", gap,
+               stream_granted[0], owner_cells + 1, stream_granted[1], usage_peak);
+      $display("  longest wait in cells sent: owner %0d, 3-cell stream %0d (bound 12)",
+               longest_wait[0], longest_wait[1]);
+      check(stream_granted[1] >= 10, "the 3-cell stream keeps being granted");
+      check(longest_wait[1] <= 16, "a 3-cell packet behind the owner waits for at most 4 x 3 cells and 4 in flight");
+      wait_cycles(3000);
+      end_test;
+    end
+  endtask
+
   initial begin
     $display("scheduler testbench, %0d classes", CLASSES);
     for (index = 0; index < 1024; index = index + 1)
@@ -1748,6 +1785,12 @@ module scheduler_tb #(
     check(stream_granted[0] == later, "no 33-cell packet is granted under a cap of 32");
     wait_cycles(3000);
     end_test;
+
+    // A 4- or 5-cell stream owns the set-aside of a card's cap against one 3-cell stream
+    admission_pair_run(8'd14, 8, 3, 22);
+    admission_pair_run(8'd15, 100, 3, 23);
+    admission_pair_run(8'd16, 100, 4, 24);
+    admission_pair_run(8'd17, 300, 3, 25);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
