@@ -24,7 +24,7 @@ LOOKUP_CYCLES = 4
 PACK_OVERHEAD = 13
 MULTICAST = 64
 FLUSH_CYCLES = 5000
-RULES = ('present', 'hold', 'overshoot', 'share')
+RULES = ('present', 'hold', 'overshoot', 'share', 'pair')
 
 
 def need(length):
@@ -41,9 +41,12 @@ class Rule:
         self.need = {}
         self.parity = {}
         self.freed = {}
+        self.holders = {}
         self.overshoot = 0
 
     def answer(self, port, key, cells, usage):
+        if self.name == 'pair':
+            return self.answer_pair(port, key, cells, usage)
         free = CAP - usage
         owner = self.owner.get(key)
         if self.name == 'share' and owner is not None and owner != port:
@@ -64,13 +67,63 @@ class Rule:
             self.freed[key] = 0
         return grant
 
+    # Keep two set-asides per card: the owner's, opened by a request of more than 3 cells,
+    # and the follower's, opened by any other port, each on alternate freed cells
+    def answer_pair(self, port, key, cells, usage):
+        holders = self.holders.setdefault(key, {})
+        others = sum(h['cells'] for p, h in holders.items() if p != port)
+        grant = usage + cells <= CAP - others
+        if grant:
+            holders.pop(port, None)
+            self.overshoot = max(self.overshoot, usage + cells - CAP)
+        elif port not in holders and cells <= CAP:
+            roles = {h['role'] for h in holders.values()}
+            role = None
+            if 'owner' not in roles and cells > SHORTEST_NEED:
+                role = 'owner'
+            elif 'follower' not in roles:
+                role = 'follower'
+            if role:
+                parity = 1 - holders[next(iter(holders))]['parity'] if holders else 0
+                holders[port] = {'role': role, 'need': cells, 'cells': 0, 'parity': parity}
+        return grant
+
     def popped(self, key):
+        for holder in self.holders.get(key, {}).values():
+            if holder['parity'] == 0 and holder['cells'] < holder['need']:
+                holder['cells'] += 1
+            holder['parity'] ^= 1
         if key not in self.owner:
             return
         self.freed[key] += 1
         if self.parity[key] == 0 and self.reserve[key] < self.need[key]:
             self.reserve[key] += 1
         self.parity[key] ^= 1
+
+
+def worked_case(rule, owner_cells, freed_per_step=1, steps=2000):
+    # Alternate one freed cell with the answers of the owner and then the 3-cell port
+    rule = Rule(rule)
+    usage = CAP
+    owner_asked = True
+    longest = 0
+    waiting = None
+    granted = [0, 0]
+    for freed in range(steps):
+        usage -= 1
+        rule.popped(1)
+        for port, cells in ((0, owner_cells), (1, SHORTEST_NEED)):
+            if rule.answer(port, 1, cells, usage):
+                usage += cells
+                granted[port] += 1
+                if port == 1 and waiting is not None:
+                    longest = max(longest, freed - waiting)
+                    waiting = None
+            elif port == 1 and waiting is None:
+                waiting = freed
+    if waiting is not None:
+        longest = max(longest, steps - waiting)
+    return granted, longest
 
 
 class Port:
@@ -312,6 +365,13 @@ def main(argv=None):
     parser.add_argument('--rules', default=','.join(RULES))
     args = parser.parse_args(argv)
     rules = args.rules.split(',')
+
+    print('worked case: cap 66 full, one freed cell at a time, the owner asks ahead of a 3-cell port')
+    for rule in [r for r in rules if r in ('share', 'pair')]:
+        for owner_cells in (4, 5, 33):
+            granted, longest = worked_case(rule, owner_cells)
+            print(f'  {rule:10} owner of {owner_cells} cells: {granted[0]} owner and {granted[1]} 3-cell grants '
+                  f'in 2,000 freed cells, longest 3-cell wait {longest} freed cells')
 
     print('unit case: port 0 sends 8 frames of 2,000 bytes, ports 1 to 5 300 of 64 bytes, card drains 1 cell in 4 cycles')
     for rule in rules:
