@@ -68,7 +68,7 @@ class Rule:
         return grant
 
     # Keep two set-asides per card: the owner's, opened by a request of more than 3 cells,
-    # and the follower's, opened by any other port, each on alternate freed cells
+    # and the follower's, opened by a request of 3 cells, each on alternate freed cells
     def answer_pair(self, port, key, cells, usage):
         holders = self.holders.setdefault(key, {})
         others = sum(h['cells'] for p, h in holders.items() if p != port)
@@ -81,7 +81,7 @@ class Rule:
             role = None
             if 'owner' not in roles and cells > SHORTEST_NEED:
                 role = 'owner'
-            elif 'follower' not in roles:
+            elif 'follower' not in roles and cells <= SHORTEST_NEED:
                 role = 'follower'
             if role:
                 parity = 1 - holders[next(iter(holders))]['parity'] if holders else 0
