@@ -280,7 +280,8 @@ Case A36 came from ``connector_pull``, whose timing moved when the register
 slices went in between the Ethernet ports and the ingress ports (fddbaba).
 A separate review of its fix found a fault in it, and the fix was taken
 out again. Cases A37 to A39 were worked through the admission set-aside
-that replaced it (5c0fa3a).
+that replaced it (5c0fa3a). Case A40 was found in the proof of the set-aside's
+bound for a small packet, and its fix added the follower's set-aside.
 
 .. list-table::
    :header-rows: 1
@@ -804,10 +805,10 @@ that replaced it (5c0fa3a).
      - A set-aside. The first port answered wait for a card with more than
        3 cells takes every second cell that the card frees, up to its own
        count, and the other ports are granted on the other half. It waits
-       for at most 66 freed cells, and a 64-byte frame behind it for at most
-       12, each plus the flush cells that arrive meanwhile (specification,
-       Rates and sizes, Admission waits). The caps are
-       unchanged. A hold that left the other ports for the card out of
+       for at most 66 freed cells plus the flush cells that arrive meanwhile
+       (specification, Rates and sizes, Admission waits). The caps are
+       unchanged. The bound first given for a 64-byte frame behind it was
+       false (case A40). A hold that left the other ports for the card out of
        admission (c642fae) broke C2 and was taken out (b1ccabc).
      - ``connector_pull`` passes 61 of 61 at all ten pull timings (13 to 17
        us with 10 and 12 us down), where five of ten fail on release 1.0
@@ -844,7 +845,46 @@ that replaced it (5c0fa3a).
        one port waited 384 cells sent in ``admission_share`` (95 on the
        scheduler of release 1.0).
      - medium
-     - Open. As with the plain rule, no bound is derived for ports that
-       compete with each other for the same cells.
-     - ``tb/scheduler`` case ``admission_share`` prints the figure, and no
-       check applies to it.
+     - Open in part. With the follower's set-aside of case A40 the
+       competing 3-cell ports take the follower's place in the order of the
+       round robin, so a port waits behind at most four other followers, but
+       no bound in freed cells is derived (specification, Rates and sizes,
+       Admission waits).
+     - ``tb/scheduler`` case ``admission_share`` prints the figure, 30 cells
+       sent with three classes and 31 with two (190 and 384 before the
+       follower), and no check applies to it.
+   * - A40
+     - The bound of 12 freed cells for a 64-byte frame behind the owner of
+       a set-aside is false. With a cap of 66, an owner of 4 cells and a
+       port of 3 cells, the owner's grant leaves the usage at 66 and its
+       next wait reopens the set-aside. Over the next four freed cells the
+       usage is 65 to 62 and the set-aside 1, 1, 2 and 2, so the 3-cell port
+       never fits and the owner fits at the fourth. The proof allowed for
+       one owner grant only. In ``admission_pair`` a 3-cell packet waited
+       3,835 cells sent behind a 4-cell owner at a drain gap of 100 cycles.
+     - high
+     - A second set-aside per card for the first port that waits with 3
+       cells. The owner and the follower take alternate freed cells, and
+       each keeps its set-aside across the other's grant. A holder of ``k``
+       cells waits for at most ``2k`` freed cells plus two for each flush
+       cell, 6 for a 64-byte frame, whatever the owner's size (specification,
+       Rates and sizes, Admission waits). A follower of any size failed
+       ``connector_pull`` at 13/10 and 13/12 (ports 1 to 3 dropped 3, 5 and
+       1 frames) and was not kept. Ports of 4 to 32 cells behind a smaller
+       owner are case A41.
+     - ``tb/scheduler`` case ``admission_pair`` at six settings (4- and
+       5-cell owners at drain gaps 8, 100 and 300), longest 3-cell wait 4 to
+       5 cells sent against 16, with two and three classes. Before the fix
+       (b69f1e0) the four settings then in the case failed, with waits of
+       19, 3,835, 21 and 3,798 cells sent. The admission model's worked case
+       gives 5 freed cells with two holders and no grant with one.
+   * - A41
+     - The starvation of case A40 holds for any port of ``m`` = 4 to 32
+       cells behind an owner of fewer than ``2m`` cells, which fits first
+       after each of its own grants, for example a 2,000-byte frame behind
+       a stream of 4-cell packets from another port.
+     - high
+     - Open. The follower's set-aside covers 3-cell requests only, because
+       a follower of any size holds back the 64-byte frames of other ports
+       (case A40).
+     - None yet.

@@ -285,17 +285,20 @@ A packer that finishes a packet returns its unused reservation. A port has
 at most one packet in the segmenter at a time.
 
 A packet is granted when the card's usage plus its cells fits under the cap,
-less any cells set aside for another port. The first port that is answered
-wait for a card (or for the multicast cap) with more than 3 cells owns that
-card's set-aside. From then on, every second cell that the card frees is
-set aside for it, up to its own cell count, until it is granted or dropped.
-The other ports are granted on the remaining half of the freed cells, so a
-small packet passes a waiting maximum packet, but only by a bounded amount.
-Requests of 3 cells (frames of 64 to 124 bytes) open no set-aside. A
+less any cells set aside for other ports. A card (or the multicast cap) has
+at most two set-asides. The first port that is answered wait with more than
+3 cells owns the first, and the first port that is answered wait with 3
+cells (frames of 64 to 124 bytes) follows with the second. From then on the
+two take alternate cells that the card frees, each up to its own cell count,
+until it is granted or dropped. A port keeps its set-aside when the other
+holder is granted, so a small packet keeps what it has gained while a larger
+one is granted ahead of it. When a holder leaves, the next port of its size
+class that is answered wait, in the order of the round robin, takes its
+place. Other ports are granted only on what neither holder has set aside. A
 set-aside whose cell count no longer fits under a cap that the host has
-lowered is closed. The set-aside only refuses grants, so a card never holds
-more than it could under the plain rule. Rates and sizes, Admission waits,
-derives the bounds of both waits.
+lowered is closed. The set-aside only refuses grants, so a card
+never holds more than it could under the plain rule. Rates and sizes,
+Admission waits, derives the bounds of the waits.
 
 Traffic classes
 ---------------
@@ -1011,63 +1014,90 @@ any drain rate. Each one ends once the request fits, and the port is granted
 at its next turn in the admission round robin. A flush cell that arrives for
 the card meanwhile has no reservation and adds to the count.
 
-The owner of a card's set-aside, with ``n`` cells (at most 33), is granted
-within ``2n`` freed cells plus one for each flush cell. After ``2n`` freed
-cells the set-aside holds ``n``. Every grant to another port keeps the usage
-plus the set-aside within the cap, so the usage is then at most the cap
-less ``n``, and the owner fits. A maximum packet therefore waits for at most
-66 freed cells, 5.5 us at the fabric's full rate of 12.0 M cells/s.
+The card's usage plus both set-asides never rises above the cap, except by
+the flush cells that arrive. A freed cell lowers the usage by one and raises
+at most one set-aside by one. A holder is granted only if its cells fit under
+the cap less the other holder's set-aside, and its own set-aside closes with
+the grant. Any other port is granted only if its cells fit under the cap less
+both set-asides.
 
-A port with ``m`` cells that waits behind the owner, with no third port
-competing, is granted within ``4m`` freed cells plus two for each flush cell.
-The usage plus the set-aside falls by one for every second freed cell, so it
-fits within ``2m``, unless the owner is granted first. The owner's grant
-leaves the usage within the cap, and the port then needs at most ``2m`` more,
-on the other half again if a new owner waits. For a 64-byte frame (``m`` = 3)
-that is 12 freed cells. At the slow card of review case C2 (0.174 cells/us)
-this is 69 us, plus 11.5 us for each flush cell, within the 115.6 us that a
-port buffer holds with up to four flush cells. A hold of every other port
-until the owner is granted would cost up to 33 freed cells, 190 us at that
-card.
+A holder with ``k`` cells is granted within ``2k`` freed cells of the wait
+answer that opened its set-aside, plus two for each flush cell. It gains one cell in every two
+that the card frees, whoever holds the other half, so after ``2k`` freed
+cells its set-aside holds ``k``. The usage plus the other holder's set-aside
+is then at most the cap less ``k``, and the holder fits. A flush cell is
+worked off within two more freed cells, because a full holder's turn lowers
+the usage without raising a set-aside. From then on the holder fits until
+it is granted, because no grant raises the usage plus both set-asides above
+the cap.
 
-Neither bound covers ports that compete with each other for the other half,
-or several ports that wait with more than 3 cells for one card. The
-set-aside goes to the first of them that is answered wait after the owner's
-grant, in the order of the round robin at that moment, and the races between
-them are those of the plain rule.
+A maximum packet that owns the set-aside therefore waits for at most 66
+freed cells, 5.5 us at the fabric's full rate of 12.0 M cells/s. A 3-cell
+packet behind the owner, with no other 3-cell port competing, follows and is
+granted within 6 freed cells, whatever the owner's size and however often
+the owner is granted. At the slow card of review case C2 (0.174 cells/us) this is 34.5 us,
+plus 11.5 us for each flush cell, within the 115.6 us that a port buffer
+holds with up to four flush cells.
 
-Four rules were worked through the review cases with
-``doc/derivations/admission.py`` (commit f7e996a). It models the round robin
-of one request every three cycles, the packer's beats, the usage and drain
-of each card with the far end's share, and the port buffers at line rate,
-but it is not cycle-exact. The present rule waited 429 cycles in the unit
-case against the RTL's 1,598, and it does not reproduce the RTL's drops in
-``connector_pull``. The table compares the rules, and the RTL runs decide.
+A single set-aside, taken over by the owner's next wait after each grant,
+does not give this bound. With a cap of 66, an owner of 4 cells and a port
+of 3 cells, the usage after the owner's grant is 66. Over the next four freed
+cells the usage falls to 62 and the reopened set-aside rises to 2, so the
+3-cell port never fits before the owner fits again, and waits for good.
+
+The same holds for a port of ``m`` = 4 to 32 cells behind an owner of fewer
+than ``2m`` cells, which is granted first every time, and no bound is
+derived for it. A follower of any size would bound that wait too, but it
+holds half of the freed cells for up to 66 of them, and in
+``connector_pull`` the 64-byte frames behind it overflowed their port
+buffers.
+
+Ports that wait while both set-asides are held race for what neither holds,
+as under the plain rule. The 3-cell ports take the follower's place in turn,
+in the order of the admission round robin, so one waits behind at most four
+other followers. No bound in freed cells is derived for them, because the
+freed cells between a follower's grant and the next wait answer depend on
+the packer's dispatch, and an owner that is granted in that gap can take
+them. The same holds for several ports that wait with more than 3 cells.
+
+Five rules were worked through the review cases with
+``doc/derivations/admission.py`` (commit f7e996a for the first four, f0a6397
+for two holders). It models the round robin of one request every three
+cycles, the packer's beats, the usage and drain of each card with the far
+end's share, and the port buffers at line rate, but it is not cycle-exact.
+The present rule waited 429 cycles in the unit case against the RTL's 1,598,
+and it does not reproduce the RTL's drops in ``connector_pull``. The table
+compares the rules, and the RTL runs decide. The worked case was run for
+the last two rules only.
 
 .. table:: Admission rules worked through the model
 
-   ======================================  =======  ======  =========  ==========
-   Figure                                  Present  Hold    Overshoot  Set-aside
-   ======================================  =======  ======  =========  ==========
-   unit case, longest large wait (cycles,  429      66      146        256
+   ======================================  =======  ======  =========  =======  =======
+   Figure                                  Present  Hold    Overshoot  One      Two
+                                                                       holder   holders
+   ======================================  =======  ======  =========  =======  =======
+   unit case, longest large wait (cycles,  429      66      146        256      252
    bound 648)
-   ``slow_share``, port 1 frames dropped   0        53      0          0
-   ``slow_share``, port 1 longest wait     7.2      11.5    7.2        18.7
+   ``slow_share``, port 1 frames dropped   0        53      0          0        0
+   ``slow_share``, port 1 longest wait     7.2      11.5    7.2        18.7     18.7
    (us)
-   ``slow_card``, frames dropped           0        0       0          0
-   ``in_phase``, longest wait (us)         11.8     2.7     11.6       11.6
-   ``connector_pull``, ten pull settings,  85.7     18.5    51.3       46.2
+   ``slow_card``, frames dropped           0        0       0          0        0
+   ``in_phase``, longest wait (us)         11.8     2.7     11.6       11.6     11.6
+   ``connector_pull``, ten pull settings,  85.7     18.5    51.3       46.2     43.9
    longest wait (us)
-   largest usage above a cap (cells)       0        0       33         0
-   ======================================  =======  ======  =========  ==========
+   largest usage above a cap (cells)       0        0       33         0        0
+   worked case, 4-cell owner, longest      --       --      --         never    5
+   3-cell wait (freed cells)                                           granted
+   ======================================  =======  ======  =========  =======  =======
 
 The overshoot rule grants a waiting maximum packet once its card has freed
 33 cells since its first wait answer. It keeps small packets moving, but a
 card can then hold 99 cells, so only two stalled cards would leave room for
 a maximum packet, and a small packet can wait for 36 freed cells behind the
-overshoot. The hold breaks C2. The set-aside meets both bars with the caps
-unchanged, at the cost of doubling the wait of a small packet behind a
-waiting maximum packet.
+overshoot. The hold breaks C2. One holder meets both bars with the caps
+unchanged, but starves a small packet behind an owner of fewer than twice
+its cells. Two holders bound that wait for 3-cell packets and leave the
+other figures within the bars.
 
 SYNC time-out
 ^^^^^^^^^^^^^

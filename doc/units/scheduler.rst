@@ -375,7 +375,7 @@ minus released minus freed. The multicast queues share one such usage.
    3 drop   unicast for a card that is down, or a class not below ``CLASSES``
             (counted in ``PACKETS_DROPPED``)
    1 grant  usage plus the cells requested is at most the cap, less the
-            cells set aside for another port, and the cells are added to
+            cells set aside for other ports, and the cells are added to
             the usage
    2 wait   otherwise, and before ``sweep_done``
    =======  ===================================================================
@@ -392,21 +392,36 @@ toward an excess grant. The wait answer depends only on the card's own
 usage and set-aside, so a slow card never holds up another card's request.
 
 The set-aside keeps a large packet from waiting without bound while smaller
-packets of other ports take every cell that its card frees. The unit keeps
-one entry for each port (``admit_port``, 0 to 5), with the card or the
-multicast cap, the port's cell count and the cells set aside so far, and at
-most one open entry for each card. A wait answer opens the asking port's
-entry when the request has more than 3 cells, fits under the cap and finds
-no open entry for its card. Every second cell that the card frees after that
-(a unicast dequeue or discard of the card, or a multicast dequeue) adds one
-to the entry, up to its cell count. Requests from other ports must leave the
-entry's cells free, and the owner's own request does not count them. A
-grant or a drop to the port closes its entry, and so does a cap written
-below its cell count. Entries open and close in the cycle after the answer,
-from the request fields, which the segmenter holds until then, so they add
-nothing behind the grant decision. The set-aside reads the dequeues two
-cycles late, in the same cycle as the usage, so the two never disagree. The specification
-derives both waits (Rates and sizes, Admission waits).
+packets of other ports take every cell that its card frees, and keeps a
+small packet from waiting without bound behind a stream of larger ones. The
+unit keeps one entry for each port (``admit_port``, 0 to 5), with the card
+or the multicast cap, the port's cell count, the cells set aside so far and
+whether the entry owns or follows. A card has at most one owner and one
+follower. A wait answer opens the asking port's entry when the request fits
+under the cap and the port has no entry for the card. It opens as the owner
+when the request has more than 3 cells and the card has no owner, and as the
+follower when the request has 3 cells and the card has no follower. The new entry starts out
+of phase with the other entry of its card, so the two take alternate cells
+that the card frees (a unicast dequeue or discard of the card, or a
+multicast dequeue), each up to its cell count. A holder's request must
+leave the other entry's cells free, and any other port's request must leave
+the cells of both free. A grant or a drop to the port closes its entry, and
+so does a cap written below its cell count.
+
+Entries open and close in the cycle after the answer, from the request
+fields, which the segmenter holds until then. Each entry also holds three
+rooms under its cap, registered from the entries: the cap less the other
+holder's cells (for its own port), the cap less its own cells (for the other
+holder's port) and the cap less both (for any other port). A request ORs the
+rooms of the entries that match its card, each entry picking by the asking
+port, and compares the need against that room and against the cap side by
+side. The match picks the result, so no subtraction lies between the request
+and the grant. The rooms lag the entries by one cycle. That lag is never
+seen, because a request comes at least two cycles after the answer that
+opened or closed an entry, and the entries grow on a dequeue one cycle
+before the usage counts it (multicast dequeues reach the multicast usage a
+cycle late for this reason). The specification derives the waits (Rates
+and sizes, Admission waits).
 
 The caps are derived from the largest frame. A 2,000-byte frame with its
 4-byte descriptor fills ``floor((2000 + 4 + 63) / 64) + 1 = 33`` cells in the
@@ -534,6 +549,9 @@ Each ends with ``N passed, N failed`` and exits nonzero on a failure.
    admission_multicast     the same at the multicast cap
    admission_low_cap       a cap of 32 written while the 33-cell stream owns the
                            set-aside: the 3-cell streams keep being granted
+   admission_pair          a 4- or 5-cell stream against one 3-cell stream at
+                           one card's cap, at drain gaps of 8, 100 and 300
+                           cycles: the 3-cell stream waits at most 16 cells sent
    lost_sync               the first SYNC after a core reset lost on the link,
                            its copy 256 to 264 cycles later with restart set,
                            SYNCS_RESENT, traffic resumes

@@ -814,34 +814,57 @@ module scheduler #(
   wire        admit_drop = admit_request & sweep_done &
                            (~admit_class_ok | (~admit_multicast & card_down[admit_card]));
 
-  // Set aside every second freed cell of a card for the first port that waits for it
-  // with more than the 3 cells of the shortest frames, so that smaller packets of other
-  // ports pass it only on the other half. One entry per port, and at most one open entry
-  // per card (or for the multicast cap).
+  // Set aside freed cells of a card for two waiting ports. The owner is the first port
+  // that waits with more than the 3 cells of the shortest frames, and the follower the
+  // first that waits with 3 cells. They take alternate freed cells up to their own counts,
+  // and each keeps its entry across the other's grant. One entry per port, and at most
+  // one owner and one follower per card (or for the multicast cap).
   reg  [5:0]  aside_valid;
+  reg  [5:0]  aside_follower;
   reg  [5:0]  aside_multicast;
   reg  [35:0] aside_card;
   reg  [35:0] aside_need;
   reg  [35:0] aside_cells;
+  reg  [71:0] holder_room;
+  reg  [71:0] partner_room;
+  reg  [71:0] card_room;
+  reg  [5:0]  partner_valid;
+  reg  [17:0] partner_port;
   reg  [5:0]  aside_phase;
   reg  [5:0]  aside_match;
-  reg  [5:0]  other_aside;
+  reg  [11:0] entry_room;
+  reg  [11:0] matched_room;
   integer     entry;
 
+  // Look up the room under the cap that the entries leave to the asking port. The port's
+  // own entry and the other entry of its card give the same room, and so do the two
+  // entries of a card for any other port, so the rooms of the matching entries are ORed.
   always @(*) begin
-    other_aside = 6'd0;
+    matched_room = 12'd0;
     for (entry = 0; entry < 6; entry = entry + 1) begin
       aside_match[entry] = aside_valid[entry] & (aside_multicast[entry] == admit_multicast) &
                            (admit_multicast | (aside_card[6*entry +: 6] == admit_card));
-      if (aside_match[entry] && admit_port != entry[2:0])
-        other_aside = other_aside | aside_cells[6*entry +: 6];
+      if (admit_port == entry[2:0])
+        entry_room = holder_room[12*entry +: 12];
+      else if (partner_valid[entry] && partner_port[3*entry +: 3] == admit_port)
+        entry_room = partner_room[12*entry +: 12];
+      else
+        entry_room = card_room[12*entry +: 12];
+      if (aside_match[entry])
+        matched_room = matched_room | entry_room;
     end
   end
 
   wire [10:0] admit_cap = admit_multicast ? {1'b0, mcast_cap} : {1'b0, ucast_cap};
-  wire [11:0] admit_room = {1'b0, admit_cap} - {6'd0, other_aside};
-  wire        admit_grant = admit_request & sweep_done & ~admit_drop & ~admit_room[11] &
-                            ((admit_multicast ? mcast_need : card_need) <= admit_room[10:0]);
+  wire [10:0] admit_need = admit_multicast ? mcast_need : card_need;
+  wire        admit_holder = aside_match[admit_port];
+
+  // Compare against the cap and against the entries' room side by side, and pick late by
+  // whether an entry matches, so that no subtraction lies between the request and the grant
+  wire        room_fits = ~matched_room[11] & (admit_need <= matched_room[10:0]);
+  wire        cap_fits = admit_need <= admit_cap;
+  wire        admit_grant = admit_request & sweep_done & ~admit_drop &
+                            (|aside_match ? room_fits : cap_fits);
 
   assign admit_answer = answer;
 
@@ -927,42 +950,136 @@ module scheduler #(
   // then, to keep the entries off the admission path.
   wire    answered_wait = (answer == 2'd2) & sweep_done;
   wire    answered_other = (answer == 2'd1) | (answer == 2'd3);
-  wire    open_aside = answered_wait & ~|aside_match & (admit_cells > SHORTEST_NEED) &
-                       ({5'd0, admit_cells} <= admit_cap);
+  wire    owner_taken = |(aside_match & ~aside_follower);
+  wire    follower_taken = |(aside_match & aside_follower);
+  wire    aside_fits = {5'd0, admit_cells} <= admit_cap;
+  wire    open_owner = answered_wait & ~admit_holder & ~owner_taken &
+                       (admit_cells > SHORTEST_NEED) & aside_fits;
+  wire    open_follower = answered_wait & ~admit_holder & ~follower_taken &
+                          (admit_cells <= SHORTEST_NEED) & aside_fits;
   wire    mcast_pop = data_go & dec_multicast;
-  integer grow;
+  reg     mcast_pop_late;
+
+  // Take a multicast dequeue into the usage a cycle after the set-aside, as for unicast
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      mcast_pop_late <= 1'b0;
+    else
+      mcast_pop_late <= mcast_pop;
+  reg  [5:0]  next_valid;
+  reg  [35:0] next_cells;
+  reg  [5:0]  next_phase;
+  reg  [35:0] next_card;
+  reg  [5:0]  next_multicast;
+  reg  [35:0] partner_cells;
+  reg  [5:0]  next_partner_valid;
+  reg  [17:0] next_partner_port;
+  reg  [71:0] next_holder_room;
+  reg  [71:0] next_partner_room;
+  reg  [71:0] next_card_room;
+  reg  [9:0]  entry_cap;
+  reg         partner_phase;
+  integer     grow;
+  integer     room_entry;
+  integer     room_pair;
+
+  always @(*) begin
+    next_valid = aside_valid;
+    next_cells = aside_cells;
+    next_phase = aside_phase;
+    next_card = aside_card;
+    next_multicast = aside_multicast;
+
+    // Grow each entry on alternate freed cells of its card
+    for (grow = 0; grow < 6; grow = grow + 1)
+      if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop :
+                                pop_pending && aside_card[6*grow +: 6] == pop_card)) begin
+        next_phase[grow] = ~aside_phase[grow];
+        if (!aside_phase[grow] && aside_cells[6*grow +: 6] < aside_need[6*grow +: 6])
+          next_cells[6*grow +: 6] = aside_cells[6*grow +: 6] + 6'd1;
+      end
+
+    // Close an entry whose need no longer fits under a cap that the host lowered
+    for (grow = 0; grow < 6; grow = grow + 1)
+      if ({4'd0, aside_need[6*grow +: 6]} > (aside_multicast[grow] ? mcast_cap : ucast_cap))
+        next_valid[grow] = 1'b0;
+
+    if (answered_other)
+      next_valid[admit_port] = 1'b0;
+
+    // Start a new entry out of phase with the other holder of its card
+    partner_phase = 1'b1;
+    for (grow = 0; grow < 6; grow = grow + 1)
+      if (aside_match[grow] && next_valid[grow])
+        partner_phase = next_phase[grow];
+    if (open_owner || open_follower) begin
+      next_valid[admit_port] = 1'b1;
+      next_multicast[admit_port] = admit_multicast;
+      next_card[6*admit_port +: 6] = admit_card;
+      next_cells[6*admit_port +: 6] = 6'd0;
+      next_phase[admit_port] = ~partner_phase;
+    end
+  end
+
+  // Work out the room left to each holder and to any other port of its card, from the
+  // registered entries. A request comes at least two cycles after the answer that opened
+  // or closed an entry, and the entries grow a cycle ahead of the usage, so the one-cycle
+  // lag of the rooms is never seen.
+  always @(*)
+    for (room_entry = 0; room_entry < 6; room_entry = room_entry + 1) begin
+      partner_cells[6*room_entry +: 6] = 6'd0;
+      next_partner_valid[room_entry] = 1'b0;
+      next_partner_port[3*room_entry +: 3] = 3'd0;
+      for (room_pair = 0; room_pair < 6; room_pair = room_pair + 1)
+        if (room_pair != room_entry && aside_valid[room_pair] &&
+            aside_multicast[room_pair] == aside_multicast[room_entry] &&
+            (aside_multicast[room_entry] || aside_card[6*room_pair +: 6] == aside_card[6*room_entry +: 6])) begin
+          partner_cells[6*room_entry +: 6] = aside_cells[6*room_pair +: 6];
+          next_partner_valid[room_entry] = 1'b1;
+          next_partner_port[3*room_entry +: 3] = room_pair[2:0];
+        end
+      entry_cap = aside_multicast[room_entry] ? mcast_cap : ucast_cap;
+      next_holder_room[12*room_entry +: 12] = {2'd0, entry_cap} - {6'd0, partner_cells[6*room_entry +: 6]};
+      next_partner_room[12*room_entry +: 12] = {2'd0, entry_cap} - {6'd0, aside_cells[6*room_entry +: 6]};
+      next_card_room[12*room_entry +: 12] = next_holder_room[12*room_entry +: 12] -
+                                            {6'd0, aside_cells[6*room_entry +: 6]};
+    end
+
+  // Register the rooms a cycle ahead of the requests that read them. A cap write reaches
+  // them one cycle after the cap, which is still before the cycle after its acknowledge.
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      holder_room <= 72'd0;
+      partner_room <= 72'd0;
+      card_room <= 72'd0;
+      partner_valid <= 6'd0;
+      partner_port <= 18'd0;
+    end else begin
+      holder_room <= next_holder_room;
+      partner_room <= next_partner_room;
+      card_room <= next_card_room;
+      partner_valid <= next_partner_valid;
+      partner_port <= next_partner_port;
+    end
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       aside_valid <= 6'd0;
+      aside_follower <= 6'd0;
       aside_multicast <= 6'd0;
       aside_card <= 36'd0;
       aside_need <= 36'd0;
       aside_cells <= 36'd0;
       aside_phase <= 6'd0;
     end else begin
-      for (grow = 0; grow < 6; grow = grow + 1)
-        if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop :
-                                  pop_free && aside_card[6*grow +: 6] == free_card)) begin
-          aside_phase[grow] <= ~aside_phase[grow];
-          if (!aside_phase[grow] && aside_cells[6*grow +: 6] < aside_need[6*grow +: 6])
-            aside_cells[6*grow +: 6] <= aside_cells[6*grow +: 6] + 6'd1;
-        end
-
-      // Close an entry whose need no longer fits under a cap that the host lowered
-      for (grow = 0; grow < 6; grow = grow + 1)
-        if ({4'd0, aside_need[6*grow +: 6]} > (aside_multicast[grow] ? mcast_cap : ucast_cap))
-          aside_valid[grow] <= 1'b0;
-
-      if (answered_other)
-        aside_valid[admit_port] <= 1'b0;
-      if (open_aside) begin
-        aside_valid[admit_port] <= 1'b1;
-        aside_multicast[admit_port] <= admit_multicast;
-        aside_card[6*admit_port +: 6] <= admit_card;
+      aside_valid <= next_valid;
+      aside_multicast <= next_multicast;
+      aside_card <= next_card;
+      aside_cells <= next_cells;
+      aside_phase <= next_phase;
+      if (open_owner || open_follower) begin
+        aside_follower[admit_port] <= open_follower;
         aside_need[6*admit_port +: 6] <= admit_cells;
-        aside_cells[6*admit_port +: 6] <= 6'd0;
-        aside_phase[admit_port] <= 1'b0;
       end
     end
 
@@ -977,7 +1094,7 @@ module scheduler #(
         mcast_granted <= mcast_granted + {4'd0, admit_cells};
       if (release_valid && release_multicast && sweep_done)
         mcast_released <= mcast_released + {4'd0, release_cells};
-      if (data_go && dec_multicast)
+      if (mcast_pop_late)
         mcast_freed <= mcast_freed + 10'd1;
       if (arrival_valid && arrival_pad && arrival_multicast && !arrival_bad)
         mcast_padded <= mcast_padded + 10'd1;

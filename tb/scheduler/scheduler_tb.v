@@ -1791,6 +1791,8 @@ module scheduler_tb #(
     admission_pair_run(8'd15, 100, 3, 23);
     admission_pair_run(8'd16, 100, 4, 24);
     admission_pair_run(8'd17, 300, 3, 25);
+    admission_pair_run(8'd18, 8, 4, 26);
+    admission_pair_run(8'd19, 300, 4, 27);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -189,26 +189,38 @@ class Bench {
   }
 
   // Model the scheduler's set-aside: the first port that waits for a card with more than
-  // 3 cells takes every second cell that the card frees, up to its need
+  // 3 cells owns it, the first that waits with 3 cells follows, and the two take alternate
+  // cells that the card frees, each up to its need
   struct Aside {
     bool valid = false;
     int card = 0;
     int need = 0;
     int cells = 0;
     bool phase = false;
+    bool follower = false;
   };
   Aside aside[PORTS];
 
   int aside_of_others(int port, int card) const {
+    int cells = 0;
     for (int other = 0; other < PORTS; other++)
-      if (other != port && aside[other].valid && aside[other].card == card) return aside[other].cells;
-    return 0;
+      if (other != port && aside[other].valid && aside[other].card == card) cells += aside[other].cells;
+    return cells;
   }
 
   void open_aside(int port, int card, int cells) {
+    if (aside[port].valid && aside[port].card == card) return;
+    bool owner_taken = false, follower_taken = false, partner_phase = true;
     for (int other = 0; other < PORTS; other++)
-      if (aside[other].valid && aside[other].card == card) return;
-    if (cells > 3 && cells <= unicast_cap) aside[port] = Aside{true, card, cells, 0, false};
+      if (aside[other].valid && aside[other].card == card) {
+        (aside[other].follower ? follower_taken : owner_taken) = true;
+        partner_phase = aside[other].phase;
+      }
+    if (cells > unicast_cap) return;
+    if (!owner_taken && cells > 3)
+      aside[port] = Aside{true, card, cells, 0, !partner_phase, false};
+    else if (!follower_taken && cells <= 3)
+      aside[port] = Aside{true, card, cells, 0, !partner_phase, true};
   }
 
   void freed(int card) {
