@@ -410,18 +410,17 @@ so does a cap written below its cell count.
 
 Entries open and close in the cycle after the answer, from the request
 fields, which the segmenter holds until then. Each entry also holds three
-rooms under its cap, registered from the entries: the cap less the other
-holder's cells (for its own port), the cap less its own cells (for the other
-holder's port) and the cap less both (for any other port). A request ORs the
-rooms of the entries that match its card, each entry picking by the asking
-port, and compares the need against that room and against the cap side by
-side. The match picks the result, so no subtraction lies between the request
-and the grant. The rooms lag the entries by one cycle. That lag is never
-seen, because a request comes at least two cycles after the answer that
-opened or closed an entry, and the entries grow on a dequeue one cycle
-before the usage counts it (multicast dequeues reach the multicast usage a
-cycle late for this reason). The specification derives the waits (Rates
-and sizes, Admission waits).
+rooms under its cap, registered from its cells and its partner's as they
+stand after this cycle's dequeue: the cap less the other holder's cells (for
+its own port), the cap less its own cells (for the other holder's port) and
+the cap less both (for any other port). A request ORs the rooms of the
+entries that match its card, each entry picking by the asking port, and
+takes the cap when none matches, so no subtraction lies between the request
+and the compare. The rooms follow an open or a close one cycle late, which
+is never seen, because a request comes at least two cycles after the answer
+that opened or closed an entry. The set-aside reads the dequeues two cycles
+late, in the same cycle as the usage, so the two never disagree. The
+specification derives the waits (Rates and sizes, Admission waits).
 
 The caps are derived from the largest frame. A 2,000-byte frame with its
 4-byte descriptor fills ``floor((2000 + 4 + 63) / 64) + 1 = 33`` cells in the

@@ -859,12 +859,11 @@ module scheduler #(
   wire [10:0] admit_need = admit_multicast ? mcast_need : card_need;
   wire        admit_holder = aside_match[admit_port];
 
-  // Compare against the cap and against the entries' room side by side, and pick late by
-  // whether an entry matches, so that no subtraction lies between the request and the grant
-  wire        room_fits = ~matched_room[11] & (admit_need <= matched_room[10:0]);
-  wire        cap_fits = admit_need <= admit_cap;
-  wire        admit_grant = admit_request & sweep_done & ~admit_drop &
-                            (|aside_match ? room_fits : cap_fits);
+  // Take the room from the entries' registered rooms, or the cap when no entry matches, so
+  // that no subtraction lies between the request and the compare
+  wire [11:0] admit_room = |aside_match ? matched_room : {1'b0, admit_cap};
+  wire        admit_grant = admit_request & sweep_done & ~admit_drop & ~admit_room[11] &
+                            (admit_need <= admit_room[10:0]);
 
   assign admit_answer = answer;
 
@@ -958,14 +957,8 @@ module scheduler #(
   wire    open_follower = answered_wait & ~admit_holder & ~follower_taken &
                           (admit_cells <= SHORTEST_NEED) & aside_fits;
   wire    mcast_pop = data_go & dec_multicast;
-  reg     mcast_pop_late;
-
-  // Take a multicast dequeue into the usage a cycle after the set-aside, as for unicast
-  always @(posedge clk or negedge reset_n)
-    if (!reset_n)
-      mcast_pop_late <= 1'b0;
-    else
-      mcast_pop_late <= mcast_pop;
+  reg  [35:0] grown_cells;
+  reg  [5:0]  grown_phase;
   reg  [5:0]  next_valid;
   reg  [35:0] next_cells;
   reg  [5:0]  next_phase;
@@ -983,21 +976,26 @@ module scheduler #(
   integer     room_entry;
   integer     room_pair;
 
+  // Grow each entry on alternate freed cells of its card, in the cycle in which the usage
+  // takes the same cell
   always @(*) begin
-    next_valid = aside_valid;
-    next_cells = aside_cells;
-    next_phase = aside_phase;
-    next_card = aside_card;
-    next_multicast = aside_multicast;
-
-    // Grow each entry on alternate freed cells of its card
+    grown_cells = aside_cells;
+    grown_phase = aside_phase;
     for (grow = 0; grow < 6; grow = grow + 1)
       if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop :
-                                pop_pending && aside_card[6*grow +: 6] == pop_card)) begin
-        next_phase[grow] = ~aside_phase[grow];
+                                pop_free && aside_card[6*grow +: 6] == free_card)) begin
+        grown_phase[grow] = ~aside_phase[grow];
         if (!aside_phase[grow] && aside_cells[6*grow +: 6] < aside_need[6*grow +: 6])
-          next_cells[6*grow +: 6] = aside_cells[6*grow +: 6] + 6'd1;
+          grown_cells[6*grow +: 6] = aside_cells[6*grow +: 6] + 6'd1;
       end
+  end
+
+  always @(*) begin
+    next_valid = aside_valid;
+    next_cells = grown_cells;
+    next_phase = grown_phase;
+    next_card = aside_card;
+    next_multicast = aside_multicast;
 
     // Close an entry whose need no longer fits under a cap that the host lowered
     for (grow = 0; grow < 6; grow = grow + 1)
@@ -1021,10 +1019,9 @@ module scheduler #(
     end
   end
 
-  // Work out the room left to each holder and to any other port of its card, from the
-  // registered entries. A request comes at least two cycles after the answer that opened
-  // or closed an entry, and the entries grow a cycle ahead of the usage, so the one-cycle
-  // lag of the rooms is never seen.
+  // Work out the room left to each holder and to any other port of its card from the grown
+  // cells, with the entries as registered. A request comes at least two cycles after the
+  // answer that opened or closed an entry, so the rooms never lag a request.
   always @(*)
     for (room_entry = 0; room_entry < 6; room_entry = room_entry + 1) begin
       partner_cells[6*room_entry +: 6] = 6'd0;
@@ -1034,15 +1031,15 @@ module scheduler #(
         if (room_pair != room_entry && aside_valid[room_pair] &&
             aside_multicast[room_pair] == aside_multicast[room_entry] &&
             (aside_multicast[room_entry] || aside_card[6*room_pair +: 6] == aside_card[6*room_entry +: 6])) begin
-          partner_cells[6*room_entry +: 6] = aside_cells[6*room_pair +: 6];
+          partner_cells[6*room_entry +: 6] = grown_cells[6*room_pair +: 6];
           next_partner_valid[room_entry] = 1'b1;
           next_partner_port[3*room_entry +: 3] = room_pair[2:0];
         end
       entry_cap = aside_multicast[room_entry] ? mcast_cap : ucast_cap;
       next_holder_room[12*room_entry +: 12] = {2'd0, entry_cap} - {6'd0, partner_cells[6*room_entry +: 6]};
-      next_partner_room[12*room_entry +: 12] = {2'd0, entry_cap} - {6'd0, aside_cells[6*room_entry +: 6]};
+      next_partner_room[12*room_entry +: 12] = {2'd0, entry_cap} - {6'd0, grown_cells[6*room_entry +: 6]};
       next_card_room[12*room_entry +: 12] = next_holder_room[12*room_entry +: 12] -
-                                            {6'd0, aside_cells[6*room_entry +: 6]};
+                                            {6'd0, grown_cells[6*room_entry +: 6]};
     end
 
   // Register the rooms a cycle ahead of the requests that read them. A cap write reaches
@@ -1094,7 +1091,7 @@ module scheduler #(
         mcast_granted <= mcast_granted + {4'd0, admit_cells};
       if (release_valid && release_multicast && sweep_done)
         mcast_released <= mcast_released + {4'd0, release_cells};
-      if (mcast_pop_late)
+      if (data_go && dec_multicast)
         mcast_freed <= mcast_freed + 10'd1;
       if (arrival_valid && arrival_pad && arrival_multicast && !arrival_bad)
         mcast_padded <= mcast_padded + 10'd1;
