@@ -868,10 +868,10 @@ bound for a small packet, and its fix added the follower's set-aside.
        each keeps its set-aside across the other's grant. A holder of ``k``
        cells waits for at most ``2k`` freed cells plus two for each flush
        cell, 6 for a 64-byte frame, whatever the owner's size (specification,
-       Rates and sizes, Admission waits). A follower of any size failed
-       ``connector_pull`` at 13/10 and 13/12 (ports 1 to 3 dropped 3, 5 and
-       1 frames) and was not kept. Ports of 4 to 32 cells behind a smaller
-       owner are case A41.
+       Rates and sizes, Admission waits). A follower of any size was tried
+       first and not kept, because it holds back the 64-byte frames of
+       other ports. Ports of 4 to 32 cells behind a smaller owner are case
+       A41.
      - ``tb/scheduler`` case ``admission_pair`` at six settings (4- and
        5-cell owners at drain gaps 8, 100 and 300), longest 3-cell wait 4 to
        5 cells sent against 16, with two and three classes. Before the fix
@@ -884,7 +884,6 @@ bound for a small packet, and its fix added the follower's set-aside.
        after each of its own grants, for example a 2,000-byte frame behind
        a stream of 4-cell packets from another port.
      - high
-     - Open. The follower's set-aside covers 3-cell requests only, because
-       a follower of any size holds back the 64-byte frames of other ports
-       (case A40).
+     - Open. The follower's set-aside covers 3-cell requests only (case
+       A40).
      - None yet.

@@ -1048,9 +1048,8 @@ cells the usage falls to 62 and the reopened set-aside rises to 2, so the
 The same holds for a port of ``m`` = 4 to 32 cells behind an owner of fewer
 than ``2m`` cells, which is granted first every time, and no bound is
 derived for it. A follower of any size would bound that wait too, but it
-holds half of the freed cells for up to 66 of them, and in
-``connector_pull`` the 64-byte frames behind it overflowed their port
-buffers.
+would hold half of the freed cells for up to 66 of them against every other
+port, the 64-byte frames of the other ports included.
 
 Ports that wait while both set-asides are held race for what neither holds,
 as under the plain rule. The 3-cell ports take the follower's place in turn,
