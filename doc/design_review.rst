@@ -280,7 +280,15 @@ Case A36 came from ``connector_pull``, whose timing moved when the register
 slices went in between the Ethernet ports and the ingress ports (fddbaba).
 A separate review of its fix found a fault in it, and the fix was taken
 out again. Cases A37 to A39 were worked through the admission set-aside
-that replaced it (5c0fa3a).
+that replaced it (5c0fa3a). Cases A40 and A41 were found in the credit
+receiver's phase training and A42 to A44 in the other changes after release
+1.0 (the scheduler's class check and far-end message rate, the trace
+writer's hold, the SDRAM row closed after every reset, the ingress port's
+count of cut frames). Those that found no fault were the writer's hold
+against bursts and wraps, the SDRAM set-up flag under every reset, the
+lane skew refusal and its time stamps, the MESSAGES_LOST rule and the cut
+word's classification. Case A45 was found in the proof of the set-aside's
+bound for a small packet, and its fix added the follower's set-aside.
 
 .. list-table::
    :header-rows: 1
@@ -804,10 +812,10 @@ that replaced it (5c0fa3a).
      - A set-aside. The first port answered wait for a card with more than
        3 cells takes every second cell that the card frees, up to its own
        count, and the other ports are granted on the other half. It waits
-       for at most 66 freed cells, and a 64-byte frame behind it for at most
-       12, each plus the flush cells that arrive meanwhile (specification,
-       Rates and sizes, Admission waits). The caps are
-       unchanged. A hold that left the other ports for the card out of
+       for at most 66 freed cells plus the flush cells that arrive meanwhile
+       (specification, Rates and sizes, Admission waits). The caps are
+       unchanged. The bound first given for a 64-byte frame behind it was
+       false (case A45). A hold that left the other ports for the card out of
        admission (c642fae) broke C2 and was taken out (b1ccabc).
      - ``connector_pull`` passes 61 of 61 at all ten pull timings (13 to 17
        us with 10 and 12 us down), where five of ten fail on release 1.0
@@ -844,10 +852,14 @@ that replaced it (5c0fa3a).
        one port waited 384 cells sent in ``admission_share`` (95 on the
        scheduler of release 1.0).
      - medium
-     - Open. As with the plain rule, no bound is derived for ports that
-       compete with each other for the same cells.
-     - ``tb/scheduler`` case ``admission_share`` prints the figure, and no
-       check applies to it.
+     - Open in part. With the follower's set-aside of case A45 the
+       competing 3-cell ports take the follower's place in the order of the
+       round robin, so a port waits behind at most four other followers, but
+       no bound in freed cells is derived (specification, Rates and sizes,
+       Admission waits).
+     - ``tb/scheduler`` case ``admission_share`` prints the figure, 30 cells
+       sent with three classes and 31 with two (190 and 384 before the
+       follower), and no check applies to it.
    * - A40
      - A credit lane whose passing window is wide. With 25 ps taps, a
        sampling instant 1,650 ps after the data edge and 200 ps of invalid
@@ -883,3 +895,71 @@ that replaced it (5c0fa3a).
        and link 5, whose receiver takes a run of two positions and must
        train again from the errors and count them (fails without either
        rule).
+   * - A42
+     - A far end whose last credit message before a pause arrives during the
+       scheduler's 256-cycle sweep after a core reset. The scheduler waits
+       in its learn state for the next message, and no document bounded when
+       it comes. In learn and flush a message of class 3 (2 and 3 with two
+       classes) gave the epoch, so the SYNC carried an epoch the far end
+       never used.
+     - medium
+     - Learn and flush take the epoch only from a message of a class below
+       ``CLASSES``. The far end must send a message at most 1.0 us after the
+       one before and every counter within 64 us (specification, Credit
+       link), which bounds the first SYNC to 8.88 us after the reset. The
+       Murphi SYNC model takes the far end's unprompted messages and
+       deadlocks without them (mutant ``sync_no_refresh``).
+     - ``invalid_class`` at the scheduler and the top level (fails on
+       release 1.0, passes at 84445cf), ``sweep_last_message`` at both
+       levels (SYNC 377 cycles after the reset against 380, and 7.753 us
+       against 8.88 us), ``make model``.
+   * - A43
+     - ``+crd_offset_ps`` and ``+crd_invalid_ps`` had no effect at the top
+       level in Verilator, because ``top_tb`` set the far end's timing at
+       time 0 and the model's own initial block loaded its defaults after
+       it. ``short_mix`` with 817 and 200 ps passed 46 of 46, with the
+       training seeing clean edges.
+     - medium
+     - The timing is set a step after time 0.
+     - ``credit_wide_eye`` and ``lost_credit_link_trained``, each of which
+       fails on a receiver that does not train.
+   * - A44
+     - ``host_paths`` probed 0x5007 as an unmapped fabric status offset after
+       CREDIT_TRAINING took that address, and failed 1 of 97 checks.
+     - low
+     - The case probes 0x5008.
+     - ``host_paths`` 97 of 97.
+   * - A45
+     - The bound of 12 freed cells for a 64-byte frame behind the owner of
+       a set-aside is false. With a cap of 66, an owner of 4 cells and a
+       port of 3 cells, the owner's grant leaves the usage at 66 and its
+       next wait reopens the set-aside. Over the next four freed cells the
+       usage is 65 to 62 and the set-aside 1, 1, 2 and 2, so the 3-cell port
+       never fits and the owner fits at the fourth. The proof allowed for
+       one owner grant only. In ``admission_pair`` a 3-cell packet waited
+       3,835 cells sent behind a 4-cell owner at a drain gap of 100 cycles.
+     - high
+     - A second set-aside per card for the first port that waits with 3
+       cells. The owner and the follower take alternate freed cells, and
+       each keeps its set-aside across the other's grant. A holder of ``k``
+       cells waits for at most ``2k`` freed cells plus two for each flush
+       cell, 6 for a 64-byte frame, whatever the owner's size (specification,
+       Rates and sizes, Admission waits). A follower of any size was tried
+       first and not kept, because it holds back the 64-byte frames of
+       other ports. Ports of 4 to 32 cells behind a smaller owner are case
+       A46.
+     - ``tb/scheduler`` case ``admission_pair`` at six settings (4- and
+       5-cell owners at drain gaps 8, 100 and 300), longest 3-cell wait 4 to
+       5 cells sent against 16, with two and three classes. Before the fix
+       (b69f1e0) the four settings then in the case failed, with waits of
+       19, 3,835, 21 and 3,798 cells sent. The admission model's worked case
+       gives 5 freed cells with two holders and no grant with one.
+   * - A46
+     - The starvation of case A45 holds for any port of ``m`` = 4 to 32
+       cells behind an owner of fewer than ``2m`` cells, which fits first
+       after each of its own grants, for example a 2,000-byte frame behind
+       a stream of 4-cell packets from another port.
+     - high
+     - Open. The follower's set-aside covers 3-cell requests only (case
+       A45).
+     - None yet.
