@@ -76,8 +76,10 @@ First review
        5fd732f, failed from fddbaba to 13bcaaf (port 2 dropped 4 frames
        for want of ingress buffer after the pulls) and passes again at
        b1ccabc, where the fabric transmitter's reset moved the cells. 5 of
-       10 pull settings around the committed ones still fail, from the
-       admission starvation of case A36 (README, known issue 25).
+       10 pull settings around the committed ones failed there, from the
+       admission starvation of case A36. The three-class image with the
+       credit receiver's phase training fails at the committed settings
+       (README, known issue 25).
    * - R6
      - A host-written core reset clears the core side of the register
        handshake before the host sees the acknowledge, so it repeats. A
@@ -824,7 +826,11 @@ bound for a small packet, and its fix added the follower's set-aside.
        1.0). ``tb/scheduler`` cases ``admission_share`` and
        ``admission_multicast`` pass, longest large wait 65 and 64 cells sent
        against 70, where the scheduler of release 1.0 starves it (3,216 and
-       1,071). ``slow_share`` passes.
+       1,071). ``slow_share`` passes. These ran on the two-class image
+       without the phase training. The three-class image with the training fails all
+       ten pull timings at b69f1e0 (56 of 61 at the committed one, ports 1
+       to 3 dropping frames), and without the training fails 16/10 (README,
+       known issue 25).
    * - A37
      - With every wait answer opening a set-aside, the 3-cell requests of
        five ports took it in turn ahead of a sixth port's 33-cell request,
@@ -963,3 +969,72 @@ bound for a small packet, and its fix added the follower's set-aside.
      - Open. The follower's set-aside covers 3-cell requests only (case
        A45).
      - None yet.
+
+Three unicast classes
+^^^^^^^^^^^^^^^^^^^^^
+
+The three-class image (192 unicast queues, 1,216 residue entries) was
+reviewed against the specification and interface pages written for it and
+against the RTL with ``CLASSES`` 3. The cases worked without a fault were
+class 2 under full load (delayed by strict priority, never starved),
+throughput with maximum packets in every class to one card, the residue
+bank and row map (the divide by three is exact for every entry up to
+2,047), both writers on one bank (``tb/residue_stress``), the queue-state
+tables at 192 entries, the scanner laps, the credit message's class field
+and the single epoch, the class map and group classes, the trace filter by
+class, the width of every register that the class count touches, and the
+credit round trip over 192 counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Card 5 drains 1.0 cells/us. Port 0 sends it class 2 and port 1
+       class 1 at line rate, and port 2 sends class 0 at 0.78 cells/us in
+       2,000-byte frames. The card cap of 66 cells is summed over the
+       classes and holds packets of two classes only, and admission takes
+       whichever port asks when cells free, so the lower classes hold the cap
+       and class 0 waits. Each class got a third of the 1,137 cells, and
+       port 2 dropped two class 0 frames for want of rows.
+     - medium
+     - Open. A share of the cap per class, or grants in class order for one
+       card, is expected. Not yet chosen.
+     - Top-level case ``class_priority`` (``make -C tb/top
+       class_priority``), outside the review set, fails 3 of 45 checks
+       (README, known issues).
+   * - T2
+     - Group 40 is class 2 with slow card 5 (0.174 cells/us) as its only
+       member, and group 41 is class 0 with cards 10 and 11 at full rate.
+       Both are fed maximum frames at line rate. The shared ``MCAST_CAP``
+       fills with group 40's cells, so for 800 us the far end received only
+       the slow card's rate of multicast, cards 10 and 11 stood idle, and
+       port 1 dropped three frames. Card 5's limits advance, so it never
+       goes down.
+     - high
+     - Open. Multicast caps per class and a limit on what one group can
+       hold are expected. Not yet chosen.
+     - Top-level case ``multicast_cap``, outside the review set, fails 3 of
+       46 checks (README, known issues).
+   * - T3
+     - The loaded lap check of the segmenter's age scanner estimates the
+       lap from the pointer's progress. Placing a loaded unicast case ahead
+       of it moved the multicast estimate to 1,600 cycles against the bound
+       of 1,593, with real laps, timed on an instrumented copy, of 1,056 to
+       1,400 cycles.
+     - low
+     - Open. The check should time real laps between pointer wraps.
+     - The instrumented measurement was a one-off and is not in the
+       repository.
+   * - T4
+     - In ``class_priority`` the port dropped sent frames 11 and 12, and the
+       delivery check, which pairs frames by port sequence, reported
+       sequences 12 and 13 lost and 11 changed.
+     - low
+     - Open. The delivery check should pair frames by content.
+     - No test yet.
