@@ -421,9 +421,12 @@ frames for want of buffer (design review case A36):
    ===============  =====================================
 
 The other five settings pass 61 of 61. With the scheduler's set-aside of
-commits 5c0fa3a and fa68040 merged, ``make connector-sweep`` passes 10 of 10,
-each setting 61 of 61, in 14.5 minutes, and ``slow_share`` still passes 45
-of 45.
+commits 5c0fa3a and fa68040 merged into the two-class image without the
+credit receiver's phase training, ``make connector-sweep`` passed 10 of 10,
+each setting 61 of 61, in 14.5 minutes, and ``slow_share`` still passed 45
+of 45. On the three-class image with the training (b69f1e0) every setting
+fails 56 of 61, ports 1 to 3 dropping frames for want of buffer, and with
+the training taken out the three-class image still fails 16 and 10.
 
 A core reset clears the lookup tables, so frames that reach a port between
 the reset and the host's new tables are committed and dropped as misses. The

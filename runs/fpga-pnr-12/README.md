@@ -60,13 +60,45 @@ alone. It made both figures worse, so it is not committed:
 
 ![placement by unit, X2 seed 1](units-scheduler-region-seed1.png)
 
+## Run X3: the netlist of 5c6b1c2
+
+A first attempt on the netlist of 43cb408 stopped in the floorplan: the
+phase training had taken the credit receiver to 1,743 of the credit
+region's 2,280 LUT sites, past the fill limit of `flow/regions.py`
+(`regions: refused: credits is fuller than 75 percent in TRELLIS_COMB`).
+Commit 5c6b1c2 widens the region to x 2 to 26, where it fills 47 percent.
+
+X3's netlist also has the scheduler's shared refill steps, decoded queue
+flags and registered charge (a38ff31), each packer part's own merge copies
+(77e6b04), the admission set-aside and the credit receiver's training.
+Synthesis: 44,068 LUT4, 3,359 CCU2C, 1,434 DPR16X4, 31,353 FF and 145
+DP16KD, packed into 61,461 of 83,640 logic cells. The scheduler took
+19,334 placed cells on seed 1 (20,598 in X1), 6,852 of them still in the
+top of the strip, and the segmenter arbiter 1,379 (425).
+
+| Figure | X1 seeds 1 to 4 | X3 seeds 1 to 3 |
+|---|---|---|
+| overused wires, iteration 1 | 50,292 to 53,205 | 47,861 to 47,965 |
+| overused wires, iteration 8 | 17,493 to 22,975 | 13,481 to 14,155 |
+| overused wires, iteration 12 | 14,413 to 18,800 | 9,847 and 10,646 (seeds 2 and 1) |
+| core_clk estimate (MHz) | 47.87 to 52.15 | 41.10 to 41.96 |
+| fab_sclk estimate (MHz) | 126.92 to 141.60 | 139.16 to 145.43 |
+
+The overuse now falls almost as in the two-class runs that routed (V3 of
+`runs/fpga-pnr-9`: 7,884 to 8,963 at iteration 12), but the core clock
+estimate is a sixth lower. X3_STATE
+
+![placement by unit, X3 seed 1](units-5c6b1c2-seed1.png)
+
 ## What follows
 
 The scheduler is the unit that grew: 11,822 LUT4 alone with three classes
 (scheduler top 5,046, three credit banks of 1,616 each, cell buffer 1,909,
 synthesized with hierarchy), against the estimate's 3,500 LUTs. Packed
 tighter it congests the core, and placed freely it congests the strip. The
-next step is a cheaper credit structure with the same credit rules.
+smaller structure of a38ff31 saved 925 LUT4 of it. Token counts in
+distributed RAM are the next step, and the core clock's worst paths in X3
+have still to be read.
 
 Not checked: no routed figure of any clock, no hold, crossing or I/O report,
 and no bitstream exists for the three-class image.
