@@ -68,7 +68,7 @@ Other targets, outside CI:
 | `make model` | runs the Murphi models of the residue store and of the SYNC handshake (rumur) |
 | `make pnr SEEDS="1 2 3 4"` | places and routes the full design, one seed per run side by side, each with the hold, crossing and I/O checks after routing (50 to 65 minutes a seed in run W14, four seeds side by side with simulations running beside them) |
 | `make bit` | packs the bitstream of the committed seed |
-| `make release` | rebuilds every result from committed files: CI, both models, the full-length, trace readout, review, host and planted runs, the four-state run, line coverage, the netlist run, four seeds and the bitstream; every step runs and the target fails at the end if any step failed |
+| `make release` | rebuilds every result from committed files: CI, both models, the full-length, trace readout, review, connector sweep, host and planted runs, the four-state run, line coverage, the netlist run, four seeds and the bitstream; every step runs and the target fails at the end if any step failed |
 | `make -C tb/top full` | full-length top-level run at line rate |
 | `make -C tb/top review` | the design-review cases and the trace cases, `trace_ring` on a second model with a ring of 4,096 records |
 | `make -C tb/top trace-full` | trace readout beside 1.21 ms of line-rate traffic (about 5 minutes) |
@@ -76,7 +76,9 @@ Other targets, outside CI:
 | `make -C tb/top planted` | the planted versions of the host cases, each of which must fail |
 | `make -C tb/coverage coverage` | line coverage of the CI, review and host cases, against 90 percent |
 | `make -C tb/netlist netlist` | `short_mix` on the synthesized netlist |
-| `make synth-classes3` | synthesizes and packs the three-class image |
+| `make -C tb/top connector-sweep` | `connector_pull` at all ten pull settings (13 to 17 us before each pull, 10 and 12 us down), a release step |
+| `make -C tb/fabric sweep` | the credit phase training over every 25 ps of clock-to-data offset (about 8 minutes) |
+| `make synth-classes2` | synthesizes and packs the two-class image of release 1.0 |
 
 Stages of the FPGA flow are redone when the content of their inputs changes.
 Make `build/` a link to a folder outside the checkout to keep results between
@@ -84,64 +86,81 @@ checkouts.
 
 ## Status
 
-This is release 1.0. Its steps ran from clean checkouts with empty build
-folders, of b1ccabc for the simulations, models, netlist run and place and
-route (run W14), and of 2a262f0 for the review set and line coverage, which
-take in the review case `slow_share` (`runs/release-1.0`). The two commits
-have the same RTL, flow, scripts and constraints. Every step passed, and
-place and route meets every clock on the committed seed 1 and on seeds 2
-and 3. What stays open is in the known issues below, the admission
-starvation of known issue 25 among them. Each row names the commit of its
-figures or the run record in `runs/` that holds them. Rows that name
-neither come from commit 072728a.
+The image is now the three-class chip (192 unicast queues and 1,216 residue
+entries), with the fixes made since release 1.0: the admission set-aside,
+the credit receiver's alignment rules and sampling phase training, the
+scheduler's class check and the far end's message rate, the trace writer's
+hold, the SDRAM row closed after every reset, the ingress port's count of
+cut frames and a smaller credit structure. Every simulation target runs on
+it. It has been placed but has not routed (known issue 1), so it has no
+routed clock, hold, crossing or I/O figure and no bitstream, and release
+2.0 has not been made. Release 1.0 is the two-class image of b1ccabc
+(`runs/release-1.0`), which met every clock on seeds 1 to 3 in run W14, and
+`make synth-classes2` still builds that configuration. Each row names the
+commit or run of its figures. The head's RTL is that of 582502a, where the
+CI, review, trace, host, full-length and four-state runs were made. The
+planted runs, trace readout beside line rate, coverage, models and netlist
+run were made at 5c6b1c2, which lacks the training rules of ebc003c and the
+follower's set-aside of a924a35.
 
 | Item | Target | Result | Where |
 |---|---|---|---|
-| RTL of every unit | complete image | every unit of the plan is built and connected in `fic_top` | `rtl/` |
+| RTL of every unit | complete image | every unit of the plan is built and connected in `fic_top`, with three classes | `rtl/` |
 | Pins | 171 with site and I/O standard | 171, checked against the Trellis database | `constr/pinplan.csv`, `doc/units/pins.rst` |
-| Interface timing budgets | a budget for each external interface, assumed figures marked | 11 budgets at f78c076: 9 close, 2 do not (USB FIFO input setup, credit receive phase), checked against the committed tables in CI | `doc/derivations/budgets.py`, specification, Interface timing budgets |
-| Routed I/O report | routed I/O delays within the budgets' limits | passes on the full image of b1ccabc on seeds 1 to 4 (run W14; one ECLKSYNCB for both lane banks, every USB FIFO pin in I/O registers, every RGMII data input with its 39-tap delay) | `flow/io_timing.py`, `runs/fpga-pnr-11`, `runs/io-timing` |
-| Reference models | bit-exact cells, far-end reassembly | 112 pytest tests pass at a7d208c, with the far end's rules for a resent SYNC and its restarted flag | `tests/python` |
-| Residue store protocol | model-checked before RTL | both Murphi models clean, the plan's write-port conflict found and fixed | `runs/murphi` |
-| SYNC handshake | model-checked before RTL | Murphi model clean with the sweep ending while the old core's SYNC is on the link and answers carrying the restarted flag (2,100,890 states); without the flag the answer to a SYNC from before a core reset is taken, and without copies a lost SYNC after a core reset stops data for good | `runs/murphi` |
-| Residue store stress | no loss or reordering with both packers on one bank | 30 passed and the lookup-latency set 25 of 25, Murphi cases replayed, at 514832c | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | CI cases 4 of 4, review and trace cases 20 of 20 at 2a262f0 (19 of 19 at b1ccabc, before `slow_share`), and the 14 unit testbenches, `tb_credit_rx` and `tb_segmenter` with their listed misses (known issues 24 and 25) | `tb/top`, `doc/units/testbench.rst` |
-| Trace readback | trace read over the host bridge matches the cells | every record equals the far end's cells, read beside 1.21 ms of 64-byte frames at line rate, no record lost (readout 6.325 M records/s beside the traffic, 57 of 57 checks); lapped readout, lost-record markers, trigger, start on a trigger and filter as specified, at b1ccabc | `make -C tb/top trace-full review` |
-| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 17 of 17 pass at b1ccabc, `alone_host` keeping MESSAGES_LOST through a host-only reset; the 14 planted runs all fail as they must | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run, and every test passes but that of A33, which fails as the review expects (known issue 22). `connector_pull` passes at its committed settings, but the starvation of case A36 is open (known issue 25) | `doc/design_review.rst` |
-| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.494 M cells/s, mix 11.048 M cells/s, 2,000-byte frames 11.623 M cells/s, no loss, at b1ccabc | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes at b1ccabc, with the board reset asserted from X | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 3,768 lines over all 40 CI, review and host cases at 2a262f0 (39 of 39 at b1ccabc, the same figure) | `make -C tb/coverage coverage` |
-| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 on the netlist of b1ccabc, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 40,496 LUT4, 3,123 CCU2C, 1,309 DPR16X4 and 30,029 FF at b1ccabc, which pack into 56,439 of 83,640 logic cells (67 percent) | CI synthesis and pack, `runs/fpga-pnr-11` |
-| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at b1ccabc | CI synthesis |
-| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes at b1ccabc, and the bitstream of seed 1 packs (`make bit`) | `flow/pack_check.sh`, `runs/fpga-pnr-11` |
-| Segmenter alone | 66.7 MHz out of context | not met on every seed: 72.82, 61.91 and 71.56 MHz routed on seeds 1 to 3 at 1c50ab0, seed 2 on a unicast packer path with 15.04 ns of routing (74.72, 72.16 and 75.89 MHz at 9e49c9d; store alone 88.71 MHz) | `runs/segmenter-ooc`, `runs/admission-hold` |
-| Scheduler alone | 66.7 MHz out of context | 80.29 MHz on seed 1 at a32aa36 (80.60 at cda98fd) | `runs/scheduler-ooc` |
-| Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f, with the address table read through the block RAM's output register (73.14 and 72.28 MHz on seeds 1 and 2 at f295e2a) | `runs/lookup-ooc` |
-| Ethernet port alone | 167 MHz receive clock | 193.61 to 207.73 MHz on seeds 1 to 4 at 6fdff58, with the receive MAC's flag flops (174.95 to 197.43 before) | `runs/ethernet-ooc` |
-| Fabric transmit and credit receive alone | 200 MHz | met at 954261b on seeds 1 and 3: `fab_sclk` 206.06 and 208.33 MHz, `crd_sclk` 230.89 and 221.04 MHz (`fab_sclk` also 210.88 MHz on seed 2 at 56049dc); 189.57 MHz on `fab_sclk` at 68e5a61. Not run again since the lane-pair slices of 391f038 | `runs/fabric-ooc` |
-| Trace and SDRAM alone | 133 MHz SDRAM clock | 138.91 to 143.66 MHz on seeds 1 to 4 at f05b718 | `runs/reset-release` |
-| Hold check | every clock, after routing | passes on the full image of b1ccabc on seeds 1 to 4 (run W14), and nextpnr reported no hold violation | `flow/hold_check.py`, `runs/fpga-pnr-11`, `runs/hold-checks` |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | passes on the routed full image of b1ccabc on seeds 1 to 4 (run W14); every crossing group of the packed image ends in a synchronizer, handshake or crossing FIFO, and every asynchronous reset reached from a pad or PLL lock belongs to a release synchronizer (CI) | `flow/crossing_check.py`, `runs/fpga-pnr-11`, `runs/hold-checks` |
-| Full place and route | every clock met, hold too, on the committed seed and one other | met. The netlist of b1ccabc (run W14) meets every clock on seeds 1, 2 and 3; seed 1 is committed (`core_clk` 55.84, `fab_sclk` 163.13, `crd_sclk` 190.69, `eth_tx_clk` 185.98, `sdram_clock` 110.00, `usb_clk` 93.48, lowest receive clock 149.32 MHz). Seed 4 misses `core_clk` (48.35 MHz, known issue 1) and meets every other clock | `runs/fpga-pnr-11` |
+| Interface timing budgets | a budget for each external interface, assumed figures marked | 11 budgets: 10 close, the USB FIFO input setup does not (-0.38 ns, known issue 6); the credit receive phase closes through the training for DELAYF taps of 17 to 34 ps (25 ps assumed), checked against the committed tables in CI | `doc/derivations/budgets.py`, specification, Interface timing budgets |
+| Routed I/O report | routed I/O delays within the budgets' limits | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14). Not run on the three-class image or with the DELAYF in the credit inputs | `flow/io_timing.py`, `runs/fpga-pnr-11`, `runs/io-timing` |
+| Reference models | bit-exact cells, far-end reassembly | 116 pytest tests pass at c9d2667, class 2 included | `tests/python` |
+| Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 4 of 4 at 5c6b1c2); the models hold no class, so three classes change nothing in them | `runs/murphi` |
+| SYNC handshake | model-checked before RTL | Murphi model clean (2,100,890 states) with the far end's unprompted messages; 16 of 16 mutants caught, among them a far end that sends nothing after the sweep, which deadlocks | `runs/murphi` |
+| Residue store stress | no loss or reordering with both packers on one bank | 58 of 58 (store 5, two classes 25, three classes 28) and 30 seeds of the three-class set, class 2 unicast and multicast entries on one bank, at f64ec30; 30 of 30 and the three-class set 25 of 25 with the merge copies of 77e6b04 | `tb/residue_stress` |
+| Top-level testbench | self-checking at the pins | at 582502a: CI cases 4 of 4, and review and trace cases 23 of 24, `connector_pull` failing 56 of 61 (known issue 25); `class_priority` and `multicast_cap`, outside the sets, fail 42 of 45 and 43 of 46 (known issues 26 and 27); the unit testbenches pass, and `tb/segmenter` and `tb/fabric` have no listed miss left | `tb/top`, `doc/units/testbench.rst` |
+| Trace readback | trace read over the host bridge matches the cells | every record equals the far end's cells beside 1.21 ms of 64-byte frames at line rate, 57 of 57 checks at 5c6b1c2; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`, on the 4,096-record ring) | `make -C tb/top trace-full review` |
+| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 21 of 21 pass at 582502a, `alone_host` keeping MESSAGES_LOST through a host-only reset, `invalid_class`, `sweep_last_message`, `alone_rx0_cut_short` and `board_reset_trace` among them; the 22 planted runs all fail as they must at 5c6b1c2 | `make -C tb/top host planted` |
+| Design review tests | a test or run for every case | every case has a test or run. Failing tests: `connector_pull` and the `connector-sweep` target (known issue 25), `class_priority` and `multicast_cap` (known issues 26 and 27) | `doc/design_review.rst` |
+| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.473 M cells/s, mix 11.336 M cells/s, 2,000-byte frames 11.623 M cells/s, class 2 in each, no loss, the same at 5c6b1c2 and at 582502a | `make -C tb/top full` |
+| Four-state run | no unknown control output after reset | passes at 582502a, with the board reset asserted from X (2 of 2) | `make -C tb/top x-check` |
+| Line coverage | 90 percent of the RTL's lines | 97.8 percent of 3,973 lines over 45 CI, review and host cases at 5c6b1c2, above the target, but the target fails there, because `connector_pull` and `alone_host` failed in the run (`alone_host` passes since c7e8560, see known issue 25 for `connector_pull`) | `make -C tb/coverage coverage` |
+| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 on the three-class netlist of 5c6b1c2, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
+| Logic | about 49,300 LUTs (estimate) | 44,068 LUT4, 3,359 CCU2C, 1,434 DPR16X4 and 31,353 FF at 5c6b1c2, which pack into 61,461 of 83,640 logic cells (two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-12` |
+| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 5c6b1c2 | CI synthesis |
+| Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in CI; no bitstream of the three-class image (the two-class bitstream of b1ccabc seed 1 packed) | `flow/pack_check.sh` |
+| Segmenter alone | 66.7 MHz out of context | met with three classes: 71.25, 73.73 and 69.71 MHz on seeds 1 to 3 at 77e6b04 | `runs/segmenter-ooc` |
+| Scheduler alone | 66.7 MHz out of context | met with three classes: 72.21 and 69.27 MHz on seeds 1 and 2 at a38ff31; 70.59 MHz on seed 1 with the set-aside (67fc8b3) | `runs/scheduler-ooc`, `runs/admission-share` |
+| Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f (two classes) | `runs/lookup-ooc` |
+| Ethernet port alone | 167 MHz receive clock | 193.61 to 207.73 MHz on seeds 1 to 4 at 6fdff58 | `runs/ethernet-ooc` |
+| Fabric transmit and credit receive alone | 200 MHz | `crd_sclk` met, 207.81 MHz on seed 1 at ebc003c with the training; `fab_sclk` not met since the lane-pair slices of 391f038, 185.53 to 199.32 MHz on seeds 1 and 2 (known issue 29) | `runs/fabric-ooc` |
+| Trace and SDRAM alone | 133 MHz SDRAM clock | 144.38 MHz on seed 1 at 84fbed7, with the writer's hold | `runs/trace-ooc` |
+| Hold check | every clock, after routing | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14); no routed three-class image | `flow/hold_check.py`, `runs/fpga-pnr-11` |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | every crossing group of the packed three-class image ends in a synchronizer, handshake or crossing FIFO (CI); routed bounds only on the two-class image of b1ccabc (run W14) | `flow/crossing_check.py`, `runs/fpga-pnr-11` |
+| Full place and route | every clock met, hold too, on the committed seed and one other | not met for the three-class image, which has not routed (known issue 1, `runs/fpga-pnr-12`). The two-class image of b1ccabc met every clock on seeds 1, 2 and 3 (run W14) | `runs/fpga-pnr-11`, `runs/fpga-pnr-12` |
 
 ## Known issues
 
 Each item is open. Missed targets, failing tests and parts not yet built are
 all listed here.
 
-1. `core_clk` misses on one seed of four. The netlist of b1ccabc
-   (`runs/fpga-pnr-11`, run W14) meets every clock, hold and the crossing
-   and I/O checks on seeds 1, 2 and 3, and seed 1 is committed. Seed 4
-   misses `core_clk` at 48.35 MHz on the unicast packer's merge path (slot
-   fill to the working residue, 18.49 ns of routing across the core), and
-   seed 3 meets it with 1.3 percent to spare. The fabric clock, short on
-   three seeds of W8, now meets on all four (151.75 to 164.88 MHz): each
-   cell FIFO slice carries the bytes of one lane pair only, the lanes copy
-   the framer's decoded picks, and the fab_tx domain is released by a
-   synchronizer of its own through a tree of copies (W11 to W14). The
-   core units are still placed without regions (known issue 2).
+1. The three-class image does not route, so the shipped image has no
+   routed clock, hold, crossing or I/O figure and no bitstream. Run X1
+   (`runs/fpga-pnr-12`, RTL of f64ec30) placed it on four seeds, and
+   router2's overused wires fell about half as fast as in the two-class runs
+   that routed: seed 2 still had 5,344 after 118 iterations and 3 h 30 min,
+   when it was stopped. A third of the overuse lay in the fabric strip, where
+   the scheduler's cells spill over (6,570 of them beside 4,160 of the
+   fabric's on seed 3). A region that held the scheduler out of the strip
+   (run X2) raised the overuse at the first iteration from about 52,500 to
+   about 70,000 and lowered the core clock estimate from 48 to 52 MHz to 41
+   to 43 MHz, so it is not used. The placement estimates of X1 were 47.87
+   to 52.15 MHz for `core_clk` and 126.92 to 141.60 MHz for `fab_sclk`.
+   Run X3, on the netlist of 5c6b1c2 with the smaller credit structure
+   (a38ff31), the merge copies (77e6b04) and the fixes below, brought the
+   overuse down faster (9,847 and 10,646 overused wires at iteration 12 on
+   seeds 2 and 1, against 7,884 to 8,963 in the two-class runs that routed,
+   and 1,949 to 2,114 at iterations 115 to 175 when this was written), but its core clock estimates fell to 41.10 to 41.96 MHz. The
+   two-class netlist of b1ccabc (release 1.0, run W14 of
+   `runs/fpga-pnr-11`) met every clock, hold and the crossing and I/O
+   checks on seeds 1, 2 and 3, and missed `core_clk` on seed 4 (48.35 MHz,
+   on the unicast packer's merge). The scheduler's size (item 4) is the
+   cause that the runs point at.
 2. The floorplan regions are now used for the fabric, credit, Ethernet,
    SDRAM and USB bridge logic. They stopped the static placer in `runs/fpga-pnr-3` because
    its strict legaliser searches outward from where the analytical stage left
@@ -150,23 +169,40 @@ all listed here.
    avoids the three cases (`runs/fpga-place-6`). The annealer's swaps leave
    a few region cells outside their region (6 and 14 of 16,466, up to 14
    tiles out). Regions for the core units, tried in six forms, did not raise
-   the core clock's estimate on both seeds and are not used.
-3. The segmenter synthesizes to 18,442 LUT4 at 9e49c9d against the 9,000 of
-   the estimate, mostly in the 576-bit row paths of the packers and the
-   residue store (6,037 LUT4 alone), and uses 51 DP16KD against the plan's
-   50. Out of context it met the 66.7 MHz target on seeds 1 to 3 at
-   9e49c9d (`runs/segmenter-ooc`, run 16), but at 1c50ab0 seed 2 gives
-   61.91 MHz on a unicast packer path with 15.04 ns of routing
-   (`runs/admission-hold`). Its worst
-   paths are the packers' merge data path, from the working fill through the
-   byte enables into the working residue, with 11 to 12 ns of routing. The
-   full image has not been placed with this netlist.
-4. The scheduler takes about 11,700 LUT-sized cells with two classes and
-   14,900 with three, against the 3,500 of the estimate. The per-card token
-   counts that charge one multicast cell to 64 cards in one cycle are most of
-   it. It uses 10 DP16KD against the plan's 8.
-5. The hold check and the routed crossing check pass on the full image of
-   b1ccabc on seeds 1 to 4 (`runs/fpga-pnr-11`), where seeds 1 to 5 of
+   the core clock's estimate on both seeds and are not used, and a region
+   for the scheduler made the three-class image worse (run X2 of
+   `runs/fpga-pnr-12`). The credit region was widened to 25 tiles for the
+   phase training's logic (5c6b1c2).
+3. The segmenter synthesizes to 18,995 LUT4 and 51 DP16KD with three
+   classes at 77e6b04 (18,571 with the RTL of release 1.0), against the
+   9,000 LUTs of the estimate, mostly in the 576-bit row paths of the
+   packers and the residue store. Out of context it meets 66.7 MHz on seeds
+   1 to 3: 76.25, 71.45 and 71.30 MHz with the release RTL, and 71.25,
+   73.73 and 69.71 MHz at 77e6b04, whose merge gives each part of the
+   working residue its own copies of the fill and the flush flag
+   (`runs/segmenter-ooc`, runs 18 to 21). Its worst paths are now the
+   store's SECDED decode into the read error flags and the multicast
+   packer's slot control, each with about 11 to 12 ns of routing. Copies
+   cannot cut the SECDED path, because the error flags of all eight words
+   meet in one register. That the merge copies always equal the originals
+   rests on an induction argument, and the whole-packer equivalence run did
+   not finish.
+4. The scheduler is the largest unit of the three-class image: 10,897
+   LUT4 alone at a38ff31 (11,822 before the shared refill steps, the
+   decoded queue flags and the registered charge of that branch), against
+   the 3,500 LUTs of the estimate, and 20,598 placed logic cells in run X1.
+   Most of it is the per-card token counts of the three credit banks (about
+   3,300 cells), which charge a multicast cell to 64 cards in one cycle,
+   and the 195 queue flags of the cell buffer. A bank with its token counts
+   in distributed RAM is estimated at 1,250 cells against 1,672 and is not
+   built. Out of context it meets 66.7 MHz: 72.21 and 69.27 MHz on seeds 1
+   and 2 at a38ff31 with three classes, the worst paths from `select_card`
+   through a token read (`runs/scheduler-ooc`). It uses 10 DP16KD against
+   the plan's 8. Two terms of the registered charge (a bitmap arriving, and
+   a card going down, in the decision's own cycle) were never exercised by
+   the unit test and rest on reading the RTL.
+5. The hold check and the routed crossing check pass on the two-class image
+   of b1ccabc on seeds 1 to 4 (`runs/fpga-pnr-11`), where seeds 1 to 5 of
    `runs/fpga-pnr-5` had 380 to 406 hold violations on crossings between
    clocks of one PLL. The crossing check and the hold figures rest on the
    limits below.
@@ -180,22 +216,36 @@ all listed here.
    by 683 that divides the entry by three, where the requirements count no
    multipliers. The DELAYG input of an I/O cell is taken as a pad-side pin, so
    the RGMII input delay is not timed by the check.
-6. Two external interface budgets do not close (specification, Interface
-   timing budgets). The USB FIFO inputs are sampled in I/O registers on the
-   falling edge of `usb_clk` (commit 8f37762). Hold closes, but setup misses
-   by 0.38 ns, because the chip's maximum output delay leaves too little of
-   the half period above the assumed 1.0 ns minimum clock insertion, and no
-   edge of `usb_clk` closes both (`runs/io-timing`). The credit receive
-   sampling phase rests on PLL and edge clock tree delays that no document
-   gives, so it must be measured on the board. The RGMII receive budget
-   closes only if the 39 taps that nextpnr-ecp5 writes for a DELAYG in
-   `SCLK_CENTERED` mode are the factory setting behind the data sheet
-   figures. The other budgets close with assumed board terms (RGMII transmit
-   by only 0.10 ns). The routed report passes on the probe design at commit
-   f78c076, but it is not yet part of `flow/pnr.sh` and has not run on the
-   full design. The primary clock insertion (assumed 1.0 to 3.0 ns), the
-   PLL phase and duty errors, the USB clock's duty cycle and every board
-   term are assumed.
+6. The USB FIFO input budget does not close (specification, Interface
+   timing budgets, USB FIFO). The inputs are sampled in I/O registers on
+   the falling edge of `usb_clk`, where hold closes (4.78 ns) but setup
+   misses by 0.38 ns. A rising-edge sample has 7.95 ns of setup but misses
+   hold by 3.56 ns, and needs a data delay of 3.56 to 7.95 ns: a DELAYG of
+   127 taps reaches that only if a tap is 28 ps or more, which no data
+   sheet figure in hand gives (25 ps is assumed elsewhere). A PLL copy of
+   `usb_clk` was refused by nextpnr's packer, because each data pin's input,
+   output and tristate registers share one I/O logic clock, and the free
+   PLL takes no 3.3 V reference pin (`runs/io-timing`). Closing it needs a
+   `usb_clk` pin on a PLL input in the pin plan, with the whole bridge on
+   the PLL clock, or a board measurement.
+   The credit receive phase is now trained on each lane by a DELAYF sweep
+   (specification, Credit link, Sampling phase training). The training
+   takes the longest passing run of at least four positions, a run at
+   either end of the sweep included, and retrains after four character
+   errors in 1,024 cycles. Its budget closes with a smallest margin of
+   0.10 ns over every board phase and window, but only for a DELAYF tap of
+   17 to 34 ps, which the data sheet does not give (25 ps assumed). A lane
+   that never shows a run of four positions sweeps again without limit with
+   the link down, and a lane that passes every position takes tap 64, which
+   the budget does not cover. The tap, the 0.10 ns drift after training and
+   the window terms must be measured on the board, where CREDIT_TRAINING
+   shows the taps and runs chosen. No routed I/O report has run with the
+   DELAYF in the credit inputs. The RGMII receive budget closes only if
+   the 39 taps that nextpnr-ecp5 writes for a DELAYG in `SCLK_CENTERED` mode
+   are the factory setting behind the data sheet figures. The other budgets
+   close with assumed board terms (RGMII transmit by only 0.10 ns). The
+   primary clock insertion (assumed 1.0 to 3.0 ns), the PLL phase and duty
+   errors, the USB clock's duty cycle and every board term are assumed.
 7. The trace read back over the host bridge equals the far end's cells while
    six ports send 64-byte frames at line rate and the readout runs beside
    them (`make -C tb/top trace-full`, 11,484 of 11,484 records at 4cdfe17),
@@ -222,23 +272,25 @@ all listed here.
    modes the netlist uses.
 9. Line coverage counts procedural lines only, so continuous assignments
     (the SECDED encoder and decoder among them) are not measured. The run
-    covers the 21 CI and review cases and the 17 host cases. It still leaves
+    covers the CI, review and host cases. It still leaves
     out the lookup's counter reads (0x030 to 0x035) and default-group write,
     the segmenter's ECC_INJECT write, the scheduler's cap writes, the second
     entry of the multicast write buffer (reached by the residue stress
     only), the MAC's drop of a frame that finds no space and the block RAM
     collision report.
-10. After a board reset the SDRAM controller runs the plain power-up
-    sequence, because it cannot tell whether the SDRAM was powered up again,
-    so a board reset in the middle of a trace burst leaves that row open for
-    200 us, beyond the largest tRAS of 120 us. A reset of the SDRAM domain
-    alone closes the row at once, which `alone_sdram` sees at the pins
-    (BURST TERMINATE and PRECHARGE ALL, longest row open 1.31 us at ad23349).
-    The SDRAM controller's set-up flag and DQ output enable, and the credit
-    receiver's MESSAGES_LOST counts, take the board reset alone, each
-    released in its own clock. `alone_host` shows a non-zero MESSAGES_LOST
-    kept through a host-only reset, but only a count of 1, because whether
-    a crd_rx reset loses a message depends on its timing.
+10. The SDRAM controller's set-up flag is cleared only by configuring the
+    FPGA, so every later reset, the board reset included, keeps CKE high and
+    issues BURST TERMINATE and PRECHARGE ALL first (84fbed7). In
+    `board_reset_trace` a board reset in a write burst leaves the row open
+    2.26 us, PRECHARGE ALL following 0.066 us after the reset (202.24 us and
+    10,206 model violations on release 1.0). Two limits stay. No command
+    can reach the SDRAM while a reset is held, so a board reset longer than
+    118 us still holds a row open past tRAS (150.26 us with a 150 us reset),
+    and reset supervisors often hold their reset for milliseconds. The early
+    PRECHARGE ALL is legal only on an SDRAM that kept its power, so the board
+    must reconfigure the FPGA whenever it powers the SDRAM up again, which
+    no test can show. The credit receiver's MESSAGES_LOST counts still take
+    the board reset alone, released in their own clock.
 11. The exact `cells_discarded` relies on the ODDRX2F taking a word on the
     SCLK edge as its simulation model does, and on every core reset lasting
     longer than the three slots that the transmitter needs to send what it
@@ -257,14 +309,21 @@ all listed here.
 13. Residue age is kept modulo 65.5 ms, so an entry held unflushed that long
     (cell buffer above FLUSH_LEVEL throughout) is flushed one wrap later.
 14. A lost SYNC is sent again every SYNC_TIME (256 cycles) until the far end
-    answers (commit a32aa36). The `sync_lost` top-level case drops the first
-    SYNC after a core reset on the lanes, and the copy reaches the far end
-    5.52 us after it with the restart flag, with no further core reset and no
-    credit overrun (8e2df04; on the RTL before a32aa36 the case never reaches
-    the run state). SYNC_TIME rests on the far end's assumed answer time of 1 us;
-    a slower far end receives copies, which it must take like the first SYNC.
-    A card goes down between 7/8 of DOWN_TIME and DOWN_TIME after its cells
-    start waiting.
+    answers (commit a32aa36), and `sync_lost` shows the copy reaching the
+    far end 5.52 us after the first with the restart flag. The far end must
+    now send a credit message at most 1.0 us after the one before and every
+    counter at least once in 64 us (specification, Credit link), which
+    bounds the first SYNC after a core reset to 8.88 us from the reset's end.
+    These are far-end figures that the project cannot measure. A far end
+    that breaks them holds the scheduler in its learn state, with no SYNC
+    and no data, and only STATUS (credit state 1) shows it: there is no
+    time-out or counter. Part of the 8.88 us (the crossing jitter and the
+    flush step) is estimated, `sweep_last_message` checks it at the unit
+    level with no spare cycle and at the top level only loosely, and the
+    64 us refresh period is never approached by the testbench's far end
+    (38.4 us). SYNC_TIME rests on the far end's assumed answer time of
+    1 us. A card goes down between 7/8 of DOWN_TIME and DOWN_TIME after its
+    cells start waiting.
 15. The group class words are corrected on read (commit 1e75bb9), as the
     bitmaps are, but neither is scrubbed, so a corrected error stays until
     the group is written again and a second upset in that word makes it a
@@ -274,13 +333,19 @@ all listed here.
     error and passes (2fd151c). The class words cost 2,013 more logic cells in the lookup
     than the bare class bits. The address table has no ECC at all: an upset
     entry can send a frame to another card or group, or make it miss.
-16. The three-class core (192 unicast queues, 1,216 residue entries) passes
-    the unit tests of the segmenter and scheduler. As a whole image
-    (`make synth-classes3` at commit 59dc3a1)
-    it synthesizes to 54,882 LUT4, 3,259 CCU2C, 949 DPR16X4, 37,260 FF and
-    145 DP16KD and packs into 69,243 of 83,640 logic cells (82 percent), four
-    points above the two-class image. It has not been placed, and its top-level
-    testbench has not been run.
+16. The image is three-class by default since f64ec30: 192 unicast queues,
+    1,216 residue entries, the three-way class map of VLAN priorities of the
+    specification (Traffic classes), and class 2 traffic in the top-level
+    cases. The two-class configuration is still built by `make
+    synth-classes2` (synthesis and pack, the release 1.0 figures exactly),
+    linted in the core's own lint (`fic_core` defaults to two), run by the
+    segmenter and scheduler unit tests with `CLASSES=2` outside CI and by the
+    two-class set of the residue stress in CI. `tb/lookup` and
+    `tb/group_write` are two-class only. The top-level testbench takes
+    `FIC_CLASSES`, but no top-level case has run with two classes since
+    f64ec30. The class map follows the three-class row of the Recommended
+    priority to traffic class mappings table of IEEE Std 802.1Q as it was
+    recalled, not checked against the standard.
 17. The RGMII transmit side sends idle only, and PAUSE is not built. The
     top-level PHY model answers clause 22 frames at one address; it has no
     clause 45 frames and no register side effects.
@@ -304,21 +369,30 @@ all listed here.
     e64845a it routed all five to 212 of 212 pins each (`runs/fpga-pnr-7`).
     nextpnr's Max frequency lines
     and report are written before it runs and never see these routes.
-20. The trace readout's slack (specification, Trace, Readout) is shown to
-    cover an answer only at the full 60 MHz byte rate, because it counts the
-    writer's records over the shortest time an answer can take. A host that
-    reads the answer more slowly, or a chip that holds `usb_txe_n` high for
-    long, lets the writer run on at up to 12.0 M records/s, and once the
-    answer outlasts what the slack covers, the writer reaches granted records
-    that the readout has not yet read. No test reads an answer slowly.
+20. A trace answer now holds the writer 32 records short of the oldest
+    granted record not yet read (84fbed7), so a slow host or a held
+    `usb_txe_n` never receives an overwritten record. `trace_slow_host`
+    (the answer read at a tenth of the byte rate) and `trace_txe_hold`
+    (`usb_txe_n` high for 1 ms) pass record by record, where release 1.0
+    returned 98 and 386 overwritten records. Headers that find the record
+    FIFO full meanwhile are lost, counted in LOST and marked, so LOST does
+    not tell a held writer from a plain overflow. Both cases run on the
+    model with a ring of 4,096 records, because on the 32 MB ring the
+    writer is held only after an answer has stalled for about 10.9 ms, which
+    is not simulated. The hold rests on the write position being still for
+    four cycles before idle and on `READ_SLACK` being at least 32, which no
+    assertion checks.
 21. Three cases that the unit testbenches did not reach are now specified
     and checked, and what they found or left open is listed here. The
     outcome of a frame that starts before an Ethernet port's bridge has
     opened again after a reset is given (specification, Ethernet ports,
     Resets) and checked by `tb/ethernet` in 80 rounds. The core gets the
     whole frame, one error word for it, or nothing when it began before the
-    MAC left reset. Three things stay weak there. The ingress port counts
-    that error word in FRAMES_RUNT, not FRAMES_BAD. The case places each
+    MAC left reset. Three things stay weak there. The ingress port
+    recognizes the error word by its content (0ed5f62), so an errored runt
+    from the line whose length is a multiple of 4 and whose last four bytes
+    are zero is counted in FRAMES_BAD, not FRAMES_RUNT, and no top-level
+    case covers a frame of the error word alone. The case places each
     round by the bridge's and the MAC's internal signals. In simulation the
     core reset's release always reaches the MAC in 2 receive cycles, never
     the 3 allowed. The segmenter's sweep times are now checked in
@@ -329,7 +403,10 @@ all listed here.
     (3,072 cycles a lap of the multicast table against 1,024, and a stale
     entry up to 178.1 us old against 134.2 us). The scanner now reads in
     every free cycle, and the laps are 128, 1,024 and 1,589 cycles against
-    128, 1,024 and 1,593 (33 of 33). An address table read over the register bus is
+    128, 1,024 and 1,593 (33 of 33), and 192, 1,024 and 1,584 with three
+    classes against 192, 1,024 and 1,593. The loaded lap is estimated from
+    the pointer's progress, within about 8 cycles of the 4-cycle margin
+    (design review case T3). An address table read over the register bus is
     now specified to answer 4 cycles after its request plus one for each
     cycle of a lookup run from the cycle after it, within 2,356 core cycles
     against the longest run of 2,352 lookups that the segmenter can request
@@ -343,50 +420,81 @@ all listed here.
     ready ports until its answer, so the drain does not change any
     documented outcome and no test shows it to matter
     (`doc/units/testbench.rst`, Planted faults in the unit testbenches).
-22. A core reset that reaches the credit receiver after the scheduler
-    leaves MESSAGES_LOST one short when a core edge between the two
-    arrivals offers a message, which the receiver counts delivered and the
-    scheduler drops (design review case A33). `tb_credit_rx` shows it with
-    the receiver's reset 2 ns after a stand-in for the scheduler: at five
-    offsets inside the gap MESSAGES_LOST grows by 11 where 12 messages were
-    not taken, in Verilator and in Icarus, and those five checks are listed
-    misses. Resets that reach both sides before the edge or both after it
-    are counted exactly. On the routed design the route of the credit
-    side's reset took 19.14 ns on one seed, and while the gap is under 60 ns
-    the count is at most one short for each core reset. The RTL is unchanged and no fix or rule
-    change has been chosen.
-23. The documents say that a credit message whose class is not below
-    CLASSES is ignored in every scheduler state, but the scheduler's learn
-    and flush states take its epoch, because the epoch learning has no class
-    check. No test offers such a message in those states. After a core
-    reset the scheduler drops the messages that arrive during its 256-cycle
-    sweep (scheduler page, Message rules) and learns the far end's epoch
-    from the next message, so a far end that sent its last message in the
-    sweep leaves the scheduler waiting; no document gives the far end's
-    message interval.
-24. `tb_credit_rx` fails 15 of its 128 checks on the RTL, five of them
-    those of known issue 22. The fifteen are listed in
-    `tb/fabric/known_misses.txt`, and `make -C tb/fabric test` passes only
-    while exactly those checks fail, so a new failure or a listed miss that
-    starts to pass fails it. Of the other ten, a lane that ends a loss of
-    alignment loses the character after its first comma in some bit
-    phases, and with it the next message (six cases). The deskew drops the
-    last two characters before the alignment time-out, because `aligned`
-    falls four cycles ahead of the decoded characters (three cases). With
-    lane 1 40 bits late, beyond the deskew's two characters, the lanes pair
-    one message apart, and the CRC-8 passes about one mixed message in 256
-    (one case). The fabric page (Verification) gives the cause of each.
-25. A port whose head is a maximum packet can be starved at a busy card's
-    cap, because the cells that the card frees go to smaller packets of
-    other ports (design review case A36, `runs/admission-hold`). In the
-    review case `connector_pull`, after the two pulls, port 2 was answered
-    wait 428 times in 82 us and dropped four frames for want of rows. The
-    case passes at b1ccabc with its committed pull settings, only because
-    the fabric transmitter's reset changes moved the cells, and 5 of 10
-    pull settings around them fail (ports 1 or 2 drop 1 to 5 frames). An
-    admission hold fixed it but broke the rule that a waiting port never
-    blocks the others (review case `slow_share` dropped 136 of port 1's
-    frames with it), so it was taken out. The unit case of large packets
-    at a busy card's cap is a listed miss of `tb/segmenter` (longest wait
-    1,598 cycles against 648). A rule that bounds both waits is not yet
+22. MESSAGES_LOST counts the good messages that the credit receiver never
+    offered to the core, a message counting as delivered at the core edge
+    where `credit_valid` is high (specification, Reset counts). At most one
+    message per core reset can be offered to a scheduler already in reset
+    and is then lost without a count (design review case A33). `tb_credit_rx`
+    checks both rules with the receiver's reset 2 ns after a stand-in for
+    the scheduler's. An exact count of what the scheduler takes would need a
+    counter inside the core.
+23. The scheduler's learn and flush states now take the epoch only from a
+    message of a class below CLASSES (84445cf), which `invalid_class` shows
+    at the unit and top level (it fails on release 1.0). The Murphi SYNC
+    model has no message class, so the class check is covered only by
+    simulation.
+24. `tb_credit_rx` passes 137 of 137. Lanes 20 to 40 bits apart are refused
+    and hold the link down, and for lanes more than 40 bits apart only the
+    CRC-8 guards against a mixed message, which passes about one in 256.
+    Slips of 45 and 50 bits are checked only for no changed message.
+    `tb/fabric/known_misses.txt` is empty. The character error rule of the training counts
+    in fixed windows of 1,024 cycles, so errors split across two windows can
+    escape it, and a corrupted K27.7 right after a dropped message is not
+    counted in MESSAGES_BAD when the idle column between them is corrupted
+    too. Between messages MESSAGES_BAD is an upper bound. In `tb_credit_phase`
+    a planted copy that judges a position without code or disparity errors
+    is not caught, and the training is not tested near the deskew's 20-bit
+    limit.
+25. Admission uses a set-aside (specification, Admission and arbitration;
+    Rates and sizes, Admission waits). The first port answered wait for a
+    card with more than 3 cells owns it and takes every second cell that the
+    card frees, and the first port that waits with 3 cells follows it on the
+    cells the owner does not take. The owner waits for at most 66 freed
+    cells and a 64-byte frame behind it for at most 6, each plus the flush
+    cells that arrive meanwhile. The `tb/segmenter` case of large packets at
+    a busy card's cap passes (293 cycles against 648, 1,598 on release
+    1.0) and left the listed misses, and `admission_share` and
+    `admission_pair` pass. Three things stay open. A port of 4 to 32 cells
+    behind an owner of fewer than twice its cells still starves (design
+    review case A46), and ports that compete for the cells neither holder
+    takes have no derived bound (A39). `connector_pull` fails at its
+    committed settings on the three-class image (56 of 61, ports 1 to 3
+    dropping frames for want of rows), and `make -C tb/top connector-sweep`
+    fails all ten pull settings at b69f1e0. The set-aside passed all ten on
+    the two-class image without the phase training. With the training each
+    pull adds about 19 us of credit outage while the lanes retrain, and
+    with the training taken out the three-class image still fails 16/10
+    (58 of 61, port 2 dropping four frames) and passes 15/10. Card 12 runs
+    at 97 percent of a card's rate in the case, so an outage's backlog
+    drains at 3 percent of line rate, and whether any admission rule can
+    hold two such outages in the port buffers is not derived. The admission path of the full image
+    has no routed figure.
+26. A card's cap is summed over its classes and holds maximum packets of two
+    classes only, and admission takes whichever port asks when cells free,
+    so lower classes can hold a congested card's cap while class 0 waits
+    (design review case T1). In `class_priority` (card 5 draining 1.0
+    cells/us, classes 2 and 1 at line rate, class 0 at 0.78 cells/us) each
+    class got a third of the cells and port 2 dropped two class 0 frames;
+    the case fails 3 of 45 checks and is outside the review set. No fix is
     chosen.
+27. The multicast cap is shared by all classes and groups, so one group
+    whose member is slow holds it and stops every class's multicast to
+    every card (design review case T2). In `multicast_cap` (class 2 group of
+    slow card 5, class 0 group of cards 10 and 11 at full rate) the far end
+    received only the slow card's rate of multicast for 800 us and port 1
+    dropped three frames; the case fails 3 of 46 checks and is outside the
+    review set. A multicast cap per class is the expected fix and is not
+    built.
+28. Two test weaknesses found by the review of the three-class image are
+    open: the loaded scanner lap check estimates the lap within about 8
+    cycles of its 4-cycle margin (T3), and the top-level delivery check
+    pairs frames by port sequence, so a drop in the middle of a port's
+    stream is reported as later frames lost or changed (T4).
+29. `fab_sclk` misses 200 MHz out of context since the lane-pair slices of
+    391f038: 199.32, 194.93 and 185.53 MHz on the runs of
+    `flow/ooc_fabric.sh` made for the credit receiver (`runs/fabric-ooc`).
+    The full two-class image met its 150 MHz on all four seeds of W14, and
+    the three-class image has no routed figure.
+30. CI took 1,245 to 1,961 s on clean clones while place-and-route runs and
+    simulations shared the machine, about 720 s of it in the planted faults'
+    Icarus runs of `tb/fabric`, against the aim of about twenty minutes.

@@ -86,7 +86,9 @@ top of the strip, and the segmenter arbiter 1,379 (425).
 
 The overuse now falls almost as in the two-class runs that routed (V3 of
 `runs/fpga-pnr-9`: 7,884 to 8,963 at iteration 12), but the core clock
-estimate is a sixth lower. X3_STATE
+estimate is a sixth lower. When this record was written, seeds 1 to 3
+were still routing, with 1,949, 2,114 and 1,935 overused wires at
+iterations 175, 142 and 115, so X3 has no routed figure yet.
 
 ![placement by unit, X3 seed 1](units-5c6b1c2-seed1.png)
 
