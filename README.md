@@ -125,7 +125,7 @@ follower's set-aside of a924a35.
 | Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 5c6b1c2 | CI synthesis |
 | Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in CI; no bitstream of the three-class image (the two-class bitstream of b1ccabc seed 1 packed) | `flow/pack_check.sh` |
 | Segmenter alone | 66.7 MHz out of context | met with three classes: 71.25, 73.73 and 69.71 MHz on seeds 1 to 3 at 77e6b04 | `runs/segmenter-ooc` |
-| Scheduler alone | 66.7 MHz out of context | met with three classes: 72.21 and 69.27 MHz on seeds 1 and 2 at a38ff31; 70.59 MHz on seed 1 with the set-aside (67fc8b3) | `runs/scheduler-ooc`, `runs/admission-share` |
+| Scheduler alone | 66.7 MHz out of context | met with three classes: 72.21 and 69.27 MHz on seeds 1 and 2 at a38ff31; 71.69 MHz on seed 1 with the set-aside and its follower (a924a35) | `runs/scheduler-ooc`, `runs/admission-pair` |
 | Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f (two classes) | `runs/lookup-ooc` |
 | Ethernet port alone | 167 MHz receive clock | 193.61 to 207.73 MHz on seeds 1 to 4 at 6fdff58 | `runs/ethernet-ooc` |
 | Fabric transmit and credit receive alone | 200 MHz | `crd_sclk` met, 207.81 MHz on seed 1 at ebc003c with the training; `fab_sclk` not met since the lane-pair slices of 391f038, 185.53 to 199.32 MHz on seeds 1 and 2 (known issue 29) | `runs/fabric-ooc` |
