@@ -139,28 +139,30 @@ follower's set-aside of a924a35.
 Each item is open. Missed targets, failing tests and parts not yet built are
 all listed here.
 
-1. The three-class image does not route, so the shipped image has no
-   routed clock, hold, crossing or I/O figure and no bitstream. Run X1
+1. The three-class image does not route, so the shipped image has no routed
+   clock, hold, crossing or I/O figure and no bitstream. Run X1
    (`runs/fpga-pnr-12`, RTL of f64ec30) placed it on four seeds, and
    router2's overused wires fell about half as fast as in the two-class runs
    that routed: seed 2 still had 5,344 after 118 iterations and 3 h 30 min,
-   when it was stopped. A third of the overuse lay in the fabric strip, where
-   the scheduler's cells spill over (6,570 of them beside 4,160 of the
+   when it was stopped. A third of the overuse lay in the fabric strip,
+   where the scheduler's cells spill over (6,570 of them beside 4,160 of the
    fabric's on seed 3). A region that held the scheduler out of the strip
    (run X2) raised the overuse at the first iteration from about 52,500 to
    about 70,000 and lowered the core clock estimate from 48 to 52 MHz to 41
-   to 43 MHz, so it is not used. The placement estimates of X1 were 47.87
-   to 52.15 MHz for `core_clk` and 126.92 to 141.60 MHz for `fab_sclk`.
-   Run X3, on the netlist of 5c6b1c2 with the smaller credit structure
-   (a38ff31), the merge copies (77e6b04) and the fixes below, brought the
-   overuse down faster (9,847 and 10,646 overused wires at iteration 12 on
-   seeds 2 and 1, against 7,884 to 8,963 in the two-class runs that routed,
-   and 1,949 to 2,114 at iterations 115 to 175 when this was written), but its core clock estimates fell to 41.10 to 41.96 MHz. The
-   two-class netlist of b1ccabc (release 1.0, run W14 of
-   `runs/fpga-pnr-11`) met every clock, hold and the crossing and I/O
-   checks on seeds 1, 2 and 3, and missed `core_clk` on seed 4 (48.35 MHz,
-   on the unicast packer's merge). The scheduler's size (item 4) is the
-   cause that the runs point at.
+   to 43 MHz, so it is not used. The placement estimates of X1 were 47.87 to
+   52.15 MHz for `core_clk` and 126.92 to 141.60 MHz for `fab_sclk`. Run X3,
+   on the netlist of 5c6b1c2 with the smaller credit structure (a38ff31),
+   the merge copies (77e6b04) and the fixes below, brought the overuse down
+   faster (9,847 and 10,646 overused wires at iteration 12 on seeds 2 and 1,
+   against 7,884 to 8,963 in the two-class runs that routed, and 1,949 to
+   2,114 at iterations 115 to 175 when this was written), but its core clock
+   estimates fell to 41.10 to 41.96 MHz. The two-class netlist of b1ccabc
+   (release 1.0, run W14 of `runs/fpga-pnr-11`) met every clock, hold and
+   the crossing and I/O checks on seeds 1, 2 and 3, and missed `core_clk` on
+   seed 4 (48.35 MHz, on the unicast packer's merge). The scheduler's size
+   (item 4) is the cause that X1 and X2 point at, and X3's worst core paths
+   have still to be read.
+
 2. The floorplan regions are now used for the fabric, credit, Ethernet,
    SDRAM and USB bridge logic. They stopped the static placer in `runs/fpga-pnr-3` because
    its strict legaliser searches outward from where the analytical stage left
@@ -452,23 +454,24 @@ all listed here.
     cells the owner does not take. The owner waits for at most 66 freed
     cells and a 64-byte frame behind it for at most 6, each plus the flush
     cells that arrive meanwhile. The `tb/segmenter` case of large packets at
-    a busy card's cap passes (293 cycles against 648, 1,598 on release
-    1.0) and left the listed misses, and `admission_share` and
-    `admission_pair` pass. Three things stay open. A port of 4 to 32 cells
-    behind an owner of fewer than twice its cells still starves (design
-    review case A46), and ports that compete for the cells neither holder
-    takes have no derived bound (A39). `connector_pull` fails at its
-    committed settings on the three-class image (56 of 61, ports 1 to 3
-    dropping frames for want of rows), and `make -C tb/top connector-sweep`
-    fails all ten pull settings at b69f1e0. The set-aside passed all ten on
-    the two-class image without the phase training. With the training each
-    pull adds about 19 us of credit outage while the lanes retrain, and
-    with the training taken out the three-class image still fails 16/10
-    (58 of 61, port 2 dropping four frames) and passes 15/10. Card 12 runs
-    at 97 percent of a card's rate in the case, so an outage's backlog
-    drains at 3 percent of line rate, and whether any admission rule can
-    hold two such outages in the port buffers is not derived. The admission path of the full image
-    has no routed figure.
+    a busy card's cap passes (293 cycles against 648, 1,598 on release 1.0)
+    and left the listed misses, and `admission_share` and `admission_pair`
+    pass. Three things stay open. A port of 4 to 32 cells behind an owner of
+    fewer than twice its cells still starves (design review case A46), and
+    ports that compete for the cells neither holder takes have no derived
+    bound (A39). `connector_pull` fails at its committed settings on the
+    three-class image (56 of 61, ports 1 to 3 dropping frames for want of
+    rows), and `make -C tb/top connector-sweep` fails all ten pull settings
+    at b69f1e0. The set-aside passed all ten on the two-class image without
+    the phase training. With the training each pull adds about 19 us of
+    credit outage while the lanes retrain, and with the training taken out
+    the three-class image still fails 16/10 (58 of 61, port 2 dropping four
+    frames) and passes 15/10. Card 12 runs at 97 percent of a card's rate in
+    the case, so an outage's backlog drains at 3 percent of line rate, and
+    whether any admission rule can hold two such outages in the port buffers
+    is not derived. The admission path of the full image has no routed
+    figure.
+
 26. A card's cap is summed over its classes and holds maximum packets of two
     classes only, and admission takes whichever port asks when cells free,
     so lower classes can hold a congested card's cap while class 0 waits
