@@ -162,7 +162,6 @@ all listed here.
    seed 4 (48.35 MHz, on the unicast packer's merge). The scheduler's size
    (item 4) is the cause that X1 and X2 point at, and X3's worst core paths
    have still to be read.
-
 2. The floorplan regions are now used for the fabric, credit, Ethernet,
    SDRAM and USB bridge logic. They stopped the static placer in `runs/fpga-pnr-3` because
    its strict legaliser searches outward from where the analytical stage left
