@@ -470,7 +470,6 @@ all listed here.
     whether any admission rule can hold two such outages in the port buffers
     is not derived. The admission path of the full image has no routed
     figure.
-
 26. A card's cap is summed over its classes and holds maximum packets of two
     classes only, and admission takes whichever port asks when cells free,
     so lower classes can hold a congested card's cap while class 0 waits
