@@ -496,6 +496,8 @@ all listed here.
     `flow/ooc_fabric.sh` made for the credit receiver (`runs/fabric-ooc`).
     The full two-class image met its 150 MHz on all four seeds of W14, and
     the three-class image has no routed figure.
-30. CI took 1,245 to 1,961 s on clean clones while place-and-route runs and
-    simulations shared the machine, about 720 s of it in the planted faults'
-    Icarus runs of `tb/fabric`, against the aim of about twenty minutes.
+30. CI took 1,245 to 2,172 s on clean clones while place-and-route runs and
+    simulations shared the machine, 1,749 s at 3263235 with three
+    place-and-route seeds beside it, about 720 s of it in the planted
+    faults' Icarus runs of `tb/fabric`, against the aim of about twenty
+    minutes.
