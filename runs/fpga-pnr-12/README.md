@@ -86,9 +86,10 @@ top of the strip, and the segmenter arbiter 1,379 (425).
 
 The overuse now falls almost as in the two-class runs that routed (V3 of
 `runs/fpga-pnr-9`: 7,884 to 8,963 at iteration 12), but the core clock
-estimate is a sixth lower. When this record was written, seeds 1 to 3
-were still routing, with 1,949, 2,114 and 1,935 overused wires at
-iterations 175, 142 and 115, so X3 has no routed figure yet.
+estimate is a sixth lower. At 01:35, 3 h 40 min after the start, seeds 1 to
+3 were still routing: seed 1 had come down to 182 overused wires at
+iteration 984 (653 at iteration 594), seeds 2 and 3 had about 1,000 and
+1,200 at iterations 730 and 480. X3 has no routed figure yet.
 
 ![placement by unit, X3 seed 1](units-5c6b1c2-seed1.png)
 
