@@ -154,14 +154,14 @@ all listed here.
    on the netlist of 5c6b1c2 with the smaller credit structure (a38ff31),
    the merge copies (77e6b04) and the fixes below, brought the overuse down
    faster (9,847 and 10,646 overused wires at iteration 12 on seeds 2 and 1,
-   against 7,884 to 8,963 in the two-class runs that routed, and 1,949 to
-   2,114 at iterations 115 to 175 when this was written), but its core clock
-   estimates fell to 41.10 to 41.96 MHz. The two-class netlist of b1ccabc
-   (release 1.0, run W14 of `runs/fpga-pnr-11`) met every clock, hold and
-   the crossing and I/O checks on seeds 1, 2 and 3, and missed `core_clk` on
-   seed 4 (48.35 MHz, on the unicast packer's merge). The scheduler's size
-   (item 4) is the cause that X1 and X2 point at, and X3's worst core paths
-   have still to be read.
+   against 7,884 to 8,963 in the two-class runs that routed, and 182 on seed
+   1 at iteration 984, still routing, when this was written), but its core
+   clock estimates fell to 41.10 to 41.96 MHz. The two-class netlist of
+   b1ccabc (release 1.0, run W14 of `runs/fpga-pnr-11`) met every clock,
+   hold and the crossing and I/O checks on seeds 1, 2 and 3, and missed
+   `core_clk` on seed 4 (48.35 MHz, on the unicast packer's merge). The
+   scheduler's size (item 4) is the cause that X1 and X2 point at, and X3's
+   worst core paths have still to be read.
 2. The floorplan regions are now used for the fabric, credit, Ethernet,
    SDRAM and USB bridge logic. They stopped the static placer in `runs/fpga-pnr-3` because
    its strict legaliser searches outward from where the analytical stage left
