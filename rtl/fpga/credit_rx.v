@@ -81,7 +81,14 @@ module credit_rx #(
   // positions of 4 taps, judge each lane at each position, and then load
   // each lane's delay with the middle of its longest passing run, which
   // must hold MIN_RUN positions.
+  //
+  // After a domain reset or a loss of alignment, taps kept from an earlier
+  // training are checked first at the MIN_RUN positions of a run centred on
+  // them, and kept when both lanes pass all of them. The taps survive the
+  // domain reset because the PLL resets the domain whenever the far end's
+  // clock stops, and only the board reset clears them.
   localparam POSITION_TAPS = 4;
+  localparam [6:0] CHECK_SPAN = 2 * (MIN_RUN - 1);
   localparam SETTLE_CYCLES = 24;
   localparam OBSERVE_CYCLES = 48;
   localparam [9:0] RETRAIN_LAST = 10'd1023;
@@ -117,7 +124,17 @@ module credit_rx #(
   reg [9:0] unaligned_cycles [0:1];
   reg [9:0] error_window;
   reg [2:0] error_count [0:1];
+  reg       check_first;
+  reg       checking;
+  reg [1:0] check_pass;
+  reg       taps_checked;
   integer   train_lane;
+
+  // Taps of the last training, on the board reset alone
+  wire      crd_count_reset_n;
+  reg       kept;
+  reg [6:0] kept_tap [0:1];
+  reg [5:0] kept_window [0:1];
 
   // Note a lane that has a run to take its tap from
   wire [1:0] choice_found = {every_pass[1] || best_length[1] >= MIN_RUN,
@@ -131,6 +148,10 @@ module credit_rx #(
       position <= 5'd0;
       trained <= !TRAINING;
       final_settle <= 1'b0;
+      check_first <= 1'b1;
+      checking <= 1'b0;
+      check_pass <= 2'b00;
+      taps_checked <= 1'b0;
       delay_load_n <= 1'b1;
       delay_move <= 2'b00;
       position_pass <= 2'b00;
@@ -172,8 +193,12 @@ module credit_rx #(
           best_length[1] <= 6'd0;
           error_count[0] <= 3'd0;
           error_count[1] <= 3'd0;
+          taps_checked <= 1'b0;
+          check_pass <= 2'b11;
           if (train_timer == 9'd3) begin
-            train_state <= TRAIN_SETTLE;
+            train_state <= check_first && kept ? TRAIN_CENTER : TRAIN_SETTLE;
+            checking <= check_first && kept;
+            check_first <= 1'b0;
             train_timer <= 9'd0;
           end
         end
@@ -203,7 +228,9 @@ module credit_rx #(
         // run that reaches the last position
         TRAIN_RECORD: begin
           for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
-            if (position_pass[train_lane]) begin
+            if (checking) begin
+              check_pass[train_lane] <= check_pass[train_lane] && position_pass[train_lane];
+            end else if (position_pass[train_lane]) begin
               in_run[train_lane] <= 1'b1;
               run_length[train_lane] <= in_run[train_lane] ? run_length[train_lane] + 6'd1 : 6'd1;
               if (!in_run[train_lane])
@@ -220,7 +247,10 @@ module credit_rx #(
                 best_length[train_lane] <= run_length[train_lane];
               end
             end
-          train_state <= position == 5'd31 ? TRAIN_CHOOSE : TRAIN_STEP;
+          if (checking)
+            train_state <= position == MIN_RUN - 1 ? TRAIN_CHOOSE : TRAIN_STEP;
+          else
+            train_state <= position == 5'd31 ? TRAIN_CHOOSE : TRAIN_STEP;
           position <= position + 5'd1;
           train_timer <= 9'd0;
         end
@@ -239,7 +269,10 @@ module credit_rx #(
         // if a lane has neither
         TRAIN_CHOOSE: begin
           for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
-            if (&choice_found && every_pass[train_lane]) begin
+            if (checking) begin
+              chosen_tap[train_lane] <= kept_tap[train_lane];
+              chosen_window[train_lane] <= kept_window[train_lane];
+            end else if (&choice_found && every_pass[train_lane]) begin
               chosen_tap[train_lane] <= 7'd64;
               chosen_window[train_lane] <= 6'd32;
             end else if (&choice_found) begin
@@ -247,23 +280,29 @@ module credit_rx #(
                                         {best_length[train_lane] - 6'd1, 1'b0};
               chosen_window[train_lane] <= best_length[train_lane];
             end
-          train_state <= &choice_found ? TRAIN_CENTER : TRAIN_LOAD;
+          if (checking)
+            train_state <= &check_pass ? TRAIN_CENTER : TRAIN_LOAD;
+          else
+            train_state <= &choice_found ? TRAIN_CENTER : TRAIN_LOAD;
+          taps_checked <= checking && &check_pass;
+          checking <= 1'b0;
           train_timer <= 9'd0;
         end
 
-        // Load tap 0 again, then move each lane up to its chosen tap
+        // Load tap 0 again, then move each lane up to its chosen tap, or
+        // to the first position of a check
         TRAIN_CENTER: begin
           delay_load_n <= train_timer >= 9'd2;
           for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
             if (train_timer == 9'd0) begin
-              moves_left[train_lane] <= chosen_tap[train_lane];
+              moves_left[train_lane] <= checking ? kept_tap[train_lane] - CHECK_SPAN : chosen_tap[train_lane];
             end else if (train_timer >= 9'd4 && train_timer[0] == 1'b0 && moves_left[train_lane] != 7'd0) begin
               delay_move[train_lane] <= 1'b1;
               moves_left[train_lane] <= moves_left[train_lane] - 7'd1;
             end
           if (train_timer == 9'd260) begin
             train_state <= TRAIN_SETTLE;
-            final_settle <= 1'b1;
+            final_settle <= !checking;
             train_timer <= 9'd0;
           end
         end
@@ -286,6 +325,7 @@ module credit_rx #(
                            error_count[0] == ERROR_LIMIT || error_count[1] == ERROR_LIMIT)) begin
             train_state <= TRAIN_LOAD;
             trained <= 1'b0;
+            check_first <= error_count[0] != ERROR_LIMIT && error_count[1] != ERROR_LIMIT;
             unaligned_cycles[0] <= 10'd0;
             unaligned_cycles[1] <= 10'd0;
             train_timer <= 9'd0;
@@ -294,8 +334,24 @@ module credit_rx #(
       endcase
     end
 
+  // Keep the taps of every training that ends
+  always @(posedge crd_sclk or negedge crd_count_reset_n)
+    if (!crd_count_reset_n) begin
+      kept <= 1'b0;
+      kept_tap[0] <= 7'd0;
+      kept_tap[1] <= 7'd0;
+      kept_window[0] <= 6'd0;
+      kept_window[1] <= 6'd0;
+    end else if (train_state == TRAIN_SETTLE && final_settle && train_timer == SETTLE_CYCLES - 1) begin
+      kept <= 1'b1;
+      kept_tap[0] <= chosen_tap[0];
+      kept_tap[1] <= chosen_tap[1];
+      kept_window[0] <= chosen_window[0];
+      kept_window[1] <= chosen_window[1];
+    end
+
   // Show the chosen taps and windows to the core clock
-  wire [31:0] training_status = {trained, 1'b0, chosen_window[1], 2'b00, chosen_window[0],
+  wire [31:0] training_status = {trained, taps_checked, chosen_window[1], 2'b00, chosen_window[0],
                                  1'b0, chosen_tap[1], 1'b0, chosen_tap[0]};
 
   trace_status_sync #(.WIDTH(32)) training_crossing (
@@ -610,7 +666,6 @@ module credit_rx #(
   // Count good messages lost to a reset of the message FIFO. The counts
   // take only the board reset, released in each clock, so that they run
   // through the core and crd_rx resets that lose the messages.
-  wire crd_count_reset_n;
   wire core_count_reset_n;
 
   sync_cell crd_count_release (

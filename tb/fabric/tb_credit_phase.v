@@ -16,6 +16,7 @@ module tb_credit_phase;
   // Figures of the training rules, in crd_sclk cycles and ps
   localparam integer TRAINING_CYCLES = 2874;
   localparam integer SWEEP_CYCLES = 2589;
+  localparam integer CHECK_CYCLES = 867;
   localparam integer RETRAIN_CYCLES = 1024;
   localparam integer LINK_FOLLOWS = 100000;
   localparam integer WORD_AGE = 200000;
@@ -405,11 +406,11 @@ module tb_credit_phase;
   endtask
 
   task check_word(input integer receiver_number, input [31:0] word, input integer loose_lane,
-                  input integer loose, input [8*40-1:0] when);
+                  input integer loose, input checked, input [8*40-1:0] when);
     begin
-      $sformat(label, "receiver %0d %0s: CREDIT_TRAINING %h shows the lanes trained, other bits zero",
-               receiver_number, when, word);
-      check(word[31] && !word[30] && word[23:22] == 2'b00 && !word[15] && !word[7], label);
+      $sformat(label, "receiver %0d %0s: CREDIT_TRAINING %h shows the lanes trained, %0s, other bits zero",
+               receiver_number, when, word, checked ? "taps checked" : "taps swept");
+      check(word[31] && word[30] == checked && word[23:22] == 2'b00 && !word[15] && !word[7], label);
       check_lane(receiver_number, 0, word[6:0], word[21:16], loose_lane == 0 ? loose : 0, when);
       check_lane(receiver_number, 1, word[14:8], word[29:24], loose_lane == 1 ? loose : 0, when);
     end
@@ -522,6 +523,7 @@ module tb_credit_phase;
         stream_limit[receiver] = queued[receiver];
       #(2000000);
       crd_reset_n = 1'b0;
+      board_reset_n = 1'b0;
       first_case = batch * RECEIVERS;
       for (receiver = 0; receiver < RECEIVERS; receiver = receiver + 1) begin
         index = first_case + receiver;
@@ -537,6 +539,7 @@ module tb_credit_phase;
       end
       #(1000000);
       core_reset_n = 1'b1;
+      board_reset_n = 1'b1;
       mark;
 
       // Release crd_rx with the far ends sending messages
@@ -613,7 +616,7 @@ module tb_credit_phase;
       #(WORD_AGE);
       for (receiver = 0; receiver < RECEIVERS; receiver = receiver + 1)
         if (active[receiver])
-          check_word(receiver, training_word[receiver], receiver == repeating ? 1 : -1, 3, "after reset");
+          check_word(receiver, training_word[receiver], receiver == repeating ? 1 : -1, 3, 1'b0, "after reset");
       exact_batch("after training");
 
       if (retrain_rounds) begin
@@ -641,6 +644,7 @@ module tb_credit_phase;
         exact_batch("after a short loss");
 
         // Lose the other lane's alignment for 1,072 cycles, which retrains
+        // through a check of the kept taps
         stream_on;
         #(300000);
         mark;
@@ -650,7 +654,7 @@ module tb_credit_phase;
             withhold_lane[receiver] = 1 - receiver % 2;
             withhold_request[receiver] = 1'b1;
           end
-        #(COLUMNS_TO_LOSS * CHARACTER_TIME + (RETRAIN_CYCLES + TRAINING_CYCLES) * SLOW_PERIOD + 2000000);
+        #(COLUMNS_TO_LOSS * CHARACTER_TIME + (RETRAIN_CYCLES + CHECK_CYCLES) * SLOW_PERIOD + 2000000);
         for (receiver = 0; receiver < RECEIVERS; receiver = receiver + 1)
           if (active[receiver]) begin
             loss_time = withhold_start[receiver][1 - receiver % 2] + COLUMNS_TO_LOSS * CHARACTER_TIME;
@@ -669,16 +673,16 @@ module tb_credit_phase;
             $sformat(label, "receiver %0d: link back %0.3f us after the training starts again, within %0.3f to %0.3f us, no core reset",
                      receiver, link_rise[receiver] > trained_fall[receiver] ?
                                (link_rise[receiver] - trained_fall[receiver]) / 1.0e6 : -1.0,
-                     (TRAINING_CYCLES * SLOW_PERIOD - WORD_AGE) / 1.0e6,
-                     (TRAINING_CYCLES * SLOW_PERIOD + LINK_FOLLOWS) / 1.0e6);
+                     (CHECK_CYCLES * SLOW_PERIOD - WORD_AGE) / 1.0e6,
+                     (CHECK_CYCLES * SLOW_PERIOD + LINK_FOLLOWS) / 1.0e6);
             check(trained_fall[receiver] != 0 && link_rise[receiver] > trained_fall[receiver] &&
-                  link_rise[receiver] - trained_fall[receiver] >= TRAINING_CYCLES * SLOW_PERIOD - WORD_AGE &&
-                  link_rise[receiver] - trained_fall[receiver] <= TRAINING_CYCLES * SLOW_PERIOD + LINK_FOLLOWS &&
+                  link_rise[receiver] - trained_fall[receiver] >= CHECK_CYCLES * SLOW_PERIOD - WORD_AGE &&
+                  link_rise[receiver] - trained_fall[receiver] <= CHECK_CYCLES * SLOW_PERIOD + LINK_FOLLOWS &&
                   core_reset_n, label);
             $sformat(label, "receiver %0d: no message taken (%0d) or counted bad (%0d) while training again",
                      receiver, received_down[receiver], messages_bad[receiver] - start_bad[receiver]);
             check(received_down[receiver] == 0 && messages_bad[receiver] == start_bad[receiver], label);
-            check_word(receiver, training_word[receiver], 1 - receiver % 2, 1, "after retraining");
+            check_word(receiver, training_word[receiver], 1 - receiver % 2, 1, 1'b1, "after retraining");
           end
         exact_batch("after retraining");
       end

@@ -12,6 +12,7 @@ module training_link #(
 ) (
   input  wire        core_clk,
   input  wire        reset_n,
+  input  wire        crd_reset_n,
   output wire        link_up,
   output wire [31:0] training,
   output wire [31:0] messages_bad,
@@ -41,7 +42,7 @@ module training_link #(
   wire [31:0] unused_lost;
 
   credit_rx #(.TRAINING(1), .MIN_RUN(MIN_RUN)) receiver (
-    .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(reset_n),
+    .crd_sclk(crd_sclk), .crd_eclk(crd_eclk), .crd_reset_n(reset_n && crd_reset_n),
     .lane_in(lanes),
     .core_clk(core_clk), .core_reset_n(reset_n),
     .credit_valid(credit_valid), .credit_data(unused_data),
@@ -98,7 +99,7 @@ endmodule
 
 module tb_credit_training;
 
-  localparam integer LINKS = 6;
+  localparam integer LINKS = 7;
 
   reg core_clk = 1'b0;
   reg reset_n = 1'b0;
@@ -116,31 +117,38 @@ module tb_credit_training;
   //      the first sweep, so that its only run is positions 29 and 30
   //   5  as link 4, with a receiver that takes a run of two positions, to
   //      show that character errors start a new training
+  //   6  as link 1, with crd_rx reset alone twice, first with the far end's
+  //      timing kept and then with it moved by half a bit
   // Links 2 and 3 pass more positions than link 1, but one bit and their
   // passing window do not fit in the 124 taps swept, so no run lies inside.
+  reg              restart_n = 1'b1;
   wire [LINKS-1:0] link_up;
   wire [31:0]      training [0:LINKS-1];
   wire [31:0]      bad [0:LINKS-1];
   wire [31:0]      delivered [0:LINKS-1];
 
   training_link #(.CLOCK_OFFSET(0), .DATA_INVALID(0)) link0 (
-    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[0]), .training(training[0]),
+    .core_clk(core_clk), .reset_n(reset_n), .crd_reset_n(1'b1), .link_up(link_up[0]), .training(training[0]),
     .messages_bad(bad[0]), .delivered(delivered[0]));
   training_link #(.CLOCK_OFFSET(817), .DATA_INVALID(300)) link1 (
-    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[1]), .training(training[1]),
+    .core_clk(core_clk), .reset_n(reset_n), .crd_reset_n(1'b1), .link_up(link_up[1]), .training(training[1]),
     .messages_bad(bad[1]), .delivered(delivered[1]));
   training_link #(.CLOCK_OFFSET(817), .DATA_INVALID(200)) link2 (
-    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[2]), .training(training[2]),
+    .core_clk(core_clk), .reset_n(reset_n), .crd_reset_n(1'b1), .link_up(link_up[2]), .training(training[2]),
     .messages_bad(bad[2]), .delivered(delivered[2]));
   training_link #(.CLOCK_OFFSET(767), .DATA_INVALID(150)) link3 (
-    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[3]), .training(training[3]),
+    .core_clk(core_clk), .reset_n(reset_n), .crd_reset_n(1'b1), .link_up(link_up[3]), .training(training[3]),
     .messages_bad(bad[3]), .delivered(delivered[3]));
   training_link #(.CLOCK_OFFSET(817), .DATA_INVALID(300), .GARBAGE_COLUMNS(995)) link4 (
-    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[4]), .training(training[4]),
+    .core_clk(core_clk), .reset_n(reset_n), .crd_reset_n(1'b1), .link_up(link_up[4]), .training(training[4]),
     .messages_bad(bad[4]), .delivered(delivered[4]));
   training_link #(.CLOCK_OFFSET(817), .DATA_INVALID(300), .GARBAGE_COLUMNS(995), .MIN_RUN(2)) link5 (
-    .core_clk(core_clk), .reset_n(reset_n), .link_up(link_up[5]), .training(training[5]),
+    .core_clk(core_clk), .reset_n(reset_n), .crd_reset_n(1'b1), .link_up(link_up[5]), .training(training[5]),
     .messages_bad(bad[5]), .delivered(delivered[5]));
+
+  training_link #(.CLOCK_OFFSET(817), .DATA_INVALID(300)) link6 (
+    .core_clk(core_clk), .reset_n(reset_n), .crd_reset_n(restart_n), .link_up(link_up[6]),
+    .training(training[6]), .messages_bad(bad[6]), .delivered(delivered[6]));
 
   wire [31:0] repeats [0:LINKS-1];
 
@@ -150,6 +158,7 @@ module tb_credit_training;
   assign repeats[3] = link3.repeated_sweeps;
   assign repeats[4] = link4.repeated_sweeps;
   assign repeats[5] = link5.repeated_sweeps;
+  assign repeats[6] = link6.repeated_sweeps;
 
   integer passed = 0;
   integer failed = 0;
@@ -176,11 +185,80 @@ module tb_credit_training;
     end
   endtask
 
+  // Reset link 6's crd_rx domain alone, as the PLL does when the far end's
+  // clock stops, and time the training from the release to the link
+  localparam integer SLOW_PERIOD = 4 * 1667;
+  localparam integer TRAINING_CYCLES = 2874;
+  localparam integer CHECK_CYCLES = 867;
+  localparam integer FAILED_CHECK_CYCLES = 582;
+
+  time       released;
+  reg [31:0] word_before;
+  reg [31:0] delivered_at;
+
+  task restart_link6(output time lock);
+    begin
+      restart_n = 1'b0;
+      #(1000000);
+      restart_n = 1'b1;
+      released = $time;
+      lock = 0;
+      while (link_up[6] && $time < released + 1000000)
+        @(posedge core_clk);
+      while (!link_up[6] && $time < released + 40000000)
+        @(posedge core_clk);
+      if (link_up[6])
+        lock = $time - released;
+    end
+  endtask
+
+  task restarts;
+    time lock;
+    reg [8*96-1:0] label;
+    begin
+      wait (link_up[6]);
+      #(3000000);
+      word_before = training[6];
+      $display("[%0t ps] link 6 trained (CREDIT_TRAINING %h), crd_rx reset alone", $time, word_before);
+      restart_link6(lock);
+      #(300000);
+      $display("[%0t ps] link 6 up %0.3f us after the release, CREDIT_TRAINING %h", $time, lock / 1.0e6, training[6]);
+      $sformat(label, "link 6 back %0.3f us after a crd_rx reset, the check's %0.3f us", lock / 1.0e6,
+               CHECK_CYCLES * SLOW_PERIOD / 1.0e6);
+      check(lock >= CHECK_CYCLES * SLOW_PERIOD && lock <= CHECK_CYCLES * SLOW_PERIOD + SLOW_PERIOD + 100000, label);
+      check(training[6] == {2'b11, word_before[29:0]} && word_before[31] && !word_before[30],
+            "link 6 keeps the checked taps and runs, and shows them checked");
+      delivered_at = delivered[6];
+      #(5000000);
+      check(delivered[6] - delivered_at >= 7, "link 6 delivers messages on the checked taps");
+
+      // Move the sampling instant half a bit, so the kept taps fail the check
+      link6.far_end.set_timing(1650, 300);
+      word_before = training[6];
+      $display("[%0t ps] link 6 moved half a bit, crd_rx reset alone", $time);
+      restart_link6(lock);
+      #(300000);
+      $display("[%0t ps] link 6 up %0.3f us after the release, CREDIT_TRAINING %h", $time, lock / 1.0e6, training[6]);
+      $sformat(label, "link 6 back %0.3f us after a failed check, the check's %0.3f us and a sweep", lock / 1.0e6,
+               (FAILED_CHECK_CYCLES + TRAINING_CYCLES) * SLOW_PERIOD / 1.0e6);
+      check(lock >= (FAILED_CHECK_CYCLES + TRAINING_CYCLES) * SLOW_PERIOD &&
+            lock <= (FAILED_CHECK_CYCLES + TRAINING_CYCLES) * SLOW_PERIOD + SLOW_PERIOD + 100000, label);
+      check(training[6][31:30] == 2'b10 && training[6][6:0] != word_before[6:0] && training[6][14:8] != word_before[14:8],
+            "link 6 sweeps in full and takes other taps");
+      delivered_at = delivered[6];
+      #(5000000);
+      check(delivered[6] - delivered_at >= 7, "link 6 delivers messages on the new taps");
+    end
+  endtask
+
   initial begin
     #(1000000);
     @(posedge core_clk);
     reset_n = 1'b1;
     $display("[%0t ps] reset released, training runs", $time);
+    fork
+      restarts;
+    join_none
 
     // Read CREDIT_TRAINING in the first sweep, and for links 4 and 5 in the
     // second sweep that follows a first one with no run of four positions

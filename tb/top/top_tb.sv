@@ -244,20 +244,23 @@ module top_tb;
     credit_phase = ((credit_clock_offset + 833 - 25 * tap) % 1667 + 1667) % 1667;
   endfunction
 
-  // Check the last lock time and that each lane's tap lies inside its passing window, within
-  // half a position of its middle, with taps 3 ps from an edge of the invalid time counted out
-  task check_credit_training(input string when);
+  // Check the last lock time against the cycles of a sweep or a check, and that each lane's tap lies
+  // inside its passing window, within half a position of its middle, with taps 3 ps from an edge of
+  // the invalid time counted out
+  task check_credit_training(input string when, input integer cycles, input checked);
     reg [31:0] word;
     integer    lane;
     integer    tap;
     integer    low;
     integer    high;
     begin
-      check(credit_lock >= 2874 * 6668 && credit_lock <= 2875 * 6668 + 100000,
-            $sformatf("credit link up %0.3f us after crd_rx left reset %s, within 19.164 to 19.271 us",
-                      credit_lock / 1.0e6, when));
+      check(credit_lock >= cycles * 6668 && credit_lock <= (cycles + 1) * 6668 + 100000,
+            $sformatf("credit link up %0.3f us after crd_rx left reset %s, within %0.3f to %0.3f us",
+                      credit_lock / 1.0e6, when, cycles * 6668 / 1.0e6, ((cycles + 1) * 6668 + 100000) / 1.0e6));
       read_value(16'h5007, word);
-      check(word[31], $sformatf("CREDIT_TRAINING %h shows the lanes trained %s", word, when));
+      check(word[31] && word[30] == checked,
+            $sformatf("CREDIT_TRAINING %h shows the lanes trained %s, taps %0s", word, when,
+                      checked ? "checked" : "swept"));
       for (lane = 0; lane < 2; lane = lane + 1) begin
         tap = lane ? word[14:8] : word[6:0];
         low = tap;
@@ -1718,7 +1721,7 @@ module top_tb;
         read_value(16'h4017, resyncs_at_start);
         #(longint'(reset_after_us) * 1000000);
         if (training_checks)
-          check_credit_training("from reset");
+          check_credit_training("from reset", 2874, 1'b0);
         far_end.link_on = 1'b0;
         far_end.transmitter.stop_clock();
         $display("[%0.1f us] credit link clock stopped", now_us());
@@ -1748,7 +1751,7 @@ module top_tb;
         if (training_checks) begin
           check(credit_locks == 2, $sformatf("credit link up twice, at reset and after the outage (%0d)",
                                              credit_locks));
-          check_credit_training("after the outage");
+          check_credit_training("after the outage", 867, 1'b1);
         end
       end else if (scenario == "core_reset") begin
         #(longint'(reset_after_us) * 1000000);
