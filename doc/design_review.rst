@@ -290,7 +290,9 @@ count of cut frames). Those that found no fault were the writer's hold
 against bursts and wraps, the SDRAM set-up flag under every reset, the
 lane skew refusal and its time stamps, the MESSAGES_LOST rule and the cut
 word's classification. Case A45 was found in the proof of the set-aside's
-bound for a small packet, and its fix added the follower's set-aside.
+bound for a small packet, and its fix added the follower's set-aside. Case
+A47 was found in the budget of a credit outage, worked for
+``connector_pull``.
 
 .. list-table::
    :header-rows: 1
@@ -969,6 +971,34 @@ bound for a small packet, and its fix added the follower's set-aside.
      - Open. The follower's set-aside covers 3-cell requests only (case
        A45).
      - None yet.
+   * - A47
+     - ``connector_pull`` pulls the connector twice, 16 us apart. Each pull
+       stops the credit clock for 10 us, and the receiver then sweeps its
+       phase for 19.16 us before the SYNC and the refresh of every counter
+       (38.4 us at the testbench's far end). Two such outages need 142.2 us
+       of line time in the port buffers, where ports 1 to 3 hold 132.8 us of
+       their frame mix, and the fabric's 7.3 percent spare regains only
+       1.3 us between them. Ports 1 to 3 dropped 2, 6 and 1 frames.
+     - high
+     - Open in part. After a domain reset or a loss of alignment the
+       receiver first checks the taps of the last training at the four
+       positions of a run centred on them, 5.78 us, and sweeps only if a
+       lane fails one (specification, Credit link, Sampling phase training).
+       The two outages then need 115.5 us (Rates and sizes, Credit outage).
+       At the far end's refresh limit of 64 us they need 155.1 us with no
+       training at all, so no training rule rides through two pulls that
+       close. With the check the case still drops 1 to 3 frames on ports 1
+       and 2 after data resumes, because the ports whose heads need 33 cells
+       of card 12 take one grant each in turn and ports 1 to 3, with the most
+       2,000-byte frames, are drained little faster than they fill (cases
+       A39 and A46).
+     - ``tb_credit_training`` link 6, crd_rx reset alone with the timing
+       kept and then moved half a bit, link up 5.840 and 23.100 us after
+       the release (17 of 20 on the receiver of af7d89d, 20 of 20 at
+       0ea32a9). ``tb_credit_phase`` retraining after a loss of 1,072 cycles
+       through the check at every offset (438 and 507 of 507).
+       ``lost_credit_link_trained`` link up 5.832 us after the outage.
+       ``connector_pull`` 57 of 61 (56 before).
 
 Three unicast classes
 ^^^^^^^^^^^^^^^^^^^^^

@@ -533,6 +533,13 @@ next comma with the delays kept. While training runs, ``credit_link_up`` is
 low, no message is delivered and no message is counted bad, and a core reset
 is not needed.
 
+A training that starts after a domain reset or a loss of alignment first
+checks the taps of the last training, if one has ended since the board
+reset. The first training after the board reset, a training started by
+character errors and a repeated sweep go straight to the sweep. The kept
+taps and runs are held on the board reset alone, because every lost credit
+clock resets the domain.
+
 A training sweep follows these rules:
 
 1. Both delays are loaded with tap 0, and then stepped together through 32
@@ -553,6 +560,25 @@ A training sweep follows these rules:
    both delays are loaded with tap 0 again and moved up to their own taps,
    and after 24 more cycles the lanes are trained.
 
+A check follows these rules:
+
+1. Both delays are loaded with tap 0, and each is moved up to its kept tap
+   less 6, that is ``2 x (MIN_RUN - 1)``.
+2. Both are stepped together through four positions 4 taps apart, the kept
+   tap less 6 and 2 and plus 2 and 6, and each lane is judged at each
+   position as in the sweep.
+3. If both lanes pass all four positions, the kept taps and runs are loaded
+   as in rule 5 of the sweep, and CREDIT_TRAINING shows them with its
+   checked bit set. Otherwise the sweep follows at once.
+
+The four positions are those that a run of four positions centred on the
+kept tap would hold, so a checked tap has the same margin as a tap chosen
+by a sweep. Every accepted run puts its tap at least 6 taps inside both
+ends of the sweep, so the positions never leave the delay's range. A far
+end whose timing has moved since the last training, such as another card
+behind the connector, keeps its old taps only if they pass with that
+margin.
+
 The middle of a run that touches an end of the sweep is not the middle of
 the lane's window, because the window goes on past the end. Every position
 of the run passed, though, so the tap lies half the run's span inside the
@@ -569,7 +595,9 @@ A training whose first sweep succeeds ends 2,874 ``crd_sclk`` cycles
 (19.16 us at 150 MHz) after the domain leaves reset, and
 ``credit_link_up`` follows as soon as both lanes are aligned and the core
 has seen it, within about 0.1 us. Each repeated sweep adds 2,589 cycles
-(17.26 us).
+(17.26 us). A check that passes ends the training 867 cycles (5.78 us)
+after it starts, and one that fails adds 582 cycles (3.88 us) before the
+sweep.
 
 A sampling phase that drifts into the failing region after training does not
 always cost alignment. Commas can still be found while other characters are
@@ -1191,6 +1219,76 @@ SYNC round trip later when the fabric link loses it. The scheduler leaves the
 learn state in the third core cycle after the first message of a valid class
 that is offered with ``sweep_done`` high. A message of a class not below
 ``CLASSES`` is ignored and does not end the learn state.
+
+Credit outage
+^^^^^^^^^^^^^
+
+While the credit link is down the scheduler sends no data cell, and every
+port goes on receiving at line rate. Once the caps are full, nothing leaves
+the port buffers, so they hold the whole outage. The outage runs from the
+loss of the credit clock until data cells flow again, and the script
+``doc/derivations/outage.py`` adds up its steps.
+
+.. table:: Steps of an outage of the credit clock
+
+   ========================================  ==========  ==========
+   Step                                      Sweep (us)  Check (us)
+   ========================================  ==========  ==========
+   clock absent                              ``D``       ``D``
+   PLL lock (simulation model, assumed)      0.60        0.60
+   phase training                            19.16       5.78
+   next message, one message interval        1.00        1.00
+   SYNC round trip                           2.58        2.58
+   refresh of every counter, far-end limit   64.00       64.00
+   total with the limit                      ``D`` + 87  ``D`` + 74
+   ========================================  ==========  ==========
+
+The far end that starts a new epoch after the lost cells needs the SYNC,
+and the scheduler then waits for every counter, so the refresh period and
+not the training is the largest step. The testbench's far end refreshes
+its 192 counters in 38.4 us at most. The lock time of the device's PLL is
+not known to the project, and the figure is that of the simulation model.
+
+A port buffer holds 115.6 us of line rate with 65-byte frames and more
+with any other length (Packet buffer). After the outage the fabric drains
+the backlog only at the rate that it carries above the ports' arrivals. In
+the first part of ``connector_pull`` the six ports bring 11.12 M cells/s,
+92.7 percent of the fabric's 12.0 M, so a backlog of ``T`` us of line time
+takes 12.7 ``T`` us to drain while every port sends. A second outage that
+comes within that time adds its backlog to what is left of the first.
+
+The chip therefore rides through one outage of up to 115.6 us with any
+frame length. Two outages 16 us apart may last 58.4 us each, or 67.0 us
+each with the frame mix of ``connector_pull``, whose ports hold 132.8 us
+at the least. Each 16 us between them regains 1.3 us.
+
+.. table:: Two pulls of ``connector_pull``, 16 us apart, against 132.8 us
+
+   ======  ==========  =========  ============  ==========
+   Down    Training    Refresh    One pull, us  Two, us
+   ======  ==========  =========  ============  ==========
+   10 us   sweep       38.4 us    71.7          142.2
+   10 us   check       38.4 us    58.4          115.5
+   10 us   none        38.4 us    52.6          103.9
+   12 us   sweep       38.4 us    73.7          146.2
+   12 us   check       38.4 us    60.4          119.5
+   10 us   check       64 us      84.0          166.7
+   10 us   none        64 us      78.2          155.1
+   ======  ==========  =========  ============  ==========
+
+With the sweep the two pulls overflow the ports by 9 to 13 us, and with the
+check they fit with 13 to 17 us to spare. At the far end's refresh limit no
+training time fits, because the two pulls need 155.1 us with no training at
+all, so two pulls that close together are ridden through only by a far end
+that refreshes faster than its limit.
+
+These figures assume that the fabric drains every port in step with its
+arrivals, and the admission does not ensure that. After an outage every
+port's head packet can need 33 cells of the same card, and the ports then
+take one grant each in turn, with their smaller packets behind it. A port
+whose traffic is mostly maximum frames is drained little faster than it
+fills, so it gains nothing between two outages and can overflow after the
+second while the other ports empty (design review cases A39, A46 and A47).
 
 Fabric cell FIFO
 ^^^^^^^^^^^^^^^^

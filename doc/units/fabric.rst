@@ -201,7 +201,8 @@ edges in a row (about 0.37 us).
 
 The unit testbench runs its receivers with ``TRAINING`` 0, so these times
 leave out the training. In ``fic_top`` the link first comes up once the
-training has ended, 19.16 us after the domain leaves reset
+training has ended, 19.16 us after the domain leaves reset, and 5.78 us
+after a later crd_rx reset or lost clock when the kept taps pass their check
 (specification, Credit link, Sampling phase training).
 
 .. table:: credit_rx ports
@@ -386,7 +387,7 @@ it fails on both.
                            from an edge at which ``credit_valid`` is high, with
                            MESSAGES_LOST checked against the messages not
                            offered and the stand-in's misses against the gap
-   ``tb_credit_training``  six training receivers, each with its own far end
+   ``tb_credit_training``  seven training receivers, each with its own far end
                            at a chosen clock offset and data-invalid time
                            (clean edges, invalid 300 ps, invalid 200 and 150
                            ps with failing positions 15 and 16 only, and
@@ -397,7 +398,13 @@ it fails on both.
                            after a refused one, every message delivered after
                            a drift of 0.10 ns, and the receiver with
                            ``MIN_RUN`` 2 training again from character errors
-                           after the drift with MESSAGES_BAD counting them
+                           after the drift with MESSAGES_BAD counting them.
+                           The seventh (invalid 300 ps) has its crd_rx
+                           domain reset alone twice: with the far end's
+                           timing kept it must keep its taps through the
+                           check, link up 867 cycles after the release, and
+                           with the timing moved half a bit it must fail the
+                           check and sweep, link up 3,456 cycles after it
    ``tb_fabric_status``    every register, one-cycle ack, refused write,
                            unmapped address, access right after reset, 400
                            pair reads of SLOTS_SENT and IDLE_SLOTS while the
@@ -420,9 +427,11 @@ it fails on both.
                            cycles later. One lane out of alignment for 922
                            cycles, which keeps the taps, and the other for
                            1,072 cycles, which trains again with the last
-                           taps shown meanwhile and brings the link back
+                           taps shown meanwhile, keeps them through the
+                           check and brings the link back 867 cycles later
                            without a core reset, each followed by 40 messages
-                           exact
+                           exact. Each batch starts with the board reset, so
+                           its first training sweeps
    ======================  ====================================================
 
 ``tb_credit_training`` failed four of its seven checks on the RTL of commit
@@ -449,6 +458,16 @@ MESSAGES_BAD did not move.
    ebc003c writing taps after a         f8ab2bf  12 of 14  link 4 reads 0x02027676 in its second
    refused sweep                                           sweep
    ===================================  =======  ========  ==========================================
+
+The check of kept taps was added at 0ea32a9. On the receiver before it
+(credit_rx of af7d89d), ``tb_credit_training`` passes 17 of 20, link 6
+coming back 19.220 us after each crd_rx reset with bit 30 clear, and
+``tb_credit_phase`` passes 438 of 507, because after the loss of 1,072
+cycles none of the 23 receivers has its link back within the check's time,
+so the 40 messages that follow are not taken, and bit 30 stays clear. At
+0ea32a9 they pass 20 of 20 and 507 of 507, link 6 back 5.840 us after the
+reset with its taps kept and 23.100 us after it once its timing has moved,
+and the 23 receivers back 5.720 to 5.760 us after their retraining starts.
 
 The check that link 2 reads zero while no training has chosen taps is taken
 at the end of the run, after link 2 has trained, so it cannot pass together
@@ -509,7 +528,8 @@ loses alignment 11 columns after the first withheld comma (the 16th
 character without one), so 380 withheld columns keep it out for 922 cycles
 and 440 for 1,072. Training must start again 1,024 cycles after the loss,
 which CREDIT_TRAINING shows within 0.2 us and 50 ns of lane pipeline, and
-the link must be back within 2,874 cycles and 0.1 us of that. The case that
+the link must be back within the check's 867 cycles and 0.1 us of that,
+with the taps unchanged and CREDIT_TRAINING bit 30 set. The case that
 sweeps twice withholds 1,100 columns of lane 1 from just before the reset
 on the first receiver, so lane 1 fails every position of the first sweep
 and its first three positions of the second may fail as well.

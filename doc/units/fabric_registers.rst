@@ -41,6 +41,8 @@ credit receiver (specification, Credit link, Sampling phase training).
    21:16    lane 0 run, 4 to 31 passing positions of 4 taps around the
             tap, 32 when every position passed
    29:24    lane 1 run
+   30       taps kept by a check of the last training's taps, clear
+            after a sweep
    31       lanes trained, low while a training runs
    others   zero
    =======  ===========================================================
@@ -48,7 +50,8 @@ credit receiver (specification, Credit link, Sampling phase training).
 The word crosses from ``crd_sclk`` through a handshake and is at most about
 0.2 us old. After a crd_rx reset it reads zero until the first training
 chooses its taps, and bit 31 rises 285 ``crd_sclk`` cycles later, when the
-lanes are trained. A sweep that finds no run of four positions on a lane
+lanes are trained. A check that keeps the last taps writes them back with
+bit 30 set. A sweep that finds no run of four positions on a lane
 changes no field. When a training starts again, bit 31 falls and the taps
 and runs of the last training stay until the new ones are chosen. A core
 reset does not start a training, and the word reads zero only while the
