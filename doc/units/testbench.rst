@@ -328,10 +328,12 @@ name.
                                                         no core reset
    lost_credit_link\_    top_lost_link.case             lost_credit_link with the credit clock 900 ps
    trained                                              after its data edge and 1,100 ps of each bit
-                                                        invalid, so tap 0 fails: after reset and
-                                                        after the outage the link comes up 2,874
-                                                        cycles after crd_rx leaves reset and at
-                                                        most 0.1 us and a cycle later, each lane's
+                                                        invalid, so tap 0 fails: the link comes up
+                                                        2,874 cycles after crd_rx leaves reset
+                                                        from the board reset with swept taps, and
+                                                        867 after the outage with the taps kept by
+                                                        the check (CREDIT_TRAINING bit 30), each
+                                                        at most 0.1 us and a cycle later, each lane's
                                                         tap passes and lies within 2.5 taps of the
                                                         middle of its passing window, every copy
                                                         exact
@@ -1478,11 +1480,13 @@ Known issues
 - The lookup case ``default group write against misses`` and the trace case
   of a trigger header lost in an overflow fail on the RTL (lookup and trace
   pages).
-- ``connector_pull`` fails 3 of its 61 checks at 84ac242, where each pull
-  now also costs the credit receiver a phase training of 19.16 us after its
-  PLL locks again. Port 2 commits 68 of its 72 good frames and drops the
-  other 4 for want of buffer, the starvation of design review case A36. At
-  1f56e1c, without the training, it passes 61 of 61.
+- ``connector_pull`` fails 4 of its 61 checks at 0ea32a9, where each pull
+  costs the credit receiver a check of its kept taps (5.78 us) after its
+  PLL locks again, in place of the sweep's 19.16 us (5 of 61 before). Ports
+  1 and 2 drop 1 and 2 frames for want of buffer 19 to 43 us after data
+  resumes, because the ports take card 12's freed cells one 33-cell grant
+  each in turn (design review case A47). At 1f56e1c, without the training,
+  it passed 61 of 61 on the two-class image.
 - ``alone_host`` shows MESSAGES_LOST kept at a count of 1, the count that one
   crd_rx reset left in that run.
 - A SLOTS_SENT and IDLE_SLOTS pair under traffic is checked against the far
