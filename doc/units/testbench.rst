@@ -428,7 +428,10 @@ credit receiver's phase training, ``make connector-sweep`` passed 10 of 10,
 each setting 61 of 61, in 14.5 minutes, and ``slow_share`` still passed 45
 of 45. On the three-class image with the training (b69f1e0) every setting
 fails 56 of 61, ports 1 to 3 dropping frames for want of buffer, and with
-the training taken out the three-class image still fails 16 and 10.
+the training taken out the three-class image still fails 16 and 10. With
+the check of kept taps (0ea32a9) every setting fails 57 or 58 of 61, port 2
+dropping 2 or 3 frames and port 1 one frame at six settings, each after data
+has resumed (design review case A47).
 
 A core reset clears the lookup tables, so frames that reach a port between
 the reset and the host's new tables are committed and dropped as misses. The

@@ -1,0 +1,96 @@
+# Credit outage and the check of kept taps
+
+`connector_pull` failed 56 of 61 on the three-class image (af7d89d), ports
+1 to 3 dropping 2, 6 and 1 frames for want of rows. Each pull stopped the
+credit clock for 10 us, and the receiver then swept its sampling phase for
+19.16 us before the scheduler could send its SYNC and wait for every
+counter. The specification now adds up such an outage (Rates and sizes,
+Credit outage, with `doc/derivations/outage.py`). Two pulls of 71.7 us
+each need 142.2 us of line time in the port buffers, and ports 1 to 3 hold
+132.8 us of their frame mix. The fabric carries only 7.3 percent more than
+the six ports bring, so the 16 us between the pulls regains 1.3 us.
+
+## Fix
+
+After a crd_rx reset or a loss of alignment, the receiver first checks the
+taps of the last training at the four positions of a run centred on them,
+and keeps them when both lanes pass (specification, Credit link, Sampling
+phase training, and design review case A47). The check takes 867
+`crd_sclk` cycles (5.78 us) against the sweep's 2,874. A failed check adds
+582 cycles before the sweep, and character errors still start a full sweep.
+The taps are held on the board reset alone. CREDIT_TRAINING bit 30 shows
+checked taps. Each pull's outage falls to 53 to 59 us, most of it the
+refresh of every counter after the SYNC:
+
+```
+[91.5 us] connector back, 7 cells lost in it (7 reaching card 12), far end in epoch 66
+[97.9 us] credit link up 5.832 us after crd_rx left reset
+PASS pull 1: cells reach card 12 again 48 us after the connector is back (1 SYNC)
+```
+
+## What is left
+
+The case still fails. With evenly drained ports the two pulls need 115.5 us
+of 132.8 us, but the drops come 19 to 43 us after data resumes. A monitor of
+each port's rows and admission answers (a copy of the testbench, not
+committed) showed every port's head waiting for 33 cells of card 12 after
+the second pull, one grant per port in turn, and ports 1 to 3, with 10 to
+12 maximum frames in their first part, draining little faster than they
+fill while ports 0, 4 and 5 empty:
+
+```
+ROWS 212.0 us: 373 486 500 402 244 278 full 0 0 0 0 0 0
+ROWS 228.0 us: 98 396 441 414 244 278 full 0 0 1 0 0 0
+ROWS 252.0 us: 0 396 471 392 142 97 full 0 1 2 0 0 0
+```
+
+At the far end's refresh limit of 64 us no training rule rides through two
+pulls 16 us apart, because they need 155.1 us with no training at all. A
+scheduler that resumes each counter once it is refreshed would take up to
+38.4 us off each pull at the testbench's far end. It is in the scheduler
+and was not tried.
+
+## Before and after
+
+Runs of af7d89d use the testbenches of 0ea32a9 where marked.
+
+| Run | af7d89d | 0ea32a9 |
+|---|---|---|
+| `tb/fabric` (Verilator and Icarus) | 12 of 15 with the new benches | 15 of 15, no listed miss |
+| `tb_credit_training` | 17 of 20, link 6 back 19.220 us after each crd_rx reset | 20 of 20, 5.840 us kept, 23.100 us after a move of half a bit |
+| `tb_credit_phase` (75 ps steps) | 438 of 507 | 507 of 507, retraining 5.720 to 5.760 us |
+| `lost_credit_link_trained` | 61 of 63, 19.212 us after the outage | 63 of 63, 5.832 us |
+| `lost_credit_link`, `credit_wide_eye` | not run | 52 of 52, 46 of 46 |
+| `make -C tb/top test` | not run | 4 of 4 |
+| `connector_pull` (15/10) | 56 of 61, ports 1 to 3 drop 2, 6, 1 | 57 of 61, ports 1 and 2 drop 1, 2 |
+| `connector_pull_16_10` | 56 of 61, ports 1 to 3 drop 3, 10, 2 | 57 of 61, ports 1 and 2 drop 1, 2 |
+| `connector-sweep` | all ten fail (known issue, b69f1e0) | all ten fail, 57 or 58 of 61, port 2 drops 2 or 3 and port 1 drops 1 at six settings |
+
+## Out-of-context timing
+
+`flow/ooc_fabric.sh` with seeds 1 and 2 on 0ea32a9 and seed 1 on af7d89d,
+and the same nextpnr command on the script's `credit_rx.json` for the other
+seeds:
+
+| Seed | af7d89d crd_sclk (MHz) | 0ea32a9 crd_sclk (MHz) |
+|---|---|---|
+| 1 | 207.81 | 189.97, FAIL |
+| 2 | 186.57, FAIL | 193.46, FAIL |
+| 3 | 207.99 | 207.43 |
+| 4 | 218.96 | 204.12 |
+
+The receiver grew from 1,511 to 1,538 TRELLIS_COMB and 1,248 to 1,288
+TRELLIS_FF. The worst path on seed 1 is still the start skew compare into
+`column_refused`, 2.18 ns of logic and 3.09 ns of routing (2.63 ns on
+af7d89d), and on seed 2 a lane's `take_index` into a clock enable, 1.29 ns
+of logic and 3.87 ns of routing. Neither passes through the check, so the
+200 MHz target is missed on the routing of paths that were already at the
+margin. A form that moved the taps into the chosen registers on the board
+reset reached 184.54, 213.31, 198.49 and 196.31 MHz and was not kept.
+`fabric_tx` is unchanged, and its `fab_sclk` misses 200 MHz as before, 194.93
+MHz on seed 1 of both trees and 185.53 MHz on seed 2.
+
+## Not run
+
+Place and route of the full image, `make ci` as a whole, the review, host,
+planted, coverage and netlist runs, and `make -C tb/fabric sweep`.
