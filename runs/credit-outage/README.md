@@ -62,6 +62,7 @@ Runs of af7d89d use the testbenches of 0ea32a9 where marked.
 | `lost_credit_link_trained` | 61 of 63, 19.212 us after the outage | 63 of 63, 5.832 us |
 | `lost_credit_link`, `credit_wide_eye` | not run | 52 of 52, 46 of 46 |
 | `make -C tb/top test` | not run | 4 of 4 |
+| `reset_crd_rx`, `alone_crd_rx`, `alone_host` | not run | 50 of 50, 57 of 57, 61 of 61 |
 | `connector_pull` (15/10) | 56 of 61, ports 1 to 3 drop 2, 6, 1 | 57 of 61, ports 1 and 2 drop 1, 2 |
 | `connector_pull_16_10` | 56 of 61, ports 1 to 3 drop 3, 10, 2 | 57 of 61, ports 1 and 2 drop 1, 2 |
 | `connector-sweep` | all ten fail (known issue, b69f1e0) | all ten fail, 57 or 58 of 61, port 2 drops 2 or 3 and port 1 drops 1 at six settings |
@@ -92,5 +93,6 @@ MHz on seed 1 of both trees and 185.53 MHz on seed 2.
 
 ## Not run
 
-Place and route of the full image, `make ci` as a whole, the review, host,
-planted, coverage and netlist runs, and `make -C tb/fabric sweep`.
+Place and route of the full image, `make ci` as a whole, the rest of the
+review and host sets, the planted, coverage and netlist runs, and
+`make -C tb/fabric sweep`.
