@@ -23,6 +23,19 @@ status="$root/tb/fabric/tb_fabric_status.v $fpga/fabric_status.v"
 
 passed=0
 failed=0
+results=$build/results
+
+# Keep one result line of the running step, for the tally
+result() {
+  echo "$1"
+  case $1 in
+    PASS*) passed=$((passed + 1)) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+  if [ -n "${step:-}" ]; then
+    echo "$1" >>"$results/$step"
+  fi
+}
 
 # Record one testbench run from its closing line. A run passes when every
 # check that fails is one of the listed misses and every listed miss fails,
@@ -35,8 +48,7 @@ record() {
   bench=${name%% *}
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   if [ ! -r "$misses" ]; then
-    echo "FAIL $name (no list of known misses at $misses)"
-    failed=$((failed + 1))
+    result "FAIL $name (no list of known misses at $misses)"
     return
   fi
   grep -E '^FAIL ' "$log" | sed 's/^FAIL //' | sort -u >"$log.failing"
@@ -46,22 +58,17 @@ record() {
   listed=$(wc -l <"$log.listed")
   printed=$(grep -cE '^FAIL ' "$log")
   if [ -z "$summary" ]; then
-    echo "FAIL $name (no summary line, see $log)"
-    failed=$((failed + 1))
+    result "FAIL $name (no summary line, see $log)"
   elif [ "$printed" -ne "$(echo "$summary" | cut -d' ' -f3)" ]; then
-    echo "FAIL $name ($summary, but $printed FAIL lines, see $log)"
-    failed=$((failed + 1))
+    result "FAIL $name ($summary, but $printed FAIL lines, see $log)"
   elif [ "$unlisted" -ne 0 ] || [ "$passing" -ne 0 ]; then
     comm -23 "$log.failing" "$log.listed" | sed 's/^/  not a listed miss: /'
     comm -13 "$log.failing" "$log.listed" | sed 's/^/  listed miss now passes: /'
-    echo "FAIL $name ($summary, $unlisted failures not listed, $passing listed misses passing, see $log)"
-    failed=$((failed + 1))
+    result "FAIL $name ($summary, $unlisted failures not listed, $passing listed misses passing, see $log)"
   elif [ "$listed" -ne 0 ]; then
-    echo "PASS $name ($summary, each failure one of its $listed listed misses)"
-    passed=$((passed + 1))
+    result "PASS $name ($summary, each failure one of its $listed listed misses)"
   else
-    echo "PASS $name ($summary)"
-    passed=$((passed + 1))
+    result "PASS $name ($summary)"
   fi
 }
 
@@ -72,7 +79,9 @@ run_verilator() {
   if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
        -O1 -j 2 -Mdir "vl/$name" --top-module "$name" "$@" >"vl/$name.build.log" 2>&1; then
     echo "Running $name with Verilator"
-    timeout 600 "vl/$name/V$name" $RUN_ARGS >"vl/$name.log" 2>&1
+    rm -rf "vl/$name.run"
+    mkdir -p "vl/$name.run"
+    (cd "vl/$name.run" && timeout 600 "../$name/V$name" $RUN_ARGS) >"vl/$name.log" 2>&1
     grep -E '^(PASS|FAIL)' "vl/$name.log" | sed 's/^/  /'
   else
     echo "  build failed" >"vl/$name.log"
@@ -86,7 +95,9 @@ run_icarus() {
   echo "Building $name with Icarus"
   if iverilog -g2012 -s "$name" -o "ivl/$name" "$@" >"ivl/$name.build.log" 2>&1; then
     echo "Running $name with Icarus"
-    timeout 900 vvp -n "ivl/$name" >"ivl/$name.log" 2>&1
+    rm -rf "ivl/$name.run"
+    mkdir -p "ivl/$name.run"
+    (cd "ivl/$name.run" && timeout 900 vvp -n "../$name") >"ivl/$name.log" 2>&1
     grep -E '^(PASS|FAIL)' "ivl/$name.log" | sed 's/^/  /'
   else
     echo "  build failed" >"ivl/$name.log"
@@ -102,12 +113,12 @@ if [ "${1:-}" = sweep ]; then
   RUN_ARGS="+step_ps=25 +invalid_ps=1100"
   run_verilator tb_credit_phase $phase
   echo "Running tb_credit_phase with Verilator, 400 ps invalid"
-  timeout 600 vl/tb_credit_phase/Vtb_credit_phase +step_ps=25 +invalid_ps=400 \
+  (cd vl/tb_credit_phase.run && timeout 600 ../tb_credit_phase/Vtb_credit_phase +step_ps=25 +invalid_ps=400) \
     >vl/tb_credit_phase_400.log 2>&1
   grep -E '^(PASS|FAIL)' vl/tb_credit_phase_400.log | sed 's/^/  /'
   record "tb_credit_phase 400 ps (Verilator)" vl/tb_credit_phase_400.log
   echo "Running tb_credit_phase with Verilator, lane 1 late by 9 bits and 733 ps on odd steps"
-  timeout 600 vl/tb_credit_phase/Vtb_credit_phase +lane_shift_ps=15736 \
+  (cd vl/tb_credit_phase.run && timeout 600 ../tb_credit_phase/Vtb_credit_phase +lane_shift_ps=15736) \
     >vl/tb_credit_phase_skew.log 2>&1
   grep -E '^(PASS|FAIL)' vl/tb_credit_phase_skew.log | sed 's/^/  /'
   record "tb_credit_phase skew (Verilator)" vl/tb_credit_phase_skew.log
@@ -117,45 +128,93 @@ if [ "${1:-}" = sweep ]; then
 fi
 
 # Lint the units
-sources=""
-for unit in enc_8b10b dec_8b10b fabric_tx credit_rx credit_rx_lane fabric_status async_fifo trace_status_sync; do
-  sources="$sources $fpga/$unit.v"
-done
-sources="$sources $root/rtl/lib/fpga/sync_cell.v $root/sim/ecp5/ODDRX2F.v $root/sim/ecp5/IDDRX2F.v $root/sim/ecp5/DELAYF.v"
-for unit in enc_8b10b dec_8b10b fabric_tx credit_rx fabric_status; do
-  echo "Linting $unit"
-  if verilator --lint-only -Wall --top-module "$unit" $sources >"vl/lint_$unit.log" 2>&1; then
-    echo "PASS lint $unit"
-    passed=$((passed + 1))
-  else
-    echo "FAIL lint $unit (see $build/vl/lint_$unit.log)"
-    failed=$((failed + 1))
-  fi
-done
+lint_units() {
+  sources=""
+  for unit in enc_8b10b dec_8b10b fabric_tx credit_rx credit_rx_lane fabric_status async_fifo trace_status_sync; do
+    sources="$sources $fpga/$unit.v"
+  done
+  sources="$sources $root/rtl/lib/fpga/sync_cell.v $root/sim/ecp5/ODDRX2F.v $root/sim/ecp5/IDDRX2F.v $root/sim/ecp5/DELAYF.v"
+  for unit in enc_8b10b dec_8b10b fabric_tx credit_rx fabric_status; do
+    echo "Linting $unit"
+    if verilator --lint-only -Wall --top-module "$unit" $sources >"vl/lint_$unit.log" 2>&1; then
+      result "PASS lint $unit"
+    else
+      result "FAIL lint $unit (see $build/vl/lint_$unit.log)"
+    fi
+  done
+}
 
-run_icarus tb_8b10b $coding
-run_verilator tb_fabric_status $status
-run_verilator tb_fabric_tx $fabric
-run_verilator tb_credit_rx $credit
-run_verilator tb_credit_phase $phase
-run_verilator tb_credit_training $training
-run_icarus tb_fabric_tx $fabric
-run_icarus tb_credit_rx $credit
-run_icarus tb_credit_training $training
-
-# Read the receiver's cell file with the reference model's reader
-echo "Reading the receiver's cell file with model/segmenter.py"
-if PYTHONPATH=$root python3 -c "
+# Read the receiver's cell file of the Icarus run with the reference model's reader
+check_cell_file() {
+  echo "Reading the receiver's cell file with model/segmenter.py"
+  if PYTHONPATH=$root python3 -c "
 from model.segmenter import read_cells
-cells = read_cells('fabric_cells_straight.txt')
+cells = read_cells('ivl/tb_fabric_tx.run/fabric_cells_straight.txt')
 print('  %d cells read' % len(cells))
 raise SystemExit(0 if cells else 1)"; then
-  echo "PASS cell file format"
-  passed=$((passed + 1))
-else
-  echo "FAIL cell file format"
-  failed=$((failed + 1))
-fi
+    result "PASS cell file format"
+  else
+    result "FAIL cell file format"
+  fi
+}
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# Steps of the CI run, longest first. The cell file check reads what the
+# Icarus run of tb_fabric_tx wrote, so it comes after that run.
+steps="icarus-tb_credit_rx verilator-tb_credit_phase verilator-tb_credit_rx icarus-tb_fabric_tx
+  verilator-tb_fabric_tx icarus-tb_credit_training verilator-tb_fabric_status
+  verilator-tb_credit_training icarus-tb_8b10b lint cell-file"
+
+# Run one step and keep its result lines
+run_step() {
+  step=$1
+  rm -f "$results/$step"
+  case $step in
+    lint) lint_units ;;
+    icarus-tb_8b10b) run_icarus tb_8b10b $coding ;;
+    icarus-tb_fabric_tx) run_icarus tb_fabric_tx $fabric ;;
+    icarus-tb_credit_rx) run_icarus tb_credit_rx $credit ;;
+    icarus-tb_credit_training) run_icarus tb_credit_training $training ;;
+    verilator-tb_fabric_status) run_verilator tb_fabric_status $status ;;
+    verilator-tb_fabric_tx) run_verilator tb_fabric_tx $fabric ;;
+    verilator-tb_credit_rx) run_verilator tb_credit_rx $credit ;;
+    verilator-tb_credit_phase) run_verilator tb_credit_phase $phase ;;
+    verilator-tb_credit_training) run_verilator tb_credit_training $training ;;
+    cell-file) check_cell_file ;;
+    *) echo "no step named $step"; return 1 ;;
+  esac
+}
+
+# Count every step's result lines. A step that left none fails.
+tally() {
+  passed=0
+  failed=0
+  for name in $steps; do
+    if [ ! -s "$results/$name" ]; then
+      echo "FAIL $name (no result, the step did not finish)"
+      failed=$((failed + 1))
+      continue
+    fi
+    passed=$((passed + $(grep -c '^PASS ' "$results/$name")))
+    failed=$((failed + $(grep -vc '^PASS ' "$results/$name")))
+  done
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}
+
+# Give the step names, run one step, clear the results, add them up, or run
+# every step in turn when no argument is given. The Makefile runs the steps
+# side by side.
+mkdir -p "$results"
+case ${1:-all} in
+  steps) echo $steps ;;
+  step) run_step "$2" ;;
+  clear) rm -f "$results"/* ;;
+  tally) tally ;;
+  all)
+    rm -f "$results"/*
+    for name in $steps; do
+      run_step "$name"
+    done
+    tally ;;
+  *) echo "usage: run_tests.sh [steps | step NAME | clear | tally | sweep]"; exit 1 ;;
+esac
