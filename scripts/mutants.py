@@ -226,13 +226,21 @@ def run(args):
         return 1
     caught = failed = 0
     checks = sorted({row["check"] for row in rows})
+    # Queue each check's baseline beside its own faults, so the long checks start together
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for check, passed, log in pool.map(run_baseline, checks):
+        baselines = {}
+        faults = []
+        for check in checks:
+            baselines[check] = pool.submit(run_baseline, check)
+            faults += [pool.submit(run_one, row) for row in rows if row["check"] == check]
+        for check in checks:
+            _, passed, log = baselines[check].result()
             print(f"baseline {check}: {'passes' if passed else 'FAILS'} on the unchanged tree")
             if not passed:
                 print(f"  a fault cannot be judged by a check that already fails, see {log}")
                 failed += 1
-        for row, verdict, message in pool.map(run_one, rows):
+        for future in faults:
+            row, verdict, message = future.result()
             print(f"fault {row['id']} ({row['operator']} in {row['file']}): {verdict}, {message}")
             if verdict == "caught" or (verdict == "survived" and row["status"] == "equivalent"):
                 caught += 1
@@ -276,7 +284,7 @@ def main():
     draw_parser.add_argument("--files", nargs="*")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
-    run_parser.add_argument("--jobs", type=int, default=3)
+    run_parser.add_argument("--jobs", type=int, default=4)
     sub.add_parser("self-test")
     args = parser.parse_args()
     return {"draw": draw, "run": run, "self-test": self_test}[args.command](args)
