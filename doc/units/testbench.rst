@@ -160,7 +160,8 @@ with its log, its cells and any case file derived for the check.
    Target                 Runs
    =====================  ==================================================================
    ``test``               the CI set: ``short_mix``, ``alternating``, ``multicast_class``,
-                          ``core_reset``, and the self-test of ``check_trace.py``
+                          ``core_reset``, side by side under ``make -j``, and the self-test
+                          of ``check_trace.py``
    ``review``             the design-review cases of the next table and the trace cases
                           ``trace``, ``trace_load``, ``trace_trigger``, ``trace_start``,
                           ``trace_ring``, ``trace_slow_host`` and ``trace_txe_hold``
@@ -182,7 +183,8 @@ with its log, its cells and any case file derived for the check.
    =====================  ==================================================================
 
 Every target prints each check as it runs and ends with ``N passed, N
-failed`` over the cases. ``PLUSARGS`` passes extra plusargs to every run, for
+failed`` over the cases. In ``test`` each case ends with its own count, and
+the target fails if any case fails. ``PLUSARGS`` passes extra plusargs to every run, for
 example ``make full_max PLUSARGS=+flush_age_us=0``. The host bridge has its
 own unit testbench, run with ``make -C tb/host test``.
 

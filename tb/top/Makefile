@@ -52,8 +52,9 @@ RING_SIMULATOR = $(RING_BUILD)/obj/Vtop_tb
         full_max_no_flush trace-full trace-ring ring-build trace_full $(RING_CASES) trace-check \
         host planted $(HOST_CASES) $(PLANTED_CASES) $(PLANTED_RING_CASES) $(CLASS_CASES)
 
+# Run the CI cases side by side under the caller's job limit
 test: build trace-check
-	@$(RUN) summary $(CI_CASES)
+	@$(MAKE) --no-print-directory -k $(CI_CASES) && echo "top: $(words $(CI_CASES)) CI cases passed"
 
 review: build ring-build
 	@$(RUN) summary $(REVIEW_CASES) $(RING_CASES)
