@@ -343,7 +343,11 @@ Verification
 
 ``tb/fabric/run_tests.sh`` lints the units and runs every testbench, the line
 models in both Verilator and Icarus. It ends with a line that counts the
-passed and failed testbenches. A testbench passes when every check that
+passed and failed testbenches. ``make -C tb/fabric test`` runs the lint, the
+nine testbench runs and the cell file check as separate steps side by side
+under make's job limit (``make -j``), each run in its own folder. The count
+at the end reads every step's result, and a step that left none fails. Run
+the script alone to take the steps in turn. A testbench passes when every check that
 fails is listed in ``tb/fabric/known_misses.txt`` and every listed check
 fails, so the list always names exactly the checks that the RTL misses. A
 run with one listed check left out of the list and a passing check added to
