@@ -72,6 +72,14 @@ record() {
   fi
 }
 
+# Note a simulator that stopped with an error, a time-out or a signal
+exited() {
+  if [ "$2" -ne 0 ]; then
+    echo "simulator exit status $2" >>"$1"
+    echo "  simulator exit status $2"
+  fi
+}
+
 run_verilator() {
   name=$1
   shift
@@ -82,6 +90,7 @@ run_verilator() {
     rm -rf "vl/$name.run"
     mkdir -p "vl/$name.run"
     (cd "vl/$name.run" && timeout 600 "../$name/V$name" $RUN_ARGS) >"vl/$name.log" 2>&1
+    exited "vl/$name.log" $?
     grep -E '^(PASS|FAIL)' "vl/$name.log" | sed 's/^/  /'
   else
     echo "  build failed" >"vl/$name.log"
@@ -98,6 +107,7 @@ run_icarus() {
     rm -rf "ivl/$name.run"
     mkdir -p "ivl/$name.run"
     (cd "ivl/$name.run" && timeout 900 vvp -n "../$name") >"ivl/$name.log" 2>&1
+    exited "ivl/$name.log" $?
     grep -E '^(PASS|FAIL)' "ivl/$name.log" | sed 's/^/  /'
   else
     echo "  build failed" >"ivl/$name.log"
