@@ -24,14 +24,16 @@ Every other stage had finished by 423 s, when the top-level testbench ended.
 
 ## Fix
 
-No check was removed or changed, and nothing is kept between clean clones.
-Every stage still runs on its own inputs.
+No check was removed or weakened, and nothing is kept between clean clones.
+Every stage still runs on its own inputs. The cell file check still reads
+the file that the Icarus run of `tb_fabric_tx` wrote, now from that run's
+own folder, which is emptied before each run.
 
 | Change | Where |
 |---|---|
 | The fabric suite is eleven make steps, run side by side under the caller's job limit, each testbench run in its own folder. The count at the end reads every step's result file, and a step that left none fails. | `tb/fabric/run_tests.sh`, `tb/fabric/Makefile` |
 | The four CI cases of the top-level testbench run side by side under the caller's job limit. | `tb/top/Makefile` |
-| The planted faults run beside the other stages, and each check's baseline is queued beside its own faults in a pool of four. | `Makefile`, `scripts/mutants.py` |
+| The planted faults run beside the other stages, and each check's baseline is queued beside its own faults in a pool of four workers (three before). | `Makefile`, `scripts/mutants.py` |
 | `make ci` names its longest stages first (planted faults, synthesis, `tb-fabric`, `tb-top`), so make starts them first. | `Makefile` |
 
 The job count of `.ci/run` stays at 6. The mutant runner's four workers each
@@ -135,5 +137,6 @@ that the unit stage does on the same files, about 860 s of step time in the
 run of 3c25923. They stay, because they show that each check passes on a
 copy of the tracked files alone. No run was made at another job count.
 
-`make -C tb/fabric sweep`, outside CI, still runs the script's steps in
-turn. It was run once on 813e791 and passed 3 of 3 in 478 s.
+`make -C tb/fabric sweep`, outside CI, still takes its three runs in turn,
+each in the new run folder. It was run once on 813e791 and passed 3 of 3 in
+478 s.
