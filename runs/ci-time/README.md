@@ -139,4 +139,5 @@ copy of the tracked files alone. No run was made at another job count.
 
 `make -C tb/fabric sweep`, outside CI, still takes its three runs in turn,
 each in the new run folder. It was run once on 813e791 and passed 3 of 3 in
-478 s.
+478 s. The script run alone, which takes the eleven steps in turn, passed 15
+of 15 in 549 s on 813e791.
