@@ -138,7 +138,70 @@ def ride_through(held, demand, spare):
          ["down us", "training", "refresh", "one us", "two us", "ports"], lines)
 
 
+# Figures that the specification states (Rates and sizes, Credit outage),
+# each with the bound it must meet: a ride-through time is a lower bound, so
+# the derivation must reach it, and a need is recomputed to 0.1 us
+CLAIMS = [
+    ("one outage, any frame length", "ride", 115.6),
+    ("two outages 16 us apart, each, any frame length", "ride_two", 58.4),
+    ("two outages 16 us apart, each, connector_pull's frames", "ride_two_case", 67.0),
+    ("connector_pull, two pulls of 10 us with the sweep", "need 10 sweep", 142.2),
+    ("connector_pull, two pulls of 10 us with the check", "need 10 check", 115.5),
+    ("connector_pull, two pulls of 12 us with the check", "need 12 check", 119.5),
+    ("connector_pull, two pulls of 10 us, no training, refresh limit", "need 10 none limit", 155.1),
+]
+
+
+def fabric_demand(length):
+    # Cells per second of six ports at line rate with one frame length
+    return 6 * LINE_BYTES / (length + WIRE_OVERHEAD) * (length + DESCRIPTOR) / CELL_PAYLOAD
+
+
+def derived(key, held, demand, spare):
+    # The figure that the derivation gives for one claim, and where it is least
+    gap = 16.0
+    lengths = range(64, 2001)
+    if key == "ride":
+        return min((whole_frames(length), f"{length}-byte frames") for length in lengths)
+    if key == "ride_two":
+        return min(((whole_frames(length) + gap * (FABRIC_CELLS - fabric_demand(length)) / fabric_demand(length)) / 2,
+                    f"{length}-byte frames") for length in lengths)
+    if key == "ride_two_case":
+        return (held + gap * spare / demand) / 2, "connector_pull"
+    _, down, training, *limit = key.split()
+    cycles = {"sweep": SWEEP, "check": CHECK, "none": 0}[training]
+    refresh = REFRESH_LIMIT if limit else REFRESH_TESTBENCH
+    return 2 * outage(int(down), cycles, refresh) - gap * spare / demand, "connector_pull"
+
+
+def check_claims(claims, held, demand, spare):
+    # Print each stated figure against the derivation, and return the failures
+    failures = []
+    for name, key, stated in claims:
+        value, where = derived(key, held, demand, spare)
+        if key.startswith("ride"):
+            good = round(value, 1) >= stated
+            relation = "at least"
+        else:
+            good = abs(value - stated) < 0.05
+            relation = "equal to"
+        print(f"{'PASS' if good else 'FAIL'} {name}: stated {stated:.1f} us, derived {value:.2f} us "
+              f"({where}), must be {relation} the stated figure")
+        if not good:
+            failures.append(name)
+    return failures
+
+
 def main():
+    if sys.argv[1:2] == ["--check"]:
+        print("outage: checking the figures of the specification against the derivation")
+        held, demand, spare = connector_case()
+        failures = check_claims(CLAIMS, held, demand, spare)
+        print(f"outage: {len(CLAIMS) - len(failures)} passed, {len(failures)} failed")
+        return 1 if failures else 0
+    if sys.argv[1:]:
+        print("outage: the only option is --check")
+        return 1
     terms()
     hold()
     held, demand, spare = connector_case()
