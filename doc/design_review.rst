@@ -292,7 +292,14 @@ lane skew refusal and its time stamps, the MESSAGES_LOST rule and the cut
 word's classification. Case A45 was found in the proof of the set-aside's
 bound for a small packet, and its fix added the follower's set-aside. Case
 A47 was found in the budget of a credit outage, worked for
-``connector_pull``.
+``connector_pull``. Cases A48 to A50 were worked through the check of kept
+taps (0ea32a9) and the outage budget (b5fa290). The check found no fault
+with lane 1 half a bit or a whole bit later, with a lane out of alignment
+or taking bad code during the check, with character errors right after a
+check that passed, with a board reset after one, and with taps 6 and 118,
+whose checks reach taps 0 and 124 and no further (``tb_credit_check``). The
+outage steps and the ``connector_pull`` rows of the budget recompute to
+the figures given.
 
 .. list-table::
    :header-rows: 1
@@ -999,6 +1006,53 @@ A47 was found in the budget of a credit outage, worked for
        through the check at every offset (438 and 507 of 507).
        ``lost_credit_link_trained`` link up 5.832 us after the outage.
        ``connector_pull`` 57 of 61 (56 before).
+   * - A48
+     - A far end 0.10 ns later after a crd_rx reset, such as another card
+       or a far end whose own PLL locked at another phase, with the
+       narrowest window of the budget (1,107 ps invalid, taps 48 to 69
+       passing). The check keeps tap 54, 6 taps from the lower edge, where a
+       sweep takes tap 58. After the 0.10 ns drift the kept tap is 2 taps
+       (0.05 ns) inside the window, half the smallest margin of 0.10 ns that
+       the budget gives (Interface timing budgets, Credit receive), whose
+       tap lies within half a position of the middle. With taps of 17 ps,
+       the smallest that the budget allows, 2 ps are left.
+     - medium
+     - Open. Proposed: check the five positions of a run centred on the
+       kept tap (less 8 to plus 8), which the narrowest window always shows,
+       skipping a position outside the delay's range. That leaves 0.20 ns
+       before the drift, as a sweep does, for 81 more cycles (0.54 us) a
+       check.
+     - ``tb_credit_check`` link 0, two listed misses (the checked tap near
+       the middle, and 0.10 ns left after the drift). A board reset at the
+       same timing sweeps to tap 58 and passes both.
+   * - A49
+     - A crd_rx reset after which lane 1 is half a bit later, so lane 1
+       fails the check and lane 0 passes. From the failed check until the
+       sweep chooses taps, 19.2 us, CREDIT_TRAINING reads the kept taps and
+       runs (0x0e0e1a1a) with bits 31 and 30 clear, where after a crd_rx
+       reset it must read zero until a training chooses taps (Fabric status
+       registers). A sweep that then finds no run leaves them shown for
+       good, so the host reads taps that no training chose.
+     - low
+     - Open. Proposed: load the kept taps into the word only when the check
+       passes.
+     - ``tb_credit_check`` link 1, listed miss. The word reads zero during
+       the check.
+   * - A50
+     - Two outages 16 us apart with 1,793-byte frames on every port. A frame
+       takes 57 rows, so a port holds 8 frames (116.0 us), and the six ports
+       bring 11.615 M cells/s, so 16 us regain 0.53 us and each outage may
+       last 58.28 us, not the 58.4 us that Rates and sizes, Credit outage,
+       gives for any frame length. That figure combined the 65-byte hold
+       with the regain of ``connector_pull``'s mix. Credit link still gives
+       the packet buffers 130 us of line rate, which Packet buffer corrects
+       to 115.6 us.
+     - low
+     - Open. The figures are 58.2 us and 115.6 us. Neither changes a
+       conclusion, because 74.2 us is below 115.6 us and ``connector_pull``
+       has its own rows.
+     - ``doc/derivations/outage.py --check``, run by
+       ``tests/python/test_outage.py`` with both figures listed as misses.
 
 Three unicast classes
 ^^^^^^^^^^^^^^^^^^^^^

@@ -138,10 +138,12 @@ def ride_through(held, demand, spare):
          ["down us", "training", "refresh", "one us", "two us", "ports"], lines)
 
 
-# Figures that the specification states (Rates and sizes, Credit outage),
-# each with the bound it must meet: a ride-through time is a lower bound, so
-# the derivation must reach it, and a need is recomputed to 0.1 us
+# Figures that the specification states (Rates and sizes, Credit outage, and
+# the line time of the packet buffers in Credit link), each with the bound it
+# must meet: a ride-through time is a lower bound, so the derivation must
+# reach it, and a need is recomputed to 0.1 us
 CLAIMS = [
+    ("line time that the packet buffers absorb, Credit link", "ride", 130.0),
     ("one outage, any frame length", "ride", 115.6),
     ("two outages 16 us apart, each, any frame length", "ride_two", 58.4),
     ("two outages 16 us apart, each, connector_pull's frames", "ride_two_case", 67.0),

@@ -409,6 +409,21 @@ it fails on both.
                            check, link up 867 cycles after the release, and
                            with the timing moved half a bit it must fail the
                            check and sweep, link up 3,456 cycles after it
+   ``tb_credit_check``     seven training receivers, each with a board reset
+                           and a crd_rx reset of its own and lane 1 behind a
+                           delay that can change, worked through a crd_rx
+                           reset alone: the far end 0.10 ns later with the
+                           narrowest window of the budget (invalid 1,107
+                           ps), then the 0.10 ns drift, against a sweep at
+                           the same timing; lane 1 half a bit and a whole
+                           bit later; lane 0 without commas and both lanes
+                           with bad code during the check; bad code 1 us
+                           after a check that passed; a board reset after
+                           one; and taps 6 and 118, checked at taps 0 to 12
+                           and 112 to 124. Each checks the link's time back
+                           against 867, 3,456 or 2,874 cycles,
+                           CREDIT_TRAINING with bit 30, and messages
+                           delivered with none counted bad
    ``tb_fabric_status``    every register, one-cycle ack, refused write,
                            unmapped address, access right after reset, 400
                            pair reads of SLOTS_SENT and IDLE_SLOTS while the
@@ -472,6 +487,18 @@ so the 40 messages that follow are not taken, and bit 30 stays clear. At
 0ea32a9 they pass 20 of 20 and 507 of 507, link 6 back 5.840 us after the
 reset with its taps kept and 23.100 us after it once its timing has moved,
 and the 23 receivers back 5.720 to 5.760 us after their retraining starts.
+
+``tb_credit_check`` passes 24 of 27 on the receiver of 0ea32a9 (unchanged at
+3ef56b7), in Verilator and in Icarus, and its three failing checks are
+listed misses (design review cases A48 and A49). With the far end 0.10 ns
+later, the check keeps tap 54 in a window of taps 48 to 69, where a sweep at
+the same timing takes tap 58, and after the 0.10 ns drift the kept tap lies
+2 taps inside the window. In the sweep after link 1's failed check
+CREDIT_TRAINING reads 0x0e0e1a1a, the kept taps and runs, where it should
+read zero. A copy of the receiver whose character error rule checks the kept
+taps first fails link 4, and one whose kept taps survive the board reset
+fails link 5 and link 0's sweep. The bench probes
+signals that the receiver before 0ea32a9 lacks, so it was not run there.
 
 The check that link 2 reads zero while no training has chosen taps is taken
 at the end of the run, after link 2 has trained, so it cannot pass together

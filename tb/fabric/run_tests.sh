@@ -172,7 +172,7 @@ raise SystemExit(0 if cells else 1)"; then
 # Steps of the CI run, longest first. The cell file check reads what the
 # Icarus run of tb_fabric_tx wrote, so it comes after that run.
 steps="icarus-tb_credit_rx verilator-tb_credit_phase verilator-tb_credit_rx icarus-tb_fabric_tx
-  verilator-tb_fabric_tx icarus-tb_credit_training verilator-tb_fabric_status
+  verilator-tb_fabric_tx icarus-tb_credit_training icarus-tb_credit_check verilator-tb_fabric_status
   verilator-tb_credit_training verilator-tb_credit_check icarus-tb_8b10b lint cell-file"
 
 # Run one step and keep its result lines
@@ -185,6 +185,7 @@ run_step() {
     icarus-tb_fabric_tx) run_icarus tb_fabric_tx $fabric ;;
     icarus-tb_credit_rx) run_icarus tb_credit_rx $credit ;;
     icarus-tb_credit_training) run_icarus tb_credit_training $training ;;
+    icarus-tb_credit_check) run_icarus tb_credit_check $check ;;
     verilator-tb_fabric_status) run_verilator tb_fabric_status $status ;;
     verilator-tb_fabric_tx) run_verilator tb_fabric_tx $fabric ;;
     verilator-tb_credit_rx) run_verilator tb_credit_rx $credit ;;

@@ -11,6 +11,7 @@ import outage  # noqa: E402
 
 # Stated figures that the derivation does not reach, each a known issue
 LISTED_MISSES = {
+    'line time that the packet buffers absorb, Credit link',
     'two outages 16 us apart, each, any frame length',
 }
 
