@@ -22,7 +22,7 @@ module cell_buffer #(
   output reg               arrival_multicast,
   output reg               arrival_pad,
 
-  output reg  [QUEUES-1:0] nonempty,
+  output wire [QUEUES-1:0] nonempty,
 
   input  wire              pop_valid,
   input  wire [7:0]        pop_queue,
@@ -166,37 +166,64 @@ module cell_buffer #(
     end
 
   // Flag nonempty queues. Each flag decodes its queue from a card part and a
-  // class part, and every flag loads one shared value, because enqueues (even
-  // cycles) and pops (cycle 1) never meet.
+  // class part. Enqueues (even cycles) set a flag at once. A pop (cycle 1)
+  // clears its queue's flag a cycle later from the registered head and tail
+  // compare, and the flag output is cleared in that cycle already, so the
+  // scheduler sees the same flags as with a clear in the pop's own cycle.
   wire [3:0]        enq_high = enq_now ? 4'd1 << enq_queue[7:6] : 4'd0;
   wire [63:0]       enq_low = 64'd1 << enq_queue[5:0];
   wire              pop_now = pop_valid & (phase == 2'd1);
   wire [3:0]        pop_high = pop_now ? 4'd1 << pop_queue[7:6] : 4'd0;
   wire [63:0]       pop_low = 64'd1 << pop_queue[5:0];
-  wire              flag_value = enq_now | (pop_head != pop_tail);
-  reg  [QUEUES-1:0] flag_load;
+  reg  [QUEUES-1:0] enq_load;
+  reg  [QUEUES-1:0] pop_load;
+  reg  [QUEUES-1:0] popped;
+  reg  [QUEUES-1:0] nonempty_flags;
   integer           flag;
   integer           flag_bit;
 
   always @(*)
-    for (flag = 0; flag < QUEUES; flag = flag + 1)
-      flag_load[flag] = (enq_high[flag / 64] & enq_low[flag % 64]) | (pop_high[flag / 64] & pop_low[flag % 64]);
+    for (flag = 0; flag < QUEUES; flag = flag + 1) begin
+      enq_load[flag] = enq_high[flag / 64] & enq_low[flag % 64];
+      pop_load[flag] = pop_high[flag / 64] & pop_low[flag % 64];
+    end
+
+  wire [QUEUES-1:0] emptied = popped & {QUEUES{deq_last}};
+
+  assign nonempty = nonempty_flags & ~emptied;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      popped <= {QUEUES{1'b0}};
+      nonempty_flags <= {QUEUES{1'b0}};
+    end else begin
+      popped <= pop_load;
+      for (flag_bit = 0; flag_bit < QUEUES; flag_bit = flag_bit + 1)
+        if (enq_load[flag_bit])
+          nonempty_flags[flag_bit] <= 1'b1;
+        else if (emptied[flag_bit])
+          nonempty_flags[flag_bit] <= 1'b0;
+    end
+
+  // Copy the flags into a table for the enqueue's own read, which is far
+  // smaller than a multiplexer over every flag. A pop that empties its queue
+  // writes the table in cycle 3, the one cycle without a writer, unless an
+  // enqueue in cycle 2 has filled the queue again. The enqueue in cycle 2
+  // takes the emptied queue from the pop rather than from the table.
+  reg        occupied_table [0:QUEUES-1];
+  reg        refilled;
+  wire       enq_after_last = deq_valid & deq_last & (phase == 2'd2) & (enq_queue == deq_queue);
+  wire       empty_write = deq_finish & deq_last & ~refilled;
+  wire       occupied_write = sweep_active | enq_now | empty_write;
+  wire       occupied_clk;
+  wire       occupied_clk_enable;
+  wire [7:0] occupied_address = sweep_active ? sweep_index : enq_now ? enq_queue : deq_queue;
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n)
-      nonempty <= {QUEUES{1'b0}};
+      refilled <= 1'b0;
     else
-      for (flag_bit = 0; flag_bit < QUEUES; flag_bit = flag_bit + 1)
-        if (flag_load[flag_bit])
-          nonempty[flag_bit] <= flag_value;
-
-  // Copy the flags into a table for the enqueue's own read, which is far
-  // smaller than a multiplexer over every flag
-  reg        occupied_table [0:QUEUES-1];
-  wire       occupied_write = sweep_active | enq_now | pop_now;
-  wire       occupied_clk;
-  wire       occupied_clk_enable;
-  wire [7:0] occupied_address = sweep_active ? sweep_index : enq_now ? enq_queue : pop_queue;
+      refilled <= enq_now & enq_after_last;
 
   clock_gate occupied_gate (
     .clk(clk), .enable(occupied_write), .test_enable(test_enable),
@@ -204,9 +231,9 @@ module cell_buffer #(
 
   always @(posedge occupied_clk)
     if (occupied_clk_enable && occupied_address < QUEUES[7:0])
-      occupied_table[occupied_address] <= flag_value & ~sweep_active;
+      occupied_table[occupied_address] <= enq_now & ~sweep_active;
 
-  assign enq_empty = ~occupied_table[enq_queue];
+  assign enq_empty = ~occupied_table[enq_queue] | enq_after_last;
 
   // Write the head table
   wire       head_write = sweep_active | (enq_now & enq_empty) | (deq_finish & ~deq_last);

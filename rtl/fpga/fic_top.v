@@ -238,16 +238,29 @@ module fic_top #(
     end
   endgenerate
 
-  // Register the words and the ready between each port at the edge and its
-  // ingress port in the core. The placer puts the two far apart, and the
+  // Register the words and the ready twice between each port at the edge and
+  // its ingress port in the core. The placer puts the two far apart, and the
   // ingress ready, an AND of the three units' sweep flags, went to the edge
-  // and back within one core cycle (runs/fpga-pnr-10).
+  // and back within one core cycle (runs/fpga-pnr-10). Ports 4 and 5 sit at
+  // the right edge while their ingress ports stay beside the segmenter at the
+  // left, so one stage still left 80 tiles of routing in a core cycle.
+  wire [5:0]   middle_valid;
+  wire [215:0] middle_data;
+  wire [5:0]   middle_ready;
+
   generate
     for (port = 0; port < 6; port = port + 1) begin : ingress_slice
-      register_slice #(.WIDTH(36)) slice (
+      register_slice #(.WIDTH(36)) edge_slice (
         .clk(core_clk), .reset_n(core_reset_n),
         .in_valid(receive_valid[port]), .in_data(receive_data[36*port +: 36]),
         .in_ready(receive_ready[port]),
+        .out_valid(middle_valid[port]), .out_data(middle_data[36*port +: 36]),
+        .out_ready(middle_ready[port]));
+
+      register_slice #(.WIDTH(36)) core_slice (
+        .clk(core_clk), .reset_n(core_reset_n),
+        .in_valid(middle_valid[port]), .in_data(middle_data[36*port +: 36]),
+        .in_ready(middle_ready[port]),
         .out_valid(port_valid[port]), .out_data(port_data[36*port +: 36]),
         .out_ready(port_ready[port]));
     end

@@ -4,3 +4,8 @@
 
 test:
 	./run.sh
+
+.PHONY: equiv
+
+equiv:
+	./cell_buffer_equiv.sh

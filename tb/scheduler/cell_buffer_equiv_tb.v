@@ -1,0 +1,146 @@
+// Cell buffer against its reference
+`timescale 1ns/1ps
+module cell_buffer_equiv_tb;
+  parameter CLASSES = 3;
+  parameter QUEUES = 65 * CLASSES;
+  parameter CYCLES = 200000;
+  parameter SEED = 1;
+
+  reg          clk = 1'b0;
+  reg          reset_n = 1'b0;
+  reg          sweep_active = 1'b0;
+  reg  [7:0]   sweep_index = 8'd0;
+  reg          running = 1'b0;
+  reg  [1:0]   phase = 2'd0;
+  reg  [63:0]  card_down = 64'd0;
+  reg          cell_in_valid = 1'b0;
+  reg  [575:0] cell_in_data = 576'd0;
+  reg          pop_valid = 1'b0;
+  reg  [7:0]   pop_queue = 8'd0;
+  reg          pop_read = 1'b0;
+
+  wire              ready_new, ready_ref;
+  wire [5:0]        arrival_new, arrival_ref;
+  wire [5:0]        card_new, card_ref;
+  wire [QUEUES-1:0] nonempty_new, nonempty_ref;
+  wire [287:0]      read_new, read_ref;
+  wire              event_new, event_ref, fresh_new, fresh_ref;
+  wire [1:0]        class_new, class_ref;
+  wire [9:0]        group_new, group_ref;
+  wire [8:0]        level_new, level_ref;
+
+  cell_buffer #(.CLASSES(CLASSES)) dut (
+    .clk(clk), .reset_n(reset_n), .test_enable(1'b0),
+    .sweep_active(sweep_active), .sweep_index(sweep_index), .running(running), .phase(phase),
+    .card_down(card_down), .cell_in_valid(cell_in_valid), .cell_in_ready(ready_new),
+    .cell_in_data(cell_in_data),
+    .arrival_valid(arrival_new[0]), .arrival_stored(arrival_new[1]), .arrival_bad(arrival_new[2]),
+    .arrival_card(card_new), .arrival_multicast(arrival_new[3]), .arrival_pad(arrival_new[4]),
+    .nonempty(nonempty_new), .pop_valid(pop_valid), .pop_queue(pop_queue), .pop_read(pop_read),
+    .read_data(read_new), .head_event(event_new), .head_class(class_new), .head_group(group_new),
+    .head_fresh(fresh_new), .buffer_level(level_new));
+
+  cell_buffer_reference #(.CLASSES(CLASSES)) reference (
+    .clk(clk), .reset_n(reset_n), .test_enable(1'b0),
+    .sweep_active(sweep_active), .sweep_index(sweep_index), .running(running), .phase(phase),
+    .card_down(card_down), .cell_in_valid(cell_in_valid), .cell_in_ready(ready_ref),
+    .cell_in_data(cell_in_data),
+    .arrival_valid(arrival_ref[0]), .arrival_stored(arrival_ref[1]), .arrival_bad(arrival_ref[2]),
+    .arrival_card(card_ref), .arrival_multicast(arrival_ref[3]), .arrival_pad(arrival_ref[4]),
+    .nonempty(nonempty_ref), .pop_valid(pop_valid), .pop_queue(pop_queue), .pop_read(pop_read),
+    .read_data(read_ref), .head_event(event_ref), .head_class(class_ref), .head_group(group_ref),
+    .head_fresh(fresh_ref), .buffer_level(level_ref));
+
+  assign arrival_new[5] = 1'b0;
+  assign arrival_ref[5] = 1'b0;
+
+  always #10 clk = ~clk;
+
+  integer seed = SEED;
+  integer cycle;
+  integer mismatches = 0;
+  integer pops = 0;
+  integer cells = 0;
+  integer pick;
+  integer tries;
+  integer word;
+
+  // Compare every output in every cycle
+  always @(negedge clk)
+    if (reset_n && (ready_new !== ready_ref || arrival_new !== arrival_ref || card_new !== card_ref ||
+        nonempty_new !== nonempty_ref || read_new !== read_ref || event_new !== event_ref ||
+        class_new !== class_ref || group_new !== group_ref || fresh_new !== fresh_ref ||
+        level_new !== level_ref)) begin
+      mismatches = mismatches + 1;
+      if (mismatches <= 5)
+        $display("MISMATCH cycle %0d phase %0d nonempty %0d/%0d level %0d/%0d ready %b/%b event %b/%b",
+                 cycle, phase, $countones(nonempty_new), $countones(nonempty_ref), level_new, level_ref,
+                 ready_new, ready_ref, event_new, event_ref);
+    end
+
+  // Offer a new cell with a random queue, holding it until taken
+  task new_cell;
+    begin
+      for (word = 0; word < 18; word = word + 1)
+        cell_in_data[32*word +: 32] = $random(seed);
+      cell_in_data[575] = ($random(seed) % 16) == 0;
+      cell_in_data[574] = ($random(seed) % 4) == 0;
+      cell_in_data[573:572] = $unsigned($random(seed)) % (($random(seed) % 32) == 0 ? 4 : CLASSES);
+      cell_in_data[567:562] = $unsigned($random(seed)) % (($random(seed) % 2) ? 4 : 64);
+      cell_in_valid = 1'b1;
+    end
+  endtask
+
+  initial begin
+    $display("cell_buffer_equiv: %0d cycles, seed %0d, %0d classes", CYCLES, SEED, CLASSES);
+    repeat (3) @(posedge clk);
+    reset_n = 1'b1;
+
+    // Sweep the tables as the scheduler does after reset
+    @(posedge clk);
+    sweep_active <= 1'b1;
+    for (cycle = 0; cycle < 256; cycle = cycle + 1) begin
+      sweep_index <= cycle[7:0];
+      @(posedge clk);
+    end
+    sweep_active <= 1'b0;
+    running <= 1'b1;
+
+    for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
+      @(posedge clk);
+      phase <= phase + 2'd1;
+      if (ready_ref && cell_in_valid)
+        cells = cells + 1;
+      if (cell_in_valid && ready_ref)
+        cell_in_valid <= 1'b0;
+      if ((!cell_in_valid || (ready_ref && cell_in_valid)) && ($random(seed) % 8) < ((cycle / 20000) % 2 ? 7 : 3))
+        new_cell;
+      if (($random(seed) % 4096) == 0)
+        card_down[$unsigned($random(seed)) % 64] <= ~card_down[$unsigned($random(seed)) % 64];
+
+      // Pop a nonempty queue in cycle 1, favouring the queues a cycle has just filled
+      pop_valid <= 1'b0;
+      if (phase == 2'd0 && ($random(seed) % 8) < ((cycle / 30000) % 2 ? 7 : 4)) begin
+        pick = -1;
+        for (tries = 0; tries < 64 && pick < 0; tries = tries + 1) begin
+          word = $unsigned($random(seed)) % QUEUES;
+          if (nonempty_ref[word])
+            pick = word;
+        end
+        if (pick >= 0) begin
+          pop_valid <= 1'b1;
+          pop_queue <= pick[7:0];
+          pop_read <= $random(seed) % 2;
+          pops = pops + 1;
+        end
+      end
+    end
+
+    $display("cell_buffer_equiv: %0d cells offered and taken, %0d pops, %0d mismatching cycles", cells, pops, mismatches);
+    if (mismatches == 0 && pops > 1000 && cells > 1000)
+      $display("PASS");
+    else
+      $display("FAIL");
+    $finish;
+  end
+endmodule
