@@ -887,3 +887,46 @@ bound for a small packet, and its fix added the follower's set-aside.
      - Open. The follower's set-aside covers 3-cell requests only (case
        A40).
      - None yet.
+
+Three classes
+-------------
+
+Cases T1 and T2 were worked through the three-class image, each with a
+top-level case of its own (``make -C tb/top class_priority multicast_cap``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Card 5 drains 1.0 cells/us and is fed maximum frames in classes 2
+       and 1 at line rate and in class 0 at 0.78 cells/us. The card's cap,
+       summed over its classes, holds two class 2 and class 1 packets, and
+       the class 0 packet waits at the cap, so port 2 drops two frames.
+     - medium
+     - Open. A share of the cap per class or grants in class order for one
+       card were not built.
+     - ``class_priority`` fails 3 of 45, outside the review set.
+   * - T2
+     - Group 40 is class 2 with slow card 5 (0.174 cells/us) as its only
+       member, and group 41 is class 0 with cards 10 and 11 at full rate,
+       both fed maximum frames at line rate. ``MCAST_CAP`` was shared by
+       the classes and filled with group 40's cells, so for 800 us the far
+       end received multicast only at the slow card's rate, and port 1
+       dropped three frames.
+     - high
+     - A multicast usage and ``MCAST_CAP`` for each class, and
+       ``MCAST_TOTAL`` (132) for all classes together, so a class whose
+       group waits for a slow member holds at most 66 cells and leaves 66 to
+       the others. The multicast set-aside is kept per class. One stalled
+       card in groups of every class still leaves 58 cells, but two stalled
+       cards in groups of two classes now fill the buffer (specification,
+       Rates and sizes, Cell buffer and caps).
+     - ``multicast_cap`` passes 46 of 46 (fails 3 of 46 before).
+       ``tb/scheduler`` reads and writes ``MCAST_TOTAL`` and
+       ``MCAST_CLASS_USAGE``.

@@ -276,7 +276,8 @@ packet's worst-case cell count, ``floor((length + 4 + 63) / 64) + 1``. The
 scheduler answers grant, wait or drop:
 
 - grant: the cells are reserved against the card's cap (unicast) or the
-  multicast cap, and the packet goes to its packer;
+  multicast caps of the packet's class and of all classes, and the packet
+  goes to its packer;
 - wait: the arbiter passes over this port and tries the next one, so a port
   whose head packet must wait never blocks the others;
 - drop: the card is down, and the packet is dropped whole and counted.
@@ -285,8 +286,8 @@ A packer that finishes a packet returns its unused reservation. A port has
 at most one packet in the segmenter at a time.
 
 A packet is granted when the card's usage plus its cells fits under the cap,
-less any cells set aside for other ports. A card (or the multicast cap) has
-at most two set-asides. The first port that is answered wait with more than
+less any cells set aside for other ports. A card (or the multicast cap of
+a class) has at most two set-asides. The first port that is answered wait with more than
 3 cells owns the first, and the first port that is answered wait with 3
 cells (frames of 64 to 124 bytes) follows with the second. From then on the
 two take alternate cells that the card frees, each up to its own cell count,
@@ -758,7 +759,7 @@ the cell buffer (its emit tag).
    ========================  ======  ================================================
    admit_request             out     ask to admit one packet, registered with its fields
    admit_multicast           out
-   admit_card[5:0]           out     unicast card
+   admit_card[5:0]           out     unicast card, or the class of a multicast packet
    admit_class[1:0]          out
    admit_cells[5:0]          out     worst-case cell count
    admit_answer[1:0]         in      next cycle: 1 grant, 2 wait, 3 drop
@@ -969,14 +970,41 @@ Cell buffer and caps
 A 2,000-byte packet and its descriptor make 31.3 cells, and with a residue
 already in the queue a packet can complete
 ``floor((2,000 + 4 + 63) / 64) + 1 = 33`` cells. The caps (``UCAST_CAP`` per
-card, summed over its classes, and ``MCAST_CAP`` for the multicast queues)
-are two such packets, 66 cells. Packing a maximum packet takes
-4 + 9 + 63 cycles (1.52 us) from the admission request, less than the 2.75 us in which
-the 33 cells before it are sent at full rate, so a card at full rate never
-waits at its cap. Three stalled cards hold 198 cells of 256 and leave 58,
-more than one maximum packet, and the card-down rule removes further ones.
-The set-aside of Admission and arbitration only refuses grants, so no
-grant takes a card's usage above its cap, and these figures hold with it.
+card, summed over its classes, and ``MCAST_CAP`` for the multicast queues
+of each class) are two such packets, 66 cells. ``MCAST_TOTAL`` holds the
+multicast queues of all classes together to 132 cells, so a class whose
+groups wait for a slow member holds at most its own 66 and leaves 66 to the
+other classes. Packing a maximum packet takes 4 + 9 + 63 cycles (1.52 us)
+from the admission request, less than the 2.75 us in which the 33 cells
+before it are sent at full rate, so a card or a multicast class at full rate
+never waits at its cap.
+
+A card that stops taking cells holds its unicast cells, at most 66, and
+stops every multicast group that it belongs to. The buffer of 256 cells
+holds three caps of 66 and still leaves 58 cells, more than one maximum
+packet, so the stalls in the table leave room for every other card and
+class.
+
+.. table:: Cells held by stalled cards
+
+   ===============  ==========================  =====  =====
+   Stalled cards    Their groups                Held   Left
+   ===============  ==========================  =====  =====
+   1                in every class              198    58
+   2                in one class at most        198    58
+   3                none                        198    58
+   2                in two or three classes     264    none
+   ===============  ==========================  =====  =====
+
+In the last row the buffer fills, the segmenter stalls and every card waits
+until the card-down rule removes a dead card, within ``DOWN_TIME``, which
+the port buffers absorb (Packet buffer). A slow card whose limits keep
+advancing is never removed, so two slow cards in groups of two classes stall
+the fabric to their drain rate. With one multicast cap for all classes the
+same happened only from three stalled cards with groups, but a slow member
+of one class's group held back the multicast of every class (review case
+T2). The set-aside of Admission and arbitration only refuses grants, so no
+grant takes a usage above its cap, and these figures hold with it.
 
 The cap is summed over a card's classes, so the class count changes none of
 these figures. A card fed maximum packets in all three classes holds two of
@@ -1058,6 +1086,9 @@ other followers. No bound in freed cells is derived for them, because the
 freed cells between a follower's grant and the next wait answer depend on
 the packer's dispatch, and an owner that is granted in that gap can take
 them. The same holds for several ports that wait with more than 3 cells.
+The multicast set-asides are kept per class against ``MCAST_CAP``, and a
+multicast request that fits under its class cap but not under
+``MCAST_TOTAL`` waits as under the plain rule, with no bound.
 
 Five rules were worked through the review cases with
 ``doc/derivations/admission.py`` (commit f7e996a for the first four, f0a6397

@@ -365,7 +365,8 @@ Admission and caps
 The segmenter asks to admit a packet with its worst-case cell count. The
 scheduler keeps, per card, the cells granted, the cells released and the
 cells freed (sent, discarded or refused at arrival), and the usage is granted
-minus released minus freed. The multicast queues share one such usage.
+minus released minus freed. The multicast queues of each class have one such
+usage, and the sum over the classes has a cap of its own (``MCAST_TOTAL``).
 
 .. table:: Admission answers
 
@@ -375,8 +376,9 @@ minus released minus freed. The multicast queues share one such usage.
    3 drop   unicast for a card that is down, or a class not below ``CLASSES``
             (counted in ``PACKETS_DROPPED``)
    1 grant  usage plus the cells requested is at most the cap, less the
-            cells set aside for other ports, and the cells are added to
-            the usage
+            cells set aside for other ports, and for multicast the usage of
+            all classes plus the cells is at most ``MCAST_TOTAL``. The cells
+            are added to the usage.
    2 wait   otherwise, and before ``sweep_done``
    =======  ===================================================================
 
@@ -395,8 +397,8 @@ The set-aside keeps a large packet from waiting without bound while smaller
 packets of other ports take every cell that its card frees, and keeps a
 small packet from waiting without bound behind a stream of larger ones. The
 unit keeps one entry for each port (``admit_port``, 0 to 5), with the card
-or the multicast cap, the port's cell count, the cells set aside so far and
-whether the entry owns or follows. A card has at most one owner and one
+or the class of a multicast request, the port's cell count, the cells set
+aside so far and whether the entry owns or follows. A card has at most one owner and one
 follower. A wait answer opens the asking port's entry when the request fits
 under the cap and the port has no entry for the card. It opens as the owner
 when the request has more than 3 cells and the card has no owner, and as the
@@ -426,13 +428,14 @@ The caps are derived from the largest frame. A 2,000-byte frame with its
 4-byte descriptor fills ``floor((2000 + 4 + 63) / 64) + 1 = 33`` cells in the
 worst case, 32 cells plus one for the residue that the queue may already
 hold. The default cap is two such packets, 66 cells, for each card
-(``UCAST_CAP``, summed over its classes) and for the multicast queues
-(``MCAST_CAP``). One packet can then be dequeued while the next is packed, so
-a card that is sent at full rate never waits at its cap. The cap does not need
-to cover the credit round trip, which the far end's share covers. A stalled
-card holds at most 66 cells, a quarter of the buffer, so three stalled cards
-still leave 58 cells for the others, and more are cut out by the card-down
-rule below.
+(``UCAST_CAP``, summed over its classes) and for the multicast queues of each
+class (``MCAST_CAP``), and four, 132 cells, for the multicast queues of all
+classes (``MCAST_TOTAL``). One packet can then be dequeued while the next is
+packed, so a card or a multicast class that is sent at full rate never waits
+at its cap. The cap does not need to cover the credit round trip, which the
+far end's share covers. The specification counts the cells that stalled
+cards hold against the 256 of the buffer (Rates and sizes, Cell buffer and
+caps).
 
 Card down
 ^^^^^^^^^

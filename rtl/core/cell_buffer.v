@@ -20,6 +20,7 @@ module cell_buffer #(
   output reg               arrival_bad,
   output reg  [5:0]        arrival_card,
   output reg               arrival_multicast,
+  output reg  [1:0]        arrival_class,
   output reg               arrival_pad,
 
   output reg  [QUEUES-1:0] nonempty,
@@ -91,6 +92,7 @@ module cell_buffer #(
       arrival_bad <= 1'b0;
       arrival_card <= 6'd0;
       arrival_multicast <= 1'b0;
+      arrival_class <= 2'd0;
       arrival_pad <= 1'b0;
     end else begin
       half <= start;
@@ -111,6 +113,7 @@ module cell_buffer #(
       arrival_bad <= in_bad;
       arrival_card <= in_card;
       arrival_multicast <= in_multicast;
+      arrival_class <= in_class;
       arrival_pad <= cell_in_data[538];
     end
 

@@ -66,6 +66,7 @@ module scheduler #(
   // Two worst-case packets of 2,000 bytes, 33 cells each
   localparam [9:0] UCAST_CAP_RESET = 10'd66;
   localparam [9:0] MCAST_CAP_RESET = 10'd66;
+  localparam [9:0] MCAST_TOTAL_RESET = 10'd132;
   // Frames of 64 to 124 bytes
   localparam [5:0] SHORTEST_NEED = 6'd3;
   // 100 us at 50 MHz
@@ -100,6 +101,7 @@ module scheduler #(
   // Control registers
   reg  [9:0]  ucast_cap;
   reg  [9:0]  mcast_cap;
+  reg  [9:0]  mcast_total;
   reg  [23:0] down_time;
   reg  [5:0]  select_card;
   reg  [1:0]  select_class;
@@ -139,6 +141,7 @@ module scheduler #(
   wire              arrival_bad;
   wire [5:0]        arrival_card;
   wire              arrival_multicast;
+  wire [1:0]        arrival_class;
   wire              arrival_pad;
   wire              pop_valid;
   wire [7:0]        pop_queue;
@@ -169,6 +172,7 @@ module scheduler #(
     .arrival_bad(arrival_bad),
     .arrival_card(arrival_card),
     .arrival_multicast(arrival_multicast),
+    .arrival_class(arrival_class),
     .arrival_pad(arrival_pad),
     .nonempty(nonempty),
     .pop_valid(pop_valid),
@@ -801,6 +805,7 @@ module scheduler #(
   reg  [9:0] mcast_released;
   reg  [9:0] mcast_freed;
   reg  [9:0] mcast_padded;
+  reg  [29:0] mcast_class_usage;
   reg  [1:0] answer;
 
   // Count flush cells as usage on arrival, because a flush has no reservation but its cell
@@ -809,7 +814,10 @@ module scheduler #(
                            flushed_table[admit_card];
   wire [9:0]  mcast_usage = mcast_granted + mcast_padded - mcast_released - mcast_freed;
   wire [10:0] card_need = {1'b0, card_usage} + {5'd0, admit_cells};
-  wire [10:0] mcast_need = {1'b0, mcast_usage} + {5'd0, admit_cells};
+  wire [9:0]  class_usage = mcast_class_usage[10*admit_class +: 10];
+  wire [10:0] mcast_need = {1'b0, class_usage} + {5'd0, admit_cells};
+  wire [10:0] total_need = {1'b0, mcast_usage} + {5'd0, admit_cells};
+  wire        total_fits = total_need <= {1'b0, mcast_total};
   wire        admit_class_ok = {30'd0, admit_class} < CLASSES;
   wire        admit_drop = admit_request & sweep_done &
                            (~admit_class_ok | (~admit_multicast & card_down[admit_card]));
@@ -843,7 +851,7 @@ module scheduler #(
     matched_room = 12'd0;
     for (entry = 0; entry < 6; entry = entry + 1) begin
       aside_match[entry] = aside_valid[entry] & (aside_multicast[entry] == admit_multicast) &
-                           (admit_multicast | (aside_card[6*entry +: 6] == admit_card));
+                           (aside_card[6*entry +: 6] == admit_card);
       if (admit_port == entry[2:0])
         entry_room = holder_room[12*entry +: 12];
       else if (partner_valid[entry] && partner_port[3*entry +: 3] == admit_port)
@@ -863,7 +871,7 @@ module scheduler #(
   // that no subtraction lies between the request and the compare
   wire [11:0] admit_room = |aside_match ? matched_room : {1'b0, admit_cap};
   wire        admit_grant = admit_request & sweep_done & ~admit_drop & ~admit_room[11] &
-                            (admit_need <= admit_room[10:0]);
+                            (admit_need <= admit_room[10:0]) & (~admit_multicast | total_fits);
 
   assign admit_answer = answer;
 
@@ -982,7 +990,7 @@ module scheduler #(
     grown_cells = aside_cells;
     grown_phase = aside_phase;
     for (grow = 0; grow < 6; grow = grow + 1)
-      if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop :
+      if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop && aside_card[6*grow +: 2] == dec_class :
                                 pop_free && aside_card[6*grow +: 6] == free_card)) begin
         grown_phase[grow] = ~aside_phase[grow];
         if (!aside_phase[grow] && aside_cells[6*grow +: 6] < aside_need[6*grow +: 6])
@@ -1030,7 +1038,7 @@ module scheduler #(
       for (room_pair = 0; room_pair < 6; room_pair = room_pair + 1)
         if (room_pair != room_entry && aside_valid[room_pair] &&
             aside_multicast[room_pair] == aside_multicast[room_entry] &&
-            (aside_multicast[room_entry] || aside_card[6*room_pair +: 6] == aside_card[6*room_entry +: 6])) begin
+            aside_card[6*room_pair +: 6] == aside_card[6*room_entry +: 6]) begin
           partner_cells[6*room_entry +: 6] = grown_cells[6*room_pair +: 6];
           next_partner_valid[room_entry] = 1'b1;
           next_partner_port[3*room_entry +: 3] = room_pair[2:0];
@@ -1079,6 +1087,33 @@ module scheduler #(
         aside_need[6*admit_port +: 6] <= admit_cells;
       end
     end
+
+  // Keep each class's multicast usage in one register, stepped by every event of the cycle.
+  // Add the granted cells last, behind a select, so the grant meets no adder on its way.
+  reg  [29:0] next_class_usage;
+  reg  [9:0]  class_base;
+  integer     usage_class;
+
+  always @(*)
+    for (usage_class = 0; usage_class < 3; usage_class = usage_class + 1) begin
+      class_base = mcast_class_usage[10*usage_class +: 10];
+      if (arrival_valid && arrival_pad && arrival_multicast && !arrival_bad &&
+          arrival_class == usage_class[1:0])
+        class_base = class_base + 10'd1;
+      if (release_valid && release_multicast && sweep_done && release_class == usage_class[1:0])
+        class_base = class_base - {4'd0, release_cells};
+      if (mcast_pop && dec_class == usage_class[1:0])
+        class_base = class_base - 10'd1;
+      next_class_usage[10*usage_class +: 10] = class_base;
+      if (admit_grant && admit_multicast && admit_class == usage_class[1:0])
+        next_class_usage[10*usage_class +: 10] = class_base + {4'd0, admit_cells};
+    end
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      mcast_class_usage <= 30'd0;
+    else
+      mcast_class_usage <= next_class_usage;
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -1244,6 +1279,8 @@ module scheduler #(
       12'h00a: read_value = {22'd0, mcast_usage};
       12'h00b: read_value = {23'd0, buffer_level};
       12'h00c: begin read_value = {16'd0, sync_time}; write_allowed = 1'b1; end
+      12'h00d: begin read_value = {22'd0, mcast_total}; write_allowed = 1'b1; end
+      12'h00e: read_value = select_class_ok ? {22'd0, mcast_class_usage[10*select_class +: 10]} : 32'd0;
       12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015, 12'h016, 12'h017, 12'h018, 12'h019:
         read_value = count_value;
       default: read_mapped = 1'b0;
@@ -1260,6 +1297,7 @@ module scheduler #(
       reg_error <= 1'b0;
       ucast_cap <= UCAST_CAP_RESET;
       mcast_cap <= MCAST_CAP_RESET;
+      mcast_total <= MCAST_TOTAL_RESET;
       down_time <= DOWN_TIME_RESET;
       sync_time <= SYNC_TIME_RESET;
       select_card <= 6'd0;
@@ -1276,6 +1314,7 @@ module scheduler #(
           4'h1: mcast_cap <= reg_wdata[9:0];
           4'h2: down_time <= reg_wdata[23:0];
           4'hc: sync_time <= reg_wdata[15:0];
+          4'hd: mcast_total <= reg_wdata[9:0];
           default: begin
             select_card <= reg_wdata[5:0];
             select_class <= reg_wdata[9:8];

@@ -192,7 +192,7 @@ module segmenter_arbiter (
   always @(posedge clk)
     if (admit_issue) begin
       admit_multicast <= port_multicast[chosen];
-      admit_card <= port_multicast[chosen] ? 6'd0 : port_destination[chosen][5:0];
+      admit_card <= port_multicast[chosen] ? {4'd0, port_class[chosen]} : port_destination[chosen][5:0];
       admit_class <= port_class[chosen];
       admit_cells <= worst_bytes[11:6] + 1'b1;
     end

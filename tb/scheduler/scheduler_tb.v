@@ -196,7 +196,7 @@ module scheduler_tb #(
           admit_stream <= index;
           admit_request <= 1'b1;
           admit_multicast <= stream_multicast[index];
-          admit_card <= stream_destination[index][5:0];
+          admit_card <= stream_multicast[index] ? {4'd0, stream_class[index]} : stream_destination[index][5:0];
           admit_class <= stream_class[index];
           admit_cells <= stream_cells[index] + 6'd1;
           admit_port <= index % 6;
@@ -1036,6 +1036,15 @@ module scheduler_tb #(
     register_write(12'h001, 32'd40);
     register_read(12'h001);
     check(read_word == 32'd40, "MCAST_CAP takes a write");
+    register_read(12'h00d);
+    check(read_word == 32'd132 && !read_error, "MCAST_TOTAL resets to 132");
+    register_write(12'h00d, 32'h0000_0c50);
+    register_read(12'h00d);
+    check(read_word == 32'h050, "MCAST_TOTAL takes a 10-bit write");
+    register_read(12'h00e);
+    check(read_word == 32'd0 && !read_error, "MCAST_CLASS_USAGE reads zero with no traffic");
+    register_write(12'h00e, 32'd1);
+    check(read_error, "a write to MCAST_CLASS_USAGE is refused");
     register_write(12'h010, 32'd1);
     check(read_error, "a write to a counter is refused");
     register_read(12'h0ff);

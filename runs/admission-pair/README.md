@@ -75,12 +75,19 @@ reached 72.28 MHz, and the first form 66.21 MHz (FAIL), on a path from
 | `sh tb/segmenter/run.sh` | 37 of 37 |
 | `make -C tb/top test` | 4 of 4 |
 | `slow_share`, `slow_card`, `in_phase`, `stalled_card` | 45, 45, 44 and 47 of each, pass |
-| `connector_pull`, settings 13/10, 13/12, 14/10, 14/12, 16/10 | fail 56 of 61, ports 1 to 3 drop 3, 10 and 2 frames (2, 6 and 1 at 14/10) |
+| `connector-sweep`, ten settings | 0 of 10, each 56 of 61 |
 
-`connector-sweep` fails on b69f1e0 as well, with the same drops (13/10,
-13/12 and 16/10 run, ports 1 to 3 drop 3, 10 and 2 frames). The record of
-85ae415 had it pass 10 of 10, so a change between 85ae415 and b69f1e0
-outside the admission set-aside moved the case. It was not found.
+`connector-sweep` fails on b69f1e0 as well, with the same drops at every
+setting that was run on both. The record of 85ae415 had it pass 10 of 10, so
+a change between 85ae415 and b69f1e0 outside the admission set-aside moved
+the case. It was not found.
+
+| Setting (after/down, us) | b69f1e0, drops of ports 1, 2, 3 | a924a35 |
+|---|---|---|
+| 13/10, 13/12, 14/12, 15/12, 16/10, 17/10 | 3, 10, 2 each | 3, 10, 2 each |
+| 14/10, 15/10 | 2, 6, 1 each | 2, 6, 1 each |
+| 16/12 | 4, 10, 2 | 4, 10, 2 |
+| 17/12 | not finished | 3, 10, 2 |
 
 ## Not run
 
