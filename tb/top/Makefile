@@ -25,7 +25,7 @@ RUN = $(CURDIR)/run_case.sh
 CI_CASES = short_mix alternating multicast_class core_reset
 REVIEW_CASES = startup stalled_card in_phase slow_card slow_share lost_rx_clock lost_credit_link epoch_change \
                reset_rx0 reset_eth_tx reset_fab_tx reset_crd_rx reset_sdram trace connector_pull group_move \
-               trace_load trace_trigger trace_start
+               trace_load trace_trigger trace_start multicast_cap
 HOST_CASES = mdio host_paths alone_rx0 alone_rx1 alone_rx2 alone_rx3 alone_rx4 alone_rx5 alone_eth_tx alone_core \
              alone_fab_tx alone_crd_rx alone_sdram alone_host sync_lost slot_pair class_upset alone_rx0_cut_short \
              invalid_class sweep_last_message board_reset_trace
@@ -39,7 +39,7 @@ PLANTED_CASES = mdio_late_phy mdio_expect host_paths_expect alone_rx0_expect alo
 SWEEP_CASES = $(foreach after,13 14 15 16 17,$(foreach down,10 12,connector_pull_$(after)_$(down)))
 
 # Three-class cases, outside the review set while they fail
-CLASS_CASES = class_priority multicast_cap
+CLASS_CASES = class_priority
 
 # Cases on the build with a trace ring of 4,096 records, outside the coverage run
 RING_CASES = trace_ring trace_slow_host trace_txe_hold
