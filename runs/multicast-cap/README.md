@@ -31,7 +31,7 @@ that took three stalled cards with groups.
 
 | Run | a924a35 (shared cap) | with the fix |
 |---|---|---|
-| `multicast_cap` | fail 43 of 46, port 1 drops 3 frames (reviewer's count on b69f1e0) | pass 46 of 46 |
+| `multicast_cap` | fail 43 of 46 on b69f1e0, port 1 drops 1 frame | pass 46 of 46 |
 | scheduler out of context, seed 1 | 71.69 MHz, 16,801 TRELLIS_COMB, 4,206 FF | 72.72 MHz, 17,091 TRELLIS_COMB, 4,248 FF |
 | deepest path from `admit_*`, weighted LUT count | 13.0 | 14.0, through the grant into the class usage |
 
@@ -45,5 +45,15 @@ through the grant and three adders into the class usage.
 |---|---|
 | `make lint check-core docs` | clean |
 | `tb/scheduler`, three and two classes | 32 of 32 each, with reads and writes of `MCAST_TOTAL` and `MCAST_CLASS_USAGE` |
-| `multicast_class`, `slow_card`, `slow_share`, `stalled_card` | 45, 45, 45 and 47 of each, pass |
-| `connector_pull` 13/10 | fail 56 of 61, as on b69f1e0 |
+| `sh tb/segmenter/run.sh` | 37 of 37 |
+| `short_mix`, `alternating`, `multicast_class`, `core_reset` | 46, 44, 45 and 56 of each, pass |
+| `slow_card`, `slow_share`, `in_phase`, `stalled_card` | 45, 45, 44 and 47 of each, pass |
+| `class_priority` (case T1, open) | fail 42 of 45 |
+| `connector_pull` 13/10, 14/10, 16/10 | fail 56 of 61 each, with the drops of b69f1e0 (`runs/admission-pair`) |
+
+## Not run
+
+The rest of `connector-sweep`, the host, planted, coverage, netlist and
+full-length runs, `make ci` as a whole and place and route of the full
+image. The multicast set-aside has no unit case of its own per class, and
+no testbench case stalls two cards in groups of two classes.
