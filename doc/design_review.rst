@@ -810,9 +810,12 @@ bound for a small packet, and its fix added the follower's set-aside.
        unchanged. The bound first given for a 64-byte frame behind it was
        false (case A40). A hold that left the other ports for the card out of
        admission (c642fae) broke C2 and was taken out (b1ccabc).
-     - ``connector_pull`` passes 61 of 61 at all ten pull timings (13 to 17
-       us with 10 and 12 us down), where five of ten fail on release 1.0
-       (df05014). ``tb/segmenter`` case of large packets at a busy card's
+     - ``connector_pull`` passed 61 of 61 at all ten pull timings (13 to 17
+       us with 10 and 12 us down) at 85ae415, where five of ten fail on
+       release 1.0 (df05014). At b69f1e0 and later all ten fail again, 56 of
+       61, with the same drops with and without the follower of case A40,
+       so a change outside the set-aside moved the case, and it is not yet
+       found (``runs/admission-pair``). ``tb/segmenter`` case of large packets at a busy card's
        cap passes, longest wait 293 cycles against 648 (1,598 on release
        1.0). ``tb/scheduler`` cases ``admission_share`` and
        ``admission_multicast`` pass, longest large wait 65 and 64 cells sent
