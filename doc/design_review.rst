@@ -819,9 +819,12 @@ bound for a small packet, and its fix added the follower's set-aside.
        unchanged. The bound first given for a 64-byte frame behind it was
        false (case A45). A hold that left the other ports for the card out of
        admission (c642fae) broke C2 and was taken out (b1ccabc).
-     - ``connector_pull`` passes 61 of 61 at all ten pull timings (13 to 17
-       us with 10 and 12 us down), where five of ten fail on release 1.0
-       (df05014). ``tb/segmenter`` case of large packets at a busy card's
+     - ``connector_pull`` passed 61 of 61 at all ten pull timings (13 to 17
+       us with 10 and 12 us down) at 85ae415, where five of ten fail on
+       release 1.0 (df05014). At b69f1e0 and later all ten fail again, 56 of
+       61, with the same drops with and without the follower of case A45,
+       so a change outside the set-aside moved the case, and it is not yet
+       found (``runs/admission-pair``). ``tb/segmenter`` case of large packets at a busy card's
        cap passes, longest wait 293 cycles against 648 (1,598 on release
        1.0). ``tb/scheduler`` cases ``admission_share`` and
        ``admission_multicast`` pass, longest large wait 65 and 64 cells sent
@@ -1017,10 +1020,16 @@ credit round trip over 192 counters.
        port 1 dropped three frames. Card 5's limits advance, so it never
        goes down.
      - high
-     - Open. Multicast caps per class and a limit on what one group can
-       hold are expected. Not yet chosen.
-     - Top-level case ``multicast_cap``, outside the review set, fails 3 of
-       46 checks (README, known issues).
+     - A multicast usage and ``MCAST_CAP`` for each class, and
+       ``MCAST_TOTAL`` (132) for all classes together, so a class whose
+       group waits for a slow member holds at most 66 cells and leaves 66 to
+       the others. The multicast set-aside is kept per class. One stalled
+       card in groups of every class still leaves 58 cells, but two stalled
+       cards in groups of two classes now fill the buffer (specification,
+       Rates and sizes, Cell buffer and caps).
+     - ``multicast_cap`` passes 46 of 46 (fails 3 of 46 before).
+       ``tb/scheduler`` reads and writes ``MCAST_TOTAL`` and
+       ``MCAST_CLASS_USAGE``.
    * - T3
      - The loaded lap check of the segmenter's age scanner estimates the
        lap from the pointer's progress. Placing a loaded unicast case ahead
