@@ -67,8 +67,12 @@ module scheduler #(
   localparam [9:0] UCAST_CAP_RESET = 10'd66;
   localparam [9:0] MCAST_CAP_RESET = 10'd66;
   localparam [9:0] MCAST_TOTAL_RESET = 10'd132;
+  // Four stalled halves of 33 and 66 above them leave 58 of the 256 cells
+  localparam [10:0] SHARED_LIMIT = 11'd165;
   // Frames of 64 to 124 bytes
   localparam [5:0] SHORTEST_NEED = 6'd3;
+  // A maximum packet and a shortest one, the room of classes 1 and 2 in a card
+  localparam [9:0] LOWER_ROOM = 10'd36;
   // 100 us at 50 MHz
   localparam [23:0] DOWN_TIME_RESET = 24'd5000;
   // About twice the 129-cycle round trip of a SYNC and its answer
@@ -870,6 +874,7 @@ module scheduler #(
   wire [10:0] total_need = {1'b0, mcast_usage} + {5'd0, admit_cells};
   wire        total_fits = total_need <= {1'b0, mcast_total};
   wire        admit_class_ok = {30'd0, admit_class} < CLASSES;
+  wire        admit_top = admit_multicast | (admit_class == 2'd0);
   wire        admit_drop = admit_request & sweep_done &
                            (~admit_class_ok | (~admit_multicast & card_down[admit_card]));
 
@@ -881,6 +886,7 @@ module scheduler #(
   reg  [5:0]  aside_valid;
   reg  [5:0]  aside_follower;
   reg  [5:0]  aside_multicast;
+  reg  [5:0]  aside_top;
   reg  [35:0] aside_card;
   reg  [35:0] aside_need;
   reg  [35:0] aside_cells;
@@ -918,11 +924,27 @@ module scheduler #(
   wire [10:0] admit_need = admit_multicast ? mcast_need : card_need;
   wire        admit_holder = aside_match[admit_port];
 
+  // Keep what a card's cap holds above 36 cells for class 0. Classes 1 and 2 are compared
+  // with it added to their need, and class 0 looks past their set-asides. The 36 cells take
+  // an owner of 33 and a follower of 3, because with less both set-asides can fill while
+  // neither fits, and the two wait for good.
+  reg  [9:0]  class0_reserve;
+  wire [9:0]  class0_room = admit_top ? 10'd0 : class0_reserve;
+  wire [11:0] class_need = {1'b0, admit_need} + {2'd0, class0_room};
+  wire        entries_seen = (admit_multicast | ~admit_top) ? |aside_match : |(aside_match & aside_top);
+
+  // Grant cells above the first half of a cap only within the shared limit of the buffer
+  wire [9:0]  admit_half = admit_multicast ? {1'b0, mcast_cap[9:1]} : {1'b0, ucast_cap[9:1]};
+  reg  [11:0] shared_room;
+  wire        shared_fits = ({5'd0, admit_cells} <= shared_room[10:0]) & ~shared_room[11];
+  wire        above_half = admit_need > {1'b0, admit_half};
+
   // Take the room from the entries' registered rooms, or the cap when no entry matches, so
   // that no subtraction lies between the request and the compare
-  wire [11:0] admit_room = |aside_match ? matched_room : {1'b0, admit_cap};
+  wire [11:0] admit_room = entries_seen ? matched_room : {1'b0, admit_cap};
   wire        admit_grant = admit_request & sweep_done & ~admit_drop & ~admit_room[11] &
-                            (admit_need <= admit_room[10:0]) & (~admit_multicast | total_fits);
+                            (class_need <= admit_room) & (~admit_multicast | total_fits) &
+                            (~above_half | shared_fits);
 
   assign admit_answer = answer;
 
@@ -1010,7 +1032,7 @@ module scheduler #(
   wire    answered_other = (answer == 2'd1) | (answer == 2'd3);
   wire    owner_taken = |(aside_match & ~aside_follower);
   wire    follower_taken = |(aside_match & aside_follower);
-  wire    aside_fits = {5'd0, admit_cells} <= admit_cap;
+  wire    aside_fits = {5'd0, admit_cells} + {1'b0, class0_room} <= admit_cap;
   wire    open_owner = answered_wait & ~admit_holder & ~owner_taken &
                        (admit_cells > SHORTEST_NEED) & aside_fits;
   wire    open_follower = answered_wait & ~admit_holder & ~follower_taken &
@@ -1058,7 +1080,8 @@ module scheduler #(
 
     // Close an entry whose need no longer fits under a cap that the host lowered
     for (grow = 0; grow < 6; grow = grow + 1)
-      if ({4'd0, aside_need[6*grow +: 6]} > (aside_multicast[grow] ? mcast_cap : ucast_cap))
+      if ({4'd0, aside_need[6*grow +: 6]} + (aside_top[grow] ? 10'd0 : class0_reserve) >
+          (aside_multicast[grow] ? mcast_cap : ucast_cap))
         next_valid[grow] = 1'b0;
 
     if (answered_other)
@@ -1123,6 +1146,7 @@ module scheduler #(
       aside_valid <= 6'd0;
       aside_follower <= 6'd0;
       aside_multicast <= 6'd0;
+      aside_top <= 6'd0;
       aside_card <= 36'd0;
       aside_need <= 36'd0;
       aside_cells <= 36'd0;
@@ -1135,6 +1159,7 @@ module scheduler #(
       aside_phase <= next_phase;
       if (open_owner || open_follower) begin
         aside_follower[admit_port] <= open_follower;
+        aside_top[admit_port] <= admit_top;
         aside_need[6*admit_port +: 6] <= admit_cells;
       end
     end
@@ -1165,6 +1190,25 @@ module scheduler #(
       mcast_class_usage <= 30'd0;
     else
       mcast_class_usage <= next_class_usage;
+
+  // Sum the usage of every card and multicast class with the same events as the tables
+  wire       unicast_step = flushed_write & ~sweep_active;
+  wire [9:0] total_step = (admit_grant ? {4'd0, admit_cells} : 10'd0) -
+                          (release_valid && sweep_done ? {4'd0, release_cells} : 10'd0) +
+                          (unicast_step ? flushed_step : 10'd0) -
+                          {9'd0, mcast_pop} +
+                          {9'd0, arrival_valid & arrival_pad & arrival_multicast & ~arrival_bad};
+  reg  [9:0] total_usage;
+  wire [9:0] next_total_usage = sweep_active ? 10'd0 : total_usage + total_step;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      total_usage <= 10'd0;
+      shared_room <= {1'b0, SHARED_LIMIT};
+    end else begin
+      total_usage <= next_total_usage;
+      shared_room <= {1'b0, SHARED_LIMIT} - {2'd0, next_total_usage};
+    end
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -1332,6 +1376,7 @@ module scheduler #(
       12'h00c: begin read_value = {16'd0, sync_time}; write_allowed = 1'b1; end
       12'h00d: begin read_value = {22'd0, mcast_total}; write_allowed = 1'b1; end
       12'h00e: read_value = select_class_ok ? {22'd0, mcast_class_usage[10*select_class +: 10]} : 32'd0;
+      12'h00f: read_value = {22'd0, total_usage};
       12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015, 12'h016, 12'h017, 12'h018, 12'h019:
         read_value = count_value;
       default: read_mapped = 1'b0;
@@ -1347,6 +1392,7 @@ module scheduler #(
       reg_rdata <= 32'd0;
       reg_error <= 1'b0;
       ucast_cap <= UCAST_CAP_RESET;
+      class0_reserve <= UCAST_CAP_RESET - LOWER_ROOM;
       mcast_cap <= MCAST_CAP_RESET;
       mcast_total <= MCAST_TOTAL_RESET;
       down_time <= DOWN_TIME_RESET;
@@ -1359,6 +1405,7 @@ module scheduler #(
       reg_ack <= reg_request;
       reg_error <= reg_request & (~read_mapped | (reg_write & ~write_allowed));
       reg_rdata <= (reg_request && !reg_write) ? read_value : 32'd0;
+      class0_reserve <= ucast_cap > LOWER_ROOM ? ucast_cap - LOWER_ROOM : 10'd0;
       if (reg_accept_write)
         case (reg_addr[3:0])
           4'h0: ucast_cap <= reg_wdata[9:0];

@@ -899,14 +899,19 @@ module scheduler_tb #(
   integer cycles;
   integer value;
   integer usage_peak;
+  integer round;
 
   // Run six streams against one cap and check the large wait and the cap. A waiting port
   // takes every second cell that its card frees, so it waits for at most twice its 33
   // cells. The small streams race each other, so their longest wait is only reported.
+  // A small unicast stream of class 1 or 2 gets only what the large stream's class leaves
+  // when that is class 0, so it is only reported as well.
   task admission_share_run;
     input [11:0] usage_address;
+    input integer usage_cap;
     integer sample;
     integer small_longest;
+    reg     small_granted;
     begin
       register_write(12'h003, {26'd0, watch_card[5:0]});
       segment_on = 1'b1;
@@ -930,9 +935,13 @@ module scheduler_tb #(
       $display("  longest wait in cells sent: large %0d (bound 70), small %0d", longest_wait[0], small_longest);
       check(stream_granted[0] >= 10, "the large packets keep being granted");
       check(longest_wait[0] <= 70, "a large packet waits for at most 2 x 33 cells, with 4 in flight");
-      check(stream_granted[1] >= 10 && stream_granted[2] >= 10 && stream_granted[3] >= 10 &&
-            stream_granted[4] >= 10 && stream_granted[5] >= 10, "every small stream keeps being granted");
-      check(usage_peak <= 66, "usage stays within the cap of 66");
+      small_granted = 1'b1;
+      for (sample = 1; sample < 6; sample = sample + 1)
+        if ((stream_multicast[sample] || stream_class[sample] == stream_class[0]) && stream_granted[sample] < 10)
+          small_granted = 1'b0;
+      check(small_granted, "every small stream of the large stream's class keeps being granted");
+      $display("  usage limit %0d", usage_cap);
+      check(usage_peak <= usage_cap, "usage stays within the cap, or half the cap for the lowest class");
       wait_cycles(3000);
     end
   endtask
@@ -1148,7 +1157,11 @@ module scheduler_tb #(
     add_stream(0, 1, 9, 0, 8);
     add_stream(1, 0, 2, 1, 4);
     segment_on = 1'b1;
+
+    // Wait until card 40's share is used, which takes longer with three classes' counters to refresh
     wait_cycles(2500);
+    for (round = 0; round < 20 && occupancy[40] < share; round = round + 1)
+      wait_cycles(100);
     mark = received_group;
     wait_cycles(500);
     check(received_group == mark && down_card_seen[40] == 0, "group 9 waits while card 40 is still up");
@@ -1757,7 +1770,17 @@ module scheduler_tb #(
     add_stream(0, 0, 20, 0, 32);
     for (index = 1; index < 6; index = index + 1)
       add_stream(index, 0, 20, index % CLASSES, 2);
-    admission_share_run(12'h009);
+    admission_share_run(12'h009, 66);
+    end_test;
+
+    // The same in the lowest class, which is granted within half the cap and 3 cells
+    begin_test("admission_share_lower");
+    start(8'd21, 1'b1, 1'b1);
+    drain_gap = 8;
+    watch_card = 28;
+    for (index = 0; index < 6; index = index + 1)
+      add_stream(index, 0, 28, CLASSES - 1, index == 0 ? 32 : 2);
+    admission_share_run(12'h009, 36);
     end_test;
 
     // The same at the multicast cap, with one group for every port
@@ -1768,7 +1791,7 @@ module scheduler_tb #(
     add_stream(0, 1, 5, 0, 32);
     for (index = 1; index < 6; index = index + 1)
       add_stream(index, 1, 5, 0, 2);
-    admission_share_run(12'h00a);
+    admission_share_run(12'h00a, 66);
     end_test;
 
     // A cap written below the large stream's 33 cells while it owns the set-aside
@@ -1802,6 +1825,49 @@ module scheduler_tb #(
     admission_pair_run(8'd17, 300, 3, 25);
     admission_pair_run(8'd18, 8, 4, 26);
     admission_pair_run(8'd19, 300, 4, 27);
+
+    // Two stalled cards fed 1-cell packets in class 0 and through groups of two classes,
+    // which filled the buffer with 4 x 65 cells while healthy card 33 waited
+    begin_test("shared_limit");
+    start(8'd22, 1'b1, 1'b1);
+    register_write(12'h002, 32'h00ff_ffff);
+    share = 48;
+    drain_gap = 0;
+    message_gap = 5;
+    card_dead[1] = 1'b1;
+    card_dead[16] = 1'b1;
+    add_stream(0, 0, 1, 0, 1);
+    add_stream(1, 0, 16, 0, 1);
+    add_stream(2, 1, 5, CLASSES - 1, 1);
+    add_stream(3, 1, 12, CLASSES - 2, 1);
+    add_stream(4, 0, 33, 0, 32);
+    segment_on = 1'b1;
+    wait_cycles(6000);
+    usage_peak = 0;
+    mark = received_unicast[33];
+    for (round = 0; round < 16; round = round + 1) begin
+      wait_cycles(250);
+      register_read(12'h00f);
+      if (read_word > usage_peak)
+        usage_peak = read_word;
+    end
+    register_write(12'h003, 32'd1);
+    register_read(12'h009);
+    value = read_word;
+    register_write(12'h003, 32'd16);
+    register_read(12'h009);
+    later = read_word;
+    register_read(12'h00a);
+    $display("  usage of cards 1 and 16 %0d and %0d, multicast %0d, buffer level %0d", value, later, read_word,
+             buffer_level);
+    segment_on = 1'b0;
+    $display("  card 33 received %0d cells in 4,000 cycles, TOTAL_USAGE peak %0d",
+             received_unicast[33] - mark, usage_peak);
+    register_read(12'h005);
+    check(read_word[1] == 1'b0 && read_word[16] == 1'b0, "the stalled cards stay up");
+    check(received_unicast[33] - mark > 300, "healthy card 33 keeps flowing");
+    check(usage_peak <= 198 + 33, "TOTAL_USAGE stays within 4 x 33 + 66 and the healthy card's 33");
+    end_test;
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
