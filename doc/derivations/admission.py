@@ -24,7 +24,8 @@ LOOKUP_CYCLES = 4
 PACK_OVERHEAD = 13
 MULTICAST = 64
 FLUSH_CYCLES = 5000
-RULES = ('present', 'hold', 'overshoot', 'share', 'pair')
+SHARED_LIMIT = 165
+RULES = ('present', 'hold', 'overshoot', 'share', 'pair', 'classes')
 
 
 def need(length):
@@ -44,9 +45,11 @@ class Rule:
         self.holders = {}
         self.overshoot = 0
 
-    def answer(self, port, key, cells, usage):
+    def answer(self, port, key, cells, usage, cls=0, total=0):
         if self.name == 'pair':
             return self.answer_pair(port, key, cells, usage)
+        if self.name == 'classes':
+            return self.answer_classes(port, key, cells, usage, cls, total)
         free = CAP - usage
         owner = self.owner.get(key)
         if self.name == 'share' and owner is not None and owner != port:
@@ -86,6 +89,32 @@ class Rule:
             if role:
                 parity = 1 - holders[next(iter(holders))]['parity'] if holders else 0
                 holders[port] = {'role': role, 'need': cells, 'cells': 0, 'parity': parity}
+        return grant
+
+    # Keep half of a card's cap for class 0, let class 0 look past the set-asides of lower
+    # classes, and grant above half a cap only within the shared limit of the buffer
+    def answer_classes(self, port, key, cells, usage, cls, total):
+        holders = self.holders.setdefault(key, {})
+        lower = cls > 0 and key < MULTICAST
+        half = CAP // 2 - SHORTEST_NEED if lower else 0
+        seen = holders if (lower or key >= MULTICAST or any(h['top'] for h in holders.values())) else {}
+        others = sum(h['cells'] for p, h in seen.items() if p != port)
+        grant = usage + cells + half <= CAP - others
+        if usage + cells > CAP // 2 and total + cells > SHARED_LIMIT:
+            grant = False
+        if grant:
+            holders.pop(port, None)
+            self.overshoot = max(self.overshoot, usage + cells - CAP)
+        elif port not in holders and cells + half <= CAP:
+            roles = {h['role'] for h in holders.values()}
+            role = None
+            if 'owner' not in roles and cells > SHORTEST_NEED:
+                role = 'owner'
+            elif 'follower' not in roles and cells <= SHORTEST_NEED:
+                role = 'follower'
+            if role:
+                parity = 1 - holders[next(iter(holders))]['parity'] if holders else 0
+                holders[port] = {'role': role, 'need': cells, 'cells': 0, 'parity': parity, 'top': not lower}
         return grant
 
     def popped(self, key):
@@ -172,11 +201,11 @@ class Model:
     def arrive(self, now_ns):
         for port in self.ports:
             while port.next < len(port.frames):
-                length, key, gap = port.frames[port.next]
+                length, key, gap, cls = port.frames[port.next]
                 if self.saturated:
                     if port.rows + math.ceil(length / 32) > ROWS or len(port.queue) >= DESCRIPTORS:
                         break
-                    port.queue.append((length, key))
+                    port.queue.append((length, key, cls))
                     port.rows += math.ceil(length / 32)
                     port.next += 1
                     continue
@@ -191,7 +220,7 @@ class Model:
                 if port.rows + rows > ROWS or len(port.queue) >= DESCRIPTORS:
                     port.dropped += 1
                 else:
-                    port.queue.append((length, key))
+                    port.queue.append((length, key, cls))
                     port.rows += rows
             port.peak = max(port.peak, port.rows)
 
@@ -199,28 +228,34 @@ class Model:
         now_us = self.cycle * CYCLE_NS / 1000
         return any(start <= now_us < end for start, end in self.stops)
 
-    # Send one cell every 4.17 cycles to a queue whose card has room
+    # Send one cell every 4.17 cycles to a queue whose counter has room, class 0 first. A
+    # slow card's far end frees its cells class 0 first.
     def serve(self):
         self.serve_credit += 1.0
         for card, rate in self.slow.items():
-            held = self.far_held.get(card, 0.0)
-            self.far_held[card] = max(0.0, held - rate * CYCLE_NS / 1000)
+            budget = rate * CYCLE_NS / 1000
+            for cls in range(3):
+                held = self.far_held.get((card, cls), 0.0)
+                taken = min(held, budget)
+                self.far_held[(card, cls)] = held - taken
+                budget -= taken
         if self.serve_credit < self.cell_cycles or self.stopped():
             self.serve_credit = min(self.serve_credit, self.cell_cycles)
             return
-        keys = [key for key, count in self.queues.items() if count > 0 and
-                self.far_held.get(key, 0.0) + 1 <= FAR_SHARE * 2]
-        if not keys:
+        queues = [queue for queue, count in self.queues.items() if count > 0 and
+                  self.far_held.get(queue, 0.0) + 1 <= FAR_SHARE]
+        if not queues:
             self.serve_credit = min(self.serve_credit, self.cell_cycles)
             return
         self.serve_credit -= self.cell_cycles
-        keys.sort()
+        top = min(cls for _, cls in queues)
+        keys = sorted(key for key, cls in queues if cls == top)
         later = [key for key in keys if self.serve_order and key > self.serve_order[-1]]
         key = (later or keys)[0]
         self.serve_order = [key]
-        self.queues[key] -= 1
+        self.queues[(key, top)] -= 1
         if key in self.slow:
-            self.far_held[key] = self.far_held.get(key, 0.0) + 1
+            self.far_held[(key, top)] = self.far_held.get((key, top), 0.0) + 1
         self.usage[key] -= 1
         self.rule.popped(key)
 
@@ -230,13 +265,14 @@ class Model:
             for work in [w for w in self.packing[kind] if w['done'] <= self.cycle]:
                 self.packing[kind].remove(work)
                 port = self.ports[work['port']]
-                length, key = port.queue.pop(0)
+                length, key, cls = port.queue.pop(0)
                 port.rows -= math.ceil(length / 32)
-                before = self.residue.get(key, 0)
+                queue = (key, cls)
+                before = self.residue.get(queue, 0)
                 cells = (before + length + 4) // 64
-                self.residue[key] = (before + length + 4) % 64
-                self.written[key] = self.cycle
-                self.queues[key] = self.queues.get(key, 0) + cells
+                self.residue[queue] = (before + length + 4) % 64
+                self.written[queue] = self.cycle
+                self.queues[queue] = self.queues.get(queue, 0) + cells
                 self.usage[key] -= work['cells'] - cells
                 port.state = 'idle'
                 port.ready_at = self.cycle + 1 + LOOKUP_CYCLES
@@ -252,11 +288,11 @@ class Model:
     def flush(self):
         if self.cycle % 64:
             return
-        for key, fill in self.residue.items():
-            if fill and self.cycle - self.written[key] >= FLUSH_CYCLES:
-                self.residue[key] = 0
-                self.queues[key] = self.queues.get(key, 0) + 1
-                self.usage[key] = self.usage.get(key, 0) + 1
+        for queue, fill in self.residue.items():
+            if fill and self.cycle - self.written[queue] >= FLUSH_CYCLES:
+                self.residue[queue] = 0
+                self.queues[queue] = self.queues.get(queue, 0) + 1
+                self.usage[queue[0]] = self.usage.get(queue[0], 0) + 1
 
     # Ask one ready port every three cycles and answer two cycles later
     def admit(self):
@@ -266,12 +302,13 @@ class Model:
             port = self.ports[request['port']]
             key = request['key']
             usage = self.usage.get(key, 0)
-            grant = self.rule.answer(request['port'], key, request['cells'], usage)
+            grant = self.rule.answer(request['port'], key, request['cells'], usage, request['cls'],
+                                     sum(self.usage.values()))
             if request['cells'] == LARGEST_NEED and self.large_first is None:
                 self.large_first = request['asked']
             if grant:
                 self.usage[key] = usage + request['cells']
-                self.dispatch[1 if key == MULTICAST else 0] = (request['port'], request['cells'])
+                self.dispatch[1 if key >= MULTICAST else 0] = (request['port'], request['cells'])
                 port.state = 'sent'
                 port.waited = False
                 if port.waiting_since is not None:
@@ -296,12 +333,12 @@ class Model:
             port = self.ports[number]
             if port.state != 'ready':
                 continue
-            length, key = port.queue[0]
-            if self.dispatch[1 if key == MULTICAST else 0] is not None:
+            length, key, cls = port.queue[0]
+            if self.dispatch[1 if key >= MULTICAST else 0] is not None:
                 continue
             if self.rule.name == 'hold' and not port.waited and key in waiting_keys:
                 continue
-            self.in_flight = {'port': number, 'key': key, 'cells': need(length),
+            self.in_flight = {'port': number, 'key': key, 'cls': cls, 'cells': need(length),
                               'asked': self.cycle, 'answer': self.cycle + 2}
             port.state = 'asked'
             self.pointer = (number + 1) % 6
@@ -333,18 +370,23 @@ def case_ports(name, first_frames=None):
         if first_frames is not None and len(ports[frame.port]) >= first_frames:
             continue
         entry = case.addresses.get(int.from_bytes(frame.data[:6], 'big'))
+        cls = 0
         if frame.error is not None or entry is None:
             key = None
+        elif entry[0] == 'multicast':
+            cls = case.group_class.get(entry[1], 0)
+            key = MULTICAST + cls
         else:
-            key = MULTICAST if entry[0] == 'multicast' else entry[1]
-        ports[frame.port].append((len(frame.data), key, frame.gap_ns))
+            cls = case.class_map.get(vlan_pcp(frame.data), 0)
+            key = entry[1]
+        ports[frame.port].append((len(frame.data), key, frame.gap_ns, cls))
     return ports
 
 
-def unit_ports():
-    ports = [[(2000, 9, 0)] * 8]
+def unit_ports(cls=0):
+    ports = [[(2000, 9, 0, cls)] * 8]
     for _ in range(1, 6):
-        ports.append([(64, 9, 0)] * 300)
+        ports.append([(64, 9, 0, cls)] * 300)
     return ports
 
 
@@ -375,16 +417,18 @@ def main(argv=None):
 
     print('unit case: port 0 sends 8 frames of 2,000 bytes, ports 1 to 5 300 of 64 bytes, card drains 1 cell in 4 cycles')
     for rule in rules:
-        small_done = lambda m: all(not p.queue and p.next >= len(p.frames) for p in m.ports[1:])
-        model = Model(unit_ports(), rule, saturated=True, cell_cycles=4.0).run(2000, small_done)
-        result = summary(model)
-        print(f'  {rule:10} large packets granted {len(model.large_waits)} of 8 while small ones ran, '
-              f'longest wait {result["large"]} cycles (bound 648), overshoot {result["overshoot"]}')
+        for cls in ((0, 2) if rule == 'classes' else (0,)):
+            small_done = lambda m: all(not p.queue and p.next >= len(p.frames) for p in m.ports[1:])
+            model = Model(unit_ports(cls), rule, saturated=True, cell_cycles=4.0).run(2000, small_done)
+            result = summary(model)
+            print(f'  {rule:10} class {cls}: large packets granted {len(model.large_waits)} of 8 while small ones '
+                  f'ran, longest wait {result["large"]} cycles (bound 648), overshoot {result["overshoot"]}')
 
     cases = (
         ('slow_share', 'top_slow_share', {5: 0.174}, ()),
         ('slow_card', 'top_slow_card', {5: 0.174}, ()),
         ('in_phase', 'top_in_phase', {}, ()),
+        ('class_priority', 'top_class_priority', {5: 1.0}, ()),
     )
     for title, name, slow, stops in cases:
         print(title)
