@@ -988,6 +988,9 @@ and the single epoch, the class map and group classes, the trace filter by
 class, the width of every register that the class count touches, and the
 credit round trip over 192 counters.
 
+Case T5 was found when the buffer argument was worked through again for the
+fix of T2, with the stalled cards and classes counted as holders of a cap.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -1006,11 +1009,25 @@ credit round trip over 192 counters.
        and class 0 waits. Each class got a third of the 1,137 cells, and
        port 2 dropped two class 0 frames for want of rows.
      - medium
-     - Open. A share of the cap per class, or grants in class order for one
-       card, is expected. Not yet chosen.
-     - Top-level case ``class_priority`` (``make -C tb/top
-       class_priority``), outside the review set, fails 3 of 45 checks
-       (README, known issues).
+     - Classes 1 and 2 of a card share 36 cells of its cap, and class 0
+       keeps the rest (30 at the reset cap) and counts no set-aside of a
+       class 1 or 2 holder. A class 0 maximum packet then waits for at most
+       3 freed cells of the lower classes (specification, Admission and
+       arbitration; Rates and sizes, Cell buffer and caps). The 36 cells
+       take an owner of 33 and a follower of 3. The first form kept half
+       the cap (33) for the lower classes, and both set-asides of a lowest
+       class card filled while neither fitted, so ``admission_share_lower``
+       granted no large packet.
+     - ``class_priority`` delivers all 14 class 0 frames, where port 2
+       dropped one on the RTL before the fix (13 of 14 committed). It still
+       fails 41 of 45, because ports 0 and 1 drop one class 2 and two class
+       1 frames and the case checks for no drop at any port. Under strict
+       priority those ports must drop (specification, Cell buffer and
+       caps), so the case's check, not the rule, is open, and it stays
+       outside the review set. ``tb/scheduler`` cases ``admission_share``
+       (class 0 large stream, class 1 and 2 small streams only reported)
+       and ``admission_share_lower`` (all in the lowest class, usage at
+       most 36) pass with two and three classes.
    * - T2
      - Group 40 is class 2 with slow card 5 (0.174 cells/us) as its only
        member, and group 41 is class 0 with cards 10 and 11 at full rate.
@@ -1025,8 +1042,8 @@ credit round trip over 192 counters.
        group waits for a slow member holds at most 66 cells and leaves 66 to
        the others. The multicast set-aside is kept per class. One stalled
        card in groups of every class still leaves 58 cells, but two stalled
-       cards in groups of two classes now fill the buffer (specification,
-       Rates and sizes, Cell buffer and caps).
+       cards in groups of two classes then fill the buffer, which case T5
+       bounds.
      - ``multicast_cap`` passes 46 of 46 (fails 3 of 46 before).
        ``tb/scheduler`` reads and writes ``MCAST_TOTAL`` and
        ``MCAST_CLASS_USAGE``.
@@ -1047,3 +1064,23 @@ credit round trip over 192 counters.
      - low
      - Open. The delivery check should pair frames by content.
      - No test yet.
+   * - T5
+     - With the multicast caps per class of T2, two stalled cards in groups
+       of two classes hold 4 x 66 = 264 cells and fill the buffer, so a
+       healthy card's cells find no room. In ``tb/scheduler`` case
+       ``shared_limit`` (cards 1 and 16 stalled, fed 1-cell packets in class
+       0 and through groups 5 and 12 of two classes) the buffer held 256
+       cells and healthy card 33 received none in 4,000 cycles with two
+       classes. With three classes it held 255 and card 33 received 956
+       cells, because one free cell lets a healthy card through. A
+       top-level form with two slow cards at 0.3 cells/us passed before the
+       fix with maximum, mixed and 124-byte frames, and is not kept.
+     - medium
+     - A grant that takes a card or multicast class above half its cap
+       needs ``TOTAL_USAGE`` plus its cells within 165. The cards and
+       classes above 33 cells then hold at most 165 together, and four
+       stalled holders of any kind at most 198, leaving 58 (specification,
+       Rates and sizes, Cell buffer and caps). Five leave 25.
+     - ``shared_limit`` passes with two and three classes (card 33 receives
+       858 and 859 cells, ``TOTAL_USAGE`` at most 199), and fails with two
+       classes on the RTL before the fix.

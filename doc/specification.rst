@@ -301,6 +301,23 @@ lowered is closed. The set-aside only refuses grants, so a card
 never holds more than it could under the plain rule. Rates and sizes,
 Admission waits, derives the bounds of the waits.
 
+Two more rules refuse grants. They keep class 0 ahead at a busy card and
+keep stalled cards from filling the cell buffer:
+
+- Classes 1 and 2 of a card share 36 cells of its cap, a maximum packet and
+  a shortest one. A unicast request of class 1 or 2 is granted only if the
+  card's usage plus its cells fits under 36 cells, less the set-asides. The
+  rest of the cap (30 cells at the reset cap of 66) is kept for class 0,
+  and a class 0 request does not count the set-asides of class 1 and 2
+  holders. With a cap of 36 or less every class has the whole cap.
+- A grant that takes the usage of a card, or of a class's multicast queues,
+  above half its cap (33 cells) needs room in the buffer as a whole. The
+  usage of every card and multicast class together, with the request's
+  cells, must stay within 165 cells (``TOTAL_USAGE``). The first 33 cells
+  of a card or class are never refused for this reason.
+
+Rates and sizes, Cell buffer and caps, derives both figures.
+
 Traffic classes
 ---------------
 
@@ -1011,39 +1028,72 @@ multicast queues of all classes together to 132 cells, so a class whose
 groups wait for a slow member holds at most its own 66 and leaves 66 to the
 other classes. Packing a maximum packet takes 4 + 9 + 63 cycles (1.52 us)
 from the admission request, less than the 2.75 us in which the 33 cells
-before it are sent at full rate, so a card or a multicast class at full rate
-never waits at its cap.
+before it are sent at full rate, so a card fed class 0, or a multicast
+class, at full rate never waits at its cap while the buffer has room (see
+below).
 
-A card that stops taking cells holds its unicast cells, at most 66, and
-stops every multicast group that it belongs to. The buffer of 256 cells
-holds three caps of 66 and still leaves 58 cells, more than one maximum
-packet, so the stalls in the table leave room for every other card and
-class.
+A card that stops taking cells holds its unicast cells and stops every
+multicast group that it belongs to, so its groups' classes hold their
+multicast cells too. Each such card or class is a holder below. With the
+caps alone, each holder keeps up to 66 cells. Two stalled cards in groups
+of two classes then hold 4 x 66 = 264 cells, more than the buffer, and a
+healthy card's cells find no room until the card-down rule removes a dead
+card. A slow card whose limits keep advancing is never removed. The
+``shared_limit`` case of the scheduler testbench shows it: two stalled cards
+fed 1-cell packets in class 0 and through groups of two classes fill the
+buffer with 4 x 65 cells, and a healthy card receives nothing.
 
-.. table:: Cells held by stalled cards
+The shared limit of Admission and arbitration bounds this. A grant that
+takes a holder above 33 cells needs the usage of the whole buffer, with the
+grant, to stay within 165. Take the holders above 33 cells at any time, and
+the last grant that took one of them there. The buffer held at most 165
+cells after that grant, and each of these holders has lost cells or kept
+them since, never gained above 33. So the holders above 33 cells hold at
+most 165 together, except for flush cells. With ``m`` of them above 33, the
+cells above 33 are at most ``min(33 m, 165 - 33 m)``, which is 66 at most
+(``m`` = 2 or 3). ``k`` stalled holders therefore keep at most
+``min(66 k, 33 k + 66)`` cells.
 
-   ===============  ==========================  =====  =====
-   Stalled cards    Their groups                Held   Left
-   ===============  ==========================  =====  =====
-   1                in every class              198    58
-   2                in one class at most        198    58
-   3                none                        198    58
-   2                in two or three classes     264    none
-   ===============  ==========================  =====  =====
+.. table:: Cells held by stalled cards and multicast classes
 
-In the last row the buffer fills, the segmenter stalls and every card waits
-until the card-down rule removes a dead card, within ``DOWN_TIME``, which
-the port buffers absorb (Packet buffer). A slow card whose limits keep
-advancing is never removed, so two slow cards in groups of two classes stall
-the fabric to their drain rate. With one multicast cap for all classes the
-same happened only from three stalled cards with groups, but a slow member
-of one class's group held back the multicast of every class (review case
-T2). The set-aside of Admission and arbitration only refuses grants, so no
+   ========  ==============================================  =====  =====
+   Holders   Example                                         Held   Left
+   ========  ==============================================  =====  =====
+   2         one card in a group of one class                132    124
+   3         three cards without groups                      165    91
+   4         two cards in groups of two classes, or one      198    58
+             card in groups of all three
+   5         two cards in groups of three classes            231    25
+   6         six cards without groups                        264    none
+   ========  ==============================================  =====  =====
+
+Four stalled holders, of any kind, leave 58 cells, more than one maximum
+packet. Release 1.0, with one multicast cap, left 58 cells with three
+stalled cards only while none of them was in a group. Every card or class
+that is not stalled still gets 33 cells, one maximum packet, at any usage
+of the buffer, so it keeps flowing one packet at a time when the holders
+have taken the room above it.
+
+The 165 cells cost a card or class at full rate nothing while the rest of
+the buffer holds 132 cells or fewer, because its second maximum packet then
+fits. When the rest holds more, the second packet waits for the buffer,
+and a maximum-packet stream to one card runs one packet at a time.
+
+Classes 1 and 2 of a card share 36 cells (Admission and arbitration). A
+card fed maximum packets in those classes alone holds one of them, so it is
+sent one packet at a time, and ``in_phase`` (six ports of maximum frames
+to one card, all class 2) waits longer than with the whole cap. Class 0
+finds room for a maximum packet whenever its own cells ahead of it leave
+33 cells, less the 3 cells by which classes 1 and 2 may overrun half the
+cap. In ``class_priority`` the far end frees card 5's cells class 0 first,
+at 1.0 cells/us. Class 0 arrives at 0.78 cells/us, so classes 1 and 2 are
+sent 0.22 cells/us while their 24 maximum frames arrive in 195 us. Their
+751 cells need 751 - 43 = 708 cells of buffering, against 128 in the far
+end's two shares, 36 in the cap and 2 x 250 in the two port buffers, 664
+in all. Those ports must therefore drop frames under strict priority.
+
+The set-aside of Admission and arbitration only refuses grants, so no
 grant takes a usage above its cap, and these figures hold with it.
-
-The cap is summed over a card's classes, so the class count changes none of
-these figures. A card fed maximum packets in all three classes holds two of
-them, and the third waits at the cap until one has left.
 
 The caps do not cover the credit round trip. That is covered by the far
 end's buffer share for each counter, which must hold the cells that one
@@ -1125,6 +1175,18 @@ The multicast set-asides are kept per class against ``MCAST_CAP``, and a
 multicast request that fits under its class cap but not under
 ``MCAST_TOTAL`` waits as under the plain rule, with no bound.
 
+The class rule and the shared limit change these bounds in three ways. A
+class 0 request does not count the set-asides of class 1 and 2 holders, and
+their grants leave the card's usage at most 36 less their set-asides, so a
+class 0 holder's bound above holds with the cells of class 0 holders only.
+A class 1 or 2 holder's bound holds against 36 cells instead of the cap,
+and a class 0 cell granted meanwhile adds to its count like a flush cell,
+because strict priority lets class 0 take the card whole. A request that
+takes its card or class above 33 cells also waits while the buffer's usage
+is above 165 less its cells. With no holder stalled besides its own card or
+class, the rest of the buffer holds far less than that in every case
+below, and no bound in freed cells is derived for the other case.
+
 Five rules were worked through the review cases with
 ``doc/derivations/admission.py`` (commit f7e996a for the first four, f0a6397
 for two holders). It models the round robin of one request every three
@@ -1163,6 +1225,36 @@ overshoot. The hold breaks C2. One holder meets both bars with the caps
 unchanged, but starves a small packet behind an owner of fewer than twice
 its cells. Two holders bound that wait for 3-cell packets and leave the
 other figures within the bars.
+
+The class rule and the shared limit were then added to the model as a
+sixth rule, together with a far end that frees a slow card's cells class 0
+first and a scheduler that serves the classes in strict priority, 64 cells
+of far-end share per counter. The model changed, so the two holders were
+run again beside the new rule (``runs/class-admission``).
+
+.. table:: Two holders without and with the class rule and the shared limit
+
+   ==============================================  ===========  ===========
+   Figure                                          Two holders  With the
+                                                                class rule
+   ==============================================  ===========  ===========
+   unit case, longest large wait (cycles, bound    252          252, 283
+   648), class 0, class 2                                       in class 2
+   ``slow_share``, port 0 longest wait (us)        193.8        193.8
+   ``slow_share`` and ``slow_card``, frames        0            0
+   dropped
+   ``in_phase``, longest wait (us)                 11.6         22.0
+   ``class_priority``, class 0 longest wait (us)   0.0          6.9
+   ``class_priority``, frames dropped, ports 0, 1  0, 0, 0      1, 2, 0
+   and 2
+   ``connector_pull``, ten settings, longest wait  44.2         47.7
+   (us), frames dropped                            and 0        and 0
+   ==============================================  ===========  ===========
+
+The model still drops nothing in ``class_priority`` under two holders,
+where the RTL dropped class 0 frames, so the RTL runs decide. Under the
+class rule the model and the RTL drop the same frames, one of class 2 and
+two of class 1, which the arithmetic of Cell buffer and caps requires.
 
 SYNC time-out
 ^^^^^^^^^^^^^

@@ -388,6 +388,9 @@ scheduler keeps, per card, the cells granted, the cells released and the
 cells freed (sent, discarded or refused at arrival), and the usage is granted
 minus released minus freed. The multicast queues of each class have one such
 usage, and the sum over the classes has a cap of its own (``MCAST_TOTAL``).
+One more register keeps the usage of every card and class together
+(``TOTAL_USAGE``), stepped by the same grants, releases, flush cells,
+refusals and dequeues as the tables.
 
 .. table:: Admission answers
 
@@ -398,8 +401,11 @@ usage, and the sum over the classes has a cap of its own (``MCAST_TOTAL``).
             (counted in ``PACKETS_DROPPED``)
    1 grant  usage plus the cells requested is at most the cap, less the
             cells set aside for other ports, and for multicast the usage of
-            all classes plus the cells is at most ``MCAST_TOTAL``. The cells
-            are added to the usage.
+            all classes plus the cells is at most ``MCAST_TOTAL``. For
+            unicast of class 1 or 2 the cap is 36 cells, and class 0 counts
+            no set-aside of a class 1 or 2 entry. A grant that takes the
+            usage above half the cap also needs ``TOTAL_USAGE`` plus the
+            cells to be at most 165. The cells are added to the usage.
    2 wait   otherwise, and before ``sweep_done``
    =======  ===================================================================
 
@@ -423,7 +429,10 @@ aside so far and whether the entry owns or follows. A card has at most one owner
 follower. A wait answer opens the asking port's entry when the request fits
 under the cap and the port has no entry for the card. It opens as the owner
 when the request has more than 3 cells and the card has no owner, and as the
-follower when the request has 3 cells and the card has no follower. The new entry starts out
+follower when the request has 3 cells and the card has no follower. An entry
+notes whether its request was of class 0 (or multicast), because a class 0
+request looks only at such entries, and a class 1 or 2 entry must fit under
+36 cells to open. The new entry starts out
 of phase with the other entry of its card, so the two take alternate cells
 that the card frees (a unicast dequeue or discard of the card, or a
 multicast dequeue), each up to its cell count. A holder's request must
@@ -444,6 +453,12 @@ is never seen, because a request comes at least two cycles after the answer
 that opened or closed an entry. The set-aside reads the dequeues two cycles
 late, in the same cycle as the usage, so the two never disagree. The
 specification derives the waits (Rates and sizes, Admission waits).
+
+The room kept for class 0 (``UCAST_CAP`` less 36, or none at a cap of 36
+or less) is registered from ``UCAST_CAP`` and added to the need of a class
+1 or 2 request, so the compare with the entry rooms stays as it was. The
+shared limit compares the cells requested with 165 less ``TOTAL_USAGE``,
+registered with the usage, in parallel with the room compare.
 
 The caps are derived from the largest frame. A 2,000-byte frame with its
 4-byte descriptor fills ``floor((2000 + 4 + 63) / 64) + 1 = 33`` cells in the

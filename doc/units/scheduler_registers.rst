@@ -14,7 +14,8 @@ a write.
    Address  Name                Access  Reset      Meaning
    =======  ==================  ======  =========  ================================================
    0x000    UCAST_CAP           RW      66         [9:0] cells that one card may hold or have
-                                                   reserved, summed over its classes
+                                                   reserved, summed over its classes. Classes
+                                                   1 and 2 get at most 36 of them.
    0x001    MCAST_CAP           RW      66         [9:0] cells that the multicast queues of one class
                                                    may hold or have reserved, the same for each class
    0x002    DOWN_TIME           RW      5,000      [23:0] core cycles of waiting without a limit
@@ -42,6 +43,9 @@ a write.
                                                    classes together may hold or have reserved
    0x00E    MCAST_CLASS_USAGE   RO      0          [9:0] cells held or reserved for multicast in
                                                    the class selected by CREDIT_SELECT
+   0x00F    TOTAL_USAGE         RO      0          [9:0] cells held or reserved for every card
+                                                   and multicast class together, held to 165 by
+                                                   grants above half a cap
    0x010    CELLS_IN            RO      0          cells taken from the segmenter
    0x011    CELLS_OUT           RO      0          data cells sent
    0x012    CELLS_DISCARDED     RO      0          cells refused at arrival or discarded for a
@@ -72,10 +76,10 @@ follows:
 - A counter read in the cycle of an increment returns the value before the
   increment. No increment is lost.
 - A CREDIT_LIMIT read in the cycle in which a message writes the same counter
-  returns the limit before the message. CREDIT_SENT and CARD_USAGE likewise
-  return the value before an update in the same cycle.
+  returns the limit before the message. CREDIT_SENT, CARD_USAGE and
+  TOTAL_USAGE likewise return the value before an update in the same cycle.
 - A write to UCAST_CAP, MCAST_CAP or MCAST_TOTAL applies to requests from the cycle after
-  the write is acknowledged. Reservations already granted are kept, even
+  the write is acknowledged, the room kept for class 0 included. Reservations already granted are kept, even
   above a lowered cap.
 - A write to DOWN_TIME applies to the period being counted, and a write to
   SYNC_TIME to the wait for an answer in progress.
