@@ -458,7 +458,9 @@ The room kept for class 0 (``UCAST_CAP`` less 36, or none at a cap of 36
 or less) is registered from ``UCAST_CAP`` and added to the need of a class
 1 or 2 request, so the compare with the entry rooms stays as it was. The
 shared limit compares the cells requested with 165 less ``TOTAL_USAGE``,
-registered with the usage, in parallel with the room compare.
+registered with the usage, in parallel with the room compare. A grant is
+added to ``TOTAL_USAGE`` one cycle late, to keep the grant out of the sum,
+and the next request, at least three cycles later, sees it.
 
 The caps are derived from the largest frame. A 2,000-byte frame with its
 4-byte descriptor fills ``floor((2000 + 4 + 63) / 64) + 1 = 33`` cells in the

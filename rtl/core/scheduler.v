@@ -1037,7 +1037,20 @@ module scheduler #(
                        (admit_cells > SHORTEST_NEED) & aside_fits;
   wire    open_follower = answered_wait & ~admit_holder & ~follower_taken &
                           (admit_cells <= SHORTEST_NEED) & aside_fits;
-  wire    mcast_pop = data_go & dec_multicast;
+  // Take a multicast dequeue into the usages and set-asides a cycle late, toward wait, to
+  // keep the dequeue decision off the paths into the rooms
+  reg        mcast_pop;
+  reg  [1:0] mcast_pop_class;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      mcast_pop <= 1'b0;
+      mcast_pop_class <= 2'd0;
+    end else begin
+      mcast_pop <= data_go & dec_multicast;
+      mcast_pop_class <= dec_class;
+    end
+
   reg  [35:0] grown_cells;
   reg  [5:0]  grown_phase;
   reg  [5:0]  next_valid;
@@ -1063,7 +1076,7 @@ module scheduler #(
     grown_cells = aside_cells;
     grown_phase = aside_phase;
     for (grow = 0; grow < 6; grow = grow + 1)
-      if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop && aside_card[6*grow +: 2] == dec_class :
+      if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop && aside_card[6*grow +: 2] == mcast_pop_class :
                                 pop_free && aside_card[6*grow +: 6] == free_card)) begin
         grown_phase[grow] = ~aside_phase[grow];
         if (!aside_phase[grow] && aside_cells[6*grow +: 6] < aside_need[6*grow +: 6])
@@ -1178,7 +1191,7 @@ module scheduler #(
         class_base = class_base + 10'd1;
       if (release_valid && release_multicast && sweep_done && release_class == usage_class[1:0])
         class_base = class_base - {4'd0, release_cells};
-      if (mcast_pop && dec_class == usage_class[1:0])
+      if (mcast_pop && mcast_pop_class == usage_class[1:0])
         class_base = class_base - 10'd1;
       next_class_usage[10*usage_class +: 10] = class_base;
       if (admit_grant && admit_multicast && admit_class == usage_class[1:0])
@@ -1191,9 +1204,12 @@ module scheduler #(
     else
       mcast_class_usage <= next_class_usage;
 
-  // Sum the usage of every card and multicast class with the same events as the tables
+  // Sum the usage of every card and multicast class with the same events as the tables. Add
+  // a grant a cycle late to keep the grant off the sum. A request comes at least two cycles
+  // after the last grant, so it always sees the grant in the room.
+  reg  [5:0] granted_cells;
   wire       unicast_step = flushed_write & ~sweep_active;
-  wire [9:0] total_step = (admit_grant ? {4'd0, admit_cells} : 10'd0) -
+  wire [9:0] total_step = {4'd0, granted_cells} -
                           (release_valid && sweep_done ? {4'd0, release_cells} : 10'd0) +
                           (unicast_step ? flushed_step : 10'd0) -
                           {9'd0, mcast_pop} +
@@ -1203,9 +1219,11 @@ module scheduler #(
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
+      granted_cells <= 6'd0;
       total_usage <= 10'd0;
       shared_room <= {1'b0, SHARED_LIMIT};
     end else begin
+      granted_cells <= admit_grant ? admit_cells : 6'd0;
       total_usage <= next_total_usage;
       shared_room <= {1'b0, SHARED_LIMIT} - {2'd0, next_total_usage};
     end
@@ -1221,7 +1239,7 @@ module scheduler #(
         mcast_granted <= mcast_granted + {4'd0, admit_cells};
       if (release_valid && release_multicast && sweep_done)
         mcast_released <= mcast_released + {4'd0, release_cells};
-      if (data_go && dec_multicast)
+      if (mcast_pop)
         mcast_freed <= mcast_freed + 10'd1;
       if (arrival_valid && arrival_pad && arrival_multicast && !arrival_bad)
         mcast_padded <= mcast_padded + 10'd1;
