@@ -1018,7 +1018,10 @@ fix of T2, with the stalled cards and classes counted as holders of a cap.
        the cap (33) for the lower classes, and both set-asides of a lowest
        class card filled while neither fitted, so ``admission_share_lower``
        granted no large packet.
-     - ``class_priority`` delivers all 14 class 0 frames, where port 2
+     - ``class_priority_fit`` (ten frames in each lower class, in the
+       review set) passes 45 of 45 and fails 42 of 45 on the RTL before the
+       fix (faa127d), where port 2 drops a class 0 frame.
+       ``class_priority`` delivers all 14 class 0 frames, where port 2
        dropped one on the RTL before the fix (13 of 14 committed). It still
        fails 41 of 45, because ports 0 and 1 drop one class 2 and two class
        1 frames and the case checks for no drop at any port. Under strict
@@ -1071,8 +1074,9 @@ fix of T2, with the stalled cards and classes counted as holders of a cap.
        ``shared_limit`` (cards 1 and 16 stalled, fed 1-cell packets in class
        0 and through groups 5 and 12 of two classes) the buffer held 256
        cells and healthy card 33 received none in 4,000 cycles with two
-       classes. With three classes it held 255 and card 33 received 956
-       cells, because one free cell lets a healthy card through. A
+       classes. With three classes the buffer filled as well, but card 33
+       still received 709 cells (859 after the fix), so the case passes
+       there before the fix. A
        top-level form with two slow cards at 0.3 cells/us passed before the
        fix with maximum, mixed and 124-byte frames, and is not kept.
      - medium

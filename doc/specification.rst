@@ -1041,7 +1041,8 @@ healthy card's cells find no room until the card-down rule removes a dead
 card. A slow card whose limits keep advancing is never removed. The
 ``shared_limit`` case of the scheduler testbench shows it: two stalled cards
 fed 1-cell packets in class 0 and through groups of two classes fill the
-buffer with 4 x 65 cells, and a healthy card receives nothing.
+buffer with 4 x 65 cells, and with two classes a healthy card receives
+nothing.
 
 The shared limit of Admission and arbitration bounds this. A grant that
 takes a holder above 33 cells needs the usage of the whole buffer, with the
@@ -1091,6 +1092,8 @@ sent 0.22 cells/us while their 24 maximum frames arrive in 195 us. Their
 751 cells need 751 - 43 = 708 cells of buffering, against 128 in the far
 end's two shares, 36 in the cap and 2 x 250 in the two port buffers, 664
 in all. Those ports must therefore drop frames under strict priority.
+``class_priority_fit`` sends ten frames in each lower class, 626 cells, and
+no port may drop there.
 
 The set-aside of Admission and arbitration only refuses grants, so no
 grant takes a usage above its cap, and these figures hold with it.

@@ -450,8 +450,9 @@ entries that match its card, each entry picking by the asking port, and
 takes the cap when none matches, so no subtraction lies between the request
 and the compare. The rooms follow an open or a close one cycle late, which
 is never seen, because a request comes at least two cycles after the answer
-that opened or closed an entry. The set-aside reads the dequeues two cycles
-late, in the same cycle as the usage, so the two never disagree. The
+that opened or closed an entry. The set-aside reads the unicast dequeues two cycles
+late and the multicast dequeues one cycle late, each in the same cycle as
+its usage, so the two never disagree. The
 specification derives the waits (Rates and sizes, Admission waits).
 
 The room kept for class 0 (``UCAST_CAP`` less 36, or none at a cap of 36

@@ -391,6 +391,18 @@ name.
                                                         the start marker, the trigger header and the
                                                         next 30 class 2 headers only (see Trace start
                                                         on the trigger)
+   multicast_cap         top_multicast_cap.case         class 2 group 40 of card 5 at 0.174 cells/us
+                                                        beside class 0 group 41 of full-rate cards
+                                                        10 and 11: every group 41 frame delivered
+                                                        (T2)
+   class_priority_fit    top_class_priority_fit.case    card 5 at 1.0 cells/us fed ten maximum frames
+                                                        each in classes 2 and 1 at line rate and
+                                                        fourteen in class 0 at 0.78 cells/us: no
+                                                        frame dropped (T1)
+   class_priority        top_class_priority.case        as ``class_priority_fit`` with twelve frames
+                                                        in classes 2 and 1, outside the review set:
+                                                        class 0 is delivered, and strict priority
+                                                        makes ports 0 and 1 drop (T1)
    full_64, full_mix,    generated                      six ports at line rate, rates measured
    full_max
    ====================  =============================  =============================================

@@ -25,7 +25,7 @@ RUN = $(CURDIR)/run_case.sh
 CI_CASES = short_mix alternating multicast_class core_reset
 REVIEW_CASES = startup stalled_card in_phase slow_card slow_share lost_rx_clock lost_credit_link lost_credit_link_trained epoch_change \
                reset_rx0 reset_eth_tx reset_fab_tx reset_crd_rx reset_sdram trace connector_pull group_move \
-               trace_load trace_trigger trace_start credit_wide_eye multicast_cap
+               trace_load trace_trigger trace_start credit_wide_eye multicast_cap class_priority_fit
 HOST_CASES = mdio host_paths alone_rx0 alone_rx1 alone_rx2 alone_rx3 alone_rx4 alone_rx5 alone_eth_tx alone_core \
              alone_fab_tx alone_crd_rx alone_sdram alone_host sync_lost slot_pair class_upset alone_rx0_cut_short \
              invalid_class sweep_last_message board_reset_trace

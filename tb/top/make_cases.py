@@ -238,6 +238,20 @@ def class_priority(rng):
     return case
 
 
+def class_priority_fit(rng):
+    case = base_case()
+    case.class_map = {pcp: 0 if pcp >= 6 else 1 if pcp >= 4 else 2 for pcp in range(8)}
+    add_unicast(case, (5,))
+
+    # Send classes 2 and 1 ten frames each, which the far end's shares, the 36 cells of the
+    # lower classes and the port buffers hold while class 0 takes 0.78 of 1.0 cells/us
+    for port, pcp, count, gap in ((0, 0, 10, MIN_GAP_NS), (1, 4, 10, MIN_GAP_NS), (2, 6, 14, 23840)):
+        for _ in range(count):
+            case.frames.append(Frame(port, gap, make_frame(rng, unicast_address(5), source_of(port),
+                                                           MAX_FRAME, pcp)))
+    return case
+
+
 def multicast_cap(rng):
     case = base_case()
     case.class_map = {pcp: 0 if pcp >= 6 else 1 if pcp >= 4 else 2 for pcp in range(8)}
@@ -269,6 +283,7 @@ CASES = {
     'top_reset_alone': (reset_alone, 29),
     'top_class_priority': (class_priority, 42),
     'top_multicast_cap': (multicast_cap, 43),
+    'top_class_priority_fit': (class_priority_fit, 44),
 }
 
 FULL = {
@@ -280,6 +295,9 @@ FULL = {
 }
 
 DESCRIPTIONS = {
+    'top_class_priority_fit': ['Slow card 5, draining 1.0 cells/us, fed ten maximum frames in class 2 by',
+                               'port 0 and in class 1 by port 1 at line rate, and fourteen in class 0 by',
+                               'port 2 every 40 us, 0.78 cells/us. No frame may be dropped.', ''],
     'top_multicast_cap': ['Class 2 group 40, whose one member is slow card 5 at 0.174 cells/us, and',
                           'class 0 group 41 of cards 10 and 11 that drain at full rate, both fed',
                           'maximum frames at line rate. Every group 41 frame must be delivered.', ''],

@@ -18,6 +18,7 @@ settings() {
     slow_card)        echo "tests/cases/top_slow_card.case +slow_card=5 +slow_rate=0.174 +limit_us=4000" ;;
     slow_share)       echo "tests/cases/top_slow_share.case +slow_card=5 +slow_rate=0.174 +limit_us=4000" ;;
     class_priority)   echo "tests/cases/top_class_priority.case +slow_card=5 +slow_rate=1.0 +limit_us=2500" ;;
+    class_priority_fit) echo "tests/cases/top_class_priority_fit.case +slow_card=5 +slow_rate=1.0 +limit_us=2500" ;;
     multicast_cap)    echo "tests/cases/top_multicast_cap.case +slow_card=5 +slow_rate=0.174 +limit_us=3000" ;;
     lost_rx_clock)    echo "tests/cases/top_lost_clock.case +scenario=lost_rx_clock +cut_port=2 +cut_frame=1 +limit_us=3000" ;;
     lost_credit_link) echo "tests/cases/top_lost_link.case +scenario=lost_credit_link +reset_after_us=40 +limit_us=3000" ;;
