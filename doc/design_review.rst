@@ -824,7 +824,9 @@ bound for a small packet, and its fix added the follower's set-aside.
        release 1.0 (df05014). At b69f1e0 and later all ten fail again, 56 of
        61, with the same drops with and without the follower of case A45,
        so a change outside the set-aside moved the case, and it is not yet
-       found (``runs/admission-pair``). ``tb/segmenter`` case of large packets at a busy card's
+       found (``runs/admission-pair``). With the class rule and the shared
+       limit of cases T1 and T5 all ten still fail 56 of 61, with fewer
+       drops at the 10 us settings (``runs/class-admission``). ``tb/segmenter`` case of large packets at a busy card's
        cap passes, longest wait 293 cycles against 648 (1,598 on release
        1.0). ``tb/scheduler`` cases ``admission_share`` and
        ``admission_multicast`` pass, longest large wait 65 and 64 cells sent

@@ -1083,10 +1083,11 @@ and a maximum-packet stream to one card runs one packet at a time.
 Classes 1 and 2 of a card share 36 cells (Admission and arbitration). A
 card fed maximum packets in those classes alone holds one of them, so it is
 sent one packet at a time, and ``in_phase`` (six ports of maximum frames
-to one card, all class 2) waits longer than with the whole cap. Class 0
-finds room for a maximum packet whenever its own cells ahead of it leave
-33 cells, less the 3 cells by which classes 1 and 2 may overrun half the
-cap. In ``class_priority`` the far end frees card 5's cells class 0 first,
+to one card, all class 2) waits longer than with the whole cap. A class 0
+maximum packet fits once the card's usage is 33 cells or less. Classes 1
+and 2 hold at most 36 of them, so besides its own class's cells ahead of it
+the packet waits for at most 3 of theirs to be freed, while the shared
+limit leaves it room. In ``class_priority`` the far end frees card 5's cells class 0 first,
 at 1.0 cells/us. Class 0 arrives at 0.78 cells/us, so classes 1 and 2 are
 sent 0.22 cells/us while their 24 maximum frames arrive in 195 us. Their
 751 cells need 751 - 43 = 708 cells of buffering, against 128 in the far
