@@ -1158,7 +1158,7 @@ module scheduler_tb #(
     add_stream(1, 0, 2, 1, 4);
     segment_on = 1'b1;
 
-    // Wait until card 40's share is used, which takes longer with three classes' counters to refresh
+    // Wait until card 40's share is used, then watch the group
     wait_cycles(2500);
     for (round = 0; round < 20 && occupancy[40] < share; round = round + 1)
       wait_cycles(100);
