@@ -67,7 +67,7 @@ module scheduler #(
   localparam [9:0] UCAST_CAP_RESET = 10'd66;
   localparam [9:0] MCAST_CAP_RESET = 10'd66;
   localparam [9:0] MCAST_TOTAL_RESET = 10'd132;
-  // Four stalled halves of 33 and 66 above them leave 58 of the 256 cells
+  // Four stalled holders keep 4 x 33 + 66 cells and leave 58 of the 256
   localparam [10:0] SHARED_LIMIT = 11'd165;
   // Frames of 64 to 124 bytes
   localparam [5:0] SHORTEST_NEED = 6'd3;
