@@ -88,6 +88,7 @@ nothing elsewhere.
 | `make -C tb/top review` cases, `class_priority_fit` among them | 25 of 26, `connector_pull` failing 56 of 61 as before |
 | `make -C tb/top full` | 3 of 3: 64-byte frames 9.473, mix 11.336 and 2,000-byte frames 11.623 M cells/s, the figures of the README's status |
 | `connector-sweep` | 0 of 10, each 56 of 61 (table below) |
+| `make -C tb/top host` cases | 21 of 21 |
 
 The review cases were run in three runner lists side by side, and the ring
 cases on the ring build of the same RTL. `make -C tb/top test` ran first on
@@ -137,4 +138,5 @@ share is used, and then checks the 500-cycle window as before.
 ## Not run
 
 The planted, coverage, netlist and four-state runs, `make ci` as a whole,
-and the full synthesis and place and route of the image.
+and the full synthesis and place and route of the image. The top-level runs
+were made on the RTL of b1005b5. The last RTL commit changes a comment only.
