@@ -276,7 +276,8 @@ packet's worst-case cell count, ``floor((length + 4 + 63) / 64) + 1``. The
 scheduler answers grant, wait or drop:
 
 - grant: the cells are reserved against the card's cap (unicast) or the
-  multicast cap, and the packet goes to its packer;
+  multicast caps of the packet's class and of all classes, and the packet
+  goes to its packer;
 - wait: the arbiter passes over this port and tries the next one, so a port
   whose head packet must wait never blocks the others;
 - drop: the card is down, and the packet is dropped whole and counted.
@@ -285,8 +286,8 @@ A packer that finishes a packet returns its unused reservation. A port has
 at most one packet in the segmenter at a time.
 
 A packet is granted when the card's usage plus its cells fits under the cap,
-less any cells set aside for other ports. A card (or the multicast cap) has
-at most two set-asides. The first port that is answered wait with more than
+less any cells set aside for other ports. A card (or the multicast cap of
+a class) has at most two set-asides. The first port that is answered wait with more than
 3 cells owns the first, and the first port that is answered wait with 3
 cells (frames of 64 to 124 bytes) follows with the second. From then on the
 two take alternate cells that the card frees, each up to its own cell count,
@@ -299,6 +300,23 @@ set-aside whose cell count no longer fits under a cap that the host has
 lowered is closed. The set-aside only refuses grants, so a card
 never holds more than it could under the plain rule. Rates and sizes,
 Admission waits, derives the bounds of the waits.
+
+Two more rules refuse grants. They keep class 0 ahead at a busy card and
+keep stalled cards from filling the cell buffer:
+
+- Classes 1 and 2 of a card share 36 cells of its cap, a maximum packet and
+  a shortest one. A unicast request of class 1 or 2 is granted only if the
+  card's usage plus its cells fits under 36 cells, less the set-asides. The
+  rest of the cap (30 cells at the reset cap of 66) is kept for class 0,
+  and a class 0 request does not count the set-asides of class 1 and 2
+  holders. With a cap of 36 or less every class has the whole cap.
+- A grant that takes the usage of a card, or of a class's multicast queues,
+  above half its cap (33 cells) needs room in the buffer as a whole. The
+  usage of every card and multicast class together, with the request's
+  cells, must stay within 165 cells (``TOTAL_USAGE``). The first 33 cells
+  of a card or class are never refused for this reason.
+
+Rates and sizes, Cell buffer and caps, derives both figures.
 
 Traffic classes
 ---------------
@@ -821,7 +839,7 @@ the cell buffer (its emit tag).
    ========================  ======  ================================================
    admit_request             out     ask to admit one packet, registered with its fields
    admit_multicast           out
-   admit_card[5:0]           out     unicast card
+   admit_card[5:0]           out     unicast card, or the class of a multicast packet
    admit_class[1:0]          out
    admit_cells[5:0]          out     worst-case cell count
    admit_answer[1:0]         in      next cycle: 1 grant, 2 wait, 3 drop
@@ -1032,18 +1050,82 @@ Cell buffer and caps
 A 2,000-byte packet and its descriptor make 31.3 cells, and with a residue
 already in the queue a packet can complete
 ``floor((2,000 + 4 + 63) / 64) + 1 = 33`` cells. The caps (``UCAST_CAP`` per
-card, summed over its classes, and ``MCAST_CAP`` for the multicast queues)
-are two such packets, 66 cells. Packing a maximum packet takes
-4 + 9 + 63 cycles (1.52 us) from the admission request, less than the 2.75 us in which
-the 33 cells before it are sent at full rate, so a card at full rate never
-waits at its cap. Three stalled cards hold 198 cells of 256 and leave 58,
-more than one maximum packet, and the card-down rule removes further ones.
-The set-aside of Admission and arbitration only refuses grants, so no
-grant takes a card's usage above its cap, and these figures hold with it.
+card, summed over its classes, and ``MCAST_CAP`` for the multicast queues
+of each class) are two such packets, 66 cells. ``MCAST_TOTAL`` holds the
+multicast queues of all classes together to 132 cells, so a class whose
+groups wait for a slow member holds at most its own 66 and leaves 66 to the
+other classes. Packing a maximum packet takes 4 + 9 + 63 cycles (1.52 us)
+from the admission request, less than the 2.75 us in which the 33 cells
+before it are sent at full rate, so a card fed class 0, or a multicast
+class, at full rate never waits at its cap while the buffer has room (see
+below).
 
-The cap is summed over a card's classes, so the class count changes none of
-these figures. A card fed maximum packets in all three classes holds two of
-them, and the third waits at the cap until one has left.
+A card that stops taking cells holds its unicast cells and stops every
+multicast group that it belongs to, so its groups' classes hold their
+multicast cells too. Each such card or class is a holder below. With the
+caps alone, each holder keeps up to 66 cells. Two stalled cards in groups
+of two classes then hold 4 x 66 = 264 cells, more than the buffer, and a
+healthy card's cells find no room until the card-down rule removes a dead
+card. A slow card whose limits keep advancing is never removed. The
+``shared_limit`` case of the scheduler testbench shows it: two stalled cards
+fed 1-cell packets in class 0 and through groups of two classes fill the
+buffer with 4 x 65 cells, and with two classes a healthy card receives
+nothing.
+
+The shared limit of Admission and arbitration bounds this. A grant that
+takes a holder above 33 cells needs the usage of the whole buffer, with the
+grant, to stay within 165. Take the holders above 33 cells at any time, and
+the last grant that took one of them there. The buffer held at most 165
+cells after that grant, and each of these holders has lost cells or kept
+them since, never gained above 33. So the holders above 33 cells hold at
+most 165 together, except for flush cells. With ``m`` of them above 33, the
+cells above 33 are at most ``min(33 m, 165 - 33 m)``, which is 66 at most
+(``m`` = 2 or 3). ``k`` stalled holders therefore keep at most
+``min(66 k, 33 k + 66)`` cells.
+
+.. table:: Cells held by stalled cards and multicast classes
+
+   ========  ==============================================  =====  =====
+   Holders   Example                                         Held   Left
+   ========  ==============================================  =====  =====
+   2         one card in a group of one class                132    124
+   3         three cards without groups                      165    91
+   4         two cards in groups of two classes, or one      198    58
+             card in groups of all three
+   5         two cards in groups of three classes            231    25
+   6         six cards without groups                        264    none
+   ========  ==============================================  =====  =====
+
+Four stalled holders, of any kind, leave 58 cells, more than one maximum
+packet. Release 1.0, with one multicast cap, left 58 cells with three
+stalled cards only while none of them was in a group. Every card or class
+that is not stalled still gets 33 cells, one maximum packet, at any usage
+of the buffer, so it keeps flowing one packet at a time when the holders
+have taken the room above it.
+
+The 165 cells cost a card or class at full rate nothing while the rest of
+the buffer holds 132 cells or fewer, because its second maximum packet then
+fits. When the rest holds more, the second packet waits for the buffer,
+and a maximum-packet stream to one card runs one packet at a time.
+
+Classes 1 and 2 of a card share 36 cells (Admission and arbitration). A
+card fed maximum packets in those classes alone holds one of them, so it is
+sent one packet at a time, and ``in_phase`` (six ports of maximum frames
+to one card, all class 2) waits longer than with the whole cap. A class 0
+maximum packet fits once the card's usage is 33 cells or less. Classes 1
+and 2 hold at most 36 of them, so besides its own class's cells ahead of it
+the packet waits for at most 3 of theirs to be freed, while the shared
+limit leaves it room. In ``class_priority`` the far end frees card 5's cells class 0 first,
+at 1.0 cells/us. Class 0 arrives at 0.78 cells/us, so classes 1 and 2 are
+sent 0.22 cells/us while their 24 maximum frames arrive in 195 us. Their
+751 cells need 751 - 43 = 708 cells of buffering, against 128 in the far
+end's two shares, 36 in the cap and 2 x 250 in the two port buffers, 664
+in all. Those ports must therefore drop frames under strict priority.
+``class_priority_fit`` sends ten frames in each lower class, 626 cells, and
+no port may drop there.
+
+The set-aside of Admission and arbitration only refuses grants, so no
+grant takes a usage above its cap, and these figures hold with it.
 
 The caps do not cover the credit round trip. That is covered by the far
 end's buffer share for each counter, which must hold the cells that one
@@ -1121,6 +1203,21 @@ other followers. No bound in freed cells is derived for them, because the
 freed cells between a follower's grant and the next wait answer depend on
 the packer's dispatch, and an owner that is granted in that gap can take
 them. The same holds for several ports that wait with more than 3 cells.
+The multicast set-asides are kept per class against ``MCAST_CAP``, and a
+multicast request that fits under its class cap but not under
+``MCAST_TOTAL`` waits as under the plain rule, with no bound.
+
+The class rule and the shared limit change these bounds in three ways. A
+class 0 request does not count the set-asides of class 1 and 2 holders, and
+their grants leave the card's usage at most 36 less their set-asides, so a
+class 0 holder's bound above holds with the cells of class 0 holders only.
+A class 1 or 2 holder's bound holds against 36 cells instead of the cap,
+and a class 0 cell granted meanwhile adds to its count like a flush cell,
+because strict priority lets class 0 take the card whole. A request that
+takes its card or class above 33 cells also waits while the buffer's usage
+is above 165 less its cells. With no holder stalled besides its own card or
+class, the rest of the buffer holds far less than that in every case
+below, and no bound in freed cells is derived for the other case.
 
 Five rules were worked through the review cases with
 ``doc/derivations/admission.py`` (commit f7e996a for the first four, f0a6397
@@ -1160,6 +1257,36 @@ overshoot. The hold breaks C2. One holder meets both bars with the caps
 unchanged, but starves a small packet behind an owner of fewer than twice
 its cells. Two holders bound that wait for 3-cell packets and leave the
 other figures within the bars.
+
+The class rule and the shared limit were then added to the model as a
+sixth rule, together with a far end that frees a slow card's cells class 0
+first and a scheduler that serves the classes in strict priority, 64 cells
+of far-end share per counter. The model changed, so the two holders were
+run again beside the new rule (``runs/class-admission``).
+
+.. table:: Two holders without and with the class rule and the shared limit
+
+   ==============================================  ===========  ===========
+   Figure                                          Two holders  With the
+                                                                class rule
+   ==============================================  ===========  ===========
+   unit case, longest large wait (cycles, bound    252          252, 283
+   648), class 0, class 2                                       in class 2
+   ``slow_share``, port 0 longest wait (us)        193.8        193.8
+   ``slow_share`` and ``slow_card``, frames        0            0
+   dropped
+   ``in_phase``, longest wait (us)                 11.6         22.0
+   ``class_priority``, class 0 longest wait (us)   0.0          6.9
+   ``class_priority``, frames dropped, ports 0, 1  0, 0, 0      1, 2, 0
+   and 2
+   ``connector_pull``, ten settings, longest wait  44.2         47.7
+   (us), frames dropped                            and 0        and 0
+   ==============================================  ===========  ===========
+
+The model still drops nothing in ``class_priority`` under two holders,
+where the RTL dropped class 0 frames, so the RTL runs decide. Under the
+class rule the model and the RTL drop the same frames, one of class 2 and
+two of class 1, which the arithmetic of Cell buffer and caps requires.
 
 SYNC time-out
 ^^^^^^^^^^^^^

@@ -386,7 +386,11 @@ Admission and caps
 The segmenter asks to admit a packet with its worst-case cell count. The
 scheduler keeps, per card, the cells granted, the cells released and the
 cells freed (sent, discarded or refused at arrival), and the usage is granted
-minus released minus freed. The multicast queues share one such usage.
+minus released minus freed. The multicast queues of each class have one such
+usage, and the sum over the classes has a cap of its own (``MCAST_TOTAL``).
+One more register keeps the usage of every card and class together
+(``TOTAL_USAGE``), stepped by the same grants, releases, flush cells,
+refusals and dequeues as the tables.
 
 .. table:: Admission answers
 
@@ -396,8 +400,12 @@ minus released minus freed. The multicast queues share one such usage.
    3 drop   unicast for a card that is down, or a class not below ``CLASSES``
             (counted in ``PACKETS_DROPPED``)
    1 grant  usage plus the cells requested is at most the cap, less the
-            cells set aside for other ports, and the cells are added to
-            the usage
+            cells set aside for other ports, and for multicast the usage of
+            all classes plus the cells is at most ``MCAST_TOTAL``. For
+            unicast of class 1 or 2 the cap is 36 cells, and class 0 counts
+            no set-aside of a class 1 or 2 entry. A grant that takes the
+            usage above half the cap also needs ``TOTAL_USAGE`` plus the
+            cells to be at most 165. The cells are added to the usage.
    2 wait   otherwise, and before ``sweep_done``
    =======  ===================================================================
 
@@ -416,12 +424,15 @@ The set-aside keeps a large packet from waiting without bound while smaller
 packets of other ports take every cell that its card frees, and keeps a
 small packet from waiting without bound behind a stream of larger ones. The
 unit keeps one entry for each port (``admit_port``, 0 to 5), with the card
-or the multicast cap, the port's cell count, the cells set aside so far and
-whether the entry owns or follows. A card has at most one owner and one
+or the class of a multicast request, the port's cell count, the cells set
+aside so far and whether the entry owns or follows. A card has at most one owner and one
 follower. A wait answer opens the asking port's entry when the request fits
 under the cap and the port has no entry for the card. It opens as the owner
 when the request has more than 3 cells and the card has no owner, and as the
-follower when the request has 3 cells and the card has no follower. The new entry starts out
+follower when the request has 3 cells and the card has no follower. An entry
+notes whether its request was of class 0 (or multicast), because a class 0
+request looks only at such entries, and a class 1 or 2 entry must fit under
+36 cells to open. The new entry starts out
 of phase with the other entry of its card, so the two take alternate cells
 that the card frees (a unicast dequeue or discard of the card, or a
 multicast dequeue), each up to its cell count. A holder's request must
@@ -439,21 +450,31 @@ entries that match its card, each entry picking by the asking port, and
 takes the cap when none matches, so no subtraction lies between the request
 and the compare. The rooms follow an open or a close one cycle late, which
 is never seen, because a request comes at least two cycles after the answer
-that opened or closed an entry. The set-aside reads the dequeues two cycles
-late, in the same cycle as the usage, so the two never disagree. The
+that opened or closed an entry. The set-aside reads the unicast dequeues two cycles
+late and the multicast dequeues one cycle late, each in the same cycle as
+its usage, so the two never disagree. The
 specification derives the waits (Rates and sizes, Admission waits).
+
+The room kept for class 0 (``UCAST_CAP`` less 36, or none at a cap of 36
+or less) is registered from ``UCAST_CAP`` and added to the need of a class
+1 or 2 request, so the compare with the entry rooms stays as it was. The
+shared limit compares the cells requested with 165 less ``TOTAL_USAGE``,
+registered with the usage, in parallel with the room compare. A grant is
+added to ``TOTAL_USAGE`` one cycle late, to keep the grant out of the sum,
+and the next request, at least three cycles later, sees it.
 
 The caps are derived from the largest frame. A 2,000-byte frame with its
 4-byte descriptor fills ``floor((2000 + 4 + 63) / 64) + 1 = 33`` cells in the
 worst case, 32 cells plus one for the residue that the queue may already
 hold. The default cap is two such packets, 66 cells, for each card
-(``UCAST_CAP``, summed over its classes) and for the multicast queues
-(``MCAST_CAP``). One packet can then be dequeued while the next is packed, so
-a card that is sent at full rate never waits at its cap. The cap does not need
-to cover the credit round trip, which the far end's share covers. A stalled
-card holds at most 66 cells, a quarter of the buffer, so three stalled cards
-still leave 58 cells for the others, and more are cut out by the card-down
-rule below.
+(``UCAST_CAP``, summed over its classes) and for the multicast queues of each
+class (``MCAST_CAP``), and four, 132 cells, for the multicast queues of all
+classes (``MCAST_TOTAL``). One packet can then be dequeued while the next is
+packed, so a card or a multicast class that is sent at full rate never waits
+at its cap. The cap does not need to cover the credit round trip, which the
+far end's share covers. The specification counts the cells that stalled
+cards hold against the 256 of the buffer (Rates and sizes, Cell buffer and
+caps).
 
 Card down
 ^^^^^^^^^

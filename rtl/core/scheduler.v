@@ -66,8 +66,13 @@ module scheduler #(
   // Two worst-case packets of 2,000 bytes, 33 cells each
   localparam [9:0] UCAST_CAP_RESET = 10'd66;
   localparam [9:0] MCAST_CAP_RESET = 10'd66;
+  localparam [9:0] MCAST_TOTAL_RESET = 10'd132;
+  // Four stalled holders keep 4 x 33 + 66 cells and leave 58 of the 256
+  localparam [10:0] SHARED_LIMIT = 11'd165;
   // Frames of 64 to 124 bytes
   localparam [5:0] SHORTEST_NEED = 6'd3;
+  // A maximum packet and a shortest one, the room of classes 1 and 2 in a card
+  localparam [9:0] LOWER_ROOM = 10'd36;
   // 100 us at 50 MHz
   localparam [23:0] DOWN_TIME_RESET = 24'd5000;
   // About twice the 129-cycle round trip of a SYNC and its answer
@@ -100,6 +105,7 @@ module scheduler #(
   // Control registers
   reg  [9:0]  ucast_cap;
   reg  [9:0]  mcast_cap;
+  reg  [9:0]  mcast_total;
   reg  [23:0] down_time;
   reg  [5:0]  select_card;
   reg  [1:0]  select_class;
@@ -139,6 +145,7 @@ module scheduler #(
   wire              arrival_bad;
   wire [5:0]        arrival_card;
   wire              arrival_multicast;
+  wire [1:0]        arrival_class;
   wire              arrival_pad;
   wire              pop_valid;
   wire [7:0]        pop_queue;
@@ -169,6 +176,7 @@ module scheduler #(
     .arrival_bad(arrival_bad),
     .arrival_card(arrival_card),
     .arrival_multicast(arrival_multicast),
+    .arrival_class(arrival_class),
     .arrival_pad(arrival_pad),
     .nonempty(nonempty),
     .pop_valid(pop_valid),
@@ -852,6 +860,7 @@ module scheduler #(
   reg  [9:0] mcast_released;
   reg  [9:0] mcast_freed;
   reg  [9:0] mcast_padded;
+  reg  [29:0] mcast_class_usage;
   reg  [1:0] answer;
 
   // Count flush cells as usage on arrival, because a flush has no reservation but its cell
@@ -860,8 +869,12 @@ module scheduler #(
                            flushed_table[admit_card];
   wire [9:0]  mcast_usage = mcast_granted + mcast_padded - mcast_released - mcast_freed;
   wire [10:0] card_need = {1'b0, card_usage} + {5'd0, admit_cells};
-  wire [10:0] mcast_need = {1'b0, mcast_usage} + {5'd0, admit_cells};
+  wire [9:0]  class_usage = mcast_class_usage[10*admit_class +: 10];
+  wire [10:0] mcast_need = {1'b0, class_usage} + {5'd0, admit_cells};
+  wire [10:0] total_need = {1'b0, mcast_usage} + {5'd0, admit_cells};
+  wire        total_fits = total_need <= {1'b0, mcast_total};
   wire        admit_class_ok = {30'd0, admit_class} < CLASSES;
+  wire        admit_top = admit_multicast | (admit_class == 2'd0);
   wire        admit_drop = admit_request & sweep_done &
                            (~admit_class_ok | (~admit_multicast & card_down[admit_card]));
 
@@ -873,6 +886,7 @@ module scheduler #(
   reg  [5:0]  aside_valid;
   reg  [5:0]  aside_follower;
   reg  [5:0]  aside_multicast;
+  reg  [5:0]  aside_top;
   reg  [35:0] aside_card;
   reg  [35:0] aside_need;
   reg  [35:0] aside_cells;
@@ -894,7 +908,7 @@ module scheduler #(
     matched_room = 12'd0;
     for (entry = 0; entry < 6; entry = entry + 1) begin
       aside_match[entry] = aside_valid[entry] & (aside_multicast[entry] == admit_multicast) &
-                           (admit_multicast | (aside_card[6*entry +: 6] == admit_card));
+                           (aside_card[6*entry +: 6] == admit_card);
       if (admit_port == entry[2:0])
         entry_room = holder_room[12*entry +: 12];
       else if (partner_valid[entry] && partner_port[3*entry +: 3] == admit_port)
@@ -910,11 +924,27 @@ module scheduler #(
   wire [10:0] admit_need = admit_multicast ? mcast_need : card_need;
   wire        admit_holder = aside_match[admit_port];
 
+  // Keep what a card's cap holds above 36 cells for class 0. Classes 1 and 2 are compared
+  // with it added to their need, and class 0 looks past their set-asides. The 36 cells take
+  // an owner of 33 and a follower of 3, because with less both set-asides can fill while
+  // neither fits, and the two wait for good.
+  reg  [9:0]  class0_reserve;
+  wire [9:0]  class0_room = admit_top ? 10'd0 : class0_reserve;
+  wire [11:0] class_need = {1'b0, admit_need} + {2'd0, class0_room};
+  wire        entries_seen = (admit_multicast | ~admit_top) ? |aside_match : |(aside_match & aside_top);
+
+  // Grant cells above the first half of a cap only within the shared limit of the buffer
+  wire [9:0]  admit_half = admit_multicast ? {1'b0, mcast_cap[9:1]} : {1'b0, ucast_cap[9:1]};
+  reg  [11:0] shared_room;
+  wire        shared_fits = ({5'd0, admit_cells} <= shared_room[10:0]) & ~shared_room[11];
+  wire        above_half = admit_need > {1'b0, admit_half};
+
   // Take the room from the entries' registered rooms, or the cap when no entry matches, so
   // that no subtraction lies between the request and the compare
-  wire [11:0] admit_room = |aside_match ? matched_room : {1'b0, admit_cap};
+  wire [11:0] admit_room = entries_seen ? matched_room : {1'b0, admit_cap};
   wire        admit_grant = admit_request & sweep_done & ~admit_drop & ~admit_room[11] &
-                            (admit_need <= admit_room[10:0]);
+                            (class_need <= admit_room) & (~admit_multicast | total_fits) &
+                            (~above_half | shared_fits);
 
   assign admit_answer = answer;
 
@@ -1002,12 +1032,25 @@ module scheduler #(
   wire    answered_other = (answer == 2'd1) | (answer == 2'd3);
   wire    owner_taken = |(aside_match & ~aside_follower);
   wire    follower_taken = |(aside_match & aside_follower);
-  wire    aside_fits = {5'd0, admit_cells} <= admit_cap;
+  wire    aside_fits = {5'd0, admit_cells} + {1'b0, class0_room} <= admit_cap;
   wire    open_owner = answered_wait & ~admit_holder & ~owner_taken &
                        (admit_cells > SHORTEST_NEED) & aside_fits;
   wire    open_follower = answered_wait & ~admit_holder & ~follower_taken &
                           (admit_cells <= SHORTEST_NEED) & aside_fits;
-  wire    mcast_pop = data_go & dec_multicast;
+  // Take a multicast dequeue into the usages and set-asides a cycle late, toward wait, to
+  // keep the dequeue decision off the paths into the rooms
+  reg        mcast_pop;
+  reg  [1:0] mcast_pop_class;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      mcast_pop <= 1'b0;
+      mcast_pop_class <= 2'd0;
+    end else begin
+      mcast_pop <= data_go & dec_multicast;
+      mcast_pop_class <= dec_class;
+    end
+
   reg  [35:0] grown_cells;
   reg  [5:0]  grown_phase;
   reg  [5:0]  next_valid;
@@ -1033,7 +1076,7 @@ module scheduler #(
     grown_cells = aside_cells;
     grown_phase = aside_phase;
     for (grow = 0; grow < 6; grow = grow + 1)
-      if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop :
+      if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop && aside_card[6*grow +: 2] == mcast_pop_class :
                                 pop_free && aside_card[6*grow +: 6] == free_card)) begin
         grown_phase[grow] = ~aside_phase[grow];
         if (!aside_phase[grow] && aside_cells[6*grow +: 6] < aside_need[6*grow +: 6])
@@ -1050,7 +1093,8 @@ module scheduler #(
 
     // Close an entry whose need no longer fits under a cap that the host lowered
     for (grow = 0; grow < 6; grow = grow + 1)
-      if ({4'd0, aside_need[6*grow +: 6]} > (aside_multicast[grow] ? mcast_cap : ucast_cap))
+      if ({4'd0, aside_need[6*grow +: 6]} + (aside_top[grow] ? 10'd0 : class0_reserve) >
+          (aside_multicast[grow] ? mcast_cap : ucast_cap))
         next_valid[grow] = 1'b0;
 
     if (answered_other)
@@ -1081,7 +1125,7 @@ module scheduler #(
       for (room_pair = 0; room_pair < 6; room_pair = room_pair + 1)
         if (room_pair != room_entry && aside_valid[room_pair] &&
             aside_multicast[room_pair] == aside_multicast[room_entry] &&
-            (aside_multicast[room_entry] || aside_card[6*room_pair +: 6] == aside_card[6*room_entry +: 6])) begin
+            aside_card[6*room_pair +: 6] == aside_card[6*room_entry +: 6]) begin
           partner_cells[6*room_entry +: 6] = grown_cells[6*room_pair +: 6];
           next_partner_valid[room_entry] = 1'b1;
           next_partner_port[3*room_entry +: 3] = room_pair[2:0];
@@ -1115,6 +1159,7 @@ module scheduler #(
       aside_valid <= 6'd0;
       aside_follower <= 6'd0;
       aside_multicast <= 6'd0;
+      aside_top <= 6'd0;
       aside_card <= 36'd0;
       aside_need <= 36'd0;
       aside_cells <= 36'd0;
@@ -1127,8 +1172,60 @@ module scheduler #(
       aside_phase <= next_phase;
       if (open_owner || open_follower) begin
         aside_follower[admit_port] <= open_follower;
+        aside_top[admit_port] <= admit_top;
         aside_need[6*admit_port +: 6] <= admit_cells;
       end
+    end
+
+  // Keep each class's multicast usage in one register, stepped by every event of the cycle.
+  // Add the granted cells last, behind a select, so the grant meets no adder on its way.
+  reg  [29:0] next_class_usage;
+  reg  [9:0]  class_base;
+  integer     usage_class;
+
+  always @(*)
+    for (usage_class = 0; usage_class < 3; usage_class = usage_class + 1) begin
+      class_base = mcast_class_usage[10*usage_class +: 10];
+      if (arrival_valid && arrival_pad && arrival_multicast && !arrival_bad &&
+          arrival_class == usage_class[1:0])
+        class_base = class_base + 10'd1;
+      if (release_valid && release_multicast && sweep_done && release_class == usage_class[1:0])
+        class_base = class_base - {4'd0, release_cells};
+      if (mcast_pop && mcast_pop_class == usage_class[1:0])
+        class_base = class_base - 10'd1;
+      next_class_usage[10*usage_class +: 10] = class_base;
+      if (admit_grant && admit_multicast && admit_class == usage_class[1:0])
+        next_class_usage[10*usage_class +: 10] = class_base + {4'd0, admit_cells};
+    end
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      mcast_class_usage <= 30'd0;
+    else
+      mcast_class_usage <= next_class_usage;
+
+  // Sum the usage of every card and multicast class with the same events as the tables. Add
+  // a grant a cycle late to keep the grant off the sum. A request comes at least two cycles
+  // after the last grant, so it always sees the grant in the room.
+  reg  [5:0] granted_cells;
+  wire       unicast_step = flushed_write & ~sweep_active;
+  wire [9:0] total_step = {4'd0, granted_cells} -
+                          (release_valid && sweep_done ? {4'd0, release_cells} : 10'd0) +
+                          (unicast_step ? flushed_step : 10'd0) -
+                          {9'd0, mcast_pop} +
+                          {9'd0, arrival_valid & arrival_pad & arrival_multicast & ~arrival_bad};
+  reg  [9:0] total_usage;
+  wire [9:0] next_total_usage = sweep_active ? 10'd0 : total_usage + total_step;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      granted_cells <= 6'd0;
+      total_usage <= 10'd0;
+      shared_room <= {1'b0, SHARED_LIMIT};
+    end else begin
+      granted_cells <= admit_grant ? admit_cells : 6'd0;
+      total_usage <= next_total_usage;
+      shared_room <= {1'b0, SHARED_LIMIT} - {2'd0, next_total_usage};
     end
 
   always @(posedge clk or negedge reset_n)
@@ -1142,7 +1239,7 @@ module scheduler #(
         mcast_granted <= mcast_granted + {4'd0, admit_cells};
       if (release_valid && release_multicast && sweep_done)
         mcast_released <= mcast_released + {4'd0, release_cells};
-      if (data_go && dec_multicast)
+      if (mcast_pop)
         mcast_freed <= mcast_freed + 10'd1;
       if (arrival_valid && arrival_pad && arrival_multicast && !arrival_bad)
         mcast_padded <= mcast_padded + 10'd1;
@@ -1295,6 +1392,9 @@ module scheduler #(
       12'h00a: read_value = {22'd0, mcast_usage};
       12'h00b: read_value = {23'd0, buffer_level};
       12'h00c: begin read_value = {16'd0, sync_time}; write_allowed = 1'b1; end
+      12'h00d: begin read_value = {22'd0, mcast_total}; write_allowed = 1'b1; end
+      12'h00e: read_value = select_class_ok ? {22'd0, mcast_class_usage[10*select_class +: 10]} : 32'd0;
+      12'h00f: read_value = {22'd0, total_usage};
       12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015, 12'h016, 12'h017, 12'h018, 12'h019:
         read_value = count_value;
       default: read_mapped = 1'b0;
@@ -1310,7 +1410,9 @@ module scheduler #(
       reg_rdata <= 32'd0;
       reg_error <= 1'b0;
       ucast_cap <= UCAST_CAP_RESET;
+      class0_reserve <= UCAST_CAP_RESET - LOWER_ROOM;
       mcast_cap <= MCAST_CAP_RESET;
+      mcast_total <= MCAST_TOTAL_RESET;
       down_time <= DOWN_TIME_RESET;
       sync_time <= SYNC_TIME_RESET;
       select_card <= 6'd0;
@@ -1321,12 +1423,14 @@ module scheduler #(
       reg_ack <= reg_request;
       reg_error <= reg_request & (~read_mapped | (reg_write & ~write_allowed));
       reg_rdata <= (reg_request && !reg_write) ? read_value : 32'd0;
+      class0_reserve <= ucast_cap > LOWER_ROOM ? ucast_cap - LOWER_ROOM : 10'd0;
       if (reg_accept_write)
         case (reg_addr[3:0])
           4'h0: ucast_cap <= reg_wdata[9:0];
           4'h1: mcast_cap <= reg_wdata[9:0];
           4'h2: down_time <= reg_wdata[23:0];
           4'hc: sync_time <= reg_wdata[15:0];
+          4'hd: mcast_total <= reg_wdata[9:0];
           default: begin
             select_card <= reg_wdata[5:0];
             select_class <= reg_wdata[9:8];
