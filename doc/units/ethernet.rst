@@ -106,13 +106,14 @@ clock before they reach the ingress port. The stage keeps one word a cycle
 and adds one cycle of latency. It counts as part of the bridge, so a
 receive reset empties it as it empties the bridge.
 
-``fic_top`` puts a register slice (``register_slice``) between each port and
-its ingress port, because the port sits at its pins and the ingress port in
-the core. The slice registers the words and the ready in both directions,
-keeps one word a cycle and adds one more cycle of latency. It holds at most
-two words, which the core reset clears. A receive reset does not reach it,
-because every word in it has already left the bridge, and the port's cut
-word follows them.
+``fic_top`` puts two register slices (``register_slice``) in a row between
+each port and its ingress port, because the port sits at its pins and the
+ingress port in the core, up to 80 tiles away for ports 4 and 5. Each slice
+registers the words and the ready in both directions, keeps one word a
+cycle and adds one more cycle of latency. Each holds at most two words,
+which the core reset clears. A receive reset does not reach them, because
+every word in them has already left the bridge, and the port's cut word
+follows them.
 
 If the bridge has no space for a word, the word is dropped, the rest of the
 frame is ignored, and an error word (``last`` and ``error`` set, ``count``

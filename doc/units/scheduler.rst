@@ -56,13 +56,21 @@ cycle ahead, and a cell returned to the slot being read is taken from the
 write, because the block RAM read in that cycle still returns the old entry.
 
 Each queue has a nonempty flag in a register, which the picker reads in
-parallel. A flag changes only on an enqueue or a pop of its own queue.
-Enqueues fall in even cycles and pops in cycle 1, so every flag loads one
-shared value (set on an enqueue, and on a pop whether another cell is left)
-under its own write enable, decoded from the card and class parts of the
-queue number. A copy of the flags in a table of one bit per queue (LUT RAM)
-serves the enqueue, which reads the flag of its own queue to decide whether
-the cell becomes the head.
+parallel. A flag changes only on an enqueue or a pop of its own queue. An
+enqueue (even cycles) sets its queue's flag at once. A pop (cycle 1)
+registers whether its queue held only that cell, and the flag is cleared at
+the end of cycle 2 unless an enqueue in cycle 2 fills the queue again. In
+cycle 2 the flag output is already masked with that registered result, so
+the picker sees exactly the flags it would see with a clear at the end of
+cycle 1, and no table read or compare lies between the decision and the
+flags. A copy of the flags in a table of one bit per queue (LUT RAM) serves
+the enqueue, which reads the flag of its own queue to decide whether the
+cell becomes the head. A pop that empties its queue writes the table in
+cycle 3, the cycle without another writer, and an enqueue to that queue in
+cycle 2 takes the empty flag from the pop instead of the table. ``make -C
+tb/scheduler equiv`` runs the cell buffer beside the one of commit 9eae6d8,
+which cleared the flags in cycle 1, and compares every output in every
+cycle under random cells, pops and card changes.
 
 .. table:: Queue numbering
 
