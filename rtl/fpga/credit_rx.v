@@ -83,12 +83,13 @@ module credit_rx #(
   // must hold MIN_RUN positions.
   //
   // After a domain reset or a loss of alignment, taps kept from an earlier
-  // training are checked first at the MIN_RUN positions of a run centred on
-  // them, and kept when both lanes pass all of them. The taps survive the
+  // training are checked first at five positions from 8 taps below them to
+  // 8 above, and kept when both lanes pass all of them. The taps survive the
   // domain reset because the PLL resets the domain whenever the far end's
   // clock stops, and only the board reset clears them.
   localparam POSITION_TAPS = 4;
-  localparam [6:0] CHECK_SPAN = 2 * (MIN_RUN - 1);
+  localparam CHECK_POSITIONS = 5;
+  localparam [6:0] CHECK_SPAN = POSITION_TAPS * (CHECK_POSITIONS - 1) / 2;
   localparam SETTLE_CYCLES = 24;
   localparam OBSERVE_CYCLES = 48;
   localparam [9:0] RETRAIN_LAST = 10'd1023;
@@ -127,6 +128,7 @@ module credit_rx #(
   reg       check_first;
   reg       checking;
   reg [1:0] check_pass;
+  reg [1:0] check_low;
   reg       taps_checked;
   integer   train_lane;
 
@@ -151,6 +153,7 @@ module credit_rx #(
       check_first <= 1'b1;
       checking <= 1'b0;
       check_pass <= 2'b00;
+      check_low <= 2'b00;
       taps_checked <= 1'b0;
       delay_load_n <= 1'b1;
       delay_move <= 2'b00;
@@ -248,16 +251,19 @@ module credit_rx #(
               end
             end
           if (checking)
-            train_state <= position == MIN_RUN - 1 ? TRAIN_CHOOSE : TRAIN_STEP;
+            train_state <= position == CHECK_POSITIONS - 1 ? TRAIN_CHOOSE : TRAIN_STEP;
           else
             train_state <= position == 5'd31 ? TRAIN_CHOOSE : TRAIN_STEP;
           position <= position + 5'd1;
           train_timer <= 9'd0;
         end
 
-        // Move both delays up by four taps, one pulse every other cycle
+        // Move both delays up by four taps, one pulse every other cycle. A
+        // lane whose lowest check position lies below tap 0 starts at its
+        // second position and stays there for the first step.
         TRAIN_STEP: begin
-          delay_move <= {2{train_timer[0] == 1'b0 && train_timer < 2 * POSITION_TAPS}};
+          delay_move <= {2{train_timer[0] == 1'b0 && train_timer < 2 * POSITION_TAPS}} &
+                        ~({2{checking && position == 5'd1}} & check_low);
           if (train_timer == 2 * POSITION_TAPS - 1) begin
             train_state <= TRAIN_SETTLE;
             train_timer <= 9'd0;
@@ -270,8 +276,10 @@ module credit_rx #(
         TRAIN_CHOOSE: begin
           for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
             if (checking) begin
-              chosen_tap[train_lane] <= kept_tap[train_lane];
-              chosen_window[train_lane] <= kept_window[train_lane];
+              if (&check_pass) begin
+                chosen_tap[train_lane] <= kept_tap[train_lane];
+                chosen_window[train_lane] <= kept_window[train_lane];
+              end
             end else if (&choice_found && every_pass[train_lane]) begin
               chosen_tap[train_lane] <= 7'd64;
               chosen_window[train_lane] <= 6'd32;
@@ -290,12 +298,19 @@ module credit_rx #(
         end
 
         // Load tap 0 again, then move each lane up to its chosen tap, or
-        // to the first position of a check
+        // to the first position of a check inside the delay. A sweep never
+        // keeps a tap below 6, so only the lowest position can fall outside.
         TRAIN_CENTER: begin
           delay_load_n <= train_timer >= 9'd2;
           for (train_lane = 0; train_lane < 2; train_lane = train_lane + 1)
             if (train_timer == 9'd0) begin
-              moves_left[train_lane] <= checking ? kept_tap[train_lane] - CHECK_SPAN : chosen_tap[train_lane];
+              check_low[train_lane] <= checking && kept_tap[train_lane] < CHECK_SPAN;
+              if (!checking)
+                moves_left[train_lane] <= chosen_tap[train_lane];
+              else if (kept_tap[train_lane] < CHECK_SPAN)
+                moves_left[train_lane] <= kept_tap[train_lane] - CHECK_SPAN + POSITION_TAPS;
+              else
+                moves_left[train_lane] <= kept_tap[train_lane] - CHECK_SPAN;
             end else if (train_timer >= 9'd4 && train_timer[0] == 1'b0 && moves_left[train_lane] != 7'd0) begin
               delay_move[train_lane] <= 1'b1;
               moves_left[train_lane] <= moves_left[train_lane] - 7'd1;

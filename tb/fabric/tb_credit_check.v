@@ -145,8 +145,8 @@ module tb_credit_check;
 
   // Training figures in crd_sclk cycles
   localparam integer TRAINING_CYCLES = 2874;
-  localparam integer CHECK_CYCLES = 867;
-  localparam integer FAILED_CHECK_CYCLES = 582;
+  localparam integer CHECK_CYCLES = 948;
+  localparam integer FAILED_CHECK_CYCLES = 663;
   localparam integer LINK_FOLLOWS = 100000;
 
   // Budget figures (Interface timing budgets, Credit receive), in taps of
@@ -162,14 +162,15 @@ module tb_credit_check;
 
   // Links and their far-end timing. The sampling instant falls at
   // CLOCK_OFFSET + 833 ps after each data edge, less lane 1's delay.
-  //   0  the budget's narrowest window (invalid 1107 ps), far end 0.10 ns
-  //      later while the link is down, then the 0.10 ns drift
+  //   0  the budget's narrowest window (invalid 1107 ps), a crd_rx reset at
+  //      the same timing, then the far end 0.10 ns later while the link is
+  //      down, then the 0.10 ns drift
   //   1  lane 1 half a bit later while the link is down
   //   2  lane 1 a whole bit later while the link is down
   //   3  lane 0 out of alignment during the check
   //   4  character errors during a check, and right after one that passed
   //   5  board reset after a check that kept the taps
-  //   6  taps 6 and 118, checked at taps 0 to 12 and 112 to 124
+  //   6  taps 6 and 116, checked at taps 2 to 14 and 108 to 124
   reg [LINKS-1:0]  board_n = {LINKS{1'b0}};
   reg [LINKS-1:0]  crd_n = {LINKS{1'b1}};
   wire [LINKS-1:0] link_up;
@@ -195,7 +196,7 @@ module tb_credit_check;
   check_link #(.CLOCK_OFFSET(817), .DATA_INVALID(300)) link5 (
     .core_clk(core_clk), .board_reset_n(board_n[5]), .crd_reset_n(crd_n[5]), .link_up(link_up[5]),
     .training(training[5]), .messages_bad(bad[5]), .delivered(delivered[5]));
-  check_link #(.CLOCK_OFFSET(780), .DATA_INVALID(1300), .LANE_DELAY(500)) link6 (
+  check_link #(.CLOCK_OFFSET(780), .DATA_INVALID(1230), .LANE_DELAY(600)) link6 (
     .core_clk(core_clk), .board_reset_n(board_n[6]), .crd_reset_n(crd_n[6]), .link_up(link_up[6]),
     .training(training[6]), .messages_bad(bad[6]), .delivered(delivered[6]));
 
@@ -286,8 +287,9 @@ module tb_credit_check;
     end
   endtask
 
-  // Link 0: a check keeps a tap off the middle of the budget's narrowest
-  // window
+  // Link 0: a check must keep the taps of the budget's narrowest window at
+  // the same timing, and must not keep a tap off its middle once the far end
+  // has moved
   task automatic moved_a_little;
     time lock;
     integer low;
@@ -302,19 +304,30 @@ module tb_credit_check;
       $display("[%0t ps] link 0 trained on taps %0d and %0d, window taps %0d to %0d", $time, word[6:0], word[14:8],
                window_edge(240 + 833, 1107, tap, -1), window_edge(240 + 833, 1107, tap, 1));
 
+      // Same timing: the narrowest window shows every check position
+      $display("[%0t ps] link 0: crd_rx reset alone at the same timing", $time);
+      restart(0, 0);
+      wait_link(0, lock);
+      #(300000);
+      $sformat(label, "link 0 back %0.3f us after a crd_rx reset at the same timing, taps kept by the check (%h)",
+               lock / 1.0e6, training[0]);
+      check(on_time(lock, CHECK_CYCLES) && training[0] == {2'b11, word[29:0]}, label);
+
       // Far end 0.10 ns later while the link is down
       link0.far_end.set_timing(340, 1107);
       $display("[%0t ps] link 0: far end 0.10 ns later, crd_rx reset alone", $time);
       restart(0, 0);
       wait_link(0, lock);
       #(300000);
-      $sformat(label, "link 0 back %0.3f us after a crd_rx reset with the far end 0.10 ns later, taps kept by the check",
-               lock / 1.0e6);
-      check(on_time(lock, CHECK_CYCLES) && training[0] == {2'b11, word[29:0]}, label);
+      $sformat(label, "link 0 back %0.3f us after a crd_rx reset with the far end 0.10 ns later, the failed check and a sweep (%h)",
+               lock / 1.0e6, training[0]);
+      check(on_time(lock, FAILED_CHECK_CYCLES + TRAINING_CYCLES) && training[0][31:30] == 2'b10, label);
 
+      // Judge the tap in use, kept or swept
+      tap = training[0][6:0];
       low = window_edge(340 + 833, 1107, tap, -1);
       high = window_edge(340 + 833, 1107, tap, 1);
-      $sformat(label, "link 0 checked tap %0d within half a position of the middle %0d.%0d of its window, taps %0d to %0d",
+      $sformat(label, "link 0 tap %0d after the check within half a position of the middle %0d.%0d of its window, taps %0d to %0d",
                tap, (low + high) / 2, (low + high) % 2 ? 5 : 0, low, high);
       check(2 * tap - (low + high) <= MIDDLE_TOLERANCE_X2 && (low + high) - 2 * tap <= MIDDLE_TOLERANCE_X2, label);
 
@@ -323,7 +336,7 @@ module tb_credit_check;
       deliver(0, "after the 0.10 ns drift");
       low = window_edge(340 + DRIFT_PS + 833, 1107, tap, -1);
       high = window_edge(340 + DRIFT_PS + 833, 1107, tap, 1);
-      $sformat(label, "link 0 checked tap %0d keeps 0.10 ns (%0d taps) after the drift, taps %0d to %0d",
+      $sformat(label, "link 0 tap %0d after the check keeps 0.10 ns (%0d taps) after the drift, taps %0d to %0d",
                tap, MARGIN_TAPS, low, high);
       check(tap - low >= MARGIN_TAPS && high - tap >= MARGIN_TAPS, label);
 
@@ -499,7 +512,8 @@ module tb_credit_check;
     end
   endtask
 
-  // Link 6: taps 6 and 118 are checked up to the ends of the sweep
+  // Link 6: taps 6 and 116 are checked up to the ends of the sweep, and
+  // tap 6's position below tap 0 is skipped
   task automatic taps_at_the_ends;
     time lock;
     reg [31:0] word;
@@ -509,7 +523,7 @@ module tb_credit_check;
       word = training[6];
       $sformat(label, "link 6 trained on taps %0d and %0d with runs of %0d and %0d", word[6:0], word[14:8],
                word[21:16], word[29:24]);
-      check(word[6:0] == 7'd6 && word[14:8] == 7'd118 && word[21:16] == 6'd4 && word[29:24] == 6'd4, label);
+      check(word[6:0] == 7'd6 && word[14:8] == 7'd116 && word[21:16] == 6'd4 && word[29:24] == 6'd5, label);
       link6.clear_marks;
       restart(6, 0);
       wait_link(6, lock);
@@ -518,9 +532,9 @@ module tb_credit_check;
                lock / 1.0e6, link6.lowest_tap[0], link6.highest_tap[0], link6.lowest_tap[1], link6.highest_tap[1],
                training[6]);
       check(on_time(lock, CHECK_CYCLES) && training[6] == {2'b11, word[29:0]} &&
-            link6.lowest_tap[0] == 0 && link6.highest_tap[0] == 12 &&
-            link6.lowest_tap[1] == 112 && link6.highest_tap[1] == 124, label);
-      deliver(6, "on taps 6 and 118");
+            link6.lowest_tap[0] == 2 && link6.highest_tap[0] == 14 &&
+            link6.lowest_tap[1] == 108 && link6.highest_tap[1] == 124, label);
+      deliver(6, "on taps 6 and 116");
       finished = finished + 1;
     end
   endtask

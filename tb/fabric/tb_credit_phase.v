@@ -16,7 +16,7 @@ module tb_credit_phase;
   // Figures of the training rules, in crd_sclk cycles and ps
   localparam integer TRAINING_CYCLES = 2874;
   localparam integer SWEEP_CYCLES = 2589;
-  localparam integer CHECK_CYCLES = 867;
+  localparam integer CHECK_CYCLES = 948;
   localparam integer RETRAIN_CYCLES = 1024;
   localparam integer LINK_FOLLOWS = 100000;
   localparam integer WORD_AGE = 200000;

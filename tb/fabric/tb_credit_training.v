@@ -189,8 +189,8 @@ module tb_credit_training;
   // clock stops, and time the training from the release to the link
   localparam integer SLOW_PERIOD = 4 * 1667;
   localparam integer TRAINING_CYCLES = 2874;
-  localparam integer CHECK_CYCLES = 867;
-  localparam integer FAILED_CHECK_CYCLES = 582;
+  localparam integer CHECK_CYCLES = 948;
+  localparam integer FAILED_CHECK_CYCLES = 663;
 
   time       released;
   reg [31:0] word_before;

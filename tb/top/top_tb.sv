@@ -1751,7 +1751,7 @@ module top_tb;
         if (training_checks) begin
           check(credit_locks == 2, $sformatf("credit link up twice, at reset and after the outage (%0d)",
                                              credit_locks));
-          check_credit_training("after the outage", 867, 1'b1);
+          check_credit_training("after the outage", 948, 1'b1);
         end
       end else if (scenario == "core_reset") begin
         #(longint'(reset_after_us) * 1000000);
