@@ -490,12 +490,13 @@ def lane_skew():
 
 
 # Credit lane input delay: DELAYF tap (assumed, the data sheet gives no
-# step), the training's sweep of 32 positions of 4 taps and its shortest
-# run taken (design)
+# step), the training's sweep of 32 positions of 4 taps, its shortest run
+# taken and the check's positions on each side of a kept tap (design)
 DELAY_TAP = 0.025
 POSITION_TAPS = 4
 POSITIONS = 32
 SHORTEST_RUN = 4
+CHECK_SIDE = 2
 CREDIT_DRIFT = 0.10
 
 
@@ -567,16 +568,22 @@ def credit_phase(tap=DELAY_TAP, scan=True):
     seen = early + late + step + 2 * CREDIT_DRIFT
     shortest = SHORTEST_RUN * step
     shortest_margin = (SHORTEST_RUN - 1) / 2 * step - CREDIT_DRIFT
+    check_margin = CHECK_SIDE * step - CREDIT_DRIFT
+    check_window = (2 * CHECK_SIDE + 1) * step
     widest = unit - step
     needed = unit + (SHORTEST_RUN - 1) * step
     scanned = training_scan(tap, seen) if scan else 0.0
     window.verdict = lambda: ("closes" if min(window.totals()) >= -1e-9 and seen >= shortest
-                              and shortest_margin >= -1e-9 and swept >= needed
+                              and shortest_margin >= -1e-9 and check_margin >= -1e-9 and swept >= needed
                               and scanned is not None and scanned >= -1e-9 else "open")
     window.notes = [
         ("narrowest window that the training sees, both margins, the step and the drift", seen),
         ("window that always shows the shortest run taken, %d positions" % SHORTEST_RUN, shortest),
         ("margin after the drift of a tap in the middle of the shortest run", shortest_margin),
+        ("margin after the drift of a tap kept by a check, %d positions inside its outer ones" % CHECK_SIDE,
+         check_margin),
+        ("window that always shows the check's %d positions around a swept tap" % (2 * CHECK_SIDE + 1),
+         check_window),
         ("widest window that fails a position, one bit less one position", widest),
         ("delay swept, %d taps" % (swept / tap + 0.5), swept),
         ("sweep needed, one bit and %d positions" % (SHORTEST_RUN - 1), needed),
@@ -594,9 +601,14 @@ def credit_taps():
         budget = credit_phase(picoseconds / 1e3)[0]
         verdict = budget.verdict()
         notes = dict(budget.notes)
+        check = [value for name, value in budget.notes if name.startswith("margin after the drift of a tap kept")]
+        shown = [value for name, value in budget.notes if name.startswith("window that always shows the check")]
+        seen = notes['narrowest window that the training sees, both margins, the step and the drift']
         print(f"  {picoseconds} ps: {verdict}, shortest run margin "
               f"{number(notes['margin after the drift of a tap in the middle of the shortest run'])}, "
-              f"scan {number(notes['smallest margin over board phases and windows from the narrowest to the widest'])}")
+              f"scan {number(notes['smallest margin over board phases and windows from the narrowest to the widest'])}, "
+              f"check margin {number(check[0])}, narrowest window "
+              f"{'shows' if shown[0] <= seen + 1e-9 else 'may not show'} the check")
         if verdict == "closes":
             closing.append(picoseconds)
     if closing:

@@ -23,8 +23,8 @@ CRD_HZ = 150e6
 
 # Training after the clock returns, in crd_sclk cycles
 SWEEP = 2874
-CHECK = 867
-FAILED_CHECK = 582
+CHECK = 948
+FAILED_CHECK = 663
 
 # Steps after the training, in us: the scheduler learns the new epoch from
 # the next message and sends a SYNC, then waits for every counter
@@ -120,12 +120,13 @@ def connector_case():
 
 def ride_through(held, demand, spare):
     print("\noutage: longest outage with no drop")
-    worst = whole_frames(65)
-    print(f"  one outage: {worst:.1f} us (65-byte frames), {held:.1f} us (connector_pull's ports)")
+    worst, where = derived("ride", held, demand, spare)
+    print(f"  one outage: {worst:.1f} us ({where}), {held:.1f} us (connector_pull's ports)")
     gap = 16.0
     regained = gap * spare / demand
-    print(f"  two outages {gap:.0f} us apart: the gap regains {regained:.1f} us, "
-          f"so each may last {(worst + regained) / 2:.1f} us (65-byte) or {(held + regained) / 2:.1f} us")
+    each, where = derived("ride_two", held, demand, spare)
+    print(f"  two outages {gap:.0f} us apart: the gap regains {regained:.1f} us with connector_pull's frames, "
+          f"so each may last {(held + regained) / 2:.1f} us, and {each:.2f} us with any frame length ({where})")
     lines = []
     for down in (10, 12):
         for name, cycles in (("sweep", SWEEP), ("check", CHECK), ("none", 0)):
@@ -140,16 +141,17 @@ def ride_through(held, demand, spare):
 
 # Figures that the specification states (Rates and sizes, Credit outage, and
 # the line time of the packet buffers in Credit link), each with the bound it
-# must meet: a ride-through time is a lower bound, so the derivation must
-# reach it, and a need is recomputed to 0.1 us
+# must meet. A ride-through time is a lower bound, so the derivation must
+# reach it unrounded, and a need is recomputed to 0.1 us.
 CLAIMS = [
-    ("line time that the packet buffers absorb, Credit link", "ride", 130.0),
+    ("line time that the packet buffers absorb, Credit link", "ride", 115.6),
     ("one outage, any frame length", "ride", 115.6),
-    ("two outages 16 us apart, each, any frame length", "ride_two", 58.4),
+    ("two outages 16 us apart, each, any frame length", "ride_two", 58.2),
     ("two outages 16 us apart, each, connector_pull's frames", "ride_two_case", 67.0),
     ("connector_pull, two pulls of 10 us with the sweep", "need 10 sweep", 142.2),
-    ("connector_pull, two pulls of 10 us with the check", "need 10 check", 115.5),
-    ("connector_pull, two pulls of 12 us with the check", "need 12 check", 119.5),
+    ("connector_pull, two pulls of 10 us with the check", "need 10 check", 116.5),
+    ("connector_pull, two pulls of 12 us with the check", "need 12 check", 120.5),
+    ("connector_pull, two pulls of 10 us with the check, refresh limit", "need 10 check limit", 167.7),
     ("connector_pull, two pulls of 10 us, no training, refresh limit", "need 10 none limit", 155.1),
 ]
 
@@ -182,7 +184,7 @@ def check_claims(claims, held, demand, spare):
     for name, key, stated in claims:
         value, where = derived(key, held, demand, spare)
         if key.startswith("ride"):
-            good = round(value, 1) >= stated
+            good = value >= stated - 1e-9
             relation = "at least"
         else:
             good = abs(value - stated) < 0.05

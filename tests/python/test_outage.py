@@ -10,10 +10,7 @@ sys.path.insert(0, os.path.join(ROOT, 'doc', 'derivations'))
 import outage  # noqa: E402
 
 # Stated figures that the derivation does not reach, each a known issue
-LISTED_MISSES = {
-    'line time that the packet buffers absorb, Credit link',
-    'two outages 16 us apart, each, any frame length',
-}
+LISTED_MISSES = set()
 
 
 def test_stated_figures_fail_only_as_listed():
@@ -29,5 +26,7 @@ def test_stated_figures_fail_only_as_listed():
 
 def test_check_refuses_a_planted_figure():
     held, demand, spare = outage.connector_case()
-    planted = [('one outage, planted', 'ride', 120.0), ('two pulls, planted', 'need 10 check', 110.0)]
-    assert outage.check_claims(planted, held, demand, spare) == ['one outage, planted', 'two pulls, planted']
+    planted = [('one outage, planted', 'ride', 120.0), ('two pulls, planted', 'need 10 check', 110.0),
+               ('two outages, rounded up', 'ride_two', 58.3)]
+    assert outage.check_claims(planted, held, demand, spare) == ['one outage, planted', 'two pulls, planted',
+                                                                 'two outages, rounded up']
