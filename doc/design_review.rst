@@ -988,10 +988,11 @@ the figures given.
        1.3 us between them. Ports 1 to 3 dropped 2, 6 and 1 frames.
      - high
      - Open in part. After a domain reset or a loss of alignment the
-       receiver first checks the taps of the last training at the four
-       positions of a run centred on them, 5.78 us, and sweeps only if a
-       lane fails one (specification, Credit link, Sampling phase training).
-       The two outages then need 115.5 us (Rates and sizes, Credit outage).
+       receiver first checks the taps of the last training at five
+       positions around them (four at 0ea32a9, case A48), 6.32 us, and
+       sweeps only if a lane fails one (specification, Credit link, Sampling
+       phase training). The two outages then need 116.5 us (Rates and
+       sizes, Credit outage).
        At the far end's refresh limit of 64 us they need 155.1 us with no
        training at all, so no training rule rides through two pulls that
        close. With the check the case still drops 1 to 3 frames on ports 1
@@ -1017,14 +1018,21 @@ the figures given.
        tap lies within half a position of the middle. With taps of 17 ps,
        the smallest that the budget allows, 2 ps are left.
      - medium
-     - Open. Proposed: check the five positions of a run centred on the
-       kept tap (less 8 to plus 8), which the narrowest window always shows,
-       skipping a position outside the delay's range. That leaves 0.20 ns
-       before the drift, as a sweep does, for 81 more cycles (0.54 us) a
-       check.
-     - ``tb_credit_check`` link 0, two listed misses (the checked tap near
-       the middle, and 0.10 ns left after the drift). A board reset at the
-       same timing sweeps to tap 58 and passes both.
+     - Fixed (50461b1). The check judges five positions, from 8 taps below
+       the kept tap to 8 above, and skips a position below tap 0. A tap
+       that passes lies at least 0.20 ns inside the passing region, so
+       0.10 ns are left after the drift, the smallest margin that a sweep
+       leaves, and the narrowest window shows all five positions while the
+       timing is unchanged (Credit link, Sampling phase training, and
+       Interface timing budgets, Credit receive). The check takes 948
+       cycles (6.32 us) and a failed one 663, 81 more each. Every outage
+       that a check ends is 0.54 us longer, and ``connector_pull``'s two
+       pulls need 116.5 us of 132.8 us, 115.5 us before.
+     - ``tb_credit_check`` link 0, 28 of 28. The check keeps the taps at the
+       same timing, and with the far end 0.10 ns later it fails and the
+       sweep takes tap 58, which keeps 4 taps after the drift. On the
+       receiver of 0ea32a9 the bench passes 16 of 28, keeping tap 54. Link
+       6 checks tap 6 at taps 2 to 14.
    * - A49
      - A crd_rx reset after which lane 1 is half a bit later, so lane 1
        fails the check and lane 0 passes. From the failed check until the
@@ -1034,10 +1042,10 @@ the figures given.
        registers). A sweep that then finds no run leaves them shown for
        good, so the host reads taps that no training chose.
      - low
-     - Open. Proposed: load the kept taps into the word only when the check
-       passes.
-     - ``tb_credit_check`` link 1, listed miss. The word reads zero during
-       the check.
+     - Fixed (50461b1). The kept taps are loaded into the word only when
+       the check passes.
+     - ``tb_credit_check`` link 1 reads zero during the check and in the
+       sweep after it, where the receiver of 0ea32a9 reads 0x0e0e1a1a.
    * - A50
      - Two outages 16 us apart with 1,793-byte frames on every port. A frame
        takes 57 rows, so a port holds 8 frames (116.0 us), and the six ports
@@ -1048,11 +1056,15 @@ the figures given.
        the packet buffers 130 us of line rate, which Packet buffer corrects
        to 115.6 us.
      - low
-     - Open. The figures are 58.2 us and 115.6 us. Neither changes a
-       conclusion, because 74.2 us is below 115.6 us and ``connector_pull``
-       has its own rows.
-     - ``doc/derivations/outage.py --check``, run by
-       ``tests/python/test_outage.py`` with both figures listed as misses.
+     - Fixed. Rates and sizes (Credit outage) gives 58.2 us, and Credit link
+       and the scheduler's card timeout give 115.6 us. Neither changes a
+       conclusion, because 74.2 us and the 100 us ``DOWN_TIME`` are below
+       115.6 us and ``connector_pull`` has its own rows. The check now
+       takes a ride-through figure unrounded, so it would refuse 58.3 us
+       as well.
+     - ``doc/derivations/outage.py --check``, 9 of 9, run by
+       ``tests/python/test_outage.py`` with no listed miss. The stated
+       58.4 us and 130 us failed it before.
 
 Three unicast classes
 ^^^^^^^^^^^^^^^^^^^^^

@@ -487,7 +487,7 @@ it. The interval bounds the learn state after a core reset (SYNC time-out).
 The refresh period bounds the wait for every counter after a SYNC or after
 the credit link returns, and 64 us keeps a whole resynchronization after a
 core reset (sweep, learn, flush, SYNC round trip and refresh, 74.2 us) below
-the 130 us of line rate that the packet buffers absorb.
+the 115.6 us of line rate that the packet buffers absorb (Packet buffer).
 
 The rules replace a prompt from the scheduler. A prompt would need a new
 control cell, its own copies when the fabric link loses it, and a far end
@@ -563,21 +563,33 @@ A training sweep follows these rules:
 A check follows these rules:
 
 1. Both delays are loaded with tap 0, and each is moved up to its kept tap
-   less 6, that is ``2 x (MIN_RUN - 1)``.
-2. Both are stepped together through four positions 4 taps apart, the kept
-   tap less 6 and 2 and plus 2 and 6, and each lane is judged at each
-   position as in the sweep.
-3. If both lanes pass all four positions, the kept taps and runs are loaded
-   as in rule 5 of the sweep, and CREDIT_TRAINING shows them with its
-   checked bit set. Otherwise the sweep follows at once.
+   less 8.
+2. Both are stepped together through five positions 4 taps apart, the kept
+   tap less 8 and 4, the kept tap, and plus 4 and 8, and each lane is
+   judged at each position as in the sweep.
+3. A lane whose kept tap is below 8 skips the position below tap 0. It
+   starts at its kept tap less 4, is judged there twice and is not moved by
+   the first step.
+4. If both lanes pass all their positions, the kept taps and runs are
+   loaded as in rule 5 of the sweep, and CREDIT_TRAINING shows them with
+   its checked bit set. Otherwise the sweep follows at once, and
+   CREDIT_TRAINING keeps what it showed before the check.
 
-The four positions are those that a run of four positions centred on the
-kept tap would hold, so a checked tap has the same margin as a tap chosen
-by a sweep. Every accepted run puts its tap at least 6 taps inside both
-ends of the sweep, so the positions never leave the delay's range. A far
-end whose timing has moved since the last training, such as another card
-behind the connector, keeps its old taps only if they pass with that
-margin.
+A check that passes puts the kept tap at least two positions (8 taps)
+inside the passing region on each side, which leaves a checked tap the
+margin of a swept one (Interface timing budgets, Credit receive). A far end
+whose timing has moved since the last training, such as another card behind
+the connector, keeps its old taps only if they still have that margin, and
+is swept otherwise.
+
+A sweep takes no tap below 6 or above 118, so the highest position of a
+check is tap 126, inside the delay's 128 taps, and only the lowest can fall
+below tap 0. Taps 6 and 118 come only from a run of four positions at an
+end of the sweep. Over the board phases and windows of the budget's scan a
+sweep takes taps 8 to 114, so the skipped position concerns windows
+narrower than the budget's, where the check of tap 6 covers only 4 taps
+below it. A run of four positions spans 12 taps and a check 16, so a tap
+from such a run passes its check only when the window reaches past the run.
 
 The middle of a run that touches an end of the sweep is not the middle of
 the lane's window, because the window goes on past the end. Every position
@@ -595,8 +607,8 @@ A training whose first sweep succeeds ends 2,874 ``crd_sclk`` cycles
 (19.16 us at 150 MHz) after the domain leaves reset, and
 ``credit_link_up`` follows as soon as both lanes are aligned and the core
 has seen it, within about 0.1 us. Each repeated sweep adds 2,589 cycles
-(17.26 us). A check that passes ends the training 867 cycles (5.78 us)
-after it starts, and one that fails adds 582 cycles (3.88 us) before the
+(17.26 us). A check that passes ends the training 948 cycles (6.32 us)
+after it starts, and one that fails adds 663 cycles (4.42 us) before the
 sweep.
 
 A sampling phase that drifts into the failing region after training does not
@@ -1231,17 +1243,17 @@ loss of the credit clock until data cells flow again, and the script
 
 .. table:: Steps of an outage of the credit clock
 
-   ========================================  ==========  ==========
+   ========================================  ==========  ============
    Step                                      Sweep (us)  Check (us)
-   ========================================  ==========  ==========
+   ========================================  ==========  ============
    clock absent                              ``D``       ``D``
    PLL lock (simulation model, assumed)      0.60        0.60
-   phase training                            19.16       5.78
+   phase training                            19.16       6.32
    next message, one message interval        1.00        1.00
    SYNC round trip                           2.58        2.58
    refresh of every counter, far-end limit   64.00       64.00
-   total with the limit                      ``D`` + 87  ``D`` + 74
-   ========================================  ==========  ==========
+   total with the limit                      ``D`` + 87  ``D`` + 74.5
+   ========================================  ==========  ============
 
 The far end that starts a new epoch after the lost cells needs the SYNC,
 and the scheduler then waits for every counter, so the refresh period and
@@ -1258,9 +1270,12 @@ takes 12.7 ``T`` us to drain while every port sends. A second outage that
 comes within that time adds its backlog to what is left of the first.
 
 The chip therefore rides through one outage of up to 115.6 us with any
-frame length. Two outages 16 us apart may last 58.4 us each, or 67.0 us
-each with the frame mix of ``connector_pull``, whose ports hold 132.8 us
-at the least. Each 16 us between them regains 1.3 us.
+frame length. Two outages 16 us apart may last 58.2 us each with any frame
+length, the least being with 1,793-byte frames. A port then holds 8 frames
+(116.0 us), and the six ports bring 11.615 M cells/s, so the 16 us regain
+0.53 us. With the frame mix of ``connector_pull``, whose ports hold 132.8
+us at the least, each may last 67.0 us, and each 16 us between them
+regains 1.3 us.
 
 .. table:: Two pulls of ``connector_pull``, 16 us apart, against 132.8 us
 
@@ -1268,16 +1283,16 @@ at the least. Each 16 us between them regains 1.3 us.
    Down    Training    Refresh    One pull, us  Two, us
    ======  ==========  =========  ============  ==========
    10 us   sweep       38.4 us    71.7          142.2
-   10 us   check       38.4 us    58.4          115.5
+   10 us   check       38.4 us    58.9          116.5
    10 us   none        38.4 us    52.6          103.9
    12 us   sweep       38.4 us    73.7          146.2
-   12 us   check       38.4 us    60.4          119.5
-   10 us   check       64 us      84.0          166.7
+   12 us   check       38.4 us    60.9          120.5
+   10 us   check       64 us      84.5          167.7
    10 us   none        64 us      78.2          155.1
    ======  ==========  =========  ============  ==========
 
 With the sweep the two pulls overflow the ports by 9 to 13 us, and with the
-check they fit with 13 to 17 us to spare. At the far end's refresh limit no
+check they fit with 12 to 16 us to spare. At the far end's refresh limit no
 training time fits, because the two pulls need 155.1 us with no training at
 all, so two pulls that close together are ridden through only by a far end
 that refreshes faster than its limit.
@@ -1723,12 +1738,24 @@ from position 0. The budget also scans every board phase in steps of 5 ps
 and every window from the narrowest to the widest in steps of 20 ps through
 the rules of the training, and gives the smallest margin that it finds.
 
+A check of the kept taps does not find the middle again. It keeps a tap
+only when the positions two steps away on both sides pass, so the tap lies
+at least two positions (0.20 ns) inside the passing region, and 0.10 ns
+are left after the drift, no less than the scan finds for a sweep. A swept
+tap lies within half a position of the middle of its window, so a window
+of five positions (0.50 ns), narrower than the narrowest that the training
+sees, shows every position of the check while the timing stays where it
+was trained.
+
 The tap is assumed, because the data sheet gives the delay range but no
 step. With the shortest run of four positions, the budget closes for a tap
 from 17 ps, below which the middle of four positions lies closer to a
 failing one than the drift, to 34 ps, above which the narrowest window can
 show only three positions (taps scanned in steps of 1 ps by the
-``credit_taps`` section of the budget script).
+``credit_taps`` section of the budget script). A check leaves 0.04 ns after
+the drift with taps of 17 ps. Above 27 ps the narrowest window no longer
+shows the check's five positions, so a check at unchanged timing can fail
+and add its 663 cycles before the sweep.
 
 MDIO
 ^^^^

@@ -201,7 +201,7 @@ edges in a row (about 0.37 us).
 
 The unit testbench runs its receivers with ``TRAINING`` 0, so these times
 leave out the training. In ``fic_top`` the link first comes up once the
-training has ended, 19.16 us after the domain leaves reset, and 5.78 us
+training has ended, 19.16 us after the domain leaves reset, and 6.32 us
 after a later crd_rx reset or lost clock when the kept taps pass their check
 (specification, Credit link, Sampling phase training).
 
@@ -406,22 +406,27 @@ it fails on both.
                            The seventh (invalid 300 ps) has its crd_rx
                            domain reset alone twice: with the far end's
                            timing kept it must keep its taps through the
-                           check, link up 867 cycles after the release, and
+                           check, link up 948 cycles after the release, and
                            with the timing moved half a bit it must fail the
-                           check and sweep, link up 3,456 cycles after it
+                           check and sweep, link up 3,537 cycles after it
    ``tb_credit_check``     seven training receivers, each with a board reset
                            and a crd_rx reset of its own and lane 1 behind a
                            delay that can change, worked through a crd_rx
-                           reset alone: the far end 0.10 ns later with the
-                           narrowest window of the budget (invalid 1,107
-                           ps), then the 0.10 ns drift, against a sweep at
-                           the same timing; lane 1 half a bit and a whole
-                           bit later; lane 0 without commas and both lanes
-                           with bad code during the check; bad code 1 us
-                           after a check that passed; a board reset after
-                           one; and taps 6 and 118, checked at taps 0 to 12
-                           and 112 to 124. Each checks the link's time back
-                           against 867, 3,456 or 2,874 cycles,
+                           reset alone: the narrowest window of the budget
+                           (invalid 1,107 ps) at the same timing, which the
+                           check keeps, and then with the far end 0.10 ns
+                           later, which it must not keep, then the 0.10 ns
+                           drift, against a sweep at the same timing; the
+                           tap in use must lie within half a position of
+                           the middle and keep 0.10 ns; lane 1 half a bit
+                           and a whole bit later; lane 0 without commas and
+                           both lanes with bad code during the check; bad
+                           code 1 us after a check that passed; a board
+                           reset after one; and taps 6 and 116 (invalid 1,230 ps, lane 1
+                           600 ps late), checked at taps 2 to 14 with the
+                           position below tap 0 skipped and at taps 108 to
+                           124. Each checks the link's time back against
+                           948, 3,537 or 2,874 cycles,
                            CREDIT_TRAINING with bit 30, and messages
                            delivered with none counted bad
    ``tb_fabric_status``    every register, one-cycle ack, refused write,
@@ -447,7 +452,7 @@ it fails on both.
                            cycles, which keeps the taps, and the other for
                            1,072 cycles, which trains again with the last
                            taps shown meanwhile, keeps them through the
-                           check and brings the link back 867 cycles later
+                           check and brings the link back 948 cycles later
                            without a core reset, each followed by 40 messages
                            exact. Each batch starts with the board reset, so
                            its first training sweeps
@@ -487,18 +492,31 @@ so the 40 messages that follow are not taken, and bit 30 stays clear. At
 0ea32a9 they pass 20 of 20 and 507 of 507, link 6 back 5.840 us after the
 reset with its taps kept and 23.100 us after it once its timing has moved,
 and the 23 receivers back 5.720 to 5.760 us after their retraining starts.
+With the check of five positions (50461b1) they still pass 20 of 20 and 507
+of 507, link 6 back 6.380 and 23.640 us after the reset and the 23
+receivers 6.260 to 6.300 us after their retraining starts.
 
-``tb_credit_check`` passes 24 of 27 on the receiver of 0ea32a9 (unchanged at
-3ef56b7), in Verilator and in Icarus, and its three failing checks are
-listed misses (design review cases A48 and A49). With the far end 0.10 ns
-later, the check keeps tap 54 in a window of taps 48 to 69, where a sweep at
-the same timing takes tap 58, and after the 0.10 ns drift the kept tap lies
-2 taps inside the window. In the sweep after link 1's failed check
-CREDIT_TRAINING reads 0x0e0e1a1a, the kept taps and runs, where it should
-read zero. A copy of the receiver whose character error rule checks the kept
-taps first fails link 4, and one whose kept taps survive the board reset
-fails link 5 and link 0's sweep. The bench probes
-signals that the receiver before 0ea32a9 lacks, so it was not run there.
+``tb_credit_check`` passes 28 of 28 on the receiver of 50461b1, in Verilator
+and in Icarus, and ``tb/fabric/known_misses.txt`` lists none of its checks.
+Link 0 keeps its taps through a check at the same timing. With the far end
+0.10 ns later its check fails at the position 8 taps below the kept tap 54,
+and the sweep takes tap 58 in the window of taps 48 to 69, which keeps 4
+taps after the drift. Link 6 is checked at taps 2 to 14 and 108 to 124.
+
+On the receiver of 0ea32a9, whose check judged four positions from 6 taps
+below to 6 above, the bench passes 16 of 28 (Verilator). The check keeps
+tap 54, 2 taps inside the window after the drift, and in the sweep after
+link 1's failed check CREDIT_TRAINING reads 0x0e0e1a1a, the kept taps and
+runs (design review cases A48 and A49). The other failures there are the
+times of the shorter check (5.840 and 23.100 us against 6.380 and 23.640
+us) and link 6's check positions (0 to 12 and 110 to 122). An earlier
+form of the bench, with link 0's far end moved at once and link 6 on taps
+6 and 118, passed 24 of 27 there with these three checks failing. On that
+form a copy of the receiver whose character error rule checks the kept
+taps first failed link 4, and one whose kept taps survive the board reset
+failed link 5 and link 0's sweep. These copies were not run on the bench
+as it stands. The bench probes signals that the receiver before 0ea32a9
+lacks, so it was not run there.
 
 The check that link 2 reads zero while no training has chosen taps is taken
 at the end of the run, after link 2 has trained, so it cannot pass together
@@ -559,7 +577,7 @@ loses alignment 11 columns after the first withheld comma (the 16th
 character without one), so 380 withheld columns keep it out for 922 cycles
 and 440 for 1,072. Training must start again 1,024 cycles after the loss,
 which CREDIT_TRAINING shows within 0.2 us and 50 ns of lane pipeline, and
-the link must be back within the check's 867 cycles and 0.1 us of that,
+the link must be back within the check's 948 cycles and 0.1 us of that,
 with the taps unchanged and CREDIT_TRAINING bit 30 set. The case that
 sweeps twice withholds 1,100 columns of lane 1 from just before the reset
 on the first receiver, so lane 1 fails every position of the first sweep

@@ -51,8 +51,9 @@ The word crosses from ``crd_sclk`` through a handshake and is at most about
 0.2 us old. After a crd_rx reset it reads zero until the first training
 chooses its taps, and bit 31 rises 285 ``crd_sclk`` cycles later, when the
 lanes are trained. A check that keeps the last taps writes them back with
-bit 30 set. A sweep that finds no run of four positions on a lane
-changes no field. When a training starts again, bit 31 falls and the taps
+bit 30 set. A check that fails, and a sweep that finds no run of four
+positions on a lane, change no field, so after a crd_rx reset the word
+reads zero until a sweep chooses taps. When a training starts again, bit 31 falls and the taps
 and runs of the last training stay until the new ones are chosen. A core
 reset does not start a training, and the word reads zero only while the
 core is in reset and for up to 0.2 us after it.

@@ -485,7 +485,7 @@ card up, so a card that is still dead goes down again after ``DOWN_TIME``.
 
 The default ``DOWN_TIME`` is 5,000 cycles (100 us). It must be longer than the
 time that a live but congested card can go without freeing a cell, and
-shorter than the 130 us of line rate that the packet buffers absorb, so a
+shorter than the 115.6 us of line rate that the packet buffers absorb, so a
 dead card is cut out before the ingress ports overflow behind it.
 
 Reset

@@ -333,7 +333,7 @@ name.
                                                         invalid, so tap 0 fails: the link comes up
                                                         2,874 cycles after crd_rx leaves reset
                                                         from the board reset with swept taps, and
-                                                        867 after the outage with the taps kept by
+                                                        948 after the outage with the taps kept by
                                                         the check (CREDIT_TRAINING bit 30), each
                                                         at most 0.1 us and a cycle later, each lane's
                                                         tap passes and lies within 2.5 taps of the
@@ -1486,8 +1486,9 @@ Known issues
   of a trigger header lost in an overflow fail on the RTL (lookup and trace
   pages).
 - ``connector_pull`` fails 4 of its 61 checks at 0ea32a9, where each pull
-  costs the credit receiver a check of its kept taps (5.78 us) after its
-  PLL locks again, in place of the sweep's 19.16 us (5 of 61 before). Ports
+  costs the credit receiver a check of its kept taps (5.78 us, 6.32 us
+  since 50461b1) after its PLL locks again, in place of the sweep's
+  19.16 us (5 of 61 before). Ports
   1 and 2 drop 1 and 2 frames for want of buffer 19 to 43 us after data
   resumes, because the ports take card 12's freed cells one 33-cell grant
   each in turn (design review case A47). At 1f56e1c, without the training,
