@@ -96,3 +96,96 @@ MHz on seed 1 of both trees and 185.53 MHz on seed 2.
 Place and route of the full image, `make ci` as a whole, the rest of the
 review and host sets, the planted, coverage and netlist runs, and
 `make -C tb/fabric sweep`.
+
+## Check of five positions
+
+Review cases A48 to A50 found three faults in the check and the budget at
+0ea32a9. The check judged the four positions from 6 taps below the kept
+tap to 6 above, which puts a tap only 1.5 positions inside what passed. In
+`tb_credit_check` a far end 0.10 ns later with the budget's narrowest
+window kept tap 54 in a window of taps 48 to 69, and after the 0.10 ns
+drift it lay 2 taps (0.05 ns) inside it, where a sweep takes tap 58 and
+keeps 0.10 ns. `TRAIN_CHOOSE` also copied the kept taps into the chosen
+registers after a failed check, so CREDIT_TRAINING showed them through the
+sweep. The outage budget gave 58.4 us for two outages, which holds for the
+65-byte hold with `connector_pull`'s regain but not for 1,793-byte frames
+(58.28 us), and Credit link still spoke of 130 us in the packet buffers.
+
+The check now judges five positions, from 8 taps below the kept tap to 8
+above, and a lane whose kept tap is below 8 skips the position below tap 0
+(50461b1). A tap that passes keeps 0.10 ns after the drift, the smallest
+margin that the budget's scan finds for a sweep, and the kept taps reach
+CREDIT_TRAINING only when the check passes. The specification gives
+58.2 us and 115.6 us (c7f0d68), and `outage.py --check` now takes a
+ride-through figure unrounded.
+
+```
+PASS link 0 back 23.640 us after a crd_rx reset with the far end 0.10 ns later, the failed check and a sweep (86063a3a)
+PASS link 0 tap 58 after the check keeps 0.10 ns (4 taps) after the drift, taps 52 to 73
+PASS link 1 CREDIT_TRAINING reads zero in the sweep after the failed check, no taps chosen (00000000)
+```
+
+The wider check costs 81 `crd_sclk` cycles (0.54 us) in every outage that
+it ends, and the same in a check that fails:
+
+| Figure | 0ea32a9 | 50461b1 |
+|---|---|---|
+| check that passes | 867 cycles, 5.78 us | 948 cycles, 6.32 us |
+| failed check before the sweep | 582 cycles, 3.88 us | 663 cycles, 4.42 us |
+| one outage at the far end's refresh limit | `D` + 73.96 us | `D` + 74.50 us |
+| two pulls of `connector_pull`, 10 us down, against 132.8 us | 115.5 us | 116.5 us |
+| the same, 12 us down | 119.5 us | 120.5 us |
+| the same, 10 us down at the refresh limit | 166.7 us | 167.7 us |
+
+## Runs at 50461b1
+
+`connector_pull` is unchanged at 57 of 61, each pull's link back 6.372 us
+after the PLL locks:
+
+```
+[98.5 us] credit link up 6.372 us after crd_rx left reset
+PASS pull 1: cells reach card 12 again 49 us after the connector is back (1 SYNC)
+[173.9 us] credit link up 6.372 us after crd_rx left reset
+PASS pull 2: cells reach card 12 again 45 us after the connector is back (1 SYNC)
+  port 1 dropped 1 frames for want of buffer
+  port 2 dropped 2 frames for want of buffer
+```
+
+| Run | 0ea32a9 | 50461b1 |
+|---|---|---|
+| `tb_credit_check`, bench of 50461b1 (Verilator) | 16 of 28 | 28 of 28, and in Icarus |
+| `make -C tb/fabric test` | 15 of 15 | 17 of 17, no listed miss |
+| `tb_credit_training` | 20 of 20, link 6 back 5.840 and 23.100 us | 20 of 20, 6.380 and 23.640 us |
+| `tb_credit_phase` (75 ps steps) | 507 of 507, retraining 5.720 to 5.760 us | 507 of 507, 6.260 to 6.300 us |
+| `lost_credit_link_trained` | 63 of 63, 5.832 us | 63 of 63, 6.372 us |
+| `lost_credit_link`, `credit_wide_eye` | 52 of 52, 46 of 46 | 52 of 52, 46 of 46 |
+| `make -C tb/top test` | 4 of 4 | 4 of 4 |
+| `connector_pull` (15/10) | 57 of 61, ports 1 and 2 drop 1, 2 | 57 of 61, ports 1 and 2 drop 1, 2 |
+| `outage.py --check` | 6 of 8 at 9eae6d8 | 9 of 9 |
+| pytest | not run | 118 of 118 |
+
+The receiver of 9eae6d8 is that of 0ea32a9. The first row ran the bench as
+it stands on a copy of that receiver. Its other failures there are the
+shorter check's times and link 6's check positions.
+
+`flow/ooc_fabric.sh` at 50461b1, all four seeds through the script:
+
+| Seed | 0ea32a9 crd_sclk (MHz) | 50461b1 crd_sclk (MHz) |
+|---|---|---|
+| 1 | 189.97, FAIL | 190.44, FAIL |
+| 2 | 193.46, FAIL | 189.79, FAIL |
+| 3 | 207.43 | 204.08 |
+| 4 | 204.12 | 210.39 |
+
+The receiver has 1,532 TRELLIS_COMB and 1,288 TRELLIS_FF (1,538 and 1,288
+at 0ea32a9). The worst path on seed 1 is the queue head into
+`column_crc_both`, 1.48 ns of logic and 3.78 ns of routing, and on seed 2
+a path from the training's counters through its state decode back into a
+counter, 1.48 ns of logic and 3.79 ns of routing. The out-of-context run
+passes the delay through, so the flops that drive the delay's controls,
+`check_low` among them, are trimmed and not timed there. The 200 MHz
+target stays missed on seeds 1 and 2.
+
+Not run: place and route of the full image, `make ci` as a whole, the rest
+of the review and host sets, the planted, coverage and netlist runs, and
+`make -C tb/fabric sweep`.
