@@ -161,6 +161,8 @@ PASS pull 2: cells reach card 12 again 45 us after the connector is back (1 SYNC
 | `lost_credit_link`, `credit_wide_eye` | 52 of 52, 46 of 46 | 52 of 52, 46 of 46 |
 | `make -C tb/top test` | 4 of 4 | 4 of 4 |
 | `connector_pull` (15/10) | 57 of 61, ports 1 and 2 drop 1, 2 | 57 of 61, ports 1 and 2 drop 1, 2 |
+| `connector-sweep` | all ten fail, 57 or 58 of 61, port 2 drops 2 or 3 and port 1 drops 1 at six settings | all ten fail, 57 of 61 at seven settings and 58 at 13/12, 14/10 and 14/12, port 2 drops 2 or 3 and port 1 drops 1 at the seven |
+| `reset_crd_rx`, `alone_crd_rx`, `alone_host` | 50 of 50, 57 of 57, 61 of 61 | 50 of 50, 57 of 57, 61 of 61 |
 | `outage.py --check` | 6 of 8 at 9eae6d8 | 9 of 9 |
 | pytest | not run | 118 of 118 |
 
@@ -185,6 +187,11 @@ counter, 1.48 ns of logic and 3.79 ns of routing. The out-of-context run
 passes the delay through, so the flops that drive the delay's controls,
 `check_low` among them, are trimmed and not timed there. The 200 MHz
 target stays missed on seeds 1 and 2.
+
+The sweep's port 1 drops one frame at one setting more than at 0ea32a9,
+which fits the 0.54 us added to each pull. The drops come after data
+resumes, as before (known issue of `connector_pull`, cases A39, A46 and
+A47).
 
 Not run: place and route of the full image, `make ci` as a whole, the rest
 of the review and host sets, the planted, coverage and netlist runs, and
