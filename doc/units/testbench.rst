@@ -433,7 +433,9 @@ fails 56 of 61, ports 1 to 3 dropping frames for want of buffer, and with
 the training taken out the three-class image still fails 16 and 10. With
 the check of kept taps (0ea32a9) every setting fails 57 or 58 of 61, port 2
 dropping 2 or 3 frames and port 1 one frame at six settings, each after data
-has resumed (design review case A47).
+has resumed (design review case A47). With the check of five positions
+(50461b1) port 1 drops its frame at seven settings, and the rest is
+unchanged.
 
 A core reset clears the lookup tables, so frames that reach a port between
 the reset and the host's new tables are committed and dropped as misses. The
@@ -1485,12 +1487,11 @@ Known issues
 - The lookup case ``default group write against misses`` and the trace case
   of a trigger header lost in an overflow fail on the RTL (lookup and trace
   pages).
-- ``connector_pull`` fails 4 of its 61 checks at 0ea32a9, where each pull
-  costs the credit receiver a check of its kept taps (5.78 us, 6.32 us
-  since 50461b1) after its PLL locks again, in place of the sweep's
-  19.16 us (5 of 61 before). Ports
-  1 and 2 drop 1 and 2 frames for want of buffer 19 to 43 us after data
-  resumes, because the ports take card 12's freed cells one 33-cell grant
+- ``connector_pull`` fails 4 of its 61 checks at 0ea32a9 and at 50461b1,
+  where each pull costs the credit receiver a check of its kept taps
+  (5.78 us, 6.32 us since 50461b1) after its PLL locks again, in place of
+  the sweep's 19.16 us (5 of 61 before). Ports 1 and 2 drop 1 and 2 frames
+  for want of buffer 19 to 43 us after data resumes, because the ports take card 12's freed cells one 33-cell grant
   each in turn (design review case A47). At 1f56e1c, without the training,
   it passed 61 of 61 on the two-class image.
 - ``alone_host`` shows MESSAGES_LOST kept at a count of 1, the count that one

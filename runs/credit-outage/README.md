@@ -189,9 +189,9 @@ passes the delay through, so the flops that drive the delay's controls,
 target stays missed on seeds 1 and 2.
 
 The sweep's port 1 drops one frame at one setting more than at 0ea32a9,
-which fits the 0.54 us added to each pull. The drops come after data
-resumes, as before (known issue of `connector_pull`, cases A39, A46 and
-A47).
+which may come from the 0.54 us added to each pull. That was not traced.
+The drops come after data resumes, as before (known issue of
+`connector_pull`, cases A39, A46 and A47).
 
 Not run: place and route of the full image, `make ci` as a whole, the rest
 of the review and host sets, the planted, coverage and netlist runs, and
