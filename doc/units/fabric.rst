@@ -511,12 +511,23 @@ runs (design review cases A48 and A49). The other failures there are the
 times of the shorter check (5.840 and 23.100 us against 6.380 and 23.640
 us) and link 6's check positions (0 to 12 and 110 to 122). An earlier
 form of the bench, with link 0's far end moved at once and link 6 on taps
-6 and 118, passed 24 of 27 there with these three checks failing. On that
-form a copy of the receiver whose character error rule checks the kept
-taps first failed link 4, and one whose kept taps survive the board reset
-failed link 5 and link 0's sweep. These copies were not run on the bench
-as it stands. The bench probes signals that the receiver before 0ea32a9
-lacks, so it was not run there.
+6 and 118, passed 24 of 27 there with these three checks failing. The
+bench probes signals that the receiver before 0ea32a9 lacks, so it was not
+run there.
+
+Planted copies of the receiver of 50461b1, each with one change, fail the
+bench as it stands (Verilator, not committed):
+
+.. table:: ``tb_credit_check`` on planted copies of ``credit_rx.v``
+
+   ============================================  ========  ==========================================
+   Change                                        Checks    Failing checks
+   ============================================  ========  ==========================================
+   four check positions, 6 taps each side        17 of 28  link 0 keeps tap 54, and the times
+   kept taps loaded after a failed check         27 of 28  link 1 reads 0x0e0e1a1a in the sweep
+   character errors start a check                27 of 28  link 4 back after 6.370 us, checked
+   kept taps survive the board reset             25 of 28  link 5 keeps them, link 0's sweep
+   ============================================  ========  ==========================================
 
 The check that link 2 reads zero while no training has chosen taps is taken
 at the end of the run, after link 2 has trained, so it cannot pass together
