@@ -97,9 +97,22 @@ def check_records(records, limits):
             faults.append("%s: no input register in the I/O logic" % name)
         elif not register["inverted"]:
             faults.append("%s: input register samples on the rising edge, not the falling edge" % name)
+    host = records.get("host", {})
+    bridge_clock = host.get("clock")
     for name, pin in sorted(usb.items()):
-        if "usb_clk" not in pin.get("clock", ""):
-            faults.append("%s: I/O logic clocked by %s, not usb_clk" % (name, pin.get("clock") or "nothing"))
+        if bridge_clock is None or pin.get("clock") != bridge_clock:
+            faults.append("%s: I/O logic clocked by %s, not by the host PLL's CLKOS (%s)"
+                          % (name, pin.get("clock") or "nothing", bridge_clock or "not found"))
+
+    # Host PLL reference on its dedicated route, feedback from its own CLKOP global
+    reference = host.get("reference")
+    if reference is None:
+        faults.append("usb_clk: no reference route to the host PLL")
+    elif not limits["usb_reference_min"] - 1e-4 <= reference <= limits["usb_reference_max"] + 1e-4:
+        faults.append("usb_clk: reference route %s ns outside %s to %s ns" % (
+            ns(reference), ns(limits["usb_reference_min"]), ns(limits["usb_reference_max"])))
+    if host.get("feedback") is None:
+        faults.append("host PLL: no routed feedback from the global of its own CLKOP")
 
     # RGMII data delays
     delays = records.get("rgmii", {})
@@ -304,6 +317,49 @@ class Collector:
             self.connections.append((name, "in", route))
         self.say("  the PLL insertion, the ECLKSYNCB and the bank 6 edge tree have no delay in nextpnr")
 
+    # Host PLL: reference route from the usb_clk pad, feedback route from its own global
+    def host_clock(self):
+        self.say("")
+        self.say("host clock, routed parts of the USB FIFO clock phase (ns)")
+        found = {"reference": None, "feedback": None, "pll": None, "clock": None, "feedback_net": None}
+        pad = self.pad("usb_clk")
+        net = self.net(pad, "O") if pad is not None else None
+        pll = None
+        for user in listed(net.users) if net is not None else []:
+            if user.cell.type == "EHXPLLL" and user.port == "CLKI":
+                pll = user.cell
+                found["reference"] = self.route(net, pll, "CLKI")
+        if pll is None or found["reference"] is None:
+            self.problems.append("usb_clk: no routed path from the pad to a PLL")
+            return found
+        found["pll"] = str(pll.bel)
+        self.say("  usb_clk pad to %s.CLKI at %s: %s" % (pll.name, found["pll"], ns(found["reference"])))
+
+        # Follow CLKOP through its DCCA back into CLKFB, and CLKOS through its DCCA
+        outputs = {}
+        for port in ("CLKOP", "CLKOS"):
+            output = self.net(pll, port)
+            for user in listed(output.users) if output is not None else []:
+                if user.cell.type == "DCCA":
+                    outputs[port] = self.net(user.cell, "CLKO")
+        feedback = self.net(pll, "CLKFB")
+        if feedback is None or outputs.get("CLKOP") is None or feedback.name != outputs["CLKOP"].name:
+            self.problems.append("%s: CLKFB is not fed from the DCCA of its own CLKOP" % pll.name)
+        else:
+            found["feedback"] = self.route(feedback, pll, "CLKFB")
+            found["feedback_net"] = feedback.name
+            if found["feedback"] is None:
+                self.problems.append("%s: CLKFB net is not routed" % pll.name)
+            else:
+                self.say("  %s global to %s.CLKFB: %s" % (feedback.name, pll.name, ns(found["feedback"])))
+        if outputs.get("CLKOS") is None:
+            self.problems.append("%s: CLKOS does not drive a DCCA" % pll.name)
+        else:
+            found["clock"] = outputs["CLKOS"].name
+            self.say("  bridge clock %s from the DCCA of %s.CLKOS" % (found["clock"], pll.name))
+        self.say("  the PLL and both globals have no delay in nextpnr, so the budget assumes their offsets")
+        return found
+
     # Other pads with I/O registers: routes to the pad, the USB registers and the RGMII delays
     def io_registers(self):
         usb = {}
@@ -363,6 +419,7 @@ class Collector:
         records["lanes"] = self.lanes()
         records["edge"] = self.edge_clocks()
         self.credit()
+        records["host"] = self.host_clock()
         records["usb"], records["rgmii"] = self.io_registers()
         records["connections"] = self.connections
         self.say("  the primary clock network has no delay in nextpnr, so the budgets assume its insertion")
@@ -429,15 +486,17 @@ def good_records():
                                                 "route": 0.0}},
         "lane_sources": {name: sync for name in FABRIC_LANES},
     }
+    host = {"reference": 0.25, "feedback": 0.0, "pll": "X1/Y4/EHXPLL_UL", "clock": "host_clk",
+            "feedback_net": "clock_generation.host_feedback"}
     usb = {}
     for name in USB_OUTPUTS + USB_INPUTS:
-        usb[name] = {"clock": "$glbnet$usb_clk$TRELLIS_IO_IN", "output": name in USB_OUTPUTS,
+        usb[name] = {"clock": "host_clk", "output": name in USB_OUTPUTS,
                      "tristate": name in USB_DATA}
         if name in USB_INPUTS:
             usb[name]["input"] = {"inverted": True}
     rgmii = {name: 39 for name in RGMII_INPUTS}
     connections = [("sdram_dq[3]", "out", 0.10000000149), ("sdram_dq[3]", "in", 0.05000000075)]
-    return {"problems": [], "lanes": lanes, "edge": edge, "usb": usb, "rgmii": rgmii,
+    return {"problems": [], "lanes": lanes, "edge": edge, "host": host, "usb": usb, "rgmii": rgmii,
             "connections": connections}
 
 
@@ -478,7 +537,13 @@ def self_test(limits):
          planted(lambda r: r["usb"]["usb_txe_n"].update(input={"inverted": False})), "rising edge"),
         ("a USB pad not found", planted(lambda r: r["usb"].pop("usb_rxf_n")), "usb_rxf_n"),
         ("a USB register on another clock",
-         planted(lambda r: r["usb"]["usb_data[1]"].update(clock="core_clk")), "not usb_clk"),
+         planted(lambda r: r["usb"]["usb_data[1]"].update(clock="core_clk")), "not by the host PLL's CLKOS"),
+        ("USB registers on usb_clk itself", planted(lambda r: r["host"].update(clock=None)),
+         "not by the host PLL's CLKOS"),
+        ("usb_clk reaching the PLL over general routing",
+         planted(lambda r: r["host"].update(reference=1.4)), "reference route 1.400 ns outside"),
+        ("host PLL without its feedback route", planted(lambda r: r["host"].update(feedback=None)),
+         "no routed feedback"),
         ("an RGMII input without its delay", planted(lambda r: r["rgmii"].update({"rgmii3_rxd[2]": 0})),
          "rgmii3_rxd[2]: DELAYG set to 0 taps"),
         ("an RGMII input not found", planted(lambda r: r["rgmii"].pop("rgmii5_rx_ctl")), "rgmii5_rx_ctl"),

@@ -68,6 +68,20 @@ yosys -q -l "$build/synth.log" -p "
   read_verilog $sources $build/core_standin.v
   synth_ecp5 -nowidelut -top fic_top -json $build/probe.json" || { echo "io_timing_probe: synthesis failed"; exit 1; }
 
+# Route the global clocks that nextpnr skips, as the full flow does, so the
+# host PLL's feedback and bridge clock reach their pins
+cat >"$build/probe_globals.py" <<EOF
+import sys
+sys.path.insert(0, "$root/flow")
+import global_clocks
+global_clocks.ctx = ctx
+global_clocks.STRENGTH_LOCKED = STRENGTH_LOCKED
+router = global_clocks.GlobalRouter()
+router.run()
+if router.errors:
+    raise RuntimeError("io_timing_probe: " + "; ".join(router.errors))
+EOF
+
 echo "io_timing_probe: placing and routing, seed $seed"
 cd "$root" || exit 1
 rm -f "$build/io-timing.txt"
@@ -75,6 +89,7 @@ IO_TIMING_REPORT=$build/io-timing.txt nextpnr-ecp5 --85k --package CABGA381 --sp
   --lpf constr/fic_top.lpf \
   --json "$build/probe.json" \
   --seed "$seed" \
+  --post-route "$build/probe_globals.py" \
   --post-route flow/io_timing.py \
   --log "$build/pnr.log" > /dev/null 2>&1
 status=$?

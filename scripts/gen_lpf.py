@@ -13,6 +13,16 @@ PACKAGE = "CABGA381"
 PIN_COUNT = 171
 
 VCCIO = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5}
+
+# Pins with a dedicated route into each PLL's reference mux, read from the
+# routing graph of nextpnr-ecp5 0.11.1 for the LFE5U-85F, because iodb.json
+# names only the GPLL pins
+PLL_REFERENCE = {
+    "upper left": {"F2", "G3", "A4", "A6", "A10", "B11"},
+    "upper right": {"J20", "J19", "C18", "A19", "D11", "B12"},
+    "lower left": {"H2", "G2", "P3"},
+    "lower right": {"L19", "L20", "U16"},
+}
 SIDE_BANKS = {2, 3, 6, 7}
 COMPLEMENT = {"A": "B", "C": "D"}
 
@@ -149,6 +159,9 @@ def check_plan(rows, ports, sites, by_key):
                               "it must be a PCLKT or GPLL true pin")
             if direction not in (None, "input"):
                 errors.append(f"{where}: clock pin is not an input")
+            corner = re.search(r"to the (\w+ \w+) PLL", row["notes"])
+            if corner and site not in PLL_REFERENCE.get(corner.group(1), ()):
+                errors.append(f"{where}: {site} has no dedicated route to the {corner.group(1)} PLL")
 
         # Claim the sites
         for pin in occupied:
@@ -226,6 +239,8 @@ def self_test(rows, ports, sites, by_key):
         ("bank column wrong", moved("rgmii0_rxc", bank="7"), "is in bank 6, not 7"),
         ("two supplies in one bank", moved("mdc", IO_TYPE="LVCMOS33"), "more than one VCCIO"),
         ("clock on a general pin", moved("usb_clk", site="E6"), "it must be a PCLKT or GPLL true pin"),
+        ("clock on a pin that misses its PLL", moved("usb_clk", notes="clock 60 MHz on PCLKT0_0 to the upper right PLL"),
+         "no dedicated route to the upper right PLL"),
         ("site used twice", moved("mdio", site="C4"), "site C4 already used"),
         ("pin missing", [dict(row) for row in rows if row["signal"] != "sdram_dq[15]"],
          "port sdram_dq[15] has no pin"),

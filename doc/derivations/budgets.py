@@ -3,6 +3,7 @@
 
 import math
 import os
+import re
 import sys
 
 CORE_HZ = 50e6
@@ -291,9 +292,6 @@ SCLK_CENTERED_TAPS = 39
 REGISTER_TO_PAD = 0.10
 PAD_TO_REGISTER = 0.05
 
-# Primary clock insertion from a clock pin to a register, which the data
-# sheet does not give in this form and nextpnr does not model (assumed)
-INSERTION = (1.0, 3.0)
 
 
 class Budget:
@@ -393,19 +391,41 @@ def sdram_read(sample=40.0):
     return [budget]
 
 
-def usb_fifo():
-    period = 1e3 / 60.0
-    clock_trace = (0.3, 0.6)
-    data_trace = (0.3, 0.6)
+# Host PLL: CLKOS after CLKOP in eighths of the 1.67 ns VCO period (design),
+# the routed reference route from the usb_clk pad and the assumed PLL and
+# global network terms that the feedback does not cancel, min and max in ns
+HOST_PHASE = 11
+HOST_VCO = 1e3 / 600.0
+USB_REFERENCE = (0.20, 0.30)
+PLL_OFFSET = (-0.2, 0.2)
+GLOBALS_APART = (-0.3, 0.3)
+USB_JITTER = (-0.15, 0.15)
+HOST_DUTY = 0.15
 
-    # Launch every output from an I/O register on the rising edge
-    clock_path = [
-        ("one period of CLKOUT", "FT232H", period, 0.0),
-        ("CLKOUT trace to the FPGA", "assumed", -clock_trace[1], clock_trace[0]),
-        ("clock input buffer, LVCMOS33 on a PCLK pin", "Trellis", -LVCMOS33_IN[1], LVCMOS33_IN[0]),
-        ("clock insertion through the DCCA and the primary network", "assumed",
-         -INSERTION[1], INSERTION[0]),
+
+def host_clock_rows(phase_steps):
+    # Bridge clock at its I/O logic against CLKOUT at the chip pin
+    phase = phase_steps * HOST_VCO / 8
+    return [
+        ("CLKOUT trace to the FPGA", "assumed", (0.3, 0.6)),
+        ("clock input buffer, LVCMOS33 on PCLKT0_0", "Trellis", LVCMOS33_IN),
+        ("usb_clk pad to the upper left PLL reference, dedicated route", "routed", USB_REFERENCE),
+        ("PLL static phase offset and phase step error, CLKFB against CLKI", "assumed", PLL_OFFSET),
+        ("CLKOS after CLKOP, %d eighths of the VCO period" % phase_steps, "design", (phase, phase)),
+        ("CLKOS global at the bridge I/O logic against the CLKOP global at CLKFB", "assumed", GLOBALS_APART),
+        ("CLKOUT jitter that the PLL does not follow, PLL output jitter", "assumed", USB_JITTER),
     ]
+
+
+def usb_fifo(phase_steps=HOST_PHASE):
+    period = 1e3 / 60.0
+    data_trace = (0.3, 0.6)
+    clock = host_clock_rows(phase_steps)
+
+    # Launch every output from an I/O register on the rising edge. A late
+    # clock costs setup at the chip, an early one hold.
+    launch = [("one period of CLKOUT", "FT232H", period, 0.0)]
+    launch += [(item, source, -late, early) for item, source, (early, late) in clock]
     chip = [
         ("trace to the chip", "assumed", -data_trace[1], data_trace[0]),
         ("required, t7 t9 t12 t14 setup and t8 t10 t13 t15 hold", "FT232H", -7.5, 0.0),
@@ -413,7 +433,7 @@ def usb_fifo():
     output = Budget(
         "usb_output", "USB FIFO, RD#, OE#, WR# and data from I/O registers, at the chip (ns)",
         ["Setup", "Hold"],
-        clock_path + [
+        launch + [
             ("output register in the I/O logic, CLK to IOLDO", "Trellis", -OREG_OUT, OREG_OUT),
             ("I/O register to pad connection", "routed", -REGISTER_TO_PAD, REGISTER_TO_PAD),
             ("output buffer, LVCMOS33", "Trellis", -LVCMOS33_OUT[1], LVCMOS33_OUT[0]),
@@ -422,43 +442,66 @@ def usb_fifo():
     enable = Budget(
         "usb_enable", "USB FIFO, data drivers turned on by the tristate registers, at the chip (ns)",
         ["Setup", "Hold"],
-        clock_path + [
+        launch + [
             ("tristate register in the I/O logic, CLK to IOLTO", "Trellis", -TSREG_OUT, TSREG_OUT),
             ("I/O register to pad connection", "routed", -REGISTER_TO_PAD, REGISTER_TO_PAD),
             ("output buffer enable, LVCMOS33", "Trellis", -LVCMOS33_ENABLE[1], LVCMOS33_ENABLE[0]),
         ] + chip,
         "margin", "closes")
 
-    # Sample every input in an I/O register on the falling edge. On the rising
-    # edge the chip's zero minimum output delay races the clock insertion.
+    # Sample every input on the falling edge of the bridge clock, half a
+    # period after the rising edge that follows CLKOUT
     sample = [
-        ("CLKOUT to RXF#, TXE# and data valid (t4, t5, t11)", "FT232H", -9.0, 0.0),
-        ("trace to the FPGA", "assumed", -data_trace[1], data_trace[0]),
-        ("data input buffer, LVCMOS33", "Trellis", -LVCMOS33_IN[1], LVCMOS33_IN[0]),
-        ("pad to I/O register connection", "routed", -PAD_TO_REGISTER, PAD_TO_REGISTER),
-        ("CLKOUT trace to the FPGA", "assumed", clock_trace[0], -clock_trace[1]),
-        ("clock input buffer, LVCMOS33 on a PCLK pin", "Trellis", LVCMOS33_IN[0], -LVCMOS33_IN[1]),
-        ("clock insertion through the DCCA and the primary network", "assumed",
-         INSERTION[0], -INSERTION[1]),
-        ("input register in the I/O logic, setup and hold", "Trellis", -IREG_SETUP, -IREG_HOLD),
+        ("falling edge of the bridge clock, half a period after its rising edge", "design",
+         period / 2, period / 2),
+        ("duty cycle error of the bridge clock", "assumed", -HOST_DUTY, -HOST_DUTY),
     ]
+    sample += [(item, source, early, -late) for item, source, (early, late) in clock]
     inputs = Budget(
         "usb_input", "USB FIFO, RXF#, TXE# and data at the input registers, falling edge (ns)",
         ["Setup", "Hold"],
-        [
-            ("falling edge half a period after the launching rising edge", "design", period / 2, period / 2),
-            ("CLKOUT duty cycle error", "assumed", 0.0, 0.0),
-        ] + sample,
-        "margin", "open")
-    setup, hold = inputs.totals()
-    rising = sum(row[3] for row in sample)
-    rising_setup = period + sum(row[2] for row in sample)
+        sample + [
+            ("CLKOUT to RXF#, TXE# and data valid (t4, t5, t11)", "FT232H", -9.0, 0.0),
+            ("trace to the FPGA", "assumed", -data_trace[1], data_trace[0]),
+            ("data input buffer, LVCMOS33", "Trellis", -LVCMOS33_IN[1], LVCMOS33_IN[0]),
+            ("pad to I/O register connection", "routed", -PAD_TO_REGISTER, PAD_TO_REGISTER),
+            ("input register in the I/O logic, setup and hold", "Trellis", -IREG_SETUP, -IREG_HOLD),
+        ],
+        "margin", "closes")
+
+    # Phases at which the input setup and the output setups still close
+    step = HOST_VCO / 8
+    phase = phase_steps * step
     inputs.notes = [
-        ("smallest clock insertion at which setup closes", INSERTION[0] - setup),
-        ("hold margin of a rising edge sample", rising),
-        ("setup margin of a rising edge sample", rising_setup),
+        ("earliest CLKOS phase for input setup", phase - inputs.totals()[0]),
+        ("CLKOS phase set, %d steps of %.3f ns" % (phase_steps, step), phase),
+        ("latest CLKOS phase for output and enable setup",
+         phase + min(output.totals()[0], enable.totals()[0])),
     ]
     return [output, enable, inputs]
+
+
+def host_phase_scan():
+    # Show the margins at every CLKOS phase step near the one set
+    print("\nbudgets: USB FIFO margins against the CLKOS phase")
+    for steps in range(HOST_PHASE - 4, HOST_PHASE + 5):
+        output, enable, inputs = usb_fifo(steps)
+        margins = [output.totals()[0], output.totals()[1], enable.totals()[0], enable.totals()[1],
+                   inputs.totals()[0], inputs.totals()[1]]
+        worst = min(margins)
+        print(f"  {steps:2d} steps ({steps * HOST_VCO / 8:.2f} ns): out {number(margins[0])}/{number(margins[1])}, "
+              f"enable {number(margins[2])}/{number(margins[3])}, in {number(margins[4])}/{number(margins[5])}, "
+              f"worst {number(worst)}{'' if worst < 0 else ', closes'}{' (set)' if steps == HOST_PHASE else ''}")
+
+
+RTL_CLOCKS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "rtl", "fpga", "clocks.v")
+
+
+def rtl_host_phase(path):
+    # Read the phase that the RTL sets on the host PLL
+    with open(path) as handle:
+        found = re.search(r"parameter\s+HOST_PHASE\s*=\s*(\d+)", handle.read())
+    return int(found.group(1)) if found else None
 
 
 def lane_skew():
@@ -646,6 +689,8 @@ def routed_limits():
         "register_to_pad_max": REGISTER_TO_PAD,
         "pad_to_register_max": PAD_TO_REGISTER,
         "rgmii_delay_taps": SCLK_CENTERED_TAPS,
+        "usb_reference_min": USB_REFERENCE[0],
+        "usb_reference_max": USB_REFERENCE[1],
     }
 
 
@@ -706,9 +751,13 @@ def interfaces():
         print(f"    {name}: {value}" if name.endswith("_taps") else f"    {name}: {value:.2f} ns")
 
 
-def check_interfaces(committed_text, budgets=None):
+def check_interfaces(committed_text, budgets=None, host_phase="rtl"):
     # Return the faults of the committed tables and of the documented verdicts
     faults = []
+    if host_phase == "rtl":
+        host_phase = rtl_host_phase(RTL_CLOCKS)
+    if host_phase != HOST_PHASE:
+        faults.append(f"the RTL sets HOST_PHASE {host_phase}, the USB FIFO budget {HOST_PHASE}")
     for budget in budgets or interface_budgets():
         if budget.verdict() != budget.expected:
             faults.append(f"{budget.key} {budget.verdict()}, documented as {budget.expected}")
@@ -755,10 +804,13 @@ def self_test():
     flipped[0].rows[0] = (flipped[0].rows[0][0], flipped[0].rows[0][1], 0.2, 0.2)
     unsourced = interface_budgets()
     unsourced[1].rows.append(("unnamed figure", "guess", 0.1, 0.1))
-    for name, budgets, expected in (("a window too small for its documented verdict", flipped,
-                                     "documented as closes"),
-                                    ("a figure without a source", unsourced, "has no known source")):
-        faults = check_interfaces(good, budgets)
+    for name, budgets, expected, phase in (("a window too small for its documented verdict", flipped,
+                                            "documented as closes", HOST_PHASE),
+                                           ("a figure without a source", unsourced, "has no known source",
+                                            HOST_PHASE),
+                                           ("an RTL host phase the budget does not hold", None,
+                                            "the RTL sets HOST_PHASE", HOST_PHASE + 1)):
+        faults = check_interfaces(good, budgets, phase)
         good_case = any(expected in fault for fault in faults)
         print(f"{'PASS' if good_case else 'FAIL'} {name}: {faults[0] if faults else 'accepted'}")
         passed += good_case
@@ -778,6 +830,7 @@ def main():
         "interfaces": interfaces,
         "trace": trace,
         "credit_taps": credit_taps,
+        "host_phase": host_phase_scan,
     }
     arguments = sys.argv[1:]
     here = os.path.dirname(os.path.abspath(__file__))

@@ -1,7 +1,10 @@
 // Clock generation
-module clocks (
+module clocks #(
+  parameter HOST_PHASE = 11
+) (
   input  wire       osc_25m,
   input  wire       crd_clk,
+  input  wire       usb_clk,
 
   output wire       eth_tx_clk,
   output wire       eth_tx_clk90,
@@ -11,13 +14,15 @@ module clocks (
   output wire [1:0] fab_eclk,
   output wire       crd_sclk,
   output wire       crd_eclk,
+  output wire       host_clk,
 
   output wire [2:0] pll_lock,
+  output wire       host_lock,
   output wire       fab_clocks_running,
   output wire       crd_clocks_running
 );
 
-  wire upper_left_lock;
+  wire lower_right_lock;
   wire upper_right_lock;
   wire lower_left_lock;
   wire fab_edge;
@@ -28,6 +33,9 @@ module clocks (
 
   /* verilator lint_off PINCONNECTEMPTY */
   // Make the RGMII transmit clocks
+  // The PLL is placed in the lower right corner and takes osc_25m over general routing,
+  // because the upper left PLL is the only free one that usb_clk reaches on a dedicated route.
+  (* BEL = "X124/Y94/EHXPLL_LR" *)
   EHXPLLL #(
     .CLKI_DIV(1),
     .CLKFB_DIV(5),
@@ -40,16 +48,17 @@ module clocks (
     .CLKOS_DIV(5),
     .CLKOS_CPHASE(5),
     .CLKOS_FPHASE(2)
-  ) upper_left_pll (
+  ) lower_right_pll (
     .CLKI(osc_25m), .CLKFB(eth_tx_clk),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .CLKOP(eth_tx_clk), .CLKOS(eth_tx_clk90), .CLKOS2(), .CLKOS3(),
-    .LOCK(upper_left_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+    .LOCK(lower_right_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
   // Make the core, SDRAM and fabric edge clocks
+  (* BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
     .CLKI_DIV(1),
     .CLKFB_DIV(12),
@@ -79,6 +88,7 @@ module clocks (
   // CLKOS is a quarter of the 300 MHz period late, so its edges fall in the middle of each
   // 600 Mb/s bit of the edge-aligned credit lanes. The offset is nominal because the internal
   // feedback does not cancel the input buffer and edge clock tree delays.
+  (* BEL = "X2/Y94/EHXPLL_LL" *)
   EHXPLLL #(
     .CLKI_DIV(1),
     .CLKFB_DIV(1),
@@ -100,9 +110,43 @@ module clocks (
     .LOCK(lower_left_lock), .INTLOCK(), .REFCLK(), .CLKINTFB(lower_left_feedback)
   );
 
+  // Copy usb_clk for the host domain
+  // The loop closes through CLKOP on its own global, so the global's insertion is cancelled
+  // and CLKOS reaches the bridge HOST_PHASE eighths of a VCO period after usb_clk reaches the
+  // PLL. usb_clk enters on PCLKT0_0, which has a dedicated route to this PLL only.
+  wire host_feedback;
+  wire host_zero;
+  wire host_shifted;
+
+  (* BEL = "X1/Y4/EHXPLL_UL" *)
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(1),
+    .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(10),
+    .CLKOP_CPHASE(9),
+    .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_DIV(10),
+    .CLKOS_CPHASE(9 + HOST_PHASE / 8),
+    .CLKOS_FPHASE(HOST_PHASE % 8)
+  ) upper_left_pll (
+    .CLKI(usb_clk), .CLKFB(host_feedback),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(host_zero), .CLKOS(host_shifted), .CLKOS2(), .CLKOS3(),
+    .LOCK(host_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // Buffer both host outputs alike, so the feedback tree matches the bridge's
+  DCCA host_feedback_buffer (.CLKI(host_zero), .CE(1'b1), .CLKO(host_feedback));
+  DCCA host_buffer (.CLKI(host_shifted), .CE(1'b1), .CLKO(host_clk));
+
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign pll_lock = {lower_left_lock, upper_right_lock, upper_left_lock};
+  assign pll_lock = {lower_left_lock, upper_right_lock, lower_right_lock};
 
   // Start the edge clocks, fabric transmit first and credit receive second
   // The credit PLL runs from the far end's clock, so its start waits for its own lock.

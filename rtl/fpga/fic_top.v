@@ -103,13 +103,16 @@ module fic_top #(
   wire [1:0] fab_eclk;
   wire       crd_sclk;
   wire       crd_eclk;
+  wire       host_clk;
   wire [2:0] pll_lock;
+  wire       host_lock;
   wire       fab_clocks_running;
   wire       crd_clocks_running;
 
   clocks clock_generation (
     .osc_25m(osc_25m),
     .crd_clk(crd_clk),
+    .usb_clk(usb_clk),
     .eth_tx_clk(eth_tx_clk),
     .eth_tx_clk90(eth_tx_clk90),
     .core_clk(core_clk),
@@ -118,7 +121,9 @@ module fic_top #(
     .fab_eclk(fab_eclk),
     .crd_sclk(crd_sclk),
     .crd_eclk(crd_eclk),
+    .host_clk(host_clk),
     .pll_lock(pll_lock),
+    .host_lock(host_lock),
     .fab_clocks_running(fab_clocks_running),
     .crd_clocks_running(crd_clocks_running)
   );
@@ -149,6 +154,7 @@ module fic_top #(
   reset_control resets (
     .board_reset_n(board_reset_n),
     .pll_lock(pll_lock),
+    .host_lock(host_lock),
     .fab_clocks_running(fab_clocks_running),
     .crd_clocks_running(crd_clocks_running),
     .clock_lost(clock_lost),
@@ -159,7 +165,7 @@ module fic_top #(
     .fab_sclk(fab_sclk),
     .crd_sclk(crd_sclk),
     .sdram_clk(sdram_clock),
-    .host_clk(usb_clk),
+    .host_clk(host_clk),
     .rx_reset_n(rx_reset_n),
     .eth_tx_reset_n(eth_tx_reset_n),
     .core_reset_n(core_reset_n),
@@ -376,7 +382,7 @@ module fic_top #(
     .messages_bad(messages_bad),
     .credit_training(credit_training),
     .board_reset_n(board_reset_n),
-    .host_clk(usb_clk),
+    .host_clk(host_clk),
     .host_reset_n(host_reset_n),
     .messages_lost(messages_lost)
   );
@@ -458,7 +464,7 @@ module fic_top #(
     .record_ready(record_ready),
     .record_level(record_level),
     .ring_status(ring_status),
-    .host_clk(usb_clk),
+    .host_clk(host_clk),
     .host_reset_n(host_reset_n),
     .readout_request(trace_request),
     .readout_count(trace_count),
@@ -559,7 +565,7 @@ module fic_top #(
 
   /* verilator lint_off PINCONNECTEMPTY */
   host_bridge bridge (
-    .host_clk(usb_clk),
+    .host_clk(host_clk),
     .host_reset_n(host_reset_n),
     .usb_data_in(usb_data_in),
     .usb_data_out(usb_data_out),

@@ -161,6 +161,17 @@ module host_bridge #(
         transmit_read <= transmit_read - 5'd1;
     end
 
+  // Start the pin registers at their reset values, as configuration leaves them
+  // The bridge clock runs only once the host PLL locks, and before its first
+  // edge a simulation would otherwise show the strobes low.
+  initial begin
+    usb_rd_n = 1'b1;
+    usb_oe_n = 1'b1;
+    usb_wr_n = 1'b1;
+    usb_data_out = 8'd0;
+    usb_data_release = 8'hff;
+  end
+
   // Register every strobe and data output in the I/O cells
   // Each output is decoded from the next bus state, so that no output register
   // holds its own value through an enable, which the I/O cell cannot pack. The

@@ -6,6 +6,7 @@ module reset_control #(
 ) (
   input  wire        board_reset_n,
   input  wire [2:0]  pll_lock,
+  input  wire        host_lock,
   input  wire        fab_clocks_running,
   input  wire        crd_clocks_running,
   input  wire [5:0]  clock_lost,
@@ -50,7 +51,7 @@ module reset_control #(
   localparam ADDRESS_CLOCKS = 12'h004;
   localparam ADDRESS_MESSAGES_LOST = 12'h005;
 
-  wire upper_left_lock = pll_lock[0];
+  wire lower_right_lock = pll_lock[0];
   wire upper_right_lock = pll_lock[1];
   wire lower_left_lock = pll_lock[2];
 
@@ -59,15 +60,15 @@ module reset_control #(
   wire [DOMAINS-1:0] domain_enter_n;
   wire [DOMAINS-1:0] domain_reset_n;
 
-  // Release the host domain on board reset only
+  // Release the host domain on board reset and host PLL lock only
   sync_cell #(.WIDTH(1)) host_release (
-    .clk(host_clk), .reset_n(board_reset_n), .d(1'b1), .q(host_reset_n)
+    .clk(host_clk), .reset_n(board_reset_n & host_lock), .d(1'b1), .q(host_reset_n)
   );
 
   // Collect the reset sources of rx0..rx5, eth_tx, core, fab_tx, crd_rx and sdram
   assign domain_clk = {sdram_clk, crd_sclk, fab_sclk, core_clk, eth_tx_clk, rx_clk};
   assign domain_enter_n[5:0] = {6{board_reset_n}} & ~clock_lost & ~request[5:0];
-  assign domain_enter_n[6] = board_reset_n & upper_left_lock & ~request[6];
+  assign domain_enter_n[6] = board_reset_n & lower_right_lock & ~request[6];
   assign domain_enter_n[7] = board_reset_n & upper_right_lock & ~request[7];
   assign domain_enter_n[8] = board_reset_n & upper_right_lock & fab_clocks_running & ~request[8];
   assign domain_enter_n[9] = board_reset_n & lower_left_lock & crd_clocks_running & ~request[9];
