@@ -81,25 +81,30 @@ Line timing
    MDIO             MDC at 2.5 MHz. MDIO changes on the falling edge of MDC
                     and is sampled about 40 ns before the rising edge (see
                     MDIO registers, Line timing).
-   USB FIFO         ``usb_clk`` at 60 MHz from the chip, rules below.
+   USB FIFO         ``usb_clk`` at 60 MHz from the chip, copied by a PLL,
+                    rules below.
    SDRAM            100 MHz SDR, CAS latency 3, full-page bursts. Every
                     output changes on the fall of ``sdram_clk`` and the
                     SDRAM samples it on the rise (SDRAM controller).
    ===============  ==========================================================
 
 The timing at the pins that each interface needs, and whether it is met, is
-in the specification's Interface timing budgets. The setup of the USB FIFO
-inputs is not shown to meet it. The credit receiver finds the sampling
+in the specification's Interface timing budgets. The USB FIFO timing is met
+only on the PLL figures that its budget assumes. The credit receiver finds the sampling
 phase of each credit lane by itself (specification, Credit link, Sampling
 phase training).
 
 USB FIFO bus
 ------------
 
-The bridge (``rtl/fpga/host_bridge.v``) runs on ``usb_clk`` (60 MHz) from the
-FIFO chip in its synchronous mode. It changes every output on the rising
-edge of ``usb_clk`` and samples every input on the falling edge that follows,
-so it sees the value that the chip drove after that rising edge and acts on
+The bridge (``rtl/fpga/host_bridge.v``) runs on ``host_clk``, which the upper
+left PLL locks to ``usb_clk`` (60 MHz) from the FIFO chip in its synchronous
+mode, nominally 2.29 ns behind it at the PLL. The bridge is held in
+reset while that PLL is unlocked, so once a stopped ``usb_clk`` has cost the
+lock it drives every strobe high and releases the data pins. It changes
+every output on the rising edge of ``host_clk`` and samples every input on
+the falling edge that follows, so it sees the value that the chip drove
+after the matching rising edge of ``usb_clk`` and acts on
 it at the next rising edge. In the rules below, a pin "at an edge" is the
 value the chip takes at that rising edge, which is the value the bridge
 sampled half a period before. Its receive buffer has 16 places, of which it
@@ -159,7 +164,7 @@ command code, where a command code is expected, is skipped without an answer.
 A trace command with a count of 0 is answered with status 0 and no record.
 Otherwise the bridge asks the SDRAM side for ``count`` records under a new
 4-bit tag. A refusal (fewer records unread) is answered with status 2, and
-no grant within 4,096 ``usb_clk`` cycles with status 1. After a grant the
+no grant within 4,096 ``host_clk`` cycles with status 1. After a grant the
 records follow the status byte, 8 bytes each, most significant byte first.
 A record that does not arrive within 4,096 cycles of the previous one is
 sent, with every later one of the command, as the readout gap marker
@@ -176,7 +181,7 @@ Readout).
    Status  Cause
    ======  ==================================================================
    0       the access was done
-   1       time-out: no answer within 4,096 ``usb_clk`` cycles (68.3 us)
+   1       time-out: no answer within 4,096 ``host_clk`` cycles (68.3 us)
    2       the addressed unit answered with an error (unmapped offset,
            write to a read-only register, refused write or command), the
            host block 0x0000 included, or the trace readout was refused
@@ -475,7 +480,7 @@ gives more detail, the section is named.
        new request, which it refuses because too few records are unread,
        and the bridge drops that answer. Each record of the command that
        has not been sent goes out as the gap marker, the first after
-       4,096 ``usb_clk`` cycles and the rest at once.
+       4,096 ``host_clk`` cycles and the rest at once.
    * - The USB chip has bytes to deliver while the bridge is sending
      - The bridge ends the write burst at that edge and reads first.
    * - A command sent while the previous one is being answered

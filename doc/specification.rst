@@ -1401,8 +1401,9 @@ grade-8 timing data that nextpnr times with. In every table a figure that
 helps the margin is positive, and a column adds up to its margin, which must
 not be negative.
 
-One budget does not close on the figures available: the setup of the USB
-FIFO inputs, which is explained with its table.
+Every budget closes on the figures available. The USB FIFO budget closes
+only through the PLL figures that it assumes, which are explained with its
+tables.
 
 .. include:: derivations/interface_budgets.rst
    :start-after: .. begin sources
@@ -1424,6 +1425,8 @@ routing and writes a report of the packed I/O logic and the routed delays:
   ECLKSYNCB
 - for the credit link, the routes from the ``crd_clk`` pad to the PLL and
   from each lane pad to its IDDRX2F
+- for the host PLL, the route from the ``usb_clk`` pad to its reference and
+  the feedback route from the global of its CLKOP
 - for every other pad with an I/O register, the routes between the registers
   and the pad, the I/O logic mode and clock and the DELAYG tap count.
 
@@ -1431,8 +1434,10 @@ The report ends with a verdict. It checks each routed delay against the limit
 that ``budgets.py`` derives for it (the ``routed`` rows), that the fabric
 lanes of both banks take their edge clock from one ECLKSYNCB, that every USB
 FIFO pin has its output, tristate and falling-edge input registers in the I/O
-logic, and that every RGMII data input has its DELAYG in ``SCLK_CENTERED``
-mode. It fails on a pad, register or route it cannot find. To get the report
+logic, clocked by the host PLL's CLKOS, that the ``usb_clk`` reference route
+lies within the budget's range and the PLL's feedback comes from its own
+CLKOP global, and that every RGMII data input has its DELAYG in
+``SCLK_CENTERED`` mode. It fails on a pad, register or route it cannot find. To get the report
 from a run, add ``--post-route flow/io_timing.py`` to the nextpnr command with
 ``IO_TIMING_REPORT`` naming the report file, and then run ``python3
 flow/io_timing.py --gate`` on that file, which fails unless the verdict is a
@@ -1511,12 +1516,20 @@ delays say otherwise.
 USB FIFO
 ^^^^^^^^
 
-The bridge runs on ``usb_clk``, the chip's 60 MHz CLKOUT, which enters on a
-PCLK pin and reaches the bridge through a DCCA and the primary network. Every
-bridge input and output sits in an I/O register of its pin, so the only
-routes in the budgets are the fixed connections between I/O logic and pad.
-RD#, OE#, WR# and the data leave from output registers on the rising edge,
-and each data pin's driver is turned on and off by its own tristate register.
+The bridge runs on ``host_clk``, a copy of the chip's 60 MHz CLKOUT
+(``usb_clk``) that the upper left PLL makes. ``usb_clk`` enters on PCLKT0_0
+(B11), which has a dedicated route into that PLL's reference. The PLL closes
+its loop through CLKOP on a global of its own, so the loop aligns CLKOP at
+the end of the global network with ``usb_clk`` at the PLL, and the insertion
+of the network, which no tool gives, drops out of the budget. CLKOS leaves
+``HOST_PHASE`` eighths of a VCO period after CLKOP (11 steps of 0.208 ns,
+2.29 ns) and reaches the bridge on a second global, through a DCCA like the
+feedback's. Every bridge input and output sits in an I/O register of its
+pin, so the only routes in the budgets are the fixed connections between
+I/O logic and pad and the reference route from the pad to the PLL, which
+``flow/io_timing.py`` checks after routing. RD#, OE#, WR# and the data leave
+from output registers on the rising edge of ``host_clk``, and each data
+pin's driver is turned on and off by its own tristate register.
 
 .. include:: derivations/interface_budgets.rst
    :start-after: .. begin usb_output
@@ -1527,38 +1540,45 @@ and each data pin's driver is turned on and off by its own tristate register.
    :end-before: .. end usb_enable
 
 The chip may change RXF#, TXE# and the data at the clock edge itself (t4, t5
-and t11 have a minimum of 0), while the bridge sees that edge only after the
-clock insertion. A register on the rising edge would therefore miss hold by
-the last figure of the table below. The input registers sample on the
-falling edge instead, which takes the value that the chip drove after the
-preceding rising edge, and the bridge logic uses it at the next rising edge
-as before.
+and t11 have a minimum of 0), so the input registers sample on the falling
+edge of ``host_clk``, which takes the value that the chip drove after the
+preceding rising edge of CLKOUT. The bridge logic uses it at the next rising
+edge of ``host_clk``.
 
 .. include:: derivations/interface_budgets.rst
    :start-after: .. begin usb_input
    :end-before: .. end usb_input
 
-On the falling edge hold closes with a wide margin, but setup misses, because
-the chip's maximum output delay leaves little of the half period. Setup closes
-if the clock insertion is at least the first figure below the margin, or if
-the chip's output delay or the duty cycle error is smaller than the budget
-assumes. No edge of ``usb_clk`` closes both columns on these figures.
+The phase is a trade between the two tables. A later ``host_clk`` gives the
+inputs more setup and costs the outputs setup at the chip, whose 7.5 ns
+setup and 9 ns output delay leave about 2.6 ns of the 16.67 ns period for
+every FPGA and board term. The phases between the first and last figures
+below the input table close all three budgets, and the phase set lies
+between them. ``python3 doc/derivations/budgets.py host_phase`` prints the
+margins at each step. Five figures of these tables are assumed, because the
+data sheet figures of the PLL (static phase offset, output jitter, duty
+cycle) and the skew between two globals are not in hand: the PLL offset
+(0.2 ns each way), the two globals apart (0.3 ns), the jitter that the PLL
+does not follow (0.15 ns), the duty cycle error (0.15 ns) and the board
+traces. If the board shows a larger PLL offset or skew, you should measure
+the setup margins at the chip and move ``HOST_PHASE`` by whole steps. The
+budget check reads ``HOST_PHASE`` from ``rtl/fpga/clocks.v`` and fails when
+it differs from the budget's.
 
-A rising edge sample would close both columns behind a fixed data delay
-between its hold shortfall and its setup margin, the last two figures of the
-table. A DELAYG has at most 127 taps, which reach the shortfall only if a tap
-is at least 28 ps. The Trellis database has no delay for a tap and no source
-of this budget gives one, so a DELAYG is not shown to close it.
+Before the host PLL, the bridge ran on ``usb_clk`` through a DCCA and the
+primary network, whose insertion (assumed 1.0 to 3.0 ns) left the
+falling-edge inputs 0.38 ns short of setup and a rising-edge sample 3.56 ns
+short of hold. A PLL copy for the input registers alone cannot be packed,
+because each data pin's input, output and tristate registers share one I/O
+logic clock. The lower right PLL, the one free in that design, takes its
+reference only from bank 3 pins at 2.5 V, so the RGMII transmit PLL moved
+there, where ``osc_25m`` reaches it over general routing, and the upper left
+PLL became the host PLL.
 
-A sampling clock between the two edges needs a PLL. Each data pin has its
-input, output and tristate registers in one I/O logic block, which takes a
-single clock, so the PLL output would have to clock the whole bridge and not
-the input registers alone. The PLL that the image leaves free, in the lower
-right corner, takes its reference from bank 3 pins, which are at 2.5 V, or
-from general routing. The PLL inputs on 3.3 V pins (A6 in bank 0 and A19 in
-bank 1) belong to PLLs that the image uses. This budget does not close until
-the insertion or the chip's output delay is measured on the board, or the pin
-plan gives ``usb_clk`` a PLL input.
+The host domain is held in reset while the host PLL is unlocked, so a
+stopped ``usb_clk`` resets the bridge and the host register block, and the
+domain leaves reset three ``host_clk`` edges after the PLL locks again
+(Clocks and resets).
 
 Fabric lanes
 ^^^^^^^^^^^^

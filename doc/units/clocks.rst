@@ -1,18 +1,21 @@
 Clocks and resets
 -----------------
 
-The prototype has twelve clock domains. Three EHXPLLL make the transmit,
-core, SDRAM and edge clocks, the six RGMII receive clocks and the USB FIFO
-clock come straight from their pins, and ``rtl/fpga/clocks.v`` holds every
-clock primitive. ``rtl/fpga/reset_control.v`` gives each domain its own reset
+The prototype has twelve clock domains. Four EHXPLLL make the transmit,
+core, SDRAM, edge and host clocks, the six RGMII receive clocks come straight
+from their pins, and ``rtl/fpga/clocks.v`` holds every clock primitive. ``rtl/fpga/reset_control.v`` gives each domain its own reset
 and holds the host's register block 0x0000.
 
 Clock plan
 ^^^^^^^^^^
 
-The 25 MHz oscillator drives the upper left and upper right PLLs. The lower
-left PLL runs from the 300 MHz clock that the far end forwards with the
-credit lanes, so it locks only while the credit link is connected.
+The 25 MHz oscillator drives the upper right and lower right PLLs, the lower
+right one over general routing. The lower left PLL runs from the 300 MHz
+clock that the far end forwards with the credit lanes, so it locks only
+while the credit link is connected. The upper left PLL runs from the USB
+FIFO chip's ``usb_clk``, which reaches it on the dedicated route from
+PCLKT0_0, so it locks only while the chip's clock runs. Each PLL carries a
+``BEL`` attribute that fixes its corner.
 
 .. table:: Clock plan
 
@@ -20,31 +23,37 @@ credit lanes, so it locks only while the credit link is connected.
    Domain        MHz       Source             PLL and output      VCO MHz  Dividers                            Phase
    ============  ========  =================  ==================  =======  ==================================  ==============
    rx0..rx5      125       RGMII RXC pins     none                         none
-   eth_tx        125       osc_25m            upper left CLKOP    625      CLKI 1, CLKFB 5, CLKOP 5            0
-   eth_tx 90     125       osc_25m            upper left CLKOS    625      CLKOS 5, CPHASE 5, FPHASE 2         90 degrees
+   eth_tx        125       osc_25m            lower right CLKOP   625      CLKI 1, CLKFB 5, CLKOP 5            0
+   eth_tx 90     125       osc_25m            lower right CLKOS   625      CLKOS 5, CPHASE 5, FPHASE 2         90 degrees
    core          50        osc_25m            upper right CLKOS   600      CLKI 1, CLKFB 12, CLKOS 12          0
    sdram         100       osc_25m            upper right CLKOS2  600      CLKOS2 6                            0
    fab_tx edge   300       osc_25m            upper right CLKOP   600      CLKOP 2, one ECLKSYNCB              0
    fab_tx        150       fab_tx edge        CLKDIVF             600      DIV 2.0                             0
    crd_rx edge   300       crd_clk pins       lower left CLKOS    600      CLKI 1, CLKFB 1, CLKOS 2, FPHASE 4  90 degrees
    crd_rx        150       crd_rx edge        CLKDIVF             600      DIV 2.0                             0
-   host          60        usb_clk pin        none                         none
+   host          60        usb_clk pin        upper left CLKOS    600      CLKI 1, CLKFB 1, CLKOS 10,          2.29 ns
+                                                                               CPHASE 10, FPHASE 3
    ============  ========  =================  ==================  =======  ==================================  ==============
 
 The VCO runs at ``f_CLKI x CLKFB_DIV x D / CLKI_DIV``, where ``D`` is the
-divider of the output that closes the feedback loop (CLKOP in all three
+divider of the output that closes the feedback loop (CLKOP in all four
 PLLs), and each output runs at the VCO frequency over its own divider:
 
-- upper left: 25 x 5 x 5 / 1 = 625 MHz, and 625 / 5 = 125 MHz on CLKOP and CLKOS
+- lower right: 25 x 5 x 5 / 1 = 625 MHz, and 625 / 5 = 125 MHz on CLKOP and CLKOS
 - upper right: 25 x 12 x 2 / 1 = 600 MHz, and 600 / 2, 600 / 12 and 600 / 6
   give 300, 50 and 100 MHz
-- lower left: 300 x 1 x 2 / 1 = 600 MHz, and 600 / 2 = 300 MHz on CLKOP and CLKOS.
+- lower left: 300 x 1 x 2 / 1 = 600 MHz, and 600 / 2 = 300 MHz on CLKOP and CLKOS
+- upper left: 60 x 1 x 10 / 1 = 600 MHz, and 600 / 10 = 60 MHz on CLKOP and CLKOS.
 
-Each VCO lies inside the 400 to 800 MHz range. The upper left PLL closes
+Each VCO lies inside the 400 to 800 MHz range. The lower right PLL closes
 its loop through CLKOP on the global network, because CLKOP is the
-``eth_tx`` clock anyway. The other two use the internal CLKOP feedback
-(``INT_OP``), so their loops take no global clock. The design promotes 11
-of the 16 global clocks.
+``eth_tx`` clock anyway. The upper left PLL closes its loop through CLKOP on
+a global that serves nothing else (``host_feedback``, through a DCCA), so
+that its CLKOS reaches the bridge a fixed phase after ``usb_clk`` whatever
+the insertion of the global network (specification, Interface timing
+budgets, USB FIFO). The other two use the internal CLKOP feedback
+(``INT_OP``), so their loops take no global clock. The design promotes 14
+of the 16 global clocks (nextpnr's pack log).
 
 A static phase is set in eighths of a VCO period. An output is at zero phase
 when ``CPHASE = DIV - 1`` and ``FPHASE = 0``, and each step of CPHASE adds
@@ -53,7 +62,9 @@ clock is a quarter of 8 ns, 2.0 ns, which is 1.25 periods of the 1.6 ns VCO
 (CPHASE 4 + 1, FPHASE 2). The credit edge clock is a quarter of 3.33 ns,
 0.83 ns, which is half a period of the 1.67 ns VCO (FPHASE 4). It places the
 sampling edges of the IDDRX2F in the middle of the 1.67 ns bits, which the
-far end sends edge-aligned with its clock. Note that this centring is
+far end sends edge-aligned with its clock. The host clock is 11 eighths of
+the 1.67 ns VCO period after the feedback output (CPHASE 9 + 1, FPHASE 3),
+2.29 ns. Note that the credit centring is
 nominal, because the internal feedback does not cancel the delay of the
 input buffer and of the edge clock tree. The credit receiver aligns its
 words in logic, so a fixed offset costs margin only.
@@ -78,7 +89,7 @@ Domains
    crd_rx    ``crd_sclk``, ``crd_eclk``             150  IDDRX2F, lanes and message parser of ``credit_rx``
    sdram     ``sdram_clock``                        100  ``sdram_controller``, read side of the trace record
                                                          FIFO
-   host      ``usb_clk``                            60   ``host_bridge``, block 0x0000 of ``reset_control``,
+   host      ``host_clk``                           60   ``host_bridge``, block 0x0000 of ``reset_control``,
                                                          read side of the trace readout FIFO
    ========  =====================================  ===  ====================================================
 
@@ -183,14 +194,14 @@ after a reset is complete.
    Domain         Reset               Asserted by
    =============  ==================  =========================================================
    rx0..rx5       ``rx_reset_n``      board reset, host request, the port's clock monitor
-   eth_tx         ``eth_tx_reset_n``  board reset, host request, upper left PLL unlocked
+   eth_tx         ``eth_tx_reset_n``  board reset, host request, lower right PLL unlocked
    core           ``core_reset_n``    board reset, host request, upper right PLL unlocked
    fab_tx         ``fab_tx_reset_n``  board reset, host request, upper right PLL unlocked,
                                       edge clocks not yet running
    crd_rx         ``crd_rx_reset_n``  board reset, host request, lower left PLL unlocked,
                                       edge clock not yet running
    sdram          ``sdram_reset_n``   board reset, host request, upper right PLL unlocked
-   host           ``host_reset_n``    board reset only
+   host           ``host_reset_n``    board reset, upper left PLL unlocked
    =============  ==================  =========================================================
 
 The SDRAM controller's set-up flag takes no reset. Configuration clears it,
@@ -201,7 +212,9 @@ A receive domain is held in reset while its port's ``clock_monitor`` reports
 the clock lost, and leaves reset two receive clock edges after the monitor
 reports it good again. A lost credit clock unlocks the lower left PLL, which
 resets the credit receive domain and restarts its edge clock when the clock
-returns. Neither case touches the core.
+returns. A stopped ``usb_clk`` unlocks the upper left PLL in the same way,
+which resets the host domain (the bridge and this register block) until the
+clock returns and the PLL locks again. Neither case touches the core.
 
 Reset order
 ^^^^^^^^^^^
@@ -216,11 +229,12 @@ and after each ``board_reset_n`` you see this order:
    ====  ===============  ===========================================================================
    Step  Domain           Released
    ====  ===============  ===========================================================================
-   1     host             three ``usb_clk`` edges after ``board_reset_n`` rises
+   1     host             three ``host_clk`` edges after ``board_reset_n`` rises, once the upper
+                          left PLL has locked to ``usb_clk``
    2     rx0..rx5         two receive clock edges after ``board_reset_n`` rises, for every port whose
                           RXC runs, because each clock monitor reports its clock good while the core
                           is in reset
-   3     eth_tx           three ``eth_tx_clk`` edges after the upper left PLL locks
+   3     eth_tx           three ``eth_tx_clk`` edges after the lower right PLL locks
    4     core, sdram      two core clock edges and three SDRAM clock edges after the upper right PLL locks,
                           and the credit receiver's core clock side two core clock edges later
    5     fab_tx           24 core cycles after the core clock sees that lock (the edge clock start
@@ -266,7 +280,8 @@ to a read-only register.
    =======  =============  ======  ===========  =======================================================
 
 Bits 10:0 of RESET are, in order, rx0 to rx5, eth_tx, core, fab_tx, crd_rx
-and sdram. The PLL bits are upper left, upper right and lower left. A
+and sdram. The PLL bits are lower right, upper right and lower left. The
+host PLL has no bit, because its loss of lock resets this block. A
 write to RESET is acknowledged first, and the requested resets are applied
 from the cycle after the acknowledge for 64 host cycles (1.07 us), so the
 write that asked for a reset always gets its answer. The outcome where

@@ -33,7 +33,7 @@ Rules
 ^^^^^
 
 ``gen_lpf.py`` refuses a plan that breaks any of these rules, and
-``make lpf-check`` also shows it refusing ten broken copies of the plan:
+``make lpf-check`` also shows it refusing eleven broken copies of the plan:
 
 - every site is a pin of CABGA381 and lies in the bank that the plan names
 - every top-level port bit of ``fic_top`` has exactly one row, and no site
@@ -42,6 +42,8 @@ Rules
   free for the complement, because only those pairs have true LVDS drivers
 - an LVDS input is on an A or C pio with its B or D complement free
 - a clock input is on a PCLKT pin or on the true pin of a PLL input pair
+- a clock that the plan sends to a PLL is on a pin with a dedicated route
+  into that PLL's reference (table below)
 - each bank has a single VCCIO (LVCMOS33 at 3.3 V, LVCMOS25 and LVDS at 2.5 V)
 - the plan uses 171 pins in all.
 
@@ -59,7 +61,7 @@ Clock pins
    ==============  ======  =======  ==================  ===========================
    Signal          Site    MHz      Pin function        Feeds
    ==============  ======  =======  ==================  ===========================
-   osc_25m         A6      25       ULC_GPLL1T_IN       upper left and right PLLs
+   osc_25m         A6      25       ULC_GPLL1T_IN       upper right and lower right PLLs
    crd_clk         P3, P4  300      LLC_GPLL0 pair      lower left PLL
    rgmii0_rxc      H2      125      PCLKT6_0            port 0 receive
    rgmii1_rxc      G2      125      PCLKT6_1            port 1 receive
@@ -67,8 +69,30 @@ Clock pins
    rgmii3_rxc      G3      125      PCLKT7_1            port 3 receive
    rgmii4_rxc      J20     125      PCLKT2_0            port 4 receive
    rgmii5_rxc      L19     125      PCLKT3_0            port 5 receive
-   usb_clk         B11     60       PCLKT0_0            host domain
+   usb_clk         B11     60       PCLKT0_0            upper left PLL, host domain
    ==============  ======  =======  ==================  ===========================
+
+Each PLL takes its reference on a dedicated route only from the pins below,
+which the routing graph of nextpnr-ecp5 lists for the LFE5U-85F (the
+Trellis ``iodb.json`` names only the GPLL pins). Any other pin reaches a PLL
+over general routing, whose delay no tool gives for the clock's phase.
+
+.. table:: Dedicated PLL reference pins
+
+   ===========  ================================  ======================================
+   PLL          Pins (bank)                       Use in the plan
+   ===========  ================================  ======================================
+   upper left   F2, G3, A4 (7), A6, A10, B11 (0)  ``usb_clk`` on B11
+   upper right  J19, J20, C18 (2), A19, B12,      none, ``osc_25m`` over general routing
+                D11 (1)
+   lower left   G2, H2, P3 (6)                    ``crd_clk`` on P3
+   lower right  L19, L20, U16 (3)                 none, ``osc_25m`` over general routing
+   ===========  ================================  ======================================
+
+The lower right PLL takes only bank 3 pins, which are at 2.5 V, so no 3.3 V
+clock can reach it directly. The clocks whose phase matters at their pins,
+``usb_clk`` and ``crd_clk``, sit on dedicated pins, and the oscillator, whose
+phase matters to nothing, reaches its two PLLs over general routing.
 
 The LPF gives each of these a FREQUENCY constraint. nextpnr derives the
 frequency of every PLL output and of both CLKDIVF outputs from the PLL and

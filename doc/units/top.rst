@@ -77,7 +77,7 @@ it costs nothing.
    ``bit``               ``ecppack`` on the committed seed's routed design
    ``synth-classes2``    ``flow/synth_classes2.ys`` and the pack check of the two-class image
    ``lpf``               regenerate ``constr/fic_top.lpf`` from the pin plan
-   ``lpf-check``         check the plan, compare the committed LPF, refuse ten broken plans
+   ``lpf-check``         check the plan, compare the committed LPF, refuse eleven broken plans
    ``flow-check``        refuse flow scripts that relax timing or constraints
    ====================  ===============================================================================
 
@@ -176,7 +176,7 @@ region was widened from 13 to 19 tiles, because on that netlist the 576-bit
 slot path and the lanes' copies of it overfilled the routing of the narrow
 strip (``runs/fpga-pnr-8``). The host region keeps the USB FIFO bridge
 beside its pins and beside the trace readout FIFO in the SDRAM region, which
-the bridge reads in ``usb_clk``. Placed freely, the bridge sat 30 to 45 tiles
+the bridge reads in ``host_clk``. Placed freely, the bridge sat 30 to 45 tiles
 from its pins (``runs/fpga-pnr-9``).
 
 .. table:: Floorplan regions

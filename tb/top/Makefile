@@ -27,7 +27,7 @@ REVIEW_CASES = startup stalled_card in_phase slow_card slow_share lost_rx_clock 
                reset_rx0 reset_eth_tx reset_fab_tx reset_crd_rx reset_sdram trace connector_pull group_move \
                trace_load trace_trigger trace_start credit_wide_eye
 HOST_CASES = mdio host_paths alone_rx0 alone_rx1 alone_rx2 alone_rx3 alone_rx4 alone_rx5 alone_eth_tx alone_core \
-             alone_fab_tx alone_crd_rx alone_sdram alone_host sync_lost slot_pair class_upset alone_rx0_cut_short \
+             alone_fab_tx alone_crd_rx alone_sdram alone_host alone_host_clock sync_lost slot_pair class_upset alone_rx0_cut_short \
              invalid_class sweep_last_message board_reset_trace
 PLANTED_CASES = mdio_late_phy mdio_expect host_paths_expect alone_rx0_expect alone_eth_tx_expect alone_core_expect \
                 alone_fab_tx_expect alone_crd_rx_expect alone_sdram_expect alone_host_expect sync_lost_expect \

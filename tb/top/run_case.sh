@@ -44,6 +44,7 @@ settings() {
     alone_crd_rx)     echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=9 +reset_after_us=30 +limit_us=3000" ;;
     alone_sdram)      echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=10 +reset_after_us=30 +limit_us=3000" ;;
     alone_host)       echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=11 +reset_after_us=30 +limit_us=3000" ;;
+    alone_host_clock) echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=11 +host_clock_stop +reset_after_us=30 +limit_us=3000" ;;
     alone_rx0_cut_short) echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=0 +reset_after_us=30 +rx_cut_words=2 +limit_us=3000" ;;
     alone_core)       echo "tests/cases/top_reset_alone.case +scenario=core_reset +core_reset_extras +reset_after_us=30 +limit_us=3000" ;;
     sync_lost)        echo "tests/cases/short_mix.case +scenario=sync_lost +limit_us=1500" ;;

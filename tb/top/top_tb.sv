@@ -2517,6 +2517,10 @@ module top_tb;
 
   reg [31:0] host_read_after_reset = 32'd0;
   reg [31:0] lost_before_host_reset = 32'd0;
+  reg        host_clock_stop = 1'b0;
+
+  initial
+    host_clock_stop = $test$plusargs("host_clock_stop");
   integer    interrupted_records = 0;
 
   task host_reset_events;
@@ -2578,11 +2582,16 @@ module top_tb;
       end
       check(header == 8'h83 && answer == 0 && mismatches == 0,
             $sformatf("readout of %0d records granted and its first ten records equal the far end's cells", count));
+      // Stop usb_clk, so the host PLL loses lock, or force the host reset
       @(posedge usb_clk);
       #(3000);
-      force dut.resets.host_reset_n = 1'b0;
+      if (host_clock_stop)
+        host.clock_on = 1'b0;
+      else
+        force dut.resets.host_reset_n = 1'b0;
       tail_at_reset = host.from_tail;
-      $display("[%0.1f us] host domain reset in the middle of the readout", now_us());
+      $display("[%0.1f us] host domain reset in the middle of the readout%0s", now_us(),
+               host_clock_stop ? ", usb_clk stopped" : "");
 
       // Queue a read while the bridge is in reset, so it waits in the chip at the release
       #(1000000);
@@ -2592,9 +2601,15 @@ module top_tb;
       host.put_byte(8'h00);
       host.put_byte(8'h00);
       #(1000000);
-      @(posedge usb_clk);
-      #(3000);
-      release dut.resets.host_reset_n;
+      if (host_clock_stop) begin
+        host.clock_on = 1'b1;
+        wait (dut.host_reset_n);
+        $display("[%0.1f us] host PLL locked again and the host domain released", now_us());
+      end else begin
+        @(posedge usb_clk);
+        #(3000);
+        release dut.resets.host_reset_n;
+      end
       for (edges = 0; edges < 8 && usb_oe_n; edges = edges + 1)
         @(posedge usb_clk);
       check(edges <= 3 - 3 * expect_shift, $sformatf("bridge turns to the waiting command %0d host cycles after the release",
