@@ -66,7 +66,7 @@ module host_tb;
   wire        local_error;
 
   reset_control resets (
-    .board_reset_n(board_reset_n), .pll_lock(3'b111),
+    .board_reset_n(board_reset_n), .pll_lock(3'b111), .host_lock(1'b1),
     .fab_clocks_running(1'b1), .crd_clocks_running(1'b1), .clock_lost(6'd0),
     .messages_lost(32'h0000_0017),
     .rx_clk({6{other_clk}}), .eth_tx_clk(other_clk), .core_clk(core_clk),
