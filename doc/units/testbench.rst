@@ -718,11 +718,17 @@ reference model. The core domain runs the ``core_reset`` scenario with
                                                               answer equal the far end's cells; MESSAGES_LOST
                                                               made non-zero by crd_rx resets beforehand and
                                                               read unchanged after the host reset
+   alone_host_clock  a read command waiting in the chip       as ``alone_host``, with the host domain reset by
+                                                              the host PLL losing lock while ``usb_clk`` stops
    ================  =======================================  ================================================
 
-Nothing but a board reset resets the host domain, so ``alone_host`` forces
-``host_reset_n`` inside ``reset_control`` low for 2 us and releases it just
-after a rising edge of ``usb_clk``, in place of its synchronizer. The board
+The host domain is reset by the board reset and by a host PLL that has lost
+lock. ``alone_host`` forces ``host_reset_n`` inside ``reset_control`` low
+for 2 us and releases it just after a rising edge of ``usb_clk``, in place
+of its synchronizer. ``alone_host_clock`` stops ``usb_clk`` for the same
+2 us instead, so the PLL model drops lock and the synchronizer asserts the
+reset, and it counts the host cycles to the waiting command from the moment
+``host_reset_n`` rises after the PLL has locked again. The board
 reset pin stays high, so MESSAGES_LOST, which only the board reset clears,
 must keep its value. Ten microseconds into the traffic the case resets the
 crd_rx domain from the host, up to four times, until MESSAGES_LOST reads
