@@ -1550,30 +1550,31 @@ edge of ``host_clk``.
    :end-before: .. end usb_input
 
 The phase is a trade between the two tables. A later ``host_clk`` gives the
-inputs more setup and costs the outputs setup at the chip, whose 7.5 ns
-setup and 9 ns output delay leave about 2.6 ns of the 16.67 ns period for
-every FPGA and board term. The phases between the first and last figures
-below the input table close all three budgets, and the phase set lies
-between them. ``python3 doc/derivations/budgets.py host_phase`` prints the
-margins at each step. Five figures of these tables are assumed, because the
-data sheet figures of the PLL (static phase offset, output jitter, duty
-cycle) and the skew between two globals are not in hand: the PLL offset
-(0.2 ns each way), the two globals apart (0.3 ns), the jitter that the PLL
-does not follow (0.15 ns), the duty cycle error (0.15 ns) and the board
-traces. If the board shows a larger PLL offset or skew, you should measure
-the setup margins at the chip and move ``HOST_PHASE`` by whole steps. The
-budget check reads ``HOST_PHASE`` from ``rtl/fpga/clocks.v`` and fails when
-it differs from the budget's.
+inputs more setup and costs the outputs setup at the chip, whose 7.5 ns setup
+and 9 ns output delay leave about 2.6 ns of the 16.67 ns period for every FPGA
+and board term. The phases between the first and last figures below the input
+table close all three budgets, and the phase set lies between them. ``python3
+doc/derivations/budgets.py host_phase`` prints the margins at each step. Five
+figures of these tables are assumed, because the data sheet figures of the PLL
+(static phase offset, output jitter, duty cycle) and the skew between two
+globals are not in hand: the PLL offset (0.2 ns each way), the two globals
+apart (0.3 ns), the jitter that the PLL does not follow (0.15 ns), the duty
+cycle error (0.15 ns) and the board traces. The same command shows that the
+budget stays closed with the four PLL and global figures up to 1.38 times as
+large. If the board shows a larger PLL offset or skew, you should measure the
+setup margins at the chip and move ``HOST_PHASE`` by whole steps. The budget
+check reads ``HOST_PHASE`` from ``rtl/fpga/clocks.v`` and fails when it
+differs from the budget's.
 
-Before the host PLL, the bridge ran on ``usb_clk`` through a DCCA and the
-primary network, whose insertion (assumed 1.0 to 3.0 ns) left the
-falling-edge inputs 0.38 ns short of setup and a rising-edge sample 3.56 ns
-short of hold. A PLL copy for the input registers alone cannot be packed,
-because each data pin's input, output and tristate registers share one I/O
-logic clock. The lower right PLL, the one free in that design, takes its
-reference only from bank 3 pins at 2.5 V, so the RGMII transmit PLL moved
-there, where ``osc_25m`` reaches it over general routing, and the upper left
-PLL became the host PLL.
+A PLL copy for the input registers alone cannot be packed, because each
+data pin's input, output and tristate registers share one I/O logic clock,
+so the PLL clocks the whole bridge. Only the two upper PLLs take a 3.3 V pin
+on a dedicated route (Pins and banks, Clock pins), so the RGMII transmit
+PLL, whose phase to its reference does not matter, sits in the lower right
+corner and takes ``osc_25m`` over general routing, and the upper left PLL is
+the host PLL. Without the PLL, the insertion of the primary network (no
+tool gives it) would leave the falling-edge inputs short of setup unless it
+were at least 1.38 ns.
 
 The host domain is held in reset while the host PLL is unlocked, so a
 stopped ``usb_clk`` resets the bridge and the host register block, and the

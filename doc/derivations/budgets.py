@@ -492,9 +492,32 @@ def host_phase_scan():
         print(f"  {steps:2d} steps ({steps * HOST_VCO / 8:.2f} ns): out {number(margins[0])}/{number(margins[1])}, "
               f"enable {number(margins[2])}/{number(margins[3])}, in {number(margins[4])}/{number(margins[5])}, "
               f"worst {number(worst)}{'' if worst < 0 else ', closes'}{' (set)' if steps == HOST_PHASE else ''}")
+    print(f"  at {HOST_PHASE} steps the budget closes with the assumed PLL and global terms "
+          f"up to {math.floor(100 * host_assumed_scale()) / 100:.2f} times as large")
 
 
 RTL_CLOCKS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "rtl", "fpga", "clocks.v")
+
+
+def host_assumed_scale():
+    # Largest common factor on the assumed PLL and global terms at which the set phase still closes
+    global PLL_OFFSET, GLOBALS_APART, USB_JITTER, HOST_DUTY
+    kept = (PLL_OFFSET, GLOBALS_APART, USB_JITTER, HOST_DUTY)
+    low, high = 1.0, 4.0
+    try:
+        for _ in range(30):
+            scale = (low + high) / 2
+            PLL_OFFSET = tuple(scale * value for value in kept[0])
+            GLOBALS_APART = tuple(scale * value for value in kept[1])
+            USB_JITTER = tuple(scale * value for value in kept[2])
+            HOST_DUTY = scale * kept[3]
+            if all(budget.verdict() == "closes" for budget in usb_fifo()):
+                low = scale
+            else:
+                high = scale
+    finally:
+        PLL_OFFSET, GLOBALS_APART, USB_JITTER, HOST_DUTY = kept
+    return low
 
 
 def rtl_host_phase(path):

@@ -67,8 +67,12 @@ ns, assumed). The falling edge carries a duty cycle error of 0.15 ns
 at the chip (7.5 ns) and its output delay (9 ns) leave about 2.6 ns of the
 period for every FPGA and board term, so the window cannot grow. Scaling
 the four assumed PLL and global terms together, the budget stays closed up
-to 1.38 times their values (0.07 ns at 1.3 times, -0.09 ns at 1.5 times), and
-no phase step does better than 11.
+to 1.38 times their values, as the same command prints:
+
+    at 11 steps the budget closes with the assumed PLL and global terms up to 1.38 times as large
+
+A one-off scan of every phase step at 1.3 and 1.5 times the terms found 11
+steps best at both, with a smallest margin of 0.07 and -0.09 ns.
 
 ## Routed figures
 
