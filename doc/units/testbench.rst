@@ -723,20 +723,27 @@ reference model. The core domain runs the ``core_reset`` scenario with
    ================  =======================================  ================================================
 
 The host domain is reset by the board reset and by a host PLL that has lost
-lock. ``alone_host`` forces ``host_reset_n`` inside ``reset_control`` low
-for 2 us and releases it just after a rising edge of ``usb_clk``, in place
-of its synchronizer. ``alone_host_clock`` stops ``usb_clk`` for the same
-2 us instead, so the PLL model drops lock and the synchronizer asserts the
-reset, and it counts the host cycles to the waiting command from the moment
-``host_reset_n`` rises after the PLL has locked again. The board
-reset pin stays high, so MESSAGES_LOST, which only the board reset clears,
-must keep its value. Ten microseconds into the traffic the case resets the
-crd_rx domain from the host, up to four times, until MESSAGES_LOST reads
-non-zero, and it reads the count again after the host reset. The
-testbench reads the words that the core takes from each bridge FIFO, the
-cell beats at the fabric side, the record handshake of the SDRAM controller
-and the credit messages taken by the core at the ports between the units,
-and the SDRAM commands at the board side of the pins.
+lock. ``alone_host`` forces ``host_reset_n`` inside ``reset_control`` low for
+2 us and releases it just after a rising edge of ``usb_clk``, in place of its
+synchronizer. ``alone_host_clock`` stops ``usb_clk`` for the same 2 us
+instead, so the PLL model drops lock and the synchronizer asserts the reset,
+and it counts the host cycles to the waiting command from the moment
+``host_reset_n`` rises after the PLL has locked again. The board reset pin
+stays high, so MESSAGES_LOST, which only the board reset clears, must keep its
+value. Ten microseconds into the traffic the case resets the crd_rx domain
+from the host, up to four times, until MESSAGES_LOST reads non-zero, and it
+reads the count again after the host reset. The testbench reads the words that
+the core takes from each bridge FIFO, the cell beats at the fabric side, the
+record handshake of the SDRAM controller and the credit messages taken by the
+core at the ports between the units, and the SDRAM commands at the board side
+of the pins.
+
+On the RTL of 7105eb9 ``alone_host_clock`` passes 61 of 61, the bridge turning
+to the waiting command 3 host cycles after the release. On a copy of that RTL
+whose host reset takes the board reset alone, the bridge keeps running with
+``usb_clk`` stopped and the case fails 6 of 61 (no reset, the waiting command
+lost, MESSAGES_LOST read as 0 from a garbled answer, the bus checks at the
+end), and ``alone_host_clock_expect`` fails 13 of 61 as a planted run must.
 
 Frames cut short by a receive reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

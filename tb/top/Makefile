@@ -30,7 +30,8 @@ HOST_CASES = mdio host_paths alone_rx0 alone_rx1 alone_rx2 alone_rx3 alone_rx4 a
              alone_fab_tx alone_crd_rx alone_sdram alone_host alone_host_clock sync_lost slot_pair class_upset alone_rx0_cut_short \
              invalid_class sweep_last_message board_reset_trace
 PLANTED_CASES = mdio_late_phy mdio_expect host_paths_expect alone_rx0_expect alone_eth_tx_expect alone_core_expect \
-                alone_fab_tx_expect alone_crd_rx_expect alone_sdram_expect alone_host_expect sync_lost_expect \
+                alone_fab_tx_expect alone_crd_rx_expect alone_sdram_expect alone_host_expect alone_host_clock_expect \
+                sync_lost_expect \
                 sync_lost_no_resend slot_pair_expect class_upset_expect alone_rx0_cut_late \
                 alone_rx0_cut_short_expect invalid_class_expect sweep_last_message_expect sweep_message_late \
                 board_reset_trace_expect

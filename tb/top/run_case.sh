@@ -75,6 +75,7 @@ settings() {
     alone_crd_rx_expect) line=$(settings alone_crd_rx); echo "$line +plant_expect" ;;
     alone_sdram_expect) line=$(settings alone_sdram); echo "$line +plant_expect" ;;
     alone_host_expect) line=$(settings alone_host); echo "$line +plant_expect" ;;
+    alone_host_clock_expect) line=$(settings alone_host_clock); echo "$line +plant_expect" ;;
     alone_core_expect) line=$(settings alone_core); echo "$line +plant_expect" ;;
     sync_lost_expect) line=$(settings sync_lost); echo "$line +plant_expect" ;;
     slot_pair_expect) line=$(settings slot_pair); echo "$line +plant_expect" ;;

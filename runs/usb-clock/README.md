@@ -109,7 +109,32 @@ ROUTE_STATE
 
 ## Tests
 
-RESULTS_TESTS
+Simulation ran on the RTL of 7105eb9, which later commits leave unchanged.
+
+| Run | Result |
+|---|---|
+| `make -C tb/top test` (CI cases) | 4 of 4: short_mix 46, alternating 44, multicast_class 45, core_reset 56 checks |
+| `make -C tb/top host` | 21 of 21 (before `alone_host_clock` joined the set), `alone_host` 61 of 61 |
+| `alone_host_clock` | 61 of 61, the bridge on the waiting command 3 host cycles after the release |
+| `alone_host_clock`, host reset without the PLL lock | 55 of 61: no reset while `usb_clk` stops, the waiting command lost |
+| `alone_host_clock_expect`, `alone_host_expect` | fail 13 of 61 each, as planted runs must |
+| review cases run again | startup, trace, trace_start, trace_trigger, reset_eth_tx, reset_sdram, lost_credit_link, trace_load, group_move: 9 of 9 |
+| `make -C tb/top x-check` | 2 of 2, every control output known from 20 to 40 us |
+| `make -C tb/host test`, `make -C tb/trace test` | 31 of 31, 67 of 67 |
+| `make synth`, `pack-check` | 4 EHXPLLL, 43,045 LUT4, 3,455 CCU2C, 31,610 FF, 145 DP16KD, packed into 62,090 of 83,640 logic cells |
+| `make crossing-structure` | PASS, the host domain as `clock_generation.host_shifted`, no failing endpoint |
+| `make reset-copies` | PASS |
+| `make lpf-check` | LPF unchanged, 12 of 12 self-test cases, the new one a `usb_clk` sent to a PLL it cannot reach |
+| `budgets.py --check`, `--self-test` | PASS, 7 of 7, the new case an RTL `HOST_PHASE` unlike the budget's |
+| `io_timing.py --self-test` | 22 of 22, the new cases a USB register on `usb_clk`, a reference over general routing and a missing feedback |
+
+In simulation the bridge's pin registers start at their reset values, as
+configuration leaves them. Before that change the CI cases failed on the
+USB bus check, because the bridge clock runs only after the host PLL locks
+and the model's registers sat at zero until its first edge applied the
+reset.
+
+CI_RESULT
 
 ## Not checked
 
