@@ -33,8 +33,8 @@ module clocks #(
 
   /* verilator lint_off PINCONNECTEMPTY */
   // Make the RGMII transmit clocks
-  // The PLL is placed in the lower right corner and takes osc_25m over general routing,
-  // because the upper left PLL is the only free one that usb_clk reaches on a dedicated route.
+  // The PLL sits in the lower right corner and takes osc_25m over general routing, because
+  // usb_clk reaches only the upper left PLL on a dedicated route.
   (* BEL = "X124/Y94/EHXPLL_LR" *)
   EHXPLLL #(
     .CLKI_DIV(1),

@@ -118,7 +118,7 @@ Simulation ran on the RTL of 7105eb9, which later commits leave unchanged.
 | `alone_host_clock` | 61 of 61, the bridge on the waiting command 3 host cycles after the release |
 | `alone_host_clock`, host reset without the PLL lock | 55 of 61: no reset while `usb_clk` stops, the waiting command lost |
 | `alone_host_clock_expect`, `alone_host_expect` | fail 13 of 61 each, as planted runs must |
-| review cases run again | startup, trace, trace_start, trace_trigger, reset_eth_tx, reset_sdram, lost_credit_link, trace_load, group_move: 9 of 9 |
+| `make -C tb/top review` cases, one by one | 23 of 24; `connector_pull` fails 56 of 61 as before (known issue of the admission set-aside), `trace_ring`, `trace_slow_host` and `trace_txe_hold` pass on the ring model |
 | `make -C tb/top x-check` | 2 of 2, every control output known from 20 to 40 us |
 | `make -C tb/host test`, `make -C tb/trace test` | 31 of 31, 67 of 67 |
 | `make synth`, `pack-check` | 4 EHXPLLL, 43,045 LUT4, 3,455 CCU2C, 31,610 FF, 145 DP16KD, packed into 62,090 of 83,640 logic cells |
@@ -134,7 +134,13 @@ USB bus check, because the bridge clock runs only after the host PLL locks
 and the model's registers sat at zero until its first edge applied the
 reset.
 
-CI_RESULT
+`make ci` in the checkout at a152c1d ended with `ci: every stage passed`,
+the planted faults 5 of 5 caught, in about 50 minutes with a place-and-route
+seed and other simulations beside it. The commits after it change the
+documents, the budget script's printout, this record and the planted case
+list. The planted set with `alone_host_clock_expect` (23 runs), the trace
+readout beside line rate, coverage, the netlist run and the models were
+not run again.
 
 ## Not checked
 
