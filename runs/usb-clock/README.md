@@ -18,9 +18,10 @@ wire, shows which pads reach each reference mux on a dedicated route:
 | lower left | G2, H2, P3 (bank 6) | credit edge, `crd_clk` on P3 |
 | lower right | L19, L20, U16 (bank 3) | free |
 
-The 3.3 V banks 0 and 1 hold the two GPLL pins A6 and A19 and six PCLK
-pins. `usb_clk` already sits on B11 (PCLKT0_0), which feeds the upper left
-PLL directly. The free lower right PLL takes only 2.5 V bank 3 pins. The
+The 3.3 V banks 0 and 1 hold the GPLL pins A6 and A19 and the PCLKT pins
+A10, B11, B12 and D11, each of which reaches one of the two upper PLLs
+directly. `usb_clk` already sits on B11 (PCLKT0_0), which feeds the upper
+left PLL. The free lower right PLL takes only 2.5 V bank 3 pins. The
 RGMII transmit PLL needs no phase relation to its reference, so it moved to
 the lower right corner, where `osc_25m` reaches it over general routing,
 and the upper left PLL became the host PLL. The pin plan keeps every site.
@@ -100,12 +101,25 @@ design with these estimates before routing (the X3 seeds of
 
 | Clock | Target (MHz) | Seed 1, 7105eb9 | X3 seeds 1 to 3 |
 |---|---|---|---|
-| host_clk | 60.00 | 82.54 | |
+| host_clk | 60.00 | 82.54 | not listed |
 | core_clk | 50.00 | 40.39 | 41.10 to 41.96 |
 | fab_sclk | 150.01 | 133.32 | 139.16 to 145.43 |
-| eth_tx_clk | 125.00 | 145.45 | |
+| eth_tx_clk | 125.00 | 145.45 | not listed |
 
-ROUTE_STATE
+The seed was stopped while routing, about 1 h 25 min into router2, so it
+has no routed clock, hold, crossing or I/O figure. Its overused wires came
+down more slowly than in X3:
+
+| Iteration | Seed 1, 7105eb9 | X3 of `runs/fpga-pnr-12` |
+|---|---|---|
+| 1 | 50,858 | 47,861 to 47,965 |
+| 8 | 17,827 | 13,481 to 14,155 |
+| 12 | 14,206 | 9,847 and 10,646 |
+| 159 | 4,406 | not listed |
+
+The netlist differs from X3 in the host PLL, the moved transmit PLL and the
+scheduler changes made since, so this one seed does not say which of them
+costs routing. The full image still has no routed I/O report.
 
 ## Tests
 
@@ -114,10 +128,10 @@ Simulation ran on the RTL of 7105eb9, which later commits leave unchanged.
 | Run | Result |
 |---|---|
 | `make -C tb/top test` (CI cases) | 4 of 4: short_mix 46, alternating 44, multicast_class 45, core_reset 56 checks |
-| `make -C tb/top host` | 21 of 21 (before `alone_host_clock` joined the set), `alone_host` 61 of 61 |
+| `make -C tb/top host` | 22 of 22, `alone_host_clock` among them |
 | `alone_host_clock` | 61 of 61, the bridge on the waiting command 3 host cycles after the release |
 | `alone_host_clock`, host reset without the PLL lock | 55 of 61: no reset while `usb_clk` stops, the waiting command lost |
-| `alone_host_clock_expect`, `alone_host_expect` | fail 13 of 61 each, as planted runs must |
+| `make -C tb/top planted` | 23 of 23 caught, `alone_host_clock_expect` failing 13 of 61 |
 | `make -C tb/top review` cases, one by one | 23 of 24; `connector_pull` fails 56 of 61 as before (known issue of the admission set-aside), `trace_ring`, `trace_slow_host` and `trace_txe_hold` pass on the ring model |
 | `make -C tb/top x-check` | 2 of 2, every control output known from 20 to 40 us |
 | `make -C tb/host test`, `make -C tb/trace test` | 31 of 31, 67 of 67 |
@@ -137,10 +151,9 @@ reset.
 `make ci` in the checkout at a152c1d ended with `ci: every stage passed`,
 the planted faults 5 of 5 caught, in about 50 minutes with a place-and-route
 seed and other simulations beside it. The commits after it change the
-documents, the budget script's printout, this record and the planted case
-list. The planted set with `alone_host_clock_expect` (23 runs), the trace
-readout beside line rate, coverage, the netlist run and the models were
-not run again.
+documents, the budget script's printout, this record, the planted case list
+and a comment in `clocks.v`. The trace readout beside line rate, the full-length runs, coverage, the
+netlist run and the models were not run again.
 
 ## Not checked
 
