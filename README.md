@@ -217,18 +217,26 @@ all listed here.
    by 683 that divides the entry by three, where the requirements count no
    multipliers. The DELAYG input of an I/O cell is taken as a pad-side pin, so
    the RGMII input delay is not timed by the check.
-6. The USB FIFO input budget does not close (specification, Interface
-   timing budgets, USB FIFO). The inputs are sampled in I/O registers on
-   the falling edge of `usb_clk`, where hold closes (4.78 ns) but setup
-   misses by 0.38 ns. A rising-edge sample has 7.95 ns of setup but misses
-   hold by 3.56 ns, and needs a data delay of 3.56 to 7.95 ns: a DELAYG of
-   127 taps reaches that only if a tap is 28 ps or more, which no data
-   sheet figure in hand gives (25 ps is assumed elsewhere). A PLL copy of
-   `usb_clk` was refused by nextpnr's packer, because each data pin's input,
-   output and tristate registers share one I/O logic clock, and the free
-   PLL takes no 3.3 V reference pin (`runs/io-timing`). Closing it needs a
-   `usb_clk` pin on a PLL input in the pin plan, with the whole bridge on
-   the PLL clock, or a board measurement.
+6. The USB FIFO budget closes only on assumed PLL figures (specification,
+   Interface timing budgets, USB FIFO). The bridge runs on `host_clk`, a
+   copy of `usb_clk` from the upper left PLL: `usb_clk` on PCLKT0_0 (B11)
+   reaches that PLL on a dedicated route (0.250 ns routed in the I/O probe),
+   the PLL closes its loop through CLKOP on a global of its own, so the
+   insertion of the global network cancels, and CLKOS, 11 eighths of the VCO
+   period (2.29 ns) later, clocks every bridge register, the inputs still on
+   the falling edge (7105eb9). The smallest margins are 0.31 ns (input
+   setup) and 0.35 ns (driver enable setup), where the bridge on `usb_clk`
+   missed input setup by 0.38 ns. They rest on four assumed figures (PLL
+   static phase offset 0.2 ns, the two globals apart 0.3 ns, jitter the
+   PLL does not follow 0.15 ns, duty cycle error 0.15 ns), and the budget
+   opens above 1.38 times them. A board measurement of the setup margins,
+   with `HOST_PHASE` moved in steps of 0.208 ns, must replace them. The
+   RGMII transmit PLL moved to the lower right corner, where `osc_25m`
+   reaches it over general routing, and that reference's jitter is not in
+   the RGMII transmit budget. A stopped `usb_clk` now holds the host domain
+   in reset until the PLL locks again (`alone_host_clock`). The I/O probe
+   passes (`runs/usb-clock`), but the full image has no routed I/O report
+   (item 1).
    The credit receive phase is now trained on each lane by a DELAYF sweep
    (specification, Credit link, Sampling phase training). The training
    takes the longest passing run of at least four positions, a run at
@@ -438,14 +446,24 @@ all listed here.
     and hold the link down, and for lanes more than 40 bits apart only the
     CRC-8 guards against a mixed message, which passes about one in 256.
     Slips of 45 and 50 bits are checked only for no changed message.
-    `tb/fabric/known_misses.txt` is empty. The character error rule of the training counts
-    in fixed windows of 1,024 cycles, so errors split across two windows can
-    escape it, and a corrupted K27.7 right after a dropped message is not
-    counted in MESSAGES_BAD when the idle column between them is corrupted
-    too. Between messages MESSAGES_BAD is an upper bound. In `tb_credit_phase`
-    a planted copy that judges a position without code or disparity errors
-    is not caught, and the training is not tested near the deskew's 20-bit
-    limit.
+    `tb/fabric/known_misses.txt` is empty. The character error rule of the
+    training counts in fixed windows of 1,024 cycles, so errors split across
+    two windows can escape it, and a corrupted K27.7 right after a dropped
+    message is not counted in MESSAGES_BAD when the idle column between them
+    is corrupted too. Between messages MESSAGES_BAD is an upper bound. In
+    `tb_credit_phase` a planted copy that judges a position without code or
+    disparity errors is not caught, and the training is not tested near the
+    deskew's 20-bit limit. After a crd_rx reset or a loss of alignment the
+    receiver checks its kept taps at five positions, 8 taps either side,
+    before it sweeps (design review cases A47 to A50, `tb_credit_check` 28
+    of 28 at 50461b1, 16 of 28 on the receiver of 0ea32a9). The check's
+    span is fixed at 8 taps: at the assumed 25 ps it leaves the sweep's
+    0.10 ns after the drift, at 17 ps only 0.04 ns, and above 27 ps the
+    narrowest window may fail a check with nothing moved, which adds 663
+    cycles before the sweep. A tap taken from a run of exactly four
+    positions always pays a failed check and a sweep. The out-of-context
+    script passes the input delay straight through, so the flops that drive
+    its controls are not timed there.
 25. Admission uses a set-aside (specification, Admission and arbitration;
     Rates and sizes, Admission waits). The first port answered wait for a
     card with more than 3 cells owns it and takes every second cell that the
@@ -455,37 +473,54 @@ all listed here.
     cells that arrive meanwhile. The `tb/segmenter` case of large packets at
     a busy card's cap passes (293 cycles against 648, 1,598 on release 1.0)
     and left the listed misses, and `admission_share` and `admission_pair`
-    pass. Three things stay open. A port of 4 to 32 cells behind an owner of
-    fewer than twice its cells still starves (design review case A46), and
-    ports that compete for the cells neither holder takes have no derived
-    bound (A39). `connector_pull` fails at its committed settings on the
-    three-class image (56 of 61, ports 1 to 3 dropping frames for want of
-    rows), and `make -C tb/top connector-sweep` fails all ten pull settings
-    at b69f1e0. The set-aside passed all ten on the two-class image without
-    the phase training. With the training each pull adds about 19 us of
-    credit outage while the lanes retrain, and with the training taken out
-    the three-class image still fails 16/10 (58 of 61, port 2 dropping four
-    frames) and passes 15/10. Card 12 runs at 97 percent of a card's rate in
-    the case, so an outage's backlog drains at 3 percent of line rate, and
-    whether any admission rule can hold two such outages in the port buffers
-    is not derived. The admission path of the full image has no routed
-    figure.
-26. A card's cap is summed over its classes and holds maximum packets of two
-    classes only, and admission takes whichever port asks when cells free,
-    so lower classes can hold a congested card's cap while class 0 waits
-    (design review case T1). In `class_priority` (card 5 draining 1.0
-    cells/us, classes 2 and 1 at line rate, class 0 at 0.78 cells/us) each
-    class got a third of the cells and port 2 dropped two class 0 frames;
-    the case fails 3 of 45 checks and is outside the review set. No fix is
-    chosen.
-27. The multicast cap is shared by all classes and groups, so one group
-    whose member is slow holds it and stops every class's multicast to
-    every card (design review case T2). In `multicast_cap` (class 2 group of
-    slow card 5, class 0 group of cards 10 and 11 at full rate) the far end
-    received only the slow card's rate of multicast for 800 us and port 1
-    dropped three frames; the case fails 3 of 46 checks and is outside the
-    review set. A multicast cap per class is the expected fix and is not
-    built.
+    pass. A port of 4 to 32 cells behind an owner of fewer than twice its
+    cells still starves (design review case A46), and ports that compete for
+    the cells neither holder takes have no derived bound (A39).
+    `connector_pull` fails at its committed setting, 57 of 61 at 50461b1,
+    ports 1 and 2 dropping 1 and 2 frames for want of rows, and `make -C
+    tb/top connector-sweep` fails all ten settings at 57 or 58 of 61. The
+    specification now derives the outage budget (Rates and sizes, Credit
+    outage): after a lost credit clock the receiver checks its kept taps in
+    6.32 us instead of sweeping for 19.16 us, so each pull's outage is about
+    53 to 59 us, most of it the refresh of every counter after the SYNC, and
+    with evenly drained ports the two pulls need 116.5 us of the 132.8 us
+    that ports 1 to 3 hold. At the far end's 64 us refresh limit two pulls
+    16 us apart need 155.1 us even with no training, so they cannot be
+    ridden through at that limit. The drops come 19 to 43 us after data
+    resumes: every port's head then needs 33 cells of card 12, the ports take
+    one grant each in turn, and the ports with the most 2,000-byte frames
+    drain little faster than they fill (A39, A46). A failed check plus a
+    sweep takes 23 us, which makes two 10 us pulls need about 150 us. A
+    scheduler that resumes each counter as soon as it is refreshed would
+    cut up to 38.4 us from each pull and is not built.
+26. Classes 1 and 2 of a card share 36 cells of its cap, and class 0 keeps
+    the rest without counting their set-asides (design review case T1,
+    e1f433c). `class_priority_fit` (in the review set) passes 45 of 45 and
+    fails 42 of 45 on the RTL before. `class_priority` delivers every class
+    0 frame but still fails 41 of 45, because under strict priority ports 0
+    and 1 must drop 1 and 2 lower-class frames (specification, Cell buffer
+    and caps); it stays outside the review set as a listed miss until its
+    check is decided. A class 1 or 2 stream to one card runs one maximum
+    packet at a time, which doubles the admission model's wait in `in_phase`
+    (11.6 to 22.0 us, the case passes). A class 0 large packet behind class
+    0 small packets, while a lower-class port owns the set-aside, has no
+    derived bound. `tb/segmenter`'s admission model has neither the class
+    rule nor the shared limit of item 27.
+27. The multicast queues of each class have their own usage and
+    `MCAST_CAP`, with `MCAST_TOTAL` (132) over all classes (T2), and
+    `multicast_cap` passes 46 of 46 in the review set. Because two stalled
+    cards in groups of two classes could then fill the buffer (T5, shown by
+    the `tb/scheduler` case `shared_limit` with two classes only), a grant
+    that takes a card or a multicast class above half its cap needs the
+    buffer's total usage (`TOTAL_USAGE`) plus its cells within 165. Four
+    stalled holders leave 58 cells, five leave 25, six fill the buffer. A
+    request waiting on the shared limit has no bound in freed cells. A grant
+    reaches `TOTAL_USAGE` a cycle late, which relies on admission requests
+    coming at least two cycles after a grant, and no assertion checks that.
+    No top-level case shows T5 or checks that `TOTAL_USAGE` returns to
+    zero. With two classes a stalled class 0 group slowed a healthy card's
+    class 0 unicast in `tb/scheduler` to 162 cells in 4,000 cycles, which
+    has not been investigated.
 28. Two test weaknesses found by the review of the three-class image are
     open: the loaded scanner lap check estimates the lap within about 8
     cycles of its 4-cycle margin (T3), and the top-level delivery check
@@ -494,10 +529,18 @@ all listed here.
 29. `fab_sclk` misses 200 MHz out of context since the lane-pair slices of
     391f038: 199.32, 194.93 and 185.53 MHz on the runs of
     `flow/ooc_fabric.sh` made for the credit receiver (`runs/fabric-ooc`).
-    The full two-class image met its 150 MHz on all four seeds of W14, and
-    the three-class image has no routed figure.
-30. CI took 1,245 to 2,172 s on clean clones while place-and-route runs and
-    simulations shared the machine, 1,749 s at 3263235 with three
-    place-and-route seeds beside it, about 720 s of it in the planted
-    faults' Icarus runs of `tb/fabric`, against the aim of about twenty
-    minutes.
+    `crd_sclk` misses it too since the check of kept taps: 190.44, 189.79,
+    204.08 and 210.39 MHz on seeds 1 to 4 at 50461b1 (`runs/credit-outage`),
+    the worst paths mostly routing in the training's counters and start
+    compare. The full two-class image met 150 MHz on both clocks on all
+    four seeds of W14.
+30. `make ci` now runs its stages side by side (`make -j6` in `.ci/run`),
+    the planted faults among them, and took 551 to 692 s on clean clones of
+    3c25923 and 813e791 at load averages of 13 to 18 (`runs/ci-time`),
+    against 1,889 s at af7d89d, so the aim of about twenty minutes is met.
+    In one of those runs the Icarus run of `tb_credit_rx` ended a minute in
+    with no summary line and the run failed as it must; a process clean-up
+    of another job on the shared machine sent that signal. The fabric
+    script now writes a simulator's nonzero exit status to its log. The
+    planted faults' baselines repeat `tb-fabric`, `tb-lookup` and `tb-trace`
+    on a copy of the tracked files, about 860 s of step time.
