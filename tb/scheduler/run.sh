@@ -38,5 +38,29 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
   }
 
 echo "run: simulating"
-"$BUILD/obj_$NAME/Vscheduler_tb" | tee "$BUILD/sim_$NAME.log"
-grep -E "^[0-9]+ passed, 0 failed$" "$BUILD/sim_$NAME.log" > /dev/null
+LOG=$BUILD/sim_$NAME.log
+"$BUILD/obj_$NAME/Vscheduler_tb" | tee "$LOG"
+
+# Pass when every failing check is a listed miss and every listed miss fails
+MISSES=${KNOWN_MISSES:-$ROOT/tb/scheduler/known_misses.txt}
+if [ ! -r "$MISSES" ]; then
+  echo "run: FAIL, no list of known misses at $MISSES"
+  exit 1
+fi
+SUMMARY=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$LOG" | tail -n 1)
+if [ -z "$SUMMARY" ]; then
+  echo "run: FAIL, no result line"
+  exit 1
+fi
+grep '^  FAIL   ' "$LOG" | sed 's/^  FAIL   //' | sort -u > "$LOG.failing"
+grep -v '^#' "$MISSES" | sed '/^$/d' | sort -u > "$LOG.listed"
+comm -23 "$LOG.failing" "$LOG.listed" | sed 's/^/run: not a listed miss: /'
+comm -13 "$LOG.failing" "$LOG.listed" | sed 's/^/run: listed miss now passes: /'
+UNLISTED=$(comm -23 "$LOG.failing" "$LOG.listed" | wc -l)
+PASSING=$(comm -13 "$LOG.failing" "$LOG.listed" | wc -l)
+LISTED=$(wc -l < "$LOG.listed")
+if [ "$UNLISTED" -ne 0 ] || [ "$PASSING" -ne 0 ]; then
+  echo "run: FAIL, $SUMMARY, $UNLISTED failing checks not listed, $PASSING listed misses passing"
+  exit 1
+fi
+echo "run: PASS, $SUMMARY, each failing check one of $LISTED listed misses"

@@ -675,6 +675,15 @@ module scheduler_tb #(
     else if (dut.control_go && dut.dec_resend && dut.state != 3'd3)
       copies_outside_wait <= copies_outside_wait + 1;
 
+  // Count cycles in which a pop and an arrival both step the usage table
+  integer usage_collisions = 0;
+
+  always @(posedge clk)
+    if (model_init)
+      usage_collisions <= 0;
+    else if (dut.pop_free && (dut.arrival_flush || dut.arrival_refused))
+      usage_collisions <= usage_collisions + 1;
+
   // Count cycles in which the learned epoch is that of the sweep messages
   reg          watch_epoch = 1'b0;
   reg  [7:0]   sweep_epoch = 8'd0;
@@ -1867,6 +1876,156 @@ module scheduler_tb #(
     check(read_word[1] == 1'b0 && read_word[16] == 1'b0, "the stalled cards stay up");
     check(received_unicast[33] - mark > 300, "healthy card 33 keeps flowing");
     check(usage_peak <= 198 + 33, "TOTAL_USAGE stays within 4 x 33 + 66 and the healthy card's 33");
+    end_test;
+
+    // A class 0 follower beside a class 2 owner whose set-aside is full. Class 0 counts no
+    // set-aside of a lower class, so the follower waits as behind any owner.
+    begin_test("admission_follower_lower_owner");
+    start(8'd23, 1'b1, 1'b1);
+    drain_gap = 8;
+    watch_card = 40;
+    add_stream(2, 0, 40, 0, 32);
+    segment_on = 1'b1;
+    wait_cycles(1500);
+    add_stream(0, 0, 40, CLASSES - 1, 32);
+    wait_cycles(2000);
+    $display("  lowest class owner: entry %0d, %0d of %0d cells set aside", dut.aside_valid[0],
+             dut.aside_cells[5:0], dut.aside_need[5:0]);
+    check(dut.aside_valid[0] && !dut.aside_follower[0] && dut.aside_cells[5:0] == 6'd33,
+          "the lowest class port owns card 40's set-aside with 33 cells");
+    mark = stream_granted[2];
+    add_stream(1, 0, 40, 0, 2);
+    register_write(12'h003, 32'd40);
+    usage_peak = 0;
+    for (round = 0; round < 60; round = round + 1) begin
+      wait_cycles(250);
+      register_read(12'h009);
+      if (read_word > usage_peak)
+        usage_peak = read_word;
+    end
+    segment_on = 1'b0;
+    if (wait_mark[1] >= 0 && watch_sent - wait_mark[1] > longest_wait[1])
+      longest_wait[1] = watch_sent - wait_mark[1];
+    $display("  %0d class 0 packets of 3 cells and %0d of 33 granted, %0d lowest class, usage peak %0d",
+             stream_granted[1], stream_granted[2] - mark, stream_granted[0], usage_peak);
+    $display("  longest wait in cells sent: class 0 3-cell stream %0d (bound 12)", longest_wait[1]);
+    check(stream_granted[1] >= 10, "the class 0 3-cell stream keeps being granted");
+    check(longest_wait[1] <= 16, "a class 0 follower waits for at most 4 x 3 cells and 4 in flight");
+    wait_cycles(3000);
+    end_test;
+
+    // A maximum packet stream and three 3-cell streams at busy card 33, while stalled
+    // cards 1, 16 and 20 hold 160 cells under the shared limit
+    begin_test("shared_limit_owner");
+    start(8'd24, 1'b1, 1'b1);
+    register_write(12'h002, 32'h00ff_ffff);
+    drain_gap = 8;
+    watch_card = 33;
+    card_dead[1] = 1'b1;
+    card_dead[16] = 1'b1;
+    card_dead[20] = 1'b1;
+    add_stream(4, 0, 1, 0, 32);
+    add_stream(5, 0, 16, 0, 32);
+    add_stream(6, 0, 20, 0, 32);
+    segment_on = 1'b1;
+    wait_cycles(1000);
+    stream_on[4] = 1'b0;
+    stream_on[5] = 1'b0;
+    stream_on[6] = 1'b0;
+    wait_cycles(20);
+    register_read(12'h00f);
+    $display("  TOTAL_USAGE %0d with cards 1, 16 and 20 stalled", read_word);
+    check(read_word == 32'd160, "stalled cards 1, 16 and 20 hold 64, 64 and 32 cells");
+    add_stream(0, 0, 33, 0, 32);
+    for (index = 1; index < 4; index = index + 1)
+      add_stream(index, 0, 33, 0, 2);
+    mark = received_unicast[33];
+    wait_cycles(30000);
+    segment_on = 1'b0;
+    if (wait_mark[0] >= 0 && watch_sent - wait_mark[0] > longest_wait[0])
+      longest_wait[0] = watch_sent - wait_mark[0];
+    $display("  card 33 received %0d cells, %0d large and %0d, %0d, %0d small packets granted",
+             received_unicast[33] - mark, stream_granted[0], stream_granted[1], stream_granted[2],
+             stream_granted[3]);
+    $display("  longest wait of the large stream in cells sent: %0d", longest_wait[0]);
+    check(stream_granted[0] >= 10, "the large packets keep being granted, one at a time");
+    register_read(12'h005);
+    check(read_word[1] == 1'b0 && read_word[16] == 1'b0, "the stalled cards stay up");
+    end_test;
+
+    // A cap lowered to 40, under which the lowest class owner's 33 cells still fit in its 36
+    begin_test("admission_cap_lowered_owner");
+    start(8'd25, 1'b1, 1'b1);
+    drain_gap = 8;
+    watch_card = 41;
+    add_stream(2, 0, 41, 0, 32);
+    segment_on = 1'b1;
+    wait_cycles(1500);
+    add_stream(0, 0, 41, CLASSES - 1, 32);
+    round = 0;
+    while (!(dut.aside_valid[0] && dut.aside_cells[5:0] >= 6'd10) && round < 100) begin
+      wait_cycles(50);
+      round = round + 1;
+    end
+    value = dut.aside_cells[5:0];
+    $display("  lowest class owner: entry %0d, %0d cells set aside before the write", dut.aside_valid[0],
+             value);
+    check(dut.aside_valid[0] && !dut.aside_follower[0] && value >= 10,
+          "the lowest class port owns card 41's set-aside");
+    register_write(12'h000, 32'd40);
+    wait_cycles(4);
+    $display("  after UCAST_CAP 40: entry %0d, %0d cells set aside", dut.aside_valid[0], dut.aside_cells[5:0]);
+    check(dut.aside_valid[0] && dut.aside_cells[5:0] >= value,
+          "an owner whose 33 cells fit under the lowered cap keeps its set-aside");
+    segment_on = 1'b0;
+    wait_cycles(3000);
+    end_test;
+
+    // Unicast of every class, groups of every class and a card that goes down holding
+    // lower-class cells, then idle. Every usage returns to zero.
+    begin_test("usage_idle");
+    start(8'd26, 1'b1, 1'b1);
+    drain_gap = 2;
+    card_dead[7] = 1'b1;
+    for (index = 0; index < CLASSES; index = index + 1) begin
+      add_stream(index, 0, 2 + index, index, 32);
+      add_stream(3 + index, 1, index == 0 ? 5 : index == 1 ? 9 : 12, index, 3);
+    end
+    add_stream(6, 0, 7, CLASSES - 1, 20);
+    add_stream(7, 0, 7, CLASSES - 2, 2);
+    segment_on = 1'b1;
+    wait_cycles(4000);
+    register_read(12'h00f);
+    $display("  TOTAL_USAGE %0d under traffic", read_word);
+    check(read_word > 0, "TOTAL_USAGE counts the traffic");
+    wait_cycles(4000);
+    register_read(12'h005);
+    check(read_word[7], "card 7 went down holding cells of the lower classes");
+    segment_on = 1'b0;
+    wait_cycles(4000);
+    register_read(12'h00f);
+    value = read_word;
+    register_read(12'h00a);
+    later = read_word;
+    $display("  at idle: TOTAL_USAGE %0d, MCAST_USAGE %0d, buffer level %0d", value, later, buffer_level);
+    check(value == 0 && later == 0 && buffer_level == 0, "TOTAL_USAGE and MCAST_USAGE return to zero");
+    cycles = 0;
+    for (index = 0; index < CLASSES; index = index + 1) begin
+      register_write(12'h003, index << 8);
+      register_read(12'h00e);
+      if (read_word != 0)
+        cycles = cycles + 1;
+    end
+    check(cycles == 0, "MCAST_CLASS_USAGE of every class returns to zero");
+    cycles = 0;
+    for (index = 2; index < 8; index = index + 1) begin
+      register_write(12'h003, index);
+      register_read(12'h009);
+      if (read_word != 0)
+        cycles = cycles + 1;
+    end
+    check(cycles == 0, "CARD_USAGE of every card returns to zero, down card 7 included");
+    check(usage_collisions == 0, "the usage table never took a pop and an arrival in one cycle");
     end_test;
 
     $display("%0d passed, %0d failed", passed, failed);
