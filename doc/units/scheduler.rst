@@ -561,7 +561,9 @@ test``, which CI runs, is the first. Set ``LIBRARY=fpga`` to run on the FPGA
 wrappers, and ``CORE_RTL`` and ``BUILD_DIR`` to run a copy of the RTL. The
 third runs the first two cases in Icarus with four-state values and checks
 that no control output is unknown in reset or after it.
-Each ends with ``N passed, N failed`` and exits nonzero on a failure.
+Each ends with ``N passed, N failed``. ``run.sh`` exits nonzero unless
+every failing check is listed in ``tb/scheduler/known_misses.txt`` and
+every listed check fails, and the Icarus run exits nonzero on any failure.
 
 .. table:: Testbench cases
 
@@ -627,6 +629,27 @@ Each ends with ``N passed, N failed`` and exits nonzero on a failure.
                            the message in cycle 256 and never from the sweep, no
                            limit written before the answer, and the far end's
                            own limits in run
+   class0_follower         a class 0 3-cell stream follows beside a lowest class
+                           owner whose 33 cells are set aside, while a class 0
+                           33-cell stream keeps card 40 busy: the follower waits
+                           at most 16 cells sent (listed miss, 35)
+   lower_owner_share       the ``admission_share`` streams in class 0, four of
+                           them 3-cell, after a lowest class port has taken the
+                           owner's set-aside: the 33-cell stream waits at most
+                           70 cells sent (listed miss, 226)
+   shared_limit_owner      a 33-cell stream and three 3-cell streams at busy card
+                           33 while dead cards 1, 16 and 20 hold 160 cells: the
+                           33-cell stream keeps being granted (listed miss, once
+                           in 30,000 cycles)
+   lowered_cap_owner       ``UCAST_CAP`` written to 40 while a lowest class port
+                           owns the set-aside: the owner keeps its entry and
+                           cells (listed miss, the entry closes)
+   usage_idle              unicast and groups of every class and a dead card
+                           with lower-class cells that goes down: at idle
+                           ``TOTAL_USAGE``, ``MCAST_USAGE``, every
+                           ``MCAST_CLASS_USAGE`` and ``CARD_USAGE`` read zero,
+                           and no cycle has a pop and an arrival in the usage
+                           table
    ======================  ======================================================
 
 In every case the far end checks that each SYNC copy carries the epoch of

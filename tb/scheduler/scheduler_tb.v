@@ -1880,7 +1880,7 @@ module scheduler_tb #(
 
     // A class 0 follower beside a class 2 owner whose set-aside is full. Class 0 counts no
     // set-aside of a lower class, so the follower waits as behind any owner.
-    begin_test("admission_follower_lower_owner");
+    begin_test("class0_follower");
     start(8'd23, 1'b1, 1'b1);
     drain_gap = 8;
     watch_card = 40;
@@ -1911,6 +1911,34 @@ module scheduler_tb #(
     $display("  longest wait in cells sent: class 0 3-cell stream %0d (bound 12)", longest_wait[1]);
     check(stream_granted[1] >= 10, "the class 0 3-cell stream keeps being granted");
     check(longest_wait[1] <= 16, "a class 0 follower waits for at most 4 x 3 cells and 4 in flight");
+    wait_cycles(3000);
+    end_test;
+
+    // The admission_share streams in class 0 at busy card 42, where a lowest class port
+    // asked first with a maximum packet and owns the set-aside
+    begin_test("lower_owner_share");
+    start(8'd27, 1'b1, 1'b1);
+    drain_gap = 8;
+    watch_card = 42;
+    for (index = 1; index < 5; index = index + 1)
+      add_stream(index, 0, 42, 0, 2);
+    segment_on = 1'b1;
+    wait_cycles(1000);
+    add_stream(0, 0, 42, CLASSES - 1, 32);
+    wait_cycles(200);
+    check(dut.aside_valid[0] && !dut.aside_follower[0], "the lowest class port owns card 42's set-aside");
+    add_stream(5, 0, 42, 0, 32);
+    for (round = 0; round < 120; round = round + 1)
+      wait_cycles(250);
+    segment_on = 1'b0;
+    if (wait_mark[5] >= 0 && watch_sent - wait_mark[5] > longest_wait[5])
+      longest_wait[5] = watch_sent - wait_mark[5];
+    $display("  %0d class 0 packets of 33 cells, %0d of the lowest class and %0d, %0d, %0d, %0d of 3 cells granted",
+             stream_granted[5], stream_granted[0], stream_granted[1], stream_granted[2], stream_granted[3],
+             stream_granted[4]);
+    $display("  longest wait of the class 0 maximum packets in cells sent: %0d (bound 70)", longest_wait[5]);
+    check(stream_granted[5] >= 10, "the class 0 large packets keep being granted");
+    check(longest_wait[5] <= 70, "a class 0 large packet waits for at most 2 x 33 cells, with 4 in flight");
     wait_cycles(3000);
     end_test;
 
@@ -1954,7 +1982,7 @@ module scheduler_tb #(
     end_test;
 
     // A cap lowered to 40, under which the lowest class owner's 33 cells still fit in its 36
-    begin_test("admission_cap_lowered_owner");
+    begin_test("lowered_cap_owner");
     start(8'd25, 1'b1, 1'b1);
     drain_gap = 8;
     watch_card = 41;
