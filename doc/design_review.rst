@@ -1077,6 +1077,21 @@ credit round trip over 192 counters.
 Case T5 was found when the buffer argument was worked through again for the
 fix of T2, with the stalled cards and classes counted as holders of a cap.
 
+The class rule and the shared limit of T1 and T5 were then reviewed against
+the specification and the RTL of f8a95de, and cases T6 to T9 were found
+there. Each fails in ``tb/scheduler`` with two and three classes and is
+listed in its known misses. The cases worked without a fault were maximum
+packets in every class to one card, a card that goes down while it holds
+cells of the lower classes, the usages at idle (``usage_idle``), the
+grant's late step into ``TOTAL_USAGE`` (the arbiter asks at most every third
+cycle, so every request sees the grant before it), the multicast dequeue's
+late step into the usages and set-asides, and the two-class build. The
+figures of Rates and sizes, Cell buffer and caps, and Admission waits were
+recomputed and hold, except that a card's second maximum packet fits under
+the shared limit only while the rest of the buffer holds at most 132 cells
+less the card's own usage, so the 132 of that section holds once the first
+packet has nearly left.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -1174,3 +1189,71 @@ fix of T2, with the stalled cards and classes counted as holders of a cap.
      - ``shared_limit`` passes with two and three classes (card 33 receives
        858 and 859 cells, ``TOTAL_USAGE`` at most 199), and fails with two
        classes on the RTL before the fix.
+   * - T6
+     - Card 40 is kept busy by a class 0 stream of 33-cell packets, the far
+       end freeing a cell every 9 cycles. A lowest class port waits with 33
+       cells, owns the set-aside and fills it, because class 0 keeps the card
+       above 3 cells. A class 0 3-cell port then waits and follows. Once a
+       class 0 entry matches, a request ORs the rooms of every entry of the
+       card, so the follower's room is the cap less the lower owner's 33
+       cells. It is granted only at a usage of 30, after 35 cells sent where
+       the follower's bound is 6 (16 with the cells in flight). Meanwhile the
+       class 0 ports without an entry see the cap less both set-asides, 30
+       cells, and no 33-cell packet fits.
+     - medium
+     - Open. Proposed: register for each entry a room that counts only its
+       class 0 and multicast partners, and OR only the rooms of class 0
+       entries for a class 0 request, as Admission and arbitration states.
+     - ``tb/scheduler`` case ``class0_follower`` fails with 35 cells sent
+       against 16, with two and three classes. Listed miss.
+   * - T7
+     - The ``admission_share`` streams in class 0 at card 42 (a 33-cell
+       stream and four 3-cell streams, a cell freed every 9 cycles), after a
+       lowest class port has waited first with a maximum packet. That port
+       owns the set-aside but is never granted while class 0 keeps the card
+       above 3 cells, and no class 0 port can take the owner's place while
+       it is held. The class 0 maximum packet then races the 3-cell packets
+       as any other port does, and waited 226 cells sent against the owner's
+       bound of 70. With a class 0 3-cell stream in place of the lowest
+       class port it waited 64.
+     - medium
+     - Open. Proposed: let a class 0 port that waits with more than 3 cells
+       take the owner's place from an owner of class 1 or 2, or keep an
+       owner and a follower for class 0 apart from those of the lower
+       classes.
+     - ``lower_owner_share`` fails with 226 cells sent against 70 (245 with
+       two classes). Listed miss.
+   * - T8
+     - Dead cards 1, 16 and 20 hold 64, 64 and 32 cells, so ``TOTAL_USAGE``
+       is 160 (``DOWN_TIME`` raised, as for slow cards whose limits advance
+       and which never go down). Busy card 33 gets a 33-cell stream and
+       three 3-cell streams, a cell freed every 9 cycles. The 33-cell packet
+       takes the card above 33 cells unless its usage is zero, so the shared
+       limit refuses it, while the 3-cell packets stay within the first 33
+       cells and take what the owner's set-aside leaves. The card never
+       empties, and the 33-cell stream was granted once in 30,000 cycles
+       while card 33 received 3,215 cells. The owner's bound of 66 freed
+       cells does not hold under the shared limit, and a card that is not
+       stalled does not keep flowing one maximum packet at a time, as Rates
+       and sizes, Cell buffer and caps, states.
+     - medium
+     - Open. Proposed: while the shared limit refuses a card's owner, grant
+       the other ports of that card only within half the cap less the
+       set-asides. The card then drains below 33 cells as the set-aside
+       fills, and the owner enters within the first 33 cells after at most
+       99 freed cells.
+     - ``shared_limit_owner`` fails, the 33-cell stream granted once, with
+       two and three classes. Listed miss.
+   * - T9
+     - ``UCAST_CAP`` is written from 66 to 40 while a lowest class port owns
+       card 41's set-aside with 12 cells. Its 33 cells fit under the 36 that
+       the lower classes keep at a cap of 40, but the entry closes. The
+       close compares the entry's cells plus the room kept for class 0 with
+       the cap, and that room is registered from the cap, so in the cycle
+       after the write it is still 30 and 63 is compared with 40. The owner
+       loses its 12 cells and its place goes to the next port that waits.
+     - low
+     - Open. Proposed: close on the room kept for class 0 worked out from
+       the cap as written, or hold the close for the cycle in which the
+       room follows the cap.
+     - ``lowered_cap_owner`` fails with two and three classes. Listed miss.
