@@ -1215,7 +1215,10 @@ packet has nearly left.
        it is held. The class 0 maximum packet then races the 3-cell packets
        as any other port does, and waited 226 cells sent against the owner's
        bound of 70. With a class 0 3-cell stream in place of the lowest
-       class port it waited 64.
+       class port it waited 64. Before the class rule (faa127d) the case
+       waited 135, the two maximum packet ports taking the owner's place in
+       turn and racing as in A39 between, but the lowest class port was
+       granted 24 times and gave up its place each time.
      - medium
      - Open. Proposed: let a class 0 port that waits with more than 3 cells
        take the owner's place from an owner of class 1 or 2, or keep an
