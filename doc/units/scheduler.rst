@@ -644,6 +644,11 @@ every listed check fails, and the Icarus run exits nonzero on any failure.
    lowered_cap_owner       ``UCAST_CAP`` written to 40 while a lowest class port
                            owns the set-aside: the owner keeps its entry and
                            cells (listed miss, the entry closes)
+   stalled_holders         dead cards 1 and 16 take 66 cells each in class 0,
+                           then groups of every class hold them too (five
+                           holders, four with two classes): ``TOTAL_USAGE``
+                           stays within 231 (198) and healthy card 33's 33, and
+                           card 33 keeps flowing
    usage_idle              unicast and groups of every class and a dead card
                            with lower-class cells that goes down: at idle
                            ``TOTAL_USAGE``, ``MCAST_USAGE``, every
@@ -675,6 +680,13 @@ restarted flag (the RTL before commit f295e2a) fails ``old_sync_answer``.
 A copy that judges messages in every cycle of the sweep, and one that judges a
 message in its last cycle only, fail ``sweep_messages`` and no other case
 (Top-level testbench, Planted faults in the unit testbenches).
+
+The passing admission cases were seen to fail on these planted copies: the
+shared limit taken out (``stalled_holders`` at 328 cells, ``shared_limit``),
+``TOTAL_USAGE`` without the multicast dequeue (504 cells at idle in
+``usage_idle``), ``MCAST_CLASS_USAGE`` without it, and a unicast pop that
+reaches the usage table a cycle early (``usage_idle``, by its table check
+and ``CARD_USAGE``). These copies are not kept.
 
 The RTL lints clean with the behavioral wrappers (the waiver file only
 covers the latch inside the behavioral clock gate):

@@ -675,13 +675,13 @@ module scheduler_tb #(
     else if (dut.control_go && dut.dec_resend && dut.state != 3'd3)
       copies_outside_wait <= copies_outside_wait + 1;
 
-  // Count cycles in which a pop and an arrival both step the usage table
+  // Count cycles in which a pop and an arrival could both step the usage table
   integer usage_collisions = 0;
 
   always @(posedge clk)
     if (model_init)
       usage_collisions <= 0;
-    else if (dut.pop_free && (dut.arrival_flush || dut.arrival_refused))
+    else if (dut.pop_free && dut.arrival_valid)
       usage_collisions <= usage_collisions + 1;
 
   // Count cycles in which the learned epoch is that of the sweep messages
@@ -2007,6 +2007,48 @@ module scheduler_tb #(
           "an owner whose 33 cells fit under the lowered cap keeps its set-aside");
     segment_on = 1'b0;
     wait_cycles(3000);
+    end_test;
+
+    // Two stalled cards fed 1-cell packets in class 0 and then through a group of every
+    // class, five holders with three classes and four with two. The cards take 66 cells
+    // each first, so the holders reach their bound of 231 (198 with two classes).
+    begin_test("stalled_holders");
+    start(8'd28, 1'b1, 1'b1);
+    register_write(12'h002, 32'h00ff_ffff);
+    share = 48;
+    drain_gap = 0;
+    message_gap = 5;
+    card_dead[1] = 1'b1;
+    card_dead[16] = 1'b1;
+    group_bitmap[20] = 64'h0000_0000_0001_0002;
+    add_stream(0, 0, 1, 0, 1);
+    add_stream(1, 0, 16, 0, 1);
+    segment_on = 1'b1;
+    wait_cycles(2000);
+    register_read(12'h00f);
+    $display("  TOTAL_USAGE %0d with the two cards alone", read_word);
+    add_stream(2, 1, 5, 0, 1);
+    add_stream(3, 1, 12, 1, 1);
+    if (CLASSES > 2)
+      add_stream(5, 1, 20, 2, 1);
+    add_stream(4, 0, 33, 0, 32);
+    wait_cycles(6000);
+    usage_peak = 0;
+    mark = received_unicast[33];
+    for (round = 0; round < 16; round = round + 1) begin
+      wait_cycles(250);
+      register_read(12'h00f);
+      if (read_word > usage_peak)
+        usage_peak = read_word;
+    end
+    segment_on = 1'b0;
+    value = CLASSES == 3 ? 231 : 198;
+    $display("  %0d holders: TOTAL_USAGE peak %0d against %0d and card 33's 33, buffer level %0d",
+             2 + CLASSES, usage_peak, value, buffer_level);
+    $display("  card 33 received %0d cells in 4,000 cycles", received_unicast[33] - mark);
+    check(usage_peak <= value + 33, "TOTAL_USAGE stays within the holders' bound and the healthy card's 33");
+    check(received_unicast[33] - mark > 100, "healthy card 33 keeps flowing");
+    group_bitmap[20] = 64'd0;
     end_test;
 
     // Unicast of every class, groups of every class and a card that goes down holding
