@@ -1082,7 +1082,8 @@ the specification and the RTL of f8a95de, and cases T6 to T9 were found
 there. Each fails in ``tb/scheduler`` with two and three classes and is
 listed in its known misses. The cases worked without a fault were maximum
 packets in every class to one card, a card that goes down while it holds
-cells of the lower classes, the usages at idle (``usage_idle``), the
+cells of the lower classes, the usages at idle (``usage_idle``), five
+stalled holders (``stalled_holders``, within 231 cells), the
 grant's late step into ``TOTAL_USAGE`` (the arbiter asks at most every third
 cycle, so every request sees the grant before it), the multicast dequeue's
 late step into the usages and set-asides, and the two-class build. The
