@@ -50,7 +50,10 @@ the request is seen by the scheduler in the next and its answer in the one
 after, so you see at most one request every three cycles. A port is asked
 again only after its answer. The request also carries the port number
 (``admit_port``), which the scheduler needs for its set-aside, and every
-field holds until the cycle of the answer.
+field holds until the cycle of the answer. The scheduler adds a grant to
+``TOTAL_USAGE`` and an opened or closed set-aside to its rooms a cycle late
+and relies on this spacing, which the unit testbench checks over every
+request of its run.
 
 .. table:: Admission answers
 

@@ -146,6 +146,9 @@ class Bench {
   std::array<LookupRequest, LOOKUP_LATENCY> lookup_pipe{};
   bool admit_pending = false;
   int admit_reply = 0;
+  long last_admit_cycle = -1;
+  long shortest_admit_gap = 1000000;
+  long admit_requests = 0;
   int wait_percent = 8;
   int unicast_cap = 0;
   int card_drain_percent = 100;
@@ -440,6 +443,9 @@ class Bench {
     // Answer admission the next cycle
     admit_pending = admit_request;
     if (admit_request) {
+      admit_requests++;
+      if (last_admit_cycle >= 0) shortest_admit_gap = std::min(shortest_admit_gap, cycle - last_admit_cycle);
+      last_admit_cycle = cycle;
       QueueKey key{admit_multicast, admit_multicast ? 0 : admit_card, admit_class};
       if (!admit_multicast && admit_card == DROP_CARD) {
         admit_reply = 3;
@@ -1144,6 +1150,12 @@ int main(int argc, char **argv) {
            std::to_string(large_before_small_end) + " admitted, longest wait " + std::to_string(large_wait));
   errors = tb.check_streams(damaged, &lost, &problem);
   tb.check(errors == 0 && lost == 1, "every packet rebuilt after the cap case", problem);
+
+  // The scheduler adds a grant to TOTAL_USAGE and an entry's open or close to its rooms a
+  // cycle late, so it needs every request at least three cycles after the one before
+  printf("  %ld admission requests, shortest gap %ld cycles\n", tb.admit_requests, tb.shortest_admit_gap);
+  tb.check(tb.admit_requests > 1000 && tb.shortest_admit_gap >= 3, "admission requests at least three cycles apart",
+           std::to_string(tb.shortest_admit_gap));
 
   tb.top->final();
   printf("%d passed, %d failed\n", tb.passed, tb.failed);
