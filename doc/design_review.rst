@@ -1085,7 +1085,8 @@ packets in every class to one card, a card that goes down while it holds
 cells of the lower classes, the usages at idle (``usage_idle``), five
 stalled holders (``stalled_holders``, within 231 cells), the
 grant's late step into ``TOTAL_USAGE`` (the arbiter asks at most every third
-cycle, so every request sees the grant before it), the multicast dequeue's
+cycle, so every request sees the grant before it, and ``tb/segmenter`` now
+checks the spacing), the multicast dequeue's
 late step into the usages and set-asides, and the two-class build. The
 figures of Rates and sizes, Cell buffer and caps, and Admission waits were
 recomputed and hold, except that a card's second maximum packet fits under
@@ -1197,8 +1198,9 @@ packet has nearly left.
        above 3 cells. A class 0 3-cell port then waits and follows. Once a
        class 0 entry matches, a request ORs the rooms of every entry of the
        card, so the follower's room is the cap less the lower owner's 33
-       cells. It is granted only at a usage of 30, after 35 cells sent where
-       the follower's bound is 6 (16 with the cells in flight). Meanwhile the
+       cells. It is granted only at a usage of 30, after 35 cells sent
+       against the follower's bound of 6 freed cells (16 cells sent in the
+       test, as in ``admission_pair``). Meanwhile the
        class 0 ports without an entry see the cap less both set-asides, 30
        cells, and no 33-cell packet fits.
      - medium
