@@ -1080,19 +1080,18 @@ fix of T2, with the stalled cards and classes counted as holders of a cap.
 The class rule and the shared limit of T1 and T5 were then reviewed against
 the specification and the RTL of f8a95de, and cases T6 to T9 were found
 there. Each fails in ``tb/scheduler`` with two and three classes and is
-listed in its known misses. The cases worked without a fault were maximum
-packets in every class to one card, a card that goes down while it holds
-cells of the lower classes, the usages at idle (``usage_idle``), five
-stalled holders (``stalled_holders``, within 231 cells), the
-grant's late step into ``TOTAL_USAGE`` (the arbiter asks at most every third
-cycle, so every request sees the grant before it, and ``tb/segmenter`` now
-checks the spacing), the multicast dequeue's
-late step into the usages and set-asides, and the two-class build. The
-figures of Rates and sizes, Cell buffer and caps, and Admission waits were
-recomputed and hold, except that a card's second maximum packet fits under
-the shared limit only while the rest of the buffer holds at most 132 cells
-less the card's own usage, so the 132 of that section holds once the first
-packet has nearly left.
+listed in its known misses. Three cases were run without a fault: the
+usages at idle after a card went down holding cells of the lower classes
+(``usage_idle``), five stalled holders within 231 cells
+(``stalled_holders``), and the spacing of admission requests, at least three
+cycles, on which the grant's late step into ``TOTAL_USAGE`` relies
+(``tb/segmenter``). Maximum packets in every class to one card and the
+multicast dequeue's late step into the usages and set-asides were worked
+from the RTL only and showed no fault. The figures of Rates and sizes, Cell
+buffer and caps, and Admission waits were recomputed and hold, except that
+a card's second maximum packet fits under the shared limit only while the
+rest of the buffer holds at most 132 cells less the card's own usage, so
+the 132 of that section holds once the first packet has nearly left.
 
 .. list-table::
    :header-rows: 1
