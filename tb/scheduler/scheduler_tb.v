@@ -1878,7 +1878,7 @@ module scheduler_tb #(
     check(usage_peak <= 198 + 33, "TOTAL_USAGE stays within 4 x 33 + 66 and the healthy card's 33");
     end_test;
 
-    // A class 0 follower beside a class 2 owner whose set-aside is full. Class 0 counts no
+    // A class 0 follower beside a lowest class owner whose set-aside is full. Class 0 counts no
     // set-aside of a lower class, so the follower waits as behind any owner.
     begin_test("class0_follower");
     start(8'd23, 1'b1, 1'b1);
