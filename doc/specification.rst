@@ -1972,9 +1972,10 @@ sees its side of the FIFO empty and closed for the same time.
             at once, then repeats its power-up sequence, the ring positions
             are cleared and the records in the record FIFO are discarded and
             counted in RECORDS_DISCARDED.
-   host     Only a board reset resets the host domain. The bridge loses any
-            command in progress and answers nothing for it. The trace readout
-            FIFO is reset as a whole, and the trace writes to the SDRAM go on.
+   host     The host domain is reset by the board reset and by the host PLL
+            losing lock, never from the RESET register. The bridge loses any
+            command in progress and answers nothing for it. The trace readout FIFO is
+            reset as a whole, and the trace writes to the SDRAM go on.
    =======  ======================================================================
 
 Reset counts

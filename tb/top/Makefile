@@ -36,6 +36,9 @@ PLANTED_CASES = mdio_late_phy mdio_expect host_paths_expect alone_rx0_expect alo
                 alone_rx0_cut_short_expect invalid_class_expect sweep_last_message_expect sweep_message_late \
                 board_reset_trace_expect
 
+# Cases that fail on the RTL, each judged against its listed misses in known_misses.txt
+MISS_CASES = host_clock_hold host_clock_request host_clock_command
+
 # connector_pull at ten pull settings around the committed 15 and 10, a release step
 SWEEP_CASES = $(foreach after,13 14 15 16 17,$(foreach down,10 12,connector_pull_$(after)_$(down)))
 
@@ -51,7 +54,7 @@ RING_SIMULATOR = $(RING_BUILD)/obj/Vtop_tb
 .PHONY: test full review build clean x-check cases $(CI_CASES) $(REVIEW_CASES) full_64 full_mix full_max \
         connector-sweep $(SWEEP_CASES) \
         full_max_no_flush trace-full trace-ring ring-build trace_full $(RING_CASES) trace-check \
-        host planted $(HOST_CASES) $(PLANTED_CASES) $(PLANTED_RING_CASES) $(CLASS_CASES)
+        host misses planted $(HOST_CASES) $(PLANTED_CASES) $(PLANTED_RING_CASES) $(CLASS_CASES)
 
 # Run the CI cases side by side under the caller's job limit
 test: build trace-check
@@ -85,13 +88,19 @@ $(SWEEP_CASES): build
 
 # MDIO, host bridge refusals and domain resets, then the same cases with planted faults
 host: build
-	@$(RUN) summary $(HOST_CASES)
+	@$(RUN) summary $(HOST_CASES); status=$$?; $(RUN) misses $(MISS_CASES) && exit $$status
+
+misses: build
+	@$(RUN) misses $(MISS_CASES)
 
 planted: build ring-build
 	@$(RUN) planted $(PLANTED_CASES) $(PLANTED_RING_CASES)
 
 $(HOST_CASES): build
 	@$(RUN) summary $@
+
+$(MISS_CASES): build
+	@$(RUN) misses $@
 
 $(PLANTED_CASES): build
 	@$(RUN) planted $@

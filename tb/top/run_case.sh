@@ -46,6 +46,9 @@ settings() {
     alone_sdram)      echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=10 +reset_after_us=30 +limit_us=3000" ;;
     alone_host)       echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=11 +reset_after_us=30 +limit_us=3000" ;;
     alone_host_clock) echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=11 +host_clock_stop +reset_after_us=30 +limit_us=3000" ;;
+    host_clock_hold)  echo "tests/cases/short_mix.case +scenario=host_clock +host_clock_case=hold +limit_us=1500" ;;
+    host_clock_request) echo "tests/cases/short_mix.case +scenario=host_clock +host_clock_case=request +limit_us=1500" ;;
+    host_clock_command) echo "tests/cases/short_mix.case +scenario=host_clock +host_clock_case=command +limit_us=1500" ;;
     alone_rx0_cut_short) echo "tests/cases/top_reset_alone.case +scenario=reset_alone +reset_domain=0 +reset_after_us=30 +rx_cut_words=2 +limit_us=3000" ;;
     alone_core)       echo "tests/cases/top_reset_alone.case +scenario=core_reset +core_reset_extras +reset_after_us=30 +limit_us=3000" ;;
     sync_lost)        echo "tests/cases/short_mix.case +scenario=sync_lost +limit_us=1500" ;;
@@ -144,6 +147,33 @@ run_one() {
   return 1
 }
 
+# Pass a case whose failing checks are exactly its listed misses, so a miss
+# that starts to pass, or a new failure, fails it
+misses=${KNOWN_MISSES:-$root/tb/top/known_misses.txt}
+
+judge_misses() {
+  name=$1
+  log=$build/runs/$name/$name.log
+  if [ ! -r "$misses" ]; then
+    echo "FAIL $name (no list of known misses at $misses)"
+    return 1
+  fi
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" 2>/dev/null | tail -1)
+  if [ -z "$summary" ]; then
+    echo "FAIL $name (no summary line, see $log)"
+    return 1
+  fi
+  grep -E '^FAIL ' "$log" | sed -e 's/^FAIL //' -e 's/ (at [0-9]* ps)$//' | sort -u > "$log.failing"
+  grep -v '^#' "$misses" | awk -F' [|] ' -v name="$name" '$1 == name {print $2}' | sort -u > "$log.listed"
+  comm -23 "$log.failing" "$log.listed" | sed 's/^/  not a listed miss: /'
+  comm -13 "$log.failing" "$log.listed" | sed 's/^/  listed miss now passes: /'
+  if [ -n "$(comm -3 "$log.failing" "$log.listed")" ]; then
+    echo "FAIL $name ($summary, failures and listed misses differ)"
+    return 1
+  fi
+  echo "PASS $name ($summary, each failure one of its $(wc -l < "$log.listed") listed misses)"
+}
+
 mode=$1
 shift
 passed=0
@@ -172,6 +202,13 @@ for name in "$@"; do
     else
       echo "CAUGHT $name"
       passed=$((passed + 1))
+    fi
+  elif [ "$mode" = misses ]; then
+    run_one "$name" > /dev/null
+    if judge_misses "$name"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
     fi
   elif run_one "$name"; then
     passed=$((passed + 1))

@@ -1218,6 +1218,8 @@ module top_tb;
       invalid_class_events;
     if (scenario == "sweep_last_message")
       sweep_message_events;
+    if (scenario == "host_clock")
+      host_clock_events;
 
     program_tables;
     if (scenario == "class_upset")
@@ -2640,6 +2642,157 @@ module top_tb;
       check(lost_before_host_reset != 0 && lost_after == lost_before_host_reset + expect_shift,
             $sformatf("non-zero MESSAGES_LOST kept through the host reset (%0d before, %0d after)",
                       lost_before_host_reset, lost_after));
+    end
+  endtask
+
+  // Stop usb_clk while the host domain holds a domain reset, or in the middle of a command
+  reg     host_clock_rx0_reset = 1'b0;
+  reg     host_clock_watch = 1'b0;
+  string  host_clock_case = "hold";
+
+  initial
+    void'($value$plusargs("host_clock_case=%s", host_clock_case));
+
+  always @(negedge dut.rx_reset_n[0])
+    if (host_clock_watch)
+      host_clock_rx0_reset = 1'b1;
+
+  // Compare what the router takes with the request that the bridge raised
+  reg        host_request_watch = 1'b0;
+  reg [48:0] host_request_held;
+  reg [48:0] host_request_taken = 49'd0;
+  integer    host_request_changes = 0;
+
+  always @(posedge dut.core_clk)
+    if (host_request_watch && dut.router.state == 2'd0 && dut.router.request_sync) begin
+      host_request_taken = {dut.bridge_write, dut.bridge_addr, dut.bridge_wdata};
+      if (host_request_taken != host_request_held)
+        host_request_changes = host_request_changes + 1;
+    end
+
+  realtime sdram_reset_rose = 0;
+
+  always @(posedge dut.sdram_reset_n)
+    sdram_reset_rose = $realtime;
+
+  task host_clock_events;
+    reg [7:0]  header;
+    reg [7:0]  answer;
+    reg [7:0]  value;
+    reg [31:0] data;
+    reg        received;
+    realtime   fell;
+    realtime   rose;
+    integer    index;
+    integer    extra;
+    begin
+      host.claim;
+      host.discard_pending;
+      if (host_clock_case == "hold") begin
+        // Reset the sdram domain from the host and take the answer
+        host.put_byte(8'h01);
+        host.put_byte(8'h00);
+        host.put_byte(8'h02);
+        host.put_byte(8'h00);
+        host.put_byte(8'h00);
+        host.put_byte(8'h04);
+        host.put_byte(8'h00);
+        wait (!dut.sdram_reset_n);
+        fell = $realtime;
+        host.get_byte(header, received);
+        host.get_byte(answer, received);
+        check(header == 8'h81 && answer == 8'd0,
+              $sformatf("sdram reset written from the host (%h, status %0d)", header, answer));
+
+        // Stop usb_clk inside the hold, so the host PLL loses lock
+        @(posedge usb_clk);
+        #(3000);
+        host.clock_on = 1'b0;
+        $display("[%0.1f us] usb_clk stopped %0.2f us into the sdram reset", now_us(), ($realtime - fell) / 1.0e6);
+        #(2000000);
+        host.clock_on = 1'b1;
+        wait (dut.host_reset_n);
+        $display("[%0.1f us] host PLL locked again and the host domain released", now_us());
+        wait (sdram_reset_rose > fell);
+        rose = sdram_reset_rose;
+        $display("  sdram reset held %0.2f us", (rose - fell) / 1.0e6);
+        check((rose - fell) >= 64 * 16667, "sdram reset held for the 64 host cycles (1.07 us) of its RESET write");
+      end else if (host_clock_case == "request") begin
+        // Write FLUSH_AGE and stop usb_clk on the edge that raises the request to the core
+        host.put_byte(8'h01);
+        host.put_byte(8'h30);
+        host.put_byte(8'h01);
+        host.put_byte(8'h00);
+        host.put_byte(8'h00);
+        host.put_byte(8'h00);
+        host.put_byte(8'h64);
+        @(posedge dut.bridge_request);
+        host.clock_on = 1'b0;
+        host_request_held = {dut.bridge_write, dut.bridge_addr, dut.bridge_wdata};
+        host_request_watch = 1'b1;
+        $display("[%0.1f us] usb_clk stopped as the bridge raised a write of %h to %h", now_us(),
+                 dut.bridge_wdata, dut.bridge_addr);
+        #(2000000);
+        host_request_watch = 1'b0;
+        host.clock_on = 1'b1;
+        wait (dut.host_reset_n);
+        $display("[%0.1f us] host PLL locked again and the host domain released", now_us());
+        $display("  the router took write %0d, address %h, data %h (%0d changed fields seen)", host_request_taken[48],
+                 host_request_taken[47:32], host_request_taken[31:0], host_request_changes);
+        check(host_request_changes == 0, "register address, data and write held while the core sees the request");
+        #(2000000);
+        host.from_head = host.from_tail;
+      end else begin
+        // Send the first three bytes of a CLOCKS write of 0x01000200 and let the bridge take them
+        host_clock_watch = 1'b1;
+        host.put_byte(8'h01);
+        host.put_byte(8'h00);
+        host.put_byte(8'h04);
+        wait (host.to_head == host.to_tail);
+        @(posedge usb_clk);
+        #(3000);
+        host.clock_on = 1'b0;
+        $display("[%0.1f us] usb_clk stopped after the bridge took three bytes of a write", now_us());
+
+        // Queue the rest of the write, restart the clock, then read VERSION as the host gives up on the write
+        #(1000000);
+        host.put_byte(8'h01);
+        host.put_byte(8'h00);
+        host.put_byte(8'h02);
+        host.put_byte(8'h00);
+        #(1000000);
+        host.clock_on = 1'b1;
+        wait (dut.host_reset_n);
+        $display("[%0.1f us] host PLL locked again and the host domain released", now_us());
+        #(5000000);
+        host.put_byte(8'h02);
+        host.put_byte(8'h00);
+        host.put_byte(8'h01);
+
+        // Take every answer byte, the cut write's answer allowed ahead of the read's
+        #(5000000);
+        host_clock_watch = 1'b0;
+        host.get_byte(header, received);
+        extra = 0;
+        if (received && header == 8'h81) begin
+          host.get_byte(answer, received);
+          extra = 2;
+          host.get_byte(header, received);
+        end
+        host.get_byte(answer, received);
+        data = 32'd0;
+        for (index = 0; index < 4 && received; index = index + 1) begin
+          host.get_byte(value, received);
+          data = {data[23:0], value};
+        end
+        $display("  answer %h, status %0d, data %h, received %0d, %0d bytes of the cut write's answer before it",
+                 header, answer, data, received, extra);
+        check(received && header == 8'h82 && answer == 8'd0 && data == 32'h0001_0000,
+              "read of VERSION after the restart answered with VERSION");
+        check(!host_clock_rx0_reset, "no domain reset that the host did not write (rx0 untouched)");
+        host.from_head = host.from_tail;
+      end
+      host.busy = 1'b0;
     end
   endtask
 
