@@ -301,6 +301,26 @@ whose checks reach taps 0 and 124 and no further (``tb_credit_check``). The
 outage steps and the ``connector_pull`` rows of the budget recompute to
 the figures given.
 
+Cases A51 to A54 were worked through the host clock change (7105eb9 to
+01c7d09), which clocks the host domain from the upper left PLL and holds it
+in reset while that PLL is unlocked. These found no fault: the USB FIFO
+budget recomputed by hand from its rows for both edges, outputs, driver
+enables and inputs (margins 0.44, 0.35 and 0.31 ns for setup and 6.30, 6.34
+and 4.38 ns for hold, phases 1.98 to 2.64 ns, terms up to 1.38 times), the
+host PLL settings (60 MHz reference and PFD, VCO 600 MHz, CLKOS 11 eighths
+of the VCO period after CLKOP, 2.29 ns), the RGMII transmit budget with its
+reference over general routing (TXC and the data come from one PLL, so the
+reference's phase and jitter reach both alike), the crossing structure of
+the packed image with the host domain on the PLL output, the pin plan (a
+dedicated route for ``usb_clk`` and ``crd_clk``, one supply a bank) and the
+first access after the host domain leaves reset (``alone_host_clock``).
+The Domain resets table still said that only a board reset resets the host
+domain, and now names the PLL as well. The PLL's static phase offset,
+jitter, duty cycle and lock time, and whether its LOCK falls when ``usb_clk``
+stops, could not be checked, because no ECP5 PLL data sheet figure was in
+hand, so the simulation model's 32 reference periods to lock and 1.5 periods
+to drop it stand in for them.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -1070,6 +1090,74 @@ the figures given.
      - ``doc/derivations/outage.py --check``, 9 of 9, run by
        ``tests/python/test_outage.py`` with no listed miss. The stated
        58.4 us and 130 us failed it before.
+   * - A51
+     - The host clock change itself. With ``usb_clk`` on the primary
+       network, the falling-edge USB FIFO inputs missed setup by 0.38 ns on
+       the assumed insertion of 1.0 to 3.0 ns, and a rising-edge sample
+       missed hold by 3.56 ns (Interface timing budgets, USB FIFO).
+     - medium
+     - Fixed (7105eb9). The upper left PLL takes ``usb_clk`` from PCLKT0_0,
+       closes its loop through CLKOP on a global of its own and clocks the
+       whole host domain from CLKOS, 11 eighths of a VCO period (2.29 ns)
+       later. The host domain is held in reset while the PLL is unlocked.
+       The budget closes with 0.31 ns on four assumed PLL and global
+       figures. The RGMII transmit PLL moved to the lower right corner.
+     - ``budgets.py --check`` and ``--self-test``, ``make
+       crossing-structure`` and ``make lpf-check`` pass at d2793ea, and
+       ``alone_host_clock`` passes 61 of 61 there, the waiting command taken
+       3 host cycles after the release. ``flow/io_timing_probe.sh`` (the
+       routed reference and feedback, every USB pin on CLKOS) passed in
+       ``runs/usb-clock``. Cases A52 to A54 are open.
+   * - A52
+     - The host writes RESET with the sdram bit, and ``usb_clk`` stops
+       0.10 us into the hold of 64 host cycles (1.07 us) that a RESET write
+       applies (Clocks and resets, Register block 0x0000). The host PLL
+       drops lock, the host reset clears the held requests at once, and the
+       sdram domain leaves reset 0.14 us after it entered. Any domain's
+       reset is cut the same way. A core reset can then be shorter than
+       the three slots that the exact CELLS_DISCARDED count assumes.
+     - low
+     - Open. The held requests and the hold count could take the board
+       reset alone, so that a stopped ``usb_clk`` only pauses the hold, as
+       it did before the change.
+     - ``host_clock_hold`` fails its hold check, a listed miss of
+       ``tb/top/known_misses.txt``. It passes on a copy whose host reset
+       takes the board reset alone.
+   * - A53
+     - The host writes 0x64 to FLUSH_AGE (0x3001), and ``usb_clk`` stops on
+       the edge at which the bridge raises its request to the core. The
+       host reset clears the request, address, data and write flag of the
+       bridge about 25 ns later, before the router's synchronizer shows the
+       request. The router then takes a read of address 0x0000 in place of
+       the write, although the register bus crossing rests on the address,
+       data and write being held while the request is high (Other clock
+       crossings). In the device the 49 cleared flops reach the router's
+       capture edge at different times, so it can take a write that mixes
+       the two, to a register and with data that the host never sent.
+     - high
+     - Open. The address, data and write flag carry no reset, or only the
+       board reset, so that a host reset drops the request alone and the
+       router takes the raised access whole or not at all.
+     - ``host_clock_request`` fails its check of the fields that the router
+       takes, a listed miss. It passes on a copy whose host reset takes the
+       board reset alone.
+   * - A54
+     - The host sends the first three bytes of a CLOCKS write of
+       0x01000200, the bridge takes them, and ``usb_clk`` stops. The host
+       reset drops the three bytes, so when the clock returns the bridge
+       reads the rest of the write (01 00 02 00) as a new write to RESET
+       and takes its data from the next command, a read of VERSION (02 00
+       01). It resets rx0 with data 0x00020001, answers 81 00, and never
+       answers the read. In traffic that reset drops port 0's frames.
+     - high
+     - Open. The host protocol needs a way to find the start of a command
+       again after the bridge lost part of one, for example a rule that the
+       host purges the chip's FIFOs after any answer that does not come,
+       or a command code that no address or data byte can hold.
+     - ``host_clock_command`` fails its two checks (the read answered, rx0
+       untouched), listed misses. Both pass on a copy whose host reset takes
+       the board reset alone, where the stopped clock only pauses the
+       bridge.
 
 Three unicast classes
 ^^^^^^^^^^^^^^^^^^^^^

@@ -766,6 +766,36 @@ whose host reset takes the board reset alone, the bridge keeps running with
 lost, MESSAGES_LOST read as 0 from a garbled answer, the bus checks at the
 end), and ``alone_host_clock_expect`` fails 13 of 61 as a planted run must.
 
+Stopped host clock
+^^^^^^^^^^^^^^^^^^
+
+Three cases stop ``usb_clk`` for 2 us before the tables are programmed, so
+that the host PLL drops lock and resets the host domain, and then run
+``short_mix``. Each fails on the RTL, and ``tb/top/known_misses.txt`` lists
+the checks that fail. ``make -C tb/top misses``, which ``make -C tb/top host``
+runs after the host cases, passes a case only when its failing checks are
+exactly its listed misses, so a miss that starts to pass fails the run as
+well as a new failure does.
+
+.. table:: Stopped host clock cases
+
+   ======================  ========================================  ==========================================
+   Case                    Clock stopped                             Checked
+   ======================  ========================================  ==========================================
+   ``host_clock_hold``     0.10 us into the hold of a RESET write    the sdram reset lasts the 64 host cycles
+                           of the sdram bit                          (1.07 us) of the hold
+   ``host_clock_request``  on the edge at which the bridge raises    the address, data and write flag that the
+                           a FLUSH_AGE write to the core             router takes equal those raised
+   ``host_clock_command``  after the bridge has taken three bytes    a read of VERSION sent after the restart
+                           of a CLOCKS write                         is answered, and rx0 is never reset
+   ======================  ========================================  ==========================================
+
+At d2793ea the sdram reset lasts 0.14 us, the router takes a read of
+address 0x0000, and the rest of the cut write becomes a write of RESET
+that resets rx0 and swallows the read (design review cases A52 to A54).
+On a copy whose host reset takes the board reset alone, so that a stopped
+``usb_clk`` only pauses the host domain, all three cases pass every check.
+
 Frames cut short by a receive reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
