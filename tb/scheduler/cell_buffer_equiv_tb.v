@@ -64,6 +64,74 @@ module cell_buffer_equiv_tb;
   integer pick;
   integer tries;
   integer word;
+  integer resets = 0;
+  reg [1:0] reset_phase = 2'd0;
+  integer pop_faults = 0;
+
+  // Count the cases of the late flag clear
+  localparam MCAST_BASE = 64 * CLASSES;
+  localparam CASES = 11;
+  integer reached [0:CASES-1];
+  integer case_index;
+  integer emptied_cycle = -10;
+  integer run_cycle = 0;
+  reg     refill_multicast = 1'b0;
+  reg     grow_valid = 1'b0;
+  reg [7:0] grow_queue = 8'd0;
+
+  initial
+    for (case_index = 0; case_index < CASES; case_index = case_index + 1)
+      reached[case_index] = 0;
+
+  always @(posedge clk)
+    if (reset_n && running) begin
+      run_cycle = run_cycle + 1;
+
+      // Refill in cycle 2 after an emptying pop
+      if (dut.enq_now && dut.enq_after_last) begin
+        reached[0] = reached[0] + 1;
+        if (dut.enq_multicast)
+          reached[1] = reached[1] + 1;
+      end
+
+      // Enqueue to another queue beside an emptying pop
+      if (dut.enq_now && phase == 2'd2 && dut.deq_valid && dut.deq_last && dut.enq_queue != dut.deq_queue)
+        reached[2] = reached[2] + 1;
+
+      // Enqueue in cycle 0 to a queue emptied in the frame before
+      if (dut.deq_finish && dut.deq_last && !dut.refilled)
+        emptied_cycle = run_cycle;
+      if (dut.enq_now && phase == 2'd0 && run_cycle == emptied_cycle + 1 && dut.enq_queue == dut.deq_queue)
+        reached[3] = reached[3] + 1;
+
+      // One-cell queue grown in cycle 0 and popped in cycle 1
+      if (phase == 2'd0) begin
+        grow_valid = dut.enq_now && !dut.enq_empty &&
+                     dut.head_table[dut.enq_queue] == dut.tail_table[dut.enq_queue];
+        grow_queue = dut.enq_queue;
+      end
+      if (dut.pop_now && grow_valid && pop_queue == grow_queue)
+        reached[4] = reached[4] + 1;
+
+      // Emptying discard and pop of a down card
+      if (dut.pop_now && !pop_read && dut.pop_head == dut.pop_tail)
+        reached[5] = reached[5] + 1;
+      if (dut.pop_now && pop_queue < MCAST_BASE && card_down[pop_queue[5:0]])
+        reached[6] = reached[6] + 1;
+
+      // Free FIFO bypass and multicast heads
+      if (dut.free_bypass)
+        reached[7] = reached[7] + 1;
+      if (event_ref && !fresh_ref)
+        reached[8] = reached[8] + 1;
+      if (event_ref && fresh_ref && refill_multicast)
+        reached[9] = reached[9] + 1;
+      refill_multicast = dut.enq_now && dut.enq_after_last && dut.enq_multicast;
+
+      // Check each pop lands in cycle 1 with no dequeue in flight
+      if (pop_valid && (phase != 2'd1 || dut.deq_valid || !nonempty_ref[pop_queue]))
+        pop_faults = pop_faults + 1;
+    end
 
   // Compare every output in every cycle
   always @(negedge clk)
@@ -91,20 +159,46 @@ module cell_buffer_equiv_tb;
     end
   endtask
 
+  // Sweep the tables as the scheduler does after reset
+  task sweep;
+    integer index;
+    begin
+      @(posedge clk);
+      sweep_active <= 1'b1;
+      running <= 1'b0;
+      for (index = 0; index < 256; index = index + 1) begin
+        sweep_index <= index[7:0];
+        @(posedge clk);
+        phase <= phase + 2'd1;
+      end
+      sweep_active <= 1'b0;
+      running <= 1'b1;
+    end
+  endtask
+
+  // Reset both copies in mid-traffic and sweep again
+  task reset_both;
+    begin
+      #5;
+      reset_n = 1'b0;
+      running = 1'b0;
+      resets = resets + 1;
+      @(posedge clk);
+      phase <= 2'd0;
+      pop_valid <= 1'b0;
+      @(posedge clk);
+      #5;
+      reset_n = 1'b1;
+      sweep;
+    end
+  endtask
+
   initial begin
     $display("cell_buffer_equiv: %0d cycles, seed %0d, %0d classes", CYCLES, SEED, CLASSES);
     repeat (3) @(posedge clk);
     reset_n = 1'b1;
 
-    // Sweep the tables as the scheduler does after reset
-    @(posedge clk);
-    sweep_active <= 1'b1;
-    for (cycle = 0; cycle < 256; cycle = cycle + 1) begin
-      sweep_index <= cycle[7:0];
-      @(posedge clk);
-    end
-    sweep_active <= 1'b0;
-    running <= 1'b1;
+    sweep;
 
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       @(posedge clk);
@@ -134,10 +228,38 @@ module cell_buffer_equiv_tb;
           pops = pops + 1;
         end
       end
+
+      // Reset four times a run in cycle 2 or 3 of an emptying pop
+      if (cycle % (CYCLES / 4) == CYCLES / 8)
+        reset_phase = (cycle % (CYCLES / 2) == CYCLES / 8) ? 2'd2 : 2'd3;
+      if (reset_phase == 2'd2 && phase == 2'd1 && dut.pop_now && dut.pop_head == dut.pop_tail ||
+          reset_phase == 2'd3 && phase == 2'd2 && dut.deq_valid && dut.deq_last) begin
+        $display("cell_buffer_equiv: reset in cycle %0d of an emptying pop, cycle %0d", reset_phase, cycle);
+        reached[10] = reached[10] + 1;
+        reset_phase = 2'd0;
+        reset_both;
+      end
     end
 
     $display("cell_buffer_equiv: %0d cells offered and taken, %0d pops, %0d mismatching cycles", cells, pops, mismatches);
-    if (mismatches == 0 && pops > 1000 && cells > 1000)
+
+    // Report the cases reached, each of which must occur
+    $display("cell_buffer_equiv: refill in cycle 2 %0d (multicast %0d), other queue beside an emptying pop %0d",
+             reached[0], reached[1], reached[2]);
+    $display("cell_buffer_equiv: cycle 0 enqueue after an emptying pop %0d, one-cell queue grown in cycle 0 and popped %0d",
+             reached[3], reached[4]);
+    $display("cell_buffer_equiv: emptying discard %0d, pop of a down card %0d, free FIFO bypass %0d",
+             reached[5], reached[6], reached[7]);
+    $display("cell_buffer_equiv: multicast head after a pop %0d, fresh head after a refill %0d, resets in a pop %0d",
+             reached[8], reached[9], reached[10]);
+    $display("cell_buffer_equiv: %0d pops outside cycle 1, beside a dequeue or of an empty queue", pop_faults);
+    tries = 0;
+    for (case_index = 0; case_index < CASES; case_index = case_index + 1)
+      if (reached[case_index] == 0) begin
+        $display("cell_buffer_equiv: case %0d never reached", case_index);
+        tries = tries + 1;
+      end
+    if (mismatches == 0 && pops > 1000 && cells > 1000 && tries == 0 && pop_faults == 0)
       $display("PASS");
     else
       $display("FAIL");

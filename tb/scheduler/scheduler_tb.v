@@ -744,6 +744,18 @@ module scheduler_tb #(
     end
   endtask
 
+  // Watch every list pop
+  integer pop_faults = 0;
+
+  always @(posedge clk)
+    if (reset_n && dut.pop_valid &&
+        (dut.phase != 2'd1 || dut.buffer.deq_valid || !dut.buffer.nonempty[dut.pop_queue])) begin
+      if (pop_faults < 3)
+        $display("  pop of queue %0d in cycle %0d, flag %b, dequeue in flight %b", dut.pop_queue, dut.phase,
+                 dut.buffer.nonempty[dut.pop_queue], dut.buffer.deq_valid);
+      pop_faults = pop_faults + 1;
+    end
+
   // Test bookkeeping
   integer passed = 0;
   integer failed = 0;
@@ -767,6 +779,7 @@ module scheduler_tb #(
     begin
       $display("test %0s", name);
       test_failures = 0;
+      pop_faults = 0;
     end
   endtask
 
@@ -780,6 +793,7 @@ module scheduler_tb #(
       check(restart_early == 0, "no data cell of a reset core before the far end took a SYNC with restart");
       check(copy_steps == 0 && copy_errors == 0, "every SYNC copy was exact and left every limit unchanged");
       check(copies_outside_wait == 0, "no SYNC copy left outside the wait state");
+      check(pop_faults == 0, "every pop came in cycle 1 to a nonempty queue with no dequeue in flight");
       if (test_failures == 0)
         passed = passed + 1;
       else
