@@ -70,7 +70,32 @@ cycle 3, the cycle without another writer, and an enqueue to that queue in
 cycle 2 takes the empty flag from the pop instead of the table. ``make -C
 tb/scheduler equiv`` runs the cell buffer beside the one of commit 9eae6d8,
 which cleared the flags in cycle 1, and compares every output in every
-cycle under random cells, pops and card changes.
+cycle under random cells, pops and card changes, with two and three classes
+and two seeds of 200,000 cycles each. Each run also resets both copies four
+times, in cycle 2 or 3 of a pop that empties its queue, and sweeps the
+tables again with the phase counting as in the scheduler. A run fails on a
+mismatch, on a pop that the bench makes outside cycle 1 or to an empty
+queue, and on any of the cases below that it never reaches. Set
+``CELL_BUFFER`` to run a copy of the RTL.
+
+.. table:: Cases the equivalence run must reach
+
+   ====  =================================================================
+   No.   Case
+   ====  =================================================================
+   0     an enqueue in cycle 2 to the queue that the pop of cycle 1 emptied
+   1     the same on a multicast queue
+   2     an enqueue in cycle 2 to another queue beside an emptying pop
+   3     an enqueue in cycle 0 to the queue emptied in the frame before,
+         which reads the table written in cycle 3
+   4     a one-cell queue that an enqueue in cycle 0 grows and cycle 1 pops
+   5     a discard (``pop_read`` low) that empties its queue
+   6     a pop of a unicast queue whose card is down
+   7     a cell returned to the free FIFO slot being read (bypass)
+   8     a multicast head reported by a pop
+   9     a fresh multicast head after an enqueue in cycle 2 refilled it
+   10    a reset in cycle 2 or 3 of an emptying pop
+   ====  =================================================================
 
 .. table:: Queue numbering
 
@@ -561,6 +586,8 @@ test``, which CI runs, is the first. Set ``LIBRARY=fpga`` to run on the FPGA
 wrappers, and ``CORE_RTL`` and ``BUILD_DIR`` to run a copy of the RTL. The
 third runs the first two cases in Icarus with four-state values and checks
 that no control output is unknown in reset or after it.
+Every case also checks that each list pop comes in cycle 1, to a queue
+whose flag is set, with no dequeue in flight.
 Each ends with ``N passed, N failed`` and exits nonzero on a failure.
 
 .. table:: Testbench cases

@@ -209,8 +209,11 @@ module cell_buffer_equiv_tb;
         cell_in_valid <= 1'b0;
       if ((!cell_in_valid || (ready_ref && cell_in_valid)) && ($random(seed) % 8) < ((cycle / 20000) % 2 ? 7 : 3))
         new_cell;
-      if (($random(seed) % 4096) == 0)
-        card_down[$unsigned($random(seed)) % 64] <= ~card_down[$unsigned($random(seed)) % 64];
+      // Toggle a card, half the time one of the four busy ones, so that pops find down cards with cells
+      if (($random(seed) % 4096) == 0) begin
+        pick = $unsigned($random(seed)) % (($random(seed) % 2) ? 4 : 64);
+        card_down[pick] <= ~card_down[pick];
+      end
 
       // Pop a nonempty queue in cycle 1, favouring the queues a cycle has just filled
       pop_valid <= 1'b0;
