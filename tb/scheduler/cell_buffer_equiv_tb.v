@@ -215,9 +215,10 @@ module cell_buffer_equiv_tb;
         card_down[pick] <= ~card_down[pick];
       end
 
-      // Pop a nonempty queue in cycle 1, favouring the queues a cycle has just filled
+      // Pop a nonempty queue in cycle 1, favouring the queues a cycle has just filled. Stop popping
+      // for 2,000 cycles in every 50,000 to fill the buffer, which the free FIFO bypass needs.
       pop_valid <= 1'b0;
-      if (phase == 2'd0 && ($random(seed) % 8) < ((cycle / 30000) % 2 ? 7 : 4)) begin
+      if (phase == 2'd0 && cycle % 50000 >= 2000 && ($random(seed) % 8) < ((cycle / 30000) % 2 ? 7 : 4)) begin
         pick = -1;
         for (tries = 0; tries < 64 && pick < 0; tries = tries + 1) begin
           word = $unsigned($random(seed)) % QUEUES;
