@@ -9,3 +9,8 @@ test:
 
 equiv:
 	./cell_buffer_equiv.sh
+
+.PHONY: equiv-planted
+
+equiv-planted:
+	./cell_buffer_planted.sh
