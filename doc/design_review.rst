@@ -301,6 +301,11 @@ whose checks reach taps 0 and 124 and no further (``tb_credit_check``). The
 outage steps and the ``connector_pull`` rows of the budget recompute to
 the figures given.
 
+Cases A51 and A52 were worked through the late clear of a popped queue's
+flag in the cell buffer and the second register slice of each Ethernet port
+(8570de3). The RTL showed no fault. The random equivalence run did not
+reach every case that it was meant to show, and that is case A52.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -1070,6 +1075,63 @@ the figures given.
      - ``doc/derivations/outage.py --check``, 9 of 9, run by
        ``tests/python/test_outage.py`` with no listed miss. The stated
        58.4 us and 130 us failed it before.
+   * - A51
+     - A pop now clears its queue's flag at the end of cycle 2 from a
+       registered head and tail compare, the flag output is masked in cycle
+       2, and the occupied table is written in cycle 3, with an enqueue in
+       cycle 2 to the emptied queue taking its empty flag from the pop. A
+       slip there shows a queue empty with cells in it, which strands them,
+       or full with none, which pops an empty queue and frees a cell twice.
+       Worked through: a one-cell queue popped with an enqueue to it in
+       cycle 0 and in cycle 2, an enqueue in cycle 0 right after an emptying
+       pop, a discard, a pop of a down card, multicast heads after a pop and
+       after a refill, the free FIFO bypass, and a core reset in cycle 2 or
+       3 of an emptying pop followed by the sweep. Each gives the outputs of
+       the buffer of 9eae6d8 cycle for cycle. The scheduler registers its
+       eligible queues from the flags of cycle 2, where the emptied queue is
+       already masked, and pops only in cycle 1, so it never pops an empty
+       queue or pops while a dequeue is in flight. The two register slices
+       per Ethernet port add a core cycle after the bridge. Every word in
+       them has left the bridge, a receive reset's cut word follows them, a
+       core reset clears them, and ``isolate`` discards what they deliver,
+       so no outcome of a receive reset, a core reset or a lost receive
+       clock changes.
+     - low
+     - None needed. ``arrival_class`` came after 9eae6d8, has no reference
+       there and is not compared.
+     - ``make -C tb/scheduler equiv`` with the cases of A52, four runs of
+       200,000 cycles, 0 mismatching cycles. ``make -C tb/scheduler
+       equiv-planted``: copies without the cycle 2 mask, without the cycle
+       2 bypass and without ``refilled`` fail it first at cycles 2,006,
+       2,974 and 2,838 (40,000 cycles, three classes, seed 1).
+       ``tb/scheduler`` 34 of 34 with the pop check, and 25 of 34 on the
+       copy without the mask, which pops empty queues in 9 cases. Top-level
+       cases ``lost_rx_clock`` (48 checks), ``reset_rx0`` (50), ``alone_rx0``
+       (59), ``alone_rx0_cut_short`` (58), ``alone_core`` (69),
+       ``short_mix`` (46), ``alternating`` (44), ``multicast_class`` (45)
+       and ``core_reset`` (56) pass at 69ccc08, and so does ``make -C tb/top
+       x-check`` (2 of 2).
+   * - A52
+     - The equivalence run under random stimulus counted nothing that it
+       reached and never reset. Counted afterwards, the two-class run of
+       seed 2 popped no queue of a down card, because the card toggle set
+       one card from another card's flag once in 4,096 cycles, mostly on
+       cards that held no cells. With the toggle fixed, the same run never
+       filled the buffer, so no cell took the free FIFO bypass. A reset in
+       cycle 2 or 3 of an emptying pop, which drops the table write of
+       cycle 3, was never run.
+     - low
+     - Fixed. The bench counts eleven cases (Scheduler, Buffer and queues)
+       and fails when one is never reached. It toggles a card's own flag,
+       half the time on one of the four busy cards, stops popping for 2,000
+       cycles in every 50,000 so that the buffer fills, and resets both
+       copies four times a run in cycle 2 or 3 of an emptying pop, with the
+       sweep counting the phase as the scheduler does.
+     - ``make -C tb/scheduler equiv``: the two-class run of seed 2 fails
+       with the old toggle (case 6 never reached) and with the new toggle
+       alone (case 7 never reached), both with 0 mismatching cycles. With
+       both fixes every run reaches every case (Scheduler, Buffer and
+       queues).
 
 Three unicast classes
 ^^^^^^^^^^^^^^^^^^^^^

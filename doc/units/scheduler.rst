@@ -78,24 +78,32 @@ mismatch, on a pop that the bench makes outside cycle 1 or to an empty
 queue, and on any of the cases below that it never reaches. Set
 ``CELL_BUFFER`` to run a copy of the RTL.
 
-.. table:: Cases the equivalence run must reach
+.. table:: Cases the equivalence run must reach, and how often the runs at fb52fa7 reached them
 
-   ====  =================================================================
-   No.   Case
-   ====  =================================================================
-   0     an enqueue in cycle 2 to the queue that the pop of cycle 1 emptied
-   1     the same on a multicast queue
-   2     an enqueue in cycle 2 to another queue beside an emptying pop
-   3     an enqueue in cycle 0 to the queue emptied in the frame before,
-         which reads the table written in cycle 3
-   4     a one-cell queue that an enqueue in cycle 0 grows and cycle 1 pops
-   5     a discard (``pop_read`` low) that empties its queue
-   6     a pop of a unicast queue whose card is down
-   7     a cell returned to the free FIFO slot being read (bypass)
-   8     a multicast head reported by a pop
-   9     a fresh multicast head after an enqueue in cycle 2 refilled it
-   10    a reset in cycle 2 or 3 of an emptying pop
-   ====  =================================================================
+   ====  ========================================================  ======  ======  ======  ======
+   No.   Case                                                      2, 1    2, 2    3, 1    3, 2
+   ====  ========================================================  ======  ======  ======  ======
+   0     enqueue in cycle 2 to the queue that cycle 1 emptied      281     337     210     235
+   1     the same on a multicast queue                             127     161     117     88
+   2     enqueue in cycle 2 to another queue beside an emptying    7,396   7,327   7,590   9,362
+         pop
+   3     enqueue in cycle 0 to the queue emptied in the frame      246     310     201     152
+         before, which reads the table written in cycle 3
+   4     one-cell queue grown in cycle 0 and popped in cycle 1     296     309     222     162
+   5     discard (``pop_read`` low) that empties its queue         10,521  10,679  11,087  11,186
+   6     pop of a unicast queue whose card is down                 53      91      147     96
+   7     cell returned to the free FIFO slot being read            1,287   307     450     1,397
+   8     multicast head reported by a pop                          8,358   7,963   7,583   8,132
+   9     fresh multicast head after a refill in cycle 2            127     161     117     88
+   10    reset in cycle 2 or 3 of an emptying pop                  4       4       4       4
+   ====  ========================================================  ======  ======  ======  ======
+
+The columns give classes and seed. Every run had 0 mismatching cycles, and
+the bench made no pop outside cycle 1, beside a dequeue or to an empty
+queue. ``make -C tb/scheduler equiv-planted`` runs the bench on three
+planted copies (no mask in cycle 2, no bypass of the table in cycle 2, no
+``refilled``), each of which must fail, and the unit testbench on the copy
+without the mask, whose pop check must fail.
 
 .. table:: Queue numbering
 
