@@ -64,7 +64,6 @@ module cell_buffer_equiv_tb;
   integer pick;
   integer tries;
   integer word;
-  integer resets = 0;
   reg [1:0] reset_phase = 2'd0;
   integer pop_faults = 0;
 
@@ -182,7 +181,6 @@ module cell_buffer_equiv_tb;
       #5;
       reset_n = 1'b0;
       running = 1'b0;
-      resets = resets + 1;
       @(posedge clk);
       phase <= 2'd0;
       pop_valid <= 1'b0;
