@@ -70,7 +70,40 @@ cycle 3, the cycle without another writer, and an enqueue to that queue in
 cycle 2 takes the empty flag from the pop instead of the table. ``make -C
 tb/scheduler equiv`` runs the cell buffer beside the one of commit 9eae6d8,
 which cleared the flags in cycle 1, and compares every output in every
-cycle under random cells, pops and card changes.
+cycle under random cells, pops and card changes, with two and three classes
+and two seeds of 200,000 cycles each. Each run also resets both copies four
+times, in cycle 2 or 3 of a pop that empties its queue, and sweeps the
+tables again with the phase counting as in the scheduler. A run fails on a
+mismatch, on a pop that the bench makes outside cycle 1 or to an empty
+queue, and on any of the cases below that it never reaches. Set
+``CELL_BUFFER`` to run a copy of the RTL.
+
+.. table:: Cases the equivalence run must reach, and how often the runs at fb52fa7 reached them
+
+   ====  ========================================================  ======  ======  ======  ======
+   No.   Case                                                      2, 1    2, 2    3, 1    3, 2
+   ====  ========================================================  ======  ======  ======  ======
+   0     enqueue in cycle 2 to the queue that cycle 1 emptied      281     337     210     235
+   1     the same on a multicast queue                             127     161     117     88
+   2     enqueue in cycle 2 to another queue beside an emptying    7,396   7,327   7,590   9,362
+         pop
+   3     enqueue in cycle 0 to the queue emptied in the frame      246     310     201     152
+         before, which reads the table written in cycle 3
+   4     one-cell queue grown in cycle 0 and popped in cycle 1     296     309     222     162
+   5     discard (``pop_read`` low) that empties its queue         10,521  10,679  11,087  11,186
+   6     pop of a unicast queue whose card is down                 53      91      147     96
+   7     cell returned to the free FIFO slot being read            1,287   307     450     1,397
+   8     multicast head reported by a pop                          8,358   7,963   7,583   8,132
+   9     fresh multicast head after a refill in cycle 2            127     161     117     88
+   10    reset in cycle 2 or 3 of an emptying pop                  4       4       4       4
+   ====  ========================================================  ======  ======  ======  ======
+
+The columns give classes and seed. Every run had 0 mismatching cycles, and
+the bench made no pop outside cycle 1, beside a dequeue or to an empty
+queue. ``make -C tb/scheduler equiv-planted`` runs the bench on three
+planted copies (no mask in cycle 2, no bypass of the table in cycle 2, no
+``refilled``), each of which must fail, and the unit testbench on the copy
+without the mask, whose pop check must fail.
 
 .. table:: Queue numbering
 
@@ -561,6 +594,8 @@ test``, which CI runs, is the first. Set ``LIBRARY=fpga`` to run on the FPGA
 wrappers, and ``CORE_RTL`` and ``BUILD_DIR`` to run a copy of the RTL. The
 third runs the first two cases in Icarus with four-state values and checks
 that no control output is unknown in reset or after it.
+Every case also checks that each list pop comes in cycle 1, to a queue
+whose flag is set, with no dequeue in flight.
 Each ends with ``N passed, N failed``. ``run.sh`` exits nonzero unless
 every failing check is listed in ``tb/scheduler/known_misses.txt`` and
 every listed check fails, and the Icarus run exits nonzero on any failure.
