@@ -194,7 +194,7 @@ def run_baseline(check):
     log = tree / "check.log"
     with log.open("w") as handle:
         result = subprocess.run(["make", "--no-print-directory", check], cwd=tree,
-                                stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
     return check, result.returncode == 0, log
 
 
@@ -207,7 +207,7 @@ def run_one(row):
     log = tree / "check.log"
     with log.open("w") as handle:
         result = subprocess.run(["make", "--no-print-directory", row["check"]], cwd=tree,
-                                stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
     if result.returncode == 0:
         return row, "survived", f"check {row['check']} passed on the fault (log {log})"
     return row, "caught", f"check {row['check']} failed as it must (exit {result.returncode})"

@@ -107,7 +107,7 @@ run_icarus() {
     echo "Running $name with Icarus"
     rm -rf "ivl/$name.run"
     mkdir -p "ivl/$name.run"
-    (cd "ivl/$name.run" && timeout 900 vvp -n "../$name") >"ivl/$name.log" 2>&1
+    (cd "ivl/$name.run" && timeout 1800 vvp -n "../$name") >"ivl/$name.log" 2>&1
     exited "ivl/$name.log" $?
     grep -E '^(PASS|FAIL)' "ivl/$name.log" | sed 's/^/  /'
   else

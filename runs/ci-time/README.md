@@ -111,6 +111,17 @@ same run passed in the baseline copy of the same CI run and in every other
 run, before and after the change. The cause was not found. Each run's exit status is now written to its log when it is
 not zero, so the next such stop shows whether a signal ended it.
 
+## A time-out at load 20
+
+A clean-clone run of 4ef6c60 failed the same way, now with the exit status
+in the log: the Icarus run of `tb_credit_rx` reached its 900 s time-out
+(`simulator exit status 124`) while six place-and-route seeds and four
+engineers' simulations shared the machine (load average 20 to 23). The run
+takes 319 s on a quiet machine. The time-out of an Icarus run is now
+1,800 s, and a planted fault's copy 3,600 s, so that a run on a loaded
+machine is not taken for a hang. A run that passes either limit still
+fails.
+
 ## Checks seen to fail
 
 The five planted faults were caught in each of the four new runs, fault 3
