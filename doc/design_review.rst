@@ -1270,7 +1270,11 @@ the 132 of that section holds once the first packet has nearly left.
        after the write it is still 30 and 63 is compared with 40. The owner
        loses its 12 cells and its place goes to the next port that waits.
      - low
-     - Open. Proposed: close on the room kept for class 0 worked out from
-       the cap as written, or hold the close for the cycle in which the
-       room follows the cap.
-     - ``lowered_cap_owner`` fails with two and three classes. Listed miss.
+     - Fixed. A class 1 or 2 entry now closes when its cells exceed the
+       smaller of ``UCAST_CAP`` and 36, taken from the cap as written, and
+       the open uses the same figure. The registered class 0 room is no
+       longer read there.
+     - ``lowered_cap_owner`` passes with two and three classes, the owner
+       keeping its 12 cells after the write, and fails with both on the RTL
+       before the fix (9c9f156). The fault came with the class rule, so
+       release 1.0 has no form of it.

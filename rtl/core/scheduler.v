@@ -931,6 +931,7 @@ module scheduler #(
   reg  [9:0]  class0_reserve;
   wire [9:0]  class0_room = admit_top ? 10'd0 : class0_reserve;
   wire [11:0] class_need = {1'b0, admit_need} + {2'd0, class0_room};
+  wire [9:0]  lower_cap = ucast_cap < LOWER_ROOM ? ucast_cap : LOWER_ROOM;
   wire        entries_seen = (admit_multicast | ~admit_top) ? |aside_match : |(aside_match & aside_top);
 
   // Grant cells above the first half of a cap only within the shared limit of the buffer
@@ -1032,7 +1033,7 @@ module scheduler #(
   wire    answered_other = (answer == 2'd1) | (answer == 2'd3);
   wire    owner_taken = |(aside_match & ~aside_follower);
   wire    follower_taken = |(aside_match & aside_follower);
-  wire    aside_fits = {5'd0, admit_cells} + {1'b0, class0_room} <= admit_cap;
+  wire    aside_fits = {4'd0, admit_cells} <= (admit_top ? admit_cap[9:0] : lower_cap);
   wire    open_owner = answered_wait & ~admit_holder & ~owner_taken &
                        (admit_cells > SHORTEST_NEED) & aside_fits;
   wire    open_follower = answered_wait & ~admit_holder & ~follower_taken &
@@ -1091,10 +1092,11 @@ module scheduler #(
     next_card = aside_card;
     next_multicast = aside_multicast;
 
-    // Close an entry whose need no longer fits under a cap that the host lowered
+    // Close an entry whose need no longer fits under a cap that the host lowered. Compare a
+    // lower class entry with the cap as written, because class0_reserve follows a cycle late.
     for (grow = 0; grow < 6; grow = grow + 1)
-      if ({4'd0, aside_need[6*grow +: 6]} + (aside_top[grow] ? 10'd0 : class0_reserve) >
-          (aside_multicast[grow] ? mcast_cap : ucast_cap))
+      if ({4'd0, aside_need[6*grow +: 6]} >
+          (!aside_top[grow] ? lower_cap : aside_multicast[grow] ? mcast_cap : ucast_cap))
         next_valid[grow] = 1'b0;
 
     if (answered_other)
