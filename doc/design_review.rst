@@ -1215,11 +1215,16 @@ the 132 of that section holds once the first packet has nearly left.
        class 0 ports without an entry see the cap less both set-asides, 30
        cells, and no 33-cell packet fits.
      - medium
-     - Open. Proposed: register for each entry a room that counts only its
-       class 0 and multicast partners, and OR only the rooms of class 0
-       entries for a class 0 request, as Admission and arbitration states.
-     - ``tb/scheduler`` case ``class0_follower`` fails with 35 cells sent
-       against 16, with two and three classes. Listed miss.
+     - Fixed together with T7. The entries of a card form a class 0 pair and
+       a class 1 and 2 pair, and a class 0 request ORs only the rooms of the
+       class 0 pair, which count no lower entry (specification, Admission
+       and arbitration). The first form, which kept one pair per card, let
+       the follower in at once but granted no class 0 maximum packet at all
+       in ``lower_owner_share`` and ``class0_follower``, because the lower
+       owner held the owner's place, so it was not kept.
+     - ``class0_follower`` passes with two and three classes, the follower
+       waiting 7 and 8 cells sent, and fails with 35 on the RTL before the
+       fix (9c9f156).
    * - T7
      - The ``admission_share`` streams in class 0 at card 42 (a 33-cell
        stream and four 3-cell streams, a cell freed every 9 cycles), after a
@@ -1234,12 +1239,17 @@ the 132 of that section holds once the first packet has nearly left.
        turn and racing as in A39 between, but the lowest class port was
        granted 24 times and gave up its place each time.
      - medium
-     - Open. Proposed: let a class 0 port that waits with more than 3 cells
-       take the owner's place from an owner of class 1 or 2, or keep an
-       owner and a follower for class 0 apart from those of the lower
-       classes.
-     - ``lower_owner_share`` fails with 226 cells sent against 70 (245 with
-       two classes). Listed miss.
+     - Fixed. Class 0 keeps an owner and a follower of its own, apart from
+       those of classes 1 and 2. The rooms of a lower entry subtract the
+       class 0 pair's cells too, so a lower grant still leaves the usage and
+       every set-aside within 36 cells, and a class 0 holder's bound holds
+       against the class 0 pair alone (specification, Rates and sizes,
+       Admission waits). Taking the owner's place from a lower owner was
+       not chosen, because the lower port would lose its cells at every
+       class 0 wait.
+     - ``lower_owner_share`` passes with two and three classes, the class 0
+       maximum packets waiting at most 64 cells sent, and fails with 226
+       (245 with two classes) on the RTL before the fix (9c9f156).
    * - T8
      - Dead cards 1, 16 and 20 hold 64, 64 and 32 cells, so ``TOTAL_USAGE``
        is 160 (``DOWN_TIME`` raised, as for slow cards whose limits advance

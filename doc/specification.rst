@@ -286,18 +286,19 @@ A packer that finishes a packet returns its unused reservation. A port has
 at most one packet in the segmenter at a time.
 
 A packet is granted when the card's usage plus its cells fits under the cap,
-less any cells set aside for other ports. A card (or the multicast cap of
-a class) has at most two set-asides. The first port that is answered wait with more than
-3 cells owns the first, and the first port that is answered wait with 3
-cells (frames of 64 to 124 bytes) follows with the second. From then on the
+less any cells set aside for other ports. A card has at most two
+set-asides for class 0 and two for classes 1 and 2, and the multicast cap of
+a class has at most two. Of each pair, the first port that is answered wait
+with more than 3 cells owns the first, and the first port that is answered
+wait with 3 cells (frames of 64 to 124 bytes) follows with the second. From then on the
 two take alternate cells that the card frees, each up to its own cell count,
 until it is granted or dropped. A port keeps its set-aside when the other
-holder is granted, so a small packet keeps what it has gained while a larger
+holder of its pair is granted, so a small packet keeps what it has gained while a larger
 one is granted ahead of it. When a holder leaves, the next port of its size
 class that is answered wait, in the order of the round robin, takes its
 place. Other ports are granted only on what neither holder has set aside. A
 set-aside whose cell count no longer fits under a cap that the host has
-lowered is closed. The set-aside only refuses grants, so a card
+lowered is closed, at once on the cap as written. The set-aside only refuses grants, so a card
 never holds more than it could under the plain rule. Rates and sizes,
 Admission waits, derives the bounds of the waits.
 
@@ -308,8 +309,10 @@ keep stalled cards from filling the cell buffer:
   a shortest one. A unicast request of class 1 or 2 is granted only if the
   card's usage plus its cells fits under 36 cells, less the set-asides. The
   rest of the cap (30 cells at the reset cap of 66) is kept for class 0,
-  and a class 0 request does not count the set-asides of class 1 and 2
-  holders. With a cap of 36 or less every class has the whole cap.
+  and a class 0 request counts only the set-asides of class 0 holders.
+  Because class 0 has a pair of its own, a class 1 or 2 owner never holds
+  the place of a class 0 maximum packet. With a cap of 36 or less every
+  class has the whole cap.
 - A grant that takes the usage of a card, or of a class's multicast queues,
   above half its cap (33 cells) needs room in the buffer as a whole. The
   usage of every card and multicast class together, with the request's
@@ -1220,9 +1223,11 @@ multicast request that fits under its class cap but not under
 ``MCAST_TOTAL`` waits as under the plain rule, with no bound.
 
 The class rule and the shared limit change these bounds in three ways. A
-class 0 request does not count the set-asides of class 1 and 2 holders, and
-their grants leave the card's usage at most 36 less their set-asides, so a
-class 0 holder's bound above holds with the cells of class 0 holders only.
+class 0 request counts only the class 0 pair. A class 1 or 2 grant leaves
+the usage plus every set-aside of the card within 36 cells, and a freed cell
+raises at most one set-aside of each pair, so the usage plus the class 0
+pair never rises above the cap and a class 0 holder's bound above holds
+unchanged.
 A class 1 or 2 holder's bound holds against 36 cells instead of the cap,
 and a class 0 cell granted meanwhile adds to its count like a flush cell,
 because strict priority lets class 0 take the card whole. A request that

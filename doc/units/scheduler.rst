@@ -411,7 +411,7 @@ refusals and dequeues as the tables.
             cells set aside for other ports, and for multicast the usage of
             all classes plus the cells is at most ``MCAST_TOTAL``. For
             unicast of class 1 or 2 the cap is 36 cells, and class 0 counts
-            no set-aside of a class 1 or 2 entry. A grant that takes the
+            only the set-asides of class 0 entries. A grant that takes the
             usage above half the cap also needs ``TOTAL_USAGE`` plus the
             cells to be at most 165. The cells are added to the usage.
    2 wait   otherwise, and before ``sweep_done``
@@ -433,30 +433,37 @@ packets of other ports take every cell that its card frees, and keeps a
 small packet from waiting without bound behind a stream of larger ones. The
 unit keeps one entry for each port (``admit_port``, 0 to 5), with the card
 or the class of a multicast request, the port's cell count, the cells set
-aside so far and whether the entry owns or follows. A card has at most one owner and one
-follower. A wait answer opens the asking port's entry when the request fits
-under the cap and the port has no entry for the card. It opens as the owner
-when the request has more than 3 cells and the card has no owner, and as the
-follower when the request has 3 cells and the card has no follower. An entry
-notes whether its request was of class 0 (or multicast), because a class 0
-request looks only at such entries, and a class 1 or 2 entry must fit under
-36 cells to open. The new entry starts out
-of phase with the other entry of its card, so the two take alternate cells
-that the card frees (a unicast dequeue or discard of the card, or a
-multicast dequeue), each up to its cell count. A holder's request must
-leave the other entry's cells free, and any other port's request must leave
-the cells of both free. A grant or a drop to the port closes its entry, and
-so does a cap written below its cell count.
+aside so far and whether the entry owns or follows. An entry also notes
+whether its request was of class 0 (or multicast), and the entries of a
+card form two pairs, one of class 0 and one of classes 1 and 2. Each pair
+has at most one owner and one follower. A wait answer opens the asking
+port's entry when the request fits under the cap (36 cells for class 1 or
+2) and the port has no entry for the card. It opens as the owner when the
+request has more than 3 cells and its pair has no owner, and as the
+follower when the request has 3 cells and its pair has no follower. The new
+entry starts out of phase with the other entry of its pair, so the two take
+alternate cells that the card frees (a unicast dequeue or discard of the
+card, or a multicast dequeue), each up to its cell count. A holder's
+request must leave the other entry of its pair free, and any other port's
+request must leave both entries of the pair free. A class 1 or 2 request
+must leave the class 0 pair's cells free as well, while a class 0 request
+does not count the lower pair. A grant or a drop to the port closes its
+entry, and so does a cap written below its cell count (below the smaller of
+the cap and 36 for class 1 or 2, compared with the cap as written).
 
 Entries open and close in the cycle after the answer, from the request
 fields, which the segmenter holds until then. Each entry also holds three
-rooms under its cap, registered from its cells and its partner's as they
-stand after this cycle's dequeue: the cap less the other holder's cells (for
-its own port), the cap less its own cells (for the other holder's port) and
-the cap less both (for any other port). A request ORs the rooms of the
-entries that match its card, each entry picking by the asking port, and
-takes the cap when none matches, so no subtraction lies between the request
-and the compare. The rooms follow an open or a close one cycle late, which
+rooms under its cap, registered from its cells and its partner's in its
+pair as they stand after this cycle's dequeue: the cap less the other
+holder's cells (for its own port), the cap less its own cells (for the other
+holder's port) and the cap less both (for any other port). The rooms of a
+class 1 or 2 entry also subtract the cells of the card's class 0 pair. A
+class 0 request ORs the rooms of the class 0 entries that match its card. A
+class 1 or 2 request ORs those of the lower pair, or those of the class 0
+pair when the card has no lower entry, which a registered flag on each
+class 0 entry tells. Each entry picks its room by the asking port, and a
+request takes the cap when no entry is read, so no subtraction lies between
+the request and the compare. The rooms follow an open or a close one cycle late, which
 is never seen, because a request comes at least two cycles after the answer
 that opened or closed an entry. The set-aside reads the unicast dequeues two cycles
 late and the multicast dequeues one cycle late, each in the same cycle as
@@ -632,18 +639,18 @@ every listed check fails, and the Icarus run exits nonzero on any failure.
    class0_follower         a class 0 3-cell stream follows beside a lowest class
                            owner whose 33 cells are set aside, while a class 0
                            33-cell stream keeps card 40 busy: the follower waits
-                           at most 16 cells sent (listed miss, 35)
+                           at most 16 cells sent
    lower_owner_share       the ``admission_share`` streams in class 0, four of
                            them 3-cell, after a lowest class port has taken the
                            owner's set-aside: the 33-cell stream waits at most
-                           70 cells sent (listed miss, 226)
+                           70 cells sent
    shared_limit_owner      a 33-cell stream and three 3-cell streams at busy card
                            33 while dead cards 1, 16 and 20 hold 160 cells: the
                            33-cell stream keeps being granted (listed miss, once
                            in 30,000 cycles)
    lowered_cap_owner       ``UCAST_CAP`` written to 40 while a lowest class port
                            owns the set-aside: the owner keeps its entry and
-                           cells (listed miss, the entry closes)
+                           cells
    stalled_holders         dead cards 1 and 16 take 66 cells each in class 0,
                            then groups of every class hold them too (five
                            holders, four with two classes): ``TOTAL_USAGE``

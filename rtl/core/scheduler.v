@@ -882,7 +882,8 @@ module scheduler #(
   // that waits with more than the 3 cells of the shortest frames, and the follower the
   // first that waits with 3 cells. They take alternate freed cells up to their own counts,
   // and each keeps its entry across the other's grant. One entry per port, and at most
-  // one owner and one follower per card (or for the multicast cap).
+  // one owner and one follower per card (or for the multicast cap) in class 0 and one
+  // pair in classes 1 and 2.
   reg  [5:0]  aside_valid;
   reg  [5:0]  aside_follower;
   reg  [5:0]  aside_multicast;
@@ -895,6 +896,9 @@ module scheduler #(
   reg  [71:0] card_room;
   reg  [5:0]  partner_valid;
   reg  [17:0] partner_port;
+  reg  [5:0]  lower_beside;
+  reg  [5:0]  aside_used;
+  reg  [5:0]  aside_group;
   reg  [5:0]  aside_phase;
   reg  [5:0]  aside_match;
   reg  [11:0] entry_room;
@@ -902,20 +906,24 @@ module scheduler #(
   integer     entry;
 
   // Look up the room under the cap that the entries leave to the asking port. The port's
-  // own entry and the other entry of its card give the same room, and so do the two
-  // entries of a card for any other port, so the rooms of the matching entries are ORed.
+  // own entry and the other entry of its pair give the same room, and so do the two
+  // entries of a pair for any other port, so the rooms of the matching entries are ORed.
+  // Class 0 reads its own pair only. Classes 1 and 2 read theirs, whose rooms count the
+  // class 0 pair as well, or the class 0 pair when the card has no lower class entry.
   always @(*) begin
     matched_room = 12'd0;
     for (entry = 0; entry < 6; entry = entry + 1) begin
       aside_match[entry] = aside_valid[entry] & (aside_multicast[entry] == admit_multicast) &
                            (aside_card[6*entry +: 6] == admit_card);
+      aside_group[entry] = aside_match[entry] & (aside_top[entry] == admit_top);
+      aside_used[entry] = aside_match[entry] & (admit_top ? aside_top[entry] : ~lower_beside[entry]);
       if (admit_port == entry[2:0])
         entry_room = holder_room[12*entry +: 12];
       else if (partner_valid[entry] && partner_port[3*entry +: 3] == admit_port)
         entry_room = partner_room[12*entry +: 12];
       else
         entry_room = card_room[12*entry +: 12];
-      if (aside_match[entry])
+      if (aside_used[entry])
         matched_room = matched_room | entry_room;
     end
   end
@@ -932,7 +940,7 @@ module scheduler #(
   wire [9:0]  class0_room = admit_top ? 10'd0 : class0_reserve;
   wire [11:0] class_need = {1'b0, admit_need} + {2'd0, class0_room};
   wire [9:0]  lower_cap = ucast_cap < LOWER_ROOM ? ucast_cap : LOWER_ROOM;
-  wire        entries_seen = (admit_multicast | ~admit_top) ? |aside_match : |(aside_match & aside_top);
+  wire        entries_seen = |aside_used;
 
   // Grant cells above the first half of a cap only within the shared limit of the buffer
   wire [9:0]  admit_half = admit_multicast ? {1'b0, mcast_cap[9:1]} : {1'b0, ucast_cap[9:1]};
@@ -1031,8 +1039,8 @@ module scheduler #(
   // then, to keep the entries off the admission path.
   wire    answered_wait = (answer == 2'd2) & sweep_done;
   wire    answered_other = (answer == 2'd1) | (answer == 2'd3);
-  wire    owner_taken = |(aside_match & ~aside_follower);
-  wire    follower_taken = |(aside_match & aside_follower);
+  wire    owner_taken = |(aside_group & ~aside_follower);
+  wire    follower_taken = |(aside_group & aside_follower);
   wire    aside_fits = {4'd0, admit_cells} <= (admit_top ? admit_cap[9:0] : lower_cap);
   wire    open_owner = answered_wait & ~admit_holder & ~owner_taken &
                        (admit_cells > SHORTEST_NEED) & aside_fits;
@@ -1062,6 +1070,8 @@ module scheduler #(
   reg  [35:0] partner_cells;
   reg  [5:0]  next_partner_valid;
   reg  [17:0] next_partner_port;
+  reg  [5:0]  next_lower_beside;
+  reg  [41:0] top_cells;
   reg  [71:0] next_holder_room;
   reg  [71:0] next_partner_room;
   reg  [71:0] next_card_room;
@@ -1102,10 +1112,10 @@ module scheduler #(
     if (answered_other)
       next_valid[admit_port] = 1'b0;
 
-    // Start a new entry out of phase with the other holder of its card
+    // Start a new entry out of phase with the other holder of its pair
     partner_phase = 1'b1;
     for (grow = 0; grow < 6; grow = grow + 1)
-      if (aside_match[grow] && next_valid[grow])
+      if (aside_group[grow] && next_valid[grow])
         partner_phase = next_phase[grow];
     if (open_owner || open_follower) begin
       next_valid[admit_port] = 1'b1;
@@ -1116,25 +1126,36 @@ module scheduler #(
     end
   end
 
-  // Work out the room left to each holder and to any other port of its card from the grown
+  // Work out the room left to each holder and to any other port of its pair from the grown
   // cells, with the entries as registered. A request comes at least two cycles after the
-  // answer that opened or closed an entry, so the rooms never lag a request.
+  // answer that opened or closed an entry, so the rooms never lag a request. The rooms of
+  // a class 1 or 2 pair count the class 0 pair's cells too.
   always @(*)
     for (room_entry = 0; room_entry < 6; room_entry = room_entry + 1) begin
       partner_cells[6*room_entry +: 6] = 6'd0;
+      top_cells[7*room_entry +: 7] = 7'd0;
       next_partner_valid[room_entry] = 1'b0;
       next_partner_port[3*room_entry +: 3] = 3'd0;
+      next_lower_beside[room_entry] = 1'b0;
       for (room_pair = 0; room_pair < 6; room_pair = room_pair + 1)
         if (room_pair != room_entry && aside_valid[room_pair] &&
             aside_multicast[room_pair] == aside_multicast[room_entry] &&
             aside_card[6*room_pair +: 6] == aside_card[6*room_entry +: 6]) begin
-          partner_cells[6*room_entry +: 6] = grown_cells[6*room_pair +: 6];
-          next_partner_valid[room_entry] = 1'b1;
-          next_partner_port[3*room_entry +: 3] = room_pair[2:0];
+          if (aside_top[room_pair] == aside_top[room_entry]) begin
+            partner_cells[6*room_entry +: 6] = grown_cells[6*room_pair +: 6];
+            next_partner_valid[room_entry] = 1'b1;
+            next_partner_port[3*room_entry +: 3] = room_pair[2:0];
+          end else if (aside_top[room_pair]) begin
+            top_cells[7*room_entry +: 7] = top_cells[7*room_entry +: 7] + {1'b0, grown_cells[6*room_pair +: 6]};
+          end else begin
+            next_lower_beside[room_entry] = 1'b1;
+          end
         end
       entry_cap = aside_multicast[room_entry] ? mcast_cap : ucast_cap;
-      next_holder_room[12*room_entry +: 12] = {2'd0, entry_cap} - {6'd0, partner_cells[6*room_entry +: 6]};
-      next_partner_room[12*room_entry +: 12] = {2'd0, entry_cap} - {6'd0, grown_cells[6*room_entry +: 6]};
+      next_holder_room[12*room_entry +: 12] = {2'd0, entry_cap} - {5'd0, top_cells[7*room_entry +: 7]} -
+                                              {6'd0, partner_cells[6*room_entry +: 6]};
+      next_partner_room[12*room_entry +: 12] = {2'd0, entry_cap} - {5'd0, top_cells[7*room_entry +: 7]} -
+                                               {6'd0, grown_cells[6*room_entry +: 6]};
       next_card_room[12*room_entry +: 12] = next_holder_room[12*room_entry +: 12] -
                                             {6'd0, grown_cells[6*room_entry +: 6]};
     end
@@ -1148,12 +1169,14 @@ module scheduler #(
       card_room <= 72'd0;
       partner_valid <= 6'd0;
       partner_port <= 18'd0;
+      lower_beside <= 6'd0;
     end else begin
       holder_room <= next_holder_room;
       partner_room <= next_partner_room;
       card_room <= next_card_room;
       partner_valid <= next_partner_valid;
       partner_port <= next_partner_port;
+      lower_beside <= next_lower_beside;
     end
 
   always @(posedge clk or negedge reset_n)
