@@ -1264,13 +1264,20 @@ the 132 of that section holds once the first packet has nearly left.
        stalled does not keep flowing one maximum packet at a time, as Rates
        and sizes, Cell buffer and caps, states.
      - medium
-     - Open. Proposed: while the shared limit refuses a card's owner, grant
-       the other ports of that card only within half the cap less the
-       set-asides. The card then drains below 33 cells as the set-aside
-       fills, and the owner enters within the first 33 cells after at most
-       99 freed cells.
-     - ``shared_limit_owner`` fails, the 33-cell stream granted once, with
-       two and three classes. Listed miss.
+     - Fixed. While the shared limit refuses a card's owner whose set-aside
+       is full, the other ports of the card, the follower and the lower
+       classes included, are compared with half the cap less the
+       set-asides. The card then drains, and a maximum packet owner is
+       granted within 99 freed cells (specification, Rates and sizes,
+       Admission waits). The first form held the other ports from the
+       owner's first refusal, before its set-aside was full. It kept the
+       same bound but let the 3-cell streams through only between the
+       owner's packets (3, 27 and 13 packets against 99 large ones).
+     - ``shared_limit_owner`` passes with two and three classes: 42 large
+       packets and 420, 281 and 268 small ones with three classes, the
+       large stream waiting at most 79 cells sent against 103 checked. On
+       the RTL before the fix (9c9f156) the large stream is granted once
+       and waits 3,215 cells, failing both checks.
    * - T9
      - ``UCAST_CAP`` is written from 66 to 40 while a lowest class port owns
        card 41's set-aside with 12 cells. Its 33 cells fit under the 36 that

@@ -317,7 +317,11 @@ keep stalled cards from filling the cell buffer:
   above half its cap (33 cells) needs room in the buffer as a whole. The
   usage of every card and multicast class together, with the request's
   cells, must stay within 165 cells (``TOTAL_USAGE``). The first 33 cells
-  of a card or class are never refused for this reason.
+  of a card or class are never refused for this reason. When this limit
+  refuses an owner whose set-aside is full, every other port of its card
+  or class, its follower and classes 1 and 2 included, is compared with
+  half the cap in place of the cap until the owner's next answer. The card
+  then drains until the owner's packet fits within the first 33 cells.
 
 Rates and sizes, Cell buffer and caps, derives both figures.
 
@@ -1116,7 +1120,9 @@ packet. Release 1.0, with one multicast cap, left 58 cells with three
 stalled cards only while none of them was in a group. Every card or class
 that is not stalled still gets 33 cells, one maximum packet, at any usage
 of the buffer, so it keeps flowing one packet at a time when the holders
-have taken the room above it.
+have taken the room above it. Its other ports alone cannot keep it above
+those 33 cells, because once its owner's set-aside is full they are granted
+only within half the cap (Admission waits).
 
 The 165 cells cost a card or class at full rate nothing while the rest of
 the buffer holds 132 cells or fewer, because its second maximum packet then
@@ -1234,7 +1240,22 @@ because strict priority lets class 0 take the card whole. A request that
 takes its card or class above 33 cells also waits while the buffer's usage
 is above 165 less its cells. With no holder stalled besides its own card or
 class, the rest of the buffer holds far less than that in every case
-below, and no bound in freed cells is derived for the other case.
+below.
+
+While the shared limit keeps refusing a class 0 or multicast owner of
+``k`` cells, it is granted within ``2k + 33`` freed cells of the wait answer
+that opened its set-aside, 99 for a maximum packet, plus two for each flush
+cell. Its set-aside holds ``k`` after ``2k`` freed cells, and the usage plus
+the set-asides of its pair is then at most the cap, so the usage is at most
+the cap less ``k``. From then on every other port compares with half the
+cap less the set-asides, so a grant leaves the usage at most half the cap
+less ``k``, and the usage falls by one with each freed cell until it gets
+there, within 33 freed cells. The owner then fits within half the cap,
+where the shared limit never refuses it. Meanwhile the follower's bound of
+6 freed cells does not hold, and no bound is derived for it. A class 1 or 2
+owner gets the same rule, but class 0 is not held for it, so its class 0
+cells count as flush cells. A request other than an owner's that the
+shared limit refuses has no bound in freed cells.
 
 Five rules were worked through the review cases with
 ``doc/derivations/admission.py`` (commit f7e996a for the first four, f0a6397

@@ -478,6 +478,13 @@ registered with the usage, in parallel with the room compare. A grant is
 added to ``TOTAL_USAGE`` one cycle late, to keep the grant out of the sum,
 and the next request, at least three cycles later, sees it.
 
+Each owner's entry also keeps a flag, written at every wait answer to the
+owner, that tells whether the shared limit refused it. While the flag is
+set and the owner's set-aside is full, the rooms of every other port of its
+pair, and of the lower pair beside a class 0 owner, are worked out from half
+the cap instead of the cap. The flag reaches the rooms in the same cycle as
+an open, so a request never sees it late.
+
 The caps are derived from the largest frame. A 2,000-byte frame with its
 4-byte descriptor fills ``floor((2000 + 4 + 63) / 64) + 1 = 33`` cells in the
 worst case, 32 cells plus one for the residue that the queue may already
@@ -646,8 +653,8 @@ every listed check fails, and the Icarus run exits nonzero on any failure.
                            70 cells sent
    shared_limit_owner      a 33-cell stream and three 3-cell streams at busy card
                            33 while dead cards 1, 16 and 20 hold 160 cells: the
-                           33-cell stream keeps being granted (listed miss, once
-                           in 30,000 cycles)
+                           33-cell stream keeps being granted and waits at most
+                           103 cells sent
    lowered_cap_owner       ``UCAST_CAP`` written to 40 while a lowest class port
                            owns the set-aside: the owner keeps its entry and
                            cells

@@ -900,6 +900,7 @@ module scheduler #(
   reg  [5:0]  aside_used;
   reg  [5:0]  aside_group;
   reg  [5:0]  aside_phase;
+  reg  [5:0]  aside_held;
   reg  [5:0]  aside_match;
   reg  [11:0] entry_room;
   reg  [11:0] matched_room;
@@ -947,6 +948,7 @@ module scheduler #(
   reg  [11:0] shared_room;
   wire        shared_fits = ({5'd0, admit_cells} <= shared_room[10:0]) & ~shared_room[11];
   wire        above_half = admit_need > {1'b0, admit_half};
+  reg         shared_held;
 
   // Take the room from the entries' registered rooms, or the cap when no entry matches, so
   // that no subtraction lies between the request and the compare
@@ -1072,10 +1074,20 @@ module scheduler #(
   reg  [17:0] next_partner_port;
   reg  [5:0]  next_lower_beside;
   reg  [41:0] top_cells;
+  reg  [35:0] top_owner_cells;
+  reg  [11:0] top_follower_cells;
+  reg  [7:0]  pair_used;
+  reg  [7:0]  own_used;
+  reg  [5:0]  partner_held;
+  reg  [5:0]  top_held;
+  reg  [5:0]  full_held;
   reg  [71:0] next_holder_room;
   reg  [71:0] next_partner_room;
   reg  [71:0] next_card_room;
   reg  [9:0]  entry_cap;
+  reg  [9:0]  holder_cap;
+  reg  [9:0]  partner_cap;
+  reg  [9:0]  card_cap;
   reg         partner_phase;
   integer     grow;
   integer     room_entry;
@@ -1129,36 +1141,59 @@ module scheduler #(
   // Work out the room left to each holder and to any other port of its pair from the grown
   // cells, with the entries as registered. A request comes at least two cycles after the
   // answer that opened or closed an entry, so the rooms never lag a request. The rooms of
-  // a class 1 or 2 pair count the class 0 pair's cells too.
-  always @(*)
+  // a class 1 or 2 pair count the class 0 pair's cells too. A pair has one owner and one
+  // follower of at most 3 cells, so every cell count is picked by an AND-OR, not a chain.
+  always @(*) begin
+    for (room_entry = 0; room_entry < 6; room_entry = room_entry + 1)
+      full_held[room_entry] = aside_held[room_entry] &
+                              (aside_cells[6*room_entry +: 6] == aside_need[6*room_entry +: 6]);
+
     for (room_entry = 0; room_entry < 6; room_entry = room_entry + 1) begin
       partner_cells[6*room_entry +: 6] = 6'd0;
-      top_cells[7*room_entry +: 7] = 7'd0;
+      top_owner_cells[6*room_entry +: 6] = 6'd0;
+      top_follower_cells[2*room_entry +: 2] = 2'd0;
       next_partner_valid[room_entry] = 1'b0;
       next_partner_port[3*room_entry +: 3] = 3'd0;
       next_lower_beside[room_entry] = 1'b0;
+      partner_held[room_entry] = 1'b0;
+      top_held[room_entry] = 1'b0;
       for (room_pair = 0; room_pair < 6; room_pair = room_pair + 1)
         if (room_pair != room_entry && aside_valid[room_pair] &&
             aside_multicast[room_pair] == aside_multicast[room_entry] &&
             aside_card[6*room_pair +: 6] == aside_card[6*room_entry +: 6]) begin
           if (aside_top[room_pair] == aside_top[room_entry]) begin
-            partner_cells[6*room_entry +: 6] = grown_cells[6*room_pair +: 6];
+            partner_cells[6*room_entry +: 6] = partner_cells[6*room_entry +: 6] | grown_cells[6*room_pair +: 6];
+            partner_held[room_entry] = partner_held[room_entry] | full_held[room_pair];
             next_partner_valid[room_entry] = 1'b1;
-            next_partner_port[3*room_entry +: 3] = room_pair[2:0];
+            next_partner_port[3*room_entry +: 3] = next_partner_port[3*room_entry +: 3] | room_pair[2:0];
+          end else if (aside_top[room_pair] && aside_follower[room_pair]) begin
+            top_follower_cells[2*room_entry +: 2] = top_follower_cells[2*room_entry +: 2] |
+                                                    grown_cells[6*room_pair +: 2];
           end else if (aside_top[room_pair]) begin
-            top_cells[7*room_entry +: 7] = top_cells[7*room_entry +: 7] + {1'b0, grown_cells[6*room_pair +: 6]};
+            top_owner_cells[6*room_entry +: 6] = top_owner_cells[6*room_entry +: 6] | grown_cells[6*room_pair +: 6];
+            top_held[room_entry] = top_held[room_entry] | full_held[room_pair];
           end else begin
             next_lower_beside[room_entry] = 1'b1;
           end
         end
+      top_cells[7*room_entry +: 7] = {1'b0, top_owner_cells[6*room_entry +: 6]} +
+                                     {5'd0, top_follower_cells[2*room_entry +: 2]};
+
+      // Take half the cap for every port but an owner that the shared limit holds once its
+      // set-aside is full, so the card drains to where the owner's packet is never refused
       entry_cap = aside_multicast[room_entry] ? mcast_cap : ucast_cap;
-      next_holder_room[12*room_entry +: 12] = {2'd0, entry_cap} - {5'd0, top_cells[7*room_entry +: 7]} -
-                                              {6'd0, partner_cells[6*room_entry +: 6]};
-      next_partner_room[12*room_entry +: 12] = {2'd0, entry_cap} - {5'd0, top_cells[7*room_entry +: 7]} -
-                                               {6'd0, grown_cells[6*room_entry +: 6]};
-      next_card_room[12*room_entry +: 12] = next_holder_room[12*room_entry +: 12] -
+      holder_cap = (partner_held[room_entry] | top_held[room_entry]) ? {1'b0, entry_cap[9:1]} : entry_cap;
+      partner_cap = (full_held[room_entry] | top_held[room_entry]) ? {1'b0, entry_cap[9:1]} : entry_cap;
+      card_cap = (full_held[room_entry] | partner_held[room_entry] | top_held[room_entry]) ?
+                 {1'b0, entry_cap[9:1]} : entry_cap;
+      pair_used = top_cells[7*room_entry +: 7] + {1'b0, partner_cells[6*room_entry +: 6]};
+      own_used = top_cells[7*room_entry +: 7] + {1'b0, grown_cells[6*room_entry +: 6]};
+      next_holder_room[12*room_entry +: 12] = {2'd0, holder_cap} - {4'd0, pair_used};
+      next_partner_room[12*room_entry +: 12] = {2'd0, partner_cap} - {4'd0, own_used};
+      next_card_room[12*room_entry +: 12] = {2'd0, card_cap} - {4'd0, pair_used} -
                                             {6'd0, grown_cells[6*room_entry +: 6]};
     end
+  end
 
   // Register the rooms a cycle ahead of the requests that read them. A cap write reaches
   // them one cycle after the cap, which is still before the cycle after its acknowledge.
@@ -1189,7 +1224,17 @@ module scheduler #(
       aside_need <= 36'd0;
       aside_cells <= 36'd0;
       aside_phase <= 6'd0;
+      aside_held <= 6'd0;
+      shared_held <= 1'b0;
     end else begin
+      shared_held <= above_half & ~shared_fits;
+
+      // Mark an owner that the shared limit holds at each of its wait answers
+      if (open_owner || (answered_wait && admit_holder && !aside_follower[admit_port]))
+        aside_held[admit_port] <= shared_held;
+      else if (open_follower)
+        aside_held[admit_port] <= 1'b0;
+
       aside_valid <= next_valid;
       aside_multicast <= next_multicast;
       aside_card <= next_card;

@@ -1975,8 +1975,9 @@ module scheduler_tb #(
     $display("  card 33 received %0d cells, %0d large and %0d, %0d, %0d small packets granted",
              received_unicast[33] - mark, stream_granted[0], stream_granted[1], stream_granted[2],
              stream_granted[3]);
-    $display("  longest wait of the large stream in cells sent: %0d", longest_wait[0]);
+    $display("  longest wait of the large stream in cells sent: %0d (bound 99)", longest_wait[0]);
     check(stream_granted[0] >= 10, "the large packets keep being granted, one at a time");
+    check(longest_wait[0] <= 103, "a large packet waits for at most 99 freed cells, with 4 in flight");
     register_read(12'h005);
     check(read_word[1] == 1'b0 && read_word[16] == 1'b0, "the stalled cards stay up");
     end_test;
