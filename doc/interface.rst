@@ -339,10 +339,11 @@ gives more detail, the section is named.
      - The arbiter looks them up one a cycle and asks admission for one every
        three cycles, both in round-robin order. A port answered wait is passed
        over until its turn comes again, so it never blocks the others. The
-       first port answered wait for a card with more than 3 cells takes every
-       second cell that the card frees until its packet fits, and the other
-       ports for that card are granted on the other half (specification,
-       Admission and arbitration).
+       first port answered wait for a card with more than 3 cells, in class 0
+       and again in classes 1 and 2, takes every second cell that the card
+       frees until its packet fits, and the other ports for that card are
+       granted on the other half (specification, Admission and
+       arbitration).
    * - A group write and a lookup or bitmap read of that group
      - Requests before the acknowledge cycle see the old bitmap and class,
        requests in it or later see the new ones (Destination and group

@@ -1326,6 +1326,12 @@ where the RTL dropped class 0 frames, so the RTL runs decide. Under the
 class rule the model and the RTL drop the same frames, one of class 2 and
 two of class 1, which the arithmetic of Cell buffer and caps requires.
 
+The model's ``pairs`` rule adds the class 0 pair of set-asides and the hold
+of the other ports at half the cap while the shared limit refuses a full
+owner. It gives exactly the figures of the class rule in every row of the
+table (``--rules classes,pairs``), so these cases do not reach the
+situations of review cases T6 to T8 in the model.
+
 SYNC time-out
 ^^^^^^^^^^^^^
 

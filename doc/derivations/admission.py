@@ -25,7 +25,7 @@ PACK_OVERHEAD = 13
 MULTICAST = 64
 FLUSH_CYCLES = 5000
 SHARED_LIMIT = 165
-RULES = ('present', 'hold', 'overshoot', 'share', 'pair', 'classes')
+RULES = ('present', 'hold', 'overshoot', 'share', 'pair', 'classes', 'pairs')
 
 
 def need(length):
@@ -50,6 +50,8 @@ class Rule:
             return self.answer_pair(port, key, cells, usage)
         if self.name == 'classes':
             return self.answer_classes(port, key, cells, usage, cls, total)
+        if self.name == 'pairs':
+            return self.answer_pairs(port, key, cells, usage, cls, total)
         free = CAP - usage
         owner = self.owner.get(key)
         if self.name == 'share' and owner is not None and owner != port:
@@ -115,6 +117,38 @@ class Rule:
             if role:
                 parity = 1 - holders[next(iter(holders))]['parity'] if holders else 0
                 holders[port] = {'role': role, 'need': cells, 'cells': 0, 'parity': parity, 'top': not lower}
+        return grant
+
+    # Keep a set-aside pair for class 0 and one for classes 1 and 2. Class 0 counts its own
+    # pair only. While the shared limit refuses an owner whose set-aside is full, every other
+    # port that counts that owner's pair takes half the cap.
+    def answer_pairs(self, port, key, cells, usage, cls, total):
+        holders = self.holders.setdefault(key, {})
+        lower = cls > 0 and key < MULTICAST
+        reserve = CAP // 2 - SHORTEST_NEED if lower else 0
+        seen = {p: h for p, h in holders.items() if p != port and (lower or h['top'])}
+        held = any(h['held'] and h['cells'] == h['need'] for h in seen.values())
+        cap = CAP // 2 if held else CAP
+        shared = usage + cells > CAP // 2 and total + cells > SHARED_LIMIT
+        grant = usage + cells + reserve <= cap - sum(h['cells'] for h in seen.values()) and not shared
+        if grant:
+            holders.pop(port, None)
+            self.overshoot = max(self.overshoot, usage + cells - CAP)
+        elif port in holders:
+            if holders[port]['role'] == 'owner':
+                holders[port]['held'] = shared
+        elif cells + reserve <= CAP:
+            pair = [h for h in holders.values() if h['top'] != lower]
+            roles = {h['role'] for h in pair}
+            role = None
+            if 'owner' not in roles and cells > SHORTEST_NEED:
+                role = 'owner'
+            elif 'follower' not in roles and cells <= SHORTEST_NEED:
+                role = 'follower'
+            if role:
+                parity = 1 - pair[0]['parity'] if pair else 0
+                holders[port] = {'role': role, 'need': cells, 'cells': 0, 'parity': parity, 'top': not lower,
+                                 'held': shared and role == 'owner'}
         return grant
 
     def popped(self, key):
@@ -417,7 +451,7 @@ def main(argv=None):
 
     print('unit case: port 0 sends 8 frames of 2,000 bytes, ports 1 to 5 300 of 64 bytes, card drains 1 cell in 4 cycles')
     for rule in rules:
-        for cls in ((0, 2) if rule == 'classes' else (0,)):
+        for cls in ((0, 2) if rule in ('classes', 'pairs') else (0,)):
             small_done = lambda m: all(not p.queue and p.next >= len(p.frames) for p in m.ports[1:])
             model = Model(unit_ports(cls), rule, saturated=True, cell_cycles=4.0).run(2000, small_done)
             result = summary(model)

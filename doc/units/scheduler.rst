@@ -485,6 +485,12 @@ pair, and of the lower pair beside a class 0 owner, are worked out from half
 the cap instead of the cap. The flag reaches the rooms in the same cycle as
 an open, so a request never sees it late.
 
+To keep the rooms within the cycle, the card compare of every two entries is
+registered from the entries' next values, the cells of a partner and of the
+class 0 pair are picked by AND-OR (a pair holds at most one owner and one
+follower), and the cell that a dequeue adds to a set-aside in this cycle is
+subtracted last.
+
 The caps are derived from the largest frame. A 2,000-byte frame with its
 4-byte descriptor fills ``floor((2000 + 4 + 63) / 64) + 1 = 33`` cells in the
 worst case, 32 cells plus one for the residue that the queue may already

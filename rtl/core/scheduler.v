@@ -1063,6 +1063,10 @@ module scheduler #(
     end
 
   reg  [35:0] grown_cells;
+  reg  [5:0]  grow_step;
+  reg  [35:0] same_card;
+  integer     same_entry;
+  integer     same_pair;
   reg  [5:0]  grown_phase;
   reg  [5:0]  next_valid;
   reg  [35:0] next_cells;
@@ -1078,6 +1082,13 @@ module scheduler #(
   reg  [11:0] top_follower_cells;
   reg  [7:0]  pair_used;
   reg  [7:0]  own_used;
+  reg  [7:0]  all_used;
+  reg  [1:0]  pair_step;
+  reg  [1:0]  own_step;
+  reg  [2:0]  all_step;
+  reg  [5:0]  partner_step;
+  reg  [5:0]  top_owner_step;
+  reg  [5:0]  top_follower_step;
   reg  [5:0]  partner_held;
   reg  [5:0]  top_held;
   reg  [5:0]  full_held;
@@ -1098,12 +1109,15 @@ module scheduler #(
   always @(*) begin
     grown_cells = aside_cells;
     grown_phase = aside_phase;
+    grow_step = 6'd0;
     for (grow = 0; grow < 6; grow = grow + 1)
       if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop && aside_card[6*grow +: 2] == mcast_pop_class :
                                 pop_free && aside_card[6*grow +: 6] == free_card)) begin
         grown_phase[grow] = ~aside_phase[grow];
-        if (!aside_phase[grow] && aside_cells[6*grow +: 6] < aside_need[6*grow +: 6])
+        if (!aside_phase[grow] && aside_cells[6*grow +: 6] < aside_need[6*grow +: 6]) begin
           grown_cells[6*grow +: 6] = aside_cells[6*grow +: 6] + 6'd1;
+          grow_step[grow] = 1'b1;
+        end
       end
   end
 
@@ -1157,20 +1171,24 @@ module scheduler #(
       next_lower_beside[room_entry] = 1'b0;
       partner_held[room_entry] = 1'b0;
       top_held[room_entry] = 1'b0;
+      partner_step[room_entry] = 1'b0;
+      top_owner_step[room_entry] = 1'b0;
+      top_follower_step[room_entry] = 1'b0;
       for (room_pair = 0; room_pair < 6; room_pair = room_pair + 1)
-        if (room_pair != room_entry && aside_valid[room_pair] &&
-            aside_multicast[room_pair] == aside_multicast[room_entry] &&
-            aside_card[6*room_pair +: 6] == aside_card[6*room_entry +: 6]) begin
+        if (room_pair != room_entry && aside_valid[room_pair] && same_card[6*room_entry + room_pair]) begin
           if (aside_top[room_pair] == aside_top[room_entry]) begin
-            partner_cells[6*room_entry +: 6] = partner_cells[6*room_entry +: 6] | grown_cells[6*room_pair +: 6];
+            partner_cells[6*room_entry +: 6] = partner_cells[6*room_entry +: 6] | aside_cells[6*room_pair +: 6];
+            partner_step[room_entry] = partner_step[room_entry] | grow_step[room_pair];
             partner_held[room_entry] = partner_held[room_entry] | full_held[room_pair];
             next_partner_valid[room_entry] = 1'b1;
             next_partner_port[3*room_entry +: 3] = next_partner_port[3*room_entry +: 3] | room_pair[2:0];
           end else if (aside_top[room_pair] && aside_follower[room_pair]) begin
             top_follower_cells[2*room_entry +: 2] = top_follower_cells[2*room_entry +: 2] |
-                                                    grown_cells[6*room_pair +: 2];
+                                                    aside_cells[6*room_pair +: 2];
+            top_follower_step[room_entry] = top_follower_step[room_entry] | grow_step[room_pair];
           end else if (aside_top[room_pair]) begin
-            top_owner_cells[6*room_entry +: 6] = top_owner_cells[6*room_entry +: 6] | grown_cells[6*room_pair +: 6];
+            top_owner_cells[6*room_entry +: 6] = top_owner_cells[6*room_entry +: 6] | aside_cells[6*room_pair +: 6];
+            top_owner_step[room_entry] = top_owner_step[room_entry] | grow_step[room_pair];
             top_held[room_entry] = top_held[room_entry] | full_held[room_pair];
           end else begin
             next_lower_beside[room_entry] = 1'b1;
@@ -1186,14 +1204,32 @@ module scheduler #(
       partner_cap = (full_held[room_entry] | top_held[room_entry]) ? {1'b0, entry_cap[9:1]} : entry_cap;
       card_cap = (full_held[room_entry] | partner_held[room_entry] | top_held[room_entry]) ?
                  {1'b0, entry_cap[9:1]} : entry_cap;
+      // Subtract this cycle's growth last, because it comes late from the dequeue
       pair_used = top_cells[7*room_entry +: 7] + {1'b0, partner_cells[6*room_entry +: 6]};
-      own_used = top_cells[7*room_entry +: 7] + {1'b0, grown_cells[6*room_entry +: 6]};
-      next_holder_room[12*room_entry +: 12] = {2'd0, holder_cap} - {4'd0, pair_used};
-      next_partner_room[12*room_entry +: 12] = {2'd0, partner_cap} - {4'd0, own_used};
-      next_card_room[12*room_entry +: 12] = {2'd0, card_cap} - {4'd0, pair_used} -
-                                            {6'd0, grown_cells[6*room_entry +: 6]};
+      own_used = top_cells[7*room_entry +: 7] + {1'b0, aside_cells[6*room_entry +: 6]};
+      all_used = pair_used + {1'b0, aside_cells[6*room_entry +: 6]};
+      pair_step = {1'b0, top_owner_step[room_entry]} + {1'b0, top_follower_step[room_entry]} +
+                  {1'b0, partner_step[room_entry]};
+      own_step = {1'b0, top_owner_step[room_entry]} + {1'b0, top_follower_step[room_entry]} +
+                 {1'b0, grow_step[room_entry]};
+      all_step = {1'b0, pair_step} + {2'd0, grow_step[room_entry]};
+      next_holder_room[12*room_entry +: 12] = ({2'd0, holder_cap} - {4'd0, pair_used}) - {10'd0, pair_step};
+      next_partner_room[12*room_entry +: 12] = ({2'd0, partner_cap} - {4'd0, own_used}) - {10'd0, own_step};
+      next_card_room[12*room_entry +: 12] = ({2'd0, card_cap} - {4'd0, all_used}) - {9'd0, all_step};
     end
   end
+
+  // Compare the cards of every two entries a cycle ahead, to keep the compare off the rooms
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      same_card <= 36'd0;
+    else
+      for (same_entry = 0; same_entry < 6; same_entry = same_entry + 1)
+        for (same_pair = 0; same_pair < 6; same_pair = same_pair + 1)
+          same_card[6*same_entry + same_pair] <=
+            (next_card[6*same_entry +: 6] == next_card[6*same_pair +: 6]) &
+            (next_multicast[same_entry] == next_multicast[same_pair]);
 
   // Register the rooms a cycle ahead of the requests that read them. A cap write reaches
   // them one cycle after the cap, which is still before the cycle after its acknowledge.
