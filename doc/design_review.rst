@@ -1091,8 +1091,8 @@ fix of T2, with the stalled cards and classes counted as holders of a cap.
 
 The class rule and the shared limit of T1 and T5 were then reviewed against
 the specification and the RTL of f8a95de, and cases T6 to T9 were found
-there. Each fails in ``tb/scheduler`` with two and three classes and is
-listed in its known misses. Three cases were run without a fault: the
+there. Each failed in ``tb/scheduler`` with two and three classes and was
+listed in its known misses until its fix. Three cases were run without a fault: the
 usages at idle after a card went down holding cells of the lower classes
 (``usage_idle``), five stalled holders within 231 cells
 (``stalled_holders``), and the spacing of admission requests, at least three
@@ -1223,7 +1223,7 @@ the 132 of that section holds once the first packet has nearly left.
        in ``lower_owner_share`` and ``class0_follower``, because the lower
        owner held the owner's place, so it was not kept.
      - ``class0_follower`` passes with two and three classes, the follower
-       waiting 7 and 8 cells sent, and fails with 35 on the RTL before the
+       waiting 6 and 7 cells sent, and fails with 35 on the RTL before the
        fix (9c9f156).
    * - T7
      - The ``admission_share`` streams in class 0 at card 42 (a 33-cell
@@ -1292,6 +1292,6 @@ the 132 of that section holds once the first packet has nearly left.
        the open uses the same figure. The registered class 0 room is no
        longer read there.
      - ``lowered_cap_owner`` passes with two and three classes, the owner
-       keeping its 12 cells after the write, and fails with both on the RTL
-       before the fix (9c9f156). The fault came with the class rule, so
+       keeping its 11 and 13 cells through the write, and fails with both on
+       the RTL before the fix (9c9f156), where the entry closes. The fault came with the class rule, so
        release 1.0 has no form of it.

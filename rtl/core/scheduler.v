@@ -1220,7 +1220,6 @@ module scheduler #(
   end
 
   // Compare the cards of every two entries a cycle ahead, to keep the compare off the rooms
-
   always @(posedge clk or negedge reset_n)
     if (!reset_n)
       same_card <= 36'd0;

@@ -140,3 +140,129 @@ share is used, and then checks the 500-cycle window as before.
 The planted, coverage, netlist and four-state runs, `make ci` as a whole,
 and the full synthesis and place and route of the image. The top-level runs
 were made on the RTL of b1005b5. The last RTL commit changes a comment only.
+
+# Class 0 pair, held owner and lowered cap (review T6 to T9)
+
+A second review of the class rule and the shared limit found four more
+faults, each a `tb/scheduler` case that failed with two and three classes
+and was listed in its known misses. They were fixed in the order T9, T6
+with T7, T8.
+
+- T9 (`lowered_cap_owner`): the close of a class 1 or 2 set-aside added the
+  registered class 0 room to the entry's cells. That room follows
+  `UCAST_CAP` a cycle late, so a write from 66 to 40 compared 63 with 40 and
+  closed an owner whose 33 cells still fit under 36. The close and the open
+  now compare the cells with the smaller of the cap as written and 36.
+- T6 (`class0_follower`): once a class 0 entry matched, a class 0 request
+  ORed the rooms of every entry of the card, so a class 0 follower counted
+  a full lower owner's 33 cells and waited 35 cells sent against 16.
+- T7 (`lower_owner_share`): a lower class owner held the card's only owner
+  place while class 0 kept the card busy, so a class 0 maximum packet had no
+  set-aside and waited 226 cells sent against 70.
+- T8 (`shared_limit_owner`): with 160 cells held by dead cards, a busy
+  card's 33-cell packet was refused by the shared limit at any usage above
+  zero, and the 3-cell streams never let the card empty. It was granted
+  once in 30,000 cycles.
+
+## Fix
+
+Class 0 now has a set-aside pair of its own beside the pair of classes 1
+and 2. A class 0 request reads only the class 0 pair. The rooms of a lower
+entry subtract the class 0 pair's cells as well, so a lower grant still
+leaves the usage and every set-aside within 36 cells, and the class 0
+bounds hold against the class 0 pair alone. A lower request reads the lower
+pair, or the class 0 pair when the card has no lower entry. Fixing T6 alone,
+with one pair per card, let the follower in at once but granted no class 0
+maximum packet at all in `lower_owner_share` (0 against 22 before), because
+the lower owner still held the owner's place, so T6 and T7 went in together.
+Taking the owner's place from a lower owner was not chosen, because the
+lower port would lose its cells at every class 0 wait.
+
+For T8, every owner's entry keeps a flag, written at each of its wait
+answers, that tells whether the shared limit refused it. While the flag is
+set and the owner's set-aside is full, every other port of its pair, and the
+lower pair beside a class 0 owner, works its rooms out from half the cap.
+The card then drains until the owner fits within the first 33 cells, at
+most 2k + 33 freed cells after its set-aside opened (99 for a maximum
+packet). The first form held the other ports from the owner's first refusal.
+It kept the bound but let the 3-cell streams in only between the owner's
+packets (99 large and 3, 27 and 13 small packets), so the hold now waits for
+the full set-aside (42 large and 420, 281 and 268 small).
+
+The T6 and T7 RTL (a02cce2) failed out of context at 52.05 and 52.06 MHz
+on seeds 1 and 2. The worst path ran from the entries through the pair
+compare and a chain of five conditional adders, which summed the class 0
+cells, into the rooms. The class 0 cells are now picked by AND-OR, since a
+pair has one owner and one follower of at most 3 cells. That gave 66.61 and
+68.31 MHz (76c4ef4). The card compare of every two entries is now
+registered from the entries' next values, and the cell that a dequeue adds
+to a set-aside in the cycle is subtracted last.
+
+```
+Info: Max frequency for clock 'clk': 68.67 MHz (PASS at 66.70 MHz)
+Info: Max frequency for clock 'clk': 68.14 MHz (PASS at 66.70 MHz)
+Info:           TRELLIS_FF:    4558/  83640     5%
+Info:         TRELLIS_COMB:   18296/  83640    21%
+```
+
+The worst path of seed 1 is the older one from the register write through
+`select_card` into the token read. That of seed 2 runs from the entries'
+registered `lower_beside` flags through the admission compare into
+`granted_table`.
+
+## Before and after
+
+Before is 9c9f156 (main), the unit cases run with the tests of this branch
+on a copy of its `rtl/core` and the top-level cases on a worktree of it.
+After is b9611f0.
+
+| Run | 9c9f156 | b9611f0 |
+|---|---|---|
+| `class0_follower`, follower's longest wait, three and two classes | 35 and 35 cells sent, fail | 7 and 6, pass (bound 16) |
+| `lower_owner_share`, class 0 maximum packets' longest wait | 226 and 245 cells sent, fail | 64 and 64, pass (bound 70) |
+| `shared_limit_owner`, large packets granted and longest wait | 1 and 3,215 cells sent, fail | 42 and 79, pass (bound 103) |
+| `lowered_cap_owner`, owner's entry after the write | closed, fail | kept with 13 and 11 cells, pass |
+| `tb/scheduler`, three and two classes | 36 of 40, four listed misses | 40 of 40 and 40 of 40, no listed miss |
+| scheduler out of context, seeds 1 and 2 | 73.23 and 69.29 MHz | 68.67 and 68.14 MHz |
+| TRELLIS_COMB, TRELLIS_FF | 17,201, 4,518 | 18,296, 4,558 |
+
+`shared_limit_owner` gained a check that the large stream waits at most 103
+cells sent, the 99 freed cells of the bound and 4 in flight. With the tests
+of this branch on the RTL of 9c9f156, the unit run fails five checks: the
+four listed misses and this one.
+
+The top-level cases were run on models of both commits, built with
+`make -C tb/top JOBS=2 build`. In every case that both ran, the far end's
+cells (`fabric_rx_all.cells`) and the case's own cell file are byte for
+byte the same before and after, so none of these cases reaches a state in
+which the new rules answer differently. The admission model agrees
+(specification, Admission waits).
+
+| Top-level run | 9c9f156 | b9611f0 |
+|---|---|---|
+| `make -C tb/top test` (CI cases) | not run | 4 of 4 |
+| `class_priority_fit` | 45 of 45 | 45 of 45, same cells |
+| `multicast_cap` | 46 of 46 | 46 of 46, same cells |
+| `slow_share` | 45 of 45 | 45 of 45, same cells |
+| `in_phase` | 44 of 44 | 44 of 44, same cells |
+| `slow_card` | 45 of 45 | 45 of 45, same cells |
+| `stalled_card` | 47 of 47 | 47 of 47, same cells |
+| `connector_pull` | 58 of 61, port 2 drops 4 frames | 58 of 61, port 2 drops 4 frames, same cells |
+| `class_priority` (outside the set) | 41 of 45, ports 0 and 1 drop 1 and 2 frames | 41 of 45, the same drops, same cells |
+| `tb/segmenter` | not run | 38 of 38 |
+
+`connector_pull` now fails 58 of 61 where the README's status gives 56 of
+61 at 582502a. The three failing checks are the port 2 drops and the
+delivery and reference checks that follow from them, and they are the same
+before and after this work.
+
+## Not run
+
+The planted, coverage, netlist, host, full-length and four-state runs, the
+connector sweep, the review cases that do not touch admission, `make ci` as
+a whole, the two-class out-of-context run and the full synthesis and place
+and route of the image. The unit and top-level runs after the fix were made
+on the RTL of b9611f0, and the last RTL change removes a blank line only.
+That the held owner's rooms and the pair rooms never lag a request rests on
+the request spacing of three cycles, which `tb/segmenter` checks, and was
+not checked by an assertion in the scheduler.
