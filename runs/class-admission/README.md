@@ -258,11 +258,14 @@ before and after this work.
 
 ## Not run
 
-The planted, coverage, netlist, host, full-length and four-state runs, the
-connector sweep, the review cases that do not touch admission, `make ci` as
+The planted, coverage, netlist, host and full-length runs, the connector
+sweep, the review cases that do not touch admission, `make ci` as
 a whole, the two-class out-of-context run and the full synthesis and place
 and route of the image. The unit and top-level runs after the fix were made
 on the RTL of b9611f0, and the last RTL change removes a blank line only.
+At 73e4c92 `tb/scheduler` passed 40 of 40 again with three and with two
+classes, its Icarus run 2 of 2, `make lint-core lint-top docs` was clean
+and the four-state run (`make -C tb/top x-check`) passed 2 of 2.
 That the held owner's rooms and the pair rooms never lag a request rests on
 the request spacing of three cycles, which `tb/segmenter` checks, and was
 not checked by an assertion in the scheduler.
