@@ -290,17 +290,18 @@ less any cells set aside for other ports. A card has at most two
 set-asides for class 0 and two for classes 1 and 2, and the multicast cap of
 a class has at most two. Of each pair, the first port that is answered wait
 with more than 3 cells owns the first, and the first port that is answered
-wait with 3 cells (frames of 64 to 124 bytes) follows with the second. From then on the
-two take alternate cells that the card frees, each up to its own cell count,
-until it is granted or dropped. A port keeps its set-aside when the other
-holder of its pair is granted, so a small packet keeps what it has gained while a larger
-one is granted ahead of it. When a holder leaves, the next port of its size
-class that is answered wait, in the order of the round robin, takes its
-place. Other ports are granted only on what neither holder has set aside. A
-set-aside whose cell count no longer fits under a cap that the host has
-lowered is closed, at once on the cap as written. The set-aside only refuses grants, so a card
-never holds more than it could under the plain rule. Rates and sizes,
-Admission waits, derives the bounds of the waits.
+wait with 3 cells (frames of 64 to 124 bytes) follows with the second. From
+then on the two take alternate cells that the card frees, each up to its own
+cell count, until it is granted or dropped. A port keeps its set-aside when
+the other holder of its pair is granted, so a small packet keeps what it has
+gained while a larger one is granted ahead of it. When a holder leaves, the
+next port of its size class that is answered wait, in the order of the
+round robin, takes its place. Other ports are granted only on what neither
+holder has set aside. A set-aside whose cell count no longer fits under a
+cap that the host has lowered is closed, at once on the cap as written. The
+set-aside only refuses grants, so a card never holds more than it could
+under the plain rule. Rates and sizes, Admission waits, derives the bounds
+of the waits.
 
 Two more rules refuse grants. They keep class 0 ahead at a busy card and
 keep stalled cards from filling the cell buffer:
