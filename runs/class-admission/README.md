@@ -205,6 +205,9 @@ Info:           TRELLIS_FF:    4558/  83640     5%
 Info:         TRELLIS_COMB:   18296/  83640    21%
 ```
 
+With two classes the head met 71.65 MHz on seed 1 (15,122 TRELLIS_COMB,
+3,721 TRELLIS_FF). The two-class figure before the fix was not run.
+
 The worst path of seed 1 is the older one from the register write through
 `select_card` into the token read. That of seed 2 runs from the entries'
 registered `lower_beside` flags through the admission compare into
