@@ -262,9 +262,9 @@ before and after this work.
 ## Not run
 
 The planted, coverage, netlist, host and full-length runs, the connector
-sweep, the review cases that do not touch admission, `make ci` as
-a whole, the two-class out-of-context run and the full synthesis and place
-and route of the image. The unit and top-level runs after the fix were made
+sweep, the review cases that do not touch admission, `make ci` as a whole,
+the two-class out-of-context run on 9c9f156, seeds other than 1 and 2, and
+the full synthesis and place and route of the image. The unit and top-level runs after the fix were made
 on the RTL of b9611f0, and the last RTL change removes a blank line only.
 At 73e4c92 `tb/scheduler` passed 40 of 40 again with three and with two
 classes, its Icarus run 2 of 2, `make lint-core lint-top docs` was clean
