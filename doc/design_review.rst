@@ -1241,8 +1241,8 @@ fix of T2, with the stalled cards and classes counted as holders of a cap.
 
 The class rule and the shared limit of T1 and T5 were then reviewed against
 the specification and the RTL of f8a95de, and cases T6 to T9 were found
-there. Each fails in ``tb/scheduler`` with two and three classes and is
-listed in its known misses. Three cases were run without a fault: the
+there. Each failed in ``tb/scheduler`` with two and three classes and was
+listed in its known misses until its fix. Three cases were run without a fault: the
 usages at idle after a card went down holding cells of the lower classes
 (``usage_idle``), five stalled holders within 231 cells
 (``stalled_holders``), and the spacing of admission requests, at least three
@@ -1365,11 +1365,16 @@ the 132 of that section holds once the first packet has nearly left.
        class 0 ports without an entry see the cap less both set-asides, 30
        cells, and no 33-cell packet fits.
      - medium
-     - Open. Proposed: register for each entry a room that counts only its
-       class 0 and multicast partners, and OR only the rooms of class 0
-       entries for a class 0 request, as Admission and arbitration states.
-     - ``tb/scheduler`` case ``class0_follower`` fails with 35 cells sent
-       against 16, with two and three classes. Listed miss.
+     - Fixed together with T7. The entries of a card form a class 0 pair and
+       a class 1 and 2 pair, and a class 0 request ORs only the rooms of the
+       class 0 pair, which count no lower entry (specification, Admission
+       and arbitration). The first form, which kept one pair per card, let
+       the follower in at once but granted no class 0 maximum packet at all
+       in ``lower_owner_share`` and ``class0_follower``, because the lower
+       owner held the owner's place, so it was not kept.
+     - ``class0_follower`` passes with two and three classes, the follower
+       waiting 6 and 7 cells sent, and fails with 35 on the RTL before the
+       fix (9c9f156).
    * - T7
      - The ``admission_share`` streams in class 0 at card 42 (a 33-cell
        stream and four 3-cell streams, a cell freed every 9 cycles), after a
@@ -1384,12 +1389,17 @@ the 132 of that section holds once the first packet has nearly left.
        turn and racing as in A39 between, but the lowest class port was
        granted 24 times and gave up its place each time.
      - medium
-     - Open. Proposed: let a class 0 port that waits with more than 3 cells
-       take the owner's place from an owner of class 1 or 2, or keep an
-       owner and a follower for class 0 apart from those of the lower
-       classes.
-     - ``lower_owner_share`` fails with 226 cells sent against 70 (245 with
-       two classes). Listed miss.
+     - Fixed. Class 0 keeps an owner and a follower of its own, apart from
+       those of classes 1 and 2. The rooms of a lower entry subtract the
+       class 0 pair's cells too, so a lower grant still leaves the usage and
+       every set-aside within 36 cells, and a class 0 holder's bound holds
+       against the class 0 pair alone (specification, Rates and sizes,
+       Admission waits). Taking the owner's place from a lower owner was
+       not chosen, because the lower port would lose its cells at every
+       class 0 wait.
+     - ``lower_owner_share`` passes with two and three classes, the class 0
+       maximum packets waiting at most 64 cells sent, and fails with 226
+       (245 with two classes) on the RTL before the fix (9c9f156).
    * - T8
      - Dead cards 1, 16 and 20 hold 64, 64 and 32 cells, so ``TOTAL_USAGE``
        is 160 (``DOWN_TIME`` raised, as for slow cards whose limits advance
@@ -1404,13 +1414,20 @@ the 132 of that section holds once the first packet has nearly left.
        stalled does not keep flowing one maximum packet at a time, as Rates
        and sizes, Cell buffer and caps, states.
      - medium
-     - Open. Proposed: while the shared limit refuses a card's owner, grant
-       the other ports of that card only within half the cap less the
-       set-asides. The card then drains below 33 cells as the set-aside
-       fills, and the owner enters within the first 33 cells after at most
-       99 freed cells.
-     - ``shared_limit_owner`` fails, the 33-cell stream granted once, with
-       two and three classes. Listed miss.
+     - Fixed. While the shared limit refuses a card's owner whose set-aside
+       is full, the other ports of the card, the follower and the lower
+       classes included, are compared with half the cap less the
+       set-asides. The card then drains, and a maximum packet owner is
+       granted within 99 freed cells (specification, Rates and sizes,
+       Admission waits). The first form held the other ports from the
+       owner's first refusal, before its set-aside was full. It kept the
+       same bound but let the 3-cell streams through only between the
+       owner's packets (3, 27 and 13 packets against 99 large ones).
+     - ``shared_limit_owner`` passes with two and three classes: 42 large
+       packets and 420, 281 and 268 small ones with three classes, the
+       large stream waiting at most 79 cells sent against 103 checked. On
+       the RTL before the fix (9c9f156) the large stream is granted once
+       and waits 3,215 cells, failing both checks.
    * - T9
      - ``UCAST_CAP`` is written from 66 to 40 while a lowest class port owns
        card 41's set-aside with 12 cells. Its 33 cells fit under the 36 that
@@ -1420,7 +1437,11 @@ the 132 of that section holds once the first packet has nearly left.
        after the write it is still 30 and 63 is compared with 40. The owner
        loses its 12 cells and its place goes to the next port that waits.
      - low
-     - Open. Proposed: close on the room kept for class 0 worked out from
-       the cap as written, or hold the close for the cycle in which the
-       room follows the cap.
-     - ``lowered_cap_owner`` fails with two and three classes. Listed miss.
+     - Fixed. A class 1 or 2 entry now closes when its cells exceed the
+       smaller of ``UCAST_CAP`` and 36, taken from the cap as written, and
+       the open uses the same figure. The registered class 0 room is no
+       longer read there.
+     - ``lowered_cap_owner`` passes with two and three classes, the owner
+       keeping its 11 and 13 cells through the write, and fails with both on
+       the RTL before the fix (9c9f156), where the entry closes. The fault came with the class rule, so
+       release 1.0 has no form of it.

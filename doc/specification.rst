@@ -286,20 +286,22 @@ A packer that finishes a packet returns its unused reservation. A port has
 at most one packet in the segmenter at a time.
 
 A packet is granted when the card's usage plus its cells fits under the cap,
-less any cells set aside for other ports. A card (or the multicast cap of
-a class) has at most two set-asides. The first port that is answered wait with more than
-3 cells owns the first, and the first port that is answered wait with 3
-cells (frames of 64 to 124 bytes) follows with the second. From then on the
-two take alternate cells that the card frees, each up to its own cell count,
-until it is granted or dropped. A port keeps its set-aside when the other
-holder is granted, so a small packet keeps what it has gained while a larger
-one is granted ahead of it. When a holder leaves, the next port of its size
-class that is answered wait, in the order of the round robin, takes its
-place. Other ports are granted only on what neither holder has set aside. A
-set-aside whose cell count no longer fits under a cap that the host has
-lowered is closed. The set-aside only refuses grants, so a card
-never holds more than it could under the plain rule. Rates and sizes,
-Admission waits, derives the bounds of the waits.
+less any cells set aside for other ports. A card has at most two
+set-asides for class 0 and two for classes 1 and 2, and the multicast cap of
+a class has at most two. Of each pair, the first port that is answered wait
+with more than 3 cells owns the first, and the first port that is answered
+wait with 3 cells (frames of 64 to 124 bytes) follows with the second. From
+then on the two take alternate cells that the card frees, each up to its own
+cell count, until it is granted or dropped. A port keeps its set-aside when
+the other holder of its pair is granted, so a small packet keeps what it has
+gained while a larger one is granted ahead of it. When a holder leaves, the
+next port of its size class that is answered wait, in the order of the
+round robin, takes its place. Other ports are granted only on what neither
+holder has set aside. A set-aside whose cell count no longer fits under a
+cap that the host has lowered is closed, at once on the cap as written. The
+set-aside only refuses grants, so a card never holds more than it could
+under the plain rule. Rates and sizes, Admission waits, derives the bounds
+of the waits.
 
 Two more rules refuse grants. They keep class 0 ahead at a busy card and
 keep stalled cards from filling the cell buffer:
@@ -308,13 +310,19 @@ keep stalled cards from filling the cell buffer:
   a shortest one. A unicast request of class 1 or 2 is granted only if the
   card's usage plus its cells fits under 36 cells, less the set-asides. The
   rest of the cap (30 cells at the reset cap of 66) is kept for class 0,
-  and a class 0 request does not count the set-asides of class 1 and 2
-  holders. With a cap of 36 or less every class has the whole cap.
+  and a class 0 request counts only the set-asides of class 0 holders.
+  Because class 0 has a pair of its own, a class 1 or 2 owner never holds
+  the place of a class 0 maximum packet. With a cap of 36 or less every
+  class has the whole cap.
 - A grant that takes the usage of a card, or of a class's multicast queues,
   above half its cap (33 cells) needs room in the buffer as a whole. The
   usage of every card and multicast class together, with the request's
   cells, must stay within 165 cells (``TOTAL_USAGE``). The first 33 cells
-  of a card or class are never refused for this reason.
+  of a card or class are never refused for this reason. When this limit
+  refuses an owner whose set-aside is full, every other port of its card
+  or class, its follower and classes 1 and 2 included, is compared with
+  half the cap in place of the cap until the owner's next answer. The card
+  then drains until the owner's packet fits within the first 33 cells.
 
 Rates and sizes, Cell buffer and caps, derives both figures.
 
@@ -1113,7 +1121,9 @@ packet. Release 1.0, with one multicast cap, left 58 cells with three
 stalled cards only while none of them was in a group. Every card or class
 that is not stalled still gets 33 cells, one maximum packet, at any usage
 of the buffer, so it keeps flowing one packet at a time when the holders
-have taken the room above it.
+have taken the room above it. Its other ports alone cannot keep it above
+those 33 cells, because once its owner's set-aside is full they are granted
+only within half the cap (Admission waits).
 
 The 165 cells cost a card or class at full rate nothing while the rest of
 the buffer holds 132 cells or fewer, because its second maximum packet then
@@ -1220,16 +1230,33 @@ multicast request that fits under its class cap but not under
 ``MCAST_TOTAL`` waits as under the plain rule, with no bound.
 
 The class rule and the shared limit change these bounds in three ways. A
-class 0 request does not count the set-asides of class 1 and 2 holders, and
-their grants leave the card's usage at most 36 less their set-asides, so a
-class 0 holder's bound above holds with the cells of class 0 holders only.
+class 0 request counts only the class 0 pair. A class 1 or 2 grant leaves
+the usage plus every set-aside of the card within 36 cells, and a freed cell
+raises at most one set-aside of each pair, so the usage plus the class 0
+pair never rises above the cap and a class 0 holder's bound above holds
+unchanged.
 A class 1 or 2 holder's bound holds against 36 cells instead of the cap,
 and a class 0 cell granted meanwhile adds to its count like a flush cell,
 because strict priority lets class 0 take the card whole. A request that
 takes its card or class above 33 cells also waits while the buffer's usage
 is above 165 less its cells. With no holder stalled besides its own card or
 class, the rest of the buffer holds far less than that in every case
-below, and no bound in freed cells is derived for the other case.
+below.
+
+While the shared limit keeps refusing a class 0 or multicast owner of
+``k`` cells, it is granted within ``2k + 33`` freed cells of the wait answer
+that opened its set-aside, 99 for a maximum packet, plus two for each flush
+cell. Its set-aside holds ``k`` after ``2k`` freed cells, and the usage plus
+the set-asides of its pair is then at most the cap, so the usage is at most
+the cap less ``k``. From then on every other port compares with half the
+cap less the set-asides, so a grant leaves the usage at most half the cap
+less ``k``, and the usage falls by one with each freed cell until it gets
+there, within 33 freed cells. The owner then fits within half the cap,
+where the shared limit never refuses it. Meanwhile the follower's bound of
+6 freed cells does not hold, and no bound is derived for it. A class 1 or 2
+owner gets the same rule, but class 0 is not held for it, so its class 0
+cells count as flush cells. A request other than an owner's that the
+shared limit refuses has no bound in freed cells.
 
 Five rules were worked through the review cases with
 ``doc/derivations/admission.py`` (commit f7e996a for the first four, f0a6397
@@ -1299,6 +1326,12 @@ The model still drops nothing in ``class_priority`` under two holders,
 where the RTL dropped class 0 frames, so the RTL runs decide. Under the
 class rule the model and the RTL drop the same frames, one of class 2 and
 two of class 1, which the arithmetic of Cell buffer and caps requires.
+
+The model's ``pairs`` rule adds the class 0 pair of set-asides and the hold
+of the other ports at half the cap while the shared limit refuses a full
+owner. It gives exactly the figures of the class rule in every row of the
+table (``--rules classes,pairs``), so these cases do not reach the
+situations of review cases T6 to T8 in the model.
 
 SYNC time-out
 ^^^^^^^^^^^^^

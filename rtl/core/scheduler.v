@@ -882,7 +882,8 @@ module scheduler #(
   // that waits with more than the 3 cells of the shortest frames, and the follower the
   // first that waits with 3 cells. They take alternate freed cells up to their own counts,
   // and each keeps its entry across the other's grant. One entry per port, and at most
-  // one owner and one follower per card (or for the multicast cap).
+  // one owner and one follower per card (or for the multicast cap) in class 0 and one
+  // pair in classes 1 and 2.
   reg  [5:0]  aside_valid;
   reg  [5:0]  aside_follower;
   reg  [5:0]  aside_multicast;
@@ -895,27 +896,35 @@ module scheduler #(
   reg  [71:0] card_room;
   reg  [5:0]  partner_valid;
   reg  [17:0] partner_port;
+  reg  [5:0]  lower_beside;
+  reg  [5:0]  aside_used;
+  reg  [5:0]  aside_group;
   reg  [5:0]  aside_phase;
+  reg  [5:0]  aside_held;
   reg  [5:0]  aside_match;
   reg  [11:0] entry_room;
   reg  [11:0] matched_room;
   integer     entry;
 
   // Look up the room under the cap that the entries leave to the asking port. The port's
-  // own entry and the other entry of its card give the same room, and so do the two
-  // entries of a card for any other port, so the rooms of the matching entries are ORed.
+  // own entry and the other entry of its pair give the same room, and so do the two
+  // entries of a pair for any other port, so the rooms of the matching entries are ORed.
+  // Class 0 reads its own pair only. Classes 1 and 2 read theirs, whose rooms count the
+  // class 0 pair as well, or the class 0 pair when the card has no lower class entry.
   always @(*) begin
     matched_room = 12'd0;
     for (entry = 0; entry < 6; entry = entry + 1) begin
       aside_match[entry] = aside_valid[entry] & (aside_multicast[entry] == admit_multicast) &
                            (aside_card[6*entry +: 6] == admit_card);
+      aside_group[entry] = aside_match[entry] & (aside_top[entry] == admit_top);
+      aside_used[entry] = aside_match[entry] & (admit_top ? aside_top[entry] : ~lower_beside[entry]);
       if (admit_port == entry[2:0])
         entry_room = holder_room[12*entry +: 12];
       else if (partner_valid[entry] && partner_port[3*entry +: 3] == admit_port)
         entry_room = partner_room[12*entry +: 12];
       else
         entry_room = card_room[12*entry +: 12];
-      if (aside_match[entry])
+      if (aside_used[entry])
         matched_room = matched_room | entry_room;
     end
   end
@@ -931,13 +940,15 @@ module scheduler #(
   reg  [9:0]  class0_reserve;
   wire [9:0]  class0_room = admit_top ? 10'd0 : class0_reserve;
   wire [11:0] class_need = {1'b0, admit_need} + {2'd0, class0_room};
-  wire        entries_seen = (admit_multicast | ~admit_top) ? |aside_match : |(aside_match & aside_top);
+  wire [9:0]  lower_cap = ucast_cap < LOWER_ROOM ? ucast_cap : LOWER_ROOM;
+  wire        entries_seen = |aside_used;
 
   // Grant cells above the first half of a cap only within the shared limit of the buffer
   wire [9:0]  admit_half = admit_multicast ? {1'b0, mcast_cap[9:1]} : {1'b0, ucast_cap[9:1]};
   reg  [11:0] shared_room;
   wire        shared_fits = ({5'd0, admit_cells} <= shared_room[10:0]) & ~shared_room[11];
   wire        above_half = admit_need > {1'b0, admit_half};
+  reg         shared_held;
 
   // Take the room from the entries' registered rooms, or the cap when no entry matches, so
   // that no subtraction lies between the request and the compare
@@ -1030,9 +1041,9 @@ module scheduler #(
   // then, to keep the entries off the admission path.
   wire    answered_wait = (answer == 2'd2) & sweep_done;
   wire    answered_other = (answer == 2'd1) | (answer == 2'd3);
-  wire    owner_taken = |(aside_match & ~aside_follower);
-  wire    follower_taken = |(aside_match & aside_follower);
-  wire    aside_fits = {5'd0, admit_cells} + {1'b0, class0_room} <= admit_cap;
+  wire    owner_taken = |(aside_group & ~aside_follower);
+  wire    follower_taken = |(aside_group & aside_follower);
+  wire    aside_fits = {4'd0, admit_cells} <= (admit_top ? admit_cap[9:0] : lower_cap);
   wire    open_owner = answered_wait & ~admit_holder & ~owner_taken &
                        (admit_cells > SHORTEST_NEED) & aside_fits;
   wire    open_follower = answered_wait & ~admit_holder & ~follower_taken &
@@ -1052,6 +1063,10 @@ module scheduler #(
     end
 
   reg  [35:0] grown_cells;
+  reg  [5:0]  grow_step;
+  reg  [35:0] same_card;
+  integer     same_entry;
+  integer     same_pair;
   reg  [5:0]  grown_phase;
   reg  [5:0]  next_valid;
   reg  [35:0] next_cells;
@@ -1061,10 +1076,29 @@ module scheduler #(
   reg  [35:0] partner_cells;
   reg  [5:0]  next_partner_valid;
   reg  [17:0] next_partner_port;
+  reg  [5:0]  next_lower_beside;
+  reg  [41:0] top_cells;
+  reg  [35:0] top_owner_cells;
+  reg  [11:0] top_follower_cells;
+  reg  [7:0]  pair_used;
+  reg  [7:0]  own_used;
+  reg  [7:0]  all_used;
+  reg  [1:0]  pair_step;
+  reg  [1:0]  own_step;
+  reg  [2:0]  all_step;
+  reg  [5:0]  partner_step;
+  reg  [5:0]  top_owner_step;
+  reg  [5:0]  top_follower_step;
+  reg  [5:0]  partner_held;
+  reg  [5:0]  top_held;
+  reg  [5:0]  full_held;
   reg  [71:0] next_holder_room;
   reg  [71:0] next_partner_room;
   reg  [71:0] next_card_room;
   reg  [9:0]  entry_cap;
+  reg  [9:0]  holder_cap;
+  reg  [9:0]  partner_cap;
+  reg  [9:0]  card_cap;
   reg         partner_phase;
   integer     grow;
   integer     room_entry;
@@ -1075,12 +1109,15 @@ module scheduler #(
   always @(*) begin
     grown_cells = aside_cells;
     grown_phase = aside_phase;
+    grow_step = 6'd0;
     for (grow = 0; grow < 6; grow = grow + 1)
       if (aside_valid[grow] && (aside_multicast[grow] ? mcast_pop && aside_card[6*grow +: 2] == mcast_pop_class :
                                 pop_free && aside_card[6*grow +: 6] == free_card)) begin
         grown_phase[grow] = ~aside_phase[grow];
-        if (!aside_phase[grow] && aside_cells[6*grow +: 6] < aside_need[6*grow +: 6])
+        if (!aside_phase[grow] && aside_cells[6*grow +: 6] < aside_need[6*grow +: 6]) begin
           grown_cells[6*grow +: 6] = aside_cells[6*grow +: 6] + 6'd1;
+          grow_step[grow] = 1'b1;
+        end
       end
   end
 
@@ -1091,19 +1128,20 @@ module scheduler #(
     next_card = aside_card;
     next_multicast = aside_multicast;
 
-    // Close an entry whose need no longer fits under a cap that the host lowered
+    // Close an entry whose need no longer fits under a cap that the host lowered. Compare a
+    // lower class entry with the cap as written, because class0_reserve follows a cycle late.
     for (grow = 0; grow < 6; grow = grow + 1)
-      if ({4'd0, aside_need[6*grow +: 6]} + (aside_top[grow] ? 10'd0 : class0_reserve) >
-          (aside_multicast[grow] ? mcast_cap : ucast_cap))
+      if ({4'd0, aside_need[6*grow +: 6]} >
+          (!aside_top[grow] ? lower_cap : aside_multicast[grow] ? mcast_cap : ucast_cap))
         next_valid[grow] = 1'b0;
 
     if (answered_other)
       next_valid[admit_port] = 1'b0;
 
-    // Start a new entry out of phase with the other holder of its card
+    // Start a new entry out of phase with the other holder of its pair
     partner_phase = 1'b1;
     for (grow = 0; grow < 6; grow = grow + 1)
-      if (aside_match[grow] && next_valid[grow])
+      if (aside_group[grow] && next_valid[grow])
         partner_phase = next_phase[grow];
     if (open_owner || open_follower) begin
       next_valid[admit_port] = 1'b1;
@@ -1114,28 +1152,83 @@ module scheduler #(
     end
   end
 
-  // Work out the room left to each holder and to any other port of its card from the grown
+  // Work out the room left to each holder and to any other port of its pair from the grown
   // cells, with the entries as registered. A request comes at least two cycles after the
-  // answer that opened or closed an entry, so the rooms never lag a request.
-  always @(*)
+  // answer that opened or closed an entry, so the rooms never lag a request. The rooms of
+  // a class 1 or 2 pair count the class 0 pair's cells too. A pair has one owner and one
+  // follower of at most 3 cells, so every cell count is picked by an AND-OR, not a chain.
+  always @(*) begin
+    for (room_entry = 0; room_entry < 6; room_entry = room_entry + 1)
+      full_held[room_entry] = aside_held[room_entry] &
+                              (aside_cells[6*room_entry +: 6] == aside_need[6*room_entry +: 6]);
+
     for (room_entry = 0; room_entry < 6; room_entry = room_entry + 1) begin
       partner_cells[6*room_entry +: 6] = 6'd0;
+      top_owner_cells[6*room_entry +: 6] = 6'd0;
+      top_follower_cells[2*room_entry +: 2] = 2'd0;
       next_partner_valid[room_entry] = 1'b0;
       next_partner_port[3*room_entry +: 3] = 3'd0;
+      next_lower_beside[room_entry] = 1'b0;
+      partner_held[room_entry] = 1'b0;
+      top_held[room_entry] = 1'b0;
+      partner_step[room_entry] = 1'b0;
+      top_owner_step[room_entry] = 1'b0;
+      top_follower_step[room_entry] = 1'b0;
       for (room_pair = 0; room_pair < 6; room_pair = room_pair + 1)
-        if (room_pair != room_entry && aside_valid[room_pair] &&
-            aside_multicast[room_pair] == aside_multicast[room_entry] &&
-            aside_card[6*room_pair +: 6] == aside_card[6*room_entry +: 6]) begin
-          partner_cells[6*room_entry +: 6] = grown_cells[6*room_pair +: 6];
-          next_partner_valid[room_entry] = 1'b1;
-          next_partner_port[3*room_entry +: 3] = room_pair[2:0];
+        if (room_pair != room_entry && aside_valid[room_pair] && same_card[6*room_entry + room_pair]) begin
+          if (aside_top[room_pair] == aside_top[room_entry]) begin
+            partner_cells[6*room_entry +: 6] = partner_cells[6*room_entry +: 6] | aside_cells[6*room_pair +: 6];
+            partner_step[room_entry] = partner_step[room_entry] | grow_step[room_pair];
+            partner_held[room_entry] = partner_held[room_entry] | full_held[room_pair];
+            next_partner_valid[room_entry] = 1'b1;
+            next_partner_port[3*room_entry +: 3] = next_partner_port[3*room_entry +: 3] | room_pair[2:0];
+          end else if (aside_top[room_pair] && aside_follower[room_pair]) begin
+            top_follower_cells[2*room_entry +: 2] = top_follower_cells[2*room_entry +: 2] |
+                                                    aside_cells[6*room_pair +: 2];
+            top_follower_step[room_entry] = top_follower_step[room_entry] | grow_step[room_pair];
+          end else if (aside_top[room_pair]) begin
+            top_owner_cells[6*room_entry +: 6] = top_owner_cells[6*room_entry +: 6] | aside_cells[6*room_pair +: 6];
+            top_owner_step[room_entry] = top_owner_step[room_entry] | grow_step[room_pair];
+            top_held[room_entry] = top_held[room_entry] | full_held[room_pair];
+          end else begin
+            next_lower_beside[room_entry] = 1'b1;
+          end
         end
+      top_cells[7*room_entry +: 7] = {1'b0, top_owner_cells[6*room_entry +: 6]} +
+                                     {5'd0, top_follower_cells[2*room_entry +: 2]};
+
+      // Take half the cap for every port but an owner that the shared limit holds once its
+      // set-aside is full, so the card drains to where the owner's packet is never refused
       entry_cap = aside_multicast[room_entry] ? mcast_cap : ucast_cap;
-      next_holder_room[12*room_entry +: 12] = {2'd0, entry_cap} - {6'd0, partner_cells[6*room_entry +: 6]};
-      next_partner_room[12*room_entry +: 12] = {2'd0, entry_cap} - {6'd0, grown_cells[6*room_entry +: 6]};
-      next_card_room[12*room_entry +: 12] = next_holder_room[12*room_entry +: 12] -
-                                            {6'd0, grown_cells[6*room_entry +: 6]};
+      holder_cap = (partner_held[room_entry] | top_held[room_entry]) ? {1'b0, entry_cap[9:1]} : entry_cap;
+      partner_cap = (full_held[room_entry] | top_held[room_entry]) ? {1'b0, entry_cap[9:1]} : entry_cap;
+      card_cap = (full_held[room_entry] | partner_held[room_entry] | top_held[room_entry]) ?
+                 {1'b0, entry_cap[9:1]} : entry_cap;
+      // Subtract this cycle's growth last, because it comes late from the dequeue
+      pair_used = top_cells[7*room_entry +: 7] + {1'b0, partner_cells[6*room_entry +: 6]};
+      own_used = top_cells[7*room_entry +: 7] + {1'b0, aside_cells[6*room_entry +: 6]};
+      all_used = pair_used + {1'b0, aside_cells[6*room_entry +: 6]};
+      pair_step = {1'b0, top_owner_step[room_entry]} + {1'b0, top_follower_step[room_entry]} +
+                  {1'b0, partner_step[room_entry]};
+      own_step = {1'b0, top_owner_step[room_entry]} + {1'b0, top_follower_step[room_entry]} +
+                 {1'b0, grow_step[room_entry]};
+      all_step = {1'b0, pair_step} + {2'd0, grow_step[room_entry]};
+      next_holder_room[12*room_entry +: 12] = ({2'd0, holder_cap} - {4'd0, pair_used}) - {10'd0, pair_step};
+      next_partner_room[12*room_entry +: 12] = ({2'd0, partner_cap} - {4'd0, own_used}) - {10'd0, own_step};
+      next_card_room[12*room_entry +: 12] = ({2'd0, card_cap} - {4'd0, all_used}) - {9'd0, all_step};
     end
+  end
+
+  // Compare the cards of every two entries a cycle ahead, to keep the compare off the rooms
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      same_card <= 36'd0;
+    else
+      for (same_entry = 0; same_entry < 6; same_entry = same_entry + 1)
+        for (same_pair = 0; same_pair < 6; same_pair = same_pair + 1)
+          same_card[6*same_entry + same_pair] <=
+            (next_card[6*same_entry +: 6] == next_card[6*same_pair +: 6]) &
+            (next_multicast[same_entry] == next_multicast[same_pair]);
 
   // Register the rooms a cycle ahead of the requests that read them. A cap write reaches
   // them one cycle after the cap, which is still before the cycle after its acknowledge.
@@ -1146,12 +1239,14 @@ module scheduler #(
       card_room <= 72'd0;
       partner_valid <= 6'd0;
       partner_port <= 18'd0;
+      lower_beside <= 6'd0;
     end else begin
       holder_room <= next_holder_room;
       partner_room <= next_partner_room;
       card_room <= next_card_room;
       partner_valid <= next_partner_valid;
       partner_port <= next_partner_port;
+      lower_beside <= next_lower_beside;
     end
 
   always @(posedge clk or negedge reset_n)
@@ -1164,7 +1259,17 @@ module scheduler #(
       aside_need <= 36'd0;
       aside_cells <= 36'd0;
       aside_phase <= 6'd0;
+      aside_held <= 6'd0;
+      shared_held <= 1'b0;
     end else begin
+      shared_held <= above_half & ~shared_fits;
+
+      // Mark an owner that the shared limit holds at each of its wait answers
+      if (open_owner || (answered_wait && admit_holder && !aside_follower[admit_port]))
+        aside_held[admit_port] <= shared_held;
+      else if (open_follower)
+        aside_held[admit_port] <= 1'b0;
+
       aside_valid <= next_valid;
       aside_multicast <= next_multicast;
       aside_card <= next_card;
