@@ -163,17 +163,24 @@ all listed here.
    scheduler's size (item 4) is the cause that X1 and X2 point at, and X3's
    worst core paths have still to be read.
 2. The floorplan regions are now used for the fabric, credit, Ethernet,
-   SDRAM and USB bridge logic. They stopped the static placer in `runs/fpga-pnr-3` because
-   its strict legaliser searches outward from where the analytical stage left
-   a cell and never ends for a cluster split between regions, a cell type
-   without a site in the region or an overfull region. `flow/regions.py`
-   avoids the three cases (`runs/fpga-place-6`). The annealer's swaps leave
-   a few region cells outside their region (6 and 14 of 16,466, up to 14
-   tiles out). Regions for the core units, tried in six forms, did not raise
-   the core clock's estimate on both seeds and are not used, and a region
-   for the scheduler made the three-class image worse (run X2 of
-   `runs/fpga-pnr-12`). The credit region was widened to 25 tiles for the
-   phase training's logic (5c6b1c2).
+   SDRAM and USB bridge logic. They stopped the static placer in
+   `runs/fpga-pnr-3` because its strict legaliser searches outward from
+   where the analytical stage left a cell and never ends for a cluster split
+   between regions, a cell type without a site in the region or an overfull
+   region. `flow/regions.py` avoids the three cases (`runs/fpga-place-6`).
+   The annealer's swaps leave a few region cells outside their region (6 and
+   14 of 16,466, up to 14 tiles out). Regions for the core units, tried in
+   six forms, did not raise the core clock's estimate on both seeds and are
+   not used, and a region for the scheduler made the three-class image worse
+   (run X2 of `runs/fpga-pnr-12`). The credit region was widened to 25 tiles
+   for the phase training's logic (5c6b1c2). A region for the cell buffer
+   alone lowered the core estimate of X3 from 41.96 to 40.17 MHz
+   (`runs/fpga-pnr-13`). `flow/regions.py` assigns a cluster to the region
+   that most of its cell names point at, and synthesis names some core-clock
+   cells after nets of another unit: in run Y3 a carry chain of the core
+   clock named after a net of the credit receiver was held in the credit
+   region, 83 tiles from its sources, and became the worst core path of the
+   placement.
 3. The segmenter synthesizes to 18,995 LUT4 and 51 DP16KD with three
    classes at 77e6b04 (18,571 with the RTL of release 1.0), against the
    9,000 LUTs of the estimate, mostly in the 576-bit row paths of the
@@ -188,20 +195,25 @@ all listed here.
    meet in one register. That the merge copies always equal the originals
    rests on an induction argument, and the whole-packer equivalence run did
    not finish.
-4. The scheduler is the largest unit of the three-class image: 10,897
-   LUT4 alone at a38ff31 (11,822 before the shared refill steps, the
-   decoded queue flags and the registered charge of that branch), against
-   the 3,500 LUTs of the estimate, and 20,598 placed logic cells in run X1.
-   Most of it is the per-card token counts of the three credit banks (about
-   3,300 cells), which charge a multicast cell to 64 cards in one cycle,
-   and the 195 queue flags of the cell buffer. A bank with its token counts
-   in distributed RAM is estimated at 1,250 cells against 1,672 and is not
-   built. Out of context it meets 66.7 MHz: 72.21 and 69.27 MHz on seeds 1
-   and 2 at a38ff31 with three classes, the worst paths from `select_card`
-   through a token read (`runs/scheduler-ooc`). It uses 10 DP16KD against
-   the plan's 8. Two terms of the registered charge (a bitmap arriving, and
-   a card going down, in the decision's own cycle) were never exercised by
-   the unit test and rest on reading the RTL.
+4. The scheduler is the largest unit of the three-class image: 18,296
+   TRELLIS_COMB and 4,558 TRELLIS_FF out of context at b9611f0 with the
+   class rules, the per-class multicast caps, the shared limit and the
+   class 0 set-aside pair (17,201 and 4,518 at 9c9f156), against the 3,500
+   LUTs of the estimate, and 20,757 placed logic cells in run Y1. Most of it
+   is the per-card token counts of the three credit banks (about 3,300
+   cells), which charge a multicast cell to 64 cards in one cycle, the
+   admission set-asides and the 195 queue flags of the cell buffer. A bank
+   with its token counts in distributed RAM is estimated at 1,250 cells
+   against 1,672 and is not built. Out of context it meets 66.7 MHz with
+   less margin than before: 68.67 and 68.14 MHz on seeds 1 and 2 at
+   b9611f0 (73.23 and 69.29 at 9c9f156, `runs/class-admission`). It uses 10
+   DP16KD against the plan's 8. Two terms of the registered charge (a
+   bitmap arriving, and a card going down, in the decision's own cycle)
+   were never exercised by the unit test and rest on reading the RTL. A
+   pop now clears its queue's flag a cycle late behind a masked output
+   (8570de3, design review cases A55 and A56), which `make -C tb/scheduler
+   equiv` compares cycle for cycle with the cell buffer of 9eae6d8 outside
+   CI; `arrival_class`, added later, has no reference there.
 5. The hold check and the routed crossing check pass on the two-class image
    of b1ccabc on seeds 1 to 4 (`runs/fpga-pnr-11`), where seeds 1 to 5 of
    `runs/fpga-pnr-5` had 380 to 406 hold violations on crossings between
@@ -502,25 +514,35 @@ all listed here.
     and caps); it stays outside the review set as a listed miss until its
     check is decided. A class 1 or 2 stream to one card runs one maximum
     packet at a time, which doubles the admission model's wait in `in_phase`
-    (11.6 to 22.0 us, the case passes). A class 0 large packet behind class
-    0 small packets, while a lower-class port owns the set-aside, has no
-    derived bound. `tb/segmenter`'s admission model has neither the class
-    rule nor the shared limit of item 27.
-27. The multicast queues of each class have their own usage and
-    `MCAST_CAP`, with `MCAST_TOTAL` (132) over all classes (T2), and
-    `multicast_cap` passes 46 of 46 in the review set. Because two stalled
-    cards in groups of two classes could then fill the buffer (T5, shown by
-    the `tb/scheduler` case `shared_limit` with two classes only), a grant
-    that takes a card or a multicast class above half its cap needs the
-    buffer's total usage (`TOTAL_USAGE`) plus its cells within 165. Four
-    stalled holders leave 58 cells, five leave 25, six fill the buffer. A
-    request waiting on the shared limit has no bound in freed cells. A grant
-    reaches `TOTAL_USAGE` a cycle late, which relies on admission requests
-    coming at least two cycles after a grant, and no assertion checks that.
-    No top-level case shows T5 or checks that `TOTAL_USAGE` returns to
-    zero. With two classes a stalled class 0 group slowed a healthy card's
-    class 0 unicast in `tb/scheduler` to 162 cells in 4,000 cycles, which
-    has not been investigated.
+    (11.6 to 22.0 us, the case passes). Class 0 has a set-aside pair of its
+    own beside that of classes 1 and 2 (T6, T7, b9611f0), so its owner's 66
+    and follower's 6 freed-cell bounds hold beside a lower-class owner.
+    `tb/segmenter`'s admission model has neither the class rule, the pairs
+    nor the shared limit of item 27, and no top-level case reaches the rules
+    of T6 to T9: the far end's cells of every case run before and after them
+    are byte for byte the same.
+27. The multicast queues of each class have their own usage and `MCAST_CAP`,
+    with `MCAST_TOTAL` (132) over all classes (T2), and `multicast_cap`
+    passes 46 of 46 in the review set. Because two stalled cards in groups
+    of two classes could then fill the buffer (T5, shown by the
+    `tb/scheduler` case `shared_limit` with two classes only), a grant that
+    takes a card or a multicast class above half its cap needs the buffer's
+    total usage (`TOTAL_USAGE`) plus its cells within 165. Four stalled
+    holders leave 58 cells, five leave 25, six fill the buffer. While the
+    shared limit refuses an owner whose set-aside is full, the card's other
+    ports are held to half the cap, so the owner gets in within 2k + 33
+    freed cells, 99 for a maximum packet (T8, `shared_limit_owner`). Its
+    follower and the other refused requests have no bound in freed cells,
+    and a class 1 or 2 owner held by the limit does not hold back class 0. A
+    grant reaches `TOTAL_USAGE` a cycle late, and the held flag and the pair
+    rooms rely on admission requests at least three cycles apart, which
+    `tb/segmenter` checks (3 in 6,122 requests) and no assertion in the
+    scheduler does. A UCAST_CAP write below 66 no longer closes a
+    lower-class set-aside that still fits (T9). No top-level case shows T5;
+    `usage_idle` checks in `tb/scheduler` that every usage register returns
+    to zero. With two classes a stalled class 0 group slowed a healthy
+    card's class 0 unicast in `tb/scheduler` to 162 cells in 4,000 cycles,
+    which has not been investigated.
 28. Two test weaknesses found by the review of the three-class image are
     open: the loaded scanner lap check estimates the lap within about 8
     cycles of its 4-cycle margin (T3), and the top-level delivery check
