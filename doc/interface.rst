@@ -203,6 +203,41 @@ core clock returns, but its answer is never taken for the next access, and
 the next access is carried out. You should read back a register after a
 time-out to learn whether the timed-out write was applied.
 
+Resynchronization
+^^^^^^^^^^^^^^^^^
+
+When ``usb_clk`` stops, the host PLL loses lock and the host domain is reset
+(specification, Clocks and resets). If the bridge had begun to receive a
+command at that moment, the rest of that command would be read as a new one
+when the clock returns. The bridge therefore discards every received byte
+after such a reset until it has seen seven 0xFF bytes in a row, and only
+then takes command codes again. No run of seven 0xFF bytes fits in a
+command, because at most six address and data bytes follow a command code,
+and 0xFF is skipped where a command code is expected.
+
+When no answer byte arrives within 100 us of the last byte that you sent or
+received for a command, you must purge the chip's buffers, send seven 0xFF
+bytes and then send the command again. The bridge sends the first answer
+byte, and every record of a trace answer, within 4,096 ``host_clk`` cycles
+(68.3 us), so a missing byte means that the command or its answer was lost
+to a host domain reset. A write sent again may be applied twice, and
+a RESET write then holds its domains again. A host domain reset that comes
+while the bridge holds no part of a command (for example while it sends an
+answer) leaves it taking commands at once, and the seven 0xFF bytes are then
+skipped.
+
+.. table:: Bridge after a host domain reset
+
+   ====================================================  ==========================================
+   Host domain reset while                               Bridge after the reset
+   ====================================================  ==========================================
+   a command byte is on the bus (``usb_rd_n`` or         discards bytes until seven 0xFF
+   ``usb_oe_n`` low), waits in the bridge or is being
+   decoded, or the bridge is resynchronizing
+   the bridge waits for an answer or sends one           takes the next command byte
+   the board reset is asserted                           takes the next command byte
+   ====================================================  ==========================================
+
 Register map
 ------------
 
@@ -256,8 +291,9 @@ Resets seen from the host
 -------------------------
 
 You reset a domain by writing its bit in RESET (address 0x0002 of block
-0x0000), and the host domain only by ``board_reset_n``. The write is answered
-before the reset is applied. What each domain's reset does to the traffic is
+0x0000), and the host domain only by ``board_reset_n`` or by stopping
+``usb_clk`` (Resynchronization). The write is answered before the reset is
+applied. What each domain's reset does to the traffic is
 given in the specification, Domain resets.
 
 After a core reset every core register reads its reset value and answers

@@ -580,6 +580,7 @@ module fic_top #(
   host_bridge bridge (
     .host_clk(host_clk),
     .host_reset_n(host_reset_n),
+    .board_reset_n(board_reset_n),
     .usb_data_in(usb_data_in),
     .usb_data_out(usb_data_out),
     .usb_data_oe(),

@@ -4,6 +4,7 @@ module host_bridge #(
 ) (
   input  wire        host_clk,
   input  wire        host_reset_n,
+  input  wire        board_reset_n,
 
   // USB FIFO pins
   input  wire [7:0]  usb_data_in,
@@ -234,6 +235,12 @@ module host_bridge #(
   localparam TRACE_RECORD = 4'd11;
   localparam TRACE_BYTES = 4'd12;
   localparam RAISE     = 4'd13;
+  localparam START     = 4'd14;
+  localparam RESYNC    = 4'd15;
+
+  // Seven sync bytes in a row, longer than any command's address and data
+  localparam [7:0] SYNC_BYTE = 8'hff;
+  localparam [2:0] SYNC_LAST = 3'd6;
 
   // Stands in for a record that never arrived
   localparam [63:0] GAP_MARKER = 64'hc200_0000_0000_0000;
@@ -251,6 +258,8 @@ module host_bridge #(
   reg [15:0] trace_left;
   reg [63:0] trace_record;
   reg [2:0]  trace_byte;
+  reg [2:0]  sync_count;
+  reg        command_open;
 
   // Take the words of this command, and drop any left by an earlier one
   wire trace_ours = trace_streaming && !trace_word[68] && trace_word[67:64] == trace_tag;
@@ -276,7 +285,7 @@ module host_bridge #(
 
   always @(posedge host_clk or negedge bridge_reset_n)
     if (!bridge_reset_n) begin
-      state <= COMMAND;
+      state <= START;
       command <= 8'd0;
       data_index <= 2'd0;
       respond_index <= 3'd0;
@@ -290,20 +299,28 @@ module host_bridge #(
       trace_record <= 64'd0;
       trace_byte <= 3'd0;
       trace_request <= 1'b0;
-      trace_count <= 16'd0;
-      trace_tag <= 4'd0;
+      sync_count <= 3'd0;
       local_select <= 1'b0;
       local_write <= 1'b0;
       local_addr <= 12'd0;
       local_wdata <= 32'd0;
       core_request <= 1'b0;
-      core_tag <= 1'b0;
-      core_write <= 1'b0;
-      core_addr <= 16'd0;
-      core_wdata <= 32'd0;
       timeouts <= 16'd0;
     end else begin
       case (state)
+        START: begin
+          sync_count <= 3'd0;
+          state <= command_open ? RESYNC : COMMAND;
+        end
+
+        // Drop bytes until the host's sync bytes
+        RESYNC:
+          if (!receive_empty) begin
+            sync_count <= (receive_byte == SYNC_BYTE) ? sync_count + 3'd1 : 3'd0;
+            if (receive_byte == SYNC_BYTE && sync_count == SYNC_LAST)
+              state <= COMMAND;
+          end
+
         COMMAND:
           if (!receive_empty) begin
             command <= receive_byte;
@@ -313,28 +330,23 @@ module host_bridge #(
           end
 
         ADDRESS_H:
-          if (!receive_empty) begin
-            core_addr[15:8] <= receive_byte;
+          if (!receive_empty)
             state <= ADDRESS_L;
-          end
 
         ADDRESS_L:
           if (!receive_empty) begin
-            core_addr[7:0] <= receive_byte;
             data_index <= 2'd0;
             state <= (command == 8'h01) ? DATA : ACCESS;
           end
 
         DATA:
           if (!receive_empty) begin
-            core_wdata <= {core_wdata[23:0], receive_byte};
             data_index <= data_index + 2'd1;
             if (data_index == 2'd3)
               state <= ACCESS;
           end
 
         ACCESS: begin
-          core_write <= (command == 8'h01);
           wait_count <= 16'd0;
           if (trace_command) begin
             status <= STATUS_OK;
@@ -342,8 +354,6 @@ module host_bridge #(
             if (core_addr == 16'd0)
               state <= RESPOND;
             else begin
-              trace_tag <= trace_tag + 4'd1;
-              trace_count <= core_addr;
               trace_left <= core_addr;
               trace_request <= 1'b1;
               state <= TRACE_WAIT;
@@ -354,10 +364,8 @@ module host_bridge #(
             local_addr <= core_addr[11:0];
             local_wdata <= core_wdata;
             state <= WAIT_LOCAL;
-          end else begin
-            core_tag <= !core_tag;
+          end else
             state <= RAISE;
-          end
         end
 
         // Raise the request a cycle after the tag, so the router never sees the new request
@@ -464,11 +472,62 @@ module host_bridge #(
       endcase
     end
 
+  // Keep the request fields through a loss of host PLL lock
+  // A host reset drops core_request and trace_request alone, so the far side takes a raised
+  // request whole or not at all. The board reset can release these flops at any time,
+  // because the decoder is still held in START then.
+  always @(posedge host_clk or negedge board_reset_n)
+    if (!board_reset_n) begin
+      core_tag <= 1'b0;
+      core_write <= 1'b0;
+      core_addr <= 16'd0;
+      core_wdata <= 32'd0;
+      trace_count <= 16'd0;
+      trace_tag <= 4'd0;
+    end else
+      case (state)
+        ADDRESS_H:
+          if (!receive_empty)
+            core_addr[15:8] <= receive_byte;
+
+        ADDRESS_L:
+          if (!receive_empty)
+            core_addr[7:0] <= receive_byte;
+
+        DATA:
+          if (!receive_empty)
+            core_wdata <= {core_wdata[23:0], receive_byte};
+
+        ACCESS: begin
+          core_write <= (command == 8'h01);
+          if (trace_command) begin
+            if (core_addr != 16'd0) begin
+              trace_tag <= trace_tag + 4'd1;
+              trace_count <= core_addr;
+            end
+          end else if (core_addr[15:12] != 4'h0)
+            core_tag <= !core_tag;
+        end
+
+        default: ;
+      endcase
+
+  // Note whether a host reset would cut a command
+  // A command is open from its first byte on the bus until it is decoded, and through a
+  // resynchronization. The flag holds through the host reset and sends START to RESYNC.
+  always @(posedge host_clk or negedge board_reset_n)
+    if (!board_reset_n)
+      command_open <= 1'b0;
+    else if (state != START)
+      command_open <= state == RESYNC || state == ADDRESS_H || state == ADDRESS_L ||
+                      state == DATA || !receive_empty ||
+                      bus_state == BUS_TURN || bus_state == BUS_READ;
+
   // Build response bytes
   always @(*) begin
     receive_take = !receive_empty &&
                    (state == COMMAND || state == ADDRESS_H || state == ADDRESS_L ||
-                    state == DATA);
+                    state == DATA || state == RESYNC);
     transmit_push = (state == COUNT || state == TRACE_BYTES) && (transmit_count < 5'd15);
     if (state == TRACE_BYTES)
       transmit_byte = trace_record[63:56];

@@ -121,14 +121,39 @@ module reset_control #(
   wire known = (reg_addr <= ADDRESS_MESSAGES_LOST);
   wire writable = (reg_addr >= ADDRESS_RESET) && (reg_addr <= ADDRESS_CLOCKS);
 
+  wire reset_write = access && reg_write && reg_addr == ADDRESS_RESET;
+
+  // Keep the held resets through a loss of host PLL lock
+  // Only the board reset clears the requests, and a host reset reloads the hold, so a
+  // reset written before usb_clk stopped lasts until HOLD_CYCLES after the host domain
+  // leaves reset. The board reset can release these flops at any time, because the host
+  // domain is still in reset then and nothing changes them.
+  always @(posedge host_clk or negedge board_reset_n)
+    if (!board_reset_n) begin
+      pending <= {DOMAINS{1'b0}};
+      request <= {DOMAINS{1'b0}};
+    end else if (reset_write)
+      pending <= pending | reg_wdata[DOMAINS-1:0];
+    else if (pending != {DOMAINS{1'b0}}) begin
+      request <= request | pending;
+      pending <= {DOMAINS{1'b0}};
+    end else if (hold_count == 0)
+      request <= {DOMAINS{1'b0}};
+
+  // Count the hold after the acknowledge
+  always @(posedge host_clk or negedge host_reset_n)
+    if (!host_reset_n)
+      hold_count <= HOLD_LOAD;
+    else if (!reset_write && pending != {DOMAINS{1'b0}})
+      hold_count <= HOLD_LOAD;
+    else if (!reset_write && hold_count != 0)
+      hold_count <= hold_count - 1'b1;
+
   always @(posedge host_clk or negedge host_reset_n)
     if (!host_reset_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
       reg_error <= 1'b0;
-      pending <= {DOMAINS{1'b0}};
-      request <= {DOMAINS{1'b0}};
-      hold_count <= 0;
       lock_seen <= 3'b000;
       lock_lost <= 3'b000;
       clock_seen <= 6'd0;
@@ -150,18 +175,6 @@ module reset_control #(
         endcase
       else if (access)
         reg_rdata <= 32'd0;
-
-      // Hold the requested resets for HOLD_CYCLES after the acknowledge
-      if (access && reg_write && reg_addr == ADDRESS_RESET)
-        pending <= pending | reg_wdata[DOMAINS-1:0];
-      else if (pending != {DOMAINS{1'b0}}) begin
-        request <= request | pending;
-        pending <= {DOMAINS{1'b0}};
-        hold_count <= HOLD_LOAD;
-      end else if (hold_count != 0)
-        hold_count <= hold_count - 1'b1;
-      else
-        request <= {DOMAINS{1'b0}};
 
       // Keep sticky loss flags, cleared by writing one
       lock_seen <= lock_now;

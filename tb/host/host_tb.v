@@ -22,6 +22,7 @@ module host_tb;
   reg core_clk = 1'b0;
   reg other_clk = 1'b0;
   reg board_reset_n = 1'b0;
+  reg host_lock = 1'b1;
 
   always begin
     #10000;
@@ -66,7 +67,7 @@ module host_tb;
   wire        local_error;
 
   reset_control resets (
-    .board_reset_n(board_reset_n), .pll_lock(3'b111), .host_lock(1'b1),
+    .board_reset_n(board_reset_n), .pll_lock(3'b111), .host_lock(host_lock),
     .fab_clocks_running(1'b1), .crd_clocks_running(1'b1), .clock_lost(6'd0),
     .messages_lost(32'h0000_0017),
     .rx_clk({6{other_clk}}), .eth_tx_clk(other_clk), .core_clk(core_clk),
@@ -91,7 +92,7 @@ module host_tb;
   wire [15:0] timeouts;
 
   host_bridge bridge (
-    .host_clk(usb_clk), .host_reset_n(host_reset_n),
+    .host_clk(usb_clk), .host_reset_n(host_reset_n), .board_reset_n(board_reset_n),
     .usb_data_in(usb_data), .usb_data_out(usb_data_out), .usb_data_oe(usb_data_oe),
     .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n),
     .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
@@ -356,6 +357,38 @@ module host_tb;
     check(errors == 0, "15 core resets, each applied once, every access after it correct");
     $display("  %0d accesses reached the bus within three core cycles of the release", first_cycle_hits);
     check(first_cycle_hits > 0, "an access reached the bus right after a core reset ended");
+
+    // Drop the host PLL lock after three bytes of a write, then resynchronize
+    host.claim;
+    host.put_byte(8'h01);
+    host.put_byte(8'h20);
+    host.put_byte(8'h05);
+    wait (host.to_head == host.to_tail);
+    repeat (4) @(posedge usb_clk);
+    #(3000);
+    host_lock = 1'b0;
+    #(1000000);
+    host_lock = 1'b1;
+    wait (host_reset_n);
+    host.put_byte(8'h01);
+    host.put_byte(8'h00);
+    host.put_byte(8'h02);
+    host.put_byte(8'h00);
+    host.busy = 1'b0;
+    requests_before = core_resets;
+    host.reg_read(16'h0001, data, status);
+    check(status == 8'hff && host.from_head == host.from_tail,
+          "rest of the cut write and the next read dropped after a host PLL loss");
+    host.protocol_errors = host.protocol_errors - 1;
+    host.claim;
+    for (number = 0; number < 7; number = number + 1)
+      host.put_byte(8'hff);
+    host.busy = 1'b0;
+    host.reg_read(16'h0001, data, status);
+    check(status == 0 && data == 32'h0001_0000 && core_resets == requests_before,
+          "VERSION read after seven sync bytes, no reset applied");
+    host.reg_read(16'h2005, data, status);
+    check(status == 0 && data == expected[128 + 5], "core read after the resynchronization");
 
     check(host.protocol_errors == 0 && host.bus_faults == 0, "no framing or bus fault on the USB FIFO");
     check(host.short_answers == 0, "every read answer carries four data bytes");

@@ -28,7 +28,7 @@ REVIEW_CASES = startup stalled_card in_phase slow_card slow_share lost_rx_clock 
                trace_load trace_trigger trace_start credit_wide_eye multicast_cap class_priority_fit
 HOST_CASES = mdio host_paths alone_rx0 alone_rx1 alone_rx2 alone_rx3 alone_rx4 alone_rx5 alone_eth_tx alone_core \
              alone_fab_tx alone_crd_rx alone_sdram alone_host alone_host_clock sync_lost slot_pair class_upset alone_rx0_cut_short \
-             invalid_class sweep_last_message board_reset_trace
+             invalid_class sweep_last_message board_reset_trace host_clock_hold host_clock_request host_clock_command
 PLANTED_CASES = mdio_late_phy mdio_expect host_paths_expect alone_rx0_expect alone_eth_tx_expect alone_core_expect \
                 alone_fab_tx_expect alone_crd_rx_expect alone_sdram_expect alone_host_expect alone_host_clock_expect \
                 sync_lost_expect \
@@ -37,7 +37,7 @@ PLANTED_CASES = mdio_late_phy mdio_expect host_paths_expect alone_rx0_expect alo
                 board_reset_trace_expect
 
 # Cases that fail on the RTL, each judged against its listed misses in known_misses.txt
-MISS_CASES = host_clock_hold host_clock_request host_clock_command
+MISS_CASES =
 
 # connector_pull at ten pull settings around the committed 15 and 10, a release step
 SWEEP_CASES = $(foreach after,13 14 15 16 17,$(foreach down,10 12,connector_pull_$(after)_$(down)))

@@ -2685,6 +2685,7 @@ module top_tb;
     realtime   rose;
     integer    index;
     integer    extra;
+    reg        resynchronized;
     begin
       host.claim;
       host.discard_pending;
@@ -2769,6 +2770,20 @@ module top_tb;
         host.put_byte(8'h00);
         host.put_byte(8'h01);
 
+        // Resynchronize as the host protocol asks when no answer comes
+        host.get_byte(header, received);
+        resynchronized = !received;
+        if (!received) begin
+          $display("[%0.1f us] no answer to the read, sending the sync bytes and the read again", now_us());
+          host.from_head = host.from_tail;
+          for (index = 0; index < 7; index = index + 1)
+            host.put_byte(8'hff);
+          host.put_byte(8'h02);
+          host.put_byte(8'h00);
+          host.put_byte(8'h01);
+        end else
+          host.from_head = host.from_head - 1;
+
         // Take every answer byte, the cut write's answer allowed ahead of the read's
         #(5000000);
         host_clock_watch = 1'b0;
@@ -2785,8 +2800,8 @@ module top_tb;
           host.get_byte(value, received);
           data = {data[23:0], value};
         end
-        $display("  answer %h, status %0d, data %h, received %0d, %0d bytes of the cut write's answer before it",
-                 header, answer, data, received, extra);
+        $display("  answer %h, status %0d, data %h, received %0d, %0d bytes of the cut write's answer before it%0s",
+                 header, answer, data, received, extra, resynchronized ? ", after the sync bytes" : "");
         check(received && header == 8'h82 && answer == 8'd0 && data == 32'h0001_0000,
               "read of VERSION after the restart answered with VERSION");
         check(!host_clock_rx0_reset, "no domain reset that the host did not write (rx0 untouched)");

@@ -94,7 +94,7 @@ module trace_tb;
   wire [15:0] timeouts;
 
   host_bridge bridge (
-    .host_clk(usb_clk), .host_reset_n(host_reset_n),
+    .host_clk(usb_clk), .host_reset_n(host_reset_n), .board_reset_n(host_reset_n),
     .usb_data_in(usb_data), .usb_data_out(usb_data_out), .usb_data_oe(usb_data_oe),
     .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n),
     .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
