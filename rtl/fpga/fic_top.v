@@ -140,6 +140,7 @@ module fic_top #(
   wire       crd_rx_reset_n;
   wire       sdram_reset_n;
   wire       host_reset_n;
+  wire       host_board_reset_n;
   wire [31:0] messages_lost;
 
   // Host-domain register block
@@ -174,6 +175,7 @@ module fic_top #(
     .crd_rx_reset_n(crd_rx_reset_n),
     .sdram_reset_n(sdram_reset_n),
     .host_reset_n(host_reset_n),
+    .host_board_reset_n(host_board_reset_n),
     .reg_select(host_select),
     .reg_write(host_write),
     .reg_addr(host_addr),
@@ -580,7 +582,7 @@ module fic_top #(
   host_bridge bridge (
     .host_clk(host_clk),
     .host_reset_n(host_reset_n),
-    .board_reset_n(board_reset_n),
+    .board_reset_n(host_board_reset_n),
     .usb_data_in(usb_data_in),
     .usb_data_out(usb_data_out),
     .usb_data_oe(),

@@ -474,8 +474,7 @@ module host_bridge #(
 
   // Keep the request fields through a loss of host PLL lock
   // A host reset drops core_request and trace_request alone, so the far side takes a raised
-  // request whole or not at all. The board reset can release these flops at any time,
-  // because the decoder is still held in START then.
+  // request whole or not at all.
   always @(posedge host_clk or negedge board_reset_n)
     if (!board_reset_n) begin
       core_tag <= 1'b0;

@@ -30,6 +30,7 @@ module reset_control #(
   output wire        crd_rx_reset_n,
   output wire        sdram_reset_n,
   output wire        host_reset_n,
+  output wire        host_board_reset_n,
 
   // Register block 0x0000, host clock
   input  wire        reg_select,
@@ -63,6 +64,11 @@ module reset_control #(
   // Release the host domain on board reset and host PLL lock only
   sync_cell #(.WIDTH(1)) host_release (
     .clk(host_clk), .reset_n(board_reset_n & host_lock), .d(1'b1), .q(host_reset_n)
+  );
+
+  // Release a host copy of the board reset alone
+  sync_cell #(.WIDTH(1)) host_board_release (
+    .clk(host_clk), .reset_n(board_reset_n), .d(1'b1), .q(host_board_reset_n)
   );
 
   // Collect the reset sources of rx0..rx5, eth_tx, core, fab_tx, crd_rx and sdram
@@ -126,10 +132,9 @@ module reset_control #(
   // Keep the held resets through a loss of host PLL lock
   // Only the board reset clears the requests, and a host reset reloads the hold, so a
   // reset written before usb_clk stopped lasts until HOLD_CYCLES after the host domain
-  // leaves reset. The board reset can release these flops at any time, because the host
-  // domain is still in reset then and nothing changes them.
-  always @(posedge host_clk or negedge board_reset_n)
-    if (!board_reset_n) begin
+  // leaves reset.
+  always @(posedge host_clk or negedge host_board_reset_n)
+    if (!host_board_reset_n) begin
       pending <= {DOMAINS{1'b0}};
       request <= {DOMAINS{1'b0}};
     end else if (reset_write)

@@ -58,6 +58,7 @@ module host_tb;
   wire        crd_rx_reset_n;
   wire        sdram_reset_n;
   wire        host_reset_n;
+  wire        host_board_reset_n;
   wire        local_select;
   wire        local_write;
   wire [11:0] local_addr;
@@ -74,7 +75,7 @@ module host_tb;
     .fab_sclk(other_clk), .crd_sclk(other_clk), .sdram_clk(other_clk), .host_clk(usb_clk),
     .rx_reset_n(rx_reset_n), .eth_tx_reset_n(eth_tx_reset_n), .core_reset_n(core_reset_n),
     .fab_tx_reset_n(fab_tx_reset_n), .crd_rx_reset_n(crd_rx_reset_n),
-    .sdram_reset_n(sdram_reset_n), .host_reset_n(host_reset_n),
+    .sdram_reset_n(sdram_reset_n), .host_reset_n(host_reset_n), .host_board_reset_n(host_board_reset_n),
     .reg_select(local_select), .reg_write(local_write), .reg_addr(local_addr),
     .reg_wdata(local_wdata), .reg_ack(local_ack), .reg_rdata(local_rdata),
     .reg_error(local_error));
@@ -92,7 +93,7 @@ module host_tb;
   wire [15:0] timeouts;
 
   host_bridge bridge (
-    .host_clk(usb_clk), .host_reset_n(host_reset_n), .board_reset_n(board_reset_n),
+    .host_clk(usb_clk), .host_reset_n(host_reset_n), .board_reset_n(host_board_reset_n),
     .usb_data_in(usb_data), .usb_data_out(usb_data_out), .usb_data_oe(usb_data_oe),
     .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n),
     .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
