@@ -1107,7 +1107,8 @@ to drop it stand in for them.
        ``alone_host_clock`` passes 61 of 61 there, the waiting command taken
        3 host cycles after the release. ``flow/io_timing_probe.sh`` (the
        routed reference and feedback, every USB pin on CLKOS) passed in
-       ``runs/usb-clock``. Cases A52 to A54 are open.
+       ``runs/usb-clock``. Cases A52 to A54 were fixed in b5b3876 and
+       6c8b9cf.
    * - A52
      - The host writes RESET with the sdram bit, and ``usb_clk`` stops
        0.10 us into the hold of 64 host cycles (1.07 us) that a RESET write
@@ -1117,12 +1118,13 @@ to drop it stand in for them.
        reset is cut the same way. A core reset can then be shorter than
        the three slots that the exact CELLS_DISCARDED count assumes.
      - low
-     - Open. The held requests and the hold count could take the board
-       reset alone, so that a stopped ``usb_clk`` only pauses the hold, as
-       it did before the change.
-     - ``host_clock_hold`` fails its hold check, a listed miss of
-       ``tb/top/known_misses.txt``. It passes on a copy whose host reset
-       takes the board reset alone.
+     - Fixed (b5b3876, 6c8b9cf). Only the board reset clears the held requests,
+       and a host domain reset reloads the hold count, so the domains stay in
+       reset until 64 host cycles after the host domain leaves reset (Clocks
+       and resets, Register block 0x0000).
+     - ``host_clock_hold`` passes in ``make -C tb/top host``, the sdram
+       reset held 3.78 us (2 us of it with ``usb_clk`` stopped). It failed
+       at 4ef6c60 (held 0.14 us).
    * - A53
      - The host writes 0x64 to FLUSH_AGE (0x3001), and ``usb_clk`` stops on
        the edge at which the bridge raises its request to the core. The
@@ -1135,12 +1137,14 @@ to drop it stand in for them.
        capture edge at different times, so it can take a write that mixes
        the two, to a register and with data that the host never sent.
      - high
-     - Open. The address, data and write flag carry no reset, or only the
-       board reset, so that a host reset drops the request alone and the
-       router takes the raised access whole or not at all.
-     - ``host_clock_request`` fails its check of the fields that the router
-       takes, a listed miss. It passes on a copy whose host reset takes the
-       board reset alone.
+     - Fixed (b5b3876, 6c8b9cf). The address, data, write flag and tag of the
+       core request, and the count and tag of the trace request, take the board
+       reset alone and change only while their request is low, so a host reset
+       drops the request alone and the far side takes it whole or not at all
+       (Other clock crossings).
+     - ``host_clock_request`` passes in ``make -C tb/top host``, the router
+       taking the write of 0x64 to 0x3001. It failed at 4ef6c60 (a read of
+       0x0000).
    * - A54
      - The host sends the first three bytes of a CLOCKS write of
        0x01000200, the bridge takes them, and ``usb_clk`` stops. The host
@@ -1150,14 +1154,17 @@ to drop it stand in for them.
        01). It resets rx0 with data 0x00020001, answers 81 00, and never
        answers the read. In traffic that reset drops port 0's frames.
      - high
-     - Open. The host protocol needs a way to find the start of a command
-       again after the bridge lost part of one, for example a rule that the
-       host purges the chip's FIFOs after any answer that does not come,
-       or a command code that no address or data byte can hold.
-     - ``host_clock_command`` fails its two checks (the read answered, rx0
-       untouched), listed misses. Both pass on a copy whose host reset takes
-       the board reset alone, where the stopped clock only pauses the
-       bridge.
+     - Fixed (b5b3876, 6c8b9cf). A flag that only the board reset clears
+       records that the bridge held part of a command. After a host domain
+       reset with the flag set, the bridge discards bytes until seven 0xFF
+       bytes in a row, which no command holds. The host purges the chip, sends
+       the seven bytes and repeats the command when an answer byte is 100 us
+       late (Ingress Segmenter Interface, Host resynchronization).
+     - ``host_clock_command`` passes in ``make -C tb/top host``, the read
+       unanswered until the host sends the sync bytes and then answered
+       with VERSION, rx0 untouched. It failed at 4ef6c60. ``tb/host``
+       drops the host PLL lock after three bytes of a write and checks the
+       same outcome.
 
 Three unicast classes
 ^^^^^^^^^^^^^^^^^^^^^

@@ -203,8 +203,8 @@ core clock returns, but its answer is never taken for the next access, and
 the next access is carried out. You should read back a register after a
 time-out to learn whether the timed-out write was applied.
 
-Resynchronization
-^^^^^^^^^^^^^^^^^
+Host resynchronization
+^^^^^^^^^^^^^^^^^^^^^^
 
 When ``usb_clk`` stops, the host PLL loses lock and the host domain is reset
 (specification, Clocks and resets). If the bridge had begun to receive a
@@ -292,7 +292,7 @@ Resets seen from the host
 
 You reset a domain by writing its bit in RESET (address 0x0002 of block
 0x0000), and the host domain only by ``board_reset_n`` or by stopping
-``usb_clk`` (Resynchronization). The write is answered before the reset is
+``usb_clk`` (Host resynchronization). The write is answered before the reset is
 applied. What each domain's reset does to the traffic is
 given in the specification, Domain resets.
 

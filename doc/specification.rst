@@ -1819,7 +1819,11 @@ were at least 1.38 ns.
 The host domain is held in reset while the host PLL is unlocked, so a
 stopped ``usb_clk`` resets the bridge and the host register block, and the
 domain leaves reset three ``host_clk`` edges after the PLL locks again
-(Clocks and resets).
+(Clocks and resets). The reset raises ``usb_rd_n``, ``usb_wr_n`` and
+``usb_oe_n`` at once, so the chip transfers nothing while the PLL relocks.
+What the reset keeps, and how the host finds the start of a command again,
+is given in Clocks and resets and in Ingress Segmenter Interface, Host
+resynchronization.
 
 Fabric lanes
 ^^^^^^^^^^^^
@@ -1974,8 +1978,14 @@ sees its side of the FIFO empty and closed for the same time.
             counted in RECORDS_DISCARDED.
    host     The host domain is reset by the board reset and by the host PLL
             losing lock, never from the RESET register. The bridge loses any
-            command in progress and answers nothing for it. The trace readout FIFO is
-            reset as a whole, and the trace writes to the SDRAM go on.
+            command in progress and answers nothing for it. After a loss
+            of lock it discards bytes until the host's seven sync bytes
+            if it held part of a command (Ingress Segmenter Interface, Host
+            resynchronization).
+            Resets held from RESET and the fields of a core or trace
+            request keep their values until the board reset. The trace
+            readout FIFO is reset as a whole, and the trace writes to the
+            SDRAM go on.
    =======  ======================================================================
 
 Reset counts
@@ -2073,7 +2083,12 @@ logic (domain resets, clock lost, PLL lock, edge clock start), of the
 Ethernet units (bridge FIFOs, clock monitors), of the trace (records, ring
 status, readout) and of the fabric link (cell FIFO, credit messages, slot
 counters, link status). Its address, data and answer are held stable while
-a level that crosses through a ``sync_cell`` announces them.
+a level that crosses through a ``sync_cell`` announces them. Only the board
+reset clears the address, data and write flag, and the bridge changes them
+only while its request is low. A host domain reset therefore drops the
+request alone, and the router takes a raised access whole or not at all.
+The trace readout request of the bridge keeps its count and tag in the same
+way.
 
 .. table:: Crossings of the register bus
 

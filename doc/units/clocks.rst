@@ -216,6 +216,31 @@ returns. A stopped ``usb_clk`` unlocks the upper left PLL in the same way,
 which resets the host domain (the bridge and this register block) until the
 clock returns and the PLL locks again. Neither case touches the core.
 
+The host domain is reset, not stopped, when the host PLL loses lock. A PLL
+whose reference stops keeps its VCO running and drifting, so its outputs
+keep toggling at an unknown rate until LOCK falls, and the frozen bus
+strobes of a stopped domain could stay low while the chip runs again before
+the PLL relocks. The reset raises the strobes at once and leaves three kinds
+of state untouched, so that nothing the host has been told is lost:
+
+- the held RESET requests, which only the board reset clears (through a
+  copy released on ``host_clk``)
+- the address, data, write flag and tag of the bridge's core request and
+  the count and tag of its trace request, which the far side may be taking
+- a flag that the bridge held part of a command, which sends it to
+  resynchronize with the host (Ingress Segmenter Interface, Host
+  resynchronization).
+
+No ECP5 data sheet or sysCLOCK PLL guide was in hand, so the behaviour of
+LOCK when the reference stops is assumed. The design needs LOCK to fall
+within a few reference periods, as in the simulation model (1.5 periods).
+Until it falls, the bridge runs on a free-running clock while the chip is
+stopped and can take a byte twice. A doubled byte inside a command is
+dropped with that command, but one that completes a command in those
+cycles is carried out. If LOCK held its last state when the reference
+stops, the host domain would run on from the drifting VCO and never be
+reset.
+
 Reset order
 ^^^^^^^^^^^
 
@@ -284,7 +309,10 @@ and sdram. The PLL bits are lower right, upper right and lower left. The
 host PLL has no bit, because its loss of lock resets this block. A
 write to RESET is acknowledged first, and the requested resets are applied
 from the cycle after the acknowledge for 64 host cycles (1.07 us), so the
-write that asked for a reset always gets its answer. The outcome where
+write that asked for a reset always gets its answer. Only the board reset
+clears the held requests, and a host domain reset reloads the 64 cycles. If
+``usb_clk`` stops during a hold, the requested domains stay in reset until
+64 host cycles after the host domain leaves reset again. The outcome where
 accesses meet is as follows:
 
 - a RESET write during a hold adds its domains and restarts the 64 cycles
@@ -310,6 +338,7 @@ Other clock crossings. The clock and reset logic adds these:
    Signal                      From          To              Method
    ==========================  ============  ==============  ======================================
    domain reset request        host          every domain    asynchronous assert, sync_cell release
+   board reset, host copy      pin           host            asynchronous assert, sync_cell release
    clock lost                  core          rx, host        asynchronous assert, sync_cell
    PLL lock                    PLL           every domain    asynchronous assert, sync_cell release
    domain in reset             every domain  host            sync_cell

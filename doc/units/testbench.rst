@@ -771,11 +771,7 @@ Stopped host clock
 
 Three cases stop ``usb_clk`` for 2 us before the tables are programmed, so
 that the host PLL drops lock and resets the host domain, and then run
-``short_mix``. Each fails on the RTL, and ``tb/top/known_misses.txt`` lists
-the checks that fail. ``make -C tb/top misses``, which ``make -C tb/top host``
-runs after the host cases, passes a case only when its failing checks are
-exactly its listed misses, so a miss that starts to pass fails the run as
-well as a new failure does.
+``short_mix``. They are host cases (``make -C tb/top host``).
 
 .. table:: Stopped host clock cases
 
@@ -790,11 +786,17 @@ well as a new failure does.
                            of a CLOCKS write                         is answered, and rx0 is never reset
    ======================  ========================================  ==========================================
 
-At d2793ea the sdram reset lasts 0.14 us, the router takes a read of
-address 0x0000, and the rest of the cut write becomes a write of RESET
-that resets rx0 and swallows the read (design review cases A52 to A54).
-On a copy whose host reset takes the board reset alone, so that a stopped
-``usb_clk`` only pauses the host domain, all three cases pass every check.
+In ``host_clock_command`` the host sends the rest of the cut write while the
+clock is stopped and a read of VERSION after the restart. When that read
+gets no answer within 100 us, the host drops what it holds, sends seven
+0xFF bytes and the read again, as Ingress Segmenter Interface, Host
+resynchronization, asks.
+
+At 4ef6c60 the sdram reset lasted 0.14 us, the router took a read of
+address 0x0000, and the rest of the cut write became a write of RESET that
+reset rx0 and swallowed the read (design review cases A52 to A54), each a
+listed miss of ``tb/top/known_misses.txt``. The list is now empty, and
+``make -C tb/top misses`` runs no case.
 
 Frames cut short by a receive reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

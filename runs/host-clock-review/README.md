@@ -53,3 +53,54 @@ reference stops. The feedback route from the CLKOP global into CLKFB has
 no delay in nextpnr. The full host, planted and review sets were not run
 again, and the cases were not run on release 1.0, whose host domain runs on
 `usb_clk` itself.
+
+## Fix of cases A52 to A54
+
+The host domain stays reset, not stopped, while the host PLL is unlocked,
+because a PLL without its reference keeps its VCO running until LOCK falls,
+and a stopped domain would hold the USB strobes where they were while the
+chip may run again before the PLL relocks. The reset now leaves three
+things alone (b5b3876, with the board reset copy of 6c8b9cf). The held RESET requests take the board reset only,
+and a host reset reloads the 64-cycle hold. The core request's address,
+data, write flag and tag, and the trace request's count and tag, take the
+board reset only, so a host reset drops the request alone. A flag that the
+board reset alone clears records that the bridge held part of a command;
+after a host reset with the flag set, the bridge discards bytes until seven
+0xFF in a row. The host, on an answer byte 100 us late, purges the chip,
+sends the seven bytes and repeats the command (Ingress Segmenter
+Interface, Host resynchronization). `host_clock_command` now does so.
+
+| Case | 4ef6c60 | 6c8b9cf |
+|---|---|---|
+| `host_clock_hold` | 46 of 47, sdram reset held 0.14 us | 47 of 47, held 3.78 us |
+| `host_clock_request` | 45 of 46, router took a read of 0x0000 | 46 of 46, router took the write of 0x64 to 0x3001 |
+| `host_clock_command` | 45 of 47, rx0 reset, read unanswered | 47 of 47, read answered after the sync bytes, rx0 untouched |
+| `alone_host_clock` | 61 of 61 | 61 of 61, waiting command taken 3 host cycles after the release |
+| `tb/host` | 31 of 31 | 34 of 34, with the new resynchronization checks |
+| `tb/trace` | 67 of 67 | 67 of 67 |
+
+    sdram reset held 3.78 us
+    the router took write 1, address 3001, data 00000064 (0 changed fields seen)
+    [136.6 us] no answer to the read, sending the sync bytes and the read again
+    answer 82, status 0, data 00010000, received 1, 0 bytes of the cut write's answer before it, after the sync bytes
+
+At b5b3876 the kept flops took the board reset pin directly, and `make
+crossing-structure` refused 39 crossings from the pad into asynchronous
+resets of the host domain. 6c8b9cf gives them a copy of the board reset
+released by a `sync_cell` on `host_clk`, and the check passes, with the
+reset copies at 24 of 24.
+
+The 4ef6c60 column is the RTL before the fix (the figures of d2793ea
+above, the host bridge and reset controller unchanged since), where the
+three cases were listed misses.
+
+## Not run or not checked
+
+NOT_RUN
+
+The behaviour of LOCK when the reference stops is still assumed. Until it
+falls, the bridge runs on the free-running VCO while the chip is stopped
+and can take a byte twice. A doubled byte that completes a command in
+those cycles is carried out, which no case shows. If LOCK held its last
+state, the host domain would never be reset. The resynchronization was not
+shown with the clock stopped in the middle of a read burst on the bus.
