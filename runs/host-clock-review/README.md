@@ -60,24 +60,25 @@ The host domain stays reset, not stopped, while the host PLL is unlocked,
 because a PLL without its reference keeps its VCO running until LOCK falls,
 and a stopped domain would hold the USB strobes where they were while the
 chip may run again before the PLL relocks. The reset now leaves three
-things alone (b5b3876, with the board reset copy of 6c8b9cf). The held RESET requests take the board reset only,
-and a host reset reloads the 64-cycle hold. The core request's address,
-data, write flag and tag, and the trace request's count and tag, take the
-board reset only, so a host reset drops the request alone. A flag that the
-board reset alone clears records that the bridge held part of a command;
-after a host reset with the flag set, the bridge discards bytes until seven
-0xFF in a row. The host, on an answer byte 100 us late, purges the chip,
-sends the seven bytes and repeats the command (Ingress Segmenter
-Interface, Host resynchronization). `host_clock_command` now does so.
+things alone (b5b3876, with the board reset copy of 6c8b9cf). The held
+RESET requests take the board reset only, and a host reset reloads the
+64-cycle hold. The core request's address, data, write flag and tag, and
+the trace request's count and tag, take the board reset only, so a host
+reset drops the request alone. A flag that the board reset alone clears
+records that the bridge held part of a command. After a host reset with the
+flag set, the bridge discards bytes until seven 0xFF in a row. The host, on
+an answer byte 100 us late, purges the chip, sends the seven bytes and
+repeats the command (Ingress Segmenter Interface, Host resynchronization),
+and `host_clock_command` now does so.
 
 | Case | 4ef6c60 | 6c8b9cf |
 |---|---|---|
 | `host_clock_hold` | 46 of 47, sdram reset held 0.14 us | 47 of 47, held 3.78 us |
 | `host_clock_request` | 45 of 46, router took a read of 0x0000 | 46 of 46, router took the write of 0x64 to 0x3001 |
 | `host_clock_command` | 45 of 47, rx0 reset, read unanswered | 47 of 47, read answered after the sync bytes, rx0 untouched |
-| `alone_host_clock` | 61 of 61 | 61 of 61, waiting command taken 3 host cycles after the release |
-| `tb/host` | 31 of 31 | 34 of 34, with the new resynchronization checks |
-| `tb/trace` | 67 of 67 | 67 of 67 |
+| `alone_host_clock` | 61 of 61 (at d2793ea, above) | 61 of 61, waiting command taken 3 host cycles after the release |
+| `tb/host` | not run | 34 of 34, with the new resynchronization checks |
+| `tb/trace` | not run | 67 of 67 |
 
     sdram reset held 3.78 us
     the router took write 1, address 3001, data 00000064 (0 changed fields seen)
@@ -90,13 +91,32 @@ resets of the host domain. 6c8b9cf gives them a copy of the board reset
 released by a `sync_cell` on `host_clk`, and the check passes, with the
 reset copies at 24 of 24.
 
-The 4ef6c60 column is the RTL before the fix (the figures of d2793ea
-above, the host bridge and reset controller unchanged since), where the
-three cases were listed misses.
+The 4ef6c60 column is the RTL before the fix, whose RTL equals that of
+d2793ea, run with the testbench of 6c8b9cf (the host of
+`host_clock_command` sends the sync bytes when its read goes unanswered).
+All three fail there as before: the sdram reset held 0.14 us, the router
+took write 0, address 0000, and the cut write's answer came back in place of
+the read's, with rx0 reset.
+
+| Run at 6c8b9cf | Result |
+|---|---|
+| CI cases `short_mix`, `alternating`, `multicast_class`, `core_reset` | 4 of 4 |
+| host cases, the three stopped-clock cases among them | 25 of 25 |
+| `make -C tb/top misses` | no listed miss, 0 cases |
+| planted host and ring cases (`make -C tb/top planted`) | 23 of 23 caught |
+| `make -C tb/top x-check` | 2 of 2 |
+| `tb/host`, `tb/trace` | 34 of 34, 67 of 67 |
+| `make crossing-structure` | PASS |
+| reset copies | 24 of 24 |
+| `python3 doc/derivations/budgets.py --check` | PASS, 11 interface budgets |
+| `make lint` | clean |
 
 ## Not run or not checked
 
-NOT_RUN
+The review and trace sets, the full-length runs, coverage, the netlist run
+and place and route were not run. The RTL change leaves the USB FIFO pins
+and their I/O registers as they were, so the budget is unchanged, but no
+routed I/O report was made.
 
 The behaviour of LOCK when the reference stops is still assumed. Until it
 falls, the bridge runs on the free-running VCO while the chip is stopped
