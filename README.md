@@ -78,6 +78,10 @@ Other targets, outside CI:
 | `make -C tb/netlist netlist` | `short_mix` on the synthesized netlist |
 | `make -C tb/top connector-sweep` | `connector_pull` at all ten pull settings (13 to 17 us before each pull, 10 and 12 us down), a release step |
 | `make -C tb/fabric sweep` | the credit phase training over every 25 ps of clock-to-data offset (about 8 minutes) |
+| `make -C tb/scheduler equiv` | compares the cell buffer with that of 9eae6d8 cycle by cycle, two and three classes, two seeds of 200,000 cycles with four resets inside pops and eleven cases that must each be reached (about 9 minutes a class set) |
+| `make -C tb/scheduler equiv-planted` | three planted copies of the late flag clear, each of which must fail the comparison |
+| `make -C tb/top misses` | the top-level cases listed in `tb/top/known_misses.txt`, each of which must fail exactly its listed checks (run by `host` too; the list is empty) |
+| `flow/placement_paths.sh SEED` | places one seed without routing and ranks the core clock's paths by nextpnr's placement delay estimates |
 | `make synth-classes2` | synthesizes and packs the two-class image of release 1.0 |
 
 Stages of the FPGA flow are redone when the content of their inputs changes.
@@ -86,53 +90,58 @@ checkouts.
 
 ## Status
 
-The image is now the three-class chip (192 unicast queues and 1,216 residue
-entries), with the fixes made since release 1.0: the admission set-aside,
-the credit receiver's alignment rules and sampling phase training, the
-scheduler's class check and the far end's message rate, the trace writer's
-hold, the SDRAM row closed after every reset, the ingress port's count of
-cut frames and a smaller credit structure. Every simulation target runs on
-it. It has been placed but has not routed (known issue 1), so it has no
-routed clock, hold, crossing or I/O figure and no bitstream, and release
-2.0 has not been made. Release 1.0 is the two-class image of b1ccabc
-(`runs/release-1.0`), which met every clock on seeds 1 to 3 in run W14, and
-`make synth-classes2` still builds that configuration. Each row names the
-commit or run of its figures. The head's RTL is that of 582502a, where the
-CI, review, trace, host, full-length and four-state runs were made. The
-planted runs, trace readout beside line rate, coverage, models and netlist
-run were made at 5c6b1c2, which lacks the training rules of ebc003c and the
-follower's set-aside of a924a35.
+The image is the three-class chip (192 unicast queues and 1,216 residue
+entries), with the fixes made since release 1.0: the admission set-aside
+with a pair for class 0 and one for classes 1 and 2, a share of a card's
+cap for the lower classes, multicast caps per class and a shared limit on
+the cell buffer, the credit receiver's alignment rules, sampling phase
+training and check of kept taps, the scheduler's class check and the far
+end's message rate, the trace writer's hold, the SDRAM row closed after
+every reset, the ingress port's count of cut frames, the host bridge on a
+PLL copy of `usb_clk` with its resynchronization rule, and the cell
+buffer's late flag clear. Every simulation target runs on it. It has been
+placed but has not routed (known issue 1), so it has no routed clock,
+hold, crossing or I/O figure and no bitstream, and release 2.0 has not been
+made. Release 1.0 is the two-class image of b1ccabc (`runs/release-1.0`),
+which met every clock on seeds 1 to 3 in run W14, and `make
+synth-classes2` still builds that configuration. Each row names the commit
+or run of its figures. The head's RTL is that of b71bbec. The
+release-style simulation runs were made at d2793ea
+(`runs/verification-d2793ea`), which lacks the class 0 set-aside pair and
+the held owner of b9611f0 and the host resynchronization of 6c8b9cf; those
+two were run with the CI cases, the admission and host cases and the
+planted runs named in known issues 6, 26 and 27.
 
 | Item | Target | Result | Where |
 |---|---|---|---|
 | RTL of every unit | complete image | every unit of the plan is built and connected in `fic_top`, with three classes | `rtl/` |
-| Pins | 171 with site and I/O standard | 171, checked against the Trellis database | `constr/pinplan.csv`, `doc/units/pins.rst` |
-| Interface timing budgets | a budget for each external interface, assumed figures marked | 11 budgets: 10 close, the USB FIFO input setup does not (-0.38 ns, known issue 6); the credit receive phase closes through the training for DELAYF taps of 17 to 34 ps (25 ps assumed), checked against the committed tables in CI | `doc/derivations/budgets.py`, specification, Interface timing budgets |
-| Routed I/O report | routed I/O delays within the budgets' limits | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14). Not run on the three-class image or with the DELAYF in the credit inputs | `flow/io_timing.py`, `runs/fpga-pnr-11`, `runs/io-timing` |
-| Reference models | bit-exact cells, far-end reassembly | 116 pytest tests pass at c9d2667, class 2 included | `tests/python` |
-| Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 4 of 4 at 5c6b1c2); the models hold no class, so three classes change nothing in them | `runs/murphi` |
-| SYNC handshake | model-checked before RTL | Murphi model clean (2,100,890 states) with the far end's unprompted messages; 16 of 16 mutants caught, among them a far end that sends nothing after the sweep, which deadlocks | `runs/murphi` |
-| Residue store stress | no loss or reordering with both packers on one bank | 58 of 58 (store 5, two classes 25, three classes 28) and 30 seeds of the three-class set, class 2 unicast and multicast entries on one bank, at f64ec30; 30 of 30 and the three-class set 25 of 25 with the merge copies of 77e6b04 | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | at 582502a: CI cases 4 of 4, and review and trace cases 23 of 24, `connector_pull` failing 56 of 61 (known issue 25); `class_priority` and `multicast_cap`, outside the sets, fail 42 of 45 and 43 of 46 (known issues 26 and 27); the unit testbenches pass, and `tb/segmenter` and `tb/fabric` have no listed miss left | `tb/top`, `doc/units/testbench.rst` |
-| Trace readback | trace read over the host bridge matches the cells | every record equals the far end's cells beside 1.21 ms of 64-byte frames at line rate, 57 of 57 checks at 5c6b1c2; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`, on the 4,096-record ring) | `make -C tb/top trace-full review` |
-| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 21 of 21 pass at 582502a, `alone_host` keeping MESSAGES_LOST through a host-only reset, `invalid_class`, `sweep_last_message`, `alone_rx0_cut_short` and `board_reset_trace` among them; the 22 planted runs all fail as they must at 5c6b1c2 | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run. Failing tests: `connector_pull` and the `connector-sweep` target (known issue 25), `class_priority` and `multicast_cap` (known issues 26 and 27) | `doc/design_review.rst` |
-| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.473 M cells/s, mix 11.336 M cells/s, 2,000-byte frames 11.623 M cells/s, class 2 in each, no loss, the same at 5c6b1c2 and at 582502a | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes at 582502a, with the board reset asserted from X (2 of 2) | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 97.8 percent of 3,973 lines over 45 CI, review and host cases at 5c6b1c2, above the target, but the target fails there, because `connector_pull` and `alone_host` failed in the run (`alone_host` passes since c7e8560, see known issue 25 for `connector_pull`) | `make -C tb/coverage coverage` |
-| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 on the three-class netlist of 5c6b1c2, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 44,068 LUT4, 3,359 CCU2C, 1,434 DPR16X4 and 31,353 FF at 5c6b1c2, which pack into 61,461 of 83,640 logic cells (two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-12` |
-| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at 5c6b1c2 | CI synthesis |
+| Pins | 171 with site and I/O standard | 171, checked against the Trellis database; each clock pin checked against the dedicated PLL reference routes of nextpnr's routing graph | `constr/pinplan.csv`, `doc/units/pins.rst` |
+| Interface timing budgets | a budget for each external interface, assumed figures marked | 11 budgets, all close; the USB FIFO closes on assumed PLL figures (smallest margin 0.31 ns at 7105eb9, known issue 6); the credit receive phase closes through the training for DELAYF taps of 17 to 34 ps (25 ps assumed); checked against the committed tables in CI | `doc/derivations/budgets.py`, specification, Interface timing budgets |
+| Routed I/O report | routed I/O delays within the budgets' limits | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14); the I/O probe passes with the host PLL at 7105eb9. Not run on the three-class image or with the DELAYF in the credit inputs | `flow/io_timing.py`, `runs/fpga-pnr-11`, `runs/usb-clock` |
+| Reference models | bit-exact cells, far-end reassembly | 118 pytest tests pass at 9eae6d8, class 2 included | `tests/python` |
+| Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 4 of 4 at 5c6b1c2); the models hold no class, and nothing since changed the packers or the store | `runs/murphi` |
+| SYNC handshake | model-checked before RTL | Murphi model clean (2,100,890 states) with the far end's unprompted messages; 16 of 16 mutants caught | `runs/murphi` |
+| Residue store stress | no loss or reordering with both packers on one bank | 58 of 58 and 30 seeds of the three-class set, class 2 unicast and multicast entries on one bank, at f64ec30; 30 of 30 and the three-class set 25 of 25 with the merge copies of 77e6b04 | `tb/residue_stress` |
+| Top-level testbench | self-checking at the pins | at d2793ea: CI cases 4 of 4, review and trace cases 25 of 26, `connector_pull` failing 58 of 61 (known issue 25); `class_priority`, outside the set, 41 of 45 (known issue 26); CI cases 4 of 4 again at b9611f0 and 6c8b9cf; the unit testbenches pass with no listed miss | `tb/top`, `doc/units/testbench.rst` |
+| Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 57 of 57 checks at d2793ea; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
+| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 22 of 22 at d2793ea; at 6c8b9cf the set holds 25 with `host_clock_hold`, `host_clock_request` and `host_clock_command`, and all pass; the 23 planted runs all fail as they must at d2793ea and at 6c8b9cf | `make -C tb/top host planted` |
+| Design review tests | a test or run for every case | every case has a test or run. Failing tests: `connector_pull` and the `connector-sweep` target (known issue 25) and `class_priority` (known issue 26) | `doc/design_review.rst` |
+| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.473 M cells/s, mix 11.336 M cells/s, 2,000-byte frames 11.620 M cells/s, class 2 in each, no loss, at d2793ea | `make -C tb/top full` |
+| Four-state run | no unknown control output after reset | passes at d2793ea and at 6c8b9cf (2 of 2) | `make -C tb/top x-check` |
+| Line coverage | 90 percent of the RTL's lines | 97.8 percent of 4,158 lines over 49 CI, review and host cases at d2793ea, above the target, but the target fails there, because `connector_pull` fails | `make -C tb/coverage coverage` |
+| Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 on the three-class netlist of d2793ea, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
+| Logic | about 49,300 LUTs (estimate) | 44,299 LUT4, 3,598 CCU2C and 32,380 FF at d2793ea, which pack into 63,742 of 83,640 logic cells (two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-13` |
+| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at d2793ea | CI synthesis |
 | Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in CI; no bitstream of the three-class image (the two-class bitstream of b1ccabc seed 1 packed) | `flow/pack_check.sh` |
 | Segmenter alone | 66.7 MHz out of context | met with three classes: 71.25, 73.73 and 69.71 MHz on seeds 1 to 3 at 77e6b04 | `runs/segmenter-ooc` |
-| Scheduler alone | 66.7 MHz out of context | met with three classes: 72.21 and 69.27 MHz on seeds 1 and 2 at a38ff31; 71.69 MHz on seed 1 with the set-aside and its follower (a924a35) | `runs/scheduler-ooc`, `runs/admission-pair` |
+| Scheduler alone | 66.7 MHz out of context | met with three classes: 68.67 and 68.14 MHz on seeds 1 and 2 at b9611f0; 71.65 MHz on seed 1 with two classes | `runs/class-admission` |
 | Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f (two classes) | `runs/lookup-ooc` |
 | Ethernet port alone | 167 MHz receive clock | 193.61 to 207.73 MHz on seeds 1 to 4 at 6fdff58 | `runs/ethernet-ooc` |
-| Fabric transmit and credit receive alone | 200 MHz | `crd_sclk` met, 207.81 MHz on seed 1 at ebc003c with the training; `fab_sclk` not met since the lane-pair slices of 391f038, 185.53 to 199.32 MHz on seeds 1 and 2 (known issue 29) | `runs/fabric-ooc` |
+| Fabric transmit and credit receive alone | 200 MHz | not met: `crd_sclk` 190.44, 189.79, 204.08 and 210.39 MHz on seeds 1 to 4 at 50461b1; `fab_sclk` 185.53 to 199.32 MHz since the lane-pair slices of 391f038 (known issue 29) | `runs/credit-outage`, `runs/fabric-ooc` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 144.38 MHz on seed 1 at 84fbed7, with the writer's hold | `runs/trace-ooc` |
 | Hold check | every clock, after routing | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14); no routed three-class image | `flow/hold_check.py`, `runs/fpga-pnr-11` |
 | Clock crossings | every crossing listed, synchronized and bounded in the routed delays | every crossing group of the packed three-class image ends in a synchronizer, handshake or crossing FIFO (CI); routed bounds only on the two-class image of b1ccabc (run W14) | `flow/crossing_check.py`, `runs/fpga-pnr-11` |
-| Full place and route | every clock met, hold too, on the committed seed and one other | not met for the three-class image, which has not routed (known issue 1, `runs/fpga-pnr-12`). The two-class image of b1ccabc met every clock on seeds 1, 2 and 3 (run W14) | `runs/fpga-pnr-11`, `runs/fpga-pnr-12` |
+| Full place and route | every clock met, hold too, on the committed seed and one other | not met for the three-class image, which has not routed (known issue 1, `runs/fpga-pnr-12`, `runs/fpga-pnr-13`). The two-class image of b1ccabc met every clock on seeds 1, 2 and 3 (run W14) | `runs/fpga-pnr-11` to `runs/fpga-pnr-13` |
 
 ## Known issues
 
@@ -245,8 +254,18 @@ all listed here.
    with `HOST_PHASE` moved in steps of 0.208 ns, must replace them. The
    RGMII transmit PLL moved to the lower right corner, where `osc_25m`
    reaches it over general routing, and that reference's jitter is not in
-   the RGMII transmit budget. A stopped `usb_clk` now holds the host domain
-   in reset until the PLL locks again (`alone_host_clock`). The I/O probe
+   the RGMII transmit budget. A stopped `usb_clk` holds the host domain in
+   reset until the PLL locks again (`alone_host_clock`). The reset keeps
+   the held RESET requests and the fields of the core and trace requests,
+   and a bridge that held part of a command discards bytes until seven 0xFF
+   bytes in a row; the host must purge the chip, send those seven bytes and
+   repeat the command whenever an answer byte is 100 us late (interface,
+   Host resynchronization; design review cases A52 to A54, 6c8b9cf). LOCK is
+   assumed to fall within a few reference periods of `usb_clk` stopping, as
+   the simulation model's does. Until it falls the bridge runs on the
+   free-running PLL output and may take a byte twice, and if LOCK held its
+   last state the host domain would not be reset. A write that the host
+   repeats after a time-out may be applied twice. The I/O probe
    passes (`runs/usb-clock`), but the full image has no routed I/O report
    (item 1).
    The credit receive phase is now trained on each lane by a DELAYF sweep
@@ -488,10 +507,11 @@ all listed here.
     pass. A port of 4 to 32 cells behind an owner of fewer than twice its
     cells still starves (design review case A46), and ports that compete for
     the cells neither holder takes have no derived bound (A39).
-    `connector_pull` fails at its committed setting, 57 of 61 at 50461b1,
-    ports 1 and 2 dropping 1 and 2 frames for want of rows, and `make -C
-    tb/top connector-sweep` fails all ten settings at 57 or 58 of 61. The
-    specification now derives the outage budget (Rates and sizes, Credit
+    `connector_pull` fails at its committed setting, 58 of 61 at d2793ea,
+    port 2 dropping 4 frames for want of rows (57 of 61 at 50461b1, ports 1
+    and 2), and `make -C tb/top connector-sweep` fails all ten settings at
+    58 of 61, port 2 dropping 2 or 4 frames (`runs/verification-d2793ea`).
+    The specification now derives the outage budget (Rates and sizes, Credit
     outage): after a lost credit clock the receiver checks its kept taps in
     6.32 us instead of sweeping for 19.16 us, so each pull's outage is about
     53 to 59 us, most of it the refresh of every counter after the SYNC, and
@@ -499,11 +519,11 @@ all listed here.
     that ports 1 to 3 hold. At the far end's 64 us refresh limit two pulls
     16 us apart need 155.1 us even with no training, so they cannot be
     ridden through at that limit. The drops come 19 to 43 us after data
-    resumes: every port's head then needs 33 cells of card 12, the ports take
-    one grant each in turn, and the ports with the most 2,000-byte frames
-    drain little faster than they fill (A39, A46). A failed check plus a
-    sweep takes 23 us, which makes two 10 us pulls need about 150 us. A
-    scheduler that resumes each counter as soon as it is refreshed would
+    resumes: every port's head then needs 33 cells of card 12, the ports
+    take one grant each in turn, and the ports with the most 2,000-byte
+    frames drain little faster than they fill (A39, A46). A failed check
+    plus a sweep takes 23 us, which makes two 10 us pulls need about 150 us.
+    A scheduler that resumes each counter as soon as it is refreshed would
     cut up to 38.4 us from each pull and is not built.
 26. Classes 1 and 2 of a card share 36 cells of its cap, and class 0 keeps
     the rest without counting their set-asides (design review case T1,
@@ -559,10 +579,14 @@ all listed here.
 30. `make ci` now runs its stages side by side (`make -j6` in `.ci/run`),
     the planted faults among them, and took 551 to 692 s on clean clones of
     3c25923 and 813e791 at load averages of 13 to 18 (`runs/ci-time`),
-    against 1,889 s at af7d89d, so the aim of about twenty minutes is met.
-    In one of those runs the Icarus run of `tb_credit_rx` ended a minute in
-    with no summary line and the run failed as it must; a process clean-up
-    of another job on the shared machine sent that signal. The fabric
-    script now writes a simulator's nonzero exit status to its log. The
-    planted faults' baselines repeat `tb-fabric`, `tb-lookup` and `tb-trace`
-    on a copy of the tracked files, about 860 s of step time.
+    against 1,889 s at af7d89d, and 989 s at d2793ea at a median load of 20
+    (`runs/verification-d2793ea`), so the aim of about twenty minutes is
+    met. In one of those runs the Icarus run of `tb_credit_rx` ended a
+    minute in with no summary line and the run failed as it must; a process
+    clean-up of another job on the shared machine sent that signal. The
+    fabric script now writes a simulator's nonzero exit status to its log.
+    The planted faults' baselines repeat `tb-fabric`, `tb-lookup` and
+    `tb-trace` on a copy of the tracked files, about 860 s of step time. A
+    clean-clone run of 4ef6c60 failed when the Icarus run of `tb_credit_rx`
+    (319 s on a quiet machine) reached its 900 s time-out at load 20; the
+    limits are now 1,800 s a run and 3,600 s a planted copy (78ce592).
