@@ -149,28 +149,35 @@ Each item is open. Missed targets, failing tests and parts not yet built are
 all listed here.
 
 1. The three-class image does not route, so the shipped image has no routed
-   clock, hold, crossing or I/O figure and no bitstream. Run X1
-   (`runs/fpga-pnr-12`, RTL of f64ec30) placed it on four seeds, and
-   router2's overused wires fell about half as fast as in the two-class runs
-   that routed: seed 2 still had 5,344 after 118 iterations and 3 h 30 min,
-   when it was stopped. A third of the overuse lay in the fabric strip,
-   where the scheduler's cells spill over (6,570 of them beside 4,160 of the
-   fabric's on seed 3). A region that held the scheduler out of the strip
-   (run X2) raised the overuse at the first iteration from about 52,500 to
-   about 70,000 and lowered the core clock estimate from 48 to 52 MHz to 41
-   to 43 MHz, so it is not used. The placement estimates of X1 were 47.87 to
-   52.15 MHz for `core_clk` and 126.92 to 141.60 MHz for `fab_sclk`. Run X3,
-   on the netlist of 5c6b1c2 with the smaller credit structure (a38ff31),
-   the merge copies (77e6b04) and the fixes below, brought the overuse down
-   faster (9,847 and 10,646 overused wires at iteration 12 on seeds 2 and 1,
-   against 7,884 to 8,963 in the two-class runs that routed, and 182 on seed
-   1 at iteration 984, still routing, when this was written), but its core
-   clock estimates fell to 41.10 to 41.96 MHz. The two-class netlist of
-   b1ccabc (release 1.0, run W14 of `runs/fpga-pnr-11`) met every clock,
-   hold and the crossing and I/O checks on seeds 1, 2 and 3, and missed
-   `core_clk` on seed 4 (48.35 MHz, on the unicast packer's merge). The
-   scheduler's size (item 4) is the cause that X1 and X2 point at, and X3's
-   worst core paths have still to be read.
+   clock, hold, crossing or I/O figure and no bitstream. The core clock is
+   the limit. Three different attempts at it have missed: a region for the
+   scheduler (run X2 of `runs/fpga-pnr-12`, floorplan) lowered the core
+   estimate from 47.87 to 52.15 MHz (X1) to 40.81 to 42.92 MHz and raised
+   the overuse; the smaller credit structure and the merge copies (X3,
+   restructuring) brought the overuse down almost as in the two-class runs
+   that routed, but left the core estimate at 41.10 to 41.96 MHz; and the
+   cell buffer's late flag clear with a second register slice per Ethernet
+   port (Y1 of `runs/fpga-pnr-13`, 8570de3, pipelining) raised it to 46.83,
+   49.08 and 48.05 MHz on seeds 1 to 3, the best figure so far, but its
+   overuse fell more slowly (12,819 and 13,448 overused wires at iteration
+   12 against X3's 9,847 to 10,646). X3 seed 1, routed again from its
+   placement, came down to 229 overused wires at iteration 761 and then
+   swung between 229 and 1,400 until it was stopped at iteration 862 after
+   2 h 10 min. Y1 seed 1 had 1,760 overused wires at iteration 328 when
+   this was written. X3's worst core paths, read from the placement with
+   `flow/placement_paths.sh`, were the cell buffer's pop path (a table read
+   and compare in front of 195 flags spread over the fabric strip) and
+   port 5's words crossing 80 tiles to its ingress port, both fixed in Y1.
+   On the netlist of d2793ea (run Y3, with the class rules and the host
+   PLL) the core estimates are 45.66 and 42.76 MHz and `fab_sclk` fell to
+   136.71 and 85.67 MHz on seeds 1 and 2; its worst core path is a carry
+   chain held in the credit region by its name (item 2). What limits the
+   image is the scheduler's size and spread (item 4) at 76 percent of the
+   logic cells, against 67 percent for the two-class image of b1ccabc
+   (release 1.0, run W14 of `runs/fpga-pnr-11`), which met every clock,
+   hold and the crossing and I/O checks on seeds 1, 2 and 3 and missed
+   `core_clk` on seed 4 (48.35 MHz). No seed of the head netlist (b71bbec)
+   has been placed.
 2. The floorplan regions are now used for the fabric, credit, Ethernet,
    SDRAM and USB bridge logic. They stopped the static placer in
    `runs/fpga-pnr-3` because its strict legaliser searches outward from
