@@ -122,7 +122,7 @@ planted runs named in known issues 6, 26 and 27.
 | Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 4 of 4 at 5c6b1c2); the models hold no class, and nothing since changed the packers or the store | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean (2,100,890 states) with the far end's unprompted messages; 16 of 16 mutants caught | `runs/murphi` |
 | Residue store stress | no loss or reordering with both packers on one bank | 58 of 58 and 30 seeds of the three-class set, class 2 unicast and multicast entries on one bank, at f64ec30; 30 of 30 and the three-class set 25 of 25 with the merge copies of 77e6b04 | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | at d2793ea: CI cases 4 of 4, review and trace cases 25 of 26, `connector_pull` failing 58 of 61 (known issue 25); `class_priority`, outside the set, 41 of 45 (known issue 26); CI cases 4 of 4 again at b9611f0 and 6c8b9cf; the unit testbenches pass with no listed miss | `tb/top`, `doc/units/testbench.rst` |
+| Top-level testbench | self-checking at the pins | `make ci` passed on a clean clone of b71bbec in 540 s; at d2793ea: CI cases 4 of 4, review and trace cases 25 of 26, `connector_pull` failing 58 of 61 (known issue 25); `class_priority`, outside the set, 41 of 45 (known issue 26); CI cases 4 of 4 again at b9611f0 and 6c8b9cf; the unit testbenches pass with no listed miss | `tb/top`, `doc/units/testbench.rst` |
 | Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 57 of 57 checks at d2793ea; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
 | Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 22 of 22 at d2793ea; at 6c8b9cf the set holds 25 with `host_clock_hold`, `host_clock_request` and `host_clock_command`, and all pass; the 23 planted runs all fail as they must at d2793ea and at 6c8b9cf | `make -C tb/top host planted` |
 | Design review tests | a test or run for every case | every case has a test or run. Failing tests: `connector_pull` and the `connector-sweep` target (known issue 25) and `class_priority` (known issue 26) | `doc/design_review.rst` |
@@ -130,8 +130,8 @@ planted runs named in known issues 6, 26 and 27.
 | Four-state run | no unknown control output after reset | passes at d2793ea and at 6c8b9cf (2 of 2) | `make -C tb/top x-check` |
 | Line coverage | 90 percent of the RTL's lines | 97.8 percent of 4,158 lines over 49 CI, review and host cases at d2793ea, above the target, but the target fails there, because `connector_pull` fails | `make -C tb/coverage coverage` |
 | Netlist smoke test | passes on the synthesized netlist | `short_mix` 46 of 46 on the three-class netlist of d2793ea, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 44,299 LUT4, 3,598 CCU2C and 32,380 FF at d2793ea, which pack into 63,742 of 83,640 logic cells (two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-13` |
-| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at d2793ea | CI synthesis |
+| Logic | about 49,300 LUTs (estimate) | 45,069 LUT4, 3,751 CCU2C and 32,428 FF at b71bbec, which pack into 64,942 of 83,640 logic cells (44,299 LUT4 and 63,742 cells at d2793ea; two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-13` |
+| Block RAM | 132 (estimate), 208 on the device | 145 DP16KD at b71bbec | CI synthesis |
 | Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in CI; no bitstream of the three-class image (the two-class bitstream of b1ccabc seed 1 packed) | `flow/pack_check.sh` |
 | Segmenter alone | 66.7 MHz out of context | met with three classes: 71.25, 73.73 and 69.71 MHz on seeds 1 to 3 at 77e6b04 | `runs/segmenter-ooc` |
 | Scheduler alone | 66.7 MHz out of context | met with three classes: 68.67 and 68.14 MHz on seeds 1 and 2 at b9611f0; 71.65 MHz on seed 1 with two classes | `runs/class-admission` |
@@ -172,8 +172,8 @@ all listed here.
    PLL) the core estimates are 45.66 and 42.76 MHz and `fab_sclk` fell to
    136.71 and 85.67 MHz on seeds 1 and 2; its worst core path is a carry
    chain held in the credit region by its name (item 2). What limits the
-   image is the scheduler's size and spread (item 4) at 76 percent of the
-   logic cells, against 67 percent for the two-class image of b1ccabc
+   image is the scheduler's size and spread (item 4) at 78 percent of the
+   logic cells at b71bbec (76 at d2793ea), against 67 percent for the two-class image of b1ccabc
    (release 1.0, run W14 of `runs/fpga-pnr-11`), which met every clock,
    hold and the crossing and I/O checks on seeds 1, 2 and 3 and missed
    `core_clk` on seed 4 (48.35 MHz). No seed of the head netlist (b71bbec)
@@ -587,13 +587,14 @@ all listed here.
     the planted faults among them, and took 551 to 692 s on clean clones of
     3c25923 and 813e791 at load averages of 13 to 18 (`runs/ci-time`),
     against 1,889 s at af7d89d, and 989 s at d2793ea at a median load of 20
-    (`runs/verification-d2793ea`), so the aim of about twenty minutes is
-    met. In one of those runs the Icarus run of `tb_credit_rx` ended a
-    minute in with no summary line and the run failed as it must; a process
-    clean-up of another job on the shared machine sent that signal. The
-    fabric script now writes a simulator's nonzero exit status to its log.
-    The planted faults' baselines repeat `tb-fabric`, `tb-lookup` and
-    `tb-trace` on a copy of the tracked files, about 860 s of step time. A
-    clean-clone run of 4ef6c60 failed when the Icarus run of `tb_credit_rx`
-    (319 s on a quiet machine) reached its 900 s time-out at load 20; the
-    limits are now 1,800 s a run and 3,600 s a planted copy (78ce592).
+    (`runs/verification-d2793ea`) and 540 s at b71bbec, so the aim of about
+    twenty minutes is met. In one of those runs the Icarus run of
+    `tb_credit_rx` ended a minute in with no summary line and the run failed
+    as it must; a process clean-up of another job on the shared machine sent
+    that signal. The fabric script now writes a simulator's nonzero exit
+    status to its log. The planted faults' baselines repeat `tb-fabric`,
+    `tb-lookup` and `tb-trace` on a copy of the tracked files, about 860 s
+    of step time. A clean-clone run of 4ef6c60 failed when the Icarus run of
+    `tb_credit_rx` (319 s on a quiet machine) reached its 900 s time-out at
+    load 20; the limits are now 1,800 s a run and 3,600 s a planted copy
+    (78ce592).
