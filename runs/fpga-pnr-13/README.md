@@ -86,7 +86,15 @@ Synthesis: 43,976 LUT4, 3,465 CCU2C, 32,290 FF and 145 DP16KD.
 
 The core estimate rose by 5 to 7 MHz, but the overuse fell more slowly
 than in X3: the scheduler (20,757 cells) now spreads over the upper half
-of the core instead of the fabric strip.
+of the core instead of the fabric strip. The seeds were stopped after 2 h
+47 min of placing and routing, none routed:
+
+| Seed | Iteration 50 | 100 | 200 | 300 | fewest (iteration) | at the stop (iteration) |
+|---|---|---|---|---|---|---|
+| X3R | 3,399 | 2,701 | 1,540 | 1,777 | 229 (761) | 832 (862) |
+| Y1 seed 1 | 5,074 | 4,034 | 2,594 | 2,170 | 1,582 (330) | 2,065 (393) |
+| Y1 seed 2 | 6,174 | 4,447 | 2,784 | | 2,603 (185) | 2,907 (205) |
+| Y1 seed 3 | | | | | 10,395 (37) | 10,395 (37) |
 
 ![placement by unit, Y1 seed 1](units-y1-seed1.png)
 
@@ -121,3 +129,20 @@ net of the credit receiver (`credits.bad_gray_delayed_...`), and
 is held in the credit region, 83 tiles from its sources. The same family
 was seventh in X3 at 21.53 ns. The cell buffer's pop path is gone from the
 top: `tail_table -> dec_pop_queue` now ends in a register at 20.52 ns.
+Y3 was stopped with Y1: seed 1 at 6,679 overused wires at iteration 72
+(fewest 6,520), seed 2 at 17,916 at iteration 17.
+
+![placement by unit, Y3 seed 1](units-y3-seed1.png)
+
+## What follows
+
+None of the runs routed, so there is no routed figure, hold, crossing or
+I/O report of the three-class image. The core clock has now missed with a
+floorplan (X2 and the cell buffer region), a restructuring (X3) and a
+pipelining (Y1), and its best figure is Y1 seed 1's placement estimate of
+49.08 MHz. The next steps are to keep `flow/regions.py` from holding a
+cluster by synthesized names alone (the Y3 carry chain), to find why
+`fab_sclk` fell to 85.67 MHz on Y3 seed 2 after the PLLs were pinned to
+their corners, and to shrink the scheduler, whose spread over the upper
+half of the core is what slows the routing. The head netlist (b71bbec) has
+not been placed.
