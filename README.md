@@ -162,22 +162,23 @@ all listed here.
    overuse fell more slowly (12,819 and 13,448 overused wires at iteration
    12 against X3's 9,847 to 10,646). X3 seed 1, routed again from its
    placement, came down to 229 overused wires at iteration 761 and then
-   swung between 229 and 1,400 until it was stopped at iteration 862 after
-   2 h 10 min. Y1 seed 1 had 1,760 overused wires at iteration 328 when
-   this was written. X3's worst core paths, read from the placement with
-   `flow/placement_paths.sh`, were the cell buffer's pop path (a table read
-   and compare in front of 195 flags spread over the fabric strip) and
-   port 5's words crossing 80 tiles to its ingress port, both fixed in Y1.
-   On the netlist of d2793ea (run Y3, with the class rules and the host
-   PLL) the core estimates are 45.66 and 42.76 MHz and `fab_sclk` fell to
-   136.71 and 85.67 MHz on seeds 1 and 2; its worst core path is a carry
-   chain held in the credit region by its name (item 2). What limits the
-   image is the scheduler's size and spread (item 4) at 78 percent of the
-   logic cells at b71bbec (76 at d2793ea), against 67 percent for the two-class image of b1ccabc
-   (release 1.0, run W14 of `runs/fpga-pnr-11`), which met every clock,
-   hold and the crossing and I/O checks on seeds 1, 2 and 3 and missed
-   `core_clk` on seed 4 (48.35 MHz). No seed of the head netlist (b71bbec)
-   has been placed.
+   swung between 229 and 1,400 until it was stopped at iteration 862 after 2
+   h 10 min. Y1 was stopped after 2 h 47 min with none of its seeds routed:
+   seed 1 had come down to 1,582 overused wires at iteration 330 and stood
+   at 2,065 at iteration 393, seeds 2 and 3 at 2,907 and 10,395. X3's worst
+   core paths, read from the placement with `flow/placement_paths.sh`, were
+   the cell buffer's pop path (a table read and compare in front of 195
+   flags spread over the fabric strip) and port 5's words crossing 80 tiles
+   to its ingress port, both fixed in Y1. On the netlist of d2793ea (run Y3,
+   with the class rules and the host PLL) the core estimates are 45.66 and
+   42.76 MHz and `fab_sclk` fell to 136.71 and 85.67 MHz on seeds 1 and 2;
+   its worst core path is a carry chain held in the credit region by its
+   name (item 2). What limits the image is the scheduler's size and spread
+   (item 4) at 78 percent of the logic cells at b71bbec (76 at d2793ea),
+   against 67 percent for the two-class image of b1ccabc (release 1.0, run
+   W14 of `runs/fpga-pnr-11`), which met every clock, hold and the crossing
+   and I/O checks on seeds 1, 2 and 3 and missed `core_clk` on seed 4 (48.35
+   MHz). No seed of the head netlist (b71bbec) has been placed.
 2. The floorplan regions are now used for the fabric, credit, Ethernet,
    SDRAM and USB bridge logic. They stopped the static placer in
    `runs/fpga-pnr-3` because its strict legaliser searches outward from
