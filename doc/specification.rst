@@ -706,8 +706,8 @@ Internal interfaces
 
 Every interface below is in the clock named with it. ``valid`` and ``ready``
 follow the usual rule: a transfer happens in a cycle where both are high, and
-``valid`` with its data holds until then. No port accepts a transfer while
-the logic behind it is in reset.
+``valid`` with its data holds until then. Domain resets gives when a port
+stops accepting transfers at a reset.
 
 Wrapper library (``rtl/lib``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1974,9 +1974,10 @@ Domain resets
 -------------
 
 Each domain reset can be asserted alone from the host's RESET register. The
-table gives what you see when one domain is reset while the others run. In
-every case no port accepts a transfer while the logic behind it is in reset.
-A crossing FIFO is reset as a whole from either side, so the other domain
+table gives what you see when one domain is reset while the others run. A
+port stops accepting transfers by the third edge of its own clock after the
+logic behind it enters reset, and accepts none until that logic has left
+reset. A crossing FIFO is reset as a whole from either side, so the other domain
 sees its side of the FIFO empty and closed for the same time. That side
 takes the reset on the second or third edge of its own clock after the
 reset is asserted, so a port in that clock can accept a transfer on the

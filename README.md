@@ -626,12 +626,11 @@ all listed here.
     case is left out
     (`doc/units/crossings.rst`, Reset assertion check).
 32. The requirements say that no port accepts a transfer while the logic
-    behind it is in reset. Since the crossing reset mend (d7bda61), a side
-    of a crossing FIFO takes the other side's reset on the second or third
-    edge of its own clock, so on the first two edges after another
-    domain's reset is asserted a port can still accept a transfer, which
-    the reset then discards and the counts include (CELLS_DISCARDED for a
-    cell beat taken at a fab_tx reset). The `alone_fab_tx` case and
-    `eth_port_tb` were changed to allow those two edges. Closing the port at
-    once would mean clearing its flops asynchronously from another clock,
-    the fault that the mend removes (specification, Domain resets).
+    behind it is in reset. A side of a crossing FIFO takes the other side's
+    reset on the second or third edge of its own clock, so on the first two
+    edges after another domain's reset is asserted a port can still accept a
+    transfer, which the reset then discards and the counts include
+    (CELLS_DISCARDED for a cell beat taken at a fab_tx reset). The
+    `alone_fab_tx` case and `eth_port_tb` allow those two edges. Closing the
+    port at once would mean clearing its flops asynchronously from another
+    clock, which can tear them (specification, Domain resets).
