@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Reset assertion check
-"""Refuse a register that a reset from outside its clock clears asynchronously
-while registers of its clock that sample it are not cleared by that reset.
+"""Refuse a register that a reset clears asynchronously while registers of its
+clock that sample it are not cleared by that reset.
 
   check_reset_assertion.py NETLIST [--top fic_top] [--report FILE] [--explain TEXT] [--waivers FILE]
   check_reset_assertion.py --self-test
@@ -639,22 +639,20 @@ class ResetCheck:
         report("reset assertion: %d registers, %d with an asynchronous reset"
                % (len(registers), len(cleared)))
 
-        # Group the registers by clock and by what asserts their reset
-        # The own domain's reset asserts at once too, but it is the reset whose
-        # crossings the check is about only where another clock's reset joins it
+        # Group the registers by clock and by what asserts their reset. A
+        # domain's own reset counts as well, because it too is asserted at once.
         groups = defaultdict(list)
         own = 0
         for register in cleared:
             if self.own_domain(register.reset, register.domain):
                 own += 1
-                continue
             roots = self.roots(register.reset, register.domain)
             if roots:
                 groups[(register.domain, roots)].append(register)
         outside = sum(len(members) for members in groups.values())
         report("reset assertion: %d registers are cleared by their own domain's reset alone" % own)
-        report("reset assertion: %d registers are cleared by a reset asserted outside their clock, "
-               "in %d groups" % (outside, len(groups)))
+        report("reset assertion: %d registers are cleared by a reset asserted other than by an edge of "
+               "their clock, in %d groups" % (outside, len(groups)))
 
         # Find the registers of each group that reach a register its reset does not clear
         findings = []
@@ -700,7 +698,7 @@ class ResetCheck:
                    % (register.name, register.domain, number, consumer.name,
                       numbers[(consumer.reset, consumer.domain)]))
             scopes[number][scope_of(register.name)] += 1
-            if explain and explain in register.name:
+            if explain is not None and explain in register.name:
                 for name in self.consumers(register, exposed):
                     report("  reaches %s" % name)
 
@@ -713,10 +711,10 @@ class ResetCheck:
                       ", ".join("%d in %s" % (count, place) for place, count in sorted(places.items()))))
 
         if findings:
-            report("reset assertion: FAIL, %d registers cleared from outside their clock reach registers "
+            report("reset assertion: FAIL, %d registers cleared asynchronously reach registers of their clock "
                    "that the same reset does not clear" % len(findings))
         else:
-            report("reset assertion: PASS, every register cleared from outside its clock reaches only "
+            report("reset assertion: PASS, every register cleared asynchronously reaches only "
                    "registers that the same reset clears")
         return findings
 
@@ -832,7 +830,7 @@ def synthesize(work):
 def expected_findings(top):
     source = open(SELF_TEST_DESIGNS).read()
     match = re.search(r"module\s+%s\b.*?endmodule" % top, source, re.DOTALL)
-    return sorted(re.findall(r"// expect (\S+)", match.group(0)))
+    return sorted(name for line in re.findall(r"// expect (.+)", match.group(0)) for name in line.split())
 
 
 # Accept the combined case's finding only with a full waiver that gives a reason

@@ -250,3 +250,90 @@ module case_same_pin (
   flag_counter counter (.clk(clk_b), .reset_n(reset_b_n), .flag(seen), .count(count));
 
 endmodule
+
+// Keep a value through the domain's own reset, taken straight from the state it clears
+module case_own_kept (
+  input  wire       clk_a,
+  input  wire       pin_a_n,
+  input  wire       pin_b_n,
+  input  wire       take,
+  input  wire [3:0] value,
+  output reg  [3:0] kept
+);
+
+  wire domain_reset_n;
+  wire board_reset_n;
+
+  release_cell release_domain (.clk(clk_a), .reset_n(pin_a_n & pin_b_n), .q(domain_reset_n));
+  release_cell release_board (.clk(clk_a), .reset_n(pin_b_n), .q(board_reset_n));
+
+  // expect chosen chosen[1] chosen[2] chosen[3]
+  reg [3:0] chosen;
+  // expect done
+  reg       done;
+
+  always @(posedge clk_a or negedge domain_reset_n)
+    if (!domain_reset_n) begin
+      chosen <= 4'd0;
+      done <= 1'b0;
+    end else begin
+      done <= take;
+      if (take)
+        chosen <= value;
+    end
+
+  always @(posedge clk_a or negedge board_reset_n)
+    if (!board_reset_n)
+      kept <= 4'd0;
+    else if (done)
+      kept <= chosen;
+
+endmodule
+
+// Keep the same value through stages that no reset clears
+module case_own_staged (
+  input  wire       clk_a,
+  input  wire       pin_a_n,
+  input  wire       pin_b_n,
+  input  wire       take,
+  input  wire [3:0] value,
+  output reg  [3:0] kept
+);
+
+  wire domain_reset_n;
+  wire board_reset_n;
+
+  release_cell release_domain (.clk(clk_a), .reset_n(pin_a_n & pin_b_n), .q(domain_reset_n));
+  release_cell release_board (.clk(clk_a), .reset_n(pin_b_n), .q(board_reset_n));
+
+  reg [3:0] chosen;
+  reg       done;
+
+  always @(posedge clk_a or negedge domain_reset_n)
+    if (!domain_reset_n) begin
+      chosen <= 4'd0;
+      done <= 1'b0;
+    end else begin
+      done <= take;
+      if (take)
+        chosen <= value;
+    end
+
+  // Stage the load and see the domain reset without a reset
+  (* keep *) reg [2:0] done_stage;
+  (* keep *) reg [11:0] chosen_stage;
+  (* keep *) reg [1:0] domain_seen;
+
+  always @(posedge clk_a) begin
+    done_stage <= {done_stage[1:0], done};
+    chosen_stage <= {chosen_stage[7:0], chosen};
+    domain_seen <= {domain_seen[0], domain_reset_n};
+  end
+
+  always @(posedge clk_a or negedge board_reset_n)
+    if (!board_reset_n)
+      kept <= 4'd0;
+    else if (done_stage[2] && domain_seen[1])
+      kept <= chosen_stage[11:8];
+
+endmodule
