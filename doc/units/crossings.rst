@@ -299,20 +299,16 @@ prints a sum for each reset and writes every finding, with one register that
 it reaches, to ``build/fpga/reset-assertion.txt``. Add ``--explain TEXT`` to
 list every register reached by the findings whose names contain ``TEXT``.
 
-The check is about one domain's reset reaching registers of another clock.
-A register is cleared by its own domain's reset when every path back from
-its reset ends in a release synchronizer of its own clock (a register whose
-data input is a constant, or the previous stage of the same synchronizer
-with the same reset) or in a register of its own clock without an
-asynchronous reset. Behind such a release, pins, PLL ``LOCK`` outputs and
-request registers of other clocks are that domain's own reasons to reset. A
-release synchronizer of another clock, or a pin, ``LOCK`` or register of
-another clock reached without a release of the own clock, makes the reset
-another domain's. Registers cleared by their own domain's reset alone are
-not checked (see the limits below).
+The check covers every asynchronous reset, a domain's own reset included,
+because that one is asserted at once too. A register is cleared by its own
+domain's reset when every path back from its reset ends in a release
+synchronizer of its own clock (a register whose data input is a constant, or
+the previous stage of the same synchronizer with the same reset) or in a
+register of its own clock without an asynchronous reset. The check prints how
+many registers that is, for information only.
 
-For every other asynchronous reset the check lists what can assert it other
-than an edge of the cleared register's own clock. It follows the reset net
+For every asynchronous reset the check lists what can assert it other than
+an edge of the cleared register's own clock. It follows the reset net
 back through logic to its sources:
 
 - a pin, a PLL ``LOCK`` or another output of a clock or I/O primitive is a
@@ -384,8 +380,32 @@ That is why ``core_reset_hold`` was a finding at b5c246c, where the flush of
 ``mac_rx`` came from the hold ORed with its own ``rx_clk`` copy. The flush
 now takes the copy alone.
 The release synchronizers are recognized by their constant or chained data
-input alone. A domain's own reset is asserted at once too, and registers of
-that clock that it does not clear (counts kept across a domain reset, such as
-the credit receiver's lost message count behind its parser, the host bridge's
-request fields and the SDRAM controller's taken count) can take a torn value if it is
-asserted while the clock runs. The check leaves that case out.
+input alone. Because registers without an asynchronous reset are not
+readers, the check cannot tell a register of that kind whose value is used
+after a reset (a stage or a field that nothing qualifies) from the data
+registers that a cleared valid flag qualifies. It does not check how many
+unreset stages a path passes through either, so the staged capture below is
+checked by its own testbench, not by this check.
+
+Values kept through a domain reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A register that must keep its value through its own domain's reset (kept
+taps, counts, held reset requests, request fields that another clock takes)
+takes what the reset clears in one of two ways.
+
+- A single-bit event or flag passes through two flops without a reset
+  (``sync_cell`` with its reset tied high) before the kept register counts or
+  follows it. The first flop can go metastable on the edge where the reset
+  lands, and the second gives it a cycle to settle, so the event at that edge
+  is counted or not, whole. This adds one cycle.
+- A value of several bits goes through ``keep_capture``. Its load and data
+  pass three flops without a reset, and the kept register takes the third
+  stage only while the domain reset, seen through two flops without a reset,
+  is high. A torn value that the first stage takes on the edge where the
+  reset lands would reach the kept register on the third edge after it, by
+  which time the two-flop view of the reset is low, so it is never taken. A load presented in the three cycles before the reset lands is
+  taken whole or dropped whole. This adds three cycles. The argument needs
+  the path from the reset's release flop to the first flop of the view to
+  be a timed path of one cycle, the reset to stay asserted for at least two
+  edges, and the load to be low while its sources are in reset.
