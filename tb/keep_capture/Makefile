@@ -1,0 +1,43 @@
+# Kept value capture unit test
+
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/keep_capture
+IVERILOG ?= iverilog
+VVP ?= vvp
+SEEDS ?= 1 2 3 4 5 6 7 8
+ASSERTIONS ?= 2000
+WIDTHS ?= 16 1
+
+MODULE = $(ROOT)/rtl/fpga/keep_capture.v
+LIBRARY = $(ROOT)/rtl/lib/behav/sync_cell.v
+
+.PHONY: test planted clean
+
+# Fail unless every seed reaches its PASS line
+test:
+	@command -v $(IVERILOG) >/dev/null || { echo "keep_capture: $(IVERILOG) not found"; exit 1; }
+	@command -v $(VVP) >/dev/null || { echo "keep_capture: $(VVP) not found"; exit 1; }
+	@mkdir -p $(BUILD)
+	@for width in $(WIDTHS); do \
+	  echo "keep_capture: building width $$width with Icarus"; \
+	  $(IVERILOG) -g2012 -Wall -Wno-timescale -s keep_capture_tb -P keep_capture_tb.WIDTH=$$width \
+	    -o $(BUILD)/keep_capture_tb_$$width keep_capture_tb.v $(MODULE) $(LIBRARY) || exit 1; \
+	  for seed in $(SEEDS); do \
+	    log=$(BUILD)/width$$width-seed$$seed.log; \
+	    timeout 600 nice -n 12 $(VVP) -n $(BUILD)/keep_capture_tb_$$width +seed=$$seed +assertions=$(ASSERTIONS) > $$log 2>&1; \
+	    status=$$?; \
+	    cat $$log; \
+	    test $$status -eq 0 || { echo "keep_capture: width $$width seed $$seed exited with $$status"; exit 1; }; \
+	    grep -q "^PASS seed $$seed:" $$log || { echo "keep_capture: width $$width seed $$seed has no PASS line"; exit 1; }; \
+	  done; \
+	done
+	@echo "keep_capture: $(words $(SEEDS)) seeds passed at widths $(WIDTHS)"
+
+# Build against planted copies, each of which must fail
+planted:
+	@command -v $(IVERILOG) >/dev/null || { echo "keep_capture: $(IVERILOG) not found"; exit 1; }
+	@BUILD=$(BUILD)/planted IVERILOG=$(IVERILOG) VVP=$(VVP) SEEDS="$(SEEDS)" \
+	  ASSERTIONS=$(ASSERTIONS) sh ./planted.sh $(MODULE) $(LIBRARY)
+
+clean:
+	rm -rf $(BUILD)
