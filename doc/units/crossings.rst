@@ -389,3 +389,83 @@ that clock that it does not clear (counts kept across a domain reset, such as
 the credit receiver's lost message count behind its parser, the host bridge's
 request fields and the SDRAM controller's taken count) can take a torn value if it is
 asserted while the clock runs. The check leaves that case out.
+
+Kept value capture testbench
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``keep_capture`` holds a value through a domain reset. It passes ``load``
+and ``data`` through three flops without a reset, and ``kept`` takes the
+third stage only while ``domain_reset_n``, seen through the two flops of
+``domain_seen``, is high. A load appears in ``kept`` on the third edge after
+the edge that samples it, and only ``keep_reset_n`` clears ``kept``.
+
+``make -C tb/keep_capture test`` runs the testbench in Icarus at widths 16
+and 1 on 8 seeds, each with 2,000 domain reset assertions between stretches
+of random traffic, and ``make unit`` includes it. Each run prints its
+progress and ends with a ``PASS`` or ``FAIL`` line. The target fails when the
+simulator is missing, a run exits with an error or a ``PASS`` line is
+absent. You can set ``SEEDS``, ``ASSERTIONS`` and ``WIDTHS`` on the command
+line.
+
+The testbench drives the tear itself. On the edge chosen for an assertion,
+``load`` and ``data`` carry torn bits from 0.5 ns before to 0.5 ns after the
+edge. They are either random, or each bit is the old value, the reset value,
+a random bit or, on odd seeds, X. ``domain_reset_n`` falls between 8.9 ns
+before and 9.8 ns after that edge of the 10 ns clock, so the first flop of
+``domain_seen`` sees it first on the torn edge or on the next one. Half of
+the resets last the minimum of two edges and the others three to eight, and
+``load`` stays low until the release edge. ``keep_reset_n`` falls at random
+instants, inside domain resets too, and rises on an edge. Both resets are
+asserted from power-up, and the unreset flops start from random values as
+they would in an ASIC.
+
+.. table:: What the kept value capture testbench checks
+
+   ==========================  ================================================================
+   Case                        Rule
+   ==========================  ================================================================
+   load, domain running        A clean load with ``domain_reset_n`` high on the three edges
+                               before it and the three after it is in ``kept`` on the third
+                               edge after it.
+   load near an assertion      Any other clean load is taken whole on the third edge or
+                               dropped. A run must see both.
+   torn edge, no load          ``kept`` holds its value.
+   between edges               ``kept`` changes only on a clock edge or in keep reset.
+   keep reset                  ``kept`` is zero 50 ps after ``keep_reset_n`` falls and on every
+                               edge while it is low.
+   ==========================  ================================================================
+
+``make -C tb/keep_capture planted`` builds the testbench against copies of
+the module with one line changed. It fails unless every copy ends a seed
+with at least one error.
+
+.. table:: Kept value capture testbench results on commit 6f81367
+
+   ================================  ================================================================
+   Run                               Result
+   ================================  ================================================================
+   ``test``, 16 runs                 all pass, 537,617 edges, 32,000 torn, 135,648 loads checked
+                                     on time, 60,440 near an assertion taken and 29,231 dropped
+   ``planted``, one data stage       fails on seed 1 with 1,096 errors
+   ``planted``, no domain gate       fails on seed 1, torn values taken
+   ``planted``, gate after one flop  fails on seed 1, torn values taken after resets of two edges
+   ``planted``, clocked keep clear   fails on seed 1, ``kept`` not clear at once
+   ================================  ================================================================
+
+``keep_reset_n`` must stay asserted through the second edge of a running
+clock, with ``domain_reset_n`` asserted from the first, because until then
+the stages and ``domain_seen`` hold their power-up state. With
+``+keep_release=1`` the testbench releases keep reset after the first edge,
+and a power-up value reaches ``kept`` on seeds 2, 5 and 6 of the 8.
+
+A reset of two edges covers a tear on the edge before the first edge that
+samples it and on that edge itself. A tear one edge later, from a clear that
+reaches ``load`` or ``data`` a cycle after it reaches ``domain_seen``, is
+taken after a reset of exactly two edges and dropped after three. The
+testbench places no tear there. A release synchronizer of ``reset_control``
+holds its reset for two edges after a brief cause ends, so such a cause gives
+a reset of exactly two edges.
+
+A simulator resolves a flop in the window of the assertion one way. The
+testbench covers both outcomes of the first flop of ``domain_seen`` through
+the side of the edge on which the reset falls, and no flop goes metastable.
