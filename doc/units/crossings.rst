@@ -446,10 +446,11 @@ with at least one error.
    ================================  ================================================================
    ``test``, 16 runs                 all pass, 537,617 edges, 32,000 torn, 135,648 loads checked
                                      on time, 60,440 near an assertion taken and 29,231 dropped
-   ``planted``, one data stage       fails on seed 1 with 1,096 errors
-   ``planted``, no domain gate       fails on seed 1, torn values taken
-   ``planted``, gate after one flop  fails on seed 1, torn values taken after resets of two edges
-   ``planted``, clocked keep clear   fails on seed 1, ``kept`` not clear at once
+   ``planted``, one data stage       fails on seed 1 with 10,828 errors, wrong values taken
+   ``planted``, no domain gate       fails on seed 1 with 745 errors, torn values taken
+   ``planted``, gate after one flop  fails on seed 1 with 191 errors, torn values taken after
+                                     resets of two edges
+   ``planted``, clocked keep clear   fails on seed 1 with 190 errors, ``kept`` not clear at once
    ================================  ================================================================
 
 ``keep_reset_n`` must stay asserted through the second edge of a running
