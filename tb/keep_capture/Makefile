@@ -11,7 +11,7 @@ WIDTHS ?= 16 1
 MODULE = $(ROOT)/rtl/fpga/keep_capture.v
 LIBRARY = $(ROOT)/rtl/lib/behav/sync_cell.v
 
-.PHONY: test planted clean
+.PHONY: test planted late-tear clean
 
 # Fail unless every seed reaches its PASS line
 test:
@@ -38,6 +38,26 @@ planted:
 	@command -v $(IVERILOG) >/dev/null || { echo "keep_capture: $(IVERILOG) not found"; exit 1; }
 	@BUILD=$(BUILD)/planted IVERILOG=$(IVERILOG) VVP=$(VVP) SEEDS="$(SEEDS)" \
 	  ASSERTIONS=$(ASSERTIONS) sh ./planted.sh $(MODULE) $(LIBRARY)
+
+# Tear one edge late, after resets of three edges and then of two
+late-tear:
+	@command -v $(IVERILOG) >/dev/null || { echo "keep_capture: $(IVERILOG) not found"; exit 1; }
+	@mkdir -p $(BUILD)
+	$(IVERILOG) -g2012 -Wall -Wno-timescale -s keep_capture_tb -o $(BUILD)/keep_capture_tb_late \
+	  keep_capture_tb.v $(MODULE) $(LIBRARY)
+	@status=0; \
+	for shortest in 3 2; do \
+	  for seed in $(SEEDS); do \
+	    log=$(BUILD)/late-shortest$$shortest-seed$$seed.log; \
+	    timeout 600 nice -n 12 $(VVP) -n $(BUILD)/keep_capture_tb_late +seed=$$seed +assertions=$(ASSERTIONS) \
+	      +late_tear=1 +shortest_reset=$$shortest > $$log 2>&1; \
+	    grep -h '^keep_capture: error' $$log | head -2; \
+	    result=$$(grep -h '^PASS seed\|^FAIL seed' $$log); \
+	    echo "late-tear: resets of $$shortest edges or more, $${result:-seed $$seed has no summary line}"; \
+	    case "$$result" in PASS*) ;; *) status=1 ;; esac; \
+	  done; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -31,6 +31,8 @@ module keep_capture_tb;
   integer assertions = 1000;
   integer load_percent;
   reg     unknown_tear;
+  reg     late_tear = 1'b0;
+  integer shortest_reset = 2;
 
   // Results
   integer errors = 0;
@@ -42,6 +44,7 @@ module keep_capture_tb;
   integer torn_loads = 0;
   integer early_assertions = 0;
   integer short_resets = 0;
+  integer late_assertions = 0;
   integer keep_resets = 0;
 
   // Edge history and the expected kept value
@@ -50,6 +53,7 @@ module keep_capture_tb;
   reg              domain_high [0:HISTORY-1];
   reg  [WIDTH-1:0] model = {WIDTH{1'b0}};
   reg              tearing = 1'b0;
+  reg              lagging = 1'b0;
   realtime         edge_time = 0.0;
   integer          candidate;
   integer          back;
@@ -79,7 +83,7 @@ module keep_capture_tb;
       kind[edges % HISTORY] = KIND_NONE;
     if (!tearing && ((^{load, data}) === 1'bx))
       fail("unknown input on a clean edge");
-    if (!tearing && load === 1'b1 && domain_reset_n !== 1'b1)
+    if (!tearing && !lagging && load === 1'b1 && domain_reset_n !== 1'b1)
       fail("load driven high in domain reset");
 
     // Check the take of the load presented three edges ago
@@ -181,49 +185,67 @@ module keep_capture_tb;
   endtask
 
   // Assert the domain reset around a torn edge
-  // The tear is placed in the window of the next edge, and the assertion
-  // lands up to 8.9 ns before or 9.8 ns after that edge, so the two flops in
-  // front of the gate first see it on the torn edge or on the one after.
+  // The tear is placed in the window of an edge, and the assertion lands up
+  // to 8.9 ns before or 9.8 ns after that edge, so the two flops in front of
+  // the gate first see it on the torn edge or on the one after. With
+  // +late_tear=1 half of the assertions land 10.1 to 18.9 ns before the torn
+  // edge instead, as if the clear reached load and data a cycle late.
   integer offset_ps;
   integer low_edges;
-  integer wait_edges;
+  integer first_low;
+  integer release_edge;
+  integer lead_edges;
   reg     early;
+  reg     late;
+  realtime entry_time;
+  realtime torn_time;
 
   task assert_domain;
     begin
+      late = late_tear ? $random(stimulus_seed) : 1'b0;
       early = $random(stimulus_seed);
-      if (early)
+      if (late)
+        offset_ps = -(10100 + {$random(stimulus_seed)} % 8801);
+      else if (early)
         offset_ps = -(100 + {$random(stimulus_seed)} % 8801);
       else
         offset_ps = 100 + {$random(stimulus_seed)} % 9701;
       if ({$random(stimulus_seed)} % 2)
-        low_edges = 2;
+        low_edges = shortest_reset;
       else
-        low_edges = 3 + {$random(stimulus_seed)} % 6;
-      if (early)
+        low_edges = shortest_reset + 1 + {$random(stimulus_seed)} % 6;
+      if (early || late)
         early_assertions = early_assertions + 1;
+      if (late)
+        late_assertions = late_assertions + 1;
       if (low_edges == 2)
         short_resets = short_resets + 1;
 
+      // Place the torn edge, the assertion and the release
+      first_low = late ? -1 : (early ? 0 : 1);
+      release_edge = first_low + low_edges - 1;
+      lead_edges = late ? 2 : 1;
+      entry_time = $realtime;
+      torn_time = entry_time + lead_edges * PERIOD - 1.0;
       fork
         begin
-          #(PERIOD - 1.5) drive_torn;
+          #(torn_time - 0.5 - $realtime) drive_torn;
+          lagging = 1'b0;
           tearing = 1'b1;
           #1.0 tearing = 1'b0;
           drive_idle;
+          repeat (release_edge - 1) begin
+            @(posedge clk);
+            #1.0 drive_idle;
+          end
         end
-        #(PERIOD - 1.0 + offset_ps / 1000.0) domain_reset_n = 1'b0;
+        begin
+          #(torn_time + offset_ps / 1000.0 - $realtime) domain_reset_n = 1'b0;
+          lagging = late;
+        end
+        #(torn_time + release_edge * PERIOD + 0.3 - $realtime) domain_reset_n = 1'b1;
       join
-
-      // Hold load low and release on an edge
-      wait_edges = early ? low_edges - 1 : low_edges;
-      repeat (wait_edges - 1) begin
-        @(posedge clk);
-        #1.0 drive_idle;
-      end
-      @(posedge clk);
-      #0.3 domain_reset_n = 1'b1;
-      #0.7 drive_clean;
+      #(torn_time + release_edge * PERIOD + 1.0 - $realtime) drive_clean;
     end
   endtask
 
@@ -251,6 +273,10 @@ module keep_capture_tb;
       seed = 1;
     if (!$value$plusargs("assertions=%d", assertions))
       assertions = 1000;
+    if ($value$plusargs("late_tear=%d", late_tear))
+      $display("keep_capture: half of the tears one edge after the first edge that samples the reset");
+    if (!$value$plusargs("shortest_reset=%d", shortest_reset) || shortest_reset < 2)
+      shortest_reset = 2;
     stimulus_seed = seed;
     keep_seed = seed * 7919 + 17;
     unknown_tear = seed % 2;
@@ -301,8 +327,8 @@ module keep_capture_tb;
     @(posedge clk);
     #1.0;
 
-    $display("keep_capture: %0d edges, %0d torn (%0d with load not low), %0d assertions before their torn edge, %0d of two edges, %0d keep resets",
-             edges, torn_edges, torn_loads, early_assertions, short_resets, keep_resets);
+    $display("keep_capture: %0d edges, %0d torn (%0d with load not low), %0d assertions before their torn edge (%0d a cycle before), %0d of two edges, %0d keep resets",
+             edges, torn_edges, torn_loads, early_assertions, late_assertions, short_resets, keep_resets);
     // Fail on an error or on a case that the run never reached
     if (loads_required == 0 || window_taken == 0 || window_dropped == 0 || torn_loads == 0)
       $display("keep_capture: the run missed a case, so it fails");
