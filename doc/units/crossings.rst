@@ -439,7 +439,7 @@ they would in an ASIC.
 the module with one line changed. It fails unless every copy ends a seed
 with at least one error.
 
-.. table:: Kept value capture testbench results on commit 6f81367
+.. table:: Kept value capture testbench results on commit 184d0f0
 
    ================================  ================================================================
    Run                               Result
@@ -451,6 +451,9 @@ with at least one error.
    ``planted``, gate after one flop  fails on seed 1 with 191 errors, torn values taken after
                                      resets of two edges
    ``planted``, clocked keep clear   fails on seed 1 with 190 errors, ``kept`` not clear at once
+   ``late-tear``, resets of 3 edges  all 8 seeds pass
+   ``late-tear``, resets of 2 edges  all 8 seeds fail with 162 to 267 errors, each a torn value
+                                     taken into ``kept``
    ================================  ================================================================
 
 ``keep_reset_n`` must stay asserted through the second edge of a running
@@ -460,10 +463,13 @@ the stages and ``domain_seen`` hold their power-up state. With
 and a power-up value reaches ``kept`` on seeds 2, 5 and 6 of the 8.
 
 A reset of two edges covers a tear on the edge before the first edge that
-samples it and on that edge itself. A tear one edge later, from a clear that
-reaches ``load`` or ``data`` a cycle after it reaches ``domain_seen``, is
-taken after a reset of exactly two edges and dropped after three. The
-testbench places no tear there. A release synchronizer of ``reset_control``
+samples it and on that edge itself. It does not cover a tear one edge later,
+from a clear that reaches ``load`` or ``data`` about a cycle after it reaches
+``domain_seen``. ``make -C tb/keep_capture late-tear`` places half of the
+assertions 10.1 to 18.9 ns before the torn edge. With resets of three edges
+or more every seed passes. With resets of two edges or more every seed
+fails, and the torn values taken include X bits, so the target fails on the
+module. A release synchronizer of ``reset_control``
 holds its reset for two edges after a brief cause ends, so such a cause gives
 a reset of exactly two edges.
 
