@@ -63,7 +63,7 @@ module keep_capture_tb;
     begin
       errors = errors + 1;
       if (errors <= 10)
-        $display("keep_capture: error at %0t ns, edge %0d: %0s, kept %h, expected %h",
+        $display("keep_capture: error at %0.2f ns, edge %0d: %0s, kept %h, expected %h",
                  $realtime, edges, what, kept, model);
       model = kept;
     end
