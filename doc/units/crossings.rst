@@ -402,10 +402,86 @@ takes what the reset clears in one of two ways.
 - A value of several bits goes through ``keep_capture``. Its load and data
   pass three flops without a reset, and the kept register takes the third
   stage only while the domain reset, seen through two flops without a reset,
-  is high. A torn value that the first stage takes on the edge where the
-  reset lands would reach the kept register on the third edge after it, by
-  which time the two-flop view of the reset is low, so it is never taken. A load presented in the three cycles before the reset lands is
-  taken whole or dropped whole. This adds three cycles. The argument needs
-  the path from the reset's release flop to the first flop of the view to
-  be a timed path of one cycle, the reset to stay asserted for at least two
-  edges, and the load to be low while its sources are in reset.
+  was high on three edges in a row. The clear reaches the sources within a
+  cycle of reaching the first of those flops, and their logic within one
+  more, because both are timed paths. A torn value that the first stage
+  takes on any of those edges would reach the kept register three edges
+  later, when the view of the reset has been low on at least one of the
+  three edges it looks at, so it is never taken. A load presented in the
+  few cycles before the reset lands is taken whole or dropped whole. This
+  adds three cycles. The argument needs the reset to stay asserted for at
+  least two edges, and the load to be low while its sources are in reset.
+
+Kept value capture testbench
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make -C tb/keep_capture test``, which ``make unit`` includes, runs three
+parts in Icarus. Each run prints its progress and ends with a ``PASS`` or
+``FAIL`` line, and a part fails when the simulator is missing, a run exits
+with an error or a summary line is absent.
+
+- ``random``: widths 16 and 1 on 8 seeds, each with 2,000 domain reset
+  assertions between stretches of random traffic. You can set ``SEEDS``,
+  ``ASSERTIONS`` and ``WIDTHS`` on the command line.
+- ``late-tear``: 8 seeds at width 8 in which half of the assertions reach
+  ``domain_seen`` one or two cycles before the tear, as from a clear that
+  reaches ``load`` and ``data`` late. It runs a tear one cycle late after
+  resets of two edges or more and of three or more, and two cycles late
+  after resets of three or more.
+- ``planted``: the testbench against copies of the module with one line
+  changed. It fails unless every copy ends a seed with at least one error.
+
+The testbench drives the tear itself. On the edge chosen for an assertion,
+``load`` and ``data`` carry torn bits from 0.5 ns before to 0.5 ns after the
+edge. They are either random, or each bit is the old value, the reset value,
+a random bit or, on odd seeds, X. ``domain_reset_n`` falls between 8.9 ns
+before and 9.8 ns after that edge of the 10 ns clock, so the first flop of
+``domain_seen`` sees it first on the torn edge or on the next one. Half of
+the resets last the shortest allowed number of edges and the others up to
+six more, and ``load`` stays low until the release edge. ``keep_reset_n``
+falls at random instants, inside domain resets too, and rises on an edge.
+Both resets are asserted from power-up, and the unreset flops start from
+random values as they would in an ASIC.
+
+.. table:: What the kept value capture testbench checks
+
+   ==========================  ================================================================
+   Case                        Rule
+   ==========================  ================================================================
+   load, domain running        A clean load with ``domain_reset_n`` high on the three edges
+                               before it and the three after it is in ``kept`` on the third
+                               edge after it.
+   load near an assertion      Any other clean load is taken whole on the third edge or
+                               dropped. A run must see both.
+   torn edge, no load          ``kept`` holds its value.
+   between edges               ``kept`` changes only on a clock edge or in keep reset.
+   keep reset                  ``kept`` is zero 50 ps after ``keep_reset_n`` falls and on every
+                               edge while it is low.
+   ==========================  ================================================================
+
+.. table:: Kept value capture testbench results
+
+   ===================================  ============================================================
+   Run                                  Result
+   ===================================  ============================================================
+   ``random``, 16 runs                  all pass
+   ``late-tear``, 24 runs               all pass
+   ``planted``, one data stage          fails on seed 1 with 9,930 errors, wrong values taken
+   ``planted``, no domain gate          fails on seed 1 with 745 errors, torn values taken
+   ``planted``, gate after one flop     fails on seed 1 with 191 errors, torn values taken after
+                                        resets of two edges
+   ``planted``, clocked keep clear      fails on seed 1 with 190 errors, ``kept`` not clear at once
+   ``planted``, one edge of history     fails on seed 1 with 189 errors with a tear one cycle late
+   ===================================  ============================================================
+
+``keep_reset_n`` must stay asserted through the second edge of a running
+clock, with ``domain_reset_n`` asserted from the first, because until then
+the stages and the view of the reset hold their power-up state. The
+testbench releases keep reset after two to five edges. With
+``+keep_release=1`` it releases it after the first, and a power-up value can
+reach ``kept``. On the FPGA every flop starts at zero, and the board reset
+lasts far longer.
+
+A simulator resolves a flop in the window of the assertion one way. The
+testbench covers both outcomes of the first flop of ``domain_seen`` through
+the side of the edge on which the reset falls, and no flop goes metastable.

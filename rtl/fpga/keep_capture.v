@@ -12,10 +12,10 @@ module keep_capture #(
 
   // Stage the load and the data through flops that no reset clears.
   // The domain reset clears the logic that drives load and data at any
-  // point of the cycle, so the first stage can take a torn value on the
-  // edge where that clear lands. The kept register takes the third stage
-  // only while the domain reset, seen through two flops, has been high
-  // for the whole time that the torn value is in the stages.
+  // point of the cycle, so the first stage can take a torn value on an
+  // edge up to two cycles after the domain reset first reaches
+  // domain_seen. The kept register takes the third stage only while the
+  // reset, seen through two flops, was high on the three edges before.
   reg             load_stage [0:2];
   reg [WIDTH-1:0] data_stage [0:2];
 
@@ -29,10 +29,16 @@ module keep_capture #(
   end
 
   // See the domain reset through two flops without a reset
-  wire domain_running;
+  wire      domain_seen_late;
+  reg [1:0] domain_history;
 
   sync_cell domain_seen (
-    .clk(clk), .reset_n(1'b1), .d(domain_reset_n), .q(domain_running));
+    .clk(clk), .reset_n(1'b1), .d(domain_reset_n), .q(domain_seen_late));
+
+  always @(posedge clk)
+    domain_history <= {domain_history[0], domain_seen_late};
+
+  wire domain_running = domain_seen_late && domain_history[0] && domain_history[1];
 
   // Take whole values only
   always @(posedge clk or negedge keep_reset_n)
