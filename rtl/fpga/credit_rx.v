@@ -35,7 +35,10 @@ module credit_rx #(
   genvar region;
   generate
     for (region = 0; region < 3; region = region + 1) begin : reset_region
+      // The kept-tap capture also samples the parser copy as data
+      /* verilator lint_off SYNCASYNCNET */
       (* keep *) reg release_copy;
+      /* verilator lint_on SYNCASYNCNET */
 
       (* keep *)
       always @(posedge crd_sclk or negedge crd_reset_n)
@@ -134,9 +137,9 @@ module credit_rx #(
 
   // Taps of the last training, on the board reset alone
   wire      crd_count_reset_n;
-  reg       kept;
-  reg [6:0] kept_tap [0:1];
-  reg [5:0] kept_window [0:1];
+  wire      kept;
+  wire [6:0] kept_tap [0:1];
+  wire [5:0] kept_window [0:1];
 
   // Note a lane that has a run to take its tap from
   wire [1:0] choice_found = {every_pass[1] || best_length[1] >= MIN_RUN,
@@ -349,21 +352,24 @@ module credit_rx #(
       endcase
     end
 
-  // Keep the taps of every training that ends
-  always @(posedge crd_sclk or negedge crd_count_reset_n)
-    if (!crd_count_reset_n) begin
-      kept <= 1'b0;
-      kept_tap[0] <= 7'd0;
-      kept_tap[1] <= 7'd0;
-      kept_window[0] <= 6'd0;
-      kept_window[1] <= 6'd0;
-    end else if (train_state == TRAIN_SETTLE && final_settle && train_timer == SETTLE_CYCLES - 1) begin
-      kept <= 1'b1;
-      kept_tap[0] <= chosen_tap[0];
-      kept_tap[1] <= chosen_tap[1];
-      kept_window[0] <= chosen_window[0];
-      kept_window[1] <= chosen_window[1];
-    end
+  // Keep the taps of every training that ends. The crd_rx reset clears the
+  // training logic at any point of the cycle, so the taps are captured
+  // through unreset stages, and a training that ends within three cycles of
+  // that reset leaves the taps kept before it.
+  wire        training_ends = train_state == TRAIN_SETTLE && final_settle && train_timer == SETTLE_CYCLES - 1;
+  wire [26:0] kept_set;
+
+  keep_capture #(.WIDTH(27)) kept_capture (
+    .clk(crd_sclk), .keep_reset_n(crd_count_reset_n), .domain_reset_n(parser_reset_n),
+    .load(training_ends),
+    .data({1'b1, chosen_window[1], chosen_window[0], chosen_tap[1], chosen_tap[0]}),
+    .kept(kept_set));
+
+  assign kept = kept_set[26];
+  assign kept_window[1] = kept_set[25:20];
+  assign kept_window[0] = kept_set[19:14];
+  assign kept_tap[1] = kept_set[13:7];
+  assign kept_tap[0] = kept_set[6:0];
 
   // Show the chosen taps and windows to the core clock
   wire [31:0] training_status = {trained, taps_checked, chosen_window[1], 2'b00, chosen_window[0],
@@ -690,19 +696,22 @@ module credit_rx #(
     .clk(core_clk), .reset_n(board_reset_n), .d(1'b1), .q(core_count_reset_n));
 
   // Count the messages the core takes, in Gray code for the crd_rx clock.
-  // credit_valid is taken into one flop first, because the core reset
-  // clears it at any time and the count runs through that reset.
-  reg       delivered_taken;
+  // The core reset clears credit_valid at any point of the cycle while the
+  // count runs through it, so credit_valid passes two unreset flops first,
+  // and the message offered at the edge where that reset lands is counted
+  // whole or not at all.
+  wire      delivered_taken;
   reg [3:0] delivered_count;
   reg [3:0] delivered_gray;
 
+  sync_cell delivered_settle (
+    .clk(core_clk), .reset_n(1'b1), .d(credit_valid), .q(delivered_taken));
+
   always @(posedge core_clk or negedge core_count_reset_n)
     if (!core_count_reset_n) begin
-      delivered_taken <= 1'b0;
       delivered_count <= 4'd0;
       delivered_gray <= 4'd0;
     end else begin
-      delivered_taken <= credit_valid;
       if (delivered_taken) begin
         delivered_count <= delivered_count + 4'd1;
         delivered_gray <= (delivered_count + 4'd1) ^ ((delivered_count + 4'd1) >> 1);
@@ -717,8 +726,12 @@ module credit_rx #(
   reg  [3:0] delivered_seen;
   reg  [3:0] delivered_step;
   reg  [4:0] unanswered;
-  reg        good_taken;
-  reg        open_taken;
+  wire       good_settled;
+  wire       open_settled;
+  reg  [2:0] good_delay;
+  reg  [2:0] open_delay;
+  wire       good_taken = good_delay[2];
+  wire       open_taken = open_delay[2];
   reg        open_before;
   reg        lost_due;
   reg  [4:0] lost_step;
@@ -732,17 +745,24 @@ module credit_rx #(
   wire [4:0] unanswered_left = unanswered - {1'b0, delivered_step};
   wire       reopened = open_taken && !open_before;
 
+  // Take the good and open flags through two unreset flops, because the
+  // crd_rx reset clears them at any point of the cycle and the counts run
+  // through it. Both then wait three more cycles side by side, so that the
+  // delivered count, one core cycle later through its own flops, still
+  // settles before the FIFO is seen to open.
+  sync_cell #(.WIDTH(2)) write_settle (
+    .clk(crd_sclk), .reset_n(1'b1), .d({message_open, message_good}),
+    .q({open_settled, good_settled}));
+
   // Register the step taken and the messages lost, to keep the Gray decode,
-  // the subtraction and the 32-bit sum in separate cycles. The good flag and
-  // the open flag are each taken into one flop first, because the crd_rx
-  // reset clears them at any time and the counts run through it.
+  // the subtraction and the 32-bit sum in separate cycles
   always @(posedge crd_sclk or negedge crd_count_reset_n)
     if (!crd_count_reset_n) begin
       delivered_seen <= 4'd0;
       delivered_step <= 4'd0;
       unanswered <= 5'd0;
-      good_taken <= 1'b0;
-      open_taken <= 1'b0;
+      good_delay <= 3'b000;
+      open_delay <= 3'b000;
       open_before <= 1'b0;
       lost_due <= 1'b0;
       lost_step <= 5'd0;
@@ -750,8 +770,8 @@ module credit_rx #(
     end else begin
       delivered_seen <= delivered_now;
       delivered_step <= delivered_now - delivered_seen;
-      good_taken <= message_good;
-      open_taken <= message_open;
+      good_delay <= {good_delay[1:0], good_settled};
+      open_delay <= {open_delay[1:0], open_settled};
       open_before <= open_taken;
       unanswered <= (reopened ? 5'd0 : unanswered_left) + {4'd0, good_taken};
       lost_due <= reopened;

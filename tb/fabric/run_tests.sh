@@ -14,7 +14,7 @@ ecp5=${ECP5_SIM:-$root/sim/ecp5}
 common="$fpga/enc_8b10b.v $fpga/dec_8b10b.v $root/rtl/lib/behav/sync_cell.v"
 fifo="$fpga/async_fifo.v"
 fabric="$root/tb/fabric/tb_fabric_tx.v $root/tb/models/fabric_rx_model.v $fpga/fabric_tx.v $fifo $root/sim/ecp5/ODDRX2F.v $common"
-receiver="$root/tb/models/credit_tx_model.v $fpga/credit_rx.v $fpga/credit_rx_lane.v $fpga/trace_status_sync.v $fifo $ecp5/IDDRX2F.v $ecp5/DELAYF.v $common"
+receiver="$root/tb/models/credit_tx_model.v $fpga/credit_rx.v $fpga/credit_rx_lane.v $fpga/keep_capture.v $fpga/trace_status_sync.v $fifo $ecp5/IDDRX2F.v $ecp5/DELAYF.v $common"
 credit="$root/tb/fabric/tb_credit_rx.v $receiver"
 phase="$root/tb/fabric/tb_credit_phase.v $receiver"
 training="$root/tb/fabric/tb_credit_training.v $receiver"
@@ -141,7 +141,7 @@ fi
 # Lint the units
 lint_units() {
   sources=""
-  for unit in enc_8b10b dec_8b10b fabric_tx credit_rx credit_rx_lane fabric_status async_fifo trace_status_sync; do
+  for unit in enc_8b10b dec_8b10b fabric_tx credit_rx credit_rx_lane keep_capture fabric_status async_fifo trace_status_sync; do
     sources="$sources $fpga/$unit.v"
   done
   sources="$sources $root/rtl/lib/fpga/sync_cell.v $root/sim/ecp5/ODDRX2F.v $root/sim/ecp5/IDDRX2F.v $root/sim/ecp5/DELAYF.v"
