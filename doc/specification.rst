@@ -566,7 +566,10 @@ checks the taps of the last training, if one has ended since the board
 reset. The first training after the board reset, a training started by
 character errors and a repeated sweep go straight to the sweep. The kept
 taps and runs are held on the board reset alone, because every lost credit
-clock resets the domain.
+clock resets the domain. They are kept three ``crd_sclk`` cycles after the
+training ends. A crd_rx reset that is asserted on the edge that ends a
+training, or in the cycle after it, leaves either the taps and runs of that
+training or those kept before, and either set is whole.
 
 A training sweep follows these rules:
 
@@ -2076,8 +2079,14 @@ The rules that decide each count are these:
   side is out of reset. A crd_rx reset reaches that side on the second or
   third core edge after it is asserted, and ``credit_valid`` changes only on
   core edges, so the scheduler, MESSAGES_GOOD and the delivered count each
-  take a message in full or not at all. Messages that are cut by a crd_rx
-  reset or fail their CRC are not good and are not counted here. The assertion of a core reset
+  take a message in full or not at all. A core reset clears ``credit_valid``
+  at any point of the cycle, and the delivered count takes it through two
+  flops that no reset clears, so the message offered at the core edge on
+  which a core reset reaches the receiver's core side counts either as
+  delivered or as lost. Messages that are cut by a crd_rx
+  reset or fail their CRC are not good and are not counted here. A message
+  whose good flag rises on the ``crd_sclk`` edge on which a crd_rx reset is
+  asserted counts either as good and lost or as cut. The assertion of a core reset
   is not timed, and it reaches the scheduler and the receiver's core side at
   different times. When it reaches the scheduler first, a message offered at
   a core edge between the two arrivals counts as delivered, but the

@@ -156,7 +156,15 @@ choice of a run is one level of logic from flops. A run still open at
 position 31 is compared in the same way, as one position longer, when that
 position is recorded. The taps and runs are written only when both lanes
 have a run of ``MIN_RUN`` positions (4) or pass every position, so a
-repeated sweep leaves CREDIT_TRAINING alone. After training, a counter per
+repeated sweep leaves CREDIT_TRAINING alone. The taps and runs of every
+training that ends are kept on the board reset alone in ``keep_capture``,
+which takes them through three stages without a reset and drops a load
+that the crd_rx reset may have torn. The kept set is therefore written
+three cycles after the training ends, and a crd_rx reset on that edge or in
+the next cycle leaves the set kept before. The training first reads it at
+least nine cycles after it ends, because a new training needs four
+character errors and then four cycles of TRAIN_LOAD, so the three cycles
+change no training. After training, a counter per
 lane takes the character errors of a window of 1,024 cycles, and the fourth
 error in one window starts a new training. ``TRAINING`` 0 keeps both delays
 at tap 0 and the lanes trained from reset, with neither retraining rule.
@@ -306,7 +314,15 @@ of the host block. The count and its parts run on the board reset alone,
 released in ``crd_sclk`` and the core clock, so neither of the resets that
 lose messages clears it. The core side counts the messages that it takes in a
 4-bit Gray count, and the crd_rx side keeps the good messages not yet
-taken. When the FIFO opens again, every message still outstanding is added
+taken. The resets clear ``credit_valid``, the good flag and the FIFO's open
+flag at any point of the cycle, so each passes two flops without a reset
+before it is counted, and a flag on the edge where a reset lands is counted
+whole or not at all. The delivered count therefore moves on the second
+core edge after the one that delivers the message. The good and open flags
+wait three more cycles side by side, to keep that count ahead of the
+opening. In the tightest case of ``tb_credit_rx``, a crd_rx reset pulse
+just before a fetch, the last delivered message leaves the outstanding
+count six ``crd_sclk`` cycles before the FIFO is seen to open. When the FIFO opens again, every message still outstanding is added
 to the count, which reaches the host clock through a toggle handshake
 (``trace_status_sync``) and is at most about 0.2 us old. While ``crd_sclk``
 is stopped the host reads the last value. ``tb_credit_rx`` checks the count
