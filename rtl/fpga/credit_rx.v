@@ -353,9 +353,9 @@ module credit_rx #(
     end
 
   // Keep the taps of every training that ends. The crd_rx reset clears the
-  // training logic at any point of the cycle, so the taps are captured
-  // through unreset stages, and a training that ends within three cycles of
-  // that reset leaves the taps kept before it.
+  // training logic at any point of the cycle, so the taps pass unreset
+  // stages, and a reset on the edge that ends a training or in the cycle
+  // after it may leave the taps kept before.
   wire        training_ends = train_state == TRAIN_SETTLE && final_settle && train_timer == SETTLE_CYCLES - 1;
   wire [26:0] kept_set;
 
@@ -748,8 +748,8 @@ module credit_rx #(
   // Take the good and open flags through two unreset flops, because the
   // crd_rx reset clears them at any point of the cycle and the counts run
   // through it. Both then wait three more cycles side by side, so that the
-  // delivered count, one core cycle later through its own flops, still
-  // settles before the FIFO is seen to open.
+  // delivered count, a core cycle later through its own unreset flops,
+  // still settles before the FIFO is seen to open.
   sync_cell #(.WIDTH(2)) write_settle (
     .clk(crd_sclk), .reset_n(1'b1), .d({message_open, message_good}),
     .q({open_settled, good_settled}));
