@@ -23,7 +23,7 @@ synthesize() {
     fabric_tx|credit_rx)
       extract flow/ooc_fabric.sh "cat >io_standin.v" EOF "$out/io_standin.v"
       rtl=rtl/fpga
-      common="$rtl/enc_8b10b.v $rtl/async_fifo.v rtl/lib/fpga/sync_cell.v"
+      common="$rtl/enc_8b10b.v $rtl/async_fifo.v $rtl/keep_capture.v rtl/lib/fpga/sync_cell.v"
       if [ "$unit" = fabric_tx ]; then
         sources="$rtl/fabric_tx.v $common"
       else

@@ -47,7 +47,7 @@ ctx.addClock("host_clk", 80)
 EOF
 
 rtl=$root/rtl/fpga
-common="$rtl/enc_8b10b.v $rtl/async_fifo.v $root/rtl/lib/fpga/sync_cell.v"
+common="$rtl/enc_8b10b.v $rtl/async_fifo.v $rtl/keep_capture.v $root/rtl/lib/fpga/sync_cell.v"
 failed=0
 
 echo "Synthesizing fabric_tx"
