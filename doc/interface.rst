@@ -513,8 +513,10 @@ gives more detail, the section is named.
      - The message FIFO is emptied and the message is lost. A good message
        lost so is counted in MESSAGES_LOST of the host block. A message
        offered on ``credit_valid`` while the scheduler is already in reset
-       and the receiver is not yet counts as delivered (Reset counts). The
-       limit is cumulative, so the next message for that counter heals it.
+       and the receiver is not yet counts as delivered, and a message on the
+       edge where a reset lands counts either as delivered or as lost
+       (Reset counts). The limit is cumulative, so the next message for that
+       counter heals it.
    * - A reset of the fabric cell FIFO with cells in it
      - The fabric side takes a cell only when both beats are in the FIFO, so
        no half cell reaches the lanes, and it restarts at a cell boundary.

@@ -567,9 +567,9 @@ reset. The first training after the board reset, a training started by
 character errors and a repeated sweep go straight to the sweep. The kept
 taps and runs are held on the board reset alone, because every lost credit
 clock resets the domain. They are kept three ``crd_sclk`` cycles after the
-training ends. A crd_rx reset that is asserted on the edge that ends a
-training, or in the cycle after it, leaves either the taps and runs of that
-training or those kept before, and either set is whole.
+training ends. A crd_rx reset that is asserted as a training ends leaves
+either the taps and runs of that training or those kept before, and either
+set is whole.
 
 A training sweep follows these rules:
 

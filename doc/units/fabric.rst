@@ -160,8 +160,8 @@ repeated sweep leaves CREDIT_TRAINING alone. The taps and runs of every
 training that ends are kept on the board reset alone in ``keep_capture``,
 which takes them through three stages without a reset and drops a load
 that the crd_rx reset may have torn. The kept set is therefore written
-three cycles after the training ends, and a crd_rx reset on that edge or in
-the next cycle leaves the set kept before. The training first reads it at
+three cycles after the training ends, and a crd_rx reset as the training
+ends can leave the set kept before. The training first reads it at
 least nine cycles after it ends, because a new training needs four
 character errors and then four cycles of TRAIN_LOAD, so the three cycles
 change no training. After training, a counter per

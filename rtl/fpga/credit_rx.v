@@ -354,8 +354,7 @@ module credit_rx #(
 
   // Keep the taps of every training that ends. The crd_rx reset clears the
   // training logic at any point of the cycle, so the taps pass unreset
-  // stages, and a reset on the edge that ends a training or in the cycle
-  // after it may leave the taps kept before.
+  // stages, and a reset as a training ends may leave the taps kept before.
   wire        training_ends = train_state == TRAIN_SETTLE && final_settle && train_timer == SETTLE_CYCLES - 1;
   wire [26:0] kept_set;
 
