@@ -292,13 +292,16 @@ interrupted capture do not hold valid records.
 RECORDS_DISCARDED lives in the core clock. The SDRAM side counts the records
 that it takes from the FIFO in a 4-bit Gray count, which only the core reset
 clears, released in the ``sdram`` clock, so the count runs through an
-``sdram`` reset. It reaches the core clock through two flops per bit, and
-moves by at most one between two samples because a record takes four
-``sdram`` cycles. The core side keeps the records pushed and not yet taken,
-and when the FIFO opens again after a reset it adds every record still
-waiting to RECORDS_DISCARDED. Records pushed afterwards are new ones. After
-an ``sdram`` reset, RECORDS minus RECORDS_DISCARDED is the number of records
-that the controller took from the FIFO, which the trace testbench checks.
+``sdram`` reset. Each take reaches the count through two flops that no reset
+clears, so a take on the edge where an ``sdram`` reset lands is counted in
+full or not at all. The count reaches the core clock through two flops per
+bit, and moves by at most one between two samples because a record takes
+four ``sdram`` cycles. The core side keeps the records pushed and not yet
+taken, and when the FIFO opens again after a reset it adds every record
+still waiting to RECORDS_DISCARDED. Records pushed afterwards are new ones.
+After an ``sdram`` reset, RECORDS minus RECORDS_DISCARDED is the number of
+records that the controller took from the FIFO, which the trace testbench
+checks.
 A host reset
 discards the readout FIFO, and the SDRAM side ends a grant whose request
 has fallen.

@@ -318,22 +318,24 @@ module trace_capture #(
   // the sdram clock, so it runs through an sdram reset. A record is taken at
   // most every fourth sdram cycle, two core cycles.
   wire      taken_reset_n;
-  reg       taken_step;
+  wire      taken_step;
   reg [3:0] taken_count;
   reg [3:0] taken_gray;
 
   sync_cell taken_release (
     .clk(sdram_clk), .reset_n(reset_n), .d(1'b1), .q(taken_reset_n));
 
-  // Take each step into one flop before counting, because the sdram reset
-  // clears the handshake at any time and the count runs through that reset
+  // Count each take from two flops that no reset clears. The sdram reset
+  // clears the handshake at any point of the cycle, and the second flop
+  // lets the first settle, so a take on that edge is counted whole or not.
+  sync_cell #(.WIDTH(1)) taken_late (
+    .clk(sdram_clk), .reset_n(1'b1), .d(record_valid && record_ready), .q(taken_step));
+
   always @(posedge sdram_clk or negedge taken_reset_n)
     if (!taken_reset_n) begin
-      taken_step <= 1'b0;
       taken_count <= 4'd0;
       taken_gray <= 4'd0;
     end else begin
-      taken_step <= record_valid && record_ready;
       if (taken_step) begin
         taken_count <= taken_count + 4'd1;
         taken_gray <= (taken_count + 4'd1) ^ ((taken_count + 4'd1) >> 1);
