@@ -2061,11 +2061,13 @@ reset. An item handed over in the cycle that the FIFO opens is a new one.
 
 The rules that decide each count are these:
 
-- A cell counts as sent, and is not discarded, once the ODDRX2F has taken
-  the word that carries its last bits. The serializers are reset two
-  ``fab_sclk`` cycles after the lane logic, so such a word always leaves
-  whole. The count rises when the cell FIFO opens again, a few core cycles
-  after the reset ends.
+- A cell counts as sent, and is not discarded, once the word that carries
+  its last bits has left the ODDRX2F of every lane whole. The lane words
+  reach the ODDRX2F through three flops that no reset clears, and each lane
+  pair's serializers are reset from the fab_tx reset seen through two such
+  flops, so a word that the reset tears never reaches the pins. The count
+  decides from the same serializer resets. It rises when the cell FIFO
+  opens again, a few core cycles after the reset ends.
 - A record counts as taken when the SDRAM controller takes it from the
   record FIFO. The records that the FIFO refuses while it is closed are
   counted in LOST instead. RECORDS minus RECORDS_DISCARDED is then the number

@@ -276,13 +276,33 @@ Resets
 A reset of either domain resets the whole cell FIFO, and at a fab_tx reset
 the transmitter also loses the cells that it holds between the FIFO and the
 pins. ``cells_discarded`` counts every one of them exactly. A cell counts as
-sent once the word that carries its last bits has been taken by the
-ODDRX2F, which is at the end of the tenth ``fab_sclk`` cycle after its last
-column is chosen. The serializers are reset two cycles after the lane logic,
-through flops with no asynchronous reset, so every word that an ODDRX2F
-already holds leaves whole, and a cell whose last word it does not hold is
-cleared from the lanes. The pins therefore carry zeros and the forwarded
-clock stops from the third ``fab_sclk`` cycle of a fab_tx reset.
+sent once the word that carries its last bits has left the ODDRX2F of every
+lane whole. That word enters the gear at the end of the eighth ``fab_sclk``
+cycle after its last column is chosen and the ODDRX2F at the end of the
+twelfth.
+
+Each lane passes its words from the gear to the ODDRX2F through three flops
+that no reset clears, and each lane pair resets its serializers from its
+reset copy seen through two such flops. The reset clears the gear at any
+point of the cycle, so the first flop can take a torn word on the edge where
+the reset lands. The first synchronizer flop can miss the reset on that
+edge, so the serializer reset is certain to be high only from the second
+edge after it. The torn word reaches the ODDRX2F inputs at that edge, and
+the ODDRX2F would take it on the next one, when its reset is already high,
+so a torn word never reaches the pins. A word that an ODDRX2F takes on one
+edge leaves whole unless its serializer reset rises by the next edge. The
+pins carry zeros and the forwarded clock stops from the third ``fab_sclk``
+cycle of a fab_tx reset.
+
+The sent count takes its decision from the same serializer resets. A token
+marks the last word of each cell. The framer's reset clears it while the
+word is in the gear or before, and it then passes through flops with no
+reset beside the word. It counts only if no lane pair's serializer reset has
+risen by the edge after the one on which the ODDRX2F took the word, so a
+cell whose last word left on some lanes and not on others is discarded. The
+count stays exact while the framer's reset copy clears the token at most two
+edges before the first lane pair's copy clears the gear, and at any time
+after it.
 
 The transmitter counts the cells that it has sent in a 4-bit Gray count,
 which only the core reset clears, so that it runs through a fab_tx reset.

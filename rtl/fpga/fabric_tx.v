@@ -386,19 +386,24 @@ module fabric_tx #(
       end
     end
 
-  // Count each cell once its last bits are in the serializers. The last
-  // character of a slot is chosen at last_column, and the word that holds
-  // its last bits reaches the ODDRX2F at the end of the tenth cycle after.
-  // A fab_tx reset before then clears the token and the lane words, so the
-  // cell is discarded and counted so. The count itself is cleared only by
-  // the core reset, to survive the fab_tx reset.
-  localparam SENT_DELAY = 10;
+  // Count each cell once its last bits have left every serializer. The
+  // word that holds them enters the gear at the end of the eighth cycle
+  // after last_column and the ODDRX2F at the end of the twelfth. The token
+  // is cleared with that word while the word is in cleared flops, and is
+  // then staged beside it. It counts only if no serializer reset was seen
+  // by the edge after the ODDRX2F took the word, so the count follows the
+  // serializer resets themselves.
+  localparam SENT_DELAY = 9;
+  localparam SENT_STAGES = 6;
 
-  reg  [SENT_DELAY-1:0] sent_token;
-  reg                   sent_taken;
-  reg  [3:0]            sent_count;
-  reg  [3:0]            sent_gray_fab;
-  wire                  sent_reset_n;
+  reg  [SENT_DELAY-1:0]  sent_token;
+  reg  [SENT_STAGES-1:0] sent_stage;
+  reg  [1:0]             serializers_blocked;
+  reg                    sent_taken;
+  reg  [3:0]             sent_count;
+  reg  [3:0]             sent_gray_fab;
+  wire                   sent_reset_n;
+  wire [GROUPS-1:0]      serializer_reset;
 
   sync_cell #(.WIDTH(1)) sent_release (
     .clk(fab_sclk), .reset_n(core_reset_n), .d(1'b1), .q(sent_reset_n));
@@ -409,15 +414,20 @@ module fabric_tx #(
     else
       sent_token <= {sent_token[SENT_DELAY-2:0], last_column && slot_cell};
 
-  // Take the token into one flop before counting, because the fab_tx reset
-  // clears it at any time and the count runs through that reset
+  // Delay the token as the lane words are delayed, and gather the
+  // serializer resets of each half of the strip
+  always @(posedge fab_sclk) begin
+    sent_stage <= {sent_stage[SENT_STAGES-2:0], sent_token[SENT_DELAY-1]};
+    serializers_blocked <= {|serializer_reset[GROUPS-1:GROUPS/2], |serializer_reset[GROUPS/2-1:0]};
+  end
+
   always @(posedge fab_sclk or negedge sent_reset_n)
     if (!sent_reset_n) begin
       sent_taken <= 1'b0;
       sent_count <= 4'd0;
       sent_gray_fab <= 4'd0;
     end else begin
-      sent_taken <= sent_token[SENT_DELAY-1];
+      sent_taken <= sent_stage[SENT_STAGES-1] && serializers_blocked == 2'b00;
       if (sent_taken) begin
         sent_count <= sent_count + 4'd1;
         sent_gray_fab <= (sent_count + 4'd1) ^ ((sent_count + 4'd1) >> 1);
@@ -499,18 +509,13 @@ module fabric_tx #(
     end
   endgenerate
 
-  // Reset the serializers two cycles after their lanes, through flops with
-  // no asynchronous reset. The words that an ODDRX2F already holds when a
-  // reset comes then still leave whole, so a cell is lost exactly when its
-  // last word had not reached the serializer. The lane words themselves
-  // are cleared at once, so the pins carry zeros two cycles later.
-  reg [GROUPS-1:0] serializer_hold;
-  reg [GROUPS-1:0] serializer_reset;
-
-  always @(posedge fab_sclk) begin
-    serializer_hold <= ~group_reset_n;
-    serializer_reset <= serializer_hold;
-  end
+  // Reset each pair's serializers from its reset seen through two flops
+  // that no reset clears. The reset can tear the first lane word stage on
+  // the edge where it lands, and the two further stages hold that word
+  // back until the serializers are certainly in reset. A word that an
+  // ODDRX2F took before still leaves whole.
+  sync_cell #(.WIDTH(GROUPS)) serializer_seen (
+    .clk(fab_sclk), .reset_n(1'b1), .d(~group_reset_n), .q(serializer_reset));
 
   // Code parts of the framing and idle characters
   wire [19:0] framing_parts;
@@ -550,6 +555,8 @@ module fabric_tx #(
       reg         disparity;
       reg  [19:0] gear;
       reg  [3:0]  lane_word;
+      reg  [3:0]  lane_word_late;
+      reg  [3:0]  lane_word_out;
       wire [9:0]  lane_code;
       wire        next_disparity;
 
@@ -631,7 +638,6 @@ module fabric_tx #(
           second_code <= 10'd0;
           disparity <= 1'b0;
           gear <= 20'd0;
-          lane_word <= 4'd0;
         end else begin
           if (finish_first_copy || finish_second_copy)
             disparity <= next_disparity;
@@ -643,13 +649,19 @@ module fabric_tx #(
             gear <= {second_code, first_code};
           else
             gear <= {4'd0, gear[19:4]};
-          lane_word <= gear[3:0];
         end
+
+      // Stage each word through three flops that no reset clears
+      always @(posedge fab_sclk) begin
+        lane_word <= gear[3:0];
+        lane_word_late <= lane_word;
+        lane_word_out <= lane_word_late;
+      end
 
       // Send bit 0 of each word first, lanes 8 to 15 on the bank 3 edge clock
       ODDRX2F serializer (
         .SCLK(fab_sclk), .ECLK(fab_eclk[lane / 8]), .RST(serializer_reset[lane / 2]),
-        .D0(lane_word[0]), .D1(lane_word[1]), .D2(lane_word[2]), .D3(lane_word[3]),
+        .D0(lane_word_out[0]), .D1(lane_word_out[1]), .D2(lane_word_out[2]), .D3(lane_word_out[3]),
         .Q(lane_out[lane]));
     end
   endgenerate
