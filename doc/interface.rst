@@ -211,12 +211,15 @@ that takes them, which gives the ranges.
    Block             Answer time
    ================  ==============================================================
    0x0000            8 host cycles (133 ns)
-   0x1000 to 0x7000  9 to 10 host cycles plus 4 to 5 core cycles. The chip takes the
-                     answer code at the 14th, 15th or 16th edge (233 to 267 ns).
+   0x1000 to 0x7000  12 to 13 host cycles plus 4 to 5 core cycles. The chip takes the
+                     answer code at the 17th, 18th or 19th edge (283 to 317 ns).
    ================  ==============================================================
 
-Each core access carries a one-bit tag, set a cycle before the request, and
-the router returns it with the acknowledge. The bridge takes only an answer
+The bridge stages the address, data, write flag and tag of a core access
+before it raises the request, so that a host domain reset cannot tear them
+(specification, Other clock crossings). Each core access
+carries a one-bit tag, set a cycle before the request, and the router returns
+it with the acknowledge. The bridge takes only an answer
 whose tag matches, and the router serves a new request at once when the tag
 changes. An access that times out may still be carried out later, when the
 core clock returns, but its answer is never taken for the next access, and
@@ -245,6 +248,14 @@ a RESET write then holds its domains again. A host domain reset that comes
 while the bridge holds no part of a command (for example while it sends an
 answer) leaves it taking commands at once, and the seven 0xFF bytes are then
 skipped.
+
+The bridge notes that it holds part of a command two host cycles late, and it
+takes the note back only three host cycles after the command is decoded. A
+host domain reset in those three cycles, or one that lands within the setup
+time of a ``host_clk`` edge, can therefore send the bridge to resynchronize
+although it held no part of a command. The bridge never takes the other
+wrong turn, because a note torn by the reset can only set it. If you then
+see no answer to your next command, you recover as described above.
 
 .. table:: Bridge after a host domain reset
 

@@ -2029,8 +2029,9 @@ on one transfer.
             of lock it discards bytes until the host's seven sync bytes
             if it held part of a command (Ingress Segmenter Interface, Host
             resynchronization).
-            Resets held from RESET and the fields of a core or trace
-            request keep their values until the board reset. The trace
+            The host domain reset clears neither the resets held from
+            RESET nor the fields of a core or trace request, which only
+            the board reset clears. The trace
             readout FIFO is reset as a whole, and the trace writes to the
             SDRAM go on.
    =======  ======================================================================
@@ -2134,11 +2135,38 @@ Ethernet units (bridge FIFOs, clock monitors), of the trace (records, ring
 status, readout) and of the fabric link (cell FIFO, credit messages, slot
 counters, link status). Its address, data and answer are held stable while
 a level that crosses through a ``sync_cell`` announces them. Only the board
-reset clears the address, data and write flag, and the bridge changes them
-only while its request is low. A host domain reset therefore drops the
+reset clears the address, data, write flag and tag, and the bridge changes
+them only while its request is low. A host domain reset therefore drops the
 request alone, and the router takes a raised access whole or not at all.
 The trace readout request of the bridge keeps its count and tag in the same
 way.
+
+The bridge state that loads these fields is cleared by the host domain reset
+at any point of the cycle, so the fields are loaded through ``keep_capture``.
+It passes the load and the value through three flops that no reset clears
+and takes the third only while the host domain reset, seen through two
+flops, was high. A load that a host domain reset cuts is therefore dropped
+whole, together with the command, because the same reset sends the bridge
+back to its start. The order of one access is as follows, counted in host
+cycles from the cycle in which the bridge decides on it:
+
+.. table:: Order of a core or trace request in the bridge
+
+   =====  ===============================================================
+   Cycle  Step
+   =====  ===============================================================
+   0      the bridge decides on the access and loads the first stage
+   1, 2   the second and third stages take the value
+   3      the kept address, data, write flag, tag, count and trace tag
+          change at the edge that ends this cycle
+   4      the request rises at the edge that ends this cycle
+   =====  ===============================================================
+
+The fields are therefore stable for a whole host cycle before the request
+rises, as the tag must be so that both bits pass the request's
+``sync_cell`` in order. A host domain reset that comes before cycle 4 ends
+keeps the request low, and one that comes later drops the request with the
+fields already stable.
 
 .. table:: Crossings of the register bus
 

@@ -29,10 +29,10 @@ module host_bridge #(
 
   // Core-domain request, four-phase handshake
   output reg         core_request,
-  output reg         core_tag,
-  output reg         core_write,
-  output reg  [15:0] core_addr,
-  output reg  [31:0] core_wdata,
+  output wire        core_tag,
+  output wire        core_write,
+  output wire [15:0] core_addr,
+  output wire [31:0] core_wdata,
   input  wire        core_acknowledge,
   input  wire        core_acknowledge_tag,
   input  wire [31:0] core_rdata,
@@ -40,8 +40,8 @@ module host_bridge #(
 
   // Trace readout, four-phase request and records from the SDRAM clock
   output reg         trace_request,
-  output reg  [15:0] trace_count,
-  output reg  [3:0]  trace_tag,
+  output wire [15:0] trace_count,
+  output wire [3:0]  trace_tag,
   input  wire        trace_word_valid,
   input  wire [68:0] trace_word,
   output wire        trace_word_ready,
@@ -59,6 +59,16 @@ module host_bridge #(
       release_copy <= 1'b0;
     else
       release_copy <= 1'b1;
+
+  // Copy the release into a flop that the staged captures sample, so that no reset net
+  // is read as data
+  reg bridge_active;
+
+  always @(posedge host_clk or negedge bridge_reset_n)
+    if (!bridge_reset_n)
+      bridge_active <= 1'b0;
+    else
+      bridge_active <= 1'b1;
 
   localparam STATUS_OK      = 8'd0;
   localparam STATUS_TIMEOUT = 8'd1;
@@ -238,6 +248,10 @@ module host_bridge #(
   localparam START     = 4'd14;
   localparam RESYNC    = 4'd15;
 
+  // Wait in RAISE until the kept request fields have passed their three stages,
+  // so that they change a cycle before the request rises
+  localparam [15:0] KEEP_WAIT = 16'd3;
+
   // Seven sync bytes in a row, longer than any command's address and data
   localparam [7:0] SYNC_BYTE = 8'hff;
   localparam [2:0] SYNC_LAST = 3'd6;
@@ -247,6 +261,8 @@ module host_bridge #(
 
   reg [3:0]  state;
   reg [7:0]  command;
+  reg [15:0] address;
+  reg [31:0] write_data;
   reg [1:0]  data_index;
   reg [2:0]  respond_index;
   reg [7:0]  status;
@@ -287,6 +303,8 @@ module host_bridge #(
     if (!bridge_reset_n) begin
       state <= START;
       command <= 8'd0;
+      address <= 16'd0;
+      write_data <= 32'd0;
       data_index <= 2'd0;
       respond_index <= 3'd0;
       status <= STATUS_OK;
@@ -330,17 +348,21 @@ module host_bridge #(
           end
 
         ADDRESS_H:
-          if (!receive_empty)
+          if (!receive_empty) begin
+            address[15:8] <= receive_byte;
             state <= ADDRESS_L;
+          end
 
         ADDRESS_L:
           if (!receive_empty) begin
+            address[7:0] <= receive_byte;
             data_index <= 2'd0;
             state <= (command == 8'h01) ? DATA : ACCESS;
           end
 
         DATA:
           if (!receive_empty) begin
+            write_data <= {write_data[23:0], receive_byte};
             data_index <= data_index + 2'd1;
             if (data_index == 2'd3)
               state <= ACCESS;
@@ -351,28 +373,36 @@ module host_bridge #(
           if (trace_command) begin
             status <= STATUS_OK;
             result <= 32'd0;
-            if (core_addr == 16'd0)
+            if (address == 16'd0)
               state <= RESPOND;
             else begin
-              trace_left <= core_addr;
-              trace_request <= 1'b1;
-              state <= TRACE_WAIT;
+              trace_left <= address;
+              state <= RAISE;
             end
-          end else if (core_addr[15:12] == 4'h0) begin
+          end else if (address[15:12] == 4'h0) begin
             local_select <= 1'b1;
             local_write <= (command == 8'h01);
-            local_addr <= core_addr[11:0];
-            local_wdata <= core_wdata;
+            local_addr <= address[11:0];
+            local_wdata <= write_data;
             state <= WAIT_LOCAL;
           end else
             state <= RAISE;
         end
 
-        // Raise the request a cycle after the tag, so the router never sees the new request
-        // with the old tag
+        // Raise the request a cycle after the kept fields and tag change, so the far side
+        // never sees the new request with the old tag
         RAISE: begin
-          core_request <= 1'b1;
-          state <= WAIT_CORE;
+          wait_count <= wait_count + 16'd1;
+          if (wait_count == KEEP_WAIT) begin
+            wait_count <= 16'd0;
+            if (trace_command) begin
+              trace_request <= 1'b1;
+              state <= TRACE_WAIT;
+            end else begin
+              core_request <= 1'b1;
+              state <= WAIT_CORE;
+            end
+          end
         end
 
         WAIT_LOCAL:
@@ -474,53 +504,56 @@ module host_bridge #(
 
   // Keep the request fields through a loss of host PLL lock
   // A host reset drops core_request and trace_request alone, so the far side takes a raised
-  // request whole or not at all.
-  always @(posedge host_clk or negedge board_reset_n)
-    if (!board_reset_n) begin
-      core_tag <= 1'b0;
-      core_write <= 1'b0;
-      core_addr <= 16'd0;
-      core_wdata <= 32'd0;
-      trace_count <= 16'd0;
-      trace_tag <= 4'd0;
-    end else
-      case (state)
-        ADDRESS_H:
-          if (!receive_empty)
-            core_addr[15:8] <= receive_byte;
+  // request whole or not at all. The fields load through keep_capture, because the state
+  // that loads them is cleared at any point of the cycle by the host reset.
+  wire core_load = (state == ACCESS) && !trace_command && (address[15:12] != 4'h0);
+  wire trace_load = (state == ACCESS) && trace_command && (address != 16'd0);
 
-        ADDRESS_L:
-          if (!receive_empty)
-            core_addr[7:0] <= receive_byte;
+  keep_capture #(.WIDTH(50)) core_fields (
+    .clk(host_clk), .keep_reset_n(board_reset_n), .domain_reset_n(bridge_active),
+    .load(core_load), .data({!core_tag, command == 8'h01, address, write_data}),
+    .kept({core_tag, core_write, core_addr, core_wdata}));
 
-        DATA:
-          if (!receive_empty)
-            core_wdata <= {core_wdata[23:0], receive_byte};
-
-        ACCESS: begin
-          core_write <= (command == 8'h01);
-          if (trace_command) begin
-            if (core_addr != 16'd0) begin
-              trace_tag <= trace_tag + 4'd1;
-              trace_count <= core_addr;
-            end
-          end else if (core_addr[15:12] != 4'h0)
-            core_tag <= !core_tag;
-        end
-
-        default: ;
-      endcase
+  keep_capture #(.WIDTH(20)) trace_fields (
+    .clk(host_clk), .keep_reset_n(board_reset_n), .domain_reset_n(bridge_active),
+    .load(trace_load), .data({trace_tag + 4'd1, address}),
+    .kept({trace_tag, trace_count}));
 
   // Note whether a host reset would cut a command
   // A command is open from its first byte on the bus until it is decoded, and through a
   // resynchronization. The flag holds through the host reset and sends START to RESYNC.
+  wire command_now = state == RESYNC || state == ADDRESS_H || state == ADDRESS_L ||
+                     state == DATA || !receive_empty ||
+                     bus_state == BUS_TURN || bus_state == BUS_READ;
+  wire open_now = (state != START) && command_now;
+  wire closed_now = (state != START) && !command_now;
+
+  // Follow the flag through flops that no reset clears
+  // The flag sets from the second stage at once but clears only from the third stage
+  // while the host reset, seen through two flops, was high. A value that the host reset
+  // tears can therefore only set the flag, and the worst outcome is a needless
+  // resynchronization.
+  wire open_seen;
+  wire closed_seen;
+  wire bridge_running;
+  reg  closed_late;
+
+  sync_cell #(.WIDTH(2)) open_sync (
+    .clk(host_clk), .reset_n(1'b1), .d({closed_now, open_now}), .q({closed_seen, open_seen}));
+
+  sync_cell #(.WIDTH(1)) running_sync (
+    .clk(host_clk), .reset_n(1'b1), .d(bridge_active), .q(bridge_running));
+
+  always @(posedge host_clk)
+    closed_late <= closed_seen;
+
   always @(posedge host_clk or negedge board_reset_n)
     if (!board_reset_n)
       command_open <= 1'b0;
-    else if (state != START)
-      command_open <= state == RESYNC || state == ADDRESS_H || state == ADDRESS_L ||
-                      state == DATA || !receive_empty ||
-                      bus_state == BUS_TURN || bus_state == BUS_READ;
+    else if (open_seen)
+      command_open <= 1'b1;
+    else if (closed_late && bridge_running)
+      command_open <= 1'b0;
 
   // Build response bytes
   always @(*) begin

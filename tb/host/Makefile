@@ -6,7 +6,7 @@ IVERILOG ?= iverilog
 VVP ?= vvp
 
 SOURCES = host_tb.v $(ROOT)/tb/models/usb_fifo_host.v $(ROOT)/rtl/fpga/host_bridge.v \
-          $(ROOT)/rtl/fpga/register_router.v $(ROOT)/rtl/fpga/reset_control.v \
+          $(ROOT)/rtl/fpga/register_router.v $(ROOT)/rtl/fpga/reset_control.v $(ROOT)/rtl/fpga/keep_capture.v \
           $(ROOT)/rtl/lib/behav/sync_cell.v
 
 .PHONY: test lint clean

@@ -200,9 +200,30 @@ module host_tb;
     if (first_request_time == 0 || first_request_time < release_time)
       first_request_time = $time;
 
+  // Count usb_clk edges from the last command byte that the chip hands over to the
+  // answer code that it takes
+  integer clock_edges = 0;
+  integer handed_edge = 0;
+  integer answer_edges = 0;
+  reg     answer_open = 1'b0;
+
+  always @(posedge usb_clk) begin
+    clock_edges = clock_edges + 1;
+    if (!usb_rd_n && !usb_rxf_n) begin
+      handed_edge = clock_edges;
+      answer_open = 1'b1;
+    end
+    if (!usb_wr_n && !usb_txe_n && answer_open) begin
+      answer_edges = clock_edges - handed_edge;
+      answer_open = 1'b0;
+    end
+  end
+
   reg [31:0] data;
   reg [7:0]  status;
   reg [31:0] expected [0:511];
+  integer    shortest;
+  integer    longest;
   integer    number;
   integer    address_slot;
   integer    errors;
@@ -236,6 +257,32 @@ module host_tb;
     check(status == 2, "unmapped host register answers status 2 (unit error)");
     host.reg_write(16'h0000, 32'd1, status);
     check(status == 2, "write to IDENTITY answers status 2 (refused write)");
+
+    // Time plain reads of both kinds at every phase of the core clock
+    shortest = 1000;
+    longest = 0;
+    for (number = 0; number < 12; number = number + 1) begin
+      repeat (number) @(posedge usb_clk);
+      host.reg_read(16'h0001, data, status);
+      if (answer_edges < shortest)
+        shortest = answer_edges;
+      if (answer_edges > longest)
+        longest = answer_edges;
+    end
+    $display("  block 0x0000 read answered after %0d to %0d host cycles", shortest, longest);
+    check(shortest == 8 && longest == 8, "block 0x0000 answer time 8 host cycles");
+    shortest = 1000;
+    longest = 0;
+    for (number = 0; number < 12; number = number + 1) begin
+      repeat (number) @(posedge usb_clk);
+      host.reg_read(16'h1001, data, status);
+      if (answer_edges < shortest)
+        shortest = answer_edges;
+      if (answer_edges > longest)
+        longest = answer_edges;
+    end
+    $display("  core read answered after %0d to %0d host cycles", shortest, longest);
+    check(shortest >= 17 && longest <= 19, "core block answer code taken at edge 17, 18 or 19");
 
     // Access the core blocks at every latency
     errors = 0;

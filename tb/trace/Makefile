@@ -7,7 +7,7 @@ VVP ?= vvp
 
 RTL = $(ROOT)/rtl/fpga/trace_capture.v $(ROOT)/rtl/fpga/trace_status_sync.v \
       $(ROOT)/rtl/fpga/sdram_controller.v $(ROOT)/rtl/fpga/async_fifo.v \
-      $(ROOT)/rtl/fpga/host_bridge.v $(ROOT)/rtl/lib/behav/sync_cell.v
+      $(ROOT)/rtl/fpga/host_bridge.v $(ROOT)/rtl/fpga/keep_capture.v $(ROOT)/rtl/lib/behav/sync_cell.v
 MODELS = $(ROOT)/tb/models/sdram_model.v $(ROOT)/tb/models/usb_fifo_host.v \
          $(ROOT)/sim/ecp5/ODDRX1F.v $(ROOT)/sim/ecp5/IDDRX1F.v
 
