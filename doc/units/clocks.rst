@@ -230,6 +230,7 @@ of state untouched, so that nothing the host has been told is lost:
   copy released on ``host_clk``)
 - the address, data, write flag and tag of the bridge's core request and
   the count and tag of its trace request, which the far side may be taking
+  (Other clock crossings)
 - a flag that the bridge held part of a command, which sends it to
   resynchronize with the host (Ingress Segmenter Interface, Host
   resynchronization).
@@ -311,15 +312,19 @@ Bits 10:0 of RESET are, in order, rx0 to rx5, eth_tx, core, fab_tx, crd_rx
 and sdram. The PLL bits are lower right, upper right and lower left. The
 host PLL has no bit, because its loss of lock resets this block. A
 write to RESET is acknowledged first, and the requested resets are applied
-from the cycle after the acknowledge for 64 host cycles (1.07 us), so the
-write that asked for a reset always gets its answer. Only the board reset
-clears the held requests, and a host domain reset reloads the 64 cycles. If
-``usb_clk`` stops during a hold, the requested domains stay in reset until
-64 host cycles after the host domain leaves reset again. The outcome where
+from the third host cycle after the acknowledge for 64 host cycles
+(1.07 us), so the write that asked for a reset always gets its answer. The
+write passes three flops that no reset clears and is taken only while the
+host domain, seen through two more flops, was out of reset, so a write that a
+host domain reset cuts is dropped whole and never asserts or drops a domain
+reset on its own. Only the board reset clears the held requests and the hold
+count, and the 64 cycles start again while the host domain is seen in reset.
+If ``usb_clk`` stops during a hold, the requested domains stay in reset until
+67 host cycles after the host domain leaves reset again. The outcome where
 accesses meet is as follows:
 
 - a RESET write during a hold adds its domains and restarts the 64 cycles
-- a RESET read shows a domain in reset at most four host cycles after the
+- a RESET read shows a domain in reset at most six host cycles after the
   acknowledge, and shows it out of reset two host cycles after its
   synchronizer releases it
 - a lock or clock loss in the same cycle as a write that clears its flag

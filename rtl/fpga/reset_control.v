@@ -114,9 +114,8 @@ module reset_control #(
   );
 
   // Answer register accesses
-  // A reset write is acknowledged first and applied from the cycle after the
+  // A reset write is acknowledged first and applied from the third cycle after the
   // acknowledge, so a reset never cuts off the answer to the write that asked for it.
-  reg [DOMAINS-1:0]     pending;
   reg [HOLD_BITS-1:0]   hold_count;
   reg [2:0]             lock_seen;
   reg [2:0]             lock_lost;
@@ -129,30 +128,58 @@ module reset_control #(
 
   wire reset_write = access && reg_write && reg_addr == ADDRESS_RESET;
 
-  // Keep the held resets through a loss of host PLL lock
-  // Only the board reset clears the requests, and a host reset reloads the hold, so a
-  // reset written before usb_clk stopped lasts until HOLD_CYCLES after the host domain
-  // leaves reset.
-  always @(posedge host_clk or negedge host_board_reset_n)
-    if (!host_board_reset_n) begin
-      pending <= {DOMAINS{1'b0}};
-      request <= {DOMAINS{1'b0}};
-    end else if (reset_write)
-      pending <= pending | reg_wdata[DOMAINS-1:0];
-    else if (pending != {DOMAINS{1'b0}}) begin
-      request <= request | pending;
-      pending <= {DOMAINS{1'b0}};
-    end else if (hold_count == 0)
-      request <= {DOMAINS{1'b0}};
+  // Stage RESET writes through flops that no reset clears
+  // The host reset clears the bus and the acknowledge at any point of the cycle, so the
+  // first stage can take part of a write. The requests take the third stage only while
+  // the host reset, seen through two flops, was high, so a write that a host reset cuts
+  // is dropped whole and never asserts a domain reset that nobody wrote.
+  reg                write_stage [0:2];
+  reg [DOMAINS-1:0]  mask_stage [0:2];
+  wire               host_running;
 
-  // Count the hold after the acknowledge
+  always @(posedge host_clk) begin
+    write_stage[0] <= reset_write && (reg_wdata[DOMAINS-1:0] != {DOMAINS{1'b0}});
+    mask_stage[0] <= reg_wdata[DOMAINS-1:0];
+    write_stage[1] <= write_stage[0];
+    mask_stage[1] <= mask_stage[0];
+    write_stage[2] <= write_stage[1];
+    mask_stage[2] <= mask_stage[1];
+  end
+
+  // Copy the host release into a flop that the stages sample, so that no reset net is
+  // read as data
+  reg host_active;
+
   always @(posedge host_clk or negedge host_reset_n)
     if (!host_reset_n)
+      host_active <= 1'b0;
+    else
+      host_active <= 1'b1;
+
+  sync_cell #(.WIDTH(1)) host_seen (
+    .clk(host_clk), .reset_n(1'b1), .d(host_active), .q(host_running));
+
+  wire write_taken = write_stage[2] && host_running;
+
+  // Keep the held resets through a loss of host PLL lock
+  // Only the board reset clears the requests and the hold, and the hold reloads while
+  // the host domain is seen in reset, so a reset written before usb_clk stopped lasts
+  // until HOLD_CYCLES after the host domain is seen out of reset.
+  always @(posedge host_clk or negedge host_board_reset_n)
+    if (!host_board_reset_n) begin
+      request <= {DOMAINS{1'b0}};
       hold_count <= HOLD_LOAD;
-    else if (!reset_write && pending != {DOMAINS{1'b0}})
-      hold_count <= HOLD_LOAD;
-    else if (!reset_write && hold_count != 0)
-      hold_count <= hold_count - 1'b1;
+    end else begin
+      if (write_taken)
+        request <= request | mask_stage[2];
+      else if (hold_count == 0)
+        request <= {DOMAINS{1'b0}};
+
+      if (write_taken || !host_running)
+        hold_count <= HOLD_LOAD;
+      else if (hold_count != 0)
+        hold_count <= hold_count - 1'b1;
+    end
 
   always @(posedge host_clk or negedge host_reset_n)
     if (!host_reset_n) begin

@@ -219,6 +219,54 @@ module host_tb;
     end
   end
 
+  // Time each RESET write from its acknowledge to its held request, and the hold
+  integer reset_ack_edge = 0;
+  integer apply_cycles = -1;
+  integer apply_shortest = 1000;
+  integer apply_longest = 0;
+  integer hold_cycles = 0;
+  integer hold_shortest = 1000;
+  reg     reset_pending = 1'b0;
+
+  integer reset_edges = 0;
+
+  always @(posedge usb_clk) begin
+    reset_edges = reset_edges + 1;
+    if (local_ack && local_write && local_addr == 12'h002 && local_wdata != 32'd0) begin
+      reset_ack_edge = reset_edges;
+      reset_pending = 1'b1;
+    end
+    if (reset_pending && resets.request != 11'd0) begin
+      apply_cycles = reset_edges - reset_ack_edge;
+      if (apply_cycles < apply_shortest)
+        apply_shortest = apply_cycles;
+      if (apply_cycles > apply_longest)
+        apply_longest = apply_cycles;
+      reset_pending = 1'b0;
+    end
+    if (resets.request != 11'd0)
+      hold_cycles = hold_cycles + 1;
+    else if (hold_cycles > 0) begin
+      if (hold_cycles < hold_shortest)
+        hold_shortest = hold_cycles;
+      hold_cycles = 0;
+    end
+  end
+
+  // Count the host cycles that a held request lasts after the host domain release
+  integer release_cycles = -1;
+  integer release_held = -1;
+
+  always @(posedge usb_clk)
+    if (release_cycles >= 0) begin
+      if (resets.request != 11'd0)
+        release_cycles = release_cycles + 1;
+      else begin
+        release_held = release_cycles;
+        release_cycles = -1;
+      end
+    end
+
   reg [31:0] data;
   reg [7:0]  status;
   reg [31:0] expected [0:511];
@@ -403,8 +451,30 @@ module host_tb;
         first_cycle_hits = first_cycle_hits + 1;
     end
     check(errors == 0, "15 core resets, each applied once, every access after it correct");
+    $display("  RESET writes applied %0d to %0d host cycles after the acknowledge, held at least %0d cycles",
+             apply_shortest, apply_longest, hold_shortest);
+    check(apply_shortest == 3 && apply_longest == 3 && hold_shortest >= 64,
+          "RESET applied 3 cycles after the acknowledge, held 64 cycles");
     $display("  %0d accesses reached the bus within three core cycles of the release", first_cycle_hits);
     check(first_cycle_hits > 0, "an access reached the bus right after a core reset ended");
+
+    // Drop the host PLL lock inside a hold, which restarts after the release
+    #(2000000);
+    requests_before = core_resets;
+    host.reg_write(16'h0002, 32'h80, status);
+    check(status == 0, "core reset written before a host PLL loss");
+    host_lock = 1'b0;
+    #(1000000);
+    check(resets.request[7] && !core_reset_n, "core reset held through the host domain reset");
+    host_lock = 1'b1;
+    @(posedge host_reset_n);
+    release_cycles = 0;
+    wait (release_held >= 0);
+    $display("  held request lasted %0d host cycles after the release, a plain hold %0d", release_held,
+             hold_shortest);
+    check(release_held == hold_shortest + 3 && core_resets == requests_before + 1,
+          "hold restarts three cycles after the host release, one core reset");
+    #(1000000);
 
     // Drop the host PLL lock after three bytes of a write, then resynchronize
     host.claim;
