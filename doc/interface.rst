@@ -253,9 +253,9 @@ The bridge notes that it holds part of a command two host cycles late, and it
 takes the note back only three host cycles after the command is decoded. A
 host domain reset in those three cycles, or one that lands within the setup
 time of a ``host_clk`` edge, can therefore send the bridge to resynchronize
-although it held no part of a command. The bridge never takes the other
-wrong turn, because a note torn by the reset can only set it. If you then
-see no answer to your next command, you recover as described above.
+although it held no part of a command. A note torn by the reset can only
+set it, so a command that the bridge held is not missed. If you then see no
+answer to your next command, you recover as described above.
 
 .. table:: Bridge after a host domain reset
 
