@@ -530,7 +530,8 @@ module host_bridge #(
 
   // Follow the flag through flops that no reset clears
   // The flag sets from the second stage at once but clears only from the third stage
-  // while the host reset, seen through two flops, was high. A value that the host reset
+  // while the host reset, seen through two flops, was high on three edges in a row, as
+  // keep_capture does. A value that the host reset
   // tears can therefore only set the flag, and the worst outcome is a needless
   // resynchronization.
   wire open_seen;
@@ -541,18 +542,22 @@ module host_bridge #(
   sync_cell #(.WIDTH(2)) open_sync (
     .clk(host_clk), .reset_n(1'b1), .d({closed_now, open_now}), .q({closed_seen, open_seen}));
 
+  reg  [1:0] running_history;
+
   sync_cell #(.WIDTH(1)) running_sync (
     .clk(host_clk), .reset_n(1'b1), .d(bridge_active), .q(bridge_running));
 
-  always @(posedge host_clk)
+  always @(posedge host_clk) begin
     closed_late <= closed_seen;
+    running_history <= {running_history[0], bridge_running};
+  end
 
   always @(posedge host_clk or negedge board_reset_n)
     if (!board_reset_n)
       command_open <= 1'b0;
     else if (open_seen)
       command_open <= 1'b1;
-    else if (closed_late && bridge_running)
+    else if (closed_late && bridge_running && running_history[0] && running_history[1])
       command_open <= 1'b0;
 
   // Build response bytes

@@ -131,8 +131,9 @@ module reset_control #(
   // Stage RESET writes through flops that no reset clears
   // The host reset clears the bus and the acknowledge at any point of the cycle, so the
   // first stage can take part of a write. The requests take the third stage only while
-  // the host reset, seen through two flops, was high, so a write that a host reset cuts
-  // is dropped whole and never asserts a domain reset that nobody wrote.
+  // the host reset, seen through two flops, was high on three edges in a row, as
+  // keep_capture does, so a write that a host reset cuts is dropped whole and never
+  // asserts a domain reset that nobody wrote.
   reg                write_stage [0:2];
   reg [DOMAINS-1:0]  mask_stage [0:2];
   wire               host_running;
@@ -156,10 +157,15 @@ module reset_control #(
     else
       host_active <= 1'b1;
 
+  reg [1:0] host_history;
+
   sync_cell #(.WIDTH(1)) host_seen (
     .clk(host_clk), .reset_n(1'b1), .d(host_active), .q(host_running));
 
-  wire write_taken = write_stage[2] && host_running;
+  always @(posedge host_clk)
+    host_history <= {host_history[0], host_running};
+
+  wire write_taken = write_stage[2] && host_running && host_history[0] && host_history[1];
 
   // Keep the held resets through a loss of host PLL lock
   // Only the board reset clears the requests and the hold, and the hold reloads while
