@@ -118,29 +118,43 @@ module tb_fabric_tx;
   reg          in_order;
 
   // Match each received cell against the next one sent. While in_order is
-  // low, cells may be skipped (discarded by a reset) but never repeated.
+  // low, cells may be skipped (discarded by a reset) but never repeated. A
+  // cell that matches none still to come keeps the place, so one split cell
+  // fails alone and is counted lost when the next cell arrives.
+  integer      straight_match;
+  integer      skewed_match;
+  integer      skewed_skipped;
+
   always @(straight_cells)
     if (straight_cells != 0) begin
-      while (!in_order && straight_next < sent_count && sent[straight_next] != straight_cell) begin
-        straight_next = straight_next + 1;
-        straight_skipped = straight_skipped + 1;
-      end
-      if (straight_next >= sent_count || sent[straight_next] != straight_cell) begin
+      straight_match = straight_next;
+      while (!in_order && straight_match < sent_count && sent[straight_match] != straight_cell)
+        straight_match = straight_match + 1;
+      if (straight_match < sent_count && sent[straight_match] == straight_cell) begin
+        straight_skipped = straight_skipped + straight_match - straight_next;
+        straight_next = straight_match + 1;
+      end else begin
         straight_mismatches = straight_mismatches + 1;
-        $display("  straight: cell %0d differs %h %h", straight_next, sent[straight_next], straight_cell);
+        $display("  straight: cell %0d differs at %0t, received %h", straight_next, $time, straight_cell);
+        if (in_order)
+          straight_next = straight_next + 1;
       end
-      straight_next = straight_next + 1;
     end
 
   always @(skewed_cells)
     if (skewed_cells != 0) begin
-      while (!in_order && skewed_next < sent_count && sent[skewed_next] != skewed_cell)
-        skewed_next = skewed_next + 1;
-      if (skewed_next >= sent_count || sent[skewed_next] != skewed_cell) begin
+      skewed_match = skewed_next;
+      while (!in_order && skewed_match < sent_count && sent[skewed_match] != skewed_cell)
+        skewed_match = skewed_match + 1;
+      if (skewed_match < sent_count && sent[skewed_match] == skewed_cell) begin
+        skewed_skipped = skewed_skipped + skewed_match - skewed_next;
+        skewed_next = skewed_match + 1;
+      end else begin
         skewed_mismatches = skewed_mismatches + 1;
-        $display("  skewed: cell %0d differs", skewed_next);
+        $display("  skewed: cell %0d differs at %0t, received %h", skewed_next, $time, skewed_cell);
+        if (in_order)
+          skewed_next = skewed_next + 1;
       end
-      skewed_next = skewed_next + 1;
     end
 
   function [575:0] random_cell(input integer number);
@@ -224,6 +238,7 @@ module tb_fabric_tx;
     straight_mismatches = 0;
     skewed_mismatches = 0;
     straight_skipped = 0;
+    skewed_skipped = 0;
     in_order = 1'b1;
     for (index = 0; index < 16; index = index + 1)
       skew[index] = 0;
