@@ -326,7 +326,25 @@ at a core reset still leave within three slots, long before the shortest
 core reset of 1.07 us ends. After either reset the transmitter restarts at a
 cell boundary. ``tb_fabric_tx`` checks that no split, stale or repeated cell
 reaches the far end, and that ``cells_discarded`` equals the cells that the
-far end misses, for a fab_tx reset at sixteen points of a slot.
+far end misses, for a fab_tx reset at sixteen points of a slot. It then
+sweeps the reset over 25 ``fab_sclk`` cycles of back-to-back cells, a slot
+of 12 cycles and one of 13, at four points a cycle (100 ps before and after
+each rising and falling edge). Each point is placed by counting cycles from
+the release of the reset before it, because the slot timing restarts there,
+and is checked against both far-end models. A sent token staged through one
+flop more or one fewer fails the sweep at the four points of one cycle in
+each slot.
+
+The sweep also shows that a far end whose lanes trail the forwarded clock
+can lose a cell that is counted as sent. In one of the two slots the cell
+ends on a word boundary. When the serializers reset just as that word has
+left, the forwarded clock stops with it, and the receiver model on the
+skewed lanes misses the bits that arrive after its last edge (two bits on
+the lanes 2 UI late). The cell is dropped for its code errors or, at some
+points, taken split, while ``cells_discarded`` counts it as sent. This fails
+the skewed check of the sweep in that cycle, which is a listed miss. A far
+end whose sampling clock keeps running when the forwarded clock stops, such
+as a PLL output, is not affected.
 
 A good credit message is lost when a core or crd_rx reset empties the
 message FIFO or holds it closed. The receiver counts them in MESSAGES_LOST
@@ -405,7 +423,9 @@ it fails on both.
                            straight and with 0.33, 1, 1.33 and 2 UI of skew on chosen
                            lanes, back to back and with random gaps, slot
                            counters, a fab_tx reset and a core reset in
-                           mid-traffic, the cell file read back
+                           mid-traffic, fab_tx resets at 16 points of a slot
+                           and at 100 points over 25 cycles, the cell file
+                           read back
    ``tb_credit_rx``        200 messages with lane 1 late by 7 bits and with
                            lane 0 late by a character, a bad CRC, a clock stop,
                            commas lost, a bit slip, a crd_rx reset and a core

@@ -6,7 +6,8 @@ module tb_fabric_tx;
 
   localparam integer UNIT_INTERVAL = 1667;
   localparam integer CORE_HALF = 10000;
-  localparam integer MAX_CELLS = 4096;
+  localparam integer MAX_CELLS = 8192;
+  localparam integer SCLK_PERIOD = 4 * UNIT_INTERVAL;
 
   reg          core_clk = 1'b0;
   reg          core_reset_n = 1'b0;
@@ -228,6 +229,62 @@ module tb_fabric_tx;
   integer     phase_index;
   integer     phase_errors;
 
+  // Reset sweep over two slots, one of 12 and one of 13 cycles
+  localparam integer SWEEP_CYCLES = 25;
+  localparam integer SWEEP_SETTLE = 120;
+  localparam integer SWEEP_HOLD = 9;
+  localparam integer SWEEP_STEADY = 40;
+  localparam integer EDGE_MARGIN = 100;
+
+  reg         sweep_done;
+  integer     point;
+  integer     point_errors;
+  integer     skewed_errors;
+  integer     quiet_points;
+  integer     point_discarded;
+  integer     point_straight_lost;
+  integer     point_skewed_lost;
+  integer     point_skewed_split;
+  integer     point_released;
+  integer     point_idle;
+  integer     before_mismatches;
+  reg [8*40-1:0] point_place;
+
+  // Compare the last point's discards with the cells that each far end
+  // missed, and start the next point's window. The first cell after the
+  // release must have arrived, or a loss would not be seen yet.
+  task finish_point(input integer number);
+    integer discarded;
+    integer straight_lost;
+    integer skewed_lost;
+    integer skewed_split;
+    begin
+      discarded = cells_discarded - point_discarded;
+      straight_lost = straight_skipped - point_straight_lost;
+      skewed_lost = skewed_skipped - point_skewed_lost;
+      skewed_split = skewed_mismatches - point_skewed_split;
+      if (straight_cells - point_released < 2)
+        quiet_points = quiet_points + 1;
+      if (discarded != straight_lost)
+        point_errors = point_errors + 1;
+      if (discarded != skewed_lost || skewed_split != 0)
+        skewed_errors = skewed_errors + 1;
+      $display("  point %0d, cycle %0d %0s: %0d discarded, %0d lost, skewed lanes %0d lost and %0d split, %0d received after the release",
+               number, number / 4, point_place, discarded, straight_lost, skewed_lost, skewed_split,
+               straight_cells - point_released);
+    end
+  endtask
+
+  // Assert fab_tx reset, hold it and release it on a falling edge
+  task pulse_fabric_reset;
+    begin
+      fab_reset_n = 1'b0;
+      repeat (SWEEP_HOLD) @(posedge fab_sclk);
+      @(negedge fab_sclk);
+      fab_reset_n = 1'b1;
+    end
+  endtask
+
   initial begin
     passed = 0;
     failed = 0;
@@ -338,12 +395,84 @@ module tb_fabric_tx;
       end
     end
     check(phase_errors == 0 && straight_mismatches == 0, "fab_tx reset at 16 phases: discard count exact");
+    check(straight_mismatches == 0 && skewed_mismatches == 0,
+          "fab_tx reset at 16 phases: no split, stale or repeated cell");
+
+    // Sweep the reset over 25 cycles of back-to-back traffic, each point
+    // counted from the release before it, because the slot timing restarts
+    // there. Points sit 100 ps before and after each edge of fab_sclk, to
+    // take both outcomes of a reset that lands on an edge without a race.
+    $display("Sweeping the fab_tx reset over %0d cycles, four points a cycle", SWEEP_CYCLES);
+    sweep_done = 1'b0;
+    point_errors = 0;
+    skewed_errors = 0;
+    quiet_points = 0;
+    before_mismatches = straight_mismatches;
+    fork
+      while (!sweep_done)
+        offer_cells(1, 0);
+      begin
+        // Start from a release on a known edge
+        wait_fabric(50);
+        pulse_fabric_reset;
+        for (point = 0; point <= 4 * SWEEP_CYCLES; point = point + 1) begin
+          // Look for idle slots in the last few slots before the point
+          repeat (SWEEP_SETTLE - SWEEP_STEADY) @(posedge fab_sclk);
+          point_idle = straight_idle;
+          repeat (SWEEP_STEADY + point / 4 - 1) @(posedge fab_sclk);
+          if (point > 0)
+            finish_point(point - 1);
+          point_discarded = cells_discarded;
+          point_straight_lost = straight_skipped;
+          point_skewed_lost = skewed_skipped;
+          point_skewed_split = skewed_mismatches;
+
+          // Place the point around the next rising or falling edge
+          if (point < 4 * SWEEP_CYCLES) begin
+            if (straight_idle != point_idle) begin
+              quiet_points = quiet_points + 1;
+              $display("  point %0d: idle slots received from cycle %0d after the release", point,
+                       SWEEP_SETTLE - SWEEP_STEADY);
+            end
+            case (point % 4)
+              0: begin
+                point_place = "before the rising edge";
+                #(SCLK_PERIOD - EDGE_MARGIN);
+              end
+              1: begin
+                point_place = "after the rising edge";
+                #(SCLK_PERIOD + EDGE_MARGIN);
+              end
+              2: begin
+                point_place = "before the falling edge";
+                #(SCLK_PERIOD + SCLK_PERIOD / 2 - EDGE_MARGIN);
+              end
+              default: begin
+                point_place = "after the falling edge";
+                #(SCLK_PERIOD + SCLK_PERIOD / 2 + EDGE_MARGIN);
+              end
+            endcase
+            pulse_fabric_reset;
+            point_released = straight_cells;
+          end
+        end
+        sweep_done = 1'b1;
+      end
+    join
+    wait_fabric(300);
+    $display("  %0d of %0d points inexact, %0d inexact or split on the skewed lanes, %0d without steady traffic",
+             point_errors, 4 * SWEEP_CYCLES, skewed_errors, quiet_points);
+    check(quiet_points == 0, "fab_tx reset sweep: back-to-back cells at every point");
+    check(point_errors == 0 && straight_mismatches == before_mismatches,
+          "fab_tx reset sweep: discard count exact at every point");
+    check(skewed_errors == 0, "fab_tx reset sweep: skewed lanes, every cell whole or discarded");
     before_errors = straight_code_errors + straight_framing_errors + skewed_code_errors +
                     skewed_framing_errors + straight_realignments + skewed_realignments;
 
     // A core reset in mid-traffic, with a head beat offered alone before it
     $display("Resetting the core in mid-traffic");
     before_cells = straight_cells;
+    before_mismatches = straight_mismatches + skewed_mismatches;
     straight_skipped = 0;
     offer_cells(50, 1);
     sent[sent_count] = random_cell(sent_count);
@@ -358,7 +487,8 @@ module tb_fabric_tx;
     offer_cells(50, 1);
     wait_fabric(300);
     $display("  %0d received, %0d lost", straight_cells - before_cells, straight_skipped);
-    check(straight_mismatches == 0 && skewed_mismatches == 0, "core reset: no split, stale or repeated cell");
+    check(straight_mismatches + skewed_mismatches == before_mismatches,
+          "core reset: no split, stale or repeated cell");
     check(straight_cells - before_cells + straight_skipped == 101, "core reset: cells received plus lost is 101");
     check(straight_cells - before_cells >= 50, "core reset: every cell after the reset arrives");
     check(straight_code_errors + straight_framing_errors + skewed_code_errors +
