@@ -299,8 +299,10 @@ edge after it. The torn word reaches the ODDRX2F inputs at that edge, and
 the ODDRX2F would take it on the next one, when its reset is already high,
 so a torn word never reaches the pins. A word that an ODDRX2F takes on one
 edge leaves whole unless its serializer reset rises by the next edge. The
-pins carry zeros and the forwarded clock stops from the third ``fab_sclk``
-cycle of a fab_tx reset.
+pins carry zeros from the third ``fab_sclk`` cycle of a fab_tx reset. The
+forwarded clock stops two cycles later, so a far end whose lanes trail the
+clock still takes the last bits of a word that left as the lanes reset, and
+it starts again one cycle after the lanes leave reset.
 
 The sent count takes its decision from the same serializer resets. A token
 marks the last word of each cell. The framer's reset clears it while the
@@ -335,16 +337,10 @@ and is checked against both far-end models. A sent token staged through one
 flop more or one fewer fails the sweep at the four points of one cycle in
 each slot.
 
-The sweep also shows that a far end whose lanes trail the forwarded clock
-can lose a cell that is counted as sent. In one of the two slots the cell
-ends on a word boundary. When the serializers reset just as that word has
-left, the forwarded clock stops with it, and the receiver model on the
-skewed lanes misses the bits that arrive after its last edge (two bits on
-the lanes 2 UI late). The cell is dropped for its code errors or, at some
-points, taken split, while ``cells_discarded`` counts it as sent. This fails
-the skewed check of the sweep in that cycle, which is a listed miss. A far
-end whose sampling clock keeps running when the forwarded clock stops, such
-as a PLL output, is not affected.
+The sweep checks a far end whose lanes trail the forwarded clock by 2 UI as
+well. Such a far end needs the clock to run on after the lanes reset, to
+take the last bits of a cell that ends on a word boundary and leaves just
+as the serializers reset.
 
 A good credit message is lost when a core or crd_rx reset empties the
 message FIFO or holds it closed. The receiver counts them in MESSAGES_LOST

@@ -666,10 +666,21 @@ module fabric_tx #(
     end
   endgenerate
 
-  // Forwarded clock, edge-aligned with the data, reset with lanes 6 and 7
-  // beside its pins
+  // Stop the forwarded clock two cycles after lanes 6 and 7, beside its
+  // pins, and restart it a cycle after them. A far end whose lanes trail the
+  // clock still clocks in the last bits of a word that left as the lanes
+  // reset.
+  reg clock_reset_late;
+  reg clock_reset;
+
+  always @(posedge fab_sclk) begin
+    clock_reset_late <= serializer_reset[3];
+    clock_reset <= serializer_reset[3] && clock_reset_late;
+  end
+
+  // Forwarded clock, edge-aligned with the data
   ODDRX2F clock_serializer (
-    .SCLK(fab_sclk), .ECLK(fab_eclk[0]), .RST(serializer_reset[3]),
+    .SCLK(fab_sclk), .ECLK(fab_eclk[0]), .RST(clock_reset),
     .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0),
     .Q(clock_out));
 
