@@ -2556,7 +2556,9 @@ module top_tb;
     begin
       // Lose credit messages to crd_rx resets first, so MESSAGES_LOST holds a count through the host reset
       #(10000000);
-      for (tries = 0; tries < 4 && lost_before_host_reset == 0; tries = tries + 1) begin
+      for (tries = 0; tries < 16 && lost_before_host_reset == 0; tries = tries + 1) begin
+        wait (dut.credit_link_up);
+        #(1000000 + tries * 61000);
         domain_reset_pulse(CRD_RX_DOMAIN, 0);
         #(5000000);
         read_value(MESSAGES_LOST, lost_before_host_reset);
