@@ -59,8 +59,8 @@ copies and the replicated enable and strobe flops that synthesis kept, packs it 
 between clocks of the packed image ends in a synchronizer, handshake or
 crossing FIFO (`make crossing-structure`), checks the LPF against
 the pin plan and the flow scripts for relaxing options, refuses a register
-that a reset asserted from outside its clock clears while registers of its
-clock that it feeds keep running (`make reset-assertion`), and runs the planted
+that a reset clears asynchronously while registers of its clock that it
+feeds are not cleared by that reset (`make reset-assertion`), and runs the planted
 faults of `tests/mutants.csv`, each of which must be caught.
 
 Other targets, outside CI:
@@ -105,9 +105,13 @@ every reset and the SDRAM set-up at the command timing table's counts, the
 ingress port's count of cut frames, the host bridge on a PLL copy of
 `usb_clk` with its resynchronization rule, the cell buffer's late flag
 clear, the crossing FIFOs and status snapshots that take the other side's
-reset on their own clock's edges, and the scheduler reduced by a tenth with
-its outputs unchanged. The head's RTL is that of 4e85961, and the release
-steps ran on it (`runs/verification-4e85961`). It has been placed but has
+reset on their own clock's edges, the registers kept through their own
+domain's reset (kept taps, counts, held reset requests and the host
+request fields) fed through unreset stages, the lane words staged to the
+serializers with the forwarded clock stopping two cycles after the lanes,
+and the scheduler reduced by a tenth with its outputs unchanged. The head's
+RTL is that of addd57c, and the release steps ran on a2f89fa, which has that
+RTL (`runs/verification-a2f89fa`). It has been placed but has
 not routed (known issue 1), so it has no routed clock, hold, crossing or
 I/O figure and no bitstream, and release 2.0 has not been made. Release
 1.0 is the two-class image of b1ccabc (`runs/release-1.0`), which met
@@ -122,19 +126,19 @@ figures.
 | Interface timing budgets | a budget for each external interface, assumed figures marked | 11 budgets, all close; the USB FIFO closes on assumed PLL figures (smallest margin 0.31 ns at 7105eb9, known issue 6); the credit receive phase closes through the training for DELAYF taps of 17 to 34 ps (25 ps assumed); checked against the committed tables in CI | `doc/derivations/budgets.py`, specification, Interface timing budgets |
 | Routed I/O report | routed I/O delays within the budgets' limits | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14); the I/O probe passes with the host PLL at 7105eb9. Not run on the three-class image or with the DELAYF in the credit inputs | `flow/io_timing.py`, `runs/fpga-pnr-11`, `runs/usb-clock` |
 | Reference models | bit-exact cells, far-end reassembly | 118 pytest tests pass at 9eae6d8, class 2 included | `tests/python` |
-| Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 4 of 4 at 4e85961); the models hold no class, and nothing since changed the packers or the store | `runs/murphi` |
+| Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 4 of 4 at a2f89fa); the models hold no class, and nothing since changed the packers or the store | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean (2,100,890 states) with the far end's unprompted messages; 16 of 16 mutants caught | `runs/murphi` |
 | Residue store stress | no loss or reordering with both packers on one bank | 58 of 58 and 30 seeds of the three-class set, class 2 unicast and multicast entries on one bank, at f64ec30; 30 of 30 and the three-class set 25 of 25 with the merge copies of 77e6b04 | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | `.ci/run` passed on clean clones of 415e906 (RTL of 4e85961) in 1,655 s under load and of 2740c3c in 702 s; at 4e85961: CI cases 4 of 4, review and trace cases 25 of 26, `connector_pull` failing 59 of 62 (known issue 25); `class_priority`, outside the set, 41 of 45 at d2793ea (known issue 26); every top-level case now also checks the SDRAM command spacing in cycles; the unit testbenches pass with no listed miss | `tb/top`, `doc/units/testbench.rst` |
-| Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 58 of 58 checks at 4e85961; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
-| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 25 of 25 at 4e85961, with the SDRAM set-up checked after the board reset and after a RESET write; the 23 planted runs all fail as they must at 4e85961 | `make -C tb/top host planted` |
+| Top-level testbench | self-checking at the pins | `.ci/run` passed on a clean clone of a2f89fa in 717 s beside place and route and seven simulations; at a2f89fa: CI cases 4 of 4, review and trace cases 25 of 26, `connector_pull` failing 59 of 62 (known issue 25); `class_priority`, outside the set, 41 of 45 at d2793ea (known issue 26); every top-level case also checks the SDRAM command spacing in cycles; the unit testbenches pass with no listed miss | `tb/top`, `doc/units/testbench.rst`, `runs/verification-a2f89fa` |
+| Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 58 of 58 checks at a2f89fa; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
+| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 25 of 25 at a2f89fa, with the SDRAM set-up checked after the board reset and after a RESET write; the 23 planted runs all fail as they must at a2f89fa | `make -C tb/top host planted` |
 | Design review tests | a test or run for every case | every case has a test or run, A57 to A59 of the crossing reset mend included (A58 and A59 fixed in 4e85961). Failing tests: `connector_pull` and the `connector-sweep` target (known issue 25) and `class_priority` (known issue 26) | `doc/design_review.rst` |
-| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.473 M cells/s, mix 11.336 M cells/s, 2,000-byte frames 11.620 M cells/s, class 2 in each, no loss, at 4e85961 | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes at 4e85961 (2 of 2) | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 4,302 lines over the CI, review and host cases at 4e85961, above the target, but the target fails there, because `connector_pull` fails | `make -C tb/coverage coverage` |
-| Netlist smoke test | passes on the synthesized netlist | `short_mix` 47 of 47 on the three-class netlist of 4e85961, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 44,462 LUT4, 3,627 CCU2C and 32,167 FF at 4e85961, which pack into 63,143 of 83,640 logic cells (run Z4; 64,942 at b71bbec; two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-13` |
-| Block RAM | 132 (estimate), 208 on the device | 154 DP16KD at 4e85961, 9 of them the credit banks' limit and sent tables moved out of distributed RAM (145 at b71bbec) | CI synthesis |
+| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.477 M cells/s, mix 11.333 M cells/s, 2,000-byte frames 11.626 M cells/s, class 2 in each, no loss, at a2f89fa | `make -C tb/top full` |
+| Four-state run | no unknown control output after reset | passes at a2f89fa (2 of 2) | `make -C tb/top x-check` |
+| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 4,304 lines over the CI, review and host cases at a2f89fa, above the target, but the target fails there, because `connector_pull` fails | `make -C tb/coverage coverage` |
+| Netlist smoke test | passes on the synthesized netlist | `short_mix` 47 of 47 on the three-class netlist of a2f89fa, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
+| Logic | about 49,300 LUTs (estimate) | 44,629 LUT4, 3,616 CCU2C and 32,662 FF at a2f89fa, which pack into 63,280 of 83,640 logic cells (run Z7; 63,143 at 4e85961, 64,942 at b71bbec; two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-15` |
+| Block RAM | 132 (estimate), 208 on the device | 154 DP16KD at a2f89fa, 9 of them the credit banks' limit and sent tables moved out of distributed RAM (145 at b71bbec) | CI synthesis |
 | Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in CI; no bitstream of the three-class image (the two-class bitstream of b1ccabc seed 1 packed) | `flow/pack_check.sh` |
 | Segmenter alone | 66.7 MHz out of context | met with three classes: 71.25, 73.73 and 69.71 MHz on seeds 1 to 3 at 77e6b04 | `runs/segmenter-ooc` |
 | Scheduler alone | 66.7 MHz out of context | met with three classes: 74.91 and 76.28 MHz on seeds 1 and 2 at 143f12d, after the reduction (68.67 and 68.14 MHz at b9611f0); 71.65 MHz on seed 1 with two classes at an earlier commit | `runs/scheduler-shrink`, `runs/class-admission` |
@@ -143,8 +147,8 @@ figures.
 | Fabric transmit and credit receive alone | 200 MHz | not met: `crd_sclk` 190.44, 189.79, 204.08 and 210.39 MHz on seeds 1 to 4 at 50461b1; `fab_sclk` 185.53 to 199.32 MHz since the lane-pair slices of 391f038 (known issue 29) | `runs/credit-outage`, `runs/fabric-ooc` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 144.38 MHz on seed 1 at 84fbed7, with the writer's hold | `runs/trace-ooc` |
 | Hold check | every clock, after routing | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14); no routed three-class image | `flow/hold_check.py`, `runs/fpga-pnr-11` |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | every crossing group of the packed three-class image ends in a synchronizer, handshake or crossing FIFO (CI); no register cleared by another domain's reset reaches a register of its clock that keeps running (`make reset-assertion`, CI, passing at 4e85961, 515 registers on 585ea3b; own-domain resets are left out, known issue 31); routed bounds only on the two-class image of b1ccabc (run W14) | `flow/crossing_check.py`, `scripts/check_reset_assertion.py`, `runs/fpga-pnr-11` |
-| Full place and route | every clock met, hold too, on the committed seed and one other | not met for the three-class image, which has not routed; at 4e85961 (run Z4) seed 1's core estimate is 50.98 MHz and no seed routed (known issue 1). The two-class image of b1ccabc met every clock on seeds 1, 2 and 3 (run W14) | `runs/fpga-pnr-11` to `runs/fpga-pnr-14` |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | every crossing group of the packed three-class image ends in a synchronizer, handshake or crossing FIFO (CI); no register cleared by any asynchronous reset, a domain's own included, reaches a register of its clock that the same reset does not clear (`make reset-assertion`, CI, passing at a2f89fa with an empty waiver file; 176 registers at 4e85961 once own-domain resets are counted, 515 from other domains on 585ea3b; unreset registers are not checked, known issue 31); routed bounds only on the two-class image of b1ccabc (run W14) | `flow/crossing_check.py`, `scripts/check_reset_assertion.py`, `runs/own-reset-assertion`, `runs/fpga-pnr-11` |
+| Full place and route | every clock met, hold too, on the committed seed and one other | not met for the three-class image, which has not routed; at a2f89fa (run Z7) seed 2's core estimate is 53.21 MHz and no seed routed, and seed 1 stopped in the strict legaliser (known issues 1 and 2). The two-class image of b1ccabc met every clock on seeds 1, 2 and 3 (run W14) | `runs/fpga-pnr-11` to `runs/fpga-pnr-15` |
 
 ## Known issues
 
@@ -163,20 +167,28 @@ all listed here.
    the routing. Since then the scheduler was reduced by a tenth with every
    output unchanged (item 4) and three placement faults were removed (item
    2). On the netlist of 4e85961 (run Z4 of `runs/fpga-pnr-14`) the core
-   estimates are 50.98, 43.85, 46.19 and 45.54 MHz on seeds 1 to 4, the first
-   estimate above 50 MHz, with 63,143 of 83,640 logic cells (75 percent, 77
-   at b71bbec). Router2's overuse now falls faster (Z3: 5,701 overused wires
-   at iteration 75, against 7,769 at iteration 50 in Z1 on b71bbec), but no
-   seed has routed: when Z4 was stopped, seed 1 stood at 3,913 overused wires
-   at iteration 153. What limits the image is the scheduler's size and
+   estimates are 50.98, 43.85, 46.19 and 45.54 MHz on seeds 1 to 4, with
+   63,143 of 83,640 logic cells (75 percent, 77 at b71bbec). Router2's
+   overuse now falls faster (Z3: 5,701 overused wires at iteration 75,
+   against 7,769 at iteration 50 in Z1 on b71bbec), but no seed has routed.
+   Routed with the floorplan of 0093a28 (run Z6 of `runs/fpga-pnr-15`), seed
+   3 came down to 3,166 overused wires at iteration 206 after 2 h 10 min,
+   the fewest so far, but by only about 300 in its last 50 iterations. The
+   netlist of a2f89fa (run Z7), with the registers kept through their own
+   domain's reset fed through unreset stages, places with a core estimate of
+   53.21 MHz on seed 2 (46.71 and 47.41 on seeds 3 and 4), but its fabric
+   clock estimate fell to 91 to 117 MHz and its overuse starts higher,
+   because the serializer mend adds 128 lane word flops and token stages to
+   the fabric strip, and seed 1 did not get through the strict legaliser in
+   38 minutes; after about 30 minutes of routing, seeds 2 to 4 stood at 25,697, 22,252 and 13,955 overused wires at iterations 8, 9 and 20. What limits the image is the scheduler's size and
    spread: 20,364 placed cells in Z3, from the left of the core to the fabric
    strip, and its worst core paths are the admission request from the
    segmenter's arbiter into the scheduler's usage tables and counters (23.5
    to 25.9 ns on seeds 2 to 4 of Z4 in the placement ranking; seed 1's worst,
    22.08 ns, runs from a cell FIFO's pointer synchronizer into a core carry
    chain). In the strip it pushes the lanes' flops apart, so `fab_sclk` is
-   estimated at 106.25 to 134.63 MHz in Z4 against 151.75 to 164.88 MHz
-   routed in W14. The two-class image of b1ccabc (release 1.0, run W14 of
+   estimated at 106.25 to 134.63 MHz in Z4 and 91.22 to 116.96 MHz in Z7
+   against 151.75 to 164.88 MHz routed in W14. The two-class image of b1ccabc (release 1.0, run W14 of
    `runs/fpga-pnr-11`), at 67 percent of the logic cells, met every clock,
    hold and the crossing and I/O checks on seeds 1, 2 and 3 and missed
    `core_clk` on seed 4 (48.35 MHz).
@@ -208,7 +220,9 @@ all listed here.
    release synchronizers of the receive domains and of crd_rx now sit in
    their ports' and the credit receiver's regions (9282759, 280f026), where
    beside the reset controller they set the `rx_clk[5]` and `crd_sclk`
-   estimates of Z1 and Z3.
+   estimates of Z1 and Z3. On the netlist of a2f89fa, seed 1 did not leave
+   the strict legaliser in 38 minutes (run Z7 of `runs/fpga-pnr-15`), while
+   seeds 2 to 4 passed it; the cause was not found.
 3. The segmenter synthesizes to 18,995 LUT4 and 51 DP16KD with three
    classes at 77e6b04 (18,571 with the RTL of release 1.0), against the
    9,000 LUTs of the estimate, mostly in the 576-bit row paths of the
@@ -530,10 +544,15 @@ all listed here.
     pass. A port of 4 to 32 cells behind an owner of fewer than twice its
     cells still starves (design review case A46), and ports that compete for
     the cells neither holder takes have no derived bound (A39).
-    `connector_pull` fails at its committed setting, 59 of 62 at 4e85961,
-    port 2 committing 68 of its 72 good frames for want of rows (58 of 61 at
-    d2793ea), and `make -C tb/top connector-sweep` fails all ten settings at
-    59 of 62 (`runs/verification-4e85961`).
+    `connector_pull` fails at its committed setting, 59 of 62 at a2f89fa,
+    port 2 committing 70 of its 72 good frames for want of rows (68 of 72 at
+    4e85961), and `make -C tb/top connector-sweep` fails all ten settings,
+    59 of 62 at six, 58 of 62 at 16 us before each pull and 10 us down, and
+    57 of 62 at 13, 16 and 17 us with 12 us down (59 of 62 at every setting
+    at 4e85961). The register access that now takes three host cycles more
+    moves the testbench's pulls against the traffic: with the host bridge
+    and reset controller of 4e85961 the 13 us / 12 us setting is 59 of 62
+    again (`runs/verification-a2f89fa`).
     The specification now derives the outage budget (Rates and sizes, Credit
     outage): after a lost credit clock the receiver checks its kept taps in
     6.32 us instead of sweeping for 19.16 us, so each pull's outage is about
@@ -614,17 +633,29 @@ all listed here.
     `tb_credit_rx` (319 s on a quiet machine) reached its 900 s time-out at
     load 20; the limits are now 1,800 s a run and 3,600 s a planted copy
     (78ce592).
-31. A domain's own reset is asserted at once, at any point of its clock's
-    cycle, and some registers of that clock that it does not clear sample
-    the registers it clears: the credit receiver's kept taps and lost
-    message count behind its parser, the host bridge's request fields and
-    reset requests, the fabric transmitter's sent count and the SDRAM
-    controller's taken count. A reset asserted while the clock runs can
-    leave such a register torn. `make reset-assertion` checks only resets
-    that come from another domain (crossing FIFOs and status snapshots, 515
-    registers on 585ea3b, none at 4e85961 with an empty waiver file); this
-    case is left out
-    (`doc/units/crossings.rst`, Reset assertion check).
+31. A register that keeps its value through its own domain's reset takes
+    what that reset clears through unreset flops: a single-bit event through
+    two, a value through `keep_capture`, which stages it three cycles and
+    takes it only while the reset was seen high on three edges in a row
+    (crossings document, Values kept through a domain reset). That this is
+    enough rests on an argument, not on a check: the reset must stay
+    asserted for at least two edges, its paths to the view and to the
+    sources must be timed paths of one cycle, and the load must be low while
+    its sources are in reset. `make reset-assertion` does not count
+    unreset registers as readers, so it cannot tell a value used after a
+    reset that nothing qualifies from qualified data, nor count the stages
+    of a path (one stage would pass it). The capture's testbench models a
+    tear one and two cycles after the reset reaches its view, but no
+    simulation shows a flop going metastable or skew between reset copies,
+    and the sent count's limit (the framer's copy at most two edges ahead of
+    the lane pairs' copies) is not checked. On an ASIC the kept register's
+    own reset must stay asserted through the second edge of a running clock,
+    with the domain reset asserted from the first, because the unreset
+    stages start from their power-up state. At a fab_tx reset the ODDRX2F
+    cuts the word it is sending when its reset rises, so the pins carry a
+    short piece of a real word before the zeros; no cell counted as sent is
+    affected. The host bridge's `command_open` can now be set by a torn
+    sample, which costs a needless resynchronization.
 32. The requirements say that no port accepts a transfer while the logic
     behind it is in reset. A side of a crossing FIFO takes the other side's
     reset on the second or third edge of its own clock, so on the first two
