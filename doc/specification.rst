@@ -2156,7 +2156,8 @@ The bridge state that loads these fields is cleared by the host domain reset
 at any point of the cycle, so the fields are loaded through ``keep_capture``.
 It passes the load and the value through three flops that no reset clears
 and takes the third only while the host domain reset, seen through two
-flops, was high. A load that a host domain reset cuts is therefore dropped
+flops, was high on three edges in a row. A load that a host domain reset
+cuts is therefore dropped
 whole, together with the command, because the same reset sends the bridge
 back to its start. The order of one access is as follows, counted in host
 cycles from the cycle in which the bridge decides on it:

@@ -315,7 +315,8 @@ write to RESET is acknowledged first, and the requested resets are applied
 from the third host cycle after the acknowledge for 64 host cycles
 (1.07 us), so the write that asked for a reset always gets its answer. The
 write passes three flops that no reset clears and is taken only while the
-host domain, seen through two more flops, was out of reset, so a write that a
+host domain, seen through two more flops, was out of reset on three edges in
+a row, so a write that a
 host domain reset cuts is dropped whole and never asserts or drops a domain
 reset on its own. Only the board reset clears the held requests and the hold
 count, and the 64 cycles start again while the host domain is seen in reset.
