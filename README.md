@@ -177,17 +177,22 @@ all listed here.
    netlist of a2f89fa (run Z7), with the registers kept through their own
    domain's reset fed through unreset stages, places with a core estimate of
    53.21 MHz on seed 2 (46.71 and 47.41 on seeds 3 and 4), but its fabric
-   clock estimate fell to 91 to 117 MHz and its overuse starts higher,
+   clock estimate fell to 86 to 117 MHz and its overuse starts higher,
    because the serializer mend adds 128 lane word flops and token stages to
    the fabric strip, and seed 1 did not get through the strict legaliser in
-   38 minutes; after about 30 minutes of routing, seeds 2 to 4 stood at 25,697, 22,252 and 13,955 overused wires at iterations 8, 9 and 20. What limits the image is the scheduler's size and
+   38 minutes; after about 1 h 50 min of routing, seeds 2 to 4 stood at
+   18,564, 15,863 and 10,823 overused wires at iterations 22, 25 and 41. A
+   region that keeps the scheduler out of the strip (run Z8, not committed)
+   brought the fabric estimate back to 128 to 160 MHz, but the lookup then
+   filled the strip, the core estimate fell to 42 to 43 MHz, and the
+   overuse still stood at 10,925 to 15,405 wires when it was stopped. What limits the image is the scheduler's size and
    spread: 20,364 placed cells in Z3, from the left of the core to the fabric
    strip, and its worst core paths are the admission request from the
    segmenter's arbiter into the scheduler's usage tables and counters (23.5
    to 25.9 ns on seeds 2 to 4 of Z4 in the placement ranking; seed 1's worst,
    22.08 ns, runs from a cell FIFO's pointer synchronizer into a core carry
    chain). In the strip it pushes the lanes' flops apart, so `fab_sclk` is
-   estimated at 106.25 to 134.63 MHz in Z4 and 91.22 to 116.96 MHz in Z7
+   estimated at 106.25 to 134.63 MHz in Z4 and 86.34 to 116.96 MHz in Z7
    against 151.75 to 164.88 MHz routed in W14. The two-class image of b1ccabc (release 1.0, run W14 of
    `runs/fpga-pnr-11`), at 67 percent of the logic cells, met every clock,
    hold and the crossing and I/O checks on seeds 1, 2 and 3 and missed

@@ -31,22 +31,25 @@ LUT4, 3,616 CCU2C, 32,662 FF, 154 DP16KD; 63,280 of 83,640 logic cells
 | Seed | core_clk | fab_sclk | crd_sclk | eth_tx_clk | host_clk | sdram_clock | overused, iteration 1 | 8 | at the stop (iteration) |
 |---|---|---|---|---|---|---|---|---|---|
 | 1 | | | | | | | | | strict legaliser did not end in 38 min |
-| 2 | 53.21 | 109.12 | 188.01 | 139.16 | 82.33 | 119.83 | 56,767 | 25,697 | 25,697 (8), still routing at 07:22 |
-| 3 | 46.71 | 91.22 | 195.05 | 133.40 | 82.22 | 131.70 | 55,183 | 23,736 | 22,252 (9), still routing at 07:22 |
-| 4 | 47.41 | 116.96 | 194.59 | 139.16 | 72.68 | 135.78 | 53,324 | 20,726 | 13,955 (20), still routing at 07:22 |
-| 5 | | | | | | | | | placing at 07:22 |
+| 2 | 53.21 | 109.12 | 188.01 | 139.16 | 82.33 | 119.83 | 56,767 | 25,697 | 18,564 (22) |
+| 3 | 46.71 | 91.22 | 195.05 | 133.40 | 82.22 | 131.70 | 55,183 | 23,736 | 15,863 (25) |
+| 4 | 47.41 | 116.96 | 194.59 | 139.16 | 72.68 | 135.78 | 53,324 | 20,726 | 10,823 (41) |
+| 5 | 50.50 | 86.34 | 188.22 | 137.97 | 76.66 | 125.79 | 58,736 | | 31,619 (7) |
 
 Seed 1 stayed in the static placer's strict legaliser from 06:28 to 07:06
-and was stopped; seed 5 took its place. Seed 2's core estimate of 53.21 MHz
+and was stopped; seed 5 took its place. The table gives each seed's overuse
+at 08:40, after about 1 h 50 min of routing for seeds 2 to 4; the seeds
+were then stopped. Seed 2's core estimate of 53.21 MHz
 is the best of any three-class placement, with the lookup's address table
 to its result flags worst:
 
      21.48 ns  core.destination_lookup.address_table.registered -> core.destination_lookup.result_class
      21.36 ns  core.destination_lookup.address_table.registered -> core.destination_lookup.result_multicast
 
-The fabric clock is worse than in Z6, 91 to 117 MHz against 116 to 139,
+The fabric clock is worse than in Z6, 86 to 117 MHz against 116 to 139,
 and the router starts further behind (20,726 to 25,697 overused wires at
-iteration 8 against 16,874 to 18,701). The 128 lane word flops and the
+iteration 8 against 16,874 to 18,701) and takes about four times as long
+per iteration. The 128 lane word flops and the
 token stages of the serializer mend sit in the fabric strip, which the
 scheduler already shares (picture below, blue in the strip). Its worst
 paths are still the released flags of the cell FIFO slices and the lanes'
@@ -57,7 +60,42 @@ character select:
 
 ![placement by unit, Z7 seed 2](units-z7-seed2.png)
 
+## Run Z8: the scheduler kept out of the fabric strip
+
+Z8 places the netlist of a2f89fa with one more region, which holds the
+scheduler anywhere left of x 100 (17,586 of its 66,640 LUT sites), so that
+it cannot spread into the fabric strip. Not committed.
+
+| Seed | core_clk | fab_sclk | crd_sclk | eth_tx_clk | host_clk | sdram_clock | overused, iteration 1 | 8 | at the stop (iteration) |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 42.94 | 142.98 | 174.00 | 112.08 | 82.12 | 114.72 | 52,778 | 21,731 | 11,684 (44) |
+| 2 | 42.26 | 159.85 | 175.53 | 126.10 | 81.91 | 108.08 | 52,630 | 20,625 | 11,129 (66) |
+| 3 | 43.08 | 128.21 | 179.44 | 141.60 | 73.85 | 105.13 | 53,379 | 22,012 | 15,405 (28) |
+| 4 | 42.29 | 135.76 | 181.26 | 128.11 | 90.66 | 115.02 | 52,695 | 21,427 | 10,925 (68) |
+
+The fabric clock estimate came back to 128 to 160 MHz, and seed 1 got
+through the strict legaliser, but the lookup took the scheduler's place in
+the strip (picture below, purple on the right), and the core estimate fell
+to 42 to 43 MHz, with the unicast packer's fetch to the ingress ports'
+packet buffers worst:
+
+     25.08 ns  core.packer.unicast_packer.fetch_valid -> core.ingress[4].port.packet_buffer
+     24.87 ns  core.destination_lookup.address_table.registered -> core.destination_lookup.result_multicast
+
+The router moved faster than in Z7 (iteration 41 after 24 minutes against
+iteration 16 after 65), but its overuse fell only from about 12,000 wires
+at iteration 41 to 10,925 at iteration 68, against 6,179 for Z6 seed 3 at
+iteration 50. The table gives the state at 08:40, when the seeds were
+stopped. Both floorplans leave a clock far from its target: the core clock
+here, the fabric clock in Z7.
+
+![placement by unit, Z8 seed 2](units-z8-seed2.png)
+
 ## What follows
 
-No seed routed, so the image still has no routed clock, hold, crossing or
-I/O figure and no bitstream (README known issue 1).
+No seed of Z6, Z7 or Z8 routed, so the image still has no routed clock,
+hold, crossing or I/O figure and no bitstream (README known issue 1). The
+serializer mend made the fabric strip harder to route with the committed
+floorplan, and keeping the scheduler out of the strip moves the problem to
+the core clock, because the lookup then fills the strip and the packer and
+ingress ports spread apart.
