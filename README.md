@@ -129,7 +129,7 @@ figures.
 | Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 4 of 4 at a2f89fa); the models hold no class, and nothing since changed the packers or the store | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean (2,100,890 states) with the far end's unprompted messages; 16 of 16 mutants caught | `runs/murphi` |
 | Residue store stress | no loss or reordering with both packers on one bank | 58 of 58 and 30 seeds of the three-class set, class 2 unicast and multicast entries on one bank, at f64ec30; 30 of 30 and the three-class set 25 of 25 with the merge copies of 77e6b04 | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | `.ci/run` passed on a clean clone of a2f89fa in 717 s beside place and route and seven simulations; at a2f89fa: CI cases 4 of 4, review and trace cases 25 of 26, `connector_pull` failing 59 of 62 (known issue 25); `class_priority`, outside the set, 41 of 45 at d2793ea (known issue 26); every top-level case also checks the SDRAM command spacing in cycles; the unit testbenches pass with no listed miss | `tb/top`, `doc/units/testbench.rst`, `runs/verification-a2f89fa` |
+| Top-level testbench | self-checking at the pins | `.ci/run` passed on clean clones of a2f89fa in 717 s beside place and route and seven simulations and of 3fb8cd1 (documents and run records since) in 623 s; at a2f89fa: CI cases 4 of 4, review and trace cases 25 of 26, `connector_pull` failing 59 of 62 (known issue 25); `class_priority`, outside the set, 41 of 45 at d2793ea (known issue 26); every top-level case also checks the SDRAM command spacing in cycles; the unit testbenches pass with no listed miss | `tb/top`, `doc/units/testbench.rst`, `runs/verification-a2f89fa` |
 | Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 58 of 58 checks at a2f89fa; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
 | Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 25 of 25 at a2f89fa, with the SDRAM set-up checked after the board reset and after a RESET write; the 23 planted runs all fail as they must at a2f89fa | `make -C tb/top host planted` |
 | Design review tests | a test or run for every case | every case has a test or run, A57 to A59 of the crossing reset mend included (A58 and A59 fixed in 4e85961). Failing tests: `connector_pull` and the `connector-sweep` target (known issue 25) and `class_priority` (known issue 26) | `doc/design_review.rst` |
