@@ -528,6 +528,14 @@ characters without one. The 16th character is still delivered, and the
 first message that starts after the comma that ends a loss of alignment is
 delivered, in every bit phase.
 
+An aligned lane keeps its character boundary and ignores a comma found at
+any other offset, because one bit error can form a comma across two
+characters. It takes a new boundary only from the first comma after a loss
+of alignment, or from the first comma after the training has moved its
+delay (Sampling phase training). A far end whose lane slips by a bit
+therefore costs that lane its alignment for up to 16 characters, and the
+link returns at the next comma.
+
 Lane skew
 ^^^^^^^^^
 

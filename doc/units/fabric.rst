@@ -114,12 +114,15 @@ Each credit lane passes through a DELAYF and then an IDDRX2F on ``crd_eclk``
 that gives 4 bits per ``crd_sclk`` cycle, oldest in ``Q0``. The lane keeps a
 17-bit window of received bits and looks for the K28.5 comma at the four offsets where a whole
 character can start. It decides which character to take in one cycle and
-takes it, four bits further down the window, in the next. A comma at any
-other offset than the current character boundary moves the boundary there
-(bit slip). The lane is aligned from the comma that it slips to, and that
-comma is its first character. It stays aligned while commas keep coming and
-loses alignment after the 16th character without a comma, which is still
-delivered. Decoding takes three pipeline stages: character lookup, encoder
+takes it, four bits further down the window, in the next. A lane that is
+not aligned moves its character boundary to the first comma it finds (bit
+slip), is aligned from that comma, and takes the comma as its first
+character. It stays aligned while commas keep coming at that boundary,
+ignores commas at the other offsets, and loses alignment after the 16th
+character without a comma, which is still delivered. After a LOADN or
+MOVE pulse of its delay, an aligned lane slips to a comma at another offset
+as well, until it finds a comma 7 cycles or more after the last pulse, by
+when the bits sampled before the move have left the window. Decoding takes three pipeline stages: character lookup, encoder
 table lookup and re-encoding at both disparities. A code is a code error
 when neither disparity gives it back, and a disparity error when only the
 other one does. The lane's ``aligned`` output travels down the pipeline with

@@ -63,7 +63,10 @@ module credit_rx #(
   wire [1:0] character_offset [0:1];
   wire [1:0] lane_slipped;
   wire [1:0] lane_aligned;
+  // The delay loads its tap at once, and the lanes also sample the load
+  /* verilator lint_off SYNCASYNCNET */
   reg        delay_load_n;
+  /* verilator lint_on SYNCASYNCNET */
   reg  [1:0] delay_move;
 
   genvar lane;

@@ -80,13 +80,18 @@ module credit_rx_lane #(
       default: {whole, whole_index} = 3'b0_00;
     endcase
 
-  // Slip to a comma that is not where the current boundary puts a character
+  // Slip to a comma off the current boundary only while the lane is not
+  // framed, or at the first comma after its delay moved. A framed lane
+  // ignores commas elsewhere, because one bit error can form one there.
   reg        framed;
+  reg        reframe;
+  reg [2:0]  move_hold;
   reg [4:0]  since_comma;
   reg        take_aligned;
+  wire       may_slip = !framed || reframe;
   wire [3:0] expected = (framed && whole) ? (4'b0001 << whole_index) : 4'b0000;
   wire       take_is_comma = |(expected & comma_at);
-  wire [3:0] slip_at = comma_at & ~expected;
+  wire [3:0] slip_at = may_slip ? comma_at & ~expected : 4'b0000;
   wire       slip = |slip_at;
   wire [1:0] slip_index = slip_at[3] ? 2'd3 : slip_at[2] ? 2'd2 : slip_at[1] ? 2'd1 : 2'd0;
 
@@ -100,6 +105,8 @@ module credit_rx_lane #(
       comma_at <= 4'd0;
       unused <= 4'd4;
       framed <= 1'b0;
+      reframe <= 1'b0;
+      move_hold <= 3'd0;
       since_comma <= 5'd0;
       take_valid <= 1'b0;
       take_slipped <= 1'b0;
@@ -110,6 +117,17 @@ module credit_rx_lane #(
     end else begin
       history <= history_next;
       comma_at <= comma_next;
+
+      // Note a delay move, and let the bits sampled before it pass the
+      // window before a comma ends the note
+      if (!delay_load_n || delay_move) begin
+        reframe <= 1'b1;
+        move_hold <= 3'd7;
+      end else if (move_hold != 3'd0) begin
+        move_hold <= move_hold - 3'd1;
+      end else if (|comma_at) begin
+        reframe <= 1'b0;
+      end
       take_valid <= 1'b0;
       take_slipped <= 1'b0;
       take_aligned <= slip || framed;
