@@ -27,8 +27,10 @@ given first, then the plan itself.
    ``rgmii<n>_txc``                        out     LVCMOS25   125 MHz, running whenever its PLL runs
    ``rgmii<n>_tx_ctl``,                    out     LVCMOS25   low (eth_tx reset), and low in operation
    ``rgmii<n>_txd[3:0]``
-   ``fab_lane[15:0]``, ``fab_clk``         out     LVDS       low, no transitions from the third
-                                                              ``fab_sclk`` cycle (fab_tx reset)
+   ``fab_lane[15:0]``                      out     LVDS       low from the fourth ``fab_sclk`` edge after
+                                                              the request (fab_tx reset)
+   ``fab_clk``                             out     LVDS       low from the sixth ``fab_sclk`` edge after
+                                                              the request (fab_tx reset)
    ``crd_clk``, ``crd_lane[1:0]``          in      LVDS       ignored
    ``mdc``                                 out     LVCMOS25   low (core reset)
    ``mdio``                                inout   LVCMOS25   released, needs a board pull-up

@@ -2074,11 +2074,11 @@ reset. An item handed over in the cycle that the FIFO opens is a new one.
 The rules that decide each count are these:
 
 - A cell counts as sent, and is not discarded, once the word that carries
-  its last bits has left the ODDRX2F of every lane whole. The lane words
-  reach the ODDRX2F through three flops that no reset clears, and each lane
-  pair's serializers are reset from the fab_tx reset seen through two such
-  flops, so a word that the reset tears never reaches the pins. The count
-  decides from the same serializer resets. It rises when the cell FIFO
+  its last bits has left the ODDRX2F of every lane whole. The fab_tx domain
+  takes its reset request on ``fab_sclk`` edges, so the reset clears no
+  lane word part way through a cycle, and each lane pair's serializers are
+  reset on the edge where its gear is cleared. The count decides from the
+  same serializer resets. It rises when the cell FIFO
   opens again, a few core cycles after the reset ends.
 - A record counts as taken when the SDRAM controller takes it from the
   record FIFO. The records that the FIFO refuses while it is closed are

@@ -99,7 +99,8 @@ The forwarded clock comes from a 17th ODDRX2F fed with the constant word 1,
    cell_last           in     beat 1
    fab_sclk            in     150 MHz gear clock from CLKDIVF
    fab_eclk            in     300 MHz edge clock from ECLKSYNCB
-   fab_reset_n         in     fab_tx reset
+   fab_reset_n         in     fab_tx reset request, taken on ``fab_sclk`` edges
+   fab_clocks_running  in     low while the fab clocks stop, resets the domain at once
    lane_out[15:0]      out    lane pads
    clock_out           out    forwarded clock pad
    cells_discarded     out    32-bit count of cells lost to a reset, exact
@@ -292,30 +293,30 @@ lane whole. That word enters the gear at the end of the eighth ``fab_sclk``
 cycle after its last column is chosen and the ODDRX2F at the end of the
 twelfth.
 
-Each lane passes its words from the gear to the ODDRX2F through three flops
-that no reset clears, and each lane pair resets its serializers from its
-reset copy seen through two such flops. The reset clears the gear at any
-point of the cycle, so the first flop can take a torn word on the edge where
-the reset lands. The first synchronizer flop can miss the reset on that
-edge, so the serializer reset is certain to be high only from the second
-edge after it. The torn word reaches the ODDRX2F inputs at that edge, and
-the ODDRX2F would take it on the next one, when its reset is already high,
-so a torn word never reaches the pins. A word that an ODDRX2F takes on one
-edge leaves whole unless its serializer reset rises by the next edge. The
-pins carry zeros from the third ``fab_sclk`` cycle of a fab_tx reset. The
-forwarded clock stops two cycles later, so a far end whose lanes trail the
-clock still takes the last bits of a word that left as the lanes reset, and
-it starts again one cycle after the lanes leave reset.
+The domain takes its reset request on ``fab_sclk`` edges, through two
+flops that no reset clears and a tree of two copy levels, so every register
+of the domain is cleared and released on an edge, as by a synchronous
+reset, and no register is cleared part way through a cycle. The framer,
+the lanes and each lane pair's serializer copy all take the request on the
+fourth edge after it, or the fifth when it comes inside the first flop's
+setup window. Each lane passes its words from the gear to the ODDRX2F
+through one flop with no reset, and the serializer copy resets the ODDRX2F
+on the edge where the gear is cleared, so the lane pins go low from that
+fourth edge. A word that an ODDRX2F took two edges or more before then has
+left whole. The forwarded clock stops two edges after the lanes, so a far
+end whose lanes trail the clock still takes the last bits of a word that
+left as the lanes reset, and it starts again one edge after the lanes leave
+reset. Only stopped fab clocks (``fab_clocks_running`` low, after a loss of
+lock of the upper right PLL) reset the domain at once, because it then has
+no edge to take the request on, and the lanes then go low at once while the
+forwarded clock stops with the clock.
 
 The sent count takes its decision from the same serializer resets. A token
 marks the last word of each cell. The framer's reset clears it while the
-word is in the gear or before, and it then passes through flops with no
-reset beside the word. It counts only if no lane pair's serializer reset has
-risen by the edge after the one on which the ODDRX2F took the word, so a
-cell whose last word left on some lanes and not on others is discarded. The
-count stays exact while the framer's reset copy clears the token at most two
-edges before the first lane pair's copy clears the gear, and at any time
-after it.
+word is in the gear or before, and it then passes through three flops with
+no reset. It counts only if no lane pair's serializer reset had risen by the
+second edge after the one on which the ODDRX2F took the word, so a cell
+whose last word left on some lanes and not on others is discarded.
 
 The transmitter counts the cells that it has sent in a 4-bit Gray count,
 which only the core reset clears, so that it runs through a fab_tx reset.

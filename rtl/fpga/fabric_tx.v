@@ -13,6 +13,7 @@ module fabric_tx #(
   input  wire         fab_sclk,
   input  wire [1:0]   fab_eclk,
   input  wire         fab_reset_n,
+  input  wire         fab_clocks_running,
   output wire [15:0]  lane_out,
   output wire         clock_out,
 
@@ -148,6 +149,7 @@ module fabric_tx #(
   wire [1:0]          half_reset_n;
   wire                framer_reset_n;
   wire [GROUPS-1:0]   group_reset_n;
+  wire [GROUPS-1:0]   serializer_reset;
 
   // Give each slice the bytes of one lane pair, so that the FIFO, the slot
   // bytes and the two lanes can sit together beside the lanes' pins. Slice s
@@ -268,27 +270,39 @@ module fabric_tx #(
   reg        framing_low_early;
   reg        framing_high_early;
 
-  // Release the domain through a tree of copies, one for each half of the
+  // Take the reset request on fab_sclk edges through two flops that no
+  // reset clears, so that the domain's reset asserts and releases on an
+  // edge and never clears a register part way through a cycle. Only
+  // stopped clocks reset the domain at once, because it then has no edge to
+  // take the request on.
+  wire request_seen_n;
+
+  sync_cell #(.WIDTH(1)) request_synchronizer (
+    .clk(fab_sclk), .reset_n(1'b1), .d(fab_reset_n), .q(request_seen_n));
+
+  // Spread the reset through a tree of copies, one for each half of the
   // strip, then one for the framer and one for each lane pair with its cell
-  // FIFO slice. Every copy of a level leaves reset on the same edge, so the
-  // lanes still start their words together, and no release net spans the
-  // whole strip.
+  // FIFO slice. Every copy of a level takes the request on the same edge,
+  // so the lanes still start their words together, and no reset net spans
+  // the whole strip.
   genvar half;
   generate
     for (half = 0; half < 2; half = half + 1) begin : reset_half
       (* keep *) reg release_copy;
 
       (* keep *)
-      always @(posedge fab_sclk or negedge fab_reset_n)
-        if (!fab_reset_n)
+      always @(posedge fab_sclk or negedge fab_clocks_running)
+        if (!fab_clocks_running)
           release_copy <= 1'b0;
         else
-          release_copy <= 1'b1;
+          release_copy <= request_seen_n;
 
       assign half_reset_n[half] = release_copy;
     end
   endgenerate
 
+  // Give each lane pair a copy for its serializers as well, which rises
+  // with the pair's reset
   genvar group;
   generate
     for (group = 0; group <= GROUPS; group = group + 1) begin : reset_region
@@ -296,16 +310,26 @@ module fabric_tx #(
       (* keep *) reg release_copy;
 
       (* keep *)
-      always @(posedge fab_sclk or negedge half_released_n)
-        if (!half_released_n)
+      always @(posedge fab_sclk or negedge fab_clocks_running)
+        if (!fab_clocks_running)
           release_copy <= 1'b0;
         else
-          release_copy <= 1'b1;
+          release_copy <= half_released_n;
 
       if (group == GROUPS) begin : framer
         assign framer_reset_n = release_copy;
       end else begin : lanes
+        (* keep *) reg serializer_copy;
+
+        (* keep *)
+        always @(posedge fab_sclk or negedge fab_clocks_running)
+          if (!fab_clocks_running)
+            serializer_copy <= 1'b1;
+          else
+            serializer_copy <= !half_released_n;
+
         assign group_reset_n[group] = release_copy;
+        assign serializer_reset[group] = serializer_copy;
       end
     end
   endgenerate
@@ -388,13 +412,13 @@ module fabric_tx #(
 
   // Count each cell once its last bits have left every serializer. The
   // word that holds them enters the gear at the end of the eighth cycle
-  // after last_column and the ODDRX2F at the end of the twelfth. The token
-  // is cleared with that word while the word is in cleared flops, and is
-  // then staged beside it. It counts only if no serializer reset was seen
-  // by the edge after the ODDRX2F took the word, so the count follows the
-  // serializer resets themselves.
-  localparam SENT_DELAY = 9;
-  localparam SENT_STAGES = 6;
+  // after last_column and the ODDRX2F at the end of the tenth, and leaves in
+  // the two cycles after. The token is cleared with that word while the
+  // word is in cleared flops, and is then staged beside it. It counts only
+  // if no serializer reset had risen by the second edge after the ODDRX2F
+  // took the word, so the count follows the serializer resets themselves.
+  localparam SENT_DELAY = 10;
+  localparam SENT_STAGES = 3;
 
   reg  [SENT_DELAY-1:0]  sent_token;
   reg  [SENT_STAGES-1:0] sent_stage;
@@ -403,7 +427,6 @@ module fabric_tx #(
   reg  [3:0]             sent_count;
   reg  [3:0]             sent_gray_fab;
   wire                   sent_reset_n;
-  wire [GROUPS-1:0]      serializer_reset;
 
   sync_cell #(.WIDTH(1)) sent_release (
     .clk(fab_sclk), .reset_n(core_reset_n), .d(1'b1), .q(sent_reset_n));
@@ -414,8 +437,8 @@ module fabric_tx #(
     else
       sent_token <= {sent_token[SENT_DELAY-2:0], last_column && slot_cell};
 
-  // Delay the token as the lane words are delayed, and gather the
-  // serializer resets of each half of the strip
+  // Stage the token in flops with no reset, and gather the serializer
+  // resets of each half of the strip
   always @(posedge fab_sclk) begin
     sent_stage <= {sent_stage[SENT_STAGES-2:0], sent_token[SENT_DELAY-1]};
     serializers_blocked <= {|serializer_reset[GROUPS-1:GROUPS/2], |serializer_reset[GROUPS/2-1:0]};
@@ -509,14 +532,6 @@ module fabric_tx #(
     end
   endgenerate
 
-  // Reset each pair's serializers from its reset seen through two flops
-  // that no reset clears. The reset can tear the first lane word stage on
-  // the edge where it lands, and the two further stages hold that word
-  // back until the serializers are certainly in reset. A word that an
-  // ODDRX2F took before still leaves whole.
-  sync_cell #(.WIDTH(GROUPS)) serializer_seen (
-    .clk(fab_sclk), .reset_n(1'b1), .d(~group_reset_n), .q(serializer_reset));
-
   // Code parts of the framing and idle characters
   wire [19:0] framing_parts;
   wire [19:0] idle_parts;
@@ -555,8 +570,6 @@ module fabric_tx #(
       reg         disparity;
       reg  [19:0] gear;
       reg  [3:0]  lane_word;
-      reg  [3:0]  lane_word_late;
-      reg  [3:0]  lane_word_out;
       wire [9:0]  lane_code;
       wire        next_disparity;
 
@@ -651,17 +664,14 @@ module fabric_tx #(
             gear <= {4'd0, gear[19:4]};
         end
 
-      // Stage each word through three flops that no reset clears
-      always @(posedge fab_sclk) begin
+      // Stage each word in a flop beside the pins
+      always @(posedge fab_sclk)
         lane_word <= gear[3:0];
-        lane_word_late <= lane_word;
-        lane_word_out <= lane_word_late;
-      end
 
       // Send bit 0 of each word first, lanes 8 to 15 on the bank 3 edge clock
       ODDRX2F serializer (
         .SCLK(fab_sclk), .ECLK(fab_eclk[lane / 8]), .RST(serializer_reset[lane / 2]),
-        .D0(lane_word_out[0]), .D1(lane_word_out[1]), .D2(lane_word_out[2]), .D3(lane_word_out[3]),
+        .D0(lane_word[0]), .D1(lane_word[1]), .D2(lane_word[2]), .D3(lane_word[3]),
         .Q(lane_out[lane]));
     end
   endgenerate

@@ -33,7 +33,7 @@ module tb_fabric_tx;
     .core_clk(core_clk), .core_reset_n(core_reset_n),
     .cell_valid(cell_valid), .cell_ready(cell_ready), .cell_data(cell_data),
     .cell_last(cell_last),
-    .fab_sclk(fab_sclk), .fab_eclk({2{fab_eclk}}), .fab_reset_n(fab_reset_n),
+    .fab_sclk(fab_sclk), .fab_eclk({2{fab_eclk}}), .fab_reset_n(fab_reset_n), .fab_clocks_running(1'b1),
     .lane_out(lane_out), .clock_out(clock_out),
     .cells_discarded(cells_discarded), .slots_sent(slots_sent), .idle_slots(idle_slots));
 
