@@ -16,7 +16,7 @@ REGIONS = [
     # Fabric lanes along the right edge (banks 2 and 3). The strip is 19
     # tiles wide, because the 576-bit slot path and the lanes' copies of it
     # overfilled the routing of a 13-tile strip (runs/fpga-pnr-8).
-    ("fabric", 106, 2, 124, 93, ["fabric", "fabric_registers", "resets.domain_release[8]"]),
+    ("fabric", 106, 2, 124, 93, ["fabric", "fabric_registers", "fabric_release", "resets.domain_release[8]"]),
 
     # RGMII ports 4 and 5 on the right edge, beside the fabric strip. Each
     # port's receive release goes with it: placed freely beside the reset

@@ -161,14 +161,17 @@ flop.
    core        2       the credit receiver's core clock side, in a chain of two (below)
    ==========  ======  ====================================================================
 
-The fab_tx domain takes the domain's reset request through a synchronizer
-of its own in the fabric strip, two flops with no reset, so its reset is
-asserted and released on ``fab_sclk`` edges. Only stopped fab clocks reset
-it at once. The controller's synchronizer for the domain only feeds the
-RESET register. The copies form a tree of two levels, so the framer and the
-lanes enter and leave reset on the fourth ``fab_sclk`` edge after the
-request changes, all on the same edge, and each cell FIFO slice's read side
-leaves it two edges later through its own release synchronizer.
+The fab_tx domain's reset request is released by a synchronizer of its own
+in the fabric strip (``fabric_release``), fed by the domain's asynchronous
+reset request, and the fabric transmitter takes that request through two
+more flops with no reset, so the domain's reset is asserted and released on
+``fab_sclk`` edges. Only stopped fab clocks reset the domain at once. The
+controller's synchronizer for the domain only feeds the RESET register. The
+copies form a tree of two levels, so the framer and the lanes enter reset
+on the fourth ``fab_sclk`` edge after the request and leave it on the sixth
+edge after the request ends, all on the same edge, and each cell FIFO
+slice's read side leaves it two edges later through its own release
+synchronizer.
 
 A receive domain serves one port, so its synchronizer already drives that
 port's logic alone and has no copy. The core domain has no copy for its own

@@ -276,9 +276,13 @@ module fabric_tx #(
   // stopped clocks reset the domain at once, because it then has no edge to
   // take the request on.
   wire request_seen_n;
+  wire clocks_released;
 
   sync_cell #(.WIDTH(1)) request_synchronizer (
     .clk(fab_sclk), .reset_n(1'b1), .d(fab_reset_n), .q(request_seen_n));
+
+  sync_cell #(.WIDTH(1)) clock_release (
+    .clk(fab_sclk), .reset_n(fab_clocks_running), .d(1'b1), .q(clocks_released));
 
   // Spread the reset through a tree of copies, one for each half of the
   // strip, then one for the framer and one for each lane pair with its cell
@@ -291,8 +295,8 @@ module fabric_tx #(
       (* keep *) reg release_copy;
 
       (* keep *)
-      always @(posedge fab_sclk or negedge fab_clocks_running)
-        if (!fab_clocks_running)
+      always @(posedge fab_sclk or negedge clocks_released)
+        if (!clocks_released)
           release_copy <= 1'b0;
         else
           release_copy <= request_seen_n;
@@ -310,8 +314,8 @@ module fabric_tx #(
       (* keep *) reg release_copy;
 
       (* keep *)
-      always @(posedge fab_sclk or negedge fab_clocks_running)
-        if (!fab_clocks_running)
+      always @(posedge fab_sclk or negedge clocks_released)
+        if (!clocks_released)
           release_copy <= 1'b0;
         else
           release_copy <= half_released_n;
@@ -322,8 +326,8 @@ module fabric_tx #(
         (* keep *) reg serializer_copy;
 
         (* keep *)
-        always @(posedge fab_sclk or negedge fab_clocks_running)
-          if (!fab_clocks_running)
+        always @(posedge fab_sclk or negedge clocks_released)
+          if (!clocks_released)
             serializer_copy <= 1'b1;
           else
             serializer_copy <= !half_released_n;

@@ -134,10 +134,8 @@ module fic_top #(
   wire [5:0] clock_lost;
   wire       eth_tx_reset_n;
   wire       core_reset_n;
-  // The fabric transmitter takes the fab_tx request as data, on edges
-  /* verilator lint_off SYNCASYNCNET */
+  wire       fab_tx_reset_n;
   wire       fab_tx_enter_n;
-  /* verilator lint_on SYNCASYNCNET */
   wire       fab_tx_released_n;
   wire       crd_rx_reset_n;
   wire       sdram_reset_n;
@@ -330,6 +328,13 @@ module fic_top #(
   wire [31:0] idle_slots;
   wire [31:0] messages_bad;
 
+  // Release the fab_tx request with a synchronizer of its own in the fabric
+  // strip, from the domain's asynchronous reset request. Released by the
+  // controller's synchronizer, which the placer puts beside the host status,
+  // the release took 7.3 ns to reach the cell FIFO (runs/fpga-pnr-10).
+  sync_cell fabric_release (
+    .clk(fab_sclk), .reset_n(fab_tx_enter_n), .d(1'b1), .q(fab_tx_reset_n));
+
   fabric_tx fabric (
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
@@ -339,7 +344,7 @@ module fic_top #(
     .cell_last(cell_last),
     .fab_sclk(fab_sclk),
     .fab_eclk(fab_eclk),
-    .fab_reset_n(fab_tx_enter_n),
+    .fab_reset_n(fab_tx_reset_n),
     .fab_clocks_running(fab_clocks_running),
     .lane_out(fab_lane),
     .clock_out(fab_clk),
