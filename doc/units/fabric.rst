@@ -399,7 +399,7 @@ Verification
 ``tb/fabric/run_tests.sh`` lints the units and runs every testbench, the line
 models in both Verilator and Icarus. It ends with a line that counts the
 passed and failed testbenches. ``make -C tb/fabric test`` runs the lint, the
-nine testbench runs and the cell file check as separate steps side by side
+fifteen testbench runs and the cell file check as separate steps side by side
 under make's job limit (``make -j``), each run in its own folder. The count
 at the end reads every step's result, and a step that left none fails. Run
 the script alone to take the steps in turn. A testbench passes when every check that
@@ -512,6 +512,23 @@ it fails on both.
                            without a core reset, each followed by 40 messages
                            exact. Each batch starts with the board reset, so
                            its first training sweeps
+   ``tb_credit_review``    two training receivers as ``fic_top`` builds them,
+                           each with a far end sending a message every 0.6 us
+                           or on request: one lane slipped by a bit between
+                           messages must bring the link back within 2 us with
+                           no new training, and a lane without commas for 30
+                           columns must come back within 1 us of the first
+                           comma with no new training, alone and with bit b
+                           of the last K28.0 before that comma flipped, which
+                           forms a comma one bit early, taking at most two
+                           character errors
+   ``tb_fabric_review``    the fab_tx request swept over 25 cycles of
+                           back-to-back cells, one point a cycle, taken on
+                           three, two and one ``fab_sclk`` edges and as 1 ns
+                           glitches through a release synchronizer as in
+                           ``fic_top``, just after and just before a rising
+                           edge, with ``cells_discarded`` checked against both
+                           far-end models at every point
    ======================  ====================================================
 
 ``tb_credit_training`` failed four of its seven checks on the RTL of commit

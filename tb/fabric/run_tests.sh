@@ -19,6 +19,8 @@ credit="$root/tb/fabric/tb_credit_rx.v $receiver"
 phase="$root/tb/fabric/tb_credit_phase.v $receiver"
 training="$root/tb/fabric/tb_credit_training.v $receiver"
 check="$root/tb/fabric/tb_credit_check.v $receiver"
+review="$root/tb/fabric/tb_credit_review.v $receiver"
+fabric_review="$root/tb/fabric/tb_fabric_review.v $root/tb/models/fabric_rx_model.v $fpga/fabric_tx.v $fifo $root/sim/ecp5/ODDRX2F.v $common"
 coding="$root/tb/fabric/tb_8b10b.v $common"
 status="$root/tb/fabric/tb_fabric_status.v $fpga/fabric_status.v"
 
@@ -173,7 +175,8 @@ raise SystemExit(0 if cells else 1)"; then
 # Icarus run of tb_fabric_tx wrote, so it comes after that run.
 steps="icarus-tb_credit_rx verilator-tb_credit_phase verilator-tb_credit_rx icarus-tb_fabric_tx
   verilator-tb_fabric_tx icarus-tb_credit_training icarus-tb_credit_check verilator-tb_fabric_status
-  verilator-tb_credit_training verilator-tb_credit_check icarus-tb_8b10b lint cell-file"
+  verilator-tb_credit_training verilator-tb_credit_check icarus-tb_fabric_review verilator-tb_fabric_review
+  icarus-tb_credit_review verilator-tb_credit_review icarus-tb_8b10b lint cell-file"
 
 # Run one step and keep its result lines
 run_step() {
@@ -192,6 +195,10 @@ run_step() {
     verilator-tb_credit_phase) run_verilator tb_credit_phase $phase ;;
     verilator-tb_credit_training) run_verilator tb_credit_training $training ;;
     verilator-tb_credit_check) run_verilator tb_credit_check $check ;;
+    icarus-tb_credit_review) run_icarus tb_credit_review $review ;;
+    verilator-tb_credit_review) run_verilator tb_credit_review $review ;;
+    icarus-tb_fabric_review) run_icarus tb_fabric_review $fabric_review ;;
+    verilator-tb_fabric_review) run_verilator tb_fabric_review $fabric_review ;;
     cell-file) check_cell_file ;;
     *) echo "no step named $step"; return 1 ;;
   esac

@@ -670,3 +670,19 @@ all listed here.
     `alone_fab_tx` case and `eth_port_tb` allow those two edges. Closing the
     port at once would mean clearing its flops asynchronously from another
     clock, which can tear them (specification, Domain resets).
+33. `tb/fabric/known_misses.txt` lists six checks of the review
+    testbenches. With the training on, a far end whose lane slips by a bit
+    leaves that lane framed on the old boundary for 16 characters, whose
+    errors start a sweep, so `tb_credit_review` has the link back 19.3 us
+    after the slip instead of at the next comma (the lane of f2fb346's
+    parent passes). A bit error that forms a comma one bit early in the
+    last character before the commas return to a lane out of alignment
+    frames the lane there, and the 16 characters that follow start a
+    sweep as well. `tb_fabric_review` shows that a fab_tx request taken on
+    a single `fab_sclk` edge counts as sent the cell whose last word the
+    ODDRX2F took on that edge, one cell short at two points of 25. Requests
+    of two edges or more and 1 ns glitches through a release synchronizer
+    are exact. In `fic_top` the release synchronizer stretches every
+    request to two edges unless its sampling flop goes metastable, which
+    only a glitch of the board reset or of the PLL lock can cause, and
+    both reset the core and its counts too.
