@@ -528,13 +528,17 @@ characters without one. The 16th character is still delivered, and the
 first message that starts after the comma that ends a loss of alignment is
 delivered, in every bit phase.
 
-An aligned lane keeps its character boundary and ignores a comma found at
-any other offset, because one bit error can form a comma across two
-characters. It takes a new boundary only from the first comma after a loss
-of alignment, or from the first comma after the training has moved its
-delay (Sampling phase training). A far end whose lane slips by a bit
-therefore costs that lane its alignment for up to 16 characters, and the
-link returns at the next comma.
+A lane moves its character boundary to a comma found at another offset
+only until a comma found at the boundary has confirmed it, that is after a
+loss of alignment, after each move of its boundary and after the training
+has moved its delay (Sampling phase training). A confirmed lane keeps its
+boundary and ignores a comma found at any other offset, because one bit
+error can form a comma across two characters. A far end whose lane slips
+by a bit therefore leaves that lane on the old boundary until it loses
+alignment 16 characters later, and it realigns at the next comma. The
+characters taken on the old boundary are character errors, so with the
+training on, as ``fic_top`` builds the receiver, they start a sweep and the
+link returns after it (19.16 us).
 
 Lane skew
 ^^^^^^^^^

@@ -271,14 +271,15 @@ and after each ``board_reset_n`` you see this order:
    4     core, sdram      two core clock edges and three SDRAM clock edges after the upper right PLL locks,
                           and the credit receiver's core clock side two core clock edges later
    5     fab_tx           24 core cycles after the core clock sees that lock (the edge clock start
-                          above), then three ``fab_sclk`` edges
+                          above), then six ``fab_sclk`` edges
    6     crd_rx           when the far end's ``crd_clk`` runs: the lower left PLL locks, its edge
                           clock starts 24 core cycles later, then three ``crd_sclk`` edges
    ====  ===============  ===========================================================================
 
 The host, eth_tx, sdram and crd_rx domains leave reset through their
-region copies, one edge after their synchronizer, so on the third edge, and
-fab_tx through its tree on the fourth.
+region copies, one edge after their synchronizer, so on the third edge.
+fab_tx takes the release of its synchronizer through two more flops and
+its tree, so on the sixth.
 
 After step 4 the core units sweep their tables for 1,025 cycles, during
 which the ports hold ``port_ready`` low, and ``core_ready`` rises when the

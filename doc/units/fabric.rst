@@ -118,12 +118,14 @@ character can start. It decides which character to take in one cycle and
 takes it, four bits further down the window, in the next. A lane that is
 not aligned moves its character boundary to the first comma it finds (bit
 slip), is aligned from that comma, and takes the comma as its first
-character. It stays aligned while commas keep coming at that boundary,
-ignores commas at the other offsets, and loses alignment after the 16th
-character without a comma, which is still delivered. After a LOADN or
-MOVE pulse of its delay, an aligned lane slips to a comma at another offset
-as well, until it finds a comma 7 cycles or more after the last pulse, by
-when the bits sampled before the move have left the window. Decoding takes three pipeline stages: character lookup, encoder
+character. It stays aligned while commas keep coming at that boundary and
+loses alignment after the 16th character without a comma, which is still
+delivered. Once a comma has been found at the boundary, the lane ignores
+commas at the other offsets. Until then it slips to them, and a slip or a
+LOADN or MOVE pulse of its delay asks for a confirming comma again. After a
+pulse, only a comma found 7 cycles or more after it confirms the boundary,
+because the bits sampled before the move take that long to leave the
+window. Decoding takes three pipeline stages: character lookup, encoder
 table lookup and re-encoding at both disparities. A code is a code error
 when neither disparity gives it back, and a disparity error when only the
 other one does. The lane's ``aligned`` output travels down the pipeline with
@@ -291,7 +293,7 @@ pins. ``cells_discarded`` counts every one of them exactly. A cell counts as
 sent once the word that carries its last bits has left the ODDRX2F of every
 lane whole. That word enters the gear at the end of the eighth ``fab_sclk``
 cycle after its last column is chosen and the ODDRX2F at the end of the
-twelfth.
+tenth.
 
 The domain takes its reset request on ``fab_sclk`` edges, through two
 flops that no reset clears and a tree of two copy levels, so every register

@@ -81,8 +81,9 @@ module credit_rx_lane #(
     endcase
 
   // Slip to a comma off the current boundary only while the lane is not
-  // framed, or at the first comma after its delay moved. A framed lane
-  // ignores commas elsewhere, because one bit error can form one there.
+  // framed or its boundary is not yet confirmed by a comma found at it. A
+  // confirmed lane ignores commas elsewhere, because one bit error can form
+  // one there.
   reg        framed;
   reg        reframe;
   reg [2:0]  move_hold;
@@ -118,14 +119,16 @@ module credit_rx_lane #(
       history <= history_next;
       comma_at <= comma_next;
 
-      // Note a delay move, and let the bits sampled before it pass the
-      // window before a comma ends the note
+      // Ask for a confirming comma after each slip and each delay move, and
+      // let the bits sampled before a move leave the window first
       if (!delay_load_n || delay_move) begin
         reframe <= 1'b1;
         move_hold <= 3'd7;
       end else if (move_hold != 3'd0) begin
         move_hold <= move_hold - 3'd1;
-      end else if (|comma_at) begin
+      end else if (slip) begin
+        reframe <= 1'b1;
+      end else if (take_is_comma) begin
         reframe <= 1'b0;
       end
       take_valid <= 1'b0;

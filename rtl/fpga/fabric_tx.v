@@ -419,14 +419,16 @@ module fabric_tx #(
   // after last_column and the ODDRX2F at the end of the tenth, and leaves in
   // the two cycles after. The token is cleared with that word while the
   // word is in cleared flops, and is then staged beside it. It counts only
-  // if no serializer reset had risen by the second edge after the ODDRX2F
-  // took the word, so the count follows the serializer resets themselves.
+  // if no serializer reset was high on the first or second edge after the
+  // ODDRX2F took the word, so the count follows the serializer resets
+  // themselves, even a reset that lasts one cycle.
   localparam SENT_DELAY = 10;
   localparam SENT_STAGES = 3;
 
   reg  [SENT_DELAY-1:0]  sent_token;
   reg  [SENT_STAGES-1:0] sent_stage;
   reg  [1:0]             serializers_blocked;
+  reg  [1:0]             serializers_blocked_late;
   reg                    sent_taken;
   reg  [3:0]             sent_count;
   reg  [3:0]             sent_gray_fab;
@@ -446,6 +448,7 @@ module fabric_tx #(
   always @(posedge fab_sclk) begin
     sent_stage <= {sent_stage[SENT_STAGES-2:0], sent_token[SENT_DELAY-1]};
     serializers_blocked <= {|serializer_reset[GROUPS-1:GROUPS/2], |serializer_reset[GROUPS/2-1:0]};
+    serializers_blocked_late <= serializers_blocked;
   end
 
   always @(posedge fab_sclk or negedge sent_reset_n)
@@ -454,7 +457,8 @@ module fabric_tx #(
       sent_count <= 4'd0;
       sent_gray_fab <= 4'd0;
     end else begin
-      sent_taken <= sent_stage[SENT_STAGES-1] && serializers_blocked == 2'b00;
+      sent_taken <= sent_stage[SENT_STAGES-1] && serializers_blocked == 2'b00 &&
+                    serializers_blocked_late == 2'b00;
       if (sent_taken) begin
         sent_count <= sent_count + 4'd1;
         sent_gray_fab <= (sent_count + 4'd1) ^ ((sent_count + 4'd1) >> 1);
