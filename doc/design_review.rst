@@ -345,6 +345,24 @@ reset, because that takes at least 40 ns in ``crd_sclk`` and the target
 takes the reset within two core cycles. The fabric transmitter's cell FIFO
 slices were not worked through.
 
+Cases A60 to A62 were worked through two later changes: the credit lane
+that keeps a confirmed character boundary against a comma found elsewhere
+(f2fb346), and the fab_tx reset taken on ``fab_sclk`` edges in place of the
+unreset lane word stages (a0e8d60, 0ffb829). These found no fault: a false
+comma off the boundary of an aligned lane, the hold after a delay move
+against the pipeline's delay in simulation (three cycles to spare, the
+IDDRX2F's delay on the device assumed), the 24 settle cycles of each sweep
+position against the far end's comma spacing, the sweep's judgement of a
+position where a step moves the stream by a bit, the check of kept taps,
+the recovery of a lost link without a core reset, the deskew refusal when
+one lane realigns late, requests of two, three and nine edges at every
+cycle of a slot, 1 ns glitches through a release synchronizer, the far end
+whose lanes trail the clock by 2 UI, the restart after a loss of lock, a
+lock loss in mid-cell, a core reset together with a fab_tx reset, the cell
+FIFO's reset order, the pin levels and the first word after the release.
+No register of the fab_tx domain is cleared part way through a cycle by the
+request.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -1308,6 +1326,45 @@ slices were not worked through.
        before the fix with frames_bad 1. The rounds around the bridge's
        opening check the later start of ``mac_rx`` and fail on a copy whose
        flush ends two receive cycles later still.
+   * - A60
+     - With the training on, the far end's lane 1 slips by one bit between
+       messages. The lane keeps its confirmed boundary for 16 characters,
+       whose character errors start a sweep, so the link returns 19.3 us
+       after the slip, where the lane before the change slipped to the next
+       comma and kept the link up. The specification said that the link
+       returns at the next comma.
+     - medium
+     - None in the RTL. Two commas at the new offset would leave a whole
+       message misframed between them, which costs the same sweep. The
+       specification (Credit link) now says that a slip costs a sweep with
+       the training on, and README known issue 33 lists it.
+     - ``tb_credit_review`` link 0, two checks (link back within 2 us, no
+       new training), listed as known misses.
+   * - A61
+     - A lane without commas for 30 columns, with bit b of the last K28.0
+       before the commas return flipped, which forms a comma one bit early.
+       The lane frames there and, being aligned, ignores the true commas,
+       so the 16 characters that follow start a sweep (183 character errors
+       in 25 us, one on the lane before the change). The first comma after
+       a delay move has the same window.
+     - low
+     - Fixed (ca56981). A slip asks for a confirming comma at the new
+       boundary, and until one comes the lane still slips to a comma at
+       another offset.
+     - ``tb_credit_review`` link 1, two checks, failing on f2fb346 and
+       passing on ca56981 in Icarus and Verilator.
+   * - A62
+     - A fab_tx request seen on a single ``fab_sclk`` edge at the unit's
+       port keeps the serializer reset high for one cycle. The cell whose
+       last word the ODDRX2F took on that edge is counted as sent, so
+       ``cells_discarded`` is one short at 2 points of 25. In ``fic_top``
+       only a metastable sample of a glitch of the board reset or the PLL
+       lock can make such a request, and both reset the core's counts.
+     - low
+     - Fixed (ca56981). The sent count also takes the serializer resets
+       one edge earlier, and counts a cell only if both samples are low.
+     - ``tb_fabric_review``, the one-edge request sweep, 17 of 17 after the
+       fix, two checks failing before it. ``tb_fabric_tx`` 28 of 28.
 
 Three unicast classes
 ^^^^^^^^^^^^^^^^^^^^^
