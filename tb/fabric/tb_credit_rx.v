@@ -91,6 +91,9 @@ module tb_credit_rx;
   wire [31:0]          messages_bad [0:RECEIVERS-1];
   wire [31:0]          messages_lost [0:RECEIVERS-1];
   integer              deepest_queue [0:RECEIVERS-1];
+  integer              lane_losses [0:RECEIVERS-1][0:1];
+  integer              taken_at_loss [0:RECEIVERS-1][0:1];
+  integer              returns_off_comma [0:RECEIVERS-1][0:1];
 
   genvar receiver_number;
   genvar lane_number;
@@ -137,6 +140,39 @@ module tb_credit_rx;
         .board_reset_n(board_reset_n),
         .host_clk(host_clk), .host_reset_n(host_reset_n),
         .messages_lost(messages_lost[receiver_number]));
+
+      // Count each loss of alignment of a lane with the characters that it
+      // took since its last comma, and each return to alignment whose first
+      // character is not a comma. Sample between edges, where the lane's
+      // outputs are settled.
+      for (lane_number = 0; lane_number < 2; lane_number = lane_number + 1) begin : framing
+        reg     was_aligned;
+        reg     comma;
+        integer since_comma;
+
+        initial begin
+          was_aligned = 1'b0;
+          since_comma = 0;
+          lane_losses[receiver_number][lane_number] = 0;
+          taken_at_loss[receiver_number][lane_number] = 0;
+          returns_off_comma[receiver_number][lane_number] = 0;
+        end
+
+        always @(negedge crd_sclk) begin
+          comma = receiver.character_k[lane_number] && receiver.character_data[lane_number] == 8'hbc &&
+                  !receiver.character_error[lane_number];
+          if (receiver.character_valid[lane_number] && receiver.lane_aligned[lane_number]) begin
+            if (!was_aligned && !comma)
+              returns_off_comma[receiver_number][lane_number] = returns_off_comma[receiver_number][lane_number] + 1;
+            since_comma = comma ? 0 : since_comma + 1;
+          end
+          if (was_aligned && !receiver.lane_aligned[lane_number]) begin
+            lane_losses[receiver_number][lane_number] = lane_losses[receiver_number][lane_number] + 1;
+            taken_at_loss[receiver_number][lane_number] = since_comma;
+          end
+          was_aligned = receiver.lane_aligned[lane_number];
+        end
+      end
 
       // Note the fullest deskew queue, from the receiver's own count, for
       // the log only
@@ -264,12 +300,16 @@ module tb_credit_rx;
   integer start_bad [0:RECEIVERS-1];
   integer start_lost [0:RECEIVERS-1];
   integer start_mismatches [0:RECEIVERS-1];
+  integer start_losses [0:RECEIVERS-1][0:1];
+  integer start_returns [0:RECEIVERS-1][0:1];
+  integer mark_lane;
   time    change_start;
   time    fall_time [0:1];
   time    rise_time [0:1];
   reg     stalled;
   reg [8*120-1:0] label;
   integer gap_columns;
+  integer message_offset;
 
   task check(input condition, input [8*120-1:0] name);
     if (condition) begin
@@ -321,6 +361,10 @@ module tb_credit_rx;
         skipped[receiver] = 0;
         link_fell[receiver] = 1'b0;
         deepest_queue[receiver] = 0;
+        for (mark_lane = 0; mark_lane < 2; mark_lane = mark_lane + 1) begin
+          start_losses[receiver][mark_lane] = lane_losses[receiver][mark_lane];
+          start_returns[receiver][mark_lane] = returns_off_comma[receiver][mark_lane];
+        end
       end
       stalled = 1'b0;
     end
@@ -924,16 +968,78 @@ module tb_credit_rx;
     end
   endtask
 
-  // Repeat one bit on one lane before a character of a message. That lane
-  // is misframed until the comma after the message moves its boundary.
-  integer bit_slip_link_falls;
+  // Judge a bit slip on a range of receivers of one far end by the framing
+  // rule. Each lane that slipped keeps its old boundary, where no comma
+  // comes, loses alignment after the 16th character since its last comma
+  // there, and aligns again at the next comma. A lane that did not slip
+  // stays aligned. The messages from the first one with a late character
+  // up to the first that starts after that comma are lost, the link drops
+  // and returns by itself, and every other message of the batch arrives
+  // exact. MESSAGES_BAD counts the loss at least once, and at most once for
+  // each character taken at the old boundary.
+  task judge_bit_slip(input integer first_receiver, input integer last_receiver, input [1:0] slipped,
+                      input integer base, input integer count, input integer first_lost,
+                      input integer first_back, input integer late_characters, input applied,
+                      input [8*40-1:0] name);
+    integer         lane;
+    integer         message;
+    integer         wrong_framing;
+    integer         wrong_messages;
+    integer         wrong_link;
+    integer         wrong_bad;
+    reg [8*120-1:0] label;
+    begin
+      wrong_framing = 0;
+      wrong_messages = 0;
+      wrong_link = 0;
+      wrong_bad = 0;
+      for (receiver = first_receiver; receiver <= last_receiver; receiver = receiver + 1) begin
+        for (lane = 0; lane < 2; lane = lane + 1)
+          if (slipped[lane]) begin
+            if (lane_losses[receiver][lane] - start_losses[receiver][lane] != 1 ||
+                taken_at_loss[receiver][lane] != 16 ||
+                returns_off_comma[receiver][lane] != start_returns[receiver][lane])
+              wrong_framing = wrong_framing + 1;
+          end else if (lane_losses[receiver][lane] != start_losses[receiver][lane]) begin
+            wrong_framing = wrong_framing + 1;
+          end
+        for (message = base; message < base + count; message = message + 1)
+          if (delivered[receiver][message] == (message >= first_lost && message < first_back))
+            wrong_messages = wrong_messages + 1;
+        if (mismatches[receiver] != start_mismatches[receiver])
+          wrong_messages = wrong_messages + 1;
+        if (!link_fell[receiver] || !credit_link_up[receiver])
+          wrong_link = wrong_link + 1;
+        if (messages_bad[receiver] - start_bad[receiver] < 1 ||
+            messages_bad[receiver] - start_bad[receiver] > late_characters)
+          wrong_bad = wrong_bad + 1;
+        $display("  receiver %0d: lanes lost alignment %0d and %0d times, the last time after %0d and %0d characters, %0d of %0d delivered with messages %0d to %0d to be lost, %0d bad, link %0s",
+                 receiver, lane_losses[receiver][0] - start_losses[receiver][0],
+                 lane_losses[receiver][1] - start_losses[receiver][1],
+                 lane_losses[receiver][0] != start_losses[receiver][0] ? taken_at_loss[receiver][0] : 0,
+                 lane_losses[receiver][1] != start_losses[receiver][1] ? taken_at_loss[receiver][1] : 0,
+                 delivered_count(receiver, base, base + count - 1), count,
+                 first_lost - base, first_back - 1 - base, messages_bad[receiver] - start_bad[receiver],
+                 link_fell[receiver] ? (credit_link_up[receiver] ? "fell and returned" : "down") : "stayed up");
+      end
+      $sformat(label, "%0s: out of alignment after 16 characters without a comma, back at the next comma", name);
+      check(applied && wrong_framing == 0, label);
+      $sformat(label, "%0s: the messages up to the first start after that comma lost, the rest exact", name);
+      check(applied && wrong_messages == 0, label);
+      $sformat(label, "%0s: link down, then up again with no reset", name);
+      check(applied && wrong_link == 0, label);
+      $sformat(label, "%0s: MESSAGES_BAD rises by at least one, at most once per late character", name);
+      check(applied && wrong_bad == 0, label);
+    end
+  endtask
 
+  // Repeat one bit on one lane before a character of a message
   task lane_bit_slip(input integer lane_number, input [2:0] role, input [8*32-1:0] place);
     integer         base;
-    integer         hit;
-    integer         wrong;
-    reg             counted;
-    reg [8*120-1:0] label;
+    integer         first_lost;
+    integer         first_back;
+    reg             applied;
+    reg [8*40-1:0]  name;
     begin
       $display("Slipping lane %0d by a bit %0s", lane_number, place);
       start_batch;
@@ -942,24 +1048,17 @@ module tb_credit_rx;
       wait_started(base + 3);
       slipping_end.slip_lane_bit(lane_number, role);
       settle_slipping;
-      hit = slipping_end.bit_slipped_message[lane_number];
-      counted = role > ROLE_START && role < ROLE_AFTER;
-      wrong = 0;
-      for (receiver = FIRST_SLIPPING; receiver < RECEIVERS; receiver = receiver + 1) begin
-        if (delivered[receiver][hit] || delivered_count(receiver, base, base + 11) != 11 ||
-            mismatches[receiver] != start_mismatches[receiver] ||
-            (counted && messages_bad[receiver] - start_bad[receiver] != 1))
-          wrong = wrong + 1;
-        if (link_fell[receiver])
-          bit_slip_link_falls = bit_slip_link_falls + 1;
-        $display("  receiver %0d: message %0d slipped, %0d of 12 delivered, %0d bad", receiver, hit - base,
-                 delivered_count(receiver, base, base + 11), messages_bad[receiver] - start_bad[receiver]);
-      end
-      if (counted)
-        $sformat(label, "lane %0d slips a bit %0s: that message counted bad, the rest exact", lane_number, place);
-      else
-        $sformat(label, "lane %0d slips a bit %0s: that message lost, the rest exact", lane_number, place);
-      check(!stalled && hit > base && hit < base + 11 && wrong == 0, label);
+      first_lost = slipping_end.first_misframed_message[lane_number];
+      first_back = slipping_end.realigned_message[lane_number];
+      applied = !stalled && slipping_end.bit_slipped_message[lane_number] > base &&
+                first_lost >= slipping_end.bit_slipped_message[lane_number] &&
+                first_back > first_lost && first_back < base + 11;
+      $display("  slip before a character of role %0d in message %0d, %0d characters taken late",
+               slipping_end.slipped_role[lane_number], slipping_end.bit_slipped_message[lane_number] - base,
+               slipping_end.misframed_characters[lane_number]);
+      $sformat(name, "lane %0d slips a bit %0s", lane_number, place);
+      judge_bit_slip(FIRST_SLIPPING, RECEIVERS - 1, lane_number == 0 ? 2'b01 : 2'b10, base, 12, first_lost,
+                     first_back, slipping_end.misframed_characters[lane_number], applied, name);
     end
   endtask
 
@@ -1045,8 +1144,11 @@ module tb_credit_rx;
     check(received[0] - start_received[0] == 50 && received[1] - start_received[1] == 50 &&
           mismatches[0] == 0 && mismatches[1] == 0, "lost alignment: 50 messages after recovery");
 
-    $display("Slipping one bit in mid-traffic");
+    // The far end numbers its messages from the first it sent, the one
+    // with a bad CRC included
+    $display("Slipping one bit on both lanes in mid-traffic");
     mark;
+    index = expected_count[0];
     fork
       send_random(50);
       begin
@@ -1056,12 +1158,17 @@ module tb_credit_rx;
     join
     far_end.wait_idle;
     repeat (20) @(posedge core_clk);
-    $display("  %0d and %0d received, %0d and %0d bad", received[0] - start_received[0],
-             received[1] - start_received[1], messages_bad[0] - start_bad[0],
-             messages_bad[1] - start_bad[1]);
-    check(mismatches[0] == 0 && mismatches[1] == 0 &&
-          received[0] - start_received[0] >= 48 && received[1] - start_received[1] >= 48,
-          "bit slip: at most the message in flight is lost");
+    message_offset = far_end.messages_started - expected_count[0];
+    $display("  slip before a character of role %0d in message %0d, %0d and %0d characters taken late",
+             far_end.slipped_role[0], far_end.first_misframed_message[0] - message_offset - index,
+             far_end.misframed_characters[0], far_end.misframed_characters[1]);
+    judge_bit_slip(0, 1, 2'b11, index, 50, far_end.first_misframed_message[0] - message_offset,
+                   far_end.realigned_message[0] - message_offset,
+                   far_end.misframed_characters[0] + far_end.misframed_characters[1],
+                   far_end.first_misframed_message[0] == far_end.first_misframed_message[1] &&
+                   far_end.realigned_message[0] == far_end.realigned_message[1] &&
+                   far_end.first_misframed_message[0] - message_offset > index &&
+                   far_end.realigned_message[0] - message_offset < index + 49, "bit slip on both lanes");
 
     $display("Resetting crd_rx alone in mid-traffic");
     mark;
@@ -1220,13 +1327,11 @@ module tb_credit_rx;
     withheld_commas(0, 0);
     withheld_commas(0, 5);
 
-    bit_slip_link_falls = 0;
     lane_bit_slip(1, 3'd3, "in data column 2");
     lane_bit_slip(0, 3'd5, "in data column 4");
     lane_bit_slip(1, 3'd2, "in data column 1");
     lane_bit_slip(0, ROLE_START, "at the start column");
     lane_bit_slip(1, ROLE_START, "at the start column");
-    check(bit_slip_link_falls == 0, "bit slips on one lane: link stays up");
 
     $display("Bringing the lanes beyond the deskew back in step");
     for (receiver = FIRST_WIDE; receiver < FIRST_SLIPPING; receiver = receiver + 1) begin

@@ -66,6 +66,7 @@ module credit_tx_model #(
   reg [2:0]  bit_slip_role [0:1];
   integer    bit_slipped_message [0:1];
   integer    bit_lag [0:1];
+  reg        lag_step [0:1];
   reg [31:0] bit_history [0:1];
   integer    withhold_columns [0:1];
   integer    withhold_left [0:1];
@@ -73,6 +74,20 @@ module credit_tx_model #(
   integer    resume_state [0:1];
   integer    resumed_message [0:1];
   integer    pause_columns;
+
+  // Bit slips followed through the receiver's framing rule. A lane that
+  // slips keeps its old boundary, where no comma comes, for 16 characters
+  // after its last comma there, and aligns again at the next comma. The
+  // slip costs the messages from the first one with a character sent after
+  // it up to the one before the first start after that comma.
+  integer    since_comma [0:1];
+  integer    slip_state [0:1];
+  reg        slip_pending [0:1];
+  reg        slip_starts [0:1];
+  reg [2:0]  slipped_role [0:1];
+  integer    misframed_characters [0:1];
+  integer    first_misframed_message [0:1];
+  integer    realigned_message [0:1];
 
   // Encoders, one per lane
   reg  [8:0] character [0:1];
@@ -248,12 +263,21 @@ module credit_tx_model #(
       bit_slip_role[lane] = ROLE_IDLE;
       bit_slipped_message[lane] = -1;
       bit_lag[lane] = 0;
+      lag_step[lane] = 1'b0;
       bit_history[lane] = 32'd0;
       withhold_columns[lane] = 0;
       withhold_left[lane] = 0;
       withheld_message[lane] = -1;
       resume_state[lane] = 0;
       resumed_message[lane] = -1;
+      since_comma[lane] = 0;
+      slip_state[lane] = 0;
+      slip_pending[lane] = 1'b0;
+      slip_starts[lane] = 1'b0;
+      slipped_role[lane] = ROLE_IDLE;
+      misframed_characters[lane] = 0;
+      first_misframed_message[lane] = -1;
+      realigned_message[lane] = -1;
     end
   end
 
@@ -325,9 +349,14 @@ module credit_tx_model #(
 
       // Move the lane one bit later from this character on
       if (bit_slip_armed[lane] && sent_role[lane] == bit_slip_role[lane]) begin
-        bit_lag[lane] = bit_lag[lane] + 1;
+        lag_step[lane] = 1'b1;
         bit_slipped_message[lane] = sent_message[lane];
         bit_slip_armed[lane] = 1'b0;
+        slip_starts[lane] = 1'b1;
+      end
+      if (slip_pending[lane]) begin
+        slip_pending[lane] = 1'b0;
+        slip_starts[lane] = 1'b1;
       end
 
       // Withhold commas from the idle column after a message, then note
@@ -349,14 +378,39 @@ module credit_tx_model #(
         resumed_message[lane] = sent_message[lane];
         resume_state[lane] = 0;
       end
+
+      // Follow a bit slip from its first late character
+      if (slip_starts[lane]) begin
+        slip_starts[lane] = 1'b0;
+        slip_state[lane] = 1;
+        slipped_role[lane] = sent_role[lane];
+        misframed_characters[lane] = 16 - since_comma[lane];
+        first_misframed_message[lane] = -1;
+        realigned_message[lane] = -1;
+      end
+      if (slip_state[lane] == 1 && first_misframed_message[lane] < 0 &&
+          sent_role[lane] >= ROLE_START && sent_role[lane] < ROLE_AFTER)
+        first_misframed_message[lane] = sent_message[lane];
+      if (slip_state[lane] != 1 && character[lane] == K28_5) begin
+        since_comma[lane] = 0;
+        if (slip_state[lane] == 2)
+          slip_state[lane] = 3;
+      end else begin
+        since_comma[lane] = since_comma[lane] + 1;
+        if (slip_state[lane] == 1 && since_comma[lane] == 16)
+          slip_state[lane] = 2;
+        else if (slip_state[lane] == 3 && sent_role[lane] == ROLE_START) begin
+          realigned_message[lane] = sent_message[lane];
+          slip_state[lane] = 0;
+        end
+      end
     end
 
     #1;
     for (lane = 0; lane < 2; lane = lane + 1) begin
       outgoing[lane] = (garbage_columns != 0) ? 10'b1100110011 : code[lane];
       if (garbage_columns == 0)
-        disparity[lane] = next_disparity[lane];
-    end
+        disparity[lane] = next_disparity[lane];    end
     if (garbage_columns != 0)
       garbage_columns = garbage_columns - 1;
 
@@ -366,6 +420,13 @@ module credit_tx_model #(
     for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin
       for (lane = 0; lane < 2; lane = lane + 1) begin
         bit_history[lane] = {bit_history[lane][30:0], outgoing[lane][bit_index]};
+
+        // Repeat the last bit of the character before, which a lane that
+        // already runs late sends this many bits into the slot
+        if (lag_step[lane] && bit_index == bit_lag[lane]) begin
+          bit_lag[lane] = bit_lag[lane] + 1;
+          lag_step[lane] = 1'b0;
+        end
         next_bit[lane] = bit_history[lane][bit_lag[lane]];
       end
       toggle_clock;
@@ -380,6 +441,8 @@ module credit_tx_model #(
         #(UNIT_INTERVAL - data_invalid);
         toggle_clock;
         slip_request = 1'b0;
+        slip_pending[0] = 1'b1;
+        slip_pending[1] = 1'b1;
         #(UNIT_INTERVAL - 1);
       end else begin
         #((bit_index == 9 ? UNIT_INTERVAL - 1 : UNIT_INTERVAL) - data_invalid);
