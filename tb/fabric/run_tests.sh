@@ -19,6 +19,7 @@ credit="$root/tb/fabric/tb_credit_rx.v $receiver"
 phase="$root/tb/fabric/tb_credit_phase.v $receiver"
 training="$root/tb/fabric/tb_credit_training.v $receiver"
 check="$root/tb/fabric/tb_credit_check.v $receiver"
+errors="$root/tb/fabric/tb_credit_errors.v $receiver"
 coding="$root/tb/fabric/tb_8b10b.v $common"
 status="$root/tb/fabric/tb_fabric_status.v $fpga/fabric_status.v"
 
@@ -173,7 +174,8 @@ raise SystemExit(0 if cells else 1)"; then
 # Icarus run of tb_fabric_tx wrote, so it comes after that run.
 steps="icarus-tb_credit_rx verilator-tb_credit_phase verilator-tb_credit_rx icarus-tb_fabric_tx
   verilator-tb_fabric_tx icarus-tb_credit_training icarus-tb_credit_check verilator-tb_fabric_status
-  verilator-tb_credit_training verilator-tb_credit_check icarus-tb_8b10b lint cell-file"
+  verilator-tb_credit_training verilator-tb_credit_check icarus-tb_credit_errors verilator-tb_credit_errors
+  icarus-tb_8b10b lint cell-file"
 
 # Run one step and keep its result lines
 run_step() {
@@ -186,12 +188,14 @@ run_step() {
     icarus-tb_credit_rx) run_icarus tb_credit_rx $credit ;;
     icarus-tb_credit_training) run_icarus tb_credit_training $training ;;
     icarus-tb_credit_check) run_icarus tb_credit_check $check ;;
+    icarus-tb_credit_errors) run_icarus tb_credit_errors $errors ;;
     verilator-tb_fabric_status) run_verilator tb_fabric_status $status ;;
     verilator-tb_fabric_tx) run_verilator tb_fabric_tx $fabric ;;
     verilator-tb_credit_rx) run_verilator tb_credit_rx $credit ;;
     verilator-tb_credit_phase) run_verilator tb_credit_phase $phase ;;
     verilator-tb_credit_training) run_verilator tb_credit_training $training ;;
     verilator-tb_credit_check) run_verilator tb_credit_check $check ;;
+    verilator-tb_credit_errors) run_verilator tb_credit_errors $errors ;;
     cell-file) check_cell_file ;;
     *) echo "no step named $step"; return 1 ;;
   esac

@@ -75,6 +75,19 @@ module credit_tx_model #(
   integer    resumed_message [0:1];
   integer    pause_columns;
 
+  // Bit errors armed by the testbench, the message each hit and the
+  // character that followed it on the lane
+  reg        flip_armed [0:1];
+  reg [2:0]  flip_role [0:1];
+  reg [9:0]  flip_code [0:1];
+  integer    flip_bit_number [0:1];
+  reg        flip_follows [0:1];
+  integer    flipped_message [0:1];
+  reg [9:0]  follower_code [0:1];
+  reg [2:0]  follower_role [0:1];
+  integer    follower_message [0:1];
+  integer    flips [0:1];
+
   // Bit slips followed through the receiver's framing rule. A lane that
   // slips keeps its old boundary, where no comma comes, for 16 characters
   // after its last comma there, and aligns again at the next comma. The
@@ -216,6 +229,20 @@ module credit_tx_model #(
     end
   endtask
 
+  // Invert one bit (0 is sent first) of the next character of a role on one
+  // lane that goes out as the given code, as a single bit error on the line
+  task flip_bit(input integer lane_number, input [2:0] role, input [9:0] sent_code,
+                input integer bit_number);
+    begin
+      flipped_message[lane_number] = -1;
+      follower_message[lane_number] = -1;
+      flip_role[lane_number] = role;
+      flip_code[lane_number] = sent_code;
+      flip_bit_number[lane_number] = bit_number;
+      flip_armed[lane_number] = 1'b1;
+    end
+  endtask
+
   // Send extra idle columns in front of the next message
   task delay_next_message(input integer columns);
     pause_columns = columns;
@@ -270,6 +297,16 @@ module credit_tx_model #(
       withheld_message[lane] = -1;
       resume_state[lane] = 0;
       resumed_message[lane] = -1;
+      flip_armed[lane] = 1'b0;
+      flip_role[lane] = ROLE_IDLE;
+      flip_code[lane] = 10'd0;
+      flip_bit_number[lane] = 0;
+      flip_follows[lane] = 1'b0;
+      flipped_message[lane] = -1;
+      follower_code[lane] = 10'd0;
+      follower_role[lane] = ROLE_IDLE;
+      follower_message[lane] = -1;
+      flips[lane] = 0;
       since_comma[lane] = 0;
       slip_state[lane] = 0;
       slip_pending[lane] = 1'b0;
@@ -410,7 +447,24 @@ module credit_tx_model #(
     for (lane = 0; lane < 2; lane = lane + 1) begin
       outgoing[lane] = (garbage_columns != 0) ? 10'b1100110011 : code[lane];
       if (garbage_columns == 0)
-        disparity[lane] = next_disparity[lane];    end
+        disparity[lane] = next_disparity[lane];
+
+      // Invert the armed bit, and note the next character after it
+      if (flip_follows[lane]) begin
+        follower_code[lane] = outgoing[lane];
+        follower_role[lane] = sent_role[lane];
+        follower_message[lane] = sent_message[lane];
+        flip_follows[lane] = 1'b0;
+      end
+      if (flip_armed[lane] && garbage_columns == 0 && sent_role[lane] == flip_role[lane] &&
+          outgoing[lane] == flip_code[lane]) begin
+        outgoing[lane] = outgoing[lane] ^ (10'd1 << flip_bit_number[lane]);
+        flipped_message[lane] = sent_message[lane];
+        flip_armed[lane] = 1'b0;
+        flip_follows[lane] = 1'b1;
+        flips[lane] = flips[lane] + 1;
+      end
+    end
     if (garbage_columns != 0)
       garbage_columns = garbage_columns - 1;
 
