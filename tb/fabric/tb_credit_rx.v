@@ -311,7 +311,7 @@ module tb_credit_rx;
   integer gap_columns;
   integer message_offset;
 
-  task check(input condition, input [8*120-1:0] name);
+  task check(input condition, input [8*160-1:0] name);
     if (condition) begin
       passed = passed + 1;
       $display("PASS %0s", name);
@@ -973,21 +973,21 @@ module tb_credit_rx;
   // comes, loses alignment after the 16th character since its last comma
   // there, and aligns again at the next comma. A lane that did not slip
   // stays aligned. The messages from the first one with a late character
-  // up to the first that starts after that comma are lost, the link drops
-  // and returns by itself, and every other message of the batch arrives
-  // exact. MESSAGES_BAD counts the loss at least once, and at most once for
-  // each character taken at the old boundary.
+  // to the last before the first start after that comma are lost, the link
+  // drops and returns by itself, and every other message of the batch
+  // arrives exact. MESSAGES_BAD counts the loss at least once, and at most
+  // once for each character taken at the old boundary.
   task judge_bit_slip(input integer first_receiver, input integer last_receiver, input [1:0] slipped,
                       input integer base, input integer count, input integer first_lost,
                       input integer first_back, input integer late_characters, input applied,
-                      input [8*40-1:0] name);
+                      input [8*64-1:0] name);
     integer         lane;
     integer         message;
     integer         wrong_framing;
     integer         wrong_messages;
     integer         wrong_link;
     integer         wrong_bad;
-    reg [8*120-1:0] label;
+    reg [8*160-1:0] label;
     begin
       wrong_framing = 0;
       wrong_messages = 0;
@@ -1033,13 +1033,13 @@ module tb_credit_rx;
     end
   endtask
 
-  // Repeat one bit on one lane before a character of a message
+  // Repeat one bit on one lane before the next character of a role
   task lane_bit_slip(input integer lane_number, input [2:0] role, input [8*32-1:0] place);
     integer         base;
     integer         first_lost;
     integer         first_back;
     reg             applied;
-    reg [8*40-1:0]  name;
+    reg [8*64-1:0]  name;
     begin
       $display("Slipping lane %0d by a bit %0s", lane_number, place);
       start_batch;
@@ -1332,6 +1332,7 @@ module tb_credit_rx;
     lane_bit_slip(1, 3'd2, "in data column 1");
     lane_bit_slip(0, ROLE_START, "at the start column");
     lane_bit_slip(1, ROLE_START, "at the start column");
+    lane_bit_slip(0, ROLE_AFTER, "in the idle after a message");
 
     $display("Bringing the lanes beyond the deskew back in step");
     for (receiver = FIRST_WIDE; receiver < FIRST_SLIPPING; receiver = receiver + 1) begin
