@@ -398,7 +398,7 @@ Verification
 ``tb/fabric/run_tests.sh`` lints the units and runs every testbench, the line
 models in both Verilator and Icarus. It ends with a line that counts the
 passed and failed testbenches. ``make -C tb/fabric test`` runs the lint, the
-nine testbench runs and the cell file check as separate steps side by side
+thirteen testbench runs and the cell file check as separate steps side by side
 under make's job limit (``make -j``), each run in its own folder. The count
 at the end reads every step's result, and a step that left none fails. Run
 the script alone to take the steps in turn. A testbench passes when every check that
@@ -427,25 +427,48 @@ it fails on both.
                            read back
    ``tb_credit_rx``        200 messages with lane 1 late by 7 bits and with
                            lane 0 late by a character, a bad CRC, a clock stop,
-                           commas lost, a bit slip, a crd_rx reset and a core
-                           reset in mid-traffic, MESSAGES_LOST kept by a host
-                           reset and cleared by a board reset pulse, 250
-                           messages back to back with lane 1 late by a
-                           character and with either lane late by 16 to 19
-                           bits, one lane a character late from each column
-                           of a message and back in step, the cut messages
-                           counted bad, lanes 2 to 5 characters apart for a
-                           while and from reset with no message changed and
-                           the link dropped 20 to 40 bits apart, then exact
-                           again in step, commas
-                           withheld on one lane until its alignment times out
-                           at six places in a message, one lane a bit late
-                           from a start or data column, and a core reset that
-                           reaches the receiver 2 ns after a stand-in for the
-                           scheduler's message flop, asserted at nine offsets
-                           from an edge at which ``credit_valid`` is high, with
-                           MESSAGES_LOST checked against the messages not
-                           offered and the stand-in's misses against the gap
+                           commas lost, a bit slip on both lanes, a crd_rx
+                           reset and a core reset in mid-traffic, MESSAGES_LOST
+                           kept by a host reset and cleared by a board reset
+                           pulse, 250 messages back to back with lane 1 late by
+                           a character and with either lane late by 16 to 19
+                           bits, one lane a character late from each column of
+                           a message and back in step, the cut messages counted
+                           bad, lanes 2 to 5 characters apart for a while and
+                           from reset with no message changed and the link
+                           dropped 20 to 40 bits apart, then exact again in
+                           step, commas withheld on one lane until its
+                           alignment times out at six places in a message, one
+                           lane a bit late from a start, data or idle column,
+                           and a core reset that reaches the receiver 2 ns
+                           after a stand-in for the scheduler's message flop,
+                           asserted at nine offsets from an edge at which
+                           ``credit_valid`` is high, with MESSAGES_LOST checked
+                           against the messages not offered and the stand-in's
+                           misses against the gap. After each bit slip a lane
+                           that slipped must lose alignment once, after 16
+                           characters without a comma, and return on a comma,
+                           the other lane must stay aligned, exactly the
+                           messages from the first with a late character to the
+                           last before the first start after that comma must be
+                           lost and the others arrive exact, the link must fall
+                           and return with no reset, and MESSAGES_BAD must rise
+                           by at least one and at most once per character taken
+                           late
+   ``tb_credit_errors``    a receiver with ``TRAINING`` 1 on a trained link
+                           with messages back to back, and single bit errors on
+                           lane 0 that form a comma off the character boundary:
+                           the ninth bit of an idle K28.5 sent as 1100000101
+                           before a K27.7, and the seventh bit of a K27.7 sent
+                           as 1101101000. After each, no lane may slip or lose
+                           alignment, lane 0 must take one or two character
+                           errors, no training may start, ``credit_link_up``
+                           must stay high, MESSAGES_BAD must rise by at most
+                           one and every message but the one that holds the
+                           errors must arrive exact. Then three such errors,
+                           each in a window of 1,024 cycles of its own, with
+                           the same checks and at most three messages bad or
+                           lost
    ``tb_credit_training``  seven training receivers, each with its own far end
                            at a chosen clock offset and data-invalid time
                            (clean edges, invalid 300 ps, invalid 200 and 150
@@ -591,6 +614,46 @@ with the check that link 2 is trained and up, and it stays listed in
 the first sweep and in link 4's second sweep cover the rule. The copies
 without a rule are planted copies of ``credit_rx.v`` of commit ebc003c and
 are not committed.
+
+Since f2fb346 an aligned lane ignores a comma off its character boundary.
+The bit error and bit slip checks were run on the lane receiver of that
+commit and on the one before it (``credit_rx_lane.v`` of f2fb346~1, the rest
+of the tree unchanged), which moved its boundary to such a comma at once.
+
+.. table:: Bit error and bit slip checks on the lane receiver
+
+   ==================================  ==========  ==========
+   Testbench (simulator)               f2fb346~1   f2fb346
+   ==================================  ==========  ==========
+   ``tb_credit_errors`` (Verilator)    7 of 16     16 of 16
+   ``tb_credit_errors`` (Icarus)       2 of 16     16 of 16
+   ``tb_credit_rx`` (Verilator)        162 of 184  184 of 184
+   ``tb_credit_rx`` (Icarus)           162 of 184  184 of 184
+   ==================================  ==========  ==========
+
+On the older lane receiver each corrupted character moved lane 0 three or
+five bits, the message that held the errors was lost, and the lane slipped
+back at the next comma with two to four character errors and MESSAGES_BAD up
+by two to five. Four errors in one window started a sweep, and the link fell
+for 19.16 us. The two simulators draw different random messages, so this
+happened at both single errors in Icarus and in the run of three errors in
+Verilator. Note that an idle K28.5 taken as 1100000111 is a valid K28.7 at
+positive disparity, so on the current receiver its only character error is a
+disparity error in the K27.7 behind it. That K27.7 still starts its message,
+which arrives exact, and MESSAGES_BAD counts the error once. The corrupted
+K27.7 costs its own message and one count.
+
+A lane that really slips a bit is now misframed until its alignment times
+out, so a slip costs three messages, or two when it falls in the idle column
+after a message, where the older receiver lost at most one. Of the 28 bit
+slip checks of ``tb_credit_rx``, 22 fail there: the framing, message and
+link checks of all seven slips, and the MESSAGES_BAD check of the slip in an
+idle column, which the older receiver took back at once with nothing lost or
+counted. A slip in a data column raises MESSAGES_BAD by one, because the
+message in flight is dropped and nothing else is counted until a clean
+column of control characters. A slip at a start or idle column raises it by
+4 to 13, one for each errored character of a late lane that leaves the
+deskew while no message is open, a column counting once.
 
 The top-level case ``credit_wide_eye`` puts the same wide window on the
 credit link of ``fic_top``. It passes 46 of 46 checks at b04aa61, whose

@@ -1501,6 +1501,24 @@ is not caught by any copy is listed with the reason.
    same                             ``credit_rx.v`` whose deskew takes    fails, 372 of 507: messages taken or counted
                                     lanes before they are trained         bad while training on 42 checks, links up
                                                                           early, and wrong taps on 9 receivers
+   credit_rx, bit errors on a       ``credit_rx_lane.v`` of f2fb346~1,    fails, 7 of 16 (2 of 16 in Icarus): lane 0
+   trained link                     which slips to a comma off its        slips at every error, makes two to four
+   (``tb_credit_errors``,           boundary at once                      character errors and raises MESSAGES_BAD
+   Verilator)                                                             by two to five, and four errors in one
+                                                                          window start a sweep
+   same                             ``credit_rx.v`` whose training never  fails, 4 of 16: only the framing and
+                                    ends                                  MESSAGES_BAD checks of the single errors
+                                                                          pass, because the receiver takes nothing
+   credit_rx, bit slips             ``credit_rx_lane.v`` of f2fb346~1     fails, 162 of 184, also in Icarus: the
+   (``tb_credit_rx``, Verilator)                                          framing, message and link checks of all
+                                                                          seven bit slips, and the MESSAGES_BAD check
+                                                                          of the slip in an idle column. The lanes
+                                                                          slip back at the next comma and lose at
+                                                                          most one message each
+   same                             ``credit_rx.v`` that counts no        fails, 180 of 184: the MESSAGES_BAD check of
+                                    character error between messages      the four slips at a start or idle column,
+                                                                          where no message starts until the lanes
+                                                                          align again
    lost_credit_link_trained         ``credit_rx.v`` whose tap is the      fails, 57 of 63: both lock times 17.45 us,
    (at c88fd55)                     first position of the run, with       and tap 4 on both lanes after reset and after
                                     ``SETTLE_CYCLES`` 16                  the outage (window taps 3 to 25)
@@ -1528,7 +1546,10 @@ and the README list the 10 that fail), so each result counts those 10 among
 its failures. With the nine core reset runs the RTL passes 113 of 128, and
 the A33 rows count the five runs inside the gap among their failures, except
 the stand-in row, in which those five pass. The rows marked 1f56e1c are runs
-of that commit's testbench, on whose RTL all 137 checks pass. The copies that
+of that commit's testbench, on whose RTL all 137 checks pass. The bit error
+and bit slip rows are runs of ``tb_credit_errors`` and ``tb_credit_rx``,
+which pass 16 of 16 and 184 of 184 on the RTL, with the rest of the tree
+unchanged. The copies that
 empty a queue at 3 entries, count no bad message for a control character,
 take a control character as data, lower the link status or change
 ``COMMA_TIMEOUT`` are missed by every older case. The phase training rows

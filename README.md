@@ -515,9 +515,14 @@ all listed here.
     at the unit and top level (it fails on release 1.0). The Murphi SYNC
     model has no message class, so the class check is covered only by
     simulation.
-24. `tb_credit_rx` passes 163 of 163. Lanes 20 to 40 bits apart are refused
-    and hold the link down, and for lanes more than 40 bits apart only the
-    CRC-8 guards against a mixed message, which passes about one in 256.
+24. `tb_credit_rx` passes 184 of 184 and `tb_credit_errors` 16 of 16. A
+    lane that slips a bit keeps its old boundary until its alignment times
+    out, which costs three messages, or two when the slip falls in the idle
+    column after a message, and MESSAGES_BAD is checked there only to rise
+    by at least one and at most once per character taken late. Lanes 20 to
+    40 bits apart are refused and hold the link down, and for lanes more
+    than 40 bits apart only the CRC-8 guards against a mixed message, which
+    passes about one in 256.
     Slips of 45 and 50 bits are checked only for no changed message.
     `tb/fabric/known_misses.txt` is empty. The character error rule of the
     training counts in fixed windows of 1,024 cycles, so errors split across
