@@ -21,6 +21,7 @@ training="$root/tb/fabric/tb_credit_training.v $receiver"
 check="$root/tb/fabric/tb_credit_check.v $receiver"
 review="$root/tb/fabric/tb_credit_review.v $receiver"
 fabric_review="$root/tb/fabric/tb_fabric_review.v $root/tb/models/fabric_rx_model.v $fpga/fabric_tx.v $fifo $root/sim/ecp5/ODDRX2F.v $common"
+errors="$root/tb/fabric/tb_credit_errors.v $receiver"
 coding="$root/tb/fabric/tb_8b10b.v $common"
 status="$root/tb/fabric/tb_fabric_status.v $fpga/fabric_status.v"
 
@@ -176,7 +177,8 @@ raise SystemExit(0 if cells else 1)"; then
 steps="icarus-tb_credit_rx verilator-tb_credit_phase verilator-tb_credit_rx icarus-tb_fabric_tx
   verilator-tb_fabric_tx icarus-tb_credit_training icarus-tb_credit_check verilator-tb_fabric_status
   verilator-tb_credit_training verilator-tb_credit_check icarus-tb_fabric_review verilator-tb_fabric_review
-  icarus-tb_credit_review verilator-tb_credit_review icarus-tb_8b10b lint cell-file"
+  icarus-tb_credit_review verilator-tb_credit_review icarus-tb_credit_errors verilator-tb_credit_errors
+  icarus-tb_8b10b lint cell-file"
 
 # Run one step and keep its result lines
 run_step() {
@@ -189,6 +191,7 @@ run_step() {
     icarus-tb_credit_rx) run_icarus tb_credit_rx $credit ;;
     icarus-tb_credit_training) run_icarus tb_credit_training $training ;;
     icarus-tb_credit_check) run_icarus tb_credit_check $check ;;
+    icarus-tb_credit_errors) run_icarus tb_credit_errors $errors ;;
     verilator-tb_fabric_status) run_verilator tb_fabric_status $status ;;
     verilator-tb_fabric_tx) run_verilator tb_fabric_tx $fabric ;;
     verilator-tb_credit_rx) run_verilator tb_credit_rx $credit ;;
@@ -199,6 +202,7 @@ run_step() {
     verilator-tb_credit_review) run_verilator tb_credit_review $review ;;
     icarus-tb_fabric_review) run_icarus tb_fabric_review $fabric_review ;;
     verilator-tb_fabric_review) run_verilator tb_fabric_review $fabric_review ;;
+    verilator-tb_credit_errors) run_verilator tb_credit_errors $errors ;;
     cell-file) check_cell_file ;;
     *) echo "no step named $step"; return 1 ;;
   esac
