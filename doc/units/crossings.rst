@@ -412,6 +412,12 @@ takes what the reset clears in one of two ways.
   adds three cycles. The argument needs the reset to stay asserted for at
   least two edges, and the load to be low while its sources are in reset.
 
+The fab_tx domain avoids the question for its lane words. Its reset request
+passes two flops without a reset before its tree of reset copies, so every
+register of the domain is cleared on an edge and none is torn, and the
+words need no unreset stages (Fabric link units, Resets). Only stopped fab
+clocks clear the domain at once.
+
 Kept value capture testbench
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

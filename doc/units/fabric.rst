@@ -316,9 +316,10 @@ forwarded clock stops with the clock.
 The sent count takes its decision from the same serializer resets. A token
 marks the last word of each cell. The framer's reset clears it while the
 word is in the gear or before, and it then passes through three flops with
-no reset. It counts only if no lane pair's serializer reset had risen by the
-second edge after the one on which the ODDRX2F took the word, so a cell
-whose last word left on some lanes and not on others is discarded.
+no reset. It counts only if no lane pair's serializer reset was high on
+the first or the second edge after the one on which the ODDRX2F took the
+word, so a cell whose last word left on some lanes and not on others is
+discarded, even when a request is taken on a single edge.
 
 The transmitter counts the cells that it has sent in a 4-bit Gray count,
 which only the core reset clears, so that it runs through a fab_tx reset.
