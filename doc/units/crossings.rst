@@ -415,7 +415,7 @@ takes what the reset clears in one of two ways.
 The fab_tx domain avoids the question for its lane words. Its reset request
 passes two flops without a reset before its tree of reset copies, so every
 register of the domain is cleared on an edge and none is torn, and the
-words need no unreset stages (Fabric link units, Resets). Only stopped fab
+words need no unreset stages (Fabric Link and Credit Receiver, Resets). Only stopped fab
 clocks clear the domain at once.
 
 Kept value capture testbench
