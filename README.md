@@ -107,13 +107,16 @@ ingress port's count of cut frames, the host bridge on a PLL copy of
 clear, the crossing FIFOs and status snapshots that take the other side's
 reset on their own clock's edges, the registers kept through their own
 domain's reset (kept taps, counts, held reset requests and the host
-request fields) fed through unreset stages, the lane words staged to the
-serializers with the forwarded clock stopping two cycles after the lanes,
-and the scheduler reduced by a tenth with its outputs unchanged. The head's
-RTL is that of addd57c, and the release steps ran on a2f89fa, which has that
-RTL (`runs/verification-a2f89fa`). It has been placed but has
+request fields) fed through unreset stages, the fab_tx domain's reset
+taken on `fab_sclk` edges with the forwarded clock stopping two edges after
+the lanes, the credit lanes' confirmed character boundary, and the
+scheduler reduced by a tenth with its outputs unchanged. The head's RTL is
+that of ca56981, and the release steps ran on 7ff80e3, which has that RTL
+(`runs/verification-7ff80e3`). It has been placed but has
 not routed (known issue 1), so it has no routed clock, hold, crossing or
-I/O figure and no bitstream, and release 2.0 has not been made. Release
+I/O figure and no bitstream, and release 2.0 has not been made. Every
+layout is a full place and route of the image; the tree holds no ECO
+script or patch. Release
 1.0 is the two-class image of b1ccabc (`runs/release-1.0`), which met
 every clock on seeds 1 to 3 in run W14, and `make synth-classes2` still
 builds that configuration. Each row names the commit or run of its
@@ -126,29 +129,29 @@ figures.
 | Interface timing budgets | a budget for each external interface, assumed figures marked | 11 budgets, all close; the USB FIFO closes on assumed PLL figures (smallest margin 0.31 ns at 7105eb9, known issue 6); the credit receive phase closes through the training for DELAYF taps of 17 to 34 ps (25 ps assumed); checked against the committed tables in CI | `doc/derivations/budgets.py`, specification, Interface timing budgets |
 | Routed I/O report | routed I/O delays within the budgets' limits | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14); the I/O probe passes with the host PLL at 7105eb9. Not run on the three-class image or with the DELAYF in the credit inputs | `flow/io_timing.py`, `runs/fpga-pnr-11`, `runs/usb-clock` |
 | Reference models | bit-exact cells, far-end reassembly | 118 pytest tests pass at 9eae6d8, class 2 included | `tests/python` |
-| Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 4 of 4 at a2f89fa); the models hold no class, and nothing since changed the packers or the store | `runs/murphi` |
+| Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 4 of 4 at 7ff80e3); the models hold no class, and nothing since changed the packers or the store | `runs/murphi` |
 | SYNC handshake | model-checked before RTL | Murphi model clean (2,100,890 states) with the far end's unprompted messages; 16 of 16 mutants caught | `runs/murphi` |
 | Residue store stress | no loss or reordering with both packers on one bank | 58 of 58 and 30 seeds of the three-class set, class 2 unicast and multicast entries on one bank, at f64ec30; 30 of 30 and the three-class set 25 of 25 with the merge copies of 77e6b04 | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | `.ci/run` passed on clean clones of a2f89fa in 717 s beside place and route and seven simulations and of 3fb8cd1 (documents and run records since) in 623 s; at a2f89fa: CI cases 4 of 4, review and trace cases 25 of 26, `connector_pull` failing 59 of 62 (known issue 25); `class_priority`, outside the set, 41 of 45 at d2793ea (known issue 26); every top-level case also checks the SDRAM command spacing in cycles; the unit testbenches pass with no listed miss | `tb/top`, `doc/units/testbench.rst`, `runs/verification-a2f89fa` |
-| Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 58 of 58 checks at a2f89fa; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
-| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 25 of 25 at a2f89fa, with the SDRAM set-up checked after the board reset and after a RESET write; the 23 planted runs all fail as they must at a2f89fa | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run, A57 to A59 of the crossing reset mend included (A58 and A59 fixed in 4e85961). Failing tests: `connector_pull` and the `connector-sweep` target (known issue 25) and `class_priority` (known issue 26) | `doc/design_review.rst` |
-| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.477 M cells/s, mix 11.333 M cells/s, 2,000-byte frames 11.626 M cells/s, class 2 in each, no loss, at a2f89fa | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes at a2f89fa (2 of 2) | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 4,304 lines over the CI, review and host cases at a2f89fa, above the target, but the target fails there, because `connector_pull` fails | `make -C tb/coverage coverage` |
-| Netlist smoke test | passes on the synthesized netlist | `short_mix` 47 of 47 on the three-class netlist of a2f89fa, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 44,629 LUT4, 3,616 CCU2C and 32,662 FF at a2f89fa, which pack into 63,280 of 83,640 logic cells (run Z7; 63,143 at 4e85961, 64,942 at b71bbec; two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-15` |
-| Block RAM | 132 (estimate), 208 on the device | 154 DP16KD at a2f89fa, 9 of them the credit banks' limit and sent tables moved out of distributed RAM (145 at b71bbec) | CI synthesis |
+| Top-level testbench | self-checking at the pins | `.ci/run` passed on a clean clone of 7ff80e3 in 1,462 s beside placement and eleven other release runs; at 7ff80e3: CI cases 4 of 4, review and trace cases 25 of 26, `connector_pull` failing 58 of 62 (known issue 25); `class_priority`, outside the set, 41 of 45 at d2793ea (known issue 26); every top-level case also checks the SDRAM command spacing in cycles; the unit testbenches pass, `tb/fabric` with two listed misses (known issue 33) | `tb/top`, `doc/units/testbench.rst`, `runs/verification-7ff80e3` |
+| Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 58 of 58 checks at 7ff80e3; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
+| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 25 of 25 at 7ff80e3, with the SDRAM set-up checked after the board reset and after a RESET write; the 23 planted runs all fail as they must at 7ff80e3 | `make -C tb/top host planted` |
+| Design review tests | a test or run for every case | every case has a test or run, A60 to A62 of the credit lane framing and the fab_tx reset on edges included (A61 and A62 fixed in ca56981). Failing tests: `connector_pull` and the `connector-sweep` target (known issue 25), `class_priority` (known issue 26) and the two listed checks of A60 in `tb_credit_review` (known issue 33) | `doc/design_review.rst` |
+| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.473 M cells/s, mix 11.333 M cells/s, 2,000-byte frames 11.626 M cells/s, class 2 in each, no loss, at 7ff80e3 | `make -C tb/top full` |
+| Four-state run | no unknown control output after reset | passes at 7ff80e3 (2 of 2) | `make -C tb/top x-check` |
+| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 4,319 lines over the CI, review and host cases at 7ff80e3, above the target, but the target fails there, because `connector_pull` fails | `make -C tb/coverage coverage` |
+| Netlist smoke test | passes on the synthesized netlist | `short_mix` 47 of 47 on the three-class netlist of 7ff80e3, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
+| Logic | about 49,300 LUTs (estimate) | 44,639 LUT4, 3,611 CCU2C and 32,538 FF at 7ff80e3 (RTL of ca56981), which pack into 63,276 of 83,640 logic cells (run Z9; 63,143 at 4e85961, 64,942 at b71bbec; two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-16` |
+| Block RAM | 132 (estimate), 208 on the device | 154 DP16KD at 7ff80e3, 9 of them the credit banks' limit and sent tables moved out of distributed RAM (145 at b71bbec) | CI synthesis |
 | Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in CI; no bitstream of the three-class image (the two-class bitstream of b1ccabc seed 1 packed) | `flow/pack_check.sh` |
 | Segmenter alone | 66.7 MHz out of context | met with three classes: 71.25, 73.73 and 69.71 MHz on seeds 1 to 3 at 77e6b04 | `runs/segmenter-ooc` |
 | Scheduler alone | 66.7 MHz out of context | met with three classes: 74.91 and 76.28 MHz on seeds 1 and 2 at 143f12d, after the reduction (68.67 and 68.14 MHz at b9611f0); 71.65 MHz on seed 1 with two classes at an earlier commit | `runs/scheduler-shrink`, `runs/class-admission` |
 | Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f (two classes) | `runs/lookup-ooc` |
 | Ethernet port alone | 167 MHz receive clock | 193.61 to 207.73 MHz on seeds 1 to 4 at 6fdff58 | `runs/ethernet-ooc` |
-| Fabric transmit and credit receive alone | 200 MHz | not met: `crd_sclk` 190.44, 189.79, 204.08 and 210.39 MHz on seeds 1 to 4 at 50461b1; `fab_sclk` 185.53 to 199.32 MHz since the lane-pair slices of 391f038 (known issue 29) | `runs/credit-outage`, `runs/fabric-ooc` |
+| Fabric transmit and credit receive alone | 200 MHz | not met: `fab_sclk` 177.34 and 172.15 MHz, `crd_sclk` 190.19 and 201.21 MHz on seeds 1 and 2 at 7ff80e3 (known issue 29) | `flow/ooc_fabric.sh`, `runs/fpga-pnr-16`, `runs/credit-outage`, `runs/fabric-ooc` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 144.38 MHz on seed 1 at 84fbed7, with the writer's hold | `runs/trace-ooc` |
 | Hold check | every clock, after routing | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14); no routed three-class image | `flow/hold_check.py`, `runs/fpga-pnr-11` |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | every crossing group of the packed three-class image ends in a synchronizer, handshake or crossing FIFO (CI); no register cleared by any asynchronous reset, a domain's own included, reaches a register of its clock that the same reset does not clear (`make reset-assertion`, CI, passing at a2f89fa with an empty waiver file; 176 registers at 4e85961 once own-domain resets are counted, 515 from other domains on 585ea3b; unreset registers are not checked, known issue 31); routed bounds only on the two-class image of b1ccabc (run W14) | `flow/crossing_check.py`, `scripts/check_reset_assertion.py`, `runs/own-reset-assertion`, `runs/fpga-pnr-11` |
-| Full place and route | every clock met, hold too, on the committed seed and one other | not met for the three-class image, which has not routed; at a2f89fa (run Z7) seed 2's core estimate is 53.21 MHz and no seed routed, and seed 1 stopped in the strict legaliser (known issues 1 and 2). The two-class image of b1ccabc met every clock on seeds 1, 2 and 3 (run W14) | `runs/fpga-pnr-11` to `runs/fpga-pnr-15` |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | every crossing group of the packed three-class image ends in a synchronizer, handshake or crossing FIFO (CI); no register cleared by any asynchronous reset, a domain's own included, reaches a register of its clock that the same reset does not clear (`make reset-assertion`, CI, passing at 7ff80e3 with an empty waiver file; 176 registers at 4e85961 once own-domain resets are counted, 515 from other domains on 585ea3b; unreset registers are not checked, known issue 31); routed bounds only on the two-class image of b1ccabc (run W14) | `flow/crossing_check.py`, `scripts/check_reset_assertion.py`, `runs/own-reset-assertion`, `runs/fpga-pnr-11` |
+| Full place and route | every clock met, hold too, on the committed seed and one other | not met for the three-class image, which has not routed; at 7ff80e3 (run Z9) the core estimates are 44.16 to 52.25 MHz and the `fab_sclk` estimates 94.43 to 124.25 MHz on seeds 1 to 8, and no seed routed (known issue 1). The two-class image of b1ccabc met every clock on seeds 1, 2 and 3 (run W14) | `runs/fpga-pnr-11` to `runs/fpga-pnr-16` |
 
 ## Known issues
 
@@ -156,47 +159,43 @@ Each item is open. Missed targets, failing tests and parts not yet built are
 all listed here.
 
 1. The three-class image does not route, so the shipped image has no routed
-   clock, hold, crossing or I/O figure and no bitstream. The core clock is
-   the limit. Three different attempts at it have missed: a region for the
-   scheduler (run X2 of `runs/fpga-pnr-12`, floorplan) lowered the core
-   estimate from 47.87 to 52.15 MHz (X1) to 40.81 to 42.92 MHz and raised the
-   overuse; the smaller credit structure and the merge copies (X3,
-   restructuring) left it at 41.10 to 41.96 MHz; and the cell buffer's late
-   flag clear with a second register slice per Ethernet port (Y1 of
-   `runs/fpga-pnr-13`, pipelining) raised it to 46.83 to 49.08 MHz but slowed
-   the routing. Since then the scheduler was reduced by a tenth with every
-   output unchanged (item 4) and three placement faults were removed (item
-   2). On the netlist of 4e85961 (run Z4 of `runs/fpga-pnr-14`) the core
-   estimates are 50.98, 43.85, 46.19 and 45.54 MHz on seeds 1 to 4, with
-   63,143 of 83,640 logic cells (75 percent, 77 at b71bbec). Router2's
-   overuse now falls faster (Z3: 5,701 overused wires at iteration 75,
-   against 7,769 at iteration 50 in Z1 on b71bbec), but no seed has routed.
-   Routed with the floorplan of 0093a28 (run Z6 of `runs/fpga-pnr-15`), seed
-   3 came down to 3,166 overused wires at iteration 206 after 2 h 10 min,
-   the fewest so far, but by only about 300 in its last 50 iterations. The
-   netlist of a2f89fa (run Z7), with the registers kept through their own
-   domain's reset fed through unreset stages, places with a core estimate of
-   53.21 MHz on seed 2 (46.71 and 47.41 on seeds 3 and 4), but its fabric
-   clock estimate fell to 86 to 117 MHz and its overuse starts higher,
-   because the serializer mend adds 128 lane word flops and token stages to
-   the fabric strip, and seed 1 did not get through the strict legaliser in
-   38 minutes; after about 1 h 50 min of routing, seeds 2 to 4 stood at
-   18,564, 15,863 and 10,823 overused wires at iterations 22, 25 and 41. A
-   region that keeps the scheduler out of the strip (run Z8, not committed)
-   brought the fabric estimate back to 128 to 160 MHz, but the lookup then
-   filled the strip, the core estimate fell to 42 to 43 MHz, and the
-   overuse still stood at 10,925 to 15,405 wires when it was stopped. What limits the image is the scheduler's size and
-   spread: 20,364 placed cells in Z3, from the left of the core to the fabric
-   strip, and its worst core paths are the admission request from the
-   segmenter's arbiter into the scheduler's usage tables and counters (23.5
-   to 25.9 ns on seeds 2 to 4 of Z4 in the placement ranking; seed 1's worst,
-   22.08 ns, runs from a cell FIFO's pointer synchronizer into a core carry
-   chain). In the strip it pushes the lanes' flops apart, so `fab_sclk` is
-   estimated at 106.25 to 134.63 MHz in Z4 and 86.34 to 116.96 MHz in Z7
-   against 151.75 to 164.88 MHz routed in W14. The two-class image of b1ccabc (release 1.0, run W14 of
-   `runs/fpga-pnr-11`), at 67 percent of the logic cells, met every clock,
-   hold and the crossing and I/O checks on seeds 1, 2 and 3 and missed
-   `core_clk` on seed 4 (48.35 MHz).
+   clock, hold, crossing or I/O figure and no bitstream. The core clock and
+   the fabric clock are the limits. On the netlist of 7ff80e3 (RTL of
+   ca56981, run Z9 of `runs/fpga-pnr-16`, 63,276 of 83,640 logic cells, 75
+   percent) the core estimates are 44.16 to 52.25 MHz on seeds 1 to 8
+   against 50, with seeds 2, 6 and 7 at or above it, and the `fab_sclk`
+   estimates are 94.43 to 124.25 MHz against 150, a mean of 112.89 MHz
+   against 124.74 MHz for the netlist of 4e85961 placed on the same
+   floorplan and seeds (run Z6 and its placements on seeds 5 to 8).
+   Routed for 3 h 40 min, seeds 1 to 4 stood at 5,922 to 13,119 overused
+   wires (iterations 32 to 89; fewest 5,679 on seed 1), and side by side on
+   one machine the netlist of 7ff80e3 routes three to seven times slower
+   per iteration than that of 4e85961, although its fab_tx domain has
+   about as many flops (4,774 against 4,769); which of the other changes since 4e85961 (the
+   registers kept through their own domain's reset, the credit lane
+   framing) slows the router was not found. `eth_tx_clk` is estimated
+   below its 125 MHz on seeds 3 and 4 (123.21 MHz). Three different attempts at the core clock missed: a region
+   for the scheduler (run X2 of `runs/fpga-pnr-12`, floorplan), a smaller
+   credit structure and merge copies (X3, restructuring) and the cell
+   buffer's late flag clear with a second register slice per Ethernet port
+   (Y1 of `runs/fpga-pnr-13`, pipelining); the scheduler's reduction by a
+   tenth (item 4) and three placement faults removed since (item 2,
+   `runs/fpga-pnr-14`) brought the estimates to where they are now. What
+   limits the image is the scheduler's size and spread: about 20,000 placed
+   cells from the left of the core into the fabric strip, with the
+   admission request from the segmenter's arbiter into the scheduler's
+   usage tables and counters worst (24.84 ns on Z9 seed 1). In the fabric
+   strip (x 106 to 124) about 8,000 scheduler cells sit beside the 10,100
+   cells of the fabric transmitter. The worst `fab_sclk` paths, in Z6's
+   netlist as in Z9's, end at the release flags of the cell FIFO slices,
+   each a flop whose reset net is a LUT of its own, which the legaliser
+   places 7 to 80 tiles from that LUT, and in the lanes' 8b/10b character
+   select. Keeping the scheduler out of the strip (run Z8 of
+   `runs/fpga-pnr-15`, not committed) brought `fab_sclk` to 128 to 160 MHz
+   but the core to 42 to 43 MHz. The two-class image of b1ccabc (release
+   1.0, run W14 of `runs/fpga-pnr-11`), at 67 percent of the logic cells,
+   met every clock, hold and the crossing and I/O checks on seeds 1, 2 and
+   3 and missed `core_clk` on seed 4 (48.35 MHz).
 2. The floorplan regions are now used for the fabric, credit, Ethernet,
    SDRAM and USB bridge logic. They stopped the static placer in
    `runs/fpga-pnr-3` because its strict legaliser searches outward from
@@ -227,7 +226,8 @@ all listed here.
    beside the reset controller they set the `rx_clk[5]` and `crd_sclk`
    estimates of Z1 and Z3. On the netlist of a2f89fa, seed 1 did not leave
    the strict legaliser in 38 minutes (run Z7 of `runs/fpga-pnr-15`), while
-   seeds 2 to 4 passed it; the cause was not found.
+   seeds 2 to 4 passed it; the cause was not found. On the netlist of
+   7ff80e3 all eight seeds of run Z9 passed it.
 3. The segmenter synthesizes to 18,995 LUT4 and 51 DP16KD with three
    classes at 77e6b04 (18,571 with the RTL of release 1.0), against the
    9,000 LUTs of the estimate, mostly in the 576-bit row paths of the
@@ -524,7 +524,8 @@ all listed here.
     than 40 bits apart only the CRC-8 guards against a mixed message, which
     passes about one in 256.
     Slips of 45 and 50 bits are checked only for no changed message.
-    `tb/fabric/known_misses.txt` is empty. The character error rule of the
+    `tb/fabric/known_misses.txt` lists only the two checks of item 33. The
+    character error rule of the
     training counts in fixed windows of 1,024 cycles, so errors split across
     two windows can escape it, and a corrupted K27.7 right after a dropped
     message is not counted in MESSAGES_BAD when the idle column between them
@@ -620,14 +621,14 @@ all listed here.
     cycles of its 4-cycle margin (T3), and the top-level delivery check
     pairs frames by port sequence, so a drop in the middle of a port's
     stream is reported as later frames lost or changed (T4).
-29. `fab_sclk` misses 200 MHz out of context since the lane-pair slices of
-    391f038: 199.32, 194.93 and 185.53 MHz on the runs of
-    `flow/ooc_fabric.sh` made for the credit receiver (`runs/fabric-ooc`).
-    `crd_sclk` misses it too since the check of kept taps: 190.44, 189.79,
-    204.08 and 210.39 MHz on seeds 1 to 4 at 50461b1 (`runs/credit-outage`),
-    the worst paths mostly routing in the training's counters and start
-    compare. The full two-class image met 150 MHz on both clocks on all
-    four seeds of W14.
+29. `fab_sclk` and `crd_sclk` miss 200 MHz out of context
+    (`flow/ooc_fabric.sh`): at 7ff80e3 `fab_sclk` reaches 177.34 and 172.15
+    MHz and `crd_sclk` 190.19 and 201.21 MHz on seeds 1 and 2
+    (`runs/fpga-pnr-16`). The worst `fab_sclk` path runs from a cell FIFO
+    slice's read pointer through its Gray code to the fetch logic, and the
+    worst `crd_sclk` path on seed 1 from the message queue's head through a
+    carry compare into `column_refused`. The full two-class image met 150
+    MHz on both clocks on all four seeds of W14.
 30. `make ci` now runs its stages side by side (`make -j6` in `.ci/run`),
     the planted faults among them, and took 551 to 692 s on clean clones of
     3c25923 and 813e791 at load averages of 13 to 18 (`runs/ci-time`),
@@ -656,9 +657,11 @@ all listed here.
     reset that nothing qualifies from qualified data, nor count the stages
     of a path (one stage would pass it). The capture's testbench models a
     tear one and two cycles after the reset reaches its view, but no
-    simulation shows a flop going metastable or skew between reset copies,
-    and the sent count's limit (the framer's copy at most two edges ahead of
-    the lane pairs' copies) is not checked. On an ASIC the kept register's
+    simulation shows a flop going metastable or skew between reset copies.
+    The fab_tx domain takes its reset request on `fab_sclk` edges through
+    two unreset flops and a tree of copies, so its framer, lanes and
+    serializer resets change on one edge only while that tree's paths meet
+    `fab_sclk`, which no routed image has shown (item 1). On an ASIC the kept register's
     own reset must stay asserted through the second edge of a running clock,
     with the domain reset asserted from the first, because the unreset
     stages start from their power-up state. At a fab_tx reset the ODDRX2F
@@ -675,19 +678,14 @@ all listed here.
     `alone_fab_tx` case and `eth_port_tb` allow those two edges. Closing the
     port at once would mean clearing its flops asynchronously from another
     clock, which can tear them (specification, Domain resets).
-33. `tb/fabric/known_misses.txt` lists six checks of the review
-    testbenches. With the training on, a far end whose lane slips by a bit
-    leaves that lane framed on the old boundary for 16 characters, whose
-    errors start a sweep, so `tb_credit_review` has the link back 19.3 us
-    after the slip instead of at the next comma (the lane of f2fb346's
-    parent passes). A bit error that forms a comma one bit early in the
-    last character before the commas return to a lane out of alignment
-    frames the lane there, and the 16 characters that follow start a
-    sweep as well. `tb_fabric_review` shows that a fab_tx request taken on
-    a single `fab_sclk` edge counts as sent the cell whose last word the
-    ODDRX2F took on that edge, one cell short at two points of 25. Requests
-    of two edges or more and 1 ns glitches through a release synchronizer
-    are exact. In `fic_top` the release synchronizer stretches every
-    request to two edges unless its sampling flop goes metastable, which
-    only a glitch of the board reset or of the PLL lock can cause, and
-    both reset the core and its counts too.
+33. `tb/fabric/known_misses.txt` lists two checks of `tb_credit_review`.
+    A credit lane keeps its confirmed character boundary and ignores a comma
+    found at another offset, because one bit error can form a comma across
+    two characters (specification, Credit link; `tb_credit_errors`). A far
+    end whose lane really slips by a bit therefore leaves that lane framed
+    on the old boundary for 16 characters, and with the training on their
+    character errors start a sweep, so the link comes back 19.3 us after the
+    slip where the bench asks for 2 us and no new training (design review
+    case A60). Telling a slip from a false comma would need a second comma
+    at the new offset, which leaves a whole message misframed between them
+    and costs the same sweep.
