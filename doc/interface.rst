@@ -28,9 +28,12 @@ given first, then the plan itself.
    ``rgmii<n>_tx_ctl``,                    out     LVCMOS25   low (eth_tx reset), and low in operation
    ``rgmii<n>_txd[3:0]``
    ``fab_lane[15:0]``                      out     LVDS       low from the fourth ``fab_sclk`` edge after
-                                                              the request (fab_tx reset)
-   ``fab_clk``                             out     LVDS       low from the sixth ``fab_sclk`` edge after
-                                                              the request (fab_tx reset)
+                                                              the request, or the fifth when the request
+                                                              comes inside the first flop's setup window
+                                                              (fab_tx reset)
+   ``fab_clk``                             out     LVDS       low from two ``fab_sclk`` edges after the
+                                                              lanes, the sixth or seventh edge after the
+                                                              request (fab_tx reset)
    ``crd_clk``, ``crd_lane[1:0]``          in      LVDS       ignored
    ``mdc``                                 out     LVCMOS25   low (core reset)
    ``mdio``                                inout   LVCMOS25   released, needs a board pull-up
