@@ -78,12 +78,28 @@ set_multicast_pair() {
          -e 's/^  MULTICAST_REQUESTS: 3;/  MULTICAST_REQUESTS: 4;/' "$multicast_pair"
 }
 
+# Two counters and a multicast cell that charges both, for the resume rules.
+# The share is one cell, and no SYNC or message is lost, to stay in the time
+# limit. The one-counter run keeps the losses.
+set_resume_pair() {
+  resume_pair="$build/resume_pair_$1.m"
+  cp sync_resend.m "$resume_pair"
+  sed -i -e 's/^  COUNTERS: 1;/  COUNTERS: 2;/' \
+         -e 's/^  MULTICAST: false;/  MULTICAST: true;/' \
+         -e 's/^  SHARE: 2;/  SHARE: 1;/' \
+         -e 's/^  LIMIT_MODULO: 8;/  LIMIT_MODULO: 4;/' \
+         -e 's/^  SYNC_LOSSES: 1;/  SYNC_LOSSES: 0;/' \
+         -e 's/^  MESSAGE_LOSSES: 1;/  MESSAGE_LOSSES: 0;/' "$resume_pair"
+}
+
 suite_all() {
   check protocol residue_protocol.m clean
   check unicast_pair packer_pipeline.m clean
   set_multicast_pair all
   check multicast_pair "$multicast_pair" clean
   check sync sync_resend.m clean
+  set_resume_pair all
+  check resume_pair "$resume_pair" clean
 }
 
 suite_mutant() {
@@ -125,6 +141,17 @@ suite_mutant() {
     's/ANSWER_NAMES_SYNC: true/ANSWER_NAMES_SYNC: false/'
   check sync_no_refresh sync_resend.m deadlock \
     's/FAR_END_REFRESH: true/FAR_END_REFRESH: false/' 's/MESSAGE_LOSSES: 1;/MESSAGE_LOSSES: 0;/'
+
+  # Resume rules: the rule of waiting for every counter, then planted bugs
+  set_resume_pair mutant
+  check resume_every_counter "$resume_pair" "data cell after an outage's epoch change before its SYNC" \
+    's/RESUME_EACH_COUNTER: true/RESUME_EACH_COUNTER: false/'
+  check resume_before_answer "$resume_pair" "cell sent beyond the far end's space" \
+    's/^  state := WAIT;/  state := RUN;/'
+  check resume_old_limits "$resume_pair" "cell sent beyond the far end's space" \
+    's/CLEAR_LIMITS: true/CLEAR_LIMITS: false/'
+  check resume_link_unconfirmed "$resume_pair" "data cell after an outage's epoch change before its SYNC" \
+    's/LINK_NEEDS_MESSAGE: true/LINK_NEEDS_MESSAGE: false/'
 }
 
 # Witness traces for cases that are legal but must be replayed

@@ -130,3 +130,82 @@ The sweep drops the message, the learn state waits for another, and the far end 
 | sync_no_refresh | far end sends only changed limits, no lost message | deadlock | 61 | 0 s |
 
 These are the runs of `make -C model/murphi all` (4 of 4 passed) and `make -C model/murphi mutant` (16 of 16) at the commit that adds this section, with the RTL of 84445cf, Rumur v2025.02.02-1 and cc as above, beside place-and-route runs on the same machine. The other mutant runs gave the verdicts and state counts of the table before. The model still sends no message of a class not below `CLASSES`, so the class check of the learn and flush states is left to the scheduler unit testbench.
+
+### Resuming each counter
+
+The model now carries the resume rule of the specification (Scheduler and
+credits, Resuming data) as `RESUME_EACH_COUNTER`, with more than one counter
+(`COUNTERS`), a multicast cell that charges every counter (`MULTICAST`) and
+an outage of the credit link (`OUTAGES`). An outage empties the message
+queue, loses the far end's messages until the link returns and moves the run
+state to the link state. The far end's epoch change, when it falls in an
+outage, marks every data cell sent after it until the next SYNC, and the far
+end asserts that no such cell reaches it before a SYNC, as the testbench's
+far end does after a pulled connector. Every data cell is also checked as it
+is sent against the counter's free space less the cells already on the link.
+
+The run with one counter keeps every loss of the earlier runs and adds the
+outage. The run with two counters needs a share of one cell and neither a
+lost SYNC nor a lost message to stay well inside the time limit. With a share
+of two cells and a lost message it explored 24 million states in 290 s and
+had not finished its liveness check at 300 s. With a lost SYNC and a share of
+one cell it was clean in 12,048,378 states (218 s, run once by hand, not in
+`make model`).
+
+The rule of waiting for every counter fails once it meets an outage:
+
+```
+Rule "far end sends a limit", counter: 1 fired.
+Rule "take a message" fired.
+Rule "credit link goes down" fired.
+Rule "far end starts an epoch of its own" fired.
+Rule "credit link comes back" fired.
+Rule "every counter refreshed" fired.
+Rule "send a unicast cell", counter: 0 fired.
+Rule "far end takes a cell" fired.
+Assertion failed: ...resume_every_counter.m:437.5-101: data cell after an outage's epoch change before its SYNC
+```
+
+Both counters were refreshed in the wait state, the link went down before
+the state changed, and the marks, cleared on a lost link only in the run and
+link states, let data resume at realignment with no message. In the RTL of
+that rule the window was the three cycles of the marks' reduction.
+
+Three planted bugs show that the new checks fail. Resuming when the SYNC
+leaves takes, in the run state, a limit that answers an older SYNC of the
+same epoch still on the fabric link after a core reset. Keeping the limits
+at the flush lets a counter send on its old limit before its first message
+of the new epoch. Resuming at realignment without a message sends data to a
+far end that started an epoch during the outage:
+
+```
+Rule "take a message" fired.
+Rule "credit link goes down" fired.
+Rule "far end starts an epoch of its own" fired.
+Rule "credit link comes back" fired.
+Rule "send a unicast cell", counter: 0 fired.
+Rule "far end takes a cell" fired.
+Assertion failed: ...resume_link_unconfirmed.m:437.5-101: data cell after an outage's epoch change before its SYNC
+```
+
+| Run | Change | Verdict | States | Time |
+|---|---|---|---|---|
+| resume_every_counter | wait for every counter, two counters | data cell after an outage's epoch change before its SYNC | 16,313 | 0 s |
+| resume_before_answer | data resume when the SYNC leaves | cell sent beyond the far end's space | 1,768,633 | 13 s |
+| resume_old_limits | limits kept at the flush | cell sent beyond the far end's space | 48,559 | 0 s |
+| resume_link_unconfirmed | data resume at realignment | data cell after an outage's epoch change before its SYNC | 6,660 | 0 s |
+
+| Run | Change | Verdict | States | Time |
+|---|---|---|---|---|
+| sync | one counter, outage added | no error | 4,586,904 | 70 s |
+| resume_pair | two counters, multicast, share of one, no SYNC or message lost | no error | 5,579,412 | 83 s |
+
+These are the runs of `make -C model/murphi all` (5 of 5 passed) and
+`make -C model/murphi mutant` (20 of 20) at the commit that adds this section, with
+Rumur v2025.02.02-1 and cc as above, beside sixteen placement runs on the
+same machine. The residue models gave the same state counts as before, and
+the earlier SYNC mutants the same verdicts, with the outage now in their
+state spaces (sync_plan 426,994 states, sync_restart_at_send 7,884,
+sync_copies_after_answer 3,434, sync_old_answer 178,366, sync_no_refresh
+226). The model still leaves out the refill engine and its tokens, card
+down, classes and the timers' lengths.
