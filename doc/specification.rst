@@ -392,11 +392,12 @@ and keeps the message interval and refresh period of the credit link (see
 Credit link). The scheduler depends on that in three places. After a core
 reset it drops every message offered during its 256-cycle sweep and learns
 the far end's epoch from the first message of a valid class after it. After
-a SYNC or a lost credit link it waits until every counter has been sent
-again. A message lost on the credit link is healed only by the next message
-of its counter. A far end that stops sending holds the scheduler in the learn
-state, or in a wait for a refresh, with no data cell sent, until it sends
-again.
+a SYNC, a counter has no credit until its first message of the new epoch,
+and after a lost credit link no data cell leaves until a message confirms
+the epoch. A message lost on the credit link is healed only by the next
+message of its counter. A far end that stops sending holds the scheduler in
+the learn state, or in a wait for a message, with no data cell sent, until it
+sends again.
 
 A card goes down when its cells have waited for its credit, without any of
 its limits advancing, for between 7/8 of ``DOWN_TIME`` and ``DOWN_TIME``. The
@@ -408,11 +409,11 @@ resynchronization.
 
 Resynchronization stops every data cell. The scheduler takes the far end's
 current epoch ``E`` from any message of a valid class, sends a SYNC control
-cell with epoch ``E + 1`` behind the last data cell, clears every sent count, and takes
-limits only from messages that carry epoch ``E + 1`` with the synced flag
-set. Data cells resume once every counter has been refreshed in the new
-epoch. A resynchronization starts after a core reset, after an epoch change
-seen in a message, and when a down card comes back.
+cell with epoch ``E + 1`` behind the last data cell, clears every sent count
+and every limit, and takes limits only from messages that carry epoch
+``E + 1`` with the synced flag set. A resynchronization starts after a core
+reset, after an epoch change seen in a message, and when a down card comes
+back.
 
 Until the far end answers with a message of epoch ``E + 1`` and the synced
 flag set, the scheduler sends the same SYNC again every ``SYNC_TIME`` core
@@ -432,9 +433,86 @@ keeps sending copies, and the far end restarts its sequences on the first
 copy that reaches it.
 
 When the credit link loses its clock or alignment, the scheduler stops
-sending data cells. After realignment it resumes once every counter has been
-refreshed in the same epoch, which takes at most one refresh period, or
-resynchronizes if the epoch has changed.
+sending data cells. It keeps its limits, sent counts and drawn credit, and
+resynchronizes if a message after realignment shows another epoch or a far
+end that is not synced.
+
+Resuming data
+^^^^^^^^^^^^^
+
+The scheduler returns to the run state, where data cells leave, in the
+cycle after a message is taken in the wait or link state with
+``credit_link_up`` high. In the wait state that message
+is the answer to the SYNC. In the link state it is any message of the own
+epoch with the synced flag set, taken after realignment. From then on each
+cell leaves as soon as its own counters hold credit, without waiting for the
+other counters:
+
+- After a SYNC every limit and sent count reads zero, so a counter has no
+  credit until its first message of epoch ``E + 1`` has been taken. That
+  message was sent after the far end took the SYNC, so its limit is counted
+  from the free space that the SYNC found.
+- After a lost credit link in the same epoch, every counter sends on the
+  limit that it held before the loss. Limits are cumulative and the far end
+  only advances them within an epoch, so a stale limit understates the far
+  end's space, and the signed compare of ``limit - sent`` never turns it into
+  a large credit.
+- A multicast cell needs credit of every member card that is up, so it
+  waits for the first message of the epoch of each of them.
+
+The confirming message is needed because a far end that lost cells during
+the outage starts an epoch of its own and expects no data cell before the
+next SYNC. Its first message after realignment carries the new epoch with
+synced clear, which starts a resynchronization instead. The SYNC copies need
+no rule of their own. They leave only before the answer, so every copy
+precedes every data cell of the epoch on the fabric link, and the far end
+takes it with no cell between, as before. While the restart flag is owed,
+only an answer with the restarted flag ends the wait, and messages of other
+counters that answered an older SYNC arrive before it on the in-order credit
+link and are ignored.
+
+A card whose counters have not yet been refreshed counts as waiting for
+credit in the run state, so its ``DOWN_TIME`` runs from the resumption. The
+far end's refresh period (64 us) is below 7/8 of ``DOWN_TIME`` (87.5 us), so
+a card that has space is refreshed, and its limit advances, before it can go
+down.
+
+The Murphi model ``model/murphi/sync_resend.m`` checks these rules. Its far
+end asserts that no data cell is sent beyond the free space of a counter
+less the cells already on the fabric link, that no cell exceeds the share on
+arrival, and that no data cell sent after an epoch change of the far end
+during an outage arrives before a SYNC. The run with one counter keeps a
+lost SYNC, a lost message, a core reset, an epoch change of the far end and
+an outage of the credit link. The run with two counters and a multicast cell
+that charges both has a share of one cell and loses no SYNC or message. Both
+are clean. The earlier rule of waiting for every counter fails there,
+because it cleared its marks of refreshed counters on a lost link only in
+the run and link states. A link lost in the wait state after the last
+counter was refreshed, but before the state changed, let data resume at
+realignment without a message, and a far end that had started an epoch
+during the outage received data before its SYNC. In the RTL of that rule the
+window was the three cycles in which the marks were reduced. Three variants of
+the rule above fail as expected:
+
+.. table:: Resume variants in the model
+
+   ==============================================  ==========================================
+   Variant                                         Counterexample
+   ==============================================  ==========================================
+   data resume when the SYNC leaves, before its    a limit of an older SYNC of the same epoch
+   answer                                          is taken in the run state, and a cell is
+                                                   sent beyond the far end's space
+   limits kept at the flush, sent counts cleared   a counter sends on its limit of the old
+                                                   epoch before its first message of the new
+                                                   one, beyond the far end's space
+   data resume at realignment, before a message    a data cell reaches a far end that started
+                                                   an epoch during the outage, before a SYNC
+   ==============================================  ==========================================
+
+The model leaves out the refill engine and its tokens, card down, classes,
+the timers' lengths and more than two counters. The resumption is one state
+change and keeps no mark per counter, because the cleared limits hold back
+every counter that has not been refreshed.
 
 Fabric link
 -----------
@@ -511,11 +589,13 @@ A message and its idle column take 0.1 us, so the message interval uses at
 most a tenth of the link when nothing changes. The refresh period sends 128
 counters with two classes and 192 with three in 64 us, 2.0 M and 3.0 M
 messages/s of the link's 10 M, and messages of changed counters count toward
-it. The interval bounds the learn state after a core reset (SYNC time-out).
-The refresh period bounds the wait for every counter after a SYNC or after
-the credit link returns, and 64 us keeps a whole resynchronization after a
-core reset (sweep, learn, flush, SYNC round trip and refresh, 74.2 us) below
-the 115.6 us of line rate that the packet buffers absorb (Packet buffer).
+it. The interval bounds the learn state after a core reset (SYNC time-out)
+and the wait for a message after the credit link returns. The refresh period
+bounds the wait of each counter for its first message after a SYNC, and
+64 us keeps a whole resynchronization after a core reset (sweep, learn,
+flush, SYNC round trip and refresh, 74.2 us) below the 115.6 us of line rate
+that the packet buffers absorb (Packet buffer), even for the counter that
+the far end refreshes last.
 
 The rules replace a prompt from the scheduler. A prompt would need a new
 control cell, its own copies when the fabric link loses it, and a far end
@@ -1431,15 +1511,20 @@ loss of the credit clock until data cells flow again, and the script
    phase training                            19.16       6.32
    next message, one message interval        1.00        1.00
    SYNC round trip                           2.58        2.58
-   refresh of every counter, far-end limit   64.00       64.00
+   first message of the card's counters,     64.00       64.00
+   far-end limit
    total with the limit                      ``D`` + 87  ``D`` + 74.5
    ========================================  ==========  ============
 
-The far end that starts a new epoch after the lost cells needs the SYNC,
-and the scheduler then waits for every counter, so the refresh period and
-not the training is the largest step. The testbench's far end refreshes
-its 192 counters in 38.4 us at most. The lock time of the device's PLL is
-not known to the project, and the figure is that of the simulation model.
+The far end that starts a new epoch after the lost cells needs the SYNC.
+Data resume at its answer, and a card's cells then wait only for the first
+message of the card's own counters in the new epoch (Resuming data). A far
+end may send those last, so the refresh period and not the training is
+still the largest step of the bound, but every card whose counters come
+earlier resumes earlier. The testbench's far end refreshes its 192 counters
+in 38.4 us at most, so the card's wait there lies between 0 and 38.4 us. The
+lock time of the device's PLL is not known to the project, and the figure is
+that of the simulation model.
 
 A port buffer holds 115.6 us of line rate with 65-byte frames and more
 with any other length (Packet buffer). After the outage the fabric drains
@@ -1469,13 +1554,17 @@ regains 1.3 us.
    12 us   check       38.4 us    60.9          120.5
    10 us   check       64 us      84.5          167.7
    10 us   none        64 us      78.2          155.1
+   10 us   check       0          20.5          39.7
    ======  ==========  =========  ============  ==========
 
-With the sweep the two pulls overflow the ports by 9 to 13 us, and with the
-check they fit with 12 to 16 us to spare. At the far end's refresh limit no
-training time fits, because the two pulls need 155.1 us with no training at
-all, so two pulls that close together are ridden through only by a far end
-that refreshes faster than its limit.
+The refresh column is the pulled card's wait for its counters after the
+answer. With the sweep and the card refreshed last the two pulls overflow
+the ports by 9 to 13 us, and with the check they fit with 12 to 16 us to
+spare. A card refreshed first needs only 39.7 us for both pulls. At the far
+end's refresh limit no training time fits a card that is refreshed last,
+because the two pulls then need 155.1 us with no training at all, so two
+pulls that close together are ridden through at that limit only for cards
+that the far end refreshes early.
 
 These figures assume that the fabric drains every port in step with its
 arrivals, and the admission does not ensure that. After an outage every

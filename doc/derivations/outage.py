@@ -27,11 +27,14 @@ CHECK = 948
 FAILED_CHECK = 663
 
 # Steps after the training, in us: the scheduler learns the new epoch from
-# the next message and sends a SYNC, then waits for every counter
+# the next message and sends a SYNC, then the pulled card waits for the first
+# message of its counters, at most one refresh period and at least nothing
 MESSAGE_INTERVAL = 1.0
 SYNC_TRIP = 2.58
 REFRESH_LIMIT = 64.0
 REFRESH_TESTBENCH = 192 * 0.2
+REFRESH_FIRST = 0.0
+REFRESH = {"testbench": REFRESH_TESTBENCH, "limit": REFRESH_LIMIT, "first": REFRESH_FIRST}
 
 # Lock of the credit PLL in the simulation model, from the case's prints
 # (assumed, the device's lock time is not used here)
@@ -79,8 +82,9 @@ def terms():
         ["training, failed check and sweep", f"{(FAILED_CHECK + SWEEP) / CRD_HZ * 1e6:.2f}", ""],
         ["next message, one interval", f"{MESSAGE_INTERVAL:.2f}", f"{MESSAGE_INTERVAL:.2f}"],
         ["SYNC round trip", f"{SYNC_TRIP:.2f}", f"{SYNC_TRIP:.2f}"],
-        ["refresh, far-end limit", f"{REFRESH_LIMIT:.2f}", f"{REFRESH_LIMIT:.2f}"],
-        ["refresh, testbench far end", f"{REFRESH_TESTBENCH:.2f}", f"{REFRESH_TESTBENCH:.2f}"],
+        ["card's counters, far-end limit", f"{REFRESH_LIMIT:.2f}", f"{REFRESH_LIMIT:.2f}"],
+        ["card's counters, testbench far end", f"{REFRESH_TESTBENCH:.2f}", f"{REFRESH_TESTBENCH:.2f}"],
+        ["card's counters refreshed first", f"{REFRESH_FIRST:.2f}", f"{REFRESH_FIRST:.2f}"],
     ]
     show("terms in us", ["step", "sweep", "check"], lines)
 
@@ -130,7 +134,7 @@ def ride_through(held, demand, spare):
     lines = []
     for down in (10, 12):
         for name, cycles in (("sweep", SWEEP), ("check", CHECK), ("none", 0)):
-            for refresh_name, refresh in (("testbench", REFRESH_TESTBENCH), ("limit", REFRESH_LIMIT)):
+            for refresh_name, refresh in REFRESH.items():
                 one = outage(down, cycles, refresh)
                 total = 2 * one - regained
                 lines.append([down, name, refresh_name, f"{one:.1f}", f"{total:.1f}",
@@ -153,6 +157,7 @@ CLAIMS = [
     ("connector_pull, two pulls of 12 us with the check", "need 12 check", 120.5),
     ("connector_pull, two pulls of 10 us with the check, refresh limit", "need 10 check limit", 167.7),
     ("connector_pull, two pulls of 10 us, no training, refresh limit", "need 10 none limit", 155.1),
+    ("connector_pull, two pulls of 10 us with the check, card's counters first", "need 10 check first", 39.7),
 ]
 
 
@@ -172,9 +177,9 @@ def derived(key, held, demand, spare):
                     f"{length}-byte frames") for length in lengths)
     if key == "ride_two_case":
         return (held + gap * spare / demand) / 2, "connector_pull"
-    _, down, training, *limit = key.split()
+    _, down, training, *refresh_name = key.split()
     cycles = {"sweep": SWEEP, "check": CHECK, "none": 0}[training]
-    refresh = REFRESH_LIMIT if limit else REFRESH_TESTBENCH
+    refresh = REFRESH[refresh_name[0] if refresh_name else "testbench"]
     return 2 * outage(int(down), cycles, refresh) - gap * spare / demand, "connector_pull"
 
 
