@@ -252,7 +252,7 @@ and a learned far-end epoch ``E``. ``STATUS`` shows both and the state.
                    restarted set while the restart flag is owed), sends the
                    SYNC again until the first of them is taken
    4      run      sends data cells, watches for dead cards
-   5      link     credit link lost, or refreshing after its return
+   5      link     credit link lost, or waiting for a message after its return
    =====  =======  ============================================================
 
 Data cells leave only in the run state, and the state leaves run at once on a
@@ -274,13 +274,13 @@ state.
    any             class not below ``CLASSES``              ignore
    learn           any other                                ``E`` = its epoch, go to flush
    flush           any other                                ``E`` = its epoch
-   wait            epoch ``E + 1``, synced, restarted or    take the limit, mark the counter refreshed
+   wait            epoch ``E + 1``, synced, restarted or    take the limit, go to run if the link is up
                    no restart owed
    wait            epoch ``E + 1``, synced, not restarted,  ignore
                    restart owed
    wait            epoch ``E``                              ignore
    wait            any other                                ``E`` = its epoch, go to flush
-   run, link       own epoch, synced                        take the limit, mark the counter refreshed
+   run, link       own epoch, synced                        take the limit, go to run if the link is up
    run, link       own epoch, synced, limit advanced,       take the limit, ``E`` = its epoch,
                    card down                                go to flush
    run, link       any other                                ``E`` = its epoch, go to flush
@@ -311,12 +311,18 @@ In the flush state a message of a class not below ``CLASSES`` leaves ``E``
 unchanged, so the SYNC carries the epoch after that of the last message of a
 valid class.
 
-The state moves from wait to run, and from link to run, when the credit link
-is up and every counter has been refreshed since the state was entered. While
-the link is down in the run or link state, the refreshed marks are cleared,
-and tokens already drawn are kept, because they belong to the same epoch.
-If the far end has moved to a new epoch while the link was down, its first
-message after realignment starts a resynchronization.
+The state moves from wait to run, and from link to run, at the clock edge
+where a message is taken (``msg_take``) with ``credit_link_up`` high, so
+STATUS shows the run state from the next cycle. The unit keeps no mark per
+counter. After the flush every limit reads zero, and the refill engines draw
+no token for a counter until its own message of the new epoch has written
+its limit. Through a lost link the limits, sent counts and drawn tokens are
+kept, because they belong to the same epoch and only understate the far
+end's space. A message taken while the link is down leaves the state in wait
+or link, and the next one taken with the link up moves it. If the far end
+has moved to a new epoch while the link was down, its first message after
+realignment starts a resynchronization instead (specification, Resuming
+data).
 
 A core reset puts the unit in the sweep state, then learn, so no data cell
 leaves after a reset before the SYNC handshake has given a new epoch and
@@ -598,9 +604,11 @@ far end counts the cells it holds per card and class, frees them at a set
 rate, acts on SYNC and CARD_DOWN as the specification describes, and sends a
 limit message every six cycles, alternating a refresh in turn with a counter
 that has changed. It checks every cell for credit overrun, for order within
-its queue, for its payload and for its trace header, and it flags a data cell
-that arrives before every counter has been refreshed after a SYNC or a link
-loss. You run it with:
+its queue, for its payload and for its trace header. It flags a data cell
+that charges a counter, or for a multicast cell a member card that is up,
+before the far end has sent that counter's first message after the SYNC, and
+a data cell after a link loss before the far end has sent any message after
+it, each after 40 cycles of grace for the cells in flight. You run it with:
 
 .. code-block:: sh
 

@@ -330,7 +330,7 @@ name.
    lost_credit_link      top_lost_link.case             credit clock stopped for 20 us in traffic:
                                                         no data cell while it is down, cells resume
                                                         within 50 us of the clock's return (PLL lock,
-                                                        phase training, refresh), RESYNCS unchanged,
+                                                        phase training, next message), RESYNCS unchanged,
                                                         no core reset
    lost_credit_link\_    top_lost_link.case             lost_credit_link with the credit clock 900 ps
    trained                                              after its data edge and 1,100 ps of each bit

@@ -51,7 +51,6 @@ module scheduler #(
 );
 
   localparam QUEUES = 65 * CLASSES;
-  localparam UNICAST = 64 * CLASSES;
   localparam MCAST_FIRST = 64 * CLASSES;
   localparam [7:0] MCAST_BASE = MCAST_FIRST[7:0];
   localparam TOKEN_BITS = 5;
@@ -85,7 +84,6 @@ module scheduler #(
                          credit_data[15:0], reg_wdata[31:24]};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  integer part;
   integer down_card;
   integer strike_card;
   integer fetch_scan;
@@ -378,31 +376,6 @@ module scheduler #(
 
   assign msg_take = msg_valid & accepting & msg_match;
 
-  // Track refreshed counters
-  reg  [UNICAST-1:0]    refreshed;
-  reg  [UNICAST/16-1:0] refreshed_part;
-  reg                   all_refreshed;
-  wire                  refresh_clear = msg_restart | (state == S_LEARN) |
-                                        (checking & ~credit_link_up);
-
-  always @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
-      refreshed <= {UNICAST{1'b0}};
-      refreshed_part <= {(UNICAST/16){1'b0}};
-      all_refreshed <= 1'b0;
-    end else if (refresh_clear) begin
-      refreshed <= {UNICAST{1'b0}};
-      refreshed_part <= {(UNICAST/16){1'b0}};
-      all_refreshed <= 1'b0;
-    end else begin
-      for (part = 0; part < UNICAST; part = part + 1)
-        if (msg_take && {msg_class, msg_card} == part[7:0])
-          refreshed[part] <= 1'b1;
-      for (part = 0; part < UNICAST / 16; part = part + 1)
-        refreshed_part[part] <= &refreshed[16*part +: 16];
-      all_refreshed <= &refreshed_part;
-    end
-
   // Use a decision in cycle 1 of the frame
   reg         dec_valid;
   reg         dec_control;
@@ -507,7 +480,10 @@ module scheduler #(
             clear_index <= 6'd0;
           end else if (state == S_RUN && !credit_link_up) begin
             state <= S_LINK;
-          end else if (state != S_RUN && credit_link_up && all_refreshed) begin
+          end else if (state != S_RUN && credit_link_up && msg_take) begin
+            // Resume at the first message taken. Limits cleared by the flush
+            // hold back every counter until its own message of the epoch, and
+            // limits kept through a lost link only understate the far end's space.
             state <= S_RUN;
           end
         default:

@@ -22,6 +22,15 @@ if [ "$renamed" -ne 5 ]; then
   exit 1
 fi
 
+# Give the reference the resume rule, which resumes at the first message
+# taken instead of once every counter has been refreshed
+if [ "$(grep -cF 'state != S_RUN && credit_link_up && all_refreshed' "$out/scheduler_reference.v")" -ne 1 ]; then
+  echo "scheduler_equiv: FAIL, the resume condition of the reference was not found once"
+  exit 1
+fi
+sed -i 's/state != S_RUN && credit_link_up && all_refreshed/state != S_RUN \&\& credit_link_up \&\& msg_take/' \
+  "$out/scheduler_reference.v"
+
 # Build and run each seed with two and three classes
 status=0
 for classes in ${CLASS_SET:-2 3}; do

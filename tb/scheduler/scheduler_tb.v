@@ -268,6 +268,8 @@ module scheduler_tb #(
   reg          stale_pending = 1'b0;
   reg          announced [0:COUNTERS-1];
   integer      unannounced = 0;
+  reg          link_unconfirmed = 1'b0;
+  reg          cell_announced;
   integer      link_grace = 0;
   reg          link_before = 1'b1;
   integer      early_resume = 0;
@@ -380,6 +382,7 @@ module scheduler_tb #(
         announced[index] = 1'b0;
       end
       unannounced = COUNTERS;
+      link_unconfirmed = 1'b0;
       for (index = 0; index < 64; index = index + 1)
         far_down[index] = 1'b0;
     end
@@ -432,6 +435,7 @@ module scheduler_tb #(
       for (index = 0; index < COUNTERS; index = index + 1)
         announced[index] = 1'b0;
       unannounced = COUNTERS;
+      link_unconfirmed = 1'b0;
       link_grace <= 0;
       early_resume <= 0;
       received_data <= 0;
@@ -464,13 +468,11 @@ module scheduler_tb #(
       if (stale_arm)
         stale_pending <= 1'b1;
 
-      // Forget the refreshes when the link drops, after the cells in flight
+      // Expect a message of the epoch after the link drops, after the cells in flight
       link_before <= link_on;
       if (link_before && !link_on) begin
         link_grace <= 40;
-        for (index = 0; index < COUNTERS; index = index + 1)
-          announced[index] = 1'b0;
-        unannounced = COUNTERS;
+        link_unconfirmed = 1'b1;
       end else if (link_grace > 0) begin
         link_grace <= link_grace - 1;
       end
@@ -561,12 +563,24 @@ module scheduler_tb #(
             if (restart_early < 3)
               $display("  far end: data cell of the reset core before a SYNC with restart");
           end
+          // Find whether every counter that the cell charges has had a
+          // message of the epoch
+          if (header[62]) begin
+            members = group_bitmap[header[59:50]];
+            cell_announced = 1'b1;
+            for (member = 0; member < 64; member = member + 1)
+              if (members[member] && !far_down[member] && !announced[64 * cell_class + member])
+                cell_announced = 1'b0;
+          end else begin
+            cell_announced = announced[64 * cell_class + cell_card];
+          end
           if (await_sync)
             early_data <= early_data + 1;
-          else if (unannounced > 0 && link_grace == 0 && !sync_pending) begin
+          else if ((link_unconfirmed || !cell_announced) && link_grace == 0 && !sync_pending) begin
             early_resume <= early_resume + 1;
             if (early_resume < 3)
-              $display("  far end: data cell before every counter was refreshed (%0d left)", unannounced);
+              $display("  far end: data cell before a message of its counters in the epoch (%0d not sent) or after a lost link",
+                       unannounced);
           end
           received_data <= received_data + 1;
           data_since_sync <= 1'b1;
@@ -648,6 +662,8 @@ module scheduler_tb #(
             announced[index] = 1'b1;
             unannounced = unannounced - 1;
           end
+          if (far_synced)
+            link_unconfirmed = 1'b0;
           message_data <= {far_epoch, far_synced, far_restarted, 4'd0, index[7:6], 2'd0, index[5:0],
                            base[index] + freed[index], 16'd0};
         end
@@ -798,7 +814,7 @@ module scheduler_tb #(
       check(order_errors == 0, "every flow arrived in sequence");
       check(data_errors == 0, "every cell arrived intact");
       check(trace_errors == 0, "every trace header matched its cell");
-      check(early_resume == 0, "data resumed only after every counter was refreshed");
+      check(early_resume == 0, "data of a counter only after its message of the epoch, and after a lost link only after a message");
       check(restart_early == 0, "no data cell of a reset core before the far end took a SYNC with restart");
       check(copy_steps == 0 && copy_errors == 0, "every SYNC copy was exact and left every limit unchanged");
       check(copies_outside_wait == 0, "no SYNC copy left outside the wait state");
@@ -814,6 +830,20 @@ module scheduler_tb #(
     input integer cycles;
     begin
       repeat (cycles) @(posedge clk);
+    end
+  endtask
+
+  // Wait until the far end has sent every counter in its epoch, and the last
+  // message has had time to reach the limit tables
+  task wait_announced;
+    integer waited;
+    begin
+      waited = 0;
+      while (unannounced > 0 && waited < 6000) begin
+        wait_cycles(1);
+        waited = waited + 1;
+      end
+      wait_cycles(20);
     end
   endtask
 
@@ -1493,6 +1523,7 @@ module scheduler_tb #(
     far_quiet = 1'b0;
     wait_state(3'd4, 6000);
     check(read_word[10:8] == 3'd4 && read_word[23:16] == 8'd81, "state is run in epoch 81");
+    wait_announced;
     value = 0;
     read_limit(2'd0, 6'd5);
     if (read_word != share)
@@ -1759,6 +1790,7 @@ module scheduler_tb #(
     far_quiet = 1'b0;
     wait_state(3'd4, 6000);
     check(read_word[10:8] == 3'd4 && read_word[23:16] == 8'd91, "state is run in epoch 91");
+    wait_announced;
     mark = received_data;
     wait_cycles(2000);
     check(received_data > mark + 100, "data cells flow after the SYNC");
