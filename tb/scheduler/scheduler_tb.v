@@ -814,7 +814,7 @@ module scheduler_tb #(
       check(order_errors == 0, "every flow arrived in sequence");
       check(data_errors == 0, "every cell arrived intact");
       check(trace_errors == 0, "every trace header matched its cell");
-      check(early_resume == 0, "data of a counter only after its message of the epoch, and after a lost link only after a message");
+      check(early_resume == 0, "no data cell before its counters' message after a SYNC or a lost link");
       check(restart_early == 0, "no data cell of a reset core before the far end took a SYNC with restart");
       check(copy_steps == 0 && copy_errors == 0, "every SYNC copy was exact and left every limit unchanged");
       check(copies_outside_wait == 0, "no SYNC copy left outside the wait state");
