@@ -369,7 +369,9 @@ name.
    connector_pull        top_connector_pull.case        the connector pulled twice for 10 us while
                                                         card 12 receives, cells lost on the lanes
                                                         counted at the far end, one resynchronization
-                                                        per pull, then six ports of maximum frames to
+                                                        per pull and no data cell between the far
+                                                        end's new epoch and its SYNC, after 2 us of
+                                                        grace, then six ports of maximum frames to
                                                         card 12 checked exactly, with card 12's limit
                                                         minus sent back at its share (R5)
    group_move            top_group_move.case            free group 8 programmed under traffic, writes

@@ -1453,9 +1453,12 @@ module top_tb;
         read_value(16'h4004, value);
         check(value[12] == 1'b0, $sformatf("pull %0d: scheduler shows the credit link down", pull));
 
-        // Put it back. The far end has lost cells, so it starts a new epoch.
-        if (!$test$plusargs("plant_no_epoch"))
+        // Put it back. The far end has lost cells, so it starts a new epoch
+        // and takes no data cell before the next SYNC.
+        if (!$test$plusargs("plant_no_epoch")) begin
           far_end.new_epoch();
+          far_end.expect_sync(2000000);
+        end
         connector_pulled = 1'b0;
         far_end.transmitter.start_clock();
         far_end.link_on = 1'b1;
