@@ -94,6 +94,8 @@ module scheduler_tb #(
   integer      stale_counter = 0;
   integer      stale_offset = 0;
   reg          far_quiet = 1'b0;
+  reg          withheld [0:255];
+  reg          released [0:255];
   reg          offer_valid = 1'b0;
   reg  [55:0]  offer_data = 56'd0;
 
@@ -266,11 +268,6 @@ module scheduler_tb #(
   reg          sync_pending_restart = 1'b0;
   integer      sync_timer = 0;
   reg          stale_pending = 1'b0;
-  reg          announced [0:COUNTERS-1];
-  integer      unannounced = 0;
-  integer      link_grace = 0;
-  reg          link_before = 1'b1;
-  integer      early_resume = 0;
   integer      message_timer = 0;
   integer      message_turn = 0;
   integer      refresh_pointer = 0;
@@ -377,9 +374,7 @@ module scheduler_tb #(
         base[index] = share[15:0] - occupancy[index][15:0];
         freed[index] = 16'd0;
         dirty[index] = 1'b1;
-        announced[index] = 1'b0;
       end
-      unannounced = COUNTERS;
       for (index = 0; index < 64; index = index + 1)
         far_down[index] = 1'b0;
     end
@@ -429,11 +424,6 @@ module scheduler_tb #(
       lose_left <= 0;
       sync_pending <= 1'b0;
       stale_pending <= 1'b0;
-      for (index = 0; index < COUNTERS; index = index + 1)
-        announced[index] = 1'b0;
-      unannounced = COUNTERS;
-      link_grace <= 0;
-      early_resume <= 0;
       received_data <= 0;
       received_group <= 0;
       received_sync <= 0;
@@ -463,17 +453,6 @@ module scheduler_tb #(
       end
       if (stale_arm)
         stale_pending <= 1'b1;
-
-      // Forget the refreshes when the link drops, after the cells in flight
-      link_before <= link_on;
-      if (link_before && !link_on) begin
-        link_grace <= 40;
-        for (index = 0; index < COUNTERS; index = index + 1)
-          announced[index] = 1'b0;
-        unannounced = COUNTERS;
-      end else if (link_grace > 0) begin
-        link_grace <= link_grace - 1;
-      end
 
       // Apply a SYNC late, as a far end with cells still in its queues would
       if (sync_pending) begin
@@ -563,11 +542,6 @@ module scheduler_tb #(
           end
           if (await_sync)
             early_data <= early_data + 1;
-          else if (unannounced > 0 && link_grace == 0 && !sync_pending) begin
-            early_resume <= early_resume + 1;
-            if (early_resume < 3)
-              $display("  far end: data cell before every counter was refreshed (%0d left)", unannounced);
-          end
           received_data <= received_data + 1;
           data_since_sync <= 1'b1;
           if ({first_beat, cell_data} != expected)
@@ -624,34 +598,44 @@ module scheduler_tb #(
         message_timer <= 0;
         message_turn <= message_turn + 1;
         found = 1'b0;
+
+        // Send a counter that the test sequence has just released first
+        for (scan = 0; scan < COUNTERS; scan = scan + 1)
+          if (!found && released[scan]) begin
+            found = 1'b1;
+            index = scan;
+            released[scan] = 1'b0;
+          end
         if (message_turn % 2 == 1)
           for (scan = 0; scan < COUNTERS; scan = scan + 1) begin
             counter = (dirty_pointer + scan) % COUNTERS;
-            if (!found && dirty[counter]) begin
+            if (!found && dirty[counter] && !withheld[counter]) begin
               found = 1'b1;
               index = counter;
               dirty_pointer <= (counter + 1) % COUNTERS;
             end
           end
-        if (!found) begin
-          index = refresh_pointer;
-          refresh_pointer <= (refresh_pointer + 1) % COUNTERS;
+
+        // Refresh the next counter in turn that the test sequence does not withhold
+        for (scan = 0; scan < COUNTERS; scan = scan + 1) begin
+          counter = (refresh_pointer + scan) % COUNTERS;
+          if (!found && !withheld[counter]) begin
+            found = 1'b1;
+            index = counter;
+            refresh_pointer <= (counter + 1) % COUNTERS;
+          end
         end
         if (stale_pending) begin
           // Send a limit that lags the counter, as a stale message would
           stale_pending <= 1'b0;
           message_data <= {far_epoch, far_synced, far_restarted, 4'd0, stale_counter[7:6], 2'd0, stale_counter[5:0],
                            base[stale_counter] + freed[stale_counter] - stale_offset[15:0], 16'd0};
-        end else begin
+        end else if (found) begin
           dirty[index] = 1'b0;
-          if (!announced[index] && far_synced) begin
-            announced[index] = 1'b1;
-            unannounced = unannounced - 1;
-          end
           message_data <= {far_epoch, far_synced, far_restarted, 4'd0, index[7:6], 2'd0, index[5:0],
                            base[index] + freed[index], 16'd0};
         end
-        message_valid <= 1'b1;
+        message_valid <= found | stale_pending;
       end else begin
         message_timer <= message_timer + 1;
       end
@@ -713,6 +697,167 @@ module scheduler_tb #(
              cell_data[287:286] == 2'd2 && cell_data[283:280] == 4'd0)
       sync_leave_cycle <= cycle_count;
   end
+
+  // Credit seen at the unit's boundary. A counter is known once a message of
+  // the epoch of the last SYNC that left has reached the unit, and each data
+  // cell is charged to its counters against the limits of those messages.
+  // After a link loss no data cell may leave until a message of that epoch
+  // has arrived with the link up. A cell that leaves fewer than RESUME_MARGIN
+  // cycles after the message that allowed it cannot have been decided on that
+  // message, and cells that leave within LINK_GRACE cycles of a link loss
+  // were decided before it.
+  localparam RESUME_MARGIN = 4;
+  localparam LINK_GRACE = 40;
+  reg  [7:0]   boundary_epoch = 8'd0;
+  reg          boundary_synced = 1'b0;
+  reg          boundary_restart = 1'b1;
+  reg          boundary_data = 1'b0;
+  reg          known [0:255];
+  integer      known_cycle [0:255];
+  reg  [15:0]  boundary_limit [0:255];
+  reg  [15:0]  boundary_sent [0:255];
+  reg          boundary_down [0:63];
+  reg          link_was_up = 1'b1;
+  reg          link_lost = 1'b0;
+  integer      link_fall_cycle = -1000;
+  integer      confirm_cycle = 0;
+  integer      unknown_sends = 0;
+  integer      unconfirmed_sends = 0;
+  integer      data_sends = 0;
+  integer      data_at_sync = 0;
+  reg          answered = 1'b0;
+  integer      answer_cycle = 0;
+  integer      down_cycle [0:63];
+  integer      limit_passes = 0;
+  integer      fastest_resume = 1000000;
+  integer      counter_sends [0:255];
+  integer      sends_at_sync [0:255];
+  integer      boundary_syncs = 0;
+  integer      boundary_sync_cycle = 0;
+  integer      boundary_index;
+  integer      charge_counter;
+  reg  [63:0]  boundary_header;
+  reg  [63:0]  charged;
+
+  task clear_boundary;
+    begin
+      for (boundary_index = 0; boundary_index < 256; boundary_index = boundary_index + 1) begin
+        known[boundary_index] = 1'b0;
+        boundary_limit[boundary_index] = 16'd0;
+        boundary_sent[boundary_index] = 16'd0;
+        sends_at_sync[boundary_index] = counter_sends[boundary_index];
+      end
+      for (boundary_index = 0; boundary_index < 64; boundary_index = boundary_index + 1)
+        boundary_down[boundary_index] = 1'b0;
+    end
+  endtask
+
+  always @(posedge clk)
+    if (model_init) begin
+      unknown_sends = 0;
+      unconfirmed_sends = 0;
+      data_sends = 0;
+      data_at_sync = 0;
+      limit_passes = 0;
+      fastest_resume = 1000000;
+      boundary_syncs = 0;
+      for (boundary_index = 0; boundary_index < 256; boundary_index = boundary_index + 1) begin
+        counter_sends[boundary_index] = 0;
+        sends_at_sync[boundary_index] = 0;
+      end
+      for (boundary_index = 0; boundary_index < 64; boundary_index = boundary_index + 1)
+        down_cycle[boundary_index] = 0;
+    end
+
+  always @(posedge clk)
+    if (!reset_n) begin
+      boundary_synced <= 1'b0;
+      boundary_restart <= 1'b1;
+      boundary_data <= 1'b0;
+      link_lost = 1'b0;
+      clear_boundary;
+    end else begin
+      // Take a message as the unit would
+      if (credit_valid && sweep_done && credit_data[41:40] < CLASSES && credit_data[47] && boundary_synced &&
+          credit_data[55:48] == boundary_epoch && (!boundary_restart || credit_data[46])) begin
+        charge_counter = 64 * credit_data[41:40] + credit_data[37:32];
+        if (!known[charge_counter]) begin
+          known[charge_counter] = 1'b1;
+          known_cycle[charge_counter] = cycle_count;
+        end
+        boundary_limit[charge_counter] = credit_data[31:16];
+        boundary_restart <= 1'b0;
+        if (!answered) begin
+          answered = 1'b1;
+          answer_cycle = cycle_count;
+        end
+        if (link_lost && credit_link_up) begin
+          link_lost = 1'b0;
+          confirm_cycle = cycle_count;
+        end
+      end
+
+      // Hold every data cell after a link loss until a message confirms the epoch
+      link_was_up <= credit_link_up;
+      if (link_was_up && !credit_link_up) begin
+        link_lost = 1'b1;
+        link_fall_cycle = cycle_count;
+      end
+
+      // Charge each cell as its first beat leaves
+      if (cell_valid && cell_ready && !cell_last) begin
+        boundary_header = cell_data[287:224];
+        if (boundary_header[63:62] == 2'd2 && boundary_header[59:56] == 4'd0) begin
+          if (!boundary_synced || boundary_data || boundary_header[49:42] != boundary_epoch) begin
+            boundary_synced <= 1'b1;
+            boundary_epoch <= boundary_header[49:42];
+            boundary_data <= 1'b0;
+            boundary_syncs = boundary_syncs + 1;
+            boundary_sync_cycle = cycle_count;
+            data_at_sync = data_sends;
+            answered = 1'b0;
+            clear_boundary;
+          end
+        end else if (boundary_header[63:62] == 2'd2) begin
+          boundary_down[boundary_header[55:50]] = 1'b1;
+          down_cycle[boundary_header[55:50]] = cycle_count;
+        end else begin
+          boundary_data <= 1'b1;
+          data_sends = data_sends + 1;
+          if ((link_lost || cycle_count < confirm_cycle + RESUME_MARGIN) &&
+              cycle_count >= link_fall_cycle + LINK_GRACE) begin
+            if (unconfirmed_sends < 3)
+              $display("  unit: data cell after a link loss before a message confirmed the epoch");
+            unconfirmed_sends = unconfirmed_sends + 1;
+          end
+          if (boundary_header[62])
+            charged = group_bitmap[boundary_header[59:50]];
+          else
+            charged = 64'd1 << boundary_header[55:50];
+          for (boundary_index = 0; boundary_index < 64; boundary_index = boundary_index + 1)
+            if (charged[boundary_index] && !(boundary_header[62] && boundary_down[boundary_index])) begin
+              charge_counter = 64 * boundary_header[61:60] + boundary_index;
+              counter_sends[charge_counter] = counter_sends[charge_counter] + 1;
+              if (known[charge_counter] && cycle_count - known_cycle[charge_counter] < fastest_resume)
+                fastest_resume = cycle_count - known_cycle[charge_counter];
+              if (!known[charge_counter] || cycle_count < known_cycle[charge_counter] + RESUME_MARGIN) begin
+                if (unknown_sends < 3)
+                  $display("  unit: cell for card %0d class %0d before its counter was refreshed",
+                           boundary_index, boundary_header[61:60]);
+                unknown_sends = unknown_sends + 1;
+              end
+              boundary_sent[charge_counter] = boundary_sent[charge_counter] + 16'd1;
+              if (boundary_limit[charge_counter] - boundary_sent[charge_counter] >= 16'h8000) begin
+                if (limit_passes < 3)
+                  $display("  unit: cell for card %0d class %0d passes the limit %0d with %0d sent",
+                           boundary_index, boundary_header[61:60], boundary_limit[charge_counter],
+                           boundary_sent[charge_counter]);
+                limit_passes = limit_passes + 1;
+              end
+            end
+        end
+      end
+    end
 
   // Register access
   reg [31:0] read_word;
@@ -798,7 +943,9 @@ module scheduler_tb #(
       check(order_errors == 0, "every flow arrived in sequence");
       check(data_errors == 0, "every cell arrived intact");
       check(trace_errors == 0, "every trace header matched its cell");
-      check(early_resume == 0, "data resumed only after every counter was refreshed");
+      check(unknown_sends == 0, "no data cell left for a counter before its first message of the epoch");
+      check(unconfirmed_sends == 0, "no data cell left after a link loss before a message confirmed the epoch");
+      check(limit_passes == 0, "no counter's sent count passed its limit");
       check(restart_early == 0, "no data cell of a reset core before the far end took a SYNC with restart");
       check(copy_steps == 0 && copy_errors == 0, "every SYNC copy was exact and left every limit unchanged");
       check(copies_outside_wait == 0, "no SYNC copy left outside the wait state");
@@ -836,6 +983,10 @@ module scheduler_tb #(
       for (index = 0; index < 64; index = index + 1) begin
         card_dead[index] = 1'b0;
         card_lossy[index] = 1'b0;
+      end
+      for (index = 0; index < 256; index = index + 1) begin
+        withheld[index] = 1'b0;
+        released[index] = 1'b0;
       end
       init_epoch = epoch;
       init_synced = synced;
@@ -969,6 +1120,367 @@ module scheduler_tb #(
     end
   endtask
 
+  // Withhold the far end's messages of every counter
+  integer resume_index;
+
+  task withhold_every;
+    begin
+      for (resume_index = 0; resume_index < 256; resume_index = resume_index + 1)
+        withheld[resume_index] = 1'b1;
+    end
+  endtask
+
+  // Let the far end send a withheld counter again, ahead of its other messages
+  task release_counter;
+    input integer cls;
+    input integer card;
+    begin
+      withheld[64 * cls + card] = 1'b0;
+      released[64 * cls + card] = 1'b1;
+    end
+  endtask
+
+  task release_every;
+    begin
+      for (resume_index = 0; resume_index < 256; resume_index = resume_index + 1)
+        if (withheld[resume_index]) begin
+          withheld[resume_index] = 1'b0;
+          released[resume_index] = resume_index < COUNTERS;
+        end
+    end
+  endtask
+
+  // Count the cells charged to one counter since the last SYNC left
+  function integer since_sync;
+    input integer cls;
+    input integer card;
+    begin
+      since_sync = counter_sends[64 * cls + card] - sends_at_sync[64 * cls + card];
+    end
+  endfunction
+
+  // Wait until the far end has received another SYNC, or give up
+  task wait_sync;
+    input integer received;
+    input integer limit;
+    integer waited;
+    begin
+      waited = 0;
+      while (received_sync <= received && waited < limit) begin
+        wait_cycles(10);
+        waited = waited + 10;
+      end
+    end
+  endtask
+
+  // Set the far end of the resume cases. A cell is freed every nine cycles,
+  // below the fabric's rate, so class 0 leaves frames to the lower classes.
+  task resume_start;
+    input [7:0] epoch;
+    begin
+      start(epoch, 1'b1, 1'b1);
+      drain_gap = 8;
+      message_gap = 4;
+      withhold_every;
+    end
+  endtask
+
+  // After a core reset and after an epoch change in mid-traffic, the far end
+  // refreshes only a few counters in the new epoch. Their queues must send
+  // while the others wait, and a withheld counter sends once it has a message.
+  task resume_unicast;
+    begin
+      begin_test("resume_unicast");
+      resume_start(8'd50);
+      release_counter(0, 3);
+      release_counter(CLASSES - 1, 4);
+      add_stream(0, 0, 3, 0, 4);
+      add_stream(1, 0, 9, 0, 4);
+      add_stream(2, 0, 4, CLASSES - 1, 4);
+      add_stream(3, 0, 3, 1, 4);
+      segment_on = 1'b1;
+      wait_sync(0, 2000);
+      wait_cycles(800);
+      $display("  after SYNC %0d: card 3 class 0 %0d, card 4 class %0d %0d, card 9 class 0 %0d, card 3 class 1 %0d cells",
+               sync_epoch, since_sync(0, 3), CLASSES - 1, since_sync(CLASSES - 1, 4), since_sync(0, 9),
+               since_sync(1, 3));
+      check(received_sync == 1 && sync_epoch == 51, "one SYNC with epoch 51 after the reset");
+      check(since_sync(0, 3) > 20 && since_sync(CLASSES - 1, 4) > 20,
+            "two refreshed counters send while the others wait for a message");
+      check(since_sync(0, 9) == 0 && since_sync(1, 3) == 0, "no cell leaves for the two withheld counters");
+
+      // Release card 9 in class 0 alone
+      release_counter(0, 9);
+      wait_cycles(400);
+      $display("  card 9 released: card 9 class 0 %0d, card 3 class 1 %0d cells", since_sync(0, 9), since_sync(1, 3));
+      check(since_sync(0, 9) > 10, "card 9 sends once its counter has a message, the rest withheld");
+      check(since_sync(1, 3) == 0, "card 3 in class 1 still waits beside its class 0 queue");
+      release_every;
+      wait_cycles(2500);
+      check(since_sync(1, 3) > 10, "card 3 in class 1 sends once every counter is refreshed");
+
+      // Move the far end to a new epoch with card 3 in class 0 alone refreshed after it
+      withhold_every;
+      release_counter(0, 3);
+      value = received_sync;
+      lose_request = 0;
+      @(negedge clk);
+      lose_arm = 1'b1;
+      @(negedge clk);
+      lose_arm = 1'b0;
+      wait_sync(value, 3000);
+      wait_cycles(800);
+      $display("  after SYNC %0d: card 3 class 0 %0d, card 9 class 0 %0d, card 4 class %0d %0d cells", sync_epoch,
+               since_sync(0, 3), since_sync(0, 9), CLASSES - 1, since_sync(CLASSES - 1, 4));
+      check(received_sync == 2 && sync_epoch == 53, "a second SYNC with epoch 53 after the far end moved to 52");
+      check(since_sync(0, 3) > 20, "card 3 sends in the new epoch while the others wait");
+      check(since_sync(0, 9) == 0 && since_sync(CLASSES - 1, 4) == 0,
+            "cards 9 and 4 send nothing in the new epoch before their messages");
+      release_every;
+      wait_cycles(2500);
+      $display("  every counter released: card 9 class 0 %0d, card 4 class %0d %0d cells",
+               since_sync(0, 9), CLASSES - 1, since_sync(CLASSES - 1, 4));
+      check(since_sync(0, 9) > 10 && since_sync(CLASSES - 1, 4) > 10, "cards 9 and 4 send once every counter is refreshed");
+      $display("  fastest cell after its counter's first message: %0d cycles", fastest_resume);
+      segment_on = 1'b0;
+      wait_cycles(3000);
+      check(received_data == fifo_write, "every granted cell reached the far end");
+      end_test;
+    end
+  endtask
+
+  // A group waits for the message of its one withheld member while a unicast
+  // queue of its class sends, and sends while non-member counters are withheld
+  task resume_multicast;
+    begin
+      begin_test("resume_multicast");
+      resume_start(8'd60);
+      release_counter(0, 1);
+      release_counter(0, 4);
+      release_counter(0, 20);
+      add_stream(0, 1, 5, 0, 4);
+      add_stream(1, 0, 20, 0, 4);
+      add_stream(2, 0, 1, 0, 2);
+      segment_on = 1'b1;
+      wait_sync(0, 2000);
+      wait_cycles(800);
+      $display("  group 5 (cards 1, 4, 9) charged card 4 %0d times, card 20 %0d cells, card 1 %0d cells",
+               since_sync(0, 4), since_sync(0, 20), since_sync(0, 1));
+      check(since_sync(0, 4) == 0 && since_sync(0, 9) == 0, "group 5 waits while member card 9 has had no message");
+      check(since_sync(0, 20) > 20 && since_sync(0, 1) > 10, "cards 20 and 1 send in class 0 while the group waits");
+
+      // Release member card 9 and keep every other counter withheld
+      release_counter(0, 9);
+      wait_cycles(400);
+      $display("  card 9 released: group 5 charged card 4 %0d times, card 9 %0d times", since_sync(0, 4),
+               since_sync(0, 9));
+      check(since_sync(0, 4) > 10 && since_sync(0, 9) == since_sync(0, 4),
+            "group 5 sends once every member has a message, the rest withheld");
+      release_every;
+      wait_cycles(2500);
+      segment_on = 1'b0;
+      wait_cycles(3000);
+      check(received_data == fifo_write, "every granted cell reached the far end");
+      end_test;
+    end
+  endtask
+
+  // Limits offered for one withheld counter after the SYNC. Exactly the
+  // credit of each limit leaves, and a limit behind the sent count gives none.
+  task resume_limit;
+    begin
+      begin_test("resume_limit");
+      resume_start(8'd70);
+      release_counter(0, 5);
+      add_stream(0, 0, 12, 0, 4);
+      add_stream(1, 0, 5, 0, 4);
+      segment_on = 1'b1;
+      wait_sync(0, 2000);
+      wait_cycles(500);
+      check(since_sync(0, 12) == 0 && since_sync(0, 5) > 10, "card 5 sends and card 12 waits for its message");
+      @(negedge clk);
+      offer(sync_epoch, 1'b1, far_restarted, 2'd0, 6'd12, 16'd3);
+      wait_cycles(300);
+      $display("  limit 3: %0d cells for card 12", since_sync(0, 12));
+      check(since_sync(0, 12) == 3, "a first limit of 3 lets exactly 3 cells leave");
+      mark = since_sync(0, 12);
+      @(negedge clk);
+      offer(sync_epoch, 1'b1, far_restarted, 2'd0, 6'd12, mark[15:0] - 16'd1000);
+      wait_cycles(300);
+      check(since_sync(0, 12) == mark, "a limit 1,000 behind the sent count gives no credit");
+      @(negedge clk);
+      offer(sync_epoch, 1'b1, far_restarted, 2'd0, 6'd12, 16'd7);
+      wait_cycles(300);
+      $display("  limit 7: %0d cells for card 12", since_sync(0, 12));
+      check(since_sync(0, 12) == 7, "a limit of 7 lets exactly 7 cells leave in the epoch");
+      release_every;
+      wait_cycles(2500);
+      check(since_sync(0, 12) > 10, "card 12 sends once the far end refreshes its counter");
+      segment_on = 1'b0;
+      wait_cycles(3000);
+      check(received_data == fifo_write, "every granted cell reached the far end");
+      end_test;
+    end
+  endtask
+
+  // A credit link loss in the same epoch, then one in which the far end
+  // starts an epoch of its own. After each loss the far end stays quiet for
+  // 45 cycles, within its message interval of 50. After the first it then
+  // refreshes card 6 alone, and card 14, idle before the loss, sends on the
+  // limit that it held.
+  task resume_link;
+    integer sent_before;
+    begin
+      begin_test("resume_link");
+      start(8'd80, 1'b1, 1'b1);
+      drain_gap = 8;
+      message_gap = 4;
+      add_stream(0, 0, 6, 0, 4);
+      add_stream(1, 0, 21, CLASSES - 1, 4);
+      segment_on = 1'b1;
+      wait_cycles(4000);
+      check(received_sync == 1 && since_sync(0, 6) > 50, "running in epoch 81");
+
+      // Lose the link with card 14 idle, and queue its cells during the outage
+      @(negedge clk);
+      link_on = 1'b0;
+      far_quiet = 1'b1;
+      wait_cycles(LINK_GRACE);
+      mark = data_sends;
+      add_stream(2, 0, 14, 1, 4);
+      wait_cycles(1000);
+      @(negedge clk);
+      link_on = 1'b1;
+      wait_cycles(45);
+      $display("  %0d data cells while the link was down and 45 cycles after it returned", data_sends - mark);
+      check(data_sends == mark, "no data cell leaves after realignment before a message");
+      sent_before = since_sync(1, 14);
+
+      // Let the far end send card 6 alone
+      withhold_every;
+      release_counter(0, 6);
+      far_quiet = 1'b0;
+      wait_cycles(600);
+      $display("  card 6 refreshed alone: card 14 class 1 %0d cells, card 21 class %0d %0d cells",
+               since_sync(1, 14) - sent_before, CLASSES - 1, since_sync(CLASSES - 1, 21));
+      check(since_sync(1, 14) - sent_before == share, "card 14 sends exactly the 16 cells of the limit it held");
+      check(received_sync == 1, "the loss in the same epoch sends no SYNC");
+      release_every;
+      wait_cycles(2500);
+      check(since_sync(1, 14) - sent_before > share + 10, "card 14 goes on once the far end refreshes it");
+
+      // Lose the link again and move the far end to an epoch of its own meanwhile
+      @(negedge clk);
+      link_on = 1'b0;
+      far_quiet = 1'b1;
+      wait_cycles(LINK_GRACE);
+      mark = data_sends;
+      value = received_sync;
+      lose_request = 0;
+      @(negedge clk);
+      lose_arm = 1'b1;
+      @(negedge clk);
+      lose_arm = 1'b0;
+      wait_cycles(1000);
+      @(negedge clk);
+      link_on = 1'b1;
+      wait_cycles(45);
+      far_quiet = 1'b0;
+      wait_sync(value, 3000);
+      $display("  %0d data cells between the loss and the SYNC of epoch %0d", data_at_sync - mark, sync_epoch);
+      check(received_sync == value + 1 && sync_epoch == 83, "the far end's epoch 82 after the loss starts SYNC 83");
+      check(data_at_sync == mark, "no data cell leaves between the loss and the SYNC");
+      wait_cycles(3000);
+      check(since_sync(0, 6) > 20 && since_sync(1, 14) > 20, "traffic resumes in epoch 83");
+      segment_on = 1'b0;
+      wait_cycles(3000);
+      check(received_data == fifo_write, "every granted cell reached the far end");
+      end_test;
+    end
+  endtask
+
+  // A group with a dead member that has gone down resumes after a link loss
+  // on the limits of its other members, with the far end refreshing
+  // card 20 alone
+  task resume_link_multicast;
+    begin
+      begin_test("resume_link_multicast");
+      start(8'd90, 1'b1, 1'b1);
+      drain_gap = 8;
+      message_gap = 4;
+      register_write(12'h002, 32'd2000);
+      card_dead[9] = 1'b1;
+      add_stream(0, 1, 5, 0, 4);
+      add_stream(1, 0, 20, 0, 4);
+      segment_on = 1'b1;
+      round = 0;
+      while (down_card_seen[9] == 0 && round < 80) begin
+        wait_cycles(100);
+        round = round + 1;
+      end
+      check(down_card_seen[9] == 1, "member card 9 goes down");
+
+      // Idle the group until the far end has refreshed cards 1 and 4
+      wait_cycles(1000);
+      stream_on[0] = 1'b0;
+      wait_cycles(1500);
+      @(negedge clk);
+      link_on = 1'b0;
+      stream_on[0] = 1'b1;
+      wait_cycles(1000);
+      withhold_every;
+      release_counter(0, 20);
+      mark = since_sync(0, 4);
+      value = since_sync(0, 1);
+      later = since_sync(0, 20);
+      @(negedge clk);
+      link_on = 1'b1;
+      wait_cycles(600);
+      $display("  after the loss: group 5 charged card 4 %0d times and card 1 %0d times, card 20 %0d cells",
+               since_sync(0, 4) - mark, since_sync(0, 1) - value, since_sync(0, 20) - later);
+      check(since_sync(0, 4) - mark == share, "group 5 sends the 16 cells of its up members' limits");
+      register_read(12'h005);
+      check(read_word[9] && received_sync == 1, "card 9 stays down and no SYNC leaves");
+      release_every;
+      wait_cycles(2000);
+      segment_on = 1'b0;
+      wait_cycles(3000);
+      check(received_data == fifo_write, "every granted cell reached the far end");
+      end_test;
+    end
+  endtask
+
+  // A card whose counter the far end never refreshes after the SYNC waits
+  // for credit in the run state, goes down within DOWN_TIME of the answer
+  // and comes back with a resynchronization once its limit advances
+  task resume_down;
+    begin
+      begin_test("resume_down");
+      resume_start(8'd100);
+      register_write(12'h002, 32'd1000);
+      release_counter(0, 3);
+      add_stream(0, 0, 3, 0, 4);
+      add_stream(1, 0, 11, 0, 4);
+      segment_on = 1'b1;
+      wait_sync(0, 2000);
+      wait_cycles(1200);
+      $display("  CARD_DOWN for card 11 %0d cycles after the answer", down_cycle[11] - answer_cycle);
+      check(down_card_seen[11] == 1 && down_cycle[11] - answer_cycle >= 875 &&
+            down_cycle[11] - answer_cycle <= 1050, "card 11 goes down 875 to 1,050 cycles after the answer");
+      release_every;
+      wait_sync(1, 3000);
+      check(received_sync == 2 && sync_epoch == 102, "its first message starts SYNC 102");
+      wait_cycles(3000);
+      check(since_sync(0, 11) > 20, "card 11 sends in epoch 102");
+      segment_on = 1'b0;
+      wait_cycles(3000);
+      register_read(12'h012);
+      $display("  %0d cells granted, %0d received, %0d discarded", fifo_write, received_data, read_word);
+      check(received_data + read_word == fifo_write, "every granted cell reached the far end or was discarded");
+      end_test;
+    end
+  endtask
+
   // Run a stream of larger packets and one stream of 3-cell packets against one card's cap
   task admission_pair_run;
     input [7:0]   epoch_start;
@@ -1006,13 +1518,26 @@ module scheduler_tb #(
     end
   endtask
 
-  initial begin
+  initial begin : cases
     $display("scheduler testbench, %0d classes", CLASSES);
     for (index = 0; index < 1024; index = index + 1)
       group_bitmap[index] = 64'd0;
     group_bitmap[5] = 64'h0000_0000_0000_0212;
     group_bitmap[9] = 64'h0000_0100_0000_0024;
     group_bitmap[12] = 64'h0000_0000_00ff_0000;
+
+    // Run only the cases of the resume rule
+    if ($test$plusargs("resume")) begin
+      resume_unicast;
+      resume_multicast;
+      resume_limit;
+      resume_link;
+      resume_link_multicast;
+      resume_down;
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+      disable cases;
+    end
 
     // Registers after reset
     begin_test("registers");
@@ -1596,6 +2121,13 @@ module scheduler_tb #(
     register_read(12'h004);
     check(read_word[10:8] == 3'd4, "a stale limit in the same epoch starts no resynchronization");
     end_test;
+
+    resume_unicast;
+    resume_multicast;
+    resume_limit;
+    resume_link;
+    resume_link_multicast;
+    resume_down;
 
     // Many queues at once, measured rate
     begin_test("throughput");
