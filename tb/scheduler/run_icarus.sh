@@ -3,14 +3,38 @@
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-BUILD=$ROOT/build/scheduler/icarus
+CLASSES=${CLASSES:-3}
+
+# Take the core RTL from CORE_RTL and build in BUILD_DIR when they are set
+BUILD=${BUILD_DIR:-$ROOT/build/scheduler/icarus}
+CORE=${CORE_RTL:-$ROOT/rtl/core}
+echo "run_icarus: core RTL from $CORE"
 mkdir -p "$BUILD"
 
-echo "run_icarus: compiling with Icarus Verilog"
-iverilog -g2005 -o "$BUILD/scheduler_tb.vvp" -y "$ROOT/rtl/lib/behav" \
-  "$ROOT/rtl/core/cell_buffer.v" "$ROOT/rtl/core/credit_class.v" "$ROOT/rtl/core/scheduler.v" \
+echo "run_icarus: compiling with Icarus Verilog, $CLASSES classes"
+iverilog -g2005 -P scheduler_tb.CLASSES="$CLASSES" -o "$BUILD/scheduler_tb.vvp" -y "$ROOT/rtl/lib/behav" \
+  "$CORE/cell_buffer.v" "$CORE/credit_class.v" "$CORE/scheduler.v" \
   "$ROOT/tb/scheduler/scheduler_tb.v"
 
 echo "run_icarus: simulating the registers and startup cases"
 vvp -n "$BUILD/scheduler_tb.vvp" +short | tee "$BUILD/short.log"
 grep -E "^[0-9]+ passed, 0 failed$" "$BUILD/short.log" > /dev/null
+
+# Run the resume cases, where every failing check must be a listed miss
+echo "run_icarus: simulating the resume cases"
+vvp -n "$BUILD/scheduler_tb.vvp" +resume | tee "$BUILD/resume.log"
+SUMMARY=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$BUILD/resume.log" | tail -n 1)
+if [ -z "$SUMMARY" ]; then
+  echo "run_icarus: FAIL, no result line from the resume cases"
+  exit 1
+fi
+MISSES=${KNOWN_MISSES:-$ROOT/tb/scheduler/known_misses.txt}
+grep '^  FAIL   ' "$BUILD/resume.log" | sed 's/^  FAIL   //' | sort -u > "$BUILD/resume.failing"
+grep -v '^#' "$MISSES" | sed '/^$/d' | sort -u > "$BUILD/resume.listed"
+UNLISTED=$(comm -23 "$BUILD/resume.failing" "$BUILD/resume.listed" | sed 's/^/run_icarus: not a listed miss: /')
+if [ -n "$UNLISTED" ]; then
+  echo "$UNLISTED"
+  echo "run_icarus: FAIL, resume cases $SUMMARY"
+  exit 1
+fi
+echo "run_icarus: PASS, resume cases $SUMMARY, each failing check a listed miss"
