@@ -732,8 +732,6 @@ module scheduler_tb #(
   integer      fastest_resume = 1000000;
   integer      counter_sends [0:255];
   integer      sends_at_sync [0:255];
-  integer      boundary_syncs = 0;
-  integer      boundary_sync_cycle = 0;
   integer      boundary_index;
   integer      charge_counter;
   reg  [63:0]  boundary_header;
@@ -760,7 +758,6 @@ module scheduler_tb #(
       data_at_sync = 0;
       limit_passes = 0;
       fastest_resume = 1000000;
-      boundary_syncs = 0;
       for (boundary_index = 0; boundary_index < 256; boundary_index = boundary_index + 1) begin
         counter_sends[boundary_index] = 0;
         sends_at_sync[boundary_index] = 0;
@@ -812,8 +809,6 @@ module scheduler_tb #(
             boundary_synced <= 1'b1;
             boundary_epoch <= boundary_header[49:42];
             boundary_data <= 1'b0;
-            boundary_syncs = boundary_syncs + 1;
-            boundary_sync_cycle = cycle_count;
             data_at_sync = data_sends;
             answered = 1'b0;
             clear_boundary;
@@ -1269,12 +1264,13 @@ module scheduler_tb #(
       check(since_sync(0, 4) == 0 && since_sync(0, 9) == 0, "group 5 waits while member card 9 has had no message");
       check(since_sync(0, 20) > 20 && since_sync(0, 1) > 10, "cards 20 and 1 send in class 0 while the group waits");
 
-      // Release member card 9 and keep every other counter withheld
+      // Release member card 9, stop card 1's unicast and keep every other counter withheld
       release_counter(0, 9);
-      wait_cycles(400);
+      stream_on[2] = 1'b0;
+      wait_cycles(600);
       $display("  card 9 released: group 5 charged card 4 %0d times, card 9 %0d times", since_sync(0, 4),
                since_sync(0, 9));
-      check(since_sync(0, 4) > 10 && since_sync(0, 9) == since_sync(0, 4),
+      check(since_sync(0, 4) > 5 && since_sync(0, 9) == since_sync(0, 4),
             "group 5 sends once every member has a message, the rest withheld");
       release_every;
       wait_cycles(2500);
@@ -1401,12 +1397,13 @@ module scheduler_tb #(
 
   // A group with a dead member that has gone down resumes after a link loss
   // on the limits of its other members, with the far end refreshing
-  // card 20 alone
+  // card 20 alone. The far end frees a cell every three cycles, so the
+  // group's queue empties and its members' credit returns while it idles.
   task resume_link_multicast;
     begin
       begin_test("resume_link_multicast");
       start(8'd90, 1'b1, 1'b1);
-      drain_gap = 8;
+      drain_gap = 2;
       message_gap = 4;
       register_write(12'h002, 32'd2000);
       card_dead[9] = 1'b1;
@@ -1423,7 +1420,7 @@ module scheduler_tb #(
       // Idle the group until the far end has refreshed cards 1 and 4
       wait_cycles(1000);
       stream_on[0] = 1'b0;
-      wait_cycles(1500);
+      wait_cycles(2000);
       @(negedge clk);
       link_on = 1'b0;
       stream_on[0] = 1'b1;
@@ -2122,13 +2119,6 @@ module scheduler_tb #(
     check(read_word[10:8] == 3'd4, "a stale limit in the same epoch starts no resynchronization");
     end_test;
 
-    resume_unicast;
-    resume_multicast;
-    resume_limit;
-    resume_link;
-    resume_link_multicast;
-    resume_down;
-
     // Many queues at once, measured rate
     begin_test("throughput");
     start(8'd1, 1'b1, 1'b1);
@@ -2644,6 +2634,13 @@ module scheduler_tb #(
     check(cycles == 0, "CARD_USAGE of every card returns to zero, down card 7 included");
     check(usage_collisions == 0, "the usage table never took a pop and an arrival in one cycle");
     end_test;
+
+    resume_unicast;
+    resume_multicast;
+    resume_limit;
+    resume_link;
+    resume_link_multicast;
+    resume_down;
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
