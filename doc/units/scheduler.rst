@@ -597,10 +597,22 @@ with a segmenter model (admission, cells, releases) and a far-end model. The
 far end counts the cells it holds per card and class, frees them at a set
 rate, acts on SYNC and CARD_DOWN as the specification describes, and sends a
 limit message every six cycles, alternating a refresh in turn with a counter
-that has changed. It checks every cell for credit overrun, for order within
-its queue, for its payload and for its trace header, and it flags a data cell
-that arrives before every counter has been refreshed after a SYNC or a link
-loss. You run it with:
+that has changed. A case can withhold the messages of any counter and
+release it again, and a released counter is sent ahead of the others. The
+far end checks every cell for credit overrun, for order within its queue,
+for its payload and for its trace header.
+
+A monitor at the unit's ports takes the messages that the unit would take
+(the epoch of the last SYNC that left, synced set, and restarted set while
+the restart flag is owed) and charges every data cell to its counters: the
+card and class of a unicast cell, and every member of a group cell's bitmap
+that no CARD_DOWN since the SYNC has removed. It flags a cell for a counter
+that has had no message since the SYNC, a data cell that leaves after a
+credit link loss before a message of the epoch has arrived with the link up,
+and a sent count that passes its limit as a signed 16-bit difference. A cell
+counts as early when it leaves less than 4 cycles after the message that
+allowed it, and a cell that leaves within 40 cycles of a link loss is taken
+as decided before it. You run the testbench with:
 
 .. code-block:: sh
 
@@ -613,12 +625,16 @@ case, with the image's three classes or with two. ``make -C tb/scheduler
 test``, which CI runs, is the first. Set ``LIBRARY=fpga`` to run on the FPGA
 wrappers, and ``CORE_RTL`` and ``BUILD_DIR`` to run a copy of the RTL. The
 third runs the first two cases in Icarus with four-state values and checks
-that no control output is unknown in reset or after it.
+that no control output is unknown in reset or after it, and then runs the
+resume cases alone (``+resume``). It takes ``CLASSES`` (3 unless set),
+``CORE_RTL`` and ``BUILD_DIR`` as ``run.sh`` does.
 Every case also checks that each list pop comes in cycle 1, to a queue
 whose flag is set, with no dequeue in flight.
 Each ends with ``N passed, N failed``. ``run.sh`` exits nonzero unless
 every failing check is listed in ``tb/scheduler/known_misses.txt`` and
-every listed check fails, and the Icarus run exits nonzero on any failure.
+every listed check fails. The Icarus run exits nonzero on any failure of the
+first two cases, and on a failing check of the resume cases that is not
+listed.
 
 .. table:: Testbench cases
 
@@ -710,7 +726,54 @@ every listed check fails, and the Icarus run exits nonzero on any failure.
                            ``MCAST_CLASS_USAGE`` and ``CARD_USAGE`` read zero,
                            and no cycle has a pop and an arrival in the usage
                            table
+   resume_unicast          the far end refreshes two counters after the SYNC of
+                           a core reset and one after an epoch change in
+                           mid-traffic: their queues send while every other
+                           counter waits, card 9 sends once it alone is
+                           released, and card 3 in class 1 waits beside its
+                           class 0 queue
+   resume_multicast        group 5 (cards 1, 4 and 9) waits for member card
+                           9's first message while unicast queues of its class
+                           send, and sends once card 9 alone is released
+   resume_limit            limits offered for a withheld counter after the
+                           SYNC: exactly 3 cells leave on a limit of 3, none on
+                           a limit 1,000 behind the sent count, and 7 in all on
+                           a limit of 7
+   resume_link             a credit link loss in the same epoch with the far
+                           end quiet for 45 cycles after realignment and then
+                           refreshing card 6 alone: no data cell before that
+                           message, and card 14, idle before the loss, sends
+                           exactly the 16 cells of the limit it held. A second
+                           loss in which the far end starts epoch 82: SYNC 83
+                           with no data cell between the loss and the SYNC
+   resume_link_multicast   group 5 with dead member card 9 down resumes after a
+                           link loss on the 16 cells of cards 1 and 4, with the
+                           far end refreshing card 20 alone, and card 9 stays
+                           down
+   resume_down             a card never refreshed after the SYNC goes down 875
+                           to 1,050 cycles after the answer with ``DOWN_TIME``
+                           1,000, and its first message starts SYNC 102
    ======================  ======================================================
+
+The resume cases follow the specification's rule that each counter sends on
+its own credit after the SYNC's answer, or after the first message that
+confirms the epoch once the credit link returns. The RTL before that rule
+waits until every counter has been refreshed, so the twelve checks listed in
+``tb/scheduler/known_misses.txt`` fail on it, and every other check of the
+resume cases passes. On the RTL of commit 0c78ebc, which has the rule, every
+check of the six cases passes with two and three classes, in Verilator and
+in Icarus. That RTL fails three older checks of this testbench:
+``sweep_messages`` reads the limits and ``sweep_last_message`` times the flow
+before every counter has been refreshed, and with two classes
+``shared_limit_owner`` finds 137 cells held instead of 160.
+
+The six cases run after all the others, because the turn pointers of the
+segmenter model and the far end carry over from case to case, and the exact
+usage that ``shared_limit_owner`` checks depends on them. Each withheld
+counter is silent for at most 2,400 cycles after the SYNC (48 us), within the
+far end's refresh period. ``resume_down`` sets ``DOWN_TIME`` to 1,000 cycles,
+below the refresh period, so that card 11 goes down before its counter is
+refreshed.
 
 In every case the far end checks that each SYNC copy carries the epoch of
 the SYNC before it and keeps its restart flag, that the limits it takes from
@@ -735,6 +798,15 @@ restarted flag (the RTL before commit f295e2a) fails ``old_sync_answer``.
 A copy that judges messages in every cycle of the sweep, and one that judges a
 message in its last cycle only, fail ``sweep_messages`` and no other case
 (Top-level testbench, Planted faults in the unit testbenches).
+
+The monitor's checks that pass on the RTL before the resume rule were seen
+to fail on two copies of that RTL. A copy that returns from the link state
+to run at realignment, without a message, sends 9 data cells in the 45 quiet
+cycles of ``resume_link`` and 5 between the second loss and its SYNC, and
+fails both checks and the monitor's link check, in that case alone. A copy
+with an unsigned available credit fails ``resume_limit`` and ``stale_limit``
+by the monitor's limit check and the far end's overrun check. These copies
+are not kept.
 
 The passing admission cases were seen to fail on these planted copies: the
 shared limit taken out (``stalled_holders`` at 328 cells, ``shared_limit``),
