@@ -276,23 +276,31 @@ module fabric_tx #(
   // stopped clocks reset the domain at once, because it then has no edge to
   // take the request on.
   wire request_seen_n;
-  wire clocks_released;
 
   sync_cell #(.WIDTH(1)) request_synchronizer (
     .clk(fab_sclk), .reset_n(1'b1), .d(fab_reset_n), .q(request_seen_n));
-
-  sync_cell #(.WIDTH(1)) clock_release (
-    .clk(fab_sclk), .reset_n(fab_clocks_running), .d(1'b1), .q(clocks_released));
 
   // Spread the reset through a tree of copies, one for each half of the
   // strip, then one for the framer and one for each lane pair with its cell
   // FIFO slice. Every copy of a level takes the request on the same edge,
   // so the lanes still start their words together, and no reset net spans
   // the whole strip.
+  //
+  // Each copy takes the stopped-clock reset through a synchronizer of its
+  // own. With one synchronizer for all of them, its timed reset net spanned
+  // the strip and the placer drew the copies together, away from their
+  // lanes. The copies may leave that reset an edge apart, which is harmless:
+  // fab_clocks_running holds the request too, and the request then needs
+  // four edges (fabric_release and request_synchronizer) against a copy's
+  // two or three, so every copy still reads it low for an edge or more.
   genvar half;
   generate
     for (half = 0; half < 2; half = half + 1) begin : reset_half
+      wire clocks_released;
       (* keep *) reg release_copy;
+
+      sync_cell #(.WIDTH(1)) clock_release (
+        .clk(fab_sclk), .reset_n(fab_clocks_running), .d(1'b1), .q(clocks_released));
 
       (* keep *)
       always @(posedge fab_sclk or negedge clocks_released)
@@ -311,7 +319,11 @@ module fabric_tx #(
   generate
     for (group = 0; group <= GROUPS; group = group + 1) begin : reset_region
       wire half_released_n = half_reset_n[(group % GROUPS) / (GROUPS / 2)];
+      wire clocks_released;
       (* keep *) reg release_copy;
+
+      sync_cell #(.WIDTH(1)) clock_release (
+        .clk(fab_sclk), .reset_n(fab_clocks_running), .d(1'b1), .q(clocks_released));
 
       (* keep *)
       always @(posedge fab_sclk or negedge clocks_released)
