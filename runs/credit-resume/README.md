@@ -70,18 +70,21 @@ open cases (design review cases A39 and A46).
 
 ## Unit checks changed
 
-`tb/scheduler` flagged any data cell before every counter had been refreshed.
-It now flags a data cell that charges a counter, or a member card that is
-up for a multicast cell, before the far end has sent that counter's first
-message after the SYNC, and a data cell after a lost link before the far end
-has sent any message. `sweep_messages` read three limits and
-`sweep_last_message` counted 2,000 cycles of traffic from the run state,
+`tb/scheduler` flagged any data cell before every counter had been refreshed,
+which the new rule makes wrong. A far-end flag of a data cell before its
+counters' first message of the epoch replaced it at first; with the limits
+left uncleared at the flush (a copy of `credit_class.v`) it failed in 28 of
+40 cases. The resume cases of the unit page (resume_unicast to resume_down)
+brought a monitor at the unit's ports that checks the same rule against the
+messages the unit takes, withheld and stale limits included, which the far
+end's flag did not see (it flagged resume_limit and resume_link_multicast),
+so the bench now keeps the monitor alone. `sweep_messages` read three limits
+and `sweep_last_message` counted 2,000 cycles of traffic from the run state,
 both of which assumed every counter refreshed there. They now start once
-the far end has sent every counter. With the limits left uncleared at the
-flush (a copy of `credit_class.v`), the changed check fails in 28 of 40
-cases. With the link state resuming at realignment, no case fails, because
-the bench's far end sends a message within six cycles of the link's return,
-ahead of the first data cell.
+the far end has sent every counter. With the link state resuming at
+realignment, only resume_link fails (three checks), because the bench's
+other cases send a message within six cycles of the link's return, ahead of
+the first data cell.
 
 ## Top-level check of the new epoch
 
