@@ -947,6 +947,98 @@ module scheduler_tb #(
     end
   endtask
 
+  // Send every counter once a round at a fixed spacing, as a far end at its
+  // refresh limit would. The counters of one card come first and its counter
+  // under test last, and that counter's message of the first round can be lost.
+  integer round_index;
+  integer round_step;
+  integer round_spacing = 14;
+  integer round_counter;
+  integer round_order [0:COUNTERS-1];
+
+  task send_rounds;
+    input integer rounds;
+    input integer last_counter;
+    input         lose_first;
+    begin
+      round_step = 0;
+      for (index = 0; index < CLASSES; index = index + 1)
+        if (64 * index + last_counter % 64 != last_counter) begin
+          round_order[round_step] = 64 * index + last_counter % 64;
+          round_step = round_step + 1;
+        end
+      for (index = 0; index < COUNTERS; index = index + 1)
+        if (index % 64 != last_counter % 64) begin
+          round_order[round_step] = index;
+          round_step = round_step + 1;
+        end
+      round_order[COUNTERS - 1] = last_counter;
+      for (round_index = 0; round_index < rounds; round_index = round_index + 1)
+        for (round_step = 0; round_step < COUNTERS; round_step = round_step + 1) begin
+          round_counter = round_order[round_step];
+          @(negedge clk);
+          if (lose_first && round_index == 0 && round_step == COUNTERS - 1) begin
+            $display("  [cycle %0d] message of card %0d class %0d lost", cycle_count, round_counter % 64,
+                     round_counter / 64);
+            @(negedge clk);
+          end else begin
+            offer(far_epoch, far_synced, far_restarted, round_counter / 64, round_counter % 64,
+                  base[round_counter] + freed[round_counter]);
+            if (far_synced) begin
+              if (!announced[round_counter]) begin
+                announced[round_counter] = 1'b1;
+                unannounced = unannounced - 1;
+              end
+              link_unconfirmed = 1'b0;
+            end
+          end
+          wait_cycles(round_spacing - 2);
+        end
+    end
+  endtask
+
+  // Run a live card's first refresh after a SYNC late in the round, lost or not
+  integer resume_cycle;
+  integer down_cycle;
+
+  task first_message_run;
+    input lose;
+    begin
+      start(8'd110, 1'b1, 1'b1);
+      far_quiet = 1'b1;
+      round_spacing = 2688 / COUNTERS;
+      register_write(12'h002, 32'd4000);
+      add_stream(0, 0, 9, CLASSES - 1, 4);
+      add_stream(1, 0, 20, 0, 4);
+      segment_on = 1'b1;
+      @(negedge clk);
+      offer(far_epoch, far_synced, 1'b0, 2'd0, 6'd0, base[0] + freed[0]);
+      wait (far_epoch == 8'd111 && far_synced);
+      resume_cycle = cycle_count;
+      $display("  [cycle %0d] far end took the SYNC, rounds of %0d cycles, DOWN_TIME 4000", cycle_count,
+               round_spacing * COUNTERS);
+      fork
+        send_rounds(3, 64 * (CLASSES - 1) + 9, lose);
+        begin
+          down_cycle = -1;
+          while (down_card_seen[9] == 0 && cycle_count < resume_cycle + 3 * 2688)
+            wait_cycles(1);
+          if (down_card_seen[9] != 0) begin
+            down_cycle = cycle_count;
+            $display("  [cycle %0d] CARD_DOWN for card 9, %0d cycles after the SYNC was taken", cycle_count,
+                     cycle_count - resume_cycle);
+          end
+        end
+      join
+      register_read(12'h012);
+      $display("  card 9: %0d cells received, %0d packets dropped, CELLS_DISCARDED %0d, %0d SYNCs",
+               received_unicast[9], stream_dropped[0], read_word, received_sync);
+      check(received_unicast[20] > 0, "card 20 flows on the rounds' limits");
+      segment_on = 1'b0;
+      far_quiet = 1'b0;
+    end
+  endtask
+
   integer mark;
   integer later;
   integer cycles;
@@ -2143,6 +2235,22 @@ module scheduler_tb #(
     end
     check(cycles == 0, "CARD_USAGE of every card returns to zero, down card 7 included");
     check(usage_collisions == 0, "the usage table never took a pop and an arrival in one cycle");
+    end_test;
+
+    // A live card refreshed last after a SYNC, at a far end that keeps the
+    // refresh period: it stays up, since the round is below 7/8 of DOWN_TIME
+    begin_test("first_message_late");
+    first_message_run(1'b0);
+    check(down_card_seen[9] == 0, "card 9, refreshed last in the round, stays up");
+    check(received_unicast[9] > 0, "card 9 receives once its counter is refreshed");
+    end_test;
+
+    // The same with that first message lost on the credit link. Its next
+    // message comes one round later, after DOWN_TIME has run out.
+    begin_test("first_message_lost");
+    first_message_run(1'b1);
+    check(down_card_seen[9] == 0, "card 9, whose first message was lost, stays up");
+    check(stream_dropped[0] == 0, "no packet for card 9 is dropped");
     end_test;
 
     $display("%0d passed, %0d failed", passed, failed);
