@@ -949,17 +949,22 @@ module scheduler_tb #(
 
   // Send every counter once a round at a fixed spacing, as a far end at its
   // refresh limit would. The counters of one card come first and its counter
-  // under test last, and that counter's message of the first round can be lost.
+  // under test last, and that counter's message of one round can be lost.
   integer round_index;
   integer round_step;
   integer round_spacing = 14;
+  integer round_cycles = 2688;
+
+  initial
+    if ($value$plusargs("round_cycles=%d", round_cycles))
+      $display("far end rounds of %0d cycles", round_cycles);
   integer round_counter;
   integer round_order [0:COUNTERS-1];
 
   task send_rounds;
     input integer rounds;
     input integer last_counter;
-    input         lose_first;
+    input integer lose_round;
     begin
       round_step = 0;
       for (index = 0; index < CLASSES; index = index + 1)
@@ -977,7 +982,7 @@ module scheduler_tb #(
         for (round_step = 0; round_step < COUNTERS; round_step = round_step + 1) begin
           round_counter = round_order[round_step];
           @(negedge clk);
-          if (lose_first && round_index == 0 && round_step == COUNTERS - 1) begin
+          if (round_index == lose_round && round_step == COUNTERS - 1) begin
             $display("  [cycle %0d] message of card %0d class %0d lost", cycle_count, round_counter % 64,
                      round_counter / 64);
             @(negedge clk);
@@ -1006,7 +1011,7 @@ module scheduler_tb #(
     begin
       start(8'd110, 1'b1, 1'b1);
       far_quiet = 1'b1;
-      round_spacing = 2688 / COUNTERS;
+      round_spacing = round_cycles / COUNTERS;
       register_write(12'h002, 32'd4000);
       add_stream(0, 0, 9, CLASSES - 1, 4);
       add_stream(1, 0, 20, 0, 4);
@@ -1016,12 +1021,12 @@ module scheduler_tb #(
       wait (far_epoch == 8'd111 && far_synced);
       resume_cycle = cycle_count;
       $display("  [cycle %0d] far end took the SYNC, rounds of %0d cycles, DOWN_TIME 4000", cycle_count,
-               round_spacing * COUNTERS);
+               round_cycles);
       fork
-        send_rounds(3, 64 * (CLASSES - 1) + 9, lose);
+        send_rounds(3, 64 * (CLASSES - 1) + 9, lose ? 0 : -1);
         begin
           down_cycle = -1;
-          while (down_card_seen[9] == 0 && cycle_count < resume_cycle + 3 * 2688)
+          while (down_card_seen[9] == 0 && cycle_count < resume_cycle + 3 * round_cycles)
             wait_cycles(1);
           if (down_card_seen[9] != 0) begin
             down_cycle = cycle_count;
@@ -2251,6 +2256,31 @@ module scheduler_tb #(
     first_message_run(1'b1);
     check(down_card_seen[9] == 0, "card 9, whose first message was lost, stays up");
     check(stream_dropped[0] == 0, "no packet for card 9 is dropped");
+    end_test;
+
+    // A live card at a far end that refreshes each counter once a round, in
+    // the run state long after the SYNC, with one of its refreshes lost
+    begin_test("refresh_message_lost");
+    start(8'd120, 1'b1, 1'b1);
+    register_write(12'h002, 32'd4000);
+    add_stream(0, 0, 9, CLASSES - 1, 4);
+    add_stream(1, 0, 20, 0, 4);
+    segment_on = 1'b1;
+    wait_state(3'd4, 20000);
+    wait_announced;
+    wait_cycles(1000);
+    far_quiet = 1'b1;
+    round_spacing = round_cycles / COUNTERS;
+    resume_cycle = cycle_count;
+    send_rounds(2, 64 * (CLASSES - 1) + 9, -1);
+    check(down_card_seen[9] == 0, "card 9 stays up through two rounds at the refresh limit");
+    send_rounds(3, 64 * (CLASSES - 1) + 9, 0);
+    register_read(12'h012);
+    $display("  card 9: %0d cells received, %0d packets dropped, CELLS_DISCARDED %0d, %0d SYNCs",
+             received_unicast[9], stream_dropped[0], read_word, received_sync);
+    check(down_card_seen[9] == 0, "card 9, one of whose refreshes in run was lost, stays up");
+    segment_on = 1'b0;
+    far_quiet = 1'b0;
     end_test;
 
     $display("%0d passed, %0d failed", passed, failed);
