@@ -363,6 +363,20 @@ FIFO's reset order, the pin levels and the first word after the release.
 No register of the fab_tx domain is cleared part way through a cycle by the
 request.
 
+Cases A63 to A67 come from the scheduler's resume at each counter's own
+message (0c78ebc): A63 from its Murphi model, A64 from its planted runs and
+A65 to A67 from a review of the specification and the RTL that worked the
+cases through it. The review found these to hold: a message of the old
+epoch left in the credit receiver's FIFO, a link lost between the answer
+and some counters' first messages, a link lost in the wait state with the
+answer taken while it is down, a group cell with a member not yet refreshed
+or gone down, the signed compare with limits and sent counts cleared to
+zero, a limit more than 32,768 ahead (it cannot arise), a lost SYNC or
+copy, the restart flag, a far end restarted during an outage, the order of
+SYNC, CARD_DOWN and data cells, a down card's advancing message, and every
+row of the Credit outage table on its own terms. It also found the README's
+known issue 25 out of date, which is now corrected.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -1365,6 +1379,76 @@ request.
        one edge earlier, and counts a cell only if both samples are low.
      - ``tb_fabric_review``, the one-edge request sweep, 17 of 17 after the
        fix, two checks failing before it. ``tb_fabric_tx`` 28 of 28.
+   * - A63
+     - With every counter refreshed as the condition to resume, the credit
+       link is lost in the wait state within about three cycles of the last
+       counter's refresh. The flag that every counter is refreshed is still
+       set, so the scheduler resumes at realignment without a message, and a
+       far end that started an epoch of its own during the outage takes data
+       cells before its SYNC.
+     - high
+     - Fixed (0c78ebc). The scheduler resumes only in the cycle after a
+       message taken in the wait or link state with the credit link up.
+     - Murphi model ``resume_pair`` clean, its mutant
+       ``resume_every_counter`` caught (``make model``, ``make -C
+       model/murphi mutant``); ``tb/scheduler`` case ``resume_link``.
+   * - A64
+     - ``connector_pull`` started the far end's new epoch at each pull
+       without arming its check of data cells before a SYNC, so a scheduler
+       that resumes at realignment without a message passed 62 of 62 with no
+       SYNC after either pull.
+     - low
+     - Fixed (d907f7e). The case arms the check at each new epoch, with
+       2 us for the cells already in flight.
+     - ``connector_pull``, which fails that check with the planted resume
+       (``runs/credit-resume``).
+   * - A65
+     - After a SYNC every limit reads zero, so a card with cells queued has
+       no credit until its counter's first message of the new epoch, and its
+       ``DOWN_TIME`` runs from the resumption. A far end at the 64 us refresh
+       limit sends that card's counter last in its round, and the message is
+       lost on the credit link. The next comes about 128 us after the SYNC,
+       and the card goes down between 88.8 and 101.3 us: a CARD_DOWN cell,
+       its queued unicast cells discarded, its admissions answered drop, and
+       a further resynchronization at its next message. A live card in the
+       run state whose advancing message is lost waits as long, before the
+       change too.
+     - high
+     - Open (README known issue 34). Proposed: a refresh period of at most
+       40 us at the far end (Credit link), which keeps two periods and the
+       transit below 7/8 of ``DOWN_TIME``. The testbench's far end refreshes
+       every counter in 38.4 us. Two lost messages of one counter in a row
+       would still take a card down.
+     - ``tb/scheduler`` cases ``first_message_lost`` (two checks) and
+       ``refresh_message_lost`` (one check, failing on fa30b8f too), listed
+       as known misses, at rounds of 2,688 cycles against a ``DOWN_TIME`` of
+       4,000. ``first_message_late`` passes, and all three pass with
+       ``+round_cycles=1664``.
+   * - A66
+     - The Credit outage steps leave out the flush and the SYNC decision (69
+       cycles, 1.38 us) and the first message's transit after realignment
+       (0.29 us), and the SYNC round trip counts 13 committed slots (1.08 us)
+       that drained during the outage. The upper bounds hold, because the
+       refresh runs from the far end's taking of the SYNC, about 1.3 us
+       before the answer arrives (``D`` + 74.2 and ``D`` + 86.8 us against
+       the stated 74.5 and 87), but the row of a card refreshed first is
+       low: about 21.1 us a pull and 40.9 to 41.3 us for two, against 20.5
+       and 39.7.
+     - low
+     - Open. ``doc/derivations/outage.py`` checks the figures on the same
+       terms, so it passes.
+     - Arithmetic only.
+   * - A67
+     - Resuming at the first message after realignment needs a far end that
+       lost cells to have started its new epoch before that message, where
+       the rule before allowed a change up to the last counter's refresh.
+       The specification gave this only as a description of the scheduler.
+     - low
+     - The far end's duty is stated with its message rate (specification,
+       Credit link).
+     - None. The top-level far end starts its epoch when the connector is
+       back, before the link trains, so no case has a far end that changes
+       epoch later.
 
 Three unicast classes
 ^^^^^^^^^^^^^^^^^^^^^

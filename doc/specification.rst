@@ -597,6 +597,10 @@ flush, SYNC round trip and refresh, 74.2 us) below the 115.6 us of line rate
 that the packet buffers absorb (Packet buffer), even for the counter that
 the far end refreshes last.
 
+A far end that loses cells while the credit link is down must also start
+its new epoch before it sends its first message after the link returns,
+because the scheduler resumes at that message (Resuming data).
+
 The rules replace a prompt from the scheduler. A prompt would need a new
 control cell, its own copies when the fabric link loses it, and a far end
 that answers it, and the far end would still have to send every counter
