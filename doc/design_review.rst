@@ -1080,14 +1080,21 @@ known issue 25 out of date, which is now corrected.
        and 2 after data resumes, because the ports whose heads need 33 cells
        of card 12 take one grant each in turn and ports 1 to 3, with the most
        2,000-byte frames, are drained little faster than they fill (cases
-       A39 and A46).
+       A39 and A46). The scheduler now resumes each counter at its own
+       message of the epoch (specification, Scheduler and credits, Resuming
+       data, 0c78ebc), which takes up to 38.4 us off each pull at the
+       testbench's far end. The case passes, and the two sweep settings 13 us
+       before each pull still fail: the first pull catches no cell for card 12
+       in flight, and port 2 drops 1 and 4 frames after the second pull.
      - ``tb_credit_training`` link 6, crd_rx reset alone with the timing
        kept and then moved half a bit, link up 5.840 and 23.100 us after
        the release (17 of 20 on the receiver of af7d89d, 20 of 20 at
        0ea32a9). ``tb_credit_phase`` retraining after a loss of 1,072 cycles
        through the check at every offset (438 and 507 of 507).
        ``lost_credit_link_trained`` link up 5.832 us after the outage.
-       ``connector_pull`` 57 of 61 (56 before).
+       ``connector_pull`` 57 of 61 (56 before), 62 of 62 with the resume of
+       0c78ebc; ``connector-sweep`` 8 of 10 there (0 of 10 before), the
+       settings 13 us before each pull at 58 of 62.
    * - A48
      - A far end 0.10 ns later after a crd_rx reset, such as another card
        or a far end whose own PLL locked at another phase, with the

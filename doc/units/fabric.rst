@@ -311,7 +311,12 @@ left as the lanes reset, and it starts again one edge after the lanes leave
 reset. Only stopped fab clocks (``fab_clocks_running`` low, after a loss of
 lock of the upper right PLL) reset the domain at once, because it then has
 no edge to take the request on, and the lanes then go low at once while the
-forwarded clock stops with the clock.
+forwarded clock stops with the clock. Each copy takes ``fab_clocks_running``
+through a synchronizer of its own beside it, so the copies may leave that
+reset an edge apart when the clocks return. They still leave the request
+together, because ``fab_clocks_running`` holds the request as well, and the
+request needs four edges to reach them against the synchronizers' two or
+three.
 
 The sent count takes its decision from the same serializer resets. A token
 marks the last word of each cell. The framer's reset clears it while the
