@@ -475,7 +475,12 @@ A card whose counters have not yet been refreshed counts as waiting for
 credit in the run state, so its ``DOWN_TIME`` runs from the resumption. The
 far end's refresh period (64 us) is below 7/8 of ``DOWN_TIME`` (87.5 us), so
 a card that has space is refreshed, and its limit advances, before it can go
-down.
+down, as long as its first message of the epoch arrives. If that message is
+lost on the credit link, the next one can come up to 128 us after the SYNC,
+and a card with cells waiting goes down after 87.5 to 100 us. A lost message
+of a live card that waits for credit in the run state has the same effect.
+Two refresh periods and the message transit within 7/8 of ``DOWN_TIME`` would
+need a refresh period of at most about 43 us.
 
 The Murphi model ``model/murphi/sync_resend.m`` checks these rules. Its far
 end asserts that no data cell is sent beyond the free space of a counter
