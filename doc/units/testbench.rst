@@ -720,8 +720,9 @@ reference model. The core domain runs the ``core_reset`` scenario with
                                                               in MESSAGES_LOST; the ring holds the capture up
                                                               to the reset, followed by at most 31 places of
                                                               the cut write burst
-   alone_fab_tx      the core's next cell beat                no beat taken from the third core edge of the
-                                                              fab_tx reset, beats taken again after it, the
+   alone_fab_tx      the core's next cell beat                no beat taken from the third core edge after the
+                                                              domain takes the reset (its fourth fab_sclk
+                                                              edge), beats taken again after it, the
                                                               far end's cells equal
                                                               the traced ones less one run, CELLS_DISCARDED
                                                               equal to that run, one resynchronization

@@ -2455,11 +2455,19 @@ module top_tb;
 
   // Count cell beats taken by the fabric side while its domain is in reset,
   // from the third core edge of the reset, once the cell FIFO's core side
-  // has taken it
+  // has taken it. The domain takes the request on its fourth fab_sclk edge,
+  // where the lane pairs' reset copies fall, so the edges are counted from
+  // there. The netlist build has no copies by name and counts from the
+  // request.
   integer fabric_beats_in_reset = 0;
   integer fab_tx_reset_edges = 0;
   time    fab_tx_release = 0;
   time    first_beat_after_release = 0;
+`ifndef NETLIST
+  wire    fab_tx_in_reset = !(&dut.fabric.group_reset_n);
+`else
+  wire    fab_tx_in_reset = !dut.fab_tx_reset_n;
+`endif
 
   always @(posedge dut.fab_tx_reset_n)
     if (traffic_go) begin
@@ -2468,9 +2476,9 @@ module top_tb;
     end
 
   always @(posedge dut.core_clk) begin
-    fab_tx_reset_edges = dut.fab_tx_reset_n ? 0 : fab_tx_reset_edges + 1;
+    fab_tx_reset_edges = fab_tx_in_reset ? fab_tx_reset_edges + 1 : 0;
     if (dut.cell_valid && dut.cell_ready) begin
-      if (!dut.fab_tx_reset_n && board_reset_n && fab_tx_reset_edges >= 3)
+      if (fab_tx_in_reset && board_reset_n && fab_tx_reset_edges >= 3)
         fabric_beats_in_reset = fabric_beats_in_reset + 1;
       if (fab_tx_release != 0 && first_beat_after_release == 0)
         first_beat_after_release = $time;
