@@ -84,7 +84,7 @@ Icarus and Verilator. Placed with the RTL of fa30b8f otherwise:
 | 7 | 116.96 | 119.56 | 42.93 | 50.98 | 1,347 | 1,819 |
 | 8 | 108.32 | 101.50 | 49.73 | 47.82 | 1,517 | 1,814 |
 
-Seed 4 stopped in the strict legaliser after 49 minutes ("Unable to find
+Seed 4 stopped in the strict legaliser 49 minutes after placement began ("Unable to find
 legal placement for all cells"), and seed 5 was stopped after more than 55
 minutes in it. On seed 2 the lanes sit beside their pins (lane 0 at row 8, lane 7
 at row 38, lane 9 at row 49) and the scheduler stays out of the upper
