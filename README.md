@@ -109,10 +109,13 @@ reset on their own clock's edges, the registers kept through their own
 domain's reset (kept taps, counts, held reset requests and the host
 request fields) fed through unreset stages, the fab_tx domain's reset
 taken on `fab_sclk` edges with the forwarded clock stopping two edges after
-the lanes, the credit lanes' confirmed character boundary, and the
-scheduler reduced by a tenth with its outputs unchanged. The head's RTL is
-that of ca56981, and the release steps ran on 7ff80e3, which has that RTL
-(`runs/verification-7ff80e3`). It has been placed but has
+the lanes and a stopped-clock synchronizer beside each of its reset
+copies, the credit lanes' confirmed character boundary, the scheduler
+reduced by a tenth with its outputs unchanged, and the scheduler's resume
+at each counter's own message after a SYNC or a lost credit link. The
+head's RTL is that of 2798b95, and the release steps ran on 2798b95, with
+the host set and the coverage run again on 60fefbd after a testbench fix
+(`runs/verification-2798b95`). It has been placed but has
 not routed (known issue 1), so it has no routed clock, hold, crossing or
 I/O figure and no bitstream, and release 2.0 has not been made. Every
 layout is a full place and route of the image; the tree holds no ECO
@@ -129,29 +132,29 @@ figures.
 | Interface timing budgets | a budget for each external interface, assumed figures marked | 11 budgets, all close; the USB FIFO closes on assumed PLL figures (smallest margin 0.31 ns at 7105eb9, known issue 6); the credit receive phase closes through the training for DELAYF taps of 17 to 34 ps (25 ps assumed); checked against the committed tables in CI | `doc/derivations/budgets.py`, specification, Interface timing budgets |
 | Routed I/O report | routed I/O delays within the budgets' limits | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14); the I/O probe passes with the host PLL at 7105eb9. Not run on the three-class image or with the DELAYF in the credit inputs | `flow/io_timing.py`, `runs/fpga-pnr-11`, `runs/usb-clock` |
 | Reference models | bit-exact cells, far-end reassembly | 118 pytest tests pass at 9eae6d8, class 2 included | `tests/python` |
-| Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 4 of 4 at 7ff80e3); the models hold no class, and nothing since changed the packers or the store | `runs/murphi` |
-| SYNC handshake | model-checked before RTL | Murphi model clean (2,100,890 states) with the far end's unprompted messages; 16 of 16 mutants caught | `runs/murphi` |
+| Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 5 of 5 at 2798b95); the models hold no class, and nothing since changed the packers or the store | `runs/murphi` |
+| SYNC handshake | model-checked before RTL | Murphi models clean at 2798b95: the handshake with the far end's unprompted messages (4,586,904 states), and two counters with a multicast cell and a lost credit link for the resume at each counter's own message (5,579,412 states); 20 of 20 mutants caught (`make -C model/murphi mutant`) | `runs/murphi`, `runs/credit-resume` |
 | Residue store stress | no loss or reordering with both packers on one bank | 58 of 58 and 30 seeds of the three-class set, class 2 unicast and multicast entries on one bank, at f64ec30; 30 of 30 and the three-class set 25 of 25 with the merge copies of 77e6b04 | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | `.ci/run` passed on a clean clone of 7ff80e3 in 1,462 s beside placement and eleven other release runs; at 7ff80e3: CI cases 4 of 4, review and trace cases 25 of 26, `connector_pull` failing 58 of 62 (known issue 25); `class_priority`, outside the set, 41 of 45 at d2793ea (known issue 26); every top-level case also checks the SDRAM command spacing in cycles; the unit testbenches pass, `tb/fabric` with two listed misses (known issue 33) | `tb/top`, `doc/units/testbench.rst`, `runs/verification-7ff80e3` |
-| Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 58 of 58 checks at 7ff80e3; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
-| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 25 of 25 at 7ff80e3, with the SDRAM set-up checked after the board reset and after a RESET write; the 23 planted runs all fail as they must at 7ff80e3 | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run, A60 to A62 of the credit lane framing and the fab_tx reset on edges included (A61 and A62 fixed in ca56981). Failing tests: `connector_pull` and the `connector-sweep` target (known issue 25), `class_priority` (known issue 26) and the two listed checks of A60 in `tb_credit_review` (known issue 33) | `doc/design_review.rst` |
-| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.473 M cells/s, mix 11.333 M cells/s, 2,000-byte frames 11.626 M cells/s, class 2 in each, no loss, at 7ff80e3 | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes at 7ff80e3 (2 of 2) | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 4,319 lines over the CI, review and host cases at 7ff80e3, above the target, but the target fails there, because `connector_pull` fails | `make -C tb/coverage coverage` |
-| Netlist smoke test | passes on the synthesized netlist | `short_mix` 47 of 47 on the three-class netlist of 7ff80e3, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 44,639 LUT4, 3,611 CCU2C and 32,538 FF at 7ff80e3 (RTL of ca56981), which pack into 63,276 of 83,640 logic cells (run Z9; 63,143 at 4e85961, 64,942 at b71bbec; two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-16` |
-| Block RAM | 132 (estimate), 208 on the device | 154 DP16KD at 7ff80e3, 9 of them the credit banks' limit and sent tables moved out of distributed RAM (145 at b71bbec) | CI synthesis |
+| Top-level testbench | self-checking at the pins | `.ci/run` passed on a clean clone of 60fefbd in 1,059 s beside the routing of run Z10 (on 2798b95 an Icarus run reached its time-out at a load average of about 35 and the run failed); at 2798b95: review and trace cases 26 of 26, `connector_pull` 62 of 62; `class_priority`, outside the set, 41 of 45 at d2793ea (known issue 26); every top-level case also checks the SDRAM command spacing in cycles; the unit testbenches pass, `tb/fabric` with two listed misses (known issue 33) and `tb/scheduler` with three (known issue 34) | `tb/top`, `doc/units/testbench.rst`, `runs/verification-2798b95` |
+| Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 58 of 58 checks at 2798b95; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
+| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 25 of 25 at 60fefbd, with the SDRAM set-up checked after the board reset and after a RESET write; the 23 planted runs all fail as they must at 2798b95 | `make -C tb/top host planted` |
+| Design review tests | a test or run for every case | every case has a test or run, A63 to A67 of the scheduler's resume at each counter's own message included (A63 and A64 fixed in 0c78ebc and d907f7e, A67 stated in the specification). Failing tests: the `connector-sweep` target, 8 of 10 (known issue 25), `class_priority` (known issue 26), the two listed checks of A60 in `tb_credit_review` (known issue 33) and the three listed checks of A65 in `tb/scheduler` (known issue 34) | `doc/design_review.rst` |
+| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.469 M cells/s, mix 11.333 M cells/s, 2,000-byte frames 11.620 M cells/s, class 2 in each, no loss, at 2798b95 | `make -C tb/top full` |
+| Four-state run | no unknown control output after reset | passes at 2798b95 (2 of 2) | `make -C tb/top x-check` |
+| Line coverage | 90 percent of the RTL's lines | 97.8 percent of 4,303 lines over the CI, review and host cases at 60fefbd, every case passing (52 of 52) | `make -C tb/coverage coverage` |
+| Netlist smoke test | passes on the synthesized netlist | `short_mix` 47 of 47 on the three-class netlist of 2798b95, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
+| Logic | about 49,300 LUTs (estimate) | 44,308 LUT4, 3,627 CCU2C and 32,353 FF at 2798b95, which pack into 62,989 of 83,640 logic cells (run Z10; 63,276 at 7ff80e3, 63,143 at 4e85961, 64,942 at b71bbec; two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-17` |
+| Block RAM | 132 (estimate), 208 on the device | 154 DP16KD at 2798b95, 9 of them the credit banks' limit and sent tables moved out of distributed RAM (145 at b71bbec) | CI synthesis |
 | Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in CI; no bitstream of the three-class image (the two-class bitstream of b1ccabc seed 1 packed) | `flow/pack_check.sh` |
 | Segmenter alone | 66.7 MHz out of context | met with three classes: 71.25, 73.73 and 69.71 MHz on seeds 1 to 3 at 77e6b04 | `runs/segmenter-ooc` |
-| Scheduler alone | 66.7 MHz out of context | met with three classes: 74.91 and 76.28 MHz on seeds 1 and 2 at 143f12d, after the reduction (68.67 and 68.14 MHz at b9611f0); 71.65 MHz on seed 1 with two classes at an earlier commit | `runs/scheduler-shrink`, `runs/class-admission` |
+| Scheduler alone | 66.7 MHz out of context | met with three classes: 75.44 MHz on seed 1 at 0c78ebc, with the resume at each counter's own message (12,392 LUT4 and 3,915 FF against 12,651 and 4,120); 74.91 and 76.28 MHz on seeds 1 and 2 at 143f12d, after the reduction (68.67 and 68.14 MHz at b9611f0); 71.65 MHz on seed 1 with two classes at an earlier commit | `runs/credit-resume`, `runs/scheduler-shrink`, `runs/class-admission` |
 | Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f (two classes) | `runs/lookup-ooc` |
 | Ethernet port alone | 167 MHz receive clock | 193.61 to 207.73 MHz on seeds 1 to 4 at 6fdff58 | `runs/ethernet-ooc` |
-| Fabric transmit and credit receive alone | 200 MHz | not met: `fab_sclk` 177.34 and 172.15 MHz, `crd_sclk` 190.19 and 201.21 MHz on seeds 1 and 2 at 7ff80e3 (known issue 29) | `flow/ooc_fabric.sh`, `runs/fpga-pnr-16`, `runs/credit-outage`, `runs/fabric-ooc` |
+| Fabric transmit and credit receive alone | 200 MHz | not met: `fab_sclk` 165.67 and 163.80 MHz, `crd_sclk` 190.19 and 201.21 MHz on seeds 1 and 2 at 2798b95 (known issue 29) | `flow/ooc_fabric.sh`, `runs/fpga-pnr-17`, `runs/credit-outage`, `runs/fabric-ooc` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 144.38 MHz on seed 1 at 84fbed7, with the writer's hold | `runs/trace-ooc` |
 | Hold check | every clock, after routing | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14); no routed three-class image | `flow/hold_check.py`, `runs/fpga-pnr-11` |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | every crossing group of the packed three-class image ends in a synchronizer, handshake or crossing FIFO (CI); no register cleared by any asynchronous reset, a domain's own included, reaches a register of its clock that the same reset does not clear (`make reset-assertion`, CI, passing at 7ff80e3 with an empty waiver file; 176 registers at 4e85961 once own-domain resets are counted, 515 from other domains on 585ea3b; unreset registers are not checked, known issue 31); routed bounds only on the two-class image of b1ccabc (run W14) | `flow/crossing_check.py`, `scripts/check_reset_assertion.py`, `runs/own-reset-assertion`, `runs/fpga-pnr-11` |
-| Full place and route | every clock met, hold too, on the committed seed and one other | not met for the three-class image, which has not routed; at 7ff80e3 (run Z9) the core estimates are 44.16 to 52.25 MHz and the `fab_sclk` estimates 94.43 to 124.25 MHz on seeds 1 to 8, and no seed routed (known issue 1). The two-class image of b1ccabc met every clock on seeds 1, 2 and 3 (run W14) | `runs/fpga-pnr-11` to `runs/fpga-pnr-16` |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | every crossing group of the packed three-class image ends in a synchronizer, handshake or crossing FIFO (CI); no register cleared by any asynchronous reset, a domain's own included, reaches a register of its clock that the same reset does not clear (`make reset-assertion`, CI, passing at 60fefbd with an empty waiver file; 176 registers at 4e85961 once own-domain resets are counted, 515 from other domains on 585ea3b; unreset registers are not checked, known issue 31); routed bounds only on the two-class image of b1ccabc (run W14) | `flow/crossing_check.py`, `scripts/check_reset_assertion.py`, `runs/own-reset-assertion`, `runs/fpga-pnr-11` |
+| Full place and route | every clock met, hold too, on the committed seed and one other | not met for the three-class image, which has not routed; at 2798b95 (run Z10) the core estimates are 48.55 to 53.44 MHz and the `fab_sclk` estimates 98.46 to 117.81 MHz on seeds 2 to 7, seeds 1 (the committed seed) and 8 did not leave the strict legaliser, and no seed routed (known issue 1). The two-class image of b1ccabc met every clock on seeds 1, 2 and 3 (run W14) | `runs/fpga-pnr-11` to `runs/fpga-pnr-17` |
 
 ## Known issues
 
@@ -160,39 +163,51 @@ all listed here.
 
 1. The three-class image does not route, so the shipped image has no routed
    clock, hold, crossing or I/O figure and no bitstream. The core clock and
-   the fabric clock are the limits. On the netlist of 7ff80e3 (RTL of
-   ca56981, run Z9 of `runs/fpga-pnr-16`, 63,276 of 83,640 logic cells, 75
-   percent) the core estimates are 44.16 to 52.25 MHz on seeds 1 to 8
-   against 50, with seeds 2, 6 and 7 at or above it, and the `fab_sclk`
-   estimates are 94.43 to 124.25 MHz against 150, a mean of 112.89 MHz
-   against 124.74 MHz for the netlist of 4e85961 placed on the same
-   floorplan and seeds (run Z6 and its placements on seeds 5 to 8).
-   Routed for 3 h 40 min, seeds 1 to 4 stood at 5,922 to 13,119 overused
-   wires (iterations 32 to 89; fewest 5,679 on seed 1), and side by side on
-   one machine the netlist of 7ff80e3 routes three to seven times slower
-   per iteration than that of 4e85961, although its fab_tx domain has
-   about as many flops (4,774 against 4,769); which of the other changes since 4e85961 (the
-   registers kept through their own domain's reset, the credit lane
-   framing) slows the router was not found. `eth_tx_clk` is estimated
-   below its 125 MHz on seeds 3 and 4 (123.21 MHz). Three different attempts at the core clock missed: a region
-   for the scheduler (run X2 of `runs/fpga-pnr-12`, floorplan), a smaller
-   credit structure and merge copies (X3, restructuring) and the cell
-   buffer's late flag clear with a second register slice per Ethernet port
-   (Y1 of `runs/fpga-pnr-13`, pipelining); the scheduler's reduction by a
-   tenth (item 4) and three placement faults removed since (item 2,
-   `runs/fpga-pnr-14`) brought the estimates to where they are now. What
-   limits the image is the scheduler's size and spread: about 20,000 placed
-   cells from the left of the core into the fabric strip, with the
-   admission request from the segmenter's arbiter into the scheduler's
-   usage tables and counters worst (24.84 ns on Z9 seed 1). In the fabric
-   strip (x 106 to 124) about 8,000 scheduler cells sit beside the 10,100
-   cells of the fabric transmitter. The worst `fab_sclk` paths, in Z6's
-   netlist as in Z9's, end at the release flags of the cell FIFO slices,
-   each a flop whose reset net is a LUT of its own, which the legaliser
-   places 7 to 80 tiles from that LUT, and in the lanes' 8b/10b character
-   select. Keeping the scheduler out of the strip (run Z8 of
-   `runs/fpga-pnr-15`, not committed) brought `fab_sclk` to 128 to 160 MHz
-   but the core to 42 to 43 MHz. The two-class image of b1ccabc (release
+   the fabric clock are the limits. On the netlist of 2798b95 (run Z10 of
+   `runs/fpga-pnr-17`, 62,989 of 83,640 logic cells, 75 percent) the core
+   estimates are 48.55 to 53.44 MHz on seeds 2 to 7 against 50, four of the
+   six at or above it (44.16 to 52.25 MHz on seeds 1 to 8 at 7ff80e3, run
+   Z9), with the admission request from the segmenter's arbiter into the
+   scheduler worst (22.55 ns on seed 2). Seeds 1 and 8 did not leave the
+   static placer's strict legaliser in 70 minutes (item 2).
+   Routed for 1 h 56 min beside the release runs, seeds 2 to 4 stood at
+   12,762 to 15,705 overused wires (iterations 20 to 28), and at iteration
+   8 at 21,439 to 22,054 against 16,874 to 18,701 for Z6.
+   The `fab_sclk` estimates are 98.46 to 117.81 MHz against 150, a mean of
+   111.69 MHz on seeds 2 to 7, where the netlist of 4e85961 (run Z6) has
+   125.62 MHz on the same floorplan and seeds and Z9's 116.47 MHz, so the
+   fabric clock is still below what it was before the fab_tx reset was
+   taken on edges. Three attempts have missed that figure: fewer unreset
+   lane word and token stages (Z9, a0e8d60), a release flag paired with its
+   reset LUT, which the strict legaliser refused (`runs/fpga-pnr-16`), and
+   a stopped-clock synchronizer beside each of the domain's reset copies
+   (2798b95). The last removes a timed reset net across the strip that drew
+   the copies and their lanes to its middle, and on the RTL of fa30b8f
+   otherwise it raised the mean of five seeds from 110.76 to 120.57 MHz
+   (run V3), but with the scheduler's resume it did not show. Netlists that
+   differ outside the fabric strip move the mean by about 10 MHz on their
+   own (run V2 in `runs/fpga-pnr-17`: 103.47 MHz without the kept-register
+   mends), so eight seeds do not separate the cause. What limits the fabric
+   clock is the placement in the strip: the worst paths end at the release
+   flags of the cell FIFO slices, each a flop whose reset is a LUT of its
+   own, and in the lanes' 8b/10b character select, and the legaliser places
+   1,290 to 2,130 of the transmitter's 6,150 flops more than 20 tiles from
+   their connections wherever the scheduler takes the upper half of the
+   strip (on V3's seed 2, where it did not, 148). In the fabric strip (x 106
+   to 124) about 8,000 scheduler cells sit beside the 10,100 cells of the
+   transmitter, and router2's extra overuse of Z9 against Z6 at iteration
+   5 lies in the upper half of the strip.
+   Keeping the scheduler out of the strip (run Z8 of `runs/fpga-pnr-15`,
+   not committed) brought `fab_sclk` to 128 to 160 MHz but the core to 42 to
+   43 MHz. Three different attempts at the core clock missed before the
+   resume change: a region for the scheduler (run X2 of
+   `runs/fpga-pnr-12`, floorplan), a smaller credit structure and merge
+   copies (X3, restructuring) and the cell buffer's late flag clear with a
+   second register slice per Ethernet port (Y1 of `runs/fpga-pnr-13`,
+   pipelining); the scheduler's reduction by a tenth (item 4), three
+   placement faults removed since (item 2, `runs/fpga-pnr-14`) and the
+   resume's smaller scheduler brought the estimates to where they are now.
+   The two-class image of b1ccabc (release
    1.0, run W14 of `runs/fpga-pnr-11`), at 67 percent of the logic cells,
    met every clock, hold and the crossing and I/O checks on seeds 1, 2 and
    3 and missed `core_clk` on seed 4 (48.35 MHz).
@@ -227,7 +242,10 @@ all listed here.
    estimates of Z1 and Z3. On the netlist of a2f89fa, seed 1 did not leave
    the strict legaliser in 38 minutes (run Z7 of `runs/fpga-pnr-15`), while
    seeds 2 to 4 passed it; the cause was not found. On the netlist of
-   7ff80e3 all eight seeds of run Z9 passed it.
+   7ff80e3 all eight seeds of run Z9 passed it. On the netlist of 2798b95
+   seeds 1 and 8 did not leave it in 70 minutes (run Z10), and of the
+   trial netlists of `runs/fpga-pnr-17` one (V1) left it on no seed and
+   another (V3) stopped in it on seed 4.
 3. The segmenter synthesizes to 18,995 LUT4 and 51 DP16KD with three
    classes at 77e6b04 (18,571 with the RTL of release 1.0), against the
    9,000 LUTs of the estimate, mostly in the 576-bit row paths of the
@@ -257,7 +275,10 @@ all listed here.
    and the 195 queue flags of the cell buffer. A bank with its token counts
    in distributed RAM is estimated at 1,250 cells against 1,672 and is not
    built. The packed image fell from 65,087 to 63,071 logic cells, 63,143
-   at 4e85961 in run Z4 (`runs/fpga-pnr-14`).
+   at 4e85961 in run Z4 (`runs/fpga-pnr-14`), and to 62,989 at 2798b95,
+   where the resume at each counter's own message took out the 192
+   refreshed marks (the scheduler alone 12,392 LUT4 and 3,915 FF at
+   0c78ebc, `runs/credit-resume`).
    Two terms of the registered charge (a bitmap arriving, and a card going
    down, in the decision's own cycle) were never exercised by the unit test
    and rest on reading the RTL. A pop now clears its queue's flag a cycle
@@ -555,29 +576,27 @@ all listed here.
     pass. A port of 4 to 32 cells behind an owner of fewer than twice its
     cells still starves (design review case A46), and ports that compete for
     the cells neither holder takes have no derived bound (A39).
-    `connector_pull` fails at its committed setting, 59 of 62 at a2f89fa,
-    port 2 committing 70 of its 72 good frames for want of rows (68 of 72 at
-    4e85961), and `make -C tb/top connector-sweep` fails all ten settings,
-    59 of 62 at six, 58 of 62 at 16 us before each pull and 10 us down, and
-    57 of 62 at 13, 16 and 17 us with 12 us down (59 of 62 at every setting
-    at 4e85961). The register access that now takes three host cycles more
-    moves the testbench's pulls against the traffic: with the host bridge
-    and reset controller of 4e85961 the 13 us / 12 us setting is 59 of 62
-    again (`runs/verification-a2f89fa`).
-    The specification now derives the outage budget (Rates and sizes, Credit
-    outage): after a lost credit clock the receiver checks its kept taps in
-    6.32 us instead of sweeping for 19.16 us, so each pull's outage is about
-    53 to 59 us, most of it the refresh of every counter after the SYNC, and
-    with evenly drained ports the two pulls need 116.5 us of the 132.8 us
-    that ports 1 to 3 hold. At the far end's 64 us refresh limit two pulls
-    16 us apart need 155.1 us even with no training, so they cannot be
-    ridden through at that limit. The drops come 19 to 43 us after data
-    resumes: every port's head then needs 33 cells of card 12, the ports
-    take one grant each in turn, and the ports with the most 2,000-byte
-    frames drain little faster than they fill (A39, A46). A failed check
-    plus a sweep takes 23 us, which makes two 10 us pulls need about 150 us.
-    A scheduler that resumes each counter as soon as it is refreshed would
-    cut up to 38.4 us from each pull and is not built.
+    The scheduler now resumes each counter at its own message after a SYNC
+    or a lost credit link (specification, Scheduler and credits, Resuming
+    data; 0c78ebc), in place of waiting until every counter had been
+    refreshed, which took up to 38.4 us at the testbench's far end.
+    `connector_pull` passes 62 of 62 at its committed setting (58 of 62 at
+    7ff80e3), and `make -C tb/top connector-sweep` passes 8 of 10 settings
+    at 2798b95 (0 of 10 before). The two settings 13 us before each pull
+    fail at 58 of 62: the first pull catches no cell for card 12 in flight,
+    so the case's own check of the pull fails, and port 2 commits 71 and 68
+    of its 72 good frames after the second pull. Traffic now starts at the
+    run state, before card 12's counters have their first message, which
+    may leave the first pull in a lull; that was not traced. The drops come
+    after data resumes, where the ports whose heads need 33 cells of card 12
+    take one grant each in turn (A39, A46). The outage budget (Rates and
+    sizes, Credit outage) counts the pulled card's wait for its own
+    counters, 0 to 38.4 us at the testbench's far end; for a card that the
+    far end refreshes last it is unchanged, and at the far end's 64 us
+    refresh limit two pulls 16 us apart still cannot be ridden through. The
+    budget's steps leave out the flush and a message's transit, which makes
+    the row of a card refreshed first about 1.5 us low for two pulls
+    (design review A66).
 26. Classes 1 and 2 of a card share 36 cells of its cap, and class 0 keeps
     the rest without counting their set-asides (design review case T1,
     e1f433c). `class_priority_fit` (in the review set) passes 45 of 45 and
@@ -622,9 +641,10 @@ all listed here.
     pairs frames by port sequence, so a drop in the middle of a port's
     stream is reported as later frames lost or changed (T4).
 29. `fab_sclk` and `crd_sclk` miss 200 MHz out of context
-    (`flow/ooc_fabric.sh`): at 7ff80e3 `fab_sclk` reaches 177.34 and 172.15
+    (`flow/ooc_fabric.sh`): at 2798b95 `fab_sclk` reaches 165.67 and 163.80
     MHz and `crd_sclk` 190.19 and 201.21 MHz on seeds 1 and 2
-    (`runs/fpga-pnr-16`). The worst `fab_sclk` path runs from a cell FIFO
+    (`runs/fpga-pnr-17`; 177.34 and 172.15 MHz for `fab_sclk` at 7ff80e3,
+    with the same worst path). The worst `fab_sclk` path runs from a cell FIFO
     slice's read pointer through its Gray code to the fetch logic, and the
     worst `crd_sclk` path on seed 1 from the message queue's head through a
     carry compare into `column_refused`. The full two-class image met 150
@@ -689,3 +709,19 @@ all listed here.
     case A60). Telling a slip from a false comma would need a second comma
     at the new offset, which leaves a whole message misframed between them
     and costs the same sweep.
+34. `tb/scheduler/known_misses.txt` lists three checks of the cases
+    `first_message_lost` and `refresh_message_lost` (design review case
+    A65). After a SYNC every limit reads zero, so a card with cells waiting
+    has no credit until its counter's first message of the new epoch, and
+    its `DOWN_TIME` runs from the resumption. At a far end that keeps the
+    64 us refresh limit and sends that counter last, one lost message puts
+    the next about 128 us after the SYNC, and the card goes down after 87.5
+    to 100 us: a CARD_DOWN cell, its queued unicast cells discarded, its
+    admissions answered drop and a further resynchronization at its next
+    message. A live card waiting for credit in the run state whose
+    advancing message is lost goes down the same way, also before the
+    resume change. The testbench's far end refreshes every counter in 38.4
+    us, so no top-level case meets it. A refresh period of at most about
+    43 us at the far end (Credit link) would keep two periods within 7/8 of
+    `DOWN_TIME`; it is not adopted, and two lost messages of one counter in
+    a row would still take a card down.

@@ -93,6 +93,51 @@ the lanes of the upper banks sit lower, as in Z9:
 
 ![placement by unit, V3 seed 2](units-v3-seed2.png)
 
+## Run Z10: the netlist of 2798b95
+
+Z10 is the layout of 2798b95: V3's synchronizers and the scheduler's resume
+at each counter's own message (`runs/credit-resume`), on the committed
+floorplan. Synthesis: 44,308 LUT4, 3,627 CCU2C, 32,353 FF, 154 DP16KD;
+62,989 of 83,640 logic cells. `make pnr SEEDS="1 2 3 4"` placed and routed
+seeds 1 to 4, `flow/placement_paths.sh` placed seeds 5 to 8, and seed 5
+was then routed as well. Placement estimates in MHz (targets: core 50, fab
+and crd 150, eth_tx and rx 125, host 60, sdram 100):
+
+| Seed | core_clk | fab_sclk | crd_sclk | eth_tx_clk | host_clk | sdram_clock | lowest rx_clk | overused, iteration 1 | 8 | at the stop (iteration) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | | | | | | | | | | strict legaliser did not end in 70 min |
+| 2 | 53.04 | 98.46 | 186.05 | 132.31 | 87.23 | 128.55 | 131.46 | 54,614 | 21,439 | 12,762 (28) |
+| 3 | 49.22 | 116.96 | 203.96 | 132.31 | 85.16 | 121.73 | 153.78 | 54,438 | 22,054 | 15,705 (20), fewest 15,675 |
+| 4 | 51.66 | 111.38 | 207.34 | 130.17 | 75.58 | 133.49 | 163.27 | 54,839 | 21,919 | 15,269 (22) |
+| 5 | 50.39 | 113.66 | 183.52 | 136.80 | 69.55 | 128.19 | 146.78 | 55,420 | 24,769 | 22,089 (10) |
+| 6 | 48.55 | 117.81 | 199.40 | 132.31 | 76.84 | 135.01 | 155.55 | placed only | | |
+| 7 | 53.44 | 111.86 | 164.93 | 132.31 | 83.83 | 130.63 | 164.77 | placed only | | |
+| 8 | | | | | | | | | | strict legaliser did not end in 70 min |
+
+Four of the six placed seeds reach the core clock's 50 MHz, where Z9 had
+three of eight. The core's worst path is still the admission request into
+the scheduler:
+
+     22.55 ns  core.packer.arbiter.admit_card -> core.cell_scheduler.sync_answer   (seed 2)
+
+The fabric clock is lower than in Z9 on the same seeds, a mean of 111.69
+MHz on seeds 2 to 7 against 116.47 (Z9) and 125.62 (Z6). On seed 2 the
+scheduler takes the upper half of the fabric strip and the lanes of the
+upper banks sit below it, and the worst paths are again the cell FIFO
+slices' release flags and the lanes' character select:
+
+     10.56 ns  fabric.cell_fifo[7].slice_fifo.write_reset_edge -> fabric.cell_fifo[7].slice_fifo.read_released
+      8.82 ns  fabric.lanes[10].select.six_unbalanced -> fabric.lanes[10].select.four
+
+![placement by unit, Z10 seed 2](units-z10-seed2.png)
+
+Seeds 2 to 4 routed from 20:51 to 22:47 (1 h 56 min) and seed 5 from 21:52,
+beside the release runs, at a load average of 35 falling to 10, and were
+then stopped with no seed routed. The router took about five minutes an
+iteration, and at iteration 8 the seeds stood at 21,439 to 24,769
+overused wires, against 16,874 to 18,701 for Z6 and 17,990 to 21,953 for
+Z9. No hold, crossing or I/O report and no bitstream exist for Z10.
+
 ## Tried and dropped: the core reset on a primary clock net
 
 The core reset was given a DCCA in a copy of the tree, so that a global
@@ -107,4 +152,5 @@ simulation. Neither was taken further.
 
 ## Not run
 
-V1 gives no figures. V3 was placed without routing.
+V1 gives no figures. V3 was placed without routing. Z10 has no routed
+seed, so its routed delays, hold, crossing and I/O checks were not run.
