@@ -407,6 +407,29 @@ its admission requests and leaves it out of multicast credit checks. A card
 comes back up when one of its limits advances, which starts a
 resynchronization.
 
+An error on the credit link holds a waiting card up, because the message
+that it destroyed may have carried the card's advance. The credit receiver
+reports each step of its error count (``MESSAGES_BAD``) on ``credit_error``,
+which reaches the scheduler before any message that ended on the link after
+the error. From that report every card is in doubt. A card in doubt does not
+go down, and its doubt ends when one of its limits advances, when a message
+of a counter that its cells wait for is taken without an advance, or at the
+end of a period of ``DOWN_TIME / 8`` in which its cells did not wait. A card
+whose wait has run out goes down at the end of the first period in which it
+is no longer in doubt.
+
+A live card therefore survives one lost message. The next message of the
+same counter comes within a refresh period (64 us), so a card that had space
+waits for its credit at most twice that, and meanwhile its other counters and
+every counter of other cards keep their refreshes. A dead card's counters are
+still sent in every refresh period, with their limits unchanged, so a dead
+card goes down within ``DOWN_TIME`` of its cells starting to wait when no
+error comes in that time. An error late in the wait defers it to the end of
+the period after the dead card's next message, at most 64 us + ``DOWN_TIME /
+8`` (76.5 us) after the error, and the ports that wait for it can then fill
+(Rates and sizes, Packet buffer). An error rate of more than one in each
+refresh period holds every waiting card up.
+
 Resynchronization stops every data cell. The scheduler takes the far end's
 current epoch ``E`` from any message of a valid class, sends a SYNC control
 cell with epoch ``E + 1`` behind the last data cell, clears every sent count
@@ -475,12 +498,10 @@ A card whose counters have not yet been refreshed counts as waiting for
 credit in the run state, so its ``DOWN_TIME`` runs from the resumption. The
 far end's refresh period (64 us) is below 7/8 of ``DOWN_TIME`` (87.5 us), so
 a card that has space is refreshed, and its limit advances, before it can go
-down, as long as its first message of the epoch arrives. If that message is
-lost on the credit link, the next one can come up to 128 us after the SYNC,
-and a card with cells waiting goes down after 87.5 to 100 us. A lost message
-of a live card that waits for credit in the run state has the same effect.
-Two refresh periods and the message transit within 7/8 of ``DOWN_TIME`` would
-need a refresh period of at most about 43 us.
+down. If its first message of the epoch is lost on the credit link, the next
+one can come up to 128 us after the SYNC, beyond ``DOWN_TIME``, and the
+receiver's report of the error keeps the card up until then (Scheduler and
+credits). A report that comes in the wait state counts in the same way.
 
 The Murphi model ``model/murphi/sync_resend.m`` checks these rules. Its far
 end asserts that no data cell is sent beyond the free space of a counter
@@ -891,6 +912,7 @@ Core top (``fic_core``, core clock)
    credit_valid               in      one credit message, CRC good
    credit_data[55:0]          in      message bytes 0 to 6, byte 0 in 55:48
    credit_link_up             in      credit link aligned (synchronized)
+   credit_error               in      the receiver's error count stepped
    reg_req, reg_write         in      register bus
    reg_addr[15:0]             in
    reg_wdata[31:0]            in
@@ -1036,7 +1058,8 @@ every unit to the device pins.
    credit_rx       ``#(TRAINING, MIN_RUN)``; ``crd_sclk`` (150 MHz), ``crd_eclk`` (300 MHz),
                    ``crd_reset_n``; pads ``lane_in[1:0]``; ``core_clk``,
                    ``core_reset_n``, ``credit_valid``, ``credit_data[55:0]``,
-                   ``credit_link_up``; ``messages_bad``, ``credit_training``
+                   ``credit_link_up``, ``credit_error``; ``messages_bad``,
+                   ``credit_training``
                    (core clock);
                    ``host_clk``, ``host_reset_n``, ``messages_lost`` (host clock)
    mdio_master     ``clk``, ``reset_n`` (core clock); register-bus slave at

@@ -33,6 +33,7 @@ module scheduler #(
   input  wire            credit_valid,
   input  wire [55:0]     credit_data,
   input  wire            credit_link_up,
+  input  wire            credit_error,
 
   output wire            cell_valid,
   input  wire            cell_ready,
@@ -96,6 +97,7 @@ module scheduler #(
   integer slot;
   integer served_class;
   integer known_class;
+  integer waiting_class;
   integer next_class;
   integer counter;
   integer counted;
@@ -337,6 +339,20 @@ module scheduler #(
   wire [15:0] previous_limit = forward_limit ? msg_limit : stored_limit;
   wire [15:0] limit_delta = msg_limit_in - previous_limit;
 
+  // See whether cells wait for the message's counter
+  reg  [64*CLASSES-1:0] waiting;
+  reg                   msg_blocked;
+  reg  [63:0]           class_waiting;
+
+  always @(*) begin
+    class_waiting = waiting[63:0];
+    for (waiting_class = 1; waiting_class < CLASSES; waiting_class = waiting_class + 1)
+      if (msg_class_in == waiting_class[1:0])
+        class_waiting = waiting[64*waiting_class +: 64];
+  end
+
+  wire        counter_waiting = class_waiting[msg_card_in];
+
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       msg_valid <= 1'b0;
@@ -347,6 +363,7 @@ module scheduler #(
       msg_card <= 6'd0;
       msg_limit <= 16'd0;
       msg_advance <= 1'b0;
+      msg_blocked <= 1'b0;
     end else begin
       msg_valid <= msg_arrived;
       msg_epoch <= msg_epoch_in;
@@ -356,6 +373,7 @@ module scheduler #(
       msg_card <= msg_card_in;
       msg_limit <= msg_limit_in;
       msg_advance <= ~limit_delta[15] & (limit_delta != 16'd0);
+      msg_blocked <= counter_waiting;
     end
 
   // Classify a message. While the restart flag is owed, a message of the own
@@ -504,11 +522,27 @@ module scheduler #(
   wire [63:0]   advance_now = (msg_take & msg_advance) ? (64'd1 << msg_card) : 64'd0;
   wire [63:0]   advanced_period = advanced | advance_now;
 
+  // Doubt every card at an error on the credit link, because the message
+  // lost may have been a waiting card's advance. A message of a counter that
+  // the card waits for, taken without an advance, ends the doubt.
+  reg  [63:0]   doubted;
+  wire [63:0]   stale_now = (msg_take & ~msg_advance & msg_blocked) ? (64'd1 << msg_card) : 64'd0;
+  wire [63:0]   doubt_cleared = advance_now | stale_now | (tick ? ~blocked_seen : 64'd0);
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      doubted <= 64'd0;
+    else if (credit_error)
+      doubted <= {64{1'b1}};
+    else
+      doubted <= doubted & ~doubt_cleared;
+
   always @(*) begin
     going_down = 64'd0;
     for (down_card = 0; down_card < 64; down_card = down_card + 1)
       going_down[down_card] = tick & blocked_seen[down_card] & ~advanced_period[down_card] &
-                              ~card_down[down_card] & (strikes[3*down_card +: 3] == 3'd7);
+                              ~card_down[down_card] & ~doubted[down_card] &
+                              (strikes[3*down_card +: 3] == 3'd7);
   end
 
   always @(posedge clk or negedge reset_n)
@@ -528,9 +562,9 @@ module scheduler #(
       advanced <= advance_now;
       for (strike_card = 0; strike_card < 64; strike_card = strike_card + 1)
         if (advanced_period[strike_card] || !blocked_seen[strike_card] || card_down[strike_card] ||
-            strikes[3*strike_card +: 3] == 3'd7)
+            (strikes[3*strike_card +: 3] == 3'd7 && !doubted[strike_card]))
           strikes[3*strike_card +: 3] <= 3'd0;
-        else
+        else if (strikes[3*strike_card +: 3] != 3'd7)
           strikes[3*strike_card +: 3] <= strike_step(strikes[3*strike_card +: 3]);
     end else begin
       tick_count <= tick_count + 21'd1;
@@ -645,8 +679,10 @@ module scheduler #(
       multicast_credit[class_index] = &(~member[64*class_index +: 64] | has_token[64*class_index +: 64]);
       eligible[65*class_index +: 64] = nonempty[64*class_index +: 64] & has_token[64*class_index +: 64] & ~card_down;
       eligible[65*class_index + 64] = multicast_ready[class_index] & multicast_credit[class_index];
-      blocked = blocked | (nonempty[64*class_index +: 64] & ~has_token[64*class_index +: 64]) |
-                ({64{multicast_ready[class_index]}} & member[64*class_index +: 64] & ~has_token[64*class_index +: 64]);
+      waiting[64*class_index +: 64] = (nonempty[64*class_index +: 64] & ~has_token[64*class_index +: 64]) |
+                                      ({64{multicast_ready[class_index]}} & member[64*class_index +: 64] &
+                                       ~has_token[64*class_index +: 64]);
+      blocked = blocked | waiting[64*class_index +: 64];
     end
     blocked = blocked & ~card_down;
   end

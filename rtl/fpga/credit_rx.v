@@ -16,6 +16,7 @@ module credit_rx #(
   output wire        credit_valid,
   output wire [55:0] credit_data,
   output wire        credit_link_up,
+  output reg         credit_error,
   output reg  [31:0] messages_bad,
   output wire [31:0] credit_training,
 
@@ -824,6 +825,7 @@ module credit_rx #(
     if (!core_reset_n) begin
       bad_gray_delayed <= 4'd0;
       bad_seen <= 4'd0;
+      credit_error <= 1'b0;
       messages_bad <= 32'd0;
       heartbeat_previous <= 1'b0;
       clock_silent <= 8'd0;
@@ -837,6 +839,13 @@ module credit_rx #(
       // seen after a reset is followed, not added.
       bad_gray_delayed <= bad_gray_core;
       bad_seen <= gray_to_binary(bad_gray_delayed);
+
+      // Report each step of the count at once, ahead of the message FIFO's
+      // path, so that the scheduler hears of a lost message before any
+      // message that came after it. The report is not held back by
+      // crd_settled, since a false one only delays a card down.
+      credit_error <= bad_gray_core != bad_gray_delayed;
+
       if (crd_settled)
         messages_bad <= messages_bad + {28'd0, bad_new};
 

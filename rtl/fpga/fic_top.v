@@ -286,6 +286,7 @@ module fic_top #(
   wire         credit_valid;
   wire [55:0]  credit_data;
   wire         credit_link_up;
+  wire         credit_error;
   wire         core_ack;
   wire         core_error;
   wire [31:0]  core_rdata;
@@ -310,6 +311,7 @@ module fic_top #(
     .credit_valid(credit_valid),
     .credit_data(credit_data),
     .credit_link_up(credit_link_up),
+    .credit_error(credit_error),
     .reg_req(core_req),
     .reg_write(core_write),
     .reg_addr(core_addr),
@@ -395,6 +397,7 @@ module fic_top #(
     .credit_valid(credit_valid),
     .credit_data(credit_data),
     .credit_link_up(credit_link_up),
+    .credit_error(credit_error),
     .messages_bad(messages_bad),
     .credit_training(credit_training),
     .board_reset_n(board_reset_n),

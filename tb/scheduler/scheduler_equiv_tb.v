@@ -52,7 +52,7 @@ module scheduler_equiv_tb #(
     .cell_in_valid(cell_in_valid), .cell_in_ready(out_new[3]), .cell_in_data(cell_in_data),
     .buffer_level(out_new[12:4]), .mcast_dequeued(out_new[42:13]),
     .bitmap_read(out_new[43]), .bitmap_group(out_new[53:44]), .bitmap(bitmap),
-    .credit_valid(credit_valid), .credit_data(credit_data), .credit_link_up(credit_link_up),
+    .credit_valid(credit_valid), .credit_data(credit_data), .credit_link_up(credit_link_up), .credit_error(1'b0),
     .cell_valid(out_new[54]), .cell_ready(cell_ready), .cell_data(out_new[342:55]),
     .cell_last(out_new[343]), .trace_valid(out_new[344]), .trace_header(out_new[408:345]),
     .reg_select(reg_select), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),

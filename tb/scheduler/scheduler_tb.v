@@ -37,6 +37,7 @@ module scheduler_tb #(
   wire         credit_valid;
   wire [55:0]  credit_data;
   wire         credit_link_up;
+  reg          credit_error = 1'b0;
   wire         cell_valid;
   reg          cell_ready = 1'b1;
   wire [287:0] cell_data;
@@ -63,6 +64,7 @@ module scheduler_tb #(
     .buffer_level(buffer_level), .mcast_dequeued(mcast_dequeued),
     .bitmap_read(bitmap_read), .bitmap_group(bitmap_group), .bitmap(bitmap),
     .credit_valid(credit_valid), .credit_data(credit_data), .credit_link_up(credit_link_up),
+    .credit_error(credit_error),
     .cell_valid(cell_valid), .cell_ready(cell_ready), .cell_data(cell_data), .cell_last(cell_last),
     .trace_valid(trace_valid), .trace_header(trace_header),
     .reg_select(reg_select), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
