@@ -43,12 +43,20 @@ REGIONS = [
     # bridge sat at x 10 to 29, and the placement estimate of usb_clk fell
     # to 50.53 to 66.05 MHz (runs/fpga-pnr-9).
     ("host", 40, 2, 69, 12, ["bridge"]),
+
+    # Scheduler in the lower half, below the strip beside lanes 0 to 7. The
+    # static placer's analytic stage does not see regions, so the scheduler
+    # took that part of the strip and the legaliser moved the upper lanes'
+    # logic away from their pins (runs/fpga-pnr-18).
+    ("scheduler", 2, 48, 124, 93, ["core.cell_scheduler"]),
 ]
 
 # Core-clock cells named after a credit receiver net stay out of the credit
 # region. Held there, a core carry chain sat 83 tiles from its sources and
 # became the worst core path of a placement (runs/fpga-pnr-13, run Y3).
-EXCLUDED_CLOCKS = {"credits": ("core_clk",)}
+# The bridge's core-clock side stays out of the host region as well, because
+# the register bus runs from it to the scheduler in the lower half.
+EXCLUDED_CLOCKS = {"credits": ("core_clk",), "host": ("core_clk",)}
 
 # A region holds at most this share of the sites of each cell type, so the
 # static placer's legaliser, which rips up and retries without limit, always

@@ -233,6 +233,10 @@ after a later crd_rx reset or lost clock when the kept taps pass their check
    credit_valid        out    one good message, one cycle
    credit_data[55:0]   out    message bytes 0 to 6, byte 0 in bits 55:48
    credit_link_up      out    link aligned and clocked, core clock
+   credit_error        out    one-cycle pulse at each step of the count of
+                              dropped messages, core clock, ahead of the
+                              message FIFO (specification, Scheduler and
+                              credits)
    messages_bad        out    32-bit count of dropped messages, core clock
    credit_training     out    CREDIT_TRAINING word, core clock
    board_reset_n       in     board reset pin, clears the MESSAGES_LOST counts,

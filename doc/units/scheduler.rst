@@ -36,6 +36,7 @@ behaviour that you see at each group of ports.
    ``bitmap_read/group``, ``bitmap``   out/in  group bitmap, two cycles after the read
    ``credit_valid/data``               in      one credit message (bytes 0 to 6)
    ``credit_link_up``                  in      credit link aligned, already synchronized
+   ``credit_error``                    in      the credit receiver's error count stepped
    ``cell_valid/ready/data/last``      out/in  two 288-bit beats a cell, beat 0 first
    ``trace_valid``, ``trace_header``   out     one pulse per cell sent, data or control
    ``reg_*``                           --      register block 0x4000
@@ -554,6 +555,18 @@ advance, clears its strikes. At the eighth strike in a row the card is marked
 down, between 7/8 of ``DOWN_TIME`` and ``DOWN_TIME`` after its cells began to
 wait. Outside the run state the strikes are cleared, so a lost link or a
 resynchronization never marks a card down.
+
+A pulse on ``credit_error`` puts every card in doubt, in any state. A card in
+doubt keeps its eighth strike and is not marked down. Its doubt ends when
+one of its limits advances, when a message of a counter that its cells wait
+for is taken without an advance (the waiting is read for the message's card
+and class as the message is registered), or at the end of a period in which
+its cells did not wait. A card that holds its eighth strike is then marked
+down at the end of the next period in which it waited without an advance.
+The report of the error reaches the unit at least one cycle before a
+message that ended on the credit link after the error, so a lost message
+whose advance would have cleared the strikes is always reported before a
+tick could mark its card down.
 
 When a card goes down, the scheduler:
 
