@@ -377,6 +377,35 @@ SYNC, CARD_DOWN and data cells, a down card's advancing message, and every
 row of the Credit outage table on its own terms. It also found the README's
 known issue 25 out of date, which is now corrected.
 
+Cases A68 to A72 were worked through the hold of a waiting card after an
+error on the credit link (81077fb), with the RTL of 7e32b6b beside it. The
+cases ran in copies of the scheduler testbench and of ``tb_credit_errors``
+with two and three classes, and are not yet in the repository. These held.
+In 612 error cases on a trained link, every lost message was reported on
+``credit_error`` no later than the core cycle in which it would have been
+offered, reckoned from the message before it, 0 to 8 cycles ahead of that
+cycle and 5 to 13 cycles ahead of the next message delivered. The cases
+flipped every bit of every character of a message and of the idle column
+after it on either lane, three times over, and sent bursts of 2 to 9
+characters from a start, from the last data column and from the idle column,
+and 388 messages were lost with the link up. The doubt is set on the core
+edge after the report and a message is taken two edges after it is offered,
+so no period can end between a lost message and its doubt. Bursts of four
+characters or more retrain the lanes and the link falls. A burst across the
+end of one message and the next start loses two messages for one step of
+``MESSAGES_BAD``, which the doubt of every card covers. A core reset alone
+and a crd_rx reset alone each give one report without a line error while the
+count is not a multiple of 16, so every card is in doubt when data resume. A
+card's doubt then ends within one refresh period of its cells starting to
+wait, before 7/8 of ``DOWN_TIME``. Worked by reading, a message dropped when
+a lane loses alignment is not reported, but ``credit_link_up`` falls before
+it could have been taken and the link state clears the strikes. A report in
+the sweep, learn, flush or wait state carries its doubt into the run state.
+A live card that waits only for the counter whose message was lost stays up,
+and A65's cases ``first_message_lost`` and ``refresh_message_lost`` pass on
+81077fb when their loss is reported, where they fail on 7e32b6b. A loss in
+the link state, after realignment, was worked by reading only.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -1456,6 +1485,123 @@ known issue 25 out of date, which is now corrected.
      - None. The top-level far end starts its epoch when the connector is
        back, before the link trains, so no case has a far end that changes
        epoch later.
+   * - A68
+     - Card 9 has cells of class 0 and class 1 queued. The far end holds its
+       class 0 space, so that counter is refreshed once a 64 us round with
+       its limit unchanged, while class 1 frees cells and its advance comes
+       late in each round. Class 1's message of one round is lost and
+       reported. The class 0 refresh 301 cycles later is a message of a
+       counter that the card's cells wait for, taken without an advance, so
+       it ends the doubt, and card 9 goes down 2,272 cycles after the loss
+       and 927 cycles before class 1's next message would have come. Its
+       queued cells are discarded (4 counted), its admissions are answered
+       drop, and its next advance starts a resynchronization. With the
+       message delivered it stays up. A member card of a class 1 group whose
+       class 1 space is held goes down in the same way when its class 0
+       advance is lost. The lost message can belong to any counter, so a
+       message of another counter shows nothing about it. Card 9 goes down
+       in the same cycles with two and three classes on 81077fb, and on
+       7e32b6b.
+     - high
+     - Open. Proposed: keep the doubt per counter. A report sets a bit on
+       every counter, each message clears its own counter's bit, and a card
+       stays in doubt while a counter that its cells wait for is in doubt. A
+       dead card is then held no longer than now, for at most one refresh
+       period after the error. One timer of a refresh period from the last
+       report would cost less logic but holds every card for the whole
+       period.
+     - ``tb/scheduler`` cases with card 9's class 0 held and its class 1
+       message lost, and with a class 1 group held and its class 0 message
+       lost, each with the report raised, listed as misses until the fix.
+       The case of a card that waits only for the lost counter stays beside
+       them as the passing form.
+   * - A69
+     - Dead card 21 frees no cell and each of its counters is refreshed once
+       in 64 us with its limit unchanged. Its refresh comes 5,065 cycles
+       (101.3 us) into its wait, in its last period, and one error follows 4
+       cycles later. The doubt then lasts until its next refresh, and the
+       card is marked down 8,853 cycles (177.06 us) after its cells began to
+       wait (179.02 us with two classes), against 104.58 us with no error
+       and 110.26 us on 7e32b6b, which does not see the error. With one
+       error 4 cycles after each of its refreshes, one a refresh period and
+       far below the four in 6.83 us that retrain a lane, it was still up
+       after 2.07 ms (2.10 ms with two classes). A port whose head packet
+       waits for the card reads nothing, and a port buffer holds 115.6 us of
+       65-byte frames (specification, Rates and sizes, Packet buffer), so
+       each such port drops frames for every card, and each group of which
+       the card is a member stops.
+     - high
+     - Open. No bound on the hold keeps both cases whole. At the 64 us
+       refresh limit a live card whose advance is lost waits up to about 128
+       us, longer than a port behind it holds, and a dead card must be cut
+       out within 115.6 us. Proposed: the far end's refresh period of at
+       most 40 us from A65, with which two periods and the transit fit below
+       7/8 of ``DOWN_TIME`` and no hold is needed. A ninth strike that takes
+       a card down in doubt or not, with ``DOWN_TIME`` lowered to 4,600
+       cycles (92 us), would cut a dead card out within 10/8 of
+       ``DOWN_TIME`` (115 us, see A72) and keep only the live cards whose
+       next message comes by then.
+     - ``tb/scheduler`` cases of a dead card with one error after its
+       refresh in its last period (marked down within 5,780 cycles of its
+       wait) and with an error after each refresh, listed as misses until
+       the fix. A top-level case with a dead card and credit link errors
+       would show the port drops, and was not run.
+   * - A70
+     - No test drives ``credit_error`` into the scheduler. ``tb/scheduler``
+       and ``scheduler_equiv_tb`` tie it low, and ``tb_credit_errors`` does
+       not check it, so the doubt, its clears and the strikes held at seven
+       are not exercised. At 81077fb ``tb/scheduler/run.sh`` (three classes)
+       passes 47 of 49 cases, with the three listed checks of
+       ``first_message_lost`` and ``refresh_message_lost`` still failing,
+       and A65 and README known issue 34 still describe the card going down.
+       With the report raised in the cycle of the lost message, both cases
+       pass on 81077fb with two and three classes and fail on 7e32b6b.
+     - low
+     - Open. Proposed: ``send_rounds`` raises ``credit_error`` with the
+       message it loses, the three checks leave ``known_misses.txt``, A65
+       and known issue 34 are brought up to date, the equivalence bench
+       drives the input at random on both sides, and ``tb_credit_errors``
+       checks that each lost message is reported before the next message is
+       offered.
+     - The ``tb/scheduler`` run at 81077fb and the two cases with the report
+       raised, on 81077fb and on 7e32b6b.
+   * - A71
+     - The specification states the hold in Scheduler and credits, but Rates
+       and sizes, Packet buffer, still says that a dead card is cut out
+       before a port that waits for it overflows, and the scheduler unit
+       page, Card down, marks a card down at its eighth strike with no word
+       of the doubt or of ``credit_error``. In Scheduler and credits, the
+       sentence that a live card survives one lost message fails in A68. The
+       sentence that more than one error in each refresh period holds every
+       waiting card up does not describe the RTL either. With one error
+       every 500 cycles (10 us, 6.4 in each refresh period) dead card 21
+       went down 7,281 cycles (145.62 us) after its wait began with three
+       classes and 5,374 cycles (107.48 us) with two, because the hold needs
+       an error between each unchanged refresh of the card and the next
+       period end.
+     - low
+     - Open. Proposed: the rule is stated once in Scheduler and credits with
+       the fixes of A68 and A69, the unit page refers to it and says that
+       the strikes stay at seven while a card is in doubt, and Packet buffer
+       gives the cut-out bound that follows, with the condition under which
+       errors hold a dead card up.
+     - Review of the text.
+   * - A72
+     - The period in which a card's last advance is taken gives no strike,
+       even when its cells wait for a token for the rest of it, so a card
+       whose cells begin to wait early in that period goes down up to nine
+       periods later. Dead card 21 with no error was marked down 5,229
+       cycles (104.58 us) after the first cycle in which its cells waited
+       for a token after its last advance on 81077fb, and 5,513 cycles
+       (110.26 us) on 7e32b6b. The specification gives 7/8 of ``DOWN_TIME``
+       to ``DOWN_TIME``, and the new paragraph on a dead card within
+       ``DOWN_TIME`` of its wait, so the margin to the 115.6 us of the port
+       buffers is 3.1 us and not 15.6 us.
+     - low
+     - Open. Proposed: state the bound as 7/8 to 9/8 of ``DOWN_TIME`` (87.5
+       to 112.5 us) in Scheduler and credits and in Packet buffer.
+     - A ``tb/scheduler`` dead card case that checks its CARD_DOWN against
+       9/8 of ``DOWN_TIME`` from the first cycle its cells wait.
 
 Three unicast classes
 ^^^^^^^^^^^^^^^^^^^^^
