@@ -400,35 +400,37 @@ the learn state, or in a wait for a message, with no data cell sent, until it
 sends again.
 
 A card goes down when its cells have waited for its credit, without any of
-its limits advancing, for between 7/8 of ``DOWN_TIME`` and ``DOWN_TIME``. The
-scheduler then sends a CARD_DOWN control cell, discards the card's queued
-unicast cells (counted), refuses its arriving unicast cells, answers drop to
-its admission requests and leaves it out of multicast credit checks. A card
-comes back up when one of its limits advances, which starts a
-resynchronization.
+its limits advancing, for between 7/8 and 9/8 of ``DOWN_TIME``. The scheduler
+then sends a CARD_DOWN control cell, discards the card's queued unicast cells
+(counted), refuses its arriving unicast cells, answers drop to its admission
+requests and leaves it out of multicast credit checks. A card comes back up
+when one of its limits advances, which starts a resynchronization.
 
 An error on the credit link holds a waiting card up, because the message
 that it destroyed may have carried the card's advance. The credit receiver
 reports each step of its error count (``MESSAGES_BAD``) on ``credit_error``,
 which reaches the scheduler before any message that ended on the link after
-the error. From that report every card is in doubt. A card in doubt does not
-go down, and its doubt ends when one of its limits advances, when a message
-of a counter that its cells wait for is taken without an advance, or at the
-end of a period of ``DOWN_TIME / 8`` in which its cells did not wait. A card
-whose wait has run out goes down at the end of the first period in which it
-is no longer in doubt.
+the error. From that report every counter is in doubt until its next message
+is taken, whether or not that message advances its limit, since limits are
+cumulative. A card whose wait has run out while one of its counters is in
+doubt goes down at the end of the first period of ``DOWN_TIME / 8`` in which
+none of them is, and at the latest four periods after it would have gone
+down without the error.
 
-A live card therefore survives one lost message. The next message of the
-same counter comes within a refresh period (64 us), so a card that had space
-waits for its credit at most twice that, and meanwhile its other counters and
-every counter of other cards keep their refreshes. A dead card's counters are
-still sent in every refresh period, with their limits unchanged, so a dead
-card goes down within ``DOWN_TIME`` of its cells starting to wait when no
-error comes in that time. An error late in the wait defers it to the end of
-the period after the dead card's next message, at most 64 us + ``DOWN_TIME /
-8`` (76.5 us) after the error, and the ports that wait for it can then fill
-(Rates and sizes, Packet buffer). An error rate of more than one in each
-refresh period holds every waiting card up.
+A live card therefore survives one lost message in a wait. The lost
+counter's next message comes within a refresh period (64 us), so the card
+waits at most two refresh periods and the message transit, 129.3 us, for its
+credit, within the 11/8 of ``DOWN_TIME`` (137.5 us) that the hold allows at
+the least. This needs a ``DOWN_TIME`` of at least 94 us. Two lost messages of
+one counter in one wait can still take a live card down.
+
+A dead card's counters are still sent in every refresh period, with their
+limits unchanged. With no error in its wait, a dead card goes down between
+87.5 and 112.5 us after its cells begin to wait. An error in that time
+defers it to the end of the period after the last of its counters' next
+messages, at most 64 us and a period after the error and never beyond 13/8
+of ``DOWN_TIME`` (162.5 us), and the ports that wait for it can then fill
+(Rates and sizes, Packet buffer).
 
 Resynchronization stops every data cell. The scheduler takes the far end's
 current epoch ``E`` from any message of a valid class, sends a SYNC control
@@ -1186,8 +1188,10 @@ packet waits for its card), a port holds the frames below before it drops.
    =====  ====  ======  =========  ==========
 
 The buffer absorbs at least 115.6 us of line rate (65-byte frames, which
-waste 31 of every 96 bytes). ``DOWN_TIME`` (100 us) is below that, so a dead
-card is cut out before a port that waits for it overflows.
+waste 31 of every 96 bytes). A dead card is cut out at most 9/8 of
+``DOWN_TIME`` (112.5 us) after its cells begin to wait, below that, so it is
+cut out before a port that waits for it overflows, unless an error on the
+credit link falls in its wait (Scheduler and credits).
 
 When six ports send 2,000-byte frames in phase to one card, the last port in
 the round-robin waits for five frames, 5 x 2,004 bytes at 768 MB/s (12.0 M

@@ -552,21 +552,21 @@ card gets a strike at the end of a period in which one of its cells waited
 for a token (a unicast head, or a multicast head of which it is an up member)
 and none of its limits advanced. A period without waiting, or with an
 advance, clears its strikes. At the eighth strike in a row the card is marked
-down, between 7/8 of ``DOWN_TIME`` and ``DOWN_TIME`` after its cells began to
-wait. Outside the run state the strikes are cleared, so a lost link or a
-resynchronization never marks a card down.
+down, between 7/8 and 9/8 of ``DOWN_TIME`` after its cells began to wait
+(7/8 when they began at the end of a period without an advance, 9/8 when
+they began at the start of a period with one). Outside the run state the
+strikes are cleared, so a lost link or a resynchronization never marks a
+card down.
 
-A pulse on ``credit_error`` puts every card in doubt, in any state. A card in
-doubt keeps its eighth strike and is not marked down. Its doubt ends when
-one of its limits advances, when a message of a counter that its cells wait
-for is taken without an advance (the waiting is read for the message's card
-and class as the message is registered), or at the end of a period in which
-its cells did not wait. A card that holds its eighth strike is then marked
-down at the end of the next period in which it waited without an advance.
-The report of the error reaches the unit at least one cycle before a
-message that ended on the credit link after the error, so a lost message
-whose advance would have cleared the strikes is always reported before a
-tick could mark its card down.
+A pulse on ``credit_error`` puts all 192 counters in doubt (128 with two
+classes), in any state, and the next message taken of each counter ends its
+doubt. A card whose eighth strike comes while one of its counters is in doubt
+keeps counting strikes, and it is marked down at the first tick after that at
+which none of its counters is in doubt, or at its twelfth strike. The strike
+count is four bits per card. The report of the error reaches the unit at
+least one cycle before a message that ended on the credit link after the
+error, so a lost message whose advance would have cleared the strikes is
+always reported before a tick could mark its card down.
 
 When a card goes down, the scheduler:
 
@@ -586,8 +586,11 @@ card up, so a card that is still dead goes down again after ``DOWN_TIME``.
 
 The default ``DOWN_TIME`` is 5,000 cycles (100 us). It must be longer than the
 time that a live but congested card can go without freeing a cell, and
-shorter than the 115.6 us of line rate that the packet buffers absorb, so a
-dead card is cut out before the ingress ports overflow behind it.
+shorter than 8/9 of the 115.6 us of line rate that the packet buffers
+absorb, so a dead card is cut out before the ingress ports overflow behind
+it. With the hold after a credit-link error, a ``DOWN_TIME`` of at least
+94 us keeps a live card up through one lost message at the far end's 64 us
+refresh period.
 
 Reset
 ^^^^^

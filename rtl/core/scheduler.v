@@ -90,6 +90,7 @@ module scheduler #(
   integer fetch_scan;
   integer fetch_index;
   integer class_index;
+  integer doubt_class;
   integer pick_class;
   integer discard_scan;
   integer discard_bit;
@@ -97,7 +98,6 @@ module scheduler #(
   integer slot;
   integer served_class;
   integer known_class;
-  integer waiting_class;
   integer next_class;
   integer counter;
   integer counted;
@@ -339,20 +339,6 @@ module scheduler #(
   wire [15:0] previous_limit = forward_limit ? msg_limit : stored_limit;
   wire [15:0] limit_delta = msg_limit_in - previous_limit;
 
-  // See whether cells wait for the message's counter
-  reg  [64*CLASSES-1:0] waiting;
-  reg                   msg_blocked;
-  reg  [63:0]           class_waiting;
-
-  always @(*) begin
-    class_waiting = waiting[63:0];
-    for (waiting_class = 1; waiting_class < CLASSES; waiting_class = waiting_class + 1)
-      if (msg_class_in == waiting_class[1:0])
-        class_waiting = waiting[64*waiting_class +: 64];
-  end
-
-  wire        counter_waiting = class_waiting[msg_card_in];
-
   always @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       msg_valid <= 1'b0;
@@ -363,7 +349,6 @@ module scheduler #(
       msg_card <= 6'd0;
       msg_limit <= 16'd0;
       msg_advance <= 1'b0;
-      msg_blocked <= 1'b0;
     end else begin
       msg_valid <= msg_arrived;
       msg_epoch <= msg_epoch_in;
@@ -373,7 +358,6 @@ module scheduler #(
       msg_card <= msg_card_in;
       msg_limit <= msg_limit_in;
       msg_advance <= ~limit_delta[15] & (limit_delta != 16'd0);
-      msg_blocked <= counter_waiting;
     end
 
   // Classify a message. While the restart flag is owed, a message of the own
@@ -514,7 +498,7 @@ module scheduler #(
   reg  [63:0]   blocked_seen;
   reg  [63:0]   blocked_now;
   reg  [63:0]   advanced;
-  reg  [3*64-1:0] strikes;
+  reg  [4*64-1:0] strikes;
   reg  [63:0]   going_down;
   wire          in_run = state == S_RUN;
   wire [20:0]   down_period = (down_time[23:3] == 21'd0) ? 21'd1 : down_time[23:3];
@@ -522,27 +506,38 @@ module scheduler #(
   wire [63:0]   advance_now = (msg_take & msg_advance) ? (64'd1 << msg_card) : 64'd0;
   wire [63:0]   advanced_period = advanced | advance_now;
 
-  // Doubt every card at an error on the credit link, because the message
-  // lost may have been a waiting card's advance. A message of a counter that
-  // the card waits for, taken without an advance, ends the doubt.
-  reg  [63:0]   doubted;
-  wire [63:0]   stale_now = (msg_take & ~msg_advance & msg_blocked) ? (64'd1 << msg_card) : 64'd0;
-  wire [63:0]   doubt_cleared = advance_now | stale_now | (tick ? ~blocked_seen : 64'd0);
+  // Doubt every counter at an error on the credit link, because the message
+  // lost may have been its advance, until its next message is taken. A card
+  // with a counter in doubt keeps its eighth strike for up to four more
+  // periods, past the two refresh periods in which a live card's next
+  // message must come.
+  reg  [64*CLASSES-1:0] doubted;
+  reg  [63:0]           card_doubted;
+  wire [7:0]            msg_counter = {msg_class, msg_card};
+  wire [64*CLASSES-1:0] message_seen = msg_take ? ({{(64*CLASSES-1){1'b0}}, 1'b1} << msg_counter) :
+                                                  {(64*CLASSES){1'b0}};
 
   always @(posedge clk or negedge reset_n)
     if (!reset_n)
-      doubted <= 64'd0;
+      doubted <= {(64*CLASSES){1'b0}};
     else if (credit_error)
-      doubted <= {64{1'b1}};
+      doubted <= {(64*CLASSES){1'b1}};
     else
-      doubted <= doubted & ~doubt_cleared;
+      doubted <= doubted & ~message_seen;
+
+  always @(*) begin
+    card_doubted = 64'd0;
+    for (doubt_class = 0; doubt_class < CLASSES; doubt_class = doubt_class + 1)
+      card_doubted = card_doubted | doubted[64*doubt_class +: 64];
+  end
 
   always @(*) begin
     going_down = 64'd0;
     for (down_card = 0; down_card < 64; down_card = down_card + 1)
       going_down[down_card] = tick & blocked_seen[down_card] & ~advanced_period[down_card] &
-                              ~card_down[down_card] & ~doubted[down_card] &
-                              (strikes[3*down_card +: 3] == 3'd7);
+                              ~card_down[down_card] &
+                              (((strikes[4*down_card +: 4] >= 4'd7) & ~card_doubted[down_card]) |
+                               (strikes[4*down_card +: 4] == 4'd11));
   end
 
   always @(posedge clk or negedge reset_n)
@@ -550,22 +545,22 @@ module scheduler #(
       tick_count <= 21'd0;
       blocked_seen <= 64'd0;
       advanced <= 64'd0;
-      strikes <= {(3*64){1'b0}};
+      strikes <= {(4*64){1'b0}};
     end else if (!in_run) begin
       tick_count <= 21'd0;
       blocked_seen <= 64'd0;
       advanced <= 64'd0;
-      strikes <= {(3*64){1'b0}};
+      strikes <= {(4*64){1'b0}};
     end else if (tick) begin
       tick_count <= 21'd0;
       blocked_seen <= blocked_now;
       advanced <= advance_now;
       for (strike_card = 0; strike_card < 64; strike_card = strike_card + 1)
         if (advanced_period[strike_card] || !blocked_seen[strike_card] || card_down[strike_card] ||
-            (strikes[3*strike_card +: 3] == 3'd7 && !doubted[strike_card]))
-          strikes[3*strike_card +: 3] <= 3'd0;
-        else if (strikes[3*strike_card +: 3] != 3'd7)
-          strikes[3*strike_card +: 3] <= strike_step(strikes[3*strike_card +: 3]);
+            going_down[strike_card])
+          strikes[4*strike_card +: 4] <= 4'd0;
+        else
+          strikes[4*strike_card +: 4] <= strike_step(strikes[4*strike_card +: 4]);
     end else begin
       tick_count <= tick_count + 21'd1;
       blocked_seen <= blocked_seen | blocked_now;
@@ -679,10 +674,8 @@ module scheduler #(
       multicast_credit[class_index] = &(~member[64*class_index +: 64] | has_token[64*class_index +: 64]);
       eligible[65*class_index +: 64] = nonempty[64*class_index +: 64] & has_token[64*class_index +: 64] & ~card_down;
       eligible[65*class_index + 64] = multicast_ready[class_index] & multicast_credit[class_index];
-      waiting[64*class_index +: 64] = (nonempty[64*class_index +: 64] & ~has_token[64*class_index +: 64]) |
-                                      ({64{multicast_ready[class_index]}} & member[64*class_index +: 64] &
-                                       ~has_token[64*class_index +: 64]);
-      blocked = blocked | waiting[64*class_index +: 64];
+      blocked = blocked | (nonempty[64*class_index +: 64] & ~has_token[64*class_index +: 64]) |
+                ({64{multicast_ready[class_index]}} & member[64*class_index +: 64] & ~has_token[64*class_index +: 64]);
     end
     blocked = blocked & ~card_down;
   end
@@ -1623,9 +1616,10 @@ module scheduler #(
     end
 
   // Count a strike bit by bit, which maps to fewer cells than a carry chain
-  function [2:0] strike_step;
-    input [2:0] count;
-    strike_step = {count[2] ^ (count[1] & count[0]), count[1] ^ count[0], ~count[0]};
+  function [3:0] strike_step;
+    input [3:0] count;
+    strike_step = {count[3] ^ (count[2] & count[1] & count[0]), count[2] ^ (count[1] & count[0]),
+                   count[1] ^ count[0], ~count[0]};
   endfunction
 
   // Build a control cell header
