@@ -37,4 +37,21 @@ if [ -n "$UNLISTED" ]; then
   echo "run_icarus: FAIL, resume cases $SUMMARY"
   exit 1
 fi
-echo "run_icarus: PASS, resume cases $SUMMARY, each failing check a listed miss"
+echo "run_icarus: resume cases $SUMMARY, each failing check a listed miss"
+
+# Run the card-down cases with an error on the credit link in the same way
+echo "run_icarus: simulating the card-down cases"
+vvp -n "$BUILD/scheduler_tb.vvp" +card_down | tee "$BUILD/card_down.log"
+DOWN_SUMMARY=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$BUILD/card_down.log" | tail -n 1)
+if [ -z "$DOWN_SUMMARY" ]; then
+  echo "run_icarus: FAIL, no result line from the card-down cases"
+  exit 1
+fi
+grep '^  FAIL   ' "$BUILD/card_down.log" | sed 's/^  FAIL   //' | sort -u > "$BUILD/card_down.failing"
+UNLISTED=$(comm -23 "$BUILD/card_down.failing" "$BUILD/resume.listed" | sed 's/^/run_icarus: not a listed miss: /')
+if [ -n "$UNLISTED" ]; then
+  echo "$UNLISTED"
+  echo "run_icarus: FAIL, card-down cases $DOWN_SUMMARY"
+  exit 1
+fi
+echo "run_icarus: PASS, resume cases $SUMMARY, card-down cases $DOWN_SUMMARY, each failing check a listed miss"

@@ -1092,6 +1092,8 @@ module scheduler_tb #(
   // Send every counter once a round at a fixed spacing, as a far end at its
   // refresh limit would. The counters of one card come first and its counter
   // under test last, and that counter's message of one round can be lost.
+  // Setting lose_next loses the next message of any counter instead. Each
+  // lost message pulses credit_error, as the receiver reports a drop.
   integer round_index;
   integer round_step;
   integer round_spacing = 14;
@@ -1102,6 +1104,8 @@ module scheduler_tb #(
       $display("far end rounds of %0d cycles", round_cycles);
   integer round_counter;
   integer round_order [0:COUNTERS-1];
+  reg     lose_next = 1'b0;
+  integer error_cycle = -1;
 
   task send_rounds;
     input integer rounds;
@@ -1124,10 +1128,15 @@ module scheduler_tb #(
         for (round_step = 0; round_step < COUNTERS; round_step = round_step + 1) begin
           round_counter = round_order[round_step];
           @(negedge clk);
-          if (round_index == lose_round && round_step == COUNTERS - 1) begin
-            $display("  [cycle %0d] message of card %0d class %0d lost", cycle_count, round_counter % 64,
-                     round_counter / 64);
+          if ((round_index == lose_round && round_step == COUNTERS - 1) || lose_next) begin
+            // Report the loss as the receiver does, in the cycle of the message
+            $display("  [cycle %0d] message of card %0d class %0d lost, error reported", cycle_count,
+                     round_counter % 64, round_counter / 64);
+            lose_next = 1'b0;
+            error_cycle = cycle_count;
+            credit_error = 1'b1;
             @(negedge clk);
+            credit_error = 1'b0;
           end else begin
             offer(far_epoch, far_synced, far_restarted, round_counter / 64, round_counter % 64,
                   base[round_counter] + freed[round_counter]);
@@ -1600,6 +1609,370 @@ module scheduler_tb #(
     end
   endtask
 
+  // The same with that first message lost on the credit link. Its next
+  // message comes one round later, after DOWN_TIME has run out.
+  task first_message_lost;
+    begin
+      begin_test("first_message_lost");
+      first_message_run(1'b1);
+      check(down_card_seen[9] == 0, "card 9, whose first message was lost, stays up");
+      check(stream_dropped[0] == 0, "no packet for card 9 is dropped");
+      end_test;
+    end
+  endtask
+
+  // A live card at a far end that refreshes each counter once a round, in
+  // the run state long after the SYNC, with one of its refreshes lost
+  task refresh_message_lost;
+    begin
+      begin_test("refresh_message_lost");
+      start(8'd120, 1'b1, 1'b1);
+      register_write(12'h002, 32'd4000);
+      add_stream(0, 0, 9, CLASSES - 1, 4);
+      add_stream(1, 0, 20, 0, 4);
+      segment_on = 1'b1;
+      wait_state(3'd4, 20000);
+      wait_announced;
+      wait_cycles(1000);
+      far_quiet = 1'b1;
+      round_spacing = round_cycles / COUNTERS;
+      resume_cycle = cycle_count;
+      send_rounds(2, 64 * (CLASSES - 1) + 9, -1);
+      check(down_card_seen[9] == 0, "card 9 stays up through two rounds at the refresh limit");
+      send_rounds(3, 64 * (CLASSES - 1) + 9, 0);
+      register_read(12'h012);
+      $display("  card 9: %0d cells received, %0d packets dropped, CELLS_DISCARDED %0d, %0d SYNCs",
+               received_unicast[9], stream_dropped[0], read_word, received_sync);
+      check(down_card_seen[9] == 0, "card 9, one of whose refreshes in run was lost, stays up");
+      segment_on = 1'b0;
+      far_quiet = 1'b0;
+      end_test;
+    end
+  endtask
+
+  // Note when the watched card's cells start to wait, the cycle of the last
+  // DOWN_TIME/8 tick, and each message of the watched counter as it reaches
+  // the unit
+  integer      watch_wait_card = 0;
+  reg          watch_blocked = 1'b0;
+  integer      wait_start_cycle = -1;
+  integer      last_tick_cycle = -1;
+  integer      watch_counter = -1;
+  integer      watch_messages = 0;
+  integer      watch_message_cycle = -1;
+  reg  [15:0]  watch_limit = 16'd0;
+  reg          watch_advanced = 1'b0;
+
+  always @(posedge clk) begin
+    watch_blocked <= dut.blocked[watch_wait_card];
+    if (dut.blocked[watch_wait_card] && !watch_blocked)
+      wait_start_cycle <= cycle_count;
+    if (dut.tick)
+      last_tick_cycle <= cycle_count;
+    if (credit_valid && sweep_done && 64 * credit_data[41:40] + credit_data[37:32] == watch_counter) begin
+      watch_messages <= watch_messages + 1;
+      watch_message_cycle <= cycle_count;
+      watch_advanced <= credit_data[31:16] != watch_limit;
+      watch_limit <= credit_data[31:16];
+    end
+  end
+
+  // A CARD_DOWN cell leaves a few frames after the tick that marks its card down
+  localparam DOWN_LATENCY = 20;
+
+  integer doubt_counter;
+  integer doubt_round;
+  integer doubt_mark;
+  integer doubt_tick;
+  integer stale_cycle;
+  integer wait_cycle;
+  integer next_cycle;
+  integer late_cycle;
+  integer first_cell_cycle;
+  integer discarded_before;
+  integer received_before;
+
+  // Wait for the next DOWN_TIME/8 tick, or give up after 10,000 cycles
+  task wait_tick;
+    integer waited;
+    begin
+      mark = last_tick_cycle;
+      waited = 0;
+      while (last_tick_cycle == mark && waited < 10000) begin
+        wait_cycles(1);
+        waited = waited + 1;
+      end
+    end
+  endtask
+
+  // Hand the far end to the rounds once every counter has been sent, and
+  // watch one card and its counter of the lowest class. Card 20 is fed only
+  // where a round is shorter than 7/8 of DOWN_TIME, since it waits for
+  // credit between its refreshes.
+  task doubt_start;
+    input [7:0]   epoch;
+    input integer card;
+    input integer down_time;
+    input integer spacing;
+    begin
+      start(epoch, 1'b1, 1'b1);
+      register_write(12'h002, down_time);
+      if (8 * spacing * COUNTERS < 7 * down_time)
+        add_stream(1, 0, 20, 0, 4);
+      segment_on = 1'b1;
+      wait_state(3'd4, 20000);
+      wait_announced;
+      register_read(12'h012);
+      discarded_before = read_word;
+      far_quiet = 1'b1;
+      round_spacing = spacing;
+      doubt_round = spacing * COUNTERS;
+      doubt_counter = 64 * (CLASSES - 1) + card;
+      watch_wait_card = card;
+      watch_counter = doubt_counter;
+      doubt_mark = watch_messages;
+      error_cycle = -1;
+      $display("  [cycle %0d] rounds of %0d cycles, DOWN_TIME %0d, card %0d class %0d sent last", cycle_count,
+               doubt_round, down_time, card, CLASSES - 1);
+    end
+  endtask
+
+  // A live card waits while its far end has no space, then the far end
+  // frees space and the message with the advance is lost
+  task lost_advance;
+    begin
+      begin_test("lost_advance");
+      doubt_start(8'd130, 9, 5000, 1920 / COUNTERS);
+      card_dead[9] = 1'b1;
+      fork
+        send_rounds(4, doubt_counter, 2);
+        begin
+          // Feed card 9 from its first message, so that it waits within a few
+          // frames, and free its space after its second
+          wait (watch_messages == doubt_mark + 1);
+          add_stream(0, 0, 9, CLASSES - 1, 4);
+          wait (watch_messages == doubt_mark + 2);
+          stale_cycle = watch_message_cycle;
+          wait_cycle = wait_start_cycle;
+          received_before = received_unicast[9];
+          $display("  [cycle %0d] card 9 waits from cycle %0d, its message has %0s advance, the far end frees space",
+                   stale_cycle, wait_start_cycle, watch_advanced ? "an" : "no");
+          check(!watch_advanced && dut.blocked[9] && wait_start_cycle < stale_cycle,
+                "card 9's message while it waits carries no advance");
+          card_dead[9] = 1'b0;
+          wait (watch_messages == doubt_mark + 3);
+          next_cycle = watch_message_cycle;
+          check(received_unicast[9] == received_before && watch_advanced,
+                "card 9 sends nothing until its next message, which advances");
+          while (received_unicast[9] == received_before && cycle_count < next_cycle + 1000)
+            wait_cycles(1);
+          first_cell_cycle = cycle_count;
+        end
+      join
+      $display("  advance lost %0d cycles into the wait, next message %0d cycles into it, first cell %0d cycles after it",
+               error_cycle - wait_cycle, next_cycle - wait_cycle, first_cell_cycle - next_cycle);
+      check(error_cycle > stale_cycle && error_cycle - wait_cycle < 4375,
+            "the advance is lost before 7/8 of DOWN_TIME into the wait");
+      check(next_cycle - wait_cycle > 5000, "card 9's next message comes after DOWN_TIME");
+      check(down_card_seen[9] == 0, "card 9, whose advance was lost, stays up");
+      check(received_down == 0 && received_sync == 1, "no other card goes down, no SYNC follows");
+      check(first_cell_cycle - next_cycle <= 100, "card 9's cells leave within 100 cycles of its next message");
+      check(stream_dropped[0] == 0, "no packet for card 9 is dropped while it waits");
+      register_read(12'h012);
+      check(read_word == discarded_before, "CELLS_DISCARDED does not rise");
+      segment_on = 1'b0;
+      far_quiet = 1'b0;
+      wait_cycles(3000);
+      check(received_data == fifo_write, "every granted cell reached the far end");
+      end_test;
+    end
+  endtask
+
+  // A dead card whose counter is sent in every round with its limit
+  // unchanged. Its second message in the wait comes about 3,900 cycles
+  // after the wait starts, and an error on the credit link can follow it.
+  task dead_card_run;
+    input error;
+    begin
+      doubt_start(error ? 8'd140 : 8'd150, 11, 5000, 3200 / COUNTERS);
+      card_dead[11] = 1'b1;
+      card_lossy[11] = 1'b1;
+      late_cycle = -1;
+      fork
+        send_rounds(4, doubt_counter, -1);
+        begin
+          wait (watch_messages == doubt_mark + 1);
+          wait_cycles(2 * doubt_round - 4400);
+          add_stream(0, 0, 11, CLASSES - 1, 4);
+          wait (watch_messages == doubt_mark + 3);
+          late_cycle = watch_message_cycle;
+          wait_cycle = wait_start_cycle;
+          if (error) begin
+            wait_cycles(20);
+            lose_next = 1'b1;
+          end
+          wait (watch_messages == doubt_mark + 4);
+          next_cycle = watch_message_cycle;
+        end
+      join
+      wait_cycles(1000);
+      $display("  card 11 waits from cycle %0d, messages %0d and %0d cycles into the wait, %0d advances",
+               wait_cycle, late_cycle - wait_cycle, next_cycle - wait_cycle,
+               watch_advanced);
+      if (error)
+        $display("  error %0d cycles into the wait, CARD_DOWN %0d cycles into it, %0d after the next message and %0d after the error",
+                 error_cycle - wait_cycle, down_cycle[11] - wait_cycle, down_cycle[11] - next_cycle,
+                 down_cycle[11] - error_cycle);
+      else
+        $display("  CARD_DOWN %0d cycles into the wait", down_cycle[11] - wait_cycle);
+      check(!watch_advanced && late_cycle - wait_cycle >= 3500 && next_cycle - wait_cycle > 5000,
+            "card 11's messages in its wait carry no advance");
+      check(received_down == down_card_seen[11] && received_sync == 1, "no other card goes down, no SYNC follows");
+      segment_on = 1'b0;
+      far_quiet = 1'b0;
+    end
+  endtask
+
+  task dead_card_late_error;
+    begin
+      begin_test("dead_card_late_error");
+      dead_card_run(1'b1);
+      check(error_cycle > late_cycle && error_cycle - wait_cycle < 4375,
+            "the error follows card 11's message, before 7/8 of DOWN_TIME");
+      check(down_card_seen[11] == 1 && down_cycle[11] > next_cycle,
+            "card 11 does not go down at DOWN_TIME, only after its next message");
+      check(down_card_seen[11] == 1 && down_cycle[11] - next_cycle <= 625 + DOWN_LATENCY,
+            "card 11 goes down within DOWN_TIME/8 of that message");
+      check(down_card_seen[11] == 1 && down_cycle[11] - error_cycle <= 3200 + 625 + DOWN_LATENCY,
+            "card 11 goes down within 64 us + DOWN_TIME/8 of the error");
+      end_test;
+    end
+  endtask
+
+  task dead_card_no_error;
+    begin
+      begin_test("dead_card_no_error");
+      dead_card_run(1'b0);
+      check(down_card_seen[11] == 1 && down_cycle[11] - wait_cycle >= 4375 &&
+            down_cycle[11] - wait_cycle <= 5000 + DOWN_LATENCY,
+            "card 11 goes down between 7/8 of DOWN_TIME and DOWN_TIME into its wait");
+      end_test;
+    end
+  endtask
+
+  // A dead card with an error on the credit link while its cells do not
+  // wait. They start to wait in the period of the error or in the next,
+  // and the card's next message comes after DOWN_TIME (2,000 cycles).
+  task idle_error_run;
+    input same_period;
+    begin
+      doubt_start(same_period ? 8'd170 : 8'd160, 11, 2000, 3200 / COUNTERS);
+      card_dead[11] = 1'b1;
+      card_lossy[11] = 1'b1;
+      fork
+        send_rounds(2, doubt_counter, -1);
+        begin
+          wait (watch_messages == doubt_mark + 1);
+          late_cycle = watch_message_cycle;
+          wait_tick;
+          doubt_tick = last_tick_cycle;
+          wait_cycles(20);
+          lose_next = 1'b1;
+          wait (error_cycle >= 0);
+          if (!same_period)
+            wait_tick;
+          add_stream(0, 0, 11, CLASSES - 1, 4);
+          while (wait_start_cycle <= error_cycle && cycle_count < error_cycle + 2000)
+            wait_cycles(1);
+          wait_cycle = wait_start_cycle;
+          wait (watch_messages == doubt_mark + 2);
+          next_cycle = watch_message_cycle;
+        end
+      join
+      wait_cycles(1000);
+      $display("  error %0d cycles after a tick, card 11 waits from %0d cycles after it, next message %0d cycles into the wait, CARD_DOWN %0d cycles into it",
+               error_cycle - doubt_tick, wait_cycle - doubt_tick, next_cycle - wait_cycle,
+               down_cycle[11] - wait_cycle);
+      check(wait_cycle - doubt_tick >= (same_period ? 0 : 250) &&
+            wait_cycle - doubt_tick < (same_period ? 250 : 500) && next_cycle - wait_cycle > 2000 + DOWN_LATENCY,
+            same_period ? "card 11 waits from the period of the error, next message after DOWN_TIME" :
+                          "card 11 waits from the next period, its next message after DOWN_TIME");
+      check(received_down == down_card_seen[11] && received_sync == 1, "no other card goes down, no SYNC follows");
+      segment_on = 1'b0;
+      far_quiet = 1'b0;
+    end
+  endtask
+
+  task error_before_wait;
+    begin
+      begin_test("error_before_wait");
+      idle_error_run(1'b0);
+      check(down_card_seen[11] == 1 && down_cycle[11] - wait_cycle >= 1750 &&
+            down_cycle[11] - wait_cycle <= 2000 + DOWN_LATENCY,
+            "card 11 goes down as without the error, 7/8 to 1 DOWN_TIME into its wait");
+      end_test;
+    end
+  endtask
+
+  task error_at_wait_start;
+    begin
+      begin_test("error_at_wait_start");
+      idle_error_run(1'b1);
+      check(down_card_seen[11] == 1 && down_cycle[11] > next_cycle,
+            "card 11 does not go down at DOWN_TIME, only after its next message");
+      check(down_card_seen[11] == 1 && down_cycle[11] - next_cycle <= 250 + DOWN_LATENCY,
+            "card 11 goes down within DOWN_TIME/8 of that message");
+      end_test;
+    end
+  endtask
+
+  // A dead card waits, its far end frees one cell just after a DOWN_TIME/8
+  // tick, and the card waits again once that cell has left. The far end
+  // sends only this counter, so no other card may wait.
+  integer advance_cycle;
+
+  task advance_in_wait;
+    begin
+      begin_test("advance_in_wait");
+      start(8'd180, 1'b1, 1'b1);
+      wait_state(3'd4, 20000);
+      wait_announced;
+      far_quiet = 1'b1;
+      doubt_counter = 64 * (CLASSES - 1) + 11;
+      watch_wait_card = 11;
+      card_dead[11] = 1'b1;
+      card_lossy[11] = 1'b1;
+      add_stream(0, 0, 11, CLASSES - 1, 4);
+      segment_on = 1'b1;
+      wait_cycles(3000);
+      wait_cycle = wait_start_cycle;
+      wait_tick;
+      doubt_tick = last_tick_cycle;
+      wait_cycles(5);
+      occupancy[doubt_counter] = occupancy[doubt_counter] - 1;
+      freed[doubt_counter] = freed[doubt_counter] + 16'd1;
+      advance_cycle = cycle_count;
+      offer(far_epoch, far_synced, far_restarted, CLASSES - 1, 11, base[doubt_counter] + freed[doubt_counter]);
+      while (wait_start_cycle <= advance_cycle && cycle_count < advance_cycle + 1000)
+        wait_cycles(1);
+      next_cycle = wait_start_cycle;
+      repeat (4) begin
+        wait_cycles(2000);
+        offer(far_epoch, far_synced, far_restarted, CLASSES - 1, 11, base[doubt_counter] + freed[doubt_counter]);
+      end
+      $display("  card 11 waits from cycle %0d, its limit advances %0d cycles after a tick, it waits again %0d cycles later, CARD_DOWN %0d cycles after that",
+               wait_cycle, advance_cycle - doubt_tick, next_cycle - advance_cycle,
+               down_cycle[11] - next_cycle);
+      check(down_card_seen[11] == 0 || down_cycle[11] > advance_cycle, "card 11 is still up when its limit advances");
+      check(down_card_seen[11] == 1 && down_cycle[11] - next_cycle >= 4375 &&
+            down_cycle[11] - next_cycle <= 5000 + DOWN_LATENCY,
+            "card 11 goes down 7/8 to 1 DOWN_TIME into its wait after the advance");
+      segment_on = 1'b0;
+      far_quiet = 1'b0;
+      end_test;
+    end
+  endtask
+
   // Run a stream of larger packets and one stream of 3-cell packets against one card's cap
   task admission_pair_run;
     input [7:0]   epoch_start;
@@ -1644,6 +2017,21 @@ module scheduler_tb #(
     group_bitmap[5] = 64'h0000_0000_0000_0212;
     group_bitmap[9] = 64'h0000_0100_0000_0024;
     group_bitmap[12] = 64'h0000_0000_00ff_0000;
+
+    // Run only the cases of a card going down after an error on the credit link
+    if ($test$plusargs("card_down")) begin
+      first_message_lost;
+      refresh_message_lost;
+      lost_advance;
+      dead_card_late_error;
+      dead_card_no_error;
+      error_before_wait;
+      error_at_wait_start;
+      advance_in_wait;
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+      disable cases;
+    end
 
     // Run only the cases of the resume rule
     if ($test$plusargs("resume")) begin
@@ -2767,38 +3155,8 @@ module scheduler_tb #(
     check(received_unicast[9] > 0, "card 9 receives once its counter is refreshed");
     end_test;
 
-    // The same with that first message lost on the credit link. Its next
-    // message comes one round later, after DOWN_TIME has run out.
-    begin_test("first_message_lost");
-    first_message_run(1'b1);
-    check(down_card_seen[9] == 0, "card 9, whose first message was lost, stays up");
-    check(stream_dropped[0] == 0, "no packet for card 9 is dropped");
-    end_test;
-
-    // A live card at a far end that refreshes each counter once a round, in
-    // the run state long after the SYNC, with one of its refreshes lost
-    begin_test("refresh_message_lost");
-    start(8'd120, 1'b1, 1'b1);
-    register_write(12'h002, 32'd4000);
-    add_stream(0, 0, 9, CLASSES - 1, 4);
-    add_stream(1, 0, 20, 0, 4);
-    segment_on = 1'b1;
-    wait_state(3'd4, 20000);
-    wait_announced;
-    wait_cycles(1000);
-    far_quiet = 1'b1;
-    round_spacing = round_cycles / COUNTERS;
-    resume_cycle = cycle_count;
-    send_rounds(2, 64 * (CLASSES - 1) + 9, -1);
-    check(down_card_seen[9] == 0, "card 9 stays up through two rounds at the refresh limit");
-    send_rounds(3, 64 * (CLASSES - 1) + 9, 0);
-    register_read(12'h012);
-    $display("  card 9: %0d cells received, %0d packets dropped, CELLS_DISCARDED %0d, %0d SYNCs",
-             received_unicast[9], stream_dropped[0], read_word, received_sync);
-    check(down_card_seen[9] == 0, "card 9, one of whose refreshes in run was lost, stays up");
-    segment_on = 1'b0;
-    far_quiet = 1'b0;
-    end_test;
+    first_message_lost;
+    refresh_message_lost;
 
     resume_unicast;
     resume_multicast;
@@ -2806,6 +3164,13 @@ module scheduler_tb #(
     resume_link;
     resume_link_multicast;
     resume_down;
+
+    lost_advance;
+    dead_card_late_error;
+    dead_card_no_error;
+    error_before_wait;
+    error_at_wait_start;
+    advance_in_wait;
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
