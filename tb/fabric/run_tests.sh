@@ -22,6 +22,7 @@ check="$root/tb/fabric/tb_credit_check.v $receiver"
 review="$root/tb/fabric/tb_credit_review.v $receiver"
 fabric_review="$root/tb/fabric/tb_fabric_review.v $root/tb/models/fabric_rx_model.v $fpga/fabric_tx.v $fifo $root/sim/ecp5/ODDRX2F.v $common"
 errors="$root/tb/fabric/tb_credit_errors.v $receiver"
+report="$root/tb/fabric/tb_credit_report.v $receiver"
 coding="$root/tb/fabric/tb_8b10b.v $common"
 status="$root/tb/fabric/tb_fabric_status.v $fpga/fabric_status.v"
 
@@ -178,7 +179,7 @@ steps="icarus-tb_credit_rx verilator-tb_credit_phase verilator-tb_credit_rx icar
   verilator-tb_fabric_tx icarus-tb_credit_training icarus-tb_credit_check verilator-tb_fabric_status
   verilator-tb_credit_training verilator-tb_credit_check icarus-tb_fabric_review verilator-tb_fabric_review
   icarus-tb_credit_review verilator-tb_credit_review icarus-tb_credit_errors verilator-tb_credit_errors
-  icarus-tb_8b10b lint cell-file"
+  icarus-tb_credit_report verilator-tb_credit_report icarus-tb_8b10b lint cell-file"
 
 # Run one step and keep its result lines
 run_step() {
@@ -203,6 +204,8 @@ run_step() {
     icarus-tb_fabric_review) run_icarus tb_fabric_review $fabric_review ;;
     verilator-tb_fabric_review) run_verilator tb_fabric_review $fabric_review ;;
     verilator-tb_credit_errors) run_verilator tb_credit_errors $errors ;;
+    icarus-tb_credit_report) run_icarus tb_credit_report $report ;;
+    verilator-tb_credit_report) run_verilator tb_credit_report $report ;;
     cell-file) check_cell_file ;;
     *) echo "no step named $step"; return 1 ;;
   esac
