@@ -184,6 +184,19 @@ module credit_tx_model #(
     end
   endtask
 
+  // Send a message whose CRC is taken before one bit of its limit's low
+  // byte (byte 4) is inverted, as a bit error on the line that leaves the
+  // characters valid
+  task send_message_limit_error(input [7:0] epoch, input synced, input restarted,
+                                input [1:0] traffic_class, input [5:0] card, input [15:0] limit,
+                                input [2:0] bit_number);
+    reg [55:0] body;
+    begin
+      body = {epoch, synced, restarted, 4'd0, traffic_class, 2'd0, card, limit, 16'd0};
+      send_bytes({body ^ (56'd1 << (16 + bit_number)), crc8(body)});
+    end
+  endtask
+
   task wait_idle;
     begin
       wait (waiting_count == 0 && column == 0 && held_message_characters == 0);

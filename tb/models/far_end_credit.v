@@ -38,6 +38,15 @@ module far_end_credit #(
   reg        awaiting_sync = 1'b1;
   time       grace_until = 0;
 
+  // A counter that the far end leaves to the testbench (card x CLASSES +
+  // class, -1 for none), the time it waits after a SYNC before its answer,
+  // and a card whose counters it sends first in that answer
+  integer    held_counter = -1;
+  time       answer_delay = 0;
+  integer    answer_card = -1;
+  time       quiet_until = 0;
+  integer    first_counters [$];
+
   // Count results
   integer overruns = 0;
   integer early_cells = 0;
@@ -158,6 +167,12 @@ module far_end_credit #(
           freed[index] = 16'd0;
           dirty[index] = 1'b1;
         end
+        quiet_until = $time + answer_delay;
+        first_counters.delete();
+        if (answer_card >= 0)
+          for (cls = 0; cls < CLASSES; cls = cls + 1)
+            if (answer_card * CLASSES + cls != held_counter)
+              first_counters.push_back(answer_card * CLASSES + cls);
         if (verbose)
           $display("%0s: SYNC epoch %0d restart %0d at %0t", NAME, epoch, header[41], $time);
       end else if (queue[9:6] == 4'd1) begin
@@ -237,25 +252,50 @@ module far_end_credit #(
 
   always begin
     #(20000);
-    if (link_on && transmitter.waiting_count < 2) begin
+    if (link_on && transmitter.waiting_count < 2 && $time >= quiet_until) begin
       pick = -1;
-      if (take_dirty)
-        for (tries = 0; tries < COUNTERS && pick < 0; tries = tries + 1) begin
-          if (dirty[(dirty_next + tries) % COUNTERS])
-            pick = (dirty_next + tries) % COUNTERS;
-        end
-      if (pick < 0) begin
-        pick = sweep_next;
-        sweep_next = (sweep_next + 1) % COUNTERS;
-      end else
-        dirty_next = (pick + 1) % COUNTERS;
-      take_dirty = !take_dirty;
+      if (first_counters.size() != 0) begin
+        pick = first_counters.pop_front();
+      end else begin
+        if (take_dirty)
+          for (tries = 0; tries < COUNTERS && pick < 0; tries = tries + 1) begin
+            if (dirty[(dirty_next + tries) % COUNTERS] && (dirty_next + tries) % COUNTERS != held_counter)
+              pick = (dirty_next + tries) % COUNTERS;
+          end
+        if (pick < 0) begin
+          pick = sweep_next;
+          sweep_next = (sweep_next + 1) % COUNTERS;
+          if (pick == held_counter) begin
+            pick = sweep_next;
+            sweep_next = (sweep_next + 1) % COUNTERS;
+          end
+        end else
+          dirty_next = (pick + 1) % COUNTERS;
+        take_dirty = !take_dirty;
+      end
       dirty[pick] = 1'b0;
       limit = base[pick] + freed[pick];
       transmitter.send_message_restarted(epoch, synced, restarted, pick % CLASSES, pick / CLASSES, limit);
       messages = messages + 1;
     end
   end
+
+  // Send the current limit of one counter now, with one bit of the limit
+  // inverted after the CRC when asked, so that the receiver drops it
+  task send_counter(input integer counter, input corrupt);
+    reg [15:0] value;
+    begin
+      value = base[counter] + freed[counter];
+      dirty[counter] = 1'b0;
+      if (corrupt)
+        transmitter.send_message_limit_error(epoch, synced, restarted, counter % CLASSES, counter / CLASSES,
+                                             value, 3'd0);
+      else
+        transmitter.send_message_restarted(epoch, synced, restarted, counter % CLASSES, counter / CLASSES,
+                                           value);
+      messages = messages + 1;
+    end
+  endtask
 
   // Sum the cells the far end still holds
   function integer total_held(input integer dummy);

@@ -25,7 +25,7 @@ RUN = $(CURDIR)/run_case.sh
 CI_CASES = short_mix alternating multicast_class core_reset
 REVIEW_CASES = startup stalled_card in_phase slow_card slow_share lost_rx_clock lost_credit_link lost_credit_link_trained epoch_change \
                reset_rx0 reset_eth_tx reset_fab_tx reset_crd_rx reset_sdram trace connector_pull group_move \
-               trace_load trace_trigger trace_start credit_wide_eye multicast_cap class_priority_fit
+               trace_load trace_trigger trace_start credit_wide_eye multicast_cap class_priority_fit lost_first_message
 HOST_CASES = mdio host_paths alone_rx0 alone_rx1 alone_rx2 alone_rx3 alone_rx4 alone_rx5 alone_eth_tx alone_core \
              alone_fab_tx alone_crd_rx alone_sdram alone_host alone_host_clock sync_lost slot_pair class_upset alone_rx0_cut_short \
              invalid_class sweep_last_message board_reset_trace host_clock_hold host_clock_request host_clock_command
@@ -51,17 +51,29 @@ PLANTED_RING_CASES = trace_slow_host_expect trace_txe_hold_expect
 RING_BUILD = $(BUILD)/ring
 RING_SIMULATOR = $(RING_BUILD)/obj/Vtop_tb
 
+# Cases on the two-class build, outside the coverage run
+CLASSES2_CASES = lost_first_message_classes2
+CLASSES2_BUILD = $(BUILD)/classes2
+CLASSES2_SIMULATOR = $(CLASSES2_BUILD)/obj/Vtop_tb
+
 .PHONY: test full review build clean x-check cases $(CI_CASES) $(REVIEW_CASES) full_64 full_mix full_max \
         connector-sweep $(SWEEP_CASES) \
         full_max_no_flush trace-full trace-ring ring-build trace_full $(RING_CASES) trace-check \
-        host misses planted $(HOST_CASES) $(PLANTED_CASES) $(PLANTED_RING_CASES) $(CLASS_CASES)
+        host misses planted $(HOST_CASES) $(PLANTED_CASES) $(PLANTED_RING_CASES) $(CLASS_CASES) \
+        classes2 classes2-build $(CLASSES2_CASES)
 
 # Run the CI cases side by side under the caller's job limit
 test: build trace-check
 	@$(MAKE) --no-print-directory -k $(CI_CASES) && echo "top: $(words $(CI_CASES)) CI cases passed"
 
-review: build ring-build
-	@$(RUN) summary $(REVIEW_CASES) $(RING_CASES)
+review: build ring-build classes2-build
+	@$(RUN) summary $(REVIEW_CASES) $(RING_CASES) $(CLASSES2_CASES)
+
+classes2: build classes2-build
+	@$(RUN) summary $(CLASSES2_CASES)
+
+$(CLASSES2_CASES): build classes2-build
+	@$(RUN) summary $@
 
 # Trace readout at line rate for 1.21 ms, outside CI
 trace-full trace_full: build
@@ -141,6 +153,17 @@ $(RING_SIMULATOR): top_tb.sv $(MODELS) $(DESIGN) $(FPGA_UNITS) $(CHECKS)
 	  > $(RING_BUILD)/build.log 2>&1 || { tail -30 $(RING_BUILD)/build.log; exit 1; }
 	@echo "top: ring model built"
 
+# Build a model of the two-class image, with FIC_CLASSES as the two-class synthesis sets it
+classes2-build: $(CLASSES2_SIMULATOR)
+
+$(CLASSES2_SIMULATOR): top_tb.sv $(MODELS) $(DESIGN) $(FPGA_UNITS) $(CHECKS)
+	@mkdir -p $(CLASSES2_BUILD)
+	@echo "top: building the Verilator model with two classes"
+	@$(VERILATOR) --binary --timing -O2 -j $(JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-MULTITOP -DFIC_CLASSES=2 -Mdir $(CLASSES2_BUILD)/obj --top-module top_tb -y $(ROOT)/rtl/fpga top_tb.sv \
+	  $(MODELS) $(DESIGN) $(CHECKS) > $(CLASSES2_BUILD)/build.log 2>&1 || { tail -30 $(CLASSES2_BUILD)/build.log; exit 1; }
+	@echo "top: two-class model built"
+
 # Cases written by the generator
 cases:
 	cd $(ROOT) && $(PYTHON) tb/top/make_cases.py
@@ -156,4 +179,4 @@ x-check:
 	@grep '^[0-9]* passed, [0-9]* failed$$' $(BUILD)/x/x_check.log | tail -1 | grep -q ' 0 failed$$'
 
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/runs $(BUILD)/x $(RING_BUILD)
+	rm -rf $(BUILD)/obj $(BUILD)/runs $(BUILD)/x $(RING_BUILD) $(CLASSES2_BUILD)

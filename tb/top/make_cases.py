@@ -269,6 +269,34 @@ def multicast_cap(rng):
     return case
 
 
+def lost_first_message(rng, classes):
+    case = base_case()
+    if classes == 2:
+        case.class_map = {pcp: 0 if pcp >= 4 else 1 for pcp in range(8)}
+    add_unicast(case, range(8))
+    ports = [[] for _ in range(6)]
+
+    # Eight untagged frames to card 3 from the six ports, then twelve to cards 0 to 7. Two of them
+    # go to card 3 behind its untagged ones with priorities of the same class, so that no limit of
+    # card 3 advances while its counter of that class has no credit.
+    for number in range(8):
+        port = number % 6
+        ports[port].append(make_frame(rng, unicast_address(3), source_of(port), rng.randrange(200, 341)))
+    for number, (card, pcp) in enumerate(((3, 3), (3, 1), (0, None), (1, 1), (2, 5), (4, 7),
+                                          (5, None), (6, 1), (7, 5), (0, 7), (4, None), (6, 5))):
+        port = number % 6
+        ports[port].append(make_frame(rng, unicast_address(card), source_of(port),
+                                      rng.choice((64, 96, 128, 200, 300)), pcp))
+
+    # Then one 300-byte untagged frame to card 3 from each port, held until the scheduler resumes
+    for port in range(6):
+        ports[port].append(make_frame(rng, unicast_address(3), source_of(port), 300))
+    for port, frames in enumerate(ports):
+        for data in frames:
+            case.frames.append(Frame(port, MIN_GAP_NS, data))
+    return case
+
+
 CASES = {
     'top_stalled_card': (stalled_card, 21),
     'top_in_phase': (in_phase, 22),
@@ -284,6 +312,8 @@ CASES = {
     'top_class_priority': (class_priority, 42),
     'top_multicast_cap': (multicast_cap, 43),
     'top_class_priority_fit': (class_priority_fit, 44),
+    'top_lost_first_message': (lambda rng: lost_first_message(rng, 3), 45),
+    'top_lost_first_message_classes2': (lambda rng: lost_first_message(rng, 2), 45),
 }
 
 FULL = {
@@ -295,6 +325,12 @@ FULL = {
 }
 
 DESCRIPTIONS = {
+    'top_lost_first_message': ['Eight untagged frames of 200 to 340 bytes to card 3 from the six ports and',
+                               'twelve frames to cards 0 to 7, then one 300-byte untagged frame to card 3',
+                               'from each port, which the testbench holds until the scheduler resumes',
+                               'after a SYNC. Every frame must be delivered.', ''],
+    'top_lost_first_message_classes2': ['The frames of top_lost_first_message.case with the class map of the',
+                                        'two-class build. Every frame must be delivered.', ''],
     'top_class_priority_fit': ['Slow card 5, draining 1.0 cells/us, fed ten maximum frames in class 2 by',
                                'port 0 and in class 1 by port 1 at line rate, and fourteen in class 0 by',
                                'port 2 every 40 us, 0.78 cells/us. No frame may be dropped.', ''],

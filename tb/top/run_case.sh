@@ -19,6 +19,8 @@ settings() {
     slow_share)       echo "tests/cases/top_slow_share.case +slow_card=5 +slow_rate=0.174 +limit_us=4000" ;;
     class_priority)   echo "tests/cases/top_class_priority.case +slow_card=5 +slow_rate=1.0 +limit_us=2500" ;;
     class_priority_fit) echo "tests/cases/top_class_priority_fit.case +slow_card=5 +slow_rate=1.0 +limit_us=2500" ;;
+    lost_first_message) echo "tests/cases/top_lost_first_message.case +scenario=lost_first_message +held_frames=1 +limit_us=1500" ;;
+    lost_first_message_classes2) echo "tests/cases/top_lost_first_message_classes2.case +scenario=lost_first_message +held_frames=1 +limit_us=1500" ;;
     multicast_cap)    echo "tests/cases/top_multicast_cap.case +slow_card=5 +slow_rate=0.174 +limit_us=3000" ;;
     lost_rx_clock)    echo "tests/cases/top_lost_clock.case +scenario=lost_rx_clock +cut_port=2 +cut_frame=1 +limit_us=3000" ;;
     lost_credit_link) echo "tests/cases/top_lost_link.case +scenario=lost_credit_link +reset_after_us=40 +limit_us=3000" ;;
@@ -101,10 +103,11 @@ settings() {
   esac
 }
 
-# Give the model of one named case, the ring cases on their own build
+# Give the model of one named case, the ring and two-class cases on their own builds
 model_of() {
   case $1 in
     trace_ring|trace_slow_host*|trace_txe_hold*) echo "$build/ring/obj/Vtop_tb" ;;
+    *_classes2) echo "$build/classes2/obj/Vtop_tb" ;;
     *)          echo "$simulator" ;;
   esac
 }

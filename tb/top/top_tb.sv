@@ -26,6 +26,7 @@ module top_tb;
   integer flush_age_us = -1;
   integer reset_domain = -1;
   integer phase_frames = -1;
+  integer held_frames = 0;
   integer pulls = 2;
   integer pull_card = 12;
   integer old_group = -1;
@@ -807,14 +808,24 @@ module top_tb;
         integer error_at;
         integer start_index;
         integer count;
+        integer first_part;
         port_done[port] = 1'b0;
         frames_sent[port] = 0;
         wait (traffic_go);
+
+        // Start the second part after phase_frames frames, or held_frames before the port's last
+        first_part = phase_frames;
+        if (held_frames > 0) begin
+          first_part = -held_frames;
+          for (frame = 0; frame < frame_port.size(); frame = frame + 1)
+            if (frame_port[frame] == port)
+              first_part = first_part + 1;
+        end
         count = 0;
         for (frame = 0; frame < frame_port.size() && !traffic_stop; frame = frame + 1)
           if (frame_port[frame] == port) begin
             // Hold the second part of the case until the first has left
-            if (count == phase_frames) begin
+            if (count == first_part) begin
               source.drain;
               phase_one_done[port] = 1'b1;
               wait (phase_two_go);
@@ -1137,6 +1148,7 @@ module top_tb;
     void'($value$plusargs("reset_domain=%d", reset_domain));
     void'($value$plusargs("link_down_us=%d", link_down_us));
     void'($value$plusargs("phase_frames=%d", phase_frames));
+    void'($value$plusargs("held_frames=%d", held_frames));
     void'($value$plusargs("pulls=%d", pulls));
     void'($value$plusargs("pull_card=%d", pull_card));
     void'($value$plusargs("old_group=%d", old_group));
@@ -1622,6 +1634,153 @@ module top_tb;
   endtask
 
 
+  // Follow one card's counter through a SYNC whose first message of the new epoch is lost. The
+  // counter's messages go out when the case asks, each 63 us after the one before, and every other
+  // counter keeps the far end's sweep.
+  localparam integer DOUBT_CARD = 3;
+  localparam integer DOUBT_CLASS = CLASSES - 1;
+  localparam integer DOUBT_COUNTER = DOUBT_CARD * CLASSES + DOUBT_CLASS;
+  localparam longint DOUBT_SPACING = 63000000;
+  reg        doubt_armed = 1'b0;
+  integer    sync_leaves = 0;
+  integer    doubt_number [0:2] = '{-1, -1, -1};
+  time       doubt_start [0:2] = '{0, 0, 0};
+  time       sync_taken_time = 0;
+  time       answer_time = 0;
+  time       doubt_taken_time = 0;
+  time       doubt_cell_time = 0;
+  integer    doubt_cells_early = 0;
+  time       card_down_time = 0;
+  time       last_message_start [0:64*CLASSES-1];
+  time       largest_gap [0:64*CLASSES-1];
+  time       previous_message_start = 0;
+  time       longest_interval = 0;
+  integer    gap_counter = 0;
+  reg [31:0] doubt_bad_before;
+  reg [31:0] doubt_discarded_before;
+  reg [31:0] doubt_resyncs;
+  reg [31:0] doubt_down_before;
+
+  initial
+    for (gap_counter = 0; gap_counter < 64 * CLASSES; gap_counter = gap_counter + 1) begin
+      last_message_start[gap_counter] = 0;
+      largest_gap[gap_counter] = 0;
+    end
+
+  // Count SYNC cells as their first beat leaves the core
+  always @(posedge dut.core.clk)
+    if (dut.core.cell_valid && dut.core.cell_ready && !dut.core.cell_last &&
+        dut.core.cell_data[287:286] == 2'd2 && dut.core.cell_data[283:280] == 4'd0)
+      sync_leaves = sync_leaves + 1;
+
+  // Time every message as it starts on the credit link
+  always @(far_end.transmitter.messages_started)
+    if (doubt_armed) begin
+      reg [63:0] bytes;
+      integer    counter;
+      integer    number;
+      bytes = far_end.transmitter.current;
+      counter = bytes[45:40] * CLASSES + bytes[49:48];
+      if (previous_message_start != 0 && $time - previous_message_start > longest_interval)
+        longest_interval = $time - previous_message_start;
+      previous_message_start = $time;
+      if (counter < 64 * CLASSES) begin
+        if (last_message_start[counter] != 0 && $time - last_message_start[counter] > largest_gap[counter])
+          largest_gap[counter] = $time - last_message_start[counter];
+        last_message_start[counter] = $time;
+      end
+      for (number = 0; number < 3; number = number + 1)
+        if (far_end.transmitter.messages_started == doubt_number[number])
+          doubt_start[number] = $time;
+      if (sync_taken_time != 0 && answer_time == 0 && bytes[55])
+        answer_time = $time;
+    end
+
+  // Note the counter's next message after the SYNC where the core takes it in
+  always @(posedge dut.core.clk)
+    if (doubt_armed && sync_taken_time != 0 && doubt_taken_time == 0 && dut.credit_valid &&
+        dut.credit_data[47] && dut.credit_data[41:40] == DOUBT_CLASS && dut.credit_data[37:32] == DOUBT_CARD)
+      doubt_taken_time = $time;
+
+  // Watch the card's cells of that class and any CARD_DOWN at the far end
+  always @(fabric_cells)
+    if (fabric_cells != 0 && doubt_armed) begin
+      reg [63:0] header;
+      header = fabric_cell_data[575:512];
+      if (header[63:62] == 2'd0 && header[55:50] == DOUBT_CARD && header[61:60] == DOUBT_CLASS) begin
+        if (sync_taken_time != 0 && doubt_taken_time == 0)
+          doubt_cells_early = doubt_cells_early + 1;
+        else if (doubt_taken_time != 0 && doubt_cell_time == 0)
+          doubt_cell_time = $time;
+      end
+      if (header[63:62] == 2'd2 && header[59:56] == 4'd1 && card_down_time == 0) begin
+        card_down_time = $time;
+        $display("[%0.1f us] CARD_DOWN for card %0d, %0.1f us after the SYNC's answer", now_us(), header[55:50],
+                 ($time - answer_time) / 1.0e6);
+      end
+    end
+
+  // Send the counter's message now and note the number it will start as
+  task doubt_send(input integer number, input corrupt);
+    begin
+      doubt_number[number] = far_end.transmitter.messages_started + far_end.transmitter.waiting_count + 1;
+      far_end.send_counter(DOUBT_COUNTER, corrupt);
+      wait (doubt_start[number] != 0);
+      $display("[%0.1f us] card %0d class %0d message %0d on the credit link%0s", now_us(), DOUBT_CARD,
+               DOUBT_CLASS, number, corrupt ? ", one bit of its limit inverted" : "");
+    end
+  endtask
+
+  task lost_first_message_events;
+    integer syncs_before;
+    integer leaves_before;
+    reg [31:0] value;
+    begin
+      doubt_armed = 1'b1;
+      #(2000000);
+
+      // Start an epoch of the far end's own and hold the counter back
+      far_end.held_counter = DOUBT_COUNTER;
+      far_end.answer_card = DOUBT_CARD;
+      far_end.answer_delay = 900000;
+      syncs_before = far_end.syncs;
+      leaves_before = sync_leaves;
+      far_end.new_epoch();
+      $display("[%0.1f us] far end starts epoch %0d", now_us(), far_end.epoch);
+
+      // Send the counter in the old epoch as the SYNC travels to the far end
+      wait (sync_leaves > leaves_before);
+      doubt_send(0, 1'b0);
+      wait (far_end.syncs > syncs_before);
+      sync_taken_time = $time;
+      $display("[%0.1f us] far end took the SYNC of epoch %0d", now_us(), far_end.epoch);
+      wait (answer_time != 0);
+      $display("[%0.1f us] far end answers with card %0d's other counters first", now_us(), DOUBT_CARD);
+      #(2000000);
+      phase_two_go = 1'b1;
+      $display("[%0.1f us] six more frames to card %0d", now_us(), DOUBT_CARD);
+      read_value(16'h5005, doubt_bad_before);
+      read_value(16'h4012, doubt_discarded_before);
+      read_value(16'h4017, doubt_resyncs);
+
+      // Lose the first message of the new epoch, then send the next one
+      #(doubt_start[0] + DOUBT_SPACING - $time);
+      doubt_send(1, 1'b1);
+      #(doubt_start[1] + DOUBT_SPACING - 3000000 - $time);
+      read_value(16'h4005, doubt_down_before);
+      $display("[%0.1f us] CARDS_DOWN_LOW %h, %0.1f us after the answer", now_us(), doubt_down_before,
+               ($time - answer_time) / 1.0e6);
+      #(doubt_start[1] + DOUBT_SPACING - $time);
+      doubt_send(2, 1'b0);
+      far_end.held_counter = -1;
+      wait (doubt_cell_time != 0 || $time > doubt_start[2] + 20000000);
+      doubt_armed = 1'b0;
+      if (doubt_cell_time != 0)
+        $display("[%0.1f us] card %0d's cells leave %0.2f us after the core took its message", now_us(),
+                 DOUBT_CARD, (doubt_cell_time - doubt_taken_time) / 1.0e6);
+    end
+  endtask
+
   task scenario_events;
     integer count_before;
     reg [31:0] data;
@@ -1647,6 +1806,8 @@ module top_tb;
         slot_pair_events;
       end else if (scenario == "board_reset_trace") begin
         board_reset_events;
+      end else if (scenario == "lost_first_message") begin
+        lost_first_message_events;
       end else if (dead_card >= 0) begin
         // Sample the dead card's usage while its cells wait, before it goes down
         #(60000000);
@@ -4672,6 +4833,54 @@ module top_tb;
     end
   endtask
 
+  // Check that the card stayed up through its lost message and lost nothing
+  task lost_first_message_checks;
+    reg [31:0] value;
+    reg [31:0] high;
+    time       other_gap;
+    integer    counter;
+    begin
+      other_gap = 0;
+      for (counter = 0; counter < 64 * CLASSES; counter = counter + 1)
+        if (counter != DOUBT_COUNTER && largest_gap[counter] > other_gap)
+          other_gap = largest_gap[counter];
+      $display("  card %0d class %0d messages %0.2f and %0.2f us apart, taken %0.1f us after the answer; other counters at most %0.2f us apart, messages at most %0.2f us",
+               DOUBT_CARD, DOUBT_CLASS, (doubt_start[1] - doubt_start[0]) / 1.0e6,
+               (doubt_start[2] - doubt_start[1]) / 1.0e6, (doubt_taken_time - answer_time) / 1.0e6,
+               other_gap / 1.0e6, longest_interval / 1.0e6);
+      check(doubt_start[1] - doubt_start[0] <= 64000000 && doubt_start[2] - doubt_start[1] <= 64000000 &&
+            doubt_start[2] - doubt_start[1] >= DOUBT_SPACING && other_gap <= 64000000 &&
+            longest_interval <= 1000000,
+            "far end keeps the refresh period and the message interval on every counter");
+      check(doubt_taken_time - answer_time > 100000000,
+            $sformatf("card %0d's counter refreshed %0.1f us after the answer, beyond DOWN_TIME", DOUBT_CARD,
+                      (doubt_taken_time - answer_time) / 1.0e6));
+      check(card_down_time == 0 && far_end.card_downs == 0, $sformatf("no CARD_DOWN cell, card %0d stays up", DOUBT_CARD));
+      read_value(16'h4018, value);
+      check(value == 0 && doubt_down_before == 0, $sformatf("CARDS_WENT_DOWN %0d, CARDS_DOWN_LOW %h before the message",
+                                                            value, doubt_down_before));
+      read_value(16'h4005, value);
+      read_value(16'h4006, high);
+      check(value == 0 && high == 0, $sformatf("CARDS_DOWN_LOW %h and CARDS_DOWN_HIGH %h clear at the end", value, high));
+      check(doubt_cells_early == 0 && doubt_cell_time != 0 && doubt_cell_time - doubt_taken_time <= 5000000,
+            $sformatf("card %0d's cells of class %0d leave within 5 us of its counter's message (%0d before it)",
+                      DOUBT_CARD, DOUBT_CLASS, doubt_cells_early));
+      read_value(16'h5005, value);
+      check(value == doubt_bad_before + 1, $sformatf("MESSAGES_BAD rises by one (%0d to %0d)", doubt_bad_before, value));
+      read_value(16'h4012, value);
+      check(value == doubt_discarded_before, $sformatf("CELLS_DISCARDED does not rise (%0d to %0d)",
+                                                       doubt_discarded_before, value));
+      read_value(16'h4013, value);
+      read_value(16'h300B, high);
+      check(value == 0 && high == 0, $sformatf("no admission answered drop (PACKETS_DROPPED %0d, DROP_ADMIT %0d)",
+                                               value, high));
+      read_value(16'h4017, value);
+      check(value == doubt_resyncs, $sformatf("no resynchronization after the one for the far end's epoch (RESYNCS %0d to %0d)",
+                                              doubt_resyncs, value));
+      run_check(case_path, cells_path, "");
+    end
+  endtask
+
   // Check the captured cells
   integer committed_after_reset [0:5];
 
@@ -4737,6 +4946,8 @@ module top_tb;
         invalid_class_checks;
       end else if (scenario == "sweep_last_message") begin
         sweep_message_checks;
+      end else if (scenario == "lost_first_message") begin
+        lost_first_message_checks;
       end else if (scenario == "trace") begin
         trace_check;
         run_check(case_path, cells_path, "");
