@@ -1948,7 +1948,8 @@ module scheduler_tb #(
       wait_cycle = wait_start_cycle;
       wait_tick;
       doubt_tick = last_tick_cycle;
-      wait_cycles(5);
+      wait_cycles(4);
+      @(negedge clk);
       occupancy[doubt_counter] = occupancy[doubt_counter] - 1;
       freed[doubt_counter] = freed[doubt_counter] + 16'd1;
       advance_cycle = cycle_count;
@@ -1958,12 +1959,14 @@ module scheduler_tb #(
       next_cycle = wait_start_cycle;
       repeat (4) begin
         wait_cycles(2000);
+        @(negedge clk);
         offer(far_epoch, far_synced, far_restarted, CLASSES - 1, 11, base[doubt_counter] + freed[doubt_counter]);
       end
       $display("  card 11 waits from cycle %0d, its limit advances %0d cycles after a tick, it waits again %0d cycles later, CARD_DOWN %0d cycles after that",
                wait_cycle, advance_cycle - doubt_tick, next_cycle - advance_cycle,
                down_cycle[11] - next_cycle);
-      check(down_card_seen[11] == 0 || down_cycle[11] > advance_cycle, "card 11 is still up when its limit advances");
+      check((down_card_seen[11] == 0 || down_cycle[11] > advance_cycle) && next_cycle > advance_cycle,
+            "card 11 is still up when its limit advances, and waits again after it");
       check(down_card_seen[11] == 1 && down_cycle[11] - next_cycle >= 4375 &&
             down_cycle[11] - next_cycle <= 5000 + DOWN_LATENCY,
             "card 11 goes down 7/8 to 1 DOWN_TIME into its wait after the advance");
