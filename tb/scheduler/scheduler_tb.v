@@ -1609,8 +1609,9 @@ module scheduler_tb #(
     end
   endtask
 
-  // The same with that first message lost on the credit link. Its next
-  // message comes one round later, after DOWN_TIME has run out.
+  // A live card refreshed last in the rounds after a SYNC, whose first
+  // message of the epoch is lost on the credit link. Its next message comes
+  // one round later, after DOWN_TIME has run out.
   task first_message_lost;
     begin
       begin_test("first_message_lost");

@@ -1734,7 +1734,6 @@ module top_tb;
   task lost_first_message_events;
     integer syncs_before;
     integer leaves_before;
-    reg [31:0] value;
     begin
       doubt_armed = 1'b1;
       #(2000000);
