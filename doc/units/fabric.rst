@@ -407,7 +407,7 @@ Verification
 ``tb/fabric/run_tests.sh`` lints the units and runs every testbench, the line
 models in both Verilator and Icarus. It ends with a line that counts the
 passed and failed testbenches. ``make -C tb/fabric test`` runs the lint, the
-seventeen testbench runs and the cell file check as separate steps side by side
+nineteen testbench runs and the cell file check as separate steps side by side
 under make's job limit (``make -j``), each run in its own folder. The count
 at the end reads every step's result, and a step that left none fails. Run
 the script alone to take the steps in turn. A testbench passes when every check that
@@ -478,6 +478,13 @@ it fails on both.
                            each in a window of 1,024 cycles of its own, with
                            the same checks and at most three messages bad or
                            lost
+   ``tb_credit_report``    400 messages back to back, about a third of them
+                           with one bit of the limit or of the CRC inverted,
+                           some two or three in a row: every good message
+                           exact, ``credit_error`` high for one cycle per bad
+                           message, as many reports as MESSAGES_BAD counts,
+                           and each report in a cycle before the next good
+                           message reaches ``credit_valid``
    ``tb_credit_training``  seven training receivers, each with its own far end
                            at a chosen clock offset and data-invalid time
                            (clean edges, invalid 300 ps, invalid 200 and 150
@@ -663,6 +670,17 @@ the training on, as ``fic_top`` builds the receiver, those character errors
 start a sweep, and ``tb_credit_review`` has the link back 19.3 us after the
 slip; its two checks that ask for the link within 2 us and no new training
 are listed in ``tb/fabric/known_misses.txt`` (README, Known issues).
+
+``tb_credit_report`` passes 5 of 5 on the receiver of 81077fb, in Verilator
+and in Icarus. Of its 400 messages 149 are bad in Icarus and 143 in
+Verilator, whose ``$random`` gives another stream, and in both the closest
+report comes 5 core cycles before the next good message, which is one idle
+column behind the bad one. A copy of ``credit_rx.v`` that delays ``credit_error`` by
+4 more cycles still passes with 1 cycle to spare, and one that delays it by
+5 fails the last check, with the first late report at message 8 (Icarus,
+not committed). The check therefore holds the specification's rule that the
+report reaches the scheduler before any message that ended on the link after
+the error (Scheduler and credits).
 
 The top-level case ``credit_wide_eye`` puts the same wide window on the
 credit link of ``fic_top``. It passes 46 of 46 checks at b04aa61, whose

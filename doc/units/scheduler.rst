@@ -36,6 +36,8 @@ behaviour that you see at each group of ports.
    ``bitmap_read/group``, ``bitmap``   out/in  group bitmap, two cycles after the read
    ``credit_valid/data``               in      one credit message (bytes 0 to 6)
    ``credit_link_up``                  in      credit link aligned, already synchronized
+   ``credit_error``                    in      one cycle per step of the receiver's bad-message
+                                               count, already synchronized
    ``cell_valid/ready/data/last``      out/in  two 288-bit beats a cell, beat 0 first
    ``trace_valid``, ``trace_header``   out     one pulse per cell sent, data or control
    ``reg_*``                           --      register block 0x4000
@@ -604,8 +606,12 @@ far end counts the cells it holds per card and class, frees them at a set
 rate, acts on SYNC and CARD_DOWN as the specification describes, and sends a
 limit message every six cycles, alternating a refresh in turn with a counter
 that has changed. A case can withhold the messages of any counter and
-release it again, and a released counter is sent ahead of the others. The
-far end checks every cell for credit overrun, for order within its queue,
+release it again, and a released counter is sent ahead of the others. A case
+can also hand the far end over to rounds, in which every counter is sent once
+at a fixed spacing and one card's counter of the lowest class comes last. A
+message that a round loses is not offered, and ``credit_error`` is pulsed in
+the cycle where it would have been, as the credit receiver reports a drop.
+The far end checks every cell for credit overrun, for order within its queue,
 for its payload and for its trace header.
 
 A monitor at the unit's ports takes the messages that the unit would take
@@ -632,15 +638,16 @@ test``, which CI runs, is the first. Set ``LIBRARY=fpga`` to run on the FPGA
 wrappers, and ``CORE_RTL`` and ``BUILD_DIR`` to run a copy of the RTL. The
 third runs the first two cases in Icarus with four-state values and checks
 that no control output is unknown in reset or after it, and then runs the
-resume cases alone (``+resume``). It takes ``CLASSES`` (3 unless set),
+resume cases alone (``+resume``) and the card-down cases with an error on the
+credit link alone (``+card_down``). It takes ``CLASSES`` (3 unless set),
 ``CORE_RTL`` and ``BUILD_DIR`` as ``run.sh`` does.
 Every case also checks that each list pop comes in cycle 1, to a queue
 whose flag is set, with no dequeue in flight.
 Each ends with ``N passed, N failed``. ``run.sh`` exits nonzero unless
 every failing check is listed in ``tb/scheduler/known_misses.txt`` and
 every listed check fails. The Icarus run exits nonzero on any failure of the
-first two cases, and on a failing check of the resume cases that is not
-listed.
+first two cases, and on a failing check of the resume or card-down cases
+that is not listed.
 
 .. table:: Testbench cases
 
@@ -759,6 +766,45 @@ listed.
    resume_down             a card never refreshed after the SYNC goes down 875
                            to 1,050 cycles after the answer with ``DOWN_TIME``
                            1,000, and its first message starts SYNC 102
+   first_message_late      rounds of 2,688 cycles after a SYNC with
+                           ``DOWN_TIME`` 4,000: card 9, refreshed last, stays
+                           up and receives once its counter is refreshed
+   first_message_lost      the same with card 9's first message of the epoch
+                           lost: the card stays up and no packet for it is
+                           dropped
+   refresh_message_lost    the same rounds in the run state, with one of card
+                           9's refreshes lost: the card stays up
+   lost_advance            rounds of 1,920 cycles, ``DOWN_TIME`` 5,000: card 9
+                           waits while its far end holds its share, its next
+                           message has no advance, the far end frees space and
+                           the message with the advance is lost before 7/8 of
+                           ``DOWN_TIME``. The card stays up, its cells leave
+                           within 100 cycles of the next message, after
+                           ``DOWN_TIME``, no packet is dropped, and
+                           CELLS_DISCARDED does not rise
+   dead_card_late_error    rounds of 3,072 cycles (3,200 with two classes),
+                           ``DOWN_TIME`` 5,000: dead card 11's counter is sent
+                           with its limit unchanged, and an error follows its
+                           message 3,900 to 4,100 cycles into the wait. No
+                           CARD_DOWN before its next message, after
+                           ``DOWN_TIME``, then CARD_DOWN within 645 cycles of
+                           that message and within 3,845 cycles (64 us +
+                           ``DOWN_TIME`` / 8 and 20 cycles for the cell to
+                           leave) of the error
+   dead_card_no_error      the same without the error: CARD_DOWN 4,375 to 5,020
+                           cycles into the wait
+   error_before_wait       ``DOWN_TIME`` 2,000, an error in a period in which
+                           dead card 11 does not wait, its wait starting in the
+                           next period and its next message after
+                           ``DOWN_TIME``: CARD_DOWN 1,750 to 2,020 cycles into
+                           the wait, as without the error
+   error_at_wait_start     the same with the wait starting in the period of the
+                           error: no CARD_DOWN before the next message, then
+                           CARD_DOWN within 270 cycles of it
+   advance_in_wait         dead card 11 waits, its far end frees one cell 6
+                           cycles after a tick, and the card waits again once
+                           it has left: CARD_DOWN 4,375 to 5,020 cycles into
+                           the second wait
    ======================  ======================================================
 
 The resume cases follow the specification's rule that each counter sends on
@@ -773,7 +819,77 @@ in Icarus. That RTL fails three older checks of this testbench:
 before every counter has been refreshed, and with two classes
 ``shared_limit_owner`` finds 137 cells held instead of 160.
 
-The six cases run after all the others, because the turn pointers of the
+The card-down cases follow the specification's rule for a card in doubt
+after an error on the credit link (Scheduler and credits). Each message that
+they lose pulses ``credit_error`` in its cycle. At 0c5913e, on the RTL of
+81077fb, every check of the eight cases passes with two and three classes,
+in Verilator and in Icarus, except the listed check of ``advance_in_wait``.
+The RTL of 7e32b6b, run through ``CORE_RTL`` with an unused ``credit_error``
+input added to its ``scheduler.v``, fails each case where its rule is wrong.
+The table gives the three-class runs, and the two-class runs pass and fail
+the same checks.
+
+.. table:: Card-down cases on the RTL with and without the doubt
+
+   ====================  ===================================  ===================================
+   Case                  81077fb                              7e32b6b
+   ====================  ===================================  ===================================
+   first_message_lost    passes, card 9 up, no packet         card 9 down 4,512 cycles after the
+                         dropped                              SYNC, 32 cells discarded, 91
+                                                              packets dropped, a second SYNC
+   refresh_message_lost  passes, card 9 up                    card 9 down, 33 cells discarded,
+                                                              97 packets dropped
+   lost_advance          passes, the advance lost 3,384       card 9 down before its next
+                         cycles into the wait, the next       message, 8 checks fail
+                         message 5,112 cycles into it and
+                         the first cell 61 cycles after it
+   dead_card_late_error  passes, the error 3,972 cycles into  CARD_DOWN 4,903 cycles into the
+                         the wait, CARD_DOWN 581 cycles       wait, before the next message
+                         after the next message and 3,431
+                         after the error
+   dead_card_no_error    passes, CARD_DOWN 4,907 cycles into  the same
+                         the wait
+   error_before_wait     passes, CARD_DOWN 1,935 cycles into  the same
+                         the wait
+   error_at_wait_start   passes, CARD_DOWN 221 cycles after   CARD_DOWN 1,907 cycles into the
+                         the next message                     wait, before the next message
+   advance_in_wait       listed miss, CARD_DOWN 5,591         the same
+                         cycles into the wait after the
+                         advance (5,587 with ``+card_down``)
+   ====================  ===================================  ===================================
+
+``advance_in_wait`` frees one cell of a dead card 6 cycles after a tick.
+The period of the advance clears the strikes at its end, and the card goes
+down nine periods after the advance, beyond ``DOWN_TIME``, where the
+specification gives between 7/8 of ``DOWN_TIME`` and ``DOWN_TIME``. The RTL
+before the doubt does the same, and the check is listed (README, Known
+issues).
+
+The checks that pass on 7e32b6b as well were seen to fail on planted copies
+of the RTL of 81077fb (Verilator, three classes, ``+card_down``). Each copy
+also fails the listed check of ``advance_in_wait``, as the RTL does. These
+copies are not kept.
+
+.. table:: Card-down cases on planted copies
+
+   ==============================================  ===============================================
+   Planted copy                                    Failing cases
+   ==============================================  ===============================================
+   no end of the doubt at a period without         ``error_before_wait``, CARD_DOWN 2,687 cycles
+   waiting                                         into the wait, after the next message
+   the doubt ended at every tick                   the six cases that fail on 7e32b6b
+   no end of the doubt at a message of a waiting   ``dead_card_late_error`` and
+   counter without an advance                      ``error_at_wait_start``, card 11 never down
+   every message taken as an advance               ``dead_card_no_error``, ``dead_card_late_error``
+                                                   and ``error_at_wait_start``, card 11 never down
+   such a message ends the doubt at the next tick  ``dead_card_late_error``, down at
+                                                   ``DOWN_TIME`` through the message before the
+                                                   error, and ``error_at_wait_start``, CARD_DOWN
+                                                   469 cycles after the next message
+   ==============================================  ===============================================
+
+The six resume cases run after the older cases, and the five cases from
+``lost_advance`` on after them, because the turn pointers of the
 segmenter model and the far end carry over from case to case, and the exact
 usage that ``shared_limit_owner`` checks depends on them. Each withheld
 counter is silent for at most 2,400 cycles after the SYNC (48 us), within the

@@ -113,6 +113,12 @@ sends is ``base + freed`` modulo 2^16. The rules are these:
   period of the specification (Credit link). Only a case that holds the
   messages on purpose leaves them, ``startup`` for its first 20 us and the
   core reset cases for about 2 us at each count of the messages.
+- A case can take one counter out of the sweep and the changed counters
+  (``held_counter``) and send it itself (``send_counter``), whole or with one
+  bit of its limit inverted after the CRC is taken, so that the receiver
+  drops it. It can also have the far end wait after each SYNC before its
+  next message (``answer_delay``) and send one card's counters first then
+  (``answer_card``). Only ``lost_first_message`` does.
 
 The model fails the run on a credit overrun (a counter holding more than the
 share), on a data cell of a class of ``CLASSES`` or more, and on a data cell after a
@@ -168,7 +174,11 @@ with its log, its cells and any case file derived for the check.
                           of ``check_trace.py``
    ``review``             the design-review cases of the next table and the trace cases
                           ``trace``, ``trace_load``, ``trace_trigger``, ``trace_start``,
-                          ``trace_ring``, ``trace_slow_host`` and ``trace_txe_hold``
+                          ``trace_ring``, ``trace_slow_host`` and ``trace_txe_hold``,
+                          and ``lost_first_message_classes2`` on the two-class model
+   ``classes2``           ``lost_first_message_classes2`` alone, on a model built with
+                          ``FIC_CLASSES`` 2 into ``build/top/classes2``, as
+                          ``make synth-classes2`` builds the two-class image
    ``full``               ``full_64``, ``full_mix`` and ``full_max`` at line rate, outside CI
    ``connector-sweep``    ``connector_pull`` at ten pull settings, a release step outside CI
                           (see Connector pull sweep)
@@ -199,7 +209,10 @@ own unit testbench, run with ``make -C tb/host test``.
    ==========================  ==================================================================
    ``+case=``, ``+cells=``     case file to run and cell file to write
    ``+scenario=``              ``startup``, ``lost_rx_clock``, ``lost_credit_link``,
-                               ``epoch_change``, ``core_reset``, ``domain_reset`` or ``trace``
+                               ``epoch_change``, ``core_reset``, ``domain_reset``,
+                               ``lost_first_message`` or ``trace``
+   ``+held_frames=``           hold the last frames of every port, this many, until the case
+                               lets them go
    ``+reset_domain=``          bit of the RESET register for ``domain_reset``
    ``+dead_card=``             card whose far-end drain rate is 0
    ``+slow_card=``             card that drains slowly, at ``+slow_rate=`` cells/us
@@ -413,6 +426,15 @@ name.
                                                         in classes 2 and 1, outside the review set:
                                                         class 0 is delivered, and strict priority
                                                         makes ports 0 and 1 drop (T1)
+   lost_first_message    top_lost_first_message.case    card 3's counter of class 2 held at the
+                                                        SYNC of an epoch that the far end starts,
+                                                        its first message of the new epoch lost
+                                                        to a bit error, its next one 126 us after
+                                                        the answer: card 3 stays up and every frame
+                                                        is delivered (see Lost first message after
+                                                        a SYNC)
+   lost_first_message\_  top_lost_first_message\_       the same on the two-class model, with the
+   classes2              classes2.case                  counter of class 1
    full_64, full_mix,    generated                      six ports at line rate, rates measured
    full_max
    ====================  =============================  =============================================
@@ -1019,6 +1041,67 @@ DROP_ADMIT none, every
 copy of group 300 must be lost (``check_top.py --drop-group``), and every
 other packet, group 6 with its class included, must be delivered exactly.
 
+Lost first message after a SYNC
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``lost_first_message`` shows a live card kept up through the loss of its
+first message after a SYNC, as the specification describes (Scheduler and
+credits, Resuming data). Cards 0 to 7 are mapped, and ``DOWN_TIME`` and
+``SYNC_TIME`` keep their reset values. Eight untagged frames of 200 to 340
+bytes go to card 3 from the six ports, and twelve frames to cards 0 to 7,
+two of them to card 3 with priorities 3 and 1, so that all its frames are
+of one class. Each port's last frame, a 300-byte untagged frame to card 3,
+is held until 2 us after the SYNC's answer.
+
+Two microseconds into the traffic the far end starts an epoch of its own,
+so the scheduler stops data and sends a SYNC. The far end takes card 3's
+counter of the lowest class (class 2, class 1 on the two-class model) out
+of its sweep and sends it as the SYNC leaves the core, still in its own
+epoch. It answers the SYNC 0.9 us after taking it, with card 3's other
+counters first, and goes on with its sweep. The counter's first message of
+the new epoch follows 63 us after its last one with one bit of the limit
+inverted, and its next message, whole, 63 us after that. Every counter
+therefore keeps the refresh period and the message interval (Credit link),
+which the case checks from the start of each message on the link.
+
+The case checks, beside the checks of every case, that the counter is
+taken more than ``DOWN_TIME`` after the answer, that no CARD_DOWN cell
+leaves and CARDS_WENT_DOWN, CARDS_DOWN_LOW and CARDS_DOWN_HIGH read zero
+before that message and at the end, that no cell of card 3 in that class
+leaves before the message and the first within 5 us after it, that
+MESSAGES_BAD rises by exactly one, that CELLS_DISCARDED does not rise, that
+PACKETS_DROPPED and DROP_ADMIT read zero, that no resynchronization follows
+the far end's own, and that every frame passes the reference check.
+
+The runs were made at 6a0e9c2, whose RTL is that of 81077fb. The RTL before
+the doubt after an error (7e32b6b) was run from a worktree of that commit
+with the testbench, models and case files of d66a1a9, which differ from
+those of 6a0e9c2 only by an unused variable and read no signal that the
+older RTL lacks.
+
+.. table:: ``lost_first_message`` results
+
+   ===========  =======  ========  =========================================================
+   Model        RTL      Checks    Figures
+   ===========  =======  ========  =========================================================
+   3 classes    81077fb  55 of 55  counter taken 125.7 us after the answer, card 3's cells
+                                   1.35 us after it, no CARD_DOWN, MESSAGES_BAD 0 to 1,
+                                   other counters at most 38.71 us apart, 51 s
+   2 classes    81077fb  55 of 55  the same, other counters at most 26.01 us apart, 46 s
+   3 classes    7e32b6b  48 of 55  CARD_DOWN 113.3 us after the answer, 34 cells discarded,
+                                   7 admissions answered drop, a second resynchronization
+                                   at the counter's message, all 16 frames to card 3 lost
+   2 classes    7e32b6b  48 of 55  CARD_DOWN 100.8 us after the answer, otherwise the same
+   ===========  =======  ========  =========================================================
+
+Card 3's last limit advance is the first message of its other counters,
+just after the answer. In the three-class run that message came just after
+a ``DOWN_TIME / 8`` tick, so its period cleared the strikes at its end and
+eight more periods passed before the card went down, 113.2 us after the
+advance where the specification gives at most ``DOWN_TIME``. The unit case
+``advance_in_wait`` shows the same, and its check is a listed miss (Cell
+scheduler and fabric credits, Verification).
+
 Planted runs
 ^^^^^^^^^^^^
 
@@ -1534,6 +1617,12 @@ is not caught by any copy is listed with the reason.
                                     timing set at time 0, as before       lanes after reset and after the outage, because
                                     c88fd55                               the far end ran edge-aligned with no invalid
                                                                           time
+   credit_rx, error report          ``credit_rx.v`` that raises           fails, 4 of 5: the first late report is for
+   (``tb_credit_report``, Icarus)   ``credit_error`` 5 core cycles        the message before message 8. With 4 cycles
+                                    later                                 it passes 5 of 5, 1 cycle to spare
+   scheduler, card down after an    five copies of ``scheduler.v``, each  each fails at least one card-down case that
+   error on the credit link         with one fault in the doubt or the    passes on the RTL (Cell scheduler and fabric
+   (``+card_down``, Verilator)      strikes                               credits, Verification)
    ===============================  ====================================  ==============================================
 
 

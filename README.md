@@ -72,7 +72,8 @@ Other targets, outside CI:
 | `make bit` | packs the bitstream of the committed seed |
 | `make release` | rebuilds every result from committed files: CI, both models, the full-length, trace readout, review, connector sweep, host and planted runs, the four-state run, line coverage, the netlist run, four seeds and the bitstream; every step runs and the target fails at the end if any step failed |
 | `make -C tb/top full` | full-length top-level run at line rate |
-| `make -C tb/top review` | the design-review cases and the trace cases, `trace_ring` on a second model with a ring of 4,096 records |
+| `make -C tb/top review` | the design-review cases and the trace cases, `trace_ring` on a second model with a ring of 4,096 records and `lost_first_message_classes2` on a two-class model |
+| `make -C tb/top classes2` | `lost_first_message_classes2` alone on the two-class model (`FIC_CLASSES` 2) |
 | `make -C tb/top trace-full` | trace readout beside 1.21 ms of line-rate traffic (about 5 minutes) |
 | `make -C tb/top host` | MDIO, host refusals and time-outs, every domain reset alone, resent SYNC, slot pair and class word cases |
 | `make -C tb/top planted` | the planted versions of the host cases, each of which must fail |
@@ -138,7 +139,7 @@ figures.
 | Top-level testbench | self-checking at the pins | `.ci/run` passed on a clean clone of 60fefbd in 1,059 s beside the routing of run Z10 (on 2798b95 an Icarus run reached its time-out at a load average of about 35 and the run failed); at 2798b95: review and trace cases 26 of 26, `connector_pull` 62 of 62; `class_priority`, outside the set, 41 of 45 at d2793ea (known issue 26); every top-level case also checks the SDRAM command spacing in cycles; the unit testbenches pass, `tb/fabric` with two listed misses (known issue 33) and `tb/scheduler` with three (known issue 34) | `tb/top`, `doc/units/testbench.rst`, `runs/verification-2798b95` |
 | Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 58 of 58 checks at 2798b95; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
 | Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 25 of 25 at 60fefbd, with the SDRAM set-up checked after the board reset and after a RESET write; the 23 planted runs all fail as they must at 2798b95 | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run, A63 to A67 of the scheduler's resume at each counter's own message included (A63 and A64 fixed in 0c78ebc and d907f7e, A67 stated in the specification). Failing tests: the `connector-sweep` target, 8 of 10 (known issue 25), `class_priority` (known issue 26), the two listed checks of A60 in `tb_credit_review` (known issue 33) and the three listed checks of A65 in `tb/scheduler` (known issue 34) | `doc/design_review.rst` |
+| Design review tests | a test or run for every case | every case has a test or run, A63 to A67 of the scheduler's resume at each counter's own message included (A63 and A64 fixed in 0c78ebc and d907f7e, A67 stated in the specification). Failing tests: the `connector-sweep` target, 8 of 10 (known issue 25), `class_priority` (known issue 26), the two listed checks of A60 in `tb_credit_review` (known issue 33) and the listed check of `advance_in_wait` in `tb/scheduler` (known issue 34) | `doc/design_review.rst` |
 | Full-length runs | six ports at line rate, no loss | 64-byte frames 9.469 M cells/s, mix 11.333 M cells/s, 2,000-byte frames 11.620 M cells/s, class 2 in each, no loss, at 2798b95 | `make -C tb/top full` |
 | Four-state run | no unknown control output after reset | passes at 2798b95 (2 of 2) | `make -C tb/top x-check` |
 | Line coverage | 90 percent of the RTL's lines | 97.8 percent of 4,303 lines over the CI, review and host cases at 60fefbd, every case passing (52 of 52) | `make -C tb/coverage coverage` |
@@ -709,19 +710,17 @@ all listed here.
     case A60). Telling a slip from a false comma would need a second comma
     at the new offset, which leaves a whole message misframed between them
     and costs the same sweep.
-34. `tb/scheduler/known_misses.txt` lists three checks of the cases
-    `first_message_lost` and `refresh_message_lost` (design review case
-    A65). After a SYNC every limit reads zero, so a card with cells waiting
-    has no credit until its counter's first message of the new epoch, and
-    its `DOWN_TIME` runs from the resumption. At a far end that keeps the
-    64 us refresh limit and sends that counter last, one lost message puts
-    the next about 128 us after the SYNC, and the card goes down after 87.5
-    to 100 us: a CARD_DOWN cell, its queued unicast cells discarded, its
-    admissions answered drop and a further resynchronization at its next
-    message. A live card waiting for credit in the run state whose
-    advancing message is lost goes down the same way, also before the
-    resume change. The testbench's far end refreshes every counter in 38.4
-    us, so no top-level case meets it. A refresh period of at most about
-    43 us at the far end (Credit link) would keep two periods within 7/8 of
-    `DOWN_TIME`; it is not adopted, and two lost messages of one counter in
-    a row would still take a card down.
+34. `tb/scheduler/known_misses.txt` lists one check of `advance_in_wait`.
+    Strikes are counted in periods of `DOWN_TIME / 8`, and a period in
+    which one of the card's limits advanced clears them at its end. A card
+    whose limit advances just after a tick while its cells wait therefore
+    goes down up to nine periods later. In that case, with `DOWN_TIME`
+    5,000, the card goes down 5,591 cycles (111.8 us) into the wait that
+    follows the advance, where the specification (Scheduler and credits)
+    gives `DOWN_TIME` at most. The top-level case
+    `lost_first_message` shows it on the RTL of 7e32b6b, its card 3 going
+    down 113.2 us after its last advance. The live card of design review
+    case A65, whose first message after a SYNC or whose advance in the run
+    state is lost, is kept up since 81077fb by the credit receiver's error
+    report, and `first_message_lost` and `refresh_message_lost` pass now
+    that the testbench reports each message it loses on `credit_error`.
