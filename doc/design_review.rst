@@ -1450,16 +1450,16 @@ the link state, after realignment, was worked by reading only.
        run state whose advancing message is lost waits as long, before the
        change too.
      - high
-     - Open (README known issue 34). Proposed: a refresh period of at most
-       40 us at the far end (Credit link), which keeps two periods and the
-       transit below 7/8 of ``DOWN_TIME``. The testbench's far end refreshes
-       every counter in 38.4 us. Two lost messages of one counter in a row
-       would still take a card down.
-     - ``tb/scheduler`` cases ``first_message_lost`` (two checks) and
-       ``refresh_message_lost`` (one check, failing on fa30b8f too), listed
-       as known misses, at rounds of 2,688 cycles against a ``DOWN_TIME`` of
-       4,000. ``first_message_late`` passes, and all three pass with
-       ``+round_cycles=1664``.
+     - Fixed (81077fb, dd53f32). The credit receiver reports each step of
+       its error count on ``credit_error``, every counter is in doubt from
+       the report until its next message, and a card with a counter in doubt
+       keeps its eighth strike for up to four periods (specification,
+       Scheduler and credits). The far end's message rules stay as they are.
+     - ``tb/scheduler`` cases ``first_message_lost`` and
+       ``refresh_message_lost``, whose lost message is now reported, and the
+       top-level case ``lost_first_message`` (the card's first message after
+       a far end's own epoch lost with a bad CRC, three and two classes, 55
+       of 55), all failing on 7e32b6b.
    * - A66
      - The Credit outage steps leave out the flush and the SYNC decision (69
        cycles, 1.38 us) and the first message's transit after realignment
@@ -1531,21 +1531,16 @@ the link state, after realignment, was worked by reading only.
        each such port drops frames for every card, and each group of which
        the card is a member stops.
      - high
-     - Open. No bound on the hold keeps both cases whole. At the 64 us
-       refresh limit a live card whose advance is lost waits up to about 128
-       us, longer than a port behind it holds, and a dead card must be cut
-       out within 115.6 us. Proposed: the far end's refresh period of at
-       most 40 us from A65, with which two periods and the transit fit below
-       7/8 of ``DOWN_TIME`` and no hold is needed. A ninth strike that takes
-       a card down in doubt or not, with ``DOWN_TIME`` lowered to 4,600
-       cycles (92 us), would cut a dead card out within 10/8 of
-       ``DOWN_TIME`` (115 us, see A72) and keep only the live cards whose
-       next message comes by then.
-     - ``tb/scheduler`` cases of a dead card with one error after its
-       refresh in its last period (marked down within 5,780 cycles of its
-       wait) and with an error after each refresh, listed as misses until
-       the fix. A top-level case with a dead card and credit link errors
-       would show the port drops, and was not run.
+     - Open, with a bound (dd53f32). The hold now ends at a card's twelfth
+       strike, so a dead card is cut out at most 13/8 of ``DOWN_TIME``
+       (162.5 us) after its wait begins however many errors come, in place of
+       2 ms. One error late in its wait still holds it past the 115.6 us of
+       the port buffers. No hold that keeps a live card through one lost
+       message at the 64 us refresh period, which needs up to 129.3 us, cuts
+       a dead card out within 115.6 us, and the far end's message rules stay
+       as they are (README known issue 34).
+     - ``tb/scheduler`` cases of a dead card with one error late in its wait
+       and with an error after each of its refreshes.
    * - A70
      - No test drives ``credit_error`` into the scheduler. ``tb/scheduler``
        and ``scheduler_equiv_tb`` tie it low, and ``tb_credit_errors`` does
@@ -1580,11 +1575,10 @@ the link state, after realignment, was worked by reading only.
        an error between each unchanged refresh of the card and the next
        period end.
      - low
-     - Open. Proposed: the rule is stated once in Scheduler and credits with
-       the fixes of A68 and A69, the unit page refers to it and says that
-       the strikes stay at seven while a card is in doubt, and Packet buffer
-       gives the cut-out bound that follows, with the condition under which
-       errors hold a dead card up.
+     - Fixed (dd53f32). Scheduler and credits states the rule once with the
+       bounds of A68 and A69, Packet buffer gives the 9/8 bound and the
+       condition under which an error holds a dead card up, and the unit
+       page describes the doubt per counter and the twelfth strike.
      - Review of the text.
    * - A72
      - The period in which a card's last advance is taken gives no strike,
@@ -1598,10 +1592,10 @@ the link state, after realignment, was worked by reading only.
        ``DOWN_TIME`` of its wait, so the margin to the 115.6 us of the port
        buffers is 3.1 us and not 15.6 us.
      - low
-     - Open. Proposed: state the bound as 7/8 to 9/8 of ``DOWN_TIME`` (87.5
-       to 112.5 us) in Scheduler and credits and in Packet buffer.
-     - A ``tb/scheduler`` dead card case that checks its CARD_DOWN against
-       9/8 of ``DOWN_TIME`` from the first cycle its cells wait.
+     - Fixed in the documents (dd53f32). The specification and the unit page
+       give 7/8 to 9/8 of ``DOWN_TIME`` (87.5 to 112.5 us), which stays below
+       the 115.6 us of the port buffers. The strike count is unchanged.
+     - ``tb/scheduler`` cases ``advance_in_wait`` and ``dead_card_no_error``.
 
 Three unicast classes
 ^^^^^^^^^^^^^^^^^^^^^
