@@ -1090,7 +1090,8 @@ module scheduler_tb #(
   endtask
 
   // Send every counter once a round at a fixed spacing, as a far end at its
-  // refresh limit would. The counters of one card come first and its counter
+  // refresh limit would. A step takes round_spacing - 1 cycles, which the
+  // cases' timing assumes. The counters of one card come first and its counter
   // under test last, and that counter's message of one round can be lost.
   // Setting lose_next loses the next message of any counter instead. Each
   // lost message pulses credit_error, as the receiver reports a drop.
@@ -1171,7 +1172,7 @@ module scheduler_tb #(
       wait (far_epoch == 8'd111 && far_synced);
       resume_cycle = cycle_count;
       $display("  [cycle %0d] far end took the SYNC, rounds of %0d cycles, DOWN_TIME 4000", cycle_count,
-               round_cycles);
+               (round_spacing - 1) * COUNTERS);
       fork
         send_rounds(3, 64 * (CLASSES - 1) + 9, lose ? 0 : -1);
         begin
@@ -1678,6 +1679,28 @@ module scheduler_tb #(
     end
   end
 
+  // Note the cycle by which every counter of the watched card has had a
+  // message since the last error on the credit link
+  reg          counter_seen [0:3];
+  integer      seen_class;
+  integer      doubt_end_cycle = -1;
+
+  initial
+    for (seen_class = 0; seen_class < 4; seen_class = seen_class + 1)
+      counter_seen[seen_class] = 1'b0;
+
+  always @(posedge clk)
+    if (credit_error) begin
+      for (seen_class = 0; seen_class < 4; seen_class = seen_class + 1)
+        counter_seen[seen_class] = seen_class >= CLASSES;
+      doubt_end_cycle = -1;
+    end else if (credit_valid && sweep_done && credit_data[37:32] == watch_wait_card &&
+                 credit_data[41:40] < CLASSES) begin
+      counter_seen[credit_data[41:40]] = 1'b1;
+      if (doubt_end_cycle < 0 && counter_seen[0] && counter_seen[1] && counter_seen[2] && counter_seen[3])
+        doubt_end_cycle = cycle_count;
+    end
+
   // A CARD_DOWN cell leaves a few frames after the tick that marks its card down
   localparam DOWN_LATENCY = 20;
 
@@ -1734,7 +1757,7 @@ module scheduler_tb #(
       doubt_mark = watch_messages;
       error_cycle = -1;
       $display("  [cycle %0d] rounds of %0d cycles, DOWN_TIME %0d, card %0d class %0d sent last", cycle_count,
-               doubt_round, down_time, card, CLASSES - 1);
+               (spacing - 1) * COUNTERS, down_time, card, CLASSES - 1);
     end
   endtask
 
@@ -1792,6 +1815,8 @@ module scheduler_tb #(
   // A dead card whose counter is sent in every round with its limit
   // unchanged. Its second message in the wait comes about 3,900 cycles
   // after the wait starts, and an error on the credit link can follow it.
+  // The rounds stop after the fourth, so the card's counters of the other
+  // classes have no message after the error.
   task dead_card_run;
     input error;
     begin
@@ -1834,16 +1859,29 @@ module scheduler_tb #(
     end
   endtask
 
+  // Check that card 11, with a counter that has had no message since the
+  // error, goes down at its twelfth strike. Its wait begins in a period
+  // without an advance, so that strike comes 11 to 12 periods into it.
+  task twelfth_strike_check;
+    input integer down_time;
+    begin
+      check(down_card_seen[11] == 1 && (doubt_end_cycle < 0 || doubt_end_cycle > down_cycle[11]),
+            "card 11 still has a counter with no message since the error when down");
+      check(down_card_seen[11] == 1 && down_cycle[11] - wait_cycle > 11 * down_time / 8 &&
+            down_cycle[11] - wait_cycle <= 12 * down_time / 8 + DOWN_LATENCY,
+            "card 11 goes down at strike 12, 11/8 to 12/8 DOWN_TIME into its wait");
+    end
+  endtask
+
   task dead_card_late_error;
     begin
       begin_test("dead_card_late_error");
       dead_card_run(1'b1);
       check(error_cycle > late_cycle && error_cycle - wait_cycle < 4375,
             "the error follows card 11's message, before 7/8 of DOWN_TIME");
-      check(down_card_seen[11] == 1 && down_cycle[11] > next_cycle,
-            "card 11 does not go down at DOWN_TIME, only after its next message");
-      check(down_card_seen[11] == 1 && down_cycle[11] - next_cycle <= 625 + DOWN_LATENCY,
-            "card 11 goes down within DOWN_TIME/8 of that message");
+      check(down_card_seen[11] == 1 && down_cycle[11] - wait_cycle > 5000 + DOWN_LATENCY,
+            "card 11 is held past its eighth strike, beyond DOWN_TIME into its wait");
+      twelfth_strike_check(5000);
       check(down_card_seen[11] == 1 && down_cycle[11] - error_cycle <= 3200 + 625 + DOWN_LATENCY,
             "card 11 goes down within 64 us + DOWN_TIME/8 of the error");
       end_test;
@@ -1863,7 +1901,9 @@ module scheduler_tb #(
 
   // A dead card with an error on the credit link while its cells do not
   // wait. They start to wait in the period of the error or in the next,
-  // and the card's next message comes after DOWN_TIME (2,000 cycles).
+  // and the card's next message comes after DOWN_TIME (2,000 cycles). The
+  // rounds stop after the second, so the card's counters of the other
+  // classes have no message after the error.
   task idle_error_run;
     input same_period;
     begin
@@ -1908,9 +1948,9 @@ module scheduler_tb #(
     begin
       begin_test("error_before_wait");
       idle_error_run(1'b0);
-      check(down_card_seen[11] == 1 && down_cycle[11] - wait_cycle >= 1750 &&
-            down_cycle[11] - wait_cycle <= 2000 + DOWN_LATENCY,
-            "card 11 goes down as without the error, 7/8 to 1 DOWN_TIME into its wait");
+      check(down_card_seen[11] == 1 && down_cycle[11] - wait_cycle > 2000 + DOWN_LATENCY,
+            "card 11, in doubt from before its wait, is held past its eighth strike");
+      twelfth_strike_check(2000);
       end_test;
     end
   endtask
@@ -1921,8 +1961,7 @@ module scheduler_tb #(
       idle_error_run(1'b1);
       check(down_card_seen[11] == 1 && down_cycle[11] > next_cycle,
             "card 11 does not go down at DOWN_TIME, only after its next message");
-      check(down_card_seen[11] == 1 && down_cycle[11] - next_cycle <= 250 + DOWN_LATENCY,
-            "card 11 goes down within DOWN_TIME/8 of that message");
+      twelfth_strike_check(2000);
       end_test;
     end
   endtask
@@ -1969,8 +2008,8 @@ module scheduler_tb #(
       check((down_card_seen[11] == 0 || down_cycle[11] > advance_cycle) && next_cycle > advance_cycle,
             "card 11 is still up when its limit advances, and waits again after it");
       check(down_card_seen[11] == 1 && down_cycle[11] - next_cycle >= 4375 &&
-            down_cycle[11] - next_cycle <= 5000 + DOWN_LATENCY,
-            "card 11 goes down 7/8 to 1 DOWN_TIME into its wait after the advance");
+            down_cycle[11] - next_cycle <= 5625 + DOWN_LATENCY,
+            "card 11 goes down 7/8 to 9/8 DOWN_TIME into its wait after the advance");
       segment_on = 1'b0;
       far_quiet = 1'b0;
       end_test;
