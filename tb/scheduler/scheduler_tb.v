@@ -85,6 +85,7 @@ module scheduler_tb #(
   reg          link_on = 1'b1;
   reg          card_dead [0:63];
   reg          card_lossy [0:63];
+  reg          counter_held [0:255];
   reg          model_init = 1'b0;
   reg  [7:0]   init_epoch = 8'd0;
   reg          init_synced = 1'b0;
@@ -579,7 +580,7 @@ module scheduler_tb #(
       // cell of the next counter that holds any
       if (drain_gap == 0) begin
         for (counter = 0; counter < COUNTERS; counter = counter + 1)
-          if (occupancy[counter] > 0 && !card_dead[counter % 64]) begin
+          if (occupancy[counter] > 0 && !card_dead[counter % 64] && !counter_held[counter]) begin
             occupancy[counter] = occupancy[counter] - 1;
             freed[counter] = freed[counter] + 16'd1;
             dirty[counter] = 1'b1;
@@ -589,7 +590,7 @@ module scheduler_tb #(
         found = 1'b0;
         for (scan = 0; scan < COUNTERS; scan = scan + 1) begin
           counter = (drain_pointer + scan) % COUNTERS;
-          if (!found && occupancy[counter] > 0 && !card_dead[counter % 64]) begin
+          if (!found && occupancy[counter] > 0 && !card_dead[counter % 64] && !counter_held[counter]) begin
             found = 1'b1;
             occupancy[counter] = occupancy[counter] - 1;
             freed[counter] = freed[counter] + 16'd1;
@@ -1008,6 +1009,7 @@ module scheduler_tb #(
       for (index = 0; index < 256; index = index + 1) begin
         withheld[index] = 1'b0;
         released[index] = 1'b0;
+        counter_held[index] = 1'b0;
       end
       init_epoch = epoch;
       init_synced = synced;
@@ -2016,6 +2018,334 @@ module scheduler_tb #(
     end
   endtask
 
+  // Send a few counters once a refresh period of 64 us (3,200 cycles), each
+  // at its own offset in the round and with the limit that the far end
+  // holds. One message of one round can be lost and reported, and an error
+  // can follow the last message of one round or of every round by 4 cycles.
+  localparam REFRESH_CYCLES = 3200;
+  localparam EVERY_ROUND = -2;
+  integer plan_counter [0:7];
+  integer plan_offset [0:7];
+  integer plan_size = 0;
+  integer plan_lose_round = -1;
+  integer plan_lose_step = -1;
+  integer plan_error_round = -1;
+  integer plan_round;
+  integer plan_step;
+  integer plan_start;
+  integer errors_placed = 0;
+
+  task plan_clear;
+    begin
+      plan_size = 0;
+      plan_lose_round = -1;
+      plan_lose_step = -1;
+      plan_error_round = -1;
+      errors_placed = 0;
+      error_cycle = -1;
+    end
+  endtask
+
+  task plan_message;
+    input integer cls;
+    input integer card;
+    input integer offset;
+    begin
+      plan_counter[plan_size] = 64 * cls + card;
+      plan_offset[plan_size] = offset;
+      plan_size = plan_size + 1;
+    end
+  endtask
+
+  task send_plan;
+    input integer rounds;
+    begin
+      plan_start = cycle_count;
+      for (plan_round = 0; plan_round < rounds; plan_round = plan_round + 1)
+        for (plan_step = 0; plan_step < plan_size; plan_step = plan_step + 1) begin
+          while (cycle_count < plan_start + REFRESH_CYCLES * plan_round + plan_offset[plan_step])
+            wait_cycles(1);
+          @(negedge clk);
+          round_counter = plan_counter[plan_step];
+          if (plan_round == plan_lose_round && plan_step == plan_lose_step) begin
+            $display("  [cycle %0d] message of card %0d class %0d lost, error reported", cycle_count,
+                     round_counter % 64, round_counter / 64);
+            error_cycle = cycle_count;
+            credit_error = 1'b1;
+            @(negedge clk);
+            credit_error = 1'b0;
+          end else begin
+            offer(far_epoch, far_synced, far_restarted, round_counter / 64, round_counter % 64,
+                  base[round_counter] + freed[round_counter]);
+          end
+
+          // Follow the round's last message with an error
+          if (plan_step == plan_size - 1 && (plan_round == plan_error_round || plan_error_round == EVERY_ROUND)) begin
+            wait_cycles(3);
+            @(negedge clk);
+            error_cycle = cycle_count;
+            if (down_card_seen[watch_wait_card] == 0)
+              errors_placed = errors_placed + 1;
+            credit_error = 1'b1;
+            @(negedge clk);
+            credit_error = 1'b0;
+          end
+        end
+      while (cycle_count < plan_start + REFRESH_CYCLES * rounds)
+        wait_cycles(1);
+    end
+  endtask
+
+  // Card 9 has cells of two classes queued. The far end holds the space of
+  // one of its counters and refreshes it unchanged early in each round, and
+  // the other counter frees cells and advances late in each round. That
+  // advance is lost in the second round. In the multicast form the held
+  // counter is class 1, which a group of card 9 alone waits for, and the
+  // lost advance is class 0's.
+  integer held_counter;
+  integer lost_counter;
+  integer held_queued;
+  integer lost_queued;
+  integer held_sends;
+  integer lost_sends;
+  integer advance_mark;
+
+  task held_counter_run;
+    input multicast;
+    begin
+      start(multicast ? 8'd200 : 8'd190, 1'b1, 1'b1);
+      held_counter = multicast ? 64 + 9 : 9;
+      lost_counter = multicast ? 9 : 64 + 9;
+      group_bitmap[30] = 64'h0000_0000_0000_0200;
+      if (multicast)
+        add_stream(0, 1, 30, 1, 4);
+      else
+        add_stream(0, 0, 9, 0, 1);
+      add_stream(1, 0, 9, lost_counter / 64, 4);
+      segment_on = 1'b1;
+      wait_state(3'd4, 20000);
+      wait_announced;
+      stream_on[0] = 1'b0;
+      wait_cycles(500);
+      register_read(12'h012);
+      discarded_before = read_word;
+
+      // Hold one counter and send card 9's counters once a round
+      far_quiet = 1'b1;
+      counter_held[held_counter] = 1'b1;
+      watch_wait_card = 9;
+      watch_counter = lost_counter;
+      plan_clear;
+      plan_message(held_counter / 64, 9, 100);
+      if (CLASSES > 2)
+        plan_message(2, 9, 200);
+      plan_message(lost_counter / 64, 9, 3000);
+      plan_lose_round = 1;
+      plan_lose_step = plan_size - 1;
+      $display("  [cycle %0d] card 9 class %0d held, class %0d advances once a round", cycle_count,
+               held_counter / 64, lost_counter / 64);
+      fork
+        send_plan(4);
+        begin
+          // Queue cells of the held counter once its credit is spent
+          stream_on[0] = 1'b1;
+          wait_cycles(120);
+          stream_on[0] = 1'b0;
+          doubt_mark = watch_messages;
+          wait (watch_messages == doubt_mark + 1);
+          advance_mark = watch_message_cycle;
+          wait (error_cycle >= 0);
+          held_sends = counter_sends[held_counter];
+          lost_sends = counter_sends[lost_counter];
+          held_queued = (multicast ? 4 : 1) * stream_granted[0] - held_sends;
+          lost_queued = 4 * stream_granted[1] - lost_sends;
+          wait (watch_messages == doubt_mark + 2);
+          next_cycle = watch_message_cycle;
+          received_before = counter_sends[lost_counter];
+          while (counter_sends[lost_counter] == received_before && cycle_count < next_cycle + 1000)
+            wait_cycles(1);
+          first_cell_cycle = cycle_count;
+        end
+      join
+      register_read(12'h012);
+      $display("  last advance of class %0d at cycle %0d, lost %0d cycles after it, next message %0d cycles after it",
+               lost_counter / 64, advance_mark, error_cycle - advance_mark, next_cycle - advance_mark);
+      $display("  %0d cells of class %0d and %0d of class %0d wait at the loss, the first of class %0d leaves %0d cycles after the next message",
+               held_queued, held_counter / 64, lost_queued, lost_counter / 64, lost_counter / 64,
+               first_cell_cycle - next_cycle);
+      $display("  card 9: %0d packets dropped, CELLS_DISCARDED %0d, %0d CARD_DOWN cells, %0d SYNCs",
+               stream_dropped[0] + stream_dropped[1], read_word - discarded_before, received_down, received_sync);
+      if (down_card_seen[9] != 0)
+        $display("  CARD_DOWN for card 9 %0d cycles after the loss", down_cycle[9] - error_cycle);
+      check(watch_advanced && next_cycle - advance_mark > 5000,
+            "the lost counter's next message advances, over DOWN_TIME after the last");
+      check(held_queued > 0 && counter_sends[held_counter] == held_sends,
+            multicast ? "card 9's class 1 group cells wait without credit to the end" :
+                        "card 9's class 0 cells wait without credit to the end");
+      check(lost_queued > 0 && received_before == lost_sends,
+            multicast ? "card 9's class 0 cells wait from the loss to its next message" :
+                        "card 9's class 1 cells wait from the loss to its next message");
+      check(first_cell_cycle - next_cycle <= 100,
+            "card 9's cells of that class leave within 100 cycles of the message");
+      check(down_card_seen[9] == 0, "card 9, whose advance was lost, stays up");
+      check(stream_dropped[0] == 0 && stream_dropped[1] == 0 && read_word == discarded_before,
+            "no packet for card 9 is dropped, CELLS_DISCARDED does not rise");
+      check(received_down == 0 && received_sync == 1, "no card goes down, no SYNC follows");
+      segment_on = 1'b0;
+      far_quiet = 1'b0;
+      group_bitmap[30] = 64'd0;
+    end
+  endtask
+
+  task held_class_lost;
+    begin
+      begin_test("held_class_lost");
+      held_counter_run(1'b0);
+      end_test;
+    end
+  endtask
+
+  task held_group_lost;
+    begin
+      begin_test("held_group_lost");
+      held_counter_run(1'b1);
+      end_test;
+    end
+  endtask
+
+  // Dead card 21 has its counters sent once a round with their limits
+  // unchanged, and an error on the credit link follows each round's last
+  // message, the counter that its cells wait for
+  task dead_card_errors;
+    begin
+      begin_test("dead_card_errors");
+      start(8'd210, 1'b1, 1'b1);
+      wait_state(3'd4, 20000);
+      wait_announced;
+      far_quiet = 1'b1;
+      card_dead[21] = 1'b1;
+      card_lossy[21] = 1'b1;
+      watch_wait_card = 21;
+      plan_clear;
+      for (index = 0; index < CLASSES; index = index + 1)
+        plan_message(index, 21, 100 + 14 * index);
+      plan_error_round = EVERY_ROUND;
+      mark = cycle_count;
+      add_stream(0, 0, 21, CLASSES - 1, 4);
+      segment_on = 1'b1;
+      send_plan(4);
+      wait_cycle = wait_start_cycle;
+      if (down_card_seen[21] != 0)
+        $display("  card 21 waits from %0d cycles after the rounds start, %0d errors before its CARD_DOWN %0d cycles into the wait",
+                 wait_cycle - mark, errors_placed, down_cycle[21] - wait_cycle);
+      else
+        $display("  card 21 waits from %0d cycles after the rounds start, %0d errors, still up %0d cycles into the wait",
+                 wait_cycle - mark, errors_placed, cycle_count - wait_cycle);
+      check(wait_cycle > mark && errors_placed >= 2, "an error follows each refresh of card 21, two or more in its wait");
+      check(down_card_seen[21] == 1 && down_cycle[21] - wait_cycle > 5000 + DOWN_LATENCY,
+            "card 21 is held past its eighth strike by the errors");
+      check(down_card_seen[21] == 1 && down_cycle[21] - wait_cycle <= 13 * 5000 / 8 + DOWN_LATENCY,
+            "card 21 goes down within 13/8 DOWN_TIME of its wait, by its 12th strike");
+      check(received_down == 1 && received_sync == 1, "no other card goes down, no SYNC follows");
+      segment_on = 1'b0;
+      far_quiet = 1'b0;
+      end_test;
+    end
+  endtask
+
+  // Dead card 21 has its counter of class 0, which its cells wait for,
+  // sent early in each round and its other counters later. One error follows
+  // the second round's last message, 2,000 to 3,000 cycles into the wait.
+  task dead_card_one_error;
+    begin
+      begin_test("dead_card_one_error");
+      start(8'd220, 1'b1, 1'b1);
+      wait_state(3'd4, 20000);
+      wait_announced;
+      far_quiet = 1'b1;
+      card_dead[21] = 1'b1;
+      card_lossy[21] = 1'b1;
+      watch_wait_card = 21;
+      plan_clear;
+      plan_message(0, 21, 100);
+      for (index = 1; index < CLASSES; index = index + 1)
+        plan_message(index, 21, 1700 + 14 * index);
+      plan_error_round = 1;
+      mark = cycle_count;
+      segment_on = 1'b1;
+      fork
+        send_plan(4);
+        begin
+          wait_cycles(2380);
+          add_stream(0, 0, 21, 0, 4);
+        end
+      join
+      wait_cycle = wait_start_cycle;
+      $display("  card 21 waits from cycle %0d, error %0d cycles into the wait, its counters' next messages by %0d",
+               wait_cycle, error_cycle - wait_cycle, doubt_end_cycle - wait_cycle);
+      $display("  CARD_DOWN %0d cycles into the wait, %0d after those messages and %0d after the error",
+               down_cycle[21] - wait_cycle, down_cycle[21] - doubt_end_cycle, down_cycle[21] - error_cycle);
+      check(wait_cycle > mark && error_cycle - wait_cycle >= 2000 && error_cycle - wait_cycle <= 3000 &&
+            doubt_end_cycle - wait_cycle > 5000,
+            "error 2,000 to 3,000 cycles into the wait, next messages after DOWN_TIME");
+      check(down_card_seen[21] == 1 && down_cycle[21] > doubt_end_cycle,
+            "card 21 is not down before the last of its counters' next messages");
+      check(down_card_seen[21] == 1 && down_cycle[21] - doubt_end_cycle <= 625 + 4 + DOWN_LATENCY,
+            "card 21 goes down at the first tick after that message");
+      check(down_card_seen[21] == 1 && down_cycle[21] - error_cycle <= REFRESH_CYCLES + 625 + DOWN_LATENCY &&
+            down_cycle[21] - wait_cycle <= 13 * 5000 / 8 + DOWN_LATENCY,
+            "card 21 down by 64 us + DOWN_TIME/8 after the error, 13/8 DOWN_TIME in");
+      check(received_down == 1 && received_sync == 1, "no other card goes down, no SYNC follows");
+      segment_on = 1'b0;
+      far_quiet = 1'b0;
+      end_test;
+    end
+  endtask
+
+  // Dead card 11 has no credit, since its counter of the lowest class is never
+  // sent after the SYNC, and its cells begin to wait in the last cycles of a
+  // period without an advance
+  integer lead_cycles = 16;
+  integer previous_wait;
+
+  task wait_at_period_end;
+    begin
+      begin_test("wait_at_period_end");
+      start(8'd230, 1'b1, 1'b1);
+      withheld[64 * (CLASSES - 1) + 11] = 1'b1;
+      card_dead[11] = 1'b1;
+      card_lossy[11] = 1'b1;
+      watch_wait_card = 11;
+      wait_state(3'd4, 20000);
+      wait_cycles(COUNTERS * 14);
+      far_quiet = 1'b1;
+      segment_on = 1'b1;
+      wait_tick;
+      previous_wait = wait_start_cycle;
+      wait_cycles(625 - lead_cycles);
+      add_stream(0, 0, 11, CLASSES - 1, 4);
+      while (wait_start_cycle == previous_wait && cycle_count < last_tick_cycle + 2000)
+        wait_cycles(1);
+      wait_cycle = wait_start_cycle;
+      wait_tick;
+      doubt_tick = last_tick_cycle;
+      while (down_card_seen[11] == 0 && cycle_count < wait_cycle + 8000)
+        wait_cycles(1);
+      wait_cycles(100);
+      $display("  card 11 waits from %0d cycles before a tick, CARD_DOWN %0d cycles into the wait, %0d CARD_DOWN cells, %0d SYNCs",
+               doubt_tick - wait_cycle, down_cycle[11] - wait_cycle, received_down, received_sync);
+      check(wait_cycle != previous_wait && doubt_tick - wait_cycle >= 2 && doubt_tick - wait_cycle <= 20,
+            "card 11 begins to wait 2 to 20 cycles before a tick");
+      check(down_card_seen[11] == 1 && down_cycle[11] - wait_cycle >= 4375 &&
+            down_cycle[11] - wait_cycle <= 5625 + DOWN_LATENCY,
+            "card 11 goes down 7/8 to 9/8 DOWN_TIME into its wait");
+      check(received_down == 1 && received_sync == 1, "no other card goes down, no SYNC follows");
+      segment_on = 1'b0;
+      far_quiet = 1'b0;
+      end_test;
+    end
+  endtask
+
   // Run a stream of larger packets and one stream of 3-cell packets against one card's cap
   task admission_pair_run;
     input [7:0]   epoch_start;
@@ -2071,6 +2401,11 @@ module scheduler_tb #(
       error_before_wait;
       error_at_wait_start;
       advance_in_wait;
+      wait_at_period_end;
+      held_class_lost;
+      held_group_lost;
+      dead_card_errors;
+      dead_card_one_error;
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
       disable cases;
@@ -3214,6 +3549,11 @@ module scheduler_tb #(
     error_before_wait;
     error_at_wait_start;
     advance_in_wait;
+    wait_at_period_end;
+    held_class_lost;
+    held_group_lost;
+    dead_card_errors;
+    dead_card_one_error;
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
