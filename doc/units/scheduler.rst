@@ -626,6 +626,10 @@ can also hand the far end over to rounds, in which every counter is sent once
 at a fixed spacing and one card's counter of the lowest class comes last. A
 message that a round loses is not offered, and ``credit_error`` is pulsed in
 the cycle where it would have been, as the credit receiver reports a drop.
+Other cases send a few counters at set offsets in rounds of 3,200 cycles (64
+us, the far end's refresh limit), can lose one of those messages in the same
+way and can follow a round's last message with an error. The far end can
+also hold the space of one counter, whose cells it then never frees.
 The far end checks every cell for credit overrun, for order within its queue,
 for its payload and for its trace header.
 
@@ -653,8 +657,8 @@ test``, which CI runs, is the first. Set ``LIBRARY=fpga`` to run on the FPGA
 wrappers, and ``CORE_RTL`` and ``BUILD_DIR`` to run a copy of the RTL. The
 third runs the first two cases in Icarus with four-state values and checks
 that no control output is unknown in reset or after it, and then runs the
-resume cases alone (``+resume``) and the card-down cases with an error on the
-credit link alone (``+card_down``). It takes ``CLASSES`` (3 unless set),
+resume cases alone (``+resume``) and the card-down cases alone
+(``+card_down``). It takes ``CLASSES`` (3 unless set),
 ``CORE_RTL`` and ``BUILD_DIR`` as ``run.sh`` does.
 Every case also checks that each list pop comes in cycle 1, to a queue
 whose flag is set, with no dequeue in flight.
@@ -781,45 +785,82 @@ that is not listed.
    resume_down             a card never refreshed after the SYNC goes down 875
                            to 1,050 cycles after the answer with ``DOWN_TIME``
                            1,000, and its first message starts SYNC 102
-   first_message_late      rounds of 2,688 cycles after a SYNC with
-                           ``DOWN_TIME`` 4,000: card 9, refreshed last, stays
-                           up and receives once its counter is refreshed
+   first_message_late      rounds of 2,496 cycles (2,560 with two classes) after
+                           a SYNC with ``DOWN_TIME`` 4,000: card 9, refreshed
+                           last, stays up and receives once its counter is
+                           refreshed
    first_message_lost      the same with card 9's first message of the epoch
                            lost: the card stays up and no packet for it is
                            dropped
    refresh_message_lost    the same rounds in the run state, with one of card
                            9's refreshes lost: the card stays up
-   lost_advance            rounds of 1,920 cycles, ``DOWN_TIME`` 5,000: card 9
-                           waits while its far end holds its share, its next
-                           message has no advance, the far end frees space and
-                           the message with the advance is lost before 7/8 of
-                           ``DOWN_TIME``. The card stays up, its cells leave
-                           within 100 cycles of the next message, after
-                           ``DOWN_TIME``, no packet is dropped, and
-                           CELLS_DISCARDED does not rise
-   dead_card_late_error    rounds of 3,072 cycles (3,200 with two classes),
-                           ``DOWN_TIME`` 5,000: dead card 11's counter is sent
-                           with its limit unchanged, and an error follows its
-                           message 3,900 to 4,100 cycles into the wait. No
-                           CARD_DOWN before its next message, after
-                           ``DOWN_TIME``, then CARD_DOWN within 645 cycles of
-                           that message and within 3,845 cycles (64 us +
+   lost_advance            rounds of 1,728 cycles (1,792 with two classes),
+                           ``DOWN_TIME`` 5,000: card 9 waits while its far end
+                           holds its share, its next message has no advance,
+                           the far end frees space and the message with the
+                           advance is lost before 7/8 of ``DOWN_TIME``. The
+                           card stays up, its cells leave within 100 cycles of
+                           the next message, after ``DOWN_TIME``, no packet is
+                           dropped, and CELLS_DISCARDED does not rise
+   dead_card_late_error    rounds of 2,880 cycles (3,072 with two classes),
+                           ``DOWN_TIME`` 5,000: dead card 11's counter of the
+                           lowest class is sent with its limit unchanged, and
+                           an error follows its message 3,900 to 4,100 cycles
+                           into the wait. The rounds stop before the card's
+                           other counters are sent again. No CARD_DOWN within
+                           5,020 cycles of the wait, then CARD_DOWN at the
+                           twelfth strike, 6,875 to 7,520 cycles into the
+                           wait, and within 3,845 cycles (64 us +
                            ``DOWN_TIME`` / 8 and 20 cycles for the cell to
                            leave) of the error
    dead_card_no_error      the same without the error: CARD_DOWN 4,375 to 5,020
                            cycles into the wait
    error_before_wait       ``DOWN_TIME`` 2,000, an error in a period in which
                            dead card 11 does not wait, its wait starting in the
-                           next period and its next message after
-                           ``DOWN_TIME``: CARD_DOWN 1,750 to 2,020 cycles into
-                           the wait, as without the error
+                           next period, and no message of its other counters
+                           after the error: no CARD_DOWN within 2,020 cycles
+                           of the wait, then CARD_DOWN at the twelfth strike,
+                           2,750 to 3,020 cycles into it
    error_at_wait_start     the same with the wait starting in the period of the
-                           error: no CARD_DOWN before the next message, then
-                           CARD_DOWN within 270 cycles of it
+                           error: no CARD_DOWN before the next message of its
+                           counter of the lowest class, and CARD_DOWN at the
+                           twelfth strike
    advance_in_wait         dead card 11 waits, its far end frees one cell 6
                            cycles after a tick, and the card waits again once
-                           it has left: CARD_DOWN 4,375 to 5,020 cycles into
-                           the second wait
+                           it has left: CARD_DOWN 4,375 to 5,645 cycles (7/8
+                           to 9/8 of ``DOWN_TIME`` and 20 cycles) into the
+                           second wait
+   wait_at_period_end      dead card 11, whose counter of the lowest class is
+                           never sent after the SYNC, begins to wait 2 to 20
+                           cycles before a tick: CARD_DOWN 4,375 to 5,645
+                           cycles into the wait
+   held_class_lost         rounds of 3,200 cycles (64 us), ``DOWN_TIME`` 5,000:
+                           the far end holds card 9's class 0 space and sends
+                           that counter unchanged early in each round, class 1
+                           advances late in each round, and its advance of the
+                           second round is lost. Cells of both classes wait
+                           from the loss, card 9 stays up, its class 1 cells
+                           leave within 100 cycles of class 1's next message,
+                           over ``DOWN_TIME`` after the last advance, no
+                           packet is dropped and CELLS_DISCARDED does not rise
+   held_group_lost         the same with class 1 held, for which a class 1
+                           group of card 9 alone waits, and class 0's advance
+                           lost
+   dead_card_errors        the same rounds with dead card 21's counters sent
+                           unchanged, and an error 4 cycles after each round's
+                           last message: CARD_DOWN more than 5,020 cycles into
+                           the wait and within 8,145 (13/8 of ``DOWN_TIME``
+                           and 20 cycles)
+   dead_card_one_error     dead card 21's counter of class 0, which its cells
+                           wait for, sent early in the round and its other
+                           counters 1,600 cycles later, and one error after
+                           them 2,000 to 3,000 cycles into the wait: no
+                           CARD_DOWN before the last of the card's counters'
+                           next messages, after ``DOWN_TIME``, then CARD_DOWN
+                           within 649 cycles of it (``DOWN_TIME`` / 8, 4
+                           cycles to take the message and 20 for the cell),
+                           within 3,845 cycles of the error and 8,145 of the
+                           wait's start
    ======================  ======================================================
 
 The resume cases follow the specification's rule that each counter sends on
@@ -836,74 +877,104 @@ before every counter has been refreshed, and with two classes
 
 The card-down cases follow the specification's rule for a card in doubt
 after an error on the credit link (Scheduler and credits). Each message that
-they lose pulses ``credit_error`` in its cycle. At 0c5913e, on the RTL of
-81077fb, every check of the eight cases passes with two and three classes,
-in Verilator and in Icarus, except the listed check of ``advance_in_wait``.
-The RTL of 7e32b6b, run through ``CORE_RTL`` with an unused ``credit_error``
-input added to its ``scheduler.v``, fails each case where its rule is wrong.
-The table gives the three-class runs, and the two-class runs pass and fail
-the same checks.
+they lose pulses ``credit_error`` in its cycle. At c00456c, on the RTL of
+dd53f32, every check of the thirteen cases passes with two and three classes,
+in Verilator and in Icarus. The RTL of 81077fb, whose doubt was one bit per
+card, run through ``CORE_RTL`` from a copy of its three files, fails each
+case where its rule is wrong. The figures below are those of the
+three-class runs.
 
-.. table:: Card-down cases on the RTL with and without the doubt
+.. table:: Card-down cases on the RTL of dd53f32 and of 81077fb
 
    ====================  ===================================  ===================================
-   Case                  81077fb                              7e32b6b
+   Case                  dd53f32                              81077fb
    ====================  ===================================  ===================================
-   first_message_lost    passes, card 9 up, no packet         card 9 down 4,512 cycles after the
-                         dropped                              SYNC, 32 cells discarded, 91
-                                                              packets dropped, a second SYNC
-   refresh_message_lost  passes, card 9 up                    card 9 down, 33 cells discarded,
-                                                              97 packets dropped
-   lost_advance          passes, the advance lost 3,384       card 9 down before its next
-                         cycles into the wait, the next       message, 8 checks fail
+   first_message_lost    passes, card 9 up, no packet         passes
+                         dropped
+   refresh_message_lost  passes, card 9 up                    passes
+   lost_advance          passes, the advance lost 3,384       passes
+                         cycles into the wait, the next
                          message 5,112 cycles into it and
                          the first cell 61 cycles after it
-   dead_card_late_error  passes, the error 3,972 cycles into  CARD_DOWN 4,903 cycles into the
-                         the wait, CARD_DOWN 581 cycles       wait, before the next message
-                         after the next message and 3,431
-                         after the error
+   dead_card_late_error  passes, CARD_DOWN 7,403 cycles into  passes, but with two classes
+                         the wait (6,963 with two classes),   CARD_DOWN 7,587 cycles into the
+                         3,431 after the error                wait, after the next message of
+                                                              class 1, and the twelfth-strike
+                                                              check fails
    dead_card_no_error    passes, CARD_DOWN 4,907 cycles into  the same
-                         the wait
-   error_before_wait     passes, CARD_DOWN 1,935 cycles into  the same
-                         the wait
-   error_at_wait_start   passes, CARD_DOWN 221 cycles after   CARD_DOWN 1,907 cycles into the
-                         the next message                     wait, before the next message
-   advance_in_wait       listed miss, CARD_DOWN 5,591         the same
-                         cycles into the wait after the
-                         advance (5,587 with ``+card_down``)
+                         the wait (4,467)
+   error_before_wait     passes, CARD_DOWN 2,935 cycles into  CARD_DOWN 1,935 cycles into the
+                         the wait                             wait, as without the error, 2
+                                                              checks fail
+   error_at_wait_start   passes, CARD_DOWN 2,907 cycles into  the same
+                         the wait (2,903)
+   advance_in_wait       passes, CARD_DOWN 5,591 cycles into  the same
+                         the wait after the advance
+   wait_at_period_end    passes, the wait 8 cycles before a   the same
+                         tick, CARD_DOWN 4,392 cycles into
+                         it (4,390)
+   held_class_lost       passes, class 1's next message       card 9 down 2,268 cycles after the
+                         6,400 cycles after its last          loss, 34 cells discarded, 337
+                         advance, the first class 1 cell 69   packets dropped, a second SYNC, 5
+                         cycles after it                      checks fail
+   held_group_lost       passes, the same figures             the same, 62 cells discarded
+   dead_card_errors      passes, CARD_DOWN 7,023 cycles into  card 21 still up 12,728 cycles
+                         the wait, after 3 errors             into the wait, 3 checks fail
+   dead_card_one_error   passes, the error 2,481 cycles into  CARD_DOWN 4,643 cycles into the
+                         the wait, CARD_DOWN 214 cycles       wait, 1,034 before the last next
+                         after the last of the next           message, 1 check fails
+                         messages (5,677 into the wait) and
+                         3,410 after the error
    ====================  ===================================  ===================================
 
-``advance_in_wait`` frees one cell of a dead card 6 cycles after a tick.
-The period of the advance clears the strikes at its end, and the card goes
-down nine periods after the advance, beyond ``DOWN_TIME``, where the
-specification gives between 7/8 of ``DOWN_TIME`` and ``DOWN_TIME``. The RTL
-before the doubt does the same, and the check is listed (README, Known
-issues).
+In ``error_before_wait``, ``error_at_wait_start`` and
+``dead_card_late_error`` the far end stops before the card's other counters
+are sent after the error, so the card goes down at its twelfth strike.
+``dead_card_one_error`` keeps the rounds going, and the card goes down at
+the first tick after its counters' next messages. On 81077fb a message of a
+counter that the cells wait for ended the doubt of the whole card, and a
+period without waiting ended it too, so ``held_class_lost`` and
+``held_group_lost`` (design review A68) lose card 9 at its held counter's
+unchanged refresh, ``dead_card_one_error`` marks card 21 down at its eighth
+strike after its class 0 refresh, and ``error_before_wait`` marks card 11
+down as if there had been no error. With an error after each refresh, card
+21 of ``dead_card_errors`` is never marked down (A69).
 
-The checks that pass on 7e32b6b as well were seen to fail on planted copies
-of the RTL of 81077fb (Verilator, three classes, ``+card_down``). Each copy
-also fails the listed check of ``advance_in_wait``, as the RTL does. These
-copies are not kept.
+The checks that pass on 81077fb as well, and the checks of each case's
+premise, were seen to fail on planted copies of the RTL of dd53f32 or on
+copies of the testbench with a wrong input (Verilator, three classes,
+``+card_down``). These copies are not kept.
 
 .. table:: Card-down cases on planted copies
 
    ==============================================  ===============================================
-   Planted copy                                    Failing cases
+   Planted copy                                    Failing checks
    ==============================================  ===============================================
-   no end of the doubt at a period without         ``error_before_wait``, CARD_DOWN 2,687 cycles
-   waiting                                         into the wait, after the next message
-   the doubt ended at every tick                   the six cases that fail on 7e32b6b
-   no end of the doubt at a message of a waiting   ``dead_card_late_error`` and
-   counter without an advance                      ``error_at_wait_start``, card 11 never down
-   every message taken as an advance               ``dead_card_no_error``, ``dead_card_late_error``
-                                                   and ``error_at_wait_start``, card 11 never down
-   such a message ends the doubt at the next tick  ``dead_card_late_error``, down at
-                                                   ``DOWN_TIME`` through the message before the
-                                                   error, and ``error_at_wait_start``, CARD_DOWN
-                                                   469 cycles after the next message
+   a card goes down at its seventh strike          ``wait_at_period_end`` 7/8 to 9/8, and
+                                                   ``dead_card_no_error``
+   a card goes down at its ninth strike            ``advance_in_wait`` 7/8 to 9/8, and
+                                                   ``dead_card_no_error``
+   the doubt never holds a card                    every case with an error on the credit link
+   no bound at the twelfth strike                  every check of the CARD_DOWN in the three cases
+                                                   that stop their rounds and in
+                                                   ``dead_card_errors``, the card never down
+   only an advance ends a counter's doubt          ``dead_card_one_error``, down at the twelfth
+                                                   strike, beyond the first tick after the
+                                                   messages and beyond 64 us and a period after
+                                                   the error
+   a message ends the doubt of every counter of    the three older cases of a live card, both
+   its card                                        held cases, ``dead_card_one_error`` and the
+                                                   twelfth-strike check of ``error_before_wait``
+   testbench: the lost message sent as well, the   the premises of both held cases,
+   errors left out, the stream of                  ``dead_card_errors``, ``dead_card_one_error``
+   ``dead_card_one_error`` started 2,000 cycles    and ``wait_at_period_end``, and those of the
+   early, 40 cycles of lead before the tick, and   twelfth-strike checks
+   rounds that go on
+   testbench: no class 0 hold, or no stream of     the wait of the held counter's cells, or of the
+   the lost counter                                lost counter's cells, in both held cases
    ==============================================  ===============================================
 
-The six resume cases run after the older cases, and the five cases from
+The six resume cases run after the older cases, and the ten cases from
 ``lost_advance`` on after them, because the turn pointers of the
 segmenter model and the far end carry over from case to case, and the exact
 usage that ``shared_limit_owner`` checks depends on them. Each withheld

@@ -1098,9 +1098,10 @@ Card 3's last limit advance is the first message of its other counters,
 just after the answer. In the three-class run that message came just after
 a ``DOWN_TIME / 8`` tick, so its period cleared the strikes at its end and
 eight more periods passed before the card went down, 113.2 us after the
-advance where the specification gives at most ``DOWN_TIME``. The unit case
-``advance_in_wait`` shows the same, and its check is a listed miss (Cell
-scheduler and fabric credits, Verification).
+advance. The specification then gave at most ``DOWN_TIME``, and it now
+gives 9/8 of it (112.5 us). The top-level figure has not been measured again
+against that bound. The unit case ``advance_in_wait`` has the same shape and
+passes since c00456c (Cell scheduler and fabric credits, Verification).
 
 Planted runs
 ^^^^^^^^^^^^
@@ -1622,7 +1623,12 @@ is not caught by any copy is listed with the reason.
                                     later                                 it passes 5 of 5, 1 cycle to spare
    scheduler, card down after an    five copies of ``scheduler.v``, each  each fails at least one card-down case that
    error on the credit link         with one fault in the doubt or the    passes on the RTL (Cell scheduler and fabric
-   (``+card_down``, Verilator)      strikes                               credits, Verification)
+   (``+card_down``, Verilator)      strikes (at 0c5913e, RTL of 81077fb)  credits, Verification)
+   same, per-counter doubt (at      six copies of ``scheduler.v`` of      each fails at least one card-down case that
+   c00456c, RTL of dd53f32)         dd53f32, each with one fault in the   passes on the RTL, and five copies of the
+                                    doubt or the strikes, and copies of   testbench with a wrong input fail the
+                                    the testbench with a wrong input      premise checks of the new cases (Cell
+                                                                          scheduler and fabric credits, Verification)
    ===============================  ====================================  ==============================================
 
 
