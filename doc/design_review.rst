@@ -1503,18 +1503,13 @@ the link state, after realignment, was worked by reading only.
        in the same cycles with two and three classes on 81077fb, and on
        7e32b6b.
      - high
-     - Open. Proposed: keep the doubt per counter. A report sets a bit on
-       every counter, each message clears its own counter's bit, and a card
-       stays in doubt while a counter that its cells wait for is in doubt. A
-       dead card is then held no longer than now, for at most one refresh
-       period after the error. One timer of a refresh period from the last
-       report would cost less logic but holds every card for the whole
-       period.
-     - ``tb/scheduler`` cases with card 9's class 0 held and its class 1
-       message lost, and with a class 1 group held and its class 0 message
-       lost, each with the report raised, listed as misses until the fix.
-       The case of a card that waits only for the lost counter stays beside
-       them as the passing form.
+     - Fixed (dd53f32). Each counter keeps its own doubt, set by every
+       report and ended only by that counter's next message, and a card goes
+       down only once none of its counters is in doubt, or at its twelfth
+       strike.
+     - ``tb/scheduler`` cases ``held_class_lost`` (class 0 held, class 1's
+       advance lost) and ``held_group_lost`` (the group form), both failing
+       on 81077fb and passing since dd53f32.
    * - A69
      - Dead card 21 frees no cell and each of its counters is refreshed once
        in 64 us with its limit unchanged. Its refresh comes 5,065 cycles
@@ -1539,8 +1534,10 @@ the link state, after realignment, was worked by reading only.
        message at the 64 us refresh period, which needs up to 129.3 us, cuts
        a dead card out within 115.6 us, and the far end's message rules stay
        as they are (README known issue 34).
-     - ``tb/scheduler`` cases of a dead card with one error late in its wait
-       and with an error after each of its refreshes.
+     - ``tb/scheduler`` cases ``dead_card_errors`` (an error after each
+       round, down at the twelfth strike) and ``dead_card_one_error`` (down
+       at the first tick after the last of its counters' next messages),
+       both failing on 81077fb.
    * - A70
      - No test drives ``credit_error`` into the scheduler. ``tb/scheduler``
        and ``scheduler_equiv_tb`` tie it low, and ``tb_credit_errors`` does
@@ -1552,14 +1549,14 @@ the link state, after realignment, was worked by reading only.
        With the report raised in the cycle of the lost message, both cases
        pass on 81077fb with two and three classes and fail on 7e32b6b.
      - low
-     - Open. Proposed: ``send_rounds`` raises ``credit_error`` with the
-       message it loses, the three checks leave ``known_misses.txt``, A65
-       and known issue 34 are brought up to date, the equivalence bench
-       drives the input at random on both sides, and ``tb_credit_errors``
-       checks that each lost message is reported before the next message is
-       offered.
-     - The ``tb/scheduler`` run at 81077fb and the two cases with the report
-       raised, on 81077fb and on 7e32b6b.
+     - Fixed. ``send_rounds`` raises ``credit_error`` with each message that
+       it loses, and the three listed checks of A65 pass. ``tb_credit_report``
+       checks that every bad message is reported before the next good message
+       reaches ``credit_valid``, and a copy of ``credit_rx.v`` that delays the
+       report by five cycles fails it. The equivalence bench still ties the
+       input low, so it compares the unit without errors only.
+     - ``tb/scheduler`` (60 of 60 cases, Verilator and Icarus, two and three
+       classes), ``tb/fabric`` ``tb_credit_report`` (5 of 5).
    * - A71
      - The specification states the hold in Scheduler and credits, but Rates
        and sizes, Packet buffer, still says that a dead card is cut out

@@ -413,7 +413,7 @@ which reaches the scheduler before any message that ended on the link after
 the error. From that report every counter is in doubt until its next message
 is taken, whether or not that message advances its limit, since limits are
 cumulative. A card whose wait has run out while one of its counters is in
-doubt goes down at the end of the first period of ``DOWN_TIME / 8`` in which
+doubt goes down at the first end of a period of ``DOWN_TIME / 8`` at which
 none of them is, and at the latest four periods after it would have gone
 down without the error.
 
