@@ -812,11 +812,6 @@ holds them until the slave answers with ``ack`` for one cycle, with
    0x7000     MDIO
    =========  ============================================================
 
-The core registers the bus as it enters and again as the answer leaves, so
-a core unit answers two cycles later than it would on the bus itself. The
-request that the core passes on stays low from a unit's answer until the
-master drops its own, so each request is answered once.
-
 The host bridge speaks to an 8-bit synchronous USB FIFO. Command frames:
 
 .. table:: Host command frames

@@ -21,9 +21,9 @@ module fic_core #(
   input  wire             reg_write,
   input  wire [15:0]      reg_addr,
   input  wire [31:0]      reg_wdata,
-  output reg              reg_ack,
-  output reg              reg_error,
-  output reg  [31:0]      reg_rdata,
+  output wire             reg_ack,
+  output wire             reg_error,
+  output wire [31:0]      reg_rdata,
   output wire             trace_valid,
   output wire [63:0]      trace_header,
   output wire             core_ready
@@ -31,47 +31,20 @@ module fic_core #(
 
   localparam PORTS = 6;
 
-  // Register the bus on its way in and out, because it runs from the bridge
-  // at the top edge to units across the die. The request passed on stays
-  // low from a unit's answer until the master has dropped its own, so that
-  // no unit answers one request twice.
-  reg        bus_req;
-  reg        bus_write;
-  reg [15:0] bus_addr;
-  reg [31:0] bus_wdata;
-  reg        bus_answered;
-  wire       unit_ack;
-  wire       unit_error;
-
-  always @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
-      bus_req <= 1'b0;
-      bus_write <= 1'b0;
-      bus_addr <= 16'd0;
-      bus_wdata <= 32'd0;
-      bus_answered <= 1'b0;
-    end else begin
-      bus_req <= reg_req && !bus_answered && !unit_ack;
-      bus_write <= reg_write;
-      bus_addr <= reg_addr;
-      bus_wdata <= reg_wdata;
-      bus_answered <= reg_req && (bus_answered || unit_ack);
-    end
-
   // Decode the register blocks
-  wire [3:0] block = bus_addr[15:12];
-  wire [3:0] port_block = bus_addr[11:8];
+  wire [3:0] block = reg_addr[15:12];
+  wire [3:0] port_block = reg_addr[11:8];
   wire [PORTS-1:0] port_select;
-  wire       lookup_select = bus_req && block == 4'h2;
-  wire       segmenter_select = bus_req && block == 4'h3;
-  wire       scheduler_select = bus_req && block == 4'h4;
-  wire       unmapped = bus_req && !(|port_select) && !lookup_select
+  wire       lookup_select = reg_req && block == 4'h2;
+  wire       segmenter_select = reg_req && block == 4'h3;
+  wire       scheduler_select = reg_req && block == 4'h4;
+  wire       unmapped = reg_req && !(|port_select) && !lookup_select
                         && !segmenter_select && !scheduler_select;
 
   genvar p;
   generate
     for (p = 0; p < PORTS; p = p + 1) begin : port_decode
-      assign port_select[p] = bus_req && block == 4'h1 && port_block == p;
+      assign port_select[p] = reg_req && block == 4'h1 && port_block == p;
     end
   endgenerate
 
@@ -131,9 +104,9 @@ module fic_core #(
         .read_row      (read_row[9*p +: 9]),
         .read_data     (read_data[256*p +: 256]),
         .reg_select    (port_select[p]),
-        .reg_write     (bus_write),
-        .reg_addr      (bus_addr[11:0]),
-        .reg_wdata     (bus_wdata),
+        .reg_write     (reg_write),
+        .reg_addr      (reg_addr[11:0]),
+        .reg_wdata     (reg_wdata),
         .reg_ack       (port_ack[p]),
         .reg_rdata     (port_rdata[32*p +: 32]),
         .reg_error     (port_error[p])
@@ -186,9 +159,9 @@ module fic_core #(
     .bitmap_group        (bitmap_group),
     .bitmap              (bitmap),
     .reg_select          (lookup_select),
-    .reg_write           (bus_write),
-    .reg_addr            (bus_addr[11:0]),
-    .reg_wdata           (bus_wdata),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr[11:0]),
+    .reg_wdata           (reg_wdata),
     .reg_ack             (lookup_ack),
     .reg_rdata           (lookup_rdata),
     .reg_error           (lookup_error)
@@ -264,9 +237,9 @@ module fic_core #(
     .buffer_level        (buffer_level),
     .mcast_dequeued      (mcast_dequeued),
     .reg_select          (segmenter_select),
-    .reg_write           (bus_write),
-    .reg_addr            (bus_addr[11:0]),
-    .reg_wdata           (bus_wdata),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr[11:0]),
+    .reg_wdata           (reg_wdata),
     .reg_ack             (segmenter_ack),
     .reg_rdata           (segmenter_rdata),
     .reg_error           (segmenter_error)
@@ -315,9 +288,9 @@ module fic_core #(
     .trace_valid       (trace_valid),
     .trace_header      (trace_header),
     .reg_select        (scheduler_select),
-    .reg_write         (bus_write),
-    .reg_addr          (bus_addr[11:0]),
-    .reg_wdata         (bus_wdata),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr[11:0]),
+    .reg_wdata         (reg_wdata),
     .reg_ack           (scheduler_ack),
     .reg_rdata         (scheduler_rdata),
     .reg_error         (scheduler_error)
@@ -349,20 +322,10 @@ module fic_core #(
       unit_rdata = scheduler_rdata;
   end
 
-  assign unit_ack = |port_ack || lookup_ack || segmenter_ack || scheduler_ack || unmapped_ack;
-  assign unit_error = (|(port_ack & port_error)) || (lookup_ack && lookup_error)
-                      || (segmenter_ack && segmenter_error) || (scheduler_ack && scheduler_error)
-                      || unmapped_ack;
-
-  always @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
-      reg_ack <= 1'b0;
-      reg_error <= 1'b0;
-      reg_rdata <= 32'd0;
-    end else begin
-      reg_ack <= unit_ack;
-      reg_error <= unit_error;
-      reg_rdata <= unit_ack ? unit_rdata : 32'd0;
-    end
+  assign reg_ack = |port_ack || lookup_ack || segmenter_ack || scheduler_ack || unmapped_ack;
+  assign reg_error = (|(port_ack & port_error)) || (lookup_ack && lookup_error)
+                     || (segmenter_ack && segmenter_error) || (scheduler_ack && scheduler_error)
+                     || unmapped_ack;
+  assign reg_rdata = unit_rdata;
 
 endmodule
