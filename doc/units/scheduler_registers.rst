@@ -19,7 +19,10 @@ a write.
    0x001    MCAST_CAP           RW      66         [9:0] cells that the multicast queues of one class
                                                    may hold or have reserved, the same for each class
    0x002    DOWN_TIME           RW      5,000      [23:0] core cycles of waiting without a limit
-                                                   advance before a card goes down
+                                                   advance before a card goes down (7/8 to 9/8 of
+                                                   it, up to 13/8 after a credit-link error); at
+                                                   least 4,700 to keep a live card through one
+                                                   lost message
    0x003    CREDIT_SELECT       RW      0          [5:0] card and [9:8] class (0 to 2) shown
                                                    by CREDIT_LIMIT, CREDIT_SENT and CARD_USAGE,
                                                    class shown by MCAST_CLASS_USAGE

@@ -157,9 +157,9 @@ The netlist of 8d7a485 on the floorplan before 5390447 gave `fab_sclk`
 seed 2 was still in the strict legaliser after 55 minutes, with
 the same register path worst (29.59 ns). There the scheduler spread from
 its register logic at (87, 15) to its credit banks at (9 to 22, 49 to 70).
-Against the netlist of 81077fb on the same floorplan and seed (51.79 MHz),
-the per-counter doubt therefore costs the core about 14 MHz on seed 3 on
-either floorplan, and the cause was not found: its 192 doubt flops and
+Against the netlist of 81077fb on the same seed (51.79 MHz on that
+floorplan, 45.44 in Z11), the per-counter doubt therefore costs the core 8
+to 14 MHz on seed 3, and the cause was not found: its 192 doubt flops and
 their decode of the message's card and class are small, and no path through
 them is among the 40 worst path families of seed 1.
 
