@@ -112,15 +112,18 @@ request fields) fed through unreset stages, the fab_tx domain's reset
 taken on `fab_sclk` edges with the forwarded clock stopping two edges after
 the lanes and a stopped-clock synchronizer beside each of its reset
 copies, the credit lanes' confirmed character boundary, the scheduler
-reduced by a tenth with its outputs unchanged, and the scheduler's resume
-at each counter's own message after a SYNC or a lost credit link. The
-head's RTL is that of 2798b95, and the release steps ran on 2798b95, with
-the host set and the coverage run again on 60fefbd after a testbench fix
-(`runs/verification-2798b95`). It has been placed but has
-not routed (known issue 1), so it has no routed clock, hold, crossing or
-I/O figure and no bitstream, and release 2.0 has not been made. Every
-layout is a full place and route of the image; the tree holds no ECO
-script or patch. Release
+reduced by a tenth with its outputs unchanged, the scheduler's resume at
+each counter's own message after a SYNC or a lost credit link, and the
+hold of a waiting card after an error on the credit link, with each counter
+in doubt until its own next message. The floorplan holds the scheduler to
+the lower half of the die since 5390447. The head's RTL is that of dd53f32
+(8d7a485 takes out a register stage tried in between), and the release
+steps ran on 8d7a485 (`runs/verification-8d7a485`). It has been placed on
+eight seeds and routed in part (run Z13 of `runs/fpga-pnr-18`) but no seed
+has routed (known issue 1), so it has no routed clock, hold, crossing or I/O
+figure and no bitstream, and release 2.0 has not been made. Every layout is
+a full place and route of the image; the tree holds no ECO script or patch.
+Release
 1.0 is the two-class image of b1ccabc (`runs/release-1.0`), which met
 every clock on seeds 1 to 3 in run W14, and `make synth-classes2` still
 builds that configuration. Each row names the commit or run of its
@@ -133,29 +136,29 @@ figures.
 | Interface timing budgets | a budget for each external interface, assumed figures marked | 11 budgets, all close; the USB FIFO closes on assumed PLL figures (smallest margin 0.31 ns at 7105eb9, known issue 6); the credit receive phase closes through the training for DELAYF taps of 17 to 34 ps (25 ps assumed); checked against the committed tables in CI | `doc/derivations/budgets.py`, specification, Interface timing budgets |
 | Routed I/O report | routed I/O delays within the budgets' limits | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14); the I/O probe passes with the host PLL at 7105eb9. Not run on the three-class image or with the DELAYF in the credit inputs | `flow/io_timing.py`, `runs/fpga-pnr-11`, `runs/usb-clock` |
 | Reference models | bit-exact cells, far-end reassembly | 118 pytest tests pass at 9eae6d8, class 2 included | `tests/python` |
-| Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 5 of 5 at 2798b95); the models hold no class, and nothing since changed the packers or the store | `runs/murphi` |
-| SYNC handshake | model-checked before RTL | Murphi models clean at 2798b95: the handshake with the far end's unprompted messages (4,586,904 states), and two counters with a multicast cell and a lost credit link for the resume at each counter's own message (5,579,412 states); 20 of 20 mutants caught (`make -C model/murphi mutant`) | `runs/murphi`, `runs/credit-resume` |
+| Residue store protocol | model-checked before RTL | both Murphi models clean (`make model`, 5 of 5 at 8d7a485); the models hold no class, and nothing since changed the packers or the store | `runs/murphi` |
+| SYNC handshake | model-checked before RTL | Murphi models clean at 8d7a485: the handshake with the far end's unprompted messages (4,586,904 states), and two counters with a multicast cell and a lost credit link for the resume at each counter's own message (5,579,412 states); 20 of 20 mutants caught (`make -C model/murphi mutant`). The models leave out card down and its hold after a credit-link error | `runs/murphi`, `runs/credit-resume` |
 | Residue store stress | no loss or reordering with both packers on one bank | 58 of 58 and 30 seeds of the three-class set, class 2 unicast and multicast entries on one bank, at f64ec30; 30 of 30 and the three-class set 25 of 25 with the merge copies of 77e6b04 | `tb/residue_stress` |
-| Top-level testbench | self-checking at the pins | `.ci/run` passed on a clean clone of 60fefbd in 1,059 s beside the routing of run Z10 (on 2798b95 an Icarus run reached its time-out at a load average of about 35 and the run failed); at 2798b95: review and trace cases 26 of 26, `connector_pull` 62 of 62; `class_priority`, outside the set, 41 of 45 at d2793ea (known issue 26); every top-level case also checks the SDRAM command spacing in cycles; the unit testbenches pass, `tb/fabric` with two listed misses (known issue 33) and `tb/scheduler` with three (known issue 34) | `tb/top`, `doc/units/testbench.rst`, `runs/verification-2798b95` |
-| Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 58 of 58 checks at 2798b95; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
-| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 25 of 25 at 60fefbd, with the SDRAM set-up checked after the board reset and after a RESET write; the 23 planted runs all fail as they must at 2798b95 | `make -C tb/top host planted` |
-| Design review tests | a test or run for every case | every case has a test or run, A63 to A67 of the scheduler's resume at each counter's own message included (A63 and A64 fixed in 0c78ebc and d907f7e, A67 stated in the specification). Failing tests: the `connector-sweep` target, 8 of 10 (known issue 25), `class_priority` (known issue 26), the two listed checks of A60 in `tb_credit_review` (known issue 33) and the listed check of `advance_in_wait` in `tb/scheduler` (known issue 34) | `doc/design_review.rst` |
-| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.469 M cells/s, mix 11.333 M cells/s, 2,000-byte frames 11.620 M cells/s, class 2 in each, no loss, at 2798b95 | `make -C tb/top full` |
-| Four-state run | no unknown control output after reset | passes at 2798b95 (2 of 2) | `make -C tb/top x-check` |
-| Line coverage | 90 percent of the RTL's lines | 97.8 percent of 4,303 lines over the CI, review and host cases at 60fefbd, every case passing (52 of 52) | `make -C tb/coverage coverage` |
-| Netlist smoke test | passes on the synthesized netlist | `short_mix` 47 of 47 on the three-class netlist of 2798b95, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
-| Logic | about 49,300 LUTs (estimate) | 44,308 LUT4, 3,627 CCU2C and 32,353 FF at 2798b95, which pack into 62,989 of 83,640 logic cells (run Z10; 63,276 at 7ff80e3, 63,143 at 4e85961, 64,942 at b71bbec; two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-17` |
+| Top-level testbench | self-checking at the pins | `.ci/run` passed on a clean clone of 88a392b in 893 s with an empty environment, beside the release runs, planted faults 5 of 5; at 8d7a485: review and trace cases 28 of 28, with `connector_pull` 62 of 62 and `lost_first_message` 55 of 55 with three classes and with two; `class_priority`, outside the set, 41 of 45 at d2793ea (known issue 26); every top-level case also checks the SDRAM command spacing in cycles; the unit testbenches pass, `tb/fabric` with two listed misses (known issue 33) and `tb/scheduler` 60 of 60 with none | `tb/top`, `doc/units/testbench.rst`, `runs/verification-8d7a485` |
+| Trace readback | trace read over the host bridge matches the cells | 11,487 of 11,487 records equal the far end's cells beside 1.21 ms of 64-byte frames at line rate, 58 of 58 checks at 8d7a485; a slow host and a held `usb_txe_n` get no overwritten record (`trace_slow_host`, `trace_txe_hold`) | `make -C tb/top trace-full review` |
+| Host, MDIO and reset cases | every domain reset alone in mid-traffic, every host refusal and time-out, MDIO over the host bridge | 25 of 25 at 8d7a485, with the SDRAM set-up checked after the board reset and after a RESET write; the 23 planted runs all fail as they must at 8d7a485 | `make -C tb/top host planted` |
+| Design review tests | a test or run for every case | every case has a test or run, A63 to A72 of the scheduler's resume and of its hold after a credit-link error included (A65, A68, A70 to A72 fixed in 81077fb, dd53f32 and the documents). Open: A69, a dead card held past the port buffers by an error in its wait (known issue 34). Failing tests: `class_priority` (known issue 26) and the two listed checks of A60 in `tb_credit_review` (known issue 33); and the `connector-sweep` target, 8 of 10 settings at 8d7a485 (known issue 25) | `doc/design_review.rst` |
+| Full-length runs | six ports at line rate, no loss | 64-byte frames 9.469 M cells/s, mix 11.333 M cells/s, 2,000-byte frames 11.620 M cells/s, class 2 in each, no loss, at 8d7a485 | `make -C tb/top full` |
+| Four-state run | no unknown control output after reset | passes at 8d7a485 (2 of 2) | `make -C tb/top x-check` |
+| Line coverage | 90 percent of the RTL's lines | 97.9 percent of 4,318 lines over the CI, review and host cases at 8d7a485, every case passing (53 of 53) | `make -C tb/coverage coverage` |
+| Netlist smoke test | passes on the synthesized netlist | `short_mix` 47 of 47 on the three-class netlist of 8d7a485, with the core nets that only scenario monitors read tied low | `make -C tb/netlist netlist` |
+| Logic | about 49,300 LUTs (estimate) | 44,913 LUT4, 3,611 CCU2C and 32,610 FF at 8d7a485, which pack into 63,550 of 83,640 logic cells (run Z13; 62,989 at 2798b95, 63,143 at 4e85961, 64,942 at b71bbec; two classes at b1ccabc: 40,496 LUT4, 56,439 cells) | CI synthesis and pack, `runs/fpga-pnr-18` |
 | Block RAM | 132 (estimate), 208 on the device | 154 DP16KD at 2798b95, 9 of them the credit banks' limit and sent tables moved out of distributed RAM (145 at b71bbec) | CI synthesis |
 | Pack | packs for LFE5U-85F-8 CABGA381 with the LPF | passes in CI; no bitstream of the three-class image (the two-class bitstream of b1ccabc seed 1 packed) | `flow/pack_check.sh` |
 | Segmenter alone | 66.7 MHz out of context | met with three classes: 71.25, 73.73 and 69.71 MHz on seeds 1 to 3 at 77e6b04 | `runs/segmenter-ooc` |
-| Scheduler alone | 66.7 MHz out of context | met with three classes: 75.44 MHz on seed 1 at 0c78ebc, with the resume at each counter's own message (12,392 LUT4 and 3,915 FF against 12,651 and 4,120); 74.91 and 76.28 MHz on seeds 1 and 2 at 143f12d, after the reduction (68.67 and 68.14 MHz at b9611f0); 71.65 MHz on seed 1 with two classes at an earlier commit | `runs/credit-resume`, `runs/scheduler-shrink`, `runs/class-admission` |
+| Scheduler alone | 66.7 MHz out of context | met with three classes: 73.07 MHz on seed 1 at dd53f32, with the per-counter doubt (12,835 LUT4 and 4,171 FF); 75.44 MHz at 0c78ebc (12,392 and 3,915); 74.91 and 76.28 MHz on seeds 1 and 2 at 143f12d, after the reduction (68.67 and 68.14 MHz at b9611f0); 71.65 MHz on seed 1 with two classes at an earlier commit | `runs/fpga-pnr-18`, `runs/credit-resume`, `runs/scheduler-shrink`, `runs/class-admission` |
 | Lookup alone | 66.7 MHz out of context | 79.08 MHz on seed 1 at a3d765f (two classes) | `runs/lookup-ooc` |
 | Ethernet port alone | 167 MHz receive clock | 193.61 to 207.73 MHz on seeds 1 to 4 at 6fdff58 | `runs/ethernet-ooc` |
 | Fabric transmit and credit receive alone | 200 MHz | not met: `fab_sclk` 165.67 and 163.80 MHz, `crd_sclk` 190.19 and 201.21 MHz on seeds 1 and 2 at 2798b95 (known issue 29) | `flow/ooc_fabric.sh`, `runs/fpga-pnr-17`, `runs/credit-outage`, `runs/fabric-ooc` |
 | Trace and SDRAM alone | 133 MHz SDRAM clock | 144.38 MHz on seed 1 at 84fbed7, with the writer's hold | `runs/trace-ooc` |
 | Hold check | every clock, after routing | passes on the two-class image of b1ccabc on seeds 1 to 4 (run W14); no routed three-class image | `flow/hold_check.py`, `runs/fpga-pnr-11` |
 | Clock crossings | every crossing listed, synchronized and bounded in the routed delays | every crossing group of the packed three-class image ends in a synchronizer, handshake or crossing FIFO (CI); no register cleared by any asynchronous reset, a domain's own included, reaches a register of its clock that the same reset does not clear (`make reset-assertion`, CI, passing at 60fefbd with an empty waiver file; 176 registers at 4e85961 once own-domain resets are counted, 515 from other domains on 585ea3b; unreset registers are not checked, known issue 31); routed bounds only on the two-class image of b1ccabc (run W14) | `flow/crossing_check.py`, `scripts/check_reset_assertion.py`, `runs/own-reset-assertion`, `runs/fpga-pnr-11` |
-| Full place and route | every clock met, hold too, on the committed seed and one other | not met for the three-class image, which has not routed; at 2798b95 (run Z10) the core estimates are 48.55 to 53.44 MHz and the `fab_sclk` estimates 98.46 to 117.81 MHz on seeds 2 to 7, seeds 1 (the committed seed) and 8 did not leave the strict legaliser, and no seed routed (known issue 1). The two-class image of b1ccabc met every clock on seeds 1, 2 and 3 (run W14) | `runs/fpga-pnr-11` to `runs/fpga-pnr-17` |
+| Full place and route | every clock met, hold too, on the committed seed and one other | not met for the three-class image, which has not routed; at 8d7a485 (run Z13) the core estimates are 34.45 to 38.21 MHz and the `fab_sclk` estimates 94.72 to 139.28 MHz on seeds 1 to 8, all eight seeds legalised, and seeds 1 to 4 stood at ROUTEBEST overused wires when routing was stopped (known issue 1). The two-class image of b1ccabc met every clock on seeds 1, 2 and 3 (run W14) | `runs/fpga-pnr-11` to `runs/fpga-pnr-18` |
 
 ## Known issues
 
@@ -164,54 +167,65 @@ all listed here.
 
 1. The three-class image does not route, so the shipped image has no routed
    clock, hold, crossing or I/O figure and no bitstream. The core clock and
-   the fabric clock are the limits. On the netlist of 2798b95 (run Z10 of
-   `runs/fpga-pnr-17`, 62,989 of 83,640 logic cells, 75 percent) the core
-   estimates are 48.55 to 53.44 MHz on seeds 2 to 7 against 50, four of the
-   six at or above it (44.16 to 52.25 MHz on seeds 1 to 8 at 7ff80e3, run
-   Z9), with the admission request from the segmenter's arbiter into the
-   scheduler worst (22.55 ns on seed 2). Seeds 1 and 8 did not leave the
-   static placer's strict legaliser in 70 minutes (item 2).
-   Routed for 1 h 56 min beside the release runs, seeds 2 to 4 stood at
-   12,762 to 15,705 overused wires (iterations 20 to 28), and at iteration
-   8 at 21,439 to 22,054 against 16,874 to 18,701 for Z6.
-   The `fab_sclk` estimates are 98.46 to 117.81 MHz against 150, a mean of
-   111.69 MHz on seeds 2 to 7, where the netlist of 4e85961 (run Z6) has
-   125.62 MHz on the same floorplan and seeds and Z9's 116.47 MHz, so the
-   fabric clock is still below what it was before the fab_tx reset was
-   taken on edges. Three attempts have missed that figure: fewer unreset
-   lane word and token stages (Z9, a0e8d60), a release flag paired with its
-   reset LUT, which the strict legaliser refused (`runs/fpga-pnr-16`), and
-   a stopped-clock synchronizer beside each of the domain's reset copies
-   (2798b95). The last removes a timed reset net across the strip that drew
-   the copies and their lanes to its middle, and on the RTL of fa30b8f
-   otherwise it raised the mean of five seeds from 110.76 to 120.57 MHz
-   (run V3), but with the scheduler's resume it did not show. Netlists that
-   differ outside the fabric strip move the mean by about 10 MHz on their
-   own (run V2 in `runs/fpga-pnr-17`: 103.47 MHz without the kept-register
-   mends), so eight seeds do not separate the cause. What limits the fabric
-   clock is the placement in the strip: the worst paths end at the release
-   flags of the cell FIFO slices, each a flop whose reset is a LUT of its
-   own, and in the lanes' 8b/10b character select, and the legaliser places
-   1,290 to 2,130 of the transmitter's 6,150 flops more than 20 tiles from
-   their connections wherever the scheduler takes the upper half of the
-   strip (on V3's seed 2, where it did not, 148). In the fabric strip (x 106
-   to 124) about 8,000 scheduler cells sit beside the 10,100 cells of the
-   transmitter, and router2's extra overuse of Z9 against Z6 at iteration
-   5 lies in the upper half of the strip.
-   Keeping the scheduler out of the strip (run Z8 of `runs/fpga-pnr-15`,
-   not committed) brought `fab_sclk` to 128 to 160 MHz but the core to 42 to
-   43 MHz. Three different attempts at the core clock missed before the
-   resume change: a region for the scheduler (run X2 of
-   `runs/fpga-pnr-12`, floorplan), a smaller credit structure and merge
-   copies (X3, restructuring) and the cell buffer's late flag clear with a
-   second register slice per Ethernet port (Y1 of `runs/fpga-pnr-13`,
-   pipelining); the scheduler's reduction by a tenth (item 4), three
-   placement faults removed since (item 2, `runs/fpga-pnr-14`) and the
-   resume's smaller scheduler brought the estimates to where they are now.
-   The two-class image of b1ccabc (release
-   1.0, run W14 of `runs/fpga-pnr-11`), at 67 percent of the logic cells,
-   met every clock, hold and the crossing and I/O checks on seeds 1, 2 and
-   3 and missed `core_clk` on seed 4 (48.35 MHz).
+   the fabric clock are the limits. On the netlist of 8d7a485 (run Z13 of
+   `runs/fpga-pnr-18`, 63,550 of 83,640 logic cells, 76 percent) the core
+   estimates are 34.45 to 38.21 MHz on seeds 1 to 8 against 50 and the
+   `fab_sclk` estimates 94.72 to 139.28 MHz against 150, a mean of 131.60
+   MHz on seeds 2 to 7. `eth_tx_clk` misses 125 MHz on seeds 3, 5 and 8
+   (120.45 at the lowest) and `sdram_clock` 100 MHz on seeds 3 and 5 (90.88).
+   At iteration 8 the router stood at 23,577 to 24,049 overused wires on
+   seeds 1 to 4 (Z6 16,874 to 18,701), and after 34 to 39 minutes of
+   routing at 14,671 to 16,806, when it was stopped.
+   The core's worst path is the register bus, combinational from the
+   bridge's core-clock flops at the top edge through the router and the
+   core's decode to the scheduler's select and the credit banks' RAM address
+   (30.37 ns in the placement ranking of seed 1). The same netlist placed
+   on the floorplan before 5390447 gave 38.04 MHz on seed 3, and the netlist
+   of 81077fb, which differs only in the scheduler's card-down hold, 51.79
+   MHz there (45.44 on seed 3 of Z11), so on seed 3 the per-counter doubt of
+   dd53f32 costs the core 8 to 14 MHz. Its own logic is not on the worst paths, and the
+   cause was not found. A stage in flops for the register bus in and out of
+   the core (a698b9f) kept the scheduler's register paths off the top of
+   the ranking, but with it the strict legaliser failed on five of six
+   seeds (run Z12), so 8d7a485 takes it out again.
+   The fabric clock is the subject of four attempts. Fewer unreset lane
+   word and token stages (Z9, a0e8d60), a release flag paired with its reset
+   LUT, which the strict legaliser refused (`runs/fpga-pnr-16`), and a
+   stopped-clock synchronizer beside each of the domain's reset copies
+   (2798b95) did not bring `fab_sclk` back to Z6's 125.62 MHz on seeds 2 to
+   7 (Z10 111.69). The cause found in `runs/fpga-pnr-18` is that the static
+   placer places without regions and leaves them to its legaliser, and the
+   scheduler's credit banks took the fabric strip beside lanes 0 to 7,
+   whose logic the legaliser then moved down the strip. Since 5390447 the
+   floorplan holds the scheduler to rows 48 to 93 and frees the bridge's
+   core-clock cells from the host region. With the netlist of 81077fb (run
+   Z11) that raised the `fab_sclk` mean to 144.13 MHz on seeds 1 to 8, with
+   seeds 1, 2 and 6 at 150 or above, brought the router's overuse at
+   iteration 8 to Z6's level (15,826 to 17,283), and the router then came
+   down to 1,321 to 3,054 overused wires without reaching zero. The
+   netlist of 4e85961 (Z6) gives 140.37 and 152.44 MHz on seeds 2 and 3 of
+   the same floorplan. But the core clock of Z11 fell to 43.31 to 48.00
+   MHz, with the register bus into the scheduler in the lower half worst,
+   and with the netlist of 8d7a485 (Z13) the `fab_sclk` mean on seeds 2 to
+   7 is still above Z6's, 131.60 against 125.62 MHz, but the routing is
+   not, so the requirement that no other clock slows is not met by this
+   attempt either. The fabric
+   clock's worst paths with the scheduler below the lanes are the cell FIFO
+   slices' release flags (7.09 ns on the placement of seed 2). The heap
+   placer, which keeps cells in their regions while it spreads them, did
+   not finish its analytical stage in 75 minutes, and a keep-out of the
+   upper strip built from a region that is not a rectangle held the strict
+   legaliser for more than 37 minutes.
+   Three different attempts at the core clock missed before the resume
+   change: a region for the scheduler (run X2 of `runs/fpga-pnr-12`,
+   floorplan), a smaller credit structure and merge copies (X3,
+   restructuring) and the cell buffer's late flag clear with a second
+   register slice per Ethernet port (Y1 of `runs/fpga-pnr-13`, pipelining).
+   The two-class image of b1ccabc (release 1.0, run W14 of
+   `runs/fpga-pnr-11`), at 67 percent of the logic cells, met every clock,
+   hold and the crossing and I/O checks on seeds 1, 2 and 3 and missed
+   `core_clk` on seed 4 (48.35 MHz), and it is the last layout that
+   finished.
 2. The floorplan regions are now used for the fabric, credit, Ethernet,
    SDRAM and USB bridge logic. They stopped the static placer in
    `runs/fpga-pnr-3` because its strict legaliser searches outward from
@@ -246,7 +260,14 @@ all listed here.
    7ff80e3 all eight seeds of run Z9 passed it. On the netlist of 2798b95
    seeds 1 and 8 did not leave it in 70 minutes (run Z10), and of the
    trial netlists of `runs/fpga-pnr-17` one (V1) left it on no seed and
-   another (V3) stopped in it on seed 4.
+   another (V3) stopped in it on seed 4. With the scheduler held to the
+   lower half (5390447) every seed of Z11 and Z13 left it in 15 to 30
+   minutes, while the netlist of a698b9f, with the core's register bus in
+   flops, failed in it on five of six seeds and was still in it after 30
+   minutes on four seeds of the earlier floorplan (run Z12 of
+   `runs/fpga-pnr-18`); the cause was not found. The static placer's
+   analytical stage places without regions, so a region's cells are
+   legalised from wherever that stage left them.
 3. The segmenter synthesizes to 18,995 LUT4 and 51 DP16KD with three
    classes at 77e6b04 (18,571 with the RTL of release 1.0), against the
    9,000 LUTs of the estimate, mostly in the 576-bit row paths of the
@@ -279,7 +300,9 @@ all listed here.
    at 4e85961 in run Z4 (`runs/fpga-pnr-14`), and to 62,989 at 2798b95,
    where the resume at each counter's own message took out the 192
    refreshed marks (the scheduler alone 12,392 LUT4 and 3,915 FF at
-   0c78ebc, `runs/credit-resume`).
+   0c78ebc, `runs/credit-resume`), and to 63,550 at 8d7a485 with the
+   per-counter doubt's 192 flags and four-bit strike counts (the scheduler
+   alone 12,835 LUT4 and 4,171 FF, 73.07 MHz at dd53f32).
    Two terms of the registered charge (a bitmap arriving, and a card going
    down, in the decision's own cycle) were never exercised by the unit test
    and rest on reading the RTL. A pop now clears its queue's flag a cycle
@@ -583,14 +606,15 @@ all listed here.
     refreshed, which took up to 38.4 us at the testbench's far end.
     `connector_pull` passes 62 of 62 at its committed setting (58 of 62 at
     7ff80e3), and `make -C tb/top connector-sweep` passes 8 of 10 settings
-    at 2798b95 (0 of 10 before). The two settings 13 us before each pull
-    fail at 58 of 62: the first pull catches no cell for card 12 in flight,
-    so the case's own check of the pull fails, and port 2 commits 71 and 68
-    of its 72 good frames after the second pull. Traffic now starts at the
-    run state, before card 12's counters have their first message, which
-    may leave the first pull in a lull; that was not traced. The drops come
-    after data resumes, where the ports whose heads need 33 cells of card 12
-    take one grant each in turn (A39, A46). The outage budget (Rates and
+    at 8d7a485, as at 2798b95 (0 of 10 before 0c78ebc). The two settings
+    13 us before each pull fail at 58 of 62: the first pull catches no cell
+    for card 12 in flight, so the case's own check of the pull fails, and
+    port 2 commits 71 and 68 of its 72 good frames after the second pull.
+    At a698b9f, whose core answered each register access two cycles later,
+    all ten settings passed, so the two failures follow the case's timing;
+    neither was traced. The drops come after data resumes, where the ports
+    whose heads need 33 cells of card 12 take one grant each in turn (A39,
+    A46). The outage budget (Rates and
     sizes, Credit outage) counts the pulled card's wait for its own
     counters, 0 to 38.4 us at the testbench's far end; for a card that the
     far end refreshes last it is unchanged, and at the far end's 64 us
@@ -710,17 +734,24 @@ all listed here.
     case A60). Telling a slip from a false comma would need a second comma
     at the new offset, which leaves a whole message misframed between them
     and costs the same sweep.
-34. `tb/scheduler/known_misses.txt` lists one check of `advance_in_wait`.
-    Strikes are counted in periods of `DOWN_TIME / 8`, and a period in
-    which one of the card's limits advanced clears them at its end. A card
-    whose limit advances just after a tick while its cells wait therefore
-    goes down up to nine periods later. In that case, with `DOWN_TIME`
-    5,000, the card goes down 5,591 cycles (111.8 us) into the wait that
-    follows the advance, where the specification (Scheduler and credits)
-    gives `DOWN_TIME` at most. The top-level case
-    `lost_first_message` shows it on the RTL of 7e32b6b, its card 3 going
-    down 113.2 us after its last advance. The live card of design review
-    case A65, whose first message after a SYNC or whose advance in the run
-    state is lost, is kept up since 81077fb by the credit receiver's error
-    report, and `first_message_lost` and `refresh_message_lost` pass now
-    that the testbench reports each message it loses on `credit_error`.
+34. A dead card whose wait meets an error on the credit link can be cut
+    out later than the port buffers hold (design review case A69). Since
+    dd53f32 each report on `credit_error` puts every counter in doubt until
+    its own next message, and a card with a counter in doubt keeps counting
+    strikes to its twelfth, so that a live card survives one lost message
+    at the far end's 64 us refresh period, which needs up to 129.3 us
+    (specification, Scheduler and credits). A dead card is then held until
+    the last of its counters' next messages: with one error late in its
+    wait it goes down up to 64 us and a period after the error, and with an
+    error after each of its refreshes at its twelfth strike, at most 13/8 of
+    `DOWN_TIME` (162.5 us) after its wait began (`dead_card_one_error`,
+    `dead_card_errors`). The port buffers hold 115.6 us of line rate (Rates
+    and sizes, Packet buffer), so each port whose head packet waits for the
+    card can then drop frames for every card. No hold keeps both the live
+    card and the ports at the 64 us refresh period; a far end that sends
+    each counter within about 40 us would, and the far end's message rules
+    are not changed. The hold needs a `DOWN_TIME` of at least 94 us, and a
+    smaller one written by the host again loses a live card to one lost
+    message, as do two lost messages of one counter in one wait.
+    `scheduler_equiv` ties `credit_error` low, so the equivalence with
+    73e4c92 is checked only without errors.
