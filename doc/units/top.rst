@@ -177,15 +177,24 @@ from its pins (``runs/fpga-pnr-9``).
    ``ethernet_left_upper``   ``ethernet[2]``, ``ethernet[3]``    2 to 17      14 to 45  rgmii2, rgmii3 (bank 7)          18 %
    ``sdram``                 ``sdram``                           70 to 124    2 to 9    SDRAM data and address (bank 1)  38 %
    ``host``                  ``bridge``                          40 to 69     2 to 12   USB FIFO (bank 0)                24 %
+   ``scheduler``             ``core.cell_scheduler``             2 to 124     48 to 93  none                             40 %
    ========================  ==================================  ===========  ========  ===============================  =====
+
+The scheduler region keeps the scheduler out of the fabric strip beside
+lanes 0 to 7, whose pins sit at rows 11 to 41, and its fill is that of
+8d7a485. The host region bars clusters with a core-clock register, as the
+credit region does, so the bridge's core-clock side is placed freely
+(``runs/fpga-pnr-18``).
 
 On the routed seeds 1 to 3 these regions meet the SDRAM clock and bring the
 credit clock to 146 to 163 MHz, but ``rx_clk[3]`` misses on two of them
 (``runs/fpga-place-6``).
 
-The core units have no region. On seeds 1 and 2 the placer puts the
-segmenter round the store's block RAMs, the ingress ports and the lookup in
-the upper left and the scheduler in the upper right beside the fabric logic. Regions that put
+Apart from the scheduler, the core units have no region. Without its
+region the placer puts the scheduler in the upper right beside the fabric
+logic, where its credit banks take the strip beside the upper lanes, because
+nextpnr's static placer places without regions and leaves them to its
+legaliser. Regions that put
 the segmenter arbiter next to the scheduler's admission tables, with or
 without the scheduler held on the right, did not raise the core clock's
 estimate after placement on both seeds and cost 6 to 21 percent more wire
